@@ -119,6 +119,7 @@ Call                                         When
 ``egress_link_state(ps, link, up)``          the egress stream changed between training (down) and idle (up)
 ``vector_seen(frame, link)``                 each vector frame at the egress pins, including cut frames
 ``set_watchdog(ps, watchdog_ps)``            at every watchdog register change, 0 allows no retirement
+``watchdog_retired(ps, tag, pop_ps)``        each record that the watchdog retires, with the time of its vector's pop
 ``core_reset(cycle, ps)``                    a core reset asserted, which empties the aggregator
 ``core_reset_end(cycle, ps)``                the core reset released
 ``finish(ps)``                               once, after the drain
@@ -142,8 +143,8 @@ Error kind                                                                      
 ``untraced_event``                                                                         a sent event was never committed and not declared lost
 ``timeout_without_vector`` a timeout seal is traced for a key with no open vector
 ``timeout_early``                                                                          a timeout seal came before the vector's age reached its timeout
-``timeout_late``                                                                           a timeout seal came more than the late bound after the deadline
-``timeout_overdue``                                                                        a vector stays open more than the late bound after its deadline
+``timeout_late``                                                                           a timeout seal came more than the seal bound after its turn in the slice
+``timeout_overdue``                                                                        a vector stays open more than the seal bound after its turn in the slice
 ``egress_format``                                                                          a vector frame has a bad CRC, a malformed header or a count that differs from its handles
 ``wrong_link``                                                                             a vector appears on a link that does not serve its destination
 ``vector_not_sealed``                                                                      a vector leaves whose key the model still holds open
@@ -156,6 +157,8 @@ Error kind                                                                      
 ``lock``                                                                                   an atomic vector leaves while an earlier vector of its flow still holds the lock
 ``atomic_order``                                                                           atomic vectors of one flow leave out of seal order
 ``latency_bound``                                                                          a checked vector exceeds the latency bound
+``overtaken``                                                                              a younger vector of the same egress link left while the vector waited with credit
+``watchdog_window``                                                                        a watchdog retirement falls outside its window, or a record that nothing else cleared is not retired within it
 =========================================================================================  ========================================
 
 Timeout seals
@@ -170,9 +173,16 @@ any value that the register held within the register latency before the seal.
 
 The deadline of a vector is the first cycle at which its age reaches the
 register value in force, so a shortened timeout can make the deadline
-immediate. A seal more than the late bound after the deadline is reported as
-late. While time advances, every open vector more than the late bound past its
-deadline is reported once as overdue.
+immediate, and the register latency is then added to it. A slice seals the
+vectors that reach their deadlines together one per
+``timeout_seal_interval_cycles``, so each timed-out vector has a turn in its
+slice: its own deadline, or one interval after the turn of the slice's
+previous timeout seal, whichever is later. A seal more than
+``timeout_seal_bound_cycles`` after its turn is reported as late. While time
+advances, every open vector more than that bound past its turn is reported once
+as overdue. The interval of one cycle and the bound of one tick (16 cycles)
+are the figures of the specification, sections Sealing and Latency, and the
+interface specification, section Requests that meet.
 
 Order, flushes and duplicates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,6 +239,20 @@ The grant of the earlier vector precedes its header by up to one frame and its
 age is counted in whole ticks, so the watchdog slack covers both. The summary
 reports how often the watchdog allowance was used.
 
+Watchdog retirements
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench reports each record that the watchdog retires, with its tag and
+the pop of its vector. A retirement must fall in the window that the
+specification gives (Outstanding records and credit): no earlier than the
+watchdog time after the pop, less one tick because the age counts whole ticks,
+and no later than one sweep after it. The sweep is ``watchdog_sweep_cycles``
+(11,000 cycles, 117.3 µs), the longest sweep that the specification gives for
+the highest vector rate. A record retired after its matched release is an
+error too. When ``watchdog_observed`` is set, a dispatched vector whose record
+was neither released, flushed at a link drop nor lost to a core reset before
+the end of its window must have been retired in it.
+
 Atomic vectors of one flow must also leave in the order of their seals,
 across destinations. Seals of one flow from different slices reach the lock
 table through separate handshakes, so two seals within the atomic seal window
@@ -244,18 +268,28 @@ The latency of a vector runs to the first bit of its header at the egress pins.
 It starts at the last bit of its last member's frame at the ingress pins for a
 count or byte seal, and at its deadline for a timeout seal.
 
-Every dispatched vector falls in one of these categories:
+The model counts the frames that the vector waited behind: the frames of its
+egress link that were on the wire at some time between its reference and its
+header, and that were sealed no later than ``overtake_margin_cycles`` (two
+ticks) after it. A frame already on the wire at the reference counts, because
+the vector waits for its end. Every dispatched vector falls in one of these
+categories:
 
 =============  ========================================
 Category       Meaning
 =============  ========================================
-contended      a vector of another destination on the same link, sealed earlier, started on the wire while this one waited
-contended_own  not contended, but a vector of its own destination, sealed earlier, started on the wire while this one waited
-credit_wait    neither, but the destination had no credit at some time during the wait
-lock_wait      neither, but an earlier vector of its atomic flow held the lock during the wait
+contended      it waited behind two or more older frames, reported apart with their number
+credit_wait    behind at most one frame, but the destination had no credit at some time during the wait
+lock_wait      behind at most one frame, but an earlier vector of its atomic flow held the lock during the wait
 checked        every other vector, held to the latency bound
 reset          a vector sent across a core reset, not measured
 =============  ========================================
+
+The 2 µs bound of the specification holds for a vector that waits behind at
+most one frame, of any destination (the specification, section Contradictions
+between external figures). Two full vectors of one destination sealed together
+are therefore checked when the link was idle, and reported apart when another
+frame was on the wire too.
 
 The model does not see grants or releases inside the design, so it estimates
 credit and locks from the pins. A dispatched vector holds a record from its
@@ -265,24 +299,24 @@ of its other vectors reach its credit limit. The margins make the model exclude
 a vector from the bound rather than report a false violation, and the summary
 shows how many vectors each exclusion took.
 
-Two full vectors of one destination sealed together cannot both meet the
-bound, because the second waits for the first and for any frame ahead of it
-(the specification, section Contradictions between external figures, Latency
-on a contended link). A vector that waited behind an older eligible vector of
-its own destination is therefore contended too, and it is reported apart from
-the vectors contended by another destination.
+Overtaking
+~~~~~~~~~~
 
-The summary prints one histogram for the vectors contended by another
-destination, one for those contended by their own destination and one for all
-other vectors.
+The arbiter grants the oldest eligible head of a link (the message protocol
+chapter, section Grant and outstanding record), and a head's age counts whole
+ticks from its queueing. A frame of the same link that starts on the wire
+before a vector, although it was sealed more than ``overtake_margin_cycles``
+after the vector was queued, was granted while the vector was the older head.
+The vector is then reported as ``overtaken``, an error, unless its destination
+had no credit at some time of its wait. A parallel or ordered vector is queued
+at its seal. An atomic vector is taken as queued ``lock_queue_cycles`` after
+its seal when no earlier vector of its flow held the lock during its wait, and
+is not checked otherwise, because its hand-over time is not seen at the pins.
 
-The summary also counts the parallel and ordered vectors that were overtaken,
-that is, a vector of another destination of their link sealed more than two
-ticks after them started on the wire while they waited with credit. The
-arbiter grants the oldest eligible head of a link, so such a vector shows
-that the arbiter passed over an older eligible head. The count and the
-largest latency among these vectors are reported, not checked. ``write_latency_csv`` writes every dispatched vector with its
-reference time, header time, latency and category.
+The summary prints one histogram for the vectors behind at most one older frame
+and one for the vectors behind two or more, with a line for each number of
+frames. ``write_latency_csv`` writes every dispatched vector with its reference
+time, header time, latency and category.
 
 Configuration
 -------------
@@ -292,15 +326,20 @@ Field                             Default    Meaning
 ================================  =========  ========================================
 ``core_period_ps``                10,666.67  core clock period (93.75 MHz)
 ``tick_origin_cycle``             0          cycle at which ``now_tick`` counted 0
-``timeout_late_cycles``           64         late bound of a timeout seal after its deadline
+``timeout_seal_interval_cycles``  1          cycles between the timeout seals of one slice
+``timeout_seal_bound_cycles``     16         bound of a timeout seal after its turn in the slice
 ``register_latency_cycles``       4          cycles for a register change to reach the slices
 ``atomic_seal_window_cycles``     8          seals of one atomic flow closer than this may leave in either order
 ``watchdog_ps``                   0          watchdog time, 0 allows no retirement
 ``watchdog_slack_ps``             1,300,000  grant-to-header lead plus one tick
+``watchdog_sweep_cycles``         11,000     latest watchdog retirement after the watchdog time
+``watchdog_observed``             false      the harness reports every watchdog retirement
 ``link_down_margin_ps``           1,000,000  widening of each link-down interval on both sides
 ``latency_bound_ps``              2,000,000  bound on checked vectors
 ``release_latency_ps``            1,000,000  a released record stays live this long after the release's last bit
 ``grant_lead_ps``                 1,300,000  a record becomes live this long before its header
+``overtake_margin_cycles``        32         a frame sealed later than this after a queued vector is younger
+``lock_queue_cycles``             16         seal to queue of an atomic vector that takes a free lock
 ``histogram_bin_ps``              100,000    latency histogram bin
 ``histogram_bins``                100        bins before the overflow count
 ``reset_before_ps``               1,300,000  start of a reset window before the reset, one full frame and the grant lead
@@ -309,11 +348,11 @@ Field                             Default    Meaning
 ``untraced_events_are_errors``    true       a sent event never committed nor declared lost is an error
 ================================  =========  ========================================
 
-The late bound of 64 cycles allows for a burst of vectors that reach their
-deadline together, since each slice traces at most one timeout seal per cycle.
-This bound and the atomic seal window of 8 cycles are estimates made before the
-slice and lock table RTL existed. Set them from the design's pipeline depths once
-these are known, and never raise them to hide a failure.
+The seal interval and bound and the watchdog sweep are figures of the
+specification, so change them only with it. The atomic seal window of 8 cycles
+and the lock queue time of 16 cycles are estimates made before the lock table
+RTL existed. Set them from the design's pipeline depths once these are known,
+and never raise them to hide a failure.
 
 Results
 -------
@@ -325,7 +364,7 @@ machine-readable line:
 
 .. code-block:: text
 
-   REFMODEL result=PASS errors=0 events=20000 committed=20000 sealed=3475 dispatched=3475 flushed=0 missing=0 lock_checks=1284 watchdog_allowances=0 latency_checked=903 latency_checked_max_ns=553 uncontended_max_ns=14866 contended_max_ns=34717 contended_own_max_ns=23997
+   REFMODEL result=PASS errors=0 events=20000 committed=20000 sealed=3475 dispatched=3475 flushed=0 missing=0 lock_checks=1284 watchdog_allowances=0 latency_checked=1304 latency_checked_max_ns=564 uncontended_max_ns=14866 contended_max_ns=34717 overtaken=0 timeout_checked=2203 timeout_worst_cycles=7
 
 ``passed`` is true only after ``finish`` and with no error.
 
@@ -342,13 +381,8 @@ must cover:
 * events lost before the slices (ingress FIFO drops, bank-not-ready drops),
   which you declare with ``event_lost`` or count by switching off
   ``untraced_events_are_errors``
-* the exact grant order of the arbiter, which it sees only through the
-  contended category
-
-The contended category counts every older vector of another destination that
-started on the wire after the reference time. This includes a vector that was
-granted just before the reference and is only the one frame ahead that the
-budget allows, so the bound is not applied to a few vectors that it covers.
+* the grant order of heads sealed within two ticks of each other, and of an
+  atomic vector that waited for its lock
 
 Unit tests
 ----------
@@ -367,17 +401,21 @@ training, corrupted and cut frames, context check bits and the steering
 functions, with values worked out by hand.
 
 The model tests cover count, byte and tie seals, sequence numbering across
-destinations and resource drops, legal, early, late and overdue timeouts,
+destinations and resource drops, legal, early, late and overdue timeouts, a
+burst of 40 timeouts in one slice sealed one per cycle and one per 8 cycles,
 register changes, reserved flows, the disabled class and bad check bits, and
 trace errors. Each checker has a test that gives it a bad input and expects its
 error: order, field mismatch, duplicate, unexpected and early vectors, tag
 reuse, missing vectors, locks (no release, a late release, a wrong tag),
-atomic seal order and the latency bound. Other tests show the accepted cases:
+atomic seal order, the latency bound behind one older frame of either
+destination, overtaking, and watchdog retirements before, after and missing
+from their window or after a release. Other tests show the accepted cases:
 a flushed vector while its link was down, the watchdog allowance, a lock passed
 on by a link drop and seals within the atomic window. Further tests cover a watchdog lowered in mid-run and one set too late to
 excuse a vector, vectors cut by and sent across a core reset against the same
-frames outside the reset window and a vector open at the reset, and a vector
-contended by its own destination against the same latency with nothing ahead.
+frames outside the reset window and a vector open at the reset, a vector
+behind two older frames, one of them on the wire at its reference, and an
+overtaking that a destination without credit allows.
 A last test drives 20,000
 random events through a simple in-order design that shares no code with the
 model, expects no error, and then expects exactly one error when that design

@@ -465,6 +465,18 @@ inline unsigned slice_of(uint32_t flow, unsigned dest) {
   return parity(key & 0x5B2CE6u) << 1 | parity(key & 0xA6D359u);
 }
 
+// set of a key in lookup table 0 or 1 of its slice, nine XOR folds each
+inline unsigned lookup_set(unsigned table, uint32_t flow, unsigned dest) {
+  static const uint32_t masks[2][9] = {
+      {0xD9139C, 0xA2FB85, 0x85C666, 0x5469E2, 0x58BF71, 0x6453ED, 0x6C4F17, 0x01FF8C, 0xCB310F},
+      {0x8D9E63, 0xF1BB4C, 0xC3AB8D, 0x798ECB, 0x388E3F, 0xB39269, 0xA8CE29, 0x2C90F7, 0xBC329A}};
+  uint32_t key = (dest & 15u) << 20 | (flow & kFlowMask);
+  unsigned set = 0;
+  for (uint32_t mask : masks[table & 1])
+    set = set << 1 | parity(key & mask);
+  return set;
+}
+
 inline bool reserved_flow(uint32_t flow) { return context_address(flow) == kCalibrationAddress; }
 
 inline unsigned link_of(unsigned dest) { return (dest & 15) / 4; }

@@ -27,7 +27,7 @@ const char* const kErrorNames[] = {
     "timeout_overdue", "egress_format",     "wrong_link",       "unexpected_vector",
     "duplicated_vector", "vector_not_sealed", "field_mismatch", "order",
     "missing_vector",  "tag_reused",        "lock",             "atomic_order",
-    "latency_bound",
+    "latency_bound",   "overtaken",         "watchdog_window",
 };
 static_assert(sizeof(kErrorNames) / sizeof(kErrorNames[0]) == unsigned(ErrorKind::count), "error names");
 
@@ -51,6 +51,8 @@ std::string nanoseconds(uint64_t ps) {
 
 uint64_t frame_end_ps(uint64_t header_ps, size_t members) { return header_ps + (4 + members) * 32 * 1000; }
 
+constexpr uint64_t kLongestFramePs = (4 + 32) * 32 * 1000;
+
 }  // namespace
 
 const char* to_string(ErrorKind kind) {
@@ -63,8 +65,7 @@ const char* to_string(VectorState value) {
 }
 
 const char* to_string(LatencyCategory value) {
-  static const char* const names[] = {"none",        "checked",   "contended", "contended_own",
-                                      "credit_wait", "lock_wait", "reset"};
+  static const char* const names[] = {"none", "checked", "contended", "credit_wait", "lock_wait", "reset"};
   return names[unsigned(value)];
 }
 
@@ -128,7 +129,8 @@ struct Model::State {
   std::unordered_map<uint32_t, Key> keys;
   std::vector<VectorRecord> vectors;
   std::unordered_map<uint32_t, uint64_t> handle_owner;
-  std::map<uint64_t, uint64_t> timeout_lists[4];
+  std::map<uint64_t, uint64_t> timeout_lists[kSlices][4];
+  uint64_t timeout_due[kSlices] = {};
 
   uint64_t clock_cycle = 0;
   uint64_t clock_ps = 0;
@@ -146,6 +148,12 @@ struct Model::State {
   std::unordered_set<uint64_t> open_at_reset;
   std::unordered_map<uint32_t, std::vector<uint64_t>> reset_by_key;
   std::vector<std::pair<uint64_t, uint64_t>> watchdog_history;
+  struct Retirement {
+    uint64_t ps = 0;
+    uint32_t tag = 0;
+    uint64_t pop_ps = 0;
+  };
+  std::vector<Retirement> retirements;
 
   std::unordered_map<uint64_t, std::vector<uint64_t>> release_index;
   std::unordered_set<uint32_t> tags_seen;
@@ -219,8 +227,10 @@ struct Model::State {
     return value;
   }
 
-  // First cycle at which the vector's age reaches the register in force
-  uint64_t deadline_cycle(const VectorRecord& vector) const {
+  // First cycle at which the vector's age reaches the register in force. A
+  // register change that makes the deadline immediate reaches the slices only
+  // after the register latency, which the seal bound then allows for.
+  uint64_t deadline_cycle(const VectorRecord& vector, bool* by_change = nullptr) const {
     const auto& history = timeout_history[vector.timeout_class];
     for (size_t index = 0; index < history.size(); ++index) {
       uint64_t begin = history[index].first;
@@ -230,10 +240,25 @@ struct Model::State {
         continue;
       uint64_t reached = config.tick_origin_cycle + kTickCycles * (vector.open_tick + ticks);
       uint64_t candidate = std::max({begin, vector.open_cycle, reached});
-      if (candidate < end)
+      if (candidate < end) {
+        if (by_change)
+          *by_change = index > 0 && candidate == begin && begin > std::max(vector.open_cycle, reached);
         return candidate;
+      }
     }
     return kNever;
+  }
+
+  // Latest cycle by which the slice must have sealed the vector. Timed-out
+  // vectors of one slice are sealed at the sealing rate from the first
+  // deadline of a burst on, so each is due one interval after the one before
+  // it, and never before its own deadline.
+  uint64_t seal_due_cycle(const VectorRecord& vector, uint64_t deadline, bool by_change) const {
+    uint64_t due = deadline + (by_change ? config.register_latency_cycles : 0);
+    uint64_t previous = timeout_due[vector.slice & 3];
+    if (previous)
+      due = std::max(due, previous + config.timeout_seal_interval_cycles);
+    return due;
   }
 
   bool link_down_between(unsigned dest, uint64_t from_ps, uint64_t to_ps) const {
@@ -376,7 +401,7 @@ struct Model::State {
       vector.open_cycle = cycle;
       vector.open_tick = tick_of(cycle);
       key.open = int64_t(vector.id);
-      timeout_lists[vector.timeout_class][vector.id] = vector.id;
+      timeout_lists[vector.slice & 3][vector.timeout_class][vector.id] = vector.id;
       vectors.push_back(vector);
     }
 
@@ -427,12 +452,22 @@ struct Model::State {
                 " ticks against timeout class " + std::to_string(timeout_class) + " register " + values + ", " +
                 describe(vector));
 
-    // check the seal against the deadline bound
-    uint64_t deadline = deadline_cycle(vector);
-    if (legal && deadline != kNever && cycle > deadline + config.timeout_late_cycles && !vector.overdue_reported)
-      error(ErrorKind::timeout_late, ps,
-            "timeout at cycle " + std::to_string(cycle) + ", " + std::to_string(cycle - deadline) +
-                " cycles after its deadline, " + describe(vector));
+    // check the seal against its due cycle in the slice's burst
+    bool by_change = false;
+    uint64_t deadline = deadline_cycle(vector, &by_change);
+    if (legal && deadline != kNever && deadline <= cycle) {
+      uint64_t due = seal_due_cycle(vector, deadline, by_change);
+      timeout_due[vector.slice & 3] = due;
+      ++summary.timeout_seals_checked;
+      summary.timeout_seal_worst_cycles = std::max(summary.timeout_seal_worst_cycles, cycle - deadline);
+      if (cycle > due)
+        summary.timeout_backlog_worst_cycles = std::max(summary.timeout_backlog_worst_cycles, cycle - due);
+      if (cycle > due + config.timeout_seal_bound_cycles && !vector.overdue_reported)
+        error(ErrorKind::timeout_late, ps,
+              "timeout at cycle " + std::to_string(cycle) + ", " + std::to_string(cycle - deadline) +
+                  " cycles after its deadline and " + std::to_string(cycle - due) +
+                  " after its turn in the slice, " + describe(vector));
+    }
     vector.deadline_ps = deadline != kNever && deadline <= cycle ? ps_of(deadline) : ps;
     seal(vector, SealReason::timeout, cycle);
   }
@@ -442,7 +477,7 @@ struct Model::State {
     vector.reason = reason;
     vector.seal_cycle = cycle;
     vector.seal_ps = ps_of(cycle);
-    timeout_lists[vector.timeout_class].erase(vector.id);
+    timeout_lists[vector.slice & 3][vector.timeout_class].erase(vector.id);
     Key& key = keys[key_of(vector.flow, vector.dest)];
     key.open = -1;
     key.sealed.push_back(vector.id);
@@ -451,19 +486,24 @@ struct Model::State {
   }
 
   void check_overdue(uint64_t cycle) {
-    for (auto& list : timeout_lists) {
-      while (!list.empty()) {
-        VectorRecord& vector = vectors[list.begin()->second];
-        uint64_t deadline = deadline_cycle(vector);
-        if (deadline == kNever || cycle <= deadline + config.timeout_late_cycles)
-          break;
-        vector.overdue_reported = true;
-        error(ErrorKind::timeout_overdue, ps_of(cycle),
-              "still open at cycle " + std::to_string(cycle) + ", deadline was cycle " + std::to_string(deadline) +
-                  ", " + describe(vector));
-        list.erase(list.begin());
+    for (auto& slice_lists : timeout_lists)
+      for (auto& list : slice_lists) {
+        while (!list.empty()) {
+          VectorRecord& vector = vectors[list.begin()->second];
+          bool by_change = false;
+          uint64_t deadline = deadline_cycle(vector, &by_change);
+          if (deadline == kNever || deadline > cycle)
+            break;
+          uint64_t due = seal_due_cycle(vector, deadline, by_change);
+          if (cycle <= due + config.timeout_seal_bound_cycles)
+            break;
+          vector.overdue_reported = true;
+          error(ErrorKind::timeout_overdue, ps_of(cycle),
+                "still open at cycle " + std::to_string(cycle) + ", deadline was cycle " + std::to_string(deadline) +
+                    " and its turn in the slice cycle " + std::to_string(due) + ", " + describe(vector));
+          list.erase(list.begin());
+        }
       }
-    }
   }
 
   // dispatch
@@ -733,6 +773,79 @@ struct Model::State {
     }
   }
 
+  // Each watchdog retirement must fall in its window, from one tick before the
+  // watchdog time (the record's age counts whole ticks) to one sweep after it.
+  // When retirements are observed, a record that nothing else cleared must be
+  // retired within the window too.
+  void check_watchdog() {
+    uint64_t tick_ps = uint64_t(std::llround(config.core_period_ps * kTickCycles));
+    uint64_t sweep_ps = uint64_t(std::llround(config.core_period_ps * double(config.watchdog_sweep_cycles)));
+    std::unordered_map<uint32_t, uint64_t> by_tag;
+    for (const VectorRecord& vector : vectors)
+      if (vector.state == VectorState::dispatched)
+        by_tag[vector.tag] = vector.id;
+    bool first = true;
+    for (const Retirement& retirement : retirements) {
+      ++summary.watchdog_retirements;
+      auto found = by_tag.find(retirement.tag);
+      if (found == by_tag.end()) {
+        error(ErrorKind::watchdog_window, retirement.ps,
+              "the watchdog retired tag " + hex(retirement.tag, 8) + ", which no vector at the pins carries");
+        continue;
+      }
+      VectorRecord& vector = vectors[found->second];
+      uint64_t start = retirement.pop_ps ? retirement.pop_ps
+                       : vector.header_ps > config.grant_lead_ps ? vector.header_ps - config.grant_lead_ps : 0;
+      vector.watchdog_retired_ps = retirement.ps;
+      uint64_t due = watchdog_retire_ps(start);
+      if (due == kNever) {
+        error(ErrorKind::watchdog_window, retirement.ps,
+              "the watchdog retired " + describe(vector) + " while it was off");
+        continue;
+      }
+      int64_t offset = int64_t(retirement.ps) - int64_t(due);
+      if (first || offset < summary.watchdog_earliest_ps)
+        summary.watchdog_earliest_ps = offset;
+      if (first || offset > summary.watchdog_latest_ps)
+        summary.watchdog_latest_ps = offset;
+      first = false;
+      if (retirement.ps + tick_ps < due || retirement.ps > due + sweep_ps)
+        error(ErrorKind::watchdog_window, retirement.ps,
+              "watchdog retirement " + nanoseconds(uint64_t(std::llabs(offset))) +
+                  (offset < 0 ? " before" : " after") + " the watchdog time, outside the window of one tick before "
+                  "to " + nanoseconds(sweep_ps) + " after, " + describe(vector));
+      if (vector.release_ps != kNever && vector.release_ps + config.release_latency_ps < retirement.ps)
+        error(ErrorKind::watchdog_window, retirement.ps,
+              "the watchdog retired " + describe(vector) + " after its release at " +
+                  std::to_string(vector.release_ps) + " ps");
+    }
+    if (!config.watchdog_observed)
+      return;
+
+    // records that the watchdog should have retired
+    for (const VectorRecord& vector : vectors) {
+      if (vector.state != VectorState::dispatched || vector.across_reset ||
+          vector.watchdog_retired_ps != kNever)
+        continue;
+      uint64_t start = vector.header_ps > config.grant_lead_ps ? vector.header_ps - config.grant_lead_ps : 0;
+      uint64_t due = watchdog_retire_ps(start);
+      if (due == kNever)
+        continue;
+      uint64_t window_end = due + sweep_ps + config.grant_lead_ps;
+      if (window_end > latest_ps)
+        continue;
+      if (vector.release_ps != kNever && vector.release_ps <= window_end)
+        continue;
+      if (link_down_between(vector.dest, vector.header_ps, frame_end_ps(vector.header_ps, vector.handles.size())))
+        continue;
+      if (reset_between(vector.header_ps, window_end))
+        continue;
+      error(ErrorKind::watchdog_window, window_end,
+            "no watchdog retirement within one sweep of the watchdog time, " + describe(vector) +
+                (vector.release_ps == kNever ? ", never released" : ", released late"));
+    }
+  }
+
   unsigned credit_limit_at(unsigned dest, uint64_t ps) const {
     unsigned limit = 0;
     for (const auto& change : credit_history[dest]) {
@@ -808,30 +921,35 @@ struct Model::State {
         vector.latency_ps = vector.header_ps - reference;
       }
 
-      // frames of the same link that started while it waited
-      bool contended = false;
-      bool behind_own = false;
+      // Frames of the link that were on the wire while it waited. One sealed no
+      // later than the overtaking margin after it may go first, because ages
+      // are kept in whole ticks. One sealed later was granted while this
+      // vector was queued and older, which oldest-first grant forbids.
       const auto& link_ids = by_link[link_of(vector.dest)];
-      auto first = std::upper_bound(link_ids.begin(), link_ids.end(), reference, [&](uint64_t ps, uint64_t id) {
-        return ps < vectors[id].header_ps;
-      });
-      bool overtaken = false;
-      for (auto other = first; other != link_ids.end() && vectors[*other].header_ps < vector.header_ps; ++other) {
-        const VectorRecord& waiting = vectors[*other];
-        if (waiting.id == vector.id)
+      uint64_t earliest_ps = std::min(reference, vector.seal_ps);
+      earliest_ps = earliest_ps > kLongestFramePs ? earliest_ps - kLongestFramePs : 0;
+      auto from = std::lower_bound(link_ids.begin(), link_ids.end(), earliest_ps,
+                                   [&](uint64_t id, uint64_t ps) { return vectors[id].header_ps < ps; });
+      uint64_t queued_cycle = vector.seal_cycle;
+      if (vector.flow_class == FlowClass::atomic)
+        queued_cycle += config.lock_queue_cycles;
+      unsigned frames_ahead = 0;
+      const VectorRecord* overtaker = nullptr;
+      for (auto other_id = from; other_id != link_ids.end(); ++other_id) {
+        const VectorRecord& other = vectors[*other_id];
+        if (other.header_ps >= vector.header_ps)
+          break;
+        if (other.id == vector.id)
           continue;
-
-        // a head queued two ticks later is younger whatever the tick boundaries
-        if (waiting.seal_cycle > vector.seal_cycle + 2 * kTickCycles && waiting.dest != vector.dest &&
-            vector.flow_class != FlowClass::atomic)
-          overtaken = true;
-        if (waiting.seal_cycle >= vector.seal_cycle)
+        if (other.seal_cycle > queued_cycle + config.overtake_margin_cycles) {
+          if (!overtaker)
+            overtaker = &other;
           continue;
-        if (waiting.dest != vector.dest)
-          contended = true;
-        else
-          behind_own = true;
+        }
+        if (frame_end_ps(other.header_ps, other.handles.size()) > reference)
+          ++frames_ahead;
       }
+      vector.frames_ahead = frames_ahead;
 
       // destination without credit at some time of the wait
       bool credit_wait = false;
@@ -867,19 +985,24 @@ struct Model::State {
         }
       }
 
-      // classify and check the bound
-      if (overtaken && !credit_wait) {
+      // An atomic vector that waited for its lock was queued at an unknown time,
+      // so only one that took the lock at its seal is checked for overtaking.
+      if (overtaker && !credit_wait && !lock_wait) {
         ++summary.latency_overtaken;
         summary.latency_overtaken_max_ps = std::max(summary.latency_overtaken_max_ps, vector.latency_ps);
+        error(ErrorKind::overtaken, vector.header_ps,
+              describe(vector) + " sealed at cycle " + std::to_string(vector.seal_cycle) +
+                  " was overtaken on its link by " + describe(*overtaker) + ", latency " +
+                  nanoseconds(vector.latency_ps));
       }
-      if (contended) {
+
+      // classify and check the bound
+      if (frames_ahead >= 2) {
         vector.latency_category = LatencyCategory::contended;
         summary.contended.add(vector.latency_ps);
-        continue;
-      }
-      if (behind_own) {
-        vector.latency_category = LatencyCategory::contended_own;
-        summary.contended_own.add(vector.latency_ps);
+        unsigned index = std::min(frames_ahead, 8u);
+        ++summary.contended_by_frames[index];
+        summary.contended_max_by_frames[index] = std::max(summary.contended_max_by_frames[index], vector.latency_ps);
         continue;
       }
       summary.uncontended.add(vector.latency_ps);
@@ -897,7 +1020,8 @@ struct Model::State {
           error(ErrorKind::latency_bound, vector.header_ps,
                 "latency " + nanoseconds(vector.latency_ps) + " from " +
                     (vector.reason == SealReason::timeout ? "deadline" : "last member") + " at " +
-                    std::to_string(reference) + " ps, " +
+                    std::to_string(reference) + " ps behind " + std::to_string(frames_ahead) + " older frame" +
+                    (frames_ahead == 1 ? "" : "s") + ", " +
                     describe(vector));
       }
     }
@@ -910,7 +1034,7 @@ struct Model::State {
 Model::Model(const ModelConfig& config) : state_(new State) {
   state_->config = config;
   for (LatencyHistogram* histogram :
-       {&state_->summary.uncontended, &state_->summary.contended, &state_->summary.contended_own}) {
+       {&state_->summary.uncontended, &state_->summary.contended}) {
     histogram->bin_ps = config.histogram_bin_ps;
     histogram->bins.assign(config.histogram_bins, 0);
   }
@@ -959,6 +1083,12 @@ void Model::set_watchdog(uint64_t ps, uint64_t watchdog_ps) {
     history.back().second = watchdog_ps;
   else
     history.push_back({ps, watchdog_ps});
+}
+
+void Model::watchdog_retired(uint64_t ps, uint32_t tag, uint64_t pop_ps) {
+  State& state = *state_;
+  state.latest_ps = std::max(state.latest_ps, ps);
+  state.retirements.push_back({ps, tag, pop_ps});
 }
 
 void Model::event_sent(uint64_t ps, unsigned link, const EventFields& event) {
@@ -1070,8 +1200,11 @@ void Model::core_reset(uint64_t cycle, uint64_t ps) {
       ++state.summary.vectors_lost_to_reset;
     }
   state.keys.clear();
-  for (auto& list : state.timeout_lists)
-    list.clear();
+  for (auto& slice_lists : state.timeout_lists)
+    for (auto& list : slice_lists)
+      list.clear();
+  for (uint64_t& due : state.timeout_due)
+    due = 0;
   for (auto& entry : state.pending_by_handle)
     for (size_t index : entry.second)
       if (!state.sent[index].lost) {
@@ -1153,8 +1286,11 @@ void Model::finish(uint64_t ps) {
   state.check_locks();
   state.check_atomic_order();
   state.check_latency();
+  state.check_watchdog();
   state.finished = true;
 }
+
+const ModelConfig& Model::config() const { return state_->config; }
 
 bool Model::passed() const { return state_->finished && state_->summary.errors == 0; }
 
@@ -1203,11 +1339,24 @@ void Model::print_summary(std::ostream& out) const {
   out << "  latency bound checked on " << summary.latency_checked << " vectors, max "
       << nanoseconds(summary.latency_checked_max_ps) << "; not checked: credit wait " << summary.latency_credit_waits
       << ", lock wait " << summary.latency_lock_waits << "\n";
-  out << "  overtaken by younger vectors of other destinations of their link " << summary.latency_overtaken
-      << ", max latency " << nanoseconds(summary.latency_overtaken_max_ps) << "\n";
-  histogram_line("uncontended", summary.uncontended);
-  histogram_line("contended by another destination", summary.contended);
-  histogram_line("contended by its own destination", summary.contended_own);
+  out << "  overtaken by younger vectors of their link " << summary.latency_overtaken << ", max latency "
+      << nanoseconds(summary.latency_overtaken_max_ps) << "\n";
+  out << "  timeout seals checked " << summary.timeout_seals_checked << ", worst "
+      << summary.timeout_seal_worst_cycles << " cycles after the deadline and "
+      << summary.timeout_backlog_worst_cycles << " after the slice's turn\n";
+  if (summary.watchdog_retirements)
+    out << "  watchdog retirements " << summary.watchdog_retirements << ", from "
+        << nanoseconds(uint64_t(std::llabs(summary.watchdog_earliest_ps))) << " "
+        << (summary.watchdog_earliest_ps < 0 ? "before" : "after") << " to "
+        << nanoseconds(uint64_t(std::llabs(summary.watchdog_latest_ps))) << " "
+        << (summary.watchdog_latest_ps < 0 ? "before" : "after") << " the watchdog time\n";
+  histogram_line("behind at most one older frame", summary.uncontended);
+  histogram_line("behind two or more older frames", summary.contended);
+  for (unsigned frames = 2; frames < 9; ++frames)
+    if (summary.contended_by_frames[frames])
+      out << "    behind " << frames << (frames == 8 ? " or more" : "") << " frames: "
+          << summary.contended_by_frames[frames] << " vectors, max "
+          << nanoseconds(summary.contended_max_by_frames[frames]) << "\n";
   if (summary.errors) {
     out << "  errors by kind:";
     for (unsigned kind = 0; kind < unsigned(ErrorKind::count); ++kind)
@@ -1235,7 +1384,9 @@ std::string Model::summary_line() const {
        << " latency_checked_max_ns=" << summary.latency_checked_max_ps / 1000
        << " uncontended_max_ns=" << summary.uncontended.max_ps / 1000
        << " contended_max_ns=" << summary.contended.max_ps / 1000
-       << " contended_own_max_ns=" << summary.contended_own.max_ps / 1000;
+       << " overtaken=" << summary.latency_overtaken
+       << " timeout_checked=" << summary.timeout_seals_checked
+       << " timeout_worst_cycles=" << summary.timeout_seal_worst_cycles;
   return line.str();
 }
 

@@ -33,6 +33,7 @@ namespace eva {
 //   model.core_reset(cycle, ps);             // reset asserted, the aggregator empties
 //   model.core_reset_end(cycle, ps);         // reset released, then set_tick_origin
 //   model.set_watchdog(ps, watchdog_ps);     // every watchdog register change
+//   model.watchdog_retired(ps, tag, pop_ps); // every record the watchdog retires
 //
 //   model.finish(ps);                        // after the drain
 //   model.print_summary(std::cout);          // ends with the summary line
@@ -47,13 +48,16 @@ struct ModelConfig {
   uint64_t tick_origin_cycle = 0;
 
   // timeout seals
-  uint64_t timeout_late_cycles = 64;
+  uint64_t timeout_seal_interval_cycles = 1;
+  uint64_t timeout_seal_bound_cycles = 16;
   uint64_t register_latency_cycles = 4;
 
   // order and locks
   uint64_t atomic_seal_window_cycles = 8;
   uint64_t watchdog_ps = 0;
   uint64_t watchdog_slack_ps = 1300000;
+  uint64_t watchdog_sweep_cycles = 11000;
+  bool watchdog_observed = false;
   uint64_t link_down_margin_ps = 1000000;
 
   // vectors on the wire or queued at a core reset
@@ -64,6 +68,8 @@ struct ModelConfig {
   uint64_t latency_bound_ps = 2000000;
   uint64_t release_latency_ps = 1000000;
   uint64_t grant_lead_ps = 1300000;
+  uint64_t overtake_margin_cycles = 32;
+  uint64_t lock_queue_cycles = 16;
   uint64_t histogram_bin_ps = 100000;
   unsigned histogram_bins = 100;
 
@@ -104,6 +110,8 @@ enum class ErrorKind : unsigned {
   lock,
   atomic_order,
   latency_bound,
+  overtaken,
+  watchdog_window,
   count
 };
 
@@ -158,14 +166,22 @@ struct ModelSummary {
   uint64_t latency_overtaken_max_ps = 0;
   LatencyHistogram uncontended;
   LatencyHistogram contended;
-  LatencyHistogram contended_own;
+  // vectors behind 2, 3, ... older frames, the last entry for 8 or more
+  uint64_t contended_by_frames[9] = {};
+  uint64_t contended_max_by_frames[9] = {};
+  uint64_t timeout_seals_checked = 0;
+  uint64_t timeout_seal_worst_cycles = 0;
+  uint64_t timeout_backlog_worst_cycles = 0;
+  uint64_t watchdog_retirements = 0;
+  int64_t watchdog_earliest_ps = 0;
+  int64_t watchdog_latest_ps = 0;
   uint64_t errors = 0;
   uint64_t errors_by_kind[unsigned(ErrorKind::count)] = {};
 };
 
 enum class VectorState : unsigned { open, sealed, dispatched, flushed, reset };
 
-enum class LatencyCategory : unsigned { none, checked, contended, contended_own, credit_wait, lock_wait, reset };
+enum class LatencyCategory : unsigned { none, checked, contended, credit_wait, lock_wait, reset };
 
 const char* to_string(VectorState value);
 const char* to_string(LatencyCategory value);
@@ -198,7 +214,9 @@ struct VectorRecord {
   uint64_t release_ps = UINT64_MAX;
   uint64_t reference_ps = 0;
   uint64_t latency_ps = 0;
+  unsigned frames_ahead = 0;
   LatencyCategory latency_category = LatencyCategory::none;
+  uint64_t watchdog_retired_ps = UINT64_MAX;
 };
 
 class Model {
@@ -212,6 +230,7 @@ class Model {
   void set_credit_limit(uint64_t ps, unsigned dest, unsigned limit);
   void set_tick_origin(uint64_t cycle);
   void set_watchdog(uint64_t ps, uint64_t watchdog_ps);
+  void watchdog_retired(uint64_t ps, uint32_t tag, uint64_t pop_ps);
 
   // ingress pins
   void event_sent(uint64_t ps, unsigned link, const EventFields& event);
@@ -231,6 +250,7 @@ class Model {
   void vector_seen(const EgressFrame& frame, unsigned link);
 
   // results
+  const ModelConfig& config() const;
   void finish(uint64_t ps);
   bool passed() const;
   const ModelSummary& summary() const;

@@ -480,8 +480,7 @@ void Scoreboard::print_stages(FILE* out, Time threshold, unsigned limit) const {
       continue;
     if (Time(vector.latency_ps) * kPs < threshold)
       continue;
-    if (vector.latency_category == eva::LatencyCategory::contended ||
-        (vector.latency_category == eva::LatencyCategory::contended_own && Time(vector.latency_ps) * kPs <= 2 * kUs))
+    if (vector.latency_category == eva::LatencyCategory::contended)
       continue;
     if (printed++ >= limit)
       break;

@@ -131,6 +131,27 @@ void expect_clean(Bench& bench) {
     bench.show();
 }
 
+// Seals a one-member vector of each key, the second gap cycles after the first,
+// shows both at the pins the given times after the first was sent and finishes
+void seal_pair(Bench& bench, uint32_t first_flow, unsigned first_dest, uint32_t second_flow, unsigned second_dest,
+               uint64_t gap_cycles, uint64_t first_header, uint64_t second_header) {
+  bench.flow(first_flow, FlowClass::parallel, 1);
+  bench.flow(second_flow, FlowClass::parallel, 1);
+  uint64_t sent = bench.now_ps();
+  uint32_t first = bench.event(first_flow, first_dest);
+  bench.run(gap_cycles);
+  uint32_t second = bench.event(second_flow, second_dest);
+  SeenVector older = bench.vector(first_flow, first_dest, FlowClass::parallel, 0, SealReason::count, {first});
+  older.header_ps = sent + first_header;
+  SeenVector younger = bench.vector(second_flow, second_dest, FlowClass::parallel, second_flow == first_flow ? 1 : 0,
+                                    SealReason::count, {second});
+  younger.header_ps = sent + second_header;
+  bench.model.vector_seen(first_header < second_header ? older : younger);
+  bench.model.vector_seen(first_header < second_header ? younger : older);
+  bench.wait_ps(10 * kMicrosecond);
+  bench.finish();
+}
+
 }  // namespace
 
 TEST(count_seal) {
@@ -266,15 +287,15 @@ TEST(timeout_early_detected) {
 
 TEST(timeout_late_and_overdue_detected) {
   ModelConfig config;
-  config.timeout_late_cycles = 64;
+  config.timeout_seal_bound_cycles = 16;
   Bench late(config);
   late.model.set_timeout(0, 0, 4);
   late.flow(0x700, FlowClass::parallel, 32);
   late.event(0x700, 1);
   uint64_t deadline = (late.model.vectors().back().open_tick + 4) * kTickCycles;
 
-  // trace the seal 65 cycles late without clocking the model in between
-  late.cycle = deadline + 65;
+  // trace the seal 17 cycles late without clocking the model in between
+  late.cycle = deadline + 17;
   late.timeout(0x700, 1);
   late.run(1);
   CHECK_EQ(late.errors(ErrorKind::timeout_late), 1u);
@@ -285,22 +306,82 @@ TEST(timeout_late_and_overdue_detected) {
   bound.model.set_timeout(0, 0, 4);
   bound.flow(0x700, FlowClass::parallel, 32);
   bound.event(0x700, 1);
-  bound.run(deadline + 64 - bound.cycle);
+  bound.run(deadline + 16 - bound.cycle);
   bound.timeout(0x700, 1);
   bound.run(1);
   CHECK_EQ(bound.model.summary().errors, 0u);
+  CHECK_EQ(bound.model.summary().timeout_seals_checked, 1u);
+  CHECK_EQ(bound.model.summary().timeout_seal_worst_cycles, 16u);
 
   // an open vector past its bound is reported while it stays open
   Bench overdue(config);
   overdue.model.set_timeout(0, 0, 4);
   overdue.flow(0x700, FlowClass::parallel, 32);
   overdue.event(0x700, 1);
-  overdue.run(deadline + 64 - overdue.cycle);
+  overdue.run(deadline + 16 - overdue.cycle);
   CHECK_EQ(overdue.model.summary().errors, 0u);
   overdue.run(1);
   CHECK_EQ(overdue.errors(ErrorKind::timeout_overdue), 1u);
   overdue.run(1000);
   CHECK_EQ(overdue.model.summary().errors, 1u);
+}
+
+namespace {
+
+// Opens one vector on each of the given keys in one cycle, all in slice 0, and
+// returns their flows. They share one deadline.
+std::vector<uint32_t> burst_in_slice(Bench& bench, unsigned count, unsigned dest) {
+  std::vector<uint32_t> flows;
+  for (uint32_t flow = 0x2000; flows.size() < count; ++flow)
+    if (slice_of(flow, dest) == 0) {
+      bench.flow(flow, FlowClass::parallel, 32);
+      flows.push_back(flow);
+    }
+  std::vector<uint32_t> handles;
+  for (uint32_t flow : flows) {
+    uint32_t handle = bench.next_handle++;
+    bench.model.event_sent(bench.now_ps(), 0, {flow, dest, 64, handle});
+    handles.push_back(handle);
+  }
+  bench.run(10);
+  for (uint32_t handle : handles)
+    bench.model.trace_event(bench.cycle, 0, handle, 0);
+  bench.run(1);
+  return flows;
+}
+
+}  // namespace
+
+TEST(timeout_burst_sealed_at_the_rate) {
+  // 40 vectors of one slice reach one deadline, and one seal a cycle keeps up
+  ModelConfig config;
+  Bench fast(config);
+  fast.model.set_timeout(0, 0, 4);
+  std::vector<uint32_t> flows = burst_in_slice(fast, 40, 3);
+  uint64_t deadline = (fast.model.vectors().back().open_tick + 4) * kTickCycles;
+  fast.run(deadline + 3 - fast.cycle);
+  for (uint32_t flow : flows) {
+    fast.timeout(flow, 3);
+    fast.run(1);
+  }
+  fast.run(100);
+  CHECK_EQ(fast.model.summary().errors, 0u);
+  CHECK_EQ(fast.model.summary().timeout_seals_checked, 40u);
+
+  // one seal every 8 cycles falls behind after a few vectors
+  Bench slow(config);
+  slow.model.set_timeout(0, 0, 4);
+  flows = burst_in_slice(slow, 40, 3);
+  slow.run(deadline + 3 - slow.cycle);
+  for (uint32_t flow : flows) {
+    slow.timeout(flow, 3);
+    slow.run(8);
+  }
+  slow.run(100);
+  CHECK(slow.errors(ErrorKind::timeout_late) + slow.errors(ErrorKind::timeout_overdue) >= 30u);
+  CHECK_EQ(slow.model.summary().errors,
+           slow.errors(ErrorKind::timeout_late) + slow.errors(ErrorKind::timeout_overdue));
+  CHECK(!slow.model.passed() || slow.model.summary().errors > 0);
 }
 
 TEST(timeout_register_change) {
@@ -417,7 +498,7 @@ TEST(timeout_and_event_in_one_cycle) {
   bench.model.set_timeout(0, 0, 2);
   bench.flow(0xB00, FlowClass::parallel, 32);
   uint32_t first = bench.event(0xB00, 9);
-  bench.run(64);
+  bench.run((bench.model.vectors().back().open_tick + 2) * kTickCycles + 2 - bench.cycle);
   uint32_t second = bench.next_handle++;
   bench.model.event_sent(bench.now_ps(), 0, {0xB00, 9, 64, second});
   bench.model.trace_event(bench.cycle, slice_of(0xB00, 9), second, 0);
@@ -858,14 +939,19 @@ TEST(latency_contended_and_waits_not_checked) {
   bench.model.set_credit_limit(0, 3, 1);
   bench.flow(0x1200, FlowClass::parallel, 1);
   bench.flow(0x1201, FlowClass::parallel, 1);
+  bench.flow(0x1203, FlowClass::parallel, 1);
 
-  // an older vector of destination 1 leaves while destination 2 waits
+  // two older vectors of destinations 1 and 0 leave while destination 2 waits
   uint32_t older = bench.event(0x1200, 1);
+  uint32_t oldest = bench.event(0x1203, 0);
   uint64_t sent = bench.now_ps();
   uint32_t younger = bench.event(0x1201, 2);
   SeenVector first = bench.vector(0x1200, 1, FlowClass::parallel, 0, SealReason::count, {older});
   first.header_ps = sent + 1000000;
   bench.model.vector_seen(first);
+  SeenVector other = bench.vector(0x1203, 0, FlowClass::parallel, 0, SealReason::count, {oldest});
+  other.header_ps = sent + 1600000;
+  bench.model.vector_seen(other);
   SeenVector second = bench.vector(0x1201, 2, FlowClass::parallel, 0, SealReason::count, {younger});
   second.header_ps = sent + 4000000;
   bench.model.vector_seen(second);
@@ -885,82 +971,144 @@ TEST(latency_contended_and_waits_not_checked) {
   expect_clean(bench);
   CHECK_EQ(bench.model.summary().contended.samples, 1u);
   CHECK_EQ(bench.model.summary().contended.max_ps, 4000000u);
+  CHECK_EQ(bench.model.summary().contended_by_frames[2], 1u);
   CHECK_EQ(bench.model.summary().latency_credit_waits, 1u);
-  CHECK_EQ(bench.model.summary().latency_checked, 2u);
+  CHECK_EQ(bench.model.summary().latency_checked, 3u);
 }
 
-TEST(latency_contended_by_own_destination) {
+TEST(latency_behind_one_frame_checked) {
   // two vectors of one destination sealed together, the second waits for the first
   Bench bench;
-  bench.flow(0x1300, FlowClass::parallel, 1);
-  uint64_t sent = bench.now_ps();
-  uint32_t first = bench.event(0x1300, 2);
-  uint32_t second = bench.event(0x1300, 2);
-  SeenVector ahead = bench.vector(0x1300, 2, FlowClass::parallel, 0, SealReason::count, {first});
-  ahead.header_ps = sent + 1000000;
-  bench.model.vector_seen(ahead);
-  SeenVector behind = bench.vector(0x1300, 2, FlowClass::parallel, 1, SealReason::count, {second});
-  behind.header_ps = sent + 2800000;
-  bench.model.vector_seen(behind);
-  bench.wait_ps(10 * kMicrosecond);
-  bench.finish();
-  expect_clean(bench);
-  CHECK_EQ(bench.model.summary().contended_own.samples, 1u);
-  CHECK_EQ(bench.model.summary().contended.samples, 0u);
-  CHECK_EQ(bench.model.summary().latency_checked, 1u);
-  CHECK(bench.model.vectors()[1].latency_category == LatencyCategory::contended_own);
+  seal_pair(bench, 0x1300, 2, 0x1300, 2, 0, 1000000, 2800000);
+  expect_only(bench, ErrorKind::latency_bound, 1);
+  CHECK_EQ(bench.model.vectors()[1].frames_ahead, 1u);
 
-  // the same wait behind nothing is a bound violation
-  Bench alone;
-  alone.flow(0x1300, FlowClass::parallel, 1);
-  sent = alone.now_ps();
-  first = alone.event(0x1300, 2);
-  SeenVector late = alone.vector(0x1300, 2, FlowClass::parallel, 0, SealReason::count, {first});
-  late.header_ps = sent + 2800000;
-  alone.model.vector_seen(late);
-  alone.wait_ps(10 * kMicrosecond);
-  alone.finish();
-  expect_only(alone, ErrorKind::latency_bound, 1);
+  // one older frame of another destination does not excuse it either
+  Bench other;
+  seal_pair(other, 0x1301, 1, 0x1300, 2, 0, 1000000, 2300000);
+  expect_only(other, ErrorKind::latency_bound, 1);
+
+  // a frame already on the wire at the reference counts as the one frame
+  Bench wire;
+  wire.flow(0x1300, FlowClass::parallel, 32);
+  wire.flow(0x1301, FlowClass::parallel, 1);
+  wire.flow(0x1302, FlowClass::parallel, 1);
+  std::vector<uint32_t> members;
+  for (int index = 0; index < 32; ++index)
+    members.push_back(wire.event(0x1300, 1));
+  SeenVector long_frame = wire.vector(0x1300, 1, FlowClass::parallel, 0, SealReason::count, members);
+  long_frame.header_ps = wire.now_ps() + 500000;
+  wire.model.vector_seen(long_frame);
+  wire.wait_ps(600000);
+  uint32_t first = wire.event(0x1301, 2);
+  wire.run(2);
+  uint64_t sent = wire.now_ps();
+  uint32_t second = wire.event(0x1302, 3);
+  SeenVector ahead = wire.vector(0x1301, 2, FlowClass::parallel, 0, SealReason::count, {first});
+  ahead.header_ps = long_frame.header_ps + 1152000;
+  wire.model.vector_seen(ahead);
+  SeenVector behind = wire.vector(0x1302, 3, FlowClass::parallel, 0, SealReason::count, {second});
+  behind.header_ps = sent + 2100000;
+  wire.model.vector_seen(behind);
+  wire.wait_ps(10 * kMicrosecond);
+  wire.finish();
+  expect_clean(wire);
+  CHECK_EQ(wire.model.vectors().back().frames_ahead, 2u);
+  CHECK(wire.model.vectors().back().latency_category == LatencyCategory::contended);
+  CHECK_EQ(wire.model.summary().contended_by_frames[2], 1u);
 }
 
-TEST(latency_overtaken_counted) {
+TEST(latency_overtaken_detected) {
   // a vector of destination 1 sealed well after one of destination 2 leaves first
   Bench bench;
-  bench.flow(0x1400, FlowClass::parallel, 1);
-  bench.flow(0x1401, FlowClass::parallel, 1);
-  uint64_t sent = bench.now_ps();
-  uint32_t older = bench.event(0x1400, 2);
-  bench.run(40);
-  uint32_t younger = bench.event(0x1401, 1);
-  SeenVector first = bench.vector(0x1401, 1, FlowClass::parallel, 0, SealReason::count, {younger});
-  first.header_ps = sent + 1200000;
-  bench.model.vector_seen(first);
-  SeenVector second = bench.vector(0x1400, 2, FlowClass::parallel, 0, SealReason::count, {older});
-  second.header_ps = sent + 1500000;
-  bench.model.vector_seen(second);
-  bench.wait_ps(10 * kMicrosecond);
-  bench.finish();
-  expect_clean(bench);
+  seal_pair(bench, 0x1400, 2, 0x1401, 1, 40, 1500000, 1200000);
+  expect_only(bench, ErrorKind::overtaken, 1);
   CHECK_EQ(bench.model.summary().latency_overtaken, 1u);
   CHECK_EQ(bench.model.summary().latency_overtaken_max_ps, 1500000u);
 
   // within two ticks the order is free
   Bench close;
-  close.flow(0x1400, FlowClass::parallel, 1);
-  close.flow(0x1401, FlowClass::parallel, 1);
-  sent = close.now_ps();
-  older = close.event(0x1400, 2);
-  younger = close.event(0x1401, 1);
-  first = close.vector(0x1401, 1, FlowClass::parallel, 0, SealReason::count, {younger});
-  first.header_ps = sent + 1200000;
-  close.model.vector_seen(first);
-  second = close.vector(0x1400, 2, FlowClass::parallel, 0, SealReason::count, {older});
-  second.header_ps = sent + 1500000;
-  close.model.vector_seen(second);
-  close.wait_ps(10 * kMicrosecond);
-  close.finish();
+  seal_pair(close, 0x1400, 2, 0x1401, 1, 0, 1500000, 1200000);
   expect_clean(close);
   CHECK_EQ(close.model.summary().latency_overtaken, 0u);
+
+  // a destination without credit may be passed over
+  Bench starved;
+  starved.model.set_credit_limit(0, 2, 0);
+  starved.flow(0x1400, FlowClass::parallel, 1);
+  starved.flow(0x1401, FlowClass::parallel, 1);
+  uint64_t sent = starved.now_ps();
+  uint32_t older = starved.event(0x1400, 2);
+  starved.run(40);
+  uint32_t younger = starved.event(0x1401, 1);
+  SeenVector first = starved.vector(0x1401, 1, FlowClass::parallel, 0, SealReason::count, {younger});
+  first.header_ps = sent + 1200000;
+  starved.model.vector_seen(first);
+  starved.model.set_credit_limit(sent + 3000000, 2, 8);
+  starved.wait_ps(3 * kMicrosecond);
+  SeenVector second = starved.vector(0x1400, 2, FlowClass::parallel, 0, SealReason::count, {older});
+  second.header_ps = sent + 3500000;
+  starved.model.vector_seen(second);
+  starved.wait_ps(10 * kMicrosecond);
+  starved.finish();
+  CHECK_EQ(starved.errors(ErrorKind::overtaken), 0u);
+}
+
+TEST(watchdog_window_checked) {
+  ModelConfig config;
+  config.watchdog_ps = 20 * kMicrosecond;
+  config.watchdog_sweep_cycles = 3000;
+  config.watchdog_observed = true;
+  uint64_t sweep_ps = uint64_t(std::llround(3000 * config.core_period_ps));
+  uint64_t tick_ps = uint64_t(std::llround(16 * config.core_period_ps));
+
+  // retirements inside the window at both ends, then too early, too late and never
+  struct Case {
+    int64_t offset;
+    bool retired;
+    uint64_t errors;
+  };
+  const Case cases[] = {{0, true, 0},
+                        {int64_t(sweep_ps), true, 0},
+                        {-int64_t(tick_ps) - 1000, true, 1},
+                        {int64_t(sweep_ps) + 1000, true, 1},
+                        {0, false, 1}};
+  for (const Case& item : cases) {
+    Bench bench(config);
+    bench.flow(0x1500, FlowClass::parallel, 1);
+    uint32_t handle = bench.event(0x1500, 4);
+    uint64_t pop = bench.now_ps();
+    bench.wait_ps(1 * kMicrosecond);
+    SeenVector seen = bench.send(0x1500, 4, FlowClass::parallel, 0, SealReason::count, {handle});
+    bench.wait_ps(sweep_ps + 30 * kMicrosecond);
+    if (item.retired)
+      bench.model.watchdog_retired(uint64_t(int64_t(pop + 20 * kMicrosecond) + item.offset), seen.header.tag, pop);
+    bench.finish();
+    if (item.errors)
+      expect_only(bench, ErrorKind::watchdog_window, item.errors);
+    else
+      expect_clean(bench);
+  }
+
+  // a released record is not retired, and one retired after its release is an error
+  for (bool retired : {false, true}) {
+    Bench released(config);
+    released.flow(0x1500, FlowClass::parallel, 1);
+    uint32_t handle = released.event(0x1500, 4);
+    uint64_t pop = released.now_ps();
+    released.wait_ps(1 * kMicrosecond);
+    SeenVector seen = released.send(0x1500, 4, FlowClass::parallel, 0, SealReason::count, {handle});
+    released.wait_ps(2 * kMicrosecond);
+    released.release(seen);
+    released.wait_ps(sweep_ps + 30 * kMicrosecond);
+    if (retired)
+      released.model.watchdog_retired(pop + 21 * kMicrosecond, seen.header.tag, pop);
+    released.finish();
+    if (retired)
+      expect_only(released, ErrorKind::watchdog_window, 1);
+    else
+      expect_clean(released);
+  }
 }
 
 TEST(usage_errors_fail_the_run) {
