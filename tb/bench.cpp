@@ -9,6 +9,7 @@
 #include "verilated_syms.h"
 
 #include "components.h"
+#include "reset_monitor.h"
 #include "scoreboard.h"
 
 namespace tb {
@@ -119,6 +120,23 @@ void Report::note(const std::string& message) {
   fflush(stdout);
 }
 
+uint64_t Report::withdraw(const std::string& marker) {
+  uint64_t taken = 0;
+  std::vector<Failure> kept;
+  for (const Failure& failure : listed_) {
+    if (failure.message.find(marker) == std::string::npos) {
+      kept.push_back(failure);
+      continue;
+    }
+    ++taken;
+    --failures_;
+    notes_.push_back("expected: " + failure.message);
+    printf("    expected, not a failure: %s\n", failure.message.c_str());
+  }
+  listed_.swap(kept);
+  return taken;
+}
+
 void Report::print(FILE* out) const {
   for (const auto& failure : listed_)
     fprintf(out, "    at %.3f us: %s\n", double(failure.time) / kUs, failure.message.c_str());
@@ -191,6 +209,9 @@ Bench::Bench(const BenchOptions& options) : options_(options), random_(options.s
   }
   qspi_.reset(new QspiHost(*this));
   scoreboard_.reset(new Scoreboard(*this));
+  reset_monitor_.reset(new ResetMonitor(*this));
+  add_observer(reset_monitor_.get());
+  add_core_hook([this](uint64_t cycle, Time time) { reset_monitor_->core_cycle(cycle, time); });
 }
 
 Bench::~Bench() {

@@ -93,6 +93,8 @@ class Report {
  public:
   void fail(Time time, const std::string& message);
   void note(const std::string& message);
+  // takes back the failures whose message contains the marker, as a case that expects them
+  uint64_t withdraw(const std::string& marker);
   bool passed() const { return failures_ == 0; }
   uint64_t failures() const { return failures_; }
   const std::vector<Failure>& listed() const { return listed_; }
@@ -113,6 +115,7 @@ class EgressReceiver;
 class SramModel;
 class QspiHost;
 class Scoreboard;
+class ResetMonitor;
 
 struct BenchOptions {
   uint64_t seed = 1;
@@ -149,6 +152,7 @@ class Bench {
   SramModel& sram(unsigned bank) { return *sram_[bank]; }
   QspiHost& qspi() { return *qspi_; }
   Scoreboard& scoreboard() { return *scoreboard_; }
+  ResetMonitor& reset_monitor() { return *reset_monitor_; }
 
   // board reset pin
   void set_reset(bool asserted);
@@ -203,6 +207,7 @@ class Bench {
   std::vector<std::unique_ptr<SramModel>> sram_;
   std::unique_ptr<QspiHost> qspi_;
   std::unique_ptr<Scoreboard> scoreboard_;
+  std::unique_ptr<ResetMonitor> reset_monitor_;
 
   PllOutput* core_clock_ = nullptr;
   Time core_period_ = 0;

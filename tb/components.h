@@ -82,6 +82,8 @@ class IngressPartner : public Source {
   void send_release(const eva::ReleaseFields& release, bool corrupt = false);
   size_t queued() const { return events_.size() + releases_.size(); }
   size_t queued_events() const { return events_.size(); }
+  // the message of the frame on the pins
+  const IngressMessage& current() const { return current_; }
   bool clock_running(Time time) const { return !(time >= stop_from_ && time < stop_until_); }
   uint64_t frames_sent() const { return frames_sent_; }
   uint64_t messages_sent() const { return messages_sent_; }
@@ -143,6 +145,8 @@ class EgressReceiver : public Source, public Observer {
 
   std::function<void(const eva::EgressFrame&)> on_frame;
   std::function<void(Time, bool)> on_link_state;
+  // every aligned word with the time of its first bit
+  std::function<void(uint32_t, Time)> on_word;
 
  private:
   void take_word(uint32_t word, Time start);
@@ -195,6 +199,8 @@ class SramModel : public Source, public Observer {
   size_t corrupted_words() const { return corrupted_.size(); }
   std::string first_corrupted() const;
   uint64_t bursts() const { return bursts_; }
+  // every read or write that the SRAM takes, at its clock edge
+  std::function<void(Time, bool, uint32_t)> on_request;
 
  private:
   static constexpr uint32_t kMask = 0x7FFFF;

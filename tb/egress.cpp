@@ -74,6 +74,8 @@ bool EgressReceiver::fire(Time time, int argument) {
 
 void EgressReceiver::take_word(uint32_t word, Time start) {
   uint64_t unexpected = parser_.unexpected_words();
+  if (on_word)
+    on_word(word, start);
   parser_.push(word, to_ps(start));
   unexpected_run_ = parser_.unexpected_words() != unexpected ? unexpected_run_ + 1 : 0;
 

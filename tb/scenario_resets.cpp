@@ -49,10 +49,19 @@ static void reset_rx(Bench& bench) {
   uint64_t drops_before = occurrences(bench, 6 * link + 5);
   pulse_reset(bench, 1u << link);
 
-  // the partner keeps sending, so bits arrive in the first rx cycle after the reset
-  if (!bench.run_while_not([&]() { return (rst_rx.read() >> link) & 1; }, bench.now() + 5 * kUs, 10 * kNs))
+  // the partner keeps sending events, so an event frame is on the pins in the first rx cycle after the reset
+  if (!bench.run_while_not([&]() { return (rst_rx.read() >> link) & 1; }, bench.now() + 5 * kUs, 1 * kNs))
     bench.report().fail(bench.now(), "rst_rx of link 5 never asserted");
-  bench.run_while_not([&]() { return !((rst_rx.read() >> link) & 1); }, bench.now() + 5 * kUs, 10 * kNs);
+  for (unsigned index = 0; index < 16; ++index)
+    board.send_event(link, flows[index % flows.size()].flow, flows[index % flows.size()].dest, 64);
+  bench.run_while_not([&]() { return !((rst_rx.read() >> link) & 1); }, bench.now() + 5 * kUs, 1 * kNs);
+  IngressMessage first = bench.ingress(link).current();
+  uint32_t first_handle = first.event.handle;
+  if (first.type != eva::FrameType::event)
+    bench.report().fail(bench.now(), "no event frame on link 5 in the first rx cycle after its reset");
+  else
+    printf("    event %08x on link 5 in the first rx cycle after the reset at %.3f us\n", first_handle,
+           double(bench.now()) / kUs);
   for (unsigned other = 0; other < 8; ++other)
     if (other != link && !board.ingress_up(other))
       bench.report().fail(bench.now(), format("link %u went down with the reset of link 5", other));
@@ -65,6 +74,12 @@ static void reset_rx(Bench& bench) {
   uint64_t drops = occurrences(bench, 6 * link + 5) - drops_before;
   if (drops != 1)
     bench.report().fail(bench.now(), format("%llu link drops signalled for the reset link", (unsigned long long)drops));
+
+  // the link is down after its reset, so that frame is one of its counted losses
+  if (first.type == eva::FrameType::event && (board.traced(first_handle) || !board.sent_event(first_handle) ||
+                                              board.sent_event(first_handle)->delivered))
+    bench.report().fail(bench.now(), format("event %08x sent in the first rx cycle after the reset was taken",
+                                            first_handle));
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -122,10 +137,38 @@ static void reset_sram(Bench& bench) {
   traffic_a.start(start, start + 80 * kUs);
   traffic_b.start(start, start + 80 * kUs);
   bench.run_until(start + 10 * kUs);
+  Probe rst_sram = reset_probe(bench, "rst_sram");
   pulse_reset(bench, 1u << 10);
   Time reset_time = bench.now();
-  if (!bench.run_while_not([&]() { return !(bank_ready.read() & 1); }, bench.now() + 5 * kUs, 10 * kNs))
+
+  // calibration owns the bank from the first SRAM cycle after the PHY reset ends
+  if (!bench.run_while_not([&]() { return rst_sram.read() & 1; }, bench.now() + 5 * kUs, 1 * kNs))
+    bench.report().fail(bench.now(), "rst_sram of bank A never asserted");
+  bench.run_while_not([&]() { return !(rst_sram.read() & 1); }, bench.now() + 5 * kUs, 1 * kNs);
+  Time released = bench.now();
+  if (bank_ready.read() & 1)
     bench.report().fail(bench.now(), "bank A stayed ready through its PHY reset");
+  int64_t first_address = -1;
+  Time first_request = -1;
+  bench.sram(0).on_request = [&](Time time, bool write, uint32_t address) {
+    (void)write;
+    if (first_address < 0) {
+      first_address = address;
+      first_request = time;
+    }
+  };
+  for (unsigned index = 0; index < 8; ++index)
+    board.send_event(index, bank_a[index % bank_a.size()].flow, bank_a[index % bank_a.size()].dest, 64);
+  bench.run_while_not([&]() { return first_address >= 0; }, bench.now() + 20 * kUs, 10 * kNs);
+  bench.sram(0).on_request = nullptr;
+  if (first_address < 0)
+    bench.report().fail(bench.now(), "bank A issued no SRAM request within 20 us of its PHY reset");
+  else
+    printf("    first SRAM A request %.1f ns after the PHY reset, at word %05llx\n",
+           double(first_request - released) / kNs, (unsigned long long)first_address);
+  if (first_address >= 0 && uint32_t(first_address) != eva::kCalibrationAddress)
+    bench.report().fail(bench.now(), format("the first SRAM A request after the PHY reset is at word %05llx, not the "
+                                            "calibration word", (unsigned long long)first_address));
   if (!(bank_ready.read() & 2))
     bench.report().fail(bench.now(), "bank B lost readiness with the reset of bank A");
 

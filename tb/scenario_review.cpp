@@ -13,7 +13,11 @@ constexpr Time kFullFrame = 1150 * kNs;
 constexpr Time kInternal = 850 * kNs;
 constexpr Time kBound = 2 * kUs;
 constexpr Time kFrameTime = 128 * kNs;
-constexpr Time kSweep = 33 * kUs;
+
+// the latest a watchdog retirement may come after the watchdog time, as the reference model checks it
+static Time watchdog_sweep(Bench& bench) {
+  return Time(double(bench.scoreboard().model().config().watchdog_sweep_cycles) * double(bench.core_period()));
+}
 
 // a flow of the bank whose key with this destination lands in the slice
 static uint32_t flow_for_slice(Bench& bench, unsigned bank, unsigned dest, unsigned slice) {
@@ -221,8 +225,12 @@ static void release_lost(Bench& bench) {
   uint32_t live = outstanding(bench, 3);
   if (live != 1)
     bench.report().fail(bench.now(), format("destination 3 has %u outstanding records with one release lost", live));
-  // the watchdog visits each record once a sweep, up to 33 us at the full vector rate
-  bench.run_until(bench.now() + watchdog + kSweep + 2 * kUs);
+  // the watchdog visits each record once a sweep, so the retirement may come one sweep late
+  Time sweep = watchdog_sweep(bench);
+  Time retire_limit = bench.now() + watchdog + sweep + 2 * kUs;
+  if (!bench.run_while_not([&]() { return board.watchdog_retirements() > 0; }, retire_limit, 1 * kUs))
+    bench.report().fail(bench.now(), format("no watchdog retirement within %.1f us of the watchdog time",
+                                            double(sweep) / kUs));
   drain(bench, 5 * kUs, bench.now() + 60 * kUs);
 
   // the second atomic vector left only after the watchdog time
@@ -235,7 +243,7 @@ static void release_lost(Bench& bench) {
            double(gap) / kUs, double(watchdog) / kUs, lost_tag);
     if (gap < watchdog - 1300 * kNs)
       bench.report().fail(bench.now(), "the second atomic vector left before the watchdog time");
-    if (gap > watchdog + kSweep + 1300 * kNs)
+    if (gap > watchdog + sweep + 1300 * kNs)
       bench.report().fail(bench.now(), "the second atomic vector left more than one sweep after the watchdog time");
   }
   live = outstanding(bench, 3);
@@ -757,6 +765,22 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
   set_timeout_register(bench, 3, 5859);
   if (board.vectors().size() != 16 * flow_count)
     bench.report().fail(bench.now(), format("%zu of %u vectors left", board.vectors().size(), 16 * flow_count));
+
+  // the reference model held every timed-out vector to the sealing rate and bound
+  if (timeout_ticks) {
+    const eva::ModelSummary& summary = board.model().summary();
+    const eva::ModelConfig& config = board.model().config();
+    printf("    %llu timeout seals checked against one seal per %llu cycles per slice and %llu cycles, worst %llu "
+           "cycles after the deadline and %llu after the slice's turn\n",
+           (unsigned long long)summary.timeout_seals_checked, (unsigned long long)config.timeout_seal_interval_cycles,
+           (unsigned long long)config.timeout_seal_bound_cycles, (unsigned long long)summary.timeout_seal_worst_cycles,
+           (unsigned long long)summary.timeout_backlog_worst_cycles);
+    if (summary.seals[unsigned(eva::SealReason::timeout)] != 16 * flow_count ||
+        summary.timeout_seals_checked != 16 * flow_count)
+      bench.report().fail(bench.now(), format("%llu vectors sealed by timeout and %llu checked, %u expected",
+                                              (unsigned long long)summary.seals[unsigned(eva::SealReason::timeout)],
+                                              (unsigned long long)summary.timeout_seals_checked, 16 * flow_count));
+  }
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);

@@ -6,9 +6,13 @@
 #include <iostream>
 #include <sstream>
 
+#include "reset_monitor.h"
+
 namespace tb {
 
 constexpr uint64_t kTickCyclesOrigin = 16;
+constexpr Time kWordTime = 32 * kNs;
+constexpr Time kIngressPath = 200 * kNs;
 
 // a field of a flattened bus
 static uint32_t field(const Probe& probe, unsigned lsb, unsigned width) {
@@ -40,6 +44,12 @@ Time Scoreboard::default_watchdog() const { return Time(58594.0 * 16 * double(be
 
 Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   watchdog_ = default_watchdog();
+
+  // the record unit's last stage, where a watchdog visit retires a record
+  retire_kind_ = bench.design("s4_kind");
+  retire_match_ = bench.design("s4_match");
+  retire_record_ = bench.design("s4_record");
+  retire_generation_ = bench.design("s4_generation");
   build_model();
 
   ingress_up_ = bench.design_all("link_up");
@@ -98,6 +108,8 @@ void Scoreboard::build_model() {
   config.core_period_ps = double(bench_.core_period()) / kPs;
   config.watchdog_ps = uint64_t(watchdog_ / kPs);
   config.tick_origin_cycle = tick_origin_;
+  config.watchdog_observed = retire_kind_.valid() && retire_match_.valid() && retire_record_.valid() &&
+                             retire_generation_.valid();
   model_.reset(new eva::Model(config));
   for (unsigned timeout_class = 0; timeout_class < 4; ++timeout_class)
     model_->set_timeout(0, timeout_class, timeouts_[timeout_class]);
@@ -197,6 +209,8 @@ void Scoreboard::core_cycle(uint64_t cycle, Time time) {
     watch_locks(cycle);
   if (!in_reset)
     watch_dispatch(time);
+  if (!in_reset)
+    watch_retirements(time);
   if (!in_reset && stat_increment_.valid())
     for (int word = 0; word < 4; ++word) {
       uint32_t bits = stat_increment_.read_word(word);
@@ -253,7 +267,13 @@ void Scoreboard::event_left(unsigned link, Time time, const IngressMessage& mess
     if (!receivable)
       model_->event_lost(message.event.handle);
   } else if (message.type == eva::FrameType::release && receivable) {
-    model_->release_sent(to_ps(time), link, message.release);
+    // A link reset loses a release still on its way to the FIFO, so the model
+    // hears of it only once it has had time to arrive there.
+    eva::ReleaseFields release = message.release;
+    bench_.at(time + kIngressPath, [this, link, time, release]() {
+      if (ingress_up(link))
+        model_->release_sent(to_ps(time), link, release);
+    });
     ++releases_sent_;
     auto found = vector_by_tag_.find(message.release.tag);
     if (found != vector_by_tag_.end()) {
@@ -268,10 +288,24 @@ void Scoreboard::event_left(unsigned link, Time time, const IngressMessage& mess
   }
 }
 
-void Scoreboard::vector_arrived(unsigned link, const eva::EgressFrame& frame) {
-  Time header = Time(frame.header_ps) * kPs;
-  const eva::VectorHeader& head = frame.header;
+void Scoreboard::vector_arrived(unsigned link, const eva::EgressFrame& received) {
+  Time header = Time(received.header_ps) * kPs;
+  const eva::VectorHeader& head = received.header;
+
+  // A transmit reset cuts the frame on the wire, and the words that the receiver
+  // takes after the reset began are no part of it, even when they complete a
+  // CRC word. Such a frame is cut, like one that ends in training.
+  eva::EgressFrame frame = received;
+  Time frame_end = header + Time(4 + head.count) * kWordTime;
+  Time reset = bench_.reset_monitor().tx_reset_between(link, header, frame_end + 2 * kWordTime);
+  if (!frame.crc_ok && frame.header_problem.empty() && reset >= 0) {
+    frame.truncated = true;
+    size_t whole_words = size_t(std::max<Time>(reset - header, 0) / kWordTime);
+    if (frame.handles.size() + 3 > whole_words)
+      frame.handles.resize(whole_words > 3 ? whole_words - 3 : 0);
+  }
   model_->vector_seen(frame, link);
+  bench_.reset_monitor().egress_header(link, header);
 
   // frame format
   if (frame.truncated) {
@@ -468,6 +502,20 @@ void Scoreboard::watch_dispatch(Time time) {
   }
 }
 
+// A watchdog visit that matches at stage 4 retires its record in that cycle
+void Scoreboard::watch_retirements(Time time) {
+  constexpr uint64_t kSweepKind = 6;
+  if (!retire_kind_.valid() || retire_kind_.read() != kSweepKind || !retire_match_.read())
+    return;
+  uint32_t tag = uint32_t(retire_generation_.read()) << 11 | uint32_t(retire_record_.read() & 0x7FF);
+  auto stages = stages_.find(tag);
+  uint64_t pop_ps = stages != stages_.end() && stages->second.grant >= 0 ? to_ps(stages->second.grant) : 0;
+  ++watchdog_retirements_;
+  if (bench_.options().verbose)
+    printf("    watchdog retired tag %08x at %.3f us\n", tag, double(time) / kUs);
+  model_->watchdog_retired(to_ps(time), tag, pop_ps);
+}
+
 // Stages of the slow vectors: reference at the pins, commit or seal in the slice, lock decision,
 // grant, first read-out beat and header at the pins
 void Scoreboard::print_stages(FILE* out, Time threshold, unsigned limit) const {
@@ -487,9 +535,10 @@ void Scoreboard::print_stages(FILE* out, Time threshold, unsigned limit) const {
     auto seen = by_tag.find(vector.tag);
     Time reference = Time(vector.reference_ps) * kPs;
     Time seal = Time(vector.seal_ps) * kPs;
-    fprintf(out, "    stages of vector flow %05x dest %u %s seq %u, %zu members, sealed by %s, latency %.3f us (%s)\n",
-            vector.flow, vector.dest, eva::to_string(vector.flow_class), vector.sequence, vector.handles.size(),
-            eva::to_string(vector.reason), double(vector.latency_ps) / 1e6, eva::to_string(vector.latency_category));
+    fprintf(out, "    stages of vector flow %05x dest %u %s seq %u, %zu members, sealed by %s, latency %.3f us (%s, "
+            "behind %u older frames)\n", vector.flow, vector.dest, eva::to_string(vector.flow_class), vector.sequence,
+            vector.handles.size(), eva::to_string(vector.reason), double(vector.latency_ps) / 1e6,
+            eva::to_string(vector.latency_category), vector.frames_ahead);
     fprintf(out, "      %s at the pins %.3f us\n", vector.reason == eva::SealReason::timeout ? "deadline" : "last member",
             double(reference) / kUs);
     if (vector.reason != eva::SealReason::timeout && !vector.handles.empty()) {
@@ -635,9 +684,17 @@ void Scoreboard::finish() {
     return;
   finished_ = true;
   if (trace_valid_.empty()) {
-    printf("    reference model not used, the design has no slice trace outputs\n");
+    printf("    reference model and port reset assertions not used, the design has no slice trace outputs\n");
     return;
   }
+  // the port reset assertions need their signals
+  if (!bench_.reset_monitor().complete())
+    bench_.report().fail(bench_.now(), "reset assertions cannot run, the design has no " +
+                                           bench_.reset_monitor().missing());
+
+  // a watchdog retirement that cannot be tied to its record leaves the window unchecked
+  if (!model_->config().watchdog_observed && stat(106))
+    bench_.report().fail(bench_.now(), "watchdog retirements happened, but the record unit's stage 4 is not visible");
   model_->finish(to_ps(bench_.now()));
   std::ostringstream summary;
   model_->print_summary(summary);

@@ -136,6 +136,8 @@ class Scoreboard {
   uint64_t lock_seal_waiting() const { return lock_seal_waiting_; }
   // handles a slice dropped, with the drop code
   const std::unordered_map<uint32_t, unsigned>& dropped() const { return dropped_; }
+  // records the watchdog retired, as seen at the record unit
+  uint64_t watchdog_retirements() const { return watchdog_retirements_; }
   // time of the last grant to an egress link
   Time last_grant(unsigned link) const { return last_grant_[link & 3]; }
   // prints the stages of every vector above the latency threshold that the reference model held to the bound
@@ -143,7 +145,7 @@ class Scoreboard {
 
  private:
   void event_left(unsigned link, Time time, const IngressMessage& message);
-  void vector_arrived(unsigned link, const eva::EgressFrame& frame);
+  void vector_arrived(unsigned link, const eva::EgressFrame& received);
   void answer(unsigned link, const eva::EgressFrame& frame);
   void trace(uint64_t cycle, Time time);
   void core_cycle(uint64_t cycle, Time time);
@@ -171,6 +173,9 @@ class Scoreboard {
 
   // grant and read-out probes at the dispatch arbiter, lock decisions at the lock table
   Probe pop_valid_, pop_tag_, pop_flush_;
+  Probe retire_kind_, retire_match_, retire_record_, retire_generation_;
+  uint64_t watchdog_retirements_ = 0;
+  void watch_retirements(Time time);
   Probe readout_valid_, readout_first_, link_grant_;
   Time last_grant_[4] = {-1, -1, -1, -1};
   Probe lock_seal_slot_, lock_done_valid_, lock_done_ready_, lock_done_slot_;

@@ -87,6 +87,8 @@ void SramModel::clock_edge(Time time, const Pins& pins) {
     if (!pins.chip_enable_n) {
       cycle.operation = pins.write_enable_n ? Operation::read : Operation::write;
       cycle.address = pins.address & kMask;
+      if (on_request)
+        on_request(time, cycle.operation == Operation::write, cycle.address);
     }
   } else {
     ++bursts_;

@@ -48,3 +48,16 @@ public_flat_rd -module "lock_table" -var "done_valid"
 public_flat_rd -module "lock_table" -var "done_ready"
 public_flat_rd -module "lock_table" -var "done_slot"
 public_flat_rd -module "dispatch_arbiter" -var "link_grant"
+
+// record unit stage 4, to time each watchdog retirement
+public_flat_rd -module "dispatch_records" -var "s4_kind"
+public_flat_rd -module "dispatch_records" -var "s4_match"
+public_flat_rd -module "dispatch_records" -var "s4_record"
+public_flat_rd -module "dispatch_records" -var "s4_generation"
+
+// domain reset views and FIFO writes, for the port reset assertions
+public_flat_rd -module "event_aggregator" -var "rx_in_reset"
+public_flat_rd -module "event_aggregator" -var "tx_in_reset"
+public_flat_rd -module "event_aggregator" -var "sram_in_reset"
+public_flat_rd -module "ingress_link" -var "is_event"
+public_flat_rd -module "ingress_link" -var "is_release"
