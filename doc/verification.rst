@@ -24,6 +24,7 @@ egress receivers                 ``tb/egress.cpp``
 SRAM models                      ``tb/sram.cpp``
 QSPI host                        ``tb/qspi.cpp``
 scoreboard and workers           ``tb/scoreboard.h``, ``tb/scoreboard.cpp``
+port reset assertions            ``tb/reset_monitor.h``, ``tb/reset_monitor.cpp``
 traffic generator                ``tb/traffic.h``, ``tb/traffic.cpp``
 coverage check                   ``tb/coverage_check.py``
 scenarios                        ``tb/scenario_*.cpp``, ``tb/common.cpp``
@@ -52,7 +53,11 @@ together with the slice trace outputs, the domain resets, ``now_tick``, the
 ingress ``link_up`` outputs, ``bank_ready``, ``egress_up``, ``stat_increment``,
 the handshakes at the lock table inputs and its decisions, and the pop,
 read-out start and link grant signals at the dispatch arbiter, from which the
-testbench times the stages of each vector. Top-level
+testbench times the stages of each vector. It also makes public the last stage
+of the record unit (``s4_kind``, ``s4_match``, ``s4_record``,
+``s4_generation``), where a watchdog visit retires a record, the core views of
+the domain resets (``rx_in_reset``, ``tx_in_reset``, ``sram_in_reset``) and the
+FIFO writes of each ingress link (``is_event``, ``is_release``). Top-level
 ``inout`` ports are split with ``--pins-inout-enables``, so the testbench sees
 the design's drive and enable of every ``sram_*_dq`` and ``qspi_io`` bit.
 
@@ -210,6 +215,40 @@ conflict. Because an event in flight at a core reset can advance its flow's
 sequence without reaching a slice, the scoreboard and the reference model
 take every context again from the SRAM model when a core reset ends.
 
+Port reset assertions
+~~~~~~~~~~~~~~~~~~~~~
+
+Every scenario checks, from the end of the first core reset on, that no port
+accepts or issues a transfer while the logic behind it is in reset (the
+specification, Resets, and the clock and reset plan, Core views). A transfer
+at each port is defined as follows.
+
+============== =========================================================================== ==============================================
+Port           Transfer                                                                    In reset
+============== =========================================================================== ==============================================
+ingress link i the link writes a message into its event or release FIFO (``is_event`` or   ``rx_in_reset[i]`` or ``rst_core`` high in the
+               ``is_release``), sampled at the end of each core cycle                      same cycle
+egress link j  a grant with a record (``link_grant[j]``), which is registered              ``tx_in_reset[j/2]`` high in the cycle before
+egress pins    the first bit of a vector header at ``tx_d0`` and ``tx_d1``                 ``rst_tx[j/2]`` high at that time
+SRAM bank b    a rising edge of ``sram_*_clk`` with ``sram_*_ce_n`` and ``sram_*_cen_n``   ``rst_sram[b]`` high just before the edge
+               low
+QSPI           ``qspi_io`` driven by the design, which it does only for a read it accepted ``rst_core`` high
+============== =========================================================================== ==============================================
+
+The host port has no reset of its own, so the core reset covers it. A message
+whose frame ends while its ingress link is down or in reset must not be
+delivered either, which the scoreboard checks as for a corrupted frame.
+Each assertion fails the scenario with a line ``reset assertion``. The
+scenario ``reset_planted`` shows that every assertion fires: it plants one
+transfer in front of each check during a reset of its domain and expects
+exactly one violation per port. A scenario fails when the design lacks a
+signal that the assertions need.
+
+A transmit reset stops the wire in mid-frame, which can leave a frame whose CRC
+word arrived complete but wrong. The scoreboard treats a frame with a bad CRC
+as cut when a transmit reset of its side began between its header and 64 ns
+after its end, and passes it to the reference model as cut.
+
 The testbench counts every occurrence on ``stat_increment`` in the core clock
 and checks the scenarios' counts against these. The host counters are checked
 separately: the smoke scenario reads 18 counters through the QSPI host before
@@ -246,9 +285,9 @@ stall           Releases held back for 45 µs while 25 vectors of destination 5 
 crc             3 isolated bad CRCs on link 3 are counted without a link drop, then 10 in a row drop the link once, it retrains and carries traffic
 lost_clock      The forwarded clock of link 6 stops for 10 µs in mid-traffic, the link drops once and retrains after the clock returns, and no event of the other links is lost
 egress_down     ``tx_ready`` of egress link 2 low for 20 µs with atomic vectors, each flow also on a healthy link, queued and parked behind releases delayed by 3 µs. Flushes signalled, every event for the other links delivered, the link comes back
-reset_rx        Reset of ingress link 5 alone through the ``RESET`` register in mid-traffic: the other links stay up, link 5 retrains and counts one drop
+reset_rx        Reset of ingress link 5 alone through the ``RESET`` register in mid-traffic: the other links stay up, link 5 retrains and counts one drop. The event frame on the pins in the first ``rx_clk`` cycle after the reset ends is never taken
 reset_tx        Reset of the left transmit side alone: the right side stays up, links 0 and 1 come back, every event for the right side delivered
-reset_sram      Reset of SRAM PHY A alone with releases flowing: bank B stays ready, bank A calibrates again, every event of bank A that no slice committed is signalled as a not-ready drop
+reset_sram      Reset of SRAM PHY A alone with releases flowing: bank B stays ready, bank A calibrates again, every event of bank A that no slice committed is signalled as a not-ready drop. Events sent as the reset ends are dropped and counted, and the first SRAM request after it is to the calibration word ``0x7FFFF``
 reset_core      Core reset in mid-traffic at half load with every release held back, then a QSPI write selected in the first core cycle after the reset ends and read back, registers and counters at their reset values, no SRAM word corrupted, the design comes up again and carries traffic. The releases held across the reset are sent while new vectors are outstanding and must all be counted unmatched
 drift           Offsets of ±200 ppm with a drift of 150 ppm over 10 to 31 µs periods on every link, beside the skew of up to ±400 ps per pair and clock insertion delay of the shared start, 60 µs of traffic without link drops or CRC errors
 =============== ========================================================================================================
@@ -261,7 +300,7 @@ Scenario             Stimulus and checks
 ==================== ===================================================================================================
 credit_burst         8 full vectors of destination 0 wait with a credit limit of 0, the limit is raised to 8, and a count seal of destination 1 follows 1 µs later. Every vector of link 0 leaves within one full frame (1.15 µs) of its grant, and the destination 1 vector within 0.85 µs plus one full frame for itself and one for each older destination 0 vector that left while it waited
 readout_contention   5 rounds of 4 full vectors of one slice, one per egress link, sealed within a few cycles. Each is granted from that slice and leaves within 2 µs of its last member
-release_lost         The release of an atomic vector is dropped with the watchdog at 120 ticks. One record stays outstanding, the next vector of the flow leaves no earlier than the watchdog time less 1.3 µs and no later than one watchdog sweep (33 µs) more, exactly one watchdog retirement, no unmatched release and no release for a flow without a lock
+release_lost         The release of an atomic vector is dropped with the watchdog at 120 ticks. One record stays outstanding, the retirement falls in the reference model's watchdog window, the next vector of the flow leaves no earlier than the watchdog time less 1.3 µs and no later than one watchdog sweep (11,000 cycles) more, exactly one watchdog retirement, no unmatched release and no release for a flow without a lock
 release_duplicate    The release of atomic vector 1 comes twice and that of vector 2 after 5 µs. Vector 3 leaves after the release of vector 2, 3 releases match and 1 does not. With releases then held, a credit limit of 2 lets exactly 2 vectors out
 release_late         One release is held past the watchdog (60 ticks) and sent when its record serves a newer vector of the same flow and destination. It is counted unmatched, the newer vector keeps its record, and every other release matches
 egress_down_atomic   Atomic flows on the destinations of link 2 and on healthy ones, link 2 failed right after a grant for 15 µs, then the run goes on past the watchdog (60 ticks). At least one granted vector is flushed, the watchdog retires nothing, and every flow delivers after the link is back
@@ -269,10 +308,13 @@ egress_down_parked   Atomic vector 1 holds the lock on link 0 for 12 µs while v
 seal_release_offsets Two hot atomic flows of count limit 1 whose next event follows each release by a varied time, until seals and releases of one flow have reached the lock table at every offset from -8 to +8 cycles
 back_to_back_key     100 frame times in which all 8 links send an event of the same key, count limits 3 and 5. At least 20 commits of one key in neighbouring cycles, 5 of them right after a count seal
 timeouts             A slow flow beside hot flows of its timeout class (120 ticks) times out, a register lowered to 30 ticks seals an older vector at once, one raised to 300 ticks keeps a vector open, and lowering it back seals that vector
-capacity             256 flows on all 16 destinations, 8 events per key with the timeout of their class off, so 4,096 vectors hold 32,768 handles. No resource drop, then a ninth event seals every vector and all are delivered
+capacity             256 flows on all 16 destinations, 8 events per key, so 4,096 vectors hold 32,768 handles. No resource drop, then a timeout of 3,600 ticks seals every vector in opening order. All 4,096 timeout seals are checked against the sealing rate and bound, and all vectors are delivered
 capacity_atomic      The same with 64 atomic flows and 31 events per key, 1,024 vectors holding 31,744 handles
 stalled_destination  The workers of destination 5 hold every release and its cap is 8 slots and 64 handles per slice. It sends its 16 credits, drops only at its caps, every other destination delivers everything, and it drains when the releases come
 egress_overload      Two thirds of the events at full load go to the destinations of link 0, every cap at 16 slots and 128 handles per slice. Link 0 runs at 0.9 Gb/s or more, only its destinations drop events and only at their caps
+reset_planted        One planted transfer per port during a reset of ingress link 5, the left transmit side, SRAM PHY A and the core. Each port's reset assertion reports it exactly once
+reset_tx_last_word   A 32-member vector of destination 1 is sent 26 times, and the left transmit side is reset through the host port each time at another point from 64 ns before to 36 ns after the end of its CRC word. A frame cut at the pins must be counted as a flushed granted vector and leave no outstanding record, a frame that arrived whole must not be counted as flushed, and the resets must cover at least six core cycles around the last word and leave both cut and whole frames
+lookup_set_full      Nine keys of slice 2 share one set in each lookup table, found by search with ``slice_of`` and the set functions. The first eight fill the four ways of both sets, the ninth is dropped with drop code 3 and counted once on counter ``70+8s+2`` (lookup buckets full). After the eight vectors seal, the ninth key opens a vector and every other event is delivered
 ==================== ===================================================================================================
 
 Some rows of the design review name a scenario by another name. The row of
@@ -319,7 +361,7 @@ Command                                 Action
 
 The targets are in ``mk/tb.mk``, which the top-level ``Makefile`` includes.
 Building the testbench takes about five minutes, and the ``ci`` suite about
-1 min 40 s after that. The netlist run uses the Yosys cell models (``LUT4``,
+2 min 5 s after that. The netlist run uses the Yosys cell models (``LUT4``,
 ``TRELLIS_FF``, ``TRELLIS_IO`` and the others of ``common_sim.vh``) with the
 models of ``sim/ecp5`` except ``BB``, ``IB`` and ``OB``. Synthesis leaves the
 buffers of the ``inout`` ports as ``$_TBUF_`` cells, which nextpnr folds into
@@ -340,9 +382,8 @@ passes its wall-time limit. To see waveforms, build with ``TB_TRACE=1
 TB_BUILD=build/tb/trace`` and run one scenario with ``--vcd FILE``, optionally
 with ``--vcd-from`` and ``--vcd-until`` in microseconds.
 
-For every vector that the reference model holds to the bound and that left
-more than 1.8 µs after its reference, and for every vector contended by its own
-destination that left more than 2 µs after it, the scenario prints the times
+For every vector behind at most one older frame that left more than 1.8 µs
+after its reference, the scenario prints the times
 of its stages: the commit of its last member at the slot stage, its seal, the
 lock table's decision for an atomic vector, its grant, its first read-out beat
 and its header at the pins, each from the reference time, followed by the
@@ -392,96 +433,98 @@ that a design held in reset cannot pass.
 Results
 -------
 
-The figures below are from seed 1 against the RTL with the slice's
-``trace_event_sequence`` output. The ``ci`` suite of 28 scenarios takes about
-1 min 45 s after the build, which takes 5 to 7 min.
+The figures below are from seed 1, with ``build/tb/obj/Vevent_aggregator
+--seed 1 --known tests/cases/known_failures.txt ci`` and ``full`` on the RTL of
+commit 0e22992. The ``ci`` suite of 31 scenarios took 2 min 5 s after the
+build, and the ``full`` suite 23 s. Of the 31 ``ci`` scenarios 14 pass and 17
+fail, and both ``full`` scenarios fail. Every failure is listed in
+``tests/cases/known_failures.txt`` and comes from one of three faults of the
+RTL that the reference model and the new cases now report:
+
+* Timeout seals fall behind. A slice keeps one timeout per class in flight and
+  seals at most one vector by timeout every 8 cycles, while the specification
+  asks for one per cycle, each within one tick of its turn. Wherever a few
+  deadlines fall together the seals come 17 to 62 cycles after their turn, and
+  in ``capacity`` up to 2,088 cycles.
+* Oldest-first grant is not exact. The arbiter leaves the heads of a slice
+  with a grant in flight out of the age comparison, so younger heads of other
+  slices overtake them.
+* A transmit reset that falls from 17 ns to 2 ns before the end of a frame's
+  CRC word cuts the frame at the pins while the egress link reports it sent.
 
 ==================== ============================================================================================
 Scenario             Outcome
 ==================== ============================================================================================
 bringup              passes
-smoke                passes, the 18 host counters agree with their occurrences
+smoke                fails (known), 3 of 81 timeout seals late, worst 30 cycles after their turn. The 18 host counters agree
 seals                passes
-atomic               passes
+atomic               fails (known), 9 of 132 timeout seals late, worst 22 cycles
 stall                passes
-crc                  passes. Link 3 retrains in 597 µs
-lost_clock           passes. Link 6 is up 597 µs after its clock returns
-egress_down          passes
-reset_rx             passes
-reset_tx             passes
-reset_sram           passes
-reset_core           passes. 1 vector cut by the reset, 84 releases held across it all counted unmatched
-drift                passes
-releases             passes
-credit_burst         passes. Every vector of link 0 leaves within a full frame of its grant. The destination 1 vector leaves 8.19 µs after its last member behind 7 older vectors of destination 0 (bound 10.05 µs)
+crc                  fails (known), 3 of 143 timeout seals late, worst 22 cycles. Link 3 retrains in 597 µs
+lost_clock           fails (known), 3 of 126 timeout seals late, worst 22 cycles
+egress_down          fails (known), 8 of 99 timeout seals late, worst 22 cycles
+reset_planted        passes. Each of the four port assertions reports its planted transfer once (18 ingress, 96 egress, 27 SRAM and 1,033 host checks in reset)
+reset_tx_last_word   fails (known). Resets from 70 ns before to 30 ns after the frame end over 10 core cycles: 17 frames cut, 9 whole. Every cut frame from 70 to 24 ns before the end was flushed and retired at once, the 5 cut from 17 to 2 ns before it were reported sent and their records stayed outstanding. No whole frame was reported flushed
+lookup_set_full      passes. Set 434 of table 0 and set 314 of table 1 in slice 2, the ninth key dropped with code 3 and counted once
+reset_rx             fails (known), 6 of 93 timeout seals late, worst 29 cycles. The event on the pins in the first ``rx_clk`` cycle after the reset is not taken
+reset_tx             fails (known), 1 vector overtaken, 8 of 123 timeout seals late
+reset_sram           fails (known), 68 vectors overtaken, 17 of 203 timeout seals late. The first SRAM request after the reset is to the calibration word
+reset_core           fails (known), 15 vectors overtaken, 4 of 40 timeout seals late
+drift                fails (known), 110 vectors overtaken, 69 of 507 timeout seals late
+releases             fails (known), 9 of 91 timeout seals late. The 27 watchdog retirements come 0.79 to 23.1 µs after the watchdog time, inside their window
+credit_burst         passes
 readout_contention   passes. 20 full vectors, at most 1.20 µs from last member to header
-release_lost         passes. The next atomic vector leaves 24.64 µs after the first, watchdog 20.48 µs
+release_lost         passes. The retirement comes 3.90 µs after the watchdog time, inside the reference model's window
 release_duplicate    passes
-release_late         passes. Record 0 comes back after 2,052 vectors with the next generation
-egress_down_atomic   passes. 16 queued and 1 granted vector flushed, run 65.6 µs past the failure
-egress_down_parked   passes. The third vector leaves 11.2 µs after the failure, 18.8 µs before the link comes back
-seal_release_offsets passes. Every offset from -8 to +8 cycles except 0 (below), after 198 atomic vectors
-back_to_back_key     passes. 148 commits of one key in neighbouring cycles, 42 right after a count seal
-timeouts             passes, 4 of the 567 hot vectors sealed by timeout while the register was 30 ticks
-capacity             fails, listed as a known failure. 4,096 open vectors with 32,768 handles and no drop, 1,024 per slice, but the timeout seals fall behind (below)
-capacity_atomic      passes. 1,024 open vectors with 31,744 handles and no drop
-stalled_destination  passes. Destination 5 sends 16 vectors and drops 188 events at its slot cap
-egress_overload      passes. Link 0 carries 0.90 Gb/s, the others 0.46 to 0.51 Gb/s, 2,285 events of link 0 dropped at their caps
+release_late         passes
+egress_down_atomic   fails (known), 3 of 48 timeout seals late
+egress_down_parked   passes
+seal_release_offsets passes
+back_to_back_key     fails (known), 20 vectors overtaken
+timeouts             passes. 7 timeout seals, worst 13 cycles after their turn
+capacity             fails (known). All 4,096 timeout seals checked, 4,076 reported late or overdue, worst 2,088 cycles after their turn, and 6 vectors behind at most one frame miss the 2 µs bound
+capacity_atomic      passes
+stalled_destination  fails (known), 10 of 188 timeout seals late, worst 30 cycles
+egress_overload      fails (known), 78 vectors overtaken, 250 of 1,498 timeout seals late, worst 62 cycles
 ==================== ============================================================================================
 
-The lock table takes one command a cycle, releases first, so a seal and a
-release of one flow never enter in the same cycle. ``seal_release_offsets``
-therefore checks the offsets from -8 to +8 cycles without 0, and at least one
-release that entered while a seal of its flow waited beside it.
+The latency bound is now applied to every vector behind at most one older
+frame. No vector of the ``ci`` or ``full`` suite that the model held to the
+bound missed it, except the 6 of ``capacity`` that were sealed late.
 
-A slice keeps one timeout per class in flight and so seals at most one vector
-every 8 cycles by timeout. In ``capacity`` the 4,096 vectors open at the full
-ingress rate and reach their deadlines at 15.6 M/s per slice, against 11.7 M/s
-that the slice can seal. The seals fall behind by up to about 21 µs, the
-reference model reports every vector sealed more than 64 cycles after its
-deadline, and 3 uncontended vectors leave up to 16.6 µs after their deadline.
+============================================ =================== ===================
+Figure                                       ``full_rate``       ``single_flow``
+============================================ =================== ===================
+messages accepted                            62.505 M/s          62.507 M/s
+vectors at the egress pins                   9.89 M/s            7.87 M/s
+vectors                                      4,192               2,548
+behind at most one older frame, checked      503, max 1.558 µs   827, max 1.153 µs
+behind 2 older frames                        869, max 2.04 µs    501, max 1.77 µs
+behind 3                                     893, max 2.55 µs    495, max 2.06 µs
+behind 4                                     805, max 2.72 µs    368, max 2.41 µs
+behind 5                                     526, max 3.03 µs    207, max 2.43 µs
+behind 6                                     348, max 3.67 µs    80, max 2.76 µs
+behind 7                                     156, max 3.35 µs    42, max 2.69 µs
+behind 8 or more                             91, max 3.81 µs     28, max 4.05 µs
+overtaken (errors)                           266, max 3.81 µs    57, max 4.05 µs
+timeout seals checked, late                  1,558, 219          1,484, 211
+latest timeout seal after its turn           45 cycles           54 cycles
+============================================ =================== ===================
 
-With seed 2 the ``ci`` suite fails ``reset_core``, ``atomic`` and the listed
-``capacity``. In ``reset_core``, while every release is held before the reset,
-the first vector of an atomic flow of destination 13 gets its lock 0.14 µs
-after its deadline but is granted only 5.49 µs after it, while link 3 sends a
-single frame, so it leaves 5.60 µs after its deadline. In ``atomic`` only 4
-seals meet a release of their flow within 8 cycles, against 5 required
-(``seal_release_offsets`` covers every offset with any seed).
-
-The reference model also counts the parallel and ordered vectors overtaken by
-a vector of another destination of their link sealed more than two ticks
-later. In the ``ci`` suite such vectors appear in ``reset_tx`` (1),
-``reset_core`` (15), ``back_to_back_key`` (20), ``reset_sram`` (82),
-``egress_overload`` (76) and ``drift`` (110), and in the full-rate runs (193
-and 45).
-
-The full-rate run accepted 52.62 M events/s and 9.89 M releases/s, 62.51 M
-messages/s in all, with no FIFO drop and 9.89 M vectors/s at the egress pins.
-The egress links carried 25.5%, 25.0%, 24.7% and 24.8% of the egress bits. Of
-4,192 vectors, the reference model held 294 to the bound (maximum 1.86 µs) and
-reported 3,650 contended by another destination (maximum 3.81 µs) and 247
-contended by their own destination (maximum 2.14 µs) apart. The single-flow
-run sent 7.81 M events/s of one flow on ingress link 0 beside full-rate links,
-62.51 M messages/s in all, with 670 vectors held to the bound (maximum
-1.53 µs) and 148 contended by their own destination (maximum 2.41 µs).
+In ``full_rate`` each egress link runs at about 75% of its rate, so 88% of the
+vectors find two or more older frames on the wire or queued, and only 12% are
+held to the bound. The egress links carried 25.5%, 25.0%, 24.7% and 24.8% of
+the egress bits, and no FIFO dropped a message.
 
 With the RTL of an earlier build, ``full_rate`` failed on one timeout-sealed
 atomic vector that left 2.80 µs after its deadline. Its stages were: sealed
 0.06 µs after the deadline, lock given at 0.18 µs, granted at 2.66 µs, first
 read-out beat at 2.69 µs and header at 2.80 µs. The time went in the wait for
-the grant, while link 1 took six vectors of other slices sealed after it. The
-arbiter leaves the heads of a slice that has a grant in flight out of the age
-comparison, so an older head of that slice loses to younger heads of other
-slices whenever its slice is busy when the link can take a vector. The
-single-flow vector of 2.41 µs waited in the same place (granted at 1.88 µs
-behind vectors of its own destination and others), then 0.50 µs from grant to
-header behind the frame on the wire.
+the grant, while link 1 took six vectors of other slices sealed after it, which
+the model now reports as overtaking.
 
-Line coverage of the RTL by the ``ci`` suite is 96.2% (2,859 of 2,973 lines),
-with ``host_port.v`` lowest at 85.1%. The four-state check passes with 400
-samples and no unknown control output. The netlist of ``make synth`` (97,573
-cells) verilates for the netlist run, but compiling the generated model one
-job at a time had not finished after 28 min, when 20 objects were built and
-one file had taken 18 min alone, so the run was stopped and the netlist smoke
-test has not been made.
+Line coverage and the four-state check were not run again. The last figures
+are 96.2% of the RTL lines (2,859 of 2,973) with ``host_port.v`` lowest at
+85.1%, and no unknown control output in 400 samples. The netlist smoke test
+has not been made, because compiling the generated model of the netlist had not
+finished after 28 min.
