@@ -286,7 +286,7 @@ crc             3 isolated bad CRCs on link 3 are counted without a link drop, t
 lost_clock      The forwarded clock of link 6 stops for 10 µs in mid-traffic, the link drops once and retrains after the clock returns, and no event of the other links is lost
 egress_down     ``tx_ready`` of egress link 2 low for 20 µs with atomic vectors, each flow also on a healthy link, queued and parked behind releases delayed by 3 µs. Flushes signalled, every event for the other links delivered, the link comes back
 reset_rx        Reset of ingress link 5 alone through the ``RESET`` register in mid-traffic: the other links stay up, link 5 retrains and counts one drop. The event frame on the pins in the first ``rx_clk`` cycle after the reset ends is never taken
-reset_tx        Reset of the left transmit side alone: the right side stays up, links 0 and 1 come back, every event for the right side delivered
+reset_tx        Reset of the left transmit side alone: the right side stays up, links 0 and 1 come back, every event for the right side delivered. A burst of 64 single-member vectors of link 0 keeps heads waiting in the first core cycle after the reset ends. While the link trains they are dropped and counted as queued vectors flushed, no grant with a record goes to the link before it is up, and no destination of link 0 keeps a record after the drain
 reset_sram      Reset of SRAM PHY A alone with releases flowing: bank B stays ready, bank A calibrates again, every event of bank A that no slice committed is signalled as a not-ready drop. Events sent as the reset ends are dropped and counted, and the first SRAM request after it is to the calibration word ``0x7FFFF``
 reset_core      Core reset in mid-traffic at half load with every release held back, then a QSPI write selected in the first core cycle after the reset ends and read back, registers and counters at their reset values, no SRAM word corrupted, the design comes up again and carries traffic. The releases held across the reset are sent while new vectors are outstanding and must all be counted unmatched
 drift           Offsets of ±200 ppm with a drift of 150 ppm over 10 to 31 µs periods on every link, beside the skew of up to ±400 ps per pair and clock insertion delay of the shared start, 60 µs of traffic without link drops or CRC errors
@@ -467,7 +467,7 @@ reset_planted        passes. Each of the four port assertions reports its plante
 reset_tx_last_word   fails (known). Resets from 70 ns before to 30 ns after the frame end over 10 core cycles: 17 frames cut, 9 whole. Every cut frame from 70 to 24 ns before the end was flushed and retired at once, the 5 cut from 17 to 2 ns before it were reported sent and their records stayed outstanding. No whole frame was reported flushed
 lookup_set_full      passes. Set 434 of table 0 and set 314 of table 1 in slice 2, the ninth key dropped with code 3 and counted once
 reset_rx             fails (known), 6 of 93 timeout seals late, worst 29 cycles. The event on the pins in the first ``rx_clk`` cycle after the reset is not taken
-reset_tx             fails (known), 1 vector overtaken, 8 of 123 timeout seals late
+reset_tx             fails (known), 19 vectors overtaken, 5 of 119 timeout seals late. In the first core cycle after the reset 12 heads of link 0 waited with the link down, 24 queued vectors were flushed and counted, and no record was left
 reset_sram           fails (known), 68 vectors overtaken, 17 of 203 timeout seals late. The first SRAM request after the reset is to the calibration word
 reset_core           fails (known), 15 vectors overtaken, 4 of 40 timeout seals late
 drift                fails (known), 110 vectors overtaken, 69 of 507 timeout seals late
@@ -487,6 +487,14 @@ capacity_atomic      passes
 stalled_destination  fails (known), 10 of 188 timeout seals late, worst 30 cycles
 egress_overload      fails (known), 78 vectors overtaken, 250 of 1,498 timeout seals late, worst 62 cycles
 ==================== ============================================================================================
+
+With seed 2 the same faults appear, and two scenarios change: ``stall``
+fails with 8 timeout seals late (it is not listed, because the list holds for
+seed 1), and ``back_to_back_key`` passes because no vector is overtaken.
+In ``reset_core`` one atomic vector of destination 13 misses the bound with no
+older frame ahead. It was sealed by timeout 0.06 µs after its deadline and got
+its lock at 0.14 µs, but it was granted only at 5.49 µs while link 3 was idle,
+and left 5.60 µs after its deadline. Neither credit nor lock explains the wait.
 
 The latency bound is now applied to every vector behind at most one older
 frame. No vector of the ``ci`` or ``full`` suite that the model held to the

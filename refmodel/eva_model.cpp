@@ -452,7 +452,7 @@ struct Model::State {
                 " ticks against timeout class " + std::to_string(timeout_class) + " register " + values + ", " +
                 describe(vector));
 
-    // check the seal against its due cycle in the slice's burst
+    // seal against its turn
     bool by_change = false;
     uint64_t deadline = deadline_cycle(vector, &by_change);
     if (legal && deadline != kNever && deadline <= cycle) {
@@ -822,7 +822,7 @@ struct Model::State {
     if (!config.watchdog_observed)
       return;
 
-    // records that the watchdog should have retired
+    // missing retirements
     for (const VectorRecord& vector : vectors) {
       if (vector.state != VectorState::dispatched || vector.across_reset ||
           vector.watchdog_retired_ps != kNever)

@@ -75,18 +75,18 @@ void ResetMonitor::after_eval(Time time) {
     return;
   const Vevent_aggregator& top = bench_.top();
 
-  // SRAM pins: a request is chip and clock enable low at a rising edge of the SRAM clock
+  // SRAM requests in PHY reset
   unsigned clocks[2] = {top.sram_a_clk, top.sram_b_clk};
   for (unsigned bank = 0; bank < 2; ++bank)
     if (!sram_clock_before_[bank] && clocks[bank])
       check(ResetPort::sram, time, sram_reset_before_[bank], sram_request_before_[bank],
             format("bank %c issued an SRAM request while its PHY was in reset", 'A' + bank));
 
-  // host pins: the design drives qspi_io only for a read it has accepted
+  // QSPI drive in core reset
   bool core_reset = rst_core_.read() & 1;
   check(ResetPort::host, time, core_reset, (top.qspi_io__en & 15) != 0, "qspi_io driven while the core was in reset");
 
-  // transmit resets, for the headers that the receivers report at the end of each frame
+  // transmit reset intervals
   uint64_t tx_reset = rst_tx_.read();
   for (unsigned side = 0; side < 2; ++side) {
     bool high = (tx_reset >> side) & 1;
@@ -99,14 +99,14 @@ void ResetMonitor::after_eval(Time time) {
   }
 }
 
-// Core side of the ingress and egress ports, sampled at the end of each core cycle
+// Core side of the ingress and egress ports
 void ResetMonitor::core_cycle(uint64_t cycle, Time time) {
   (void)cycle;
   if (!update_armed())
     return;
   bool core_reset = rst_core_.read() & 1;
 
-  // an ingress link accepts a message when it writes it into its event or release FIFO
+  // ingress FIFO writes
   uint64_t rx_in_reset = rx_in_reset_.read();
   for (unsigned link = 0; link < 8; ++link) {
     bool accepted = is_event_[link].read() || is_release_[link].read();
@@ -114,7 +114,7 @@ void ResetMonitor::core_cycle(uint64_t cycle, Time time) {
           format("ingress link %u accepted a message while its link was in reset", link));
   }
 
-  // link_grant is registered, so a grant in this cycle was decided in the cycle before
+  // Compare a grant with the cycle before, because link_grant is registered.
   uint64_t grants = link_grant_.read();
   for (unsigned link = 0; link < 4; ++link)
     check(ResetPort::egress, time, (tx_in_reset_last_ >> (link / 2)) & 1, (grants >> link) & 1,
@@ -129,7 +129,7 @@ Time ResetMonitor::tx_reset_between(unsigned link, Time from, Time to) const {
   return -1;
 }
 
-// egress pins: a vector frame is issued when its first header bit leaves
+// Vector headers at the egress pins
 void ResetMonitor::egress_header(unsigned link, Time header) {
   if (!armed_)
     return;

@@ -48,7 +48,7 @@ static void reset_planted(Bench& bench) {
                                               to_string(step.port), (unsigned long long)caught));
   }
 
-  // the planted violations are the expected outcome, any other failure stays
+  // take back the planted violations
   uint64_t expected = bench.report().withdraw("(planted)");
   if (expected != 4)
     bench.report().fail(bench.now(), format("%llu planted violations reported, 4 expected", (unsigned long long)expected));
@@ -62,8 +62,9 @@ static void reset_tx_last_word(Bench& bench) {
   const unsigned dest = 1;
   const unsigned members = 32;
   Probe rst_tx = bench.design("rst_tx");
-  if (!rst_tx.valid()) {
-    bench.report().fail(bench.now(), "no rst_tx signal in the design");
+  Probe egress_up = bench.design("egress_up");
+  if (!rst_tx.valid() || !egress_up.valid()) {
+    bench.report().fail(bench.now(), "no rst_tx or egress_up signal in the design");
     return;
   }
   uint32_t flow = flow_in_bank(bench, 0);
@@ -76,11 +77,12 @@ static void reset_tx_last_word(Bench& bench) {
     bench.qspi().write(kResetRegister, 1u << 8);
   };
   auto link_back = [&]() {
-    return bench.run_while_not([&]() { return !(rst_tx.read() & 1) && bench.egress(0).link_up(); },
-                               bench.now() + 40 * kUs, 100 * kNs);
+    return bench.run_while_not(
+        [&]() { return !(rst_tx.read() & 1) && (egress_up.read() & 1) && bench.egress(0).link_up(); },
+        bench.now() + 40 * kUs, 100 * kNs);
   };
 
-  // measure the time from the start of the write to the rise of rst_tx once
+  // measure the reset latency once
   Time start = bench.now() + 100 * kNs;
   bench.at(start, request_reset);
   if (!bench.run_while_not([&]() { return rst_tx.read() & 1; }, start + 5 * kUs, 1 * kNs)) {
@@ -95,7 +97,7 @@ static void reset_tx_last_word(Bench& bench) {
   }
   bench.run_until(bench.now() + 2 * kUs);
 
-  // the first header word of the flow's vector, at the receiver
+  // catch the header at the receiver
   bool armed = false;
   Time header = -1;
   bench.egress(0).on_word = [&](uint32_t word, Time word_start) {
@@ -126,7 +128,7 @@ static void reset_tx_last_word(Bench& bench) {
     }
     armed = false;
 
-    // place the reset relative to the end of the CRC word
+    // place the reset
     Time frame_end = header + Time(4 + members) * kWordTime;
     Time write_at = frame_end + offset - latency;
     if (write_at <= bench.now()) {
@@ -146,7 +148,7 @@ static void reset_tx_last_word(Bench& bench) {
     }
     bench.run_until(bench.now() + 3 * kUs);
 
-    // the record is retired at once whichever way the frame ended
+    // check the record
     uint32_t live = 0;
     host_read(bench, uint16_t(0x00C0 + 4 * dest), live);
     live &= 0xFFF;
@@ -178,7 +180,7 @@ static void reset_tx_last_word(Bench& bench) {
   bench.egress(0).on_word = nullptr;
   bench.qspi().set_half_period(40 * kNs);
 
-  // the sweep must reach both sides of the last word, and cut frames as well as whole ones
+  // check the coverage of the sweep
   printf("    resets from %+.1f to %+.1f ns around the frame end over %zu core cycles, %u frames cut, %u whole\n",
          double(earliest) / kNs, double(latest) / kNs, cycles.size(), cut_frames, whole_frames);
   if (earliest > -2 * kWordTime || latest < kWordTime / 2 || cycles.size() < 6)
@@ -197,7 +199,7 @@ static void lookup_set_full(Bench& bench) {
   const unsigned slice = 2;
   const unsigned ways = 8;
 
-  // keys of one slice whose sets match in both tables, found by search
+  // search the keys
   std::vector<std::pair<uint32_t, unsigned>> keys;
   unsigned target_0 = 0;
   unsigned target_1 = 0;
@@ -229,7 +231,7 @@ static void lookup_set_full(Bench& bench) {
   for (const auto& key : keys)
     board.define_flow(key.first, make_context(eva::FlowClass::parallel, 2, 0, 3));
 
-  // eight keys open a vector each and fill the four ways of both sets, the ninth finds none
+  // fill both sets
   uint64_t lookup_full_before = occurrences(bench, 70 + 8 * slice + 2);
   uint64_t other_full_before = occurrences(bench, 70 + 2, 8, 4) - lookup_full_before;
   std::vector<uint32_t> handles;
@@ -251,7 +253,7 @@ static void lookup_set_full(Bench& bench) {
       bench.report().fail(bench.now(), format("key %zu was dropped with code %u while its sets had a free way", index,
                                               board.dropped().at(handles[index])));
 
-  // a second member seals the eight vectors, which frees the ways for the ninth key
+  // free the ways and retry
   for (size_t index = 0; index + 1 < keys.size(); ++index) {
     board.send_event(0, keys[index].first, keys[index].second, 64);
     bench.run_until(bench.now() + 300 * kNs);

@@ -1,5 +1,7 @@
 // Domain reset scenarios
 
+#include <memory>
+
 #include "common.h"
 #include "scenarios.h"
 #include "traffic.h"
@@ -75,7 +77,7 @@ static void reset_rx(Bench& bench) {
   if (drops != 1)
     bench.report().fail(bench.now(), format("%llu link drops signalled for the reset link", (unsigned long long)drops));
 
-  // the link is down after its reset, so that frame is one of its counted losses
+  // that frame is lost with the link
   if (first.type == eva::FrameType::event && (board.traced(first_handle) || !board.sent_event(first_handle) ||
                                               board.sent_event(first_handle)->delivered))
     bench.report().fail(bench.now(), format("event %08x sent in the first rx cycle after the reset was taken",
@@ -96,17 +98,84 @@ static void reset_tx(Bench& bench) {
   Time start = bench.now();
   traffic.start(start, start + 40 * kUs);
   bench.run_until(start + 10 * kUs);
+
+  // single-member vectors of link 0 queue up faster than a down link drains them, so
+  // heads wait for a grant in the first core cycle after the reset
+  std::vector<uint32_t> burst_flows;
+  for (unsigned index = 0; index < 8; ++index) {
+    burst_flows.push_back(flow_in_bank(bench, index & 1));
+    board.define_flow(burst_flows.back(), make_context(eva::FlowClass::parallel, 1));
+  }
+  std::vector<Probe> heads = bench.design_all("head_valid");
+  Probe tx_in_reset = reset_probe(bench, "tx_in_reset");
+  Probe egress_up = reset_probe(bench, "egress_up");
+  Probe link_grant = reset_probe(bench, "link_grant");
+  if (heads.size() != 4)
+    bench.report().fail(bench.now(), format("%zu slices show head_valid, 4 expected", heads.size()));
+  struct FirstCycle {
+    bool was_in_reset = false;
+    Time time = -1;
+    unsigned heads = 0;
+    bool link_up = false;
+    Time early_grant = -1;
+  };
+  auto first = std::make_shared<FirstCycle>();
+  bench.add_core_hook([first, heads, tx_in_reset, egress_up, link_grant](uint64_t cycle, Time time) {
+    (void)cycle;
+    bool in_reset = tx_in_reset.read() & 1;
+    bool up = egress_up.read() & 1;
+    if (first->was_in_reset && !in_reset && first->time < 0) {
+      first->time = time;
+      first->link_up = up;
+      for (const Probe& head : heads)
+        first->heads += __builtin_popcountll(head.read() & 0xF);
+    }
+    if (first->time >= 0 && !up && (link_grant.read() & 1) && first->early_grant < 0)
+      first->early_grant = time;
+    first->was_in_reset = in_reset;
+  });
+  uint64_t queued_flushed_before = occurrences(bench, 107);
+  Time burst_start = bench.now() + 800 * kNs;
+  bench.at(burst_start, [&bench, &board, burst_flows]() {
+    for (unsigned index = 0; index < 64; ++index)
+      board.send_event(index % 8, burst_flows[(index + index / 8) % 8], (index / 8) % 4, 64);
+  });
   pulse_reset(bench, 1u << 8);
   if (!bench.run_while_not([&]() { return rst_tx.read() & 1; }, bench.now() + 5 * kUs, 10 * kNs))
     bench.report().fail(bench.now(), "rst_tx of the left side never asserted");
   if (!bench.egress(2).link_up() || !bench.egress(3).link_up())
     bench.report().fail(bench.now(), "the right side went down with the left side's reset");
   bench.run_while_not([&]() { return !(rst_tx.read() & 1); }, bench.now() + 5 * kUs, 10 * kNs);
-  if (!bench.run_while_not([&]() { return bench.egress(0).link_up() && bench.egress(1).link_up(); },
-                           bench.now() + 20 * kUs, 100 * kNs))
+
+  // the receivers notice a stopped clock only when it runs again, so the design's link state comes first
+  if (!bench.run_while_not([&]() {
+        return (egress_up.read() & 3) == 3 && bench.egress(0).link_up() && bench.egress(1).link_up();
+      }, bench.now() + 20 * kUs, 100 * kNs))
     bench.report().fail(bench.now(), "egress links 0 and 1 did not come back after the reset");
+  Time link_back = bench.now();
   bench.run_until(start + 40 * kUs);
   drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+
+  // check the heads and the records
+  uint64_t queued_flushed = occurrences(bench, 107) - queued_flushed_before;
+  printf("    first core cycle after the reset at %.3f us: %u heads of link 0 waiting, link %s, %llu queued vectors "
+         "flushed, link 0 back at %.3f us\n", double(first->time) / kUs, first->heads, first->link_up ? "up" : "down",
+         (unsigned long long)queued_flushed, double(link_back) / kUs);
+  if (first->time < 0 || first->heads == 0)
+    bench.report().fail(bench.now(), "no head of link 0 waited in the first core cycle after the transmit reset");
+  if (first->link_up)
+    bench.report().fail(bench.now(), "egress link 0 was up in the first core cycle after its transmit reset");
+  if (first->early_grant >= 0)
+    bench.report().fail(first->early_grant, "link 0 got a grant with a record before it came up again");
+  if (first->heads && queued_flushed == 0)
+    bench.report().fail(bench.now(), "no queued vector was dropped and counted while link 0 was down");
+  for (unsigned dest = 0; dest < 4; ++dest) {
+    uint32_t live = 0;
+    host_read(bench, uint16_t(0x00C0 + 4 * dest), live);
+    if ((live & 0xFFF) != 0)
+      bench.report().fail(bench.now(), format("destination %u keeps %u outstanding records after the drain", dest,
+                                              live & 0xFFF));
+  }
 
   // events for the right side are all delivered, the left side loses at most its flushed vectors
   unsigned right_missing = 0;
@@ -141,7 +210,7 @@ static void reset_sram(Bench& bench) {
   pulse_reset(bench, 1u << 10);
   Time reset_time = bench.now();
 
-  // calibration owns the bank from the first SRAM cycle after the PHY reset ends
+  // calibration comes first after the reset
   if (!bench.run_while_not([&]() { return rst_sram.read() & 1; }, bench.now() + 5 * kUs, 1 * kNs))
     bench.report().fail(bench.now(), "rst_sram of bank A never asserted");
   bench.run_while_not([&]() { return !(rst_sram.read() & 1); }, bench.now() + 5 * kUs, 1 * kNs);

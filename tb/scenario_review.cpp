@@ -225,7 +225,7 @@ static void release_lost(Bench& bench) {
   uint32_t live = outstanding(bench, 3);
   if (live != 1)
     bench.report().fail(bench.now(), format("destination 3 has %u outstanding records with one release lost", live));
-  // the watchdog visits each record once a sweep, so the retirement may come one sweep late
+  // wait up to one sweep
   Time sweep = watchdog_sweep(bench);
   Time retire_limit = bench.now() + watchdog + sweep + 2 * kUs;
   if (!bench.run_while_not([&]() { return board.watchdog_retirements() > 0; }, retire_limit, 1 * kUs))
@@ -766,7 +766,7 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
   if (board.vectors().size() != 16 * flow_count)
     bench.report().fail(bench.now(), format("%zu of %u vectors left", board.vectors().size(), 16 * flow_count));
 
-  // the reference model held every timed-out vector to the sealing rate and bound
+  // every timeout seal checked
   if (timeout_ticks) {
     const eva::ModelSummary& summary = board.model().summary();
     const eva::ModelConfig& config = board.model().config();

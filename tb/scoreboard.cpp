@@ -45,7 +45,7 @@ Time Scoreboard::default_watchdog() const { return Time(58594.0 * 16 * double(be
 Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   watchdog_ = default_watchdog();
 
-  // the record unit's last stage, where a watchdog visit retires a record
+  // record unit, stage 4
   retire_kind_ = bench.design("s4_kind");
   retire_match_ = bench.design("s4_match");
   retire_record_ = bench.design("s4_record");

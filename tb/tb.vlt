@@ -61,3 +61,6 @@ public_flat_rd -module "event_aggregator" -var "tx_in_reset"
 public_flat_rd -module "event_aggregator" -var "sram_in_reset"
 public_flat_rd -module "ingress_link" -var "is_event"
 public_flat_rd -module "ingress_link" -var "is_release"
+
+// destination queue heads, for an access in the first cycle after a transmit reset
+public_flat_rd -module "aggregator_slice" -var "head_valid"
