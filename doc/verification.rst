@@ -531,8 +531,8 @@ read-out beat at 2.69 µs and header at 2.80 µs. The time went in the wait for
 the grant, while link 1 took six vectors of other slices sealed after it, which
 the model now reports as overtaking.
 
-Line coverage and the four-state check were not run again. The last figures
-are 96.2% of the RTL lines (2,859 of 2,973) with ``host_port.v`` lowest at
-85.1%, and no unknown control output in 400 samples. The netlist smoke test
-has not been made, because compiling the generated model of the netlist had not
-finished after 28 min.
+Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) is
+96.4%, 2,929 of 3,039 lines, with ``host_port.v`` lowest at 85.1%. The
+four-state check was not run again, and its last result is no unknown control
+output in 400 samples. The netlist smoke test has not been made, because
+compiling the generated model of the netlist had not finished after 28 min.
