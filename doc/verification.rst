@@ -443,9 +443,9 @@ RTL that the reference model and the new cases now report:
 
 * Timeout seals fall behind. A slice keeps one timeout per class in flight and
   seals at most one vector by timeout every 8 cycles, while the specification
-  asks for one per cycle, each within one tick of its turn. Wherever a few
-  deadlines fall together the seals come 17 to 62 cycles after their turn, and
-  in ``capacity`` up to 2,088 cycles.
+  asks for one per cycle, each within one tick of its turn. Late seals come 17
+  to 62 cycles after their turn, mostly where a few deadlines of one slice fall
+  close together, and in ``capacity`` up to 2,088 cycles.
 * Oldest-first grant is not exact. The arbiter leaves the heads of a slice
   with a grant in flight out of the age comparison, so younger heads of other
   slices overtake them.
