@@ -138,30 +138,24 @@ module ingress_link #(
   wire well_formed = frame_crc_ok && frame_sync_ok && frame_type[3:2] == 2'b00;
   wire is_event    = accept && well_formed && frame_type == `EVA_TYPE_EVENT && enable;
   wire is_release  = accept && well_formed && frame_type == `EVA_TYPE_RELEASE && enable;
-  wire event_drop;
-  wire release_drop;
+  wire message_drop;
 
-  ingress_event_fifo event_fifo (
-    .clk         (clk),
-    .rst         (rst),
-    .write_valid (is_event),
-    .write_bank  (frame_bank),
-    .write_data  (frame_payload),
-    .write_drop  (event_drop),
-    .read_valid  (event_valid),
-    .read_ready  (event_ready),
-    .read_data   (event_data)
-  );
+  // choose the queue from the frame alone, so the decode above only gates the write
+  wire [1:0] message_queue = frame_type == `EVA_TYPE_RELEASE ? 2'd2 : {1'b0, frame_bank};
 
-  ingress_release_fifo release_fifo (
-    .clk         (clk),
-    .rst         (rst),
-    .write_valid (is_release),
-    .write_data  (frame_payload[71:16]),
-    .write_drop  (release_drop),
-    .read_valid  (release_valid),
-    .read_ready  (release_ready),
-    .read_data   (release_data)
+  ingress_message_fifo messages (
+    .clk           (clk),
+    .rst           (rst),
+    .write_valid   (is_event || is_release),
+    .write_queue   (message_queue),
+    .write_data    (frame_payload),
+    .write_drop    (message_drop),
+    .event_valid   (event_valid),
+    .event_ready   (event_ready),
+    .event_data    (event_data),
+    .release_valid (release_valid),
+    .release_ready (release_ready),
+    .release_data  (release_data)
   );
 
   // count link occurrences
@@ -170,7 +164,7 @@ module ingress_link #(
       stat_increment <= 6'd0;
     else
       stat_increment <= {link_drop,
-                         event_drop || release_drop,
+                         message_drop,
                          accept && frame_crc_ok && !well_formed,
                          accept && !frame_crc_ok,
                          is_release,
