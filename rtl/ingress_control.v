@@ -54,7 +54,7 @@ module ingress_control (
   reg  [2:0] offsets_tried;
   reg        scan_lane;
   reg  [4:0] scan_frames;
-  reg  [4:0] scan_good;
+  reg        scan_bad;
   reg        scan_pass;
   reg  [6:0] run_start, best_start;
   reg  [7:0] run_length, best_length;
@@ -88,7 +88,6 @@ module ingress_control (
   // score the current tap setting
   wire [6:0] scan_tap     = scan_lane ? tap1 : tap0;
   wire       scan_counted = scan_frames >= SETTLE_FRAMES;
-  wire [4:0] good_total   = scan_good + {4'd0, frame_good && scan_counted};
   wire [7:0] run_length_next = scan_pass ? run_length + 1'b1 : 8'd0;
   wire [6:0] run_start_next  = (scan_pass && run_length == 8'd0) ? scan_tap : run_start;
   wire [6:0] centre          = best_start + best_length[7:1];
@@ -127,7 +126,7 @@ module ingress_control (
       offsets_tried    <= 3'd0;
       scan_lane        <= 1'b0;
       scan_frames      <= 5'd0;
-      scan_good        <= 5'd0;
+      scan_bad         <= 1'b0;
       scan_pass        <= 1'b0;
       run_start        <= 7'd0;
       run_length       <= 8'd0;
@@ -214,7 +213,7 @@ module ingress_control (
                 step        <= 2'd0;
                 state       <= STATE_TAPS;
                 scan_frames <= 5'd0;
-                scan_good   <= 5'd0;
+                scan_bad    <= 1'b0;
                 run_length  <= 8'd0;
                 best_length <= 8'd0;
               end
@@ -255,11 +254,12 @@ module ingress_control (
           STATE_SCAN:
             if (frame_valid) begin
               scan_frames <= scan_frames + 1'b1;
-              scan_good   <= good_total;
+              if (scan_counted && !frame_good)
+                scan_bad <= 1'b1;
               if (scan_frames == SETTLE_FRAMES + SCAN_FRAMES - 1'b1) begin
                 scan_frames <= 5'd0;
-                scan_good   <= 5'd0;
-                scan_pass   <= good_total == SCAN_FRAMES;
+                scan_bad    <= 1'b0;
+                scan_pass   <= !scan_bad && frame_good;
                 state       <= STATE_SCORE;
               end
             end
