@@ -25,6 +25,7 @@ include mk/refmodel.mk
 include mk/tb.mk
 include mk/budgets.mk
 include mk/crossings.mk
+include mk/links.mk
 
 # continuous integration
 CI_STEPS := lint flow-test refmodel-test test synth pack mutation-check

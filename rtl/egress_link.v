@@ -66,10 +66,12 @@ module egress_link #(
   wire [6:0]  fifo_read_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The frame FIFO holds at most LEAD_BEATS plus one full frame of 18 beats, so 64 beats of LUT RAM suffice.
+  // The frame FIFO holds at most LEAD_BEATS plus one full frame of 18 beats. It takes two DP16KD, because a
+  // beat of 68 bits can arrive in every core cycle and one block writes at most 36 bits per cycle.
   async_fifo #(
     .WIDTH      (68),
-    .DEPTH_LOG2 (6)
+    .DEPTH_LOG2 (6),
+    .BLOCK_RAM  (1)
   ) frames (
     .wr_clk   (clk),
     .wr_rst   (fifo_reset),

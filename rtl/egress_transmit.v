@@ -60,7 +60,7 @@ module egress_transmit (
         up <= 1'b0;
     end
 
-  // register the head beat, because the block RAM output is slow
+  // head beat for the serializer
   reg        beat_valid;
   reg [67:0] beat;
   wire       beat_ready;
@@ -68,27 +68,34 @@ module egress_transmit (
   wire       beat_last  = beat[66];
   wire [1:0] beat_words = beat[65:64];
   wire [63:0] beat_data = beat[63:0];
+  wire       beat_free  = !beat_valid || beat_ready;
 
-  // keep one spare beat, so that the FIFO read depends on registers alone
-  reg        spare_valid;
-  reg [67:0] spare;
-  wire       beat_free = !beat_valid || beat_ready;
+  // land every FIFO beat in a register with no logic in front
+  // The block RAM output takes about 4.3 ns after the clock, so it only drives register inputs, and the FIFO read
+  // depends on registers alone. The head beat is loaded from the landing register.
+  reg        landing_valid;
+  reg [67:0] landing;
 
-  assign fifo_ready = !spare_valid;
+  assign fifo_ready = !landing_valid;
 
   always @(posedge tx_clk or posedge rst_tx)
     if (rst_tx) begin
-      beat_valid  <= 1'b0;
-      beat        <= 68'd0;
-      spare_valid <= 1'b0;
-      spare       <= 68'd0;
-    end else if (beat_free) begin
-      beat_valid  <= spare_valid || fifo_valid;
-      beat        <= spare_valid ? spare : fifo_data;
-      spare_valid <= 1'b0;
-    end else if (!spare_valid && fifo_valid) begin
-      spare_valid <= 1'b1;
-      spare       <= fifo_data;
+      beat_valid    <= 1'b0;
+      beat          <= 68'd0;
+      landing_valid <= 1'b0;
+      landing       <= 68'd0;
+    end else begin
+      if (!landing_valid)
+        landing <= fifo_data;
+      if (beat_free)
+        beat <= landing;
+
+      if (!landing_valid)
+        landing_valid <= fifo_valid;
+      else if (beat_free)
+        landing_valid <= 1'b0;
+      if (beat_free)
+        beat_valid <= landing_valid;
     end
 
   // serializer state
@@ -196,23 +203,52 @@ module egress_transmit (
     end
 
   // report finished frames
-  // The two toggles have no reset, so that a frame finished just before a tx reset still
-  // reaches the core. They start at zero from their initial value.
+  // A frame counts as sent at the edge after the one that loads its last CRC byte, because that edge hands the
+  // byte to the ODDRX2F outputs. A reset stops tx_clk at once, so a frame cut before that edge never flips its
+  // sent toggle and stays in the core's queue to be flushed. The two toggles have no reset, so that a frame
+  // finished just before a reset still reaches the core.
+  reg sent_pending;
+
   wire frame_sent    = !abort && word_end && frame_state == FRAME_CRC;
   wire frame_flushed = (abort && (crc_next || frame_state == FRAME_CRC)) || (dropping && beat_valid && beat_last);
 
+  always @(posedge tx_clk or posedge rst_tx)
+    if (rst_tx)
+      sent_pending <= 1'b0;
+    else
+      sent_pending <= frame_sent;
+
   always @(posedge tx_clk) begin
-    if (frame_sent)
+    if (sent_pending)
       sent_toggle <= ~sent_toggle;
     if (frame_flushed)
       flush_toggle <= ~flush_toggle;
   end
 
+  // let a sent frame's last byte leave the pins
+  // The outputs and the forwarded clock are held out of reset for two tx_clk cycles after the sent toggle
+  // flips, so a reset in that time still shifts the last byte out on tx_eclk, which runs on until the stretched
+  // reset request ends. Any other reset stops the pins at once. The hold is cleared synchronously, because
+  // tx_clk is stopped while the reset is asserted and the hold must survive until the clock returns.
+  reg [1:0] tail_hold;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge tx_clk)
+    if (rst_tx)
+      tail_hold <= 2'd0;
+    else if (sent_pending)
+      tail_hold <= 2'd2;
+    else if (tail_hold != 2'd0)
+      tail_hold <= tail_hold - 1'b1;
+  /* verilator lint_on SYNCASYNCNET */
+
+  wire output_reset = rst_tx && tail_hold == 2'd0;
+
   // serialize through the DDR outputs
   ODDRX2F data0 (
     .SCLK (tx_clk),
     .ECLK (tx_eclk),
-    .RST  (rst_tx),
+    .RST  (output_reset),
     .D0   (lane0_bits[0]),
     .D1   (lane0_bits[1]),
     .D2   (lane0_bits[2]),
@@ -223,7 +259,7 @@ module egress_transmit (
   ODDRX2F data1 (
     .SCLK (tx_clk),
     .ECLK (tx_eclk),
-    .RST  (rst_tx),
+    .RST  (output_reset),
     .D0   (lane1_bits[0]),
     .D1   (lane1_bits[1]),
     .D2   (lane1_bits[2]),
@@ -234,7 +270,7 @@ module egress_transmit (
   ODDRX2F clock (
     .SCLK (tx_clk),
     .ECLK (tx_eclk),
-    .RST  (rst_tx),
+    .RST  (output_reset),
     .D0   (1'b1),
     .D1   (1'b0),
     .D2   (1'b1),

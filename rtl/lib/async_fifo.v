@@ -2,7 +2,8 @@
 
 module async_fifo #(
   parameter WIDTH      = 16,
-  parameter DEPTH_LOG2 = 4
+  parameter DEPTH_LOG2 = 4,
+  parameter BLOCK_RAM  = 0
 ) (
   input  wire                  wr_clk,
   input  wire                  wr_rst,
@@ -21,9 +22,9 @@ module async_fifo #(
 
   localparam DEPTH = 1 << DEPTH_LOG2;
 
-  // small FIFOs stay in LUT RAM, which the block RAM budget of the device needs
+  // keep small FIFOs in LUT RAM unless a wide one asks for block RAM
   /* verilator lint_off UNUSEDPARAM */
-  localparam RAM_STYLE = DEPTH_LOG2 <= 6 ? "distributed" : "block";
+  localparam RAM_STYLE = BLOCK_RAM != 0 || DEPTH_LOG2 > 6 ? "block" : "distributed";
   /* verilator lint_on UNUSEDPARAM */
 
   (* ram_style = RAM_STYLE *)
