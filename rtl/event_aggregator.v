@@ -153,6 +153,7 @@ module event_aggregator (
 
   // flow steering
   wire [1:0]   bank_ready;
+  wire [1:0]   steer_bank_ready;
   wire [1:0]   steer_valid;
   wire [1:0]   steer_ready;
   wire [143:0] steer_data;
@@ -169,7 +170,7 @@ module event_aggregator (
     .release_valid     (link_release_valid),
     .release_ready     (link_release_ready),
     .release_data      (link_release_data),
-    .bank_ready        (bank_ready),
+    .bank_ready        (steer_bank_ready),
     .out_valid         (steer_valid),
     .out_ready         (steer_ready),
     .out_data          (steer_data),
@@ -178,6 +179,47 @@ module event_aggregator (
     .release_out_data  (release_data),
     .stat_increment    ({stat_increment[65], stat_increment[60]})
   );
+
+  // register steering's outputs on the receiving side
+  wire [1:0]   context_in_valid;
+  wire [1:0]   context_in_ready;
+  wire [143:0] context_in_data;
+  wire         arbiter_release_valid;
+  wire         arbiter_release_ready;
+  wire [55:0]  arbiter_release_data;
+
+  genvar input_bank;
+  generate
+    for (input_bank = 0; input_bank < 2; input_bank = input_bank + 1) begin : bank_input
+      registered_input #(.WIDTH(72)) unit (
+        .clk        (core_clk),
+        .rst        (rst_core),
+        .in_valid   (steer_valid[input_bank]),
+        .in_ready   (steer_ready[input_bank]),
+        .in_data    (steer_data[72*input_bank +: 72]),
+        .status_in  (bank_ready[input_bank]),
+        .status_out (steer_bank_ready[input_bank]),
+        .out_valid  (context_in_valid[input_bank]),
+        .out_ready  (context_in_ready[input_bank]),
+        .out_data   (context_in_data[72*input_bank +: 72])
+      );
+    end
+  endgenerate
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  registered_input #(.WIDTH(56)) release_input (
+    .clk        (core_clk),
+    .rst        (rst_core),
+    .in_valid   (release_valid),
+    .in_ready   (release_ready),
+    .in_data    (release_data),
+    .status_in  (1'b0),
+    .status_out (),
+    .out_valid  (arbiter_release_valid),
+    .out_ready  (arbiter_release_ready),
+    .out_data   (arbiter_release_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // context controllers
   wire [1:0]   context_out_valid;
@@ -201,9 +243,9 @@ module event_aggregator (
     .sram_capture_clk   (sram_capture_clk[0]),
     .sram_in_reset      (sram_in_reset[0]),
     .capture_phase_step (capture_phase_step[0]),
-    .in_valid           (steer_valid[0]),
-    .in_ready           (steer_ready[0]),
-    .in_data            (steer_data[71:0]),
+    .in_valid           (context_in_valid[0]),
+    .in_ready           (context_in_ready[0]),
+    .in_data            (context_in_data[71:0]),
     .out_valid          (context_out_valid[0]),
     .out_slice          (context_out_slice[1:0]),
     .out_ready          (context_out_ready[0]),
@@ -236,9 +278,9 @@ module event_aggregator (
     .sram_capture_clk   (sram_capture_clk[1]),
     .sram_in_reset      (sram_in_reset[1]),
     .capture_phase_step (capture_phase_step[1]),
-    .in_valid           (steer_valid[1]),
-    .in_ready           (steer_ready[1]),
-    .in_data            (steer_data[143:72]),
+    .in_valid           (context_in_valid[1]),
+    .in_ready           (context_in_ready[1]),
+    .in_data            (context_in_data[143:72]),
     .out_valid          (context_out_valid[1]),
     .out_slice          (context_out_slice[3:2]),
     .out_ready          (context_out_ready[1]),
@@ -432,9 +474,9 @@ module event_aggregator (
     .link_grant         (egress_grant),
     .link_flush_valid   (egress_flush_valid),
     .link_flush_tag     (egress_flush_tag),
-    .release_valid      (release_valid),
-    .release_ready      (release_ready),
-    .release_data       (release_data),
+    .release_valid      (arbiter_release_valid),
+    .release_ready      (arbiter_release_ready),
+    .release_data       (arbiter_release_data),
     .lock_release_valid (lock_release_valid),
     .lock_release_ready (lock_release_ready),
     .lock_release_flow  (lock_release_flow),

@@ -43,9 +43,28 @@ module flow_steering (
     end
   endfunction
 
+  // capture the inputs from the context controllers and the arbiter
+  reg [1:0] bank_ready_seen;
+  reg [1:0] out_ready_seen;
+  reg       release_out_ready_seen;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      bank_ready_seen        <= 2'b00;
+      out_ready_seen         <= 2'b00;
+      release_out_ready_seen <= 1'b0;
+    end else begin
+      bank_ready_seen        <= bank_ready;
+      out_ready_seen         <= out_ready;
+      release_out_ready_seen <= release_out_ready;
+    end
+
   // one event per bank and cycle
   // The pick for the next cycle is registered, so the data selection only sees a registered
   // one-hot grant. A granted input that is no longer valid simply transfers nothing.
+  // Each output is a push that the receiver takes whenever valid is high, sent only when ready was high two
+  // cycles before. The output register is the whole output stage, and it takes a new message in the cycle in
+  // which it sends the old one, so room depends on registers alone.
   wire [1:0] bank_drop;
 
   genvar bank, link;
@@ -61,14 +80,15 @@ module flow_steering (
 
       reg  [7:0]  grant;
       reg  [7:0]  above;
-      reg  [71:0] head, tail;
-      reg  [1:0]  count;
+      reg  [71:0] head;
+      reg         full;
+      reg         sending;
 
-      wire        room   = count != 2'd2;
-      wire        accept = grant != 8'd0 && (room || !bank_ready[bank]);
+      wire        room   = !full || sending;
+      wire        accept = grant != 8'd0 && (room || !bank_ready_seen[bank]);
       wire        take   = accept && (grant & request) != 8'd0;
-      wire        push   = take && bank_ready[bank];
-      wire        pop    = count != 2'd0 && out_ready[bank];
+      wire        push   = take && bank_ready_seen[bank];
+      wire        stays  = push || (full && !sending);
       wire [15:0] pick   = round_robin(request, above);
 
       // select the granted input
@@ -80,44 +100,33 @@ module flow_steering (
           selected = selected | (candidate[input_index] & {72{grant[input_index]}});
       end
 
-      assign bank_drop[bank] = take && !bank_ready[bank];
+      assign bank_drop[bank] = take && !bank_ready_seen[bank];
 
       for (link = 0; link < 8; link = link + 1) begin : answer
         assign event_ready[2 * link + bank] = accept && grant[link];
       end
 
-      assign out_valid[bank]           = count != 2'd0;
+      assign out_valid[bank]           = sending;
       assign out_data[72 * bank +: 72] = head;
+
+      always @(posedge clk)
+        if (push)
+          head <= selected;
 
       always @(posedge clk or posedge rst)
         if (rst) begin
-          grant <= 8'd0;
-          above <= 8'd0;
-          head  <= 72'd0;
-          tail  <= 72'd0;
-          count <= 2'd0;
+          grant   <= 8'd0;
+          above   <= 8'd0;
+          full    <= 1'b0;
+          sending <= 1'b0;
         end else begin
           // pick the input for the next cycle
           grant <= pick[7:0];
           if (pick[7:0] != 8'd0)
             above <= pick[15:8];
 
-          case ({push, pop})
-            2'b10: begin
-              count <= count + 1'b1;
-              if (count == 2'd0)
-                head <= selected;
-              else
-                tail <= selected;
-            end
-            2'b01: begin
-              count <= count - 1'b1;
-              head  <= tail;
-            end
-            2'b11:
-              head <= selected;
-            default: ;
-          endcase
+          full    <= stays;
+          sending <= stays && out_ready_seen[bank];
         end
     end
   endgenerate
@@ -132,12 +141,13 @@ module flow_steering (
 
   reg  [7:0]  release_grant;
   reg  [7:0]  release_above;
-  reg  [55:0] release_head, release_tail;
-  reg  [1:0]  release_count;
+  reg  [55:0] release_head;
+  reg         release_full;
+  reg         release_sending;
 
-  wire        release_accept = release_grant != 8'd0 && release_count != 2'd2;
+  wire        release_accept = release_grant != 8'd0 && (!release_full || release_sending);
   wire        release_push   = release_accept && (release_grant & release_valid) != 8'd0;
-  wire        release_pop    = release_count != 2'd0 && release_out_ready;
+  wire        release_stays  = release_push || (release_full && !release_sending);
   wire [15:0] release_pick   = round_robin(release_valid, release_above);
 
   // select the granted release
@@ -150,38 +160,27 @@ module flow_steering (
   end
 
   assign release_ready     = release_accept ? release_grant : 8'd0;
-  assign release_out_valid = release_count != 2'd0;
+  assign release_out_valid = release_sending;
   assign release_out_data  = release_head;
+
+  always @(posedge clk)
+    if (release_push)
+      release_head <= release_selected;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      release_grant <= 8'd0;
-      release_above <= 8'd0;
-      release_head  <= 56'd0;
-      release_tail  <= 56'd0;
-      release_count <= 2'd0;
+      release_grant   <= 8'd0;
+      release_above   <= 8'd0;
+      release_full    <= 1'b0;
+      release_sending <= 1'b0;
     end else begin
       // pick the release for the next cycle
       release_grant <= release_pick[7:0];
       if (release_pick[7:0] != 8'd0)
         release_above <= release_pick[15:8];
 
-      case ({release_push, release_pop})
-        2'b10: begin
-          release_count <= release_count + 1'b1;
-          if (release_count == 2'd0)
-            release_head <= release_selected;
-          else
-            release_tail <= release_selected;
-        end
-        2'b01: begin
-          release_count <= release_count - 1'b1;
-          release_head  <= release_tail;
-        end
-        2'b11:
-          release_head <= release_selected;
-        default: ;
-      endcase
+      release_full    <= release_stays;
+      release_sending <= release_stays && release_out_ready_seen;
     end
 
   // count events dropped for a bank that is not ready
