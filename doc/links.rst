@@ -141,35 +141,87 @@ link whose clock has gone stays in state 1 until the clock returns. While
 ``rx_in_reset`` is high the core side treats the link as down and accepts no
 frames, and the crossing FIFO is held in reset on both sides.
 
+After a reset
+~~~~~~~~~~~~~
+
+The ``IDDRX1F`` and the gearbox leave reset at the first ``rx_clk`` edge after
+the one at which ``rst_rx`` falls. The first word leaves the gearbox
+(``word_valid``) at the fourth ``rx_clk`` edge after that edge and is stored in
+the crossing FIFO at the fifth. It starts with the zeros that the capture
+registers hold from the reset, followed by the bits sampled from the falling
+edge after the release on. The read side of the crossing FIFO leaves reset one
+core cycle after ``rx_in_reset`` falls, and the core reads the first word in
+the cycle after the sixth ``core_clk`` edge that follows the fall of
+``rst_rx``, which is as early as the two-flop synchronizers of ``rx_in_reset``
+and of the write pointer allow. Every later word follows one per word time.
+The link is then stepping its delays (state 3) or hunting (state 2), and the
+hunt checks every word from its first cycle. No frame is accepted before the
+link is up again. ``make links-test`` checks both edge counts at 16 phases of
+the reset against the two clocks.
+
 Messages and FIFOs
 ~~~~~~~~~~~~~~~~~~
 
 While the link is up, every frame is checked. A frame with a bad CRC is counted
 as a CRC error. A frame with a good CRC but a bad sync byte or a type above 3 is
 counted as a format error. Idle and training frames are discarded. An event
-goes to the FIFO of bank ``bank_of(flow)`` and a release to the release FIFO.
+goes to the queue of bank ``bank_of(flow)`` and a release to the release queue.
 While ``enable`` is low, frames are still checked and errors counted, but events
 and releases are discarded and not counted.
 
-The two event FIFOs share one 32 × 72 memory in LUT RAM, split by the address
-MSB, with 16 entries per bank. The device has no block RAM to spare for them.
-A read engine moves entries into an output stage of two registers per bank, so
-a bank holds 18 events in all, which covers 2.3 µs of a link's full rate while
-its bank takes no events.
-When both banks have entries waiting the engine alternates between them, which
-drains up to one event per cycle in total against at most one per 12 cycles
-arriving. The release FIFO holds 32 entries in LUT RAM behind one output
-register. A message that finds its FIFO full is dropped and counted as a FIFO
+The message FIFOs of a link share one DP16KD, used as a 512 × 36 memory with
+one write port and one read port. The memory is split into three queues of 64
+messages, one for the events of each bank and one for releases, and each
+message takes two 36-bit words. Behind each queue sits one output register,
+which drives ``event_valid`` and ``event_data`` of its bank, or
+``release_valid`` and ``release_data``.
+
+The widths and rates below decide the block count. A message has 72 bits, so
+one word per message would need two blocks. A frame is eight words, and the
+core takes at most one word per cycle, so a link delivers at most one message
+every eight core cycles (one per 12 cycles on average). Two words per message
+therefore leave the write port idle for six cycles in eight. A read engine
+fetches the two words of the oldest message of a queue into its output
+register in three cycles (upper word, lower word, load) and starts the next
+fetch as soon as the read port is free, so it moves one message every two
+cycles, four times the highest arrival rate. When several queues have a
+message waiting and an empty output register, the engine serves them in
+turn. One block per link is therefore enough, and each link uses one.
+
+=============================== ======================= ==============================
+Step                            Write port              Read port
+=============================== ======================= ==============================
+cycle of ``frame_valid``        upper word, queue
+                                pointer advances
+next cycle                      lower word              upper word, if the queue was
+                                                        empty and idle
+following cycle                                         lower word
+next edge                                               output register loaded
+=============================== ======================= ==============================
+
+The queue pointer moves with the upper word, one cycle before the lower word
+is written. This is safe, because the engine reads the lower word a cycle after
+the upper word, by which time it has been written.
+
+Each queue holds 64 messages and its output register one more, so a bank's
+events or the releases can wait 65 frames (8.3 µs at a link's full rate)
+before any is dropped. Releases have their own queue and output register, so
+they never wait behind events. The read engine serves the queues in turn, so
+a waiting release is fetched after at most two fetches of event queues (four
+cycles). A message that finds its queue full is dropped and counted as a FIFO
 drop, and the receive path never stalls.
 
 Latency
 ~~~~~~~
 
 From the end of the last bit of a frame at the pins to ``event_valid`` the
-testbench measures 95.7 ns, which is 9 core cycles at 93.75 MHz. It is made up
-of up to 4 ``rx_clk`` cycles to fill the word, the crossing FIFO with its
-two-flop synchronizer, one cycle of alignment, one cycle of frame check, the
-FIFO write and the memory read into the output stage.
+path takes 10 core cycles at 93.75 MHz (107 ns). It is made up of up to 4
+``rx_clk`` cycles to fill the word, the crossing FIFO with its two-flop
+synchronizer, one cycle of alignment, one cycle of frame check, and four cycles
+in the message FIFO (write, upper word, lower word, output register). The
+testbench measured 95.7 ns with the earlier LUT-RAM FIFO, whose single read
+took one cycle less. The 10 cycles are counted from the RTL and were not
+measured again.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -216,23 +268,30 @@ up and has no frame it sends the idle word ``32'hD5000000``.
 A frame starts at the next word boundary once its first beat is in the
 transmit side, because the read-out fills the frame FIFO faster than the wire
 empties it. The CRC is updated one byte per cycle as the words leave and is
-sent as the word after the last handle. From the cycle in which the first beat
-is written to the first header bit at the pins the testbench measures 88 ns.
+sent as the word after the last handle. From the ``core_clk`` edge that
+writes the first beat to the first header bit at the pins, ``make
+links-test`` measures 60 to 89 ns over 72 frames that start on an idle link at
+different clock phases.
 
 Frame FIFO and take rule
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read-out beats cross to ``tx_clk`` through a 64-entry FIFO of 68 bits
-(first, last, word count and 64 data bits) in LUT RAM. It never holds more
-than ``LEAD_BEATS`` and one full frame of 18 beats. Two registers after the
-FIFO hold the head beat and one spare beat. The FIFO is read whenever the spare
-register is empty, so the read enable does not wait for the serializer to
-decide whether it takes the head beat.
+(first, last, word count and 64 data bits) in block RAM. A slice reads out two
+handles per cycle, so a beat can arrive in every core cycle, and a DP16KD
+writes at most 36 bits per cycle. The FIFO therefore takes two DP16KD per link,
+written in ``core_clk`` and read in ``tx_clk``, and uses 64 of their 512
+entries. It never holds more than ``LEAD_BEATS`` and one full frame of 18
+beats. Two registers follow the FIFO. A landing register takes every beat
+straight from the block RAM output, which is valid only about 4.3 ns after the
+clock, and the head register that the serializer reads is loaded from it. The
+FIFO is read whenever the landing register is empty, so the read enable
+depends on registers alone.
 
 ``take`` is high when the link is up, no granted vector is pending, and the
 FIFO holds fewer than 12 beats (``LEAD_BEATS``) as seen from the core side. A
 beat takes 64 ns on the wire, so 12 beats are 768 ns of lead. The beats in the
-FIFO's output register and in the head and spare registers are not in the
+FIFO's output register and in the landing and head registers are not in the
 level that the core sees, so up to three beats (192 ns) more can be ahead of a
 newly granted vector. ``grant`` sets
 the pending flag, and the last beat of the granted vector clears it. The flag
@@ -253,12 +312,14 @@ Flush at link down
 ~~~~~~~~~~~~~~~~~~
 
 A frame is either sent or flushed, and it is counted once as one or the other.
-A frame is sent when the last byte of its CRC word has been passed to the
-output registers while the link is up. Every other frame is flushed, including
-a frame that was partly on the wire when the link went down, and the frames
-whose beats arrive while the link is down. For each flushed frame the core
-reports its tag (header bits ``H[35:4]``) once on ``flush_valid`` and
-``flush_tag``. The tags are not always reported in grant order.
+Let E0 be the ``tx_clk`` edge that loads the last byte of a frame's CRC word
+into the lane registers, and E1 the next ``tx_clk`` edge, at which the
+``ODDRX2F`` outputs take that byte. A frame is sent when the link is up at E0
+and E1 occurs. Every other frame is flushed, including a frame that was partly
+on the wire when the link went down, and the frames whose beats arrive while
+the link is down. For each flushed frame the core reports its tag (header bits
+``H[35:4]``) once on ``flush_valid`` and ``flush_tag``, and the arbiter retires
+its record at once. The tags are not always reported in grant order.
 
 The core keeps the tags of the frames in the FIFO in a queue of 16 entries. The
 transmit side flips a sent toggle or a flush toggle for each finished frame,
@@ -269,22 +330,74 @@ the synchronizer), so the queue never fills. Changes of the toggles are at
 least four ``tx_clk`` cycles apart (32 ns, three core cycles), so none is
 missed.
 
-A reset of the ``tx_clk`` domain empties the frame FIFO and stops the frame on
-the wire. The two toggles are the only ``tx_clk`` flip-flops without a reset,
-so a frame that was sent just before the reset still flips its sent toggle
-and is reported as sent. Its change takes up to three core cycles to pass the
-synchronizer, so the core keeps popping its queue on toggle changes for the
-first four cycles of the reset and only then reports every tag left in the
-queue as flushed, one per cycle. From the first cycle of the reset it discards
-every beat that arrives until the queue is empty and the reset is over, and
-reports the tag of such a frame when its second beat arrives. A frame that
-reached the far end completely is therefore never reported as flushed, which
-matters because a flushed atomic vector hands its lock on.
+Transmit reset
+~~~~~~~~~~~~~~
 
-Note that the last CRC byte still needs about two ``tx_clk`` cycles to leave
-the pins after the sent toggle flips. A reset in those cycles cuts the frame,
-which is then reported as sent although the far end discards it for its CRC.
-Its record is retired by the watchdog, as for any lost release.
+A reset of the transmit side stops ``tx_clk`` at once, because the
+``CLKDIVF`` reset and ``rst_tx`` are asserted together, while ``tx_eclk`` runs
+on until the stretched reset request has ended (16 core cycles at least, as the
+clocks chapter gives under Transmit restart). The sent toggle flips at E1, from
+a register set at E0 that ``rst_tx`` clears. For two ``tx_clk`` cycles after
+E1 the ``ODDRX2F`` outputs and the forwarded clock are held out of reset, so a
+reset in that time still shifts the last byte out whole on ``tx_eclk``. The
+outcome of a reset thus depends only on whether E1 came before it.
+
+======================================== ===================================================
+``rst_tx`` rises                         Frame
+======================================== ===================================================
+before E1                                cut at the pins, reported flushed
+at or after E1                           complete at the pins, reported sent
+======================================== ===================================================
+
+A frame that reached the far end completely is therefore never reported as
+flushed, which matters because a flushed atomic vector hands its lock on, and
+a frame cut by the reset is never reported as sent. A reset that rises within
+the recovery time of E1 itself can leave the toggle and the outputs on
+different sides of that edge, as for any asynchronous reset.
+
+The reset empties the frame FIFO and stops the frame on the wire. The two
+toggles are the only ``tx_clk`` flip-flops without a reset, so a frame sent
+just before the reset still flips its sent toggle. Its change takes up to three
+core cycles to pass the synchronizer, so the core keeps popping its queue on
+toggle changes for the first cycles of the reset and only then reports every
+tag left in the queue as flushed, one per cycle, oldest first. Counted from
+the ``core_clk`` edges after ``rst_tx`` rises, ``tx_in_reset`` is registered
+at the first, the flush starts at the second, the queue settles during the
+third to fifth, and ``flush_valid`` is high for the oldest queued tag in the
+cycle after the sixth. A frame cut by the reset is the oldest in the queue,
+so its tag is reported in that cycle. From the first cycle of the reset the
+core also discards every beat that arrives until the queue is empty and the
+reset is over, and reports the tag of such a frame when its second beat
+arrives, ahead of the queued tags.
+
+The outputs are held out of reset for two ``tx_clk`` cycles after E1 only, so
+any other reset stops the data lanes and the forwarded clock at once, and the
+far end sees the frame end without a clock instead of a wrong CRC word. After
+a held reset the far end sees the whole frame and then a few bytes that repeat
+the last one, which form no frame header.
+
+An Icarus run of ``egress_link`` alone (``make links-test``) resets the
+transmit side at 72 offsets from 7.5 ns before E0 to 28 ns after it, in steps
+of 0.5 ns, and samples the lanes on the forwarded clock as the far end does.
+Every frame whose CRC word left the pins complete was reported sent and every
+other frame flushed, with its tag, in the cycle given above, and ``up`` rose at
+the edge given below. The same run with the earlier transmit side, which
+flipped the sent toggle at E0 and reset the outputs with ``rst_tx``, failed 38
+of the 72 frames, each a cut frame reported as sent.
+
+After the reset
+~~~~~~~~~~~~~~~
+
+After ``rst_tx`` falls the link comes up through the ready rule above. With
+``tx_ready`` high throughout, the ``tx_ready`` synchronizer leaves reset at
+the first ``tx_clk`` edge, and ``up`` rises at the 66th ``tx_clk`` edge after
+the one at which ``rst_tx`` falls. ``link_up`` and ``take`` rise together after
+the second ``core_clk`` edge that follows, and a grant in that first cycle is
+taken. Its beats are written into the frame FIFO from the cycle in which they
+arrive, and the frame starts at the first word boundary after its first beat
+reaches the head register, as in normal operation. The frame FIFO, the tag
+queue and the pending flag are empty by then, because ``tx_in_reset`` falls
+two core cycles after ``rst_tx``, long before ``up`` rises.
 
 =============== =========================================================
 Bit             ``stat_increment``
@@ -301,26 +414,60 @@ Each bank output and the release output choose their next input one cycle
 ahead. In every cycle the round-robin picks, among the inputs that are valid,
 the first one after the input picked last, and registers the pick as a
 one-hot grant. In the next cycle ``ready`` is high for the granted input alone,
-and its message is taken if it is still valid, into an output stage of two
-registers. The grant thus drives the 8-to-1 data selection from a register, and
-``event_ready`` and ``release_ready`` depend only on registers and
-``bank_ready``. An input that has its next message valid right after a
-transfer is picked again when no other input is valid, so one input alone is
-still taken in every cycle. Releases have their own round-robin and output
-stage, so they never wait behind events.
+and its message is taken if it is still valid, into the output register. The
+grant thus drives the 8-to-1 data selection from a register, and
+``event_ready`` and ``release_ready`` depend only on registers. An input that
+has its next message valid right after a transfer is picked again when no
+other input is valid, so one input alone is taken whenever it has a message.
+Releases have their own round-robin and output stage, so they never wait
+behind events.
 
-While ``bank_ready[b]`` is low, the round-robin still takes one event per cycle
-for bank ``b`` and drops it, and each drop is counted on ``stat_increment[b]``.
-Events taken before ``bank_ready`` fell stay in the output stage until the bank
-takes them.
+Registered outputs
+~~~~~~~~~~~~~~~~~~
+
+The outputs toward the context controllers (``out_*``) and toward the
+dispatch arbiter (``release_out_*``) are registered at both ends. Steering
+drives ``out_valid``, ``out_data``, ``release_out_valid`` and
+``release_out_data`` straight from flip-flops. Each output register is the
+whole output stage, and it takes a new message in the cycle in which it sends
+the one it holds, so its room depends on registers alone. Steering captures
+``out_ready``,
+``release_out_ready`` and ``bank_ready`` in flip-flops before any logic uses
+them. Because a ready seen through two registers cannot answer a message in
+the same cycle, each output is a push with a two-cycle permission:
+
+* a message is transferred in every cycle in which its valid is high, and the
+  receiver takes it whatever its ready is in that cycle,
+* steering raises ``out_valid[b]`` in cycle ``t`` only if ``out_ready[b]`` was
+  high in cycle ``t - 2``, and ``release_out_valid`` in the same way.
+
+A receiver that registers its inputs and drives its ready from a flip-flop
+computes that ready a cycle ahead, sees a message one cycle after it was sent,
+and writes it into its queue a cycle later. Up to five messages are therefore
+on their way that its queue count does not yet show, and its ready must be
+high only while at least five entries of its queue are free. The top level
+places this receiving stage (``registered_input``, a capture register and a
+16-entry queue) in front of each context controller and the arbiter's
+release input, so those units keep their same-cycle handshake behind it. It
+also registers ``bank_ready`` toward steering.
+
+While ``bank_ready[b]`` as captured is low, the round-robin still takes one
+event per cycle for bank ``b`` and drops it, and each drop is counted on
+``stat_increment[b]``. An event taken before it fell stays in the output
+register until the receiver's ready lets it go. A controller's ``bank_ready``
+reaches steering's decision two cycles after it changes, so up to two more
+events can be taken for the bank after it falls, and they wait in the
+receiving queue.
 
 The latency below is from the first cycle in which a message is valid at an
-idle unit to the first cycle in which it is valid at the output.
+idle unit to the first cycle in which it is valid at the output, with the
+output's ready high.
 
 ============================================== ========
 Case                                           Result
 ============================================== ========
 ``event_valid`` to ``out_valid``               2 cycles
 ``release_valid`` to ``release_out_valid``     2 cycles
+``out_valid`` to the receiver's ``in_valid``   1 cycle with its queue empty
 Messages taken per output and cycle            1
 ============================================== ========

@@ -321,12 +321,12 @@ Stage                           Cycles                     Time
 capture and gearbox             up to 5 rx cycles          20 ns
 rx crossing                     4 core                     43 ns
 alignment, CRC, decode          3 core                     32 ns
-elastic FIFO and steering       4 core                     43 ns
+elastic FIFO and steering       6 core                     64 ns
 context read and update         about 14 core              149 ns
 slice lookup, slot, queue       about 10 core              107 ns
 arbiter grant                   4 core                     43 ns
 egress crossing and serializer  about 8 tx                 64 ns
-**path before the link wait**                              **about 0.50 µs**
+**path before the link wait**                              **about 0.52 µs**
 =============================== ========================== ===========
 
 A link takes its next vector when its frame FIFO holds fewer than
@@ -334,11 +334,11 @@ A link takes its next vector when its frame FIFO holds fewer than
 of a granted vector waits for at most three other vectors of the same slice,
 3 x 18 beats, which is 0.58 µs, so the read-out always finishes before the
 frame ahead has left and adds nothing to the wait. A vector that finds its
-link idle therefore leaves after about 0.50 µs plus at most 0.58 µs of read-out
+link idle therefore leaves after about 0.52 µs plus at most 0.58 µs of read-out
 wait, and one that finds a full frame just started leaves after about
-0.50 µs plus 1.15 µs. Both are below 2 µs. A timed-out vector is sealed within
+0.52 µs plus 1.15 µs. Both are below 2 µs. A timed-out vector is sealed within
 one tick of its deadline and then follows the same path, so it leaves within
-``0.17 + 0.50 + 1.15 = 1.82 µs`` of its deadline.
+``0.17 + 0.52 + 1.15 = 1.84 µs`` of its deadline.
 
 Capacity
 --------

@@ -93,11 +93,11 @@ Port                           Dir   Use
 ``release_ready[7:0]``         out
 ``release_data[447:0]``        in
 ``bank_ready[1:0]``            in    context controller ``b`` accepts events
-``out_valid[1:0]``             out   one event per bank and cycle to the context controllers
-``out_ready[1:0]``             in
+``out_valid[1:0]``             out   one event per bank and cycle to the context controllers, a push
+``out_ready[1:0]``             in    permits a push two cycles later (links chapter, Registered outputs)
 ``out_data[143:0]``            out
-``release_out_valid``          out   one release per cycle to the dispatch arbiter
-``release_out_ready``          in
+``release_out_valid``          out   one release per cycle to the dispatch arbiter, a push
+``release_out_ready``          in    permits a push two cycles later
 ``release_out_data[55:0]``     out
 ``stat_increment[1:0]``        out   events dropped because their bank was not ready
 ============================== ===== ==========================================================
