@@ -431,10 +431,10 @@ drives ``out_valid``, ``out_data``, ``release_out_valid`` and
 ``release_out_data`` straight from flip-flops. Each output register is the
 whole output stage, and it takes a new message in the cycle in which it sends
 the one it holds, so its room depends on registers alone. Steering captures
-``out_ready``,
-``release_out_ready`` and ``bank_ready`` in flip-flops before any logic uses
-them. Because a ready seen through two registers cannot answer a message in
-the same cycle, each output is a push with a two-cycle permission:
+``out_ready``, ``release_out_ready`` and ``bank_ready`` in flip-flops before
+any logic uses them. Because a ready seen through two registers cannot answer
+a message in the same cycle, each output is a push with a two-cycle
+permission:
 
 * a message is transferred in every cycle in which its valid is high, and the
   receiver takes it whatever its ready is in that cycle,

@@ -363,30 +363,33 @@ chapter gives the chunk size and the storage it can waste.
 Block RAM
 ~~~~~~~~~
 
-The device has 208 DP16KD blocks, and the design uses 205 of them. The table
-gives the count of each unit after synthesis of the whole design, in the run
-recorded in ``runs/2026-12-21-first-full-size``.
+The device has 208 DP16KD blocks. The table gives the count of each unit after
+synthesis of the whole design with ``make synth``. The design needs 221, 13
+more than the device has, since the link FIFOs moved back to block RAM, and the
+slices must give up that many before the design can be placed. The run
+recorded in ``runs/2026-12-21-first-full-size`` used 205, with the link FIFOs
+in LUT RAM.
 
 ============================== ======= ========== ========
 Unit                           Count   DP16KD     Total
 ============================== ======= ========== ========
-ingress link                   8       0          0
-egress link                    4       0          0
+ingress link                   8       1          8
+egress link                    4       2          8
 context controller             2       0          0
 aggregator slice               4       47         188
 lock table                     1       8          8
 dispatch arbiter               1       8          8
 host port                      1       1          1
-**design**                                        **205 of 208**
+**design**                                        **221 of 208**
 ============================== ======= ========== ========
 
 A slice needs 20 blocks for its member pool of 10,240 handles, 6 for the
 lookup, 9 for the slot records, 6 for the next and queue links, 3 for the row
 chain of the member pool and 3 for its free lists. The pipeline chapter
-derives each. The ingress FIFOs (16 events per bank), the egress frame FIFOs
-(64 beats) and the context controller's tables are in LUT RAM, because the
-slices leave no block RAM for them. An egress frame FIFO never holds more than
-``LEAD_BEATS`` plus one full frame of 18 beats.
+derives each. An ingress link keeps its event and release queues in one
+block, and an egress link its frame FIFO in two, as the links chapter derives.
+The context controller's tables are in LUT RAM. An egress frame FIFO never
+holds more than ``LEAD_BEATS`` plus one full frame of 18 beats.
 
 Contradictions between external figures
 ---------------------------------------
