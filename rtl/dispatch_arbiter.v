@@ -22,7 +22,9 @@ module dispatch_arbiter (
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [23:0]   pop_count,
   /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [127:0]  pop_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [3:0]    pop_flush,
 
   input  wire [3:0]    readout_valid,
@@ -57,6 +59,46 @@ module dispatch_arbiter (
   output wire [5:0]    stat_increment
 );
 
+  // capture the slices' heads and pops, releases and lock table ready
+  reg  [63:0]   head_seen;
+  reg  [1023:0] head_tick_seen;
+  reg  [3:0]    pop_seen;
+  reg  [15:0]   pop_dest_seen;
+  reg  [79:0]   pop_flow_seen;
+  reg  [7:0]    pop_class_seen;
+  reg  [43:0]   pop_record_seen;
+  reg  [3:0]    pop_flush_seen;
+  reg           release_seen;
+  reg  [55:0]   release_data_seen;
+  reg           lock_ready_seen;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      head_seen         <= 64'd0;
+      head_tick_seen    <= 1024'd0;
+      pop_seen          <= 4'd0;
+      pop_dest_seen     <= 16'd0;
+      pop_flow_seen     <= 80'd0;
+      pop_class_seen    <= 8'd0;
+      pop_record_seen   <= 44'd0;
+      pop_flush_seen    <= 4'd0;
+      release_seen      <= 1'b0;
+      release_data_seen <= 56'd0;
+      lock_ready_seen   <= 1'b0;
+    end else begin
+      head_seen         <= head_valid;
+      head_tick_seen    <= head_tick;
+      pop_seen          <= pop_valid;
+      pop_dest_seen     <= pop_dest;
+      pop_flow_seen     <= pop_flow;
+      pop_class_seen    <= pop_class;
+      pop_record_seen   <= {pop_tag[96 +: 11], pop_tag[64 +: 11], pop_tag[32 +: 11], pop_tag[0 +: 11]};
+      pop_flush_seen    <= pop_flush;
+      release_seen      <= release_valid;
+      release_data_seen <= release_data;
+      lock_ready_seen   <= lock_release_ready;
+    end
+
   // records, credit and watchdog
   wire        grant_take;
   wire        grant_drop;
@@ -65,10 +107,10 @@ module dispatch_arbiter (
   wire [1:0]  winner_slice;
   wire        winner_valid;
   wire [3:0]  winner_full_dest = {winner_link, winner_dest};
+  wire [5:0]  winner_queue     = {winner_slice, winner_full_dest};
   wire        prefetch_valid;
   wire [10:0] prefetch_record;
   wire [20:0] prefetch_generation;
-  wire [3:0]  slice_busy;
   wire [4:0]  record_stat;
   reg         granted_stat;
 
@@ -78,26 +120,24 @@ module dispatch_arbiter (
     .now_tick            (now_tick),
     .watchdog_ticks      (watchdog_ticks),
     .grant_take          (grant_take),
-    .grant_flush         (grant_drop),
-    .grant_slice         (winner_slice),
-    .grant_dest          (winner_full_dest),
+    .granted             (granted_stat),
+    .granted_dest        (grant_dest),
     .prefetch_valid      (prefetch_valid),
     .prefetch_record     (prefetch_record),
     .prefetch_generation (prefetch_generation),
-    .slice_busy          (slice_busy),
-    .pop_valid           (pop_valid),
-    .pop_dest            (pop_dest),
-    .pop_flow            (pop_flow),
-    .pop_class           (pop_class),
-    .pop_tag             (pop_tag),
-    .pop_flush           (pop_flush),
+    .pop_valid           (pop_seen),
+    .pop_dest            (pop_dest_seen),
+    .pop_flow            (pop_flow_seen),
+    .pop_class           (pop_class_seen),
+    .pop_record          (pop_record_seen),
+    .pop_flush           (pop_flush_seen),
     .link_flush_valid    (link_flush_valid),
     .link_flush_tag      (link_flush_tag),
-    .release_valid       (release_valid),
+    .release_valid       (release_seen),
     .release_ready       (release_ready),
-    .release_data        (release_data),
+    .release_data        (release_data_seen),
     .lock_release_valid  (lock_release_valid),
-    .lock_release_ready  (lock_release_ready),
+    .lock_release_ready  (lock_ready_seen),
     .lock_release_flow   (lock_release_flow),
     .live_count          (outstanding),
     .stat_increment      (record_stat)
@@ -105,15 +145,34 @@ module dispatch_arbiter (
 
   assign stat_increment = {granted_stat, record_stat};
 
+  // Queues with a grant whose pop has not been seen. A queue is left out of
+  // the choice until its pop, because its head still shows the granted vector.
+  reg [63:0] queue_busy;
+
+  integer queue;
+  always @(posedge clk or posedge rst)
+    if (rst)
+      queue_busy <= 64'd0;
+    else
+      for (queue = 0; queue < 64; queue = queue + 1)
+        if ((grant_take || grant_drop) && winner_queue == queue[5:0])
+          queue_busy[queue] <= 1'b1;
+        else if (pop_seen[queue / 16] && pop_dest_seen[4 * (queue / 16) +: 4] == queue[3:0])
+          queue_busy[queue] <= 1'b0;
+
   // eligible heads
+  reg  [2:0]  slice_quiet [0:3];
+  wire [3:0]  slice_granted = {slice_quiet[3] != 3'd0, slice_quiet[2] != 3'd0,
+                               slice_quiet[1] != 3'd0, slice_quiet[0] != 3'd0};
+  reg  [3:0]  link_granted;
   reg  [3:0]  link_mask;
   wire [3:0]  link_ready = link_take & ~link_mask;
   reg  [15:0] credit_ok;
   reg  [63:0] candidate;
 
   // Compare credit a cycle late to keep the counters off the grant path. A
-  // destination's next grant comes at least four cycles after the last, when
-  // its link's turn comes again, so the comparison is always up to date by then.
+  // destination's next grant comes only after its link has taken the vector
+  // before, so the comparison is always up to date by then.
   genvar counter;
   generate
     for (counter = 0; counter < 16; counter = counter + 1) begin : credit
@@ -121,17 +180,19 @@ module dispatch_arbiter (
         if (rst)
           credit_ok[counter] <= 1'b0;
         else
-          credit_ok[counter] <= outstanding[12*counter +: 12] < {4'd0, credit_limit[8*counter +: 8]};
+          credit_ok[counter] <= outstanding[12*counter +: 8] < credit_limit[8*counter +: 8];
     end
   endgenerate
 
+  // The link's take and the free record are the same for every head of the
+  // link, so they are checked only at the grant. A link that starts to take
+  // is then granted from a choice already made, three cycles sooner.
   integer d;
   integer s;
   always @* begin
     for (s = 0; s < 4; s = s + 1)
       for (d = 0; d < 16; d = d + 1)
-        candidate[16*s + d] = head_valid[16*s + d] && !slice_busy[s] &&
-                              (!link_up[d / 4] || (link_ready[d / 4] && credit_ok[d] && prefetch_valid));
+        candidate[16*s + d] = head_seen[16*s + d] && !queue_busy[16*s + d] && (!link_up[d / 4] || credit_ok[d]);
   end
 
   // oldest eligible head of one link per cycle
@@ -140,19 +201,47 @@ module dispatch_arbiter (
     .rst          (rst),
     .now_tick     (now_tick),
     .candidate    (candidate),
-    .head_tick    (head_tick),
+    .head_tick    (head_tick_seen),
     .winner_valid (winner_valid),
     .winner_link  (winner_link),
     .winner_dest  (winner_dest),
     .winner_slice (winner_slice)
   );
 
-  // check the winner again and grant it
-  wire winner_ready = winner_valid && head_valid[{winner_slice, winner_full_dest}] && !slice_busy[winner_slice];
+  // Grant the winner if its link takes, its credit holds and a record is
+  // ready. Its head needs no second look, because only a grant of its own
+  // link can take it.
+  assign grant_take = winner_valid && link_up[winner_link] && link_ready[winner_link] &&
+                      credit_ok[winner_full_dest] && prefetch_valid && !link_granted[winner_link] &&
+                      !slice_granted[winner_slice];
+  assign grant_drop = winner_valid && !link_up[winner_link] && !link_granted[winner_link] &&
+                      !slice_granted[winner_slice];
 
-  assign grant_take = winner_ready && link_up[winner_link] && link_ready[winner_link] &&
-                      credit_ok[winner_full_dest] && prefetch_valid;
-  assign grant_drop = winner_ready && !link_up[winner_link];
+  // A slice takes a grant ahead of a timeout seal, so grants to one slice are
+  // kept eight cycles apart to leave its timeouts their cycles. A winner held
+  // back here is not replaced by another head, and its link waits a turn.
+  integer slice;
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      for (slice = 0; slice < 4; slice = slice + 1)
+        slice_quiet[slice] <= 3'd0;
+    end else begin
+      for (slice = 0; slice < 4; slice = slice + 1)
+        if ((grant_take || grant_drop) && winner_slice == slice[1:0])
+          slice_quiet[slice] <= 3'd7;
+        else if (slice_quiet[slice] != 3'd0)
+          slice_quiet[slice] <= slice_quiet[slice] - 1'b1;
+    end
+
+  // The choice of a link's next turn starts before this turn's grant, so that
+  // turn may name the queue just granted. A link that was granted skips its
+  // next turn. An up link is masked then anyway, so only flushes slow down.
+  always @(posedge clk or posedge rst)
+    if (rst)
+      link_granted <= 4'd0;
+    else begin
+      link_granted[winner_link] <= grant_take || grant_drop;
+    end
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -176,6 +265,23 @@ module dispatch_arbiter (
       // hold a link off until it has seen its grant
       link_mask <= (link_mask & link_take) | (grant_take ? 4'd1 << winner_link : 4'd0);
     end
+
+`ifndef SYNTHESIS
+  // check each grant from the first reset on
+  reg reset_seen;
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && !rst && (grant_take || grant_drop) && (!head_seen[winner_queue] || queue_busy[winner_queue])) begin
+      $display("ERROR: %t dispatch_arbiter: queue %0d granted without a head or twice", $time, winner_queue);
+      $stop;
+    end
+`endif
 
   // read-out beats to their links
   dispatch_readout_switch switch (

@@ -9,7 +9,7 @@ module dispatch_fifo #(
   input  wire                  push,
   input  wire [WIDTH-1:0]      push_data,
   input  wire                  pop,
-  output wire                  empty,
+  output reg                   empty,
   output wire [WIDTH-1:0]      head,
   output reg  [DEPTH_LOG2:0]   count
 );
@@ -18,8 +18,9 @@ module dispatch_fifo #(
   reg [DEPTH_LOG2-1:0] write_pointer;
   reg [DEPTH_LOG2-1:0] read_pointer;
 
-  assign empty = count == 0;
-  assign head  = memory[read_pointer];
+  wire [DEPTH_LOG2:0] count_next = count + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop};
+
+  assign head = memory[read_pointer];
 
   // write into distributed RAM
   always @(posedge clk)
@@ -31,12 +32,17 @@ module dispatch_fifo #(
       write_pointer <= {DEPTH_LOG2{1'b0}};
       read_pointer  <= {DEPTH_LOG2{1'b0}};
       count         <= {(DEPTH_LOG2 + 1){1'b0}};
+      empty         <= 1'b1;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
       if (pop)
         read_pointer <= read_pointer + 1'b1;
-      count <= count + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop};
+      count <= count_next;
+      if (push)
+        empty <= 1'b0;
+      else if (pop)
+        empty <= count == {{DEPTH_LOG2{1'b0}}, 1'b1};
     end
 
 endmodule

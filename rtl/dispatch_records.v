@@ -9,31 +9,29 @@ module dispatch_records (
   input  wire [23:0]   watchdog_ticks,
 
   input  wire          grant_take,
-  input  wire          grant_flush,
-  input  wire [1:0]    grant_slice,
-  input  wire [3:0]    grant_dest,
+  input  wire          granted,
+  input  wire [3:0]    granted_dest,
   output reg           prefetch_valid,
   output reg  [10:0]   prefetch_record,
   output reg  [20:0]   prefetch_generation,
-  output wire [3:0]    slice_busy,
 
   input  wire [3:0]    pop_valid,
   input  wire [15:0]   pop_dest,
   input  wire [79:0]   pop_flow,
   input  wire [7:0]    pop_class,
-  input  wire [127:0]  pop_tag,
+  input  wire [43:0]   pop_record,
   input  wire [3:0]    pop_flush,
 
   input  wire [3:0]    link_flush_valid,
   input  wire [127:0]  link_flush_tag,
 
   input  wire          release_valid,
-  output wire          release_ready,
+  output reg           release_ready,
   input  wire [55:0]   release_data,
 
-  output wire          lock_release_valid,
+  output reg           lock_release_valid,
   input  wire          lock_release_ready,
-  output wire [19:0]   lock_release_flow,
+  output reg  [19:0]   lock_release_flow,
 
   output wire [191:0]  live_count,
   output reg  [4:0]    stat_increment
@@ -60,6 +58,13 @@ module dispatch_records (
       record_b[index] = 44'd0;
     end
 
+  // The watchdog sweep is forced once every SWEEP_SPACING cycles, so every
+  // record is visited at least once in SWEEP_SPACING * RECORDS cycles plus
+  // the wait of one forced visit (doc/protocol.rst, Watchdog).
+  localparam [2:0] SWEEP_LAST    = 3'd7;
+  localparam       SWEEP_SPACING = SWEEP_LAST + 1;
+  localparam       SWEEP_SLACK   = 64;
+
   reg         running;
   reg  [7:0]  tick_high;
   reg         tick_msb;
@@ -70,19 +75,8 @@ module dispatch_records (
   reg  [11:0] list_count;
   reg  [10:0] list_head;
   reg  [10:0] list_tail;
-
-  // granted records whose pop has not been taken
-  reg  [3:0]  busy;
-  reg  [3:0]  pending_valid;
-  reg  [10:0] pending_record [0:3];
-
-  // taken pops
-  reg  [3:0]  pop_held;
-  reg  [3:0]  pop_hold_dest   [0:3];
-  reg  [19:0] pop_hold_flow   [0:3];
-  reg         pop_hold_atomic [0:3];
-  reg  [31:0] pop_hold_tag    [0:3];
-  reg         pop_hold_flush  [0:3];
+  reg         list_one;
+  reg         list_many;
 
   // retirement request from a flushed tag or a release
   reg         request_valid;
@@ -91,11 +85,15 @@ module dispatch_records (
   reg  [3:0]  request_dest;
   reg  [19:0] request_flow;
 
-  // watchdog sweep position
+  // watchdog sweep position and forced visits owed
   reg  [10:0] sweep_record;
+  reg  [2:0]  sweep_phase;
+  reg  [3:0]  sweep_owed;
+  reg         sweep_due;
 
-  // credit per destination
-  reg  [11:0] live [0:15];
+  // Credit per destination. A destination is granted only below its 8-bit
+  // credit limit, so its count never passes 255.
+  reg  [7:0]  live [0:15];
 
   // Pipeline registers: stage 1 reads the RAMs, stage 2 waits for them,
   // stage 3 compares and stage 4 writes.
@@ -114,89 +112,153 @@ module dispatch_records (
   // lock releases to the lock table
   wire        lock_empty;
   wire [4:0]  lock_count;
+  wire [19:0] lock_head;
   wire        lock_push;
   wire [19:0] lock_push_flow;
-  wire        lock_room = lock_count <= 5'd11;
+  reg         lock_room;
+  reg         lock_offered;
+  reg         lock_held;
+
+  // The ready seen here is that of the cycle before, so a release offered in
+  // one cycle is known to be taken only in the next. Offers therefore
+  // alternate with cycles without valid, to avoid offering a taken release twice.
+  wire lock_taken = lock_offered && lock_release_ready;
+  wire lock_load  = !lock_release_valid && (!lock_held || lock_taken) && !lock_empty;
 
   dispatch_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) lock_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (lock_push),
     .push_data (lock_push_flow),
-    .pop       (lock_release_ready && !lock_empty),
+    .pop       (lock_load),
     .empty     (lock_empty),
-    .head      (lock_release_flow),
+    .head      (lock_head),
     .count     (lock_count)
   );
 
-  assign lock_release_valid = !lock_empty;
+  // releases from steering
+  // A release is transferred when valid and ready are high together at the
+  // ports. Both are seen here a cycle late, so ready is raised only while the
+  // two-entry skid can take the releases of the two cycles that follow. The
+  // request register takes one release every two cycles, so a deeper queue
+  // would not add rate.
+  reg         release_ready_shown;
+  wire        release_push = release_valid && release_ready_shown;
+  reg  [1:0]  release_count;
+  reg         release_write;
+  reg         release_read;
+  reg  [55:0] release_skid [0:1];
+  wire [55:0] release_head  = release_skid[release_read];
+  wire        release_empty = release_count == 2'd0;
+  wire        release_pop;
 
   // flushed tags, one queue per link
   wire [3:0]   flush_empty;
+  wire [3:0]   flush_full;
   wire [127:0] flush_head;
-  wire [19:0]  flush_count;
   reg  [3:0]   flush_pop;
 
   genvar link;
   generate
     for (link = 0; link < 4; link = link + 1) begin : flushed
-      dispatch_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) tags (
+      dispatch_queue #(.WIDTH(32), .DEPTH_LOG2(4)) tags (
         .clk       (clk),
         .rst       (rst),
-        .push      (link_flush_valid[link] && flush_count[5*link +: 5] != 5'd16),
+        .push      (link_flush_valid[link] && !flush_full[link]),
         .push_data (link_flush_tag[32*link +: 32]),
         .pop       (flush_pop[link]),
         .empty     (flush_empty[link]),
-        .head      (flush_head[32*link +: 32]),
-        .count     (flush_count[5*link +: 5])
+        .full      (flush_full[link]),
+        .head      (flush_head[32*link +: 32])
       );
     end
   endgenerate
 
-  assign release_ready = running && !request_valid && flush_empty == 4'hF;
-  assign slice_busy    = busy;
+  // Pops, one queue per slice. A slice has at most one grant per destination
+  // in flight, so a queue never holds more than 16 pops. A pop keeps only the
+  // record of its tag, because the fetch has already written the generation.
+  wire [3:0]   pop_empty;
+  wire [147:0] pop_head;
+  reg  [3:0]   pop_take;
+
+`ifndef SYNTHESIS
+  // The simulation checks start at the first reset, because the registers
+  // start with random values.
+  reg reset_seen;
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      reset_seen <= 1'b1;
+`endif
+
+  genvar slice;
+  generate
+    for (slice = 0; slice < 4; slice = slice + 1) begin : popped
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire full;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      dispatch_queue #(.WIDTH(37), .DEPTH_LOG2(4)) pops (
+        .clk       (clk),
+        .rst       (rst),
+        .push      (pop_valid[slice]),
+        .push_data ({pop_flush[slice], pop_class[2*slice +: 2] == `CLASS_ATOMIC, pop_dest[4*slice +: 4],
+                     pop_flow[20*slice +: 20], pop_record[11*slice +: 11]}),
+        .pop       (pop_take[slice]),
+        .empty     (pop_empty[slice]),
+        .full      (full),
+        .head      (pop_head[37*slice +: 37])
+      );
+
+`ifndef SYNTHESIS
+      always @(posedge clk)
+        if (reset_seen && !rst && pop_valid[slice] && full) begin
+          $display("ERROR: %t dispatch_records: pop queue of slice %0d overflows", $time, slice);
+          $stop;
+        end
+`endif
+    end
+  endgenerate
 
   genvar dest;
   generate
     for (dest = 0; dest < 16; dest = dest + 1) begin : credit
-      assign live_count[12*dest +: 12] = live[dest];
+      assign live_count[12*dest +: 12] = {4'd0, live[dest]};
     end
   endgenerate
 
-  // a record still owned by a grant or never allocated since reset
+  // a record never allocated since reset, whatever its RAM content
   function blocked;
     input [10:0] record;
-    integer s;
     begin
-      blocked = {1'b0, record} >= fresh_count || (prefetch_valid && prefetch_record == record);
-      for (s = 0; s < 4; s = s + 1)
-        if (pending_valid[s] && pending_record[s] == record)
-          blocked = 1'b1;
+      blocked = {1'b0, record} >= fresh_count;
     end
   endfunction
 
-  // a command in flight on the same record
-  wire [3:0] in_flight = {s4_kind != KIND_NONE && s4_kind != KIND_FLUSH_POP,
-                          s3_kind != KIND_NONE && s3_kind != KIND_FLUSH_POP,
-                          s2_kind != KIND_NONE && s2_kind != KIND_FLUSH_POP,
-                          s1_kind != KIND_NONE && s1_kind != KIND_FLUSH_POP};
+  // a command in flight on the same record, and fetches in flight
+  reg  [3:0] in_flight;
+  reg  [2:0] fetch_stage;
 
+  // Compare the low six bits only. A false hazard just delays a command by
+  // up to four cycles, and the shorter compare keeps the choice in one cycle.
   function hazard;
-    input [10:0] record;
+    input [5:0]  record;
     input [3:0]  busy_stage;
     input [43:0] stage_record;
     integer stage;
     begin
       hazard = 1'b0;
       for (stage = 0; stage < 4; stage = stage + 1)
-        if (busy_stage[stage] && stage_record[11*stage +: 11] == record)
+        if (busy_stage[stage] && stage_record[11*stage +: 6] == record)
           hazard = 1'b1;
     end
   endfunction
 
   wire [43:0] flight_record = {s4_record, s3_record, s2_record, s1_record};
-  wire        request_hazard = hazard(request_tag[`TAG_RECORD], in_flight, flight_record);
-  wire        sweep_hazard   = hazard(sweep_record, in_flight, flight_record);
+  wire        request_hazard = hazard(request_tag[5:0], in_flight, flight_record);
+  wire        sweep_hazard   = hazard(sweep_record[5:0], in_flight, flight_record);
 
   // take a flushed tag, lowest link first, or else a release
   reg  [1:0]  flush_link;
@@ -211,6 +273,8 @@ module dispatch_records (
       flush_pop[flush_link] = 1'b1;
   end
 
+  assign release_pop = !request_valid && flush_empty == 4'hF && !release_empty;
+
   // choose the command of this cycle
   reg  [2:0]  issue_kind;
   reg  [10:0] issue_record;
@@ -219,15 +283,25 @@ module dispatch_records (
   reg  [19:0] issue_flow;
   reg         issue_atomic;
   reg         issue_more;
-  reg  [1:0]  issue_slice;
   reg         issue_from_fresh;
+  reg  [1:0]  pop_slice;
+  reg  [36:0] pop_next;
 
-  wire fetch_in_flight = s1_kind == KIND_FETCH || s2_kind == KIND_FETCH || s3_kind == KIND_FETCH;
-  wire fetch_possible  = !prefetch_valid && !fetch_in_flight && (!fresh_count[11] || list_count != 12'd0);
+  // A fetch never takes the last list record while a retirement appends to
+  // the list, so that the append can follow the tail without looking at the fetch.
+  wire s4_retire;
+  wire fetch_possible  = !prefetch_valid && fetch_stage == 3'd0 &&
+                         (!fresh_count[11] || list_many || (list_one && !s4_retire));
+  wire pop_found       = pop_empty != 4'hF && lock_room;
 
   integer s;
   always @* begin
-    s                = 0;
+    pop_slice = 2'd0;
+    for (s = 3; s >= 0; s = s - 1)
+      if (!pop_empty[s])
+        pop_slice = s[1:0];
+    pop_next = pop_head[37*pop_slice +: 37];
+
     issue_kind       = KIND_NONE;
     issue_record     = sweep_record;
     issue_generation = 21'd0;
@@ -235,36 +309,37 @@ module dispatch_records (
     issue_flow       = 20'd0;
     issue_atomic     = 1'b0;
     issue_more       = 1'b0;
-    issue_slice      = 2'd0;
     issue_from_fresh = 1'b0;
+    pop_take         = 4'd0;
 
-    if (running && fetch_possible) begin
+    // A forced visit waits only for its own record and for lock queue room,
+    // and nothing else is issued meanwhile, to keep its wait short.
+    if (!running) begin
+      issue_kind = KIND_NONE;
+    end else if (sweep_due) begin
+      if (!sweep_hazard && lock_room)
+        issue_kind = KIND_SWEEP;
+    end else if (fetch_possible) begin
       issue_kind       = KIND_FETCH;
       issue_from_fresh = !fresh_count[11];
       issue_record     = fresh_count[11] ? list_head : fresh_count[10:0];
-      issue_more       = list_count > 12'd1;
-    end else begin
-      for (s = 3; s >= 0; s = s - 1)
-        if (pop_held[s] && (!pop_hold_flush[s] || lock_room)) begin
-          issue_kind       = pop_hold_flush[s] ? KIND_FLUSH_POP : KIND_POP;
-          issue_slice      = s[1:0];
-          issue_record     = pop_hold_tag[s][`TAG_RECORD];
-          issue_generation = pop_hold_tag[s][`TAG_GENERATION];
-          issue_dest       = pop_hold_dest[s];
-          issue_flow       = pop_hold_flow[s];
-          issue_atomic     = pop_hold_atomic[s];
-        end
-
-      if (issue_kind == KIND_NONE && lock_room) begin
-        if (request_valid && !request_hazard) begin
-          issue_kind       = request_flush ? KIND_FLUSH : KIND_RELEASE;
-          issue_record     = request_tag[`TAG_RECORD];
-          issue_generation = request_tag[`TAG_GENERATION];
-          issue_dest       = request_dest;
-          issue_flow       = request_flow;
-        end else if (running && !sweep_hazard)
-          issue_kind = KIND_SWEEP;
-      end
+      issue_more       = list_many;
+    end else if (pop_found) begin
+      issue_kind          = pop_next[36] ? KIND_FLUSH_POP : KIND_POP;
+      issue_atomic        = pop_next[35];
+      issue_dest          = pop_next[34:31];
+      issue_flow          = pop_next[30:11];
+      issue_record        = pop_next[10:0];
+      pop_take[pop_slice] = 1'b1;
+    end else if (lock_room) begin
+      if (request_valid && !request_hazard) begin
+        issue_kind       = request_flush ? KIND_FLUSH : KIND_RELEASE;
+        issue_record     = request_tag[`TAG_RECORD];
+        issue_generation = request_tag[`TAG_GENERATION];
+        issue_dest       = request_dest;
+        issue_flow       = request_flow;
+      end else if (!sweep_hazard)
+        issue_kind = KIND_SWEEP;
     end
   end
 
@@ -276,6 +351,7 @@ module dispatch_records (
 
   // compare at stage 3
   wire [20:0] s3_stored_generation = s3_a[20:0];
+  wire [20:0] s3_next_generation   = s3_stored_generation + 1'b1;
   wire        s3_live              = s3_a[21];
   wire [3:0]  s3_stored_dest       = s3_a[25:22];
   wire        s3_stored_atomic     = s3_a[26];
@@ -296,17 +372,31 @@ module dispatch_records (
   end
 
   // write at stage 4
-  wire s4_retire = s4_match && (s4_kind == KIND_RELEASE || s4_kind == KIND_FLUSH || s4_kind == KIND_SWEEP);
+  // only a release, a flushed tag or a visit can match
+  assign s4_retire = s4_match;
   wire s4_pop    = s4_kind == KIND_POP;
+  wire s4_fetch  = s4_kind == KIND_FETCH;
   wire list_take = issue_kind == KIND_FETCH && !issue_from_fresh;
-  wire list_left = list_count != 12'd0 && !(list_take && list_count == 12'd1);
+  wire list_left = list_one || list_many;
+
+  // Follow the list count with flags, so that no adder follows the choice.
+  wire [11:0] list_count_up   = list_count + 1'b1;
+  wire [11:0] list_count_down = list_count - 1'b1;
+  wire list_empty   = list_count == 12'd0;
+  wire list_two     = list_count == 12'd2;
+  wire list_shrinks = list_take && !s4_retire;
+  wire list_grows   = s4_retire && !list_take;
 
   // pass the lock on
   assign lock_push      = (s4_retire || s4_kind == KIND_FLUSH_POP) && s4_atomic;
   assign lock_push_flow = s4_flow;
 
+  // A fetch writes the record it hands out with live cleared and its new
+  // generation. A record allocated for the first time since reset may still be
+  // live in the RAM from before the reset, and no release or visit may match
+  // it between its grant and its pop.
   always @(posedge clk) begin
-    if (s4_retire || s4_pop)
+    if (s4_retire || s4_pop || s4_fetch)
       record_a[s4_record] <= {s4_atomic, s4_dest, s4_pop, s4_generation};
     if (s4_pop)
       record_b[s4_record] <= {s4_flow, now};
@@ -320,36 +410,10 @@ module dispatch_records (
     for (counter = 0; counter < 16; counter = counter + 1) begin : credit_count
       always @(posedge clk or posedge rst)
         if (rst)
-          live[counter] <= 12'd0;
+          live[counter] <= 8'd0;
         else
-          live[counter] <= live[counter] + {11'd0, grant_take && grant_dest == counter}
-                                         - {11'd0, s4_retire && s4_dest == counter};
-    end
-  endgenerate
-
-  // pops and grant records per slice
-  genvar slice;
-  generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : slice_hold
-      always @(posedge clk or posedge rst)
-        if (rst) begin
-          pending_record[slice]  <= 11'd0;
-          pop_hold_dest[slice]   <= 4'd0;
-          pop_hold_flow[slice]   <= 20'd0;
-          pop_hold_atomic[slice] <= 1'b0;
-          pop_hold_tag[slice]    <= 32'd0;
-          pop_hold_flush[slice]  <= 1'b0;
-        end else begin
-          if (grant_take && grant_slice == slice)
-            pending_record[slice] <= prefetch_record;
-          if (pop_valid[slice]) begin
-            pop_hold_dest[slice]   <= pop_dest[4*slice +: 4];
-            pop_hold_flow[slice]   <= pop_flow[20*slice +: 20];
-            pop_hold_atomic[slice] <= pop_class[2*slice +: 2] == `CLASS_ATOMIC;
-            pop_hold_tag[slice]    <= pop_tag[32*slice +: 32];
-            pop_hold_flush[slice]  <= pop_flush[slice];
-          end
-        end
+          live[counter] <= live[counter] + {7'd0, granted && granted_dest == counter}
+                                         - {7'd0, s4_retire && s4_dest == counter};
     end
   endgenerate
 
@@ -362,18 +426,34 @@ module dispatch_records (
       list_count          <= 12'd0;
       list_head           <= 11'd0;
       list_tail           <= 11'd0;
+      list_one            <= 1'b0;
+      list_many           <= 1'b0;
       prefetch_valid      <= 1'b0;
       prefetch_record     <= 11'd0;
       prefetch_generation <= 21'd0;
-      busy                <= 4'd0;
-      pending_valid       <= 4'd0;
-      pop_held            <= 4'd0;
       request_valid       <= 1'b0;
       request_flush       <= 1'b0;
       request_tag         <= 32'd0;
       request_dest        <= 4'd0;
       request_flow        <= 20'd0;
+      release_ready       <= 1'b0;
+      release_ready_shown <= 1'b0;
+      release_count       <= 2'd0;
+      release_write       <= 1'b0;
+      release_read        <= 1'b0;
+      release_skid[0]     <= 56'd0;
+      release_skid[1]     <= 56'd0;
+      lock_release_valid  <= 1'b0;
+      lock_release_flow   <= 20'd0;
+      lock_offered        <= 1'b0;
+      lock_held           <= 1'b0;
+      lock_room           <= 1'b0;
       sweep_record        <= 11'd0;
+      sweep_phase         <= 3'd0;
+      sweep_owed          <= 4'd0;
+      sweep_due           <= 1'b0;
+      in_flight           <= 4'd0;
+      fetch_stage         <= 3'd0;
       s1_kind             <= KIND_NONE;
       s1_record           <= 11'd0;
       s1_generation       <= 21'd0;
@@ -415,38 +495,71 @@ module dispatch_records (
       if (tick_msb && !now_tick[15])
         tick_high <= tick_high + 1'b1;
 
-      // take pops and releases
-      pop_held <= pop_held | pop_valid;
+      // offer releases while the skid has room for two
+      release_ready       <= running && {1'b0, release_count} + {2'd0, release_push} + {2'd0, release_ready} <= 3'd1;
+      release_ready_shown <= release_ready;
+      if (release_push) begin
+        release_skid[release_write] <= release_data;
+        release_write               <= !release_write;
+      end
+      if (release_pop)
+        release_read <= !release_read;
+      release_count <= release_count + {1'b0, release_push} - {1'b0, release_pop};
+
+      // take a flushed tag or a release
       if (flush_pop != 4'd0) begin
         request_valid <= 1'b1;
         request_flush <= 1'b1;
         request_tag   <= flush_head[32*flush_link +: 32];
-      end else if (release_valid && release_ready) begin
+      end else if (release_pop) begin
         request_valid <= 1'b1;
         request_flush <= 1'b0;
-        request_tag   <= release_data[`REL_TAG];
-        request_dest  <= release_data[`REL_DEST];
-        request_flow  <= release_data[`REL_FLOW];
+        request_tag   <= release_head[`REL_TAG];
+        request_dest  <= release_head[`REL_DEST];
+        request_flow  <= release_head[`REL_FLOW];
+      end
+
+      // Keep one entry more than the command in flight needs, because the
+      // count seen here is a cycle old.
+      lock_room <= lock_count <= 5'd10;
+
+      // offer lock releases in every other cycle
+      lock_offered <= lock_release_valid;
+      if (lock_release_valid)
+        lock_release_valid <= 1'b0;
+      else if (lock_held && !lock_taken)
+        lock_release_valid <= 1'b1;
+      else begin
+        lock_release_valid <= !lock_empty;
+        lock_held          <= !lock_empty;
+        if (!lock_empty)
+          lock_release_flow <= lock_head;
       end
 
       // grants
-      if (grant_take) begin
-        prefetch_valid             <= 1'b0;
-        pending_valid[grant_slice] <= 1'b1;
+      if (grant_take)
+        prefetch_valid <= 1'b0;
+
+      // owe a forced visit every SWEEP_SPACING cycles
+      if (running)
+        sweep_phase <= sweep_phase + 1'b1;
+      if (sweep_phase == SWEEP_LAST && !(issue_kind == KIND_SWEEP && sweep_due)) begin
+        if (sweep_owed != 4'hF)
+          sweep_owed <= sweep_owed + 1'b1;
+        sweep_due <= 1'b1;
+      end else if (sweep_phase != SWEEP_LAST && issue_kind == KIND_SWEEP && sweep_due) begin
+        sweep_owed <= sweep_owed - 1'b1;
+        sweep_due  <= sweep_owed != 4'd1;
       end
-      if (grant_take || grant_flush)
-        busy[grant_slice] <= 1'b1;
+
+      in_flight   <= {in_flight[2:0], issue_kind != KIND_NONE && issue_kind != KIND_FLUSH_POP};
+      fetch_stage <= {fetch_stage[1:0], issue_kind == KIND_FETCH};
 
       // issue
       case (issue_kind)
         KIND_FETCH:
           if (issue_from_fresh)
             fresh_count <= fresh_count + 1'b1;
-        KIND_POP, KIND_FLUSH_POP: begin
-          pop_held[issue_slice]      <= 1'b0;
-          busy[issue_slice]          <= 1'b0;
-          pending_valid[issue_slice] <= 1'b0;
-        end
         KIND_RELEASE, KIND_FLUSH:
           request_valid <= 1'b0;
         KIND_SWEEP:
@@ -486,7 +599,7 @@ module dispatch_records (
       if (s3_kind == KIND_FETCH) begin
         prefetch_valid      <= 1'b1;
         prefetch_record     <= s3_record;
-        prefetch_generation <= s3_stored_generation + 1'b1;
+        prefetch_generation <= s3_next_generation;
         if (s3_more)
           list_head <= s3_b[10:0];
       end
@@ -494,20 +607,25 @@ module dispatch_records (
       s4_kind   <= s3_kind;
       s4_record <= s3_record;
       s4_match  <= s3_match;
+      s4_generation <= s3_kind == KIND_FETCH ? s3_next_generation : s3_stored_generation;
       if (s3_kind == KIND_POP || s3_kind == KIND_FLUSH_POP) begin
-        s4_generation <= s3_generation;
         s4_dest       <= s3_dest;
         s4_flow       <= s3_flow;
         s4_atomic     <= s3_atomic;
       end else begin
-        s4_generation <= s3_stored_generation;
         s4_dest       <= s3_stored_dest;
         s4_flow       <= s3_stored_flow;
         s4_atomic     <= s3_stored_atomic;
       end
 
       // free list
-      list_count <= list_count - {11'd0, list_take} + {11'd0, s4_retire};
+      if (list_shrinks)
+        list_count <= list_count_down;
+      else if (list_grows)
+        list_count <= list_count_up;
+      list_one   <= (list_one && !list_shrinks && !list_grows) || (list_two && list_shrinks) ||
+                    (list_empty && list_grows);
+      list_many  <= (list_many && !(list_two && list_shrinks)) || (list_one && list_grows);
       if (s4_retire) begin
         list_tail <= s4_record;
         if (!list_left)
@@ -521,5 +639,27 @@ module dispatch_records (
                          !s4_match && (s4_kind == KIND_RELEASE || s4_kind == KIND_FLUSH),
                          s4_retire && s4_kind == KIND_RELEASE};
     end
+
+`ifndef SYNTHESIS
+  // Check the visit spacing that the watchdog window relies on.
+  integer last_visit [0:`RECORDS-1];
+  integer cycle;
+  always @(posedge clk)
+    if (rst) begin
+      cycle <= 0;
+      for (index = 0; index < `RECORDS; index = index + 1)
+        last_visit[index] <= 0;
+    end else begin
+      cycle <= cycle + 1;
+      if (reset_seen && issue_kind == KIND_SWEEP) begin
+        if (cycle - last_visit[sweep_record] > SWEEP_SPACING * `RECORDS + SWEEP_SLACK) begin
+          $display("ERROR: %t dispatch_records: record %0d visited %0d cycles after its last visit", $time,
+                   sweep_record, cycle - last_visit[sweep_record]);
+          $stop;
+        end
+        last_visit[sweep_record] <= cycle;
+      end
+    end
+`endif
 
 endmodule

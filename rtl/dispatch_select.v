@@ -14,44 +14,26 @@ module dispatch_select (
 
   // One link is examined per cycle in turn. Candidate k of a link is
   // destination k / 4 of the link in slice k % 4, so a lower k wins a tie.
+  // The candidates are reduced in pairs, one comparator level per cycle, and
+  // the first of a pair wins a tie.
   reg [1:0] link_turn;
 
-  reg [15:0] age [0:15];
-  reg [15:0] age_valid;
-  reg [1:0]  age_link;
-
-  reg [15:0] group_age [0:3];
-  reg [3:0]  group_valid;
-  reg [1:0]  group_slice [0:3];
-  reg [1:0]  group_link;
-
-  // Pick the oldest of four valid ages, the first on a tie. All six pairs are
-  // compared side by side to keep one comparator on the path.
-  function [2:0] oldest;
-    input [3:0]  valid;
-    input [63:0] ages;
-    reg   [3:0]  wins;
-    reg          first_older [0:3][0:3];
-    integer      i;
-    integer      j;
+  // Pick the older of two entries {valid, index, age}, the first on a tie.
+  function [20:0] older;
+    input [20:0] first;
+    input [20:0] second;
     begin
-      for (i = 0; i < 4; i = i + 1)
-        for (j = 0; j < 4; j = j + 1)
-          first_older[i][j] = ages[16*i +: 16] >= ages[16*j +: 16];
-      for (i = 0; i < 4; i = i + 1) begin
-        wins[i] = valid[i];
-        for (j = 0; j < 4; j = j + 1)
-          if (j < i)
-            wins[i] = wins[i] && !(valid[j] && first_older[j][i]);
-          else if (j > i)
-            wins[i] = wins[i] && (!valid[j] || first_older[i][j]);
-      end
-      oldest[2]   = valid != 4'd0;
-      oldest[1:0] = wins[0] ? 2'd0 : wins[1] ? 2'd1 : wins[2] ? 2'd2 : 2'd3;
+      if (first[20] && (!second[20] || first[15:0] >= second[15:0]))
+        older = first;
+      else
+        older = second;
     end
   endfunction
 
   // ages of the turn's candidates
+  reg [20:0] level_age [0:15];
+  reg [1:0]  age_link;
+
   always @(posedge clk or posedge rst)
     if (rst) begin
       link_turn <= 2'd0;
@@ -64,61 +46,60 @@ module dispatch_select (
   genvar k;
   generate
     for (k = 0; k < 16; k = k + 1) begin : candidate_age
+      localparam [3:0] INDEX = k;
+
       always @(posedge clk or posedge rst)
-        if (rst) begin
-          age_valid[k] <= 1'b0;
-          age[k]       <= 16'd0;
-        end else begin
-          age_valid[k] <= candidate[16 * (k % 4) + 4 * link_turn + k / 4];
-          age[k]       <= now_tick - head_tick[16 * (16 * (k % 4) + 4 * link_turn + k / 4) +: 16];
-        end
+        if (rst)
+          level_age[k] <= 21'd0;
+        else
+          level_age[k] <= {candidate[16 * (k % 4) + 4 * link_turn + k / 4], INDEX,
+                           now_tick - head_tick[16 * (16 * (k % 4) + 4 * link_turn + k / 4) +: 16]};
     end
   endgenerate
 
-  // reduce each destination over its four slices
-  reg [2:0] group_pick [0:3];
-  integer g;
-  always @* begin
-    for (g = 0; g < 4; g = g + 1)
-      group_pick[g] = oldest(age_valid[4*g +: 4], {age[4*g + 3], age[4*g + 2], age[4*g + 1], age[4*g]});
-  end
+  // reduce sixteen to eight, four, two and one
+  reg [20:0] level_eight [0:7];
+  reg [20:0] level_four  [0:3];
+  reg [20:0] level_two   [0:1];
+  reg [1:0]  eight_link;
+  reg [1:0]  four_link;
+  reg [1:0]  two_link;
 
-  always @(posedge clk or posedge rst)
-    if (rst)
-      group_link <= 2'd0;
-    else
-      group_link <= age_link;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [20:0] level_one = older(level_two[0], level_two[1]);
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  genvar h;
-  generate
-    for (h = 0; h < 4; h = h + 1) begin : destination_best
-      always @(posedge clk or posedge rst)
-        if (rst) begin
-          group_valid[h] <= 1'b0;
-          group_age[h]   <= 16'd0;
-          group_slice[h] <= 2'd0;
-        end else begin
-          group_valid[h] <= group_pick[h][2];
-          group_age[h]   <= age[4*h + group_pick[h][1:0]];
-          group_slice[h] <= group_pick[h][1:0];
-        end
-    end
-  endgenerate
-
-  // reduce the four destinations
-  wire [2:0] dest_pick = oldest(group_valid, {group_age[3], group_age[2], group_age[1], group_age[0]});
-
+  integer pair;
   always @(posedge clk or posedge rst)
     if (rst) begin
+      for (pair = 0; pair < 8; pair = pair + 1)
+        level_eight[pair] <= 21'd0;
+      for (pair = 0; pair < 4; pair = pair + 1)
+        level_four[pair] <= 21'd0;
+      for (pair = 0; pair < 2; pair = pair + 1)
+        level_two[pair] <= 21'd0;
+      eight_link   <= 2'd0;
+      four_link    <= 2'd0;
+      two_link     <= 2'd0;
       winner_valid <= 1'b0;
       winner_link  <= 2'd0;
       winner_dest  <= 2'd0;
       winner_slice <= 2'd0;
     end else begin
-      winner_valid <= dest_pick[2];
-      winner_link  <= group_link;
-      winner_dest  <= dest_pick[1:0];
-      winner_slice <= group_slice[dest_pick[1:0]];
+      for (pair = 0; pair < 8; pair = pair + 1)
+        level_eight[pair] <= older(level_age[2*pair], level_age[2*pair + 1]);
+      for (pair = 0; pair < 4; pair = pair + 1)
+        level_four[pair] <= older(level_eight[2*pair], level_eight[2*pair + 1]);
+      for (pair = 0; pair < 2; pair = pair + 1)
+        level_two[pair] <= older(level_four[2*pair], level_four[2*pair + 1]);
+      eight_link <= age_link;
+      four_link  <= eight_link;
+      two_link   <= four_link;
+
+      winner_valid <= level_one[20];
+      winner_dest  <= level_one[19:18];
+      winner_slice <= level_one[17:16];
+      winner_link <= two_link;
     end
 
 endmodule
