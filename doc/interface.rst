@@ -90,7 +90,7 @@ Address    Register                      Access Reset            Fields
 0x0014     ``IRQ_STATUS``                W1C    0                ``[0]`` a link changed state, ``[1]`` a bank changed readiness, ``[2]`` watchdog retirement, ``[3]`` unmatched release, ``[4]`` context access done
 0x0018     ``IRQ_ENABLE``                RW     0                one bit per ``IRQ_STATUS`` bit
 0x0020+4c  ``TIMEOUT[c]``                RW     6, 59, 586, 5859 ``[15:0]`` timeout of class ``c`` in ticks of 16 core cycles, 0 disables
-0x0030     ``WATCHDOG``                  RW     58594            ``[23:0]`` record age in ticks at which the watchdog retires it
+0x0030     ``WATCHDOG``                  RW     58594            ``[23:0]`` record age ``W`` in ticks at which the watchdog retires it, 0 disables. A live record is retired no earlier than ``W`` ticks and no later than ``W`` ticks plus 16,450 core cycles after the tick of its pop
 0x0040+4d  ``CREDIT_LIMIT[d]``           RW     16               ``[7:0]`` credit limit of destination ``d`` in vectors
 0x0080+4d  ``DEST_CAP[d]``               RW     see fields       ``[10:0]`` slots per slice (320), ``[29:16]`` handles per slice (2560)
 0x00C0+4d  ``OUTSTANDING[d]``            RO                      ``[11:0]`` live records of destination ``d``

@@ -34,11 +34,11 @@ Grant and outstanding record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each egress link, the arbiter grants the oldest eligible head among the
-sixteen queues of its four destinations (four slices each). The age of a head is
-``now_tick - head_tick`` modulo 2^16. Ties go to the lower destination, then to
-the lower slice. A head is eligible when its link is up and takes a vector, its
-destination has credit, a free record is ready, and its slice has no grant
-whose pop has not yet arrived.
+sixteen queues of its four destinations (four slices each), by the rule of the
+next section. A head is eligible when its link is up and takes a vector, its
+destination has credit, a free record is ready, and its own queue has no grant
+whose pop has not yet arrived. Grants to other queues of the same slice do not
+hold a head back.
 
 A grant allocates an outstanding record and gives the vector the tag
 ``{generation, record}``. The generation is the record's previous generation
@@ -61,6 +61,54 @@ stamp          24     time of the pop in ticks, for the watchdog
 
 The slice of a record is not stored, because it is always
 ``slice_of(flow, destination)``.
+
+Oldest-first grant
+~~~~~~~~~~~~~~~~~~
+
+Each queue (slice ``s``, destination ``d``) shows its head through
+``head_valid`` and ``head_tick``, the tick in which the vector joined the
+queue. The arbiter examines one link per cycle in turn, so each link has a turn
+every fourth cycle. A grant that leaves the arbiter in cycle ``G``
+(``grant_valid`` high at its outputs) was chosen in the snapshot of cycle
+``G - 6``, with all cycles counted at the arbiter's ports:
+
+* The heads are those that ``head_valid`` and ``head_tick`` showed in cycle
+  ``G - 7``.
+* The age of a head is ``now_tick - head_tick`` modulo 2^16, with ``now_tick``
+  of cycle ``G - 6``.
+* A head is eligible when its queue has no grant whose ``pop_valid`` came
+  later than cycle ``G - 8`` and, if ``link_up`` of its link was high in cycle
+  ``G - 6``, the ``outstanding`` count of its destination in cycle ``G - 7`` was
+  below its credit limit.
+
+The winner is the eligible head with the greatest age. Between heads of equal
+age the lower destination wins, then the lower slice. It is granted in cycle
+``G - 1`` if its link is up, ``link_take`` is high, the link has not been
+granted since ``link_take`` was last low, its destination still has credit and
+a free record is ready, or with ``grant_flush`` if its link is down. In both
+cases the link must not have been granted in its previous turn, and the
+winner's slice must have had no grant in the seven cycles before, so grants to
+one slice are at least eight cycles apart. Otherwise no grant is issued in
+this turn and the next turn of the link takes a new snapshot. These conditions
+are the same for every head of the link or hold the winner back without
+granting another head, so they change no choice. A link that starts to take
+is granted from a choice already made.
+
+A vector is overtaken when a grant of its link goes to another head while the
+vector was an eligible head in that grant's snapshot with a greater age, or
+with an equal age and a lower destination, or an equal age, the same
+destination and a lower slice. The arbiter never overtakes a vector, so every
+overtaken vector is an error. A head that becomes eligible
+after the snapshot, for example through a returned credit or a vector joining
+an empty queue, is compared in the next turn of its link. The rule holds among
+heads that joined their queues less than 2^16 ticks (11.2 ms) before the
+snapshot, because older ages wrap.
+
+A queue whose grant has not yet been popped still shows the granted vector, so
+it is left out until the pop. This never hides an older vector from a grant
+with a record. A link takes its next vector only after the last read-out beat
+of the one before, and the slice pops a vector before its first beat, so every
+queue of the link has had its pop seen by the time the link takes again.
 
 Credit
 ~~~~~~
@@ -103,21 +151,45 @@ and the record would wait for the watchdog.
 Watchdog
 ~~~~~~~~
 
-The watchdog visits the records in index order, one per cycle in which the
-record RAMs are not needed for anything else. Under the full vector rate of
-0.11 vectors per cycle it gets about two cycles in three, so a sweep of all
-2,048 records takes about 3,100 cycles (33 µs). Under the highest rate that
-the links allow (single-member vectors, about 0.27 per cycle) it gets one cycle
-in five, and a sweep takes up to about 11,000 cycles (115 µs). A retirement can
-therefore come up to one sweep later than the watchdog time. A
-``watchdog_ticks`` of zero turns the watchdog off.
+The watchdog visits the records in index order. A visit retires a record when
+it is live and its age, ``now - stamp`` modulo 2^24 ticks, has reached
+``watchdog_ticks``. The stamp is the 24-bit tick in which the record unit writes
+the pop into the record, six or more cycles after ``pop_valid`` reaches the
+arbiter. A ``watchdog_ticks`` of zero turns the watchdog off.
+
+Visits take the cycles in which the record RAMs are not needed for anything
+else. In addition one visit is owed every 8 cycles. An owed visit goes ahead of
+every other command, and while it waits for its record to leave the pipeline
+or for room in the lock release queue no other command is issued. Every record
+is therefore visited at least once in every 16,448 cycles, which is 8 × 2,048
+cycles plus 64 for the wait of an owed visit. This holds as long as the lock
+table takes the lock releases offered to it, because a full lock release queue
+delays the owed visit by the time it takes to drain. The simulation check in
+``rtl/dispatch_records.v`` stops the testbench when a record goes longer than
+16,448 cycles between two visits.
+
+A live record with the watchdog set to ``W`` ticks is therefore retired:
+
+* never before the first cycle in which the tick count has reached
+  ``stamp + W``, and
+* at most 16,450 cycles (175.5 µs, less than 1,029 ticks) after that cycle.
+
+The retirement is the cycle in which the record is written, the credit
+returned and the lock release queued. The watchdog retirement counter pulses
+one cycle later.
+
+The owed visits take one cycle in eight. This fits beside the highest command
+load, three commands per vector (fetch, pop and release) at the 0.27 vectors
+per cycle of single-member vectors, which take 0.81 of the cycles. At the full
+vector rate of 0.11 vectors per cycle the free cycles alone visit every record
+within about 3,100 cycles (33 µs).
 
 Egress link down
 ~~~~~~~~~~~~~~~~
 
 While a link is down, every head of its four destinations is granted with
-``grant_flush`` set, whatever the credit, at most one per cycle in turn with the
-other links. Such a grant allocates no record and takes no credit. When its pop
+``grant_flush`` set, whatever the credit, at most one every eight cycles on
+each link. Such a grant allocates no record and takes no credit. When its pop
 arrives, the arbiter counts a queued vector flushed and sends a lock release if
 the vector is atomic. A vector that is handed the lock while its destination is
 down is queued and dropped in the same way, so a parked vector of a down
@@ -144,24 +216,76 @@ Dispatch arbiter
 The arbiter (``rtl/dispatch_arbiter.v``) contains the grant selection
 (``dispatch_select``), the record unit (``dispatch_records``), the read-out
 switch (``dispatch_readout_switch``) and small distributed-RAM queues
-(``dispatch_fifo``).
+(``dispatch_fifo`` with a count, ``dispatch_queue`` with empty and full flags
+only).
+
+Interfaces
+~~~~~~~~~~
+
+Every interface to the slices, the lock table and steering is registered at
+both ends. The arbiter captures each input of such an interface in one
+register stage before any logic, the same stage for every signal of the
+interface, and drives each output straight from a register.
+
+=============================== ========== ============================================================
+Interface                       Direction  Registers in the arbiter
+=============================== ========== ============================================================
+``head_valid``, ``head_tick``   in         one capture stage
+``pop_*``                       in         one capture stage, so a pop and the head it changed stay aligned
+``readout_*``                   in         one capture stage, then the switch
+``grant_*``                     out        output registers
+``link_readout_*``              out        output registers of the switch
+``release_valid``,              in         one capture stage, ``release_ready`` from a register
+``release_data``
+``lock_release_valid``,         out        output registers, ``lock_release_ready`` captured
+``lock_release_flow``
+=============================== ========== ============================================================
+
+The valid and ready handshakes keep their rule that a transfer takes place in a
+cycle in which both are high at the ports. Because each side sees the other's
+signal a cycle late, two rules count the added cycles:
+
+* ``release_ready`` is raised only while the two-entry release skid has room
+  for a transfer in that cycle and one in the cycle before, which the arbiter
+  sees only later. That is, the releases held, the release being written and
+  the ``release_ready`` of the current cycle must add up to one at most. This
+  takes a release in every other cycle, the rate at which the request register
+  takes them.
+* ``lock_release_valid`` is high for one cycle and low in the next, in which
+  the arbiter sees whether ``lock_release_ready`` was high with it. An untaken
+  lock release is offered again, so no lock release is lost or sent twice. The
+  arbiter offers at most one lock release every two cycles, which is more than
+  the 0.27 atomic retirements per cycle of the highest vector rate.
 
 Grant selection
 ~~~~~~~~~~~~~~~
 
 One link is examined per cycle, in turn. In the first cycle the ages of its
-sixteen heads are computed and registered with their eligibility, in the second
-the oldest head of each destination is found, and in the third the oldest of
-the four. In the fourth cycle the winner is checked again against the current
-head, link, credit, record and slice state and granted. A grant drives
-``grant_valid`` of one slice, ``grant_dest``, ``grant_link``, ``grant_tag``,
-``grant_flush`` and, for a grant with a record, ``link_grant``, all registered.
-At most one grant is issued per cycle. After a grant the link is masked until
-its ``link_take`` has been seen low, and the slice is masked until its pop has
-been taken, which also keeps a queue from being granted twice. The credit of
-each destination is compared with its limit one cycle late, to keep the
-counters off the grant path. This is safe because a destination's next grant
-comes at least four cycles after its last, when its link's turn comes again.
+sixteen heads are computed from the captured heads and registered with their
+eligibility. The next four cycles reduce them in pairs, sixteen to eight, four,
+two and one, with one comparator level per cycle, and the first of a pair wins
+a tie. In the sixth cycle the winner's link, credit, slice and the free record
+are checked and the winner is granted. Its head needs no second look, because
+only a grant of its own link can take it.
+
+The snapshot of a link's next turn is taken before this turn's grant, so that
+turn may name the queue just granted. A link that was granted therefore skips
+its next turn. An up link is masked after a grant anyway, so only the drain of
+a down link slows down, to one flush grant every eight cycles. Grants to one
+slice are kept eight cycles apart, because a slice takes a grant ahead of a
+timeout seal, and a burst of grants to one slice would hold its timeout seals
+back. A grant drives ``grant_valid`` of one
+slice, ``grant_dest``, ``grant_link``, ``grant_tag``, ``grant_flush`` and, for a
+grant with a record, ``link_grant``, all registered. At most one grant is
+issued per cycle.
+
+After a grant the link is masked until its ``link_take`` has been seen low,
+and the granted queue is marked busy until its pop has been captured. A slice
+can therefore hold grants of several destinations at once, at most one per
+queue, which its 16-entry grant queue takes. The credit of each destination is
+counted from the registered grant and compared with its limit a cycle later,
+to keep the counters off the grant path. This is safe because a destination's
+next grant comes only after its link has taken the vector before.
 
 Record unit
 ~~~~~~~~~~~
@@ -174,33 +298,44 @@ not yet allocated since the reset are counted out in index order and are
 treated as free whatever their RAM content.
 
 One command per cycle enters a four-stage pipeline. The command is chosen in
-this order: fetch of the next free record, a taken pop, the request register
-(a flushed tag or a release), a watchdog visit. Stage 1 reads both words, stage 2 waits for the RAM,
-stage 3 compares and stage 4 writes and retires. A command waits while another
-command on the same record is in stages 1 to 4. A record between its fetch and
-its pop is marked as owned by the prefetch register or by its slice, and a
-release or flushed tag that finds it there is unmatched.
+this order: an owed watchdog visit, fetch of the next free record, a pop, the
+request register (a flushed tag or a release), a watchdog visit in a free
+cycle. Stage 1 reads both words, stage 2 waits for the RAM, stage 3 compares
+and stage 4 writes and retires. A command waits while another command on the
+same record is in stages 1 to 4.
 
 The fetch reads the record's generation and, for a list record, its successor,
 and leaves the record with the next generation in the prefetch register, four
-cycles after it was chosen. The pop writes both words (live, the vector's
-destination, class, flow and the pop time as stamp). A retirement writes word
-A with live cleared, appends the record to the free list and pushes a lock
+cycles after it was chosen. It also writes word A back with live cleared and
+the next generation. A record taken from index order after a reset can still
+be live in the RAM from before the reset, and the write keeps a release or a
+visit from matching it between its grant and its pop. A record that was
+fetched but not yet granted when the core is reset skips one generation. The
+pop reads the generation back and writes both words (live, the vector's
+destination, class, flow and the pop time as stamp). A retirement writes word A
+with live cleared, appends the record to the free list and pushes a lock
 release into a 16-entry queue to the lock table. A command that can push a lock
-release is chosen only while that queue has room for every command in flight.
+release, and every pop, is chosen only while that queue has room for every
+command in flight. A fetch does not take the last record of the free list in
+a cycle in which a retirement appends to it.
 
-Flushed tags and releases are taken one at a time into the request register,
-flushed tags first. ``release_ready`` is low while the register is full, while
-flushed tags wait and during reset. Pops are taken into one register per
-slice.
+Pops wait in one 16-entry queue per slice, which is the most grants that a
+slice can hold. A queued pop keeps only the record index of its tag, because
+the generation is already in the RAM. Flushed tags wait in one queue per link
+and releases in the skid, and both are taken one at a time into the request
+register, flushed tags first.
 
 Read-out switch
 ~~~~~~~~~~~~~~~
 
-Each slice's read-out beat goes to the link named by its ``readout_link``,
-registered once. Only one slice addresses a link at a time, because a link
-takes its next vector only after the last beat of the one before. The switch
-reports a violation in simulation.
+Each slice's read-out beat goes to the link named by its ``readout_link``. The
+beats are captured, the link of each is decoded into a registered one-hot
+select while the beat waits a cycle, and the selected beats are merged into
+the output registers. The switch therefore adds three cycles from the slice's
+read-out bus to the link. Decoding a cycle ahead lets each merged bit take
+three LUT4s instead of five. Only one slice addresses a link at a time, because
+a link takes its next vector only after the last beat of the one before. The
+switch reports a violation in simulation.
 
 Counters
 ~~~~~~~~

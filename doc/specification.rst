@@ -218,13 +218,23 @@ that matches no live record is counted and dropped, so a duplicated, late or
 corrupted release can neither add credit nor free a lock. No credit is ever
 reset.
 
-The watchdog sweeps the records in the cycles in which the record RAM is free,
-which visits every record within about 3,100 cycles at 0.11 vectors per cycle
-and within about 11,000 cycles at 0.27. It retires a live record whose age in
-ticks has reached the watchdog register, and a register of zero turns the
-watchdog off. Retiring counts the record and does what a matched release does.
-A lost release therefore
-costs one watchdog time and never leaks a credit or a lock.
+The watchdog visits every record in turn and retires a live record whose age in
+ticks has reached the ``WATCHDOG`` register ``W``. A register of zero turns the
+watchdog off. The age counts from the stamp, the tick in which the arbiter
+records the vector's pop. Retiring counts the record and does what a matched
+release does. A live record is retired by the watchdog
+
+* never before the first cycle in which the tick count has reached
+  ``stamp + W``, and
+* at most 16,450 core cycles (175.5 µs) after that cycle,
+
+so a lost release costs at most ``W`` ticks plus 175.5 µs and never leaks a
+credit or a lock. The bound comes from one visit that the arbiter forces every
+8 cycles, which reaches each of the 2,048 records within 16,448 cycles while
+the lock table takes lock releases (the chapter Dispatch protocol, section
+Watchdog). Under ordinary load the free cycles of the record RAM visit every
+record much sooner, within about 3,100 cycles (33 µs) at 0.11 vectors per
+cycle.
 
 Link failures
 -------------
