@@ -274,10 +274,11 @@ its next turn. An up link is masked after a grant anyway, so only the drain of
 a down link slows down, to one flush grant every eight cycles. Grants to one
 slice are kept eight cycles apart, because a slice takes a grant ahead of a
 timeout seal, and a burst of grants to one slice would hold its timeout seals
-back. A grant drives ``grant_valid`` of one
-slice, ``grant_dest``, ``grant_link``, ``grant_tag``, ``grant_flush`` and, for a
-grant with a record, ``link_grant``, all registered. At most one grant is
-issued per cycle.
+back.
+
+A grant drives ``grant_valid`` of one slice, ``grant_dest``, ``grant_link``,
+``grant_tag``, ``grant_flush`` and, for a grant with a record, ``link_grant``,
+all registered. At most one grant is issued per cycle.
 
 After a grant the link is masked until its ``link_take`` has been seen low,
 and the granted queue is marked busy until its pop has been captured. A slice
@@ -302,7 +303,9 @@ this order: an owed watchdog visit, fetch of the next free record, a pop, the
 request register (a flushed tag or a release), a watchdog visit in a free
 cycle. Stage 1 reads both words, stage 2 waits for the RAM, stage 3 compares
 and stage 4 writes and retires. A command waits while another command on the
-same record is in stages 1 to 4.
+same record is in stages 1 to 4. This check compares only the low six bits of
+the record index, to keep the choice within one cycle, so it can also hold a
+command back for up to four cycles behind a command on another record.
 
 The fetch reads the record's generation and, for a list record, its successor,
 and leaves the record with the next generation in the prefetch register, four
