@@ -266,7 +266,8 @@ eligibility. The next four cycles reduce them in pairs, sixteen to eight, four,
 two and one, with one comparator level per cycle, and the first of a pair wins
 a tie. In the sixth cycle the winner's link, credit, slice and the free record
 are checked and the winner is granted. Its head needs no second look, because
-only a grant of its own link can take it.
+only a grant of its own link can take it. In simulation the arbiter stops the
+testbench if a grant names a queue without a head or a queue already granted.
 
 The snapshot of a link's next turn is taken before this turn's grant, so that
 turn may name the queue just granted. A link that was granted therefore skips
@@ -323,7 +324,7 @@ command in flight. A fetch does not take the last record of the free list in
 a cycle in which a retirement appends to it.
 
 Pops wait in one 16-entry queue per slice, which is the most grants that a
-slice can hold. A queued pop keeps only the record index of its tag, because
+slice can hold, and a pop that finds its queue full stops the testbench. A queued pop keeps only the record index of its tag, because
 the generation is already in the RAM. Flushed tags wait in one queue per link
 and releases in the skid, and both are taken one at a time into the request
 register, flushed tags first.
