@@ -246,9 +246,8 @@ The testbench reports each record that the watchdog retires, with its tag and
 the pop of its vector. A retirement must fall in the window that the
 specification gives (Outstanding records and credit): no earlier than the
 watchdog time after the pop, less one tick because the age counts whole ticks,
-and no later than one sweep after it. The sweep is ``watchdog_sweep_cycles``
-(11,000 cycles, 117.3 µs), the longest sweep that the specification gives for
-the highest vector rate. A record retired after its matched release is an
+and no later than ``watchdog_sweep_cycles`` after it (16,450 cycles,
+175.5 µs, the bound that the specification gives). A record retired after its matched release is an
 error too. When ``watchdog_observed`` is set, a dispatched vector whose record
 was neither released, flushed at a link drop nor lost to a core reset before
 the end of its window must have been retired in it.
@@ -332,7 +331,7 @@ Field                             Default    Meaning
 ``atomic_seal_window_cycles``     8          seals of one atomic flow closer than this may leave in either order
 ``watchdog_ps``                   0          watchdog time, 0 allows no retirement
 ``watchdog_slack_ps``             1,300,000  grant-to-header lead plus one tick
-``watchdog_sweep_cycles``         11,000     latest watchdog retirement after the watchdog time
+``watchdog_sweep_cycles``         16,450     latest watchdog retirement after the watchdog time
 ``watchdog_observed``             false      the harness reports every watchdog retirement
 ``link_down_margin_ps``           1,000,000  widening of each link-down interval on both sides
 ``latency_bound_ps``              2,000,000  bound on checked vectors

@@ -300,7 +300,7 @@ Scenario             Stimulus and checks
 ==================== ===================================================================================================
 credit_burst         8 full vectors of destination 0 wait with a credit limit of 0, the limit is raised to 8, and a count seal of destination 1 follows 1 µs later. Every vector of link 0 leaves within one full frame (1.15 µs) of its grant, and the destination 1 vector within 0.85 µs plus one full frame for itself and one for each older destination 0 vector that left while it waited
 readout_contention   5 rounds of 4 full vectors of one slice, one per egress link, sealed within a few cycles. Each is granted from that slice and leaves within 2 µs of its last member
-release_lost         The release of an atomic vector is dropped with the watchdog at 120 ticks. One record stays outstanding, the retirement falls in the reference model's watchdog window, the next vector of the flow leaves no earlier than the watchdog time less 1.3 µs and no later than one watchdog sweep (11,000 cycles) more, exactly one watchdog retirement, no unmatched release and no release for a flow without a lock
+release_lost         The release of an atomic vector is dropped with the watchdog at 120 ticks. One record stays outstanding, the retirement falls in the reference model's watchdog window, the next vector of the flow leaves no earlier than the watchdog time less 1.3 µs and no later than the specification's retirement bound (16,450 cycles) more, exactly one watchdog retirement, no unmatched release and no release for a flow without a lock
 release_duplicate    The release of atomic vector 1 comes twice and that of vector 2 after 5 µs. Vector 3 leaves after the release of vector 2, 3 releases match and 1 does not. With releases then held, a credit limit of 2 lets exactly 2 vectors out
 release_late         One release is held past the watchdog (60 ticks) and sent when its record serves a newer vector of the same flow and destination. It is counted unmatched, the newer vector keeps its record, and every other release matches
 egress_down_atomic   Atomic flows on the destinations of link 2 and on healthy ones, link 2 failed right after a grant for 15 µs, then the run goes on past the watchdog (60 ticks). At least one granted vector is flushed, the watchdog retires nothing, and every flow delivers after the link is back

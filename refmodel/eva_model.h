@@ -56,7 +56,7 @@ struct ModelConfig {
   uint64_t atomic_seal_window_cycles = 8;
   uint64_t watchdog_ps = 0;
   uint64_t watchdog_slack_ps = 1300000;
-  uint64_t watchdog_sweep_cycles = 11000;
+  uint64_t watchdog_sweep_cycles = 16450;
   bool watchdog_observed = false;
   uint64_t link_down_margin_ps = 1000000;
 
