@@ -27,7 +27,7 @@ include mk/budgets.mk
 include mk/crossings.mk
 
 # continuous integration
-CI_STEPS := lint flow-test refmodel-test test synth pack mutation-check
+CI_STEPS := lint flow-test refmodel-test statistics-test test synth pack mutation-check
 
 .PHONY: ci
 ci:

@@ -20,7 +20,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build -O2 --top-module event_aggregator --pin
 TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
-.PHONY: tb test test-full coverage xcheck tb-netlist-smoke
+.PHONY: tb test test-full coverage xcheck tb-netlist-smoke statistics-test
 
 tb: $(TB_BINARY)
 
@@ -56,6 +56,18 @@ coverage: $(TB_COV_BINARY)
 	  verilator_coverage --write-info $(TB_BUILD)/coverage.info $(TB_BUILD)/coverage_run/coverage_*.dat && \
 	  python3 tb/coverage_check.py --minimum $(TB_COVERAGE_MIN) $(TB_BUILD)/coverage.info $(TB_RTL) || status=1; \
 	  if [ $$status -ne 0 ]; then echo "coverage: FAIL, scenarios or coverage check failed"; fi; exit $$status
+
+# statistics counters at their worst increment rate, then with 6-bit low counts, which must lose increments
+statistics-test: | $(TB_BUILD)
+	iverilog -g2012 -o $(TB_BUILD)/host_statistics.vvp tb/icarus/host_statistics_tb.v rtl/host_statistics.v
+	vvp -n $(TB_BUILD)/host_statistics.vvp
+	iverilog -g2012 -P host_statistics_tb.COUNT_BITS=6 -o $(TB_BUILD)/host_statistics_short.vvp \
+	  tb/icarus/host_statistics_tb.v rtl/host_statistics.v
+	@echo "statistics-test: 6-bit low counts, which must fail"
+	vvp -n $(TB_BUILD)/host_statistics_short.vvp > $(TB_BUILD)/host_statistics_short.log 2>&1 || true
+	@grep -q "host_statistics_tb: FAIL" $(TB_BUILD)/host_statistics_short.log || \
+	  { echo "statistics-test: FAIL, the 6-bit low counts were not caught"; exit 1; }
+	@echo "statistics-test: passed, and the 6-bit low counts were caught"
 
 # four-state check of the control outputs after reset
 xcheck: | $(TB_BUILD)

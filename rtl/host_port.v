@@ -196,70 +196,19 @@ module host_port (
   wire [31:0] write_data = shift;
 
   // statistics counters
-  reg  [7:0]  pending   [0:COUNTERS-1];
-  reg  [31:0] counter_ram [0:127];
-  reg  [6:0]  scan_index;
-  reg  [6:0]  scan_index_1;
-  reg  [7:0]  scan_amount_1;
-  reg         scan_active_1;
-  reg  [31:0] scan_value;
-  reg  [31:0] host_counter_value;
-  wire        host_counter_read = read_request && read_address[15:12] == 4'h1;
-  reg         host_counter_slot;
+  wire        counter_exists = read_address[11:9] == 3'd0 && read_address[8:2] < COUNTERS;
+  wire [31:0] counter_value;
 
-  integer counter;
-  always @(posedge clk or posedge rst)
-    if (rst) begin
-      for (counter = 0; counter < COUNTERS; counter = counter + 1)
-        pending[counter] <= 8'd0;
-    end else begin
-      for (counter = 0; counter < COUNTERS; counter = counter + 1)
-        if (!host_counter_read && {25'd0, scan_index} == counter)
-          pending[counter] <= {7'd0, stat_increment[counter]};
-        else
-          pending[counter] <= pending[counter] + {7'd0, stat_increment[counter]};
-    end
-
-  // sweep one counter per cycle, the host read takes the read port for one cycle
-  // The first sweep after a reset writes the pending counts alone, which clears the block RAM.
-  reg clearing;
-
-  always @(posedge clk or posedge rst)
-    if (rst) begin
-      scan_index        <= 7'd0;
-      scan_index_1      <= 7'd0;
-      scan_amount_1     <= 8'd0;
-      scan_active_1     <= 1'b0;
-      host_counter_slot <= 1'b0;
-      clearing          <= 1'b1;
-    end else begin
-      host_counter_slot <= host_counter_read;
-      scan_active_1     <= !host_counter_read && scan_index < COUNTERS;
-      scan_index_1      <= scan_index;
-      scan_amount_1     <= scan_index < COUNTERS ? pending[scan_index] : 8'd0;
-      if (!host_counter_read) begin
-        scan_index <= scan_index + 1'b1;
-        if (scan_index == 7'd127)
-          clearing <= 1'b0;
-      end
-    end
-
-  reg [31:0] ram_read;
-  wire [6:0] ram_read_address = host_counter_read ? read_address[8:2] : scan_index;
-
-  always @(posedge clk)
-    ram_read <= counter_ram[ram_read_address];
-
-  always @(*)
-    scan_value = (clearing ? 32'd0 : ram_read) + {24'd0, scan_amount_1};
-
-  always @(posedge clk)
-    if (scan_active_1)
-      counter_ram[scan_index_1] <= scan_value;
-
-  always @(posedge clk)
-    if (host_counter_slot)
-      host_counter_value <= ram_read;
+  host_statistics #(
+    .COUNTERS (COUNTERS)
+  ) statistics (
+    .clk        (clk),
+    .rst        (rst),
+    .increment  (stat_increment),
+    .read_valid (read_request && read_address[15:12] == 4'h1 && counter_exists),
+    .read_index (read_address[8:2]),
+    .read_value (counter_value)
+  );
 
   // register read
   reg [31:0] register_value;
@@ -305,21 +254,21 @@ module host_port (
           default: register_value = 32'd0;
         endcase
       end
-      4'h1: register_value = host_counter_value;
+      4'h1: register_value = counter_exists ? counter_value : 32'd0;
       default: register_value = 32'd0;
     endcase
   end
 
   // read data is latched a few cycles after the request, which is within the dummy clocks
-  reg [2:0] read_delay;
+  reg [4:0] read_delay;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      read_delay <= 3'd0;
+      read_delay <= 5'd0;
       read_word  <= 32'd0;
     end else begin
-      read_delay <= {read_delay[1:0], read_request};
-      if (read_delay[2])
+      read_delay <= {read_delay[3:0], read_request};
+      if (read_delay[4])
         read_word <= register_value;
     end
 

@@ -1,0 +1,238 @@
+// Host statistics counters
+
+module host_statistics #(
+  parameter COUNTERS   = 110,
+  parameter COUNT_BITS = 7
+) (
+  input  wire                clk,
+  input  wire                rst,
+  input  wire [COUNTERS-1:0] increment,
+  input  wire                read_valid,
+  input  wire [6:0]          read_index,
+  output reg  [31:0]         read_value
+);
+
+  localparam GROUPS    = (COUNTERS + 15) / 16;
+  localparam HIGH_BITS = COUNT_BITS - 3;
+  localparam [6:0] LAST = COUNTERS - 1;
+
+  // low count steps
+  // A low count is a 3-bit and a (COUNT_BITS-3)-bit shift register with the feedback x^n + x^(n-1) + 1 and the
+  // all-zero state inserted after 10..0, so each steps through all 2^n states. The upper one steps when the lower
+  // one returns to zero. This takes three LUTs per counter where an adder takes eight, and tables turn the states
+  // back into binary after the counter is selected. These taps give the full sequence for 3 and 4 bits only, so
+  // COUNT_BITS must be 6 or 7.
+  function [2:0] next_low(input [2:0] state);
+    next_low = {state[1:0], state[2] ^ state[1] ^ (state[1:0] == 2'b00)};
+  endfunction
+
+  function [HIGH_BITS-1:0] next_high(input [HIGH_BITS-1:0] state);
+    next_high = {state[HIGH_BITS-2:0],
+                 state[HIGH_BITS-1] ^ state[HIGH_BITS-2] ^ (state[HIGH_BITS-2:0] == {HIGH_BITS-1{1'b0}})};
+  endfunction
+
+  // position of a state in the sequence that starts at zero
+  function [2:0] low_position(input integer state);
+    integer step;
+    integer walk;
+    begin
+      walk         = 0;
+      low_position = 3'd0;
+      for (step = 0; step < 8; step = step + 1) begin
+        if (walk == state)
+          low_position = step[2:0];
+        walk = {29'd0, next_low(walk[2:0])};
+      end
+    end
+  endfunction
+
+  function [HIGH_BITS-1:0] high_position(input integer state);
+    integer step;
+    integer walk;
+    begin
+      walk          = 0;
+      high_position = {HIGH_BITS{1'b0}};
+      for (step = 0; step < (1 << HIGH_BITS); step = step + 1) begin
+        if (walk == state)
+          high_position = step[HIGH_BITS-1:0];
+        walk = {{32-HIGH_BITS{1'b0}}, next_high(walk[HIGH_BITS-1:0])};
+      end
+    end
+  endfunction
+
+  // register the increments
+  reg [COUNTERS-1:0] increment_in;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      increment_in <= {COUNTERS{1'b0}};
+    else
+      increment_in <= increment;
+
+  // low counts
+  // A low count runs free and is never cleared. The block RAM word keeps the position it last saw in its low
+  // bits, so an update adds the distance travelled since, which is exact while fewer than 2^COUNT_BITS
+  // increments fall between two updates of one counter.
+  wire [COUNT_BITS-1:0] low_state [0:16*GROUPS-1];
+
+  genvar index;
+  generate
+    for (index = 0; index < COUNTERS; index = index + 1) begin : counter
+      reg [2:0]           low;
+      reg [HIGH_BITS-1:0] high;
+
+      always @(posedge clk or posedge rst)
+        if (rst) begin
+          low  <= 3'd0;
+          high <= {HIGH_BITS{1'b0}};
+        end else if (increment_in[index]) begin
+          low <= next_low(low);
+          if (low == 3'b100)
+            high <= next_high(high);
+        end
+
+      assign low_state[index] = {high, low};
+    end
+
+    for (index = COUNTERS; index < 16*GROUPS; index = index + 1) begin : padding
+      assign low_state[index] = {COUNT_BITS{1'b0}};
+    end
+  endgenerate
+
+  // position tables
+  wire [2:0]           low_table  [0:7];
+  wire [HIGH_BITS-1:0] high_table [0:(1 << HIGH_BITS)-1];
+
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : low_entry
+      assign low_table[index] = low_position(index);
+    end
+    for (index = 0; index < (1 << HIGH_BITS); index = index + 1) begin : high_entry
+      assign high_table[index] = high_position(index);
+    end
+  endgenerate
+
+  // slot selection, a host read takes the slot of the sweep
+  // A slot tag holds valid, host, clear and the counter index, and moves one stage per cycle.
+  localparam TAG_VALID = 9;
+  localparam TAG_HOST  = 8;
+  localparam TAG_CLEAR = 7;
+
+  reg [6:0]        sweep_index;
+  reg              clearing;
+  wire [6:0]       next_index = read_valid ? read_index : sweep_index;
+  reg [9:0]        select_tag;
+  reg [9:0]        fetch_tag;
+  reg [9:0]        sample_tag;
+  reg [9:0]        merge_tag;
+  reg [9:0]        update_tag;
+  reg [15:0]       select_member;
+  reg [GROUPS-1:0] select_group;
+  reg [GROUPS-1:0] fetch_group;
+
+  integer member;
+  integer group;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep_index   <= 7'd0;
+      select_tag    <= 10'h080;
+      fetch_tag     <= 10'h080;
+      sample_tag    <= 10'h080;
+      merge_tag     <= 10'h080;
+      update_tag    <= 10'h080;
+      select_member <= 16'd0;
+      select_group  <= {GROUPS{1'b0}};
+      fetch_group   <= {GROUPS{1'b0}};
+    end else begin
+      select_tag <= {1'b1, read_valid, clearing, next_index};
+      for (member = 0; member < 16; member = member + 1)
+        select_member[member] <= next_index[3:0] == member[3:0];
+      for (group = 0; group < GROUPS; group = group + 1)
+        select_group[group] <= next_index[6:4] == group[2:0];
+      if (!read_valid)
+        sweep_index <= sweep_index == LAST ? 7'd0 : sweep_index + 1'b1;
+
+      fetch_tag   <= select_tag;
+      fetch_group <= select_group;
+      sample_tag  <= fetch_tag;
+      merge_tag   <= sample_tag;
+      update_tag  <= merge_tag;
+    end
+
+  // read the stored word
+  reg [31:0] memory [0:127];
+  reg [31:0] fetch_word;
+  reg [31:0] sample_word;
+
+  always @(posedge clk) begin
+    fetch_word  <= memory[select_tag[6:0]];
+    sample_word <= fetch_word;
+  end
+
+  // pick the member in every group, then the group
+  reg [COUNT_BITS-1:0] member_state [0:GROUPS-1];
+  reg [COUNT_BITS-1:0] group_state [0:GROUPS-1];
+  reg [COUNT_BITS-1:0] chosen_state;
+  reg [COUNT_BITS-1:0] sample_state;
+
+  always @(*)
+    for (group = 0; group < GROUPS; group = group + 1) begin
+      member_state[group] = {COUNT_BITS{1'b0}};
+      for (member = 0; member < 16; member = member + 1)
+        member_state[group] = member_state[group] | ({COUNT_BITS{select_member[member]}} & low_state[16*group + member]);
+    end
+
+  always @(*) begin
+    chosen_state = {COUNT_BITS{1'b0}};
+    for (group = 0; group < GROUPS; group = group + 1)
+      chosen_state = chosen_state | ({COUNT_BITS{fetch_group[group]}} & group_state[group]);
+  end
+
+  always @(posedge clk) begin
+    for (group = 0; group < GROUPS; group = group + 1)
+      group_state[group] <= member_state[group];
+    sample_state <= chosen_state;
+  end
+
+  // turn the state into its position
+  // The stored word is taken as zero until the first sweep after a reset has written it, because a reset does
+  // not clear the block RAM.
+  reg [COUNT_BITS-1:0] merge_low;
+  reg [31:0]           merge_stored;
+
+  always @(posedge clk) begin
+    merge_low <= {high_table[sample_state[COUNT_BITS-1:3]], low_table[sample_state[2:0]]};
+    if (sample_tag[TAG_CLEAR])
+      merge_stored <= 32'd0;
+    else
+      merge_stored <= sample_word;
+  end
+
+  // add the distance to the stored word
+  wire                   wrapped = merge_low < merge_stored[COUNT_BITS-1:0];
+  wire [31-COUNT_BITS:0] upper   = merge_stored[31:COUNT_BITS] + {{31-COUNT_BITS{1'b0}}, wrapped};
+  wire [31:0]            current = {upper, merge_low};
+  reg  [31:0]            update_word;
+
+  always @(posedge clk)
+    update_word <= current;
+
+  always @(posedge clk)
+    if (update_tag[TAG_VALID])
+      memory[update_tag[6:0]] <= update_word;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      read_value <= 32'd0;
+      clearing   <= 1'b1;
+    end else begin
+      if (merge_tag[TAG_VALID] && merge_tag[TAG_HOST])
+        read_value <= current;
+
+      // end the clearing sweep once its last word is written
+      if (update_tag[TAG_VALID] && !update_tag[TAG_HOST] && update_tag[TAG_CLEAR] && update_tag[6:0] == LAST)
+        clearing <= 1'b0;
+    end
+
+endmodule
