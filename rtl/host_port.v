@@ -210,6 +210,38 @@ module host_port (
     .read_value (counter_value)
   );
 
+  // read copies of the destination registers
+  // Reads of CREDIT_LIMIT and DEST_CAP come from LUT RAM copies, which cost far less than 16-way multiplexers
+  // on the registers. A copy cannot be reset, so an entry not written since the reset reads its reset value.
+  wire [3:0]  copy_entry   = write_address[5:2];
+  wire        credit_write = write_strobe && write_address[15:6] == 10'b0000_0000_01;
+  wire        cap_write    = write_strobe && write_address[15:6] == 10'b0000_0000_10;
+  reg  [7:0]  credit_copy [0:15];
+  reg  [24:0] cap_copy    [0:15];
+  reg  [15:0] credit_written;
+  reg  [15:0] cap_written;
+
+  always @(posedge clk) begin
+    if (credit_write)
+      credit_copy[copy_entry] <= write_data[7:0];
+    if (cap_write)
+      cap_copy[copy_entry] <= {write_data[29:16], write_data[10:0]};
+  end
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      credit_written <= 16'd0;
+      cap_written    <= 16'd0;
+    end else begin
+      if (credit_write)
+        credit_written[copy_entry] <= 1'b1;
+      if (cap_write)
+        cap_written[copy_entry] <= 1'b1;
+    end
+
+  wire [7:0]  credit_read = credit_written[read_address[5:2]] ? credit_copy[read_address[5:2]] : 8'd16;
+  wire [24:0] cap_read    = cap_written[read_address[5:2]] ? cap_copy[read_address[5:2]] : {14'd2560, 11'd320};
+
   // register read
   reg [31:0] register_value;
   integer    bank_index;
@@ -221,9 +253,9 @@ module host_port (
         case (read_address[11:8])
           4'h0: begin
             if (read_address[7:6] == 2'b01)
-              register_value = {24'd0, credit_register[read_address[5:2]]};
+              register_value = {24'd0, credit_read};
             else if (read_address[7:6] == 2'b10)
-              register_value = {2'd0, handle_cap_register[read_address[5:2]], 5'd0, slot_cap_register[read_address[5:2]]};
+              register_value = {2'd0, cap_read[24:11], 5'd0, cap_read[10:0]};
             else if (read_address[7:6] == 2'b11)
               register_value = {20'd0, outstanding[12*read_address[5:2] +: 12]};
             else
