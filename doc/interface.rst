@@ -112,8 +112,14 @@ the calibration words, which takes about 3.5 ms, and both banks drop events
 meanwhile. A reset pulse of the core also resets the host port and every
 register above. The transfer that writes it completes first.
 
-The counters are 32 bits and wrap. Each is brought up to date at least every
-128 core cycles, so a read can miss the occurrences of the last 1.4 µs.
+The counters are 32 bits and wrap, and a core reset clears them. A read
+returns the count of every occurrence signalled on ``stat_increment`` before
+the core cycle of its read request, and of none after it. The design raises
+the request when it samples the last address clock of a read, and for each
+further word of a burst when it samples the second clock of the word before.
+Occurrences that are still pending in the fabric at that moment are included,
+so a counter never reads behind its occurrences. Addresses from 0x11B8
+(``COUNTER[110]``) to 0x1FFC read as zero.
 
 ========== ================================================================================================
 Counter    Occurrence
@@ -150,6 +156,55 @@ Counter    Occurrence
 109        vector granted
 ========== ================================================================================================
 
+Counter updates
+~~~~~~~~~~~~~~~
+
+Each counter keeps a 7-bit low count in the fabric and its 32-bit value in a
+block RAM. The low count steps once per occurrence and is never cleared. A
+sweep visits the counters in turn, one per core cycle, and adds to the stored
+value the distance that the low count has moved since the stored value was
+written, so the low 7 bits of a stored value equal the low count at its last
+visit. A counter read takes the sweep's slot for one cycle and computes the
+value in the same way, which is why it includes the pending occurrences.
+
+An update is exact while the low count moves by fewer than 128 steps between
+the sample behind the stored value and its own sample. An occurrence is one
+core cycle with its ``stat_increment`` bit high, so no counter is incremented
+more than once per core cycle. The frame counters of the ingress links (``6i``
+to ``6i+4``) are bounded lower, at one in 8 core cycles, because each frame
+takes eight 16-bit words. The other counters are taken at one per core cycle,
+and every counter is sized for that rate.
+
+================================================= ===================================
+Quantity                                          Value
+================================================= ===================================
+sweep                                             110 counters, one per core cycle
+counter reads, closest                            12 core cycles apart
+longest time between two visits of one counter    120 core cycles
+update pipeline, stored word read to written      4 core cycles
+occurrences between the two samples of an update  124 at most
+low count states                                  128
+================================================= ===================================
+
+A counter read needs six ``qspi_sclk`` rising edges after the one before it,
+and the design sees at most one rising edge in two core cycles, so reads are
+at least 12 core cycles apart at any ``qspi_sclk`` frequency. At most 10 of
+them fall between two visits of one counter, which are then 110 + 10 core
+cycles apart. An update can find the stored value of the visit before last
+when the last visit is still in the pipeline, which adds the 4 cycles. Below
+the 15.6 MHz limit of ``qspi_sclk`` reads are at least 36 core cycles apart,
+and the worst case is 118 occurrences.
+
+A reset does not clear the block RAM. Until the first sweep after a reset has
+written every counter, an update takes the stored value as zero and writes the
+low count alone, which is exact because no counter can have had more than 124
+occurrences by then.
+
+``make statistics-test`` increments every counter in every core cycle, reads
+counters 12 core cycles apart and checks each value against a reference count,
+also across the 32-bit wrap and from the first cycles after a reset on. It
+passes, and the same test with 6-bit low counts fails.
+
 Requests that meet
 ------------------
 
@@ -169,5 +224,5 @@ two copies of one release                               the first matches, the s
 link going down while a vector is granted to it         the record is allocated, the frame is discarded at the link, and the record is retired at once, returning the credit and passing an atomic lock on exactly once
 credit limit written below the live records             no grant goes to the destination until its live records fall below the new limit
 timeout register written in mid-traffic                 every open vector of the class is compared with the new value from the next cycle on, and those already past it are sealed one per cycle in opening order
-counter read while it increments                        the order is free, and the value read lags by at most 128 core cycles of occurrences
+counter read while it increments                        the value includes every occurrence signalled before the cycle of the read request and none after it
 ======================================================= =============================================================================================
