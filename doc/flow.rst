@@ -21,21 +21,23 @@ not run after ``synth`` has failed. ``.ci/run`` installs the Debian packages
 that the checks use, checks that the FPGA tools of the machine image are on the
 path, and runs ``make ci``.
 
-================== ==================================================================================
-Step               Passes when
-================== ==================================================================================
-``lint``           ``verilator --lint-only -Wall`` of the top level gives no warning that is not waived
-                   in ``flow/lint.vlt``, and every primitive stub in ``flow/lint_stubs.v`` matches the
-                   ports and parameters of Yosys's own ECP5 cells
-``flow-test``      every script of the flow accepts a good input and rejects each bad one
-``refmodel-test``  the reference model's unit tests pass
-``test``           the short testbench suite passes
-``synth``          Yosys ends without error, and the netlist holds only ECP5 cells
-``pack``           every port has one LOCATE and an IO_TYPE, the clock ports carry the FREQUENCY of
-                   the clock table, nextpnr packs the design, and the IO shell is placed, routed and
-                   written as a configuration
-``mutation-check`` every active planted fault is caught by its check
-================== ==================================================================================
+=================== ==================================================================================
+Step                Passes when
+=================== ==================================================================================
+``lint``            ``verilator --lint-only -Wall`` of the top level gives no warning that is not waived
+                    in ``flow/lint.vlt``, and every primitive stub in ``flow/lint_stubs.v`` matches the
+                    ports and parameters of Yosys's own ECP5 cells
+``flow-test``       every script of the flow accepts a good input and rejects each bad one
+``refmodel-test``   the reference model's unit tests pass
+``statistics-test`` the statistics counters lose no occurrence with every counter incremented every core
+                    cycle, and the same test with 6-bit low counts fails
+``test``            the short testbench suite passes
+``synth``           Yosys ends without error, and the netlist holds only ECP5 cells
+``pack``            every port has one LOCATE and an IO_TYPE, the clock ports carry the FREQUENCY of
+                    the clock table, nextpnr packs the design, and the IO shell is placed, routed and
+                    written as a configuration
+``mutation-check``  every active planted fault is caught by its check
+=================== ==================================================================================
 
 The coverage check is not part of ``make ci`` yet, because its run time is not
 known. It is part of ``make full``.

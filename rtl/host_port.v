@@ -46,6 +46,11 @@ module host_port (
 
   localparam COUNTERS = 110;
 
+  // destination register reset values
+  localparam [7:0]  CREDIT_RESET     = 8'd16;
+  localparam [10:0] SLOT_CAP_RESET   = 11'd320;
+  localparam [13:0] HANDLE_CAP_RESET = 14'd2560;
+
   // register file
   reg [15:0] timeout_register [0:3];
   reg [7:0]  credit_register  [0:15];
@@ -239,8 +244,8 @@ module host_port (
         cap_written[copy_entry] <= 1'b1;
     end
 
-  wire [7:0]  credit_read = credit_written[read_address[5:2]] ? credit_copy[read_address[5:2]] : 8'd16;
-  wire [24:0] cap_read    = cap_written[read_address[5:2]] ? cap_copy[read_address[5:2]] : {14'd2560, 11'd320};
+  wire [7:0]  credit_read = credit_written[read_address[5:2]] ? credit_copy[read_address[5:2]] : CREDIT_RESET;
+  wire [24:0] cap_read    = cap_written[read_address[5:2]] ? cap_copy[read_address[5:2]] : {HANDLE_CAP_RESET, SLOT_CAP_RESET};
 
   // register read
   reg [31:0] register_value;
@@ -318,9 +323,9 @@ module host_port (
       timeout_register[3] <= 16'd5859;
       watchdog_ticks     <= 24'd58594;
       for (entry = 0; entry < 16; entry = entry + 1) begin
-        credit_register[entry]     <= 8'd16;
-        slot_cap_register[entry]   <= 11'd320;
-        handle_cap_register[entry] <= 14'd2560;
+        credit_register[entry]     <= CREDIT_RESET;
+        slot_cap_register[entry]   <= SLOT_CAP_RESET;
+        handle_cap_register[entry] <= HANDLE_CAP_RESET;
       end
       irq_status         <= 5'd0;
       irq_enable         <= 5'd0;

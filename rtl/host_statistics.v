@@ -117,6 +117,7 @@ module host_statistics #(
   localparam TAG_VALID = 9;
   localparam TAG_HOST  = 8;
   localparam TAG_CLEAR = 7;
+  localparam [9:0] IDLE_TAG = {1'b0, 1'b0, 1'b1, 7'd0};
 
   reg [6:0]        sweep_index;
   reg              clearing;
@@ -130,26 +131,21 @@ module host_statistics #(
   reg [GROUPS-1:0] select_group;
   reg [GROUPS-1:0] fetch_group;
 
-  integer member;
-  integer group;
-
   always @(posedge clk or posedge rst)
     if (rst) begin
       sweep_index   <= 7'd0;
-      select_tag    <= 10'h080;
-      fetch_tag     <= 10'h080;
-      sample_tag    <= 10'h080;
-      merge_tag     <= 10'h080;
-      update_tag    <= 10'h080;
+      select_tag    <= IDLE_TAG;
+      fetch_tag     <= IDLE_TAG;
+      sample_tag    <= IDLE_TAG;
+      merge_tag     <= IDLE_TAG;
+      update_tag    <= IDLE_TAG;
       select_member <= 16'd0;
       select_group  <= {GROUPS{1'b0}};
       fetch_group   <= {GROUPS{1'b0}};
     end else begin
-      select_tag <= {1'b1, read_valid, clearing, next_index};
-      for (member = 0; member < 16; member = member + 1)
-        select_member[member] <= next_index[3:0] == member[3:0];
-      for (group = 0; group < GROUPS; group = group + 1)
-        select_group[group] <= next_index[6:4] == group[2:0];
+      select_tag    <= {1'b1, read_valid, clearing, next_index};
+      select_member <= 16'd1 << next_index[3:0];
+      select_group  <= {{GROUPS-1{1'b0}}, 1'b1} << next_index[6:4];
       if (!read_valid)
         sweep_index <= sweep_index == LAST ? 7'd0 : sweep_index + 1'b1;
 
@@ -161,6 +157,8 @@ module host_statistics #(
     end
 
   // read the stored word
+  // A slot can read a word whose next update is still in the pipeline, as when a host read follows the sweep
+  // closely. Its result is exact all the same, because it adds the distance from whichever word it read.
   reg [31:0] memory [0:127];
   reg [31:0] fetch_word;
   reg [31:0] sample_word;
@@ -170,18 +168,32 @@ module host_statistics #(
     sample_word <= fetch_word;
   end
 
-  // pick the member in every group, then the group
-  reg [COUNT_BITS-1:0] member_state [0:GROUPS-1];
-  reg [COUNT_BITS-1:0] group_state [0:GROUPS-1];
+  // pick the member in every group
+  wire [COUNT_BITS-1:0] group_state [0:GROUPS-1];
+
+  generate
+    for (index = 0; index < GROUPS; index = index + 1) begin : group_pick
+      reg [COUNT_BITS-1:0] member_state;
+      reg [COUNT_BITS-1:0] state;
+      integer              member;
+
+      always @(*) begin
+        member_state = {COUNT_BITS{1'b0}};
+        for (member = 0; member < 16; member = member + 1)
+          member_state = member_state | ({COUNT_BITS{select_member[member]}} & low_state[16*index + member]);
+      end
+
+      always @(posedge clk)
+        state <= member_state;
+
+      assign group_state[index] = state;
+    end
+  endgenerate
+
+  // pick the group
   reg [COUNT_BITS-1:0] chosen_state;
   reg [COUNT_BITS-1:0] sample_state;
-
-  always @(*)
-    for (group = 0; group < GROUPS; group = group + 1) begin
-      member_state[group] = {COUNT_BITS{1'b0}};
-      for (member = 0; member < 16; member = member + 1)
-        member_state[group] = member_state[group] | ({COUNT_BITS{select_member[member]}} & low_state[16*group + member]);
-    end
+  integer              group;
 
   always @(*) begin
     chosen_state = {COUNT_BITS{1'b0}};
@@ -189,11 +201,8 @@ module host_statistics #(
       chosen_state = chosen_state | ({COUNT_BITS{fetch_group[group]}} & group_state[group]);
   end
 
-  always @(posedge clk) begin
-    for (group = 0; group < GROUPS; group = group + 1)
-      group_state[group] <= member_state[group];
+  always @(posedge clk)
     sample_state <= chosen_state;
-  end
 
   // turn the state into its position
   // The stored word is taken as zero until the first sweep after a reset has written it, because a reset does

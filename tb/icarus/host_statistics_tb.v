@@ -104,6 +104,17 @@ module host_statistics_tb;
     end
   endtask
 
+  // read counters the sweep has just visited or is about to visit, so that their updates overlap
+  task read_near_sweep(input integer count);
+    integer step;
+    begin
+      for (step = 0; step < count; step = step + 1) begin
+        @(negedge clk);
+        read_counter((dut.sweep_index + COUNTERS + 2 - step % 7) % COUNTERS);
+      end
+    end
+  endtask
+
   task read_all;
     integer index;
     begin
@@ -135,6 +146,9 @@ module host_statistics_tb;
     $display("host_statistics_tb: every counter incremented every cycle, reads every %0d cycles", READ_SPACING);
     mode = ALL_EVERY_CYCLE;
     read_burst(200, 0);
+
+    $display("host_statistics_tb: reads of counters next to the sweep");
+    read_near_sweep(300);
 
     // every counter every cycle, with reads spaced as a 15 MHz host spaces them
     $display("host_statistics_tb: every counter every cycle, reads every 48 cycles");
