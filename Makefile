@@ -28,7 +28,7 @@ include mk/crossings.mk
 include mk/links.mk
 
 # continuous integration
-CI_STEPS := lint flow-test refmodel-test test synth pack mutation-check
+CI_STEPS := lint flow-test refmodel-test statistics-test test synth pack mutation-check
 
 .PHONY: ci
 ci:

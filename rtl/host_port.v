@@ -46,6 +46,11 @@ module host_port (
 
   localparam COUNTERS = 110;
 
+  // destination register reset values
+  localparam [7:0]  CREDIT_RESET     = 8'd16;
+  localparam [10:0] SLOT_CAP_RESET   = 11'd320;
+  localparam [13:0] HANDLE_CAP_RESET = 14'd2560;
+
   // register file
   reg [15:0] timeout_register [0:3];
   reg [7:0]  credit_register  [0:15];
@@ -196,70 +201,51 @@ module host_port (
   wire [31:0] write_data = shift;
 
   // statistics counters
-  reg  [7:0]  pending   [0:COUNTERS-1];
-  reg  [31:0] counter_ram [0:127];
-  reg  [6:0]  scan_index;
-  reg  [6:0]  scan_index_1;
-  reg  [7:0]  scan_amount_1;
-  reg         scan_active_1;
-  reg  [31:0] scan_value;
-  reg  [31:0] host_counter_value;
-  wire        host_counter_read = read_request && read_address[15:12] == 4'h1;
-  reg         host_counter_slot;
+  wire        counter_exists = read_address[11:9] == 3'd0 && read_address[8:2] < COUNTERS;
+  wire [31:0] counter_value;
 
-  integer counter;
+  host_statistics #(
+    .COUNTERS (COUNTERS)
+  ) statistics (
+    .clk        (clk),
+    .rst        (rst),
+    .increment  (stat_increment),
+    .read_valid (read_request && read_address[15:12] == 4'h1 && counter_exists),
+    .read_index (read_address[8:2]),
+    .read_value (counter_value)
+  );
+
+  // read copies of the destination registers
+  // Reads of CREDIT_LIMIT and DEST_CAP come from LUT RAM copies, which cost far less than 16-way multiplexers
+  // on the registers. A copy cannot be reset, so an entry not written since the reset reads its reset value.
+  wire [3:0]  copy_entry   = write_address[5:2];
+  wire        credit_write = write_strobe && write_address[15:6] == 10'b0000_0000_01;
+  wire        cap_write    = write_strobe && write_address[15:6] == 10'b0000_0000_10;
+  reg  [7:0]  credit_copy [0:15];
+  reg  [24:0] cap_copy    [0:15];
+  reg  [15:0] credit_written;
+  reg  [15:0] cap_written;
+
+  always @(posedge clk) begin
+    if (credit_write)
+      credit_copy[copy_entry] <= write_data[7:0];
+    if (cap_write)
+      cap_copy[copy_entry] <= {write_data[29:16], write_data[10:0]};
+  end
+
   always @(posedge clk or posedge rst)
     if (rst) begin
-      for (counter = 0; counter < COUNTERS; counter = counter + 1)
-        pending[counter] <= 8'd0;
+      credit_written <= 16'd0;
+      cap_written    <= 16'd0;
     end else begin
-      for (counter = 0; counter < COUNTERS; counter = counter + 1)
-        if (!host_counter_read && {25'd0, scan_index} == counter)
-          pending[counter] <= {7'd0, stat_increment[counter]};
-        else
-          pending[counter] <= pending[counter] + {7'd0, stat_increment[counter]};
+      if (credit_write)
+        credit_written[copy_entry] <= 1'b1;
+      if (cap_write)
+        cap_written[copy_entry] <= 1'b1;
     end
 
-  // sweep one counter per cycle, the host read takes the read port for one cycle
-  // The first sweep after a reset writes the pending counts alone, which clears the block RAM.
-  reg clearing;
-
-  always @(posedge clk or posedge rst)
-    if (rst) begin
-      scan_index        <= 7'd0;
-      scan_index_1      <= 7'd0;
-      scan_amount_1     <= 8'd0;
-      scan_active_1     <= 1'b0;
-      host_counter_slot <= 1'b0;
-      clearing          <= 1'b1;
-    end else begin
-      host_counter_slot <= host_counter_read;
-      scan_active_1     <= !host_counter_read && scan_index < COUNTERS;
-      scan_index_1      <= scan_index;
-      scan_amount_1     <= scan_index < COUNTERS ? pending[scan_index] : 8'd0;
-      if (!host_counter_read) begin
-        scan_index <= scan_index + 1'b1;
-        if (scan_index == 7'd127)
-          clearing <= 1'b0;
-      end
-    end
-
-  reg [31:0] ram_read;
-  wire [6:0] ram_read_address = host_counter_read ? read_address[8:2] : scan_index;
-
-  always @(posedge clk)
-    ram_read <= counter_ram[ram_read_address];
-
-  always @(*)
-    scan_value = (clearing ? 32'd0 : ram_read) + {24'd0, scan_amount_1};
-
-  always @(posedge clk)
-    if (scan_active_1)
-      counter_ram[scan_index_1] <= scan_value;
-
-  always @(posedge clk)
-    if (host_counter_slot)
-      host_counter_value <= ram_read;
+  wire [7:0]  credit_read = credit_written[read_address[5:2]] ? credit_copy[read_address[5:2]] : CREDIT_RESET;
+  wire [24:0] cap_read    = cap_written[read_address[5:2]] ? cap_copy[read_address[5:2]] : {HANDLE_CAP_RESET, SLOT_CAP_RESET};
 
   // register read
   reg [31:0] register_value;
@@ -272,9 +258,9 @@ module host_port (
         case (read_address[11:8])
           4'h0: begin
             if (read_address[7:6] == 2'b01)
-              register_value = {24'd0, credit_register[read_address[5:2]]};
+              register_value = {24'd0, credit_read};
             else if (read_address[7:6] == 2'b10)
-              register_value = {2'd0, handle_cap_register[read_address[5:2]], 5'd0, slot_cap_register[read_address[5:2]]};
+              register_value = {2'd0, cap_read[24:11], 5'd0, cap_read[10:0]};
             else if (read_address[7:6] == 2'b11)
               register_value = {20'd0, outstanding[12*read_address[5:2] +: 12]};
             else
@@ -305,21 +291,21 @@ module host_port (
           default: register_value = 32'd0;
         endcase
       end
-      4'h1: register_value = host_counter_value;
+      4'h1: register_value = counter_exists ? counter_value : 32'd0;
       default: register_value = 32'd0;
     endcase
   end
 
   // read data is latched a few cycles after the request, which is within the dummy clocks
-  reg [2:0] read_delay;
+  reg [4:0] read_delay;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      read_delay <= 3'd0;
+      read_delay <= 5'd0;
       read_word  <= 32'd0;
     end else begin
-      read_delay <= {read_delay[1:0], read_request};
-      if (read_delay[2])
+      read_delay <= {read_delay[3:0], read_request};
+      if (read_delay[4])
         read_word <= register_value;
     end
 
@@ -337,9 +323,9 @@ module host_port (
       timeout_register[3] <= 16'd5859;
       watchdog_ticks     <= 24'd58594;
       for (entry = 0; entry < 16; entry = entry + 1) begin
-        credit_register[entry]     <= 8'd16;
-        slot_cap_register[entry]   <= 11'd320;
-        handle_cap_register[entry] <= 14'd2560;
+        credit_register[entry]     <= CREDIT_RESET;
+        slot_cap_register[entry]   <= SLOT_CAP_RESET;
+        handle_cap_register[entry] <= HANDLE_CAP_RESET;
       end
       irq_status         <= 5'd0;
       irq_enable         <= 5'd0;
