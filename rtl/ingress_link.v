@@ -167,7 +167,7 @@ module ingress_link #(
                          message_drop,
                          accept && frame_crc_ok && !well_formed,
                          accept && !frame_crc_ok,
-                         is_release,
-                         is_event};
+                         is_release && !message_drop,
+                         is_event && !message_drop};
 
 endmodule
