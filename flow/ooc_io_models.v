@@ -44,6 +44,7 @@ module IDDRX1F #(
     end
 endmodule
 
+// An SDR output through ODDRX1F has both halves equal, which an XOR would turn into a constant.
 module ODDRX1F #(
   parameter GSR = "ENABLED"
 ) (
@@ -57,7 +58,7 @@ module ODDRX1F #(
     if (RST)
       Q <= 1'b0;
     else
-      Q <= D0 ^ D1;
+      Q <= D0 | D1;
 endmodule
 
 module ODDRX2F #(

@@ -45,7 +45,6 @@ module pin_check_top (
 
   wire       core_clk;
   wire       sram_clk;
-  wire [1:0] sram_capture_clk;
   wire [1:0] side_eclk;
   wire [1:0] side_clk;
   wire       plls_locked;
@@ -57,7 +56,8 @@ module pin_check_top (
   wire [1:0] tx_in_reset;
   wire [1:0] sram_in_reset;
   reg  [15:0] command;
-  reg  [1:0] phase_step;
+  reg        delay_move;
+  reg        delay_load;
 
   clock_reset clocks (
     .ref_clk(ref_clk),
@@ -67,10 +67,8 @@ module pin_check_top (
     .rx_reset_request(command[8:1]),
     .tx_reset_request(command[10:9]),
     .sram_reset_request(command[12:11]),
-    .capture_phase_step(phase_step),
     .core_clk(core_clk),
     .sram_clk(sram_clk),
-    .sram_capture_clk(sram_capture_clk),
     .tx_eclk(side_eclk),
     .tx_clk(side_clk),
     .plls_locked(plls_locked),
@@ -218,11 +216,15 @@ module pin_check_top (
       reg  [35:0] write_data;
       reg         write_enable;
       reg  [4:0]  control;
-      reg  [35:0] read_data;
       reg         parity;
       reg  [1:0]  parity_sync;
       wire        clock_pad;
+      wire [35:0] dq_out;
       wire [35:0] dq_in;
+      wire [35:0] dq_delayed;
+      wire [35:0] rise_sample;
+      wire [35:0] fall_sample;
+      wire [35:0] delay_end;
 
       always @(posedge sram_clk or posedge rst_sram[bank])
         if (rst_sram[bank]) begin
@@ -237,10 +239,55 @@ module pin_check_top (
           control <= {address[7:4], ~address[3]};
         end
 
-      // capture the read data on the calibrated clock
-      always @(posedge sram_capture_clk[bank]) begin
-        read_data <= dq_in;
-        parity <= parity ^ (^read_data);
+      // carry the delay controls along the pins, as the PHY does
+      reg [5:0] load_n_chain;
+      reg [5:0] move_chain;
+      always @(posedge sram_clk) begin
+        load_n_chain <= {load_n_chain[4:0], !delay_load};
+        move_chain <= {move_chain[4:0], delay_move};
+      end
+
+      // drive and capture each data pin in its I/O cell, as the PHY does
+      genvar lane;
+      for (lane = 0; lane < 36; lane = lane + 1) begin : dq_cell
+        ODDRX1F data_out (
+          .D0(write_data[lane]),
+          .D1(write_data[lane]),
+          .SCLK(sram_clk),
+          .RST(1'b0),
+          .Q(dq_out[lane])
+        );
+
+        DELAYF #(
+          .DEL_MODE("USER_DEFINED"),
+          .DEL_VALUE(0)
+        ) delay (
+          .A(dq_in[lane]),
+          .LOADN(load_n_chain[lane / 6]),
+          .MOVE(move_chain[lane / 6]),
+          .DIRECTION(1'b0),
+          .Z(dq_delayed[lane]),
+          .CFLAG(delay_end[lane])
+        );
+
+        IDDRX1F capture (
+          .D(dq_delayed[lane]),
+          .SCLK(sram_clk),
+          .RST(1'b0),
+          .Q0(rise_sample[lane]),
+          .Q1(fall_sample[lane])
+        );
+      end
+
+      // fold the samples in registered stages, because the pins span a whole bank
+      reg [35:0] lane_parity;
+      reg [5:0]  group_parity;
+      integer group;
+      always @(posedge sram_clk) begin
+        lane_parity <= rise_sample ^ fall_sample ^ delay_end;
+        for (group = 0; group < 6; group = group + 1)
+          group_parity[group] <= ^lane_parity[6*group +: 6];
+        parity <= parity ^ (^group_parity);
       end
 
       always @(posedge core_clk or posedge rst_core)
@@ -263,13 +310,13 @@ module pin_check_top (
       if (bank == 0) begin : pins_a
         assign sram_a_clk = clock_pad;
         assign sram_a_addr = address;
-        assign sram_a_dq = write_enable ? write_data : 36'bz;
+        assign sram_a_dq = write_enable ? dq_out : 36'bz;
         assign dq_in = sram_a_dq;
         assign {sram_a_cen_n, sram_a_adv_n, sram_a_oe_n, sram_a_we_n, sram_a_ce_n} = control;
       end else begin : pins_b
         assign sram_b_clk = clock_pad;
         assign sram_b_addr = address;
-        assign sram_b_dq = write_enable ? write_data : 36'bz;
+        assign sram_b_dq = write_enable ? dq_out : 36'bz;
         assign dq_in = sram_b_dq;
         assign {sram_b_cen_n, sram_b_adv_n, sram_b_oe_n, sram_b_we_n, sram_b_ce_n} = control;
       end
@@ -317,12 +364,13 @@ module pin_check_top (
   assign host_irq_n = ~irq;
   assign status = status_out;
 
-  // step the capture phase from the host
+  // move and load the SRAM input delays from the host
   reg [5:0] step_sync;
 
   always @(posedge sram_clk) begin
     step_sync <= {step_sync[3:0], command[15:14]};
-    phase_step <= step_sync[3:2] & ~step_sync[5:4];
+    delay_move <= step_sync[2] & ~step_sync[4];
+    delay_load <= step_sync[3] & ~step_sync[5];
   end
 
 endmodule

@@ -11,12 +11,8 @@ module clock_reset (
   input  wire [1:0] tx_reset_request,
   input  wire [1:0] sram_reset_request,
 
-  // capture phase steps, sram_clk domain
-  input  wire [1:0] capture_phase_step,
-
   output wire       core_clk,
   output wire       sram_clk,
-  output wire [1:0] sram_capture_clk,
   output wire [1:0] tx_eclk,
   output wire [1:0] tx_clk,
   output wire       plls_locked,
@@ -36,9 +32,7 @@ module clock_reset (
   wire        left_lock;
   wire        right_lock;
   wire        sram_lock;
-  wire [1:0]  phase_select;
-  wire        phase_step;
-  wire [14:0] unused_outputs;
+  wire [16:0] unused_outputs;
 
   // left PLL: left edge clock and core clock
   // The loop filter attributes are the ones ecppll writes. Without them nextpnr leaves the
@@ -122,9 +116,8 @@ module clock_reset (
     .CLKINTFB(unused_outputs[10])
   );
 
-  // SRAM PLL: sram_clk and the two capture clocks
-  // Only CLKOS and CLKOS2 are ever stepped. Stepping CLKOP, the feedback output, would unlock
-  // the PLL. PHASELOADREG stays low, so a step is never undone by a reload.
+  // SRAM PLL: sram_clk
+  // The read data is captured in the I/O cells on sram_clk itself, so the PLL needs no phase port.
   (* BEL = "X1/Y4/EHXPLL_UL", ICP_CURRENT = "12", LPF_RESISTOR = "8",
      MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -135,22 +128,14 @@ module clock_reset (
     .CLKOP_DIV(5),
     .CLKOP_CPHASE(4),
     .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"),
-    .CLKOS_DIV(5),
-    .CLKOS_CPHASE(4),
-    .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"),
-    .CLKOS2_DIV(5),
-    .CLKOS2_CPHASE(4),
-    .CLKOS2_FPHASE(0),
-    .DPHASE_SOURCE("ENABLED")
+    .DPHASE_SOURCE("DISABLED")
   ) sram_pll (
     .CLKI(ref_clk),
     .CLKFB(sram_clk),
-    .PHASESEL1(phase_select[1]),
-    .PHASESEL0(phase_select[0]),
+    .PHASESEL1(1'b0),
+    .PHASESEL0(1'b0),
     .PHASEDIR(1'b0),
-    .PHASESTEP(phase_step),
+    .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0),
     .STDBY(1'b0),
     .PLLWAKESYNC(1'b0),
@@ -160,13 +145,13 @@ module clock_reset (
     .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b0),
     .CLKOP(sram_clk),
-    .CLKOS(sram_capture_clk[0]),
-    .CLKOS2(sram_capture_clk[1]),
-    .CLKOS3(unused_outputs[11]),
+    .CLKOS(unused_outputs[11]),
+    .CLKOS2(unused_outputs[12]),
+    .CLKOS3(unused_outputs[13]),
     .LOCK(sram_lock),
-    .INTLOCK(unused_outputs[12]),
-    .REFCLK(unused_outputs[13]),
-    .CLKINTFB(unused_outputs[14])
+    .INTLOCK(unused_outputs[14]),
+    .REFCLK(unused_outputs[15]),
+    .CLKINTFB(unused_outputs[16])
   );
 
   // board reset and lock
@@ -223,17 +208,14 @@ module clock_reset (
   reg [7:0] rx_hold;
   reg [1:0] tx_hold;
   reg [1:0] sram_hold;
-  reg       step_hold;
 
   always @(posedge core_clk or posedge hard_reset)
     if (hard_reset) begin
-      step_hold <= 1'b1;
       core_hold <= 1'b1;
       rx_hold <= 8'hff;
       tx_hold <= 2'b11;
       sram_hold <= 2'b11;
     end else begin
-      step_hold <= cause_held[0];
       core_hold <= all_held;
       rx_hold <= {8{all_held}} | cause_held[9:2];
       tx_hold <= {2{all_held}} | cause_held[11:10];
@@ -355,72 +337,5 @@ module clock_reset (
       assign tx_in_reset[index] = view_stages[1];
     end
   endgenerate
-
-  // synchronize the hard reset into the SRAM domain
-  reg [1:0] step_release;
-  always @(posedge sram_clk or posedge step_hold)
-    if (step_hold)
-      step_release <= 2'b11;
-    else
-      step_release <= {step_release[0], 1'b0};
-
-  wire step_reset = step_release[1];
-
-  // step the capture clocks
-  // PHASESEL settles two cycles before PHASESTEP rises and holds two cycles after it falls, and
-  // the pulse is one cycle (6.7 ns) wide, so each edge meets the 5 ns setup and width that ecppll
-  // gives for the dynamic phase port.
-  reg [5:0] bank0_pending;
-  reg [5:0] bank1_pending;
-  reg       step_active;
-  reg       step_bank;
-  reg [1:0] step_count;
-  reg       step_pulse;
-  wire      step_done = step_active && step_count == 2'd3;
-  wire      bank0_served = step_done && !step_bank;
-  wire      bank1_served = step_done && step_bank;
-
-  // count the requested steps
-  always @(posedge sram_clk or posedge step_reset)
-    if (step_reset) begin
-      bank0_pending <= 6'd0;
-      bank1_pending <= 6'd0;
-    end else begin
-      if (capture_phase_step[0] && !bank0_served && bank0_pending != 6'd63)
-        bank0_pending <= bank0_pending + 6'd1;
-      else if (bank0_served && !capture_phase_step[0])
-        bank0_pending <= bank0_pending - 6'd1;
-
-      if (capture_phase_step[1] && !bank1_served && bank1_pending != 6'd63)
-        bank1_pending <= bank1_pending + 6'd1;
-      else if (bank1_served && !capture_phase_step[1])
-        bank1_pending <= bank1_pending - 6'd1;
-    end
-
-  // serve the banks in turn
-  always @(posedge sram_clk or posedge step_reset)
-    if (step_reset) begin
-      step_active <= 1'b0;
-      step_bank <= 1'b0;
-      step_count <= 2'd0;
-      step_pulse <= 1'b0;
-    end else begin
-      if (!step_active) begin
-        step_count <= 2'd0;
-        if (bank0_pending != 6'd0 || bank1_pending != 6'd0) begin
-          step_active <= 1'b1;
-          step_bank <= bank1_pending != 6'd0 && (bank0_pending == 6'd0 || !step_bank);
-        end
-      end else begin
-        step_count <= step_count + 2'd1;
-        if (step_done)
-          step_active <= 1'b0;
-      end
-      step_pulse <= step_active && step_count == 2'd1;
-    end
-
-  // select CLKOS for bank 0 and CLKOS2 for bank 1
-  assign phase_select = {1'b0, step_bank};
-  assign phase_step = step_pulse;
 
 endmodule

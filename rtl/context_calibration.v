@@ -1,20 +1,22 @@
 // SRAM read calibration
 
 module context_calibration #(
-  parameter STEPS_PER_PERIOD = 40,
-  parameter SETTLE_CYCLES    = 16,
-  parameter MIN_WINDOW       = 4
+  parameter TAP_STEP      = 2,
+  parameter SETTLE_CYCLES = 8,
+  parameter MIN_WINDOW    = 16
 ) (
   input  wire        clk,
   input  wire        rst,
-  output reg         phase_step,
+  output reg         delay_load,
+  output reg         delay_move,
+  output reg         capture_fall,
   output reg  [1:0]  operation,
   output reg         operation_neighbour,
   output reg  [35:0] operation_data,
   input  wire [35:0] read_data,
   output reg         calibrated,
   output reg         failed,
-  output reg  [6:0]  phase,
+  output reg  [6:0]  tap,
   output reg  [1:0]  latency
 );
 
@@ -25,25 +27,36 @@ module context_calibration #(
   localparam [35:0] PATTERN_A = 36'h5A5A5A5A5;
   localparam [35:0] PATTERN_C = 36'hA5A5A5A5A;
 
+  // The read data of a command is registered 5, 6 or 7 cycles after it, and compared one cycle later.
   localparam LATENCY_COUNT = 3;
-  localparam DEPTH = 5 + LATENCY_COUNT;
-  localparam [6:0] SWEEP_STEPS = 2 * STEPS_PER_PERIOD;
-  localparam [6:0] PERIOD = STEPS_PER_PERIOD;
+  localparam CHECK_FIRST   = 7;
+  localparam DEPTH         = CHECK_FIRST + LATENCY_COUNT - 1;
 
-  localparam [2:0] STATE_SETTLE  = 3'd0;
-  localparam [2:0] STATE_OPS     = 3'd1;
-  localparam [2:0] STATE_COLLECT = 3'd2;
-  localparam [2:0] STATE_EVAL    = 3'd3;
-  localparam [2:0] STATE_DECIDE  = 3'd4;
-  localparam [2:0] STATE_RETURN  = 3'd5;
-  localparam [2:0] STATE_DONE    = 3'd6;
-  localparam [2:0] STATE_CENTRE  = 3'd7;
+  // Positions run from the falling edge at tap 0 to the rising edge at the last tap, which is later delay and so
+  // earlier sampling, and the position after the last one is the first of the next shorter latency.
+  localparam integer POSITION_COUNT = 256 / TAP_STEP;
+  localparam integer HALF_COUNT     = 128 / TAP_STEP;
+  localparam [7:0]   POSITIONS      = POSITION_COUNT[7:0];
+  localparam [6:0]   HALF           = HALF_COUNT[6:0];
+  localparam [6:0] STEP      = TAP_STEP;
 
-  reg  [2:0]  state;
-  reg  [7:0]  count;
+  localparam [3:0] STATE_OPS     = 4'd0;
+  localparam [3:0] STATE_COLLECT = 4'd1;
+  localparam [3:0] STATE_EXTEND  = 4'd2;
+  localparam [3:0] STATE_OFFER   = 4'd3;
+  localparam [3:0] STATE_MOVE    = 4'd4;
+  localparam [3:0] STATE_SETTLE  = 4'd5;
+  localparam [3:0] STATE_JOIN    = 4'd6;
+  localparam [3:0] STATE_CENTRE  = 4'd7;
+  localparam [3:0] STATE_DECIDE  = 4'd8;
+  localparam [3:0] STATE_RETURN  = 4'd9;
+  localparam [3:0] STATE_DONE    = 4'd10;
+
+  reg  [3:0]  state;
+  reg  [3:0]  count;
   reg  [3:0]  op_index;
-  reg  [6:0]  step;
-  reg  [6:0]  remaining;
+  reg  [6:0]  position;
+  reg  [6:0]  moves;
   reg  [LATENCY_COUNT-1:0] pass;
 
   // expected reads in flight
@@ -51,15 +64,16 @@ module context_calibration #(
   reg  [DEPTH:1] check_pattern;
 
   reg  [6:0]  run_start [0:LATENCY_COUNT-1];
-  reg  [6:0]  run_length [0:LATENCY_COUNT-1];
+  reg  [7:0]  run_length [0:LATENCY_COUNT-1];
+  reg  [7:0]  head_length [0:LATENCY_COUNT-1];
+  reg  [LATENCY_COUNT-1:0] head_open;
   reg  [6:0]  best_start;
-  reg  [6:0]  best_length;
+  reg  [8:0]  best_length;
   reg  [1:0]  best_latency;
-  reg  [6:0]  centre_hold;
+  reg  [7:0]  centre_hold;
   reg         window_short;
-  reg         centre_fold;
 
-  // operation sequence of one phase
+  // operation sequence of one position
   // The calibration word is read between two reads of its neighbour on each side, so that a capture one or two
   // cycles off sees the neighbour, which cannot equal both patterns. The idle cycles turn the bus around.
   reg  [1:0]  next_operation;
@@ -89,31 +103,55 @@ module context_calibration #(
   integer compare;
   always @* begin
     for (compare = 0; compare < LATENCY_COUNT; compare = compare + 1)
-      mismatch[compare] = check_read[6 + compare] && !(check_pattern[6 + compare] ? match_c : match_a);
+      mismatch[compare] = check_read[CHECK_FIRST + compare] &&
+                          !(check_pattern[CHECK_FIRST + compare] ? match_c : match_a);
   end
 
-  // longest passing run, one latency per two cycles
+  // longest passing run
+  // Each run is offered in a register of its own and compared with the best in the next cycle.
   reg  [1:0] evaluate;
-  reg        evaluate_compare;
-  reg  [6:0] new_length;
-  reg  [6:0] new_start;
-  wire [6:0] run_length_now = run_length[evaluate];
-  wire [6:0] run_start_now  = run_start[evaluate];
+  reg        join_add;
+  reg  [7:0] join_tail;
+  reg  [7:0] join_head;
+  reg  [6:0] join_start;
+  reg        offer_valid;
+  reg  [8:0] offer_length;
+  reg  [6:0] offer_start;
+  reg  [1:0] offer_latency;
+  wire       last_position = {1'b0, position} == POSITIONS - 8'd1;
 
-  // centre of the best window, folded into one period while deciding
-  wire [6:0] half_length = (best_length - 7'd1) >> 1;
-  wire [6:0] centre = best_start + half_length;
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      best_start   <= 7'd0;
+      best_length  <= 9'd0;
+      best_latency <= 2'd0;
+    end else if (state == STATE_DECIDE && !window_short && centre_hold >= POSITIONS)
+      best_latency <= best_latency - 2'd1;
+    else if (offer_valid && offer_length > best_length) begin
+      best_length  <= offer_length;
+      best_start   <= offer_start;
+      best_latency <= offer_latency;
+    end
+
+  // centre of the best window, in positions after its start
+  wire [7:0] half_length = best_length[8:1] - {7'd0, !best_length[0]};
+  wire [7:0] centre = {1'b0, best_start} + half_length;
+  wire       centre_fall = centre_hold[6:0] < HALF;
+  wire [6:0] centre_offset = centre_fall ? centre_hold[6:0] : centre_hold[6:0] - HALF;
+  wire [6:0] centre_tap = centre_offset * STEP;
 
   integer candidate;
   always @(posedge clk or posedge rst)
     if (rst) begin
-      state               <= STATE_SETTLE;
-      count               <= SETTLE_CYCLES;
+      state               <= STATE_OPS;
+      count               <= 4'd0;
       op_index            <= 4'd0;
-      step                <= 7'd0;
-      remaining           <= 7'd0;
+      position            <= 7'd0;
+      moves               <= 7'd0;
       pass                <= {LATENCY_COUNT{1'b1}};
-      phase_step          <= 1'b0;
+      delay_load          <= 1'b1;
+      delay_move          <= 1'b0;
+      capture_fall        <= 1'b1;
       operation           <= OP_IDLE;
       operation_neighbour <= 1'b0;
       operation_data      <= 36'd0;
@@ -121,39 +159,35 @@ module context_calibration #(
       check_pattern       <= {DEPTH{1'b0}};
       calibrated          <= 1'b0;
       failed              <= 1'b0;
-      phase               <= 7'd0;
+      tap                 <= 7'd0;
       latency             <= 2'd0;
-      best_start          <= 7'd0;
-      best_length         <= 7'd0;
-      best_latency        <= 2'd0;
+      head_open           <= {LATENCY_COUNT{1'b1}};
       evaluate            <= 2'd0;
-      evaluate_compare    <= 1'b0;
-      new_length          <= 7'd0;
-      new_start           <= 7'd0;
-      centre_hold         <= 7'd0;
+      join_add            <= 1'b0;
+      join_tail           <= 8'd0;
+      join_head           <= 8'd0;
+      join_start          <= 7'd0;
+      offer_valid         <= 1'b0;
+      offer_length        <= 9'd0;
+      offer_start         <= 7'd0;
+      offer_latency       <= 2'd0;
+      centre_hold         <= 8'd0;
       window_short        <= 1'b0;
-      centre_fold         <= 1'b0;
       for (candidate = 0; candidate < LATENCY_COUNT; candidate = candidate + 1) begin
-        run_start[candidate]  <= 7'd0;
-        run_length[candidate] <= 7'd0;
+        run_start[candidate]   <= 7'd0;
+        run_length[candidate]  <= 8'd0;
+        head_length[candidate] <= 8'd0;
       end
     end else begin
-      phase_step    <= 1'b0;
+      delay_load    <= 1'b0;
+      delay_move    <= 1'b0;
+      offer_valid   <= 1'b0;
       operation     <= OP_IDLE;
       check_read    <= {check_read[DEPTH-1:1], 1'b0};
       check_pattern <= {check_pattern[DEPTH-1:1], 1'b0};
       pass          <= pass & ~mismatch;
 
       case (state)
-        STATE_SETTLE:
-          if (count != 8'd0)
-            count <= count - 8'd1;
-          else begin
-            state    <= STATE_OPS;
-            op_index <= 4'd0;
-            pass     <= {LATENCY_COUNT{1'b1}};
-          end
-
         STATE_OPS: begin
           operation           <= next_operation;
           operation_neighbour <= next_neighbour;
@@ -168,78 +202,127 @@ module context_calibration #(
         end
 
         STATE_COLLECT:
-          if (count != 8'd0)
-            count <= count - 8'd1;
+          if (count != 4'd0)
+            count <= count - 4'd1;
           else
-            state <= STATE_EVAL;
+            state <= STATE_EXTEND;
 
-        // take the run of one latency, then compare it with the best
-        STATE_EVAL:
-          if (!evaluate_compare) begin
-            new_length       <= pass[evaluate] ? run_length_now + 7'd1 : 7'd0;
-            new_start        <= run_length_now == 7'd0 ? step : run_start_now;
-            evaluate_compare <= 1'b1;
-          end else begin
-            evaluate_compare     <= 1'b0;
-            run_length[evaluate] <= new_length;
-            run_start[evaluate]  <= new_start;
-            if (new_length > best_length) begin
-              best_length  <= new_length;
-              best_start   <= new_start;
-              best_latency <= evaluate;
-            end
-            evaluate <= evaluate + 2'd1;
-            if (evaluate == LATENCY_COUNT - 1) begin
-              evaluate <= 2'd0;
-              if (step == SWEEP_STEPS - 7'd1)
-                state <= STATE_CENTRE;
-              else begin
-                step       <= step + 7'd1;
-                phase_step <= 1'b1;
-                count      <= SETTLE_CYCLES;
-                state      <= STATE_SETTLE;
+        // extend the run of every latency
+        STATE_EXTEND: begin
+          for (candidate = 0; candidate < LATENCY_COUNT; candidate = candidate + 1) begin
+            run_length[candidate] <= pass[candidate] ? run_length[candidate] + 8'd1 : 8'd0;
+            if (run_length[candidate] == 8'd0)
+              run_start[candidate] <= position;
+            if (head_open[candidate] && pass[candidate])
+              head_length[candidate] <= run_length[candidate] + 8'd1;
+          end
+          head_open <= head_open & pass;
+          pass      <= {LATENCY_COUNT{1'b1}};
+          op_index  <= 4'd0;
+          evaluate  <= 2'd0;
+          state     <= STATE_OFFER;
+        end
+
+        // offer the run of each latency
+        STATE_OFFER: begin
+          offer_valid   <= 1'b1;
+          offer_length  <= {1'b0, run_length[evaluate]};
+          offer_start   <= run_start[evaluate];
+          offer_latency <= evaluate;
+          evaluate      <= evaluate + 2'd1;
+          if (evaluate == LATENCY_COUNT - 1) begin
+            evaluate <= 2'd1;
+            join_add <= 1'b0;
+            if (last_position)
+              state <= STATE_JOIN;
+            else begin
+              position <= position + 7'd1;
+              state    <= STATE_MOVE;
+              moves    <= STEP;
+              if (position == HALF - 7'd1) begin
+                delay_load   <= 1'b1;
+                capture_fall <= 1'b0;
+                moves        <= 7'd0;
               end
             end
           end
-
-        STATE_CENTRE: begin
-          centre_hold <= centre;
-          state       <= STATE_DECIDE;
         end
 
-        // compare in one cycle, act in the next
-        STATE_DECIDE:
-          if (!evaluate_compare) begin
-            window_short     <= best_length < MIN_WINDOW;
-            centre_fold      <= centre_hold >= PERIOD;
-            evaluate_compare <= 1'b1;
+        // step the delay, one pulse per two cycles
+        STATE_MOVE:
+          if (delay_move)
+            ;
+          else if (moves != 7'd0) begin
+            delay_move <= 1'b1;
+            moves      <= moves - 7'd1;
           end else begin
-            evaluate_compare <= 1'b0;
-            if (window_short)
-              failed <= 1'b1;
-            else if (centre_fold)
-              centre_hold <= centre_hold - PERIOD;
-            else begin
-              phase     <= centre_hold;
-              latency   <= best_latency;
-              remaining <= centre_hold + 7'd1;
-              count     <= 8'd0;
-              state     <= STATE_RETURN;
+            count <= SETTLE_CYCLES;
+            state <= STATE_SETTLE;
+          end
+
+        STATE_SETTLE:
+          if (count != 4'd0)
+            count <= count - 4'd1;
+          else
+            state <= STATE_OPS;
+
+        // join a run that reaches the last position with the head of the next shorter latency
+        STATE_JOIN:
+          if (!join_add) begin
+            join_tail  <= run_length[evaluate];
+            join_head  <= head_length[evaluate - 2'd1];
+            join_start <= run_start[evaluate];
+            join_add   <= 1'b1;
+          end else begin
+            offer_valid   <= 1'b1;
+            offer_length  <= join_tail == 8'd0 ? 9'd0 : {1'b0, join_tail} + {1'b0, join_head};
+            offer_start   <= join_start;
+            offer_latency <= evaluate;
+            join_add      <= 1'b0;
+            evaluate      <= evaluate + 2'd1;
+            if (evaluate == LATENCY_COUNT - 1) begin
+              count <= 4'd1;
+              state <= STATE_CENTRE;
             end
           end
 
+        // wait for the compare of the last offer
+        STATE_CENTRE:
+          if (count != 4'd0)
+            count <= count - 4'd1;
+          else begin
+            window_short <= best_length < MIN_WINDOW;
+            centre_hold  <= centre;
+            state        <= STATE_DECIDE;
+          end
+
+        // a centre past the last position belongs to the next shorter latency
+        STATE_DECIDE:
+          if (window_short) begin
+            failed <= 1'b1;
+            state  <= STATE_DONE;
+          end else if (centre_hold >= POSITIONS)
+            centre_hold <= centre_hold - POSITIONS;
+          else begin
+            latency      <= best_latency;
+            capture_fall <= centre_fall;
+            tap          <= centre_tap;
+            moves        <= centre_tap;
+            delay_load   <= 1'b1;
+            state        <= STATE_RETURN;
+          end
+
         STATE_RETURN:
-          if (count != 8'd0)
-            count <= count - 8'd1;
-          else if (remaining != 7'd0) begin
-            phase_step <= 1'b1;
-            remaining  <= remaining - 7'd1;
-            count      <= SETTLE_CYCLES;
+          if (delay_move)
+            ;
+          else if (moves != 7'd0) begin
+            delay_move <= 1'b1;
+            moves      <= moves - 7'd1;
           end else
             state <= STATE_DONE;
 
         default:
-          calibrated <= 1'b1;
+          calibrated <= !failed;
       endcase
     end
 

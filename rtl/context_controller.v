@@ -3,21 +3,17 @@
 // The bank number only names the instance, because both banks behave alike.
 /* verilator lint_off UNUSEDPARAM */
 module context_controller #(
-  parameter BANK             = 0,
-  parameter STEPS_PER_PERIOD = 40,
-  // A phase step lands up to 9 sram_clk cycles after its request when the other bank's step goes first, and the
-  // capture clock moves within one more cycle. 16 cycles leave margin over these assumed PLL figures.
-  parameter SETTLE_CYCLES    = 16,
-  parameter MIN_WINDOW       = 4
+  parameter BANK          = 0,
+  parameter TAP_STEP      = 2,
+  parameter SETTLE_CYCLES = 8,
+  parameter MIN_WINDOW    = 16
 ) (
 /* verilator lint_on UNUSEDPARAM */
   input  wire         clk,
   input  wire         rst,
   input  wire         sram_clk,
   input  wire         rst_sram,
-  input  wire         sram_capture_clk,
   input  wire         sram_in_reset,
-  output wire         capture_phase_step,
 
   input  wire         in_valid,
   output wire         in_ready,
@@ -58,9 +54,10 @@ module context_controller #(
   wire        calibrated;
   wire        calibrated_core;
   wire        calibration_failed;
-  wire [6:0]  calibration_phase;
+  wire [6:0]  calibration_tap;
+  wire        calibration_fall;
   wire [1:0]  calibration_latency;
-  wire [9:0]  calibration_core;
+  wire [10:0] calibration_core;
   wire        restarting;
   wire        initializing;
 
@@ -196,10 +193,10 @@ module context_controller #(
   );
 
   // calibration result, static once calibrated is seen
-  wire [9:0] calibration_sram = {calibration_latency, calibration_phase, calibration_failed};
+  wire [10:0] calibration_sram = {calibration_latency, calibration_fall, calibration_tap, calibration_failed};
   genvar index;
   generate
-    for (index = 0; index < 10; index = index + 1) begin : status_sync
+    for (index = 0; index < 11; index = index + 1) begin : status_sync
       sync_bit calibration_bit (
         .clk (clk),
         .rst (rst),
@@ -209,10 +206,10 @@ module context_controller #(
     end
   endgenerate
 
-  assign status = {3'd0, calibration_core[9:1], restarting, initializing, calibration_core[0], calibrated_core};
+  assign status = {2'd0, calibration_core[10:1], restarting, initializing, calibration_core[0], calibrated_core};
 
   sram_phy #(
-    .STEPS_PER_PERIOD    (STEPS_PER_PERIOD),
+    .TAP_STEP            (TAP_STEP),
     .SETTLE_CYCLES       (SETTLE_CYCLES),
     .MIN_WINDOW          (MIN_WINDOW),
     .RESPONSE_DEPTH_LOG2 (4)
@@ -220,13 +217,12 @@ module context_controller #(
     .clk                 (sram_clk),
     .rst                 (rst_sram),
     .link_reset          (link_reset),
-    .capture_clk         (sram_capture_clk),
-    .capture_phase_step  (capture_phase_step),
     .restart_clear       (restart_clear),
     .restart             (restart),
     .calibrated          (calibrated),
     .calibration_failed  (calibration_failed),
-    .calibration_phase   (calibration_phase),
+    .calibration_tap     (calibration_tap),
+    .calibration_fall    (calibration_fall),
     .calibration_latency (calibration_latency),
     .read_valid          (sram_read_valid),
     .read_ready          (sram_read_ready),

@@ -48,7 +48,6 @@ module event_aggregator (
   // clocks and resets
   wire       core_clk;
   wire       sram_clk;
-  wire [1:0] sram_capture_clk;
   wire [1:0] tx_eclk;
   wire [1:0] tx_side_clk;
   wire       plls_locked;
@@ -65,7 +64,6 @@ module event_aggregator (
   wire [1:0] host_tx_reset_request;
   wire [1:0] host_sram_reset_request;
   wire [7:0] link_rx_reset_request;
-  wire [1:0] capture_phase_step;
 
   clock_reset clocks (
     .ref_clk            (ref_clk),
@@ -75,10 +73,8 @@ module event_aggregator (
     .rx_reset_request   (host_rx_reset_request | link_rx_reset_request),
     .tx_reset_request   (host_tx_reset_request),
     .sram_reset_request (host_sram_reset_request),
-    .capture_phase_step (capture_phase_step),
     .core_clk           (core_clk),
     .sram_clk           (sram_clk),
-    .sram_capture_clk   (sram_capture_clk),
     .tx_eclk            (tx_eclk),
     .tx_clk             (tx_side_clk),
     .plls_locked        (plls_locked),
@@ -198,9 +194,7 @@ module event_aggregator (
     .rst                (rst_core),
     .sram_clk           (sram_clk),
     .rst_sram           (rst_sram[0]),
-    .sram_capture_clk   (sram_capture_clk[0]),
     .sram_in_reset      (sram_in_reset[0]),
-    .capture_phase_step (capture_phase_step[0]),
     .in_valid           (steer_valid[0]),
     .in_ready           (steer_ready[0]),
     .in_data            (steer_data[71:0]),
@@ -233,9 +227,7 @@ module event_aggregator (
     .rst                (rst_core),
     .sram_clk           (sram_clk),
     .rst_sram           (rst_sram[1]),
-    .sram_capture_clk   (sram_capture_clk[1]),
     .sram_in_reset      (sram_in_reset[1]),
-    .capture_phase_step (capture_phase_step[1]),
     .in_valid           (steer_valid[1]),
     .in_ready           (steer_ready[1]),
     .in_data            (steer_data[143:72]),

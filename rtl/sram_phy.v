@@ -1,9 +1,9 @@
 // Context SRAM PHY
 
 module sram_phy #(
-  parameter STEPS_PER_PERIOD    = 40,
-  parameter SETTLE_CYCLES       = 16,
-  parameter MIN_WINDOW          = 4,
+  parameter TAP_STEP            = 2,
+  parameter SETTLE_CYCLES       = 8,
+  parameter MIN_WINDOW          = 16,
   parameter RESPONSE_DEPTH_LOG2 = 4
 ) (
   input  wire        clk,
@@ -11,13 +11,12 @@ module sram_phy #(
   input  wire        rst,
   /* verilator lint_on SYNCASYNCNET */
   input  wire        link_reset,
-  input  wire        capture_clk,
-  output wire        capture_phase_step,
   input  wire        restart_clear,
   output reg         restart,
   output wire        calibrated,
   output wire        calibration_failed,
-  output wire [6:0]  calibration_phase,
+  output wire [6:0]  calibration_tap,
+  output wire        calibration_fall,
   output wire [1:0]  calibration_latency,
 
   input  wire        read_valid,
@@ -42,11 +41,11 @@ module sram_phy #(
 
   `include "eva_defs.vh"
 
-  localparam LATENCY_MIN = 4;
+  localparam LATENCY_MIN = 5;
   localparam DEPTH = LATENCY_MIN + 2;
   localparam [3:0] BATCH = 4'd8;
   localparam CONFIRM_AT = 4;
-  localparam [RESPONSE_DEPTH_LOG2+1:0] SPACE_LIMIT = (1 << RESPONSE_DEPTH_LOG2) - 5;
+  localparam [RESPONSE_DEPTH_LOG2+1:0] SPACE_LIMIT = (1 << RESPONSE_DEPTH_LOG2) - 6;
 
   localparam [1:0] OP_IDLE  = 2'd0;
   localparam [1:0] OP_WRITE = 2'd1;
@@ -55,23 +54,27 @@ module sram_phy #(
   wire [1:0]  calibration_operation;
   wire        calibration_neighbour;
   wire [35:0] calibration_data;
-  wire [35:0] read_data;
+  wire        delay_load;
+  wire        delay_move;
+  reg  [35:0] read_data;
 
   context_calibration #(
-    .STEPS_PER_PERIOD (STEPS_PER_PERIOD),
-    .SETTLE_CYCLES    (SETTLE_CYCLES),
-    .MIN_WINDOW       (MIN_WINDOW)
+    .TAP_STEP      (TAP_STEP),
+    .SETTLE_CYCLES (SETTLE_CYCLES),
+    .MIN_WINDOW    (MIN_WINDOW)
   ) calibration (
     .clk                 (clk),
     .rst                 (rst),
-    .phase_step          (capture_phase_step),
+    .delay_load          (delay_load),
+    .delay_move          (delay_move),
+    .capture_fall        (calibration_fall),
     .operation           (calibration_operation),
     .operation_neighbour (calibration_neighbour),
     .operation_data      (calibration_data),
     .read_data           (read_data),
     .calibrated          (calibrated),
     .failed              (calibration_failed),
-    .phase               (calibration_phase),
+    .tap                 (calibration_tap),
     .latency             (calibration_latency)
   );
 
@@ -83,18 +86,21 @@ module sram_phy #(
       restart <= 1'b0;
 
   // response space
-  // The FIFO level is registered and the sum registered again, so the check is two cycles old. Five entries are
-  // kept spare for the responses pushed and the read taken meanwhile.
+  // The FIFO level is registered, the sum registered again and the result once more with the read gates, so the
+  // check is three cycles old. Six entries are kept spare for the responses pushed and the reads taken meanwhile.
   reg [RESPONSE_DEPTH_LOG2:0] level_seen;
   reg [3:0]                   reads_pending;
   reg                         space;
+  reg                         space_seen;
   always @(posedge clk or posedge link_reset)
     if (link_reset) begin
       level_seen <= {RESPONSE_DEPTH_LOG2+1{1'b0}};
       space      <= 1'b0;
+      space_seen <= 1'b0;
     end else begin
       level_seen <= response_level;
       space      <= {1'b0, level_seen} + {{RESPONSE_DEPTH_LOG2-2{1'b0}}, reads_pending} <= SPACE_LIMIT;
+      space_seen <= space;
     end
 
   // command selection
@@ -103,20 +109,20 @@ module sram_phy #(
   reg        fill_active;
   reg        fill_last;
   reg [18:0] fill_address;
-  reg [35:0] fill_data;
   reg        direction_write;
   reg [3:0]  batch_count;
   reg        batch_done;
-  reg        read_gate;
   reg        write_gate;
-  reg        read_first;
+  reg        space_first;
+  reg        read_space;
+  reg        read_space_first;
 
-  // The gates and the batch preference are registered a cycle ahead to keep this choice short.
-  wire read_possible = read_valid && space;
-  wire choose_read   = read_possible && (!write_valid || read_first);
-  wire take_read     = read_gate && choose_read;
-  wire take_write    = write_gate && !choose_read && write_valid;
-  wire fill_start    = take_write && write_command[55];
+  // The gates, the response space and the batch preference are combined a cycle ahead, so that each take is one
+  // LUT after the FIFO outputs.
+  wire choose_read = read_valid && (write_valid ? space_first : space_seen);
+  wire take_read   = read_valid && (write_valid ? read_space_first : read_space);
+  wire take_write  = write_gate && write_valid && !(read_valid && space_first);
+  wire fill_start  = take_write && write_command[55];
 
   reg  [3:0] batch_count_next;
   reg        batch_done_next;
@@ -136,7 +142,9 @@ module sram_phy #(
       end
     end
   end
-  wire fill_next = fill_start || (fill_active && !fill_last);
+  wire fill_next       = fill_start || (fill_active && !fill_last);
+  wire read_first_next = direction_next ? batch_done_next : !batch_done_next;
+  wire read_gate_next  = calibrated && !fill_next && !take_write && !fill_active;
 
   assign read_ready  = take_read;
   assign write_ready = take_write;
@@ -146,26 +154,26 @@ module sram_phy #(
       fill_active     <= 1'b0;
       fill_last       <= 1'b0;
       fill_address    <= 19'd0;
-      fill_data       <= 36'd0;
-      direction_write <= 1'b0;
-      batch_count     <= 4'd0;
-      batch_done      <= 1'b0;
-      read_gate       <= 1'b0;
-      write_gate      <= 1'b0;
-      read_first      <= 1'b1;
+      direction_write  <= 1'b0;
+      batch_count      <= 4'd0;
+      batch_done       <= 1'b0;
+      write_gate       <= 1'b0;
+      space_first      <= 1'b0;
+      read_space       <= 1'b0;
+      read_space_first <= 1'b0;
     end else begin
-      direction_write <= direction_next;
-      batch_count     <= batch_count_next;
-      batch_done      <= batch_done_next;
-      read_first      <= direction_next ? batch_done_next : !batch_done_next;
-      read_gate       <= calibrated && !fill_next && !take_write && !fill_active;
-      write_gate      <= calibrated && !fill_next && !take_read;
+      direction_write  <= direction_next;
+      batch_count      <= batch_count_next;
+      batch_done       <= batch_done_next;
+      write_gate       <= calibrated && !fill_next && !take_read;
+      space_first      <= space && read_first_next;
+      read_space       <= read_gate_next && space;
+      read_space_first <= read_gate_next && space && read_first_next;
 
       if (fill_start) begin
         fill_active  <= 1'b1;
         fill_last    <= 1'b0;
         fill_address <= 19'd0;
-        fill_data    <= write_command[35:0];
       end else if (fill_active) begin
         fill_address <= fill_address + 19'd1;
         fill_last    <= fill_address == `CAL_ADDRESS - 19'd2;
@@ -198,11 +206,11 @@ module sram_phy #(
       end
     end
 
+  // the fill word stays in operation_data from the fill command to the last address
   always @(posedge clk)
-    if (fill_active) begin
+    if (fill_active)
       operation_address <= fill_address;
-      operation_data    <= fill_data;
-    end else if (choose_read)
+    else if (choose_read)
       operation_address <= read_address;
     else begin
       operation_address <= write_command[54:36];
@@ -216,8 +224,6 @@ module sram_phy #(
   wire [35:0] pin_data      = calibrated ? operation_data : calibration_data;
 
   // address and control pins
-  (* syn_useioff *) reg [35:0] dq_out;
-
   // nextpnr cannot pack the output enable into the I/O register, so it stays in the fabric
   reg [35:0] dq_drive;
   reg        drive_1, drive_2, read_1, read_2;
@@ -258,13 +264,68 @@ module sram_phy #(
   always @(posedge clk) begin
     data_1 <= pin_data;
     data_2 <= data_1;
-    dq_out <= data_2;
   end
+
+  // data pins
+  // Each pin has its output register, input delay and input DDR register in its own I/O cell, all on clk. The
+  // output register is an ODDRX1F with equal halves, because an I/O cell in DDR input mode takes no plain output
+  // flip-flop.
+  wire [35:0] dq_out;
+  wire [35:0] dq_delayed;
+  wire [35:0] rise_sample;
+  wire [35:0] fall_sample;
+
+  // the delay is counted by the calibration, so the end flags are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [35:0] delay_end;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // carry the delay controls along the pins
+  // One control net to all 36 pins would span the bank, so each group of six pins has its own control registers,
+  // fed by the group before it. The last group acts five cycles after the first, which the settle time covers.
+  reg [5:0] load_n_chain;
+  reg [5:0] move_chain;
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      load_n_chain <= 6'h00;
+      move_chain   <= 6'h00;
+    end else begin
+      load_n_chain <= {load_n_chain[4:0], !delay_load};
+      move_chain   <= {move_chain[4:0], delay_move};
+    end
 
   genvar lane;
   generate
-    for (lane = 0; lane < 36; lane = lane + 1) begin : dq_buffer
+    for (lane = 0; lane < 36; lane = lane + 1) begin : dq_cell
+      ODDRX1F data_out (
+        .SCLK (clk),
+        .RST  (1'b0),
+        .D0   (data_2[lane]),
+        .D1   (data_2[lane]),
+        .Q    (dq_out[lane])
+      );
+
       assign sram_dq[lane] = dq_drive[lane] ? dq_out[lane] : 1'bz;
+
+      DELAYF #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (0)
+      ) delay (
+        .A         (sram_dq[lane]),
+        .LOADN     (load_n_chain[lane / 6]),
+        .MOVE      (move_chain[lane / 6]),
+        .DIRECTION (1'b0),
+        .Z         (dq_delayed[lane]),
+        .CFLAG     (delay_end[lane])
+      );
+
+      IDDRX1F capture (
+        .D    (dq_delayed[lane]),
+        .SCLK (clk),
+        .RST  (1'b0),
+        .Q0   (rise_sample[lane]),
+        .Q1   (fall_sample[lane])
+      );
     end
   endgenerate
 
@@ -279,15 +340,11 @@ module sram_phy #(
     .Q    (sram_clk_pad)
   );
 
-  // read capture
-  // The capture register stays in the fabric, because an IOLOGIC has one clock and dq uses its output registers.
-  reg [35:0] capture;
-  reg [35:0] capture_sram;
-  always @(posedge capture_clk)
-    capture <= sram_dq;
+  // take the sample of the calibrated edge
+  // Both samples leave the IDDRX1F at the same edge, the rising one taken a cycle earlier and the falling one half
+  // a cycle earlier, so the edge choice and the delay together cover one period.
   always @(posedge clk)
-    capture_sram <= capture;
-  assign read_data = capture_sram;
+    read_data <= calibration_fall ? fall_sample : rise_sample;
 
   // responses in command order
   // A write is confirmed in the cycle after the SRAM has sampled its data, whatever the read latency, so a

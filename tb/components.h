@@ -221,6 +221,8 @@ class SramModel : public Source, public Observer {
 
   Pins read_pins() const;
   void clock_edge(Time time, const Pins& pins);
+  void attach_delays();
+  uint64_t bus_at(double time) const;
 
   Bench& bench_;
   unsigned bank_;
@@ -246,6 +248,12 @@ class SramModel : public Source, public Observer {
   uint64_t undriven_writes_ = 0;
   uint64_t bursts_ = 0;
   std::map<uint32_t, std::string> corrupted_;
+
+  // the DELAYF of every data pin, and the bus as the I/O cells saw it over the last few ns
+  Probe delay_drive_[36];
+  Probe delay_tap_[36];
+  std::deque<std::pair<Time, uint64_t>> bus_history_;
+  uint64_t bus_value_ = 0;
 };
 
 // QSPI host in mode 0, four bits per clock

@@ -4,7 +4,45 @@
 
 namespace tb {
 
-SramModel::SramModel(Bench& bench, unsigned bank) : bench_(bench), bank_(bank), memory_(kMask + 1, 0) {}
+constexpr double kTapDelay = 25.0 * kPs;
+constexpr Time kHistory = 5 * kNs;
+
+SramModel::SramModel(Bench& bench, unsigned bank) : bench_(bench), bank_(bank), memory_(kMask + 1, 0) {
+  attach_delays();
+  bus_history_.push_back({0, 0});
+}
+
+// Finds the DELAYF of every data pin of this bank by its instance name
+void SramModel::attach_delays() {
+  std::string controller = bank_ == 0 ? ".context_a." : ".context_b.";
+  const std::string cell = "dq_cell[";
+  for (const auto& scope : bench_.scopes().with_variable("delayed_drive")) {
+    size_t at = scope.find(controller);
+    size_t lane_at = scope.find(cell);
+    if (at == std::string::npos || lane_at == std::string::npos)
+      continue;
+    unsigned lane = unsigned(std::stoul(scope.substr(lane_at + cell.size())));
+    if (lane >= 36 || delay_drive_[lane].valid()) {
+      fprintf(stderr, "testbench: SRAM %c lane %u has no single DELAYF (%s)\n", 'A' + bank_, lane, scope.c_str());
+      exit(3);
+    }
+    delay_drive_[lane] = bench_.scopes().require(scope, "delayed_drive");
+    delay_tap_[lane] = bench_.scopes().require(scope, "tap");
+  }
+  for (unsigned lane = 0; lane < 36; ++lane)
+    if (!delay_drive_[lane].valid()) {
+      fprintf(stderr, "testbench: no DELAYF found for SRAM %c lane %u\n", 'A' + bank_, lane);
+      exit(3);
+    }
+}
+
+// value of the bus at the I/O cells at a time of the last few ns
+uint64_t SramModel::bus_at(double time) const {
+  for (auto entry = bus_history_.rbegin(); entry != bus_history_.rend(); ++entry)
+    if (double(entry->first) <= time)
+      return entry->second;
+  return bus_history_.front().second;
+}
 
 std::string SramModel::first_corrupted() const {
   return corrupted_.empty() ? std::string() : corrupted_.begin()->second;
@@ -37,9 +75,16 @@ SramModel::Pins SramModel::read_pins() const {
   return pins;
 }
 
+// present what each input DDR register takes at this time, through its delay
 void SramModel::before_eval(Time time) {
-  (void)time;
   before_ = read_pins();
+  unsigned tap = unsigned(delay_tap_[0].read());
+  uint64_t common = bus_at(double(time) - double(tap) * kTapDelay);
+  for (unsigned lane = 0; lane < 36; ++lane) {
+    unsigned lane_tap = unsigned(delay_tap_[lane].read());
+    uint64_t value = lane_tap == tap ? common : bus_at(double(time) - double(lane_tap) * kTapDelay);
+    delay_drive_[lane].write((value >> lane) & 1u);
+  }
 }
 
 // address, control and write data are taken as they were just before the edge
@@ -145,6 +190,19 @@ void SramModel::resolve() {
     bench_.top().sram_a_dq = value & kData;
   else
     bench_.top().sram_b_dq = value & kData;
+
+  // keep the history that the longest delay reaches back into
+  value &= kData;
+  if (value != bus_value_) {
+    bus_value_ = value;
+    Time now = bench_.now();
+    if (!bus_history_.empty() && bus_history_.back().first == now)
+      bus_history_.back().second = value;
+    else
+      bus_history_.push_back({now, value});
+    while (bus_history_.size() > 2 && bus_history_[1].first < now - kHistory)
+      bus_history_.pop_front();
+  }
 }
 
 }  // namespace tb
