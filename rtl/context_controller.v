@@ -20,9 +20,9 @@ module context_controller #(
   input  wire [71:0]  in_data,
   output wire         out_valid,
   output wire [1:0]   out_slice,
-  input  wire         out_ready,
+  input  wire [3:0]   out_ready,
   output wire [107:0] out_data,
-  output wire         bank_ready,
+  output reg          bank_ready,
 
   input  wire         host_valid,
   output wire         host_ready,
@@ -60,6 +60,10 @@ module context_controller #(
   wire [10:0] calibration_core;
   wire        restarting;
   wire        initializing;
+  wire        pipeline_bank_ready;
+  wire        event_valid, event_ready;
+  wire [71:0] event_data;
+  reg  [3:0]  slice_permit;
 
   wire        read_valid, read_ready;
   wire [18:0] read_address;
@@ -76,6 +80,29 @@ module context_controller #(
   wire [42:0] sram_response_data;
   wire [4:0]  sram_response_level;
 
+  // events from flow steering, captured before any logic
+  context_event_receiver #(.WIDTH(72)) events_in (
+    .clk         (clk),
+    .rst         (rst),
+    .link_valid  (in_valid),
+    .link_select (1'b0),
+    .link_data   (in_data),
+    .link_ready  (in_ready),
+    .out_valid   (event_valid),
+    .out_ready   (event_ready),
+    .out_data    (event_data)
+  );
+
+  // grants of the slices and readiness to steering, both through registers
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      slice_permit <= 4'd0;
+      bank_ready   <= 1'b0;
+    end else begin
+      slice_permit <= out_ready;
+      bank_ready   <= pipeline_bank_ready;
+    end
+
   context_pipeline pipeline (
     .clk            (clk),
     .rst            (rst),
@@ -86,14 +113,14 @@ module context_controller #(
     .restart_acknowledge (restart_acknowledge),
     .restarting     (restarting),
     .initializing   (initializing),
-    .in_valid       (in_valid),
-    .in_ready       (in_ready),
-    .in_data        (in_data),
+    .in_valid       (event_valid),
+    .in_ready       (event_ready),
+    .in_data        (event_data),
     .out_valid      (out_valid),
     .out_slice      (out_slice),
-    .out_ready      (out_ready),
+    .out_permit     (slice_permit),
     .out_data       (out_data),
-    .bank_ready     (bank_ready),
+    .bank_ready     (pipeline_bank_ready),
     .host_valid     (host_valid),
     .host_ready     (host_ready),
     .host_command   (host_command),

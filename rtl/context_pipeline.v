@@ -19,7 +19,7 @@ module context_pipeline #(
   input  wire [71:0]  in_data,
   output reg          out_valid,
   output reg  [1:0]   out_slice,
-  input  wire         out_ready,
+  input  wire [3:0]   out_permit,
   output reg  [107:0] out_data,
   output wire         bank_ready,
 
@@ -197,6 +197,7 @@ module context_pipeline #(
   // update stage
   reg                  update_valid;
   reg [SLOTS_LOG2-1:0] update_slot;
+  reg [1:0]            update_slice;
   reg [1:0]            update_kind;
   reg [71:0]           update_event;
   reg                  update_pass;
@@ -222,8 +223,7 @@ module context_pipeline #(
 
   wire update_writer = update_kind == KIND_EVENT ? update_pass : update_kind != KIND_READ;
   wire update_output = update_kind == KIND_EVENT && update_pass;
-  wire out_take      = !out_valid || out_ready;
-  wire update_ok     = update_valid && link_run && (!update_output || out_take);
+  wire update_ok     = update_valid && link_run && (!update_output || out_permit[update_slice]);
   wire update_go     = update_ok && (!update_writer || write_ready);
   wire update_free   = !update_valid || update_go;
 
@@ -246,6 +246,7 @@ module context_pipeline #(
     if (rst) begin
       update_valid      <= 1'b0;
       update_slot       <= {SLOTS_LOG2{1'b0}};
+      update_slice      <= 2'd0;
       update_kind       <= KIND_EVENT;
       update_event      <= 72'd0;
       update_pass       <= 1'b0;
@@ -255,6 +256,7 @@ module context_pipeline #(
     end else if (resolve_go) begin
       update_valid <= 1'b1;
       update_slot  <= resolve[SLOTS_LOG2-1:0];
+      update_slice <= slice_of(resolve_event[`EV_FLOW], resolve_event[`EV_DEST]);
       update_kind  <= resolve_kind;
       update_event <= resolve_event;
       if (resolve_has_pred)
@@ -440,12 +442,12 @@ module context_pipeline #(
       init_busy      <= 1'b0;
       stat_increment <= 4'd0;
     end else begin
+      // one cycle of out_valid is one event, sent only on a grant of its slice
+      out_valid <= update_go && update_output;
       if (update_go && update_output) begin
-        out_valid <= 1'b1;
-        out_slice <= slice_of(update_event[`EV_FLOW], update_event[`EV_DEST]);
+        out_slice <= update_slice;
         out_data  <= {update_event, update_context};
-      end else if (out_ready)
-        out_valid <= 1'b0;
+      end
 
       host_done <= skip_host_done || update_host_done || init_done;
       if (skip_host_done)

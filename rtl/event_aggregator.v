@@ -149,9 +149,13 @@ module event_aggregator (
 
   // flow steering
   wire [1:0]   bank_ready;
+  reg  [1:0]   bank_ready_seen;
   wire [1:0]   steer_valid;
   wire [1:0]   steer_ready;
   wire [143:0] steer_data;
+  wire [1:0]   event_link_valid;
+  wire [1:0]   event_link_ready;
+  wire [143:0] event_link_data;
   wire         release_valid;
   wire         release_ready;
   wire [55:0]  release_data;
@@ -165,7 +169,7 @@ module event_aggregator (
     .release_valid     (link_release_valid),
     .release_ready     (link_release_ready),
     .release_data      (link_release_data),
-    .bank_ready        (bank_ready),
+    .bank_ready        (bank_ready_seen),
     .out_valid         (steer_valid),
     .out_ready         (steer_ready),
     .out_data          (steer_data),
@@ -175,10 +179,34 @@ module event_aggregator (
     .stat_increment    ({stat_increment[65], stat_increment[60]})
   );
 
+  // registered event links from steering to the context controllers
+  // Each controller grants events two cycles ahead and captures them on arrival, as in the context chapter.
+  always @(posedge core_clk or posedge rst_core)
+    if (rst_core)
+      bank_ready_seen <= 2'b00;
+    else
+      bank_ready_seen <= bank_ready;
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : event_link
+      context_event_sender #(.WIDTH(72)) sender (
+        .clk          (core_clk),
+        .rst          (rst_core),
+        .source_valid (steer_valid[bank]),
+        .source_ready (steer_ready[bank]),
+        .source_data  (steer_data[72*bank +: 72]),
+        .link_valid   (event_link_valid[bank]),
+        .link_data    (event_link_data[72*bank +: 72]),
+        .link_ready   (event_link_ready[bank])
+      );
+    end
+  endgenerate
+
   // context controllers
   wire [1:0]   context_out_valid;
   wire [3:0]   context_out_slice;
-  wire [1:0]   context_out_ready;
+  wire [7:0]   context_out_ready;
   wire [215:0] context_out_data;
   wire [1:0]   host_context_valid;
   wire [1:0]   host_context_ready;
@@ -195,12 +223,12 @@ module event_aggregator (
     .sram_clk           (sram_clk),
     .rst_sram           (rst_sram[0]),
     .sram_in_reset      (sram_in_reset[0]),
-    .in_valid           (steer_valid[0]),
-    .in_ready           (steer_ready[0]),
-    .in_data            (steer_data[71:0]),
+    .in_valid           (event_link_valid[0]),
+    .in_ready           (event_link_ready[0]),
+    .in_data            (event_link_data[71:0]),
     .out_valid          (context_out_valid[0]),
     .out_slice          (context_out_slice[1:0]),
-    .out_ready          (context_out_ready[0]),
+    .out_ready          (context_out_ready[3:0]),
     .out_data           (context_out_data[107:0]),
     .bank_ready         (bank_ready[0]),
     .host_valid         (host_context_valid[0]),
@@ -228,12 +256,12 @@ module event_aggregator (
     .sram_clk           (sram_clk),
     .rst_sram           (rst_sram[1]),
     .sram_in_reset      (sram_in_reset[1]),
-    .in_valid           (steer_valid[1]),
-    .in_ready           (steer_ready[1]),
-    .in_data            (steer_data[143:72]),
+    .in_valid           (event_link_valid[1]),
+    .in_ready           (event_link_ready[1]),
+    .in_data            (event_link_data[143:72]),
     .out_valid          (context_out_valid[1]),
     .out_slice          (context_out_slice[3:2]),
-    .out_ready          (context_out_ready[1]),
+    .out_ready          (context_out_ready[7:4]),
     .out_data           (context_out_data[215:108]),
     .bank_ready         (bank_ready[1]),
     .host_valid         (host_context_valid[1]),
@@ -255,22 +283,28 @@ module event_aggregator (
     .sram_cen_n         (sram_b_cen_n)
   );
 
-  // slice inputs, one port per bank
-  wire [7:0] slice_event_valid;
-  wire [7:0] slice_event_ready;
-
-  genvar bank;
-  generate
-    for (bank = 0; bank < 2; bank = bank + 1) begin : route
-      assign context_out_ready[bank] = slice_event_ready[2*context_out_slice[2*bank +: 2] + bank];
-    end
-  endgenerate
+  // slice inputs, one registered receiver per bank
+  // context_out_ready holds the grant of slice s to bank b at bit 4b+s.
+  wire [7:0]   slice_event_valid;
+  wire [7:0]   slice_event_ready;
+  wire [863:0] slice_event_data;
 
   genvar slice;
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : slice_input
-      assign slice_event_valid[2*slice]     = context_out_valid[0] && context_out_slice[1:0] == slice;
-      assign slice_event_valid[2*slice + 1] = context_out_valid[1] && context_out_slice[3:2] == slice;
+      for (bank = 0; bank < 2; bank = bank + 1) begin : from_bank
+        context_event_receiver #(.WIDTH(108), .SELECT_WIDTH(2), .SELECT(slice)) receiver (
+          .clk         (core_clk),
+          .rst         (rst_core),
+          .link_valid  (context_out_valid[bank]),
+          .link_select (context_out_slice[2*bank +: 2]),
+          .link_data   (context_out_data[108*bank +: 108]),
+          .link_ready  (context_out_ready[4*bank + slice]),
+          .out_valid   (slice_event_valid[2*slice + bank]),
+          .out_ready   (slice_event_ready[2*slice + bank]),
+          .out_data    (slice_event_data[216*slice + 108*bank +: 108])
+        );
+      end
     end
   endgenerate
 
@@ -312,7 +346,7 @@ module event_aggregator (
         .now_tick            (now_tick),
         .event_valid         (slice_event_valid[2*slice +: 2]),
         .event_ready         (slice_event_ready[2*slice +: 2]),
-        .event_data          (context_out_data),
+        .event_data          (slice_event_data[216*slice +: 216]),
         .timeout_ticks       (timeout_ticks),
         .dest_slot_cap       (dest_slot_cap),
         .dest_handle_cap     (dest_handle_cap),
