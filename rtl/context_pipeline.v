@@ -94,8 +94,11 @@ module context_pipeline #(
 
   reg                lookup_valid;
   reg  [1:0]         lookup_kind;
+  reg                lookup_needs_read;
   reg  [71:0]        lookup_data;
   reg  [SLOTS-1:0]   lookup_match;
+  reg  [SLOTS_LOG2:0] slots_used;
+  reg                alloc_room;
 
   reg  link_run;
 
@@ -104,10 +107,9 @@ module context_pipeline #(
   assign initializing = init_busy;
 
   // lookup stage
+  // alloc_room is the run state and a free slot, registered a cycle ahead
   wire [18:0] lookup_address    = context_address(lookup_data[`EV_FLOW]);
-  wire        lookup_needs_read = lookup_kind == KIND_EVENT || lookup_kind == KIND_READ;
-  wire        table_full = (tail ^ head) == {1'b1, {SLOTS_LOG2{1'b0}}};
-  wire        alloc_ok   = lookup_valid && link_run && !table_full;
+  wire        alloc_ok   = lookup_valid && alloc_room;
   wire        alloc_go   = alloc_ok && (!lookup_needs_read || read_ready);
   wire        lookup_free = !lookup_valid || alloc_go;
 
@@ -159,15 +161,17 @@ module context_pipeline #(
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      lookup_valid <= 1'b0;
-      lookup_kind  <= KIND_EVENT;
-      lookup_data  <= 72'd0;
-      lookup_match <= {SLOTS{1'b0}};
+      lookup_valid      <= 1'b0;
+      lookup_kind       <= KIND_EVENT;
+      lookup_needs_read <= 1'b0;
+      lookup_data       <= 72'd0;
+      lookup_match      <= {SLOTS{1'b0}};
     end else if (accept_move) begin
-      lookup_valid <= 1'b1;
-      lookup_kind  <= accept_kind;
-      lookup_data  <= accept_data;
-      lookup_match <= match_next;
+      lookup_valid      <= 1'b1;
+      lookup_kind       <= accept_kind;
+      lookup_needs_read <= accept_kind == KIND_EVENT || accept_kind == KIND_READ;
+      lookup_data       <= accept_data;
+      lookup_match      <= match_next;
     end else if (alloc_go)
       lookup_valid <= 1'b0;
 
@@ -373,6 +377,9 @@ module context_pipeline #(
     end
 
   // slot bookkeeping
+  // The table holds SLOTS requests at most, so the top bit of the count is the full flag.
+  wire [SLOTS_LOG2:0] slots_used_next = slots_used + {{SLOTS_LOG2{1'b0}}, alloc_go} -
+                                        {{SLOTS_LOG2{1'b0}}, head_go};
   integer clear;
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -387,7 +394,11 @@ module context_pipeline #(
       cursor_loaded <= 1'b0;
       credit      <= {PTR_W{1'b0}};
       init_slot   <= {PTR_W{1'b0}};
+      slots_used  <= {SLOTS_LOG2+1{1'b0}};
+      alloc_room  <= 1'b0;
     end else begin
+      slots_used  <= slots_used_next;
+      alloc_room  <= link_next == LINK_RUN && !slots_used_next[SLOTS_LOG2];
       if (alloc_go) begin
         for (clear = 0; clear < SLOTS; clear = clear + 1)
           if (match[clear])
