@@ -14,11 +14,13 @@ $(BUDGETS_BUILD)/routed.json: $(BUDGETS_SOURCES) $(BUDGETS_LPF)
 	yosys -q -l $(BUDGETS_BUILD)/yosys.log -p "read_verilog $(BUDGETS_SOURCES); synth_ecp5 -top pin_check_top -json $(BUDGETS_BUILD)/pin_check_top.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(BUDGETS_LPF) --json $(BUDGETS_BUILD)/pin_check_top.json --textcfg $(BUDGETS_BUILD)/pin_check_top.config --log $(BUDGETS_BUILD)/nextpnr.log --quiet --report $(BUDGETS_BUILD)/report.json --detailed-timing-report --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --write $@
 
-budgets: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py
+budgets: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py scripts/sram_budget.py
 	$(PYTHON) scripts/lvds_budget.py --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --routed $< --run "$(BUDGETS_RUN)"
+	$(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --routed $< --run "$(BUDGETS_RUN)"
 
-# The script must reject a netlist without one capture cell, an SDF without one clock net and a line it cannot parse.
-budgets-selftest: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py
+# The scripts must reject a netlist without one capture cell, an SDF without one clock net and a line they cannot
+# parse.
+budgets-selftest: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py scripts/sram_budget.py
 	mkdir -p $(BUDGETS_BUILD)/selftest
 	sed 's/"rx_d1\[5\]\$$tr_io\$$IOL":/"renamed_capture":/' $< > $(BUDGETS_BUILD)/selftest/no_cell.json
 	grep -v 'rx_clk\\\[6\\\]\\\$$tr_io/O' $(BUDGETS_BUILD)/pin_check_top.sdf > $(BUDGETS_BUILD)/selftest/no_clock.sdf
@@ -32,4 +34,10 @@ budgets-selftest: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py
 	grep -q 'FAIL: expected one routed arc from rx_clk\[6\]\$$tr_io/O, found 0' $(BUDGETS_BUILD)/selftest/no_clock.out
 	status=0; $(PYTHON) scripts/lvds_budget.py --sdf $(BUDGETS_BUILD)/selftest/bad_line.sdf --routed $< --run selftest > $(BUDGETS_BUILD)/selftest/bad_line.out || status=$$?; test $$status -eq 1
 	grep -q 'FAIL: .*bad_line.sdf:[0-9]* does not parse' $(BUDGETS_BUILD)/selftest/bad_line.out
+	sed 's/"sram_b_dq\[7\]\$$tr_io\$$IOL":/"renamed_capture":/' $< > $(BUDGETS_BUILD)/selftest/no_sram_cell.json
+	! cmp -s $(BUDGETS_BUILD)/selftest/no_sram_cell.json $<
+	status=0; $(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --routed $(BUDGETS_BUILD)/selftest/no_sram_cell.json --run selftest > $(BUDGETS_BUILD)/selftest/no_sram_cell.out || status=$$?; test $$status -eq 1
+	grep -q 'FAIL: cell sram_b_dq\[7\]\$$tr_io\$$IOL is missing' $(BUDGETS_BUILD)/selftest/no_sram_cell.out
+	status=0; $(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_BUILD)/selftest/bad_line.sdf --routed $< --run selftest > $(BUDGETS_BUILD)/selftest/sram_bad_line.out || status=$$?; test $$status -eq 1
+	grep -q 'FAIL: .*bad_line.sdf:[0-9]* does not parse' $(BUDGETS_BUILD)/selftest/sram_bad_line.out
 	@echo "budgets-selftest: PASS"

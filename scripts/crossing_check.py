@@ -13,15 +13,13 @@ SRAM = 1e3 / 150.0
 DOMAINS = [
     (r'^clocks\.left_pll/CLKOS$', 'core_clk', CORE),
     (r'^clocks\.sram_pll/CLKOP$', 'sram_clk', SRAM),
-    (r'^clocks\.sram_pll/CLKOS$', 'sram_capture_clk[0]', SRAM),
-    (r'^clocks\.sram_pll/CLKOS2$', 'sram_capture_clk[1]', SRAM),
     (r'^clocks\.tx_side\[(\d)\]\.divider/CDIVX$', r'tx_clk[\1]', 8.0),
     (r'^clocks\.tx_side\[(\d)\]\.edge_sync/ECLKO$', r'tx_eclk[\1]', 4.0),
     (r'^rx_clk\[(\d)\]\$tr_io/O$', r'rx_clk[\1]', 4.0),
 ]
 
-# assumed figure of the SRAM budget: capture path skew over the 36 fabric registers
-CAPTURE_SKEW = 0.6
+# SRAM budget: routed skew from the 36 data pads of a bank to their I/O cells
+CAPTURE_SKEW = 0.1
 
 # Each crossing names its source and first-stage cells as Yosys names them after flattening (or, after src:, by
 # their source line), the domains at both ends, the sink pins (data, reset or control) and its kind, which sets
@@ -33,8 +31,6 @@ CAPTURE_SKEW = 0.6
 #             source period
 #   control   every arc within one source period
 #   stretch   every arc within the 16 core cycles of the stretched board reset
-#   capture   per bank, skew within the capture skew of the SRAM budget
-#   transfer  per bank, skew within the capture skew of the SRAM budget, every arc within one destination period
 #   ram       a block RAM with one port in each domain, no fabric arc
 CROSSINGS = [
     # ingress links
@@ -88,10 +84,8 @@ CROSSINGS = [
      'sram_clk', 'core_clk', 'data', 'bit'),
     ('context calibration status', ['context_*'], ['context_*.status_sync[*].calibration_bit.stage_TRELLIS_FF_Q*'],
      'sram_clk', 'core_clk', 'data', 'bit'),
-    ('SRAM read data', ['sram_*_dq[*]$tr_io'], ['context_*.phy.capture_TRELLIS_FF_Q*'],
-     'pad', r'sram_capture_clk\[\d\]', 'data', 'capture'),
-    ('SRAM capture transfer', ['context_*.phy.capture_TRELLIS_FF_Q*'], ['context_*.phy.capture_sram_TRELLIS_FF_Q*'],
-     r'sram_capture_clk\[\d\]', 'sram_clk', 'data', 'transfer'),
+    ('SRAM delay controls', ['context_*.phy.*'], ['sram_*_dq[*]$tr_io$IOL'], 'sram_clk', 'control', 'control',
+     'control'),
 
     # host port
     ('QSPI clock and select', ['qspi_sclk$tr_io', 'qspi_cs_n$tr_io'],
@@ -119,7 +113,6 @@ CROSSINGS = [
      'bit'),
     ('edge clock stop and divider reset', ['clocks.*'], ['clocks.tx_side[*].edge_sync', 'clocks.tx_side[*].divider'],
      'core_clk', 'control', 'control', 'control'),
-    ('capture phase controls', ['clocks.*'], ['clocks.sram_pll'], 'sram_clk', 'control', 'control', 'control'),
 ]
 
 # names that mark a synchronizer flip-flop, each of which must be the first stage of a listed crossing or a later
@@ -481,9 +474,7 @@ def check(design, found):
         groups = {}
         for index in arcs:
             arc = found[index]
-            if kind in ('capture', 'transfer'):
-                key = re.sub(r'\.capture(_sram)?_TRELLIS.*$', '', arc['sink'])
-            elif kind == 'reset':
+            if kind == 'reset':
                 key = arc['source']
             elif kind == 'stretch':
                 key = arc['from']
@@ -512,11 +503,6 @@ def check(design, found):
                 bound, good = 'max <= %.2f' % (16 * sink_period), high <= 16 * sink_period
             elif kind == 'control':
                 bound, good = 'max <= %.2f' % source_period, high <= source_period
-            elif kind == 'capture':
-                bound, good = 'skew <= %.2f' % CAPTURE_SKEW, skew <= CAPTURE_SKEW
-            elif kind == 'transfer':
-                bound = 'skew <= %.2f, max <= %.2f' % (CAPTURE_SKEW, sink_period)
-                good = skew <= CAPTURE_SKEW and high <= sink_period
             else:
                 raise CheckError('%s: unknown kind %s' % (name, kind))
             print('crossing_check:   %-4s %-60s %3d arcs %s to %s, %.3f to %.3f ns, skew %.3f ns (%s)'
@@ -550,6 +536,52 @@ def check(design, found):
     return failures + len(unlisted)
 
 
+def sram_capture_cells(design):
+    """Pad to I/O cell delay of every SRAM data pin per bank, and the problems found on the way."""
+    problems = []
+    pad_arcs = {}
+    for ((source, _), (sink, _)), delay in design.arcs.items():
+        if source.startswith('sram_') and sink == source + '$IOL':
+            pad_arcs[source] = max(delay, pad_arcs.get(source, 0.0))
+    delays = {}
+    for bank in 'ab':
+        delays[bank] = []
+        for lane in range(36):
+            pad = 'sram_%s_dq[%d]$tr_io' % (bank, lane)
+            cell = pad + '$IOL'
+            if cell not in design.cells:
+                problems.append('cell %s is missing' % cell)
+                continue
+            mode = design.cells[cell].get('parameters', {}).get('MODE')
+            clock = design.clock_domain(cell, 'CLK')[0]
+            if mode != 'IDDRX1_ODDRX1' or clock != 'sram_clk':
+                problems.append('%s is in mode %s on %s, not IDDRX1_ODDRX1 on sram_clk' % (cell, mode, clock))
+            elif pad not in pad_arcs:
+                problems.append('no routed arc from %s to its I/O cell' % pad)
+            else:
+                delays[bank].append(pad_arcs[pad])
+    return delays, problems
+
+
+def check_sram_capture(design):
+    """Every SRAM data pad must enter an I/O cell on sram_clk in DDR input mode, with little routed skew per bank."""
+    print('crossing_check: SRAM read capture in the I/O cells')
+    delays, problems = sram_capture_cells(design)
+    for problem in problems:
+        print('crossing_check:   FAIL %s' % problem)
+    failures = len(problems)
+    for bank in 'ab':
+        if not delays[bank]:
+            continue
+        skew = max(delays[bank]) - min(delays[bank])
+        good = len(delays[bank]) == 36 and skew <= CAPTURE_SKEW
+        print('crossing_check:   %-4s bank %s %2d pins on sram_clk, pad to I/O cell %.3f to %.3f ns, skew %.3f ns '
+              '(skew <= %.2f)' % ('ok' if good else 'FAIL', bank.upper(), len(delays[bank]), min(delays[bank]),
+                                  max(delays[bank]), skew, CAPTURE_SKEW))
+        failures += not good
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description='Check every clock crossing of the routed design')
     parser.add_argument('--sdf', required=True, help='SDF written by nextpnr after routing')
@@ -568,6 +600,7 @@ def main():
         found = design.crossing_arcs()
         print('crossing_check:   %d crossing arcs' % len(found))
         failures = check(design, found)
+        failures += check_sram_capture(design)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print('crossing_check: FAIL: %s' % error)
         return 1
