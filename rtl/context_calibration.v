@@ -115,10 +115,13 @@ module context_calibration #(
   reg  [7:0] join_head;
   reg  [6:0] join_start;
   reg        offer_valid;
+  reg        offer_better;
+  reg        offer_turn;
   reg  [8:0] offer_length;
   reg  [6:0] offer_start;
   reg  [1:0] offer_latency;
-  wire       last_position = {1'b0, position} == POSITIONS - 8'd1;
+  reg        last_position;
+  reg        half_position;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -127,7 +130,7 @@ module context_calibration #(
       best_latency <= 2'd0;
     end else if (state == STATE_DECIDE && !window_short && centre_hold >= POSITIONS)
       best_latency <= best_latency - 2'd1;
-    else if (offer_valid && offer_length > best_length) begin
+    else if (offer_better) begin
       best_length  <= offer_length;
       best_start   <= offer_start;
       best_latency <= offer_latency;
@@ -147,6 +150,8 @@ module context_calibration #(
       count               <= 4'd0;
       op_index            <= 4'd0;
       position            <= 7'd0;
+      last_position       <= 1'b0;
+      half_position       <= HALF == 7'd1;
       moves               <= 7'd0;
       pass                <= {LATENCY_COUNT{1'b1}};
       delay_load          <= 1'b1;
@@ -168,6 +173,8 @@ module context_calibration #(
       join_head           <= 8'd0;
       join_start          <= 7'd0;
       offer_valid         <= 1'b0;
+      offer_better        <= 1'b0;
+      offer_turn          <= 1'b0;
       offer_length        <= 9'd0;
       offer_start         <= 7'd0;
       offer_latency       <= 2'd0;
@@ -182,6 +189,7 @@ module context_calibration #(
       delay_load    <= 1'b0;
       delay_move    <= 1'b0;
       offer_valid   <= 1'b0;
+      offer_better  <= offer_valid && offer_length > best_length;
       operation     <= OP_IDLE;
       check_read    <= {check_read[DEPTH-1:1], 1'b0};
       check_pattern <= {check_pattern[DEPTH-1:1], 1'b0};
@@ -223,30 +231,37 @@ module context_calibration #(
           state     <= STATE_OFFER;
         end
 
-        // offer the run of each latency
-        STATE_OFFER: begin
-          offer_valid   <= 1'b1;
-          offer_length  <= {1'b0, run_length[evaluate]};
-          offer_start   <= run_start[evaluate];
-          offer_latency <= evaluate;
-          evaluate      <= evaluate + 2'd1;
-          if (evaluate == LATENCY_COUNT - 1) begin
-            evaluate <= 2'd1;
-            join_add <= 1'b0;
-            if (last_position)
-              state <= STATE_JOIN;
-            else begin
-              position <= position + 7'd1;
-              state    <= STATE_MOVE;
-              moves    <= STEP;
-              if (position == HALF - 7'd1) begin
-                delay_load   <= 1'b1;
-                capture_fall <= 1'b0;
-                moves        <= 7'd0;
+        // offer the run of each latency, every other cycle, so that each compare sees the best of the one before
+        STATE_OFFER:
+          if (offer_turn)
+            offer_turn <= 1'b0;
+          else begin
+            offer_turn    <= 1'b1;
+            offer_valid   <= 1'b1;
+            offer_length  <= {1'b0, run_length[evaluate]};
+            offer_start   <= run_start[evaluate];
+            offer_latency <= evaluate;
+            evaluate      <= evaluate + 2'd1;
+            if (evaluate == LATENCY_COUNT - 1) begin
+              evaluate   <= 2'd1;
+              join_add   <= 1'b0;
+              offer_turn <= 1'b0;
+              if (last_position)
+                state <= STATE_JOIN;
+              else begin
+                position      <= position + 7'd1;
+                state         <= STATE_MOVE;
+                moves         <= STEP;
+                last_position <= {1'b0, position} == POSITIONS - 8'd2;
+                half_position <= position == HALF - 7'd2;
+                if (half_position) begin
+                  delay_load   <= 1'b1;
+                  capture_fall <= 1'b0;
+                  moves        <= 7'd0;
+                end
               end
             end
           end
-        end
 
         // step the delay, one pulse per two cycles
         STATE_MOVE:
@@ -281,7 +296,7 @@ module context_calibration #(
             join_add      <= 1'b0;
             evaluate      <= evaluate + 2'd1;
             if (evaluate == LATENCY_COUNT - 1) begin
-              count <= 4'd1;
+              count <= 4'd2;
               state <= STATE_CENTRE;
             end
           end

@@ -74,6 +74,7 @@ module context_pipeline #(
   reg  [PTR_W-1:0]   resolve;
   reg  [PTR_W-1:0]   tail;
   reg  [PTR_W-1:0]   cursor;
+  reg  [PTR_W-1:0]   cursor_ahead;
   reg  [PTR_W-1:0]   init_slot;
   reg  [PTR_W-1:0]   credit;
   reg  [INFO_W-1:0]  cursor_info;
@@ -345,15 +346,16 @@ module context_pipeline #(
   wire cursor_jump = link_state == LINK_RESET || link_state == LINK_WAIT ||
                      (replay_reads && link_next == LINK_RUN);
   reg  [PTR_W-1:0] cursor_next;
+  reg  [PTR_W-1:0] cursor_ahead_next;
   always @*
     if (link_state == LINK_WAIT)
-      cursor_next = head;
+      {cursor_next, cursor_ahead_next} = {head, head + 1'b1};
     else if (cursor_jump)
-      cursor_next = resolve;
+      {cursor_next, cursor_ahead_next} = {resolve, resolve + 1'b1};
     else
-      cursor_next = cursor + {{PTR_W-1{1'b0}}, cursor_step};
+      {cursor_next, cursor_ahead_next} = cursor_step ? {cursor_ahead, cursor_ahead + 1'b1} : {cursor, cursor_ahead};
 
-  wire [PTR_W-1:0] cursor_ahead = cursor + 1'b1;
+  // cursor_ahead is cursor + 1, registered with it to keep the adder out of the fetch
   wire [PTR_W-1:0] fetch = cursor_loaded ? cursor_ahead : cursor;
   wire [INFO_W-1:0] fetch_info = alloc_go && tail == fetch ? alloc_info : info_ram[fetch[SLOTS_LOG2-1:0]];
   wire [INFO_W-1:0] hold_info = alloc_go && tail == cursor ? alloc_info : cursor_info;
@@ -377,9 +379,13 @@ module context_pipeline #(
     end
 
   // slot bookkeeping
-  // The table holds SLOTS requests at most, so the top bit of the count is the full flag.
+  // The table holds SLOTS requests at most, so the top bit of the count is the full flag. The next full flag is
+  // taken from the full and one-short states of the count, which keeps the adder out of the release decision.
   wire [SLOTS_LOG2:0] slots_used_next = slots_used + {{SLOTS_LOG2{1'b0}}, alloc_go} -
                                         {{SLOTS_LOG2{1'b0}}, head_go};
+  wire slots_full      = slots_used[SLOTS_LOG2];
+  wire slots_one_short = !slots_used[SLOTS_LOG2] && &slots_used[SLOTS_LOG2-1:0];
+  wire full_next       = !head_go && (slots_full || (slots_one_short && alloc_go));
   integer clear;
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -391,6 +397,7 @@ module context_pipeline #(
       resolve     <= {PTR_W{1'b0}};
       tail        <= {PTR_W{1'b0}};
       cursor      <= {PTR_W{1'b0}};
+      cursor_ahead <= {{PTR_W-1{1'b0}}, 1'b1};
       cursor_loaded <= 1'b0;
       credit      <= {PTR_W{1'b0}};
       init_slot   <= {PTR_W{1'b0}};
@@ -398,7 +405,8 @@ module context_pipeline #(
       alloc_room  <= 1'b0;
     end else begin
       slots_used  <= slots_used_next;
-      alloc_room  <= link_next == LINK_RUN && !slots_used_next[SLOTS_LOG2];
+
+      alloc_room  <= link_next == LINK_RUN && !full_next;
       if (alloc_go) begin
         for (clear = 0; clear < SLOTS; clear = clear + 1)
           if (match[clear])
@@ -424,6 +432,7 @@ module context_pipeline #(
       credit <= credit + (token_pop ? token_count[PTR_W-1:0] : {PTR_W{1'b0}})
                        - {{PTR_W-1{1'b0}}, head_go && head_writer};
       cursor <= cursor_next;
+      cursor_ahead <= cursor_ahead_next;
       cursor_loaded <= !cursor_jump;
     end
 

@@ -86,12 +86,13 @@ module sram_phy #(
       restart <= 1'b0;
 
   // response space
-  // The FIFO level is registered, the sum registered again and the result once more with the read gates, so the
-  // check is three cycles old. Six entries are kept spare for the responses pushed and the reads taken meanwhile.
-  reg [RESPONSE_DEPTH_LOG2:0] level_seen;
-  reg [3:0]                   reads_pending;
-  reg                         space;
-  reg                         space_seen;
+  // The FIFO level is registered, compared with the room that the reads in flight leave, and the result combined
+  // once more with the read gates, so the check is three cycles old. Six entries are kept spare for the responses
+  // pushed and the reads taken meanwhile. The room is counted down and up, which keeps an adder out of the compare.
+  reg [RESPONSE_DEPTH_LOG2:0]   level_seen;
+  reg [RESPONSE_DEPTH_LOG2+1:0] reads_room;
+  reg                           space;
+  reg                           space_seen;
   always @(posedge clk or posedge link_reset)
     if (link_reset) begin
       level_seen <= {RESPONSE_DEPTH_LOG2+1{1'b0}};
@@ -99,7 +100,7 @@ module sram_phy #(
       space_seen <= 1'b0;
     end else begin
       level_seen <= response_level;
-      space      <= {1'b0, level_seen} + {{RESPONSE_DEPTH_LOG2-2{1'b0}}, reads_pending} <= SPACE_LIMIT;
+      space      <= !reads_room[RESPONSE_DEPTH_LOG2+1] && {1'b0, level_seen} <= reads_room;
       space_seen <= space;
     end
 
@@ -358,19 +359,20 @@ module sram_phy #(
   wire exit_read     = token_read[LATENCY_MIN + calibration_latency];
   wire exit_confirm  = token_confirm[CONFIRM_AT];
   wire [5:0] confirm_next = confirm_count + {5'd0, exit_confirm};
-  wire send_confirm  = !exit_read && (confirm_count != 6'd0 || exit_confirm) && reads_pending == 4'd0 && space;
+  wire send_confirm  = !exit_read && (confirm_count != 6'd0 || exit_confirm) && reads_room == SPACE_LIMIT && space;
 
   always @(posedge clk or posedge link_reset)
     if (link_reset) begin
       token_read     <= {DEPTH{1'b0}};
       token_confirm  <= {CONFIRM_AT{1'b0}};
       confirm_count  <= 6'd0;
-      reads_pending  <= 4'd0;
+      reads_room     <= SPACE_LIMIT;
       response_valid <= 1'b0;
     end else begin
       token_read     <= {token_read[DEPTH-1:1], issue_read};
       token_confirm  <= {token_confirm[CONFIRM_AT-1:1], issue_confirm};
-      reads_pending  <= reads_pending + {3'd0, take_read} - {3'd0, exit_read};
+      reads_room     <= reads_room - {{RESPONSE_DEPTH_LOG2+1{1'b0}}, take_read} +
+                        {{RESPONSE_DEPTH_LOG2+1{1'b0}}, exit_read};
       response_valid <= exit_read || send_confirm;
       if (exit_read)
         confirm_count <= {5'd0, exit_confirm};
