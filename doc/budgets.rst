@@ -20,13 +20,18 @@ same placement), and also writes the routed netlist and an SDF file into
 every net of each interface from the SDF file, checks the cells and clock
 routing in the routed netlist, and prints every table of this chapter. It fails
 when an expected cell, net or arc is missing, when a line of the SDF file does
-not parse, or when a margin is negative. ``make budgets-selftest`` shows that it
-fails on a netlist without one capture cell, an SDF file without one clock net,
-and an SDF line that does not parse.
+not parse, or when a margin is negative. The same target then runs
+``scripts/sram_budget.py`` on the same routed design for the SRAM read capture,
+whose arithmetic is in the flow context controller chapter. ``make
+budgets-selftest`` shows that the LVDS script fails on a netlist without one
+capture cell, an SDF file without one clock net, and an SDF line that does not
+parse, and that the SRAM script fails on a netlist without one SRAM I/O cell
+and on the same SDF line.
 
 The run for every table is the pinout check design, routed by nextpnr-0.11.1
 with its default seed. The pinout check has the real pins, I/O standards,
-DELAYF, IDDRX1F, ODDRX2F and clocking of the design, but not its logic, so the
+DELAYF, IDDRX1F, ODDRX1F, ODDRX2F and clocking of the design, with the SRAM
+data pins in the I/O cell arrangement of the PHY, but not its logic, so the
 host port figures must be taken again from the routed full design.
 
 Note that nextpnr's ECP5 model has no delay for the primary and edge clock

@@ -14,8 +14,7 @@ Clock                   Frequency Source                      Used by
 ======================= ========= =========================== ==========================================
 ``rx_clk[i]``           250 MHz   forwarded clock of link i   IDDRX1F capture, gearbox, FIFO write side
 ``core_clk``            93.75 MHz left PLL, CLKOS             everything else
-``sram_clk``            150 MHz   SRAM PLL, CLKOP             SRAM PHY, forwarded SRAM clocks
-``sram_capture_clk[b]`` 150 MHz   SRAM PLL, CLKOS and CLKOS2  read capture of SRAM bank b
+``sram_clk``            150 MHz   SRAM PLL, CLKOP             SRAM PHY with its read capture, forwarded SRAM clocks
 ``tx_eclk[s]``          250 MHz   PLL of side s, ECLKSYNCB    ODDRX2F of transmit side s
 ``tx_clk[s]``           125 MHz   CLKDIVF of side s           egress framing of transmit side s
 ======================= ========= =========================== ==========================================
@@ -33,11 +32,11 @@ PLL       Site       Reference           CLKFB_DIV VCO      Outputs (divider, fr
 ========= ========== =================== ========= ======== ===================================================================
 left      EHXPLL_LL  W2, dedicated input 5         750 MHz  CLKOP 3, 250 MHz left edge clock. CLKOS 8, 93.75 MHz ``core_clk``
 right     EHXPLL_LR  fabric route        5         750 MHz  CLKOP 3, 250 MHz right edge clock
-SRAM      EHXPLL_UL  fabric route        3         750 MHz  CLKOP 5, 150 MHz ``sram_clk``. CLKOS 5 and CLKOS2 5, 150 MHz capture clocks
+SRAM      EHXPLL_UL  fabric route        3         750 MHz  CLKOP 5, 150 MHz ``sram_clk``
 ========= ========== =================== ========= ======== ===================================================================
 
-Every output starts at zero phase (CPHASE one less than its divider, FPHASE 0),
-so both capture clocks start in phase with ``sram_clk``. The PLLs carry the loop
+Every output starts at zero phase (CPHASE one less than its divider, FPHASE 0).
+The PLLs carry the loop
 filter settings that ``ecppll`` writes (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8,
 ``MFG_ENABLE_FILTEROPAMP`` 1, ``MFG_GMCREF_SEL`` 2) as attributes, because
 nextpnr leaves these fields at zero without them.
@@ -46,9 +45,8 @@ Three PLLs are needed because no PLL reaches the edge clocks of both lower banks
 over dedicated routing. In nextpnr 0.11.1 the 85F has all four PLLs. The two
 left PLLs (LL, UL) reach the bank 6 edge clocks and the two right PLLs (LR, UR)
 reach the bank 3 edge clocks. nextpnr refuses every other pairing unless fabric
-routing of edge clocks is allowed. The SRAM clocks have a PLL of their own, so
-that the capture clocks step on a VCO shared with ``sram_clk`` and with no
-transmit clock. EHXPLL_UR stays free.
+routing of edge clocks is allowed. ``sram_clk`` has a PLL of its own, which
+shares its VCO with no transmit clock. EHXPLL_UR stays free.
 
 Only the left PLL has its dedicated reference input on W2. In the routed
 pinout check the left PLL takes ``ref_clk`` over that input, while the
@@ -66,45 +64,10 @@ the CLKDIVF divides that edge clock to ``tx_clk``. ``ALIGNWD`` is held low.
 Primary clocks
 --------------
 
-The design uses 14 of the 16 primary clocks: the eight ``rx_clk``,
-``core_clk``, ``sram_clk``, the two ``sram_capture_clk`` and the two ``tx_clk``.
-The two ``tx_eclk`` use one of the two edge clocks of banks 3 and 6. The pinout
-check promotes exactly these 14 nets to primary clocks.
-
-Capture phase
--------------
-
-The read capture clock of each SRAM bank is moved by the dynamic phase port of
-the SRAM PLL. One step delays the selected output by one eighth of the VCO
-period (an assumed figure, the one ``ecppll`` gives), which is 166.7 ps or 9
-degrees of the 150 MHz clock. 40 steps make one period, after which the phase
-wraps.
-
-========================= ============ =============================================================
-Port                      Clock        Use
-========================= ============ =============================================================
-``capture_phase_step[b]`` ``sram_clk`` one step later of ``sram_capture_clk[b]`` per cycle it is high
-========================= ============ =============================================================
-
-The two banks share the one phase port, which takes a step every 5
-``sram_clk`` cycles and serves the banks in turn. PHASESEL and PHASEDIR are
-steady for two cycles before and after the one-cycle PHASESTEP pulse, which
-meets the 5 ns setup and pulse width that ``ecppll`` gives. The step is applied
-at the falling edge of PHASESTEP. Counted from the start of the cycle in which
-the request is high, that edge comes:
-
-- 4 cycles later when no step of the other bank is in progress,
-- 9 cycles later when the other bank's step goes first.
-
-The PHY must wait at least that long, plus one capture clock period for the
-PLL output to move (an assumed figure), before it judges the new phase.
-
-Each bank keeps up to 63 requested steps. Further requests are lost while 63
-are waiting. PHASESEL selects CLKOS for bank 0 and CLKOS2 for bank 1 and never
-CLKOP, because a step of the feedback output would unlock the PLL. PHASEDIR is
-held low (later), and PHASELOADREG is held low, so no reset restores the phase
-set at configuration. A PHY must therefore find its capture window by stepping
-after each of its resets.
+The design uses 12 of the 16 primary clocks: the eight ``rx_clk``,
+``core_clk``, ``sram_clk`` and the two ``tx_clk``. The two ``tx_eclk`` use one
+of the two edge clocks of banks 3 and 6. The pinout check promotes exactly
+these 12 nets to primary clocks.
 
 Resets
 ------
@@ -129,9 +92,9 @@ Reset            Clock             Requested by                Released
 ``rst_sram[b]``  ``sram_clk``      ``sram_reset_request[b]``   2 ``sram_clk`` edges after the stretch ends
 ================ ================= =========================== =====================================================
 
-``rst_sram[b]`` also covers the capture logic of bank b, which runs in
-``sram_capture_clk[b]``. Its release is synchronous to ``sram_clk``, so the
-capture logic must accept a release at any capture phase.
+``rst_sram[b]`` also loads tap 0 into every DELAYF of bank b. The first SRAM
+command after its release is timed in the flow context controller chapter,
+section Reset behaviour.
 
 An ``rx_clk[i]`` that has stopped holds ``rst_rx[i]`` asserted until the clock
 returns, so a lost ingress clock keeps its link in reset without affecting any
@@ -177,7 +140,7 @@ crossing uses one of the synchronizers in the first table, and each
 synchronizer is safe only under its own rule. The part of the rule that
 verification checks in the routed design is the bound in the last column.
 Periods are those of the clock domain table, so one period is 10.67 ns for
-``core_clk``, 6.67 ns for ``sram_clk`` and its capture clocks, 8 ns for
+``core_clk``, 6.67 ns for ``sram_clk``, 8 ns for
 ``tx_clk`` and 4 ns for ``rx_clk``.
 
 ==================== ============================================================== ===========================================
@@ -202,8 +165,6 @@ stretched reset      Asserted asynchronously. A late release is covered by the  
                      stretched board reset, as described below.
 quasi-static         Changes only while nothing samples it, or is held for several  every delay within one source period
                      cycles of its source around the edge that uses it.
-calibrated transfer  Same frequency, with a phase that calibration chooses from     per bank, spread within 0.6 ns, every delay
-                     the phases at which every bit arrives correctly.               within one destination period
 ==================== ============================================================== ===========================================
 
 Note that nextpnr models no delay on the primary and edge clock networks, so
@@ -233,8 +194,7 @@ context response data (43 bits, LUT RAM)        ``sram_clk``                ``co
 PHY ``restart``                                 ``sram_clk``                ``core_clk``                two-flop bit
 core ``restart_acknowledge``                    ``core_clk``                ``sram_clk``                two-flop bit
 PHY ``calibrated``                              ``sram_clk``                ``core_clk``                two-flop bit
-calibration status (failed, phase, latency)     ``sram_clk``                ``core_clk``                two-flop bit each, quasi-static bus
-SRAM read data ``capture`` (36 bits)            ``sram_capture_clk[b]``     ``sram_clk``                calibrated transfer
+calibration status (failed, tap, edge, latency) ``sram_clk``                ``core_clk``                two-flop bit each, quasi-static bus
 ``qspi_sclk``, ``qspi_cs_n``                    pad                         ``core_clk``                two-flop bit
 ``qspi_io`` (4 bits)                            pad                         ``core_clk``                three flip-flops, quasi-static bus
 =============================================== =========================== =========================== ===================================
@@ -251,9 +211,10 @@ The ingress clock toggle changes once per word (16 ns). The core only watches
 it for a change, so a level it misses costs nothing.
 
 The calibration status is a multi-bit bus that the core uses only while
-``calibrated`` is seen high. The PHY sets phase and latency at least 18
-``sram_clk`` cycles (120 ns) before it sets ``calibrated``, and changes none of
-them while ``calibrated`` is high. Every bit has therefore passed its own two
+``calibrated`` is seen high. The PHY sets tap, edge and latency at least 2
+``sram_clk`` cycles before it sets ``calibrated`` and changes none of them while
+``calibrated`` is high. The core only shows them in ``status``, which the host
+reads over the QSPI port long after they have settled. Every bit has therefore passed its own two
 flip-flops when the core sees ``calibrated``. Each bit is checked as a two-flop
 bit.
 
@@ -273,7 +234,6 @@ Signal                                            From                        To
 domain hold ``rx_hold[i]``                        ``core_clk``                ``rx_clk[i]``               reset
 domain hold ``sequence_hold`` of side s           ``core_clk``                ``tx_clk[s]``               reset
 domain hold ``sram_hold[b]``                      ``core_clk``                ``sram_clk``                reset
-phase stepper hold ``step_hold``                  ``core_clk``                ``sram_clk``                reset
 context FIFO reset ``fifo_reset``                 ``core_clk``                ``sram_clk``                reset
 view of ``rst_rx[i]``                             ``rx_clk[i]``               ``core_clk``                two-flop bit
 view of ``rst_tx[s]``                             ``tx_clk[s]``               ``core_clk``                two-flop bit
@@ -304,33 +264,27 @@ Signal                                          From                        To  
 DELAYF ``LOADN`` and ``MOVE`` of each pair      ``core_clk``                DELAYF (no clock)           held 2 core cycles, then 2 idle, and
                                                                                                         training ignores the next two frames
 ECLKSYNCB ``STOP``, CLKDIVF ``RST``             ``core_clk``                edge clock of side s        each step of the restart held 8 core cycles
-PLL ``PHASESEL``, ``PHASESTEP``                 ``sram_clk``                SRAM PLL phase port         ``PHASESEL`` settled 2 cycles around a
-                                                                                                        1-cycle ``PHASESTEP`` pulse
+DELAYF ``LOADN`` and ``MOVE`` of each SRAM pin   ``sram_clk``                DELAYF (no clock)           a pulse every other cycle at most, and
+                                                                                                        8 cycles before the next command
 =============================================== =========================== =========================== ===========================================
 
-``DIRECTION`` of every DELAYF, ``PHASEDIR`` and ``PHASELOADREG`` are tied low and
-do not cross. The check bounds each control delay by one period of its source
+``DIRECTION`` of every DELAYF is tied low and does not cross. The check bounds each control delay by one period of its source
 clock, so that every control arrives in the cycle in which it was set.
 
-Capture clocks
-~~~~~~~~~~~~~~
+SRAM read capture
+~~~~~~~~~~~~~~~~~
 
-The read data of SRAM bank b is registered by ``sram_capture_clk[b]`` in the
-fabric and taken over by ``sram_clk`` in the next register (``capture_sram``).
-Both clocks come from the SRAM PLL at 150 MHz, with a phase that calibration
-moves in steps of 166.7 ps. Calibration tries every phase and keeps only those
-at which all 36 bits arrive correctly through both registers, so the transfer
-needs no synchronizer. It is safe only while the spread of the 36 paths stays
-small against the window. The check therefore bounds, per bank, the spread of
-the pad to ``capture`` delays and the spread of the ``capture`` to
-``capture_sram`` delays each by the capture path skew of 0.6 ns that the SRAM
-timing budget assumes (flow context controller chapter), and every transfer
-delay by one ``sram_clk`` period. The pad to ``capture`` path belongs to the
-SRAM interface, and the check lists it so that no pad input goes unlisted.
+The read data of each SRAM bank is captured inside the I/O cell of each data
+pin by an IDDRX1F on ``sram_clk``, behind the pin's DELAYF. The capture is
+therefore no crossing. What the routed design must show is that every data pin
+has its I/O cell in DDR input mode on ``sram_clk`` and that the pad to I/O cell
+delays of a bank differ by at most 0.1 ns, the figure that the SRAM timing
+budget leaves for them (flow context controller chapter). The check prints
+this per bank after the crossings.
 
 The serial inputs of the links (``rx_d0``, ``rx_d1``) are captured inside the
 IOLOGIC by their own forwarded clock, and their timing is in the interface
-timing budgets. They are not crossings.
+timing budgets. They are not crossings either.
 
 Checking the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,10 +327,12 @@ Known issues
   pins and clocks, that held every unit with a crossing (links, context
   controllers, host port and ``clock_reset``) and stand-ins for the core-only
   units.
-* In that build the SRAM read data reached its capture registers with a
-  spread of 1.25 ns in bank A and 0.98 ns in bank B, above the 0.6 ns that the
-  SRAM timing budget assumes. Every other bound held, the widest Gray pointer
-  spread being 0.64 ns against 10.67 ns.
+* In that build the SRAM read data, then captured in the fabric on a capture
+  clock, reached its capture registers with a spread of 1.25 ns in bank A and
+  0.98 ns in bank B. The capture has since moved into the I/O cells, and the
+  routed pinout check gives every data pin the same pad to I/O cell delay
+  (``make budgets``). Every other bound held, the widest Gray pointer spread
+  being 0.64 ns against 10.67 ns.
 
 Primitives
 ----------
@@ -385,11 +341,10 @@ Primitives
 them can replace them in simulation:
 
 - EHXPLLL with parameters ``CLKI_DIV``, ``CLKFB_DIV``, ``FEEDBK_PATH``
-  ("CLKOP"), ``CLKOP_ENABLE``, ``CLKOS_ENABLE``, ``CLKOS2_ENABLE``, the dividers,
-  CPHASE and FPHASE of CLKOP, CLKOS and CLKOS2, and ``DPHASE_SOURCE``. Its inputs
-  ``CLKI``, ``CLKFB``, ``PHASESEL1``, ``PHASESEL0``, ``PHASEDIR``, ``PHASESTEP``,
-  ``PHASELOADREG`` are used, the other inputs are tied low, and the outputs
-  ``CLKOP``, ``CLKOS``, ``CLKOS2`` and ``LOCK`` are used.
+  ("CLKOP"), ``CLKOP_ENABLE``, ``CLKOS_ENABLE``, the dividers, CPHASE and FPHASE
+  of CLKOP and CLKOS, and ``DPHASE_SOURCE`` ("DISABLED"). Its inputs ``CLKI``
+  and ``CLKFB`` are used, the other inputs are tied low, and the outputs
+  ``CLKOP``, ``CLKOS`` and ``LOCK`` are used.
 - ECLKSYNCB with ``ECLKI``, ``STOP`` and ``ECLKO``.
 - CLKDIVF with ``DIV`` "2.0" and ``GSR`` "DISABLED", and ``CLKI``, ``RST``,
   ``ALIGNWD`` and ``CDIVX``.

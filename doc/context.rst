@@ -8,18 +8,24 @@ its aggregator slice, and writes the word back with the next sequence number.
 The controller has two halves. The core half (``rtl/context_pipeline.v``)
 orders the requests and keeps every write until the SRAM has taken it. The
 PHY half (``rtl/sram_phy.v`` and ``rtl/context_calibration.v``) runs in
-``sram_clk``, drives the SRAM pins and calibrates the read capture. Three
-asynchronous FIFOs connect the halves: read commands and write commands go to
-the PHY, and responses come back in the order the SRAM executed the commands.
+``sram_clk``, drives the SRAM pins and calibrates the read capture, which takes
+place in the I/O cells of the data pins. Three asynchronous FIFOs connect the
+halves: read commands and write commands go to the PHY, and responses come back
+in the order the SRAM executed the commands. The event input from flow
+steering and the event output to the slices are registered at both ends.
 
 Ports and parameters
 --------------------
 
-The ports are those of the unit interface chapter, plus one status output.
+The ports are those of the unit interface chapter, with the event handshake
+of the next section, a grant input per slice and one status output.
 
 ============================== ===== ======== =====================================================
 Port                           Dir   Clock    Use
 ============================== ===== ======== =====================================================
+``in_ready``                   out   core     grant to flow steering, from a flip-flop
+``out_ready[3:0]``             in    core     grant of slice s at bit s
+``bank_ready``                 out   core     from a flip-flop
 ``status[15:0]``               out   core     calibration and pipeline state, below
 ============================== ===== ======== =====================================================
 
@@ -30,21 +36,22 @@ Bits        ``status``
 1           calibration found no window, so the bank stays not ready
 2           an initialization is running
 3           the pipeline is restarting after a reset and takes no requests
-10:4        chosen capture phase, in steps after the sweep start
-12:11       chosen read latency, 0 to 2 for 4 to 6 ``sram_clk`` cycles
-15:13       zero
+10:4        chosen DELAYF tap, 0 to 126
+11          chosen capture edge, 1 for the falling edge
+13:12       chosen read latency, 0 to 2 for 5 to 7 ``sram_clk`` cycles
+15:14       zero
 =========== =====================================================================
 
-Bits 1 and 4 to 12 come from the ``sram_clk`` domain through two-flop
+Bits 1 and 4 to 13 come from the ``sram_clk`` domain through two-flop
 synchronizers. They are static while bit 0 is set.
 
 ==================== ======= ================================================================
 Parameter            Default Use
 ==================== ======= ================================================================
 ``BANK``             0       bank number, for naming only
-``STEPS_PER_PERIOD`` 40      capture phase steps in one ``sram_clk`` period
-``SETTLE_CYCLES``    16      ``sram_clk`` cycles to wait after each phase step
-``MIN_WINDOW``       4       fewest passing steps that count as a window
+``TAP_STEP``         2       DELAYF taps from one calibration position to the next
+``SETTLE_CYCLES``    8       ``sram_clk`` cycles to wait after each delay change
+``MIN_WINDOW``       16      fewest passing positions that count as a window
 ==================== ======= ================================================================
 
 The statistics outputs are one-cycle strobes.
@@ -57,6 +64,48 @@ The statistics outputs are one-cycle strobes.
 2                        event dropped because its context check bits are wrong
 3                        write replayed after a PHY reset
 ======================== ===============================================================
+
+Event interfaces
+----------------
+
+The events from flow steering and the events with their context to the slices
+cross the die, so both interfaces are registered at both ends. The sender
+drives valid and data from flip-flops, and the receiver captures them into
+flip-flops before any logic. The receiver's ready is a grant, which it drives
+from a flip-flop and the sender captures. Because the sender sees the grant two
+cycles late, the handshake differs from the one of the unit interface chapter:
+
+* Every cycle in which valid is high carries one event, which the receiver
+  takes whatever its ready.
+* A sender may drive valid in cycle t only if the grant that it captured in
+  cycle t−1, which the receiver drove in cycle t−2, was high.
+
+A grant in cycle k therefore brings at most one event, which the receiver
+captures at the end of cycle k+2. When the receiver decides the grant of cycle
+k, the events of its grants in cycles k−1, k−2 and k−3 and the event in its
+capture register, four at most, are still on their way into its queue. The
+receiver keeps a 16-entry queue in LUT RAM and grants only while the queue
+holds 11 events or fewer, so that these four and the granted one always find
+room. At one event per cycle in and out the queue holds one or two events, so
+a receiver whose reader never stalls grants every cycle and the interface
+carries one event per cycle.
+
+================================ ================================================ ================================================
+Interface                        Sending end                                      Receiving end
+================================ ================================================ ================================================
+events from flow steering        ``context_event_sender``, in the top level,      ``context_event_receiver`` in the controller,
+                                 which sends the head of the steering output on   ahead of the accept register
+                                 each captured grant
+events to slice s                the controller's output register, which sends    one ``context_event_receiver`` per slice and
+                                 to slice s only on a grant of slice s captured   bank, in the top level, which keeps the events
+                                 in ``slice_permit``                              whose ``out_slice`` is s
+``bank_ready``                   a flip-flop in the controller                    a flip-flop in the top level ahead of steering
+================================ ================================================ ================================================
+
+The registers add three core cycles on the way in (sender, capture, queue) and
+two on the way out (capture, queue), 53 ns in all. While ``bank_ready`` is low,
+steering sends no event to the bank. Events that it had already sent wait in
+the receiver's queue and are handled once the pipeline runs again.
 
 Context pipeline
 ----------------
@@ -78,8 +127,9 @@ live at once, and 32 is the next power of two. With 16 slots the table would
 limit the controller to 16 requests in 23 to 26 cycles, about 0.6 to 0.7 per
 cycle. The table is full only
 when 32 requests are between allocation and write confirmation. Then the
-lookup stage holds its request, and ``in_ready`` and ``host_ready`` go low once
-the accept register is also taken.
+lookup stage holds its request, ``host_ready`` goes low once the accept
+register is also taken, and events queue in the input receiver until its
+grant falls.
 
 Requests are resolved in slot order, one per cycle, in two stages. The resolve
 stage waits for the read data of an event or a host read and picks the context
@@ -147,8 +197,9 @@ every word of the bank except the calibration word. It waits in its slot until
 all earlier requests have resolved, so their writes reach the SRAM before the
 fill. The PHY then writes addresses ``0x00000`` to ``0x7FFFE`` at one word per
 ``sram_clk`` cycle (3.50 ms). From acceptance until ``host_done``,
-``bank_ready``, ``in_ready`` and ``host_ready`` are low, so no request can meet
-the fill. The controller never initializes on its own. After power-up the SRAM
+``bank_ready`` and ``host_ready`` are low and the accept register takes no
+event, so no request can meet the fill. Events already sent by steering wait in
+the input receiver. The controller never initializes on its own. After power-up the SRAM
 holds arbitrary data, and events fail the check and are dropped and counted
 until you initialize the bank or write their contexts.
 
@@ -165,8 +216,9 @@ whatever the read latency. A confirmation may therefore overtake the data of
 an earlier read. Only slot release depends on confirmations, so this is safe.
 
 The PHY issues a read only while the response FIFO has room for every read in
-flight. It checks a FIFO level that is two cycles old, so it keeps five entries
-spare and issues reads while the level plus the reads in flight is at most 11.
+flight. It checks a FIFO level that is three cycles old, so it keeps six
+entries spare and issues reads while the level plus the reads in flight is at
+most 10.
 Writes need no room, so a full response FIFO never blocks the writes that free
 it.
 
@@ -192,12 +244,15 @@ registers.
 Pin timing
 ~~~~~~~~~~
 
-Every SRAM output comes from a flip-flop. The address, control, ``dq`` output
-and ``dq`` enable flip-flops carry ``syn_useioff``, so nextpnr places them in
-the IOLOGIC output and tristate registers. The read capture register cannot
-share that IOLOGIC, because an IOLOGIC has one clock, so it is placed in the
-fabric. ``sram_clk_pad`` is ``sram_clk`` inverted, through an ODDRX1F with D0 = 0
-and D1 = 1. Its rising edge at the SRAM therefore comes half a cycle after the
+Every SRAM output comes from a flip-flop. The address and control flip-flops
+carry ``syn_useioff``, so nextpnr places them in the output register of their
+I/O cell. Each ``dq`` pin holds three parts in its own I/O cell, all on
+``sram_clk``: an ODDRX1F with equal halves as its output register, a DELAYF and
+an IDDRX1F for the read capture. An I/O cell in DDR input mode takes no plain
+output flip-flop, which is why the output uses an ODDRX1F. The ``dq`` enable
+flip-flops stay in the fabric, because nextpnr cannot pack them into the
+tristate register. ``sram_clk_pad`` is ``sram_clk`` inverted, through an ODDRX1F
+with D0 = 0 and D1 = 1. Its rising edge at the SRAM therefore comes half a cycle after the
 outputs change, which gives the SRAM its setup and hold time (see the budget
 below). The clock and the data leave through the same kind of output path.
 ``adv_n`` and ``cen_n`` are held low. A cycle without a command has ``ce_n``
@@ -223,37 +278,63 @@ data cycles. Reads and writes follow each other with no idle cycle.
 Read capture and calibration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``dq`` is registered by ``sram_capture_clk`` and then by ``sram_clk``. The read
-data is taken 4, 5 or 6 ``sram_clk`` cycles after the command was in the
-operation register, whichever calibration selects.
+Each ``dq`` pin passes through its DELAYF into its IDDRX1F. Capturing on
+``sram_clk`` itself is what lets the capture share the I/O cell with the pin's
+output register, because an I/O cell has one clock. The IDDRX1F presents a
+sample taken at a rising edge and one taken at the falling edge after it, both
+at the next rising edge, and the PHY registers the one that calibration selects
+in ``read_data``. The 36 DELAYF of a bank share one delay setting.
 
-Calibration runs after every PHY reset. At each capture phase it writes
-pattern ``36'h5A5A5A5A5`` to the calibration word and reads it back, then does
-the same with ``36'hA5A5A5A5A``. Each read of the calibration word sits
-between two reads of its neighbour (word ``0x7FFFE``) on each side, and an idle
-cycle separates the write from the reads. A capture one or two cycles off the
-right latency sees the neighbour, which cannot equal both patterns, so a wrong
-latency never passes. The neighbour is only read, and no data cycle of the PHY
-is next to one of the SRAM.
+With the delay d, the rising sample registered in ``read_data`` at edge m was
+taken at edge m−2 less d, and the falling sample half a period later.
+Calibration uses DELAYF taps 0 to 126 of 25 ps (3.15 ns, assumed figures) in
+steps of ``TAP_STEP``, just under half of the 6.67 ns period, so the two edges
+together reach every point of one period except two gaps of 0.18 ns. Calibration
+numbers the 128 positions of one latency in the order of earlier sampling:
 
-After each phase step calibration waits ``SETTLE_CYCLES`` before its next
-command. Both banks share one PLL phase port, so a step lands up to 9
-``sram_clk`` cycles after its request when the other bank's step goes first,
-and the capture clock moves within one more cycle (an assumed figure). 16
-cycles leave margin over these 10.
+============ ============ ======================
+Position     Sample       DELAYF tap
+============ ============ ======================
+0 to 63      falling edge 2 × position
+64 to 127    rising edge  2 × (position − 64)
+============ ============ ======================
 
-A phase passes at a latency when both reads match at that latency. The sweep
-covers two periods (80 steps), so every window appears unbroken at least once.
-The widest run of passing steps at one latency is chosen, and the PHY steps on
-to its centre and uses that latency. A run shorter than ``MIN_WINDOW`` fails
-the calibration. ``status`` bit 1 is then set and ``bank_ready`` stays low
-until the next PHY reset. A phase costs about 48 ``sram_clk`` cycles. In the
-scratch testbench, with every phase step landing 9 cycles after its request,
-the bank was ready 25.6 to 27.3 µs after a reset.
+The position after 127 is position 0 of the next shorter latency. The read
+data of a command that is in the operation register in cycle c is in
+``read_data`` in cycle c+5, c+6 or c+7 (latency 0, 1 or 2), and calibration
+checks all three latencies from the same reads.
 
-The window is where the capture is both inside the data eye and safely before
-the ``sram_clk`` edge that takes it over. When that edge falls inside the eye,
-it splits the eye, and the wider part is chosen.
+Calibration runs after every PHY reset and starts at once at position 0. At
+each position it writes pattern ``36'h5A5A5A5A5`` to the calibration word and
+reads it back, then does the same with ``36'hA5A5A5A5A``. Each read of the
+calibration word sits between two reads of its neighbour (word ``0x7FFFE``) on
+each side, and an idle cycle separates the write from the reads. A capture one
+or two cycles off the right latency sees the neighbour, which cannot equal both
+patterns, so a wrong latency never passes. The neighbour is only read, and no
+data cycle of the PHY is next to one of the SRAM. A position passes at a
+latency when both reads match at that latency.
+
+After each position the delay moves on by ``TAP_STEP`` taps, one ``MOVE`` pulse
+every other cycle. Between positions 63 and 64, ``LOADN`` returns it to tap 0
+and the falling sample gives way to the rising one. Calibration then waits
+``SETTLE_CYCLES`` (8) before its next command. The delay controls of a bank run
+along a chain of six registers, one for each group of six pins, so that no
+control net spans the bank. The last group therefore acts five cycles after the
+first, and its new delay is in place before the settle time ends.
+
+A run is a series of passing positions at one latency. A run that reaches
+position 127 goes on at position 0 of the next shorter latency, so calibration
+also joins the last run of each latency with the first run of the next shorter
+one. The longest run is chosen, and the PHY uses its centre position, on the
+shorter latency when the centre lies past position 127. A run shorter than
+``MIN_WINDOW`` (16 positions, 0.8 ns) fails the calibration. ``status`` bit 1 is
+then set and ``bank_ready`` stays low until the next PHY reset. Otherwise
+calibration loads tap 0, selects the edge, moves the delay to the chosen tap
+and sets ``calibrated``.
+
+A position costs 44 ``sram_clk`` cycles, so the sweep takes about 38 µs. In the
+testbench (``reset_sram``, seed 1) bank A was ready again 39.9 µs after its PHY
+reset, which includes the replay of the core.
 
 Reset behaviour
 ---------------
@@ -275,8 +356,19 @@ Reset        Effect
              A request in the update stage stays there.
 ============ =======================================================================
 
-While the PHY is in reset or calibrating, ``bank_ready``, ``in_ready`` and
-``host_ready`` are low. Requests already accepted keep their slots. Requests
+The first command after a PHY reset is the calibration write of pattern
+``36'h5A5A5A5A5``. ``rst_sram`` is released just after an ``sram_clk`` rising
+edge, call it edge 0. The write enters the calibration's operation register at
+edge 1, the first edge at which the PHY is out of reset, and ``ce_n``, ``we_n``
+and ``addr`` show it from edge 2, so the SRAM registers it at the rising edge of
+its clock between edges 2 and 3. No earlier cycle is possible, because every
+pin register is held in reset until edge 0 and the command passes one register
+on its way to the pins. Nothing needs to wait: the SRAM clock runs through the
+reset, the bus has been idle for the whole reset (at least 16 core cycles), and
+every DELAYF of the bank was loaded with tap 0 during the reset.
+
+While the PHY is in reset or calibrating, ``bank_ready`` and ``host_ready`` are
+low. Requests already accepted keep their slots. Requests
 that had already resolved keep the context they saw. Their writes, if not yet
 confirmed, are replayed. After calibration the core first sends again every
 write that is not confirmed, in slot order, and then the read of every request
@@ -293,8 +385,9 @@ Rates and latency
 
 An event costs one read and one write of its word. The bank budget is
 150 MHz × 70% = 105 M words/s, so 52.5 M events/s. With 62.5 M events/s in
-all, a bank saturates above 84% of the events. Above that, ``in_ready`` goes low
-and flow steering holds the bank's events. The core accepts and resolves one
+all, a bank saturates above 84% of the events. Above that, the input
+receiver's queue fills, its grant falls and flow steering holds the bank's
+events. The core accepts and resolves one
 request per core cycle.
 
 With batches of 8 and one idle cycle per change of direction, a saturated PHY
@@ -309,44 +402,69 @@ cycles (171 ns at most) at light load. Those runs used 1 ns board delays each
 way, on the clock as well, and a 3 ns SRAM clock-to-output. The cycles are the
 accept register, the lookup stage, the slot allocation, the read FIFO, about
 six ``sram_clk`` cycles in the PHY, the response FIFO, the response register,
-and the resolve and update stages. The latency grows with queueing when the
-bank is loaded.
+and the resolve and update stages. Those runs predate the capture in the I/O
+cells, which adds one ``sram_clk`` cycle, and the registered event interfaces,
+which add five core cycles from the steering output to the slice input. The
+latency grows with queueing when the bank is loaded.
 
 SRAM timing budget
 ------------------
 
 Figures marked (assumed) are datasheet or board values that are not yet
-confirmed by a chosen part, a routed design or a board.
+confirmed by a chosen part, a routed design or a board. ``make budgets``
+routes the pinout check design, whose SRAM pins have the I/O cells of the PHY,
+and ``scripts/sram_budget.py`` checks that every data pin of both banks enters
+an I/O cell in DDR input mode on ``sram_clk``, takes the routed pad to I/O cell
+delays and prints the read capture arithmetic below. It fails when a cell or
+arc is missing, when a line of the SDF file does not parse, or when a margin is
+negative.
 
-================================================ ========== =====================
-Figure                                           Value      Source
-================================================ ========== =====================
-clock period                                     6.67 ns    150 MHz
-SRAM clock to data valid, tCO                    3.4 ns     (assumed)
-SRAM output hold, tDOH                           1.3 ns     (assumed)
-SRAM setup of address, control and data, tS      1.5 ns     (assumed)
-SRAM hold of address, control and data, tH       0.5 ns     (assumed)
-SRAM clock to low impedance, tCLZ                1.3 ns     (assumed)
-SRAM clock to high impedance, tCHZ               3.4 ns     (assumed)
-output skew, forwarded clock to any output       ±0.3 ns    (assumed)
-board trace mismatch                             ±0.1 ns    (assumed)
-capture path skew over the 36 fabric registers   0.6 ns     (assumed)
-capture phase step                               0.167 ns   1/8 of the 750 MHz VCO
-================================================ ========== =====================
+================================================= ========== =====================
+Figure                                            Value      Source
+================================================= ========== =====================
+clock period                                      6.67 ns    150 MHz
+SRAM clock to data valid, tCO                     3.4 ns     (assumed)
+SRAM output hold, tDOH                            1.3 ns     (assumed)
+SRAM setup of address, control and data, tS       1.5 ns     (assumed)
+SRAM hold of address, control and data, tH        0.5 ns     (assumed)
+SRAM clock to low impedance, tCLZ                 1.3 ns     (assumed)
+SRAM clock to high impedance, tCHZ                3.4 ns     (assumed)
+output skew, forwarded clock to any output        ±0.3 ns    (assumed)
+board trace mismatch                              ±0.1 ns    (assumed)
+IDDRX1F setup plus hold                           0.30 ns    (assumed)
+clock skew over the I/O cells of one bank         0.15 ns    (assumed)
+clock path change over voltage and temperature    0.10 ns    (assumed)
+DELAYF tap                                        25 ps      (assumed)
+DELAYF change over voltage and temperature        5%         (assumed)
+pad to I/O cell skew within a bank                0.000 ns   routed, ``make budgets``
+================================================= ========== =====================
 
 Command and write data at the SRAM
   The forwarded clock is inverted, so its rising edge at the SRAM comes half a
   period (3.33 ns) after the edge that launches the outputs. An output changes
   within ±0.4 ns of its launch, counted against the clock at the SRAM. The
   setup margin is 3.33 − 0.4 − 1.5 = 1.43 ns and the hold margin is
-  3.33 − 0.4 − 0.5 = 2.43 ns.
+  3.33 − 0.4 − 0.5 = 2.43 ns. The write data now leaves through an ODDRX1F, the
+  same output path as the clock.
 
 Read data at the FPGA
   The data eye at the FPGA pins is 6.67 − 3.4 + 1.3 − 0.2 = 4.37 ns. The
-  capture skew leaves 3.77 ns, which is 22 phase steps. Calibration needs at
-  least 4. When the ``sram_clk`` transfer edge splits the eye, the chosen part
-  is at least 11 steps wide, so the capture point keeps at least 0.9 ns to the
-  nearer limit.
+  IDDRX1F window, the clock skew over the bank and the routed pad skew leave
+  4.37 − 0.30 − 0.15 − 0 = 3.92 ns, so the centre of the eye is 1.96 ns from
+  either edge. From that, the drift after calibration takes 5% of the 3.15 ns
+  delay plus 0.10 ns of clock path, 0.26 ns, and the centre found by
+  calibration can be off the true centre by half a position (25 ps) plus half
+  a gap between the two edges (0.09 ns), 0.12 ns. The margin is
+  1.96 − 0.26 − 0.12 = 1.58 ns on each side. The smallest window that
+  calibration accepts, 16 positions or 0.8 ns, still leaves
+  0.40 − 0.12 − 0.26 = 0.03 ns for the drift, so a bank that calibrates keeps
+  its capture inside the eye.
+
+Coverage
+  The DELAYF reaches 3.15 ns and half a period is 3.33 ns, so the positions of
+  one latency cover the period except two gaps of 0.18 ns. The eye is far wider
+  than a gap, so it always shows as one run, joined across latencies where
+  needed.
 
 Bus handover
   The SRAM drives a read's data from tCLZ = 1.3 ns after the SRAM edge that
@@ -365,6 +483,18 @@ same margins. A clock in phase with the outputs fails hold by 0.9 ns with the
 figures above. The scratch testbench checks setup and hold at the SRAM model
 with the skew of the budget added (1.9 ns and 0.9 ns), and reports a hold
 violation at every command with the clock in phase.
+
+``make budgets`` (pinout check design, nextpnr-0.11.1, default seed) printed:
+
+.. code-block:: text
+
+   sram_budget: eye at the pins 4.367 ns, delay reach 3.150 ns per edge, 0.183 ns unreachable per half period
+   sram_budget: A      0.050 to 0.050            0.000        3.917        1.584
+   sram_budget: B      0.050 to 0.050            0.000        3.917        1.584
+   sram_budget: PASS, worst read capture margin 1.58 ns each side
+
+nextpnr gives every pad to I/O cell path the same fixed 0.05 ns and models no
+clock network delay, so the routed skew is 0 and the clock skew is assumed.
 
 Protocol model
 --------------
@@ -402,13 +532,32 @@ released before its write is confirmed, and checks it in the same way.
 Known limitations
 -----------------
 
-* Out of context, ``sram_clk`` reaches 190.1 MHz against the 200 MHz target
-  (seed 1). The remaining paths run from the calibration state to register
-  enables.
+* Out of context (``make build/ooc/context_controller/report.json``, heap
+  placer, seed 1) the controller reaches 135.6 MHz on the core clock and
+  201.6 MHz on ``sram_clk``, against 125 and 200 MHz, but it takes 3,450 LUTs
+  against the 3,182 of the fabric capture. The input receiver of the
+  registered event interface takes about 50 of the added LUTs and the choice
+  of capture edge 36. While the RTL was being changed, the core clock moved
+  between 106 and 137 MHz and ``sram_clk`` between 164 and 211 MHz from one
+  placement to the next, so the margins are thin. The longest ``sram_clk`` path
+  runs from the Gray pointers of the write command FIFO to its output register
+  enable, and the longest core paths from the resolve decision to the cursor
+  registers.
+* All 36 pins of a bank share one delay, so the skew between pins on the board
+  and at the SRAM outputs is not calibrated away. The budget covers it with
+  the board mismatch and the SRAM's own figures.
+* nextpnr times the DELAYF ``MOVE`` and ``LOADN`` pins as ``sram_clk`` paths,
+  although a DELAYF has no clock. In the routed pinout check these nets take up
+  to 5.6 ns, because the placer keeps the chain registers away from the pins.
+  The full design must place them near the pins, or they will limit
+  ``sram_clk`` in the timing report.
+* Calibration now sweeps 128 positions, so a bank is ready again about 40 µs
+  after a PHY reset instead of 27 µs.
+* The testbench models the DELAYF as an exact 25 ps per tap and the SRAM with a
+  4.97 ns eye, and it models no jitter, drift or IDDRX1F window. The margins of
+  the budget are therefore not exercised in simulation.
 * The setup margin of 1.43 ns at the SRAM rests on the assumed output skew
   of ±0.4 ns, which must be confirmed from routed delays and the board.
-* The capture has one tap. When the transfer edge falls inside the eye, only
-  the wider part of the eye is used.
 * The assertion of ``rst_sram`` is taken as asynchronous. If it lands within
   the setup window of the response register, a partial response could
   be pushed before the core resets the FIFOs.

@@ -136,7 +136,7 @@ core      93.75      required  ``clk``                                       125
 rx        250        required  ``rx_clk``                                    333              ``rx_clk``
 tx        125        required  ``tx_clk``                                    166              ``tx_clk``
 tx_eclk   250        optional  ``tx_eclk``                                   333              ``tx_eclk``
-sram      150        required  ``sram_clk``, ``sram_capture_clk``            200              ``sram_*clk``
+sram      150        required  ``sram_clk``                                  200              ``sram_*clk``
 reference 100        no                                                                       ``ref_clk``
 ========= ========== ========= ============================================= ================ ==================
 

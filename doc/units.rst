@@ -111,22 +111,22 @@ other bank and the releases keep flowing.
 context_controller
 ~~~~~~~~~~~~~~~~~~
 
-One per bank, parameter ``BANK``. It holds the SRAM PHY in ``sram_clk`` and its
-capture logic in ``sram_capture_clk``.
+One per bank, parameter ``BANK``. It holds the SRAM PHY, with the read capture
+in the I/O cells, in ``sram_clk``. Its event input and output are registered at
+both ends, with the grant handshake of the flow context controller chapter
+(section Event interfaces).
 
 ============================== ===== ======== =====================================================
 Port                           Dir   Clock    Use
 ============================== ===== ======== =====================================================
 ``clk``, ``rst``               in             core
 ``sram_clk``, ``rst_sram``     in             SRAM clock and PHY reset
-``sram_capture_clk``           in             read capture clock with dynamic phase
 ``sram_in_reset``              in    core     core view of ``rst_sram``
-``capture_phase_step``         out   sram     one pulse per PLL phase step
 ``in_valid``, ``in_ready``     in/out core    events from steering
 ``in_data[71:0]``              in    core
 ``out_valid``                  out   core     event with context to a slice
 ``out_slice[1:0]``             out   core     ``slice_of(flow, dest)``
-``out_ready``                  in    core     ready of the addressed slice input
+``out_ready[3:0]``             in    core     grant of slice s at bit s
 ``out_data[107:0]``            out   core
 ``bank_ready``                 out   core     calibrated, not in reset, not initializing
 ``host_valid``, ``host_ready`` in/out core    host context access
