@@ -3,30 +3,26 @@
 // The bank number only names the instance, because both banks behave alike.
 /* verilator lint_off UNUSEDPARAM */
 module context_controller #(
-  parameter BANK             = 0,
-  parameter STEPS_PER_PERIOD = 40,
-  // A phase step lands up to 9 sram_clk cycles after its request when the other bank's step goes first, and the
-  // capture clock moves within one more cycle. 16 cycles leave margin over these assumed PLL figures.
-  parameter SETTLE_CYCLES    = 16,
-  parameter MIN_WINDOW       = 4
+  parameter BANK          = 0,
+  parameter TAP_STEP      = 2,
+  parameter SETTLE_CYCLES = 8,
+  parameter MIN_WINDOW    = 16
 ) (
 /* verilator lint_on UNUSEDPARAM */
   input  wire         clk,
   input  wire         rst,
   input  wire         sram_clk,
   input  wire         rst_sram,
-  input  wire         sram_capture_clk,
   input  wire         sram_in_reset,
-  output wire         capture_phase_step,
 
   input  wire         in_valid,
   output wire         in_ready,
   input  wire [71:0]  in_data,
   output wire         out_valid,
   output wire [1:0]   out_slice,
-  input  wire         out_ready,
+  input  wire [3:0]   out_ready,
   output wire [107:0] out_data,
-  output wire         bank_ready,
+  output reg          bank_ready,
 
   input  wire         host_valid,
   output wire         host_ready,
@@ -58,11 +54,16 @@ module context_controller #(
   wire        calibrated;
   wire        calibrated_core;
   wire        calibration_failed;
-  wire [6:0]  calibration_phase;
+  wire [6:0]  calibration_tap;
+  wire        calibration_fall;
   wire [1:0]  calibration_latency;
-  wire [9:0]  calibration_core;
+  wire [10:0] calibration_core;
   wire        restarting;
   wire        initializing;
+  wire        pipeline_bank_ready;
+  wire        event_valid, event_ready;
+  wire [71:0] event_data;
+  reg  [3:0]  slice_permit;
 
   wire        read_valid, read_ready;
   wire [18:0] read_address;
@@ -79,6 +80,29 @@ module context_controller #(
   wire [42:0] sram_response_data;
   wire [4:0]  sram_response_level;
 
+  // events from flow steering, captured before any logic
+  context_event_receiver #(.WIDTH(72)) events_in (
+    .clk         (clk),
+    .rst         (rst),
+    .link_valid  (in_valid),
+    .link_select (1'b0),
+    .link_data   (in_data),
+    .link_ready  (in_ready),
+    .out_valid   (event_valid),
+    .out_ready   (event_ready),
+    .out_data    (event_data)
+  );
+
+  // grants of the slices and readiness to steering, both through registers
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      slice_permit <= 4'd0;
+      bank_ready   <= 1'b0;
+    end else begin
+      slice_permit <= out_ready;
+      bank_ready   <= pipeline_bank_ready;
+    end
+
   context_pipeline pipeline (
     .clk            (clk),
     .rst            (rst),
@@ -89,14 +113,14 @@ module context_controller #(
     .restart_acknowledge (restart_acknowledge),
     .restarting     (restarting),
     .initializing   (initializing),
-    .in_valid       (in_valid),
-    .in_ready       (in_ready),
-    .in_data        (in_data),
+    .in_valid       (event_valid),
+    .in_ready       (event_ready),
+    .in_data        (event_data),
     .out_valid      (out_valid),
     .out_slice      (out_slice),
-    .out_ready      (out_ready),
+    .out_permit     (slice_permit),
     .out_data       (out_data),
-    .bank_ready     (bank_ready),
+    .bank_ready     (pipeline_bank_ready),
     .host_valid     (host_valid),
     .host_ready     (host_ready),
     .host_command   (host_command),
@@ -196,10 +220,10 @@ module context_controller #(
   );
 
   // calibration result, static once calibrated is seen
-  wire [9:0] calibration_sram = {calibration_latency, calibration_phase, calibration_failed};
+  wire [10:0] calibration_sram = {calibration_latency, calibration_fall, calibration_tap, calibration_failed};
   genvar index;
   generate
-    for (index = 0; index < 10; index = index + 1) begin : status_sync
+    for (index = 0; index < 11; index = index + 1) begin : status_sync
       sync_bit calibration_bit (
         .clk (clk),
         .rst (rst),
@@ -209,10 +233,10 @@ module context_controller #(
     end
   endgenerate
 
-  assign status = {3'd0, calibration_core[9:1], restarting, initializing, calibration_core[0], calibrated_core};
+  assign status = {2'd0, calibration_core[10:1], restarting, initializing, calibration_core[0], calibrated_core};
 
   sram_phy #(
-    .STEPS_PER_PERIOD    (STEPS_PER_PERIOD),
+    .TAP_STEP            (TAP_STEP),
     .SETTLE_CYCLES       (SETTLE_CYCLES),
     .MIN_WINDOW          (MIN_WINDOW),
     .RESPONSE_DEPTH_LOG2 (4)
@@ -220,13 +244,12 @@ module context_controller #(
     .clk                 (sram_clk),
     .rst                 (rst_sram),
     .link_reset          (link_reset),
-    .capture_clk         (sram_capture_clk),
-    .capture_phase_step  (capture_phase_step),
     .restart_clear       (restart_clear),
     .restart             (restart),
     .calibrated          (calibrated),
     .calibration_failed  (calibration_failed),
-    .calibration_phase   (calibration_phase),
+    .calibration_tap     (calibration_tap),
+    .calibration_fall    (calibration_fall),
     .calibration_latency (calibration_latency),
     .read_valid          (sram_read_valid),
     .read_ready          (sram_read_ready),
