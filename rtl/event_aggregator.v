@@ -291,6 +291,7 @@ module event_aggregator (
   wire [863:0] slice_event_data;
 
   genvar slice;
+  genvar bank;
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : slice_input
       for (bank = 0; bank < 2; bank = bank + 1) begin : from_bank
