@@ -644,7 +644,7 @@ module dispatch_records (
   // Check the visit spacing that the watchdog window relies on.
   integer last_visit [0:`RECORDS-1];
   integer cycle;
-  always @(posedge clk)
+  always @(posedge clk or posedge rst)
     if (rst) begin
       cycle <= 0;
       for (index = 0; index < `RECORDS; index = index + 1)
