@@ -276,8 +276,15 @@ module dispatch_arbiter (
     if (rst)
       reset_seen <= 1'b1;
 
+  reg checking;
+  always @(posedge clk or posedge rst)
+    if (rst)
+      checking <= 1'b0;
+    else
+      checking <= reset_seen;
+
   always @(posedge clk)
-    if (reset_seen && !rst && (grant_take || grant_drop) && (!head_seen[winner_queue] || queue_busy[winner_queue])) begin
+    if (checking && (grant_take || grant_drop) && (!head_seen[winner_queue] || queue_busy[winner_queue])) begin
       $display("ERROR: %t dispatch_arbiter: queue %0d granted without a head or twice", $time, winner_queue);
       $stop;
     end

@@ -99,9 +99,16 @@ module dispatch_readout_switch (
     if (rst)
       reset_seen <= 1'b1;
 
+  reg checking;
+  always @(posedge clk or posedge rst)
+    if (rst)
+      checking <= 1'b0;
+    else
+      checking <= reset_seen;
+
   always @(posedge clk)
     for (link = 0; link < 4; link = link + 1)
-      if (reset_seen && !rst && (select[link] & (select[link] - 4'd1)) != 4'd0) begin
+      if (checking && (select[link] & (select[link] - 4'd1)) != 4'd0) begin
         $display("ERROR: %t dispatch_readout_switch: slices %b read out for link %0d at once", $time, select[link], link);
         $stop;
       end

@@ -191,6 +191,13 @@ module dispatch_records (
   always @(posedge clk or posedge rst)
     if (rst)
       reset_seen <= 1'b1;
+
+  reg checking;
+  always @(posedge clk or posedge rst)
+    if (rst)
+      checking <= 1'b0;
+    else
+      checking <= reset_seen;
 `endif
 
   genvar slice;
@@ -214,7 +221,7 @@ module dispatch_records (
 
 `ifndef SYNTHESIS
       always @(posedge clk)
-        if (reset_seen && !rst && pop_valid[slice] && full) begin
+        if (checking && pop_valid[slice] && full) begin
           $display("ERROR: %t dispatch_records: pop queue of slice %0d overflows", $time, slice);
           $stop;
         end
