@@ -122,6 +122,69 @@ void check_all_delivered(Bench& bench, Time sent_before) {
   }
 }
 
+
+uint32_t flow_for_slice(Bench& bench, unsigned bank, unsigned dest, unsigned slice) {
+  for (;;) {
+    uint32_t flow = flow_in_bank(bench, bank);
+    if (eva::slice_of(flow, dest) == slice)
+      return flow;
+  }
+}
+
+Time latency_of(const SeenVector& vector) { return Time(vector.frame.header_ps) * kPs - vector.last_member; }
+
+uint32_t outstanding(Bench& bench, unsigned dest) {
+  uint32_t value = 0;
+  host_read(bench, uint16_t(0x00C0 + 4 * dest), value);
+  return value & 0xFFF;
+}
+
+bool set_dest_cap(Bench& bench, unsigned dest, unsigned slots, unsigned handles) {
+  return host_write(bench, uint16_t(0x0080 + 4 * dest), slots | handles << 16);
+}
+
+Occurrences::Occurrences(Bench& bench, std::vector<unsigned> counters) : bench_(bench), counters_(counters) {
+  for (unsigned counter : counters_)
+    start_.push_back(occurrences(bench_, counter));
+}
+
+uint64_t Occurrences::since(unsigned counter) const {
+  for (size_t index = 0; index < counters_.size(); ++index)
+    if (counters_[index] == counter)
+      return occurrences(bench_, counter) - start_[index];
+  return 0;
+}
+
+uint64_t slice_drops(Bench& bench, unsigned kind) { return occurrences(bench, 70 + kind, 8, 4); }
+
+std::vector<SentEvent> lost_events(Bench& bench) {
+  std::vector<SentEvent> lost;
+  for (const SentEvent& event : bench.scoreboard().undelivered(bench.now()))
+    if (!bench.scoreboard().dropped().count(event.event.handle))
+      lost.push_back(event);
+  return lost;
+}
+
+void check_none_lost(Bench& bench) {
+  std::vector<SentEvent> lost = lost_events(bench);
+  if (!lost.empty())
+    bench.report().fail(bench.now(), format("%zu events neither delivered nor dropped by a slice, first handle %08x "
+                                            "flow %05x dest %u", lost.size(), lost.front().event.handle,
+                                            lost.front().event.flow, lost.front().event.dest));
+}
+
+bool Sequence::fire(Time time, int argument) {
+  (void)argument;
+  for (unsigned link = 0; link < 8 && next_ < events_.size(); ++link)
+    if (bench_.ingress(link).queued_events() < 2) {
+      bench_.scoreboard().send_event(link, events_[next_].flow, events_[next_].dest, events_[next_].bytes);
+      ++next_;
+    }
+  if (!done())
+    bench_.schedule(time + 128 * kNs, this);
+  return false;
+}
+
 }  // namespace tb
 
 namespace tb {

@@ -6,6 +6,7 @@
 #include "bench.h"
 #include "components.h"
 #include "scoreboard.h"
+#include "traffic.h"
 
 namespace tb {
 
@@ -63,6 +64,49 @@ class CounterCheck {
 // checks shared by most scenarios
 void check_clean_links(Bench& bench);
 void check_all_delivered(Bench& bench, Time sent_before);
+
+// a flow of the bank whose key with this destination lands in the slice
+uint32_t flow_for_slice(Bench& bench, unsigned bank, unsigned dest, unsigned slice);
+
+// last member at the partner to header at the egress pins
+Time latency_of(const SeenVector& vector);
+
+// destination registers
+uint32_t outstanding(Bench& bench, unsigned dest);
+bool set_dest_cap(Bench& bench, unsigned dest, unsigned slots, unsigned handles);
+
+// counter occurrences between two points of a scenario
+class Occurrences {
+ public:
+  Occurrences(Bench& bench, std::vector<unsigned> counters);
+  uint64_t since(unsigned counter) const;
+
+ private:
+  Bench& bench_;
+  std::vector<unsigned> counters_;
+  std::vector<uint64_t> start_;
+};
+
+// resource drops of every slice: slot full, chunk full, lookup full, slot cap, handle cap
+uint64_t slice_drops(Bench& bench, unsigned kind);
+
+// undelivered events that no slice dropped
+std::vector<SentEvent> lost_events(Bench& bench);
+void check_none_lost(Bench& bench);
+
+// Sends events in the given order on every link, one per frame time and link
+class Sequence : public Source {
+ public:
+  Sequence(Bench& bench, std::vector<FlowSpec> events) : bench_(bench), events_(std::move(events)) {}
+  void start(Time time) { bench_.schedule(time, this); }
+  bool done() const { return next_ >= events_.size(); }
+  bool fire(Time time, int argument) override;
+
+ private:
+  Bench& bench_;
+  std::vector<FlowSpec> events_;
+  size_t next_ = 0;
+};
 
 }  // namespace tb
 

@@ -19,67 +19,6 @@ static Time watchdog_sweep(Bench& bench) {
   return Time(double(bench.scoreboard().model().config().watchdog_sweep_cycles) * double(bench.core_period()));
 }
 
-// a flow of the bank whose key with this destination lands in the slice
-static uint32_t flow_for_slice(Bench& bench, unsigned bank, unsigned dest, unsigned slice) {
-  for (;;) {
-    uint32_t flow = flow_in_bank(bench, bank);
-    if (eva::slice_of(flow, dest) == slice)
-      return flow;
-  }
-}
-
-static Time latency_of(const SeenVector& vector) { return Time(vector.frame.header_ps) * kPs - vector.last_member; }
-
-static uint32_t outstanding(Bench& bench, unsigned dest) {
-  uint32_t value = 0;
-  host_read(bench, uint16_t(0x00C0 + 4 * dest), value);
-  return value & 0xFFF;
-}
-
-static bool set_dest_cap(Bench& bench, unsigned dest, unsigned slots, unsigned handles) {
-  return host_write(bench, uint16_t(0x0080 + 4 * dest), slots | handles << 16);
-}
-
-// counter occurrences between two points of a scenario
-class Occurrences {
- public:
-  Occurrences(Bench& bench, std::vector<unsigned> counters) : bench_(bench), counters_(counters) {
-    for (unsigned counter : counters_)
-      start_.push_back(occurrences(bench_, counter));
-  }
-  uint64_t since(unsigned counter) const {
-    for (size_t index = 0; index < counters_.size(); ++index)
-      if (counters_[index] == counter)
-        return occurrences(bench_, counter) - start_[index];
-    return 0;
-  }
-
- private:
-  Bench& bench_;
-  std::vector<unsigned> counters_;
-  std::vector<uint64_t> start_;
-};
-
-// resource drops of every slice: slot full, chunk full, lookup full, slot cap, handle cap
-static uint64_t slice_drops(Bench& bench, unsigned kind) { return occurrences(bench, 70 + kind, 8, 4); }
-
-// undelivered events that no slice dropped
-static std::vector<SentEvent> lost_events(Bench& bench) {
-  std::vector<SentEvent> lost;
-  for (const SentEvent& event : bench.scoreboard().undelivered(bench.now()))
-    if (!bench.scoreboard().dropped().count(event.event.handle))
-      lost.push_back(event);
-  return lost;
-}
-
-static void check_none_lost(Bench& bench) {
-  std::vector<SentEvent> lost = lost_events(bench);
-  if (!lost.empty())
-    bench.report().fail(bench.now(), format("%zu events neither delivered nor dropped by a slice, first handle %08x "
-                                            "flow %05x dest %u", lost.size(), lost.front().event.handle,
-                                            lost.front().event.flow, lost.front().event.dest));
-}
-
 // Eight full vectors of destination 0 get their credit at once, and a vector of
 // destination 1 on the same link seals during the burst
 static void credit_burst(Bench& bench) {
@@ -672,30 +611,6 @@ static void timeouts(Bench& bench) {
   board.print_summary(stdout);
   check_clean_links(bench);
 }
-
-// Sends events in the given order on every link, one per frame time and link
-class Sequence : public Source {
- public:
-  Sequence(Bench& bench, std::vector<FlowSpec> events) : bench_(bench), events_(std::move(events)) {}
-  void start(Time time) { bench_.schedule(time, this); }
-  bool done() const { return next_ >= events_.size(); }
-  bool fire(Time time, int argument) override {
-    (void)argument;
-    for (unsigned link = 0; link < 8 && next_ < events_.size(); ++link)
-      if (bench_.ingress(link).queued_events() < 2) {
-        bench_.scoreboard().send_event(link, events_[next_].flow, events_[next_].dest, events_[next_].bytes);
-        ++next_;
-      }
-    if (!done())
-      bench_.schedule(time + kFrameTime, this);
-    return false;
-  }
-
- private:
-  Bench& bench_;
-  std::vector<FlowSpec> events_;
-  size_t next_ = 0;
-};
 
 // Fills the slices with open vectors and checks that nothing was dropped. The vectors are
 // then sealed by one more member each, or by a timeout of the given ticks that runs out
