@@ -64,3 +64,7 @@ public_flat_rd -module "ingress_link" -var "is_release"
 
 // destination queue heads, for an access in the first cycle after a transmit reset
 public_flat_rd -module "aggregator_slice" -var "head_valid"
+
+// event handshake of each slice, to see a slice leave events waiting
+public_flat_rd -module "aggregator_slice" -var "event_valid"
+public_flat_rd -module "aggregator_slice" -var "event_ready"

@@ -1,0 +1,844 @@
+// Slice pipeline scenarios
+
+#include <algorithm>
+#include <memory>
+#include <set>
+
+#include "common.h"
+#include "scenarios.h"
+#include "traffic.h"
+
+namespace tb {
+
+constexpr Time kFrame = 128 * kNs;
+constexpr Time kFullFrame = 1150 * kNs;
+constexpr Time kBound = 2 * kUs;
+constexpr uint64_t kTimeoutBoundCycles = 48;
+constexpr Time kDeadlineToPins = 1940 * kNs;
+// a slice keeps one grant in flight, so a burst of 48 vectors of one slice takes about 19 us to leave
+constexpr Time kPeriod = 20 * kUs;
+
+static Time tick_time(Bench& bench) { return 16 * bench.core_period(); }
+
+// Lock decisions that each slice takes and the cycles in which it leaves an event waiting
+class SliceWatch {
+ public:
+  explicit SliceWatch(Bench& bench) : state_(std::make_shared<State>()) {
+    state_->done_valid = bench.design("done_valid");
+    state_->done_ready = bench.design("done_ready");
+    std::vector<std::string> slices = bench.scopes().with_variable("trace_event_valid");
+    for (const std::string& scope : bench.scopes().with_variable("event_ready"))
+      if (std::find(slices.begin(), slices.end(), scope) != slices.end()) {
+        state_->event_valid.push_back(bench.scopes().find(scope, "event_valid"));
+        state_->event_ready.push_back(bench.scopes().find(scope, "event_ready"));
+      }
+    std::shared_ptr<State> state = state_;
+    bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
+    if (!complete())
+      bench.report().fail(bench.now(), "lock decision or slice event handshake signals not found");
+  }
+
+  // the design lacks a signal that the watch needs
+  bool complete() const {
+    if (!state_->done_valid.valid() || !state_->done_ready.valid() || state_->event_valid.size() != 4)
+      return false;
+    for (unsigned slice = 0; slice < 4; ++slice)
+      if (!state_->event_valid[slice].valid() || !state_->event_ready[slice].valid())
+        return false;
+    return true;
+  }
+
+  // decisions taken by the slice in cycles from .. to - 1
+  unsigned decisions(unsigned slice, uint64_t from, uint64_t to) const {
+    const std::vector<uint64_t>& cycles = state_->decisions[slice];
+    return unsigned(std::lower_bound(cycles.begin(), cycles.end(), to) -
+                    std::lower_bound(cycles.begin(), cycles.end(), from));
+  }
+
+  // two-cycle slots from .. to - 1 in which the slice took a decision
+  unsigned busy_slots(unsigned slice, uint64_t from, uint64_t to) const {
+    unsigned busy = 0;
+    for (uint64_t slot = from; slot + 1 < to; slot += 2)
+      busy += decisions(slice, slot, slot + 2) != 0;
+    return busy;
+  }
+
+  // most decisions in any window of the given length
+  unsigned densest(unsigned slice, uint64_t window) const {
+    const std::vector<uint64_t>& cycles = state_->decisions[slice];
+    unsigned best = 0;
+    size_t first = 0;
+    for (size_t last = 0; last < cycles.size(); ++last) {
+      while (cycles[last] - cycles[first] >= window)
+        ++first;
+      best = std::max(best, unsigned(last - first + 1));
+    }
+    return best;
+  }
+
+  uint64_t longest_stall(unsigned slice) const { return state_->longest[slice]; }
+  uint64_t stalls(unsigned slice) const { return state_->stalls[slice]; }
+  uint64_t total_decisions(unsigned slice) const { return state_->decisions[slice].size(); }
+
+ private:
+  static constexpr uint64_t kStallCycles = 8;
+
+  struct State {
+    Probe done_valid, done_ready;
+    std::vector<Probe> event_valid, event_ready;
+    std::vector<uint64_t> decisions[4];
+    uint64_t run[4] = {};
+    uint64_t longest[4] = {};
+    uint64_t stalls[4] = {};
+
+    void sample(uint64_t cycle) {
+      if (done_valid.valid() && done_ready.valid()) {
+        uint64_t done = done_valid.read() & done_ready.read();
+        for (unsigned slice = 0; slice < 4; ++slice)
+          if ((done >> slice) & 1)
+            decisions[slice].push_back(cycle);
+      }
+      for (unsigned slice = 0; slice < event_valid.size() && slice < 4; ++slice) {
+        uint64_t waiting = event_valid[slice].read();
+        if (waiting && !(waiting & event_ready[slice].read())) {
+          if (++run[slice] == kStallCycles)
+            ++stalls[slice];
+          longest[slice] = std::max(longest[slice], run[slice]);
+        } else {
+          run[slice] = 0;
+        }
+      }
+    }
+  };
+  std::shared_ptr<State> state_;
+};
+
+// Atomic flows of one slice, each with one vector holding its lock and the others parked
+// behind it. The releases are held and let go in bursts, so that every release of a
+// burst hands a lock to a parked vector of the slice.
+class LockStorm {
+ public:
+  LockStorm(Bench& bench, unsigned slice, unsigned flow_count, unsigned depth, const std::vector<unsigned>& dests)
+      : bench_(bench), depth_(depth) {
+    for (unsigned index = 0; index < flow_count; ++index) {
+      unsigned dest = dests[index % dests.size()];
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, slice);
+      bench.scoreboard().define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+      flows_.push_back(FlowSpec{flow, dest, 64, 1.0});
+      members_.insert(flow);
+    }
+    bench.scoreboard().worker().rule = [this](const eva::VectorHeader& header, WorkerAnswer& answer) {
+      if (holding_ && members_.count(header.flow))
+        answer.hold = true;
+      else if (other)
+        other(header, answer);
+    };
+  }
+  ~LockStorm() { end(); }
+
+  // rule for the answers to the scenario's other vectors
+  std::function<void(const eva::VectorHeader&, WorkerAnswer&)> other;
+
+  // sends every vector and waits until each flow's first vector waits for its release
+  bool fill(Time limit) {
+    std::vector<FlowSpec> order;
+    for (unsigned round = 0; round < depth_; ++round)
+      order.insert(order.end(), flows_.begin(), flows_.end());
+    Sequence sequence(bench_, order);
+    sequence.start(bench_.now());
+    bool filled = bench_.run_while_not(
+        [&]() { return sequence.done() && bench_.scoreboard().held_releases() >= flows_.size(); },
+        bench_.now() + limit, 200 * kNs);
+    printf("    %zu atomic flows with %u vectors each, %zu releases held at %.3f us\n", flows_.size(), depth_,
+           bench_.scoreboard().held_releases(), double(bench_.now()) / kUs);
+    if (!filled)
+      bench_.report().fail(bench_.now(), format("%zu of %zu storm releases held after the fill",
+                                                bench_.scoreboard().held_releases(), flows_.size()));
+    return filled;
+  }
+
+  size_t burst() {
+    size_t count = bench_.scoreboard().held_releases();
+    bench_.scoreboard().release_held();
+    burst_cycles_.push_back(bench_.core_cycle());
+    printf("    burst of %zu releases at %.3f us, cycle %llu\n", count, double(bench_.now()) / kUs,
+           (unsigned long long)bench_.core_cycle());
+    return count;
+  }
+
+  void end() {
+    if (ended_)
+      return;
+    ended_ = true;
+    holding_ = false;
+    bench_.scoreboard().worker().rule = other;
+    bench_.scoreboard().release_held();
+  }
+
+  // every storm flow sent all its vectors
+  void check_delivered() {
+    for (const FlowSpec& spec : flows_) {
+      size_t out = bench_.scoreboard().vectors_of(spec.flow).size();
+      if (out != depth_) {
+        bench_.report().fail(bench_.now(), format("atomic flow %05x sent %zu of %u vectors, its lock was not passed on",
+                                                  spec.flow, out, depth_));
+        return;
+      }
+    }
+  }
+
+  const std::vector<FlowSpec>& flows() const { return flows_; }
+  const std::vector<uint64_t>& burst_cycles() const { return burst_cycles_; }
+
+ private:
+  Bench& bench_;
+  unsigned depth_;
+  std::vector<FlowSpec> flows_;
+  std::set<uint32_t> members_;
+  std::vector<uint64_t> burst_cycles_;
+  bool holding_ = true;
+  bool ended_ = false;
+};
+
+static std::vector<unsigned> dests_between(unsigned first, unsigned last) {
+  std::vector<unsigned> dests;
+  for (unsigned dest = first; dest <= last; ++dest)
+    dests.push_back(dest);
+  return dests;
+}
+
+// Deadline of a timed-out vector from its opening tick and the register, in core cycles
+struct Deadline {
+  const eva::VectorRecord* vector = nullptr;
+  uint64_t cycle = 0;
+  int64_t ps = 0;
+};
+
+static std::vector<Deadline> timed_out(Bench& bench, const std::set<uint32_t>& flows, uint16_t ticks) {
+  const eva::Model& model = bench.scoreboard().model();
+  std::vector<Deadline> found;
+  for (const eva::VectorRecord& vector : model.vectors()) {
+    if (!flows.count(vector.flow) || vector.state == eva::VectorState::open ||
+        vector.reason != eva::SealReason::timeout)
+      continue;
+    Deadline deadline;
+    deadline.vector = &vector;
+    deadline.cycle = model.config().tick_origin_cycle + 16 * (vector.open_tick + ticks);
+    deadline.ps = int64_t(vector.seal_ps) -
+                  int64_t(double(int64_t(vector.seal_cycle) - int64_t(deadline.cycle)) * model.config().core_period_ps);
+    found.push_back(deadline);
+  }
+  return found;
+}
+
+// Every timed-out vector of the flows is sealed and leaves no earlier than its deadline,
+// and is sealed within the bound of 48 cycles after it
+static void check_timeout_seals(Bench& bench, const std::vector<Deadline>& deadlines) {
+  unsigned early = 0, left_early = 0, late = 0;
+  uint64_t latest = 0;
+  for (const Deadline& deadline : deadlines) {
+    const eva::VectorRecord& vector = *deadline.vector;
+    int64_t margin = int64_t(vector.seal_cycle) - int64_t(deadline.cycle);
+    if (margin < 0) {
+      ++early;
+      bench.report().fail(Time(vector.seal_ps) * kPs,
+                          format("flow %05x dest %u sealed by timeout at cycle %llu, %lld cycles before its deadline",
+                                 vector.flow, vector.dest, (unsigned long long)vector.seal_cycle,
+                                 (long long)-margin));
+    } else {
+      latest = std::max(latest, uint64_t(margin));
+      if (uint64_t(margin) > kTimeoutBoundCycles) {
+        ++late;
+        bench.report().fail(Time(vector.seal_ps) * kPs,
+                            format("flow %05x dest %u sealed by timeout %lld cycles after its deadline, bound %llu",
+                                   vector.flow, vector.dest, (long long)margin,
+                                   (unsigned long long)kTimeoutBoundCycles));
+      }
+    }
+    if (vector.header_ps && int64_t(vector.header_ps) < deadline.ps) {
+      ++left_early;
+      bench.report().fail(Time(vector.header_ps) * kPs,
+                          format("flow %05x dest %u timed out and left %.3f us before its deadline", vector.flow,
+                                 vector.dest, double(deadline.ps - int64_t(vector.header_ps)) / 1e6));
+    }
+  }
+  printf("    %zu timed-out vectors: %u sealed before the deadline, %u left before it, %u sealed more than %llu cycles "
+         "after it, latest %llu cycles\n", deadlines.size(), early, left_early, late,
+         (unsigned long long)kTimeoutBoundCycles, (unsigned long long)latest);
+}
+
+// frames of the link that started after the time and before the vector's header
+static Time frames_between(Bench& bench, unsigned link, int64_t from_ps, uint64_t header_ps) {
+  Time busy = 0;
+  for (const SeenVector& other : bench.scoreboard().vectors())
+    if (other.link == link && int64_t(other.frame.header_ps) > from_ps && other.frame.header_ps < header_ps)
+      busy += Time(128 + 32 * other.frame.handles.size()) * kNs;
+  return busy;
+}
+
+static void end_checks(Bench& bench) {
+  check_all_delivered(bench, bench.now());
+  bench.scoreboard().print_summary(stdout);
+  check_clean_links(bench);
+}
+
+static uint64_t fifo_drops(Bench& bench) { return occurrences(bench, 4, 6, 8); }
+
+// Atomic vectors of one slice time out while releases hand parked locks to the slice
+static void lock_path_storm(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  SliceWatch watch(bench);
+  const uint16_t timeout = 40;
+  Time tick = tick_time(bench);
+  set_watchdog_register(bench, 240);
+  for (unsigned timeout_class = 0; timeout_class < 4; ++timeout_class)
+    set_timeout_register(bench, timeout_class, timeout);
+  Occurrences counters(bench, {106, 109});
+  uint64_t fifo_before = fifo_drops(bench);
+  uint64_t accepted_before = occurrences(bench, 0, 6, 8);
+
+  // flows whose releases are lost, so that the watchdog retires their records
+  std::set<uint32_t> retired;
+  std::vector<FlowSpec> retired_order;
+  for (unsigned index = 0; index < 8; ++index) {
+    unsigned dest = 4 + index;
+    uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+    retired.insert(flow);
+    retired_order.push_back(FlowSpec{flow, dest, 64, 1.0});
+  }
+  std::vector<FlowSpec> twice = retired_order;
+  twice.insert(twice.end(), retired_order.begin(), retired_order.end());
+
+  LockStorm storm(bench, 0, 48, 10, dests_between(4, 15));
+  storm.other = [&retired](const eva::VectorHeader& header, WorkerAnswer& answer) {
+    if (retired.count(header.flow))
+      answer.send = false;
+  };
+  Sequence lost(bench, twice);
+  lost.start(bench.now());
+  if (!storm.fill(40 * kUs))
+    return;
+
+  // expiring atomic vectors: one class first, then all four classes at once
+  std::vector<FlowSpec> one_class, four_classes;
+  std::set<uint32_t> expiring;
+  for (unsigned index = 0; index < 24; ++index) {
+    unsigned dest = index % 4;
+    uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 32, 0, 1));
+    one_class.push_back(FlowSpec{flow, dest, 64, 1.0});
+    expiring.insert(flow);
+  }
+  for (unsigned index = 0; index < 32; ++index) {
+    unsigned dest = index % 4;
+    uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 32, 0, index % 4));
+    four_classes.push_back(FlowSpec{flow, dest, 64, 1.0});
+    expiring.insert(flow);
+  }
+
+  // light parallel traffic on every slice shows whether the design still takes events
+  std::vector<FlowSpec> probes;
+  for (unsigned index = 0; index < 8; ++index) {
+    uint32_t flow = flow_in_bank(bench, index & 1);
+    board.define_flow(flow, make_context(eva::FlowClass::parallel, 1));
+    probes.push_back(FlowSpec{flow, (index * 5 + 1) & 15, 64, 1.0});
+  }
+  Time start = bench.now();
+  const unsigned bursts = 9;
+  Traffic probe_traffic(bench, probes, {0, 1, 2, 3, 4, 5, 6, 7}, 0.05);
+  probe_traffic.start(start, start + (bursts + 1) * kPeriod);
+
+  // opened so that their deadlines fall in bursts 2 and 5
+  Sequence first(bench, one_class);
+  Sequence second(bench, four_classes);
+  first.start(start + 2 * kPeriod - Time(timeout) * tick);
+  second.start(start + 5 * kPeriod - Time(timeout) * tick);
+
+  uint64_t granted = counters.since(109);
+  uint64_t accepted = occurrences(bench, 0, 6, 8);
+  uint64_t storm_first_cycle = 0;
+  for (unsigned index = 1; index <= bursts; ++index) {
+    bench.run_until(start + Time(index) * kPeriod);
+    if (index == 1)
+      storm_first_cycle = bench.core_cycle();
+    storm.burst();
+
+    // every period grants vectors and takes events
+    if (index > 1) {
+      uint64_t now_granted = counters.since(109);
+      uint64_t now_accepted = occurrences(bench, 0, 6, 8);
+      if (now_granted == granted || now_accepted == accepted)
+        bench.report().fail(bench.now(), format("no vector granted or no event accepted in the %.1f us before burst %u "
+                                                "(%llu grants, %llu events)", double(kPeriod) / kUs, index,
+                                                (unsigned long long)(now_granted - granted),
+                                                (unsigned long long)(now_accepted - accepted)));
+      granted = now_granted;
+      accepted = now_accepted;
+    }
+  }
+  uint64_t storm_last_cycle = bench.core_cycle();
+  bench.run_until(start + (bursts + 1) * kPeriod);
+  uint64_t retirements_in_storm = counters.since(106);
+  storm.end();
+
+  // the lost releases leave their records to the watchdog, once per vector
+  bench.run_while_not([&]() {
+    unsigned out = 0;
+    for (uint32_t flow : retired)
+      out += unsigned(board.vectors_of(flow).size());
+    return out == 2 * retired.size();
+  }, bench.now() + 150 * kUs, 1 * kUs);
+  drain(bench, 5 * kUs, bench.now() + 60 * kUs);
+
+  printf("    lock decisions to slice 0: %llu, at most %u in 64 cycles; %llu watchdog retirements during the "
+         "storm, %llu in all\n", (unsigned long long)watch.total_decisions(0), watch.densest(0, 64),
+         (unsigned long long)retirements_in_storm, (unsigned long long)counters.since(106));
+  printf("    slice 0 left an event waiting for up to %llu cycles in a row, storm from cycle %llu to %llu\n",
+         (unsigned long long)watch.longest_stall(0), (unsigned long long)storm_first_cycle,
+         (unsigned long long)storm_last_cycle);
+  printf("    %llu events accepted, %llu messages dropped at full ingress FIFOs\n",
+         (unsigned long long)(occurrences(bench, 0, 6, 8) - accepted_before),
+         (unsigned long long)(fifo_drops(bench) - fifo_before));
+  if (fifo_drops(bench) != fifo_before)
+    bench.report().fail(bench.now(), "ingress FIFOs dropped messages, so the ingress backed up");
+  unsigned expired = 0;
+  for (uint32_t flow : expiring)
+    for (const SeenVector* vector : board.vectors_of(flow))
+      expired += vector->frame.header.reason == eva::SealReason::timeout;
+  printf("    %u of %zu expiring atomic vectors left sealed by timeout\n", expired, expiring.size());
+  if (expired != expiring.size())
+    bench.report().fail(bench.now(), format("%u of %zu expiring atomic vectors left", expired, expiring.size()));
+  if (watch.densest(0, 64) < 24)
+    bench.report().fail(bench.now(), "the releases never handed 24 locks to slice 0 within 64 cycles");
+  storm.check_delivered();
+  end_checks(bench);
+}
+
+// Eight keys of one class open in one tick, one more key some ticks later, and nothing else
+static void chained_timeout_deadline(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  const uint16_t timeout = 20;
+  Time tick = tick_time(bench);
+  set_timeout_register(bench, 2, timeout);
+  const unsigned gaps[8] = {5, 1, 5, 2, 5, 3, 5, 4};
+  const unsigned round_count = 24;
+  std::uniform_int_distribution<int> phase(0, 15);
+  std::set<uint32_t> flows;
+  std::vector<std::vector<uint32_t>> rounds;
+  for (unsigned round = 0; round < round_count; ++round) {
+    std::vector<uint32_t> keys;
+    bench.run_until(bench.now() + Time(phase(bench.random())) * bench.core_period());
+    for (unsigned index = 0; index < 9; ++index) {
+      unsigned dest = (round + index) % 16;
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+      board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 2));
+      flows.insert(flow);
+      keys.push_back(flow);
+      board.send_event(index < 8 ? index : round % 8, flow, dest, 64);
+      if (index == 7)
+        bench.run_until(bench.now() + Time(gaps[round % 8]) * tick);
+    }
+    rounds.push_back(keys);
+    bench.run_until(bench.now() + Time(timeout + 14) * tick);
+  }
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+
+  // opening ticks of each round
+  std::vector<Deadline> deadlines = timed_out(bench, flows, timeout);
+  unsigned one_tick = 0;
+  for (unsigned round = 0; round < rounds.size(); ++round) {
+    uint64_t low = UINT64_MAX, high = 0, last = 0;
+    for (const Deadline& deadline : deadlines)
+      for (unsigned index = 0; index < 9; ++index)
+        if (deadline.vector->flow == rounds[round][index]) {
+          if (index < 8) {
+            low = std::min(low, deadline.vector->open_tick);
+            high = std::max(high, deadline.vector->open_tick);
+          } else {
+            last = deadline.vector->open_tick;
+          }
+        }
+    if (low != UINT64_MAX && high == low)
+      ++one_tick;
+    if (bench.options().verbose && low != UINT64_MAX)
+      printf("    round %u: eight keys opened in ticks %llu to %llu, the ninth in tick %llu\n", round,
+             (unsigned long long)low, (unsigned long long)high, (unsigned long long)last);
+  }
+  printf("    %u of %u rounds opened their eight keys in one tick\n", one_tick, round_count);
+  if (deadlines.size() != flows.size())
+    bench.report().fail(bench.now(), format("%zu of %zu vectors sealed by timeout", deadlines.size(), flows.size()));
+  if (one_tick == 0)
+    bench.report().fail(bench.now(), "no round opened its eight keys in one tick");
+  check_timeout_seals(bench, deadlines);
+  end_checks(bench);
+}
+
+// Sixteen deadlines over two ticks of one slice while lock decisions wait in every slot
+static void timeout_two_ticks(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  SliceWatch watch(bench);
+  const uint16_t timeout = 30;
+  Time tick = tick_time(bench);
+  set_timeout_register(bench, 2, timeout);
+  LockStorm storm(bench, 0, 48, 6, dests_between(4, 15));
+  if (!storm.fill(40 * kUs))
+    return;
+
+  // each round opens eight keys in one tick and eight in the next, timed against a burst
+  const Time offsets[3] = {250 * kNs, 400 * kNs, 550 * kNs};
+  Time start = bench.now() + Time(timeout) * tick;
+  std::vector<std::set<uint32_t>> rounds(3);
+  for (unsigned round = 0; round < 3; ++round) {
+    Time burst = start + Time(round + 1) * kPeriod;
+    Time open = burst + offsets[round] - Time(timeout) * tick - 350 * kNs;
+    for (unsigned index = 0; index < 16; ++index) {
+      unsigned dest = index % 4;
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+      board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 2));
+      rounds[round].insert(flow);
+      unsigned link = index % 8;
+      bench.at(open + (index < 8 ? 0 : tick), [&board, link, flow, dest]() { board.send_event(link, flow, dest, 64); });
+    }
+  }
+  for (unsigned index = 1; index <= 5; ++index) {
+    bench.run_until(start + Time(index) * kPeriod);
+    storm.burst();
+  }
+  bench.run_until(bench.now() + kPeriod);
+  storm.end();
+  drain(bench, 5 * kUs, bench.now() + 60 * kUs);
+
+  // decisions in the slots from the first deadline to the last seal of each round
+  std::vector<Deadline> all;
+  double best_share = 0;
+  for (unsigned round = 0; round < 3; ++round) {
+    std::vector<Deadline> deadlines = timed_out(bench, rounds[round], timeout);
+    if (deadlines.size() != 16) {
+      bench.report().fail(bench.now(), format("round %u: %zu of 16 vectors sealed by timeout", round, deadlines.size()));
+      continue;
+    }
+    uint64_t first = UINT64_MAX, last = 0, low_tick = UINT64_MAX, high_tick = 0;
+    for (const Deadline& deadline : deadlines) {
+      first = std::min(first, deadline.cycle);
+      last = std::max(last, deadline.vector->seal_cycle);
+      low_tick = std::min(low_tick, deadline.vector->open_tick);
+      high_tick = std::max(high_tick, deadline.vector->open_tick);
+    }
+    unsigned slots = unsigned((std::max(last, first + 2) - first) / 2);
+    unsigned busy = watch.busy_slots(0, first, last + 1);
+    double share = slots ? double(busy) / slots : 0;
+    best_share = std::max(best_share, share);
+    uint64_t burst = storm.burst_cycles().size() > round ? storm.burst_cycles()[round] : 0;
+    printf("    round %u: opened in ticks %llu to %llu, first deadline %lld cycles after the burst, seals for %llu "
+           "cycles after it, a lock decision in %u of %u slots\n", round, (unsigned long long)low_tick,
+           (unsigned long long)high_tick, (long long)(first - burst), (unsigned long long)(last - first), busy, slots);
+    if (bench.options().verbose)
+      for (uint64_t from = burst; from < burst + 200; from += 20)
+        printf("      cycles %llu to %llu after the burst: %u decisions\n", (unsigned long long)(from - burst),
+               (unsigned long long)(from - burst + 19), watch.decisions(0, from, from + 20));
+    all.insert(all.end(), deadlines.begin(), deadlines.end());
+  }
+  if (best_share < 0.5)
+    bench.report().fail(bench.now(), "no round had a lock decision in half of its slots");
+  check_timeout_seals(bench, all);
+
+  // each leaves within 1.94 us of its deadline, plus the frames that went ahead of it on its link
+  Time worst = 0;
+  for (const Deadline& deadline : all) {
+    const eva::VectorRecord& vector = *deadline.vector;
+    if (!vector.header_ps)
+      continue;
+    Time ahead = frames_between(bench, eva::link_of(vector.dest), deadline.ps, vector.header_ps);
+    Time latency = Time(int64_t(vector.header_ps) - deadline.ps) * kPs;
+    worst = std::max(worst, latency - ahead);
+    if (bench.options().verbose)
+      printf("      flow %05x dest %u: deadline cycle %llu, sealed %llu, %.3f us to the header with %.3f us of frames "
+             "ahead\n", vector.flow, vector.dest, (unsigned long long)deadline.cycle,
+             (unsigned long long)vector.seal_cycle, double(latency) / kUs, double(ahead) / kUs);
+    if (latency > kDeadlineToPins + ahead)
+      bench.report().fail(Time(vector.header_ps) * kPs,
+                          format("flow %05x dest %u left %.3f us after its deadline, bound %.3f us with %.3f us of "
+                                 "frames ahead", vector.flow, vector.dest, double(latency) / kUs,
+                                 double(kDeadlineToPins + ahead) / kUs, double(ahead) / kUs));
+  }
+  printf("    deadline to header less the frames ahead, worst %.3f us against %.3f us\n", double(worst) / kUs,
+         double(kDeadlineToPins) / kUs);
+  storm.check_delivered();
+  end_checks(bench);
+}
+
+// A flow at link rate completes count-sealed vectors while releases send lock decisions to its slice
+static void count_seal_storm(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  SliceWatch watch(bench);
+  board.worker().avoid_link = 0;
+  LockStorm storm(bench, 0, 48, 7, dests_between(4, 15));
+  uint32_t flow = flow_for_slice(bench, 0, 0, 0);
+  board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 3));
+  if (!storm.fill(40 * kUs))
+    return;
+
+  // the 32nd member of each round reaches the slice at a different point of a burst
+  const unsigned rounds = 6;
+  Time start = bench.now() + kPeriod;
+  for (unsigned round = 0; round < rounds; ++round) {
+    Time burst = start + Time(round + 1) * kPeriod;
+    Time queue = burst + Time(round) * 150 * kNs + 100 * kNs - 32 * kFrame;
+    bench.at(queue, [&board, flow]() {
+      for (unsigned member = 0; member < 32; ++member)
+        board.send_event(0, flow, 0, 64);
+    });
+  }
+  for (unsigned round = 1; round <= rounds; ++round) {
+    bench.run_until(start + Time(round) * kPeriod);
+    storm.burst();
+  }
+  bench.run_until(bench.now() + kPeriod);
+  storm.end();
+  drain(bench, 5 * kUs, bench.now() + 60 * kUs);
+
+  // each vector's latency and the decisions of the 40 cycles before its seal
+  std::vector<const SeenVector*> vectors = board.vectors_of(flow);
+  if (vectors.size() != rounds)
+    bench.report().fail(bench.now(), format("%zu of %u vectors of the link-rate flow left", vectors.size(), rounds));
+  unsigned most = 0;
+  unsigned index = 0;
+  for (const eva::VectorRecord& record : board.model().vectors()) {
+    if (record.flow != flow)
+      continue;
+    unsigned before = watch.decisions(0, record.seal_cycle > 40 ? record.seal_cycle - 40 : 0, record.seal_cycle);
+    most = std::max(most, before);
+    Time latency = record.header_ps ? Time(record.header_ps - record.last_member_ps) * kPs : -1;
+    printf("    vector %u: %zu members, %u lock decisions to slice 0 in the 40 cycles before its seal, latency %.3f us\n",
+           index++, record.handles.size(), before, double(latency) / kUs);
+    if (record.reason != eva::SealReason::count)
+      bench.report().fail(bench.now(), "a vector of the link-rate flow was not sealed by count");
+    if (latency < 0 || latency > kBound)
+      bench.report().fail(bench.now(), format("count-sealed vector left %.3f us after its last member, bound 2 us",
+                                              double(latency) / kUs));
+  }
+  if (most < 16)
+    bench.report().fail(bench.now(), format("at most %u lock decisions in the 40 cycles before a seal, 16 needed", most));
+  storm.check_delivered();
+  end_checks(bench);
+}
+
+// Slice 0 takes no event for several cycles while events keep arriving
+static void slice_stall_events(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  SliceWatch watch(bench);
+  const uint16_t timeout = 30;
+  Time tick = tick_time(bench);
+  for (unsigned timeout_class = 0; timeout_class < 4; ++timeout_class)
+    set_timeout_register(bench, timeout_class, timeout);
+  uint64_t accepted_before = occurrences(bench, 0, 6, 8);
+  uint64_t fifo_before = fifo_drops(bench);
+  uint64_t bank_before = occurrences(bench, 60, 1, 4) + occurrences(bench, 65, 1, 4);
+  uint64_t slice_before = 0;
+  for (unsigned kind = 0; kind < 5; ++kind)
+    slice_before += slice_drops(bench, kind);
+  uint64_t traced_before = board.trace_events();
+
+  LockStorm storm(bench, 0, 48, 6, dests_between(4, 15));
+  if (!storm.fill(40 * kUs))
+    return;
+
+  // full-rate events, most of them for slice 0
+  std::vector<FlowSpec> flows;
+  for (unsigned index = 0; index < 32; ++index) {
+    unsigned dest = index % 16;
+    uint32_t flow = index < 24 ? flow_for_slice(bench, index & 1, dest, 0) : flow_in_bank(bench, index & 1);
+    board.define_flow(flow, make_context(eva::FlowClass::parallel, 8, 0, 3));
+    flows.push_back(FlowSpec{flow, dest, 64, 1.0});
+  }
+  Time start = bench.now();
+  Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 0.9);
+  traffic.start(start, start + 5 * kPeriod);
+
+  // vectors of all four classes in slice 0 reach their deadlines during bursts 2 and 4
+  for (unsigned round = 0; round < 2; ++round) {
+    std::vector<FlowSpec> expiring;
+    for (unsigned index = 0; index < 64; ++index) {
+      unsigned dest = index % 16;
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+      board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, index % 4));
+      expiring.push_back(FlowSpec{flow, dest, 64, 1.0});
+    }
+    Time open = start + Time(2 + 2 * round) * kPeriod - Time(timeout) * tick - 600 * kNs;
+    bench.at(open, [&board, expiring]() {
+      for (size_t index = 0; index < expiring.size(); ++index)
+        board.send_event(unsigned(index % 8), expiring[index].flow, expiring[index].dest, 64);
+    });
+  }
+  for (unsigned index = 1; index <= 5; ++index) {
+    bench.run_until(start + Time(index) * kPeriod);
+    storm.burst();
+  }
+  bench.run_until(bench.now() + kPeriod);
+  storm.end();
+  drain(bench, 5 * kUs, bench.now() + 60 * kUs);
+
+  // every accepted event traced once by a slice or dropped by a bank, every drop counted
+  uint64_t accepted = occurrences(bench, 0, 6, 8) - accepted_before;
+  uint64_t fifo = fifo_drops(bench) - fifo_before;
+  uint64_t bank = occurrences(bench, 60, 1, 4) + occurrences(bench, 65, 1, 4) - bank_before;
+  uint64_t slice = 0;
+  for (unsigned kind = 0; kind < 5; ++kind)
+    slice += slice_drops(bench, kind);
+  slice -= slice_before;
+  uint64_t traced = board.trace_events() - traced_before;
+  std::vector<SentEvent> lost = lost_events(bench);
+  printf("    slice 0 left events waiting for %llu cycles in a row at most, %llu times for 8 cycles or more\n",
+         (unsigned long long)watch.longest_stall(0), (unsigned long long)watch.stalls(0));
+  printf("    %llu events accepted, %llu traced, %llu dropped by the banks, %llu by the slices, %llu messages at full "
+         "ingress FIFOs, %zu events neither delivered nor dropped by a slice\n", (unsigned long long)accepted,
+         (unsigned long long)traced, (unsigned long long)bank, (unsigned long long)slice, (unsigned long long)fifo,
+         lost.size());
+  if (watch.longest_stall(0) < 8)
+    bench.report().fail(bench.now(), "slice 0 never left events waiting for 8 cycles, the stall was not reached");
+  if (traced + bank != accepted)
+    bench.report().fail(bench.now(), format("%llu events accepted into the ingress FIFOs, but %llu traced by the slices "
+                                            "and %llu dropped by the banks", (unsigned long long)accepted,
+                                            (unsigned long long)traced, (unsigned long long)bank));
+  if (slice != board.dropped().size())
+    bench.report().fail(bench.now(), format("%llu slice drops counted against %zu traced", (unsigned long long)slice,
+                                            board.dropped().size()));
+  if (lost.size() > fifo)
+    bench.report().fail(bench.now(), format("%zu events lost against %llu messages counted at full ingress FIFOs",
+                                            lost.size(), (unsigned long long)fifo));
+  storm.check_delivered();
+  board.print_summary(stdout);
+  check_clean_links(bench);
+}
+
+// Tops up every open vector of the flows to its count limit, again where a cap dropped
+// some of the members, so that none of them is left to a timeout
+static bool complete_open(Bench& bench, const std::set<uint32_t>& flows, Time limit) {
+  Scoreboard& board = bench.scoreboard();
+  Time end = bench.now() + limit;
+  while (bench.now() < end) {
+    std::vector<FlowSpec> missing;
+    for (const eva::VectorRecord& vector : board.model().vectors())
+      if (vector.state == eva::VectorState::open && flows.count(vector.flow))
+        for (size_t member = vector.handles.size(); member < vector.count_limit; ++member)
+          missing.push_back(FlowSpec{vector.flow, vector.dest, 64, 1.0});
+    if (missing.empty())
+      return true;
+    for (size_t index = 0; index < missing.size(); ++index) {
+      FlowSpec spec = missing[index];
+      unsigned link = unsigned(index % 8);
+      bench.at(bench.now() + Time(index / 8) * kFrame,
+               [&board, spec, link]() { board.send_event(link, spec.flow, spec.dest, spec.bytes); });
+    }
+    bench.run_until(bench.now() + Time(missing.size() / 8 + 1) * kFrame + 1 * kUs);
+  }
+  return false;
+}
+
+// Read-outs of one destination release slots and handles while new vectors of it open
+static void dest_cap_churn(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  const unsigned dest = 5;
+  const unsigned slice = 1;
+  const unsigned slot_counter = 70 + 8 * slice + 3;
+  const unsigned handle_counter = 70 + 8 * slice + 4;
+  set_timeout_register(bench, 3, 600);
+  Occurrences counters(bench, {slot_counter, handle_counter});
+
+  // many short vectors keep the destination at its slot cap, then at its handle cap
+  struct Phase {
+    unsigned slot_cap, handle_cap, count_limit;
+  };
+  const Phase phases[2] = {{8, 28, 4}, {16, 40, 3}};
+  unsigned slot_cap = 0, handle_cap = 0;
+  uint64_t slot_drops = 0, handle_drops = 0;
+  for (const Phase& phase : phases) {
+    slot_cap = phase.slot_cap;
+    handle_cap = phase.handle_cap;
+    set_dest_cap(bench, dest, slot_cap, handle_cap);
+    std::vector<FlowSpec> flows;
+    std::set<uint32_t> churned;
+    for (unsigned index = 0; index < 24; ++index) {
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, slice);
+      board.define_flow(flow, make_context(eva::FlowClass::parallel, phase.count_limit, 0, 3));
+      flows.push_back(FlowSpec{flow, dest, 64, 1.0});
+      churned.insert(flow);
+    }
+    size_t vectors_before = board.vectors().size();
+    Time start = bench.now();
+    Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 0.8);
+    traffic.start(start, start + 60 * kUs);
+    bench.run_until(start + 62 * kUs);
+    if (!complete_open(bench, churned, 40 * kUs))
+      bench.report().fail(bench.now(), "open vectors of the churn still lack members after 40 us");
+    drain(bench, 5 * kUs, bench.now() + 60 * kUs);
+    uint64_t slots = counters.since(slot_counter) - slot_drops, handles = counters.since(handle_counter) - handle_drops;
+    slot_drops += slots;
+    handle_drops += handles;
+    printf("    churn at caps of %u slots and %u handles, count limit %u: %llu events sent, %zu vectors, %llu slot cap "
+           "and %llu handle cap drops\n", slot_cap, handle_cap, phase.count_limit, (unsigned long long)traffic.sent(),
+           board.vectors().size() - vectors_before, (unsigned long long)slots, (unsigned long long)handles);
+  }
+
+  uint64_t traced[6] = {};
+  for (const auto& entry : board.dropped())
+    ++traced[std::min(entry.second, 5u)];
+  if (slot_drops == 0 || handle_drops == 0)
+    bench.report().fail(bench.now(), "the destination never reached one of its caps");
+  if (traced[4] != slot_drops || traced[5] != handle_drops)
+    bench.report().fail(bench.now(), format("cap drops traced %llu and %llu, counted %llu and %llu",
+                                            (unsigned long long)traced[4], (unsigned long long)traced[5],
+                                            (unsigned long long)slot_drops, (unsigned long long)handle_drops));
+  uint32_t live = outstanding(bench, dest);
+  if (live != 0)
+    bench.report().fail(bench.now(), format("destination %u keeps %u records after the drain", dest, live));
+
+  // after the drain the destination takes exactly its caps again
+  std::vector<uint32_t> probes;
+  for (unsigned index = 0; index <= slot_cap; ++index) {
+    probes.push_back(flow_for_slice(bench, index & 1, dest, slice));
+    board.define_flow(probes.back(), make_context(eva::FlowClass::parallel, 32, 0, 3));
+  }
+  std::set<uint32_t> probed(probes.begin(), probes.end());
+  for (unsigned index = 0; index < slot_cap; ++index)
+    board.send_event(index % 8, probes[index], dest, 64);
+  bench.run_until(bench.now() + 2 * kUs);
+  uint64_t opened_drops = counters.since(slot_counter) - slot_drops;
+  board.send_event(7, probes[slot_cap], dest, 64);
+  bench.run_until(bench.now() + 2 * kUs);
+  uint64_t extra_drops = counters.since(slot_counter) - slot_drops - opened_drops;
+  for (unsigned index = slot_cap; index < handle_cap; ++index)
+    board.send_event(index % 8, probes[index % slot_cap], dest, 64);
+  bench.run_until(bench.now() + 2 * kUs);
+  uint64_t filled_drops = counters.since(handle_counter) - handle_drops;
+  board.send_event(0, probes[0], dest, 64);
+  bench.run_until(bench.now() + 2 * kUs);
+  uint64_t over_drops = counters.since(handle_counter) - handle_drops - filled_drops;
+  printf("    after the drain: %llu of %u openings and %llu of %u handles dropped at the caps, then %llu and %llu "
+         "drops one past each cap\n", (unsigned long long)opened_drops, slot_cap, (unsigned long long)filled_drops,
+         handle_cap, (unsigned long long)extra_drops, (unsigned long long)over_drops);
+  if (opened_drops || filled_drops)
+    bench.report().fail(bench.now(), "the destination stayed at its cap with fewer slots or handles held");
+  if (extra_drops != 1 || over_drops != 1)
+    bench.report().fail(bench.now(), format("one past each cap dropped %llu and %llu events, 1 each expected",
+                                            (unsigned long long)extra_drops, (unsigned long long)over_drops));
+  set_dest_cap(bench, dest, 320, 2560);
+  if (!complete_open(bench, probed, 40 * kUs))
+    bench.report().fail(bench.now(), "the probe vectors still lack members after 40 us");
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+  check_none_lost(bench);
+  board.print_summary(stdout);
+  check_clean_links(bench);
+}
+
+static Registration lock_path_storm_registration("lock_path_storm", "ci", 600, true, lock_path_storm);
+static Registration chained_timeout_deadline_registration("chained_timeout_deadline", "ci", 300, true,
+                                                          chained_timeout_deadline);
+static Registration timeout_two_ticks_registration("timeout_two_ticks", "ci", 300, true, timeout_two_ticks);
+static Registration count_seal_storm_registration("count_seal_storm", "ci", 300, true, count_seal_storm);
+static Registration slice_stall_events_registration("slice_stall_events", "ci", 300, true, slice_stall_events);
+static Registration dest_cap_churn_registration("dest_cap_churn", "ci", 300, true, dest_cap_churn);
+
+}  // namespace tb
