@@ -15,7 +15,7 @@ constexpr Time kFullFrame = 1150 * kNs;
 constexpr Time kBound = 2 * kUs;
 constexpr uint64_t kTimeoutBoundCycles = 48;
 constexpr Time kDeadlineToPins = 1940 * kNs;
-// a slice keeps one grant in flight, so a burst of 48 vectors of one slice takes about 19 us to leave
+// The arbiter keeps one grant in flight per slice, so the 48 vectors of a burst take about 10 us to leave.
 constexpr Time kPeriod = 20 * kUs;
 
 static Time tick_time(Bench& bench) { return 16 * bench.core_period(); }
@@ -158,11 +158,20 @@ class LockStorm {
   }
 
   size_t burst() {
+    // time the previous burst took to reach the pins
+    Time last = 0;
+    for (const SeenVector& vector : bench_.scoreboard().vectors())
+      if (members_.count(vector.frame.header.flow) && Time(vector.frame.header_ps) * kPs > last_burst_)
+        last = std::max(last, Time(vector.frame.header_ps) * kPs - last_burst_);
     size_t count = bench_.scoreboard().held_releases();
     bench_.scoreboard().release_held();
     burst_cycles_.push_back(bench_.core_cycle());
-    printf("    burst of %zu releases at %.3f us, cycle %llu\n", count, double(bench_.now()) / kUs,
+    printf("    burst of %zu releases at %.3f us, cycle %llu", count, double(bench_.now()) / kUs,
            (unsigned long long)bench_.core_cycle());
+    if (last_burst_)
+      printf(", the vectors of the previous burst left within %.3f us of it", double(last) / kUs);
+    printf("\n");
+    last_burst_ = bench_.now();
     return count;
   }
 
@@ -180,7 +189,7 @@ class LockStorm {
     for (const FlowSpec& spec : flows_) {
       size_t out = bench_.scoreboard().vectors_of(spec.flow).size();
       if (out != depth_) {
-        bench_.report().fail(bench_.now(), format("atomic flow %05x sent %zu of %u vectors, its lock was not passed on",
+        bench_.report().fail(bench_.now(), format("atomic flow %05x sent %zu of %u vectors",
                                                   spec.flow, out, depth_));
         return;
       }
@@ -196,6 +205,7 @@ class LockStorm {
   std::vector<FlowSpec> flows_;
   std::set<uint32_t> members_;
   std::vector<uint64_t> burst_cycles_;
+  Time last_burst_ = 0;
   bool holding_ = true;
   bool ended_ = false;
 };
@@ -320,7 +330,7 @@ static void lock_path_storm(Bench& bench) {
   if (!storm.fill(40 * kUs))
     return;
 
-  // expiring atomic vectors: one class first, then all four classes at once
+  // expiring atomic vectors of one class, then of all four classes at once
   std::vector<FlowSpec> one_class, four_classes;
   std::set<uint32_t> expiring;
   for (unsigned index = 0; index < 24; ++index) {
@@ -657,7 +667,7 @@ static void slice_stall_events(Bench& bench) {
   Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 0.9);
   traffic.start(start, start + 5 * kPeriod);
 
-  // vectors of all four classes in slice 0 reach their deadlines during bursts 2 and 4
+  // vectors of all four classes in slice 0 reach their deadlines during bursts 1 and 2
   for (unsigned round = 0; round < 2; ++round) {
     std::vector<FlowSpec> expiring;
     for (unsigned index = 0; index < 64; ++index) {
@@ -666,7 +676,7 @@ static void slice_stall_events(Bench& bench) {
       board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, index % 4));
       expiring.push_back(FlowSpec{flow, dest, 64, 1.0});
     }
-    Time open = start + Time(2 + 2 * round) * kPeriod - Time(timeout) * tick - 600 * kNs;
+    Time open = start + Time(1 + round) * kPeriod - Time(timeout) * tick - 600 * kNs;
     bench.at(open, [&board, expiring]() {
       for (size_t index = 0; index < expiring.size(); ++index)
         board.send_event(unsigned(index % 8), expiring[index].flow, expiring[index].dest, 64);
@@ -747,11 +757,15 @@ static void dest_cap_churn(Bench& bench) {
   set_timeout_register(bench, 3, 600);
   Occurrences counters(bench, {slot_counter, handle_counter});
 
-  // many short vectors keep the destination at its slot cap, then at its handle cap
+  // many short vectors keep the destination at its slot cap, then at its handle cap, then
+  // light loads keep it below its caps, where an opening and a read-out can meet
   struct Phase {
     unsigned slot_cap, handle_cap, count_limit;
+    double load;
+    Time length;
   };
-  const Phase phases[2] = {{8, 28, 4}, {16, 40, 3}};
+  const Phase phases[4] = {{8, 28, 4, 0.8, 60 * kUs}, {16, 40, 3, 0.8, 60 * kUs}, {16, 40, 1, 0.03, 200 * kUs},
+                           {16, 40, 2, 0.05, 200 * kUs}};
   unsigned slot_cap = 0, handle_cap = 0;
   uint64_t slot_drops = 0, handle_drops = 0;
   for (const Phase& phase : phases) {
@@ -768,17 +782,34 @@ static void dest_cap_churn(Bench& bench) {
     }
     size_t vectors_before = board.vectors().size();
     Time start = bench.now();
-    Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 0.8);
-    traffic.start(start, start + 60 * kUs);
-    bench.run_until(start + 62 * kUs);
+    Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, phase.load);
+    uint64_t sent = 0;
+    if (phase.load >= 0.5) {
+      traffic.start(start, start + phase.length);
+    } else {
+      // scatter the light load at random times, so that openings fall at every offset to the read-outs
+      sent = uint64_t(phase.load * 8 * double(phase.length) / double(kFrame));
+      std::uniform_int_distribution<Time> when(0, phase.length - 1);
+      std::uniform_int_distribution<unsigned> pick(0, unsigned(flows.size()) - 1);
+      for (uint64_t index = 0; index < sent; ++index) {
+        FlowSpec spec = flows[pick(bench.random())];
+        unsigned link = unsigned(index % 8);
+        bench.at(start + when(bench.random()), [&board, spec, link]() {
+          board.send_event(link, spec.flow, spec.dest, spec.bytes);
+        });
+      }
+    }
+    bench.run_until(start + phase.length + 2 * kUs);
+    sent += traffic.sent();
     if (!complete_open(bench, churned, 40 * kUs))
       bench.report().fail(bench.now(), "open vectors of the churn still lack members after 40 us");
     drain(bench, 5 * kUs, bench.now() + 60 * kUs);
     uint64_t slots = counters.since(slot_counter) - slot_drops, handles = counters.since(handle_counter) - handle_drops;
     slot_drops += slots;
     handle_drops += handles;
-    printf("    churn at caps of %u slots and %u handles, count limit %u: %llu events sent, %zu vectors, %llu slot cap "
-           "and %llu handle cap drops\n", slot_cap, handle_cap, phase.count_limit, (unsigned long long)traffic.sent(),
+    printf("    churn at caps of %u slots and %u handles, count limit %u, load %.2f: %llu events sent, %zu vectors, "
+           "%llu slot cap and %llu handle cap drops\n", slot_cap, handle_cap, phase.count_limit, phase.load,
+           (unsigned long long)sent,
            board.vectors().size() - vectors_before, (unsigned long long)slots, (unsigned long long)handles);
   }
 
