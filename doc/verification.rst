@@ -57,7 +57,8 @@ testbench times the stages of each vector. It also makes public the last stage
 of the record unit (``s4_kind``, ``s4_match``, ``s4_record``,
 ``s4_generation``), where a watchdog visit retires a record, the core views of
 the domain resets (``rx_in_reset``, ``tx_in_reset``, ``sram_in_reset``) and the
-FIFO writes of each ingress link (``is_event``, ``is_release``). Top-level
+FIFO writes of each ingress link (``is_event``, ``is_release``), and the event
+handshake of each slice (``event_valid``, ``event_ready``). Top-level
 ``inout`` ports are split with ``--pins-inout-enables``, so the testbench sees
 the design's drive and enable of every ``sram_*_dq`` and ``qspi_io`` bit.
 
@@ -321,6 +322,111 @@ Some rows of the design review name a scenario by another name. The row of
 ``drift_skew`` is covered by ``drift``, whose links keep the per-pair skew and
 insertion delay drawn for the shared start.
 
+Slice scenarios
+~~~~~~~~~~~~~~~
+
+The scenarios below load one slice at the limits of its command slot, where lock
+decisions, grants, timeouts and events compete. Most of them use a release
+storm. It defines 48 atomic flows of count limit 1 whose keys lie in slice 0,
+on destinations 4 to 15, and sends several events of each, so that every flow
+has one vector holding its lock and the others parked behind it. The workers
+hold the releases of these flows and send them all at once in bursts 20 µs
+apart. Each burst hands 48 locks to parked vectors of slice 0, one about every
+two cycles for about 110 cycles, starting some 25 cycles after the releases
+are queued at the partners. The bursts are that far apart because the arbiter
+keeps one grant in flight per slice, so the 48 vectors of a burst take 8.6 to
+11.3 µs to reach the pins, and up to 19.7 µs beside the full load of
+``slice_stall_events``. Each scenario prints every burst with the number of
+releases it sent and the time the previous burst took.
+
+A timed-out vector is checked against its deadline, the first core cycle in
+which its age in ticks reaches its register. It must be sealed no earlier than
+the deadline and no more than 48 cycles (512 ns) after it, and its header must
+not reach the pins before the deadline. The reference model checks the same
+seals against its own sealing rate and bound.
+
+All six are in the ``ci`` suite, which they lengthen by about 20 s.
+
+======================== ===========================================================================================
+Scenario                 Stimulus and checks
+======================== ===========================================================================================
+lock_path_storm          A release storm of 10 vectors per flow in nine bursts. The deadlines of 24 atomic vectors of
+                         one timeout class in slice 0 fall in the second burst, and those of 32 atomic vectors spread
+                         over the four classes in the fifth (all registers at 40 ticks). Eight more atomic flows of
+                         slice 0 lose every release, so the watchdog (240 ticks) retires their records during the
+                         storm. Light parallel traffic runs on every slice. Between two bursts vectors must be
+                         granted and events accepted, no ingress FIFO may drop a message, every expiring vector must
+                         leave sealed by timeout, every storm flow must send all its vectors, and at least 24 locks
+                         must reach slice 0 within 64 cycles
+chained_timeout_deadline 24 rounds, each opening eight keys of slice 0 in timeout class 2 (20 ticks) on the eight
+                         links at once and a ninth key 1 to 5 ticks later, with no other traffic. Every vector is
+                         sealed by timeout and held to its deadline as above. At least one round must open its eight
+                         keys in one tick
+timeout_two_ticks        A release storm of 6 vectors per flow. Three rounds of 16 keys of slice 0 on destinations 0
+                         to 3 in timeout class 2 (30 ticks), eight opened in one tick and eight in the next, whose
+                         first deadlines fall 20 to 50 cycles after a burst. Every vector is held to its deadline as
+                         above and leaves within 1.94 µs of it plus the frames that went ahead of it on its link. In
+                         one round at least half of the two-cycle slots from the first deadline to the last seal
+                         must carry a lock decision to slice 0
+count_seal_storm         A release storm of 7 vectors per flow, and one parallel flow of count limit 32 in slice 0
+                         that sends 32 events back to back on ingress link 0, which the workers keep free of
+                         releases. In each of six rounds the 32nd member reaches the slice at another point of a
+                         burst. Every vector of the flow is sealed by count and leaves within 2 µs of its last
+                         member, and at least one seal must follow 16 or more lock decisions to slice 0 within 40
+                         cycles
+slice_stall_events       A release storm of 6 vectors per flow, events at 0.9 of every link on 24 keys of slice 0
+                         and 8 keys of other slices, and 64 vectors of slice 0 over the four timeout classes (30
+                         ticks) that reach their deadlines in bursts 1 and 2. Slice 0 must leave an event waiting
+                         for 8 cycles or more at least once. Every event accepted into an ingress FIFO is traced by
+                         a slice or dropped by a bank, the slice drop counters equal the traced drops, no more
+                         events are lost than the ingress FIFOs counted, and the scoreboard sees no handle twice
+dest_cap_churn           Destination 5 in slice 1 with caps of 8 slots and 28 handles and 24 flows of count limit
+                         4, then 16 slots and 40 handles and 24 flows of count limit 3, each for 60 µs at 0.8 of
+                         every link, so that read-outs free slots and handles while new vectors of the destination
+                         open. The open vectors are then completed by count. The counted cap drops equal the traced
+                         ones, no record is left, and afterwards 16 vectors and 40 handles are taken without a drop
+                         and one more of each is dropped exactly once
+======================== ===========================================================================================
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each check of the slice scenarios was seen to fail on RTL with a fault planted
+in the slice. The faults are kept as patches of ``rtl/aggregator_slice.v`` in
+``tests/cases``. To repeat a run, copy ``rtl`` to a folder under ``build``,
+apply a patch there with ``patch -p1``, build with ``make tb
+TB_BUILD=build/plant TB_RTL="<the copied rtl/*.v and rtl/lib/*.v>"`` and run
+the scenario with ``build/plant/obj/Vevent_aggregator --seed 1``. The results
+below are from seed 1.
+
+======================== ======================================================== ==================================================
+Patch                    Fault                                                    Result
+======================== ======================================================== ==================================================
+``slice_faults_a.patch`` In the cycle after a timeout is applied, the new head of ``chained_timeout_deadline`` fails, 13 of 216
+                         its class is compared with the tick of the head just     vectors sealed before their deadlines
+                         sealed
+``slice_faults_a.patch`` After 8 cycles of waiting, an event is acknowledged in   ``slice_stall_events`` fails, 5,687 events
+                         a cycle that takes a lock decision, and lost             accepted and 5,684 traced, 3 lost uncounted
+``slice_faults_a.patch`` A read-out release of a destination is lost when an      ``dest_cap_churn`` fails, after the drain 5 of
+                         opening of the same destination is counted in the same   16 openings dropped at the slot cap
+                         cycle
+``slice_faults_b.patch`` The slice admits no command while a lock request waits   ``lock_path_storm`` fails, 11 messages dropped at
+                         (up to 9 may wait in the RTL)                            full ingress FIFOs
+``slice_faults_c.patch`` The slice takes no event for 96 cycles after a lock      ``count_seal_storm`` fails, count-sealed vectors
+                         decision                                                 leave up to 5.74 µs after their last members
+======================== ======================================================== ==================================================
+
+The three faults of ``slice_faults_a.patch`` act on different scenarios. The
+lost release showed only once light loads were added to ``dest_cap_churn``,
+because at its caps a destination opens a vector only after a read-out, never
+beside one. Note that no planted fault brought the lock path of this RTL to a
+lasting deadlock. With at most 3 lock requests waiting ``lock_path_storm``
+passed its own checks, and with none it backed the ingress up for a while.
+The RTL's slice takes a lock decision ahead of every other command in every
+cycle, so its lock requests do not pile up the way they do in a slice that
+takes one command per two cycles. The fault of ``slice_faults_c.patch`` also
+fails ``lock_path_storm``, because starved events overflow the ingress FIFOs.
+
 Full-rate runs
 ~~~~~~~~~~~~~~
 
@@ -434,12 +540,14 @@ Results
 -------
 
 The figures below are from seed 1, with ``build/tb/obj/Vevent_aggregator
---seed 1 --known tests/cases/known_failures.txt ci`` and ``full`` on the RTL of
-commit 0e22992. The ``ci`` suite of 31 scenarios took 2 min 5 s after the
-build, and the ``full`` suite 23 s. Of the 31 ``ci`` scenarios 14 pass and 17
-fail, and both ``full`` scenarios fail. Every failure is listed in
-``tests/cases/known_failures.txt`` and comes from one of three faults of the
-RTL that the reference model and the new cases now report:
+--seed 1 --known tests/cases/known_failures.txt ci`` and ``full``, on the RTL of
+commit d6a6879, which has not changed since. The ``ci`` suite of 37 scenarios
+took 2 min 21 s after the build, the six slice scenarios 19.5 s of it. Of the 37
+``ci`` scenarios 16 pass and 21 fail. The ``full`` suite was not run again with
+the slice scenarios, and in its last run (23 s) both of its scenarios failed.
+Every failure is listed in ``tests/cases/known_failures.txt`` and comes from
+one of three faults of the RTL that the reference model and the new cases now
+report:
 
 * Timeout seals fall behind. A slice keeps one timeout per class in flight and
   seals at most one vector by timeout every 8 cycles, while the specification
@@ -448,45 +556,55 @@ RTL that the reference model and the new cases now report:
   close together, and in ``capacity`` up to 2,088 cycles.
 * Oldest-first grant is not exact. The arbiter leaves the heads of a slice
   with a grant in flight out of the age comparison, so younger heads of other
-  slices overtake them.
+  slices overtake them. Because it keeps one grant in flight per slice, the 48
+  vectors of one slice that a storm burst releases also take 8.6 to 11.3 µs to
+  leave, and a vector of that slice for an idle link waits for its grant behind
+  them. In ``lock_path_storm`` two such vectors missed the 2 µs bound, at
+  2.50 µs after a last member and 3.77 µs after a deadline.
 * A transmit reset that falls from 17 ns to 2 ns before the end of a frame's
   CRC word cuts the frame at the pins while the egress link reports it sent.
 
-==================== ============================================================================================
-Scenario             Outcome
-==================== ============================================================================================
-bringup              passes
-smoke                fails (known), 3 of 81 timeout seals late, worst 30 cycles after their turn. The 18 host counters agree
-seals                passes
-atomic               fails (known), 9 of 132 timeout seals late, worst 22 cycles
-stall                passes
-crc                  fails (known), 3 of 143 timeout seals late, worst 22 cycles. Link 3 retrains in 597 µs
-lost_clock           fails (known), 3 of 126 timeout seals late, worst 22 cycles
-egress_down          fails (known), 8 of 99 timeout seals late, worst 22 cycles
-reset_planted        passes. Each of the four port assertions reports its planted transfer once (18 ingress, 96 egress, 27 SRAM and 1,033 host checks in reset)
-reset_tx_last_word   fails (known). Resets from 70 ns before to 30 ns after the frame end over 10 core cycles: 17 frames cut, 9 whole. Every cut frame from 70 to 24 ns before the end was flushed and retired at once, the 5 cut from 17 to 2 ns before it were reported sent and their records stayed outstanding. No whole frame was reported flushed
-lookup_set_full      passes. Set 434 of table 0 and set 314 of table 1 in slice 2, the ninth key dropped with code 3 and counted once
-reset_rx             fails (known), 6 of 93 timeout seals late, worst 29 cycles. The event on the pins in the first ``rx_clk`` cycle after the reset is not taken
-reset_tx             fails (known), 19 vectors overtaken, 5 of 119 timeout seals late. In the first core cycle after the reset 12 heads of link 0 waited with the link down, 24 queued vectors were flushed and counted, and no record was left
-reset_sram           fails (known), 68 vectors overtaken, 17 of 203 timeout seals late. The first SRAM request after the reset is to the calibration word
-reset_core           fails (known), 15 vectors overtaken, 4 of 40 timeout seals late
-drift                fails (known), 110 vectors overtaken, 69 of 507 timeout seals late
-releases             fails (known), 9 of 91 timeout seals late. The 27 watchdog retirements come 0.79 to 23.1 µs after the watchdog time, inside their window
-credit_burst         passes
-readout_contention   passes. 20 full vectors, at most 1.20 µs from last member to header
-release_lost         passes. The retirement comes 3.90 µs after the watchdog time, inside the reference model's window
-release_duplicate    passes
-release_late         passes
-egress_down_atomic   fails (known), 3 of 48 timeout seals late
-egress_down_parked   passes
-seal_release_offsets passes
-back_to_back_key     fails (known), 20 vectors overtaken
-timeouts             passes. 7 timeout seals, worst 13 cycles after their turn
-capacity             fails (known). All 4,096 timeout seals checked, 4,076 reported late or overdue, worst 2,088 cycles after their turn, and 6 vectors behind at most one frame miss the 2 µs bound
-capacity_atomic      passes
-stalled_destination  fails (known), 10 of 188 timeout seals late, worst 30 cycles
-egress_overload      fails (known), 78 vectors overtaken, 250 of 1,498 timeout seals late, worst 62 cycles
-==================== ============================================================================================
+======================== ============================================================================================
+Scenario                 Outcome
+======================== ============================================================================================
+bringup                  passes
+smoke                    fails (known), 3 of 81 timeout seals late, worst 30 cycles after their turn. The 18 host counters agree
+seals                    passes
+atomic                   fails (known), 9 of 132 timeout seals late, worst 22 cycles
+stall                    passes
+crc                      fails (known), 3 of 143 timeout seals late, worst 22 cycles. Link 3 retrains in 597 µs
+lost_clock               fails (known), 3 of 126 timeout seals late, worst 22 cycles
+egress_down              fails (known), 8 of 99 timeout seals late, worst 22 cycles
+reset_planted            passes. Each of the four port assertions reports its planted transfer once (18 ingress, 96 egress, 27 SRAM and 1,033 host checks in reset)
+reset_tx_last_word       fails (known). Resets from 70 ns before to 30 ns after the frame end over 10 core cycles: 17 frames cut, 9 whole. Every cut frame from 70 to 24 ns before the end was flushed and retired at once, the 5 cut from 17 to 2 ns before it were reported sent and their records stayed outstanding. No whole frame was reported flushed
+lookup_set_full          passes. Set 434 of table 0 and set 314 of table 1 in slice 2, the ninth key dropped with code 3 and counted once
+reset_rx                 fails (known), 6 of 93 timeout seals late, worst 29 cycles. The event on the pins in the first ``rx_clk`` cycle after the reset is not taken
+reset_tx                 fails (known), 19 vectors overtaken, 5 of 119 timeout seals late. In the first core cycle after the reset 12 heads of link 0 waited with the link down, 24 queued vectors were flushed and counted, and no record was left
+reset_sram               fails (known), 68 vectors overtaken, 17 of 203 timeout seals late. The first SRAM request after the reset is to the calibration word
+reset_core               fails (known), 15 vectors overtaken, 4 of 40 timeout seals late
+drift                    fails (known), 110 vectors overtaken, 69 of 507 timeout seals late
+releases                 fails (known), 9 of 91 timeout seals late. The 27 watchdog retirements come 0.79 to 23.1 µs after the watchdog time, inside their window
+credit_burst             passes
+readout_contention       passes. 20 full vectors, at most 1.20 µs from last member to header
+release_lost             passes. The retirement comes 3.90 µs after the watchdog time, inside the reference model's window
+release_duplicate        passes
+release_late             passes
+egress_down_atomic       fails (known), 3 of 48 timeout seals late
+egress_down_parked       passes
+seal_release_offsets     passes
+back_to_back_key         fails (known), 20 vectors overtaken
+timeouts                 passes. 7 timeout seals, worst 13 cycles after their turn
+capacity                 fails (known). All 4,096 timeout seals checked, 4,076 reported late or overdue, worst 2,088 cycles after their turn, and 6 vectors behind at most one frame miss the 2 µs bound
+capacity_atomic          passes
+stalled_destination      fails (known), 10 of 188 timeout seals late, worst 30 cycles
+egress_overload          fails (known), 78 vectors overtaken, 250 of 1,498 timeout seals late, worst 62 cycles
+lock_path_storm          fails (known). No deadlock. Events were accepted and vectors granted between every two bursts, no ingress FIFO dropped a message, all 56 expiring atomic vectors left sealed by timeout, every lock was passed on, at most 45 locks reached slice 0 in 64 cycles and 16 watchdog retirements fell in the storm. Slice 0 left an event waiting for up to 13 cycles. The 56 timeout seals came up to 153 cycles after their deadlines, 91 vectors were overtaken, and two vectors of slice 0 for egress link 0 missed the 2 µs bound (2.50 and 3.77 µs) while they waited for grants that went to the storm's vectors of slice 0 on the other links
+chained_timeout_deadline fails (known). None of the 216 timed-out vectors was sealed or left before its deadline, 18 were sealed more than 48 cycles after it, the worst 62. 6 of 24 rounds opened their eight keys in one tick
+timeout_two_ticks        fails (known). A lock decision in 48 of 70, 47 of 71 and 42 of 71 slots. None sealed early, 29 of 48 sealed more than 48 cycles after the deadline, the worst 111, and the worst deadline to header less the frames ahead was 2.86 µs
+count_seal_storm         passes. Up to 19 lock decisions to slice 0 in the 40 cycles before a seal, latency 0.61 to 1.13 µs
+slice_stall_events       fails (known). Slice 0 left events waiting for up to 14 cycles, 5 times for 8 or more. All 5,692 accepted events were traced, none was dropped or lost. The timeout seals came up to 559 cycles after their deadlines and 229 vectors were overtaken
+dest_cap_churn           passes. 3,999 slot cap and 198 handle cap drops at full load, none at the light loads apart from 4 slot cap drops of open vectors of count limit 2, 16 openings and 40 handles taken after the drain and one more of each dropped once
+======================== ============================================================================================
 
 With seed 2 the same faults appear, and two scenarios change: ``stall``
 fails with 8 timeout seals late (it is not listed, because the list holds for
