@@ -4,6 +4,7 @@
 import copy
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -228,6 +229,93 @@ def synth_cases():
            check + ['--netlist', good, '--log', error_log, '--report', report], False)
 
 
+# registered interface cases
+def interface_netlist(crossing):
+    """Two slices and a lock table, with one net from a slice register into the lock table."""
+    cells = {}
+    for path, module in (('aggregator[0].unit', 'aggregator_slice'), ('aggregator[1].unit', 'aggregator_slice'),
+                         ('locks', 'lock_table')):
+        cells[path] = {'type': '$scopeinfo', 'parameters': {'TYPE': 'module'},
+                       'attributes': {'module': module}, 'connections': {}}
+    ff = {'CLK': 'input', 'DI': 'input', 'Q': 'output'}
+    lut = {'A': 'input', 'Z': 'output'}
+    cells['aggregator[0].unit.seal_valid_reg'] = {'type': 'TRELLIS_FF', 'parameters': {}, 'attributes': {},
+                                                  'port_directions': ff,
+                                                  'connections': {'CLK': [2], 'DI': [3], 'Q': [4]}}
+    cells['aggregator[0].unit.seal_next'] = {'type': 'LUT4', 'parameters': {}, 'attributes': {},
+                                             'port_directions': lut, 'connections': {'A': [4], 'Z': [3]}}
+    captured = 4
+    if crossing == 'unit':
+        cells['aggregator[0].unit.seal_out'] = {'type': 'LUT4', 'parameters': {}, 'attributes': {},
+                                                'port_directions': lut, 'connections': {'A': [4], 'Z': [5]}}
+        captured = 5
+    elif crossing == 'top':
+        cells['seal_glue'] = {'type': 'LUT4', 'parameters': {}, 'attributes': {}, 'port_directions': lut,
+                              'connections': {'A': [4], 'Z': [5]}}
+        captured = 5
+    cells['locks.seal_valid_in'] = {'type': 'TRELLIS_FF', 'parameters': {}, 'attributes': {},
+                                    'port_directions': ff,
+                                    'connections': {'CLK': [2], 'DI': [captured], 'Q': [6]}}
+    if crossing == 'enable':
+        cells['locks.seal_valid_in']['port_directions'] = dict(ff, CE='input')
+        cells['locks.seal_valid_in']['connections'] = {'CLK': [2], 'DI': [6], 'CE': [4], 'Q': [6]}
+    netnames = {'clk': {'bits': [2]}, 'lock_seal_valid': {'bits': [4]}, 'seal_glue_out': {'bits': [5]}}
+    return {'modules': {'event_aggregator': {'attributes': {'top': '00000000000000000000000000000001'},
+                                             'ports': {'clk': {'direction': 'input', 'bits': [2]}},
+                                             'cells': cells, 'netnames': netnames}}}
+
+
+def interface_cases():
+    check = script('interface_check.py')
+    for crossing, label, should_pass in (
+            ('none', 'interface check passes a register-to-register crossing', True),
+            ('unit', 'interface check fails on logic after the sending register', False),
+            ('top', 'interface check fails on logic in the top level', False),
+            ('enable', 'interface check fails on a crossing into an enable', False)):
+        netlist = os.path.join(WORK, 'interfaces_%s.json' % crossing)
+        write(netlist, json.dumps(interface_netlist(crossing)))
+        expect(label, check + ['--netlist', netlist], should_pass)
+
+
+# unit table and floorplan cases
+def unit_cases():
+    netlist = interface_netlist('none')
+    module = netlist['modules']['event_aggregator']
+    for index in range(7):
+        module['cells']['aggregator[1].unit.lut%d' % index] = {'type': 'LUT4', 'parameters': {}, 'attributes': {},
+                                                               'connections': {'A': [4], 'Z': [10 + index]}}
+    path = os.path.join(WORK, 'units.json')
+    write(path, json.dumps(netlist))
+    estimates = os.path.join(WORK, 'estimates.csv')
+    write(estimates, 'module,logic_cells,dp16kd\naggregator_slice,4,0\nlock_table,10,0\n')
+    table = os.path.join(WORK, 'units.txt')
+    expect('unit table is written for a netlist with scope records',
+           script('unit_table.py') + ['--netlist', path, '--estimates', estimates, '--output', table], True)
+    with open(table) as handle:
+        text = handle.read()
+    flagged = re.search(r'^aggregator\[1\]\.unit .* OVER$', text, flags=re.M) is not None and \
+        re.search(r'^aggregator\[0\]\.unit .* OVER$', text, flags=re.M) is None
+    results.append(flagged)
+    print('flow-test: %-58s %s' % ('unit table flags only the unit above its estimate', 'ok' if flagged else 'WRONG'))
+    write(estimates, 'module,logic_cells,dp16kd\nhost_port,10,0\n')
+    expect('unit table fails on an estimate of a missing unit',
+           script('unit_table.py') + ['--netlist', path, '--estimates', estimates, '--output', table], False)
+
+    grid = dict(('%d,%d' % (x, y), {'TRELLIS_COMB': 8, 'TRELLIS_FF': 8, 'TRELLIS_RAMW': 1})
+                for x in range(2, 12) for y in range(2, 12))
+    grid_path = os.path.join(WORK, 'grid.json')
+    write(grid_path, json.dumps(grid))
+    header = 'region,kind,instances,x0,y0,x1,y1,planned\n'
+    regions = os.path.join(WORK, 'regions.csv')
+    command = script('floorplan_regions.py') + ['--grid', grid_path, '--regions', regions]
+    write(regions, header + 'slice_0,logic,aggregator[0].unit,2,2,6,11,250\nlocks,logic,locks,7,2,11,11,250\n')
+    expect('floorplan passes regions that hold their planned cells', command, True)
+    write(regions, header + 'slice_0,logic,aggregator[0].unit,2,2,6,11,250\nlocks,logic,locks,2,2,6,11,250\n')
+    expect('floorplan fails on overlapping regions that are too full', command, False)
+    write(regions, header + 'slice_0,logic,aggregator[0].unit,2,2,6,11,250\nlocks,logic,locks,40,40,50,50,10\n')
+    expect('floorplan fails on a region outside the device', command, False)
+
+
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     os.makedirs(WORK)
@@ -235,6 +323,8 @@ def main():
     timing_cases()
     stamp_cases()
     synth_cases()
+    interface_cases()
+    unit_cases()
     failed = results.count(False)
     print('flow-test: %d passed, %d failed' % (results.count(True), failed))
     if failed:

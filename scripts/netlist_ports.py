@@ -31,3 +31,14 @@ def port_bits(module):
             bit = offset + (width - 1 - index if upto else index)
             result.append(('%s[%d]' % (name, bit), port['direction'], name))
     return result
+
+
+def top_instances(cells):
+    """Module of every top-level instance path, from the scope records that Yosys keeps when it flattens."""
+    scopes = {}
+    for name, cell in cells.items():
+        if cell['type'] == '$scopeinfo' and cell['parameters'].get('TYPE') == 'module':
+            attributes = cell['attributes']
+            scopes[name] = attributes.get('module_hdlname', attributes.get('module', '?'))
+    return dict((name, module) for name, module in scopes.items()
+                if not any(name.startswith(other + '.') for other in scopes))

@@ -9,6 +9,8 @@ import struct
 import sys
 import zlib
 
+from netlist_ports import load_top, top_instances
+
 SCALE = 4
 BACKGROUND = (250, 250, 250)
 EMPTY_TILE = (228, 228, 228)
@@ -66,18 +68,8 @@ def write_png(path, width, height, pixels):
 
 def unit_scopes(netlist_path):
     """Top-level instance paths and their modules, from the scope records of the synthesized netlist."""
-    with open(netlist_path) as handle:
-        modules = json.load(handle)['modules']
-    top = [module for module in modules.values() if module.get('attributes', {}).get('top')]
-    if len(top) != 1:
-        sys.exit('placement_picture: %s has no single top module' % netlist_path)
-    scopes = {}
-    for name, cell in top[0]['cells'].items():
-        if cell['type'] == '$scopeinfo' and cell['parameters'].get('TYPE') == 'module':
-            attributes = cell['attributes']
-            scopes[name] = attributes.get('module_hdlname', attributes.get('module', ''))
-    return dict((name, module) for name, module in scopes.items()
-                if not any(name.startswith(other + '.') for other in scopes))
+    _, module = load_top(netlist_path)
+    return top_instances(module['cells'])
 
 
 def main():

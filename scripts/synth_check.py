@@ -9,7 +9,7 @@ import re
 import subprocess
 import sys
 
-from netlist_ports import load_top
+from netlist_ports import load_top, top_instances
 
 DEVICE = {'LUT4': 83640, 'TRELLIS_FF': 83640, 'DP16KD': 208, 'EHXPLLL': 4, 'CLKDIVF': 4, 'IO': 259}
 FATAL_WARNINGS = ['multiple conflicting drivers', 'found logic loop', 'is used but has no driver']
@@ -25,21 +25,6 @@ def library_cells():
     if 'TRELLIS_FF' not in names or 'DP16KD' not in names:
         sys.exit('synth_check: the ECP5 cell library under %s was not found' % datdir)
     return names
-
-
-def unit_scopes(cells):
-    """Map each top-level instance path to its module, from Yosys's scope records."""
-    scopes = {}
-    for name, cell in cells.items():
-        if cell['type'] == '$scopeinfo' and cell['parameters'].get('TYPE') == 'module':
-            attributes = cell['attributes']
-            scopes[name] = attributes.get('module_hdlname', attributes.get('module', '?'))
-    tops = {}
-    for name, module in scopes.items():
-        parents = [other for other in scopes if name.startswith(other + '.')]
-        if not parents:
-            tops[name] = module
-    return tops
 
 
 def main():
@@ -82,7 +67,7 @@ def main():
         errors.append('netlist has no LUT4 or TRELLIS_FF, the design was optimized away')
 
     # utilization per top-level unit
-    tops = unit_scopes(cells)
+    tops = top_instances(cells)
     per_unit = collections.defaultdict(collections.Counter)
     instances = collections.defaultdict(set)
     for name, cell in cells.items():

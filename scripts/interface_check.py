@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# Registered interfaces between the centre units
+
+import argparse
+import collections
+import re
+import sys
+
+from netlist_ports import load_top, top_instances
+
+MODULES = ['aggregator_slice', 'lock_table', 'dispatch_arbiter', 'flow_steering', 'context_controller']
+
+# Output ports of the ECP5 cells, for a netlist written without port directions
+OUTPUTS = {'LUT4': {'Z'}, 'TRELLIS_FF': {'Q'}, 'CCU2C': {'S0', 'S1', 'COUT'}, 'L6MUX21': {'Z'}, 'PFUMX': {'Z'},
+           'TRELLIS_DPR16X4': {'DO'}, 'DP16KD': set('DOA%d' % bit for bit in range(18)) |
+           set('DOB%d' % bit for bit in range(18))}
+
+
+def is_output(cell, port):
+    directions = cell.get('port_directions')
+    if directions and port in directions:
+        return directions[port] == 'output'
+    if cell['type'] not in OUTPUTS:
+        raise SystemExit('interface_check: no port direction for %s of cell type %s' % (port, cell['type']))
+    return port in OUTPUTS[cell['type']]
+
+
+def net_names(module):
+    """A readable name for every net bit, preferring public names."""
+    names = {}
+    for name, net in sorted(module['netnames'].items(), key=lambda item: (item[1].get('hide_name', 0), len(item[0]))):
+        for index, bit in enumerate(net['bits']):
+            if isinstance(bit, int) and bit not in names:
+                names[bit] = name if len(net['bits']) == 1 else '%s[%d]' % (name, index)
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Check that every net between the centre units of a synthesized '
+                                     'netlist leaves a flip-flop and enters only flip-flops, and list the exceptions.')
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--modules', nargs='+', default=MODULES, help='modules whose instances are checked')
+    parser.add_argument('--output', help='file to write the result to')
+    args = parser.parse_args()
+
+    top, module = load_top(args.netlist)
+    cells = module['cells']
+    checked = dict((path, module in args.modules) for path, module in top_instances(cells).items())
+    if sum(checked.values()) < 2:
+        sys.exit('interface_check: fewer than two instances of %s in %s' % (', '.join(args.modules), args.netlist))
+    ordered = sorted(checked, key=len, reverse=True)
+    print('interface_check: %d instances checked in %s' % (sum(checked.values()), args.netlist))
+
+    def owner(name):
+        return next((path for path in ordered if name.startswith(path + '.')), None)
+
+    # drivers and loads of every net bit
+    driver = {}
+    loads = collections.defaultdict(list)
+    for name, cell in cells.items():
+        if cell['type'] == '$scopeinfo':
+            continue
+        for port, bits in cell['connections'].items():
+            output = is_output(cell, port)
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if output:
+                    driver[bit] = (name, port)
+                else:
+                    loads[bit].append((name, port))
+
+    # follow every net that leaves a checked unit, through top-level logic, to the units it reaches
+    names = net_names(module)
+    exceptions = collections.defaultdict(set)
+    crossings = 0
+    for bit, (source, source_port) in driver.items():
+        source_unit = owner(source)
+        if not source_unit or not checked[source_unit]:
+            continue
+        pending = [(bit, ())]
+        seen = set()
+        while pending:
+            net, through = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for sink, sink_port in loads[net]:
+                sink_unit = owner(sink)
+                if sink_unit == source_unit and not through:
+                    continue
+                if sink_unit is None:
+                    if cells[sink]['type'] == 'TRELLIS_FF' or sink_port == 'CLK':
+                        continue
+                    outputs = [port for port in cells[sink]['connections'] if is_output(cells[sink], port)]
+                    for port in outputs:
+                        for next_bit in cells[sink]['connections'][port]:
+                            if isinstance(next_bit, int):
+                                pending.append((next_bit, through + (sink,)))
+                    continue
+                if not checked[sink_unit] or sink_port == 'CLK':
+                    continue
+                crossings += 1
+                label = re.sub(r'\[\d+\]$', '', names.get(bit, 'net %d' % bit))
+                pair = '%s -> %s' % (source_unit, sink_unit)
+                if cells[source]['type'] != 'TRELLIS_FF' or source_port != 'Q':
+                    exceptions[pair].add('%s is driven by %s %s' % (label, cells[source]['type'], source_port))
+                if through:
+                    exceptions[pair].add('%s passes top-level logic (%s)' % (
+                        label, re.sub(r'\[\d+\]$', '', names.get(net, 'net %d' % net))))
+                if cells[sink]['type'] != 'TRELLIS_FF' or sink_port != 'DI':
+                    exceptions[pair].add('%s enters %s %s' % (label, cells[sink]['type'], sink_port))
+
+    # report the exceptions by unit pair
+    lines = ['Registered interfaces of %s, written by scripts/interface_check.py' % top, '',
+             '%d net bits cross between %d instances of %s.' % (crossings, sum(checked.values()),
+                                                                 ', '.join(args.modules))]
+    if not crossings:
+        lines.append('FAIL: no net crosses between the checked instances, so the check saw nothing')
+    count = sum(len(items) for items in exceptions.values())
+    lines.append('%d exceptions%s' % (count, ':' if count else '.'))
+    for pair in sorted(exceptions):
+        lines.append('  %s' % pair)
+        lines.extend('    %s' % item for item in sorted(exceptions[pair]))
+    text = '\n'.join(lines)
+    print(text)
+    if args.output:
+        with open(args.output, 'w') as handle:
+            handle.write(text + '\n')
+    if count or not crossings:
+        sys.exit('interface_check: FAIL, %d exceptions' % count)
+    print('interface_check: every crossing leaves a flip-flop and enters flip-flops only')
+
+
+if __name__ == '__main__':
+    main()
