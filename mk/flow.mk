@@ -19,11 +19,21 @@ NEXTPNR := nextpnr-ecp5 $(DEVICE) --threads 1 -q
 # the 208, and did not converge on the lock table alone, so every run uses the heap placer.
 PLACER := heap
 
+# full-size runs
+# router2 is used because router1 still had 231,000 of 365,078 arcs queued after 42 minutes on the full design.
+PNR_DIR       ?= build/pnr
+FLOORPLAN     ?= 1
+PNR_OPTIONS   := --placer $(PLACER) --router router2 $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
+PNR_JOBS      ?= 2
+PNR_NEXTPNR   := nextpnr-ecp5 $(DEVICE) --threads 2 -q
+PNR_TIMEOUT   ?= 4h
+FLOORPLAN_FILES := flow/floorplan.csv flow/floorplan.py scripts/floorplan_regions.py
+
 # stamps come from pattern rules, and must survive as the record of the last run
 .SECONDARY:
 
 .PHONY: FORCE lint flow-test synth pack pnr pnr-summary pnr-seeds pnr-seeds-summary ooc netlist-smoke model \
-        run-record mutation-check
+        run-record mutation-check floorplan floorplan-picture interfaces
 FORCE:
 
 # stamps hold the content hashes of each stage's inputs and change only when those do
@@ -38,9 +48,9 @@ build/pack/inputs.sha256: $(SYNTH_JSON) FORCE
 	@$(STAMP) $@ $(SYNTH_JSON) $(LPF) flow/clocks.csv scripts/port_check.py scripts/io_shell.py \
 	  --text "$(NEXTPNR)" --text "$$(nextpnr-ecp5 --version 2>&1)"
 
-build/pnr/seed%/inputs.sha256: $(SYNTH_JSON) FORCE
-	@$(STAMP) $@ $(SYNTH_JSON) $(LPF) --text "$(NEXTPNR) --placer $(PLACER) --seed $* --sdf" \
-	  --text "$$(nextpnr-ecp5 --version 2>&1)"
+$(PNR_DIR)/seed%/inputs.sha256: $(SYNTH_JSON) FORCE
+	@$(STAMP) $@ $(SYNTH_JSON) $(LPF) $(if $(filter 1,$(FLOORPLAN)),$(FLOORPLAN_FILES)) flow/placement_dump.py \
+	  --text "$(PNR_NEXTPNR) $(PNR_OPTIONS) --seed $* --sdf" --text "$$(nextpnr-ecp5 --version 2>&1)"
 
 build/ooc/%/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(RTL_HEADERS) flow/clocks.csv flow/ooc_clocks.py flow/ooc_io_models.v \
@@ -69,6 +79,7 @@ $(SYNTH_JSON): build/synth/inputs.sha256
 	@echo "synth: Yosys synth_ecp5 on $(TOP) and $(words $(RTL_FILES)) files"
 	yosys -q -l build/synth/yosys.log -p 'read_verilog -Irtl $(RTL_FILES); script flow/synth.ys'
 	$(PYTHON) scripts/synth_check.py --netlist $@ --log build/synth/yosys.log --report build/synth/utilization.txt
+	$(PYTHON) scripts/unit_table.py --netlist $@ --output build/synth/units.txt
 
 # packing and IO legality
 pack: build/pack/pack.ok
@@ -87,40 +98,66 @@ build/pack/pack.ok: build/pack/inputs.sha256
 	@touch $@
 
 # place and route, with nextpnr's result kept for the summary even when timing fails
-build/pnr/seed%/report.json: build/pnr/seed%/inputs.sha256
+# The placement is written before routing, so that a run whose routing does not finish still has its picture.
+$(PNR_DIR)/seed%/report.json: $(PNR_DIR)/seed%/inputs.sha256
 	@echo "pnr: nextpnr seed $* started $$(date +%H:%M:%S)"
-	rm -f build/pnr/seed$*/nextpnr.rc build/pnr/seed$*/report.json build/pnr/seed$*/routed.json build/pnr/seed$*/$(TOP).sdf
-	status=0; $(NEXTPNR) --lpf $(LPF) --json $(SYNTH_JSON) --placer $(PLACER) --seed $* \
-	  --report build/pnr/seed$*/report.json --detailed-timing-report --write build/pnr/seed$*/routed.json \
-	  --sdf build/pnr/seed$*/$(TOP).sdf \
-	  --textcfg build/pnr/seed$*/$(TOP).config --log build/pnr/seed$*/nextpnr.log || status=$$?; \
-	  echo $$status > build/pnr/seed$*/nextpnr.rc
-	@test -s $@ || { echo "pnr: seed $* wrote no report"; exit 1; }
-	@echo "pnr: nextpnr seed $* finished $$(date +%H:%M:%S) with status $$(cat build/pnr/seed$*/nextpnr.rc)"
+	rm -f $(@D)/nextpnr.rc $(@D)/report.json $(@D)/routed.json $(@D)/placed.json $(@D)/$(TOP).sdf
+	status=0; PLACEMENT_DUMP=$(@D)/placed.json timeout $(PNR_TIMEOUT) $(PNR_NEXTPNR) --lpf $(LPF) --json $(SYNTH_JSON) \
+	  $(PNR_OPTIONS) --seed $* --pre-route flow/placement_dump.py \
+	  --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --sdf $(@D)/$(TOP).sdf \
+	  --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log || status=$$?; \
+	  echo $$status > $(@D)/nextpnr.rc
+	@test -s $@ || { echo "pnr: seed $* wrote no report, status $$(cat $(@D)/nextpnr.rc)"; exit 1; }
+	@echo "pnr: nextpnr seed $* finished $$(date +%H:%M:%S) with status $$(cat $(@D)/nextpnr.rc)"
 
-build/$(TOP).bit: build/pnr/seed$(SEED)/report.json
-	ecppack --compress build/pnr/seed$(SEED)/$(TOP).config $@
+build/$(TOP).bit: $(PNR_DIR)/seed$(SEED)/report.json
+	ecppack --compress $(PNR_DIR)/seed$(SEED)/$(TOP).config $@
 
-build/pnr/seed%/placement.png: build/pnr/seed%/report.json
-	$(PYTHON) scripts/placement_picture.py build/pnr/seed$*/routed.json --netlist $(SYNTH_JSON) --output $@
+$(PNR_DIR)/seed%/placement.png: $(PNR_DIR)/seed%/placed.json
+	$(PYTHON) scripts/placement_picture.py $< --netlist $(SYNTH_JSON) --output $@
+
+$(PNR_DIR)/seed%/placed.json: $(PNR_DIR)/seed%/report.json
+	@test -s $@ || { echo "pnr: seed $* was not placed"; exit 1; }
+
+# worst routed paths of the seal-and-dispatch loop
+$(PNR_DIR)/seed%/loop_paths.txt: $(PNR_DIR)/seed%/report.json
+	$(PYTHON) scripts/loop_paths.py $(@D)/$(TOP).sdf --clocks flow/clocks.csv --output $@
 
 # The summary and the bitstream are both attempted, so that a timing failure still shows whether the design packs.
 pnr:
-	$(MAKE) --no-print-directory build/pnr/seed$(SEED)/placement.png
-	$(MAKE) --no-print-directory -k pnr-summary build/$(TOP).bit
+	$(MAKE) --no-print-directory $(PNR_DIR)/seed$(SEED)/report.json
+	$(MAKE) --no-print-directory -k pnr-summary build/$(TOP).bit $(PNR_DIR)/seed$(SEED)/placement.png \
+	  $(PNR_DIR)/seed$(SEED)/loop_paths.txt
 
 pnr-summary:
-	$(PYTHON) scripts/timing_summary.py --clocks flow/clocks.csv --output build/pnr/summary.txt \
-	  build/pnr/seed$(SEED)
+	$(PYTHON) scripts/timing_summary.py --clocks flow/clocks.csv --output $(PNR_DIR)/summary.txt \
+	  $(PNR_DIR)/seed$(SEED)
 
+# Two runs at a time by default, because each is a long single job on a shared machine (PNR_JOBS=4 runs all four).
 pnr-seeds:
-	$(MAKE) --no-print-directory -j4 $(foreach seed,$(SEED) $(OTHER_SEEDS),build/pnr/seed$(seed)/report.json)
-	$(MAKE) --no-print-directory build/pnr/seed$(SEED)/placement.png
-	$(MAKE) --no-print-directory -k pnr-seeds-summary build/$(TOP).bit
+	$(MAKE) --no-print-directory -k -j$(PNR_JOBS) $(foreach seed,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(seed)/report.json) || true
+	$(MAKE) --no-print-directory -k pnr-seeds-summary build/$(TOP).bit $(PNR_DIR)/seed$(SEED)/placement.png \
+	  $(PNR_DIR)/seed$(SEED)/loop_paths.txt
 
 pnr-seeds-summary:
-	$(PYTHON) scripts/timing_summary.py --clocks flow/clocks.csv --output build/pnr/summary.txt \
-	  --committed build/pnr/seed$(SEED) $(foreach seed,$(OTHER_SEEDS),build/pnr/seed$(seed))
+	$(PYTHON) scripts/timing_summary.py --clocks flow/clocks.csv --output $(PNR_DIR)/summary.txt \
+	  --committed $(PNR_DIR)/seed$(SEED) $(foreach seed,$(OTHER_SEEDS),$(PNR_DIR)/seed$(seed))
+
+# floorplan regions against the device grid, which nextpnr reads from its chip database
+build/floorplan/grid.json:
+	@mkdir -p $(@D)
+	DEVICE_GRID=$@ nextpnr-ecp5 $(DEVICE) -q --run flow/device_grid.py
+
+floorplan: build/floorplan/grid.json $(SYNTH_JSON)
+	$(PYTHON) scripts/floorplan_regions.py --grid $< --netlist $(SYNTH_JSON) --picture build/floorplan/floorplan.png
+
+# The picture in doc/floorplan.rst is generated from the region table and committed with it.
+floorplan-picture: build/floorplan/grid.json
+	$(PYTHON) scripts/floorplan_regions.py --grid $< --picture doc/floorplan.png
+
+# registered interfaces between the centre units, outside CI until every unit meets them
+interfaces: $(SYNTH_JSON)
+	$(PYTHON) scripts/interface_check.py --netlist $(SYNTH_JSON) --output build/synth/interfaces.txt
 
 # out-of-context runs of the core units
 # Out-of-context runs have no IO cells, so fabric models of the IO primitives are flattened into each unit and its
@@ -143,10 +180,22 @@ ooc:
 	  $(foreach unit,$(OOC_UNITS),build/ooc/$(unit))
 
 # smoke scenario of the testbench on the synthesized netlist
+# The netlist is flat, so Verilator puts it into a few huge functions, which g++ did not finish at -O2 within
+# 28 minutes. The build therefore splits files and functions, compiles at -O1 and runs NETLIST_JOBS compilers.
+NETLIST_JOBS ?= 6
+NETLIST_VERILATOR_FLAGS = --cc --exe --build --top-module event_aggregator --pins-inout-enables \
+  --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Irtl -Irtl/lib \
+  --build-jobs $(NETLIST_JOBS) --output-split 10000 --output-split-cfuncs 1000 \
+  -CFLAGS "-O1 -std=c++17 -I$(abspath tb) -I$(abspath refmodel)" \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
+
 netlist-smoke: $(SYNTH_JSON)
-	@echo "netlist-smoke: $(SYNTH_NETLIST) with $(ECP5_CELLS_SIM)"
+	@echo "netlist-smoke: $(SYNTH_NETLIST) with $(ECP5_CELLS_SIM), started $$(date +%H:%M:%S)"
 	@test -s $(ECP5_CELLS_SIM) || { echo "netlist-smoke: $(ECP5_CELLS_SIM) is missing"; exit 1; }
-	$(MAKE) --no-print-directory tb-netlist-smoke
+	start=$$SECONDS; status=0; \
+	  $(MAKE) --no-print-directory tb-netlist-smoke TB_VERILATOR_FLAGS='$(NETLIST_VERILATOR_FLAGS)' || status=$$?; \
+	  echo "netlist-smoke: finished $$(date +%H:%M:%S) after $$((SECONDS - start)) s with status $$status"; \
+	  exit $$status
 
 # Murphi models
 # Each line of model/configurations.txt is one run, and the bad variants must fail.

@@ -1,0 +1,50 @@
+# Floorplan regions
+
+import collections
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.getcwd(), 'scripts'))
+import floorplan_regions as floorplan
+
+regions = floorplan.read_regions(os.environ.get('FLOORPLAN_REGIONS', floorplan.REGIONS))
+
+# count the bels of each tile
+grid = collections.defaultdict(collections.Counter)
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    grid[(location.x, location.y)][ctx.getBelType(bel)] += 1
+
+# sort the packed cells by region
+members = collections.defaultdict(list)
+cells = collections.defaultdict(collections.Counter)
+names = []
+for name, cell in ctx.cells:
+    names.append(name)
+    kind = cell.type
+    for region_kind, types in floorplan.KINDS.items():
+        if kind in types:
+            region = floorplan.region_of(regions, region_kind, name)
+            key = region['name'] if region else None
+            cells[key][types[kind]] += 1
+            if region:
+                members[key].append(name)
+
+# refuse a floorplan that cannot hold the design
+errors = floorplan.check(grid, regions, cells, 'packed')
+for region in regions:
+    for prefix in region['instances']:
+        if not any(name.startswith(prefix + '.') for name in names):
+            errors.append('instance %s of region %s has no cell' % (prefix, region['name']))
+for error in errors:
+    print('floorplan: FAIL: ' + error)
+if errors:
+    raise SystemExit('floorplan: %d errors' % len(errors))
+
+# constrain each cell to its region
+for region in regions:
+    x0, y0, x1, y1 = region['box']
+    ctx.createRectangularRegion(region['name'], x0, y0, x1, y1)
+    for name in members[region['name']]:
+        ctx.constrainCellToRegion(name, region['name'])
+print('floorplan: %d cells constrained to %d regions' % (sum(len(names) for names in members.values()), len(regions)))
