@@ -156,8 +156,18 @@ floorplan-picture: build/floorplan/grid.json
 	$(PYTHON) scripts/floorplan_regions.py --grid $< --picture doc/floorplan.png
 
 # registered interfaces between the centre units, outside CI until every unit meets them
-interfaces: $(SYNTH_JSON)
-	$(PYTHON) scripts/interface_check.py --netlist $(SYNTH_JSON) --output build/synth/interfaces.txt
+# The check reads a structural netlist, flattened before any mapping, because after synth_ecp5 a LUT is named
+# after a net it touches and no longer tells which unit it belongs to.
+INTERFACES_JSON := build/interfaces/$(TOP).json
+
+build/interfaces/inputs.sha256: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(RTL_HEADERS) flow/interfaces.ys --text "$$(yosys -V)"
+
+$(INTERFACES_JSON): build/interfaces/inputs.sha256
+	yosys -q -l build/interfaces/yosys.log -p 'read_verilog -Irtl $(RTL_FILES); script flow/interfaces.ys'
+
+interfaces: $(INTERFACES_JSON)
+	$(PYTHON) scripts/interface_check.py --netlist $(INTERFACES_JSON) --output build/interfaces/interfaces.txt
 
 # out-of-context runs of the core units
 # Out-of-context runs have no IO cells, so fabric models of the IO primitives are flattened into each unit and its
@@ -219,8 +229,9 @@ model:
 RUN_NAME ?=
 run-record:
 	@test -n "$(RUN_NAME)" || { echo "run-record: give RUN_NAME=short-name"; exit 1; }
-	$(PYTHON) scripts/run_record.py --name $(RUN_NAME) --summary build/pnr/summary.txt \
-	  --ooc-summary build/ooc/summary.txt --picture build/pnr/seed$(SEED)/placement.png $(if $(BEFORE),--before $(BEFORE))
+	$(PYTHON) scripts/run_record.py --name $(RUN_NAME) --summary $(PNR_DIR)/summary.txt \
+	  --ooc-summary build/ooc/summary.txt --picture $(PNR_DIR)/seed$(SEED)/placement.png \
+	  --units build/synth/units.txt --loop-paths $(PNR_DIR)/seed$(SEED)/loop_paths.txt $(if $(BEFORE),--before $(BEFORE))
 
 # planted faults
 mutation-check:

@@ -198,13 +198,19 @@ def draw(grid, regions, output):
     for (x, y), bels in grid.items():
         if bels.get('TRELLIS_COMB'):
             fill(x * scale, y * scale, scale - 1, scale - 1, (225, 225, 225))
-    colours = {}
-    for index, region in enumerate(logic):
-        colours[region['name']] = palette[index % len(palette)]
+    colours = dict((region['name'], palette[index % len(palette)]) for index, region in enumerate(logic))
+
+    # split a tile that lies in two regions between their colours
+    for (x, y), bels in grid.items():
+        if not bels.get('TRELLIS_COMB'):
+            continue
+        owners = [region['name'] for region in logic if inside(region['box'], x, y)]
+        for part, name in enumerate(owners[:2]):
+            width_part = (scale - 1) // len(owners[:2])
+            fill(x * scale + part * width_part, y * scale, width_part if part == 0 else scale - 1 - width_part,
+                 scale - 1, colours[name])
+    for region in logic:
         x0, y0, x1, y1 = region['box']
-        for (x, y), bels in grid.items():
-            if bels.get('TRELLIS_COMB') and inside(region['box'], x, y):
-                fill(x * scale, y * scale, scale - 1, scale - 1, colours[region['name']])
         for x in range(x0, x1 + 1):
             fill(x * scale, y0 * scale, scale, 1, (40, 40, 40))
             fill(x * scale, (y1 + 1) * scale - 1, scale, 1, (40, 40, 40))

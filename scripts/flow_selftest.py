@@ -265,8 +265,32 @@ def interface_netlist(crossing):
                                              'cells': cells, 'netnames': netnames}}}
 
 
+def structural_netlist():
+    """A slice register that reaches the lock table through an AND gate, named as Yosys's flatten names them."""
+    netlist = interface_netlist('none')
+    module = netlist['modules']['event_aggregator']
+    cells = module['cells']
+    register = {'CLK': 'input', 'ARST': 'input', 'D': 'input', 'Q': 'output'}
+    gate = {'A': 'input', 'B': 'input', 'Y': 'output'}
+    for name in [name for name in cells if cells[name]['type'] != '$scopeinfo']:
+        del cells[name]
+    cells['$flatten\\aggregator[0].unit.$procdff$1'] = {
+        'type': '$adff', 'parameters': {}, 'attributes': {}, 'port_directions': register,
+        'connections': {'CLK': [2], 'ARST': [7], 'D': [3], 'Q': [4]}}
+    cells['$flatten\\aggregator[0].unit.\\stage.$and$1'] = {
+        'type': '$logic_and', 'parameters': {}, 'attributes': {}, 'port_directions': gate,
+        'connections': {'A': [4], 'B': [8], 'Y': [5]}}
+    cells['$flatten\\locks.$procdff$2'] = {
+        'type': '$adff', 'parameters': {}, 'attributes': {}, 'port_directions': register,
+        'connections': {'CLK': [2], 'ARST': [7], 'D': [5], 'Q': [6]}}
+    return netlist
+
+
 def interface_cases():
     check = script('interface_check.py')
+    netlist = os.path.join(WORK, 'interfaces_structural.json')
+    write(netlist, json.dumps(structural_netlist()))
+    expect('interface check fails on logic in a flattened unit', check + ['--netlist', netlist], False)
     for crossing, label, should_pass in (
             ('none', 'interface check passes a register-to-register crossing', True),
             ('unit', 'interface check fails on logic after the sending register', False),

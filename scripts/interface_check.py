@@ -10,6 +10,10 @@ from netlist_ports import load_top, top_instances
 
 MODULES = ['aggregator_slice', 'lock_table', 'dispatch_arbiter', 'flow_steering', 'context_controller']
 
+# flip-flops and their data and output pins, mapped and as Yosys's internal cells
+FLIP_FLOPS = dict([('TRELLIS_FF', ('DI', 'Q'))] + [(kind, ('D', 'Q')) for kind in (
+    '$dff', '$adff', '$sdff', '$dffe', '$adffe', '$sdffe', '$sdffce', '$aldff', '$aldffe', '$dffsr', '$dffsre')])
+
 # Output ports of the ECP5 cells, for a netlist written without port directions
 OUTPUTS = {'LUT4': {'Z'}, 'TRELLIS_FF': {'Q'}, 'CCU2C': {'S0', 'S1', 'COUT'}, 'L6MUX21': {'Z'}, 'PFUMX': {'Z'},
            'TRELLIS_DPR16X4': {'DO'}, 'DP16KD': set('DOA%d' % bit for bit in range(18)) |
@@ -51,7 +55,9 @@ def main():
     ordered = sorted(checked, key=len, reverse=True)
     print('interface_check: %d instances checked in %s' % (sum(checked.values()), args.netlist))
 
+    # Yosys names a flattened private cell $flatten\\path.$name and escapes the levels below with a backslash.
     def owner(name):
+        name = re.sub(r'^\$flatten\\', '', name).replace('\\', '')
         return next((path for path in ordered if name.startswith(path + '.')), None)
 
     # drivers and loads of every net bit
@@ -90,7 +96,7 @@ def main():
                 if sink_unit == source_unit and not through:
                     continue
                 if sink_unit is None:
-                    if cells[sink]['type'] == 'TRELLIS_FF' or sink_port == 'CLK':
+                    if cells[sink]['type'] in FLIP_FLOPS or sink_port in ('CLK', 'C'):
                         continue
                     outputs = [port for port in cells[sink]['connections'] if is_output(cells[sink], port)]
                     for port in outputs:
@@ -98,17 +104,17 @@ def main():
                             if isinstance(next_bit, int):
                                 pending.append((next_bit, through + (sink,)))
                     continue
-                if not checked[sink_unit] or sink_port == 'CLK':
+                if not checked[sink_unit] or sink_port in ('CLK', 'C'):
                     continue
                 crossings += 1
                 label = re.sub(r'\[\d+\]$', '', names.get(bit, 'net %d' % bit))
                 pair = '%s -> %s' % (source_unit, sink_unit)
-                if cells[source]['type'] != 'TRELLIS_FF' or source_port != 'Q':
+                if FLIP_FLOPS.get(cells[source]['type'], (None, None))[1] != source_port:
                     exceptions[pair].add('%s is driven by %s %s' % (label, cells[source]['type'], source_port))
                 if through:
                     exceptions[pair].add('%s passes top-level logic (%s)' % (
                         label, re.sub(r'\[\d+\]$', '', names.get(net, 'net %d' % net))))
-                if cells[sink]['type'] != 'TRELLIS_FF' or sink_port != 'DI':
+                if FLIP_FLOPS.get(cells[sink]['type'], (None, None))[0] != sink_port:
                     exceptions[pair].add('%s enters %s %s' % (label, cells[sink]['type'], sink_port))
 
     # report the exceptions by unit pair

@@ -10,6 +10,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCK_LINE = re.compile(r'^\s+(\S+)\s+(\w+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+(met|MISSED|WRONG CONSTRAINT)$')
+UNIT_LINE = re.compile(r'^(\S+(?: level\))?)\s+(\S+)?\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+ / \d+|-)\s*(OVER)?$')
 RESOURCE_LINE = re.compile(r'^\s+(LUT|FF|DP16KD|IO|global clocks)\s+(\d+)\s+(\d+)\s+[\d.]+%$')
 
 
@@ -42,6 +43,40 @@ def table(rows):
     return lines + [rule]
 
 
+def unit_section(path):
+    """The cells per unit instance, as a table, with the units above their estimates named."""
+    if not os.path.isfile(path):
+        return []
+    with open(path) as handle:
+        text = handle.read().splitlines()
+    rows = [('Instance', 'Logic cells', 'LUT RAM', 'DP16KD', 'Estimate', 'Flag')]
+    for line in text:
+        match = UNIT_LINE.match(line)
+        if match:
+            name, _, logic, lut_ram, _, ram, estimate, flag = match.groups()
+            rows.append((name, logic, lut_ram, ram, estimate, flag or ''))
+    if len(rows) < 2:
+        sys.exit('run_record: %s has no unit rows' % path)
+    print('\n'.join(table(rows)))
+    return ['Units', '-----', '',
+            'Cells per unit instance after synthesis (``units.txt``, scripts/unit_table.py). Logic cells count '
+            'LUT4, two per CCU2C and four per LUT RAM cell, and the estimate is logic cells / DP16KD from the '
+            'requirements. OVER marks an instance more than a quarter above its estimate.', ''] + table(rows) + ['']
+
+
+def loop_section(path):
+    """The worst routed paths of the seal-and-dispatch loop, or a note that there are none."""
+    lines = ['Seal-and-dispatch loop', '----------------------', '']
+    if not os.path.isfile(path):
+        print('run_record: no routed paths of the seal-and-dispatch loop')
+        return lines + ['No routed SDF, so the worst paths of the loop were not found.', '']
+    with open(path) as handle:
+        text = handle.read()
+    print(text)
+    return lines + ['Worst routed paths that end in each unit of the loop (``loop_paths.txt``, '
+                    'scripts/loop_paths.py)::', ''] + ['   ' + line for line in text.splitlines()[2:]] + ['']
+
+
 def main():
     parser = argparse.ArgumentParser(description='Copy the timing summary, utilization and placement picture of '
                                      'the latest full-size runs into runs/DATE-NAME/ with a README to complete.')
@@ -49,6 +84,10 @@ def main():
     parser.add_argument('--summary', required=True)
     parser.add_argument('--ooc-summary')
     parser.add_argument('--utilization', default=os.path.join(ROOT, 'build', 'synth', 'utilization.txt'))
+    parser.add_argument('--units', default=os.path.join(ROOT, 'build', 'synth', 'units.txt'),
+                        help='cells per unit instance, written by scripts/unit_table.py')
+    parser.add_argument('--loop-paths', help='worst paths of the seal-and-dispatch loop, written by '
+                        'scripts/loop_paths.py')
     parser.add_argument('--picture')
     parser.add_argument('--before', help='an earlier record to compare with')
     args = parser.parse_args()
@@ -66,7 +105,8 @@ def main():
     # copy the figures
     unchecked = []
     copies = [(args.summary, 'timing_summary.txt'), (args.utilization, 'utilization.txt'),
-              (args.ooc_summary, 'ooc_summary.txt'), (args.picture, 'placement.png')]
+              (args.ooc_summary, 'ooc_summary.txt'), (args.picture, 'placement.png'), (args.units, 'units.txt'),
+              (args.loop_paths, 'loop_paths.txt')]
     for source, target in copies:
         if source and os.path.isfile(source):
             shutil.copyfile(source, os.path.join(record, target))
@@ -106,6 +146,8 @@ def main():
         lines += ['Before and after%s:' % (' (before is %s)' % os.path.basename(os.path.normpath(args.before))
                                            if args.before else ''), '']
         lines += table(rows) + ['']
+    lines += unit_section(os.path.join(record, 'units.txt'))
+    lines += loop_section(os.path.join(record, 'loop_paths.txt'))
     if os.path.isfile(os.path.join(record, 'placement.png')):
         lines += ['.. image:: placement.png', '   :alt: placement of the committed seed, coloured by unit', '']
     lines += ['Failed or unchecked', '-------------------', '']
