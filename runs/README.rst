@@ -17,6 +17,8 @@ File                       Contents
                            utilization and clock crossings of every seed
 ``ooc_summary.txt``        the same figures for each unit placed alone
 ``utilization.txt``        cells after synthesis, in total and per unit
+``units.txt``              cells per unit instance against the estimates
+``loop_paths.txt``         worst routed paths of the seal-and-dispatch loop
 ``placement.png``          placement of the committed seed, one colour per unit
 ========================== =======================================================
 

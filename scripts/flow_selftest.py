@@ -301,6 +301,41 @@ def interface_cases():
         expect(label, check + ['--netlist', netlist], should_pass)
 
 
+# seal-and-dispatch loop cases
+def loop_sdf(units):
+    """An SDF with one register-to-register path on the core clock into each of the given units."""
+    cells = ['  (CELL\n    (CELLTYPE "DCCA")\n    (INSTANCE $gbuf$core_clk)\n  )']
+    arcs = []
+    for index, unit in enumerate(units):
+        source, logic, sink = 'locks.source_%d' % index, '%s.logic_%d' % (unit, index), '%s.sink_%d' % (unit, index)
+        for register in (source, sink):
+            cells.append('  (CELL\n    (CELLTYPE "TRELLIS_FF")\n    (INSTANCE %s)\n    (DELAY\n      (ABSOLUTE\n'
+                         '        (IOPATH CLK Q (430:477:525) (430:477:525))\n      )\n    )\n    (TIMINGCHECK\n'
+                         '      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (267:285:303))\n    )\n  )'
+                         % register.replace('[', '\\[').replace(']', '\\]'))
+            arcs.append('(INTERCONNECT $gbuf$core_clk/CLKO %s/CLK (0:0:0) (0:0:0))' % register)
+        cells.append('  (CELL\n    (CELLTYPE "TRELLIS_COMB")\n    (INSTANCE %s)\n    (DELAY\n      (ABSOLUTE\n'
+                     '        (IOPATH A F (200:218:236) (200:218:236))\n      )\n    )\n  )'
+                     % logic.replace('[', '\\[').replace(']', '\\]'))
+        arcs.append('(INTERCONNECT %s/Q %s/A (500:600:700) (500:600:700))' % (source, logic))
+        arcs.append('(INTERCONNECT %s/F %s/DI (100:120:140) (100:120:140))' % (logic, sink))
+    escaped = [arc.replace('[', '\\[').replace(']', '\\]') for arc in arcs]
+    top = ('  (CELL\n    (CELLTYPE "top")\n    (INSTANCE )\n    (DELAY\n      (ABSOLUTE\n' +
+           ''.join('        %s\n' % arc for arc in escaped) + '      )\n    )\n  )')
+    return ('(DELAYFILE\n  (SDFVERSION "3.0")\n  (DIVIDER /)\n  (TIMESCALE 1ps)\n' + top + '\n' +
+            '\n'.join(cells) + '\n)\n')
+
+
+def loop_cases():
+    good = os.path.join(WORK, 'loop_good.sdf')
+    write(good, loop_sdf(['aggregator[2].unit', 'locks', 'dispatch']))
+    command = script('loop_paths.py') + ['--clocks', CLOCKS]
+    expect('loop paths are found in every unit of the loop', command + [good], True)
+    missing = os.path.join(WORK, 'loop_missing.sdf')
+    write(missing, loop_sdf(['aggregator[2].unit', 'locks']))
+    expect('loop paths fail when the arbiter has no path', command + [missing], False)
+
+
 # unit table and floorplan cases
 def unit_cases():
     netlist = interface_netlist('none')
@@ -348,6 +383,7 @@ def main():
     stamp_cases()
     synth_cases()
     interface_cases()
+    loop_cases()
     unit_cases()
     failed = results.count(False)
     print('flow-test: %d passed, %d failed' % (results.count(True), failed))
