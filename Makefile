@@ -27,26 +27,20 @@ include mk/budgets.mk
 include mk/crossings.mk
 
 # continuous integration
-CI_STEPS := lint flow-test refmodel-test test synth pack mutation-check
-
+# Synthesis and packing run beside the testbench steps, and every step is reported with its time.
 .PHONY: ci
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  start=$$SECONDS; \
-	  if [ "$$step" = pack ] && [[ " $$failures " == *" synth "* ]]; then \
-	    echo "=== pack not run, because synth failed"; failed=$$((failed + 1)); failures="$$failures pack"; continue; \
-	  fi; \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed in $$((SECONDS - start)) s"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED in $$((SECONDS - start)) s"; \
-	  fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	scripts/ci_steps.sh
+
+# compiler cache for the testbench builds, shared with the planted-fault copies
+# Paths below the checkout are hashed relative to it, so that a copy elsewhere hits the same entries. This works
+# only when build/ is a folder of the checkout, as in CI, and not a link out of it.
+ifneq ($(shell command -v ccache),)
+export OBJCACHE          := ccache
+export CCACHE_DIR        ?= $(abspath build/ccache)
+export CCACHE_BASEDIR    := $(CURDIR)
+export CCACHE_SLOPPINESS := pch_defines,time_macros,include_file_mtime,include_file_ctime
+endif
 
 # every result from committed files, outside CI
 .PHONY: full

@@ -2,6 +2,7 @@
 # Planted faults
 
 import argparse
+import concurrent.futures
 import csv
 import glob
 import os
@@ -236,14 +237,17 @@ def draw(arguments):
     write_table(rows)
 
 
-def copy_tree(destination):
-    """Copy the work tree without history or build results, and keep the synthesis results for reuse."""
+def copy_tree(destination, check):
+    """Copy the work tree without history or build results.
+
+    Only the pack check gets the synthesis results, because in CI synthesis may still be writing them while
+    the other checks start."""
     def ignore(directory, names):
         return [name for name in names if directory == ROOT and name in ('.git', 'build')]
     shutil.copytree(ROOT, destination, ignore=ignore, symlinks=True)
     os.makedirs(os.path.join(destination, 'build'))
     synth = os.path.join(ROOT, 'build', 'synth')
-    if os.path.isdir(synth):
+    if check == 'pack' and os.path.isdir(synth):
         shutil.copytree(synth, os.path.join(destination, 'build', 'synth'))
 
 
@@ -252,6 +256,31 @@ def run_check(root, check, log_path):
     with open(log_path, 'w') as log:
         result = subprocess.run(['bash', '-c', CHECKS[check]], cwd=root, stdout=log, stderr=subprocess.STDOUT)
     return result.returncode, time.time() - start
+
+
+def judge_row(work, row):
+    """Apply one row in its own copy and run its check, returning (caught, problem, message)."""
+    root = os.path.join(work, 'row-' + row['id'])
+    copy_tree(root, row['check'])
+    problem = apply_fault(root, row)
+    if problem:
+        return None, problem, 'mutate: row %s cannot be applied' % row['id']
+    log_path = os.path.join(work, 'row-%s.log' % row['id'])
+    status, seconds = run_check(root, row['check'], log_path)
+    caught = status != 0
+    if caught:
+        shutil.rmtree(root, ignore_errors=True)
+    return caught, log_path, 'mutate: row %s %s %s %r -> %r: %s by %s in %.0f s' % (
+        row['id'], row['file'], row['operator'], row['original'], row['replacement'],
+        'caught' if caught else 'NOT CAUGHT', row['check'], seconds)
+
+
+def judge_clean(work, name):
+    root = os.path.join(work, 'clean-' + name)
+    copy_tree(root, name)
+    status, seconds = run_check(root, name, os.path.join(work, 'clean-%s.log' % name))
+    return status, 'mutate: check %s without a fault %s in %.0f s' % (name, 'passes' if status == 0 else 'FAILS',
+                                                                      seconds)
 
 
 def check(arguments):
@@ -263,52 +292,40 @@ def check(arguments):
         sys.exit('mutate: no active row lies in the constraints or the flow settings')
     work = tempfile.mkdtemp(prefix='mutate-', dir=os.environ.get('TMPDIR', '/tmp'))
     failures = []
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs))
+    print('mutate: %d active rows, %d checks at a time, copies in %s' % (len(active), arguments.jobs, work))
 
     # every check must pass on the tree without a fault
     broken = set()
-    for name in sorted(set(row['check'] for row in active)):
-        if arguments.row:
-            break
-        root = os.path.join(work, 'clean-' + name)
-        copy_tree(root)
-        status, seconds = run_check(root, name, os.path.join(work, 'clean-%s.log' % name))
-        print('mutate: check %s without a fault %s in %.0f s' % (name, 'passes' if status == 0 else 'FAILS', seconds))
+    names = [] if arguments.row else sorted(set(row['check'] for row in active))
+    for name, (status, message) in zip(names, pool.map(lambda name: judge_clean(work, name), names)):
+        print(message)
         if status != 0:
             broken.add(name)
             failures.append('check %s fails without a fault, see %s' % (name, os.path.join(work, 'clean-%s.log' % name)))
 
     # each fault must be caught by its check
-    for row in active:
-        if arguments.row and row['id'] not in arguments.row:
-            continue
+    chosen = [row for row in active if not arguments.row or row['id'] in arguments.row]
+    for row in chosen:
         if row['check'] in broken:
             failures.append('row %s is not judged, because its check fails without a fault' % row['id'])
             print('mutate: row %s not judged' % row['id'])
-            continue
-        root = os.path.join(work, 'row-' + row['id'])
-        copy_tree(root)
-        problem = apply_fault(root, row)
-        if problem:
-            failures.append('row %s: %s, update the row to follow its line or give its status'
-                            % (row['id'], problem))
-            print('mutate: row %s cannot be applied' % row['id'])
-            continue
-        log_path = os.path.join(work, 'row-%s.log' % row['id'])
-        status, seconds = run_check(root, row['check'], log_path)
-        caught = status != 0
-        print('mutate: row %s %s %s %r -> %r: %s by %s in %.0f s' % (
-            row['id'], row['file'], row['operator'], row['original'], row['replacement'],
-            'caught' if caught else 'NOT CAUGHT', row['check'], seconds))
-        if not caught:
-            failures.append('row %s is not caught by %s, see %s' % (row['id'], row['check'], log_path))
-        else:
-            shutil.rmtree(root, ignore_errors=True)
+    judged = [row for row in chosen if row['check'] not in broken]
+    futures = dict((pool.submit(judge_row, work, row), row) for row in judged)
+    for future in concurrent.futures.as_completed(futures):
+        row = futures[future]
+        caught, detail, message = future.result()
+        print(message)
+        if caught is None:
+            failures.append('row %s: %s, update the row to follow its line or give its status' % (row['id'], detail))
+        elif not caught:
+            failures.append('row %s is not caught by %s, see %s' % (row['id'], row['check'], detail))
+    pool.shutdown()
 
     for failure in failures:
         print('mutate: ' + failure)
-    counted = len([row for row in active if not arguments.row or row['id'] in arguments.row])
     failed_rows = len([failure for failure in failures if failure.startswith('row')])
-    print('mutate: %d passed, %d failed' % (counted - failed_rows, failed_rows + len(broken)))
+    print('mutate: %d passed, %d failed' % (len(chosen) - failed_rows, failed_rows + len(broken)))
     if failures:
         sys.exit(1)
     shutil.rmtree(work, ignore_errors=True)
@@ -332,6 +349,8 @@ def main():
     draw_parser.add_argument('--settings', action='store_true', help='draw from the constraints and flow settings')
     check_parser = commands.add_parser('check', help='apply each active row in a copy and run its check')
     check_parser.add_argument('--row', action='append', help='check only this row id')
+    check_parser.add_argument('--jobs', type=int, default=int(os.environ.get('MUTATION_JOBS', '1')),
+                              help='checks run side by side, each in its own copy')
     commands.add_parser('list', help='show the rows and where their lines are now')
     arguments = parser.parse_args()
     {'draw': draw, 'check': check, 'list': show}[arguments.command](arguments)
