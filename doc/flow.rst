@@ -14,12 +14,47 @@ the shared headers. The top level is ``event_aggregator`` and its pins are in
 Checks in CI
 ------------
 
-``make ci`` runs the steps below in order, prints each step's result and time,
-and ends with a line such as ``ci: 7 passed, 0 failed``. It exits non-zero if a
-step fails. A failing step does not stop the later ones, except that ``pack`` is
-not run after ``synth`` has failed. ``.ci/run`` installs the Debian packages
-that the checks use, checks that the FPGA tools of the machine image are on the
-path, and runs ``make ci``.
+``make ci`` runs the steps below in three lanes side by side, so that
+synthesis (about 12 minutes) does not wait for the testbench:
+
+- ``synth``, then ``pack``, which is not run after ``synth`` has failed
+- ``lint``, ``flow-test`` and ``refmodel-test``
+- ``test``, then ``mutation-check`` once ``synth`` has ended
+
+Each step writes its output to ``build/ci/STEP.log``. The progress lines give
+each step's start, result and time, and a failing step also prints the end of
+its log. The run ends with one line per step and a line such as
+``ci: 7 passed, 0 failed``, and it exits non-zero if any step failed. A step
+that leaves no result counts as failed. ``.ci/run`` installs the Debian
+packages that the checks use, checks that the FPGA tools of the machine image
+are on the path, and runs ``make ci``.
+
+The testbench C++ is compiled through ccache when it is installed. The cache
+lives in ``build/ccache`` and is shared with the copies that the planted-fault
+check builds, so each faulty copy recompiles only the files that its fault
+changed. ``MUTATION_JOBS`` sets how many copies are checked at a time (four in
+``.ci/run``) and ``TB_JOBS`` the compile jobs of each build.
+
+A clean run of ``.ci/run`` in a fresh clone of commit adf2c87, with
+``TB_JOBS=3 MUTATION_JOBS=2`` on the shared 15-core machine (load about 20),
+took 974 s and passed every step. Before the lanes and the cache, a clean run
+took 2,351 s.
+
+================== ========= ==================================================
+Step               Time (s)  Note
+================== ========= ==================================================
+``lint``           7
+``flow-test``      5
+``refmodel-test``  30
+``test``           681       testbench build about 9 minutes, then the suite
+``synth``          837       beside ``test``
+``pack``           41
+``mutation-check`` 128       faulty builds of 40 to 55 s each from the cache
+================== ========= ==================================================
+
+Synthesis and packing (878 s) are now the longest lane. The ``.ci/run``
+defaults (``TB_JOBS=6``, ``MUTATION_JOBS=4``) are meant for a machine of its
+own and were not timed.
 
 ================== ==================================================================================
 Step               Passes when
@@ -60,6 +95,7 @@ File                                         Contents
 ``build/synth/event_aggregator.json``        netlist for nextpnr
 ``build/synth/event_aggregator_netlist.v``   netlist for the netlist smoke test
 ``build/synth/utilization.txt``              cells in total and per top-level unit
+``build/synth/units.txt``                    cells per unit instance against the estimates
 ``build/synth/yosys.log``                    Yosys log
 ============================================ ======================================
 
@@ -68,6 +104,40 @@ undriven-wire warning, and on any cell that is not an ECP5 cell of Yosys's
 library. A tristate buffer is accepted only where it drives a top-level pin,
 because nextpnr merges it into the IO cell. In ``utilization.txt`` a CCU2C
 counts as two LUT4s and a TRELLIS_DPR16X4 as four.
+
+``scripts/unit_table.py`` writes ``units.txt``. It gives each unit instance's
+logic cells (LUT4, two per CCU2C and four per TRELLIS_DPR16X4), LUT RAM in the
+same units, flip-flops and DP16KD, next to the estimate of the requirements
+from ``flow/unit_estimates.csv``. An instance more than a quarter above its
+estimate in either figure is marked ``OVER``. The lock table has no estimate,
+because the requirements count the locks in the slice.
+
+Registered interfaces
+~~~~~~~~~~~~~~~~~~~~~
+
+``make interfaces`` checks that the paths between the slices, the lock table,
+the dispatch arbiter, flow steering and the context controllers are registered
+at both ends. Yosys first writes a structural netlist with ``flow/interfaces.ys``
+(``proc``, enables folded into the flip-flops, then ``flatten``), and
+``scripts/interface_check.py`` reads it. The check follows every net that
+leaves one of these units into another, through any logic of the top level.
+It passes only when every such net is driven by the output of a flip-flop and
+enters only the data inputs of flip-flops. Every other net is listed in
+``build/interfaces/interfaces.txt`` by its unit pair and name, with the
+reason: driven by logic, passing logic in the top level, or entering logic or
+a clock enable.
+
+The check does not read the netlist of ``make synth``. After ``synth_ecp5`` a
+LUT is named after one of the nets it touches, so at a unit boundary its name
+can carry the path of the neighbouring unit, and the unit of a cell is no
+longer known. Before mapping, every cell keeps the path of its instance.
+
+On the RTL of commit 0e22992, 20,036 net bits cross between these units and
+283 exceptions are listed over 42 unit pairs. For example, the valid and data
+of the context controllers reach the slices through the slice select in the
+top level (``slice_event_valid``), and ``lock_seal_valid`` of each slice is
+driven by a reduction and enters a shift in the lock table. The check stays
+outside CI until the units meet it.
 
 Packing and IO legality
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,21 +168,40 @@ Place and route
 
 ::
 
-   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/event_aggregator.lpf
-                --placer heap --seed 1 --report report.json --detailed-timing-report
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 2 --lpf constraints/event_aggregator.lpf
+                --placer heap --router router2 --pre-place flow/floorplan.py --seed 1
+                --pre-route flow/placement_dump.py --report report.json --detailed-timing-report
                 --write routed.json --sdf event_aggregator.sdf --textcfg event_aggregator.config
 
-Every run uses the heap placer. The static placer stalled on the full design
-with about a fifth of the block RAMs still overlapping after 55 minutes,
-because the design uses 205 of the 208, and it did not converge on the lock
-table placed alone.
+``flow/floorplan.py`` constrains each unit to its region (see the floorplan
+chapter) and stops the run when the packed design does not fit the regions.
+``flow/placement_dump.py`` writes the placement to ``placed.json`` before
+routing starts, so that a run whose routing does not finish still gives its
+placement picture. Each run is limited to ``PNR_TIMEOUT`` (four hours), and a
+run that is stopped by the limit writes no report and fails. Give
+``FLOORPLAN=0`` to place without regions and ``PNR_DIR`` to keep such a run
+apart.
+
+The placer is HeAP (``--placer heap``). The static placer stalled on the full
+design with about a fifth of the block RAMs still overlapping after 55
+minutes, because the design uses 205 of the 208, and it did not converge on
+the lock table placed alone. HeAP ends with its own annealing refinement, so the
+annealing placer alone (``--placer sa``) was not tried. The router is router2, because router1 still had 231,000
+of 365,078 arcs queued after 42 minutes on the first full-size run, and
+router2 routes in parallel threads.
 
 No option lets timing fail or leaves a pin unconstrained. The results go to
 ``build/pnr/seedN/``, the bitstream to ``build/event_aggregator.bit`` and the
-placement picture to ``build/pnr/seedN/placement.png``. ``make pnr-seeds`` runs
-the committed seed and seeds 2, 3 and 4 side by side (``make -j4``). It passes
-when the committed seed and at least one other seed meet every clock, and it
-reports all four in ``build/pnr/summary.txt``.
+placement picture to ``build/pnr/seedN/placement.png``.
+
+``make pnr-seeds`` runs the committed seed and seeds 2, 3 and 4, two at a time
+by default (``PNR_JOBS=2``), because each run takes several cores and hours on
+a shared machine. Give ``PNR_JOBS=4`` to run all four side by side on a
+machine of your own. It passes when the committed seed and at least one other
+seed meet every clock, and it reports every clock and the hold result of all
+four in ``build/pnr/summary.txt``. The bitstream is packed from the committed
+seed whatever the timing result, so that a timing failure still shows whether
+the design packs.
 
 ``scripts/timing_summary.py`` judges each run. It fails when nextpnr's status is
 not zero, a clock misses its target, a clock is constrained at another
@@ -122,6 +211,31 @@ report section or log line does not parse. It also lists the longest routed
 delay of every path between two clocks. nextpnr does not honour
 ``set_false_path``, so these crossings are reported rather than cut, and the
 clock-crossing review reads them from the summary.
+
+Seal-and-dispatch loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr's report gives one critical path per pair of clocks, which is not
+enough to see each part of the loop. ``scripts/loop_paths.py`` therefore
+times the routed SDF of the committed seed itself and writes
+``build/pnr/seedN/loop_paths.txt``. It takes the maximum delay of every cell
+and interconnect arc, starts at the clock-to-output arc of every register on
+the core clock and ends at every register input with a setup check. For each
+part of the loop it lists the worst endpoints with their slack, routed delay
+(setup included) and start unit:
+
+============================= ================================
+Part of the loop              Endpoints in
+============================= ================================
+slot read-modify-write        ``aggregator[N].unit``
+lock checks                   ``locks``
+credit arbiter                ``dispatch``
+============================= ================================
+
+No clock skew is modelled, as in nextpnr. On a small routed test design the
+script gives the same Fmax as nextpnr's report (393.39 MHz). It fails when
+a part of the loop has no path, or when the SDF has no interconnect or timing
+check.
 
 Clock table
 ~~~~~~~~~~~
@@ -178,6 +292,34 @@ twice otherwise. Note that its DP16KD (Yosys 0.69) declares the ports and
 parameters but has no behaviour, and that it has no model of the clock and IO
 primitives, so the testbench supplies models of its own for those.
 
+The synthesized netlist is flat, so Verilator puts it into a few very large
+functions. At ``-O2`` the C++ build had not finished after 28 minutes. The
+target therefore builds with ``--output-split 10000 --output-split-cfuncs
+1000``, compiles at ``-O1`` and runs ``NETLIST_JOBS`` compilers (six by
+default). It is outside CI.
+
+One run on the netlist of commit 0e22992 (Verilator 5.046, six jobs, on the
+shared 15-core machine) took 1,181 s:
+
+========================== =========== ================================================
+Stage                      Time        Result
+========================== =========== ================================================
+Verilator                  8.4 min     693 C++ files, 647 MB in ``build/tb/netlist``
+C++ build                  7.3 min     binary of 21.6 MB
+bring-up                   231 s       ready at 1,199.4 µs of simulated time
+``smoke``                  12.5 s      FAIL
+========================== =========== ================================================
+
+The traffic of the scenario passes through the netlist. 624 events were sent
+and delivered in 150 vectors, with a mean latency from the last member to the
+header of 0.933 µs and a maximum of 1.786 µs. The scenario fails because its
+counter checks read ``stat_increment``, a signal inside the RTL that the
+flattened netlist does not keep, and a check that cannot count fails. Run the
+binary with ``--verbose`` to see each check
+(``build/tb/netlist/Vevent_aggregator --seed 1 --verbose smoke``). The
+reference model is not used on the netlist, because the slice trace outputs
+are not kept either.
+
 Murphi models
 ~~~~~~~~~~~~~
 
@@ -194,10 +336,12 @@ Run records
 ~~~~~~~~~~~
 
 ``make run-record RUN_NAME=short-name`` copies the timing summary, the
-out-of-context summary, the utilization and the placement picture into
-``runs/DATE-short-name/`` with a README to complete. Give ``BEFORE=runs/...``
-to fill the before column of its table. The layout is described in
-``runs/README.rst``.
+out-of-context summary, the utilization, the cells per unit, the worst paths
+of the seal-and-dispatch loop and the placement picture into
+``runs/DATE-short-name/`` with a README to complete. The README gets the unit
+table and the loop paths, and the script prints both. Give
+``BEFORE=runs/...`` to fill the before column of its table. The layout is
+described in ``runs/README.rst``.
 
 Rebuilding only what changed
 ----------------------------

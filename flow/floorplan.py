@@ -16,19 +16,40 @@ for bel in ctx.getBels():
     grid[(location.x, location.y)][ctx.getBelType(bel)] += 1
 
 # sort the packed cells by region
+# A flip-flop follows the LUT that drives it, because nextpnr may pack the two as one cluster, and a cluster whose
+# cells lie in different regions cannot be legalised. Carry chains are left free for the same reason, since the
+# packer adds cells named $nextpnr_CCU2C_N to them. Either conflict keeps HeAP in its first iteration for good.
+def own_region(name, kind):
+    if '$CCU2_COMB' in name:
+        return None
+    for region_kind, types in floorplan.KINDS.items():
+        if kind in types:
+            return floorplan.region_of(regions, region_kind, name)
+    return None
+
+
+def feeding_comb(cell):
+    for port_name, port in cell.ports:
+        if port_name in ('DI', 'M') and port.net is not None and port.net.driver.cell is not None \
+                and port.net.driver.cell.type == 'TRELLIS_COMB':
+            return port.net.driver.cell
+    return None
+
+
 members = collections.defaultdict(list)
 cells = collections.defaultdict(collections.Counter)
 names = []
 for name, cell in ctx.cells:
     names.append(name)
     kind = cell.type
-    for region_kind, types in floorplan.KINDS.items():
-        if kind in types:
-            region = floorplan.region_of(regions, region_kind, name)
-            key = region['name'] if region else None
-            cells[key][types[kind]] += 1
-            if region:
-                members[key].append(name)
+    if kind not in floorplan.KINDS['logic'] and kind not in floorplan.KINDS['memory']:
+        continue
+    driver = feeding_comb(cell) if kind == 'TRELLIS_FF' else None
+    region = own_region(driver.name, driver.type) if driver is not None else own_region(name, kind)
+    key = region['name'] if region else None
+    cells[key][kind] += 1
+    if region:
+        members[key].append(name)
 
 # refuse a floorplan that cannot hold the design
 errors = floorplan.check(grid, regions, cells, 'packed')

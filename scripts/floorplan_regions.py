@@ -200,23 +200,27 @@ def draw(grid, regions, output):
             fill(x * scale, y * scale, scale - 1, scale - 1, (225, 225, 225))
     colours = dict((region['name'], palette[index % len(palette)]) for index, region in enumerate(logic))
 
-    # split a tile that lies in two regions between their colours
+    # colour each tile by the smallest region that holds it, then outline every region in its colour
+    def area(region):
+        x0, y0, x1, y1 = region['box']
+        return (x1 - x0 + 1) * (y1 - y0 + 1)
+
+    smallest_first = sorted(logic, key=area)
     for (x, y), bels in grid.items():
         if not bels.get('TRELLIS_COMB'):
             continue
-        owners = [region['name'] for region in logic if inside(region['box'], x, y)]
-        for part, name in enumerate(owners[:2]):
-            width_part = (scale - 1) // len(owners[:2])
-            fill(x * scale + part * width_part, y * scale, width_part if part == 0 else scale - 1 - width_part,
-                 scale - 1, colours[name])
+        owner = next((region for region in smallest_first if inside(region['box'], x, y)), None)
+        if owner:
+            shade = tuple((3 * value + 255) // 4 for value in colours[owner['name']])
+            fill(x * scale, y * scale, scale - 1, scale - 1, shade)
     for region in logic:
         x0, y0, x1, y1 = region['box']
-        for x in range(x0, x1 + 1):
-            fill(x * scale, y0 * scale, scale, 1, (40, 40, 40))
-            fill(x * scale, (y1 + 1) * scale - 1, scale, 1, (40, 40, 40))
-        for y in range(y0, y1 + 1):
-            fill(x0 * scale, y * scale, 1, scale, (40, 40, 40))
-            fill((x1 + 1) * scale - 1, y * scale, 1, scale, (40, 40, 40))
+        colour = colours[region['name']]
+        fill(x0 * scale, y0 * scale, (x1 - x0 + 1) * scale, 2, colour)
+        fill(x0 * scale, (y1 + 1) * scale - 2, (x1 - x0 + 1) * scale, 2, colour)
+        for y in range(y0 * scale, (y1 + 1) * scale):
+            fill(x0 * scale, y, 2, 1, colour)
+            fill((x1 + 1) * scale - 2, y, 2, 1, colour)
     for (x, y), bels in grid.items():
         if bels.get('DP16KD'):
             fill(x * scale, y * scale, scale - 1, scale - 1, (20, 20, 20))
