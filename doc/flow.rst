@@ -188,7 +188,10 @@ minutes, because the design uses 205 of the 208, and it did not converge on
 the lock table placed alone. HeAP ends with its own annealing refinement, so the
 annealing placer alone (``--placer sa``) was not tried. The router is router2, because router1 still had 231,000
 of 365,078 arcs queued after 42 minutes on the first full-size run, and
-router2 routes in parallel threads.
+router2 routes in parallel threads. Neither router has routed the design at
+94% of the logic cells. In ``runs/2026-12-22-floorplan-regions`` router2 still
+had 66,700 overused wires after three iterations with the floorplan and
+68,074 after seven without it.
 
 No option lets timing fail or leaves a pin unconstrained. The results go to
 ``build/pnr/seedN/``, the bitstream to ``build/event_aggregator.bit`` and the
