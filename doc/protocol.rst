@@ -235,27 +235,38 @@ Interface                       Direction  Registers in the arbiter
 ``readout_*``                   in         one capture stage, then the switch
 ``grant_*``                     out        output registers
 ``link_readout_*``              out        output registers of the switch
-``release_valid``,              in         one capture stage, ``release_ready`` from a register
-``release_data``
-``lock_release_valid``,         out        output registers, ``lock_release_ready`` captured
+``release_valid``,              in         one capture stage, then the 16-entry release queue,
+``release_data``                           ``release_ready`` from a register
+``lock_release_valid``,         out        output registers, ``lock_release_credit`` captured
 ``lock_release_flow``
 =============================== ========== ============================================================
 
-The valid and ready handshakes keep their rule that a transfer takes place in a
-cycle in which both are high at the ports. Because each side sees the other's
-signal a cycle late, two rules count the added cycles:
+Neither the release input nor the lock release output has a same-cycle
+handshake, because each side sees the other's signal a cycle late. Two rules
+count the added cycles.
 
-* ``release_ready`` is raised only while the two-entry release skid has room
-  for a transfer in that cycle and one in the cycle before, which the arbiter
-  sees only later. That is, the releases held, the release being written and
-  the ``release_ready`` of the current cycle must add up to one at most. This
-  takes a release in every other cycle, the rate at which the request register
-  takes them.
-* ``lock_release_valid`` is high for one cycle and low in the next, in which
-  the arbiter sees whether ``lock_release_ready`` was high with it. An untaken
-  lock release is offered again, so no lock release is lost or sent twice. The
-  arbiter offers at most one lock release every two cycles, which is more than
-  the 0.27 atomic retirements per cycle of the highest vector rate.
+Releases follow steering's push rule (chapter Links, section Registered
+outputs). A release is transferred in every cycle in which ``release_valid`` is
+high, and steering raises it only if ``release_ready`` was high two cycles
+before. The arbiter captures the release and writes it into the release queue
+in the next cycle. Its ready is computed a cycle ahead, so up to five releases
+can be on their way that the queue count does not show yet, and
+``release_ready`` is high only while at least five of the 16 entries are free.
+The count sees each release leave the queue a cycle late, which can only lower
+``release_ready`` sooner. A queue overflow stops the testbench.
+
+Lock releases are sent against credits. The arbiter holds four credits after
+reset, one for each entry of the lock table's release buffer. It sends a lock
+release as a one-cycle pulse of ``lock_release_valid`` with
+``lock_release_flow`` and uses up one credit. The lock table returns a
+one-cycle ``lock_release_credit`` pulse when it takes a lock release from its
+buffer. The arbiter captures the pulse and may use the credit for a lock
+release in the same cycle, ahead of its count. Nothing is offered twice and a
+lock release is never dropped. If the lock table takes a lock release in the
+cycle after the one in which it was sent and pulses the credit in the cycle
+after that, the credit is back four cycles after it was used, so four credits
+carry one lock release per cycle. Each further cycle that the lock table
+holds a lock release adds one cycle to that loop.
 
 Grant selection
 ~~~~~~~~~~~~~~~
@@ -300,13 +311,17 @@ not yet allocated since the reset are counted out in index order and are
 treated as free whatever their RAM content.
 
 One command per cycle enters a four-stage pipeline. The command is chosen in
-this order: an owed watchdog visit, fetch of the next free record, a pop, the
-request register (a flushed tag or a release), a watchdog visit in a free
+this order: an owed watchdog visit, a pop, the request register (a flushed tag
+or a release), fetch of the next free record, a watchdog visit in a free
 cycle. Stage 1 reads both words, stage 2 waits for the RAM, stage 3 compares
-and stage 4 writes and retires. A command waits while another command on the
-same record is in stages 1 to 4. This check compares only the low six bits of
-the record index, to keep the choice within one cycle, so it can also hold a
-command back for up to four cycles behind a command on another record.
+and stage 4 writes and retires. A pop goes ahead of a release, so that a
+release finds its record written. Releases go ahead of fetches, so that a
+release storm delays grants and grants never delay releases. A command waits
+while another command on the same record is in stages 1 to 3. A command
+chosen while the other one is in stage 4 reads the record in the cycle after
+that write. The check compares only the low six bits of the record index, to
+keep the choice within one cycle, so it can also hold a command back for up to
+three cycles behind a command on another record.
 
 The fetch reads the record's generation and, for a list record, its successor,
 and leaves the record with the next generation in the prefetch register, four
@@ -324,10 +339,24 @@ command in flight. A fetch does not take the last record of the free list in
 a cycle in which a retirement appends to it.
 
 Pops wait in one 16-entry queue per slice, which is the most grants that a
-slice can hold, and a pop that finds its queue full stops the testbench. A queued pop keeps only the record index of its tag, because
-the generation is already in the RAM. Flushed tags wait in one queue per link
-and releases in the skid, and both are taken one at a time into the request
-register, flushed tags first.
+slice can hold, and a pop that finds its queue full stops the testbench. A
+queued pop keeps only the record index of its tag, because the generation is
+already in the RAM. Flushed tags wait in one queue per link and releases in
+the release queue. The request register takes one of them, flushed tags first,
+in every cycle in which it is empty or its request is chosen.
+
+Release rate
+~~~~~~~~~~~~
+
+All eight links together deliver at most 62.5 M releases/s, 0.67 per core
+cycle, for example when the releases of all 2,048 outstanding records arrive
+back to back. The pipeline takes one command per cycle, and the owed watchdog
+visits take one cycle in eight. A release storm therefore retires up to 0.875
+releases per cycle, less the pops of grants issued meanwhile. Fetches wait for
+an empty request register, so grants slow down while releases queue, and each
+grant adds one pop. Releases of atomic vectors also need room in the 16-entry
+lock release queue, and so they retire no faster than the lock table takes
+lock releases.
 
 Read-out switch
 ~~~~~~~~~~~~~~~

@@ -275,11 +275,11 @@ Port                           Dir   Use
 ``link_grant[3:0]``            out   one pulse per vector granted to the link
 ``link_flush_valid[3:0]``      in    a granted vector was flushed from the link
 ``link_flush_tag[127:0]``      in
-``release_valid``              in    releases from steering
-``release_ready``              out
+``release_valid``              in    releases from steering, a push
+``release_ready``              out   permits a push two cycles later
 ``release_data[55:0]``         in
-``lock_release_valid``         out   to the lock table
-``lock_release_ready``         in
+``lock_release_valid``         out   one pulse per lock release to the lock table, against a credit
+``lock_release_credit``        in    one pulse per lock release the lock table took, four credits after reset
 ``lock_release_flow[19:0]``    out
 ``credit_limit[127:0]``        in    8 bits per destination
 ``watchdog_ticks[23:0]``       in

@@ -46,11 +46,11 @@ module dispatch_arbiter (
   input  wire [127:0]  link_flush_tag,
 
   input  wire          release_valid,
-  output wire          release_ready,
+  output reg           release_ready,
   input  wire [55:0]   release_data,
 
   output wire          lock_release_valid,
-  input  wire          lock_release_ready,
+  input  wire          lock_release_credit,
   output wire [19:0]   lock_release_flow,
 
   input  wire [127:0]  credit_limit,
@@ -59,7 +59,7 @@ module dispatch_arbiter (
   output wire [5:0]    stat_increment
 );
 
-  // capture the slices' heads and pops, releases and lock table ready
+  // capture the slices' heads and pops and the lock table's credits
   reg  [63:0]   head_seen;
   reg  [1023:0] head_tick_seen;
   reg  [3:0]    pop_seen;
@@ -68,9 +68,7 @@ module dispatch_arbiter (
   reg  [7:0]    pop_class_seen;
   reg  [43:0]   pop_record_seen;
   reg  [3:0]    pop_flush_seen;
-  reg           release_seen;
-  reg  [55:0]   release_data_seen;
-  reg           lock_ready_seen;
+  reg           lock_credit_seen;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -82,9 +80,7 @@ module dispatch_arbiter (
       pop_class_seen    <= 8'd0;
       pop_record_seen   <= 44'd0;
       pop_flush_seen    <= 4'd0;
-      release_seen      <= 1'b0;
-      release_data_seen <= 56'd0;
-      lock_ready_seen   <= 1'b0;
+      lock_credit_seen  <= 1'b0;
     end else begin
       head_seen         <= head_valid;
       head_tick_seen    <= head_tick;
@@ -94,10 +90,51 @@ module dispatch_arbiter (
       pop_class_seen    <= pop_class;
       pop_record_seen   <= {pop_tag[96 +: 11], pop_tag[64 +: 11], pop_tag[32 +: 11], pop_tag[0 +: 11]};
       pop_flush_seen    <= pop_flush;
-      release_seen      <= release_valid;
-      release_data_seen <= release_data;
-      lock_ready_seen   <= lock_release_ready;
+      lock_credit_seen  <= lock_release_credit;
     end
+
+  // Capture and queue the releases from steering. Up to five releases can be
+  // on their way that the count does not show yet, so ready stays high only
+  // while five entries are free. The count sees each take a cycle late, which
+  // only lowers ready sooner.
+  reg         release_seen;
+  reg  [55:0] release_data_seen;
+  reg         release_taken;
+  reg  [4:0]  release_count;
+  wire        release_empty;
+  wire        release_take;
+  wire [55:0] release_head;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      release_seen  <= 1'b0;
+      release_taken <= 1'b0;
+      release_count <= 5'd0;
+      release_ready <= 1'b0;
+    end else begin
+      release_seen  <= release_valid;
+      release_taken <= release_take;
+      release_count <= release_count + {4'd0, release_seen} - {4'd0, release_taken};
+      release_ready <= release_count <= 5'd11;
+    end
+
+  always @(posedge clk)
+    release_data_seen <= release_data;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire release_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  dispatch_queue #(.WIDTH(56), .DEPTH_LOG2(4)) release_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (release_seen),
+    .push_data (release_data_seen),
+    .pop       (release_take),
+    .empty     (release_empty),
+    .full      (release_full),
+    .head      (release_head)
+  );
 
   // records, credit and watchdog
   wire        grant_take;
@@ -133,11 +170,11 @@ module dispatch_arbiter (
     .pop_flush           (pop_flush_seen),
     .link_flush_valid    (link_flush_valid),
     .link_flush_tag      (link_flush_tag),
-    .release_valid       (release_seen),
-    .release_ready       (release_ready),
-    .release_data        (release_data_seen),
+    .release_valid       (!release_empty),
+    .release_take        (release_take),
+    .release_data        (release_head),
     .lock_release_valid  (lock_release_valid),
-    .lock_release_ready  (lock_ready_seen),
+    .lock_release_credit (lock_credit_seen),
     .lock_release_flow   (lock_release_flow),
     .live_count          (outstanding),
     .stat_increment      (record_stat)
@@ -267,7 +304,7 @@ module dispatch_arbiter (
     end
 
 `ifndef SYNTHESIS
-  // check each grant from the first reset on
+  // check each grant and the release queue from the first reset on
   reg reset_seen;
   initial
     reset_seen = 1'b0;
@@ -275,6 +312,12 @@ module dispatch_arbiter (
   always @(posedge clk or posedge rst)
     if (rst)
       reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && !rst && release_seen && release_full) begin
+      $display("ERROR: %t dispatch_arbiter: release queue overflows", $time);
+      $stop;
+    end
 
   always @(posedge clk)
     if (reset_seen && !rst && (grant_take || grant_drop) && (!head_seen[winner_queue] || queue_busy[winner_queue])) begin

@@ -26,11 +26,11 @@ module dispatch_records (
   input  wire [127:0]  link_flush_tag,
 
   input  wire          release_valid,
-  output reg           release_ready,
+  output wire          release_take,
   input  wire [55:0]   release_data,
 
   output reg           lock_release_valid,
-  input  wire          lock_release_ready,
+  input  wire          lock_release_credit,
   output reg  [19:0]   lock_release_flow,
 
   output wire [191:0]  live_count,
@@ -116,14 +116,11 @@ module dispatch_records (
   wire        lock_push;
   wire [19:0] lock_push_flow;
   reg         lock_room;
-  reg         lock_offered;
-  reg         lock_held;
+  reg  [2:0]  lock_credits;
 
-  // The ready seen here is that of the cycle before, so a release offered in
-  // one cycle is known to be taken only in the next. Offers therefore
-  // alternate with cycles without valid, to avoid offering a taken release twice.
-  wire lock_taken = lock_offered && lock_release_ready;
-  wire lock_load  = !lock_release_valid && (!lock_held || lock_taken) && !lock_empty;
+  // Send one lock release per credit. A credit is used in the cycle after
+  // its return is captured, ahead of the count, to save a cycle of the loop.
+  wire lock_load = (lock_credits != 3'd0 || lock_release_credit) && !lock_empty;
 
   dispatch_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) lock_queue (
     .clk       (clk),
@@ -135,22 +132,6 @@ module dispatch_records (
     .head      (lock_head),
     .count     (lock_count)
   );
-
-  // releases from steering
-  // A release is transferred when valid and ready are high together at the
-  // ports. Both are seen here a cycle late, so ready is raised only while the
-  // two-entry skid can take the releases of the two cycles that follow. The
-  // request register takes one release every two cycles, so a deeper queue
-  // would not add rate.
-  reg         release_ready_shown;
-  wire        release_push = release_valid && release_ready_shown;
-  reg  [1:0]  release_count;
-  reg         release_write;
-  reg         release_read;
-  reg  [55:0] release_skid [0:1];
-  wire [55:0] release_head  = release_skid[release_read];
-  wire        release_empty = release_count == 2'd0;
-  wire        release_pop;
 
   // flushed tags, one queue per link
   wire [3:0]   flush_empty;
@@ -238,29 +219,32 @@ module dispatch_records (
   endfunction
 
   // a command in flight on the same record, and fetches in flight
-  reg  [3:0] in_flight;
+  reg  [2:0] in_flight;
   reg  [2:0] fetch_stage;
 
-  // Compare the low six bits only. A false hazard just delays a command by
-  // up to four cycles, and the shorter compare keeps the choice in one cycle.
+  // A command issued while another one on its record is in stage 4 reads
+  // that record after the write, so only stages 1 to 3 are compared. Compare
+  // the low six bits only. A false hazard just delays a command by up to
+  // three cycles, and the shorter compare keeps the choice in one cycle.
   function hazard;
     input [5:0]  record;
-    input [3:0]  busy_stage;
-    input [43:0] stage_record;
+    input [2:0]  busy_stage;
+    input [32:0] stage_record;
     integer stage;
     begin
       hazard = 1'b0;
-      for (stage = 0; stage < 4; stage = stage + 1)
+      for (stage = 0; stage < 3; stage = stage + 1)
         if (busy_stage[stage] && stage_record[11*stage +: 6] == record)
           hazard = 1'b1;
     end
   endfunction
 
-  wire [43:0] flight_record = {s4_record, s3_record, s2_record, s1_record};
+  wire [32:0] flight_record  = {s3_record, s2_record, s1_record};
   wire        request_hazard = hazard(request_tag[5:0], in_flight, flight_record);
   wire        sweep_hazard   = hazard(sweep_record[5:0], in_flight, flight_record);
 
   // take a flushed tag, lowest link first, or else a release
+  wire        request_free;
   reg  [1:0]  flush_link;
   integer     l;
   always @* begin
@@ -269,11 +253,16 @@ module dispatch_records (
       if (!flush_empty[l])
         flush_link = l[1:0];
     flush_pop = 4'd0;
-    if (!request_valid && flush_empty != 4'hF)
+    if (request_free && flush_empty != 4'hF)
       flush_pop[flush_link] = 1'b1;
   end
 
-  assign release_pop = !request_valid && flush_empty == 4'hF && !release_empty;
+  assign release_take = request_free && flush_empty == 4'hF && release_valid;
+
+  wire        request_load = flush_pop != 4'd0 || release_take;
+  wire [56:0] request_new  = flush_pop != 4'd0 ? {1'b1, 24'd0, flush_head[32*flush_link +: 32]} :
+                                                 {1'b0, release_data[`REL_FLOW], release_data[`REL_DEST],
+                                                  release_data[`REL_TAG]};
 
   // choose the command of this cycle
   reg  [2:0]  issue_kind;
@@ -313,17 +302,15 @@ module dispatch_records (
     pop_take         = 4'd0;
 
     // A forced visit waits only for its own record and for lock queue room,
-    // and nothing else is issued meanwhile, to keep its wait short.
+    // and nothing else is issued meanwhile, to keep its wait short. A pop
+    // goes ahead of a release, so that the release of its record finds it
+    // written. Releases go ahead of fetches, so a release storm slows grants
+    // down and never the other way round.
     if (!running) begin
       issue_kind = KIND_NONE;
     end else if (sweep_due) begin
       if (!sweep_hazard && lock_room)
         issue_kind = KIND_SWEEP;
-    end else if (fetch_possible) begin
-      issue_kind       = KIND_FETCH;
-      issue_from_fresh = !fresh_count[11];
-      issue_record     = fresh_count[11] ? list_head : fresh_count[10:0];
-      issue_more       = list_many;
     end else if (pop_found) begin
       issue_kind          = pop_next[36] ? KIND_FLUSH_POP : KIND_POP;
       issue_atomic        = pop_next[35];
@@ -331,17 +318,24 @@ module dispatch_records (
       issue_flow          = pop_next[30:11];
       issue_record        = pop_next[10:0];
       pop_take[pop_slice] = 1'b1;
-    end else if (lock_room) begin
-      if (request_valid && !request_hazard) begin
-        issue_kind       = request_flush ? KIND_FLUSH : KIND_RELEASE;
-        issue_record     = request_tag[`TAG_RECORD];
-        issue_generation = request_tag[`TAG_GENERATION];
-        issue_dest       = request_dest;
-        issue_flow       = request_flow;
-      end else if (!sweep_hazard)
-        issue_kind = KIND_SWEEP;
+    end else if (request_valid && !request_hazard && lock_room) begin
+      issue_kind       = request_flush ? KIND_FLUSH : KIND_RELEASE;
+      issue_record     = request_tag[`TAG_RECORD];
+      issue_generation = request_tag[`TAG_GENERATION];
+      issue_dest       = request_dest;
+      issue_flow       = request_flow;
+    end else if (fetch_possible) begin
+      issue_kind       = KIND_FETCH;
+      issue_from_fresh = !fresh_count[11];
+      issue_record     = fresh_count[11] ? list_head : fresh_count[10:0];
+      issue_more       = list_many;
+    end else if (lock_room && !sweep_hazard) begin
+      issue_kind = KIND_SWEEP;
     end
   end
+
+  wire request_issue = running && !sweep_due && !pop_found && request_valid && !request_hazard && lock_room;
+  assign request_free = !request_valid || request_issue;
 
   // read both words
   always @(posedge clk) begin
@@ -436,23 +430,15 @@ module dispatch_records (
       request_tag         <= 32'd0;
       request_dest        <= 4'd0;
       request_flow        <= 20'd0;
-      release_ready       <= 1'b0;
-      release_ready_shown <= 1'b0;
-      release_count       <= 2'd0;
-      release_write       <= 1'b0;
-      release_read        <= 1'b0;
-      release_skid[0]     <= 56'd0;
-      release_skid[1]     <= 56'd0;
       lock_release_valid  <= 1'b0;
       lock_release_flow   <= 20'd0;
-      lock_offered        <= 1'b0;
-      lock_held           <= 1'b0;
+      lock_credits        <= 3'd4;
       lock_room           <= 1'b0;
       sweep_record        <= 11'd0;
       sweep_phase         <= 3'd0;
       sweep_owed          <= 4'd0;
       sweep_due           <= 1'b0;
-      in_flight           <= 4'd0;
+      in_flight           <= 3'd0;
       fetch_stage         <= 3'd0;
       s1_kind             <= KIND_NONE;
       s1_record           <= 11'd0;
@@ -495,46 +481,21 @@ module dispatch_records (
       if (tick_msb && !now_tick[15])
         tick_high <= tick_high + 1'b1;
 
-      // offer releases while the skid has room for two
-      release_ready       <= running && {1'b0, release_count} + {2'd0, release_push} + {2'd0, release_ready} <= 3'd1;
-      release_ready_shown <= release_ready;
-      if (release_push) begin
-        release_skid[release_write] <= release_data;
-        release_write               <= !release_write;
-      end
-      if (release_pop)
-        release_read <= !release_read;
-      release_count <= release_count + {1'b0, release_push} - {1'b0, release_pop};
-
-      // take a flushed tag or a release
-      if (flush_pop != 4'd0) begin
-        request_valid <= 1'b1;
-        request_flush <= 1'b1;
-        request_tag   <= flush_head[32*flush_link +: 32];
-      end else if (release_pop) begin
-        request_valid <= 1'b1;
-        request_flush <= 1'b0;
-        request_tag   <= release_head[`REL_TAG];
-        request_dest  <= release_head[`REL_DEST];
-        request_flow  <= release_head[`REL_FLOW];
+      // take the next flushed tag or release
+      if (request_free) begin
+        request_valid <= request_load;
+        {request_flush, request_flow, request_dest, request_tag} <= request_new;
       end
 
       // Keep one entry more than the command in flight needs, because the
       // count seen here is a cycle old.
       lock_room <= lock_count <= 5'd10;
 
-      // offer lock releases in every other cycle
-      lock_offered <= lock_release_valid;
-      if (lock_release_valid)
-        lock_release_valid <= 1'b0;
-      else if (lock_held && !lock_taken)
-        lock_release_valid <= 1'b1;
-      else begin
-        lock_release_valid <= !lock_empty;
-        lock_held          <= !lock_empty;
-        if (!lock_empty)
-          lock_release_flow <= lock_head;
-      end
+      // send lock releases against credits from the lock table
+      lock_release_valid <= lock_load;
+      if (lock_load)
+        lock_release_flow <= lock_head;
+      lock_credits <= lock_credits - {2'd0, lock_load} + {2'd0, lock_release_credit};
 
       // grants
       if (grant_take)
@@ -552,7 +513,7 @@ module dispatch_records (
         sweep_due  <= sweep_owed != 4'd1;
       end
 
-      in_flight   <= {in_flight[2:0], issue_kind != KIND_NONE && issue_kind != KIND_FLUSH_POP};
+      in_flight   <= {in_flight[1:0], issue_kind != KIND_NONE && issue_kind != KIND_FLUSH_POP};
       fetch_stage <= {fetch_stage[1:0], issue_kind == KIND_FETCH};
 
       // issue
@@ -560,8 +521,6 @@ module dispatch_records (
         KIND_FETCH:
           if (issue_from_fresh)
             fresh_count <= fresh_count + 1'b1;
-        KIND_RELEASE, KIND_FLUSH:
-          request_valid <= 1'b0;
         KIND_SWEEP:
           sweep_record <= sweep_record + 1'b1;
         default: ;
@@ -641,6 +600,13 @@ module dispatch_records (
     end
 
 `ifndef SYNTHESIS
+  // check the lock release credits
+  always @(posedge clk)
+    if (reset_seen && !rst && lock_credits > 3'd4) begin
+      $display("ERROR: %t dispatch_records: %0d lock release credits", $time, lock_credits);
+      $stop;
+    end
+
   // Check the visit spacing that the watchdog window relies on.
   integer last_visit [0:`RECORDS-1];
   integer cycle;

@@ -184,9 +184,6 @@ module event_aggregator (
   wire [1:0]   context_in_valid;
   wire [1:0]   context_in_ready;
   wire [143:0] context_in_data;
-  wire         arbiter_release_valid;
-  wire         arbiter_release_ready;
-  wire [55:0]  arbiter_release_data;
 
   genvar input_bank;
   generate
@@ -205,21 +202,6 @@ module event_aggregator (
       );
     end
   endgenerate
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  registered_input #(.WIDTH(56)) release_input (
-    .clk        (core_clk),
-    .rst        (rst_core),
-    .in_valid   (release_valid),
-    .in_ready   (release_ready),
-    .in_data    (release_data),
-    .status_in  (1'b0),
-    .status_out (),
-    .out_valid  (arbiter_release_valid),
-    .out_ready  (arbiter_release_ready),
-    .out_data   (arbiter_release_data)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // context controllers
   wire [1:0]   context_out_valid;
@@ -406,10 +388,24 @@ module event_aggregator (
     end
   endgenerate
 
-  // lock table
+  // lock table, with a buffer that returns the arbiter's lock release credits
   wire        lock_release_valid;
   wire        lock_release_ready;
   wire [19:0] lock_release_flow;
+  wire        arbiter_lock_valid;
+  wire        arbiter_lock_credit;
+  wire [19:0] arbiter_lock_flow;
+
+  lock_credit_adapter lock_credits (
+    .clk           (core_clk),
+    .rst           (rst_core),
+    .in_valid      (arbiter_lock_valid),
+    .in_flow       (arbiter_lock_flow),
+    .in_credit     (arbiter_lock_credit),
+    .release_valid (lock_release_valid),
+    .release_ready (lock_release_ready),
+    .release_flow  (lock_release_flow)
+  );
 
   lock_table locks (
     .clk            (core_clk),
@@ -474,12 +470,12 @@ module event_aggregator (
     .link_grant         (egress_grant),
     .link_flush_valid   (egress_flush_valid),
     .link_flush_tag     (egress_flush_tag),
-    .release_valid      (arbiter_release_valid),
-    .release_ready      (arbiter_release_ready),
-    .release_data       (arbiter_release_data),
-    .lock_release_valid (lock_release_valid),
-    .lock_release_ready (lock_release_ready),
-    .lock_release_flow  (lock_release_flow),
+    .release_valid      (release_valid),
+    .release_ready      (release_ready),
+    .release_data       (release_data),
+    .lock_release_valid (arbiter_lock_valid),
+    .lock_release_credit (arbiter_lock_credit),
+    .lock_release_flow  (arbiter_lock_flow),
     .credit_limit       (credit_limit),
     .watchdog_ticks     (watchdog_ticks),
     .outstanding        (outstanding),
