@@ -447,9 +447,10 @@ and writes it into its queue a cycle later. Up to five messages are therefore
 on their way that its queue count does not yet show, and its ready must be
 high only while at least five entries of its queue are free. The top level
 places this receiving stage (``registered_input``, a capture register and a
-16-entry queue) in front of each context controller and the arbiter's
-release input, so those units keep their same-cycle handshake behind it. It
-also registers ``bank_ready`` toward steering.
+16-entry queue) in front of each context controller, so the controllers keep
+their same-cycle handshake behind it. It also registers ``bank_ready`` toward
+steering. The dispatch arbiter has the same stage of its own at its release
+input.
 
 While ``bank_ready[b]`` as captured is low, the round-robin still takes one
 event per cycle for bank ``b`` and drops it, and each drop is counted on

@@ -252,8 +252,7 @@ before. The arbiter captures the release and writes it into the release queue
 in the next cycle. Its ready is computed a cycle ahead, so up to five releases
 can be on their way that the queue count does not show yet, and
 ``release_ready`` is high only while at least five of the 16 entries are free.
-The count sees each release leave the queue a cycle late, which can only lower
-``release_ready`` sooner. A queue overflow stops the testbench.
+A queue overflow stops the testbench.
 
 Lock releases are sent against credits. The arbiter holds four credits after
 reset, one for each entry of the lock table's release buffer. It sends a lock
@@ -275,7 +274,8 @@ One link is examined per cycle, in turn. In the first cycle the ages of its
 sixteen heads are computed from the captured heads and registered with their
 eligibility. The next four cycles reduce them in pairs, sixteen to eight, four,
 two and one, with one comparator level per cycle, and the first of a pair wins
-a tie. In the sixth cycle the winner's link, credit, slice and the free record
+a tie. The winner's credit and the spacing of its slice are looked up as it
+leaves the last comparator. In the sixth cycle its link and the free record
 are checked and the winner is granted. Its head needs no second look, because
 only a grant of its own link can take it. In simulation the arbiter stops the
 testbench if a grant names a queue without a head or a queue already granted.
@@ -297,8 +297,11 @@ and the granted queue is marked busy until its pop has been captured. A slice
 can therefore hold grants of several destinations at once, at most one per
 queue, which its 16-entry grant queue takes. The credit of each destination is
 counted from the registered grant and compared with its limit a cycle later,
-to keep the counters off the grant path. This is safe because a destination's
-next grant comes only after its link has taken the vector before.
+and the winner's comparison is picked a cycle before its grant, to keep the
+counters off the grant path. The count shows a grant three cycles after it,
+and a granted link skips its next turn, so its next grant comes eight cycles
+later at the earliest and sees the count up to date. In simulation the
+arbiter checks both lookups at the grant.
 
 Record unit
 ~~~~~~~~~~~
@@ -317,11 +320,12 @@ cycle. Stage 1 reads both words, stage 2 waits for the RAM, stage 3 compares
 and stage 4 writes and retires. A pop goes ahead of a release, so that a
 release finds its record written. Releases go ahead of fetches, so that a
 release storm delays grants and grants never delay releases. A command waits
-while another command on the same record is in stages 1 to 3. A command
-chosen while the other one is in stage 4 reads the record in the cycle after
-that write. The check compares only the low six bits of the record index, to
-keep the choice within one cycle, so it can also hold a command back for up to
-three cycles behind a command on another record.
+while another command on the same record is in stages 1 to 3, which the
+arbiter finds by comparing the whole record index. A command chosen while the
+other one is in stage 4 reads the record in the cycle after that write. A
+watchdog visit in a free cycle is not chosen while a request waits.
+Otherwise, in a run of releases in record order, the visits would keep pace
+with the releases and hold each of them back.
 
 The fetch reads the record's generation and, for a list record, its successor,
 and leaves the record with the next generation in the prefetch register, four
@@ -352,9 +356,9 @@ All eight links together deliver at most 62.5 M releases/s, 0.67 per core
 cycle, for example when the releases of all 2,048 outstanding records arrive
 back to back. The pipeline takes one command per cycle, and the owed watchdog
 visits take one cycle in eight. A release storm therefore retires up to 0.875
-releases per cycle, less the pops of grants issued meanwhile. Fetches wait for
-an empty request register, so grants slow down while releases queue, and each
-grant adds one pop. Releases of atomic vectors also need room in the 16-entry
+releases per cycle, less the pops of grants issued meanwhile. A fetch is
+chosen only in a cycle in which no request can go, so grants slow down while
+releases queue, and each grant adds one pop. Releases of atomic vectors also need room in the 16-entry
 lock release queue, and so they retire no faster than the lock table takes
 lock releases.
 

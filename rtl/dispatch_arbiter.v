@@ -94,36 +94,27 @@ module dispatch_arbiter (
     end
 
   // Capture and queue the releases from steering. Up to five releases can be
-  // on their way that the count does not show yet, so ready stays high only
-  // while five entries are free. The count sees each take a cycle late, which
-  // only lowers ready sooner.
+  // on their way that the queue does not show yet, so ready stays high only
+  // while five entries are free.
   reg         release_seen;
   reg  [55:0] release_data_seen;
-  reg         release_taken;
-  reg  [4:0]  release_count;
   wire        release_empty;
+  wire        release_full;
   wire        release_take;
   wire [55:0] release_head;
+  wire [4:0]  release_count;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
       release_seen  <= 1'b0;
-      release_taken <= 1'b0;
-      release_count <= 5'd0;
       release_ready <= 1'b0;
     end else begin
       release_seen  <= release_valid;
-      release_taken <= release_take;
-      release_count <= release_count + {4'd0, release_seen} - {4'd0, release_taken};
       release_ready <= release_count <= 5'd11;
     end
 
   always @(posedge clk)
     release_data_seen <= release_data;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire release_full;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   dispatch_queue #(.WIDTH(56), .DEPTH_LOG2(4)) release_queue (
     .clk       (clk),
@@ -133,6 +124,7 @@ module dispatch_arbiter (
     .pop       (release_take),
     .empty     (release_empty),
     .full      (release_full),
+    .used      (release_count),
     .head      (release_head)
   );
 
@@ -199,17 +191,16 @@ module dispatch_arbiter (
 
   // eligible heads
   reg  [2:0]  slice_quiet [0:3];
-  wire [3:0]  slice_granted = {slice_quiet[3] != 3'd0, slice_quiet[2] != 3'd0,
-                               slice_quiet[1] != 3'd0, slice_quiet[0] != 3'd0};
   reg  [3:0]  link_granted;
   reg  [3:0]  link_mask;
   wire [3:0]  link_ready = link_take & ~link_mask;
   reg  [15:0] credit_ok;
   reg  [63:0] candidate;
 
-  // Compare credit a cycle late to keep the counters off the grant path. A
-  // destination's next grant comes only after its link has taken the vector
-  // before, so the comparison is always up to date by then.
+  // Compare credit a cycle late to keep the counters off the grant path, and
+  // pick the winner's a cycle before its grant. A link is granted at most in
+  // every second turn, eight cycles apart, and its destination's count shows
+  // a grant three cycles after it, so the winner's credit is up to date.
   genvar counter;
   generate
     for (counter = 0; counter < 16; counter = counter + 1) begin : credit
@@ -233,6 +224,10 @@ module dispatch_arbiter (
   end
 
   // oldest eligible head of one link per cycle
+  wire [1:0] next_link;
+  wire [1:0] next_dest;
+  wire [1:0] next_slice;
+
   dispatch_select select (
     .clk          (clk),
     .rst          (rst),
@@ -242,17 +237,35 @@ module dispatch_arbiter (
     .winner_valid (winner_valid),
     .winner_link  (winner_link),
     .winner_dest  (winner_dest),
-    .winner_slice (winner_slice)
+    .winner_slice (winner_slice),
+    .next_link    (next_link),
+    .next_dest    (next_dest),
+    .next_slice   (next_slice)
   );
+
+  // Look up the next winner's credit and slice spacing a cycle ahead. The
+  // slice stays quiet in the next cycle if its count is above one or this
+  // cycle grants to it.
+  reg        winner_credit;
+  reg        winner_quiet;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      winner_credit <= 1'b0;
+      winner_quiet  <= 1'b0;
+    end else begin
+      winner_credit <= credit_ok[{next_link, next_dest}];
+      winner_quiet  <= slice_quiet[next_slice] > 3'd1 || ((grant_take || grant_drop) && winner_slice == next_slice);
+    end
 
   // Grant the winner if its link takes, its credit holds and a record is
   // ready. Its head needs no second look, because only a grant of its own
   // link can take it.
-  assign grant_take = winner_valid && link_up[winner_link] && link_ready[winner_link] &&
-                      credit_ok[winner_full_dest] && prefetch_valid && !link_granted[winner_link] &&
-                      !slice_granted[winner_slice];
-  assign grant_drop = winner_valid && !link_up[winner_link] && !link_granted[winner_link] &&
-                      !slice_granted[winner_slice];
+  wire [3:0] link_open = ~link_granted;
+
+  assign grant_take = winner_valid && link_up[winner_link] && link_ready[winner_link] && link_open[winner_link] &&
+                      winner_credit && prefetch_valid && !winner_quiet;
+  assign grant_drop = winner_valid && !link_up[winner_link] && link_open[winner_link] && !winner_quiet;
 
   // A slice takes a grant ahead of a timeout seal, so grants to one slice are
   // kept eight cycles apart to leave its timeouts their cycles. A winner held
@@ -314,8 +327,30 @@ module dispatch_arbiter (
       reset_seen <= 1'b1;
 
   always @(posedge clk)
-    if (reset_seen && !rst && release_seen && release_full) begin
+    if (reset_seen && !rst && release_seen && !release_take && release_full) begin
       $display("ERROR: %t dispatch_arbiter: release queue overflows", $time);
+      $stop;
+    end
+
+  // The winner's credit and slice spacing are looked up a cycle ahead, so
+  // check them against the lookup at the grant. A new credit limit reaches
+  // the lookup two cycles late.
+  reg [127:0] limit_before;
+  reg [127:0] limit_older;
+  always @(posedge clk) begin
+    limit_before <= credit_limit;
+    limit_older  <= limit_before;
+  end
+
+  always @(posedge clk)
+    if (reset_seen && !rst && winner_valid && winner_quiet != (slice_quiet[winner_slice] != 3'd0)) begin
+      $display("ERROR: %t dispatch_arbiter: slice %0d spacing looked up wrong", $time, winner_slice);
+      $stop;
+    end
+
+  always @(posedge clk)
+    if (reset_seen && !rst && grant_take && !credit_ok[winner_full_dest] && limit_older == credit_limit) begin
+      $display("ERROR: %t dispatch_arbiter: destination %0d granted without credit", $time, winner_full_dest);
       $stop;
     end
 

@@ -11,6 +11,7 @@ module dispatch_queue #(
   input  wire             pop,
   output reg              empty,
   output wire             full,
+  output wire [DEPTH_LOG2:0] used,
   output wire [WIDTH-1:0] head
 );
 
@@ -24,6 +25,7 @@ module dispatch_queue #(
 
   assign head = memory[read_position[DEPTH_LOG2-1:0]];
   assign full = write_position == {~read_position[DEPTH_LOG2], read_position[DEPTH_LOG2-1:0]};
+  assign used = write_position - read_position;
 
   // write into distributed RAM
   always @(posedge clk)

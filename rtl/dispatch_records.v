@@ -150,6 +150,7 @@ module dispatch_records (
         .pop       (flush_pop[link]),
         .empty     (flush_empty[link]),
         .full      (flush_full[link]),
+        .used      (),
         .head      (flush_head[32*link +: 32])
       );
     end
@@ -190,6 +191,7 @@ module dispatch_records (
         .pop       (pop_take[slice]),
         .empty     (pop_empty[slice]),
         .full      (full),
+        .used      (),
         .head      (pop_head[37*slice +: 37])
       );
 
@@ -223,25 +225,23 @@ module dispatch_records (
   reg  [2:0] fetch_stage;
 
   // A command issued while another one on its record is in stage 4 reads
-  // that record after the write, so only stages 1 to 3 are compared. Compare
-  // the low six bits only. A false hazard just delays a command by up to
-  // three cycles, and the shorter compare keeps the choice in one cycle.
+  // that record after the write, so only stages 1 to 3 are compared.
   function hazard;
-    input [5:0]  record;
+    input [10:0] record;
     input [2:0]  busy_stage;
     input [32:0] stage_record;
     integer stage;
     begin
       hazard = 1'b0;
       for (stage = 0; stage < 3; stage = stage + 1)
-        if (busy_stage[stage] && stage_record[11*stage +: 6] == record)
+        if (busy_stage[stage] && stage_record[11*stage +: 11] == record)
           hazard = 1'b1;
     end
   endfunction
 
   wire [32:0] flight_record  = {s3_record, s2_record, s1_record};
-  wire        request_hazard = hazard(request_tag[5:0], in_flight, flight_record);
-  wire        sweep_hazard   = hazard(sweep_record[5:0], in_flight, flight_record);
+  wire        request_hazard = hazard(request_tag[`TAG_RECORD], in_flight, flight_record);
+  wire        sweep_hazard   = hazard(sweep_record, in_flight, flight_record);
 
   // take a flushed tag, lowest link first, or else a release
   wire        request_free;
@@ -260,9 +260,8 @@ module dispatch_records (
   assign release_take = request_free && flush_empty == 4'hF && release_valid;
 
   wire        request_load = flush_pop != 4'd0 || release_take;
-  wire [56:0] request_new  = flush_pop != 4'd0 ? {1'b1, 24'd0, flush_head[32*flush_link +: 32]} :
-                                                 {1'b0, release_data[`REL_FLOW], release_data[`REL_DEST],
-                                                  release_data[`REL_TAG]};
+  wire        request_new_flush = flush_pop != 4'd0;
+  wire [31:0] request_new_tag   = request_new_flush ? flush_head[32*flush_link +: 32] : release_data[`REL_TAG];
 
   // choose the command of this cycle
   reg  [2:0]  issue_kind;
@@ -291,12 +290,14 @@ module dispatch_records (
         pop_slice = s[1:0];
     pop_next = pop_head[37*pop_slice +: 37];
 
+    // Only a release or a flushed tag uses the generation, and only a pop
+    // the class, so those fields are not cleared for other commands.
     issue_kind       = KIND_NONE;
     issue_record     = sweep_record;
-    issue_generation = 21'd0;
-    issue_dest       = 4'd0;
-    issue_flow       = 20'd0;
-    issue_atomic     = 1'b0;
+    issue_generation = request_tag[`TAG_GENERATION];
+    issue_dest       = request_dest;
+    issue_flow       = request_flow;
+    issue_atomic     = pop_next[35];
     issue_more       = 1'b0;
     issue_from_fresh = 1'b0;
     pop_take         = 4'd0;
@@ -305,7 +306,9 @@ module dispatch_records (
     // and nothing else is issued meanwhile, to keep its wait short. A pop
     // goes ahead of a release, so that the release of its record finds it
     // written. Releases go ahead of fetches, so a release storm slows grants
-    // down and never the other way round.
+    // down and never the other way round. A free visit never fills the wait
+    // of a request on its record, because in a run of releases in record
+    // order the visits would then keep pace with them and hold each one back.
     if (!running) begin
       issue_kind = KIND_NONE;
     end else if (sweep_due) begin
@@ -313,7 +316,6 @@ module dispatch_records (
         issue_kind = KIND_SWEEP;
     end else if (pop_found) begin
       issue_kind          = pop_next[36] ? KIND_FLUSH_POP : KIND_POP;
-      issue_atomic        = pop_next[35];
       issue_dest          = pop_next[34:31];
       issue_flow          = pop_next[30:11];
       issue_record        = pop_next[10:0];
@@ -321,15 +323,12 @@ module dispatch_records (
     end else if (request_valid && !request_hazard && lock_room) begin
       issue_kind       = request_flush ? KIND_FLUSH : KIND_RELEASE;
       issue_record     = request_tag[`TAG_RECORD];
-      issue_generation = request_tag[`TAG_GENERATION];
-      issue_dest       = request_dest;
-      issue_flow       = request_flow;
     end else if (fetch_possible) begin
       issue_kind       = KIND_FETCH;
       issue_from_fresh = !fresh_count[11];
       issue_record     = fresh_count[11] ? list_head : fresh_count[10:0];
       issue_more       = list_many;
-    end else if (lock_room && !sweep_hazard) begin
+    end else if (lock_room && !sweep_hazard && !request_valid) begin
       issue_kind = KIND_SWEEP;
     end
   end
@@ -484,7 +483,10 @@ module dispatch_records (
       // take the next flushed tag or release
       if (request_free) begin
         request_valid <= request_load;
-        {request_flush, request_flow, request_dest, request_tag} <= request_new;
+        request_flush <= request_new_flush;
+        request_tag   <= request_new_tag;
+        request_dest  <= release_data[`REL_DEST];
+        request_flow  <= release_data[`REL_FLOW];
       end
 
       // Keep one entry more than the command in flight needs, because the

@@ -9,7 +9,10 @@ module dispatch_select (
   output reg           winner_valid,
   output reg  [1:0]    winner_link,
   output reg  [1:0]    winner_dest,
-  output reg  [1:0]    winner_slice
+  output reg  [1:0]    winner_slice,
+  output wire [1:0]    next_link,
+  output wire [1:0]    next_dest,
+  output wire [1:0]    next_slice
 );
 
   // One link is examined per cycle in turn. Candidate k of a link is
@@ -68,6 +71,11 @@ module dispatch_select (
   /* verilator lint_off UNUSEDSIGNAL */
   wire [20:0] level_one = older(level_two[0], level_two[1]);
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // the winner of the next cycle, for checks made a cycle ahead
+  assign next_link  = two_link;
+  assign next_dest  = level_one[19:18];
+  assign next_slice = level_one[17:16];
 
   integer pair;
   always @(posedge clk or posedge rst)
