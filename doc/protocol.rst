@@ -265,7 +265,10 @@ lock release is never dropped. If the lock table takes a lock release in the
 cycle after the one in which it was sent and pulses the credit in the cycle
 after that, the credit is back four cycles after it was used, so four credits
 carry one lock release per cycle. Each further cycle that the lock table
-holds a lock release adds one cycle to that loop.
+holds a lock release adds one cycle to that loop. The lock table still takes
+lock releases with a same-cycle ``release_ready``, so the top level places a
+four-entry buffer (``lock_credit_adapter``) in front of it that returns a
+credit for each lock release the lock table takes.
 
 Grant selection
 ~~~~~~~~~~~~~~~
