@@ -977,6 +977,12 @@ module aggregator_slice #(
   assign trace_timeout_flow = column_bc_4[C_FLOW +: 20];
   assign trace_timeout_dest = column_bc_4[B_DEST +: 4];
 
+  // queue of the command's destination, as it stands after the apply stage
+  // of this cycle, so that the apply stage needs no selection by destination
+  wire [3:0] queue_dest_4 = (kind_4 == K_TIMEOUT || kind_4 == K_LOCK) ? column_bc_4[B_DEST +: 4] : dest_4;
+  reg        queue_valid_5;
+  reg [10:0] queue_tail_5;
+
   // decision registers
   reg [2:0]  action_5;
   reg [10:0] slot_5;
@@ -1080,9 +1086,9 @@ module aggregator_slice #(
       queue_dest = dest;
       queue_tail_change = 1'b1;
       queue_tail_after = slot;
-      if (queue_valid[dest]) begin
+      if (queue_valid_5) begin
         queue_write = 1'b1;
-        queue_address = queue_tail[dest];
+        queue_address = queue_tail_5;
         queue_data = {slot, now_tick};
       end else begin
         queue_valid_after = 1'b1;
@@ -1222,7 +1228,7 @@ module aggregator_slice #(
       pop_now = 1'b1;
       queue_change = 1'b1;
       queue_dest = dest_5;
-      if (queue_tail[dest_5] == slot_5)
+      if (queue_tail_5 == slot_5)
         queue_valid_after = 1'b0;
       else begin
         queue_head_change = 1'b1;
@@ -1254,6 +1260,17 @@ module aggregator_slice #(
 
   assign lock_push = lock_push_now;
   assign lock_push_data = {seal_flow_5, slot_5};
+
+  // take the change of this cycle's apply stage into the next command's queue state
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_valid_5 <= 1'b0;
+      queue_tail_5 <= 11'd0;
+    end else begin
+      queue_valid_5 <= (queue_change && queue_dest == queue_dest_4) ? queue_valid_after : queue_valid[queue_dest_4];
+      queue_tail_5 <= (queue_tail_change && queue_dest == queue_dest_4) ? queue_tail_after : queue_tail[queue_dest_4];
+    end
+  end
 
   // Link writes leave through registers and reach their memory one cycle after
   // the apply stage, which the apply history covers.
