@@ -1491,9 +1491,24 @@ module aggregator_slice #(
     .push_valid(free_slot_valid), .push_value(free_slot),
     .pop(slot_pop), .out_valid(slot_free_valid), .out_value(slot_free_value));
 
+  // Register returned rows, so that the read-out's row count does not reach the
+  // free list's word logic in the same cycle. A row comes back one cycle later.
+  reg        row_return_valid;
+  reg [11:0] row_return;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      row_return_valid <= 1'b0;
+      row_return <= 12'd0;
+    end else begin
+      row_return_valid <= free_row_valid;
+      row_return <= free_row;
+    end
+  end
+
   slice_free_list #(.COUNT(2560), .WIDTH(12), .WORDS_W(10)) row_free (
     .clk(clk), .rst(rst),
-    .push_valid(free_row_valid), .push_value(free_row),
+    .push_valid(row_return_valid), .push_value(row_return),
     .pop(row_pop), .out_valid(row_free_valid), .out_value(row_free_value));
 
   // -------------------------------------------------------------------
