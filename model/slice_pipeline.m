@@ -1,7 +1,9 @@
 -- Slice and lock table pipelines
 
--- One start state checks the slice (lookup and slot table loops, part 1),
--- the other the central lock table (part 2). The unused part stays undefined.
+-- One start state checks the slice (lookup and slot table loops, parts 1, 3
+-- and 4), the other the central lock table (part 2). The unused part stays
+-- undefined. A slice command enters stage 0 every second cycle at most, so
+-- each slice rule is two core cycles, the first with the entry.
 
 const
   KEYS: 3;
@@ -11,6 +13,8 @@ const
   DEPTH: 6;
   HISTORY: 5;
   FORWARD: true;
+  SECOND_FORWARD: true;
+  HEAD_CHECK: true;
   ATOMIC_KEY: false;
   IN_FLIGHT: 3;
 
@@ -51,9 +55,8 @@ type
     rlimit: LimitT;
     rkey: KeyT;
     rway: WayT;
-    rnext: SlotT;
+    rlink: SlotT;
     rprev: SlotT;
-    rqueue: SlotT;
     action: Action;
     dslot: SlotT;
     dway: WayT;
@@ -74,6 +77,8 @@ type
     lookup_valid: boolean;
   end;
 
+  -- the next and queue links share one memory, written once or twice per
+  -- apply (list link first, queue link second)
   Applied: record
     next_we: boolean;
     next_addr: SlotT;
@@ -166,11 +171,7 @@ var
   slots: array [SlotT] of SlotRecord;
   next_link: array [SlotT] of SlotT;
   prev_link: array [SlotT] of SlotT;
-  queue_link: array [SlotT] of SlotT;
   timeouts: List;
-  timeouts_1: List;
-  timeouts_2: List;
-  timeout_busy: boolean;
   queue: List;
   grant_busy: boolean;
   free_list: array [SlotT] of SlotT;
@@ -226,11 +227,18 @@ end;
 ------------------------------------------------------------------------
 -- part 1: forwarding selects, youngest first
 
+-- Commands decide and apply in alternate cycles, so only the even history
+-- entries can hold a decision or an apply. The odd ones are checked empty.
 function forward_key(k: KeyT): HistSel;
 begin
+  for j: HistT do
+    if j % 2 = 1 then
+      assert !history[j].keyed & !history[j].lookup_we "decision in an odd history entry";
+    end;
+  end;
   if !FORWARD then return 0; end;
   for j: HistT do
-    if history[j].keyed then
+    if j % 2 = 0 & history[j].keyed then
       if history[j].key = k then return j; end;
     end;
   end;
@@ -241,56 +249,70 @@ function forward_way(w: WayT): HistSel;
 begin
   if !FORWARD then return 0; end;
   for j: HistT do
-    if history[j].lookup_we then
+    if j % 2 = 0 & history[j].lookup_we then
       if history[j].lookup_way = w then return j; end;
     end;
   end;
   return 0;
 end;
 
-function forward_next(s: SlotT): HistSel;
+-- the shared next and queue link memory, from A2 and A4 at the apply stage
+function forward_link(s: SlotT; var data: SlotT): boolean;
 begin
-  if !FORWARD then return 0; end;
   for j: HistT do
-    if applied[j].next_we then
-      if applied[j].next_addr = s then return j; end;
+    if j % 2 = 1 then
+      assert !applied[j].next_we & !applied[j].prev_we & !applied[j].queue_we "apply in an odd history entry";
     end;
   end;
-  return 0;
+  if !FORWARD then return false; end;
+  for j: HistT do
+    if j % 2 = 0 & j <= 4 then
+      if SECOND_FORWARD & applied[j].queue_we then
+        if applied[j].queue_addr = s then data := applied[j].queue_data; return true; end;
+      end;
+      if applied[j].next_we then
+        if applied[j].next_addr = s then data := applied[j].next_data; return true; end;
+      end;
+    end;
+  end;
+  return false;
 end;
 
+-- The prev link lives in the record memory and is written at the apply stage
+-- itself. A2 follows the stage 2 read, and A4 holds the prev link of a slot
+-- opened so recently that the command found it in the decision history.
 function forward_prev(s: SlotT): HistSel;
 begin
   if !FORWARD then return 0; end;
   for j: HistT do
-    if applied[j].prev_we then
-      if applied[j].prev_addr = s then return j; end;
-    end;
-  end;
-  return 0;
-end;
-
-function forward_queue(s: SlotT): HistSel;
-begin
-  if !FORWARD then return 0; end;
-  for j: HistT do
-    if applied[j].queue_we then
-      if applied[j].queue_addr = s then return j; end;
+    if j % 2 = 0 & j <= 4 then
+      if applied[j].prev_we then
+        if applied[j].prev_addr = s then return j; end;
+      end;
     end;
   end;
   return 0;
 end;
 
 -- links at the apply stage, from the apply history or the stage 2 read
-function link_next(c: Command; s: SlotT): SlotT;
-var j: HistSel;
+function link_shared(c: Command; s: SlotT): SlotT;
+var data: SlotT;
 begin
-  j := forward_next(s);
-  if j > 0 then return applied[j].next_data; end;
-  assert c.read "next link used without a read";
-  assert c.slot = s "next link read for another slot";
-  assert !isundefined(c.rnext) "undefined next link used";
-  return c.rnext;
+  if forward_link(s, data) then return data; end;
+  assert c.read "link used without a read";
+  assert c.slot = s "link read for another slot";
+  assert !isundefined(c.rlink) "undefined next or queue link used";
+  return c.rlink;
+end;
+
+function link_next(c: Command; s: SlotT): SlotT;
+begin
+  return link_shared(c, s);
+end;
+
+function link_queue(c: Command; s: SlotT): SlotT;
+begin
+  return link_shared(c, s);
 end;
 
 function link_prev(c: Command; s: SlotT): SlotT;
@@ -302,17 +324,6 @@ begin
   assert c.slot = s "prev link read for another slot";
   assert !isundefined(c.rprev) "undefined prev link used";
   return c.rprev;
-end;
-
-function link_queue(c: Command; s: SlotT): SlotT;
-var j: HistSel;
-begin
-  j := forward_queue(s);
-  if j > 0 then return applied[j].queue_data; end;
-  assert c.read "queue link used without a read";
-  assert c.slot = s "queue link read for another slot";
-  assert !isundefined(c.rqueue) "undefined queue link used";
-  return c.rqueue;
 end;
 
 ------------------------------------------------------------------------
@@ -356,7 +367,7 @@ end;
 procedure enqueue(s: SlotT; var done: Applied);
 begin
   if queue.valid then
-    queue_link[queue.tail] := s;
+    next_link[queue.tail] := s;
     done.queue_we := true; done.queue_addr := queue.tail; done.queue_data := s;
     queue.tail := s;
   else
@@ -496,23 +507,20 @@ begin
   end;
 end;
 
+-- Every command ahead has been applied when a timeout is decided, so the
+-- list head register is current and is the only check.
 procedure decide_timeout(var c: Command; var made: Commit);
-var j: HistSel; k: KeyT; valid: boolean;
+var k: KeyT; valid: boolean;
 begin
   c.action := A_NONE;
-  assert c.read "timeout without a record read";
-  assert c.rkey = slots[c.slot].key & c.rway = slots[c.slot].way & c.rlimit = slots[c.slot].limit
-    "timeout used a stale record";
-  k := c.rkey;
-  j := forward_key(k);
-  if j > 0 then
-    valid := history[j].open;
-    if valid then valid := history[j].slot = c.slot; end;
-  else
-    valid := timeouts.valid;
-    if valid then valid := timeouts.head = c.slot; end;
-  end;
+  valid := !isundefined(c.slot);
+  if valid & HEAD_CHECK then valid := timeouts.valid; end;
+  if valid & HEAD_CHECK then valid := timeouts.head = c.slot; end;
   if valid then
+    assert c.read "timeout without a record read";
+    assert c.rkey = slots[c.slot].key & c.rway = slots[c.slot].way & c.rlimit = slots[c.slot].limit
+      "timeout used a stale record";
+    k := c.rkey;
     assert ghost_open[k] & ghost_slot[k] = c.slot "timeout seals a slot that is not open";
     c.action := A_TIMEOUT; c.dkey := k; c.dslot := c.slot; c.dway := c.rway;
     made.lookup_we := true; made.lookup_way := c.rway; made.lookup_valid := false;
@@ -551,7 +559,6 @@ begin
       seal_out(s, c.key, done);
     end;
   elsif c.kind = C_TIMEOUT then
-    timeout_busy := false;
     if c.action = A_TIMEOUT then
       s := c.dslot;
       assert timeouts.valid & timeouts.head = s "timeout applied to a slot that is not the head";
@@ -569,7 +576,7 @@ begin
     else
       queue.head := link_queue(c, s);
     end;
-    undefine queue_link[s];
+    undefine next_link[s];
     leave(s);
   elsif c.kind = C_LOCKDONE then
     if c.drop then
@@ -577,6 +584,40 @@ begin
     else
       enqueue(c.slot, done);
     end;
+  end;
+end;
+
+-- A timeout takes its slot in stage 2. Behind a timeout in stage 4 it takes
+-- that timeout's next link, which was read in stage 2 and is replaced by the
+-- applies since then (A1 and, for the write still on its way to the memory
+-- at that read, A3). Otherwise it takes the list head register. Without a
+-- defined value it names no slot and does nothing.
+procedure timeout_slot(var c: Command; ahead: Command);
+var found: boolean; data: SlotT;
+begin
+  undefine c.slot;
+  if ahead.kind = C_TIMEOUT then
+    if !ahead.read | isundefined(ahead.slot) then return; end;
+    found := false;
+    if FORWARD then
+      for j: HistT do
+        if !found & (j = 1 | j = 3) then
+          if SECOND_FORWARD & applied[j].queue_we then
+            if applied[j].queue_addr = ahead.slot then found := true; data := applied[j].queue_data; end;
+          end;
+          if !found & applied[j].next_we then
+            if applied[j].next_addr = ahead.slot then found := true; data := applied[j].next_data; end;
+          end;
+        end;
+      end;
+    end;
+    if found then
+      c.slot := data;
+    elsif !isundefined(ahead.rlink) then
+      c.slot := ahead.rlink;
+    end;
+  elsif timeouts.valid then
+    c.slot := timeouts.head;
   end;
 end;
 
@@ -595,6 +636,7 @@ begin
       end;
     end;
   end;
+  if pipe[2].kind = C_TIMEOUT then timeout_slot(pipe[2], pipe[4]); end;
   if pipe[2].kind != C_NONE then
     if !isundefined(pipe[2].slot) then
       pipe[2].read := true;
@@ -613,25 +655,20 @@ begin
         if isundefined(r.way) then undefine pipe[2].rway; else pipe[2].rway := r.way; end;
         if isundefined(r.limit) then undefine pipe[2].rlimit; else pipe[2].rlimit := r.limit; end;
       end;
-      if k = C_EVENT | k = C_TIMEOUT then
-        if isundefined(next_link[s]) then undefine pipe[2].rnext; else pipe[2].rnext := next_link[s]; end;
+      if k = C_EVENT | k = C_TIMEOUT | k = C_GRANT then
+        if isundefined(next_link[s]) then undefine pipe[2].rlink; else pipe[2].rlink := next_link[s]; end;
       end;
       if k = C_EVENT then
         if isundefined(prev_link[s]) then undefine pipe[2].rprev; else pipe[2].rprev := prev_link[s]; end;
       end;
-      if k = C_GRANT then
-        if isundefined(queue_link[s]) then undefine pipe[2].rqueue; else pipe[2].rqueue := queue_link[s]; end;
-      end;
-      -- link writes reach their memory one cycle after the apply stage, so a
-      -- write applied in the last cycle is not seen by this read
+      -- The link memory is written one cycle (list link) and two cycles
+      -- (queue link) after the apply stage. The apply of the last cycle has
+      -- therefore not reached it, and the read returns an undefined value.
       if applied[1].next_we then
-        if applied[1].next_addr = s then undefine pipe[2].rnext; end;
-      end;
-      if applied[1].prev_we then
-        if applied[1].prev_addr = s then undefine pipe[2].rprev; end;
+        if applied[1].next_addr = s then undefine pipe[2].rlink; end;
       end;
       if applied[1].queue_we then
-        if applied[1].queue_addr = s then undefine pipe[2].rqueue; end;
+        if applied[1].queue_addr = s then undefine pipe[2].rlink; end;
       end;
     end;
   end;
@@ -673,9 +710,6 @@ begin
     if i < DEPTH - 1 then pipe[DEPTH - 1 - i] := pipe[DEPTH - 2 - i]; end;
   end;
   pipe[0] := n;
-  timeouts_2 := timeouts_1;
-  timeouts_1 := timeouts;
-  undefine timeouts_1.tail;
 end;
 
 function idle_command(): Command;
@@ -790,7 +824,7 @@ begin
   n := 0;
   if in_free(s) then n := n + 1; end;
   if in_lookup(s) then n := n + 1; end;
-  if in_list(queue, queue_link, s) then n := n + 1; end;
+  if in_list(queue, next_link, s) then n := n + 1; end;
   if in_locks(s) then n := n + 1; end;
   for i: StageT do
     if pipe[i].kind = C_LOCKDONE then
@@ -1035,8 +1069,8 @@ ruleset p: Part do
 startstate "start"
 begin
   undefine pipe; undefine history; undefine applied; undefine lookup; undefine slots;
-  undefine next_link; undefine prev_link; undefine queue_link;
-  undefine timeouts; undefine timeouts_1; undefine timeouts_2; undefine timeout_busy;
+  undefine next_link; undefine prev_link;
+  undefine timeouts;
   undefine queue; undefine grant_busy; undefine free_list; undefine free_count;
   undefine locks; undefine lock_count;
   undefine ghost_open; undefine ghost_slot; undefine ghost_count;
@@ -1051,8 +1085,7 @@ begin
       applied[j].next_we := false; applied[j].prev_we := false; applied[j].queue_we := false;
     end;
     for w: WayT do lookup[w].valid := false; end;
-    timeouts.valid := false; timeouts_1.valid := false; timeouts_2.valid := false;
-    timeout_busy := false;
+    timeouts.valid := false;
     queue.valid := false; grant_busy := false;
     for i: SlotT do
       if i < slot_limit() then free_list[i] := i; end;
@@ -1072,13 +1105,29 @@ end;
 end;
 
 ------------------------------------------------------------------------
--- part 1 rules: one core cycle each, choosing what enters stage 0
+-- part 1 rules: two core cycles each, the first with the command entering stage 0
 
-rule "idle cycle"
+procedure slot_time(n: Command);
+begin
+  cycle(n);
+  cycle(idle_command());
+end;
+
+function timeout_in_flight(): boolean;
+begin
+  for i: StageT do
+    if i < DEPTH - 1 then
+      if pipe[i].kind = C_TIMEOUT then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+rule "idle slot"
   part != 2
 ==>
 begin
-  cycle(idle_command());
+  slot_time(idle_command());
 end;
 
 -- byte seals are taken by key 0 alone, to hold the state count down
@@ -1091,17 +1140,21 @@ var n: Command;
 begin
   undefine n;
   n.kind := C_EVENT; n.key := k; n.limit := LIMIT; n.big := b; n.read := false;
-  cycle(n);
+  slot_time(n);
 end;
 end;
 
+-- A timeout enters while its list holds a vector or another timeout is in
+-- flight. Expiry is left free, so any head may time out at any time.
 rule "timeout enters"
-  part = 3 & timeouts_2.valid & !timeout_busy
+  part = 3 & (timeouts.valid | timeout_in_flight())
 & busy_stages() < in_flight()
 ==>
+var n: Command;
 begin
-  timeout_busy := true;
-  cycle(slot_command(C_TIMEOUT, timeouts_2.head));
+  undefine n;
+  n.kind := C_TIMEOUT; n.read := false;
+  slot_time(n);
 end;
 
 rule "grant enters"
@@ -1110,7 +1163,7 @@ rule "grant enters"
 ==>
 begin
   grant_busy := true;
-  cycle(slot_command(C_GRANT, queue.head));
+  slot_time(slot_command(C_GRANT, queue.head));
 end;
 
 ruleset d: boolean do
@@ -1129,7 +1182,7 @@ begin
   end;
   undefine locks[SLOTS - 1];
   lock_count := lock_count - 1;
-  cycle(n);
+  slot_time(n);
 end;
 end;
 
@@ -1198,7 +1251,7 @@ invariant "count never above the limit"
 
 invariant "no command flag left set"
   part != 2 ->
-  (pipeline_empty() -> (!timeout_busy & !grant_busy));
+  (pipeline_empty() -> !grant_busy);
 
 ------------------------------------------------------------------------
 -- part 2 properties
