@@ -169,11 +169,31 @@ one class open in tick order, which is deadline order, so a vector never waits
 behind a later deadline. Ages are taken modulo 2^16 ticks (11.2 ms), so a
 timeout must stay below 2^15 ticks.
 
+The deadline of a vector is the first core cycle in which its age reaches its
+timeout. A slice seals timed-out vectors at up to one per two core cycles
+(46.9 M vectors/s), the highest rate at which it can open vectors, and at
+least one per four cycles (23.4 M/s) while grants or lock decisions wait for
+the same pipeline. Every timed-out vector is sealed within 48 core cycles
+(512 ns) of its deadline while the timeouts, grants and lock decisions of its
+slice need no more than one command per two cycles on average over a tick.
+Deadlines arrive faster only when vectors of several timeout classes, opened
+at the full rate, reach their deadlines together, and then a backlog of ``n``
+vectors is sealed within ``10 + 4n`` cycles. Verification checks every timeout seal against the 48-cycle bound.
+The slice pipeline chapter derives these figures.
+
+After its seal a vector reaches the egress pins through its queue head (1
+cycle), the arbiter's input register and grant (5 cycles), the slice's grant
+register and read-out (up to 14 cycles) and the egress crossing and serializer
+(64 ns), which is 277 ns, and waits for at most one frame (1.15 µs). A
+timed-out vector whose destination has credit and whose flow holds no lock
+therefore leaves within ``0.51 + 0.28 + 1.15 = 1.94 µs`` of its deadline.
+
 An event and a seal of the same key meet in the lookup and the slot table
 pipelines. An event that meets an in-flight opening of its key is a hit on the
 new slot. An event that meets an in-flight seal of its key is a miss and opens
-a new vector. A timeout seal and an event of one key that reach the slot stage
-in the same cycle are taken timeout first, so the event opens a new vector.
+a new vector. A slice decides one command per two cycles, so a timeout seal and
+an event of one key are never decided in the same cycle, and an event decided
+after the timeout seal of its key opens a new vector.
 
 Order and locks
 ---------------
@@ -336,9 +356,8 @@ of a granted vector waits for at most three other vectors of the same slice,
 frame ahead has left and adds nothing to the wait. A vector that finds its
 link idle therefore leaves after about 0.50 µs plus at most 0.58 µs of read-out
 wait, and one that finds a full frame just started leaves after about
-0.50 µs plus 1.15 µs. Both are below 2 µs. A timed-out vector is sealed within
-one tick of its deadline and then follows the same path, so it leaves within
-``0.17 + 0.50 + 1.15 = 1.82 µs`` of its deadline.
+0.50 µs plus 1.15 µs. Both are below 2 µs. A timed-out vector leaves within
+1.94 µs of its deadline (see Sealing).
 
 Capacity
 --------
@@ -350,9 +369,9 @@ above the mean. Because every class is steered by flow and destination, an
 atomic flow with open vectors to many destinations spreads over the slices
 like any other flow. The 64 atomic flows with 16 open vectors of 31 members
 each (1,024 vectors, 31,744 handles) give each slice a mean of 256 vectors
-with a standard deviation of 13.9, so a slice needs
-``256 x 31 + 5 x 13.9 x 31 = 10,090`` handles at five standard deviations,
-within its 10,240.
+with a standard deviation of 13.9. A vector of 31 members takes eight rows of
+four handles, so the 2,560 rows of a slice hold 320 such vectors, which is
+``(320 - 256) / 13.9 = 4.6`` standard deviations above the mean.
 
 The 32,768 handles of 4,096 vectors average 8 per vector. A slice then holds
 8,192 handles on average with a standard deviation of ``8 x 27.7 = 222``, so the
@@ -380,13 +399,22 @@ host port                      1       1          1
 **design**                                        **205 of 208**
 ============================== ======= ========== ========
 
-A slice needs 20 blocks for its member pool of 10,240 handles, 6 for the
-lookup, 9 for the slot records, 6 for the next and queue links, 3 for the row
-chain of the member pool and 3 for its free lists. The pipeline chapter
-derives each. The ingress FIFOs (16 events per bank), the egress frame FIFOs
-(64 beats) and the context controller's tables are in LUT RAM, because the
-slices leave no block RAM for them. An egress frame FIFO never holds more than
-``LEAD_BEATS`` plus one full frame of 18 beats.
+A slice as built needs 20 blocks for its member pool of 10,240 handles, 6 for
+the lookup, 9 for the slot records, 6 for the next and queue links, 3 for the
+row chain of the member pool and 3 for its free lists. The ingress FIFOs (16
+events per bank), the egress frame FIFOs (64 beats) and the context
+controller's tables are in LUT RAM, because the slices leave no block RAM for
+them. An egress frame FIFO never holds more than ``LEAD_BEATS`` plus one full
+frame of 18 beats.
+
+The slice design of the pipeline chapter needs 42 blocks: 20 for the member
+pool, 6 for the lookup, 10 for the slot records with the previous link in the
+record memory, 3 for the next link, which also holds the queue link of a
+sealed slot, and 3 for the row chain, which also links the free rows. The free
+slots are linked through the previous links. Slot and handle capacity do not
+change. The four slices then use 168 blocks, 20 fewer than above, which leaves
+room for the ingress event FIFOs and the egress frame FIFOs in block RAM
+(12 to 20 blocks) within the 208 of the device.
 
 Contradictions between external figures
 ---------------------------------------
