@@ -2,8 +2,8 @@ Slice and lock table pipelines
 ==============================
 
 Each aggregator slice runs every change of its state through one pipeline of
-six stages. A command enters stage 0 at most once in two core cycles, a period
-called a slot. It reads the lookup table in stage 0 and the slot record and its
+six stages. A command can enter stage 0 only in every second core cycle, at a
+fixed phase, so two cycles form a slot. It reads the lookup table in stage 0 and the slot record and its
 links in stage 2. Stage 4, the decision stage, settles what the command does to
 its key, and stage 5, the apply stage, makes every write. Commands are decided
 and applied in the order in which they entered, and because the next command
