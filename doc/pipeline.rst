@@ -430,7 +430,10 @@ The slice of commit 09f93aa, with the stage 5 queue selection moved to stage
 4, packs into 10,356 logic cells. A scratch variant of it with the P link in
 block RAM packs into 8,132 cells and 49 blocks (``nextpnr-ecp5
 --out-of-context --pack-only``), so the LUT RAM of the P link costs 2,224
-cells. The other figures below are estimates from the table above.
+cells. With both free lists of that variant replaced by a stub of a counter and
+three registers it packs into 7,139 cells, so the present free lists take
+about 990 cells more than such registers, of which a threaded list keeps about
+150 each. The other figures below are estimates from the table above.
 
 ========================================================= ============
 Change                                                    Logic cells
