@@ -109,6 +109,7 @@ struct Model::State {
     unsigned drop = 0;
     uint32_t flow = 0;
     unsigned dest = 0;
+    int sequence = -1;
   };
 
   struct Interval {
@@ -349,9 +350,12 @@ struct Model::State {
                 std::to_string(event.dest) + " committed in slice " + std::to_string(commit.slice) + ", expected " +
                 std::to_string(slice_of(event.flow, event.dest)));
 
-    // take a sequence number, as the context write did
+    // take a sequence number, as the context write did, or the traced one,
+    // because slices may commit events of one flow out of arrival order
     Flow& flow = flows[event.flow];
     uint16_t sequence = flow.next_sequence++;
+    if (commit.sequence >= 0)
+      sequence = uint16_t(commit.sequence);
     ++summary.events_committed;
     if (commit.drop != 0) {
       if (commit.drop > 5)
@@ -1035,8 +1039,9 @@ void Model::clock(uint64_t cycle, uint64_t ps) {
   state.check_overdue(cycle);
 }
 
-void Model::trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop) {
+void Model::trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop, int sequence) {
   State::Commit commit;
+  commit.sequence = sequence;
   commit.slice = slice;
   commit.handle = handle;
   commit.drop = drop;

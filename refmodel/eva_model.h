@@ -220,7 +220,7 @@ class Model {
 
   // core domain
   void clock(uint64_t cycle, uint64_t ps);
-  void trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop);
+  void trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop, int sequence = -1);
   void trace_timeout(uint64_t cycle, unsigned slice, uint32_t flow, unsigned dest);
   void core_reset(uint64_t cycle, uint64_t ps);
   void core_reset_end(uint64_t cycle, uint64_t ps);

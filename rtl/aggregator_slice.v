@@ -28,6 +28,7 @@ module aggregator_slice #(
   output             lock_done_ready,
   input      [10:0]  lock_done_slot,
   input              lock_done_drop,
+  input              lock_done_handover,
 
   output     [15:0]  head_valid,
   output     [255:0] head_tick,
@@ -199,10 +200,6 @@ module aggregator_slice #(
   reg  [10:0] list_head [0:3];
   reg  [15:0] list_tick [0:3];
   reg  [10:0] list_tail [0:3];
-  reg  [3:0]  timeout_busy;
-  reg         candidate_valid;
-  reg  [1:0]  candidate_class;
-  reg  [10:0] candidate_slot;
 
   reg  [15:0] queue_valid;
   reg  [10:0] queue_head [0:15];
@@ -216,51 +213,6 @@ module aggregator_slice #(
     end
   endgenerate
   assign head_valid = queue_valid;
-
-  // pick the lowest expired class
-  reg [3:0] expired;
-  always @* begin
-    for (i = 0; i < 4; i = i + 1)
-      expired[i] = list_valid[i] && !timeout_busy[i] && (timeout_ticks[16*i +: 16] != 16'd0) &&
-                   ((now_tick - list_tick[i]) >= timeout_ticks[16*i +: 16]);
-  end
-
-  always @(posedge clk or posedge rst) begin
-    if (rst) begin
-      candidate_valid <= 1'b0;
-      candidate_class <= 2'd0;
-      candidate_slot <= 11'd0;
-    end else begin
-      candidate_valid <= |expired;
-      candidate_class <= expired[0] ? 2'd0 : expired[1] ? 2'd1 : expired[2] ? 2'd2 : 2'd3;
-      candidate_slot <= expired[0] ? list_head[0] : expired[1] ? list_head[1] :
-                        expired[2] ? list_head[2] : list_head[3];
-    end
-  end
-
-  // -------------------------------------------------------------------
-  // stage 0: command select
-
-  wire [4:0] job_count;
-  wire       room = !clearing && (lock_count <= 5'd9) && (job_count <= 5'd9);
-  reg        event_turn;
-
-  wire take_lock    = room && lock_done_valid;
-  assign grant_take = room && !lock_done_valid && (grant_count != 5'd0);
-  wire take_timeout = room && !lock_done_valid && (grant_count == 5'd0) && candidate_valid &&
-                      !timeout_busy[candidate_class];
-  wire event_free   = room && !lock_done_valid && (grant_count == 5'd0) &&
-                      !(candidate_valid && !timeout_busy[candidate_class]);
-  wire event_pick   = event_valid[1] && (!event_valid[0] || event_turn);
-
-  assign lock_done_ready = take_lock;
-  assign event_ready = {event_free && event_pick, event_free && !event_pick};
-  wire take_event = event_free && (event_valid != 2'b00);
-
-  // the context check bits were tested by the context controller
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [107:0] event_in = event_pick ? event_data[215:108] : event_data[107:0];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // pipeline registers, index = stage
   reg        stage_valid    [0:5];
@@ -279,10 +231,153 @@ module aggregator_slice #(
   reg [8:0]  stage_set_0    [0:5];
   reg [8:0]  stage_set_1    [0:5];
 
+  // a class is busy while a timeout of it is in flight or has just been applied
+  reg       timeout_applied;
+  reg [1:0] timeout_applied_class;
+  reg [3:0] timeout_busy;
+  always @* begin
+    timeout_busy = 4'd0;
+    for (i = 0; i <= 5; i = i + 1)
+      if (stage_valid[i] && stage_kind[i] == K_TIMEOUT)
+        timeout_busy[stage_tclass[i]] = 1'b1;
+    if (timeout_applied)
+      timeout_busy[timeout_applied_class] = 1'b1;
+  end
+
+  // expiry of each list head, for entry only
+  reg [3:0] expired;
+  reg [3:0] overdue;
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      expired <= 4'd0;
+      overdue <= 4'd0;
+    end else begin
+      for (i = 0; i < 4; i = i + 1) begin
+        expired[i] <= list_valid[i] && (timeout_ticks[16*i +: 16] != 16'd0) &&
+                      ((now_tick - list_tick[i]) >= timeout_ticks[16*i +: 16]);
+        overdue[i] <= list_valid[i] && (timeout_ticks[16*i +: 16] != 16'd0) &&
+                      ((now_tick - list_tick[i]) > timeout_ticks[16*i +: 16]);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------
+  // stage 0: command select, one command per slot of two cycles
+
+  wire [4:0] job_count;
+  reg        slot_phase;
+  reg [1:0]  slot_position;
+  reg        event_turn;
+  reg        grant_turn;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_phase <= 1'b0;
+      slot_position <= 2'd0;
+    end else begin
+      slot_phase <= !slot_phase;
+      if (slot_phase)
+        slot_position <= slot_position + 1'b1;
+    end
+  end
+
+  // Grants and lock decisions push no lock request, so only the job queue
+  // limits them. Events and timeouts also need room in the lock request queue.
+  wire room_any = slot_phase && !clearing && (job_count <= 5'd12);
+  wire room_new = room_any && (lock_count <= 5'd12);
+
+  // a head overdue by a tick lets a timeout enter behind one in flight
+  wire [3:0] timeout_ready = expired & (~timeout_busy | overdue);
+  wire [1:0] timeout_class = timeout_ready[0] ? 2'd0 : timeout_ready[1] ? 2'd1 :
+                             timeout_ready[2] ? 2'd2 : 2'd3;
+
+  wire [1:0]   event_fifo_valid;
+  wire [215:0] event_fifo_data;
+  wire [1:0]   event_take;
+
+  wire wait_timeout = room_new && (timeout_ready != 4'd0);
+  wire wait_event   = room_new && (event_fifo_valid[0] || event_fifo_valid[1]);
+  wire wait_grant   = room_any && (grant_count != 5'd0);
+  wire wait_lock    = room_any && lock_done_valid;
+  wire wait_handover = wait_lock && lock_done_handover;
+
+  // The slot position gives each source its share when all of them wait:
+  // timeouts positions 0 and 2, grants and sealing lock decisions position 1,
+  // events position 3. A lock decision that hands over a lock never goes
+  // ahead of a waiting timeout. Grants and lock decisions alternate.
+  wire other_sealing = wait_grant || (wait_lock && !wait_handover);
+  wire other_any = wait_grant || wait_lock;
+
+  reg take_timeout;
+  reg take_other;
+  reg take_event_any;
+  always @* begin
+    take_timeout = 1'b0;
+    take_other = 1'b0;
+    take_event_any = 1'b0;
+    case (slot_position)
+      2'd1: begin
+        if (other_sealing)
+          take_other = 1'b1;
+        else if (wait_timeout)
+          take_timeout = 1'b1;
+        else if (other_any)
+          take_other = 1'b1;
+        else
+          take_event_any = wait_event;
+      end
+      2'd3: begin
+        if (wait_event)
+          take_event_any = 1'b1;
+        else if (wait_timeout)
+          take_timeout = 1'b1;
+        else
+          take_other = other_any;
+      end
+      default: begin
+        if (wait_timeout)
+          take_timeout = 1'b1;
+        else if (other_any)
+          take_other = 1'b1;
+        else
+          take_event_any = wait_event;
+      end
+    endcase
+  end
+
+  // a hand-over never goes ahead of a waiting timeout
+  wire lock_allowed = wait_lock && !(wait_handover && wait_timeout);
+  wire choose_grant = wait_grant && (!lock_allowed || grant_turn);
+  wire take_lock = take_other && !choose_grant;
+  assign grant_take = take_other && choose_grant;
+  wire event_pick = event_fifo_valid[1] && (!event_fifo_valid[0] || event_turn);
+  wire take_event = take_event_any;
+  assign event_take[0] = take_event && !event_pick;
+  assign event_take[1] = take_event && event_pick;
+  assign lock_done_ready = take_lock;
+
+  // the context check bits were tested by the context controller
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [107:0] event_in = event_pick ? event_fifo_data[215:108] : event_fifo_data[107:0];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : events
+      slice_event_fifo #(.WIDTH(108)) fifo (
+        .clk(clk), .rst(rst),
+        .in_valid(event_valid[bank]), .in_ready(event_ready[bank]), .in_data(event_data[108*bank +: 108]),
+        .out_valid(event_fifo_valid[bank]), .out_take(event_take[bank]), .out_data(event_fifo_data[108*bank +: 108]));
+    end
+  endgenerate
+
+
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       event_turn <= 1'b0;
-      timeout_busy <= 4'd0;
+      grant_turn <= 1'b0;
+      timeout_applied <= 1'b0;
+      timeout_applied_class <= 2'd0;
       for (i = 0; i < 6; i = i + 1) begin
         stage_valid[i] <= 1'b0;
         stage_kind[i] <= K_EVENT;
@@ -335,8 +430,7 @@ module aggregator_slice #(
         stage_flag[0] <= grant_next[38];
       end else if (take_timeout) begin
         stage_kind[0] <= K_TIMEOUT;
-        stage_slot[0] <= candidate_slot;
-        stage_tclass[0] <= candidate_class;
+        stage_tclass[0] <= timeout_class;
       end else begin
         stage_kind[0] <= K_EVENT;
         stage_key[0] <= {event_in[`EVC_DEST], event_in[`EVC_FLOW]};
@@ -352,12 +446,12 @@ module aggregator_slice #(
       end
       if (take_event)
         event_turn <= !event_pick;
+      if (wait_grant && lock_allowed && take_other)
+        grant_turn <= !choose_grant;
 
-      // mark a class whose head is being timed out
-      if (take_timeout)
-        timeout_busy[candidate_class] <= 1'b1;
-      if (stage_valid[5] && stage_kind[5] == K_TIMEOUT)
-        timeout_busy[stage_tclass[5]] <= 1'b0;
+      // keep the class busy until its expiry bit has seen the new head
+      timeout_applied <= stage_valid[5] && stage_kind[5] == K_TIMEOUT;
+      timeout_applied_class <= stage_tclass[5];
     end
   end
 
@@ -420,6 +514,37 @@ module aggregator_slice #(
   end
 
   // -------------------------------------------------------------------
+  // decision history (index 1 = last cycle) and apply history
+
+  reg        history_keyed [1:5];
+  reg [23:0] history_key   [1:5];
+  reg        history_open  [1:5];
+  reg [10:0] history_slot  [1:5];
+  reg [35:0] history_a     [1:5];
+  reg [4:0]  history_limit [1:5];
+  reg [1:0]  history_class [1:5];
+  reg [11:0] history_location [1:5];
+  reg        history_lookup_write [1:5];
+  reg [2:0]  history_lookup_way [1:5];
+  reg [8:0]  history_lookup_set [1:5];
+  reg        history_lookup_valid [1:5];
+  reg        history_slot_increment [1:2];
+  reg        history_handle_increment [1:2];
+  reg [3:0]  history_dest [1:2];
+
+  reg        applied_next_write [1:5];
+  reg [10:0] applied_next_address [1:5];
+  reg [26:0] applied_next_data [1:5];
+  reg        applied_prev_write [1:5];
+  reg [10:0] applied_prev_address [1:5];
+  reg [10:0] applied_prev_data [1:5];
+  reg        applied_queue_write [1:5];
+  reg [10:0] applied_queue_address [1:5];
+  reg [26:0] applied_queue_data [1:5];
+
+  reg [26:0] next_4;
+
+  // -------------------------------------------------------------------
   // stage 2: select the hit slot and read the record
 
   reg [10:0] hit_slot_2;
@@ -434,7 +559,57 @@ module aggregator_slice #(
       end
   end
 
-  wire [10:0] read_slot_2 = (stage_kind[2] == K_EVENT) ? hit_slot_2 : stage_slot[2];
+  // Resolve the slot of a timeout: behind a timeout of its class in stage 4
+  // it is that one's next link, otherwise the list head.
+  reg [10:0] timeout_slot_4;
+  reg [26:0] chain_link_2;
+  reg        chain_2;
+  reg [10:0] timeout_slot_2;
+  reg [15:0] timeout_tick_2;
+  reg        timeout_found_2;
+  always @* begin
+    chain_2 = stage_valid[4] && stage_kind[4] == K_TIMEOUT && stage_tclass[4] == stage_tclass[2];
+    chain_link_2 = next_4;
+    for (i = 3; i >= 1; i = i - 1)
+      if (applied_next_write[i] && applied_next_address[i] == timeout_slot_4)
+        chain_link_2 = applied_next_data[i];
+    if (chain_2) begin
+      timeout_slot_2 = chain_link_2[26:16];
+      timeout_tick_2 = chain_link_2[15:0];
+      timeout_found_2 = 1'b1;
+    end else begin
+      timeout_slot_2 = list_head[stage_tclass[2]];
+      timeout_tick_2 = list_tick[stage_tclass[2]];
+      timeout_found_2 = list_valid[stage_tclass[2]];
+    end
+  end
+
+  wire [10:0] read_slot_2 = (stage_kind[2] == K_EVENT) ? hit_slot_2 :
+                            (stage_kind[2] == K_TIMEOUT) ? timeout_slot_2 : stage_slot[2];
+
+  // check the age of the resolved slot itself, a cycle after its resolution
+  reg [10:0] timeout_slot_3;
+  reg [15:0] timeout_tick_3;
+  reg        timeout_found_3;
+  reg        timeout_expired_4;
+  wire [15:0] timeout_limit_3 = timeout_ticks[16*stage_tclass[3] +: 16];
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      timeout_slot_3 <= 11'd0;
+      timeout_tick_3 <= 16'd0;
+      timeout_found_3 <= 1'b0;
+      timeout_slot_4 <= 11'd0;
+      timeout_expired_4 <= 1'b0;
+    end else begin
+      timeout_slot_3 <= timeout_slot_2;
+      timeout_tick_3 <= timeout_tick_2;
+      timeout_found_3 <= timeout_found_2;
+      timeout_slot_4 <= timeout_slot_3;
+      timeout_expired_4 <= timeout_found_3 && (timeout_limit_3 != 16'd0) &&
+                           ((now_tick - timeout_tick_3) >= timeout_limit_3);
+    end
+  end
 
   reg         hit_3;
   reg [10:0]  read_slot_3;
@@ -505,40 +680,10 @@ module aggregator_slice #(
     .write_data(queue_data_6), .read_address(read_slot_2), .read_data(queue_3));
 
   // -------------------------------------------------------------------
-  // decision history (index 1 = last cycle) and apply history
-
-  reg        history_keyed [1:5];
-  reg [23:0] history_key   [1:5];
-  reg        history_open  [1:5];
-  reg [10:0] history_slot  [1:5];
-  reg [35:0] history_a     [1:5];
-  reg [4:0]  history_limit [1:5];
-  reg [1:0]  history_class [1:5];
-  reg [11:0] history_location [1:5];
-  reg        history_lookup_write [1:5];
-  reg [2:0]  history_lookup_way [1:5];
-  reg [8:0]  history_lookup_set [1:5];
-  reg        history_lookup_valid [1:5];
-  reg        history_slot_increment [1:2];
-  reg        history_handle_increment [1:2];
-  reg [3:0]  history_dest [1:2];
-
-  reg        applied_next_write [1:5];
-  reg [10:0] applied_next_address [1:5];
-  reg [26:0] applied_next_data [1:5];
-  reg        applied_prev_write [1:5];
-  reg [10:0] applied_prev_address [1:5];
-  reg [10:0] applied_prev_data [1:5];
-  reg        applied_queue_write [1:5];
-  reg [10:0] applied_queue_address [1:5];
-  reg [26:0] applied_queue_data [1:5];
-
-  // -------------------------------------------------------------------
   // stage 3: register the record, compare keys with the decisions ahead
 
   reg [35:0] column_a_4;
   reg [71:0] column_bc_4;
-  reg [26:0] next_4;
   reg [10:0] prev_4;
   reg [26:0] queue_4;
   reg        hit_4;
@@ -932,14 +1077,13 @@ module aggregator_slice #(
     end
 
     if (valid_4 && kind_4 == K_TIMEOUT) begin
-      // a timeout is void if the head was sealed by a decision ahead
-      if (found ? (open_now && slot_now == stage_slot[4]) :
-                  (list_valid[tclass_4] && list_head[tclass_4] == stage_slot[4])) begin
+      // seal only the current list head, and only once its own age has expired
+      if (timeout_expired_4 && list_valid[tclass_4] && list_head[tclass_4] == timeout_slot_4) begin
         timeout_done = 1'b1;
         action = ACT_TIMEOUT;
         seal_reason = `SEAL_TIMEOUT;
         keyed = 1'b1;
-        slot_after = stage_slot[4];
+        slot_after = timeout_slot_4;
         lookup_change = 1'b1;
         lookup_change_way = {column_bc_4[B_LOCATION + 11], column_bc_4[B_LOCATION +: 2]};
         lookup_change_set = column_bc_4[B_LOCATION + 2 +: 9];

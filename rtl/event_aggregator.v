@@ -332,6 +332,7 @@ module event_aggregator (
         .lock_done_ready     (lock_done_ready[slice]),
         .lock_done_slot      (lock_done_slot[11*slice +: 11]),
         .lock_done_drop      (lock_done_drop[slice]),
+        .lock_done_handover  (1'b1),
         .head_valid          (head_valid[16*slice +: 16]),
         .head_tick           (head_tick[256*slice +: 256]),
         .grant_valid         (grant_valid[slice]),

@@ -592,7 +592,7 @@ static void back_to_back_key(Bench& bench) {
     });
   bench.run_until(start + 100 * kFrameTime);
   drain(bench, 5 * kUs, bench.now() + 60 * kUs);
-  printf("    %llu commits of one key in neighbouring cycles, %llu of them right after a count seal\n",
+  printf("    %llu commits of one key in neighbouring slots, %llu of them right after a count seal\n",
          (unsigned long long)board.back_to_back_commits(), (unsigned long long)board.back_to_back_across_seal());
   if (board.back_to_back_commits() < 20 || board.back_to_back_across_seal() < 5)
     bench.report().fail(bench.now(), "too few back-to-back commits of one key");

@@ -587,7 +587,8 @@ void Scoreboard::trace(uint64_t cycle, Time time) {
       }
       commit_time_[handle] = time;
       traced_.insert(handle);
-      model_->trace_event(cycle, unsigned(slice), handle, drop);
+      model_->trace_event(cycle, unsigned(slice), handle, drop,
+                          slice < trace_sequence_.size() ? int(trace_sequence_[slice].read()) : -1);
       auto event = events_.find(handle);
       if (event != events_.end())
         ++committed_[event->second.event.flow];
@@ -601,11 +602,11 @@ void Scoreboard::trace(uint64_t cycle, Time time) {
         sequence_of_handle_[handle] = sequence;
         uint32_t key = event.flow << 4 | event.dest;
 
-        // commits of one key in neighbouring cycles, across a count seal or not
+        // commits of one key in neighbouring slots of two cycles, across a count seal or not
         const eva::FlowContext* context = flow(event.flow);
         if (!drop && context) {
           auto& commits = key_commits_[key];
-          if (commits.second > 0 && commits.first + 1 == cycle) {
+          if (commits.second > 0 && commits.first + 2 == cycle) {
             ++back_to_back_;
             if (commits.second % context->count_limit == 0)
               ++back_to_back_seal_;

@@ -127,7 +127,7 @@ class Scoreboard {
   size_t held_releases() const { return held_.size(); }
   // vectors of a flow at the pins
   std::vector<const SeenVector*> vectors_of(uint32_t flow) const;
-  // commits of one key in neighbouring cycles, and such pairs where the first sealed its vector
+  // commits of one key in neighbouring slots, and such pairs where the first sealed its vector
   uint64_t back_to_back_commits() const { return back_to_back_; }
   uint64_t back_to_back_across_seal() const { return back_to_back_seal_; }
   // lock table seal minus release cycle of one flow, for pairs within the window
