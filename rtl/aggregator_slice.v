@@ -672,7 +672,7 @@ module aggregator_slice #(
   slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) next_links (
     .clk(clk), .write_enable(next_write_6), .write_address(next_address_6),
     .write_data(next_data_6), .read_address(read_slot_2), .read_data(next_3));
-  slice_memory #(.WIDTH(11), .DEPTH(1280), .ADDRESS_W(11), .DISTRIBUTED(1)) prev_links (
+  slice_memory #(.WIDTH(11), .DEPTH(1280), .ADDRESS_W(11)) prev_links (
     .clk(clk), .write_enable(prev_write_6), .write_address(prev_address_6),
     .write_data(prev_data_6), .read_address(read_slot_2), .read_data(prev_3));
   slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) queue_links (
@@ -690,18 +690,15 @@ module aggregator_slice #(
   reg [10:0] read_slot_4;
   reg [2:0]  hit_way_4;
   reg [7:0]  way_valid_4;
-  reg        same_key_4;
-  reg [1:0]  slot_cap_4;
-  reg [1:0]  handle_cap_4;
-  reg        same_dest_4;
+  reg        slot_cap_4;
+  reg        handle_cap_4;
   reg        open_count_seal_4;
   reg        open_byte_seal_4;
   reg [16:0] open_bytes_left_4;
   reg [5:2]  select_4;
   reg        select_later_4;
 
-  // Append results for each history entry are prepared a cycle ahead, those
-  // of D1 by the decision stage itself, so that the decision only selects.
+  // append results of D2 and D4, prepared a cycle ahead so that the decision only selects
   reg [4:0]  members_4 [2:5];
   reg        count_seal_4 [2:5];
   reg        count_seal_next_4 [2:5];
@@ -717,11 +714,11 @@ module aggregator_slice #(
   reg  [10:0] slots_held_3;
   reg  [13:0] handles_held_3;
 
-  // way occupancy with the lookup changes decided two to five cycles ahead
+  // way occupancy with the lookup changes of the two commands ahead
   reg [7:0] ways_3;
   always @* begin
     ways_3 = way_valid_3;
-    for (i = 4; i >= 1; i = i - 1)
+    for (i = 3; i >= 1; i = i - 2)
       if (history_lookup_write[i]) begin
         if (!history_lookup_way[i][2] && history_lookup_set[i] == stage_set_0[3])
           ways_3[history_lookup_way[i]] = history_lookup_valid[i];
@@ -730,7 +727,7 @@ module aggregator_slice #(
       end
   end
 
-  // append results from the decisions two to five cycles ahead
+  // append results from the decisions of the two commands ahead
   reg [5:2]  match_3;
   reg [4:0]  members_3 [2:5];
   reg        count_seal_3 [2:5];
@@ -738,7 +735,8 @@ module aggregator_slice #(
   reg        byte_seal_3 [2:5];
   reg [16:0] bytes_left_3 [2:5];
   always @* begin
-    for (i = 2; i <= 5; i = i + 1) begin
+    match_3 = 4'd0;
+    for (i = 2; i <= 4; i = i + 2) begin
       match_3[i] = history_keyed[i-1] && (stage_key[3] == history_key[i-1]);
       members_3[i] = history_a[i-1][A_COUNT +: 5] + 5'd1;
       count_seal_3[i] = (members_3[i] == history_limit[i-1]);
@@ -755,12 +753,12 @@ module aggregator_slice #(
   wire [3:0]  dest_3 = stage_key[3][23:20];
   wire [10:0] slot_cap_value_3 = dest_slot_cap[11*dest_3 +: 11];
   wire [13:0] handle_cap_value_3 = dest_handle_cap[14*dest_3 +: 14];
-  reg  [2:0]  slot_cap_3;
-  reg  [2:0]  handle_cap_3;
+  reg  [1:0]  slot_cap_3;
+  reg  [1:0]  handle_cap_3;
 
-  // compare with the cap as it will be after 0, 1 or 2 more increments
+  // compare with the cap as it will be after 0 or 1 more increment
   always @* begin
-    for (i = 0; i < 3; i = i + 1) begin
+    for (i = 0; i < 2; i = i + 1) begin
       slot_cap_3[i] = ({1'b0, slots_held_3} + i[11:0] >= {1'b0, slot_cap_value_3});
       handle_cap_3[i] = ({1'b0, handles_held_3} + i[14:0] >= {1'b0, handle_cap_value_3});
     end
@@ -777,16 +775,14 @@ module aggregator_slice #(
       read_slot_4 <= 11'd0;
       hit_way_4 <= 3'd0;
       way_valid_4 <= 8'd0;
-      same_key_4 <= 1'b0;
-      slot_cap_4 <= 2'd0;
-      handle_cap_4 <= 2'd0;
-      same_dest_4 <= 1'b0;
+      slot_cap_4 <= 1'b0;
+      handle_cap_4 <= 1'b0;
       open_count_seal_4 <= 1'b0;
       open_byte_seal_4 <= 1'b0;
       open_bytes_left_4 <= 17'd0;
       select_4 <= 4'd0;
       select_later_4 <= 1'b0;
-      for (i = 2; i <= 5; i = i + 1) begin
+      for (i = 2; i <= 4; i = i + 2) begin
         members_4[i] <= 5'd0;
         count_seal_4[i] <= 1'b0;
         count_seal_next_4[i] <= 1'b0;
@@ -803,13 +799,11 @@ module aggregator_slice #(
       read_slot_4 <= read_slot_3;
       hit_way_4 <= hit_way_3;
       way_valid_4 <= ways_3;
-      same_key_4 <= (stage_key[3] == decided_key_4);
 
-      // pick the youngest of D2 to D5 with the same key
-      select_4 <= {match_3[5] && !match_3[4] && !match_3[3] && !match_3[2],
-                   match_3[4] && !match_3[3] && !match_3[2], match_3[3] && !match_3[2], match_3[2]};
+      // pick the younger of D2 and D4 with the same key
+      select_4 <= {1'b0, match_3[4] && !match_3[2], 1'b0, match_3[2]};
       select_later_4 <= |match_3;
-      for (i = 2; i <= 5; i = i + 1) begin
+      for (i = 2; i <= 4; i = i + 2) begin
         members_4[i] <= members_3[i];
         count_seal_4[i] <= count_seal_3[i];
         count_seal_next_4[i] <= count_seal_next_3[i];
@@ -821,10 +815,9 @@ module aggregator_slice #(
       open_bytes_left_4 <= (byte_budget_3 == NO_BYTE_LIMIT) ? NO_BYTE_LIMIT :
                            open_byte_seal_3 ? 17'd0 : byte_budget_3 - {1'b0, stage_bytes[3]};
 
-      // compare with the cap, adding the increment of D2 now and leaving that of D1 to the decision
-      slot_cap_4 <= (history_slot_increment[1] && history_dest[1] == dest_3) ? slot_cap_3[2:1] : slot_cap_3[1:0];
-      handle_cap_4 <= (history_handle_increment[1] && history_dest[1] == dest_3) ? handle_cap_3[2:1] : handle_cap_3[1:0];
-      same_dest_4 <= (stage_key[4][23:20] == dest_3);
+      // compare with the cap, adding the increment of D2
+      slot_cap_4 <= (history_slot_increment[1] && history_dest[1] == dest_3) ? slot_cap_3[1] : slot_cap_3[0];
+      handle_cap_4 <= (history_handle_increment[1] && history_dest[1] == dest_3) ? handle_cap_3[1] : handle_cap_3[0];
     end
   end
 
@@ -869,11 +862,6 @@ module aggregator_slice #(
   reg         slot_increment;
   reg         handle_increment;
 
-  reg [4:0]   members_near_4;
-  reg         count_seal_near_4;
-  reg         count_seal_next_near_4;
-  reg         byte_seal_near_4;
-  reg [16:0]  bytes_left_near_4;
 
   // append results from the record read
   wire [4:0]  members_read = column_a_4[A_COUNT +: 5] + 5'd1;
@@ -886,7 +874,6 @@ module aggregator_slice #(
 
   // working values
   reg         found;
-  reg         select_near;
   reg [5:1]   pick;
   reg [4:0]   members_now;
   reg         count_seal_now;
@@ -941,10 +928,9 @@ module aggregator_slice #(
     count_seal = 1'b0;
     byte_seal = 1'b0;
 
-    // resolve the key from the youngest decision of the same key
-    select_near = history_keyed[1] && same_key_4;
-    found = select_near || select_later_4;
-    pick = {select_4 & {4{!select_near}}, select_near};
+    // resolve the key from the younger decision ahead of the same key
+    found = select_later_4;
+    pick = {select_4, 1'b0};
     open_now = !found && hit_4;
     slot_now = {11{!found}} & read_slot_4;
     a_now = {36{!found}} & column_a_4;
@@ -956,7 +942,7 @@ module aggregator_slice #(
     count_seal_next_now = !found && count_seal_next_read;
     byte_seal_now = !found && byte_seal_read;
     bytes_left_now = {17{!found}} & bytes_left_read;
-    for (i = 1; i <= 5; i = i + 1) begin
+    for (i = 2; i <= 4; i = i + 2) begin
       open_now = open_now | (pick[i] && history_open[i]);
       slot_now = slot_now | ({11{pick[i]}} & history_slot[i]);
       a_now = a_now | ({36{pick[i]}} & history_a[i]);
@@ -964,12 +950,7 @@ module aggregator_slice #(
       class_now = class_now | ({2{pick[i]}} & history_class[i]);
       location_now = location_now | ({12{pick[i]}} & history_location[i]);
     end
-    members_now = members_now | ({5{pick[1]}} & members_near_4);
-    count_seal_now = count_seal_now | (pick[1] && count_seal_near_4);
-    count_seal_next_now = count_seal_next_now | (pick[1] && count_seal_next_near_4);
-    byte_seal_now = byte_seal_now | (pick[1] && byte_seal_near_4);
-    bytes_left_now = bytes_left_now | ({17{pick[1]}} & bytes_left_near_4);
-    for (i = 2; i <= 5; i = i + 1) begin
+    for (i = 2; i <= 4; i = i + 2) begin
       members_now = members_now | ({5{pick[i]}} & members_4[i]);
       count_seal_now = count_seal_now | (pick[i] && count_seal_4[i]);
       count_seal_next_now = count_seal_next_now | (pick[i] && count_seal_next_4[i]);
@@ -977,15 +958,9 @@ module aggregator_slice #(
       bytes_left_now = bytes_left_now | ({17{pick[i]}} & bytes_left_4[i]);
     end
 
-    // free ways of both sets, adding the lookup change decided last cycle
+    // free ways of both sets
     ways_0 = way_valid_4[3:0];
     ways_1 = way_valid_4[7:4];
-    if (history_lookup_write[1]) begin
-      if (!history_lookup_way[1][2] && history_lookup_set[1] == stage_set_0[4])
-        ways_0[history_lookup_way[1][1:0]] = history_lookup_valid[1];
-      if (history_lookup_way[1][2] && history_lookup_set[1] == stage_set_1[4])
-        ways_1[history_lookup_way[1][1:0]] = history_lookup_valid[1];
-    end
     free_0 = {2'd0, !ways_0[0]} + {2'd0, !ways_0[1]} + {2'd0, !ways_0[2]} + {2'd0, !ways_0[3]};
     free_1 = {2'd0, !ways_1[0]} + {2'd0, !ways_1[1]} + {2'd0, !ways_1[2]} + {2'd0, !ways_1[3]};
     way_found = (free_0 != 3'd0) || (free_1 != 3'd0);
@@ -997,9 +972,9 @@ module aggregator_slice #(
       way_chosen = !ways_1[0] ? 3'd4 : !ways_1[1] ? 3'd5 : !ways_1[2] ? 3'd6 : 3'd7;
     end
 
-    // caps, with the increments decided in the two cycles ahead
-    slot_cap_hit = (history_slot_increment[1] && same_dest_4) ? slot_cap_4[1] : slot_cap_4[0];
-    handle_cap_hit = (history_handle_increment[1] && same_dest_4) ? handle_cap_4[1] : handle_cap_4[0];
+    // caps, with the increment of the command ahead
+    slot_cap_hit = slot_cap_4;
+    handle_cap_hit = handle_cap_4;
 
     if (valid_4 && kind_4 == K_EVENT) begin
       event_done = 1'b1;
@@ -1088,27 +1063,6 @@ module aggregator_slice #(
         lookup_change_way = {column_bc_4[B_LOCATION + 11], column_bc_4[B_LOCATION +: 2]};
         lookup_change_set = column_bc_4[B_LOCATION + 2 +: 9];
       end
-    end
-  end
-
-  // append results for the next command from this decision
-  wire [16:0] bytes_near = open_now ? bytes_left_now : open_bytes_left_4;
-  wire        byte_seal_near = (bytes_near != NO_BYTE_LIMIT) && ({1'b0, stage_bytes[3]} >= bytes_near);
-
-  always @(posedge clk or posedge rst) begin
-    if (rst) begin
-      members_near_4 <= 5'd0;
-      count_seal_near_4 <= 1'b0;
-      count_seal_next_near_4 <= 1'b0;
-      byte_seal_near_4 <= 1'b0;
-      bytes_left_near_4 <= 17'd0;
-    end else begin
-      members_near_4 <= open_now ? members_now + 5'd1 : 5'd1;
-      count_seal_near_4 <= open_now ? count_seal_next_now : (stage_limit[4] == 5'd1);
-      count_seal_next_near_4 <= open_now ? (members_now + 5'd2 == limit_now) : (stage_limit[4] == 5'd2);
-      byte_seal_near_4 <= byte_seal_near;
-      bytes_left_near_4 <= (bytes_near == NO_BYTE_LIMIT) ? NO_BYTE_LIMIT :
-                           byte_seal_near ? 17'd0 : bytes_near - {1'b0, stage_bytes[3]};
     end
   end
 
@@ -1292,7 +1246,7 @@ module aggregator_slice #(
     next_now = next_5;
     prev_now = prev_5;
     queue_now = queue_5;
-    for (i = 5; i >= 1; i = i - 1) begin
+    for (i = 4; i >= 2; i = i - 2) begin
       if (applied_next_write[i] && applied_next_address[i] == slot_5)
         next_now = applied_next_data[i];
       if (applied_prev_write[i] && applied_prev_address[i] == slot_5)
