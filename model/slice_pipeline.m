@@ -1113,16 +1113,6 @@ begin
   cycle(idle_command());
 end;
 
-function timeout_in_flight(): boolean;
-begin
-  for i: StageT do
-    if i < DEPTH - 1 then
-      if pipe[i].kind = C_TIMEOUT then return true; end;
-    end;
-  end;
-  return false;
-end;
-
 rule "idle slot"
   part != 2
 ==>
@@ -1144,10 +1134,11 @@ begin
 end;
 end;
 
--- A timeout enters while its list holds a vector or another timeout is in
--- flight. Expiry is left free, so any head may time out at any time.
+-- A timeout enters in any slot, because the expired bit that lets it enter
+-- lags the list by two cycles. Expiry is left free, so any head may time out
+-- at any time, and a timeout that finds no slot does nothing.
 rule "timeout enters"
-  part = 3 & (timeouts.valid | timeout_in_flight())
+  part = 3
 & busy_stages() < in_flight()
 ==>
 var n: Command;

@@ -561,22 +561,34 @@ module aggregator_slice #(
 
   // Resolve the slot of a timeout: behind a timeout of its class in stage 4
   // it is that one's next link, otherwise the list head.
+  reg [10:0] timeout_slot_3;
   reg [10:0] timeout_slot_4;
+  wire [26:0] next_3;
   reg [26:0] chain_link_2;
   reg        chain_2;
   reg [10:0] timeout_slot_2;
   reg [15:0] timeout_tick_2;
   reg        timeout_found_2;
+  // Forward the apply of three cycles back into that link a cycle early, so
+  // that only the apply of the last cycle remains in front of the read address.
+  reg [26:0] chain_base_4;
+  always @(posedge clk) begin
+    chain_base_4 <= (applied_next_write[2] && applied_next_address[2] == timeout_slot_3) ?
+                    applied_next_data[2] : next_3;
+  end
+
   always @* begin
     chain_2 = stage_valid[4] && stage_kind[4] == K_TIMEOUT && stage_tclass[4] == stage_tclass[2];
-    chain_link_2 = next_4;
-    for (i = 3; i >= 1; i = i - 1)
-      if (applied_next_write[i] && applied_next_address[i] == timeout_slot_4)
-        chain_link_2 = applied_next_data[i];
+    chain_link_2 = chain_base_4;
+    if (applied_next_write[1] && applied_next_address[1] == timeout_slot_4)
+      chain_link_2 = applied_next_data[1];
+    // Trust that link only while the slot ahead is the list head and not its
+    // tail, because the next link of a tail holds whatever was last written.
     if (chain_2) begin
       timeout_slot_2 = chain_link_2[26:16];
       timeout_tick_2 = chain_link_2[15:0];
-      timeout_found_2 = 1'b1;
+      timeout_found_2 = list_valid[stage_tclass[2]] && list_head[stage_tclass[2]] == timeout_slot_4 &&
+                        list_tail[stage_tclass[2]] != timeout_slot_4;
     end else begin
       timeout_slot_2 = list_head[stage_tclass[2]];
       timeout_tick_2 = list_tick[stage_tclass[2]];
@@ -588,7 +600,6 @@ module aggregator_slice #(
                             (stage_kind[2] == K_TIMEOUT) ? timeout_slot_2 : stage_slot[2];
 
   // check the age of the resolved slot itself, a cycle after its resolution
-  reg [10:0] timeout_slot_3;
   reg [15:0] timeout_tick_3;
   reg        timeout_found_3;
   reg        timeout_expired_4;
@@ -659,7 +670,6 @@ module aggregator_slice #(
 
   wire [35:0] column_a_3;
   wire [71:0] column_bc_3;
-  wire [26:0] next_3;
   wire [10:0] prev_3;
   wire [26:0] queue_3;
 
