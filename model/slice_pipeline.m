@@ -37,7 +37,8 @@ type
   HistT: 1..HISTORY;
   HistSel: 0..HISTORY;
   SeqT: 0..1;
-  Kind: enum { C_NONE, C_EVENT, C_TIMEOUT, C_GRANT, C_LOCKDONE };
+  Kind: enum { C_NONE, C_EVENT, C_TIMEOUT, C_LOCKDONE };
+  GrantStep: enum { G_IDLE, G_TAKEN, G_READ };
   Action: enum { A_NONE, A_APPEND, A_APPEND_SEAL, A_OPEN, A_OPEN_SEAL, A_TIMEOUT };
 
   Command: record
@@ -174,6 +175,11 @@ var
   timeouts: List;
   queue: List;
   grant_busy: boolean;
+  grant_wanted: boolean;
+  grant_step: GrantStep;
+  grant_slot: SlotT;
+  grant_link: SlotT;
+  grant_key: KeyT;
   free_list: array [SlotT] of SlotT;
   free_count: SlotCount;
   locks: array [SlotT] of SlotT;
@@ -306,11 +312,6 @@ begin
 end;
 
 function link_next(c: Command; s: SlotT): SlotT;
-begin
-  return link_shared(c, s);
-end;
-
-function link_queue(c: Command; s: SlotT): SlotT;
 begin
   return link_shared(c, s);
 end;
@@ -566,18 +567,6 @@ begin
       lookup[c.dway].valid := false; undefine lookup[c.dway].key; undefine lookup[c.dway].slot;
       seal_out(s, c.dkey, done);
     end;
-  elsif c.kind = C_GRANT then
-    grant_busy := false;
-    s := c.slot;
-    assert queue.valid & queue.head = s "grant pops another head";
-    assert c.read & c.rkey = slots[s].key "grant used a stale record";
-    if queue.tail = s then
-      queue.valid := false; undefine queue.head; undefine queue.tail;
-    else
-      queue.head := link_queue(c, s);
-    end;
-    undefine next_link[s];
-    leave(s);
   elsif c.kind = C_LOCKDONE then
     if c.drop then
       leave(c.slot);
@@ -648,14 +637,14 @@ begin
         if isundefined(r.count) then undefine pipe[2].rcount; else pipe[2].rcount := r.count; end;
         if isundefined(r.limit) then undefine pipe[2].rlimit; else pipe[2].rlimit := r.limit; end;
       end;
-      if k = C_TIMEOUT | k = C_GRANT then
+      if k = C_TIMEOUT then
         if isundefined(r.key) then undefine pipe[2].rkey; else pipe[2].rkey := r.key; end;
       end;
       if k = C_TIMEOUT then
         if isundefined(r.way) then undefine pipe[2].rway; else pipe[2].rway := r.way; end;
         if isundefined(r.limit) then undefine pipe[2].rlimit; else pipe[2].rlimit := r.limit; end;
       end;
-      if k = C_EVENT | k = C_TIMEOUT | k = C_GRANT then
+      if k = C_EVENT | k = C_TIMEOUT then
         if isundefined(next_link[s]) then undefine pipe[2].rlink; else pipe[2].rlink := next_link[s]; end;
       end;
       if k = C_EVENT then
@@ -1071,7 +1060,8 @@ begin
   undefine pipe; undefine history; undefine applied; undefine lookup; undefine slots;
   undefine next_link; undefine prev_link;
   undefine timeouts;
-  undefine queue; undefine grant_busy; undefine free_list; undefine free_count;
+  undefine queue; undefine grant_busy; undefine grant_wanted; undefine grant_step;
+  undefine grant_slot; undefine grant_link; undefine grant_key; undefine free_list; undefine free_count;
   undefine locks; undefine lock_count;
   undefine ghost_open; undefine ghost_slot; undefine ghost_count;
   undefine ghost_sealed; undefine ghost_left; undefine slot_seal;
@@ -1086,7 +1076,7 @@ begin
     end;
     for w: WayT do lookup[w].valid := false; end;
     timeouts.valid := false;
-    queue.valid := false; grant_busy := false;
+    queue.valid := false; grant_busy := false; grant_wanted := false; grant_step := G_IDLE;
     for i: SlotT do
       if i < slot_limit() then free_list[i] := i; end;
     end;
@@ -1107,9 +1097,63 @@ end;
 ------------------------------------------------------------------------
 -- part 1 rules: two core cycles each, the first with the command entering stage 0
 
+-- The grant path reads in the cycle of a slot whose read ports the pipeline
+-- leaves free, and pops in the next cycle, in which no apply stage runs. The
+-- queue link written by the apply of the slot before reaches the memory in the
+-- read cycle and reads as undefined, and the apply of the read cycle itself has
+-- not reached it, so the pop takes both from A1 and A3.
+procedure grant_read();
+begin
+  if isundefined(next_link[grant_slot]) then undefine grant_link; else grant_link := next_link[grant_slot]; end;
+  if applied[2].queue_we then
+    if applied[2].queue_addr = grant_slot then undefine grant_link; end;
+  end;
+  if isundefined(slots[grant_slot].key) then undefine grant_key; else grant_key := slots[grant_slot].key; end;
+  grant_step := G_READ;
+end;
+
+procedure grant_pop();
+var s: SlotT; data: SlotT; found: boolean;
+begin
+  s := grant_slot;
+  assert queue.valid & queue.head = s "grant pops another head";
+  assert !isundefined(grant_key) & grant_key = slots[s].key "grant used a stale record";
+  if queue.tail = s then
+    queue.valid := false; undefine queue.head; undefine queue.tail;
+  else
+    found := false;
+    if FORWARD then
+      for j: HistT do
+        if !found & (j = 1 | j = 3) then
+          if SECOND_FORWARD & applied[j].queue_we then
+            if applied[j].queue_addr = s then found := true; data := applied[j].queue_data; end;
+          end;
+        end;
+      end;
+    end;
+    if !found then
+      assert !isundefined(grant_link) "undefined queue link used by a grant";
+      data := grant_link;
+    end;
+    queue.head := data;
+  end;
+  undefine next_link[s];
+  undefine grant_slot; undefine grant_link; undefine grant_key;
+  grant_step := G_IDLE;
+  grant_busy := false;
+  leave(s);
+end;
+
+-- Applies run in the first cycle of a slot and the stage 2 reads in the
+-- second, so the grant path takes and pops in the second and reads in the first.
 procedure slot_time(n: Command);
 begin
+  if grant_step = G_TAKEN then grant_read(); end;
   cycle(n);
+  if grant_step = G_READ then grant_pop(); end;
+  if grant_wanted then
+    grant_wanted := false; grant_slot := queue.head; grant_step := G_TAKEN;
+  end;
   cycle(idle_command());
 end;
 
@@ -1148,13 +1192,12 @@ begin
   slot_time(n);
 end;
 
-rule "grant enters"
+-- A grant arrives at the queue of grants and is taken with the next slot.
+rule "grant arrives"
   (part = 1 | part = 3) & queue.valid & !grant_busy
-& busy_stages() < in_flight()
 ==>
 begin
-  grant_busy := true;
-  slot_time(slot_command(C_GRANT, queue.head));
+  grant_busy := true; grant_wanted := true;
 end;
 
 ruleset d: boolean do
@@ -1242,7 +1285,7 @@ invariant "count never above the limit"
 
 invariant "no command flag left set"
   part != 2 ->
-  (pipeline_empty() -> !grant_busy);
+  (pipeline_empty() & grant_step = G_IDLE & !grant_wanted -> !grant_busy);
 
 ------------------------------------------------------------------------
 -- part 2 properties

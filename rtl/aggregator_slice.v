@@ -64,7 +64,7 @@ module aggregator_slice #(
 );
 
   // command kinds
-  localparam K_EVENT = 2'd0, K_TIMEOUT = 2'd1, K_GRANT = 2'd2, K_LOCK = 2'd3;
+  localparam K_EVENT = 2'd0, K_TIMEOUT = 2'd1, K_LOCK = 2'd3;
 
   // drop codes
   localparam D_NONE = 3'd0, D_SLOT_FULL = 3'd1, D_CHUNK_FULL = 3'd2, D_LOOKUP_FULL = 3'd3,
@@ -160,6 +160,27 @@ module aggregator_slice #(
       grant_count <= grant_count + {4'd0, grant_valid} - {4'd0, grant_take};
     end
   end
+
+  // -------------------------------------------------------------------
+  // Grant path. A grant uses the record and link read ports in the cycle of
+  // the slot that the pipeline leaves free: it is taken from the queue in a
+  // pipeline read cycle, reads in the next cycle and pops its head in the one
+  // after, in which no apply stage writes the queue registers. The head is
+  // stable from the take on, because the arbiter grants a destination again
+  // only after its pop and a queue grows only at its tail.
+  reg         grant_read;
+  reg  [3:0]  grant_dest_1;
+  reg  [10:0] grant_slot_1;
+  reg  [1:0]  grant_link_1;
+  reg  [31:0] grant_tag_1;
+  reg         grant_flush_1;
+  reg         grant_pop;
+  reg  [3:0]  grant_dest_2;
+  reg  [10:0] grant_slot_2;
+  reg  [10:0] grant_tail_2;
+  reg  [1:0]  grant_link_2;
+  reg  [31:0] grant_tag_2;
+  reg         grant_flush_2;
 
   // -------------------------------------------------------------------
   // lock request queue
@@ -268,7 +289,6 @@ module aggregator_slice #(
   reg        slot_phase;
   reg [1:0]  slot_position;
   reg        event_turn;
-  reg        grant_turn;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -281,9 +301,10 @@ module aggregator_slice #(
     end
   end
 
-  // Grants and lock decisions push no lock request, so only the job queue
-  // limits them. Events and timeouts also need room in the lock request queue.
-  wire room_any = slot_phase && !clearing && (job_count <= 5'd12);
+  // Lock decisions push no lock request, so only the job queue limits them,
+  // and events and timeouts also need room in the lock request queue. Up to
+  // four commands and one grant can push a job that the count does not show.
+  wire room_any = slot_phase && !clearing && (job_count <= 5'd11);
   wire room_new = room_any && (lock_count <= 5'd12);
 
   // a head overdue by a tick lets a timeout enter behind one in flight
@@ -297,16 +318,15 @@ module aggregator_slice #(
 
   wire wait_timeout = room_new && (timeout_ready != 4'd0);
   wire wait_event   = room_new && (event_fifo_valid[0] || event_fifo_valid[1]);
-  wire wait_grant   = room_any && (grant_count != 5'd0);
   wire wait_lock    = room_any && lock_done_valid;
   wire wait_handover = wait_lock && lock_done_handover;
 
   // The slot position gives each source its share when all of them wait:
-  // timeouts positions 0 and 2, grants and sealing lock decisions position 1,
-  // events position 3. A lock decision that hands over a lock never goes
-  // ahead of a waiting timeout. Grants and lock decisions alternate.
-  wire other_sealing = wait_grant || (wait_lock && !wait_handover);
-  wire other_any = wait_grant || wait_lock;
+  // timeouts positions 0 and 2, sealing lock decisions position 1, events
+  // position 3. A lock decision that hands over a lock never goes ahead of a
+  // waiting timeout. Grants do not take slots (see the grant path).
+  wire other_sealing = wait_lock && !wait_handover;
+  wire other_any = wait_lock;
 
   reg take_timeout;
   reg take_other;
@@ -345,11 +365,7 @@ module aggregator_slice #(
     endcase
   end
 
-  // a hand-over never goes ahead of a waiting timeout
-  wire lock_allowed = wait_lock && !(wait_handover && wait_timeout);
-  wire choose_grant = wait_grant && (!lock_allowed || grant_turn);
-  wire take_lock = take_other && !choose_grant;
-  assign grant_take = take_other && choose_grant;
+  wire take_lock = take_other;
   wire event_pick = event_fifo_valid[1] && (!event_fifo_valid[0] || event_turn);
   wire take_event = take_event_any;
   assign event_take[0] = take_event && !event_pick;
@@ -375,7 +391,6 @@ module aggregator_slice #(
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       event_turn <= 1'b0;
-      grant_turn <= 1'b0;
       timeout_applied <= 1'b0;
       timeout_applied_class <= 2'd0;
       for (i = 0; i < 6; i = i + 1) begin
@@ -416,18 +431,11 @@ module aggregator_slice #(
       end
 
       // load stage 0
-      stage_valid[0] <= take_lock || grant_take || take_timeout || take_event;
+      stage_valid[0] <= take_lock || take_timeout || take_event;
       if (take_lock) begin
         stage_kind[0] <= K_LOCK;
         stage_slot[0] <= lock_done_slot;
         stage_flag[0] <= lock_done_drop;
-      end else if (grant_take) begin
-        stage_kind[0] <= K_GRANT;
-        stage_key[0] <= {grant_next[3:0], 20'd0};
-        stage_slot[0] <= queue_head[grant_next[3:0]];
-        stage_link[0] <= grant_next[5:4];
-        stage_handle[0] <= grant_next[37:6];
-        stage_flag[0] <= grant_next[38];
       end else if (take_timeout) begin
         stage_kind[0] <= K_TIMEOUT;
         stage_tclass[0] <= timeout_class;
@@ -446,8 +454,6 @@ module aggregator_slice #(
       end
       if (take_event)
         event_turn <= !event_pick;
-      if (wait_grant && lock_allowed && take_other)
-        grant_turn <= !choose_grant;
 
       // keep the class busy until its expiry bit has seen the new head
       timeout_applied <= stage_valid[5] && stage_kind[5] == K_TIMEOUT;
@@ -598,6 +604,7 @@ module aggregator_slice #(
 
   wire [10:0] read_slot_2 = (stage_kind[2] == K_EVENT) ? hit_slot_2 :
                             (stage_kind[2] == K_TIMEOUT) ? timeout_slot_2 : stage_slot[2];
+  wire [10:0] record_read_slot = grant_read ? grant_slot_1 : read_slot_2;
 
   // check the age of the resolved slot itself, a cycle after its resolution
   reg [15:0] timeout_tick_3;
@@ -675,19 +682,19 @@ module aggregator_slice #(
 
   slice_memory #(.WIDTH(36), .DEPTH(1280), .ADDRESS_W(11)) column_a (
     .clk(clk), .write_enable(column_a_write), .write_address(column_a_address),
-    .write_data(column_a_data), .read_address(read_slot_2), .read_data(column_a_3));
+    .write_data(column_a_data), .read_address(record_read_slot), .read_data(column_a_3));
   slice_memory #(.WIDTH(72), .DEPTH(1280), .ADDRESS_W(11)) column_bc (
     .clk(clk), .write_enable(column_bc_write), .write_address(column_bc_address),
-    .write_data(column_bc_data), .read_address(read_slot_2), .read_data(column_bc_3));
+    .write_data(column_bc_data), .read_address(record_read_slot), .read_data(column_bc_3));
   slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) next_links (
     .clk(clk), .write_enable(next_write_6), .write_address(next_address_6),
-    .write_data(next_data_6), .read_address(read_slot_2), .read_data(next_3));
+    .write_data(next_data_6), .read_address(record_read_slot), .read_data(next_3));
   slice_memory #(.WIDTH(11), .DEPTH(1280), .ADDRESS_W(11)) prev_links (
     .clk(clk), .write_enable(prev_write_6), .write_address(prev_address_6),
-    .write_data(prev_data_6), .read_address(read_slot_2), .read_data(prev_3));
+    .write_data(prev_data_6), .read_address(record_read_slot), .read_data(prev_3));
   slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) queue_links (
     .clk(clk), .write_enable(queue_write_6), .write_address(queue_address_6),
-    .write_data(queue_data_6), .read_address(read_slot_2), .read_data(queue_3));
+    .write_data(queue_data_6), .read_address(record_read_slot), .read_data(queue_3));
 
   // -------------------------------------------------------------------
   // stage 3: register the record, compare keys with the decisions ahead
@@ -695,7 +702,6 @@ module aggregator_slice #(
   reg [35:0] column_a_4;
   reg [71:0] column_bc_4;
   reg [10:0] prev_4;
-  reg [26:0] queue_4;
   reg        hit_4;
   reg [10:0] read_slot_4;
   reg [2:0]  hit_way_4;
@@ -780,7 +786,6 @@ module aggregator_slice #(
       column_bc_4 <= 72'd0;
       next_4 <= 27'd0;
       prev_4 <= 11'd0;
-      queue_4 <= 27'd0;
       hit_4 <= 1'b0;
       read_slot_4 <= 11'd0;
       hit_way_4 <= 3'd0;
@@ -804,7 +809,6 @@ module aggregator_slice #(
       column_bc_4 <= column_bc_3;
       next_4 <= next_3;
       prev_4 <= prev_3;
-      queue_4 <= queue_3;
       hit_4 <= hit_3;
       read_slot_4 <= read_slot_3;
       hit_way_4 <= hit_way_3;
@@ -1101,13 +1105,12 @@ module aggregator_slice #(
   reg        new_row_5;
   reg [11:0] old_tail_5;
   reg [1:0]  class_5;
-  reg [21:0] count_bytes_5;
-  reg [10:0] limit_class_dest_5;
+  reg [4:0]  count_5;
+  reg [3:0]  record_dest_5;
   reg [11:0] first_5;
-  reg [35:0] flow_sequence_5;
+  reg [19:0] record_flow_5;
   reg [26:0] next_5;
   reg [10:0] prev_5;
-  reg [26:0] queue_5;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1120,13 +1123,12 @@ module aggregator_slice #(
       new_row_5 <= 1'b0;
       old_tail_5 <= 12'd0;
       class_5 <= 2'd0;
-      count_bytes_5 <= 22'd0;
-      limit_class_dest_5 <= 11'd0;
+      count_5 <= 5'd0;
+      record_dest_5 <= 4'd0;
       first_5 <= 12'd0;
-      flow_sequence_5 <= 36'd0;
+      record_flow_5 <= 20'd0;
       next_5 <= 27'd0;
       prev_5 <= 11'd0;
-      queue_5 <= 27'd0;
     end else begin
       action_5 <= action;
       slot_5 <= (kind_4 == K_EVENT || kind_4 == K_TIMEOUT) ? slot_after : stage_slot[4];
@@ -1137,13 +1139,12 @@ module aggregator_slice #(
       new_row_5 <= new_row;
       old_tail_5 <= a_now[A_TAIL +: 12];
       class_5 <= (action == ACT_TIMEOUT) ? column_bc_4[B_CLASS +: 2] : class_after;
-      count_bytes_5 <= column_a_4[35:14];
-      limit_class_dest_5 <= column_bc_4[71:61];
+      count_5 <= column_a_4[A_COUNT +: 5];
+      record_dest_5 <= column_bc_4[B_DEST +: 4];
       first_5 <= column_bc_4[B_FIRST +: 12];
-      flow_sequence_5 <= column_bc_4[35:0];
+      record_flow_5 <= column_bc_4[C_FLOW +: 20];
       next_5 <= next_4;
       prev_5 <= prev_4;
-      queue_5 <= queue_4;
     end
   end
 
@@ -1155,8 +1156,8 @@ module aggregator_slice #(
   wire [23:0] key_5 = stage_key[5];
   wire [3:0]  dest_5 = key_5[23:20];
   wire [1:0]  unlink_class_5 = (action_5 == ACT_TIMEOUT) ? stage_tclass[5] : a_5[A_TCLASS +: 2];
-  wire [3:0]  seal_dest_5 = (action_5 == ACT_TIMEOUT) ? limit_class_dest_5[3:0] : dest_5;
-  wire [19:0] seal_flow_5 = (action_5 == ACT_TIMEOUT) ? flow_sequence_5[C_FLOW +: 20] : key_5[19:0];
+  wire [3:0]  seal_dest_5 = (action_5 == ACT_TIMEOUT) ? record_dest_5 : dest_5;
+  wire [19:0] seal_flow_5 = (action_5 == ACT_TIMEOUT) ? record_flow_5 : key_5[19:0];
 
   reg         pool_write;
   reg         job_push;
@@ -1181,7 +1182,6 @@ module aggregator_slice #(
   reg [10:0]  queue_tail_after;
   reg [26:0]  next_now;
   reg [10:0]  prev_now;
-  reg [26:0]  queue_now;
   reg         sealed_5;
   reg         unlink_5;
 
@@ -1255,14 +1255,11 @@ module aggregator_slice #(
     // links of the slot from the youngest write applied ahead
     next_now = next_5;
     prev_now = prev_5;
-    queue_now = queue_5;
     for (i = 4; i >= 2; i = i - 2) begin
       if (applied_next_write[i] && applied_next_address[i] == slot_5)
         next_now = applied_next_data[i];
       if (applied_prev_write[i] && applied_prev_address[i] == slot_5)
         prev_now = applied_prev_data[i];
-      if (applied_queue_write[i] && applied_queue_address[i] == slot_5)
-        queue_now = applied_queue_data[i];
     end
 
     if (valid_5 && kind_5 == K_EVENT && action_5 != ACT_NONE) begin
@@ -1331,25 +1328,25 @@ module aggregator_slice #(
         enqueue(seal_dest_5, slot_5);
     end
 
-    if (valid_5 && kind_5 == K_GRANT) begin
+    if (grant_pop) begin
       // pop the head and hand it to the read-out
       pop_now = 1'b1;
       queue_change = 1'b1;
-      queue_dest = dest_5;
-      if (queue_tail_5 == slot_5)
+      queue_dest = grant_dest_2;
+      if (grant_tail_2 == grant_slot_2)
         queue_valid_after = 1'b0;
       else begin
         queue_head_change = 1'b1;
-        queue_head_after = queue_now[26:16];
-        queue_tick_after = queue_now[15:0];
+        queue_head_after = grant_link_now[26:16];
+        queue_tick_after = grant_link_now[15:0];
       end
       job_push = 1'b1;
-      job_data = {2'd0, stage_handle[5], flow_sequence_5[C_SEQUENCE +: 16], flow_sequence_5[C_FLOW +: 20],
-                  limit_class_dest_5[5:4], dest_5, stage_link[5], stage_flag[5],
-                  count_bytes_5[21:17] + 6'd1, first_5, slot_5};
-      if (count_bytes_5[21:17] == limit_class_dest_5[10:6])
+      job_data = {2'd0, grant_tag_2, column_bc_3[C_SEQUENCE +: 16], column_bc_3[C_FLOW +: 20],
+                  column_bc_3[B_CLASS +: 2], grant_dest_2, grant_link_2, grant_flush_2,
+                  column_a_3[A_COUNT +: 5] + 6'd1, column_bc_3[B_FIRST +: 12], grant_slot_2};
+      if (column_a_3[A_COUNT +: 5] == column_bc_3[B_LIMIT +: 5])
         job_data[107:106] = `SEAL_COUNT;
-      else if (count_bytes_5[16:0] == 17'd0)
+      else if (column_a_3[A_BYTES +: 17] == 17'd0)
         job_data[107:106] = `SEAL_BYTES;
       else
         job_data[107:106] = `SEAL_TIMEOUT;
@@ -1359,10 +1356,10 @@ module aggregator_slice #(
       if (stage_flag[5]) begin
         // drop a vector that found no lock entry
         job_push = 1'b1;
-        job_data = {2'd0, 32'd0, 16'd0, 20'd0, 2'd0, limit_class_dest_5[3:0], 2'd0, 1'b1,
-                    count_bytes_5[21:17] + 6'd1, first_5, slot_5};
+        job_data = {2'd0, 32'd0, 16'd0, 20'd0, 2'd0, record_dest_5, 2'd0, 1'b1,
+                    count_5 + 6'd1, first_5, slot_5};
       end else
-        enqueue(limit_class_dest_5[3:0], slot_5);
+        enqueue(record_dest_5, slot_5);
     end
   end
 
@@ -1575,12 +1572,12 @@ module aggregator_slice #(
       // pop report, after the head registers change
       pop_valid <= pop_now;
       if (pop_now) begin
-        pop_dest <= dest_5;
-        pop_flow <= flow_sequence_5[C_FLOW +: 20];
-        pop_class <= limit_class_dest_5[5:4];
-        pop_count <= count_bytes_5[21:17] + 6'd1;
-        pop_tag <= stage_handle[5];
-        pop_flush <= stage_flag[5];
+        pop_dest <= grant_dest_2;
+        pop_flow <= column_bc_3[C_FLOW +: 20];
+        pop_class <= column_bc_3[B_CLASS +: 2];
+        pop_count <= column_a_3[A_COUNT +: 5] + 6'd1;
+        pop_tag <= grant_tag_2;
+        pop_flush <= grant_flush_2;
       end
 
       stat_increment <= {action == ACT_TIMEOUT,
@@ -1643,6 +1640,42 @@ module aggregator_slice #(
   slice_memory #(.WIDTH(12), .DEPTH(2560), .ADDRESS_W(12)) chain (
     .clk(clk), .write_enable(pool_write && new_row_5), .write_address(old_tail_5),
     .write_data(row_5), .read_address(chain_read_address), .read_data(chain_read_data));
+
+  // -------------------------------------------------------------------
+  // grant path
+
+  // take a grant in a pipeline read cycle, so that it reads in the free one
+  assign grant_take = !slot_phase && !clearing && (grant_count != 5'd0) && (job_count <= 5'd11);
+
+  // the queue link of the head, with the enqueues of the read cycle and of the slot before
+  wire [26:0] grant_link_now = (applied_queue_write[1] && applied_queue_address[1] == grant_slot_2) ?
+                               applied_queue_data[1] :
+                               (applied_queue_write[3] && applied_queue_address[3] == grant_slot_2) ?
+                               applied_queue_data[3] : queue_3;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      grant_read <= 1'b0;
+      grant_pop <= 1'b0;
+    end else begin
+      grant_read <= grant_take;
+      grant_pop <= grant_read;
+    end
+  end
+
+  always @(posedge clk) begin
+    grant_dest_1 <= grant_next[3:0];
+    grant_slot_1 <= queue_head[grant_next[3:0]];
+    grant_link_1 <= grant_next[5:4];
+    grant_tag_1 <= grant_next[37:6];
+    grant_flush_1 <= grant_next[38];
+    grant_dest_2 <= grant_dest_1;
+    grant_slot_2 <= grant_slot_1;
+    grant_tail_2 <= (queue_tail_change && queue_dest == grant_dest_1) ? queue_tail_after : queue_tail[grant_dest_1];
+    grant_link_2 <= grant_link_1;
+    grant_tag_2 <= grant_tag_1;
+    grant_flush_2 <= grant_flush_1;
+  end
 
   // -------------------------------------------------------------------
   // read-out
