@@ -252,17 +252,23 @@ module aggregator_slice #(
   reg [8:0]  stage_set_0    [0:5];
   reg [8:0]  stage_set_1    [0:5];
 
-  // a class is busy while a timeout of it is in flight or has just been applied
-  reg       timeout_applied;
-  reg [1:0] timeout_applied_class;
+  // A class is busy while a timeout of it is in flight or was applied in the
+  // last cycle. Register the stages of the cycle before an entry cycle, which
+  // hold exactly those timeouts, so that no stage decode precedes the choice.
   reg [3:0] timeout_busy;
+  reg [3:0] timeout_in_flight;
   always @* begin
-    timeout_busy = 4'd0;
+    timeout_in_flight = 4'd0;
     for (i = 0; i <= 5; i = i + 1)
       if (stage_valid[i] && stage_kind[i] == K_TIMEOUT)
-        timeout_busy[stage_tclass[i]] = 1'b1;
-    if (timeout_applied)
-      timeout_busy[timeout_applied_class] = 1'b1;
+        timeout_in_flight[stage_tclass[i]] = 1'b1;
+  end
+
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      timeout_busy <= 4'd0;
+    else
+      timeout_busy <= timeout_in_flight;
   end
 
   // expiry of each list head, for entry only
@@ -303,8 +309,8 @@ module aggregator_slice #(
 
   // Lock decisions push no lock request, so only the job queue limits them,
   // and events and timeouts also need room in the lock request queue. Up to
-  // four commands and one grant can push a job that the count does not show.
-  wire room_any = slot_phase && !clearing && (job_count <= 5'd11);
+  // four commands and two grants can push a job that the count does not show.
+  wire room_any = slot_phase && !clearing && (job_count <= 5'd10);
   wire room_new = room_any && (lock_count <= 5'd12);
 
   // a head overdue by a tick lets a timeout enter behind one in flight
@@ -391,8 +397,6 @@ module aggregator_slice #(
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       event_turn <= 1'b0;
-      timeout_applied <= 1'b0;
-      timeout_applied_class <= 2'd0;
       for (i = 0; i < 6; i = i + 1) begin
         stage_valid[i] <= 1'b0;
         stage_kind[i] <= K_EVENT;
@@ -454,10 +458,6 @@ module aggregator_slice #(
       end
       if (take_event)
         event_turn <= !event_pick;
-
-      // keep the class busy until its expiry bit has seen the new head
-      timeout_applied <= stage_valid[5] && stage_kind[5] == K_TIMEOUT;
-      timeout_applied_class <= stage_tclass[5];
     end
   end
 
@@ -1645,7 +1645,7 @@ module aggregator_slice #(
   // grant path
 
   // take a grant in a pipeline read cycle, so that it reads in the free one
-  assign grant_take = !slot_phase && !clearing && (grant_count != 5'd0) && (job_count <= 5'd11);
+  assign grant_take = !slot_phase && !clearing && (grant_count != 5'd0) && (job_count <= 5'd10);
 
   // the queue link of the head, with the enqueues of the read cycle and of the slot before
   wire [26:0] grant_link_now = (applied_queue_write[1] && applied_queue_address[1] == grant_slot_2) ?
@@ -1677,12 +1677,28 @@ module aggregator_slice #(
     grant_flush_2 <= grant_flush_1;
   end
 
+  // Hold each job for a cycle, so that no record read reaches the job memory
+  // in the cycle of the read. The grant path and the apply stage push in
+  // cycles of opposite parity, so one register serves both.
+  reg         job_held;
+  reg [107:0] job_held_data;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      job_held <= 1'b0;
+    else
+      job_held <= job_push;
+  end
+
+  always @(posedge clk)
+    job_held_data <= job_data;
+
   // -------------------------------------------------------------------
   // read-out
 
   slice_readout readout (
     .clk(clk), .rst(rst),
-    .job_valid(job_push), .job_data(job_data), .job_count(job_count),
+    .job_valid(job_held), .job_data(job_held_data), .job_count(job_count),
     .pool_address(pool_read_address), .pool_data(pool_read_data),
     .chain_address(chain_read_address), .chain_data(chain_read_data),
     .free_row_valid(free_row_valid), .free_row(free_row),
