@@ -1161,7 +1161,10 @@ module aggregator_slice #(
 
   reg         pool_write;
   reg         job_push;
+  // the seal reason and the top count bit are filled in when the job is written
+  /* verilator lint_off UNUSEDSIGNAL */
   reg [107:0] job_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   reg         pop_now;
   reg         lock_push_now;
   reg         list_change;
@@ -1343,13 +1346,7 @@ module aggregator_slice #(
       job_push = 1'b1;
       job_data = {2'd0, grant_tag_2, column_bc_3[C_SEQUENCE +: 16], column_bc_3[C_FLOW +: 20],
                   column_bc_3[B_CLASS +: 2], grant_dest_2, grant_link_2, grant_flush_2,
-                  column_a_3[A_COUNT +: 5] + 6'd1, column_bc_3[B_FIRST +: 12], grant_slot_2};
-      if (column_a_3[A_COUNT +: 5] == column_bc_3[B_LIMIT +: 5])
-        job_data[107:106] = `SEAL_COUNT;
-      else if (column_a_3[A_BYTES +: 17] == 17'd0)
-        job_data[107:106] = `SEAL_BYTES;
-      else
-        job_data[107:106] = `SEAL_TIMEOUT;
+                  1'b0, column_a_3[A_COUNT +: 5], column_bc_3[B_FIRST +: 12], grant_slot_2};
     end
 
     if (valid_5 && kind_5 == K_LOCK) begin
@@ -1357,7 +1354,7 @@ module aggregator_slice #(
         // drop a vector that found no lock entry
         job_push = 1'b1;
         job_data = {2'd0, 32'd0, 16'd0, 20'd0, 2'd0, record_dest_5, 2'd0, 1'b1,
-                    count_5 + 6'd1, first_5, slot_5};
+                    1'b0, count_5, first_5, slot_5};
       end else
         enqueue(record_dest_5, slot_5);
     end
@@ -1677,11 +1674,16 @@ module aggregator_slice #(
     grant_flush_2 <= grant_flush_1;
   end
 
-  // Hold each job for a cycle, so that no record read reaches the job memory
-  // in the cycle of the read. The grant path and the apply stage push in
-  // cycles of opposite parity, so one register serves both.
+  // Hold each job for a cycle with the raw count, limit and bytes left, so
+  // that no record read reaches the job memory in the cycle of the read, and
+  // derive the member count and the seal reason from the held fields. The
+  // grant path and the apply stage push in cycles of opposite parity, so one
+  // register serves both.
   reg         job_held;
-  reg [107:0] job_held_data;
+  reg [104:0] job_held_data;
+  reg [4:0]   job_held_limit;
+  reg [16:0]  job_held_bytes;
+  reg         job_held_grant;
 
   always @(posedge clk or posedge rst) begin
     if (rst)
@@ -1690,15 +1692,26 @@ module aggregator_slice #(
       job_held <= job_push;
   end
 
-  always @(posedge clk)
-    job_held_data <= job_data;
+  always @(posedge clk) begin
+    job_held_data <= {job_data[105:29], job_data[27:0]};
+    job_held_limit <= column_bc_3[B_LIMIT +: 5];
+    job_held_bytes <= column_a_3[A_BYTES +: 17];
+    job_held_grant <= grant_pop;
+  end
+
+  wire [4:0] job_held_count = job_held_data[27:23];
+  wire [1:0] job_reason = !job_held_grant ? 2'd0 :
+                          (job_held_count == job_held_limit) ? `SEAL_COUNT :
+                          (job_held_bytes == 17'd0) ? `SEAL_BYTES : `SEAL_TIMEOUT;
+  wire [107:0] job_written = {job_reason, job_held_data[104:28], {1'b0, job_held_count} + 6'd1,
+                              job_held_data[22:0]};
 
   // -------------------------------------------------------------------
   // read-out
 
   slice_readout readout (
     .clk(clk), .rst(rst),
-    .job_valid(job_held), .job_data(job_held_data), .job_count(job_count),
+    .job_valid(job_held), .job_data(job_written), .job_count(job_count),
     .pool_address(pool_read_address), .pool_data(pool_read_data),
     .chain_address(chain_read_address), .chain_data(chain_read_data),
     .free_row_valid(free_row_valid), .free_row(free_row),
