@@ -17,25 +17,30 @@ described under Lock table pipeline below. Both pipelines were checked with the
 Murphi model ``model/slice_pipeline.m`` before their logic was written.
 
 The slot of two cycles, the shared link memory and the threaded free lists
-below replace a pipeline that took a command in every cycle. The model has been
-run on the new pipeline, and the RTL still implements the previous one until
-the change has been reviewed.
+below replace a pipeline that took a command in every cycle. The RTL
+implements the slot of two cycles, the slot positions of the sources, the
+grant path, the forwarding from the two commands ahead, the timeout sealing
+and the event FIFOs as described here. It does not yet implement the shared N/Q memory (the
+queue link keeps a memory of its own), the P link in the record memory (it
+has a block RAM of its own), the threaded free lists, the counts in LUT RAM
+or the credit ports toward the lock table, so its block RAM and logic differ
+from the figures of this chapter where Block RAM and Logic say so.
 
 Command rate
 ------------
 
 A slice sees a quarter of the messages on average, and the skew of the
 (flow, destination) hash decides how much more the busiest slice sees. A
-vector costs its events and at most three further commands (a grant, a lock
-decision and a timeout). With the average of five members per vector that
+vector costs its events and at most two further commands in the slots (a lock
+decision and a timeout), because its grant takes no slot (see Grant path). With the average of five members per vector that
 the egress budget assumes, the 62.5 M messages/s of the ingress links are
 52.08 M events and 10.42 M releases, one per vector. A slice that receives a
 share ``f`` of the messages therefore needs at most
 
-``52.08 f + 3 x 10.42 f = 83.3 f`` M commands/s.
+``52.08 f + 2 x 10.42 f = 72.9 f`` M commands/s.
 
 A slot of two cycles gives 46.875 M commands/s at 93.75 MHz, which covers a
-share of 0.5625 at this worst mix. The shares that the rate targets allow are
+share of 0.643 at this worst mix. The shares that the rate targets allow are
 listed below. Each flow sends to one destination, which gives the fewest keys
 and the largest skew, and the hash places each key in a slice with
 probability 1/4.
@@ -43,14 +48,14 @@ probability 1/4.
 ================================================ ================================ =============== ======================
 Load                                             Busiest slice                    Commands        Probability of more
 ================================================ ================================ =============== ======================
-64 flows of 0.977 M/s                            36 keys, share 0.5625            46.9 M/s        1.0 x 10^-7 (any slice)
-one flow at 7.8125 M/s, 63 flows of 0.868 M/s    that flow and 31 keys, 0.555     46.3 M/s        9.6 x 10^-6
-the same, no atomic flows (no lock decisions)    that flow and 37 keys, 0.639     46.6 M/s        3.1 x 10^-9
+64 flows of 0.977 M/s                            41 keys, share 0.641             46.7 M/s        3.6 x 10^-11 (any slice)
+one flow at 7.8125 M/s, 63 flows of 0.868 M/s    that flow and 37 keys, 0.639     46.6 M/s        3.1 x 10^-9
+the same, no atomic flows (no lock decisions)    that flow and 45 keys, 0.750     46.9 M/s        1.7 x 10^-15
 ================================================ ================================ =============== ======================
 
 The probabilities are binomial tails (64 or 63 keys, p = 1/4). A full-rate
 load on at least 64 flows therefore fits one command per slot, with the single
-exception of about one flow assignment in 100,000 when one flow runs at a
+exception of about three flow assignments in 10^9 when one flow runs at a
 link's rate and every vector is atomic and sealed by timeout. The load of
 eight flows at a link's rate that land in one slice is not covered. Such a
 slice holds ``event_ready`` low, and events are lost at the ingress FIFOs of
@@ -68,27 +73,88 @@ ever stalls. The slot is taken by one of these sources:
 ================ ============================================================================
 Command          Source and effect
 ================ ============================================================================
-lock decision    The 4-entry done FIFO fed by the lock table. Queues the atomic vector, or frees it when its drop bit is 1.
-grant            The 16-entry grant queue fed by the arbiter. Pops the head of the destination queue and hands the vector to the read-out.
+lock decision    The lock table's done queue. Queues the atomic vector, or frees it when its drop bit is 1.
+grant            The 16-entry grant queue fed by the arbiter. Takes no slot, it pops its head through the grant path below.
 timeout          A timeout class whose list head has expired (see Timeout sealing). Seals the head of that list.
 event            The two 8-entry event FIFOs, one per context bank, alternating when both hold an event. Appends, opens or drops.
 ================ ============================================================================
 
-Lock decisions and grants go first, then timeouts, then events. When a
-timeout waits together with a lock decision or a grant, the slot goes to the
-timeout every second time, so that neither side waits more than one slot for
-the other.
+A lock decision either hands the lock of a released flow to a parked vector
+(a hand-over) or answers a seal at once, taking the lock or dropping the
+vector. The ``lock_done_handover`` bit of the decision tells the two apart.
+Until the lock table drives it, the top level ties it to 1, so every decision
+is treated as a hand-over.
 
-Any command enters only while the lock request queue and the read-out job queue
-each hold at most 12 of their 16 entries. At most three commands are in the
-pipeline, and the registered count is one cycle old, so every command finds
-room when it is applied. During the 512 cycles after reset, in which the
-lookup table is cleared, nothing enters.
+Slots are numbered in a repeating round of four, and each position prefers one
+source. A position whose preferred source does not wait goes to the next one
+that does, so no slot is left empty while a command waits.
 
-A grant enters with the slot of its destination's head as it stands at that
-time. The arbiter never grants a destination again before its ``pop_valid``,
-and a queue can only grow at its tail, so that head is still the head when the
-grant is applied. A lock decision names its own slot.
+======== ============================================================================
+Position Order of the sources
+======== ============================================================================
+0 and 2  timeout, lock decision, event
+1        sealing lock decision, timeout, hand-over, event
+3        event, timeout, lock decision
+======== ============================================================================
+
+A hand-over never takes a slot from a waiting timeout, because its flow held a
+lock and its vector is outside the 2 µs bound. While every source waits,
+timeouts therefore get every second slot, events and sealing lock decisions
+one slot in four each, and hand-overs wait. At the head of its queue a timeout
+waits at most one slot, and an event or a sealing lock decision at most three.
+A hand-over waits while timeouts keep coming, and runs of timeouts end,
+because each seals an open vector (see Timeout sealing).
+
+Lock decisions enter, and grants are taken, while the read-out job queue holds
+at most 10 of its 16 entries. Every job is held for one cycle in a register
+before it is written, so that no record read reaches the job memory in the
+cycle of the read. A command entering in a slot then finds at most three
+others whose job pushes the registered count does not show yet, and two grants
+may be between their take and their write, so every push finds room. Lock decisions push no lock request, so they enter whatever the
+lock request queue holds. Timeouts and events push at most one lock request
+each, and they need, in addition, at most 12 of the 16 entries of the lock
+request queue, which only the three commands ahead can fill further. Checking the lock request queue for lock decisions would deadlock,
+because the lock table admits a request only while every slice's done queue has
+five free entries, and the done queue drains only by lock decisions. During
+the 512 cycles after reset, in which the lookup table is cleared, nothing
+enters.
+
+A lock decision names its own slot.
+
+Grant path
+----------
+
+A grant needs no lookup and changes only the queue registers, so it does not
+take a slot. It uses the read ports of the record and link memories in the
+cycle of each slot that the pipeline leaves free, the cycle of the apply stage:
+
+===== ====================== =====================================================================
+Step  Cycle                  Work
+===== ====================== =====================================================================
+take  a stage 2 read cycle   grant taken from the queue, head slot of its destination registered
+read  the next (apply) cycle records A and BC and the queue link of the head read, queue tail of the destination registered
+pop   the next cycle         head replaced by its queue link or the queue emptied, ``pop_*`` registered, read-out job pushed
+===== ====================== =====================================================================
+
+The pop falls in a cycle without an apply, so it is the only writer of the
+queue registers in that cycle, and the next apply sees its result. The head
+slot is stable from the take on, because the arbiter never grants a
+destination again before its ``pop_valid`` and a queue grows only at its tail.
+The queue link read misses the enqueue applied in the read cycle, and with the
+shared N/Q memory also the one of the slot before, whose queue link reaches the
+memory two cycles after its apply, so the pop takes the link from A1 and A3 of
+the apply history when they wrote it. The queue tail is taken in the read
+cycle with that cycle's enqueue already added, in the way the apply stage
+preselects its own. A grant at the port reaches ``pop_valid`` 4 or 5 cycles
+later, instead of 8 to 15 when it took a slot, which shortens the time in
+which the arbiter leaves the slice's other heads out of its choice.
+
+The threaded free list of slots reads the P lanes in the same free cycle. It
+then reads only in free cycles that no grant takes. A slice gets at most one
+grant per arbiter round trip of about ten cycles, so the list finds at least
+three free cycles in every five, and it has to keep one more value ahead in
+registers than described under Free lists. This is not modelled and not yet
+built.
 
 Stages
 ------
@@ -154,91 +220,121 @@ Way occupancy is forwarded in both directions, so two new keys of one set in
 neighbouring slots never choose the same way and a freed way is reused at once.
 A cap check compares in stage 3 the count plus 0 and 1 with the cap and picks
 the result by the increment of D2, which the counters do not hold yet. Releases
-of slots and handles by the read-out are seen up to two cycles late, which can
+of slots and handles by the read-out are seen up to three cycles late, which can
 only drop an event that would have fitted at exactly the cap.
 
 Timeout sealing
 ---------------
 
 Each timeout class keeps its open vectors on a list in opening order, linked
-through N (next, with the tick of the next slot) and P (previous). The head of
-each list is compared in every cycle, ``(now_tick - open_tick) mod 2^16 >=
-timeout_ticks[class]`` with a nonzero register, and the result is registered
-as the class's expired bit.
+through N (next, with the tick of the next slot) and P (previous). In every
+cycle the head of each list is compared with ``(now_tick - open_tick) mod 2^16
+>= timeout_ticks[class]`` and with ``>`` instead of ``>=``, with a nonzero
+register, and the results are registered as the class's expired and overdue
+bits. These bits only decide whether a timeout enters. They can be two cycles
+older than the head register, so the decision never uses them.
 
-A timeout command carries only its class and takes its slot in stage 2, where
-the record read needs it:
+A timeout command carries only its class and takes its slot and that slot's
+tick in stage 2, where the record read needs them:
 
 * If stage 4 holds a timeout of the same class, the slot is that timeout's
   next link, read in its own stage 2 and replaced by the link writes of the
-  two commands before it (the applies of the last and of the third last cycle).
+  two commands before it (the applies of the last and of the third last
+  cycle). The apply of the third last cycle is forwarded a cycle early, in
+  stage 3 of the timeout ahead, so that one comparison stands in front of the
+  read address. The link is used only while the slot of the timeout ahead is
+  the list head and not its tail, because the next link of a tail holds
+  whatever was last written there, possibly before a reset. Otherwise the
+  timeout is void.
 * Otherwise the slot is the list head register, which holds every apply except
-  that of the command in stage 4.
+  that of the command in stage 4. A timeout that finds the list empty here is
+  void.
 
-The decision then checks, against registers that are current, that the slot
-is the list head and that the class has expired. Otherwise the timeout does
-nothing (it is void). A stale slot, from a head that the command in stage 4
-sealed by count or from a link of a timeout that turned out void, is therefore
-never sealed.
+Stage 3 compares the age of the resolved slot, from the tick that came with it,
+with the class's timeout. The decision then checks, against registers that are
+current, that the slot is the list head, and takes the age comparison of stage
+3. Otherwise the timeout does nothing (it is void). A stale slot, from a head
+that the command in stage 4 sealed by count or from a link of a timeout that
+turned out void, is therefore never sealed, and a slot is never sealed before
+its own deadline.
 
 A timeout of a class enters when the class has expired and no timeout of that
-class is in flight. While the list head has been expired for at least one
-tick, ``(now_tick - open_tick) mod 2^16 > timeout_ticks[class]``, a timeout of
-that class also enters behind one in flight, and the chain of timeouts seals
-one vector per slot. The list head register lags the timeouts in flight, so a
-chain ends with at most two void timeouts. A chain is never started for a
-single deadline, so an isolated timeout costs one slot.
+class is in flight, so a class without a chain seals one vector per 8 cycles.
+The in-flight bits are registered from the stages of the cycle before each
+entry cycle, which hold exactly the timeouts that count, and the expired bit
+of an entry cycle already reflects the apply of the timeout that left stage 5
+two cycles before. While the list head is overdue, that is
+expired for at least one tick, a timeout of that class also enters behind one
+in flight. Timeouts in neighbouring slots then form a chain that seals one
+vector per slot, and a timeout two slots behind the one ahead finds that one
+applied in the list head register. The head register and the overdue bit lag
+the timeouts in flight, so a chain ends with at most two void timeouts. A
+timeout is never started for a head that is not yet overdue behind another one,
+because most such timeouts would be void and would take slots from the other
+sources when deadlines arrive one by one.
 
 ==================================================== ==========================
 Sealing rate per slice                               Vectors per second
 ==================================================== ==========================
-chain, no grant or lock decision waiting             one per 2 cycles, 46.9 M
-chain, a grant or lock decision waiting every slot   one per 4 cycles, 23.4 M
+chain, no other source waiting                       one per 2 cycles, 46.9 M
+chain, events waiting, no lock decision              three per 8 cycles, 35.2 M
+every source waiting (worst mix)                     one per 4 cycles, 23.4 M
 one class without a chain                            one per 8 cycles, 11.7 M
 ==================================================== ==========================
 
-A slice opens at most one vector per slot, so a chain keeps up with deadlines
-arriving as fast as a slice can open vectors. The budgeted load at the share
-of 0.5625 opens 5.9 M vectors/s in the busiest slice, a quarter of the sealing
-rate at the worst mix.
+The deadline-to-seal time counts from the first cycle in which the age of a
+vector reaches its timeout (its deadline) to the apply stage that seals it.
+All vectors of a class opened within one tick share their deadline, and a
+slice opens at most eight vectors in a tick. At the worst mix, with an event
+and a sealing lock decision waiting in every slot, the timeouts of
+one tick's eight vectors enter as follows (cycle 0 is the deadline, a timeout
+enters at cycle ``e``, is decided at ``e + 5`` and applied at ``e + 6``):
 
-The deadline-to-seal bound counts from the first cycle in which the age of a
-vector reaches its timeout (cycle 0) to the apply stage that queues it. All
-vectors opened within one tick share their deadline, and a slice opens at most
-eight in a tick. At the worst mix, where a grant or a lock decision waits for
-every slot, the eighth of them enters stage 0 as follows:
+============================================================== ===============
+Step                                                           Cycle
+============================================================== ===============
+expired bit registered, first timeout position at or after 1   1 to 4
+vector 1 entered, worst case                                   4
+vector 2, after vector 1's apply reached the expired bit       12
+vector 3, after vector 2's (the head is overdue from cycle 17) 20
+vectors 4 to 8, at every timeout position                      24 to 40
+vector 8 applied                                               46
+============================================================== ===============
 
-================================================================= ===============
-Step                                                              Cycle
-================================================================= ===============
-vector 1: expired bit registered, next slot, a grant goes first   4
-vector 1 applied, its successor's expired bit registered          10
-vector 2, after a grant                                           14
-head expired for one tick at cycle 16, vector 3                   20
-vectors 4 to 8, every second slot                                 24 to 40
-vector 8 applied                                                  45
-================================================================= ===============
+A timeout at the worst mix enters every fourth cycle, so the one in stage 4 is
+never of the same class and the list head register already holds the timeout
+ahead. Without waiting sources the same vectors enter at 2, 10, 18 and 20 to
+28, a chain, and the eighth is applied at cycle 34.
 
-Without a waiting grant or lock decision the same vectors enter at 2, 10, 18
-and 20 to 28, and the eighth is applied at cycle 33. A timed-out vector is
-therefore sealed within 48 cycles (512 ns) of its deadline, and within 36
-cycles (384 ns) when no grant or lock decision waits. Once a chain runs it
-seals at least as fast as deadlines arrive, so the bound holds while the
-timeouts, grants and lock decisions of a slice need no more than its slots,
-one per two cycles, on average over a tick. Every load of the budget above
-meets this, and so does scenario ``capacity``, which opens about one vector
-per slice every six cycles. Deadlines arrive faster only when vectors of
-several classes with different timeouts, opened at the full rate, reach their
-deadlines together. At the worst mix a backlog of n expired vectors is then
-sealed within 10 + 4n cycles.
+In general a timed-out vector is applied within ``14 + 4b`` cycles of its
+deadline at the worst mix, where ``b`` is the number of vectors of the slice,
+itself included, whose deadlines are the same as or earlier than its own and
+which are still open at its deadline. Without waiting sources a chain seals
+one vector per slot, as fast as a slice can open vectors, so every vector is
+applied within 34 cycles of its deadline whatever the run. The bound of 48
+cycles (512 ns) that the specification gives (Sealing) holds for every vector
+with ``b`` at most 8, which includes every vector of a run of deadlines in a
+single tick.
+
+The bound is not met at the worst mix when more than eight vectors of a slice
+reach deadlines within a few ticks of each other. Two ticks of eight vectors
+each give 62 cycles (661 ns) for the sixteenth, and every further such tick
+adds 16 cycles. This needs a slice to have opened more than four vectors per
+tick in consecutive ticks, one timeout earlier, and then to be saturated by
+events and by lock decisions at the deadlines. Such a vector can
+leave up to 0.04 µs after its 2 µs (0.661 + 0.224 + 1.152 = 2.04 µs for the
+sixteenth), and more in longer runs. The probability of such a mix is not
+estimated, and verification checks every timeout seal against 64 cycles, not
+against 48.
 
 Stalls
 ------
 
 The slice pipeline has no stall. The only waits are at entry: a command waits
-in front of stage 0 for its slot, while a higher-priority command enters, while
-the lock request or job queue is too full, or, for a timeout, while its class
-has a timeout in flight and its head has been expired for less than one tick.
+in front of stage 0 for its slot and its position in the round, while the job
+queue is too full, and, for an event or a timeout, while the lock request
+queue is too full. A timeout also waits while its class has a timeout in
+flight and its head is not overdue.
 
 Decision and apply
 ------------------
@@ -304,8 +400,10 @@ a value is free.
 Read-out
 --------
 
-A grant pops its head in the apply stage, reports ``pop_*`` in the next cycle, when
-``head_*`` already shows the new head, and queues a read-out job. The single
+A grant pops its head in the last step of the grant path, queues a read-out
+job in the same cycle and reports ``pop_*`` in the next cycle, when ``head_*``
+already shows the new head. A lock decision that drops its vector queues a
+job from the apply stage, which never falls in the same cycle. The single
 read-out engine serves the jobs in order. It sends ``{H0, H1}``, ``{H2, 0}``
 and then two handles per beat from the pool, following the row chain, and
 frees each row as its last read is issued and the slot at the last beat. A
@@ -321,52 +419,87 @@ register stage at the receiving unit before any logic. Each one-bit handshake
 that goes back to the sender therefore arrives two cycles late, and the rules
 below count those cycles.
 
-======================== ================ ===================================================================
-Interface                Flow control     Rule
-======================== ================ ===================================================================
-events, one per bank     ``event_ready``  ready is high while the 8-entry event FIFO has at least 4 free entries
-grants                   none             the grant queue has 16 entries, one per destination
-``head_*``, ``pop_*``    none             both leave from flip-flops and reach the arbiter in the same cycle
-lock requests            4 credits        one request per credit, a credit returns when the lock table takes a request
-lock decisions           4 credits        the lock table sends a decision per credit, a credit returns when the slice takes one
-======================== ================ ===================================================================
+======================== ========================= ===================================================================
+Interface                Flow control              Rule
+======================== ========================= ===================================================================
+events, one per bank     ``event_ready``           ready is set from the next-state count and is high only while at least 5 of the 8 FIFO entries are free
+grants                   none                      the grant queue has 16 entries, one per destination
+``head_*``, ``pop_*``    none                      both leave from flip-flops and reach the arbiter in the same cycle
+lock requests            4 credits                 one request per credit, a credit returns when the lock table takes a request into its 4-entry input buffer
+lock decisions           4 credits                 the lock table sends a decision per credit, a credit returns when the slice takes one
+``lock_done_handover``   with each decision        1 for a lock handed over by a release, 0 for the answer to a seal
+======================== ========================= ===================================================================
 
 The event threshold is the count of events that can still arrive once ready
 goes low. The slice's ready register changes at an edge, the sender sees it one
 edge later and its valid register one edge after that, and the slice captures
-and writes that event two edges later, so four events can arrive after the
-count on which ready was set. A credit loop takes four cycles (two registers
-each way), and both sides send at most one item per slot, so two credits would
-sustain the rate and four leave one slot of margin.
+and writes that event two edges later, so up to four events arrive after the
+edge at which ready falls. Ready is computed from the count that the FIFO will
+hold after that edge and counts one more event for the cycle in which ready is
+still high, so it falls while five entries are free. A credit loop takes four
+cycles (two registers each way), and both sides send at most one item per
+slot, so two credits would sustain the rate and four leave one slot of margin.
+
+The slice as built captures an event only in a cycle in which both
+``event_valid`` and ``event_ready`` are high, because the present context
+controller holds its valid until it sees ready in the same cycle. Once the
+controller registers its outputs and sends only on a ready that it has seen,
+the slice must write every captured valid instead, which the five free entries
+allow. The lock ports of the slice as built are still the same-cycle
+``lock_ready`` and ``lock_done_ready`` of the present lock table, and
+``lock_done_handover`` is tied to 1 at the top level.
 
 The lock table keeps its rule that every slice's done queue has five free
 entries before it admits a request, because its own pipeline delivers into that
-queue. The queue now drains by the credits above instead of by a same-cycle
-``lock_done_ready``.
+queue. The queue drains by the credits above instead of by a same-cycle
+``lock_done_ready``, and it always drains, because a slice admits lock
+decisions whatever its lock request queue holds (see Commands).
 
 Latency
 -------
 
-All figures are core cycles of 10.67 ns.
+All figures are core cycles of 10.67 ns, for a command that finds its slot
+position free.
 
 ======================================================= =======
 Step                                                    Cycles
 ======================================================= =======
-event captured to its decision in stage 4               6 or 7
+event at the port to its decision in stage 4            7 or 8
 decision to the apply stage                             1
 apply to ``head_valid`` and ``head_tick``               1
-grant captured to ``pop_valid``                         8 to 11
-grant captured to the first read-out beat, engine idle  11 to 14
+grant at the port to ``pop_valid``                      4 or 5
+grant at the port to the first read-out beat, idle      8 or 9
 ======================================================= =======
 
-The ranges come from the wait for the slot and, for a grant, from a timeout
-that takes the slot first. A count-sealed parallel or ordered vector therefore
-reaches its destination queue 8 or 9 cycles (85 to 96 ns) after its last
-member is captured, one cycle for the capture register and up to one for
-the slot more than with a command every cycle, and its first beat leaves the slice 11
-to 14 cycles (117 to 149 ns) after its grant is captured. A job
-waits behind the jobs queued before it, each taking 3 plus ``ceil(n / 2)``
-cycles.
+The ranges come from the phase of the slot. A count-sealed parallel or ordered
+vector therefore reaches its destination queue 9 or 10 cycles (96 to 107 ns)
+after its last member reaches the slice's port, and its first beat leaves the
+slice 8 or 9 cycles (85 to 96 ns) after its grant. A job waits behind the
+jobs queued before it, each taking 3 plus ``ceil(n / 2)`` cycles.
+
+A waiting source adds to these figures. An event at the head of its FIFO waits
+at most three slots (6 cycles), and every event ahead of it in the two FIFOs
+adds at most one round of four slots (8 cycles) while other sources wait, and
+one slot (2 cycles) when none does. Grants do not wait for slots.
+
+The count-seal bound of the specification leaves about 32 cycles (347 ns)
+for these waits: 2000 ns less the path before the link wait (about 501 ns) and
+one frame (1,152 ns). At the worst mix, an event with ``q`` events ahead waits
+at most ``8 + 8q`` cycles, so the bound holds for ``q`` up to 3. When no
+other source waits, each event ahead costs one slot and the bound holds for
+``q`` up to 15. At the worst mix events are served
+at 11.7 M/s, one slot in four, while a slice with a share ``f`` of the messages
+receives ``52.08 f`` M events/s, so the events in front of the slice grow for
+as long as the worst mix lasts once ``f`` exceeds 0.225.
+
+This is a limitation of the design, not a met figure. With 64 equal flows, one
+destination each, a given slice receives a share above 0.225 (15 or more of the
+64 keys) with probability 0.66, and some slice does so with probability 0.99.
+The worst mix itself needs timeouts in half of the slots and sealing lock
+decisions in a quarter, which no load of the budget sustains (they need
+``20.8 f`` M commands/s in all), so the bound fails only while a run of
+timeouts meets a storm of lock decisions. How often that happens is
+not estimated.
 
 Block RAM
 ---------
@@ -394,9 +527,10 @@ both tables the set functions restricted to the remaining 9 key bits have full
 rank. Four entries fill 108 bits, three words, and a way is written with its
 three 9-bit bytes alone, so the other ways of the set are kept.
 
-The table is the design. The slice as built uses 47 blocks: the queue link in
-a memory of its own (3), the P link in LUT RAM, the record BC at 72 bits (6)
-and free lists that store returned values three to a word (3). The change frees
+The table is the design. The slice as built uses 49 blocks: the queue link in
+a memory of its own (3), the P link in a block RAM of its own (2), the record
+BC at 72 bits (6) and free lists that store returned values three to a word
+(3). The change frees
 20 blocks over the four slices, which brings the ingress event FIFOs and the
 egress frame FIFOs (12 to 20 blocks) back into block RAM. The slot depth of
 1,280 leaves a sixth of every 512-word column unused. A depth of 1,536 would
@@ -447,17 +581,30 @@ timeout slot resolution, second link write, list links    +200
 net, from 10,356                                          about 6,400
 ========================================================= ============
 
-The counts can move to LUT RAM because an increment (decision) and a release
-(read-out, held for one cycle when they meet) each take one cycle of the slot.
-The frequency is expected to reach 125 MHz out of context, because the worst
-paths of the slice as built (stage 3 key comparison into the append results,
-the free list, the stage 5 queue selection) are shortened or removed, and 77%
-of their delay is routing that less logic shortens. The scratch variant with
-the P link in block RAM, placed and routed out of context (heap placer, seed
-1), reaches 103.9 MHz against 97.4 MHz for commit 09f93aa. Its worst path runs
-from the apply stage's action to the link write address, and 79% of it is
-routing. The net cell count and the frequency of the design are not measured
-yet.
+The slice as built at commit f6dbb31, placed and routed alone with ``make
+build/ooc/aggregator_slice/report.json`` (heap placer, seed 1), packs into 7,799
+logic cells, 4,432 flip-flops, 97 LUT RAM cells and 49 DP16KD, and reaches
+105.1 MHz against the 125 MHz target. Commit 09f93aa, with a command in every
+cycle, took 10,356 cells and reached 97.2 MHz. The worst path now runs from a
+member pool lane through the read-out beat multiplexer (5.0 ns logic, 4.5 ns
+routing). Earlier runs of the same change had their worst paths from the
+apply stage into the list registers (102.3 MHz) and from the stage 0 choice
+into the stage 0 registers (97.6 MHz), so those follow closely behind. The packings
+not yet built (shared N/Q memory, P link in the record memory, threaded free
+lists, counts in LUT RAM) make up the difference to the estimate of about
+6,400 cells and to 42 blocks.
+
+The per-destination counts move to LUT RAM in two copies of 16 words of 25
+bits (slots and handles). A ``TRELLIS_DPR16X4`` has one read port beside its
+write port, and a slot needs three reads: the cap check of stage 3, the
+increment of the apply stage and the release of the read-out. Copy A serves the
+cap check alone. Copy B serves the two updates, each of which reads its word
+and writes the sum at the end of the same cycle, so no update can fall between
+a read and its write. An increment uses the apply cycle and a release the other
+cycle of the slot, a release that arrives in an apply cycle is held for one
+cycle, and both copies take every write. The cap check misses the increment of
+the command ahead, which it adds from D2, and sees a release up to three cycles
+late, which can only drop an event that would have fitted at exactly the cap.
 
 Lookup
 ------
@@ -510,10 +657,14 @@ Part             Configuration
 ================ ===============================================================================
 
 In parts 1, 3 and 4 at most three commands (two in part 4) are in stages 0 to 4
-at once. A timeout may enter in any slot while its list holds a vector or
-another timeout is in flight, because expiry is left free and any head may time
-out at any time. This covers the expired, the chained and the void timeouts of
-the design. Every part checks at every commit that the key's open state, slot
+at once. A timeout may enter in any slot, because expiry is left free and any
+head may time out at any time. This covers the expired, the chained and the
+void timeouts of the design, and the timeouts that the lagging expired bit lets
+in after the list has emptied. A grant arrives at any time while its queue has
+a head and no grant is in flight, and runs through the grant path alongside
+the commands of the slots. In the model the applies fall in the first cycle of
+a slot, so it reads in the first cycle and takes and pops in the second, which
+is the same order of reads and writes as in the RTL. Every part checks at every commit that the key's open state, slot
 and count equal the ghost's and that no member goes beyond the count limit. It
 checks in every state:
 
@@ -541,10 +692,14 @@ The model leaves out byte counts (an event either reaches the byte limit or
 not), rows and the member pool, whose chaining follows the record's tail row,
 cap drops, the read-out timing (a vector is freed at its grant), the threaded
 free lists (the free list is a plain queue), the event FIFOs and credits of
-the interfaces, the expiry comparison and the alternation between timeouts and
-other commands, and priorities between sources at stage 0, which the model
-replaces by any choice. It has a single timeout class. Deadlock cannot occur
-in the slice parts, because a slot with no new command is always possible.
+the interfaces, the expiry comparison, and the slot positions of the sources
+at stage 0, which the model replaces by any choice. Because expiry is free, a
+timeout that seals a current head is always legal in the model, and the check
+of the resolved slot's own age in stage 3 is covered by testbench case 14
+instead. The admission of lock decisions whatever the lock request queue holds
+is outside the model too, because it leaves out both queues. It has a single
+timeout class. Deadlock cannot occur in the slice parts, because a slot with
+no new command is always possible.
 Part 4 is explored to a depth of 25 slots, which leaves out longer sequences,
 because the full space does not finish in five minutes.
 
@@ -560,14 +715,14 @@ Run each part with ``make model``, or alone with:
 ============== =============== ============ ==========
 Part           States          Rules fired  Time
 ============== =============== ============ ==========
-1              176,544         812,032      10 s
-2              77,825          166,048      3 s
-3              262,952         1,108,432    19 s
-4 (25 slots)   2,799,391       7,918,682    148 s
+1              351,232         1,523,584    18 s
+2              77,825          166,048      4 s
+3              560,640         2,433,024    28 s
+4 (25 slots)   2,748,452       7,577,860    109 s
 ============== =============== ============ ==========
 
-These are the figures of ``make model`` (``scripts/run_model.sh``, two
-threads, wall clock). The bounded search of part 4 explores a few percent more
+These are the figures of ``make build/model/slice_partN.ok`` for each part
+(``scripts/run_model.sh``, two threads, wall clock), with the grant path. The bounded search of part 4 explores a few percent more
 or fewer states from run to run with two threads. With a command in every
 cycle the same parts took 5,456,072, 5,482,568 and 3,786,127 states (part 4 to
 30 cycles), because every cycle could take a new command.
@@ -611,10 +766,28 @@ command enters stage 0, and offsets are in slots of two cycles.
     both take the lock)                                                  or 0 and 3 (cycles)
 12  lock: seal and release of one flow at every offset within the        release at 0 and seal at 0 to 5, and
     pipeline depth, both orders                                          seal at 0 and release at 1 to 5 (cycles)
+13  13 or more expired atomic vectors of one class in one slice and a    chain running, lock decision offered
+    storm of 20 releases of atomic flows with parked vectors there       in every slot for 60 slots
+    (lock decisions must still enter, ingress must not stall)
+14  chained timeout whose slot was not yet expired: keys 1 to 8 opened   timeouts chained from tick 1 on, check
+    in tick 0, key 9 in tick 5 (must not seal key 9 before its deadline) every seal against its own deadline
+15  16 vectors of one class opened one per slot over two ticks, with a   check the seal of vector 16 against
+    lock decision offered in every slot at their deadlines               62 cycles, and hand-overs yielding
+16  count seal of a flow at link rate, limit 32, while lock decisions    the 32nd member entering at offsets 0
+    and grants are offered in every slot for 20 slots                    to 3 of the slot round
+17  event FIFO filled to the ready threshold by a sender that keeps      ready falling at every count, no event
+    valid for four cycles after ready falls                              lost or written twice
+18  cap count: a release of destination d landing between the cap check  read-out release at offsets 0 to 3
+    and the increment of an event of d, repeated at the cap              from the event's stage 3
+19  list and queue link writes of neighbouring applies to the            seal with an unlink at 0, seal with
+    shared N/Q port                                                      an enqueue at 1
+20  grant arriving at every offset of the slot round while events,       ``pop_valid`` 4 or 5 cycles after the
+    timeouts and lock decisions wait, and an enqueue to its head in the  grant, head replaced by the link of the
+    read cycle and in the slot before                                    enqueue
 === ==================================================================== =======================================
 
-Cases 9 and 10 are new with the slot of two cycles and have no testbench
-scenario yet, because the RTL of the change is not written.
+Cases 9, 10 and 13 to 20 are new with the slot of two cycles and have no
+testbench scenario yet.
 
 Lock table pipeline
 -------------------
@@ -696,8 +869,19 @@ Decisions
 * A grant relies on the arbiter's rule that a destination is not granted again
   before its ``pop_valid``.
 * The queue link shares the N memory, because a sealed slot has left its
-  timeout list, and its second write uses the cycle of the slot without an
-  apply.
+  timeout list. The list link is written one cycle and the queue link two
+  cycles after the apply, so list writes fall in cycles of one parity and queue
+  writes in the other, and the write port never takes two in a cycle.
+* Each slot position prefers one source, so timeouts get every second slot
+  and events and sealing lock decisions one in four whenever they wait. A
+  hand-over never goes ahead of a timeout.
+* Grants take no slot. They read in the free cycle of the slot and pop in the
+  next one, so ``pop_valid`` follows a grant by 4 or 5 cycles.
+* Lock decisions are admitted whatever the lock request queue holds, because
+  they push no lock request and the lock table's admission waits for the done
+  queue that only they drain.
+* A timeout checks the age of the slot that it resolved, from the tick carried
+  with the slot, instead of the registered expired bit of the class.
 * The P link shares the record memory with BC, and the free lists are threaded
   through the P lanes and the row chain, reading in the cycle of the slot in
   which the pipeline leaves the port free.

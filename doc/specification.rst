@@ -172,21 +172,42 @@ timeout must stay below 2^15 ticks.
 The deadline of a vector is the first core cycle in which its age reaches its
 timeout. A slice seals timed-out vectors at up to one per two core cycles
 (46.9 M vectors/s), the highest rate at which it can open vectors, and at
-least one per four cycles (23.4 M/s) while grants or lock decisions wait for
-the same pipeline. Every timed-out vector is sealed within 48 core cycles
-(512 ns) of its deadline while the timeouts, grants and lock decisions of its
-slice need no more than one command per two cycles on average over a tick.
-Deadlines arrive faster only when vectors of several timeout classes, opened
-at the full rate, reach their deadlines together, and then a backlog of ``n``
-vectors is sealed within ``10 + 4n`` cycles. Verification checks every timeout seal against the 48-cycle bound.
-The slice pipeline chapter derives these figures.
+least one per four cycles (23.4 M/s) while every other source of its pipeline
+waits too (the worst mix). At the worst mix a timed-out vector is sealed
+within ``14 + 4b`` cycles of its deadline, where ``b`` counts the vectors of
+its slice, itself included, with the same or an earlier deadline that are
+still open at its deadline. Without other waiting sources it is sealed within
+34 cycles (363 ns), whatever the number of deadlines.
+
+A slice opens at most eight vectors in a tick, so the vectors of one deadline
+tick give ``b`` of at most 8, and every timed-out vector is sealed within 48
+cycles (512 ns) while ``b`` is at most 8. This is not met at the worst mix when
+a slice opened more than four vectors per tick in consecutive ticks: two ticks
+of eight give 62 cycles (661 ns) for the sixteenth, and each further such tick
+adds 16 cycles. Verification checks every timeout seal against 64 cycles.
 
 After its seal a vector reaches the egress pins through its queue head (1
 cycle), the arbiter's input register and grant (5 cycles), the slice's grant
-register and read-out (up to 14 cycles) and the egress crossing and serializer
-(64 ns), which is 277 ns, and waits for at most one frame (1.15 µs). A
+path and read-out (up to 9 cycles) and the egress crossing and serializer
+(64 ns), which is 224 ns, and waits for at most one frame (1.15 µs). A
 timed-out vector whose destination has credit and whose flow holds no lock
-therefore leaves within ``0.51 + 0.28 + 1.15 = 1.94 µs`` of its deadline.
+therefore leaves within ``0.51 + 0.22 + 1.15 = 1.89 µs`` of its deadline when
+``b`` is at most 8, and within 2.04 µs in the two-tick case above, which is a
+known limit of the design.
+
+A count- or byte-sealed vector's last member waits in front of its slice for
+its slot. A slice gives events at least one slot in four, so at the worst mix
+the member waits at most 8 cycles for each event ahead of it in the slice's
+two event FIFOs and 8 for itself. The 2 µs path leaves about 32 cycles for
+this wait (see Latency), which holds with at most three events ahead. When no
+other source waits, events get every slot and the bound holds with up to 15
+events ahead. At the worst mix events are served at 11.7 M/s, while a
+slice with a share ``f`` of the messages receives ``52.08 f`` M events/s, so
+for a share above 0.225 the events in front of a slice grow for as long as the
+worst mix lasts, and the count-seal bound is then not met. With 64 equal flows
+of one destination each, a slice receives more than 0.225 of the messages
+with probability 0.66, so the bound at the worst mix is a known limit, not a
+met figure. The slice pipeline chapter derives these figures.
 
 An event and a seal of the same key meet in the lookup and the slot table
 pipelines. An event that meets an in-flight opening of its key is a hit on the
@@ -357,7 +378,7 @@ frame ahead has left and adds nothing to the wait. A vector that finds its
 link idle therefore leaves after about 0.50 µs plus at most 0.58 µs of read-out
 wait, and one that finds a full frame just started leaves after about
 0.50 µs plus 1.15 µs. Both are below 2 µs. A timed-out vector leaves within
-1.94 µs of its deadline (see Sealing).
+1.89 µs of its deadline (see Sealing).
 
 Capacity
 --------
@@ -378,6 +399,15 @@ The 32,768 handles of 4,096 vectors average 8 per vector. A slice then holds
 pool of 10,240 is 9.2 standard deviations above the mean when vectors are of
 equal size. Member storage is allocated in chunks, and the slice pipeline
 chapter gives the chunk size and the storage it can waste.
+
+Member storage is allocated in rows of four handles, and a vector of ``n``
+members takes ``ceil(n / 4)`` rows. The four slices hold 10,240 rows, so not
+every mix of 4,096 vectors and 32,768 handles fits, whatever the spread. For
+example 1,024 vectors of 5 members and 3,072 of 9 members hold
+``5,120 + 27,648 = 32,768`` handles but need ``1,024 x 2 + 3,072 x 3 = 11,264``
+rows, 1,024 more than the four slices hold, so events are dropped as chunk
+full once the rows run out. This is a known limit of the design. Mixes of
+equal sizes fit, for example 4,096 vectors of 8 members in 8,192 rows.
 
 Block RAM
 ~~~~~~~~~

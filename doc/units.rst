@@ -159,7 +159,7 @@ Port                           Dir   Use
 ``clk``, ``rst``               in
 ``now_tick[15:0]``             in    time base
 ``event_valid[1:0]``           in    from context controller 0 and 1
-``event_ready[1:0]``           out
+``event_ready[1:0]``           out   from a flip-flop, high while at least 5 of the bank's 8 FIFO entries are free
 ``event_data[215:0]``          in    108 bits each
 ``timeout_ticks[63:0]``        in    four timeout registers, 0 disables a class
 ``dest_slot_cap[175:0]``       in    11 bits per destination
@@ -172,6 +172,7 @@ Port                           Dir   Use
 ``lock_done_ready``            out
 ``lock_done_slot[10:0]``       in
 ``lock_done_drop``             in    1 drops the vector, 0 queues it
+``lock_done_handover``         in    1 for a lock handed over by a release, 0 for the answer to a seal
 ``head_valid[15:0]``           out   destination queue ``d`` has a vector
 ``head_tick[255:0]``           out   ``now_tick`` when that head was queued
 ``grant_valid``                in    pop the head of ``grant_dest``
@@ -200,6 +201,15 @@ A read-out sends ``{H0, H1}`` (two words), ``{H2, 32'h0}`` (one word), then the
 handles two per beat, the last beat holding one or two. Beats of one frame are
 consecutive on the slice's read-out bus and need no ready, because a link takes
 a vector only when its frame FIFO has room for a full frame.
+
+A slice takes at most one command per two core cycles. The registered
+interfaces of the slice pipeline chapter (Interfaces) give every unit-to-unit
+path of the slice a flip-flop at both ends. Events use ``event_ready`` as
+above. Lock requests and lock decisions use four credits each way, returned by
+one-cycle pulses, and the lock table buffers four requests per slice. The
+slice as built and the present lock table still use the same-cycle
+``lock_ready`` and ``lock_done_ready`` listed above, and the top level ties
+``lock_done_handover`` to 1 until the lock table drives it.
 
 The arbiter issues at most one grant to a slice per cycle and never grants a
 queue again before its ``pop_valid``. A slice pulses ``pop_valid`` before the
