@@ -725,8 +725,6 @@ module aggregator_slice #(
   wire [16:0] byte_budget_3 = (stage_blimit[3] == 7'd0) ? NO_BYTE_LIMIT : {stage_blimit[3], 10'd0};
   wire        open_byte_seal_3 = (stage_blimit[3] != 7'd0) && ({1'b0, stage_bytes[3]} >= byte_budget_3);
 
-  reg  [10:0] slots_held [0:15];
-  reg  [13:0] handles_held [0:15];
   reg  [10:0] slots_held_3;
   reg  [13:0] handles_held_3;
 
@@ -1409,27 +1407,65 @@ module aggregator_slice #(
   wire        free_row_valid;
   wire [11:0] free_row;
 
-  // counts held per destination after this cycle
-  reg [10:0] slots_held_next [0:15];
-  reg [13:0] handles_held_next [0:15];
+  // Slot and handle counts per destination, in two LUT RAM copies. The
+  // increments of a decision arrive in the cycle after it and a release that
+  // meets one waits a cycle, so the update copy reads and writes one word per
+  // cycle. The check copy serves the cap comparison alone.
+  reg  [24:0] counts_check [0:15];
+  reg  [24:0] counts_update [0:15];
+  reg         release_held;
+  reg  [3:0]  release_held_dest;
+  reg  [5:0]  release_held_count;
+
+  wire        count_increment = history_slot_increment[1] || history_handle_increment[1];
+  wire        count_release = release_held || (release_valid && !count_increment);
+  wire [3:0]  count_release_dest = release_held ? release_held_dest : release_dest;
+  wire [5:0]  count_release_members = release_held ? release_held_count : release_count;
+  wire [3:0]  count_address = clearing ? clear_set[3:0] : count_increment ? history_dest[1] : count_release_dest;
+  wire [24:0] count_word = counts_update[count_address];
+  reg  [24:0] count_new;
+
   always @* begin
-    for (i = 0; i < 16; i = i + 1) begin
-      slots_held_next[i] = slots_held[i] + {10'd0, history_slot_increment[1] && history_dest[1] == i[3:0]}
-                           - {10'd0, release_valid && release_dest == i[3:0]};
-      handles_held_next[i] = handles_held[i] + {13'd0, history_handle_increment[1] && history_dest[1] == i[3:0]}
-                             - ((release_valid && release_dest == i[3:0]) ? {8'd0, release_count} : 14'd0);
+    if (clearing)
+      count_new = 25'd0;
+    else if (count_increment)
+      count_new = {count_word[24:14] + {10'd0, history_slot_increment[1]},
+                   count_word[13:0] + {13'd0, history_handle_increment[1]}};
+    else
+      count_new = {count_word[24:14] - 11'd1, count_word[13:0] - {8'd0, count_release_members}};
+  end
+
+  always @(posedge clk) begin
+    if (clearing || count_increment || count_release) begin
+      counts_check[count_address] <= count_new;
+      counts_update[count_address] <= count_new;
     end
   end
 
-  // Select the counts of the next command's destination from the next values,
-  // so that the selection does not precede the cap comparison in stage 3.
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      release_held <= 1'b0;
+      release_held_dest <= 4'd0;
+      release_held_count <= 6'd0;
+    end else begin
+      release_held <= release_valid && count_increment;
+      if (release_valid) begin
+        release_held_dest <= release_dest;
+        release_held_count <= release_count;
+      end
+    end
+  end
+
+  // Read the counts of the next command's destination in stage 2. The
+  // increment of the command ahead is added in stage 3, and a release can be
+  // seen up to three cycles late, which only drops an event at exactly the cap.
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       slots_held_3 <= 11'd0;
       handles_held_3 <= 14'd0;
     end else begin
-      slots_held_3 <= slots_held_next[stage_key[2][23:20]];
-      handles_held_3 <= handles_held_next[stage_key[2][23:20]];
+      slots_held_3 <= counts_check[stage_key[2][23:20]][24:14];
+      handles_held_3 <= counts_check[stage_key[2][23:20]][13:0];
     end
   end
 
@@ -1474,8 +1510,6 @@ module aggregator_slice #(
         queue_head[i] <= 11'd0;
         queue_tick[i] <= 16'd0;
         queue_tail[i] <= 11'd0;
-        slots_held[i] <= 11'd0;
-        handles_held[i] <= 14'd0;
       end
       pop_valid <= 1'b0;
       pop_dest <= 4'd0;
@@ -1558,12 +1592,6 @@ module aggregator_slice #(
         end
         if (queue_tail_change)
           queue_tail[queue_dest] <= queue_tail_after;
-      end
-
-      // slots and handles held per destination
-      for (i = 0; i < 16; i = i + 1) begin
-        slots_held[i] <= slots_held_next[i];
-        handles_held[i] <= handles_held_next[i];
       end
 
       // pop report, after the head registers change
