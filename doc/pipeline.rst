@@ -19,12 +19,13 @@ Murphi model ``model/slice_pipeline.m`` before their logic was written.
 The slot of two cycles, the shared link memory and the threaded free lists
 below replace a pipeline that took a command in every cycle. The RTL
 implements the slot of two cycles, the slot positions of the sources, the
-grant path, the forwarding from the two commands ahead, the timeout sealing
-and the event FIFOs as described here. It does not yet implement the shared N/Q memory (the
-queue link keeps a memory of its own), the P link in the record memory (it
-has a block RAM of its own), the threaded free lists, the counts in LUT RAM
-or the credit ports toward the lock table, so its block RAM and logic differ
-from the figures of this chapter where Block RAM and Logic say so.
+grant path, the forwarding from the two commands ahead, the timeout sealing,
+the event FIFOs and the counts in LUT RAM as described here. It does not yet
+implement the shared N/Q memory (the queue link keeps a memory of its own),
+the P link in the record memory (it has a block RAM of its own), the threaded
+free lists or the credit ports toward the lock table, so its block RAM and
+logic differ from the figures of this chapter where Block RAM and Logic say
+so.
 
 Command rate
 ------------
@@ -581,18 +582,30 @@ timeout slot resolution, second link write, list links    +200
 net, from 10,356                                          about 6,400
 ========================================================= ============
 
-The slice as built at commit f6dbb31, placed and routed alone with ``make
-build/ooc/aggregator_slice/report.json`` (heap placer, seed 1), packs into 7,799
-logic cells, 4,432 flip-flops, 97 LUT RAM cells and 49 DP16KD, and reaches
-105.1 MHz against the 125 MHz target. Commit 09f93aa, with a command in every
-cycle, took 10,356 cells and reached 97.2 MHz. The worst path now runs from a
-member pool lane through the read-out beat multiplexer (5.0 ns logic, 4.5 ns
+The slice as built at commit ffdd118, placed and routed alone with ``make
+build/ooc/aggregator_slice/report.json`` (heap placer, seed 1), packs into 6,657
+logic cells, 4,043 flip-flops, 111 LUT RAM cells and 49 DP16KD, and reaches
+109.0 MHz against the 125 MHz target. Commit 09f93aa, with a command in every
+cycle, took 10,356 cells and reached 97.2 MHz. The worst path runs from a
+member pool lane through the read-out beat multiplexer (5.0 ns logic, 4.2 ns
 routing). Earlier runs of the same change had their worst paths from the
 apply stage into the list registers (102.3 MHz) and from the stage 0 choice
-into the stage 0 registers (97.6 MHz), so those follow closely behind. The packings
-not yet built (shared N/Q memory, P link in the record memory, threaded free
-lists, counts in LUT RAM) make up the difference to the estimate of about
-6,400 cells and to 42 blocks.
+into the stage 0 registers (97.6 MHz), so those may follow closely behind.
+The counts in LUT RAM saved 1,142 cells against their registers, more than the
+estimate of 400. The packings not yet built (shared N/Q memory, P link in the
+record memory, threaded free lists) make up the difference to 42 blocks.
+
+================================== ========= ============ =====================
+Commit                             Cells     DP16KD       MHz (heap, seed 1)
+================================== ========= ============ =====================
+09f93aa, a command every cycle     10,356    47           97.2
+5d2e1e8, slot of two cycles        7,694     49           94.4
+b1337bd, stage 3 link forwarding   7,651     49           102.3
+fb4e622, grant path                7,787     49           91.9
+60f7265, jobs held a cycle         7,808     49           101.0
+f6dbb31, job fields behind it      7,799     49           105.1
+ffdd118, counts in LUT RAM         6,657     49           109.0
+================================== ========= ============ =====================
 
 The per-destination counts move to LUT RAM in two copies of 16 words of 25
 bits (slots and handles). A ``TRELLIS_DPR16X4`` has one read port beside its
