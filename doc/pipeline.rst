@@ -2,53 +2,160 @@ Slice and lock table pipelines
 ==============================
 
 Each aggregator slice runs every change of its state through one pipeline of
-six stages. A command enters stage 0, reads the lookup table there, and reads
-the slot record and its links in stage 2. Stage 4, the decision stage, settles
-what the command does to its key, and stage 5, the apply stage, makes every
-write. Exactly one command is decided and one applied per cycle, in the order
-in which the commands entered. Because a command reads its memories several
-cycles before it takes effect, both stages correct what it read with the five
-commands ahead of it. No command waits for another one in the slice pipeline.
+six stages. A command can enter stage 0 only in every second core cycle, at a
+fixed phase, so two cycles form a slot. It reads the lookup table in stage 0 and the slot record and its
+links in stage 2. Stage 4, the decision stage, settles what the command does to
+its key, and stage 5, the apply stage, makes every write. Commands are decided
+and applied in the order in which they entered, and because the next command
+reaches stage 4 two cycles later, every command ahead has been applied to the
+registers when a command is decided. Only the memory reads of stages 0 and 2
+miss up to two commands ahead, and the decision corrects them from a history
+of two entries. No command waits for another one inside the pipeline.
 
 The central lock table works the same way with a five-stage pipeline,
 described under Lock table pipeline below. Both pipelines were checked with the
 Murphi model ``model/slice_pipeline.m`` before their logic was written.
 
+The slot of two cycles, the shared link memory and the threaded free lists
+below replace a pipeline that took a command in every cycle. The RTL
+implements the slot of two cycles, the slot positions of the sources, the
+grant path, the forwarding from the two commands ahead, the timeout sealing,
+the event FIFOs and the counts in LUT RAM as described here. It does not yet
+implement the shared N/Q memory (the queue link keeps a memory of its own),
+the P link in the record memory (it has a block RAM of its own), the threaded
+free lists or the credit ports toward the lock table, so its block RAM and
+logic differ from the figures of this chapter where Block RAM and Logic say
+so.
+
+Command rate
+------------
+
+A slice sees a quarter of the messages on average, and the skew of the
+(flow, destination) hash decides how much more the busiest slice sees. A
+vector costs its events and at most two further commands in the slots (a lock
+decision and a timeout), because its grant takes no slot (see Grant path). With the average of five members per vector that
+the egress budget assumes, the 62.5 M messages/s of the ingress links are
+52.08 M events and 10.42 M releases, one per vector. A slice that receives a
+share ``f`` of the messages therefore needs at most
+
+``52.08 f + 2 x 10.42 f = 72.9 f`` M commands/s.
+
+A slot of two cycles gives 46.875 M commands/s at 93.75 MHz, which covers a
+share of 0.643 at this worst mix. The shares that the rate targets allow are
+listed below. Each flow sends to one destination, which gives the fewest keys
+and the largest skew, and the hash places each key in a slice with
+probability 1/4.
+
+================================================ ================================ =============== ======================
+Load                                             Busiest slice                    Commands        Probability of more
+================================================ ================================ =============== ======================
+64 flows of 0.977 M/s                            41 keys, share 0.641             46.7 M/s        3.6 x 10^-11 (any slice)
+one flow at 7.8125 M/s, 63 flows of 0.868 M/s    that flow and 37 keys, 0.639     46.6 M/s        3.1 x 10^-9
+the same, no atomic flows (no lock decisions)    that flow and 45 keys, 0.750     46.9 M/s        1.7 x 10^-15
+================================================ ================================ =============== ======================
+
+The probabilities are binomial tails (64 or 63 keys, p = 1/4). A full-rate
+load on at least 64 flows therefore fits one command per slot, with the single
+exception of about three flow assignments in 10^9 when one flow runs at a
+link's rate and every vector is atomic and sealed by timeout. The load of
+eight flows at a link's rate that land in one slice is not covered. Such a
+slice holds ``event_ready`` low, and events are lost at the ingress FIFOs of
+that bank and counted there. One command per cycle would cover that load too,
+at the cost of the five-entry forwarding and of the packings below that need a
+free port cycle, about 2,200 logic cells and 6 blocks per slice (see Logic and
+Block RAM).
+
 Commands
 --------
 
 A command enters stage 0 only when it can finish, so nothing in the pipeline
-ever stalls. The sources are taken in this order of priority:
+ever stalls. The slot is taken by one of these sources:
 
 ================ ============================================================================
 Command          Source and effect
 ================ ============================================================================
-lock decision    ``lock_done_*``. Queues the atomic vector, or frees it when ``lock_done_drop`` is 1.
-grant            A 16-entry grant queue filled from ``grant_*``. Pops the head of the destination queue and hands the vector to the read-out.
-timeout          The timeout candidate register. Seals the head of a timeout list.
-event            ``event_valid[1:0]``, alternating between the inputs when both are valid. Appends, opens or drops.
+lock decision    The lock table's done queue. Queues the atomic vector, or frees it when its drop bit is 1.
+grant            The 16-entry grant queue fed by the arbiter. Takes no slot, it pops its head through the grant path below.
+timeout          A timeout class whose list head has expired (see Timeout sealing). Seals the head of that list.
+event            The two 8-entry event FIFOs, one per context bank, alternating when both hold an event. Appends, opens or drops.
 ================ ============================================================================
 
-Any command enters only while the lock request queue and the read-out job queue
-each hold at most 9 of their 16 entries, so the six commands in flight always
-find room when they are applied. During the 512 cycles after reset, in which the
-lookup table is cleared, nothing enters and every ready output is low.
+A lock decision either hands the lock of a released flow to a parked vector
+(a hand-over) or answers a seal at once, taking the lock or dropping the
+vector. The ``lock_done_handover`` bit of the decision tells the two apart.
+Until the lock table drives it, the top level ties it to 1, so every decision
+is treated as a hand-over.
 
-A grant enters with the slot of its destination's head as it stands at that
-time. The arbiter never grants a destination again before its ``pop_valid``,
-and a queue can only grow at its tail, so that head is still the head when the
-grant is applied. A lock decision names its own slot.
+Slots are numbered in a repeating round of four, and each position prefers one
+source. A position whose preferred source does not wait goes to the next one
+that does, so no slot is left empty while a command waits.
 
-A timeout enters with the class and slot of the candidate register. That
-register is loaded every cycle with the lowest class whose list head has
-expired, ``(now_tick - open_tick) mod 2^16 >= timeout_ticks[class]`` with a
-nonzero register, and which has no timeout in flight. It therefore shows the
-head as it stood after the apply stage three cycles before the timeout enters
-stage 0. The timeout takes effect only if that slot is still open and the head
-of its list at the decision stage: the youngest decision of its key within the
-last five must have left the slot open, or, without one, the list head register
-must still name it. Otherwise an event ahead has already sealed the slot by
-count or bytes, and the timeout does nothing.
+======== ============================================================================
+Position Order of the sources
+======== ============================================================================
+0 and 2  timeout, lock decision, event
+1        sealing lock decision, timeout, hand-over, event
+3        event, timeout, lock decision
+======== ============================================================================
+
+A hand-over never takes a slot from a waiting timeout, because its flow held a
+lock and its vector is outside the 2 µs bound. While every source waits,
+timeouts therefore get every second slot, events and sealing lock decisions
+one slot in four each, and hand-overs wait. At the head of its queue a timeout
+waits at most one slot, and an event or a sealing lock decision at most three.
+A hand-over waits while timeouts keep coming, and runs of timeouts end,
+because each seals an open vector (see Timeout sealing).
+
+Lock decisions enter, and grants are taken, while the read-out job queue holds
+at most 10 of its 16 entries. Every job is held for one cycle in a register
+before it is written, so that no record read reaches the job memory in the
+cycle of the read. A command entering in a slot then finds at most three
+others whose job pushes the registered count does not show yet, and two grants
+may be between their take and their write, so every push finds room. Lock decisions push no lock request, so they enter whatever the
+lock request queue holds. Timeouts and events push at most one lock request
+each, and they need, in addition, at most 12 of the 16 entries of the lock
+request queue, which only the three commands ahead can fill further. Checking the lock request queue for lock decisions would deadlock,
+because the lock table admits a request only while every slice's done queue has
+five free entries, and the done queue drains only by lock decisions. During
+the 512 cycles after reset, in which the lookup table is cleared, nothing
+enters.
+
+A lock decision names its own slot.
+
+Grant path
+----------
+
+A grant needs no lookup and changes only the queue registers, so it does not
+take a slot. It uses the read ports of the record and link memories in the
+cycle of each slot that the pipeline leaves free, the cycle of the apply stage:
+
+===== ====================== =====================================================================
+Step  Cycle                  Work
+===== ====================== =====================================================================
+take  a stage 2 read cycle   grant taken from the queue, head slot of its destination registered
+read  the next (apply) cycle records A and BC and the queue link of the head read, queue tail of the destination registered
+pop   the next cycle         head replaced by its queue link or the queue emptied, ``pop_*`` registered, read-out job pushed
+===== ====================== =====================================================================
+
+The pop falls in a cycle without an apply, so it is the only writer of the
+queue registers in that cycle, and the next apply sees its result. The head
+slot is stable from the take on, because the arbiter never grants a
+destination again before its ``pop_valid`` and a queue grows only at its tail.
+The queue link read misses the enqueue applied in the read cycle, and with the
+shared N/Q memory also the one of the slot before, whose queue link reaches the
+memory two cycles after its apply, so the pop takes the link from A1 and A3 of
+the apply history when they wrote it. The queue tail is taken in the read
+cycle with that cycle's enqueue already added, in the way the apply stage
+preselects its own. A grant at the port reaches ``pop_valid`` 4 or 5 cycles
+later, instead of 8 to 15 when it took a slot, which shortens the time in
+which the arbiter leaves the slice's other heads out of its choice.
+
+The threaded free list of slots reads the P lanes in the same free cycle. It
+then reads only in free cycles that no grant takes. A slice gets at most one
+grant per arbiter round trip of about ten cycles, so the list finds at least
+three free cycles in every five, and it has to keep one more value ahead in
+registers than described under Free lists. This is not modelled and not yet
+built.
 
 Stages
 ------
@@ -58,87 +165,177 @@ Stage            Reads                                    Work
 ================ ======================================== ================================================
 0                lookup sets of both tables (8 ways)      command registered, lookup sets hashed on entry
 1                lookup data                              tags compared with the 8 ways, valid bits kept
-2                record columns A and BC, links N and Q   hit slot selected and used as the read address
-3                record and link data, link P             data registered, keys compared with the decisions ahead, way occupancy, cap and first-event seal comparisons, append results from D2 to D5
-4                decision history D1 to D5                key state, append, open, seal or drop, way choice, slot and row taken, cap counts, append results for the next command
-5                apply history A1 to A5                   every memory write, timeout list and queue registers, lock request, read-out job, pop report
+2                record A, record BC and P, link N/Q      hit slot selected and used as the read address, slot of a timeout resolved
+3                record and link data                     data registered, keys compared with the two decisions ahead, way occupancy, cap and first-event seal comparisons, append results of the two decisions ahead
+4                decision history D2 and D4               key state, append, open, seal or drop, way choice, slot and row taken, cap counts
+5                apply history A2 and A4                  every memory write, timeout list and queue registers, lock request, read-out job, pop report
 ================ ======================================== ================================================
 
-An event reads the record of the slot that its lookup found. Every other
-command reads the record of the slot that it names. Memory reads take effect at
-the end of the cycle, so a read in stage 0 misses the writes of the five
-commands ahead of it. The N, P and Q writes pass through a register and reach
-their memory one cycle after the apply stage, so a read in stage 2 misses the
-link writes of the four commands ahead. A read and a write of one address in the
-same cycle returns undefined data, which is always replaced by forwarding.
+The lookup and the record columns are written at the end of the apply stage.
+The lookup read of a command in stage 0 misses the writes of the two commands
+ahead, and its record read in stage 2 misses those of the command ahead. The
+shared link memory N/Q is written through registers, the list link one cycle
+and the queue link two cycles after the apply stage, so a stage 2 read misses
+the link writes of the two commands ahead. A read and a write of one address in
+the same cycle returns undefined data, which is always replaced by forwarding.
 
-The P link is read in stage 3 from LUT RAM, at the slot registered in stage 2.
-Its writes pass through a second register, so they reach the memory two cycles
-after the apply stage, and the stage 3 read returns exactly what a block read in
-stage 2 would return. The slot address therefore never passes the read
-multiplexer of the LUT RAM in the cycle in which it is selected.
+Stages 0, 2 and 4 hold commands in the cycles in which 1, 3 and 5 are empty,
+and the other way round. Every read port that the pipeline uses is therefore
+free in one cycle of each slot, and the free lists use that cycle (see Free
+lists).
 
 Forwarding
 ----------
 
 Every decision leaves an entry in the decision history and every apply an
-entry in the apply history. D1 and A1 are the entries of the previous cycle.
+entry in the apply history. D2 and A2 are the entries of the command ahead,
+D4 and A4 those of the command before it. Entries 1, 3 and 5 are always empty.
 Each stage takes the youngest entry that applies. Nothing else is forwarded.
 
 ======================== ============================================= ====================================
 Forwarded value          Taken from                                    Matched by
 ======================== ============================================= ====================================
-state of the key         D1 to D5: open or closed, slot, column A,     same key, for a decision that
-                         count limit, class, lookup location           changed the key (event or timeout)
-lookup way occupancy     D1 to D5 lookup changes, valid bit written    same table, set and way
-cap counts               D1 and D2 increments of slots or handles      same destination
-next link (N)            A1 to A5 writes of N                          address equal to the slot applied
-prev link (P)            A1 to A5 writes of P                          address equal to the slot applied
-queue link (Q)           A1 to A5 writes of Q                          address equal to the slot applied
+state of the key         D2 and D4: open or closed, slot, column A,    same key, for a decision that
+                         count limit, class, lookup way                changed the key (event or timeout)
+lookup way occupancy     D2 and D4 lookup changes, valid bit written   same table, set and way
+cap counts               D2 increment of slots or handles              same destination
+next or queue link       A2 and A4 writes, the queue link of an apply  address equal to the slot applied
+                         before its list link
+prev link (P)            A2 and A4 writes of P                         address equal to the slot applied
 ======================== ============================================= ====================================
 
-Way occupancy from D2 to D5 is merged in stage 3, and D1 in stage 4.
+The prev link of the command's own slot is read in stage 2 after every write of
+A4, but a slot that an event found in the decision history was opened by D4 or
+D2 and was never read, so its P link comes from A4 or A2.
 
-The results of an append are prepared for every place that the key state can
-come from, so that stage 4 only selects them. These are the member count, the
-count seal, the count seal of the append after it, the byte seal and the bytes
-left. Stage 3 computes them from D2 to D5 and registers which of these entries
-is the youngest of the same key. Stage 4 computes them from the record read,
-and from its own decision (an append or an open) for the command behind it in
-stage 3. The selected values equal those that the decision would compute from
-the selected key state.
+Stage 3 prepares the append results of D2 and D4 (member count, count seal,
+count seal of the append after it, byte seal and bytes left), and stage 4 only
+selects among them and the results of the record read. When a decision ahead
+has changed the key, its entry replaces both the lookup result and the record
+read, so an event behind an opening event hits the slot just opened, and an
+event behind a seal opens a new slot and is never a 33rd member. When no entry
+matches, no command since the lookup read has touched the key, so the lookup
+result and the record read of that slot are current.
 
-When a decision ahead has changed the key, its entry replaces both the lookup
-result and the record read, so an event one cycle behind an opening event hits
-the slot just opened, and an event one cycle behind a seal opens a new slot and
-is never a 33rd member. When no entry matches, no command since the lookup read
-has touched the key, so the lookup result and the record read of that slot are
-current. The links of a slot opened within the window come entirely from the
-apply history, because its open wrote its P link there and any later open of
-its class wrote its N link there. A timeout reads its own record, whose key,
-class, destination and location were written when the slot was opened, long
-before its stage 2 read, so its record needs no forwarding.
+Way occupancy is forwarded in both directions, so two new keys of one set in
+neighbouring slots never choose the same way and a freed way is reused at once.
+A cap check compares in stage 3 the count plus 0 and 1 with the cap and picks
+the result by the increment of D2, which the counters do not hold yet. Releases
+of slots and handles by the read-out are seen up to three cycles late, which can
+only drop an event that would have fitted at exactly the cap.
 
-Way occupancy is forwarded in both directions. A way that a command ahead
-filled is taken, and a way that a command ahead emptied is free, so two new
-keys of one set in neighbouring cycles never choose the same way and a freed
-way is reused at once.
+Timeout sealing
+---------------
 
-A cap check compares in stage 3 the count plus 0, 1 and 2 with the cap and picks
-the increment of the same destination in D2, which the counters do not hold yet,
-in stage 3 and that of D1 in stage 4. The counts of the command's destination
-are selected at the end of stage 2 from the values that the counters take at
-that clock edge, so they equal the counters in stage 3. Releases of slots and
-handles by the read-out are seen up to two cycles late, which can only drop an
-event that would have fitted at exactly the cap.
+Each timeout class keeps its open vectors on a list in opening order, linked
+through N (next, with the tick of the next slot) and P (previous). In every
+cycle the head of each list is compared with ``(now_tick - open_tick) mod 2^16
+>= timeout_ticks[class]`` and with ``>`` instead of ``>=``, with a nonzero
+register, and the results are registered as the class's expired and overdue
+bits. These bits only decide whether a timeout enters. They can be two cycles
+older than the head register, so the decision never uses them.
+
+A timeout command carries only its class and takes its slot and that slot's
+tick in stage 2, where the record read needs them:
+
+* If stage 4 holds a timeout of the same class, the slot is that timeout's
+  next link, read in its own stage 2 and replaced by the link writes of the
+  two commands before it (the applies of the last and of the third last
+  cycle). The apply of the third last cycle is forwarded a cycle early, in
+  stage 3 of the timeout ahead, so that one comparison stands in front of the
+  read address. The link is used only while the slot of the timeout ahead is
+  the list head and not its tail, because the next link of a tail holds
+  whatever was last written there, possibly before a reset. Otherwise the
+  timeout is void.
+* Otherwise the slot is the list head register, which holds every apply except
+  that of the command in stage 4. A timeout that finds the list empty here is
+  void.
+
+Stage 3 compares the age of the resolved slot, from the tick that came with it,
+with the class's timeout. The decision then checks, against registers that are
+current, that the slot is the list head, and takes the age comparison of stage
+3. Otherwise the timeout does nothing (it is void). A stale slot, from a head
+that the command in stage 4 sealed by count or from a link of a timeout that
+turned out void, is therefore never sealed, and a slot is never sealed before
+its own deadline.
+
+A timeout of a class enters when the class has expired and no timeout of that
+class is in flight, so a class without a chain seals one vector per 8 cycles.
+The in-flight bits are registered from the stages of the cycle before each
+entry cycle, which hold exactly the timeouts that count, and the expired bit
+of an entry cycle already reflects the apply of the timeout that left stage 5
+two cycles before. While the list head is overdue, that is
+expired for at least one tick, a timeout of that class also enters behind one
+in flight. Timeouts in neighbouring slots then form a chain that seals one
+vector per slot, and a timeout two slots behind the one ahead finds that one
+applied in the list head register. The head register and the overdue bit lag
+the timeouts in flight, so a chain ends with at most two void timeouts. A
+timeout is never started for a head that is not yet overdue behind another one,
+because most such timeouts would be void and would take slots from the other
+sources when deadlines arrive one by one.
+
+==================================================== ==========================
+Sealing rate per slice                               Vectors per second
+==================================================== ==========================
+chain, no other source waiting                       one per 2 cycles, 46.9 M
+chain, events waiting, no lock decision              three per 8 cycles, 35.2 M
+every source waiting (worst mix)                     one per 4 cycles, 23.4 M
+one class without a chain                            one per 8 cycles, 11.7 M
+==================================================== ==========================
+
+The deadline-to-seal time counts from the first cycle in which the age of a
+vector reaches its timeout (its deadline) to the apply stage that seals it.
+All vectors of a class opened within one tick share their deadline, and a
+slice opens at most eight vectors in a tick. At the worst mix, with an event
+and a sealing lock decision waiting in every slot, the timeouts of
+one tick's eight vectors enter as follows (cycle 0 is the deadline, a timeout
+enters at cycle ``e``, is decided at ``e + 5`` and applied at ``e + 6``):
+
+============================================================== ===============
+Step                                                           Cycle
+============================================================== ===============
+expired bit registered, first timeout position at or after 1   1 to 4
+vector 1 entered, worst case                                   4
+vector 2, after vector 1's apply reached the expired bit       12
+vector 3, after vector 2's (the head is overdue from cycle 17) 20
+vectors 4 to 8, at every timeout position                      24 to 40
+vector 8 applied                                               46
+============================================================== ===============
+
+A timeout at the worst mix enters every fourth cycle, so the one in stage 4 is
+never of the same class and the list head register already holds the timeout
+ahead. Without waiting sources the same vectors enter at 2, 10, 18 and 20 to
+28, a chain, and the eighth is applied at cycle 34.
+
+In general a timed-out vector is applied within ``14 + 4b`` cycles of its
+deadline at the worst mix, where ``b`` is the number of vectors of the slice,
+itself included, whose deadlines are the same as or earlier than its own and
+which are still open at its deadline. Without waiting sources a chain seals
+one vector per slot, as fast as a slice can open vectors, so every vector is
+applied within 34 cycles of its deadline whatever the run. The bound of 48
+cycles (512 ns) that the specification gives (Sealing) holds for every vector
+with ``b`` at most 8, which includes every vector of a run of deadlines in a
+single tick.
+
+The bound is not met at the worst mix when more than eight vectors of a slice
+reach deadlines within a few ticks of each other. Two ticks of eight vectors
+each give 62 cycles (661 ns) for the sixteenth, and every further such tick
+adds 16 cycles. This needs a slice to have opened more than four vectors per
+tick in consecutive ticks, one timeout earlier, and then to be saturated by
+events and by lock decisions at the deadlines. Such a vector can
+leave up to 0.04 µs after its 2 µs (0.661 + 0.224 + 1.152 = 2.04 µs for the
+sixteenth), and more in longer runs. The probability of such a mix is not
+estimated, and verification checks every timeout seal against 64 cycles, not
+against 48.
 
 Stalls
 ------
 
 The slice pipeline has no stall. The only waits are at entry: a command waits
-in front of stage 0 while a higher-priority command enters, while the lock
-request or job queue is too full, or, for a timeout, while its class already has
-a timeout in flight.
+in front of stage 0 for its slot and its position in the round, while the job
+queue is too full, and, for an event or a timeout, while the lock request
+queue is too full. A timeout also waits while its class has a timeout in
+flight and its head is not overdue.
 
 Decision and apply
 ------------------
@@ -160,50 +357,150 @@ when no slot is free, when no row is free, or when both lookup sets are full.
 
 The slot record has these fields:
 
-=========== ======================================================================================
-Column      Fields
-=========== ======================================================================================
-A (36 bits) count minus one (5), bytes left (17, ``1FFFF`` for no byte limit), tail row (12), timeout class (2)
-BC (72)     count limit minus one (5), class (2), destination (4), lookup location (12), first row (12), flow (20), sequence of the first member (16)
-N (27)      next slot in the timeout list while open, and its open tick (16)
-P (11)      previous slot in the timeout list while open
-Q (27)      next slot in the destination queue while sealed, and its queue tick (16)
-=========== ======================================================================================
+============= ======================================================================================
+Column        Fields
+============= ======================================================================================
+A (36 bits)   count minus one (5), bytes left (17, ``1FFFF`` for no byte limit), tail row (12), timeout class (2)
+BC (62)       count limit minus one (5), class (2), destination (4), lookup table and way (3), first row (12), flow (20), sequence of the first member (16)
+P (11)        previous slot in the timeout list while open, next free slot while free
+N/Q (27)      next slot in the timeout list while open, or in the destination queue while sealed, and its tick (16)
+============= ======================================================================================
+
+BC and P share one memory of nine 9-bit byte lanes, seven for BC and two for P,
+so a list change writes the P lanes of one slot while an open writes BC and P
+of the new slot. The lookup set of a timed-out slot follows from its key and is
+hashed again in stage 4.
 
 A link carries the tick of the slot that it points to, so a list or queue head
-and its tick are replaced in one step when the head leaves. The seal reason is
-not stored. The grant derives it from the record: count when the count equals
-the limit, bytes when no bytes are left, timeout otherwise.
+and its tick are replaced in one step when the head leaves. A sealed slot has
+left its timeout list, so its N/Q word becomes its queue link. An apply writes
+N/Q at most twice: the list link of a predecessor or of the old list tail
+first, and the queue link of the old queue tail second. The seal reason is not
+stored. The grant derives it from the record: count when the count equals the
+limit, bytes when no bytes are left, timeout otherwise.
+
+Free lists
+----------
+
+Free slots are linked through the P lanes of the records and free rows through
+the row chain, in the order in which they were returned. Both lists hand out
+never-used values from a counter first, so they need no initialization. Each
+keeps its head and the value after it in registers, so a pop in stage 4 needs
+no read. After a pop the list reads the link of its new second value in the
+next cycle, which is the cycle of the slot in which the pipeline does not use
+that read port, and the value is registered before the next decision.
+
+A returned value is written into the link of the old list tail in a cycle
+without an apply, through a one-entry buffer. The read-out reads the row chain
+of a row in one cycle of each two-cycle row step, and it starts every job in
+the same cycle of the slot, so its chain reads never meet a free list read. A
+returned value whose link is being read in the same cycle is taken from the
+buffer. Neither list ever waits for a port, so an event is never dropped while
+a value is free.
 
 Read-out
 --------
 
-A grant pops its head in the apply stage, reports ``pop_*`` in the next cycle, when
-``head_*`` already shows the new head, and queues a read-out job. The single
+A grant pops its head in the last step of the grant path, queues a read-out
+job in the same cycle and reports ``pop_*`` in the next cycle, when ``head_*``
+already shows the new head. A lock decision that drops its vector queues a
+job from the apply stage, which never falls in the same cycle. The single
 read-out engine serves the jobs in order. It sends ``{H0, H1}``, ``{H2, 0}``
 and then two handles per beat from the pool, following the row chain, and
 frees each row as its last read is issued and the slot at the last beat. A
 flushed grant and a dropped lock decision walk the rows without sending beats.
+A returned row reaches the free list one cycle after its last read.
+
+Interfaces
+----------
+
+Every interface of the slice with flow steering, the dispatch arbiter and the
+lock table is driven from flip-flops at the sending unit and captured in one
+register stage at the receiving unit before any logic. Each one-bit handshake
+that goes back to the sender therefore arrives two cycles late, and the rules
+below count those cycles.
+
+======================== ========================= ===================================================================
+Interface                Flow control              Rule
+======================== ========================= ===================================================================
+events, one per bank     ``event_ready``           ready is set from the next-state count and is high only while at least 5 of the 8 FIFO entries are free
+grants                   none                      the grant queue has 16 entries, one per destination
+``head_*``, ``pop_*``    none                      both leave from flip-flops and reach the arbiter in the same cycle
+lock requests            4 credits                 one request per credit, a credit returns when the lock table takes a request into its 4-entry input buffer
+lock decisions           4 credits                 the lock table sends a decision per credit, a credit returns when the slice takes one
+``lock_done_handover``   with each decision        1 for a lock handed over by a release, 0 for the answer to a seal
+======================== ========================= ===================================================================
+
+The event threshold is the count of events that can still arrive once ready
+goes low. The slice's ready register changes at an edge, the sender sees it one
+edge later and its valid register one edge after that, and the slice captures
+and writes that event two edges later, so up to four events arrive after the
+edge at which ready falls. Ready is computed from the count that the FIFO will
+hold after that edge and counts one more event for the cycle in which ready is
+still high, so it falls while five entries are free. A credit loop takes four
+cycles (two registers each way), and both sides send at most one item per
+slot, so two credits would sustain the rate and four leave one slot of margin.
+
+The slice as built captures an event only in a cycle in which both
+``event_valid`` and ``event_ready`` are high, because the present context
+controller holds its valid until it sees ready in the same cycle. Once the
+controller registers its outputs and sends only on a ready that it has seen,
+the slice must write every captured valid instead, which the five free entries
+allow. The lock ports of the slice as built are still the same-cycle
+``lock_ready`` and ``lock_done_ready`` of the present lock table, and
+``lock_done_handover`` is tied to 1 at the top level.
+
+The lock table keeps its rule that every slice's done queue has five free
+entries before it admits a request, because its own pipeline delivers into that
+queue. The queue drains by the credits above instead of by a same-cycle
+``lock_done_ready``, and it always drains, because a slice admits lock
+decisions whatever its lock request queue holds (see Commands).
 
 Latency
 -------
 
-All figures are core cycles of 10.67 ns.
+All figures are core cycles of 10.67 ns, for a command that finds its slot
+position free.
 
 ======================================================= =======
 Step                                                    Cycles
 ======================================================= =======
-event accepted to its decision in stage 4               5
+event at the port to its decision in stage 4            7 or 8
 decision to the apply stage                             1
 apply to ``head_valid`` and ``head_tick``               1
-grant to ``pop_valid``                                  8
-grant to the first read-out beat, engine idle           11
+grant at the port to ``pop_valid``                      4 or 5
+grant at the port to the first read-out beat, idle      8 or 9
 ======================================================= =======
 
-A count-sealed parallel or ordered vector therefore reaches its destination
-queue 7 cycles (75 ns) after its last member is accepted, and its first beat
-leaves the slice 11 cycles (117 ns) after its grant. A job waits behind the
+The ranges come from the phase of the slot. A count-sealed parallel or ordered
+vector therefore reaches its destination queue 9 or 10 cycles (96 to 107 ns)
+after its last member reaches the slice's port, and its first beat leaves the
+slice 8 or 9 cycles (85 to 96 ns) after its grant. A job waits behind the
 jobs queued before it, each taking 3 plus ``ceil(n / 2)`` cycles.
+
+A waiting source adds to these figures. An event at the head of its FIFO waits
+at most three slots (6 cycles), and every event ahead of it in the two FIFOs
+adds at most one round of four slots (8 cycles) while other sources wait, and
+one slot (2 cycles) when none does. Grants do not wait for slots.
+
+The count-seal bound of the specification leaves about 32 cycles (347 ns)
+for these waits: 2000 ns less the path before the link wait (about 501 ns) and
+one frame (1,152 ns). At the worst mix, an event with ``q`` events ahead waits
+at most ``8 + 8q`` cycles, so the bound holds for ``q`` up to 3. When no
+other source waits, each event ahead costs one slot and the bound holds for
+``q`` up to 15. At the worst mix events are served
+at 11.7 M/s, one slot in four, while a slice with a share ``f`` of the messages
+receives ``52.08 f`` M events/s, so the events in front of the slice grow for
+as long as the worst mix lasts once ``f`` exceeds 0.225.
+
+This is a limitation of the design, not a met figure. With 64 equal flows, one
+destination each, a given slice receives a share above 0.225 (15 or more of the
+64 keys) with probability 0.66, and some slice does so with probability 0.99.
+The worst mix itself needs timeouts in half of the slots and sealing lock
+decisions in a quarter, which no load of the budget sustains (they need
+``20.8 f`` M commands/s in all), so the bound fails only while a run of
+timeouts meets a storm of lock decisions. How often that happens is
+not estimated.
 
 Block RAM
 ---------
@@ -214,52 +511,113 @@ Memory            Size                      DP16KD   Why
 member pool       4 x 2,560 x 32            20       four lanes, a row of four handles per chunk
 lookup            2 x 3 x 512 x 36          6        four 27-bit entries per set in three words
 record A          1,280 x 36                3        appended every event
-record BC         1,280 x 72                6        written at open only
-link N            1,280 x 27                3        slot and tick
-link Q            1,280 x 27                3        slot and tick
-link P            1,280 x 11                0        LUT RAM (240 ``TRELLIS_DPR16X4``)
-row chain         2,560 x 12                3        next row of each row
-free rows         1,024 x 36                2        returned rows, three to a word
-free slots        512 x 33                  1        returned slots, three to a word
-total                                       47
+record BC and P   1,280 x 81                7        two 36-bit columns and one 2,048 x 9 column
+link N/Q          1,280 x 27                3        next link while open, queue link while sealed
+row chain         2,560 x 12                3        next row of each row, next free row of a free row
+total                                       42
 ================= ========================= ======== ==================================================
 
-The figures are those of ``synth_ecp5`` on the slice alone. A block holds 512
-words of 36 bits, so a memory of 1,280 slots takes three blocks for every 36
-bits of width. A lookup entry holds ``{valid, tag[14:0], slot[10:0]}``, where
-the tag is the 15 key bits that, together with the 9 set bits, determine the
-key. Table 0 keeps ``{key[23:11], key[7:6]}`` and table 1 keeps
-``{key[23:10], key[8]}``, and in both tables the set functions restricted to the
-remaining 9 key bits have full rank. Four entries fill 108 bits, three words,
-and a way is written with its three 9-bit bytes alone, so the other ways of the
-set are kept. A free list stores returned values three to a word and keeps up
-to six values ready. It hands out never-used values from a counter first, as
-before, so 427 words of slots and 854 words of rows are the most it can hold.
+A block holds 512 words of 36 bits, so a memory of 1,280 slots takes three
+blocks for every 36 bits of width, and in 2,048 x 9 mode one block for every 9
+bits. The nine byte lanes of BC and P take three blocks for each of two 36-bit
+columns and one block for the ninth lane. A lookup entry holds
+``{valid, tag[14:0], slot[10:0]}``, where the tag is the 15 key bits that,
+together with the 9 set bits, determine the key. Table 0 keeps
+``{key[23:11], key[7:6]}`` and table 1 keeps ``{key[23:10], key[8]}``, and in
+both tables the set functions restricted to the remaining 9 key bits have full
+rank. Four entries fill 108 bits, three words, and a way is written with its
+three 9-bit bytes alone, so the other ways of the set are kept.
 
-The P link moved to LUT RAM because it is the narrowest memory with one block of
-depth waste per column. Its read address and its writes are registered once more
-(see Stages), so the data that stage 4 receives is unchanged. Synthesized alone
-it takes 846 LUT4 and 240 ``TRELLIS_DPR16X4``. With all the changes above the
-slice grew from 5,981 to 7,850 LUT4, and from 45 to 285 ``TRELLIS_DPR16X4``.
+The table is the design. The slice as built uses 49 blocks: the queue link in
+a memory of its own (3), the P link in a block RAM of its own (2), the record
+BC at 72 bits (6) and free lists that store returned values three to a word
+(3). The change frees
+20 blocks over the four slices, which brings the ingress event FIFOs and the
+egress frame FIFOs (12 to 20 blocks) back into block RAM. The slot depth of
+1,280 leaves a sixth of every 512-word column unused. A depth of 1,536 would
+use it at no block cost, and 1,024 slots would save 4 blocks but leave no
+margin over the mean of 1,024 open vectors (see the specification, Capacity).
 
-The slice uses 47 blocks, against a target of 40 (four slices and the 41
-blocks of the other units must fit in 208). The 7 blocks that remain can come
-from these changes, each of which changes the pipeline and must pass the model
-again:
+Logic
+-----
 
-* The queue link can share the N memory, because a sealed slot has left its
-  timeout list (3 blocks). A seal of a slot in the middle of its list then
-  writes N twice, once at its predecessor and once at the queue tail, and the
-  second write needs a port of its own or a bounded write buffer with
-  forwarding.
-* The free lists can be threaded through the P and row chain memories
-  (3 blocks beyond the packing above). A linked free list needs one read per
-  pop, at up to one pop per cycle, and both memories already give their read
-  port to the pipeline or to the read-out, so a pop must never wait for a port,
-  or an event is dropped while a value is free.
-* Record BC holds 62 bits once its lookup location is cut to the table and way
-  (the set follows from the key). At 54 bits it fits one 36-bit column and two
-  9-bit columns in 2,048 x 9 mode (1 block).
+The table gives where the logic of the slice goes, for the RTL of commit
+0e22992. Synthesis of the slice alone (``synth_ecp5 -nowidelut``) gives 7,595
+LUT4, 487 CCU2C and 285 ``TRELLIS_DPR16X4``. Each LUT4 and CCU2C is counted against the registers, memory ports
+and outputs that it feeds, split evenly where it feeds several
+(``scripts/logic_cones.py``).
+
+========================================================= ==============
+Logic                                                     LUT4 and CCU2C
+========================================================= ==============
+stage 3 registers: append results of D2 to D5, caps       1,029
+the two free lists                                        888
+decision into the histories, list and queue registers     780
+P link in LUT RAM: read multiplexer                       748
+P link in LUT RAM: write decode                           240
+per-destination slot and handle counts                    665
+link writes through their registers, apply history        about 640
+read-out beat and pool multiplexers                       588
+queue heads and ticks by destination                      about 370
+========================================================= ==============
+
+The slice of commit 09f93aa, with the stage 5 queue selection moved to stage
+4, packs into 10,356 logic cells. A scratch variant of it with the P link in
+block RAM packs into 8,132 cells and 49 blocks (``nextpnr-ecp5
+--out-of-context --pack-only``), so the LUT RAM of the P link costs 2,224
+cells. With both free lists of that variant replaced by a stub of a counter and
+three registers it packs into 7,139 cells, so the present free lists take
+about 990 cells more than such registers, of which a threaded list keeps about
+150 each. The other figures below are estimates from the table above.
+
+========================================================= ============
+Change                                                    Logic cells
+========================================================= ============
+P link in block RAM (measured)                            -2,224
+threaded free lists                                       -700
+two forwarding entries instead of five, stages 3 to 5     -1,100
+per-destination counts in LUT RAM, updated once a slot    -400
+event FIFOs, interface registers, credit counters         +250
+timeout slot resolution, second link write, list links    +200
+net, from 10,356                                          about 6,400
+========================================================= ============
+
+The slice as built at commit ffdd118, placed and routed alone with ``make
+build/ooc/aggregator_slice/report.json`` (heap placer, seed 1), packs into 6,657
+logic cells, 4,043 flip-flops, 111 LUT RAM cells and 49 DP16KD, and reaches
+109.0 MHz against the 125 MHz target. Commit 09f93aa, with a command in every
+cycle, took 10,356 cells and reached 97.2 MHz. The worst path runs from a
+member pool lane through the read-out beat multiplexer (5.0 ns logic, 4.2 ns
+routing). Earlier runs of the same change had their worst paths from the
+apply stage into the list registers (102.3 MHz) and from the stage 0 choice
+into the stage 0 registers (97.6 MHz), so those may follow closely behind.
+The counts in LUT RAM saved 1,142 cells against their registers, more than the
+estimate of 400. The packings not yet built (shared N/Q memory, P link in the
+record memory, threaded free lists) make up the difference to 42 blocks.
+
+================================== ========= ============ =====================
+Commit                             Cells     DP16KD       MHz (heap, seed 1)
+================================== ========= ============ =====================
+09f93aa, a command every cycle     10,356    47           97.2
+5d2e1e8, slot of two cycles        7,694     49           94.4
+b1337bd, stage 3 link forwarding   7,651     49           102.3
+fb4e622, grant path                7,787     49           91.9
+60f7265, jobs held a cycle         7,808     49           101.0
+f6dbb31, job fields behind it      7,799     49           105.1
+ffdd118, counts in LUT RAM         6,657     49           109.0
+================================== ========= ============ =====================
+
+The per-destination counts move to LUT RAM in two copies of 16 words of 25
+bits (slots and handles). A ``TRELLIS_DPR16X4`` has one read port beside its
+write port, and a slot needs three reads: the cap check of stage 3, the
+increment of the apply stage and the release of the read-out. Copy A serves the
+cap check alone. Copy B serves the two updates, each of which reads its word
+and writes the sum at the end of the same cycle, so no update can fall between
+a read and its write. An increment uses the apply cycle and a release the other
+cycle of the slot, a release that arrives in an apply cycle is held for one
+cycle, and both copies take every write. The cap check misses the increment of
+the command ahead, which it adds from D2, and sees a release up to three cycles
+late, which can only drop an event that would have fitted at exactly the cap.
 
 Lookup
 ------
@@ -289,16 +647,18 @@ Open keys      Fills        Expected overflowing keys per complete fill
 Pipeline model
 --------------
 
-The model is cycle by cycle. Each rule is one core cycle in which one command
-(or none) enters stage 0, the stage 0 and stage 2 reads happen before the
-cycle's writes, the decision stage works on the registers as they stood at the
-start of the cycle, the apply stage writes, and the histories and stages
-shift. It contains the lookup, the record, the N, P and Q links with their
-write delay (a link written in the previous cycle reads as undefined), the
+The model is cycle by cycle. Each slice rule is one slot of two core cycles,
+the first with the command (or none) entering stage 0. In each cycle the stage 0
+and stage 2 reads happen before the cycle's writes, the decision stage works on
+the registers as they stood at the start of the cycle, the apply stage writes,
+and the histories and stages shift. It contains the lookup, the record, the
+shared N/Q memory with its two write delays (a link written by the apply of the
+last cycle reads as undefined), the P link written at the apply stage, the
 timeout list and destination queue registers, the free list, and exactly the
-forwarding and the timeout entry delay listed above. A ghost records
-for every key whether it is open, its slot and its count, and for every vector
-its position in its key's seal order.
+forwarding and the timeout slot resolution listed above. It checks that
+history entries 1, 3 and 5 are empty whenever it forwards. A ghost records for
+every key whether it is open, its slot and its count, and for every vector its
+position in its key's seal order.
 
 ================ ===============================================================================
 Part             Configuration
@@ -306,12 +666,19 @@ Part             Configuration
 1                2 keys, 2 slots, 3 lookup ways in one set, count limit 2, events with and without an immediate byte seal, grants
 2                lock table: 2 flows, 4 vectors (3 of flow 0), 1 entry way, seals and releases
 3                as part 1 with timeouts and grants, no byte seals
-4                3 keys, 3 slots, events and count seals only, sealed vectors leave at once, search depth 30 cycles
+4                3 keys, 3 slots, events and count seals only, sealed vectors leave at once, search depth 25 slots (50 cycles)
 ================ ===============================================================================
 
 In parts 1, 3 and 4 at most three commands (two in part 4) are in stages 0 to 4
-at once. Every part checks at every commit that the key's open state, slot and
-count equal the ghost's and that no member goes beyond the count limit. It
+at once. A timeout may enter in any slot, because expiry is left free and any
+head may time out at any time. This covers the expired, the chained and the
+void timeouts of the design, and the timeouts that the lagging expired bit lets
+in after the list has emptied. A grant arrives at any time while its queue has
+a head and no grant is in flight, and runs through the grant path alongside
+the commands of the slots. In the model the applies fall in the first cycle of
+a slot, so it reads in the first cycle and takes and pops in the second, which
+is the same order of reads and writes as in the RTL. Every part checks at every commit that the key's open state, slot
+and count equal the ghost's and that no member goes beyond the count limit. It
 checks in every state:
 
 * that every slot is in exactly one place: free, open (in the lookup), queued, with the lock table, in a lock decision in flight, or taken by a decision not yet applied,
@@ -322,10 +689,11 @@ checks in every state:
 
 It checks at every grant and lock drop that the vectors of a key leave in seal
 order, that a grant pops the head it entered with, that an applied timeout
-seals the list head, that a new lookup entry is never written over a valid way,
-and that the way choice finds a free way exactly when one exists. A link used by a commit must come from the
-history or from a read of the same slot, and any use of an undefined value is
-an error.
+seals the list head, that a timeout that seals uses a current record, that a
+new lookup entry is never written over a valid way, and that the way choice
+finds a free way exactly when one exists. A link used by a commit must come
+from the history or from a read of the same slot, and any use of an undefined
+value is an error.
 
 The lock part checks at every decision that at most one vector of a flow holds
 the lock and that the lock passes in seal order, and in every state with an
@@ -335,70 +703,104 @@ from every state the table can drain with every vector idle.
 
 The model leaves out byte counts (an event either reaches the byte limit or
 not), rows and the member pool, whose chaining follows the record's tail row,
-cap drops, the read-out timing (a vector is freed at its grant), and priorities
-between sources at stage 0, which the model replaces by any choice. Deadlock
-cannot occur in the slice parts, because a cycle with no new command is always
-possible. Part 4 is explored to a depth of 30 cycles, which leaves out
-sequences longer than that, because the full space does not finish in five
-minutes.
+cap drops, the read-out timing (a vector is freed at its grant), the threaded
+free lists (the free list is a plain queue), the event FIFOs and credits of
+the interfaces, the expiry comparison, and the slot positions of the sources
+at stage 0, which the model replaces by any choice. Because expiry is free, a
+timeout that seals a current head is always legal in the model, and the check
+of the resolved slot's own age in stage 3 is covered by testbench case 14
+instead. The admission of lock decisions whatever the lock request queue holds
+is outside the model too, because it leaves out both queues. It has a single
+timeout class. Deadlock cannot occur in the slice parts, because a slot with
+no new command is always possible.
+Part 4 is explored to a depth of 25 slots, which leaves out longer sequences,
+because the full space does not finish in five minutes.
 
-Run each part with:
+Run each part with ``make model``, or alone with:
 
 .. code-block:: sh
 
    sed 's/  Part: 1..4;/  Part: P..P;/' model/slice_pipeline.m > part.m
-   rumur -t 2 --pack-state off part.m -o part.c     # add --bound 30 for part 4
+   rumur --threads 2 --pack-state off part.m -o part.c     # add --bound 25 for part 4
    cc -O2 -mcx16 -o part part.c -lpthread
    ./part
 
-============ =============== ============ ==========
-Part         States          Rules fired  Time
-============ =============== ============ ==========
-1            5,456,072       17,324,192   163 s
-2            77,825          166,048      5 s
-3            5,482,568       15,319,496   146 s
-4 (depth 30) 3,786,127       5,677,302    69 s
-============ =============== ============ ==========
+============== =============== ============ ==========
+Part           States          Rules fired  Time
+============== =============== ============ ==========
+1              351,232         1,523,584    18 s
+2              77,825          166,048      4 s
+3              560,640         2,433,024    28 s
+4 (25 slots)   2,748,452       7,577,860    109 s
+============== =============== ============ ==========
 
-Times are wall clock with two threads.
+These are the figures of ``make build/model/slice_partN.ok`` for each part
+(``scripts/run_model.sh``, two threads, wall clock), with the grant path. The bounded search of part 4 explores a few percent more
+or fewer states from run to run with two threads. With a command in every
+cycle the same parts took 5,456,072, 5,482,568 and 3,786,127 states (part 4 to
+30 cycles), because every cycle could take a new command.
 
-Setting ``FORWARD`` to false makes parts 1, 3 and 4 fail, and setting
-``LOCK_FORWARD`` to false makes part 2 fail, as listed below. During
-development the model found no fault in the pipelines themselves, only in its
-own bookkeeping. The first version of the slice took every effect in a single
-commit stage, which passed the model but ran at 61 MHz. It was split into the
-decision and apply stages above, the link writes were given their register,
-and the model was changed and run again.
+Each bad variant of ``model/configurations.txt`` must fail: ``FORWARD`` false
+in part 1, ``SECOND_FORWARD`` false in part 3 (the queue link of an apply is
+not forwarded), ``HEAD_CHECK`` false in part 3 (a timeout seals whatever slot
+it resolved) and ``LOCK_FORWARD`` false in part 2. Their counterexamples are
+testbench cases below. The first version of the slice took every effect in a single commit stage, which
+passed the model but ran at 61 MHz. It was split into the decision and apply
+stages, and this version moved to a slot of two cycles with the shared link
+memory. The model was changed and run again each time.
 
 Testbench cases
 ---------------
 
 Each counterexample of the model without forwarding, and each hazard that the
 model covers, is a testbench case. Cycle 0 is the cycle in which the first
-command is accepted.
+command enters stage 0, and offsets are in slots of two cycles.
 
 === ==================================================================== =======================================
-#   Scenario                                                             Cycles
+#   Scenario                                                             Slots
 === ==================================================================== =======================================
 1   two new keys of one lookup set (forwarding off: the second writes    events of key A and key B at 0 and 1
     over the first one's way)
-2   one key, limit 2: open, append with count seal, then a third event   events at 0, 1 and 4; also 0, 1, 2 and
-    (forwarding off, five stages: the third is appended to the sealed    the third at every cycle 2 to 7
-    vector)
-3   two back-to-back events of a new key, the second must hit the slot   events at 0 and 1 (forwarding off, six
-    just opened                                                          stages: the second opens a second
-                                                                         vector), and at 0 and every offset 2
-                                                                         to 6
-4   event one cycle after a count seal opens a new slot                  limit 2, events at 0, 1, 2
-5   byte seal at the first member, then the next event opens             events at 0 and every offset 1 to 5
-6   timeout of a head while an event of its key is in flight             event at 0, timeout entering at 1 to 4
-7   count seal of a middle list slot, then seal of its successor         three keys open, seals at 0 and 1 to 4
-8   grant of a head whose queue link was written by the last enqueue     seal at 0, grant entering at 1 to 5
-9   lock: seals of one flow in neighbouring cycles (forwarding off:      seals of flow A at 0 and 1, or 0 and 2,
-    both take the lock)                                                  or 0 and 3
-10  lock: seal and release of one flow at every offset within the        release at 0 and seal at 0 to 5, and
-    pipeline depth, both orders                                          seal at 0 and release at 1 to 5
+2   one key, limit 2: open, append with count seal, then a third event   events at 0, 1 and 2, and the third
+    (forwarding off: the third is appended to the sealed vector)         also at 3
+3   two back-to-back events of a new key, the second must hit the slot   events at 0 and 1, and at 0 and 2
+    just opened
+4   event one slot after a count seal opens a new slot                   limit 2, events at 0, 1, 2
+5   byte seal at the first member, then the next event opens             events at 0 and every offset 1 to 3
+6   timeout of a head while an event of its key is in flight             event at 0, timeout entering at 1 to 3
+7   count seal of a middle list slot, then seal of its successor         three keys open, seals at 0 and 1 to 3
+8   grant of a head whose queue link was written by the last enqueue     seal at 0, grant entering at 1 to 3
+9   middle seal of a list slot queued behind a non-empty queue, then a   seal at 0 (two N/Q writes), grant and
+    grant and a timeout reading both links (second write off: the        timeout entering at 1 and 2
+    grant uses an undefined queue link)
+10  chained timeouts over a list of three, the second one's successor    three vectors expired, events of the
+    sealed by count while the chain runs (must end in a void timeout)    second key entering at 1 and 2
+11  lock: seals of one flow in neighbouring cycles (forwarding off:      seals of flow A at 0 and 1, or 0 and 2,
+    both take the lock)                                                  or 0 and 3 (cycles)
+12  lock: seal and release of one flow at every offset within the        release at 0 and seal at 0 to 5, and
+    pipeline depth, both orders                                          seal at 0 and release at 1 to 5 (cycles)
+13  13 or more expired atomic vectors of one class in one slice and a    chain running, lock decision offered
+    storm of 20 releases of atomic flows with parked vectors there       in every slot for 60 slots
+    (lock decisions must still enter, ingress must not stall)
+14  chained timeout whose slot was not yet expired: keys 1 to 8 opened   timeouts chained from tick 1 on, check
+    in tick 0, key 9 in tick 5 (must not seal key 9 before its deadline) every seal against its own deadline
+15  16 vectors of one class opened one per slot over two ticks, with a   check the seal of vector 16 against
+    lock decision offered in every slot at their deadlines               62 cycles, and hand-overs yielding
+16  count seal of a flow at link rate, limit 32, while lock decisions    the 32nd member entering at offsets 0
+    and grants are offered in every slot for 20 slots                    to 3 of the slot round
+17  event FIFO filled to the ready threshold by a sender that keeps      ready falling at every count, no event
+    valid for four cycles after ready falls                              lost or written twice
+18  cap count: a release of destination d landing between the cap check  read-out release at offsets 0 to 3
+    and the increment of an event of d, repeated at the cap              from the event's stage 3
+19  list and queue link writes of neighbouring applies to the            seal with an unlink at 0, seal with
+    shared N/Q port                                                      an enqueue at 1
+20  grant arriving at every offset of the slot round while events,       ``pop_valid`` 4 or 5 cycles after the
+    timeouts and lock decisions wait, and an enqueue to its head in the  grant, head replaced by the link of the
+    read cycle and in the slot before                                    enqueue
 === ==================================================================== =======================================
+
+Cases 9, 10 and 13 to 20 are new with the slot of two cycles and have no
+testbench scenario yet.
 
 Lock table pipeline
 -------------------
@@ -471,21 +873,40 @@ Decisions
 ---------
 
 * All state changes of a slice are commands of one pipeline, decided in one
-  stage and applied in the next, so forwarding is needed only from five history
-  entries and no stage ever stalls. Timeouts, grants and lock decisions take event cycles, which
-  the budgeted load leaves free.
-* A timeout is validated at its decision against the decisions of its key and
-  the head register, and a grant relies on the arbiter's rule that a
-  destination is not granted again before its ``pop_valid``.
-* The seal of a first event, the cap comparisons and the append results from D2
-  to D5 are computed in stage 3, those from D1 by the decision before, and the
-  free lists keep three values ready, so that no carry chain follows the
+  stage and applied in the next. A command enters at most once per slot of two
+  cycles, which the command rate above covers, so every register is current at
+  the decision, forwarding needs two history entries and no stage ever stalls.
+* A timeout takes its slot in stage 2, from the timeout ahead of it or from the
+  list head register, and is validated at its decision against the list head
+  and the expired bit. A chain of timeouts seals one vector per slot.
+* A grant relies on the arbiter's rule that a destination is not granted again
+  before its ``pop_valid``.
+* The queue link shares the N memory, because a sealed slot has left its
+  timeout list. The list link is written one cycle and the queue link two
+  cycles after the apply, so list writes fall in cycles of one parity and queue
+  writes in the other, and the write port never takes two in a cycle.
+* Each slot position prefers one source, so timeouts get every second slot
+  and events and sealing lock decisions one in four whenever they wait. A
+  hand-over never goes ahead of a timeout.
+* Grants take no slot. They read in the free cycle of the slot and pop in the
+  next one, so ``pop_valid`` follows a grant by 4 or 5 cycles.
+* Lock decisions are admitted whatever the lock request queue holds, because
+  they push no lock request and the lock table's admission waits for the done
+  queue that only they drain.
+* A timeout checks the age of the slot that it resolved, from the tick carried
+  with the slot, instead of the registered expired bit of the class.
+* The P link shares the record memory with BC, and the free lists are threaded
+  through the P lanes and the row chain, reading in the cycle of the slot in
+  which the pipeline leaves the port free.
+* The seal of a first event, the cap comparisons and the append results of the
+  decisions ahead are computed in stage 3, so that no carry chain follows the
   selection of the key state in stage 4.
 * The key state is forwarded whole, by key, instead of forwarding the lookup
   and the record separately.
 * Links carry the tick of the slot they point to, so that no dependent read is
   needed when a head leaves.
-* The seal reason is derived at the grant instead of being stored.
+* The seal reason is derived at the grant instead of being stored, and the
+  lookup set of a timed-out slot is hashed again from its key.
 * A chunk is one row of four handles, one per lane. Smaller chunks would need a
   new row pointer every cycle of read-out, and larger ones waste about twice as
   many handles per vector.
@@ -495,8 +916,4 @@ Decisions
 * An event dropped for a cap is checked before resources, so a destination at
   its cap loses its own events even when slots are short.
 * A lookup entry keeps a 15-bit tag instead of the key, and four entries share
-  three words of a set, written by bytes. Free lists keep three values to a
-  word. The P link lives in LUT RAM with a registered read address and writes
-  delayed by one more cycle. Append results and cap choices are prepared a
-  cycle ahead. None of these changes what a stage reads or writes, or when, so
-  the pipeline model did not change.
+  three words of a set, written by bytes.

@@ -48,8 +48,8 @@ struct ModelConfig {
   uint64_t tick_origin_cycle = 0;
 
   // timeout seals
-  uint64_t timeout_seal_interval_cycles = 1;
-  uint64_t timeout_seal_bound_cycles = 16;
+  uint64_t timeout_seal_interval_cycles = 4;
+  uint64_t timeout_seal_bound_cycles = 18;
   uint64_t register_latency_cycles = 4;
 
   // order and locks
@@ -239,7 +239,7 @@ class Model {
 
   // core domain
   void clock(uint64_t cycle, uint64_t ps);
-  void trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop);
+  void trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop, int sequence = -1);
   void trace_timeout(uint64_t cycle, unsigned slice, uint32_t flow, unsigned dest);
   void core_reset(uint64_t cycle, uint64_t ps);
   void core_reset_end(uint64_t cycle, uint64_t ps);
