@@ -223,6 +223,14 @@ def synth_cases():
     write(bad, json.dumps(unmapped))
     expect('synthesis check fails on an unmapped cell', check + ['--netlist', bad, '--log', log, '--report', report],
            False)
+    oversized = copy.deepcopy(netlist)
+    for index in range(209):
+        oversized['modules']['event_aggregator']['cells']['memory%d' % index] = {
+            'type': 'DP16KD', 'parameters': {}, 'attributes': {}, 'connections': {}}
+    big = os.path.join(WORK, 'synth_oversized.json')
+    write(big, json.dumps(oversized))
+    expect('synthesis check fails on more block RAM than the device has',
+           check + ['--netlist', big, '--log', log, '--report', report], False)
     error_log = os.path.join(WORK, 'synth_error.log')
     write(error_log, 'ERROR: Module `spare\' is not part of the design.\n')
     expect('synthesis check fails on an error in the log',

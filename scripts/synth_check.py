@@ -95,6 +95,8 @@ def main():
             ('CLKDIVF', counts['CLKDIVF'], DEVICE['CLKDIVF']),
             ('IO port bits', io_bits, DEVICE['IO'])):
         lines.append('%-22s %8d %8d %7.1f%%' % (label, used, available, 100.0 * used / available))
+        if used > available:
+            errors.append('%s: %d used, the device has %d' % (label, used, available))
     lines.append('')
     lines.append('LUT4 equivalents count a CCU2C as 2 and a TRELLIS_DPR16X4 as 4.')
     lines.append('')
