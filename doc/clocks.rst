@@ -180,9 +180,9 @@ Signal                                          From                        To  
 ingress word FIFO write pointer (4 bits)        ``rx_clk[i]``               ``core_clk``                Gray pointer FIFO
 ingress word FIFO data (16 × 16 LUT RAM)        ``rx_clk[i]``               ``core_clk``                LUT-RAM data
 ingress clock toggle ``alive_toggle``           ``rx_clk[i]``               ``core_clk``                two-flop bit
-egress frame FIFO write pointer (7 bits)        ``core_clk``                ``tx_clk[s]``               Gray pointer FIFO
-egress frame FIFO read pointer (7 bits)         ``tx_clk[s]``               ``core_clk``                Gray pointer FIFO
-egress frame FIFO data (64 × 68 block RAM)      ``core_clk``                ``tx_clk[s]``               block RAM data
+egress frame FIFO write pointer (6 bits)        ``core_clk``                ``tx_clk[s]``               Gray pointer FIFO
+egress frame FIFO read pointer (6 bits)         ``tx_clk[s]``               ``core_clk``                Gray pointer FIFO
+egress frame FIFO data (32 × 68 LUT RAM)        ``core_clk``                ``tx_clk[s]``               LUT-RAM data
 egress ``up``, sent and flush toggles           ``tx_clk[s]``               ``core_clk``                two-flop bit
 far-end ready ``tx_ready[j]``                   pad                         ``tx_clk[s]``               two-flop bit
 context command FIFO write pointers (5 bits)    ``core_clk``                ``sram_clk``                Gray pointer FIFO

@@ -276,15 +276,18 @@ different clock phases.
 Frame FIFO and take rule
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read-out beats cross to ``tx_clk`` through a 64-entry FIFO of 68 bits
-(first, last, word count and 64 data bits) in block RAM. A slice reads out two
-handles per cycle, so a beat can arrive in every core cycle, and a DP16KD
-writes at most 36 bits per cycle. The FIFO therefore takes two DP16KD per link,
-written in ``core_clk`` and read in ``tx_clk``, and uses 64 of their 512
-entries. It never holds more than ``LEAD_BEATS`` and one full frame of 18
-beats. Two registers follow the FIFO. A landing register takes every beat
-straight from the block RAM output, which is valid only about 4.3 ns after the
-clock, and the head register that the serializer reads is loaded from it. The
+Read-out beats cross to ``tx_clk`` through a 32-entry FIFO of 68 bits
+(first, last, word count and 64 data bits) in LUT RAM, written in ``core_clk``
+and read in ``tx_clk``. It never holds more than ``LEAD_BEATS`` less one and
+one full frame of 18 beats, 29 entries. A slice reads out two handles per
+cycle, so a beat can arrive in every core cycle, and a DP16KD writes at most 36
+bits per cycle, so block RAM would take two blocks per link. The device has no
+eight blocks to spare once the slices, the ingress FIFOs, the arbiter and the
+lock table are placed (specification, Block RAM), and the LUT RAM FIFO costs
+about 250 logic cells per link, an estimate that the next synthesis replaces.
+Two registers follow the FIFO. A landing register takes every beat from the
+FIFO's output register, and the head register that the serializer reads is
+loaded from it. The
 FIFO is read whenever the landing register is empty, so the read enable
 depends on registers alone.
 

@@ -56,22 +56,22 @@ module egress_link #(
   wire        tag_done    = readout_valid && beat_second;
 
   // frame FIFO across to the tx clock
-  wire [6:0]  fifo_level;
+  wire [5:0]  fifo_level;
   wire        beat_valid;
   wire        beat_ready;
   wire [67:0] beat_data;
 
   /* verilator lint_off UNUSEDSIGNAL */
   wire        fifo_ready;
-  wire [6:0]  fifo_read_level;
+  wire [5:0]  fifo_read_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The frame FIFO holds at most LEAD_BEATS plus one full frame of 18 beats. It takes two DP16KD, because a
-  // beat of 68 bits can arrive in every core cycle and one block writes at most 36 bits per cycle.
+  // The frame FIFO holds at most LEAD_BEATS plus one full frame of 18 beats, 29 of its 32 entries. It sits in
+  // LUT RAM, because the two DP16KD that a 68-bit beat per core cycle would need are not left on the device.
   async_fifo #(
     .WIDTH      (68),
-    .DEPTH_LOG2 (6),
-    .BLOCK_RAM  (1)
+    .DEPTH_LOG2 (5),
+    .BLOCK_RAM  (0)
   ) frames (
     .wr_clk   (clk),
     .wr_rst   (fifo_reset),
