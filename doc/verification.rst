@@ -322,6 +322,34 @@ Some rows of the design review name a scenario by another name. The row of
 ``drift_skew`` is covered by ``drift``, whose links keep the per-pair skew and
 insertion delay drawn for the shared start.
 
+The scenarios below load every outstanding record and the lock table. All
+three are in the ``ci`` suite.
+
+========================== =========================================================================================
+Scenario                   Stimulus and checks
+========================== =========================================================================================
+release_storm              Credit limit 128 on all 16 destinations, watchdog off and every release held. 2,048
+                           single-event vectors of as many ordered flows (128 per destination) leave until the 16
+                           ``OUTSTANDING`` registers add up to 2,048. All 2,048 releases are then queued at once, each
+                           on ingress link ``dest mod 8``, so every link sends 256 back to back (0.67 per core cycle
+                           together). Within 35 µs every release must match, ``COUNTER[104]`` must rise by exactly
+                           2,048 and ``COUNTER[105]`` by 0 on the host port and on ``stat_increment``, and every
+                           ``OUTSTANDING`` register must read 0, with no ingress FIFO drop, no watchdog retirement and
+                           no request at the lock table. One more vector of every flow must then leave and be released
+release_storm_atomic       The same with atomic flows, at most four in one lock table set. Every atomic vector that
+                           left must have exactly one lock release taken by the lock table, so that no lock is held
+                           at the end, and no release may find its flow without a lock
+lock_flow_zero_after_reset A core reset through ``RESET``, then as the first traffic atomic flows ``0x00000`` and
+                           ``0x00201`` (lock table set 0) and ``0x00001`` and ``0x00200`` (set 1), one in each slice
+                           so that the first seal of every slice is theirs, and four other atomic flows. In two rounds
+                           of one vector per flow, the second after the releases of the first, every seal must get
+                           its lock decision within 16 cycles and every vector must leave within 2 µs of its member.
+                           In a third round two vectors of each flow are sent back to back, so the second parks and
+                           takes the lock from the release of the first. Every vector must leave, with one matched
+                           release, one seal, one decision and one lock release per vector, and no unmatched release,
+                           release for a flow without a lock or lock table full drop
+========================== =========================================================================================
+
 Slice scenarios
 ~~~~~~~~~~~~~~~
 
