@@ -347,7 +347,10 @@ lock_flow_zero_after_reset A core reset through ``RESET``, then as the first tra
                            In a third round two vectors of each flow are sent back to back, so the second parks and
                            takes the lock from the release of the first. Every vector must leave, with one matched
                            release, one seal, one decision and one lock release per vector, and no unmatched release,
-                           release for a flow without a lock or lock table full drop
+                           release for a flow without a lock or lock table full drop. With
+                           ``tests/cases/lock_table_clear_fault.patch``, which clears every set to a lock of flow
+                           ``0x00000`` with vector 0 parked, it fails (seed 1): no vector of flow ``0x00000`` leaves
+                           and 4 seals are dropped with the lock table full
 ========================== =========================================================================================
 
 Slice scenarios
