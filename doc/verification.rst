@@ -335,7 +335,10 @@ release_storm              Credit limit 128 on all 16 destinations, watchdog off
                            together). Within 35 µs every release must match, ``COUNTER[104]`` must rise by exactly
                            2,048 and ``COUNTER[105]`` by 0 on the host port and on ``stat_increment``, and every
                            ``OUTSTANDING`` register must read 0, with no ingress FIFO drop, no watchdog retirement and
-                           no request at the lock table. One more vector of every flow must then leave and be released
+                           no request at the lock table. One more vector of every flow must then leave and be
+                           released. With ``tests/cases/release_rate_fault.patch``, where the arbiter takes a release
+                           at most every other cycle, it fails (seed 1): 1,836 of the 2,048 releases match within
+                           100 µs and 212 are dropped at full ingress FIFOs
 release_storm_atomic       The same with atomic flows, at most four in one lock table set. Every atomic vector that
                            left must have exactly one lock release taken by the lock table, so that no lock is held
                            at the end, and no release may find its flow without a lock
