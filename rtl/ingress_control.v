@@ -10,7 +10,7 @@ module ingress_control (
   input  wire        frame_good,
   output reg         rx_reset_request,
   output wire        hunting,
-  output reg  [2:0]  bit_offset,
+  output reg  [7:0]  bit_select,
   output reg  [1:0]  delay_load,
   output reg  [1:0]  delay_move,
   output wire        delay_direction,
@@ -44,6 +44,7 @@ module ingress_control (
   assign delay_direction = 1'b0;
 
   reg  [3:0] state;
+  reg  [2:0] bit_offset;
   reg  [2:0] word_offset;
   reg  [3:0] after_taps;
   reg  [6:0] tap0, tap1;
@@ -113,6 +114,7 @@ module ingress_control (
       after_taps       <= STATE_HUNT;
       rx_reset_request <= 1'b0;
       bit_offset       <= 3'd0;
+      bit_select       <= 8'd1;
       word_offset      <= 3'd0;
       delay_load       <= 2'b11;
       delay_move       <= 2'b00;
@@ -187,6 +189,7 @@ module ingress_control (
               if (candidates == OFFSET_TRIES - 1'b1) begin
                 candidates    <= 4'd0;
                 bit_offset    <= bit_offset + 1'b1;
+                bit_select    <= {bit_select[6:0], bit_select[7]};
                 offsets_tried <= offsets_tried + 1'b1;
               end
               if (candidates == OFFSET_TRIES - 1'b1 && offsets_tried == 3'd7) begin

@@ -7,7 +7,7 @@ module ingress_framer (
   input  wire        rst,
   input  wire        word_valid,
   input  wire [15:0] word_data,
-  input  wire [2:0]  bit_offset,
+  input  wire [7:0]  bit_select,
   input  wire        hunting,
   output reg         candidate_fail,
   output reg         frame_valid,
@@ -21,9 +21,17 @@ module ingress_framer (
   `include "eva_functions.vh"
 
   // align to the frame bit offset
+  // The offset comes one-hot, so that each aligned bit is a two-level AND-OR rather than an 8:1 mux.
   reg  [15:0] previous;
-  wire [31:0] window  = {previous, word_data};
-  wire [15:0] aligned = window[15 + 2 * bit_offset -: 16];
+  wire [31:0] window = {previous, word_data};
+  reg  [15:0] aligned;
+  integer     offset;
+  always @* begin
+    aligned = 16'd0;
+    for (offset = 0; offset < 8; offset = offset + 1)
+      if (bit_select[offset])
+        aligned = aligned | window[2 * offset +: 16];
+  end
 
   always @(posedge clk or posedge rst)
     if (rst)
@@ -41,10 +49,17 @@ module ingress_framer (
   reg  [15:0] crc_high;
 
   wire        head_ok    = aligned[15:8] == `EVA_SYNC;
+  wire        head_good  = head_ok && aligned[7:6] == 2'b00;
   wire [31:0] crc_base   = (index == 3'd0) ? `EVA_CRC_INIT : crc;
   wire [31:0] crc_next   = crc32_byte(crc32_byte(crc_base, aligned[15:8]), aligned[7:0]);
   wire        crc_match  = crc == {crc_high, aligned};
   wire        frame_last = word_valid && !skip && index == 3'd7;
+
+  // Only the index and the failure flag wait for the head check. The fields, the CRC and the
+  // sync flag of a head word are loaded even when the candidate fails, because the next head
+  // word loads them again before any is used.
+  wire        take_word  = word_valid && !skip;
+  wire        head_fail  = take_word && index == 3'd0 && hunting;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -64,11 +79,14 @@ module ingress_framer (
           skip <= 1'b0;
 
         // slip one word when the head is wrong while hunting
-        else if (index == 3'd0 && hunting && !(head_ok && aligned[7:6] == 2'b00))
+        else if (head_fail && !head_good)
           candidate_fail <= 1'b1;
 
-        else begin
+        else
           index <= index + 1'b1;
+
+        // load the word at its index
+        if (!skip) begin
           if (index <= 3'd5)
             crc <= crc_next;
           case (index)

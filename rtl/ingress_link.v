@@ -85,7 +85,7 @@ module ingress_link #(
   );
 
   // align and check frames
-  wire [2:0]  bit_offset;
+  wire [7:0]  bit_select;
   wire        hunting;
   wire        candidate_fail;
   wire        frame_valid;
@@ -100,7 +100,7 @@ module ingress_link #(
     .rst            (rst),
     .word_valid     (word_valid),
     .word_data      (word_data),
-    .bit_offset     (bit_offset),
+    .bit_select     (bit_select),
     .hunting        (hunting),
     .candidate_fail (candidate_fail),
     .frame_valid    (frame_valid),
@@ -124,7 +124,7 @@ module ingress_link #(
     .frame_good       (frame_crc_ok && frame_sync_ok),
     .rx_reset_request (rx_reset_request),
     .hunting          (hunting),
-    .bit_offset       (bit_offset),
+    .bit_select       (bit_select),
     .delay_load       (delay_load),
     .delay_move       (delay_move),
     .delay_direction  (delay_direction),
