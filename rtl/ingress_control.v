@@ -59,6 +59,8 @@ module ingress_control (
   reg        scan_pass;
   reg  [6:0] run_start, best_start;
   reg  [7:0] run_length, best_length;
+  reg  [6:0] best_centre;
+  reg  [7:0] best_room;
   reg        other_bit, returning;
   reg  [6:0] first_tap0, first_tap1;
   reg  [7:0] first_length;
@@ -91,11 +93,12 @@ module ingress_control (
   wire       scan_counted = scan_frames >= SETTLE_FRAMES;
   wire [7:0] run_length_next = scan_pass ? run_length + 1'b1 : 8'd0;
   wire [6:0] run_start_next  = (scan_pass && run_length == 8'd0) ? scan_tap : run_start;
-  wire [6:0] centre          = best_start + best_length[7:1];
+  wire [6:0] centre          = best_centre;
   wire [6:0] coarse_next     = {tap0[6:4], 4'd0} + COARSE_STEP;
 
   // find where a lane's eye is cut by the delay range
-  wire       reach_top    = {1'b0, best_start} + best_length == 8'd128;
+  // best_centre and best_room follow every change of the best run, so no adder is left before the decision
+  wire       reach_top    = best_length == best_room;
   wire       reach_bottom = best_start == 7'd0;
   wire       shift_down   = cut_top || reach_top;
   wire       shift_up     = cut_bottom || reach_bottom;
@@ -134,6 +137,8 @@ module ingress_control (
       run_length       <= 8'd0;
       best_start       <= 7'd0;
       best_length      <= 8'd0;
+      best_centre      <= 7'd0;
+      best_room        <= 8'd128;
       other_bit        <= 1'b0;
       returning        <= 1'b0;
       first_tap0       <= 7'd0;
@@ -219,6 +224,7 @@ module ingress_control (
                 scan_bad    <= 1'b0;
                 run_length  <= 8'd0;
                 best_length <= 8'd0;
+                best_centre <= best_start;
               end
             end
 
@@ -274,6 +280,8 @@ module ingress_control (
             if (run_length_next > best_length) begin
               best_start  <= run_start_next;
               best_length <= run_length_next;
+              best_centre <= run_start_next + run_length_next[7:1];
+              best_room   <= 8'd128 - {1'b0, run_start_next};
             end
             state <= STATE_DECIDE;
           end
@@ -309,6 +317,7 @@ module ingress_control (
               scan_lane   <= 1'b1;
               run_length  <= 8'd0;
               best_length <= 8'd0;
+              best_centre <= best_start;
               if (!other_bit) begin
                 first_tap0   <= centre;
                 first_length <= best_length;

@@ -46,13 +46,13 @@ module ingress_framer (
   reg         sync_ok;
   reg  [3:0]  type_field;
   reg  [71:0] fields;
-  reg  [15:0] crc_high;
+  reg         high_match;
 
   wire        head_ok    = aligned[15:8] == `EVA_SYNC;
   wire        head_good  = head_ok && aligned[7:6] == 2'b00;
   wire [31:0] crc_base   = (index == 3'd0) ? `EVA_CRC_INIT : crc;
   wire [31:0] crc_next   = crc32_byte(crc32_byte(crc_base, aligned[15:8]), aligned[7:0]);
-  wire        crc_match  = crc == {crc_high, aligned};
+  wire        crc_match  = high_match && crc[15:0] == aligned;
   wire        frame_last = word_valid && !skip && index == 3'd7;
 
   // Only the index and the failure flag wait for the head check. The fields, the CRC and the
@@ -69,7 +69,7 @@ module ingress_framer (
       sync_ok        <= 1'b0;
       type_field     <= 4'd0;
       fields         <= 72'd0;
-      crc_high       <= 16'd0;
+      high_match     <= 1'b0;
       candidate_fail <= 1'b0;
     end else begin
       candidate_fail <= 1'b0;
@@ -100,7 +100,7 @@ module ingress_framer (
             3'd3: fields[35:20] <= aligned;
             3'd4: fields[19:4]  <= aligned;
             3'd5: fields[3:0]   <= aligned[15:12];
-            3'd6: crc_high <= aligned;
+            3'd6: high_match <= crc[31:16] == aligned;
             default: ;
           endcase
 
