@@ -70,6 +70,8 @@ module context_pipeline #(
   reg  [36:0]        value_ram [0:SLOTS-1];
 
   reg  [PTR_W-1:0]   head;
+  reg  [PTR_W-1:0]   head_ahead;
+  reg                head_writer;
   reg  [PTR_W-1:0]   finish;
   reg  [PTR_W-1:0]   resolve;
   reg  [PTR_W-1:0]   tail;
@@ -78,6 +80,7 @@ module context_pipeline #(
   reg  [PTR_W-1:0]   init_slot;
   reg  [PTR_W-1:0]   credit;
   reg  [INFO_W-1:0]  cursor_info;
+  reg                cursor_writer;
   reg                cursor_loaded;
   reg                token_valid;
   reg  [42:0]        token;
@@ -272,8 +275,14 @@ module context_pipeline #(
       update_valid <= 1'b0;
 
   // release slots in order
-  wire head_writer = slot_writer[head[SLOTS_LOG2-1:0]];
+  // head_writer is the writer flag of the head slot, kept in a register. A slot's flag is final from
+  // its update on, and the head never passes finish, so only an update of the head slot itself, or of
+  // the slot after it when the head moves, has to be taken over.
   wire head_go     = head != finish && (!head_writer || credit != 0);
+  wire head_update = update_go && update_slot == head[SLOTS_LOG2-1:0];
+  wire ahead_update = update_go && update_slot == head_ahead[SLOTS_LOG2-1:0];
+  wire head_writer_next = head_go ? (ahead_update ? update_writer : slot_writer[head_ahead[SLOTS_LOG2-1:0]]) :
+                                    (head_update ? update_writer : head_writer);
   wire token_pop   = token_valid && (token_read ? resolve_go && resolve_needs_read : 1'b1);
   assign response_ready = link_state != LINK_RESET && (!token_valid || token_pop);
 
@@ -296,7 +305,7 @@ module context_pipeline #(
   // A request held in the update stage has writer cleared, so the walk skips it and the stage writes it later.
   wire replay_writes = link_state == LINK_REPLAY_WRITES;
   wire replay_reads  = link_state == LINK_REPLAY_READS;
-  wire cursor_writer = slot_writer[cursor[SLOTS_LOG2-1:0]];
+  // cursor_writer is loaded with cursor_info, which is enough because no flag changes outside the run state
   wire replay_write_valid = replay_writes && cursor_loaded && cursor != resolve && cursor_writer;
   wire replay_read_valid  = replay_reads && cursor != tail && resolve_needs_read;
   wire replay_step = (replay_writes && cursor_loaded && cursor != resolve && (!cursor_writer || write_ready)) ||
@@ -393,6 +402,8 @@ module context_pipeline #(
       slot_newest <= {SLOTS{1'b0}};
       slot_writer <= {SLOTS{1'b0}};
       head        <= {PTR_W{1'b0}};
+      head_ahead  <= {{PTR_W-1{1'b0}}, 1'b1};
+      head_writer <= 1'b0;
       finish      <= {PTR_W{1'b0}};
       resolve     <= {PTR_W{1'b0}};
       tail        <= {PTR_W{1'b0}};
@@ -421,10 +432,12 @@ module context_pipeline #(
       if (head_go) begin
         slot_live[head[SLOTS_LOG2-1:0]]   <= 1'b0;
         slot_newest[head[SLOTS_LOG2-1:0]] <= 1'b0;
-        head <= head + 1'b1;
+        head       <= head_ahead;
+        head_ahead <= head_ahead + 1'b1;
       end
       if (resolve_go)
         resolve <= resolve + 1'b1;
+      head_writer <= head_writer_next;
       if (update_go) begin
         slot_writer[update_slot] <= update_writer;
         finish <= finish + 1'b1;
@@ -444,6 +457,8 @@ module context_pipeline #(
     if (update_go)
       value_ram[update_slot] <= update_writer ? {next_pass, next_value} : {update_pass, update_context};
     cursor_info <= !cursor_loaded || cursor_step ? fetch_info : hold_info;
+    if (!cursor_loaded || cursor_step)
+      cursor_writer <= slot_writer[fetch[SLOTS_LOG2-1:0]];
   end
 
   // outputs and host completion
