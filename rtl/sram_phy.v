@@ -113,6 +113,7 @@ module sram_phy #(
   reg        direction_write;
   reg [3:0]  batch_count;
   reg        batch_done;
+  reg        batch_last;
   reg        write_gate;
   reg        space_first;
   reg        read_space;
@@ -139,13 +140,20 @@ module sram_phy #(
         batch_done_next  = 1'b0;
       end else if (!batch_done) begin
         batch_count_next = batch_count + 4'd1;
-        batch_done_next  = batch_count == BATCH - 4'd1;
+        batch_done_next  = batch_last;
       end
     end
   end
-  wire fill_next       = fill_start || (fill_active && !fill_last);
-  wire read_first_next = direction_next ? batch_done_next : !batch_done_next;
-  wire read_gate_next  = calibrated && !fill_next && !take_write && !fill_active;
+  wire fill_next = fill_start || (fill_active && !fill_last);
+
+  // prefer reads next unless a write batch goes on
+  // Each term below comes from registers only, so that the next gates are two LUTs after a take.
+  wire batch_ends      = batch_done || batch_last;
+  wire first_on_write  = direction_write && batch_ends;
+  wire first_on_read   = direction_write || !batch_ends;
+  wire first_on_idle   = direction_write == batch_done;
+  wire read_first_next = take_write ? first_on_write : take_read ? first_on_read : first_on_idle;
+  wire read_gate_next  = calibrated && !take_write && !fill_active;
 
   assign read_ready  = take_read;
   assign write_ready = take_write;
@@ -158,6 +166,7 @@ module sram_phy #(
       direction_write  <= 1'b0;
       batch_count      <= 4'd0;
       batch_done       <= 1'b0;
+      batch_last       <= 1'b0;
       write_gate       <= 1'b0;
       space_first      <= 1'b0;
       read_space       <= 1'b0;
@@ -166,6 +175,7 @@ module sram_phy #(
       direction_write  <= direction_next;
       batch_count      <= batch_count_next;
       batch_done       <= batch_done_next;
+      batch_last       <= batch_count_next == BATCH - 4'd1;
       write_gate       <= calibrated && !fill_next && !take_read;
       space_first      <= space && read_first_next;
       read_space       <= read_gate_next && space;
