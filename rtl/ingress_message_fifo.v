@@ -30,11 +30,9 @@ module ingress_message_fifo (
   reg  [71:0]         head [0:2];
   reg  [2:0]          in_flight;
 
-  // A queue's pending flag is kept in a register and equals write_pointer != fetch_pointer at every
-  // edge. It is set by a store and, on a fetch, compared with the pointer after the fetch, which is
-  // registered ahead as fetch_ahead. This keeps the pointer compare out of the fetch decision.
-  reg  [QUEUE_LOG2:0] fetch_ahead [0:2];
-  reg  [2:0]          pending;
+  // The pending flags are registered, which keeps the pointer compare out of the fetch choice. A store sets its
+  // flag at once. After a fetch the flag lags the pointers by a cycle, while in_flight masks the queue anyway.
+  reg  [2:0] pending;
   genvar queue;
 
   assign event_valid   = head_valid[1:0];
@@ -130,8 +128,6 @@ module ingress_message_fifo (
         write_pointer[index] <= 0;
         fetch_pointer[index] <= 0;
       end
-      for (index = 0; index < 3; index = index + 1)
-        fetch_ahead[index] <= 1;
       pending      <= 3'b000;
       head_valid   <= 3'b000;
       in_flight    <= 3'b000;
@@ -147,16 +143,13 @@ module ingress_message_fifo (
       fetch_second <= fetch_go;
       fetch_land   <= fetch_second;
       if (fetch_go) begin
-        fetch_pointer[fetch_pick] <= fetch_ahead[fetch_pick];
-        fetch_ahead[fetch_pick]   <= fetch_ahead[fetch_pick] + 1'b1;
+        fetch_pointer[fetch_pick] <= fetch_pointer[fetch_pick] + 1'b1;
         turn                      <= fetch_pick == 2'd2 ? 2'd0 : fetch_pick + 1'b1;
       end
 
       for (index = 0; index < 3; index = index + 1) begin
-        if (write_store && write_queue == index[1:0])
-          pending[index] <= 1'b1;
-        else if (fetch_go && fetch_pick == index[1:0])
-          pending[index] <= write_pointer[index] != fetch_ahead[index];
+        pending[index] <= (write_store && write_queue == index[1:0]) ||
+                          write_pointer[index] != fetch_pointer[index];
 
         if (fetch_go && fetch_pick == index[1:0])
           in_flight[index] <= 1'b1;
