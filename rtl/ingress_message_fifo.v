@@ -30,13 +30,10 @@ module ingress_message_fifo (
   reg  [71:0]         head [0:2];
   reg  [2:0]          in_flight;
 
-  wire [2:0] pending;
+  // The pending flags are registered, which keeps the pointer compare out of the fetch choice. A store sets its
+  // flag at once. After a fetch the flag lags the pointers by a cycle, while in_flight masks the queue anyway.
+  reg  [2:0] pending;
   genvar queue;
-  generate
-    for (queue = 0; queue < 3; queue = queue + 1) begin : state
-      assign pending[queue] = write_pointer[queue] != fetch_pointer[queue];
-    end
-  endgenerate
 
   assign event_valid   = head_valid[1:0];
   assign event_data    = {head[1], head[0]};
@@ -131,6 +128,7 @@ module ingress_message_fifo (
         write_pointer[index] <= 0;
         fetch_pointer[index] <= 0;
       end
+      pending      <= 3'b000;
       head_valid   <= 3'b000;
       in_flight    <= 3'b000;
       second_write <= 1'b0;
@@ -150,6 +148,9 @@ module ingress_message_fifo (
       end
 
       for (index = 0; index < 3; index = index + 1) begin
+        pending[index] <= (write_store && write_queue == index[1:0]) ||
+                          write_pointer[index] != fetch_pointer[index];
+
         if (fetch_go && fetch_pick == index[1:0])
           in_flight[index] <= 1'b1;
         else if (fetch_land && fetch_queue == index[1:0])
