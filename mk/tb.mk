@@ -87,4 +87,4 @@ tb-netlist-smoke: | $(TB_BUILD)
 	verilator $(TB_VERILATOR_FLAGS) -I$(TB_CELL_DIR) -Mdir $(TB_BUILD)/netlist tb/tb.vlt $(TB_NETLIST) \
 	  $(TB_NETLIST_MODELS) $(TB_CELL_DIR)/common_sim.vh $(TB_CELL_DIR)/ccu2c_sim.vh \
 	  $(abspath $(TB_SOURCES)) > $(TB_BUILD)/verilate_netlist.log 2>&1 || (tail -40 $(TB_BUILD)/verilate_netlist.log; exit 1)
-	$(TB_BUILD)/netlist/Vevent_aggregator --seed $(TB_SEED) smoke
+	$(TB_BUILD)/netlist/Vevent_aggregator --seed $(TB_SEED) --netlist smoke

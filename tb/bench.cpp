@@ -302,7 +302,10 @@ void Bench::core_edge(Time time) {
     hook(core_cycle_, time);
 }
 
+// A netlist keeps no internal names, and the RTL run with the netlist option sees what a netlist run sees.
 Probe Bench::design(const std::string& variable) const {
+  if (options_.netlist)
+    return Probe();
   std::vector<std::string> found = scopes_->with_variable(variable);
   std::string best;
   for (const auto& scope : found)
@@ -315,6 +318,8 @@ Probe Bench::design(const std::string& variable) const {
 
 std::vector<Probe> Bench::design_all(const std::string& variable) const {
   std::vector<Probe> probes;
+  if (options_.netlist)
+    return probes;
   for (const auto& scope : scopes_->with_variable(variable))
     probes.push_back(scopes_->find(scope, variable));
   return probes;

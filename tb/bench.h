@@ -121,6 +121,8 @@ struct BenchOptions {
   uint64_t seed = 1;
   Time pll_lock_delay = 2 * kUs;
   bool verbose = false;
+  // a synthesized netlist, which keeps its ports and no internal names
+  bool netlist = false;
   std::string vcd;
   Time vcd_from = 0;
   Time vcd_until = INT64_MAX;

@@ -257,27 +257,93 @@ uint64_t occurrences(Bench& bench, unsigned first, unsigned stride, unsigned cou
   return sum;
 }
 
+bool pin_count(Bench& bench, unsigned index, uint64_t& count) {
+  Scoreboard& board = bench.scoreboard();
+  count = 0;
+
+  // ingress events accepted
+  if (index < 48 && index % 6 == 0) {
+    count = board.events_sent_on(index / 6);
+    return true;
+  }
+
+  // egress vectors sent completely
+  if (index >= 48 && index < 60 && (index - 48) % 3 == 0) {
+    for (const SeenVector& vector : board.vectors())
+      if (vector.link == (index - 48) / 3 && !vector.frame.truncated)
+        ++count;
+    return true;
+  }
+
+  // count seals of one slice
+  if (index >= 70 && index < 102 && (index - 70) % 8 == 5) {
+    for (const SeenVector& vector : board.vectors())
+      if (vector.frame.header.reason == eva::SealReason::count &&
+          eva::slice_of(vector.frame.header.flow, vector.frame.header.dest) == (index - 70) / 8)
+        ++count;
+    return true;
+  }
+
+  // releases matched, when every release answers a vector once
+  if (index == 104) {
+    count = board.releases_sent();
+    return true;
+  }
+
+  // vectors granted, when none is flushed
+  if (index == 109) {
+    count = board.vectors().size();
+    return true;
+  }
+  return false;
+}
+
 CounterCheck::CounterCheck(Bench& bench, std::vector<unsigned> counters) : bench_(bench), counters_(counters) {
   for (unsigned counter : counters_) {
     uint32_t value = 0;
     read_counter(bench_, counter, value);
     host_.push_back(value);
-    signalled_.push_back(occurrences(bench_, counter));
+    signalled_.push_back(bench_.options().netlist ? 0 : occurrences(bench_, counter));
+    uint64_t count = 0;
+    at_pins_.push_back(pin_count(bench_, counter, count));
+    pins_.push_back(count);
   }
 }
 
 void CounterCheck::check() {
   // let the sweep bring every counter up to date first
   bench_.run_until(bench_.now() + 3 * kUs);
+  unsigned checked = 0;
   for (size_t index = 0; index < counters_.size(); ++index) {
+    unsigned counter = counters_[index];
     uint32_t value = 0;
-    read_counter(bench_, counters_[index], value);
-    uint64_t signalled = occurrences(bench_, counters_[index]) - signalled_[index];
+    read_counter(bench_, counter, value);
     uint32_t read = value - host_[index];
-    if (read != uint32_t(signalled))
-      bench_.report().fail(bench_.now(), format("COUNTER[%u] advanced by %u, stat_increment signalled %llu",
-                                                counters_[index], read, (unsigned long long)signalled));
+
+    // against the pins
+    if (at_pins_[index]) {
+      uint64_t count = 0;
+      pin_count(bench_, counter, count);
+      uint64_t shown = count - pins_[index];
+      if (read != uint32_t(shown))
+        bench_.report().fail(bench_.now(), format("COUNTER[%u] advanced by %u, the pins show %llu", counter, read,
+                                                  (unsigned long long)shown));
+      ++checked;
+    } else if (bench_.options().netlist) {
+      bench_.report().fail(bench_.now(), format("COUNTER[%u] cannot be checked, no pin shows it and the netlist has "
+                                                "no stat_increment", counter));
+    }
+
+    // against stat_increment
+    if (!bench_.options().netlist) {
+      uint64_t signalled = occurrences(bench_, counter) - signalled_[index];
+      if (read != uint32_t(signalled))
+        bench_.report().fail(bench_.now(), format("COUNTER[%u] advanced by %u, stat_increment signalled %llu",
+                                                  counter, read, (unsigned long long)signalled));
+    }
   }
+  printf("    %zu host counters read, %u of them checked against the pins%s\n", counters_.size(), checked,
+         bench_.options().netlist ? "" : " and all against stat_increment");
 }
 
 }  // namespace tb

@@ -48,7 +48,11 @@ bool read_counter(Bench& bench, unsigned index, uint32_t& value);
 uint64_t occurrences(Bench& bench, unsigned index);
 uint64_t occurrences(Bench& bench, unsigned first, unsigned stride, unsigned count);
 
-// host counters read at two quiet moments must advance exactly as stat_increment did
+// occurrences of counter n as the pins show them, false for a counter that no pin shows
+bool pin_count(Bench& bench, unsigned index, uint64_t& count);
+
+// Host counters read at two quiet moments must advance exactly as the pins show, and in the RTL
+// also exactly as stat_increment did. On a netlist a counter that no pin shows fails.
 class CounterCheck {
  public:
   CounterCheck(Bench& bench, std::vector<unsigned> counters);
@@ -59,6 +63,8 @@ class CounterCheck {
   std::vector<unsigned> counters_;
   std::vector<uint32_t> host_;
   std::vector<uint64_t> signalled_;
+  std::vector<uint64_t> pins_;
+  std::vector<bool> at_pins_;
 };
 
 // checks shared by most scenarios

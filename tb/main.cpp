@@ -31,7 +31,7 @@ std::vector<Scenario>& scenarios() {
 namespace {
 
 void usage() {
-  printf("usage: Vevent_aggregator [--seed N] [--verbose] [--list] [--no-fork] [--known FILE] [--vcd FILE [--vcd-from US] [--vcd-until US]] SUITE|SCENARIO...\n");
+  printf("usage: Vevent_aggregator [--seed N] [--verbose] [--netlist] [--list] [--no-fork] [--known FILE] [--vcd FILE [--vcd-from US] [--vcd-until US]] SUITE|SCENARIO...\n");
   printf("suites: ci, full\n");
 }
 
@@ -110,6 +110,8 @@ int main(int argc, char** argv) {
       options.seed = strtoull(argv[++index], nullptr, 0);
     else if (argument == "--verbose")
       options.verbose = true;
+    else if (argument == "--netlist")
+      options.netlist = true;
     else if (argument == "--vcd" && index + 1 < argc)
       options.vcd = argv[++index];
     else if (argument == "--vcd-from" && index + 1 < argc)

@@ -32,9 +32,10 @@ static void smoke(Bench& bench) {
     flows.push_back(spec);
   }
   std::vector<unsigned> links = {0, 1, 2, 3, 4, 5, 6, 7};
-  uint64_t events_before = occurrences(bench, 0, 6, 8);
-  uint64_t granted_before = occurrences(bench, 109);
-  uint64_t count_before = occurrences(bench, 75, 8, 4);
+  bool internal = !bench.options().netlist;
+  uint64_t events_before = internal ? occurrences(bench, 0, 6, 8) : 0;
+  uint64_t granted_before = internal ? occurrences(bench, 109) : 0;
+  uint64_t count_before = internal ? occurrences(bench, 75, 8, 4) : 0;
   CounterCheck counters(bench, {0, 6, 12, 18, 24, 30, 36, 42, 48, 51, 54, 57, 75, 83, 91, 99, 104, 109});
 
   Traffic traffic(bench, flows, links, 0.5);
@@ -48,20 +49,31 @@ static void smoke(Bench& bench) {
   uint64_t count_seals = board.vectors_by_reason(eva::SealReason::count);
   if (count_seals < 20)
     bench.report().fail(bench.now(), format("only %llu count seals", (unsigned long long)count_seals));
-  uint64_t events = occurrences(bench, 0, 6, 8) - events_before;
-  uint64_t granted = occurrences(bench, 109) - granted_before;
-  uint64_t count_counter = occurrences(bench, 75, 8, 4) - count_before;
-  if (events != board.events_sent())
-    bench.report().fail(bench.now(), format("ingress events signalled %llu, sent %llu", (unsigned long long)events,
-                                            (unsigned long long)board.events_sent()));
-  if (granted != board.vectors().size())
-    bench.report().fail(bench.now(), format("vectors granted signalled %llu, seen %zu", (unsigned long long)granted,
-                                            board.vectors().size()));
-  if (count_counter != count_seals)
-    bench.report().fail(bench.now(), format("count seals signalled %llu, seen %llu", (unsigned long long)count_counter,
-                                            (unsigned long long)count_seals));
+  if (internal) {
+    uint64_t events = occurrences(bench, 0, 6, 8) - events_before;
+    uint64_t granted = occurrences(bench, 109) - granted_before;
+    uint64_t count_counter = occurrences(bench, 75, 8, 4) - count_before;
+    if (events != board.events_sent())
+      bench.report().fail(bench.now(), format("ingress events signalled %llu, sent %llu", (unsigned long long)events,
+                                              (unsigned long long)board.events_sent()));
+    if (granted != board.vectors().size())
+      bench.report().fail(bench.now(), format("vectors granted signalled %llu, seen %zu", (unsigned long long)granted,
+                                              board.vectors().size()));
+    if (count_counter != count_seals)
+      bench.report().fail(bench.now(), format("count seals signalled %llu, seen %llu",
+                                              (unsigned long long)count_counter, (unsigned long long)count_seals));
+  } else {
+    printf("    occurrence checks on stat_increment left to the host counters, the netlist keeps no stat_increment\n");
+  }
 
-  // the host port counters agree with the occurrences
+  // The pin counts of releases and grants assume one release per vector and no flush.
+  if (board.releases_sent() != board.vectors().size() || board.truncated())
+    bench.report().fail(bench.now(), format("%llu releases for %zu vectors and %llu truncated frames, the counter "
+                                            "check assumes one release per vector and none truncated",
+                                            (unsigned long long)board.releases_sent(), board.vectors().size(),
+                                            (unsigned long long)board.truncated()));
+
+  // the host port counters agree with the pins and the occurrences
   counters.check();
   board.print_summary(stdout);
   board.latency().print(stdout, "latency from last member to header");

@@ -266,6 +266,8 @@ void Scoreboard::event_left(unsigned link, Time time, const IngressMessage& mess
     model_->event_sent(to_ps(time), link, message.event);
     if (!receivable)
       model_->event_lost(message.event.handle);
+    else if (link < 8)
+      ++events_on_[link];
   } else if (message.type == eva::FrameType::release && receivable) {
     // A link reset loses a release still on its way to the FIFO, so the model
     // hears of it only once it has had time to arrive there.
@@ -683,8 +685,10 @@ void Scoreboard::finish() {
   if (finished_)
     return;
   finished_ = true;
+  // The checks of the reference model need the commits of the slices, which no pin shows.
   if (trace_valid_.empty()) {
-    printf("    reference model and port reset assertions not used, the design has no slice trace outputs\n");
+    bench_.report().fail(bench_.now(), "reference model and port reset assertions cannot run, the design has no "
+                                       "slice trace outputs");
     return;
   }
   // the port reset assertions need their signals
@@ -752,8 +756,10 @@ void Scoreboard::check_sequences() {
 }
 
 void Scoreboard::check_contexts() {
-  if (trace_valid_.empty())
+  if (trace_valid_.empty()) {
+    check_contexts_at_pins();
     return;
+  }
   if (trace_sequence_.size() != trace_valid_.size())
     bench_.report().fail(bench_.now(), "slices have no trace_event_sequence output, the sequence checks cannot run");
   else
@@ -773,6 +779,64 @@ void Scoreboard::check_contexts() {
                                                 "expected %u", flow, (unsigned long long)word, 'A' + eva::bank_of(flow),
                                                 check_ok ? "good" : "bad", limits_ok ? "kept" : "changed",
                                                 stored.sequence, expected));
+  }
+}
+
+// Without the traces, an event counts as committed once it is delivered, which holds when no
+// committed event is flushed or lost. The headers then stand in for the traced sequence numbers.
+void Scoreboard::check_contexts_at_pins() {
+  std::unordered_map<uint32_t, unsigned> delivered;
+  for (const auto& entry : events_)
+    if (entry.second.delivered)
+      ++delivered[entry.second.event.flow];
+  unsigned reported = 0;
+
+  // the vectors of a flow with one destination cover one run of sequence numbers from its first
+  std::unordered_map<uint32_t, std::vector<std::pair<uint16_t, uint16_t>>> runs;
+  std::unordered_map<uint32_t, std::unordered_set<unsigned>> dests;
+  for (const SeenVector& vector : vectors_) {
+    const eva::VectorHeader& head = vector.frame.header;
+    auto found = flows_.find(head.flow);
+    if (found == flows_.end())
+      continue;
+    uint16_t offset = uint16_t(head.sequence - found->second.sequence);
+    runs[head.flow].push_back({offset, uint16_t(vector.frame.handles.size())});
+    dests[head.flow].insert(head.dest);
+  }
+  for (auto& entry : runs) {
+    if (dests[entry.first].size() != 1) {
+      if (reported++ < 5)
+        bench_.report().fail(bench_.now(), format("flow %05x has vectors for %zu destinations, so its sequence run "
+                                                  "cannot be checked at the pins", entry.first,
+                                                  dests[entry.first].size()));
+      continue;
+    }
+    std::sort(entry.second.begin(), entry.second.end());
+    unsigned next = 0;
+    for (const auto& run : entry.second) {
+      if (run.first != next) {
+        if (reported++ < 5)
+          bench_.report().fail(bench_.now(), format("flow %05x: a vector starts at sequence offset %u, the one before "
+                                                    "ends at %u", entry.first, run.first, next));
+        break;
+      }
+      next += run.second;
+    }
+  }
+  for (const auto& entry : flows_) {
+    uint32_t flow = entry.first;
+    uint64_t word = bench_.sram(eva::bank_of(flow)).read_word(eva::context_address(flow));
+    eva::FlowContext stored;
+    bool check_ok = eva::decode_context(word, stored);
+    uint16_t expected = uint16_t(entry.second.sequence + delivered[flow]);
+    bool limits_ok = stored.flow_class == entry.second.flow_class && stored.count_limit == entry.second.count_limit &&
+                     stored.byte_limit_kib == entry.second.byte_limit_kib &&
+                     stored.timeout_class == entry.second.timeout_class;
+    if ((!check_ok || !limits_ok || stored.sequence != expected) && reported++ < 5)
+      bench_.report().fail(bench_.now(), format("flow %05x context %09llx in SRAM %c: check %s, limits %s, sequence %u, "
+                                                "delivered events give %u", flow, (unsigned long long)word,
+                                                'A' + eva::bank_of(flow), check_ok ? "good" : "bad",
+                                                limits_ok ? "kept" : "changed", stored.sequence, expected));
   }
 }
 

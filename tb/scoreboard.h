@@ -111,6 +111,8 @@ class Scoreboard {
   const std::vector<SeenVector>& vectors() const { return vectors_; }
   uint64_t vectors_by_reason(eva::SealReason reason) const { return by_reason_[unsigned(reason)]; }
   uint64_t events_sent() const { return events_sent_; }
+  // events that left a partner intact on a link that was up
+  uint64_t events_sent_on(unsigned link) const { return link < 8 ? events_on_[link] : 0; }
   uint64_t events_delivered() const { return events_delivered_; }
   uint64_t releases_sent() const { return releases_sent_; }
   uint64_t truncated() const { return truncated_; }
@@ -195,6 +197,7 @@ class Scoreboard {
   std::unordered_map<uint32_t, unsigned> dropped_;
   uint64_t stats_[110] = {};
   uint64_t ingress_drops_[8] = {};
+  uint64_t events_on_[8] = {};
   bool core_in_reset_ = true;
   bool core_reset_seen_ = false;
   unsigned core_reset_count_ = 0;
@@ -242,6 +245,7 @@ class Scoreboard {
   std::unordered_map<uint32_t, unsigned> committed_;
   void rebase_contexts();
   void check_sequences();
+  void check_contexts_at_pins();
   std::vector<Probe> trace_drop_;
   std::vector<Probe> trace_timeout_valid_;
   std::vector<Probe> trace_timeout_flow_;
