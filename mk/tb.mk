@@ -12,10 +12,11 @@ TB_TRACE       ?=
 TB_COVERAGE_SUITE ?= ci
 TB_KNOWN       ?= tests/cases/known_failures.txt
 
-TB_VERILATOR_FLAGS := --cc --exe --build -O2 --top-module event_aggregator --pins-inout-enables \
+TB_RTL_FLAGS := --cc --exe --build -O2 --top-module event_aggregator --pins-inout-enables \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -Irtl -Irtl/lib --build-jobs $(TB_JOBS) $(if $(TB_TRACE),--trace) \
   -CFLAGS "-O2 -std=c++17 -I$(abspath tb) -I$(abspath refmodel)" -MAKEFLAGS "OPT_GLOBAL=-O2"
+TB_VERILATOR_FLAGS := $(TB_RTL_FLAGS)
 
 TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
@@ -75,16 +76,28 @@ xcheck: | $(TB_BUILD)
 	vvp -n $(TB_BUILD)/xcheck.vvp
 
 # smoke scenario on the synthesized netlist, with the cell models of Yosys and sim/ecp5
+# The netlist keeps no slice traces for the reference model, so its vectors must match those of an RTL run of the
+# same seed to the picosecond, and the RTL run's failures then count for the netlist.
 # BB, IB and OB come from the Yosys cell library here, so the sim/ecp5 ones are left out.
 TB_NETLIST       ?= $(SYNTH_NETLIST)
 TB_CELL_DIR      ?= $(ECP5_SIM_DIR)
 TB_NETLIST_MODELS := $(filter-out %/BB.v %/IB.v %/OB.v,$(TB_MODELS))
 
+TB_PIN_RECORD    := $(TB_BUILD)/smoke_rtl_pins.txt
+
 tb-netlist-smoke: | $(TB_BUILD)
 	@test -s "$(TB_NETLIST)" || { echo "tb-netlist-smoke: netlist $(TB_NETLIST) is missing"; exit 1; }
 	@test -s "$(TB_CELL_DIR)/common_sim.vh" || { echo "tb-netlist-smoke: no cell models in $(TB_CELL_DIR)"; exit 1; }
+
+# record the pins and the failures of the RTL run, whose own result is carried in the record
+	$(MAKE) --no-print-directory tb TB_VERILATOR_FLAGS='$(TB_RTL_FLAGS)'
+	rm -f $(TB_PIN_RECORD)
+	$(TB_BINARY) --seed $(TB_SEED) --pin-record $(TB_PIN_RECORD) smoke > $(TB_BUILD)/smoke_rtl.log 2>&1 || true
+	@test -s $(TB_PIN_RECORD) || { tail -20 $(TB_BUILD)/smoke_rtl.log; echo "tb-netlist-smoke: the RTL run left no pin record"; exit 1; }
+	@echo "tb: RTL pins recorded in $(TB_PIN_RECORD), $$(grep -c '^vector' $(TB_PIN_RECORD)) vectors"
 	@echo "tb: verilating the netlist $(TB_NETLIST)"
 	verilator $(TB_VERILATOR_FLAGS) -I$(TB_CELL_DIR) -Mdir $(TB_BUILD)/netlist tb/tb.vlt $(TB_NETLIST) \
 	  $(TB_NETLIST_MODELS) $(TB_CELL_DIR)/common_sim.vh $(TB_CELL_DIR)/ccu2c_sim.vh \
 	  $(abspath $(TB_SOURCES)) > $(TB_BUILD)/verilate_netlist.log 2>&1 || (tail -40 $(TB_BUILD)/verilate_netlist.log; exit 1)
-	$(TB_BUILD)/netlist/Vevent_aggregator --seed $(TB_SEED) --netlist smoke
+	$(TB_BUILD)/netlist/Vevent_aggregator --seed $(TB_SEED) --netlist --pin-reference $(TB_PIN_RECORD) \
+	  --known $(TB_KNOWN) smoke

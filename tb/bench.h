@@ -123,6 +123,9 @@ struct BenchOptions {
   bool verbose = false;
   // a synthesized netlist, which keeps its ports and no internal names
   bool netlist = false;
+  // vectors at the pins and failures of an RTL run, written to or matched against this file
+  std::string pin_record;
+  std::string pin_reference;
   std::string vcd;
   Time vcd_from = 0;
   Time vcd_until = INT64_MAX;

@@ -31,7 +31,7 @@ std::vector<Scenario>& scenarios() {
 namespace {
 
 void usage() {
-  printf("usage: Vevent_aggregator [--seed N] [--verbose] [--netlist] [--list] [--no-fork] [--known FILE] [--vcd FILE [--vcd-from US] [--vcd-until US]] SUITE|SCENARIO...\n");
+  printf("usage: Vevent_aggregator [--seed N] [--verbose] [--netlist] [--pin-record FILE] [--pin-reference FILE] [--list] [--no-fork] [--known FILE] [--vcd FILE [--vcd-from US] [--vcd-until US]] SUITE|SCENARIO...\n");
   printf("suites: ci, full\n");
 }
 
@@ -112,6 +112,10 @@ int main(int argc, char** argv) {
       options.verbose = true;
     else if (argument == "--netlist")
       options.netlist = true;
+    else if (argument == "--pin-record" && index + 1 < argc)
+      options.pin_record = argv[++index];
+    else if (argument == "--pin-reference" && index + 1 < argc)
+      options.pin_reference = argv[++index];
     else if (argument == "--vcd" && index + 1 < argc)
       options.vcd = argv[++index];
     else if (argument == "--vcd-from" && index + 1 < argc)

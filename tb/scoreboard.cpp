@@ -3,6 +3,7 @@
 #include "scoreboard.h"
 
 #include <algorithm>
+#include <fstream>
 #include <iostream>
 #include <sstream>
 
@@ -685,10 +686,14 @@ void Scoreboard::finish() {
   if (finished_)
     return;
   finished_ = true;
-  // The checks of the reference model need the commits of the slices, which no pin shows.
+  // The checks of the reference model need the commits of the slices, which no pin shows. A netlist
+  // run that matches the pins of an RTL run of the same seed takes over that run's failures instead.
   if (trace_valid_.empty()) {
-    bench_.report().fail(bench_.now(), "reference model and port reset assertions cannot run, the design has no "
-                                       "slice trace outputs");
+    if (!bench_.options().pin_reference.empty())
+      match_pin_record(bench_.options().pin_reference);
+    else
+      bench_.report().fail(bench_.now(), "reference model and port reset assertions cannot run, the design has no "
+                                         "slice trace outputs");
     return;
   }
   // the port reset assertions need their signals
@@ -711,7 +716,98 @@ void Scoreboard::finish() {
     for (const eva::ModelError& error : model_->listed_errors())
       bench_.report().fail(Time(error.ps) * kPs,
                            format("reference model %s: %s", eva::to_string(error.kind), error.message.c_str()));
+  if (!bench_.options().pin_record.empty())
+    write_pin_record(bench_.options().pin_record);
   fflush(stdout);
+}
+
+// one vector as the egress pins showed it
+std::string Scoreboard::pin_line(const SeenVector& vector) const {
+  const eva::VectorHeader& head = vector.frame.header;
+  std::string line = format("vector %u %llu %u %u %u %05x %u %08x %u", vector.link,
+                            (unsigned long long)vector.frame.header_ps, head.dest, head.count,
+                            unsigned(head.flow_class), head.flow, head.sequence, head.tag, unsigned(head.reason));
+  for (uint32_t handle : vector.frame.handles)
+    line += format(" %08x", handle);
+  return line;
+}
+
+void Scoreboard::write_pin_record(const std::string& path) {
+  FILE* file = fopen(path.c_str(), "w");
+  if (!file) {
+    bench_.report().fail(bench_.now(), "cannot write the pin record " + path);
+    return;
+  }
+  fprintf(file, "seed %llu events %llu\n", (unsigned long long)bench_.options().seed,
+          (unsigned long long)events_sent_);
+  for (const SeenVector& vector : vectors_)
+    fprintf(file, "%s\n", pin_line(vector).c_str());
+  for (const Failure& failure : bench_.report().listed())
+    fprintf(file, "failure %lld %s\n", (long long)failure.time, failure.message.c_str());
+  fprintf(file, "failures %llu\n", (unsigned long long)bench_.report().failures());
+  fclose(file);
+  printf("    pin record of %zu vectors and %llu failures written to %s\n", vectors_.size(),
+         (unsigned long long)bench_.report().failures(), path.c_str());
+}
+
+// The netlist must show exactly the vectors of the RTL run, to the picosecond, and then has its failures.
+void Scoreboard::match_pin_record(const std::string& path) {
+  std::ifstream file(path);
+  if (!file) {
+    bench_.report().fail(bench_.now(), "cannot read the pin record " + path);
+    return;
+  }
+  std::vector<std::string> vectors;
+  std::vector<std::pair<Time, std::string>> failures;
+  std::string header;
+  uint64_t failure_count = 0;
+  bool complete = false;
+  std::string line;
+  while (std::getline(file, line)) {
+    if (line.compare(0, 7, "vector ") == 0) {
+      vectors.push_back(line);
+    } else if (line.compare(0, 8, "failure ") == 0) {
+      size_t space = line.find(' ', 8);
+      failures.push_back({Time(strtoll(line.c_str() + 8, nullptr, 10)),
+                          space == std::string::npos ? "" : line.substr(space + 1)});
+    } else if (line.compare(0, 9, "failures ") == 0) {
+      failure_count = strtoull(line.c_str() + 9, nullptr, 10);
+      complete = true;
+    } else if (line.compare(0, 5, "seed ") == 0) {
+      header = line;
+    } else {
+      bench_.report().fail(bench_.now(), "pin record " + path + ": line not understood: " + line);
+      return;
+    }
+  }
+  std::string expected_header = format("seed %llu events %llu", (unsigned long long)bench_.options().seed,
+                                       (unsigned long long)events_sent_);
+  if (!complete || header != expected_header) {
+    bench_.report().fail(bench_.now(), format("pin record %s is incomplete or from other stimulus (%s, this run %s)",
+                                              path.c_str(), header.c_str(), expected_header.c_str()));
+    return;
+  }
+
+  // vectors in the order they arrived
+  size_t common = std::min(vectors.size(), vectors_.size());
+  for (size_t index = 0; index < common; ++index)
+    if (pin_line(vectors_[index]) != vectors[index]) {
+      bench_.report().fail(bench_.now(), format("vector %zu differs from the RTL run: %s, RTL %s", index,
+                                                pin_line(vectors_[index]).c_str(), vectors[index].c_str()));
+      return;
+    }
+  if (vectors.size() != vectors_.size()) {
+    bench_.report().fail(bench_.now(), format("%zu vectors at the pins, the RTL run had %zu", vectors_.size(),
+                                              vectors.size()));
+    return;
+  }
+  printf("    all %zu vectors match the RTL run to the picosecond, which had %llu failures\n", vectors_.size(),
+         (unsigned long long)failure_count);
+  for (const auto& failure : failures)
+    bench_.report().fail(failure.first, "RTL run: " + failure.second);
+  if (failure_count > failures.size())
+    bench_.report().fail(bench_.now(), format("RTL run: %llu failures more",
+                                              (unsigned long long)(failure_count - failures.size())));
 }
 
 // The check bits hold, the limits are unchanged and the sequence has advanced once
@@ -756,21 +852,29 @@ void Scoreboard::check_sequences() {
 }
 
 void Scoreboard::check_contexts() {
+  // Without the traces, an event counts as committed once it is delivered, which holds when no
+  // committed event is flushed or lost.
+  std::unordered_map<uint32_t, unsigned> advance;
   if (trace_valid_.empty()) {
-    check_contexts_at_pins();
-    return;
+    check_runs_at_pins();
+    for (const auto& entry : events_)
+      if (entry.second.delivered)
+        ++advance[entry.second.event.flow];
+  } else {
+    if (trace_sequence_.size() != trace_valid_.size())
+      bench_.report().fail(bench_.now(), "slices have no trace_event_sequence output, the sequence checks cannot run");
+    else
+      check_sequences();
+    advance = committed_;
   }
-  if (trace_sequence_.size() != trace_valid_.size())
-    bench_.report().fail(bench_.now(), "slices have no trace_event_sequence output, the sequence checks cannot run");
-  else
-    check_sequences();
+
   unsigned reported = 0;
   for (const auto& entry : flows_) {
     uint32_t flow = entry.first;
     uint64_t word = bench_.sram(eva::bank_of(flow)).read_word(eva::context_address(flow));
     eva::FlowContext stored;
     bool check_ok = eva::decode_context(word, stored);
-    uint16_t expected = uint16_t(entry.second.sequence + committed_[flow]);
+    uint16_t expected = uint16_t(entry.second.sequence + advance[flow]);
     bool limits_ok = stored.flow_class == entry.second.flow_class && stored.count_limit == entry.second.count_limit &&
                      stored.byte_limit_kib == entry.second.byte_limit_kib &&
                      stored.timeout_class == entry.second.timeout_class;
@@ -782,16 +886,10 @@ void Scoreboard::check_contexts() {
   }
 }
 
-// Without the traces, an event counts as committed once it is delivered, which holds when no
-// committed event is flushed or lost. The headers then stand in for the traced sequence numbers.
-void Scoreboard::check_contexts_at_pins() {
-  std::unordered_map<uint32_t, unsigned> delivered;
-  for (const auto& entry : events_)
-    if (entry.second.delivered)
-      ++delivered[entry.second.event.flow];
+// The vectors of a flow with one destination carry its sequence numbers in one run from its first, which
+// stands in for the traced sequence numbers on a netlist.
+void Scoreboard::check_runs_at_pins() {
   unsigned reported = 0;
-
-  // the vectors of a flow with one destination cover one run of sequence numbers from its first
   std::unordered_map<uint32_t, std::vector<std::pair<uint16_t, uint16_t>>> runs;
   std::unordered_map<uint32_t, std::unordered_set<unsigned>> dests;
   for (const SeenVector& vector : vectors_) {
@@ -822,21 +920,6 @@ void Scoreboard::check_contexts_at_pins() {
       }
       next += run.second;
     }
-  }
-  for (const auto& entry : flows_) {
-    uint32_t flow = entry.first;
-    uint64_t word = bench_.sram(eva::bank_of(flow)).read_word(eva::context_address(flow));
-    eva::FlowContext stored;
-    bool check_ok = eva::decode_context(word, stored);
-    uint16_t expected = uint16_t(entry.second.sequence + delivered[flow]);
-    bool limits_ok = stored.flow_class == entry.second.flow_class && stored.count_limit == entry.second.count_limit &&
-                     stored.byte_limit_kib == entry.second.byte_limit_kib &&
-                     stored.timeout_class == entry.second.timeout_class;
-    if ((!check_ok || !limits_ok || stored.sequence != expected) && reported++ < 5)
-      bench_.report().fail(bench_.now(), format("flow %05x context %09llx in SRAM %c: check %s, limits %s, sequence %u, "
-                                                "delivered events give %u", flow, (unsigned long long)word,
-                                                'A' + eva::bank_of(flow), check_ok ? "good" : "bad",
-                                                limits_ok ? "kept" : "changed", stored.sequence, expected));
   }
 }
 

@@ -245,7 +245,10 @@ class Scoreboard {
   std::unordered_map<uint32_t, unsigned> committed_;
   void rebase_contexts();
   void check_sequences();
-  void check_contexts_at_pins();
+  void check_runs_at_pins();
+  std::string pin_line(const SeenVector& vector) const;
+  void write_pin_record(const std::string& path);
+  void match_pin_record(const std::string& path);
   std::vector<Probe> trace_drop_;
   std::vector<Probe> trace_timeout_valid_;
   std::vector<Probe> trace_timeout_flow_;
