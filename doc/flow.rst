@@ -303,27 +303,34 @@ target therefore builds with ``--output-split 10000 --output-split-cfuncs
 1000``, compiles at ``-O1`` and runs ``NETLIST_JOBS`` compilers (six by
 default). It is outside CI.
 
-One run on the netlist of commit 0e22992 (Verilator 5.046, six jobs, on the
-shared 15-core machine) took 1,181 s:
+The target first builds the RTL testbench and runs the smoke scenario on it
+with ``--pin-record``, then builds the netlist model and runs the scenario on
+it with ``--netlist``, ``--pin-reference`` and the known failures. The netlist
+run fails unless its vectors match those of the RTL run to the picosecond,
+and when they match it reports the failures of the RTL run as its own. The checks of each
+build are listed in the verification chapter (Netlist run).
+
+One run of ``make netlist-smoke`` on commit 273fff6 (Verilator 5.046, six
+jobs, on the shared 15-core machine) took 857 s and ended with status 0:
 
 ========================== =========== ================================================
 Stage                      Time        Result
 ========================== =========== ================================================
-Verilator                  8.4 min     693 C++ files, 647 MB in ``build/tb/netlist``
-C++ build                  7.3 min     binary of 21.6 MB
-bring-up                   231 s       ready at 1,199.4 µs of simulated time
-``smoke``                  12.5 s      FAIL
+synthesis                  0 s         up to date (10.3 min in the run before)
+RTL testbench build        10.5 min    two jobs
+RTL ``smoke`` run          30 s        158 vectors and 12 failures recorded
+Verilator                  0 s         up to date (6.5 min, 666 C++ files, 624 MB)
+C++ build                  0 s         up to date (4.2 min, binary of 20.9 MB)
+bring-up                   209 s       ready at 1,199.4 µs of simulated time
+``smoke``                  11.9 s      FAIL (known)
 ========================== =========== ================================================
 
-The traffic of the scenario passes through the netlist. 624 events were sent
-and delivered in 150 vectors, with a mean latency from the last member to the
-header of 0.933 µs and a maximum of 1.786 µs. The scenario fails because its
-counter checks read ``stat_increment``, a signal inside the RTL that the
-flattened netlist does not keep, and a check that cannot count fails. Run the
-binary with ``--verbose`` to see each check
-(``build/tb/netlist/Vevent_aggregator --seed 1 --verbose smoke``). The
-reference model is not used on the netlist, because the slice trace outputs
-are not kept either.
+All 158 vectors of the netlist matched the RTL run, and the 18 host counters
+advanced as the pins show. The scenario fails as on the RTL, on 12 timeout
+seals overdue by up to 22 cycles, which ``tests/cases/known_failures.txt``
+lists for ``smoke``. Run the binary with ``--verbose`` to see each check
+(``build/tb/netlist/Vevent_aggregator --seed 1 --verbose --netlist
+--pin-reference build/tb/smoke_rtl_pins.txt smoke``).
 
 Murphi models
 ~~~~~~~~~~~~~

@@ -253,9 +253,26 @@ after its end, and passes it to the reference model as cut.
 The testbench counts every occurrence on ``stat_increment`` in the core clock
 and checks the scenarios' counts against these. The host counters are checked
 separately: the smoke scenario reads 18 counters through the QSPI host before
-and after its traffic, at quiet moments, and each must have advanced by
-exactly its occurrences. Link drops are also counted from the falls of the
-ingress ``link_up`` outputs.
+and after its traffic, at quiet moments. Each must have advanced by exactly
+the count that the pins show, and in the RTL also by exactly its occurrences.
+Link drops are also counted from the falls of the ingress ``link_up``
+outputs.
+
+The pins show these counters:
+
+============== ==================================================================
+Counter        Count at the pins
+============== ==================================================================
+6i+0           events that left partner ``i`` intact while its link was up
+48+3j+0        vectors received whole at egress link ``j``
+70+8s+5        count-sealed vectors received whose key maps to slice ``s``
+104            releases sent by the workers
+109            vectors received
+============== ==================================================================
+
+The counts of 104 and 109 hold only while every vector gets one release and
+no vector is flushed or cut, so the smoke scenario fails when the releases
+differ from the vectors or a frame was cut.
 
 The reference model gets every event and release as its last bit leaves the
 partner, every core cycle with the slice trace outputs, the assertion and the
@@ -278,7 +295,7 @@ report an error. Register reads go through the QSPI host.
 Scenario        Stimulus and checks
 =============== ========================================================================================================
 bringup         Core clock measured at 93.75 MHz, ``ID``, ``VERSION`` and ``STATUS`` registers, a register written and read back, idle words on every egress link, no undriven SRAM write or bus conflict
-smoke           8 parallel and ordered flows on all links for 20 µs, count limits 4 and 8. Every event delivered, at least 20 count seals, ingress event, granted vector and count seal occurrences equal to what the pins show, 18 host counters advanced by their occurrences
+smoke           8 parallel and ordered flows on all links for 20 µs, count limits 4 and 8. Every event delivered, at least 20 count seals, ingress event, granted vector and count seal occurrences equal to what the pins show, 18 host counters advanced by what the pins show and by their occurrences, one release per vector
 seals           Byte seals (300-byte events against 1 KiB seal at the fourth member), a timeout seal after 59 ticks, a count limit of one, and a timeout register lowered in mid-traffic that seals an open vector at once
 atomic          6 atomic flows (one on two destinations) and 4 parallel flows, with the worker delay changed every 2 µs between 100 and 1300 ns, and a hot atomic flow of count limit 2 that seals about once per release round trip. At least 5 seals must reach the lock table within 8 cycles of a release of the same flow
 releases        Watchdog set to 60 ticks, one release in ten dropped, one duplicated and one late by 15 µs. Outstanding records all return to zero, unmatched releases and watchdog retirements are counted
@@ -462,7 +479,7 @@ Command                                 Action
 ``make test-full``                      runs the ``full`` suite with the known failures
 ``make coverage``                       builds with ``--coverage-line``, runs the ``ci`` suite and checks the RTL line coverage
 ``make xcheck``                         runs the four-state check in Icarus
-``make tb-netlist-smoke``               runs the smoke scenario on the synthesized netlist
+``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
 ======================================= =========================================================================
 
 The targets are in ``mk/tb.mk``, which the top-level ``Makefile`` includes.
@@ -471,9 +488,7 @@ Building the testbench takes about five minutes, and the ``ci`` suite about
 ``TRELLIS_FF``, ``TRELLIS_IO`` and the others of ``common_sim.vh``) with the
 models of ``sim/ecp5`` except ``BB``, ``IB`` and ``OB``. Synthesis leaves the
 buffers of the ``inout`` ports as ``$_TBUF_`` cells, which nextpnr folds into
-the I/O, so ``sim/ecp5/TBUF.v`` models that cell for the netlist run. A netlist
-keeps no slice traces, so that run checks the vectors with the scoreboard
-alone.
+the I/O, so ``sim/ecp5/TBUF.v`` models that cell for the netlist run.
 
 The scenarios that disturb links set the watchdog to 120 ticks (20 µs) before
 their first event, so that a release lost with a link costs little time. Atomic
@@ -481,7 +496,8 @@ flows are offered fewer than one vector per release round trip, because their
 parked vectors would otherwise pile up without bound.
 
 The runner takes scenario or suite names, ``--seed N`` (``TB_SEED`` in make),
-``--list``, ``--verbose``, ``--no-fork`` and ``--known FILE``. It prints each
+``--list``, ``--verbose``, ``--no-fork``, ``--known FILE``, and for the netlist
+run ``--netlist``, ``--pin-record FILE`` and ``--pin-reference FILE``. It prints each
 scenario's progress and failures as it runs, then ``PASS`` or ``FAIL`` with the
 wall time. A scenario fails when a check fails, when it crashes or when it
 passes its wall-time limit. To see waveforms, build with ``TB_TRACE=1
@@ -495,6 +511,52 @@ lock table's decision for an atomic vector, its grant, its first read-out beat
 and its header at the pins, each from the reference time, followed by the
 frames of its link that started in the meantime. ``--verbose`` also prints every
 traced timeout seal with its cycle.
+
+Netlist run
+~~~~~~~~~~~
+
+The synthesized netlist is flat and keeps only the ports, so the testbench
+sees its pins alone. ``--netlist`` tells the runner so, and it then looks up no
+internal signal, which also lets you try the netlist checks on the RTL build
+in a minute. The netlist run needs the pins of an RTL run to stand in for the
+reference model. ``make tb-netlist-smoke`` therefore first runs the smoke
+scenario on the RTL build with ``--pin-record``, which writes every vector at
+the egress pins (link, header time in picoseconds, header fields and handles)
+and the run's failures to ``build/tb/smoke_rtl_pins.txt``. The netlist run then
+gets ``--netlist --pin-reference`` with that file and ``--known`` with the known
+failures. Its vectors must match the record line for line, and when they do,
+each failure of the RTL run is reported again with ``RTL run:`` in front, so
+that the netlist gets the same result as the RTL and the same known failure.
+A record that is missing, incomplete, from other stimulus or holds a line that
+is not understood fails the run.
+
+Each check of the smoke scenario is treated as below.
+
+================================= ======================================= ==============================================
+Check                             RTL build                               Netlist build
+================================= ======================================= ==============================================
+egress frames                     format, CRC, link, members and order    the same
+                                  within a link
+delivery and count seals          every event delivered, 20 count seals   the same
+occurrences                       ingress events, granted vectors and     replaced by the host counters against the pins
+                                  count seals against the pins
+host counters                     18 against the pins and                 18 against the pins
+                                  ``stat_increment``
+releases                          one per vector, no frame cut            the same
+context words                     check bits, limits and the sequence     check bits, limits and the sequence from the
+                                  from the traced commits                 delivered events
+sequence runs                     from the slice traces                   from the vector headers, failing for a flow
+                                                                          with more than one destination
+reference model                   runs, ``--pin-record`` keeps the pins   replaced by the match with the RTL record,
+                                  and the failures                        failing without a record
+port reset assertions             run                                     replaced by the match with the RTL record,
+                                                                          failing without a record
+================================= ======================================= ==============================================
+
+Note that the match replaces the reference model only because both builds
+get the same stimulus from the same seed. It shows that the netlist behaves
+as the RTL at the pins for this scenario, and the RTL result then stands for
+both.
 
 Known failures
 ~~~~~~~~~~~~~~
@@ -568,7 +630,7 @@ report:
 Scenario                 Outcome
 ======================== ============================================================================================
 bringup                  passes
-smoke                    fails (known), 3 of 81 timeout seals late, worst 30 cycles after their turn. The 18 host counters agree
+smoke                    fails (known), 3 of 81 timeout seals late, worst 30 cycles after their turn. On the RTL of commit 54e69ad 12 of 80 are late, worst 22 cycles, and the 18 host counters agree with the pins and with ``stat_increment``
 seals                    passes
 atomic                   fails (known), 9 of 132 timeout seals late, worst 22 cycles
 stall                    passes
@@ -652,5 +714,64 @@ the model now reports as overtaking.
 Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) is
 96.4%, 2,929 of 3,039 lines, with ``host_port.v`` lowest at 85.1%. The
 four-state check was not run again, and its last result is no unknown control
-output in 400 samples. The netlist smoke test has not been made, because
-compiling the generated model of the netlist had not finished after 28 min.
+output in 400 samples.
+
+The testbench of commit 273fff6, which checks the host counters against the
+pins, gives the same ``ci`` results on the RTL of commit 54e69ad as the
+testbench before it (``make tb TB_JOBS=3``, then ``--seed 1 --known
+tests/cases/known_failures.txt ci`` with both binaries). 16 scenarios pass and
+21 fail, every one of them listed, and each scenario's outcome, reason and
+``REFMODEL`` summary line is the same in both runs. The run took 3 min 56 s
+after the build on the shared machine, 186 s of it in the scenarios.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` was run on commit 273fff6, with the netlist that Yosys
+synthesized from the unchanged RTL of commit 54e69ad. It took 857 s and ended
+with status 0, because ``smoke`` fails as the listed known failure:
+
+========================== =========== ================================================
+Stage                      Time        Result
+========================== =========== ================================================
+RTL testbench build        10.5 min    two jobs, rebuilt because ``mk/tb.mk`` changed
+RTL ``smoke`` run          30 s        pin record of 158 vectors and 12 failures
+Verilator and C++ build    0 s         up to date from the run before, see below
+bring-up on the netlist    209 s       ready at 1,199.4 µs of simulated time
+``smoke`` on the netlist   11.9 s      FAIL (known)
+========================== =========== ================================================
+
+The netlist model had been built 13 minutes earlier from the same netlist and
+testbench sources. Verilator 5.046 took 6.5 min for 666 C++ files (624 MB),
+and the C++ build 4.2 min with six jobs for a binary of 20.9 MB. Synthesis
+before it took 10.3 min.
+
+On the netlist 624 events were sent and delivered in 158 vectors (78 sealed by
+count, 80 by timeout), with a mean latency from the last member to the header
+of 0.959 µs and a maximum of 1.836 µs. The 18 host counters advanced exactly
+as the pins show, the context words and sequence runs of all eight flows were
+right, and every one of the 158 vectors matched the RTL run to the picosecond.
+The netlist run therefore reports the 12 failures of the RTL run, which are
+timeout seals overdue by up to 22 cycles after their turn in the slice, the
+fault given for ``smoke`` in ``tests/cases/known_failures.txt``.
+
+The run before, with the target of commit 1c76541, had no pin record. It
+reported the counters and contexts as right and failed because the reference
+model cannot run on the netlist.
+
+The new checks were each seen to fail once on a bad input:
+
+============================================================== ======================================================
+Bad input                                                      Result
+============================================================== ======================================================
+pin record with one handle changed                             ``vector 3 differs from the RTL run``, with both lines
+pin record without its last line                               the record is reported incomplete
+no pin record on ``--netlist``                                 reference model and port reset assertions cannot run
+egress statistics bits of links 0 and 3, and 1 and 2, swapped  ``COUNTER[48]``, ``[51]``, ``[54]`` and ``[57]`` differ
+                                                               from the pins by one in both builds, while the check
+                                                               against ``stat_increment`` passes
+============================================================== ======================================================
+
+The bits were swapped in ``rtl/event_aggregator.v`` of a copy of the tree,
+which is not kept. The pin records were given to the RTL build with
+``--netlist``, which sees the pins only, as the netlist run does.
