@@ -310,19 +310,20 @@ run fails unless its vectors match those of the RTL run to the picosecond,
 and when they match it reports the failures of the RTL run as its own. The checks of each
 build are listed in the verification chapter (Netlist run).
 
-One run of ``make netlist-smoke`` on commit 273fff6 (Verilator 5.046, six
-jobs, on the shared 15-core machine) took 857 s and ended with status 0:
+One run of ``make netlist-smoke`` on commit fccc39c, with ``build/tb/netlist``
+removed first (Verilator 5.046, six jobs, on the shared 15-core machine), took
+677 s and ended with status 0:
 
 ========================== =========== ================================================
 Stage                      Time        Result
 ========================== =========== ================================================
-synthesis                  0 s         up to date (10.3 min in the run before)
-RTL testbench build        10.5 min    two jobs
-RTL ``smoke`` run          30 s        158 vectors and 12 failures recorded
-Verilator                  0 s         up to date (6.5 min, 666 C++ files, 624 MB)
-C++ build                  0 s         up to date (4.2 min, binary of 20.9 MB)
-bring-up                   209 s       ready at 1,199.4 µs of simulated time
-``smoke``                  11.9 s      FAIL (known)
+synthesis                  0 s         up to date (10.3 min when it ran)
+RTL testbench build        0 s         up to date (10.5 min with two jobs)
+RTL ``smoke`` run          27 s        158 vectors and 12 failures recorded
+Verilator                  6.5 min     654 C++ files, 624 MB
+C++ build                  56 s        ``ccache`` hits, 4.2 min without them
+bring-up                   184 s       ready at 1,199.4 µs of simulated time
+``smoke``                  20.2 s      FAIL (known)
 ========================== =========== ================================================
 
 All 158 vectors of the netlist matched the RTL run, and the 18 host counters

@@ -727,24 +727,27 @@ after the build on the shared machine, 186 s of it in the scenarios.
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``make netlist-smoke`` was run on commit 273fff6, with the netlist that Yosys
-synthesized from the unchanged RTL of commit 54e69ad. It took 857 s and ended
-with status 0, because ``smoke`` fails as the listed known failure:
+``make netlist-smoke`` was run on commit fccc39c, whose testbench is that of
+commit 273fff6, with ``build/tb/netlist`` removed first and the netlist that
+Yosys synthesized from the unchanged RTL of commit 54e69ad. It took 677 s and
+ended with status 0, because ``smoke`` fails as the listed known failure:
 
 ========================== =========== ================================================
 Stage                      Time        Result
 ========================== =========== ================================================
-RTL testbench build        10.5 min    two jobs, rebuilt because ``mk/tb.mk`` changed
-RTL ``smoke`` run          30 s        pin record of 158 vectors and 12 failures
-Verilator and C++ build    0 s         up to date from the run before, see below
-bring-up on the netlist    209 s       ready at 1,199.4 µs of simulated time
-``smoke`` on the netlist   11.9 s      FAIL (known)
+synthesis                  0 s         up to date (10.3 min when it ran)
+RTL testbench build        0 s         up to date
+RTL ``smoke`` run          27 s        pin record of 158 vectors and 12 failures
+Verilator                  6.5 min     654 C++ files, 624 MB in ``build/tb/netlist``
+C++ build                  56 s        six jobs, ``ccache`` hits from the build before
+bring-up on the netlist    184 s       ready at 1,199.4 µs of simulated time
+``smoke`` on the netlist   20.2 s      FAIL (known)
 ========================== =========== ================================================
 
-The netlist model had been built 13 minutes earlier from the same netlist and
-testbench sources. Verilator 5.046 took 6.5 min for 666 C++ files (624 MB),
-and the C++ build 4.2 min with six jobs for a binary of 20.9 MB. Synthesis
-before it took 10.3 min.
+The build before, without ``ccache`` hits, took 4.2 min for the C++ and gave
+a binary of the same size (20.9 MB). An earlier run on commit 273fff6, with
+the netlist model up to date, took 857 s, most of it a rebuild of the RTL
+testbench with two jobs, and gave the same result.
 
 On the netlist 624 events were sent and delivered in 158 vectors (78 sealed by
 count, 80 by timeout), with a mean latency from the last member to the header
@@ -755,7 +758,7 @@ The netlist run therefore reports the 12 failures of the RTL run, which are
 timeout seals overdue by up to 22 cycles after their turn in the slice, the
 fault given for ``smoke`` in ``tests/cases/known_failures.txt``.
 
-The run before, with the target of commit 1c76541, had no pin record. It
+The first run, with the target of commit 1c76541, had no pin record. It
 reported the counters and contexts as right and failed because the reference
 model cannot run on the netlist.
 
