@@ -10,9 +10,9 @@ in which the commands entered. Because a command reads its memories several
 cycles before it takes effect, both stages correct what it read with the five
 commands ahead of it. No command waits for another one in the slice pipeline.
 
-The central lock table works the same way with a five-stage pipeline,
-described under Lock table pipeline below. Both pipelines were checked with the
-Murphi model ``model/slice_pipeline.m`` before their logic was written.
+The central lock table works the same way with a pipeline of its own, which
+the lock table chapter describes. Both pipelines were checked with the Murphi
+model ``model/slice_pipeline.m`` before their logic was written.
 
 Commands
 --------
@@ -399,73 +399,6 @@ command is accepted.
 10  lock: seal and release of one flow at every offset within the        release at 0 and seal at 0 to 5, and
     pipeline depth, both orders                                          seal at 0 and release at 1 to 5
 === ==================================================================== =======================================
-
-Lock table pipeline
--------------------
-
-The lock table holds one entry per flow that holds a lock:
-``{valid, flow[19:0], parked, head[12:0], tail[12:0]}``, 48 bits, in 512 sets
-of 2 ways with set ``flow[8:0] ^ flow[17:9] ^ flow[19:18]``. A vector is named
-by ``{slice[1:0], slot[10:0]}``. The parked vectors of a flow form a list from
-``head`` to ``tail`` through a link memory indexed by vector. An entry exists
-exactly while its flow holds the lock, and ``parked`` tells whether the list is
-used.
-
-Requests
-~~~~~~~~
-
-One request enters stage 0 per cycle. A release enters whenever
-``release_valid`` is high, unless a release of the same flow is in stages 1 to
-4, in which case it waits. Otherwise a seal enters, taken round-robin over the
-slices whose ``seal_valid`` is high. A request enters only when every slice's
-``done`` queue has at least five free entries, so every decision in flight can
-be delivered. The seal order of a flow is the order in which its seals enter
-stage 0.
-
-Stages
-~~~~~~
-
-===== ================================================== ==========================================
-Stage Reads                                              Work
-===== ================================================== ==========================================
-0     entry set of the request's flow                    request registered
-1     entry data                                         registered
-2     link of the parked head found in stage 1           flow compared with the ways, head selected
-3     link data                                          registered
-4     history H1 to H4                                   forwarding, decision, writes, history entry
-===== ================================================== ==========================================
-
-Forwarding
-~~~~~~~~~~
-
-At stage 4 the request takes, from the youngest of H1 to H4 that committed a
-request of the same flow, whether the flow holds the lock, ``parked``, ``head``,
-``tail`` and the way. Without such an entry it uses its stage 1 read. The link
-of the head comes from the youngest of H1 to H4 that wrote the link of that
-vector, otherwise from the stage 3 read, which was made at the head seen in
-stage 1. Free ways for a new entry come from the stage 1 valid bits, replaced
-per way by the youngest H1 to H4 write of the same set and way.
-
-Decision
-~~~~~~~~
-
-================================ ================================================================
-Case                             Effect at stage 4
-================================ ================================================================
-seal, flow holds no lock         new entry in a free way, ``done`` with drop 0; with no free way, ``done`` with drop 1 and ``stat_increment[0]``
-seal, lock held, nothing parked  ``parked`` set, ``head`` and ``tail`` the vector
-seal, lock held, list in use     link of ``tail`` set to the vector, ``tail`` the vector
-release, no entry                ``stat_increment[1]``
-release, nothing parked          entry freed
-release, list in use             ``done`` with drop 0 for ``head``; ``parked`` cleared if ``head`` equals ``tail``, otherwise ``head`` set to the link of ``head``
-================================ ================================================================
-
-Each ``done`` goes to the queue of the vector's slice and leaves on
-``done_valid``, ``done_slot`` and ``done_drop`` in order. The release stall is
-needed because a release after a release of the same flow needs the link of a
-head that the first release has only just chosen, which was read by neither
-request. In the whole design only the holder's release can arrive, so the stall
-never delays normal traffic.
 
 Decisions
 ---------

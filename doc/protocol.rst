@@ -219,30 +219,9 @@ Bit          Counted
 Lock table
 ----------
 
-The lock table (``rtl/lock_table.v``) follows the chapter Slice and lock table
-pipelines, section Lock table pipeline, which gives its entries, requests,
-stages, forwarding and decisions. This section adds what that chapter leaves
-to the implementation.
-
-A set word holds both ways, each in six 9-bit bytes of a 108-bit word, so that
-a commit writes its own way alone through the byte enables of the block RAM.
-The parked link of vector ``{slice, slot}`` is kept at ``slice * 1280 + slot``,
-so the four slices' links fill 5,120 words without a gap. A request enters
-stage 0 straight from the ports: ``release_ready`` and one bit of
-``seal_ready`` are high in the cycle in which that request enters, so a ready
-depends on the valid and flow presented in the same cycle. Each decision is
-written into the 16-entry queue of its slice in the commit cycle. After a
-reset the lock table clears its 512 sets, which takes 512 cycles, and takes no
-request until then.
-
-The comparisons that forwarding needs are made a cycle early where both sides
-are known then: the flow and set of a request in stage 3 against the request
-ahead of it and against H1 to H3, and the links of every head that stage 4 may
-choose side by side with the choice of the head.
-
-The sets take three DP16KD and the parked links five. Together they hold about
-115,000 bits, more than six DP16KD (98,304 bits) can hold even with no unused
-bit, so the lock table uses eight.
+The lock table (``rtl/lock_table.v``) is described in the chapter Lock table,
+which gives its entries, interfaces, requests, stages, forwarding, decisions
+and memories.
 
 Model
 -----

@@ -204,9 +204,9 @@ a vector only when its frame FIFO has room for a full frame.
 The arbiter issues at most one grant to a slice per cycle and never grants a
 queue again before its ``pop_valid``. A slice pulses ``pop_valid`` before the
 first read-out beat of the granted vector, so that the record exists before
-the egress link can report the vector flushed. The lock table's
-``seal_ready`` and ``release_ready`` depend on the valid and flow presented in
-the same cycle, so no sender may make its valid depend on ready.
+the egress link can report the vector flushed. The lock table drives
+``seal_ready`` and ``release_ready`` from flip-flops and never raises one in
+two cycles in a row (the chapter Lock table, section Interfaces).
 
 Trace outputs, which have no effect on the logic and are removed by synthesis:
 

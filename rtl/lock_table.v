@@ -13,10 +13,10 @@ module lock_table (
   output reg          release_ready,
   input  wire [19:0]  release_flow,
 
-  output wire [3:0]   done_valid,
+  output reg  [3:0]   done_valid,
   input  wire [3:0]   done_ready,
-  output wire [43:0]  done_slot,
-  output wire [3:0]   done_drop,
+  output reg  [43:0]  done_slot,
+  output reg  [3:0]   done_drop,
 
   output reg  [1:0]   stat_increment
 );
@@ -29,13 +29,17 @@ module lock_table (
     set_of = flow[8:0] ^ flow[17:9] ^ {7'd0, flow[19:18]};
   endfunction
 
-  // place the links of the four slices one after another
+  // Interleave the slices by the top slot bits, which never exceed 4 below
+  // 1,280 slots, so that the 5,120 links fill addresses 0 to 5119 without an adder.
   function [12:0] link_address;
     input [12:0] vector;
-    link_address = {1'b0, vector[12:11], 10'd0} + {3'd0, vector[12:11], 8'd0} + {2'd0, vector[10:0]};
+    link_address = {vector[10:8], vector[12:11], vector[7:0]};
   endfunction
 
   reg [107:0] entry [0:511];
+
+  // A link read in the cycle of its write is undefined, and the history always replaces it.
+  (* no_rw_check *)
   reg [12:0]  parked_next [0:5119];
 
   // clear the sets after reset
@@ -64,12 +68,43 @@ module lock_table (
   reg [12:0] history_next_vector [1:4];
   reg [12:0] history_next_data  [1:4];
 
+  // Each interface is registered at both ends. A source sees its ready a cycle
+  // late, so a ready or a done is never shown in two cycles in a row, and both
+  // ends count a transfer from their captured valid and ready.
+
+  // capture the requests
+  reg  [3:0]  seal_offered;
+  reg  [3:0]  seal_valid_in;
+  reg  [79:0] seal_flow_in;
+  reg  [43:0] seal_slot_in;
+  reg         release_offered;
+  reg         release_valid_in;
+  reg  [19:0] release_flow_in;
+
+  wire [3:0]  seal_take    = seal_valid_in & seal_offered;
+  wire        release_take = release_valid_in && release_offered;
+
+  // hold one request per source until it enters stage 0
+  reg  [3:0]  seal_held;
+  reg  [79:0] seal_held_flow;
+  reg  [43:0] seal_held_slot;
+  reg         release_held;
+  reg  [19:0] release_held_flow;
+
   // done queues, one per slice
   wire [3:0]  done_empty;
   wire [19:0] done_count;
   wire [47:0] done_head;
   reg  [3:0]  done_push;
   reg  [11:0] done_push_data;
+
+  // done output registers
+  reg  [3:0]  done_full;
+  reg  [3:0]  done_shown;
+  reg  [3:0]  done_taken;
+  wire [3:0]  done_accepted = done_shown & done_taken;
+  wire [3:0]  done_load     = (~done_full | done_accepted) & ~done_empty;
+  wire [3:0]  done_kept     = (done_full & ~done_accepted) | done_load;
 
   wire done_room = done_count[4:0] <= 5'd11 && done_count[9:5] <= 5'd11 &&
                    done_count[14:10] <= 5'd11 && done_count[19:15] <= 5'd11;
@@ -82,24 +117,23 @@ module lock_table (
         .rst       (rst),
         .push      (done_push[slice]),
         .push_data (done_push_data),
-        .pop       (done_valid[slice] && done_ready[slice]),
+        .pop       (done_load[slice]),
         .empty     (done_empty[slice]),
         .head      (done_head[12*slice +: 12]),
         .count     (done_count[5*slice +: 5])
       );
-      assign done_valid[slice]         = !done_empty[slice];
-      assign done_slot[11*slice +: 11] = done_head[12*slice +: 11];
-      assign done_drop[slice]          = done_head[12*slice + 11];
     end
   endgenerate
 
   // stage 0: a release unless one of its flow is in flight, else a seal in turn
-  wire release_waits = (s1_valid && s1_release && s1_flow == release_flow) ||
-                       (s2_valid && s2_release && s2_flow == release_flow) ||
-                       (s3_valid && s3_release && s3_flow == release_flow) ||
-                       (s4_valid && s4_release && s4_flow == release_flow);
+  wire release_waits = (s1_valid && s1_release && s1_flow == release_held_flow) ||
+                       (s2_valid && s2_release && s2_flow == release_held_flow) ||
+                       (s3_valid && s3_release && s3_flow == release_held_flow) ||
+                       (s4_valid && s4_release && s4_flow == release_held_flow);
 
   reg  [1:0]  seal_turn;
+  reg  [3:0]  seal_pick;
+  reg         release_pick;
   reg         enter_valid;
   reg         enter_release;
   reg  [19:0] enter_flow;
@@ -108,31 +142,88 @@ module lock_table (
   integer     turn;
 
   always @* begin
-    seal_ready    = 4'd0;
-    release_ready = 1'b0;
+    seal_pick     = 4'd0;
+    release_pick  = 1'b0;
     enter_valid   = 1'b0;
     enter_release = 1'b0;
-    enter_flow    = release_flow;
+    enter_flow    = release_held_flow;
     enter_vector  = 13'd0;
     candidate     = 2'd0;
     turn          = 0;
     if (!clearing && done_room) begin
-      if (release_valid && !release_waits) begin
-        release_ready = 1'b1;
+      if (release_held && !release_waits) begin
+        release_pick  = 1'b1;
         enter_valid   = 1'b1;
         enter_release = 1'b1;
       end else
         for (turn = 3; turn >= 0; turn = turn - 1) begin
           candidate = seal_turn + turn[1:0];
-          if (seal_valid[candidate]) begin
+          if (seal_held[candidate]) begin
             enter_valid  = 1'b1;
-            enter_flow   = seal_flow[20*candidate +: 20];
-            enter_vector = {candidate, seal_slot[11*candidate +: 11]};
-            seal_ready   = 4'd1 << candidate;
+            enter_flow   = seal_held_flow[20*candidate +: 20];
+            enter_vector = {candidate, seal_held_slot[11*candidate +: 11]};
+            seal_pick    = 4'd1 << candidate;
           end
         end
     end
   end
+
+  // capture, hold and offer
+  integer source;
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      seal_offered      <= 4'd0;
+      seal_valid_in     <= 4'd0;
+      seal_flow_in      <= 80'd0;
+      seal_slot_in      <= 44'd0;
+      release_offered   <= 1'b0;
+      release_valid_in  <= 1'b0;
+      release_flow_in   <= 20'd0;
+      seal_ready        <= 4'd0;
+      release_ready     <= 1'b0;
+      seal_held         <= 4'd0;
+      seal_held_flow    <= 80'd0;
+      seal_held_slot    <= 44'd0;
+      release_held      <= 1'b0;
+      release_held_flow <= 20'd0;
+      done_valid        <= 4'd0;
+      done_slot         <= 44'd0;
+      done_drop         <= 4'd0;
+      done_full         <= 4'd0;
+      done_shown        <= 4'd0;
+      done_taken        <= 4'd0;
+    end else begin
+      seal_offered     <= seal_ready;
+      seal_valid_in    <= seal_valid;
+      seal_flow_in     <= seal_flow;
+      seal_slot_in     <= seal_slot;
+      release_offered  <= release_ready;
+      release_valid_in <= release_valid;
+      release_flow_in  <= release_flow;
+
+      // offer again only after a free cycle with the hold empty
+      seal_ready    <= ~seal_ready & ~seal_take & ~(seal_held & ~seal_pick);
+      release_ready <= !release_ready && !release_take && !(release_held && !release_pick);
+
+      seal_held    <= seal_take | (seal_held & ~seal_pick);
+      release_held <= release_take || (release_held && !release_pick);
+      for (source = 0; source < 4; source = source + 1)
+        if (seal_take[source]) begin
+          seal_held_flow[20*source +: 20] <= seal_flow_in[20*source +: 20];
+          seal_held_slot[11*source +: 11] <= seal_slot_in[11*source +: 11];
+        end
+      if (release_take)
+        release_held_flow <= release_flow_in;
+
+      // show each done for one cycle, then learn whether it was taken
+      done_shown <= done_valid;
+      done_taken <= done_ready;
+      done_full  <= done_kept;
+      done_valid <= done_kept & ~done_valid;
+      for (source = 0; source < 4; source = source + 1)
+        if (done_load[source])
+          {done_drop[source], done_slot[11*source +: 11]} <= done_head[12*source +: 12];
+    end
 
   // read the set at stage 0
   /* verilator lint_off UNUSEDSIGNAL */
@@ -142,10 +233,12 @@ module lock_table (
     set_read <= entry[set_of(enter_flow)];
 
   // compare the flow with the ways at stage 2
-  reg  [47:0] s2_way0;
-  reg  [47:0] s2_way1;
-  wire        s2_hit0  = s2_way0[47] && s2_way0[46:27] == s2_flow;
-  wire        s2_hit1  = s2_way1[47] && s2_way1[46:27] == s2_flow;
+  reg  [27:0] s2_way0;
+  reg  [27:0] s2_way1;
+  reg  [9:0]  s2_match0;
+  reg  [9:0]  s2_match1;
+  wire        s2_hit0  = s2_way0[27] && &s2_match0;
+  wire        s2_hit1  = s2_way1[27] && &s2_match1;
   wire [26:0] s2_entry = s2_hit1 ? s2_way1[26:0] : s2_way0[26:0];
 
   // read the link of the head at stage 2
@@ -342,8 +435,10 @@ module lock_table (
       s2_set         <= 9'd0;
       s3_set         <= 9'd0;
       s4_set         <= 9'd0;
-      s2_way0        <= 48'd0;
-      s2_way1        <= 48'd0;
+      s2_way0        <= 28'd0;
+      s2_way1        <= 28'd0;
+      s2_match0      <= 10'd0;
+      s2_match1      <= 10'd0;
       s3_held        <= 1'b0;
       s3_way         <= 1'b0;
       s3_entry       <= 27'd0;
@@ -379,8 +474,8 @@ module lock_table (
           clearing <= 1'b0;
       end
 
-      if (seal_ready != 4'd0)
-        seal_turn <= candidate + 1'b1;
+      if (seal_pick != 4'd0)
+        seal_turn <= seal_turn + 1'b1;
 
       // stage 1
       s1_valid   <= enter_valid;
@@ -395,8 +490,12 @@ module lock_table (
       s2_flow    <= s1_flow;
       s2_vector  <= s1_vector;
       s2_set     <= s1_set;
-      s2_way0    <= set_read[47:0];
-      s2_way1    <= set_read[101:54];
+      s2_way0    <= {set_read[47], set_read[26:0]};
+      s2_way1    <= {set_read[101], set_read[80:54]};
+      for (h = 0; h < 10; h = h + 1) begin
+        s2_match0[h] <= set_read[27 + 2*h +: 2] == s1_flow[2*h +: 2];
+        s2_match1[h] <= set_read[81 + 2*h +: 2] == s1_flow[2*h +: 2];
+      end
 
       // stage 3
       s3_valid      <= s2_valid;
@@ -407,7 +506,7 @@ module lock_table (
       s3_held       <= s2_hit0 || s2_hit1;
       s3_way        <= s2_hit1;
       s3_entry      <= s2_entry;
-      s3_valid_bits <= {s2_way1[47], s2_way0[47]};
+      s3_valid_bits <= {s2_way1[27], s2_way0[27]};
 
       // stage 4
       s4_valid      <= s3_valid;

@@ -17,6 +17,7 @@ port.
 | `doc/clocks.rst` | PLLs, edge clocks, resets and every clock crossing |
 | `doc/units.rst` | unit interfaces |
 | `doc/links.rst`, `doc/context.rst`, `doc/pipeline.rst`, `doc/protocol.rst` | unit chapters, with the Murphi models |
+| `doc/lock_table.rst` | lock table: registered interfaces, requests, stages, memories, the proposed seven-stage pipeline and its Murphi model |
 | `doc/budgets.rst` | LVDS, rate and host port timing budgets |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/verification.rst`, `doc/refmodel.rst` | testbench, scenarios and reference model |
@@ -80,7 +81,8 @@ figures are those of `runs/2026-12-21-first-full-size` (RTL of commit
 | Core clock, full design | 53.3 MHz after placement (seed 2 of four), routing not finished | 93.75 MHz |
 | SRAM clock, full design | 145.7 MHz after placement (seed 3 of four) | 150 MHz |
 | Logic cells | 79,520 of 83,640 (95%) | estimate about 50,100 LUTs |
-| Out of context, core clock | slice 97.2, lock table 110.3, arbiter 117.5, host port 114.5, context controller 123.5 MHz | 125 MHz |
+| Out of context, core clock | slice 97.2, lock table 111.9 (registered interfaces, 2,043 logic cells), arbiter 117.5, host port 114.5, context controller 123.5 MHz | 125 MHz |
+| Lock table block RAM | 8 DP16KD; the proposed set encoding gives 7 | 6 DP16KD |
 | Out of context, SRAM clock | context controller 185.9 MHz | 200 MHz |
 | Hold, routed crossing bounds, bitstream of the full design | not run, the full design did not route | all met |
 | Netlist smoke test | not run to the end | passes |
@@ -132,10 +134,17 @@ Each entry gives the figure, its source and what limits it.
    A) and 0.98 ns (bank B) against the 0.6 ns that the SRAM budget assumes,
    because the capture registers sit in the fabric. `make crossings` fails on
    it.
-9. **Lock table.** It uses 8 DP16KD against a budget of 6, because its sets
-   and parked links need about 105,000 bits. A seven-stage variant met
-   128 MHz out of context in a scratch run, but it needs the pipeline model
-   changed first.
+9. **Lock table.** Out of context (`make build/ooc/lock_table/report.json`,
+   heap placer, seed 1) the lock table with registered interfaces reaches
+   111.9 MHz with 2,043 logic cells and 8 DP16KD, against 125 MHz and a budget
+   of 6 DP16KD. The worst path is stage 4, which forwards, decides and writes
+   in one cycle. A seven-stage pipeline with two one-way set blocks is
+   described and modelled in `doc/lock_table.rst` but not built. It would use
+   7 DP16KD, because the 5,120 parked links need 5 blocks unless five links
+   are packed in each 72-bit word, which needs a read-modify-write that has not
+   been worked out. Its done queue rule rises from five to seven free entries.
+   The lock table's part of the Murphi model still sits in
+   `model/slice_pipeline.m` (part 2) beside `model/lock_pipeline.m`.
 10. **Host port size.** The statistics counters take about 4,600 logic cells
     against an estimate of 2,500, because every counter keeps an 8-bit
     pending count in the fabric.
@@ -163,3 +172,11 @@ Each entry gives the figure, its source and what limits it.
 16. **Assumed figures.** Every datasheet figure in the budgets (DELAYF tap,
     IDDRX1F window, PLL phase step, SRAM timing, pad delays) is assumed and
     marked so, and nextpnr models no clock network delay.
+17. **Lock table interface rate and latency.** Each seal source and the
+    release source can transfer one request every three cycles, and each slice
+    can take one lock decision every two cycles, because a ready or a
+    `done_valid` is never raised in two cycles in a row. A seal reaches its
+    decision on `done` three cycles later than with unregistered ports. The
+    slices and the arbiter still drive and sample their side of these
+    interfaces without registers, so the handshake has been tested only with
+    senders that see ready in the same cycle.
