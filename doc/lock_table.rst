@@ -151,10 +151,11 @@ ports straight into stage 0         110.3 MHz  2,148        895    8
 registered interfaces               111.9 MHz  2,043        1,206  8
 =================================== ========== ============ ====== ========
 
-The first line is commit 0e22992, the second the RTL described above. The
+The first line is commit 0e22992, the second commit 8afd358. The
 target is 125 MHz. The registered interfaces added 311 flip-flops. Logic cells
-fell because the link address lost its adder, the link memory lost its
-collision bypass and the way comparison moved into stage 1. The worst path
+fell even so, because the link address lost its adder and the link memory its
+collision bypass. Small changes move the result by several MHz (a variant with
+the set hashed in the hold registers reached 104.9 MHz). The worst path
 runs from the history registers through the link comparisons of stage 4, the
 choice of the head and the new entry into the write data of the set memory
 (2.19 ns logic, 6.74 ns routing). Stage 4 cannot be shortened without moving
@@ -312,20 +313,24 @@ The same holds in the design, where only the holder's release can arrive.
 Run a configuration with ``make build/model/<name>.ok``, or all of them with
 ``make model``. The configurations are lines of ``model/configurations.txt``.
 
-====================== ======================================== ======== ============ ========
-Configuration          Settings                                 Expected States       Time
-====================== ======================================== ======== ============ ========
-lock_five_stage        as built, 2 flows, 4 vectors, 1 way      pass
-lock_seven_stage       proposed, 2 flows, 4 vectors, 1 way      pass
-lock_seven_stage_drain proposed, 1 flow, 3 vectors, liveness    pass
-lock_seven_stage_ways  proposed, 3 flows, 4 vectors, 2 ways     pass
-lock_five_bad_forward  as built, forwarding off                 fail
-lock_bad_forward       proposed, forwarding off                 fail
-lock_bad_history       proposed, history of 5                   fail
-lock_bad_head_link     proposed, carried link ignored           fail
-lock_bad_read_guard    proposed, written ways taken from reads  fail
-====================== ======================================== ======== ============ ========
+====================== ======================================== ======== ============ ======== =================================
+Configuration          Settings                                 Expected States       Time     Result
+====================== ======================================== ======== ============ ======== =================================
+lock_five_stage        as built, 2 flows, 4 vectors, 1 way      pass     1,239,069    17 s     pass
+lock_seven_stage       proposed, 2 flows, 4 vectors, 1 way      pass     6,224,734    93 s     pass
+lock_seven_stage_drain proposed, 1 flow, 3 vectors, liveness    pass     397,093      18 s     pass
+lock_seven_stage_ways  proposed, 3 flows, 4 vectors, 2 ways     pass     1,667,701    33 s     pass
+lock_five_bad_forward  as built, forwarding off                 fail     370          0 s      two holders of one flow
+lock_bad_forward       proposed, forwarding off                 fail     112          0 s      two holders of one flow
+lock_bad_history       proposed, history of 5                   fail     1,478        0 s      undefined entry read used
+lock_bad_head_link     proposed, carried link ignored           fail     4,895        0 s      undefined parked link used
+lock_bad_read_guard    proposed, written ways taken from reads  fail     7,853        0 s      undefined entry read used
+====================== ======================================== ======== ============ ======== =================================
 
-Times are wall clock with two threads. The liveness proof is left out of the
-larger configurations, because it does not finish in five minutes with 4
-vectors.
+The figures come from ``make build/model/<name>.ok`` on the committed model,
+with wall clock times for two threads. ``make model`` runs these lines with
+every other model, and all 25 configurations gave their expected result. The
+liveness proof is left out of the larger configurations, because with 4
+vectors it did not finish in five minutes. With two threads the first error
+found can differ from run to run (an earlier run of ``lock_five_bad_forward``
+stopped at the invariant that an entry matches the holder).

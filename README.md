@@ -69,7 +69,7 @@ figures are those of `runs/2026-12-21-first-full-size` (RTL of commit
 | Uncontended 2 µs bound | 1.857 µs worst in `full_rate`, 1.529 µs in `single_flow` | `make test-full`, seed 1 |
 | Line coverage | 96.2% of RTL lines (2,925 of 3,039) | `make coverage`, seed 1 |
 | Four-state check | no unknown control output after reset | `make xcheck` |
-| Murphi models | every configuration passes and every bad variant fails | `make model` |
+| Murphi models | all 25 configurations give their expected result, the nine of `model/lock_pipeline.m` included (after commit 8afd358) | `make model` |
 | Reference model | 43 unit tests pass | `make refmodel-test` |
 | LVDS and host budgets | worst ingress margin 0.17 ns after drift, host port 9.99 ns | `make budgets` |
 | Out of context | ingress link (127.2 and 489.5 MHz), egress link (228.2 and 182.8 MHz) and steering (158.8 MHz) meet a third above their clocks | `make ooc`, heap placer, seed 1 |
@@ -81,7 +81,7 @@ figures are those of `runs/2026-12-21-first-full-size` (RTL of commit
 | Core clock, full design | 53.3 MHz after placement (seed 2 of four), routing not finished | 93.75 MHz |
 | SRAM clock, full design | 145.7 MHz after placement (seed 3 of four) | 150 MHz |
 | Logic cells | 79,520 of 83,640 (95%) | estimate about 50,100 LUTs |
-| Out of context, core clock | slice 97.2, lock table 111.9 (registered interfaces, 2,043 logic cells), arbiter 117.5, host port 114.5, context controller 123.5 MHz | 125 MHz |
+| Out of context, core clock | slice 97.2, lock table 111.9 (commit 8afd358, 2,043 logic cells), arbiter 117.5, host port 114.5, context controller 123.5 MHz | 125 MHz |
 | Lock table block RAM | 8 DP16KD; the proposed set encoding gives 7 | 6 DP16KD |
 | Out of context, SRAM clock | context controller 185.9 MHz | 200 MHz |
 | Hold, routed crossing bounds, bitstream of the full design | not run, the full design did not route | all met |
@@ -135,7 +135,7 @@ Each entry gives the figure, its source and what limits it.
    because the capture registers sit in the fabric. `make crossings` fails on
    it.
 9. **Lock table.** Out of context (`make build/ooc/lock_table/report.json`,
-   heap placer, seed 1) the lock table with registered interfaces reaches
+   heap placer, seed 1) the lock table of commit 8afd358 reaches
    111.9 MHz with 2,043 logic cells and 8 DP16KD, against 125 MHz and a budget
    of 6 DP16KD. The worst path is stage 4, which forwards, decides and writes
    in one cycle. A seven-stage pipeline with two one-way set blocks is
