@@ -218,13 +218,23 @@ that matches no live record is counted and dropped, so a duplicated, late or
 corrupted release can neither add credit nor free a lock. No credit is ever
 reset.
 
-The watchdog sweeps the records in the cycles in which the record RAM is free,
-which visits every record within about 3,100 cycles at 0.11 vectors per cycle
-and within about 11,000 cycles at 0.27. It retires a live record whose age in
-ticks has reached the watchdog register, and a register of zero turns the
-watchdog off. Retiring counts the record and does what a matched release does.
-A lost release therefore
-costs one watchdog time and never leaks a credit or a lock.
+The watchdog visits every record in turn and retires a live record whose age in
+ticks has reached the ``WATCHDOG`` register ``W``. A register of zero turns the
+watchdog off. The age counts from the stamp, the tick in which the arbiter
+records the vector's pop. Retiring counts the record and does what a matched
+release does. A live record is retired by the watchdog
+
+* never before the first cycle in which the tick count has reached
+  ``stamp + W``, and
+* at most 16,450 core cycles (175.5 µs) after that cycle,
+
+so a lost release costs at most ``W`` ticks plus 175.5 µs and never leaks a
+credit or a lock. The bound comes from one visit that the arbiter forces every
+8 cycles, which reaches each of the 2,048 records within 16,448 cycles while
+the lock table takes lock releases (the chapter Dispatch protocol, section
+Watchdog). Under ordinary load the free cycles of the record RAM visit every
+record much sooner, within about 3,100 cycles (33 µs) at 0.11 vectors per
+cycle.
 
 Link failures
 -------------
@@ -321,12 +331,12 @@ Stage                           Cycles                     Time
 capture and gearbox             up to 5 rx cycles          20 ns
 rx crossing                     4 core                     43 ns
 alignment, CRC, decode          3 core                     32 ns
-elastic FIFO and steering       4 core                     43 ns
+elastic FIFO and steering       6 core                     64 ns
 context read and update         about 14 core              149 ns
 slice lookup, slot, queue       about 10 core              107 ns
 arbiter grant                   4 core                     43 ns
 egress crossing and serializer  about 8 tx                 64 ns
-**path before the link wait**                              **about 0.50 µs**
+**path before the link wait**                              **about 0.52 µs**
 =============================== ========================== ===========
 
 A link takes its next vector when its frame FIFO holds fewer than
@@ -334,11 +344,11 @@ A link takes its next vector when its frame FIFO holds fewer than
 of a granted vector waits for at most three other vectors of the same slice,
 3 x 18 beats, which is 0.58 µs, so the read-out always finishes before the
 frame ahead has left and adds nothing to the wait. A vector that finds its
-link idle therefore leaves after about 0.50 µs plus at most 0.58 µs of read-out
+link idle therefore leaves after about 0.52 µs plus at most 0.58 µs of read-out
 wait, and one that finds a full frame just started leaves after about
-0.50 µs plus 1.15 µs. Both are below 2 µs. A timed-out vector is sealed within
+0.52 µs plus 1.15 µs. Both are below 2 µs. A timed-out vector is sealed within
 one tick of its deadline and then follows the same path, so it leaves within
-``0.17 + 0.50 + 1.15 = 1.82 µs`` of its deadline.
+``0.17 + 0.52 + 1.15 = 1.84 µs`` of its deadline.
 
 Capacity
 --------
@@ -363,30 +373,33 @@ chapter gives the chunk size and the storage it can waste.
 Block RAM
 ~~~~~~~~~
 
-The device has 208 DP16KD blocks, and the design uses 205 of them. The table
-gives the count of each unit after synthesis of the whole design, in the run
-recorded in ``runs/2026-12-21-first-full-size``.
+The device has 208 DP16KD blocks. The table gives the count of each unit after
+synthesis of the whole design with ``make synth``. The design needs 221, 13
+more than the device has, since the link FIFOs moved back to block RAM, and the
+slices must give up that many before the design can be placed. The run
+recorded in ``runs/2026-12-21-first-full-size`` used 205, with the link FIFOs
+in LUT RAM.
 
 ============================== ======= ========== ========
 Unit                           Count   DP16KD     Total
 ============================== ======= ========== ========
-ingress link                   8       0          0
-egress link                    4       0          0
+ingress link                   8       1          8
+egress link                    4       2          8
 context controller             2       0          0
 aggregator slice               4       47         188
 lock table                     1       8          8
 dispatch arbiter               1       8          8
 host port                      1       1          1
-**design**                                        **205 of 208**
+**design**                                        **221 of 208**
 ============================== ======= ========== ========
 
 A slice needs 20 blocks for its member pool of 10,240 handles, 6 for the
 lookup, 9 for the slot records, 6 for the next and queue links, 3 for the row
 chain of the member pool and 3 for its free lists. The pipeline chapter
-derives each. The ingress FIFOs (16 events per bank), the egress frame FIFOs
-(64 beats) and the context controller's tables are in LUT RAM, because the
-slices leave no block RAM for them. An egress frame FIFO never holds more than
-``LEAD_BEATS`` plus one full frame of 18 beats.
+derives each. An ingress link keeps its event and release queues in one
+block, and an egress link its frame FIFO in two, as the links chapter derives.
+The context controller's tables are in LUT RAM. An egress frame FIFO never
+holds more than ``LEAD_BEATS`` plus one full frame of 18 beats.
 
 Contradictions between external figures
 ---------------------------------------

@@ -1,5 +1,7 @@
 // Domain reset scenarios
 
+#include <memory>
+
 #include "common.h"
 #include "scenarios.h"
 #include "traffic.h"
@@ -49,10 +51,19 @@ static void reset_rx(Bench& bench) {
   uint64_t drops_before = occurrences(bench, 6 * link + 5);
   pulse_reset(bench, 1u << link);
 
-  // the partner keeps sending, so bits arrive in the first rx cycle after the reset
-  if (!bench.run_while_not([&]() { return (rst_rx.read() >> link) & 1; }, bench.now() + 5 * kUs, 10 * kNs))
+  // the partner keeps sending events, so an event frame is on the pins in the first rx cycle after the reset
+  if (!bench.run_while_not([&]() { return (rst_rx.read() >> link) & 1; }, bench.now() + 5 * kUs, 1 * kNs))
     bench.report().fail(bench.now(), "rst_rx of link 5 never asserted");
-  bench.run_while_not([&]() { return !((rst_rx.read() >> link) & 1); }, bench.now() + 5 * kUs, 10 * kNs);
+  for (unsigned index = 0; index < 16; ++index)
+    board.send_event(link, flows[index % flows.size()].flow, flows[index % flows.size()].dest, 64);
+  bench.run_while_not([&]() { return !((rst_rx.read() >> link) & 1); }, bench.now() + 5 * kUs, 1 * kNs);
+  IngressMessage first = bench.ingress(link).current();
+  uint32_t first_handle = first.event.handle;
+  if (first.type != eva::FrameType::event)
+    bench.report().fail(bench.now(), "no event frame on link 5 in the first rx cycle after its reset");
+  else
+    printf("    event %08x on link 5 in the first rx cycle after the reset at %.3f us\n", first_handle,
+           double(bench.now()) / kUs);
   for (unsigned other = 0; other < 8; ++other)
     if (other != link && !board.ingress_up(other))
       bench.report().fail(bench.now(), format("link %u went down with the reset of link 5", other));
@@ -65,6 +76,12 @@ static void reset_rx(Bench& bench) {
   uint64_t drops = occurrences(bench, 6 * link + 5) - drops_before;
   if (drops != 1)
     bench.report().fail(bench.now(), format("%llu link drops signalled for the reset link", (unsigned long long)drops));
+
+  // that frame is lost with the link
+  if (first.type == eva::FrameType::event && (board.traced(first_handle) || !board.sent_event(first_handle) ||
+                                              board.sent_event(first_handle)->delivered))
+    bench.report().fail(bench.now(), format("event %08x sent in the first rx cycle after the reset was taken",
+                                            first_handle));
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -81,17 +98,84 @@ static void reset_tx(Bench& bench) {
   Time start = bench.now();
   traffic.start(start, start + 40 * kUs);
   bench.run_until(start + 10 * kUs);
+
+  // single-member vectors of link 0 queue up faster than a down link drains them, so
+  // heads wait for a grant in the first core cycle after the reset
+  std::vector<uint32_t> burst_flows;
+  for (unsigned index = 0; index < 8; ++index) {
+    burst_flows.push_back(flow_in_bank(bench, index & 1));
+    board.define_flow(burst_flows.back(), make_context(eva::FlowClass::parallel, 1));
+  }
+  std::vector<Probe> heads = bench.design_all("head_valid");
+  Probe tx_in_reset = reset_probe(bench, "tx_in_reset");
+  Probe egress_up = reset_probe(bench, "egress_up");
+  Probe link_grant = reset_probe(bench, "link_grant");
+  if (heads.size() != 4)
+    bench.report().fail(bench.now(), format("%zu slices show head_valid, 4 expected", heads.size()));
+  struct FirstCycle {
+    bool was_in_reset = false;
+    Time time = -1;
+    unsigned heads = 0;
+    bool link_up = false;
+    Time early_grant = -1;
+  };
+  auto first = std::make_shared<FirstCycle>();
+  bench.add_core_hook([first, heads, tx_in_reset, egress_up, link_grant](uint64_t cycle, Time time) {
+    (void)cycle;
+    bool in_reset = tx_in_reset.read() & 1;
+    bool up = egress_up.read() & 1;
+    if (first->was_in_reset && !in_reset && first->time < 0) {
+      first->time = time;
+      first->link_up = up;
+      for (const Probe& head : heads)
+        first->heads += __builtin_popcountll(head.read() & 0xF);
+    }
+    if (first->time >= 0 && !up && (link_grant.read() & 1) && first->early_grant < 0)
+      first->early_grant = time;
+    first->was_in_reset = in_reset;
+  });
+  uint64_t queued_flushed_before = occurrences(bench, 107);
+  Time burst_start = bench.now() + 800 * kNs;
+  bench.at(burst_start, [&bench, &board, burst_flows]() {
+    for (unsigned index = 0; index < 64; ++index)
+      board.send_event(index % 8, burst_flows[(index + index / 8) % 8], (index / 8) % 4, 64);
+  });
   pulse_reset(bench, 1u << 8);
   if (!bench.run_while_not([&]() { return rst_tx.read() & 1; }, bench.now() + 5 * kUs, 10 * kNs))
     bench.report().fail(bench.now(), "rst_tx of the left side never asserted");
   if (!bench.egress(2).link_up() || !bench.egress(3).link_up())
     bench.report().fail(bench.now(), "the right side went down with the left side's reset");
   bench.run_while_not([&]() { return !(rst_tx.read() & 1); }, bench.now() + 5 * kUs, 10 * kNs);
-  if (!bench.run_while_not([&]() { return bench.egress(0).link_up() && bench.egress(1).link_up(); },
-                           bench.now() + 20 * kUs, 100 * kNs))
+
+  // the receivers notice a stopped clock only when it runs again, so the design's link state comes first
+  if (!bench.run_while_not([&]() {
+        return (egress_up.read() & 3) == 3 && bench.egress(0).link_up() && bench.egress(1).link_up();
+      }, bench.now() + 20 * kUs, 100 * kNs))
     bench.report().fail(bench.now(), "egress links 0 and 1 did not come back after the reset");
+  Time link_back = bench.now();
   bench.run_until(start + 40 * kUs);
   drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+
+  // check the heads and the records
+  uint64_t queued_flushed = occurrences(bench, 107) - queued_flushed_before;
+  printf("    first core cycle after the reset at %.3f us: %u heads of link 0 waiting, link %s, %llu queued vectors "
+         "flushed, link 0 back at %.3f us\n", double(first->time) / kUs, first->heads, first->link_up ? "up" : "down",
+         (unsigned long long)queued_flushed, double(link_back) / kUs);
+  if (first->time < 0 || first->heads == 0)
+    bench.report().fail(bench.now(), "no head of link 0 waited in the first core cycle after the transmit reset");
+  if (first->link_up)
+    bench.report().fail(bench.now(), "egress link 0 was up in the first core cycle after its transmit reset");
+  if (first->early_grant >= 0)
+    bench.report().fail(first->early_grant, "link 0 got a grant with a record before it came up again");
+  if (first->heads && queued_flushed == 0)
+    bench.report().fail(bench.now(), "no queued vector was dropped and counted while link 0 was down");
+  for (unsigned dest = 0; dest < 4; ++dest) {
+    uint32_t live = 0;
+    host_read(bench, uint16_t(0x00C0 + 4 * dest), live);
+    if ((live & 0xFFF) != 0)
+      bench.report().fail(bench.now(), format("destination %u keeps %u outstanding records after the drain", dest,
+                                              live & 0xFFF));
+  }
 
   // events for the right side are all delivered, the left side loses at most its flushed vectors
   unsigned right_missing = 0;
@@ -122,10 +206,38 @@ static void reset_sram(Bench& bench) {
   traffic_a.start(start, start + 80 * kUs);
   traffic_b.start(start, start + 80 * kUs);
   bench.run_until(start + 10 * kUs);
+  Probe rst_sram = reset_probe(bench, "rst_sram");
   pulse_reset(bench, 1u << 10);
   Time reset_time = bench.now();
-  if (!bench.run_while_not([&]() { return !(bank_ready.read() & 1); }, bench.now() + 5 * kUs, 10 * kNs))
+
+  // calibration comes first after the reset
+  if (!bench.run_while_not([&]() { return rst_sram.read() & 1; }, bench.now() + 5 * kUs, 1 * kNs))
+    bench.report().fail(bench.now(), "rst_sram of bank A never asserted");
+  bench.run_while_not([&]() { return !(rst_sram.read() & 1); }, bench.now() + 5 * kUs, 1 * kNs);
+  Time released = bench.now();
+  if (bank_ready.read() & 1)
     bench.report().fail(bench.now(), "bank A stayed ready through its PHY reset");
+  int64_t first_address = -1;
+  Time first_request = -1;
+  bench.sram(0).on_request = [&](Time time, bool write, uint32_t address) {
+    (void)write;
+    if (first_address < 0) {
+      first_address = address;
+      first_request = time;
+    }
+  };
+  for (unsigned index = 0; index < 8; ++index)
+    board.send_event(index, bank_a[index % bank_a.size()].flow, bank_a[index % bank_a.size()].dest, 64);
+  bench.run_while_not([&]() { return first_address >= 0; }, bench.now() + 20 * kUs, 10 * kNs);
+  bench.sram(0).on_request = nullptr;
+  if (first_address < 0)
+    bench.report().fail(bench.now(), "bank A issued no SRAM request within 20 us of its PHY reset");
+  else
+    printf("    first SRAM A request %.1f ns after the PHY reset, at word %05llx\n",
+           double(first_request - released) / kNs, (unsigned long long)first_address);
+  if (first_address >= 0 && uint32_t(first_address) != eva::kCalibrationAddress)
+    bench.report().fail(bench.now(), format("the first SRAM A request after the PHY reset is at word %05llx, not the "
+                                            "calibration word", (unsigned long long)first_address));
   if (!(bank_ready.read() & 2))
     bench.report().fail(bench.now(), "bank B lost readiness with the reset of bank A");
 
