@@ -26,6 +26,7 @@ include mk/tb.mk
 include mk/budgets.mk
 include mk/crossings.mk
 include mk/links.mk
+include mk/lock.mk
 
 # continuous integration
 CI_STEPS := lint flow-test refmodel-test test synth pack mutation-check

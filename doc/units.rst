@@ -204,9 +204,9 @@ a vector only when its frame FIFO has room for a full frame.
 The arbiter issues at most one grant to a slice per cycle and never grants a
 queue again before its ``pop_valid``. A slice pulses ``pop_valid`` before the
 first read-out beat of the granted vector, so that the record exists before
-the egress link can report the vector flushed. The lock table drives
-``seal_ready`` and ``release_ready`` from flip-flops and never raises one in
-two cycles in a row (the chapter Lock table, section Interfaces).
+the egress link can report the vector flushed. The lock table ports of the
+slice are adapted to the lock table's credit ports at the top level (the
+chapter Lock table, section Interfaces).
 
 Trace outputs, which have no effect on the logic and are removed by synthesis:
 
@@ -233,25 +233,29 @@ lock_table
 ============================== ===== =========================================================
 Port                           Dir   Use
 ============================== ===== =========================================================
-``seal_valid[3:0]``            in    atomic seal from slice ``s``
-``seal_ready[3:0]``            out
-``seal_flow[79:0]``            in
-``seal_slot[43:0]``            in
-``release_valid``              in    the lock of a flow is given up (matched release, retirement or flush)
-``release_ready``              out
+``seal_valid[3:0]``            in    one-cycle pulse, an atomic seal from slice ``s``, one per credit
+``seal_flow[79:0]``            in    ``seal_flow[20s +: 20]``
+``seal_slot[43:0]``            in    ``seal_slot[11s +: 11]``
+``seal_credit[3:0]``           out   one-cycle pulse, the seal left the buffer of slice ``s``
+``release_valid``              in    one-cycle pulse, the lock of a flow is given up (matched release, retirement or flush)
 ``release_flow[19:0]``         in
-``done_valid[3:0]``            out   decision for slice ``s``
-``done_ready[3:0]``            in
-``done_slot[43:0]``            out
-``done_drop[3:0]``             out   no lock entry was free
+``release_credit``             out   one-cycle pulse, the release left the buffer
+``done_valid[3:0]``            out   one-cycle pulse, a decision for slice ``s``, one per credit
+``done_slot[43:0]``            out   ``done_slot[11s +: 11]``
+``done_drop[3:0]``             out   no lock entry was free, the vector is dropped
+``done_handover[3:0]``         out   1 for a lock handed over by a release, 0 for the answer to a seal
+``done_credit[3:0]``           in    one-cycle pulse, slice ``s`` took a decision
 ``stat_increment[1:0]``        out   lock table full, release for a flow without a lock
 ============================== ===== =========================================================
 
-A seal takes the lock if its flow holds none and gets ``done`` at once.
+Every sender holds four credits after reset, the slices and the arbiter for
+their requests and the lock table for the decisions of each slice. Each
+interface is driven from flip-flops and captured into flip-flops at the other
+end. A seal takes the lock if its flow holds none and gets ``done`` at once.
 Otherwise it parks behind the flow's parked vectors in seal order. A release
-hands the lock to the oldest parked vector, which gets ``done``, or frees the
-entry. Seals and releases pass through one pipeline, releases first in a cycle
-in which both arrive, with in-flight entries of the same flow forwarded.
+hands the lock to the oldest parked vector, which gets ``done`` with
+``done_handover`` set, or frees the entry. Seals and releases pass through one
+pipeline, releases first in a cycle in which both are waiting.
 
 dispatch_arbiter
 ~~~~~~~~~~~~~~~~

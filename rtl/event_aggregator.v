@@ -410,22 +410,76 @@ module event_aggregator (
   wire        lock_release_valid;
   wire        lock_release_ready;
   wire [19:0] lock_release_flow;
+  wire [3:0]  table_seal_valid;
+  wire [79:0] table_seal_flow;
+  wire [43:0] table_seal_slot;
+  wire [3:0]  table_seal_credit;
+  wire        table_release_valid;
+  wire [19:0] table_release_flow;
+  wire        table_release_credit;
+  wire [3:0]  table_done_valid;
+  wire [43:0] table_done_slot;
+  wire [3:0]  table_done_drop;
+  wire [3:0]  table_done_handover;
+  wire [3:0]  table_done_credit;
 
   lock_table locks (
     .clk            (core_clk),
     .rst            (rst_core),
-    .seal_valid     (lock_seal_valid),
-    .seal_ready     (lock_seal_ready),
-    .seal_flow      (lock_seal_flow),
-    .seal_slot      (lock_seal_slot),
-    .release_valid  (lock_release_valid),
-    .release_ready  (lock_release_ready),
-    .release_flow   (lock_release_flow),
-    .done_valid     (lock_done_valid),
-    .done_ready     (lock_done_ready),
-    .done_slot      (lock_done_slot),
-    .done_drop      (lock_done_drop),
+    .seal_valid     (table_seal_valid),
+    .seal_flow      (table_seal_flow),
+    .seal_slot      (table_seal_slot),
+    .seal_credit    (table_seal_credit),
+    .release_valid  (table_release_valid),
+    .release_flow   (table_release_flow),
+    .release_credit (table_release_credit),
+    .done_valid     (table_done_valid),
+    .done_slot      (table_done_slot),
+    .done_drop      (table_done_drop),
+    .done_handover  (table_done_handover),
+    .done_credit    (table_done_credit),
     .stat_increment (stat_increment[103:102])
+  );
+
+  // Adapt the valid and ready ports of the slices and the arbiter to the
+  // credit ports of the lock table. The slices ignore the handover flag.
+  generate
+    for (slice = 0; slice < 4; slice = slice + 1) begin : lock_adapter
+      wire unused_handover;
+
+      lock_credit_sender #(.WIDTH(31)) seals (
+        .clk        (core_clk),
+        .rst        (rst_core),
+        .in_valid   (lock_seal_valid[slice]),
+        .in_ready   (lock_seal_ready[slice]),
+        .in_data    ({lock_seal_flow[20*slice +: 20], lock_seal_slot[11*slice +: 11]}),
+        .out_valid  (table_seal_valid[slice]),
+        .out_data   ({table_seal_flow[20*slice +: 20], table_seal_slot[11*slice +: 11]}),
+        .out_credit (table_seal_credit[slice])
+      );
+
+      lock_credit_receiver #(.WIDTH(13)) decisions (
+        .clk       (core_clk),
+        .rst       (rst_core),
+        .in_valid  (table_done_valid[slice]),
+        .in_data   ({table_done_handover[slice], table_done_drop[slice], table_done_slot[11*slice +: 11]}),
+        .in_credit (table_done_credit[slice]),
+        .out_valid (lock_done_valid[slice]),
+        .out_ready (lock_done_ready[slice]),
+        .out_data  ({unused_handover, lock_done_drop[slice], lock_done_slot[11*slice +: 11]})
+      );
+    end
+  endgenerate
+
+  lock_credit_sender #(.WIDTH(20)) lock_releases (
+    .clk        (core_clk),
+    .rst        (rst_core),
+    .in_valid   (lock_release_valid),
+    .in_ready   (lock_release_ready),
+    .in_data    (lock_release_flow),
+    .out_valid  (table_release_valid),
+    .out_data   (table_release_flow),
+    .out_credit (table_release_credit)
   );
 
   // dispatch arbiter

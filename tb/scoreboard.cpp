@@ -57,14 +57,11 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   now_tick_ = bench.design("now_tick");
   stat_increment_ = bench.design("stat_increment");
   lock_seal_valid_ = bench.design("seal_valid");
-  lock_seal_ready_ = bench.design("seal_ready");
   lock_seal_flow_ = bench.design("seal_flow");
   lock_release_valid_ = bench.design("release_valid");
-  lock_release_ready_ = bench.design("release_ready");
   lock_release_flow_ = bench.design("release_flow");
   lock_seal_slot_ = bench.design("seal_slot");
   lock_done_valid_ = bench.design("done_valid");
-  lock_done_ready_ = bench.design("done_ready");
   lock_done_slot_ = bench.design("done_slot");
   pop_valid_ = bench.design("pop_valid");
   pop_tag_ = bench.design("pop_tag");
@@ -484,8 +481,8 @@ void Scoreboard::watch_dispatch(Time time) {
       }
   }
   if (lock_seal_slot_.valid() && lock_done_valid_.valid() && lock_seal_valid_.valid()) {
-    unsigned taken = unsigned(lock_seal_valid_.read() & lock_seal_ready_.read());
-    unsigned done = unsigned(lock_done_valid_.read() & lock_done_ready_.read());
+    unsigned taken = unsigned(lock_seal_valid_.read());
+    unsigned done = unsigned(lock_done_valid_.read());
     for (unsigned slice = 0; slice < 4; ++slice) {
       if ((done >> slice) & 1) {
         uint32_t slot = field(lock_done_slot_, 11 * slice, 11);
@@ -581,7 +578,7 @@ void Scoreboard::watch_locks(uint64_t cycle) {
   constexpr uint64_t kWindow = 8;
   if (!lock_seal_valid_.valid() || !lock_release_valid_.valid())
     return;
-  unsigned taken = unsigned(lock_seal_valid_.read() & lock_seal_ready_.read());
+  unsigned taken = unsigned(lock_seal_valid_.read());
   for (unsigned slice = 0; slice < 4; ++slice)
     if ((taken >> slice) & 1) {
       uint32_t flow = uint32_t((lock_seal_flow_.read_word(int(20 * slice / 32)) |
@@ -594,11 +591,11 @@ void Scoreboard::watch_locks(uint64_t cycle) {
         ++lock_offsets_[int(cycle - release->second)];
       }
     }
-  if (lock_release_valid_.read() && lock_release_ready_.read()) {
+  if (lock_release_valid_.read()) {
     uint32_t flow = uint32_t(lock_release_flow_.read());
 
-    // a seal of the same flow waiting while the release enters arrived in the same cycle or earlier
-    unsigned waiting = unsigned(lock_seal_valid_.read() & ~lock_seal_ready_.read());
+    // a seal of the same flow that arrives in the same cycle enters the pipeline after the release
+    unsigned waiting = unsigned(lock_seal_valid_.read());
     for (unsigned slice = 0; slice < 4; ++slice)
       if (((waiting >> slice) & 1) && field(lock_seal_flow_, 20 * slice, 20) == flow)
         ++lock_seal_waiting_;

@@ -162,8 +162,8 @@ class Scoreboard {
   bool origin_confirmed_ = false;
   bool ingress_was_up_[8] = {};
   Probe stat_increment_;
-  Probe lock_seal_valid_, lock_seal_ready_, lock_seal_flow_;
-  Probe lock_release_valid_, lock_release_ready_, lock_release_flow_;
+  Probe lock_seal_valid_, lock_seal_flow_;
+  Probe lock_release_valid_, lock_release_flow_;
   std::unordered_map<uint32_t, uint64_t> last_seal_cycle_;
   std::unordered_map<uint32_t, uint64_t> last_release_cycle_;
   uint64_t close_lock_pairs_ = 0;
@@ -178,7 +178,7 @@ class Scoreboard {
   void watch_retirements(Time time);
   Probe readout_valid_, readout_first_, link_grant_;
   Time last_grant_[4] = {-1, -1, -1, -1};
-  Probe lock_seal_slot_, lock_done_valid_, lock_done_ready_, lock_done_slot_;
+  Probe lock_seal_slot_, lock_done_valid_, lock_done_slot_;
   std::deque<uint32_t> readout_queue_[4];
   std::unordered_map<uint32_t, VectorStages> stages_;
   std::map<uint32_t, std::pair<uint32_t, Time>> lock_requests_;

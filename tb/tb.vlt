@@ -29,12 +29,10 @@ public_flat_rd -module "event_aggregator" -var "egress_up"
 // counter occurrences, checked against the host port counters
 public_flat_rd -module "event_aggregator" -var "stat_increment"
 
-// lock table handshakes, to count seals and releases of one flow close together
+// lock table request pulses, to count seals and releases of one flow close together
 public_flat_rd -module "lock_table" -var "seal_valid"
-public_flat_rd -module "lock_table" -var "seal_ready"
 public_flat_rd -module "lock_table" -var "seal_flow"
 public_flat_rd -module "lock_table" -var "release_valid"
-public_flat_rd -module "lock_table" -var "release_ready"
 public_flat_rd -module "lock_table" -var "release_flow"
 
 // grants, read-out starts and lock decisions, to time the stages of a vector
@@ -45,7 +43,6 @@ public_flat_rd -module "dispatch_arbiter" -var "readout_valid"
 public_flat_rd -module "dispatch_arbiter" -var "readout_first"
 public_flat_rd -module "lock_table" -var "seal_slot"
 public_flat_rd -module "lock_table" -var "done_valid"
-public_flat_rd -module "lock_table" -var "done_ready"
 public_flat_rd -module "lock_table" -var "done_slot"
 public_flat_rd -module "dispatch_arbiter" -var "link_grant"
 

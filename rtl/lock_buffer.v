@@ -1,0 +1,59 @@
+// Lock table request buffer
+
+module lock_buffer #(
+  parameter WIDTH = 40
+) (
+  input  wire             clk,
+  input  wire             rst,
+  input  wire             in_valid,
+  input  wire [WIDTH-1:0] in_data,
+  input  wire             take,
+  output reg              head_valid,
+  output reg  [WIDTH-1:0] head_data,
+  output wire             load,
+  output wire [WIDTH-1:0] load_data
+);
+
+  // The sender holds four credits and one returns with each load, so at most
+  // four requests wait behind the head.
+  wire             empty;
+  wire [2:0]       count;
+  wire [WIDTH-1:0] stored_head;
+
+  wire stored = !empty;
+  wire write  = in_valid && (stored || !load);
+  wire pop    = load && stored;
+
+  assign load      = (!head_valid || take) && (stored || in_valid);
+  assign load_data = stored ? stored_head : in_data;
+
+  dispatch_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(2)) waiting (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (write),
+    .push_data (in_data),
+    .pop       (pop),
+    .empty     (empty),
+    .head      (stored_head),
+    .count     (count)
+  );
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_data  <= {WIDTH{1'b0}};
+    end else begin
+      if (load)
+        head_data <= load_data;
+      head_valid <= load || (head_valid && !take);
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && write && !pop && count == 3'd4) begin
+      $display("ERROR: %t lock_buffer: request arrived with four waiting, the sender exceeded its credits", $time);
+      $stop;
+    end
+`endif
+
+endmodule
