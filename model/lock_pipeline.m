@@ -9,6 +9,7 @@ const
   SPLIT: true;
   FORWARD: true;
   HEAD_LINK: true;
+  KEEP_LINK: true;
   STALL: true;
   GUARD_READ: true;
   DRAIN_CHECK: true;
@@ -248,7 +249,9 @@ begin
       m.entry_we := true; m.entry_way := s.way; m.entry_valid := true;
       if s.parked then
         m.next_we := true; m.next_addr := s.tail; m.next_data := r.vector;
-        if s.head = s.tail then s.linked := true; s.link := r.vector; end;
+        if s.head = s.tail then s.linked := true; s.link := r.vector;
+        elsif !KEEP_LINK then s.linked := false;
+        end;
         s.tail := r.vector;
       else
         s.parked := true; s.head := r.vector; s.tail := r.vector; s.linked := false;
@@ -385,6 +388,10 @@ begin
   undefine none;
   none.flowed := false; none.entry_we := false; none.next_we := false;
   if pipe[d].kind != L_NONE then history[1] := pipe[d].made; else history[1] := none; end;
+
+  -- The split pipeline reads no further than D5 of a stage-4 request, which
+  -- is D6 at its decision, so the oldest entry is cleared to merge states.
+  if SPLIT then history[HISTORY] := none; end;
   if writes then undefine pipe[DEPTH - 1].made; end;
 end;
 
