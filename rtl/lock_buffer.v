@@ -1,31 +1,44 @@
 // Lock table request buffer
 
 module lock_buffer #(
-  parameter WIDTH = 40
+  parameter WIDTH  = 40,
+  parameter DIRECT = 1
 ) (
   input  wire             clk,
   input  wire             rst,
   input  wire             in_valid,
   input  wire [WIDTH-1:0] in_data,
+  output wire             offer_valid,
+  output wire [WIDTH-1:0] offer_data,
   input  wire             take,
-  output reg              head_valid,
-  output reg  [WIDTH-1:0] head_data,
+  output wire             leave,
   output wire             load,
   output wire [WIDTH-1:0] load_data
 );
 
-  // The sender holds four credits and one returns with each load, so at most
-  // four requests wait behind the head.
+  // With DIRECT set, a request that finds the buffer empty is offered
+  // straight from the capture register, which saves a cycle.
+  reg              head_valid;
+  reg  [WIDTH-1:0] head_data;
+  wire             direct = DIRECT != 0 && !head_valid && in_valid;
+
+  assign offer_valid = head_valid || direct;
+  assign offer_data  = head_valid ? head_data : in_data;
+
+  // The sender holds four credits and one returns as each request leaves
+  // the buffer for the head or for stage 0, so at most four requests wait
+  // behind the head.
   wire             empty;
   wire [2:0]       count;
   wire [WIDTH-1:0] stored_head;
 
   wire stored = !empty;
-  wire write  = in_valid && (stored || !load);
+  wire write  = in_valid && (head_valid ? stored || !take : stored);
   wire pop    = load && stored;
 
-  assign load      = (!head_valid || take) && (stored || in_valid);
+  assign load      = head_valid ? take && (stored || in_valid) : (stored || in_valid) && !(direct && take);
   assign load_data = stored ? stored_head : in_data;
+  assign leave     = load || (direct && take);
 
   dispatch_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(2)) waiting (
     .clk       (clk),

@@ -28,12 +28,13 @@ module lock_credit_receiver #(
 
   // Queue one entry per credit that the sender holds, pass the captured
   // entry straight on when the queue is empty, and return a credit with each
-  // entry taken.
+  // entry taken. Offer nothing in the cycle after a take, because a slice
+  // takes a decision ahead of its grants and would otherwise starve them.
   wire             empty;
   wire [WIDTH-1:0] stored_head;
   wire             take = out_valid && out_ready;
 
-  assign out_valid = !empty || valid_in;
+  assign out_valid = (!empty || valid_in) && !in_credit;
   assign out_data  = empty ? data_in : stored_head;
 
   dispatch_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(2)) waiting (

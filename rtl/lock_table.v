@@ -135,45 +135,49 @@ module lock_table (
   // buffer the requests of each source
   wire [3:0]   seal_head_valid;
   wire [159:0] seal_head;
-  wire [3:0]   seal_load;
+  wire [3:0]   seal_leave;
   reg  [3:0]   seal_take;
 
   genvar slice;
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : seal_input
-      lock_buffer #(.WIDTH(40)) requests (
-        .clk        (clk),
-        .rst        (rst),
-        .in_valid   (seal_valid_in[slice]),
-        .in_data    ({set_of(seal_flow_in[20*slice +: 20]), seal_flow_in[20*slice +: 20],
-                      seal_slot_in[11*slice +: 11]}),
-        .take       (seal_take[slice]),
-        .head_valid (seal_head_valid[slice]),
-        .head_data  (seal_head[40*slice +: 40]),
-        .load       (seal_load[slice]),
-        .load_data  ()
+      lock_buffer #(.WIDTH(40), .DIRECT(1)) requests (
+        .clk         (clk),
+        .rst         (rst),
+        .in_valid    (seal_valid_in[slice]),
+        .in_data     ({set_of(seal_flow_in[20*slice +: 20]), seal_flow_in[20*slice +: 20],
+                       seal_slot_in[11*slice +: 11]}),
+        .offer_valid (seal_head_valid[slice]),
+        .offer_data  (seal_head[40*slice +: 40]),
+        .take        (seal_take[slice]),
+        .leave       (seal_leave[slice]),
+        .load        (),
+        .load_data   ()
       );
     end
   endgenerate
 
   wire        release_head_valid;
   wire [28:0] release_head;
+  wire        release_leave;
   wire        release_load;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [28:0] release_load_data;
   /* verilator lint_on UNUSEDSIGNAL */
   reg         release_take;
 
-  lock_buffer #(.WIDTH(29)) releases (
-    .clk        (clk),
-    .rst        (rst),
-    .in_valid   (release_valid_in),
-    .in_data    ({set_of(release_flow_in), release_flow_in}),
-    .take       (release_take),
-    .head_valid (release_head_valid),
-    .head_data  (release_head),
-    .load       (release_load),
-    .load_data  (release_load_data)
+  // Releases always pass the head register, where their stall is prepared.
+  lock_buffer #(.WIDTH(29), .DIRECT(0)) releases (
+    .clk         (clk),
+    .rst         (rst),
+    .in_valid    (release_valid_in),
+    .in_data     ({set_of(release_flow_in), release_flow_in}),
+    .offer_valid (release_head_valid),
+    .offer_data  (release_head),
+    .take        (release_take),
+    .leave       (release_leave),
+    .load        (release_load),
+    .load_data   (release_load_data)
   );
 
   // A release waits while a release of its flow is in stages 1 to 6. The
@@ -183,9 +187,10 @@ module lock_table (
   wire       release_go = release_head_valid && release_wait == 6'd0 && !clearing && done_room;
 
   // stage 0: a release first, else the seals in turn
-  wire [39:0] seal_head_of [0:3];
+  // The grant is one-hot and the request data is an AND-OR of the offers, to
+  // keep the path to the block RAM address short.
   reg  [1:0]  seal_turn;
-  reg  [1:0]  candidate;
+  reg  [3:0]  seal_grant;
   reg  [1:0]  picked;
   reg         seal_go;
   reg         enter_valid;
@@ -193,32 +198,32 @@ module lock_table (
   reg  [19:0] enter_flow;
   reg  [12:0] enter_vector;
   reg  [8:0]  enter_set;
-  integer     turn;
-
-  assign seal_head_of[0] = seal_head[39:0];
-  assign seal_head_of[1] = seal_head[79:40];
-  assign seal_head_of[2] = seal_head[119:80];
-  assign seal_head_of[3] = seal_head[159:120];
+  reg  [39:0] seal_chosen;
+  integer     slice_index;
+  integer     ahead;
 
   always @* begin
-    candidate = 2'd0;
-    picked    = 2'd0;
-    seal_go   = 1'b0;
-    for (turn = 3; turn >= 0; turn = turn - 1) begin
-      candidate = seal_turn + turn[1:0];
-      if (seal_head_valid[candidate]) begin
-        seal_go = !release_go && !clearing && done_room;
-        picked  = candidate;
-      end
+    for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin
+      seal_grant[slice_index] = seal_head_valid[slice_index];
+      for (ahead = 1; ahead < 4; ahead = ahead + 1)
+        if (((slice_index[1:0] - seal_turn) & 2'd3) >= ahead[1:0] && seal_head_valid[(slice_index - ahead) & 3])
+          seal_grant[slice_index] = 1'b0;
     end
+    seal_go = seal_grant != 4'd0 && !release_go && !clearing && done_room;
+    picked  = {seal_grant[3] || seal_grant[2], seal_grant[3] || seal_grant[1]};
+
+    seal_chosen = 40'd0;
+    for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1)
+      if (seal_grant[slice_index])
+        seal_chosen = seal_chosen | seal_head[40*slice_index +: 40];
 
     release_take  = release_go;
-    seal_take     = seal_go ? 4'd1 << picked : 4'd0;
+    seal_take     = seal_go ? seal_grant : 4'd0;
     enter_valid   = release_go || seal_go;
     enter_release = release_go;
-    enter_flow    = release_go ? release_head[19:0] : seal_head_of[picked][30:11];
-    enter_set     = release_go ? release_head[28:20] : seal_head_of[picked][39:31];
-    enter_vector  = {picked, seal_head_of[picked][10:0]};
+    enter_flow    = release_go ? release_head[19:0] : seal_chosen[30:11];
+    enter_set     = release_go ? release_head[28:20] : seal_chosen[39:31];
+    enter_vector  = {picked, seal_chosen[10:0]};
   end
 
   // way blocks and parked links, read at stages 0 and 3
@@ -582,9 +587,9 @@ module lock_table (
       if (seal_take != 4'd0)
         seal_turn <= picked + 1'b1;
 
-      // return a credit for every request that reaches the head of its buffer
-      seal_credit    <= seal_load;
-      release_credit <= release_load;
+      // return a credit for every request that leaves its buffer
+      seal_credit    <= seal_leave;
+      release_credit <= release_leave;
 
       // note the releases of the new head's flow in stages 0 to 5
       if (release_load) begin
