@@ -127,10 +127,6 @@ module lock_table (
   reg        history_next_we     [1:6];
   reg [12:0] history_next_address;
   reg [12:0] history_next_data;
-  reg        history_done;
-  reg [12:0] history_done_vector;
-  reg        history_done_drop;
-  reg        history_done_handover;
 
   // buffer the requests of each source
   wire [3:0]   seal_head_valid;
@@ -475,15 +471,15 @@ module lock_table (
   wire [3:0]  done_empty;
   wire [19:0] done_count;
   wire [51:0] done_head;
-  wire [3:0]  done_decided = history_done ? 4'd1 << history_done_vector[12:11] : 4'd0;
-  wire [12:0] done_decision = {history_done_handover, history_done_drop, history_done_vector[10:0]};
+  wire [3:0]  done_decided = done_send ? 4'd1 << done_vector[12:11] : 4'd0;
+  wire [12:0] done_decision = {done_handed, done_dropped, done_vector[10:0]};
   reg  [11:0] done_credits;
   wire [3:0]  done_send_now;
   wire [3:0]  done_direct;
 
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : done_queue
-      // send a decision straight on when its queue is empty, to save a cycle
+      // send a decision straight from stage 5 when its queue is empty, to save a cycle
       assign done_send_now[slice] = !done_empty[slice] && done_credits[3*slice +: 3] != 3'd0;
       assign done_direct[slice]   = done_decided[slice] && done_empty[slice] && done_credits[3*slice +: 3] != 3'd0;
 
@@ -552,10 +548,6 @@ module lock_table (
       s5_flow_match <= 1'b0; s5_set_match <= 1'b0;
       history_next_address  <= 13'd0;
       history_next_data     <= 13'd0;
-      history_done          <= 1'b0;
-      history_done_vector   <= 13'd0;
-      history_done_drop     <= 1'b0;
-      history_done_handover <= 1'b0;
       for (h = 1; h <= 6; h = h + 1) begin
         history_valid[h]    <= 1'b0;
         history_flow[h]     <= 20'd0;
@@ -578,11 +570,11 @@ module lock_table (
           clearing <= 1'b0;
       end
 
-      // Admit a request only while every done queue has eight free entries.
-      // The room is a cycle old, so the seven requests in stages 0 to 6 of
+      // Admit a request only while every done queue has seven free entries.
+      // The room is a cycle old, so the six requests in stages 0 to 5 of
       // that cycle and the request itself may all still add one.
-      done_room <= done_count[4:0] <= 5'd8 && done_count[9:5] <= 5'd8 &&
-                   done_count[14:10] <= 5'd8 && done_count[19:15] <= 5'd8;
+      done_room <= done_count[4:0] <= 5'd9 && done_count[9:5] <= 5'd9 &&
+                   done_count[14:10] <= 5'd9 && done_count[19:15] <= 5'd9;
 
       if (seal_take != 4'd0)
         seal_turn <= picked + 1'b1;
@@ -696,10 +688,6 @@ module lock_table (
       history_next_we[1]    <= next_write;
       history_next_address  <= cur_tail;
       history_next_data     <= s5_vector;
-      history_done          <= done_send;
-      history_done_vector   <= done_vector;
-      history_done_drop     <= done_dropped;
-      history_done_handover <= done_handed;
       for (h = 2; h <= 6; h = h + 1) begin
         history_valid[h]    <= history_valid[h - 1];
         history_flow[h]     <= history_flow[h - 1];
