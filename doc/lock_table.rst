@@ -43,7 +43,8 @@ rate is set by stage 0.
 
 The done queue of each slice stays in the lock table. The lock table holds
 four credits per slice and sends one decision per credit. A decision whose
-queue is empty goes straight to the output register, which saves a cycle.
+queue is empty goes from stage 5 straight to the output register, which saves
+a cycle.
 
 Requests
 --------
@@ -58,12 +59,12 @@ register. Its flow is compared there with the releases in stages 0 to 5, and
 the matches move with the pipeline while the release waits. No other release
 can enter meanwhile, because the arbiter is the only source.
 
-A request enters only when every done queue has at least eight of its 16
+A request enters only when every done queue has at least seven of its 16
 entries free. The room is registered, so it reflects the queue counts of the
 cycle before. A request that enters stage 0 in cycle t writes its decision at
-the end of cycle t + 6. The count of cycle t - 1 can miss the decisions of the
-seven requests in stages 0 to 6 in that cycle, and with the request's own
-decision eight entries are needed. The capture and output registers lie
+the end of cycle t + 5. The count of cycle t - 1 can miss the decisions of the
+six requests in stages 0 to 5 in that cycle, and with the request's own
+decision seven entries are needed. The capture and output registers lie
 outside this window, so they add nothing to it.
 
 During the 512 cycles after reset, in which both way blocks are cleared, no
@@ -80,8 +81,8 @@ Stage Reads                                        Work
 2                                                  states decoded, hit per way, flow and set compared with the decisions ahead
 3     link at the head found here                  head of the flow from D3 to D6 of its decision, else from the read
 4     link data                                    state and free ways from D2 to D6 of its decision, else from the read
-5                                                  D1 merged, decision, link of the new head chosen
-6                                                  set and link writes, ``done`` to the output or the queue
+5                                                  D1 merged, decision, ``done`` to the output or the queue
+6                                                  set and link writes
 ===== ============================================ ==========================================================
 
 D1 to D6 are the six decisions made before a request's own, D1 the youngest.
@@ -196,9 +197,9 @@ Latency
 
 A seal pulse in cycle t is captured in t + 1 and enters stage 0 in the same
 cycle when its buffer is empty. It is decided in t + 6, and its ``done`` pulse
-leaves in t + 8. With the top-level adapters of the slices (see below) the
-lock path takes 10 cycles from the cycle in which a slice offers the seal to
-the cycle in which it takes the decision, 107 ns. The five-stage pipeline
+leaves in t + 7. With the top-level adapters of the slices (see below) the
+lock path takes 9 cycles from the cycle in which a slice offers the seal to
+the cycle in which it takes the decision, 96 ns. The five-stage pipeline
 with its registered interfaces took 8 cycles, and with ports straight into
 stage 0 it took 6. Each request that enters stage 0 ahead of a seal adds one
 cycle. The specification gives the lock path in its latency budget.
@@ -230,14 +231,15 @@ RTL                                 Core clock Logic cells  FF     DP16KD
 =================================== ========== ============ ====== ========
 five stages, ports into stage 0     110.3 MHz  2,148        895    8
 five stages, registered interfaces  111.9 MHz  2,043        1,206  8
-seven stages, credit interfaces     143.5 MHz  2,289        1,374  7
+seven stages, credit interfaces     133.8 MHz  2,271        1,359  7
 =================================== ========== ============ ====== ========
 
 The first line is commit 0e22992, the second commit 8afd358 and the third
-commit e1b52b3. The target is 125 MHz. The worst path runs from the set
-matches of stage 3 through the read guard and the choice of the head into the
-link read address (1.83 ns logic, 5.14 ns routing). Routing dominates every
-near-critical path. An earlier build with the state decoded right behind the
+commit cb54a18. The target is 125 MHz. The worst path runs from the history
+of stage 3 through the read guard and the choice of the head into the link
+read address (2.01 ns logic, 5.46 ns routing). Routing dominates every
+near-critical path, and the result moves with small changes: commit e1b52b3,
+which sent ``done`` from stage 6, reached 143.5 MHz. An earlier build with the state decoded right behind the
 block RAM reached 110.0 MHz, because the DP16KD output without its output
 register arrives 4.3 ns after the clock, so stage 1 only compares the tag.
 
@@ -255,13 +257,13 @@ every vector is idle and every flow free. A run fails on any mismatch, on a
 done queue above 16 entries, or with fewer than 1,000 seals, 100 handovers or
 10 drops.
 
-On commit e1b52b3 the three seeds pass with 8,515 to 8,571 seals, 295 to 331
-drops and 5,125 to 5,272 handovers, and the deepest done queue holds 11 or 12
+On commit cb54a18 the three seeds pass with 8,559 to 8,597 seals, 304 to 319
+drops and 4,946 to 5,036 handovers, and the deepest done queue holds 12 or 13
 entries. The testbench fails at once with D1 forwarding turned off, with the
 carried link dropped behind a longer list and with a read guard that compares
 the way alone. It does not catch a read guard that is turned off, because the
 simulated memories return the old data on a collision, nor a room rule that
-allows 10 used entries, because its traffic never has seven decisions for one
+allows 11 used entries, because its traffic never has seven decisions for one
 slice in flight at the limit, nor a release stall that is turned off. The
 model and the derivation of the room rule cover those.
 

@@ -337,9 +337,9 @@ slice lookup, slot, queue       about 10 core              107 ns
 arbiter grant                   4 core                     43 ns
 egress crossing and serializer  about 8 tx                 64 ns
 **path before the link wait**                              **about 0.52 µs**
-lock table, atomic vectors      10 core, 1 more per        107 ns
+lock table, atomic vectors      9 core, 1 more per         96 ns
                                 request ahead
-**atomic path before the wait**                            **about 0.63 µs**
+**atomic path before the wait**                            **about 0.62 µs**
 =============================== ========================== ===========
 
 A link takes its next vector when its frame FIFO holds fewer than
@@ -360,10 +360,10 @@ request that enters the lock table ahead of the seal adds one cycle. Releases
 go first and the slices take turns, so without releases a seal waits behind
 at most three seals of other slices and the earlier seals of its own slice.
 An atomic vector that finds a full frame just started leaves after about
-``0.63 + 1.15 = 1.78 µs`` plus one cycle for each request ahead of its seal,
-which stays below 2 µs with up to 20 requests ahead. During a release storm of
+``0.62 + 1.15 = 1.77 µs`` plus one cycle for each request ahead of its seal,
+which stays below 2 µs with up to 21 requests ahead. During a release storm of
 0.67 releases per cycle a seal gets one cycle in three, so 9 seals ahead cost
-27 cycles (0.29 µs) and the vector can leave after 2.07 µs. The testbench
+27 cycles (0.29 µs) and the vector can leave after 2.05 µs. The testbench
 applies the 2 µs bound to atomic vectors whose flow held no lock, and reports
 the vectors that waited for their lock apart.
 
