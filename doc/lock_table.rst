@@ -207,18 +207,19 @@ cycle. The specification gives the lock path in its latency budget.
 Adapters at the top level
 -------------------------
 
-The slices still offer seals with ``lock_valid`` and ``lock_ready`` and take
-decisions with ``lock_done_valid`` and ``lock_done_ready``, transferred in any
-cycle in which both are high, and the arbiter offers releases with
-``lock_release_valid`` and ``lock_release_ready`` in the same way. The top
+The arbiter sends its releases as credit pulses and is wired straight to the
+lock table. The slices still offer seals with ``lock_valid`` and
+``lock_ready`` and take decisions with ``lock_done_valid`` and
+``lock_done_ready``, transferred in any cycle in which both are high. The top
 level therefore places a credit sender (``lock_credit_sender``) in front of
-each seal port and the release port, and a credit receiver
-(``lock_credit_receiver``) behind each done port. A sender raises its ready
-from a flip-flop while it holds a credit and sends each transfer on as a pulse
-in the next cycle. A receiver captures each decision, queues it in four
-entries, offers it straight from the capture register when its queue is empty
-and returns a credit with every decision taken. The slices ignore
-``done_handover``.
+each seal port and a credit receiver (``lock_credit_receiver``) behind each
+done port. A sender raises its ready from a flip-flop while it holds a credit
+and sends each transfer on as a pulse in the next cycle. A receiver captures
+each decision, queues it in four entries, offers it straight from the capture
+register when its queue is empty and returns a credit with every decision
+taken. It offers nothing in the cycle after a take, because a slice takes a
+decision ahead of other work and a run of decisions would hold that work off.
+``done_handover`` goes on to the slice as ``lock_done_handover``.
 
 Timing and size
 ---------------

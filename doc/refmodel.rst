@@ -180,9 +180,9 @@ slice: its own deadline, or one interval after the turn of the slice's
 previous timeout seal, whichever is later. A seal more than
 ``timeout_seal_bound_cycles`` after its turn is reported as late. While time
 advances, every open vector more than that bound past its turn is reported once
-as overdue. The interval of one cycle and the bound of one tick (16 cycles)
-are the figures of the specification, sections Sealing and Latency, and the
-interface specification, section Requests that meet.
+as overdue. An interval of 4 cycles and a bound of 18 cycles give the
+``14 + 4b`` cycles of the specification, section Sealing, for the ``b``-th
+vector of a slice that reaches its deadline while earlier ones are still open.
 
 Order, flushes and duplicates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,8 +325,8 @@ Field                             Default    Meaning
 ================================  =========  ========================================
 ``core_period_ps``                10,666.67  core clock period (93.75 MHz)
 ``tick_origin_cycle``             0          cycle at which ``now_tick`` counted 0
-``timeout_seal_interval_cycles``  1          cycles between the timeout seals of one slice
-``timeout_seal_bound_cycles``     16         bound of a timeout seal after its turn in the slice
+``timeout_seal_interval_cycles``  4          cycles between the timeout seals of one slice
+``timeout_seal_bound_cycles``     18         bound of a timeout seal after its turn in the slice
 ``register_latency_cycles``       4          cycles for a register change to reach the slices
 ``atomic_seal_window_cycles``     8          seals of one atomic flow closer than this may leave in either order
 ``watchdog_ps``                   0          watchdog time, 0 allows no retirement

@@ -111,22 +111,22 @@ other bank and the releases keep flowing.
 context_controller
 ~~~~~~~~~~~~~~~~~~
 
-One per bank, parameter ``BANK``. It holds the SRAM PHY in ``sram_clk`` and its
-capture logic in ``sram_capture_clk``.
+One per bank, parameter ``BANK``. It holds the SRAM PHY, with the read capture
+in the I/O cells, in ``sram_clk``. Its event input and output are registered at
+both ends, with the grant handshake of the flow context controller chapter
+(section Event interfaces).
 
 ============================== ===== ======== =====================================================
 Port                           Dir   Clock    Use
 ============================== ===== ======== =====================================================
 ``clk``, ``rst``               in             core
 ``sram_clk``, ``rst_sram``     in             SRAM clock and PHY reset
-``sram_capture_clk``           in             read capture clock with dynamic phase
 ``sram_in_reset``              in    core     core view of ``rst_sram``
-``capture_phase_step``         out   sram     one pulse per PLL phase step
 ``in_valid``, ``in_ready``     in/out core    events from steering
 ``in_data[71:0]``              in    core
 ``out_valid``                  out   core     event with context to a slice
 ``out_slice[1:0]``             out   core     ``slice_of(flow, dest)``
-``out_ready``                  in    core     ready of the addressed slice input
+``out_ready[3:0]``             in    core     grant of slice s at bit s
 ``out_data[107:0]``            out   core
 ``bank_ready``                 out   core     calibrated, not in reset, not initializing
 ``host_valid``, ``host_ready`` in/out core    host context access
@@ -159,7 +159,7 @@ Port                           Dir   Use
 ``clk``, ``rst``               in
 ``now_tick[15:0]``             in    time base
 ``event_valid[1:0]``           in    from context controller 0 and 1
-``event_ready[1:0]``           out
+``event_ready[1:0]``           out   from a flip-flop, high while at least 5 of the bank's 8 FIFO entries are free
 ``event_data[215:0]``          in    108 bits each
 ``timeout_ticks[63:0]``        in    four timeout registers, 0 disables a class
 ``dest_slot_cap[175:0]``       in    11 bits per destination
@@ -172,6 +172,7 @@ Port                           Dir   Use
 ``lock_done_ready``            out
 ``lock_done_slot[10:0]``       in
 ``lock_done_drop``             in    1 drops the vector, 0 queues it
+``lock_done_handover``         in    1 for a lock handed over by a release, 0 for the answer to a seal
 ``head_valid[15:0]``           out   destination queue ``d`` has a vector
 ``head_tick[255:0]``           out   ``now_tick`` when that head was queued
 ``grant_valid``                in    pop the head of ``grant_dest``
@@ -201,12 +202,20 @@ handles two per beat, the last beat holding one or two. Beats of one frame are
 consecutive on the slice's read-out bus and need no ready, because a link takes
 a vector only when its frame FIFO has room for a full frame.
 
+A slice takes at most one command per two core cycles. The registered
+interfaces of the slice pipeline chapter (Interfaces) give every unit-to-unit
+path of the slice a flip-flop at both ends. Events use ``event_ready`` as
+above. Lock requests and lock decisions use four credits each way, returned by
+one-cycle pulses, and the lock table buffers four requests per slice. The
+slice as built still uses the same-cycle ``lock_ready`` and
+``lock_done_ready`` listed above, which the top level adapts to the lock
+table's credit ports (the chapter Lock table, section Adapters at the top
+level), and ``lock_done_handover`` comes from the lock table.
+
 The arbiter issues at most one grant to a slice per cycle and never grants a
 queue again before its ``pop_valid``. A slice pulses ``pop_valid`` before the
 first read-out beat of the granted vector, so that the record exists before
-the egress link can report the vector flushed. The lock table ports of the
-slice are adapted to the lock table's credit ports at the top level (the
-chapter Lock table, section Interfaces).
+the egress link can report the vector flushed.
 
 Trace outputs, which have no effect on the logic and are removed by synthesis:
 
@@ -279,11 +288,11 @@ Port                           Dir   Use
 ``link_grant[3:0]``            out   one pulse per vector granted to the link
 ``link_flush_valid[3:0]``      in    a granted vector was flushed from the link
 ``link_flush_tag[127:0]``      in
-``release_valid``              in    releases from steering
-``release_ready``              out
+``release_valid``              in    releases from steering, a push
+``release_ready``              out   permits a push two cycles later
 ``release_data[55:0]``         in
-``lock_release_valid``         out   to the lock table
-``lock_release_ready``         in
+``lock_release_valid``         out   one pulse per lock release to the lock table, against a credit
+``lock_release_credit``        in    one pulse per lock release the lock table took, four credits after reset
 ``lock_release_flow[19:0]``    out
 ``credit_limit[127:0]``        in    8 bits per destination
 ``watchdog_ticks[23:0]``       in

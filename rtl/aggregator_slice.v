@@ -28,6 +28,7 @@ module aggregator_slice #(
   output             lock_done_ready,
   input      [10:0]  lock_done_slot,
   input              lock_done_drop,
+  input              lock_done_handover,
 
   output     [15:0]  head_valid,
   output     [255:0] head_tick,
@@ -63,7 +64,7 @@ module aggregator_slice #(
 );
 
   // command kinds
-  localparam K_EVENT = 2'd0, K_TIMEOUT = 2'd1, K_GRANT = 2'd2, K_LOCK = 2'd3;
+  localparam K_EVENT = 2'd0, K_TIMEOUT = 2'd1, K_LOCK = 2'd3;
 
   // drop codes
   localparam D_NONE = 3'd0, D_SLOT_FULL = 3'd1, D_CHUNK_FULL = 3'd2, D_LOOKUP_FULL = 3'd3,
@@ -161,6 +162,27 @@ module aggregator_slice #(
   end
 
   // -------------------------------------------------------------------
+  // Grant path. A grant uses the record and link read ports in the cycle of
+  // the slot that the pipeline leaves free: it is taken from the queue in a
+  // pipeline read cycle, reads in the next cycle and pops its head in the one
+  // after, in which no apply stage writes the queue registers. The head is
+  // stable from the take on, because the arbiter grants a destination again
+  // only after its pop and a queue grows only at its tail.
+  reg         grant_read;
+  reg  [3:0]  grant_dest_1;
+  reg  [10:0] grant_slot_1;
+  reg  [1:0]  grant_link_1;
+  reg  [31:0] grant_tag_1;
+  reg         grant_flush_1;
+  reg         grant_pop;
+  reg  [3:0]  grant_dest_2;
+  reg  [10:0] grant_slot_2;
+  reg  [10:0] grant_tail_2;
+  reg  [1:0]  grant_link_2;
+  reg  [31:0] grant_tag_2;
+  reg         grant_flush_2;
+
+  // -------------------------------------------------------------------
   // lock request queue
 
   reg  [30:0] lock_requests [0:15];
@@ -199,10 +221,6 @@ module aggregator_slice #(
   reg  [10:0] list_head [0:3];
   reg  [15:0] list_tick [0:3];
   reg  [10:0] list_tail [0:3];
-  reg  [3:0]  timeout_busy;
-  reg         candidate_valid;
-  reg  [1:0]  candidate_class;
-  reg  [10:0] candidate_slot;
 
   reg  [15:0] queue_valid;
   reg  [10:0] queue_head [0:15];
@@ -216,51 +234,6 @@ module aggregator_slice #(
     end
   endgenerate
   assign head_valid = queue_valid;
-
-  // pick the lowest expired class
-  reg [3:0] expired;
-  always @* begin
-    for (i = 0; i < 4; i = i + 1)
-      expired[i] = list_valid[i] && !timeout_busy[i] && (timeout_ticks[16*i +: 16] != 16'd0) &&
-                   ((now_tick - list_tick[i]) >= timeout_ticks[16*i +: 16]);
-  end
-
-  always @(posedge clk or posedge rst) begin
-    if (rst) begin
-      candidate_valid <= 1'b0;
-      candidate_class <= 2'd0;
-      candidate_slot <= 11'd0;
-    end else begin
-      candidate_valid <= |expired;
-      candidate_class <= expired[0] ? 2'd0 : expired[1] ? 2'd1 : expired[2] ? 2'd2 : 2'd3;
-      candidate_slot <= expired[0] ? list_head[0] : expired[1] ? list_head[1] :
-                        expired[2] ? list_head[2] : list_head[3];
-    end
-  end
-
-  // -------------------------------------------------------------------
-  // stage 0: command select
-
-  wire [4:0] job_count;
-  wire       room = !clearing && (lock_count <= 5'd9) && (job_count <= 5'd9);
-  reg        event_turn;
-
-  wire take_lock    = room && lock_done_valid;
-  assign grant_take = room && !lock_done_valid && (grant_count != 5'd0);
-  wire take_timeout = room && !lock_done_valid && (grant_count == 5'd0) && candidate_valid &&
-                      !timeout_busy[candidate_class];
-  wire event_free   = room && !lock_done_valid && (grant_count == 5'd0) &&
-                      !(candidate_valid && !timeout_busy[candidate_class]);
-  wire event_pick   = event_valid[1] && (!event_valid[0] || event_turn);
-
-  assign lock_done_ready = take_lock;
-  assign event_ready = {event_free && event_pick, event_free && !event_pick};
-  wire take_event = event_free && (event_valid != 2'b00);
-
-  // the context check bits were tested by the context controller
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [107:0] event_in = event_pick ? event_data[215:108] : event_data[107:0];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // pipeline registers, index = stage
   reg        stage_valid    [0:5];
@@ -279,10 +252,151 @@ module aggregator_slice #(
   reg [8:0]  stage_set_0    [0:5];
   reg [8:0]  stage_set_1    [0:5];
 
+  // A class is busy while a timeout of it is in flight or was applied in the
+  // last cycle. Register the stages of the cycle before an entry cycle, which
+  // hold exactly those timeouts, so that no stage decode precedes the choice.
+  reg [3:0] timeout_busy;
+  reg [3:0] timeout_in_flight;
+  always @* begin
+    timeout_in_flight = 4'd0;
+    for (i = 0; i <= 5; i = i + 1)
+      if (stage_valid[i] && stage_kind[i] == K_TIMEOUT)
+        timeout_in_flight[stage_tclass[i]] = 1'b1;
+  end
+
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      timeout_busy <= 4'd0;
+    else
+      timeout_busy <= timeout_in_flight;
+  end
+
+  // expiry of each list head, for entry only
+  reg [3:0] expired;
+  reg [3:0] overdue;
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      expired <= 4'd0;
+      overdue <= 4'd0;
+    end else begin
+      for (i = 0; i < 4; i = i + 1) begin
+        expired[i] <= list_valid[i] && (timeout_ticks[16*i +: 16] != 16'd0) &&
+                      ((now_tick - list_tick[i]) >= timeout_ticks[16*i +: 16]);
+        overdue[i] <= list_valid[i] && (timeout_ticks[16*i +: 16] != 16'd0) &&
+                      ((now_tick - list_tick[i]) > timeout_ticks[16*i +: 16]);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------
+  // stage 0: command select, one command per slot of two cycles
+
+  wire [4:0] job_count;
+  reg        slot_phase;
+  reg [1:0]  slot_position;
+  reg        event_turn;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_phase <= 1'b0;
+      slot_position <= 2'd0;
+    end else begin
+      slot_phase <= !slot_phase;
+      if (slot_phase)
+        slot_position <= slot_position + 1'b1;
+    end
+  end
+
+  // Lock decisions push no lock request, so only the job queue limits them,
+  // and events and timeouts also need room in the lock request queue. Up to
+  // four commands and two grants can push a job that the count does not show.
+  wire room_any = slot_phase && !clearing && (job_count <= 5'd10);
+  wire room_new = room_any && (lock_count <= 5'd12);
+
+  // a head overdue by a tick lets a timeout enter behind one in flight
+  wire [3:0] timeout_ready = expired & (~timeout_busy | overdue);
+  wire [1:0] timeout_class = timeout_ready[0] ? 2'd0 : timeout_ready[1] ? 2'd1 :
+                             timeout_ready[2] ? 2'd2 : 2'd3;
+
+  wire [1:0]   event_fifo_valid;
+  wire [215:0] event_fifo_data;
+  wire [1:0]   event_take;
+
+  wire wait_timeout = room_new && (timeout_ready != 4'd0);
+  wire wait_event   = room_new && (event_fifo_valid[0] || event_fifo_valid[1]);
+  wire wait_lock    = room_any && lock_done_valid;
+  wire wait_handover = wait_lock && lock_done_handover;
+
+  // The slot position gives each source its share when all of them wait:
+  // timeouts positions 0 and 2, sealing lock decisions position 1, events
+  // position 3. A lock decision that hands over a lock never goes ahead of a
+  // waiting timeout. Grants do not take slots (see the grant path).
+  wire other_sealing = wait_lock && !wait_handover;
+  wire other_any = wait_lock;
+
+  reg take_timeout;
+  reg take_other;
+  reg take_event_any;
+  always @* begin
+    take_timeout = 1'b0;
+    take_other = 1'b0;
+    take_event_any = 1'b0;
+    case (slot_position)
+      2'd1: begin
+        if (other_sealing)
+          take_other = 1'b1;
+        else if (wait_timeout)
+          take_timeout = 1'b1;
+        else if (other_any)
+          take_other = 1'b1;
+        else
+          take_event_any = wait_event;
+      end
+      2'd3: begin
+        if (wait_event)
+          take_event_any = 1'b1;
+        else if (wait_timeout)
+          take_timeout = 1'b1;
+        else
+          take_other = other_any;
+      end
+      default: begin
+        if (wait_timeout)
+          take_timeout = 1'b1;
+        else if (other_any)
+          take_other = 1'b1;
+        else
+          take_event_any = wait_event;
+      end
+    endcase
+  end
+
+  wire take_lock = take_other;
+  wire event_pick = event_fifo_valid[1] && (!event_fifo_valid[0] || event_turn);
+  wire take_event = take_event_any;
+  assign event_take[0] = take_event && !event_pick;
+  assign event_take[1] = take_event && event_pick;
+  assign lock_done_ready = take_lock;
+
+  // the context check bits were tested by the context controller
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [107:0] event_in = event_pick ? event_fifo_data[215:108] : event_fifo_data[107:0];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : events
+      slice_event_fifo #(.WIDTH(108)) fifo (
+        .clk(clk), .rst(rst),
+        .in_valid(event_valid[bank]), .in_ready(event_ready[bank]), .in_data(event_data[108*bank +: 108]),
+        .out_valid(event_fifo_valid[bank]), .out_take(event_take[bank]), .out_data(event_fifo_data[108*bank +: 108]));
+    end
+  endgenerate
+
+
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       event_turn <= 1'b0;
-      timeout_busy <= 4'd0;
       for (i = 0; i < 6; i = i + 1) begin
         stage_valid[i] <= 1'b0;
         stage_kind[i] <= K_EVENT;
@@ -321,22 +435,14 @@ module aggregator_slice #(
       end
 
       // load stage 0
-      stage_valid[0] <= take_lock || grant_take || take_timeout || take_event;
+      stage_valid[0] <= take_lock || take_timeout || take_event;
       if (take_lock) begin
         stage_kind[0] <= K_LOCK;
         stage_slot[0] <= lock_done_slot;
         stage_flag[0] <= lock_done_drop;
-      end else if (grant_take) begin
-        stage_kind[0] <= K_GRANT;
-        stage_key[0] <= {grant_next[3:0], 20'd0};
-        stage_slot[0] <= queue_head[grant_next[3:0]];
-        stage_link[0] <= grant_next[5:4];
-        stage_handle[0] <= grant_next[37:6];
-        stage_flag[0] <= grant_next[38];
       end else if (take_timeout) begin
         stage_kind[0] <= K_TIMEOUT;
-        stage_slot[0] <= candidate_slot;
-        stage_tclass[0] <= candidate_class;
+        stage_tclass[0] <= timeout_class;
       end else begin
         stage_kind[0] <= K_EVENT;
         stage_key[0] <= {event_in[`EVC_DEST], event_in[`EVC_FLOW]};
@@ -352,12 +458,6 @@ module aggregator_slice #(
       end
       if (take_event)
         event_turn <= !event_pick;
-
-      // mark a class whose head is being timed out
-      if (take_timeout)
-        timeout_busy[candidate_class] <= 1'b1;
-      if (stage_valid[5] && stage_kind[5] == K_TIMEOUT)
-        timeout_busy[stage_tclass[5]] <= 1'b0;
     end
   end
 
@@ -420,6 +520,37 @@ module aggregator_slice #(
   end
 
   // -------------------------------------------------------------------
+  // decision history (index 1 = last cycle) and apply history
+
+  reg        history_keyed [1:5];
+  reg [23:0] history_key   [1:5];
+  reg        history_open  [1:5];
+  reg [10:0] history_slot  [1:5];
+  reg [35:0] history_a     [1:5];
+  reg [4:0]  history_limit [1:5];
+  reg [1:0]  history_class [1:5];
+  reg [11:0] history_location [1:5];
+  reg        history_lookup_write [1:5];
+  reg [2:0]  history_lookup_way [1:5];
+  reg [8:0]  history_lookup_set [1:5];
+  reg        history_lookup_valid [1:5];
+  reg        history_slot_increment [1:2];
+  reg        history_handle_increment [1:2];
+  reg [3:0]  history_dest [1:2];
+
+  reg        applied_next_write [1:5];
+  reg [10:0] applied_next_address [1:5];
+  reg [26:0] applied_next_data [1:5];
+  reg        applied_prev_write [1:5];
+  reg [10:0] applied_prev_address [1:5];
+  reg [10:0] applied_prev_data [1:5];
+  reg        applied_queue_write [1:5];
+  reg [10:0] applied_queue_address [1:5];
+  reg [26:0] applied_queue_data [1:5];
+
+  reg [26:0] next_4;
+
+  // -------------------------------------------------------------------
   // stage 2: select the hit slot and read the record
 
   reg [10:0] hit_slot_2;
@@ -434,7 +565,69 @@ module aggregator_slice #(
       end
   end
 
-  wire [10:0] read_slot_2 = (stage_kind[2] == K_EVENT) ? hit_slot_2 : stage_slot[2];
+  // Resolve the slot of a timeout: behind a timeout of its class in stage 4
+  // it is that one's next link, otherwise the list head.
+  reg [10:0] timeout_slot_3;
+  reg [10:0] timeout_slot_4;
+  wire [26:0] next_3;
+  reg [26:0] chain_link_2;
+  reg        chain_2;
+  reg [10:0] timeout_slot_2;
+  reg [15:0] timeout_tick_2;
+  reg        timeout_found_2;
+  // Forward the apply of three cycles back into that link a cycle early, so
+  // that only the apply of the last cycle remains in front of the read address.
+  reg [26:0] chain_base_4;
+  always @(posedge clk) begin
+    chain_base_4 <= (applied_next_write[2] && applied_next_address[2] == timeout_slot_3) ?
+                    applied_next_data[2] : next_3;
+  end
+
+  always @* begin
+    chain_2 = stage_valid[4] && stage_kind[4] == K_TIMEOUT && stage_tclass[4] == stage_tclass[2];
+    chain_link_2 = chain_base_4;
+    if (applied_next_write[1] && applied_next_address[1] == timeout_slot_4)
+      chain_link_2 = applied_next_data[1];
+    // Trust that link only while the slot ahead is the list head and not its
+    // tail, because the next link of a tail holds whatever was last written.
+    if (chain_2) begin
+      timeout_slot_2 = chain_link_2[26:16];
+      timeout_tick_2 = chain_link_2[15:0];
+      timeout_found_2 = list_valid[stage_tclass[2]] && list_head[stage_tclass[2]] == timeout_slot_4 &&
+                        list_tail[stage_tclass[2]] != timeout_slot_4;
+    end else begin
+      timeout_slot_2 = list_head[stage_tclass[2]];
+      timeout_tick_2 = list_tick[stage_tclass[2]];
+      timeout_found_2 = list_valid[stage_tclass[2]];
+    end
+  end
+
+  wire [10:0] read_slot_2 = (stage_kind[2] == K_EVENT) ? hit_slot_2 :
+                            (stage_kind[2] == K_TIMEOUT) ? timeout_slot_2 : stage_slot[2];
+  wire [10:0] record_read_slot = grant_read ? grant_slot_1 : read_slot_2;
+
+  // check the age of the resolved slot itself, a cycle after its resolution
+  reg [15:0] timeout_tick_3;
+  reg        timeout_found_3;
+  reg        timeout_expired_4;
+  wire [15:0] timeout_limit_3 = timeout_ticks[16*stage_tclass[3] +: 16];
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      timeout_slot_3 <= 11'd0;
+      timeout_tick_3 <= 16'd0;
+      timeout_found_3 <= 1'b0;
+      timeout_slot_4 <= 11'd0;
+      timeout_expired_4 <= 1'b0;
+    end else begin
+      timeout_slot_3 <= timeout_slot_2;
+      timeout_tick_3 <= timeout_tick_2;
+      timeout_found_3 <= timeout_found_2;
+      timeout_slot_4 <= timeout_slot_3;
+      timeout_expired_4 <= timeout_found_3 && (timeout_limit_3 != 16'd0) &&
+                           ((now_tick - timeout_tick_3) >= timeout_limit_3);
+    end
+  end
 
   reg         hit_3;
   reg [10:0]  read_slot_3;
@@ -484,79 +677,44 @@ module aggregator_slice #(
 
   wire [35:0] column_a_3;
   wire [71:0] column_bc_3;
-  wire [26:0] next_3;
   wire [10:0] prev_3;
   wire [26:0] queue_3;
 
   slice_memory #(.WIDTH(36), .DEPTH(1280), .ADDRESS_W(11)) column_a (
     .clk(clk), .write_enable(column_a_write), .write_address(column_a_address),
-    .write_data(column_a_data), .read_address(read_slot_2), .read_data(column_a_3));
+    .write_data(column_a_data), .read_address(record_read_slot), .read_data(column_a_3));
   slice_memory #(.WIDTH(72), .DEPTH(1280), .ADDRESS_W(11)) column_bc (
     .clk(clk), .write_enable(column_bc_write), .write_address(column_bc_address),
-    .write_data(column_bc_data), .read_address(read_slot_2), .read_data(column_bc_3));
+    .write_data(column_bc_data), .read_address(record_read_slot), .read_data(column_bc_3));
   slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) next_links (
     .clk(clk), .write_enable(next_write_6), .write_address(next_address_6),
-    .write_data(next_data_6), .read_address(read_slot_2), .read_data(next_3));
-  slice_memory #(.WIDTH(11), .DEPTH(1280), .ADDRESS_W(11), .DISTRIBUTED(1)) prev_links (
+    .write_data(next_data_6), .read_address(record_read_slot), .read_data(next_3));
+  slice_memory #(.WIDTH(11), .DEPTH(1280), .ADDRESS_W(11)) prev_links (
     .clk(clk), .write_enable(prev_write_6), .write_address(prev_address_6),
-    .write_data(prev_data_6), .read_address(read_slot_2), .read_data(prev_3));
+    .write_data(prev_data_6), .read_address(record_read_slot), .read_data(prev_3));
   slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) queue_links (
     .clk(clk), .write_enable(queue_write_6), .write_address(queue_address_6),
-    .write_data(queue_data_6), .read_address(read_slot_2), .read_data(queue_3));
-
-  // -------------------------------------------------------------------
-  // decision history (index 1 = last cycle) and apply history
-
-  reg        history_keyed [1:5];
-  reg [23:0] history_key   [1:5];
-  reg        history_open  [1:5];
-  reg [10:0] history_slot  [1:5];
-  reg [35:0] history_a     [1:5];
-  reg [4:0]  history_limit [1:5];
-  reg [1:0]  history_class [1:5];
-  reg [11:0] history_location [1:5];
-  reg        history_lookup_write [1:5];
-  reg [2:0]  history_lookup_way [1:5];
-  reg [8:0]  history_lookup_set [1:5];
-  reg        history_lookup_valid [1:5];
-  reg        history_slot_increment [1:2];
-  reg        history_handle_increment [1:2];
-  reg [3:0]  history_dest [1:2];
-
-  reg        applied_next_write [1:5];
-  reg [10:0] applied_next_address [1:5];
-  reg [26:0] applied_next_data [1:5];
-  reg        applied_prev_write [1:5];
-  reg [10:0] applied_prev_address [1:5];
-  reg [10:0] applied_prev_data [1:5];
-  reg        applied_queue_write [1:5];
-  reg [10:0] applied_queue_address [1:5];
-  reg [26:0] applied_queue_data [1:5];
+    .write_data(queue_data_6), .read_address(record_read_slot), .read_data(queue_3));
 
   // -------------------------------------------------------------------
   // stage 3: register the record, compare keys with the decisions ahead
 
   reg [35:0] column_a_4;
   reg [71:0] column_bc_4;
-  reg [26:0] next_4;
   reg [10:0] prev_4;
-  reg [26:0] queue_4;
   reg        hit_4;
   reg [10:0] read_slot_4;
   reg [2:0]  hit_way_4;
   reg [7:0]  way_valid_4;
-  reg        same_key_4;
-  reg [1:0]  slot_cap_4;
-  reg [1:0]  handle_cap_4;
-  reg        same_dest_4;
+  reg        slot_cap_4;
+  reg        handle_cap_4;
   reg        open_count_seal_4;
   reg        open_byte_seal_4;
   reg [16:0] open_bytes_left_4;
   reg [5:2]  select_4;
   reg        select_later_4;
 
-  // Append results for each history entry are prepared a cycle ahead, those
-  // of D1 by the decision stage itself, so that the decision only selects.
+  // append results of D2 and D4, prepared a cycle ahead so that the decision only selects
   reg [4:0]  members_4 [2:5];
   reg        count_seal_4 [2:5];
   reg        count_seal_next_4 [2:5];
@@ -567,16 +725,14 @@ module aggregator_slice #(
   wire [16:0] byte_budget_3 = (stage_blimit[3] == 7'd0) ? NO_BYTE_LIMIT : {stage_blimit[3], 10'd0};
   wire        open_byte_seal_3 = (stage_blimit[3] != 7'd0) && ({1'b0, stage_bytes[3]} >= byte_budget_3);
 
-  reg  [10:0] slots_held [0:15];
-  reg  [13:0] handles_held [0:15];
   reg  [10:0] slots_held_3;
   reg  [13:0] handles_held_3;
 
-  // way occupancy with the lookup changes decided two to five cycles ahead
+  // way occupancy with the lookup changes of the two commands ahead
   reg [7:0] ways_3;
   always @* begin
     ways_3 = way_valid_3;
-    for (i = 4; i >= 1; i = i - 1)
+    for (i = 3; i >= 1; i = i - 2)
       if (history_lookup_write[i]) begin
         if (!history_lookup_way[i][2] && history_lookup_set[i] == stage_set_0[3])
           ways_3[history_lookup_way[i]] = history_lookup_valid[i];
@@ -585,7 +741,7 @@ module aggregator_slice #(
       end
   end
 
-  // append results from the decisions two to five cycles ahead
+  // append results from the decisions of the two commands ahead
   reg [5:2]  match_3;
   reg [4:0]  members_3 [2:5];
   reg        count_seal_3 [2:5];
@@ -593,7 +749,8 @@ module aggregator_slice #(
   reg        byte_seal_3 [2:5];
   reg [16:0] bytes_left_3 [2:5];
   always @* begin
-    for (i = 2; i <= 5; i = i + 1) begin
+    match_3 = 4'd0;
+    for (i = 2; i <= 4; i = i + 2) begin
       match_3[i] = history_keyed[i-1] && (stage_key[3] == history_key[i-1]);
       members_3[i] = history_a[i-1][A_COUNT +: 5] + 5'd1;
       count_seal_3[i] = (members_3[i] == history_limit[i-1]);
@@ -610,12 +767,12 @@ module aggregator_slice #(
   wire [3:0]  dest_3 = stage_key[3][23:20];
   wire [10:0] slot_cap_value_3 = dest_slot_cap[11*dest_3 +: 11];
   wire [13:0] handle_cap_value_3 = dest_handle_cap[14*dest_3 +: 14];
-  reg  [2:0]  slot_cap_3;
-  reg  [2:0]  handle_cap_3;
+  reg  [1:0]  slot_cap_3;
+  reg  [1:0]  handle_cap_3;
 
-  // compare with the cap as it will be after 0, 1 or 2 more increments
+  // compare with the cap as it will be after 0 or 1 more increment
   always @* begin
-    for (i = 0; i < 3; i = i + 1) begin
+    for (i = 0; i < 2; i = i + 1) begin
       slot_cap_3[i] = ({1'b0, slots_held_3} + i[11:0] >= {1'b0, slot_cap_value_3});
       handle_cap_3[i] = ({1'b0, handles_held_3} + i[14:0] >= {1'b0, handle_cap_value_3});
     end
@@ -627,21 +784,18 @@ module aggregator_slice #(
       column_bc_4 <= 72'd0;
       next_4 <= 27'd0;
       prev_4 <= 11'd0;
-      queue_4 <= 27'd0;
       hit_4 <= 1'b0;
       read_slot_4 <= 11'd0;
       hit_way_4 <= 3'd0;
       way_valid_4 <= 8'd0;
-      same_key_4 <= 1'b0;
-      slot_cap_4 <= 2'd0;
-      handle_cap_4 <= 2'd0;
-      same_dest_4 <= 1'b0;
+      slot_cap_4 <= 1'b0;
+      handle_cap_4 <= 1'b0;
       open_count_seal_4 <= 1'b0;
       open_byte_seal_4 <= 1'b0;
       open_bytes_left_4 <= 17'd0;
       select_4 <= 4'd0;
       select_later_4 <= 1'b0;
-      for (i = 2; i <= 5; i = i + 1) begin
+      for (i = 2; i <= 4; i = i + 2) begin
         members_4[i] <= 5'd0;
         count_seal_4[i] <= 1'b0;
         count_seal_next_4[i] <= 1'b0;
@@ -653,18 +807,15 @@ module aggregator_slice #(
       column_bc_4 <= column_bc_3;
       next_4 <= next_3;
       prev_4 <= prev_3;
-      queue_4 <= queue_3;
       hit_4 <= hit_3;
       read_slot_4 <= read_slot_3;
       hit_way_4 <= hit_way_3;
       way_valid_4 <= ways_3;
-      same_key_4 <= (stage_key[3] == decided_key_4);
 
-      // pick the youngest of D2 to D5 with the same key
-      select_4 <= {match_3[5] && !match_3[4] && !match_3[3] && !match_3[2],
-                   match_3[4] && !match_3[3] && !match_3[2], match_3[3] && !match_3[2], match_3[2]};
+      // pick the younger of D2 and D4 with the same key
+      select_4 <= {1'b0, match_3[4] && !match_3[2], 1'b0, match_3[2]};
       select_later_4 <= |match_3;
-      for (i = 2; i <= 5; i = i + 1) begin
+      for (i = 2; i <= 4; i = i + 2) begin
         members_4[i] <= members_3[i];
         count_seal_4[i] <= count_seal_3[i];
         count_seal_next_4[i] <= count_seal_next_3[i];
@@ -676,10 +827,9 @@ module aggregator_slice #(
       open_bytes_left_4 <= (byte_budget_3 == NO_BYTE_LIMIT) ? NO_BYTE_LIMIT :
                            open_byte_seal_3 ? 17'd0 : byte_budget_3 - {1'b0, stage_bytes[3]};
 
-      // compare with the cap, adding the increment of D2 now and leaving that of D1 to the decision
-      slot_cap_4 <= (history_slot_increment[1] && history_dest[1] == dest_3) ? slot_cap_3[2:1] : slot_cap_3[1:0];
-      handle_cap_4 <= (history_handle_increment[1] && history_dest[1] == dest_3) ? handle_cap_3[2:1] : handle_cap_3[1:0];
-      same_dest_4 <= (stage_key[4][23:20] == dest_3);
+      // compare with the cap, adding the increment of D2
+      slot_cap_4 <= (history_slot_increment[1] && history_dest[1] == dest_3) ? slot_cap_3[1] : slot_cap_3[0];
+      handle_cap_4 <= (history_handle_increment[1] && history_dest[1] == dest_3) ? handle_cap_3[1] : handle_cap_3[0];
     end
   end
 
@@ -724,11 +874,6 @@ module aggregator_slice #(
   reg         slot_increment;
   reg         handle_increment;
 
-  reg [4:0]   members_near_4;
-  reg         count_seal_near_4;
-  reg         count_seal_next_near_4;
-  reg         byte_seal_near_4;
-  reg [16:0]  bytes_left_near_4;
 
   // append results from the record read
   wire [4:0]  members_read = column_a_4[A_COUNT +: 5] + 5'd1;
@@ -741,7 +886,6 @@ module aggregator_slice #(
 
   // working values
   reg         found;
-  reg         select_near;
   reg [5:1]   pick;
   reg [4:0]   members_now;
   reg         count_seal_now;
@@ -796,10 +940,9 @@ module aggregator_slice #(
     count_seal = 1'b0;
     byte_seal = 1'b0;
 
-    // resolve the key from the youngest decision of the same key
-    select_near = history_keyed[1] && same_key_4;
-    found = select_near || select_later_4;
-    pick = {select_4 & {4{!select_near}}, select_near};
+    // resolve the key from the younger decision ahead of the same key
+    found = select_later_4;
+    pick = {select_4, 1'b0};
     open_now = !found && hit_4;
     slot_now = {11{!found}} & read_slot_4;
     a_now = {36{!found}} & column_a_4;
@@ -811,7 +954,7 @@ module aggregator_slice #(
     count_seal_next_now = !found && count_seal_next_read;
     byte_seal_now = !found && byte_seal_read;
     bytes_left_now = {17{!found}} & bytes_left_read;
-    for (i = 1; i <= 5; i = i + 1) begin
+    for (i = 2; i <= 4; i = i + 2) begin
       open_now = open_now | (pick[i] && history_open[i]);
       slot_now = slot_now | ({11{pick[i]}} & history_slot[i]);
       a_now = a_now | ({36{pick[i]}} & history_a[i]);
@@ -819,12 +962,7 @@ module aggregator_slice #(
       class_now = class_now | ({2{pick[i]}} & history_class[i]);
       location_now = location_now | ({12{pick[i]}} & history_location[i]);
     end
-    members_now = members_now | ({5{pick[1]}} & members_near_4);
-    count_seal_now = count_seal_now | (pick[1] && count_seal_near_4);
-    count_seal_next_now = count_seal_next_now | (pick[1] && count_seal_next_near_4);
-    byte_seal_now = byte_seal_now | (pick[1] && byte_seal_near_4);
-    bytes_left_now = bytes_left_now | ({17{pick[1]}} & bytes_left_near_4);
-    for (i = 2; i <= 5; i = i + 1) begin
+    for (i = 2; i <= 4; i = i + 2) begin
       members_now = members_now | ({5{pick[i]}} & members_4[i]);
       count_seal_now = count_seal_now | (pick[i] && count_seal_4[i]);
       count_seal_next_now = count_seal_next_now | (pick[i] && count_seal_next_4[i]);
@@ -832,15 +970,9 @@ module aggregator_slice #(
       bytes_left_now = bytes_left_now | ({17{pick[i]}} & bytes_left_4[i]);
     end
 
-    // free ways of both sets, adding the lookup change decided last cycle
+    // free ways of both sets
     ways_0 = way_valid_4[3:0];
     ways_1 = way_valid_4[7:4];
-    if (history_lookup_write[1]) begin
-      if (!history_lookup_way[1][2] && history_lookup_set[1] == stage_set_0[4])
-        ways_0[history_lookup_way[1][1:0]] = history_lookup_valid[1];
-      if (history_lookup_way[1][2] && history_lookup_set[1] == stage_set_1[4])
-        ways_1[history_lookup_way[1][1:0]] = history_lookup_valid[1];
-    end
     free_0 = {2'd0, !ways_0[0]} + {2'd0, !ways_0[1]} + {2'd0, !ways_0[2]} + {2'd0, !ways_0[3]};
     free_1 = {2'd0, !ways_1[0]} + {2'd0, !ways_1[1]} + {2'd0, !ways_1[2]} + {2'd0, !ways_1[3]};
     way_found = (free_0 != 3'd0) || (free_1 != 3'd0);
@@ -852,9 +984,9 @@ module aggregator_slice #(
       way_chosen = !ways_1[0] ? 3'd4 : !ways_1[1] ? 3'd5 : !ways_1[2] ? 3'd6 : 3'd7;
     end
 
-    // caps, with the increments decided in the two cycles ahead
-    slot_cap_hit = (history_slot_increment[1] && same_dest_4) ? slot_cap_4[1] : slot_cap_4[0];
-    handle_cap_hit = (history_handle_increment[1] && same_dest_4) ? handle_cap_4[1] : handle_cap_4[0];
+    // caps, with the increment of the command ahead
+    slot_cap_hit = slot_cap_4;
+    handle_cap_hit = handle_cap_4;
 
     if (valid_4 && kind_4 == K_EVENT) begin
       event_done = 1'b1;
@@ -932,39 +1064,17 @@ module aggregator_slice #(
     end
 
     if (valid_4 && kind_4 == K_TIMEOUT) begin
-      // a timeout is void if the head was sealed by a decision ahead
-      if (found ? (open_now && slot_now == stage_slot[4]) :
-                  (list_valid[tclass_4] && list_head[tclass_4] == stage_slot[4])) begin
+      // seal only the current list head, and only once its own age has expired
+      if (timeout_expired_4 && list_valid[tclass_4] && list_head[tclass_4] == timeout_slot_4) begin
         timeout_done = 1'b1;
         action = ACT_TIMEOUT;
         seal_reason = `SEAL_TIMEOUT;
         keyed = 1'b1;
-        slot_after = stage_slot[4];
+        slot_after = timeout_slot_4;
         lookup_change = 1'b1;
         lookup_change_way = {column_bc_4[B_LOCATION + 11], column_bc_4[B_LOCATION +: 2]};
         lookup_change_set = column_bc_4[B_LOCATION + 2 +: 9];
       end
-    end
-  end
-
-  // append results for the next command from this decision
-  wire [16:0] bytes_near = open_now ? bytes_left_now : open_bytes_left_4;
-  wire        byte_seal_near = (bytes_near != NO_BYTE_LIMIT) && ({1'b0, stage_bytes[3]} >= bytes_near);
-
-  always @(posedge clk or posedge rst) begin
-    if (rst) begin
-      members_near_4 <= 5'd0;
-      count_seal_near_4 <= 1'b0;
-      count_seal_next_near_4 <= 1'b0;
-      byte_seal_near_4 <= 1'b0;
-      bytes_left_near_4 <= 17'd0;
-    end else begin
-      members_near_4 <= open_now ? members_now + 5'd1 : 5'd1;
-      count_seal_near_4 <= open_now ? count_seal_next_now : (stage_limit[4] == 5'd1);
-      count_seal_next_near_4 <= open_now ? (members_now + 5'd2 == limit_now) : (stage_limit[4] == 5'd2);
-      byte_seal_near_4 <= byte_seal_near;
-      bytes_left_near_4 <= (bytes_near == NO_BYTE_LIMIT) ? NO_BYTE_LIMIT :
-                           byte_seal_near ? 17'd0 : bytes_near - {1'b0, stage_bytes[3]};
     end
   end
 
@@ -977,6 +1087,12 @@ module aggregator_slice #(
   assign trace_timeout_flow = column_bc_4[C_FLOW +: 20];
   assign trace_timeout_dest = column_bc_4[B_DEST +: 4];
 
+  // queue of the command's destination, as it stands after the apply stage
+  // of this cycle, so that the apply stage needs no selection by destination
+  wire [3:0] queue_dest_4 = (kind_4 == K_TIMEOUT || kind_4 == K_LOCK) ? column_bc_4[B_DEST +: 4] : dest_4;
+  reg        queue_valid_5;
+  reg [10:0] queue_tail_5;
+
   // decision registers
   reg [2:0]  action_5;
   reg [10:0] slot_5;
@@ -987,13 +1103,12 @@ module aggregator_slice #(
   reg        new_row_5;
   reg [11:0] old_tail_5;
   reg [1:0]  class_5;
-  reg [21:0] count_bytes_5;
-  reg [10:0] limit_class_dest_5;
+  reg [4:0]  count_5;
+  reg [3:0]  record_dest_5;
   reg [11:0] first_5;
-  reg [35:0] flow_sequence_5;
+  reg [19:0] record_flow_5;
   reg [26:0] next_5;
   reg [10:0] prev_5;
-  reg [26:0] queue_5;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1006,13 +1121,12 @@ module aggregator_slice #(
       new_row_5 <= 1'b0;
       old_tail_5 <= 12'd0;
       class_5 <= 2'd0;
-      count_bytes_5 <= 22'd0;
-      limit_class_dest_5 <= 11'd0;
+      count_5 <= 5'd0;
+      record_dest_5 <= 4'd0;
       first_5 <= 12'd0;
-      flow_sequence_5 <= 36'd0;
+      record_flow_5 <= 20'd0;
       next_5 <= 27'd0;
       prev_5 <= 11'd0;
-      queue_5 <= 27'd0;
     end else begin
       action_5 <= action;
       slot_5 <= (kind_4 == K_EVENT || kind_4 == K_TIMEOUT) ? slot_after : stage_slot[4];
@@ -1023,13 +1137,12 @@ module aggregator_slice #(
       new_row_5 <= new_row;
       old_tail_5 <= a_now[A_TAIL +: 12];
       class_5 <= (action == ACT_TIMEOUT) ? column_bc_4[B_CLASS +: 2] : class_after;
-      count_bytes_5 <= column_a_4[35:14];
-      limit_class_dest_5 <= column_bc_4[71:61];
+      count_5 <= column_a_4[A_COUNT +: 5];
+      record_dest_5 <= column_bc_4[B_DEST +: 4];
       first_5 <= column_bc_4[B_FIRST +: 12];
-      flow_sequence_5 <= column_bc_4[35:0];
+      record_flow_5 <= column_bc_4[C_FLOW +: 20];
       next_5 <= next_4;
       prev_5 <= prev_4;
-      queue_5 <= queue_4;
     end
   end
 
@@ -1041,12 +1154,15 @@ module aggregator_slice #(
   wire [23:0] key_5 = stage_key[5];
   wire [3:0]  dest_5 = key_5[23:20];
   wire [1:0]  unlink_class_5 = (action_5 == ACT_TIMEOUT) ? stage_tclass[5] : a_5[A_TCLASS +: 2];
-  wire [3:0]  seal_dest_5 = (action_5 == ACT_TIMEOUT) ? limit_class_dest_5[3:0] : dest_5;
-  wire [19:0] seal_flow_5 = (action_5 == ACT_TIMEOUT) ? flow_sequence_5[C_FLOW +: 20] : key_5[19:0];
+  wire [3:0]  seal_dest_5 = (action_5 == ACT_TIMEOUT) ? record_dest_5 : dest_5;
+  wire [19:0] seal_flow_5 = (action_5 == ACT_TIMEOUT) ? record_flow_5 : key_5[19:0];
 
   reg         pool_write;
   reg         job_push;
+  // the seal reason and the top count bit are filled in when the job is written
+  /* verilator lint_off UNUSEDSIGNAL */
   reg [107:0] job_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   reg         pop_now;
   reg         lock_push_now;
   reg         list_change;
@@ -1067,7 +1183,6 @@ module aggregator_slice #(
   reg [10:0]  queue_tail_after;
   reg [26:0]  next_now;
   reg [10:0]  prev_now;
-  reg [26:0]  queue_now;
   reg         sealed_5;
   reg         unlink_5;
 
@@ -1080,9 +1195,9 @@ module aggregator_slice #(
       queue_dest = dest;
       queue_tail_change = 1'b1;
       queue_tail_after = slot;
-      if (queue_valid[dest]) begin
+      if (queue_valid_5) begin
         queue_write = 1'b1;
-        queue_address = queue_tail[dest];
+        queue_address = queue_tail_5;
         queue_data = {slot, now_tick};
       end else begin
         queue_valid_after = 1'b1;
@@ -1141,14 +1256,11 @@ module aggregator_slice #(
     // links of the slot from the youngest write applied ahead
     next_now = next_5;
     prev_now = prev_5;
-    queue_now = queue_5;
-    for (i = 5; i >= 1; i = i - 1) begin
+    for (i = 4; i >= 2; i = i - 2) begin
       if (applied_next_write[i] && applied_next_address[i] == slot_5)
         next_now = applied_next_data[i];
       if (applied_prev_write[i] && applied_prev_address[i] == slot_5)
         prev_now = applied_prev_data[i];
-      if (applied_queue_write[i] && applied_queue_address[i] == slot_5)
-        queue_now = applied_queue_data[i];
     end
 
     if (valid_5 && kind_5 == K_EVENT && action_5 != ACT_NONE) begin
@@ -1217,43 +1329,48 @@ module aggregator_slice #(
         enqueue(seal_dest_5, slot_5);
     end
 
-    if (valid_5 && kind_5 == K_GRANT) begin
+    if (grant_pop) begin
       // pop the head and hand it to the read-out
       pop_now = 1'b1;
       queue_change = 1'b1;
-      queue_dest = dest_5;
-      if (queue_tail[dest_5] == slot_5)
+      queue_dest = grant_dest_2;
+      if (grant_tail_2 == grant_slot_2)
         queue_valid_after = 1'b0;
       else begin
         queue_head_change = 1'b1;
-        queue_head_after = queue_now[26:16];
-        queue_tick_after = queue_now[15:0];
+        queue_head_after = grant_link_now[26:16];
+        queue_tick_after = grant_link_now[15:0];
       end
       job_push = 1'b1;
-      job_data = {2'd0, stage_handle[5], flow_sequence_5[C_SEQUENCE +: 16], flow_sequence_5[C_FLOW +: 20],
-                  limit_class_dest_5[5:4], dest_5, stage_link[5], stage_flag[5],
-                  count_bytes_5[21:17] + 6'd1, first_5, slot_5};
-      if (count_bytes_5[21:17] == limit_class_dest_5[10:6])
-        job_data[107:106] = `SEAL_COUNT;
-      else if (count_bytes_5[16:0] == 17'd0)
-        job_data[107:106] = `SEAL_BYTES;
-      else
-        job_data[107:106] = `SEAL_TIMEOUT;
+      job_data = {2'd0, grant_tag_2, column_bc_3[C_SEQUENCE +: 16], column_bc_3[C_FLOW +: 20],
+                  column_bc_3[B_CLASS +: 2], grant_dest_2, grant_link_2, grant_flush_2,
+                  1'b0, column_a_3[A_COUNT +: 5], column_bc_3[B_FIRST +: 12], grant_slot_2};
     end
 
     if (valid_5 && kind_5 == K_LOCK) begin
       if (stage_flag[5]) begin
         // drop a vector that found no lock entry
         job_push = 1'b1;
-        job_data = {2'd0, 32'd0, 16'd0, 20'd0, 2'd0, limit_class_dest_5[3:0], 2'd0, 1'b1,
-                    count_bytes_5[21:17] + 6'd1, first_5, slot_5};
+        job_data = {2'd0, 32'd0, 16'd0, 20'd0, 2'd0, record_dest_5, 2'd0, 1'b1,
+                    1'b0, count_5, first_5, slot_5};
       end else
-        enqueue(limit_class_dest_5[3:0], slot_5);
+        enqueue(record_dest_5, slot_5);
     end
   end
 
   assign lock_push = lock_push_now;
   assign lock_push_data = {seal_flow_5, slot_5};
+
+  // take the change of this cycle's apply stage into the next command's queue state
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_valid_5 <= 1'b0;
+      queue_tail_5 <= 11'd0;
+    end else begin
+      queue_valid_5 <= (queue_change && queue_dest == queue_dest_4) ? queue_valid_after : queue_valid[queue_dest_4];
+      queue_tail_5 <= (queue_tail_change && queue_dest == queue_dest_4) ? queue_tail_after : queue_tail[queue_dest_4];
+    end
+  end
 
   // Link writes leave through registers and reach their memory one cycle after
   // the apply stage, which the apply history covers.
@@ -1290,27 +1407,65 @@ module aggregator_slice #(
   wire        free_row_valid;
   wire [11:0] free_row;
 
-  // counts held per destination after this cycle
-  reg [10:0] slots_held_next [0:15];
-  reg [13:0] handles_held_next [0:15];
+  // Slot and handle counts per destination, in two LUT RAM copies. The
+  // increments of a decision arrive in the cycle after it and a release that
+  // meets one waits a cycle, so the update copy reads and writes one word per
+  // cycle. The check copy serves the cap comparison alone.
+  reg  [24:0] counts_check [0:15];
+  reg  [24:0] counts_update [0:15];
+  reg         release_held;
+  reg  [3:0]  release_held_dest;
+  reg  [5:0]  release_held_count;
+
+  wire        count_increment = history_slot_increment[1] || history_handle_increment[1];
+  wire        count_release = release_held || (release_valid && !count_increment);
+  wire [3:0]  count_release_dest = release_held ? release_held_dest : release_dest;
+  wire [5:0]  count_release_members = release_held ? release_held_count : release_count;
+  wire [3:0]  count_address = clearing ? clear_set[3:0] : count_increment ? history_dest[1] : count_release_dest;
+  wire [24:0] count_word = counts_update[count_address];
+  reg  [24:0] count_new;
+
   always @* begin
-    for (i = 0; i < 16; i = i + 1) begin
-      slots_held_next[i] = slots_held[i] + {10'd0, history_slot_increment[1] && history_dest[1] == i[3:0]}
-                           - {10'd0, release_valid && release_dest == i[3:0]};
-      handles_held_next[i] = handles_held[i] + {13'd0, history_handle_increment[1] && history_dest[1] == i[3:0]}
-                             - ((release_valid && release_dest == i[3:0]) ? {8'd0, release_count} : 14'd0);
+    if (clearing)
+      count_new = 25'd0;
+    else if (count_increment)
+      count_new = {count_word[24:14] + {10'd0, history_slot_increment[1]},
+                   count_word[13:0] + {13'd0, history_handle_increment[1]}};
+    else
+      count_new = {count_word[24:14] - 11'd1, count_word[13:0] - {8'd0, count_release_members}};
+  end
+
+  always @(posedge clk) begin
+    if (clearing || count_increment || count_release) begin
+      counts_check[count_address] <= count_new;
+      counts_update[count_address] <= count_new;
     end
   end
 
-  // Select the counts of the next command's destination from the next values,
-  // so that the selection does not precede the cap comparison in stage 3.
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      release_held <= 1'b0;
+      release_held_dest <= 4'd0;
+      release_held_count <= 6'd0;
+    end else begin
+      release_held <= release_valid && count_increment;
+      if (release_valid) begin
+        release_held_dest <= release_dest;
+        release_held_count <= release_count;
+      end
+    end
+  end
+
+  // Read the counts of the next command's destination in stage 2. The
+  // increment of the command ahead is added in stage 3, and a release can be
+  // seen up to three cycles late, which only drops an event at exactly the cap.
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       slots_held_3 <= 11'd0;
       handles_held_3 <= 14'd0;
     end else begin
-      slots_held_3 <= slots_held_next[stage_key[2][23:20]];
-      handles_held_3 <= handles_held_next[stage_key[2][23:20]];
+      slots_held_3 <= counts_check[stage_key[2][23:20]][24:14];
+      handles_held_3 <= counts_check[stage_key[2][23:20]][13:0];
     end
   end
 
@@ -1355,8 +1510,6 @@ module aggregator_slice #(
         queue_head[i] <= 11'd0;
         queue_tick[i] <= 16'd0;
         queue_tail[i] <= 11'd0;
-        slots_held[i] <= 11'd0;
-        handles_held[i] <= 14'd0;
       end
       pop_valid <= 1'b0;
       pop_dest <= 4'd0;
@@ -1441,21 +1594,15 @@ module aggregator_slice #(
           queue_tail[queue_dest] <= queue_tail_after;
       end
 
-      // slots and handles held per destination
-      for (i = 0; i < 16; i = i + 1) begin
-        slots_held[i] <= slots_held_next[i];
-        handles_held[i] <= handles_held_next[i];
-      end
-
       // pop report, after the head registers change
       pop_valid <= pop_now;
       if (pop_now) begin
-        pop_dest <= dest_5;
-        pop_flow <= flow_sequence_5[C_FLOW +: 20];
-        pop_class <= limit_class_dest_5[5:4];
-        pop_count <= count_bytes_5[21:17] + 6'd1;
-        pop_tag <= stage_handle[5];
-        pop_flush <= stage_flag[5];
+        pop_dest <= grant_dest_2;
+        pop_flow <= column_bc_3[C_FLOW +: 20];
+        pop_class <= column_bc_3[B_CLASS +: 2];
+        pop_count <= column_a_3[A_COUNT +: 5] + 6'd1;
+        pop_tag <= grant_tag_2;
+        pop_flush <= grant_flush_2;
       end
 
       stat_increment <= {action == ACT_TIMEOUT,
@@ -1474,9 +1621,24 @@ module aggregator_slice #(
     .push_valid(free_slot_valid), .push_value(free_slot),
     .pop(slot_pop), .out_valid(slot_free_valid), .out_value(slot_free_value));
 
+  // Register returned rows, so that the read-out's row count does not reach the
+  // free list's word logic in the same cycle. A row comes back one cycle later.
+  reg        row_return_valid;
+  reg [11:0] row_return;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      row_return_valid <= 1'b0;
+      row_return <= 12'd0;
+    end else begin
+      row_return_valid <= free_row_valid;
+      row_return <= free_row;
+    end
+  end
+
   slice_free_list #(.COUNT(2560), .WIDTH(12), .WORDS_W(10)) row_free (
     .clk(clk), .rst(rst),
-    .push_valid(free_row_valid), .push_value(free_row),
+    .push_valid(row_return_valid), .push_value(row_return),
     .pop(row_pop), .out_valid(row_free_valid), .out_value(row_free_value));
 
   // -------------------------------------------------------------------
@@ -1505,11 +1667,79 @@ module aggregator_slice #(
     .write_data(row_5), .read_address(chain_read_address), .read_data(chain_read_data));
 
   // -------------------------------------------------------------------
+  // grant path
+
+  // take a grant in a pipeline read cycle, so that it reads in the free one
+  assign grant_take = !slot_phase && !clearing && (grant_count != 5'd0) && (job_count <= 5'd10);
+
+  // the queue link of the head, with the enqueues of the read cycle and of the slot before
+  wire [26:0] grant_link_now = (applied_queue_write[1] && applied_queue_address[1] == grant_slot_2) ?
+                               applied_queue_data[1] :
+                               (applied_queue_write[3] && applied_queue_address[3] == grant_slot_2) ?
+                               applied_queue_data[3] : queue_3;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      grant_read <= 1'b0;
+      grant_pop <= 1'b0;
+    end else begin
+      grant_read <= grant_take;
+      grant_pop <= grant_read;
+    end
+  end
+
+  always @(posedge clk) begin
+    grant_dest_1 <= grant_next[3:0];
+    grant_slot_1 <= queue_head[grant_next[3:0]];
+    grant_link_1 <= grant_next[5:4];
+    grant_tag_1 <= grant_next[37:6];
+    grant_flush_1 <= grant_next[38];
+    grant_dest_2 <= grant_dest_1;
+    grant_slot_2 <= grant_slot_1;
+    grant_tail_2 <= (queue_tail_change && queue_dest == grant_dest_1) ? queue_tail_after : queue_tail[grant_dest_1];
+    grant_link_2 <= grant_link_1;
+    grant_tag_2 <= grant_tag_1;
+    grant_flush_2 <= grant_flush_1;
+  end
+
+  // Hold each job for a cycle with the raw count, limit and bytes left, so
+  // that no record read reaches the job memory in the cycle of the read, and
+  // derive the member count and the seal reason from the held fields. The
+  // grant path and the apply stage push in cycles of opposite parity, so one
+  // register serves both.
+  reg         job_held;
+  reg [104:0] job_held_data;
+  reg [4:0]   job_held_limit;
+  reg [16:0]  job_held_bytes;
+  reg         job_held_grant;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      job_held <= 1'b0;
+    else
+      job_held <= job_push;
+  end
+
+  always @(posedge clk) begin
+    job_held_data <= {job_data[105:29], job_data[27:0]};
+    job_held_limit <= column_bc_3[B_LIMIT +: 5];
+    job_held_bytes <= column_a_3[A_BYTES +: 17];
+    job_held_grant <= grant_pop;
+  end
+
+  wire [4:0] job_held_count = job_held_data[27:23];
+  wire [1:0] job_reason = !job_held_grant ? 2'd0 :
+                          (job_held_count == job_held_limit) ? `SEAL_COUNT :
+                          (job_held_bytes == 17'd0) ? `SEAL_BYTES : `SEAL_TIMEOUT;
+  wire [107:0] job_written = {job_reason, job_held_data[104:28], {1'b0, job_held_count} + 6'd1,
+                              job_held_data[22:0]};
+
+  // -------------------------------------------------------------------
   // read-out
 
   slice_readout readout (
     .clk(clk), .rst(rst),
-    .job_valid(job_push), .job_data(job_data), .job_count(job_count),
+    .job_valid(job_held), .job_data(job_written), .job_count(job_count),
     .pool_address(pool_read_address), .pool_data(pool_read_data),
     .chain_address(chain_read_address), .chain_data(chain_read_data),
     .free_row_valid(free_row_valid), .free_row(free_row),

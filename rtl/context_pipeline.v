@@ -19,7 +19,7 @@ module context_pipeline #(
   input  wire [71:0]  in_data,
   output reg          out_valid,
   output reg  [1:0]   out_slice,
-  input  wire         out_ready,
+  input  wire [3:0]   out_permit,
   output reg  [107:0] out_data,
   output wire         bank_ready,
 
@@ -74,6 +74,7 @@ module context_pipeline #(
   reg  [PTR_W-1:0]   resolve;
   reg  [PTR_W-1:0]   tail;
   reg  [PTR_W-1:0]   cursor;
+  reg  [PTR_W-1:0]   cursor_ahead;
   reg  [PTR_W-1:0]   init_slot;
   reg  [PTR_W-1:0]   credit;
   reg  [INFO_W-1:0]  cursor_info;
@@ -94,8 +95,11 @@ module context_pipeline #(
 
   reg                lookup_valid;
   reg  [1:0]         lookup_kind;
+  reg                lookup_needs_read;
   reg  [71:0]        lookup_data;
   reg  [SLOTS-1:0]   lookup_match;
+  reg  [SLOTS_LOG2:0] slots_used;
+  reg                alloc_room;
 
   reg  link_run;
 
@@ -104,10 +108,9 @@ module context_pipeline #(
   assign initializing = init_busy;
 
   // lookup stage
+  // alloc_room is the run state and a free slot, registered a cycle ahead
   wire [18:0] lookup_address    = context_address(lookup_data[`EV_FLOW]);
-  wire        lookup_needs_read = lookup_kind == KIND_EVENT || lookup_kind == KIND_READ;
-  wire        table_full = (tail ^ head) == {1'b1, {SLOTS_LOG2{1'b0}}};
-  wire        alloc_ok   = lookup_valid && link_run && !table_full;
+  wire        alloc_ok   = lookup_valid && alloc_room;
   wire        alloc_go   = alloc_ok && (!lookup_needs_read || read_ready);
   wire        lookup_free = !lookup_valid || alloc_go;
 
@@ -159,15 +162,17 @@ module context_pipeline #(
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      lookup_valid <= 1'b0;
-      lookup_kind  <= KIND_EVENT;
-      lookup_data  <= 72'd0;
-      lookup_match <= {SLOTS{1'b0}};
+      lookup_valid      <= 1'b0;
+      lookup_kind       <= KIND_EVENT;
+      lookup_needs_read <= 1'b0;
+      lookup_data       <= 72'd0;
+      lookup_match      <= {SLOTS{1'b0}};
     end else if (accept_move) begin
-      lookup_valid <= 1'b1;
-      lookup_kind  <= accept_kind;
-      lookup_data  <= accept_data;
-      lookup_match <= match_next;
+      lookup_valid      <= 1'b1;
+      lookup_kind       <= accept_kind;
+      lookup_needs_read <= accept_kind == KIND_EVENT || accept_kind == KIND_READ;
+      lookup_data       <= accept_data;
+      lookup_match      <= match_next;
     end else if (alloc_go)
       lookup_valid <= 1'b0;
 
@@ -197,6 +202,7 @@ module context_pipeline #(
   // update stage
   reg                  update_valid;
   reg [SLOTS_LOG2-1:0] update_slot;
+  reg [1:0]            update_slice;
   reg [1:0]            update_kind;
   reg [71:0]           update_event;
   reg                  update_pass;
@@ -222,8 +228,7 @@ module context_pipeline #(
 
   wire update_writer = update_kind == KIND_EVENT ? update_pass : update_kind != KIND_READ;
   wire update_output = update_kind == KIND_EVENT && update_pass;
-  wire out_take      = !out_valid || out_ready;
-  wire update_ok     = update_valid && link_run && (!update_output || out_take);
+  wire update_ok     = update_valid && link_run && (!update_output || out_permit[update_slice]);
   wire update_go     = update_ok && (!update_writer || write_ready);
   wire update_free   = !update_valid || update_go;
 
@@ -246,6 +251,7 @@ module context_pipeline #(
     if (rst) begin
       update_valid      <= 1'b0;
       update_slot       <= {SLOTS_LOG2{1'b0}};
+      update_slice      <= 2'd0;
       update_kind       <= KIND_EVENT;
       update_event      <= 72'd0;
       update_pass       <= 1'b0;
@@ -255,6 +261,7 @@ module context_pipeline #(
     end else if (resolve_go) begin
       update_valid <= 1'b1;
       update_slot  <= resolve[SLOTS_LOG2-1:0];
+      update_slice <= slice_of(resolve_event[`EV_FLOW], resolve_event[`EV_DEST]);
       update_kind  <= resolve_kind;
       update_event <= resolve_event;
       if (resolve_has_pred)
@@ -339,15 +346,16 @@ module context_pipeline #(
   wire cursor_jump = link_state == LINK_RESET || link_state == LINK_WAIT ||
                      (replay_reads && link_next == LINK_RUN);
   reg  [PTR_W-1:0] cursor_next;
+  reg  [PTR_W-1:0] cursor_ahead_next;
   always @*
     if (link_state == LINK_WAIT)
-      cursor_next = head;
+      {cursor_next, cursor_ahead_next} = {head, head + 1'b1};
     else if (cursor_jump)
-      cursor_next = resolve;
+      {cursor_next, cursor_ahead_next} = {resolve, resolve + 1'b1};
     else
-      cursor_next = cursor + {{PTR_W-1{1'b0}}, cursor_step};
+      {cursor_next, cursor_ahead_next} = cursor_step ? {cursor_ahead, cursor_ahead + 1'b1} : {cursor, cursor_ahead};
 
-  wire [PTR_W-1:0] cursor_ahead = cursor + 1'b1;
+  // cursor_ahead is cursor + 1, registered with it to keep the adder out of the fetch
   wire [PTR_W-1:0] fetch = cursor_loaded ? cursor_ahead : cursor;
   wire [INFO_W-1:0] fetch_info = alloc_go && tail == fetch ? alloc_info : info_ram[fetch[SLOTS_LOG2-1:0]];
   wire [INFO_W-1:0] hold_info = alloc_go && tail == cursor ? alloc_info : cursor_info;
@@ -371,6 +379,13 @@ module context_pipeline #(
     end
 
   // slot bookkeeping
+  // The table holds SLOTS requests at most, so the top bit of the count is the full flag. The next full flag is
+  // taken from the full and one-short states of the count, which keeps the adder out of the release decision.
+  wire [SLOTS_LOG2:0] slots_used_next = slots_used + {{SLOTS_LOG2{1'b0}}, alloc_go} -
+                                        {{SLOTS_LOG2{1'b0}}, head_go};
+  wire slots_full      = slots_used[SLOTS_LOG2];
+  wire slots_one_short = !slots_used[SLOTS_LOG2] && &slots_used[SLOTS_LOG2-1:0];
+  wire full_next       = !head_go && (slots_full || (slots_one_short && alloc_go));
   integer clear;
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -382,10 +397,16 @@ module context_pipeline #(
       resolve     <= {PTR_W{1'b0}};
       tail        <= {PTR_W{1'b0}};
       cursor      <= {PTR_W{1'b0}};
+      cursor_ahead <= {{PTR_W-1{1'b0}}, 1'b1};
       cursor_loaded <= 1'b0;
       credit      <= {PTR_W{1'b0}};
       init_slot   <= {PTR_W{1'b0}};
+      slots_used  <= {SLOTS_LOG2+1{1'b0}};
+      alloc_room  <= 1'b0;
     end else begin
+      slots_used  <= slots_used_next;
+
+      alloc_room  <= link_next == LINK_RUN && !full_next;
       if (alloc_go) begin
         for (clear = 0; clear < SLOTS; clear = clear + 1)
           if (match[clear])
@@ -411,6 +432,7 @@ module context_pipeline #(
       credit <= credit + (token_pop ? token_count[PTR_W-1:0] : {PTR_W{1'b0}})
                        - {{PTR_W-1{1'b0}}, head_go && head_writer};
       cursor <= cursor_next;
+      cursor_ahead <= cursor_ahead_next;
       cursor_loaded <= !cursor_jump;
     end
 
@@ -440,12 +462,12 @@ module context_pipeline #(
       init_busy      <= 1'b0;
       stat_increment <= 4'd0;
     end else begin
+      // one cycle of out_valid is one event, sent only on a grant of its slice
+      out_valid <= update_go && update_output;
       if (update_go && update_output) begin
-        out_valid <= 1'b1;
-        out_slice <= slice_of(update_event[`EV_FLOW], update_event[`EV_DEST]);
+        out_slice <= update_slice;
         out_data  <= {update_event, update_context};
-      end else if (out_ready)
-        out_valid <= 1'b0;
+      end
 
       host_done <= skip_host_done || update_host_done || init_done;
       if (skip_host_done)

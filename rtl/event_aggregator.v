@@ -48,7 +48,6 @@ module event_aggregator (
   // clocks and resets
   wire       core_clk;
   wire       sram_clk;
-  wire [1:0] sram_capture_clk;
   wire [1:0] tx_eclk;
   wire [1:0] tx_side_clk;
   wire       plls_locked;
@@ -65,7 +64,6 @@ module event_aggregator (
   wire [1:0] host_tx_reset_request;
   wire [1:0] host_sram_reset_request;
   wire [7:0] link_rx_reset_request;
-  wire [1:0] capture_phase_step;
 
   clock_reset clocks (
     .ref_clk            (ref_clk),
@@ -75,10 +73,8 @@ module event_aggregator (
     .rx_reset_request   (host_rx_reset_request | link_rx_reset_request),
     .tx_reset_request   (host_tx_reset_request),
     .sram_reset_request (host_sram_reset_request),
-    .capture_phase_step (capture_phase_step),
     .core_clk           (core_clk),
     .sram_clk           (sram_clk),
-    .sram_capture_clk   (sram_capture_clk),
     .tx_eclk            (tx_eclk),
     .tx_clk             (tx_side_clk),
     .plls_locked        (plls_locked),
@@ -153,7 +149,7 @@ module event_aggregator (
 
   // flow steering
   wire [1:0]   bank_ready;
-  wire [1:0]   steer_bank_ready;
+  reg  [1:0]   bank_ready_seen;
   wire [1:0]   steer_valid;
   wire [1:0]   steer_ready;
   wire [143:0] steer_data;
@@ -170,7 +166,7 @@ module event_aggregator (
     .release_valid     (link_release_valid),
     .release_ready     (link_release_ready),
     .release_data      (link_release_data),
-    .bank_ready        (steer_bank_ready),
+    .bank_ready        (bank_ready_seen),
     .out_valid         (steer_valid),
     .out_ready         (steer_ready),
     .out_data          (steer_data),
@@ -180,51 +176,19 @@ module event_aggregator (
     .stat_increment    ({stat_increment[65], stat_increment[60]})
   );
 
-  // register steering's outputs on the receiving side
-  wire [1:0]   context_in_valid;
-  wire [1:0]   context_in_ready;
-  wire [143:0] context_in_data;
-  wire         arbiter_release_valid;
-  wire         arbiter_release_ready;
-  wire [55:0]  arbiter_release_data;
+  // Steering sends only on a ready that it registered two cycles before, and each controller captures its events
+  // before any logic, so the event path is registered at both ends without a stage between them.
+  always @(posedge core_clk or posedge rst_core)
+    if (rst_core)
+      bank_ready_seen <= 2'b00;
+    else
+      bank_ready_seen <= bank_ready;
 
-  genvar input_bank;
-  generate
-    for (input_bank = 0; input_bank < 2; input_bank = input_bank + 1) begin : bank_input
-      registered_input #(.WIDTH(72)) unit (
-        .clk        (core_clk),
-        .rst        (rst_core),
-        .in_valid   (steer_valid[input_bank]),
-        .in_ready   (steer_ready[input_bank]),
-        .in_data    (steer_data[72*input_bank +: 72]),
-        .status_in  (bank_ready[input_bank]),
-        .status_out (steer_bank_ready[input_bank]),
-        .out_valid  (context_in_valid[input_bank]),
-        .out_ready  (context_in_ready[input_bank]),
-        .out_data   (context_in_data[72*input_bank +: 72])
-      );
-    end
-  endgenerate
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  registered_input #(.WIDTH(56)) release_input (
-    .clk        (core_clk),
-    .rst        (rst_core),
-    .in_valid   (release_valid),
-    .in_ready   (release_ready),
-    .in_data    (release_data),
-    .status_in  (1'b0),
-    .status_out (),
-    .out_valid  (arbiter_release_valid),
-    .out_ready  (arbiter_release_ready),
-    .out_data   (arbiter_release_data)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // context controllers
   wire [1:0]   context_out_valid;
   wire [3:0]   context_out_slice;
-  wire [1:0]   context_out_ready;
+  wire [7:0]   context_out_ready;
   wire [215:0] context_out_data;
   wire [1:0]   host_context_valid;
   wire [1:0]   host_context_ready;
@@ -240,15 +204,13 @@ module event_aggregator (
     .rst                (rst_core),
     .sram_clk           (sram_clk),
     .rst_sram           (rst_sram[0]),
-    .sram_capture_clk   (sram_capture_clk[0]),
     .sram_in_reset      (sram_in_reset[0]),
-    .capture_phase_step (capture_phase_step[0]),
-    .in_valid           (context_in_valid[0]),
-    .in_ready           (context_in_ready[0]),
-    .in_data            (context_in_data[71:0]),
+    .in_valid           (steer_valid[0]),
+    .in_ready           (steer_ready[0]),
+    .in_data            (steer_data[71:0]),
     .out_valid          (context_out_valid[0]),
     .out_slice          (context_out_slice[1:0]),
-    .out_ready          (context_out_ready[0]),
+    .out_ready          (context_out_ready[3:0]),
     .out_data           (context_out_data[107:0]),
     .bank_ready         (bank_ready[0]),
     .host_valid         (host_context_valid[0]),
@@ -275,15 +237,13 @@ module event_aggregator (
     .rst                (rst_core),
     .sram_clk           (sram_clk),
     .rst_sram           (rst_sram[1]),
-    .sram_capture_clk   (sram_capture_clk[1]),
     .sram_in_reset      (sram_in_reset[1]),
-    .capture_phase_step (capture_phase_step[1]),
-    .in_valid           (context_in_valid[1]),
-    .in_ready           (context_in_ready[1]),
-    .in_data            (context_in_data[143:72]),
+    .in_valid           (steer_valid[1]),
+    .in_ready           (steer_ready[1]),
+    .in_data            (steer_data[143:72]),
     .out_valid          (context_out_valid[1]),
     .out_slice          (context_out_slice[3:2]),
-    .out_ready          (context_out_ready[1]),
+    .out_ready          (context_out_ready[7:4]),
     .out_data           (context_out_data[215:108]),
     .bank_ready         (bank_ready[1]),
     .host_valid         (host_context_valid[1]),
@@ -305,22 +265,29 @@ module event_aggregator (
     .sram_cen_n         (sram_b_cen_n)
   );
 
-  // slice inputs, one port per bank
-  wire [7:0] slice_event_valid;
-  wire [7:0] slice_event_ready;
-
-  genvar bank;
-  generate
-    for (bank = 0; bank < 2; bank = bank + 1) begin : route
-      assign context_out_ready[bank] = slice_event_ready[2*context_out_slice[2*bank +: 2] + bank];
-    end
-  endgenerate
+  // slice inputs, one registered receiver per bank
+  // context_out_ready holds the grant of slice s to bank b at bit 4b+s.
+  wire [7:0]   slice_event_valid;
+  wire [7:0]   slice_event_ready;
+  wire [863:0] slice_event_data;
 
   genvar slice;
+  genvar bank;
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : slice_input
-      assign slice_event_valid[2*slice]     = context_out_valid[0] && context_out_slice[1:0] == slice;
-      assign slice_event_valid[2*slice + 1] = context_out_valid[1] && context_out_slice[3:2] == slice;
+      for (bank = 0; bank < 2; bank = bank + 1) begin : from_bank
+        context_event_receiver #(.WIDTH(108), .SELECT_WIDTH(2), .SELECT(slice)) receiver (
+          .clk         (core_clk),
+          .rst         (rst_core),
+          .link_valid  (context_out_valid[bank]),
+          .link_select (context_out_slice[2*bank +: 2]),
+          .link_data   (context_out_data[108*bank +: 108]),
+          .link_ready  (context_out_ready[4*bank + slice]),
+          .out_valid   (slice_event_valid[2*slice + bank]),
+          .out_ready   (slice_event_ready[2*slice + bank]),
+          .out_data    (slice_event_data[216*slice + 108*bank +: 108])
+        );
+      end
     end
   endgenerate
 
@@ -333,6 +300,7 @@ module event_aggregator (
   wire [3:0]    lock_done_ready;
   wire [43:0]   lock_done_slot;
   wire [3:0]    lock_done_drop;
+  wire [3:0]    lock_done_handover;
   wire [63:0]   head_valid;
   wire [1023:0] head_tick;
   wire [3:0]    grant_valid;
@@ -362,7 +330,7 @@ module event_aggregator (
         .now_tick            (now_tick),
         .event_valid         (slice_event_valid[2*slice +: 2]),
         .event_ready         (slice_event_ready[2*slice +: 2]),
-        .event_data          (context_out_data),
+        .event_data          (slice_event_data[216*slice +: 216]),
         .timeout_ticks       (timeout_ticks),
         .dest_slot_cap       (dest_slot_cap),
         .dest_handle_cap     (dest_handle_cap),
@@ -374,6 +342,7 @@ module event_aggregator (
         .lock_done_ready     (lock_done_ready[slice]),
         .lock_done_slot      (lock_done_slot[11*slice +: 11]),
         .lock_done_drop      (lock_done_drop[slice]),
+        .lock_done_handover  (lock_done_handover[slice]),
         .head_valid          (head_valid[16*slice +: 16]),
         .head_tick           (head_tick[256*slice +: 256]),
         .grant_valid         (grant_valid[slice]),
@@ -406,17 +375,14 @@ module event_aggregator (
     end
   endgenerate
 
-  // lock table
-  wire        lock_release_valid;
-  wire        lock_release_ready;
-  wire [19:0] lock_release_flow;
+  // lock table, fed straight by the arbiter's credit-based releases
+  wire        arbiter_lock_valid;
+  wire        arbiter_lock_credit;
+  wire [19:0] arbiter_lock_flow;
   wire [3:0]  table_seal_valid;
   wire [79:0] table_seal_flow;
   wire [43:0] table_seal_slot;
   wire [3:0]  table_seal_credit;
-  wire        table_release_valid;
-  wire [19:0] table_release_flow;
-  wire        table_release_credit;
   wire [3:0]  table_done_valid;
   wire [43:0] table_done_slot;
   wire [3:0]  table_done_drop;
@@ -430,9 +396,9 @@ module event_aggregator (
     .seal_flow      (table_seal_flow),
     .seal_slot      (table_seal_slot),
     .seal_credit    (table_seal_credit),
-    .release_valid  (table_release_valid),
-    .release_flow   (table_release_flow),
-    .release_credit (table_release_credit),
+    .release_valid  (arbiter_lock_valid),
+    .release_flow   (arbiter_lock_flow),
+    .release_credit (arbiter_lock_credit),
     .done_valid     (table_done_valid),
     .done_slot      (table_done_slot),
     .done_drop      (table_done_drop),
@@ -441,11 +407,9 @@ module event_aggregator (
     .stat_increment (stat_increment[103:102])
   );
 
-  // Adapt the valid and ready ports of the slices and the arbiter to the
-  // credit ports of the lock table. The slices ignore the handover flag.
+  // adapt the valid and ready ports of the slices to the credit ports of the lock table
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : lock_adapter
-      wire unused_handover;
 
       lock_credit_sender #(.WIDTH(31)) seals (
         .clk        (core_clk),
@@ -466,21 +430,10 @@ module event_aggregator (
         .in_credit (table_done_credit[slice]),
         .out_valid (lock_done_valid[slice]),
         .out_ready (lock_done_ready[slice]),
-        .out_data  ({unused_handover, lock_done_drop[slice], lock_done_slot[11*slice +: 11]})
+        .out_data  ({lock_done_handover[slice], lock_done_drop[slice], lock_done_slot[11*slice +: 11]})
       );
     end
   endgenerate
-
-  lock_credit_sender #(.WIDTH(20)) lock_releases (
-    .clk        (core_clk),
-    .rst        (rst_core),
-    .in_valid   (lock_release_valid),
-    .in_ready   (lock_release_ready),
-    .in_data    (lock_release_flow),
-    .out_valid  (table_release_valid),
-    .out_data   (table_release_flow),
-    .out_credit (table_release_credit)
-  );
 
   // dispatch arbiter
   wire [3:0]   egress_up;
@@ -528,12 +481,12 @@ module event_aggregator (
     .link_grant         (egress_grant),
     .link_flush_valid   (egress_flush_valid),
     .link_flush_tag     (egress_flush_tag),
-    .release_valid      (arbiter_release_valid),
-    .release_ready      (arbiter_release_ready),
-    .release_data       (arbiter_release_data),
-    .lock_release_valid (lock_release_valid),
-    .lock_release_ready (lock_release_ready),
-    .lock_release_flow  (lock_release_flow),
+    .release_valid      (release_valid),
+    .release_ready      (release_ready),
+    .release_data       (release_data),
+    .lock_release_valid (arbiter_lock_valid),
+    .lock_release_credit (arbiter_lock_credit),
+    .lock_release_flow  (arbiter_lock_flow),
     .credit_limit       (credit_limit),
     .watchdog_ticks     (watchdog_ticks),
     .outstanding        (outstanding),

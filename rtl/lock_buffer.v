@@ -63,7 +63,7 @@ module lock_buffer #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && write && !pop && count == 3'd4) begin
+    if (write && !pop && count == 3'd4) begin
       $display("ERROR: %t lock_buffer: request arrived with four waiting, the sender exceeded its credits", $time);
       $stop;
     end
