@@ -351,9 +351,10 @@ lock_flow_zero_after_reset A core reset through ``RESET``, then as the first tra
                            takes the lock from the release of the first. Every vector must leave, with one matched
                            release, one seal, one decision and one lock release per vector, and no unmatched release,
                            release for a flow without a lock or lock table full drop. With
-                           ``tests/cases/lock_table_clear_fault.patch``, which clears every set to a lock of flow
-                           ``0x00000`` with vector 0 parked, it fails (seed 1): no vector of flow ``0x00000`` leaves
-                           and 4 seals are dropped with the lock table full
+                           ``tests/cases/lock_table_clear_fault.patch``, which clears every way to state 0, a list
+                           of tag 0 parked behind vector 0, ``make lock-test`` fails at once (seed 1). The
+                           patch was redrawn for the seven-stage lock table, and this scenario has not yet been
+                           run with it
 ========================== =========================================================================================
 
 Slice scenarios

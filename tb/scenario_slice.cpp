@@ -24,8 +24,8 @@ static Time tick_time(Bench& bench) { return 16 * bench.core_period(); }
 class SliceWatch {
  public:
   explicit SliceWatch(Bench& bench) : state_(std::make_shared<State>()) {
-    state_->done_valid = bench.design("done_valid");
-    state_->done_ready = bench.design("done_ready");
+    state_->done_valid = bench.design("lock_done_valid");
+    state_->done_ready = bench.design("lock_done_ready");
     std::vector<std::string> slices = bench.scopes().with_variable("trace_event_valid");
     for (const std::string& scope : bench.scopes().with_variable("event_ready"))
       if (std::find(slices.begin(), slices.end(), scope) != slices.end()) {

@@ -44,6 +44,8 @@ public_flat_rd -module "dispatch_arbiter" -var "readout_first"
 public_flat_rd -module "lock_table" -var "seal_slot"
 public_flat_rd -module "lock_table" -var "done_valid"
 public_flat_rd -module "lock_table" -var "done_slot"
+public_flat_rd -module "event_aggregator" -var "lock_done_valid"
+public_flat_rd -module "event_aggregator" -var "lock_done_ready"
 public_flat_rd -module "dispatch_arbiter" -var "link_grant"
 
 // record unit stage 4, to time each watchdog retirement
