@@ -104,7 +104,7 @@ module lock_table (
   // stage registers
   reg        clearing;
   reg [8:0]  clear_set;
-  reg        done_room;
+  reg  [3:0] done_room;
   reg        s1_valid, s2_valid, s3_valid, s4_valid, s5_valid;
   reg        s1_release, s2_release, s3_release, s4_release, s5_release;
   reg [19:0] s1_flow, s2_flow, s3_flow, s4_flow, s5_flow;
@@ -180,7 +180,7 @@ module lock_table (
   // arbiter is the only source of releases, so once the head waits no other
   // release enters, and the stages found at its load only move on.
   reg  [6:1] release_wait;
-  wire       release_go = release_head_valid && release_wait == 6'd0 && !clearing && done_room;
+  wire       release_go = release_head_valid && release_wait == 6'd0 && !clearing && &done_room;
 
   // stage 0: a release first, else the seals in turn
   // The grant is one-hot and the request data is an AND-OR of the offers, to
@@ -195,17 +195,18 @@ module lock_table (
   reg  [12:0] enter_vector;
   reg  [8:0]  enter_set;
   reg  [39:0] seal_chosen;
+  wire [3:0]  seal_admitted = seal_head_valid & done_room;
   integer     slice_index;
   integer     ahead;
 
   always @* begin
     for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin
-      seal_grant[slice_index] = seal_head_valid[slice_index];
+      seal_grant[slice_index] = seal_admitted[slice_index];
       for (ahead = 1; ahead < 4; ahead = ahead + 1)
-        if (((slice_index[1:0] - seal_turn) & 2'd3) >= ahead[1:0] && seal_head_valid[(slice_index - ahead) & 3])
+        if (((slice_index[1:0] - seal_turn) & 2'd3) >= ahead[1:0] && seal_admitted[(slice_index - ahead) & 3])
           seal_grant[slice_index] = 1'b0;
     end
-    seal_go = seal_grant != 4'd0 && !release_go && !clearing && done_room;
+    seal_go = seal_grant != 4'd0 && !release_go && !clearing;
     picked  = {seal_grant[3] || seal_grant[2], seal_grant[3] || seal_grant[1]};
 
     seal_chosen = 40'd0;
@@ -524,7 +525,7 @@ module lock_table (
     if (rst) begin
       clearing        <= 1'b1;
       clear_set       <= 9'd0;
-      done_room       <= 1'b0;
+      done_room       <= 4'd0;
       seal_turn       <= 2'd0;
       seal_credit     <= 4'd0;
       release_credit  <= 1'b0;
@@ -570,11 +571,12 @@ module lock_table (
           clearing <= 1'b0;
       end
 
-      // Admit a request only while every done queue has seven free entries.
-      // The room is a cycle old, so the six requests in stages 0 to 5 of
-      // that cycle and the request itself may all still add one.
-      done_room <= done_count[4:0] <= 5'd9 && done_count[9:5] <= 5'd9 &&
-                   done_count[14:10] <= 5'd9 && done_count[19:15] <= 5'd9;
+      // A seal needs seven free entries in the done queue of its slice, and a
+      // release, which may hand the lock to any slice, in every queue. The
+      // room is a cycle old, so the six requests in stages 0 to 5 of that
+      // cycle and the request itself may all still add one.
+      done_room <= {done_count[19:15] <= 5'd9, done_count[14:10] <= 5'd9, done_count[9:5] <= 5'd9,
+                    done_count[4:0] <= 5'd9};
 
       if (seal_take != 4'd0)
         seal_turn <= picked + 1'b1;
