@@ -59,13 +59,16 @@ register. Its flow is compared there with the releases in stages 0 to 5, and
 the matches move with the pipeline while the release waits. No other release
 can enter meanwhile, because the arbiter is the only source.
 
-A request enters only when every done queue has at least seven of its 16
-entries free. The room is registered, so it reflects the queue counts of the
-cycle before. A request that enters stage 0 in cycle t writes its decision at
-the end of cycle t + 5. The count of cycle t - 1 can miss the decisions of the
-six requests in stages 0 to 5 in that cycle, and with the request's own
-decision seven entries are needed. The capture and output registers lie
-outside this window, so they add nothing to it.
+A seal enters only when the done queue of its slice has at least seven of its
+16 entries free, and a release, which may hand the lock to any slice, only
+when every done queue has. The room is registered, so it reflects the queue
+counts of the cycle before. A request that enters stage 0 in cycle t writes
+its decision at the end of cycle t + 5. The count of cycle t - 1 can miss the
+decisions of the six requests in stages 0 to 5 in that cycle, and with the
+request's own decision seven entries are needed. The capture and output
+registers lie outside this window, so they add nothing to it. A slice that is
+slow to take its decisions therefore holds up releases but not the seals of
+the other slices.
 
 During the 512 cycles after reset, in which both way blocks are cleared, no
 request enters. The buffers and credits work as usual in that time.
@@ -232,15 +235,16 @@ RTL                                 Core clock Logic cells  FF     DP16KD
 =================================== ========== ============ ====== ========
 five stages, ports into stage 0     110.3 MHz  2,148        895    8
 five stages, registered interfaces  111.9 MHz  2,043        1,206  8
-seven stages, credit interfaces     133.8 MHz  2,271        1,359  7
+seven stages, credit interfaces     139.2 MHz  2,325        1,362  7
 =================================== ========== ============ ====== ========
 
 The first line is commit 0e22992, the second commit 8afd358 and the third
-commit cb54a18. The target is 125 MHz. The worst path runs from the history
-of stage 3 through the read guard and the choice of the head into the link
-read address (2.01 ns logic, 5.46 ns routing). Routing dominates every
+commit 88b6d16. The target is 125 MHz. The worst path runs from a done
+queue count through the room of its slice and the choice of a seal into the
+way block address (1.83 ns logic, 5.36 ns routing). Routing dominates every
 near-critical path, and the result moves with small changes: commit e1b52b3,
-which sent ``done`` from stage 6, reached 143.5 MHz. An earlier build with the state decoded right behind the
+which sent ``done`` from stage 6, reached 143.5 MHz, and commit cb54a18,
+with one room for all slices, 133.8 MHz. An earlier build with the state decoded right behind the
 block RAM reached 110.0 MHz, because the DP16KD output without its output
 register arrives 4.3 ns after the clock, so stage 1 only compares the tag.
 
@@ -258,9 +262,9 @@ every vector is idle and every flow free. A run fails on any mismatch, on a
 done queue above 16 entries, or with fewer than 1,000 seals, 100 handovers or
 10 drops.
 
-On commit cb54a18 the three seeds pass with 8,559 to 8,597 seals, 304 to 319
-drops and 4,946 to 5,036 handovers, and the deepest done queue holds 12 or 13
-entries. The testbench fails at once with D1 forwarding turned off, with the
+On commit 88b6d16 the three seeds pass with 8,524 to 8,599 seals, 286 to 322
+drops and 4,958 to 4,973 handovers, and the deepest done queue holds 11 or 12
+entries. The planted faults below were run on commit cb54a18. The testbench fails at once with D1 forwarding turned off, with the
 carried link dropped behind a longer list and with a read guard that compares
 the way alone. It does not catch a read guard that is turned off, because the
 simulated memories return the old data on a collision, nor a room rule that
