@@ -26,6 +26,7 @@ include mk/tb.mk
 include mk/budgets.mk
 include mk/crossings.mk
 include mk/links.mk
+include mk/lock.mk
 
 # continuous integration
 # Synthesis and packing run beside the testbench steps, and every step is reported with its time.
