@@ -34,13 +34,10 @@ class LockWatch {
 
   explicit LockWatch(Bench& bench) : state_(std::make_shared<State>()) {
     state_->seal_valid = bench.design("seal_valid");
-    state_->seal_ready = bench.design("seal_ready");
     state_->seal_slot = bench.design("seal_slot");
     state_->done_valid = bench.design("done_valid");
-    state_->done_ready = bench.design("done_ready");
     state_->done_slot = bench.design("done_slot");
     state_->release_valid = bench.design("release_valid");
-    state_->release_ready = bench.design("release_ready");
     state_->release_flow = bench.design("release_flow");
     std::shared_ptr<State> state = state_;
     bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
@@ -67,9 +64,9 @@ class LockWatch {
 
  private:
   struct State {
-    Probe seal_valid, seal_ready, seal_slot;
-    Probe done_valid, done_ready, done_slot;
-    Probe release_valid, release_ready, release_flow;
+    Probe seal_valid, seal_slot;
+    Probe done_valid, done_slot;
+    Probe release_valid, release_flow;
     std::map<unsigned, uint64_t> waiting;
     std::vector<Decision> decisions;
     std::map<uint32_t, unsigned> by_flow;
@@ -78,9 +75,8 @@ class LockWatch {
     int first_slot[4] = {-1, -1, -1, -1};
 
     bool complete() const {
-      return seal_valid.valid() && seal_ready.valid() && seal_slot.valid() && done_valid.valid() &&
-             done_ready.valid() && done_slot.valid() && release_valid.valid() && release_ready.valid() &&
-             release_flow.valid();
+      return seal_valid.valid() && seal_slot.valid() && done_valid.valid() && done_slot.valid() &&
+             release_valid.valid() && release_flow.valid();
     }
 
     void sample(uint64_t cycle) {
@@ -88,8 +84,9 @@ class LockWatch {
         return;
 
       // match each decision with its seal by slice and slot
-      uint64_t taken = seal_valid.read() & seal_ready.read();
-      uint64_t done = done_valid.read() & done_ready.read();
+      // Every port of the lock table moves one item per valid cycle against credits, so a valid is a transfer.
+      uint64_t taken = seal_valid.read();
+      uint64_t done = done_valid.read();
       for (unsigned slice = 0; slice < 4; ++slice) {
         if ((done >> slice) & 1) {
           unsigned vector = slice << 11 | unsigned((done_slot.read() >> (11 * slice)) & 0x7FF);
@@ -107,7 +104,7 @@ class LockWatch {
             first_slot[slice] = int(slot);
         }
       }
-      if (release_valid.read() & release_ready.read() & 1) {
+      if (release_valid.read() & 1) {
         ++releases;
         ++by_flow[uint32_t(release_flow.read() & 0xFFFFF)];
       }
