@@ -16,16 +16,12 @@ The central lock table works the same way with a five-stage pipeline,
 described under Lock table pipeline below. Both pipelines were checked with the
 Murphi model ``model/slice_pipeline.m`` before their logic was written.
 
-The slot of two cycles, the shared link memory and the threaded free lists
-below replace a pipeline that took a command in every cycle. The RTL
-implements the slot of two cycles, the slot positions of the sources, the
-grant path, the forwarding from the two commands ahead, the timeout sealing,
-the event FIFOs and the counts in LUT RAM as described here. It does not yet
-implement the shared N/Q memory (the queue link keeps a memory of its own),
-the P link in the record memory (it has a block RAM of its own), the threaded
-free lists or the credit ports toward the lock table, so its block RAM and
-logic differ from the figures of this chapter where Block RAM and Logic say
-so.
+The slot of two cycles and the shared link memory below replace a pipeline
+that took a command in every cycle. The RTL implements everything described
+here except the threaded free lists. The slice keeps its free lists in memories
+of their own, because the read and write cycles that the threaded lists would
+need are taken by the grant path and by the unlink writes of the P link (see
+Free lists). It therefore uses 45 blocks instead of the 42 of the design.
 
 Command rate
 ------------
@@ -150,12 +146,9 @@ preselects its own. A grant at the port reaches ``pop_valid`` 4 or 5 cycles
 later, instead of 8 to 15 when it took a slot, which shortens the time in
 which the arbiter leaves the slice's other heads out of its choice.
 
-The threaded free list of slots reads the P lanes in the same free cycle. It
-then reads only in free cycles that no grant takes. A slice gets at most one
-grant per arbiter round trip of about ten cycles, so the list finds at least
-three free cycles in every five, and it has to keep one more value ahead in
-registers than described under Free lists. This is not modelled and not yet
-built.
+A threaded free list of slots would read the P lanes in the same free cycle,
+so it could read only in free cycles that no grant takes. The slice does not
+thread its free lists (see Free lists).
 
 Stages
 ------
@@ -323,10 +316,10 @@ each give 62 cycles (661 ns) for the sixteenth, and every further such tick
 adds 16 cycles. This needs a slice to have opened more than four vectors per
 tick in consecutive ticks, one timeout earlier, and then to be saturated by
 events and by lock decisions at the deadlines. Such a vector can
-leave up to 0.04 µs after its 2 µs (0.661 + 0.224 + 1.152 = 2.04 µs for the
+leave up to 0.05 µs after its 2 µs (0.661 + 0.235 + 1.152 = 2.05 µs for the
 sixteenth), and more in longer runs. The probability of such a mix is not
-estimated, and verification checks every timeout seal against 64 cycles, not
-against 48.
+estimated, and the reference model checks every timeout seal against
+``14 + 4b`` cycles.
 
 Stalls
 ------
@@ -368,8 +361,9 @@ N/Q (27)      next slot in the timeout list while open, or in the destination qu
 
 BC and P share one memory of nine 9-bit byte lanes, seven for BC and two for P,
 so a list change writes the P lanes of one slot while an open writes BC and P
-of the new slot. The lookup set of a timed-out slot follows from its key and is
-hashed again in stage 4.
+of the new slot. A record keeps only the table and way of its lookup entry.
+The set of a timed-out slot follows from its key and is hashed again in
+stage 4.
 
 A link carries the tick of the slot that it points to, so a list or queue head
 and its tick are replaced in one step when the head leaves. A sealed slot has
@@ -382,21 +376,30 @@ limit, bytes when no bytes are left, timeout otherwise.
 Free lists
 ----------
 
-Free slots are linked through the P lanes of the records and free rows through
-the row chain, in the order in which they were returned. Both lists hand out
-never-used values from a counter first, so they need no initialization. Each
-keeps its head and the value after it in registers, so a pop in stage 4 needs
-no read. After a pop the list reads the link of its new second value in the
-next cycle, which is the cycle of the slot in which the pipeline does not use
-that read port, and the value is registered before the next decision.
+Each free list hands out never-used values from a counter first, so it needs
+no initialization. Returned values are stored three to a word in a memory of
+the list's own (one block for the 1,280 slots, two for the 2,560 rows), and up
+to six of them wait in registers, so a pop in stage 4 needs no read. A read is
+issued from registered counts only, and returned values go straight to the
+registers while no word is stored. Neither list ever waits for a port, so an
+event is never dropped while a value is free.
 
-A returned value is written into the link of the old list tail in a cycle
-without an apply, through a one-entry buffer. The read-out reads the row chain
-of a row in one cycle of each two-cycle row step, and it starts every job in
-the same cycle of the slot, so its chain reads never meet a free list read. A
-returned value whose link is being read in the same cycle is taken from the
-buffer. Neither list ever waits for a port, so an event is never dropped while
-a value is free.
+The design threads both lists through memories that the slice already has,
+free slots through the P lanes and free rows through the row chain, which
+saves these three blocks. The slice does not do so, because neither memory has
+a spare cycle for it:
+
+* A pop must read the link of the list's next value in the cycle of the slot
+  that the pipeline leaves free, and the grant path reads the record and link
+  memories in that cycle. A list that read only in cycles that no grant takes
+  would need more values ahead in registers and a model run.
+* A return must write the link of the old list tail in a cycle without an
+  apply. The P lanes take the unlink writes in exactly those cycles, because
+  an unlink's P address comes from the forwarded next link and is registered
+  before the write. A run of seals fills every such cycle, so returns would
+  wait without bound.
+
+The slice therefore needs 45 blocks (see Block RAM).
 
 Read-out
 --------
@@ -426,29 +429,55 @@ Interface                Flow control              Rule
 events, one per bank     ``event_ready``           ready is set from the next-state count and is high only while at least 5 of the 8 FIFO entries are free
 grants                   none                      the grant queue has 16 entries, one per destination
 ``head_*``, ``pop_*``    none                      both leave from flip-flops and reach the arbiter in the same cycle
-lock requests            4 credits                 one request per credit, a credit returns when the lock table takes a request into its 4-entry input buffer
-lock decisions           4 credits                 the lock table sends a decision per credit, a credit returns when the slice takes one
+lock requests            4 credits                 ``lock_valid`` pulses once per credit, ``lock_credit`` returns one when the lock table takes a request from its 4-entry input buffer
+lock decisions           4 credits                 the lock table pulses ``lock_done_valid`` once per credit, ``lock_done_credit`` returns one when the slice takes a decision from its 4-entry buffer
 ``lock_done_handover``   with each decision        1 for a lock handed over by a release, 0 for the answer to a seal
 ======================== ========================= ===================================================================
 
-The event threshold is the count of events that can still arrive once ready
-goes low. The slice's ready register changes at an edge, the sender sees it one
-edge later and its valid register one edge after that, and the slice captures
-and writes that event two edges later, so up to four events arrive after the
-edge at which ready falls. Ready is computed from the count that the FIFO will
-hold after that edge and counts one more event for the cycle in which ready is
-still high, so it falls while five entries are free. A credit loop takes four
-cycles (two registers each way), and both sides send at most one item per
-slot, so two credits would sustain the rate and four leave one slot of margin.
+The controller sends an event to a slice in cycle ``t`` only when the ready
+that it captured in ``t-1``, which the slice drove in ``t-2``, was high, and
+every valid cycle carries an event (the context controller chapter, Event
+interfaces). The slice captures valid, slice number and data in cycle ``t+1``
+and writes every captured event of its own number into the FIFO at the end of
+that cycle, whatever its ready is then. The table follows a ready set for cycle
+``k`` (``R(k)``) through both units. ``N(k)`` is the FIFO count in cycle ``k``.
 
-The slice as built captures an event only in a cycle in which both
-``event_valid`` and ``event_ready`` are high, because the present context
-controller holds its valid until it sees ready in the same cycle. Once the
-controller registers its outputs and sends only on a ready that it has seen,
-the slice must write every captured valid instead, which the five free entries
-allow. The lock ports of the slice as built are still the same-cycle
-``lock_ready`` and ``lock_done_ready`` of the present lock table, and
-``lock_done_handover`` is tied to 1 at the top level.
+===== ===================================== ==========================================
+Cycle Controller                            Slice
+===== ===================================== ==========================================
+k-1                                         ``R(k)`` set from ``N(k) + R(k-1) <= 3``
+k     drives valid if ``R(k-2)`` was high   drives ``R(k)``
+k+1   captures ``R(k)``
+k+2   drives valid if ``R(k)`` was high
+k+3                                         captures the event and writes it
+k+4                                         the event is counted in ``N(k+4)``
+===== ===================================== ==========================================
+
+When ``R(k)`` is decided, ``N(k)`` already holds every event of the readies up
+to ``R(k-4)``, and those of ``R(k-3)``, ``R(k-2)`` and ``R(k-1)`` are still on
+their way. With ``N(k) + R(k-1) <= 3`` the FIFO can hold at most 3 + 3 = 6
+events once these and the event of ``R(k)`` have arrived, without any read, so
+it never overflows. The rule of the controller chapter and the slice's rule
+agree in every cycle, and the testbench stops at any write into a full FIFO.
+
+Both lock interfaces use four credits. A request leaves the slice's 16-entry
+lock request queue as a one-cycle pulse of ``lock_valid``, ``lock_flow`` and
+``lock_slot`` from flip-flops while the slice holds a credit, and
+``lock_credit`` is captured before it is counted back. A decision is captured
+into flip-flops and written into a 4-entry buffer, from which the slot sources
+take it, and its credit leaves on ``lock_done_credit`` in the cycle after the
+take. A credit loop takes four cycles (two registers each way), and both sides
+send at most one item per slot, so two credits would sustain the rate and four
+leave one slot of margin. The testbench stops if a decision arrives at a full
+buffer.
+
+Until the lock table has credit ports, ``slice_lock_adapter`` in the top level
+sits between each slice and the present lock table. It captures the slice's
+requests into a 4-entry buffer, presents the head on the same-cycle
+``seal_valid`` and ``seal_ready`` and returns a credit for every request taken.
+It keeps the four decision credits of the slice, raises ``done_ready`` only
+while it holds one and sends each decision taken as a one-cycle pulse from
+flip-flops. ``lock_done_handover`` is tied to 1 at the top level.
 
 The lock table keeps its rule that every slice's done queue has five free
 entries before it admits a request, because its own pipeline delivers into that
@@ -469,13 +498,14 @@ event at the port to its decision in stage 4            7 or 8
 decision to the apply stage                             1
 apply to ``head_valid`` and ``head_tick``               1
 grant at the port to ``pop_valid``                      4 or 5
-grant at the port to the first read-out beat, idle      8 or 9
+grant at the port to the first read-out beat, idle      9 or 10
 ======================================================= =======
 
 The ranges come from the phase of the slot. A count-sealed parallel or ordered
 vector therefore reaches its destination queue 9 or 10 cycles (96 to 107 ns)
 after its last member reaches the slice's port, and its first beat leaves the
-slice 8 or 9 cycles (85 to 96 ns) after its grant. A job waits behind the
+slice 9 or 10 cycles (96 to 107 ns) after its grant, one of them in the
+register that holds the member pool lanes before the beat multiplexer. A job waits behind the
 jobs queued before it, each taking 3 plus ``ceil(n / 2)`` cycles.
 
 A waiting source adds to these figures. An event at the head of its FIFO waits
@@ -528,12 +558,13 @@ both tables the set functions restricted to the remaining 9 key bits have full
 rank. Four entries fill 108 bits, three words, and a way is written with its
 three 9-bit bytes alone, so the other ways of the set are kept.
 
-The table is the design. The slice as built uses 49 blocks: the queue link in
-a memory of its own (3), the P link in a block RAM of its own (2), the record
-BC at 72 bits (6) and free lists that store returned values three to a word
-(3). The change frees
-20 blocks over the four slices, which brings the ingress event FIFOs and the
-egress frame FIFOs (12 to 20 blocks) back into block RAM. The slot depth of
+The table is the design. The slice as built uses 45 blocks, three more than
+the table, for its free lists, which keep returned values three to a word in
+memories of their own (see Free lists). This is the count of ``synth_ecp5
+-nowidelut`` on the slice alone. The shared N/Q memory saves 3 blocks and the
+P link in the record memory 1 against the slice before them (49 blocks), so
+the four slices free 16 blocks, and at least 4 more are needed elsewhere for
+the design to fit (the specification, Block RAM). The slot depth of
 1,280 leaves a sixth of every 512-word column unused. A depth of 1,536 would
 use it at no block cost, and 1,024 slots would save 4 blocks but leave no
 margin over the mean of 1,024 open vectors (see the specification, Capacity).

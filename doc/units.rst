@@ -151,28 +151,30 @@ is disabled is dropped and counted, and its context is not written.
 aggregator_slice
 ~~~~~~~~~~~~~~~~
 
-Four, parameter ``SLICE``.
+Four, parameter ``SLICE``, which the event FIFOs compare with the slice
+number sent with each event.
 
 ============================== ===== =========================================================
 Port                           Dir   Use
 ============================== ===== =========================================================
 ``clk``, ``rst``               in
 ``now_tick[15:0]``             in    time base
-``event_valid[1:0]``           in    from context controller 0 and 1
+``event_valid[1:0]``           in    from context controller 0 and 1, one event in every valid cycle
+``event_slice[3:0]``           in    slice of the event, 2 bits per bank, events of other slices are ignored
 ``event_ready[1:0]``           out   from a flip-flop, high while at least 5 of the bank's 8 FIFO entries are free
 ``event_data[215:0]``          in    108 bits each
 ``timeout_ticks[63:0]``        in    four timeout registers, 0 disables a class
 ``dest_slot_cap[175:0]``       in    11 bits per destination
 ``dest_handle_cap[223:0]``     in    14 bits per destination
-``lock_valid``                 out   sealed atomic vector to the lock table
-``lock_ready``                 in
+``lock_valid``                 out   one-cycle pulse from a flip-flop, sealed atomic vector to the lock table
 ``lock_flow[19:0]``            out
 ``lock_slot[10:0]``            out
-``lock_done_valid``            in    lock decision for a parked or new atomic vector
-``lock_done_ready``            out
+``lock_credit``                in    one-cycle pulse, one request credit returned, 4 credits after reset
+``lock_done_valid``            in    one-cycle pulse, lock decision for a parked or new atomic vector
 ``lock_done_slot[10:0]``       in
 ``lock_done_drop``             in    1 drops the vector, 0 queues it
 ``lock_done_handover``         in    1 for a lock handed over by a release, 0 for the answer to a seal
+``lock_done_credit``           out   one-cycle pulse from a flip-flop, one decision credit returned, 4 credits after reset
 ``head_valid[15:0]``           out   destination queue ``d`` has a vector
 ``head_tick[255:0]``           out   ``now_tick`` when that head was queued
 ``grant_valid``                in    pop the head of ``grant_dest``
@@ -206,10 +208,12 @@ A slice takes at most one command per two core cycles. The registered
 interfaces of the slice pipeline chapter (Interfaces) give every unit-to-unit
 path of the slice a flip-flop at both ends. Events use ``event_ready`` as
 above. Lock requests and lock decisions use four credits each way, returned by
-one-cycle pulses, and the lock table buffers four requests per slice. The
-slice as built and the present lock table still use the same-cycle
-``lock_ready`` and ``lock_done_ready`` listed above, and the top level ties
-``lock_done_handover`` to 1 until the lock table drives it.
+one-cycle pulses, and the receiving end buffers four items per slice. Until
+the lock table has credit ports, ``slice_lock_adapter`` in the top level holds
+the four requests of each slice in front of the lock table's same-cycle
+``seal_ready``, returns a credit for each request taken, and takes a decision
+on ``done_ready`` only while it holds a credit of that slice. The top level
+ties ``lock_done_handover`` to 1 until the lock table drives it.
 
 The arbiter issues at most one grant to a slice per cycle and never grants a
 queue again before its ``pop_valid``. A slice pulses ``pop_valid`` before the

@@ -2,17 +2,15 @@
 
 `include "eva_defs.vh"
 
-// SLICE names the instance for the testbench and is not used by the logic
-/* verilator lint_off UNUSEDPARAM */
 module aggregator_slice #(
   parameter SLICE = 0
 ) (
-/* verilator lint_on UNUSEDPARAM */
   input              clk,
   input              rst,
   input      [15:0]  now_tick,
 
   input      [1:0]   event_valid,
+  input      [3:0]   event_slice,
   output     [1:0]   event_ready,
   input      [215:0] event_data,
 
@@ -20,15 +18,15 @@ module aggregator_slice #(
   input      [175:0] dest_slot_cap,
   input      [223:0] dest_handle_cap,
 
-  output             lock_valid,
-  input              lock_ready,
-  output     [19:0]  lock_flow,
-  output     [10:0]  lock_slot,
+  output reg         lock_valid,
+  output reg [19:0]  lock_flow,
+  output reg [10:0]  lock_slot,
+  input              lock_credit,
   input              lock_done_valid,
-  output             lock_done_ready,
   input      [10:0]  lock_done_slot,
   input              lock_done_drop,
   input              lock_done_handover,
+  output reg         lock_done_credit,
 
   output     [15:0]  head_valid,
   output     [255:0] head_tick,
@@ -72,8 +70,8 @@ module aggregator_slice #(
 
   // record fields: column A {count-1, bytes left, tail row, timeout class}
   localparam A_COUNT = 31, A_BYTES = 14, A_TAIL = 2, A_TCLASS = 0;
-  // record fields: columns B and C {limit-1, class, dest, location, first row, spare, flow, sequence}
-  localparam B_LIMIT = 67, B_CLASS = 65, B_DEST = 61, B_LOCATION = 49, B_FIRST = 37, C_FLOW = 16, C_SEQUENCE = 0;
+  // record fields: columns B and C {limit-1, class, dest, table and way, first row, flow, sequence}
+  localparam B_LIMIT = 57, B_CLASS = 55, B_DEST = 51, B_LOCATION = 48, B_FIRST = 36, C_FLOW = 16, C_SEQUENCE = 0;
 
   localparam [16:0] NO_BYTE_LIMIT = 17'h1FFFF;
 
@@ -192,12 +190,22 @@ module aggregator_slice #(
   wire        lock_push;
   wire [30:0] lock_push_data;
 
-  assign lock_valid = (lock_count != 5'd0);
-  assign {lock_flow, lock_slot} = lock_requests[lock_head];
+  // Send one request per credit as a one-cycle pulse. Four credits cover the
+  // loop of four cycles through the registers at both ends. A request that
+  // finds the queue empty and a credit free is sent without being queued.
+  reg        lock_credit_seen;
+  reg  [2:0] lock_credits;
+  wire       lock_send_queued = (lock_count != 5'd0) && (lock_credits != 3'd0);
+  wire       lock_send_direct = (lock_count == 5'd0) && (lock_credits != 3'd0) && lock_push;
+  wire       lock_queue = lock_push && !lock_send_direct;
 
   always @(posedge clk) begin
-    if (lock_push)
+    if (lock_queue)
       lock_requests[lock_tail] <= lock_push_data;
+    if (lock_send_queued)
+      {lock_flow, lock_slot} <= lock_requests[lock_head];
+    else if (lock_send_direct)
+      {lock_flow, lock_slot} <= lock_push_data;
   end
 
   always @(posedge clk or posedge rst) begin
@@ -205,14 +213,77 @@ module aggregator_slice #(
       lock_head <= 4'd0;
       lock_tail <= 4'd0;
       lock_count <= 5'd0;
+      lock_valid <= 1'b0;
+      lock_credit_seen <= 1'b0;
+      lock_credits <= 3'd4;
     end else begin
-      if (lock_push)
+      if (lock_queue)
         lock_tail <= lock_tail + 1'b1;
-      if (lock_valid && lock_ready)
+      if (lock_send_queued)
         lock_head <= lock_head + 1'b1;
-      lock_count <= lock_count + {4'd0, lock_push} - {4'd0, lock_valid && lock_ready};
+      lock_count <= lock_count + {4'd0, lock_queue} - {4'd0, lock_send_queued};
+      lock_valid <= lock_send_queued || lock_send_direct;
+      lock_credit_seen <= lock_credit;
+      lock_credits <= lock_credits + {2'd0, lock_credit_seen} - {2'd0, lock_send_queued || lock_send_direct};
     end
   end
+
+  // -------------------------------------------------------------------
+  // lock decisions, captured and held in four entries, one per credit
+
+  reg        decision_seen;
+  reg [12:0] decision_seen_data;
+  reg [12:0] decisions [0:3];
+  reg [1:0]  decision_head;
+  reg [1:0]  decision_tail;
+  reg [2:0]  decision_count;
+  wire       take_lock;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      decision_seen <= 1'b0;
+    else
+      decision_seen <= lock_done_valid;
+  end
+
+  // A captured decision that finds the buffer empty can be taken at once, and
+  // it is written only if it is not.
+  wire        decision_direct = (decision_count == 3'd0);
+  wire        decision_write = decision_seen && !(decision_direct && take_lock);
+  wire        decision_pop = take_lock && !decision_direct;
+  wire [12:0] decision = decision_direct ? decision_seen_data : decisions[decision_head];
+  wire        decision_waiting = !decision_direct || decision_seen;
+
+  always @(posedge clk) begin
+    decision_seen_data <= {lock_done_handover, lock_done_drop, lock_done_slot};
+    if (decision_write)
+      decisions[decision_tail] <= decision_seen_data;
+  end
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      decision_head <= 2'd0;
+      decision_tail <= 2'd0;
+      decision_count <= 3'd0;
+      lock_done_credit <= 1'b0;
+    end else begin
+      if (decision_write)
+        decision_tail <= decision_tail + 1'b1;
+      if (decision_pop)
+        decision_head <= decision_head + 1'b1;
+      decision_count <= decision_count + {2'd0, decision_write} - {2'd0, decision_pop};
+      lock_done_credit <= take_lock;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check that the lock table keeps to its credits
+  always @(posedge clk)
+    if (decision_seen && decision_count == 3'd4 && !take_lock) begin
+      $display("ERROR: %t aggregator_slice: lock decision sent without a credit", $time);
+      $stop;
+    end
+`endif
 
   // -------------------------------------------------------------------
   // timeout lists and destination queues
@@ -324,8 +395,8 @@ module aggregator_slice #(
 
   wire wait_timeout = room_new && (timeout_ready != 4'd0);
   wire wait_event   = room_new && (event_fifo_valid[0] || event_fifo_valid[1]);
-  wire wait_lock    = room_any && lock_done_valid;
-  wire wait_handover = wait_lock && lock_done_handover;
+  wire wait_lock    = room_any && decision_waiting;
+  wire wait_handover = wait_lock && decision[12];
 
   // The slot position gives each source its share when all of them wait:
   // timeouts positions 0 and 2, sealing lock decisions position 1, events
@@ -371,12 +442,11 @@ module aggregator_slice #(
     endcase
   end
 
-  wire take_lock = take_other;
+  assign take_lock = take_other;
   wire event_pick = event_fifo_valid[1] && (!event_fifo_valid[0] || event_turn);
   wire take_event = take_event_any;
   assign event_take[0] = take_event && !event_pick;
   assign event_take[1] = take_event && event_pick;
-  assign lock_done_ready = take_lock;
 
   // the context check bits were tested by the context controller
   /* verilator lint_off UNUSEDSIGNAL */
@@ -386,9 +456,10 @@ module aggregator_slice #(
   genvar bank;
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : events
-      slice_event_fifo #(.WIDTH(108)) fifo (
+      slice_event_fifo #(.WIDTH(108), .SELECT(SLICE)) fifo (
         .clk(clk), .rst(rst),
-        .in_valid(event_valid[bank]), .in_ready(event_ready[bank]), .in_data(event_data[108*bank +: 108]),
+        .in_valid(event_valid[bank]), .in_select(event_slice[2*bank +: 2]), .in_ready(event_ready[bank]),
+        .in_data(event_data[108*bank +: 108]),
         .out_valid(event_fifo_valid[bank]), .out_take(event_take[bank]), .out_data(event_fifo_data[108*bank +: 108]));
     end
   endgenerate
@@ -438,8 +509,8 @@ module aggregator_slice #(
       stage_valid[0] <= take_lock || take_timeout || take_event;
       if (take_lock) begin
         stage_kind[0] <= K_LOCK;
-        stage_slot[0] <= lock_done_slot;
-        stage_flag[0] <= lock_done_drop;
+        stage_slot[0] <= decision[10:0];
+        stage_flag[0] <= decision[11];
       end else if (take_timeout) begin
         stage_kind[0] <= K_TIMEOUT;
         stage_tclass[0] <= timeout_class;
@@ -653,8 +724,7 @@ module aggregator_slice #(
   reg  [10:0] column_a_address;
   reg  [35:0] column_a_data;
   reg         column_bc_write;
-  reg  [10:0] column_bc_address;
-  reg  [71:0] column_bc_data;
+  reg  [62:0] column_bc_data;
   reg         next_write;
   reg  [10:0] next_address;
   reg  [26:0] next_data;
@@ -674,33 +744,53 @@ module aggregator_slice #(
   reg         queue_write_6;
   reg  [10:0] queue_address_6;
   reg  [26:0] queue_data_6;
+  reg         queue_write_7;
+  reg  [10:0] queue_address_7;
+  reg  [26:0] queue_data_7;
 
   wire [35:0] column_a_3;
-  wire [71:0] column_bc_3;
+  wire [62:0] column_bc_3;
   wire [10:0] prev_3;
-  wire [26:0] queue_3;
+  wire [26:0] queue_3 = next_3;
 
   slice_memory #(.WIDTH(36), .DEPTH(1280), .ADDRESS_W(11)) column_a (
     .clk(clk), .write_enable(column_a_write), .write_address(column_a_address),
     .write_data(column_a_data), .read_address(record_read_slot), .read_data(column_a_3));
-  slice_memory #(.WIDTH(72), .DEPTH(1280), .ADDRESS_W(11)) column_bc (
-    .clk(clk), .write_enable(column_bc_write), .write_address(column_bc_address),
-    .write_data(column_bc_data), .read_address(record_read_slot), .read_data(column_bc_3));
-  slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) next_links (
-    .clk(clk), .write_enable(next_write_6), .write_address(next_address_6),
-    .write_data(next_data_6), .read_address(record_read_slot), .read_data(next_3));
-  slice_memory #(.WIDTH(11), .DEPTH(1280), .ADDRESS_W(11)) prev_links (
-    .clk(clk), .write_enable(prev_write_6), .write_address(prev_address_6),
-    .write_data(prev_data_6), .read_address(record_read_slot), .read_data(prev_3));
-  slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) queue_links (
-    .clk(clk), .write_enable(queue_write_6), .write_address(queue_address_6),
-    .write_data(queue_data_6), .read_address(record_read_slot), .read_data(queue_3));
+  // Columns B and C take lanes 0 to 6 of nine 9-bit lanes and the P link lanes
+  // 7 and 8. B and C are written at the apply stage and P through a register
+  // in the cycle after, which never holds an apply, so one port serves both.
+  wire [10:0] record_bc_address = prev_write_6 ? prev_address_6 : slot_5;
+  wire [71:0] record_bc_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [8:0]  record_bc_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  slice_byte_memory #(.BYTES(8), .DEPTH(1280), .ADDRESS_W(11)) column_bc (
+    .clk(clk), .write_bytes({prev_write_6, {7{column_bc_write}}}),
+    .write_address(record_bc_address), .write_data({prev_data_6[8:0], column_bc_data}),
+    .read_address(record_read_slot), .read_data(record_bc_low));
+  slice_memory #(.WIDTH(9), .DEPTH(1280), .ADDRESS_W(11)) column_p (
+    .clk(clk), .write_enable(prev_write_6), .write_address(record_bc_address),
+    .write_data({7'd0, prev_data_6[10:9]}), .read_address(record_read_slot), .read_data(record_bc_high));
+
+  assign column_bc_3 = record_bc_low[62:0];
+  assign prev_3 = {record_bc_high[1:0], record_bc_low[71:63]};
+
+  // The list link is written one cycle and the queue link two cycles after
+  // the apply stage, so the two fall in cycles of opposite parity.
+  wire        link_write = next_write_6 || queue_write_7;
+  wire [10:0] link_address = next_write_6 ? next_address_6 : queue_address_7;
+  wire [26:0] link_data = next_write_6 ? next_data_6 : queue_data_7;
+
+  slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) links (
+    .clk(clk), .write_enable(link_write), .write_address(link_address),
+    .write_data(link_data), .read_address(record_read_slot), .read_data(next_3));
 
   // -------------------------------------------------------------------
   // stage 3: register the record, compare keys with the decisions ahead
 
   reg [35:0] column_a_4;
-  reg [71:0] column_bc_4;
+  reg [62:0] column_bc_4;
   reg [10:0] prev_4;
   reg        hit_4;
   reg [10:0] read_slot_4;
@@ -762,6 +852,12 @@ module aggregator_slice #(
     end
   end
 
+  // The record keeps only the table and way of its lookup entry, so hash the
+  // set again from the key. The block RAM output leaves no time for it in stage 3.
+  wire [8:0] record_set_4 = column_bc_4[B_LOCATION + 2] ?
+                            set_1({column_bc_4[B_DEST +: 4], column_bc_4[C_FLOW +: 20]}) :
+                            set_0({column_bc_4[B_DEST +: 4], column_bc_4[C_FLOW +: 20]});
+
   wire [23:0] decided_key_4 = (stage_kind[4] == K_TIMEOUT) ?
                               {column_bc_4[B_DEST +: 4], column_bc_4[C_FLOW +: 20]} : stage_key[4];
   wire [3:0]  dest_3 = stage_key[3][23:20];
@@ -781,7 +877,7 @@ module aggregator_slice #(
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       column_a_4 <= 36'd0;
-      column_bc_4 <= 72'd0;
+      column_bc_4 <= 63'd0;
       next_4 <= 27'd0;
       prev_4 <= 11'd0;
       hit_4 <= 1'b0;
@@ -1072,8 +1168,8 @@ module aggregator_slice #(
         keyed = 1'b1;
         slot_after = timeout_slot_4;
         lookup_change = 1'b1;
-        lookup_change_way = {column_bc_4[B_LOCATION + 11], column_bc_4[B_LOCATION +: 2]};
-        lookup_change_set = column_bc_4[B_LOCATION + 2 +: 9];
+        lookup_change_way = column_bc_4[B_LOCATION +: 3];
+        lookup_change_set = record_set_4;
       end
     end
   end
@@ -1131,7 +1227,8 @@ module aggregator_slice #(
       action_5 <= action;
       slot_5 <= (kind_4 == K_EVENT || kind_4 == K_TIMEOUT) ? slot_after : stage_slot[4];
       a_5 <= a_after;
-      location_5 <= (action == ACT_TIMEOUT) ? column_bc_4[B_LOCATION +: 12] : location_after;
+      location_5 <= (action == ACT_TIMEOUT) ? {column_bc_4[B_LOCATION + 2], record_set_4, column_bc_4[B_LOCATION +: 2]} :
+                    location_after;
       row_5 <= row_used;
       lane_5 <= members[1:0];
       new_row_5 <= new_row;
@@ -1222,8 +1319,7 @@ module aggregator_slice #(
     column_a_address = slot_5;
     column_a_data = a_5;
     column_bc_write = 1'b0;
-    column_bc_address = slot_5;
-    column_bc_data = {stage_limit[5], stage_class[5], dest_5, location_5, row_5, 1'b0,
+    column_bc_data = {1'b0, stage_limit[5], stage_class[5], dest_5, location_5[11], location_5[1:0], row_5,
                       key_5[19:0], stage_sequence[5]};
     next_write = 1'b0;
     next_address = 11'd0;
@@ -1372,18 +1468,21 @@ module aggregator_slice #(
     end
   end
 
-  // Link writes leave through registers and reach their memory one cycle after
-  // the apply stage, which the apply history covers.
+  // Link writes leave through registers, the list and P links one cycle and
+  // the queue link two cycles after the apply stage, which the apply history
+  // covers.
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       next_write_6 <= 1'b0;
       prev_write_6 <= 1'b0;
       queue_write_6 <= 1'b0;
+      queue_write_7 <= 1'b0;
     end else begin
       next_write_6 <= next_write;
       prev_write_6 <= prev_write;
       queue_write_6 <= queue_write;
+      queue_write_7 <= queue_write_6;
     end
   end
 
@@ -1394,6 +1493,8 @@ module aggregator_slice #(
     prev_data_6 <= prev_data;
     queue_address_6 <= queue_address;
     queue_data_6 <= queue_data;
+    queue_address_7 <= queue_address_6;
+    queue_data_7 <= queue_data_6;
   end
 
   // -------------------------------------------------------------------

@@ -265,33 +265,29 @@ module event_aggregator (
     .sram_cen_n         (sram_b_cen_n)
   );
 
-  // slice inputs, one registered receiver per bank
-  // context_out_ready holds the grant of slice s to bank b at bit 4b+s.
-  wire [7:0]   slice_event_valid;
+  // Slices capture the events of both banks themselves. context_out_ready
+  // holds the ready of slice s to bank b at bit 4b+s.
   wire [7:0]   slice_event_ready;
-  wire [863:0] slice_event_data;
 
   genvar slice;
   genvar bank;
   generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : slice_input
-      for (bank = 0; bank < 2; bank = bank + 1) begin : from_bank
-        context_event_receiver #(.WIDTH(108), .SELECT_WIDTH(2), .SELECT(slice)) receiver (
-          .clk         (core_clk),
-          .rst         (rst_core),
-          .link_valid  (context_out_valid[bank]),
-          .link_select (context_out_slice[2*bank +: 2]),
-          .link_data   (context_out_data[108*bank +: 108]),
-          .link_ready  (context_out_ready[4*bank + slice]),
-          .out_valid   (slice_event_valid[2*slice + bank]),
-          .out_ready   (slice_event_ready[2*slice + bank]),
-          .out_data    (slice_event_data[216*slice + 108*bank +: 108])
-        );
+    for (slice = 0; slice < 4; slice = slice + 1) begin : slice_ready
+      for (bank = 0; bank < 2; bank = bank + 1) begin : to_bank
+        assign context_out_ready[4*bank + slice] = slice_event_ready[2*slice + bank];
       end
     end
   endgenerate
 
   // aggregator slices
+  wire [3:0]    slice_lock_valid;
+  wire [3:0]    slice_lock_credit;
+  wire [79:0]   slice_lock_flow;
+  wire [43:0]   slice_lock_slot;
+  wire [3:0]    slice_done_valid;
+  wire [43:0]   slice_done_slot;
+  wire [3:0]    slice_done_drop;
+  wire [3:0]    slice_done_credit;
   wire [3:0]    lock_seal_valid;
   wire [3:0]    lock_seal_ready;
   wire [79:0]   lock_seal_flow;
@@ -327,21 +323,22 @@ module event_aggregator (
         .clk                 (core_clk),
         .rst                 (rst_core),
         .now_tick            (now_tick),
-        .event_valid         (slice_event_valid[2*slice +: 2]),
+        .event_valid         (context_out_valid),
+        .event_slice         (context_out_slice),
         .event_ready         (slice_event_ready[2*slice +: 2]),
-        .event_data          (slice_event_data[216*slice +: 216]),
+        .event_data          (context_out_data),
         .timeout_ticks       (timeout_ticks),
         .dest_slot_cap       (dest_slot_cap),
         .dest_handle_cap     (dest_handle_cap),
-        .lock_valid          (lock_seal_valid[slice]),
-        .lock_ready          (lock_seal_ready[slice]),
-        .lock_flow           (lock_seal_flow[20*slice +: 20]),
-        .lock_slot           (lock_seal_slot[11*slice +: 11]),
-        .lock_done_valid     (lock_done_valid[slice]),
-        .lock_done_ready     (lock_done_ready[slice]),
-        .lock_done_slot      (lock_done_slot[11*slice +: 11]),
-        .lock_done_drop      (lock_done_drop[slice]),
+        .lock_valid          (slice_lock_valid[slice]),
+        .lock_flow           (slice_lock_flow[20*slice +: 20]),
+        .lock_slot           (slice_lock_slot[11*slice +: 11]),
+        .lock_credit         (slice_lock_credit[slice]),
+        .lock_done_valid     (slice_done_valid[slice]),
+        .lock_done_slot      (slice_done_slot[11*slice +: 11]),
+        .lock_done_drop      (slice_done_drop[slice]),
         .lock_done_handover  (1'b1),
+        .lock_done_credit    (slice_done_credit[slice]),
         .head_valid          (head_valid[16*slice +: 16]),
         .head_tick           (head_tick[256*slice +: 256]),
         .grant_valid         (grant_valid[slice]),
@@ -370,6 +367,29 @@ module event_aggregator (
         .trace_timeout_flow  (),
         .trace_timeout_dest  (),
         .stat_increment      (stat_increment[70 + 8*slice +: 8])
+      );
+
+      // Adapt the credit ports to the lock table's same-cycle handshakes. Every
+      // decision is taken as a hand-over until the lock table tells them apart.
+      slice_lock_adapter lock_adapter (
+        .clk             (core_clk),
+        .rst             (rst_core),
+        .request_valid   (slice_lock_valid[slice]),
+        .request_flow    (slice_lock_flow[20*slice +: 20]),
+        .request_slot    (slice_lock_slot[11*slice +: 11]),
+        .request_credit  (slice_lock_credit[slice]),
+        .decision_valid  (slice_done_valid[slice]),
+        .decision_slot   (slice_done_slot[11*slice +: 11]),
+        .decision_drop   (slice_done_drop[slice]),
+        .decision_credit (slice_done_credit[slice]),
+        .seal_valid      (lock_seal_valid[slice]),
+        .seal_ready      (lock_seal_ready[slice]),
+        .seal_flow       (lock_seal_flow[20*slice +: 20]),
+        .seal_slot       (lock_seal_slot[11*slice +: 11]),
+        .done_valid      (lock_done_valid[slice]),
+        .done_ready      (lock_done_ready[slice]),
+        .done_slot       (lock_done_slot[11*slice +: 11]),
+        .done_drop       (lock_done_drop[slice])
       );
     end
   endgenerate

@@ -1,11 +1,13 @@
 // Slice event FIFO
 
 module slice_event_fifo #(
-  parameter WIDTH = 108
+  parameter WIDTH = 108,
+  parameter SELECT = 0
 ) (
   input              clk,
   input              rst,
   input              in_valid,
+  input  [1:0]       in_select,
   output reg         in_ready,
   input  [WIDTH-1:0] in_data,
   output             out_valid,
@@ -14,18 +16,28 @@ module slice_event_fifo #(
 );
 
   // capture the port
-  reg             captured;
+  localparam [1:0] OWN = SELECT;
+
+  reg             captured_valid;
+  reg [1:0]       captured_select;
   reg [WIDTH-1:0] captured_data;
 
   always @(posedge clk or posedge rst) begin
-    if (rst)
-      captured <= 1'b0;
-    else
-      captured <= in_valid && in_ready;
+    if (rst) begin
+      captured_valid <= 1'b0;
+      captured_select <= 2'd0;
+    end else begin
+      captured_valid <= in_valid;
+      captured_select <= in_select;
+    end
   end
 
   always @(posedge clk)
     captured_data <= in_data;
+
+  // The sender launches an event only on a ready that it captured, so every
+  // captured valid of this slice is written whatever ready is now.
+  wire captured = captured_valid && captured_select == OWN;
 
   // eight entries
   reg [WIDTH-1:0] entries [0:7];
@@ -40,8 +52,8 @@ module slice_event_fifo #(
 
   wire [3:0] count_next = count + {3'd0, captured} - {3'd0, out_take};
 
-  // Keep ready from the own registers alone, counting a transfer in every
-  // cycle in which ready is high, so that five entries are free when it is set.
+  // Set ready from the next count and one more event for the cycle in which
+  // ready is still high, so that it is high only while five entries are free.
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       head <= 3'd0;
@@ -60,5 +72,14 @@ module slice_event_fifo #(
 
   assign out_valid = (count != 4'd0);
   assign out_data = entries[head];
+
+`ifndef SYNTHESIS
+  // check that no event arrives at a full FIFO
+  always @(posedge clk)
+    if (captured && count == 4'd8 && !out_take) begin
+      $display("ERROR: %t slice_event_fifo: event written into a full FIFO", $time);
+      $stop;
+    end
+`endif
 
 endmodule
