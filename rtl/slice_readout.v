@@ -133,8 +133,26 @@ module slice_readout (
   end
 
   // align beats with the pool read
+  reg         beat_valid;
+  reg         beat_header;
+  reg         beat_upper;
+  reg         beat_first;
+  reg         beat_last;
+  reg  [1:0]  beat_words;
+  reg  [1:0]  beat_link;
+  reg  [63:0] beat_header_data;
+  reg  [127:0] pool_held;
+
   always @(posedge clk or posedge rst) begin
     if (rst) begin
+      beat_valid <= 1'b0;
+      beat_header <= 1'b0;
+      beat_upper <= 1'b0;
+      beat_first <= 1'b0;
+      beat_last <= 1'b0;
+      beat_words <= 2'd0;
+      beat_link <= 2'd0;
+      beat_header_data <= 64'd0;
       stage_valid <= 1'b0;
       stage_header <= 1'b0;
       stage_upper <= 1'b0;
@@ -159,19 +177,33 @@ module slice_readout (
       stage_link <= job[J_LINK +: 2];
       stage_header_data <= (phase == 2'd0) ? {header_0, header_1} : {header_2, 32'd0};
 
-      readout_valid <= stage_valid;
-      readout_link <= stage_link;
-      readout_first <= stage_first;
-      readout_last <= stage_last;
-      readout_words <= stage_words;
-      if (stage_header)
-        readout_data <= stage_header_data;
-      else if (stage_upper)
-        readout_data <= {pool_data[95:64], stage_words == 2'd1 ? 32'd0 : pool_data[127:96]};
+      beat_valid <= stage_valid;
+      beat_header <= stage_header;
+      beat_upper <= stage_upper;
+      beat_first <= stage_first;
+      beat_last <= stage_last;
+      beat_words <= stage_words;
+      beat_link <= stage_link;
+      beat_header_data <= stage_header_data;
+
+      readout_valid <= beat_valid;
+      readout_link <= beat_link;
+      readout_first <= beat_first;
+      readout_last <= beat_last;
+      readout_words <= beat_words;
+      if (beat_header)
+        readout_data <= beat_header_data;
+      else if (beat_upper)
+        readout_data <= {pool_held[95:64], beat_words == 2'd1 ? 32'd0 : pool_held[127:96]};
       else
-        readout_data <= {pool_data[31:0], stage_words == 2'd1 ? 32'd0 : pool_data[63:32]};
+        readout_data <= {pool_held[31:0], beat_words == 2'd1 ? 32'd0 : pool_held[63:32]};
     end
   end
+
+  // Register the pool lanes before the beat multiplexer, because the block RAM
+  // output alone takes most of a cycle. Beats leave a cycle later.
+  always @(posedge clk)
+    pool_held <= pool_data;
 
 
 endmodule
