@@ -96,9 +96,9 @@ Interface                        Sending end                                    
 events from flow steering        ``context_event_sender``, in the top level,      ``context_event_receiver`` in the controller,
                                  which sends the head of the steering output on   ahead of the accept register
                                  each captured grant
-events to slice s                the controller's output register, which sends    one ``context_event_receiver`` per slice and
-                                 to slice s only on a grant of slice s captured   bank, in the top level, which keeps the events
-                                 in ``slice_permit``                              whose ``out_slice`` is s
+events to slice s                the controller's output register, which sends    the slice's own 8-entry event FIFO of the bank,
+                                 to slice s only on a grant of slice s captured   which keeps the events whose ``out_slice`` is s
+                                 in ``slice_permit``                              and grants while 5 entries are free
 ``bank_ready``                   a flip-flop in the controller                    a flip-flop in the top level ahead of steering
 ================================ ================================================ ================================================
 

@@ -613,7 +613,7 @@ timeout slot resolution, second link write, list links    +200
 net, from 10,356                                          about 6,400
 ========================================================= ============
 
-The slice as built at commit ffdd118, placed and routed alone with ``make
+The slice at commit ffdd118, placed and routed alone with ``make
 build/ooc/aggregator_slice/report.json`` (heap placer, seed 1), packs into 6,657
 logic cells, 4,043 flip-flops, 111 LUT RAM cells and 49 DP16KD, and reaches
 109.0 MHz against the 125 MHz target. Commit 09f93aa, with a command in every
@@ -623,8 +623,9 @@ routing). Earlier runs of the same change had their worst paths from the
 apply stage into the list registers (102.3 MHz) and from the stage 0 choice
 into the stage 0 registers (97.6 MHz), so those may follow closely behind.
 The counts in LUT RAM saved 1,142 cells against their registers, more than the
-estimate of 400. The packings not yet built (shared N/Q memory, P link in the
-record memory, threaded free lists) make up the difference to 42 blocks.
+estimate of 400. The shared N/Q memory and the P link in the record memory
+took the slice to 45 blocks, and the threaded free lists, not built, would
+take it to 42.
 
 ================================== ========= ============ =====================
 Commit                             Cells     DP16KD       MHz (heap, seed 1)
@@ -636,7 +637,34 @@ fb4e622, grant path                7,787     49           91.9
 60f7265, jobs held a cycle         7,808     49           101.0
 f6dbb31, job fields behind it      7,799     49           105.1
 ffdd118, counts in LUT RAM         6,657     49           109.0
+409622e, packing, credit ports     6,783     45           105.0
 ================================== ========= ============ =====================
+
+The packing of commit b29ff2a and the read-out register of 409622e were placed
+and routed together with the same command. The first attempt wrote the P link
+of an open at the apply stage, straight from the apply logic into the block
+RAM, and reached 98.0 MHz with that as its worst path, so every P write now
+goes through the register of the cycle after. Hashing the lookup set of a
+timed-out slot from the record read in stage 3 then gave 94.0 MHz, because the
+block RAM output (4.26 ns clock to output) and its depth multiplexer left no
+time for the XOR folds, so the hash moved to stage 4.
+
+==================================== ============ =====================================================
+Run                                  MHz          Worst path
+==================================== ============ =====================================================
+P of an open written at apply        98.0         apply stage, next link, into the BC and P write data
+P through a register, hash stage 3   94.0         record BC read, set hash, ``record_set_4``
+hash in stage 4 (409622e)            105.0        lookup word read, tag compare, ``match_2``
+==================================== ============ =====================================================
+
+The read-out path is gone from the top. The worst path is now a lookup read,
+where 7.14 ns of the 9.52 ns are the block RAM's clock to output and the route
+from the block to the compare logic, so the 125 MHz target is not met. Every
+path that starts at a block RAM output in this pipeline has the same limit,
+because a DP16KD without its output register takes 4.26 ns before any logic.
+Reaching 125 MHz needs a cycle of read latency on the lookup and record reads,
+which moves the compare and the key selection one cycle later and needs the
+forwarding distances and the model checked again.
 
 The per-destination counts move to LUT RAM in two copies of 16 words of 25
 bits (slots and handles). A ``TRELLIS_DPR16X4`` has one read port beside its

@@ -424,11 +424,11 @@ Block RAM
 ~~~~~~~~~
 
 The device has 208 DP16KD blocks. The table gives the count of each unit after
-synthesis of the whole design with ``make synth``. The design needs 221, 13
-more than the device has, since the link FIFOs moved back to block RAM, and the
-slices must give up that many before the design can be placed. The run
-recorded in ``runs/2026-12-21-first-full-size`` used 205, with the link FIFOs
-in LUT RAM.
+synthesis of the whole design with ``make synth``. The design needs 213, 5
+more than the device has. Taking the egress frame FIFOs back to LUT RAM would
+bring it to 205, and a lock table of 7 blocks to 204. The run recorded in
+``runs/2026-12-21-first-full-size`` used 205, with the link FIFOs in LUT RAM
+and slices of 47 blocks.
 
 ============================== ======= ========== ========
 Unit                           Count   DP16KD     Total
@@ -436,29 +436,28 @@ Unit                           Count   DP16KD     Total
 ingress link                   8       1          8
 egress link                    4       2          8
 context controller             2       0          0
-aggregator slice               4       47         188
+aggregator slice               4       45         180
 lock table                     1       8          8
 dispatch arbiter               1       8          8
 host port                      1       1          1
-**design**                                        **221 of 208**
+**design**                                        **213 of 208**
 ============================== ======= ========== ========
 
 A slice needs 20 blocks for its member pool of 10,240 handles, 6 for the
-lookup, 9 for the slot records, 6 for the next and queue links, 3 for the row
-chain of the member pool and 3 for its free lists. The pipeline chapter
-derives each. An ingress link keeps its event and release queues in one
+lookup, 10 for the slot records with the previous link in the record memory,
+3 for the next link, which also holds the queue link of a sealed slot, 3 for
+the row chain of the member pool and 3 for its free lists. The pipeline
+chapter derives each. An ingress link keeps its event and release queues in one
 block, and an egress link its frame FIFO in two, as the links chapter derives.
 The context controller's tables are in LUT RAM. An egress frame FIFO never
 holds more than ``LEAD_BEATS`` plus one full frame of 18 beats.
 
-The slice design of the pipeline chapter needs 42 blocks: 20 for the member
-pool, 6 for the lookup, 10 for the slot records with the previous link in the
-record memory, 3 for the next link, which also holds the queue link of a
-sealed slot, and 3 for the row chain, which also links the free rows. The free
-slots are linked through the previous links. Slot and handle capacity do not
-change. The four slices then use 168 blocks, 20 fewer than above, which leaves
-room for the ingress event FIFOs and the egress frame FIFOs in block RAM
-(12 to 20 blocks) within the 208 of the device.
+The slice design of the pipeline chapter threads the free slots through the
+previous links and the free rows through the row chain, which would save the 3
+blocks of the free lists and bring the slice to 42. The slice as built does not,
+because the read and write cycles that the threaded lists need are taken by
+the grant path and the unlink writes (the pipeline chapter, Free lists). Slot
+and handle capacity are the same either way.
 
 Contradictions between external figures
 ---------------------------------------
