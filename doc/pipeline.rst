@@ -142,8 +142,9 @@ shared N/Q memory also the one of the slot before, whose queue link reaches the
 memory two cycles after its apply, so the pop takes the link from A1 and A3 of
 the apply history when they wrote it. The queue tail is taken in the read
 cycle with that cycle's enqueue already added, in the way the apply stage
-preselects its own. A grant at the port reaches ``pop_valid`` 4 or 5 cycles
-later, instead of 8 to 15 when it took a slot, which shortens the time in
+preselects its own. A grant is captured into flip-flops before it is written
+into the grant queue, and it reaches ``pop_valid`` 5 or 6 cycles after the
+port, instead of 9 to 16 when it took a slot, which shortens the time in
 which the arbiter leaves the slice's other heads out of its choice.
 
 A threaded free list of slots would read the P lanes in the same free cycle,
@@ -316,7 +317,7 @@ each give 62 cycles (661 ns) for the sixteenth, and every further such tick
 adds 16 cycles. This needs a slice to have opened more than four vectors per
 tick in consecutive ticks, one timeout earlier, and then to be saturated by
 events and by lock decisions at the deadlines. Such a vector can
-leave up to 0.05 µs after its 2 µs (0.661 + 0.235 + 1.152 = 2.05 µs for the
+leave up to 0.06 µs after its 2 µs (0.661 + 0.245 + 1.152 = 2.06 µs for the
 sixteenth), and more in longer runs. The probability of such a mix is not
 estimated, and the reference model checks every timeout seal against
 ``14 + 4b`` cycles.
@@ -497,15 +498,16 @@ Step                                                    Cycles
 event at the port to its decision in stage 4            7 or 8
 decision to the apply stage                             1
 apply to ``head_valid`` and ``head_tick``               1
-grant at the port to ``pop_valid``                      4 or 5
-grant at the port to the first read-out beat, idle      9 or 10
+grant at the port to ``pop_valid``                      5 or 6
+grant at the port to the first read-out beat, idle      10 or 11
 ======================================================= =======
 
 The ranges come from the phase of the slot. A count-sealed parallel or ordered
 vector therefore reaches its destination queue 9 or 10 cycles (96 to 107 ns)
 after its last member reaches the slice's port, and its first beat leaves the
-slice 9 or 10 cycles (96 to 107 ns) after its grant, one of them in the
-register that holds the member pool lanes before the beat multiplexer. A job waits behind the
+slice 10 or 11 cycles (107 to 117 ns) after its grant, including the capture
+of the grant and the register that holds the member pool lanes before the
+beat multiplexer. A job waits behind the
 jobs queued before it, each taking 3 plus ``ceil(n / 2)`` cycles.
 
 A waiting source adds to these figures. An event at the head of its FIFO waits
@@ -853,7 +855,7 @@ command enters stage 0, and offsets are in slots of two cycles.
     and the increment of an event of d, repeated at the cap              from the event's stage 3
 19  list and queue link writes of neighbouring applies to the            seal with an unlink at 0, seal with
     shared N/Q port                                                      an enqueue at 1
-20  grant arriving at every offset of the slot round while events,       ``pop_valid`` 4 or 5 cycles after the
+20  grant arriving at every offset of the slot round while events,       ``pop_valid`` 5 or 6 cycles after the
     timeouts and lock decisions wait, and an enqueue to its head in the  grant, head replaced by the link of the
     read cycle and in the slot before                                    enqueue
 === ==================================================================== =======================================
@@ -948,7 +950,7 @@ Decisions
   and events and sealing lock decisions one in four whenever they wait. A
   hand-over never goes ahead of a timeout.
 * Grants take no slot. They read in the free cycle of the slot and pop in the
-  next one, so ``pop_valid`` follows a grant by 4 or 5 cycles.
+  next one, so ``pop_valid`` follows a grant by 5 or 6 cycles.
 * Lock decisions are admitted whatever the lock request queue holds, because
   they push no lock request and the lock table's admission waits for the done
   queue that only they drain.

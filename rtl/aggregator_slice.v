@@ -140,9 +140,21 @@ module aggregator_slice #(
   wire [38:0] grant_next = grants[grant_head];
   wire        grant_take;
 
+  // capture the arbiter's grant before any logic
+  reg         grant_seen;
+  reg  [38:0] grant_seen_data;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      grant_seen <= 1'b0;
+    else
+      grant_seen <= grant_valid;
+  end
+
   always @(posedge clk) begin
-    if (grant_valid)
-      grants[grant_tail] <= {grant_flush, grant_tag, grant_link, grant_dest};
+    grant_seen_data <= {grant_flush, grant_tag, grant_link, grant_dest};
+    if (grant_seen)
+      grants[grant_tail] <= grant_seen_data;
   end
 
   always @(posedge clk or posedge rst) begin
@@ -151,11 +163,11 @@ module aggregator_slice #(
       grant_tail <= 4'd0;
       grant_count <= 5'd0;
     end else begin
-      if (grant_valid)
+      if (grant_seen)
         grant_tail <= grant_tail + 1'b1;
       if (grant_take)
         grant_head <= grant_head + 1'b1;
-      grant_count <= grant_count + {4'd0, grant_valid} - {4'd0, grant_take};
+      grant_count <= grant_count + {4'd0, grant_seen} - {4'd0, grant_take};
     end
   end
 
