@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the design, and the test or run that covers it. Rows R1 to R13 come
 from the review of the architecture, rows S1 to S5 from a second review of the
-plan. A test named here is a scenario of the top-level testbench (see the
+plan. Rows T1 to T8 come from the review of the two-cycle slot slice, and rows
+L1 to L7 from the review of the seven-stage lock table, both made on their
+chapters and models before their RTL. A test named here is a scenario of the top-level testbench (see the
 verification chapter) unless it says otherwise, and its status in the current
 release is in the README.
 
@@ -172,3 +174,120 @@ release is in the README.
        are replayed after calibration. One word per bank is reserved for
        calibration.
      - Scenario ``reset_sram`` checking flow sequences across the reset.
+   * - T1
+     - A slice with 13 or more expired atomic vectors of one class and a storm
+       of lock hand-overs for the same slice stopped admitting commands once
+       its lock request queue held 13, so it took no more lock decisions, the
+       lock table's done queue never drained, and all ingress stopped.
+     - high
+     - Lock decisions and grants enter whatever the lock request queue holds,
+       because neither pushes a lock request. Only timeouts and events check
+       it.
+     - Scenario ``lock_path_storm``.
+   * - T2
+     - A chained timeout was decided against the expired bit of the previous
+       head, so it sealed a vector opened five ticks later 45 cycles before
+       its deadline.
+     - medium
+     - Every timeout is checked against the age of its own slot, taken from
+       the tick that its link carries.
+     - Scenario ``chained_timeout_deadline``, which fails on any vector sealed
+       before its deadline.
+   * - T3
+     - With deadlines over two ticks and a lock decision waiting in every
+       slot, the sixteenth timed-out vector was sealed 61 cycles after its
+       deadline and left 2.08 µs after it.
+     - high
+     - Hand-overs never take a slot from a waiting timeout, and slots are
+       shared by position, so the deadline-to-seal bound holds without a
+       condition on the load (specification, Sealing).
+     - Scenario ``timeout_two_ticks``, timeout bound checked by the reference
+       model.
+   * - T4
+     - An event could wait behind lock decisions for any number of slots, so
+       the last member of a count-sealed vector under a release storm left the
+       vector 2.08 µs after it.
+     - high
+     - Each slot position prefers one source, so an event at the head of its
+       FIFO waits at most three slots. The share of messages above which the
+       bound fails at the worst mix is stated as a limitation in the pipeline
+       chapter.
+     - Scenario ``count_seal_storm``, 2 µs bound checked.
+   * - T5
+     - The event FIFO raised ready with four free entries while four events
+       could still arrive after ready fell, so a fifth was lost.
+     - medium
+     - Ready is computed from the next-state count and is high only while five
+       of the eight entries are free.
+     - Scenario ``slice_stall_events``, which traces every accepted event.
+   * - T6
+     - Cap counts in LUT RAM had one read port for three reads per slot, and a
+       release written between a count's read and its increment was lost, so a
+       destination stuck at its cap.
+     - medium
+     - The counts are kept in two LUT RAM copies, one read by the cap check
+       and one that reads and writes one word per cycle, so an increment and a
+       release of one destination are applied in the same update.
+     - Scenario ``dest_cap_churn``.
+   * - T7
+     - The unit chapter still listed same-cycle handshakes for the lock ports
+       and gave no credit return or buffer depth.
+     - low
+     - Credit interfaces listed with their depths in the unit and pipeline
+       chapters.
+     - ``make interfaces`` on the synthesized netlist.
+   * - T8
+     - The order between grants and lock decisions was not stated, and the
+       second write of the shared link memory was given the wrong slot parity.
+     - low
+     - Grants take a path of their own in the free read cycle of each slot,
+       and the chapter gives the parity of both link writes.
+     - Murphi slice pipeline model, parts 1, 3 and 4.
+   * - L1
+     - The registered release port of the lock table took one release in three
+       cycles, so a storm of 2,048 atomic releases at the full ingress rate lost
+       about 750 of them at the ingress FIFOs.
+     - high
+     - Releases reach the lock table against four credits into a four-entry
+       buffer, one per cycle. The arbiter's release input takes one release
+       per cycle into a queue of its own.
+     - Scenarios ``release_storm`` and ``release_storm_atomic``.
+   * - L2
+     - A decision offered again every second cycle met a slice that admits on
+       fixed even cycles, so the done queue filled, the all-slice room rule
+       stopped every request and the whole chip stalled.
+     - high
+     - Lock decisions are sent against credits, one per credit, and never
+       offered again.
+     - Scenario ``lock_path_storm``.
+   * - L3
+     - No model configuration had four vectors of one flow, so a seal behind a
+       longer parked list that dropped its carried link passed the model.
+     - medium
+     - A configuration with one flow and four vectors, and its bad variant.
+     - ``make model``, lock table runs.
+   * - L4
+     - Sets cleared to zero read as "parked behind vector 0" in the new
+       encoding, so after reset an atomic vector of flow 0x00001 parked forever.
+     - medium
+     - The reset value of a way is the free code.
+     - Scenario ``lock_flow_zero_after_reset``.
+   * - L5
+     - The latency table had no lock table row, and nine queued seals put an
+       atomic vector at 2.08 µs.
+     - medium
+     - The lock path and its queueing are rows of the latency table, and
+       atomic vectors are reported apart.
+     - Latency of atomic vectors in ``full_rate``.
+   * - L6
+     - The chapter said the release stall was never exercised in the model,
+       which it is.
+     - low
+     - Sentence corrected.
+     - ``make model``, lock table runs with and without the stall.
+   * - L7
+     - A read guard on the way alone would ignore a flow's real entry after a
+       write to another set and give a second holder.
+     - medium
+     - The guard compares set and way.
+     - Chapter text and the lock table RTL, scenario ``seal_release_offsets``.

@@ -200,29 +200,25 @@ Latency
 
 A seal pulse in cycle t is captured in t + 1 and enters stage 0 in the same
 cycle when its buffer is empty. It is decided in t + 6, and its ``done`` pulse
-leaves in t + 7. With the top-level adapters of the slices (see below) the
-lock path takes 9 cycles from the cycle in which a slice offers the seal to
-the cycle in which it takes the decision, 96 ns. The five-stage pipeline
+leaves in t + 7. From the slice's seal pulse to the decision in the slice's
+buffer, the lock path took 9 cycles (96 ns) while the top level held adapters
+between the slices' same-cycle ports and these credit ports. The slices are now
+wired straight to the credit ports, which removes the adapters' registers, so
+the path is at most that. The five-stage pipeline
 with its registered interfaces took 8 cycles, and with ports straight into
 stage 0 it took 6. Each request that enters stage 0 ahead of a seal adds one
 cycle. The specification gives the lock path in its latency budget.
 
-Adapters at the top level
--------------------------
+Slice ports
+-----------
 
-The arbiter sends its releases as credit pulses and is wired straight to the
-lock table. The slices still offer seals with ``lock_valid`` and
-``lock_ready`` and take decisions with ``lock_done_valid`` and
-``lock_done_ready``, transferred in any cycle in which both are high. The top
-level therefore places a credit sender (``lock_credit_sender``) in front of
-each seal port and a credit receiver (``lock_credit_receiver``) behind each
-done port. A sender raises its ready from a flip-flop while it holds a credit
-and sends each transfer on as a pulse in the next cycle. A receiver captures
-each decision, queues it in four entries, offers it straight from the capture
-register when its queue is empty and returns a credit with every decision
-taken. It offers nothing in the cycle after a take, because a slice takes a
-decision ahead of other work and a run of decisions would hold that work off.
-``done_handover`` goes on to the slice as ``lock_done_handover``.
+The slices hold four seal credits and four decision buffers each and are wired
+straight to the lock table's credit ports, as is the arbiter's release port. A
+seal is a one-cycle pulse from the slice's flip-flops, captured here before any
+logic, and ``seal_credit`` returns one credit for each request taken out of
+the slice's buffer. A decision is a one-cycle pulse sent against the four
+decision credits of its slice, and ``done_credit`` returns one for each
+decision that the slice takes from its buffer.
 
 Timing and size
 ---------------

@@ -265,42 +265,31 @@ module event_aggregator (
     .sram_cen_n         (sram_b_cen_n)
   );
 
-  // slice inputs, one registered receiver per bank
-  // context_out_ready holds the grant of slice s to bank b at bit 4b+s.
-  wire [7:0]   slice_event_valid;
+  // Slices capture the events of both banks themselves. context_out_ready
+  // holds the ready of slice s to bank b at bit 4b+s.
   wire [7:0]   slice_event_ready;
-  wire [863:0] slice_event_data;
 
   genvar slice;
   genvar bank;
   generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : slice_input
-      for (bank = 0; bank < 2; bank = bank + 1) begin : from_bank
-        context_event_receiver #(.WIDTH(108), .SELECT_WIDTH(2), .SELECT(slice)) receiver (
-          .clk         (core_clk),
-          .rst         (rst_core),
-          .link_valid  (context_out_valid[bank]),
-          .link_select (context_out_slice[2*bank +: 2]),
-          .link_data   (context_out_data[108*bank +: 108]),
-          .link_ready  (context_out_ready[4*bank + slice]),
-          .out_valid   (slice_event_valid[2*slice + bank]),
-          .out_ready   (slice_event_ready[2*slice + bank]),
-          .out_data    (slice_event_data[216*slice + 108*bank +: 108])
-        );
+    for (slice = 0; slice < 4; slice = slice + 1) begin : slice_ready
+      for (bank = 0; bank < 2; bank = bank + 1) begin : to_bank
+        assign context_out_ready[4*bank + slice] = slice_event_ready[2*slice + bank];
       end
     end
   endgenerate
 
   // aggregator slices
-  wire [3:0]    lock_seal_valid;
-  wire [3:0]    lock_seal_ready;
-  wire [79:0]   lock_seal_flow;
-  wire [43:0]   lock_seal_slot;
-  wire [3:0]    lock_done_valid;
-  wire [3:0]    lock_done_ready;
-  wire [43:0]   lock_done_slot;
-  wire [3:0]    lock_done_drop;
-  wire [3:0]    lock_done_handover;
+  // lock table ports, credit based both ways
+  wire [3:0]    table_seal_valid;
+  wire [79:0]   table_seal_flow;
+  wire [43:0]   table_seal_slot;
+  wire [3:0]    table_seal_credit;
+  wire [3:0]    table_done_valid;
+  wire [43:0]   table_done_slot;
+  wire [3:0]    table_done_drop;
+  wire [3:0]    table_done_handover;
+  wire [3:0]    table_done_credit;
   wire [63:0]   head_valid;
   wire [1023:0] head_tick;
   wire [3:0]    grant_valid;
@@ -328,21 +317,22 @@ module event_aggregator (
         .clk                 (core_clk),
         .rst                 (rst_core),
         .now_tick            (now_tick),
-        .event_valid         (slice_event_valid[2*slice +: 2]),
+        .event_valid         (context_out_valid),
+        .event_slice         (context_out_slice),
         .event_ready         (slice_event_ready[2*slice +: 2]),
-        .event_data          (slice_event_data[216*slice +: 216]),
+        .event_data          (context_out_data),
         .timeout_ticks       (timeout_ticks),
         .dest_slot_cap       (dest_slot_cap),
         .dest_handle_cap     (dest_handle_cap),
-        .lock_valid          (lock_seal_valid[slice]),
-        .lock_ready          (lock_seal_ready[slice]),
-        .lock_flow           (lock_seal_flow[20*slice +: 20]),
-        .lock_slot           (lock_seal_slot[11*slice +: 11]),
-        .lock_done_valid     (lock_done_valid[slice]),
-        .lock_done_ready     (lock_done_ready[slice]),
-        .lock_done_slot      (lock_done_slot[11*slice +: 11]),
-        .lock_done_drop      (lock_done_drop[slice]),
-        .lock_done_handover  (lock_done_handover[slice]),
+        .lock_valid          (table_seal_valid[slice]),
+        .lock_flow           (table_seal_flow[20*slice +: 20]),
+        .lock_slot           (table_seal_slot[11*slice +: 11]),
+        .lock_credit         (table_seal_credit[slice]),
+        .lock_done_valid     (table_done_valid[slice]),
+        .lock_done_slot      (table_done_slot[11*slice +: 11]),
+        .lock_done_drop      (table_done_drop[slice]),
+        .lock_done_handover  (table_done_handover[slice]),
+        .lock_done_credit    (table_done_credit[slice]),
         .head_valid          (head_valid[16*slice +: 16]),
         .head_tick           (head_tick[256*slice +: 256]),
         .grant_valid         (grant_valid[slice]),
@@ -379,15 +369,6 @@ module event_aggregator (
   wire        arbiter_lock_valid;
   wire        arbiter_lock_credit;
   wire [19:0] arbiter_lock_flow;
-  wire [3:0]  table_seal_valid;
-  wire [79:0] table_seal_flow;
-  wire [43:0] table_seal_slot;
-  wire [3:0]  table_seal_credit;
-  wire [3:0]  table_done_valid;
-  wire [43:0] table_done_slot;
-  wire [3:0]  table_done_drop;
-  wire [3:0]  table_done_handover;
-  wire [3:0]  table_done_credit;
 
   lock_table locks (
     .clk            (core_clk),
@@ -406,34 +387,6 @@ module event_aggregator (
     .done_credit    (table_done_credit),
     .stat_increment (stat_increment[103:102])
   );
-
-  // adapt the valid and ready ports of the slices to the credit ports of the lock table
-  generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : lock_adapter
-
-      lock_credit_sender #(.WIDTH(31)) seals (
-        .clk        (core_clk),
-        .rst        (rst_core),
-        .in_valid   (lock_seal_valid[slice]),
-        .in_ready   (lock_seal_ready[slice]),
-        .in_data    ({lock_seal_flow[20*slice +: 20], lock_seal_slot[11*slice +: 11]}),
-        .out_valid  (table_seal_valid[slice]),
-        .out_data   ({table_seal_flow[20*slice +: 20], table_seal_slot[11*slice +: 11]}),
-        .out_credit (table_seal_credit[slice])
-      );
-
-      lock_credit_receiver #(.WIDTH(13)) decisions (
-        .clk       (core_clk),
-        .rst       (rst_core),
-        .in_valid  (table_done_valid[slice]),
-        .in_data   ({table_done_handover[slice], table_done_drop[slice], table_done_slot[11*slice +: 11]}),
-        .in_credit (table_done_credit[slice]),
-        .out_valid (lock_done_valid[slice]),
-        .out_ready (lock_done_ready[slice]),
-        .out_data  ({lock_done_handover[slice], lock_done_drop[slice], lock_done_slot[11*slice +: 11]})
-      );
-    end
-  endgenerate
 
   // dispatch arbiter
   wire [3:0]   egress_up;

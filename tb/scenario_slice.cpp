@@ -24,8 +24,8 @@ static Time tick_time(Bench& bench) { return 16 * bench.core_period(); }
 class SliceWatch {
  public:
   explicit SliceWatch(Bench& bench) : state_(std::make_shared<State>()) {
-    state_->done_valid = bench.design("lock_done_valid");
-    state_->done_ready = bench.design("lock_done_ready");
+    // A slice takes a lock decision from its buffer in the cycle in which it returns the decision's credit.
+    state_->done_valid = bench.design("done_credit");
     std::vector<std::string> slices = bench.scopes().with_variable("trace_event_valid");
     for (const std::string& scope : bench.scopes().with_variable("event_ready"))
       if (std::find(slices.begin(), slices.end(), scope) != slices.end()) {
@@ -40,7 +40,7 @@ class SliceWatch {
 
   // the design lacks a signal that the watch needs
   bool complete() const {
-    if (!state_->done_valid.valid() || !state_->done_ready.valid() || state_->event_valid.size() != 4)
+    if (!state_->done_valid.valid() || state_->event_valid.size() != 4)
       return false;
     for (unsigned slice = 0; slice < 4; ++slice)
       if (!state_->event_valid[slice].valid() || !state_->event_ready[slice].valid())
@@ -84,7 +84,7 @@ class SliceWatch {
   static constexpr uint64_t kStallCycles = 8;
 
   struct State {
-    Probe done_valid, done_ready;
+    Probe done_valid;
     std::vector<Probe> event_valid, event_ready;
     std::vector<uint64_t> decisions[4];
     uint64_t run[4] = {};
@@ -92,8 +92,8 @@ class SliceWatch {
     uint64_t stalls[4] = {};
 
     void sample(uint64_t cycle) {
-      if (done_valid.valid() && done_ready.valid()) {
-        uint64_t done = done_valid.read() & done_ready.read();
+      if (done_valid.valid()) {
+        uint64_t done = done_valid.read();
         for (unsigned slice = 0; slice < 4; ++slice)
           if ((done >> slice) & 1)
             decisions[slice].push_back(cycle);
