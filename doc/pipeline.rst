@@ -640,6 +640,7 @@ fb4e622, grant path                7,787     49           91.9
 f6dbb31, job fields behind it      7,799     49           105.1
 ffdd118, counts in LUT RAM         6,657     49           109.0
 409622e, packing, credit ports     6,783     45           105.0
+30d810d, grant captured            6,789     45           107.3
 ================================== ========= ============ =====================
 
 The packing of commit b29ff2a and the read-out register of 409622e were placed
@@ -657,11 +658,11 @@ Run                                  MHz          Worst path
 P of an open written at apply        98.0         apply stage, next link, into the BC and P write data
 P through a register, hash stage 3   94.0         record BC read, set hash, ``record_set_4``
 hash in stage 4 (409622e)            105.0        lookup word read, tag compare, ``match_2``
+grant captured (30d810d)             107.3        lookup word read, tag compare, ``match_2``
 ==================================== ============ =====================================================
 
 The read-out path is gone from the top. The worst path is now a lookup read,
-where 7.14 ns of the 9.52 ns are the block RAM's clock to output and the route
-from the block to the compare logic, so the 125 MHz target is not met. Every
+where 4.26 ns of the 9.31 ns are the block RAM's clock to output, so the 125 MHz target is not met. Every
 path that starts at a block RAM output in this pipeline has the same limit,
 because a DP16KD without its output register takes 4.26 ns before any logic.
 Reaching 125 MHz needs a cycle of read latency on the lookup and record reads,
