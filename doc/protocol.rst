@@ -153,9 +153,12 @@ Watchdog
 
 The watchdog visits the records in index order. A visit retires a record when
 it is live and its age, ``now - stamp`` modulo 2^24 ticks, has reached
-``watchdog_ticks``. The stamp is the 24-bit tick in which the record unit writes
-the pop into the record, six or more cycles after ``pop_valid`` reaches the
-arbiter. A ``watchdog_ticks`` of zero turns the watchdog off.
+``watchdog_ticks``. The record unit extends ``now_tick`` to a 24-bit time in a
+register, which therefore runs one cycle behind ``now_tick`` and carries the
+wrap of ``now_tick`` in the same cycle as the low bits. The stamp is that time
+in the cycle in which the record unit writes the pop into the record, six or
+more cycles after ``pop_valid`` reaches the arbiter. A ``watchdog_ticks`` of
+zero turns the watchdog off.
 
 Visits take the cycles in which the record RAMs are not needed for anything
 else. In addition one visit is owed every 8 cycles. An owed visit goes ahead of
@@ -173,6 +176,11 @@ A live record with the watchdog set to ``W`` ticks is therefore retired:
 * never before the first cycle in which the tick count has reached
   ``stamp + W``, and
 * at most 16,450 cycles (175.5 µs, less than 1,029 ticks) after that cycle.
+
+A visit compares the age three cycles after it is chosen and retires a cycle
+later. Because the time runs one cycle behind, a visit chosen three cycles
+before the tick count reaches ``stamp + W`` can still miss, so the next visit
+retires the record at most 16,449 cycles after that cycle.
 
 The retirement is the cycle in which the record is written, the credit
 returned and the lock release queued. The watchdog retirement counter pulses

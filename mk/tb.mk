@@ -20,7 +20,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build -O2 --top-module event_aggregator --pin
 TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
-.PHONY: tb test test-full coverage xcheck tb-netlist-smoke statistics-test
+.PHONY: tb test test-full coverage xcheck tb-netlist-smoke statistics-test records-test
 
 tb: $(TB_BINARY)
 
@@ -68,6 +68,14 @@ statistics-test: | $(TB_BUILD)
 	@grep -q "host_statistics_tb: FAIL" $(TB_BUILD)/host_statistics_short.log || \
 	  { echo "statistics-test: FAIL, the 6-bit low counts were not caught"; exit 1; }
 	@echo "statistics-test: passed, and the 6-bit low counts were caught"
+
+# watchdog retirement of a record popped in the cycle in which the tick wraps
+records-test: | $(TB_BUILD)
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/dispatch_records.vvp tb/icarus/dispatch_records_tb.v \
+	  rtl/dispatch_records.v rtl/dispatch_fifo.v rtl/dispatch_queue.v
+	vvp -n $(TB_BUILD)/dispatch_records.vvp > $(TB_BUILD)/dispatch_records.log 2>&1 || true
+	@cat $(TB_BUILD)/dispatch_records.log
+	@grep -q "^PASS" $(TB_BUILD)/dispatch_records.log || { echo "records-test: FAIL"; exit 1; }
 
 # four-state check of the control outputs after reset
 xcheck: | $(TB_BUILD)

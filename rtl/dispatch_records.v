@@ -68,7 +68,8 @@ module dispatch_records (
   reg         running;
   reg  [7:0]  tick_high;
   reg         tick_msb;
-  wire [23:0] now = {tick_high, now_tick};
+  reg  [23:0] now;
+  wire        tick_wrap = tick_msb && !now_tick[15];
 
   // free records: index order after reset, then the free list
   reg  [11:0] fresh_count;
@@ -422,6 +423,7 @@ module dispatch_records (
       running             <= 1'b0;
       tick_high           <= 8'd0;
       tick_msb            <= 1'b0;
+      now                 <= 24'd0;
       fresh_count         <= 12'd0;
       list_count          <= 12'd0;
       list_head           <= 11'd0;
@@ -482,10 +484,14 @@ module dispatch_records (
     end else begin
       running <= 1'b1;
 
-      // extend the tick to 24 bits
+      // Extend the tick to 24 bits in a register, with the carry of the
+      // cycle in which the tick wraps. Joining tick_high to now_tick directly
+      // gave a time 2^16 ticks early in that cycle, and a pop stamped then was
+      // retired at its first watchdog visit.
       tick_msb <= now_tick[15];
-      if (tick_msb && !now_tick[15])
+      if (tick_wrap)
         tick_high <= tick_high + 1'b1;
+      now <= {tick_wrap ? tick_high + 1'b1 : tick_high, now_tick};
 
       // take the next flushed tag or release
       if (request_free) begin
