@@ -319,14 +319,16 @@ module dispatch_arbiter (
 `ifndef SYNTHESIS
   // check each grant and the release queue from the first reset on
   reg reset_seen;
-  initial
+  reg checking;
+  initial begin
     reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
 
   always @(posedge clk or posedge rst)
     if (rst)
       reset_seen <= 1'b1;
 
-  reg checking;
   always @(posedge clk or posedge rst)
     if (rst)
       checking <= 1'b0;

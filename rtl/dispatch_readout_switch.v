@@ -92,14 +92,16 @@ module dispatch_readout_switch (
   // next vector only after the last beat of the one before. The check starts
   // at the first reset, because the registers start with random values.
   reg reset_seen;
-  initial
+  reg checking;
+  initial begin
     reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
 
   always @(posedge clk or posedge rst)
     if (rst)
       reset_seen <= 1'b1;
 
-  reg checking;
   always @(posedge clk or posedge rst)
     if (rst)
       checking <= 1'b0;

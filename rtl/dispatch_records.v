@@ -168,14 +168,16 @@ module dispatch_records (
   // The simulation checks start at the first reset, because the registers
   // start with random values.
   reg reset_seen;
-  initial
+  reg checking;
+  initial begin
     reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
 
   always @(posedge clk or posedge rst)
     if (rst)
       reset_seen <= 1'b1;
 
-  reg checking;
   always @(posedge clk or posedge rst)
     if (rst)
       checking <= 1'b0;

@@ -42,14 +42,16 @@ module lock_credit_adapter (
 `ifndef SYNTHESIS
   // check that the sender keeps to its credits
   reg reset_seen;
-  initial
+  reg checking;
+  initial begin
     reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
 
   always @(posedge clk or posedge rst)
     if (rst)
       reset_seen <= 1'b1;
 
-  reg checking;
   always @(posedge clk or posedge rst)
     if (rst)
       checking <= 1'b0;
