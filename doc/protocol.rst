@@ -339,12 +339,17 @@ Otherwise, in a run of releases in record order, the visits would keep pace
 with the releases and hold each of them back.
 
 The fetch reads the record's generation and, for a list record, its successor,
-and leaves the record with the next generation in the prefetch register, four
-cycles after it was chosen. It also writes word A back with live cleared and
-the next generation. A record taken from index order after a reset can still
-be live in the RAM from before the reset, and the write keeps a release or a
-visit from matching it between its grant and its pop. A record that was
-fetched but not yet granted when the core is reset skips one generation. The
+and leaves the record with the next generation in one of two prefetch
+registers, four cycles after it was chosen. A grant takes the first register
+and the second moves up, and a fetch is chosen while the second is empty. A
+single register was empty for the next link's turn after every grant, because
+the refill takes at least five cycles, and in ``full_rate`` it was the most
+frequent reason for a link that could take and had an eligible head to get no
+grant. The fetch also writes word A back with live cleared and the next
+generation. A record taken from index order after a reset can still be live in
+the RAM from before the reset, and the write keeps a release or a visit from
+matching it between its grant and its pop. A record that was fetched but not
+yet granted when the core is reset skips one generation. The
 pop reads the generation back and writes both words (live, the vector's
 destination, class, flow and the pop time as stamp). A retirement writes word A
 with live cleared, appends the record to the free list and pushes a lock

@@ -71,6 +71,12 @@ module dispatch_records (
   reg  [23:0] now;
   wire        tick_wrap = tick_msb && !now_tick[15];
 
+  // Second fetched record. A grant in one link's turn takes the prefetched
+  // record, and the spare moves up, so the next turn needs no new fetch.
+  reg         spare_valid;
+  reg  [10:0] spare_record;
+  reg  [20:0] spare_generation;
+
   // free records: index order after reset, then the free list
   reg  [11:0] fresh_count;
   reg  [11:0] list_count;
@@ -288,7 +294,7 @@ module dispatch_records (
   // A fetch never takes the last list record while a retirement appends to
   // the list, so that the append can follow the tail without looking at the fetch.
   wire s4_retire;
-  wire fetch_possible  = !prefetch_valid && fetch_stage == 3'd0 &&
+  wire fetch_possible  = !spare_valid && fetch_stage == 3'd0 &&
                          (!fresh_count[11] || list_many || (list_one && !s4_retire));
   wire pop_found       = pop_empty != 4'hF && lock_room;
 
@@ -435,6 +441,9 @@ module dispatch_records (
       prefetch_valid      <= 1'b0;
       prefetch_record     <= 11'd0;
       prefetch_generation <= 21'd0;
+      spare_valid         <= 1'b0;
+      spare_record        <= 11'd0;
+      spare_generation    <= 21'd0;
       request_valid       <= 1'b0;
       request_flush       <= 1'b0;
       request_tag         <= 32'd0;
@@ -514,9 +523,13 @@ module dispatch_records (
         lock_release_flow <= lock_head;
       lock_credits <= lock_credits - {2'd0, lock_load} + {2'd0, lock_release_credit};
 
-      // grants
-      if (grant_take)
-        prefetch_valid <= 1'b0;
+      // move the spare up at a grant
+      if (grant_take) begin
+        prefetch_valid      <= spare_valid;
+        prefetch_record     <= spare_record;
+        prefetch_generation <= spare_generation;
+        spare_valid         <= 1'b0;
+      end
 
       // owe a forced visit every SWEEP_SPACING cycles
       if (running)
@@ -571,11 +584,18 @@ module dispatch_records (
       s3_a          <= read_a;
       s3_b          <= read_b;
 
-      // finish a fetch
+      // Finish a fetch into the first free register. The spare is always
+      // empty here, because a fetch is issued only while it is.
       if (s3_kind == KIND_FETCH) begin
-        prefetch_valid      <= 1'b1;
-        prefetch_record     <= s3_record;
-        prefetch_generation <= s3_next_generation;
+        if (grant_take || !prefetch_valid) begin
+          prefetch_valid      <= 1'b1;
+          prefetch_record     <= s3_record;
+          prefetch_generation <= s3_next_generation;
+        end else begin
+          spare_valid         <= 1'b1;
+          spare_record        <= s3_record;
+          spare_generation    <= s3_next_generation;
+        end
         if (s3_more)
           list_head <= s3_b[10:0];
       end
