@@ -153,9 +153,12 @@ Watchdog
 
 The watchdog visits the records in index order. A visit retires a record when
 it is live and its age, ``now - stamp`` modulo 2^24 ticks, has reached
-``watchdog_ticks``. The stamp is the 24-bit tick in which the record unit writes
-the pop into the record, six or more cycles after ``pop_valid`` reaches the
-arbiter. A ``watchdog_ticks`` of zero turns the watchdog off.
+``watchdog_ticks``. The record unit extends ``now_tick`` to a 24-bit time in a
+register, which therefore runs one cycle behind ``now_tick`` and carries the
+wrap of ``now_tick`` in the same cycle as the low bits. The stamp is that time
+in the cycle in which the record unit writes the pop into the record, six or
+more cycles after ``pop_valid`` reaches the arbiter. A ``watchdog_ticks`` of
+zero turns the watchdog off.
 
 Visits take the cycles in which the record RAMs are not needed for anything
 else. In addition one visit is owed every 8 cycles. An owed visit goes ahead of
@@ -173,6 +176,11 @@ A live record with the watchdog set to ``W`` ticks is therefore retired:
 * never before the first cycle in which the tick count has reached
   ``stamp + W``, and
 * at most 16,450 cycles (175.5 µs, less than 1,029 ticks) after that cycle.
+
+A visit compares the age three cycles after it is chosen and retires a cycle
+later. Because the time runs one cycle behind, a visit chosen three cycles
+before the tick count reaches ``stamp + W`` can still miss, so the next visit
+retires the record at most 16,449 cycles after that cycle.
 
 The retirement is the cycle in which the record is written, the credit
 returned and the lock release queued. The watchdog retirement counter pulses
@@ -330,12 +338,17 @@ Otherwise, in a run of releases in record order, the visits would keep pace
 with the releases and hold each of them back.
 
 The fetch reads the record's generation and, for a list record, its successor,
-and leaves the record with the next generation in the prefetch register, four
-cycles after it was chosen. It also writes word A back with live cleared and
-the next generation. A record taken from index order after a reset can still
-be live in the RAM from before the reset, and the write keeps a release or a
-visit from matching it between its grant and its pop. A record that was
-fetched but not yet granted when the core is reset skips one generation. The
+and leaves the record with the next generation in one of two prefetch
+registers, four cycles after it was chosen. A grant takes the first register
+and the second moves up, and a fetch is chosen while the second is empty. A
+single register was empty for the next link's turn after every grant, because
+the refill takes at least five cycles, and in ``full_rate`` it was the most
+frequent reason for a link that could take and had an eligible head to get no
+grant. The fetch also writes word A back with live cleared and the next
+generation. A record taken from index order after a reset can still be live in
+the RAM from before the reset, and the write keeps a release or a visit from
+matching it between its grant and its pop. A record that was fetched but not
+yet granted when the core is reset skips one generation. The
 pop reads the generation back and writes both words (live, the vector's
 destination, class, flow and the pop time as stamp). A retirement writes word A
 with live cleared, appends the record to the free list and pushes a lock
