@@ -441,23 +441,20 @@ Block RAM
 ~~~~~~~~~
 
 The device has 208 DP16KD blocks. The table gives the count of each unit after
-synthesis of the whole design with ``make synth``. The design needs 213, 5
-more than the device has. Taking the egress frame FIFOs back to LUT RAM would
-bring it to 205, and a lock table of 7 blocks to 204. The run recorded in
-``runs/2026-12-21-first-full-size`` used 205, with the link FIFOs in LUT RAM
-and slices of 47 blocks.
+synthesis of the whole design with ``make synth``, 204 in all, which leaves 4
+blocks spare. ``make synth`` fails when a resource exceeds the device.
 
 ============================== ======= ========== ========
 Unit                           Count   DP16KD     Total
 ============================== ======= ========== ========
 ingress link                   8       1          8
-egress link                    4       2          8
+egress link                    4       0          0
 context controller             2       0          0
 aggregator slice               4       45         180
-lock table                     1       8          8
+lock table                     1       7          7
 dispatch arbiter               1       8          8
 host port                      1       1          1
-**design**                                        **213 of 208**
+**design**                                        **204 of 208**
 ============================== ======= ========== ========
 
 A slice needs 20 blocks for its member pool of 10,240 handles, 6 for the
@@ -465,9 +462,11 @@ lookup, 10 for the slot records with the previous link in the record memory,
 3 for the next link, which also holds the queue link of a sealed slot, 3 for
 the row chain of the member pool and 3 for its free lists. The pipeline
 chapter derives each. An ingress link keeps its event and release queues in one
-block, and an egress link its frame FIFO in two, as the links chapter derives.
-The context controller's tables are in LUT RAM. An egress frame FIFO never
-holds more than ``LEAD_BEATS`` plus one full frame of 18 beats.
+block. An egress link keeps its frame FIFO of 32 beats in LUT RAM, because in
+block RAM it would take two blocks per link, which the device does not have
+left, and it never holds more than 29 beats (the links chapter). The lock
+table needs 7 blocks (the lock table chapter). The context controller's tables
+are in LUT RAM.
 
 The slice design of the pipeline chapter threads the free slots through the
 previous links and the free rows through the row chain, which would save the 3
