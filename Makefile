@@ -46,5 +46,5 @@ endif
 
 # every result from committed files, outside CI
 .PHONY: full
-full: model test-full coverage pnr-seeds crossings ooc netlist-smoke
+full: model test-full coverage xcheck interfaces pnr-seeds crossings budgets ooc netlist-smoke
 	$(MAKE) --no-print-directory run-record RUN_NAME=full

@@ -66,8 +66,14 @@ Step                Passes when
 ``refmodel-test``   the reference model's unit tests pass
 ``statistics-test`` the statistics counters lose no occurrence with every counter incremented every core
                     cycle, and the same test with 6-bit low counts fails
+``lock-test``       the lock table's Icarus testbench agrees with its reference on seeds 1 to 3
+``links-test``      the ingress and egress reset testbenches see the first access in the cycles of the
+                    links chapter and every frame cut by a transmit reset reported as flushed
+``records-test``    the dispatch records' Icarus testbench retires every record in its watchdog window,
+                    across the tick wrap
 ``test``            the short testbench suite passes
-``synth``           Yosys ends without error, and the netlist holds only ECP5 cells
+``synth``           Yosys ends without error, the netlist holds only ECP5 cells, and no resource exceeds
+                    the device
 ``pack``            every port has one LOCATE and an IO_TYPE, the clock ports carry the FREQUENCY of
                     the clock table, nextpnr packs the design, and the IO shell is placed, routed and
                     written as a configuration
