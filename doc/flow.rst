@@ -71,6 +71,7 @@ Step                Passes when
                     links chapter and every frame cut by a transmit reset reported as flushed
 ``records-test``    the dispatch records' Icarus testbench retires every record in its watchdog window,
                     across the tick wrap
+``xcheck``          the Icarus four-state run shows no unknown control output after reset
 ``test``            the short testbench suite passes
 ``synth``           Yosys ends without error, the netlist holds only ECP5 cells, and no resource exceeds
                     the device

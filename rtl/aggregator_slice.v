@@ -768,6 +768,10 @@ module aggregator_slice #(
   slice_memory #(.WIDTH(36), .DEPTH(1280), .ADDRESS_W(11)) column_a (
     .clk(clk), .write_enable(column_a_write), .write_address(column_a_address),
     .write_data(column_a_data), .read_address(record_read_slot), .read_data(column_a_3));
+  // declare ahead of first use
+  reg  [10:0] slot_5;
+  wire [26:0] grant_link_now;
+
   // Columns B and C take lanes 0 to 6 of nine 9-bit lanes and the P link lanes
   // 7 and 8. B and C are written at the apply stage and P through a register
   // in the cycle after, which never holds an apply, so one port serves both.
@@ -1203,7 +1207,6 @@ module aggregator_slice #(
 
   // decision registers
   reg [2:0]  action_5;
-  reg [10:0] slot_5;
   reg [35:0] a_5;
   reg [11:0] location_5;
   reg [11:0] row_5;
@@ -1786,7 +1789,7 @@ module aggregator_slice #(
   assign grant_take = !slot_phase && !clearing && (grant_count != 5'd0) && (job_count <= 5'd10);
 
   // the queue link of the head, with the enqueues of the read cycle and of the slot before
-  wire [26:0] grant_link_now = (applied_queue_write[1] && applied_queue_address[1] == grant_slot_2) ?
+  assign grant_link_now = (applied_queue_write[1] && applied_queue_address[1] == grant_slot_2) ?
                                applied_queue_data[1] :
                                (applied_queue_write[3] && applied_queue_address[3] == grant_slot_2) ?
                                applied_queue_data[3] : queue_3;
