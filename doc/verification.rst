@@ -274,13 +274,21 @@ The counts of 104 and 109 hold only while every vector gets one release and
 no vector is flushed or cut, so the smoke scenario fails when the releases
 differ from the vectors or a frame was cut.
 
-The reference model gets every event and release as its last bit leaves the
-partner, every core cycle with the slice trace outputs, the assertion and the
+The reference model gets every event as its last bit leaves the partner,
+every core cycle with the slice trace outputs, the assertion and the
 release of every core reset, every watchdog register change with its time
 (including the return to its reset value at a core reset), the egress link
 state and every vector seen. It fails a scenario on any error it
-reports at its end checks. A message sent while its ingress link is down, or
+reports at its end checks. An event sent while its ingress link is down, or
 in a corrupted frame, is given to the model as lost.
+
+A release is given to the model, with the time its last bit left the
+partner, in the core cycle in which its ingress link writes it into the
+release FIFO (``is_release``). Each write is paired with the oldest release
+sent on that link within the last 100 ns, the longest path from the pins to
+the FIFO (six rx and five core cycles, 77.3 ns) with some margin, so a release
+lost to a link drop or reset never reaches the model, and a write with none to
+pair fails the scenario.
 
 Scenarios
 ---------

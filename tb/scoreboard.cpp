@@ -13,7 +13,11 @@ namespace tb {
 
 constexpr uint64_t kTickCyclesOrigin = 16;
 constexpr Time kWordTime = 32 * kNs;
-constexpr Time kIngressPath = 200 * kNs;
+// The last bit of a frame reaches the release FIFO at most 78 ns after it leaves the partner: six
+// rx cycles through the IDDR, the word gather and the write pointer, then five core cycles through
+// the two synchronizer stages, the read register and the frame register. A release not taken by
+// then was lost, and 100 ns keeps a margin over that sum.
+constexpr Time kIngressPath = 100 * kNs;
 
 // a field of a flattened bus
 static uint32_t field(const Probe& probe, unsigned lsb, unsigned width) {
@@ -54,6 +58,7 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   build_model();
 
   ingress_up_ = bench.design_all("link_up");
+  release_taken_ = bench.design_all("is_release");
   reset_core_ = bench.design("rst_core");
   now_tick_ = bench.design("now_tick");
   stat_increment_ = bench.design("stat_increment");
@@ -200,6 +205,7 @@ void Scoreboard::core_cycle(uint64_t cycle, Time time) {
       model_->set_tick_origin(tick_origin_);
     }
   }
+  watch_releases(time);
   model_->clock(cycle, to_ps(time));
   if (!in_reset)
     trace(cycle, time);
@@ -266,14 +272,15 @@ void Scoreboard::event_left(unsigned link, Time time, const IngressMessage& mess
       model_->event_lost(message.event.handle);
     else if (link < 8)
       ++events_on_[link];
-  } else if (message.type == eva::FrameType::release && receivable) {
+  } else if (message.type == eva::FrameType::release && !message.corrupt) {
     // A link reset loses a release still on its way to the FIFO, so the model
-    // hears of it only once it has had time to arrive there.
-    eva::ReleaseFields release = message.release;
-    bench_.at(time + kIngressPath, [this, link, time, release]() {
-      if (ingress_up(link))
-        model_->release_sent(to_ps(time), link, release);
-    });
+    // hears of it only when the link writes it there.
+    if (link < 8) {
+      releases_in_flight_[link].push_back({time, message.release});
+      ++releases_intact_;
+    }
+  }
+  if (message.type == eva::FrameType::release && receivable) {
     ++releases_sent_;
     auto found = vector_by_tag_.find(message.release.tag);
     if (found != vector_by_tag_.end()) {
@@ -285,6 +292,29 @@ void Scoreboard::event_left(unsigned link, Time time, const IngressMessage& mess
           lock->second.released < 0)
         lock->second.released = time;
     }
+  }
+}
+
+// give the model each release that an ingress link writes into its FIFO, with its send time
+void Scoreboard::watch_releases(Time time) {
+  for (unsigned link = 0; link < release_taken_.size() && link < 8; ++link) {
+    if (!release_taken_[link].read())
+      continue;
+    auto& in_flight = releases_in_flight_[link];
+
+    // drop releases that the link lost on their way
+    while (!in_flight.empty() && time - in_flight.front().first > kIngressPath)
+      in_flight.pop_front();
+
+    if (in_flight.empty()) {
+      bench_.report().fail(time, format("ingress link %u took a release that no partner sent in the last %.0f ns",
+                                        link, double(kIngressPath) / kNs));
+      continue;
+    }
+    longest_release_path_ = std::max(longest_release_path_, time - in_flight.front().first);
+    ++releases_taken_;
+    model_->release_sent(to_ps(in_flight.front().first), link, in_flight.front().second);
+    in_flight.pop_front();
   }
 }
 
@@ -926,6 +956,10 @@ void Scoreboard::print_summary(FILE* out) const {
           (unsigned long long)events_sent_, (unsigned long long)events_delivered_, vectors_.size(),
           (unsigned long long)by_reason_[0], (unsigned long long)by_reason_[1], (unsigned long long)by_reason_[2],
           (unsigned long long)releases_sent_);
+  if (releases_taken_)
+    fprintf(out, "    %llu of %llu intact releases taken into the ingress FIFOs, at most %.1f ns after they left the "
+            "partner\n", (unsigned long long)releases_taken_, (unsigned long long)releases_intact_,
+            double(longest_release_path_) / kNs);
 }
 
 }  // namespace tb

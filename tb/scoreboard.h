@@ -187,6 +187,14 @@ class Scoreboard {
   std::unordered_map<uint32_t, std::vector<std::pair<Time, Time>>> lock_decisions_;
   std::unordered_map<uint32_t, Time> commit_time_;
   void watch_dispatch(Time time);
+
+  // releases on their way from each partner to its ingress FIFO, oldest first
+  std::vector<Probe> release_taken_;
+  std::deque<std::pair<Time, eva::ReleaseFields>> releases_in_flight_[8];
+  uint64_t releases_taken_ = 0;
+  uint64_t releases_intact_ = 0;
+  Time longest_release_path_ = 0;
+  void watch_releases(Time time);
   std::vector<std::pair<unsigned, eva::ReleaseFields>> held_;
   void send_release(unsigned preferred, const eva::ReleaseFields& release);
 
