@@ -199,19 +199,23 @@ release is in the README.
        deadline and left 2.08 µs after it.
      - high
      - Hand-overs never take a slot from a waiting timeout, and slots are
-       shared by position, so the deadline-to-seal bound holds without a
-       condition on the load (specification, Sealing).
+       shared by position. The bound is derived without a condition on the
+       load, ``14 + 4b`` cycles (specification, Sealing). In the two-tick case
+       at the worst mix it gives 2.04 µs from the deadline to the pins, which
+       is listed as a known issue.
      - Scenario ``timeout_two_ticks``, timeout bound checked by the reference
-       model.
+       model. The scenario fails, because its stimulus does not reach the
+       worst mix on the two-cycle slot slice.
    * - T4
      - An event could wait behind lock decisions for any number of slots, so
        the last member of a count-sealed vector under a release storm left the
        vector 2.08 µs after it.
      - high
      - Each slot position prefers one source, so an event at the head of its
-       FIFO waits at most three slots. The share of messages above which the
-       bound fails at the worst mix is stated as a limitation in the pipeline
-       chapter.
+       FIFO waits at most three slots. At the worst mix the bound holds with
+       at most 3 events queued ahead, which a slice with more than 0.225 of the
+       messages exceeds. This is stated as a limitation in the pipeline chapter
+       and listed as a known issue.
      - Scenario ``count_seal_storm``, 2 µs bound checked.
    * - T5
      - The event FIFO raised ready with four free entries while four events
