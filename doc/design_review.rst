@@ -183,7 +183,9 @@ release is in the README.
      - Lock decisions and grants enter whatever the lock request queue holds,
        because neither pushes a lock request. Only timeouts and events check
        it.
-     - Scenario ``lock_path_storm``.
+     - Scenario ``lock_path_storm``, which shows no deadlock. It fails on late
+       timeout seals, overtaken vectors and one latency miss under the storm,
+       listed as a known issue.
    * - T2
      - A chained timeout was decided against the expired bit of the previous
        head, so it sealed a vector opened five ticks later 45 cycles before
@@ -223,7 +225,10 @@ release is in the README.
      - medium
      - Ready is computed from the next-state count and is high only while five
        of the eight entries are free.
-     - Scenario ``slice_stall_events``, which traces every accepted event.
+     - Scenario ``slice_stall_events``, which traces every accepted event. It
+       fails, because its stimulus no longer makes the slice hold events for
+       eight cycles, so the threshold is checked by the testbench stop on an
+       event that meets a full FIFO.
    * - T6
      - Cap counts in LUT RAM had one read port for three reads per slot, and a
        release written between a count's read and its increment was lost, so a
