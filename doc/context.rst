@@ -93,9 +93,8 @@ carries one event per cycle.
 ================================ ================================================ ================================================
 Interface                        Sending end                                      Receiving end
 ================================ ================================================ ================================================
-events from flow steering        ``context_event_sender``, in the top level,      ``context_event_receiver`` in the controller,
-                                 which sends the head of the steering output on   ahead of the accept register
-                                 each captured grant
+events from flow steering        steering's output register, which sends only on  ``context_event_receiver`` in the controller,
+                                 a ready that it captured two cycles before       ahead of the accept register
 events to slice s                the controller's output register, which sends    the slice's own 8-entry event FIFO of the bank,
                                  to slice s only on a grant of slice s captured   which keeps the events whose ``out_slice`` is s
                                  in ``slice_permit``                              and grants while 5 entries are free

@@ -448,12 +448,11 @@ A receiver that registers its inputs and drives its ready from a flip-flop
 computes that ready a cycle ahead, sees a message one cycle after it was sent,
 and writes it into its queue a cycle later. Up to five messages are therefore
 on their way that its queue count does not yet show, and its ready must be
-high only while at least five entries of its queue are free. The top level
-places this receiving stage (``registered_input``, a capture register and a
-16-entry queue) in front of each context controller, so the controllers keep
-their same-cycle handshake behind it. It also registers ``bank_ready`` toward
-steering. The dispatch arbiter has the same stage of its own at its release
-input.
+high only while at least five entries of its queue are free. Each context
+controller has this receiving stage at its event input (``context_event_receiver``,
+a capture register and a 16-entry queue), and the dispatch arbiter has the same
+stage of its own at its release input. The top level registers ``bank_ready``
+toward steering.
 
 While ``bank_ready[b]`` as captured is low, the round-robin still takes one
 event per cycle for bank ``b`` and drops it, and each drop is counted on
