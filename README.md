@@ -17,11 +17,12 @@ port.
 | `doc/clocks.rst` | PLLs, edge clocks, resets and every clock crossing |
 | `doc/units.rst` | unit interfaces |
 | `doc/links.rst`, `doc/context.rst`, `doc/pipeline.rst`, `doc/protocol.rst` | unit chapters, with the Murphi models |
-| `doc/lock_table.rst` | lock table: registered interfaces, requests, stages, memories, the proposed seven-stage pipeline and its Murphi model |
+| `doc/lock_table.rst` | lock table: credit ports, requests, seven stages, memories and its Murphi model |
 | `doc/budgets.rst` | LVDS, rate and host port timing budgets |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/verification.rst`, `doc/refmodel.rst` | testbench, scenarios and reference model |
 | `doc/flow.rst` | build and test flow |
+| `doc/floorplan.rst` | placement regions of the units, with a generated picture |
 | `runs/` | records of full-size runs |
 
 ## Building and testing
@@ -32,9 +33,11 @@ is
 
     make ci
 
-It lints the RTL, tests the flow scripts and the reference model, runs the
-short testbench suite, synthesizes and packs the design, and checks that each
-planted fault in `tests/mutations/table.csv` is caught. Outside CI:
+It lints the RTL, tests the flow scripts and the reference model, runs the unit
+testbenches of the statistics counters, the lock table, the link resets and the
+dispatch records, runs the short testbench suite, synthesizes the design (and
+fails if it does not fit the device), packs it, and checks that each planted
+fault in `tests/mutations/table.csv` is caught. Outside CI:
 
 | Command | Result |
 |---|---|
@@ -47,6 +50,8 @@ planted fault in `tests/mutations/table.csv` is caught. Outside CI:
 | `make pnr-seeds` | full place and route on the committed seed and three others |
 | `make crossings` | routed bound of every clock crossing, after `make pnr-seeds` |
 | `make ooc` | each unit placed and routed alone |
+| `make interfaces` | every path between the slices, lock table, arbiter, steering and context controllers registered at both ends |
+| `make netlist-smoke` | smoke scenario on the synthesized netlist, matched at the pins against the RTL run |
 | `make full` | every result above, from committed files |
 
 Make `build/` a link to a folder with room for the full-size runs. A stage is
@@ -54,129 +59,132 @@ run again when the content of its inputs changes.
 
 ## Status
 
-Figures come from commit b74b9b3 unless a line names another. The full-size
-figures are those of `runs/2026-12-21-first-full-size` (RTL of commit
-5b11cc5).
+Release 1.0 is not reached: the core clock is not closed at full size. The
+testbench figures come from commit 012f2fb (the RTL of the full-size run; later
+commits change only the order of two declarations in the slice and the
+testbench's release reporting), the out-of-context figures from `make ooc` on
+that commit, and the full-size figures from
+`runs/2026-12-22-two-cycle-slice`.
 
 **Met**
 
 | Item | Result | Source |
 |---|---|---|
 | Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed | `make pinout` |
-| Block RAM | 205 of 208 DP16KD | full-size run |
-| Testbench, CI suite | 27 of 28 scenarios pass, `capacity` fails and is listed | `make test`, seed 1 |
-| Full rate | 62.505 M messages/s (52.617 M events and 9.887 M releases) over 400 µs with 96 flows, 24 on each egress link, and 62.507 M/s with one flow at a link's rate beside full-rate links | `make test-full`, seed 1 |
-| Uncontended 2 µs bound | 1.857 µs worst in `full_rate`, 1.529 µs in `single_flow` | `make test-full`, seed 1 |
-| Line coverage | 96.2% of RTL lines (2,925 of 3,039) | `make coverage`, seed 1 |
+| Fit | 51,346 LUT4 equivalents (61.4%), 37,457 FF and 204 of 208 DP16KD after synthesis, with the ingress event FIFOs in block RAM | `make synth` |
+| Registered interfaces | every path between the slices, lock table, arbiter, steering and context controllers leaves a flip-flop and enters flip-flops only, 0 exceptions | `make interfaces` |
+| Testbench, CI suite | 35 of 40 scenarios pass, the 5 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1 |
+| Full rate | 62.505 M messages/s (52.623 M events and 9.883 M releases) with 96 flows, and 62.507 M/s with one flow at a link's rate beside full-rate links, no FIFO drop | `make test-full`, seed 1 |
+| 2 µs bound | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.270 µs worst in `full_rate` (898 vectors), 1.136 µs in `single_flow` (811 vectors) | `make test-full`, seed 1 |
+| Oldest-first grant | no vector overtaken in any scenario of either suite | `make test`, `make test-full`, seed 1 |
+| Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1 |
+| Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; no port takes a transfer in reset, and each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1 |
+| Netlist smoke test | runs to a result in 677 s: the synthesized netlist matches the RTL run at the pins vector by vector; run on commit fccc39c, whose slice precedes the packed one, and not run again on 012f2fb | `make netlist-smoke`, commit fccc39c |
+| Line coverage | 97.3% of RTL lines (3,553 of 3,653) | `make coverage`, seed 1 |
 | Four-state check | no unknown control output after reset | `make xcheck` |
-| Murphi models | all 25 configurations give their expected result, the nine of `model/lock_pipeline.m` included (after commit 8afd358) | `make model` |
-| Reference model | 43 unit tests pass | `make refmodel-test` |
-| LVDS and host budgets | worst ingress margin 0.17 ns after drift, host port 9.99 ns | `make budgets` |
-| Out of context | ingress link (127.2 and 489.5 MHz), egress link (228.2 and 182.8 MHz) and steering (158.8 MHz) meet a third above their clocks | `make ooc`, heap placer, seed 1 |
+| Murphi models | 29 runs give their expected result: every configuration of the protocol, slice pipeline, lock table and context replay models passes and every bad variant fails | `make model` |
+| Reference model | 45 unit tests pass | `make refmodel-test` |
+| Out of context | ingress link 138.5 and 541.4 MHz, egress link 231.5 and 190.2 MHz, steering 200.0, lock table 139.2, arbiter 133.7, host port 163.6 MHz, context controller core 138.9 MHz | `make ooc`, heap placer, seed 1 |
+| SRAM read capture | in the I/O cells (DELAYF and IDDRX1F on `sram_clk`), pad-to-cell skew 0.000 ns, capture margin 1.58 ns each side | `make budgets` |
 
 **Open**
 
 | Item | Best figure | Target |
 |---|---|---|
-| Core clock, full design | 53.3 MHz after placement (seed 2 of four), routing not finished | 93.75 MHz |
-| SRAM clock, full design | 145.7 MHz after placement (seed 3 of four) | 150 MHz |
-| Logic cells | 79,520 of 83,640 (95%) | estimate about 50,100 LUTs |
-| Out of context, core clock | slice 97.2, lock table 111.9 (commit 8afd358, 2,043 logic cells), arbiter 117.5, host port 114.5, context controller 123.5 MHz | 125 MHz |
-| Lock table block RAM | 8 DP16KD; the proposed set encoding gives 7 | 6 DP16KD |
-| Out of context, SRAM clock | context controller 185.9 MHz | 200 MHz |
-| Hold, routed crossing bounds, bitstream of the full design | not run, the full design did not route | all met |
-| Netlist smoke test | not run to the end | passes |
+| Core clock, full design | 53.6 MHz after placement (seed 3 of four), no seed routed | 93.75 MHz |
+| SRAM clock, full design | 147.0 MHz after placement (seeds 3 and 4) | 150 MHz |
+| Slice out of context | 104.7 MHz on this commit, 109.0 MHz at best | 125 MHz |
+| Context controller `sram_clk` out of context | 193.1 MHz on this commit, 199.1 to 205.0 MHz on other seeds and placements | 200 MHz |
+| Hold, routed crossing bounds, bitstream of the full design | not run, because no seed finished routing | all met |
 
 ## Known issues
 
 Each entry gives the figure, its source and what limits it.
 
-1. **LUT use far above the estimate.** Synthesis of commit 5b11cc5 gives
-   55,504 LUT4, 3,784 CCU2C and 2,217 LUT RAM cells, which nextpnr packs into
-   79,520 of the device's 83,640 logic cells (95%), against the requirements'
-   estimate of about 50,100 LUTs. Each slice takes about 10,000 logic cells
-   against an estimate of 4,800. The full-size run of
-   `runs/2026-12-21-first-full-size` shows what this does to placement.
-2. **Block RAM at 205 of 208.** The slices need 47 DP16KD each against a
-   budget of 38 (`doc/pipeline.rst`, Block RAM). To fit, the ingress event
-   FIFOs (16 events per bank) and the egress frame FIFOs (64 beats) moved to
-   LUT RAM, which adds to item 1. Three further packings are worked out in the
-   pipeline chapter (queue link in the next link, threaded free lists, a
-   narrower record) and each needs a pipeline change and a model run.
-3. **Slice timing out of context.** The slice reaches 97.2 MHz (heap placer, seed 1),
-   below the 125 MHz out-of-context target and the 93.75 MHz core clock. The
-   worst path is in stage 5, where the destination selects one of 16 queue
-   tails, compares it with the slot and drives the queue head registers.
-4. **Other units out of context** (`make ooc`, heap placer, seed 1, targets a
-   third above each clock): the lock table reaches 110.3 MHz, the dispatch
-   arbiter 117.5 MHz, the host port 114.5 MHz and the context controller
-   123.5 MHz against 125 MHz, and the context controller's `sram_clk` logic
-   185.9 MHz against 200 MHz.
-5. **Oldest-first grant is not exact.** A head whose slice still has a grant
-   in flight is left out of the age comparison, so a younger head of another
-   slice can overtake it. In `full_rate` 193 vectors were overtaken, and one
-   vector once waited 2.80 µs in an earlier build (overtaken vectors reach
-   3.81 µs, and they are reported as contended). Holding the link for the
-   oldest head instead lowered the link rate below 0.9 Gb/s in
-   `egress_overload` and was taken back. The fix is to let the arbiter keep
-   more than one grant in flight per slice.
-6. **Timeout seals at most one per 8 cycles per slice.** Scenario `capacity`
-   fails and is listed in `tests/cases/known_failures.txt`: 4,096 vectors
-   opened at the full ingress rate are sealed up to 21 µs after their
-   deadlines, because a slice keeps one timeout per class in flight.
-7. **Contended latency.** A vector that waits behind older full vectors of its
-   own link, or of its own destination, can leave more than 2 µs after its
-   last member (the specification, Contradictions between external figures).
-   The testbench reports these vectors apart. In `full_rate` (seed 1) the
-   uncontended maximum was 1.857 µs and the contended maximum 3.81 µs.
-8. **SRAM read capture skew.** In a routed design with stand-ins for the
-   slices, the pad-to-capture spread of the SRAM read data was 1.25 ns (bank
-   A) and 0.98 ns (bank B) against the 0.6 ns that the SRAM budget assumes,
-   because the capture registers sit in the fabric. `make crossings` fails on
-   it.
-9. **Lock table.** Out of context (`make build/ooc/lock_table/report.json`,
-   heap placer, seed 1) the lock table of commit 8afd358 reaches
-   111.9 MHz with 2,043 logic cells and 8 DP16KD, against 125 MHz and a budget
-   of 6 DP16KD. The worst path is stage 4, which forwards, decides and writes
-   in one cycle. A seven-stage pipeline with two one-way set blocks is
-   described and modelled in `doc/lock_table.rst` but not built. It would use
-   7 DP16KD, because the 5,120 parked links need 5 blocks unless five links
-   are packed in each 72-bit word, which needs a read-modify-write that has not
-   been worked out. Its done queue rule rises from five to seven free entries.
-   The lock table's part of the Murphi model still sits in
-   `model/slice_pipeline.m` (part 2) beside `model/lock_pipeline.m`.
-10. **Host port size.** The statistics counters take about 4,600 logic cells
-    against an estimate of 2,500, because every counter keeps an 8-bit
-    pending count in the fabric.
-11. **Default destination caps.** The reset values (320 slots and 2,560
-    handles per slice) let the four destinations of one link fill a whole
-    slice, so with the defaults an overloaded link is not kept to its own
-    destinations. Scenario `egress_overload` runs with caps of 16 slots and
-    128 handles.
-12. **Resets.** A core reset loses context writes that are still in the core
-    domain, so the sequence of such a flow repeats. A transmit reset within
-    about two transmit cycles after a frame's last word cuts its CRC at the
-    pins while the frame is reported sent, so its record waits for the
-    watchdog.
-13. **Watchdog timing.** Records are swept in free RAM cycles, so a retirement
-    can come up to one sweep (33 to 115 µs in the scenarios) after the
-    watchdog time. The reference model assumes retirement at that time and
-    the `release_lost` scenario allows for the sweep.
-14. **Not run.** The smoke scenario on the synthesized netlist
-    (`make netlist-smoke`) was started but its C++ build did not finish within
-    28 minutes, so it has no result. The lookup has no test with three or more
-    keys in one set. The Murphi models leave out what each chapter lists.
-15. **CI time.** A clean run of `.ci/run` took 39 minutes (2,351 s) on this
-    machine against the aim of 20, mostly synthesis (about 9 minutes) and the
-    four testbench builds of the suite and the three planted faults.
-16. **Assumed figures.** Every datasheet figure in the budgets (DELAYF tap,
-    IDDRX1F window, PLL phase step, SRAM timing, pad delays) is assumed and
-    marked so, and nextpnr models no clock network delay.
-17. **Lock table interface rate and latency.** Each seal source and the
-    release source can transfer one request every three cycles, and each slice
-    can take one lock decision every two cycles, because a ready or a
-    `done_valid` is never raised in two cycles in a row. A seal reaches its
-    decision on `done` three cycles later than with unregistered ports. The
-    slices and the arbiter still drive and sample their side of these
-    interfaces without registers, so the handshake has been tested only with
-    senders that see ready in the same cycle.
+1. **Core clock at full size.** Three full-size runs have missed 93.75 MHz: the first
+   at 95% of the logic cells (47 to 53 MHz after placement on four seeds), one
+   with quadrant placement regions at 94% (46.4 MHz), and
+   `runs/2026-12-22-two-cycle-slice` at 61% with every path between the five
+   core units registered at both ends (51.2 to 53.6 MHz after placement on
+   four seeds). None finished routing: router2 left about 36,000 overused
+   wires after seven iterations on the committed seed. What limits it: the
+   quadrant regions spread the ingress links over the lower half and place the
+   slices in the upper band away from the arbiter, so the registered buses
+   between them cross most of the die in one cycle, and the slice itself
+   reaches only 104.7 MHz alone (item 2). The next steps are the
+   architecture's floorplan (slices in the centre band around the arbiter), a
+   second register stage on the buses that cross more than a quarter of the
+   die, and the extra slice read cycle of item 2. Hold, routed crossing bounds
+   and the bitstream of the full design are not available until a seed
+   routes.
+2. **Slice timing out of context.** The slice reaches 104.7 MHz on this commit
+   (109.0 MHz at best) against 125 MHz, after three attempts: the stage 5 queue
+   tail selection moved to stage 4 (98.8 MHz), the two-cycle slot pipeline
+   (109.0 MHz) and the packed memories with registered read-out (107.3 MHz).
+   The worst path runs from a lookup block RAM output (4.26 ns clock to output)
+   into the way compare. Closing it needs one more read cycle on the lookup and
+   record reads, which is a pipeline change and needs the model run again.
+3. **Slice block RAM.** A slice needs 45 DP16KD against the 42 of its design,
+   because the threaded free lists need the read cycle that the grant path
+   takes and the write cycle that the unlink writes take (pipeline chapter,
+   Free lists). To fit the device (204 of 208), the egress frame FIFOs stay in
+   32 entries of LUT RAM, while the ingress event FIFOs are back in block RAM.
+4. **Slice command budget.** A slice takes one command per two cycles and
+   gives events one slot in four at the worst mix (timeouts in half of the
+   slots and sealing lock decisions in a quarter). There the 2 µs count-seal
+   bound holds only with at most 3 events queued ahead, which a slice with
+   more than 0.225 of the messages exceeds while the worst mix lasts, and a
+   timed-out vector of the second of two full deadline ticks leaves 2.04 µs
+   after its deadline (specification, Sealing; pipeline chapter). A flow set
+   that puts more than about 56% of the messages into one slice (for example
+   five of eight flows at a link's rate) exceeds the slice's 46.9 M commands/s.
+5. **Failing scenarios** (seed 1, listed in `tests/cases/known_failures.txt`):
+   `capacity_atomic` (one vector 38 ns over 2 µs, from the cycles that the
+   registered interfaces add), `lock_path_storm` (lock decisions of timed-out
+   atomic vectors wait behind hand-overs and timeouts in slice 0, 20 late
+   seals, 20 overtaken vectors, one latency miss), `timeout_two_ticks` and
+   `slice_stall_events` (their stimulus no longer reaches the worst mix or the
+   stall on the two-cycle slot slice), and `release_storm_atomic` (item 6).
+   At seeds 2 and 3, `capacity_atomic` and `egress_overload` also showed
+   latency misses during development; other seeds are not run in CI.
+6. **Lock table capacity.** The lock table holds 1,024 locks (512 sets of two
+   ways) against 2,048 records, so with credit limits above 1,024 in all,
+   atomic vectors are dropped at seal, and a third flow holding a lock in one
+   set is dropped even when the table is nearly empty (about even odds with
+   100 flows holding locks at once). It uses 7 DP16KD against a budget of 6.
+7. **Reference model gaps.** It does not model a vector dropped because the
+   lock table is full, nor a release dropped at a full ingress FIFO, and it
+   takes a flow's sequence from the slice trace, so it no longer checks how the
+   context controller numbers the events of a flow.
+8. **Chunks of four handles.** 1,024 vectors of 5 members and 3,072 of 9 (32,768
+   handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four
+   slices (specification, Capacity).
+9. **Small vectors.** Vectors of one member leave at about one per 337 ns on
+   each egress link against 160 ns of wire time, because grants to one slice
+   are spaced by 8 cycles and a granted link skips its next turn.
+10. **Context controller.** `sram_clk` reaches 193.1 to 205.0 MHz out of context
+    depending on placement, against 200 MHz, and the controller takes 3,468
+    logic cells against an estimate of 2,000. The 36 data pins of a bank share
+    one delay setting, so board skew between pins is not calibrated away, and
+    the testbench models an exact 25 ps tap with no jitter or drift.
+11. **Default destination caps.** The reset values (320 slots and 2,560 handles
+    per slice) let the four destinations of one link fill a whole slice, so an
+    overloaded link is kept to its own destinations only with smaller caps, as
+    scenario `egress_overload` sets them.
+12. **Resets.** A core reset loses context writes still in the core domain, so
+    the sequence of such a flow repeats.
+13. **Lock path latency.** An atomic vector behind a full frame stays within
+    2 µs only with at most 21 lock requests ahead of its seal; in a release
+    storm it can reach about 2.05 µs (lock table chapter, Latency).
+14. **Checks with limits.** The netlist smoke test replaces the reference model
+    by a match at the pins against the RTL run of the same seed. The per-unit
+    cell counts of `build/synth/units.txt` are approximate at unit boundaries,
+    because a LUT is named after a net it touches. Nothing checks `now_tick`
+    across its wrap at the top level (11.2 ms); `make records-test` covers it
+    in the dispatch records.
+15. **Assumed figures.** Every datasheet figure in the budgets (DELAYF tap,
+    IDDRX1F window, PLL phase, SRAM timing, pad delays) is assumed and marked
+    so, and nextpnr models no clock network delay.
+16. **CI time.** A clean `.ci/run` took 974 s on commit adf2c87 with synthesis
+    beside the testbench steps. The unit testbenches and the four-state check
+    added since run in the source lane and were not timed in a clean run.
