@@ -264,7 +264,7 @@ Signal                                          From                        To  
 DELAYF ``LOADN`` and ``MOVE`` of each pair      ``core_clk``                DELAYF (no clock)           held 2 core cycles, then 2 idle, and
                                                                                                         training ignores the next two frames
 ECLKSYNCB ``STOP``, CLKDIVF ``RST``             ``core_clk``                edge clock of side s        each step of the restart held 8 core cycles
-DELAYF ``LOADN`` and ``MOVE`` of each SRAM pin   ``sram_clk``                DELAYF (no clock)           a pulse every other cycle at most, and
+DELAYF ``LOADN`` and ``MOVE`` of each SRAM pin  ``sram_clk``                DELAYF (no clock)           a pulse every other cycle at most, and
                                                                                                         8 cycles before the next command
 =============================================== =========================== =========================== ===========================================
 

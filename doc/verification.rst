@@ -645,127 +645,45 @@ Results
 -------
 
 The figures below are from seed 1, with ``build/tb/obj/Vevent_aggregator
---seed 1 --known tests/cases/known_failures.txt ci`` and ``full``, on the RTL of
-commit d6a6879, which has not changed since. The ``ci`` suite of 37 scenarios
-took 2 min 21 s after the build, the six slice scenarios 19.5 s of it. Of the 37
-``ci`` scenarios 16 pass and 21 fail. The ``full`` suite was not run again with
-the slice scenarios, and in its last run (23 s) both of its scenarios failed.
-Every failure is listed in ``tests/cases/known_failures.txt`` and comes from
-one of three faults of the RTL that the reference model and the new cases now
-report:
-
-* Timeout seals fall behind. A slice keeps one timeout per class in flight and
-  seals at most one vector by timeout every 8 cycles, while the specification
-  asks for one per cycle, each within one tick of its turn. Late seals come 17
-  to 62 cycles after their turn, mostly where a few deadlines of one slice fall
-  close together, and in ``capacity`` up to 2,088 cycles.
-* Oldest-first grant is not exact. The arbiter leaves the heads of a slice
-  with a grant in flight out of the age comparison, so younger heads of other
-  slices overtake them. Because it keeps one grant in flight per slice, the 48
-  vectors of one slice that a storm burst releases also take 8.6 to 11.3 µs to
-  leave, and a vector of that slice for an idle link waits for its grant behind
-  them. In ``lock_path_storm`` two such vectors missed the 2 µs bound, at
-  2.50 µs after a last member and 3.77 µs after a deadline.
-* A transmit reset that falls from 17 ns to 2 ns before the end of a frame's
-  CRC word cuts the frame at the pins while the egress link reports it sent.
+--seed 1 --known tests/cases/known_failures.txt ci`` and ``full``, on the RTL
+of commit 012f2fb (the RTL of the latest full-size run). Of the 40 ``ci``
+scenarios 35 pass and 5 fail, each listed in ``tests/cases/known_failures.txt``
+with its cause. The table gives the failing scenarios and a few that passed
+for the first time. Both ``full`` scenarios pass. No vector of either suite is
+overtaken, and every timeout seal meets the ``14 + 4b`` bound except in the
+listed ``lock_path_storm``.
 
 ======================== ============================================================================================
 Scenario                 Outcome
 ======================== ============================================================================================
-bringup                  passes
-smoke                    fails (known), 3 of 81 timeout seals late, worst 30 cycles after their turn. On the RTL of commit 54e69ad 12 of 80 are late, worst 22 cycles, and the 18 host counters agree with the pins and with ``stat_increment``
-seals                    passes
-atomic                   fails (known), 9 of 132 timeout seals late, worst 22 cycles
-stall                    passes
-crc                      fails (known), 3 of 143 timeout seals late, worst 22 cycles. Link 3 retrains in 597 µs
-lost_clock               fails (known), 3 of 126 timeout seals late, worst 22 cycles
-egress_down              fails (known), 8 of 99 timeout seals late, worst 22 cycles
-reset_planted            passes. Each of the four port assertions reports its planted transfer once (18 ingress, 96 egress, 27 SRAM and 1,033 host checks in reset)
-reset_tx_last_word       fails (known). Resets from 70 ns before to 30 ns after the frame end over 10 core cycles: 17 frames cut, 9 whole. Every cut frame from 70 to 24 ns before the end was flushed and retired at once, the 5 cut from 17 to 2 ns before it were reported sent and their records stayed outstanding. No whole frame was reported flushed
-lookup_set_full          passes. Set 434 of table 0 and set 314 of table 1 in slice 2, the ninth key dropped with code 3 and counted once
-reset_rx                 fails (known), 6 of 93 timeout seals late, worst 29 cycles. The event on the pins in the first ``rx_clk`` cycle after the reset is not taken
-reset_tx                 fails (known), 19 vectors overtaken, 5 of 119 timeout seals late. In the first core cycle after the reset 12 heads of link 0 waited with the link down, 24 queued vectors were flushed and counted, and no record was left
-reset_sram               fails (known), 68 vectors overtaken, 17 of 203 timeout seals late. The first SRAM request after the reset is to the calibration word
-reset_core               fails (known), 15 vectors overtaken, 4 of 40 timeout seals late
-drift                    fails (known), 110 vectors overtaken, 69 of 507 timeout seals late
-releases                 fails (known), 9 of 91 timeout seals late. The 27 watchdog retirements come 0.79 to 23.1 µs after the watchdog time, inside their window
-credit_burst             passes
-readout_contention       passes. 20 full vectors, at most 1.20 µs from last member to header
-release_lost             passes. The retirement comes 3.90 µs after the watchdog time, inside the reference model's window
-release_duplicate        passes
-release_late             passes
-egress_down_atomic       fails (known), 3 of 48 timeout seals late
-egress_down_parked       passes
-seal_release_offsets     passes
-back_to_back_key         fails (known), 20 vectors overtaken
-timeouts                 passes. 7 timeout seals, worst 13 cycles after their turn
-capacity                 fails (known). All 4,096 timeout seals checked, 4,076 reported late or overdue, worst 2,088 cycles after their turn, and 6 vectors behind at most one frame miss the 2 µs bound
-capacity_atomic          passes
-stalled_destination      fails (known), 10 of 188 timeout seals late, worst 30 cycles
-egress_overload          fails (known), 78 vectors overtaken, 250 of 1,498 timeout seals late, worst 62 cycles
-lock_path_storm          fails (known). No deadlock. Events were accepted and vectors granted between every two bursts, no ingress FIFO dropped a message, all 56 expiring atomic vectors left sealed by timeout, every lock was passed on, at most 45 locks reached slice 0 in 64 cycles and 16 watchdog retirements fell in the storm. Slice 0 left an event waiting for up to 13 cycles. The 56 timeout seals came up to 153 cycles after their deadlines, 91 vectors were overtaken, and two vectors of slice 0 for egress link 0 missed the 2 µs bound (2.50 and 3.77 µs) while they waited for grants that went to the storm's vectors of slice 0 on the other links
-chained_timeout_deadline fails (known). None of the 216 timed-out vectors was sealed or left before its deadline, 18 were sealed more than 48 cycles after it, the worst 62. 6 of 24 rounds opened their eight keys in one tick
-timeout_two_ticks        fails (known). A lock decision in 48 of 70, 47 of 71 and 42 of 71 slots. None sealed early, 29 of 48 sealed more than 48 cycles after the deadline, the worst 111, and the worst deadline to header less the frames ahead was 2.86 µs
-count_seal_storm         passes. Up to 19 lock decisions to slice 0 in the 40 cycles before a seal, latency 0.61 to 1.13 µs
-slice_stall_events       fails (known). Slice 0 left events waiting for up to 14 cycles, 5 times for 8 or more. All 5,692 accepted events were traced, none was dropped or lost. The timeout seals came up to 559 cycles after their deadlines and 229 vectors were overtaken
-dest_cap_churn           passes. 3,999 slot cap and 198 handle cap drops at full load, none at the light loads apart from 4 slot cap drops of open vectors of count limit 2, 16 openings and 40 handles taken after the drain and one more of each dropped once
+capacity_atomic          fails (known). The second vector of the fill leaves 2,038 ns after its last member behind one older frame, because the registered lock and grant interfaces add about five cycles to the atomic frame ahead
+lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. Lock decisions of timed-out atomic vectors wait behind hand-overs and timeouts in slice 0, so 20 timeout seals are late, 20 vectors are overtaken by the model's rule, which assumes a 16-cycle lock path, and one vector misses the 2 µs bound
+timeout_two_ticks        fails (known). Its stimulus no longer gives a lock decision in half of the slots of the two-cycle slot slice, so the worst mix is not reached
+slice_stall_events       fails (known). Slice 0 never leaves events waiting for eight cycles, so the stall is not reached
+release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal
+capacity                 passes. All 4,096 timeout seals are within the bound
+crc                      passes. Releases are reported to the model when their link takes them
+release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
 ======================== ============================================================================================
-
-With seed 2 the same faults appear, and two scenarios change: ``stall``
-fails with 8 timeout seals late (it is not listed, because the list holds for
-seed 1), and ``back_to_back_key`` passes because no vector is overtaken.
-In ``reset_core`` one atomic vector of destination 13 misses the bound with no
-older frame ahead. It was sealed by timeout 0.06 µs after its deadline and got
-its lock at 0.14 µs, but it was granted only at 5.49 µs while link 3 was idle,
-and left 5.60 µs after its deadline. Neither credit nor lock explains the wait.
-
-The latency bound is now applied to every vector behind at most one older
-frame. No vector of the ``ci`` or ``full`` suite that the model held to the
-bound missed it, except the 6 of ``capacity`` that were sealed late.
 
 ============================================ =================== ===================
 Figure                                       ``full_rate``       ``single_flow``
 ============================================ =================== ===================
 messages accepted                            62.505 M/s          62.507 M/s
-vectors at the egress pins                   9.89 M/s            7.87 M/s
-vectors                                      4,192               2,548
-behind at most one older frame, checked      503, max 1.558 µs   827, max 1.153 µs
-behind 2 older frames                        869, max 2.04 µs    501, max 1.77 µs
-behind 3                                     893, max 2.55 µs    495, max 2.06 µs
-behind 4                                     805, max 2.72 µs    368, max 2.41 µs
-behind 5                                     526, max 3.03 µs    207, max 2.43 µs
-behind 6                                     348, max 3.67 µs    80, max 2.76 µs
-behind 7                                     156, max 3.35 µs    42, max 2.69 µs
-behind 8 or more                             91, max 3.81 µs     28, max 4.05 µs
-overtaken (errors)                           266, max 3.81 µs    57, max 4.05 µs
-timeout seals checked, late                  1,558, 219          1,484, 211
-latest timeout seal after its turn           45 cycles           54 cycles
+events and releases accepted                 52.623 and 9.883    54.583 and 7.923
+                                             M/s                 M/s
+behind at most one older frame, checked      898, max 1.270 µs   811, max 1.136 µs
+behind two or more older frames              3,299, max 2.771 µs 1,755, max 4.035 µs
+overtaken (errors)                           0                   0
+timeout seals checked                        1,537, worst 22     1,531, worst 22
+                                             cycles after turn   cycles after turn
 ============================================ =================== ===================
 
-In ``full_rate`` each egress link runs at about 75% of its rate, so 88% of the
-vectors find two or more older frames on the wire or queued, and only 12% are
-held to the bound. The egress links carried 25.5%, 25.0%, 24.7% and 24.8% of
-the egress bits, and no FIFO dropped a message.
-
-With the RTL of an earlier build, ``full_rate`` failed on one timeout-sealed
-atomic vector that left 2.80 µs after its deadline. Its stages were: sealed
-0.06 µs after the deadline, lock given at 0.18 µs, granted at 2.66 µs, first
-read-out beat at 2.69 µs and header at 2.80 µs. The time went in the wait for
-the grant, while link 1 took six vectors of other slices sealed after it, which
-the model now reports as overtaking.
-
 Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) is
-96.4%, 2,929 of 3,039 lines, with ``host_port.v`` lowest at 85.1%. The
-four-state check was not run again, and its last result is no unknown control
-output in 400 samples.
-
-The testbench of commit 273fff6, which checks the host counters against the
-pins, gives the same ``ci`` results on the RTL of commit 54e69ad as the
-testbench before it (``make tb TB_JOBS=3``, then ``--seed 1 --known
-tests/cases/known_failures.txt ci`` with both binaries). 16 scenarios pass and
-21 fail, every one of them listed, and each scenario's outcome, reason and
-``REFMODEL`` summary line is the same in both runs. The run took 3 min 56 s
-after the build on the shared machine, 186 s of it in the scenarios.
+97.3%, 3,553 of 3,653 lines. The four-state check (``make xcheck``) shows no
+unknown control output after reset. Other seeds are not part of CI. During
+development, seeds 2 and 3 showed latency misses in ``capacity_atomic`` and
+``egress_overload`` that seed 1 does not show.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
