@@ -531,17 +531,13 @@ released before its write is confirmed, and checks it in the same way.
 Known limitations
 -----------------
 
-* Out of context (``make build/ooc/context_controller/report.json``, heap
-  placer, seed 1) the controller reaches 135.6 MHz on the core clock and
-  201.6 MHz on ``sram_clk``, against 125 and 200 MHz, but it takes 3,450 LUTs
-  against the 3,182 of the fabric capture. The input receiver of the
-  registered event interface takes about 50 of the added LUTs and the choice
-  of capture edge 36. While the RTL was being changed, the core clock moved
-  between 106 and 137 MHz and ``sram_clk`` between 164 and 211 MHz from one
-  placement to the next, so the margins are thin. The longest ``sram_clk`` path
-  runs from the Gray pointers of the write command FIFO to its output register
-  enable, and the longest core paths from the resolve decision to the cursor
-  registers.
+* Out of context (``make ooc``, heap placer, seed 1, commit 012f2fb) the
+  controller reaches 138.9 MHz on the core clock and 193.1 MHz on
+  ``sram_clk``, against 125 and 200 MHz, with 3,468 logic cells. On seeds 2
+  and 3 of nearly the same RTL ``sram_clk`` reached 205.0 and 199.1 MHz, so
+  its margin depends on placement. The remaining ``sram_clk`` paths are five
+  to six LUT levels, in the calibration (state to ``capture_fall`` enable) and
+  in the command selection.
 * All 36 pins of a bank share one delay, so the skew between pins on the board
   and at the SRAM outputs is not calibrated away. The budget covers it with
   the board mismatch and the SRAM's own figures.
