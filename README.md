@@ -85,7 +85,8 @@ that commit, and the full-size figures from
 | Murphi models | 29 runs give their expected result: every configuration of the protocol, slice pipeline, lock table and context replay models passes and every bad variant fails | `make model` |
 | Reference model | 45 unit tests pass | `make refmodel-test` |
 | Out of context | ingress link 138.5 and 541.4 MHz, egress link 231.5 and 190.2 MHz, steering 200.0, lock table 139.2, arbiter 133.7, host port 163.6 MHz, context controller core 138.9 MHz | `make ooc`, heap placer, seed 1 |
-| SRAM read capture | in the I/O cells (DELAYF and IDDRX1F on `sram_clk`), pad-to-cell skew 0.000 ns, capture margin 1.58 ns each side | `make budgets` |
+| SRAM read capture | in the I/O cells (DELAYF and IDDRX1F on `sram_clk`), pad-to-cell skew 0.000 ns, capture margin 1.58 ns each side | `make budgets`, on the routed pinout check design |
+| LVDS and host budgets | worst ingress margin 0.17 ns after drift, host port 10.00 ns | `make budgets`, on the routed pinout check design |
 
 **Open**
 
