@@ -101,8 +101,8 @@ Failed or unchecked
 
 - Routing of seeds 2, 3 and 4 was stopped after 38 minutes to free the machine
   for the CI run, at router2 iterations 4, 6 and 4 with 42,114, 39,326 and
-  36,502 overused wires. Seed 1 was left running (see the last line of this
-  list).
+  36,502 overused wires. Seed 1 was stopped after 58 minutes at iteration 10
+  with 42,474 overused wires, rising again since iteration 7 (36,371).
 - Routed timing, hold, the routed crossing bounds (``make crossings``), the
   seal-and-dispatch loop paths (``scripts/loop_paths.py`` needs the routed SDF)
   and the bitstream: no seed finished routing.

@@ -108,7 +108,8 @@ Each entry gives the figure, its source and what limits it.
    `runs/2026-12-22-two-cycle-slice` at 61% with every path between the five
    core units registered at both ends (51.2 to 53.6 MHz after placement on
    four seeds). None finished routing: router2 left about 36,000 overused
-   wires after seven iterations on the committed seed. What limits it: the
+   wires after seven iterations on the committed seed, rising again to 42,474
+   by the tenth. What limits it: the
    quadrant regions spread the ingress links over the lower half and place the
    slices in the upper band away from the arbiter, so the registered buses
    between them cross most of the die in one cycle, and the slice itself
@@ -186,6 +187,7 @@ Each entry gives the figure, its source and what limits it.
 15. **Assumed figures.** Every datasheet figure in the budgets (DELAYF tap,
     IDDRX1F window, PLL phase, SRAM timing, pad delays) is assumed and marked
     so, and nextpnr models no clock network delay.
-16. **CI time.** A clean `.ci/run` took 974 s on commit adf2c87 with synthesis
-    beside the testbench steps. The unit testbenches and the four-state check
-    added since run in the source lane and were not timed in a clean run.
+16. **CI time.** A clean `.ci/run` of commit 43be961 passed its 12 steps in
+    1,198 s (about 20 minutes) while a full-size place and route ran beside it
+    on the same machine, the testbench lane (692 s) and the planted faults
+    (501 s) being the longest.
