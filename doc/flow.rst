@@ -96,7 +96,15 @@ RTL.
 Synthesis
 ~~~~~~~~~
 
-``make synth`` runs ``flow/synth.ys`` and writes:
+``make synth`` runs ``flow/synth.ys`` and writes the files below. Each unit
+(slice, lock table, arbiter, steering, context controller, host port, links,
+clocks) is kept a module of its own through ``synth_ecp5`` and flattened only
+after mapping. A cell of the netlist is therefore named after its unit
+instance (``aggregator[2].unit.*``), which the floorplan, the unit table and
+the placement path report rely on. Flattened before mapping, ABC named a LUT
+after any net that it touched, often one of a neighbouring unit, so the
+floorplan pulled cells into the region of the wrong unit.
+
 
 ============================================ ======================================
 File                                         Contents
@@ -182,11 +190,20 @@ Place and route
                 --pre-route flow/placement_dump.py --report report.json --detailed-timing-report
                 --write routed.json --sdf event_aggregator.sdf --textcfg event_aggregator.config
 
-``flow/floorplan.py`` constrains each unit to its region (see the floorplan
-chapter) and stops the run when the packed design does not fit the regions.
-``flow/placement_dump.py`` writes the placement to ``placed.json`` before
-routing starts, so that a run whose routing does not finish still gives its
-placement picture. Each run is limited to ``PNR_TIMEOUT`` (four hours), and a
+``flow/floorplan.py`` fixes the block RAMs to their sites, constrains each
+unit to its region (see the floorplan chapter) and stops the run when the
+packed design does not fit. ``flow/placement_dump.py`` writes the placement to
+``placed.json`` before routing starts, so that a run whose routing does not
+finish still gives its placement picture and its estimated core paths.
+
+nextpnr reports no path after placement, only the estimated frequency per
+clock. ``scripts/placement_paths.py`` therefore estimates every core clock
+path from ``placed.json`` and the netlist, with nextpnr's distance estimate
+for each net and typical cell delays of the Trellis database, and writes the
+failing endpoints by unit pair and the worst path of each pair to
+``build/pnr/seedN/placement_paths.txt``. The figures are a guide to where the
+time goes, not a timing result. A block RAM output, for example, is counted
+at its clock-to-output time of 4.1 ns without output register. Each run is limited to ``PNR_TIMEOUT`` (four hours), and a
 run that is stopped by the limit writes no report and fails. Give
 ``FLOORPLAN=0`` to place without regions and ``PNR_DIR`` to keep such a run
 apart.

@@ -9,11 +9,14 @@ import floorplan_regions as floorplan
 
 regions = floorplan.read_regions(os.environ.get('FLOORPLAN_REGIONS', floorplan.REGIONS))
 
-# count the bels of each tile
+# count the bels of each tile and list the block RAM sites
 grid = collections.defaultdict(collections.Counter)
+sites = []
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
     grid[(location.x, location.y)][ctx.getBelType(bel)] += 1
+    if ctx.getBelType(bel) == 'DP16KD':
+        sites.append((location.x, location.y, str(bel)))
 
 # sort the packed cells by region
 # A flip-flop follows the LUT that drives it, because nextpnr may pack the two as one cluster, and a cluster whose
@@ -36,12 +39,18 @@ def feeding_comb(cell):
     return None
 
 
+groups = floorplan.pin_groups(regions)
+pinned = collections.defaultdict(list)
 members = collections.defaultdict(list)
 cells = collections.defaultdict(collections.Counter)
 names = []
 for name, cell in ctx.cells:
     names.append(name)
     kind = cell.type
+    group = floorplan.pin_group_of(groups, name) if kind == 'DP16KD' else None
+    if group:
+        pinned[group['name']].append((name, cell))
+        continue
     if kind not in floorplan.KINDS['logic'] and kind not in floorplan.KINDS['memory']:
         continue
     driver = feeding_comb(cell) if kind == 'TRELLIS_FF' else None
@@ -53,6 +62,7 @@ for name, cell in ctx.cells:
 
 # refuse a floorplan that cannot hold the design
 errors = floorplan.check(grid, regions, cells, 'packed')
+errors += floorplan.check_pins(groups, sites, dict((key, len(value)) for key, value in pinned.items()))
 for region in regions:
     for prefix in region['instances']:
         if not any(name.startswith(prefix + '.') for name in names):
@@ -62,10 +72,19 @@ for error in errors:
 if errors:
     raise SystemExit('floorplan: %d errors' % len(errors))
 
+# fix each pinned block RAM to its site, in name order
+# The block RAMs fill 98% of the sites, so the placer would scatter a unit's blocks over the whole die.
+for group in groups:
+    ordered = sorted(pinned[group['name']], key=lambda member: member[0])
+    for (name, cell), site in zip(ordered, floorplan.pin_sites(group, sites)):
+        cell.setAttr('BEL', site[2])
+print('floorplan: %d block RAMs fixed to their sites' % sum(len(names) for names in pinned.values()))
+
 # constrain each cell to its region
-for region in regions:
+boxes = [region for region in regions if region['kind'] != 'pin']
+for region in boxes:
     x0, y0, x1, y1 = region['box']
     ctx.createRectangularRegion(region['name'], x0, y0, x1, y1)
     for name in members[region['name']]:
         ctx.constrainCellToRegion(name, region['name'])
-print('floorplan: %d cells constrained to %d regions' % (sum(len(names) for names in members.values()), len(regions)))
+print('floorplan: %d cells constrained to %d regions' % (sum(len(names) for names in members.values()), len(boxes)))

@@ -119,6 +119,11 @@ $(PNR_DIR)/seed%/placement.png: $(PNR_DIR)/seed%/placed.json
 $(PNR_DIR)/seed%/placed.json: $(PNR_DIR)/seed%/report.json
 	@test -s $@ || { echo "pnr: seed $* was not placed"; exit 1; }
 
+# worst core paths after placement, estimated, because nextpnr reports paths only after routing
+CORE_PERIOD := $(shell awk -F, '$$1 == "core" {printf "%.3f", 1000 / $$3}' flow/clocks.csv)
+$(PNR_DIR)/seed%/placement_paths.txt: $(PNR_DIR)/seed%/placed.json
+	$(PYTHON) scripts/placement_paths.py --netlist $(SYNTH_JSON) --placement $< --period $(CORE_PERIOD) --output $@
+
 # worst routed paths of the seal-and-dispatch loop
 $(PNR_DIR)/seed%/loop_paths.txt: $(PNR_DIR)/seed%/report.json
 	$(PYTHON) scripts/loop_paths.py $(@D)/$(TOP).sdf --clocks flow/clocks.csv --output $@
@@ -127,7 +132,7 @@ $(PNR_DIR)/seed%/loop_paths.txt: $(PNR_DIR)/seed%/report.json
 pnr:
 	$(MAKE) --no-print-directory $(PNR_DIR)/seed$(SEED)/report.json
 	$(MAKE) --no-print-directory -k pnr-summary build/$(TOP).bit $(PNR_DIR)/seed$(SEED)/placement.png \
-	  $(PNR_DIR)/seed$(SEED)/loop_paths.txt
+	  $(PNR_DIR)/seed$(SEED)/placement_paths.txt $(PNR_DIR)/seed$(SEED)/loop_paths.txt
 
 pnr-summary:
 	$(PYTHON) scripts/timing_summary.py --clocks flow/clocks.csv --output $(PNR_DIR)/summary.txt \
@@ -137,7 +142,7 @@ pnr-summary:
 pnr-seeds:
 	$(MAKE) --no-print-directory -k -j$(PNR_JOBS) $(foreach seed,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(seed)/report.json) || true
 	$(MAKE) --no-print-directory -k pnr-seeds-summary build/$(TOP).bit $(PNR_DIR)/seed$(SEED)/placement.png \
-	  $(PNR_DIR)/seed$(SEED)/loop_paths.txt
+	  $(foreach seed,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(seed)/placement_paths.txt) $(PNR_DIR)/seed$(SEED)/loop_paths.txt
 
 pnr-seeds-summary:
 	$(PYTHON) scripts/timing_summary.py --clocks flow/clocks.csv --output $(PNR_DIR)/summary.txt \

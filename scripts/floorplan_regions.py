@@ -39,7 +39,7 @@ def read_regions(path=REGIONS):
         except (KeyError, TypeError, ValueError) as error:
             raise SystemExit('floorplan: %s row %r does not parse (%s)' % (path, row, error))
         x0, y0, x1, y1 = region['box']
-        if region['kind'] not in KINDS or not region['instances'] or x0 > x1 or y0 > y1:
+        if region['kind'] not in KINDS and region['kind'] != 'pin' or not region['instances'] or x0 > x1 or y0 > y1:
             raise SystemExit('floorplan: %s row %s is not valid' % (path, region['name']))
         regions.append(region)
     names = [region['name'] for region in regions]
@@ -52,6 +52,60 @@ def read_regions(path=REGIONS):
         if twice:
             raise SystemExit('floorplan: %s gives %s more than one %s region' % (path, ', '.join(twice), kind))
     return regions
+
+
+def pin_groups(regions):
+    """Block RAM pin groups in table order, each with its instance prefixes and boxes.
+
+    Pin rows that name the same instances form one group, whose cells fill the block RAM sites of its boxes in
+    the order of the rows and, within a box, from left to right."""
+    groups = collections.OrderedDict()
+    for region in regions:
+        if region['kind'] == 'pin':
+            key = tuple(region['instances'])
+            groups.setdefault(key, {'name': region['name'], 'instances': region['instances'], 'boxes': []})
+            groups[key]['boxes'].append(region['box'])
+    owners = collections.Counter(instance for group in groups.values() for instance in group['instances'])
+    twice = [instance for instance, count in owners.items() if count > 1]
+    if twice:
+        raise SystemExit('floorplan: %s in more than one pin group' % ', '.join(twice))
+    return list(groups.values())
+
+
+def pin_sites(group, sites):
+    """The block RAM sites of a pin group in fill order, from a list of (x, y, name) sites."""
+    ordered = []
+    for box in group['boxes']:
+        ordered += sorted((site for site in sites if inside(box, site[0], site[1])), key=lambda site: (site[1], site[0]))
+    return ordered
+
+
+def pin_group_of(groups, cell_name):
+    for group in groups:
+        if any(cell_name.startswith(prefix + '.') for prefix in group['instances']):
+            return group
+    return None
+
+
+def check_pins(groups, sites, counts):
+    """Report each pin group's fill and fail when a group lacks sites or two groups share one.
+
+    sites lists the device's block RAM sites as (x, y, name), and counts maps a group name to its cells."""
+    errors = []
+    taken = collections.Counter()
+    for group in groups:
+        own = pin_sites(group, sites)
+        taken.update(site[2] for site in own)
+        used = counts.get(group['name'], 0)
+        print('  %-20s %-7s %8d %8d' % (group['name'], 'pin', used, len(own)))
+        if used > len(own):
+            errors.append('pin group %s has %d block RAMs for %d sites' % (group['name'], used, len(own)))
+        if not own:
+            errors.append('pin group %s holds no block RAM site' % group['name'])
+    shared = sorted(name for name, count in taken.items() if count > 1)
+    if shared:
+        errors.append('block RAM sites in more than one pin group: %s' % ', '.join(shared))
+    return errors
 
 
 def inside(box, x, y):
@@ -138,6 +192,8 @@ def check(grid, regions, cells, label):
     print('floorplan: %s cells against region capacity' % label)
     print('  %-20s %-7s %8s %8s %6s %8s %8s' % ('Region', 'Kind', 'Cells', 'Bels', 'Fill', 'FF', 'RAMW'))
     for region in regions:
+        if region['kind'] == 'pin':
+            continue
         room = capacities(grid, region['box'])
         need = cells.get(region['name'], collections.Counter())
         if region['kind'] == 'logic':
@@ -161,10 +217,17 @@ def planned_cells(regions):
     """Cells of each region at the planned unit sizes, with a margin so that they fill no more than PLANNED_FILL."""
     cells = {}
     for region in regions:
+        if region['kind'] == 'pin':
+            continue
         count = int(round(region['planned'] / PLANNED_FILL)) if region['kind'] == 'logic' else region['planned']
         bel = 'TRELLIS_COMB' if region['kind'] == 'logic' else 'DP16KD'
         cells[region['name']] = collections.Counter({bel: count})
     return cells
+
+
+def grid_sites(grid):
+    """Block RAM sites of a grid as (x, y, name)."""
+    return [(x, y, '%d,%d' % (x, y)) for (x, y), bels in sorted(grid.items()) if bels.get('DP16KD')]
 
 
 def read_grid(path):
@@ -221,9 +284,14 @@ def draw(grid, regions, output):
         for y in range(y0 * scale, (y1 + 1) * scale):
             fill(x0 * scale, y, 2, 1, colour)
             fill((x1 + 1) * scale - 2, y, 2, 1, colour)
+    pinned = {}
+    for group in pin_groups(regions):
+        owner = next((region for region in logic if set(group['instances']) & set(region['instances'])), None)
+        for x, y, _ in pin_sites(group, grid_sites(grid)):
+            pinned[(x, y)] = tuple(value // 2 for value in colours[owner['name']]) if owner else (90, 90, 90)
     for (x, y), bels in grid.items():
         if bels.get('DP16KD'):
-            fill(x * scale, y * scale, scale - 1, scale - 1, (20, 20, 20))
+            fill(x * scale, y * scale, scale - 1, scale - 1, pinned.get((x, y), (20, 20, 20)))
     for index, region in enumerate(logic):
         left = 6 + (index % 2) * (image_width // 2)
         top = height * scale + 8 + 14 * (index // 2)
@@ -250,6 +318,9 @@ def netlist_cells(netlist_path, regions):
         if kind == 'DP16KD':
             region = region_of(regions, 'memory', name)
             cells[region['name'] if region else None]['DP16KD'] += 1
+            group = pin_group_of(pin_groups(regions), name)
+            if group:
+                cells['pins'][group['name']] += 1
             continue
         region = region_of(regions, 'logic', name)
         key = region['name'] if region else None
@@ -282,9 +353,15 @@ def main():
             raise SystemExit('floorplan: region %s lies outside the device' % region['name'])
     errors = check(grid, regions, planned_cells(regions), 'planned sizes with a margin of %d%%,'
                    % round(100 * (1 / PLANNED_FILL - 1)))
+    groups = pin_groups(regions)
     if args.netlist:
-        errors += ['netlist: ' + error for error in check(grid, regions, netlist_cells(args.netlist, regions),
-                                                         'synthesized')]
+        cells = netlist_cells(args.netlist, regions)
+        pins = cells.pop('pins', collections.Counter())
+        errors += ['netlist: ' + error for error in check(grid, regions, cells, 'synthesized')]
+        print('floorplan: synthesized block RAMs against their pinned sites')
+        errors += ['netlist: ' + error for error in check_pins(groups, grid_sites(grid), pins)]
+    else:
+        errors += check_pins(groups, grid_sites(grid), {})
     if args.picture:
         draw(grid, regions, args.picture)
     for error in errors:

@@ -375,12 +375,61 @@ def unit_cases():
     header = 'region,kind,instances,x0,y0,x1,y1,planned\n'
     regions = os.path.join(WORK, 'regions.csv')
     command = script('floorplan_regions.py') + ['--grid', grid_path, '--regions', regions]
-    write(regions, header + 'slice_0,logic,aggregator[0].unit,2,2,6,11,250\nlocks,logic,locks,7,2,11,11,250\n')
-    expect('floorplan passes regions that hold their planned cells', command, True)
-    write(regions, header + 'slice_0,logic,aggregator[0].unit,2,2,6,11,250\nlocks,logic,locks,2,2,6,11,250\n')
-    expect('floorplan fails on overlapping regions that are too full', command, False)
-    write(regions, header + 'slice_0,logic,aggregator[0].unit,2,2,6,11,250\nlocks,logic,locks,40,40,50,50,10\n')
-    expect('floorplan fails on a region outside the device', command, False)
+    slice_region = header + 'slice_0,logic,aggregator[0].unit,2,2,6,11,250\n'
+    logic_cases = [
+        ('floorplan passes regions that hold their planned cells', 'locks,logic,locks,7,2,11,11,250', True),
+        ('floorplan fails on overlapping regions that are too full', 'locks,logic,locks,2,2,6,11,250', False),
+        ('floorplan fails on a region outside the device', 'locks,logic,locks,40,40,50,50,10', False),
+    ]
+    for label, rows, passes in logic_cases:
+        write(regions, slice_region + rows + '\n')
+        expect(label, command, passes)
+
+    # add four block RAM sites in row 6
+    for x in (3, 5, 7, 9):
+        grid['%d,6' % x]['DP16KD'] = 1
+    write(grid_path, json.dumps(grid))
+    pin_cases = [
+        ('floorplan passes pin rows on their own block RAM sites',
+         'slice_0_upper,pin,aggregator[0].unit,2,6,5,6,2\nlocks,pin,locks,7,6,9,6,2', True),
+        ('floorplan fails on a block RAM site in two pin groups',
+         'slice_0_upper,pin,aggregator[0].unit,2,6,7,6,2\nlocks,pin,locks,7,6,9,6,2', False),
+        ('floorplan fails on a pin row without a block RAM site', 'slice_0_upper,pin,aggregator[0].unit,2,2,11,4,2',
+         False),
+    ]
+    for label, rows, passes in pin_cases:
+        write(regions, slice_region + rows + '\n')
+        expect(label, command, passes)
+
+
+# placement path cases
+def placement_cases():
+    def flop(name, d, q):
+        return {'type': 'TRELLIS_FF', 'parameters': {}, 'attributes': {},
+                'port_directions': {'CLK': 'input', 'DI': 'input', 'Q': 'output'},
+                'connections': {'CLK': [2], 'DI': [d], 'Q': [q]}}
+    lut = {'type': 'LUT4', 'parameters': {}, 'attributes': {},
+           'port_directions': {'A': 'input', 'Z': 'output'}, 'connections': {'A': [3], 'Z': [4]}}
+    cells = {'aggregator[0].unit.first': flop('a', 5, 3), 'aggregator[0].unit.lut': lut,
+             'locks.last': flop('b', 4, 5)}
+    netlist = {'modules': {'event_aggregator': {'attributes': {'top': 1}, 'cells': cells,
+                                                'netnames': {'core_clk': {'bits': [2]}}}}}
+    path = os.path.join(WORK, 'paths.json')
+    write(path, json.dumps(netlist))
+    placed = {'aggregator[0].unit.first': 'X2/Y2/SLICEA', 'aggregator[0].unit.lut': 'X60/Y2/SLICEA',
+              'locks.last': 'X120/Y90/SLICEB'}
+    placement = os.path.join(WORK, 'placed.json')
+    write(placement, json.dumps({'modules': {'placed': {'cells': dict(
+        (name, {'attributes': {'NEXTPNR_BEL': bel}}) for name, bel in placed.items())}}}))
+    report = os.path.join(WORK, 'paths.txt')
+    command = script('placement_paths.py') + ['--netlist', path, '--placement', placement, '--period', '10.67',
+                                               '--output', report]
+    expect('placement paths are estimated for a placed netlist', command, True)
+    with open(report) as handle:
+        found = re.search(r'^aggregator\[0\]\.unit +locks +1 ', handle.read(), flags=re.M) is not None
+    results.append(found)
+    print('flow-test: %-58s %s' % ('placement paths list the long path between two units', 'ok' if found else 'WRONG'))
+    expect('placement paths fail on a clock that is not in the netlist', command + ['--clock', 'sram_clk'], False)
 
 
 def main():
@@ -393,6 +442,7 @@ def main():
     interface_cases()
     loop_cases()
     unit_cases()
+    placement_cases()
     failed = results.count(False)
     print('flow-test: %d passed, %d failed' % (results.count(True), failed))
     if failed:

@@ -79,7 +79,7 @@ that commit, and the full-size figures from
 | Oldest-first grant | no vector overtaken in any scenario of either suite | `make test`, `make test-full`, seed 1 |
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1 |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; no port takes a transfer in reset, and each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1 |
-| Netlist smoke test | runs to a result in 677 s: the synthesized netlist matches the RTL run at the pins vector by vector; run on commit fccc39c, whose slice precedes the packed one, and not run again on 012f2fb | `make netlist-smoke`, commit fccc39c |
+| Netlist smoke test | passes in 1,402 s: the synthesized netlist matches the RTL run at the pins vector by vector (160 vectors, 624 events, 18 host counters checked at the pins) | `make netlist-smoke`, commit e0a7a8e (RTL of 012f2fb with the slice's declarations reordered) |
 | Line coverage | 97.3% of RTL lines (3,553 of 3,653) | `make coverage`, seed 1 |
 | Four-state check | no unknown control output after reset | `make xcheck` |
 | Murphi models | 29 runs give their expected result: every configuration of the protocol, slice pipeline, lock table and context replay models passes and every bad variant fails | `make model` |
