@@ -230,7 +230,13 @@ module clock_reset (
     else
       core_release <= {core_release[0], 1'b0};
 
-  assign rst_core = core_release[1];
+  // Drive the core reset over a global network.
+  // It reaches about 26,000 flip-flops, and on general routing it was the most congested net of the design.
+  DCCA core_reset_buffer (
+    .CLKI(core_release[1]),
+    .CE  (1'b1),
+    .CLKO(rst_core)
+  );
 
   // release the ingress domains and report them to the core
   generate
