@@ -368,11 +368,9 @@ Port                           Dir   Use
 ``host_irq_n``                 out   pad
 ``status_pins[5:0]``           out   pads
 ``ingress_enable[7:0]``        out   per link
-``timeout_ticks[63:0]``        out
-``watchdog_ticks[23:0]``       out
-``credit_limit[127:0]``        out
-``dest_slot_cap[175:0]``       out
-``dest_handle_cap[223:0]``     out
+``config_write``               out   from a flip-flop, one cycle for each register write of page 0x00
+``config_address[5:0]``        out   word address of that write
+``config_data[29:0]``          out   written data
 ``core_reset_request``         out   pulse
 ``rx_reset_request[7:0]``      out   pulse
 ``tx_reset_request[1:0]``      out   pulse
@@ -392,4 +390,33 @@ Port                           Dir   Use
 ``plls_locked``                in
 ``outstanding[191:0]``         in
 ``stat_increment[109:0]``      in
+============================== ===== ==========================================================
+
+config_copy
+~~~~~~~~~~~
+
+Each slice and the arbiter keep their own copy of the configuration registers
+that they read, next to them on the die, because these registers are static
+in normal operation and carried as wide buses from the host port they were
+the largest bundle of wires between units. The host port sends every register
+write of page 0x00 on ``config_write``, ``config_address`` and
+``config_data``, and each copy captures the write and decodes it like the host
+port's own register file, with the same reset values (``rtl/eva_defs.vh``). A
+copy therefore takes a written value three cycles after the host port, and the
+register read returns the host port's value. The parameters select the fields
+that a copy keeps: timeouts and caps for a slice, credit limits and the
+watchdog time for the arbiter.
+
+============================== ===== ==========================================================
+Port                           Dir   Use
+============================== ===== ==========================================================
+``clk``, ``rst``               in
+``write``                      in    ``config_write`` of the host port
+``address[5:0]``               in    ``config_address``
+``data[29:0]``                 in    ``config_data``
+``timeout_ticks[63:0]``        out   from flip-flops, zero unless ``TIMEOUTS``
+``watchdog_ticks[23:0]``       out   from flip-flops, zero unless ``WATCHDOG``
+``credit_limit[127:0]``        out   from flip-flops, zero unless ``CREDITS``
+``dest_slot_cap[175:0]``       out   from flip-flops, zero unless ``CAPS``
+``dest_handle_cap[223:0]``     out   from flip-flops, zero unless ``CAPS``
 ============================== ===== ==========================================================

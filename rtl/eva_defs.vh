@@ -3,6 +3,13 @@
 `ifndef EVA_DEFS_VH
 `define EVA_DEFS_VH
 
+// reset values of the configuration registers
+`define CFG_CREDIT_RESET     8'd16
+`define CFG_SLOT_CAP_RESET   11'd320
+`define CFG_HANDLE_CAP_RESET 14'd2560
+`define CFG_TIMEOUT_RESET    {16'd5859, 16'd586, 16'd59, 16'd6}
+`define CFG_WATCHDOG_RESET   24'd58594
+
 // frame sync and types
 `define EVA_SYNC            8'hD5
 `define EVA_TYPE_IDLE       4'h0

@@ -103,11 +103,14 @@ module event_aggregator (
 
   // host configuration
   wire [7:0]   ingress_enable;
-  wire [63:0]  timeout_ticks;
+  wire         config_write;
+  wire [5:0]   config_address;
+  wire [29:0]  config_data;
+  wire [255:0] timeout_ticks;
   wire [23:0]  watchdog_ticks;
   wire [127:0] credit_limit;
-  wire [175:0] dest_slot_cap;
-  wire [223:0] dest_handle_cap;
+  wire [703:0] dest_slot_cap;
+  wire [895:0] dest_handle_cap;
   wire [191:0] outstanding;
   wire [109:0] stat_increment;
 
@@ -313,6 +316,21 @@ module event_aggregator (
 
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : aggregator
+      // Each slice keeps its own copy of the timeouts and caps, written over the narrow port of the host, so that
+      // 464 static bits per slice do not cross the die.
+      config_copy #(.TIMEOUTS(1), .CAPS(1), .CREDITS(0), .WATCHDOG(0)) settings (
+        .clk             (core_clk),
+        .rst             (rst_core),
+        .write           (config_write),
+        .address         (config_address),
+        .data            (config_data),
+        .timeout_ticks   (timeout_ticks[64*slice +: 64]),
+        .watchdog_ticks  (),
+        .credit_limit    (),
+        .dest_slot_cap   (dest_slot_cap[176*slice +: 176]),
+        .dest_handle_cap (dest_handle_cap[224*slice +: 224])
+      );
+
       aggregator_slice #(.SLICE(slice)) unit (
         .clk                 (core_clk),
         .rst                 (rst_core),
@@ -321,9 +339,9 @@ module event_aggregator (
         .event_slice         (context_out_slice),
         .event_ready         (slice_event_ready[2*slice +: 2]),
         .event_data          (context_out_data),
-        .timeout_ticks       (timeout_ticks),
-        .dest_slot_cap       (dest_slot_cap),
-        .dest_handle_cap     (dest_handle_cap),
+        .timeout_ticks       (timeout_ticks[64*slice +: 64]),
+        .dest_slot_cap       (dest_slot_cap[176*slice +: 176]),
+        .dest_handle_cap     (dest_handle_cap[224*slice +: 224]),
         .lock_valid          (table_seal_valid[slice]),
         .lock_flow           (table_seal_flow[20*slice +: 20]),
         .lock_slot           (table_seal_slot[11*slice +: 11]),
@@ -399,6 +417,20 @@ module event_aggregator (
   wire [3:0]   link_readout_last;
   wire [7:0]   link_readout_words;
   wire [255:0] link_readout_data;
+
+  // the arbiter's credit limits and watchdog, written like the slices' copies
+  config_copy #(.TIMEOUTS(0), .CAPS(0), .CREDITS(1), .WATCHDOG(1)) dispatch_settings (
+    .clk             (core_clk),
+    .rst             (rst_core),
+    .write           (config_write),
+    .address         (config_address),
+    .data            (config_data),
+    .timeout_ticks   (),
+    .watchdog_ticks  (watchdog_ticks),
+    .credit_limit    (credit_limit),
+    .dest_slot_cap   (),
+    .dest_handle_cap ()
+  );
 
   dispatch_arbiter dispatch (
     .clk                (core_clk),
@@ -497,11 +529,9 @@ module event_aggregator (
     .host_irq_n         (host_irq_n),
     .status_pins        (status),
     .ingress_enable     (ingress_enable),
-    .timeout_ticks      (timeout_ticks),
-    .watchdog_ticks     (watchdog_ticks),
-    .credit_limit       (credit_limit),
-    .dest_slot_cap      (dest_slot_cap),
-    .dest_handle_cap    (dest_handle_cap),
+    .config_write       (config_write),
+    .config_address     (config_address),
+    .config_data        (config_data),
     .core_reset_request (host_core_reset_request),
     .rx_reset_request   (host_rx_reset_request),
     .tx_reset_request   (host_tx_reset_request),

@@ -15,11 +15,9 @@ module host_port (
   output reg  [5:0]   status_pins,
 
   output reg  [7:0]   ingress_enable,
-  output wire [63:0]  timeout_ticks,
-  output reg  [23:0]  watchdog_ticks,
-  output wire [127:0] credit_limit,
-  output wire [175:0] dest_slot_cap,
-  output wire [223:0] dest_handle_cap,
+  output reg          config_write,
+  output reg  [5:0]   config_address,
+  output reg  [29:0]  config_data,
 
   output reg          core_reset_request,
   output reg  [7:0]   rx_reset_request,
@@ -47,33 +45,20 @@ module host_port (
   localparam COUNTERS = 110;
 
   // destination register reset values
-  localparam [7:0]  CREDIT_RESET     = 8'd16;
-  localparam [10:0] SLOT_CAP_RESET   = 11'd320;
-  localparam [13:0] HANDLE_CAP_RESET = 14'd2560;
+  localparam [7:0]  CREDIT_RESET     = `CFG_CREDIT_RESET;
+  localparam [10:0] SLOT_CAP_RESET   = `CFG_SLOT_CAP_RESET;
+  localparam [13:0] HANDLE_CAP_RESET = `CFG_HANDLE_CAP_RESET;
+  localparam [63:0] TIMEOUT_RESET    = `CFG_TIMEOUT_RESET;
 
   // register file
   reg [15:0] timeout_register [0:3];
-  reg [7:0]  credit_register  [0:15];
-  reg [10:0] slot_cap_register   [0:15];
-  reg [13:0] handle_cap_register [0:15];
+  reg [23:0] watchdog_ticks;
   reg [4:0]  irq_status;
   reg [4:0]  irq_enable;
   reg [35:0] context_result;
   reg        context_busy;
   reg        context_error;
   reg [1:0]  context_pending;
-
-  genvar index;
-  generate
-    for (index = 0; index < 4; index = index + 1) begin : timeout_out
-      assign timeout_ticks[16*index +: 16] = timeout_register[index];
-    end
-    for (index = 0; index < 16; index = index + 1) begin : dest_out
-      assign credit_limit[8*index +: 8]      = credit_register[index];
-      assign dest_slot_cap[11*index +: 11]   = slot_cap_register[index];
-      assign dest_handle_cap[14*index +: 14] = handle_cap_register[index];
-    end
-  endgenerate
 
   // QSPI pin sampling
   reg [2:0] sclk_sync;
@@ -309,6 +294,18 @@ module host_port (
         read_word <= register_value;
     end
 
+  // forward writes of page 0x00 to the configuration copies next to each unit
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      config_write   <= 1'b0;
+      config_address <= 6'd0;
+      config_data    <= 30'd0;
+    end else begin
+      config_write   <= write_strobe && write_address[15:8] == 8'h00;
+      config_address <= write_address[7:2];
+      config_data    <= write_data[29:0];
+    end
+
   // register write
   integer entry;
   reg [1:0] bank_ready_last;
@@ -317,16 +314,9 @@ module host_port (
   always @(posedge clk or posedge rst)
     if (rst) begin
       ingress_enable     <= 8'hFF;
-      timeout_register[0] <= 16'd6;
-      timeout_register[1] <= 16'd59;
-      timeout_register[2] <= 16'd586;
-      timeout_register[3] <= 16'd5859;
-      watchdog_ticks     <= 24'd58594;
-      for (entry = 0; entry < 16; entry = entry + 1) begin
-        credit_register[entry]     <= CREDIT_RESET;
-        slot_cap_register[entry]   <= SLOT_CAP_RESET;
-        handle_cap_register[entry] <= HANDLE_CAP_RESET;
-      end
+      for (entry = 0; entry < 4; entry = entry + 1)
+        timeout_register[entry] <= TIMEOUT_RESET[16*entry +: 16];
+      watchdog_ticks     <= `CFG_WATCHDOG_RESET;
       irq_status         <= 5'd0;
       irq_enable         <= 5'd0;
       core_reset_request <= 1'b0;
@@ -379,12 +369,7 @@ module host_port (
       if (write_strobe) begin
         case (write_address[15:8])
           8'h00: begin
-            if (write_address[7:6] == 2'b01)
-              credit_register[write_address[5:2]] <= write_data[7:0];
-            else if (write_address[7:6] == 2'b10) begin
-              slot_cap_register[write_address[5:2]]   <= write_data[10:0];
-              handle_cap_register[write_address[5:2]] <= write_data[29:16];
-            end else if (write_address[7:6] == 2'b00)
+            if (write_address[7:6] == 2'b00)
               case (write_address[5:2])
                 4'h2: ingress_enable <= write_data[7:0];
                 4'h4: begin
