@@ -124,28 +124,41 @@ because the requirements count the locks in the slice.
 Registered interfaces
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make interfaces`` checks that the paths between the slices, the lock table,
-the dispatch arbiter, flow steering and the context controllers are registered
-at both ends. Yosys first writes a structural netlist with ``flow/interfaces.ys``
-(``proc``, enables folded into the flip-flops, then ``flatten``), and
-``scripts/interface_check.py`` reads it. The check follows every net that
-leaves one of these units into another, through any logic of the top level.
-It passes only when every such net is driven by the output of a flip-flop and
-enters only the data inputs of flip-flops. Every other net is listed in
-``build/interfaces/interfaces.txt`` by its unit pair and name, with the
-reason: driven by logic, passing logic in the top level, or entering logic or
-a clock enable.
+``make interfaces`` checks that every path between the units of the core
+domain is registered at both ends. The units are the slices, the lock table,
+the dispatch arbiter, flow steering, the context controllers, the ingress and
+egress links, the host port, ``clock_reset`` and the time base, and the
+flip-flops of the top level itself count as one more unit. Yosys first writes
+a structural netlist with ``flow/interfaces.ys`` (``proc``, enables folded into
+the flip-flops, then ``flatten``), and ``scripts/interface_check.py`` reads it.
+The check follows every net that leaves one of these units into another,
+through any logic of the top level. It passes only when every such net is
+driven by the output of a flip-flop and enters only the data inputs of
+flip-flops. Every other net is listed in ``build/interfaces/interfaces.txt``
+by its unit pair and name, with the reason: driven by logic, passing logic in
+the top level, or entering logic or a clock enable.
+
+Three kinds of net are not data paths of the core clock, and the check treats
+them as follows:
+
+* a net from a flip-flop on another clock ends in a synchronizer and is left
+  to the clock crossing check,
+* a net into a clock pin (``CLK``, ``SCLK``, ``ECLK`` and the like) is a clock,
+* a net into an asynchronous reset pin is counted apart, and it must still
+  leave a flip-flop without passing top-level logic.
+
+A missing unit, or a netlist without the one-bit net ``core_clk``, fails the
+check. ``make flow-test`` builds small netlists on which it must pass or fail,
+among them a top-level register that feeds logic in a unit.
 
 The check does not read the netlist of ``make synth``. After ``synth_ecp5`` a
 LUT is named after one of the nets it touches, so at a unit boundary its name
 can carry the path of the neighbouring unit, and the unit of a cell is no
 longer known. Before mapping, every cell keeps the path of its instance.
 
-On the RTL of commit 0e22992, 20,036 net bits cross between these units and
-283 exceptions are listed over 42 unit pairs. For example, the valid and data
-of the context controllers reach the slices through the slice select in the
-top level (``slice_event_valid``), and ``lock_seal_valid`` of each slice is
-driven by a reduction and enters a shift in the lock table. The check stays
+On the RTL of commit e0a7a8e, the nine units that existed then (the time base
+was still top-level logic) gave 450 exceptions over 89 unit pairs. Results for
+later commits are in the links chapter, Registered boundaries. The check stays
 outside CI until the units meet it.
 
 Packing and IO legality

@@ -267,7 +267,20 @@ def interface_netlist(crossing):
     if crossing == 'enable':
         cells['locks.seal_valid_in']['port_directions'] = dict(ff, CE='input')
         cells['locks.seal_valid_in']['connections'] = {'CLK': [2], 'DI': [6], 'CE': [4], 'Q': [6]}
-    netnames = {'clk': {'bits': [2]}, 'lock_seal_valid': {'bits': [4]}, 'seal_glue_out': {'bits': [5]}}
+    elif crossing == 'reset':
+        cells['locks.seal_valid_in']['parameters'] = {'SRMODE': 'ASYNC'}
+        cells['locks.seal_valid_in']['port_directions'] = dict(ff, LSR='input')
+        cells['locks.seal_valid_in']['connections'] = {'CLK': [2], 'DI': [4], 'LSR': [4], 'Q': [6]}
+    elif crossing in ('time base', 'time base logic'):
+        # a top-level register between the slice and the lock table
+        cells['tick_copy'] = {'type': 'TRELLIS_FF', 'parameters': {}, 'attributes': {}, 'port_directions': ff,
+                              'connections': {'CLK': [2], 'DI': [4], 'Q': [7]}}
+        cells['locks.seal_valid_in']['connections']['DI'] = [7]
+        if crossing == 'time base logic':
+            cells['locks.tick_compare'] = {'type': 'LUT4', 'parameters': {}, 'attributes': {},
+                                           'port_directions': lut, 'connections': {'A': [7], 'Z': [8]}}
+    netnames = {'clk': {'bits': [2]}, 'lock_seal_valid': {'bits': [4]}, 'seal_glue_out': {'bits': [5]},
+                'now_tick': {'bits': [7]}}
     return {'modules': {'event_aggregator': {'attributes': {'top': '00000000000000000000000000000001'},
                                              'ports': {'clk': {'direction': 'input', 'bits': [2]}},
                                              'cells': cells, 'netnames': netnames}}}
@@ -296,17 +309,25 @@ def structural_netlist():
 
 def interface_cases():
     check = script('interface_check.py')
+    modules = ['--clock', 'clk', '--modules', 'aggregator_slice', 'lock_table']
     netlist = os.path.join(WORK, 'interfaces_structural.json')
     write(netlist, json.dumps(structural_netlist()))
-    expect('interface check fails on logic in a flattened unit', check + ['--netlist', netlist], False)
+    expect('interface check fails on logic in a flattened unit', check + ['--netlist', netlist] + modules, False)
     for crossing, label, should_pass in (
             ('none', 'interface check passes a register-to-register crossing', True),
             ('unit', 'interface check fails on logic after the sending register', False),
             ('top', 'interface check fails on logic in the top level', False),
-            ('enable', 'interface check fails on a crossing into an enable', False)):
-        netlist = os.path.join(WORK, 'interfaces_%s.json' % crossing)
+            ('enable', 'interface check fails on a crossing into an enable', False),
+            ('reset', 'interface check passes a register into an async reset', True),
+            ('time base', 'interface check passes a top-level register stage', True),
+            ('time base logic', 'interface check fails on a top-level register into logic', False)):
+        netlist = os.path.join(WORK, 'interfaces_%s.json' % crossing.replace(' ', '_'))
         write(netlist, json.dumps(interface_netlist(crossing)))
-        expect(label, check + ['--netlist', netlist], should_pass)
+        expect(label, check + ['--netlist', netlist] + modules, should_pass)
+    netlist = os.path.join(WORK, 'interfaces_none.json')
+    expect('interface check fails when a core unit is missing', check + ['--netlist', netlist, '--clock', 'clk'],
+           False)
+    expect('interface check fails without its clock net', check + ['--netlist', netlist] + modules[2:], False)
 
 
 # seal-and-dispatch loop cases

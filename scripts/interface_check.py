@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Registered interfaces between the centre units
+# Registered interfaces between the core units
 
 import argparse
 import collections
@@ -8,11 +8,28 @@ import sys
 
 from netlist_ports import load_top, top_instances
 
-MODULES = ['aggregator_slice', 'lock_table', 'dispatch_arbiter', 'flow_steering', 'context_controller']
+MODULES = ['aggregator_slice', 'lock_table', 'dispatch_arbiter', 'flow_steering', 'context_controller', 'ingress_link',
+           'egress_link', 'host_port', 'clock_reset', 'time_base']
+
+# flip-flops of the top level itself form one more unit
+TOP_REGISTERS = 'top-level registers'
 
 # flip-flops and their data and output pins, mapped and as Yosys's internal cells
 FLIP_FLOPS = dict([('TRELLIS_FF', ('DI', 'Q'))] + [(kind, ('D', 'Q')) for kind in (
     '$dff', '$adff', '$sdff', '$dffe', '$adffe', '$sdffe', '$sdffce', '$aldff', '$aldffe', '$dffsr', '$dffsre')])
+
+# clock inputs of flip-flops and I/O registers
+CLOCK_PINS = {'CLK', 'C', 'SCLK', 'ECLK', 'CLKI', 'CLKFB'}
+
+# Asynchronous reset pins. A reset net is not timed as data, but it must still leave a flip-flop.
+RESET_PINS = {'$adff': {'ARST'}, '$adffe': {'ARST'}, '$dffsr': {'SET', 'CLR'}, '$dffsre': {'SET', 'CLR'},
+              '$aldff': {'ALOAD', 'AD'}, '$aldffe': {'ALOAD', 'AD'}}
+
+
+def is_reset_pin(cell, port):
+    if cell['type'] == 'TRELLIS_FF':
+        return port == 'LSR' and cell['parameters'].get('SRMODE') == 'ASYNC'
+    return port in RESET_PINS.get(cell['type'], ())
 
 # Output ports of the ECP5 cells, for a netlist written without port directions
 OUTPUTS = {'LUT4': {'Z'}, 'TRELLIS_FF': {'Q'}, 'CCU2C': {'S0', 'S1', 'COUT'}, 'L6MUX21': {'Z'}, 'PFUMX': {'Z'},
@@ -40,25 +57,45 @@ def net_names(module):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Check that every net between the centre units of a synthesized '
+    parser = argparse.ArgumentParser(description='Check that every net between the core units of a structural '
                                      'netlist leaves a flip-flop and enters only flip-flops, and list the exceptions.')
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--modules', nargs='+', default=MODULES, help='modules whose instances are checked')
+    parser.add_argument('--clock', default='core_clk', help='top-level net of the clock whose crossings are checked')
     parser.add_argument('--output', help='file to write the result to')
     args = parser.parse_args()
 
     top, module = load_top(args.netlist)
     cells = module['cells']
-    checked = dict((path, module in args.modules) for path, module in top_instances(cells).items())
+    instances = top_instances(cells)
+    checked = dict((path, module in args.modules) for path, module in instances.items())
+    missing = sorted(set(args.modules) - set(instances.values()))
+    if missing:
+        sys.exit('interface_check: no instance of %s in %s' % (', '.join(missing), args.netlist))
     if sum(checked.values()) < 2:
         sys.exit('interface_check: fewer than two instances of %s in %s' % (', '.join(args.modules), args.netlist))
     ordered = sorted(checked, key=len, reverse=True)
-    print('interface_check: %d instances checked in %s' % (sum(checked.values()), args.netlist))
+    checked[TOP_REGISTERS] = True
+    print('interface_check: %d instances checked in %s' % (sum(checked.values()) - 1, args.netlist))
 
     # Yosys names a flattened private cell $flatten\\path.$name and escapes the levels below with a backslash.
     def owner(name):
-        name = re.sub(r'^\$flatten\\', '', name).replace('\\', '')
-        return next((path for path in ordered if name.startswith(path + '.')), None)
+        path = re.sub(r'^\$flatten\\', '', name).replace('\\', '')
+        unit = next((other for other in ordered if path.startswith(other + '.')), None)
+        if unit is None and cells[name]['type'] in FLIP_FLOPS:
+            return TOP_REGISTERS
+        return unit
+
+    # Crossings that start in a flip-flop of another clock domain end in a synchronizer and are checked by the
+    # clock crossing check instead.
+    if args.clock not in module['netnames'] or len(module['netnames'][args.clock]['bits']) != 1:
+        sys.exit('interface_check: no one-bit net %s in %s' % (args.clock, args.netlist))
+    clock = module['netnames'][args.clock]['bits'][0]
+
+    def other_domain(cell):
+        if cell['type'] not in FLIP_FLOPS:
+            return False
+        return cell['connections'].get('CLK', cell['connections'].get('C', [clock])) != [clock]
 
     # drivers and loads of every net bit
     driver = {}
@@ -76,13 +113,17 @@ def main():
                 else:
                     loads[bit].append((name, port))
 
+    # nets of the top-level ports, where a path leaves the chip
+    pads = set(bit for port in module['ports'].values() for bit in port['bits'] if isinstance(bit, int))
+
     # follow every net that leaves a checked unit, through top-level logic, to the units it reaches
     names = net_names(module)
     exceptions = collections.defaultdict(set)
     crossings = 0
+    resets = 0
     for bit, (source, source_port) in driver.items():
         source_unit = owner(source)
-        if not source_unit or not checked[source_unit]:
+        if not source_unit or not checked[source_unit] or other_domain(cells[source]):
             continue
         pending = [(bit, ())]
         seen = set()
@@ -91,12 +132,14 @@ def main():
             if net in seen:
                 continue
             seen.add(net)
+            if through and net in pads:
+                continue
             for sink, sink_port in loads[net]:
                 sink_unit = owner(sink)
                 if sink_unit == source_unit and not through:
                     continue
                 if sink_unit is None:
-                    if cells[sink]['type'] in FLIP_FLOPS or sink_port in ('CLK', 'C'):
+                    if sink_port in CLOCK_PINS:
                         continue
                     outputs = [port for port in cells[sink]['connections'] if is_output(cells[sink], port)]
                     for port in outputs:
@@ -104,9 +147,13 @@ def main():
                             if isinstance(next_bit, int):
                                 pending.append((next_bit, through + (sink,)))
                     continue
-                if not checked[sink_unit] or sink_port in ('CLK', 'C'):
+                if not checked[sink_unit] or sink_port in CLOCK_PINS:
                     continue
-                crossings += 1
+                reset = is_reset_pin(cells[sink], sink_port)
+                if reset:
+                    resets += 1
+                else:
+                    crossings += 1
                 label = re.sub(r'\[\d+\]$', '', names.get(bit, 'net %d' % bit))
                 pair = '%s -> %s' % (source_unit, sink_unit)
                 if FLIP_FLOPS.get(cells[source]['type'], (None, None))[1] != source_port:
@@ -114,13 +161,13 @@ def main():
                 if through:
                     exceptions[pair].add('%s passes top-level logic (%s)' % (
                         label, re.sub(r'\[\d+\]$', '', names.get(net, 'net %d' % net))))
-                if FLIP_FLOPS.get(cells[sink]['type'], (None, None))[0] != sink_port:
+                if not reset and FLIP_FLOPS.get(cells[sink]['type'], (None, None))[0] != sink_port:
                     exceptions[pair].add('%s enters %s %s' % (label, cells[sink]['type'], sink_port))
 
     # report the exceptions by unit pair
     lines = ['Registered interfaces of %s, written by scripts/interface_check.py' % top, '',
-             '%d net bits cross between %d instances of %s.' % (crossings, sum(checked.values()),
-                                                                 ', '.join(args.modules))]
+             '%d net bits cross between %d instances of %s and the top-level registers, and %d more enter '
+             'asynchronous resets.' % (crossings, sum(checked.values()) - 1, ', '.join(args.modules), resets)]
     if not crossings:
         lines.append('FAIL: no net crosses between the checked instances, so the check saw nothing')
     count = sum(len(items) for items in exceptions.values())
