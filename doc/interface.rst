@@ -224,5 +224,5 @@ two copies of one release                               the first matches, the s
 link going down while a vector is granted to it         the record is allocated, the frame is discarded at the link, and the record is retired at once, returning the credit and passing an atomic lock on exactly once
 credit limit written below the live records             no grant goes to the destination until its live records fall below the new limit
 timeout register written in mid-traffic                 every open vector of the class is compared with the new value from the next cycle on, and those already past it are sealed in opening order at up to one per two cycles, within the bound of the specification, Sealing
-counter read while it increments                        the value includes every occurrence signalled before the cycle of the read request and none after it
+counter read while it increments                        the host port captures each occurrence a cycle after its unit signals it, so the value includes every occurrence signalled at least two cycles before the cycle of the read request and none signalled in or after the cycle before it
 ======================================================= =============================================================================================

@@ -193,8 +193,8 @@ Step                            Write port              Read port
 =============================== ======================= ==============================
 cycle of ``frame_valid``        upper word, queue
                                 pointer advances
-next cycle                      lower word              upper word, if the queue was
-                                                        empty and idle
+next cycle                      lower word              upper word, if the engine
+                                                        is idle
 following cycle                                         lower word
 next edge                                               output register loaded
 =============================== ======================= ==============================
@@ -202,6 +202,14 @@ next edge                                               output register loaded
 The queue pointer moves with the upper word, one cycle before the lower word
 is written. This is safe, because the engine reads the lower word a cycle after
 the upper word, by which time it has been written.
+
+A message whose queue is empty, with nothing in flight and its output register
+free, skips the memory. It is loaded into the output register at the edge that
+ends the cycle of ``frame_valid``, and the queue pointers do not move. The
+framer holds the whole payload for at least eight cycles, so both words are
+there. This bypass saves the three cycles of the block RAM round trip for
+every message that finds its queue idle, which is the normal case below the
+full rate, and it keeps the order because the queue holds nothing older.
 
 Each queue holds 64 messages and its output register one more, so a bank's
 events or the releases can wait 65 frames (8.3 µs at a link's full rate)
@@ -215,13 +223,12 @@ Latency
 ~~~~~~~
 
 From the end of the last bit of a frame at the pins to ``event_valid`` the
-path takes 10 core cycles at 93.75 MHz (107 ns). It is made up of up to 4
-``rx_clk`` cycles to fill the word, the crossing FIFO with its two-flop
-synchronizer, one cycle of alignment, one cycle of frame check, and four cycles
-in the message FIFO (write, upper word, lower word, output register). The
-testbench measured 95.7 ns with the earlier LUT-RAM FIFO, whose single read
-took one cycle less. The 10 cycles are counted from the RTL and were not
-measured again.
+path takes 7 core cycles at 93.75 MHz (75 ns) when the message finds its queue
+idle. It is made up of up to 4 ``rx_clk`` cycles to fill the word, the
+crossing FIFO with its two-flop synchronizer, one cycle of alignment, one cycle
+of frame check, and one cycle into the output register. A message that queues
+behind another takes three cycles more for the block RAM round trip. The
+cycles are counted from the RTL and were not measured.
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -268,35 +275,37 @@ up and has no frame it sends the idle word ``32'hD5000000``.
 A frame starts at the next word boundary once its first beat is in the
 transmit side, because the read-out fills the frame FIFO faster than the wire
 empties it. The CRC is updated one byte per cycle as the words leave and is
-sent as the word after the last handle. From the ``core_clk`` edge that
-writes the first beat to the first header bit at the pins, ``make
-links-test`` measures 60 to 89 ns over 72 frames that start on an idle link at
-different clock phases.
+sent as the word after the last handle. From the ``core_clk`` edge at which the link captures
+the first beat to the first header bit at the pins,
+``make links-test`` measures 75.4 to 89.3 ns over 72 frames that start on an
+idle link at different clock phases. The link captures each beat before it
+writes it into the frame FIFO, which accounts for one core cycle of this.
 
 Frame FIFO and take rule
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read-out beats cross to ``tx_clk`` through a 32-entry FIFO of 68 bits
 (first, last, word count and 64 data bits) in LUT RAM, written in ``core_clk``
-and read in ``tx_clk``. It never holds more than ``LEAD_BEATS`` less one and
-one full frame of 18 beats, 29 entries. A slice reads out two handles per
+and read in ``tx_clk``. It never holds more than ``LEAD_BEATS`` and one
+full frame of 18 beats, 30 entries (section Registered boundaries). A slice reads out two handles per
 cycle, so a beat can arrive in every core cycle, and a DP16KD writes at most 36
 bits per cycle, so block RAM would take two blocks per link. The device has no
 eight blocks to spare once the slices, the ingress FIFOs, the arbiter and the
 lock table are placed (specification, Block RAM), and the LUT RAM FIFO costs
 about 250 logic cells per link, an estimate that the next synthesis replaces.
-Two registers follow the FIFO. A landing register takes every beat from the
-FIFO's output register, and the head register that the serializer reads is
-loaded from it. The
-FIFO is read whenever the landing register is empty, so the read enable
-depends on registers alone.
+The head register that the serializer reads is loaded straight from the
+FIFO's output register whenever it is empty or its beat is being taken. The
+LUT RAM FIFO ends in a plain flip-flop, so no landing register is needed
+between the two, and a frame starts one ``tx_clk`` cycle sooner without it.
 
 ``take`` is high when the link is up, no granted vector is pending, and the
-FIFO holds fewer than 12 beats (``LEAD_BEATS``) as seen from the core side. A
-beat takes 64 ns on the wire, so 12 beats are 768 ns of lead. The beats in the
-FIFO's output register and in the landing and head registers are not in the
-level that the core sees, so up to three beats (192 ns) more can be ahead of a
-newly granted vector. ``grant`` sets
+FIFO holds fewer than 12 beats (``LEAD_BEATS``) as seen from the core side.
+``take`` and ``link_up`` leave flip-flops, so they show the state of the cycle
+before (section Registered boundaries). A beat takes 64 ns on the wire, so 12
+beats are 768 ns of lead. The beats in the
+FIFO's output register and in the head register are not in the level that the
+core sees, so up to two beats (128 ns) more can be ahead of a newly granted
+vector. ``grant`` sets
 the pending flag, and the last beat of the granted vector clears it. The flag
 is also cleared while the link is down, and a grant while the link is down is
 ignored.
@@ -395,7 +404,7 @@ After ``rst_tx`` falls the link comes up through the ready rule above. With
 ``tx_ready`` high throughout, the ``tx_ready`` synchronizer leaves reset at
 the first ``tx_clk`` edge, and ``up`` rises at the 66th ``tx_clk`` edge after
 the one at which ``rst_tx`` falls. ``link_up`` and ``take`` rise together after
-the second ``core_clk`` edge that follows, and a grant in that first cycle is
+the third ``core_clk`` edge that follows, and a grant in that first cycle is
 taken. Its beats are written into the frame FIFO from the cycle in which they
 arrive, and the frame starts at the first word boundary after its first beat
 reaches the head register, as in normal operation. The frame FIFO, the tag
@@ -413,17 +422,25 @@ Bit             ``stat_increment``
 Flow steering
 -------------
 
-Each bank output and the release output choose their next input one cycle
-ahead. In every cycle the round-robin picks, among the inputs that are valid,
-the first one after the input picked last, and registers the pick as a
-one-hot grant. In the next cycle ``ready`` is high for the granted input alone,
-and its message is taken if it is still valid, into the output register. The
-grant thus drives the 8-to-1 data selection from a register, and
-``event_ready`` and ``release_ready`` depend only on registers. An input that
-has its next message valid right after a transfer is picked again when no
-other input is valid, so one input alone is taken whenever it has a message.
-Releases have their own round-robin and output stage, so they never wait
-behind events.
+Steering captures every link's ``event_valid``, ``event_data``,
+``release_valid`` and ``release_data`` in flip-flops before any logic. Each
+bank output and the release output choose their next input one cycle ahead.
+In every cycle the round-robin picks, among the captured heads that are valid
+and not masked, the first one after the input picked last, and registers the
+pick as a one-hot grant. In the next cycle the granted head is taken if it is
+still valid and unmasked, into the output register, and a flip-flop raises
+``event_ready`` or ``release_ready`` of that head for one cycle. The grant thus
+drives the 8-to-1 data selection from a register. Releases have their own
+round-robin and output stage, so they never wait behind events.
+
+Ready is a one-cycle take pulse, not a level. The link captures it and clears
+its head register a cycle later, and steering sees the cleared valid another
+cycle after that. A taken head therefore still looks valid to steering for
+three cycles, and steering masks it for exactly those cycles, so no head is
+taken twice. The link then fetches its next message for that queue, which is
+valid at steering six cycles after the take at the earliest (section Messages
+and FIFOs). One queue thus gives a message every seven cycles at most, against
+one in 12 cycles at a link's full rate, so a link's backlog still drains.
 
 Registered outputs
 ~~~~~~~~~~~~~~~~~~
@@ -469,8 +486,81 @@ output's ready high.
 ============================================== ========
 Case                                           Result
 ============================================== ========
-``event_valid`` to ``out_valid``               2 cycles
-``release_valid`` to ``release_out_valid``     2 cycles
+``event_valid`` to ``out_valid``               3 cycles
+``release_valid`` to ``release_out_valid``     3 cycles
 ``out_valid`` to the receiver's ``in_valid``   1 cycle with its queue empty
 Messages taken per output and cycle            1
 ============================================== ========
+
+Registered boundaries
+---------------------
+
+Every core-clock signal between a link and another unit leaves a flip-flop in
+the sending unit and is captured into a flip-flop in the receiving unit before
+any logic reads it. The capture is one register stage for the whole
+interface, so the signals of an interface keep their relative timing. The
+table lists what each boundary adds and the rule that has to count it.
+
+================================== ====================== ======== ====================================
+Signals                            From, to               Added    Counted in
+================================== ====================== ======== ====================================
+``event_*``, ``release_*`` heads   ingress link, steering 1 cycle  three-cycle mask after each take
+``event_ready``, ``release_ready`` steering, ingress link 2 cycles three-cycle mask after each take
+``enable``, ``rx_in_reset``        host, clock_reset      1 cycle  reset port rule below
+``up``, ``status``                 ingress link, host     2 cycles host reads only
+``link_readout_*``, ``link_grant`` arbiter, egress link   1 cycle  lead below
+``take``, ``link_up``              egress link, arbiter   2 cycles grant mask, FIFO room and lead below
+``flush_valid``, ``flush_tag``     egress link, arbiter   1 cycle  none, every report passes
+``stat_increment``                 both links, host       1 cycle  counters only
+================================== ====================== ======== ====================================
+
+A grant needs ``take`` as the arbiter captured it. After a grant the arbiter
+masks the link until it sees ``take`` low. ``take`` falls in the link two
+cycles after the grant leaves the arbiter (the capture of ``link_grant`` and
+the take register) and reaches the arbiter's decision a cycle later, so the
+mask holds for the four cycles after the grant and clears in the fifth. Only
+one grant per link can therefore be in flight, as before.
+
+The link computes ``take`` from the frame FIFO level of the cycle before. No
+beat is written between that cycle and the grant, except the last beat of the
+vector before, which can be written in the same cycle. The FIFO therefore holds
+at most 12 beats at a grant, and at most 12 plus one full frame of 18 beats,
+30 of its 32 entries, after it.
+
+The lead that ``LEAD_BEATS`` buys must cover the time from ``take`` to the
+first beat of the granted vector. The registered ``take``, its capture in the
+arbiter and the capture of the beats in the link add three core cycles
+(32 ns) to that path. The path is then at most the arbiter grant (4 cycles,
+43 ns), the read-out wait of three other vectors of the slice (0.58 µs) and
+these 32 ns, which is 0.65 µs against the 0.74 µs of wire time that 12 beats
+give at least. ``LEAD_BEATS`` stays at 12, and a busy link sends back to back.
+
+Flush reports leave flip-flops in the link and pass the arbiter's capture
+register, which has no enable, so each tag reaches the record unit one cycle
+later and none is merged or lost. The record of a flushed vector is retired
+one cycle later than before.
+
+The arbiter sees a link go down three cycles after ``tx_in_reset`` rises (the
+link's capture, the ``link_up`` register and the arbiter's capture). A vector
+granted in those cycles meets a link whose ``tx_held`` is already set, so the
+link discards its beats and reports its tag as flushed, as it does for every
+vector whose beats arrive while the link is down. The testbench's reset
+monitor therefore compares each grant with ``tx_in_reset`` four cycles before
+it, one cycle more for the ``link_grant`` register.
+
+Each ingress link captures ``rx_in_reset`` and accepts no message from the
+cycle after the capture. Because ``rx_in_reset`` itself follows ``rst_rx``
+through two synchronizer stages, every frame decoded in that cycle was written
+into the crossing FIFO before ``rst_rx`` rose. The reset monitor compares each
+FIFO write with ``rx_in_reset`` of the cycle before.
+
+``make interfaces`` checks these boundaries together with every other
+boundary of the core domain (flow chapter, Registered interfaces). On the RTL
+of this change it finds 9,918 crossing net bits and 62 exceptions, none of them
+at a link, the arbiter's link inputs, steering or the host port's status
+inputs. The slices read ``now_tick``, ``timeout_ticks``, ``dest_slot_cap`` and
+``dest_handle_cap`` in logic without capturing them (36 exceptions). The
+context controllers read ``sram_in_reset`` and the host's context request in
+logic and drive ``context_ready`` and ``context_status`` from logic (26
+exceptions, two of them the host port's uncaptured ``context_ready``). Both
+need a capture stage inside those units.

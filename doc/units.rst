@@ -16,8 +16,14 @@ in the least significant position.
 Time base
 ---------
 
-The top level contains one free-running 16-bit tick counter ``now_tick`` in the
-core domain. It advances once every 16 core cycles (170.7 ns). Timeout and
+The ``time_base`` unit contains one free-running 16-bit tick counter in the
+core domain. It advances once every 16 core cycles (170.7 ns). Each slice and
+the arbiter get their own registered copy of the count (``tick_copy``), so
+that each copy can be placed beside its receiver. The arbiter captures its
+copy once more, so it sees the count one cycle after the slices do. Its age
+``now_tick - head_tick`` therefore never goes below zero, because a head tick
+reaches the arbiter at least two cycles after the slice stamped it. The top
+level shows the slices' copy as ``now_tick``. Timeout and
 watchdog registers are given in ticks. Ages are computed modulo 2^16 ticks
 (11.2 ms) for vectors and modulo 2^24 ticks for outstanding records, which keep
 a 24-bit stamp built from ``now_tick`` and an 8-bit extension in the arbiter.
@@ -62,23 +68,25 @@ Port                           Dir   Clock    Use
 ============================== ===== ======== =====================================================
 ``clk``, ``rst``               in             core clock and reset
 ``rx_clk``, ``rst_rx``         in             forwarded clock and its domain reset
-``rx_in_reset``                in    core     core view of ``rst_rx``
+``rx_in_reset``                in    core     core view of ``rst_rx``, captured
 ``rx_d0``, ``rx_d1``           in    pad      data pairs from the pads
 ``rx_reset_request``           out   core     asks for an ``rx_clk`` domain reset (lost clock, retrain)
-``enable``                     in    core     link enable register bit
+``enable``                     in    core     link enable register bit, captured
 ``event_valid[1:0]``           out   core     event for bank 0 and bank 1
-``event_ready[1:0]``           in    core
+``event_ready[1:0]``           in    core     one-cycle take pulse from steering, captured
 ``event_data[143:0]``          out   core     two 72-bit events, bank 0 low
 ``release_valid``              out   core
-``release_ready``              in    core
+``release_ready``              in    core     one-cycle take pulse from steering, captured
 ``release_data[55:0]``         out   core
-``link_up``                    out   core     aligned and trained, frames accepted
-``status[31:0]``               out   core     state and DELAYF taps, for the host
+``up``                         out   core     aligned and trained, frames accepted, registered
+``status[31:0]``               out   core     state and DELAYF taps, for the host, registered
 ``stat_increment[5:0]``        out   core     events, releases, CRC errors, format errors, FIFO drops, link drops
 ============================== ===== ======== =====================================================
 
 Each elastic FIFO drops and counts a message that arrives when it is full. It
-never stalls the receive path.
+never stalls the receive path. Every output leaves a flip-flop and every core
+input is captured before any logic. The links chapter, Registered boundaries,
+counts the cycles that this adds.
 
 flow_steering
 ~~~~~~~~~~~~~
@@ -86,12 +94,12 @@ flow_steering
 ============================== ===== ==========================================================
 Port                           Dir   Use
 ============================== ===== ==========================================================
-``event_valid[15:0]``          in    link ``i`` bank ``b`` at bit ``2i+b``
-``event_ready[15:0]``          out
-``event_data[1151:0]``         in    72 bits each, same indexing
-``release_valid[7:0]``         in
-``release_ready[7:0]``         out
-``release_data[447:0]``        in
+``event_valid[15:0]``          in    link ``i`` bank ``b`` at bit ``2i+b``, captured
+``event_ready[15:0]``          out   one-cycle take pulse per head, registered
+``event_data[1151:0]``         in    72 bits each, same indexing, captured
+``release_valid[7:0]``         in    captured
+``release_ready[7:0]``         out   one-cycle take pulse per head, registered
+``release_data[447:0]``        in    captured
 ``bank_ready[1:0]``            in    context controller ``b`` accepts events
 ``out_valid[1:0]``             out   one event per bank and cycle to the context controllers, a push
 ``out_ready[1:0]``             in    permits a push two cycles later (links chapter, Registered outputs)
@@ -272,7 +280,7 @@ dispatch_arbiter
 ============================== ===== =========================================================
 Port                           Dir   Use
 ============================== ===== =========================================================
-``now_tick[15:0]``             in
+``now_tick[15:0]``             in    the arbiter's copy of the time base, captured
 ``head_valid[63:0]``           in    slice ``s`` destination ``d`` at bit ``16s+d``
 ``head_tick[1023:0]``          in
 ``grant_valid[3:0]``           out   one per slice
@@ -283,19 +291,19 @@ Port                           Dir   Use
 ``pop_*``                      in    the slices' pop outputs, flattened
 ``readout_*``                  in    the slices' read-out buses, flattened
 ``link_readout_*``             out   per egress link, the beats of the slice reading out for it
-``link_up[3:0]``               in
-``link_take[3:0]``             in    link can take its next vector
+``link_up[3:0]``               in    captured
+``link_take[3:0]``             in    link can take its next vector, captured
 ``link_grant[3:0]``            out   one pulse per vector granted to the link
-``link_flush_valid[3:0]``      in    a granted vector was flushed from the link
-``link_flush_tag[127:0]``      in
+``link_flush_valid[3:0]``      in    a granted vector was flushed from the link, captured
+``link_flush_tag[127:0]``      in    captured
 ``release_valid``              in    releases from steering, a push
 ``release_ready``              out   permits a push two cycles later
 ``release_data[55:0]``         in
 ``lock_release_valid``         out   one pulse per lock release to the lock table, against a credit
 ``lock_release_credit``        in    one pulse per lock release the lock table took, four credits after reset
 ``lock_release_flow[19:0]``    out
-``credit_limit[127:0]``        in    8 bits per destination
-``watchdog_ticks[23:0]``       in
+``credit_limit[127:0]``        in    8 bits per destination, captured
+``watchdog_ticks[23:0]``       in    captured
 ``outstanding[191:0]``         out   live records per destination, 12 bits each
 ``stat_increment[5:0]``        out   release matched, release unmatched (also a flushed tag that names no live record), watchdog retired, queued vector flushed, granted vector flushed, vector granted
 ============================== ===== =========================================================
@@ -319,12 +327,12 @@ Port                           Dir   Clock    Use
 ``tx_clk``, ``tx_eclk``        in             125 MHz and 250 MHz of its side
 ``rst_tx``                     in             tx domain reset
 ``tx_in_reset``                in    core     core view of ``rst_tx``
-``readout_valid``, ``_first``, in    core     beats from the arbiter's read-out switch
+``readout_valid``, ``_first``, in    core     beats from the arbiter's read-out switch, captured
 ``_last``, ``_words[1:0]``,
 ``_data[63:0]``
-``grant``                      in    core     a vector was granted to this link
-``take``                       out   core     the link can take its next vector
-``link_up``                    out   core
+``grant``                      in    core     a vector was granted to this link, captured
+``take``                       out   core     the link can take its next vector, registered
+``link_up``                    out   core     registered
 ``flush_valid``                out   core     tag of a granted vector flushed at link down
 ``flush_tag[31:0]``            out   core
 ``tx_ready``                   in    pad      far-end ready
@@ -334,7 +342,8 @@ Port                           Dir   Clock    Use
 ============================== ===== ======== =====================================================
 
 ``take`` is high when the link is up, no granted vector has yet to deliver its
-last beat, and the frame FIFO holds fewer than ``LEAD_BEATS`` (12) beats. The
+last beat, and the frame FIFO holds fewer than ``LEAD_BEATS`` (12) beats, all
+as of the cycle before, because ``take`` leaves a flip-flop. The
 link goes down when ``tx_ready`` has been low for two tx cycles after
 synchronization, or when its tx domain is in reset. It comes up after
 ``tx_ready`` has been high for 64 tx cycles.
@@ -382,14 +391,25 @@ Port                           Dir   Use
 ``context_command[1:0]``       out   shared by both banks
 ``context_flow[19:0]``         out
 ``context_data[31:0]``         out
-``context_done[1:0]``          in
-``context_read_data[71:0]``    in    36 bits per bank
-``context_status[31:0]``       in    16 bits per bank
-``ingress_up[7:0]``            in
-``ingress_status[255:0]``      in    32 bits per link
-``egress_up[3:0]``             in
-``bank_ready[1:0]``            in
-``plls_locked``                in
-``outstanding[191:0]``         in
-``stat_increment[109:0]``      in
+``context_done_in[1:0]``       in    captured
+``context_read_data_in[71:0]`` in    36 bits per bank, captured
+``context_status_in[31:0]``    in    16 bits per bank, captured
+``ingress_up_in[7:0]``         in    captured
+``ingress_status_in[255:0]``   in    32 bits per link, captured
+``egress_up_in[3:0]``          in    captured
+``bank_ready_in[1:0]``         in    captured
+``plls_locked_in``             in    captured
+``outstanding_in[191:0]``      in    captured
+``stat_increment_in[109:0]``   in    captured
 ============================== ===== ==========================================================
+
+Every output of the host port leaves a flip-flop, the configuration outputs
+included, and every status input is captured before any logic. A counter
+occurrence is therefore counted one cycle after its unit raised it, and a
+register read returns status one cycle older, which the five-cycle read delay
+inside the dummy clocks absorbs. ``context_ready`` alone is not captured,
+because the context controller takes a host request in the same cycle in
+which it shows ready, so a captured ready would let a request be taken twice.
+The receivers of the configuration outputs capture them, except the slices,
+which read ``timeout_ticks``, ``dest_slot_cap`` and ``dest_handle_cap`` in
+their logic directly, and the context controllers for the host request.

@@ -8,6 +8,7 @@ module clock_reset (
   // reset requests, core domain
   input  wire       core_reset_request,
   input  wire [7:0] rx_reset_request,
+  input  wire [7:0] link_reset_request,
   input  wire [1:0] tx_reset_request,
   input  wire [1:0] sram_reset_request,
 
@@ -174,9 +175,19 @@ module clock_reset (
     else
       base_sync <= {base_sync[0], 1'b0};
 
+  // capture the requests of the host port and the ingress links
+  reg [20:0] request_seen;
+
+  always @(posedge core_clk or posedge hard_reset)
+    if (hard_reset)
+      request_seen <= 21'd0;
+    else
+      request_seen <= {sram_reset_request, tx_reset_request, link_reset_request, rx_reset_request,
+                       core_reset_request};
+
   // stretch every cause of reset to 16 core cycles
   // Causes are the hard reset, the core request, eight rx, two tx and two SRAM requests.
-  wire [13:0] cause = {sram_reset_request, tx_reset_request, rx_reset_request, core_reset_request,
+  wire [13:0] cause = {request_seen[20:17], request_seen[16:9] | request_seen[8:1], request_seen[0],
                        base_sync[1]};
   wire [13:0] cause_held;
 

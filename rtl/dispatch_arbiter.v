@@ -93,6 +93,34 @@ module dispatch_arbiter (
       lock_credit_seen  <= lock_release_credit;
     end
 
+  // capture the links, the host registers and the time base
+  reg  [3:0]   link_up_seen;
+  reg  [3:0]   link_take_seen;
+  reg  [3:0]   link_flush_seen;
+  reg  [127:0] link_flush_tag_seen;
+  reg  [127:0] credit_limit_seen;
+  reg  [23:0]  watchdog_ticks_seen;
+  reg  [15:0]  now_tick_seen;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      link_up_seen    <= 4'd0;
+      link_take_seen  <= 4'd0;
+      link_flush_seen <= 4'd0;
+    end else begin
+      link_up_seen    <= link_up;
+      link_take_seen  <= link_take;
+      link_flush_seen <= link_flush_valid;
+    end
+
+  // The core reset holds for many cycles, so these copies hold the sources' reset values before it ends.
+  always @(posedge clk) begin
+    link_flush_tag_seen <= link_flush_tag;
+    credit_limit_seen   <= credit_limit;
+    watchdog_ticks_seen <= watchdog_ticks;
+    now_tick_seen       <= now_tick;
+  end
+
   // Capture and queue the releases from steering. Up to five releases can be
   // on their way that the queue does not show yet, so ready stays high only
   // while five entries are free.
@@ -146,8 +174,8 @@ module dispatch_arbiter (
   dispatch_records records (
     .clk                 (clk),
     .rst                 (rst),
-    .now_tick            (now_tick),
-    .watchdog_ticks      (watchdog_ticks),
+    .now_tick            (now_tick_seen),
+    .watchdog_ticks      (watchdog_ticks_seen),
     .grant_take          (grant_take),
     .granted             (granted_stat),
     .granted_dest        (grant_dest),
@@ -160,8 +188,8 @@ module dispatch_arbiter (
     .pop_class           (pop_class_seen),
     .pop_record          (pop_record_seen),
     .pop_flush           (pop_flush_seen),
-    .link_flush_valid    (link_flush_valid),
-    .link_flush_tag      (link_flush_tag),
+    .link_flush_valid    (link_flush_seen),
+    .link_flush_tag      (link_flush_tag_seen),
     .release_valid       (!release_empty),
     .release_take        (release_take),
     .release_data        (release_head),
@@ -193,7 +221,7 @@ module dispatch_arbiter (
   reg  [2:0]  slice_quiet [0:3];
   reg  [3:0]  link_granted;
   reg  [3:0]  link_mask;
-  wire [3:0]  link_ready = link_take & ~link_mask;
+  wire [3:0]  link_ready = link_take_seen & ~link_mask;
   reg  [15:0] credit_ok;
   reg  [63:0] candidate;
 
@@ -208,7 +236,7 @@ module dispatch_arbiter (
         if (rst)
           credit_ok[counter] <= 1'b0;
         else
-          credit_ok[counter] <= outstanding[12*counter +: 8] < credit_limit[8*counter +: 8];
+          credit_ok[counter] <= outstanding[12*counter +: 8] < credit_limit_seen[8*counter +: 8];
     end
   endgenerate
 
@@ -220,7 +248,7 @@ module dispatch_arbiter (
   always @* begin
     for (s = 0; s < 4; s = s + 1)
       for (d = 0; d < 16; d = d + 1)
-        candidate[16*s + d] = head_seen[16*s + d] && !queue_busy[16*s + d] && (!link_up[d / 4] || credit_ok[d]);
+        candidate[16*s + d] = head_seen[16*s + d] && !queue_busy[16*s + d] && (!link_up_seen[d / 4] || credit_ok[d]);
   end
 
   // oldest eligible head of one link per cycle
@@ -231,7 +259,7 @@ module dispatch_arbiter (
   dispatch_select select (
     .clk          (clk),
     .rst          (rst),
-    .now_tick     (now_tick),
+    .now_tick     (now_tick_seen),
     .candidate    (candidate),
     .head_tick    (head_tick_seen),
     .winner_valid (winner_valid),
@@ -263,9 +291,9 @@ module dispatch_arbiter (
   // link can take it.
   wire [3:0] link_open = ~link_granted;
 
-  assign grant_take = winner_valid && link_up[winner_link] && link_ready[winner_link] && link_open[winner_link] &&
+  assign grant_take = winner_valid && link_up_seen[winner_link] && link_ready[winner_link] && link_open[winner_link] &&
                       winner_credit && prefetch_valid && !winner_quiet;
-  assign grant_drop = winner_valid && !link_up[winner_link] && link_open[winner_link] && !winner_quiet;
+  assign grant_drop = winner_valid && !link_up_seen[winner_link] && link_open[winner_link] && !winner_quiet;
 
   // A slice takes a grant ahead of a timeout seal, so grants to one slice are
   // kept eight cycles apart to leave its timeouts their cycles. A winner held
@@ -313,7 +341,7 @@ module dispatch_arbiter (
       granted_stat <= grant_take;
 
       // hold a link off until it has seen its grant
-      link_mask <= (link_mask & link_take) | (grant_take ? 4'd1 << winner_link : 4'd0);
+      link_mask <= (link_mask & link_take_seen) | (grant_take ? 4'd1 << winner_link : 4'd0);
     end
 
 `ifndef SYNTHESIS
@@ -347,7 +375,7 @@ module dispatch_arbiter (
   reg [127:0] limit_before;
   reg [127:0] limit_older;
   always @(posedge clk) begin
-    limit_before <= credit_limit;
+    limit_before <= credit_limit_seen;
     limit_older  <= limit_before;
   end
 
@@ -358,7 +386,7 @@ module dispatch_arbiter (
     end
 
   always @(posedge clk)
-    if (checking && grant_take && !credit_ok[winner_full_dest] && limit_older == credit_limit) begin
+    if (checking && grant_take && !credit_ok[winner_full_dest] && limit_older == credit_limit_seen) begin
       $display("ERROR: %t dispatch_arbiter: destination %0d granted without credit", $time, winner_full_dest);
       $stop;
     end

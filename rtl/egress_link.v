@@ -19,8 +19,8 @@ module egress_link #(
   input  wire [1:0]  readout_words,
   input  wire [63:0] readout_data,
   input  wire        grant,
-  output wire        take,
-  output wire        link_up,
+  output reg         take,
+  output reg         link_up,
   output reg         flush_valid,
   output reg  [31:0] flush_tag,
   input  wire        tx_ready,
@@ -30,7 +30,32 @@ module egress_link #(
   output reg  [2:0]  stat_increment
 );
 
+  // capture the arbiter's read-out beats and grant
+  reg        beat_in_valid;
+  reg        beat_in_first;
+  reg        beat_in_last;
+  reg [1:0]  beat_in_words;
+  reg [63:0] beat_in_data;
+  reg        grant_seen;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      beat_in_valid <= 1'b0;
+      grant_seen    <= 1'b0;
+    end else begin
+      beat_in_valid <= readout_valid;
+      grant_seen    <= grant;
+    end
+
+  always @(posedge clk) begin
+    beat_in_first <= readout_first;
+    beat_in_last  <= readout_last;
+    beat_in_words <= readout_words;
+    beat_in_data  <= readout_data;
+  end
+
   // hold the write side in reset with the tx domain
+  // Both flops capture tx_in_reset, which is the whole input stage for it.
   reg fifo_reset;
   reg tx_held;
 
@@ -51,9 +76,9 @@ module egress_link #(
   reg  [3:0] tag_high;
 
   wire        discard_now = discard_frame || tx_held || flush_all;
-  wire        write_beat  = readout_valid && !discard_now;
-  wire [31:0] beat_tag    = {tag_high, readout_data[63:36]};
-  wire        tag_done    = readout_valid && beat_second;
+  wire        write_beat  = beat_in_valid && !discard_now;
+  wire [31:0] beat_tag    = {tag_high, beat_in_data[63:36]};
+  wire        tag_done    = beat_in_valid && beat_second;
 
   // frame FIFO across to the tx clock
   wire [5:0]  fifo_level;
@@ -66,7 +91,7 @@ module egress_link #(
   wire [5:0]  fifo_read_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The frame FIFO holds at most LEAD_BEATS plus one full frame of 18 beats, 29 of its 32 entries. It sits in
+  // The frame FIFO holds at most LEAD_BEATS plus one full frame of 18 beats, 30 of its 32 entries. It sits in
   // LUT RAM, because the two DP16KD that a 68-bit beat per core cycle would need are not left on the device.
   async_fifo #(
     .WIDTH      (68),
@@ -77,7 +102,7 @@ module egress_link #(
     .wr_rst   (fifo_reset),
     .wr_valid (write_beat),
     .wr_ready (fifo_ready),
-    .wr_data  ({readout_first, readout_last, readout_words, readout_data}),
+    .wr_data  ({beat_in_first, beat_in_last, beat_in_words, beat_in_data}),
     .wr_level (fifo_level),
     .rd_clk   (tx_clk),
     .rd_rst   (rst_tx),
@@ -117,7 +142,7 @@ module egress_link #(
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) sent_bit  (.clk(clk), .rst(rst), .d(sent_toggle),  .q(sent_sync));
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) flush_bit (.clk(clk), .rst(rst), .d(flush_toggle), .q(flush_sync));
 
-  assign link_up = up_core && !tx_held && !tx_in_reset && !flush_all;
+  wire link_state = up_core && !tx_held && !flush_all;
 
   // queue the tags of frames in flight
   reg  [31:0] tags [0:15];
@@ -141,11 +166,13 @@ module egress_link #(
   wire drain      = flush_all && settled && !tags_empty && !direct;
   wire pop        = (sent_edge || flush_edge || drain) && !tags_empty;
 
+  // a vector is pending from its grant to its last beat
+  wire pending_next = !link_state || (beat_in_valid && beat_in_last) ? 1'b0 : grant_seen || pending;
+
   always @(posedge clk)
     if (tag_done && !discard_now)
       tags[tag_write[3:0]] <= beat_tag;
 
-  assign take = link_up && !pending && fifo_level < `LEAD_BEATS;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -163,15 +190,17 @@ module egress_link #(
       settle         <= 2'd0;
       flush_valid    <= 1'b0;
       flush_tag      <= 32'd0;
+      link_up        <= 1'b0;
+      take           <= 1'b0;
       stat_increment <= 3'd0;
     end else begin
       // follow beats through each frame
-      if (readout_valid) begin
-        beat_second <= readout_first;
-        in_frame    <= !readout_last;
-        if (readout_first)
-          tag_high <= readout_data[3:0];
-        if (readout_last)
+      if (beat_in_valid) begin
+        beat_second <= beat_in_first;
+        in_frame    <= !beat_in_last;
+        if (beat_in_first)
+          tag_high <= beat_in_data[3:0];
+        if (beat_in_last)
           discard_frame <= 1'b0;
         else if (tx_held || flush_all)
           discard_frame <= 1'b1;
@@ -205,14 +234,14 @@ module egress_link #(
       flush_valid <= direct || (pop && !sent_edge);
       flush_tag   <= direct ? beat_tag : tags[tag_read[3:0]];
 
-      // a vector is pending from its grant to its last beat
-      if (!link_up || (readout_valid && readout_last))
-        pending <= 1'b0;
-      else if (grant)
-        pending <= 1'b1;
+      pending <= pending_next;
 
-      link_was_up    <= link_up;
-      stat_increment <= {link_was_up && !link_up,
+      // drive the arbiter from flip-flops
+      link_up <= link_state;
+      take    <= link_state && !pending_next && fifo_level < `LEAD_BEATS;
+
+      link_was_up    <= link_state;
+      stat_increment <= {link_was_up && !link_state,
                          direct || (pop && !sent_edge),
                          pop && sent_edge};
     end

@@ -70,32 +70,18 @@ module egress_transmit (
   wire [63:0] beat_data = beat[63:0];
   wire       beat_free  = !beat_valid || beat_ready;
 
-  // land every FIFO beat in a register with no logic in front
-  // The block RAM output takes about 4.3 ns after the clock, so it only drives register inputs, and the FIFO read
-  // depends on registers alone. The head beat is loaded from the landing register.
-  reg        landing_valid;
-  reg [67:0] landing;
-
-  assign fifo_ready = !landing_valid;
+  // load the head beat straight from the FIFO's output register
+  // The frame FIFO sits in LUT RAM and ends in a plain flip-flop, so the head beat needs no landing register in
+  // front of it, and every frame starts a tx_clk cycle sooner.
+  assign fifo_ready = beat_free;
 
   always @(posedge tx_clk or posedge rst_tx)
     if (rst_tx) begin
-      beat_valid    <= 1'b0;
-      beat          <= 68'd0;
-      landing_valid <= 1'b0;
-      landing       <= 68'd0;
-    end else begin
-      if (!landing_valid)
-        landing <= fifo_data;
-      if (beat_free)
-        beat <= landing;
-
-      if (!landing_valid)
-        landing_valid <= fifo_valid;
-      else if (beat_free)
-        landing_valid <= 1'b0;
-      if (beat_free)
-        beat_valid <= landing_valid;
+      beat_valid <= 1'b0;
+      beat       <= 68'd0;
+    end else if (beat_free) begin
+      beat_valid <= fifo_valid;
+      beat       <= fifo_data;
     end
 
   // serializer state

@@ -70,7 +70,8 @@ module event_aggregator (
     .reset_n            (reset_n),
     .rx_clk             (rx_clk),
     .core_reset_request (host_core_reset_request),
-    .rx_reset_request   (host_rx_reset_request | link_rx_reset_request),
+    .rx_reset_request   (host_rx_reset_request),
+    .link_reset_request (link_rx_reset_request),
     .tx_reset_request   (host_tx_reset_request),
     .sram_reset_request (host_sram_reset_request),
     .core_clk           (core_clk),
@@ -87,19 +88,19 @@ module event_aggregator (
     .sram_in_reset      (sram_in_reset)
   );
 
-  // time base
-  reg [3:0]  tick_divider;
-  reg [15:0] now_tick;
+  // time base, one copy for each slice and one for the arbiter
+  // now_tick is left here for the testbench, which times the slices' timeouts from it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [15:0] now_tick;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [79:0] tick_copy;
 
-  always @(posedge core_clk or posedge rst_core)
-    if (rst_core) begin
-      tick_divider <= 4'd0;
-      now_tick     <= 16'd0;
-    end else begin
-      tick_divider <= tick_divider + 1'b1;
-      if (tick_divider == 4'd15)
-        now_tick <= now_tick + 1'b1;
-    end
+  time_base #(.COPIES(5)) time_base (
+    .clk       (core_clk),
+    .rst       (rst_core),
+    .now_tick  (now_tick),
+    .tick_copy (tick_copy)
+  );
 
   // host configuration
   wire [7:0]   ingress_enable;
@@ -140,7 +141,7 @@ module event_aggregator (
         .release_valid    (link_release_valid[link]),
         .release_ready    (link_release_ready[link]),
         .release_data     (link_release_data[56*link +: 56]),
-        .link_up          (ingress_up[link]),
+        .up               (ingress_up[link]),
         .status           (ingress_status[32*link +: 32]),
         .stat_increment   (stat_increment[6*link +: 6])
       );
@@ -316,7 +317,7 @@ module event_aggregator (
       aggregator_slice #(.SLICE(slice)) unit (
         .clk                 (core_clk),
         .rst                 (rst_core),
-        .now_tick            (now_tick),
+        .now_tick            (tick_copy[16*slice +: 16]),
         .event_valid         (context_out_valid),
         .event_slice         (context_out_slice),
         .event_ready         (slice_event_ready[2*slice +: 2]),
@@ -403,7 +404,7 @@ module event_aggregator (
   dispatch_arbiter dispatch (
     .clk                (core_clk),
     .rst                (rst_core),
-    .now_tick           (now_tick),
+    .now_tick           (tick_copy[64 +: 16]),
     .head_valid         (head_valid),
     .head_tick          (head_tick),
     .grant_valid        (grant_valid),
@@ -511,16 +512,16 @@ module event_aggregator (
     .context_command    (host_context_command),
     .context_flow       (host_context_flow),
     .context_data       (host_context_data),
-    .context_done       (host_context_done),
-    .context_read_data  (host_context_read_data),
-    .context_status     (context_status),
-    .ingress_up         (ingress_up),
-    .ingress_status     (ingress_status),
-    .egress_up          (egress_up),
-    .bank_ready         (bank_ready),
-    .plls_locked        (plls_locked),
-    .outstanding        (outstanding),
-    .stat_increment     (stat_increment)
+    .context_done_in      (host_context_done),
+    .context_read_data_in (host_context_read_data),
+    .context_status_in    (context_status),
+    .ingress_up_in        (ingress_up),
+    .ingress_status_in    (ingress_status),
+    .egress_up_in         (egress_up),
+    .bank_ready_in        (bank_ready),
+    .plls_locked_in       (plls_locked),
+    .outstanding_in       (outstanding),
+    .stat_increment_in    (stat_increment)
   );
 
 endmodule

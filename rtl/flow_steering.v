@@ -4,10 +4,10 @@ module flow_steering (
   input  wire          clk,
   input  wire          rst,
   input  wire [15:0]   event_valid,
-  output wire [15:0]   event_ready,
+  output reg  [15:0]   event_ready,
   input  wire [1151:0] event_data,
   input  wire [7:0]    release_valid,
-  output wire [7:0]    release_ready,
+  output reg  [7:0]    release_ready,
   input  wire [447:0]  release_data,
   input  wire [1:0]    bank_ready,
   output wire [1:0]    out_valid,
@@ -59,6 +59,62 @@ module flow_steering (
       release_out_ready_seen <= release_out_ready;
     end
 
+  // capture the ingress links' heads
+  reg [15:0]   event_seen;
+  reg [1151:0] event_data_seen;
+  reg [7:0]    release_seen;
+  reg [447:0]  release_data_seen;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      event_seen   <= 16'd0;
+      release_seen <= 8'd0;
+    end else begin
+      event_seen   <= event_valid;
+      release_seen <= release_valid;
+    end
+
+  always @(posedge clk) begin
+    event_data_seen   <= event_data;
+    release_data_seen <= release_data;
+  end
+
+  // A taken head stays valid here for three more cycles: the registered ready, the link's capture of it and
+  // its cleared head register. Each head is masked for those cycles, so it is never taken twice.
+  // Queues 0 to 15 are the links' event heads and queues 16 to 23 their release heads.
+  wire [15:0] event_taken;
+  wire [7:0]  release_taken;
+  wire [23:0] head_seen = {release_seen, event_seen};
+  wire [23:0] head_taken = {release_taken, event_taken};
+  wire [23:0] head_request;
+  reg  [2:0]  head_busy [0:23];
+
+  genvar queue;
+  generate
+    for (queue = 0; queue < 24; queue = queue + 1) begin : head_mask
+      assign head_request[queue] = head_seen[queue] && head_busy[queue] == 3'd0;
+
+      always @(posedge clk or posedge rst)
+        if (rst)
+          head_busy[queue] <= 3'd0;
+        else
+          head_busy[queue] <= {head_busy[queue][1:0], head_taken[queue]};
+    end
+  endgenerate
+
+  wire [15:0] event_request   = head_request[15:0];
+  wire [7:0]  release_request = head_request[23:16];
+
+  // answer each taken head from a flip-flop
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      event_ready   <= 16'd0;
+      release_ready <= 8'd0;
+    end else begin
+      event_ready   <= event_taken;
+      release_ready <= release_taken;
+    end
+
   // one event per bank and cycle
   // The pick for the next cycle is registered, so the data selection only sees a registered
   // one-hot grant. A granted input that is no longer valid simply transfers nothing.
@@ -74,8 +130,8 @@ module flow_steering (
       wire [71:0] candidate [0:7];
 
       for (link = 0; link < 8; link = link + 1) begin : gather
-        assign request[link]   = event_valid[2 * link + bank];
-        assign candidate[link] = event_data[72 * (2 * link + bank) +: 72];
+        assign request[link]   = event_request[2 * link + bank];
+        assign candidate[link] = event_data_seen[72 * (2 * link + bank) +: 72];
       end
 
       reg  [7:0]  grant;
@@ -103,7 +159,7 @@ module flow_steering (
       assign bank_drop[bank] = take && !bank_ready_seen[bank];
 
       for (link = 0; link < 8; link = link + 1) begin : answer
-        assign event_ready[2 * link + bank] = accept && grant[link];
+        assign event_taken[2 * link + bank] = accept && grant[link] && request[link];
       end
 
       assign out_valid[bank]           = sending;
@@ -135,7 +191,7 @@ module flow_steering (
   wire [55:0] release_candidate [0:7];
   generate
     for (link = 0; link < 8; link = link + 1) begin : release_gather
-      assign release_candidate[link] = release_data[56 * link +: 56];
+      assign release_candidate[link] = release_data_seen[56 * link +: 56];
     end
   endgenerate
 
@@ -146,9 +202,9 @@ module flow_steering (
   reg         release_sending;
 
   wire        release_accept = release_grant != 8'd0 && (!release_full || release_sending);
-  wire        release_push   = release_accept && (release_grant & release_valid) != 8'd0;
+  wire        release_push   = release_accept && (release_grant & release_request) != 8'd0;
   wire        release_stays  = release_push || (release_full && !release_sending);
-  wire [15:0] release_pick   = round_robin(release_valid, release_above);
+  wire [15:0] release_pick   = round_robin(release_request, release_above);
 
   // select the granted release
   reg  [55:0] release_selected;
@@ -159,7 +215,7 @@ module flow_steering (
       release_selected = release_selected | (release_candidate[release_index] & {56{release_grant[release_index]}});
   end
 
-  assign release_ready     = release_accept ? release_grant : 8'd0;
+  assign release_taken     = release_accept ? release_grant & release_request : 8'd0;
   assign release_out_valid = release_sending;
   assign release_out_data  = release_head;
 

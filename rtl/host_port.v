@@ -31,18 +31,56 @@ module host_port (
   output reg  [1:0]   context_command,
   output reg  [19:0]  context_flow,
   output reg  [31:0]  context_data,
-  input  wire [1:0]   context_done,
-  input  wire [71:0]  context_read_data,
-  input  wire [31:0]  context_status,
+  input  wire [1:0]   context_done_in,
+  input  wire [71:0]  context_read_data_in,
+  input  wire [31:0]  context_status_in,
 
-  input  wire [7:0]   ingress_up,
-  input  wire [255:0] ingress_status,
-  input  wire [3:0]   egress_up,
-  input  wire [1:0]   bank_ready,
-  input  wire         plls_locked,
-  input  wire [191:0] outstanding,
-  input  wire [109:0] stat_increment
+  input  wire [7:0]   ingress_up_in,
+  input  wire [255:0] ingress_status_in,
+  input  wire [3:0]   egress_up_in,
+  input  wire [1:0]   bank_ready_in,
+  input  wire         plls_locked_in,
+  input  wire [191:0] outstanding_in,
+  input  wire [109:0] stat_increment_in
 );
+
+  // capture the status of every unit
+  // context_ready is not captured, because the context controller takes a request in the cycle in which it
+  // shows ready.
+  reg [1:0]   context_done;
+  reg [71:0]  context_read_data;
+  reg [31:0]  context_status;
+  reg [7:0]   ingress_up;
+  reg [255:0] ingress_status;
+  reg [3:0]   egress_up;
+  reg [1:0]   bank_ready;
+  reg         plls_locked;
+  reg [191:0] outstanding;
+  reg [109:0] stat_increment;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      context_done   <= 2'd0;
+      ingress_up     <= 8'd0;
+      egress_up      <= 4'd0;
+      bank_ready     <= 2'd0;
+      plls_locked    <= 1'b0;
+      stat_increment <= 110'd0;
+    end else begin
+      context_done   <= context_done_in;
+      ingress_up     <= ingress_up_in;
+      egress_up      <= egress_up_in;
+      bank_ready     <= bank_ready_in;
+      plls_locked    <= plls_locked_in;
+      stat_increment <= stat_increment_in;
+    end
+
+  always @(posedge clk) begin
+    context_read_data <= context_read_data_in;
+    context_status    <= context_status_in;
+    ingress_status    <= ingress_status_in;
+    outstanding       <= outstanding_in;
+  end
 
   localparam COUNTERS = 110;
 

@@ -22,8 +22,8 @@ module ingress_link #(
   output wire         release_valid,
   input  wire         release_ready,
   output wire [55:0]  release_data,
-  output wire         link_up,
-  output wire [31:0]  status,
+  output reg          up,
+  output reg  [31:0]  status,
   output reg  [5:0]   stat_increment
 );
 
@@ -48,7 +48,27 @@ module ingress_link #(
     .alive_toggle    (alive_toggle)
   );
 
+  // capture the core-side inputs
+  reg       rx_reset_seen;
+  reg       enable_seen;
+  reg [1:0] event_ready_seen;
+  reg       release_ready_seen;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      rx_reset_seen      <= 1'b1;
+      enable_seen        <= 1'b1;
+      event_ready_seen   <= 2'b00;
+      release_ready_seen <= 1'b0;
+    end else begin
+      rx_reset_seen      <= rx_in_reset;
+      enable_seen        <= enable;
+      event_ready_seen   <= event_ready;
+      release_ready_seen <= release_ready;
+    end
+
   // hold the read side in reset with the rx domain
+  // A second capture of rx_in_reset drives the asynchronous resets, apart from the one that the logic reads.
   reg crossing_reset;
 
   always @(posedge clk or posedge rst)
@@ -112,12 +132,14 @@ module ingress_link #(
   );
 
   // link state and delay training
-  wire link_drop;
+  wire        link_up;
+  wire        link_drop;
+  wire [31:0] link_status;
 
   ingress_control control (
     .clk              (clk),
     .rst              (rst),
-    .rx_in_reset      (rx_in_reset),
+    .rx_in_reset      (rx_reset_seen),
     .alive            (alive),
     .candidate_fail   (candidate_fail),
     .frame_valid      (frame_valid),
@@ -130,14 +152,14 @@ module ingress_link #(
     .delay_direction  (delay_direction),
     .link_up          (link_up),
     .link_drop        (link_drop),
-    .status           (status)
+    .status           (link_status)
   );
 
   // decode accepted frames
-  wire accept      = frame_valid && link_up && !rx_in_reset;
+  wire accept      = frame_valid && link_up && !rx_reset_seen;
   wire well_formed = frame_crc_ok && frame_sync_ok && frame_type[3:2] == 2'b00;
-  wire is_event    = accept && well_formed && frame_type == `EVA_TYPE_EVENT && enable;
-  wire is_release  = accept && well_formed && frame_type == `EVA_TYPE_RELEASE && enable;
+  wire is_event    = accept && well_formed && frame_type == `EVA_TYPE_EVENT && enable_seen;
+  wire is_release  = accept && well_formed && frame_type == `EVA_TYPE_RELEASE && enable_seen;
   wire message_drop;
 
   // choose the queue from the frame alone, so the decode above only gates the write
@@ -151,23 +173,28 @@ module ingress_link #(
     .write_data    (frame_payload),
     .write_drop    (message_drop),
     .event_valid   (event_valid),
-    .event_ready   (event_ready),
+    .event_ready   (event_ready_seen),
     .event_data    (event_data),
     .release_valid (release_valid),
-    .release_ready (release_ready),
+    .release_ready (release_ready_seen),
     .release_data  (release_data)
   );
 
-  // count link occurrences
+  // count link occurrences and drive the link state from flip-flops
   always @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
+      up             <= 1'b0;
+      status         <= 32'd0;
       stat_increment <= 6'd0;
-    else
+    end else begin
+      up             <= link_up;
+      status         <= link_status;
       stat_increment <= {link_drop,
                          message_drop,
                          accept && frame_crc_ok && !well_formed,
                          accept && !frame_crc_ok,
                          is_release && !message_drop,
                          is_event && !message_drop};
+    end
 
 endmodule

@@ -50,8 +50,18 @@ module ingress_message_fifo (
     end
   endgenerate
 
-  wire write_room  = room[write_queue];
-  wire write_store = write_valid && write_room;
+  // A message for an empty queue goes straight into its output register, which saves the three cycles of the
+  // block RAM round trip. The framer holds the whole payload for at least eight cycles, so it is all there.
+  wire [2:0] idle;
+  generate
+    for (queue = 0; queue < 3; queue = queue + 1) begin : empty_queue
+      assign idle[queue] = write_pointer[queue] == fetch_pointer[queue] && !head_valid[queue] && !in_flight[queue];
+    end
+  endgenerate
+
+  wire write_room   = room[write_queue];
+  wire write_bypass = write_valid && idle[write_queue];
+  wire write_store  = write_valid && write_room && !write_bypass;
 
   assign write_drop = write_valid && !write_room;
 
@@ -112,10 +122,12 @@ module ingress_message_fifo (
   wire [2:0] load;
   generate
     for (queue = 0; queue < 3; queue = queue + 1) begin : output_register
-      assign load[queue] = fetch_land && fetch_queue == queue;
+      assign load[queue] = (fetch_land && fetch_queue == queue) || (write_bypass && write_queue == queue);
 
       always @(posedge clk)
-        if (load[queue])
+        if (write_bypass && write_queue == queue)
+          head[queue] <= write_data;
+        else if (load[queue])
           head[queue] <= {fetch_upper, memory_data};
     end
   endgenerate

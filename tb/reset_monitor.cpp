@@ -106,20 +106,24 @@ void ResetMonitor::core_cycle(uint64_t cycle, Time time) {
     return;
   bool core_reset = rst_core_.read() & 1;
 
-  // ingress FIFO writes
+  // Compare ingress FIFO writes with the cycle before, because each link captures rx_in_reset.
   uint64_t rx_in_reset = rx_in_reset_.read();
   for (unsigned link = 0; link < 8; ++link) {
     bool accepted = is_event_[link].read() || is_release_[link].read();
-    check(ResetPort::ingress, time, core_reset || ((rx_in_reset >> link) & 1), accepted,
+    check(ResetPort::ingress, time, core_reset || ((rx_in_reset_last_ >> link) & 1), accepted,
           format("ingress link %u accepted a message while its link was in reset", link));
   }
+  rx_in_reset_last_ = rx_in_reset;
 
-  // Compare a grant with the cycle before, because link_grant is registered.
+  // Compare a grant with tx_in_reset four cycles before. The egress link captures tx_in_reset and registers
+  // link_up, the arbiter captures link_up, and link_grant is registered.
   uint64_t grants = link_grant_.read();
   for (unsigned link = 0; link < 4; ++link)
-    check(ResetPort::egress, time, (tx_in_reset_last_ >> (link / 2)) & 1, (grants >> link) & 1,
+    check(ResetPort::egress, time, (tx_in_reset_history_[3] >> (link / 2)) & 1, (grants >> link) & 1,
           format("egress link %u granted a vector while its transmit side was in reset", link));
-  tx_in_reset_last_ = tx_in_reset_.read();
+  for (unsigned age = 3; age > 0; --age)
+    tx_in_reset_history_[age] = tx_in_reset_history_[age - 1];
+  tx_in_reset_history_[0] = tx_in_reset_.read();
 }
 
 Time ResetMonitor::tx_reset_between(unsigned link, Time from, Time to) const {

@@ -64,7 +64,8 @@ class ResetMonitor : public Observer {
     Time end = -1;
   };
   std::vector<Interval> tx_reset_[2];
-  uint64_t tx_in_reset_last_ = 0;
+  uint64_t rx_in_reset_last_ = 0;
+  uint64_t tx_in_reset_history_[4] = {0, 0, 0, 0};
 };
 
 }  // namespace tb

@@ -200,7 +200,7 @@ module egress_reset_tb;
     end
   endfunction
 
-  // note when the first beat of a frame is written
+  // note when the link captures the first beat of a frame
   time first_beat_at;
   time start_least = 1000000;
   time start_most  = 0;
@@ -273,7 +273,7 @@ module egress_reset_tb;
 
     if (frames != 72 || mismatches != 0)
       $fatal(1, "egress_reset: FAIL, %0d of %0d frames wrong", mismatches, frames);
-    $display("egress_reset: first header bit %0d to %0d ps after the edge that writes the first beat",
+    $display("egress_reset: first header bit %0d to %0d ps after the edge that captures the first beat",
              start_least, start_most);
     $display("egress_reset: passed, %0d frames", frames);
     $finish;

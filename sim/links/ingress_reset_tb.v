@@ -52,7 +52,7 @@ module ingress_reset_tb;
   wire [143:0] event_data;
   wire         release_valid;
   wire [55:0]  release_data;
-  wire         link_up;
+  wire         up;
   wire [31:0]  status;
   wire [5:0]   stat_increment;
 
@@ -72,7 +72,7 @@ module ingress_reset_tb;
     .release_valid    (release_valid),
     .release_ready    (1'b1),
     .release_data     (release_data),
-    .link_up          (link_up),
+    .up               (up),
     .status           (status),
     .stat_increment   (stat_increment)
   );
