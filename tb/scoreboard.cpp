@@ -18,6 +18,9 @@ constexpr Time kWordTime = 32 * kNs;
 // the two synchronizer stages, the read register and the frame register. A release not taken by
 // then was lost, and 100 ns keeps a margin over that sum.
 constexpr Time kIngressPath = 100 * kNs;
+// An event whose last bit leaves within the six rx cycles before the forwarded clock stops never
+// reaches the crossing FIFO, because the IDDR and the word gather need those clock edges.
+constexpr Time kRxGather = 24 * kNs;
 
 // a field of a flattened bus
 static uint32_t field(const Probe& probe, unsigned lsb, unsigned width) {
@@ -260,7 +263,7 @@ uint32_t Scoreboard::send_event(unsigned link, uint32_t flow, unsigned dest, uin
 }
 
 void Scoreboard::event_left(unsigned link, Time time, const IngressMessage& message) {
-  bool receivable = !message.corrupt && ingress_up(link);
+  bool receivable = !message.corrupt && ingress_up(link) && bench_.ingress(link).clock_running(time + kRxGather);
   if (message.type == eva::FrameType::event) {
     auto found = events_.find(message.event.handle);
     if (found != events_.end()) {
