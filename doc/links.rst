@@ -556,7 +556,7 @@ FIFO write with ``rx_in_reset`` of the cycle before.
 
 ``make interfaces`` checks these boundaries together with every other
 boundary of the core domain (flow chapter, Registered interfaces). On the RTL
-of this change it finds 9,918 crossing net bits and 62 exceptions, none of them
+of commit 452ac5a it finds 9,918 crossing net bits and 62 exceptions, none of them
 at a link, the arbiter's link inputs, steering or the host port's status
 inputs. The slices read ``now_tick``, ``timeout_ticks``, ``dest_slot_cap`` and
 ``dest_handle_cap`` in logic without capturing them (36 exceptions). The
