@@ -554,6 +554,13 @@ through two synchronizer stages, every frame decoded in that cycle was written
 into the crossing FIFO before ``rst_rx`` rose. The reset monitor compares each
 FIFO write with ``rx_in_reset`` of the cycle before.
 
+Three simulation checks stop the testbench if one of these rules breaks: a
+take pulse that meets an empty head register in an ingress link, a grant that
+reaches an egress link with a vector still pending, and a beat that the frame
+FIFO refuses. ``make links-test`` drives the ingress link with take pulses as
+steering does, and each check was seen to stop a run with a planted fault (a
+ready held high, a grant held for three cycles, a frame of 42 beats).
+
 ``make interfaces`` checks these boundaries together with every other
 boundary of the core domain (flow chapter, Registered interfaces). On the RTL
 of commit 452ac5a it finds 9,918 crossing net bits and 62 exceptions, none of them

@@ -246,4 +246,37 @@ module egress_link #(
                          pop && sent_edge};
     end
 
+`ifndef SYNTHESIS
+  // The arbiter masks the link from a grant until it sees take low, so no grant meets a pending vector, and the
+  // take rule leaves room for a whole frame, so the frame FIFO never refuses a beat.
+  reg reset_seen;
+  reg checking;
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      checking <= 1'b0;
+    else
+      checking <= reset_seen && !tx_held;
+
+  always @(posedge clk)
+    if (checking && grant_seen && pending) begin
+      $display("ERROR: %t egress_link %0d: grant while a granted vector is pending", $time, LINK);
+      $stop;
+    end
+
+  always @(posedge clk)
+    if (checking && write_beat && !fifo_ready) begin
+      $display("ERROR: %t egress_link %0d: frame FIFO full", $time, LINK);
+      $stop;
+    end
+`endif
+
 endmodule

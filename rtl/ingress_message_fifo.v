@@ -175,4 +175,32 @@ module ingress_message_fifo (
       end
     end
 
+`ifndef SYNTHESIS
+  // Steering masks a taken head until its cleared valid arrives, so a take never meets an empty output
+  // register. The check starts a cycle after the first reset, because the registers start with random values.
+  reg reset_seen;
+  reg checking;
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      checking <= 1'b0;
+    else
+      checking <= reset_seen;
+
+  always @(posedge clk)
+    if (checking && ({release_ready, event_ready} & ~head_valid) != 3'b000) begin
+      $display("ERROR: %t ingress_message_fifo: take of an empty head, queues %b", $time,
+               {release_ready, event_ready} & ~head_valid);
+      $stop;
+    end
+`endif
+
 endmodule

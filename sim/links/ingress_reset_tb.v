@@ -56,6 +56,18 @@ module ingress_reset_tb;
   wire [31:0]  status;
   wire [5:0]   stat_increment;
 
+  // take each head with a registered one-cycle pulse, as steering does, and leave it alone until it clears
+  reg  [2:0]   taken_1 = 3'd0;
+  reg  [2:0]   taken_2 = 3'd0;
+  reg  [2:0]   taken_3 = 3'd0;
+  wire [2:0]   take = {release_valid, event_valid} & ~(taken_1 | taken_2 | taken_3);
+
+  always @(posedge core_clk) begin
+    taken_1 <= take;
+    taken_2 <= taken_1;
+    taken_3 <= taken_2;
+  end
+
   ingress_link dut (
     .clk              (core_clk),
     .rst              (rst),
@@ -67,10 +79,10 @@ module ingress_reset_tb;
     .rx_reset_request (rx_reset_request),
     .enable           (1'b1),
     .event_valid      (event_valid),
-    .event_ready      (2'b11),
+    .event_ready      (taken_1[1:0]),
     .event_data       (event_data),
     .release_valid    (release_valid),
-    .release_ready    (1'b1),
+    .release_ready    (taken_1[2]),
     .release_data     (release_data),
     .up               (up),
     .status           (status),
