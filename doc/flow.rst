@@ -153,7 +153,14 @@ them as follows:
   to the clock crossing check,
 * a net into a clock pin (``CLK``, ``SCLK``, ``ECLK`` and the like) is a clock,
 * a net into an asynchronous reset pin is counted apart, and it must still
-  leave a flip-flop without passing top-level logic.
+  leave a flip-flop without passing top-level logic, or a global buffer
+  (``DCCA``) whose input comes straight from a flip-flop, as the core reset
+  does.
+
+A configuration copy (``config_copy``) is placed in the region of the one unit
+that it feeds and counts as part of that unit, so that its path from the host
+port is checked as that unit's input. A copy that feeds more than one unit
+stays a unit of its own.
 
 A missing unit, or a netlist without the one-bit net ``core_clk``, fails the
 check. ``make flow-test`` builds small netlists on which it must pass or fail,

@@ -9,10 +9,11 @@ import sys
 
 # Delay model of the estimate, in ns. A net costs nextpnr's ECP5 distance estimate at speed 8 (76 ps per step,
 # a step for each tile beyond five and two for each of the first five in x and in y, plus three). Cell delays are
-# typical figures of the Trellis speed 8 database. The estimate is rougher than nextpnr's own, which reports no
+# typical figures of the Trellis speed 8 database, and a carry input passes on its dedicated wire. The estimate is rougher than nextpnr's own, which reports no
 # path after placement.
 STEP = 0.076
 COMBINATIONAL = {'LUT4': 0.20, 'PFUMX': 0.20, 'L6MUX21': 0.20, 'CCU2C': 0.35, 'TRELLIS_DPR16X4': 0.40}
+CARRY = 0.06
 CLOCK_TO_OUTPUT = {'TRELLIS_FF': 0.45, 'DP16KD': 4.10}
 SETUP = {'TRELLIS_FF': 0.05, 'DP16KD': 0.20}
 CLOCK_PINS = {'CLK', 'CLKA', 'CLKB', 'LSR', 'RSTA', 'RSTB'}
@@ -118,10 +119,13 @@ def main():
                 for source in bits:
                     if not isinstance(source, int):
                         continue
-                    candidate = arrive(source) + net_delay(where.get(drivers.get(source)), where.get(name))
+                    if port == 'CIN':
+                        candidate = arrive(source) + CARRY
+                    else:
+                        candidate = arrive(source) + net_delay(where.get(drivers.get(source)), where.get(name)) + \
+                            COMBINATIONAL[cell['type']]
                     if candidate > value:
                         value, came_from = candidate, source
-            value += COMBINATIONAL[cell['type']]
         arrival[bit], previous[bit] = value, came_from
         return value
 
