@@ -3,14 +3,17 @@ Slice and lock table pipelines
 
 Each aggregator slice runs every change of its state through one pipeline of
 six stages. A command can enter stage 0 only in every second core cycle, at a
-fixed phase, so two cycles form a slot. It reads the lookup table in stage 0 and the slot record and its
-links in stage 2. Stage 4, the decision stage, settles what the command does to
-its key, and stage 5, the apply stage, makes every write. Commands are decided
-and applied in the order in which they entered, and because the next command
-reaches stage 4 two cycles later, every command ahead has been applied to the
-registers when a command is decided. Only the memory reads of stages 0 and 2
-miss up to two commands ahead, and the decision corrects them from a history
-of two entries. No command waits for another one inside the pipeline.
+fixed phase, so two cycles form a slot. An event reads the lookup table in the
+cycle in which it enters, and every command reads the slot record and its
+links in stage 2. Each block RAM read has a register at the block output, so
+its data reaches logic two cycles after its address. Stage 4, the decision
+stage, settles what the command does to its key, and stage 5, the apply stage,
+makes every write. Commands are decided and applied in the order in which they
+entered, and because the next command reaches stage 4 two cycles later, every
+command ahead has been applied to the registers when a command is decided.
+Only the memory reads miss commands ahead, the lookup read up to three and the
+record read up to two, and the decision corrects them from a history of three
+entries. No command waits for another one inside the pipeline.
 
 The central lock table works the same way with a pipeline of its own, which
 the lock table chapter describes. Both pipelines were checked with the Murphi
@@ -103,11 +106,11 @@ A hand-over waits while timeouts keep coming, and runs of timeouts end,
 because each seals an open vector (see Timeout sealing).
 
 Lock decisions enter, and grants are taken, while the read-out job queue holds
-at most 10 of its 16 entries. Every job is held for one cycle in a register
-before it is written, so that no record read reaches the job memory in the
-cycle of the read. A command entering in a slot then finds at most three
-others whose job pushes the registered count does not show yet, and two grants
-may be between their take and their write, so every push finds room. Lock decisions push no lock request, so they enter whatever the
+at most 9 of its 16 entries. Every job is held for one cycle in a register
+before it is written. A lock decision entering in a slot then finds at most
+three others whose job pushes the registered count does not show yet, and
+three grants may be between their take and their write (see Grant path), so
+the 16 entries take every push. Lock decisions push no lock request, so they enter whatever the
 lock request queue holds. Timeouts and events push at most one lock request
 each, and they need, in addition, at most 12 of the 16 entries of the lock
 request queue, which only the three commands ahead can fill further. Checking the lock request queue for lock decisions would deadlock,
@@ -129,23 +132,27 @@ cycle of each slot that the pipeline leaves free, the cycle of the apply stage:
 Step  Cycle                  Work
 ===== ====================== =====================================================================
 take  a stage 2 read cycle   grant taken from the queue, head slot of its destination registered
-read  the next (apply) cycle records A and BC and the queue link of the head read, queue tail of the destination registered
+read  the next (apply) cycle records A and BC and the queue link of the head read
+wait  the next cycle         words registered at the block outputs
+hold  the next (apply) cycle words held for the pop, queue link replaced from A4 and A2, queue tail of the destination registered
 pop   the next cycle         head replaced by its queue link or the queue emptied, ``pop_*`` registered, read-out job pushed
 ===== ====================== =====================================================================
 
-The pop falls in a cycle without an apply, so it is the only writer of the
-queue registers in that cycle, and the next apply sees its result. The head
+The words reach the output registers in an apply cycle, so the pop waits one
+more cycle for a cycle without an apply. It is then the only writer of the
+queue registers in its cycle, and the next apply sees its result. The head
 slot is stable from the take on, because the arbiter never grants a
 destination again before its ``pop_valid`` and a queue grows only at its tail.
-The queue link read misses the enqueue applied in the read cycle, and with the
-shared N/Q memory also the one of the slot before, whose queue link reaches the
-memory two cycles after its apply, so the pop takes the link from A1 and A3 of
-the apply history when they wrote it. The queue tail is taken in the read
-cycle with that cycle's enqueue already added, in the way the apply stage
-preselects its own. A grant is captured into flip-flops before it is written
-into the grant queue, and it reaches ``pop_valid`` 5 or 6 cycles after the
-port, instead of 9 to 16 when it took a slot, which shortens the time in
-which the arbiter leaves the slice's other heads out of its choice.
+The queue link read misses three enqueues: that of the slot before the read,
+whose queue link reaches the memory in the read cycle, and those applied in
+the read and in the hold cycle. The hold step takes the first two from A4 and
+A2 of the apply history, and the pop the third from A1, so that one comparison
+stands in front of the queue head. The queue tail is taken in the hold cycle
+with that cycle's enqueue already added, in the way the apply stage preselects
+its own. A grant is captured into flip-flops before it is written into the
+grant queue, and it reaches ``pop_valid`` 7 or 8 cycles after the port. The
+output registers cost two of these cycles. With up to three grants between
+take and pop, one per slot, the grant path is a pipeline of its own.
 
 A threaded free list of slots would read the P lanes in the same free cycle,
 so it could read only in free cycles that no grant takes. The slice does not
@@ -157,21 +164,69 @@ Stages
 ================ ======================================== ================================================
 Stage            Reads                                    Work
 ================ ======================================== ================================================
-0                lookup sets of both tables (8 ways)      command registered, lookup sets hashed on entry
-1                lookup data                              tags compared with the 8 ways, valid bits kept
+entry            lookup sets of both tables (8 ways)      source chosen, command registered
+0                lookup words at the block outputs        words registered
+1                                                         tags compared with the 8 ways, valid bits kept
 2                record A, record BC and P, link N/Q      hit slot selected and used as the read address, slot of a timeout resolved
-3                record and link data                     data registered, keys compared with the two decisions ahead, way occupancy, cap and first-event seal comparisons, append results of the two decisions ahead
-4                decision history D2 and D4               key state, append, open, seal or drop, way choice, slot and row taken, cap counts
-5                apply history A2 and A4                  every memory write, timeout list and queue registers, lock request, read-out job, pop report
+3                record and link words at the outputs     words registered, keys compared with the three decisions ahead, way occupancy, cap and first-event seal comparisons, append results of the three decisions ahead
+4                decision history D2, D4 and D6           key state, append, open, seal or drop, way choice, slot and row taken, cap counts
+5                apply history A2, A4 and A6              every memory write but the lookup, timeout list and queue registers, lock request, read-out job
 ================ ======================================== ================================================
 
-The lookup and the record columns are written at the end of the apply stage.
-The lookup read of a command in stage 0 misses the writes of the two commands
-ahead, and its record read in stage 2 misses those of the command ahead. The
-shared link memory N/Q is written through registers, the list link one cycle
-and the queue link two cycles after the apply stage, so a stage 2 read misses
-the link writes of the two commands ahead. A read and a write of one address in
-the same cycle returns undefined data, which is always replaced by forwarding.
+The record columns A and BC are written at the end of the apply stage, and the
+lookup, the P link and the list link one cycle later, through registers. The
+queue link follows two cycles after the apply stage. The lookup read of an
+event in its entry cycle therefore misses the lookup writes of the three
+commands ahead. Its record read in stage 2 misses the A and BC writes of the
+command ahead and the P and link writes of the two commands ahead. A read and
+a write of one address in the same cycle returns undefined data, which is
+always replaced by forwarding. The lookup is written in cycles without a
+lookup read, so its reads never meet a write.
+
+Block RAM reads
+---------------
+
+An ECP5 DP16KD without its output register has a clock-to-output of 4.07 ns
+at speed grade 8, against 0.70 ns with it. In the full design the 204 blocks
+fill four rows across the die, so a slice's blocks and its logic lie far
+apart, and a block RAM read followed by logic in the same cycle takes 14 to
+20 ns there. Yosys does not map the DP16KD output register, so every read that
+feeds logic is followed by a fabric register that has the block output as its
+only load, and the logic starts from that register in the cycle after.
+
+================ ======================= ====================== =========================================
+Memory           Address                 Data registered        First use
+================ ======================= ====================== =========================================
+lookup           entry cycle             stage 0                tag compare in stage 1
+record A, BC, P  stage 2 or grant read   stage 3 or hold        decision in stage 4, or the pop
+link N/Q         stage 2 or grant read   stage 3 or hold        timeout slot and unlink, or the pop
+free lists       registered counts       cycle after the read   ready values
+member pool      read-out row            cycle after the read   beat multiplexer (unchanged)
+row chain        read-out row            not registered         next read-out row
+================ ======================= ====================== =========================================
+
+The record reads keep their place. Their stage 3 register is the output
+register, and only two stage 3 uses of the link word move to stage 4: the
+timeout slot of a chain (see Timeout sealing) and the link of the grant path.
+The row chain is the one read without its own register. Its output passes one
+select into the row register, which addresses the pool and the chain, and a
+row lasts two cycles of read-out, so a register after the chain read would
+need a row every three cycles.
+
+The lookup read moves one cycle ahead instead of the pipeline growing by a
+stage. The event FIFO head that a command takes in its entry cycle is stable
+from the cycle before, in which no command enters, so the slice registers the
+lookup sets of the next head there (see Interfaces) and issues the read from
+that register in the entry cycle. The registered lookup words are then
+compared in stage 1 as before, and the decision stays in stage 4. The cost is
+forwarding. The read misses the lookup write of a third command ahead, so the
+key state and the way occupancy are forwarded from D6 as well, and the P link
+from A6. Adding two stages instead would keep the lookup's distance but make
+the record read miss a third command as well, delay the chain of timeouts by a
+slot or put the apply of the same cycle in front of its read address, and add
+two cycles to every command's latency. The early read adds about 130
+flip-flops of history and a third set of append results, and the lookup
+address still comes straight from a register.
 
 Stages 0, 2 and 4 hold commands in the cycles in which 1, 3 and 5 are empty,
 and the other way round. Every read port that the pipeline uses is therefore
@@ -183,28 +238,34 @@ Forwarding
 
 Every decision leaves an entry in the decision history and every apply an
 entry in the apply history. D2 and A2 are the entries of the command ahead,
-D4 and A4 those of the command before it. Entries 1, 3 and 5 are always empty.
-Each stage takes the youngest entry that applies. Nothing else is forwarded.
+D4 and A4 those of the command before it, and D6 and A6 those of the third
+command ahead. Entries 1, 3 and 5 are always empty. Each stage takes the
+youngest entry that applies. Nothing else is forwarded.
 
 ======================== ============================================= ====================================
 Forwarded value          Taken from                                    Matched by
 ======================== ============================================= ====================================
-state of the key         D2 and D4: open or closed, slot, column A,    same key, for a decision that
-                         count limit, class, lookup way                changed the key (event or timeout)
-lookup way occupancy     D2 and D4 lookup changes, valid bit written   same table, set and way
+state of the key         D2, D4 and D6: open or closed, slot, column   same key, for a decision that
+                         A, count limit, class, lookup way             changed the key (event or timeout)
+lookup way occupancy     D2, D4 and D6 lookup changes, valid bit       same table, set and way
+                         written
 cap counts               D2 increment of slots or handles              same destination
 next or queue link       A2 and A4 writes, the queue link of an apply  address equal to the slot applied
                          before its list link
-prev link (P)            A2 and A4 writes of P                         address equal to the slot applied
+prev link (P)            A2, A4 and A6 writes of P                     address equal to the slot applied
 ======================== ============================================= ====================================
 
-The prev link of the command's own slot is read in stage 2 after every write of
-A4, but a slot that an event found in the decision history was opened by D4 or
-D2 and was never read, so its P link comes from A4 or A2.
+The prev link of the command's own slot is read in stage 2, in the cycle in
+which the P write of A4 reaches the block, so A4 and A2 replace it. A slot
+that an event found in the decision history was opened by D6, D4 or D2 and was
+never read, so its P link comes from A6, A4 or A2. A D6 entry is needed only
+because of the early lookup read. The record read sees the apply of the third
+command ahead, but an event whose lookup missed a slot opened by it reads no
+record of that slot.
 
-Stage 3 prepares the append results of D2 and D4 (member count, count seal,
-count seal of the append after it, byte seal and bytes left), and stage 4 only
-selects among them and the results of the record read. When a decision ahead
+Stage 3 prepares the append results of D2, D4 and D6 (member count, count
+seal, count seal of the append after it, byte seal and bytes left), and stage
+4 only selects among them and the results of the record read. When a decision ahead
 has changed the key, its entry replaces both the lookup result and the record
 read, so an event behind an opening event hits the slot just opened, and an
 event behind a seal opens a new slot and is never a 33rd member. When no entry
@@ -233,11 +294,12 @@ A timeout command carries only its class and takes its slot and that slot's
 tick in stage 2, where the record read needs them:
 
 * If stage 4 holds a timeout of the same class, the slot is that timeout's
-  next link, read in its own stage 2 and replaced by the link writes of the
-  two commands before it (the applies of the last and of the third last
-  cycle). The apply of the third last cycle is forwarded a cycle early, in
-  stage 3 of the timeout ahead, so that one comparison stands in front of the
-  read address. The link is used only while the slot of the timeout ahead is
+  next link, read in its own stage 2, held in the output register of the link
+  memory in its stage 4, and replaced by the link writes of the two commands
+  before it (the applies of the last and of the third last cycle). The apply
+  of the third last cycle is compared a cycle early, in stage 3 of the timeout
+  ahead, and selected by a register, so that one comparison stands in front of
+  the read address. The link is used only while the slot of the timeout ahead is
   the list head and not its tail, because the next link of a tail holds
   whatever was last written there, possibly before a reset. Otherwise the
   timeout is void.
@@ -267,6 +329,13 @@ the timeouts in flight, so a chain ends with at most two void timeouts. A
 timeout is never started for a head that is not yet overdue behind another one,
 because most such timeouts would be void and would take slots from the other
 sources when deadlines arrive one by one.
+
+The output registers move no step of a timeout. The link of the timeout ahead
+reaches stage 4 from the output register in the cycle in which it came from the
+stage 3 register before, and the entry, expired and in-flight bits are
+unchanged, so the rates and the bound below are those of the design without
+output registers, and the reference model keeps its timeout interval (4
+cycles) and bound (18 cycles after a vector's turn).
 
 ==================================================== ==========================
 Sealing rate per slice                               Vectors per second
@@ -317,7 +386,7 @@ each give 62 cycles (661 ns) for the sixteenth, and every further such tick
 adds 16 cycles. This needs a slice to have opened more than four vectors per
 tick in consecutive ticks, one timeout earlier, and then to be saturated by
 events and by lock decisions at the deadlines. Such a vector can
-leave up to 0.06 µs after its 2 µs (0.661 + 0.245 + 1.152 = 2.06 µs for the
+leave up to 0.08 µs after its 2 µs (0.661 + 0.266 + 1.152 = 2.08 µs for the
 sixteenth), and more in longer runs. The probability of such a mix is not
 estimated, and the reference model checks every timeout seal against
 ``14 + 4b`` cycles.
@@ -382,8 +451,13 @@ no initialization. Returned values are stored three to a word in a memory of
 the list's own (one block for the 1,280 slots, two for the 2,560 rows), and up
 to six of them wait in registers, so a pop in stage 4 needs no read. A read is
 issued from registered counts only, and returned values go straight to the
-registers while no word is stored. Neither list ever waits for a port, so an
-event is never dropped while a value is free.
+registers while no word is stored and no read is on its way. The word reaches
+the registers two cycles after its read, through the output register. A read
+is issued while the ready values and the three of a word in flight are at most
+three, so one read at most is in flight, and a word arrives with at least two
+values still ready, because a list gives at most one value per slot. Neither
+list ever waits for a port, so an event is never dropped while a value is
+free.
 
 The design threads both lists through memories that the slice already has,
 free slots through the P lanes and free rows through the row chain, which
@@ -434,6 +508,15 @@ lock requests            4 credits                 ``lock_valid`` pulses once pe
 lock decisions           4 credits                 the lock table pulses ``lock_done_valid`` once per credit, ``lock_done_credit`` returns one when the slice takes a decision from its 4-entry buffer
 ``lock_done_handover``   with each decision        1 for a lock handed over by a release, 0 for the answer to a seal
 ======================== ========================= ===================================================================
+
+Each event FIFO also shows the event that will be at its head in the next
+cycle if none is taken in this one: the head entry, or the captured event when
+the FIFO is empty. In the cycle before an entry cycle no event is taken, so
+the slice picks between the two FIFOs as the entry cycle will and registers
+the lookup sets of that event, from which the entry cycle reads the lookup.
+The FIFO counts, and therefore the ready rule below, are those of a FIFO
+without this output, because an event still leaves the FIFO in its entry
+cycle.
 
 The controller sends an event to a slice in cycle ``t`` only when the ready
 that it captured in ``t-1``, which the slice drove in ``t-2``, was high, and
@@ -493,16 +576,18 @@ Step                                                    Cycles
 event at the port to its decision in stage 4            7 or 8
 decision to the apply stage                             1
 apply to ``head_valid`` and ``head_tick``               1
-grant at the port to ``pop_valid``                      5 or 6
-grant at the port to the first read-out beat, idle      10 or 11
+grant at the port to ``pop_valid``                      7 or 8
+grant at the port to the first read-out beat, idle      12 or 13
 ======================================================= =======
 
 The ranges come from the phase of the slot. A count-sealed parallel or ordered
 vector therefore reaches its destination queue 9 or 10 cycles (96 to 107 ns)
 after its last member reaches the slice's port, and its first beat leaves the
-slice 10 or 11 cycles (107 to 117 ns) after its grant, including the capture
-of the grant and the register that holds the member pool lanes before the
-beat multiplexer. A job waits behind the
+slice 12 or 13 cycles (128 to 139 ns) after its grant, including the capture
+of the grant, the output registers of the grant path and the register that
+holds the member pool lanes before the beat multiplexer. The early lookup read
+keeps the event's path to its queue as it was, and only the grant path is two
+cycles longer. A job waits behind the
 jobs queued before it, each taking 3 plus ``ceil(n / 2)`` cycles.
 
 A waiting source adds to these figures. An event at the head of its FIFO waits
@@ -705,10 +790,15 @@ Pipeline model
 --------------
 
 The model is cycle by cycle. Each slice rule is one slot of two core cycles,
-the first with the command (or none) entering stage 0. In each cycle the stage 0
-and stage 2 reads happen before the cycle's writes, the decision stage works on
-the registers as they stood at the start of the cycle, the apply stage writes,
-and the histories and stages shift. It contains the lookup, the record, the
+the first with the command (or none) entering stage 0. In each cycle the
+lookup read of an entering event and the stage 2 reads happen before the
+cycle's writes, the decision stage works on the registers as they stood at the
+start of the cycle, the apply stage writes, and the histories and stages
+shift. The model writes the lookup at the apply, which no lookup read can tell
+apart from the write one cycle later, because lookup reads fall only in the
+cycles of the applies. The output registers are not modelled as such. They
+are the delay between a read and the stage that uses it, which the model
+keeps. It contains the lookup, the record, the
 shared N/Q memory with its two write delays (a link written by the apply of the
 last cycle reads as undefined), the P link written at the apply stage, the
 timeout list and destination queue registers, the free list, and exactly the
@@ -733,8 +823,9 @@ void timeouts of the design, and the timeouts that the lagging expired bit lets
 in after the list has emptied. A grant arrives at any time while its queue has
 a head and no grant is in flight, and runs through the grant path alongside
 the commands of the slots. In the model the applies fall in the first cycle of
-a slot, so it reads in the first cycle and takes and pops in the second, which
-is the same order of reads and writes as in the RTL. Every part checks at every commit that the key's open state, slot
+a slot, so it reads in the first cycle and takes and pops in the second, the
+pop one slot after the read, which is the same order of reads and writes as in
+the RTL. Every part checks at every commit that the key's open state, slot
 and count equal the ghost's and that no member goes beyond the count limit. It
 checks in every state:
 
@@ -782,29 +873,40 @@ Run each part with ``make model``, or alone with:
    cc -O2 -mcx16 -o part part.c -lpthread
    ./part
 
-============== =============== ============ ==========
-Part           States          Rules fired  Time
-============== =============== ============ ==========
-1              351,232         1,523,584    18 s
-2              77,825          166,048      4 s
-3              560,640         2,433,024    28 s
-4 (25 slots)   2,748,452       7,577,860    109 s
-============== =============== ============ ==========
+============== =============== ============ ========== =========
+Part           States          Rules fired  Threads    Time
+============== =============== ============ ========== =========
+1              638,080         2,734,848    1          77 s
+2              77,825          166,048      1          6 s
+3              982,528         4,207,104    1          113 s
+4 (25 slots)   5,145,923       14,754,837   2          228 s
+============== =============== ============ ========== =========
 
 These are the figures of ``make build/model/slice_partN.ok`` for each part
-(``scripts/run_model.sh``, two threads, wall clock), with the grant path. The bounded search of part 4 explores a few percent more
-or fewer states from run to run with two threads. With a command in every
-cycle the same parts took 5,456,072, 5,482,568 and 3,786,127 states (part 4 to
-30 cycles), because every cycle could take a new command.
+(``scripts/run_model.sh``, wall clock) with the early lookup read and the
+grant pop one slot after its read. The bounded search of part 4 explores a few
+percent more or fewer states from run to run with more than one thread, and
+``make model`` runs it with three to keep it well inside five minutes. Before
+the early read the parts took 351,232, 77,825, 560,640 and 2,748,452 states,
+because the history was one entry shorter. With a command in every cycle they
+took 5,456,072, 5,482,568 and 3,786,127 states (part 4 to 30 cycles), because
+every cycle could take a new command.
 
 Each bad variant of ``model/configurations.txt`` must fail: ``FORWARD`` false
 in part 1, ``SECOND_FORWARD`` false in part 3 (the queue link of an apply is
 not forwarded), ``HEAD_CHECK`` false in part 3 (a timeout seals whatever slot
-it resolved) and ``LOCK_FORWARD`` false in part 2. Their counterexamples are
-testbench cases below. The first version of the slice took every effect in a single commit stage, which
-passed the model but ran at 61 MHz. It was split into the decision and apply
-stages, and this version moved to a slot of two cycles with the shared link
-memory. The model was changed and run again each time.
+it resolved), ``LOCK_FORWARD`` false in part 2 and ``EARLY_FORWARD`` false in
+part 1 (D6 and the P link of A6 are not forwarded). The last fails when an
+event enters three slots after the opening event of its key, misses the new
+lookup entry and would open a second vector of the key. Their counterexamples
+are testbench cases below. The first version of the slice took every effect
+in a single commit stage, which passed the model but ran at 61 MHz. It was
+split into the decision and apply stages, moved to a slot of two cycles with
+the shared link memory, and then to registered block RAM reads with the early
+lookup read. The model was changed and run again each time. Its first run with
+the early read failed in parts 1 and 3, because an event that found its slot
+in D6 had read no record of it and had no P link to unlink it with, so the P
+link is forwarded from A6 as well.
 
 Testbench cases
 ---------------
@@ -851,13 +953,19 @@ command enters stage 0, and offsets are in slots of two cycles.
     and the increment of an event of d, repeated at the cap              from the event's stage 3
 19  list and queue link writes of neighbouring applies to the            seal with an unlink at 0, seal with
     shared N/Q port                                                      an enqueue at 1
-20  grant arriving at every offset of the slot round while events,       ``pop_valid`` 5 or 6 cycles after the
+20  grant arriving at every offset of the slot round while events,       ``pop_valid`` 7 or 8 cycles after the
     timeouts and lock decisions wait, and an enqueue to its head in the  grant, head replaced by the link of the
-    read cycle and in the slot before                                    enqueue
+    slot before the read, in the read cycle and in the hold cycle        enqueue
+21  one key, events entering 1, 2 and 3 slots after the event that       events at 0 and at 1, 2 or 3,
+    opens it, and after the event that seals it (EARLY_FORWARD off:      limit 2 and limit 32
+    the event three slots behind opens a second vector)
+22  open of a slot behind another one of its class, then an event of     events at 0 and 3, limit 2
+    its key three slots later that seals it by count (unlinked with
+    the P link of A6)
 === ==================================================================== =======================================
 
-Cases 9, 10 and 13 to 20 are new with the slot of two cycles and have no
-testbench scenario yet.
+Cases 9, 10 and 13 to 22 are new with the slot of two cycles or with the
+registered reads and have no testbench scenario yet.
 
 Decisions
 ---------
@@ -865,7 +973,14 @@ Decisions
 * All state changes of a slice are commands of one pipeline, decided in one
   stage and applied in the next. A command enters at most once per slot of two
   cycles, which the command rate above covers, so every register is current at
-  the decision, forwarding needs two history entries and no stage ever stalls.
+  the decision, forwarding needs three history entries and no stage ever
+  stalls.
+* Every block RAM read that feeds logic has a fabric register at the block
+  output, because a DP16KD without its output register leaves too little of a
+  cycle at full size. The row chain alone keeps a single cycle.
+* The lookup read is issued in the entry cycle from registered sets of the
+  next FIFO head, so the pipeline keeps six stages and the record reads their
+  distances, at the cost of D6 and the P link of A6.
 * A timeout takes its slot in stage 2, from the timeout ahead of it or from the
   list head register, and is validated at its decision against the list head
   and the expired bit. A chain of timeouts seals one vector per slot.
@@ -879,7 +994,8 @@ Decisions
   and events and sealing lock decisions one in four whenever they wait. A
   hand-over never goes ahead of a timeout.
 * Grants take no slot. They read in the free cycle of the slot and pop in the
-  next one, so ``pop_valid`` follows a grant by 5 or 6 cycles.
+  next cycle without an apply after the output registers, so ``pop_valid``
+  follows a grant by 7 or 8 cycles.
 * Lock decisions are admitted whatever the lock request queue holds, because
   they push no lock request and the lock table's admission waits for the done
   queue that only they drain.

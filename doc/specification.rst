@@ -189,12 +189,12 @@ adds 16 cycles. The reference model checks every timeout seal against
 
 After its seal a vector reaches the egress pins through its queue head (1
 cycle), the arbiter's input register and grant (5 cycles), the slice's grant
-path and read-out (up to 11 cycles) and the egress crossing and serializer
-(64 ns), which is 245 ns, and waits for at most one frame (1.15 µs). A
-timed-out vector whose destination has credit and whose flow holds no lock
-therefore leaves within ``0.51 + 0.25 + 1.15 = 1.91 µs`` of its deadline when
-``b`` is at most 8, and within 2.06 µs in the two-tick case above, which is a
-known limit of the design.
+path and read-out (up to 13 cycles, two of them for the registered block RAM
+reads) and the egress crossing and serializer (64 ns), which is 266 ns, and
+waits for at most one frame (1.15 µs). A timed-out vector whose destination has
+credit and whose flow holds no lock therefore leaves within ``0.51 + 0.27 +
+1.15 = 1.93 µs`` of its deadline when ``b`` is at most 8, and within 2.08 µs in
+the two-tick case above, which is a known limit of the design.
 
 A count- or byte-sealed vector's last member waits in front of its slice for
 its slot. A slice gives events at least one slot in four, so at the worst mix

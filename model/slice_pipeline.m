@@ -3,7 +3,8 @@
 -- One start state checks the slice (lookup and slot table loops, parts 1, 3
 -- and 4), the other the central lock table (part 2). The unused part stays
 -- undefined. A slice command enters stage 0 every second cycle at most, so
--- each slice rule is two core cycles, the first with the entry.
+-- each slice rule is two core cycles, the first with the entry. An event reads
+-- the lookup in its entry cycle, from the set of its event FIFO head.
 
 const
   KEYS: 3;
@@ -11,8 +12,9 @@ const
   WAYS: 3;
   LIMIT: 2;
   DEPTH: 6;
-  HISTORY: 5;
+  HISTORY: 6;
   FORWARD: true;
+  EARLY_FORWARD: true;
   SECOND_FORWARD: true;
   HEAD_CHECK: true;
   ATOMIC_KEY: false;
@@ -38,7 +40,7 @@ type
   HistSel: 0..HISTORY;
   SeqT: 0..1;
   Kind: enum { C_NONE, C_EVENT, C_TIMEOUT, C_LOCKDONE };
-  GrantStep: enum { G_IDLE, G_TAKEN, G_READ };
+  GrantStep: enum { G_IDLE, G_TAKEN, G_READ, G_HELD };
   Action: enum { A_NONE, A_APPEND, A_APPEND_SEAL, A_OPEN, A_OPEN_SEAL, A_TIMEOUT };
 
   Command: record
@@ -244,7 +246,7 @@ begin
   end;
   if !FORWARD then return 0; end;
   for j: HistT do
-    if j % 2 = 0 & history[j].keyed then
+    if j % 2 = 0 & (j <= 4 | EARLY_FORWARD) & history[j].keyed then
       if history[j].key = k then return j; end;
     end;
   end;
@@ -255,7 +257,7 @@ function forward_way(w: WayT): HistSel;
 begin
   if !FORWARD then return 0; end;
   for j: HistT do
-    if j % 2 = 0 & history[j].lookup_we then
+    if j % 2 = 0 & (j <= 4 | EARLY_FORWARD) & history[j].lookup_we then
       if history[j].lookup_way = w then return j; end;
     end;
   end;
@@ -285,13 +287,14 @@ begin
 end;
 
 -- The prev link lives in the record memory and is written at the apply stage
--- itself. A2 follows the stage 2 read, and A4 holds the prev link of a slot
--- opened so recently that the command found it in the decision history.
+-- itself. A2 follows the stage 2 read, and A4 and A6 hold the prev link of a
+-- slot opened so recently that the command found it in the decision history
+-- and read no record of it.
 function forward_prev(s: SlotT): HistSel;
 begin
   if !FORWARD then return 0; end;
   for j: HistT do
-    if j % 2 = 0 & j <= 4 then
+    if j % 2 = 0 & (j <= 4 | EARLY_FORWARD) then
       if applied[j].prev_we then
         if applied[j].prev_addr = s then return j; end;
       end;
@@ -610,21 +613,29 @@ begin
   end;
 end;
 
--- stage 0 lookup read and stage 2 record read, before this cycle's writes
-procedure stage_reads();
-var r: SlotRecord; s: SlotT; k: Kind;
+-- The lookup read of an event is issued in its entry cycle, before that
+-- cycle's apply, so it misses the lookup writes of the three commands ahead.
+-- The RTL writes the lookup one cycle after the apply, in a cycle without a
+-- lookup read, which no read can tell apart from the write at the apply here.
+procedure lookup_read(var n: Command);
 begin
-  if pipe[0].kind = C_EVENT then
-    pipe[0].hit := false;
+  if n.kind = C_EVENT then
+    n.hit := false;
     for w: WayT do
-      pipe[0].valid[w] := lookup[w].valid;
+      n.valid[w] := lookup[w].valid;
       if lookup[w].valid then
-        if lookup[w].key = pipe[0].key then
-          pipe[0].hit := true; pipe[0].way := w; pipe[0].slot := lookup[w].slot;
+        if lookup[w].key = n.key then
+          n.hit := true; n.way := w; n.slot := lookup[w].slot;
         end;
       end;
     end;
   end;
+end;
+
+-- stage 2 record read, before this cycle's writes
+procedure stage_reads();
+var r: SlotRecord; s: SlotT; k: Kind;
+begin
   if pipe[2].kind = C_TIMEOUT then timeout_slot(pipe[2], pipe[4]); end;
   if pipe[2].kind != C_NONE then
     if !isundefined(pipe[2].slot) then
@@ -665,8 +676,10 @@ end;
 
 -- one core cycle with a new command entering stage 0
 procedure cycle(n: Command);
-var made: Commit; done: Applied; c: Command;
+var made: Commit; done: Applied; c: Command; e: Command;
 begin
+  e := n;
+  lookup_read(e);
   stage_reads();
 
   -- decision in stage DEPTH-2, before the apply stage changes the registers
@@ -695,10 +708,13 @@ begin
   end;
   history[1] := made;
   applied[1] := done;
+  -- only the prev link of A6 is ever used
+  applied[HISTORY].next_we := false; undefine applied[HISTORY].next_addr; undefine applied[HISTORY].next_data;
+  applied[HISTORY].queue_we := false; undefine applied[HISTORY].queue_addr; undefine applied[HISTORY].queue_data;
   for i: StageT do
     if i < DEPTH - 1 then pipe[DEPTH - 1 - i] := pipe[DEPTH - 2 - i]; end;
   end;
-  pipe[0] := n;
+  pipe[0] := e;
 end;
 
 function idle_command(): Command;
@@ -1098,10 +1114,12 @@ end;
 -- part 1 rules: two core cycles each, the first with the command entering stage 0
 
 -- The grant path reads in the cycle of a slot whose read ports the pipeline
--- leaves free, and pops in the next cycle, in which no apply stage runs. The
--- queue link written by the apply of the slot before reaches the memory in the
--- read cycle and reads as undefined, and the apply of the read cycle itself has
--- not reached it, so the pop takes both from A1 and A3.
+-- leaves free. The data reaches the output register of the memories two
+-- cycles later, in an apply cycle, and is held for the pop in the cycle after,
+-- in which no apply stage runs. The queue link written by the apply of the
+-- slot before reaches the memory in the read cycle and reads as undefined,
+-- and the applies of the read cycle and of the slot after it have not reached
+-- it, so the pop takes these links from A5, A3 and A1.
 procedure grant_read();
 begin
   if isundefined(next_link[grant_slot]) then undefine grant_link; else grant_link := next_link[grant_slot]; end;
@@ -1124,7 +1142,7 @@ begin
     found := false;
     if FORWARD then
       for j: HistT do
-        if !found & (j = 1 | j = 3) then
+        if !found & (j = 1 | j = 3 | j = 5) then
           if SECOND_FORWARD & applied[j].queue_we then
             if applied[j].queue_addr = s then found := true; data := applied[j].queue_data; end;
           end;
@@ -1145,12 +1163,15 @@ begin
 end;
 
 -- Applies run in the first cycle of a slot and the stage 2 reads in the
--- second, so the grant path takes and pops in the second and reads in the first.
+-- second, so the grant path takes and pops in the second and reads in the
+-- first. The pop falls one slot after the read.
 procedure slot_time(n: Command);
 begin
   if grant_step = G_TAKEN then grant_read(); end;
   cycle(n);
-  if grant_step = G_READ then grant_pop(); end;
+  if grant_step = G_HELD then grant_pop();
+  elsif grant_step = G_READ then grant_step := G_HELD;
+  end;
   if grant_wanted then
     grant_wanted := false; grant_slot := queue.head; grant_step := G_TAKEN;
   end;
