@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the design, and the test or run that covers it. Rows R1 to R13 come
 from the review of the architecture, rows S1 to S5 from a second review of the
-plan. Rows T1 to T8 come from the review of the two-cycle slot slice, and rows
+plan. Rows T1 to T8 come from the review of the two-cycle slot slice, rows T9
+and T10 from the review of its registered block RAM reads, and rows
 L1 to L7 from the review of the seven-stage lock table, both made on their
 chapters and models before their RTL. A test named here is a scenario of the top-level testbench (see the
 verification chapter) unless it says otherwise, and its status in the current
@@ -252,6 +253,30 @@ release is in the README.
      - Grants take a path of their own in the free read cycle of each slot,
        and the chapter gives the parity of both link writes.
      - Murphi slice pipeline model, parts 1, 3 and 4.
+   * - T9
+     - A timed-out vector of the eighth deadline of a tick at the worst mix,
+       behind a 32-member frame of another slice on its link that waited in
+       that slice's read-out queue behind three full vectors, left about
+       2.26 µs after its deadline. The Sealing figures counted 5 cycles from
+       head to grant instead of 7 to 10, and the registered reads added two
+       cycles from grant to first beat.
+     - high
+     - The read-out job is pushed in the hold step of the grant path, so the
+       first beat follows the grant by 10 or 11 cycles as before. The
+       specification (Sealing) derives the path from the arbiter's snapshot
+       and turns and the measured egress figure (1.99 µs), and lists a held
+       turn (2.03 µs), a frame ahead held in its slice's read-out (2.34 µs)
+       and the two-tick case (2.14 µs) as known limits.
+     - Testbench case 23 of the pipeline chapter, not yet a scenario.
+       Scenario ``readout_contention`` for the grant to first beat latency.
+   * - T10
+     - No slice model run entered a lock decision, because no configuration
+       set ``ATOMIC_KEY``. With it set, part 1 failed when a lock decision
+       dropped a vector of a key whose earlier vector was still queued.
+     - low
+     - A drop is allowed only when every earlier vector of the key has left,
+       as in the lock table, which drops only while the flow holds no lock.
+     - ``make model``, run ``slice_part1_atomic``.
    * - L1
      - The registered release port of the lock table took one release in three
        cycles, so a storm of 2,048 atomic releases at the full ingress rate lost

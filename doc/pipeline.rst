@@ -106,11 +106,11 @@ A hand-over waits while timeouts keep coming, and runs of timeouts end,
 because each seals an open vector (see Timeout sealing).
 
 Lock decisions enter, and grants are taken, while the read-out job queue holds
-at most 9 of its 16 entries. Every job is held for one cycle in a register
-before it is written. A lock decision entering in a slot then finds at most
-three others whose job pushes the registered count does not show yet, and
-three grants may be between their take and their write (see Grant path), so
-the 16 entries take every push. Lock decisions push no lock request, so they enter whatever the
+at most 10 of its 16 entries. A grant pushes its job in its hold step (see
+Grant path), and a lock decision that drops its vector one cycle after its
+apply. A command entering in a slot then finds at most three lock decisions
+ahead whose job pushes the registered count does not show yet, and two grants
+may be between their take and their push, so the 16 entries take every push. Lock decisions push no lock request, so they enter whatever the
 lock request queue holds. Timeouts and events push at most one lock request
 each, and they need, in addition, at most 12 of the 16 entries of the lock
 request queue, which only the three commands ahead can fill further. Checking the lock request queue for lock decisions would deadlock,
@@ -134,8 +134,8 @@ Step  Cycle                  Work
 take  a stage 2 read cycle   grant taken from the queue, head slot of its destination registered
 read  the next (apply) cycle records A and BC and the queue link of the head read
 wait  the next cycle         words registered at the block outputs
-hold  the next (apply) cycle words held for the pop, queue link replaced from A4 and A2, queue tail of the destination registered
-pop   the next cycle         head replaced by its queue link or the queue emptied, ``pop_*`` registered, read-out job pushed
+hold  the next (apply) cycle read-out job pushed from the output registers, words held for the pop, queue link replaced from A4 and A2, queue tail of the destination registered
+pop   the next cycle         head replaced by its queue link or the queue emptied, ``pop_*`` registered
 ===== ====================== =====================================================================
 
 The words reach the output registers in an apply cycle, so the pop waits one
@@ -151,8 +151,12 @@ stands in front of the queue head. The queue tail is taken in the hold cycle
 with that cycle's enqueue already added, in the way the apply stage preselects
 its own. A grant is captured into flip-flops before it is written into the
 grant queue, and it reaches ``pop_valid`` 7 or 8 cycles after the port. The
-output registers cost two of these cycles. With up to three grants between
-take and pop, one per slot, the grant path is a pipeline of its own.
+output registers cost two of these cycles. The read-out job does not wait for
+the pop: it is pushed in the hold step, while a dropped lock decision pushes
+its job in the cycle after its apply, so the read-out starts as early as
+before the output registers and its first beat still follows ``pop_valid``.
+With up to three grants between take and pop, one per slot, the grant path is
+a pipeline of its own.
 
 A threaded free list of slots would read the P lanes in the same free cycle,
 so it could read only in free cycles that no grant takes. The slice does not
@@ -170,7 +174,7 @@ entry            lookup sets of both tables (8 ways)      source chosen, command
 2                record A, record BC and P, link N/Q      hit slot selected and used as the read address, slot of a timeout resolved
 3                record and link words at the outputs     words registered, keys compared with the three decisions ahead, way occupancy, cap and first-event seal comparisons, append results of the three decisions ahead
 4                decision history D2, D4 and D6           key state, append, open, seal or drop, way choice, slot and row taken, cap counts
-5                apply history A2, A4 and A6              every memory write but the lookup, timeout list and queue registers, lock request, read-out job
+5                apply history A2, A4 and A6              every memory write but the lookup, timeout list and queue registers, lock request, job of a dropped vector
 ================ ======================================== ================================================
 
 The record columns A and BC are written at the end of the apply stage, and the
@@ -208,6 +212,10 @@ row chain        read-out row            not registered         next read-out ro
 The record reads keep their place. Their stage 3 register is the output
 register, and only two stage 3 uses of the link word move to stage 4: the
 timeout slot of a chain (see Timeout sealing) and the link of the grant path.
+The stage 2 read address is an AND-OR of the candidate slots, whose selects
+(event hit, chained link, forwarded link, list head of each class, lock
+decision) are registered from the command in stage 1, and the grant's slot in
+the other cycle.
 The row chain is the one read without its own register. Its output passes one
 select into the row register, which addresses the pool and the chain, and a
 row lasts two cycles of read-out, so a register after the chain read would
@@ -294,15 +302,22 @@ A timeout command carries only its class and takes its slot and that slot's
 tick in stage 2, where the record read needs them:
 
 * If stage 4 holds a timeout of the same class, the slot is that timeout's
-  next link, read in its own stage 2, held in the output register of the link
-  memory in its stage 4, and replaced by the link writes of the two commands
-  before it (the applies of the last and of the third last cycle). The apply
-  of the third last cycle is compared a cycle early, in stage 3 of the timeout
-  ahead, and selected by a register, so that one comparison stands in front of
-  the read address. The link is used only while the slot of the timeout ahead is
-  the list head and not its tail, because the next link of a tail holds
-  whatever was last written there, possibly before a reset. Otherwise the
-  timeout is void.
+  next link, read in its own stage 2 and taken from the output register of the
+  link memory in its stage 4. The link write of the apply of the third last
+  cycle, which reached the memory in the read cycle, replaces it. It is
+  compared a cycle early, in stage 3 of the timeout ahead, so that no
+  comparison stands in front of the read address. The link is used only while
+  the slot of the timeout ahead is the list head and was not its tail in the
+  cycle before, because the next link of a tail holds whatever was last
+  written there, possibly before a reset. Otherwise the timeout is void.
+* The apply of the last cycle is not forwarded into that link. It can change
+  the link in two ways only: by opening a slot behind the slot ahead while
+  that one is the tail, which the tail check above voids, and by sealing the
+  slot after it by count or bytes, which leaves the link naming a slot that is
+  not the head at the decision, so the timeout is void. A seal that voids a
+  chained timeout in this way removes a vector that would have needed a
+  timeout of its own, so a chain still seals every vector within the slots
+  counted below.
 * Otherwise the slot is the list head register, which holds every apply except
   that of the command in stage 4. A timeout that finds the list empty here is
   void.
@@ -325,7 +340,8 @@ expired for at least one tick, a timeout of that class also enters behind one
 in flight. Timeouts in neighbouring slots then form a chain that seals one
 vector per slot, and a timeout two slots behind the one ahead finds that one
 applied in the list head register. The head register and the overdue bit lag
-the timeouts in flight, so a chain ends with at most two void timeouts. A
+the timeouts in flight, so a chain ends with at most two void timeouts, apart
+from those of the seals above. A
 timeout is never started for a head that is not yet overdue behind another one,
 because most such timeouts would be void and would take slots from the other
 sources when deadlines arrive one by one.
@@ -335,7 +351,9 @@ reaches stage 4 from the output register in the cycle in which it came from the
 stage 3 register before, and the entry, expired and in-flight bits are
 unchanged, so the rates and the bound below are those of the design without
 output registers, and the reference model keeps its timeout interval (4
-cycles) and bound (18 cycles after a vector's turn).
+cycles) and bound (18 cycles after a vector's turn). The only change is that a
+count or byte seal of the head's next slot in the cycle before can void a
+chained timeout, which the last point above accounts for.
 
 ==================================================== ==========================
 Sealing rate per slice                               Vectors per second
@@ -386,7 +404,7 @@ each give 62 cycles (661 ns) for the sixteenth, and every further such tick
 adds 16 cycles. This needs a slice to have opened more than four vectors per
 tick in consecutive ticks, one timeout earlier, and then to be saturated by
 events and by lock decisions at the deadlines. Such a vector can
-leave up to 0.08 µs after its 2 µs (0.661 + 0.266 + 1.152 = 2.08 µs for the
+leave up to 0.14 µs after its 2 µs (0.661 + 0.324 + 1.152 = 2.14 µs for the
 sixteenth), and more in longer runs. The probability of such a mix is not
 estimated, and the reference model checks every timeout seal against
 ``14 + 4b`` cycles.
@@ -449,15 +467,17 @@ Free lists
 Each free list hands out never-used values from a counter first, so it needs
 no initialization. Returned values are stored three to a word in a memory of
 the list's own (one block for the 1,280 slots, two for the 2,560 rows), and up
-to six of them wait in registers, so a pop in stage 4 needs no read. A read is
-issued from registered counts only, and returned values go straight to the
-registers while no word is stored and no read is on its way. The word reaches
-the registers two cycles after its read, through the output register. A read
-is issued while the ready values and the three of a word in flight are at most
-three, so one read at most is in flight, and a word arrives with at least two
-values still ready, because a list gives at most one value per slot. Neither
-list ever waits for a port, so an event is never dropped while a value is
-free.
+to six of them wait in registers, so a decision in stage 4 takes the head
+value without a read. The pop itself is made in the cycle after the decision,
+from a register, so that the decision logic does not reach the list, and the
+next decision, two cycles later, sees it. A read is issued from registered
+counts only, and returned values go straight to the registers while no word
+is stored and no read is on its way. The word reaches the registers two
+cycles after its read, through the output register. A read is issued while no
+other is in flight and at most three values are ready, and a word arrives with
+at least two values still ready, because a list gives at most one value per
+slot. Neither list ever waits for a port, so an event is never dropped while a
+value is free.
 
 The design threads both lists through memories that the slice already has,
 free slots through the P lanes and free rows through the row chain, which
@@ -479,10 +499,11 @@ The slice therefore needs 45 blocks (see Block RAM).
 Read-out
 --------
 
-A grant pops its head in the last step of the grant path, queues a read-out
-job in the same cycle and reports ``pop_*`` in the next cycle, when ``head_*``
-already shows the new head. A lock decision that drops its vector queues a
-job from the apply stage, which never falls in the same cycle. The single
+A grant queues its read-out job in the hold step of the grant path, pops its
+head in the next cycle and reports ``pop_*`` in the cycle after, when
+``head_*`` already shows the new head. A lock decision that drops its vector
+queues a job in the cycle after its apply, which never falls in a hold
+cycle. The single
 read-out engine serves the jobs in order. It sends ``{H0, H1}``, ``{H2, 0}``
 and then two handles per beat from the pool, following the row chain, and
 frees each row as its last read is issued and the slot at the last beat. A
@@ -577,17 +598,17 @@ event at the port to its decision in stage 4            7 or 8
 decision to the apply stage                             1
 apply to ``head_valid`` and ``head_tick``               1
 grant at the port to ``pop_valid``                      7 or 8
-grant at the port to the first read-out beat, idle      12 or 13
+grant at the port to the first read-out beat, idle      10 or 11
 ======================================================= =======
 
 The ranges come from the phase of the slot. A count-sealed parallel or ordered
 vector therefore reaches its destination queue 9 or 10 cycles (96 to 107 ns)
 after its last member reaches the slice's port, and its first beat leaves the
-slice 12 or 13 cycles (128 to 139 ns) after its grant, including the capture
-of the grant, the output registers of the grant path and the register that
-holds the member pool lanes before the beat multiplexer. The early lookup read
-keeps the event's path to its queue as it was, and only the grant path is two
-cycles longer. A job waits behind the
+slice 10 or 11 cycles (107 to 117 ns) after its grant, including the capture
+of the grant and the register that holds the member pool lanes before the beat
+multiplexer. The early lookup read keeps the event's path to its queue as it
+was, and the job push in the hold step keeps the grant's path to its first
+beat as it was. Only ``pop_valid`` comes two cycles later. A job waits behind the
 jobs queued before it, each taking 3 plus ``ceil(n / 2)`` cycles.
 
 A waiting source adds to these figures. An event at the head of its FIFO waits
@@ -721,6 +742,7 @@ f6dbb31, job fields behind it      7,799     49           105.1
 ffdd118, counts in LUT RAM         6,657     49           109.0
 409622e, packing, credit ports     6,783     45           105.0
 30d810d, grant captured            6,789     45           107.3
+registered block RAM reads         7,273     45           109.1
 ================================== ========= ============ =====================
 
 The packing of commit b29ff2a and the read-out register of 409622e were placed
@@ -741,13 +763,29 @@ hash in stage 4 (409622e)            105.0        lookup word read, tag compare,
 grant captured (30d810d)             107.3        lookup word read, tag compare, ``match_2``
 ==================================== ============ =====================================================
 
-The read-out path is gone from the top. The worst path is now a lookup read,
-where 4.26 ns of the 9.31 ns are the block RAM's clock to output, so the 125 MHz target is not met. Every
-path that starts at a block RAM output in this pipeline has the same limit,
-because a DP16KD without its output register takes 4.26 ns before any logic.
-Reaching 125 MHz needs a cycle of read latency on the lookup and record reads,
-which moves the compare and the key selection one cycle later and needs the
-forwarding distances and the model checked again.
+The read-out path is gone from the top. The worst path was then a lookup
+read, where 4.26 ns of the 9.31 ns are the block RAM's clock to output, and
+every path that started at a block RAM output had the same limit. The
+registered reads (see Block RAM reads) remove all of them. The runs below are
+the steps of that change, each placed and routed with the same command.
+
+============================================ ======== ================================================
+Run                                          MHz      Worst path
+============================================ ======== ================================================
+output registers, early lookup read          111.6    apply of the last cycle compared with the chained timeout's slot, into the record read address
+A1 compared a cycle early from the apply     96.9     apply stage link address into that comparison
+A1 not forwarded, tail checked a cycle early 102.9    stage 4 decode of the chain, into the record read address
+read address as AND-OR, selects registered   105.3    decision into the free list registers
+free list popped a cycle after the decision  112.3    captured event, FIFO pick, set hash, into the lookup address
+sets hashed per FIFO, picked last            109.1    apply stage unlink comparisons into the list registers
+============================================ ======== ================================================
+
+The figure moves by a few MHz from one netlist to the next with the placement.
+No path from a block RAM output is among the worst any more. The remaining
+ones are the decision and apply stages (about eight LUT levels with 5 to 6 ns
+of routing) and the timeout read address, so 125 MHz is not met. The next
+step would be to compare the list head and tail with every candidate slot of
+the decision in stage 3 and 4, as the append results already are.
 
 The per-destination counts move to LUT RAM in two copies of 16 words of 25
 bits (slots and handles). A ``TRELLIS_DPR16X4`` has one read port beside its
@@ -817,7 +855,10 @@ Part             Configuration
 ================ ===============================================================================
 
 In parts 1, 3 and 4 at most three commands (two in part 4) are in stages 0 to 4
-at once. A timeout may enter in any slot, because expiry is left free and any
+at once. Part 1 also runs with ``ATOMIC_KEY`` set, so that key 1 is atomic, its
+seals go to the lock table and lock decisions enter the pipeline. A decision
+may drop its vector only when every earlier vector of the key has left,
+because the lock table drops a vector only while its flow holds no lock. A timeout may enter in any slot, because expiry is left free and any
 head may time out at any time. This covers the expired, the chained and the
 void timeouts of the design, and the timeouts that the lagging expired bit lets
 in after the list has emptied. A grant arrives at any time while its queue has
@@ -877,8 +918,9 @@ Run each part with ``make model``, or alone with:
 Part           States          Rules fired  Threads    Time
 ============== =============== ============ ========== =========
 1              638,080         2,734,848    1          77 s
+1, atomic key  797,184         3,786,176    1          88 s
 2              77,825          166,048      1          6 s
-3              982,528         4,207,104    1          113 s
+3              984,064         4,213,760    2          43 s
 4 (25 slots)   5,145,923       14,754,837   2          228 s
 ============== =============== ============ ========== =========
 
@@ -962,10 +1004,33 @@ command enters stage 0, and offsets are in slots of two cycles.
 22  open of a slot behind another one of its class, then an event of     events at 0 and 3, limit 2
     its key three slots later that seals it by count (unlinked with
     the P link of A6)
+23  timed-out vector of slice S, b = 8 at the worst mix, behind a         latency of the vector reported against
+    32-member frame of another slice on the same link that was granted    the specification's 2.34 µs
+    after three full vectors of that slice on the other links
 === ==================================================================== =======================================
 
-Cases 9, 10 and 13 to 22 are new with the slot of two cycles or with the
+Cases 9, 10 and 13 to 23 are new with the slot of two cycles or with the
 registered reads and have no testbench scenario yet.
+
+Review of the registered reads
+------------------------------
+
+The review of this design found two faults, listed in the design review
+chapter as T9 and T10.
+
+* The time from a timeout to the pins counted 5 cycles from a queue head to
+  its grant and left out the read-out wait of the frame ahead, and the design
+  added two cycles from grant to first beat. The read-out job is now pushed in
+  the hold step, so those two cycles are gone. The specification (Sealing)
+  derives the path again from the arbiter's snapshot and turns and the
+  measured egress figure, and lists the three cases in which a timed-out
+  vector behind one frame misses 2 µs. They come from the arbiter and the
+  read-out and were there before this design, and no change of the slice
+  recovers them. Testbench case 23 covers the worst of them.
+* No model run ever entered a lock decision, because no configuration set
+  ``ATOMIC_KEY``, and with it set part 1 failed on a drop that the lock table
+  cannot make. The drop rule is restricted as above, and ``slice_part1_atomic``
+  runs part 1 with the atomic key, which passes.
 
 Decisions
 ---------
@@ -993,9 +1058,10 @@ Decisions
 * Each slot position prefers one source, so timeouts get every second slot
   and events and sealing lock decisions one in four whenever they wait. A
   hand-over never goes ahead of a timeout.
-* Grants take no slot. They read in the free cycle of the slot and pop in the
-  next cycle without an apply after the output registers, so ``pop_valid``
-  follows a grant by 7 or 8 cycles.
+* Grants take no slot. They read in the free cycle of the slot, push their
+  read-out job when the words reach the output registers, and pop in the next
+  cycle without an apply, so ``pop_valid`` follows a grant by 7 or 8 cycles
+  and the first beat by 10 or 11, as before the output registers.
 * Lock decisions are admitted whatever the lock request queue holds, because
   they push no lock request and the lock table's admission waits for the done
   queue that only they drain.

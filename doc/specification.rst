@@ -187,14 +187,37 @@ of eight give 62 cycles (661 ns) for the sixteenth, and each further such tick
 adds 16 cycles. The reference model checks every timeout seal against
 ``14 + 4b`` cycles.
 
-After its seal a vector reaches the egress pins through its queue head (1
-cycle), the arbiter's input register and grant (5 cycles), the slice's grant
-path and read-out (up to 13 cycles, two of them for the registered block RAM
-reads) and the egress crossing and serializer (64 ns), which is 266 ns, and
-waits for at most one frame (1.15 µs). A timed-out vector whose destination has
-credit and whose flow holds no lock therefore leaves within ``0.51 + 0.27 +
-1.15 = 1.93 µs`` of its deadline when ``b`` is at most 8, and within 2.08 µs in
-the two-tick case above, which is a known limit of the design.
+After its seal a vector reaches the egress pins through the steps below. The
+arbiter grants in cycle ``G`` from the heads shown in ``G - 7`` and gives each
+link a turn every fourth cycle (dispatch protocol chapter, Oldest-first grant).
+
+=============================================== =============== ==========
+Step                                            Cycles          Time
+=============================================== =============== ==========
+apply to ``head_valid``                         1               11 ns
+head shown to grant, at the link's next turn    7 to 10         107 ns
+grant to the first read-out beat                10 or 11        117 ns
+first beat to the first header bit at the pins                  89 ns
+=============================================== =============== ==========
+
+The last figure is the largest that ``make links-test`` measured (60 to 89 ns).
+The sum is 324 ns, and the vector then waits for at most one frame (1.15 µs).
+A timed-out vector whose destination has credit and whose flow holds no lock
+therefore leaves within ``0.51 + 0.32 + 1.15 = 1.99 µs`` of its deadline when
+``b`` is at most 8. The design does not meet 2 µs in three cases, which are
+known limits:
+
+* The arbiter holds the link's turn, because the winner's slice had a grant in
+  the seven cycles before. This adds 4 cycles and gives 2.03 µs.
+* The frame ahead waited in its own slice's read-out queue before its first
+  beat, with the link idle meanwhile. Behind three full vectors granted to
+  that slice at the spacing of 8 cycles, each taking 19 cycles of read-out, it
+  starts ``3 x 19 - 3 x 8 = 33`` cycles (0.35 µs) late, which gives 2.34 µs.
+* The two-tick case above (62 cycles to the seal) gives 2.14 µs.
+
+The registered block RAM reads of the slice add nothing to these figures,
+because a grant's read-out job leaves the slice's grant path as early as
+before them.
 
 A count- or byte-sealed vector's last member waits in front of its slice for
 its slot. A slice gives events at least one slot in four, so at the worst mix

@@ -580,10 +580,12 @@ begin
 end;
 
 -- A timeout takes its slot in stage 2. Behind a timeout in stage 4 it takes
--- that timeout's next link, which was read in stage 2 and is replaced by the
--- applies since then (A1 and, for the write still on its way to the memory
--- at that read, A3). Otherwise it takes the list head register. Without a
--- defined value it names no slot and does nothing.
+-- that timeout's next link, which was read in stage 2 and is replaced by A3,
+-- the write still on its way to the memory at that read. The apply of the
+-- last cycle (A1) is not forwarded: the link it changes names a slot that is
+-- not the head at the decision, or was the undefined link of a tail.
+-- Otherwise it takes the list head register. Without a defined value it
+-- names no slot and does nothing.
 procedure timeout_slot(var c: Command; ahead: Command);
 var found: boolean; data: SlotT;
 begin
@@ -593,7 +595,7 @@ begin
     found := false;
     if FORWARD then
       for j: HistT do
-        if !found & (j = 1 | j = 3) then
+        if !found & j = 3 then
           if SECOND_FORWARD & applied[j].queue_we then
             if applied[j].queue_addr = ahead.slot then found := true; data := applied[j].queue_data; end;
           end;
@@ -1221,10 +1223,13 @@ begin
   grant_busy := true; grant_wanted := true;
 end;
 
+-- The lock table drops a vector only when its flow holds no lock, so every
+-- earlier vector of the key has left by then.
 ruleset d: boolean do
 rule "lock decision enters"
   part = 1 & lock_count > 0
 & busy_stages() < in_flight()
+& (!d | slot_seal[locks[0]] = ghost_left[slots[locks[0]].key])
 ==>
 var n: Command;
 begin
