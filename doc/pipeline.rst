@@ -202,8 +202,8 @@ only load, and the logic starts from that register in the cycle after.
 Memory           Address                 Data registered        First use
 ================ ======================= ====================== =========================================
 lookup           entry cycle             stage 0                tag compare in stage 1
-record A, BC, P  stage 2 or grant read   stage 3 or hold        decision in stage 4, or the pop
-link N/Q         stage 2 or grant read   stage 3 or hold        timeout slot and unlink, or the pop
+record A, BC, P  stage 2 or grant read   stage 3 or wait        decision in stage 4, or job and pop
+link N/Q         stage 2 or grant read   stage 3 or wait        timeout slot and unlink, or the pop
 free lists       registered counts       cycle after the read   ready values
 member pool      read-out row            cycle after the read   beat multiplexer (unchanged)
 row chain        read-out row            not registered         next read-out row
@@ -310,14 +310,12 @@ tick in stage 2, where the record read needs them:
   the slot of the timeout ahead is the list head and was not its tail in the
   cycle before, because the next link of a tail holds whatever was last
   written there, possibly before a reset. Otherwise the timeout is void.
-* The apply of the last cycle is not forwarded into that link. It can change
-  the link in two ways only: by opening a slot behind the slot ahead while
-  that one is the tail, which the tail check above voids, and by sealing the
-  slot after it by count or bytes, which leaves the link naming a slot that is
-  not the head at the decision, so the timeout is void. A seal that voids a
-  chained timeout in this way removes a vector that would have needed a
-  timeout of its own, so a chain still seals every vector within the slots
-  counted below.
+* The apply of the last cycle can change that link in two ways only: by
+  opening a slot behind the slot ahead while that one is the tail, which the
+  tail check above voids, and by unlinking the slot after it, whose link write
+  is forwarded. That write is compared with the slot ahead in the cycle of the
+  apply, one comparison for each candidate of the prev link, so that no
+  comparison stands in front of the read address either.
 * Otherwise the slot is the list head register, which holds every apply except
   that of the command in stage 4. A timeout that finds the list empty here is
   void.
@@ -340,8 +338,7 @@ expired for at least one tick, a timeout of that class also enters behind one
 in flight. Timeouts in neighbouring slots then form a chain that seals one
 vector per slot, and a timeout two slots behind the one ahead finds that one
 applied in the list head register. The head register and the overdue bit lag
-the timeouts in flight, so a chain ends with at most two void timeouts, apart
-from those of the seals above. A
+the timeouts in flight, so a chain ends with at most two void timeouts. A
 timeout is never started for a head that is not yet overdue behind another one,
 because most such timeouts would be void and would take slots from the other
 sources when deadlines arrive one by one.
@@ -351,9 +348,7 @@ reaches stage 4 from the output register in the cycle in which it came from the
 stage 3 register before, and the entry, expired and in-flight bits are
 unchanged, so the rates and the bound below are those of the design without
 output registers, and the reference model keeps its timeout interval (4
-cycles) and bound (18 cycles after a vector's turn). The only change is that a
-count or byte seal of the head's next slot in the cycle before can void a
-chained timeout, which the last point above accounts for.
+cycles) and bound (18 cycles after a vector's turn).
 
 ==================================================== ==========================
 Sealing rate per slice                               Vectors per second
@@ -408,6 +403,14 @@ leave up to 0.14 µs after its 2 µs (0.661 + 0.324 + 1.152 = 2.14 µs for the
 sixteenth), and more in longer runs. The probability of such a mix is not
 estimated, and the reference model checks every timeout seal against
 ``14 + 4b`` cycles.
+
+A vector that is sealed by count or bytes after its deadline counts in ``b``
+of the later deadlines, because a timeout may already have resolved it as the
+list head and then be void. Scenario ``lost_clock`` shows it at seed 1: the
+timeouts for two list heads were void because both heads were sealed by count
+while their timeouts were in flight, and the third vector was sealed 22 cycles
+after its deadline, within ``14 + 4b`` for ``b`` of 3. The reference model
+therefore gives such a vector a turn, as it does a timeout seal.
 
 Stalls
 ------
@@ -742,7 +745,7 @@ f6dbb31, job fields behind it      7,799     49           105.1
 ffdd118, counts in LUT RAM         6,657     49           109.0
 409622e, packing, credit ports     6,783     45           105.0
 30d810d, grant captured            6,789     45           107.3
-registered block RAM reads         7,273     45           109.1
+registered block RAM reads         7,241     45           113.1
 ================================== ========= ============ =====================
 
 The packing of commit b29ff2a and the read-out register of 409622e were placed
@@ -778,12 +781,16 @@ A1 not forwarded, tail checked a cycle early 102.9    stage 4 decode of the chai
 read address as AND-OR, selects registered   105.3    decision into the free list registers
 free list popped a cycle after the decision  112.3    captured event, FIFO pick, set hash, into the lookup address
 sets hashed per FIFO, picked last            109.1    apply stage unlink comparisons into the list registers
+read-out job pushed in the hold step         113.4    per-destination count update: address select, LUT RAM read, adder, LUT RAM write
+unlink of the last apply forwarded again     113.1    column A output register, member count, decision, lookup way into the history
 ============================================ ======== ================================================
 
 The figure moves by a few MHz from one netlist to the next with the placement.
 No path from a block RAM output is among the worst any more. The remaining
-ones are the decision and apply stages (about eight LUT levels with 5 to 6 ns
-of routing) and the timeout read address, so 125 MHz is not met. The next
+ones are the count update, the decision and apply stages (about eight LUT
+levels with 5 to 6.6 ns of routing) and the timeout read address, so 125 MHz
+is not met. The last run packs into 7,241 LUT4 and carry cells, 5,132
+flip-flops, 115 LUT RAM cells and 45 DP16KD. The next
 step would be to compare the list head and tail with every candidate slot of
 the decision in stage 3 and 4, as the append results already are.
 

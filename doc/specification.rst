@@ -184,8 +184,9 @@ tick give ``b`` of at most 8, and every timed-out vector is sealed within 48
 cycles (512 ns) while ``b`` is at most 8. This is not met at the worst mix when
 a slice opened more than four vectors per tick in consecutive ticks: two ticks
 of eight give 62 cycles (661 ns) for the sixteenth, and each further such tick
-adds 16 cycles. The reference model checks every timeout seal against
-``14 + 4b`` cycles.
+adds 16 cycles. A vector sealed by count or bytes after its deadline counts
+in ``b`` of the later deadlines. The reference model checks every timeout seal
+against ``14 + 4b`` cycles.
 
 After its seal a vector reaches the egress pins through the steps below. The
 arbiter grants in cycle ``G`` from the heads shown in ``G - 7`` and gives each

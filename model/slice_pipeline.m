@@ -84,6 +84,7 @@ type
   -- apply (list link first, queue link second)
   Applied: record
     next_we: boolean;
+    next_unlink: boolean;
     next_addr: SlotT;
     next_data: SlotT;
     prev_we: boolean;
@@ -360,7 +361,7 @@ begin
     after := link_next(c, s);
     before := link_prev(c, s);
     next_link[before] := after;
-    done.next_we := true; done.next_addr := before; done.next_data := after;
+    done.next_we := true; done.next_unlink := true; done.next_addr := before; done.next_data := after;
     prev_link[after] := before;
     done.prev_we := true; done.prev_addr := after; done.prev_data := before;
   end;
@@ -581,11 +582,11 @@ end;
 
 -- A timeout takes its slot in stage 2. Behind a timeout in stage 4 it takes
 -- that timeout's next link, which was read in stage 2 and is replaced by A3,
--- the write still on its way to the memory at that read. The apply of the
--- last cycle (A1) is not forwarded: the link it changes names a slot that is
--- not the head at the decision, or was the undefined link of a tail.
--- Otherwise it takes the list head register. Without a defined value it
--- names no slot and does nothing.
+-- the write still on its way to the memory at that read, and by A1 when that
+-- apply unlinked the next slot. An open of A1 behind the slot ahead is not
+-- forwarded, because the RTL voids the timeout when the slot ahead was the
+-- tail. Otherwise it takes the list head register. Without a defined value
+-- it names no slot and does nothing.
 procedure timeout_slot(var c: Command; ahead: Command);
 var found: boolean; data: SlotT;
 begin
@@ -595,8 +596,8 @@ begin
     found := false;
     if FORWARD then
       for j: HistT do
-        if !found & j = 3 then
-          if SECOND_FORWARD & applied[j].queue_we then
+        if !found & (j = 3 | j = 1 & applied[j].next_unlink) then
+          if SECOND_FORWARD & applied[j].queue_we & j = 3 then
             if applied[j].queue_addr = ahead.slot then found := true; data := applied[j].queue_data; end;
           end;
           if !found & applied[j].next_we then
@@ -695,7 +696,7 @@ begin
 
   -- writes of stage DEPTH-1
   undefine done;
-  done.next_we := false; done.prev_we := false; done.queue_we := false;
+  done.next_we := false; done.next_unlink := false; done.prev_we := false; done.queue_we := false;
   apply_command(pipe[DEPTH - 1], done);
 
   for j: HistT do
@@ -711,7 +712,8 @@ begin
   history[1] := made;
   applied[1] := done;
   -- only the prev link of A6 is ever used
-  applied[HISTORY].next_we := false; undefine applied[HISTORY].next_addr; undefine applied[HISTORY].next_data;
+  applied[HISTORY].next_we := false; applied[HISTORY].next_unlink := false;
+  undefine applied[HISTORY].next_addr; undefine applied[HISTORY].next_data;
   applied[HISTORY].queue_we := false; undefine applied[HISTORY].queue_addr; undefine applied[HISTORY].queue_data;
   for i: StageT do
     if i < DEPTH - 1 then pipe[DEPTH - 1 - i] := pipe[DEPTH - 2 - i]; end;
@@ -1090,7 +1092,7 @@ begin
     for i: StageT do pipe[i].kind := C_NONE; end;
     for j: HistT do
       history[j].keyed := false; history[j].lookup_we := false;
-      applied[j].next_we := false; applied[j].prev_we := false; applied[j].queue_we := false;
+      applied[j].next_we := false; applied[j].next_unlink := false; applied[j].prev_we := false; applied[j].queue_we := false;
     end;
     for w: WayT do lookup[w].valid := false; end;
     timeouts.valid := false;

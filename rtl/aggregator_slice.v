@@ -179,18 +179,33 @@ module aggregator_slice #(
   // stable from the take on, because the arbiter grants a destination again
   // only after its pop and a queue grows only at its tail.
   reg         grant_read;
+  reg         grant_wait;
+  reg         grant_hold;
+  reg         grant_pop;
   reg  [3:0]  grant_dest_1;
   reg  [10:0] grant_slot_1;
   reg  [1:0]  grant_link_1;
   reg  [31:0] grant_tag_1;
   reg         grant_flush_1;
-  reg         grant_pop;
   reg  [3:0]  grant_dest_2;
   reg  [10:0] grant_slot_2;
-  reg  [10:0] grant_tail_2;
   reg  [1:0]  grant_link_2;
   reg  [31:0] grant_tag_2;
   reg         grant_flush_2;
+  reg  [3:0]  grant_dest_3;
+  reg  [10:0] grant_slot_3;
+  reg  [1:0]  grant_link_3;
+  reg  [31:0] grant_tag_3;
+  reg         grant_flush_3;
+  reg  [3:0]  grant_dest_4;
+  reg  [10:0] grant_slot_4;
+  reg  [10:0] grant_tail_4;
+  reg  [31:0] grant_tag_4;
+  reg         grant_flush_4;
+  reg  [26:0] grant_next_4;
+  reg  [5:0]  grant_members_4;
+  reg  [1:0]  grant_class_4;
+  reg  [19:0] grant_flow_4;
 
   // -------------------------------------------------------------------
   // lock request queue
@@ -392,7 +407,8 @@ module aggregator_slice #(
 
   // Lock decisions push no lock request, so only the job queue limits them,
   // and events and timeouts also need room in the lock request queue. Up to
-  // four commands and two grants can push a job that the count does not show.
+  // four lock decisions and two grants can push a job that the count does not
+  // show.
   wire room_any = slot_phase && !clearing && (job_count <= 5'd10);
   wire room_new = room_any && (lock_count <= 5'd12);
 
@@ -404,6 +420,10 @@ module aggregator_slice #(
   wire [1:0]   event_fifo_valid;
   wire [215:0] event_fifo_data;
   wire [1:0]   event_take;
+  wire [1:0]   event_next_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [215:0] event_next_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   wire wait_timeout = room_new && (timeout_ready != 4'd0);
   wire wait_event   = room_new && (event_fifo_valid[0] || event_fifo_valid[1]);
@@ -472,9 +492,30 @@ module aggregator_slice #(
         .clk(clk), .rst(rst),
         .in_valid(event_valid[bank]), .in_select(event_slice[2*bank +: 2]), .in_ready(event_ready[bank]),
         .in_data(event_data[108*bank +: 108]),
-        .out_valid(event_fifo_valid[bank]), .out_take(event_take[bank]), .out_data(event_fifo_data[108*bank +: 108]));
+        .out_valid(event_fifo_valid[bank]), .out_take(event_take[bank]), .out_data(event_fifo_data[108*bank +: 108]),
+        .next_valid(event_next_valid[bank]), .next_data(event_next_data[108*bank +: 108]));
     end
   endgenerate
+
+  // Hash the lookup sets of the event that the next entry cycle would take.
+  // No event is taken in the cycle before an entry cycle, so the FIFO heads
+  // and the turn are then those of the entry, and its lookup read is issued
+  // from these registers in the entry cycle itself.
+  // Each FIFO's sets are hashed apart and picked last, because the pick
+  // depends on the events captured in this cycle.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [107:0] event_next_1 = event_next_data[215:108];
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [23:0]  event_next_key_0 = {event_next_data[`EVC_DEST], event_next_data[`EVC_FLOW]};
+  wire [23:0]  event_next_key_1 = {event_next_1[`EVC_DEST], event_next_1[`EVC_FLOW]};
+  wire         event_next_pick = event_next_valid[1] && (!event_next_valid[0] || event_turn);
+  reg  [8:0]   lookup_set_0;
+  reg  [8:0]   lookup_set_1;
+
+  always @(posedge clk) begin
+    lookup_set_0 <= event_next_pick ? set_0(event_next_key_1) : set_0(event_next_key_0);
+    lookup_set_1 <= event_next_pick ? set_1(event_next_key_1) : set_1(event_next_key_0);
+  end
 
 
   always @(posedge clk or posedge rst) begin
@@ -536,8 +577,8 @@ module aggregator_slice #(
         stage_blimit[0] <= event_in[`CTX_BYTE_LIMIT];
         stage_tclass[0] <= event_in[`CTX_TIMEOUT_CLASS];
         stage_sequence[0] <= event_in[`CTX_SEQUENCE];
-        stage_set_0[0] <= set_0({event_in[`EVC_DEST], event_in[`EVC_FLOW]});
-        stage_set_1[0] <= set_1({event_in[`EVC_DEST], event_in[`EVC_FLOW]});
+        stage_set_0[0] <= lookup_set_0;
+        stage_set_1[0] <= lookup_set_1;
       end
       if (take_event)
         event_turn <= !event_pick;
@@ -554,25 +595,47 @@ module aggregator_slice #(
   reg  [8:0]   lookup_write_set;
   reg  [35:0]  lookup_write_data;
   wire [107:0] lookup_data [0:1];
+
+  // Write the lookup a cycle after the apply stage, in a cycle without a
+  // lookup read, because a read and a write of one set in the same cycle
+  // return undefined words.
+  reg          lookup_write_6;
+  reg  [2:0]   lookup_write_way_6;
+  reg  [8:0]   lookup_write_set_6;
+  reg  [35:0]  lookup_write_data_6;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      lookup_write_6 <= 1'b0;
+    else
+      lookup_write_6 <= lookup_write;
+  end
+
+  always @(posedge clk) begin
+    lookup_write_way_6 <= lookup_write_way;
+    lookup_write_set_6 <= lookup_write_set;
+    lookup_write_data_6 <= lookup_write_data;
+  end
+
   wire [26:0]  lookup_entry [0:1];
-  wire [11:0]  lookup_bytes = {9'd0, {3{lookup_write}}} << (3 * lookup_write_way[1:0]);
+  wire [11:0]  lookup_bytes = {9'd0, {3{lookup_write_6}}} << (3 * lookup_write_way_6[1:0]);
 
   wire [107:0] lookup_fill [0:1];
   assign lookup_fill[0] = {4{lookup_entry[0]}};
   assign lookup_fill[1] = {4{lookup_entry[1]}};
-  assign lookup_entry[0] = {lookup_write_data[35], tag_0(lookup_write_data[34:11]), lookup_write_data[10:0]};
-  assign lookup_entry[1] = {lookup_write_data[35], tag_1(lookup_write_data[34:11]), lookup_write_data[10:0]};
+  assign lookup_entry[0] = {lookup_write_data_6[35], tag_0(lookup_write_data_6[34:11]), lookup_write_data_6[10:0]};
+  assign lookup_entry[1] = {lookup_write_data_6[35], tag_1(lookup_write_data_6[34:11]), lookup_write_data_6[10:0]};
 
   genvar part;
   generate
     for (d = 0; d < 2; d = d + 1) begin : lookup
       for (part = 0; part < 3; part = part + 1) begin : words
-        slice_byte_memory #(.BYTES(4), .DEPTH(512), .ADDRESS_W(9)) word (
+        slice_byte_memory #(.BYTES(4), .DEPTH(512), .ADDRESS_W(9), .OUTPUT_REGISTER(1)) word (
           .clk(clk),
-          .write_bytes(clearing ? 4'hF : (lookup_write_way[2] == d) ? lookup_bytes[4*part +: 4] : 4'h0),
-          .write_address(clearing ? clear_set : lookup_write_set),
+          .write_bytes(clearing ? 4'hF : (lookup_write_way_6[2] == d) ? lookup_bytes[4*part +: 4] : 4'h0),
+          .write_address(clearing ? clear_set : lookup_write_set_6),
           .write_data(clearing ? 36'd0 : lookup_fill[d][36*part +: 36]),
-          .read_address(d == 0 ? stage_set_0[0] : stage_set_1[0]),
+          .read_address(d == 0 ? lookup_set_0 : lookup_set_1),
           .read_data(lookup_data[d][36*part +: 36])
         );
       end
@@ -580,7 +643,7 @@ module aggregator_slice #(
   endgenerate
 
   // -------------------------------------------------------------------
-  // stage 1: compare ways
+  // stage 1: compare ways, from the lookup words read in the entry cycle
 
   reg [7:0]  match_2;
   reg [7:0]  way_valid_2;
@@ -605,14 +668,14 @@ module aggregator_slice #(
   // -------------------------------------------------------------------
   // decision history (index 1 = last cycle) and apply history
 
-  reg        history_keyed [1:5];
-  reg [23:0] history_key   [1:5];
-  reg        history_open  [1:5];
-  reg [10:0] history_slot  [1:5];
-  reg [35:0] history_a     [1:5];
-  reg [4:0]  history_limit [1:5];
-  reg [1:0]  history_class [1:5];
-  reg [11:0] history_location [1:5];
+  reg        history_keyed [1:6];
+  reg [23:0] history_key   [1:6];
+  reg        history_open  [1:6];
+  reg [10:0] history_slot  [1:6];
+  reg [35:0] history_a     [1:6];
+  reg [4:0]  history_limit [1:6];
+  reg [1:0]  history_class [1:6];
+  reg [11:0] history_location [1:6];
   reg        history_lookup_write [1:5];
   reg [2:0]  history_lookup_way [1:5];
   reg [8:0]  history_lookup_set [1:5];
@@ -624,14 +687,12 @@ module aggregator_slice #(
   reg        applied_next_write [1:5];
   reg [10:0] applied_next_address [1:5];
   reg [26:0] applied_next_data [1:5];
-  reg        applied_prev_write [1:5];
-  reg [10:0] applied_prev_address [1:5];
-  reg [10:0] applied_prev_data [1:5];
+  reg        applied_prev_write [1:6];
+  reg [10:0] applied_prev_address [1:6];
+  reg [10:0] applied_prev_data [1:6];
   reg        applied_queue_write [1:5];
   reg [10:0] applied_queue_address [1:5];
   reg [26:0] applied_queue_data [1:5];
-
-  reg [26:0] next_4;
 
   // -------------------------------------------------------------------
   // stage 2: select the hit slot and read the record
@@ -652,32 +713,41 @@ module aggregator_slice #(
   // it is that one's next link, otherwise the list head.
   reg [10:0] timeout_slot_3;
   reg [10:0] timeout_slot_4;
-  wire [26:0] next_3;
+  wire [26:0] next_4;
   reg [26:0] chain_link_2;
   reg        chain_2;
   reg [10:0] timeout_slot_2;
   reg [15:0] timeout_tick_2;
   reg        timeout_found_2;
-  // Forward the apply of three cycles back into that link a cycle early, so
-  // that only the apply of the last cycle remains in front of the read address.
-  reg [26:0] chain_base_4;
+  // Take that link from the output register in stage 4, with the applies of
+  // the last and of the third last cycle compared a cycle early, so that no
+  // comparison stands in front of the read address. The apply of the last
+  // cycle can change the link by opening a slot behind the slot ahead while
+  // that one was the tail, which the tail check of the cycle before voids, or
+  // by unlinking the next slot, which is forwarded.
+  reg        chain_apply_4;
+  reg [26:0] chain_apply_data_4;
+  reg        chain_inside_4;
+  reg        chain_last_4;
+  reg        select_chain_last_2;
+  wire       chain_1 = stage_valid[3] && stage_kind[3] == K_TIMEOUT && stage_tclass[3] == stage_tclass[1];
+  wire       chain_apply_3 = applied_next_write[2] && applied_next_address[2] == timeout_slot_3;
   always @(posedge clk) begin
-    chain_base_4 <= (applied_next_write[2] && applied_next_address[2] == timeout_slot_3) ?
-                    applied_next_data[2] : next_3;
+    chain_apply_4 <= chain_apply_3;
+    chain_apply_data_4 <= applied_next_data[2];
+    chain_inside_4 <= list_tail[stage_tclass[3]] != timeout_slot_3;
   end
 
   always @* begin
     chain_2 = stage_valid[4] && stage_kind[4] == K_TIMEOUT && stage_tclass[4] == stage_tclass[2];
-    chain_link_2 = chain_base_4;
-    if (applied_next_write[1] && applied_next_address[1] == timeout_slot_4)
-      chain_link_2 = applied_next_data[1];
-    // Trust that link only while the slot ahead is the list head and not its
-    // tail, because the next link of a tail holds whatever was last written.
+    chain_link_2 = chain_last_4 ? applied_next_data[1] : chain_apply_4 ? chain_apply_data_4 : next_4;
+    // Trust that link only while the slot ahead is the list head and was not
+    // its tail, because the next link of a tail holds whatever was last written.
     if (chain_2) begin
       timeout_slot_2 = chain_link_2[26:16];
       timeout_tick_2 = chain_link_2[15:0];
       timeout_found_2 = list_valid[stage_tclass[2]] && list_head[stage_tclass[2]] == timeout_slot_4 &&
-                        list_tail[stage_tclass[2]] != timeout_slot_4;
+                        chain_inside_4;
     end else begin
       timeout_slot_2 = list_head[stage_tclass[2]];
       timeout_tick_2 = list_tick[stage_tclass[2]];
@@ -687,7 +757,45 @@ module aggregator_slice #(
 
   wire [10:0] read_slot_2 = (stage_kind[2] == K_EVENT) ? hit_slot_2 :
                             (stage_kind[2] == K_TIMEOUT) ? timeout_slot_2 : stage_slot[2];
-  wire [10:0] record_read_slot = grant_read ? grant_slot_1 : read_slot_2;
+  // Select the read address as an AND-OR of terms whose selects were
+  // registered from stage 1, so that only the chosen values, and no decode of
+  // the command, stand in front of the record and link memories. It equals
+  // read_slot_2 in a stage 2 cycle and the grant's slot in the other one.
+  reg        select_event_2;
+  reg        select_chain_apply_2;
+  reg        select_chain_link_2;
+  reg [3:0]  select_head_2;
+  reg        select_lock_2;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      select_event_2 <= 1'b0;
+      select_chain_apply_2 <= 1'b0;
+      select_chain_link_2 <= 1'b0;
+      select_head_2 <= 4'd0;
+      select_lock_2 <= 1'b0;
+    end else begin
+      select_event_2 <= stage_valid[1] && stage_kind[1] == K_EVENT;
+      select_chain_apply_2 <= stage_valid[1] && stage_kind[1] == K_TIMEOUT && chain_1 && chain_apply_3;
+      select_chain_link_2 <= stage_valid[1] && stage_kind[1] == K_TIMEOUT && chain_1 && !chain_apply_3;
+      for (i = 0; i < 4; i = i + 1)
+        select_head_2[i] <= stage_valid[1] && stage_kind[1] == K_TIMEOUT && !chain_1 && stage_tclass[1] == i[1:0];
+      select_lock_2 <= stage_valid[1] && stage_kind[1] == K_LOCK;
+    end
+  end
+
+  reg [10:0] record_read_slot;
+  always @* begin
+    record_read_slot = ({11{grant_read}} & grant_slot_1) |
+                       ({11{select_chain_last_2}} & applied_next_data[1][26:16]) |
+                       ({11{select_chain_apply_2 && !select_chain_last_2}} & chain_apply_data_4[26:16]) |
+                       ({11{select_chain_link_2 && !select_chain_last_2}} & next_4[26:16]) |
+                       ({11{select_lock_2}} & stage_slot[2]);
+    for (i = 0; i < 8; i = i + 1)
+      record_read_slot = record_read_slot | ({11{select_event_2 && match_2[i]}} & way_slot_2[i]);
+    for (i = 0; i < 4; i = i + 1)
+      record_read_slot = record_read_slot | ({11{select_head_2[i]}} & list_head[i]);
+  end
 
   // check the age of the resolved slot itself, a cycle after its resolution
   reg [15:0] timeout_tick_3;
@@ -760,14 +868,15 @@ module aggregator_slice #(
   reg  [10:0] queue_address_7;
   reg  [26:0] queue_data_7;
 
-  wire [35:0] column_a_3;
-  wire [62:0] column_bc_3;
-  wire [10:0] prev_3;
-  wire [26:0] queue_3 = next_3;
+  // Every record and link read reaches the pipeline from the output
+  // registers in stage 4, and the grant path in its hold cycle.
+  wire [35:0] column_a_4;
+  wire [62:0] column_bc_4;
+  wire [10:0] prev_4;
 
-  slice_memory #(.WIDTH(36), .DEPTH(1280), .ADDRESS_W(11)) column_a (
+  slice_memory #(.WIDTH(36), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) column_a (
     .clk(clk), .write_enable(column_a_write), .write_address(column_a_address),
-    .write_data(column_a_data), .read_address(record_read_slot), .read_data(column_a_3));
+    .write_data(column_a_data), .read_address(record_read_slot), .read_data(column_a_4));
   // declare ahead of first use
   reg  [10:0] slot_5;
   wire [26:0] grant_link_now;
@@ -781,16 +890,16 @@ module aggregator_slice #(
   wire [8:0]  record_bc_high;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  slice_byte_memory #(.BYTES(8), .DEPTH(1280), .ADDRESS_W(11)) column_bc (
+  slice_byte_memory #(.BYTES(8), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) column_bc (
     .clk(clk), .write_bytes({prev_write_6, {7{column_bc_write}}}),
     .write_address(record_bc_address), .write_data({prev_data_6[8:0], column_bc_data}),
     .read_address(record_read_slot), .read_data(record_bc_low));
-  slice_memory #(.WIDTH(9), .DEPTH(1280), .ADDRESS_W(11)) column_p (
+  slice_memory #(.WIDTH(9), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) column_p (
     .clk(clk), .write_enable(prev_write_6), .write_address(record_bc_address),
     .write_data({7'd0, prev_data_6[10:9]}), .read_address(record_read_slot), .read_data(record_bc_high));
 
-  assign column_bc_3 = record_bc_low[62:0];
-  assign prev_3 = {record_bc_high[1:0], record_bc_low[71:63]};
+  assign column_bc_4 = record_bc_low[62:0];
+  assign prev_4 = {record_bc_high[1:0], record_bc_low[71:63]};
 
   // The list link is written one cycle and the queue link two cycles after
   // the apply stage, so the two fall in cycles of opposite parity.
@@ -798,16 +907,13 @@ module aggregator_slice #(
   wire [10:0] link_address = next_write_6 ? next_address_6 : queue_address_7;
   wire [26:0] link_data = next_write_6 ? next_data_6 : queue_data_7;
 
-  slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11)) links (
+  slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) links (
     .clk(clk), .write_enable(link_write), .write_address(link_address),
-    .write_data(link_data), .read_address(record_read_slot), .read_data(next_3));
+    .write_data(link_data), .read_address(record_read_slot), .read_data(next_4));
 
   // -------------------------------------------------------------------
-  // stage 3: register the record, compare keys with the decisions ahead
+  // stage 3: compare keys with the decisions ahead
 
-  reg [35:0] column_a_4;
-  reg [62:0] column_bc_4;
-  reg [10:0] prev_4;
   reg        hit_4;
   reg [10:0] read_slot_4;
   reg [2:0]  hit_way_4;
@@ -817,15 +923,15 @@ module aggregator_slice #(
   reg        open_count_seal_4;
   reg        open_byte_seal_4;
   reg [16:0] open_bytes_left_4;
-  reg [5:2]  select_4;
+  reg [6:2]  select_4;
   reg        select_later_4;
 
-  // append results of D2 and D4, prepared a cycle ahead so that the decision only selects
-  reg [4:0]  members_4 [2:5];
-  reg        count_seal_4 [2:5];
-  reg        count_seal_next_4 [2:5];
-  reg        byte_seal_4 [2:5];
-  reg [16:0] bytes_left_4 [2:5];
+  // append results of D2, D4 and D6, prepared a cycle ahead so that the decision only selects
+  reg [4:0]  members_4 [2:6];
+  reg        count_seal_4 [2:6];
+  reg        count_seal_next_4 [2:6];
+  reg        byte_seal_4 [2:6];
+  reg [16:0] bytes_left_4 [2:6];
 
   // seal decisions of a new vector, from the event alone
   wire [16:0] byte_budget_3 = (stage_blimit[3] == 7'd0) ? NO_BYTE_LIMIT : {stage_blimit[3], 10'd0};
@@ -834,11 +940,11 @@ module aggregator_slice #(
   reg  [10:0] slots_held_3;
   reg  [13:0] handles_held_3;
 
-  // way occupancy with the lookup changes of the two commands ahead
+  // way occupancy with the lookup changes of the three commands ahead
   reg [7:0] ways_3;
   always @* begin
     ways_3 = way_valid_3;
-    for (i = 3; i >= 1; i = i - 2)
+    for (i = 5; i >= 1; i = i - 2)
       if (history_lookup_write[i]) begin
         if (!history_lookup_way[i][2] && history_lookup_set[i] == stage_set_0[3])
           ways_3[history_lookup_way[i]] = history_lookup_valid[i];
@@ -847,16 +953,16 @@ module aggregator_slice #(
       end
   end
 
-  // append results from the decisions of the two commands ahead
-  reg [5:2]  match_3;
-  reg [4:0]  members_3 [2:5];
-  reg        count_seal_3 [2:5];
-  reg        count_seal_next_3 [2:5];
-  reg        byte_seal_3 [2:5];
-  reg [16:0] bytes_left_3 [2:5];
+  // append results from the decisions of the three commands ahead
+  reg [6:2]  match_3;
+  reg [4:0]  members_3 [2:6];
+  reg        count_seal_3 [2:6];
+  reg        count_seal_next_3 [2:6];
+  reg        byte_seal_3 [2:6];
+  reg [16:0] bytes_left_3 [2:6];
   always @* begin
-    match_3 = 4'd0;
-    for (i = 2; i <= 4; i = i + 2) begin
+    match_3 = 5'd0;
+    for (i = 2; i <= 6; i = i + 2) begin
       match_3[i] = history_keyed[i-1] && (stage_key[3] == history_key[i-1]);
       members_3[i] = history_a[i-1][A_COUNT +: 5] + 5'd1;
       count_seal_3[i] = (members_3[i] == history_limit[i-1]);
@@ -892,10 +998,6 @@ module aggregator_slice #(
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
-      column_a_4 <= 36'd0;
-      column_bc_4 <= 63'd0;
-      next_4 <= 27'd0;
-      prev_4 <= 11'd0;
       hit_4 <= 1'b0;
       read_slot_4 <= 11'd0;
       hit_way_4 <= 3'd0;
@@ -905,9 +1007,9 @@ module aggregator_slice #(
       open_count_seal_4 <= 1'b0;
       open_byte_seal_4 <= 1'b0;
       open_bytes_left_4 <= 17'd0;
-      select_4 <= 4'd0;
+      select_4 <= 5'd0;
       select_later_4 <= 1'b0;
-      for (i = 2; i <= 4; i = i + 2) begin
+      for (i = 2; i <= 6; i = i + 2) begin
         members_4[i] <= 5'd0;
         count_seal_4[i] <= 1'b0;
         count_seal_next_4[i] <= 1'b0;
@@ -915,19 +1017,15 @@ module aggregator_slice #(
         bytes_left_4[i] <= 17'd0;
       end
     end else begin
-      column_a_4 <= column_a_3;
-      column_bc_4 <= column_bc_3;
-      next_4 <= next_3;
-      prev_4 <= prev_3;
       hit_4 <= hit_3;
       read_slot_4 <= read_slot_3;
       hit_way_4 <= hit_way_3;
       way_valid_4 <= ways_3;
 
-      // pick the younger of D2 and D4 with the same key
-      select_4 <= {1'b0, match_3[4] && !match_3[2], 1'b0, match_3[2]};
+      // pick the youngest of D2, D4 and D6 with the same key
+      select_4 <= {match_3[6] && !match_3[4] && !match_3[2], 1'b0, match_3[4] && !match_3[2], 1'b0, match_3[2]};
       select_later_4 <= |match_3;
-      for (i = 2; i <= 4; i = i + 2) begin
+      for (i = 2; i <= 6; i = i + 2) begin
         members_4[i] <= members_3[i];
         count_seal_4[i] <= count_seal_3[i];
         count_seal_next_4[i] <= count_seal_next_3[i];
@@ -998,7 +1096,7 @@ module aggregator_slice #(
 
   // working values
   reg         found;
-  reg [5:1]   pick;
+  reg [6:1]   pick;
   reg [4:0]   members_now;
   reg         count_seal_now;
   reg         count_seal_next_now;
@@ -1066,7 +1164,7 @@ module aggregator_slice #(
     count_seal_next_now = !found && count_seal_next_read;
     byte_seal_now = !found && byte_seal_read;
     bytes_left_now = {17{!found}} & bytes_left_read;
-    for (i = 2; i <= 4; i = i + 2) begin
+    for (i = 2; i <= 6; i = i + 2) begin
       open_now = open_now | (pick[i] && history_open[i]);
       slot_now = slot_now | ({11{pick[i]}} & history_slot[i]);
       a_now = a_now | ({36{pick[i]}} & history_a[i]);
@@ -1074,7 +1172,7 @@ module aggregator_slice #(
       class_now = class_now | ({2{pick[i]}} & history_class[i]);
       location_now = location_now | ({12{pick[i]}} & history_location[i]);
     end
-    for (i = 2; i <= 4; i = i + 2) begin
+    for (i = 2; i <= 6; i = i + 2) begin
       members_now = members_now | ({5{pick[i]}} & members_4[i]);
       count_seal_now = count_seal_now | (pick[i] && count_seal_4[i]);
       count_seal_next_now = count_seal_next_now | (pick[i] && count_seal_next_4[i]);
@@ -1266,15 +1364,40 @@ module aggregator_slice #(
   wire [23:0] key_5 = stage_key[5];
   wire [3:0]  dest_5 = key_5[23:20];
   wire [1:0]  unlink_class_5 = (action_5 == ACT_TIMEOUT) ? stage_tclass[5] : a_5[A_TCLASS +: 2];
+
+  // Compare the list link that this apply writes when it unlinks a slot from
+  // the middle of its list with the slot of a timeout in stage 3, for a
+  // timeout in stage 1 that chains behind it. Each candidate of the prev link
+  // is compared apart, so that no apply logic precedes the comparison.
+  reg prev_is_chain_5;
+  always @* begin
+    prev_is_chain_5 = (prev_5 == timeout_slot_3);
+    if (applied_prev_write[6] && applied_prev_address[6] == slot_5)
+      prev_is_chain_5 = (applied_prev_data[6] == timeout_slot_3);
+    for (i = 4; i >= 2; i = i - 2)
+      if (applied_prev_write[i] && applied_prev_address[i] == slot_5)
+        prev_is_chain_5 = (applied_prev_data[i] == timeout_slot_3);
+  end
+
+  wire unlink_middle_5 = valid_5 &&
+                         ((kind_5 == K_EVENT && action_5 == ACT_APPEND_SEAL) ||
+                          (kind_5 == K_TIMEOUT && action_5 == ACT_TIMEOUT)) &&
+                         list_head[unlink_class_5] != slot_5 && list_tail[unlink_class_5] != slot_5;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      chain_last_4 <= 1'b0;
+      select_chain_last_2 <= 1'b0;
+    end else begin
+      chain_last_4 <= unlink_middle_5 && prev_is_chain_5;
+      select_chain_last_2 <= stage_valid[1] && stage_kind[1] == K_TIMEOUT && chain_1 && unlink_middle_5 && prev_is_chain_5;
+    end
+  end
   wire [3:0]  seal_dest_5 = (action_5 == ACT_TIMEOUT) ? record_dest_5 : dest_5;
   wire [19:0] seal_flow_5 = (action_5 == ACT_TIMEOUT) ? record_flow_5 : key_5[19:0];
 
   reg         pool_write;
-  reg         job_push;
-  // the seal reason and the top count bit are filled in when the job is written
-  /* verilator lint_off UNUSEDSIGNAL */
-  reg [107:0] job_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  reg         drop_push;
   reg         pop_now;
   reg         lock_push_now;
   reg         list_change;
@@ -1322,8 +1445,7 @@ module aggregator_slice #(
 
   always @* begin
     pool_write = 1'b0;
-    job_push = 1'b0;
-    job_data = 108'd0;
+    drop_push = 1'b0;
     pop_now = 1'b0;
     lock_push_now = 1'b0;
     lookup_write = 1'b0;
@@ -1367,6 +1489,8 @@ module aggregator_slice #(
     // links of the slot from the youngest write applied ahead
     next_now = next_5;
     prev_now = prev_5;
+    if (applied_prev_write[6] && applied_prev_address[6] == slot_5)
+      prev_now = applied_prev_data[6];
     for (i = 4; i >= 2; i = i - 2) begin
       if (applied_next_write[i] && applied_next_address[i] == slot_5)
         next_now = applied_next_data[i];
@@ -1444,26 +1568,20 @@ module aggregator_slice #(
       // pop the head and hand it to the read-out
       pop_now = 1'b1;
       queue_change = 1'b1;
-      queue_dest = grant_dest_2;
-      if (grant_tail_2 == grant_slot_2)
+      queue_dest = grant_dest_4;
+      if (grant_tail_4 == grant_slot_4)
         queue_valid_after = 1'b0;
       else begin
         queue_head_change = 1'b1;
         queue_head_after = grant_link_now[26:16];
         queue_tick_after = grant_link_now[15:0];
       end
-      job_push = 1'b1;
-      job_data = {2'd0, grant_tag_2, column_bc_3[C_SEQUENCE +: 16], column_bc_3[C_FLOW +: 20],
-                  column_bc_3[B_CLASS +: 2], grant_dest_2, grant_link_2, grant_flush_2,
-                  1'b0, column_a_3[A_COUNT +: 5], column_bc_3[B_FIRST +: 12], grant_slot_2};
     end
 
     if (valid_5 && kind_5 == K_LOCK) begin
       if (stage_flag[5]) begin
         // drop a vector that found no lock entry
-        job_push = 1'b1;
-        job_data = {2'd0, 32'd0, 16'd0, 20'd0, 2'd0, record_dest_5, 2'd0, 1'b1,
-                    1'b0, count_5, first_5, slot_5};
+        drop_push = 1'b1;
       end else
         enqueue(record_dest_5, slot_5);
     end
@@ -1587,7 +1705,7 @@ module aggregator_slice #(
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (i = 1; i <= 5; i = i + 1) begin
+      for (i = 1; i <= 6; i = i + 1) begin
         history_keyed[i] <= 1'b0;
         history_key[i] <= 24'd0;
         history_open[i] <= 1'b0;
@@ -1596,6 +1714,11 @@ module aggregator_slice #(
         history_limit[i] <= 5'd0;
         history_class[i] <= 2'd0;
         history_location[i] <= 12'd0;
+        applied_prev_write[i] <= 1'b0;
+        applied_prev_address[i] <= 11'd0;
+        applied_prev_data[i] <= 11'd0;
+      end
+      for (i = 1; i <= 5; i = i + 1) begin
         history_lookup_write[i] <= 1'b0;
         history_lookup_way[i] <= 3'd0;
         history_lookup_set[i] <= 9'd0;
@@ -1603,9 +1726,6 @@ module aggregator_slice #(
         applied_next_write[i] <= 1'b0;
         applied_next_address[i] <= 11'd0;
         applied_next_data[i] <= 27'd0;
-        applied_prev_write[i] <= 1'b0;
-        applied_prev_address[i] <= 11'd0;
-        applied_prev_data[i] <= 11'd0;
         applied_queue_write[i] <= 1'b0;
         applied_queue_address[i] <= 11'd0;
         applied_queue_data[i] <= 27'd0;
@@ -1637,7 +1757,7 @@ module aggregator_slice #(
       stat_increment <= 8'd0;
     end else begin
       // shift both histories
-      for (i = 5; i > 1; i = i - 1) begin
+      for (i = 6; i > 1; i = i - 1) begin
         history_keyed[i] <= history_keyed[i-1];
         history_key[i] <= history_key[i-1];
         history_open[i] <= history_open[i-1];
@@ -1646,6 +1766,11 @@ module aggregator_slice #(
         history_limit[i] <= history_limit[i-1];
         history_class[i] <= history_class[i-1];
         history_location[i] <= history_location[i-1];
+        applied_prev_write[i] <= applied_prev_write[i-1];
+        applied_prev_address[i] <= applied_prev_address[i-1];
+        applied_prev_data[i] <= applied_prev_data[i-1];
+      end
+      for (i = 5; i > 1; i = i - 1) begin
         history_lookup_write[i] <= history_lookup_write[i-1];
         history_lookup_way[i] <= history_lookup_way[i-1];
         history_lookup_set[i] <= history_lookup_set[i-1];
@@ -1653,9 +1778,6 @@ module aggregator_slice #(
         applied_next_write[i] <= applied_next_write[i-1];
         applied_next_address[i] <= applied_next_address[i-1];
         applied_next_data[i] <= applied_next_data[i-1];
-        applied_prev_write[i] <= applied_prev_write[i-1];
-        applied_prev_address[i] <= applied_prev_address[i-1];
-        applied_prev_data[i] <= applied_prev_data[i-1];
         applied_queue_write[i] <= applied_queue_write[i-1];
         applied_queue_address[i] <= applied_queue_address[i-1];
         applied_queue_data[i] <= applied_queue_data[i-1];
@@ -1713,12 +1835,12 @@ module aggregator_slice #(
       // pop report, after the head registers change
       pop_valid <= pop_now;
       if (pop_now) begin
-        pop_dest <= grant_dest_2;
-        pop_flow <= column_bc_3[C_FLOW +: 20];
-        pop_class <= column_bc_3[B_CLASS +: 2];
-        pop_count <= column_a_3[A_COUNT +: 5] + 6'd1;
-        pop_tag <= grant_tag_2;
-        pop_flush <= grant_flush_2;
+        pop_dest <= grant_dest_4;
+        pop_flow <= grant_flow_4;
+        pop_class <= grant_class_4;
+        pop_count <= grant_members_4;
+        pop_tag <= grant_tag_4;
+        pop_flush <= grant_flush_4;
       end
 
       stat_increment <= {action == ACT_TIMEOUT,
@@ -1732,10 +1854,26 @@ module aggregator_slice #(
   // -------------------------------------------------------------------
   // free lists
 
+  // Pop in the cycle after the decision, so that the decision logic does not
+  // reach the list registers. The next decision is two cycles later and sees
+  // the pop.
+  reg slot_pop_5;
+  reg row_pop_5;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_pop_5 <= 1'b0;
+      row_pop_5 <= 1'b0;
+    end else begin
+      slot_pop_5 <= slot_pop;
+      row_pop_5 <= row_pop;
+    end
+  end
+
   slice_free_list #(.COUNT(1280), .WIDTH(11), .WORDS_W(9)) slot_free (
     .clk(clk), .rst(rst),
     .push_valid(free_slot_valid), .push_value(free_slot),
-    .pop(slot_pop), .out_valid(slot_free_valid), .out_value(slot_free_value));
+    .pop(slot_pop_5), .out_valid(slot_free_valid), .out_value(slot_free_value));
 
   // Register returned rows, so that the read-out's row count does not reach the
   // free list's word logic in the same cycle. A row comes back one cycle later.
@@ -1755,7 +1893,7 @@ module aggregator_slice #(
   slice_free_list #(.COUNT(2560), .WIDTH(12), .WORDS_W(10)) row_free (
     .clk(clk), .rst(rst),
     .push_valid(row_return_valid), .push_value(row_return),
-    .pop(row_pop), .out_valid(row_free_valid), .out_value(row_free_value));
+    .pop(row_pop_5), .out_valid(row_free_valid), .out_value(row_free_value));
 
   // -------------------------------------------------------------------
   // member pool: four lanes of 2,560 handles, and the row chain
@@ -1788,22 +1926,27 @@ module aggregator_slice #(
   // take a grant in a pipeline read cycle, so that it reads in the free one
   assign grant_take = !slot_phase && !clearing && (grant_count != 5'd0) && (job_count <= 5'd10);
 
-  // the queue link of the head, with the enqueues of the read cycle and of the slot before
-  assign grant_link_now = (applied_queue_write[1] && applied_queue_address[1] == grant_slot_2) ?
-                               applied_queue_data[1] :
-                               (applied_queue_write[3] && applied_queue_address[3] == grant_slot_2) ?
-                               applied_queue_data[3] : queue_3;
+  // The queue link of the head misses the enqueues of the slot before the
+  // read, of the read cycle and of the hold cycle. Take the first two in the
+  // hold cycle and the last one at the pop.
+  assign grant_link_now = (applied_queue_write[1] && applied_queue_address[1] == grant_slot_4) ?
+                          applied_queue_data[1] : grant_next_4;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       grant_read <= 1'b0;
+      grant_wait <= 1'b0;
+      grant_hold <= 1'b0;
       grant_pop <= 1'b0;
     end else begin
       grant_read <= grant_take;
-      grant_pop <= grant_read;
+      grant_wait <= grant_read;
+      grant_hold <= grant_wait;
+      grant_pop <= grant_hold;
     end
   end
 
+  // step the grant through read, wait and hold
   always @(posedge clk) begin
     grant_dest_1 <= grant_next[3:0];
     grant_slot_1 <= queue_head[grant_next[3:0]];
@@ -1812,50 +1955,64 @@ module aggregator_slice #(
     grant_flush_1 <= grant_next[38];
     grant_dest_2 <= grant_dest_1;
     grant_slot_2 <= grant_slot_1;
-    grant_tail_2 <= (queue_tail_change && queue_dest == grant_dest_1) ? queue_tail_after : queue_tail[grant_dest_1];
     grant_link_2 <= grant_link_1;
     grant_tag_2 <= grant_tag_1;
     grant_flush_2 <= grant_flush_1;
+    grant_dest_3 <= grant_dest_2;
+    grant_slot_3 <= grant_slot_2;
+    grant_link_3 <= grant_link_2;
+    grant_tag_3 <= grant_tag_2;
+    grant_flush_3 <= grant_flush_2;
+    grant_dest_4 <= grant_dest_3;
+    grant_slot_4 <= grant_slot_3;
+    grant_tag_4 <= grant_tag_3;
+    grant_flush_4 <= grant_flush_3;
   end
 
-  // Hold each job for a cycle with the raw count, limit and bytes left, so
-  // that no record read reaches the job memory in the cycle of the read, and
-  // derive the member count and the seal reason from the held fields. The
-  // grant path and the apply stage push in cycles of opposite parity, so one
-  // register serves both.
-  reg         job_held;
-  reg [104:0] job_held_data;
-  reg [4:0]   job_held_limit;
-  reg [16:0]  job_held_bytes;
-  reg         job_held_grant;
+  // hold the words of the output registers for the pop
+  wire [5:0] grant_members_3 = {1'b0, column_a_4[A_COUNT +: 5]} + 6'd1;
+
+  always @(posedge clk) begin
+    grant_tail_4 <= (queue_tail_change && queue_dest == grant_dest_3) ? queue_tail_after : queue_tail[grant_dest_3];
+    grant_next_4 <= (applied_queue_write[2] && applied_queue_address[2] == grant_slot_3) ? applied_queue_data[2] :
+                    (applied_queue_write[4] && applied_queue_address[4] == grant_slot_3) ? applied_queue_data[4] :
+                    next_4;
+    grant_members_4 <= grant_members_3;
+    grant_class_4 <= column_bc_4[B_CLASS +: 2];
+    grant_flow_4 <= column_bc_4[C_FLOW +: 20];
+  end
+
+  // Push a grant's job in its hold cycle, from the output registers, so that
+  // the read-out starts before the pop. A dropped lock decision pushes its job
+  // in the cycle after its apply, so the two never meet.
+  wire [1:0]   grant_reason_3 = (column_a_4[A_COUNT +: 5] == column_bc_4[B_LIMIT +: 5]) ? `SEAL_COUNT :
+                                (column_a_4[A_BYTES +: 17] == 17'd0) ? `SEAL_BYTES : `SEAL_TIMEOUT;
+  wire [107:0] grant_job = {grant_reason_3, grant_tag_3, column_bc_4[C_SEQUENCE +: 16], column_bc_4[C_FLOW +: 20],
+                            column_bc_4[B_CLASS +: 2], grant_dest_3, grant_link_3, grant_flush_3,
+                            grant_members_3, column_bc_4[B_FIRST +: 12], grant_slot_3};
+  reg          drop_job_valid;
+  reg  [107:0] drop_job;
 
   always @(posedge clk or posedge rst) begin
     if (rst)
-      job_held <= 1'b0;
+      drop_job_valid <= 1'b0;
     else
-      job_held <= job_push;
+      drop_job_valid <= drop_push;
   end
 
-  always @(posedge clk) begin
-    job_held_data <= {job_data[105:29], job_data[27:0]};
-    job_held_limit <= column_bc_3[B_LIMIT +: 5];
-    job_held_bytes <= column_a_3[A_BYTES +: 17];
-    job_held_grant <= grant_pop;
-  end
+  always @(posedge clk)
+    drop_job <= {2'd0, 32'd0, 16'd0, 20'd0, 2'd0, record_dest_5, 2'd0, 1'b1,
+                 {1'b0, count_5} + 6'd1, first_5, slot_5};
 
-  wire [4:0] job_held_count = job_held_data[27:23];
-  wire [1:0] job_reason = !job_held_grant ? 2'd0 :
-                          (job_held_count == job_held_limit) ? `SEAL_COUNT :
-                          (job_held_bytes == 17'd0) ? `SEAL_BYTES : `SEAL_TIMEOUT;
-  wire [107:0] job_written = {job_reason, job_held_data[104:28], {1'b0, job_held_count} + 6'd1,
-                              job_held_data[22:0]};
+  wire         job_push = grant_hold || drop_job_valid;
+  wire [107:0] job_data = grant_hold ? grant_job : drop_job;
 
   // -------------------------------------------------------------------
   // read-out
 
   slice_readout readout (
     .clk(clk), .rst(rst),
-    .job_valid(job_held), .job_data(job_written), .job_count(job_count),
+    .job_valid(job_push), .job_data(job_data), .job_count(job_count),
     .pool_address(pool_read_address), .pool_data(pool_read_data),
     .chain_address(chain_read_address), .chain_data(chain_read_data),
     .free_row_valid(free_row_valid), .free_row(free_row),

@@ -12,7 +12,9 @@ module slice_event_fifo #(
   input  [WIDTH-1:0] in_data,
   output             out_valid,
   input              out_take,
-  output [WIDTH-1:0] out_data
+  output [WIDTH-1:0] out_data,
+  output             next_valid,
+  output [WIDTH-1:0] next_data
 );
 
   // capture the port
@@ -72,6 +74,10 @@ module slice_event_fifo #(
 
   assign out_valid = (count != 4'd0);
   assign out_data = entries[head];
+
+  // head of the next cycle, valid only in a cycle without a take
+  assign next_valid = (count != 4'd0) || captured;
+  assign next_data = (count == 4'd0) ? captured_data : entries[head];
 
 `ifndef SYNTHESIS
   // check that no event arrives at a full FIFO

@@ -21,6 +21,7 @@ module slice_free_list #(
   reg  [WORDS_W-1:0] read_pointer;
   reg  [WORDS_W:0]   stored;
   reg                reading;
+  reg                arriving;
   reg  [WIDTH-1:0]   ready [0:5];
   reg  [2:0]         ready_count;
   wire [3*WIDTH-1:0] read_data;
@@ -30,18 +31,20 @@ module slice_free_list #(
 
   // Returned values are stored three to a word. Reads are issued from
   // registered counts only, so that a pop never reaches the read pointer in
-  // the same cycle, and the ready buffer always has room for a whole word.
-  wire issue = (stored != 0) && (ready_count + (reading ? 3'd3 : 3'd0) <= 3'd3);
+  // the same cycle, and the ready buffer always has room for a whole word. A
+  // word arrives two cycles after its read, through the output register, and
+  // one read at most is on its way.
+  wire issue = (stored != 0) && !reading && !arriving && (ready_count <= 3'd3);
 
   // Move gathered values straight to the ready buffer while no word is
-  // stored, so that no returned value is out of reach of a pop.
-  wire drain = (stored == 0) && !reading && (ready_count <= 3'd3);
+  // stored or on its way, so that no returned value is out of reach of a pop.
+  wire drain = (stored == 0) && !reading && !arriving && (ready_count <= 3'd3);
   wire store = push_valid && (gathered == 2'd2) && !drain;
 
   assign out_valid = fresh_left || (ready_count != 3'd0);
   assign out_value = fresh_left ? fresh[WIDTH-1:0] : ready[0];
 
-  slice_memory #(.WIDTH(3 * WIDTH), .DEPTH(1 << WORDS_W), .ADDRESS_W(WORDS_W)) values (
+  slice_memory #(.WIDTH(3 * WIDTH), .DEPTH(1 << WORDS_W), .ADDRESS_W(WORDS_W), .OUTPUT_REGISTER(1)) values (
     .clk(clk),
     .write_enable(store),
     .write_address(write_pointer),
@@ -72,10 +75,10 @@ module slice_free_list #(
         ready_next[i] = gather[1];
       if (drain && offset == {1'b0, gathered} && push_valid)
         ready_next[i] = push_value;
-      if (reading && offset <= 3'd2)
+      if (arriving && offset <= 3'd2)
         ready_next[i] = read_data[WIDTH*offset +: WIDTH];
     end
-    count_next = ready_count + (reading ? 3'd3 : 3'd0) + (drain ? {1'b0, gathered} + {2'd0, push_valid} : 3'd0);
+    count_next = ready_count + (arriving ? 3'd3 : 3'd0) + (drain ? {1'b0, gathered} + {2'd0, push_valid} : 3'd0);
   end
 
   always @(posedge clk or posedge rst) begin
@@ -88,6 +91,7 @@ module slice_free_list #(
       read_pointer <= 0;
       stored <= 0;
       reading <= 1'b0;
+      arriving <= 1'b0;
       for (j = 0; j < 6; j = j + 1)
         ready[j] <= 0;
       ready_count <= 3'd0;
@@ -115,6 +119,7 @@ module slice_free_list #(
         read_pointer <= read_pointer + 1'b1;
       stored <= stored + {{WORDS_W{1'b0}}, store} - {{WORDS_W{1'b0}}, issue};
       reading <= issue;
+      arriving <= reading;
 
       for (j = 0; j < 6; j = j + 1)
         ready[j] <= take ? ready_next[j+1] : ready_next[j];

@@ -4,7 +4,8 @@ module slice_memory #(
   parameter WIDTH = 36,
   parameter DEPTH = 512,
   parameter ADDRESS_W = 9,
-  parameter DISTRIBUTED = 0
+  parameter DISTRIBUTED = 0,
+  parameter OUTPUT_REGISTER = 0
 ) (
   input                  clk,
   input                  write_enable,
@@ -50,7 +51,17 @@ module slice_memory #(
         data <= storage[read_address];
       end
 
-      assign read_data = data;
+      // Register the block output in the fabric, because Yosys does not map
+      // the DP16KD output register and the block's own clock-to-output leaves
+      // too little of the cycle for logic at full size.
+      if (OUTPUT_REGISTER) begin : output_register
+        reg [WIDTH-1:0] held;
+        always @(posedge clk)
+          held <= data;
+        assign read_data = held;
+      end else begin : direct
+        assign read_data = data;
+      end
     end
   endgenerate
 
