@@ -477,6 +477,15 @@ struct Model::State {
   }
 
   void seal(VectorRecord& vector, SealReason reason, uint64_t cycle) {
+    // A vector sealed by count or bytes after its deadline still counts among
+    // the vectors ahead of later deadlines (b in the specification, Sealing),
+    // so it takes a turn as a timeout seal would.
+    if (reason != SealReason::timeout) {
+      bool by_change = false;
+      uint64_t deadline = deadline_cycle(vector, &by_change);
+      if (deadline != kNever && deadline <= cycle)
+        timeout_due[vector.slice & 3] = seal_due_cycle(vector, deadline, by_change);
+    }
     vector.state = VectorState::sealed;
     vector.reason = reason;
     vector.seal_cycle = cycle;

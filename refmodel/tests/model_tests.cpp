@@ -384,6 +384,48 @@ TEST(timeout_burst_sealed_at_the_rate) {
   CHECK(!slow.model.passed() || slow.model.summary().errors > 0);
 }
 
+TEST(count_seal_after_deadline_takes_a_turn) {
+  // two vectors of slice 0 share a deadline, and the first is sealed by count after it
+  uint32_t flows[2] = {0, 0};
+  for (uint32_t flow = 0x3000, found = 0; found < 2; ++flow)
+    if (slice_of(flow, 3) == 0)
+      flows[found++] = flow;
+  auto open_both = [&](Bench& bench) {
+    bench.model.set_timeout(0, 0, 4);
+    bench.flow(flows[0], FlowClass::parallel, 2);
+    bench.flow(flows[1], FlowClass::parallel, 32);
+    uint32_t first = bench.next_handle++;
+    uint32_t second = bench.next_handle++;
+    bench.model.event_sent(bench.now_ps(), 0, {flows[0], 3, 64, first});
+    bench.model.event_sent(bench.now_ps(), 0, {flows[1], 3, 64, second});
+    bench.run(10);
+    bench.model.trace_event(bench.cycle, 0, first, 0);
+    bench.model.trace_event(bench.cycle, 0, second, 0);
+    bench.run(1);
+    uint64_t deadline = (bench.model.vectors().back().open_tick + 4) * kTickCycles;
+    bench.run(deadline - 5 - bench.cycle);
+    bench.event(flows[0], 3);
+    return deadline;
+  };
+
+  // the second is then due one interval after the first
+  Bench legal;
+  uint64_t deadline = open_both(legal);
+  legal.run(deadline + 22 - legal.cycle);
+  legal.timeout(flows[1], 3);
+  legal.run(1);
+  CHECK_EQ(legal.model.summary().errors, 0u);
+  CHECK_EQ(legal.model.summary().timeout_seals_checked, 1u);
+
+  // and one cycle more is late
+  Bench late;
+  deadline = open_both(late);
+  late.cycle = deadline + 23;
+  late.timeout(flows[1], 3);
+  late.run(1);
+  CHECK_EQ(late.errors(ErrorKind::timeout_late), 1u);
+}
+
 TEST(timeout_register_change) {
   Bench bench;
   bench.model.set_timeout(0, 2, 1000);
