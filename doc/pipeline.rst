@@ -191,10 +191,11 @@ Block RAM reads
 ---------------
 
 An ECP5 DP16KD without its output register has a clock-to-output of 4.07 ns
-at speed grade 8, against 0.70 ns with it. In the full design the 204 blocks
-fill four rows across the die, so a slice's blocks and its logic lie far
-apart, and a block RAM read followed by logic in the same cycle takes 14 to
-20 ns there. Yosys does not map the DP16KD output register, so every read that
+at speed grade 8, against 0.70 ns with it (Trellis timing database, DP16KD
+with ``REGMODE`` ``NOREG`` and ``OUTREG``). In the full design the 204 blocks
+fill the four block RAM rows of the die, so a slice's blocks and its logic lie
+far apart, and a block RAM read followed by logic in the same cycle cannot
+close there. Yosys does not map the DP16KD output register, so every read that
 feeds logic is followed by a fabric register that has the block output as its
 only load, and the logic starts from that register in the cycle after.
 
@@ -216,6 +217,7 @@ The stage 2 read address is an AND-OR of the candidate slots, whose selects
 (event hit, chained link, forwarded link, list head of each class, lock
 decision) are registered from the command in stage 1, and the grant's slot in
 the other cycle.
+
 The row chain is the one read without its own register. Its output passes one
 select into the row register, which addresses the pool and the chain, and a
 row lasts two cycles of read-out, so a register after the chain read would
@@ -785,7 +787,9 @@ read-out job pushed in the hold step         113.4    per-destination count upda
 unlink of the last apply forwarded again     113.1    column A output register, member count, decision, lookup way into the history
 ============================================ ======== ================================================
 
-The figure moves by a few MHz from one netlist to the next with the placement.
+The figure moves by a few MHz from one netlist to the next with the placement,
+and the last netlist gives 108.6 and 114.5 MHz with seeds 2 and 3 of the same
+nextpnr command.
 No path from a block RAM output is among the worst any more. The remaining
 ones are the count update, the decision and apply stages (about eight LUT
 levels with 5 to 6.6 ns of routing) and the timeout read address, so 125 MHz
@@ -924,16 +928,16 @@ Run each part with ``make model``, or alone with:
 ============== =============== ============ ========== =========
 Part           States          Rules fired  Threads    Time
 ============== =============== ============ ========== =========
-1              638,080         2,734,848    1          77 s
-1, atomic key  797,184         3,786,176    1          88 s
-2              77,825          166,048      1          6 s
-3              984,064         4,213,760    2          43 s
-4 (25 slots)   5,145,923       14,754,837   2          228 s
+1              638,080         2,734,848    2          33 s
+1, atomic key  797,184         3,786,176    2          48 s
+2              77,825          166,048      2          3 s
+3              984,064         4,213,760    2          56 s
+4 (25 slots)   4,990,128       14,259,091   3          159 s
 ============== =============== ============ ========== =========
 
-These are the figures of ``make build/model/slice_partN.ok`` for each part
-(``scripts/run_model.sh``, wall clock) with the early lookup read and the
-grant pop one slot after its read. The bounded search of part 4 explores a few
+These are the figures of ``make model`` (``scripts/run_model.sh``, wall
+clock, 31 runs with their expected results) with the early lookup read and
+the grant pop one slot after its read. The bounded search of part 4 explores a few
 percent more or fewer states from run to run with more than one thread, and
 ``make model`` runs it with three to keep it well inside five minutes. Before
 the early read the parts took 351,232, 77,825, 560,640 and 2,748,452 states,

@@ -182,7 +182,7 @@ Port                           Dir   Use
 ``grant_link[1:0]``            in
 ``grant_tag[31:0]``            in
 ``grant_flush``                in    1 frees the vector without read-out
-``pop_valid``                  out   one pulse per grant, after ``head_*`` reflects the pop
+``pop_valid``                  out   one pulse per grant, once ``head_*`` reflects the pop, 7 or 8 cycles after an idle grant
 ``pop_dest[3:0]``              out
 ``pop_flow[19:0]``             out
 ``pop_class[1:0]``             out
