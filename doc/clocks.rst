@@ -79,8 +79,10 @@ by two flip-flops in its own clock. Three causes put a domain in reset:
 - any PLL out of lock,
 - a reset request for that domain or ``core_reset_request``.
 
-A request is a core-domain level or pulse. It holds its domain in reset for at
-least 16 ``core_clk`` cycles, while it is high and for 15 cycles after it falls.
+A request is a core-domain level or pulse. ``clock_reset`` captures it in a
+flip-flop first, so it takes effect one cycle later. It holds its domain in
+reset for at least 16 ``core_clk`` cycles, while it is high and for 15 cycles
+after it falls.
 The end of a board reset or of a PLL unlock is stretched in the same way.
 
 ================ ================= =========================== =====================================================
@@ -91,6 +93,11 @@ Reset            Clock             Requested by                Released
 ``rst_tx[s]``    ``tx_clk[s]``     ``tx_reset_request[s]``     2 ``tx_clk[s]`` edges after the restart sequence below
 ``rst_sram[b]``  ``sram_clk``      ``sram_reset_request[b]``   2 ``sram_clk`` edges after the stretch ends
 ================ ================= =========================== =====================================================
+
+``rst_core`` leaves its release flip-flop through a global buffer (DCCA) on
+one of the free global networks, because it reaches about 26,000 flip-flops.
+Its release is timed like any core path, from that flip-flop through the
+global network to each asynchronous reset pin.
 
 ``rst_sram[b]`` also loads tap 0 into every DELAYF of bank b. The first SRAM
 command after its release is timed in the flow context controller chapter,

@@ -646,8 +646,8 @@ Results
 
 The figures below are from seed 1, with ``build/tb/obj/Vevent_aggregator
 --seed 1 --known tests/cases/known_failures.txt ci`` and ``full``, on the RTL
-of commit 012f2fb (the RTL of the latest full-size run). Of the 40 ``ci``
-scenarios 35 pass and 5 fail, each listed in ``tests/cases/known_failures.txt``
+of commit 46bc5fa (the RTL of the latest full-size run). Of the 40 ``ci``
+scenarios 36 pass and 4 fail, each listed in ``tests/cases/known_failures.txt``
 with its cause. The table gives the failing scenarios and a few that passed
 for the first time. Both ``full`` scenarios pass. No vector of either suite is
 overtaken, and every timeout seal meets the ``14 + 4b`` bound except in the
@@ -656,7 +656,7 @@ listed ``lock_path_storm``.
 ======================== ============================================================================================
 Scenario                 Outcome
 ======================== ============================================================================================
-capacity_atomic          fails (known). The second vector of the fill leaves 2,038 ns after its last member behind one older frame, because the registered lock and grant interfaces add about five cycles to the atomic frame ahead
+capacity_atomic          passes. The second vector of the fill leaves 1,981 ns after its last member behind one older frame (2,038 ns on 012f2fb), because an ingress message that finds its queue idle now skips the block RAM
 lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. Lock decisions of timed-out atomic vectors wait behind hand-overs and timeouts in slice 0, so 20 timeout seals are late, 20 vectors are overtaken by the model's rule, which assumes a 16-cycle lock path, and one vector misses the 2 µs bound
 timeout_two_ticks        fails (known). Its stimulus no longer gives a lock decision in half of the slots of the two-cycle slot slice, so the worst mix is not reached
 slice_stall_events       fails (known). Slice 0 never leaves events waiting for eight cycles, so the stall is not reached
@@ -669,24 +669,31 @@ release_storm            passes. 2,048 releases at the full ingress rate, all ma
 ============================================ =================== ===================
 Figure                                       ``full_rate``       ``single_flow``
 ============================================ =================== ===================
-messages accepted                            62.505 M/s          62.507 M/s
-events and releases accepted                 52.623 and 9.883    54.583 and 7.923
+messages accepted                            62.502 M/s          62.500 M/s
+events and releases accepted                 52.640 and 9.863    54.563 and 7.937
                                              M/s                 M/s
-behind at most one older frame, checked      898, max 1.270 µs   811, max 1.136 µs
-behind two or more older frames              3,299, max 2.771 µs 1,755, max 4.035 µs
+behind at most one older frame, checked      936, max 1.199 µs   829, max 1.141 µs
+behind two or more older frames              3,256, max 2.664 µs 1,740, max 3.980 µs
 overtaken (errors)                           0                   0
-timeout seals checked                        1,537, worst 22     1,531, worst 22
-                                             cycles after turn   cycles after turn
+timeout seals checked                        1,503, worst 22     1,504, worst 22
+                                             cycles after        cycles after
+                                             deadline            deadline
 ============================================ =================== ===================
 
-Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) is
-97.3%, 3,553 of 3,653 lines. The four-state check (``make xcheck``) shows no
+Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) was
+97.3%, 3,553 of 3,653 lines, on commit 012f2fb, and was not measured again. The four-state check (``make xcheck``) shows no
 unknown control output after reset. Other seeds are not part of CI. During
 development, seeds 2 and 3 showed latency misses in ``capacity_atomic`` and
 ``egress_overload`` that seed 1 does not show.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
+
+The last run, on commit e0a7a8e (RTL of 012f2fb, netlist flattened before
+mapping), passed in 1,402 s: 160 vectors and 624 events matched the RTL run at
+the pins and 18 host counters were read and checked there. It has not been
+run on the netlist that keeps the units apart until mapping. The first run
+that gave a result is described below.
 
 ``make netlist-smoke`` was run on commit fccc39c, whose testbench is that of
 commit 273fff6, with ``build/tb/netlist`` removed first and the netlist that
