@@ -399,23 +399,31 @@ rx crossing                     4 core                     43 ns
 alignment, CRC, decode          3 core                     32 ns
 elastic FIFO and steering       6 core                     64 ns
 context read and update         about 14 core              149 ns
-slice lookup, slot, queue       about 10 core              107 ns
-arbiter grant                   4 core                     43 ns
-egress crossing and serializer  about 8 tx                 64 ns
-**path before the link wait**                              **about 0.52 µs**
+slice lookup, slot, queue       9 or 10 core               107 ns
+head shown to grant             7 to 10 core               107 ns
+grant to the first read-out     10 or 11 core              117 ns
+beat
+first beat to the first header  measured 60 to 89 ns       89 ns
+bit at the pins
+**path before the link wait**                              **about 0.73 µs**
 lock table, atomic vectors      9 core, 1 more per         96 ns
                                 request ahead
-**atomic path before the wait**                            **about 0.62 µs**
+**atomic path before the wait**                            **about 0.82 µs**
 =============================== ========================== ===========
+
+The slice, grant and read-out rows are those of Sealing and of the pipeline
+chapter (Latency). The arbiter grants from the heads shown 7 cycles before and
+gives each link a turn every fourth cycle. The last row is the largest figure
+that ``make links-test`` measured.
 
 A link takes its next vector when its frame FIFO holds fewer than
 ``LEAD_BEATS`` (12) beats, which is at least 0.74 µs of wire time. The read-out
 of a granted vector waits for at most three other vectors of the same slice,
 3 x 18 beats, which is 0.58 µs, so the read-out always finishes before the
 frame ahead has left and adds nothing to the wait. A vector that finds its
-link idle therefore leaves after about 0.52 µs plus at most 0.58 µs of read-out
+link idle therefore leaves after about 0.73 µs plus at most 0.58 µs of read-out
 wait, and one that finds a full frame just started leaves after about
-0.52 µs plus 1.15 µs. Both are below 2 µs. A timed-out vector follows the same
+``0.73 + 1.15 = 1.88 µs``. Both are below 2 µs. A timed-out vector follows the same
 path after its seal, within the bound that Sealing gives.
 
 An atomic vector whose flow holds no lock passes the lock table between its
@@ -425,10 +433,12 @@ request that enters the lock table ahead of the seal adds one cycle. Releases
 go first and the slices take turns, so without releases a seal waits behind
 at most three seals of other slices and the earlier seals of its own slice.
 An atomic vector that finds a full frame just started leaves after about
-``0.62 + 1.15 = 1.77 µs`` plus one cycle for each request ahead of its seal,
-which stays below 2 µs with up to 21 requests ahead. During a release storm of
+``0.82 + 1.15 = 1.97 µs`` plus one cycle for each request ahead of its seal,
+which stays below 2 µs with up to 2 requests ahead. With more requests ahead
+and a full frame just started, an atomic vector misses 2 µs, which is a known
+limit. During a release storm of
 0.67 releases per cycle a seal gets one cycle in three, so 9 seals ahead cost
-27 cycles (0.29 µs) and the vector can leave after 2.05 µs. The testbench
+27 cycles (0.29 µs) and the vector can leave after 2.26 µs. The testbench
 applies the 2 µs bound to atomic vectors whose flow held no lock, and reports
 the vectors that waited for their lock apart.
 
@@ -531,11 +541,11 @@ Latency on a contended link
 The 2 µs bound holds for a vector that waits behind at most one frame. When
 the other three destinations of the same link each have an older eligible
 vector of 32 members, oldest-first arbitration sends those three first, so the
-last header leaves ``0.50 + 4 x 1.15 = 5.1 µs`` after its last member, or
+last header leaves ``0.73 + 4 x 1.15 = 5.33 µs`` after its last member, or
 ``0.85 + 4 x 1.15 = 5.45 µs`` with the full internal allowance. Two full vectors
 of one destination sealed together meet the same arithmetic, because the
 second waits for the first and for any frame ahead of it, which is
-``0.50 + 2 x 1.15 = 2.8 µs``. A 1 Gb/s link that carries 32-member vectors
+``0.73 + 2 x 1.15 = 3.03 µs``. A 1 Gb/s link that carries 32-member vectors
 cannot meet both the bound and these cases. The
 design keeps the link rate and oldest-first order, and the testbench reports
 the latency of contended vectors apart from the others rather than as meeting

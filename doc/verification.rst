@@ -681,7 +681,7 @@ timeout seals checked                        1,503, worst 22     1,504, worst 22
 ============================================ =================== ===================
 
 Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) was
-97.3%, 3,553 of 3,653 lines, on commit 012f2fb, and was not measured again. The four-state check (``make xcheck``) shows no
+97.4%, 3,758 of 3,858 lines, on the RTL of commit 46bc5fa. The four-state check (``make xcheck``) shows no
 unknown control output after reset. Other seeds are not part of CI. During
 development, seeds 2 and 3 showed latency misses in ``capacity_atomic`` and
 ``egress_overload`` that seed 1 does not show.
@@ -689,10 +689,11 @@ development, seeds 2 and 3 showed latency misses in ``capacity_atomic`` and
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-The last run, on commit e0a7a8e (RTL of 012f2fb, netlist flattened before
-mapping), passed in 1,402 s: 160 vectors and 624 events matched the RTL run at
-the pins and 18 host counters were read and checked there. It has not been
-run on the netlist that keeps the units apart until mapping. The first run
+The last run, on the RTL and synthesis script of commit 46bc5fa (units kept
+apart until mapping), passed in 775 s: 152 vectors and 624 events matched the
+RTL run at the pins to the picosecond and 18 host counters were read and
+checked there. The run before it, on commit e0a7a8e (RTL of 012f2fb, netlist
+flattened before mapping), passed in 1,402 s with 160 vectors. The first run
 that gave a result is described below.
 
 ``make netlist-smoke`` was run on commit fccc39c, whose testbench is that of

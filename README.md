@@ -76,8 +76,8 @@ commit 46bc5fa, whose RTL is that of the last full-size run
 | Oldest-first grant | no vector overtaken in any scenario of either suite | `make test`, `make test-full`, seed 1, commit 46bc5fa |
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1, commit 46bc5fa |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; no port takes a transfer in reset, and each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit 46bc5fa |
-| Netlist smoke test | passes in 1,402 s: the synthesized netlist matches the RTL run at the pins vector by vector (160 vectors, 624 events, 18 host counters checked at the pins); not run on commit 46bc5fa | `make netlist-smoke`, commit e0a7a8e (RTL of 012f2fb) |
-| Line coverage | 97.3% of RTL lines (3,553 of 3,653); not run on commit 46bc5fa | `make coverage`, seed 1, commit 012f2fb |
+| Netlist smoke test | passes in 775 s: the synthesized netlist matches the RTL run at the pins vector by vector (152 vectors, 624 events, 18 host counters checked at the pins) | `make netlist-smoke`, RTL and synthesis script of commit 46bc5fa |
+| Line coverage | 97.4% of RTL lines (3,758 of 3,858) | `make coverage`, seed 1, RTL of commit 46bc5fa |
 | Four-state check | no unknown control output after reset | `make xcheck`, commit 46bc5fa |
 | Murphi models | 31 runs give their expected result: every configuration of the protocol, slice pipeline, lock table and context replay models passes and every bad variant fails | `make model`, commit 9a1318d |
 | Reference model | 46 unit tests pass | `make refmodel-test`, commit 46bc5fa |
@@ -89,8 +89,8 @@ commit 46bc5fa, whose RTL is that of the last full-size run
 
 | Item | Best figure | Target |
 |---|---|---|
-| Core clock, full design | 78.1 MHz after placement (seed 2 of four, 69.1 to 78.1), `runs/2026-12-22-host-centre` | 93.75 MHz |
-| Routing, full design | router2 on no seed: 22,504 overused wires at best (seed 1, iteration 9), then rising on every seed | routed |
+| Core clock, full design | 80.0 MHz after placement (static placer, regions of the links, contexts and host only, seed 1, `runs/2026-12-22-placer-trials`); 69.1 to 78.1 MHz on four seeds with the committed flow (`runs/2026-12-22-host-centre`) | 93.75 MHz |
+| Routing, full design | router2 on no seed: 22,504 overused wires at best with the committed regions (seed 1, iteration 9, `runs/2026-12-22-host-centre`), 4,868 with the static placer and block RAM pins alone (seed 1, iteration 14, `runs/2026-12-22-placer-trials`), then rising on every run | routed |
 | SRAM and rx clocks, full design | met after placement on all four seeds (`sram_clk` 158.6 to 166.8 MHz, slowest rx clock 252.1 MHz), not routed | 150 and 250 MHz |
 | Slice out of context | 113.1 MHz (108.6 and 114.5 on seeds 2 and 3), commit 7c460cc | 125 MHz |
 | Context controller `sram_clk` out of context | 193.1 MHz on commit 012f2fb, 199.1 to 205.0 MHz on other seeds and placements | 200 MHz |
@@ -122,7 +122,20 @@ Each entry gives the figure, its source and what limits it.
    `runs/2026-12-22-registered-boundaries`, and 22,504 to 25,721 on `runs/2026-12-22-host-centre` at iteration 9, rising to over 51,000 by iteration 23. Its
    congestion map puts the remaining overuse in the centre, where the arbiter,
    the lock table and steering meet the 1,528 nets from the slices and the
-   1,624 nets from the ingress links. Hold, routed crossing bounds, the
+   1,624 nets from the ingress links. `runs/2026-12-22-placer-trials` placed
+   the same netlist with the static placer, which now places in about 15
+   minutes because the block RAMs are fixed before placement, and without the
+   logic regions: router2's floor fell to 4,868 and 5,321 overused wires (seeds
+   1 and 2, iteration 14) and rose after it, while the core estimate after
+   placement fell to 64.1 and 66.4 MHz, because the links' cells left their
+   pins (ingress paths up to 17.7 ns). With the logic regions the static placer
+   reached 24,285, and the heap placer without them 9,742. These figures
+   point to the regions of the slices and the centre as a cause of the
+   congestion, and to the links' regions as needed for their timing. Keeping
+   only the regions of the links, context controllers and host port gave the
+   best core estimates so far (80.0 and 78.5 MHz on seeds 1 and 2) and a
+   floor of 8,981 to 10,007; the committed flow does not use this set yet.
+   Hold, routed crossing bounds, the
    seal-and-dispatch loop paths and the bitstream of the full design are
    therefore not available.
 3. **Slice timing out of context.** The slice reaches 113.1 MHz (commit
@@ -217,8 +230,13 @@ Each entry gives the figure, its source and what limits it.
     `make records-test` covers it in the dispatch records. The core paths
     after placement (`scripts/placement_paths.py`) are an estimate from
     nextpnr's distance formula and typical cell delays, not routed delays.
-    Several specification tables (Budgets, Latency on a contended link) still
-    count 4 cycles from head to grant against the arbiter chapter's 7 to 10.
+    The specification's Latency tables count 7 to 10 cycles from head to
+    grant and 10 or 11 from grant to the first read-out beat, which gives
+    about 0.73 µs before the link wait and 0.82 µs for an atomic vector. An
+    atomic vector whose flow holds no lock, behind a full frame just started
+    and more than two lock table requests ahead of its seal, misses 2 µs by
+    design (1.97 µs plus one cycle per request); the testbench has no
+    scenario for this case.
 19. **Assumed figures.** Every datasheet figure in the budgets (DELAYF tap,
     IDDRX1F window, PLL phase, SRAM timing, pad delays) is assumed and marked
     so, and nextpnr models no clock network delay.
