@@ -18,12 +18,15 @@ Time base
 
 The ``time_base`` unit contains one free-running 16-bit tick counter in the
 core domain. It advances once every 16 core cycles (170.7 ns). Each slice and
-the arbiter get their own registered copy of the count (``tick_copy``), so
-that each copy can be placed beside its receiver. The arbiter captures its
-copy once more, so it sees the count one cycle after the slices do. Its age
-``now_tick - head_tick`` therefore never goes below zero, because a head tick
-reaches the arbiter at least two cycles after the slice stamped it. The top
-level shows the slices' copy as ``now_tick``. Timeout and
+the arbiter get their own registered copy of the count, so that each copy can
+be placed beside its receiver, and each receiver captures its copy once more
+on entry. The slices' copies (``slice_tick``) are loaded from the next count,
+so a slice works with the same tick in the same cycle as the arbiter's copy
+(``dispatch_tick``) before its capture. The arbiter therefore sees the count
+one cycle after the slices do. Its age ``now_tick - head_tick`` never goes
+below zero, because a head tick reaches the arbiter at least two cycles after
+the slice stamped it. The top level shows the tick that the slices work with
+as ``now_tick``. Timeout and
 watchdog registers are given in ticks. Ages are computed modulo 2^16 ticks
 (11.2 ms) for vectors and modulo 2^24 ticks for outstanding records, which keep
 a 24-bit stamp built from ``now_tick`` and an 8-bit extension in the arbiter.
@@ -166,7 +169,7 @@ number sent with each event.
 Port                           Dir   Use
 ============================== ===== =========================================================
 ``clk``, ``rst``               in
-``now_tick[15:0]``             in    time base
+``slice_tick[15:0]``           in    time base copy, captured on entry as ``now_tick``
 ``event_valid[1:0]``           in    from context controller 0 and 1, one event in every valid cycle
 ``event_slice[3:0]``           in    slice of the event, 2 bits per bank, events of other slices are ignored
 ``event_ready[1:0]``           out   from a flip-flop, high while at least 5 of the bank's 8 FIFO entries are free

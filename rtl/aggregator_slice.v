@@ -7,7 +7,7 @@ module aggregator_slice #(
 ) (
   input              clk,
   input              rst,
-  input      [15:0]  now_tick,
+  input      [15:0]  slice_tick,
 
   input      [1:0]   event_valid,
   input      [3:0]   event_slice,
@@ -60,6 +60,14 @@ module aggregator_slice #(
 
   output reg [7:0]   stat_increment
 );
+
+  // capture the time base's copy
+  reg [15:0] now_tick;
+  always @(posedge clk or posedge rst)
+    if (rst)
+      now_tick <= 16'd0;
+    else
+      now_tick <= slice_tick;
 
   // command kinds
   localparam K_EVENT = 2'd0, K_TIMEOUT = 2'd1, K_LOCK = 2'd3;

@@ -93,13 +93,15 @@ module event_aggregator (
   /* verilator lint_off UNUSEDSIGNAL */
   wire [15:0] now_tick;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [79:0] tick_copy;
+  wire [15:0] dispatch_tick;
+  wire [63:0] slice_tick;
 
-  time_base #(.COPIES(5)) time_base (
-    .clk       (core_clk),
-    .rst       (rst_core),
-    .now_tick  (now_tick),
-    .tick_copy (tick_copy)
+  time_base #(.SLICES(4)) time_base (
+    .clk           (core_clk),
+    .rst           (rst_core),
+    .now_tick      (now_tick),
+    .dispatch_tick (dispatch_tick),
+    .slice_tick    (slice_tick)
   );
 
   // host configuration
@@ -335,7 +337,7 @@ module event_aggregator (
       aggregator_slice #(.SLICE(slice)) unit (
         .clk                 (core_clk),
         .rst                 (rst_core),
-        .now_tick            (tick_copy[16*slice +: 16]),
+        .slice_tick          (slice_tick[16*slice +: 16]),
         .event_valid         (context_out_valid),
         .event_slice         (context_out_slice),
         .event_ready         (slice_event_ready[2*slice +: 2]),
@@ -436,7 +438,7 @@ module event_aggregator (
   dispatch_arbiter dispatch (
     .clk                (core_clk),
     .rst                (rst_core),
-    .now_tick           (tick_copy[64 +: 16]),
+    .now_tick           (dispatch_tick),
     .head_valid         (head_valid),
     .head_tick          (head_tick),
     .grant_valid        (grant_valid),

@@ -1,12 +1,13 @@
 // Core time base
 
 module time_base #(
-  parameter COPIES = 5
+  parameter SLICES = 4
 ) (
   input  wire                  clk,
   input  wire                  rst,
-  output wire [15:0]           now_tick,
-  output reg  [16*COPIES-1:0]  tick_copy
+  output reg  [15:0]           now_tick,
+  output reg  [15:0]           dispatch_tick,
+  output reg  [16*SLICES-1:0]  slice_tick
 );
 
   // count one tick every 16 core cycles
@@ -25,14 +26,20 @@ module time_base #(
         count <= count + 1'b1;
     end
 
-  // Give every receiving unit its own copy register, so each copy can be placed next to its receiver. Every copy
-  // lags the count by the same cycle, and now_tick shows the copies' value.
-  always @(posedge clk or posedge rst)
-    if (rst)
-      tick_copy <= {COPIES{16'd0}};
-    else
-      tick_copy <= {COPIES{count}};
+  wire [15:0] count_next = (divider == 4'd15) ? count + 1'b1 : count;
 
-  assign now_tick = tick_copy[15:0];
+  // Give every receiving unit its own copy register, so each copy can be placed next to its receiver. A slice
+  // captures its copy once more on entry, so the slices' copies are loaded from the next count. Every unit then
+  // works with a tick that lags the count by one cycle, which now_tick shows.
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      now_tick      <= 16'd0;
+      dispatch_tick <= 16'd0;
+      slice_tick    <= {SLICES{16'd0}};
+    end else begin
+      now_tick      <= count;
+      dispatch_tick <= count;
+      slice_tick    <= {SLICES{count_next}};
+    end
 
 endmodule
