@@ -13,16 +13,18 @@ A derived figure is computed from the other two in this chapter.
 Producing the figures
 ---------------------
 
-``make budgets`` synthesizes and routes the pinout check design exactly as
-``make pinout`` does (same sources, constraint file and nextpnr options, so the
-same placement), and also writes the routed netlist and an SDF file into
-``build/budgets``. ``scripts/lvds_budget.py`` then reads the routed delay of
-every net of each interface from the SDF file, checks the cells and clock
-routing in the routed netlist, and prints every table of this chapter. It fails
-when an expected cell, net or arc is missing, when a line of the SDF file does
-not parse, or when a margin is negative. The same target then runs
-``scripts/sram_budget.py`` on the same routed design for the SRAM read capture,
-whose arithmetic is in the flow context controller chapter. ``make
+``make budgets`` reads the routed full design of the committed seed
+(``build/pnr/seed1``, written by ``make pnr`` or ``make pnr-seeds``) and fails
+when its SDF file or routed netlist is missing. ``scripts/lvds_budget.py``
+reads the routed delay of every net of each interface from the SDF file,
+checks the cells and clock routing in the routed netlist, and prints every
+table of this chapter. It fails when an expected cell, net or arc is missing,
+when a line of the SDF file does not parse, or when a margin is negative. The
+same target then runs ``scripts/sram_budget.py`` on the same routed design for
+the SRAM read capture, whose arithmetic is in the context controller chapter.
+``make budgets-pinout`` runs both scripts on the pinout check design instead,
+which it synthesizes and routes exactly as ``make pinout`` does and writes to
+``build/budgets``, so that the I/O timing can be checked in a few minutes. ``make
 budgets-selftest`` shows that the LVDS script fails on a netlist without one
 capture cell, an SDF file without one clock net, and an SDF line that does not
 parse, and that the SRAM script fails on a netlist without one SRAM I/O cell

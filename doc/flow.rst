@@ -206,7 +206,7 @@ Place and route
 ::
 
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 2 --lpf constraints/event_aggregator.lpf
-                --placer heap --router router2 --pre-place flow/floorplan.py --seed 1
+                --placer static --router router1 --pre-place flow/floorplan.py --seed 1
                 --pre-route flow/placement_dump.py --report report.json --detailed-timing-report
                 --write routed.json --sdf event_aggregator.sdf --textcfg event_aggregator.config
 
@@ -222,22 +222,25 @@ path from ``placed.json`` and the netlist, with nextpnr's distance estimate
 for each net and typical cell delays of the Trellis database, and writes the
 failing endpoints by unit pair and the worst path of each pair to
 ``build/pnr/seedN/placement_paths.txt``. The figures are a guide to where the
-time goes, not a timing result. A block RAM output, for example, is counted
-at its clock-to-output time of 4.1 ns without output register. Each run is limited to ``PNR_TIMEOUT`` (four hours), and a
+time goes, not a timing result, and they lie well above the routed delays.
+In ``runs/2026-12-22-router1`` the placement of seed 1 was estimated at 79.97
+MHz and routed at 94.50 MHz. A block RAM output is counted at its
+clock-to-output time of 4.1 ns without output register. Each run is limited
+to ``PNR_TIMEOUT`` (four hours), and a
 run that is stopped by the limit writes no report and fails. Give
 ``FLOORPLAN=0`` to place without regions and ``PNR_DIR`` to keep such a run
 apart.
 
-The placer is HeAP (``--placer heap``). The static placer stalled on the full
-design with about a fifth of the block RAMs still overlapping after 55
-minutes, because the design uses 205 of the 208, and it did not converge on
-the lock table placed alone. HeAP ends with its own annealing refinement, so the
-annealing placer alone (``--placer sa``) was not tried. The router is router2, because router1 still had 231,000
-of 365,078 arcs queued after 42 minutes on the first full-size run, and
-router2 routes in parallel threads. Neither router has routed the design at
-94% of the logic cells. In ``runs/2026-12-22-floorplan-regions`` router2 still
-had 66,700 overused wires after three iterations with the floorplan and
-68,074 after seven without it.
+Full-size runs use the static placer (``--placer static``) and router1.
+The static placer had stalled on the first full-size run with a fifth of the
+block RAMs overlapping, but since the floorplan fixes every block RAM before
+placement it places the full design in about ten minutes. router1 then routes
+it in about 22 minutes (``runs/2026-12-22-router1``). router2 never converged
+on this design: on the same placement its overuse stopped between 7,800 and
+12,000 wires, and with HeAP and the slice and centre regions it never got
+below 22,000. The units out of context are placed by HeAP
+(``--placer heap``), because the static placer did not converge on the lock
+table alone.
 
 No option lets timing fail or leaves a pin unconstrained. The results go to
 ``build/pnr/seedN/``, the bitstream to ``build/event_aggregator.bit`` and the

@@ -6,7 +6,7 @@ BUDGETS_SOURCES := fpga/pin_check_top.v rtl/clock_reset.v
 BUDGETS_LPF := constraints/event_aggregator.lpf
 BUDGETS_RUN = pinout check design, $(shell nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9][0-9.]*'), default seed
 
-.PHONY: budgets budgets-selftest
+.PHONY: budgets budgets-pinout budgets-selftest
 
 # place and route the pinout check exactly as make pinout does, keeping the routed delays
 $(BUDGETS_BUILD)/routed.json: $(BUDGETS_SOURCES) $(BUDGETS_LPF)
@@ -14,9 +14,19 @@ $(BUDGETS_BUILD)/routed.json: $(BUDGETS_SOURCES) $(BUDGETS_LPF)
 	yosys -q -l $(BUDGETS_BUILD)/yosys.log -p "read_verilog $(BUDGETS_SOURCES); synth_ecp5 -top pin_check_top -json $(BUDGETS_BUILD)/pin_check_top.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf $(BUDGETS_LPF) --json $(BUDGETS_BUILD)/pin_check_top.json --textcfg $(BUDGETS_BUILD)/pin_check_top.config --log $(BUDGETS_BUILD)/nextpnr.log --quiet --report $(BUDGETS_BUILD)/report.json --detailed-timing-report --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --write $@
 
-budgets: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py scripts/sram_budget.py
+budgets-pinout: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py scripts/sram_budget.py
 	$(PYTHON) scripts/lvds_budget.py --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --routed $< --run "$(BUDGETS_RUN)"
 	$(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --routed $< --run "$(BUDGETS_RUN)"
+
+# the routed full design of the committed seed, from make pnr or make pnr-seeds
+BUDGETS_FULL     ?= build/pnr/seed$(strip $(file < flow/seed))
+BUDGETS_FULL_RUN  = full design $(BUDGETS_FULL), $(shell nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9][0-9.]*')
+
+budgets: scripts/lvds_budget.py scripts/sram_budget.py
+	@test -s $(BUDGETS_FULL)/event_aggregator.sdf || { echo "budgets: $(BUDGETS_FULL)/event_aggregator.sdf is missing, run make pnr first"; exit 1; }
+	@test -s $(BUDGETS_FULL)/routed.json || { echo "budgets: $(BUDGETS_FULL)/routed.json is missing, run make pnr first"; exit 1; }
+	$(PYTHON) scripts/lvds_budget.py --sdf $(BUDGETS_FULL)/event_aggregator.sdf --routed $(BUDGETS_FULL)/routed.json --run "$(BUDGETS_FULL_RUN)"
+	$(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_FULL)/event_aggregator.sdf --routed $(BUDGETS_FULL)/routed.json --run "$(BUDGETS_FULL_RUN)"
 
 # The scripts must reject a netlist without one capture cell, an SDF without one clock net and a line they cannot
 # parse.

@@ -15,15 +15,16 @@ export SYNTH_NETLIST ECP5_SIM_DIR ECP5_CELLS_SIM
 STAMP   := $(PYTHON) scripts/content_stamp.py
 NEXTPNR := nextpnr-ecp5 $(DEVICE) --threads 1 -q
 
-# The static placer stalled with a fifth of the block RAMs overlapping on the full design, which uses 205 of
-# the 208, and did not converge on the lock table alone, so every run uses the heap placer.
+# Units out of context use HeAP. The static placer did not converge on the lock table alone.
 PLACER := heap
 
 # full-size runs
-# router2 is used because router1 still had 231,000 of 365,078 arcs queued after 42 minutes on the full design.
+# The static placer places the full design in about ten minutes, because the floorplan fixes every block RAM
+# before placement, and router1 routes it in about 22. router2 never got below about 9,000 overused wires on the
+# same placements, and HeAP with the slice and centre regions left it above 22,000.
 PNR_DIR       ?= build/pnr
 FLOORPLAN     ?= 1
-PNR_OPTIONS   := --placer $(PLACER) --router router2 $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
+PNR_OPTIONS   := --placer static --router router1 $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 PNR_JOBS      ?= 2
 PNR_NEXTPNR   := nextpnr-ecp5 $(DEVICE) --threads 2 -q
 PNR_TIMEOUT   ?= 4h

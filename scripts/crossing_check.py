@@ -104,8 +104,6 @@ CROSSINGS = [
      'core_clk', r'tx_clk\[\d\]', 'reset', 'reset'),
     ('SRAM reset', ['clocks.*'], ['clocks.sram_domain[*].release_stages_TRELLIS_FF_Q*'],
      'core_clk', 'sram_clk', 'reset', 'reset'),
-    ('phase stepper reset', ['clocks.*'], ['clocks.step_release_TRELLIS_FF_Q*'], 'core_clk', 'sram_clk', 'reset',
-     'reset'),
     ('ingress reset view', ['*'], ['clocks.rx_domain[*].view_stages_TRELLIS_FF_Q*'],
      r'rx_clk\[\d\]', 'core_clk', 'data', 'bit'),
     ('transmit reset view', ['*'], ['clocks.tx_side[*].view_stages_TRELLIS_FF_Q*'],
@@ -217,6 +215,11 @@ class Design:
             return None
         return self.driver.get(bits[0])
 
+    def carries_clock(self, cell):
+        """Whether a global buffer carries a clock. A buffer fed from logic carries a reset or other data."""
+        source = self.net_driver(cell, 'CLKI')
+        return source is None or self.cells[source[0]]['type'] not in ('TRELLIS_FF', 'TRELLIS_COMB')
+
     def clock_domain(self, cell, pin):
         """Name and period of the clock on a clock pin, traced back to its PLL, divider or pad."""
         source = self.net_driver(cell, pin)
@@ -280,6 +283,8 @@ class Design:
         kind = self.cells[cell]['type']
         if kind in ('TRELLIS_COMB', 'TRELLIS_RAMW'):
             return None
+        if kind == 'DCCA' and not self.carries_clock(cell):
+            return None
         if kind == 'TRELLIS_FF':
             return self.clock_domain(cell, 'CLK')[0]
         if kind == 'DP16KD':
@@ -297,8 +302,10 @@ class Design:
     def comb_inputs(self, cell, pin):
         """Inputs of a combinational cell that reach an output, with the cell delay of each."""
         connections = self.cells[cell]['connections']
+        through_buffer = self.cells[cell]['type'] == 'DCCA' and not self.carries_clock(cell)
         inputs = [name for name, direction in self.cells[cell]['port_directions'].items()
-                  if direction == 'input' and connections.get(name) and name not in CLOCK_PINS
+                  if direction == 'input' and connections.get(name)
+                  and (name not in CLOCK_PINS or through_buffer and name == 'CLKI')
                   and not re.match(r'^(WAD\d|WD|WRE)$', name)]
         result = []
         for name in inputs:
