@@ -115,6 +115,13 @@ reset in the core domain. A view is asserted together with its domain reset and
 released 2 ``core_clk`` edges after the domain reset is released. A core port
 that faces a domain must accept no transfer while its view is high.
 
+Each context controller captures ``sram_in_reset`` in a register of its own, so
+its pipeline reacts to a PHY reset one core cycle later and can still accept a
+request and send commands in that cycle. This is safe because the PHY takes no
+command until it has calibrated again, and the request behind every such
+command keeps its slot and is replayed (flow context controller chapter, Reset
+behaviour).
+
 ``plls_locked`` is high while all three PLLs are locked. It falls at once when a
 PLL loses lock and rises 2 ``core_clk`` edges after the last PLL locks.
 

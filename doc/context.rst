@@ -12,13 +12,15 @@ PHY half (``rtl/sram_phy.v`` and ``rtl/context_calibration.v``) runs in
 place in the I/O cells of the data pins. Three asynchronous FIFOs connect the
 halves: read commands and write commands go to the PHY, and responses come back
 in the order the SRAM executed the commands. The event input from flow
-steering and the event output to the slices are registered at both ends.
+steering, the event output to the slices, the host request and the status
+outputs are registered at both ends.
 
 Ports and parameters
 --------------------
 
 The ports are those of the unit interface chapter, with the event handshake
-of the next section, a grant input per slice and one status output.
+of the next section, a grant input per slice, the acknowledge of the host
+request (section Host access) and one status output.
 
 ============================== ===== ======== =====================================================
 Port                           Dir   Clock    Use
@@ -26,7 +28,9 @@ Port                           Dir   Clock    Use
 ``in_ready``                   out   core     grant to flow steering, from a flip-flop
 ``out_ready[3:0]``             in    core     grant of slice s at bit s
 ``bank_ready``                 out   core     from a flip-flop
-``status[15:0]``               out   core     calibration and pipeline state, below
+``sram_in_reset``              in    core     core view of ``rst_sram``, captured before any logic
+``host_acknowledge``           out   core     the host request was taken, from a flip-flop
+``status[15:0]``               out   core     calibration and pipeline state, below, from flip-flops
 ============================== ===== ======== =====================================================
 
 =========== =====================================================================
@@ -43,7 +47,9 @@ Bits        ``status``
 =========== =====================================================================
 
 Bits 1 and 4 to 13 come from the ``sram_clk`` domain through two-flop
-synchronizers. They are static while bit 0 is set.
+synchronizers. They are static while bit 0 is set. The whole word passes one
+more register before it leaves the controller, so it shows the state of the
+cycle before.
 
 ==================== ======= ================================================================
 Parameter            Default Use
@@ -126,9 +132,9 @@ live at once, and 32 is the next power of two. With 16 slots the table would
 limit the controller to 16 requests in 23 to 26 cycles, about 0.6 to 0.7 per
 cycle. The table is full only
 when 32 requests are between allocation and write confirmation. Then the
-lookup stage holds its request, ``host_ready`` goes low once the accept
-register is also taken, and events queue in the input receiver until its
-grant falls.
+lookup stage holds its request, a host access waits in the request register
+once the accept register is also taken, and events queue in the input
+receiver until its grant falls.
 
 Requests are resolved in slot order, one per cycle, in two stages. The resolve
 stage waits for the read data of an event or a host read and picks the context
@@ -185,8 +191,30 @@ effect in the order in which the controller accepts them. A host read returns
 the word as the pipeline sees it, including writes that have not yet reached
 the SRAM. ``host_done`` pulses when a read or write resolves. A read or write
 of a reserved flow, and command 0, complete at once with no effect and read
-data 0. Only one host access is in progress at a time, and ``host_ready`` is
-low until its ``host_done``.
+data 0. Only one host access is in progress at a time, and the pipeline takes
+no host access from its acceptance until its ``host_done``.
+
+The host port and the controller sit apart on the die, so the request is
+registered at both ends and uses an acknowledge instead of a ready:
+
+* The host port raises ``host_valid`` with the command, flow and data, and
+  holds all four until it has captured ``host_acknowledge``.
+* The controller captures ``host_valid``. When it holds no request and its
+  acknowledge is low, it loads the request register and raises
+  ``host_acknowledge`` from a flip-flop. The command, flow and data are
+  captured in the same register while it is empty.
+* ``host_acknowledge`` stays high until the controller captures
+  ``host_valid`` low. The host port starts no new request until it has seen
+  the acknowledge fall.
+
+The copies of ``host_valid`` that are still on their way when the request is
+loaded therefore meet a high acknowledge, so every request is taken exactly
+once. The request register passes the access to the accept register as soon
+as the pipeline takes host accesses, so an access reaches the accept register
+three core cycles after the host port raises ``host_valid`` (capture, request
+register, accept register). The host port ends the access when it has captured
+``host_done`` and seen the acknowledge fall, at least eight core cycles after
+it raised ``host_valid``.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -196,8 +224,8 @@ every word of the bank except the calibration word. It waits in its slot until
 all earlier requests have resolved, so their writes reach the SRAM before the
 fill. The PHY then writes addresses ``0x00000`` to ``0x7FFFE`` at one word per
 ``sram_clk`` cycle (3.50 ms). From acceptance until ``host_done``,
-``bank_ready`` and ``host_ready`` are low and the accept register takes no
-event, so no request can meet the fill. Events already sent by steering wait in
+``bank_ready`` is low and the accept register takes no event and no host
+access, so no request can meet the fill. Events already sent by steering wait in
 the input receiver. The controller never initializes on its own. After power-up the SRAM
 holds arbitrary data, and events fail the check and are dropped and counted
 until you initialize the bank or write their contexts.
@@ -339,7 +367,7 @@ Reset behaviour
 ---------------
 
 The core and the PHY restart each other through a handshake. A PHY reset sets
-a restart flag in ``sram_clk``. When the core sees it, or sees
+a restart flag in ``sram_clk``. When the core sees it, or sees its capture of
 ``sram_in_reset``, the core resets its side of the three FIFOs and signals
 the PHY, which resets its side and clears the flag. The core then waits for
 calibration and replays.
@@ -366,9 +394,18 @@ on its way to the pins. Nothing needs to wait: the SRAM clock runs through the
 reset, the bus has been idle for the whole reset (at least 16 core cycles), and
 every DELAYF of the bank was loaded with tap 0 during the reset.
 
-While the PHY is in reset or calibrating, ``bank_ready`` and ``host_ready`` are
-low. Requests already accepted keep their slots. Requests
-that had already resolved keep the context they saw. Their writes, if not yet
+The controller captures ``sram_in_reset`` before any logic, so the pipeline
+sees a PHY reset one core cycle after the view rises. In that first cycle it
+can still accept one request, and in the first two cycles it can still send
+read and write commands into the FIFOs. None of these commands reaches the
+SRAM, because the PHY takes no command until it has calibrated again and the
+core resets the FIFOs long before that. Each of them belongs to a request that
+holds its slot, so the replay below sends it again. From the second cycle of
+the view until the replay has ended, the pipeline accepts no request, and
+``bank_ready`` is low from the third cycle.
+
+Requests already accepted keep their slots. Requests that had already resolved
+keep the context they saw. Their writes, if not yet
 confirmed, are replayed. After calibration the core first sends again every
 write that is not confirmed, in slot order, and then the read of every request
 not yet resolved. A request held in the update stage has written nothing yet,

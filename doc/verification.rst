@@ -315,6 +315,7 @@ reset_rx        Reset of ingress link 5 alone through the ``RESET`` register in 
 reset_tx        Reset of the left transmit side alone: the right side stays up, links 0 and 1 come back, every event for the right side delivered. A burst of 64 single-member vectors of link 0 keeps heads waiting in the first core cycle after the reset ends. While the link trains they are dropped and counted as queued vectors flushed, no grant with a record goes to the link before it is up, and no destination of link 0 keeps a record after the drain
 reset_sram      Reset of SRAM PHY A alone with releases flowing: bank B stays ready, bank A calibrates again, every event of bank A that no slice committed is signalled as a not-ready drop. Events sent as the reset ends are dropped and counted, and the first SRAM request after it is to the calibration word ``0x7FFFF``
 reset_core      Core reset in mid-traffic at half load with every release held back, then a QSPI write selected in the first core cycle after the reset ends and read back, registers and counters at their reset values, no SRAM word corrupted, the design comes up again and carries traffic. The releases held across the reset are sent while new vectors are outstanding and must all be counted unmatched
+host_context    Context words written and read back through ``CONTEXT_FLOW``, ``CONTEXT_DATA`` and ``CONTEXT_COMMAND`` in both banks, each access seen exactly once at the SRAM pins with the written word and check bits, ``CONTEXT_STATUS``, the done interrupt, a reserved flow that reads zero with no SRAM access, a refused command 0, events coalesced under the written contexts, and a write requested while bank A calibrates after a PHY reset, busy until the bank is back and then written once
 drift           Offsets of ±200 ppm with a drift of 150 ppm over 10 to 31 µs periods on every link, beside the skew of up to ±400 ps per pair and clock insertion delay of the shared start, 60 µs of traffic without link drops or CRC errors
 =============== ========================================================================================================
 

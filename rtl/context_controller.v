@@ -25,14 +25,14 @@ module context_controller #(
   output reg          bank_ready,
 
   input  wire         host_valid,
-  output wire         host_ready,
+  output reg          host_acknowledge,
   input  wire [1:0]   host_command,
   input  wire [19:0]  host_flow,
   input  wire [31:0]  host_data,
   output wire         host_done,
   output wire [35:0]  host_read_data,
   output wire [3:0]   stat_increment,
-  output wire [15:0]  status,
+  output reg  [15:0]  status,
 
   output wire         sram_clk_pad,
   output wire [18:0]  sram_addr,
@@ -64,6 +64,13 @@ module context_controller #(
   wire        event_valid, event_ready;
   wire [71:0] event_data;
   reg  [3:0]  slice_permit;
+  reg         sram_in_reset_captured;
+  reg         host_valid_captured;
+  reg         request_valid;
+  reg  [1:0]  request_command;
+  reg  [19:0] request_flow;
+  reg  [31:0] request_data;
+  wire        request_ready;
 
   wire        read_valid, read_ready;
   wire [18:0] read_address;
@@ -93,20 +100,53 @@ module context_controller #(
     .out_data    (event_data)
   );
 
-  // grants of the slices and readiness to steering, both through registers
+  // grants of the slices, the PHY reset view and readiness to steering, all through registers
   always @(posedge clk or posedge rst)
     if (rst) begin
-      slice_permit <= 4'd0;
-      bank_ready   <= 1'b0;
+      slice_permit           <= 4'd0;
+      sram_in_reset_captured <= 1'b1;
+      bank_ready             <= 1'b0;
     end else begin
-      slice_permit <= out_ready;
-      bank_ready   <= pipeline_bank_ready;
+      slice_permit           <= out_ready;
+      sram_in_reset_captured <= sram_in_reset;
+      bank_ready             <= pipeline_bank_ready;
+    end
+
+  // take a host request once and hold it for the pipeline
+  // The host keeps host_valid high until it has captured host_acknowledge. The acknowledge therefore stays high
+  // until host_valid is seen low again, so that the copies of host_valid still on their way are not taken.
+  wire host_load = host_valid_captured && !host_acknowledge && !request_valid;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      host_valid_captured <= 1'b0;
+      host_acknowledge    <= 1'b0;
+      request_valid       <= 1'b0;
+    end else begin
+      host_valid_captured <= host_valid;
+      if (host_load) begin
+        host_acknowledge <= 1'b1;
+        request_valid    <= 1'b1;
+      end else begin
+        if (!host_valid_captured)
+          host_acknowledge <= 1'b0;
+        if (request_ready)
+          request_valid <= 1'b0;
+      end
+    end
+
+  // capture the request fields while no request is held
+  always @(posedge clk)
+    if (!request_valid) begin
+      request_command <= host_command;
+      request_flow    <= host_flow;
+      request_data    <= host_data;
     end
 
   context_pipeline pipeline (
     .clk            (clk),
     .rst            (rst),
-    .sram_in_reset  (sram_in_reset),
+    .sram_in_reset  (sram_in_reset_captured),
     .phy_restart    (restart_core),
     .phy_calibrated (calibrated_core),
     .fifo_reset     (fifo_reset),
@@ -121,11 +161,11 @@ module context_controller #(
     .out_permit     (slice_permit),
     .out_data       (out_data),
     .bank_ready     (pipeline_bank_ready),
-    .host_valid     (host_valid),
-    .host_ready     (host_ready),
-    .host_command   (host_command),
-    .host_flow      (host_flow),
-    .host_data      (host_data),
+    .host_valid     (request_valid),
+    .host_ready     (request_ready),
+    .host_command   (request_command),
+    .host_flow      (request_flow),
+    .host_data      (request_data),
     .host_done      (host_done),
     .host_read_data (host_read_data),
     .stat_increment (stat_increment),
@@ -233,7 +273,12 @@ module context_controller #(
     end
   endgenerate
 
-  assign status = {2'd0, calibration_core[10:1], restarting, initializing, calibration_core[0], calibrated_core};
+  // register the status for the host
+  always @(posedge clk or posedge rst)
+    if (rst)
+      status <= 16'd0;
+    else
+      status <= {2'd0, calibration_core[10:1], restarting, initializing, calibration_core[0], calibrated_core};
 
   sram_phy #(
     .TAP_STEP            (TAP_STEP),

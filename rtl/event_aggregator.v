@@ -195,7 +195,7 @@ module event_aggregator (
   wire [7:0]   context_out_ready;
   wire [215:0] context_out_data;
   wire [1:0]   host_context_valid;
-  wire [1:0]   host_context_ready;
+  wire [1:0]   host_context_acknowledge;
   wire [1:0]   host_context_command;
   wire [19:0]  host_context_flow;
   wire [31:0]  host_context_data;
@@ -218,7 +218,7 @@ module event_aggregator (
     .out_data           (context_out_data[107:0]),
     .bank_ready         (bank_ready[0]),
     .host_valid         (host_context_valid[0]),
-    .host_ready         (host_context_ready[0]),
+    .host_acknowledge   (host_context_acknowledge[0]),
     .host_command       (host_context_command),
     .host_flow          (host_context_flow),
     .host_data          (host_context_data),
@@ -251,7 +251,7 @@ module event_aggregator (
     .out_data           (context_out_data[215:108]),
     .bank_ready         (bank_ready[1]),
     .host_valid         (host_context_valid[1]),
-    .host_ready         (host_context_ready[1]),
+    .host_acknowledge   (host_context_acknowledge[1]),
     .host_command       (host_context_command),
     .host_flow          (host_context_flow),
     .host_data          (host_context_data),
@@ -538,20 +538,20 @@ module event_aggregator (
     .tx_reset_request   (host_tx_reset_request),
     .sram_reset_request (host_sram_reset_request),
     .context_valid      (host_context_valid),
-    .context_ready      (host_context_ready),
     .context_command    (host_context_command),
     .context_flow       (host_context_flow),
     .context_data       (host_context_data),
-    .context_done_in      (host_context_done),
-    .context_read_data_in (host_context_read_data),
-    .context_status_in    (context_status),
-    .ingress_up_in        (ingress_up),
-    .ingress_status_in    (ingress_status),
-    .egress_up_in         (egress_up),
-    .bank_ready_in        (bank_ready),
-    .plls_locked_in       (plls_locked),
-    .outstanding_in       (outstanding),
-    .stat_increment_in    (stat_increment)
+    .context_acknowledge_in (host_context_acknowledge),
+    .context_done_in        (host_context_done),
+    .context_read_data_in   (host_context_read_data),
+    .context_status_in      (context_status),
+    .ingress_up_in          (ingress_up),
+    .ingress_status_in      (ingress_status),
+    .egress_up_in           (egress_up),
+    .bank_ready_in          (bank_ready),
+    .plls_locked_in         (plls_locked),
+    .outstanding_in         (outstanding),
+    .stat_increment_in      (stat_increment)
   );
 
 endmodule

@@ -25,7 +25,7 @@ module host_port (
   output reg  [1:0]   sram_reset_request,
 
   output reg  [1:0]   context_valid,
-  input  wire [1:0]   context_ready,
+  input  wire [1:0]   context_acknowledge_in,
   output reg  [1:0]   context_command,
   output reg  [19:0]  context_flow,
   output reg  [31:0]  context_data,
@@ -43,8 +43,7 @@ module host_port (
 );
 
   // capture the status of every unit
-  // context_ready is not captured, because the context controller takes a request in the cycle in which it
-  // shows ready.
+  reg [1:0]   context_acknowledge;
   reg [1:0]   context_done;
   reg [71:0]  context_read_data;
   reg [31:0]  context_status;
@@ -58,19 +57,21 @@ module host_port (
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      context_done   <= 2'd0;
-      ingress_up     <= 8'd0;
-      egress_up      <= 4'd0;
-      bank_ready     <= 2'd0;
-      plls_locked    <= 1'b0;
-      stat_increment <= 110'd0;
+      context_acknowledge <= 2'd0;
+      context_done        <= 2'd0;
+      ingress_up          <= 8'd0;
+      egress_up           <= 4'd0;
+      bank_ready          <= 2'd0;
+      plls_locked         <= 1'b0;
+      stat_increment      <= 110'd0;
     end else begin
-      context_done   <= context_done_in;
-      ingress_up     <= ingress_up_in;
-      egress_up      <= egress_up_in;
-      bank_ready     <= bank_ready_in;
-      plls_locked    <= plls_locked_in;
-      stat_increment <= stat_increment_in;
+      context_acknowledge <= context_acknowledge_in;
+      context_done        <= context_done_in;
+      ingress_up          <= ingress_up_in;
+      egress_up           <= egress_up_in;
+      bank_ready          <= bank_ready_in;
+      plls_locked         <= plls_locked_in;
+      stat_increment      <= stat_increment_in;
     end
 
   always @(posedge clk) begin
@@ -390,8 +391,10 @@ module host_port (
         irq_status[3] <= 1'b1;
 
       // context access completion
+      // A bank's request is dropped once its acknowledge is seen, and the access ends when the acknowledge has
+      // fallen again, so that the next request cannot meet the acknowledge of this one.
       for (bank_index = 0; bank_index < 2; bank_index = bank_index + 1) begin
-        if (context_valid[bank_index] && context_ready[bank_index])
+        if (context_acknowledge[bank_index])
           context_valid[bank_index] <= 1'b0;
         if (context_done[bank_index]) begin
           context_pending[bank_index] <= 1'b0;
@@ -399,7 +402,7 @@ module host_port (
             context_result <= context_read_data[36*bank_index +: 36];
         end
       end
-      if (context_busy && context_pending == 2'd0 && context_valid == 2'd0) begin
+      if (context_busy && context_pending == 2'd0 && context_valid == 2'd0 && context_acknowledge == 2'd0) begin
         context_busy  <= 1'b0;
         irq_status[4] <= 1'b1;
       end

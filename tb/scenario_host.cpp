@@ -1,0 +1,171 @@
+// Host context access scenario
+
+#include "common.h"
+#include "scenarios.h"
+
+namespace tb {
+
+namespace {
+
+constexpr uint16_t kContextFlow = 0x0100;
+constexpr uint16_t kContextData = 0x0104;
+constexpr uint16_t kContextCommand = 0x0108;
+constexpr uint16_t kContextStatus = 0x010C;
+constexpr uint16_t kContextRead = 0x0110;
+constexpr uint16_t kContextReadCheck = 0x0114;
+constexpr uint16_t kIrqStatus = 0x0014;
+
+// SRAM requests to one word of one bank
+struct WordRequests {
+  unsigned reads = 0;
+  unsigned writes = 0;
+};
+
+void watch_word(Bench& bench, unsigned bank, uint32_t address, WordRequests& requests) {
+  bench.sram(bank).on_request = [address, &requests](Time time, bool write, uint32_t requested) {
+    (void)time;
+    if (requested == address)
+      ++(write ? requests.writes : requests.reads);
+  };
+}
+
+// poll CONTEXT_STATUS until the access is done
+bool wait_not_busy(Bench& bench, uint32_t& status, Time limit) {
+  Time end = bench.now() + limit;
+  while (bench.now() < end) {
+    if (!host_read(bench, kContextStatus, status))
+      return false;
+    if (!(status & 1))
+      return true;
+  }
+  bench.report().fail(bench.now(), format("context access still busy after %.1f us", double(limit) / kUs));
+  return false;
+}
+
+bool context_command(Bench& bench, uint32_t flow, uint32_t data, unsigned command, uint32_t& status,
+                     Time limit = 20 * kUs) {
+  return host_write(bench, kContextFlow, flow) && host_write(bench, kContextData, data) &&
+         host_write(bench, kContextCommand, command) && wait_not_busy(bench, status, limit);
+}
+
+// write a word, read it back, and count the SRAM requests of each access
+void write_and_read(Bench& bench, uint32_t flow, const eva::FlowContext& context) {
+  unsigned bank = eva::bank_of(flow);
+  uint32_t address = eva::context_address(flow);
+  uint64_t word = eva::encode_context(context);
+  WordRequests requests;
+  watch_word(bench, bank, address, requests);
+
+  uint32_t status = 0;
+  if (context_command(bench, flow, uint32_t(word), 2, status) && (status & 2))
+    bench.report().fail(bench.now(), format("write of flow %05x refused, CONTEXT_STATUS %x", flow, status));
+  bench.run_until(bench.now() + 1 * kUs);
+  uint64_t stored = bench.sram(bank).read_word(address);
+  printf("    flow %05x in bank %c: %u SRAM write, word %09llx\n", flow, 'A' + bank, requests.writes,
+         (unsigned long long)stored);
+  if (requests.writes != 1 || requests.reads != 0)
+    bench.report().fail(bench.now(), format("host write of flow %05x made %u SRAM writes and %u reads, expected one write",
+                                            flow, requests.writes, requests.reads));
+  if (stored != word)
+    bench.report().fail(bench.now(), format("flow %05x holds %09llx after the host wrote %09llx", flow,
+                                            (unsigned long long)stored, (unsigned long long)word));
+
+  requests = WordRequests();
+  uint32_t read = 0;
+  uint32_t check = 0;
+  if (context_command(bench, flow, 0, 1, status) && host_read(bench, kContextRead, read) &&
+      host_read(bench, kContextReadCheck, check)) {
+    uint64_t seen = uint64_t(check & 15) << 32 | read;
+    if (seen != word)
+      bench.report().fail(bench.now(), format("host read of flow %05x returned %09llx, expected %09llx", flow,
+                                              (unsigned long long)seen, (unsigned long long)word));
+  }
+  bench.run_until(bench.now() + 1 * kUs);
+  if (requests.reads != 1 || requests.writes != 0)
+    bench.report().fail(bench.now(), format("host read of flow %05x made %u SRAM reads and %u writes, expected one read",
+                                            flow, requests.reads, requests.writes));
+  bench.sram(bank).on_request = nullptr;
+}
+
+}  // namespace
+
+// Context reads and writes through the host registers, in both banks and across a PHY reset
+static void host_context(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  uint32_t value = 0;
+  host_write(bench, kIrqStatus, 0x1F);
+
+  // write and read back a word in each bank
+  uint32_t flows[2] = {flow_in_bank(bench, 0), flow_in_bank(bench, 1)};
+  eva::FlowContext context = make_context(eva::FlowClass::parallel, 2, 0, 3);
+  context.sequence = 0x0100;
+  for (uint32_t flow : flows)
+    write_and_read(bench, flow, context);
+  if (host_read(bench, kIrqStatus, value) && !(value & 16))
+    bench.report().fail(bench.now(), format("IRQ_STATUS %x, context access done not set", value));
+
+  // a reserved flow completes at once with no SRAM access and reads zero
+  uint32_t reserved = eva::kCalibrationAddress << 1;
+  WordRequests requests;
+  watch_word(bench, eva::bank_of(reserved), eva::kCalibrationAddress, requests);
+  uint32_t status = 0;
+  if (context_command(bench, reserved, 0, 1, status) && host_read(bench, kContextRead, value) && value != 0)
+    bench.report().fail(bench.now(), format("read of the reserved flow returned %08x", value));
+  bench.sram(eva::bank_of(reserved)).on_request = nullptr;
+  if (requests.reads || requests.writes)
+    bench.report().fail(bench.now(), format("reserved flow access made %u reads and %u writes", requests.reads,
+                                            requests.writes));
+
+  // command 0 is refused, and the next command clears the refusal
+  host_write(bench, kContextCommand, 0);
+  if (host_read(bench, kContextStatus, status) && status != 2)
+    bench.report().fail(bench.now(), format("CONTEXT_STATUS %x after command 0, expected 2", status));
+
+  // the written contexts drive the slices
+  for (uint32_t flow : flows)
+    board.define_flow(flow, context);
+  Time sent = bench.now();
+  for (unsigned index = 0; index < 8; ++index)
+    board.send_event(index, flows[index & 1], 3 + (index & 1), 64);
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+  check_all_delivered(bench, sent + 1 * kUs);
+
+  // a write requested during calibration is held and executed once when the bank is back
+  Probe bank_ready = bench.design("bank_ready");
+  if (!bank_ready.valid()) {
+    bench.report().fail(bench.now(), "no bank_ready signal in the design");
+    return;
+  }
+  uint32_t flow = flow_in_bank(bench, 0);
+  eva::FlowContext held = make_context(eva::FlowClass::ordered, 4, 0, 2);
+  held.sequence = 0x0200;
+  uint64_t word = eva::encode_context(held);
+  requests = WordRequests();
+  watch_word(bench, 0, eva::context_address(flow), requests);
+  host_write(bench, 0x0010, 1u << 10);
+  host_write(bench, kContextFlow, flow);
+  host_write(bench, kContextData, uint32_t(word));
+  host_write(bench, kContextCommand, 2);
+  if (bank_ready.read() & 1)
+    bench.report().fail(bench.now(), "bank A was ready again before the held write was issued");
+  if (host_read(bench, kContextStatus, status) && !(status & 1))
+    bench.report().fail(bench.now(), format("CONTEXT_STATUS %x during calibration, expected busy", status));
+  if (wait_not_busy(bench, status, 200 * kUs)) {
+    bench.run_until(bench.now() + 1 * kUs);
+    printf("    held write of flow %05x: %u SRAM write after the PHY reset, CONTEXT_STATUS %x\n", flow, requests.writes,
+           status);
+    if (status != 0)
+      bench.report().fail(bench.now(), format("CONTEXT_STATUS %x after the held write", status));
+    if (requests.writes != 1)
+      bench.report().fail(bench.now(), format("held write made %u SRAM writes, expected one", requests.writes));
+    if (bench.sram(0).read_word(eva::context_address(flow)) != word)
+      bench.report().fail(bench.now(), format("flow %05x does not hold the word written during calibration", flow));
+  }
+  bench.sram(0).on_request = nullptr;
+  board.define_flow(flow, held);
+  check_clean_links(bench);
+}
+
+static Registration registration("host_context", "ci", 300, true, host_context);
+
+}  // namespace tb

@@ -221,9 +221,8 @@ Each entry gives the figure, its source and what limits it.
 17. **Registered interfaces.** `make interfaces` lists 38 exceptions on
     commit 46bc5fa: the slices use the time base's tick copies in logic (12)
     and the context controllers' reset, status and host request paths (26).
-    The host port cannot capture `context_ready` until the controller changes,
-    because the controller takes a request in the cycle in which it shows
-    ready.
+    The context controllers now capture all of theirs, with an acknowledge
+    handshake for the host request, so 12 remain.
 18. **Checks with limits.** The netlist smoke test replaces the reference
     model by a match at the pins against the RTL run of the same seed.
     Nothing checks `now_tick` across its wrap at the top level (11.2 ms);
