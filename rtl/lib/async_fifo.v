@@ -88,11 +88,17 @@ module async_fifo #(
     end
 
   // read side, first word registered ahead
+  // The empty compare is registered from the next pointers, so load starts at a flip-flop and only selects
+  // between two compares. The flag is exact, because wr_gray_sync takes wr_gray_meta and rd_gray takes
+  // rd_gray_next at the same edge.
   wire [DEPTH_LOG2:0] wr_pointer_rd = from_gray(wr_gray_sync);
-  wire                not_empty     = wr_gray_sync != rd_gray;
+  reg                 not_empty;
   reg                 out_valid;
   reg  [WIDTH-1:0]    out_data;
+  reg  [DEPTH_LOG2:0] rd_gray_plus;
   wire                load          = not_empty && (!out_valid || rd_ready);
+  wire [DEPTH_LOG2:0] rd_gray_next  = load ? rd_gray_plus : rd_gray;
+  wire [DEPTH_LOG2:0] rd_pointer_next = rd_pointer + 1'b1;
 
   assign rd_valid = out_valid;
   assign rd_data  = out_data;
@@ -106,18 +112,22 @@ module async_fifo #(
     if (rd_rst) begin
       rd_pointer   <= 0;
       rd_gray      <= 0;
+      rd_gray_plus <= to_gray(1);
       wr_gray_meta <= 0;
       wr_gray_sync <= 0;
+      not_empty    <= 1'b0;
       out_valid    <= 1'b0;
     end else begin
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
+      not_empty    <= load ? wr_gray_meta != rd_gray_plus : wr_gray_meta != rd_gray;
+      rd_gray      <= rd_gray_next;
       if (load) begin
-        rd_pointer <= rd_pointer + 1'b1;
-        rd_gray    <= to_gray(rd_pointer + 1'b1);
-        out_valid  <= 1'b1;
+        rd_pointer   <= rd_pointer_next;
+        rd_gray_plus <= to_gray(rd_pointer_next + 1'b1);
+        out_valid    <= 1'b1;
       end else if (rd_ready)
-        out_valid  <= 1'b0;
+        out_valid    <= 1'b0;
     end
 
 endmodule
