@@ -18,13 +18,15 @@ Checks in CI
 synthesis (about 12 minutes) does not wait for the testbench:
 
 - ``synth``, then ``pack``, which is not run after ``synth`` has failed
-- ``lint``, ``flow-test`` and ``refmodel-test``
+- ``lint``, ``flow-test``, ``interfaces``, ``refmodel-test``,
+  ``statistics-test``, ``lock-test``, ``links-test``, ``records-test`` and
+  ``xcheck``
 - ``test``, then ``mutation-check`` once ``synth`` has ended
 
 Each step writes its output to ``build/ci/STEP.log``. The progress lines give
 each step's start, result and time, and a failing step also prints the end of
 its log. The run ends with one line per step and a line such as
-``ci: 7 passed, 0 failed``, and it exits non-zero if any step failed. A step
+``ci: 13 passed, 0 failed``, and it exits non-zero if any step failed. A step
 that leaves no result counts as failed. ``.ci/run`` installs the Debian
 packages that the checks use, checks that the FPGA tools of the machine image
 are on the path, and runs ``make ci``.

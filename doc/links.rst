@@ -569,11 +569,7 @@ ready held high, a grant held for three cycles, a frame of 42 beats).
 
 ``make interfaces`` checks these boundaries together with every other
 boundary of the core domain (flow chapter, Registered interfaces). On the RTL
-of commit 452ac5a it finds 9,918 crossing net bits and 62 exceptions, none of them
-at a link, the arbiter's link inputs, steering or the host port's status
-inputs. The slices read ``now_tick``, ``timeout_ticks``, ``dest_slot_cap`` and
-``dest_handle_cap`` in logic without capturing them (36 exceptions). The
-context controllers read ``sram_in_reset`` and the host's context request in
-logic and drive ``context_ready`` and ``context_status`` from logic (26
-exceptions, two of them the host port's uncaptured ``context_ready``). Both
-need a capture stage inside those units.
+of commit 0a5c728 it finds no exception. Each slice captures its copy of the
+time base, and the context controllers capture ``sram_in_reset`` and the
+host's context request and drive their status and acknowledge from
+flip-flops.

@@ -161,7 +161,7 @@ floorplan: build/floorplan/grid.json $(SYNTH_JSON)
 floorplan-picture: build/floorplan/grid.json
 	$(PYTHON) scripts/floorplan_regions.py --grid $< --picture doc/floorplan.png
 
-# registered interfaces between the centre units, outside CI until every unit meets them
+# registered interfaces between the core units
 # The check reads a structural netlist, flattened before any mapping, because after synth_ecp5 a LUT is named
 # after a net it touches and no longer tells which unit it belongs to.
 INTERFACES_JSON := build/interfaces/$(TOP).json
