@@ -260,6 +260,8 @@ module dispatch_records (
   wire        sweep_hazard   = hazard(sweep_record, in_flight, flight_record);
 
   // take a flushed tag, lowest link first, or else a release
+  // A flushed tag is taken only into an empty request register, so that the pop of its FIFO does not wait for
+  // the issue decision. A flush then loses one cycle after a busy register, which flushes can spare.
   wire        request_free;
   reg  [1:0]  flush_link;
   integer     l;
@@ -269,7 +271,7 @@ module dispatch_records (
       if (!flush_empty[l])
         flush_link = l[1:0];
     flush_pop = 4'd0;
-    if (request_free && flush_empty != 4'hF)
+    if (!request_valid && flush_empty != 4'hF)
       flush_pop[flush_link] = 1'b1;
   end
 
