@@ -568,13 +568,11 @@ released before its write is confirmed, and checks it in the same way.
 Known limitations
 -----------------
 
-* Out of context (``make ooc``, heap placer, seed 1, commit 012f2fb) the
-  controller reaches 138.9 MHz on the core clock and 193.1 MHz on
-  ``sram_clk``, against 125 and 200 MHz, with 3,468 logic cells. On seeds 2
-  and 3 of nearly the same RTL ``sram_clk`` reached 205.0 and 199.1 MHz, so
-  its margin depends on placement. The remaining ``sram_clk`` paths are five
-  to six LUT levels, in the calibration (state to ``capture_fall`` enable) and
-  in the command selection.
+* Out of context (``make ooc``, heap placer, seed 1, commit 0a5c728) the
+  controller reaches 148.2 MHz on the core clock and 220.1 MHz on
+  ``sram_clk``, against 125 and 200 MHz. Before the dual-clock FIFO's empty
+  flag was registered, ``sram_clk`` reached 193.1 to 205.0 MHz depending on
+  placement, limited by the FIFO's read side.
 * All 36 pins of a bank share one delay, so the skew between pins on the board
   and at the SRAM outputs is not calibrated away. The budget covers it with
   the board mismatch and the SRAM's own figures.

@@ -361,8 +361,10 @@ Pops wait in one 16-entry queue per slice, which is the most grants that a
 slice can hold, and a pop that finds its queue full stops the testbench. A
 queued pop keeps only the record index of its tag, because the generation is
 already in the RAM. Flushed tags wait in one queue per link and releases in
-the release queue. The request register takes one of them, flushed tags first,
-in every cycle in which it is empty or its request is chosen.
+the release queue. The request register takes one of them, flushed tags first.
+A release is taken in every cycle in which the register is empty or its
+request is chosen, and a flushed tag only in a cycle in which it is empty, so
+that the pop of a flushed tag queue never waits for the choice of the cycle.
 
 Release rate
 ~~~~~~~~~~~~

@@ -24,7 +24,9 @@ PLACER := heap
 # same placements, and HeAP with the slice and centre regions left it above 22,000.
 PNR_DIR       ?= build/pnr
 FLOORPLAN     ?= 1
-PNR_OPTIONS   := --placer static --router router1 $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
+# router1's timing-driven ripup routes the critical arcs again once the design is routed. On seed 3 of the
+# netlist of 0a5c728 it raised the core clock from 92.50 to 95.07 MHz on the same placement.
+PNR_OPTIONS   := --placer static --router router1 --tmg-ripup $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 PNR_JOBS      ?= 2
 PNR_NEXTPNR   := nextpnr-ecp5 $(DEVICE) --threads 2 -q
 PNR_TIMEOUT   ?= 4h
