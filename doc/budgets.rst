@@ -14,7 +14,7 @@ Producing the figures
 ---------------------
 
 ``make budgets`` reads the routed full design of the committed seed
-(``build/pnr/seed1``, written by ``make pnr`` or ``make pnr-seeds``) and fails
+(``build/pnr/seed2``, written by ``make pnr`` or ``make pnr-seeds``) and fails
 when its SDF file or routed netlist is missing. ``scripts/lvds_budget.py``
 reads the routed delay of every net of each interface from the SDF file,
 checks the cells and clock routing in the routed netlist, and prints every

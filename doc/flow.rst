@@ -208,7 +208,7 @@ Place and route
 ::
 
    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 2 --lpf constraints/event_aggregator.lpf
-                --placer static --router router1 --tmg-ripup --pre-place flow/floorplan.py --seed 1
+                --placer static --router router1 --pre-place flow/floorplan.py --seed 2
                 --pre-route flow/placement_dump.py --report report.json --detailed-timing-report
                 --write routed.json --sdf event_aggregator.sdf --textcfg event_aggregator.config
 
@@ -242,11 +242,19 @@ on this design: on the same placement its overuse stopped between 7,800 and
 12,000 wires, and with HeAP and the slice and centre regions it never got
 below 22,000. The units out of context are placed by HeAP
 (``--placer heap``), because the static placer did not converge on the lock
-table alone. ``--tmg-ripup`` lets router1 route the critical arcs again after
-the first complete routing. On seed 3 of the netlist of commit 0a5c728 it
-raised the core clock from 92.50 to 95.07 MHz on the same placement in about
-the same time (1,048 s), while on seed 1 of that netlist the ripup was still
-going after 2,780 s.
+table alone. router1's timing-driven ripup (``--tmg-ripup``) is not used. It raised the
+core clock of seed 3 of the netlist of commit 0a5c728 from 92.50 to 95.07 MHz
+on the same placement, but on seed 1 of commit f839db0 its second round made
+the worst slack worse (-0.03 to -0.33 ns) and the run was still rerouting
+after 2,340 s, and on seed 1 of 0a5c728 it was stopped after 2,874 s. Each
+round rips up every arc below a slack threshold and routes the design to a
+legal state again, so its run time cannot be bounded in advance.
+
+The committed seed is 2. On the netlist of commit f839db0 seed 1 missed the
+core clock by 0.03 ns (93.53 MHz) and seeds 2 to 4 met every clock
+(``runs/2026-12-22-router1``), and the committed seed was moved to 2 after
+that run. ``make pnr-seeds`` runs the committed seed and the other three of
+seeds 1 to 4. The units out of context keep seed 1.
 
 No option lets timing fail or leaves a pin unconstrained. The results go to
 ``build/pnr/seedN/``, the bitstream to ``build/event_aggregator.bit`` and the

@@ -2,7 +2,8 @@
 
 DEVICE      := --85k --package CABGA554 --speed 8
 SEED        := $(strip $(file < flow/seed))
-OTHER_SEEDS := 2 3 4
+OTHER_SEEDS := $(filter-out $(SEED),1 2 3 4)
+OOC_SEED    := 1
 OOC_UNITS   := ingress_link egress_link flow_steering context_controller aggregator_slice lock_table \
                dispatch_arbiter host_port
 
@@ -24,9 +25,7 @@ PLACER := heap
 # same placements, and HeAP with the slice and centre regions left it above 22,000.
 PNR_DIR       ?= build/pnr
 FLOORPLAN     ?= 1
-# router1's timing-driven ripup routes the critical arcs again once the design is routed. On seed 3 of the
-# netlist of 0a5c728 it raised the core clock from 92.50 to 95.07 MHz on the same placement.
-PNR_OPTIONS   := --placer static --router router1 --tmg-ripup $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
+PNR_OPTIONS   := --placer static --router router1 $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 PNR_JOBS      ?= 2
 PNR_NEXTPNR   := nextpnr-ecp5 $(DEVICE) --threads 2 -q
 PNR_TIMEOUT   ?= 4h
@@ -57,7 +56,7 @@ $(PNR_DIR)/seed%/inputs.sha256: $(SYNTH_JSON) FORCE
 
 build/ooc/%/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(RTL_HEADERS) flow/clocks.csv flow/ooc_clocks.py flow/ooc_io_models.v \
-	  --text "$(NEXTPNR) --out-of-context --placer $(PLACER) --seed $(SEED) unit $*" \
+	  --text "$(NEXTPNR) --out-of-context --placer $(PLACER) --seed $(OOC_SEED) unit $*" \
 	  --text "$$(yosys -V)" --text "$$(nextpnr-ecp5 --version 2>&1)"
 
 # lint
@@ -187,7 +186,7 @@ build/ooc/%/report.json: build/ooc/%/inputs.sha256
 	  -p 'synth_ecp5 -nowidelut -top $* -json build/ooc/$*/$*.json'
 	rm -f build/ooc/$*/nextpnr.rc build/ooc/$*/report.json build/ooc/$*/clock_nets.txt
 	status=0; OOC_NETLIST=build/ooc/$*/$*.json $(NEXTPNR) --out-of-context --json build/ooc/$*/$*.json --pre-pack flow/ooc_clocks.py \
-	  --placer $(PLACER) --seed $(SEED) --report build/ooc/$*/report.json --log build/ooc/$*/nextpnr.log || status=$$?; \
+	  --placer $(PLACER) --seed $(OOC_SEED) --report build/ooc/$*/report.json --log build/ooc/$*/nextpnr.log || status=$$?; \
 	  echo $$status > build/ooc/$*/nextpnr.rc
 	@test -s $@ || { echo "ooc: $* wrote no report"; exit 1; }
 	@echo "ooc: $* finished $$(date +%H:%M:%S) with status $$(cat build/ooc/$*/nextpnr.rc)"
