@@ -37,26 +37,29 @@ check builds, so each faulty copy recompiles only the files that its fault
 changed. ``MUTATION_JOBS`` sets how many copies are checked at a time (four in
 ``.ci/run``) and ``TB_JOBS`` the compile jobs of each build.
 
-A clean run of ``.ci/run`` in a fresh clone of commit adf2c87, with
-``TB_JOBS=3 MUTATION_JOBS=2`` on the shared 15-core machine (load about 20),
-took 974 s and passed every step. Before the lanes and the cache, a clean run
-took 2,351 s.
+A clean run of ``.ci/run`` in a fresh clone of commit c12e63d, with an
+empty ``HOME``, ``TB_JOBS=4 MUTATION_JOBS=3`` and ``make full`` running
+beside it on the same 15-core machine, took 386 s and passed every step.
 
-================== ========= ==================================================
-Step               Time (s)  Note
-================== ========= ==================================================
-``lint``           7
-``flow-test``      5
-``refmodel-test``  30
-``test``           681       testbench build about 9 minutes, then the suite
-``synth``          837       beside ``test``
-``pack``           41
-``mutation-check`` 128       faulty builds of 40 to 55 s each from the cache
-================== ========= ==================================================
+==================== ========= ==================================================
+Step                 Time (s)  Note
+==================== ========= ==================================================
+``lint``             5
+``flow-test``        3
+``interfaces``       18
+``refmodel-test``    15
+``statistics-test``  28
+``lock-test``        20
+``links-test``       1
+``records-test``     4
+``xcheck``           2
+``test``             194       testbench build, then the suite
+``synth``            245       beside ``test``
+``pack``             19
+``mutation-check``   135       faulty builds from the compiler cache
+==================== ========= ==================================================
 
-Synthesis and packing (878 s) are now the longest lane. The ``.ci/run``
-defaults (``TB_JOBS=6``, ``MUTATION_JOBS=4``) are meant for a machine of its
-own and were not timed.
+Synthesis, packing and the planted faults are the longest lane.
 
 =================== ==================================================================================
 Step                Passes when

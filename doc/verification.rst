@@ -647,8 +647,8 @@ Results
 
 The figures below are from seed 1, with ``build/tb/obj/Vevent_aggregator
 --seed 1 --known tests/cases/known_failures.txt ci`` and ``full``, on the RTL
-of commit 46bc5fa (the RTL of the latest full-size run). Of the 40 ``ci``
-scenarios 36 pass and 4 fail, each listed in ``tests/cases/known_failures.txt``
+of commit f839db0, which is the RTL of the release run. Of the 41 ``ci``
+scenarios 37 pass and 4 fail, each listed in ``tests/cases/known_failures.txt``
 with its cause. The table gives the failing scenarios and a few that passed
 for the first time. Both ``full`` scenarios pass. No vector of either suite is
 overtaken, and every timeout seal meets the ``14 + 4b`` bound except in the
@@ -682,7 +682,7 @@ timeout seals checked                        1,503, worst 22     1,504, worst 22
 ============================================ =================== ===================
 
 Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) was
-97.4%, 3,758 of 3,858 lines, on the RTL of commit 46bc5fa. The four-state check (``make xcheck``) shows no
+98.5%, 3,841 of 3,901 lines, on the RTL of commit f839db0. The four-state check (``make xcheck``) shows no
 unknown control output after reset. Other seeds are not part of CI. During
 development, seeds 2 and 3 showed latency misses in ``capacity_atomic`` and
 ``egress_overload`` that seed 1 does not show.
@@ -690,10 +690,10 @@ development, seeds 2 and 3 showed latency misses in ``capacity_atomic`` and
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-The last run, on the RTL and synthesis script of commit 46bc5fa (units kept
-apart until mapping), passed in 775 s: 152 vectors and 624 events matched the
-RTL run at the pins to the picosecond and 18 host counters were read and
-checked there. The run before it, on commit e0a7a8e (RTL of 012f2fb, netlist
+The last run, in ``make full`` on a clean checkout of commit f839db0,
+passed in 509 s: 152 vectors and 624 events matched the RTL run at the pins
+to the picosecond and 18 host counters were read and checked there. On commit
+46bc5fa it passed in 775 s with the same counts. The run before that, on commit e0a7a8e (RTL of 012f2fb, netlist
 flattened before mapping), passed in 1,402 s with 160 vectors. The first run
 that gave a result is described below.
 
