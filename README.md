@@ -64,7 +64,8 @@ Release 1.0. Every clock meets its target on the committed seed (2) and on
 seeds 3 and 4 of the full-size run, and the bitstream of the committed seed
 packs. Seed 1 misses the core clock by 0.03 ns. The figures come from `make
 full` on a clean checkout of commit c12e63d (`runs/2026-12-22-release`), whose
-RTL is that of commit f839db0, unless a row names another commit. `make full`
+RTL is that of commit f839db0, and from a clean `.ci/run` of the same commit,
+unless a row names another commit. `make full`
 itself ends with a failure, because the slice misses its out-of-context
 target (see Open). The open items and known issues below give each miss with
 its reason.
@@ -81,18 +82,18 @@ its reason.
 | LVDS, SRAM and host budgets | on the routed full design of the committed seed: worst ingress margin 0.17 ns after drift, host port 9.15 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit c12e63d |
 | Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit c12e63d |
 | Out of context | ingress link 137.6 and 579.4 MHz, egress link 213.5 and 183.5 MHz, steering 181.5, context controller 148.2 and 220.1 MHz, lock table 139.2, arbiter 141.1, host port 149.5 MHz; every unit but the slice a third above its clocks | `make ooc`, heap placer, seed 1, commit c12e63d |
-| Testbench, CI suite | 37 of 41 scenarios pass, the 4 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit f839db0 |
-| Full rate | 62.502 M messages/s (52.640 M events and 9.863 M releases) with 96 flows, and 62.500 M/s with one flow at a link's rate beside full-rate links, no FIFO drop | `make test-full`, seed 1, commit f839db0 |
-| 2 µs bound | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.199 µs worst in `full_rate` (936 vectors), 1.141 µs in `single_flow` (829 vectors) | `make test-full`, seed 1, commit f839db0 |
-| Oldest-first grant | no vector overtaken in any scenario of either suite | `make test`, `make test-full`, seed 1, commit f839db0 |
-| Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1, commit f839db0 |
-| Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; no port takes a transfer in reset, and each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit f839db0 |
-| Host context access | `host_context` writes and reads context words through the registers in both banks, one SRAM request per access, and during calibration after a PHY reset | `make test`, seed 1, commit f839db0 |
+| Testbench, CI suite | 37 of 41 scenarios pass, the 4 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit c12e63d |
+| Full rate | 62.502 M messages/s (52.640 M events and 9.863 M releases) with 96 flows, and 62.500 M/s with one flow at a link's rate beside full-rate links, no FIFO drop | `make test-full`, seed 1, commit c12e63d |
+| 2 µs bound | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.199 µs worst in `full_rate` (936 vectors), 1.141 µs in `single_flow` (829 vectors) | `make test-full`, seed 1, commit c12e63d |
+| Oldest-first grant | no vector overtaken in any scenario of either suite | `make test`, `make test-full`, seed 1, commit c12e63d |
+| Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1, commit c12e63d |
+| Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; no port takes a transfer in reset, and each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit c12e63d |
+| Host context access | `host_context` writes and reads context words through the registers in both banks, one SRAM request per access, and during calibration after a PHY reset | `make test`, seed 1, commit c12e63d |
 | Netlist smoke test | passes in 518 s: the synthesized netlist matches the RTL run at the pins vector by vector (152 vectors, 624 events, 18 host counters checked at the pins) | `make netlist-smoke`, commit c12e63d |
-| Line coverage | 98.5% of RTL lines (3,841 of 3,901) | `make coverage`, seed 1, commit f839db0 |
-| Four-state check | no unknown control output after reset | `make xcheck`, commit f839db0 |
-| Murphi models | 31 runs give their expected result: every configuration of the protocol, slice pipeline, lock table and context replay models passes and every bad variant fails | `make model`, commit f839db0 |
-| Reference model | 46 unit tests pass | `make refmodel-test`, commit f839db0 |
+| Line coverage | 98.5% of RTL lines (3,841 of 3,901) | `make coverage`, seed 1, commit c12e63d |
+| Four-state check | no unknown control output after reset | `make xcheck`, commit c12e63d |
+| Murphi models | 31 runs give their expected result: every configuration of the protocol, slice pipeline, lock table and context replay models passes and every bad variant fails | `make model`, commit c12e63d |
+| Reference model | 46 unit tests pass | `make refmodel-test`, commit c12e63d |
 
 **Open**
 
