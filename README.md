@@ -234,4 +234,5 @@ Each entry gives the figure, its source and what limits it.
     IDDRX1F window, PLL phase, SRAM timing, pad delays) is assumed and marked
     so, and nextpnr models no clock network delay.
 20. **CI time.** A clean `.ci/run` of commit c12e63d passed its 13 steps in
-    386 s, with `make full` running beside it on the same machine.
+    386 s, with `make full` running beside it on the same machine, and one of
+    commit d968673, whose code is the same, in 298 s alone.
