@@ -27,6 +27,7 @@ include mk/budgets.mk
 include mk/crossings.mk
 include mk/links.mk
 include mk/lock.mk
+include mk/context.mk
 
 # continuous integration
 # Synthesis and packing run beside the testbench steps, and every step is reported with its time.

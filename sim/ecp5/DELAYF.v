@@ -44,7 +44,14 @@ module DELAYF (
 
   wire input_seen = A;
 
+  // use the cycle-based form in Verilator, unless a testbench with timing asks for the delay
 `ifdef VERILATOR
+`ifndef DELAYF_TIMED
+`define DELAYF_CYCLE_BASED
+`endif
+`endif
+
+`ifdef DELAYF_CYCLE_BASED
   // The testbench computes the delayed and sampled value at every edge of the
   // capture clock, because a cycle-based model has no time between edges.
   reg delayed_drive;
@@ -60,5 +67,6 @@ module DELAYF (
 
   assign Z = delayed;
 `endif
+`undef DELAYF_CYCLE_BASED
 
 endmodule
