@@ -209,7 +209,14 @@ registered at both ends and uses an acknowledge instead of a ready:
 
 The copies of ``host_valid`` that are still on their way when the request is
 loaded therefore meet a high acknowledge, so every request is taken exactly
-once. The request register passes the access to the accept register as soon
+once. The request register keeps the command, flow and data of its load cycle,
+two core cycles after the host port raised ``host_valid``, until the pipeline
+takes the access, and the pipeline keeps them in the access's slot after
+that. The host port changes ``host_flow`` and ``host_data`` only when the host
+writes ``CONTEXT_FLOW`` or ``CONTEXT_DATA``, which takes effect 28 core cycles
+or more after the command, so an access never sees a later register write,
+even one made while it waits through a PHY reset (interface chapter, Requests
+that meet). The request register passes the access to the accept register as soon
 as the pipeline takes host accesses, so an access reaches the accept register
 three core cycles after the host port raises ``host_valid`` (capture, request
 register, accept register). The host port ends the access when it has captured
@@ -228,7 +235,10 @@ fill. The PHY then writes addresses ``0x00000`` to ``0x7FFFE`` at one word per
 access, so no request can meet the fill. Events already sent by steering wait in
 the input receiver. The controller never initializes on its own. After power-up the SRAM
 holds arbitrary data, and events fail the check and are dropped and counted
-until you initialize the bank or write their contexts.
+until you initialize the bank or write their contexts. ``make
+context-init-test`` runs a whole initialization of both banks through the
+host port and checks every word (verification chapter, Context
+initialization).
 
 Responses and confirmation
 --------------------------

@@ -219,6 +219,7 @@ event and timeout seal of one key in one cycle          the timeout seal is take
 seal and release of one atomic flow in one cycle        the release is taken first, so the lock is freed or handed on and the seal then takes it or parks behind the new holder
 seal and release of one atomic flow a few cycles apart  in-flight entries are forwarded, so the result is that of the order in which the lock table takes them, and a parked vector never waits behind a free lock
 host context write and event of one flow                the controller takes them in its acceptance order. An event taken before the write sees the old word, and the write then replaces the whole word, sequence included. An event taken after it sees the written word
+``CONTEXT_FLOW`` or ``CONTEXT_DATA`` during an access   the register takes the new value at once and reads it back, and the next command uses it. The access in progress keeps the flow, data, command and bank of its own command, because each controller captures them 2 core cycles after the command's write takes effect, and the next register write takes effect at least 28 core cycles later (14 ``qspi_sclk`` rising edges). An initialization likewise writes the fill word of its command for the whole 3.5 ms. A command written during the access is refused
 release and watchdog retirement of one record           whichever the arbiter takes first frees the record, returns the credit and passes the lock on. The other finds no live record. A release that comes second is counted as unmatched
 two copies of one release                               the first matches, the second is counted as unmatched
 link going down while a vector is granted to it         the record is allocated, the frame is discarded at the link, and the record is retired at once, returning the credit and passing an atomic lock on exactly once

@@ -31,6 +31,7 @@ scenarios                        ``tb/scenario_*.cpp``, ``tb/common.cpp``
 runner                           ``tb/main.cpp``
 Verilator settings               ``tb/tb.vlt``
 four-state check                 ``tb/icarus/xcheck_tb.v``
+context initialization           ``sim/context/*.v``, ``mk/context.mk``
 make targets                     ``mk/tb.mk``
 ================================ ==================================================================
 
@@ -113,7 +114,9 @@ each synthesized by ``synth_ecp5`` and compared with the RTL memory over 600
 random accesses in Icarus.
 
 The delay of a ``DELAYF`` is applied by the link partner, because a
-cycle-based model has no time between edges. At every edge of ``rx_clk`` the
+cycle-based model has no time between edges. With ``DELAYF_TIMED`` defined,
+Verilator builds the delay form of Icarus instead, which the context
+initialization testbench uses with ``--timing``. At every edge of ``rx_clk`` the
 partner computes the value that the capture flop takes and writes it to the
 delay model's output.
 
@@ -315,7 +318,7 @@ reset_rx        Reset of ingress link 5 alone through the ``RESET`` register in 
 reset_tx        Reset of the left transmit side alone: the right side stays up, links 0 and 1 come back, every event for the right side delivered. A burst of 64 single-member vectors of link 0 keeps heads waiting in the first core cycle after the reset ends. While the link trains they are dropped and counted as queued vectors flushed, no grant with a record goes to the link before it is up, and no destination of link 0 keeps a record after the drain
 reset_sram      Reset of SRAM PHY A alone with releases flowing: bank B stays ready, bank A calibrates again, every event of bank A that no slice committed is signalled as a not-ready drop. Events sent as the reset ends are dropped and counted, and the first SRAM request after it is to the calibration word ``0x7FFFF``
 reset_core      Core reset in mid-traffic at half load with every release held back, then a QSPI write selected in the first core cycle after the reset ends and read back, registers and counters at their reset values, no SRAM word corrupted, the design comes up again and carries traffic. The releases held across the reset are sent while new vectors are outstanding and must all be counted unmatched
-host_context    Context words written and read back through ``CONTEXT_FLOW``, ``CONTEXT_DATA`` and ``CONTEXT_COMMAND`` in both banks, each access seen exactly once at the SRAM pins with the written word and check bits, ``CONTEXT_STATUS``, the done interrupt, a reserved flow that reads zero with no SRAM access, a refused command 0, events coalesced under the written contexts, and a write requested while bank A calibrates after a PHY reset, busy until the bank is back and then written once
+host_context    Context words written and read back through ``CONTEXT_FLOW``, ``CONTEXT_DATA`` and ``CONTEXT_COMMAND`` in both banks, each access seen exactly once at the SRAM pins with the written word and check bits, ``CONTEXT_STATUS``, the done interrupt, a reserved flow that reads zero with no SRAM access, a refused command 0, events coalesced under the written contexts, and a write requested while bank A calibrates after a PHY reset, busy until the bank is back and then written once. While that write is held, ``CONTEXT_FLOW`` (a flow of bank B) and ``CONTEXT_DATA`` are written and read back and a read command is refused. The held write keeps its own flow and word, the new flow sees no SRAM request, and the next write and read commands, with no register written in between, take the new flow and word
 drift           Offsets of ±200 ppm with a drift of 150 ppm over 10 to 31 µs periods on every link, beside the skew of up to ±400 ps per pair and clock insertion delay of the shared start, 60 µs of traffic without link drops or CRC errors
 =============== ========================================================================================================
 
@@ -523,6 +526,7 @@ Command                                 Action
 ``make test-full``                      runs the ``full`` suite with the known failures
 ``make coverage``                       builds with ``--coverage-line``, runs the ``ci`` suite and checks the RTL line coverage
 ``make xcheck``                         runs the four-state check in Icarus
+``make context-init-test``              runs the context initialization testbench, then its planted fault
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
 ======================================= =========================================================================
 
@@ -641,6 +645,67 @@ samples every 10 ns for 4 µs. It fails if ``status``, ``host_irq_n``,
 ``oe_n``, ``adv_n``, ``cen_n``) or the output enable of ``qspi_io`` is ever X
 or Z, and also if the PLLs have not locked or ``tx_clk[0]`` has not run, so
 that a design held in reset cannot pass.
+
+Context initialization
+~~~~~~~~~~~~~~~~~~~~~~
+
+An initialization takes 3.5 ms of simulated time, far too long for the
+top-level suite, so ``make context-init-test`` runs it in a unit testbench,
+``sim/context/context_init_tb.v``, built with Verilator ``--binary --timing``.
+The testbench holds the host port and both context controllers, wired as in
+the top level, with a QSPI host at 12.5 MHz, the core clock at 93.75 MHz,
+``sram_clk`` at 150 MHz and the resets released as the clock and reset unit
+releases them. The testbench acts as flow steering and as every slice.
+``sim/context/sram_model.v`` models each bank as a pipelined SRAM of 512K
+words with random power-up contents. It takes its pins 100 ps after each
+rising edge of the forwarded clock, because the ``ODDRX1F`` models change
+their output half at that edge. Read data is valid 3.4 ns (bank A) or 4.2 ns
+(bank B) after the edge that follows the read and random from 1.3 or 2.0 ns
+after the next one, so the two banks calibrate to different taps.
+
+============================================ ===========================================================================
+Step                                         Checks
+============================================ ===========================================================================
+bring-up                                     both banks calibrate and ``STATUS`` shows them ready
+command 3 with ``CONTEXT_DATA`` 0x1234ABCD   ``CONTEXT_STATUS`` 1, ``CONTEXT_PHY_STATUS`` bits 2 and 18 set, ``STATUS``
+                                             shows no bank ready
+during the fill                              six events are sent to each bank, ``CONTEXT_FLOW`` and ``CONTEXT_DATA``
+                                             are written and read back, and a write command is refused
+                                             (``CONTEXT_STATUS`` 3)
+``CONTEXT_STATUS`` every 250 µs, then back   busy until both banks have ended the initialization, within 1 µs, and
+to back from 3.15 ms                         then idle with the refusal kept (2)
+SRAM pins                                    each bank writes the fill word to addresses 0x00000 to 0x7FFFE in
+                                             consecutive ``sram_clk`` cycles, with no other write before its last
+                                             one and no cycle in which both sides drive the bus. ``bank_ready`` and
+                                             the initializing status bit of each controller change before its
+                                             first fill write and after its last
+right after                                  ``IRQ_STATUS`` 0x12, ``CONTEXT_COMMAND`` 1 alone reads the fill word of
+                                             the flow written during the fill, command 2 then writes the data
+                                             written during the fill, and the six events of each bank leave in
+                                             order after the fill with sequence 0 to 5 in the fill word
+whole banks                                  every word but the calibration word written exactly once by the fill,
+                                             the calibration word not at all, and every word holds the fill word
+                                             except those of the events (sequence 6) and of the host write
+============================================ ===========================================================================
+
+On commit d33491c it passes. Both banks were ready after 43.2 µs and filled
+from 46.8 µs to 3,541.7 µs, 3.495 ms for 524,287 words. The build takes
+about 18 s and the run 13 to 16 s.
+
+The check was seen to fail on a planted fault.
+``tests/cases/context_fill_skip_fault.patch`` makes the fill step from address
+0x2AAAA to 0x2AAAC. ``make context-init-planted``, which ``make
+context-init-test`` also runs, builds the testbench with the patched
+``rtl/sram_phy.v`` and passes only when the testbench fails. It reported that
+the fill is not one word per cycle and that address 0x2AAAB was written 0
+times and still holds its power-up word, in both banks.
+
+The scenario ``host_context`` was likewise seen to fail on
+``tests/cases/context_request_capture_fault.patch``, in which the request
+register of the controller follows the host port while it holds a request.
+The held write then wrote nothing to its own flow, and ``host_context``
+reported 0 SRAM writes for it and the old word (seed 1). The patch was applied
+to a copy of ``rtl`` as in Planted faults above.
 
 Results
 -------

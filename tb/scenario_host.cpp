@@ -150,19 +150,70 @@ static void host_context(Bench& bench) {
     bench.report().fail(bench.now(), "bank A was ready again before the held write was issued");
   if (host_read(bench, kContextStatus, status) && !(status & 1))
     bench.report().fail(bench.now(), format("CONTEXT_STATUS %x during calibration, expected busy", status));
+
+  // registers written while the write is held are taken for the next command, and a command is refused
+  uint32_t later_flow = flow_in_bank(bench, 1);
+  eva::FlowContext later = make_context(eva::FlowClass::parallel, 6, 0, 1);
+  later.sequence = 0x0300;
+  uint64_t later_word = eva::encode_context(later);
+  uint64_t later_before = bench.sram(1).read_word(eva::context_address(later_flow));
+  WordRequests later_requests;
+  watch_word(bench, 1, eva::context_address(later_flow), later_requests);
+  host_write(bench, kContextFlow, later_flow);
+  host_write(bench, kContextData, uint32_t(later_word));
+  host_write(bench, kContextCommand, 1);
+  uint32_t flow_seen = 0;
+  uint32_t data_seen = 0;
+  if (host_read(bench, kContextStatus, status) && status != 3)
+    bench.report().fail(bench.now(), format("CONTEXT_STATUS %x after a command during the held write, expected 3", status));
+  if (host_read(bench, kContextFlow, flow_seen) && host_read(bench, kContextData, data_seen) &&
+      (flow_seen != later_flow || data_seen != uint32_t(later_word)))
+    bench.report().fail(bench.now(), format("CONTEXT_FLOW %05x and CONTEXT_DATA %08x during the held write, written %05x and %08x",
+                                            flow_seen, data_seen, later_flow, uint32_t(later_word)));
+  if (host_read(bench, kContextStatus, status) && !(status & 1))
+    bench.report().fail(bench.now(), "the held write ended before the registers were read back, so the scenario no longer writes them during a busy access");
+  printf("    held write of flow %05x: CONTEXT_FLOW %05x and CONTEXT_DATA %08x written while busy, CONTEXT_STATUS %x\n",
+         flow, later_flow, uint32_t(later_word), status);
+
+  // the held write keeps the flow, data and command it was acknowledged with
   if (wait_not_busy(bench, status, 200 * kUs)) {
     bench.run_until(bench.now() + 1 * kUs);
-    printf("    held write of flow %05x: %u SRAM write after the PHY reset, CONTEXT_STATUS %x\n", flow, requests.writes,
-           status);
-    if (status != 0)
-      bench.report().fail(bench.now(), format("CONTEXT_STATUS %x after the held write", status));
-    if (requests.writes != 1)
-      bench.report().fail(bench.now(), format("held write made %u SRAM writes, expected one", requests.writes));
+    printf("    held write of flow %05x: %u SRAM write after the PHY reset, flow %05x %u reads and %u writes, CONTEXT_STATUS %x\n",
+           flow, requests.writes, later_flow, later_requests.reads, later_requests.writes, status);
+    if (status != 2)
+      bench.report().fail(bench.now(), format("CONTEXT_STATUS %x after the held write, expected 2 (refusal kept)", status));
+    if (requests.writes != 1 || requests.reads != 0)
+      bench.report().fail(bench.now(), format("held write made %u SRAM writes and %u reads, expected one write",
+                                              requests.writes, requests.reads));
     if (bench.sram(0).read_word(eva::context_address(flow)) != word)
       bench.report().fail(bench.now(), format("flow %05x does not hold the word written during calibration", flow));
+    if (later_requests.reads || later_requests.writes ||
+        bench.sram(1).read_word(eva::context_address(later_flow)) != later_before)
+      bench.report().fail(bench.now(), format("flow %05x was accessed by the held write", later_flow));
+  }
+
+  // the next command takes the registers as written during the held write
+  later_requests = WordRequests();
+  uint32_t read = 0;
+  uint32_t check = 0;
+  if (host_write(bench, kContextCommand, 2) && wait_not_busy(bench, status, 20 * kUs) &&
+      host_write(bench, kContextCommand, 1) && wait_not_busy(bench, status, 20 * kUs) &&
+      host_read(bench, kContextRead, read) && host_read(bench, kContextReadCheck, check)) {
+    bench.run_until(bench.now() + 1 * kUs);
+    uint64_t stored = bench.sram(1).read_word(eva::context_address(later_flow));
+    uint64_t seen = uint64_t(check & 15) << 32 | read;
+    printf("    next commands on flow %05x: %u SRAM write and %u read, word %09llx, read back %09llx\n", later_flow,
+           later_requests.writes, later_requests.reads, (unsigned long long)stored, (unsigned long long)seen);
+    if (status != 0 || later_requests.writes != 1 || later_requests.reads != 1 || stored != later_word || seen != later_word)
+      bench.report().fail(bench.now(), format("next commands on flow %05x: CONTEXT_STATUS %x, %u writes, %u reads, "
+                                              "word %09llx, read %09llx, expected %09llx", later_flow, status,
+                                              later_requests.writes, later_requests.reads, (unsigned long long)stored,
+                                              (unsigned long long)seen, (unsigned long long)later_word));
   }
   bench.sram(0).on_request = nullptr;
+  bench.sram(1).on_request = nullptr;
   board.define_flow(flow, held);
+  board.define_flow(later_flow, later);
   check_clean_links(bench);
 }
 

@@ -34,10 +34,11 @@ is
     make ci
 
 It lints the RTL, tests the flow scripts and the reference model, runs the unit
-testbenches of the statistics counters, the lock table, the link resets and the
-dispatch records, runs the short testbench suite, synthesizes the design (and
-fails if it does not fit the device), packs it, and checks that each planted
-fault in `tests/mutations/table.csv` is caught. Outside CI:
+testbenches of the statistics counters, the lock table, the link resets, the
+dispatch records and the context initialization, runs the short testbench
+suite, synthesizes the design (and fails if it does not fit the device), packs
+it, and checks that each planted fault in `tests/mutations/table.csv` is
+caught. Outside CI:
 
 | Command | Result |
 |---|---|
@@ -89,6 +90,7 @@ its reason.
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1, commit c12e63d |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; no port takes a transfer in reset, and each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit c12e63d |
 | Host context access | `host_context` writes and reads context words through the registers in both banks, one SRAM request per access, and during calibration after a PHY reset | `make test`, seed 1, commit c12e63d |
+| Context initialization | every word of both banks written once with the fill word in 3.495 ms, busy and readiness around the fill, a planted skipped word caught | `make context-init-test`, commit d33491c |
 | Netlist smoke test | passes in 518 s: the synthesized netlist matches the RTL run at the pins vector by vector (152 vectors, 624 events, 18 host counters checked at the pins) | `make netlist-smoke`, commit c12e63d |
 | Line coverage | 98.5% of RTL lines (3,841 of 3,901) | `make coverage`, seed 1, commit c12e63d |
 | Four-state check | no unknown control output after reset | `make xcheck`, commit c12e63d |
@@ -209,14 +211,15 @@ Each entry gives the figure, its source and what limits it.
     format error (`egress_down` passes at seed 1).
 17. **Host context access.** A host access reaches the context pipeline two
     cycles later than before the boundary was registered, and the request's
-    flow, data and command are fixed when the controller acknowledges it.
-    The interface chapter does not say what a write of `CONTEXT_FLOW` or
-    `CONTEXT_DATA` during a busy access does. A PHY reset can add one count to
-    the replayed-writes counter, because a write can now leave in the cycle
-    after the reset view rises and is then replayed. The initialization
-    command (3) has no scenario, because it takes 3.5 ms of simulated time,
-    and the host port's wait for the acknowledge to fall cannot be reached
-    from the QSPI pins.
+    flow, data and command are fixed when the controller acknowledges it. A
+    write of `CONTEXT_FLOW` or `CONTEXT_DATA` during a busy access is taken for
+    the next command (interface chapter, Requests that meet). A PHY reset can
+    add one count to the replayed-writes counter, because a write can now
+    leave in the cycle after the reset view rises and is then replayed. The
+    initialization command (3) takes 3.5 ms of simulated time, so it has no
+    top-level scenario and is tested by `make context-init-test` on the host
+    port and both controllers alone. The host port's wait for the acknowledge
+    to fall cannot be reached from the QSPI pins.
 18. **Checks with limits.** The netlist smoke test replaces the reference
     model by a match at the pins against the RTL run of the same seed.
     Nothing checks `now_tick` across its wrap at the top level (11.2 ms);
