@@ -212,8 +212,7 @@ module context_init_tb;
     end
   endgenerate
 
-
-
+  // report a failure
   task fail(input [8*96-1:0] message);
     begin
       failures = failures + 1;
@@ -323,7 +322,6 @@ module context_init_tb;
       end
     end
   endtask
-
 
   // events leaving each bank, in order, with the context that the fill left and its sequence
   integer  received  [0:1];
