@@ -40,8 +40,9 @@ changed. ``MUTATION_JOBS`` sets how many copies are checked at a time (four in
 A clean run of ``.ci/run`` in a fresh clone of commit c12e63d, with an
 empty ``HOME``, ``TB_JOBS=4 MUTATION_JOBS=3`` and ``make full`` running
 beside it on the same 15-core machine, took 386 s and passed every step.
-``context-init-test`` came later and is not in the table. Alone it took 56 s
-on commit d33491c, in the lane that is not the longest.
+``context-init-test`` came later and is not in the table. On commit 9fbb10e
+it took 53 s alone without the compiler cache and 28 s with it, in a lane that
+is not the longest.
 
 ==================== ========= ==================================================
 Step                 Time (s)  Note

@@ -690,7 +690,7 @@ whole banks                                  every word but the calibration word
 
 On commit d33491c it passes. Both banks were ready after 43.2 µs and filled
 from 46.8 µs to 3,541.7 µs, 3.495 ms for 524,287 words. The build takes
-about 18 s and the run 13 to 16 s.
+about 18 s without the compiler cache and the run 13 to 16 s.
 
 The check was seen to fail on a planted fault.
 ``tests/cases/context_fill_skip_fault.patch`` makes the fill step from address
