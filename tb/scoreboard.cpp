@@ -872,13 +872,19 @@ void Scoreboard::check_sequences() {
     for (uint16_t sequence : entry.second)
       offsets.push_back(uint16_t(sequence - context->sequence));
     std::sort(offsets.begin(), offsets.end());
-    for (size_t index = 0; index < offsets.size(); ++index)
-      if (offsets[index] != index) {
+
+    // A flow of 2^16 events or more wraps its sequence, so each offset then occurs once per lap.
+    size_t laps = offsets.size() >> 16;
+    size_t rest = offsets.size() & 0xFFFF;
+    for (size_t index = 0; index < offsets.size(); ++index) {
+      size_t expected = index < rest * (laps + 1) ? index / (laps + 1) : rest + (index - rest * (laps + 1)) / laps;
+      if (offsets[index] != expected) {
         if (reported++ < 5)
           bench_.report().fail(bench_.now(), format("flow %05x: committed sequence numbers are not one run, "
                                                     "offset %u at position %zu", entry.first, offsets[index], index));
         break;
       }
+    }
   }
 }
 
