@@ -41,8 +41,28 @@ test: $(TB_BINARY)
 	$(TB_BINARY) --seed $(TB_SEED) --known $(TB_KNOWN) ci
 
 # full-rate runs, outside CI
+# The scenarios of the full suite run as separate processes, TB_JOBS at a time, each with its own log in
+# TB_FULL_LOGS. The logs are printed whole in suite order once all have ended.
+TB_FULL_LOGS ?= $(TB_BUILD)/full
+
 test-full: $(TB_BINARY)
-	$(TB_BINARY) --seed $(TB_SEED) --known $(TB_KNOWN) full
+	rm -rf $(TB_FULL_LOGS) && mkdir -p $(TB_FULL_LOGS)
+	$(TB_BINARY) --list | awk '$$2 == "full" { print $$1 }' > $(TB_FULL_LOGS)/scenarios.txt
+	@test -s $(TB_FULL_LOGS)/scenarios.txt || { echo "test-full: FAIL, the full suite has no scenario"; exit 1; }
+	@echo "test-full: $$(wc -l < $(TB_FULL_LOGS)/scenarios.txt) scenarios, $(TB_JOBS) at a time"
+	xargs -P $(TB_JOBS) -I NAME sh -c 'echo "test-full: NAME started"; \
+	  $(TB_BINARY) --seed $(TB_SEED) --known $(TB_KNOWN) NAME > $(TB_FULL_LOGS)/NAME.log 2>&1; \
+	  echo $$? > $(TB_FULL_LOGS)/NAME.status; \
+	  echo "test-full: $$(grep -E "^(PASS|FAIL)" $(TB_FULL_LOGS)/NAME.log || echo "NAME ended without a result")"' \
+	  < $(TB_FULL_LOGS)/scenarios.txt
+	@failed=0; \
+	  while read name; do \
+	    cat $(TB_FULL_LOGS)/$$name.log; \
+	    grep -q "^PASS\|^FAIL (known)" $(TB_FULL_LOGS)/$$name.log && \
+	      [ "$$(cat $(TB_FULL_LOGS)/$$name.status)" = 0 ] || failed=$$((failed + 1)); \
+	  done < $(TB_FULL_LOGS)/scenarios.txt; \
+	  echo "test-full: $$(wc -l < $(TB_FULL_LOGS)/scenarios.txt) scenarios, $$failed failed, logs in $(TB_FULL_LOGS)"; \
+	  [ $$failed = 0 ]
 
 # line coverage of the RTL by the short suite
 $(TB_COV_BINARY): $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) $(TB_HEADERS) tb/tb.vlt mk/tb.mk | $(TB_BUILD)

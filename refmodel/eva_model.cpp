@@ -1010,6 +1010,8 @@ struct Model::State {
       }
 
       // classify and check the bound
+      vector.credit_wait = credit_wait;
+      vector.lock_wait = lock_wait;
       if (frames_ahead >= 2) {
         vector.latency_category = LatencyCategory::contended;
         summary.contended.add(vector.latency_ps);

@@ -215,6 +215,9 @@ struct VectorRecord {
   uint64_t reference_ps = 0;
   uint64_t latency_ps = 0;
   unsigned frames_ahead = 0;
+  // kept for contended vectors too, whose category hides them
+  bool credit_wait = false;
+  bool lock_wait = false;
   LatencyCategory latency_category = LatencyCategory::none;
   uint64_t watchdog_retired_ps = UINT64_MAX;
 };

@@ -1,5 +1,6 @@
 // Full-rate scenarios
 
+#include <algorithm>
 #include <cstdlib>
 
 #include "common.h"
@@ -7,6 +8,11 @@
 #include "traffic.h"
 
 namespace tb {
+
+// the requirements' full-length run, 10 ms at 62.5 M messages/s
+constexpr Time kFullLength = 10000 * kUs;
+constexpr Time kWarmUp = 20 * kUs;
+constexpr double kFullRate = 62.5e6;
 
 // Measures the messages the design accepted over a window of full-rate traffic
 static void measure(Bench& bench, Time duration, const char* title) {
@@ -54,7 +60,12 @@ static void measure(Bench& bench, Time duration, const char* title) {
          (unsigned long long)fifo_drops);
   printf("      vectors at the egress pins %.2f M/s\n",
          double(board.vectors().size() - vectors_before) / seconds / 1e6);
+  printf("      %llu messages in the window\n", (unsigned long long)messages);
+
   // every frame a message, from partners at or above the nominal rate
+  if (double(messages) + 8 < kFullRate * seconds)
+    bench.report().fail(bench.now(), format("%s: %llu messages, below the full rate", title,
+                                            (unsigned long long)messages));
   if (messages + 8 < frames)
     bench.report().fail(bench.now(), format("%s: %llu of %llu frames carried a message", title,
                                             (unsigned long long)messages, (unsigned long long)frames));
@@ -96,35 +107,185 @@ static void egress_share(Bench& bench) {
   }
 }
 
-// 8 links at 7.8125 M frames/s each, 96 flows spread evenly over the 16 destinations
-static void full_rate(Bench& bench) {
+// Share of the count-sealed and timed-out vectors with credit and no lock that met 2 us, contended ones included
+static void bound_share(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
+  board.finish();
+  uint64_t bound = board.model().config().latency_bound_ps;
+  uint64_t vectors = 0;
+  uint64_t within = 0;
+  uint64_t contended = 0;
+  uint64_t contended_within = 0;
+  uint64_t worst = 0;
+  for (const eva::VectorRecord& vector : board.model().vectors()) {
+    if (vector.state != eva::VectorState::dispatched || vector.truncated || vector.across_reset)
+      continue;
+    if (vector.reason == eva::SealReason::bytes || vector.credit_wait || vector.lock_wait)
+      continue;
+    bool met = vector.latency_ps <= bound;
+    ++vectors;
+    within += met;
+    worst = std::max(worst, vector.latency_ps);
+    if (vector.latency_category == eva::LatencyCategory::contended) {
+      ++contended;
+      contended_within += met;
+    }
+  }
+  if (vectors == 0) {
+    bench.report().fail(bench.now(), "2 us share: no count-sealed or timed-out vector with credit and no lock");
+    return;
+  }
+  printf("    2 us bound: %llu of %llu count-sealed and timed-out vectors with credit and no lock left within 2 us "
+         "(%.2f%%), %llu of the %llu behind two or more older frames (%.2f%%), worst %.3f us\n",
+         (unsigned long long)within, (unsigned long long)vectors, 100.0 * double(within) / double(vectors),
+         (unsigned long long)contended_within, (unsigned long long)contended,
+         contended ? 100.0 * double(contended_within) / double(contended) : 0.0, double(worst) / 1e6);
+}
+
+// Sealed vectors of one egress link whose header has not reached the pins, from the reference model's records
+class LinkBacklog {
+ public:
+  LinkBacklog(const eva::Model& model, unsigned link) {
+    std::vector<std::pair<uint64_t, int>> changes;
+    for (const eva::VectorRecord& vector : model.vectors())
+      if (vector.state == eva::VectorState::dispatched && eva::link_of(vector.dest) == link) {
+        changes.push_back({vector.seal_ps, +1});
+        changes.push_back({vector.header_ps, -1});
+      }
+    std::sort(changes.begin(), changes.end());
+    int64_t count = 0;
+    for (const auto& change : changes) {
+      count += change.second;
+      if (!times_.empty() && times_.back() == change.first) {
+        counts_.back() = count;
+      } else {
+        times_.push_back(change.first);
+        counts_.push_back(count);
+      }
+    }
+  }
+
+  int64_t at(uint64_t ps) const {
+    size_t after = size_t(std::upper_bound(times_.begin(), times_.end(), ps) - times_.begin());
+    return after ? counts_[after - 1] : 0;
+  }
+
+  // time average and peak over [from, until)
+  void window(uint64_t from, uint64_t until, double& mean, int64_t& peak) const {
+    size_t index = size_t(std::upper_bound(times_.begin(), times_.end(), from) - times_.begin());
+    int64_t count = at(from);
+    uint64_t time = from;
+    double area = 0;
+    peak = count;
+    for (; index < times_.size() && times_[index] < until; ++index) {
+      area += double(count) * double(times_[index] - time);
+      time = times_[index];
+      count = counts_[index];
+      peak = std::max(peak, count);
+    }
+    area += double(count) * double(until - time);
+    mean = area / double(until - from);
+  }
+
+ private:
+  std::vector<uint64_t> times_;
+  std::vector<int64_t> counts_;
+};
+
+// Backlog of each egress link per window, which must not grow over the run
+static void check_backlog(Bench& bench, Time from, Time window, unsigned windows) {
+  Scoreboard& board = bench.scoreboard();
+  if (windows < 2) {
+    bench.report().fail(bench.now(), "backlog: a trend needs two windows or more");
+    return;
+  }
+  board.finish();
+  printf("    sealed vectors waiting for the pins per %.0f us window, mean / peak / at its end, egress links 0 "
+         "to 3:\n", double(window) / kUs);
+  std::vector<LinkBacklog> links;
+  for (unsigned link = 0; link < 4; ++link)
+    links.emplace_back(board.model(), link);
+  std::vector<std::vector<double>> means(4);
+  for (unsigned index = 0; index < windows; ++index) {
+    uint64_t begin = to_ps(from + Time(index) * window);
+    uint64_t end = to_ps(from + Time(index + 1) * window);
+    printf("      window %2u from %6.3f ms:", index + 1, double(begin) / 1e9);
+    for (unsigned link = 0; link < 4; ++link) {
+      double mean = 0;
+      int64_t peak = 0;
+      links[link].window(begin, end, mean, peak);
+      means[link].push_back(mean);
+      printf("  %5.2f / %3lld / %3lld", mean, (long long)peak, (long long)links[link].at(end));
+    }
+    printf("\n");
+  }
+
+  // fit a line to each link's window means, whose rise over the run must stay below one vector
+  for (unsigned link = 0; link < 4; ++link) {
+    double count = double(windows);
+    double sum_x = 0, sum_y = 0, sum_xx = 0, sum_xy = 0;
+    for (unsigned index = 0; index < windows; ++index) {
+      double y = means[link][index];
+      sum_x += index;
+      sum_y += y;
+      sum_xx += double(index) * index;
+      sum_xy += index * y;
+    }
+    double slope = (count * sum_xy - sum_x * sum_y) / (count * sum_xx - sum_x * sum_x);
+    double rise = slope * (count - 1);
+    printf("      egress link %u: backlog mean %.2f vectors, fitted rise over the run %+.3f vectors\n", link,
+           sum_y / count, rise);
+    if (rise >= 1.0)
+      bench.report().fail(bench.now(), format("egress link %u: backlog rose by %.2f vectors over the run", link, rise));
+  }
+}
+
+// Flows over the 16 destinations in turn and both banks, one in eight atomic, the others parallel and ordered
+static std::vector<FlowSpec> spread_flows(Bench& bench, const std::vector<unsigned>& limits, unsigned timeout_class,
+                                          uint16_t bytes) {
   std::vector<FlowSpec> flows;
-  for (unsigned index = 0; index < 96; ++index) {
+  for (unsigned index = 0; index < limits.size(); ++index) {
     FlowSpec spec;
     spec.flow = flow_in_bank(bench, index & 1);
     spec.dest = index % 16;
-    spec.bytes = 512;
+    spec.bytes = bytes;
     eva::FlowClass flow_class = index % 8 == 7 ? eva::FlowClass::atomic
                                 : index % 2   ? eva::FlowClass::ordered
                                               : eva::FlowClass::parallel;
-    board.define_flow(spec.flow, make_context(flow_class, 6, 0, 1));
+    bench.scoreboard().define_flow(spec.flow, make_context(flow_class, limits[index], 0, timeout_class));
     flows.push_back(spec);
   }
-  printf("    spread: 96 flows, 6 per destination, 24 per egress link, 48 per context bank\n");
+  return flows;
+}
+
+// Full-rate traffic through the warm-up and the full-length window, which starts at the returned time
+static Time run_full_length(Bench& bench, const std::vector<Traffic*>& sources, const char* title) {
   fast_partners(bench);
-  board.worker().delay = 300 * kNs;
-  Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
+  bench.scoreboard().worker().delay = 300 * kNs;
   Time start = bench.now();
-  traffic.start(start, start + 1000 * kUs);
-  bench.run_until(start + 20 * kUs);
-  measure(bench, 400 * kUs, "full rate, 96 flows");
-  traffic.stop();
+  for (Traffic* source : sources)
+    source->start(start, start + kWarmUp + kFullLength + 10 * kUs);
+  bench.run_until(start + kWarmUp);
+  Time window_start = bench.now();
+  measure(bench, kFullLength, title);
+  for (Traffic* source : sources)
+    source->stop();
+  return window_start;
+}
+
+// 8 links at 7.8125 M frames/s each, 96 flows spread evenly over the 16 destinations
+static void full_rate(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  std::vector<FlowSpec> flows = spread_flows(bench, std::vector<unsigned>(96, 6), 1, 512);
+  printf("    spread: 96 flows, 6 per destination, 24 per egress link, 48 per context bank\n");
+  Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
+  run_full_length(bench, {&traffic}, "full rate, 96 flows");
   drain(bench, 5 * kUs, bench.now() + 100 * kUs);
   egress_share(bench);
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
+  bound_share(bench);
 }
 
 // One link's rate on a single flow, with the other links at full rate beside it
@@ -145,18 +306,10 @@ static void single_flow(Bench& bench) {
   }
   printf("    spread: one flow to destination 6 (egress link 1) from ingress link 0, and 72 flows on links 1 to 7,\n"
          "    6 to each destination of egress links 0, 2 and 3\n");
-  fast_partners(bench);
-  board.worker().delay = 300 * kNs;
   board.worker().avoid_link = 0;
   Traffic single(bench, {hot}, {0}, 1.0);
   Traffic rest(bench, others, {1, 2, 3, 4, 5, 6, 7}, 1.0);
-  Time start = bench.now();
-  single.start(start, start + 1000 * kUs);
-  rest.start(start, start + 1000 * kUs);
-  bench.run_until(start + 20 * kUs);
-  measure(bench, 300 * kUs, "one flow at a link's rate beside full-rate links");
-  single.stop();
-  rest.stop();
+  run_full_length(bench, {&single, &rest}, "one flow at a link's rate beside full-rate links");
   drain(bench, 5 * kUs, bench.now() + 100 * kUs);
   unsigned hot_vectors = 0;
   for (const SeenVector& vector : board.vectors())
@@ -168,9 +321,135 @@ static void single_flow(Bench& bench) {
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
+  bound_share(bench);
+}
+
+// Full rate at an average of five members per vector, the egress budget of the specification
+static void run_five_members(Bench& bench, const std::vector<unsigned>& limits, const char* title) {
+  Scoreboard& board = bench.scoreboard();
+  std::vector<FlowSpec> flows = spread_flows(bench, limits, 2, 256);
+  Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
+  Time window_start = run_full_length(bench, {&traffic}, title);
+
+  // seal what is left open at once, since the 100 us timeout would outlast the drain
+  bench.run_until(bench.now() + 5 * kUs);
+  set_timeout_register(bench, 2, 1);
+  drain(bench, 5 * kUs, bench.now() + 200 * kUs);
+
+  // members per vector among the headers of the window
+  uint64_t members = 0;
+  uint64_t vectors = 0;
+  for (const SeenVector& vector : board.vectors()) {
+    Time header = Time(vector.frame.header_ps) * kPs;
+    if (header >= window_start && header < window_start + kFullLength) {
+      members += vector.frame.handles.size();
+      ++vectors;
+    }
+  }
+  double average = vectors ? double(members) / double(vectors) : 0;
+  printf("      %llu vectors of %llu members in the window, %.3f members per vector\n", (unsigned long long)vectors,
+         (unsigned long long)members, average);
+  if (average < 4.95 || average > 5.05)
+    bench.report().fail(bench.now(), format("%.3f members per vector, not the five of the egress budget", average));
+  egress_share(bench);
+  check_all_delivered(bench, bench.now());
+  board.print_summary(stdout);
+  check_clean_links(bench);
+  check_backlog(bench, window_start, 1000 * kUs, 10);
+  bound_share(bench);
+}
+
+// 64 flows of count limit 5, four to each destination
+static void five_members(Bench& bench) {
+  printf("    spread: 64 flows of count limit 5, 4 per destination, 16 per egress link, 32 per context bank\n");
+  run_five_members(bench, std::vector<unsigned>(64, 5), "full rate, 64 flows of five members");
+}
+
+// 16 flows of count limit 2 and 64 of count limit 8, which take a fifth and four fifths of the events
+static void five_members_mixed(Bench& bench) {
+  printf("    spread: 16 flows of count limit 2 and 64 of count limit 8, 5 per destination, 20 per egress link\n");
+  std::vector<unsigned> limits(80, 8);
+  for (unsigned index = 0; index < 16; ++index)
+    limits[index] = 2;
+  run_five_members(bench, limits, "full rate, 80 flows of two and eight members");
+}
+
+// Single-member vectors offered above the wire rate of every egress link, to measure their spacing
+static void single_member_spacing(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  std::vector<FlowSpec> flows;
+  for (unsigned index = 0; index < 64; ++index) {
+    FlowSpec spec;
+    spec.flow = flow_in_bank(bench, index & 1);
+    spec.dest = index % 16;
+    board.define_flow(spec.flow, make_context(eva::FlowClass::parallel, 1));
+    flows.push_back(spec);
+  }
+  // 0.45 of every ingress link offers 7.0 M vectors/s to each egress link, whose wire takes 6.25 M
+  constexpr double kLoad = 0.45;
+  constexpr Time kMeasured = 100 * kUs;
+  printf("    spread: 64 flows of count limit 1, 4 per destination, events at %.2f of every ingress link\n", kLoad);
+  board.worker().delay = 300 * kNs;
+  Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, kLoad);
+  Time start = bench.now();
+  traffic.start(start, start + 10 * kUs + kMeasured);
+  bench.run_until(start + 10 * kUs + kMeasured);
+  traffic.stop();
+  drain(bench, 5 * kUs, bench.now() + 600 * kUs);
+  check_all_delivered(bench, bench.now());
+  board.print_summary(stdout);
+  check_clean_links(bench);
+  board.finish();
+
+  // headers of each link in the window, which must never find its link without a sealed vector waiting
+  Time from = start + 10 * kUs;
+  Time until = from + kMeasured;
+  printf("    spacing of single-member vectors over %.0f us, wire time 160 ns:\n", double(kMeasured) / kUs);
+  double spacing_sum = 0;
+  for (unsigned link = 0; link < 4; ++link) {
+    LinkBacklog backlog(board.model(), link);
+    std::vector<uint64_t> headers;
+    int64_t least_waiting = INT64_MAX;
+    for (const SeenVector& vector : board.vectors()) {
+      Time header = Time(vector.frame.header_ps) * kPs;
+      if (vector.link != link || header < from || header >= until)
+        continue;
+      if (vector.frame.handles.size() != 1)
+        bench.report().fail(bench.now(), format("egress link %u: a vector of %zu members", link,
+                                                vector.frame.handles.size()));
+      headers.push_back(vector.frame.header_ps);
+      least_waiting = std::min(least_waiting, backlog.at(vector.frame.header_ps));
+    }
+    if (headers.size() < 2) {
+      bench.report().fail(bench.now(), format("egress link %u: %zu headers in the window", link, headers.size()));
+      continue;
+    }
+    std::sort(headers.begin(), headers.end());
+    uint64_t closest = UINT64_MAX;
+    uint64_t widest = 0;
+    for (size_t index = 1; index < headers.size(); ++index) {
+      closest = std::min(closest, headers[index] - headers[index - 1]);
+      widest = std::max(widest, headers[index] - headers[index - 1]);
+    }
+    double mean = double(headers.back() - headers.front()) / double(headers.size() - 1) / 1e3;
+    spacing_sum += mean;
+    printf("      egress link %u: %zu vectors, mean spacing %.1f ns (%.2f core cycles), closest %.1f ns, widest "
+           "%.1f ns, at least %lld sealed vectors waiting at each header\n",
+           link, headers.size(), mean, mean * 93.75e-3, double(closest) / 1e3, double(widest) / 1e3,
+           (long long)least_waiting);
+    if (least_waiting < 1)
+      bench.report().fail(bench.now(), format("egress link %u ran short of sealed vectors, so its spacing is not the "
+                                              "design's", link));
+  }
+  printf("    single-member spacing: %.1f ns per vector per link on average, against 160 ns of wire time\n",
+         spacing_sum / 4);
 }
 
 static Registration full_rate_registration("full_rate", "full", 7200, true, full_rate);
 static Registration single_flow_registration("single_flow", "full", 7200, true, single_flow);
+static Registration five_members_registration("five_members", "full", 7200, true, five_members);
+static Registration five_members_mixed_registration("five_members_mixed", "full", 7200, true, five_members_mixed);
+static Registration single_member_spacing_registration("single_member_spacing", "full", 1800, true,
+                                                        single_member_spacing);
 
 }  // namespace tb
