@@ -147,11 +147,14 @@ class LinkBacklog {
  public:
   LinkBacklog(const eva::Model& model, unsigned link) {
     std::vector<std::pair<uint64_t, int>> changes;
-    for (const eva::VectorRecord& vector : model.vectors())
-      if (vector.state == eva::VectorState::dispatched && eva::link_of(vector.dest) == link) {
+    for (const eva::VectorRecord& vector : model.vectors()) {
+      if (eva::link_of(vector.dest) != link)
+        continue;
+      if (vector.state == eva::VectorState::sealed || vector.state == eva::VectorState::dispatched)
         changes.push_back({vector.seal_ps, +1});
+      if (vector.state == eva::VectorState::dispatched)
         changes.push_back({vector.header_ps, -1});
-      }
+    }
     std::sort(changes.begin(), changes.end());
     int64_t count = 0;
     for (const auto& change : changes) {
@@ -199,7 +202,6 @@ static void check_backlog(Bench& bench, Time from, Time window, unsigned windows
     bench.report().fail(bench.now(), "backlog: a trend needs two windows or more");
     return;
   }
-  board.finish();
   printf("    sealed vectors waiting for the pins per %.0f us window, mean / peak / at its end, egress links 0 "
          "to 3:\n", double(window) / kUs);
   std::vector<LinkBacklog> links;
@@ -335,6 +337,7 @@ static void run_five_members(Bench& bench, const std::vector<unsigned>& limits, 
   bench.run_until(bench.now() + 5 * kUs);
   set_timeout_register(bench, 2, 1);
   drain(bench, 5 * kUs, bench.now() + 200 * kUs);
+  check_backlog(bench, window_start, 1000 * kUs, 10);
 
   // members per vector among the headers of the window
   uint64_t members = 0;
@@ -355,7 +358,6 @@ static void run_five_members(Bench& bench, const std::vector<unsigned>& limits, 
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
-  check_backlog(bench, window_start, 1000 * kUs, 10);
   bound_share(bench);
 }
 
