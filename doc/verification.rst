@@ -491,26 +491,100 @@ fails ``lock_path_storm``, because starved events overflow the ingress FIFOs.
 Full-rate runs
 ~~~~~~~~~~~~~~
 
-The ``full`` suite runs outside CI.
+The ``full`` suite runs outside CI. Its four full-rate scenarios send on all
+eight links at 7.8125 M frames/s each with the partners at +50 ppm, so the
+offered rate is at least 62.5 M messages/s, events and releases together
+(releases go first, events fill every other frame). Each run warms up for
+20 µs and then measures a window of 10 ms, which carries at least the 625,000
+messages of a full-length run. The workers answer after 300 ns.
 
-``full_rate`` sends on all eight links at 7.8125 M frames/s each with the
-partners at +50 ppm, so the offered rate is at least 62.5 M messages/s, events
-and releases together (releases go first, events fill every other frame). It
-uses 96 flows of count limit 6 (48 per context bank, one in eight atomic, the
-rest parallel and ordered) spread evenly over the 16 destinations, 6 per
-destination and 24 per egress link, so each egress link carries a quarter of
-the egress traffic. The run reports the frame and message rates at the pins,
-the rates the ingress counters accepted, the vector rate at the egress pins,
-the share of egress bits per link and the reference model's latency
-histograms, uncontended and contended apart. It fails if fewer than 62.5 M
-messages/s leave the partners, if the design accepts a different number, if a
-FIFO drops a message or if an egress link carries more than a third of the
-egress bits.
+================== ==================================================================================================
+Scenario           Flows
+================== ==================================================================================================
+full_rate          96 flows of count limit 6 and timeout class 1 (10 µs), 48 per context bank, one in eight atomic,
+                   the rest parallel and ordered, spread evenly over the 16 destinations (6 per destination, 24 per
+                   egress link)
+single_flow        one ordered flow of count limit 16 at the full rate of ingress link 0 to destination 6, the only
+                   destination of egress link 1 in use, beside 72 parallel flows of count limit 8 at full rate on
+                   links 1 to 7 to the destinations of egress links 0, 2 and 3
+five_members       64 flows of count limit 5 and timeout class 2 (100 µs), classes and spread as in ``full_rate``
+                   (4 per destination, 16 per egress link)
+five_members_mixed 16 flows of count limit 2, one per destination, and 64 of count limit 8, timeout class 2, classes
+                   as in ``full_rate``. The short flows take a fifth of the events, so half of the vectors have 2
+                   members and half have 8
+================== ==================================================================================================
 
-``single_flow`` sends one ordered flow of count limit 16 at the full rate of
-ingress link 0 to destination 6, the only destination of egress link 1 in use,
-beside 72 flows at full rate on links 1 to 7 to the destinations of egress
-links 0, 2 and 3.
+Each run reports the frame and message rates at the pins, the rates that the
+ingress counters accepted, the vector rate at the egress pins, the share of
+egress bits per link and the reference model's latency histograms,
+uncontended and contended apart. It fails if the window carries fewer than
+62.5 M messages/s, if a frame leaves a partner without a message, if the
+design accepts a different number, if a FIFO drops a message or if an egress
+link carries more than a third of the egress bits.
+
+Every full-rate run also prints a line for the 2 µs bound of the
+requirements, for example::
+
+    2 us bound: 97749 of 98892 count-sealed and timed-out vectors with credit and no lock left within 2 us (98.84%), ...
+
+It counts every count-sealed and timed-out vector whose destination had
+credit and whose flow held no lock while it waited, including those behind two
+or more older frames, which the reference model keeps out of its check
+(specification, Latency on a contended link). The line gives the share that
+left within 2 µs of its last member or deadline, the same share among the
+contended vectors and the worst latency. It is a figure, not a check, and
+fails a run only when no vector qualifies, because the figure is then missing.
+
+The two five-member scenarios run at the egress budget of the specification
+(Budgets), 10.4 M vectors/s with five members on average. They fail unless the
+vectors whose headers fall in the window average 4.95 to 5.05 members. For
+each egress link they follow the vectors that have been sealed and whose
+header has not yet reached the pins, from the seal and header times that the
+reference model holds, and print the time average, the peak and the count at
+the end of every 1 ms window. A line is fitted to each link's ten window
+averages, and the run fails when the line rises by one vector or more over
+the 10 ms. A link that fell behind by 0.1% of its vectors would gain 26
+vectors in that time. After the window the timeout of class 2 is lowered to
+one tick, so that the vectors left open leave within the drain.
+
+``single_member_spacing`` measures how closely an egress link sends
+single-member vectors. It uses 64 parallel flows of count limit 1, 4 per
+destination, with events at 0.45 of every ingress link, which offers each
+egress link 7.0 M vectors/s against the 6.25 M that its wire carries
+(160 ns per frame). After 10 µs it measures 100 µs. For each link it prints
+the mean spacing of the headers at the pins (first to last, over the count
+less one), the closest and the widest spacing, and the fewest sealed vectors
+of the link that waited at any header. It fails when a header found no sealed
+vector of its link waiting, because the spacing would then come from the
+traffic and not from the design. The specification sets no bound on the
+spacing of small vectors, so the spacing itself is a measurement and not a
+check. Its only egress figure is the budget at five members per vector.
+
+``make test-full`` runs every scenario of the suite as a process of its own,
+``TB_JOBS`` at a time, and each brings the design up itself (about 15 s). It
+prints a line as each scenario starts and ends, keeps each log in
+``build/tb/full`` and, once all have ended, prints the logs in suite order and
+fails if any scenario failed outside the known failures. With
+``TB_JOBS=4`` a 10 ms scenario takes about 2 min of wall time and 260 MB of
+memory.
+
+The new checks were each seen to fail once, on a copy of the testbench of
+commit ee339cb with one change in each of three scenarios. It was run with
+``make test-full TB_JOBS=4`` and ``TB_BINARY`` set to the copy's build (seed
+1), which then reported 3 of the 5 scenarios failed and ended with an error.
+The copy is not kept.
+
+=========================== ========================= =====================================================================
+Change                      Scenario                  Result
+=========================== ========================= =====================================================================
+count limit 2 instead of 5  ``five_members``          fails. The backlog of links 0, 1 and 2 rose by 433, 281 and 498
+                                                      vectors over the run, the vectors averaged 2.000 members, and
+                                                      114,284 events were dropped at full slots and slot caps
+events at 0.8 of every link ``five_members_mixed``    fails. The window carried 588,390 messages, below the full rate, and
+                                                      as many of its 625,032 frames carried a message
+events at 0.2 of every link ``single_member_spacing`` fails. On every link a header found no sealed vector waiting, and
+                                                      the mean spacing was 313 to 332 ns
+=========================== ========================= =====================================================================
 
 Running
 -------
@@ -520,7 +594,7 @@ Command                                 Action
 ======================================= =========================================================================
 ``make tb``                             builds ``build/tb/obj/Vevent_aggregator`` with Verilator
 ``make test``                           runs the ``ci`` suite with the known failures
-``make test-full``                      runs the ``full`` suite with the known failures
+``make test-full``                      runs the ``full`` suite with the known failures, ``TB_JOBS`` scenarios at a time
 ``make coverage``                       builds with ``--coverage-line``, runs the ``ci`` suite and checks the RTL line coverage
 ``make xcheck``                         runs the four-state check in Icarus
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
@@ -645,14 +719,13 @@ that a design held in reset cannot pass.
 Results
 -------
 
-The figures below are from seed 1, with ``build/tb/obj/Vevent_aggregator
---seed 1 --known tests/cases/known_failures.txt ci`` and ``full``, on the RTL
-of commit f839db0, which is the RTL of the release run. Of the 41 ``ci``
-scenarios 37 pass and 4 fail, each listed in ``tests/cases/known_failures.txt``
-with its cause. The table gives the failing scenarios and a few that passed
-for the first time. Both ``full`` scenarios pass. No vector of either suite is
-overtaken, and every timeout seal meets the ``14 + 4b`` bound except in the
-listed ``lock_path_storm``.
+The ``ci`` figures below are from seed 1, with ``build/tb/obj/Vevent_aggregator
+--seed 1 --known tests/cases/known_failures.txt ci``, on the RTL of commit
+f839db0, which is the RTL of the release run. Of the 41 ``ci`` scenarios 37
+pass and 4 fail, each listed in ``tests/cases/known_failures.txt`` with its
+cause. The table gives the failing scenarios and a few that passed for the
+first time. No vector of either suite is overtaken, and every timeout seal
+meets the ``14 + 4b`` bound except in the listed ``lock_path_storm``.
 
 ======================== ============================================================================================
 Scenario                 Outcome
@@ -667,19 +740,93 @@ crc                      passes. Releases are reported to the model when their l
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
 ======================== ============================================================================================
 
-============================================ =================== ===================
-Figure                                       ``full_rate``       ``single_flow``
-============================================ =================== ===================
-messages accepted                            62.502 M/s          62.500 M/s
-events and releases accepted                 52.640 and 9.863    54.563 and 7.937
-                                             M/s                 M/s
-behind at most one older frame, checked      936, max 1.199 µs   829, max 1.141 µs
-behind two or more older frames              3,256, max 2.664 µs 1,740, max 3.980 µs
-overtaken (errors)                           0                   0
-timeout seals checked                        1,503, worst 22     1,504, worst 22
-                                             cycles after        cycles after
-                                             deadline            deadline
-============================================ =================== ===================
+The ``full`` figures come from ``make test-full TB_JOBS=4`` (seed 1) on the
+testbench of commit ee339cb, whose RTL is that of commit ef0a0be and of the
+release run. All five scenarios pass, and the whole target took 133 s of wall
+time. Every window carried 625,028 or 625,032 messages in 10 ms, no FIFO
+dropped a message and no vector was overtaken. Every event was delivered, and
+no slice dropped one. The windows end at 11.220 ms of simulated time, so the
+traffic runs through the first wrap of ``now_tick``, 2^16 ticks after it
+first counted at 2.4 µs (11.187 ms), and the timeout seals and latencies
+around the wrap are checked like all others.
+
+================== ============ ==================== =============== ==================
+Scenario           Accepted     Events and releases  Vectors at the  Events per vector
+                                                     pins
+================== ============ ==================== =============== ==================
+full_rate          62.503 M/s   52.629 and 9.874 M/s 9.87 M/s        5.33
+single_flow        62.503 M/s   54.584 and 7.918 M/s 7.92 M/s        6.89
+five_members       62.503 M/s   52.086 and 10.417    10.42 M/s       5.000 in the window
+                                M/s
+five_members_mixed 62.503 M/s   52.088 and 10.415    10.42 M/s       5.001 in the window
+                                M/s
+================== ============ ==================== =============== ==================
+
+The table below gives the latency figures of the reference model. The first
+column counts the vectors behind at most one older frame that were held to
+2 µs, and the second all vectors behind two or more, credit and lock waits
+included. The third is the 2 µs line described above, over the count-sealed
+and timed-out vectors with credit and no lock, contended ones included.
+
+================== ================== ================== ====================================== ==================
+Scenario           At most one frame  Two frames or more Within 2 µs, credit and no lock        Timeout seals
+                   ahead, checked     ahead
+================== ================== ================== ====================================== ==================
+full_rate          21,647, max        77,327, max        97,749 of 98,892 (98.84%), contended   35,190, worst 26
+                   1.309 µs           3.346 µs           76,102 of 77,245 (98.52%), worst       cycles after the
+                                                         3.346 µs                               deadline
+single_flow        25,296, max        54,082, max        77,429 of 79,378 (97.54%), contended   46,016, worst 26
+                   1.201 µs           4.568 µs           52,133 of 54,082 (96.40%), worst
+                                                         4.568 µs
+five_members       15,143, max        89,159, max        102,473 of 103,120 (99.37%),           48, worst 33
+                   1.268 µs           3.649 µs           contended 87,330 of 87,977 (99.26%),
+                                                         worst 3.649 µs
+five_members_mixed 14,080, max        90,105, max        97,730 of 100,419 (97.32%), contended   66, worst 41
+                   1.377 µs           6.951 µs           83,650 of 86,339 (96.89%), worst
+                                                         4.481 µs
+================== ================== ================== ====================================== ==================
+
+Every vector that missed 2 µs with credit and no lock waited behind two or
+more older frames of its link, which the specification records as a
+contradiction of the requirements (Latency on a contended link). The timeout
+seals of the five-member scenarios are the vectors left open at the end,
+which the lowered register seals together. In ``five_members_mixed`` the
+vectors of the atomic flows of count limit 2 often wait for the lock of the
+vector before (228 lock waits against 5 in ``full_rate``). The vectors that
+waited for a lock or for credit, which the third column leaves out, give the
+6.951 µs of the second.
+
+The backlog of sealed vectors waiting for the pins stays flat on every link
+of both five-member scenarios:
+
+================== =============================== ========================= ==========================
+Scenario           Window means, links 0 to 3      Peak in any window        Fitted rise over 10 ms
+================== =============================== ========================= ==========================
+five_members       1.50 to 1.76 vectors            9 on every link           -0.024 to +0.025 vectors
+five_members_mixed 1.68 to 2.12 vectors            9 to 12                   -0.118 to +0.047 vectors
+================== =============================== ========================= ==========================
+
+``single_member_spacing`` measured the spacing of single-member vectors below.
+At least 17 sealed vectors of each link waited at every header, so every link
+was saturated.
+
+=========== =========== ============ ============ ============
+Egress link Vectors     Mean spacing Closest      Widest
+=========== =========== ============ ============ ============
+0           414         241.5 ns     192 ns       448 ns
+1           417         239.2 ns     192 ns       448 ns
+2           422         236.8 ns     192 ns       512 ns
+3           425         235.6 ns     192 ns       384 ns
+=========== =========== ============ ============ ============
+
+The mean over the four links is 238.3 ns (22.3 core cycles) per vector,
+against 160 ns of wire time, so a link carries at most about 4.2 M
+single-member vectors/s, two thirds of its wire rate. On commit 012f2fb the
+figure was about 337 ns. Frames start on 32 ns word boundaries, and no header
+followed the one before closer than one idle word after its frame (192 ns).
+The cause of the remaining gap was not analysed again. At five members
+per vector a link needs one vector per 384 ns, and the five-member scenarios
+show every link keeping up at that load.
 
 Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) was
 98.5%, 3,841 of 3,901 lines, on the RTL of commit f839db0. The four-state check (``make xcheck``) shows no
