@@ -824,9 +824,13 @@ against 160 ns of wire time, so a link carries at most about 4.2 M
 single-member vectors/s, two thirds of its wire rate. On commit 012f2fb the
 figure was about 337 ns. Frames start on 32 ns word boundaries, and no header
 followed the one before closer than one idle word after its frame (192 ns).
-The cause of the remaining gap was not analysed again. At five members
-per vector a link needs one vector per 384 ns, and the five-member scenarios
-show every link keeping up at that load.
+The remaining gap was not traced stage by stage. A likely cause is that an
+egress link holds ``take`` low from a grant to the last beat of its vector
+(``rtl/egress_link.v``), so before its next grant each link waits for the
+read-out of its previous vector, whose first beat comes 10 or 11 cycles after
+the grant (specification, Sealing), and then for the registered ``take`` and
+its next turn. At five members per vector a link needs one vector per 384 ns,
+and the five-member scenarios show every link keeping up at that load.
 
 Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) was
 98.5%, 3,841 of 3,901 lines, on the RTL of commit f839db0. The four-state check (``make xcheck``) shows no
