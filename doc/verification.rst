@@ -832,6 +832,11 @@ the grant (specification, Sealing), and then for the registered ``take`` and
 its next turn. At five members per vector a link needs one vector per 384 ns,
 and the five-member scenarios show every link keeping up at that load.
 
+Seeds 2 and 3 (``make test-full TB_JOBS=4 TB_SEED=2`` and ``3``, testbench of
+commit ee339cb) pass all five scenarios too. Their 2 µs lines give 97.41 to
+99.43%, the fitted backlog rises stay within -0.065 and +0.089 vectors, and
+the single-member spacing is 240.1 and 239.2 ns.
+
 Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) was
 98.5%, 3,841 of 3,901 lines, on the RTL of commit f839db0. The four-state check (``make xcheck``) shows no
 unknown control output after reset. Other seeds are not part of CI. During
