@@ -22,12 +22,13 @@ namespace {
 constexpr uint64_t kNever = UINT64_MAX;
 
 const char* const kErrorNames[] = {
-    "usage",           "unknown_handle",    "wrong_slice",      "context_drop_committed",
-    "untraced_event",  "timeout_without_vector", "timeout_early", "timeout_late",
-    "timeout_overdue", "egress_format",     "wrong_link",       "unexpected_vector",
-    "duplicated_vector", "vector_not_sealed", "field_mismatch", "order",
-    "missing_vector",  "tag_reused",        "lock",             "atomic_order",
-    "latency_bound",   "overtaken",         "watchdog_window",
+    "usage",           "unknown_handle",    "wrong_slice",      "wrong_bank",
+    "context_drop_committed", "sequence",   "untraced_event",   "timeout_without_vector",
+    "timeout_early",   "timeout_late",      "timeout_overdue",  "egress_format",
+    "wrong_link",      "unexpected_vector", "duplicated_vector", "vector_not_sealed",
+    "field_mismatch",  "order",             "missing_vector",   "tag_reused",
+    "lock",            "lock_request",      "atomic_order",     "latency_bound",
+    "overtaken",       "watchdog_window",
 };
 static_assert(sizeof(kErrorNames) / sizeof(kErrorNames[0]) == unsigned(ErrorKind::count), "error names");
 
@@ -60,7 +61,7 @@ const char* to_string(ErrorKind kind) {
 }
 
 const char* to_string(VectorState value) {
-  static const char* const names[] = {"open", "sealed", "dispatched", "flushed", "reset"};
+  static const char* const names[] = {"open", "sealed", "dispatched", "flushed", "reset", "dropped"};
   return names[unsigned(value)];
 }
 
@@ -86,6 +87,11 @@ struct Model::State {
     FlowContext context;
     bool check_ok = false;
     uint16_t next_sequence = 0;
+
+    // numbers that a core reset may take back, oldest first
+    bool restart_pending = false;
+    uint16_t restart_low = 0;
+    uint16_t restart_high = 0;
   };
 
   struct SentEvent {
@@ -95,6 +101,8 @@ struct Model::State {
     int context_drop = 0;
     bool lost = false;
     bool traced = false;
+    bool arrived = false;
+    int sequence = -1;
   };
 
   struct Key {
@@ -159,6 +167,13 @@ struct Model::State {
   std::unordered_map<uint64_t, std::vector<uint64_t>> release_index;
   std::unordered_set<uint32_t> tags_seen;
 
+  // latest numbered arrivals of each bank, as (flow, sequence)
+  std::deque<std::pair<uint32_t, uint16_t>> recent_arrivals[2];
+
+  // sealed atomic vectors of each slice and flow without a lock request, and the slot of each request
+  std::unordered_map<uint32_t, std::deque<uint64_t>> awaiting_lock;
+  std::unordered_map<uint32_t, uint64_t> lock_slots;
+
   // errors
 
   void error(ErrorKind kind, uint64_t ps, const std::string& message) {
@@ -166,6 +181,26 @@ struct Model::State {
     ++summary.errors_by_kind[unsigned(kind)];
     if (errors.size() < config.listed_errors)
       errors.push_back({kind, ps, message});
+  }
+
+  // drop code of the context rules, in the order reserved, check, disabled, and 4 for a flow without context
+  int context_drop_of(uint32_t flow) const {
+    auto found = flows.find(flow);
+    if (reserved_flow(flow))
+      return 1;
+    if (found == flows.end() || !found->second.known)
+      return 4;
+    if (!found->second.check_ok)
+      return 3;
+    if (found->second.context.flow_class == FlowClass::disabled)
+      return 2;
+    return 0;
+  }
+
+  void count_context_drop(int code, int64_t step) {
+    uint64_t* counters[] = {nullptr, &summary.reserved_drops, &summary.disabled_drops, &summary.check_drops, nullptr};
+    if (code > 0 && code < 5 && counters[code])
+      *counters[code] += uint64_t(step);
   }
 
   std::string describe(const VectorRecord& vector) const {
@@ -375,12 +410,23 @@ struct Model::State {
                 std::to_string(event.dest) + " committed in slice " + std::to_string(commit.slice) + ", expected " +
                 std::to_string(slice_of(event.flow, event.dest)));
 
-    // take a sequence number, as the context write did, or the traced one,
-    // because slices may commit events of one flow out of arrival order
+    // the number taken at arrival, or the next one of the flow when arrivals are not reported
     Flow& flow = flows[event.flow];
-    uint16_t sequence = flow.next_sequence++;
-    if (commit.sequence >= 0)
-      sequence = uint16_t(commit.sequence);
+    uint16_t sequence = 0;
+    if (sent_event.sequence >= 0) {
+      sequence = uint16_t(sent_event.sequence);
+    } else {
+      if (config.arrivals_reported)
+        error(ErrorKind::usage, ps,
+              "handle " + hex(event.handle, 8) + " of flow " + hex(event.flow, 5) + " committed at cycle " +
+                  std::to_string(cycle) + " without an arrival at its bank");
+      sequence = flow.next_sequence++;
+    }
+    if (commit.sequence >= 0 && uint16_t(commit.sequence) != sequence)
+      error(ErrorKind::sequence, ps,
+            "slice " + std::to_string(commit.slice) + " committed handle " + hex(event.handle, 8) + " of flow " +
+                hex(event.flow, 5) + " dest " + std::to_string(event.dest) + " with sequence " +
+                std::to_string(commit.sequence) + ", expected " + std::to_string(sequence));
     ++summary.events_committed;
     if (commit.drop != 0) {
       if (commit.drop > 5)
@@ -494,6 +540,8 @@ struct Model::State {
     Key& key = keys[key_of(vector.flow, vector.dest)];
     key.open = -1;
     key.sealed.push_back(vector.id);
+    if (vector.flow_class == FlowClass::atomic)
+      awaiting_lock[(vector.slice & 3) << 20 | vector.flow].push_back(vector.id);
     ++summary.vectors_sealed;
     ++summary.seals[unsigned(reason)];
   }
@@ -517,6 +565,49 @@ struct Model::State {
           list.erase(list.begin());
         }
       }
+  }
+
+  // lock table seals and drops
+
+  void lock_request(uint64_t cycle, unsigned slice, uint32_t flow, unsigned slot) {
+    uint64_t ps = ps_of(cycle);
+    auto& waiting = awaiting_lock[(slice & 3) << 20 | flow];
+    while (!waiting.empty() && (vectors[waiting.front()].state == VectorState::reset ||
+                                vectors[waiting.front()].state == VectorState::dropped))
+      waiting.pop_front();
+    if (waiting.empty()) {
+      error(ErrorKind::lock_request, ps,
+            "the lock table took a seal of flow " + hex(flow, 5) + " from slice " + std::to_string(slice) +
+                " at cycle " + std::to_string(cycle) + ", but no atomic vector of the flow was sealed there");
+      lock_slots.erase((slice & 3) << 11 | slot);
+      return;
+    }
+    lock_slots[(slice & 3) << 11 | slot] = waiting.front();
+    waiting.pop_front();
+  }
+
+  void lock_dropped(uint64_t cycle, unsigned slice, unsigned slot) {
+    uint64_t ps = ps_of(cycle);
+    auto found = lock_slots.find((slice & 3) << 11 | slot);
+    if (found == lock_slots.end()) {
+      error(ErrorKind::lock_request, ps,
+            "the lock table dropped slot " + std::to_string(slot) + " of slice " + std::to_string(slice) +
+                " at cycle " + std::to_string(cycle) + ", for which it took no seal");
+      return;
+    }
+    VectorRecord& vector = vectors[found->second];
+    lock_slots.erase(found);
+    if (vector.state != VectorState::sealed) {
+      error(ErrorKind::lock_request, ps, "the lock table dropped " + describe(vector) + " at cycle " +
+                                             std::to_string(cycle));
+      return;
+    }
+
+    // the vector leaves the expected vectors of its key
+    Key& key = keys[key_of(vector.flow, vector.dest)];
+    key.sealed.erase(std::remove(key.sealed.begin(), key.sealed.end(), vector.id), key.sealed.end());
+    vector.state = VectorState::dropped;
+    ++summary.vectors_dropped_lock_full;
   }
 
   // dispatch
@@ -1061,6 +1152,30 @@ void Model::set_context(uint32_t flow, uint64_t context_word) {
   record.known = true;
   record.check_ok = decode_context(context_word, record.context);
   record.next_sequence = record.context.sequence;
+  record.restart_pending = false;
+}
+
+// A core reset loses the context writes that had not reached the SRAM, so a
+// flow may restart below the numbers given before the reset, but only by the
+// numbers of its events among the bank's latest arrivals.
+void Model::set_context_after_reset(uint32_t flow, uint64_t context_word) {
+  State& state = *state_;
+  State::Flow& record = state.flows[flow & kFlowMask];
+  FlowContext stored;
+  bool check_ok = decode_context(context_word, stored);
+  if (record.restart_pending && check_ok) {
+    uint16_t span = uint16_t(record.restart_high - record.restart_low);
+    uint16_t from_low = uint16_t(stored.sequence - record.restart_low);
+    if (from_low > span)
+      state.error(ErrorKind::sequence, state.latest_ps,
+                  "flow " + hex(flow & kFlowMask, 5) + " restarts at sequence " + std::to_string(stored.sequence) +
+                      " after the core reset, outside " + std::to_string(record.restart_low) + " to " +
+                      std::to_string(record.restart_high));
+    else
+      state.summary.sequences_reused_after_reset += uint16_t(record.restart_high - stored.sequence);
+  }
+  record.restart_pending = false;
+  set_context(flow, context_word);
 }
 
 void Model::set_timeout(uint64_t cycle, unsigned timeout_class, uint16_t ticks) {
@@ -1115,21 +1230,10 @@ void Model::event_sent(uint64_t ps, unsigned link, const EventFields& event) {
   ++state.summary.events_sent;
 
   // drops decided from the context, in the order reserved, check, disabled
-  auto flow = state.flows.find(sent_event.event.flow);
-  if (reserved_flow(sent_event.event.flow)) {
-    sent_event.context_drop = 1;
-    ++state.summary.reserved_drops;
-  } else if (flow == state.flows.end() || !flow->second.known) {
-    if (state.flows_reported.insert(sent_event.event.flow).second)
-      state.error(ErrorKind::usage, ps, "no context given for flow " + hex(sent_event.event.flow, 5));
-    sent_event.context_drop = 4;
-  } else if (!flow->second.check_ok) {
-    sent_event.context_drop = 3;
-    ++state.summary.check_drops;
-  } else if (flow->second.context.flow_class == FlowClass::disabled) {
-    sent_event.context_drop = 2;
-    ++state.summary.disabled_drops;
-  }
+  sent_event.context_drop = state.context_drop_of(sent_event.event.flow);
+  state.count_context_drop(sent_event.context_drop, 1);
+  if (sent_event.context_drop == 4 && state.flows_reported.insert(sent_event.event.flow).second)
+    state.error(ErrorKind::usage, ps, "no context given for flow " + hex(sent_event.event.flow, 5));
 
   state.pending_by_handle[event.handle].push_back(state.sent.size());
   state.sent.push_back(sent_event);
@@ -1168,6 +1272,14 @@ void Model::release_sent(uint64_t ps, unsigned link, const ReleaseFields& releas
   ++state.summary.releases_unmatched;
 }
 
+void Model::release_dropped(uint64_t ps, unsigned link, const ReleaseFields& release) {
+  (void)link;
+  (void)release;
+  State& state = *state_;
+  state.latest_ps = std::max(state.latest_ps, ps);
+  ++state.summary.releases_dropped;
+}
+
 void Model::clock(uint64_t cycle, uint64_t ps) {
   State& state = *state_;
   if (state.have_pending && cycle > state.pending_cycle)
@@ -1176,6 +1288,68 @@ void Model::clock(uint64_t cycle, uint64_t ps) {
   state.clock_ps = ps;
   state.latest_ps = std::max(state.latest_ps, ps);
   state.check_overdue(cycle);
+}
+
+// The context controller numbers the events of a flow in the order in which
+// flow steering passes them to the flow's bank, so the model does the same.
+void Model::event_arrived(uint64_t cycle, unsigned bank, uint32_t handle) {
+  State& state = *state_;
+  if (state.have_pending && cycle > state.pending_cycle)
+    state.flush_commits();
+  uint64_t ps = state.ps_of(cycle);
+  auto found = state.pending_by_handle.find(handle);
+  State::SentEvent* sent_event = nullptr;
+  if (found != state.pending_by_handle.end())
+    for (size_t index : found->second)
+      if (!state.sent[index].arrived) {
+        sent_event = &state.sent[index];
+        break;
+      }
+  if (!sent_event) {
+    state.error(ErrorKind::unknown_handle, ps,
+                "flow steering passed handle " + hex(handle, 8) + " to bank " + std::to_string(bank) + " at cycle " +
+                    std::to_string(cycle) + ", which no sent event in flight carries");
+    return;
+  }
+  sent_event->arrived = true;
+  ++state.summary.events_arrived;
+  const EventFields& event = sent_event->event;
+  if (bank != bank_of(event.flow))
+    state.error(ErrorKind::wrong_bank, ps,
+                "handle " + hex(handle, 8) + " of flow " + hex(event.flow, 5) + " reached bank " +
+                    std::to_string(bank) + ", expected " + std::to_string(bank_of(event.flow)));
+
+  // a host write since the event was sent can change its context drop
+  int drop = state.context_drop_of(event.flow);
+  if (drop != sent_event->context_drop) {
+    state.count_context_drop(sent_event->context_drop, -1);
+    state.count_context_drop(drop, 1);
+    sent_event->context_drop = drop;
+  }
+  if (drop)
+    return;
+
+  // take the flow's next number and remember it for a core reset
+  State::Flow& flow = state.flows[event.flow];
+  sent_event->sequence = flow.next_sequence++;
+  auto& recent = state.recent_arrivals[bank_of(event.flow) & 1];
+  recent.push_back({event.flow, uint16_t(sent_event->sequence)});
+  while (recent.size() > state.config.context_reset_events)
+    recent.pop_front();
+}
+
+void Model::lock_request(uint64_t cycle, unsigned slice, uint32_t flow, unsigned slot) {
+  State& state = *state_;
+  if (state.have_pending && cycle > state.pending_cycle)
+    state.flush_commits();
+  state.lock_request(cycle, slice, flow & kFlowMask, slot);
+}
+
+void Model::lock_dropped(uint64_t cycle, unsigned slice, unsigned slot) {
+  State& state = *state_;
+  if (state.have_pending && cycle > state.pending_cycle)
+    state.flush_commits();
+  state.lock_dropped(cycle, slice, slot);
 }
 
 void Model::trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop, int sequence) {
@@ -1214,6 +1388,22 @@ void Model::core_reset(uint64_t cycle, uint64_t ps) {
       ++state.summary.vectors_lost_to_reset;
     }
   state.keys.clear();
+  state.awaiting_lock.clear();
+  state.lock_slots.clear();
+
+  // every flow restarts from the SRAM, at most back to its oldest recent arrival
+  for (auto& entry : state.flows) {
+    entry.second.restart_pending = true;
+    entry.second.restart_low = entry.second.next_sequence;
+    entry.second.restart_high = entry.second.next_sequence;
+  }
+  for (auto& recent : state.recent_arrivals) {
+    std::unordered_set<uint32_t> seen;
+    for (const auto& arrival : recent)
+      if (seen.insert(arrival.first).second)
+        state.flows[arrival.first].restart_low = arrival.second;
+    recent.clear();
+  }
   for (auto& slice_lists : state.timeout_lists)
     for (auto& list : slice_lists)
       list.clear();
@@ -1332,8 +1522,9 @@ void Model::print_summary(std::ostream& out) const {
   };
 
   out << "Reference model summary\n";
-  out << "  events sent " << summary.events_sent << ", committed " << summary.events_committed << ", lost "
-      << summary.events_lost << ", never committed " << summary.events_untraced << "\n";
+  out << "  events sent " << summary.events_sent << ", arrived at their banks " << summary.events_arrived
+      << ", committed " << summary.events_committed << ", lost " << summary.events_lost << ", never committed "
+      << summary.events_untraced << "\n";
   out << "  context drops: reserved " << summary.reserved_drops << ", check " << summary.check_drops
       << ", disabled " << summary.disabled_drops << "\n";
   out << "  resource drops: slot full " << summary.resource_drops[1] << ", chunk full " << summary.resource_drops[2]
@@ -1345,9 +1536,12 @@ void Model::print_summary(std::ostream& out) const {
   out << "  vectors dispatched " << summary.vectors_dispatched << " (truncated " << summary.vectors_truncated
       << "), flushed " << summary.vectors_flushed << ", lost to reset " << summary.vectors_lost_to_reset
       << ", cut by reset " << summary.vectors_cut_by_reset << ", sent across reset "
-      << summary.vectors_sent_across_reset << "\n";
+      << summary.vectors_sent_across_reset << ", dropped with the lock table full "
+      << summary.vectors_dropped_lock_full << "\n";
+  if (summary.sequences_reused_after_reset)
+    out << "  sequence numbers given again after core resets " << summary.sequences_reused_after_reset << "\n";
   out << "  releases sent " << summary.releases_sent << ", matched " << summary.releases_matched << ", unmatched "
-      << summary.releases_unmatched << "\n";
+      << summary.releases_unmatched << ", dropped at full ingress FIFOs " << summary.releases_dropped << "\n";
   out << "  lock checks " << summary.lock_checks << ", locks passed on by flush " << summary.lock_cleared_by_flush
       << ", watchdog allowances " << summary.watchdog_allowances << "\n";
   out << "  latency bound checked on " << summary.latency_checked << " vectors, max "
@@ -1392,6 +1586,7 @@ std::string Model::summary_line() const {
   line << "REFMODEL result=" << (passed() ? "PASS" : "FAIL") << " errors=" << summary.errors
        << " events=" << summary.events_sent << " committed=" << summary.events_committed
        << " sealed=" << summary.vectors_sealed << " dispatched=" << summary.vectors_dispatched
+       << " lock_dropped=" << summary.vectors_dropped_lock_full
        << " flushed=" << summary.vectors_flushed << " missing=" << summary.errors_by_kind[unsigned(ErrorKind::missing_vector)]
        << " lock_checks=" << summary.lock_checks << " watchdog_allowances=" << summary.watchdog_allowances
        << " latency_checked=" << summary.latency_checked

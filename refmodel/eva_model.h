@@ -18,20 +18,25 @@ namespace eva {
 //
 //   ModelConfig config;                      // tick origin, bounds, watchdog
 //   Model model(config);
-//   model.set_context(flow, word36);         // every flow, before its events
+//   model.set_context(flow, word36);         // every flow, before its events, and at host writes
 //   model.set_timeout(0, timeout_class, ticks);
 //   model.set_credit_limit(0, dest, limit);
 //
 //   model.event_sent(ps, link, event);       // last bit of the frame at the pins
 //   model.release_sent(ps, link, release);   // last bit, only releases the design can receive
+//   model.release_dropped(ps, link, release); // dropped at a full ingress FIFO
 //   model.event_lost(handle);                // a sent event the design cannot receive
 //   model.clock(cycle, ps);                  // every core cycle, or at least often
+//   model.event_arrived(cycle, bank, handle);           // flow steering passes an event to its bank
 //   model.trace_event(cycle, slice, handle, drop);      // trace_event_* of each slice
 //   model.trace_timeout(cycle, slice, flow, dest);      // trace_timeout_* of each slice
+//   model.lock_request(cycle, slice, flow, slot);       // the lock table takes a seal
+//   model.lock_dropped(cycle, slice, slot);             // its decision drops the vector
 //   model.egress_link_state(ps, link, up);   // training seen (down) or idle seen (up)
 //   model.vector_seen(frame, link);          // every EgressParser frame, cut ones too
 //   model.core_reset(cycle, ps);             // reset asserted, the aggregator empties
 //   model.core_reset_end(cycle, ps);         // reset released, then set_tick_origin
+//   model.set_context_after_reset(flow, word36);        // every flow, as the SRAM holds it
 //   model.set_watchdog(ps, watchdog_ps);     // every watchdog register change
 //   model.watchdog_retired(ps, tag, pop_ps); // every record the watchdog retires
 //
@@ -39,8 +44,11 @@ namespace eva {
 //   model.print_summary(std::cout);          // ends with the summary line
 //   return model.passed() ? 0 : 1;
 //
-// Events and timeout seals of one cycle may be given in any order, the model
-// applies timeout seals first. Handles must be unique among events in flight.
+// With arrivals_reported set, every event takes its flow's next sequence
+// number at event_arrived, in the order of flow steering. Without it the model
+// numbers events as they commit. Events and timeout seals of one cycle may be
+// given in any order, the model applies timeout seals first. Handles must be
+// unique among events in flight.
 // Lock, atomic order and latency checks run in finish(), the others at once.
 
 struct ModelConfig {
@@ -51,6 +59,10 @@ struct ModelConfig {
   uint64_t timeout_seal_interval_cycles = 4;
   uint64_t timeout_seal_bound_cycles = 18;
   uint64_t register_latency_cycles = 4;
+
+  // sequence numbers
+  bool arrivals_reported = false;
+  unsigned context_reset_events = 64;
 
   // order and locks
   uint64_t atomic_seal_window_cycles = 8;
@@ -92,7 +104,9 @@ enum class ErrorKind : unsigned {
   usage,
   unknown_handle,
   wrong_slice,
+  wrong_bank,
   context_drop_committed,
+  sequence,
   untraced_event,
   timeout_without_vector,
   timeout_early,
@@ -108,6 +122,7 @@ enum class ErrorKind : unsigned {
   missing_vector,
   tag_reused,
   lock,
+  lock_request,
   atomic_order,
   latency_bound,
   overtaken,
@@ -137,6 +152,7 @@ struct LatencyHistogram {
 struct ModelSummary {
   uint64_t events_sent = 0;
   uint64_t events_lost = 0;
+  uint64_t events_arrived = 0;
   uint64_t events_committed = 0;
   uint64_t events_untraced = 0;
   uint64_t resource_drops[6] = {};
@@ -150,11 +166,14 @@ struct ModelSummary {
   uint64_t vectors_truncated = 0;
   uint64_t vectors_flushed = 0;
   uint64_t vectors_lost_to_reset = 0;
+  uint64_t vectors_dropped_lock_full = 0;
+  uint64_t sequences_reused_after_reset = 0;
   uint64_t vectors_cut_by_reset = 0;
   uint64_t vectors_sent_across_reset = 0;
   uint64_t releases_sent = 0;
   uint64_t releases_matched = 0;
   uint64_t releases_unmatched = 0;
+  uint64_t releases_dropped = 0;
   uint64_t lock_checks = 0;
   uint64_t lock_cleared_by_flush = 0;
   uint64_t watchdog_allowances = 0;
@@ -179,7 +198,7 @@ struct ModelSummary {
   uint64_t errors_by_kind[unsigned(ErrorKind::count)] = {};
 };
 
-enum class VectorState : unsigned { open, sealed, dispatched, flushed, reset };
+enum class VectorState : unsigned { open, sealed, dispatched, flushed, reset, dropped };
 
 enum class LatencyCategory : unsigned { none, checked, contended, credit_wait, lock_wait, reset };
 
@@ -226,6 +245,7 @@ class Model {
 
   // setup
   void set_context(uint32_t flow, uint64_t context_word);
+  void set_context_after_reset(uint32_t flow, uint64_t context_word);
   void set_timeout(uint64_t cycle, unsigned timeout_class, uint16_t ticks);
   void set_credit_limit(uint64_t ps, unsigned dest, unsigned limit);
   void set_tick_origin(uint64_t cycle);
@@ -236,11 +256,15 @@ class Model {
   void event_sent(uint64_t ps, unsigned link, const EventFields& event);
   void event_lost(uint32_t handle);
   void release_sent(uint64_t ps, unsigned link, const ReleaseFields& release);
+  void release_dropped(uint64_t ps, unsigned link, const ReleaseFields& release);
 
   // core domain
   void clock(uint64_t cycle, uint64_t ps);
+  void event_arrived(uint64_t cycle, unsigned bank, uint32_t handle);
   void trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop, int sequence = -1);
   void trace_timeout(uint64_t cycle, unsigned slice, uint32_t flow, unsigned dest);
+  void lock_request(uint64_t cycle, unsigned slice, uint32_t flow, unsigned slot);
+  void lock_dropped(uint64_t cycle, unsigned slice, unsigned slot);
   void core_reset(uint64_t cycle, uint64_t ps);
   void core_reset_end(uint64_t cycle, uint64_t ps);
 

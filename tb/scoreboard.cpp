@@ -62,6 +62,9 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
 
   ingress_up_ = bench.design_all("link_up");
   release_taken_ = bench.design_all("is_release");
+  message_drop_ = bench.design_all("message_drop");
+  steer_valid_ = bench.design("steer_valid");
+  steer_data_ = bench.design("steer_data");
   reset_core_ = bench.design("rst_core");
   now_tick_ = bench.design("now_tick");
   stat_increment_ = bench.design("stat_increment");
@@ -72,6 +75,7 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   lock_seal_slot_ = bench.design("seal_slot");
   lock_done_valid_ = bench.design("done_valid");
   lock_done_slot_ = bench.design("done_slot");
+  lock_done_drop_ = bench.design("done_drop");
   pop_valid_ = bench.design("pop_valid");
   pop_tag_ = bench.design("pop_tag");
   pop_flush_ = bench.design("pop_flush");
@@ -116,6 +120,7 @@ void Scoreboard::build_model() {
   config.tick_origin_cycle = tick_origin_;
   config.watchdog_observed = retire_kind_.valid() && retire_match_.valid() && retire_record_.valid() &&
                              retire_generation_.valid();
+  config.arrivals_reported = steer_valid_.valid() && steer_data_.valid();
   model_.reset(new eva::Model(config));
   for (unsigned timeout_class = 0; timeout_class < 4; ++timeout_class)
     model_->set_timeout(0, timeout_class, timeouts_[timeout_class]);
@@ -211,11 +216,13 @@ void Scoreboard::core_cycle(uint64_t cycle, Time time) {
   watch_releases(time);
   model_->clock(cycle, to_ps(time));
   if (!in_reset)
+    watch_arrivals(cycle);
+  if (!in_reset)
     trace(cycle, time);
   if (!in_reset)
     watch_locks(cycle);
   if (!in_reset)
-    watch_dispatch(time);
+    watch_dispatch(cycle, time);
   if (!in_reset)
     watch_retirements(time);
   if (!in_reset && stat_increment_.valid())
@@ -316,7 +323,18 @@ void Scoreboard::watch_releases(Time time) {
     }
     longest_release_path_ = std::max(longest_release_path_, time - in_flight.front().first);
     ++releases_taken_;
-    model_->release_sent(to_ps(in_flight.front().first), link, in_flight.front().second);
+
+    // a release that finds its FIFO full is lost, and its lock stays held
+    const eva::ReleaseFields& release = in_flight.front().second;
+    if (link < message_drop_.size() && message_drop_[link].read()) {
+      ++releases_dropped_;
+      model_->release_dropped(to_ps(in_flight.front().first), link, release);
+      auto lock = locks_.find(release.flow);
+      if (lock != locks_.end() && lock->second.tag == release.tag)
+        lock->second.released = -1;
+    } else {
+      model_->release_sent(to_ps(in_flight.front().first), link, release);
+    }
     in_flight.pop_front();
   }
 }
@@ -490,8 +508,18 @@ std::vector<const SeenVector*> Scoreboard::vectors_of(uint32_t flow) const {
   return found;
 }
 
+// number each event in the order in which flow steering passes it to its bank
+void Scoreboard::watch_arrivals(uint64_t cycle) {
+  if (!steer_valid_.valid() || !steer_data_.valid())
+    return;
+  unsigned valid = unsigned(steer_valid_.read());
+  for (unsigned bank = 0; bank < 2; ++bank)
+    if ((valid >> bank) & 1)
+      model_->event_arrived(cycle, bank, field(steer_data_, 72 * bank, 32));
+}
+
 // grants and read-out starts per slice, and lock decisions per flow
-void Scoreboard::watch_dispatch(Time time) {
+void Scoreboard::watch_dispatch(uint64_t cycle, Time time) {
   if (link_grant_.valid())
     for (unsigned link = 0; link < 4; ++link)
       if ((link_grant_.read() >> link) & 1)
@@ -519,18 +547,26 @@ void Scoreboard::watch_dispatch(Time time) {
   if (lock_seal_slot_.valid() && lock_done_valid_.valid() && lock_seal_valid_.valid()) {
     unsigned taken = unsigned(lock_seal_valid_.read());
     unsigned done = unsigned(lock_done_valid_.read());
+    unsigned dropped = lock_done_drop_.valid() ? unsigned(lock_done_drop_.read()) : 0;
     for (unsigned slice = 0; slice < 4; ++slice) {
       if ((done >> slice) & 1) {
         uint32_t slot = field(lock_done_slot_, 11 * slice, 11);
+        if ((dropped >> slice) & 1) {
+          ++lock_drops_;
+          model_->lock_dropped(cycle, slice, slot);
+        }
         auto request = lock_requests_.find(slice << 11 | slot);
         if (request != lock_requests_.end()) {
           lock_decisions_[request->second.first].push_back({request->second.second, time});
           lock_requests_.erase(request);
         }
       }
-      if ((taken >> slice) & 1)
-        lock_requests_[slice << 11 | field(lock_seal_slot_, 11 * slice, 11)] = {field(lock_seal_flow_, 20 * slice, 20),
-                                                                              time};
+      if ((taken >> slice) & 1) {
+        uint32_t slot = field(lock_seal_slot_, 11 * slice, 11);
+        uint32_t flow = field(lock_seal_flow_, 20 * slice, 20);
+        lock_requests_[slice << 11 | slot] = {flow, time};
+        model_->lock_request(cycle, slice, flow, slot);
+      }
     }
   }
 }
@@ -732,6 +768,18 @@ void Scoreboard::finish() {
     bench_.report().fail(bench_.now(), "reset assertions cannot run, the design has no " +
                                            bench_.reset_monitor().missing());
 
+  // the model's numbering and drops need the steering output, the lock decisions and the FIFO drops
+  if (!steer_valid_.valid() || !steer_data_.valid())
+    bench_.report().fail(bench_.now(), "sequence numbers cannot be checked, flow steering's output is not visible");
+  if (!lock_seal_valid_.valid() || !lock_seal_slot_.valid() || !lock_done_valid_.valid() || !lock_done_slot_.valid() ||
+      !lock_done_drop_.valid())
+    bench_.report().fail(bench_.now(), "lock table drops cannot be modelled, its seal and decision ports are not visible");
+  if (message_drop_.size() != release_taken_.size() || release_taken_.size() != 8)
+    bench_.report().fail(bench_.now(), "release drops cannot be modelled, the ingress FIFO drops are not visible");
+  if (core_reset_count_ <= 1 && has_stats() && stat(102) != lock_drops_)
+    bench_.report().fail(bench_.now(), format("%llu lock table full drops counted, %llu decisions seen dropping",
+                                              (unsigned long long)stat(102), (unsigned long long)lock_drops_));
+
   // a watchdog retirement that cannot be tied to its record leaves the window unchecked
   if (!model_->config().watchdog_observed && stat(106))
     bench_.report().fail(bench_.now(), "watchdog retirements happened, but the record unit's stage 4 is not visible");
@@ -853,7 +901,7 @@ void Scoreboard::rebase_contexts() {
     eva::FlowContext stored;
     if (eva::decode_context(word, stored))
       entry.second.sequence = stored.sequence;
-    model_->set_context(flow, eva::encode_context(entry.second));
+    model_->set_context_after_reset(flow, eva::encode_context(entry.second));
     committed_[flow] = 0;
     sequences_[flow].clear();
     for (unsigned dest = 0; dest < 16; ++dest)

@@ -180,16 +180,23 @@ class Scoreboard {
   void watch_retirements(Time time);
   Probe readout_valid_, readout_first_, link_grant_;
   Time last_grant_[4] = {-1, -1, -1, -1};
-  Probe lock_seal_slot_, lock_done_valid_, lock_done_slot_;
+  Probe lock_seal_slot_, lock_done_valid_, lock_done_slot_, lock_done_drop_;
+  uint64_t lock_drops_ = 0;
   std::deque<uint32_t> readout_queue_[4];
   std::unordered_map<uint32_t, VectorStages> stages_;
   std::map<uint32_t, std::pair<uint32_t, Time>> lock_requests_;
   std::unordered_map<uint32_t, std::vector<std::pair<Time, Time>>> lock_decisions_;
   std::unordered_map<uint32_t, Time> commit_time_;
-  void watch_dispatch(Time time);
+  void watch_dispatch(uint64_t cycle, Time time);
+
+  // events that flow steering passes to each bank, which number them in this order
+  Probe steer_valid_, steer_data_;
+  void watch_arrivals(uint64_t cycle);
 
   // releases on their way from each partner to its ingress FIFO, oldest first
   std::vector<Probe> release_taken_;
+  std::vector<Probe> message_drop_;
+  uint64_t releases_dropped_ = 0;
   std::deque<std::pair<Time, eva::ReleaseFields>> releases_in_flight_[8];
   uint64_t releases_taken_ = 0;
   uint64_t releases_intact_ = 0;

@@ -45,6 +45,7 @@ public_flat_rd -module "lock_table" -var "seal_slot"
 public_flat_rd -module "lock_table" -var "done_valid"
 public_flat_rd -module "lock_table" -var "done_slot"
 public_flat_rd -module "lock_table" -var "done_credit"
+public_flat_rd -module "lock_table" -var "done_drop"
 public_flat_rd -module "dispatch_arbiter" -var "link_grant"
 
 // record unit stage 4, to time each watchdog retirement
@@ -59,6 +60,11 @@ public_flat_rd -module "event_aggregator" -var "tx_in_reset"
 public_flat_rd -module "event_aggregator" -var "sram_in_reset"
 public_flat_rd -module "ingress_link" -var "is_event"
 public_flat_rd -module "ingress_link" -var "is_release"
+
+// bank inputs and FIFO drops, for the reference model's numbering and dropped releases
+public_flat_rd -module "event_aggregator" -var "steer_valid"
+public_flat_rd -module "event_aggregator" -var "steer_data"
+public_flat_rd -module "ingress_link" -var "message_drop"
 
 // destination queue heads, for an access in the first cycle after a transmit reset
 public_flat_rd -module "aggregator_slice" -var "head_valid"

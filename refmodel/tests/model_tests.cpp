@@ -66,6 +66,28 @@ class Bench {
 
   void timeout(uint32_t flow, unsigned dest) { model.trace_timeout(cycle, slice_of(flow, dest), flow, dest); }
 
+  // send an event and pass it to its bank three cycles later, for a later commit
+  uint32_t arrive(uint32_t flow, unsigned dest, uint16_t bytes = 64) {
+    uint32_t handle = next_handle++;
+    model.event_sent(now_ps(), dest % 8, {flow, dest, bytes, handle});
+    run(3);
+    model.event_arrived(cycle, bank_of(flow), handle);
+    run(1);
+    return handle;
+  }
+
+  // commit an arrived event with the sequence number that the design traced
+  void commit(uint32_t flow, unsigned dest, uint32_t handle, int sequence) {
+    model.trace_event(cycle, slice_of(flow, dest), handle, 0, sequence);
+    run(2);
+  }
+
+  // the lock table takes the seal of the flow's oldest waiting vector in the slice of the key
+  void lock_request(uint32_t flow, unsigned dest, unsigned slot) {
+    model.lock_request(cycle, slice_of(flow, dest), flow, slot);
+    run(1);
+  }
+
   SeenVector vector(uint32_t flow, unsigned dest, FlowClass flow_class, uint16_t sequence, SealReason reason,
                     const std::vector<uint32_t>& handles) {
     SeenVector seen;
@@ -1288,6 +1310,309 @@ struct IdealDesign {
 };
 
 }  // namespace
+
+// a destination of the flow in another slice than dest's
+unsigned other_slice_dest(uint32_t flow, unsigned dest) {
+  unsigned other = 0;
+  while (slice_of(flow, other) == slice_of(flow, dest))
+    ++other;
+  return other;
+}
+
+// the n-th flow from start up that lives in the bank
+uint32_t flow_in_bank(unsigned bank, uint32_t start, unsigned n) {
+  uint32_t flow = start;
+  for (;; ++flow)
+    if (bank_of(flow) == bank && n-- == 0)
+      return flow;
+}
+
+TEST(sequence_numbered_in_arrival_order) {
+  // Two slices commit the events of one flow in another order than they
+  // arrived, with the numbers of the arrival order in their traces.
+  const uint32_t flow = 0x210;
+  const unsigned near = 1, far = other_slice_dest(flow, 1);
+  auto cross_commits = [&](Bench& bench, bool arrivals) {
+    bench.flow(flow, FlowClass::ordered, 2, 0, 0, 40);
+    std::vector<uint32_t> handles;
+    for (unsigned dest : {near, far, near, far}) {
+      if (arrivals) {
+        handles.push_back(bench.arrive(flow, dest));
+        continue;
+      }
+      handles.push_back(bench.next_handle++);
+      bench.model.event_sent(bench.now_ps(), dest % 8, {flow, dest, 64, handles.back()});
+      bench.run(4);
+    }
+    bench.commit(flow, far, handles[1], 41);
+    bench.commit(flow, far, handles[3], 43);
+    bench.commit(flow, near, handles[0], 40);
+    bench.commit(flow, near, handles[2], 42);
+    bench.send(flow, far, FlowClass::ordered, 41, SealReason::count, {handles[1], handles[3]});
+    bench.send(flow, near, FlowClass::ordered, 40, SealReason::count, {handles[0], handles[2]});
+    bench.finish();
+  };
+  ModelConfig config;
+  config.arrivals_reported = true;
+  Bench bench(config);
+  cross_commits(bench, true);
+  expect_clean(bench);
+  CHECK_EQ(bench.model.summary().events_arrived, 4u);
+
+  // numbered in commit order without the arrivals, every event and both headers are wrong
+  Bench committed;
+  cross_commits(committed, false);
+  CHECK_EQ(committed.errors(ErrorKind::sequence), 4u);
+  CHECK_EQ(committed.errors(ErrorKind::field_mismatch), 2u);
+}
+
+TEST(sequence_fault_detected) {
+  // a controller that repeats a number, seen in the trace and in the next header
+  ModelConfig config;
+  config.arrivals_reported = true;
+  Bench repeat(config);
+  repeat.flow(0x220, FlowClass::parallel, 1, 0, 0, 7);
+  uint32_t first = repeat.arrive(0x220, 4);
+  uint32_t second = repeat.arrive(0x220, 4);
+  repeat.commit(0x220, 4, first, 7);
+  repeat.commit(0x220, 4, second, 7);
+  repeat.send(0x220, 4, FlowClass::parallel, 7, SealReason::count, {first});
+  repeat.send(0x220, 4, FlowClass::parallel, 7, SealReason::count, {second});
+  repeat.finish();
+  CHECK_EQ(repeat.errors(ErrorKind::sequence), 1u);
+  CHECK_EQ(repeat.errors(ErrorKind::field_mismatch), 1u);
+  CHECK_EQ(repeat.model.summary().errors, 2u);
+
+  // one that skips a number inside a vector, seen in the trace only
+  Bench skip(config);
+  skip.flow(0x220, FlowClass::parallel, 3);
+  first = skip.arrive(0x220, 4);
+  second = skip.arrive(0x220, 4);
+  uint32_t third = skip.arrive(0x220, 4);
+  skip.commit(0x220, 4, first, 0);
+  skip.commit(0x220, 4, second, 2);
+  skip.commit(0x220, 4, third, 3);
+  skip.send(0x220, 4, FlowClass::parallel, 0, SealReason::count, {first, second, third});
+  skip.finish();
+  expect_only(skip, ErrorKind::sequence, 2);
+
+  // a commit of an event that never reached its bank
+  Bench unseen(config);
+  unseen.flow(0x220, FlowClass::parallel, 1);
+  first = unseen.event(0x220, 4);
+  unseen.send(0x220, 4, FlowClass::parallel, 0, SealReason::count, {first});
+  unseen.finish();
+  expect_only(unseen, ErrorKind::usage, 1);
+}
+
+TEST(sequence_context_rules_at_arrival) {
+  ModelConfig config;
+  config.arrivals_reported = true;
+  Bench bench(config);
+  const uint32_t flow = 0x230;
+  bench.flow(flow, FlowClass::parallel, 1, 0, 0, 5);
+
+  // a reserved flow takes no number and reaches no slice
+  bench.arrive(0xFFFFE, 2);
+  uint32_t first = bench.arrive(flow, 2);
+
+  // a host write sets the next number
+  bench.flow(flow, FlowClass::parallel, 1, 0, 0, 100);
+  uint32_t second = bench.arrive(flow, 2);
+
+  // a flow disabled between the send and the arrival drops the event
+  uint32_t handle = bench.next_handle++;
+  bench.model.event_sent(bench.now_ps(), 2, {flow, 2, 64, handle});
+  bench.flow(flow, FlowClass::disabled, 1, 0, 0, 7);
+  bench.run(3);
+  bench.model.event_arrived(bench.cycle, bank_of(flow), handle);
+  bench.flow(flow, FlowClass::parallel, 1, 0, 0, 7);
+  uint32_t third = bench.arrive(flow, 2);
+
+  bench.commit(flow, 2, first, 5);
+  bench.commit(flow, 2, second, 100);
+  bench.commit(flow, 2, third, 7);
+  bench.send(flow, 2, FlowClass::parallel, 5, SealReason::count, {first});
+  bench.send(flow, 2, FlowClass::parallel, 100, SealReason::count, {second});
+  bench.send(flow, 2, FlowClass::parallel, 7, SealReason::count, {third});
+  bench.finish();
+  expect_clean(bench);
+  CHECK_EQ(bench.model.summary().reserved_drops, 1u);
+  CHECK_EQ(bench.model.summary().disabled_drops, 1u);
+  CHECK_EQ(bench.model.summary().events_arrived, 5u);
+
+  // an event at the wrong bank
+  Bench wrong(config);
+  wrong.flow(flow, FlowClass::parallel, 1);
+  handle = wrong.next_handle++;
+  wrong.model.event_sent(wrong.now_ps(), 2, {flow, 2, 64, handle});
+  wrong.run(3);
+  wrong.model.event_arrived(wrong.cycle, 1 - bank_of(flow), handle);
+  wrong.commit(flow, 2, handle, 0);
+  wrong.send(flow, 2, FlowClass::parallel, 0, SealReason::count, {handle});
+  wrong.finish();
+  expect_only(wrong, ErrorKind::wrong_bank, 1);
+}
+
+TEST(sequence_restart_after_core_reset) {
+  // The last four arrivals of bank 0 are two of the busy flow and both of
+  // the short one. The busy flow may restart at 4, 5 or 6, the short one at
+  // 0, 1 or 2, and the quiet flow only at its own number.
+  ModelConfig config;
+  config.arrivals_reported = true;
+  config.context_reset_events = 4;
+  const uint32_t busy = flow_in_bank(0, 0x240, 0), brief = flow_in_bank(0, 0x240, 1),
+                 quiet = flow_in_bank(0, 0x240, 2);
+  auto restart = [&](uint16_t busy_at, uint16_t brief_at, uint16_t quiet_at, Bench& bench) {
+    bench.flow(busy, FlowClass::parallel, 32);
+    bench.flow(brief, FlowClass::parallel, 32);
+    bench.flow(quiet, FlowClass::parallel, 32, 0, 0, 9);
+    for (int index = 0; index < 6; ++index)
+      bench.arrive(busy, 1);
+    for (int index = 0; index < 2; ++index)
+      bench.arrive(brief, 1);
+    bench.model.core_reset(bench.cycle, bench.now_ps());
+    bench.run(20);
+    bench.model.core_reset_end(bench.cycle, bench.now_ps());
+    FlowContext context;
+    context.count_limit = 1;
+    context.sequence = busy_at;
+    bench.model.set_context_after_reset(busy, encode_context(context));
+    context.sequence = brief_at;
+    bench.model.set_context_after_reset(brief, encode_context(context));
+    context.sequence = quiet_at;
+    bench.model.set_context_after_reset(quiet, encode_context(context));
+  };
+
+  Bench bench(config);
+  restart(5, 0, 9, bench);
+  uint32_t handle = bench.arrive(busy, 1);
+  bench.commit(busy, 1, handle, 5);
+  bench.send(busy, 1, FlowClass::parallel, 5, SealReason::count, {handle});
+  bench.finish();
+  expect_clean(bench);
+  CHECK_EQ(bench.model.summary().sequences_reused_after_reset, 3u);
+
+  // below the oldest recent arrival, or ahead of the last number
+  Bench outside(config);
+  restart(3, 3, 10, outside);
+  outside.finish();
+  expect_only(outside, ErrorKind::sequence, 3);
+}
+
+TEST(lock_table_drop_accepted) {
+  // the lock table drops the first vector, the second takes the lock
+  Bench bench;
+  const uint32_t flow = 0x250;
+  bench.flow(flow, FlowClass::atomic, 1);
+  uint32_t first = bench.event(flow, 3);
+  bench.lock_request(flow, 3, 17);
+  bench.run(8);
+  bench.model.lock_dropped(bench.cycle, slice_of(flow, 3), 17);
+  uint32_t second = bench.event(flow, 3);
+  bench.lock_request(flow, 3, 17);
+  bench.run(100);
+  SeenVector seen = bench.send(flow, 3, FlowClass::atomic, 1, SealReason::count, {second});
+  bench.wait_ps(2 * kMicrosecond);
+  bench.release(seen);
+  bench.finish();
+  expect_clean(bench);
+  CHECK_EQ(bench.model.summary().vectors_dropped_lock_full, 1u);
+  CHECK(bench.model.vectors().front().state == VectorState::dropped);
+  CHECK_EQ(bench.model.vectors().front().handles.front(), first);
+
+  // without a drop, the same requests expect both vectors
+  Bench kept;
+  kept.flow(flow, FlowClass::atomic, 1);
+  first = kept.event(flow, 3);
+  kept.lock_request(flow, 3, 17);
+  second = kept.event(flow, 3);
+  kept.lock_request(flow, 3, 18);
+  kept.run(100);
+  seen = kept.send(flow, 3, FlowClass::atomic, 0, SealReason::count, {first});
+  kept.wait_ps(2 * kMicrosecond);
+  kept.release(seen);
+  kept.wait_ps(1 * kMicrosecond);
+  kept.send(flow, 3, FlowClass::atomic, 1, SealReason::count, {second});
+  kept.finish();
+  expect_clean(kept);
+  CHECK_EQ(kept.model.summary().vectors_dropped_lock_full, 0u);
+
+  // and the second alone at the pins is an order error and a missing vector
+  Bench skipped;
+  skipped.flow(flow, FlowClass::atomic, 1);
+  skipped.event(flow, 3);
+  skipped.lock_request(flow, 3, 17);
+  second = skipped.event(flow, 3);
+  skipped.lock_request(flow, 3, 18);
+  skipped.run(100);
+  skipped.send(flow, 3, FlowClass::atomic, 1, SealReason::count, {second});
+  skipped.finish();
+  CHECK_EQ(skipped.errors(ErrorKind::order), 1u);
+  CHECK_EQ(skipped.errors(ErrorKind::missing_vector), 1u);
+}
+
+TEST(lock_table_drop_errors_detected) {
+  const uint32_t flow = 0x260;
+
+  // a drop of a slot that the lock table took no seal for, and a seal of a flow with no sealed vector
+  Bench unknown;
+  unknown.flow(flow, FlowClass::atomic, 1);
+  unknown.model.lock_dropped(unknown.cycle, 0, 5);
+  unknown.lock_request(flow, 2, 6);
+  unknown.finish();
+  expect_only(unknown, ErrorKind::lock_request, 2);
+
+  // a dropped vector at the pins
+  Bench sent;
+  sent.flow(flow, FlowClass::atomic, 1);
+  uint32_t first = sent.event(flow, 2);
+  sent.lock_request(flow, 2, 6);
+  sent.model.lock_dropped(sent.cycle, slice_of(flow, 2), 6);
+  sent.run(100);
+  sent.send(flow, 2, FlowClass::atomic, 0, SealReason::count, {first});
+  sent.finish();
+  expect_only(sent, ErrorKind::unexpected_vector, 1);
+
+  // a drop after the vector left
+  Bench late;
+  late.flow(flow, FlowClass::atomic, 1);
+  first = late.event(flow, 2);
+  late.lock_request(flow, 2, 6);
+  late.run(100);
+  SeenVector seen = late.send(flow, 2, FlowClass::atomic, 0, SealReason::count, {first});
+  late.model.lock_dropped(late.cycle, slice_of(flow, 2), 6);
+  late.release(seen);
+  late.finish();
+  expect_only(late, ErrorKind::lock_request, 1);
+}
+
+TEST(release_dropped_keeps_lock) {
+  // a release lost at a full ingress FIFO frees nothing until the watchdog retires the record
+  auto holder_then_next = [](Bench& bench, uint64_t wait_ps) {
+    bench.flow(0x270, FlowClass::atomic, 1);
+    uint32_t first = bench.event(0x270, 0);
+    uint32_t second = bench.event(0x270, 5);
+    SeenVector holder = bench.send(0x270, 0, FlowClass::atomic, 0, SealReason::count, {first});
+    bench.wait_ps(2 * kMicrosecond);
+    bench.model.release_dropped(bench.now_ps(), 0, {holder.header.flow, holder.header.dest, holder.header.tag});
+    bench.wait_ps(wait_ps);
+    bench.send(0x270, 5, FlowClass::atomic, 1, SealReason::count, {second});
+    bench.finish();
+  };
+  Bench bench;
+  holder_then_next(bench, 1 * kMicrosecond);
+  expect_only(bench, ErrorKind::lock, 1);
+  CHECK_EQ(bench.model.summary().releases_dropped, 1u);
+  CHECK_EQ(bench.model.summary().releases_matched, 0u);
+
+  ModelConfig config;
+  config.watchdog_ps = 20 * kMicrosecond;
+  Bench retired(config);
+  holder_then_next(retired, 20 * kMicrosecond);
+  expect_clean(retired);
+  CHECK_EQ(retired.model.summary().watchdog_allowances, 1u);
+}
 
 TEST(random_traffic_against_ideal_design) {
   Bench bench;
