@@ -11,8 +11,11 @@ dispatch latency.
 The model does not simulate the pipeline. You give it the cycles at which the
 design commits each event and each timeout seal, which the slices expose as
 trace outputs (see the unit interfaces, section aggregator_slice), and the
-model applies them in that order. Given those commit points, the membership and
-order of every vector are exact. Everything that depends on cycle timing inside
+model applies them in that order. You also give it the cycle at which flow
+steering passes each event to its context bank, and the model numbers the
+events of each flow in that order, as the context controller must. Given those
+points, the membership, order and sequence numbers of every vector are exact.
+Everything that depends on cycle timing inside
 the design, such as when a vector is granted, is checked against bounds instead.
 
 The library has two parts:
@@ -26,7 +29,9 @@ File                        Contents
 ==========================  ========================================
 
 Build the library with ``make refmodel`` and run its unit tests with ``make
-refmodel-test``. Both write to ``build/refmodel/``.
+refmodel-test``. Both write to ``build/refmodel/``. ``make refmodel-fault``
+runs a scenario on a copy of the design with a planted numbering fault (see
+Planted numbering fault). It takes one testbench build and is not part of CI.
 
 Format code
 -----------
@@ -69,9 +74,9 @@ What the model computes
 The model keeps one open vector per key (flow, destination). It applies each
 committed event as follows:
 
-1. An event takes the next sequence number of its flow, as the context write
-   did. Events dropped by a slice for lack of resources take a number too,
-   because their context was already written.
+1. An event carries the sequence number that it took at its arrival (see
+   Sequence numbers). Events dropped by a slice for lack of resources have a
+   number too, because their context was already written.
 2. An event dropped by a slice (drop code 1 to 5) goes no further.
 3. An event opens a vector if its key has none. The vector takes its class,
    count limit, byte limit and timeout class from the opening event's context,
@@ -88,12 +93,45 @@ The model drops events itself from the context that you gave for the flow, in
 this order: a reserved flow (``0xFFFFE`` or ``0xFFFFF``), a context word whose
 check bits fail, and the disabled class. Such an event takes no sequence number.
 
-The sequence numbers of one flow are assigned in the commit order of its events
-across all slices. This equals the order of the context controller if every
-slice has the same latency from its input to its slot stage, which holds when the
-slices share one pipeline. If the design lets events of one flow commit in a
-different order from the one in which their contexts were written, the model
-reports sequence mismatches.
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+The specification defines a flow's arrival order as the order in which flow
+steering takes its events. Every event of a flow passes through the flow's
+bank, and the context controller numbers the events of its bank in the order
+in which it accepts them, which is the order of steering's output to the bank.
+The model therefore gives an event the next number of its flow when you report
+it with ``event_arrived``, whatever order the slices commit it in later. It
+decides the context drops again at that point, because a host write may have
+changed the context since the event was sent. A context that you give with
+``set_context`` sets the flow's next number, as a host write of ``C[15:0]`` does
+for the events that the controller accepts after it. Give it while no event of
+the flow is between steering and the controller, as the testbench does.
+
+When a slice commits an event, the model compares the number that the slice
+traced with its own and reports a ``sequence`` error if they differ. A header
+whose flow sequence differs from the model's vector is a ``field_mismatch``.
+The model never takes a number from the design.
+
+If you set ``arrivals_reported``, a committed event that never arrived is a
+``usage`` error. If you do not report arrivals at all, the model numbers the
+events of a flow as the slices commit them, which is the arrival order only for
+a flow whose events all commit in one slice.
+
+A PHY reset changes no number, because the controller keeps its requests and
+replays their writes. A core reset does change them. It loses the context
+writes that have not reached the SRAM, so a flow with events in flight restarts
+from an earlier number, and the events that steering had passed but the
+controller had not accepted were never numbered by the design. The model does
+not predict which writes are lost. Instead, when the core reset ends, you give
+every flow's context as the SRAM holds it with ``set_context_after_reset``, and
+the model checks that the flow restarts no later than its next number and no
+earlier than the number of its oldest event among the last
+``context_reset_events`` numbered arrivals of its bank. A flow with no such
+arrival must restart at exactly its next number. The window of 64 events covers
+the controller's input (four on their way and 16 in the receiver queue), its
+accept and lookup registers and its 32 slots, 54 in all. The summary counts the
+numbers given again after core resets.
 
 What you give it
 ----------------
@@ -106,22 +144,27 @@ deadlines. The core period comes from the configuration.
 ===========================================  ========================================
 Call                                         When
 ===========================================  ========================================
-``set_context(flow, word)``                  for every flow before its first event, with the 36-bit word in the SRAM
+``set_context(flow, word)``                  for every flow before its first event, with the 36-bit word in the SRAM, and after each host write of it
 ``set_timeout(cycle, class, ticks)``         at the start and at every timeout register change
 ``set_credit_limit(ps, dest, limit)``        at the start and at every credit limit change
 ``set_tick_origin(cycle)``                   the cycle at which ``now_tick`` counted 0, after each core reset
 ``event_sent(ps, link, event)``              each event frame, at its last bit at the ingress pins
 ``event_lost(handle)``                       a sent event that the design cannot receive (CRC error injected, link down)
-``release_sent(ps, link, release)``          each release frame that the design can receive, at its last bit
+``release_sent(ps, link, release)``          each release frame that the design writes into an ingress FIFO, with the time of its last bit
+``release_dropped(ps, link, release)``       each release frame that finds its ingress FIFO full
 ``clock(cycle, ps)``                         every core cycle
+``event_arrived(cycle, bank, handle)``       each event that flow steering passes to a context bank
 ``trace_event(cycle, slice, handle, drop)``  each cycle in which a slice's ``trace_event_valid`` is high
 ``trace_timeout(cycle, slice, flow, dest)``  each cycle in which a slice's ``trace_timeout_valid`` is high
+``lock_request(cycle, slice, flow, slot)``   each seal that the lock table takes (``seal_valid``, ``seal_flow``, ``seal_slot``)
+``lock_dropped(cycle, slice, slot)``         each lock decision with ``done_drop`` set
 ``egress_link_state(ps, link, up)``          the egress stream changed between training (down) and idle (up)
 ``vector_seen(frame, link)``                 each vector frame at the egress pins, including cut frames
 ``set_watchdog(ps, watchdog_ps)``            at every watchdog register change, 0 allows no retirement
 ``watchdog_retired(ps, tag, pop_ps)``        each record that the watchdog retires, with the time of its vector's pop
 ``core_reset(cycle, ps)``                    a core reset asserted, which empties the aggregator
 ``core_reset_end(cycle, ps)``                the core reset released
+``set_context_after_reset(flow, word)``      for every flow after ``core_reset_end``, with the word in the SRAM
 ``finish(ps)``                               once, after the drain
 ===========================================  ========================================
 
@@ -139,9 +182,11 @@ Error kind                                                                      
 ``usage``                                                                                  an input is out of order or incomplete, such as a flow without a context, a destination without a credit limit or traces going back in time
 ``unknown_handle``                                                                         a slice commits a handle that no sent event carries
 ``wrong_slice``                                                                            an event or timeout is traced by a slice other than ``slice_of(flow, dest)``
-``context_drop_committed`` a slice commits an event that the context controller must drop
+``wrong_bank``                                                                             an event arrives at the bank that does not hold its flow
+``context_drop_committed``                                                                 a slice commits an event that the context controller must drop
+``sequence``                                                                               a slice traces a sequence number other than the model's, or a flow restarts outside its window after a core reset
 ``untraced_event``                                                                         a sent event was never committed and not declared lost
-``timeout_without_vector`` a timeout seal is traced for a key with no open vector
+``timeout_without_vector``                                                                 a timeout seal is traced for a key with no open vector
 ``timeout_early``                                                                          a timeout seal came before the vector's age reached its timeout
 ``timeout_late``                                                                           a timeout seal came more than the seal bound after its turn in the slice
 ``timeout_overdue``                                                                        a vector stays open more than the seal bound after its turn in the slice
@@ -155,6 +200,7 @@ Error kind                                                                      
 ``missing_vector``                                                                         a sealed vector never left and cannot have been flushed or lost to a core reset
 ``tag_reused``                                                                             a vector tag appears twice in one run
 ``lock``                                                                                   an atomic vector leaves while an earlier vector of its flow still holds the lock
+``lock_request``                                                                           the lock table takes a seal that no sealed atomic vector of the flow and slice matches, or drops a slot it took no seal for or a vector that already left
 ``atomic_order``                                                                           atomic vectors of one flow leave out of seal order
 ``latency_bound``                                                                          a checked vector exceeds the latency bound
 ``overtaken``                                                                              a younger vector of the same egress link left while the vector waited with credit
@@ -215,6 +261,27 @@ their first members for a cut frame. Such vectors are counted as cut by the
 reset or sent across it and are left out of the latency figures. The same
 frame outside the window is an ``unexpected_vector``, and a vector that was
 still open at the reset is a ``vector_not_sealed``.
+
+Drops at the lock table and the ingress FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sealed atomic vector that finds no lock entry is dropped by the lock table
+(the specification, Overload). The model does not predict these drops from the
+lock table's sets, so that it stays right if the design changes its table. It
+learns of each drop from the lock table's ports instead. Each seal that the
+lock table takes belongs to the oldest sealed atomic vector of its flow in its
+slice that has not reached the lock table yet, because the seals of one slice
+reach the table in seal order. A decision with ``done_drop`` names the slot of
+its seal, and the model removes that vector from the expected vectors of its
+key and counts it. A run in which the lock table drops nothing is checked as
+before. If the dropped vector appears at the egress pins, it is an
+``unexpected_vector``.
+
+A release that finds its ingress FIFO full is lost, so its record and lock
+stay until the watchdog retires them. Report such a release with
+``release_dropped`` instead of ``release_sent``. The model counts it and
+treats the vector as not released, so the next vector of an atomic flow may
+leave only within the watchdog allowance.
 
 Atomic locks
 ~~~~~~~~~~~~
@@ -345,6 +412,8 @@ Field                             Default    Meaning
 ``reset_after_ps``                3,000,000  end of a reset window after the reset is released
 ``listed_errors``                 20         errors printed in full
 ``untraced_events_are_errors``    true       a sent event never committed nor declared lost is an error
+``arrivals_reported``             false      every committed event must have arrived at its bank
+``context_reset_events``          64         latest numbered arrivals of a bank whose numbers a core reset can take back
 ================================  =========  ========================================
 
 The seal interval and bound and the watchdog sweep are figures of the
@@ -363,7 +432,7 @@ machine-readable line:
 
 .. code-block:: text
 
-   REFMODEL result=PASS errors=0 events=20000 committed=20000 sealed=3475 dispatched=3475 flushed=0 missing=0 lock_checks=1284 watchdog_allowances=0 latency_checked=1304 latency_checked_max_ns=564 uncontended_max_ns=14866 contended_max_ns=34717 overtaken=0 timeout_checked=2203 timeout_worst_cycles=7
+   REFMODEL result=PASS errors=0 events=20000 committed=20000 sealed=3475 dispatched=3475 lock_dropped=0 flushed=0 missing=0 lock_checks=1284 watchdog_allowances=0 latency_checked=1304 latency_checked_max_ns=564 uncontended_max_ns=14866 contended_max_ns=34717 overtaken=0 timeout_checked=2203 timeout_worst_cycles=7
 
 ``passed`` is true only after ``finish`` and with no error.
 
@@ -377,11 +446,34 @@ must cover:
   destination than its credit limit allows
 * statistics counters and registers
 * the contents of idle and training words beyond their use as link state
-* events lost before the slices (ingress FIFO drops, bank-not-ready drops),
-  which you declare with ``event_lost`` or count by switching off
+* events lost before the context banks (ingress FIFO drops, bank-not-ready
+  drops), which you declare with ``event_lost`` or count by switching off
   ``untraced_events_are_errors``
+* which context writes a core reset loses, beyond the window of Sequence numbers
 * the grant order of heads sealed within two ticks of each other, and of an
   atomic vector that waited for its lock
+
+Planted numbering fault
+-----------------------
+
+``tests/cases/context_sequence_fault.patch`` plants a numbering fault in the
+context pipeline. The value that the update stage forwards to the next request
+of the same flow keeps the old sequence number, so an event that resolves in
+the cycle after an earlier event of its flow repeats that event's number.
+``make refmodel-fault`` copies ``rtl`` to ``build/refmodel/fault``, applies the
+patch there, builds the testbench from the copy and runs ``smoke`` (set
+``REFMODEL_FAULT_SCENARIO`` for another scenario and ``REFMODEL_FAULT`` for
+another patch). The target passes only when the scenario fails and the model's
+summary lists ``sequence`` errors, and it fails when the scenario passes or the
+model reports no such error. It was seen to fail with ``REFMODEL_FAULT`` set to
+``tests/cases/release_rate_fault.patch``, with which ``smoke`` passes.
+
+With seed 1 on commit dbb8086, ``smoke`` fails with 495 ``sequence`` and 118
+``field_mismatch`` errors of the model. The model before that commit, which
+took each number from the slice trace, passed the same run
+(``REFMODEL result=PASS``), and the scenario failed only on the scoreboard's
+own sequence checks, each listed failure a traced number of a key that did not
+rise. ``back_to_back_key`` gave the same picture with the earlier model.
 
 Unit tests
 ----------
@@ -400,9 +492,15 @@ training, corrupted and cut frames, context check bits and the steering
 functions, with values worked out by hand.
 
 The model tests cover count, byte and tie seals, sequence numbering across
-destinations and resource drops, legal, early, late and overdue timeouts, a
-burst of 40 timeouts in one slice sealed one per cycle and one per 8 cycles,
-register changes, reserved flows, the disabled class and bad check bits, and
+destinations and resource drops, numbering in arrival order while two slices
+commit out of order (and the errors that commit order would give), a repeated
+and a skipped number, reserved flows, host writes and a flow disabled between
+send and arrival, an event at the wrong bank, restarts inside and outside the
+window after a core reset, a vector dropped by the lock table beside the same
+run without the drop and with the drop not reported, lock table errors, a
+release dropped at a full FIFO with and without the watchdog, legal, early,
+late and overdue timeouts, a burst of 40 timeouts in one slice sealed one per
+cycle and one per 8 cycles, register changes, reserved flows, the disabled class and bad check bits, and
 trace errors. Each checker has a test that gives it a bad input and expects its
 error: order, field mismatch, duplicate, unexpected and early vectors, tag
 reuse, missing vectors, locks (no release, a late release, a wrong tag),

@@ -6,8 +6,9 @@ talks to it only through its pins, as the board would. Link partners drive the
 ingress lanes bit by bit, far-end receivers sample the egress lanes, two SRAM
 models answer the context PHYs and a QSPI host reaches the registers. A
 scoreboard checks every vector that leaves, and the reference model (see the
-chapter on the reference model) checks membership, order, locks, timeouts and
-latency from the commit points that the slices trace. A short Icarus run checks
+chapter on the reference model) checks membership, sequence numbers, order,
+locks, timeouts and latency from the commit points that the slices trace and
+from the order in which flow steering passes events to the context banks. A short Icarus run checks
 that no control output is unknown after reset.
 
 Testbench structure
@@ -57,8 +58,10 @@ testbench times the stages of each vector. It also makes public the last stage
 of the record unit (``s4_kind``, ``s4_match``, ``s4_record``,
 ``s4_generation``), where a watchdog visit retires a record, the core views of
 the domain resets (``rx_in_reset``, ``tx_in_reset``, ``sram_in_reset``) and the
-FIFO writes of each ingress link (``is_event``, ``is_release``), and the event
-handshake of each slice (``event_valid``, ``event_ready``). Top-level
+FIFO writes and drops of each ingress link (``is_event``, ``is_release``,
+``message_drop``), the events at steering's bank outputs (``steer_valid``,
+``steer_data``), the drop flag of the lock table's decisions (``done_drop``),
+and the event handshake of each slice (``event_valid``, ``event_ready``). Top-level
 ``inout`` ports are split with ``--pins-inout-enables``, so the testbench sees
 the design's drive and enable of every ``sram_*_dq`` and ``qspi_io`` bit.
 
@@ -206,15 +209,28 @@ The scoreboard checks every vector at the egress pins:
 * the header's flow sequence is that of the first member as traced,
 * no vector of an atomic flow leaves before the release of the previous one has been sent (or the watchdog time has passed).
 
-From the trace outputs it also checks that the sequence numbers of each
-(flow, destination) rise in trace order and that each flow's sequence numbers
-form one run. At the end of a scenario it checks every defined flow's context
+The reference model numbers the events of each flow itself, in the order in
+which steering passes them to the flow's bank, and reports every traced
+number and every header that differs. From the trace outputs the scoreboard
+also checks that the sequence numbers of each (flow, destination) rise in trace
+order and that each flow's sequence numbers form one run. At the end of a scenario it checks every defined flow's context
 word in the SRAM model: good check bits, unchanged class and limits, and a
 sequence advanced once per traced event. It fails when a word is left as an
 undriven write stored it, or when a write and a read of the bus were in
-conflict. Because an event in flight at a core reset can advance its flow's
-sequence without reaching a slice, the scoreboard and the reference model
-take every context again from the SRAM model when a core reset ends.
+conflict. A core reset loses the context writes still in the core domain, so a
+flow's numbers can repeat after it. The scoreboard handles this for every
+scenario: when a core reset ends it takes every context again from the SRAM
+model, and the reference model checks that each flow restarts within the
+numbers that the reset can have taken back (reference model chapter, Sequence
+numbers). In ``reset_core`` (seed 1, commit dbb8086) six numbers were given
+again.
+
+The scoreboard tells the model of each seal that the lock table takes and of
+each decision that drops its vector for lack of a lock entry, and of each
+release that its ingress link takes while ``message_drop`` shows the FIFO
+full. It fails a scenario when these ports are not visible, and when the lock
+table full counter (``COUNTER[102]``) differs from the dropping decisions in a
+run without a core reset after the first.
 
 Port reset assertions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -488,6 +504,12 @@ cycle, so its lock requests do not pile up the way they do in a slice that
 takes one command per two cycles. The fault of ``slice_faults_c.patch`` also
 fails ``lock_path_storm``, because starved events overflow the ingress FIFOs.
 
+``tests/cases/context_sequence_fault.patch`` plants a numbering fault in the
+context pipeline, and ``make refmodel-fault`` applies it to a copy of ``rtl``
+and expects ``smoke`` to fail with ``sequence`` errors of the reference model
+(reference model chapter, Planted numbering fault). At seed 1 it fails with
+495 of them.
+
 Full-rate runs
 ~~~~~~~~~~~~~~
 
@@ -661,7 +683,7 @@ capacity_atomic          passes. The second vector of the fill leaves 1,981 ns a
 lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. Lock decisions of timed-out atomic vectors wait behind hand-overs and timeouts in slice 0, so 20 timeout seals are late, 20 vectors are overtaken by the model's rule, which assumes a 16-cycle lock path, and one vector misses the 2 µs bound
 timeout_two_ticks        fails (known). Its stimulus no longer gives a lock decision in half of the slots of the two-cycle slot slice, so the worst mix is not reached
 slice_stall_events       fails (known). Slice 0 never leaves events waiting for eight cycles, so the stall is not reached
-release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal
+release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal. On commit dbb8086 the reference model takes the drops from the lock table's decisions and passes (1,050 dropped vectors), while the scenario's own record and delivery checks fail
 capacity                 passes. All 4,096 timeout seals are within the bound
 crc                      passes. Releases are reported to the model when their link takes them
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop

@@ -28,7 +28,7 @@ $(REFMODEL_TEST_RUNNER): $(REFMODEL_TEST_OBJECTS) $(REFMODEL_LIBRARY)
 	$(REFMODEL_CXX) $(REFMODEL_CXXFLAGS) -o $@ $(REFMODEL_TEST_OBJECTS) $(REFMODEL_LIBRARY)
 
 # planted numbering fault in the context pipeline, which the model must report
-REFMODEL_FAULT          := tests/cases/context_sequence_fault.patch
+REFMODEL_FAULT          ?= tests/cases/context_sequence_fault.patch
 REFMODEL_FAULT_BUILD    := $(REFMODEL_BUILD)/fault
 REFMODEL_FAULT_SCENARIO ?= smoke
 REFMODEL_FAULT_LOG      := $(REFMODEL_FAULT_BUILD)/$(REFMODEL_FAULT_SCENARIO).log
