@@ -103,7 +103,8 @@ in which it accepts them, which is the order of steering's output to the bank.
 The model therefore gives an event the next number of its flow when you report
 it with ``event_arrived``, whatever order the slices commit it in later. It
 decides the context drops again at that point, because a host write may have
-changed the context since the event was sent. A context that you give with
+changed the context since the event was sent, and keeps the context as the
+event reads it, which a vector that the event opens takes. A context that you give with
 ``set_context`` sets the flow's next number, as a host write of ``C[15:0]`` does
 for the events that the controller accepts after it. Give it while no event of
 the flow is between steering and the controller, as the testbench does.

@@ -103,6 +103,7 @@ struct Model::State {
     bool traced = false;
     bool arrived = false;
     int sequence = -1;
+    FlowContext context;
   };
 
   struct Key {
@@ -443,10 +444,11 @@ struct Model::State {
       vector.flow = event.flow;
       vector.dest = event.dest;
       vector.slice = commit.slice;
-      vector.flow_class = flow.context.flow_class;
-      vector.count_limit = flow.context.count_limit;
-      vector.byte_limit_kib = flow.context.byte_limit_kib;
-      vector.timeout_class = flow.context.timeout_class;
+      const FlowContext& context = sent_event.arrived ? sent_event.context : flow.context;
+      vector.flow_class = context.flow_class;
+      vector.count_limit = context.count_limit;
+      vector.byte_limit_kib = context.byte_limit_kib;
+      vector.timeout_class = context.timeout_class;
       vector.sequence = sequence;
       vector.open_cycle = cycle;
       vector.open_tick = tick_of(cycle);
@@ -1329,8 +1331,9 @@ void Model::event_arrived(uint64_t cycle, unsigned bank, uint32_t handle) {
   if (drop)
     return;
 
-  // take the flow's next number and remember it for a core reset
+  // take the flow's context and next number, and remember the number for a core reset
   State::Flow& flow = state.flows[event.flow];
+  sent_event->context = flow.context;
   sent_event->sequence = flow.next_sequence++;
   auto& recent = state.recent_arrivals[bank_of(event.flow) & 1];
   recent.push_back({event.flow, uint16_t(sent_event->sequence)});

@@ -1429,6 +1429,8 @@ TEST(sequence_context_rules_at_arrival) {
   bench.flow(flow, FlowClass::parallel, 1, 0, 0, 7);
   uint32_t third = bench.arrive(flow, 2);
 
+  // a host write after the arrival leaves the event's context as it was read
+  bench.flow(flow, FlowClass::ordered, 2, 0, 0, 8);
   bench.commit(flow, 2, first, 5);
   bench.commit(flow, 2, second, 100);
   bench.commit(flow, 2, third, 7);
