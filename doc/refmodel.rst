@@ -469,8 +469,8 @@ summary lists ``sequence`` errors, and it fails when the scenario passes or the
 model reports no such error. It was seen to fail with ``REFMODEL_FAULT`` set to
 ``tests/cases/release_rate_fault.patch``, with which ``smoke`` passes.
 
-With seed 1 on commit dbb8086, ``smoke`` fails with 495 ``sequence`` and 118
-``field_mismatch`` errors of the model. The model before that commit, which
+With seed 1 on commits dbb8086 and 8f088bc, ``smoke`` fails with 495 ``sequence`` and 118
+``field_mismatch`` errors of the model. The model before commit dbb8086, which
 took each number from the slice trace, passed the same run
 (``REFMODEL result=PASS``), and the scenario failed only on the scoreboard's
 own sequence checks, each listed failure a traced number of a key that did not

@@ -222,7 +222,7 @@ flow's numbers can repeat after it. The scoreboard handles this for every
 scenario: when a core reset ends it takes every context again from the SRAM
 model, and the reference model checks that each flow restarts within the
 numbers that the reset can have taken back (reference model chapter, Sequence
-numbers). In ``reset_core`` (seed 1, commit dbb8086) six numbers were given
+numbers). In ``reset_core`` (seed 1, commit 8f088bc) six numbers were given
 again.
 
 The scoreboard tells the model of each seal that the lock table takes and of
@@ -683,7 +683,7 @@ capacity_atomic          passes. The second vector of the fill leaves 1,981 ns a
 lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. Lock decisions of timed-out atomic vectors wait behind hand-overs and timeouts in slice 0, so 20 timeout seals are late, 20 vectors are overtaken by the model's rule, which assumes a 16-cycle lock path, and one vector misses the 2 µs bound
 timeout_two_ticks        fails (known). Its stimulus no longer gives a lock decision in half of the slots of the two-cycle slot slice, so the worst mix is not reached
 slice_stall_events       fails (known). Slice 0 never leaves events waiting for eight cycles, so the stall is not reached
-release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal. On commit dbb8086 the reference model takes the drops from the lock table's decisions and passes (1,050 dropped vectors), while the scenario's own record and delivery checks fail
+release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal. On commit 8f088bc the reference model takes the drops from the lock table's decisions and passes (1,050 dropped vectors), while the scenario's own record and delivery checks fail
 capacity                 passes. All 4,096 timeout seals are within the bound
 crc                      passes. Releases are reported to the model when their link takes them
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
