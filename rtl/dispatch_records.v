@@ -85,15 +85,30 @@ module dispatch_records (
   reg         list_one;
   reg         list_many;
 
-  // retirement request from a flushed tag or a release
+  // retirement request from a flushed tag or a release, behind an incoming register
+  reg         incoming_valid;
+  reg         incoming_flush;
+  reg  [31:0] incoming_tag;
+  reg  [3:0]  incoming_dest;
+  reg  [19:0] incoming_flow;
   reg         request_valid;
   reg         request_flush;
   reg  [31:0] request_tag;
   reg  [3:0]  request_dest;
   reg  [19:0] request_flow;
 
+  // next pop, taken from the slices' pop queues
+  reg         pop_ready;
+  reg  [36:0] pop_next;
+
+  // Hazards of the request and of the sweep position against stages 1 to 3,
+  // registered from the compares of the cycle before.
+  reg         request_blocked;
+  reg         sweep_blocked;
+
   // watchdog sweep position and forced visits owed
   reg  [10:0] sweep_record;
+  reg  [10:0] sweep_following;
   reg  [2:0]  sweep_phase;
   reg  [3:0]  sweep_owed;
   reg         sweep_due;
@@ -236,52 +251,71 @@ module dispatch_records (
     end
   endfunction
 
-  // a command in flight on the same record, and fetches in flight
+  // commands in flight in stages 1 to 3, and fetches in flight
   reg  [2:0] in_flight;
   reg  [2:0] fetch_stage;
 
-  // A command issued while another one on its record is in stage 4 reads
-  // that record after the write, so only stages 1 to 3 are compared.
-  function hazard;
-    input [10:0] record;
-    input [2:0]  busy_stage;
-    input [32:0] stage_record;
-    integer stage;
+  // A fetch never takes the last list record while a retirement appends to
+  // the list, so that the append can follow the tail without looking at the fetch.
+  wire        s4_retire;
+  wire        fetch_possible = !spare_valid && fetch_stage == 3'd0 &&
+                               (!fresh_count[11] || list_many || (list_one && !s4_retire));
+  wire [10:0] fetch_record   = fresh_count[11] ? list_head : fresh_count[10:0];
+  wire        pop_found      = pop_ready && lock_room;
+  wire        request_found  = request_valid && !request_blocked && lock_room;
+
+  // Choose the command of this cycle from registered flags only.
+  // A forced visit waits only for its own record and for lock queue room,
+  // and nothing else is issued meanwhile, to keep its wait short. A pop
+  // goes ahead of a release, so that the release of its record finds it
+  // written. Releases go ahead of fetches, so a release storm slows grants
+  // down and never the other way round. A free visit never fills the wait
+  // of a request on its record, because in a run of releases in record
+  // order the visits would then keep pace with them and hold each one back.
+  wire choose_sweep   = running && lock_room && !sweep_blocked &&
+                        (sweep_due || (!pop_found && !request_valid && !fetch_possible));
+  wire choose_pop     = running && !sweep_due && pop_found;
+  wire choose_request = running && !sweep_due && !pop_found && request_found;
+  wire choose_fetch   = running && !sweep_due && !pop_found && !request_found && fetch_possible;
+
+  // lowest of four queues that is not empty
+  function [1:0] first_waiting;
+    input [3:0] empty;
+    integer queue;
     begin
-      hazard = 1'b0;
-      for (stage = 0; stage < 3; stage = stage + 1)
-        if (busy_stage[stage] && stage_record[11*stage +: 11] == record)
-          hazard = 1'b1;
+      first_waiting = 2'd0;
+      for (queue = 3; queue >= 0; queue = queue - 1)
+        if (!empty[queue])
+          first_waiting = queue[1:0];
     end
   endfunction
 
-  wire [32:0] flight_record  = {s3_record, s2_record, s1_record};
-  wire        request_hazard = hazard(request_tag[`TAG_RECORD], in_flight, flight_record);
-  wire        sweep_hazard   = hazard(sweep_record, in_flight, flight_record);
+  // take the next pop, lowest slice first
+  wire       pop_free  = !pop_ready || choose_pop;
+  wire [1:0] pop_slice = first_waiting(pop_empty);
+
+  always @*
+    pop_take = pop_free && pop_empty != 4'hF ? 4'd1 << pop_slice : 4'd0;
 
   // take a flushed tag, lowest link first, or else a release
-  // A flushed tag is taken only into an empty request register, so that the pop of its FIFO does not wait for
+  // A flushed tag is taken only into an empty incoming register, so that the pop of its FIFO does not wait for
   // the issue decision. A flush then loses one cycle after a busy register, which flushes can spare.
-  wire        request_free;
-  reg  [1:0]  flush_link;
-  integer     l;
-  always @* begin
-    flush_link = 2'd0;
-    for (l = 3; l >= 0; l = l - 1)
-      if (!flush_empty[l])
-        flush_link = l[1:0];
-    flush_pop = 4'd0;
-    if (!request_valid && flush_empty != 4'hF)
-      flush_pop[flush_link] = 1'b1;
-  end
+  wire       request_free  = !request_valid || choose_request;
+  wire       incoming_free = !incoming_valid || request_free;
+  wire [1:0] flush_link    = first_waiting(flush_empty);
 
-  assign release_take = request_free && flush_empty == 4'hF && release_valid;
+  always @*
+    flush_pop = !incoming_valid && flush_empty != 4'hF ? 4'd1 << flush_link : 4'd0;
 
-  wire        request_load = flush_pop != 4'd0 || release_take;
-  wire        request_new_flush = flush_pop != 4'd0;
-  wire [31:0] request_new_tag   = request_new_flush ? flush_head[32*flush_link +: 32] : release_data[`REL_TAG];
+  assign release_take = incoming_free && flush_empty == 4'hF && release_valid;
 
-  // choose the command of this cycle
+  wire        incoming_load      = flush_pop != 4'd0 || release_take;
+  wire        incoming_new_flush = flush_pop != 4'd0;
+  wire [31:0] incoming_new_tag   = incoming_new_flush ? flush_head[32*flush_link +: 32] : release_data[`REL_TAG];
+
+  // describe the chosen command
+  // Only a release or a flushed tag uses the generation, and only a pop
+  // the class, so those fields are not cleared for other commands.
   reg  [2:0]  issue_kind;
   reg  [10:0] issue_record;
   reg  [20:0] issue_generation;
@@ -290,26 +324,8 @@ module dispatch_records (
   reg         issue_atomic;
   reg         issue_more;
   reg         issue_from_fresh;
-  reg  [1:0]  pop_slice;
-  reg  [36:0] pop_next;
 
-  // A fetch never takes the last list record while a retirement appends to
-  // the list, so that the append can follow the tail without looking at the fetch.
-  wire s4_retire;
-  wire fetch_possible  = !spare_valid && fetch_stage == 3'd0 &&
-                         (!fresh_count[11] || list_many || (list_one && !s4_retire));
-  wire pop_found       = pop_empty != 4'hF && lock_room;
-
-  integer s;
   always @* begin
-    pop_slice = 2'd0;
-    for (s = 3; s >= 0; s = s - 1)
-      if (!pop_empty[s])
-        pop_slice = s[1:0];
-    pop_next = pop_head[37*pop_slice +: 37];
-
-    // Only a release or a flushed tag uses the generation, and only a pop
-    // the class, so those fields are not cleared for other commands.
     issue_kind       = KIND_NONE;
     issue_record     = sweep_record;
     issue_generation = request_tag[`TAG_GENERATION];
@@ -318,41 +334,58 @@ module dispatch_records (
     issue_atomic     = pop_next[35];
     issue_more       = 1'b0;
     issue_from_fresh = 1'b0;
-    pop_take         = 4'd0;
 
-    // A forced visit waits only for its own record and for lock queue room,
-    // and nothing else is issued meanwhile, to keep its wait short. A pop
-    // goes ahead of a release, so that the release of its record finds it
-    // written. Releases go ahead of fetches, so a release storm slows grants
-    // down and never the other way round. A free visit never fills the wait
-    // of a request on its record, because in a run of releases in record
-    // order the visits would then keep pace with them and hold each one back.
-    if (!running) begin
-      issue_kind = KIND_NONE;
-    end else if (sweep_due) begin
-      if (!sweep_hazard && lock_room)
-        issue_kind = KIND_SWEEP;
-    end else if (pop_found) begin
-      issue_kind          = pop_next[36] ? KIND_FLUSH_POP : KIND_POP;
-      issue_dest          = pop_next[34:31];
-      issue_flow          = pop_next[30:11];
-      issue_record        = pop_next[10:0];
-      pop_take[pop_slice] = 1'b1;
-    end else if (request_valid && !request_hazard && lock_room) begin
-      issue_kind       = request_flush ? KIND_FLUSH : KIND_RELEASE;
-      issue_record     = request_tag[`TAG_RECORD];
-    end else if (fetch_possible) begin
+    if (choose_pop) begin
+      issue_kind   = pop_next[36] ? KIND_FLUSH_POP : KIND_POP;
+      issue_dest   = pop_next[34:31];
+      issue_flow   = pop_next[30:11];
+      issue_record = pop_next[10:0];
+    end else if (choose_request) begin
+      issue_kind   = request_flush ? KIND_FLUSH : KIND_RELEASE;
+      issue_record = request_tag[`TAG_RECORD];
+    end else if (choose_fetch) begin
       issue_kind       = KIND_FETCH;
       issue_from_fresh = !fresh_count[11];
-      issue_record     = fresh_count[11] ? list_head : fresh_count[10:0];
+      issue_record     = fetch_record;
       issue_more       = list_many;
-    end else if (lock_room && !sweep_hazard && !request_valid) begin
+    end else if (choose_sweep) begin
       issue_kind = KIND_SWEEP;
     end
   end
 
-  wire request_issue = running && !sweep_due && !pop_found && request_valid && !request_hazard && lock_room;
-  assign request_free = !request_valid || request_issue;
+  // Compare the request, the incoming request and the sweep position with
+  // every record that can be in stages 1 to 3 next cycle. A command issued
+  // while another one on its record is in stage 4 reads that record after
+  // the write, so stage 3 of this cycle is left out. A flushed pop reads no
+  // record and is not in flight.
+  wire [10:0] request_record  = request_tag[`TAG_RECORD];
+  wire [10:0] incoming_record = incoming_tag[`TAG_RECORD];
+  wire [10:0] next_pop_record = pop_next[10:0];
+  wire        pop_reads       = choose_pop && !pop_next[36];
+
+  wire request_ahead   = (in_flight[0] && s1_record == request_record) ||
+                         (in_flight[1] && s2_record == request_record);
+  wire incoming_ahead  = (in_flight[0] && s1_record == incoming_record) ||
+                         (in_flight[1] && s2_record == incoming_record);
+  wire sweep_ahead     = (in_flight[0] && s1_record == sweep_record) ||
+                         (in_flight[1] && s2_record == sweep_record);
+  wire following_ahead = (in_flight[0] && s1_record == sweep_following) ||
+                         (in_flight[1] && s2_record == sweep_following);
+
+  wire request_next_blocked  = request_ahead ||
+                               (choose_sweep && sweep_record == request_record) ||
+                               (pop_reads && next_pop_record == request_record) ||
+                               (choose_fetch && fetch_record == request_record);
+  wire incoming_next_blocked = incoming_ahead ||
+                               (choose_sweep && sweep_record == incoming_record) ||
+                               (pop_reads && next_pop_record == incoming_record) ||
+                               (choose_request && request_record == incoming_record) ||
+                               (choose_fetch && fetch_record == incoming_record);
+  wire sweep_next_blocked    = choose_sweep ? following_ahead :
+                               sweep_ahead ||
+                               (pop_reads && next_pop_record == sweep_record) ||
+                               (choose_request && request_record == sweep_record) ||
+                               (choose_fetch && fetch_record == sweep_record);
 
   // read both words
   always @(posedge clk) begin
@@ -446,16 +479,26 @@ module dispatch_records (
       spare_valid         <= 1'b0;
       spare_record        <= 11'd0;
       spare_generation    <= 21'd0;
+      incoming_valid      <= 1'b0;
+      incoming_flush      <= 1'b0;
+      incoming_tag        <= 32'd0;
+      incoming_dest       <= 4'd0;
+      incoming_flow       <= 20'd0;
       request_valid       <= 1'b0;
       request_flush       <= 1'b0;
       request_tag         <= 32'd0;
       request_dest        <= 4'd0;
       request_flow        <= 20'd0;
+      request_blocked     <= 1'b0;
+      pop_ready           <= 1'b0;
+      pop_next            <= 37'd0;
       lock_release_valid  <= 1'b0;
       lock_release_flow   <= 20'd0;
       lock_credits        <= 3'd4;
       lock_room           <= 1'b0;
       sweep_record        <= 11'd0;
+      sweep_following     <= 11'd1;
+      sweep_blocked       <= 1'b0;
       sweep_phase         <= 3'd0;
       sweep_owed          <= 4'd0;
       sweep_due           <= 1'b0;
@@ -506,13 +549,28 @@ module dispatch_records (
         tick_high <= tick_high + 1'b1;
       now <= {tick_wrap ? tick_high + 1'b1 : tick_high, now_tick};
 
-      // take the next flushed tag or release
+      // move the incoming request up and take the next flushed tag or release
+      if (incoming_free) begin
+        incoming_valid <= incoming_load;
+        incoming_flush <= incoming_new_flush;
+        incoming_tag   <= incoming_new_tag;
+        incoming_dest  <= release_data[`REL_DEST];
+        incoming_flow  <= release_data[`REL_FLOW];
+      end
       if (request_free) begin
-        request_valid <= request_load;
-        request_flush <= request_new_flush;
-        request_tag   <= request_new_tag;
-        request_dest  <= release_data[`REL_DEST];
-        request_flow  <= release_data[`REL_FLOW];
+        request_valid <= incoming_valid;
+        request_flush <= incoming_flush;
+        request_tag   <= incoming_tag;
+        request_dest  <= incoming_dest;
+        request_flow  <= incoming_flow;
+      end
+      request_blocked <= request_free ? incoming_next_blocked : request_next_blocked;
+      sweep_blocked   <= sweep_next_blocked;
+
+      // take the next pop
+      if (pop_free) begin
+        pop_ready <= pop_empty != 4'hF;
+        pop_next  <= pop_head[37*pop_slice +: 37];
       end
 
       // Keep one entry more than the command in flight needs, because the
@@ -553,8 +611,10 @@ module dispatch_records (
         KIND_FETCH:
           if (issue_from_fresh)
             fresh_count <= fresh_count + 1'b1;
-        KIND_SWEEP:
-          sweep_record <= sweep_record + 1'b1;
+        KIND_SWEEP: begin
+          sweep_record    <= sweep_following;
+          sweep_following <= sweep_following + 1'b1;
+        end
         default: ;
       endcase
 
@@ -639,6 +699,36 @@ module dispatch_records (
     end
 
 `ifndef SYNTHESIS
+  // a command in flight on the same record in stages 1 to 3
+  function hazard;
+    input [10:0] record;
+    input [2:0]  busy_stage;
+    input [32:0] stage_record;
+    integer stage;
+    begin
+      hazard = 1'b0;
+      for (stage = 0; stage < 3; stage = stage + 1)
+        if (busy_stage[stage] && stage_record[11*stage +: 11] == record)
+          hazard = 1'b1;
+    end
+  endfunction
+
+  // Check the registered hazards against the stages that they stand for.
+  wire [32:0] flight_record = {s3_record, s2_record, s1_record};
+  always @(posedge clk)
+    if (checking && running) begin
+      if (request_valid && request_blocked != hazard(request_record, in_flight, flight_record)) begin
+        $display("ERROR: %t dispatch_records: request hazard of record %0d registered as %b", $time,
+                 request_record, request_blocked);
+        $stop;
+      end
+      if (sweep_blocked != hazard(sweep_record, in_flight, flight_record)) begin
+        $display("ERROR: %t dispatch_records: sweep hazard of record %0d registered as %b", $time,
+                 sweep_record, sweep_blocked);
+        $stop;
+      end
+    end
+
   // check the lock release credits
   always @(posedge clk)
     if (checking && lock_credits > 3'd4) begin
