@@ -528,17 +528,17 @@ at most 12 beats at a grant, and at most 12 plus one full frame of 18 beats,
 30 of its 32 entries, after it.
 
 The lead that ``LEAD_BEATS`` buys must cover the time from ``take`` to the
-first beat of the granted vector. The registered ``take``, its capture in the
-arbiter and the capture of the beats in the link add three core cycles
-(32 ns) to that path. The arbiter then grants at the link's next turn, at
-most 4 cycles (43 ns) later, from heads it already holds. The first beat of a
-granted vector leaves its slice 10 or 11 cycles after the grant when the
-slice's read-out is idle (specification, Sealing). Behind three other vectors
-of the same slice, which the arbiter granted at least 8, 16 and 24 cycles
-earlier because a slice gets at most one grant in 8 cycles, the first beat
-leaves at most ``11 + 3 x 18 - 24 = 41`` cycles (437 ns) after the grant. The
-path is then at most ``32 + 43 + 437 = 512 ns`` against the 0.74 µs of wire
-time that 12 beats give at least. ``LEAD_BEATS`` stays at 12, and a busy link
+first beat of the granted vector. The arbiter captures ``take`` a cycle after
+it rises and grants at the link's next turn from heads it already holds, so
+the grant reaches the slices at most 5 cycles (53 ns) after ``take``. The
+first beat of a granted vector leaves its slice 10 or 11 cycles after the
+grant when the slice's read-out is idle (specification, Sealing). Behind three
+other vectors of the same slice, which the arbiter granted at least 8, 16 and
+24 cycles earlier because a slice gets at most one grant in 8 cycles, the
+first beat leaves at most ``11 + 3 x 18 - 24 = 41`` cycles (437 ns) after the
+grant. The arbiter's read-out switch and the link's capture of the beat add 3
+cycles (32 ns). The path is then at most ``53 + 437 + 32 = 522 ns`` against
+the 0.74 µs of wire time that 12 beats give at least. ``LEAD_BEATS`` stays at 12, and a busy link
 sends back to back.
 
 Flush reports leave flip-flops in the link and pass the arbiter's capture

@@ -70,15 +70,15 @@ Each queue (slice ``s``, destination ``d``) shows its head through
 queue. The arbiter examines one link per cycle in turn, so each link has a turn
 every fourth cycle. A grant that leaves the arbiter in cycle ``G``
 (``grant_valid`` high at its outputs) was chosen in the snapshot of cycle
-``G - 6``, with all cycles counted at the arbiter's ports:
+``G - 5``, with all cycles counted at the arbiter's ports:
 
 * The heads are those that ``head_valid`` and ``head_tick`` showed in cycle
-  ``G - 7``.
+  ``G - 5``.
 * The age of a head is ``now_tick - head_tick`` modulo 2^16, with ``now_tick``
-  of cycle ``G - 6``.
+  of cycle ``G - 5``.
 * A head is eligible when its queue has no grant whose ``pop_valid`` came
-  later than cycle ``G - 8`` and, if ``link_up`` of its link was high in cycle
-  ``G - 6``, the ``outstanding`` count of its destination in cycle ``G - 7`` was
+  later than cycle ``G - 6`` and, if ``link_up`` of its link was high in cycle
+  ``G - 5``, the ``outstanding`` count of its destination in cycle ``G - 5`` was
   below its credit limit.
 
 The winner is the eligible head with the greatest age. Between heads of equal
@@ -86,10 +86,9 @@ age the lower destination wins, then the lower slice. It is granted in cycle
 ``G - 1`` if its link is up, ``link_take`` is high, the link has not been
 granted since ``link_take`` was last low, its destination still has credit and
 a free record is ready, or with ``grant_flush`` if its link is down. In both
-cases the link must not have been granted in its previous turn, and the
-winner's slice must have had no grant in the seven cycles before, so grants to
-one slice are at least eight cycles apart. Otherwise no grant is issued in
-this turn and the next turn of the link takes a new snapshot. These conditions
+cases the winner's slice must have had no grant in the seven cycles before, so
+grants to one slice are at least eight cycles apart. Otherwise no grant is
+issued in this turn and the next turn of the link takes a new snapshot. These conditions
 are the same for every head of the link or hold the winner back without
 granting another head, so they change no choice. A link that starts to take
 is granted from a choice already made.
@@ -156,7 +155,7 @@ it is live and its age, ``now - stamp`` modulo 2^24 ticks, has reached
 ``watchdog_ticks``. The record unit extends ``now_tick`` to a 24-bit time in a
 register, which therefore runs one cycle behind ``now_tick`` and carries the
 wrap of ``now_tick`` in the same cycle as the low bits. The stamp is that time
-in the cycle in which the record unit writes the pop into the record, six or
+in the cycle in which the record unit writes the pop into the record, seven or
 more cycles after ``pop_valid`` reaches the arbiter. A ``watchdog_ticks`` of
 zero turns the watchdog off.
 
@@ -196,9 +195,9 @@ Egress link down
 ~~~~~~~~~~~~~~~~
 
 While a link is down, every head of its four destinations is granted with
-``grant_flush`` set, whatever the credit, at most one every eight cycles on
-each link. Such a grant allocates no record and takes no credit. When its pop
-arrives, the arbiter counts a queued vector flushed and sends a lock release if
+``grant_flush`` set, whatever the credit, at most one in each turn of the
+link (every four cycles) and one every eight cycles to each slice. Such a
+grant allocates no record and takes no credit. When its pop arrives, the arbiter counts a queued vector flushed and sends a lock release if
 the vector is atomic. A vector that is handed the lock while its destination is
 down is queued and dropped in the same way, so a parked vector of a down
 destination never blocks its flow on other destinations.
@@ -282,21 +281,26 @@ Grant selection
 
 One link is examined per cycle, in turn. In the first cycle the ages of its
 sixteen heads are computed from the captured heads and registered with their
-eligibility. The next four cycles reduce them in pairs, sixteen to eight, four,
-two and one, with one comparator level per cycle, and the first of a pair wins
-a tie. The winner's credit and the spacing of its slice are looked up as it
-leaves the last comparator. In the sixth cycle its link and the free record
-are checked and the winner is granted. Its head needs no second look, because
-only a grant of its own link can take it. In simulation the arbiter stops the
-testbench if a grant names a queue without a head or a queue already granted.
+eligibility. The second cycle reduces the sixteen to four, one for each
+destination of the link, and the third cycle reduces the four to one. Each
+reduction of four compares all six pairs of ages side by side, and the entry
+that wins is the first of those with the greatest age, which is the result of
+a tree of pairwise comparisons in which the first of a pair wins a tie. The
+winner's credit and the spacing of its slice are looked up in the third cycle
+for each of the four, beside the comparisons, and the winner's are registered
+with it. In the fourth cycle its link and the free record are checked and the
+winner is granted. Its head needs no second look, because only a grant of its
+own link can take it. In simulation the arbiter stops the testbench if a grant
+names a queue without a head or a queue already granted.
 
-The snapshot of a link's next turn is taken before this turn's grant, so that
-turn may name the queue just granted. A link that was granted therefore skips
-its next turn. An up link is masked after a grant anyway, so only the drain of
-a down link slows down, to one flush grant every eight cycles. Grants to one
-slice are kept eight cycles apart, because a slice takes a grant ahead of a
-timeout seal, and a burst of grants to one slice would hold its timeout seals
-back.
+The grant marks its queue busy before the snapshot of the link's next turn,
+four cycles later, so every turn can grant, and a down link is drained at one
+flush grant per turn. Grants to one slice are kept eight cycles apart,
+because a slice takes a grant ahead of a timeout seal, and a burst of grants
+to one slice would hold its timeout seals back. A winner held back by the
+spacing waits for its link's next turn, which is four cycles if the slice's
+last grant came four to seven cycles before the winner's turn and eight cycles
+if it came one to three cycles before.
 
 A grant drives ``grant_valid`` of one slice, ``grant_dest``, ``grant_link``,
 ``grant_tag``, ``grant_flush`` and, for a grant with a record, ``link_grant``,
@@ -308,10 +312,10 @@ can therefore hold grants of several destinations at once, at most one per
 queue, which its 16-entry grant queue takes. The credit of each destination is
 counted from the registered grant and compared with its limit a cycle later,
 and the winner's comparison is picked a cycle before its grant, to keep the
-counters off the grant path. The count shows a grant three cycles after it,
-and a granted link skips its next turn, so its next grant comes eight cycles
-later at the earliest and sees the count up to date. In simulation the
-arbiter checks both lookups at the grant.
+counters off the grant path. The comparison shows a grant three cycles after
+it, and the link's next grant comes four cycles later at the earliest, so the
+comparison picked for it is up to date. In simulation the arbiter checks both
+lookups at the grant.
 
 Record unit
 ~~~~~~~~~~~
@@ -324,18 +328,30 @@ not yet allocated since the reset are counted out in index order and are
 treated as free whatever their RAM content.
 
 One command per cycle enters a four-stage pipeline. The command is chosen in
-this order: an owed watchdog visit, a pop, the request register (a flushed tag
-or a release), fetch of the next free record, a watchdog visit in a free
-cycle. Stage 1 reads both words, stage 2 waits for the RAM, stage 3 compares
-and stage 4 writes and retires. A pop goes ahead of a release, so that a
-release finds its record written. Releases go ahead of fetches, so that a
-release storm delays grants and grants never delay releases. A command waits
+this order: an owed watchdog visit, the pop register, the request register (a
+flushed tag or a release), fetch of the next free record, a watchdog visit in
+a free cycle. Stage 1 reads both words, stage 2 waits for the RAM, stage 3
+compares and stage 4 writes and retires. A pop goes ahead of a release, so
+that a release finds its record written. Releases go ahead of fetches, so that
+a release storm delays grants and grants never delay releases. A command waits
 while another command on the same record is in stages 1 to 3, which the
 arbiter finds by comparing the whole record index. A command chosen while the
 other one is in stage 4 reads the record in the cycle after that write. A
 watchdog visit in a free cycle is not chosen while a request waits.
 Otherwise, in a run of releases in record order, the visits would keep pace
 with the releases and hold each of them back.
+
+The choice reads registers only. The hazards of the request and of the sweep
+position against stages 1 to 3 are compared a cycle ahead, against the
+records that those stages will hold (stages 1 and 2 of this cycle and the
+command being chosen), for each register that the request or the position can
+hold next, and the result is registered. The queues are read into registers
+of their own before the choice sees them: pops into the pop register, and
+flushed tags and releases into an incoming register ahead of the request
+register. Every read of a queue therefore depends on the choice only through
+whether its register is being emptied, and no compare waits for the choice. In
+simulation the record unit stops the testbench if a registered hazard differs
+from a direct comparison with the stages.
 
 The fetch reads the record's generation and, for a list record, its successor,
 and leaves the record with the next generation in one of two prefetch
@@ -360,11 +376,16 @@ a cycle in which a retirement appends to it.
 Pops wait in one 16-entry queue per slice, which is the most grants that a
 slice can hold, and a pop that finds its queue full stops the testbench. A
 queued pop keeps only the record index of its tag, because the generation is
-already in the RAM. Flushed tags wait in one queue per link and releases in
-the release queue. The request register takes one of them, flushed tags first.
-A release is taken in every cycle in which the register is empty or its
-request is chosen, and a flushed tag only in a cycle in which it is empty, so
-that the pop of a flushed tag queue never waits for the choice of the cycle.
+already in the RAM. The pop register takes the pop of the lowest slice whose
+queue is not empty whenever it is empty or its pop is chosen. Flushed tags
+wait in one queue per link and releases in the release queue. The incoming
+register takes one of them, flushed tags first, and passes it to the request
+register whenever that is empty or its request is chosen. A release is taken
+in every cycle in which the incoming register is empty or moves up, and a
+flushed tag only in a cycle in which it is empty, so that the pop of a flushed
+tag queue never waits for the choice of the cycle. Both registers add one
+cycle to a release or a pop on its way to stage 1, and neither lowers the rate
+of one command per cycle.
 
 Release rate
 ~~~~~~~~~~~~
@@ -383,13 +404,13 @@ Read-out switch
 ~~~~~~~~~~~~~~~
 
 Each slice's read-out beat goes to the link named by its ``readout_link``. The
-beats are captured, the link of each is decoded into a registered one-hot
-select while the beat waits a cycle, and the selected beats are merged into
-the output registers. The switch therefore adds three cycles from the slice's
-read-out bus to the link. Decoding a cycle ahead lets each merged bit take
-three LUT4s instead of five. Only one slice addresses a link at a time, because
-a link takes its next vector only after the last beat of the one before. The
-switch reports a violation in simulation.
+beats are captured, and the link of each is decoded and the selected beats are
+merged into the output registers in the next cycle. The switch therefore adds
+two cycles from the slice's read-out bus to the link, and the link's capture
+register a third. The decode of a beat's link is shared by its 68 bits, so
+each merged bit takes three LUT4s behind it. Only one slice addresses a link
+at a time, because a link takes its next vector only after the last beat of
+the one before. The switch reports a violation in simulation.
 
 Counters
 ~~~~~~~~

@@ -189,32 +189,38 @@ in ``b`` of the later deadlines. The reference model checks every timeout seal
 against ``14 + 4b`` cycles.
 
 After its seal a vector reaches the egress pins through the steps below. The
-arbiter grants in cycle ``G`` from the heads shown in ``G - 7`` and gives each
+arbiter grants in cycle ``G`` from the heads shown in ``G - 5`` and gives each
 link a turn every fourth cycle (dispatch protocol chapter, Oldest-first grant).
 
 =============================================== =============== ==========
 Step                                            Cycles          Time
 =============================================== =============== ==========
 apply to ``head_valid``                         1               11 ns
-head shown to grant, at the link's next turn    7 to 10         107 ns
+head shown to grant, at the link's next turn    5 to 8          85 ns
 grant to the first read-out beat                10 or 11        117 ns
-first beat to the first header bit at the pins                  89 ns
+first beat through the read-out switch to the   3               32 ns
+link's capture
+captured beat to the first header bit at the                    89 ns
+pins
 =============================================== =============== ==========
 
-The last figure is the largest that ``make links-test`` measured (60 to 89 ns).
-The sum is 324 ns, and the vector then waits for at most one frame (1.15 µs).
-A timed-out vector whose destination has credit and whose flow holds no lock
-therefore leaves within ``0.51 + 0.32 + 1.15 = 1.99 µs`` of its deadline when
-``b`` is at most 8. The design does not meet 2 µs in three cases, which are
-known limits:
+The switch row counts the two registers of the arbiter's read-out switch and
+the link's capture register. The last figure is the largest that ``make
+links-test`` measured (60 to 89 ns). The sum is 334 ns, and the vector then
+waits for at most one frame (1,152 ns). A timed-out vector whose destination
+has credit and whose flow holds no lock therefore leaves within ``512 + 334 +
+1,152 = 1,998 ns`` of its deadline when ``b`` is at most 8. The design does
+not meet 2 µs in three cases, which are known limits:
 
 * The arbiter holds the link's turn, because the winner's slice had a grant in
-  the seven cycles before. This adds 4 cycles and gives 2.03 µs.
+  the seven cycles before. This adds 4 cycles when that grant came four to
+  seven cycles before the winner's turn, which gives 2.04 µs, and 8 cycles
+  when it came one to three cycles before, which gives 2.08 µs.
 * The frame ahead waited in its own slice's read-out queue before its first
   beat, with the link idle meanwhile. Behind three full vectors granted to
   that slice at the spacing of 8 cycles, each taking 19 cycles of read-out, it
-  starts ``3 x 19 - 3 x 8 = 33`` cycles (0.35 µs) late, which gives 2.34 µs.
-* The two-tick case above (62 cycles to the seal) gives 2.14 µs.
+  starts ``3 x 19 - 3 x 8 = 33`` cycles (0.35 µs) late, which gives 2.35 µs.
+* The two-tick case above (62 cycles to the seal) gives 2.15 µs.
 
 The registered block RAM reads of the slice add nothing to these figures,
 because a grant's read-out job leaves the slice's grant path as early as
@@ -400,19 +406,21 @@ alignment, CRC, decode          3 core                     32 ns
 elastic FIFO and steering       6 core                     64 ns
 context read and update         about 14 core              149 ns
 slice lookup, slot, queue       9 or 10 core               107 ns
-head shown to grant             7 to 10 core               107 ns
+head shown to grant             5 to 8 core                85 ns
 grant to the first read-out     10 or 11 core              117 ns
 beat
-first beat to the first header  measured 60 to 89 ns       89 ns
-bit at the pins
-**path before the link wait**                              **about 0.73 µs**
+read-out switch and the link's  3 core                     32 ns
+capture
+captured beat to the first      measured 60 to 89 ns       89 ns
+header bit at the pins
+**path before the link wait**                              **about 0.74 µs**
 lock table, atomic vectors      9 core, 1 more per         96 ns
                                 request ahead
-**atomic path before the wait**                            **about 0.82 µs**
+**atomic path before the wait**                            **about 0.83 µs**
 =============================== ========================== ===========
 
 The slice, grant and read-out rows are those of Sealing and of the pipeline
-chapter (Latency). The arbiter grants from the heads shown 7 cycles before and
+chapter (Latency). The arbiter grants from the heads shown 5 cycles before and
 gives each link a turn every fourth cycle. The last row is the largest figure
 that ``make links-test`` measured.
 
@@ -421,9 +429,9 @@ A link takes its next vector when its frame FIFO holds fewer than
 of a granted vector waits for at most three other vectors of the same slice,
 3 x 18 beats, which is 0.58 µs, so the read-out always finishes before the
 frame ahead has left and adds nothing to the wait. A vector that finds its
-link idle therefore leaves after about 0.73 µs plus at most 0.58 µs of read-out
+link idle therefore leaves after about 0.74 µs plus at most 0.58 µs of read-out
 wait, and one that finds a full frame just started leaves after about
-``0.73 + 1.15 = 1.88 µs``. Both are below 2 µs. A timed-out vector follows the same
+``0.74 + 1.15 = 1.89 µs``. Both are below 2 µs. A timed-out vector follows the same
 path after its seal, within the bound that Sealing gives.
 
 An atomic vector whose flow holds no lock passes the lock table between its
@@ -433,12 +441,12 @@ request that enters the lock table ahead of the seal adds one cycle. Releases
 go first and the slices take turns, so without releases a seal waits behind
 at most three seals of other slices and the earlier seals of its own slice.
 An atomic vector that finds a full frame just started leaves after about
-``0.82 + 1.15 = 1.97 µs`` plus one cycle for each request ahead of its seal,
-which stays below 2 µs with up to 2 requests ahead. With more requests ahead
-and a full frame just started, an atomic vector misses 2 µs, which is a known
-limit. During a release storm of
-0.67 releases per cycle a seal gets one cycle in three, so 9 seals ahead cost
-27 cycles (0.29 µs) and the vector can leave after 2.26 µs. The testbench
+``834 + 1,152 = 1,986 ns`` plus one cycle for each request ahead of its seal,
+which stays below 2 µs with at most one request ahead. With more requests
+ahead and a full frame just started, an atomic vector misses 2 µs, which is a
+known limit. During a release storm of 0.67 releases per cycle a seal gets
+one cycle in three, so 9 seals ahead cost 27 cycles (0.29 µs) and the vector
+can leave after 2.27 µs. The testbench
 applies the 2 µs bound to atomic vectors whose flow held no lock, and reports
 the vectors that waited for their lock apart.
 
@@ -541,11 +549,11 @@ Latency on a contended link
 The 2 µs bound holds for a vector that waits behind at most one frame. When
 the other three destinations of the same link each have an older eligible
 vector of 32 members, oldest-first arbitration sends those three first, so the
-last header leaves ``0.73 + 4 x 1.15 = 5.33 µs`` after its last member, or
+last header leaves ``0.74 + 4 x 1.15 = 5.34 µs`` after its last member, or
 ``0.85 + 4 x 1.15 = 5.45 µs`` with the full internal allowance. Two full vectors
 of one destination sealed together meet the same arithmetic, because the
 second waits for the first and for any frame ahead of it, which is
-``0.73 + 2 x 1.15 = 3.03 µs``. A 1 Gb/s link that carries 32-member vectors
+``0.74 + 2 x 1.15 = 3.04 µs``. A 1 Gb/s link that carries 32-member vectors
 cannot meet both the bound and these cases. The
 design keeps the link rate and oldest-first order, and the testbench reports
 the latency of contended vectors apart from the others rather than as meeting

@@ -305,7 +305,7 @@ Scenario        Stimulus and checks
 bringup         Core clock measured at 93.75 MHz, ``ID``, ``VERSION`` and ``STATUS`` registers, a register written and read back, idle words on every egress link, no undriven SRAM write or bus conflict
 smoke           8 parallel and ordered flows on all links for 20 µs, count limits 4 and 8. Every event delivered, at least 20 count seals, ingress event, granted vector and count seal occurrences equal to what the pins show, 18 host counters advanced by what the pins show and by their occurrences, one release per vector
 seals           Byte seals (300-byte events against 1 KiB seal at the fourth member), a timeout seal after 59 ticks, a count limit of one, and a timeout register lowered in mid-traffic that seals an open vector at once
-atomic          6 atomic flows (one on two destinations) and 4 parallel flows, with the worker delay changed every 2 µs between 100 and 1300 ns, and a hot atomic flow of count limit 2 that seals about once per release round trip. At least 5 seals must reach the lock table within 8 cycles of a release of the same flow
+atomic          6 atomic flows (one on two destinations) and 4 parallel flows for 80 µs, with the worker delay changed every 2 µs between 100 and 1300 ns, and a hot atomic flow of count limit 2 that seals about once per release round trip. At least 5 seals must reach the lock table within 8 cycles of a release of the same flow
 releases        Watchdog set to 60 ticks, one release in ten dropped, one duplicated and one late by 15 µs. Outstanding records all return to zero, unmatched releases and watchdog retirements are counted
 stall           Releases held back for 45 µs while 25 vectors of destination 5 seal at 4 M events/s: it sends exactly 16 vectors (its credit) and shows 16 outstanding, destination 12 is not held up, everything drains after the releases
 crc             3 isolated bad CRCs on link 3 are counted without a link drop, then 10 in a row drop the link once, it retrains and carries traffic

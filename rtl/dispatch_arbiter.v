@@ -219,16 +219,15 @@ module dispatch_arbiter (
 
   // eligible heads
   reg  [2:0]  slice_quiet [0:3];
-  reg  [3:0]  link_granted;
   reg  [3:0]  link_mask;
   wire [3:0]  link_ready = link_take_seen & ~link_mask;
   reg  [15:0] credit_ok;
   reg  [63:0] candidate;
 
   // Compare credit a cycle late to keep the counters off the grant path, and
-  // pick the winner's a cycle before its grant. A link is granted at most in
-  // every second turn, eight cycles apart, and its destination's count shows
-  // a grant three cycles after it, so the winner's credit is up to date.
+  // pick the winner's a cycle before its grant. A link's turns are four
+  // cycles apart, and its destination's count shows a grant three cycles
+  // after it, so the winner's credit is up to date.
   genvar counter;
   generate
     for (counter = 0; counter < 16; counter = counter + 1) begin : credit
@@ -251,49 +250,39 @@ module dispatch_arbiter (
         candidate[16*s + d] = head_seen[16*s + d] && !queue_busy[16*s + d] && (!link_up_seen[d / 4] || credit_ok[d]);
   end
 
-  // oldest eligible head of one link per cycle
-  wire [1:0] next_link;
-  wire [1:0] next_dest;
-  wire [1:0] next_slice;
+  // oldest eligible head of one link per cycle, with its credit and slice spacing looked up a cycle ahead
+  wire       winner_credit;
+  wire       winner_quiet;
+  reg  [3:0] slice_busy;
+
+  integer busy;
+  always @*
+    for (busy = 0; busy < 4; busy = busy + 1)
+      slice_busy[busy] = slice_quiet[busy] > 3'd1;
 
   dispatch_select select (
-    .clk          (clk),
-    .rst          (rst),
-    .now_tick     (now_tick_seen),
-    .candidate    (candidate),
-    .head_tick    (head_tick_seen),
-    .winner_valid (winner_valid),
-    .winner_link  (winner_link),
-    .winner_dest  (winner_dest),
-    .winner_slice (winner_slice),
-    .next_link    (next_link),
-    .next_dest    (next_dest),
-    .next_slice   (next_slice)
+    .clk           (clk),
+    .rst           (rst),
+    .now_tick      (now_tick_seen),
+    .candidate     (candidate),
+    .head_tick     (head_tick_seen),
+    .credit        (credit_ok),
+    .slice_busy    (slice_busy),
+    .granting      (grant_take || grant_drop),
+    .winner_valid  (winner_valid),
+    .winner_link   (winner_link),
+    .winner_dest   (winner_dest),
+    .winner_slice  (winner_slice),
+    .winner_credit (winner_credit),
+    .winner_quiet  (winner_quiet)
   );
-
-  // Look up the next winner's credit and slice spacing a cycle ahead. The
-  // slice stays quiet in the next cycle if its count is above one or this
-  // cycle grants to it.
-  reg        winner_credit;
-  reg        winner_quiet;
-
-  always @(posedge clk or posedge rst)
-    if (rst) begin
-      winner_credit <= 1'b0;
-      winner_quiet  <= 1'b0;
-    end else begin
-      winner_credit <= credit_ok[{next_link, next_dest}];
-      winner_quiet  <= slice_quiet[next_slice] > 3'd1 || ((grant_take || grant_drop) && winner_slice == next_slice);
-    end
 
   // Grant the winner if its link takes, its credit holds and a record is
   // ready. Its head needs no second look, because only a grant of its own
   // link can take it.
-  wire [3:0] link_open = ~link_granted;
-
-  assign grant_take = winner_valid && link_up_seen[winner_link] && link_ready[winner_link] && link_open[winner_link] &&
+  assign grant_take = winner_valid && link_up_seen[winner_link] && link_ready[winner_link] &&
                       winner_credit && prefetch_valid && !winner_quiet;
-  assign grant_drop = winner_valid && !link_up_seen[winner_link] && link_open[winner_link] && !winner_quiet;
+  assign grant_drop = winner_valid && !link_up_seen[winner_link] && !winner_quiet;
 
   // A slice takes a grant ahead of a timeout seal, so grants to one slice are
   // kept eight cycles apart to leave its timeouts their cycles. A winner held
@@ -309,16 +298,6 @@ module dispatch_arbiter (
           slice_quiet[slice] <= 3'd7;
         else if (slice_quiet[slice] != 3'd0)
           slice_quiet[slice] <= slice_quiet[slice] - 1'b1;
-    end
-
-  // The choice of a link's next turn starts before this turn's grant, so that
-  // turn may name the queue just granted. A link that was granted skips its
-  // next turn. An up link is masked then anyway, so only flushes slow down.
-  always @(posedge clk or posedge rst)
-    if (rst)
-      link_granted <= 4'd0;
-    else begin
-      link_granted[winner_link] <= grant_take || grant_drop;
     end
 
   always @(posedge clk or posedge rst)

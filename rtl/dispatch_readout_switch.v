@@ -35,25 +35,15 @@ module dispatch_readout_switch (
                                   readout_data[64*source +: 64]};
     end
 
-  // Decode the link of each beat a cycle ahead of the merge and hold the beat
-  // for that cycle. With registered one-hot selects every merged bit takes
-  // three LUT4s, against five when the decode is folded into each bit.
-  reg [3:0]   select [0:3];
-  reg [271:0] held;
+  // select the beats of each link
+  reg [3:0] select [0:3];
 
   integer target;
   integer origin;
-  always @(posedge clk or posedge rst)
-    if (rst) begin
-      for (target = 0; target < 4; target = target + 1)
-        select[target] <= 4'd0;
-      held <= 272'd0;
-    end else begin
-      for (target = 0; target < 4; target = target + 1)
-        for (origin = 0; origin < 4; origin = origin + 1)
-          select[target][origin] <= beat_valid[origin] && beat_link[2*origin +: 2] == target[1:0];
-      held <= beat;
-    end
+  always @*
+    for (target = 0; target < 4; target = target + 1)
+      for (origin = 0; origin < 4; origin = origin + 1)
+        select[target][origin] = beat_valid[origin] && beat_link[2*origin +: 2] == target[1:0];
 
   // merge the selected beat of each link
   reg [67:0] merged [0:3];
@@ -63,7 +53,7 @@ module dispatch_readout_switch (
     for (link = 0; link < 4; link = link + 1) begin
       merged[link] = 68'd0;
       for (slice = 0; slice < 4; slice = slice + 1)
-        merged[link] = merged[link] | ({68{select[link][slice]}} & held[68*slice +: 68]);
+        merged[link] = merged[link] | ({68{select[link][slice]}} & beat[68*slice +: 68]);
     end
   end
 

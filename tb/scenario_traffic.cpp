@@ -123,7 +123,8 @@ static void seals(Bench& bench) {
 }
 
 // Atomic flows with releases, one of them on two destinations, and a hot flow whose
-// releases land at every offset from its seals
+// releases land at every offset from its seals. The run is 80 us long, because the meetings of seals and
+// releases within 8 cycles are a matter of chance, and 40 us gave 3 to 9 of them as the grant timing moved.
 static void atomic(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
 
@@ -162,10 +163,11 @@ static void atomic(Bench& bench) {
   // the hot flow seals about once per release round trip, so they meet
   Traffic hot_traffic(bench, {hot}, {6, 7}, 0.08);
   Time start = bench.now();
-  atomic_traffic.start(start, start + 40 * kUs);
-  parallel_traffic.start(start, start + 40 * kUs);
-  hot_traffic.start(start, start + 40 * kUs);
-  for (Time step = start; step < start + 40 * kUs; step += 2 * kUs) {
+  Time length = 80 * kUs;
+  atomic_traffic.start(start, start + length);
+  parallel_traffic.start(start, start + length);
+  hot_traffic.start(start, start + length);
+  for (Time step = start; step < start + length; step += 2 * kUs) {
     std::uniform_int_distribution<int> delay(100, 1300);
     bench.run_until(step + 2 * kUs);
     board.worker().delay = delay(bench.random()) * kNs;

@@ -151,10 +151,10 @@ Each entry gives the figure, its source and what limits it.
    cycles and gives events one slot in four at the worst mix. There the 2 µs
    count-seal bound holds only with at most 3 events queued ahead, which a
    slice with more than 0.225 of the messages exceeds while the worst mix
-   lasts. A timed-out vector leaves within 1.99 µs of its deadline behind one
-   frame, but 2.03 µs when the arbiter's turn is held by the slice spacing,
-   2.34 µs when the frame ahead waits in its own slice's read-out, and 2.14 µs
-   in the two-tick case (specification, Sealing). A flow set that puts more
+   lasts. A timed-out vector leaves within 1.998 µs of its deadline behind one
+   frame, but 2.04 or 2.08 µs when the arbiter's turn is held by the slice
+   spacing, 2.35 µs when the frame ahead waits in its own slice's read-out, and
+   2.15 µs in the two-tick case (specification, Sealing). A flow set that puts more
    than about 56% of the messages into one slice exceeds the slice's 46.9 M
    commands/s.
 7. **Failing scenarios** (seed 1, listed in `tests/cases/known_failures.txt`):
@@ -181,9 +181,10 @@ Each entry gives the figure, its source and what limits it.
     the four slices (specification, Capacity).
 11. **Small vectors.** Vectors of one member leave at about one per 337 ns on
     each egress link against 160 ns of wire time (commit 012f2fb), because
-    grants to one slice are spaced by 8 cycles and a granted link skips its
-    next turn. The slice's pop now comes two cycles later, which may widen
-    the spacing, and this was not measured again.
+    a link takes its next vector only after the last beat of the one before
+    and grants to one slice are spaced by 8 cycles. The slice's pop now comes
+    two cycles later and the arbiter's path from head to first beat three
+    cycles sooner, and the rate was not measured again.
 12. **Context controller.** The controller takes about 3,090 logic cells
     against an estimate of 2,000. The 36 data pins of a bank share one delay
     setting, so board skew between pins is not calibrated away, and the
@@ -223,13 +224,13 @@ Each entry gives the figure, its source and what limits it.
     `make records-test` covers it in the dispatch records. The core paths
     after placement (`scripts/placement_paths.py`) are an estimate from
     nextpnr's distance formula and typical cell delays, not routed delays.
-    The specification's Latency tables count 7 to 10 cycles from head to
-    grant and 10 or 11 from grant to the first read-out beat, which gives
-    about 0.73 µs before the link wait and 0.82 µs for an atomic vector. An
-    atomic vector whose flow holds no lock, behind a full frame just started
-    and more than two lock table requests ahead of its seal, misses 2 µs by
-    design (1.97 µs plus one cycle per request); the testbench has no
-    scenario for this case.
+    The specification's Latency tables count 5 to 8 cycles from head to
+    grant, 10 or 11 from grant to the first read-out beat and 3 through the
+    read-out switch to the link's capture, which gives about 0.74 µs before
+    the link wait and 0.83 µs for an atomic vector. An atomic vector whose
+    flow holds no lock, behind a full frame just started and more than one
+    lock table request ahead of its seal, misses 2 µs by design (1,986 ns
+    plus one cycle per request); the testbench has no scenario for this case.
 19. **Assumed figures.** Every datasheet figure in the budgets (DELAYF tap,
     IDDRX1F window, PLL phase, SRAM timing, pad delays) is assumed and marked
     so, and nextpnr models no clock network delay.
