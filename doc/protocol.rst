@@ -408,9 +408,11 @@ beats are captured, and the link of each is decoded and the selected beats are
 merged into the output registers in the next cycle. The switch therefore adds
 two cycles from the slice's read-out bus to the link, and the link's capture
 register a third. The decode of a beat's link is shared by its 68 bits, so
-each merged bit takes three LUT4s behind it. Only one slice addresses a link
-at a time, because a link takes its next vector only after the last beat of
-the one before. The switch reports a violation in simulation.
+the arbiter out of context needs no more LUT4s than with the decode
+registered a cycle ahead (5,253 against 5,263 on the RTL of commit b89ed55,
+heap placer, seed 1). Only one slice addresses a link at a time, because a
+link takes its next vector only after the last beat of the one before. The
+switch reports a violation in simulation.
 
 Counters
 ~~~~~~~~
