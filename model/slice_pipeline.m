@@ -17,6 +17,7 @@ const
   EARLY_FORWARD: true;
   SECOND_FORWARD: true;
   HEAD_CHECK: true;
+  RECORD_GUARD: true;
   ATOMIC_KEY: false;
   IN_FLIGHT: 3;
 
@@ -193,6 +194,9 @@ var
   ghost_sealed: array [KeyT] of SeqT;
   ghost_left: array [KeyT] of SeqT;
   slot_seal: array [SlotT] of SeqT;
+  record_open: boolean;
+  record_slot: SlotT;
+  head_opened: boolean;
 
   -- part 2: lock table
   lpipe: array [LockStageT] of LockRequest;
@@ -553,8 +557,10 @@ begin
     end;
     if c.action = A_OPEN | c.action = A_OPEN_SEAL then
       slots[s].count := 1; slots[s].limit := c.limit; slots[s].key := c.key;
+      record_open := true; record_slot := s;
     end;
     if c.action = A_OPEN then
+      head_opened := !timeouts.valid;
       slots[s].way := c.dway;
       assert !lookup[c.dway].valid "new entry written over a valid way";
       lookup[c.dway].valid := true; lookup[c.dway].key := c.key; lookup[c.dway].slot := s;
@@ -639,7 +645,11 @@ end;
 procedure stage_reads();
 var r: SlotRecord; s: SlotT; k: Kind;
 begin
-  if pipe[2].kind = C_TIMEOUT then timeout_slot(pipe[2], pipe[4]); end;
+  if pipe[2].kind = C_TIMEOUT then
+    timeout_slot(pipe[2], pipe[4]);
+    -- a list head opened by the apply of the last cycle is void
+    if RECORD_GUARD & head_opened & pipe[4].kind != C_TIMEOUT then undefine pipe[2].slot; end;
+  end;
   if pipe[2].kind != C_NONE then
     if !isundefined(pipe[2].slot) then
       pipe[2].read := true;
@@ -657,6 +667,11 @@ begin
       if k = C_TIMEOUT then
         if isundefined(r.way) then undefine pipe[2].rway; else pipe[2].rway := r.way; end;
         if isundefined(r.limit) then undefine pipe[2].rlimit; else pipe[2].rlimit := r.limit; end;
+      end;
+      -- The RTL writes the key, way and limit of an open two cycles after
+      -- the apply, so the read misses those of the apply of the last cycle.
+      if record_open then
+        if record_slot = s then undefine pipe[2].rkey; undefine pipe[2].rway; undefine pipe[2].rlimit; end;
       end;
       if k = C_EVENT | k = C_TIMEOUT then
         if isundefined(next_link[s]) then undefine pipe[2].rlink; else pipe[2].rlink := next_link[s]; end;
@@ -697,6 +712,7 @@ begin
   -- writes of stage DEPTH-1
   undefine done;
   done.next_we := false; done.next_unlink := false; done.prev_we := false; done.queue_we := false;
+  record_open := false; undefine record_slot; head_opened := false;
   apply_command(pipe[DEPTH - 1], done);
 
   for j: HistT do
@@ -1085,6 +1101,7 @@ begin
   undefine locks; undefine lock_count;
   undefine ghost_open; undefine ghost_slot; undefine ghost_count;
   undefine ghost_sealed; undefine ghost_left; undefine slot_seal;
+  record_open := false; undefine record_slot; head_opened := false;
   undefine lpipe; undefine lhistory; undefine lentries; undefine lnext;
   undefine vstate; undefine vdropped; undefine holder; undefine order; undefine order_count;
   part := p;

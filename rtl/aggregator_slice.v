@@ -603,6 +603,7 @@ module aggregator_slice #(
   reg  [8:0]   lookup_write_set;
   reg  [35:0]  lookup_write_data;
   wire [107:0] lookup_data [0:1];
+  wire [5:0]   lookup_collision;
 
   // Write the lookup a cycle after the apply stage, in a cycle without a
   // lookup read, because a read and a write of one set in the same cycle
@@ -644,7 +645,8 @@ module aggregator_slice #(
           .write_address(clearing ? clear_set : lookup_write_set_6),
           .write_data(clearing ? 36'd0 : lookup_fill[d][36*part +: 36]),
           .read_address(d == 0 ? lookup_set_0 : lookup_set_1),
-          .read_data(lookup_data[d][36*part +: 36])
+          .read_data(lookup_data[d][36*part +: 36]),
+          .read_collision(lookup_collision[3*d + part])
         );
       end
     end
@@ -735,6 +737,7 @@ module aggregator_slice #(
   // by unlinking the next slot, which is forwarded.
   reg        chain_apply_4;
   reg [26:0] chain_apply_data_4;
+  reg [3:0]  head_opened;
   reg        chain_inside_4;
   reg        chain_last_4;
   reg        select_chain_last_2;
@@ -759,7 +762,7 @@ module aggregator_slice #(
     end else begin
       timeout_slot_2 = list_head[stage_tclass[2]];
       timeout_tick_2 = list_tick[stage_tclass[2]];
-      timeout_found_2 = list_valid[stage_tclass[2]];
+      timeout_found_2 = list_valid[stage_tclass[2]] && !head_opened[stage_tclass[2]];
     end
   end
 
@@ -884,27 +887,62 @@ module aggregator_slice #(
 
   slice_memory #(.WIDTH(36), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) column_a (
     .clk(clk), .write_enable(column_a_write), .write_address(column_a_address),
-    .write_data(column_a_data), .read_address(record_read_slot), .read_data(column_a_4));
+    .write_data(column_a_data), .read_address(record_read_slot), .read_data(column_a_4),
+    .read_collision(column_a_collision));
   // declare ahead of first use
   reg  [10:0] slot_5;
   wire [26:0] grant_link_now;
 
   // Columns B and C take lanes 0 to 6 of nine 9-bit lanes and the P link lanes
-  // 7 and 8. B and C are written at the apply stage and P through a register
-  // in the cycle after, which never holds an apply, so one port serves both.
-  wire [10:0] record_bc_address = prev_write_6 ? prev_address_6 : slot_5;
+  // 7 and 8. Write B, C and P two cycles after the apply stage, in the next
+  // apply cycle, in which only the grant path reads. Stage 2 reads in the
+  // other cycle, so a P write never meets a read of the lanes that share its
+  // block. One apply writes B, C and P of one slot at most.
+  reg         column_bc_write_6;
+  reg         column_bc_write_7;
+  reg  [62:0] column_bc_data_6;
+  reg  [62:0] column_bc_data_7;
+  reg  [10:0] slot_6;
+  reg         prev_write_7;
+  reg  [10:0] prev_data_7;
+  reg  [10:0] record_bc_address_7;
   wire [71:0] record_bc_low;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [8:0]  record_bc_high;
   /* verilator lint_on UNUSEDSIGNAL */
+  wire        column_a_collision;
+  wire        column_bc_collision;
+  wire        column_p_collision;
+  wire        links_collision;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      column_bc_write_6 <= 1'b0;
+      column_bc_write_7 <= 1'b0;
+      prev_write_7 <= 1'b0;
+    end else begin
+      column_bc_write_6 <= column_bc_write;
+      column_bc_write_7 <= column_bc_write_6;
+      prev_write_7 <= prev_write_6;
+    end
+  end
+
+  always @(posedge clk) begin
+    slot_6 <= slot_5;
+    column_bc_data_6 <= column_bc_data;
+    column_bc_data_7 <= column_bc_data_6;
+    prev_data_7 <= prev_data_6;
+    record_bc_address_7 <= prev_write_6 ? prev_address_6 : slot_6;
+  end
 
   slice_byte_memory #(.BYTES(8), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) column_bc (
-    .clk(clk), .write_bytes({prev_write_6, {7{column_bc_write}}}),
-    .write_address(record_bc_address), .write_data({prev_data_6[8:0], column_bc_data}),
-    .read_address(record_read_slot), .read_data(record_bc_low));
+    .clk(clk), .write_bytes({prev_write_7, {7{column_bc_write_7}}}),
+    .write_address(record_bc_address_7), .write_data({prev_data_7[8:0], column_bc_data_7}),
+    .read_address(record_read_slot), .read_data(record_bc_low), .read_collision(column_bc_collision));
   slice_memory #(.WIDTH(9), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) column_p (
-    .clk(clk), .write_enable(prev_write_6), .write_address(record_bc_address),
-    .write_data({7'd0, prev_data_6[10:9]}), .read_address(record_read_slot), .read_data(record_bc_high));
+    .clk(clk), .write_enable(prev_write_7), .write_address(record_bc_address_7),
+    .write_data({7'd0, prev_data_7[10:9]}), .read_address(record_read_slot), .read_data(record_bc_high),
+    .read_collision(column_p_collision));
 
   assign column_bc_4 = record_bc_low[62:0];
   assign prev_4 = {record_bc_high[1:0], record_bc_low[71:63]};
@@ -917,7 +955,8 @@ module aggregator_slice #(
 
   slice_memory #(.WIDTH(27), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) links (
     .clk(clk), .write_enable(link_write), .write_address(link_address),
-    .write_data(link_data), .read_address(record_read_slot), .read_data(next_4));
+    .write_data(link_data), .read_address(record_read_slot), .read_data(next_4),
+    .read_collision(links_collision));
 
   // -------------------------------------------------------------------
   // stage 3: compare keys with the decisions ahead
@@ -1598,6 +1637,17 @@ module aggregator_slice #(
   assign lock_push = lock_push_now;
   assign lock_push_data = {seal_flow_5, slot_5};
 
+  // A slot opened into an empty list has its record written two cycles after
+  // the apply, so a timeout that takes it as the list head in the cycle
+  // between reads an old record. Such a timeout is void.
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      head_opened <= 4'd0;
+    else
+      head_opened <= (valid_5 && kind_5 == K_EVENT && action_5 == ACT_OPEN && !list_valid[stage_tclass[5]]) ?
+                     (4'd1 << stage_tclass[5]) : 4'd0;
+  end
+
   // take the change of this cycle's apply stage into the next command's queue state
   always @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1910,6 +1960,8 @@ module aggregator_slice #(
   wire [127:0] pool_read_data;
   wire [11:0]  chain_read_address;
   wire [11:0]  chain_read_data;
+  wire [3:0]   pool_collision;
+  wire         chain_collision;
 
   generate
     for (d = 0; d < 4; d = d + 1) begin : lanes
@@ -1919,14 +1971,16 @@ module aggregator_slice #(
         .write_address(row_5),
         .write_data(stage_handle[5]),
         .read_address(pool_read_address),
-        .read_data(pool_read_data[32*d +: 32])
+        .read_data(pool_read_data[32*d +: 32]),
+        .read_collision(pool_collision[d])
       );
     end
   endgenerate
 
   slice_memory #(.WIDTH(12), .DEPTH(2560), .ADDRESS_W(12)) chain (
     .clk(clk), .write_enable(pool_write && new_row_5), .write_address(old_tail_5),
-    .write_data(row_5), .read_address(chain_read_address), .read_data(chain_read_data));
+    .write_data(row_5), .read_address(chain_read_address), .read_data(chain_read_data),
+    .read_collision(chain_collision));
 
   // -------------------------------------------------------------------
   // grant path
@@ -2023,10 +2077,66 @@ module aggregator_slice #(
     .job_valid(job_push), .job_data(job_data), .job_count(job_count),
     .pool_address(pool_read_address), .pool_data(pool_read_data),
     .chain_address(chain_read_address), .chain_data(chain_read_data),
+    .pool_collision(pool_collision), .chain_collision(chain_collision),
     .free_row_valid(free_row_valid), .free_row(free_row),
     .free_slot_valid(free_slot_valid), .free_slot(free_slot),
     .release_valid(release_valid), .release_dest(release_dest), .release_count(release_count),
     .readout_valid(readout_valid), .readout_link(readout_link), .readout_first(readout_first),
     .readout_last(readout_last), .readout_words(readout_words), .readout_data(readout_data));
+
+`ifndef SYNTHESIS
+  // -------------------------------------------------------------------
+  // read during write checks
+
+  // Take the lookup words in stage 1 of an event. Take the record words in
+  // stage 4 of an event that hits and finds no decision ahead, of a timeout
+  // that seals and of a lock decision, and in the grant's hold cycle.
+  wire record_used = grant_hold ||
+                     (valid_4 && kind_4 == K_EVENT && hit_4 && !select_later_4) || timeout_done ||
+                     (valid_4 && kind_4 == K_LOCK);
+
+  read_collision_check #(.MEMORY("lookup")) lookup_check (
+    .clk(clk), .rst(rst), .collision(|lookup_collision),
+    .used(stage_valid[1] && stage_kind[1] == K_EVENT));
+  read_collision_check #(.MEMORY("record A")) column_a_check (
+    .clk(clk), .rst(rst), .collision(column_a_collision), .used(record_used));
+  read_collision_check #(.MEMORY("record BC")) column_bc_check (
+    .clk(clk), .rst(rst), .collision(column_bc_collision), .used(record_used));
+  read_collision_check #(.MEMORY("record P")) column_p_check (
+    .clk(clk), .rst(rst), .collision(column_p_collision), .used(record_used));
+
+  // The list and queue links meet reads by design and are replaced by
+  // forwarding. Flag a link where it is taken without a forwarded write: the
+  // chained timeout's slot in stage 4, the unlink in stage 5 and the grant's
+  // queue link at the pop.
+  reg links_collision_5;
+  reg grant_link_collision;
+  always @(posedge clk) begin
+    links_collision_5 <= links_collision;
+    grant_link_collision <= grant_hold && links_collision &&
+                            !(applied_queue_write[2] && applied_queue_address[2] == grant_slot_3) &&
+                            !(applied_queue_write[4] && applied_queue_address[4] == grant_slot_3);
+  end
+
+  reg next_forwarded_5;
+  always @* begin
+    next_forwarded_5 = 1'b0;
+    for (i = 2; i <= 4; i = i + 2)
+      if (applied_next_write[i] && applied_next_address[i] == slot_5)
+        next_forwarded_5 = 1'b1;
+  end
+
+  read_collision_check #(.MEMORY("timeout chain link")) chain_link_check (
+    .clk(clk), .rst(rst), .collision(links_collision),
+    .used(stage_valid[2] && stage_kind[2] == K_TIMEOUT && chain_2 && timeout_found_2 &&
+          !chain_last_4 && !chain_apply_4));
+  read_collision_check #(.MEMORY("unlink next link")) unlink_link_check (
+    .clk(clk), .rst(rst), .collision(links_collision_5),
+    .used(unlink_5 && list_tail[unlink_class_5] != slot_5 && !next_forwarded_5));
+  read_collision_check #(.MEMORY("grant queue link")) grant_link_check (
+    .clk(clk), .rst(rst), .collision(grant_link_collision),
+    .used(grant_pop && grant_tail_4 != grant_slot_4 &&
+          !(applied_queue_write[1] && applied_queue_address[1] == grant_slot_4)));
+`endif
 
 endmodule

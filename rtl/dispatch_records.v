@@ -360,6 +360,7 @@ module dispatch_records (
     read_b <= record_b[s1_record];
   end
 
+
   // compare at stage 3
   wire [20:0] s3_stored_generation = s3_a[20:0];
   wire [20:0] s3_next_generation   = s3_stored_generation + 1'b1;
@@ -665,6 +666,27 @@ module dispatch_records (
         last_visit[sweep_record] <= cycle;
       end
     end
+`endif
+
+`ifndef SYNTHESIS
+  // Carry a read that met a write of its record to stage 3. A match takes
+  // word A of a record that is not in flight, and word B only when A shows it
+  // live, because a retirement writes the list link into B of a free record.
+  // A fetch takes its generation and, with more records on the list, its link.
+  reg [1:0] collision_2;
+  reg [1:0] collision_3;
+  always @(posedge clk) begin
+    collision_2 <= {(s4_pop && s4_record == s1_record) || (!s4_pop && s4_retire && list_left && list_tail == s1_record),
+                    (s4_retire || s4_pop || s4_fetch) && s4_record == s1_record};
+    collision_3 <= collision_2;
+  end
+
+  wire matching_3 = (s3_kind == KIND_RELEASE || s3_kind == KIND_FLUSH || s3_kind == KIND_SWEEP) && !s3_blocked;
+
+  read_collision_check #(.MEMORY("record A")) record_a_check (
+    .clk(clk), .rst(rst), .collision(collision_3[0]), .used(matching_3 || s3_kind == KIND_FETCH));
+  read_collision_check #(.MEMORY("record B")) record_b_check (
+    .clk(clk), .rst(rst), .collision(collision_3[1]), .used((matching_3 && s3_live) || (s3_kind == KIND_FETCH && s3_more)));
 `endif
 
 endmodule

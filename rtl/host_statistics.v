@@ -162,11 +162,34 @@ module host_statistics #(
   reg [31:0] memory [0:127];
   reg [31:0] fetch_word;
   reg [31:0] sample_word;
+  reg [31:0] update_word;
 
   always @(posedge clk) begin
     fetch_word  <= memory[select_tag[6:0]];
     sample_word <= fetch_word;
   end
+
+  // A read of the word written in the same cycle returns undefined data, so
+  // such a slot takes the written word instead, which is as good as any
+  // stored word.
+  reg        fetch_bypass;
+  reg        sample_bypass;
+  reg [31:0] fetch_update;
+  reg [31:0] sample_update;
+
+  always @(posedge clk) begin
+    fetch_bypass  <= update_tag[TAG_VALID] && update_tag[6:0] == select_tag[6:0];
+    fetch_update  <= update_word;
+    sample_bypass <= fetch_bypass;
+    sample_update <= fetch_update;
+  end
+
+`ifndef SYNTHESIS
+  // a clearing slot takes no stored word
+  read_collision_check #(.MEMORY("statistics memory")) memory_check (
+    .clk(clk), .rst(rst), .collision(fetch_bypass),
+    .used(fetch_tag[TAG_VALID] && !fetch_tag[TAG_CLEAR] && !fetch_bypass));
+`endif
 
   // pick the member in every group
   wire [COUNT_BITS-1:0] group_state [0:GROUPS-1];
@@ -214,6 +237,8 @@ module host_statistics #(
     merge_low <= {high_table[sample_state[COUNT_BITS-1:3]], low_table[sample_state[2:0]]};
     if (sample_tag[TAG_CLEAR])
       merge_stored <= 32'd0;
+    else if (sample_bypass)
+      merge_stored <= sample_update;
     else
       merge_stored <= sample_word;
   end
@@ -222,7 +247,6 @@ module host_statistics #(
   wire                   wrapped = merge_low < merge_stored[COUNT_BITS-1:0];
   wire [31-COUNT_BITS:0] upper   = merge_stored[31:COUNT_BITS] + {{31-COUNT_BITS{1'b0}}, wrapped};
   wire [31:0]            current = {upper, merge_low};
-  reg  [31:0]            update_word;
 
   always @(posedge clk)
     update_word <= current;

@@ -107,6 +107,13 @@ module ingress_message_fifo (
     if (fetch_go || fetch_second)
       memory_data <= memory[read_address];
 
+`ifndef SYNTHESIS
+  // every fetched word is used
+  read_collision_check #(.MEMORY("message memory")) memory_check (
+    .clk(clk), .rst(rst), .collision((write_store || second_write) && write_address == read_address),
+    .used(fetch_go || fetch_second));
+`endif
+
   always @(posedge clk) begin
     if (fetch_second)
       fetch_upper <= memory_data;

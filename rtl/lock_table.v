@@ -246,6 +246,7 @@ module lock_table (
   always @(posedge clk)
     link_read <= parked_next[link_read_address];
 
+
   // stage 6: write D1, free both ways of each set after reset
   wire [35:0] write_word = {history_flow[1][19:9],
                             state_code(history_held[1], history_parked[1], history_head[1][10:8],
@@ -707,5 +708,33 @@ module lock_table (
 
       stat_increment <= {release_unheld, table_full};
     end
+
+`ifndef SYNTHESIS
+  // Carry a read that met a write of its word to the stage that takes it: a
+  // way word to stage 4, where every way written from the history is
+  // guarded, and a parked link to the hand-over of stage 5.
+  reg [1:0] way_collision [1:4];
+  reg       link_collision_4;
+  reg       link_collision_5;
+  integer   stage;
+  always @(posedge clk) begin
+    way_collision[1] <= {clearing ? clear_set == enter_set : history_entry_we[1] && history_way[1] &&
+                                                             history_set[1] == enter_set,
+                         clearing ? clear_set == enter_set : history_entry_we[1] && !history_way[1] &&
+                                                             history_set[1] == enter_set};
+    for (stage = 2; stage <= 4; stage = stage + 1)
+      way_collision[stage] <= way_collision[stage - 1];
+    link_collision_4 <= history_next_we[1] && link_address(history_next_address) == link_read_address;
+    link_collision_5 <= link_collision_4;
+  end
+
+  read_collision_check #(.MEMORY("way 0")) way0_check (
+    .clk(clk), .rst(rst), .collision(way_collision[4][0]), .used(s4_valid && !s4_guard[0]));
+  read_collision_check #(.MEMORY("way 1")) way1_check (
+    .clk(clk), .rst(rst), .collision(way_collision[4][1]), .used(s4_valid && !s4_guard[1]));
+  read_collision_check #(.MEMORY("parked link")) link_check (
+    .clk(clk), .rst(rst), .collision(link_collision_5),
+    .used(s5_valid && s5_release && cur_held && cur_parked && cur_head != cur_tail && !cur_linked));
+`endif
 
 endmodule

@@ -11,11 +11,13 @@ module slice_byte_memory #(
   input  [ADDRESS_W-1:0]   write_address,
   input  [9*BYTES-1:0]     write_data,
   input  [ADDRESS_W-1:0]   read_address,
-  output     [9*BYTES-1:0] read_data
+  output     [9*BYTES-1:0] read_data,
+  output                   read_collision
 );
 
-  // A read of the address written in the same cycle returns undefined data.
-  // Every user forwards in-flight writes, so no bypass is built here.
+  // A read of the address written in the same cycle returns undefined data
+  // in every byte, also in those not written. read_collision marks it in
+  // simulation, as in slice_memory.
   (* no_rw_check *)
   reg [9*BYTES-1:0] storage [0:DEPTH-1];
 
@@ -41,5 +43,18 @@ module slice_byte_memory #(
       assign read_data = data;
     end
   endgenerate
+
+  // mark a read of the word written in the same cycle
+`ifdef SYNTHESIS
+  assign read_collision = 1'b0;
+`else
+  reg collision;
+  reg collision_held;
+  always @(posedge clk) begin
+    collision <= (write_bytes != {BYTES{1'b0}}) && (write_address == read_address);
+    collision_held <= collision;
+  end
+  assign read_collision = OUTPUT_REGISTER ? collision_held : collision;
+`endif
 
 endmodule

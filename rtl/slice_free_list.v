@@ -25,6 +25,7 @@ module slice_free_list #(
   reg  [WIDTH-1:0]   ready [0:5];
   reg  [2:0]         ready_count;
   wire [3*WIDTH-1:0] read_data;
+  wire               read_collision;
 
   wire fresh_left = (fresh < COUNT);
   wire take = pop && !fresh_left && (ready_count != 3'd0);
@@ -50,8 +51,15 @@ module slice_free_list #(
     .write_address(write_pointer),
     .write_data({push_value, gather[1], gather[0]}),
     .read_address(read_pointer),
-    .read_data(read_data)
+    .read_data(read_data),
+    .read_collision(read_collision)
   );
+
+`ifndef SYNTHESIS
+  // take a word only as it arrives
+  read_collision_check #(.MEMORY("free list")) values_check (
+    .clk(clk), .rst(rst), .collision(read_collision), .used(arriving));
+`endif
 
   // next ready buffer
   // Values are appended at positions set by registered counts, and a pop

@@ -12,11 +12,14 @@ module slice_memory #(
   input  [ADDRESS_W-1:0] write_address,
   input  [WIDTH-1:0]     write_data,
   input  [ADDRESS_W-1:0] read_address,
-  output [WIDTH-1:0]     read_data
+  output [WIDTH-1:0]     read_data,
+  output                 read_collision
 );
 
   // A read of the address written in the same cycle returns undefined data.
   // Every user forwards in-flight writes, so no bypass is built here.
+  // read_collision marks such data in simulation, in step with read_data, and
+  // the user stops the run if it takes the data.
   generate
     if (DISTRIBUTED) begin : lut
       (* no_rw_check, ram_style = "distributed" *)
@@ -40,6 +43,7 @@ module slice_memory #(
       end
 
       assign read_data = storage[read_held];
+      assign read_collision = 1'b0;
     end else begin : block
       (* no_rw_check *)
       reg [WIDTH-1:0] storage [0:DEPTH-1];
@@ -62,6 +66,19 @@ module slice_memory #(
       end else begin : direct
         assign read_data = data;
       end
+
+      // mark a read of the word written in the same cycle
+`ifdef SYNTHESIS
+      assign read_collision = 1'b0;
+`else
+      reg collision;
+      reg collision_held;
+      always @(posedge clk) begin
+        collision <= write_enable && (write_address == read_address);
+        collision_held <= collision;
+      end
+      assign read_collision = OUTPUT_REGISTER ? collision_held : collision;
+`endif
     end
   endgenerate
 

@@ -12,6 +12,8 @@ module slice_readout (
   input  [127:0]    pool_data,
   output [11:0]     chain_address,
   input  [11:0]     chain_data,
+  input  [3:0]      pool_collision,
+  input             chain_collision,
 
   output            free_row_valid,
   output [11:0]     free_row,
@@ -204,6 +206,18 @@ module slice_readout (
   // output alone takes most of a cycle. Beats leave a cycle later.
   always @(posedge clk)
     pool_held <= pool_data;
+
+`ifndef SYNTHESIS
+  // Take the pool lanes of a handle beat and the chain at the second read of
+  // a row that is not the last one.
+  wire [3:0] lanes_used = {4{stage_valid && !stage_header}} &
+                          (stage_upper ? {stage_words == 2'd2, 1'b1, 2'b00} : {2'b00, stage_words == 2'd2, 1'b1});
+
+  read_collision_check #(.MEMORY("member pool")) pool_check (
+    .clk(clk), .rst(rst), .collision(|(pool_collision & lanes_used)), .used(1'b1));
+  read_collision_check #(.MEMORY("row chain")) chain_check (
+    .clk(clk), .rst(rst), .collision(chain_collision), .used(in_pairs && pair[0] && !final_pair));
+`endif
 
 
 endmodule
