@@ -1701,8 +1701,8 @@ module aggregator_slice #(
 
   // Slot and handle counts per destination, in two LUT RAM copies. The
   // increments of a decision arrive in the cycle after it and a release that
-  // meets one waits a cycle, so the update copy reads and writes one word per
-  // cycle. The check copy serves the cap comparison alone.
+  // meets one waits a cycle, so the update copy takes one update per cycle.
+  // The check copy serves the cap comparison alone.
   reg  [24:0] counts_check [0:15];
   reg  [24:0] counts_update [0:15];
   reg         release_held;
@@ -1714,23 +1714,47 @@ module aggregator_slice #(
   wire [3:0]  count_release_dest = release_held ? release_held_dest : release_dest;
   wire [5:0]  count_release_members = release_held ? release_held_count : release_count;
   wire [3:0]  count_address = clearing ? clear_set[3:0] : count_increment ? history_dest[1] : count_release_dest;
-  wire [24:0] count_word = counts_update[count_address];
+
+  // An update reads its word in one cycle and adds and writes in the next,
+  // so that no address logic stands in front of the adder. A read of the word
+  // being written takes the new value instead, and so does the cap check.
+  reg         count_write;
+  reg  [3:0]  count_write_address;
+  reg         count_clear;
+  reg         count_up;
+  reg         count_slot_up;
+  reg         count_handle_up;
+  reg  [5:0]  count_members;
+  reg  [24:0] count_word;
   reg  [24:0] count_new;
 
   always @* begin
-    if (clearing)
+    if (count_clear)
       count_new = 25'd0;
-    else if (count_increment)
-      count_new = {count_word[24:14] + {10'd0, history_slot_increment[1]},
-                   count_word[13:0] + {13'd0, history_handle_increment[1]}};
+    else if (count_up)
+      count_new = {count_word[24:14] + {10'd0, count_slot_up}, count_word[13:0] + {13'd0, count_handle_up}};
     else
-      count_new = {count_word[24:14] - 11'd1, count_word[13:0] - {8'd0, count_release_members}};
+      count_new = {count_word[24:14] - 11'd1, count_word[13:0] - {8'd0, count_members}};
+  end
+
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      count_write <= 1'b0;
+    else
+      count_write <= clearing || count_increment || count_release;
   end
 
   always @(posedge clk) begin
-    if (clearing || count_increment || count_release) begin
-      counts_check[count_address] <= count_new;
-      counts_update[count_address] <= count_new;
+    count_word <= (count_write && count_write_address == count_address) ? count_new : counts_update[count_address];
+    count_write_address <= count_address;
+    count_clear <= clearing;
+    count_up <= count_increment;
+    count_slot_up <= history_slot_increment[1];
+    count_handle_up <= history_handle_increment[1];
+    count_members <= count_release_members;
+    if (count_write) begin
+      counts_check[count_write_address] <= count_new;
+      counts_update[count_write_address] <= count_new;
     end
   end
 
@@ -1751,13 +1775,16 @@ module aggregator_slice #(
   // Read the counts of the next command's destination in stage 2. The
   // increment of the command ahead is added in stage 3, and a release can be
   // seen up to three cycles late, which only drops an event at exactly the cap.
+  wire [24:0] count_held_2 = (count_write && count_write_address == stage_key[2][23:20]) ? count_new :
+                             counts_check[stage_key[2][23:20]];
+
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       slots_held_3 <= 11'd0;
       handles_held_3 <= 14'd0;
     end else begin
-      slots_held_3 <= counts_check[stage_key[2][23:20]][24:14];
-      handles_held_3 <= counts_check[stage_key[2][23:20]][13:0];
+      slots_held_3 <= count_held_2[24:14];
+      handles_held_3 <= count_held_2[13:0];
     end
   end
 
