@@ -177,15 +177,70 @@ entry            lookup sets of both tables (8 ways)      source chosen, command
 5                apply history A2, A4 and A6              every memory write but the lookup, timeout list and queue registers, lock request, job of a dropped vector
 ================ ======================================== ================================================
 
-The record columns A and BC are written at the end of the apply stage, and the
-lookup, the P link and the list link one cycle later, through registers. The
-queue link follows two cycles after the apply stage. The lookup read of an
-event in its entry cycle therefore misses the lookup writes of the three
-commands ahead. Its record read in stage 2 misses the A and BC writes of the
-command ahead and the P and link writes of the two commands ahead. A read and
-a write of one address in the same cycle returns undefined data, which is
-always replaced by forwarding. The lookup is written in cycles without a
-lookup read, so its reads never meet a write.
+Record column A is written at the end of the apply stage, and the lookup and
+the list link one cycle later, through registers. Columns B and C, the P link
+and the queue link follow two cycles after the apply stage, in the next apply
+cycle. The lookup read of an event in its entry cycle therefore misses the
+lookup writes of the three commands ahead. Its record read in stage 2 misses
+the A write of the command ahead and the BC, P and link writes of the two
+commands ahead. The lookup is written in cycles without a lookup read, so its
+reads never meet a write.
+
+Reads during writes
+-------------------
+
+A DP16KD that reads on one port the word that its other port writes in the
+same cycle returns undefined data, and the whole word is treated as undefined,
+also the bytes that the write leaves alone. The slice schedules its writes so
+that such data is never used:
+
+================= ======================== =============================== ============================================
+Memory            Writes                   Reads                           Collision
+================= ======================== =============================== ============================================
+lookup            cycle after the apply    entry cycle                     none, the two fall in different cycles
+record A          apply cycle              stage 2 and grant read          none, see below
+record BC and P   next apply cycle         stage 2 and grant read          none, see below
+link N/Q          list link the cycle      stage 2 and grant read          by design, replaced by forwarding
+                  after the apply, queue
+                  link the next apply
+                  cycle
+member pool, row  apply cycle              read-out row                    none, a row is written only after its
+chain                                                                      last read and a free-list round trip
+free lists        returned words           registered counts               none, the memory never fills
+================= ======================== =============================== ============================================
+
+Stage 2 reads in the cycle of the slot without an apply, in which no record
+column is written. The grant path reads in apply cycles, but only the head of
+a destination queue, which the arbiter saw several cycles before it granted
+it. An apply writes A of an open slot, and B, C and P of a slot that it opens
+or of the list successor of a slot that it seals, and none of these is a
+queue head. Note that the P link of an unlink is written at the successor's
+address, which a stage 2 read can take in the same slot, so that write must
+not fall in a stage 2 read cycle.
+
+The link memory meets reads by design in two places, and in both the read is
+replaced. The list link written in the cycle after an apply can meet the
+stage 2 read of the command two behind, which takes that write from A4 in
+stage 5, or, for a chained timeout, from the comparison of the apply of the
+third last cycle (see Timeout sealing). The queue link written two cycles
+after an apply can meet the grant's read, which takes it from A4 in its hold
+step.
+
+The testbench stops at every block RAM read that met a write of its word when
+the data is used. Each memory flags such a read in step with its data, and
+the logic that takes the data decides whether it is used: the lookup words
+in stage 1 of an event, the record words in stage 4 of an event that hits
+without a decision ahead, of a timeout that seals and of a lock decision, and
+in the grant's hold step, and a link where it is taken without a forwarded
+write. The same check covers the block RAMs of the lock table, the dispatch
+records, the ingress message FIFOs and the host statistics.
+
+Before the record columns moved, the P link was written in the cycle after the
+apply through the port of the block that also holds the limit, class, lookup
+way and first row. That write fell in stage 2 read cycles, and its collisions
+were used. ``make read-collision-test`` puts it back and shows that the check
+stops the ``back_to_back_key`` scenario (see the verification chapter, Block
+RAM read during write).
 
 Block RAM reads
 ---------------
@@ -265,8 +320,8 @@ next or queue link       A2 and A4 writes, the queue link of an apply  address e
 prev link (P)            A2, A4 and A6 writes of P                     address equal to the slot applied
 ======================== ============================================= ====================================
 
-The prev link of the command's own slot is read in stage 2, in the cycle in
-which the P write of A4 reaches the block, so A4 and A2 replace it. A slot
+The prev link of the command's own slot is read in stage 2, in the cycle
+before the P write of A4 reaches the block, so A4 and A2 replace it. A slot
 that an event found in the decision history was opened by D6, D4 or D2 and was
 never read, so its P link comes from A6, A4 or A2. A D6 entry is needed only
 because of the early lookup read. The record read sees the apply of the third
@@ -320,7 +375,10 @@ tick in stage 2, where the record read needs them:
   comparison stands in front of the read address either.
 * Otherwise the slot is the list head register, which holds every apply except
   that of the command in stage 4. A timeout that finds the list empty here is
-  void.
+  void. It is void as well when the apply of the last cycle opened that head
+  into an empty list, because the record of the new slot reaches the memory
+  only in the cycle after the read. Such a head can expire that early only
+  when its class times out after one tick, and a later timeout seals it.
 
 Stage 3 compares the age of the resolved slot, from the tick that came with it,
 with the class's timeout. The decision then checks, against registers that are
@@ -454,7 +512,8 @@ N/Q (27)      next slot in the timeout list while open, or in the destination qu
 
 BC and P share one memory of nine 9-bit byte lanes, seven for BC and two for P,
 so a list change writes the P lanes of one slot while an open writes BC and P
-of the new slot. A record keeps only the table and way of its lookup entry.
+of the new slot. Both are written two cycles after their apply, so the write
+port takes one apply in every apply cycle. A record keeps only the table and way of its lookup entry.
 The set of a timed-out slot follows from its key and is hashed again in
 stage 4.
 
@@ -748,6 +807,9 @@ ffdd118, counts in LUT RAM         6,657     49           109.0
 409622e, packing, credit ports     6,783     45           105.0
 30d810d, grant captured            6,789     45           107.3
 registered block RAM reads         7,241     45           113.1
+ef0a0be, the same RTL as c12e63d   7,278     45           110.8
+7f0dabc, late record writes and    7,255     45           110.8
+two-cycle count update
 ================================== ========= ============ =====================
 
 The packing of commit b29ff2a and the read-out register of 409622e were placed
@@ -798,17 +860,42 @@ flip-flops, 115 LUT RAM cells and 45 DP16KD. The next
 step would be to compare the list head and tail with every candidate slot of
 the decision in stage 3 and 4, as the append results already are.
 
+The last two rows come from ``make build/ooc/aggregator_slice/report.json``
+(heap placer, seed 1), and the cells are the ``TRELLIS_COMB`` of nextpnr's
+utilisation. On ef0a0be the worst path runs from the decision register of the
+apply stage through the unlink's link address into the apply history (9 LUT
+levels, 1.6 ns of logic and 7.0 ns of routing). On 7f0dabc it runs from stage
+4's valid bit through the decision and the class of the key into the enable
+of a queue tick register (9 LUT levels, 1.8 ns of logic and 6.9 ns of
+routing). The count update was the worst path of the full design, not of the
+slice alone. In the synthesized slice its deepest input went from 13 cells
+(the read-out's release destination, three LUTs of address selection, the
+LUT RAM read, seven carry cells and a LUT into the LUT RAM data) to 9 (the
+registered address, the LUT RAM read, the carry cells and a LUT), so it is no
+longer among the deepest slice paths, which are now the decision stage's
+(12 cells). The full design has not been placed and routed with this RTL.
+The late record writes add 164 flip-flops (5,312 against 5,148).
+
 The per-destination counts move to LUT RAM in two copies of 16 words of 25
 bits (slots and handles). A ``TRELLIS_DPR16X4`` has one read port beside its
 write port, and a slot needs three reads: the cap check of stage 3, the
 increment of the apply stage and the release of the read-out. Copy A serves the
-cap check alone. Copy B serves the two updates, each of which reads its word
-and writes the sum at the end of the same cycle, so no update can fall between
-a read and its write. An increment uses the apply cycle and a release the other
-cycle of the slot, a release that arrives in an apply cycle is held for one
-cycle, and both copies take every write. The cap check misses the increment of
-the command ahead, which it adds from D2, and sees a release up to three cycles
-late, which can only drop an event that would have fitted at exactly the cap.
+cap check alone. Copy B serves the two updates. An increment uses the apply
+cycle and a release the other cycle of the slot, a release that arrives in an
+apply cycle is held for one cycle, and both copies take every write. The cap
+check misses the increment of the command ahead, which it adds from D2, and
+sees a release up to three cycles late, which can only drop an event that would
+have fitted at exactly the cap.
+
+An update takes two cycles. The first selects the address (the clear counter,
+the increment's destination or the release's) and reads the word of copy B
+into a register, and the second adds or subtracts and writes both copies.
+Because the next update reads while the one before writes, a read of the word
+being written takes the new sum instead, and so does the cap check's read of
+copy A. Every read therefore sees the same counts as when each update read and
+wrote in one cycle, and the cap check's figures above are unchanged. The split
+takes the address selection and the LUT RAM read out of the path through the
+adder, which was the worst core path at full size.
 
 Lookup
 ------
@@ -849,8 +936,10 @@ cycles of the applies. The output registers are not modelled as such. They
 are the delay between a read and the stage that uses it, which the model
 keeps. It contains the lookup, the record, the
 shared N/Q memory with its two write delays (a link written by the apply of the
-last cycle reads as undefined), the P link written at the apply stage, the
-timeout list and destination queue registers, the free list, and exactly the
+last cycle reads as undefined), the key, way and limit of an open written in
+the next apply cycle (a stage 2 read in between finds them undefined), the P
+link written at the apply stage, which the forwarding of A4 makes equivalent to
+its write in the next apply cycle, the timeout list and destination queue registers, the free list, and exactly the
 forwarding and the timeout slot resolution listed above. It checks that
 history entries 1, 3 and 5 are empty whenever it forwards. A ghost records for
 every key whether it is open, its slot and its count, and for every vector its
@@ -949,9 +1038,12 @@ Each bad variant of ``model/configurations.txt`` must fail: ``FORWARD`` false
 in part 1, ``SECOND_FORWARD`` false in part 3 (the queue link of an apply is
 not forwarded), ``HEAD_CHECK`` false in part 3 (a timeout seals whatever slot
 it resolved), ``LOCK_FORWARD`` false in part 2 and ``EARLY_FORWARD`` false in
-part 1 (D6 and the P link of A6 are not forwarded). The last fails when an
+part 1 (D6 and the P link of A6 are not forwarded). That one fails when an
 event enters three slots after the opening event of its key, misses the new
-lookup entry and would open a second vector of the key. Their counterexamples
+lookup entry and would open a second vector of the key. ``RECORD_GUARD``
+false in part 3 (a timeout takes a list head that the apply of the last cycle
+opened into an empty list) fails in 370 states, on a timeout that reads the
+undefined key of such a head. Their counterexamples
 are testbench cases below. The first version of the slice took every effect
 in a single commit stage, which passed the model but ran at 61 MHz. It was
 split into the decision and apply stages, moved to a slot of two cycles with
@@ -1018,10 +1110,14 @@ command enters stage 0, and offsets are in slots of two cycles.
 23  timed-out vector of slice S, b = 8 at the worst mix, behind a         latency of the vector reported against
     32-member frame of another slice on the same link that was granted    the specification's 2.34 µs
     after three full vectors of that slice on the other links
+24  timeout of a class whose list has just emptied, while an event       event at 0, timeout entering at 1,
+    opens its new head two slots ahead and the tick advances, timeout    timeout register of one tick
+    register of one tick (RECORD_GUARD off: the timeout seals with an
+    old record)
 === ==================================================================== =======================================
 
-Cases 9, 10 and 13 to 23 are new with the slot of two cycles or with the
-registered reads and have no testbench scenario yet.
+Cases 9, 10 and 13 to 24 are new with the slot of two cycles, the registered
+reads or the late record writes and have no testbench scenario yet.
 
 Review of the registered reads
 ------------------------------
@@ -1081,6 +1177,9 @@ Decisions
 * The P link shares the record memory with BC, and the free lists are threaded
   through the P lanes and the row chain, reading in the cycle of the slot in
   which the pipeline leaves the port free.
+* Columns B and C and the P link are written two cycles after the apply, in the
+  next apply cycle, so that no write meets a stage 2 read of their blocks. A
+  block of its own for the P link would cost one DP16KD per slice.
 * The seal of a first event, the cap comparisons and the append results of the
   decisions ahead are computed in stage 3, so that no carry chain follows the
   selection of the key state in stage 4.

@@ -290,6 +290,57 @@ the FIFO (six rx and five core cycles, 77.3 ns) with some margin, so a release
 lost to a link drop or reset never reaches the model, and a write with none to
 pair fails the scenario.
 
+Block RAM read during write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every block RAM of the design that a port can read while the other port
+writes the same word carries a check that stops the simulation (``$stop``
+after a line ``ERROR: ... read a word written in the same cycle, and the data
+is used``) when such a read's data is used. The read data of a collision is
+treated as undefined in every byte. The check is simulation only
+(``rtl/lib/read_collision_check.v``, inside ```ifndef SYNTHESIS``) and starts
+in the cycle after the first reset. The slice memories flag a collision in
+step with their read data (``read_collision`` of ``slice_memory`` and
+``slice_byte_memory``), and the logic that takes the data says when it is
+used:
+
+======================= ==================================================================================
+Memory                  Data used when
+======================= ==================================================================================
+slice lookup            stage 1 holds an event
+slice record A, BC, P   stage 4 holds an event that hits with no decision ahead of its key, a timeout that
+                        seals or a lock decision, or the grant path is in its hold step
+slice link N/Q          a chained timeout takes the link in stage 4, an unlink of a list head or middle
+                        slot takes it in stage 5, or the grant's pop takes the queue link, each time
+                        without a forwarded write
+slice member pool       the lanes of a handle beat
+slice row chain         the second read of a row that is not the last one of its vector
+slice free lists        the word arrives at the ready registers
+lock table ways         stage 4 takes the way word without a guard from the history
+lock table parked links a hand-over takes the link of a head with more vectors parked
+dispatch records        stage 3 matches a record that is not in flight (word B only with the record live),
+                        or a fetch takes the generation and, with more records listed, the link
+ingress message FIFO    every fetch read
+host statistics         a counter slot that takes the stored word without the written one
+======================= ==================================================================================
+
+Outside the slice the check found one collision in use, in ``smoke``: a host
+read of a counter that the sweep wrote in the same cycle. The statistics slot
+now takes the written word in that case, which is as good a base for the
+count as any stored word. The slice's own
+collision, the P link written through the block of the limit, class, lookup
+way and first row in a stage 2 read cycle, is removed by writing columns B, C
+and P in the next apply cycle (the pipeline chapter, Reads during writes).
+``make read-collision-test`` shows that the check catches it: it copies
+``rtl/aggregator_slice.v`` to ``build/tb/read_collision``, applies
+``tests/cases/read_collision.patch`` (the P write of the cycle after the
+apply), builds the testbench there and runs ``back_to_back_key``
+(``COLLISION_SCENARIO``), which must stop with the record BC check. With seed
+1 on commit 7f0dabc it stops at 1,205.8 µs in slice 3. The same build stopped
+14 of the 41 ``ci`` scenarios on that check, among them ``crc``,
+``reset_core`` and ``drift``, so the collision that the released RTL had was
+reached and used in ordinary traffic.
+
 Scenarios
 ---------
 
@@ -523,6 +574,7 @@ Command                                 Action
 ``make test-full``                      runs the ``full`` suite with the known failures
 ``make coverage``                       builds with ``--coverage-line``, runs the ``ci`` suite and checks the RTL line coverage
 ``make xcheck``                         runs the four-state check in Icarus
+``make read-collision-test``            builds the slice with a planted block RAM read during write and expects the check to stop it
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
 ======================================= =========================================================================
 

@@ -3,7 +3,7 @@
 LINKS_BUILD   := build/links
 LINKS_MODELS  := sim/ecp5/ODDRX2F.v sim/ecp5/CLKDIVF.v sim/ecp5/ECLKSYNCB.v sim/ecp5/DELAYF.v sim/ecp5/IDDRX1F.v
 LINKS_RTL     ?= rtl/egress_link.v rtl/egress_transmit.v rtl/lib/async_fifo.v rtl/lib/sync_bit.v
-LINKS_IN_RTL  ?= $(wildcard rtl/ingress_*.v) rtl/lib/sync_bit.v
+LINKS_IN_RTL  ?= $(wildcard rtl/ingress_*.v) rtl/lib/sync_bit.v rtl/lib/read_collision_check.v
 
 .PHONY: links-test
 

@@ -1,7 +1,7 @@
 # Lock table unit check
 
 LOCK_BUILD := build/lock
-LOCK_RTL   ?= rtl/lock_table.v rtl/lock_buffer.v rtl/dispatch_fifo.v
+LOCK_RTL   ?= rtl/lock_table.v rtl/lock_buffer.v rtl/dispatch_fifo.v rtl/lib/read_collision_check.v
 LOCK_SEEDS ?= 1 2 3
 
 .PHONY: lock-test

@@ -21,7 +21,7 @@ TB_VERILATOR_FLAGS := $(TB_RTL_FLAGS)
 TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
-.PHONY: tb test test-full coverage xcheck tb-netlist-smoke statistics-test records-test
+.PHONY: tb test test-full coverage xcheck tb-netlist-smoke statistics-test records-test read-collision-test
 
 tb: $(TB_BINARY)
 
@@ -60,10 +60,10 @@ coverage: $(TB_COV_BINARY)
 
 # statistics counters at their worst increment rate, then with 6-bit low counts, which must lose increments
 statistics-test: | $(TB_BUILD)
-	iverilog -g2012 -o $(TB_BUILD)/host_statistics.vvp tb/icarus/host_statistics_tb.v rtl/host_statistics.v
+	iverilog -g2012 -o $(TB_BUILD)/host_statistics.vvp tb/icarus/host_statistics_tb.v rtl/host_statistics.v rtl/lib/read_collision_check.v
 	vvp -n $(TB_BUILD)/host_statistics.vvp
 	iverilog -g2012 -P host_statistics_tb.COUNT_BITS=6 -o $(TB_BUILD)/host_statistics_short.vvp \
-	  tb/icarus/host_statistics_tb.v rtl/host_statistics.v
+	  tb/icarus/host_statistics_tb.v rtl/host_statistics.v rtl/lib/read_collision_check.v
 	@echo "statistics-test: 6-bit low counts, which must fail"
 	vvp -n $(TB_BUILD)/host_statistics_short.vvp > $(TB_BUILD)/host_statistics_short.log 2>&1 || true
 	@grep -q "host_statistics_tb: FAIL" $(TB_BUILD)/host_statistics_short.log || \
@@ -73,7 +73,7 @@ statistics-test: | $(TB_BUILD)
 # watchdog retirement of a record popped in the cycle in which the tick wraps
 records-test: | $(TB_BUILD)
 	iverilog -g2012 -Irtl -o $(TB_BUILD)/dispatch_records.vvp tb/icarus/dispatch_records_tb.v \
-	  rtl/dispatch_records.v rtl/dispatch_fifo.v rtl/dispatch_queue.v
+	  rtl/dispatch_records.v rtl/dispatch_fifo.v rtl/dispatch_queue.v rtl/lib/read_collision_check.v
 	vvp -n $(TB_BUILD)/dispatch_records.vvp > $(TB_BUILD)/dispatch_records.log 2>&1 || true
 	@cat $(TB_BUILD)/dispatch_records.log
 	@grep -q "^PASS" $(TB_BUILD)/dispatch_records.log || { echo "records-test: FAIL"; exit 1; }
@@ -109,3 +109,20 @@ tb-netlist-smoke: | $(TB_BUILD)
 	  $(abspath $(TB_SOURCES)) > $(TB_BUILD)/verilate_netlist.log 2>&1 || (tail -40 $(TB_BUILD)/verilate_netlist.log; exit 1)
 	$(TB_BUILD)/netlist/Vevent_aggregator --seed $(TB_SEED) --netlist --pin-reference $(TB_PIN_RECORD) \
 	  --known $(TB_KNOWN) smoke
+
+# The slice with the P link written in the cycle after the apply, where it meets stage 2 reads of its block, must
+# stop on the read during write check.
+COLLISION_BUILD    := $(TB_BUILD)/read_collision
+COLLISION_SCENARIO ?= back_to_back_key
+
+read-collision-test: | $(TB_BUILD)
+	rm -rf $(COLLISION_BUILD) && mkdir -p $(COLLISION_BUILD)/rtl
+	cp rtl/aggregator_slice.v $(COLLISION_BUILD)/rtl/
+	patch -s -d $(COLLISION_BUILD) -p1 < tests/cases/read_collision.patch
+	$(MAKE) --no-print-directory tb TB_BUILD=$(COLLISION_BUILD) \
+	  TB_RTL="$(COLLISION_BUILD)/rtl/aggregator_slice.v $(filter-out rtl/aggregator_slice.v,$(TB_RTL))"
+	@echo "read-collision-test: running $(COLLISION_SCENARIO) with the planted collision"
+	$(COLLISION_BUILD)/obj/Vevent_aggregator --seed $(TB_SEED) $(COLLISION_SCENARIO) > $(COLLISION_BUILD)/run.log 2>&1 || true
+	@grep "read a word written in the same cycle" $(COLLISION_BUILD)/run.log || \
+	  { echo "read-collision-test: FAIL, the planted collision was not caught"; exit 1; }
+	@echo "read-collision-test: passed, the check stopped the planted collision"

@@ -589,9 +589,9 @@ end;
 -- A timeout takes its slot in stage 2. Behind a timeout in stage 4 it takes
 -- that timeout's next link, which was read in stage 2 and is replaced by A3,
 -- the write still on its way to the memory at that read, and by A1 when that
--- apply unlinked the next slot. An open of A1 behind the slot ahead is not
--- forwarded, because the RTL voids the timeout when the slot ahead was the
--- tail. Otherwise it takes the list head register. Without a defined value
+-- apply unlinked the next slot. An open of A1 behind the slot ahead voids
+-- the timeout, as the RTL's check that the slot ahead was not the tail does.
+-- Otherwise it takes the list head register. Without a defined value
 -- it names no slot and does nothing.
 procedure timeout_slot(var c: Command; ahead: Command);
 var found: boolean; data: SlotT;
@@ -599,6 +599,9 @@ begin
   undefine c.slot;
   if ahead.kind = C_TIMEOUT then
     if !ahead.read | isundefined(ahead.slot) then return; end;
+    if applied[1].next_we & !applied[1].next_unlink then
+      if applied[1].next_addr = ahead.slot then return; end;
+    end;
     found := false;
     if FORWARD then
       for j: HistT do
