@@ -884,6 +884,10 @@ module aggregator_slice #(
   wire [35:0] column_a_4;
   wire [62:0] column_bc_4;
   wire [10:0] prev_4;
+  wire        column_a_collision;
+  wire        column_bc_collision;
+  wire        column_p_collision;
+  wire        links_collision;
 
   slice_memory #(.WIDTH(36), .DEPTH(1280), .ADDRESS_W(11), .OUTPUT_REGISTER(1)) column_a (
     .clk(clk), .write_enable(column_a_write), .write_address(column_a_address),
@@ -910,10 +914,6 @@ module aggregator_slice #(
   /* verilator lint_off UNUSEDSIGNAL */
   wire [8:0]  record_bc_high;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire        column_a_collision;
-  wire        column_bc_collision;
-  wire        column_p_collision;
-  wire        links_collision;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
