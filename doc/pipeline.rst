@@ -197,16 +197,20 @@ that such data is never used:
 ================= ======================== =============================== ============================================
 Memory            Writes                   Reads                           Collision
 ================= ======================== =============================== ============================================
-lookup            cycle after the apply    entry cycle                     none, the two fall in different cycles
-record A          apply cycle              stage 2 and grant read          none, see below
-record BC and P   next apply cycle         stage 2 and grant read          none, see below
-link N/Q          list link the cycle      stage 2 and grant read          by design, replaced by forwarding
-                  after the apply, queue
+lookup            cycle after the apply    entry cycle                     only in cycles without an entry, whose read
+                                                                           nothing takes
+record A          apply cycle              stage 2 and grant read          only at slot 0 in an apply cycle without a
+                                                                           grant read, see below
+record BC and P   next apply cycle         stage 2 and grant read          as for A
+link N/Q          list link the cycle      stage 2 and grant read          by design, replaced by forwarding, and at an
+                  after the apply, queue                                   idle read port
                   link the next apply
                   cycle
-member pool, row  apply cycle              read-out row                    none, a row is written only after its
-chain                                                                      last read and a free-list round trip
-free lists        returned words           registered counts               none, the memory never fills
+member pool, row  apply cycle              read-out row                    only at the row that an idle read-out last
+chain                                                                      held, because a row is written only after
+                                                                           its last read and a free-list round trip
+free lists        returned words           registered counts               only while no word is stored and no read is
+                                                                           issued, when both pointers are equal
 ================= ======================== =============================== ============================================
 
 Stage 2 reads in the cycle of the slot without an apply, in which no record
@@ -214,7 +218,8 @@ column is written. The grant path reads in apply cycles, but only the head of
 a destination queue, which the arbiter saw several cycles before it granted
 it. An apply writes A of an open slot, and B, C and P of a slot that it opens
 or of the list successor of a slot that it seals, and none of these is a
-queue head. Note that the P link of an unlink is written at the successor's
+queue head. In an apply cycle without a grant read the read address is slot
+0, and nothing takes that word. Note that the P link of an unlink is written at the successor's
 address, which a stage 2 read can take in the same slot, so that write must
 not fall in a stage 2 read cycle.
 
@@ -1017,16 +1022,18 @@ Run each part with ``make model``, or alone with:
 ============== =============== ============ ========== =========
 Part           States          Rules fired  Threads    Time
 ============== =============== ============ ========== =========
-1              638,080         2,734,848    2          33 s
-1, atomic key  797,184         3,786,176    2          48 s
-2              77,825          166,048      2          3 s
-3              984,064         4,213,760    2          56 s
-4 (25 slots)   4,990,128       14,259,091   3          159 s
+1              638,080         2,734,848    2          24 s
+1, atomic key  797,184         3,786,176    2          32 s
+2              77,825          166,048      2          2 s
+3              949,760         4,066,304    2          37 s
+4 (25 slots)   5,257,379       15,832,012   3          126 s
 ============== =============== ============ ========== =========
 
 These are the figures of ``make model`` (``scripts/run_model.sh``, wall
-clock, 31 runs with their expected results) with the early lookup read and
-the grant pop one slot after its read. The bounded search of part 4 explores a few
+clock, 32 runs with their expected results) on the model of commit da4f6ba,
+with the late record writes and the void timeouts behind a slot that has just
+become a tail. Part 3 took 984,064 states before them, because a chained
+timeout behind a tail went on with the tail's old link. The bounded search of part 4 explores a few
 percent more or fewer states from run to run with more than one thread, and
 ``make model`` runs it with three to keep it well inside five minutes. Before
 the early read the parts took 351,232, 77,825, 560,640 and 2,748,452 states,
@@ -1042,8 +1049,8 @@ part 1 (D6 and the P link of A6 are not forwarded). That one fails when an
 event enters three slots after the opening event of its key, misses the new
 lookup entry and would open a second vector of the key. ``RECORD_GUARD``
 false in part 3 (a timeout takes a list head that the apply of the last cycle
-opened into an empty list) fails in 370 states, on a timeout that reads the
-undefined key of such a head. Their counterexamples
+opened into an empty list) fails (in 172 states in the run above) on a
+timeout that reads the undefined key of such a head. Their counterexamples
 are testbench cases below. The first version of the slice took every effect
 in a single commit stage, which passed the model but ran at 61 MHz. It was
 split into the decision and apply stages, moved to a slot of two cycles with

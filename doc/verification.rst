@@ -324,6 +324,26 @@ ingress message FIFO    every fetch read
 host statistics         a counter slot that takes the stored word without the written one
 ======================= ==================================================================================
 
+Most memories meet collisions whose data is not used. A build that counted
+every flagged read (a local change of the check module, not committed) gave
+these totals over the 41 ``ci`` scenarios with seed 1 on commit dc9f233, of
+which none was used:
+
+=============================== ================ ===================================================
+Memory                          Flagged reads    Why the data is not used
+=============================== ================ ===================================================
+slice lookup, 4 slices          3,757            read in a cycle without an entry
+slice record A                  644              slot 0 read by the idle grant port
+slice record BC and P           116              the same
+slice link N/Q                  736              forwarded, or read by an idle port
+slice row chain                 28               the row that an idle read-out last held
+slice free lists                208              no word stored and no read issued
+lock table ways                 412              guarded by the history in stage 4
+dispatch records A and B        192 and 36       no command, a record in flight or B of a free one
+ingress message FIFOs, 8 links  546              no fetch in that cycle
+host statistics                 1                the slot took the written word
+=============================== ================ ===================================================
+
 Outside the slice the check found one collision in use, in ``smoke``: a host
 read of a counter that the sweep wrote in the same cycle. The statistics slot
 now takes the written word in that case, which is as good a base for the
