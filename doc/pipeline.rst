@@ -183,8 +183,8 @@ and the queue link follow two cycles after the apply stage, in the next apply
 cycle. The lookup read of an event in its entry cycle therefore misses the
 lookup writes of the three commands ahead. Its record read in stage 2 misses
 the A write of the command ahead and the BC, P and link writes of the two
-commands ahead. The lookup is written in cycles without a lookup read, so its
-reads never meet a write.
+commands ahead. The lookup is written in cycles without an entry, so no lookup
+read that a command takes meets a write.
 
 Reads during writes
 -------------------
@@ -219,9 +219,9 @@ a destination queue, which the arbiter saw several cycles before it granted
 it. An apply writes A of an open slot, and B, C and P of a slot that it opens
 or of the list successor of a slot that it seals, and none of these is a
 queue head. In an apply cycle without a grant read the read address is slot
-0, and nothing takes that word. Note that the P link of an unlink is written at the successor's
-address, which a stage 2 read can take in the same slot, so that write must
-not fall in a stage 2 read cycle.
+0, and nothing takes that word. Note that the P link of an unlink is written
+at the successor's address, which a stage 2 read can take in the same slot,
+so that write must not fall in a stage 2 read cycle.
 
 The link memory meets reads by design in two places, and in both the read is
 replaced. The list link written in the cycle after an apply can meet the

@@ -347,10 +347,10 @@ host statistics                 1                the slot took the written word
 Outside the slice the check found one collision in use, in ``smoke``: a host
 read of a counter that the sweep wrote in the same cycle. The statistics slot
 now takes the written word in that case, which is as good a base for the
-count as any stored word. The slice's own
-collision, the P link written through the block of the limit, class, lookup
-way and first row in a stage 2 read cycle, is removed by writing columns B, C
-and P in the next apply cycle (the pipeline chapter, Reads during writes).
+count as any stored word. The slice's own collision, the P link written
+through the block of the limit, class, lookup way and first row in a stage 2
+read cycle, is removed by writing columns B, C and P in the next apply cycle
+(the pipeline chapter, Reads during writes).
 ``make read-collision-test`` shows that the check catches it: it copies
 ``rtl/aggregator_slice.v`` to ``build/tb/read_collision``, applies
 ``tests/cases/read_collision.patch`` (the P write of the cycle after the
