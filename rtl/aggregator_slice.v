@@ -312,9 +312,16 @@ module aggregator_slice #(
   end
 
 `ifndef SYNTHESIS
-  // check that the lock table keeps to its credits
+  // Check that the lock table keeps to its credits, once the reset has been
+  // sampled, because before it the state is the simulator's power-up values.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (decision_seen && decision_count == 3'd4 && !take_lock) begin
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && decision_seen && decision_count == 3'd4 && !take_lock) begin
       $display("ERROR: %t aggregator_slice: lock decision sent without a credit", $time);
       $stop;
     end

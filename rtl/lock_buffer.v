@@ -62,8 +62,17 @@ module lock_buffer #(
     end
 
 `ifndef SYNTHESIS
+  // Arm the check once the reset has been sampled. Before that the simulator's
+  // random power-up state meets the first core clock edge, which in the device
+  // the configuration and the asynchronous reset keep out.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (write && !pop && count == 3'd4) begin
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && write && !pop && count == 3'd4) begin
       $display("ERROR: %t lock_buffer: request arrived with four waiting, the sender exceeded its credits", $time);
       $stop;
     end

@@ -80,9 +80,16 @@ module slice_event_fifo #(
   assign next_data = (count == 4'd0) ? captured_data : entries[head];
 
 `ifndef SYNTHESIS
-  // check that no event arrives at a full FIFO
+  // Check that no event arrives at a full FIFO, once the reset has been
+  // sampled, because before it the state is the simulator's power-up values.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (captured && count == 4'd8 && !out_take) begin
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && captured && count == 4'd8 && !out_take) begin
       $display("ERROR: %t slice_event_fifo: event written into a full FIFO", $time);
       $stop;
     end
