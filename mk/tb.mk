@@ -21,7 +21,7 @@ TB_VERILATOR_FLAGS := $(TB_RTL_FLAGS)
 TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
-.PHONY: tb test test-full coverage xcheck tb-netlist-smoke statistics-test records-test
+.PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test records-test
 
 tb: $(TB_BINARY)
 
@@ -43,6 +43,32 @@ test: $(TB_BINARY)
 # full-rate runs, outside CI
 test-full: $(TB_BINARY)
 	$(TB_BINARY) --seed $(TB_SEED) --known $(TB_KNOWN) full
+
+# the CI suite on several seeds side by side, outside CI
+# A seed fails on an unlisted failure or when its run ends without its summary line. A listed
+# scenario that passes on some seed is reported but fails nothing, because the list holds seed 1.
+TB_SEEDS       ?= 1 2 3 4 5 6 7 8
+TB_SEEDS_SUITE ?= ci
+TB_SEEDS_DIR   := $(TB_BUILD)/seeds
+
+test-seeds: $(TB_BINARY)
+	rm -rf $(TB_SEEDS_DIR) && mkdir -p $(TB_SEEDS_DIR)
+	@echo "test-seeds: suite $(TB_SEEDS_SUITE) on seeds $(TB_SEEDS), $(TB_JOBS) at a time"
+	@printf '%s\n' $(TB_SEEDS) | xargs -P $(TB_JOBS) -I SEED sh -c \
+	  '$(TB_BINARY) --seed SEED --known $(TB_KNOWN) $(TB_SEEDS_SUITE) > $(TB_SEEDS_DIR)/seed_SEED.log 2>&1; \
+	   echo "test-seeds: seed SEED done (exit $$?): $$(tail -1 $(TB_SEEDS_DIR)/seed_SEED.log)"'
+	@status=0; for seed in $(TB_SEEDS); do \
+	  log=$(TB_SEEDS_DIR)/seed_$$seed.log; \
+	  summary=$$(grep -E '^known failures: [0-9]+ listed, [0-9]+ unlisted$$' $$log || true); \
+	  unlisted=$$(echo "$$summary" | sed -n 's/.* listed, \([0-9]*\) unlisted/\1/p'); \
+	  if [ -z "$$unlisted" ]; then echo "test-seeds: seed $$seed FAIL, the run left no summary"; status=1; \
+	  elif [ "$$unlisted" != 0 ]; then echo "test-seeds: seed $$seed FAIL, $$unlisted unlisted:"; \
+	    { grep '^FAIL [a-z]' $$log || true; } | sed 's/^/    /'; status=1; \
+	  else echo "test-seeds: seed $$seed $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log), none unlisted"; fi; \
+	  { grep '^passed but listed' $$log || true; } | sed "s/^/    seed $$seed: /"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "test-seeds: FAIL, logs in $(TB_SEEDS_DIR)"; else echo "test-seeds: passed"; fi; \
+	exit $$status
 
 # line coverage of the RTL by the short suite
 $(TB_COV_BINARY): $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) $(TB_HEADERS) tb/tb.vlt mk/tb.mk | $(TB_BUILD)
