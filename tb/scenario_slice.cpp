@@ -6,285 +6,10 @@
 
 #include "common.h"
 #include "scenarios.h"
+#include "slice_storm.h"
 #include "traffic.h"
 
 namespace tb {
-
-constexpr Time kFrame = 128 * kNs;
-constexpr Time kFullFrame = 1150 * kNs;
-constexpr Time kBound = 2 * kUs;
-constexpr uint64_t kTimeoutBoundCycles = 48;
-constexpr Time kDeadlineToPins = 1940 * kNs;
-// The arbiter keeps one grant in flight per slice, so the 48 vectors of a burst take about 10 us to leave.
-constexpr Time kPeriod = 20 * kUs;
-
-static Time tick_time(Bench& bench) { return 16 * bench.core_period(); }
-
-// Lock decisions that each slice takes and the cycles in which it leaves an event waiting
-class SliceWatch {
- public:
-  explicit SliceWatch(Bench& bench) : state_(std::make_shared<State>()) {
-    // A slice takes a lock decision from its buffer in the cycle in which it returns the decision's credit.
-    state_->done_valid = bench.design("done_credit");
-    std::vector<std::string> slices = bench.scopes().with_variable("trace_event_valid");
-    for (const std::string& scope : bench.scopes().with_variable("event_ready"))
-      if (std::find(slices.begin(), slices.end(), scope) != slices.end()) {
-        state_->event_valid.push_back(bench.scopes().find(scope, "event_valid"));
-        state_->event_ready.push_back(bench.scopes().find(scope, "event_ready"));
-      }
-    std::shared_ptr<State> state = state_;
-    bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
-    if (!complete())
-      bench.report().fail(bench.now(), "lock decision or slice event handshake signals not found");
-  }
-
-  // the design lacks a signal that the watch needs
-  bool complete() const {
-    if (!state_->done_valid.valid() || state_->event_valid.size() != 4)
-      return false;
-    for (unsigned slice = 0; slice < 4; ++slice)
-      if (!state_->event_valid[slice].valid() || !state_->event_ready[slice].valid())
-        return false;
-    return true;
-  }
-
-  // decisions taken by the slice in cycles from .. to - 1
-  unsigned decisions(unsigned slice, uint64_t from, uint64_t to) const {
-    const std::vector<uint64_t>& cycles = state_->decisions[slice];
-    return unsigned(std::lower_bound(cycles.begin(), cycles.end(), to) -
-                    std::lower_bound(cycles.begin(), cycles.end(), from));
-  }
-
-  // two-cycle slots from .. to - 1 in which the slice took a decision
-  unsigned busy_slots(unsigned slice, uint64_t from, uint64_t to) const {
-    unsigned busy = 0;
-    for (uint64_t slot = from; slot + 1 < to; slot += 2)
-      busy += decisions(slice, slot, slot + 2) != 0;
-    return busy;
-  }
-
-  // most decisions in any window of the given length
-  unsigned densest(unsigned slice, uint64_t window) const {
-    const std::vector<uint64_t>& cycles = state_->decisions[slice];
-    unsigned best = 0;
-    size_t first = 0;
-    for (size_t last = 0; last < cycles.size(); ++last) {
-      while (cycles[last] - cycles[first] >= window)
-        ++first;
-      best = std::max(best, unsigned(last - first + 1));
-    }
-    return best;
-  }
-
-  uint64_t longest_stall(unsigned slice) const { return state_->longest[slice]; }
-  uint64_t stalls(unsigned slice) const { return state_->stalls[slice]; }
-  uint64_t total_decisions(unsigned slice) const { return state_->decisions[slice].size(); }
-
- private:
-  static constexpr uint64_t kStallCycles = 8;
-
-  struct State {
-    Probe done_valid;
-    std::vector<Probe> event_valid, event_ready;
-    std::vector<uint64_t> decisions[4];
-    uint64_t run[4] = {};
-    uint64_t longest[4] = {};
-    uint64_t stalls[4] = {};
-
-    void sample(uint64_t cycle) {
-      if (done_valid.valid()) {
-        uint64_t done = done_valid.read();
-        for (unsigned slice = 0; slice < 4; ++slice)
-          if ((done >> slice) & 1)
-            decisions[slice].push_back(cycle);
-      }
-      for (unsigned slice = 0; slice < event_valid.size() && slice < 4; ++slice) {
-        uint64_t waiting = event_valid[slice].read();
-        if (waiting && !(waiting & event_ready[slice].read())) {
-          if (++run[slice] == kStallCycles)
-            ++stalls[slice];
-          longest[slice] = std::max(longest[slice], run[slice]);
-        } else {
-          run[slice] = 0;
-        }
-      }
-    }
-  };
-  std::shared_ptr<State> state_;
-};
-
-// Atomic flows of one slice, each with one vector holding its lock and the others parked
-// behind it. The releases are held and let go in bursts, so that every release of a
-// burst hands a lock to a parked vector of the slice.
-class LockStorm {
- public:
-  LockStorm(Bench& bench, unsigned slice, unsigned flow_count, unsigned depth, const std::vector<unsigned>& dests)
-      : bench_(bench), depth_(depth) {
-    for (unsigned index = 0; index < flow_count; ++index) {
-      unsigned dest = dests[index % dests.size()];
-      uint32_t flow = flow_for_slice(bench, index & 1, dest, slice);
-      bench.scoreboard().define_flow(flow, make_context(eva::FlowClass::atomic, 1));
-      flows_.push_back(FlowSpec{flow, dest, 64, 1.0});
-      members_.insert(flow);
-    }
-    bench.scoreboard().worker().rule = [this](const eva::VectorHeader& header, WorkerAnswer& answer) {
-      if (holding_ && members_.count(header.flow))
-        answer.hold = true;
-      else if (other)
-        other(header, answer);
-    };
-  }
-  ~LockStorm() { end(); }
-
-  // rule for the answers to the scenario's other vectors
-  std::function<void(const eva::VectorHeader&, WorkerAnswer&)> other;
-
-  // sends every vector and waits until each flow's first vector waits for its release
-  bool fill(Time limit) {
-    std::vector<FlowSpec> order;
-    for (unsigned round = 0; round < depth_; ++round)
-      order.insert(order.end(), flows_.begin(), flows_.end());
-    Sequence sequence(bench_, order);
-    sequence.start(bench_.now());
-    bool filled = bench_.run_while_not(
-        [&]() { return sequence.done() && bench_.scoreboard().held_releases() >= flows_.size(); },
-        bench_.now() + limit, 200 * kNs);
-    printf("    %zu atomic flows with %u vectors each, %zu releases held at %.3f us\n", flows_.size(), depth_,
-           bench_.scoreboard().held_releases(), double(bench_.now()) / kUs);
-    if (!filled)
-      bench_.report().fail(bench_.now(), format("%zu of %zu storm releases held after the fill",
-                                                bench_.scoreboard().held_releases(), flows_.size()));
-    return filled;
-  }
-
-  size_t burst() {
-    // time the previous burst took to reach the pins
-    Time last = 0;
-    for (const SeenVector& vector : bench_.scoreboard().vectors())
-      if (members_.count(vector.frame.header.flow) && Time(vector.frame.header_ps) * kPs > last_burst_)
-        last = std::max(last, Time(vector.frame.header_ps) * kPs - last_burst_);
-    size_t count = bench_.scoreboard().held_releases();
-    bench_.scoreboard().release_held();
-    burst_cycles_.push_back(bench_.core_cycle());
-    printf("    burst of %zu releases at %.3f us, cycle %llu", count, double(bench_.now()) / kUs,
-           (unsigned long long)bench_.core_cycle());
-    if (last_burst_)
-      printf(", the vectors of the previous burst left within %.3f us of it", double(last) / kUs);
-    printf("\n");
-    last_burst_ = bench_.now();
-    return count;
-  }
-
-  void end() {
-    if (ended_)
-      return;
-    ended_ = true;
-    holding_ = false;
-    bench_.scoreboard().worker().rule = other;
-    bench_.scoreboard().release_held();
-  }
-
-  // every storm flow sent all its vectors
-  void check_delivered() {
-    for (const FlowSpec& spec : flows_) {
-      size_t out = bench_.scoreboard().vectors_of(spec.flow).size();
-      if (out != depth_) {
-        bench_.report().fail(bench_.now(), format("atomic flow %05x sent %zu of %u vectors",
-                                                  spec.flow, out, depth_));
-        return;
-      }
-    }
-  }
-
-  const std::vector<FlowSpec>& flows() const { return flows_; }
-  const std::vector<uint64_t>& burst_cycles() const { return burst_cycles_; }
-
- private:
-  Bench& bench_;
-  unsigned depth_;
-  std::vector<FlowSpec> flows_;
-  std::set<uint32_t> members_;
-  std::vector<uint64_t> burst_cycles_;
-  Time last_burst_ = 0;
-  bool holding_ = true;
-  bool ended_ = false;
-};
-
-static std::vector<unsigned> dests_between(unsigned first, unsigned last) {
-  std::vector<unsigned> dests;
-  for (unsigned dest = first; dest <= last; ++dest)
-    dests.push_back(dest);
-  return dests;
-}
-
-// Deadline of a timed-out vector from its opening tick and the register, in core cycles
-struct Deadline {
-  const eva::VectorRecord* vector = nullptr;
-  uint64_t cycle = 0;
-  int64_t ps = 0;
-};
-
-static std::vector<Deadline> timed_out(Bench& bench, const std::set<uint32_t>& flows, uint16_t ticks) {
-  const eva::Model& model = bench.scoreboard().model();
-  std::vector<Deadline> found;
-  for (const eva::VectorRecord& vector : model.vectors()) {
-    if (!flows.count(vector.flow) || vector.state == eva::VectorState::open ||
-        vector.reason != eva::SealReason::timeout)
-      continue;
-    Deadline deadline;
-    deadline.vector = &vector;
-    deadline.cycle = model.config().tick_origin_cycle + 16 * (vector.open_tick + ticks);
-    deadline.ps = int64_t(vector.seal_ps) -
-                  int64_t(double(int64_t(vector.seal_cycle) - int64_t(deadline.cycle)) * model.config().core_period_ps);
-    found.push_back(deadline);
-  }
-  return found;
-}
-
-// Every timed-out vector of the flows is sealed and leaves no earlier than its deadline,
-// and is sealed within the bound of 48 cycles after it
-static void check_timeout_seals(Bench& bench, const std::vector<Deadline>& deadlines) {
-  unsigned early = 0, left_early = 0, late = 0;
-  uint64_t latest = 0;
-  for (const Deadline& deadline : deadlines) {
-    const eva::VectorRecord& vector = *deadline.vector;
-    int64_t margin = int64_t(vector.seal_cycle) - int64_t(deadline.cycle);
-    if (margin < 0) {
-      ++early;
-      bench.report().fail(Time(vector.seal_ps) * kPs,
-                          format("flow %05x dest %u sealed by timeout at cycle %llu, %lld cycles before its deadline",
-                                 vector.flow, vector.dest, (unsigned long long)vector.seal_cycle,
-                                 (long long)-margin));
-    } else {
-      latest = std::max(latest, uint64_t(margin));
-      if (uint64_t(margin) > kTimeoutBoundCycles) {
-        ++late;
-        bench.report().fail(Time(vector.seal_ps) * kPs,
-                            format("flow %05x dest %u sealed by timeout %lld cycles after its deadline, bound %llu",
-                                   vector.flow, vector.dest, (long long)margin,
-                                   (unsigned long long)kTimeoutBoundCycles));
-      }
-    }
-    if (vector.header_ps && int64_t(vector.header_ps) < deadline.ps) {
-      ++left_early;
-      bench.report().fail(Time(vector.header_ps) * kPs,
-                          format("flow %05x dest %u timed out and left %.3f us before its deadline", vector.flow,
-                                 vector.dest, double(deadline.ps - int64_t(vector.header_ps)) / 1e6));
-    }
-  }
-  printf("    %zu timed-out vectors: %u sealed before the deadline, %u left before it, %u sealed more than %llu cycles "
-         "after it, latest %llu cycles\n", deadlines.size(), early, left_early, late,
-         (unsigned long long)kTimeoutBoundCycles, (unsigned long long)latest);
-}
-
-// frames of the link that started after the time and before the vector's header
-static Time frames_between(Bench& bench, unsigned link, int64_t from_ps, uint64_t header_ps) {
-  Time busy = 0;
-  for (const SeenVector& other : bench.scoreboard().vectors())
-    if (other.link == link && int64_t(other.frame.header_ps) > from_ps && other.frame.header_ps < header_ps)
-      busy += Time(128 + 32 * other.frame.handles.size()) * kNs;
-  return busy;
-}
 
 static void end_checks(Bench& bench) {
   check_all_delivered(bench, bench.now());
@@ -485,73 +210,47 @@ static void chained_timeout_deadline(Bench& bench) {
   end_checks(bench);
 }
 
-// Sixteen deadlines over two ticks of one slice while lock decisions wait in every slot
+// Sixteen deadlines over two ticks of one slice while events and sealing lock decisions wait
 static void timeout_two_ticks(Bench& bench) {
-  Scoreboard& board = bench.scoreboard();
   SliceWatch watch(bench);
   const uint16_t timeout = 30;
-  Time tick = tick_time(bench);
   set_timeout_register(bench, 2, timeout);
-  LockStorm storm(bench, 0, 48, 6, dests_between(4, 15));
-  if (!storm.fill(40 * kUs))
+  SealStream stream(bench);
+  TwoTickRounds rounds(bench, watch, 2, timeout);
+  bool ran = rounds.run(6, stream);
+  stream.end();
+  drain(bench, 5 * kUs, bench.now() + 200 * kUs);
+  if (!ran)
     return;
 
-  // each round opens eight keys in one tick and eight in the next, timed against a burst
-  const Time offsets[3] = {250 * kNs, 400 * kNs, 550 * kNs};
-  Time start = bench.now() + Time(timeout) * tick;
-  std::vector<std::set<uint32_t>> rounds(3);
-  for (unsigned round = 0; round < 3; ++round) {
-    Time burst = start + Time(round + 1) * kPeriod;
-    Time open = burst + offsets[round] - Time(timeout) * tick - 350 * kNs;
-    for (unsigned index = 0; index < 16; ++index) {
-      unsigned dest = index % 4;
-      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
-      board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 2));
-      rounds[round].insert(flow);
-      unsigned link = index % 8;
-      bench.at(open + (index < 8 ? 0 : tick), [&board, link, flow, dest]() { board.send_event(link, flow, dest, 64); });
-    }
-  }
-  for (unsigned index = 1; index <= 5; ++index) {
-    bench.run_until(start + Time(index) * kPeriod);
-    storm.burst();
-  }
-  bench.run_until(bench.now() + kPeriod);
-  storm.end();
-  drain(bench, 5 * kUs, bench.now() + 60 * kUs);
-
-  // decisions in the slots from the first deadline to the last seal of each round
-  std::vector<Deadline> all;
+  // openings per tick and decisions in the slots from the first deadline to the last seal of each round
+  // At the worst mix timeouts take every second slot and sealing lock decisions and events one in four each
+  // (pipeline chapter, slot positions), so a lock decision in one slot of four is the most a round can show.
+  rounds.measure();
+  std::vector<Deadline> all = timed_out(bench, rounds.calibration(), timeout);
   double best_share = 0;
-  for (unsigned round = 0; round < 3; ++round) {
-    std::vector<Deadline> deadlines = timed_out(bench, rounds[round], timeout);
-    if (deadlines.size() != 16) {
-      bench.report().fail(bench.now(), format("round %u: %zu of 16 vectors sealed by timeout", round, deadlines.size()));
-      continue;
-    }
-    uint64_t first = UINT64_MAX, last = 0, low_tick = UINT64_MAX, high_tick = 0;
-    for (const Deadline& deadline : deadlines) {
-      first = std::min(first, deadline.cycle);
-      last = std::max(last, deadline.vector->seal_cycle);
-      low_tick = std::min(low_tick, deadline.vector->open_tick);
-      high_tick = std::max(high_tick, deadline.vector->open_tick);
-    }
-    unsigned slots = unsigned((std::max(last, first + 2) - first) / 2);
-    unsigned busy = watch.busy_slots(0, first, last + 1);
-    double share = slots ? double(busy) / slots : 0;
+  unsigned reached = 0;
+  for (size_t index = 0; index < rounds.rounds().size(); ++index) {
+    const TwoTickRounds::Round& round = rounds.rounds()[index];
+    std::vector<Deadline> deadlines = timed_out(bench, round.keys, timeout);
+    if (deadlines.size() != 16)
+      bench.report().fail(bench.now(), format("round %zu: %zu of 16 vectors sealed by timeout", index,
+                                              deadlines.size()));
+    double share = round.slots ? double(round.decisions) / round.slots : 0;
     best_share = std::max(best_share, share);
-    uint64_t burst = storm.burst_cycles().size() > round ? storm.burst_cycles()[round] : 0;
-    printf("    round %u: opened in ticks %llu to %llu, first deadline %lld cycles after the burst, seals for %llu "
-           "cycles after it, a lock decision in %u of %u slots\n", round, (unsigned long long)low_tick,
-           (unsigned long long)high_tick, (long long)(first - burst), (unsigned long long)(last - first), busy, slots);
-    if (bench.options().verbose)
-      for (uint64_t from = burst; from < burst + 200; from += 20)
-        printf("      cycles %llu to %llu after the burst: %u decisions\n", (unsigned long long)(from - burst),
-               (unsigned long long)(from - burst + 19), watch.decisions(0, from, from + 20));
+    reached += round.reached();
+    printf("    round %zu: phase %+d, %u and %u opened in ticks %llu and %llu, seals for %llu cycles after the first "
+           "deadline, %u lock decisions in %u slots%s\n", index, round.phase, round.first_count, round.second_count,
+           (unsigned long long)round.first_tick, (unsigned long long)round.first_tick + 1,
+           (unsigned long long)(round.last_seal - round.first_deadline), round.decisions, round.slots,
+           round.reached() ? ", worst mix reached" : "");
     all.insert(all.end(), deadlines.begin(), deadlines.end());
   }
-  if (best_share < 0.5)
-    bench.report().fail(bench.now(), "no round had a lock decision in half of its slots");
+  if (best_share < 0.25)
+    bench.report().fail(bench.now(), "no round had a lock decision in a quarter of its slots");
+  if (!reached)
+    bench.report().fail(bench.now(), "no round opened eight keys in each of two ticks and sealed them at one per four "
+                                     "cycles, so the worst mix was not reached");
   check_timeout_seals(bench, all);
 
   // each leaves within 1.94 us of its deadline, plus the frames that went ahead of it on its link
@@ -575,7 +274,6 @@ static void timeout_two_ticks(Bench& bench) {
   }
   printf("    deadline to header less the frames ahead, worst %.3f us against %.3f us\n", double(worst) / kUs,
          double(kDeadlineToPins) / kUs);
-  storm.check_delivered();
   end_checks(bench);
 }
 

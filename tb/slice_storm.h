@@ -1,0 +1,478 @@
+// Slice storm helpers
+
+#ifndef TB_SLICE_STORM_H
+#define TB_SLICE_STORM_H
+
+#include <algorithm>
+#include <memory>
+#include <set>
+
+#include "common.h"
+#include "traffic.h"
+
+namespace tb {
+constexpr Time kFrame = 128 * kNs;
+constexpr Time kFullFrame = 1150 * kNs;
+constexpr Time kBound = 2 * kUs;
+constexpr uint64_t kTimeoutBoundCycles = 48;
+constexpr Time kDeadlineToPins = 1940 * kNs;
+// The arbiter keeps one grant in flight per slice, so the 48 vectors of a burst take about 10 us to leave.
+constexpr Time kPeriod = 20 * kUs;
+
+inline Time tick_time(Bench& bench) { return 16 * bench.core_period(); }
+
+// Lock decisions that each slice takes and the cycles in which it leaves events waiting.
+// The banks launch an event only on a ready that they captured, so event_valid never shows
+// one waiting. A bank's ready is low while the slice's FIFO of that bank holds three events
+// or more, so a run of cycles with a ready low is a run in which the slice leaves events waiting.
+class SliceWatch {
+ public:
+  explicit SliceWatch(Bench& bench) : state_(std::make_shared<State>()) {
+    // A slice takes a lock decision from its buffer in the cycle in which it returns the decision's credit.
+    state_->done_valid = bench.design("done_credit");
+    std::vector<std::string> slices = bench.scopes().with_variable("trace_event_valid");
+    for (const std::string& scope : bench.scopes().with_variable("event_ready"))
+      if (std::find(slices.begin(), slices.end(), scope) != slices.end()) {
+        state_->event_ready.push_back(bench.scopes().find(scope, "event_ready"));
+      }
+    std::shared_ptr<State> state = state_;
+    bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
+    if (!complete())
+      bench.report().fail(bench.now(), "lock decision or slice event handshake signals not found");
+  }
+
+  // the design lacks a signal that the watch needs
+  bool complete() const {
+    if (!state_->done_valid.valid() || state_->event_ready.size() != 4)
+      return false;
+    for (unsigned slice = 0; slice < 4; ++slice)
+      if (!state_->event_ready[slice].valid())
+        return false;
+    return true;
+  }
+
+  // decisions taken by the slice in cycles from .. to - 1
+  unsigned decisions(unsigned slice, uint64_t from, uint64_t to) const {
+    const std::vector<uint64_t>& cycles = state_->decisions[slice];
+    return unsigned(std::lower_bound(cycles.begin(), cycles.end(), to) -
+                    std::lower_bound(cycles.begin(), cycles.end(), from));
+  }
+
+  // two-cycle slots from .. to - 1 in which the slice took a decision
+  unsigned busy_slots(unsigned slice, uint64_t from, uint64_t to) const {
+    unsigned busy = 0;
+    for (uint64_t slot = from; slot + 1 < to; slot += 2)
+      busy += decisions(slice, slot, slot + 2) != 0;
+    return busy;
+  }
+
+  // most decisions in any window of the given length
+  unsigned densest(unsigned slice, uint64_t window) const {
+    const std::vector<uint64_t>& cycles = state_->decisions[slice];
+    unsigned best = 0;
+    size_t first = 0;
+    for (size_t last = 0; last < cycles.size(); ++last) {
+      while (cycles[last] - cycles[first] >= window)
+        ++first;
+      best = std::max(best, unsigned(last - first + 1));
+    }
+    return best;
+  }
+
+  uint64_t longest_stall(unsigned slice) const { return state_->longest[slice]; }
+  uint64_t stalls(unsigned slice) const { return state_->stalls[slice]; }
+  uint64_t total_decisions(unsigned slice) const { return state_->decisions[slice].size(); }
+
+ private:
+  static constexpr uint64_t kStallCycles = 8;
+
+  struct State {
+    Probe done_valid;
+    std::vector<Probe> event_ready;
+    std::vector<uint64_t> decisions[4];
+    uint64_t run[4][2] = {};
+    uint64_t longest[4] = {};
+    uint64_t stalls[4] = {};
+
+    void sample(uint64_t cycle) {
+      if (done_valid.valid()) {
+        uint64_t done = done_valid.read();
+        for (unsigned slice = 0; slice < 4; ++slice)
+          if ((done >> slice) & 1)
+            decisions[slice].push_back(cycle);
+      }
+      for (unsigned slice = 0; slice < event_ready.size() && slice < 4; ++slice) {
+        uint64_t ready = event_ready[slice].read();
+        for (unsigned bank = 0; bank < 2; ++bank) {
+          if ((ready >> bank) & 1) {
+            run[slice][bank] = 0;
+            continue;
+          }
+          if (++run[slice][bank] == kStallCycles)
+            ++stalls[slice];
+          longest[slice] = std::max(longest[slice], run[slice][bank]);
+        }
+      }
+    }
+  };
+  std::shared_ptr<State> state_;
+};
+
+// Atomic flows of one slice, each with one vector holding its lock and the others parked
+// behind it. The releases are held and let go in bursts, so that every release of a
+// burst hands a lock to a parked vector of the slice.
+class LockStorm {
+ public:
+  LockStorm(Bench& bench, unsigned slice, unsigned flow_count, unsigned depth, const std::vector<unsigned>& dests)
+      : bench_(bench), depth_(depth) {
+    for (unsigned index = 0; index < flow_count; ++index) {
+      unsigned dest = dests[index % dests.size()];
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, slice);
+      bench.scoreboard().define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+      flows_.push_back(FlowSpec{flow, dest, 64, 1.0});
+      members_.insert(flow);
+    }
+    bench.scoreboard().worker().rule = [this](const eva::VectorHeader& header, WorkerAnswer& answer) {
+      if (holding_ && members_.count(header.flow))
+        answer.hold = true;
+      else if (other)
+        other(header, answer);
+    };
+  }
+  ~LockStorm() { end(); }
+
+  // rule for the answers to the scenario's other vectors
+  std::function<void(const eva::VectorHeader&, WorkerAnswer&)> other;
+
+  // sends every vector and waits until each flow's first vector waits for its release
+  bool fill(Time limit) {
+    std::vector<FlowSpec> order;
+    for (unsigned round = 0; round < depth_; ++round)
+      order.insert(order.end(), flows_.begin(), flows_.end());
+    Sequence sequence(bench_, order);
+    sequence.start(bench_.now());
+    bool filled = bench_.run_while_not(
+        [&]() { return sequence.done() && bench_.scoreboard().held_releases() >= flows_.size(); },
+        bench_.now() + limit, 200 * kNs);
+    printf("    %zu atomic flows with %u vectors each, %zu releases held at %.3f us\n", flows_.size(), depth_,
+           bench_.scoreboard().held_releases(), double(bench_.now()) / kUs);
+    if (!filled)
+      bench_.report().fail(bench_.now(), format("%zu of %zu storm releases held after the fill",
+                                                bench_.scoreboard().held_releases(), flows_.size()));
+    return filled;
+  }
+
+  size_t burst() {
+    // time the previous burst took to reach the pins
+    Time last = 0;
+    for (const SeenVector& vector : bench_.scoreboard().vectors())
+      if (members_.count(vector.frame.header.flow) && Time(vector.frame.header_ps) * kPs > last_burst_)
+        last = std::max(last, Time(vector.frame.header_ps) * kPs - last_burst_);
+    size_t count = bench_.scoreboard().held_releases();
+    bench_.scoreboard().release_held();
+    burst_cycles_.push_back(bench_.core_cycle());
+    printf("    burst of %zu releases at %.3f us, cycle %llu", count, double(bench_.now()) / kUs,
+           (unsigned long long)bench_.core_cycle());
+    if (last_burst_)
+      printf(", the vectors of the previous burst left within %.3f us of it", double(last) / kUs);
+    printf("\n");
+    last_burst_ = bench_.now();
+    return count;
+  }
+
+  void end() {
+    if (ended_)
+      return;
+    ended_ = true;
+    holding_ = false;
+    bench_.scoreboard().worker().rule = other;
+    bench_.scoreboard().release_held();
+  }
+
+  // every storm flow sent all its vectors
+  void check_delivered() {
+    for (const FlowSpec& spec : flows_) {
+      size_t out = bench_.scoreboard().vectors_of(spec.flow).size();
+      if (out != depth_) {
+        bench_.report().fail(bench_.now(), format("atomic flow %05x sent %zu of %u vectors",
+                                                  spec.flow, out, depth_));
+        return;
+      }
+    }
+  }
+
+  const std::vector<FlowSpec>& flows() const { return flows_; }
+  const std::vector<uint64_t>& burst_cycles() const { return burst_cycles_; }
+
+ private:
+  Bench& bench_;
+  unsigned depth_;
+  std::vector<FlowSpec> flows_;
+  std::set<uint32_t> members_;
+  std::vector<uint64_t> burst_cycles_;
+  Time last_burst_ = 0;
+  bool holding_ = true;
+  bool ended_ = false;
+};
+
+inline std::vector<unsigned> dests_between(unsigned first, unsigned last) {
+  std::vector<unsigned> dests;
+  for (unsigned dest = first; dest <= last; ++dest)
+    dests.push_back(dest);
+  return dests;
+}
+
+// Deadline of a timed-out vector from its opening tick and the register, in core cycles
+struct Deadline {
+  const eva::VectorRecord* vector = nullptr;
+  uint64_t cycle = 0;
+  int64_t ps = 0;
+};
+
+inline std::vector<Deadline> timed_out(Bench& bench, const std::set<uint32_t>& flows, uint16_t ticks) {
+  const eva::Model& model = bench.scoreboard().model();
+  std::vector<Deadline> found;
+  for (const eva::VectorRecord& vector : model.vectors()) {
+    if (!flows.count(vector.flow) || vector.state == eva::VectorState::open ||
+        vector.reason != eva::SealReason::timeout)
+      continue;
+    Deadline deadline;
+    deadline.vector = &vector;
+    deadline.cycle = model.config().tick_origin_cycle + 16 * (vector.open_tick + ticks);
+    deadline.ps = int64_t(vector.seal_ps) -
+                  int64_t(double(int64_t(vector.seal_cycle) - int64_t(deadline.cycle)) * model.config().core_period_ps);
+    found.push_back(deadline);
+  }
+  return found;
+}
+
+// Every timed-out vector of the flows is sealed and leaves no earlier than its deadline,
+// and is sealed within the bound of 48 cycles after it
+inline void check_timeout_seals(Bench& bench, const std::vector<Deadline>& deadlines) {
+  unsigned early = 0, left_early = 0, late = 0;
+  uint64_t latest = 0;
+  for (const Deadline& deadline : deadlines) {
+    const eva::VectorRecord& vector = *deadline.vector;
+    int64_t margin = int64_t(vector.seal_cycle) - int64_t(deadline.cycle);
+    if (margin < 0) {
+      ++early;
+      bench.report().fail(Time(vector.seal_ps) * kPs,
+                          format("flow %05x dest %u sealed by timeout at cycle %llu, %lld cycles before its deadline",
+                                 vector.flow, vector.dest, (unsigned long long)vector.seal_cycle,
+                                 (long long)-margin));
+    } else {
+      latest = std::max(latest, uint64_t(margin));
+      if (uint64_t(margin) > kTimeoutBoundCycles) {
+        ++late;
+        bench.report().fail(Time(vector.seal_ps) * kPs,
+                            format("flow %05x dest %u sealed by timeout %lld cycles after its deadline, bound %llu",
+                                   vector.flow, vector.dest, (long long)margin,
+                                   (unsigned long long)kTimeoutBoundCycles));
+      }
+    }
+    if (vector.header_ps && int64_t(vector.header_ps) < deadline.ps) {
+      ++left_early;
+      bench.report().fail(Time(vector.header_ps) * kPs,
+                          format("flow %05x dest %u timed out and left %.3f us before its deadline", vector.flow,
+                                 vector.dest, double(deadline.ps - int64_t(vector.header_ps)) / 1e6));
+    }
+  }
+  printf("    %zu timed-out vectors: %u sealed before the deadline, %u left before it, %u sealed more than %llu cycles "
+         "after it, latest %llu cycles\n", deadlines.size(), early, left_early, late,
+         (unsigned long long)kTimeoutBoundCycles, (unsigned long long)latest);
+}
+
+// frames of the link that started after the time and before the vector's header
+inline Time frames_between(Bench& bench, unsigned link, int64_t from_ps, uint64_t header_ps) {
+  Time busy = 0;
+  for (const SeenVector& other : bench.scoreboard().vectors())
+    if (other.link == link && int64_t(other.frame.header_ps) > from_ps && other.frame.header_ps < header_ps)
+      busy += Time(128 + 32 * other.frame.handles.size()) * kNs;
+  return busy;
+}
+
+
+// Events of new atomic flows of slice 0, count limit 1, sent back to back on every link. Each
+// one waits as an event and comes back from the lock table as a sealing lock decision, which
+// with waiting timeouts is the worst mix of the slice. Their destinations get no credit while
+// the stream runs, so their vectors take no grant of the slice and keep their locks. Each
+// flow takes a lock table set of its own, because a set holds two locks.
+class SealStream {
+ public:
+  explicit SealStream(Bench& bench) : bench_(bench) {
+    for (unsigned dest : kDests) {
+      uint32_t limit = 16;
+      host_read(bench, uint16_t(0x0040 + 4 * dest), limit);
+      limits_.push_back(limit & 0xFF);
+      set_credit_register(bench, dest, 0);
+    }
+  }
+  ~SealStream() { end(); }
+
+  // queues the events at the partners, so that every link sends them back to back from the time on
+  void send(Time when, unsigned per_link) {
+    std::vector<FlowSpec> order;
+    for (unsigned index = 0; index < 8 * per_link; ++index) {
+      unsigned dest = kDests[index % 9];
+      uint32_t flow = 0;
+      do
+        flow = flow_for_slice(bench_, index & 1, dest, 0);
+      while (!sets_.insert((flow ^ flow >> 9 ^ flow >> 18) & 0x1FF).second);
+      bench_.scoreboard().define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+      flows_.insert(flow);
+      order.push_back(FlowSpec{flow, dest, 64, 1.0});
+    }
+    Bench& bench = bench_;
+    bench_.at(when, [&bench, order]() {
+      for (size_t index = 0; index < order.size(); ++index)
+        bench.scoreboard().send_event(unsigned(index % 8), order[index].flow, order[index].dest, 64);
+    });
+  }
+
+  // gives the destinations their credit back, so that the queued vectors leave
+  void end() {
+    if (ended_)
+      return;
+    ended_ = true;
+    for (size_t index = 0; index < limits_.size(); ++index)
+      set_credit_register(bench_, kDests[index], limits_[index]);
+  }
+
+  const std::set<uint32_t>& flows() const { return flows_; }
+
+  // the destinations of links 1 to 3 other than 4, 8 and 12
+  static constexpr unsigned kDests[9] = {5, 6, 7, 9, 10, 11, 13, 14, 15};
+
+ private:
+  Bench& bench_;
+  std::vector<uint32_t> limits_;
+  std::set<uint32_t> flows_;
+  std::set<unsigned> sets_;
+  bool ended_ = false;
+};
+
+// Rounds of sixteen keys of slice 0 in one timeout class, sent two on each link so that the
+// slice opens one every slot, eight in one tick and eight in the next. The sending is timed
+// from the path that a calibration round measured, with a phase of a few cycles swept over
+// the rounds. A seal stream around the first deadline of each round sets up the worst mix.
+class TwoTickRounds {
+ public:
+  struct Round {
+    std::set<uint32_t> keys;
+    uint64_t first_tick = 0;
+    int phase = 0;
+    // filled in by measure()
+    unsigned first_count = 0, second_count = 0;
+    uint64_t first_deadline = 0, last_seal = 0;
+    unsigned decisions = 0, slots = 0;
+    // eight openings in each of two ticks, and sixteen seals at one per four cycles
+    bool reached() const { return first_count == 8 && second_count == 8 && last_seal >= first_deadline + 60; }
+  };
+
+  TwoTickRounds(Bench& bench, SliceWatch& watch, unsigned timeout_class, uint16_t timeout)
+      : bench_(bench), watch_(watch), timeout_class_(timeout_class), timeout_(timeout) {}
+
+  // false when the calibration round did not open
+  bool run(unsigned round_count, SealStream& stream) {
+    Scoreboard& board = bench_.scoreboard();
+
+    // time the path from a send to the opening on an idle slice
+    bench_.run_while_not([&]() { return board.trace_events() >= board.events_sent(); }, bench_.now() + 30 * kUs,
+                         200 * kNs);
+    uint64_t sent_cycle = bench_.core_cycle();
+    send(keys(calibration_));
+    uint64_t first_open = UINT64_MAX;
+    auto opened = [&]() {
+      unsigned count = 0;
+      for (const eva::VectorRecord& vector : board.model().vectors())
+        if (calibration_.count(vector.flow)) {
+          first_open = std::min(first_open, vector.open_cycle);
+          ++count;
+        }
+      return count == calibration_.size();
+    };
+    if (!bench_.run_while_not(opened, bench_.now() + 20 * kUs, 200 * kNs)) {
+      bench_.report().fail(bench_.now(), "the calibration keys did not all open within 20 us");
+      return false;
+    }
+    uint64_t lead = first_open - sent_cycle;
+    printf("    calibration: first opening %llu cycles after the send\n", (unsigned long long)lead);
+    bench_.run_until(bench_.now() + Time(timeout_ + 4) * tick_time(bench_));
+
+    // each round a few microseconds after the one before
+    static const int phases[6] = {0, 1, -1, 2, 0, 1};
+    const eva::ModelConfig& config = board.model().config();
+    for (unsigned index = 0; index < round_count; ++index) {
+      Round round;
+      uint64_t now_cycle = bench_.core_cycle();
+      round.first_tick = (now_cycle + 200 - config.tick_origin_cycle) / 16 + 1;
+      round.phase = phases[index % 6];
+      int64_t open_cycle = int64_t(config.tick_origin_cycle + 16 * round.first_tick) + round.phase;
+      Time send_at = bench_.now() + Time(open_cycle - int64_t(lead) - int64_t(now_cycle)) * bench_.core_period();
+      std::vector<FlowSpec> order = keys(round.keys);
+      bench_.at(send_at, [this, order]() { send(order); });
+
+      // the stream fills the slice's FIFOs before the first deadline and lasts past the sixteenth seal
+      uint64_t deadline = config.tick_origin_cycle + 16 * (round.first_tick + timeout_);
+      stream.send(bench_.now() + Time(deadline - 60 - lead - now_cycle) * bench_.core_period(), 8);
+      rounds_.push_back(round);
+      bench_.run_until(bench_.now() + Time(deadline + 400 - now_cycle) * bench_.core_period() + 3 * kUs);
+    }
+    return true;
+  }
+
+  // openings per tick, deadlines, seals and the decisions between them
+  void measure() {
+    const eva::ModelConfig& config = bench_.scoreboard().model().config();
+    for (Round& round : rounds_) {
+      round.first_deadline = UINT64_MAX;
+      for (const eva::VectorRecord& vector : bench_.scoreboard().model().vectors()) {
+        if (!round.keys.count(vector.flow))
+          continue;
+        round.first_count += vector.open_tick == round.first_tick;
+        round.second_count += vector.open_tick == round.first_tick + 1;
+        if (vector.state == eva::VectorState::open || vector.reason != eva::SealReason::timeout)
+          continue;
+        round.first_deadline =
+            std::min(round.first_deadline, config.tick_origin_cycle + 16 * (vector.open_tick + timeout_));
+        round.last_seal = std::max(round.last_seal, vector.seal_cycle);
+      }
+      if (round.first_deadline == UINT64_MAX)
+        continue;
+      round.slots = unsigned((std::max(round.last_seal, round.first_deadline + 2) - round.first_deadline) / 2);
+      round.decisions = watch_.decisions(0, round.first_deadline, round.last_seal + 1);
+    }
+  }
+
+  const std::vector<Round>& rounds() const { return rounds_; }
+  const std::set<uint32_t>& calibration() const { return calibration_; }
+
+ private:
+  std::vector<FlowSpec> keys(std::set<uint32_t>& flows) {
+    std::vector<FlowSpec> order;
+    for (unsigned index = 0; index < 16; ++index) {
+      unsigned dest = index % 4;
+      uint32_t flow = flow_for_slice(bench_, index & 1, dest, 0);
+      bench_.scoreboard().define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, timeout_class_));
+      flows.insert(flow);
+      order.push_back(FlowSpec{flow, dest, 64, 1.0});
+    }
+    return order;
+  }
+
+  void send(const std::vector<FlowSpec>& order) {
+    for (size_t index = 0; index < order.size(); ++index)
+      bench_.scoreboard().send_event(unsigned(index % 8), order[index].flow, order[index].dest, 64);
+  }
+
+  Bench& bench_;
+  SliceWatch& watch_;
+  unsigned timeout_class_;
+  uint16_t timeout_;
+  std::set<uint32_t> calibration_;
+  std::vector<Round> rounds_;
+};
+
+}  // namespace tb
+
+#endif
