@@ -4,6 +4,7 @@
 #define TB_SLICE_STORM_H
 
 #include <algorithm>
+#include <functional>
 #include <memory>
 #include <set>
 
@@ -295,8 +296,9 @@ inline Time frames_between(Bench& bench, unsigned link, int64_t from_ps, uint64_
 // Events of new atomic flows of slice 0, count limit 1, sent back to back on every link. Each
 // one waits as an event and comes back from the lock table as a sealing lock decision, which
 // with waiting timeouts is the worst mix of the slice. Their destinations get no credit while
-// the stream runs, so their vectors take no grant of the slice and keep their locks. Each
-// flow takes a lock table set of its own, because a set holds two locks.
+// the stream runs, so their vectors take no grant of the slice and keep their locks, at most
+// two in a lock table set, which holds two, so that 512 flows at most can be sent. The flows are all of bank 1, because a slice that
+// leaves events waiting holds back its bank's later events of every slice.
 class SealStream {
  public:
   explicit SealStream(Bench& bench) : bench_(bench) {
@@ -316,8 +318,9 @@ class SealStream {
       unsigned dest = kDests[index % 9];
       uint32_t flow = 0;
       do
-        flow = flow_for_slice(bench_, index & 1, dest, 0);
-      while (!sets_.insert((flow ^ flow >> 9 ^ flow >> 18) & 0x1FF).second);
+        flow = flow_for_slice(bench_, 1, dest, 0);
+      while (sets_[(flow ^ flow >> 9 ^ flow >> 18) & 0x1FF] >= 2);
+      ++sets_[(flow ^ flow >> 9 ^ flow >> 18) & 0x1FF];
       bench_.scoreboard().define_flow(flow, make_context(eva::FlowClass::atomic, 1));
       flows_.insert(flow);
       order.push_back(FlowSpec{flow, dest, 64, 1.0});
@@ -347,30 +350,47 @@ class SealStream {
   Bench& bench_;
   std::vector<uint32_t> limits_;
   std::set<uint32_t> flows_;
-  std::set<unsigned> sets_;
+  unsigned sets_[512] = {};
   bool ended_ = false;
 };
 
 // Rounds of sixteen keys of slice 0 in one timeout class, sent two on each link so that the
-// slice opens one every slot, eight in one tick and eight in the next. The sending is timed
-// from the path that a calibration round measured, with a phase of a few cycles swept over
-// the rounds. A seal stream around the first deadline of each round sets up the worst mix.
+// slice opens one every slot, eight in one tick and eight in the next, or of eight keys, one on
+// each link. The sending is timed from the path that a calibration round measured, with a phase
+// of a few cycles swept over the rounds. A seal stream around the first deadline of each round
+// sets up the worst mix.
 class TwoTickRounds {
  public:
   struct Round {
     std::set<uint32_t> keys;
+    std::vector<FlowSpec> order;
     uint64_t first_tick = 0;
     int phase = 0;
     // filled in by measure()
     unsigned first_count = 0, second_count = 0;
     uint64_t first_deadline = 0, last_seal = 0;
     unsigned decisions = 0, slots = 0;
-    // eight openings in each of two ticks, and sixteen seals at one per four cycles
-    bool reached() const { return first_count == 8 && second_count == 8 && last_seal >= first_deadline + 60; }
+    // eight openings in each tick of the round, sealed at one per four cycles
+    bool reached() const {
+      unsigned keys = unsigned(order.size());
+      return first_count == 8 && (keys == 8 || second_count == 8) && last_seal + 4 >= first_deadline + 4 * keys;
+    }
   };
 
-  TwoTickRounds(Bench& bench, SliceWatch& watch, unsigned timeout_class, uint16_t timeout)
-      : bench_(bench), watch_(watch), timeout_class_(timeout_class), timeout_(timeout) {}
+  TwoTickRounds(Bench& bench, SliceWatch& watch, unsigned timeout_class, uint16_t timeout, unsigned keys = 16)
+      : bench_(bench), watch_(watch), timeout_class_(timeout_class), timeout_(timeout), keys_(keys) {}
+
+  // destination of each key of a round, by its place in the sending order
+  std::function<unsigned(unsigned index)> dest_of = [](unsigned index) { return index % 4; };
+  // more stimulus for a round, given the first deadline's cycle and time, called when the round is planned
+  // and before its keys are made
+  std::function<void(size_t round, uint64_t deadline_cycle, Time deadline)> extra;
+  // cycles from the planning of a round to its first opening
+  uint64_t plan_cycles = 200;
+  // cycles added to the computed time of the first opening, one round after the other
+  std::vector<int> phases = {0, 1, -1, 2, 0, 1};
+  // told the place in the sending order of the key that the calibration opened last
+  std::function<void(unsigned index)> calibrated;
 
   // false when the calibration round did not open
   bool run(unsigned round_count, SealStream& stream) {
@@ -380,7 +400,8 @@ class TwoTickRounds {
     bench_.run_while_not([&]() { return board.trace_events() >= board.events_sent(); }, bench_.now() + 30 * kUs,
                          200 * kNs);
     uint64_t sent_cycle = bench_.core_cycle();
-    send(keys(calibration_));
+    std::vector<FlowSpec> calibration_order = keys(calibration_);
+    send(calibration_order);
     uint64_t first_open = UINT64_MAX;
     auto opened = [&]() {
       unsigned count = 0;
@@ -395,26 +416,39 @@ class TwoTickRounds {
       bench_.report().fail(bench_.now(), "the calibration keys did not all open within 20 us");
       return false;
     }
-    uint64_t lead = first_open - sent_cycle;
-    printf("    calibration: first opening %llu cycles after the send\n", (unsigned long long)lead);
+    int64_t lead = int64_t(first_open - sent_cycle);
+    unsigned last_index = 0;
+    uint64_t last_open = 0;
+    for (unsigned index = 0; index < calibration_order.size(); ++index)
+      for (const eva::VectorRecord& vector : board.model().vectors())
+        if (vector.flow == calibration_order[index].flow && vector.open_cycle >= last_open) {
+          last_open = vector.open_cycle;
+          last_index = index;
+        }
+    printf("    calibration: first opening %llu cycles after the send, key %u opened last after %llu more\n",
+           (unsigned long long)lead, last_index, (unsigned long long)(last_open - first_open));
+    if (calibrated)
+      calibrated(last_index);
     bench_.run_until(bench_.now() + Time(timeout_ + 4) * tick_time(bench_));
 
     // each round a few microseconds after the one before
-    static const int phases[6] = {0, 1, -1, 2, 0, 1};
     const eva::ModelConfig& config = board.model().config();
     for (unsigned index = 0; index < round_count; ++index) {
       Round round;
       uint64_t now_cycle = bench_.core_cycle();
-      round.first_tick = (now_cycle + 200 - config.tick_origin_cycle) / 16 + 1;
-      round.phase = phases[index % 6];
+      round.first_tick = (now_cycle + plan_cycles - config.tick_origin_cycle) / 16 + 1;
+      round.phase = phases[index % phases.size()];
       int64_t open_cycle = int64_t(config.tick_origin_cycle + 16 * round.first_tick) + round.phase;
-      Time send_at = bench_.now() + Time(open_cycle - int64_t(lead) - int64_t(now_cycle)) * bench_.core_period();
-      std::vector<FlowSpec> order = keys(round.keys);
+      Time send_at = bench_.now() + Time(open_cycle - lead - int64_t(now_cycle)) * bench_.core_period();
+      uint64_t deadline = config.tick_origin_cycle + 16 * (round.first_tick + timeout_);
+      if (extra)
+        extra(rounds_.size(), deadline, bench_.now() + Time(deadline - now_cycle) * bench_.core_period());
+      round.order = keys(round.keys);
+      std::vector<FlowSpec> order = round.order;
       bench_.at(send_at, [this, order]() { send(order); });
 
-      // the stream fills the slice's FIFOs before the first deadline and lasts past the sixteenth seal
-      uint64_t deadline = config.tick_origin_cycle + 16 * (round.first_tick + timeout_);
-      stream.send(bench_.now() + Time(deadline - 60 - lead - now_cycle) * bench_.core_period(), 8);
+      // the stream fills the slice's FIFOs before the first deadline and lasts past the last seal
+      stream.send(bench_.now() + Time(int64_t(deadline) - 60 - lead - int64_t(now_cycle)) * bench_.core_period(), 6);
       rounds_.push_back(round);
       bench_.run_until(bench_.now() + Time(deadline + 400 - now_cycle) * bench_.core_period() + 3 * kUs);
     }
@@ -450,8 +484,8 @@ class TwoTickRounds {
  private:
   std::vector<FlowSpec> keys(std::set<uint32_t>& flows) {
     std::vector<FlowSpec> order;
-    for (unsigned index = 0; index < 16; ++index) {
-      unsigned dest = index % 4;
+    for (unsigned index = 0; index < keys_; ++index) {
+      unsigned dest = dest_of(index);
       uint32_t flow = flow_for_slice(bench_, index & 1, dest, 0);
       bench_.scoreboard().define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, timeout_class_));
       flows.insert(flow);
@@ -469,6 +503,7 @@ class TwoTickRounds {
   SliceWatch& watch_;
   unsigned timeout_class_;
   uint16_t timeout_;
+  unsigned keys_;
   std::set<uint32_t> calibration_;
   std::vector<Round> rounds_;
 };

@@ -1,0 +1,1078 @@
+// Latency corner scenarios
+
+#include <algorithm>
+#include <functional>
+#include <map>
+#include <memory>
+#include <set>
+
+#include "common.h"
+#include "scenarios.h"
+#include "slice_storm.h"
+#include "traffic.h"
+
+namespace tb {
+
+namespace {
+
+constexpr Time kSpecReadout = 2340 * kNs;
+
+// One vector against the bound of the specification's reading
+struct Figure {
+  const eva::VectorRecord* vector = nullptr;
+  Time latency = -1;
+  unsigned ahead = 0;
+  const eva::VectorRecord* first_ahead = nullptr;
+};
+
+Time reference_ps(const eva::VectorRecord& vector) {
+  return Time(vector.reason == eva::SealReason::timeout ? vector.deadline_ps : vector.last_member_ps);
+}
+
+uint64_t frame_end_ps(const eva::VectorRecord& vector) {
+  return vector.header_ps + 1000 * (128 + 32 * uint64_t(vector.handles.size()));
+}
+
+// latency from the last member or the deadline, and the frames of its link on the wire after that point
+Figure figure_of(Bench& bench, const eva::VectorRecord& vector) {
+  Figure figure;
+  figure.vector = &vector;
+  if (vector.state != eva::VectorState::dispatched || !vector.header_ps)
+    return figure;
+  Time reference = reference_ps(vector);
+  figure.latency = (Time(vector.header_ps) - reference) * kPs;
+  for (const eva::VectorRecord& other : bench.scoreboard().model().vectors())
+    if (other.id != vector.id && other.state == eva::VectorState::dispatched &&
+        eva::link_of(other.dest) == eva::link_of(vector.dest) && other.header_ps < vector.header_ps &&
+        Time(frame_end_ps(other)) > reference) {
+      ++figure.ahead;
+      if (!figure.first_ahead || other.header_ps < figure.first_ahead->header_ps)
+        figure.first_ahead = &other;
+    }
+  return figure;
+}
+
+void print_figure(const char* label, const Figure& figure) {
+  const eva::VectorRecord& vector = *figure.vector;
+  printf("    %s: flow %05x dest %u slice %u sealed by %s, %.3f us after its %s, %u older frame%s ahead", label,
+         vector.flow, vector.dest, vector.slice, eva::to_string(vector.reason), double(figure.latency) / kUs,
+         vector.reason == eva::SealReason::timeout ? "deadline" : "last member", figure.ahead,
+         figure.ahead == 1 ? "" : "s");
+  if (figure.first_ahead)
+    printf(" (first of %zu members, slice %u)", figure.first_ahead->handles.size(), figure.first_ahead->slice);
+  printf("\n");
+}
+
+// Fails each figure above the bound with at most one older frame ahead, and returns the worst of those
+Time check_bound(Bench& bench, const std::vector<Figure>& figures, Time bound, const char* what) {
+  Time worst = 0;
+  unsigned checked = 0, over = 0;
+  for (const Figure& figure : figures) {
+    if (figure.latency < 0) {
+      bench.report().fail(bench.now(), format("%s: flow %05x dest %u never left", what, figure.vector->flow,
+                                              figure.vector->dest));
+      continue;
+    }
+    if (figure.ahead > 1)
+      continue;
+    ++checked;
+    worst = std::max(worst, figure.latency);
+    if (figure.latency > bound) {
+      ++over;
+      bench.report().fail(Time(figure.vector->header_ps) * kPs,
+                          format("%s: flow %05x dest %u left %.3f us after its %s behind %u older frame, bound %.3f us",
+                                 what, figure.vector->flow, figure.vector->dest, double(figure.latency) / kUs,
+                                 figure.vector->reason == eva::SealReason::timeout ? "deadline" : "last member",
+                                 figure.ahead, double(bound) / kUs));
+    }
+  }
+  printf("    %s: %u vectors behind at most one older frame, worst %.3f us, %u above %.3f us\n", what, checked,
+         double(worst) / kUs, over, double(bound) / kUs);
+  return worst;
+}
+
+const eva::VectorRecord* record_of(Bench& bench, uint32_t flow, unsigned dest) {
+  for (const eva::VectorRecord& vector : bench.scoreboard().model().vectors())
+    if (vector.flow == flow && vector.dest == dest)
+      return &vector;
+  return nullptr;
+}
+
+// A count-sealed vector of 32 members: 31 sent early, the last one at its time
+struct FullVector {
+  uint32_t flow = 0;
+  unsigned dest = 0;
+};
+
+FullVector full_vector(Bench& bench, unsigned dest, unsigned slice, Time prefix, Time last, unsigned last_link) {
+  FullVector full;
+  full.dest = dest;
+  full.flow = flow_for_slice(bench, 0, dest, slice);
+  bench.scoreboard().define_flow(full.flow, make_context(eva::FlowClass::parallel, 32, 0, 3));
+  Scoreboard& board = bench.scoreboard();
+  bench.at(prefix, [&board, full]() {
+    for (unsigned member = 0; member < 31; ++member)
+      board.send_event(member % 8, full.flow, full.dest, 64);
+  });
+  bench.at(last, [&board, full, last_link]() { board.send_event(last_link, full.flow, full.dest, 64); });
+  return full;
+}
+
+// Seals, decisions and releases at the lock table ports, by cycle
+class LockPorts {
+ public:
+  explicit LockPorts(Bench& bench) : state_(std::make_shared<State>()) {
+    static const char* const names[5] = {"seal_valid", "seal_slot", "done_valid", "done_slot", "release_valid"};
+    Probe* probes[5] = {&state_->seal_valid, &state_->seal_slot, &state_->done_valid, &state_->done_slot,
+                        &state_->release_valid};
+    for (unsigned index = 0; index < 5; ++index)
+      *probes[index] = bench.design(names[index]);
+    std::shared_ptr<State> state = state_;
+    bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
+    if (!state_->complete())
+      bench.report().fail(bench.now(), "lock table seal, decision or release signals not found");
+  }
+
+  struct Seal {
+    uint64_t cycle = 0;
+    uint64_t done = 0;
+    unsigned slice = 0;
+  };
+
+  // the first seal of the slice taken from the cycle on
+  const Seal* seal_after(unsigned slice, uint64_t cycle) const {
+    for (const Seal& seal : state_->seals)
+      if (seal.slice == slice && seal.cycle >= cycle)
+        return &seal;
+    return nullptr;
+  }
+
+  // requests that entered from .. to - 1, seals of every slice and releases
+  unsigned requests(uint64_t from, uint64_t to) const {
+    unsigned count = 0;
+    for (const auto& entry : state_->entered)
+      if (entry.first >= from && entry.first < to)
+        count += entry.second;
+    return count;
+  }
+
+ private:
+  struct State {
+    Probe seal_valid, seal_slot, done_valid, done_slot, release_valid;
+    std::vector<Seal> seals;
+    std::map<unsigned, size_t> waiting;
+    std::map<uint64_t, unsigned> entered;
+
+    bool complete() const {
+      return seal_valid.valid() && seal_slot.valid() && done_valid.valid() && done_slot.valid() &&
+             release_valid.valid();
+    }
+
+    void sample(uint64_t cycle) {
+      if (!complete())
+        return;
+      uint64_t taken = seal_valid.read();
+      uint64_t done = done_valid.read();
+      unsigned count = unsigned(release_valid.read() & 1);
+      for (unsigned slice = 0; slice < 4; ++slice) {
+        if ((done >> slice) & 1) {
+          auto found = waiting.find(slice << 11 | unsigned((done_slot.read() >> (11 * slice)) & 0x7FF));
+          if (found != waiting.end()) {
+            seals[found->second].done = cycle;
+            waiting.erase(found);
+          }
+        }
+        if ((taken >> slice) & 1) {
+          ++count;
+          waiting[slice << 11 | unsigned((seal_slot.read() >> (11 * slice)) & 0x7FF)] = seals.size();
+          seals.push_back({cycle, 0, slice});
+        }
+      }
+      if (count)
+        entered[cycle] = count;
+    }
+  };
+  std::shared_ptr<State> state_;
+};
+
+// Core cycles in which slice 0 committed the events of each key that the scenario sent through it
+class KeyCommits {
+ public:
+  explicit KeyCommits(Bench& bench) : bench_(bench), state_(std::make_shared<State>()) {
+    state_->valid = bench.design_all("trace_event_valid");
+    state_->handle = bench.design_all("trace_event_handle");
+    std::shared_ptr<State> state = state_;
+    bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
+    if (!complete())
+      bench.report().fail(bench.now(), "slice trace signals not found");
+  }
+
+  bool complete() const { return state_->valid.size() == 4 && state_->handle.size() == 4; }
+
+  void send(Time when, unsigned link, uint32_t flow, unsigned dest) {
+    Bench& bench = bench_;
+    std::shared_ptr<State> state = state_;
+    bench_.at(when, [&bench, state, link, flow, dest]() {
+      state->keys[bench.scoreboard().send_event(link, flow, dest, 64)] = flow;
+    });
+  }
+
+  const std::vector<uint64_t>& of(uint32_t flow) const { return state_->commits[flow]; }
+
+ private:
+  struct State {
+    std::vector<Probe> valid, handle;
+    std::map<uint32_t, uint32_t> keys;
+    std::map<uint32_t, std::vector<uint64_t>> commits;
+
+    void sample(uint64_t cycle) {
+      if (valid.empty() || !valid[0].read())
+        return;
+      auto found = keys.find(uint32_t(handle[0].read()));
+      if (found != keys.end())
+        commits[found->second].push_back(cycle);
+    }
+  };
+  Bench& bench_;
+  std::shared_ptr<State> state_;
+};
+
+// An atomic vector's figure, the lock table seal of its slice that followed its seal, and whether a
+// full frame alone was ahead of it
+struct AtomicFigure {
+  Figure figure;
+  const LockPorts::Seal* seal = nullptr;
+  uint64_t path = 0;
+  bool full_ahead = false;
+};
+
+bool atomic_figure(Bench& bench, const LockPorts& ports, uint32_t flow, unsigned dest, AtomicFigure& result) {
+  const eva::VectorRecord* vector = record_of(bench, flow, dest);
+  if (!vector) {
+    bench.report().fail(bench.now(), format("the atomic vector of flow %05x is missing", flow));
+    return false;
+  }
+  result.figure = figure_of(bench, *vector);
+  result.seal = ports.seal_after(vector->slice, vector->seal_cycle);
+  if (result.seal && result.seal->done)
+    result.path = result.seal->done - result.seal->cycle;
+  else
+    result.seal = nullptr;
+  result.full_ahead = result.figure.ahead == 1 && result.figure.first_ahead &&
+                      result.figure.first_ahead->handles.size() == 32;
+  return true;
+}
+
+unsigned lock_set_of(uint32_t flow) { return (flow ^ flow >> 9 ^ flow >> 18) & 0x1FF; }
+
+// the open vectors of the round's keys at the target's deadline, itself included
+unsigned b_of(Bench& bench, const TwoTickRounds::Round& round, const eva::VectorRecord& target, uint16_t timeout) {
+  const eva::ModelConfig& config = bench.scoreboard().model().config();
+  uint64_t deadline = config.tick_origin_cycle + 16 * (target.open_tick + timeout);
+  unsigned count = 0;
+  for (const eva::VectorRecord& vector : bench.scoreboard().model().vectors())
+    if (round.keys.count(vector.flow) && vector.state != eva::VectorState::open &&
+        config.tick_origin_cycle + 16 * (vector.open_tick + timeout) <= deadline && vector.seal_cycle >= deadline)
+      ++count;
+  return count;
+}
+
+// Aims the last member of a full frame of link 0 so that its header leaves just before the grant
+// of the round's last timed-out vector, from what the round before showed: which key was sealed
+// last and how long after the first deadline, and how long the frame took from its last member
+// to its header. A small sweep around the aim covers the rest.
+class Aim {
+ public:
+  Aim(Bench& bench, TwoTickRounds& rounds) : bench_(bench), rounds_(rounds) {}
+
+  // called when round r is planned, before its keys are made
+  Time plan(size_t round, uint64_t deadline_cycle, Time deadline, unsigned& target) {
+    if (round > 0)
+      learn(rounds_.rounds()[round - 1], target);
+    static const int sweep[4] = {0, -1, 1, -2};
+    Time last = deadline + seal_after_ + 300 * kNs - path_ + Time(sweep[round % 4]) * 40 * kNs;
+    deadlines_.push_back(deadline_cycle);
+    sent_.push_back(last);
+    return last;
+  }
+
+  std::vector<FullVector> fulls;
+
+ private:
+  void learn(const TwoTickRounds::Round& round, unsigned& target) {
+    Scoreboard& board = bench_.scoreboard();
+    uint64_t latest = 0;
+    for (unsigned index = 0; index < round.order.size(); ++index) {
+      const eva::VectorRecord* vector = record_of(bench_, round.order[index].flow, round.order[index].dest);
+      if (vector && vector->state != eva::VectorState::open && vector->seal_cycle >= latest) {
+        latest = vector->seal_cycle;
+        target = index;
+      }
+    }
+    size_t previous = deadlines_.size() - 1;
+    if (latest > deadlines_[previous])
+      seal_after_ = Time(latest - deadlines_[previous]) * bench_.core_period();
+    const eva::VectorRecord* full =
+        fulls.size() > previous ? record_of(bench_, fulls[previous].flow, fulls[previous].dest) : nullptr;
+    if (full && full->header_ps)
+      path_ = Time(full->header_ps) * kPs - sent_[previous];
+    (void)board;
+  }
+
+  Bench& bench_;
+  TwoTickRounds& rounds_;
+  Time seal_after_ = 490 * kNs;
+  Time path_ = 900 * kNs;
+  std::vector<uint64_t> deadlines_;
+  std::vector<Time> sent_;
+};
+
+// Rounds of timed-out vectors of slice 0 at the worst mix, of which the one on destination 0 has
+// credit and the others wait without it, so that it is the last sealed and has only the frames
+// of link 0 ahead. A full frame of slice 1 on link 0 is aimed at its grant in every round.
+class TargetRounds {
+ public:
+  static constexpr uint16_t kTimeout = 30;
+
+  struct Result {
+    const TwoTickRounds::Round* round = nullptr;
+    const eva::VectorRecord* vector = nullptr;
+    Figure figure;
+    unsigned b = 0;
+    // sealed last of its round at the worst mix, with the full frame alone ahead
+    bool behind_full = false;
+  };
+
+  TargetRounds(Bench& bench, unsigned keys, unsigned full_link)
+      : bench_(bench), watch_(bench), stream_(bench), rounds_(bench, watch_, 2, kTimeout, keys), aim_(bench, rounds_),
+        full_link_(full_link) {
+    set_timeout_register(bench, 2, kTimeout);
+    rounds_.plan_cycles = 800;
+    if (keys < 16)
+      rounds_.phases = {2, 3, 1, 2, 3, 4};
+    target_ = keys - 1;
+    rounds_.dest_of = [this](unsigned index) { return index == target_ ? 0u : SealStream::kDests[index % 9]; };
+    rounds_.calibrated = [this](unsigned index) { target_ = index; };
+  }
+
+  // runs ten rounds, the scenario adding its own stimulus around the full frame's last member
+  bool run(std::function<void(size_t round, Time last)> more) {
+    rounds_.extra = [this, more](size_t round, uint64_t deadline_cycle, Time deadline) {
+      Time last = aim_.plan(round, deadline_cycle, deadline, target_);
+      if (more)
+        more(round, last);
+      aim_.fulls.push_back(full_vector(bench_, 1, 1, bench_.now(), last, full_link_));
+    };
+    bool ran = rounds_.run(10, stream_);
+    stream_.end();
+    drain(bench_, 5 * kUs, bench_.now() + 200 * kUs);
+    if (!ran)
+      return false;
+    rounds_.measure();
+    for (const TwoTickRounds::Round& round : rounds_.rounds()) {
+      Result result;
+      result.round = &round;
+      for (const FlowSpec& spec : round.order)
+        if (spec.dest == 0)
+          result.vector = record_of(bench_, spec.flow, 0);
+      if (!result.vector) {
+        bench_.report().fail(bench_.now(), "a round's vector of destination 0 is missing");
+        continue;
+      }
+      result.figure = figure_of(bench_, *result.vector);
+      result.b = b_of(bench_, round, *result.vector, kTimeout);
+      result.behind_full = round.reached() && result.vector->seal_cycle == round.last_seal &&
+                           result.figure.ahead == 1 && result.figure.first_ahead &&
+                           result.figure.first_ahead->handles.size() == 32 && result.figure.first_ahead->slice == 1;
+      results_.push_back(result);
+    }
+    return true;
+  }
+
+  const std::vector<Result>& results() const { return results_; }
+
+  std::vector<Figure> figures() const {
+    std::vector<Figure> figures;
+    for (const Result& result : results_)
+      figures.push_back(result.figure);
+    return figures;
+  }
+
+ private:
+  Bench& bench_;
+  SliceWatch watch_;
+  SealStream stream_;
+  TwoTickRounds rounds_;
+  Aim aim_;
+  unsigned full_link_;
+  unsigned target_ = 0;
+  std::vector<Result> results_;
+};
+
+void end_checks(Bench& bench) {
+  check_all_delivered(bench, bench.now());
+  bench.scoreboard().print_summary(stdout);
+  check_clean_links(bench);
+}
+
+}  // namespace
+
+// Sixteen timed-out vectors of slice 0 from two ticks of eight openings at the worst mix. The one
+// on destination 0 has credit and a full frame of slice 1 started ahead of it on its link, the
+// others wait without credit, so that it is the sixteenth sealed and waits behind one frame.
+static void corner_two_ticks(Bench& bench) {
+  TargetRounds rounds(bench, 16, 0);
+  if (!rounds.run(nullptr))
+    return;
+  unsigned reached = 0;
+  const eva::ModelConfig& config = bench.scoreboard().model().config();
+  for (const TargetRounds::Result& result : rounds.results()) {
+    const TwoTickRounds::Round& round = *result.round;
+    const eva::VectorRecord& vector = *result.vector;
+    reached += result.behind_full;
+    printf("    round: %u and %u opened, seals for %llu cycles after the first deadline, destination 0 sealed %lld "
+           "cycles after its deadline with b = %u%s\n", round.first_count, round.second_count,
+           (unsigned long long)(round.last_seal - round.first_deadline),
+           (long long)(vector.seal_cycle - (config.tick_origin_cycle + 16 * (vector.open_tick + TargetRounds::kTimeout))),
+           result.b, result.behind_full ? ", case reached" : "");
+    print_figure("      destination 0", result.figure);
+  }
+  if (!reached)
+    bench.report().fail(bench.now(), "no round sealed the vector of destination 0 sixteenth at the worst mix behind "
+                                     "one full frame, so the case was not reached");
+  check_bound(bench, rounds.figures(), 2 * kUs, "two-tick timeout");
+  end_checks(bench);
+}
+
+// Eight timed-out vectors of slice 0 in one tick at the worst mix, the one with credit on link 0
+// behind a full frame of slice 1. With three full vectors of slice 1 on the other links sealed
+// just before it, that frame waits in the read-out of slice 1, and without them a stream of
+// single vectors of slice 0 on the other links holds link 0's turn by the slice spacing.
+enum class Ahead { readout, spacing };
+
+static void timeout_behind_frame(Bench& bench, Ahead ahead, Time bound, const char* what) {
+  Scoreboard& board = bench.scoreboard();
+  TargetRounds rounds(bench, 8, 1);
+  bool ran = rounds.run([&](size_t, Time last) {
+    static const unsigned others[3] = {4, 8, 12};
+    for (unsigned index = 0; index < 3; ++index) {
+      if (ahead == Ahead::readout) {
+        full_vector(bench, others[index], 1, bench.now(), last - 40 * kNs, 2 * index + 2);
+        continue;
+      }
+
+      // full frames of slice 2 on links 1 to 3 beside the one of link 0, and behind each a single vector of
+      // slice 0, so that all four links take a vector of slice 0 at about the same time
+      full_vector(bench, others[index], 2, bench.now(), last, 2 * index + 2);
+      unsigned dest = others[index];
+      uint32_t flow = flow_for_slice(bench, 0, dest, 0);
+      board.define_flow(flow, make_context(eva::FlowClass::parallel, 1));
+      unsigned link = 2 * index + 3;
+      bench.at(last + 100 * kNs, [&board, flow, dest, link]() { board.send_event(link, flow, dest, 64); });
+    }
+  });
+  if (!ran)
+    return;
+
+  unsigned reached = 0;
+  Time spacing = 8 * bench.core_period() + 1 * kNs;
+  for (const TargetRounds::Result& result : rounds.results()) {
+    const TwoTickRounds::Round& round = *result.round;
+
+    // stages at the pins of the vector and of the frame ahead
+    const SeenVector* seen = nullptr;
+    const SeenVector* frame = nullptr;
+    for (const SeenVector& candidate : board.vectors()) {
+      if (candidate.frame.header_ps == result.vector->header_ps && candidate.link == 0)
+        seen = &candidate;
+      if (result.figure.first_ahead && candidate.frame.header_ps == result.figure.first_ahead->header_ps &&
+          candidate.link == 0)
+        frame = &candidate;
+    }
+    bool here = false;
+    Time wait = -1;
+    if (ahead == Ahead::readout) {
+      if (frame && frame->stages.grant >= 0 && frame->stages.readout >= 0)
+        wait = frame->stages.readout - frame->stages.grant;
+      here = result.behind_full && wait >= 30 * bench.core_period();
+      printf("    round: %u opened in one tick, seals for %llu cycles after the deadline, b = %u, the frame ahead "
+             "waited %.3f us from its grant to its first beat%s\n", round.first_count,
+             (unsigned long long)(round.last_seal - round.first_deadline), result.b, double(wait) / kUs,
+             here ? ", case reached" : "");
+    } else {
+      Time previous = -1;
+      for (const SeenVector& other : board.vectors())
+        if (seen && other.stages.slice == 0 && other.stages.grant >= 0 && other.stages.grant < seen->stages.grant)
+          previous = std::max(previous, other.stages.grant);
+      wait = seen && previous >= 0 ? seen->stages.grant - previous : -1;
+      here = result.behind_full && wait >= 0 && wait <= spacing;
+      printf("    round: %u opened in one tick, seals for %llu cycles after the deadline, b = %u, granted %.1f ns "
+             "after the last grant of slice 0%s\n", round.first_count,
+             (unsigned long long)(round.last_seal - round.first_deadline), result.b, double(wait) / kNs,
+             here ? ", case reached" : "");
+    }
+    reached += here;
+    print_figure("      destination 0", result.figure);
+  }
+  if (!reached)
+    bench.report().fail(bench.now(), ahead == Ahead::readout
+                                         ? "no round put the eighth timed-out vector at the worst mix behind a full "
+                                           "frame that waited in its slice's read-out, so the case was not reached"
+                                         : "no round put the eighth timed-out vector at the worst mix behind a full "
+                                           "frame with its grant held by the slice spacing, so the case was not "
+                                           "reached");
+  check_bound(bench, rounds.figures(), bound, what);
+  end_checks(bench);
+}
+
+static void corner_timeout_readout(Bench& bench) {
+  timeout_behind_frame(bench, Ahead::readout, 2 * kUs, "timeout behind a read-out wait");
+}
+
+static void corner_timeout_spacing(Bench& bench) {
+  timeout_behind_frame(bench, Ahead::spacing, 2 * kUs, "timeout behind the slice spacing");
+}
+
+// test case 23: the same, reported against the specification's 2.34 us
+static void slice_case_23(Bench& bench) {
+  timeout_behind_frame(bench, Ahead::readout, kSpecReadout, "test case 23");
+}
+
+// Events of one key entering slice 0 one to three slots after the event that opens its vector
+// and after the one that seals it, with count limits 2 and 32. The reference model checks every
+// member and every vector, so a third event that opened a second vector or joined a sealed one fails.
+static void slice_case_21(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  KeyCommits commits(bench);
+  if (!commits.complete())
+    return;
+
+  // three events of a new key each round, on three links at once, with a few nanoseconds between the links
+  std::uniform_int_distribution<unsigned> pick(0, 7);
+  std::uniform_int_distribution<int> skew(0, 40);
+  std::map<uint32_t, unsigned> limit_of;
+  const unsigned round_count = 240;
+  for (unsigned round = 0; round < round_count; ++round) {
+    unsigned limit = round % 2 ? 32 : 2;
+    unsigned dest = round % 16;
+    uint32_t flow = flow_for_slice(bench, round & 1, dest, 0);
+    board.define_flow(flow, make_context(eva::FlowClass::parallel, limit, 0, 3));
+    limit_of[flow] = limit;
+    unsigned links[3] = {pick(bench.random()), 0, 0};
+    links[1] = (links[0] + 1 + pick(bench.random()) % 7) % 8;
+    do
+      links[2] = pick(bench.random());
+    while (links[2] == links[0] || links[2] == links[1]);
+    Time start = bench.now() + 100 * kNs;
+    for (unsigned index = 0; index < 3; ++index)
+      commits.send(start + (index ? Time(skew(bench.random())) * kNs : 0), links[index], flow, dest);
+    bench.run_until(bench.now() + 1 * kUs);
+  }
+
+  // seal the open vectors by count, at 25 M events/s, which slice 0 takes without a backlog
+  std::vector<FlowSpec> rest;
+  for (const eva::VectorRecord& vector : board.model().vectors())
+    if (vector.state == eva::VectorState::open && limit_of.count(vector.flow))
+      for (size_t member = vector.handles.size(); member < vector.count_limit; ++member)
+        rest.push_back(FlowSpec{vector.flow, vector.dest, 64, 1.0});
+  Time rest_start = bench.now();
+  for (size_t index = 0; index < rest.size(); ++index) {
+    FlowSpec spec = rest[index];
+    unsigned link = unsigned(index % 8);
+    bench.at(rest_start + Time(index) * 40 * kNs,
+             [&board, spec, link]() { board.send_event(link, spec.flow, spec.dest, spec.bytes); });
+  }
+  bench.run_until(rest_start + Time(rest.size()) * 40 * kNs);
+  drain(bench, 5 * kUs, bench.now() + 60 * kUs);
+
+  // offsets in slots between the commits of the opening or sealing event and the next one of the key
+  unsigned seen[2][2][4] = {};
+  for (const auto& entry : limit_of) {
+    const std::vector<uint64_t>& cycles = commits.of(entry.first);
+    unsigned limit_index = entry.second == 2 ? 0 : 1;
+    for (size_t index = 0; index + 1 < cycles.size() && index < 2; ++index) {
+      uint64_t slots = (cycles[index + 1] - cycles[index]) / 2;
+      // the second event of limit 2 seals, so the third follows a seal
+      unsigned after = limit_index == 0 && index == 1 ? 1 : 0;
+      if (index == 1 && limit_index == 1)
+        continue;
+      if (slots >= 1 && slots <= 3)
+        ++seen[limit_index][after][slots];
+    }
+  }
+  printf("    commits one, two and three slots apart: limit 2 after the opening %u, %u, %u and after the seal %u, %u, "
+         "%u; limit 32 after the opening %u, %u, %u\n", seen[0][0][1], seen[0][0][2], seen[0][0][3], seen[0][1][1],
+         seen[0][1][2], seen[0][1][3], seen[1][0][1], seen[1][0][2], seen[1][0][3]);
+  for (unsigned slots = 1; slots <= 3; ++slots)
+    if (!seen[0][0][slots] || !seen[0][1][slots] || !seen[1][0][slots])
+      bench.report().fail(bench.now(), format("no event of a key entered %u slots after the opening or seal of each "
+                                              "kind, so the case was not reached", slots));
+
+  // every key of limit 2 left as one vector of two and one of one, every key of limit 32 as one vector
+  unsigned wrong = 0;
+  for (const auto& entry : limit_of) {
+    std::vector<const SeenVector*> out = board.vectors_of(entry.first);
+    size_t expected = entry.second == 2 ? 2 : 1;
+    if (out.size() != expected)
+      ++wrong;
+  }
+  if (wrong)
+    bench.report().fail(bench.now(), format("%u keys left in another number of vectors than their limit gives", wrong));
+  end_checks(bench);
+}
+
+// A key opened behind another key of its timeout class, then sealed by count by an event a few
+// slots later, so that its unlink uses a forwarded previous link. Both the key ahead of it and a
+// key opened after it must still time out at their deadlines.
+static void slice_case_22(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  const uint16_t timeout = 20;
+  set_timeout_register(bench, 2, timeout);
+  KeyCommits commits(bench);
+  if (!commits.complete())
+    return;
+
+  std::uniform_int_distribution<unsigned> pick(0, 7);
+  std::uniform_int_distribution<int> skew(0, 60);
+  std::set<uint32_t> timing_out, sealed;
+  const unsigned round_count = 120;
+  for (unsigned round = 0; round < round_count; ++round) {
+    unsigned dest = round % 16;
+    uint32_t ahead = flow_for_slice(bench, 0, dest, 0);
+    uint32_t key = flow_for_slice(bench, 1, (dest + 5) % 16, 0);
+    uint32_t after = flow_for_slice(bench, 0, (dest + 9) % 16, 0);
+    board.define_flow(ahead, make_context(eva::FlowClass::parallel, 32, 0, 2));
+    board.define_flow(key, make_context(eva::FlowClass::parallel, 2, 0, 2));
+    board.define_flow(after, make_context(eva::FlowClass::parallel, 32, 0, 2));
+    timing_out.insert(ahead);
+    timing_out.insert(after);
+    sealed.insert(key);
+    unsigned first = pick(bench.random());
+    unsigned second = (first + 1 + pick(bench.random()) % 7) % 8;
+    Time start = bench.now() + 100 * kNs;
+    commits.send(start, first, ahead, dest);
+    commits.send(start, second, key, (dest + 5) % 16);
+    commits.send(start + 1 * kNs + Time(skew(bench.random())) * kNs, first, key, (dest + 5) % 16);
+    commits.send(start + 300 * kNs, second, after, (dest + 9) % 16);
+    bench.run_until(bench.now() + 1500 * kNs);
+  }
+  bench.run_until(bench.now() + Time(timeout + 10) * tick_time(bench));
+  drain(bench, 5 * kUs, bench.now() + 60 * kUs);
+
+  // slots between the opening and the sealing event of the middle key
+  unsigned seen[8] = {};
+  for (uint32_t flow : sealed) {
+    const std::vector<uint64_t>& cycles = commits.of(flow);
+    if (cycles.size() == 2)
+      ++seen[std::min<uint64_t>((cycles[1] - cycles[0]) / 2, 7)];
+  }
+  printf("    sealing event of the middle key 1 to 6 slots after its opening: %u, %u, %u, %u, %u, %u\n", seen[1], seen[2],
+         seen[3], seen[4], seen[5], seen[6]);
+  if (!seen[3])
+    bench.report().fail(bench.now(), "no middle key was sealed by an event three slots after its opening, so the case "
+                                     "was not reached");
+  for (uint32_t flow : sealed)
+    for (const SeenVector* vector : board.vectors_of(flow))
+      if (vector->frame.header.reason != eva::SealReason::count)
+        bench.report().fail(bench.now(), format("middle key %05x left sealed by %s", flow,
+                                                eva::to_string(vector->frame.header.reason)));
+  std::vector<Deadline> deadlines = timed_out(bench, timing_out, timeout);
+  if (deadlines.size() != timing_out.size())
+    bench.report().fail(bench.now(), format("%zu of %zu keys around the middle one sealed by timeout", deadlines.size(),
+                                            timing_out.size()));
+  check_timeout_seals(bench, deadlines);
+  end_checks(bench);
+}
+
+// Eight atomic flows of one lock table set, each holding its lock while its release is held
+static void corner_lock_set(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  Occurrences counters(bench, {102});
+  const unsigned count = 8;
+  std::vector<FlowSpec> flows;
+  unsigned set = 0;
+  // The bank is the parity of the set, so the flows of one set share a bank.
+  while (flows.size() < count) {
+    unsigned dest = 4 + unsigned(flows.size()) % 12;
+    uint32_t flow = flow_in_bank(bench, 0);
+    if (flows.empty())
+      set = lock_set_of(flow);
+    else if (lock_set_of(flow) != set)
+      continue;
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+    flows.push_back(FlowSpec{flow, dest, 64, 1.0});
+  }
+  printf("    %u atomic flows in lock table set %u\n", count, set);
+  std::set<uint32_t> members;
+  for (const FlowSpec& spec : flows)
+    members.insert(spec.flow);
+  board.worker().rule = [&members](const eva::VectorHeader& header, WorkerAnswer& answer) {
+    answer.hold = members.count(header.flow) != 0;
+  };
+  Sequence first(bench, flows);
+  first.start(bench.now());
+  bench.run_until(bench.now() + 10 * kUs);
+  size_t holding = board.held_releases();
+  uint64_t drops = counters.since(102);
+  printf("    %zu of %u flows hold their locks, %llu vectors dropped with the lock table full\n", holding, count,
+         (unsigned long long)drops);
+
+  // every flow sends a second vector once its lock is free
+  board.worker().rule = nullptr;
+  board.release_held();
+  Sequence second(bench, flows);
+  second.start(bench.now() + 2 * kUs);
+  bench.run_until(bench.now() + 10 * kUs);
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+  drops = counters.since(102);
+  printf("    %llu vectors dropped with the lock table full in all\n", (unsigned long long)drops);
+  if (holding != count)
+    bench.report().fail(bench.now(), format("%zu of %u atomic flows of one lock table set held their locks", holding,
+                                            count));
+  if (drops)
+    bench.report().fail(bench.now(), format("%llu atomic vectors of one lock table set dropped with the lock table "
+                                            "full", (unsigned long long)drops));
+  end_checks(bench);
+}
+
+// Atomic vectors of slice 0 whose flows hold no lock, sealed while seals of the other slices
+// reach the lock table in the same cycles, each behind a full frame of link 0
+static void corner_atomic_requests(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  LockPorts ports(bench);
+  const unsigned round_count = 10;
+  struct Round {
+    uint32_t flow;
+    Time last;
+  };
+  std::vector<Round> rounds;
+  Time start = bench.now() + 8 * kUs;
+  for (unsigned round = 0; round < round_count; ++round) {
+    Time at = start + Time(round) * 6 * kUs;
+
+    // the target and six atomic flows of slices 1 to 3, sealed by one event each in the same frame time
+    uint32_t flow = flow_for_slice(bench, 0, 0, 0);
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+    rounds.push_back({flow, at});
+    bench.at(at, [&board, flow]() { board.send_event(0, flow, 0, 64); });
+    for (unsigned index = 0; index < 7; ++index) {
+      unsigned dest = 4 + index;
+      uint32_t other = flow_for_slice(bench, index & 1, dest, 1 + index % 3);
+      board.define_flow(other, make_context(eva::FlowClass::atomic, 1));
+      unsigned link = 1 + index;
+      bench.at(at, [&board, other, dest, link]() { board.send_event(link, other, dest, 64); });
+    }
+
+    // a full frame of slice 1 on link 0 whose header starts about when the target is granted
+    full_vector(bench, 1, 1, at - 5 * kUs, at - 300 * kNs + Time(round) * 40 * kNs, 1 + round % 7);
+  }
+  bench.run_until(start + Time(round_count) * 6 * kUs);
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+
+  std::vector<Figure> figures;
+  unsigned reached = 0;
+  for (size_t index = 0; index < rounds.size(); ++index) {
+    AtomicFigure atomic;
+    if (!atomic_figure(bench, ports, rounds[index].flow, 0, atomic))
+      continue;
+    unsigned ahead = atomic.seal ? ports.requests(atomic.seal->cycle - 4, atomic.seal->cycle + 1) - 1 : 0;
+    bool here = atomic.full_ahead && ahead > 2;
+    reached += here;
+    printf("    round %zu: seal to decision %llu cycles, %u other requests entered in the 4 cycles up to its seal%s\n",
+           index, (unsigned long long)atomic.path, ahead, here ? ", case reached" : "");
+    print_figure("      atomic vector", atomic.figure);
+    figures.push_back(atomic.figure);
+  }
+  if (!reached)
+    bench.report().fail(bench.now(), "no atomic vector had more than two lock requests ahead and a full frame ahead, "
+                                     "so the case was not reached");
+  check_bound(bench, figures, 2 * kUs, "atomic behind lock requests");
+  end_checks(bench);
+}
+
+// Atomic vectors of slice 0 whose flows hold no lock, sealed during a storm of lock releases at
+// the full rate of the eight links, each behind a full frame of link 0
+static void corner_atomic_storm(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  LockPorts ports(bench);
+  set_watchdog_register(bench, 0);
+  board.worker().avoid_link = 0;
+  const unsigned per_dest = 64;
+  for (unsigned dest = 4; dest < 16; ++dest)
+    set_credit_register(bench, dest, per_dest);
+
+  // atomic flows, at most two in a lock table set, their releases held
+  std::vector<FlowSpec> order;
+  unsigned per_set[512] = {};
+  std::set<uint32_t> storm;
+  for (unsigned index = 0; index < 12 * per_dest; ++index) {
+    uint32_t flow = 0;
+    do
+      flow = flow_in_bank(bench, index & 1);
+    while (per_set[lock_set_of(flow)] >= 2);
+    ++per_set[lock_set_of(flow)];
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+    storm.insert(flow);
+    order.push_back(FlowSpec{flow, 4 + index % 12, 64, 1.0});
+  }
+  board.worker().rule = [&storm](const eva::VectorHeader& header, WorkerAnswer& answer) {
+    answer.hold = storm.count(header.flow) != 0;
+  };
+  Sequence fill(bench, order);
+  fill.start(bench.now());
+  bool filled = bench.run_while_not([&]() { return board.held_releases() >= order.size(); }, bench.now() + 150 * kUs,
+                                    1 * kUs);
+  printf("    %zu storm releases held at %.3f us\n", board.held_releases(), double(bench.now()) / kUs);
+  if (!filled)
+    bench.report().fail(bench.now(), format("%zu of %zu storm releases held after the fill", board.held_releases(),
+                                            order.size()));
+
+  // targets on link 0, which carries no release, every 2.5 us from 1 us into the storm, with the full
+  // frames ahead of them swept
+  Time storm_start = bench.now() + 6 * kUs;
+  const unsigned round_count = 5;
+  std::vector<uint32_t> targets;
+  for (unsigned round = 0; round < round_count; ++round) {
+    Time at = storm_start + 1 * kUs + Time(round) * 2500 * kNs;
+    uint32_t flow = 0;
+    do
+      flow = flow_for_slice(bench, round & 1, round % 4, 0);
+    while (per_set[lock_set_of(flow)] >= 1);
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+    targets.push_back(flow);
+    unsigned dest = round % 4;
+    bench.at(at, [&board, flow, dest]() { board.send_event(0, flow, dest, 64); });
+    full_vector(bench, (round + 1) % 4, 1, storm_start - 5 * kUs, at - 300 * kNs + Time(round) * 50 * kNs, 0);
+  }
+  bench.run_until(storm_start);
+  uint64_t storm_cycle = bench.core_cycle();
+  board.worker().rule = nullptr;
+  board.release_held();
+  bench.run_until(storm_start + 15 * kUs);
+  uint64_t storm_end = bench.core_cycle();
+  unsigned releases = ports.requests(storm_cycle, storm_end);
+  printf("    %u lock table requests in the %.1f us from the storm, %.2f per cycle\n", releases,
+         double(15 * kUs) / kUs, double(releases) / double(storm_end - storm_cycle));
+  drain(bench, 5 * kUs, bench.now() + 60 * kUs);
+
+  std::vector<Figure> figures;
+  unsigned reached = 0;
+  for (size_t index = 0; index < targets.size(); ++index) {
+    AtomicFigure atomic;
+    if (!atomic_figure(bench, ports, targets[index], unsigned(index % 4), atomic))
+      continue;
+    unsigned during = atomic.seal ? ports.requests(atomic.seal->cycle, atomic.seal->done) : 0;
+    bool here = atomic.full_ahead && during > 3;
+    reached += here;
+    printf("    round %zu: seal to decision %llu cycles with %u requests entering meanwhile%s\n", index,
+           (unsigned long long)atomic.path, during, here ? ", case reached" : "");
+    print_figure("      atomic vector", atomic.figure);
+    figures.push_back(atomic.figure);
+  }
+  if (!reached)
+    bench.report().fail(bench.now(), "no atomic vector sealed in the storm behind a full frame, so the case was not "
+                                     "reached");
+  check_bound(bench, figures, 2 * kUs, "atomic in a release storm");
+  for (unsigned dest = 4; dest < 16; ++dest)
+    set_credit_register(bench, dest, 16);
+  end_checks(bench);
+}
+
+// Count seals of slice 0 while it takes more than 0.225 of the messages at the full rate, and
+// timeouts opened eight a tick keep every other slot of the slice
+static void corner_count_share(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  SliceWatch watch(bench);
+  const uint16_t timeout = 30;
+  set_timeout_register(bench, 2, timeout);
+  SealStream stream(bench);
+  Time tick = tick_time(bench);
+
+  // Full-rate traffic, 12 of 32 flows in slice 0 on links 0 and 1 and the others on links 2 and 3, so
+  // that most vectors of slice 0 wait behind one frame at most. Their timeout class seals what is left
+  // open at the end.
+  set_timeout_register(bench, 0, 200);
+  std::vector<FlowSpec> flows;
+  std::set<uint32_t> hot;
+  for (unsigned index = 0; index < 32; ++index) {
+    unsigned dest = index < 12 ? 4 * (index % 2) : 8 + 4 * (index % 2);
+    uint32_t flow = flow_for_slice(bench, index & 1, dest, index < 12 ? 0 : 1 + index % 3);
+    board.define_flow(flow, make_context(eva::FlowClass::parallel, index < 12 ? 16 : 8, 0, 0));
+    flows.push_back(FlowSpec{flow, dest, 64, 1.0});
+    if (index < 12)
+      hot.insert(flow);
+  }
+  uint64_t fifo_before = occurrences(bench, 4, 6, 8);
+  Time start = bench.now();
+  Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
+  traffic.start(start, start + 40 * kUs);
+
+  // eight keys of slice 0 a tick for 24 ticks, on destinations without credit, so the timeouts wait from the first
+  // deadline for about 7 us
+  std::set<uint32_t> keys;
+  Time open = start + 5 * kUs;
+  for (unsigned tick_index = 0; tick_index < 24; ++tick_index)
+    for (unsigned index = 0; index < 8; ++index) {
+      unsigned dest = SealStream::kDests[(tick_index + index) % 9];
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+      board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 2));
+      keys.insert(flow);
+      unsigned link = index;
+      bench.at(open + Time(tick_index) * tick, [&board, flow, dest, link]() { board.send_event(link, flow, dest, 64); });
+    }
+  Time window_from = open + Time(timeout) * tick;
+  Time window_to = window_from + 7 * kUs;
+  bench.run_until(window_from);
+  uint64_t sent_before = board.events_sent();
+  size_t hot_before = 0;
+  for (uint32_t flow : hot)
+    hot_before += board.vectors_of(flow).size();
+  uint64_t messages_before = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8);
+  bench.run_until(window_to);
+  uint64_t messages = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8) - messages_before;
+  bench.run_until(start + 40 * kUs);
+  stream.end();
+  drain(bench, 5 * kUs, bench.now() + 200 * kUs);
+  (void)sent_before;
+  (void)hot_before;
+
+  // share of the messages for slice 0 in the window, from the events sent then
+  uint64_t slice0 = 0;
+  for (const eva::VectorRecord& vector : board.model().vectors())
+    if (vector.slice == 0)
+      for (uint32_t member : vector.handles) {
+        const SentEvent* event = board.sent_event(member);
+        if (event && event->sent >= window_from && event->sent < window_to)
+          ++slice0;
+      }
+  double share = messages ? double(slice0) / double(messages) : 0;
+  std::vector<Deadline> deadlines = timed_out(bench, keys, timeout);
+  uint64_t first = UINT64_MAX, last = 0;
+  for (const Deadline& deadline : deadlines) {
+    first = std::min(first, deadline.cycle);
+    last = std::max(last, deadline.vector->seal_cycle);
+  }
+  double per_seal = deadlines.empty() ? 0 : double(last - first) / double(deadlines.size());
+  printf("    slice 0 took %.3f of the %llu messages of the window, %zu timeouts sealed at one per %.2f cycles, events "
+         "left waiting up to %llu cycles\n", share, (unsigned long long)messages, deadlines.size(), per_seal,
+         (unsigned long long)watch.longest_stall(0));
+
+  // count-sealed vectors of slice 0 whose last member arrived in the window
+  std::vector<Figure> figures;
+  for (const eva::VectorRecord& vector : board.model().vectors())
+    if (hot.count(vector.flow) && vector.reason == eva::SealReason::count && Time(vector.last_member_ps) * kPs >= window_from &&
+        Time(vector.last_member_ps) * kPs < window_to)
+      figures.push_back(figure_of(bench, vector));
+  // Timeouts waiting in every slot give events one slot in four, the worst mix for events, and then seal at
+  // three slots in four or at one in two while sealing lock decisions wait too.
+  bool reached = share > 0.225 && per_seal >= 2.5 && per_seal <= 4.5 && watch.longest_stall(0) >= 8 &&
+                 !figures.empty();
+  if (!reached)
+    bench.report().fail(bench.now(), "slice 0 did not take more than 0.225 of the messages at the worst mix, so the "
+                                     "case was not reached");
+  check_bound(bench, figures, 2 * kUs, "count seal at a slice share above 0.225");
+
+  // The backlog of slice 0 can fill ingress FIFOs, which count what they drop.
+  uint64_t fifo = occurrences(bench, 4, 6, 8) - fifo_before;
+  std::vector<SentEvent> lost = lost_events(bench);
+  printf("    %llu messages dropped at full ingress FIFOs, %zu events not delivered\n", (unsigned long long)fifo,
+         lost.size());
+  if (lost.size() > fifo)
+    bench.report().fail(bench.now(), format("%zu events lost against %llu messages counted at full ingress FIFOs",
+                                            lost.size(), (unsigned long long)fifo));
+  board.print_summary(stdout);
+  check_clean_links(bench);
+}
+
+// 62.5 M messages/s with 96 flows through 4,096 vectors that open within 65 us and time out together
+static void full_rate_timeouts(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  const uint16_t timeout = 600;
+  set_timeout_register(bench, 2, timeout);
+  std::vector<FlowSpec> flows(96);
+  for (size_t index = 0; index < flows.size(); ++index) {
+    eva::FlowClass flow_class = index % 8 == 7 ? eva::FlowClass::atomic : eva::FlowClass::ordered;
+    flows[index] = FlowSpec{flow_in_bank(bench, index & 1), unsigned(index % 16), 512, 1.0};
+    board.define_flow(flows[index].flow, make_context(flow_class, 16, 0, 3));
+  }
+
+  // 256 flows on all 16 destinations, one event per key, as the first pass of scenario capacity
+  std::vector<FlowSpec> burst;
+  std::vector<uint32_t> burst_flows;
+  for (unsigned index = 0; index < 256; ++index) {
+    burst_flows.push_back(flow_in_bank(bench, index & 1));
+    board.define_flow(burst_flows.back(), make_context(eva::FlowClass::parallel, 32, 0, 2));
+  }
+  for (unsigned dest = 0; dest < 16; ++dest)
+    for (uint32_t flow : burst_flows)
+      burst.push_back(FlowSpec{flow, dest, 64, 1.0});
+  for (unsigned link = 0; link < 8; ++link) {
+    IngressPartner::Config config = bench.ingress(link).config();
+    config.ppm = 50;
+    config.drift_ppm = 0;
+    bench.ingress(link).configure(config);
+  }
+  board.worker().delay = 300 * kNs;
+  printf("    spread: 96 flows, 6 per destination, and 4,096 keys of 256 flows on all 16 destinations\n");
+  Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
+  Time start = bench.now();
+  traffic.start(start, start + 400 * kUs);
+  bench.run_until(start + 20 * kUs);
+  Sequence opening(bench, burst);
+  opening.start(bench.now());
+  uint64_t events_before = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8);
+  uint64_t fifo_before = occurrences(bench, 4, 6, 8);
+  Time measured = bench.now();
+  bench.run_until(measured + 300 * kUs);
+  double seconds = double(bench.now() - measured) * 1e-15;
+  uint64_t accepted = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8) - events_before;
+  uint64_t fifo = occurrences(bench, 4, 6, 8) - fifo_before;
+  traffic.stop();
+  drain(bench, 10 * kUs, bench.now() + 400 * kUs);
+
+  std::set<uint32_t> burst_set(burst_flows.begin(), burst_flows.end());
+  std::vector<Deadline> deadlines = timed_out(bench, burst_set, timeout);
+  Time first = -1, last = 0;
+  for (const Deadline& deadline : deadlines) {
+    Time when = Time(deadline.ps) * kPs;
+    first = first < 0 ? when : std::min(first, when);
+    last = std::max(last, when);
+  }
+  printf("    %.3f M messages/s accepted over %.1f us, %llu FIFO drops; %zu burst vectors timed out with deadlines over "
+         "%.1f us\n", double(accepted) / seconds / 1e6, double(bench.now() - measured) / kUs,
+         (unsigned long long)fifo, deadlines.size(), double(last - first) / kUs);
+  if (double(accepted) / seconds < 62.5e6 * 0.999)
+    bench.report().fail(bench.now(), format("%.3f M messages/s accepted, 62.5 M/s required", double(accepted) / seconds / 1e6));
+  if (fifo)
+    bench.report().fail(bench.now(), format("%llu messages dropped at full ingress FIFOs", (unsigned long long)fifo));
+  if (deadlines.size() != burst.size())
+    bench.report().fail(bench.now(), format("%zu of %zu burst vectors sealed by timeout", deadlines.size(), burst.size()));
+
+  // both bounds on every vector of the run
+  std::vector<Figure> counted, timed;
+  for (const eva::VectorRecord& vector : board.model().vectors()) {
+    if (vector.state != eva::VectorState::dispatched)
+      continue;
+    (vector.reason == eva::SealReason::timeout ? timed : counted).push_back(figure_of(bench, vector));
+  }
+  check_bound(bench, counted, 2 * kUs, "count seals");
+  check_bound(bench, timed, 2 * kUs, "timeout seals");
+  end_checks(bench);
+}
+
+static Registration corner_two_ticks_registration("corner_two_ticks", "ci", 300, true, corner_two_ticks);
+static Registration corner_timeout_readout_registration("corner_timeout_readout", "ci", 300, true,
+                                                        corner_timeout_readout);
+static Registration corner_timeout_spacing_registration("corner_timeout_spacing", "ci", 300, true,
+                                                        corner_timeout_spacing);
+static Registration slice_case_21_registration("slice_case_21", "ci", 300, true, slice_case_21);
+static Registration slice_case_22_registration("slice_case_22", "ci", 300, true, slice_case_22);
+static Registration slice_case_23_registration("slice_case_23", "ci", 300, true, slice_case_23);
+static Registration corner_lock_set_registration("corner_lock_set", "ci", 300, true, corner_lock_set);
+static Registration corner_atomic_requests_registration("corner_atomic_requests", "ci", 300, true,
+                                                        corner_atomic_requests);
+static Registration corner_atomic_storm_registration("corner_atomic_storm", "ci", 300, true, corner_atomic_storm);
+static Registration corner_count_share_registration("corner_count_share", "ci", 300, true, corner_count_share);
+static Registration full_rate_timeouts_registration("full_rate_timeouts", "full", 7200, true, full_rate_timeouts);
+
+}  // namespace tb
