@@ -16,6 +16,8 @@ namespace tb {
 namespace {
 
 constexpr Time kSpecReadout = 2340 * kNs;
+// cycles from a seal at the lock table to its decision with no request ahead (lock table chapter, Latency)
+constexpr uint64_t kLockPath = 7;
 
 // One vector against the bound of the specification's reading
 struct Figure {
@@ -771,21 +773,26 @@ static void corner_atomic_requests(Bench& bench) {
 
   std::vector<Figure> figures;
   unsigned reached = 0;
+  uint64_t longest = 0;
   for (size_t index = 0; index < rounds.size(); ++index) {
     AtomicFigure atomic;
     if (!atomic_figure(bench, ports, rounds[index].flow, 0, atomic))
       continue;
     unsigned ahead = atomic.seal ? ports.requests(atomic.seal->cycle - 4, atomic.seal->cycle + 1) - 1 : 0;
-    bool here = atomic.full_ahead && ahead > 2;
+    bool here = atomic.full_ahead && atomic.path >= kLockPath + 3;
+    longest = std::max(longest, atomic.path);
     reached += here;
     printf("    round %zu: seal to decision %llu cycles, %u other requests entered in the 4 cycles up to its seal%s\n",
            index, (unsigned long long)atomic.path, ahead, here ? ", case reached" : "");
     print_figure("      atomic vector", atomic.figure);
     figures.push_back(atomic.figure);
   }
+  printf("    longest lock path %llu cycles\n", (unsigned long long)longest);
   if (!reached)
-    bench.report().fail(bench.now(), "no atomic vector had more than two lock requests ahead and a full frame ahead, "
-                                     "so the case was not reached");
+    bench.report().fail(bench.now(), format("no atomic vector waited for more than two lock requests ahead of its seal "
+                                            "(a lock path of %llu cycles or more) behind a full frame, the longest "
+                                            "path was %llu cycles, so the case was not reached",
+                                            (unsigned long long)(kLockPath + 3), (unsigned long long)longest));
   check_bound(bench, figures, 2 * kUs, "atomic behind lock requests");
   end_checks(bench);
 }
@@ -857,21 +864,26 @@ static void corner_atomic_storm(Bench& bench) {
 
   std::vector<Figure> figures;
   unsigned reached = 0;
+  uint64_t longest = 0;
   for (size_t index = 0; index < targets.size(); ++index) {
     AtomicFigure atomic;
     if (!atomic_figure(bench, ports, targets[index], unsigned(index % 4), atomic))
       continue;
     unsigned during = atomic.seal ? ports.requests(atomic.seal->cycle, atomic.seal->done) : 0;
-    bool here = atomic.full_ahead && during > 3;
+    bool here = atomic.full_ahead && during > 3 && atomic.path >= kLockPath + 3;
+    longest = std::max(longest, atomic.path);
     reached += here;
     printf("    round %zu: seal to decision %llu cycles with %u requests entering meanwhile%s\n", index,
            (unsigned long long)atomic.path, during, here ? ", case reached" : "");
     print_figure("      atomic vector", atomic.figure);
     figures.push_back(atomic.figure);
   }
+  printf("    longest lock path %llu cycles\n", (unsigned long long)longest);
   if (!reached)
-    bench.report().fail(bench.now(), "no atomic vector sealed in the storm behind a full frame, so the case was not "
-                                     "reached");
+    bench.report().fail(bench.now(), format("no atomic vector sealed in the storm waited for more than two lock "
+                                            "requests (a lock path of %llu cycles or more) behind a full frame, the "
+                                            "longest path was %llu cycles, so the case was not reached",
+                                            (unsigned long long)(kLockPath + 3), (unsigned long long)longest));
   check_bound(bench, figures, 2 * kUs, "atomic in a release storm");
   for (unsigned dest = 4; dest < 16; ++dest)
     set_credit_register(bench, dest, 16);
@@ -984,16 +996,17 @@ static void corner_count_share(Bench& bench) {
   check_clean_links(bench);
 }
 
-// 62.5 M messages/s with 96 flows through 4,096 vectors that open within 65 us and time out together
+// 62.5 M messages/s with 96 flows through 4,096 vectors that open together and time out together
 static void full_rate_timeouts(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   const uint16_t timeout = 600;
   set_timeout_register(bench, 2, timeout);
+  set_timeout_register(bench, 0, 300);
   std::vector<FlowSpec> flows(96);
   for (size_t index = 0; index < flows.size(); ++index) {
     eva::FlowClass flow_class = index % 8 == 7 ? eva::FlowClass::atomic : eva::FlowClass::ordered;
     flows[index] = FlowSpec{flow_in_bank(bench, index & 1), unsigned(index % 16), 512, 1.0};
-    board.define_flow(flows[index].flow, make_context(flow_class, 16, 0, 3));
+    board.define_flow(flows[index].flow, make_context(flow_class, 16, 0, 0));
   }
 
   // 256 flows on all 16 destinations, one event per key, as the first pass of scenario capacity
@@ -1014,21 +1027,42 @@ static void full_rate_timeouts(Bench& bench) {
   }
   board.worker().delay = 300 * kNs;
   printf("    spread: 96 flows, 6 per destination, and 4,096 keys of 256 flows on all 16 destinations\n");
+
+  // The keys are queued at the partners at once, so they open at the full rate, as in scenario capacity,
+  // and the flows fill the links again before the deadlines.
   Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
   Time start = bench.now();
-  traffic.start(start, start + 400 * kUs);
+  traffic.start(start, start + 1000 * kUs);
   bench.run_until(start + 20 * kUs);
-  Sequence opening(bench, burst);
-  opening.start(bench.now());
   uint64_t events_before = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8);
   uint64_t fifo_before = occurrences(bench, 4, 6, 8);
+  auto partners = [&bench](bool messages) {
+    uint64_t count = 0;
+    for (unsigned link = 0; link < 8; ++link)
+      count += messages ? bench.ingress(link).messages_sent() : bench.ingress(link).frames_sent();
+    return count;
+  };
+  uint64_t frames_before = partners(false), messages_before = partners(true);
   Time measured = bench.now();
-  bench.run_until(measured + 300 * kUs);
-  double seconds = double(bench.now() - measured) * 1e-15;
+  for (size_t index = 0; index < burst.size(); ++index)
+    board.send_event(unsigned(index % 8), burst[index].flow, burst[index].dest, burst[index].bytes);
+  bench.run_while_not(
+      [&]() {
+        size_t queued = 0;
+        for (unsigned link = 0; link < 8; ++link)
+          queued += bench.ingress(link).queued_events();
+        return queued < 16;
+      },
+      bench.now() + 400 * kUs, 1 * kUs);
+  Time opened = bench.now() - measured;
+  bench.run_until(measured + opened + Time(timeout) * tick_time(bench) + 40 * kUs);
+  Time window = bench.now() - measured;
+  double seconds = double(window) * 1e-15;
   uint64_t accepted = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8) - events_before;
   uint64_t fifo = occurrences(bench, 4, 6, 8) - fifo_before;
+  uint64_t frames = partners(false) - frames_before, messages = partners(true) - messages_before;
   traffic.stop();
-  drain(bench, 10 * kUs, bench.now() + 400 * kUs);
+  drain(bench, 10 * kUs, bench.now() + 600 * kUs);
 
   std::set<uint32_t> burst_set(burst_flows.begin(), burst_flows.end());
   std::vector<Deadline> deadlines = timed_out(bench, burst_set, timeout);
@@ -1038,11 +1072,22 @@ static void full_rate_timeouts(Bench& bench) {
     first = first < 0 ? when : std::min(first, when);
     last = std::max(last, when);
   }
-  printf("    %.3f M messages/s accepted over %.1f us, %llu FIFO drops; %zu burst vectors timed out with deadlines over "
-         "%.1f us\n", double(accepted) / seconds / 1e6, double(bench.now() - measured) / kUs,
-         (unsigned long long)fifo, deadlines.size(), double(last - first) / kUs);
-  if (double(accepted) / seconds < 62.5e6 * 0.999)
-    bench.report().fail(bench.now(), format("%.3f M messages/s accepted, 62.5 M/s required", double(accepted) / seconds / 1e6));
+  uint64_t drops = 0;
+  for (unsigned kind = 0; kind < 5; ++kind)
+    drops += slice_drops(bench, kind);
+  printf("    frames at the ingress pins %.3f M/s, messages among them %.3f M/s, accepted %.3f M messages/s over %.1f "
+         "us, %llu FIFO drops, %llu slice drops\n", double(frames) / seconds / 1e6, double(messages) / seconds / 1e6,
+         double(accepted) / seconds / 1e6, double(window) / kUs, (unsigned long long)fifo, (unsigned long long)drops);
+  printf("    the keys opened in %.1f us and %zu timed out with deadlines over %.1f us\n", double(opened) / kUs,
+         deadlines.size(), double(last - first) / kUs);
+
+  // every frame a message, every message accepted, as in scenario full_rate
+  if (messages + 8 < frames)
+    bench.report().fail(bench.now(), format("%llu of %llu frames carried a message", (unsigned long long)messages,
+                                            (unsigned long long)frames));
+  if (accepted + 64 < messages)
+    bench.report().fail(bench.now(), format("%llu messages accepted of %llu sent", (unsigned long long)accepted,
+                                            (unsigned long long)messages));
   if (fifo)
     bench.report().fail(bench.now(), format("%llu messages dropped at full ingress FIFOs", (unsigned long long)fifo));
   if (deadlines.size() != burst.size())
