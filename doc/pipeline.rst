@@ -1020,8 +1020,10 @@ command enters stage 0, and offsets are in slots of two cycles.
     after three full vectors of that slice on the other links
 === ==================================================================== =======================================
 
-Cases 9, 10 and 13 to 23 are new with the slot of two cycles or with the
-registered reads and have no testbench scenario yet.
+Cases 9, 10 and 13 to 20 are new with the slot of two cycles or with the
+registered reads and have no testbench scenario of their own yet. Cases 21 to
+23 run as ``slice_case_21``, ``slice_case_22`` and ``slice_case_23`` (chapter
+Verification, section Latency corners).
 
 Review of the registered reads
 ------------------------------

@@ -388,7 +388,9 @@ Slice scenarios
 
 The scenarios below load one slice at the limits of its command slot, where lock
 decisions, grants, timeouts and events compete. Most of them use a release
-storm. It defines 48 atomic flows of count limit 1 whose keys lie in slice 0,
+storm, whose lock decisions are hand-overs. A hand-over never takes a slot from
+a waiting timeout (pipeline chapter, slot positions), so the worst mix of
+timeouts needs sealing lock decisions instead, which a seal stream gives. It defines 48 atomic flows of count limit 1 whose keys lie in slice 0,
 on destinations 4 to 15, and sends several events of each, so that every flow
 has one vector holding its lock and the others parked behind it. The workers
 hold the releases of these flows and send them all at once in bursts 20 µs
@@ -399,6 +401,16 @@ keeps one grant in flight per slice, so the 48 vectors of a burst take 8.6 to
 11.3 µs to reach the pins, and up to 19.7 µs beside the full load of
 ``slice_stall_events``. Each scenario prints every burst with the number of
 releases it sent and the time the previous burst took.
+
+The seal stream sends events of new atomic flows of slice 0 in bank 1, count
+limit 1, back to back on every link. Each one waits as an event and comes back
+as a sealing lock decision. Their destinations (5 to 7, 9 to 11, 13 to 15) have
+no credit while the stream runs, so their vectors take no grant of the slice,
+and at most two of the flows share a lock table set, which holds two locks.
+The flows are of bank 1 because a slice that leaves events waiting holds back
+the later events of its bank for every slice. Rounds of keys are timed from
+the path from send to opening that a calibration round measures, with a phase
+of a few cycles swept over the rounds.
 
 A timed-out vector is checked against its deadline, the first core cycle in
 which its age in ticks reaches its register. It must be sealed no earlier than
@@ -423,12 +435,14 @@ chained_timeout_deadline 24 rounds, each opening eight keys of slice 0 in timeou
                          links at once and a ninth key 1 to 5 ticks later, with no other traffic. Every vector is
                          sealed by timeout and held to its deadline as above. At least one round must open its eight
                          keys in one tick
-timeout_two_ticks        A release storm of 6 vectors per flow. Three rounds of 16 keys of slice 0 on destinations 0
-                         to 3 in timeout class 2 (30 ticks), eight opened in one tick and eight in the next, whose
-                         first deadlines fall 20 to 50 cycles after a burst. Every vector is held to its deadline as
-                         above and leaves within 1.94 µs of it plus the frames that went ahead of it on its link. In
-                         one round at least half of the two-cycle slots from the first deadline to the last seal
-                         must carry a lock decision to slice 0
+timeout_two_ticks        A seal stream of 48 events per round. Six rounds of 16 keys of slice 0 on destinations 0 to
+                         3 in timeout class 2 (30 ticks), two on each link, so that eight open in one tick and eight
+                         in the next, with the stream from 60 cycles before the first deadline. Every vector is held
+                         to its deadline as above and leaves within 1.94 µs of it plus the frames that went ahead of
+                         it on its link. One round must reach the worst mix: eight openings in each tick and the
+                         sixteen seals at one per four cycles, with a lock decision to slice 0 in at least a quarter
+                         of the two-cycle slots from the first deadline to the last seal, the most that the slot
+                         positions give sealing lock decisions while timeouts wait
 count_seal_storm         A release storm of 7 vectors per flow, and one parallel flow of count limit 32 in slice 0
                          that sends 32 events back to back on ingress link 0, which the workers keep free of
                          releases. In each of six rounds the 32nd member reaches the slice at another point of a
@@ -437,8 +451,10 @@ count_seal_storm         A release storm of 7 vectors per flow, and one parallel
                          cycles
 slice_stall_events       A release storm of 6 vectors per flow, events at 0.9 of every link on 24 keys of slice 0
                          and 8 keys of other slices, and 64 vectors of slice 0 over the four timeout classes (30
-                         ticks) that reach their deadlines in bursts 1 and 2. Slice 0 must leave an event waiting
-                         for 8 cycles or more at least once. Every event accepted into an ingress FIFO is traced by
+                         ticks) that reach their deadlines in bursts 1 and 2. Slice 0 must leave events waiting
+                         for 8 cycles or more at least once, seen as a bank's ``event_ready`` low for 8 cycles, because
+                         the banks launch an event only on a ready that they captured and ``event_valid`` never
+                         shows one waiting. Every event accepted into an ingress FIFO is traced by
                          a slice or dropped by a bank, the slice drop counters equal the traced drops, no more
                          events are lost than the ingress FIFOs counted, and the scoreboard sees no handle twice
 dest_cap_churn           Destination 5 in slice 1 with caps of 8 slots and 28 handles and 24 flows of count limit
@@ -448,6 +464,65 @@ dest_cap_churn           Destination 5 in slice 1 with caps of 8 slots and 28 ha
                          ones, no record is left, and afterwards 16 vectors and 40 handles are taken without a drop
                          and one more of each is dropped exactly once
 ======================== ===========================================================================================
+
+Latency corners
+~~~~~~~~~~~~~~~
+
+The specification (Sealing and Latency) lists the cases in which a vector whose
+destination has credit and whose flow holds no lock misses 2 µs behind at most
+one older frame of its link. The scenarios below reach one case each and check
+the bound on its vectors, reading it as the specification does (count-sealed
+vector from the last member's arrival, timed-out vector from its deadline). Each
+asserts that its case was reached, so a scenario whose stimulus misses the case
+fails, and prints the figures of every round. The timeout corners run ten
+rounds of keys of slice 0 under a seal stream. The key on destination 0 has
+credit and the others wait without it, so that it is the last sealed and has
+only the frames of link 0 ahead. A full frame of slice 1 on link 0 is aimed at
+its grant from what the round before showed (which key sealed last, when, and
+how long the frame took from its last member to its header), with a sweep of
+±80 ns around the aim. Slice test cases 21 to 23 of the pipeline chapter are
+here too.
+
+========================== =========================================================================================
+Scenario                   Stimulus and checks
+========================== =========================================================================================
+corner_two_ticks           Sixteen keys, eight opened in each of two ticks. Reached when the vector of destination 0
+                           is the last sealed at the worst mix behind the full frame alone
+corner_timeout_readout     Eight keys in one tick (b = 8), and three full vectors of slice 1 on links 1 to 3 sealed
+                           40 ns before the frame of link 0, whose read-out then waits behind theirs. Reached when the
+                           vector is the last sealed at the worst mix behind that frame, which waited 30 cycles or
+                           more from its grant to its first beat
+corner_timeout_spacing     Eight keys in one tick, full frames of slice 2 on links 1 to 3 beside the one of link 0,
+                           and behind each a single vector of slice 0, so that the four links take a vector of slice 0
+                           together. Reached when the vector is granted 8 cycles after a grant of its slice
+slice_case_21              240 keys of slice 0, count limits 2 and 32, three events each on three links at once with up
+                           to 40 ns between the links. Commits one, two and three slots after the opening event and
+                           after the sealing one must all occur, and every key leaves as its limit gives
+slice_case_22              120 rounds of a key opened behind another key of timeout class 2 (20 ticks), sealed by a
+                           count of 2 by an event up to 60 ns later, and a third key behind it. A sealing event three
+                           slots after the opening must occur, the middle keys leave sealed by count and the others
+                           by timeout within 48 cycles of their deadlines
+slice_case_23              The stimulus of ``corner_timeout_readout``, checked against the specification's 2.34 µs
+corner_atomic_requests     Ten rounds of atomic vectors of slice 0 sealed in the frame time in which seven atomic
+                           vectors of slices 1 to 3 seal, behind full frames of link 0 swept over 360 ns. Reached
+                           when a vector waits 10 cycles or more from its seal to its decision at the lock table
+                           (more than two requests ahead) behind a full frame
+corner_atomic_storm        768 atomic flows, at most two in a lock table set, with their releases held and sent at
+                           once on links 1 to 7, and five atomic vectors of slice 0 on link 0 during the storm behind
+                           swept full frames. Reached as above, during the storm
+corner_count_share         Full-rate traffic with 12 of 32 flows in slice 0 (count limit 16, on links 0 and 1) and
+                           eight keys of slice 0 opened in each of 24 ticks, so that timeouts wait for about 7 µs.
+                           Reached when slice 0 takes more than 0.225 of the messages of that window, the timeouts
+                           seal at 2.5 to 4.5 cycles each and events wait 8 cycles or more. Events lost may not
+                           exceed the ingress FIFO drops
+corner_lock_set            Eight atomic flows of one lock table set hold their locks with their releases held, then
+                           send a second vector each. No vector may be dropped with the lock table full
+full_rate_timeouts         (``full`` suite) 96 flows at the full rate of partners at +50 ppm, then the 4,096 keys of
+                           256 flows on all 16 destinations queued at the partners at once, as the first pass of
+                           ``capacity``, timing out after 600 ticks. Every frame must carry a message and every
+                           message be accepted from the keys' opening to 40 µs after the last deadline, with no FIFO
+                           drop, and every vector of the run is checked against both bounds
+========================== =========================================================================================
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -521,6 +596,7 @@ Command                                 Action
 ``make tb``                             builds ``build/tb/obj/Vevent_aggregator`` with Verilator
 ``make test``                           runs the ``ci`` suite with the known failures
 ``make test-full``                      runs the ``full`` suite with the known failures
+``make test-seeds``                     runs the ``ci`` suite on seeds 1 to 8 (``TB_SEEDS``), ``TB_JOBS`` at a time, and fails on any seed with an unlisted failure or without its summary line
 ``make coverage``                       builds with ``--coverage-line``, runs the ``ci`` suite and checks the RTL line coverage
 ``make xcheck``                         runs the four-state check in Icarus
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
@@ -533,6 +609,13 @@ Building the testbench takes about five minutes, and the ``ci`` suite about
 models of ``sim/ecp5`` except ``BB``, ``IB`` and ``OB``. Synthesis leaves the
 buffers of the ``inout`` ports as ``$_TBUF_`` cells, which nextpnr folds into
 the I/O, so ``sim/ecp5/TBUF.v`` models that cell for the netlist run.
+
+``make test-seeds`` writes one log a seed to ``build/tb/seeds`` and prints the
+unlisted failures of each. A listed scenario that passes on another seed is
+printed but fails nothing, because the list holds the failures of seed 1. The
+target was seen to fail on a bad input: with ``TB_KNOWN`` set to an empty list
+and ``TB_SEEDS_SUITE=timeout_two_ticks`` on seeds 1 and 2, both seeds were
+reported with one unlisted failure and the target ended with an error.
 
 The scenarios that disturb links set the watchdog to 120 ticks (20 µs) before
 their first event, so that a release lost with a link costs little time. Atomic
@@ -602,6 +685,20 @@ get the same stimulus from the same seed. It shows that the netlist behaves
 as the RTL at the pins for this scenario, and the RTL result then stands for
 both.
 
+Checks in the RTL
+~~~~~~~~~~~~~~~~~
+
+Several units stop the simulation with ``$stop`` when a sender breaks its
+credits. The checks of ``lock_buffer``, ``slice_event_fifo`` and the lock
+decision buffer of the slice are armed by the first clock edge that samples
+their reset. Verilator starts every register at a random value
+(``--x-initial unique``), and a reset that is high from time zero is no edge,
+so on some seeds (4 and 7) the first core clock edge at 10.67 ns met the random
+FIFO counts before the reset reached them and stopped the bring-up. In the
+device the configuration sets every flip-flop and the lock of the PLLs holds
+the core reset before the first edge, so the state before the reset is not a
+design state and the checks, not the design, were changed.
+
 Known failures
 ~~~~~~~~~~~~~~
 
@@ -654,13 +751,31 @@ for the first time. Both ``full`` scenarios pass. No vector of either suite is
 overtaken, and every timeout seal meets the ``14 + 4b`` bound except in the
 listed ``lock_path_storm``.
 
+With the scenarios of commit 4836ac6 the ``ci`` suite has 51 scenarios, of
+which 42 pass and 9 fail, each listed (``make test``, seed 1, on the RTL of
+that commit, whose only change from f839db0 is the arming of the credit checks
+above). The rows of ``timeout_two_ticks``, ``slice_stall_events`` and the
+latency corners below are from that run, and the row of
+``full_rate_timeouts`` from a run of that scenario alone on the same commit.
+
 ======================== ============================================================================================
 Scenario                 Outcome
 ======================== ============================================================================================
 capacity_atomic          passes. The second vector of the fill leaves 1,981 ns after its last member behind one older frame (2,038 ns on 012f2fb), because an ingress message that finds its queue idle now skips the block RAM
 lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. Lock decisions of timed-out atomic vectors wait behind hand-overs and timeouts in slice 0, so 20 timeout seals are late, 20 vectors are overtaken by the model's rule, which assumes a 16-cycle lock path, and one vector misses the 2 µs bound
-timeout_two_ticks        fails (known). Its stimulus no longer gives a lock decision in half of the slots of the two-cycle slot slice, so the worst mix is not reached
-slice_stall_events       fails (known). Slice 0 never leaves events waiting for eight cycles, so the stall is not reached
+timeout_two_ticks        fails (known). The worst mix is reached in 4 of 6 rounds. The sixteenth seal of a round comes 58 cycles after its deadline against the 48 that the check applies (the two-tick case of the specification), and every vector leaves within 1.047 µs of its deadline less the frames ahead
+slice_stall_events       fails (known). Slice 0 leaves events waiting for up to 31 cycles (402 runs of 8 or more), and 6 count-sealed vectors leave 2.058 to 2.204 µs after their last member behind at most one older frame
+corner_two_ticks         passes. Reached in 1 of 10 rounds: the vector of destination 0, sealed last 58 cycles after its deadline with b = 14, leaves 1.889 µs after it behind a full frame, and 1.953 µs is the worst of the ten
+corner_timeout_readout   fails (known). Reached in 4 of 10 rounds: behind a frame that waited 0.363 µs in the read-out of slice 1, the eighth vector (b = 8) leaves 2.199 to 2.231 µs after its deadline, 7 rounds above 2 µs
+slice_case_23            fails (known) on the reference model's 2 µs, at the same 2.231 µs, which is within the specification's 2.34 µs
+corner_timeout_spacing   fails (known). Reached in 1 round and met at 1.911 µs, but 6 of the single vectors of slice 0 that set up the spacing leave 2.052 to 2.153 µs after their last member behind one older frame
+slice_case_21            passes. Commits one, two and three slots apart: 58, 28 and 23 after an opening and 66, 34 and 14 after a seal with limit 2, and 63, 34 and 17 after an opening with limit 32
+slice_case_22            passes. The middle key's sealing event came three slots after its opening in 18 of 120 rounds, and all 240 timeout seals were within 14 cycles of their deadlines
+corner_atomic_requests   fails (known). Not reached: the longest seal to decision at the lock table is 7 cycles (no request ahead), the worst latency behind a full frame 1.963 µs
+corner_atomic_storm      fails (known). Not reached: 0.50 requests per cycle at the lock table in the storm, the longest seal to decision 8 cycles, the worst latency behind a full frame 1.705 µs
+corner_count_share       fails (known). Slice 0 takes 0.380 of the messages while timeouts seal at one per 2.79 cycles, and 4 of the 6 count-sealed vectors of slice 0 behind at most one frame leave 2.405 to 3.148 µs after their last member
+corner_lock_set          fails (known). Two of the eight flows of one set hold their locks, 6 vectors are dropped with the lock table full, 12 in the two rounds
+full_rate_timeouts       passes. 62.510 M messages/s accepted over 210.4 µs with no FIFO or slice drop, the 4,096 keys opened in 68.0 µs and timed out with their deadlines over 68.1 µs. Behind at most one older frame 110 count seals (worst 1.388 µs) and 32 timeout seals (worst 0.833 µs), all other vectors of the run behind two or more
 release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal
 capacity                 passes. All 4,096 timeout seals are within the bound
 crc                      passes. Releases are reported to the model when their link takes them
