@@ -752,7 +752,7 @@ overtaken, and every timeout seal meets the ``14 + 4b`` bound except in the
 listed ``lock_path_storm``.
 
 With the scenarios of commit 4836ac6 the ``ci`` suite has 51 scenarios, of
-which 42 pass and 9 fail, each listed (``make test``, seed 1, on the RTL of
+which 40 pass and 11 fail, each listed (``make test``, seed 1, on the RTL of
 that commit, whose only change from f839db0 is the arming of the credit checks
 above). The rows of ``timeout_two_ticks``, ``slice_stall_events`` and the
 latency corners below are from that run, and the row of
@@ -801,6 +801,16 @@ Line coverage of the RTL by the ``ci`` suite (``make coverage``, seed 1) was
 unknown control output after reset. Other seeds are not part of CI. During
 development, seeds 2 and 3 showed latency misses in ``capacity_atomic`` and
 ``egress_overload`` that seed 1 does not show.
+
+``make test-seeds`` on commit 4836ac6 fails. Seed 1 has no unlisted failure,
+and seeds 2 to 8 have one to four each: ``capacity_atomic`` on seven seeds,
+``corner_two_ticks`` on six (its vector leaves 2.017 to 2.081 µs after its
+deadline behind a full frame, or the case is not reached), ``crc`` and
+``reset_tx_last_word`` on two, and ``egress_down``, ``back_to_back_key``,
+``chained_timeout_deadline`` and ``atomic`` on one. ``slice_stall_events``
+passes on seeds 2 and 3, ``corner_count_share`` on seed 4, and
+``corner_atomic_storm`` on seeds 4 and 7, where its case is reached with a lock
+path of 12 cycles and its vectors leave within 1.722 µs.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
