@@ -1123,8 +1123,10 @@ command enters stage 0, and offsets are in slots of two cycles.
     old record)
 === ==================================================================== =======================================
 
-Cases 9, 10 and 13 to 24 are new with the slot of two cycles, the registered
-reads or the late record writes and have no testbench scenario yet.
+Cases 9, 10, 13 to 20 and 24 are new with the slot of two cycles, the
+registered reads or the late record writes and have no testbench scenario of
+their own yet. Cases 21 to 23 run as ``slice_case_21``, ``slice_case_22`` and
+``slice_case_23`` (chapter Verification, section Latency corners).
 
 Review of the registered reads
 ------------------------------
