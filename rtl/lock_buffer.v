@@ -65,9 +65,10 @@ module lock_buffer #(
   // Arm the check once the reset has been sampled. Before that the simulator's
   // random power-up state meets the first core clock edge, which in the device
   // the configuration and the asynchronous reset keep out.
-  reg reset_seen = 1'b0;
+  reg reset_seen;
+  initial reset_seen = 1'b0;
 
-  always @(posedge clk)
+  always @(posedge clk or posedge rst)
     if (rst)
       reset_seen <= 1'b1;
 

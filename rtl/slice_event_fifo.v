@@ -82,9 +82,10 @@ module slice_event_fifo #(
 `ifndef SYNTHESIS
   // Check that no event arrives at a full FIFO, once the reset has been
   // sampled, because before it the state is the simulator's power-up values.
-  reg reset_seen = 1'b0;
+  reg reset_seen;
+  initial reset_seen = 1'b0;
 
-  always @(posedge clk)
+  always @(posedge clk or posedge rst)
     if (rst)
       reset_seen <= 1'b1;
 
