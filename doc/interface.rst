@@ -146,7 +146,7 @@ Counter    Occurrence
 70+8s+5    slice ``s`` vector sealed by count
 70+8s+6    slice ``s`` vector sealed by bytes
 70+8s+7    slice ``s`` vector sealed by timeout
-102        atomic vector dropped, lock table full
+102        atomic seal waited for a lock table way
 103        release for a flow holding no lock
 104        release matched
 105        release unmatched
@@ -218,6 +218,7 @@ two events of one key in neighbouring cycles            the second is a hit on t
 event and timeout seal of one key in one cycle          the timeout seal is taken first and the event opens a new vector
 seal and release of one atomic flow in one cycle        the release is taken first, so the lock is freed or handed on and the seal then takes it or parks behind the new holder
 seal and release of one atomic flow a few cycles apart  in-flight entries are forwarded, so the result is that of the order in which the lock table takes them, and a parked vector never waits behind a free lock
+seals of atomic flows whose lock table set is full      the seals wait in the set's wait list in the order in which the lock table takes them, every later seal of the set waits behind them, and each leaves the list in that order when a way frees or its flow holds the lock
 host context write and event of one flow                the controller takes them in its acceptance order. An event taken before the write sees the old word, and the write then replaces the whole word, sequence included. An event taken after it sees the written word
 release and watchdog retirement of one record           whichever the arbiter takes first frees the record, returns the credit and passes the lock on. The other finds no live record. A release that comes second is counted as unmatched
 two copies of one release                               the first matches, the second is counted as unmatched

@@ -493,8 +493,9 @@ What the model leaves out
 * Oldest-first choice. Any eligible head may be granted, which includes the
   oldest.
 * More than one slice per destination and more than one destination per link.
-* Drops at seal (lock table full, caps), which only remove vectors before they
-  hold a lock.
+* Drops at seal (caps), which only remove vectors before they hold a lock, and
+  waits for a lock table way, which only delay a seal. The pipeline model
+  checks that a wait keeps seal order.
 * A frame lost on the wire, which is the same as a lost release.
 * A corrupted release that happens to match another live record, which the
   CRC of the ingress frame has to prevent.

@@ -265,6 +265,14 @@ leave a vector parked behind a free lock. A vector of an atomic flow therefore
 leaves only after the previous vector of the flow has been released, retired or
 flushed, whatever its destination.
 
+The lock table keeps the locks in sets of four ways chosen by a hash of the
+flow (Capacity). A seal whose flow holds no lock and whose set has no free way
+waits in the set's wait list until a way frees, and it is counted. While a set
+has waiting vectors, every seal of that set waits behind them in seal order,
+whatever its flow, so a waiting vector never loses its place to a later
+vector of its flow. No atomic vector is dropped at the lock table, and the
+wait is bounded (Latency).
+
 Outstanding records and credit
 ------------------------------
 
@@ -323,7 +331,9 @@ Overload
 --------
 
 The design never stalls an ingress link. When a resource runs out, the new
-event is dropped and counted. Each destination has a cap, per slice, on the
+event is dropped and counted. The lock table is the exception, because a seal
+that finds its set full waits for a way there, without stalling the slice
+that sent it. Each destination has a cap, per slice, on the
 slots and on the member handles that its open and sealed vectors may hold, so a
 stalled destination or an overloaded egress link loses only its own events.
 
@@ -338,7 +348,7 @@ reserved, disabled, check drop    the context rules above
 slot full, chunk full             no free slot or member storage in the slice
 lookup full                       both buckets of the key's lookup entries are full
 slot cap, handle cap              the destination's cap in the slice is reached
-lock table full                   a sealed atomic vector finds no lock entry, and is dropped
+lock table wait                   a sealed atomic vector finds its lock table set full, and waits
 release unmatched                 a release matches no live record
 watchdog retirement               a record is retired by age
 queued vector flushed             a vector is drained from the queue of a down destination
@@ -438,9 +448,19 @@ which stays below 2 µs with up to 2 requests ahead. With more requests ahead
 and a full frame just started, an atomic vector misses 2 µs, which is a known
 limit. During a release storm of
 0.67 releases per cycle a seal gets one cycle in three, so 9 seals ahead cost
-27 cycles (0.29 µs) and the vector can leave after 2.26 µs. The testbench
-applies the 2 µs bound to atomic vectors whose flow held no lock, and reports
-the vectors that waited for their lock apart.
+27 cycles (0.29 µs) and the vector can leave after 2.26 µs. A vector whose
+flow holds no lock but whose lock table set has four other flows holding locks
+waits for a way (Capacity gives how often) and misses 2 µs, which is a known
+limit. The testbench applies the 2 µs bound to atomic vectors whose flow held
+no lock and whose seal did not wait for a way, and reports the others apart.
+
+A seal that waits for a way behind ``k`` waiting vectors of its set, while
+the four flows holding the set's ways have ``p`` vectors parked in all, takes
+its lock or parks within ``(4 + p + k) H + 2 (k + 1) x 512 R``. ``H`` is the
+longest time that one vector holds its flow's lock, its queue wait and at
+most the watchdog time, and ``R`` is the round trip of a retry through the
+vector's slice, 20 to 26 core cycles without other traffic. The lock table
+chapter (Wait bound) derives it.
 
 Capacity
 --------
@@ -471,12 +491,38 @@ rows, 1,024 more than the four slices hold, so events are dropped as chunk
 full once the rows run out. This is a known limit of the design. Mixes of
 equal sizes fit, for example 4,096 vectors of 8 members in 8,192 rows.
 
+Locks
+~~~~~
+
+The lock table holds 2,048 locks, one for each record, in 512 sets of four
+ways. A seal waits when its flow holds no lock and four other flows of its set
+do. With ``n`` flows holding locks, spread by the hash, the flows of one set
+are binomial with ``n`` trials of probability 1/512. The chance that a seal of
+a further flow finds its set full is the sum of the terms from four flows up:
+
+=========================== ===============
+Flows holding locks (``n``) Seal waits
+=========================== ===============
+64                          0.0008%
+256                         0.17%
+512                         1.9%
+1,024                       14.3%
+2,048                       56.7%
+=========================== ===============
+
+A flow that holds its lock is not affected, because its seals park as before,
+unless its set already has waiting vectors. Every waiting vector gets its lock
+within the bound of Latency, so a full set costs time and never a vector.
+
 Block RAM
 ~~~~~~~~~
 
 The device has 208 DP16KD blocks. The table gives the count of each unit after
-synthesis of the whole design with ``make synth``, 204 in all, which leaves 4
-blocks spare. ``make synth`` fails when a resource exceeds the device.
+synthesis of the whole design with ``make synth`` on commit c12e63d, 204 in
+all, except the lock table, whose four-way design needs 10 blocks (the lock
+table chapter, Memories) and has not been synthesized. The design then needs
+207 blocks, which leaves 1 spare. ``make synth`` fails when a resource exceeds
+the device.
 
 ============================== ======= ========== ========
 Unit                           Count   DP16KD     Total
@@ -485,10 +531,10 @@ ingress link                   8       1          8
 egress link                    4       0          0
 context controller             2       0          0
 aggregator slice               4       45         180
-lock table                     1       7          7
+lock table                     1       10         10
 dispatch arbiter               1       8          8
 host port                      1       1          1
-**design**                                        **204 of 208**
+**design**                                        **207 of 208**
 ============================== ======= ========== ========
 
 A slice needs 20 blocks for its member pool of 10,240 handles, 6 for the
@@ -499,7 +545,7 @@ chapter derives each. An ingress link keeps its event and release queues in one
 block. An egress link keeps its frame FIFO of 32 beats in LUT RAM, because in
 block RAM it would take two blocks per link, which the device does not have
 left, and it never holds more than 29 beats (the links chapter). The lock
-table needs 7 blocks (the lock table chapter). The context controller's tables
+table needs 10 blocks (the lock table chapter). The context controller's tables
 are in LUT RAM.
 
 The slice design of the pipeline chapter threads the free slots through the
