@@ -361,7 +361,11 @@ not been worked out (the two-way table's derivation is unchanged), or the due
 queue in the set block, whose two ports are taken by the stage 0 read and the
 stage 6 write. The due queue in LUT RAM takes 96 blocks of 16 x 4 bits and a
 32-to-1 read multiplexer, whose output is registered a cycle before a wake
-request can use it.
+request can use it. The set block could also go into LUT RAM, read in stage
+1 from the registered set, which would leave two blocks spare. It takes a
+block instead, because 512 words of 28 bits in LUT RAM need 224 blocks of
+16 x 4 bits and a 32-to-1 multiplexer per bit, about 1,000 LUTs next to the
+2,325 logic cells of the whole two-way table.
 
 Latency
 -------
