@@ -21,10 +21,11 @@ module aggregator_slice #(
   output reg         lock_valid,
   output reg [19:0]  lock_flow,
   output reg [10:0]  lock_slot,
+  output reg         lock_retry,
   input              lock_credit,
   input              lock_done_valid,
   input      [10:0]  lock_done_slot,
-  input              lock_done_drop,
+  input              lock_done_retry,
   input              lock_done_handover,
   output reg         lock_done_credit,
 
@@ -228,16 +229,23 @@ module aggregator_slice #(
   // Send one request per credit as a one-cycle pulse. Four credits cover the
   // loop of four cycles through the registers at both ends. A request that
   // finds the queue empty and a credit free is sent without being queued.
+  // A retry is sent from the apply stage ahead of the queue and without a
+  // credit, because the lock table holds the one retry of the design in a
+  // register of its own. It never meets a new seal in the apply stage.
   reg        lock_credit_seen;
   reg  [2:0] lock_credits;
-  wire       lock_send_queued = (lock_count != 5'd0) && (lock_credits != 3'd0);
+  wire       retry_send;
+  wire [30:0] retry_data;
+  wire       lock_send_queued = (lock_count != 5'd0) && (lock_credits != 3'd0) && !retry_send;
   wire       lock_send_direct = (lock_count == 5'd0) && (lock_credits != 3'd0) && lock_push;
   wire       lock_queue = lock_push && !lock_send_direct;
 
   always @(posedge clk) begin
     if (lock_queue)
       lock_requests[lock_tail] <= lock_push_data;
-    if (lock_send_queued)
+    if (retry_send)
+      {lock_flow, lock_slot} <= retry_data;
+    else if (lock_send_queued)
       {lock_flow, lock_slot} <= lock_requests[lock_head];
     else if (lock_send_direct)
       {lock_flow, lock_slot} <= lock_push_data;
@@ -249,6 +257,7 @@ module aggregator_slice #(
       lock_tail <= 4'd0;
       lock_count <= 5'd0;
       lock_valid <= 1'b0;
+      lock_retry <= 1'b0;
       lock_credit_seen <= 1'b0;
       lock_credits <= 3'd4;
     end else begin
@@ -257,11 +266,21 @@ module aggregator_slice #(
       if (lock_send_queued)
         lock_head <= lock_head + 1'b1;
       lock_count <= lock_count + {4'd0, lock_queue} - {4'd0, lock_send_queued};
-      lock_valid <= lock_send_queued || lock_send_direct;
+      lock_valid <= lock_send_queued || lock_send_direct || retry_send;
+      lock_retry <= retry_send;
       lock_credit_seen <= lock_credit;
       lock_credits <= lock_credits + {2'd0, lock_credit_seen} - {2'd0, lock_send_queued || lock_send_direct};
     end
   end
+
+`ifndef SYNTHESIS
+  // check the admission rule of events and timeouts
+  always @(posedge clk)
+    if (lock_queue && lock_count == 5'd16 && !lock_send_queued) begin
+      $display("ERROR: %t aggregator_slice: lock request pushed into a full queue", $time);
+      $stop;
+    end
+`endif
 
   // -------------------------------------------------------------------
   // lock decisions, captured and held in four entries, one per credit
@@ -290,7 +309,7 @@ module aggregator_slice #(
   wire        decision_waiting = !decision_direct || decision_seen;
 
   always @(posedge clk) begin
-    decision_seen_data <= {lock_done_handover, lock_done_drop, lock_done_slot};
+    decision_seen_data <= {lock_done_handover, lock_done_retry, lock_done_slot};
     if (decision_write)
       decisions[decision_tail] <= decision_seen_data;
   end
@@ -414,9 +433,8 @@ module aggregator_slice #(
   end
 
   // Lock decisions push no lock request, so only the job queue limits them,
-  // and events and timeouts also need room in the lock request queue. Up to
-  // four lock decisions and two grants can push a job that the count does not
-  // show.
+  // and events and timeouts also need room in the lock request queue. Two
+  // grants can push a job that the count does not show.
   wire room_any = slot_phase && !clearing && (job_count <= 5'd10);
   wire room_new = room_any && (lock_count <= 5'd12);
 
@@ -1320,9 +1338,7 @@ module aggregator_slice #(
   reg        new_row_5;
   reg [11:0] old_tail_5;
   reg [1:0]  class_5;
-  reg [4:0]  count_5;
   reg [3:0]  record_dest_5;
-  reg [11:0] first_5;
   reg [19:0] record_flow_5;
   reg [26:0] next_5;
   reg [10:0] prev_5;
@@ -1338,9 +1354,7 @@ module aggregator_slice #(
       new_row_5 <= 1'b0;
       old_tail_5 <= 12'd0;
       class_5 <= 2'd0;
-      count_5 <= 5'd0;
       record_dest_5 <= 4'd0;
-      first_5 <= 12'd0;
       record_flow_5 <= 20'd0;
       next_5 <= 27'd0;
       prev_5 <= 11'd0;
@@ -1355,9 +1369,7 @@ module aggregator_slice #(
       new_row_5 <= new_row;
       old_tail_5 <= a_now[A_TAIL +: 12];
       class_5 <= (action == ACT_TIMEOUT) ? column_bc_4[B_CLASS +: 2] : class_after;
-      count_5 <= column_a_4[A_COUNT +: 5];
       record_dest_5 <= column_bc_4[B_DEST +: 4];
-      first_5 <= column_bc_4[B_FIRST +: 12];
       record_flow_5 <= column_bc_4[C_FLOW +: 20];
       next_5 <= next_4;
       prev_5 <= prev_4;
@@ -1405,7 +1417,6 @@ module aggregator_slice #(
   wire [19:0] seal_flow_5 = (action_5 == ACT_TIMEOUT) ? record_flow_5 : key_5[19:0];
 
   reg         pool_write;
-  reg         drop_push;
   reg         pop_now;
   reg         lock_push_now;
   reg         list_change;
@@ -1453,7 +1464,6 @@ module aggregator_slice #(
 
   always @* begin
     pool_write = 1'b0;
-    drop_push = 1'b0;
     pop_now = 1'b0;
     lock_push_now = 1'b0;
     lookup_write = 1'b0;
@@ -1586,17 +1596,15 @@ module aggregator_slice #(
       end
     end
 
-    if (valid_5 && kind_5 == K_LOCK) begin
-      if (stage_flag[5]) begin
-        // drop a vector that found no lock entry
-        drop_push = 1'b1;
-      end else
-        enqueue(record_dest_5, slot_5);
-    end
+    // queue the vector, unless the lock table asks for its seal again
+    if (valid_5 && kind_5 == K_LOCK && !stage_flag[5])
+      enqueue(record_dest_5, slot_5);
   end
 
   assign lock_push = lock_push_now;
   assign lock_push_data = {seal_flow_5, slot_5};
+  assign retry_send = valid_5 && kind_5 == K_LOCK && stage_flag[5];
+  assign retry_data = {record_flow_5, slot_5};
 
   // take the change of this cycle's apply stage into the next command's queue state
   always @(posedge clk or posedge rst) begin
@@ -1991,29 +1999,14 @@ module aggregator_slice #(
   end
 
   // Push a grant's job in its hold cycle, from the output registers, so that
-  // the read-out starts before the pop. A dropped lock decision pushes its job
-  // in the cycle after its apply, so the two never meet.
+  // the read-out starts before the pop.
   wire [1:0]   grant_reason_3 = (column_a_4[A_COUNT +: 5] == column_bc_4[B_LIMIT +: 5]) ? `SEAL_COUNT :
                                 (column_a_4[A_BYTES +: 17] == 17'd0) ? `SEAL_BYTES : `SEAL_TIMEOUT;
   wire [107:0] grant_job = {grant_reason_3, grant_tag_3, column_bc_4[C_SEQUENCE +: 16], column_bc_4[C_FLOW +: 20],
                             column_bc_4[B_CLASS +: 2], grant_dest_3, grant_link_3, grant_flush_3,
                             grant_members_3, column_bc_4[B_FIRST +: 12], grant_slot_3};
-  reg          drop_job_valid;
-  reg  [107:0] drop_job;
-
-  always @(posedge clk or posedge rst) begin
-    if (rst)
-      drop_job_valid <= 1'b0;
-    else
-      drop_job_valid <= drop_push;
-  end
-
-  always @(posedge clk)
-    drop_job <= {2'd0, 32'd0, 16'd0, 20'd0, 2'd0, record_dest_5, 2'd0, 1'b1,
-                 {1'b0, count_5} + 6'd1, first_5, slot_5};
-
-  wire         job_push = grant_hold || drop_job_valid;
-  wire [107:0] job_data = grant_hold ? grant_job : drop_job;
+  wire         job_push = grant_hold;
+  wire [107:0] job_data = grant_job;
 
   // -------------------------------------------------------------------
   // read-out

@@ -290,10 +290,11 @@ module event_aggregator (
   wire [3:0]    table_seal_valid;
   wire [79:0]   table_seal_flow;
   wire [43:0]   table_seal_slot;
+  wire [3:0]    table_seal_retry;
   wire [3:0]    table_seal_credit;
   wire [3:0]    table_done_valid;
   wire [43:0]   table_done_slot;
-  wire [3:0]    table_done_drop;
+  wire [3:0]    table_done_retry;
   wire [3:0]    table_done_handover;
   wire [3:0]    table_done_credit;
   wire [63:0]   head_valid;
@@ -348,10 +349,11 @@ module event_aggregator (
         .lock_valid          (table_seal_valid[slice]),
         .lock_flow           (table_seal_flow[20*slice +: 20]),
         .lock_slot           (table_seal_slot[11*slice +: 11]),
+        .lock_retry          (table_seal_retry[slice]),
         .lock_credit         (table_seal_credit[slice]),
         .lock_done_valid     (table_done_valid[slice]),
         .lock_done_slot      (table_done_slot[11*slice +: 11]),
-        .lock_done_drop      (table_done_drop[slice]),
+        .lock_done_retry     (table_done_retry[slice]),
         .lock_done_handover  (table_done_handover[slice]),
         .lock_done_credit    (table_done_credit[slice]),
         .head_valid          (head_valid[16*slice +: 16]),
@@ -397,13 +399,14 @@ module event_aggregator (
     .seal_valid     (table_seal_valid),
     .seal_flow      (table_seal_flow),
     .seal_slot      (table_seal_slot),
+    .seal_retry     (table_seal_retry),
     .seal_credit    (table_seal_credit),
     .release_valid  (arbiter_lock_valid),
     .release_flow   (arbiter_lock_flow),
     .release_credit (arbiter_lock_credit),
     .done_valid     (table_done_valid),
     .done_slot      (table_done_slot),
-    .done_drop      (table_done_drop),
+    .done_retry     (table_done_retry),
     .done_handover  (table_done_handover),
     .done_credit    (table_done_credit),
     .stat_increment (stat_increment[103:102])

@@ -198,7 +198,7 @@ static void release_storm(Bench& bench, eva::FlowClass flow_class) {
   printf("\n");
   if (live != kRecords)
     bench.report().fail(bench.now(), format("%u of %u records outstanding after the fill, %llu atomic vectors "
-                                            "dropped with the lock table full, %llu events dropped in the slices",
+                                            "waited for a lock table way, %llu events dropped in the slices",
                                             live, kRecords, (unsigned long long)counters.since(102),
                                             (unsigned long long)(slice_drops(bench, 0) + slice_drops(bench, 1) +
                                                                  slice_drops(bench, 2) + slice_drops(bench, 3) +
@@ -260,7 +260,7 @@ static void release_storm(Bench& bench, eva::FlowClass flow_class) {
   uint32_t host_unmatched_rise = value - host_unmatched;
   uint64_t fifo = occurrences(bench, 4, 6, 8) - fifo_before;
   printf("    COUNTER[104] rose by %u and COUNTER[105] by %u, %llu ingress FIFO drops, %llu watchdog retirements, "
-         "%llu lock table full drops, %llu releases for a flow without a lock\n", host_matched_rise,
+         "%llu lock table waits, %llu releases for a flow without a lock\n", host_matched_rise,
          host_unmatched_rise, (unsigned long long)fifo, (unsigned long long)counters.since(106),
          (unsigned long long)counters.since(102), (unsigned long long)counters.since(103));
   if (host_matched_rise != kRecords || counters.since(104) != kRecords)
@@ -434,7 +434,7 @@ static void lock_flow_zero_after_reset(Bench& bench) {
   // counters and locks
   size_t atomic_vectors = board.vectors().size();
   printf("    %zu vectors, %llu releases matched, %llu unmatched, %llu for a flow without a lock, %llu lock table "
-         "full drops, %llu watchdog retirements, %llu seals and %llu lock releases at the lock table\n",
+         "waits, %llu watchdog retirements, %llu seals and %llu lock releases at the lock table\n",
          atomic_vectors, (unsigned long long)counters.since(104), (unsigned long long)counters.since(105),
          (unsigned long long)counters.since(103), (unsigned long long)counters.since(102),
          (unsigned long long)counters.since(106), (unsigned long long)locks.seals(),
