@@ -87,7 +87,8 @@ module lock_table_tb;
   reg [1:0]  vector_state [0:4*VECTORS-1];
   integer    vector_flow  [0:4*VECTORS-1];
   integer    hold_until   [0:4*VECTORS-1];
-  integer    retry_at     [0:4*VECTORS-1];
+  integer    retry_vector = -1;
+  integer    retry_at;
   reg        waited       [0:4*VECTORS-1];
   integer    sealed_at    [0:4*VECTORS-1];
 
@@ -123,6 +124,7 @@ module lock_table_tb;
 
   // expected decisions of each slice
   reg [12:0] expected       [0:3][0:1023];
+  integer    expected_at    [0:3][0:1023];
   integer    expected_write [0:3];
   integer    expected_read  [0:3];
 
@@ -160,6 +162,7 @@ module lock_table_tb;
     begin
       name = vector_name(vector);
       expected[name[12:11]][expected_write[name[12:11]] % 1024] = {handover, retry, name[10:0]};
+      expected_at[name[12:11]][expected_write[name[12:11]] % 1024] = cycle;
       expected_write[name[12:11]] = expected_write[name[12:11]] + 1;
     end
   endtask
@@ -282,7 +285,7 @@ module lock_table_tb;
         default: begin
           wakes = wakes + 1;
           if (due_read == due_write || due_queue[due_read % 1024] != rset || wait_count[rset] == 0) begin
-            $display("ERROR: cycle %0d: wake request for rset %0d, which is not at the head of the due queue",
+            $display("ERROR: cycle %0d: wake request for set %0d, which is not at the head of the due queue",
                      cycle, rset);
             errors = errors + 1;
           end else begin
@@ -316,9 +319,15 @@ module lock_table_tb;
           end else begin
             expected_read[ds] = expected_read[ds] + 1;
             dv = vector_index({ds[1:0], done_slot[11*ds +: 11]});
-            if (done_retry[ds])
-              retry_at[dv] = cycle + 10 + ($random(seed) & 32'h7FFF_FFFF) % 31;
-            else begin
+            if (done_retry[ds]) begin
+              if (retry_vector >= 0) begin
+                $display("ERROR: cycle %0d: retry decision for vector %0d while vector %0d has one", cycle, dv,
+                         retry_vector);
+                errors = errors + 1;
+              end
+              retry_vector = dv;
+              retry_at = cycle + 10 + ($random(seed) & 32'h7FFF_FFFF) % 31;
+            end else begin
               vector_state[dv] = HOLDING;
               if (waited[dv] && cycle - sealed_at[dv] > longest_wait)
                 longest_wait = cycle - sealed_at[dv];
@@ -332,13 +341,29 @@ module lock_table_tb;
           end
         end
 
-  // check that no closed cset with a free way is left without a retry once the pipeline is empty
+  // A decision must arrive within 2,000 cycles of its request's entry,
+  // which covers the longest pause of the decision credits.
+  always @(posedge clk)
+    for (ds = 0; ds < 4; ds = ds + 1)
+      if (expected_read[ds] != expected_write[ds] && cycle - expected_at[ds][expected_read[ds] % 1024] == 2000) begin
+        $display("ERROR: cycle %0d: slice %0d has waited 2,000 cycles for a decision", cycle, ds);
+        errors = errors + 1;
+      end
+
+  // stop early once the run has clearly failed
+  always @(posedge clk)
+    if (errors > 50) begin
+      $display("lock_table_tb: FAIL, stopped after %0d errors", errors);
+      $fatal(1);
+    end
+
+  // check that no closed set with a free way is left without a retry once the pipeline is empty
   always @(posedge clk)
     if (!rst && cycle % 8 == 0 && !dut.enter_valid && !dut.s1_valid && !dut.s2_valid && !dut.s3_valid &&
         !dut.s4_valid && !dut.s5_valid && !dut.history_valid[1])
       for (cset = 0; cset < 512; cset = cset + 1)
         if (wait_count[cset] != 0 && ways_used[cset] < 4 && !due[cset] && !(token_valid && token_set == cset)) begin
-          $display("ERROR: cycle %0d: cset %0d is closed with a free way, not due and without the token", cycle,
+          $display("ERROR: cycle %0d: set %0d is closed with a free way, not due and without the token", cycle,
                    cset);
           errors = errors + 1;
         end
@@ -351,8 +376,8 @@ module lock_table_tb;
         seal_credits[gs] = seal_credits[gs] + seal_credit[gs];
       release_credits = release_credits + release_credit;
 
-      // release holders after a while
-      for (gv = 0; gv < 4 * VECTORS; gv = gv + 1)
+      // release holders after a while, looking every fourth cycle
+      for (gv = 0; gv < 4 * VECTORS && cycle % 4 == 0; gv = gv + 1)
         if (vector_state[gv] == HOLDING && cycle >= hold_until[gv]) begin
           release_queue[release_write % 1024] = flow_id[vector_flow[gv]];
           release_write = release_write + 1;
@@ -371,16 +396,13 @@ module lock_table_tb;
       seal_retry <= 4'd0;
       for (gs = 0; gs < 4; gs = gs + 1) begin
         retrying = 1'b0;
-        for (gk = 0; gk < VECTORS; gk = gk + 1) begin
-          gv = VECTORS * gs + gk;
-          if (!retrying && retry_at[gv] >= 0 && cycle >= retry_at[gv]) begin
-            retrying = 1'b1;
-            retry_at[gv] = -1;
-            seal_valid[gs] <= 1'b1;
-            seal_retry[gs] <= 1'b1;
-            seal_flow[20*gs +: 20] <= flow_id[vector_flow[gv]];
-            seal_slot[11*gs +: 11] <= slot_of(gk);
-          end
+        if (retry_vector >= 0 && retry_vector / VECTORS == gs && cycle >= retry_at) begin
+          retrying = 1'b1;
+          seal_valid[gs] <= 1'b1;
+          seal_retry[gs] <= 1'b1;
+          seal_flow[20*gs +: 20] <= flow_id[vector_flow[retry_vector]];
+          seal_slot[11*gs +: 11] <= slot_of(retry_vector % VECTORS);
+          retry_vector = -1;
         end
         candidate = -1;
         if (retrying)
@@ -445,8 +467,10 @@ module lock_table_tb;
         repeat (100) @(posedge clk);
         busy = 0;
         for (v = 0; v < 4 * VECTORS; v = v + 1)
-          if (vector_state[v] != IDLE || retry_at[v] >= 0)
+          if (vector_state[v] != IDLE)
             busy = busy + 1;
+        if (retry_vector >= 0)
+          busy = busy + 1;
       end
       repeat (50) @(posedge clk);
     end
@@ -457,7 +481,7 @@ module lock_table_tb;
     input [8*24-1:0] phase;
     begin
       for (v = 0; v < 4 * VECTORS; v = v + 1)
-        if (vector_state[v] != IDLE || retry_at[v] >= 0) begin
+        if (vector_state[v] != IDLE) begin
           $display("ERROR: vector %0d of slice %0d still in state %0d after %0s", v % VECTORS, v / VECTORS,
                    vector_state[v], phase);
           errors = errors + 1;
@@ -503,7 +527,6 @@ module lock_table_tb;
     end
     for (v = 0; v < 4 * VECTORS; v = v + 1) begin
       vector_state[v] = IDLE;
-      retry_at[v] = -1;
       waited[v] = 1'b0;
     end
     for (f = 0; f < FLOWS; f = f + 1) begin
@@ -552,23 +575,24 @@ module lock_table_tb;
     $display("lock_table_tb: %0d seals, %0d waits, %0d retries, %0d wakes, %0d parks in closed sets, longest wait %0d cycles",
              seals, waits, retries, wakes, closed_parks, longest_wait);
 
-    // Fill four ways of 80 sets and seal two more flows in each. Release the
-    // first holder of every set, so that 80 sets are due at once, the first
-    // waiting flow takes the way and the second finds the set full again.
-    // Then release every holder. Four rounds wrap the due queue of 512
-    // entries.
+    // Fill four ways of 80 sets and seal two more flows in each, and in 32 of
+    // the sets a second vector of a holder, which parks in the closed set.
+    // Release the first holder of every set, so that 80 sets are due at
+    // once, the first waiting flow takes the way and the second finds the set
+    // full again. Then release every holder. Four rounds wrap the due queue
+    // of 512 entries.
     for (round = 0; round < 4; round = round + 1) begin
       directed = 1;
       for (s = 0; s < 4; s = s + 1) begin
         directed_count[s] = 0;
         directed_next[s] = 0;
       end
-      for (k = 0; k < 6; k = k + 1)
-        for (m = 0; m < GROUPS; m = m + 1) begin
+      for (k = 0; k < 7; k = k + 1)
+        for (m = 0; m < (k < 6 ? GROUPS : 32); m = m + 1) begin
           i = GROUPS * k + m;
           s = (i + round) % 4;
           v = VECTORS * s + directed_count[s];
-          vector_flow[v] = RANDOM + 6 * m + k;
+          vector_flow[v] = RANDOM + 6 * m + (k < 6 ? k : 1);
           directed_vector[s][directed_count[s]] = v;
           directed_count[s] = directed_count[s] + 1;
         end
@@ -591,7 +615,7 @@ module lock_table_tb;
       $display("ERROR: %0d releases found no lock", unheld);
       errors = errors + 1;
     end
-    if (seals < 1000 || handovers < 100 || waits < 100 || retries < 100 || stays < 100 || closed_parks < 10 ||
+    if (seals < 1000 || handovers < 100 || waits < 100 || retries < 100 || stays < 100 || closed_parks < 100 ||
         due_deepest <= 64 || due_write <= 512) begin
       $display("ERROR: too little traffic, %0d seals, %0d handovers, %0d waits, %0d retries, %0d parks in closed sets, %0d sets due at once, %0d due pushes",
                seals, handovers, waits, retries, closed_parks, due_deepest, due_write);
