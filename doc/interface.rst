@@ -146,7 +146,7 @@ Counter    Occurrence
 70+8s+5    slice ``s`` vector sealed by count
 70+8s+6    slice ``s`` vector sealed by bytes
 70+8s+7    slice ``s`` vector sealed by timeout
-102        atomic seal waited for a lock table way
+102        atomic seal joined a lock table wait list
 103        release for a flow holding no lock
 104        release matched
 105        release unmatched

@@ -12,10 +12,10 @@ exists exactly while its flow holds the lock.
 A seal whose flow holds no lock and whose set has no free way is never
 dropped. It waits in the set's wait list, which runs through the same link
 memory, until a way of the set frees. While a set's wait list is not empty,
-every seal of that set joins the end of the list, whatever its flow, and only
-the head of the list leaves it. Because the lock table keeps no flow number
-for a waiting vector, it asks the vector's slice to send the seal again when
-the head can be decided. This request is a retry, and at most one retry is
+every seal of that set joins the end of the list, unless its flow took its
+way before the list began, and only the head of the list leaves it. Because
+the lock table keeps no flow number for a waiting vector, it asks the
+vector's slice to send the seal again when the head can be decided. This request is a retry, and at most one retry is
 outstanding in the whole lock table.
 
 Seals and retries from the four slices, releases from the dispatch arbiter
@@ -26,7 +26,8 @@ listed in the chapter Unit interfaces.
 Interfaces
 ----------
 
-Every interface is registered at both ends and works with credits. A sender
+Every interface is registered at both ends and works with credits, except
+the retry below. A sender
 holds four credits after reset, sends one request per credit as a one-cycle
 pulse with its data, both from flip-flops, and gets the credit back as a
 one-cycle pulse from a flip-flop of the receiver. The lock table captures
@@ -36,13 +37,17 @@ the slices.
 =========================== ========== ===================================================================
 Interface                   Sender     Credit returns when
 =========================== ========== ===================================================================
-``seal_valid[s]``           slice s    the seal or retry leaves the buffer of slice ``s``, for stage 0 or the head register
+``seal_valid[s]``           slice s    the seal leaves the buffer of slice ``s``, for stage 0 or the head register
 ``release_valid``           arbiter    the release leaves the buffer for the head register
 ``done_valid[s]``           lock table slice ``s`` takes the decision (``done_credit[s]``)
 =========================== ========== ===================================================================
 
-A retry is a seal with ``seal_retry[s]`` set. It uses the seal credits and
-buffer of its slice and is taken in the same round-robin as new seals.
+A retry is a seal with ``seal_retry[s]`` set. It takes no credit and does not
+enter the buffer of its slice. The lock table holds it in a register of its
+own, which never overflows because the token allows one retry in the design
+(a simulation check stops on a second one), and stage 0 takes it ahead of
+every other request. A retry therefore waits neither behind the seals of its
+slice nor behind releases, which bounds its round trip (Wait bound).
 
 Each source has a buffer of four requests behind a head register, so the
 buffer never overflows while the sender keeps to its credits (a simulation
@@ -72,11 +77,20 @@ a cycle.
 Requests
 --------
 
-One request enters stage 0 per cycle. The release at the head goes first,
-unless a release of its flow is in stages 1 to 6, in which case it waits. A
-wake request goes next, and otherwise a seal or retry enters, taken
-round-robin over the slices that offer one. The seal order of a flow is the
-order in which its new seals enter stage 0. A retry does not change it.
+One request enters stage 0 per cycle, in this order of priority:
+
+1. the retry,
+2. a wake request,
+3. the release at the head, unless a release of its flow is in stages 1 to 6,
+4. a seal, taken round-robin over the slices that offer one.
+
+A retry exists only while the token is out and a wake request needs the
+token, so the first two never compete. Each takes one cycle in a round trip
+of at least 20, so neither holds up releases or seals for long. The seal order
+of a flow is the order in which its new seals enter stage 0. A retry does not
+change it, because the retry's vector keeps its place in the wait list until
+the retry is decided, and every later seal of its flow is behind it there or
+sees the retry's decision.
 
 The stall of a release is worked out when the release enters the head
 register. Its flow is compared there with the releases in stages 0 to 5, and
@@ -201,26 +215,33 @@ release, nothing parked          entry freed
 release, list in use             ``done`` with handover 1 for ``head``; ``parked`` cleared if ``head`` equals ``tail``, otherwise ``head`` set to the link of ``head``
 ================================ ================================================================
 
-A set is closed while its wait list holds a vector. A seal then neither takes
-a way nor parks, even when its flow holds the lock or a way is free, because
-an earlier vector of its flow may be in the wait list.
+A set is closed while its wait list holds a vector. A seal then never takes a
+way, even when one is free, and it parks only when its flow holds a way
+without a mark. The set word keeps one mark per way. A retry that takes a way
+marks it, and the marks are cleared when the set opens. A way without a mark
+was taken while the set was open, and every seal of its flow since then has
+parked, so that flow has no vector in the wait list and its seal can park in
+seal order. Any other flow may have an earlier vector in the wait list, so its
+seal joins the list.
 
 ================================ ================================================================
 Case, set closed                 Effect at stage 5
 ================================ ================================================================
-seal, any flow                   link of the wait list's ``tail`` set to the vector, ``tail`` the vector, ``stat_increment[0]``
+seal, lock held in an unmarked   as in an open set
+way
+seal, any other                  link of the wait list's ``tail`` set to the vector, ``tail`` the vector, ``stat_increment[0]``
 release, no entry                ``stat_increment[1]``
 release, list in use             as in an open set
 release, nothing parked          entry freed; the set is made due unless it is due already or the token is with its head
 wake                             ``done`` with retry 1 for the wait list's ``head``, ``due`` cleared, the token kept for that vector
 retry, flow holds the lock       parks behind its flow as a seal would, and leaves the wait list
-retry, no lock, free way         new entry in the lowest free way, ``done`` with both bits 0, and leaves the wait list
+retry, no lock, free way         new entry in the lowest free way, which is marked, ``done`` with both bits 0, and leaves the wait list
 retry, no lock, no free way      stays the head of the wait list
 ================================ ================================================================
 
 A retry frees the token in every case. A retry that leaves the wait list sets
 the list's ``head`` to its link, or empties the list if it was also the
-``tail``, which opens the set. When the list is not empty afterwards, the set
+``tail``, which opens the set and clears its marks. When the list is not empty afterwards, the set
 is made due, because its new head may belong to a flow that holds the lock.
 Making a set due writes its ``due`` bit and pushes the set into the due queue
 at stage 6. At most one request per cycle does so, and a set is in the due
@@ -240,8 +261,10 @@ The lock passes in seal order because three rules hold together:
 * Every vector of a flow that is sealed and does not yet hold the lock is in
   the flow's parked list or in the wait list of the flow's set, and the
   vectors in the parked list are all older than those in the wait list.
-* While the wait list of a set is not empty, no seal of that set parks or
-  takes a way. Both lists therefore keep seal order.
+* While the wait list of a set is not empty, no seal of that set takes a way,
+  and a seal parks only when its flow holds a way without a mark, which means
+  that the flow has no vector in the wait list. Both lists therefore keep
+  seal order.
 * Only the head of a wait list leaves it. It parks at the tail of its flow's
   list, behind older vectors only, or it takes a way when its flow holds no
   lock, in which case its flow has no parked list and no older vector of the
@@ -265,7 +288,21 @@ With eight flows of one set each sealing one vector, the first four take the
 ways and the other four wait in seal order. Each release of a holder with
 nothing parked lets the head of the wait list take the freed way, the set is
 made due again, and the next head, whose flow holds no lock, stays at the
-head until the next way frees.
+head until the next way frees. A further vector of one of the first four
+flows, sealed while the set is closed, parks behind its flow at once. A
+further vector of a flow that took its way by a retry joins the wait list and
+parks when it reaches the head.
+
+Closed sets pass waiting vectors only through retries, one per round trip
+``R`` plus the cycle of the next wake request, shared by every closed set of
+the table. With ``R`` of 26 cycles at the core clock of 93.75 MHz, all closed
+sets together pass at most 3.5 M vectors/s. A flow that held its way before
+its set closed is not limited by this, because its seals park at once. A flow
+that has no lock, or took its way by a retry, sends every seal through the
+wait list while the set stays closed, so it gets at most that rate, and if it
+seals faster its vectors gather in the wait list and keep the set closed until
+its rate drops. They are not lost, but they hold slots of their slice, whose
+destination cap then drops new events.
 
 A core reset restarts the lock table and the slices together. The token, the
 due queue and every buffer are emptied, and the clearing sweep writes every
@@ -277,28 +314,51 @@ Wait bound
 
 A retry takes the token from the entry of its wake request to the decision of
 the retry. This round trip ``R`` is 20 to 26 cycles without other traffic
-(done output, the slice's capture, a slot for the lock decision, the slice
-pipeline, the lock request queue, the lock table's capture and stages). Every
-request that enters stage 0 ahead of the retry adds a cycle, and so does every
-slot that the slice gives to another command first. Each of these sources is
-served in turn, so ``R`` is bounded under load, but its loaded figure has not
-been derived, and the testbenches report the longest ``R`` they see. A due
-set waits in the due queue behind at most 511 other sets, so its retry is
-decided within ``512 R`` of the set becoming due.
+(wake request to decision, done output, the slice's capture, a slot for the
+lock decision, the slice pipeline, the lock port, the lock table's capture
+and stages). In the lock table neither the wake request nor the retry waits
+for other requests, because they go first at stage 0, and the retry bypasses
+the slice's lock request queue. They wait only for room in the done queues.
+The load therefore acts on ``R`` only through the decisions ahead of the wake
+request's decision in its slice's done queue and buffer. A wake request enters
+while that done queue holds at most 9 decisions, and at most 6 more can be in
+flight, so at most 15 are ahead in the queue and 4 in the slice's buffer. A
+retry is a sealing lock decision, which the slice takes within four slots (8
+cycles) of reaching the head of its buffer, and each decision ahead takes as
+long, unless it is a hand-over held back by a run of timeouts (the slice
+pipeline chapter, Commands). The loaded round trip is therefore at most
+``26 + 19 x 8 = 178`` cycles while no hand-over ahead is held back by
+timeouts, and the testbenches report the longest ``R`` they see.
+
+A set that becomes due waits behind at most 511 other sets in the due queue.
+The token may just have left with a wake request of another set, whose retry
+must be decided first, so the retry of the set's head is decided within
+``513 R`` of the set becoming due.
 
 Take a seal that joins a wait list behind ``k`` waiting vectors, while the
 four flows of its set have ``p`` vectors parked in all. After it has joined,
-no vector of the set parks or takes a way unless it was ahead of it in the
-wait list, so at most ``4 + p + k`` vectors are ahead of it. Until the seal
-takes its lock or parks, either one of them holds a lock, or the set is due,
-or the token is with the set's head. Each vector of the wait list gets at most
-two retries, one when it becomes the head and one after a way frees, and the
-second always decides it, because no other request can take a way of a closed
-set. The wait is therefore that of a vector parked behind every vector ahead
-of it, plus at most ``2 (k + 1)`` retries of ``512 R`` each, which is the
-bound that the specification gives (Latency). With ``R`` of 26 cycles one
+no vector takes a way of the set unless it was ahead of it in the wait list,
+and only the holders of unmarked ways can park more vectors. Let ``p`` count
+every vector that the holders park until the seal takes its lock or parks.
+Then at most ``4 + p + k`` vectors are ahead of it. Until the seal takes its
+lock or parks, either one of them holds a lock, or the set is due, or the
+token is with the set's head. Each vector of the wait list gets at most two
+retries, one when it becomes the head and one after a way frees, and the
+second always decides it, because no other request can take a way of a
+closed set. The wait is therefore that of a vector parked behind every vector
+ahead of it, plus at most ``2 (k + 1)`` retries of ``513 R`` each, which is
+the bound that the specification gives (Latency). With ``R`` of 26 cycles one
 retry takes at most 142 µs when all 512 sets are due, and 0.28 µs when its set
-is the only one.
+is the only one. With the loaded ``R`` of 178 cycles it takes at most 0.97 ms.
+
+Because the holders of unmarked ways keep parking, ``p`` is bounded only while
+one of them releases its way with nothing parked. A flow waits for a way as
+long as every flow holding a way of its set keeps at least one vector parked
+at each of its releases. This is a limit of the design (the specification,
+Latency). It was preferred to sending every seal of a closed set through the
+wait list, which bounds ``p`` but limits the holders themselves to the drain
+rate above, so that a flow sealing at one link's rate lost its way and its
+events were dropped at the slot cap.
 
 Memories
 --------
@@ -327,13 +387,14 @@ The set block holds one word of 36 bits per set:
 ================= ====== =====================================================
 Field             Bits   Meaning
 ================= ====== =====================================================
+marks             4      one per way, set when a retry takes the way
 waiting           1      the wait list holds at least one vector
 due               1      the set is in the due queue
 head              13     oldest waiting vector
 tail              13     youngest waiting vector
 ================= ====== =====================================================
 
-Eight bits are unused. A word of zeros is an open set, and the clearing sweep
+Four bits are unused. A word of zeros is an open set, and the clearing sweep
 writes zeros.
 
 The link of vector ``{slice, slot}`` is kept at ``{slot[10:8], slice,
@@ -361,11 +422,11 @@ not been worked out (the two-way table's derivation is unchanged), or the due
 queue in the set block, whose two ports are taken by the stage 0 read and the
 stage 6 write. The due queue in LUT RAM takes 96 blocks of 16 x 4 bits and a
 32-to-1 read multiplexer, whose output is registered a cycle before a wake
-request can use it. The set block could also go into LUT RAM, read in stage
+request can use it. Its read is asynchronous, which keeps synthesis from
+placing it in a block RAM. The set block could also go into LUT RAM, read in stage
 1 from the registered set, which would leave two blocks spare. It takes a
-block instead, because 512 words of 28 bits in LUT RAM need 224 blocks of
-16 x 4 bits and a 32-to-1 multiplexer per bit, about 1,000 LUTs next to the
-2,325 logic cells of the whole two-way table.
+block instead, because 512 words of 32 bits in LUT RAM need 256 blocks of
+16 x 4 bits and a 32-to-1 multiplexer per bit, about 1,100 LUTs.
 
 Latency
 -------
@@ -390,26 +451,14 @@ Slice ports
 The slices hold four seal credits and four decision buffers each and are wired
 straight to the lock table's credit ports, as is the arbiter's release port. A
 seal is a one-cycle pulse from the slice's flip-flops, captured here before any
-logic, and ``seal_credit`` returns one credit for each request taken out of
-the slice's buffer. A decision is a one-cycle pulse sent against the four
-decision credits of its slice, and ``done_credit`` returns one for each
-decision that the slice takes from its buffer.
-
-A slice answers a decision with retry 1 by a lock decision command like any
-other. Its apply stage takes the flow from the slot record, as a timeout seal
-does, and pushes ``{flow, slot}`` with the retry bit into the lock request
-queue, which grows to 32 bits and sends it with ``lock_retry`` set. The
-slice no longer drops a vector on a lock decision.
-
-Lock decisions are still admitted whatever the lock request queue holds,
-because the lock table's admission waits for the done queue that only they
-drain. A retry decision is the only lock decision that pushes a lock request,
-and at most one is outstanding in the whole design, so events and timeouts
-enter only while the lock request queue holds at most 11 of its 16 entries,
-one less than before. The three commands ahead of an event then push at most
-three, the event one, and the retry the sixteenth. A waiting seal therefore
-never stalls the slice pipeline, and releases, which reach the lock table from
-the arbiter without passing a slice, are never held up by it.
+logic, and ``seal_credit`` returns one credit for each seal taken out of the
+slice's buffer. A decision is a one-cycle pulse sent against the four decision
+credits of its slice, and ``done_credit`` returns one for each decision that
+the slice takes from its buffer. How a slice answers a retry decision, and
+why its lock request queue never overflows, is given in the slice pipeline
+chapter (Commands and Interfaces). A waiting seal therefore never stalls the
+slice pipeline, and releases, which reach the lock table from the arbiter
+without passing a slice, are never held up by it.
 
 Timing and size
 ---------------
@@ -417,35 +466,48 @@ Timing and size
 Out of context, with the heap placer and seed 1
 (``make build/ooc/lock_table/report.json``, then ``scripts/timing_summary.py``):
 
-=================================== ========== ============ ====== ========
-RTL                                 Core clock Logic cells  FF     DP16KD
-=================================== ========== ============ ====== ========
-five stages, ports into stage 0     110.3 MHz  2,148        895    8
-five stages, registered interfaces  111.9 MHz  2,043        1,206  8
-seven stages, credit interfaces     139.2 MHz  2,325        1,362  7
-=================================== ========== ============ ====== ========
+===================================== ========== ============ ====== ========
+RTL                                   Core clock Logic cells  FF     DP16KD
+===================================== ========== ============ ====== ========
+five stages, ports into stage 0       110.3 MHz  2,148        895    8
+five stages, registered interfaces    111.9 MHz  2,043        1,206  8
+seven stages, credit interfaces       139.2 MHz  2,325        1,362  7
+four ways, wait lists, retry register 115.4 MHz  4,223        2,030  10
+===================================== ========== ============ ====== ========
 
 The first line is commit 0e22992, the second commit 8afd358 and the third
-commit 88b6d16, all of the two-way table. The four-way table with wait lists
-has not been built yet. Its target is 125 MHz, with one request per cycle. The
-worst path of the two-way table runs from a done
-queue count through the room of its slice and the choice of a seal into the
-way block address (1.83 ns logic, 5.36 ns routing). Routing dominates every
-near-critical path, and the result moves with small changes: commit e1b52b3,
-which sent ``done`` from stage 6, reached 143.5 MHz, and commit cb54a18,
-with one room for all slices, 133.8 MHz. An earlier build with the state decoded right behind the
-block RAM reached 110.0 MHz, because the DP16KD output without its output
-register arrives 4.3 ns after the clock, so stage 1 only compares the tag.
-The four-way table adds the second address copy of stage 0, two more tag
-comparisons in stage 1, a four-way free-way choice and the set state in stage
-4, and the wait list cases in stage 5, whose inputs are all registered.
+commit 88b6d16, all of the two-way table. The fourth is the four-way table of
+commit 0d6ef7c, which misses its target of 125 MHz with one request per
+cycle. Its worst path runs from the capture register of a seal, which is
+offered to stage 0 straight from there, through the round-robin choice and the
+stage 0 multiplexer into the address of the set block (1.83 ns logic in six
+LUT levels, 6.84 ns routing). The same RTL with every request kind in one
+priority chain reached 113.3 MHz. Offering seals only from the head register
+reached 121.3 MHz, but it adds a cycle to the lock path, which the 2 µs
+budget of an atomic vector cannot spare (the specification, Latency), and a
+further change that kept the room of all slices in a register of its own gave
+114.0 MHz, so the figure moves by several MHz with small changes. The full
+design runs the core at 93.75 MHz. The four-way table has about 1,900 more
+logic cells than the two-way table, for the two extra ways, the set state in
+the decision history and the due queue.
+
+The worst path of the two-way table ran from a done queue count through the
+room of its slice and the choice of a seal into the way block address
+(1.83 ns logic, 5.36 ns routing). Routing dominates every near-critical path:
+commit e1b52b3, which sent ``done`` from stage 6, reached 143.5 MHz, and
+commit cb54a18, with one room for all slices, 133.8 MHz. An earlier build with
+the state decoded right behind the block RAM reached 110.0 MHz, because the
+DP16KD output without its output register arrives 4.3 ns after the clock, so
+stage 1 only compares the tag.
 
 Top-level scenarios
 -------------------
 
-The top-level testbench tells a waiting vector by the retry decision for its
-slot, and leaves such vectors out of the 2 µs check, reporting them apart.
-Two scenarios load the wait lists:
+``release_storm_atomic`` (the verification chapter) puts at most four flows in
+one set, so all 2,048 atomic vectors hold their locks at once and
+``COUNTER[102]`` stays at 0. It passes on commit 0d6ef7c (``make test``, seed
+1) and has left the list of known failures. A scenario that fills one set is
+still to be written:
 
 ======================== ==========================================================================================
 Scenario                 Stimulus and checks
@@ -455,34 +517,81 @@ lock_set_eight           Eight atomic flows of one lock table set, two in each s
                          wait. In the second, one flow with destinations in two slices seals two vectors back to
                          back while the set is full. In the third, the holders release in the reverse of their
                          seal order. Every vector must leave in seal order per flow with one lock release, and
-                         ``COUNTER[102]`` must rise by the number of seals that found the set full or closed, with
-                         no release for a flow without a lock
-release_storm_atomic     As in the verification chapter, with at most four flows in one set, so all 2,048 atomic
-                         vectors hold their locks at once and ``COUNTER[102]`` stays at 0
+                         ``COUNTER[102]`` must rise by the number of seals that joined a wait list, with no release
+                         for a flow without a lock
 ======================== ==========================================================================================
 
-Neither has been run on this design, and ``release_storm_atomic`` stays in
-the list of known failures until it passes.
+The top-level testbench does not yet tell a waiting vector apart. To apply
+the 2 µs bound as the specification states it, it must recognize a waiting
+vector by the retry decision for its slot and report such vectors apart.
 
 Unit testbench
 --------------
 
 ``make lock-test`` runs ``sim/lock/lock_table_tb.v`` with Icarus on seeds 1
-to 3. Four slices seal 32 vectors each on 16 flows, ten of which share one set
-so that seals wait, and two of those ten seal from two slices each. Every
-holder releases its flow within 15 cycles, and one of the ten holds its lock
-for 2,000 cycles at a time, so that wait lists grow behind a full set. The
-testbench answers a retry like a slice, after a random delay of 10 to 40
-cycles. It applies each request to a reference in the order in which it
-enters stage 0 and compares every ``done`` with the reference, slice by slice.
-The reference keeps the wait lists, the due queue and the token by the
-decision tables above. It returns decision credits at full rate, then in
-bursts with long pauses, then to one sealing slice at a time, and at the end
-it checks that every vector is idle, every flow free and every set open. A
-run fails on any mismatch, on a done queue above 16 entries, on a vector
-that waits in an open set, on a closed set with a free way whose head neither
-has the token nor is due once the pipeline is empty, or with fewer than 1,000
-seals, 100 handovers, 100 waits or 100 retries. It reports the longest wait.
+to 3. Four slices seal vectors of 128 slots each. In the random phases they
+use 16 flows: six share set 5 and six set 9, so two sets are full and closed
+at once, and four have sets of their own. Every holder releases its flow
+within 15 cycles, except that flows 0 and 6 hold their locks for 2,000 cycles
+one time in four, so that wait lists grow behind full sets. The testbench
+answers a retry like a slice, after a random delay of 10 to 40 cycles, ahead
+of any seal of that slice. It returns decision credits at full rate, then in
+bursts with long pauses, then to one sealing slice at a time, and drains.
+Then four rounds fill the four ways of 80 sets (100 to 179), seal two more
+flows in each and a second vector of a holder in 32 of them, which parks in
+the closed set, release the first holder of every set, so that 80 sets are
+due at once and the second waiting flow of each finds its set full again, and
+then release every holder. Over the rounds the due queue of 512 entries
+wraps.
+
+The testbench applies each request to a reference in the order in which it
+enters stage 0 and compares every ``done`` with the reference, slice by
+slice. The reference keeps each flow's holder and parked list, each set's
+holders, marks and wait list, the due queue and the token by the decision
+tables above, and it checks that every wake request takes the set at the head
+of its due queue and every retry is the token's vector at the head of its
+wait list. A run fails on any mismatch, on a decision that has not arrived
+2,000 cycles after its request entered, on a done queue above 16 entries, on a
+closed set with a free way that is neither due nor has the token while the
+pipeline is empty, on anything left after a drain (a vector not idle, a flow
+holding a lock, a set closed or used, the token or the due queue in use), or
+with fewer than 1,000 seals, 100 hand-overs, 100 waits, 100 retries, 100
+retries that leave the vector waiting, 100 seals parked in a closed set, 65
+sets due at once or 513 due pushes. It stops after 50 errors. The checks of the lock table itself stop
+the run on a second retry, a retry that is not the token's or a wake that
+finds no wait list.
+
+On commit 823888b the three seeds pass:
+
+==== ======= ======= ======= =========== ============ ============= ============ ===========
+Seed Seals   Waits   Retries Hand-overs  Parks in a   Sets due at   Longest wait Deepest done
+                                         closed set   once          (cycles)     queue
+==== ======= ======= ======= =========== ============ ============= ============ ===========
+1    4,308   1,614   1,934   970         221          80            35,438       5
+2    4,035   1,660   1,980   788         135          80            32,019       2
+3    4,172   1,601   1,921   848         225          80            31,790       4
+==== ======= ======= ======= =========== ============ ============= ============ ===========
+
+In every seed 320 retries leave their vector waiting, all in the due rounds.
+The longest waits come from the flows that hold their locks for 2,000 cycles.
+The done queues stay shallow, because most seals of the full sets wait
+instead of taking a decision, so this testbench does not load the room rule,
+which the two-way table's figures below and the room derivation cover. Each
+seed takes about 30 s.
+
+Planted in a copy, the fault that the wait list design must not have, a
+release that makes its closed set due only while no token is out at all
+instead of while the token is not with the set's own head, makes the
+testbench of commit 823888b fail on seed 1. The wake request of cycle 721 takes set 5, which
+is not at the head of the reference's due queue, and the drain then finds the
+token and the due queue still in use. The fault is planted and run with:
+
+.. code-block:: sh
+
+   mkdir -p build/lock/fault
+   sed 's/!(token_valid \&\& token_set == s5_set)/!token_valid/' rtl/lock_table.v > build/lock/fault/lock_table.v
+   make lock-test LOCK_BUILD=build/lock/fault LOCK_SEEDS=1 \
+     LOCK_RTL="build/lock/fault/lock_table.v rtl/lock_buffer.v rtl/dispatch_fifo.v"
 
 The figures below are of the two-way table, whose testbench dropped seals in
 the full set instead (three flows in one set, and at least 10 drops).
@@ -535,39 +644,69 @@ passes, as the decision does not depend on the stall in that case
 (``scripts/run_model.sh`` with ``STALL=false DRAIN_CHECK=false``, 133 s on one
 thread).
 
-The wait lists extend the model with a constant ``WAIT``. With ``WAIT`` true a
-seal that finds no free way joins the set's wait list, and the model keeps the
-set word, the due bit (the due queue of a single set), the token, wake
-requests and retries as the decision tables give them. A retry enters in any
-later cycle after its wake request was decided, which covers every round
-trip through a slice. A link is undefined once its vector leaves a list. The
-ghost adds the waiting vectors to the seal order of each flow. The model
-checks at every decision that no vector is dropped, that a retry is the
-token's vector and the head of its wait list, and that a wake finds a waiting
-vector. It checks in every state with an empty pipeline and a free token that
-a closed set is due or has no free way. With one way and two flows, the set
+The wait lists are not in the model yet. The extension must add a constant
+``WAIT`` and, with ``WAIT`` true, a constant ``SETS`` (1 or 2) and contain
+exactly the following, with no stall or bypass that this chapter does not
+state:
+
+* A set word per set (a mark per way, ``waiting``, ``due``, the wait list's
+  ``head`` and ``tail``), written by every decision of its set at stage 6 and
+  read at stage 0 like the way words, so that a read that meets a write is
+  undefined. Each decision of the history carries its set state with the
+  wait list's link of ``head`` where it knows it, and stage 4 and stage 5
+  take the set state from D2 to D6 and from D1 as for the flow state.
+* The link memory shared by parked lists and wait lists. A seal that joins a
+  wait list writes the link of the list's ``tail``, and a retry reads the link
+  of its own vector at stage 3.
+* The due queue as a first-in, first-out queue of sets with one entry per set,
+  pushed at stage 6 and popped by a wake request at stage 0.
+* The token, taken by a wake request at stage 0, naming the wait list's head
+  at the wake request's decision and freed at the decision of the retry.
+* The retry register. A retry of the token's vector may arrive in any cycle
+  after the wake request's decision, which covers every round trip through a
+  slice, and stage 0 takes the requests in the order retry, wake request,
+  release, seal.
+* The decision tables of this chapter, the marks included: in a closed set a
+  seal parks only when its flow holds an unmarked way, a retry that takes a
+  way marks it, and the set's opening clears the marks.
+
+The ghost adds the waiting vectors to the seal order of each flow. The model
+must check at every decision that no vector is dropped, that the lock passes
+in seal order, that a retry is the token's vector and the head of its wait
+list, and that a wake request finds a waiting vector, and in every state with
+an empty pipeline and no retry pending that a closed set with a free way is
+due or has the token at its head. Liveness requires that from every state the
+table can drain with every vector idle. With one way and two flows, the set
 is full whenever one flow holds the lock, so every seal of the other flow
 waits.
 
 ``WAIT`` is true in every configuration of the four-way table. The
 configurations of the table below are run again with it, and these are added:
 
-========================= ============================================== ======== ================================================
-Configuration             Settings                                       Expected Purpose
-========================= ============================================== ======== ================================================
-lock_wait_drain           2 flows, 3 vectors, 1 way, liveness            pass     every waiting vector gets its lock
-lock_bad_closed_park      a seal of a holding flow parks in a closed set fail     lock passed out of seal order
-lock_bad_early_token      the token freed at the wake decision           fail     lock passed out of seal order
-lock_bad_wait_link        wait list link not carried                     fail     undefined link used
-lock_bad_due              a freed way in a closed set leaves it not due  fail     liveness
-========================= ============================================== ======== ================================================
+========================= ================================================ ======== ================================================
+Configuration             Settings                                         Expected Purpose
+========================= ================================================ ======== ================================================
+lock_wait_drain           2 flows, 3 vectors, 1 way, liveness              pass     every waiting vector gets its lock
+lock_wait_two_sets        2 sets of 1 way, 2 flows in each set with 2      pass     the token and the due queue serve two closed
+                          vectors in all per set, liveness                          sets, one of which frees a way while the
+                                                                                    other has the token
+lock_wait_marks           1 set of 2 ways, 3 flows, 4 vectors              pass     a holder parks in a closed set, a flow that
+                                                                                    took its way by a retry joins the wait list
+lock_bad_closed_park      every seal of a holding flow parks in a closed   fail     lock passed out of seal order
+                          set, marked or not
+lock_bad_early_token      the token freed at the wake decision             fail     lock passed out of seal order
+lock_bad_wait_link        wait list link not carried                       fail     undefined link used
+lock_bad_due              a freed way in a closed set leaves it not due    fail     liveness
+lock_bad_token_busy       a freed way makes its set due only while no      fail     liveness
+                          token is out (2 sets)
+========================= ================================================ ======== ================================================
 
 With ``WAIT`` true, ``lock_seven_stage`` checks order and exclusivity while
 one flow waits behind the other, and ``lock_seven_stage_ways`` a retry that
-finds the way another flow freed. None of these has been run. The results in
-the table below are of the two-way table, with a drop in place of the wait. A
-configuration that runs past five minutes is cut down, and this chapter will
-say what it leaves out.
+finds the way another flow freed. None of these has been written or run. The
+results in the table below are of the two-way table, with a drop in place of
+the wait. A configuration that runs past five minutes is cut down, and this
+chapter will say what it leaves out.
 
 Run a configuration with ``make build/model/<name>.ok``, or all of them with
 ``make model``. The configurations are lines of ``model/configurations.txt``.

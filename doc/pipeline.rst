@@ -73,17 +73,21 @@ ever stalls. The slot is taken by one of these sources:
 ================ ============================================================================
 Command          Source and effect
 ================ ============================================================================
-lock decision    The lock table's done queue. Queues the atomic vector, or frees it when its drop bit is 1.
+lock decision    The lock table's done queue. Queues the atomic vector, or sends its seal again when its retry bit is 1.
 grant            The 16-entry grant queue fed by the arbiter. Takes no slot, it pops its head through the grant path below.
 timeout          A timeout class whose list head has expired (see Timeout sealing). Seals the head of that list.
 event            The two 8-entry event FIFOs, one per context bank, alternating when both hold an event. Appends, opens or drops.
 ================ ============================================================================
 
-A lock decision either hands the lock of a released flow to a parked vector
-(a hand-over) or answers a seal at once, taking the lock or dropping the
-vector. The ``lock_done_handover`` bit of the decision tells the two apart.
-Until the lock table drives it, the top level ties it to 1, so every decision
-is treated as a hand-over.
+A lock decision hands the lock of a released flow to a parked vector (a
+hand-over, ``lock_done_handover`` set), answers a seal that took the lock, or
+asks for the seal of its slot again (a retry, ``lock_done_retry`` set). The
+lock table sends a retry when the vector has waited in the wait list of its
+lock table set and reaches the head of that list (the lock table chapter,
+Decision). The slice keeps no state for the wait. A slot that waits is sealed
+and with the lock table, as it is between any atomic seal and its decision,
+and it stays so until a decision without the retry bit queues it. A retry
+counts as a sealing lock decision for the slot positions below.
 
 Slots are numbered in a repeating round of four, and each position prefers one
 source. A position whose preferred source does not wait goes to the next one
@@ -106,18 +110,22 @@ A hand-over waits while timeouts keep coming, and runs of timeouts end,
 because each seals an open vector (see Timeout sealing).
 
 Lock decisions enter, and grants are taken, while the read-out job queue holds
-at most 10 of its 16 entries. A grant pushes its job in its hold step (see
-Grant path), and a lock decision that drops its vector one cycle after its
-apply. A command entering in a slot then finds at most three lock decisions
-ahead whose job pushes the registered count does not show yet, and two grants
-may be between their take and their push, so the 16 entries take every push. Lock decisions push no lock request, so they enter whatever the
-lock request queue holds. Timeouts and events push at most one lock request
-each, and they need, in addition, at most 12 of the 16 entries of the lock
-request queue, which only the three commands ahead can fill further. Checking the lock request queue for lock decisions would deadlock,
-because the lock table admits a request only while every slice's done queue has
-five free entries, and the done queue drains only by lock decisions. During
-the 512 cycles after reset, in which the lookup table is cleared, nothing
-enters.
+at most 10 of its 16 entries. Only a grant pushes a job, in its hold step (see
+Grant path), and at most two grants are between their take and their push, so
+the 16 entries take every push with room to spare.
+
+Lock decisions push nothing into the lock request queue. A retry leaves the
+apply stage straight for the lock port, ahead of the queued requests and
+without a credit (see Interfaces), so lock decisions enter whatever the lock
+request queue holds. Timeouts and events push at most one lock request each,
+and they need, in addition, at most 12 of the 16 entries of the lock request
+queue, which only the three commands ahead can fill further. A simulation
+check stops on a push into a full lock request queue. Checking the lock
+request queue for lock decisions would deadlock, because the lock table admits
+a request only while the done queue of the request's slice, or for a release
+or wake request every slice's done queue, has seven free entries, and the
+done queue drains only by lock decisions. During the 512 cycles after reset,
+in which the lookup table is cleared, nothing enters.
 
 A lock decision names its own slot.
 
@@ -152,8 +160,7 @@ with that cycle's enqueue already added, in the way the apply stage preselects
 its own. A grant is captured into flip-flops before it is written into the
 grant queue, and it reaches ``pop_valid`` 7 or 8 cycles after the port. The
 output registers cost two of these cycles. The read-out job does not wait for
-the pop: it is pushed in the hold step, while a dropped lock decision pushes
-its job in the cycle after its apply, so the read-out starts as early as
+the pop: it is pushed in the hold step, so the read-out starts as early as
 before the output registers and its first beat still follows ``pop_valid``.
 With up to three grants between take and pop, one per slot, the grant path is
 a pipeline of its own.
@@ -174,7 +181,7 @@ entry            lookup sets of both tables (8 ways)      source chosen, command
 2                record A, record BC and P, link N/Q      hit slot selected and used as the read address, slot of a timeout resolved
 3                record and link words at the outputs     words registered, keys compared with the three decisions ahead, way occupancy, cap and first-event seal comparisons, append results of the three decisions ahead
 4                decision history D2, D4 and D6           key state, append, open, seal or drop, way choice, slot and row taken, cap counts
-5                apply history A2, A4 and A6              every memory write but the lookup, timeout list and queue registers, lock request, job of a dropped vector
+5                apply history A2, A4 and A6              every memory write but the lookup, timeout list and queue registers, lock request or retry
 ================ ======================================== ================================================
 
 The record columns A and BC are written at the end of the apply stage, and the
@@ -506,13 +513,11 @@ Read-out
 
 A grant queues its read-out job in the hold step of the grant path, pops its
 head in the next cycle and reports ``pop_*`` in the cycle after, when
-``head_*`` already shows the new head. A lock decision that drops its vector
-queues a job in the cycle after its apply, which never falls in a hold
-cycle. The single
-read-out engine serves the jobs in order. It sends ``{H0, H1}``, ``{H2, 0}``
+``head_*`` already shows the new head. The single read-out engine serves the
+jobs in order. It sends ``{H0, H1}``, ``{H2, 0}``
 and then two handles per beat from the pool, following the row chain, and
 frees each row as its last read is issued and the slot at the last beat. A
-flushed grant and a dropped lock decision walk the rows without sending beats.
+flushed grant walks the rows without sending beats.
 A returned row reaches the free list one cycle after its last read.
 
 Interfaces
@@ -531,8 +536,10 @@ events, one per bank     ``event_ready``           ready is set from the next-st
 grants                   none                      the grant queue has 16 entries, one per destination
 ``head_*``, ``pop_*``    none                      both leave from flip-flops and reach the arbiter in the same cycle
 lock requests            4 credits                 ``lock_valid`` pulses once per credit, ``lock_credit`` returns one when the lock table takes a request from its 4-entry input buffer
+retries                  none                      ``lock_valid`` with ``lock_retry`` set, sent ahead of the queue and without a credit, at most one in the design
 lock decisions           4 credits                 the lock table pulses ``lock_done_valid`` once per credit, ``lock_done_credit`` returns one when the slice takes a decision from its 4-entry buffer
 ``lock_done_handover``   with each decision        1 for a lock handed over by a release, 0 for the answer to a seal
+``lock_done_retry``      with each decision        1 asks for the seal of the slot again, 0 queues the vector
 ======================== ========================= ===================================================================
 
 Each event FIFO also shows the event that will be at its head in the next
@@ -581,13 +588,23 @@ send at most one item per slot, so two credits would sustain the rate and four
 leave one slot of margin. The testbench stops if a decision arrives at a full
 buffer.
 
-The slice's lock ports are wired straight to the lock table's credit ports,
-and ``lock_done_handover`` comes from the lock table.
+The slice's lock ports are wired straight to the lock table's credit ports.
 
-The lock table keeps its rule that every slice's done queue has five free
-entries before it admits a request, because its own pipeline delivers into that
-queue. The queue drains by the credits above instead of by a same-cycle
-``lock_done_ready``, and it always drains, because a slice admits lock
+A lock decision with the retry bit set is applied like any other lock
+decision. The apply stage takes the flow from the slot record, as a timeout
+seal does, and loads ``{flow, slot}`` with ``lock_retry`` set into the output
+registers of the lock port in the same cycle. A queued request that would
+have been sent in that cycle waits one cycle and keeps its credit. A retry
+and a new seal never meet there, because each comes from the apply stage of
+a different command. The lock table holds the only retry of the design in a
+register of its own and takes it ahead of every other request (the lock table
+chapter, Interfaces), so a retry needs no credit and no room in the lock
+request queue.
+
+The lock table admits a seal or retry only while the done queue of its slice
+has seven free entries, and a release or wake request only while every done
+queue has, because its own pipeline delivers into that queue. The queue
+drains by the credits above, and it always drains, because a slice admits lock
 decisions whatever its lock request queue holds (see Commands).
 
 Latency
@@ -869,7 +886,8 @@ In parts 1, 3 and 4 at most three commands (two in part 4) are in stages 0 to 4
 at once. Part 1 also runs with ``ATOMIC_KEY`` set, so that key 1 is atomic, its
 seals go to the lock table and lock decisions enter the pipeline. A decision
 may drop its vector only when every earlier vector of the key has left,
-because the lock table drops a vector only while its flow holds no lock. A timeout may enter in any slot, because expiry is left free and any
+because the two-way lock table, which the model was written for, dropped a
+vector only while its flow held no lock. A timeout may enter in any slot, because expiry is left free and any
 head may time out at any time. This covers the expired, the chained and the
 void timeouts of the design, and the timeouts that the lagging expired bit lets
 in after the list has emptied. A grant arrives at any time while its queue has
@@ -900,6 +918,17 @@ the lock and that the lock passes in seal order, and in every state with an
 empty pipeline that no vector is parked behind a free lock and that an entry
 exists exactly when the flow has a holder. Its liveness property requires that
 from every state the table can drain with every vector idle.
+
+The model was written for the two-way lock table and has not been changed for
+the four-way one. To cover the slice side of the wait lists, the atomic-key
+configuration of part 1 must replace the drop by a retry: a lock decision
+with the retry bit, which the lock table may send at any time for a slot that
+is with it and has no decision in flight, applies by sending the slot's seal
+again and leaves the slot with the lock table. The model must then check that
+a retry neither queues nor frees its slot, that a retried slot still leaves in
+seal order, and that the lock request queue never takes a push while full,
+with the admission limit of 12 entries and at most one retry in flight. Until
+then the slice's retry path is checked only by simulation.
 
 The model leaves out byte counts (an event either reaches the byte limit or
 not), rows and the member pool, whose chaining follows the record's tail row,

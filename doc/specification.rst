@@ -348,7 +348,7 @@ reserved, disabled, check drop    the context rules above
 slot full, chunk full             no free slot or member storage in the slice
 lookup full                       both buckets of the key's lookup entries are full
 slot cap, handle cap              the destination's cap in the slice is reached
-lock table wait                   a sealed atomic vector finds its lock table set full, and waits
+lock table wait                   an atomic seal joined a lock table wait list
 release unmatched                 a release matches no live record
 watchdog retirement               a record is retired by age
 queued vector flushed             a vector is drained from the queue of a down destination
@@ -439,9 +439,11 @@ path after its seal, within the bound that Sealing gives.
 An atomic vector whose flow holds no lock passes the lock table between its
 seal and its queue. The lock table row counts from the cycle in which the
 slice offers the seal to the cycle in which it takes the decision, and every
-request that enters the lock table ahead of the seal adds one cycle. Releases
-go first and the slices take turns, so without releases a seal waits behind
-at most three seals of other slices and the earlier seals of its own slice.
+request that enters the lock table ahead of the seal adds one cycle. A retry,
+a wake request and releases go first, at most one retry and one wake request
+per retry round trip, and the slices take turns, so without releases a seal
+waits behind at most three seals of other slices, the earlier seals of its
+own slice and one retry and one wake request.
 An atomic vector that finds a full frame just started leaves after about
 ``0.82 + 1.15 = 1.97 µs`` plus one cycle for each request ahead of its seal,
 which stays below 2 µs with up to 2 requests ahead. With more requests ahead
@@ -449,18 +451,27 @@ and a full frame just started, an atomic vector misses 2 µs, which is a known
 limit. During a release storm of
 0.67 releases per cycle a seal gets one cycle in three, so 9 seals ahead cost
 27 cycles (0.29 µs) and the vector can leave after 2.26 µs. A vector whose
-flow holds no lock but whose lock table set has four other flows holding locks
-waits for a way (Capacity gives how often) and misses 2 µs, which is a known
-limit. The testbench applies the 2 µs bound to atomic vectors whose flow held
-no lock and whose seal did not wait for a way, and reports the others apart.
+flow holds no lock but whose seal joins a lock table wait list, because four
+other flows hold the ways of its set or because an earlier seal already waits
+there, waits for a way (Capacity gives how often) and misses 2 µs, which is a
+known limit. The same holds for a vector of a flow that took its way by a
+retry, while its set is still closed. The testbench is to apply the 2 µs bound
+to atomic vectors whose flow held no lock and whose seal did not join a wait
+list, and report the others apart (the lock table chapter, Top-level
+scenarios).
 
 A seal that waits for a way behind ``k`` waiting vectors of its set, while
-the four flows holding the set's ways have ``p`` vectors parked in all, takes
-its lock or parks within ``(4 + p + k) H + 2 (k + 1) x 512 R``. ``H`` is the
-longest time that one vector holds its flow's lock, its queue wait and at
-most the watchdog time, and ``R`` is the round trip of a retry through the
-vector's slice, 20 to 26 core cycles without other traffic. The lock table
-chapter (Wait bound) derives it.
+the four flows holding the set's ways park ``p`` vectors in all until it takes
+its lock, takes its lock or parks within ``(4 + p + k) H + 2 (k + 1) x 513 R``.
+``H`` is the longest time that one vector holds its flow's lock, its queue
+wait and at most the watchdog time, and ``R`` is the round trip of a retry
+through the vector's slice, 20 to 26 core cycles without other traffic and at
+most 178 under load while no hand-over ahead of it in its slice is held back
+by timeouts. The holders keep parking while the set is closed, so ``p`` is
+bounded only while one of them releases with nothing parked, and a flow waits
+for a way as long as every holder of its set keeps a vector parked at each
+release. This is a known limit. The lock table chapter (Wait bound) derives
+the bound.
 
 Capacity
 --------
@@ -496,33 +507,39 @@ Locks
 
 The lock table holds 2,048 locks, one for each record, in 512 sets of four
 ways. A seal waits when its flow holds no lock and four other flows of its set
-do. With ``n`` flows holding locks, spread by the hash, the flows of one set
-are binomial with ``n`` trials of probability 1/512. The chance that a seal of
-a further flow finds its set full is the sum of the terms from four flows up:
+hold or wait for one. Call a flow active while it has a sealed vector that
+holds or waits for its lock. With ``n`` active atomic flows spread by the
+hash, the active flows of one set are binomial with ``n`` trials of
+probability 1/512, and the chance that a seal of a further flow finds four or
+more of them in its set is the sum of the terms from four up:
 
-=========================== ===============
-Flows holding locks (``n``) Seal waits
-=========================== ===============
-64                          0.0008%
-256                         0.17%
-512                         1.9%
-1,024                       14.3%
-2,048                       56.7%
-=========================== ===============
+==================================== ===============
+Active atomic flows (``n``)          Seal waits
+==================================== ===============
+64                                   0.0008%
+256                                  0.17%
+512                                  1.9%
+1,024                                14.3%
+2,048                                56.7%
+==================================== ===============
 
-A flow that holds its lock is not affected, because its seals park as before,
-unless its set already has waiting vectors. Every waiting vector gets its lock
-within the bound of Latency, so a full set costs time and never a vector.
+Once a seal waits, its set is closed, and every later seal of the set waits
+too, except those of the flows that took their ways before the set closed,
+which park behind their own vectors as before. The set stays closed until its
+wait list is empty. That takes at least until one of its holders releases
+with nothing parked, plus one retry round trip (``R`` of Latency) for each
+waiting vector, and it lasts longer while seals keep joining the list. Every
+waiting vector gets its lock within the bound of Latency, so a full set costs
+time and never a vector.
 
 Block RAM
 ~~~~~~~~~
 
 The device has 208 DP16KD blocks. The table gives the count of each unit after
-synthesis of the whole design with ``make synth`` on commit c12e63d, 204 in
-all, except the lock table, whose four-way design needs 10 blocks (the lock
-table chapter, Memories) and has not been synthesized. The design then needs
-207 blocks, which leaves 1 spare. ``make synth`` fails when a resource exceeds
-the device.
+synthesis of the whole design with ``make synth`` on commit 0d6ef7c, 207 in
+all, which leaves 1 spare. The four-way lock table takes 10 of them (the lock
+table chapter, Memories), three more than the two-way table of commit
+c12e63d. ``make synth`` fails when a resource exceeds the device.
 
 ============================== ======= ========== ========
 Unit                           Count   DP16KD     Total

@@ -183,7 +183,7 @@ Port                           Dir   Use
 ``lock_valid``                 out   one-cycle pulse from a flip-flop, sealed atomic vector to the lock table
 ``lock_flow[19:0]``            out
 ``lock_slot[10:0]``            out
-``lock_retry``                 out   1 for a seal sent again on a retry decision
+``lock_retry``                 out   1 for a seal sent again on a retry decision, which takes no credit
 ``lock_credit``                in    one-cycle pulse, one request credit returned, 4 credits after reset
 ``lock_done_valid``            in    one-cycle pulse, lock decision for a parked or new atomic vector
 ``lock_done_slot[10:0]``       in
@@ -260,7 +260,7 @@ Port                           Dir   Use
 ``seal_valid[3:0]``            in    one-cycle pulse, an atomic seal from slice ``s``, one per credit
 ``seal_flow[79:0]``            in    ``seal_flow[20s +: 20]``
 ``seal_slot[43:0]``            in    ``seal_slot[11s +: 11]``
-``seal_retry[3:0]``            in    1 for a seal sent again on a retry decision
+``seal_retry[3:0]``            in    1 for a seal sent again on a retry decision, which takes no credit
 ``seal_credit[3:0]``           out   one-cycle pulse, the seal left the buffer of slice ``s``
 ``release_valid``              in    one-cycle pulse, the lock of a flow is given up (matched release, retirement or flush)
 ``release_flow[19:0]``         in
@@ -270,7 +270,7 @@ Port                           Dir   Use
 ``done_retry[3:0]``            out   1 asks slice ``s`` to send the seal of the slot again
 ``done_handover[3:0]``         out   1 for a lock handed over by a release, 0 for the answer to a seal
 ``done_credit[3:0]``           in    one-cycle pulse, slice ``s`` took a decision
-``stat_increment[1:0]``        out   seal waited for a way, release for a flow without a lock
+``stat_increment[1:0]``        out   atomic seal joined a wait list, release for a flow without a lock
 ============================== ===== =========================================================
 
 Every sender holds four credits after reset, the slices and the arbiter for
@@ -281,8 +281,9 @@ Otherwise it parks behind the flow's parked vectors in seal order. A release
 hands the lock to the oldest parked vector, which gets ``done`` with
 ``done_handover`` set, or frees the entry. A seal whose set has no free way
 waits in the set's wait list, and its slice sends it again on a decision with
-``done_retry`` set when it reaches the head of the list. Seals and releases pass through one
-pipeline, releases first in a cycle in which both are waiting.
+``done_retry`` set when it reaches the head of the list. Seals, retries,
+releases and the table's own wake requests pass through one pipeline, a
+retry first, then a wake request, then a release, then the seals in turn.
 
 dispatch_arbiter
 ~~~~~~~~~~~~~~~~
@@ -373,7 +374,7 @@ Index      Counter
 48 to 59   egress link ``j`` at ``48+3j``: vectors sent, vectors flushed, link drops
 60 to 69   bank ``b`` at ``60+5b``: bank not ready drops, reserved flow drops, disabled class drops, check error drops, replayed writes
 70 to 101  slice ``s`` at ``70+8s``: slot full, chunk full, lookup full, slot cap, handle cap, count seals, byte seals, timeout seals
-102, 103   lock table wait, release for a flow without a lock
+102, 103   atomic seal joined a lock table wait list, release for a flow without a lock
 104 to 109 releases matched, releases unmatched, watchdog retirements, queued vectors flushed, granted vectors flushed, vectors granted
 ========== ================================================================
 

@@ -376,7 +376,7 @@ lock_flow_zero_after_reset A core reset through ``RESET``, then as the first tra
                            In a third round two vectors of each flow are sent back to back, so the second parks and
                            takes the lock from the release of the first. Every vector must leave, with one matched
                            release, one seal, one decision and one lock release per vector, and no unmatched release,
-                           release for a flow without a lock or lock table full drop. With
+                           release for a flow without a lock or lock table wait. With
                            ``tests/cases/lock_table_clear_fault.patch``, which clears every way to state 0, a list
                            of tag 0 parked behind vector 0, ``make lock-test`` fails at once (seed 1). The
                            patch was redrawn for the seven-stage lock table, and this scenario has not yet been
@@ -654,6 +654,11 @@ for the first time. Both ``full`` scenarios pass. No vector of either suite is
 overtaken, and every timeout seal meets the ``14 + 4b`` bound except in the
 listed ``lock_path_storm``.
 
+With the four-way lock table (commit 0d6ef7c, ``make test``, seed 1), 38 of
+the 41 ``ci`` scenarios pass and the 3 that fail are those still listed.
+``release_storm_atomic`` passes and has left the list. The ``full`` scenarios
+have not been run on that commit.
+
 ======================== ============================================================================================
 Scenario                 Outcome
 ======================== ============================================================================================
@@ -661,7 +666,7 @@ capacity_atomic          passes. The second vector of the fill leaves 1,981 ns a
 lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. Lock decisions of timed-out atomic vectors wait behind hand-overs and timeouts in slice 0, so 20 timeout seals are late, 20 vectors are overtaken by the model's rule, which assumes a 16-cycle lock path, and one vector misses the 2 µs bound
 timeout_two_ticks        fails (known). Its stimulus no longer gives a lock decision in half of the slots of the two-cycle slot slice, so the worst mix is not reached
 slice_stall_events       fails (known). Slice 0 never leaves events waiting for eight cycles, so the stall is not reached
-release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal
+release_storm_atomic     passes on commit 0d6ef7c with the four-way lock table. All 2,048 atomic vectors hold their locks at once, no seal joins a wait list, and the 2,048 releases match in 33.1 µs
 capacity                 passes. All 4,096 timeout seals are within the bound
 crc                      passes. Releases are reported to the model when their link takes them
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
