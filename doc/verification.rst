@@ -378,9 +378,10 @@ lock_flow_zero_after_reset A core reset through ``RESET``, then as the first tra
                            release, one seal, one decision and one lock release per vector, and no unmatched release,
                            release for a flow without a lock or lock table wait. With
                            ``tests/cases/lock_table_clear_fault.patch``, which clears every way to state 0, a list
-                           of tag 0 parked behind vector 0, ``make lock-test`` fails at once (seed 1). The
-                           patch was redrawn for the seven-stage lock table, and this scenario has not yet been
-                           run with it
+                           of tag 0 parked behind vector 0, ``make lock-test`` fails on seed 1: every way reads as
+                           used, so the first seals wait, and at cycle 2,516 a slice has waited 2,000 cycles for
+                           a decision. The patch was redrawn for the four-way lock table (commit 823888b), and
+                           this scenario has not yet been run with it
 ========================== =========================================================================================
 
 Slice scenarios
