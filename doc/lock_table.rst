@@ -250,8 +250,12 @@ queue at most once, so the queue of 512 entries never overflows.
 Each ``done`` goes to the vector's slice and leaves in order. In the whole
 design only the holder's release can arrive, and the next holder exists only
 once the first release is decided, so the release stall does not act on
-normal traffic. A simulation check stops when a retry arrives for a vector
-other than the token's, or a wake finds its wait list empty.
+normal traffic. A simulation check stops when a second retry arrives while
+one is held, when a retry is not the token's vector at the head of its wait
+list, or when a wake finds its wait list empty. The first of these stops seed
+1 of ``make lock-test`` at 5,885 ns when a copy of the testbench sends every
+retry again in the next cycle (``retry_vector = -1;`` replaced by
+``retry_at = cycle + 1;``), which was run on commit 3886420.
 
 Order of a waiting vector
 -------------------------

@@ -120,7 +120,9 @@ without a credit (see Interfaces), so lock decisions enter whatever the lock
 request queue holds. Timeouts and events push at most one lock request each,
 and they need, in addition, at most 12 of the 16 entries of the lock request
 queue, which only the three commands ahead can fill further. A simulation
-check stops on a push into a full lock request queue. Checking the lock
+check stops on a push into a full lock request queue. In a copy of the slice
+whose events and timeouts enter whatever that queue holds, it stops scenario
+``lock_path_storm`` at 1,254.8 µs (seed 1, RTL of commit 0d6ef7c). Checking the lock
 request queue for lock decisions would deadlock, because the lock table admits
 a request only while the done queue of the request's slice, or for a release
 or wake request every slice's done queue, has seven free entries, and the
