@@ -279,7 +279,7 @@ Category       Meaning
 =============  ========================================
 contended      it waited behind two or more older frames, reported apart with their number
 credit_wait    behind at most one frame, but the destination had no credit at some time during the wait
-lock_wait      behind at most one frame, but an earlier vector of its atomic flow held the lock during the wait
+lock_wait      behind at most one frame, but an earlier vector of its atomic flow held the lock during the wait, or four other atomic flows of its lock table set held or awaited their locks
 checked        every other vector, held to the latency bound
 reset          a vector sent across a core reset, not measured
 =============  ========================================
@@ -296,7 +296,11 @@ header less the grant lead until its clearing (release, link drop, watchdog or
 reset) plus the release latency. A destination has no credit when the records
 of its other vectors reach its credit limit. The margins make the model exclude
 a vector from the bound rather than report a false violation, and the summary
-shows how many vectors each exclusion took.
+shows how many vectors each exclusion took. A seal may wait for a way of its
+lock table set (the lock table chapter, Decision), which the pins do not show
+either, so an atomic vector is also left out when four or more other atomic
+flows of its set had a vector sealed before its header and not yet cleared
+after its reference.
 
 Overtaking
 ~~~~~~~~~~
@@ -309,8 +313,9 @@ after the vector was queued, was granted while the vector was the older head.
 The vector is then reported as ``overtaken``, an error, unless its destination
 had no credit at some time of its wait. A parallel or ordered vector is queued
 at its seal. An atomic vector is taken as queued ``lock_queue_cycles`` after
-its seal when no earlier vector of its flow held the lock during its wait, and
-is not checked otherwise, because its hand-over time is not seen at the pins.
+its seal when no earlier vector of its flow held the lock during its wait and
+no way wait as above applies, and is not checked otherwise, because its
+hand-over or retry time is not seen at the pins.
 
 The summary prints one histogram for the vectors behind at most one older frame
 and one for the vectors behind two or more, with a line for each number of

@@ -455,10 +455,10 @@ flow holds no lock but whose seal joins a lock table wait list, because four
 other flows hold the ways of its set or because an earlier seal already waits
 there, waits for a way (Capacity gives how often) and misses 2 µs, which is a
 known limit. The same holds for a vector of a flow that took its way by a
-retry, while its set is still closed. The testbench is to apply the 2 µs bound
-to atomic vectors whose flow held no lock and whose seal did not join a wait
-list, and report the others apart (the lock table chapter, Top-level
-scenarios).
+retry, while its set is still closed. The testbench applies the 2 µs bound to
+atomic vectors whose flow held no lock and whose set did not have four other
+flows holding or awaiting locks during the wait, and reports the others apart
+(the reference model chapter).
 
 A seal that waits for a way behind ``k`` waiting vectors of its set, while
 the four flows holding the set's ways park ``p`` vectors in all until it takes

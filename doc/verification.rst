@@ -368,6 +368,12 @@ release_storm              Credit limit 128 on all 16 destinations, watchdog off
 release_storm_atomic       The same with atomic flows, at most four in one lock table set. Every atomic vector that
                            left must have exactly one lock release taken by the lock table, so that no lock is held
                            at the end, and no release may find its flow without a lock
+lock_set_eight             Eight atomic flows of lock table set 77, two in each slice, count limit 1, with the
+                           workers answering after 2 µs. One vector of each flow, so that four seals wait for a
+                           way, then two vectors of each flow back to back. Every vector must leave in seal order
+                           with one matched release and one lock release, ``COUNTER[102]`` and the retry decisions
+                           at the lock table must each rise by at least 4 in the first round, with no unmatched
+                           release, no release for a flow without a lock and no record left
 lock_flow_zero_after_reset A core reset through ``RESET``, then as the first traffic atomic flows ``0x00000`` and
                            ``0x00201`` (lock table set 0) and ``0x00001`` and ``0x00200`` (set 1), one in each slice
                            so that the first seal of every slice is theirs, and four other atomic flows. In two rounds

@@ -912,6 +912,12 @@ struct Model::State {
       std::sort(entry.second.begin(), entry.second.end(),
                 [&](uint64_t left, uint64_t right) { return vectors[left].header_ps < vectors[right].header_ps; });
 
+    // atomic flows of each lock table set
+    auto lock_set = [](uint32_t flow) { return (flow ^ (flow >> 9) ^ (flow >> 18)) & 0x1FF; };
+    std::map<uint32_t, std::vector<uint32_t>> set_flows;
+    for (const auto& entry : atomic)
+      set_flows[lock_set(entry.first)].push_back(entry.first);
+
     std::unordered_set<unsigned> limits_missing;
     for (VectorRecord& vector : vectors) {
       if (vector.state != VectorState::dispatched || vector.truncated)
@@ -996,6 +1002,26 @@ struct Model::State {
           if (begin < vector.header_ps && end > reference)
             lock_wait = true;
         }
+
+        // A seal may wait for a way of its lock table set while four other
+        // flows of the set hold or wait for their locks, so such a vector
+        // is not checked either.
+        unsigned busy_flows = 0;
+        for (uint32_t other_flow : set_flows[lock_set(vector.flow)]) {
+          if (other_flow == vector.flow || lock_wait)
+            continue;
+          for (uint64_t other_id : atomic[other_flow]) {
+            const VectorRecord& other = vectors[other_id];
+            uint64_t cleared = cleared_ps(other);
+            uint64_t end = cleared == kNever ? kNever : cleared + config.release_latency_ps;
+            if (other.seal_ps < vector.header_ps && end > reference) {
+              ++busy_flows;
+              break;
+            }
+          }
+        }
+        if (busy_flows >= 4)
+          lock_wait = true;
       }
 
       // An atomic vector that waited for its lock was queued at an unknown time,

@@ -455,7 +455,84 @@ static void lock_flow_zero_after_reset(Bench& bench) {
   check_clean_links(bench);
 }
 
+// Eight atomic flows of one lock table set, so that four seals wait for a way
+// and are sent again by their slices on retry decisions
+static void lock_set_eight(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  LockWatch locks(bench);
+  Occurrences counters(bench, {102, 103, 104, 105, 106});
+  Probe done_valid = bench.design("done_valid");
+  Probe done_retry = bench.design("done_retry");
+  if (!done_valid.valid() || !done_retry.valid()) {
+    bench.report().fail(bench.now(), "lock table retry signals not found");
+    return;
+  }
+  // count the retry decisions at the lock table's outputs
+  std::shared_ptr<uint64_t> retry_count = std::make_shared<uint64_t>(0);
+  bench.add_core_hook([retry_count, done_valid, done_retry](uint64_t, Time) {
+    *retry_count += __builtin_popcountll(done_valid.read() & done_retry.read() & 0xF);
+  });
+  const uint64_t& retries = *retry_count;
+
+  // Two flows of set 77 in each slice. The parity of a flow's lock table set
+  // is that of the flow, so every flow of one set is in one context bank.
+  const unsigned target = 77;
+  std::vector<FlowSpec> flows;
+  std::set<unsigned> used;
+  while (flows.size() < 8) {
+    uint32_t flow = flow_in_bank(bench, eva::parity(target));
+    if (lock_set(flow) != target)
+      continue;
+    unsigned slice = unsigned(flows.size() / 2);
+    unsigned dest = 0;
+    while (dest < 16 && (used.count(dest) || eva::slice_of(flow, dest) != slice))
+      ++dest;
+    if (dest == 16)
+      continue;
+    used.insert(dest);
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+    flows.push_back(FlowSpec{flow, dest, 64, 1.0});
+    printf("    flow %05x dest %u, lock set %u, slice %u\n", flow, dest, lock_set(flow), slice);
+  }
+  board.worker().delay = 2 * kUs;
+
+  // round 1: one vector of each flow, so four wait
+  for (unsigned index = 0; index < flows.size(); ++index)
+    board.send_event(index, flows[index].flow, flows[index].dest, 64);
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+  uint64_t first_waits = counters.since(102);
+  printf("    round 1: %llu seals joined the wait list, %llu retry decisions\n", (unsigned long long)first_waits,
+         (unsigned long long)retries);
+
+  // round 2: two vectors of each flow back to back, while the set fills again
+  for (unsigned member = 0; member < 2; ++member)
+    for (unsigned index = 0; index < flows.size(); ++index)
+      board.send_event(index, flows[index].flow, flows[index].dest, 64);
+  drain(bench, 5 * kUs, bench.now() + 80 * kUs);
+  printf("    round 2: %llu seals joined a wait list in all, %llu retry decisions, %llu seals at the lock table\n",
+         (unsigned long long)counters.since(102), (unsigned long long)retries, (unsigned long long)locks.seals());
+
+  for (const FlowSpec& spec : flows)
+    if (board.vectors_of(spec.flow).size() != 3)
+      bench.report().fail(bench.now(), format("flow %05x sent %zu of 3 vectors", spec.flow,
+                                              board.vectors_of(spec.flow).size()));
+  if (first_waits < 4 || retries < 4)
+    bench.report().fail(bench.now(), format("%llu seals waited and %llu retries, at least 4 each expected",
+                                            (unsigned long long)first_waits, (unsigned long long)retries));
+  if (counters.since(104) != 3 * flows.size() || counters.since(105) || counters.since(103) || counters.since(106))
+    bench.report().fail(bench.now(), "release or lock counters differ from one matched release per vector");
+  if (locks.releases() != 3 * flows.size())
+    bench.report().fail(bench.now(), format("%llu lock releases for %zu vectors", (unsigned long long)locks.releases(),
+                                            3 * flows.size()));
+  if (outstanding_sum(bench) != 0)
+    bench.report().fail(bench.now(), "records left after every release");
+  check_all_delivered(bench, bench.now());
+  board.print_summary(stdout);
+  check_clean_links(bench);
+}
+
 static Registration release_storm_registration("release_storm", "ci", 300, true, release_storm_ordered);
+static Registration lock_set_eight_registration("lock_set_eight", "ci", 300, true, lock_set_eight);
 static Registration release_storm_atomic_registration("release_storm_atomic", "ci", 300, true,
                                                       release_storm_atomic);
 static Registration lock_flow_zero_registration("lock_flow_zero_after_reset", "ci", 600, true,
