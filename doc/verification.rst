@@ -663,8 +663,10 @@ listed ``lock_path_storm``.
 
 With the four-way lock table (commit 0d6ef7c, ``make test``, seed 1), 38 of
 the 41 ``ci`` scenarios pass and the 3 that fail are those still listed.
-``release_storm_atomic`` passes and has left the list. The ``full`` scenarios
-have not been run on that commit.
+``release_storm_atomic`` passes and has left the list. On commit ad7461c, which
+adds ``lock_set_eight``, 39 of 42 pass with the same 3 listed failures. The
+``full`` scenarios have not been run on either commit, nor has line coverage
+been measured.
 
 ======================== ============================================================================================
 Scenario                 Outcome
