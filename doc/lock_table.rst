@@ -513,9 +513,10 @@ one set, so all 2,048 atomic vectors hold their locks at once and
 1) and has left the list of known failures.
 
 ``lock_set_eight`` (the verification chapter) fills one set with eight flows,
-two in each slice. On commit ad7461c and seed 1, four seals of the first round join the wait
-list and get four retry decisions, and in all 12 seals wait and 12 retries
-pass through the slices, so the lock table takes 36 seals for 24 vectors.
+two in each slice. On commit ad7461c and seed 1, four seals of the first round
+join the wait list and get four retry decisions, and in all 12 seals wait and
+12 retries pass through the slices, so the lock table takes 36 seals for 24
+vectors.
 Every vector leaves in seal order with one lock release. The reference model
 leaves a vector out of the 2 µs check when four other atomic flows of its set
 held or awaited their locks during its wait (the reference model chapter), and
