@@ -146,7 +146,7 @@ Counter    Occurrence
 70+8s+5    slice ``s`` vector sealed by count
 70+8s+6    slice ``s`` vector sealed by bytes
 70+8s+7    slice ``s`` vector sealed by timeout
-102        atomic vector dropped, lock table full
+102        atomic seal joined a lock table wait list
 103        release for a flow holding no lock
 104        release matched
 105        release unmatched
@@ -218,6 +218,7 @@ two events of one key in neighbouring cycles            the second is a hit on t
 event and timeout seal of one key in one cycle          the timeout seal is taken first and the event opens a new vector
 seal and release of one atomic flow in one cycle        the release is taken first, so the lock is freed or handed on and the seal then takes it or parks behind the new holder
 seal and release of one atomic flow a few cycles apart  in-flight entries are forwarded, so the result is that of the order in which the lock table takes them, and a parked vector never waits behind a free lock
+seals of atomic flows whose lock table set is full      the seals wait in the set's wait list in the order in which the lock table takes them, every later seal of the set waits behind them, and each leaves the list in that order when a way frees or its flow holds the lock
 host context write and event of one flow                the controller takes them in its acceptance order. An event taken before the write sees the old word, and the write then replaces the whole word, sequence included. An event taken after it sees the written word
 ``CONTEXT_FLOW`` or ``CONTEXT_DATA`` during an access   the register takes the new value at once and reads it back, and the next command uses it. The access in progress keeps the flow, data, command and bank of its own command, because each controller captures them 2 core cycles after the command's write takes effect, and the next register write takes effect at least 28 core cycles later (14 ``qspi_sclk`` rising edges). An initialization likewise writes the fill word of its command for the whole 3.5 ms. A command written during the access is refused
 release and watchdog retirement of one record           whichever the arbiter takes first frees the record, returns the credit and passes the lock on. The other finds no live record. A release that comes second is counted as unmatched

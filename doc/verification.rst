@@ -458,6 +458,12 @@ release_storm              Credit limit 128 on all 16 destinations, watchdog off
 release_storm_atomic       The same with atomic flows, at most four in one lock table set. Every atomic vector that
                            left must have exactly one lock release taken by the lock table, so that no lock is held
                            at the end, and no release may find its flow without a lock
+lock_set_eight             Eight atomic flows of lock table set 77, two in each slice, count limit 1, with the
+                           workers answering after 2 µs. One vector of each flow, so that four seals wait for a
+                           way, then two vectors of each flow back to back. Every vector must leave in seal order
+                           with one matched release and one lock release, ``COUNTER[102]`` and the retry decisions
+                           at the lock table must each rise by at least 4 in the first round, with no unmatched
+                           release, no release for a flow without a lock and no record left
 lock_flow_zero_after_reset A core reset through ``RESET``, then as the first traffic atomic flows ``0x00000`` and
                            ``0x00201`` (lock table set 0) and ``0x00001`` and ``0x00200`` (set 1), one in each slice
                            so that the first seal of every slice is theirs, and four other atomic flows. In two rounds
@@ -466,11 +472,12 @@ lock_flow_zero_after_reset A core reset through ``RESET``, then as the first tra
                            In a third round two vectors of each flow are sent back to back, so the second parks and
                            takes the lock from the release of the first. Every vector must leave, with one matched
                            release, one seal, one decision and one lock release per vector, and no unmatched release,
-                           release for a flow without a lock or lock table full drop. With
+                           release for a flow without a lock or lock table wait. With
                            ``tests/cases/lock_table_clear_fault.patch``, which clears every way to state 0, a list
-                           of tag 0 parked behind vector 0, ``make lock-test`` fails at once (seed 1). The
-                           patch was redrawn for the seven-stage lock table, and this scenario has not yet been
-                           run with it
+                           of tag 0 parked behind vector 0, ``make lock-test`` fails on seed 1: every way reads as
+                           used, so the first seals wait, and at cycle 2,516 a slice has waited 2,000 cycles for
+                           a decision. The patch was redrawn for the four-way lock table (commit 823888b), and
+                           this scenario has not yet been run with it
 ========================== =========================================================================================
 
 Slice scenarios
@@ -990,6 +997,13 @@ above). The rows of ``timeout_two_ticks``, ``slice_stall_events`` and the
 latency corners below are from that run, and the row of
 ``full_rate_timeouts`` from a run of that scenario alone on the same commit.
 
+With the four-way lock table (commit 0d6ef7c, ``make test``, seed 1), 38 of
+the 41 ``ci`` scenarios pass and the 3 that fail are those still listed.
+``release_storm_atomic`` passes and has left the list. On commit ad7461c, which
+adds ``lock_set_eight``, 39 of 42 pass with the same 3 listed failures. The
+``full`` scenarios have not been run on either commit, nor has line coverage
+been measured.
+
 ======================== ============================================================================================
 Scenario                 Outcome
 ======================== ============================================================================================
@@ -1008,7 +1022,7 @@ corner_atomic_storm      fails (known). Not reached: 0.50 requests per cycle at 
 corner_count_share       fails (known). Slice 0 takes 0.380 of the messages while timeouts seal at one per 2.79 cycles, and 4 of the 6 count-sealed vectors of slice 0 behind at most one frame leave 2.405 to 3.148 µs after their last member
 corner_lock_set          fails (known). Two of the eight flows of one set hold their locks, 6 vectors are dropped with the lock table full, 12 in the two rounds
 full_rate_timeouts       passes. 62.510 M messages/s accepted over 210.4 µs with no FIFO or slice drop, the 4,096 keys opened in 68.0 µs and timed out with their deadlines over 68.1 µs. Behind at most one older frame 110 count seals (worst 1.388 µs) and 32 timeout seals (worst 0.833 µs), all other vectors of the run behind two or more
-release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal. On commit 8f088bc the reference model takes the drops from the lock table's decisions and passes (1,050 dropped vectors), while the scenario's own record and delivery checks fail
+release_storm_atomic     passes on commit 0d6ef7c with the four-way lock table. All 2,048 atomic vectors hold their locks at once, no seal joins a wait list, and the 2,048 releases match in 33.1 µs
 capacity                 passes. All 4,096 timeout seals are within the bound
 crc                      passes. Releases are reported to the model when their link takes them
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
