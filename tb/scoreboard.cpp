@@ -75,7 +75,7 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   lock_seal_slot_ = bench.design("seal_slot");
   lock_done_valid_ = bench.design("done_valid");
   lock_done_slot_ = bench.design("done_slot");
-  lock_done_drop_ = bench.design("done_drop");
+  lock_done_retry_ = bench.design("done_retry");
   pop_valid_ = bench.design("pop_valid");
   pop_tag_ = bench.design("pop_tag");
   pop_flush_ = bench.design("pop_flush");
@@ -547,14 +547,13 @@ void Scoreboard::watch_dispatch(uint64_t cycle, Time time) {
   if (lock_seal_slot_.valid() && lock_done_valid_.valid() && lock_seal_valid_.valid()) {
     unsigned taken = unsigned(lock_seal_valid_.read());
     unsigned done = unsigned(lock_done_valid_.read());
-    unsigned dropped = lock_done_drop_.valid() ? unsigned(lock_done_drop_.read()) : 0;
+    unsigned retried = lock_done_retry_.valid() ? unsigned(lock_done_retry_.read()) : 0;
     for (unsigned slice = 0; slice < 4; ++slice) {
-      if ((done >> slice) & 1) {
+      // skip a retry, which sends the seal again and leaves the vector waiting
+      if ((done >> slice) & 1 && (retried >> slice) & 1) {
+        ++lock_retries_;
+      } else if ((done >> slice) & 1) {
         uint32_t slot = field(lock_done_slot_, 11 * slice, 11);
-        if ((dropped >> slice) & 1) {
-          ++lock_drops_;
-          model_->lock_dropped(cycle, slice, slot);
-        }
         auto request = lock_requests_.find(slice << 11 | slot);
         if (request != lock_requests_.end()) {
           lock_decisions_[request->second.first].push_back({request->second.second, time});
@@ -772,13 +771,14 @@ void Scoreboard::finish() {
   if (!steer_valid_.valid() || !steer_data_.valid())
     bench_.report().fail(bench_.now(), "sequence numbers cannot be checked, flow steering's output is not visible");
   if (!lock_seal_valid_.valid() || !lock_seal_slot_.valid() || !lock_done_valid_.valid() || !lock_done_slot_.valid() ||
-      !lock_done_drop_.valid())
-    bench_.report().fail(bench_.now(), "lock table drops cannot be modelled, its seal and decision ports are not visible");
+      !lock_done_retry_.valid())
+    bench_.report().fail(bench_.now(), "lock table decisions cannot be modelled, its seal and decision ports are not visible");
   if (message_drop_.size() != release_taken_.size() || release_taken_.size() != 8)
     bench_.report().fail(bench_.now(), "release drops cannot be modelled, the ingress FIFO drops are not visible");
-  if (core_reset_count_ <= 1 && has_stats() && stat(102) != lock_drops_)
-    bench_.report().fail(bench_.now(), format("%llu lock table full drops counted, %llu decisions seen dropping",
-                                              (unsigned long long)stat(102), (unsigned long long)lock_drops_));
+  // a retry goes only to a vector that joined a wait list, at most two to each
+  if (core_reset_count_ <= 1 && has_stats() && lock_retries_ > 2 * stat(102))
+    bench_.report().fail(bench_.now(), format("%llu seals counted as joining a wait list, but %llu retries seen",
+                                              (unsigned long long)stat(102), (unsigned long long)lock_retries_));
 
   // a watchdog retirement that cannot be tied to its record leaves the window unchecked
   if (!model_->config().watchdog_observed && stat(106))
