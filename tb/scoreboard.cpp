@@ -76,6 +76,7 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   lock_done_valid_ = bench.design("done_valid");
   lock_done_slot_ = bench.design("done_slot");
   lock_done_retry_ = bench.design("done_retry");
+  lock_seal_retry_ = bench.design("seal_retry");
   pop_valid_ = bench.design("pop_valid");
   pop_tag_ = bench.design("pop_tag");
   pop_flush_ = bench.design("pop_flush");
@@ -560,7 +561,9 @@ void Scoreboard::watch_dispatch(uint64_t cycle, Time time) {
           lock_requests_.erase(request);
         }
       }
-      if ((taken >> slice) & 1) {
+      // a seal sent again after a retry belongs to the vector already waiting
+      bool resent = lock_seal_retry_.valid() && (lock_seal_retry_.read() >> slice) & 1;
+      if ((taken >> slice) & 1 && !resent) {
         uint32_t slot = field(lock_seal_slot_, 11 * slice, 11);
         uint32_t flow = field(lock_seal_flow_, 20 * slice, 20);
         lock_requests_[slice << 11 | slot] = {flow, time};
@@ -771,7 +774,7 @@ void Scoreboard::finish() {
   if (!steer_valid_.valid() || !steer_data_.valid())
     bench_.report().fail(bench_.now(), "sequence numbers cannot be checked, flow steering's output is not visible");
   if (!lock_seal_valid_.valid() || !lock_seal_slot_.valid() || !lock_done_valid_.valid() || !lock_done_slot_.valid() ||
-      !lock_done_retry_.valid())
+      !lock_done_retry_.valid() || !lock_seal_retry_.valid())
     bench_.report().fail(bench_.now(), "lock table decisions cannot be modelled, its seal and decision ports are not visible");
   if (message_drop_.size() != release_taken_.size() || release_taken_.size() != 8)
     bench_.report().fail(bench_.now(), "release drops cannot be modelled, the ingress FIFO drops are not visible");

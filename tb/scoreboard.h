@@ -180,7 +180,7 @@ class Scoreboard {
   void watch_retirements(Time time);
   Probe readout_valid_, readout_first_, link_grant_;
   Time last_grant_[4] = {-1, -1, -1, -1};
-  Probe lock_seal_slot_, lock_done_valid_, lock_done_slot_, lock_done_retry_;
+  Probe lock_seal_slot_, lock_done_valid_, lock_done_slot_, lock_done_retry_, lock_seal_retry_;
   uint64_t lock_retries_ = 0;
   std::deque<uint32_t> readout_queue_[4];
   std::unordered_map<uint32_t, VectorStages> stages_;

@@ -46,6 +46,7 @@ public_flat_rd -module "lock_table" -var "done_valid"
 public_flat_rd -module "lock_table" -var "done_slot"
 public_flat_rd -module "lock_table" -var "done_credit"
 public_flat_rd -module "lock_table" -var "done_retry"
+public_flat_rd -module "lock_table" -var "seal_retry"
 public_flat_rd -module "dispatch_arbiter" -var "link_grant"
 
 // record unit stage 4, to time each watchdog retirement
