@@ -131,6 +131,8 @@ uint32_t flow_for_slice(Bench& bench, unsigned bank, unsigned dest, unsigned sli
   }
 }
 
+unsigned lock_set_of(uint32_t flow) { return (flow ^ flow >> 9 ^ flow >> 18) & 0x1FF; }
+
 Time latency_of(const SeenVector& vector) { return Time(vector.frame.header_ps) * kPs - vector.last_member; }
 
 uint32_t outstanding(Bench& bench, unsigned dest) {

@@ -37,6 +37,8 @@ eva::FlowContext make_context(eva::FlowClass flow_class, unsigned count_limit, u
                               unsigned timeout_class = 0);
 // a flow number of the given bank, away from the reserved calibration flows
 uint32_t flow_in_bank(Bench& bench, unsigned bank);
+// lock table set of a flow
+unsigned lock_set_of(uint32_t flow);
 
 // registers, written through the host port and told to the reference model
 bool set_timeout_register(Bench& bench, unsigned timeout_class, uint16_t ticks);

@@ -265,8 +265,6 @@ bool atomic_figure(Bench& bench, const LockPorts& ports, uint32_t flow, unsigned
   return true;
 }
 
-unsigned lock_set_of(uint32_t flow) { return (flow ^ flow >> 9 ^ flow >> 18) & 0x1FF; }
-
 // the open vectors of the round's keys at the target's deadline, itself included
 unsigned b_of(Bench& bench, const TwoTickRounds::Round& round, const eva::VectorRecord& target, uint16_t timeout) {
   const eva::ModelConfig& config = bench.scoreboard().model().config();

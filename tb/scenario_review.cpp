@@ -620,8 +620,15 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
   Scoreboard& board = bench.scoreboard();
   set_timeout_register(bench, 3, timeout_ticks);
   std::vector<uint32_t> flows;
+  unsigned per_set[512] = {};
   for (unsigned index = 0; index < flow_count; ++index) {
-    flows.push_back(flow_in_bank(bench, index & 1));
+    // keep atomic flows at most two to a lock table set, which holds two locks
+    uint32_t flow = 0;
+    do
+      flow = flow_in_bank(bench, index & 1);
+    while (flow_class == eva::FlowClass::atomic && per_set[lock_set_of(flow)] >= 2);
+    ++per_set[lock_set_of(flow)];
+    flows.push_back(flow);
     board.define_flow(flows.back(), make_context(flow_class, timeout_ticks ? 32 : members + 1, 0, 3));
   }
   std::vector<FlowSpec> order;
