@@ -46,11 +46,13 @@ static void crc(Bench& bench) {
     bench.report().fail(bench.now(), format("3 bad frames gave %llu CRC errors and %llu link drops",
                                             (unsigned long long)crc_count, (unsigned long long)drop_count));
 
-  // ten bad frames in a row drop the link, which then retrains
-  for (unsigned index = 0; index < 10; ++index)
+  // fifteen bad frames in a row drop the link, which then retrains
+  // The bad frames are counted in fixed windows of 64 frames, so a run of fewer than 15 can be split
+  // by a window boundary into two parts of seven or less and leave the link up.
+  for (unsigned index = 0; index < 15; ++index)
     board.send_event(link, flows[index % 8].flow, flows[index % 8].dest, 64, true);
   if (!wait_ingress(bench, link, false, 20 * kUs))
-    bench.report().fail(bench.now(), "link 3 stayed up after ten bad frames");
+    bench.report().fail(bench.now(), "link 3 stayed up after fifteen bad frames");
   Time down = bench.now();
   if (!wait_ingress(bench, link, true, 1400 * kUs))
     bench.report().fail(bench.now(), "link 3 did not retrain");
