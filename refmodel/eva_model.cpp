@@ -797,9 +797,13 @@ struct Model::State {
 
   // end of run checks
 
+  // End of a dispatched vector's record, as late as it can have been
+  // A link drop within the margin of the frame retires the record only if the frame had not left, and a
+  // released vector was received whole, so its record lived until the release.
   uint64_t cleared_ps(const VectorRecord& vector) const {
     uint64_t cleared = vector.release_ps;
-    if (link_down_between(vector.dest, vector.header_ps, frame_end_ps(vector.header_ps, vector.handles.size())))
+    if (vector.release_ps == kNever &&
+        link_down_between(vector.dest, vector.header_ps, frame_end_ps(vector.header_ps, vector.handles.size())))
       cleared = std::min(cleared, frame_end_ps(vector.header_ps, vector.handles.size()));
     cleared = std::min(cleared, watchdog_retire_ps(vector.header_ps));
     for (uint64_t ps : resets_ps)
