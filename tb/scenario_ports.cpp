@@ -110,7 +110,9 @@ static void reset_tx_last_word(Bench& bench) {
   unsigned cut_frames = 0;
   unsigned whole_frames = 0;
   std::set<int64_t> cycles;
-  for (Time offset = -64 * kNs; offset <= 36 * kNs; offset += 4 * kNs) {
+  // The reset lands up to a few nanoseconds after its aim, so the sweep starts 16 ns ahead of the
+  // two words before the frame end that it must cover.
+  for (Time offset = -80 * kNs; offset <= 36 * kNs; offset += 4 * kNs) {
     uint32_t live_before = 0;
     host_read(bench, uint16_t(0x00C0 + 4 * dest), live_before);
     live_before &= 0xFFF;
