@@ -398,7 +398,7 @@ seals           Byte seals (300-byte events against 1 KiB seal at the fourth mem
 atomic          6 atomic flows (one on two destinations) and 4 parallel flows for 80 µs, with the worker delay changed every 2 µs between 100 and 1300 ns, and a hot atomic flow of count limit 2 that seals about once per release round trip. At least 5 seals must reach the lock table within 8 cycles of a release of the same flow
 releases        Watchdog set to 60 ticks, one release in ten dropped, one duplicated and one late by 15 µs. Outstanding records all return to zero, unmatched releases and watchdog retirements are counted
 stall           Releases held back for 45 µs while 25 vectors of destination 5 seal at 4 M events/s: it sends exactly 16 vectors (its credit) and shows 16 outstanding, destination 12 is not held up, everything drains after the releases
-crc             3 isolated bad CRCs on link 3 are counted without a link drop, then 10 in a row drop the link once, it retrains and carries traffic
+crc             3 isolated bad CRCs on link 3 are counted without a link drop, then 15 in a row drop the link once, it retrains and carries traffic
 lost_clock      The forwarded clock of link 6 stops for 10 µs in mid-traffic, the link drops once and retrains after the clock returns, and no event of the other links is lost
 egress_down     ``tx_ready`` of egress link 2 low for 20 µs with atomic vectors, each flow also on a healthy link, queued and parked behind releases delayed by 3 µs. Flushes signalled, every event for the other links delivered, the link comes back
 reset_rx        Reset of ingress link 5 alone through the ``RESET`` register in mid-traffic: the other links stay up, link 5 retrains and counts one drop. The event frame on the pins in the first ``rx_clk`` cycle after the reset ends is never taken
@@ -426,11 +426,11 @@ seal_release_offsets Two hot atomic flows of count limit 1 whose next event foll
 back_to_back_key     100 frame times in which all 8 links send an event of the same key, count limits 3 and 5. At least 20 commits of one key in neighbouring cycles, 5 of them right after a count seal
 timeouts             A slow flow beside hot flows of its timeout class (120 ticks) times out, a register lowered to 30 ticks seals an older vector at once, one raised to 300 ticks keeps a vector open, and lowering it back seals that vector
 capacity             256 flows on all 16 destinations, 8 events per key, so 4,096 vectors hold 32,768 handles. No resource drop, then a timeout of 3,600 ticks seals every vector in opening order. All 4,096 timeout seals are checked against the sealing rate and bound, and all vectors are delivered
-capacity_atomic      The same with 64 atomic flows and 31 events per key, 1,024 vectors holding 31,744 handles
+capacity_atomic      The same with 64 atomic flows, at most two in a lock table set, and 31 events per key, 1,024 vectors holding 31,744 handles
 stalled_destination  The workers of destination 5 hold every release and its cap is 8 slots and 64 handles per slice. It sends its 16 credits, drops only at its caps, every other destination delivers everything, and it drains when the releases come
 egress_overload      Two thirds of the events at full load go to the destinations of link 0, every cap at 16 slots and 128 handles per slice. Link 0 runs at 0.9 Gb/s or more, only its destinations drop events and only at their caps
 reset_planted        One planted transfer per port during a reset of ingress link 5, the left transmit side, SRAM PHY A and the core. Each port's reset assertion reports it exactly once
-reset_tx_last_word   A 32-member vector of destination 1 is sent 26 times, and the left transmit side is reset through the host port each time at another point from 64 ns before to 36 ns after the end of its CRC word. A frame cut at the pins must be counted as a flushed granted vector and leave no outstanding record, a frame that arrived whole must not be counted as flushed, and the resets must cover at least six core cycles around the last word and leave both cut and whole frames
+reset_tx_last_word   A 32-member vector of destination 1 is sent 30 times, and the left transmit side is reset through the host port each time at another point from 80 ns before to 36 ns after the end of its CRC word. A frame cut at the pins must be counted as a flushed granted vector and leave no outstanding record, a frame that arrived whole must not be counted as flushed, and the resets must cover at least six core cycles around the last word and leave both cut and whole frames
 lookup_set_full      Nine keys of slice 2 share one set in each lookup table, found by search with ``slice_of`` and the set functions. The first eight fill the four ways of both sets, the ninth is dropped with drop code 3 and counted once on counter ``70+8s+2`` (lookup buckets full). After the eight vectors seal, the ninth key opens a vector and every other event is delivered
 ==================== ===================================================================================================
 
@@ -1122,10 +1122,81 @@ and seeds 2 to 8 have one to four each: ``capacity_atomic`` on seven seeds,
 ``corner_two_ticks`` on six (its vector leaves 2.017 to 2.081 µs after its
 deadline behind a full frame, or the case is not reached), ``crc`` and
 ``reset_tx_last_word`` on two, and ``egress_down``, ``back_to_back_key``,
-``chained_timeout_deadline`` and ``atomic`` on one. ``slice_stall_events``
-passes on seeds 2 and 3, ``corner_count_share`` on seed 4, and
-``corner_atomic_storm`` on seeds 4 and 7, where its case is reached with a lock
-path of 12 cycles and its vectors leave within 1.722 µs.
+``chained_timeout_deadline`` and ``atomic`` on one.
+
+On the RTL of commit 2070952, with the testbench corrections below, seed 1
+and seed 8 have no unlisted failure, and the other seeds keep the failures of
+this table (``make test-seeds TB_JOBS=5``).
+
+====== ============================================ ============================================
+Seed   Unlisted failures before the corrections     Unlisted failures after them
+====== ============================================ ============================================
+2      corner_two_ticks                             corner_two_ticks
+3      corner_two_ticks, chained_timeout_deadline   corner_two_ticks, chained_timeout_deadline
+4      corner_two_ticks, back_to_back_key,          corner_two_ticks, back_to_back_key
+       capacity_atomic
+5      corner_two_ticks, egress_down                corner_two_ticks
+6      corner_two_ticks, reset_tx_last_word         corner_two_ticks
+7      reset_tx_last_word, capacity_atomic, drift   capacity_atomic, drift
+8      crc                                          none
+====== ============================================ ============================================
+
+Four checks did not follow the specification and were corrected:
+
+* ``capacity_atomic`` put three of its 64 random atomic flows into one lock
+  table set on seeds 4 and 7, so the 16 vectors of one flow were dropped with
+  the lock table full, which the specification gives for a set of two locks.
+  It now picks at most two flows a set.
+* ``crc`` expected ten bad frames in a row to drop link 3, but the link counts
+  bad frames in fixed windows of 64 frames, so a window boundary can split
+  ten into two parts of seven or less (seed 8). Fifteen in a row always put
+  eight into one window.
+* ``reset_tx_last_word`` aimed its first reset exactly 64 ns before the frame
+  end, and the check asks for one at least that early. The reset lands a few
+  nanoseconds after its aim, so the sweep now starts at -80 ns.
+* The reference model took the record of a vector whose frame ended within
+  1 µs of a link drop as retired at the frame's end, even when the partner
+  released the vector, which it can only do for a frame received whole. On
+  seed 5 of ``egress_down`` an atomic vector that waited 2.1 µs for its flow's
+  lock was then checked against 2 µs. Such a record now lasts until its
+  release.
+
+The failures that remain have these causes:
+
+* ``corner_two_ticks`` on seeds 2 and 5 reaches its case, and its vector
+  leaves 2.039 µs (seed 2, in 5 of 10 rounds) and 2.028 µs (seed 5) after its
+  deadline behind one full frame, sealed 58 cycles after it. This is the
+  two-tick case that the specification lists as a known limit (2.15 µs). On
+  seeds 3, 4 and 6 the stimulus never opens eight and eight keys with the
+  vector of destination 0 sealed last behind the full frame, so the case is
+  not reached (worst 1.985 µs).
+* ``chained_timeout_deadline`` on seed 3 opens the eight keys of a round in one
+  tick in none of its 24 rounds, so its case is not reached.
+* ``back_to_back_key`` on seed 4 steers all four keys to slice 1, whose two
+  event FIFOs then take turns, so one key commits at best every fourth cycle
+  and only 10 commits are back to back. Keys steered to four slices reach 270
+  to 347 on seeds 1 to 5, but the planted collision of ``make
+  read-collision-test`` is then no longer caught, so the scenario was left
+  unchanged.
+* ``capacity_atomic`` on seed 7: the second vector of the fill (flow 71b78,
+  slice 2) leaves 2.045 µs after its last member, right behind the full frame
+  of a vector of slice 0 whose last member came 26 ns later and which was
+  sealed 2 cycles later in the same tick. Heads of equal age go to the lower
+  slice (dispatch protocol chapter, Oldest-first grant), so that frame starts
+  0.893 µs after the reference. The specification's 2 µs figures do not count
+  a frame ahead that started later than the vector's own path.
+* ``drift`` on seed 7: the head of timeout class 0 in slice 3 (flow 19ec7) is
+  sealed 38 cycles after its deadline, 26 after its turn, against 18. A VCD
+  of the run shows that the head before it was sealed by an event while a
+  timeout chain was in flight, and the timeouts behind it then followed the
+  next links past the list head (slots 189, 1866, 2021) and were void for
+  seven timeouts in a row, until one entered without a timeout of its class
+  in stage 4 and took the list head register. The pipeline chapter says that
+  a chain ends with at most two void timeouts (Timeout sealing), so this is a
+  fault of the slice's timeout resolution, which is not corrected.
+
+``slice_stall_events`` passes on seeds 2, 3 and 4, and
+``corner_atomic_storm`` on seeds 2, 7 and 8.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
