@@ -93,17 +93,22 @@ that does, so no slot is left empty while a command waits.
 Position Order of the sources
 ======== ============================================================================
 0 and 2  timeout, lock decision, event
-1        sealing lock decision, timeout, hand-over, event
+1        sealing lock decision, event, timeout, hand-over
 3        event, timeout, lock decision
 ======== ============================================================================
 
 A hand-over never takes a slot from a waiting timeout, because its flow held a
 lock and its vector is outside the 2 µs bound. While every source waits,
 timeouts therefore get every second slot, events and sealing lock decisions
-one slot in four each, and hand-overs wait. At the head of its queue a timeout
-waits at most one slot, and an event or a sealing lock decision at most three.
-A hand-over waits while timeouts keep coming, and runs of timeouts end,
-because each seals an open vector (see Timeout sealing).
+one slot in four each, and hand-overs wait. When events and timeouts wait but
+no sealing lock decision does, events get positions 1 and 3 and timeouts
+positions 0 and 2. Timeouts never need position 1 for their bound, because
+the bound of Timeout sealing is derived with positions 0 and 2 alone, so an
+event waiting at position 1 goes ahead of them. At the head of its queue a
+timeout waits at most one slot, and an event or a sealing lock decision at
+most three. A hand-over waits while timeouts keep coming, and runs of timeouts
+end, because each seals an open vector (see Timeout sealing). While no timeout
+waits, a hand-over takes positions 0 and 2 ahead of events.
 
 Lock decisions enter, and grants are taken, while the read-out job queue holds
 at most 10 of its 16 entries. A grant pushes its job in its hold step (see
@@ -419,7 +424,7 @@ cycles) and bound (18 cycles after a vector's turn).
 Sealing rate per slice                               Vectors per second
 ==================================================== ==========================
 chain, no other source waiting                       one per 2 cycles, 46.9 M
-chain, events waiting, no lock decision              three per 8 cycles, 35.2 M
+chain, events waiting                                one per 4 cycles, 23.4 M
 every source waiting (worst mix)                     one per 4 cycles, 23.4 M
 one class without a chain                            one per 8 cycles, 11.7 M
 ==================================================== ==========================
@@ -682,18 +687,22 @@ jobs queued before it, each taking 3 plus ``ceil(n / 2)`` cycles.
 
 A waiting source adds to these figures. An event at the head of its FIFO waits
 at most three slots (6 cycles), and every event ahead of it in the two FIFOs
-adds at most one round of four slots (8 cycles) while other sources wait, and
-one slot (2 cycles) when none does. Grants do not wait for slots.
+adds at most one round of four slots (8 cycles) while sealing lock decisions
+and timeouts wait, two slots (4 cycles) while only timeouts wait, and one
+slot (2 cycles) when no other source waits. Grants do not wait for slots.
 
 The count-seal bound of the specification leaves about 32 cycles (347 ns)
 for these waits: 2000 ns less the path before the link wait (about 501 ns) and
 one frame (1,152 ns). At the worst mix, an event with ``q`` events ahead waits
-at most ``8 + 8q`` cycles, so the bound holds for ``q`` up to 3. When no
-other source waits, each event ahead costs one slot and the bound holds for
-``q`` up to 15. At the worst mix events are served
-at 11.7 M/s, one slot in four, while a slice with a share ``f`` of the messages
-receives ``52.08 f`` M events/s, so the events in front of the slice grow for
-as long as the worst mix lasts once ``f`` exceeds 0.225.
+at most ``8 + 8q`` cycles, so the bound holds for ``q`` up to 3. While timeouts
+wait without sealing lock decisions, each event ahead costs two slots and the
+bound holds for ``q`` up to 7. When no other source waits, each event ahead
+costs one slot and the bound holds for ``q`` up to 15. At the worst mix events
+are served at 11.7 M/s, one slot in four, while a slice with a share ``f`` of
+the messages receives ``52.08 f`` M events/s, so the events in front of the
+slice grow for as long as the worst mix lasts once ``f`` exceeds 0.225. While
+timeouts alone compete with events, events are served at 23.4 M/s, one slot
+in two, and the events in front grow only above a share of 0.45.
 
 This is a limitation of the design, not a met figure. With 64 equal flows, one
 destination each, a given slice receives a share above 0.225 (15 or more of the
@@ -701,8 +710,9 @@ destination each, a given slice receives a share above 0.225 (15 or more of the
 The worst mix itself needs timeouts in half of the slots and sealing lock
 decisions in a quarter, which no load of the budget sustains (they need
 ``20.8 f`` M commands/s in all), so the bound fails only while a run of
-timeouts meets a storm of lock decisions. How often that happens is
-not estimated.
+timeouts meets a storm of sealing lock decisions. A run of timeouts alone
+leaves events half of the slots. How often the worst mix happens is not
+estimated.
 
 Block RAM
 ---------

@@ -172,8 +172,9 @@ timeout must stay below 2^15 ticks.
 The deadline of a vector is the first core cycle in which its age reaches its
 timeout. A slice seals timed-out vectors at up to one per two core cycles
 (46.9 M vectors/s), the highest rate at which it can open vectors, and at
-least one per four cycles (23.4 M/s) while every other source of its pipeline
-waits too (the worst mix). At the worst mix a timed-out vector is sealed
+least one per four cycles (23.4 M/s) while events or other commands wait too.
+The worst mix is the case in which every source of its pipeline waits. At
+the worst mix a timed-out vector is sealed
 within ``14 + 4b`` cycles of its deadline, where ``b`` counts the vectors of
 its slice, itself included, with the same or an earlier deadline that are
 still open at its deadline. Without other waiting sources it is sealed within
@@ -230,12 +231,15 @@ A count- or byte-sealed vector's last member waits in front of its slice for
 its slot. A slice gives events at least one slot in four, so at the worst mix
 the member waits at most 8 cycles for each event ahead of it in the slice's
 two event FIFOs and 8 for itself. The 2 µs path leaves about 32 cycles for
-this wait (see Latency), which holds with at most three events ahead. When no
-other source waits, events get every slot and the bound holds with up to 15
-events ahead. At the worst mix events are served at 11.7 M/s, while a
-slice with a share ``f`` of the messages receives ``52.08 f`` M events/s, so
-for a share above 0.225 the events in front of a slice grow for as long as the
-worst mix lasts, and the count-seal bound is then not met. With 64 equal flows
+this wait (see Latency), which holds with at most three events ahead. While
+timeouts wait but no lock decision that answers a seal does, events get one
+slot in two and the bound holds with up to 7 events ahead, and when no other
+source waits, events get every slot and it holds with up to 15. At the worst
+mix events are served at 11.7 M/s, while a slice with a share ``f`` of the
+messages receives ``52.08 f`` M events/s, so for a share above 0.225 the
+events in front of a slice grow for as long as the worst mix lasts, and the
+count-seal bound is then not met. Against timeouts alone events are served at
+23.4 M/s, and the events in front grow only above a share of 0.45. With 64 equal flows
 of one destination each, a slice receives more than 0.225 of the messages
 with probability 0.66, so the bound at the worst mix is a known limit, not a
 met figure. The slice pipeline chapter derives these figures.

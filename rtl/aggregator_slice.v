@@ -447,8 +447,10 @@ module aggregator_slice #(
 
   // The slot position gives each source its share when all of them wait:
   // timeouts positions 0 and 2, sealing lock decisions position 1, events
-  // position 3. A lock decision that hands over a lock never goes ahead of a
-  // waiting timeout. Grants do not take slots (see the grant path).
+  // position 3. Events take position 1 when no sealing lock decision waits,
+  // because timeouts keep their bound with positions 0 and 2 alone. A lock
+  // decision that hands over a lock never goes ahead of a waiting timeout.
+  // Grants do not take slots (see the grant path).
   wire other_sealing = wait_lock && !wait_handover;
   wire other_any = wait_lock;
 
@@ -463,12 +465,12 @@ module aggregator_slice #(
       2'd1: begin
         if (other_sealing)
           take_other = 1'b1;
+        else if (wait_event)
+          take_event_any = 1'b1;
         else if (wait_timeout)
           take_timeout = 1'b1;
-        else if (other_any)
-          take_other = 1'b1;
         else
-          take_event_any = wait_event;
+          take_other = other_any;
       end
       2'd3: begin
         if (wait_event)
