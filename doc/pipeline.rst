@@ -577,31 +577,12 @@ A grant queues its read-out job in the hold step of the grant path, pops its
 head in the next cycle and reports ``pop_*`` in the cycle after, when
 ``head_*`` already shows the new head. A lock decision that drops its vector
 queues a job in the cycle after its apply, which never falls in a hold
-cycle.
-
-The read-out serves up to four jobs at once, each in a context of its own.
-Jobs are loaded into a free context in queue order, one per cycle, and a job
-is loaded only after the job before it has made its first step, so one header
-register serves every context. The contexts take turns on the pool and row
-chain ports. A turn reads one row in two cycles, and the first turn of a job
-also reads its header, four cycles in all. A context that has not started
-takes the next turn, so first beats leave in job order, and the others follow
-round the ring. A job sends ``{H0, H1}``, ``{H2, 0}`` and then two handles per
-beat from the pool, following the row chain, and frees each row as its last
-read is issued and the slot at the last read. The read-out pauses for one
-cycle after the last read of every job, because the per-destination count
-update takes one release in two cycles. A flushed grant and a dropped lock
-decision walk the rows without sending beats. A returned row reaches the free
-list one cycle after its last read.
-
-A link has at most one granted vector before its last beat, so the contexts
-that send beats serve different links. With four contexts a context gets a
-row turn (two beats) in every eight cycles, 1.5 Gb/s, against the 1 Gb/s of
-its link. A first turn of another job and the pause after a job lengthen that
-round by up to two and one cycles each, and the frame's lead in the link's
-frame FIFO covers them. No bound is derived for a run of many short jobs on
-the other three links, and the egress link aborts a frame whose next beat is
-missing, which the testbench reports as a lost vector.
+cycle. The single
+read-out engine serves the jobs in order. It sends ``{H0, H1}``, ``{H2, 0}``
+and then two handles per beat from the pool, following the row chain, and
+frees each row as its last read is issued and the slot at the last beat. A
+flushed grant and a dropped lock decision walk the rows without sending beats.
+A returned row reaches the free list one cycle after its last read.
 
 Interfaces
 ----------
@@ -701,9 +682,8 @@ slice 10 or 11 cycles (107 to 117 ns) after its grant, including the capture
 of the grant and the register that holds the member pool lanes before the beat
 multiplexer. The early lookup read keeps the event's path to its queue as it
 was, and the job push in the hold step keeps the grant's path to its first
-beat as it was. Only ``pop_valid`` comes two cycles later. A job whose
-context is free waits for at most the turn in progress (up to four cycles)
-before its first beat, and otherwise for the first context to finish.
+beat as it was. Only ``pop_valid`` comes two cycles later. A job waits behind the
+jobs queued before it, each taking 3 plus ``ceil(n / 2)`` cycles.
 
 A waiting source adds to these figures. An event at the head of its FIFO waits
 at most three slots (6 cycles), and every event ahead of it in the two FIFOs

@@ -217,14 +217,10 @@ not meet 2 µs in three cases, which are known limits:
   the seven cycles before. This adds 4 cycles when that grant came four to
   seven cycles before the winner's turn, which gives 2.04 µs, and 8 cycles
   when it came one to three cycles before, which gives 2.08 µs.
-* The frame ahead waited in its own slice's read-out before its first beat,
-  with the link idle meanwhile. The read-out serves up to four jobs at once in
-  turns of a row, so a frame behind three full vectors of its slice starts
-  within one turn (4 cycles) of its grant, and ``make test`` (seed 1) measured
-  1.815 µs for the case. The wait comes back only when dropped or flushed
-  vectors take contexts as well, and it is then at most what a read-out of one
-  job at a time gives for the same jobs (0.35 µs behind three full vectors,
-  which gives 2.35 µs).
+* The frame ahead waited in its own slice's read-out queue before its first
+  beat, with the link idle meanwhile. Behind three full vectors granted to
+  that slice at the spacing of 8 cycles, each taking 19 cycles of read-out, it
+  starts ``3 x 19 - 3 x 8 = 33`` cycles (0.35 µs) late, which gives 2.35 µs.
 * The two-tick case above (62 cycles to the seal) gives 2.15 µs.
 
 The registered block RAM reads of the slice add nothing to these figures,

@@ -998,14 +998,14 @@ lock_path_storm          fails (known). No deadlock: events are accepted and vec
 timeout_two_ticks        fails (known). The worst mix is reached in 4 of 6 rounds. The sixteenth seal of a round comes 58 cycles after its deadline against the 48 that the check applies (the two-tick case of the specification), and every vector leaves within 1.047 µs of its deadline less the frames ahead
 slice_stall_events       fails (known). Slice 0 leaves events waiting for up to 31 cycles (402 runs of 8 or more), and 6 count-sealed vectors leave 2.058 to 2.204 µs after their last member behind at most one older frame
 corner_two_ticks         passes. Reached in 1 of 10 rounds: the vector of destination 0, sealed last 58 cycles after its deadline with b = 14, leaves 1.889 µs after it behind a full frame, and 1.953 µs is the worst of the ten
-corner_timeout_readout   fails (known), not reached with the read-out of four jobs at once (``make test``, seed 1, on the commit that made it): the frame ahead starts at most 0.032 µs after its grant and every vector leaves within 1.815 µs of its deadline. With one job at a time it was reached in 4 of 10 rounds behind a frame that waited 0.363 µs, at 2.199 to 2.231 µs
-slice_case_23            fails (known), not reached for the same reason, worst 1.815 µs. With one job at a time it left 2.231 µs after its deadline, within the specification's 2.34 µs
-corner_timeout_spacing   passes with the read-out of four jobs at once (same run). Reached in 1 round, worst 1.879 µs, and the reference model's worst vector 1.893 µs. With one job at a time, 6 of the single vectors that set up the spacing left 2.052 to 2.153 µs after their last member
+corner_timeout_readout   fails (known). Reached in 4 of 10 rounds: behind a frame that waited 0.363 µs in the read-out of slice 1, the eighth vector (b = 8) leaves 2.199 to 2.231 µs after its deadline, 7 rounds above 2 µs
+slice_case_23            fails (known) on the reference model's 2 µs, at the same 2.231 µs, which is within the specification's 2.34 µs
+corner_timeout_spacing   fails (known). Reached in 1 round and met at 1.911 µs, but 6 of the single vectors of slice 0 that set up the spacing leave 2.052 to 2.153 µs after their last member behind one older frame
 slice_case_21            passes. Commits one, two and three slots apart: 58, 28 and 23 after an opening and 66, 34 and 14 after a seal with limit 2, and 63, 34 and 17 after an opening with limit 32
 slice_case_22            passes. The middle key's sealing event came three slots after its opening in 18 of 120 rounds, and all 240 timeout seals were within 14 cycles of their deadlines
 corner_atomic_requests   fails (known). Not reached: the longest seal to decision at the lock table is 7 cycles (no request ahead), the worst latency behind a full frame 1.963 µs
 corner_atomic_storm      fails (known). Not reached: 0.50 requests per cycle at the lock table in the storm, the longest seal to decision 8 cycles, the worst latency behind a full frame 1.705 µs
-corner_count_share       passes with the slot order that gives events position 1 ahead of timeouts (``make test``, seed 1, commit c00f4e9). Slice 0 takes 0.357 of the messages while timeouts seal at one per 3.86 cycles, and the 7 count-sealed vectors of slice 0 behind at most one frame leave within 0.994 µs of their last member. With the slot order before, it failed at 0.380 of the messages, timeouts at one per 2.79 cycles and 2.405 to 3.148 µs
+corner_count_share       passes with the slot order that gives events position 1 ahead of timeouts (``make test``, seed 1, on the commit that made that change). Slice 0 takes 0.357 of the messages while timeouts seal at one per 3.86 cycles, and the 7 count-sealed vectors of slice 0 behind at most one frame leave within 0.994 µs of their last member. With the slot order before, it failed at 0.380 of the messages, timeouts at one per 2.79 cycles and 2.405 to 3.148 µs
 corner_lock_set          fails (known). Two of the eight flows of one set hold their locks, 6 vectors are dropped with the lock table full, 12 in the two rounds
 full_rate_timeouts       passes. 62.510 M messages/s accepted over 210.4 µs with no FIFO or slice drop, the 4,096 keys opened in 68.0 µs and timed out with their deadlines over 68.1 µs. Behind at most one older frame 110 count seals (worst 1.388 µs) and 32 timeout seals (worst 0.833 µs), all other vectors of the run behind two or more
 release_storm_atomic     fails (known). The lock table holds at most 1,024 locks, so 1,024 of the 2,048 atomic vectors are dropped at seal. On commit 8f088bc the reference model takes the drops from the lock table's decisions and passes (1,050 dropped vectors), while the scenario's own record and delivery checks fail

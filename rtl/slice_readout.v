@@ -35,36 +35,16 @@ module slice_readout (
   localparam J_SLOT = 0, J_FIRST = 11, J_COUNT = 23, J_DISCARD = 29, J_LINK = 30, J_DEST = 32,
              J_CLASS = 36, J_FLOW = 38, J_SEQUENCE = 58, J_TAG = 74, J_REASON = 106;
 
-  // context fields
-  localparam C_SLOT = 0, C_COUNT = 11, C_DEST = 17, C_DISCARD = 21, C_LINK = 22;
-
   reg  [107:0] jobs [0:15];
   reg  [3:0]   job_head;
   reg  [3:0]   job_tail;
 
-  // Four jobs are read out at once, one per context, taking turns of a row
-  // (two cycles) each. A context's first turn also reads its header, and a
-  // context that has not started goes first, so first beats keep job order.
-  // The next job is loaded only after that first step, so one header register
-  // serves every context.
-  reg  [3:0]   active;
-  reg  [3:0]   fresh;
-  reg  [1:0]   current;
-  reg          ended;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  reg  [107:0] header_job;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire [23:0]  context_job [0:3];
-  wire [1:0]   context_phase [0:3];
-  wire [4:0]   context_pair [0:3];
-  wire [11:0]  context_row [0:3];
-  wire [4:0]   context_last [0:3];
-
-  wire [23:0]  job = context_job[current];
-  wire [1:0]   phase = context_phase[current];
-  wire [4:0]   pair = context_pair[current];
-  wire [11:0]  row = context_row[current];
+  reg          active;
+  reg  [107:0] job;
+  reg  [1:0]   phase;
+  reg  [4:0]   pair;
+  reg  [11:0]  row;
+  reg  [4:0]   last_pair;
 
   reg          stage_valid;
   reg          stage_header;
@@ -75,44 +55,18 @@ module slice_readout (
   reg  [1:0]   stage_link;
   reg  [63:0]  stage_header_data;
 
-  // Hold a cycle after each job's last read, because the per-destination
-  // count update takes one release in two cycles.
-  wire        stepping = active[current] && !ended;
-  wire [5:0]  count = job[C_COUNT +: 6];
+  wire [5:0]  count = job[J_COUNT +: 6];
   wire [5:0]  start_count = jobs[job_head][J_COUNT +: 6];
-  wire        in_pairs = stepping && (phase == 2'd2);
-  wire        final_pair = in_pairs && (pair == context_last[current]);
+  wire        in_pairs = active && (phase == 2'd2);
+  wire        final_pair = in_pairs && (pair == last_pair);
   wire        row_end = in_pairs && (pair[0] || final_pair);
-  wire        discard = job[C_DISCARD];
-  wire        turn_end = !active[current] || row_end;
-
-  // load the oldest job into a free context while none waits for its first turn
-  wire [3:0]  idle = ~active;
-  wire        load = (job_count != 5'd0) && (idle != 4'd0) && (fresh == 4'd0);
-  wire [1:0]  load_index = idle[0] ? 2'd0 : idle[1] ? 2'd1 : idle[2] ? 2'd2 : 2'd3;
-  wire [3:0]  load_mask = {3'd0, load} << load_index;
-  wire [3:0]  done_mask = {3'd0, final_pair} << current;
-  wire [3:0]  active_next = (active & ~done_mask) | load_mask;
-  wire [3:0]  fresh_next = (fresh & ~({3'd0, stepping} << current)) | load_mask;
-
-  // next turn: a context that has not started, else the next one round the ring
-  reg  [1:0]  next_current;
-  integer     step;
-  always @* begin
-    next_current = current;
-    for (step = 3; step >= 1; step = step - 1)
-      if (active_next[current + step[1:0]])
-        next_current = current + step[1:0];
-    for (step = 0; step < 4; step = step + 1)
-      if (fresh_next[step])
-        next_current = step[1:0];
-  end
+  wire        discard = job[J_DISCARD];
 
   // header words
-  wire [31:0] header_0 = {`EVA_SYNC, `EVA_TYPE_VECTOR, header_job[J_DEST +: 4], header_job[J_COUNT +: 6],
-                          header_job[J_CLASS +: 2], header_job[J_FLOW + 12 +: 8]};
-  wire [31:0] header_1 = {header_job[J_FLOW +: 12], header_job[J_SEQUENCE +: 16], header_job[J_TAG + 28 +: 4]};
-  wire [31:0] header_2 = {header_job[J_TAG +: 28], header_job[J_REASON +: 2], 2'b00};
+  wire [31:0] header_0 = {`EVA_SYNC, `EVA_TYPE_VECTOR, job[J_DEST +: 4], count, job[J_CLASS +: 2],
+                          job[J_FLOW + 12 +: 8]};
+  wire [31:0] header_1 = {job[J_FLOW +: 12], job[J_SEQUENCE +: 16], job[J_TAG + 28 +: 4]};
+  wire [31:0] header_2 = {job[J_TAG +: 28], job[J_REASON +: 2], 2'b00};
 
   assign pool_address = row;
   assign chain_address = row;
@@ -123,62 +77,19 @@ module slice_readout (
   always @(posedge clk) begin
     if (job_valid)
       jobs[job_tail] <= job_data;
-    if (load)
-      header_job <= jobs[job_head];
   end
-
-  // step each context through headers and handle pairs
-  genvar c;
-  generate
-    for (c = 0; c < 4; c = c + 1) begin : contexts
-      reg [23:0]  context_job_r;
-      reg [1:0]   context_phase_r;
-      reg [4:0]   context_pair_r;
-      reg [11:0]  context_row_r;
-      reg [4:0]   context_last_r;
-
-      always @(posedge clk or posedge rst) begin
-        if (rst) begin
-          context_job_r <= 24'd0;
-          context_phase_r <= 2'd0;
-          context_pair_r <= 5'd0;
-          context_row_r <= 12'd0;
-          context_last_r <= 5'd0;
-        end else if (load && load_index == c) begin
-          context_job_r <= {jobs[job_head][J_LINK +: 2], jobs[job_head][J_DISCARD], jobs[job_head][J_DEST +: 4],
-                            start_count, jobs[job_head][J_SLOT +: 11]};
-          context_phase_r <= jobs[job_head][J_DISCARD] ? 2'd2 : 2'd0;
-          context_pair_r <= 5'd0;
-          context_row_r <= jobs[job_head][J_FIRST +: 12];
-          context_last_r <= start_count[5:1] - {4'd0, ~start_count[0]};
-        end else if (stepping && current == c) begin
-          if (context_phase_r != 2'd2)
-            context_phase_r <= context_phase_r + 1'b1;
-          else begin
-            context_pair_r <= context_pair_r + 1'b1;
-            if (context_pair_r[0])
-              context_row_r <= chain_data;
-          end
-        end
-      end
-
-      assign context_job[c] = context_job_r;
-      assign context_phase[c] = context_phase_r;
-      assign context_pair[c] = context_pair_r;
-      assign context_row[c] = context_row_r;
-      assign context_last[c] = context_last_r;
-    end
-  endgenerate
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       job_head <= 4'd0;
       job_tail <= 4'd0;
       job_count <= 5'd0;
-      active <= 4'd0;
-      fresh <= 4'd0;
-      current <= 2'd0;
-      ended <= 1'b0;
+      active <= 1'b0;
+      job <= 108'd0;
+      phase <= 2'd0;
+      pair <= 5'd0;
+      row <= 12'd0;
+      last_pair <= 5'd0;
       free_slot_valid <= 1'b0;
       free_slot <= 11'd0;
       release_valid <= 1'b0;
@@ -189,22 +100,36 @@ module slice_readout (
       release_valid <= 1'b0;
       if (job_valid)
         job_tail <= job_tail + 1'b1;
-      if (load)
-        job_head <= job_head + 1'b1;
-      job_count <= job_count + {4'd0, job_valid} - {4'd0, load};
-      active <= active_next;
-      fresh <= fresh_next;
-      ended <= final_pair;
-      if (turn_end)
-        current <= next_current;
+      job_count <= job_count + {4'd0, job_valid} - {4'd0, !active && job_count != 5'd0};
 
-      // free the slot at the last read
-      if (final_pair) begin
-        free_slot_valid <= 1'b1;
-        free_slot <= job[C_SLOT +: 11];
-        release_valid <= 1'b1;
-        release_dest <= job[C_DEST +: 4];
-        release_count <= count;
+      // start the oldest job
+      if (!active && job_count != 5'd0) begin
+        job <= jobs[job_head];
+        job_head <= job_head + 1'b1;
+        active <= 1'b1;
+        phase <= jobs[job_head][J_DISCARD] ? 2'd2 : 2'd0;
+        pair <= 5'd0;
+        row <= jobs[job_head][J_FIRST +: 12];
+        last_pair <= start_count[5:1] - {4'd0, ~start_count[0]};
+      end
+
+      // step through headers and handle pairs
+      if (active) begin
+        if (phase != 2'd2)
+          phase <= phase + 1'b1;
+        else begin
+          pair <= pair + 1'b1;
+          if (pair[0])
+            row <= chain_data;
+        end
+        if (final_pair) begin
+          active <= 1'b0;
+          free_slot_valid <= 1'b1;
+          free_slot <= job[J_SLOT +: 11];
+          release_valid <= 1'b1;
+          release_dest <= job[J_DEST +: 4];
+          release_count <= count;
+        end
       end
     end
   end
@@ -245,13 +170,13 @@ module slice_readout (
       readout_words <= 2'd0;
       readout_data <= 64'd0;
     end else begin
-      stage_valid <= stepping && !discard;
+      stage_valid <= active && !discard;
       stage_header <= (phase != 2'd2);
       stage_upper <= pair[0];
       stage_first <= (phase == 2'd0);
       stage_last <= final_pair;
       stage_words <= (phase == 2'd1 || (final_pair && count[0])) ? 2'd1 : 2'd2;
-      stage_link <= job[C_LINK +: 2];
+      stage_link <= job[J_LINK +: 2];
       stage_header_data <= (phase == 2'd0) ? {header_0, header_1} : {header_2, 32'd0};
 
       beat_valid <= stage_valid;
