@@ -8,7 +8,9 @@ from the review of the architecture, rows S1 to S5 from a second review of the
 plan. Rows T1 to T8 come from the review of the two-cycle slot slice, rows T9
 and T10 from the review of its registered block RAM reads, and rows
 L1 to L7 from the review of the seven-stage lock table, both made on their
-chapters and models before their RTL. A test named here is a scenario of the top-level testbench (see the
+chapters and models before their RTL. Rows W1 to W5 come from the review of
+the plan of weighted dispatch for the second release, made before its RTL, and
+the tests that they name are planned and have not been run. A test named here is a scenario of the top-level testbench (see the
 verification chapter) unless it says otherwise, and its status in the current
 release is in the README.
 
@@ -325,3 +327,66 @@ release is in the README.
      - medium
      - The guard compares set and way.
      - Chapter text and the lock table RTL, scenario ``seal_release_offsets``.
+   * - W1
+     - Link take, the free record and the slice spacing were counted as
+       eligibility, and a destination without an eligible head gave up its
+       deficit. With 32-member frames a link takes about once in 27 turns, so
+       every deficit was lost between takes and weights 1:2:4:8 each got about
+       a quarter of the link. A down link had no eligible head, so no flush
+       grant went out and queued atomic vectors kept their locks, the R5 case.
+     - high
+     - Eligibility is the queue and credit test of release 1.0, and take,
+       record and spacing only hold the winner at the grant stage. A turn
+       without a grant changes no deficit. A down link is drained by flush
+       grants, oldest-first in either mode, which change no weighted state.
+     - Scenarios ``weighted_share`` (its 32-member phase) and
+       ``weighted_link_down_atomic``, planned.
+   * - W2
+     - With a quantum below one frame, two weight-1 destinations with 36-word
+       heads needed several rounds of quanta before either could send. If
+       deficits changed only at grants the link never granted, and if turns
+       without a grant changed them, the next turn of the link, registered
+       before the change landed, repeated or undid it, so a reference model
+       named another winner.
+     - high
+     - A quantum of 36 words, the longest frame. A visit starts with a
+       deficit above zero and carries its debt, so every visit grants. Every
+       change is made with a grant or its charge at the pop, a granted link
+       skips its next turn, and a turn with its link's charge pending gives
+       no grant.
+     - The reference model's check of every grant in every weighted
+       scenario, and ``weighted_share`` with frames of 1 to 32 members,
+       planned.
+   * - W3
+     - Testing each head's deficit against its frame length needed member
+       counts at the 16 leaves, a comparison each and a wider tree, about 730
+       logic cells against an allowance of 473.
+     - high
+     - Each destination enters a class rank and a visit rank where the four
+       destination winners meet, and a frame is charged at its pop from
+       ``pop_count``. The specification's itemized estimate is 403 logic
+       cells.
+     - Per-unit table of the first synthesis with the change, against 5,203
+       logic cells for the arbiter, planned.
+   * - W4
+     - A member count shown at each head needed the next head's count at a
+       pop, which the slice's queue link memory (three DP16KD, every bit
+       used) does not hold. That meant a fourth block per slice, 208 of 208,
+       or a second dependent record read in the grant path.
+     - medium
+     - No head count. The frame is charged at its pop.
+     - Per-unit table of the first synthesis with the change, no slice
+       change and no added block RAM, planned.
+   * - W5
+     - A weighted atomic vector behind a strict-priority destination kept busy
+       at 0.87 M full vectors/s held its flow's lock without a record, so the
+       flow's next vector for an idle link waited as long as the strict
+       traffic lasted. A weight of 0 never granted, even on an idle link.
+     - medium
+     - A guard ``N`` per link (16 at reset) turns the class ranks round after
+       ``N`` strict grants in a row with a weighted head eligible, and the
+       specification bounds the weighted wait. A weight or guard of 0 is
+       stored as 1, and weights reset to 1. In return a strict-priority
+       vector can wait for one guard frame (3.03 µs).
+     - Scenarios ``atomic_behind_strict`` and ``strict_beside_weighted``,
+       planned.

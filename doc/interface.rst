@@ -226,3 +226,78 @@ credit limit written below the live records             no grant goes to the des
 timeout register written in mid-traffic                 every open vector of the class is compared with the new value from the third cycle on, and those already past it are sealed in opening order at up to one per two cycles, within the bound of the specification, Sealing
 counter read while it increments                        the host port captures each occurrence a cycle after its unit signals it, so the value includes every occurrence signalled at least two cycles before the cycle of the read request and none signalled in or after the cycle before it
 ======================================================= =============================================================================================
+
+Weighted dispatch
+-----------------
+
+The second release adds weighted dispatch with a strict-priority class (the
+chapter Dispatch protocol, section Weighted dispatch). Its registers and
+counters are described here and are not part of release 1.0, whose page
+0x03 and counters above 109 read as zero. The second release reports
+``VERSION`` 0x00020000.
+
+Registers
+~~~~~~~~~
+
+========== ============================= ====== ============ ===========================================================================
+Address    Register                      Access Reset        Fields
+========== ============================= ====== ============ ===========================================================================
+0x0300+4d  ``DISPATCH_CLASS[d]``         RW     0x00000001   ``[7:0]`` weight of destination ``d``, ``[8]`` strict-priority
+0x0340+4j  ``DISPATCH_MODE[j]``          RW     0x00001000   ``[0]`` link ``j`` in weighted mode (0 oldest-first), ``[13:8]`` guard ``N``
+========== ============================= ====== ============ ===========================================================================
+
+A weight or a guard of 0 is stored as 1, so it reads back as 1 and acts as 1.
+A weight of 0 would never send, and a guard of 0 would let weighted heads go
+before strict-priority ones. The strict bit and the weight take effect only
+while the link of the destination is in weighted mode. Page 0x03 is copied
+into the core like page 0x00, and the arbiter's copy changes in the fourth
+core cycle after the host port takes the write.
+
+Counters
+~~~~~~~~
+
+========== ================================================================================================
+Counter    Occurrence
+========== ================================================================================================
+110+4j+0   egress link ``j`` vector granted with a record to a strict-priority destination
+110+4j+1   egress link ``j`` vector granted with a record to a weighted destination
+110+4j+2   egress link ``j`` word read out for a vector of a strict-priority destination
+110+4j+3   egress link ``j`` word read out for a vector of a weighted destination
+========== ================================================================================================
+
+The class of a grant is the strict bit of its destination in the grant's
+snapshot, in either mode, so the two grant counters of a link add up to its
+share of counter 109. A vector of ``n`` members counts ``n + 4`` words, its
+header, handles and CRC word, as they leave the read-out switch, including a
+vector that is later discarded at a link that went down. Flush grants count
+on neither. The read-out switch passes up to two words per cycle, while a
+counter takes one step per cycle, so the arbiter keeps the words of each link
+and class waiting in a 6-bit count. A word counter can therefore read up to 63
+words behind the read-out, and it catches up within 64 core cycles of the
+link's last beat. In simulation the arbiter stops the testbench if a waiting
+count would overflow. Addresses from 0x11F8 (``COUNTER[126]``) to 0x1FFC read
+as zero.
+
+The sweep then visits 126 counters. Reads can still come 12 core cycles
+apart, so up to 11 of them fall between two visits of one counter, and an
+update can see up to 126 + 11 + 4 = 141 occurrences between its two samples.
+That is more than the 128 states of a 7-bit low count, so the low count
+becomes 8 bits (256 states). Below the 15.6 MHz limit of ``qspi_sclk`` the
+worst case is 133 occurrences. ``make statistics-test`` must then pass with 126
+counters and fail with 7-bit low counts. Neither has been run.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+======================================================= ======================================================================================================================================================================================================
+Requests                                                Outcome
+======================================================= ======================================================================================================================================================================================================
+dispatch register written with a grant in flight        the grant completes with the values of its snapshot, and every snapshot from the fourth core cycle after the host port takes the write uses the new value. No vector is dropped, repeated or reordered
+link changed between oldest-first and weighted mode     the pointer, deficits and guard count are kept and used again when the link is next in weighted mode. A weighted grant in flight is still charged at its pop
+weight written                                          the destination's present deficit is kept, and the new weight applies from the next quantum that it gains
+strict bit written for the destination at the pointer   its deficit is kept, and it gives up a deficit above zero at the next weighted grant to another destination, as any destination that the pointer leaves
+guard ``N`` written at or below the present guard count the next snapshot of the link is a guard turn
+link down while the pop of a weighted grant is pending  the pop is charged as usual, the frame is discarded and its record retired as in release 1.0, and the flush grants that follow change no deficit
+quantum of a grant and charge of a pop in one cycle     the quantum is added first and the charge in the next cycle without a grant. A turn of the charged link that meets the pending charge gives no grant
+per-class counter read while words are waiting          the value includes the grants and the words counted so far, and lacks at most 63 waiting words of the link and class
+======================================================= ======================================================================================================================================================================================================

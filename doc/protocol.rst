@@ -35,7 +35,8 @@ Grant and outstanding record
 
 For each egress link, the arbiter grants the oldest eligible head among the
 sixteen queues of its four destinations (four slices each), by the rule of the
-next section. A head is eligible when its link is up and takes a vector, its
+next section. From the second release a link can be set to weighted dispatch
+instead (section Weighted dispatch). A head is eligible when its link is up and takes a vector, its
 destination has credit, a free record is ready, and its own queue has no grant
 whose pop has not yet arrived. Grants to other queues of the same slice do not
 hold a head back.
@@ -109,6 +110,157 @@ it is left out until the pop. This never hides an older vector from a grant
 with a record. A link takes its next vector only after the last read-out beat
 of the one before, and the slice pops a vector before its first beat, so every
 queue of the link has had its pop seen by the time the link takes again.
+
+Weighted dispatch
+~~~~~~~~~~~~~~~~~
+
+Weighted dispatch is the grant rule of the second release. The RTL of release
+1.0 grants oldest-first only and holds none of the registers, state or
+counters of this section.
+
+Each egress link has a mode, set in its ``DISPATCH_MODE`` register. In
+oldest-first mode, the reset state, the link is granted exactly by the rule of
+Oldest-first grant. In weighted mode each destination of the link is either
+strict-priority or weighted, by the strict bit of its ``DISPATCH_CLASS``
+register, which also holds its weight ``w`` (1 to 255). Strict-priority heads
+go before weighted heads, and the weighted destinations share the rest of the
+link by a deficit round robin in frame words. A frame of ``n`` members takes
+``n + 4`` words (three header words and the CRC word), 36 at most, and the
+quantum ``Q`` is 36 words, so every visit of a destination sends at least
+one frame.
+
+Eligibility, the snapshot cycles of the heads, credit and queues, and the
+conditions that hold a winner back at the grant stage are those of
+Oldest-first grant in both modes. Only the choice among the eligible heads of
+an up link changes. A down link is drained by flush grants in oldest-first
+order in either mode, and these grants change no weighted state.
+
+State
+^^^^^
+
+Each link keeps the state below. It changes only with the grants of its own
+link, as the table of updates gives.
+
+=============== ============ ======= =========================================================
+State           Range        Reset   Meaning
+=============== ============ ======= =========================================================
+``p``           0 to 3       3       pointer, the position (``dest mod 4``) of the destination being visited
+``D[k]``        -35 to 9,180 0       deficit of the destination at position ``k``, in words
+``c``           0 to 63      0       strict grants in a row that had a weighted head waiting
+=============== ============ ======= =========================================================
+
+The reset pointer of 3 makes the first round start at position 0.
+
+Winner
+^^^^^^
+
+In weighted mode, every eligible head of an up link gets a key of three
+fields, compared in this order, and the head with the greatest key wins.
+Between equal keys the lower destination wins, then the lower slice, as in
+release 1.0.
+
+=============== =========================================================================================
+Field           Value
+=============== =========================================================================================
+class rank      1 for a head of a strict-priority destination and 0 for a weighted one, swapped in a guard turn
+visit rank      for a weighted head at position ``k``: 4 if ``k = p`` and ``D[p] > 0``, otherwise ``3 - ((k - p - 1) mod 4)``. A strict-priority head has 0
+age             ``now_tick - head_tick`` modulo 2^16, as in Oldest-first grant
+=============== =========================================================================================
+
+A guard turn is a turn whose snapshot has ``c >= N``, with ``N`` from the
+link's ``DISPATCH_MODE`` register. Outside guard turns, the oldest
+strict-priority head therefore wins whenever one is eligible. Otherwise the
+destination at the pointer keeps the link while its deficit is above zero and
+it has an eligible head. After that the round passes to the next position in
+the order ``p + 1``, ``p + 2``, ``p + 3`` whose destination is weighted and has
+an eligible head, and comes back to the pointer's own destination last.
+Within one destination the oldest head wins. In a guard turn the same choice
+is made among the weighted heads first, and a strict-priority head wins only
+when no weighted head is eligible.
+
+A weighted grant is a grant to a weighted destination, and a strict grant one
+to a strict-priority destination, both with a record and in weighted mode.
+
+Updates
+^^^^^^^
+
+========================================================== =========================================================================
+Event                                                      Change
+========================================================== =========================================================================
+weighted grant to position ``v`` with ``v != p``           ``D[p] := min(D[p], 0)``, then ``D[v] := D[v] + Q x w[v]`` and ``p := v``
+weighted grant to ``v = p`` with ``D[p] <= 0``             ``D[p] := D[p] + Q x w[p]``
+weighted grant to ``v = p`` with ``D[p] > 0``              none
+pop of a weighted grant                                    ``D[v] := D[v] - (pop_count + 4)``
+strict grant with a weighted head eligible in its snapshot ``c := min(c + 1, 63)``
+every other weighted or strict grant                       ``c := 0``
+========================================================== =========================================================================
+
+The weight ``w`` of a destination is the one of the grant's snapshot. A turn
+without a grant, a flush grant and every grant in oldest-first mode change
+nothing. A destination that the pointer leaves therefore gives up a deficit
+above zero and keeps a debt, and it gains its quantum again only when the
+round comes back to it. A destination that loses its credit while it holds
+the pointer keeps its deficit until another weighted destination of the link
+is granted.
+
+The charge is the frame's length, from the slice's ``pop_count`` (the member
+count) plus four. Only weighted grants are charged. The granted destination
+always holds the pointer at its pop, because the pointer moves only with a
+grant and the link gets no other grant with a record before that pop.
+
+Every deficit other than ``D[p]`` lies between -35 and 0, and ``D[p]`` between
+-35 and 255 x 36 = 9,180. A quantum is added only to a deficit of at most 0,
+which it raises to at least 1, and a charge of at most 36 words falls only on
+a deficit of at least 1. A deficit is held in 15-bit two's complement, which
+covers this range, so no saturation is needed. In simulation the arbiter stops
+the testbench if a deficit leaves the range.
+
+Snapshot
+^^^^^^^^
+
+A grant that leaves the arbiter in cycle ``G`` is chosen in the snapshot of
+cycle ``G - 6``, the same cycle as in Oldest-first grant. The snapshot holds
+the heads, ages and eligibility given there, and in addition the values that
+the arbiter holds in cycle ``G - 6``:
+
+* the link's mode and ``N``, and each destination's strict bit and weight,
+  from the arbiter's copy of the registers,
+* the pointer, the four deficits and the guard count of the link,
+* whether any weighted destination of the link has an eligible head.
+
+The arbiter's copy of a dispatch register changes in the fourth core cycle
+after the host port takes the write, so a snapshot in that cycle or later uses
+the new value and an earlier one the old value.
+
+The pointer, deficits and guard count of a snapshot include every change
+made by the earlier grants of the link. The changes made at a grant in cycle
+``G'`` are visible from cycle ``G' + 2`` on, and a link that was granted skips
+its next turn, so its next grant is chosen in cycle ``G' + 2`` at the earliest.
+Two holds are added in weighted mode, because the charge waits for its pop
+and because the grant stage looks at the link again:
+
+* A turn whose snapshot is taken while the link's last weighted grant is not
+  yet charged gives no grant. The charge is made within eight cycles after the
+  arbiter captures the pop, and a link takes its next vector only after the
+  last read-out beat of the one before, so this hold is rare and costs at most
+  two turns of the link.
+* A turn gives no grant when the up state of its link in cycle ``G - 1``
+  differs from that of its snapshot, so that a weighted choice never becomes a
+  flush grant and a flush choice never becomes a grant with a record.
+
+Both holds, like those of release 1.0, hold the winner back and never grant
+another head. A reference model that keeps the state of this section for each
+link, applies the updates in grant order and each charge before the link's
+next grant, and takes the snapshot of cycle ``G - 6`` names the winner of
+every grant. In weighted mode the arbiter never grants another head, and the
+testbench reports every grant that differs from the model. The rule of
+overtaking of Oldest-first grant still applies in oldest-first mode and to
+flush grants.
+
+Order and locks do not depend on the rule. Every vector of one flow and
+destination is in one queue, first in, first out, and an atomic vector reaches
+its queue only with its lock, so no class, weight or mode can reorder a key or
+break exclusivity.
 
 Credit
 ~~~~~~
@@ -312,6 +464,38 @@ counters off the grant path. The count shows a grant three cycles after it,
 and a granted link skips its next turn, so its next grant comes eight cycles
 later at the earliest and sees the count up to date. In simulation the
 arbiter checks both lookups at the grant.
+
+Weighted selection
+~~~~~~~~~~~~~~~~~~
+
+This is the planned implementation of Weighted dispatch. The grant selection
+stays a pipeline of one link per cycle with one comparator per tree level.
+The first two levels compare heads of one destination only, so the class rank
+and the visit rank, 1 and 3 bits, join the key where the four destination
+winners meet (``level_four``). They are computed from the snapshot of cycle
+``G - 6`` and delayed two cycles beside the ages. The last two levels then
+compare 21 bits instead of 17. In oldest-first mode and on a down link both
+ranks are 0, which leaves the release 1.0 key.
+
+Only the destination at the pointer can have a deficit above zero, so each
+link keeps ``D[p]`` in a 15-bit register and the other deficits, -35 to 0, in
+a 16 by 7 bit LUT RAM indexed by destination. The weights are in a second 16
+by 8 bit LUT RAM, read by the winner's destination. Its write from the register
+copy is delayed by the depth of the grant pipeline, so that a grant reads the
+weight of its snapshot. One 15-bit adder serves both the quantum of a grant,
+``debt + 36 w``, and the charge of a pop, ``D[p] - (pop_count + 4)``. A grant
+goes first and a charge waits for a cycle without one. Each link keeps one
+charge-pending bit, set by its weighted grant and cleared by the charge, and
+one waiting charge, loaded from the pop of its link that has ``pop_flush``
+low. One register per link is enough, because a link has at most one grant
+with a record whose pop has not been charged.
+
+The per-class counters take one step per grant and one step per word. The
+read-out switch passes up to two words per beat, so each link and class has a
+6-bit count of words waiting, raised by the words of each beat of its link
+and lowered by one per cycle while it is above zero, and each step of it
+increments the word counter. The class of a link's frames is the one recorded
+at its last grant, because one slice at a time reads out to a link.
 
 Record unit
 ~~~~~~~~~~~

@@ -39,7 +39,9 @@ destination in its slice. A sealed atomic vector goes first to the lock table,
 and joins its queue only once its flow's lock is its own.
 
 For each egress link, the dispatch arbiter grants the oldest eligible queue
-head among the link's four destinations in all four slices. The grant opens an
+head among the link's four destinations in all four slices. The second release
+can instead serve a link by weighted dispatch with a strict-priority class
+(section Weighted dispatch). The grant opens an
 outstanding record, which gives the vector its tag and takes one credit from
 its destination. The slice then reads the header and the handles out to the
 egress link, two handles per cycle, and the frame leaves on the wire while its
@@ -508,6 +510,165 @@ blocks of the free lists and bring the slice to 42. The slice as built does not,
 because the read and write cycles that the threaded lists need are taken by
 the grant path and the unlink writes (the pipeline chapter, Free lists). Slot
 and handle capacity are the same either way.
+
+Weighted dispatch
+-----------------
+
+The second release adds weighted dispatch with a strict-priority class to the
+dispatch arbiter (the chapter Dispatch protocol, section Weighted dispatch).
+The bounds and the logic estimate below are derived from that rule and from the
+release 1.0 figures that they name. None of them has been measured, because
+the RTL of the change has not been written.
+
+The bounds use these figures:
+
+============ =========================================================== ============
+Symbol       Meaning                                                     Value
+============ =========================================================== ============
+``T0``       path before the link wait (Latency), atomic vectors 0.82 µs 0.73 µs
+``t``        one 32-bit word on a 1 Gb/s egress link                     32 ns
+``M``, ``m`` longest and shortest frame, 32 and 1 members                36 and 5 words
+``F``        wire time of the longest frame, ``36 t``                    1.152 µs
+``Q``        quantum                                                     36 words
+``w[j]``     weight of destination ``j``                                 1 to 255
+``N``        guard of the link                                           1 to 63, 16 at reset
+============ =========================================================== ============
+
+Both bounds are for a vector that is the oldest eligible head of its
+destination, whose destination keeps its credit and whose flow holds its lock
+or needs none, as for the 2 µs bound of release 1.0.
+
+Strict-priority vector
+~~~~~~~~~~~~~~~~~~~~~~
+
+A strict-priority vector ``V`` waits for the frame that its link has started
+or been granted, for the ``k`` strict-priority heads of its link that are older
+and eligible, and for the weighted frames of guard turns. A guard turn is due
+after ``N`` strict grants in a row with a weighted head waiting, so ``k + 1``
+strict grants meet at most ``g = 1 + floor(k / N)`` guard turns, and none when
+no weighted head waits. Each frame takes at most ``F``, so
+
+``Ts <= T0 + F x (1 + k + g)``.
+
+With no older strict-priority head (``k = 0``), ``V`` leaves within
+``0.73 + 1.15 = 1.88 µs`` as in release 1.0, unless the guard is due at its
+turn. It is due only when strict-priority vectors have taken the link for
+``N`` grants in a row while a weighted head waited. ``V`` then waits for one
+weighted frame more and leaves within ``0.73 + 2 x 1.15 = 3.03 µs``, which
+misses the 2 µs bound. This is a known limit of the guard, kept because an
+unguarded strict class can hold an atomic flow's lock for as long as its
+traffic lasts (design review, row W5). A larger ``N`` makes the guard due less
+often and lengthens the weighted wait below.
+
+The hold of a turn for a pending charge (the chapter Dispatch protocol,
+section Snapshot) adds nothing to these bounds. A read-out of ``b`` beats
+is a frame of at most ``2b`` words. Behind a frame of 17 beats or more, the
+link takes its next vector only after at least six of them have left its frame
+FIFO, 0.35 µs or more after the frame's first beat, and the charge is made
+within eight cycles (85 ns) of the pop, which comes before that beat. Behind a frame of 16 beats or fewer, which
+takes at most ``32 t = 1.024 µs`` on the wire, two lost turns (85 ns) keep the
+wait below ``F``.
+
+Weighted vector
+~~~~~~~~~~~~~~~
+
+A weighted vector ``V`` of destination ``d`` waits longest when the pointer has
+just left ``d``. Before the round comes back to ``d``, every other weighted
+destination ``j`` of the link is visited at most once. A visit starts with a
+deficit of at most ``Q w[j]`` and ends with one of at least ``1 - M``, so it
+sends at most ``Q w[j] + M - 1`` words in at most ``ceil(Q w[j] / m)`` frames.
+``V`` is then the first frame of the visit of ``d``, because a visit always
+starts with a deficit above zero. Let ``G`` be the sum of
+``ceil(Q w[j] / m)`` over the other weighted destinations. ``V`` stays
+eligible throughout, so every strict grant of the wait counts towards the
+guard, and at most ``N`` strict frames go before each of the ``G`` weighted
+grants and before ``V``'s own. With the frame ahead,
+
+``Tw <= T0 + F + t x sum(Q w[j] + M - 1) + N x (G + 1) x F``,
+
+with the sum over the other weighted destinations of the link. Without strict
+traffic the last term is zero. With frames of one known length the same steps
+give tighter figures, which the example uses.
+
+Worked example. Link 0 has destination 0 strict-priority and destinations 1,
+2 and 3 weighted with weights 1, 2 and 4, and ``N = 16``. ``V`` is a vector of
+destination 1, the case with the longest wait, and the other two visits have
+``Q w`` of 72 and 144 words.
+
+======================================== =========== ============ ============== ==========
+Traffic on link 0                        Weighted    Weighted     Strict frames  ``Tw``
+                                         frames      words
+======================================== =========== ============ ============== ==========
+weighted only, frames of 5 to 36 words   15 + 29     107 + 179    0              11.03 µs
+strict saturating, every frame 36 words  2 + 4       72 + 144     16 x 7 = 112   137.8 µs
+strict of 36 words, weighted of 5 words  15 + 29     76 + 148     16 x 45 = 720  838.5 µs
+======================================== =========== ============ ============== ==========
+
+The first row is ``0.73 + 1.152 + 286 x 0.032 = 11.03 µs``. In the second, each
+visit sends exactly ``w[j]`` frames of 36 words, so
+``0.73 + 1.152 x (1 + 6 + 112) = 137.8 µs``. In the third, ``0.73 + 1.152 + 224
+x 0.032 + 720 x 1.152 = 838.5 µs``. The guard counts grants, not words, so
+short weighted frames let the most strict traffic through. An atomic flow
+whose weighted vector waits holds its lock for that time, and its next vector
+for another link waits for ``Tw`` plus the release of that vector.
+
+Logic estimate
+~~~~~~~~~~~~~~
+
+The release run of commit c12e63d gives the dispatch arbiter 4,730 logic cells
+in its per-unit table, so the specification's limit for the second release is
+5,203, at most 473 more. Logic cells count LUT4, two per CCU2C and four per
+LUT RAM cell (``TRELLIS_DPR16X4``), as that table does. The change adds no
+block RAM and no port at the pins, and the slices do not change. The estimate
+follows the implementation of the chapter Dispatch protocol, section Weighted
+selection.
+
+=========================================================================== ============
+Item                                                                        Logic cells
+=========================================================================== ============
+snapshot fields of the turning link, 4:1 by link, 9 bits                    18
+class and visit ranks of its four destinations                              16
+last two tree levels, 4 more key bits in 3 comparators and 2 entries        20
+eligible head per destination, weighted head eligible                       6
+grant-stage decisions and the two holds                                     16
+weight table, 16 by 8 bits in LUT RAM                                       8
+table of the deficits away from the pointer, 16 by 7 bits in LUT RAM        8
+quantum ``36 w``                                                            9
+shared 15-bit adder for quantum and charge, with its operand selects        37
+``D[p]`` of the charged or left link, 4:1 by link, 15 bits                  30
+deficit kept by the left destination, ``min(D[p], 0)``                      7
+per link, ``D[p]`` and pointer enables (4 x 2)                              8
+per link, waiting charge from the pops of four slices (4 x 16)              64
+waiting charge 4:1 by link, and ``pop_count + 4``                           16
+guard counts, shared increment (18) and per link comparison with ``N`` (24)  44
+grant counter steps, per link and class                                     8
+waiting word counts, per link and class, 6 bits up and down (8 x 8)         64
+**dispatch arbiter**                                                        **379**
+register copy of page 0x03 in the core, write decode for 20 registers       24
+**change against the limit**                                                **403**
+=========================================================================== ============
+
+The arbiter would then take about ``4,730 + 403 = 5,133`` logic cells against
+the limit of 5,203, which leaves 70 cells, 15% of the allowance. The arbiter of
+release 1.0 came out 5% above the requirements' estimate of 4,500, so an error
+of that size on the change would still fit, and one of 18% would not. The
+waiting word counts (64 cells) are the largest item that another design could
+drop, by counting words in the egress links. The change adds about 280
+flip-flops in the arbiter and 172 in the register copy, which the limit does
+not count. The range checks of the deficits and waiting counts run in
+simulation only.
+
+Outside the limit, the host port grows by about 240 logic cells: about 60 for
+reading page 0x03 back, and about 180 for 16 more counters with 8-bit low
+counts (chapter Interface specification, section Weighted dispatch). That
+takes the host port from 2,327 to about 2,570 logic cells, 3% above the
+requirements' estimate of 2,500, and its block RAM holds the 126 counters as
+it holds 110.
+
+The class and visit ranks join the key after the first two tree levels, so
+those levels keep their 17-bit comparison and only the last two compare 21
+bits. Each tree level keeps one comparator per cycle, and the deficit updates
+of a grant have two cycles before the link's next snapshot.
 
 Contradictions between external figures
 ---------------------------------------
