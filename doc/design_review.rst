@@ -364,7 +364,7 @@ release is in the README.
      - high
      - Each destination enters a class rank and a visit rank where the four
        destination winners meet, and a frame is charged at its pop from
-       ``pop_count``. The specification's itemized estimate is 403 logic
+       ``pop_count``. The specification's itemized estimate is 415 logic
        cells.
      - Per-unit table of the first synthesis with the change, against 5,203
        logic cells for the arbiter, planned.

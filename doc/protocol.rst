@@ -482,7 +482,9 @@ link keeps ``D[p]`` in a 15-bit register and the other deficits, -35 to 0, in
 a 16 by 7 bit LUT RAM indexed by destination. The weights are in a second 16
 by 8 bit LUT RAM, read by the winner's destination. Its write from the register
 copy is delayed by the depth of the grant pipeline, so that a grant reads the
-weight of its snapshot. One 15-bit adder serves both the quantum of a grant,
+weight of its snapshot. LUT RAM has no reset, so for 16 cycles after a core
+reset the arbiter writes weight 1 and deficit 0 into every entry, long before
+the first head can be shown. One 15-bit adder serves both the quantum of a grant,
 ``debt + 36 w``, and the charge of a pop, ``D[p] - (pop_count + 4)``. A grant
 goes first and a charge waits for a cycle without one. Each link keeps one
 charge-pending bit, set by its weighted grant and cleared by the charge, and

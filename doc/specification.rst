@@ -522,17 +522,17 @@ the RTL of the change has not been written.
 
 The bounds use these figures:
 
-============ =========================================================== ============
-Symbol       Meaning                                                     Value
-============ =========================================================== ============
-``T0``       path before the link wait (Latency), atomic vectors 0.82 µs 0.73 µs
-``t``        one 32-bit word on a 1 Gb/s egress link                     32 ns
-``M``, ``m`` longest and shortest frame, 32 and 1 members                36 and 5 words
-``F``        wire time of the longest frame, ``36 t``                    1.152 µs
-``Q``        quantum                                                     36 words
-``w[j]``     weight of destination ``j``                                 1 to 255
-``N``        guard of the link                                           1 to 63, 16 at reset
-============ =========================================================== ============
+============ ================================================================= ====================
+Symbol       Meaning                                                           Value
+============ ================================================================= ====================
+``T0``       path before the link wait (Latency), 0.82 µs for an atomic vector 0.73 µs
+``t``        one 32-bit word on a 1 Gb/s egress link                           32 ns
+``M``, ``m`` longest and shortest frame, 32 and 1 members                      36 and 5 words
+``F``        wire time of the longest frame, ``36 t``                          1.152 µs
+``Q``        quantum                                                           36 words
+``w[j]``     weight of destination ``j``                                       1 to 255
+``N``        guard of the link                                                 1 to 63, 16 at reset
+============ ================================================================= ====================
 
 Both bounds are for a vector that is the oldest eligible head of its
 destination, whose destination keeps its credit and whose flow holds its lock
@@ -543,7 +543,7 @@ Strict-priority vector
 
 A strict-priority vector ``V`` waits for the frame that its link has started
 or been granted, for the ``k`` strict-priority heads of its link that are older
-and eligible, and for the weighted frames of guard turns. A guard turn is due
+and eligible before it is granted, and for the weighted frames of guard turns. A guard turn is due
 after ``N`` strict grants in a row with a weighted head waiting, so ``k + 1``
 strict grants meet at most ``g = 1 + floor(k / N)`` guard turns, and none when
 no weighted head waits. Each frame takes at most ``F``, so
@@ -561,13 +561,13 @@ traffic lasts (design review, row W5). A larger ``N`` makes the guard due less
 often and lengthens the weighted wait below.
 
 The hold of a turn for a pending charge (the chapter Dispatch protocol,
-section Snapshot) adds nothing to these bounds. A read-out of ``b`` beats
-is a frame of at most ``2b`` words. Behind a frame of 17 beats or more, the
-link takes its next vector only after at least six of them have left its frame
+section Snapshot) adds nothing to these bounds. A read-out of ``b`` beats is a
+frame of at most ``2b`` words. Behind a frame of 17 beats or more, the link
+takes its next vector only after at least six of them have left its frame
 FIFO, 0.35 µs or more after the frame's first beat, and the charge is made
-within eight cycles (85 ns) of the pop, which comes before that beat. Behind a frame of 16 beats or fewer, which
-takes at most ``32 t = 1.024 µs`` on the wire, two lost turns (85 ns) keep the
-wait below ``F``.
+within eight cycles (85 ns) of the pop, which comes before that beat. Behind a
+frame of 16 beats or fewer, which takes at most ``32 t = 1.024 µs`` on the
+wire, two lost turns (85 ns) keep the wait below ``F``.
 
 Weighted vector
 ~~~~~~~~~~~~~~~
@@ -633,6 +633,7 @@ eligible head per destination, weighted head eligible                       6
 grant-stage decisions and the two holds                                     16
 weight table, 16 by 8 bits in LUT RAM                                       8
 table of the deficits away from the pointer, 16 by 7 bits in LUT RAM        8
+reset sweep of both tables, 16 cycles after a core reset                    12
 quantum ``36 w``                                                            9
 shared 15-bit adder for quantum and charge, with its operand selects        37
 ``D[p]`` of the charged or left link, 4:1 by link, 15 bits                  30
@@ -643,15 +644,15 @@ waiting charge 4:1 by link, and ``pop_count + 4``                           16
 guard counts, shared increment (18) and per link comparison with ``N`` (24)  44
 grant counter steps, per link and class                                     8
 waiting word counts, per link and class, 6 bits up and down (8 x 8)         64
-**dispatch arbiter**                                                        **379**
+**dispatch arbiter**                                                        **391**
 register copy of page 0x03 in the core, write decode for 20 registers       24
-**change against the limit**                                                **403**
+**change against the limit**                                                **415**
 =========================================================================== ============
 
-The arbiter would then take about ``4,730 + 403 = 5,133`` logic cells against
-the limit of 5,203, which leaves 70 cells, 15% of the allowance. The arbiter of
+The arbiter would then take about ``4,730 + 415 = 5,145`` logic cells against
+the limit of 5,203, which leaves 58 cells, 12% of the allowance. The arbiter of
 release 1.0 came out 5% above the requirements' estimate of 4,500, so an error
-of that size on the change would still fit, and one of 18% would not. The
+of that size on the change would still fit, and one of 14% would not. The
 waiting word counts (64 cells) are the largest item that another design could
 drop, by counting words in the egress links. The change adds about 280
 flip-flops in the arbiter and 172 in the register copy, which the limit does
@@ -669,6 +670,32 @@ The class and visit ranks join the key after the first two tree levels, so
 those levels keep their 17-bit comparison and only the last two compare 21
 bits. Each tree level keeps one comparator per cycle, and the deficit updates
 of a grant have two cycles before the link's next snapshot.
+
+Differences from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule differs from the plan of the second release (Event vector aggregator
+architecture, chapter Second release: weighted dispatch with a strict-priority
+class) in five places, and this specification holds.
+
+* The plan gave every eligible weighted destination its quantum at once when
+  none had a deficit above zero. Here a destination gains its quantum when the
+  round reaches it, with that grant. Only the destination at the pointer can
+  then be above zero, so a grant changes at most two deficits and one adder
+  serves every link. The plan's rule changes up to four deficits in one
+  grant, and by the count of the logic estimate its adders and their selects
+  would take about 280 logic cells against about 80 here. Both rules share the link in proportion to the
+  weights.
+* The class and deficit flags join the comparator key where the four
+  destination winners meet, not at the leaves, because the first two tree
+  levels compare heads of one destination only.
+* The plan let the charge land before the link's next grant by timing. Here a
+  turn that meets a pending charge gives no grant, and so does a turn whose
+  link changed its up state, so the rule does not depend on the read-out
+  timing.
+* The guard ``N`` is 6 bits, and a written 0 is stored as 1.
+* The plan kept the 2 µs bound for a strict-priority vector behind one frame.
+  A due guard turn can put one weighted frame more ahead of it (3.03 µs).
 
 Contradictions between external figures
 ---------------------------------------
