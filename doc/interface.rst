@@ -268,11 +268,12 @@ Counter    Occurrence
 The class of a grant is the strict bit of its destination in the grant's
 snapshot, in either mode, so the two grant counters of a link add up to its
 share of counter 109. A vector of ``n`` members counts ``n + 4`` words, its
-header, handles and CRC word, as they leave the read-out switch, including a
-vector that is later discarded at a link that went down. Flush grants count
-on neither. The read-out switch passes up to two words per cycle, while a
-counter takes one step per cycle, so the arbiter keeps the words of each link
-and class waiting in a 6-bit count. A word counter can therefore read up to 63
+header, handles and CRC word, as its beats leave the read-out switch, with the
+CRC word counted at the last beat. A vector that is later discarded at a link
+that went down is counted too. Flush grants count on neither. The read-out
+switch passes up to three words per cycle with the CRC word, while a counter
+takes one step per cycle, so the arbiter keeps the words of each link and
+class waiting in a 6-bit count. A word counter can therefore read up to 63
 words behind the read-out, and it catches up within 64 core cycles of the
 link's last beat. In simulation the arbiter stops the testbench if a waiting
 count would overflow. Addresses from 0x11F8 (``COUNTER[126]``) to 0x1FFC read

@@ -36,10 +36,10 @@ Grant and outstanding record
 For each egress link, the arbiter grants the oldest eligible head among the
 sixteen queues of its four destinations (four slices each), by the rule of the
 next section. From the second release a link can be set to weighted dispatch
-instead (section Weighted dispatch). A head is eligible when its link is up and takes a vector, its
-destination has credit, a free record is ready, and its own queue has no grant
-whose pop has not yet arrived. Grants to other queues of the same slice do not
-hold a head back.
+instead (section Weighted dispatch). A head is eligible when its link is up
+and takes a vector, its destination has credit, a free record is ready, and
+its own queue has no grant whose pop has not yet arrived. Grants to other
+queues of the same slice do not hold a head back.
 
 A grant allocates an outstanding record and gives the vector the tag
 ``{generation, record}``. The generation is the record's previous generation
@@ -480,24 +480,28 @@ ranks are 0, which leaves the release 1.0 key.
 Only the destination at the pointer can have a deficit above zero, so each
 link keeps ``D[p]`` in a 15-bit register and the other deficits, -35 to 0, in
 a 16 by 7 bit LUT RAM indexed by destination. The weights are in a second 16
-by 8 bit LUT RAM, read by the winner's destination. Its write from the register
-copy is delayed by the depth of the grant pipeline, so that a grant reads the
-weight of its snapshot. LUT RAM has no reset, so for 16 cycles after a core
-reset the arbiter writes weight 1 and deficit 0 into every entry, long before
-the first head can be shown. One 15-bit adder serves both the quantum of a grant,
-``debt + 36 w``, and the charge of a pop, ``D[p] - (pop_count + 4)``. A grant
-goes first and a charge waits for a cycle without one. Each link keeps one
-charge-pending bit, set by its weighted grant and cleared by the charge, and
-one waiting charge, loaded from the pop of its link that has ``pop_flush``
-low. One register per link is enough, because a link has at most one grant
-with a record whose pop has not been charged.
+by 8 bit LUT RAM, read by the winner's destination. Its write from the
+register copy is delayed by the depth of the grant pipeline, so that a grant
+reads the weight of its snapshot. Every deficit is held less one, so that its
+sign bit alone tells whether it is above zero, and a debt kept in the table is
+then ``min(D[p], 0) - 1``, which is ``min(D[p] - 1, -1)`` and needs no adder.
+LUT RAM has no reset, so for 16 cycles after a core reset the arbiter writes
+weight 1 and deficit 0 into every entry, long before the first head can be
+shown. One 15-bit adder serves both the quantum of a grant, ``debt + 36 w``,
+and the charge of a pop, ``D[p] - (pop_count + 4)``. A grant goes first and a
+charge waits for a cycle without one. Each link keeps one charge-pending bit,
+set by its weighted grant and cleared by the charge, and one waiting charge,
+loaded from the pop of its link that has ``pop_flush`` low. One register per
+link is enough, because a link has at most one grant with a record whose pop
+has not been charged.
 
 The per-class counters take one step per grant and one step per word. The
-read-out switch passes up to two words per beat, so each link and class has a
-6-bit count of words waiting, raised by the words of each beat of its link
-and lowered by one per cycle while it is above zero, and each step of it
-increments the word counter. The class of a link's frames is the one recorded
-at its last grant, because one slice at a time reads out to a link.
+read-out switch passes up to two words per beat, and the CRC word is counted
+with the last beat, so each link and class has a 6-bit count of words waiting,
+raised by the words of each beat of its link and lowered by one per cycle
+while it is above zero, and each step of it increments the word counter. The
+class of a link's frames is the one recorded at its last grant, because one
+slice at a time reads out to a link.
 
 Record unit
 ~~~~~~~~~~~

@@ -41,11 +41,11 @@ and joins its queue only once its flow's lock is its own.
 For each egress link, the dispatch arbiter grants the oldest eligible queue
 head among the link's four destinations in all four slices. The second release
 can instead serve a link by weighted dispatch with a strict-priority class
-(section Weighted dispatch). The grant opens an
-outstanding record, which gives the vector its tag and takes one credit from
-its destination. The slice then reads the header and the handles out to the
-egress link, two handles per cycle, and the frame leaves on the wire while its
-handles are still being read.
+(section Weighted dispatch). The grant opens an outstanding record, which
+gives the vector its tag and takes one credit from its destination. The slice
+then reads the header and the handles out to the egress link, two handles per
+cycle, and the frame leaves on the wire while its handles are still being
+read.
 
 A worker answers every vector with one release carrying the vector's tag. The
 release frees the outstanding record, which returns the credit, and, for an
@@ -542,11 +542,12 @@ Strict-priority vector
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A strict-priority vector ``V`` waits for the frame that its link has started
-or been granted, for the ``k`` strict-priority heads of its link that are older
-and eligible before it is granted, and for the weighted frames of guard turns. A guard turn is due
-after ``N`` strict grants in a row with a weighted head waiting, so ``k + 1``
-strict grants meet at most ``g = 1 + floor(k / N)`` guard turns, and none when
-no weighted head waits. Each frame takes at most ``F``, so
+or been granted, for the ``k`` strict-priority heads of its link that are
+older and eligible before it is granted, and for the weighted frames of guard
+turns. A guard turn is due after ``N`` strict grants in a row with a weighted
+head waiting, so ``k + 1`` strict grants meet at most ``g = 1 + floor(k / N)``
+guard turns, and none when no weighted head waits. Each frame takes at most
+``F``, so
 
 ``Ts <= T0 + F x (1 + k + g)``.
 
@@ -682,20 +683,18 @@ class) in five places, and this specification holds.
   none had a deficit above zero. Here a destination gains its quantum when the
   round reaches it, with that grant. Only the destination at the pointer can
   then be above zero, so a grant changes at most two deficits and one adder
-  serves every link. The plan's rule changes up to four deficits in one
-  grant, and by the count of the logic estimate its adders and their selects
-  would take about 280 logic cells against about 80 here. Both rules share the link in proportion to the
-  weights.
-* The class and deficit flags join the comparator key where the four
-  destination winners meet, not at the leaves, because the first two tree
-  levels compare heads of one destination only.
-* The plan let the charge land before the link's next grant by timing. Here a
+  serves every link. The plan's rule changes up to four deficits in one grant,
+  and by the count of the logic estimate its adders and their selects would
+  take about 280 logic cells against about 80 here. Both rules share the link
+  in proportion to the weights. * The class and deficit flags join the
+  comparator key where the four destination winners meet, not at the leaves,
+  because the first two tree levels compare heads of one destination only. *
+  The plan let the charge land before the link's next grant by timing. Here a
   turn that meets a pending charge gives no grant, and so does a turn whose
   link changed its up state, so the rule does not depend on the read-out
-  timing.
-* The guard ``N`` is 6 bits, and a written 0 is stored as 1.
-* The plan kept the 2 µs bound for a strict-priority vector behind one frame.
-  A due guard turn can put one weighted frame more ahead of it (3.03 µs).
+  timing. * The guard ``N`` is 6 bits, and a written 0 is stored as 1. * The
+  plan kept the 2 µs bound for a strict-priority vector behind one frame. A
+  due guard turn can put one weighted frame more ahead of it (3.03 µs).
 
 Contradictions between external figures
 ---------------------------------------
