@@ -588,7 +588,10 @@ grants and before ``V``'s own. With the frame ahead,
 ``Tw <= T0 + F + t x sum(Q w[j] + M - 1) + N x (G + 1) x F``,
 
 with the sum over the other weighted destinations of the link. Without strict
-traffic the last term is zero. With frames of one known length the same steps
+traffic the last term is zero. A weighted vector that waits behind at most one
+frame, with no strict-priority head of its link eligible, leaves within
+1.88 µs as in release 1.0, because the round goes to the first destination
+with an eligible head. With frames of one known length the same steps
 give tighter figures, which the example uses.
 
 Worked example. Link 0 has destination 0 strict-priority and destinations 1,
