@@ -259,15 +259,18 @@ Counters
 ========== ================================================================================================
 Counter    Occurrence
 ========== ================================================================================================
-110+4j+0   egress link ``j`` vector granted with a record to a strict-priority destination
-110+4j+1   egress link ``j`` vector granted with a record to a weighted destination
-110+4j+2   egress link ``j`` word read out for a vector of a strict-priority destination
-110+4j+3   egress link ``j`` word read out for a vector of a weighted destination
+110+4j+0   egress link ``j`` strict grant (weighted mode, strict bit of the destination set)
+110+4j+1   egress link ``j`` any other grant with a record
+110+4j+2   egress link ``j`` word read out for a vector of a strict grant
+110+4j+3   egress link ``j`` word read out for a vector of any other grant with a record
 ========== ================================================================================================
 
-The class of a grant is the strict bit of its destination in the grant's
-snapshot, in either mode, so the two grant counters of a link add up to its
-share of counter 109. A vector of ``n`` members counts ``n + 4`` words, its
+A strict grant is one of the chapter Dispatch protocol, section Weighted
+dispatch, taken with the mode and strict bit of the grant's snapshot. Counter
++1 takes the weighted grants and every grant in oldest-first mode, whatever
+the strict bits, so a link in oldest-first mode counts every grant and word on
++1 and +3 and none on +0 and +2. The two grant counters of a link add up to
+its share of counter 109. A vector of ``n`` members counts ``n + 4`` words, its
 header, handles and CRC word, as its beats leave the read-out switch, with the
 CRC word counted at the last beat. A vector that is later discarded at a link
 that went down is counted too. Flush grants count on neither. The read-out
@@ -298,7 +301,7 @@ link changed between oldest-first and weighted mode     the pointer, deficits an
 weight written                                          the destination's present deficit is kept, and the new weight applies from the next quantum that it gains
 strict bit written for the destination at the pointer   its deficit is kept, and it gives up a deficit above zero at the next weighted grant to another destination, as any destination that the pointer leaves
 guard ``N`` written at or below the present guard count the next snapshot of the link is a guard turn
-link down while the pop of a weighted grant is pending  the pop is charged as usual, the frame is discarded and its record retired as in release 1.0, and the flush grants that follow change no deficit
+link down while the pop of a weighted grant is pending  the pop is charged as usual, the only change of the link's pointer, deficits and guard count while it is down, the frame is discarded and its record retired as in release 1.0, and the flush grants that follow change no deficit
 quantum of a grant and charge of a pop in one cycle     the quantum is added first and the charge in the next cycle without a grant. A turn of the charged link that meets the pending charge gives no grant
 per-class counter read while words are waiting          the value includes the grants and the words counted so far, and lacks at most 63 waiting words of the link and class
 ======================================================= ======================================================================================================================================================================================================

@@ -241,9 +241,11 @@ and because the grant stage looks at the link again:
 
 * A turn whose snapshot is taken while the link's last weighted grant is not
   yet charged gives no grant. The charge is made within eight cycles after the
-  arbiter captures the pop, and a link takes its next vector only after the
-  last read-out beat of the one before, so this hold is rare and costs at most
-  two turns of the link.
+  arbiter captures the pop, so the hold costs at most two turns of the link.
+  Behind a long frame the charge has landed before the link takes again.
+  Behind a frame of one or two members it is met at nearly every weighted
+  grant, and it stretches the grant loop of such a frame from 20 to 28 cycles
+  (the specification, section Weighted vector).
 * A turn gives no grant when the up state of its link in cycle ``G - 1``
   differs from that of its snapshot, so that a weighted choice never becomes a
   flush grant and a flush choice never becomes a grant with a record.
@@ -490,18 +492,23 @@ weight 1 and deficit 0 into every entry, long before the first head can be
 shown. One 15-bit adder serves both the quantum of a grant, ``debt + 36 w``,
 and the charge of a pop, ``D[p] - (pop_count + 4)``. A grant goes first and a
 charge waits for a cycle without one. Each link keeps one charge-pending bit,
-set by its weighted grant and cleared by the charge, and one waiting charge,
-loaded from the pop of its link that has ``pop_flush`` low. One register per
-link is enough, because a link has at most one grant with a record whose pop
-has not been charged.
+set by its weighted grant and cleared by the charge, and one waiting charge.
+The waiting charge is loaded from a pop of its link with ``pop_flush`` low only
+while the charge-pending bit is set, and every other pop leaves it unchanged.
+The pops of strict grants and of grants in oldest-first mode therefore never
+reach it. A link gets no grant with a record before the pop of the one before,
+so the pop of an earlier strict grant always arrives before a weighted grant
+sets the bit. One register per link is enough, because a link has at most one
+weighted grant whose pop has not been charged.
 
 The per-class counters take one step per grant and one step per word. The
 read-out switch passes up to two words per beat, and the CRC word is counted
 with the last beat, so each link and class has a 6-bit count of words waiting,
 raised by the words of each beat of its link and lowered by one per cycle
 while it is above zero, and each step of it increments the word counter. The
-class of a link's frames is the one recorded at its last grant, because one
-slice at a time reads out to a link.
+class of a link's frames, strict grant or any other grant with a record, is
+the one recorded at its last grant, because one slice at a time reads out to a
+link.
 
 Record unit
 ~~~~~~~~~~~

@@ -532,11 +532,15 @@ Symbol       Meaning                                                           V
 ``Q``        quantum                                                           36 words
 ``w[j]``     weight of destination ``j``                                       1 to 255
 ``N``        guard of the link                                                 1 to 63, 16 at reset
+``L``        longest grant loop of a short frame, 84 core cycles               0.896 µs
 ============ ================================================================= ====================
 
 Both bounds are for a vector that is the oldest eligible head of its
 destination, whose destination keeps its credit and whose flow holds its lock
-or needs none, as for the 2 µs bound of release 1.0.
+or needs none, as for the 2 µs bound of release 1.0. A vector that waits behind
+older vectors of its own destination is bounded only from the cycle in which
+it becomes the oldest eligible head, and the bound then counts from that
+cycle.
 
 Strict-priority vector
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -556,36 +560,65 @@ With no older strict-priority head (``k = 0``), ``V`` leaves within
 turn. It is due only when strict-priority vectors have taken the link for
 ``N`` grants in a row while a weighted head waited. ``V`` then waits for one
 weighted frame more and leaves within ``0.73 + 2 x 1.15 = 3.03 µs``, which
-misses the 2 µs bound. This is a known limit of the guard, kept because an
-unguarded strict class can hold an atomic flow's lock for as long as its
-traffic lasts (design review, row W5). A larger ``N`` makes the guard due less
-often and lengthens the weighted wait below.
+misses the 2 µs bound. An atomic vector, with ``T0`` of 0.82 µs, leaves within
+``0.82 + 1.15 = 1.97 µs`` without the guard turn and
+``0.82 + 2 x 1.152 = 3.12 µs`` with it. This is a known limit of the guard,
+kept because an unguarded strict class can hold an atomic flow's lock for as
+long as its traffic lasts (design review, row W5). A larger ``N`` makes the
+guard due less often and lengthens the weighted wait below. The known limits
+of release 1.0 (Sealing) add to these figures as they add to 1.88 µs.
 
 The hold of a turn for a pending charge (the chapter Dispatch protocol,
-section Snapshot) adds nothing to these bounds. A read-out of ``b`` beats is a
-frame of at most ``2b`` words. Behind a frame of 17 beats or more, the link
+section Snapshot) keeps every frame within ``F``. A read-out of ``b`` beats is
+a frame of at most ``2b`` words. Behind a frame of 17 beats or more, the link
 takes its next vector only after at least six of them have left its frame
 FIFO, 0.35 µs or more after the frame's first beat, and the charge is made
 within eight cycles (85 ns) of the pop, which comes before that beat. Behind a
 frame of 16 beats or fewer, which takes at most ``32 t = 1.024 µs`` on the
-wire, two lost turns (85 ns) keep the wait below ``F``.
+wire, two lost turns (85 ns) keep the wait below ``F``, and so does the grant
+loop of a short frame, at most ``L`` (section Weighted vector).
 
 Weighted vector
 ~~~~~~~~~~~~~~~
 
+Short frames are limited by the grant loop and not by the wire. Take a frame
+of three read-out beats (one or two members) granted in cycle ``G``. Its last
+beat leaves the slice at ``G + 12`` or ``G + 13`` and reaches the link three
+cycles later. ``link_take`` is high again two cycles after that and is
+captured a cycle later, so the link's turn at ``G + 20`` is the first that can
+grant. The arbiter captures the pop at about ``G + 11`` and the charge can
+land as late as ``G + 19``, so the turns at ``G + 20`` and ``G + 24``, whose
+snapshots are taken at ``G + 14`` and ``G + 18``, meet the pending charge and
+give no grant. The next grant comes at ``G + 28``, 28 cycles (0.299 µs) after
+the one before, against 0.16 µs of wire time. When the read-out of the frame
+also waits for three other vectors of its slice (54 cycles, Latency), which a
+long frame ahead hides and a short one does not, every step after the grant
+comes 54 cycles later. The next grant is then at the first turn of the link
+from ``G + 82``, which is ``G + 84``. A frame of ``n`` members therefore keeps
+its link for at most ``max(t (n + 4), L)``, with ``L`` of 84 cycles
+(0.896 µs), which is its wire time from 28 words up and ``L`` below.
+
 A weighted vector ``V`` of destination ``d`` waits longest when the pointer has
 just left ``d``. Before the round comes back to ``d``, every other weighted
 destination ``j`` of the link is visited at most once. A visit starts with a
-deficit of at most ``Q w[j]`` and ends with one of at least ``1 - M``, so it
-sends at most ``Q w[j] + M - 1`` words in at most ``ceil(Q w[j] / m)`` frames.
+deficit of at most ``Q w[j]`` and goes on while the deficit is above zero, so
+every frame of the visit but the last falls within ``Q w[j] - 1`` words, and
+there are at most ``floor((Q w[j] - 1) / m)`` of them, with at most
+``ceil(Q w[j] / m)`` frames in all. Because ``L / m`` is more than ``t``,
+frames of ``m`` words keep the link longest for their words, and the visit
+keeps the link for at most
+
+``Tv[j] = floor((Q w[j] - 1) / m) x L + F``.
+
 ``V`` is then the first frame of the visit of ``d``, because a visit always
-starts with a deficit above zero. Let ``G`` be the sum of
+starts with a deficit above zero. Let ``R`` be the sum of
 ``ceil(Q w[j] / m)`` over the other weighted destinations. ``V`` stays
 eligible throughout, so every strict grant of the wait counts towards the
-guard, and at most ``N`` strict frames go before each of the ``G`` weighted
-grants and before ``V``'s own. With the frame ahead,
+guard, and at most ``N`` strict frames go before each of the ``R`` weighted
+grants and before ``V``'s own. Every frame, short or long, keeps the link for
+at most ``F``. With the frame ahead,
 
-``Tw <= T0 + F + t x sum(Q w[j] + M - 1) + N x (G + 1) x F``,
+``Tw <= T0 + F + sum(Tv[j]) + N x (R + 1) x F``,
 
 with the sum over the other weighted destinations of the link. Without strict
 traffic the last term is zero. A weighted vector that waits behind at most one
@@ -599,20 +632,24 @@ Worked example. Link 0 has destination 0 strict-priority and destinations 1,
 destination 1, the case with the longest wait, and the other two visits have
 ``Q w`` of 72 and 144 words.
 
-======================================== =========== ============ ============== ==========
-Traffic on link 0                        Weighted    Weighted     Strict frames  ``Tw``
-                                         frames      words
-======================================== =========== ============ ============== ==========
-weighted only, frames of 5 to 36 words   15 + 29     107 + 179    0              11.03 µs
-strict saturating, every frame 36 words  2 + 4       72 + 144     16 x 7 = 112   137.8 µs
-strict of 36 words, weighted of 5 words  15 + 29     76 + 148     16 x 45 = 720  838.5 µs
-======================================== =========== ============ ============== ==========
+======================================== =========== ============ ============== ================ ==========
+Traffic on link 0                        Weighted    Weighted     Strict frames  ``Tw``, no       ``Tw``
+                                         frames      words                       read-out wait
+======================================== =========== ============ ============== ================ ==========
+weighted only, frames of 5 to 36 words   15 + 29     106 + 176    0              16.7 µs          41.8 µs
+strict saturating, every frame 36 words  2 + 4       72 + 144     16 x 7 = 112   137.8 µs         137.8 µs
+strict of 36 words, weighted of 5 words  15 + 29     75 + 145     16 x 45 = 720  844.5 µs         870.7 µs
+======================================== =========== ============ ============== ================ ==========
 
-The first row is ``0.73 + 1.152 + 286 x 0.032 = 11.03 µs``. In the second, each
-visit sends exactly ``w[j]`` frames of 36 words, so
-``0.73 + 1.152 x (1 + 6 + 112) = 137.8 µs``. In the third, ``0.73 + 1.152 + 224
-x 0.032 + 720 x 1.152 = 838.5 µs``. The guard counts grants, not words, so
-short weighted frames let the most strict traffic through. An atomic flow
+In the first row each visit is 14 or 28 frames of 5 words and one of 36, so
+``Tw = 0.73 + 3 x 1.152 + 42 L``, which is 41.8 µs with ``L`` of 0.896 µs and
+16.7 µs with the 28-cycle loop (0.299 µs) of frames whose read-out does not
+wait. In the second, each visit sends exactly ``w[j]`` frames of 36 words, so
+``0.73 + 1.152 x (1 + 6 + 112) = 137.8 µs``. In the third, the 44 weighted
+frames of 5 words (220 words) each take ``L``, so
+``Tw = 0.73 + 1.152 + 44 L + 720 x 1.152``, which is 870.7 µs, or 844.5 µs
+without read-out waits. The guard counts grants, not words, so short weighted
+frames let the most strict traffic through. An atomic flow
 whose weighted vector waits holds its lock for that time, and its next vector
 for another link waits for ``Tw`` plus the release of that vector.
 
@@ -689,15 +726,86 @@ class) in five places, and this specification holds.
   serves every link. The plan's rule changes up to four deficits in one grant,
   and by the count of the logic estimate its adders and their selects would
   take about 280 logic cells against about 80 here. Both rules share the link
-  in proportion to the weights. * The class and deficit flags join the
-  comparator key where the four destination winners meet, not at the leaves,
-  because the first two tree levels compare heads of one destination only. *
-  The plan let the charge land before the link's next grant by timing. Here a
-  turn that meets a pending charge gives no grant, and so does a turn whose
-  link changed its up state, so the rule does not depend on the read-out
-  timing. * The guard ``N`` is 6 bits, and a written 0 is stored as 1. * The
-  plan kept the 2 µs bound for a strict-priority vector behind one frame. A
-  due guard turn can put one weighted frame more ahead of it (3.03 µs).
+  in proportion to the weights.
+* The class and deficit flags join the comparator key where the four
+  destination winners meet, not at the leaves, because the first two tree
+  levels compare heads of one destination only.
+* The plan let the charge land before the link's next grant by timing, which
+  does not hold behind short frames. Here a turn that meets a pending charge
+  gives no grant, and so does a turn whose link changed its up state, so the
+  rule does not depend on the read-out timing.
+* The guard ``N`` is 6 bits, and a written 0 is stored as 1.
+* The plan kept the 2 µs bound for a strict-priority vector behind one frame.
+  A due guard turn can put one weighted frame more ahead of it (3.03 µs, and
+  3.12 µs for an atomic vector).
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The arbiter reads the pointer, deficits and guard count of a link in the
+snapshot of cycle ``G - 6`` and writes them at the grant and, for the charge,
+up to about 20 cycles later. A Murphi model of this pipeline, cycle by cycle,
+must therefore pass before the RTL of the change is written. It has not been
+written yet. It is planned as ``model/dispatch_pipeline.m`` at the smallest
+size at which requests meet: two links sharing the one adder, two
+destinations per link, one slice, weights 1 and 2, a quantum of 4 words and
+frames of 1 to 4 words, so that the deficits range from -3 to 8. It holds the
+deficit table and the ``D[p]`` register, the weight table with its delayed
+write, the charge-pending bit and waiting charge of each link, the adder with
+grants before charges, the turns, the skip after a grant and both holds, with
+the pop and ``link_take`` arriving at any cycle of the windows given in
+section Weighted vector, and no other stall or bypass. It leaves out the
+slices, credit, the records and the per-class counters.
+
+Beside the pipeline the model applies the rule of the chapter Dispatch
+protocol, section Weighted dispatch, in grant order. It checks that every
+grant goes to the winner of the rule (order), that every weighted grant is
+charged exactly once with its own frame and no other pop is charged (data and
+ownership of the waiting charge), that every deficit stays in its range, and
+that a link with an eligible head and ``link_take`` high is granted within a
+bounded number of its turns (deadlock). The runs planned for
+``model/configurations.txt`` are below. Each fail run must be seen to fail,
+and each counterexample becomes a scenario of the testbench.
+
+============================= ====== ===============================================================
+Run                           Result Setting
+============================= ====== ===============================================================
+dispatch_weighted             pass   both destinations of each link weighted
+dispatch_strict_guard         pass   one strict-priority destination per link, ``N`` of 1
+dispatch_link_down            pass   a link goes down and comes back at any cycle
+dispatch_register_write       pass   mode, strict bit and weight written at any cycle
+dispatch_bad_pending_hold     fail   no hold for a pending charge
+dispatch_bad_charge_load      fail   waiting charge loaded from every pop with ``pop_flush`` low
+dispatch_bad_up_hold          fail   no hold for a changed up state
+dispatch_bad_weight_delay     fail   weight table written without the grant pipeline's delay
+============================= ====== ===============================================================
+
+Known limits
+~~~~~~~~~~~~
+
+In oldest-first mode, the reset state, the bounds and known limits of release
+1.0 hold unchanged. In weighted mode the specification misses the
+requirements' 2 µs bound in the first two cases below, and the last three
+are open.
+
+* A weighted vector loses the 2 µs bound, even as the oldest head of its
+  link, whenever another weighted destination holds the pointer with frames
+  queued or a strict-priority head of its link is eligible. Its bound is
+  ``Tw``, which for the worked example is 41.8 µs without strict traffic
+  (16.7 µs when no read-out waits) and 870.7 µs beside strict traffic of full
+  frames, and which grows with the weights and ``N``. It keeps 1.88 µs only
+  behind at most one frame with no strict-priority head eligible. An atomic
+  flow whose weighted vector waits holds its lock for that time.
+* A strict-priority vector whose turn meets a due guard turn leaves within
+  3.03 µs, and within 3.12 µs when it is atomic.
+* The logic figure of 5,145 of 5,203 logic cells is an estimate. No synthesis
+  of the change has been run.
+* Closure has no timing estimate yet. The 21-bit comparisons of the last two
+  tree levels and the grant-stage decisions with the two new holds lie on the
+  grant path of the core clock, which release 1.0 met on its committed seed
+  and missed by 0.03 ns on seed 1 of commit c12e63d.
+* The pipeline model above is planned and not yet written, so none of the
+  snapshot, charge and hold rules has been model-checked.
 
 Contradictions between external figures
 ---------------------------------------

@@ -526,12 +526,13 @@ grant that differs as an error. Its other checks are those of release 1.0.
 Scenario                      Suite Stimulus and checks
 ============================= ===== ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 weighted_share                full  Link 0 in weighted mode with destinations 0 to 3 at weights 1, 2, 4 and 8, every destination saturating with credit 16. First 10,000 frames of 1 to 32 members drawn per vector, then 2,000 frames of 32 members. In each phase every destination's share of the link's words is within 5% of ``w / 15`` (a relative error), the per-class grant and word counters of link 0 match the pins, and no grant differs from the model
-strict_beside_weighted        ci    Link 1 with destination 4 strict-priority and 5 to 7 weighted at weights 1, 2 and 4, the weighted ones saturating. With destination 4 at a third of the link, each of its vectors with no older strict-priority head is checked against 2 µs, or 3.03 µs when a guard turn was due at its turn. With destination 4 saturating too, at most ``N`` strict grants come between two weighted grants, and each weighted vector is checked against the specification's ``Tw`` for the weights and frame lengths of the run
-atomic_behind_strict          ci    Destination 0 strict-priority saturates link 0. Vector 1 of an atomic flow waits for weighted destination 1 while vector 2 of the flow parks for destination 8 on idle link 2. Vector 1 leaves within ``Tw``, vector 2 only after the release of vector 1, and the model checks order and exclusivity
-weighted_link_down_atomic     ci    Link 2 in weighted mode with atomic vectors queued for its destinations and parked behind them, and flows of the same locks on other links. Link 2 fails for 15 µs. The flush grants follow the oldest-first rule with no overtaken vector, the pointer, deficits and guard count of link 2 do not change during the outage, each lock is passed on exactly once, and after the link is back every grant matches the model
-dispatch_register_churn       ci    Weighted traffic on all links while the mode, strict bits, weights and guards are written at random times, among them at every offset from -8 to +8 cycles around a grant of the written link. Every grant matches the model with the snapshot rule of the writes, no vector is dropped, repeated or reordered, and a written 0 reads back as 1
+strict_beside_weighted        ci    Link 1 with destination 4 strict-priority and 5 to 7 weighted at weights 1, 2 and 4, the weighted ones saturating. With destination 4 at a third of the link, each of its vectors with no older strict-priority head is checked against 2 µs, or 3.03 µs when a guard turn was due at its turn (3.12 µs for an atomic vector). With destination 4 saturating too, at most ``N`` strict grants come between two weighted grants, and each weighted vector is checked against the specification's ``Tw`` for the weights, ``N`` and frame lengths of the run, with every frame counted at ``max(t (n + 4), L)``. Its wait is measured from the cycle in which the model sees it become the oldest eligible head of its destination, not from its seal
+atomic_behind_strict          ci    Destination 0 strict-priority saturates link 0. Vector 1 of an atomic flow waits for weighted destination 1 while vector 2 of the flow parks for destination 8 on idle link 2. Vector 1 leaves within ``Tw`` (with ``L`` as in ``strict_beside_weighted``) of the cycle in which it becomes the oldest eligible head of destination 1, vector 2 only after the release of vector 1, and the model checks order and exclusivity
+weighted_short_frames         ci    Link 3 with destination 12 strict-priority and 13 to 15 weighted at weights 1, 2 and 4. First the weighted destinations send 1-member frames only, with link 3 alone and then with full vectors of the same slices read out to links 0 to 2. Behind every 1-member frame the next grant of link 3 comes within 28 cycles while no read-out waits and within ``L`` (84 cycles) in all, and each weighted vector meets ``Tw`` as in ``strict_beside_weighted``. Then 32-member strict grants alternate with 1-member weighted grants. Every charge equals ``pop_count + 4`` of its own weighted grant, no strict pop is charged, and no grant differs from the model
+weighted_link_down_atomic     ci    Link 2 in weighted mode with atomic vectors queued for its destinations and parked behind them, and flows of the same locks on other links. Link 2 fails for 15 µs. The flush grants follow the oldest-first rule with no overtaken vector, the pointer, deficits and guard count of link 2 do not change during the outage except for at most one charge, that of the last weighted grant before the link went down, made at its pop, each lock is passed on exactly once, and after the link is back every grant matches the model
+dispatch_register_churn       ci    Weighted traffic on all links while the mode, strict bits, weights and guards are written at random times, among them at every offset from -14 to +2 cycles around a grant of the written link, which includes the snapshot boundary at -10 and -11. Every grant matches the model with the snapshot rule of the writes, no vector is dropped, repeated or reordered, and a written 0 reads back as 1
 deficit_credit_loss           ci    Destination 8 at weight 255 holds the pointer of link 2 with a deficit above 8,000 words when its credit limit is written 0, while destinations 9 and 10 send. It gives up the deficit at the next grant to another destination. When its limit is restored it sends at most ``255 x 36 + 35`` words before the round moves on
-``ci`` and ``full`` unchanged both  The release 1.0 suites with every link in oldest-first mode, the reset state. The same scenarios pass and fail as on release 1.0, and the model sees no weighted or strict grant
+``ci`` and ``full`` unchanged both  The release 1.0 suites with every link in oldest-first mode, the reset state. The same scenarios pass and fail as on release 1.0, counters 110+4j+1 and +3 of every link match the grants with a record and their words at the pins, and counters +0 and +2 stay at zero
 full_rate_weighted            full  ``full_rate`` with every link in weighted mode, destination ``4j`` strict-priority and the others at weights 1, 2 and 4. The rates of ``full_rate`` are met, no grant differs from the model, and strict-priority and weighted latencies are reported apart
 single_flow_weighted          full  ``single_flow`` with the same settings. The single flow's destination 6 is weighted
 ============================= ===== ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
@@ -540,7 +541,9 @@ single_flow_weighted          full  ``single_flow`` with the same settings. The 
 and 8-bit low counts, and to fail with 7-bit low counts. The message protocol
 model needs no change, because it already lets any eligible head be granted,
 which includes every weighted and strict-priority choice. It does not check
-the weights or the guard, which the scenarios above do.
+the weights or the guard, which the scenarios above do. The snapshot, charge
+and hold pipeline gets its own model, planned in the specification (Weighted
+dispatch, Pipeline model) and not yet written.
 
 Running
 -------
