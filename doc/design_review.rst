@@ -9,10 +9,12 @@ plan. Rows T1 to T8 come from the review of the two-cycle slot slice, rows T9
 and T10 from the review of its registered block RAM reads, and rows
 L1 to L7 from the review of the seven-stage lock table, both made on their
 chapters and models before their RTL. Rows W1 to W5 come from the review of
-the plan of weighted dispatch for the second release, made before its RTL, and
-the tests that they name are planned and have not been run. A test named here is a scenario of the top-level testbench (see the
-verification chapter) unless it says otherwise, and its status in the current
-release is in the README.
+the plan of weighted dispatch for the second release, and rows W6 to W12 from
+the review of its specification, both made before its RTL. The tests and
+model runs that rows W1 to W12 name are planned and have not been run. A test
+named here is a scenario of the top-level testbench (see the verification
+chapter) unless it says otherwise, and its status in the current release is
+in the README.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +392,94 @@ release is in the README.
        vector can wait for one guard frame (3.03 µs).
      - Scenarios ``atomic_behind_strict`` and ``strict_beside_weighted``,
        planned.
+   * - W6
+     - The weighted bound priced every frame at its wire time, but a frame of
+       one or two members is limited by the grant loop. With weights 1, 2
+       and 4 and no strict traffic (the worked example's first row), the
+       visits of destinations 2 and 3 are 14 and 28 frames of 5 words and one
+       of 36 each. A 3-beat frame gives the next grant 20 cycles after its
+       own, and the hold for the pending charge, met at nearly every such
+       grant, makes it 28 cycles (0.299 µs against 0.16 µs on the wire), so
+       ``Tw`` was 16.7 µs and not 11.03 µs. A read-out that waits for three
+       other vectors of its slice (54 cycles) is not hidden behind a short
+       frame and adds about 24 µs more.
+     - medium
+     - Every frame keeps its link for at most ``max(t (n + 4), L)``, with
+       ``L`` of 84 cycles (0.896 µs), and a visit for at most
+       ``floor((Q w - 1) / m) x L + F``. The worked example gives 41.8 µs
+       (16.7 µs without read-out waits), 137.8 µs and 870.7 µs (844.5 µs).
+       The strict bounds keep 1.88 and 3.03 µs because ``L`` is below
+       ``F``. The hold is no longer called rare.
+     - Scenarios ``weighted_short_frames`` and ``strict_beside_weighted``,
+       and model run ``dispatch_bad_pending_hold``, planned.
+   * - W7
+     - ``strict_beside_weighted`` checked every weighted vector against
+       ``Tw``, which bounds only a vector that is the oldest eligible head of
+       its destination. With destinations 5 to 7 saturating, a vector ten
+       deep waits about ten visits from its seal on RTL that follows the
+       rule, so the scenario would fail every run.
+     - medium
+     - ``Tw`` counts from the cycle in which the vector becomes the oldest
+       eligible head of its destination, as the specification now states, and
+       both scenarios measure from the cycle in which the model sees this.
+     - Scenarios ``strict_beside_weighted`` and ``atomic_behind_strict``,
+       planned.
+   * - W8
+     - ``weighted_link_down_atomic`` required the pointer, deficits and
+       guard count to stay unchanged while link 2 was down, but the pop of a
+       weighted grant that is pending when the link fails is charged as
+       usual. With 1-member frames the link nearly always fails within 20
+       cycles of a weighted grant, and the deficit then drops by
+       ``pop_count + 4`` on correct RTL.
+     - low
+     - The scenario allows exactly one charge during the outage, that of the
+       last weighted grant before the link went down, and the interface's
+       row for a pending pop says that it is the only change.
+     - Scenario ``weighted_link_down_atomic``, planned.
+   * - W9
+     - The waiting charge had no load condition beyond ``pop_flush`` low, so
+       the pops of strict grants loaded it too. After a 32-member strict grant
+       and a 1-member weighted grant, the strict pop left 36 in the register,
+       the weighted grant's charge fired at once with 36, its own pop found
+       the pending bit clear and its 5 words were never charged. ``D[p]`` was
+       31 words off and the model named another winner.
+     - low
+     - The waiting charge is loaded only while the charge-pending bit is set.
+       This needs no clear, and the pop of an earlier strict grant always
+       arrives before the weighted grant sets the bit.
+     - Scenario ``weighted_short_frames`` (its alternating phase) and model
+       run ``dispatch_bad_charge_load``, planned.
+   * - W10
+     - ``dispatch_register_churn`` wrote registers from 8 cycles before to 8
+       after a grant. A write taken in cycle ``W`` reaches the copy at
+       ``W + 4`` and a grant ``G`` uses it from a snapshot at ``G - 6``, so
+       the boundary is between ``W = G - 11`` and ``G - 10``, which the sweep
+       never reached.
+     - low
+     - The sweep covers -14 to +2 cycles around each grant.
+     - Scenario ``dispatch_register_churn`` and model run
+       ``dispatch_register_write``, planned.
+   * - W11
+     - The third row of the worked example gave 76 + 148 weighted words and
+       the text 224. Quanta of 72 and 144 with 5-word frames give 15 frames
+       (75 words) and 29 frames (145 words), 220 in all, so ``Tw`` at wire
+       time was 838.4 µs and not 838.5 µs.
+     - low
+     - The row reads 75 + 145 words. With the loop time of W6 it gives
+       870.7 µs (844.5 µs without read-out waits).
+     - Arithmetic of the specification, recomputed. The ``Tw`` check of
+       ``strict_beside_weighted``, planned.
+   * - W12
+     - The per-class counters counted by the strict bit in either mode,
+       while the protocol defines weighted and strict grants in weighted mode
+       only. In the release 1.0 suites counter 111 counted every grant as
+       "granted to a weighted destination", while the verification row
+       expected no weighted or strict grant.
+     - low
+     - Counter +0 counts strict grants (weighted mode with the strict bit
+       set) and +1 every other grant with a record, with the word counters
+       alike, so a link in oldest-first mode counts everything on +1 and +3.
+       This departs from counting by the strict bit alone, which would move
+       oldest-first grants to +0 whenever a strict bit is set.
+     - The ``ci`` and ``full`` suites in oldest-first mode (+0 and +2 stay
+       zero) and ``weighted_share``, planned.
