@@ -10,8 +10,9 @@ and T10 from the review of its registered block RAM reads, and rows
 L1 to L7 from the review of the seven-stage lock table, both made on their
 chapters and models before their RTL. Rows W1 to W5 come from the review of
 the plan of weighted dispatch for the second release, and rows W6 to W12 from
-the review of its specification, both made before its RTL. The tests and
-model runs that rows W1 to W12 name are planned and have not been run. A test
+the review of its specification, both made before its RTL. The tests that
+rows W1 to W12 name are planned and have not been run. Their model runs have
+been run (chapter Dispatch protocol, section Weighted pipeline model). A test
 named here is a scenario of the top-level testbench (see the verification
 chapter) unless it says otherwise, and its status in the current release is
 in the README.
@@ -411,7 +412,8 @@ in the README.
        The strict bounds keep 1.88 and 3.03 µs because ``L`` is below
        ``F``. The hold is no longer called rare.
      - Scenarios ``weighted_short_frames`` and ``strict_beside_weighted``,
-       and model run ``dispatch_bad_pending_hold``, planned.
+       planned. Model run ``dispatch_bad_pending_hold``, which fails as
+       expected.
    * - W7
      - ``strict_beside_weighted`` checked every weighted vector against
        ``Tw``, which bounds only a vector that is the oldest eligible head of
@@ -447,8 +449,8 @@ in the README.
      - The waiting charge is loaded only while the charge-pending bit is set.
        This needs no clear, and the pop of an earlier strict grant always
        arrives before the weighted grant sets the bit.
-     - Scenario ``weighted_short_frames`` (its alternating phase) and model
-       run ``dispatch_bad_charge_load``, planned.
+     - Scenario ``weighted_short_frames`` (its alternating phase), planned.
+       Model run ``dispatch_bad_charge_load``, which fails as expected.
    * - W10
      - ``dispatch_register_churn`` wrote registers from 8 cycles before to 8
        after a grant. A write taken in cycle ``W`` reaches the copy at
@@ -457,8 +459,8 @@ in the README.
        never reached.
      - low
      - The sweep covers -14 to +2 cycles around each grant.
-     - Scenario ``dispatch_register_churn`` and model run
-       ``dispatch_register_write``, planned.
+     - Scenario ``dispatch_register_churn``, planned. Model run
+       ``dispatch_register_write``, which passes with one write per run.
    * - W11
      - The third row of the worked example gave 76 + 148 weighted words and
        the text 224. Quanta of 72 and 144 with 5-word frames give 15 frames

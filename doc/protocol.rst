@@ -6,8 +6,8 @@ whether an atomic vector may be queued, the dispatch arbiter grants queue heads
 to the egress links and keeps one outstanding record per granted vector, and the
 worker answers every vector with one release. This chapter gives the rules that
 these units follow, how the dispatch arbiter and the lock table implement them,
-and what the Murphi model of the message protocol (``model/protocol.m``) proves
-about them.
+and what the Murphi models of the message protocol (``model/protocol.m``) and
+of weighted selection (``model/dispatch_pipeline.m``) prove about them.
 
 Rules
 -----
@@ -479,27 +479,28 @@ winners meet (``level_four``). They are computed from the snapshot of cycle
 compare 21 bits instead of 17. In oldest-first mode and on a down link both
 ranks are 0, which leaves the release 1.0 key.
 
-Only the destination at the pointer can have a deficit above zero, so each
-link keeps ``D[p]`` in a 15-bit register and the other deficits, -35 to 0, in
-a 16 by 7 bit LUT RAM indexed by destination. The weights are in a second 16
-by 8 bit LUT RAM, read by the winner's destination. Its write from the
-register copy is delayed by the depth of the grant pipeline, so that a grant
-reads the weight of its snapshot. Every deficit is held less one, so that its
-sign bit alone tells whether it is above zero, and a debt kept in the table is
-then ``min(D[p], 0) - 1``, which is ``min(D[p] - 1, -1)`` and needs no adder.
-LUT RAM has no reset, so for 16 cycles after a core reset the arbiter writes
-weight 1 and deficit 0 into every entry, long before the first head can be
-shown. One 15-bit adder serves both the quantum of a grant, ``debt + 36 w``,
-and the charge of a pop, ``D[p] - (pop_count + 4)``. A grant goes first and a
-charge waits for a cycle without one. Each link keeps one charge-pending bit,
-set by its weighted grant and cleared by the charge, and one waiting charge.
-The waiting charge is loaded from a pop of its link with ``pop_flush`` low only
-while the charge-pending bit is set, and every other pop leaves it unchanged.
-The pops of strict grants and of grants in oldest-first mode therefore never
-reach it. A link gets no grant with a record before the pop of the one before,
-so the pop of an earlier strict grant always arrives before a weighted grant
-sets the bit. One register per link is enough, because a link has at most one
-weighted grant whose pop has not been charged.
+Only the destination at the pointer can have a deficit above zero, so each link
+keeps ``D[p]`` in a 15-bit register and the other deficits, -35 to 0, in a 16
+by 7 bit LUT RAM indexed by destination. The weights are in a second 16 by 8
+bit LUT RAM, read by the winner's destination. Its write from the register copy
+is delayed by seven cycles, the depth of the grant pipeline up to the quantum
+in cycle ``G + 1``, so that a grant reads the weight of its snapshot. Every
+deficit is held less one, so that its sign bit alone tells whether it is above
+zero, and a debt kept in the table is then ``min(D[p], 0) - 1``, which is
+``min(D[p] - 1, -1)`` and needs no adder. LUT RAM has no reset, so for 16
+cycles after a core reset the arbiter writes weight 1 and deficit 0 into every
+entry, long before the first head can be shown. One 15-bit adder serves both
+the quantum of a grant, ``debt + 36 w``, and the charge of a pop,
+``D[p] - (pop_count + 4)``. A grant goes first and a charge waits for a cycle without
+one. Each link keeps one charge-pending bit, set by its weighted grant and
+cleared by the charge, and one waiting charge with a loaded bit. The charge
+goes when both bits are set. The waiting charge is loaded from a pop of its
+link with ``pop_flush`` low only while the charge-pending bit is set, and every
+other pop leaves it unchanged. The pops of strict grants and of grants in
+oldest-first mode therefore never reach it. A link gets no grant with a record
+before the pop of the one before, so the pop of an earlier strict grant always
+arrives before a weighted grant sets the bit. One register per link is enough,
+because a link has at most one weighted grant whose pop has not been charged.
 
 The per-class counters take one step per grant and one step per word. The
 read-out switch passes up to two words per beat, and the CRC word is counted
@@ -768,3 +769,142 @@ constants, for example with ``sed``::
 Deadlock is checked by the liveness property, so Rumur's own deadlock
 detection is turned off: the link and reset rules are always enabled. A run
 that reports an error, or that does not end within five minutes, fails.
+
+Weighted pipeline model
+-----------------------
+
+``model/dispatch_pipeline.m`` models the weighted selection of the arbiter
+(section Weighted selection) cycle by cycle, before its RTL. Each rule is one
+core cycle. Link 0 takes its turns in the cycles 0 modulo 4 and link 1 in the
+cycles 1 modulo 4. A turn in cycle ``S`` takes the snapshot of section
+Snapshot and forms the class and visit ranks of the eligible heads from the
+pointer, the ``D[p]`` register and the guard count. Its grant stage in cycle
+``S + 5`` tests the previous turn, the slice spacing of eight cycles,
+``link_take`` and, in weighted mode, the up-state hold and the pending-charge
+hold, and the grant leaves in ``S + 6``. The pointer, the deficit table,
+``D[p]`` and the guard count change in ``S + 7``, where the quantum takes the
+adder, and the next snapshot of the link sees them. A pop loads the waiting charge in the cycle in
+which the arbiter captures it, and the charge takes the adder in the first
+later cycle that no grant update needs, link 0 before link 1.
+
+The queues, slice and egress links around the arbiter act at any cycle within
+these limits:
+
+* A vector joins either queue of link 0 at any cycle while fewer than two
+  vectors wait on the link, counting a granted vector until its pop.
+* The slice pops its grants in grant order, each at any cycle from the 10th
+  after its grant, with a frame of 1 to 4 words.
+* ``link_take`` rises at any cycle from the 8th after the pop of the link's
+  last grant with a record.
+* While a charge of link 0 waits, links 2 and 3 may take the adder in any
+  cycle up to the fifth after the pop, so that the charge lands within eight
+  cycles of its pop as section Snapshot states.
+* In the runs that allow it, link 0 goes down or comes up at any cycle, and
+  one register write (mode, strict bit or weight of link 0) reaches the
+  register copy at any cycle.
+
+The quantum is 4 words and the weights are 1 and 2, so the deficits range
+from -3 to 8. The model checks:
+
+====================== ==============================================================================
+Property               Checked as
+====================== ==============================================================================
+order                  every grant with a record goes to the winner of the rule of section Weighted dispatch, computed from a reference state that applies the updates in grant order and each charge at its pop, with the heads and registers of the snapshot, and every flush grant to the oldest head
+charge                 every charge is the frame of the link's own weighted grant, after its pop, on the destination at the pointer, and a weighted grant finds the previous one charged
+state                  once the charge has landed and no grant update is in flight, the pointer, ``D[p]``, the deficit table and the guard count equal the reference state
+range                  ``D[p]`` from -3 to 8, the table from -3 to 0
+ownership              every grant names a queue that has a head and no grant in flight
+deadlock               the pending-charge hold holds a link that has an eligible head and can take for at most two turns in a row
+====================== ==============================================================================
+
+Decisions
+~~~~~~~~~
+
+These points were settled while writing the model and are part of the design:
+
+* The waiting charge has a loaded bit, set at its load and cleared by the
+  charge. The charge goes when both the loaded bit and the charge-pending bit
+  are set.
+* The weight table is written seven cycles after the register copy changes,
+  because the quantum reads it in cycle ``G + 1``, seven cycles after the
+  snapshot.
+* A grant update takes the adder in cycle ``G + 1`` whether or not it adds a
+  quantum. Two charges due in one cycle go lower link first.
+* Without the adder traffic of links 2 and 3, a charge lands at most two
+  cycles after its pop, before the snapshot of any turn that can grant, so the
+  pending-charge hold never acts. The variant without the hold, with link 1
+  idle and no such traffic (``PENDING_HOLD=false OTHER_LINKS=false``), passes
+  with 41,079 states. The hold is needed because other links and slices delay
+  the charge by up to eight cycles.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Link 1 takes part only in ``dispatch_weighted``, and there with vectors for
+  one destination (weight 2), one at a time, frames of 4 words and no adder
+  traffic of links 2 and 3. The other runs leave link 1 idle. Earlier
+  versions of the model with two destinations on link 1, as the specification
+  planned, did not finish in five minutes. With two vectors on each link and
+  no adder traffic they had passed 4 million states after three minutes, and
+  with one vector on link 1 and the adder traffic 2.8 million states after
+  five minutes.
+* More than one slice, credit (every head whose queue has no grant in flight
+  is eligible), the records (a free record is always ready), the per-class
+  counters, the reset sweep and the deficits held less one.
+* The four cycles from the host port to the register copy, writes of ``N``,
+  more than one register write per run, and writes to link 1.
+* Ties of age. Every head joined its queue in its own tick.
+* Deadlock beyond the pending-charge hold. Rumur's liveness check was left
+  out to keep the runs within five minutes, so a grant lost for another
+  reason would go unseen.
+
+Results
+~~~~~~~
+
+Run a configuration with ``make build/model/<name>.ok``. The settings are
+lines of ``model/configurations.txt``. Every run but ``dispatch_weighted``
+leaves link 1 idle and lets links 2 and 3 take the adder.
+
+========================= ============================================ ======== ========== ====== ==============================================
+Configuration             Settings                                     Expected States     Time   Result
+========================= ============================================ ======== ========== ====== ==============================================
+dispatch_weighted         link 1 active, links 2 and 3 idle            pass     2,146,910  185 s  pass
+dispatch_weighted_late    link 1 idle, adder taken by links 2 and 3    pass     94,935     7 s    pass
+dispatch_strict_guard     position 0 strict-priority, ``N`` of 1       pass     18,954     1 s    pass
+dispatch_link_down        link 0 goes down and comes up at any cycle   pass     629,151    57 s   pass
+dispatch_register_write   one write of mode, strict bit or weight      pass     2,447,479  187 s  pass
+dispatch_bad_pending_hold no hold for a pending charge                 fail     7,330      1 s    grant to another head than the rule's winner
+dispatch_bad_charge_load  waiting charge loaded from every record pop  fail     1,444      0 s    weighted grant charged before its pop
+dispatch_bad_up_hold      no hold for a changed up state               fail     461        0 s    flush grant to another head than the oldest
+dispatch_bad_weight_delay weight table written with the register copy  fail     6,425      0 s    link state of the rule
+========================= ============================================ ======== ========== ====== ==============================================
+
+The figures come from ``make build/model/<name>.ok MODEL_THREADS=2`` on
+commit 111be3d, one run after another on two threads. ``make model`` was not
+run as a whole for this change. The states that a fail run explores before
+its error vary with the order in which the two threads meet them.
+
+Each counterexample is a case that a planned scenario of the testbench must
+contain, with the sizes of the model (a quantum of 4 words against 36 in the
+design):
+
+1. Pending hold (``weighted_short_frames``). Destination 0 (weight 1) is
+   granted a frame of 3 words and then, with its deficit at 1, a frame of 1
+   word. Links 2 and 3 hold the adder for three cycles after the second pop,
+   and a vector of destination 1 joins meanwhile. The next snapshot still sees
+   a deficit of 1 and keeps destination 0, while the rule has charged it to 0
+   and moves to destination 1.
+2. Charge load (``weighted_short_frames``, its alternating phase). Destination
+   0 is strict-priority. Its 1-word frame is popped while no charge is pending
+   and loads the waiting charge. The next weighted grant, to destination 1,
+   sets the pending bit, and the charge fires at once with 1 word, before its
+   own pop.
+3. Up hold (``weighted_link_down_atomic``). A vector of destination 1 and then
+   one of destination 0 wait, and the weighted round from the reset pointer
+   chooses destination 0. Link 0 goes down between the snapshot and the grant
+   stage, and the choice leaves as a flush grant although destination 1 holds
+   the oldest head.
+4. Weight delay (``dispatch_register_churn``). Destination 0 is granted from a
+   snapshot with weight 1, and its weight is written to 2 before the quantum
+   reads the table. ``D[p]`` gains 8 words instead of 4 and differs from the
+   rule once the charge lands.

@@ -745,35 +745,40 @@ Pipeline model
 The arbiter reads the pointer, deficits and guard count of a link in the
 snapshot of cycle ``G - 6`` and writes them at the grant and, for the charge,
 up to about 20 cycles later. A Murphi model of this pipeline, cycle by cycle,
-must therefore pass before the RTL of the change is written. It has not been
-written yet. It is planned as ``model/dispatch_pipeline.m`` at the smallest
-size at which requests meet: two links sharing the one adder, two
-destinations per link, one slice, weights 1 and 2, a quantum of 4 words and
-frames of 1 to 4 words, so that the deficits range from -3 to 8. It holds the
-deficit table and the ``D[p]`` register, the weight table with its delayed
-write, the charge-pending bit and waiting charge of each link, the adder with
-grants before charges, the turns, the skip after a grant and both holds, with
-the pop and ``link_take`` arriving at any cycle of the windows given in
-section Weighted vector, and no other stall or bypass. It leaves out the
-slices, credit, the records and the per-class counters.
+must therefore pass before the RTL of the change is written. It is
+``model/dispatch_pipeline.m``, described with its results in the chapter
+Dispatch protocol, section Weighted pipeline model. It has one slice,
+weights 1 and 2, a quantum of 4 words and frames of 1 to 4 words, so that the
+deficits range from -3 to 8. It holds the deficit table and the ``D[p]``
+register, the weight table with its delayed write, the charge-pending bit and
+waiting charge of each link, the adder with grants before charges, the turns,
+the skip after a grant and both holds. The pop and ``link_take`` arrive at any cycle from the
+start of the windows of section Weighted vector, and no other stall or bypass
+is modelled. It leaves out the other slices, credit, the records and the
+per-class counters.
 
-Beside the pipeline the model applies the rule of the chapter Dispatch
-protocol, section Weighted dispatch, in grant order. It checks that every
-grant goes to the winner of the rule (order), that every weighted grant is
-charged exactly once with its own frame and no other pop is charged (data and
-ownership of the waiting charge), that every deficit stays in its range, and
-that a link with an eligible head and ``link_take`` high is granted within a
-bounded number of its turns (deadlock). The runs planned for
-``model/configurations.txt`` are below. Each fail run must be seen to fail,
-and each counterexample becomes a scenario of the testbench.
+The plan was two links with two destinations each. That did not finish in
+five minutes, so link 1 is cut down to one destination with one vector at a
+time, in ``dispatch_weighted`` only, and the other runs model the adder
+traffic of the other links instead, as cycles in which links 2 and 3 take the
+adder while a charge of link 0 waits. Beside the pipeline the model applies
+the rule of the chapter Dispatch protocol, section Weighted dispatch, in grant
+order. It checks that every grant goes to the winner of the rule (order), that
+every weighted grant is charged exactly once with its own frame and no other
+pop is charged (data and ownership of the waiting charge), that every deficit
+stays in its range, and that the pending-charge hold holds a link with an
+eligible head and ``link_take`` high for at most two of its turns (deadlock).
+Every run gave its expected result. Each counterexample of a fail run is a
+scenario of the testbench.
 
 ============================= ====== ===============================================================
 Run                           Result Setting
 ============================= ====== ===============================================================
-dispatch_weighted             pass   both destinations of each link weighted
-dispatch_strict_guard         pass   one strict-priority destination per link, ``N`` of 1
-dispatch_link_down            pass   a link goes down and comes back at any cycle
-dispatch_register_write       pass   mode, strict bit and weight written at any cycle
+dispatch_weighted             pass   both destinations of link 0 weighted, link 1 active
+dispatch_weighted_late        pass   as above with link 1 idle and the adder taken by links 2 and 3
+dispatch_strict_guard         pass   position 0 of link 0 strict-priority, ``N`` of 1
+dispatch_link_down            pass   link 0 goes down and comes back at any cycle
+dispatch_register_write       pass   mode, strict bit or weight written once at any cycle
 dispatch_bad_pending_hold     fail   no hold for a pending charge
 dispatch_bad_charge_load      fail   waiting charge loaded from every pop with ``pop_flush`` low
 dispatch_bad_up_hold          fail   no hold for a changed up state
@@ -804,8 +809,9 @@ are open.
   tree levels and the grant-stage decisions with the two new holds lie on the
   grant path of the core clock, which release 1.0 met on its committed seed
   and missed by 0.03 ns on seed 1 of commit c12e63d.
-* The pipeline model above is planned and not yet written, so none of the
-  snapshot, charge and hold rules has been model-checked.
+* The pipeline model above checks the snapshot, charge and hold rules with
+  link 1 cut down and without Rumur's liveness check, so a grant lost for
+  another reason than a pending charge would go unseen.
 
 Contradictions between external figures
 ---------------------------------------

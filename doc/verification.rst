@@ -542,8 +542,8 @@ and 8-bit low counts, and to fail with 7-bit low counts. The message protocol
 model needs no change, because it already lets any eligible head be granted,
 which includes every weighted and strict-priority choice. It does not check
 the weights or the guard, which the scenarios above do. The snapshot, charge
-and hold pipeline gets its own model, planned in the specification (Weighted
-dispatch, Pipeline model) and not yet written.
+and hold pipeline has its own model (chapter Dispatch protocol, section
+Weighted pipeline model).
 
 Running
 -------
