@@ -6,7 +6,7 @@ const
   MAX_WEIGHT: 2;
   DEPTH: 2;               -- vectors waiting on one link
   OUTSTANDING: 4;         -- grants of the slice not yet popped
-  POP_FIRST: 11;          -- earliest pop after the grant, in cycles
+  POP_FIRST: 11;          -- earliest pop, in cycles after the grant stage
   TAKE_AFTER_POP: 8;      -- earliest link_take after the pop
   SPACING: 8;             -- grants to one slice
   CHARGE_LATE: 8;         -- latest charge after the pop
@@ -32,6 +32,9 @@ const
   UP_HOLD: true;
   LOAD_WHILE_PENDING: true;
   WEIGHT_DELAY: 7;
+
+  -- liveness, where the run stays within five minutes
+  DRAIN_CHECK: false;
 
 type
   LinkT: 0..1;
@@ -613,3 +616,6 @@ invariant "link state of the rule"
        & forall k: PosT do k = arb[l].p | arb[l].table[k] = ref[l].d[k] end)
   end;
 
+liveness "dispatch drains"
+  !DRAIN_CHECK | (popping = 0 & !grant.valid
+    & forall l: LinkT do count[l] = 0 & !arb[l].pending & !arb[l].loaded & !ref[l].open end);
