@@ -814,7 +814,7 @@ charge                 every charge is the frame of the link's own weighted gran
 state                  once the charge has landed and no grant update is in flight, the pointer, ``D[p]``, the deficit table and the guard count equal the reference state
 range                  ``D[p]`` from -3 to 8, the table from -3 to 0
 ownership              every grant names a queue that has a head and no grant in flight
-deadlock               the pending-charge hold holds a link that has an eligible head and can take for at most two turns in a row
+deadlock               the pending-charge hold holds a link that has an eligible head and can take for at most two turns in a row, and, where ``DRAIN_CHECK`` is set, from every state the model can reach a state with no vector waiting, no grant in flight and no charge pending (liveness)
 ====================== ==============================================================================
 
 Decisions
@@ -854,9 +854,10 @@ What the model leaves out
 * The four cycles from the host port to the register copy, writes of ``N``,
   more than one register write per run, and writes to link 1.
 * Ties of age. Every head joined its queue in its own tick.
-* Deadlock beyond the pending-charge hold. Rumur's liveness check was left
-  out to keep the runs within five minutes, so a grant lost for another
-  reason would go unseen.
+* The liveness check in every run but ``dispatch_weighted_late`` and
+  ``dispatch_strict_guard``, where it would not finish in five minutes. In
+  those runs a grant lost for another reason than a pending charge would go
+  unseen. The liveness check was seen to fail with the pops turned off.
 
 Results
 ~~~~~~~
@@ -869,8 +870,8 @@ leaves link 1 idle and lets links 2 and 3 take the adder.
 Configuration             Settings                                     Expected States     Time   Result
 ========================= ============================================ ======== ========== ====== ==============================================
 dispatch_weighted         link 1 active, links 2 and 3 idle            pass     2,146,910  185 s  pass
-dispatch_weighted_late    link 1 idle, adder taken by links 2 and 3    pass     94,935     7 s    pass
-dispatch_strict_guard     position 0 strict-priority, ``N`` of 1       pass     18,954     1 s    pass
+dispatch_weighted_late    link 1 idle, adder taken by links 2 and 3    pass     94,935     62 s   pass
+dispatch_strict_guard     position 0 strict-priority, ``N`` of 1       pass     18,954     10 s   pass
 dispatch_link_down        link 0 goes down and comes up at any cycle   pass     629,151    57 s   pass
 dispatch_register_write   one write of mode, strict bit or weight      pass     2,447,479  187 s  pass
 dispatch_bad_pending_hold no hold for a pending charge                 fail     7,330      1 s    grant to another head than the rule's winner
@@ -880,7 +881,9 @@ dispatch_bad_weight_delay weight table written with the register copy  fail     
 ========================= ============================================ ======== ========== ====== ==============================================
 
 The figures come from ``make build/model/<name>.ok MODEL_THREADS=2`` on
-commit 111be3d, one run after another on two threads. ``make model`` was not
+commit 111be3d, one run after another on two threads, and for
+``dispatch_weighted_late`` and ``dispatch_strict_guard``, with the liveness
+check, on commit 976db52. ``make model`` was not
 run as a whole for this change. The states that a fail run explores before
 its error vary with the order in which the two threads meet them.
 

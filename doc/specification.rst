@@ -767,7 +767,8 @@ order. It checks that every grant goes to the winner of the rule (order), that
 every weighted grant is charged exactly once with its own frame and no other
 pop is charged (data and ownership of the waiting charge), that every deficit
 stays in its range, and that the pending-charge hold holds a link with an
-eligible head and ``link_take`` high for at most two of its turns (deadlock).
+eligible head and ``link_take`` high for at most two of its turns (deadlock),
+and in two runs that every state can drain.
 Every run gave its expected result. Each counterexample of a fail run is a
 scenario of the testbench.
 
@@ -810,8 +811,9 @@ are open.
   grant path of the core clock, which release 1.0 met on its committed seed
   and missed by 0.03 ns on seed 1 of commit c12e63d.
 * The pipeline model above checks the snapshot, charge and hold rules with
-  link 1 cut down and without Rumur's liveness check, so a grant lost for
-  another reason than a pending charge would go unseen.
+  link 1 cut down, and runs Rumur's liveness check only in its two smallest
+  runs, so elsewhere a grant lost for another reason than a pending charge
+  would go unseen.
 
 Contradictions between external figures
 ---------------------------------------
