@@ -595,6 +595,17 @@ The bounds and the logic estimate below are derived from that rule and from the
 release 1.0 figures that they name. None of them has been measured, because
 the RTL of the change has not been written.
 
+The rule was written against the release 1.0 grant selection, a tree of one
+comparator per level with 7 to 10 cycles from head to grant. The grant
+selection has since been changed to reduce sixteen heads to four and four to
+one with all six comparisons of a group side by side (5 to 8 cycles from head
+to grant), and the arbiter grew from 4,730 to 5,061 logic cells in synthesis
+(dispatch protocol chapter, Grant selection). That leaves 142 of the 473 logic
+cells that the second release may add, against the estimate of 415 below, and
+the snapshot cycle, the place where the class and deficit flags enter the key,
+``T0`` and the estimate must be worked out again for the new selection before
+the RTL of the change is written.
+
 The bounds use these figures:
 
 ============ ================================================================= ====================
