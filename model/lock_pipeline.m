@@ -15,6 +15,8 @@ const
   GUARD_READ: true;
   CLOSED_PARK: 1;
   TOKEN_SET: true;
+  TOKEN_TO_RETRY: true;
+  RELEASE_DUE: true;
   RETRY_STAYS: true;
   DRAIN_CHECK: true;
 
@@ -328,6 +330,7 @@ begin
       after := r.rnext;
     end;
     t.word.head := after;
+    assert !t.word.due "retry decided while its set is due";
     t.word.due := true; m.push := true;
   end;
   t.linked := false; undefine t.link;
@@ -379,10 +382,12 @@ begin
     end;
 
   elsif r.kind = L_RETRY then
-    assert token_busy & token_vector = r.vector "retry for a vector other than the token's";
+    if TOKEN_TO_RETRY then
+      assert token_busy & token_vector = r.vector "retry for a vector other than the token's";
+      token_busy := false; undefine token_set; undefine token_vector;
+    end;
     assert t.word.waiting "retry finds its wait list empty";
     assert t.word.head = r.vector "retry of a vector that is not the head of its wait list";
-    token_busy := false; undefine token_set; undefine token_vector;
     if s.held then
       park(r.vector, s, m);
       leave(r, t, m);
@@ -411,6 +416,7 @@ begin
     t.word.due := false;
     token_vector := t.word.head;
     vstate[t.word.head] := V_RETRY_SENT;
+    if !TOKEN_TO_RETRY then token_busy := false; undefine token_set; undefine token_vector; end;
     assert isundefined(retries[t.word.head]) | retries[t.word.head] < 2 "third retry for one waiting vector";
     if isundefined(retries[t.word.head]) then retries[t.word.head] := 1; else retries[t.word.head] := 2; end;
 
@@ -424,7 +430,7 @@ begin
       m.entry_valid := false;
       s.held := false;
       -- a way freed in a closed set makes it due
-      if t.word.waiting & !t.word.due then
+      if t.word.waiting & !t.word.due & RELEASE_DUE then
         if !(token_busy & (!TOKEN_SET | token_set = r.set)) then
           t.word.due := true; m.push := true;
         end;
@@ -767,9 +773,10 @@ invariant "token with the head of its set"
   (pipeline_empty() & token_busy) ->
     (vstate[token_vector] = V_RETRY_SENT & words[token_set].waiting & words[token_set].head = token_vector);
 
-invariant "closed set with a free way is due or holds the token"
+invariant "closed set with a free way is due or its head has a retry"
   pipeline_empty() -> forall s: SetT do
-    (words[s].waiting & way_free(s)) -> (words[s].due | (token_busy & token_set = s))
+    (words[s].waiting & way_free(s)) ->
+      (words[s].due | (token_busy & token_set = s) | vstate[words[s].head] = V_RETRY_SENT)
   end;
 
 -- Set DRAIN_CHECK to false where the proof would not finish in five minutes.
