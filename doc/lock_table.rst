@@ -271,65 +271,172 @@ model and the derivation of the room rule cover those.
 Pipeline model
 --------------
 
-``model/lock_pipeline.m`` models the lock table cycle by cycle, either as
-built (``SPLIT`` true, seven stages, history of 6) or as the former five-stage
-pipeline (``SPLIT`` false, history of 4). Each rule is one core cycle in which
-one request or none enters stage 0. In each cycle the decision stage works on
-the registers as they stood at the start of the cycle, the reads happen before
-the cycle's writes, the apply stage writes, and the history and stages shift.
-A read of an address written in the same cycle is undefined, for the links in
-both pipelines and for the written way in the seven-stage one. The five-stage
-set memory kept the old data, because its writes and reads were bypassed.
-Using any undefined value is an error. The seven-stage pipeline reads no
-further back than D6, so the model clears the oldest history entry each cycle
-to merge states that differ only there.
+``model/lock_pipeline.m`` models the seven-stage lock table of four-way sets
+with wait lists cycle by cycle. Each rule is one core cycle in which one
+request or none enters stage 0: a seal, a release, a wake request or a retry.
+In each cycle stage 5 decides on the registers as they stood at the start of
+the cycle, the reads happen before the cycle's writes, stage 6 writes, and
+the history and stages shift. The model holds every table of the design: the
+ways and the set word of each set (marks, ``waiting``, ``due``, the wait
+list's ``head`` and ``tail``), the link memory that parked lists and wait
+lists share, the due queue and the retry token. Every decision carries the
+state of its flow and of its set, each with the link of its list's head where
+it knows it, and stages 4 and 5 take both states from D2 to D6 and from D1.
+A read of a way, a set word or a link that the same cycle writes is
+undefined, and so is the link of a vector once it has left its list, which
+the model undefines at that decision's write. Using any undefined value is
+an error. Stage 4 reads no further back than D6, so the model clears the
+oldest history entry each cycle to merge states that differ only there.
 
-A ghost records for every vector whether it is idle, sealing, waiting or
-holding, the holder of each flow and the seal order of each flow. The model
-checks at every decision that at most one vector of a flow holds the lock and
-that the lock passes in seal order, that a drop happens only while the flow
-holds no lock, and that a release finds a lock. It checks in every state that a
-flow has at most one entry, and in every state with an empty pipeline that no
-vector is parked behind a free lock and that an entry exists exactly when the
-flow has a holder. The liveness property requires that from every state the
-table can drain with every vector idle. A release may enter in the cycle after
-its vector got the lock, which is sooner than the arbiter can send one.
+The constants set the size and plant the faults:
 
-The model leaves out the interface registers and buffers, the round-robin
-among slices (any order is possible), the done queues and the room rule, and
-the hashing of flows into sets. All flows share one set. A release enters only
-while a vector of its flow holds the lock. The release stall still acts in the
-model, because the next holder can release while the release that handed it
-the lock is in stage 6, so with ``STALL`` false the configuration
-``lock_seven_stage`` reaches 4,208,023 states instead of 4,058,011. It still
-passes, as the decision does not depend on the stall in that case
-(``scripts/run_model.sh`` with ``STALL=false DRAIN_CHECK=false``, 133 s on one
-thread).
+================== ====== ====================================================================================================================
+Constant           Design Meaning
+================== ====== ====================================================================================================================
+``FLOWS``                 flows, the first holding ``VECTORS - FLOWS + 1`` vectors and every other one
+``VECTORS``               vectors
+``WAYS``                  ways per set
+``SETS``                  sets, flow ``f`` in set ``f mod SETS``
+``HISTORY``        6      decisions kept for forwarding
+``FORWARD``        true   forwarding from the history
+``HEAD_LINK``      true   a release uses the parked list link that the flow state carries
+``KEEP_LINK``      true   a seal behind a longer parked list keeps the carried link
+``WAIT_LINK``      true   a retry uses the wait list link that the set state carries
+``GUARD_READ``     true   ways written in the window are never taken from the read
+``STALL``          true   a release waits while a release of its flow is in stages 1 to 6
+``CLOSED_PARK``    1      in a closed set a seal parks when its flow holds an unmarked way (1), never (0) or whenever its flow holds a way (2)
+``TOKEN_SET``      true   a freed way makes its closed set due unless the token is held for that set, not whenever the token is out
+``TOKEN_TO_RETRY`` true   the token is freed at the retry's decision, not at the wake request's
+``RELEASE_DUE``    true   a freed way makes its closed set due
+``RETRY_STAYS``    true   a retry without a way stays the head, instead of going to the tail
+``DRAIN_CHECK``           the liveness properties are checked
+================== ====== ====================================================================================================================
+
+Where the chapter leaves a choice open, the model takes the one below, and
+the RTL must do the same:
+
+* The token is held for its set from the entry of the wake request to the
+  decision of the retry. A release that frees a way in a closed set compares
+  the set with the token's set, not the set's head with the token's vector,
+  because from the wake request's entry to its decision the token names no
+  vector, and a vector left over from an earlier retry could match.
+* A mark stays set when its way is freed and is cleared only when the set
+  opens. No decision reads the mark of a free way.
+* A retry enters in any cycle after its wake request was decided, and any
+  request may enter in any cycle. This covers every round trip through a
+  slice and every order that the priority of stage 0 allows.
+
+A ghost records for every vector whether it is idle, sealing, parked, holding
+or releasing, waiting in its set's list, or has its retry sent or in the
+pipeline, and it records the holder and the seal order of each flow and the
+retries of each waiting vector. The checks are:
+
+=================== ============================================================================
+Checked             Property
+=================== ============================================================================
+every decision      at most one vector of a flow holds the lock, and the lock passes in seal order
+every decision      a vector parks or takes a way only when every older vector of its flow holds the lock or is parked, which is seal order across the wait list
+every decision      a retry is the token's vector and the head of its wait list, its set is not due, and a wake request finds a waiting vector at the head
+every decision      no waiting vector gets a third retry
+every decision      a release finds a lock, and the due queue never holds a set twice or overflows
+every state         at most one holder per flow, and at most one entry per flow
+empty pipeline      no seal is dropped: every vector is idle, holding, parked, waiting or has its retry sent
+empty pipeline      each parked list and each wait list links exactly its vectors from head to tail
+empty pipeline      no vector is parked behind a free lock, and an entry exists exactly when its flow has a holder
+empty pipeline      a set is due exactly when it is in the due queue, and a held token belongs to the head of its set's wait list
+empty pipeline      a closed set with a free way is due or its head has its retry
+liveness            from every state the table can drain with every vector idle
+liveness            from every state each waiting vector can take its lock or park
+=================== ============================================================================
+
+Liveness here means that a state with the property can be reached from every
+state. It does not mean that every schedule reaches one, so the model cannot
+show the unbounded wait of a seal whose set's holders keep parking (Wait
+bound). A release may enter in the cycle after its vector got the lock, which
+is sooner than the arbiter can send one.
+
+The model leaves out the interface registers and buffers, the retry register,
+the priority and round-robin of stage 0 (any order is possible), the done
+queues and the room rule, the slices and their lock request queues, and the
+hashing of flows into sets. A release enters only while a vector of its flow
+holds the lock. The due queue holds ``SETS`` entries, so it never wraps. The
+liveness properties are left out of ``lock_wait_marks`` and
+``lock_wait_two_sets``, because their proof does not finish in five minutes
+(``lock_wait_two_sets`` with them was stopped at 300 s), and of the planted
+faults, which fail on a safety check first. The planted fault of
+``lock_bad_due`` was also run once with the check of closed sets removed, to
+see the liveness property fail (see below). The release stall still acts in
+the model, because the next holder can release while the release that handed
+it the lock is in stage 6. It does not act on any
+decision, as ``lock_seven_stage`` without it shows (below).
+
+The five-stage pipeline and the drop of a seal in a full set are no longer
+part of the design, so the model no longer contains them, and the
+configurations ``lock_five_stage`` and ``lock_five_bad_forward`` were
+removed. The other configurations keep their names, and their seals now wait
+where they were dropped. ``lock_wait_drain`` is the smallest case in which seals
+wait. ``lock_seven_stage`` adds the flow whose three vectors wait behind
+another flow, where a seal of a flow that holds a marked way must join the
+list. ``lock_wait_two_sets`` is the smallest case with two closed sets, one of
+which frees a way while the other's head has the token.
 
 Run a configuration with ``make build/model/<name>.ok``, or all of them with
 ``make model``. The configurations are lines of ``model/configurations.txt``.
 
-====================== ============================================ ======== ============ ======== ===============================================
-Configuration          Settings                                     Expected States       Time     Result
-====================== ============================================ ======== ============ ======== ===============================================
-lock_five_stage        former five stages, 2 flows, 4 vectors       pass     1,239,069    34 s     pass
-lock_seven_stage       as built, 2 flows, 4 vectors, 1 way          pass     4,058,011    118 s    pass
-lock_seven_stage_drain as built, 1 flow, 3 vectors, liveness        pass     275,647      17 s     pass
-lock_seven_stage_ways  as built, 3 flows, 4 vectors, 2 ways         pass     1,003,429    40 s     pass
-lock_seven_stage_long  as built, 1 flow, 4 vectors, three threads   pass     25,023,423   235 s    pass
-lock_five_bad_forward  former five stages, forwarding off           fail     917          0 s      two vectors of one atomic flow hold the lock
-lock_bad_forward       forwarding off                               fail     3,109        0 s      two vectors of one atomic flow hold the lock
-lock_bad_history       history of 5                                 fail     13,954       1 s      undefined entry read used
-lock_bad_head_link     carried link ignored                         fail     43,565       1 s      parked list read for another head
-lock_bad_read_guard    written ways taken from reads                fail     25,022       1 s      undefined entry read used
-lock_bad_long_link     1 flow, 4 vectors, link dropped behind       fail     46,105       1 s      undefined parked link used
-                       a longer list
-====================== ============================================ ======== ============ ======== ===============================================
+====================== ============================================== ======== ========== ===== ===========================================
+Configuration          Settings                                       Expected States     Time  Result
+====================== ============================================== ======== ========== ===== ===========================================
+lock_wait_drain        1 way, 2 flows of 2 and 1 vectors, liveness    pass     101,923    5 s   pass
+lock_seven_stage       1 way, 2 flows of 3 and 1 vectors, liveness    pass     1,759,370  166 s pass
+lock_seven_stage_drain 1 way, 1 flow of 3 vectors, liveness           pass     12,556     1 s   pass
+lock_seven_stage_long  1 way, 1 flow of 4 vectors, liveness           pass     140,757    14 s  pass
+lock_seven_stage_ways  2 ways, 3 flows of 1 vector, liveness          pass     917,252    53 s  pass
+lock_wait_marks        2 ways, 3 flows of 2, 1 and 1 vectors          pass     18,188,070 195 s pass
+lock_wait_two_sets     2 sets of 1 way, 2 flows of 1 vector in each   pass     4,885,352  50 s  pass
+lock_bad_forward       forwarding off                                 fail     381        0 s   undefined entry read used
+lock_bad_history       history of 5                                   fail     353        0 s   undefined entry read used
+lock_bad_head_link     2 flows of 3 and 1 vectors, carried parked     fail     3,379      0 s   undefined parked link used
+                       link ignored
+lock_bad_read_guard    written ways taken from reads                  fail     488        0 s   undefined entry read used
+lock_bad_long_link     1 flow of 4 vectors, carried link dropped      fail     5,753      0 s   undefined parked link used
+                       behind a longer list
+lock_bad_wait_link     carried wait list link ignored                 fail     11,875     0 s   undefined wait list link used
+lock_bad_closed_park   2 flows of 3 and 1 vectors, a seal parks in a  fail     466,693    3 s   vector parked ahead of an older waiting
+                       closed set whenever its flow holds a way                                 vector of its flow
+lock_bad_retry_order   a retry without a way goes to the tail         fail     66,071     0 s   vector took a way ahead of an older waiting
+                                                                                                vector of its flow
+lock_bad_token_busy    2 sets as lock_wait_two_sets, a freed way      fail     409,115    4 s   closed set with a free way neither due nor
+                       makes its set due only while no token is out                             with its head's retry
+lock_bad_early_token   token freed at the wake request's decision     fail     59,580     0 s   retry decided while its set is due
+lock_bad_due           a freed way never makes its closed set due,    fail     1,026      0 s   closed set with a free way neither due nor
+                       liveness                                                                 with its head's retry
+====================== ============================================== ======== ========== ===== ===========================================
 
-The figures come from ``make build/model/<name>.ok MODEL_THREADS=1`` on
-commit 109a17e, so every line but ``lock_seven_stage_long``, which asks for
-three threads itself, ran on one thread. ``make model`` was not run as a
-whole for this change. Only a flow with four vectors reaches a seal that parks
-behind a list of two or more, which is where the carried link is kept, and
-with four vectors the liveness proof does not finish in five minutes, so
-``lock_seven_stage_long`` leaves it out.
+Unless its settings say otherwise, a configuration has one set of one way
+and two flows of 2 and 1 vectors, and it checks the liveness properties only
+where the settings say so. The figures come from
+``make build/model/<name>.ok MODEL_THREADS=3`` with the model of commit
+a5bfb58, each configuration on three threads. ``lock_wait_drain``,
+``lock_wait_marks`` and ``lock_wait_two_sets`` were run again after they got
+their names and gave the same state counts. With three threads the state count of a
+failing configuration changes from run to run, because the threads reach the
+error in a different order. ``make model`` was not run as a whole for this
+change.
+
+``lock_bad_token_busy`` fails in this order. Flow 1 takes the way of set 1
+and flow 0 that of set 0. A seal of flow 3 finds set 1 full and starts its
+wait list. The release of flow 1 frees the way and makes set 1 due. A seal of
+flow 2 finds set 0 full and starts its wait list. The wake request of set 1
+takes the token. The release of flow 0 frees the way of set 0 but, with the
+token out, leaves set 0 not due. The check fails as soon as the pipeline is
+empty. Once the retry of flow 3 is decided, the token is free and the due
+queue empty, and the head of set 0 waits beside a
+free way until a release of set 0, which no flow of set 0 can send.
+
+The liveness properties were seen to fail on ``lock_bad_due`` in a copy of
+the model without the check of closed sets, run by ``scripts/run_model.sh``
+with ``--deadlock-detection off``: both properties are violated after 13,138
+states. With deadlock detection on, as in every configuration, the same copy
+stops at a state that no rule leaves. ``lock_seven_stage`` with ``STALL``
+false (``scripts/run_model.sh`` with ``STALL=false DRAIN_CHECK=false``, 17 s
+on three threads) passes with 1,811,186 states instead of 1,759,370.
