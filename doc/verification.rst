@@ -335,8 +335,11 @@ slice link N/Q          a chained timeout takes the link in stage 4, an unlink o
 slice member pool       the lanes of a handle beat
 slice row chain         the second read of a row that is not the last one of its vector
 slice free lists        the word arrives at the ready registers
-lock table ways         stage 4 takes the way word without a guard from the history
-lock table parked links a hand-over takes the link of a head with more vectors parked
+lock table ways         stage 3 takes the way word for the link address, stage 4 for the flow state or stage 5
+                        for the free ways, each time without a guard or flow match from the history
+lock table set words    stage 4 takes the set word with no decision of its set in D1 to D5
+lock table links        a hand-over or a retry that leaves its wait list takes the link of a head with more
+                        vectors behind it, and no decision of the flow or set knows that link
 dispatch records        stage 3 matches a record that is not in flight (word B only with the record live),
                         or a fetch takes the generation and, with more records listed, the link
 ingress message FIFO    every fetch read

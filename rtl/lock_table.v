@@ -419,6 +419,7 @@ module lock_table (
   reg         r_waiting, r_due, r_list_linked;
   reg  [12:0] r_list_head, r_list_tail, r_list_link;
   reg  [3:0]  r_marks;
+  reg         r_set_read;
 
   always @* begin
     r_held   = 1'b0;
@@ -461,8 +462,10 @@ module lock_table (
     {r_marks, r_waiting, r_due, r_list_head, r_list_tail} = s4_set_word;
     r_list_linked = 1'b0;
     r_list_link   = 13'd0;
+    r_set_read    = 1'b1;
     for (j = 5; j >= 1; j = j - 1)
       if (s4_set_match[j]) begin
+        r_set_read    = 1'b0;
         r_marks       = history_marks[j];
         r_waiting     = history_waiting[j];
         r_due         = history_due[j];
@@ -715,6 +718,65 @@ module lock_table (
       $display("ERROR: %t lock_table: a second retry arrived", $time);
       $stop;
     end
+`endif
+
+`ifndef SYNTHESIS
+  // Carry each read that met a write of its word with its data. A way word
+  // is taken at stage 3 for the link address, at stage 4 for the flow state
+  // and at stage 5 for the free ways, so its use is carried on to stage 5.
+  // The set word is taken at stage 4 and a link at stage 5.
+  reg [3:0] way_collision [1:5];
+  reg [3:0] way_used_3, way_used_4;
+  reg       set_collision [1:4];
+  reg       link_collision_4, link_collision_5;
+  integer   stage;
+
+  always @(posedge clk) begin
+    for (w = 0; w < 4; w = w + 1)
+      way_collision[1][w] <= clearing ? clear_set == enter_set :
+                             history_entry_we[1] && history_way[1] == w[1:0] && history_set[1] == enter_set;
+    set_collision[1] <= clearing ? clear_set == enter_set : history_valid[1] && history_set[1] == enter_set;
+    for (stage = 2; stage <= 5; stage = stage + 1)
+      way_collision[stage] <= way_collision[stage - 1];
+    for (stage = 2; stage <= 4; stage = stage + 1)
+      set_collision[stage] <= set_collision[stage - 1];
+    link_collision_4 <= history_next_we && link_address(history_next_address) == link_read_address;
+    link_collision_5 <= link_collision_4;
+  end
+
+  // mark the way words taken from the read
+  reg [3:0] way_used;
+  always @(posedge clk)
+    for (w = 0; w < 4; w = w + 1) begin
+      way_used_3[w] <= s3_valid && s3_kind != KIND_RETRY && !s3_guard[w] && s3_flow_match == 4'd0;
+      way_used_4[w] <= way_used_3[w] ||
+                       s4_valid && !s4_guard_before[w] && s4_flow_match == 5'd0 &&
+                       !(s4_set_match[1] && history_entry_we[1] && history_way[1] == w[1:0]);
+    end
+
+  always @* begin
+    for (w = 0; w < 4; w = w + 1)
+      way_used[w] = way_used_4[w] ||
+                    s5_valid && !s5_taken_found[w] &&
+                    !(s5_set_match && history_entry_we[1] && history_way[1] == w[1:0]);
+  end
+
+  generate
+    for (way = 0; way < 4; way = way + 1) begin : way_check
+      read_collision_check #(.MEMORY(way == 0 ? "way 0" : way == 1 ? "way 1" : way == 2 ? "way 2" : "way 3")) check (
+        .clk(clk), .rst(rst), .collision(way_collision[5][way]), .used(way_used[way]));
+    end
+  endgenerate
+
+  read_collision_check #(.MEMORY("set word")) set_check (
+    .clk(clk), .rst(rst), .collision(set_collision[4]), .used(s4_valid && r_set_read));
+
+  // A link is taken only by a release that hands on a list of two or more
+  // and by a retry that leaves one, and only where no decision knows it.
+  read_collision_check #(.MEMORY("link")) link_check (
+    .clk(clk), .rst(rst), .collision(link_collision_5),
+    .used(s5_valid && s5_kind == KIND_RELEASE && cur_held && cur_parked && cur_head != cur_tail && !cur_linked ||
+          leave_list && cur_list_head != cur_list_tail && !cur_list_linked));
 `endif
 
   // done queues, one per slice
