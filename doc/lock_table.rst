@@ -197,6 +197,16 @@ set, and a second entry could then take the lock. The set word follows the
 same rule, and every decision writes the set word of its set, so any
 decision of the same set in D2 to D6 supplies the set state.
 
+In simulation every way block, the set block and the links carry a read
+collision check (the verification chapter, Block RAM read during write). Each
+flag travels with its read data and stops the run if that data is used. A way
+word is used at stage 3 for the link address, at stage 4 for the flow state
+and at stage 5 for the free ways, each time only where no guard or flow match
+replaces it. The set word is used at stage 4 when no decision of its set is in
+D1 to D5, and a link at stage 5 when a hand-over or a retry that leaves its
+wait list needs the link of a head with more vectors behind it and no decision
+supplies it.
+
 Decision
 --------
 
@@ -557,7 +567,7 @@ with fewer than 1,000 seals, 100 hand-overs, 100 waits, 100 retries, 100
 retries that leave the vector waiting, 100 seals parked in a closed set, 65
 sets due at once or 513 due pushes. It stops after 50 errors. The checks of the lock table itself stop
 the run on a second retry, a retry that is not the token's or a wake that
-finds no wait list.
+finds no wait list, and on a read collision whose data is used.
 
 On commit 823888b the three seeds pass:
 
@@ -590,6 +600,16 @@ token and the due queue still in use. The fault is planted and run with:
    sed 's/!(token_valid \&\& token_set == s5_set)/!token_valid/' rtl/lock_table.v > build/lock/fault/lock_table.v
    make lock-test LOCK_BUILD=build/lock/fault LOCK_SEEDS=1 \
      LOCK_RTL="build/lock/fault/lock_table.v rtl/lock_buffer.v rtl/dispatch_fifo.v"
+
+Each read collision check stops seed 1 in a copy of the RTL of commit 8ab9c38
+that drops one forwarding term, planted and run as above with
+``rtl/lib/read_collision_check.v`` added to ``LOCK_RTL``. The way checks stop
+at 5,455, 5,395, 5,655 and 650,195 ns when ``&& !(j == 4 && w == N)`` is added
+to the ``s3_guard`` condition for way N (0 to 3), the set word check at
+5,365 ns when the set merge loop of stage 4 starts at ``j = 4``, and the link
+check at 6,985 ns with ``r_linked = history_linked[j] && j != 2;``. The same
+change to ``r_list_linked`` passes seed 1, so on that seed no retry needs a
+wait list link written in the cycle of its read.
 
 The figures below are of the two-way table, whose testbench dropped seals in
 the full set instead (three flows in one set, and at least 10 drops).
