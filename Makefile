@@ -47,5 +47,5 @@ endif
 
 # every result from committed files, outside CI
 .PHONY: full
-full: model test-full coverage xcheck interfaces pnr-seeds crossings budgets ooc netlist-smoke
+full: model test-full test-seeds coverage xcheck interfaces pnr-seeds crossings budgets ooc netlist-smoke
 	$(MAKE) --no-print-directory run-record RUN_NAME=full

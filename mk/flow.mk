@@ -238,7 +238,7 @@ run-record:
 	@test -n "$(RUN_NAME)" || { echo "run-record: give RUN_NAME=short-name"; exit 1; }
 	$(PYTHON) scripts/run_record.py --name $(RUN_NAME) --summary $(PNR_DIR)/summary.txt \
 	  --ooc-summary build/ooc/summary.txt --picture $(PNR_DIR)/seed$(SEED)/placement.png \
-	  --units build/synth/units.txt --loop-paths $(PNR_DIR)/seed$(SEED)/loop_paths.txt $(if $(BEFORE),--before $(BEFORE))
+	  --units build/synth/units.txt --loop-paths $(PNR_DIR)/seed$(SEED)/loop_paths.txt --seeds $(TB_SEEDS_DIR) $(if $(BEFORE),--before $(BEFORE))
 
 # planted faults
 mutation-check:

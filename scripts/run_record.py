@@ -2,6 +2,7 @@
 # Run record
 
 import argparse
+import glob
 import datetime
 import os
 import re
@@ -77,6 +78,32 @@ def loop_section(path):
                     'scripts/loop_paths.py)::', ''] + ['   ' + line for line in text.splitlines()[2:]] + ['']
 
 
+def seeds_section(folder, unchecked):
+    """The result of the CI suite on each seed of make test-seeds, with its unlisted failures."""
+    lines = ['Testbench seeds', '---------------', '']
+    logs = sorted(glob.glob(os.path.join(folder, 'seed_*.log')) if folder else [],
+                  key=lambda path: int(re.search(r'seed_(\d+)', path).group(1)))
+    if not logs:
+        unchecked.append('make test-seeds left no logs%s.' % (' in %s' % folder if folder else ''))
+        return lines + ['No logs of ``make test-seeds``, so the suite was not run on other seeds.', '']
+    rows = [('Seed', 'Passed', 'Failed', 'Unlisted failures')]
+    for path in logs:
+        seed = re.search(r'seed_(\d+)', path).group(1)
+        with open(path) as handle:
+            text = handle.read()
+        counts = re.search(r'^(\d+) passed, (\d+) failed$', text, re.M)
+        known = re.search(r'^known failures: \d+ listed, (\d+) unlisted$', text, re.M)
+        if not counts or not known:
+            unchecked.append('seed %s of make test-seeds left no summary line.' % seed)
+            rows.append((seed, '-', '-', 'no summary'))
+            continue
+        unlisted = re.findall(r'^FAIL ([a-z0-9_]+):', text, re.M)
+        rows.append((seed, counts.group(1), counts.group(2), ' '.join(unlisted) if unlisted else 'none'))
+        if unlisted:
+            unchecked.append('seed %s of make test-seeds: unlisted failures %s.' % (seed, ', '.join(unlisted)))
+    return lines + ['The CI suite on each seed (``make test-seeds``, logs ``seed_N.log``):', ''] + table(rows) + ['']
+
+
 def main():
     parser = argparse.ArgumentParser(description='Copy the timing summary, utilization and placement picture of '
                                      'the latest full-size runs into runs/DATE-NAME/ with a README to complete.')
@@ -88,6 +115,7 @@ def main():
                         help='cells per unit instance, written by scripts/unit_table.py')
     parser.add_argument('--loop-paths', help='worst paths of the seal-and-dispatch loop, written by '
                         'scripts/loop_paths.py')
+    parser.add_argument('--seeds', help='folder of the testbench suite logs of make test-seeds, seed_N.log')
     parser.add_argument('--picture')
     parser.add_argument('--before', help='an earlier record to compare with')
     args = parser.parse_args()
@@ -148,6 +176,7 @@ def main():
         lines += table(rows) + ['']
     lines += unit_section(os.path.join(record, 'units.txt'))
     lines += loop_section(os.path.join(record, 'loop_paths.txt'))
+    lines += seeds_section(args.seeds, unchecked)
     if os.path.isfile(os.path.join(record, 'placement.png')):
         lines += ['.. image:: placement.png', '   :alt: placement of the committed seed, coloured by unit', '']
     lines += ['Failed or unchecked', '-------------------', '']

@@ -713,9 +713,9 @@ static void corner_lock_set(Bench& bench) {
   first.start(bench.now());
   bench.run_until(bench.now() + 10 * kUs);
   size_t holding = board.held_releases();
-  uint64_t drops = counters.since(102);
-  printf("    %zu of %u flows hold their locks, %llu vectors dropped with the lock table full\n", holding, count,
-         (unsigned long long)drops);
+  uint64_t joins = counters.since(102);
+  printf("    %zu of %u flows hold their locks, %llu seals joined the set's wait list\n", holding, count,
+         (unsigned long long)joins);
 
   // every flow sends a second vector once its lock is free
   board.worker().rule = nullptr;
@@ -724,14 +724,12 @@ static void corner_lock_set(Bench& bench) {
   second.start(bench.now() + 2 * kUs);
   bench.run_until(bench.now() + 10 * kUs);
   drain(bench, 5 * kUs, bench.now() + 40 * kUs);
-  drops = counters.since(102);
-  printf("    %llu vectors dropped with the lock table full in all\n", (unsigned long long)drops);
+  joins = counters.since(102);
+  printf("    %llu seals joined the set's wait list in all\n", (unsigned long long)joins);
   if (holding != count)
     bench.report().fail(bench.now(), format("%zu of %u atomic flows of one lock table set held their locks", holding,
                                             count));
-  if (drops)
-    bench.report().fail(bench.now(), format("%llu atomic vectors of one lock table set dropped with the lock table "
-                                            "full", (unsigned long long)drops));
+  // a vector lost for lack of room fails end_checks as a missing vector
   end_checks(bench);
 }
 
