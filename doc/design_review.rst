@@ -8,7 +8,10 @@ from the review of the architecture, rows S1 to S5 from a second review of the
 plan. Rows T1 to T8 come from the review of the two-cycle slot slice, rows T9
 and T10 from the review of its registered block RAM reads, and rows
 L1 to L7 from the review of the seven-stage lock table, both made on their
-chapters and models before their RTL. Rows W1 to W5 come from the review of
+chapters and models before their RTL. Rows F1 to F4 are shortfalls that
+release 1.0 listed among its own known issues, and rows L8 to L13 come from
+the review of the four-way lock table with wait lists, made on its chapter
+before its RTL. Rows W1 to W5 come from the review of
 the plan of weighted dispatch for the second release, and rows W6 to W12 from
 the review of its specification, both made before its RTL. The tests that
 rows W1 to W12 name are planned and have not been run. Their model runs have
@@ -330,6 +333,108 @@ in the README.
      - medium
      - The guard compares set and way.
      - Chapter text and the lock table RTL, scenario ``seal_release_offsets``.
+   * - F1
+     - The lock table held 1,024 locks in 512 sets of two ways against 2,048
+       records, so a third flow needing a lock in one set was dropped at seal
+       even with the table nearly empty, and ``release_storm_atomic`` dropped
+       1,024 of its 2,048 atomic vectors.
+     - high
+     - Four ways per set (2,048 locks), and a seal that finds its set full
+       joins the set's wait list and takes its lock by a retry through its
+       slice (chapter Lock table). No seal is dropped. A vector that waits for
+       a way misses the 2 µs bound, which the specification lists.
+     - Scenarios ``release_storm_atomic`` (passes), ``lock_set_eight``
+       (passes, 12 waits and retries) and ``corner_lock_set`` (listed: four of
+       eight flows of one set hold at once), ``make lock-test`` with two full
+       sets, ``make model`` runs ``lock_wait_*``.
+   * - F2
+     - The slice wrote the prev link through the port of the block that holds
+       record fields 4 to 6 in the cycle in which stage 2 could read the same
+       slot on the other port. With the write put back at that cycle, the
+       read-during-write check stops 14 of the 41 CI scenarios, so release 1.0
+       used undefined record data in ordinary traffic. The host statistics
+       took a collided read too.
+     - high
+     - Record columns B, C and P are written in the next apply cycle, and the
+       statistics slot takes the written word. Every block RAM of the design
+       has a simulation check that stops on a collided read whose data is
+       used (chapter Aggregator slice, Reads during writes).
+     - ``make read-collision-test`` (planted collision, stops
+       ``back_to_back_key``), the checks in every scenario, planted lock table
+       faults in ``make lock-test``.
+   * - F3
+     - The reference model took each flow's sequence number from the slice
+       trace, so a context path that repeated a number passed ``smoke``.
+     - medium
+     - The model numbers every flow's events in steering order and compares
+       the slices' numbers, and models the lock table's decisions and the
+       releases dropped at full ingress FIFOs from the ports.
+     - ``make refmodel-fault`` (planted numbering fault, fails ``smoke``),
+       ``make refmodel-test``.
+   * - F4
+     - Timed-out vectors behind the slice spacing, behind a frame waiting in
+       its slice's read-out and in two consecutive ticks, atomic vectors behind
+       lock requests or in a release storm, and count seals at the worst mix
+       missed 2 µs by design (2.03 to 2.34 µs), and three of the scenarios that
+       aimed at these cases no longer reached them.
+     - high
+     - The arbiter takes 5 to 8 cycles from head to grant (7 to 10 before), the
+       read-out switch 2 cycles (3), and a granted link no longer skips its
+       next turn. Events get one slot in two against timeouts alone. The cases
+       that still miss are listed in the specification and the README.
+     - Scenarios ``corner_two_ticks``, ``corner_timeout_readout``,
+       ``corner_timeout_spacing``, ``corner_count_share`` (passes),
+       ``corner_atomic_requests``, ``corner_atomic_storm``,
+       ``timeout_two_ticks``, ``slice_stall_events``, ``slice_case_23`` and
+       ``full_rate_timeouts``.
+   * - L8
+     - A busy set, once closed, never reopened: every vector of a flow holding
+       a way joined the wait list and needed its own retry, one retry served
+       the whole table, and a flow at one link's rate kept the set closed until
+       its slots overflowed.
+     - high
+     - A mark per way in the set word. In a closed set a seal whose flow holds
+       an unmarked way parks at once. The drain rate of closed sets is stated.
+     - ``make model`` runs ``lock_wait_marks`` and ``lock_bad_closed_park``,
+       scenario ``lock_set_eight``.
+   * - L9
+     - The slice chapter still admitted events up to 12 of 16 lock request
+       queue entries with a retry admitted on top, so a retry could overflow
+       the queue and stop every wait list.
+     - medium
+     - A retry goes from the apply stage straight to the lock table, ahead of
+       the queue and without a credit, and a simulation check stops on a push
+       into a full queue.
+     - Planted fault in the pipeline chapter (queue limit removed stops
+       ``lock_path_storm``), the check in every scenario.
+   * - L10
+     - No model or testbench had two closed sets, so a "token busy" shortcut
+       that leaves a set not due would have passed.
+     - medium
+     - The token is held for its set. The unit testbench has two full sets and
+       80 sets due at once.
+     - ``make lock-test`` with the token-busy fault (fails), ``make model``
+       runs ``lock_wait_two_sets`` and ``lock_bad_token_busy``.
+   * - L11
+     - The wait bound counted 512 retries instead of 513 and used an unloaded
+       retry round trip, about 1.1 ms under a release storm.
+     - low
+     - The bound uses 513 R, and a retry bypasses the slice's queue and goes
+       first at stage 0, so the loaded R is at most 178 cycles.
+     - Chapter Lock table, Wait bound (derivation only, not measured).
+   * - L12
+     - The capacity table counted flows holding locks where it meant flows
+       wanting them, and left out seals that wait only because their set is
+       closed.
+     - low
+     - The table counts active atomic flows and says that every seal of a
+       closed set waits.
+     - Specification, Capacity (text).
+   * - L13
+     - Counter 102 had three different definitions.
+     - low
+     - One name everywhere: atomic seal joined a lock table wait list.
+     - Scoreboard check of retries against counter 102 in every scenario.
    * - W1
      - Link take, the free record and the slice spacing were counted as
        eligibility, and a destination without an eligible head gave up its
