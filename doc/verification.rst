@@ -1044,7 +1044,7 @@ been measured.
 Scenario                 Outcome
 ======================== ============================================================================================
 capacity_atomic          passes. The second vector of the fill leaves 1,981 ns after its last member behind one older frame (2,038 ns on 012f2fb), because an ingress message that finds its queue idle now skips the block RAM
-lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. Lock decisions of timed-out atomic vectors wait behind hand-overs and timeouts in slice 0, so 20 timeout seals are late, 20 vectors are overtaken by the model's rule, which assumes a 16-cycle lock path, and one vector misses the 2 µs bound
+lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. On commit 60135c7, 17 timed-out atomic vectors are overtaken and 9 timeout seals are overdue because their lock decisions wait behind hand-overs in slice 0, and 4 parallel count-one vectors leave 2.10 to 2.34 µs after their last member, two behind no older frame (the worst mix of the slice's command budget)
 timeout_two_ticks        fails (known). The worst mix is reached in 4 of 6 rounds. The sixteenth seal of a round comes 58 cycles after its deadline against the 48 that the check applies (the two-tick case of the specification), and every vector leaves within 1.047 µs of its deadline less the frames ahead
 slice_stall_events       fails (known). Slice 0 leaves events waiting for up to 31 cycles (402 runs of 8 or more), and 6 count-sealed vectors leave 2.058 to 2.204 µs after their last member behind at most one older frame
 corner_two_ticks         passes. Reached in 1 of 10 rounds: the vector of destination 0, sealed last 58 cycles after its deadline with b = 14, leaves 1.889 µs after it behind a full frame, and 1.953 µs is the worst of the ten
