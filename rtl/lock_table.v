@@ -698,9 +698,18 @@ module lock_table (
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks once a clock edge has sampled the reset, because before it
+  // the state is the simulator's power-up values.
+  reg reset_seen;
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // check the token and the wait lists at each decision
   always @(posedge clk)
-    if (s5_valid) begin
+    if (reset_seen && s5_valid) begin
       if (s5_kind == KIND_RETRY && !(token_valid && token_known && token_vector == s5_vector &&
                                      cur_waiting && cur_list_head == s5_vector)) begin
         $display("ERROR: %t lock_table: retry for vector %h, which is not the token's head of its wait list",
@@ -714,7 +723,7 @@ module lock_table (
     end
 
   always @(posedge clk)
-    if (retry_arrived && retry_valid) begin
+    if (reset_seen && retry_arrived && retry_valid) begin
       $display("ERROR: %t lock_table: a second retry arrived", $time);
       $stop;
     end

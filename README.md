@@ -46,7 +46,10 @@ caught. Outside CI:
 | `make budgets` | LVDS, SRAM and host port budgets from the routed full design, after `make pnr-seeds` |
 | `make budgets-pinout` | the same budgets on the routed pinout check design |
 | `make model` | runs the Murphi models (needs `rumur`) |
-| `make test-full` | full-rate testbench runs |
+| `make test-full` | full-rate testbench runs, 10 ms of traffic each |
+| `make test-seeds` | the CI testbench suite on seeds 1 to 8 |
+| `make read-collision-test` | plants a block RAM read during a write and expects the check to stop it |
+| `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
 | `make coverage` | line coverage of the RTL by the testbench |
 | `make xcheck` | four-state check of the control outputs after reset (Icarus) |
 | `make pnr-seeds` | full place and route on the committed seed and three others |
