@@ -1174,6 +1174,17 @@ deadline behind a full frame, or the case is not reached), ``crc`` and
 ``reset_tx_last_word`` on two, and ``egress_down``, ``back_to_back_key``,
 ``chained_timeout_deadline`` and ``atomic`` on one.
 
+In the run of commit 0e89a9f (``runs/2026-12-23-release-candidate``), with
+the four-way lock table and the new slot order, seed 1 has no unlisted
+failure, ``corner_two_ticks`` fails on seeds 2 to 6 (reached and missed on
+seeds 2 and 5 at 2.039 and 2.028 µs, not reached on seeds 3, 4 and 6),
+``corner_count_share`` does not reach its case on seeds 5 and 6,
+``chained_timeout_deadline`` on seed 3 and ``back_to_back_key`` on seed 4
+fail as below, and seeds 7 and 8 stopped in bring-up on the lock table's new
+checks. With those checks armed after reset (commit 247ea7b), seed 8 has no
+unlisted failure and seed 7 fails ``capacity_atomic`` with four count-sealed
+vectors from 2.05 µs behind one older frame.
+
 On the RTL of commit 2070952, with the testbench corrections below, seed 1
 and seed 8 have no unlisted failure, and the other seeds keep the failures of
 this table (``make test-seeds TB_JOBS=5``).

@@ -64,182 +64,252 @@ run again when the content of its inputs changes.
 
 ## Status
 
-Release 1.0. Every clock meets its target on the committed seed (2) and on
-seeds 3 and 4 of the full-size run, and the bitstream of the committed seed
-packs. Seed 1 misses the core clock by 0.03 ns. The figures come from `make
-full` on a clean checkout of commit c12e63d (`runs/2026-12-22-release`), whose
-RTL is that of commit f839db0, and from a clean `.ci/run` of the same commit,
-unless a row names another commit. `make full`
-itself ends with a failure, because the slice misses its out-of-context
-target (see Open). The open items and known issues below give each miss with
-its reason.
+Release 1.1 candidate. The full-size run of commit 0e89a9f
+(`runs/2026-12-23-release-candidate`) meets every clock, hold too, on all four
+seeds, with core slack of 0.11 to 0.61 ns (94.70 to 99.42 MHz), and the
+committed seed's bitstream packs. The lock table now holds 2,048 locks and no
+atomic seal is dropped for lack of room, the block RAM read during a write is
+gone and checked on every block RAM, and the reference model numbers every
+flow's events itself. The release is not closed, because several 2 µs corners
+of the specification, the lock table's out-of-context target and the suite on
+seeds 2 to 8 are still open (see Open). The figures come from the steps of
+`make full` run on a clean checkout of commit 0e89a9f, and from a clean
+`.ci/run` of commit dc38c19, unless a row names another commit. The second
+release (weighted dispatch) is specified, reviewed and modelled, and has no
+RTL yet.
 
 **Met**
 
 | Item | Result | Source |
 |---|---|---|
-| Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed | `make pinout` |
-| Fit | 56,427 LUT4 equivalents (67.5%), 46,142 FF and 204 of 208 DP16KD after synthesis, with the ingress event FIFOs in block RAM | `make synth`, commit c12e63d |
-| Full-size timing | committed seed 2: core 94.96 MHz, `sram_clk` 205.42, slowest rx clock 479.85, slower tx side 190.01 MHz; seeds 3 and 4 meet every clock too (core 94.28 and 94.79 MHz); no hold violation on any seed; static placer and router1, 18 to 21 minutes of routing per seed | `make pnr-seeds`, commit c12e63d |
-| Bitstream | the committed seed's routed design packs (`ecppack --compress`) | `make pnr-seeds`, commit c12e63d |
-| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs), SRAM read capture in the I/O cells with 0.000 ns pad-to-cell skew | `make crossings`, commit c12e63d |
-| LVDS, SRAM and host budgets | on the routed full design of the committed seed: worst ingress margin 0.17 ns after drift, host port 9.15 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit c12e63d |
-| Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit c12e63d |
-| Out of context | ingress link 137.6 and 579.4 MHz, egress link 213.5 and 183.5 MHz, steering 181.5, context controller 148.2 and 220.1 MHz, lock table 139.2, arbiter 141.1, host port 149.5 MHz; every unit but the slice a third above its clocks | `make ooc`, heap placer, seed 1, commit c12e63d |
-| Testbench, CI suite | 37 of 41 scenarios pass, the 4 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit c12e63d |
-| Full rate | 62.502 M messages/s (52.640 M events and 9.863 M releases) with 96 flows, and 62.500 M/s with one flow at a link's rate beside full-rate links, no FIFO drop | `make test-full`, seed 1, commit c12e63d |
-| 2 µs bound | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.199 µs worst in `full_rate` (936 vectors), 1.141 µs in `single_flow` (829 vectors) | `make test-full`, seed 1, commit c12e63d |
-| Oldest-first grant | no vector overtaken in any scenario of either suite | `make test`, `make test-full`, seed 1, commit c12e63d |
-| Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1, commit c12e63d |
-| Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; no port takes a transfer in reset, and each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit c12e63d |
-| Host context access | `host_context` writes and reads context words through the registers in both banks, one SRAM request per access, and during calibration after a PHY reset | `make test`, seed 1, commit c12e63d |
-| Context initialization | every word of both banks written once with the fill word in 3.495 ms, busy and readiness around the fill, a planted skipped word caught | `make context-init-test`, commit d33491c |
-| Netlist smoke test | passes in 518 s: the synthesized netlist matches the RTL run at the pins vector by vector (152 vectors, 624 events, 18 host counters checked at the pins) | `make netlist-smoke`, commit c12e63d |
-| Line coverage | 98.5% of RTL lines (3,841 of 3,901) | `make coverage`, seed 1, commit c12e63d |
-| Four-state check | no unknown control output after reset | `make xcheck`, commit c12e63d |
-| Murphi models | 31 runs give their expected result: every configuration of the protocol, slice pipeline, lock table and context replay models passes and every bad variant fails | `make model`, commit c12e63d |
-| Reference model | 46 unit tests pass | `make refmodel-test`, commit c12e63d |
+| Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed; the pin and I/O lines of the constraints are unchanged since release 1.0 | `make pinout` |
+| Fit | 58,132 LUT4 equivalents (69.5%) and 207 of 208 DP16KD after synthesis | `make synth`, commit 0e89a9f |
+| Full-size timing | committed seed 2: core 97.48 MHz, `sram_clk` 183.65, slowest rx clock 420.34, slower tx side 173.46 MHz; seeds 1, 3 and 4 meet every clock too (core 99.42, 94.70 and 97.27 MHz); no hold violation on any seed; static placer and router1 | `make pnr-seeds`, commit 0e89a9f |
+| Seal-and-dispatch loop | worst routed slack on seed 2: slot read-modify-write 0.409 ns, lock checks 0.487 ns, credit arbiter 2.658 ns | `loop_paths.txt`, commit 0e89a9f |
+| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,808,312 bytes) | `make pnr-seeds`, commit 0e89a9f |
+| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs) | `make crossings`, commit 0e89a9f |
+| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 9.81 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit 0e89a9f |
+| Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit d9f3ea9 |
+| Out of context | ingress link 137.6 and 579.4 MHz, egress link 213.5 and 183.5 MHz, steering 181.5, context controller 148.2 and 220.1 MHz, arbiter 154.4, host port 155.9 MHz | `make ooc`, heap placer, seed 1, commit d9f3ea9 |
+| Lock table room | 2,048 locks in 512 sets of four ways, and a seal whose set is full waits in the set's list instead of being dropped: `release_storm_atomic` holds 2,048 atomic vectors at once, `lock_set_eight` sends 12 seals through the wait list | `make test`, seed 1, commit 60135c7 |
+| Read during write | no block RAM read meets a write of its word while its data is used, checked in every scenario; the planted collision stops `back_to_back_key` | `make test`, `make read-collision-test`, commit 60135c7 |
+| Reference model numbering | the model numbers every flow's events in steering order; a planted numbering fault fails `smoke` | `make refmodel-fault`, commit 8b680c3 |
+| Testbench, CI suite | 43 of 52 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit d9f3ea9 |
+| Full rate | 62.503 M messages/s for 10 ms (52.628 M events and 9.875 M releases) with 96 flows, and 62.503 M/s with one flow at a link's rate beside full-rate links, no FIFO drop; `full_rate_timeouts` keeps 62.510 M/s through the 4,096-key timeout burst of `capacity` | `make test-full`, seed 1, commit 0e89a9f |
+| Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit 0e89a9f |
+| 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit 0e89a9f |
+| Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm` | `make test`, `make test-full`, seed 1 |
+| Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1, commit d9f3ea9 |
+| Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit d9f3ea9 |
+| Host context access | `host_context` writes and reads context words in both banks, and a register write during a busy access is taken for the next command | `make test`, seed 1, commit d9f3ea9 |
+| Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught | `make context-init-test`, commit d33491c |
+| Netlist smoke test | passes in 607 s: the synthesized netlist matches the RTL run at the pins (147 vectors) | `make netlist-smoke`, commit d9f3ea9 |
+| Line coverage | 98.6% of RTL lines (4,144 of 4,204) | `make coverage`, seed 1, commit 0e89a9f |
+| Four-state check | no unknown control output after reset | `make xcheck`, commit d9f3ea9 |
+| Murphi models | 48 runs give their expected result: every configuration of the protocol, slice pipeline, four-way lock table, context replay and weighted dispatch models passes and every bad variant fails | `make model`, commit d9f3ea9 (three runs again alone, see the run record) |
+| Reference model | 53 unit tests pass | `make refmodel-test`, commit d9f3ea9 |
+| CI | a clean `.ci/run` passed its 14 steps in 427 s | commit dc38c19 |
 
 **Open**
 
 | Item | Best figure | Target |
 |---|---|---|
-| Core clock on seed 1 | 93.53 MHz (0.03 ns short), on the slice's per-destination count update | 93.75 MHz |
-| Slice out of context | 113.1 MHz on commit 7c460cc, 110.8 MHz on commit c12e63d (heap placer, seed 1) | 125 MHz |
-| Failing scenarios | 4 of 41 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
+| Slice out of context | 111.9 MHz on commit d9f3ea9, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
+| Lock table out of context | 113.8 MHz on commit d9f3ea9 (115.4 MHz on its branch) | 125 MHz |
+| 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
+| 2 µs, count seals while a slice takes more than 0.225 of the messages at the worst mix | 2.026 to 2.172 µs (`slice_stall_events`), 2.10 to 2.34 µs (`lock_path_storm`) | 2 µs |
+| 2 µs, vectors around the slice spacing | 2.022 to 2.117 µs (`corner_timeout_spacing`) | 2 µs |
+| 2 µs, two consecutive ticks of eight openings | 1.953 µs at seed 1, 2.028 and 2.039 µs at seeds 5 and 2 (`corner_two_ticks`); timeout seal 58 cycles after its deadline against 48 (`timeout_two_ticks`) | 2 µs |
+| 2 µs, atomic vector behind more than one lock request or in a release storm | not reached by `corner_atomic_requests` and `corner_atomic_storm` (1.963 and 1.705 µs); 1,986 ns plus one cycle per request and 2.27 µs by the specification | 2 µs |
+| 2 µs, atomic vector whose seal waits for a lock table way | until a holder of its set releases with nothing parked (lock table chapter, Wait bound) | 2 µs |
+| 2 µs, vectors behind two or more older frames | 99.03% of all count-sealed and timed-out vectors with credit and no lock leave within 2 µs in `full_rate` (worst 3.677 µs), 97.70% in `single_flow` (4.501 µs), 99.48% in `five_members`, 97.89% in `five_members_mixed` | 2 µs |
+| Eight lock-holding flows in one set at once | 4 at once, the other 4 wait (`corner_lock_set`) | 8 |
+| Vectors and handles | 1,024 vectors of 5 and 3,072 of 9 (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four slices | 4,096 vectors with 32,768 handles |
+| CI suite on seeds 2 to 8 | seed 8 clean; `corner_two_ticks` on seeds 2 to 6, `corner_count_share` on 5 and 6, `chained_timeout_deadline` on 3, `back_to_back_key` on 4, `capacity_atomic` on 7 (known issue 10) | no unlisted failure |
+| Failing scenarios | 9 of 52 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
 
 ## Known issues
 
 Each entry gives the figure, its source and what limits it.
 
-1. **Core clock margin at full size.** The core clock meets 93.75 MHz on three of the four seeds
-   with 0.06 to 0.14 ns of slack (94.28 to 94.96 MHz), and seed 1 misses it
-   at 93.53 MHz (`runs/2026-12-22-release`). The committed seed was moved
-   from 1 to 2 after the run of f839db0 in `runs/2026-12-22-router1` showed the
-   same figures, so that the released bitstream meets its clocks. A change of
-   RTL or placement can therefore lose a seed. The worst core paths are
-   about ten LUT levels with 8 to 9 ns of routing: the slice's per-destination
-   count update (from the read-out's handle increment through the count
-   address, the LUT RAM read and the adder into its write), which is spread
-   over up to 30 rows because the slices have no logic region, and the
-   dispatch records' issue choice. Placement estimates
-   (`scripts/placement_paths.py`) lie 15 to 20 MHz below the routed figures.
-   Before router1, no full-size run had finished routing: router2 stopped at
-   22,504 overused wires or more with the slice and centre regions
-   (`runs/2026-12-22-host-centre`), and at 6,581 after 110 iterations on the
-   placement of `runs/2026-12-22-router1`.
+1. **Core clock margin.** All four seeds meet 93.75 MHz with 0.11 to 0.61 ns
+   of slack (94.70 to 99.42 MHz, `runs/2026-12-23-release-candidate`), so a
+   change of RTL or placement can still lose a seed. On the committed seed
+   the worst loop paths are the slice's apply decision into its next data and
+   the lock table's link address, ten and eleven cells with most of the delay
+   in routing.
+   Placement estimates (`scripts/placement_paths.py`) lie 15 to 20 MHz below
+   the routed figures. router2 never converged on the full design, so every
+   run uses router1.
 2. **Transmit edge clock.** The 250 MHz edge clocks drive only the ODDRX2F
    cells of the egress links, which nextpnr does not time. Their timing rests
    on the I/O cell's own specification, not on a report.
-3. **Slice timing out of context.** The slice reaches 113.1 MHz (commit
-   7c460cc, heap placer, seed 1) and 110.8 MHz on commit c12e63d against
-   125 MHz, after four attempts: the
-   stage 5 queue tail selection moved to stage 4 (98.8 MHz), the two-cycle
-   slot pipeline (109.0 MHz), the packed memories with registered read-out
-   (107.3 MHz) and registered block RAM reads with D6/A6 forwarding (113.1
-   MHz). No worst path starts at a block RAM now; the decision stage, the
-   per-destination count update and the timeout list apply logic are about
-   eight LUT levels each. The row chain read still has no output register.
-4. **Slice block RAM.** A slice needs 45 DP16KD against the 42 of its design,
-   because the threaded free lists need the read cycle that the grant path
-   takes and the write cycle that the unlink writes take (pipeline chapter,
-   Free lists). To fit the device (204 of 208), the egress frame FIFOs stay in
-   32 entries of LUT RAM, while the ingress event FIFOs are back in block RAM.
-5. **Slice record read during a write.** The prev link is written one cycle
-   after the apply through the write port of the block that also holds record
-   fields 4 to 6 (limit, class, lookup way, first row), and that write can
-   fall on the slot that stage 2 reads. If a DP16KD returns undefined data for
-   the whole word in such a collision, these fields are wrong. The Murphi
-   model does not cover it and the ECP5 behaviour has not been confirmed. A
-   memory of its own for the prev link would remove it at one block per slice.
-6. **Slice command budget and seal bound.** A slice takes one command per two
-   cycles and gives events one slot in four at the worst mix. There the 2 µs
-   count-seal bound holds only with at most 3 events queued ahead, which a
-   slice with more than 0.225 of the messages exceeds while the worst mix
-   lasts. A timed-out vector leaves within 1.998 µs of its deadline behind one
-   frame, but 2.04 or 2.08 µs when the arbiter's turn is held by the slice
-   spacing, 2.35 µs when the frame ahead waits in its own slice's read-out, and
-   2.15 µs in the two-tick case (specification, Sealing). A flow set that puts more
-   than about 56% of the messages into one slice exceeds the slice's 46.9 M
-   commands/s.
-7. **Failing scenarios** (seed 1, listed in `tests/cases/known_failures.txt`):
-   `lock_path_storm` (lock decisions of timed-out atomic vectors wait behind
-   hand-overs and timeouts in slice 0), `timeout_two_ticks` and
-   `slice_stall_events` (their stimulus no longer reaches the worst mix or the
-   stall), and `release_storm_atomic` (item 8). Other seeds are not run in
-   CI. On seeds 4 and 7 the testbench stops during bring-up, on an assertion
-   in `lock_buffer` or `slice_event_fifo` at 10.7 ns that meets the random
-   power-up state before the reset reaches those checks; this happens on the
-   RTL before the latest changes too. The chapter's slice test cases 21 to 23 (registered reads) have no
-   scenario yet.
-8. **Lock table capacity.** The lock table holds 1,024 locks (512 sets of two
-   ways) against 2,048 records, so with credit limits above 1,024 in all,
-   atomic vectors are dropped at seal, and a third flow holding a lock in one
-   set is dropped even when the table is nearly empty (about even odds with
-   100 flows holding locks at once). It uses 7 DP16KD against a budget of 6.
-9. **Reference model gaps.** It does not model a vector dropped because the
-   lock table is full, nor a release dropped at a full ingress FIFO, and it
-   takes a flow's sequence from the slice trace, so it no longer checks how the
-   context controller numbers the events of a flow.
-10. **Chunks of four handles.** 1,024 vectors of 5 members and 3,072 of 9
+3. **Slice timing out of context.** The slice reaches 111.9 MHz on commit
+   d9f3ea9 (113.1 MHz at best, commit 7c460cc; heap placer, seed 1) against
+   125 MHz, after five attempts: the stage 5 queue tail selection moved to
+   stage 4, the two-cycle slot pipeline, packed memories with registered
+   read-out, registered block RAM reads with forwarding, and the two-cycle
+   count update (110.78 and 110.82 MHz before and after, the worst path being
+   elsewhere). The figure moves by about 6 MHz between seeds (105.6 to 114.6
+   MHz on one tree). The worst paths are the decision stage and the timeout
+   list apply logic, about nine LUT levels each. A read-out that serves four
+   jobs at once met the read-out corner but reached only 102.8 MHz and was
+   not kept.
+4. **Lock table timing out of context.** The four-way lock table reaches
+   113.8 MHz (commit d9f3ea9, heap placer, seed 1) against 125 MHz, from 139.2
+   MHz for the two-way table. The worst path runs from a seal's capture
+   register through the round-robin choice into the set block address, six
+   LUT levels with 6.8 of 8.7 ns in routing. Offering seals only from the head
+   register reached 121.3 MHz but adds a cycle to the atomic latency. At full
+   size its paths meet the core clock with 0.487 ns of slack.
+5. **Block RAM.** The design uses 207 of 208 DP16KD. A slice needs 45 against
+   the 42 of its design, because the threaded free lists need the read cycle
+   of the grant path and the write cycle of the unlink writes (pipeline
+   chapter, Free lists), and the lock table takes 10 against a budget of 6
+   (four way blocks, a set block and five link blocks). The egress frame FIFOs
+   stay in 32 entries of LUT RAM.
+6. **Waiting for a lock table way.** A set holds four locks, so a seal whose
+   set already has four holding flows, or whose set has a waiting seal,
+   joins the set's wait list and takes its lock by a retry through its slice.
+   No seal is dropped, but such a vector misses the 2 µs bound, which the
+   specification lists (Latency, Capacity gives how often: rare with 64
+   flows, about 14% with 1,024 active atomic flows). `corner_lock_set` has
+   only four of its eight flows holding at once. A flow can wait without bound
+   while every holder of its set keeps a vector parked at each release, and a
+   flow that took its way by a retry sends every seal through the wait list
+   while its set stays closed, at about 3.5 M vectors/s for all closed sets,
+   above which its slots fill and the destination's slot cap drops events.
+   The wait bound of the lock table chapter assumes a loaded retry round trip
+   of 178 cycles. Neither the model nor a scenario checks the unbounded wait,
+   the unit testbench keeps the decision queues at five entries or fewer, and
+   `lock_wait_marks` and `lock_wait_two_sets` run without the liveness
+   properties, whose proof does not finish in five minutes.
+7. **Slice command budget and seal bound.** A slice takes one command per two
+   cycles. Against timeouts alone, events now get one slot in two and the
+   count-seal bound holds up to a share of 0.45 of the messages, but while
+   sealing lock decisions also wait (the true worst mix) events get one slot
+   in four and the bound holds only up to 0.225: `slice_stall_events` gives
+   2.026 to 2.172 µs and `lock_path_storm` 2.10 to 2.34 µs. A timed-out vector
+   behind a frame that waits in its own slice's read-out leaves 2.167 to
+   2.199 µs after its deadline (`corner_timeout_readout`, `slice_case_23`),
+   vectors around the slice spacing 2.022 to 2.117 µs
+   (`corner_timeout_spacing`), and the two-tick case 2.028 and 2.039 µs on
+   seeds 5 and 2 (`corner_two_ticks`). The specification's figures with the
+   shorter grant path are 1.998 µs behind one frame, 2.04 or 2.08 µs with the
+   spacing, 2.35 µs with the read-out wait and 2.15 µs for two ticks. A flow
+   set that puts more than about 56% of the messages into one slice exceeds
+   the slice's 46.9 M commands/s.
+8. **Atomic vectors and the lock path.** An atomic vector whose flow holds no
+   lock, behind a full frame just started, meets 2 µs only with at most one
+   lock table request ahead of its seal (1,986 ns plus one cycle per request),
+   and can take 2.27 µs in a release storm. `corner_atomic_requests` and
+   `corner_atomic_storm` do not reach these cases, because the pins deliver
+   seals and releases together at no more than 0.67 per cycle. In
+   `lock_path_storm` 17 timed-out atomic vectors are reported overtaken and
+   9 timeout seals are late, because their lock decisions wait behind
+   hand-overs in slice 0.
+9. **Failing scenarios.** At seed 1, 9 of the 52 CI scenarios fail and are
+   listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8).
+   On other seeds (`make test-seeds`, run record) more fail, see item 10.
+10. **Other seeds.** `make test-seeds` (run record) has unlisted failures on
+    seeds 2 to 7. `corner_two_ticks` reaches its case on seeds 2 and 5 and
+    misses 2 µs there (2.039 and 2.028 µs, the specification's two-tick case)
+    and does not reach it on seeds 3, 4 and 6; `corner_count_share` (seeds 5
+    and 6) and `chained_timeout_deadline` (seed 3) do not reach their cases;
+    `back_to_back_key` (seed 4) steers its four keys into one slice and gets
+    10 back-to-back commits where it needs 20; in `capacity_atomic` (seed 7)
+    four count-sealed vectors behind one older frame miss 2 µs, from 2.05 µs,
+    which was not traced on this commit (item 11 gives the cause found on
+    commit 2070952). On seed 7 of commit 0e89a9f and seed 8 the run stopped in
+    bring-up on the lock table's new checks, fixed in commit 247ea7b, after
+    which seed 8 is clean. Seed 10, outside the target, failed bring-up on a
+    STATUS register check at 9.8 µs on commit 6b07fa0, which was not
+    investigated.
+11. **Equal-age grants.** A vector of a lower slice sealed in the same tick
+    wins the tie and can start its frame after a vector's own path, so the
+    vector left 2.045 µs after its last member (`capacity_atomic`, seed 7,
+    commit 2070952).
+    The specification's latency analysis does not count this case.
+12. **Slice timeout chain.** On seed 7 of `drift` (commit 2070952; it passes
+    on commit 247ea7b, whose slot order differs, so the fault is hidden, not
+    fixed), a list head was sealed by
+    an event while a timeout chain was in flight, and the chained timeouts
+    then followed the next links past the list head and were void seven
+    times in a row where the pipeline chapter allows two, so the head was
+    sealed 38 cycles after its deadline. With timeouts in every slot this is
+    unbounded, a possible livelock of one class. The fix changes the
+    registered read-address selects of the timeout slot resolution in the
+    slice and was not made. The void timeout of a list head opened by the
+    last apply (pipeline chapter, test case 24) has no scenario.
+13. **Reference model.** The model numbers events itself but does not predict
+    which context writes a core reset loses: after a core reset it takes each
+    flow's word from the SRAM and checks it against the last 64 numbered
+    arrivals of the bank. A host context write racing events of its flow is
+    not checked. No CI scenario reaches a release dropped at a full ingress
+    FIFO, so that path has only a unit test. `make refmodel-fault`,
+    `make read-collision-test` and the context planted faults are not CI
+    steps, and `read-collision-test` depends on the stimulus of
+    `back_to_back_key`.
+14. **Read-during-write checks.** Each memory's "data used" condition is
+    written by hand, so a wrong one would hide a collision. The retry path of
+    the lock table's link check has not been seen to fire on a planted fault,
+    and the counts of flagged but unused reads in the verification chapter
+    are of the two-way lock table.
+15. **Vectors and handles.** 1,024 vectors of 5 members and 3,072 of 9
     (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of
     the four slices (specification, Capacity).
-11. **Small vectors.** Vectors of one member leave at about one per 337 ns on
-    each egress link against 160 ns of wire time (commit 012f2fb), because
-    a link takes its next vector only after the last beat of the one before
-    and grants to one slice are spaced by 8 cycles. The slice's pop now comes
-    two cycles later and the arbiter's path from head to first beat three
-    cycles sooner, and the rate was not measured again.
-12. **Context controller.** The controller takes about 3,090 logic cells
+16. **Small vectors.** Vectors of one member leave at 242.3 ns per vector per
+    link against 160 ns of wire time (`single_member_spacing`, commit
+    0e89a9f), because a link takes its next vector only after the last beat
+    of the one before and grants to one slice are spaced.
+17. **Context controller.** The controller takes about 3,090 logic cells
     against an estimate of 2,000. The 36 data pins of a bank share one delay
     setting, so board skew between pins is not calibrated away, and the
     testbench models an exact 25 ps tap with no jitter or drift.
-13. **Default destination caps.** The reset values (320 slots and 2,560
+18. **Default destination caps.** The reset values (320 slots and 2,560
     handles per slice) let the four destinations of one link fill a whole
     slice, so an overloaded link is kept to its own destinations only with
     smaller caps, as scenario `egress_overload` sets them.
-14. **Resets.** A core reset loses context writes still in the core domain,
+19. **Resets.** A core reset loses context writes still in the core domain,
     so the sequence of such a flow repeats. The slices' timeouts are aligned
     to the tick's phase after reset; the time base starts its divider at 1 to
-    keep the bound of 14 + 4b cycles, and a one-cycle shift made timeouts up
-    to 23 cycles late in development. Nothing documents or checks this
-    dependency beyond the timeout scenarios.
-15. **Lock path latency.** An atomic vector behind a full frame stays within
-    2 µs only with at most 21 lock requests ahead of its seal; in a release
-    storm it can reach about 2.05 µs (lock table chapter, Latency).
-16. **Registered link boundaries.** Steering now serves each link queue at
-    most once per 7 cycles (4 before), the egress frame FIFO can hold 30 of
-    its 32 entries, grants in the 3 cycles after `tx_in_reset` rises are
-    discarded and reported as flushed, and a frame cut inside its 3-word
-    header by a link drop is treated by the testbench's frame parser as a
-    format error (`egress_down` passes at seed 1).
-17. **Host context access.** A host access reaches the context pipeline two
-    cycles later than before the boundary was registered, and the request's
-    flow, data and command are fixed when the controller acknowledges it. A
-    write of `CONTEXT_FLOW` or `CONTEXT_DATA` during a busy access is taken for
-    the next command (interface chapter, Requests that meet). A PHY reset can
-    add one count to the replayed-writes counter, because a write can now
-    leave in the cycle after the reset view rises and is then replayed. The
-    initialization command (3) takes 3.5 ms of simulated time, so it has no
-    top-level scenario and is tested by `make context-init-test` on the host
-    port and both controllers alone. The host port's wait for the acknowledge
-    to fall cannot be reached from the QSPI pins.
-18. **Checks with limits.** The netlist smoke test replaces the reference
-    model by a match at the pins against the RTL run of the same seed.
-    Nothing checks `now_tick` across its wrap at the top level (11.2 ms);
-    `make records-test` covers it in the dispatch records. The core paths
-    after placement (`scripts/placement_paths.py`) are an estimate from
-    nextpnr's distance formula and typical cell delays, not routed delays.
-    The specification's Latency tables count 5 to 8 cycles from head to
-    grant, 10 or 11 from grant to the first read-out beat and 3 through the
-    read-out switch to the link's capture, which gives about 0.74 µs before
-    the link wait and 0.83 µs for an atomic vector. An atomic vector whose
-    flow holds no lock, behind a full frame just started and more than one
-    lock table request ahead of its seal, misses 2 µs by design (1,986 ns
-    plus one cycle per request); the testbench has no scenario for this case.
-19. **Assumed figures.** Every datasheet figure in the budgets (DELAYF tap,
+    keep the bound of 14 + 4b cycles, and nothing documents or checks this
+    dependency beyond the timeout scenarios. No test covers a PHY or core
+    reset during the context initialization.
+20. **Registered link boundaries.** Steering serves each link queue at most
+    once per 7 cycles, the egress frame FIFO can hold 30 of its 32 entries,
+    grants in the 3 cycles after `tx_in_reset` rises are discarded and
+    reported as flushed, and a frame cut inside its 3-word header by a link
+    drop is treated by the testbench's frame parser as a format error.
+21. **Host context access.** A host access reaches the context pipeline two
+    cycles after its register write and its fields are fixed at the
+    acknowledge; a register write during a busy access is taken for the next
+    command, which rests on the 28 core cycles that a QSPI write takes and is
+    checked only during a PHY calibration. A PHY reset can add one count to
+    the replayed-writes counter. The initialization is tested on the host
+    port and both controllers alone (`make context-init-test`), whose SRAM
+    bus reads zero when undriven and whose clocks do not drift. The host
+    port's wait for the acknowledge to fall cannot be reached from the QSPI
+    pins.
+22. **Checks with limits.** The netlist smoke test replaces the reference
+    model by a match at the pins against the RTL run of the same seed. The
+    core paths after placement are an estimate from nextpnr's distance
+    formula and typical cell delays. The egress backlog of `five_members` is
+    measured from the model's records, not the design's queue counts.
+23. **Assumed figures.** Every datasheet figure in the budgets (DELAYF tap,
     IDDRX1F window, PLL phase, SRAM timing, pad delays) is assumed and marked
     so, and nextpnr models no clock network delay.
-20. **CI time.** A clean `.ci/run` of commit c12e63d passed its 13 steps in
-    386 s, with `make full` running beside it on the same machine, and one of
-    commit d968673, whose code is the same, in 298 s alone.
+24. **Second release.** Weighted dispatch with a strict-priority class is
+    specified (dispatch protocol chapter, Weighted dispatch; specification,
+    Weighted dispatch), reviewed (design review rows W1 to W12) and modelled
+    (`dispatch_*` runs), and has no RTL. The arbiter grew to 5,061 logic
+    cells with the shorter grant path, which leaves 142 of the 473 cells the
+    change may add against an estimate of 415, so the estimate and the rule's
+    snapshot must be worked out again for the new grant selection. In
+    weighted mode, weighted vectors lose the 2 µs bound (41.8 µs without
+    strict traffic, up to 870.7 µs with it), and a strict vector with a guard
+    turn due takes 3.03 µs (3.12 µs if atomic). The scenarios of the change
+    are planned, not written.
+25. **CI time.** A clean `.ci/run` of commit dc38c19 passed its 14 steps in
+    427 s, with `make full` running beside it. `lock-test` takes about two
+    minutes of it.
