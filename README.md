@@ -98,7 +98,7 @@ RTL yet.
 | Full rate | 62.503 M messages/s for 10 ms (52.628 M events and 9.875 M releases) with 96 flows, and 62.503 M/s with one flow at a link's rate beside full-rate links, no FIFO drop; `full_rate_timeouts` keeps 62.510 M/s through the 4,096-key timeout burst of `capacity` | `make test-full`, seed 1, commit 0e89a9f |
 | Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit 0e89a9f |
 | 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit 0e89a9f |
-| Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm` | `make test`, `make test-full`, seed 1 |
+| Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm` | `make test`, `make test-full`, seed 1, commits d9f3ea9 and 0e89a9f |
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1, commit d9f3ea9 |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit d9f3ea9 |
 | Host context access | `host_context` writes and reads context words in both banks, and a register write during a busy access is taken for the next command | `make test`, seed 1, commit d9f3ea9 |
