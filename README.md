@@ -72,9 +72,10 @@ atomic seal is dropped for lack of room, the block RAM read during a write is
 gone and checked on every block RAM, and the reference model numbers every
 flow's events itself. The release is not closed, because several 2 µs corners
 of the specification, the lock table's out-of-context target and the suite on
-seeds 2 to 8 are still open (see Open). The figures come from the steps of
+seeds 2 to 7 are still open (see Open). Commits after 0e89a9f change only
+simulation checks (inside `ifndef SYNTHESIS`), testbench files and documents. The figures come from the steps of
 `make full` run on a clean checkout of commit 0e89a9f, and from a clean
-`.ci/run` of commit dc38c19, unless a row names another commit. The second
+`.ci/run` of commit 4265017, unless a row names another commit. The second
 release (weighted dispatch) is specified, reviewed and modelled, and has no
 RTL yet.
 
@@ -108,7 +109,7 @@ RTL yet.
 | Four-state check | no unknown control output after reset | `make xcheck`, commit d9f3ea9 |
 | Murphi models | 48 runs give their expected result: every configuration of the protocol, slice pipeline, four-way lock table, context replay and weighted dispatch models passes and every bad variant fails | `make model`, commit d9f3ea9 (three runs again alone, see the run record) |
 | Reference model | 53 unit tests pass | `make refmodel-test`, commit d9f3ea9 |
-| CI | a clean `.ci/run` passed its 14 steps in 427 s | commit dc38c19 |
+| CI | a clean `.ci/run` passed its 14 steps in 266 s on an idle machine (427 s for commit dc38c19 beside the full-size run) | commit 4265017 |
 
 **Open**
 
@@ -310,6 +311,7 @@ Each entry gives the figure, its source and what limits it.
     strict traffic, up to 870.7 µs with it), and a strict vector with a guard
     turn due takes 3.03 µs (3.12 µs if atomic). The scenarios of the change
     are planned, not written.
-25. **CI time.** A clean `.ci/run` of commit dc38c19 passed its 14 steps in
-    427 s, with `make full` running beside it. `lock-test` takes about two
+25. **CI time.** A clean `.ci/run` of commit 4265017 passed its 14 steps in
+    266 s alone, and one of commit dc38c19 in 427 s with the full-size run
+    beside it. `lock-test` takes about two
     minutes of it.
