@@ -276,7 +276,7 @@ static Time run_full_length(Bench& bench, const std::vector<Traffic*>& sources, 
 }
 
 // 8 links at 7.8125 M frames/s each, 96 flows spread evenly over the 16 destinations
-static void full_rate(Bench& bench) {
+void full_rate(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   std::vector<FlowSpec> flows = spread_flows(bench, std::vector<unsigned>(96, 6), 1, 512);
   printf("    spread: 96 flows, 6 per destination, 24 per egress link, 48 per context bank\n");
@@ -291,7 +291,7 @@ static void full_rate(Bench& bench) {
 }
 
 // One link's rate on a single flow, with the other links at full rate beside it
-static void single_flow(Bench& bench) {
+void single_flow(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   FlowSpec hot;
   hot.flow = flow_in_bank(bench, 0);

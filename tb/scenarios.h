@@ -33,6 +33,10 @@ struct Registration {
 // brings the design up with the links, SRAM and host at their defaults
 void start_ready(Bench& bench);
 
+// full-rate runs, which other scenarios repeat with other register settings
+void full_rate(Bench& bench);
+void single_flow(Bench& bench);
+
 }  // namespace tb
 
 #endif

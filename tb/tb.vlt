@@ -73,3 +73,15 @@ public_flat_rd -module "aggregator_slice" -var "head_valid"
 // event handshake of each slice, to see a slice leave events waiting
 public_flat_rd -module "aggregator_slice" -var "event_valid"
 public_flat_rd -module "aggregator_slice" -var "event_ready"
+
+// heads, grants, pops, dispatch register copies and class counters, for the weighted dispatch scenarios
+public_flat_rd -module "aggregator_slice" -var "head_tick"
+public_flat_rd -module "dispatch_arbiter" -var "grant_valid"
+public_flat_rd -module "dispatch_arbiter" -var "grant_dest"
+public_flat_rd -module "dispatch_arbiter" -var "grant_link"
+public_flat_rd -module "dispatch_arbiter" -var "grant_flush"
+public_flat_rd -module "dispatch_arbiter" -var "pop_dest"
+public_flat_rd -module "dispatch_arbiter" -var "pop_count"
+public_flat_rd -module "dispatch_arbiter" -var "credit_ok"
+public_flat_rd -module "dispatch_arbiter" -var "dispatch_*"
+public_flat_rd -module "dispatch_arbiter" -var "class_increment"

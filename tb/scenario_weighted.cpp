@@ -1,0 +1,1457 @@
+// Weighted dispatch scenarios
+
+#include <algorithm>
+#include <map>
+#include <memory>
+#include <set>
+
+#include "common.h"
+#include "scenarios.h"
+#include "traffic.h"
+
+namespace tb {
+
+// figures of the specification, section Weighted dispatch
+constexpr Time kWord = 32 * kNs;
+constexpr unsigned kQuantum = 36;
+constexpr unsigned kLongestWords = 36;
+constexpr Time kLongestFrame = kLongestWords * kWord;
+constexpr Time kPathBefore = 730 * kNs;
+constexpr Time kPathBeforeAtomic = 820 * kNs;
+constexpr Time kCountBound = 2 * kUs;
+constexpr unsigned kResetGuard = 16;
+constexpr unsigned kMaxWeight = 255;
+
+// Grant loop behind a frame of one or two members. The link's first turn that can grant comes 20 cycles after the
+// grant, and the two turns after it meet the pending charge. A read-out that waits for three vectors of 18 beats in
+// its slice moves every step 54 cycles later, to the link's first turn from there.
+constexpr unsigned kTurnCycles = 4;
+constexpr unsigned kFirstTakeCycles = 20;
+constexpr unsigned kHeldTurns = 2;
+constexpr unsigned kShortLoopCycles = kFirstTakeCycles + kHeldTurns * kTurnCycles;
+constexpr unsigned kReadoutWaitCycles = 3 * 18;
+constexpr unsigned kLongLoopCycles =
+    (kShortLoopCycles + kReadoutWaitCycles + kTurnCycles - 1) / kTurnCycles * kTurnCycles;
+
+constexpr uint16_t kClassRegister = 0x0300;
+constexpr uint16_t kModeRegister = 0x0340;
+constexpr unsigned kClassCounter = 110;
+
+static double us(Time time) { return double(time) / kUs; }
+
+// a field of a flattened bus
+static uint32_t bus_field(const Probe& probe, unsigned lsb, unsigned width) {
+  uint64_t low = probe.read_word(int(lsb / 32));
+  uint64_t high = lsb % 32 + width > 32 ? probe.read_word(int(lsb / 32) + 1) : 0;
+  return uint32_t(((low | high << 32) >> (lsb % 32)) & ((uint64_t(1) << width) - 1));
+}
+
+// head a is older than or as old as head b
+static bool as_old(uint16_t tick_a, uint16_t tick_b) { return uint16_t(tick_b - tick_a) < 0x8000; }
+
+// Register settings of one link, as a scenario writes them
+struct LinkClasses {
+  bool weighted = false;
+  unsigned guard = kResetGuard;
+  bool strict[4] = {};
+  unsigned weight[4] = {1, 1, 1, 1};
+};
+
+static bool write_class(Bench& bench, unsigned dest, unsigned weight, bool strict) {
+  return host_write(bench, uint16_t(kClassRegister + 4 * dest), (weight & 0xFF) | (strict ? 0x100u : 0u));
+}
+
+static bool write_mode(Bench& bench, unsigned link, bool weighted, unsigned guard) {
+  return host_write(bench, uint16_t(kModeRegister + 4 * link), (weighted ? 1u : 0u) | (guard & 0x3F) << 8);
+}
+
+// the link's first destination strict-priority and the others at weights 1, 2 and 4
+static LinkClasses strict_first() {
+  LinkClasses classes;
+  classes.weighted = true;
+  classes.strict[0] = true;
+  classes.weight[1] = 1;
+  classes.weight[2] = 2;
+  classes.weight[3] = 4;
+  return classes;
+}
+
+static bool apply_classes(Bench& bench, unsigned link, const LinkClasses& classes) {
+  bool good = true;
+  for (unsigned position = 0; position < 4; ++position)
+    good = write_class(bench, 4 * link + position, classes.weight[position], classes.strict[position]) && good;
+  good = write_mode(bench, link, classes.weighted, classes.guard) && good;
+  printf("    link %u %s, guard %u:", link, classes.weighted ? "weighted" : "oldest-first", classes.guard);
+  for (unsigned position = 0; position < 4; ++position)
+    printf(" dest %u %s", 4 * link + position,
+           classes.strict[position] ? "strict" : format("w %u", classes.weight[position]).c_str());
+  printf("\n");
+  return good;
+}
+
+// time a frame of this many words keeps its link, with the grant loop of short frames
+static Time frame_hold(unsigned words, Time loop) { return std::max(Time(words) * kWord, loop); }
+
+// The specification's Tw for a weighted vector at this position of its link
+static Time weighted_bound(const LinkClasses& classes, unsigned position, unsigned shortest_words, bool strict_traffic,
+                           bool atomic, Time loop, bool print) {
+  Time visits = 0;
+  uint64_t others = 0;
+  for (unsigned other = 0; other < 4; ++other) {
+    if (other == position || classes.strict[other])
+      continue;
+    unsigned share = kQuantum * classes.weight[other];
+    visits += Time((share - 1) / shortest_words) * frame_hold(shortest_words, loop) + kLongestFrame;
+    others += (share + shortest_words - 1) / shortest_words;
+  }
+  Time strict_frames = strict_traffic ? Time(classes.guard) * Time(others + 1) * kLongestFrame : 0;
+  Time bound = (atomic ? kPathBeforeAtomic : kPathBefore) + kLongestFrame + visits + strict_frames;
+  if (print)
+    printf("    Tw of position %u: T0 %.2f + F %.3f + visits %.3f (m %u words, frame held %.3f us) + N %u x (R %llu + 1) "
+           "x F = %.3f us\n", position, us(atomic ? kPathBeforeAtomic : kPathBefore), us(kLongestFrame), us(visits),
+           shortest_words, us(frame_hold(shortest_words, loop)), strict_traffic ? classes.guard : 0,
+           (unsigned long long)others, us(bound));
+  return bound;
+}
+
+// A strict-priority vector with no older strict head: 2 us, or T0 + 2F when a guard turn was due
+static Time strict_bound(bool guard_turn, bool atomic) {
+  return guard_turn ? (atomic ? kPathBeforeAtomic : kPathBefore) + 2 * kLongestFrame : kCountBound;
+}
+
+// One grant as the arbiter's ports showed it
+struct Grant {
+  uint64_t cycle = 0;
+  Time time = 0;
+  unsigned link = 0;
+  unsigned dest = 0;
+  unsigned slice = 0;
+  bool flush = false;
+  bool weighted_mode = false;
+  bool strict = false;
+  bool weighted = false;
+  int members = -1;
+  uint32_t tag = 0;
+  size_t vector = SIZE_MAX;
+  uint64_t head_cycle = 0;
+  uint64_t oldest_cycle = 0;
+  Time oldest_time = 0;
+  // last cycle before the grant in which its link had no eligible head
+  uint64_t link_idle = 0;
+  unsigned words() const { return members < 0 ? 0 : unsigned(members) + 4; }
+};
+
+// Pointer and deficits of one link, kept from the update table of the specification
+struct Round {
+  unsigned pointer = 3;
+  int deficit[4] = {};
+  bool pending = false;
+  int peak = 0;
+};
+
+// Watches the arbiter's ports every core cycle: heads, grants, pops, register copies and class counters
+class DispatchWatch {
+ public:
+  explicit DispatchWatch(Bench& bench) : bench_(bench) {
+    heads_ = bench.design_all("head_valid");
+    ticks_ = bench.design_all("head_tick");
+    grant_valid_ = bench.design("grant_valid");
+    grant_dest_ = bench.design("grant_dest");
+    grant_link_ = bench.design("grant_link");
+    grant_flush_ = bench.design("grant_flush");
+    pop_valid_ = bench.design("pop_valid");
+    pop_dest_ = bench.design("pop_dest");
+    pop_count_ = bench.design("pop_count");
+    pop_tag_ = bench.design("pop_tag");
+    pop_flush_ = bench.design("pop_flush");
+    credit_ = bench.design("credit_ok");
+    up_ = bench.design("egress_up");
+    weighted_ = bench.design("dispatch_weighted");
+    strict_ = bench.design("dispatch_strict");
+    weight_ = bench.design("dispatch_weight");
+    guard_ = bench.design("dispatch_guard");
+    class_increment_ = bench.design("class_increment");
+    lock_release_ = bench.design("release_valid");
+    lock_release_flow_ = bench.design("release_flow");
+    std::vector<std::pair<const char*, const Probe*>> needed = {
+        {"grant_valid", &grant_valid_}, {"grant_dest", &grant_dest_}, {"grant_link", &grant_link_},
+        {"grant_flush", &grant_flush_}, {"pop_valid", &pop_valid_}, {"pop_dest", &pop_dest_},
+        {"pop_count", &pop_count_}, {"pop_tag", &pop_tag_}, {"pop_flush", &pop_flush_}, {"credit_ok", &credit_},
+        {"egress_up", &up_}, {"dispatch_weighted", &weighted_}, {"dispatch_strict", &strict_},
+        {"dispatch_weight", &weight_}, {"dispatch_guard", &guard_}, {"class_increment", &class_increment_},
+        {"release_valid", &lock_release_}, {"release_flow", &lock_release_flow_}};
+    for (const auto& entry : needed)
+      if (!entry.second->valid())
+        missing_ += std::string(missing_.empty() ? "" : ", ") + entry.first;
+    if (heads_.size() != 4 || ticks_.size() != 4)
+      missing_ += format("%shead_valid and head_tick of 4 slices (%zu and %zu found)", missing_.empty() ? "" : ", ",
+                         heads_.size(), ticks_.size());
+    for (auto& head : head_)
+      head = Head();
+  }
+
+  // a check that cannot see the arbiter fails
+  bool ready() {
+    if (missing_.empty())
+      return true;
+    bench_.report().fail(bench_.now(), "weighted dispatch checks cannot run, not visible: " + missing_);
+    return false;
+  }
+
+  void attach(std::shared_ptr<DispatchWatch> self) {
+    bench_.add_core_hook([self](uint64_t cycle, Time time) { self->cycle(cycle, time); });
+  }
+
+  std::vector<Grant> grants;
+  uint64_t delivered[16] = {};
+  uint64_t class_steps[16] = {};
+  Round round[4];
+  uint64_t rule_checks = 0;
+  std::map<uint32_t, uint64_t> lock_releases;
+
+  // register copies at the arbiter's ports, and the cycle they last changed
+  uint64_t registers_changed = 0;
+  std::vector<uint64_t> register_changes;
+
+  const SeenVector* vector_of(const Grant& grant) const {
+    return grant.vector == SIZE_MAX ? nullptr : &bench_.scoreboard().vectors()[grant.vector];
+  }
+
+ private:
+  struct Snapshot {
+    uint64_t cycle = 0;
+    uint64_t heads = 0;
+    uint64_t busy = 0;
+    uint16_t credit = 0;
+    uint8_t up = 0;
+    uint8_t weighted = 0;
+    uint16_t strict = 0;
+    uint8_t weight[16] = {};
+    uint8_t guard[4] = {};
+    uint16_t tick[64] = {};
+    bool same_registers(const Snapshot& other) const {
+      return weighted == other.weighted && strict == other.strict && std::equal(weight, weight + 16, other.weight) &&
+             std::equal(guard, guard + 4, other.guard);
+    }
+  };
+
+  struct Head {
+    bool valid = false;
+    uint16_t tick = 0;
+    uint64_t since = 0;
+    uint64_t oldest = 0;
+    Time oldest_time = 0;
+  };
+
+  static constexpr unsigned kRing = 16;
+  const Snapshot& at(uint64_t cycle) const { return ring_[cycle % kRing]; }
+
+  bool eligible(const Snapshot& snap, unsigned queue) const {
+    unsigned dest = queue % 16;
+    return (snap.heads >> queue & 1) && !(snap.busy >> queue & 1) &&
+           (!(snap.up >> (dest / 4) & 1) || (snap.credit >> dest & 1));
+  }
+
+  // eligible in each snapshot from G - 7 to G - 4, so that a cycle's slip never makes a failure
+  bool steady(uint64_t grant_cycle, unsigned queue) const {
+    for (uint64_t cycle = grant_cycle - 7; cycle <= grant_cycle - 4; ++cycle)
+      if (!eligible(at(cycle), queue))
+        return false;
+    return true;
+  }
+
+  bool steady_dest(uint64_t grant_cycle, unsigned dest) const {
+    for (unsigned slice = 0; slice < 4; ++slice)
+      if (steady(grant_cycle, 16 * slice + dest))
+        return true;
+    return false;
+  }
+
+  // head a goes before head b in oldest-first order
+  static bool before(const Snapshot& snap, unsigned a, unsigned b) {
+    if (snap.tick[a] != snap.tick[b])
+      return as_old(snap.tick[a], snap.tick[b]);
+    if (a % 16 != b % 16)
+      return a % 16 < b % 16;
+    return a / 16 < b / 16;
+  }
+
+  void sample(uint64_t cycle) {
+    Snapshot& snap = ring_[cycle % kRing];
+    Snapshot previous = at(cycle - 1);
+    snap.cycle = cycle;
+    snap.heads = 0;
+    for (unsigned slice = 0; slice < 4; ++slice) {
+      snap.heads |= (heads_[slice].read() & 0xFFFF) << (16 * slice);
+      for (unsigned dest = 0; dest < 16; ++dest)
+        snap.tick[16 * slice + dest] = uint16_t(bus_field(ticks_[slice], 16 * dest, 16));
+    }
+    snap.busy = busy_;
+    snap.credit = uint16_t(credit_.read());
+    snap.up = uint8_t(up_.read() & 15);
+    snap.weighted = uint8_t(weighted_.read() & 15);
+    snap.strict = uint16_t(strict_.read());
+    for (unsigned dest = 0; dest < 16; ++dest)
+      snap.weight[dest] = uint8_t(bus_field(weight_, 8 * dest, 8));
+    for (unsigned link = 0; link < 4; ++link)
+      snap.guard[link] = uint8_t(bus_field(guard_, 6 * link, 6));
+    if (cycle > 1 && !snap.same_registers(previous)) {
+      registers_changed = cycle;
+      register_changes.push_back(cycle);
+    }
+  }
+
+  // heads shown, and the cycle each became the oldest eligible head of its destination
+  void follow_heads(uint64_t cycle, Time time) {
+    const Snapshot& snap = at(cycle);
+    for (unsigned queue = 0; queue < 64; ++queue) {
+      Head& head = head_[queue];
+      bool valid = snap.heads >> queue & 1;
+      if (valid && (!head.valid || head.tick != snap.tick[queue])) {
+        head.since = cycle;
+        head.oldest = 0;
+      }
+      head.valid = valid;
+      head.tick = snap.tick[queue];
+    }
+    for (unsigned link = 0; link < 4; ++link) {
+      bool any = false;
+      for (unsigned queue = 0; queue < 64; ++queue)
+        any = any || ((queue % 16) / 4 == link && eligible(snap, queue));
+      if (!any)
+        idle_[link] = cycle;
+    }
+    for (unsigned dest = 0; dest < 16; ++dest) {
+      int oldest = -1;
+      for (unsigned slice = 0; slice < 4; ++slice) {
+        unsigned queue = 16 * slice + dest;
+        if (eligible(snap, queue) && (oldest < 0 || before(snap, queue, unsigned(oldest))))
+          oldest = int(queue);
+      }
+      for (unsigned slice = 0; slice < 4; ++slice) {
+        Head& head = head_[16 * slice + dest];
+        if (int(16 * slice + dest) != oldest)
+          head.oldest = 0;
+        else if (head.oldest == 0) {
+          head.oldest = cycle;
+          head.oldest_time = time;
+        }
+      }
+    }
+  }
+
+  // oldest-first grants and flush grants never overtake an eligible head
+  void check_overtaking(const Grant& grant, unsigned queue) {
+    const Snapshot& snap = at(grant.cycle - 5);
+    for (unsigned other = 0; other < 64; ++other) {
+      if (other == queue || (other % 16) / 4 != grant.link || !steady(grant.cycle, other))
+        continue;
+      if (before(snap, other, queue)) {
+        bench_.report().fail(grant.time, format("link %u %s grant to dest %u slice %u (tick %u) overtook dest %u slice "
+                                                "%u (tick %u)", grant.link, grant.flush ? "flush" : "oldest-first",
+                                                grant.dest, grant.slice, snap.tick[queue], other % 16, other / 16,
+                                                snap.tick[other]));
+        return;
+      }
+    }
+  }
+
+  // A weighted grant against the pointer and deficits. Each rule is applied only where every eligibility that it
+  // needs held through the snapshot window and the registers did not change in it.
+  void weighted_grant(const Grant& grant) {
+    const Snapshot& snap = at(grant.cycle - 5);
+    Round& state = round[grant.link];
+    unsigned position = grant.dest % 4;
+    unsigned pointer = state.pointer;
+    bool settled = registers_changed + 8 < grant.cycle;
+    auto weighted_dest = [&](unsigned spot) {
+      unsigned dest = 4 * grant.link + spot;
+      return !(snap.strict >> dest & 1);
+    };
+    if (settled) {
+      ++rule_checks;
+      unsigned pointer_dest = 4 * grant.link + pointer;
+      if (position != pointer && state.deficit[pointer] > 0 && weighted_dest(pointer) &&
+          steady_dest(grant.cycle, pointer_dest))
+        bench_.report().fail(grant.time, format("link %u: weighted grant to dest %u while dest %u held the pointer with "
+                                                "%d words and an eligible head", grant.link, grant.dest, pointer_dest,
+                                                state.deficit[pointer]));
+      if (position == pointer && state.deficit[pointer] <= 0)
+        for (unsigned spot = 0; spot < 4; ++spot)
+          if (spot != pointer && weighted_dest(spot) && steady_dest(grant.cycle, 4 * grant.link + spot)) {
+            bench_.report().fail(grant.time, format("link %u: dest %u kept the link at %d words while dest %u had an "
+                                                    "eligible head", grant.link, grant.dest, state.deficit[pointer],
+                                                    4 * grant.link + spot));
+            break;
+          }
+      if (position != pointer)
+        for (unsigned step = 1; step < 4; ++step) {
+          unsigned spot = (pointer + step) % 4;
+          if (spot == position)
+            break;
+          if (weighted_dest(spot) && steady_dest(grant.cycle, 4 * grant.link + spot)) {
+            bench_.report().fail(grant.time, format("link %u: the round passed dest %u, which had an eligible head, "
+                                                    "for dest %u", grant.link, 4 * grant.link + spot, grant.dest));
+            break;
+          }
+        }
+    }
+
+    // updates of a weighted grant
+    int quantum = int(kQuantum * std::max<unsigned>(snap.weight[grant.dest], 1));
+    if (position != pointer) {
+      state.deficit[pointer] = std::min(state.deficit[pointer], 0);
+      state.deficit[position] += quantum;
+      state.pointer = position;
+    } else if (state.deficit[pointer] <= 0) {
+      state.deficit[pointer] += quantum;
+    }
+    state.peak = std::max(state.peak, state.deficit[position]);
+    state.pending = true;
+  }
+
+  void cycle(uint64_t cycle, Time time) {
+    if (!missing_.empty())
+      return;
+
+    // grants
+    unsigned granted = unsigned(grant_valid_.read() & 15);
+    if (granted) {
+      Grant grant;
+      grant.cycle = cycle;
+      grant.time = time;
+      grant.slice = unsigned(__builtin_ctz(granted));
+      grant.dest = unsigned(grant_dest_.read() & 15);
+      grant.link = unsigned(grant_link_.read() & 3);
+      grant.flush = grant_flush_.read() & 1;
+      unsigned queue = 16 * grant.slice + grant.dest;
+      const Snapshot& snap = at(cycle - 5);
+      grant.weighted_mode = snap.weighted >> grant.link & 1;
+      grant.strict = grant.weighted_mode && !grant.flush && (snap.strict >> grant.dest & 1);
+      grant.weighted = grant.weighted_mode && !grant.flush && !grant.strict;
+      const Head& head = head_[queue];
+      grant.head_cycle = head.since;
+      grant.oldest_cycle = head.oldest ? head.oldest : head.since;
+      grant.oldest_time = head.oldest ? head.oldest_time : time - Time(cycle - head.since) * bench_.core_period();
+      grant.link_idle = idle_[grant.link];
+      if (grant.flush || !grant.weighted_mode)
+        check_overtaking(grant, queue);
+      if (grant.weighted)
+        weighted_grant(grant);
+      busy_ |= uint64_t(1) << queue;
+      pending_[queue] = grants.size();
+      grants.push_back(grant);
+    }
+
+    // pops, and the charge of a weighted grant
+    unsigned pops = unsigned(pop_valid_.read() & 15);
+    for (unsigned slice = 0; slice < 4; ++slice) {
+      if (!(pops >> slice & 1))
+        continue;
+      unsigned queue = 16 * slice + bus_field(pop_dest_, 4 * slice, 4);
+      auto found = pending_.find(queue);
+      if (found == pending_.end())
+        continue;
+      Grant& grant = grants[found->second];
+      grant.members = int(bus_field(pop_count_, 6 * slice, 6));
+      grant.tag = bus_field(pop_tag_, 32 * slice, 32);
+      if (!(pop_flush_.read() >> slice & 1))
+        by_tag_[grant.tag] = found->second;
+      if (grant.weighted) {
+        Round& state = round[grant.link];
+        state.deficit[grant.dest % 4] -= int(grant.words());
+        state.pending = false;
+      }
+      busy_ &= ~(uint64_t(1) << queue);
+      pending_.erase(found);
+    }
+
+    // a snapshot shows every grant seen up to its cycle as busy
+    sample(cycle);
+    follow_heads(cycle, time);
+
+    // vectors at the pins
+    const std::vector<SeenVector>& vectors = bench_.scoreboard().vectors();
+    for (; seen_ < vectors.size(); ++seen_) {
+      const eva::VectorHeader& header = vectors[seen_].frame.header;
+      ++delivered[header.dest & 15];
+      auto found = by_tag_.find(header.tag);
+      if (found != by_tag_.end()) {
+        grants[found->second].vector = seen_;
+        by_tag_.erase(found);
+      }
+    }
+
+    uint32_t steps = uint32_t(class_increment_.read());
+    for (unsigned bit = 0; bit < 16; ++bit)
+      class_steps[bit] += steps >> bit & 1;
+    if (lock_release_.read() & 1)
+      ++lock_releases[uint32_t(lock_release_flow_.read())];
+  }
+
+  Bench& bench_;
+  std::string missing_;
+  std::vector<Probe> heads_, ticks_;
+  Probe grant_valid_, grant_dest_, grant_link_, grant_flush_;
+  Probe pop_valid_, pop_dest_, pop_count_, pop_tag_, pop_flush_;
+  Probe credit_, up_, weighted_, strict_, weight_, guard_, class_increment_;
+  Probe lock_release_, lock_release_flow_;
+  Snapshot ring_[kRing];
+  Head head_[64];
+  uint64_t busy_ = 0;
+  uint64_t idle_[4] = {};
+  std::map<unsigned, size_t> pending_;
+  std::map<uint32_t, size_t> by_tag_;
+  size_t seen_ = 0;
+};
+
+static std::shared_ptr<DispatchWatch> watch_dispatch(Bench& bench) {
+  auto watch = std::make_shared<DispatchWatch>(bench);
+  watch->attach(watch);
+  return watch;
+}
+
+// Flows of one destination whose vectors a feeder starts one at a time, each of exactly its flow's count limit
+struct Lane {
+  unsigned dest = 0;
+  std::vector<uint32_t> flows;
+  unsigned backlog = 0;
+  Time interval = 0;
+  Time next = 0;
+  bool enabled = true;
+  uint64_t started = 0;
+  // vectors of the destination that other lanes started, or that left before this lane began
+  int64_t base = 0;
+};
+
+static Lane make_lane(Bench& bench, unsigned dest, eva::FlowClass flow_class, unsigned smallest, unsigned largest,
+                      unsigned per_size = 1) {
+  Lane lane;
+  lane.dest = dest;
+  for (unsigned members = smallest; members <= largest; ++members)
+    for (unsigned copy = 0; copy < per_size; ++copy) {
+      uint32_t flow = flow_in_bank(bench, lane.flows.size() & 1);
+      bench.scoreboard().define_flow(flow, make_context(flow_class, members, 0, 3));
+      lane.flows.push_back(flow);
+    }
+  return lane;
+}
+
+// Sends whole vectors of its lanes on the ingress links, keeping each lane's backlog or pace
+class Feeder : public Source {
+ public:
+  Feeder(Bench& bench, DispatchWatch& watch, std::vector<unsigned> links = {0, 1, 2, 3, 4, 5, 6, 7})
+      : bench_(bench), watch_(watch), links_(std::move(links)), jobs_(8) {}
+
+  size_t add(Lane lane) {
+    lanes_.push_back(std::move(lane));
+    return lanes_.size() - 1;
+  }
+  Lane& lane(size_t index) { return lanes_[index]; }
+  void start(Time from) {
+    running_ = true;
+    for (Lane& lane : lanes_)
+      lane.next = from;
+    bench_.schedule(from, this);
+  }
+  // no new vector starts, and those begun are finished
+  void stop() { running_ = false; }
+  bool idle() const {
+    for (const Job& job : jobs_)
+      if (job.left)
+        return false;
+    return true;
+  }
+
+  bool fire(Time time, int argument) override {
+    (void)argument;
+    for (unsigned link : links_) {
+      if (!bench_.scoreboard().ingress_up(link) || !bench_.ingress(link).clock_running(time))
+        continue;
+      Job& job = jobs_[link];
+      if (!job.left && running_)
+        pick(job, time);
+      if (job.left && bench_.ingress(link).queued_events() < 2) {
+        bench_.scoreboard().send_event(link, job.flow, job.dest, 64);
+        --job.left;
+      }
+    }
+    if (running_ || !idle())
+      bench_.schedule(time + 128 * kNs, this);
+    return false;
+  }
+
+ private:
+  struct Job {
+    uint32_t flow = 0;
+    unsigned dest = 0;
+    unsigned left = 0;
+  };
+
+  void pick(Job& job, Time time) {
+    for (size_t step = 0; step < lanes_.size(); ++step) {
+      Lane& lane = lanes_[(turn_ + step) % lanes_.size()];
+      if (!lane.enabled || lane.flows.empty())
+        continue;
+      bool due = lane.interval > 0 ? time >= lane.next
+                                   : int64_t(lane.started) + lane.base <
+                                         int64_t(watch_.delivered[lane.dest]) + int64_t(lane.backlog);
+      if (!due)
+        continue;
+      turn_ = (turn_ + step + 1) % lanes_.size();
+      uint32_t flow = lane.flows[bench_.random()() % lane.flows.size()];
+      job.flow = flow;
+      job.dest = lane.dest;
+      job.left = bench_.scoreboard().flow(flow)->count_limit;
+      ++lane.started;
+      lane.next += lane.interval;
+      return;
+    }
+  }
+
+  Bench& bench_;
+  DispatchWatch& watch_;
+  std::vector<unsigned> links_;
+  std::vector<Job> jobs_;
+  std::vector<Lane> lanes_;
+  size_t turn_ = 0;
+  bool running_ = false;
+};
+
+// Counters 110 to 125 of the links, read before and after
+struct ClassCounters {
+  uint32_t host[16] = {};
+  uint64_t steps[16] = {};
+};
+
+static ClassCounters read_class_counters(Bench& bench, const DispatchWatch& watch, unsigned link_mask) {
+  ClassCounters counters;
+  for (unsigned index = 0; index < 16; ++index) {
+    if (link_mask >> (index / 4) & 1)
+      read_counter(bench, kClassCounter + index, counters.host[index]);
+    counters.steps[index] = watch.class_steps[index];
+  }
+  return counters;
+}
+
+// Grants with a record and their words at the pins, by class, must match the counters and class_increment
+static void check_class_counters(Bench& bench, const DispatchWatch& watch, const ClassCounters& before,
+                                 unsigned link_mask, size_t first_grant) {
+  bench.run_until(bench.now() + 3 * kUs);
+  ClassCounters after = read_class_counters(bench, watch, link_mask);
+  uint64_t expected[16] = {};
+  for (size_t index = first_grant; index < watch.grants.size(); ++index) {
+    const Grant& grant = watch.grants[index];
+    if (grant.flush)
+      continue;
+    const SeenVector* vector = watch.vector_of(grant);
+    unsigned words = vector ? unsigned(vector->frame.handles.size()) + 4 : 0;
+    if (!vector)
+      bench.report().fail(bench.now(), format("link %u grant to dest %u at %.3f us reached no pin", grant.link,
+                                              grant.dest, us(grant.time)));
+    unsigned base = 4 * grant.link + (grant.strict ? 0 : 1);
+    ++expected[base];
+    expected[base + 2] += words;
+  }
+  for (unsigned index = 0; index < 16; ++index) {
+    if (!(link_mask >> (index / 4) & 1))
+      continue;
+    uint32_t read = after.host[index] - before.host[index];
+    uint64_t stepped = after.steps[index] - before.steps[index];
+    printf("    COUNTER[%u] link %u %s: host %u, class_increment %llu, pins %llu\n", kClassCounter + index, index / 4,
+           index % 4 == 0 ? "strict grants" : index % 4 == 1 ? "other grants" : index % 4 == 2 ? "strict words"
+                                                                                               : "other words",
+           read, (unsigned long long)stepped, (unsigned long long)expected[index]);
+    if (read != uint32_t(expected[index]) || stepped != expected[index])
+      bench.report().fail(bench.now(), format("COUNTER[%u] advanced by %u and class_increment by %llu, the pins show "
+                                              "%llu", kClassCounter + index, read, (unsigned long long)stepped,
+                                              (unsigned long long)expected[index]));
+  }
+}
+
+// strict grants in a row of one link between weighted grants
+static unsigned longest_strict_run(const DispatchWatch& watch, unsigned link, size_t first, unsigned& runs_at_guard,
+                                   unsigned guard) {
+  unsigned longest = 0;
+  unsigned run = 0;
+  runs_at_guard = 0;
+  for (size_t index = first; index < watch.grants.size(); ++index) {
+    const Grant& grant = watch.grants[index];
+    if (grant.link != link || grant.flush)
+      continue;
+    if (grant.strict) {
+      ++run;
+    } else {
+      runs_at_guard += run == guard;
+      run = 0;
+    }
+    longest = std::max(longest, run);
+  }
+  return longest;
+}
+
+// Waits of the weighted vectors of a link from the cycle each became its destination's oldest eligible head
+static void check_weighted_waits(Bench& bench, const DispatchWatch& watch, const LinkClasses& classes, unsigned link,
+                                 size_t first, size_t last, unsigned shortest_words, bool strict_traffic, Time loop) {
+  Time bounds[4][2] = {};
+  for (unsigned position = 0; position < 4; ++position)
+    if (!classes.strict[position])
+      for (int atomic = 0; atomic < 2; ++atomic)
+        bounds[position][atomic] =
+            weighted_bound(classes, position, shortest_words, strict_traffic, atomic != 0, loop, atomic == 0);
+  Time worst[4] = {};
+  unsigned checked = 0;
+  unsigned missed = 0;
+  for (size_t index = first; index < last && index < watch.grants.size(); ++index) {
+    const Grant& grant = watch.grants[index];
+    if (grant.link != link || !grant.weighted)
+      continue;
+    const SeenVector* vector = watch.vector_of(grant);
+    if (!vector)
+      continue;
+    bool atomic = vector->frame.header.flow_class == eva::FlowClass::atomic;
+    Time wait = Time(vector->frame.header_ps) * kPs - grant.oldest_time;
+    unsigned position = grant.dest % 4;
+    worst[position] = std::max(worst[position], wait);
+    ++checked;
+    if (wait > bounds[position][atomic] && missed++ < 5)
+      bench.report().fail(bench.now(), format("dest %u vector of %d members waited %.3f us from %.3f us, above Tw of "
+                                              "%.3f us", grant.dest, grant.members, us(wait), us(grant.oldest_time),
+                                              us(bounds[position][atomic])));
+  }
+  printf("    %u weighted vectors of link %u checked against Tw, %u above it, longest waits:", checked, link, missed);
+  for (unsigned position = 0; position < 4; ++position)
+    if (!classes.strict[position])
+      printf(" dest %u %.3f us (Tw %.3f)", 4 * link + position, us(worst[position]), us(bounds[position][0]));
+  printf("\n");
+  if (checked == 0)
+    bench.report().fail(bench.now(), format("no weighted vector of link %u reached the pins", link));
+}
+
+// words of each destination of a link among the frames of a window at the pins
+static void check_word_shares(Bench& bench, const DispatchWatch& watch, const LinkClasses& classes, unsigned link,
+                              size_t first, size_t last, const char* phase) {
+  uint64_t words[4] = {};
+  uint64_t frames = 0;
+  uint64_t total = 0;
+  for (size_t index = first; index < last; ++index) {
+    const Grant& grant = watch.grants[index];
+    if (grant.link != link || grant.flush || !watch.vector_of(grant))
+      continue;
+    unsigned frame_words = unsigned(watch.vector_of(grant)->frame.handles.size()) + 4;
+    words[grant.dest % 4] += frame_words;
+    total += frame_words;
+    ++frames;
+  }
+  unsigned weights = 0;
+  for (unsigned position = 0; position < 4; ++position)
+    weights += classes.strict[position] ? 0 : classes.weight[position];
+  printf("    %s: %llu frames, %llu words on link %u\n", phase, (unsigned long long)frames, (unsigned long long)total,
+         link);
+  for (unsigned position = 0; position < 4; ++position) {
+    if (classes.strict[position])
+      continue;
+    double share = total ? double(words[position]) / double(total) : 0;
+    double target = double(classes.weight[position]) / weights;
+    double error = (share - target) / target;
+    printf("      dest %u weight %u: %llu words, share %.4f against %.4f, %+.2f%%\n", 4 * link + position,
+           classes.weight[position], (unsigned long long)words[position], share, target, 100 * error);
+    if (std::abs(error) > 0.05)
+      bench.report().fail(bench.now(), format("%s: dest %u share %.4f is %.2f%% from %.4f", phase, 4 * link + position,
+                                              share, 100 * error, target));
+  }
+}
+
+static void finish_run(Bench& bench, Feeder& feeder, Time limit, bool all_delivered = true) {
+  feeder.stop();
+  bench.run_while_not([&]() { return feeder.idle(); }, bench.now() + limit);
+  drain(bench, 5 * kUs, bench.now() + limit);
+  if (all_delivered)
+    check_all_delivered(bench, bench.now());
+  bench.scoreboard().print_summary(stdout);
+  check_clean_links(bench);
+}
+
+static void print_rule_checks(const DispatchWatch& watch, unsigned link) {
+  const Round& state = watch.round[link];
+  printf("    %llu weighted grants checked against the pointer and deficits, link %u pointer at dest %u, deficits %d %d "
+         "%d %d words, highest %d\n", (unsigned long long)watch.rule_checks, link, 4 * link + state.pointer,
+         state.deficit[0], state.deficit[1], state.deficit[2], state.deficit[3], state.peak);
+}
+
+// Link 0 at weights 1, 2, 4 and 8, every destination saturating, first with frames of 1 to 32 members, then of 32
+static void weighted_share(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  LinkClasses classes;
+  classes.weighted = true;
+  for (unsigned position = 0; position < 4; ++position)
+    classes.weight[position] = 1u << position;
+  apply_classes(bench, 0, classes);
+  ClassCounters before = read_class_counters(bench, *watch, 1);
+  size_t first_grant = watch->grants.size();
+
+  // phase 1, frames drawn per vector
+  constexpr uint64_t kDrawnFrames = 10000;
+  constexpr uint64_t kLongFrames = 2000;
+  constexpr uint64_t kSettle = 100;
+  Feeder feeder(bench, *watch);
+  std::vector<size_t> drawn;
+  std::vector<size_t> long_lanes;
+  for (unsigned dest = 0; dest < 4; ++dest) {
+    Lane lane = make_lane(bench, dest, dest == 3 ? eva::FlowClass::ordered : eva::FlowClass::parallel, 1, 32);
+    lane.backlog = 12;
+    drawn.push_back(feeder.add(lane));
+  }
+  feeder.start(bench.now());
+  auto link_frames = [&]() {
+    uint64_t frames = 0;
+    for (size_t index = first_grant; index < watch->grants.size(); ++index)
+      frames += watch->grants[index].link == 0 && watch->vector_of(watch->grants[index]) != nullptr;
+    return frames;
+  };
+  size_t phase_one_first = 0;
+  Time start = bench.now();
+  bench.run_while_not([&]() { return link_frames() >= kSettle; }, start + 2000 * kUs, 20 * kUs);
+  phase_one_first = watch->grants.size();
+  bench.run_while_not([&]() { return link_frames() >= kSettle + kDrawnFrames; }, start + 20000 * kUs, 50 * kUs);
+  size_t phase_one_last = watch->grants.size();
+
+  // phase 2, frames of 32 members once every drawn vector has left
+  for (size_t index : drawn)
+    feeder.lane(index).enabled = false;
+  for (unsigned dest = 0; dest < 4; ++dest) {
+    Lane lane = make_lane(bench, dest, eva::FlowClass::parallel, 32, 32, 4);
+    lane.backlog = 6;
+    lane.base = int64_t(feeder.lane(drawn[dest]).started);
+    long_lanes.push_back(feeder.add(lane));
+  }
+  uint64_t drawn_started = 0;
+  for (size_t index : drawn)
+    drawn_started += feeder.lane(index).started;
+  bench.run_while_not(
+      [&]() {
+        uint64_t delivered = 0;
+        for (unsigned dest = 0; dest < 4; ++dest)
+          delivered += watch->delivered[dest];
+        return delivered >= drawn_started;
+      },
+      bench.now() + 2000 * kUs, 10 * kUs);
+  uint64_t frames_at_switch = link_frames();
+  bench.run_while_not([&]() { return link_frames() >= frames_at_switch + kLongFrames + 2 * kSettle; },
+                      bench.now() + 5000 * kUs, 50 * kUs);
+  finish_run(bench, feeder, 500 * kUs);
+
+  // the 32-member window starts behind the last drawn frame
+  size_t phase_two_first = phase_one_last;
+  for (size_t index = phase_one_last; index < watch->grants.size(); ++index) {
+    const Grant& grant = watch->grants[index];
+    if (grant.link == 0 && grant.members >= 0 && grant.members != 32)
+      phase_two_first = index + 1;
+  }
+  size_t phase_two_last = phase_two_first;
+  uint64_t long_frames = 0;
+  for (; phase_two_last < watch->grants.size() && long_frames < kLongFrames; ++phase_two_last)
+    long_frames += watch->grants[phase_two_last].link == 0 && !watch->grants[phase_two_last].flush;
+  if (long_frames < kLongFrames)
+    bench.report().fail(bench.now(), format("only %llu frames of 32 members followed the drawn ones",
+                                            (unsigned long long)long_frames));
+
+  check_word_shares(bench, *watch, classes, 0, phase_one_first, phase_one_last, "frames of 1 to 32 members");
+  check_word_shares(bench, *watch, classes, 0, phase_two_first, phase_two_last, "frames of 32 members");
+  print_rule_checks(*watch, 0);
+  check_class_counters(bench, *watch, before, 1, first_grant);
+}
+
+// Link 1 with destination 4 strict-priority beside three weighted destinations that saturate
+static void strict_beside_weighted(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  LinkClasses classes = strict_first();
+  apply_classes(bench, 1, classes);
+  ClassCounters before = read_class_counters(bench, *watch, 2);
+  size_t first_grant = watch->grants.size();
+  Time loop = Time(kLongLoopCycles) * bench.core_period();
+
+  // part 1, destination 4 at a third of the link
+  Feeder feeder(bench, *watch);
+  Lane strict_lane = make_lane(bench, 4, eva::FlowClass::ordered, 32, 32, 4);
+  strict_lane.interval = 3 * kLongestFrame;
+  size_t strict_index = feeder.add(strict_lane);
+  for (unsigned dest = 5; dest < 8; ++dest) {
+    Lane lane = make_lane(bench, dest, eva::FlowClass::parallel, 32, 32, 4);
+    lane.backlog = 6;
+    feeder.add(lane);
+  }
+  feeder.start(bench.now());
+  bench.run_until(bench.now() + 200 * kUs);
+  size_t part_two_first = watch->grants.size();
+
+  // part 2, destination 4 saturating too
+  feeder.lane(strict_index).interval = 0;
+  feeder.lane(strict_index).backlog = 6;
+  bench.run_until(bench.now() + 420 * kUs);
+  size_t part_two_last = watch->grants.size();
+  finish_run(bench, feeder, 200 * kUs);
+
+  // strict vectors of part 1 with no older strict head, from their last member
+  unsigned checked = 0;
+  unsigned with_guard = 0;
+  Time worst = 0;
+  for (size_t index = first_grant; index < part_two_first; ++index) {
+    const Grant& grant = watch->grants[index];
+    const SeenVector* vector = watch->vector_of(grant);
+    if (grant.link != 1 || !grant.strict || !vector || vector->frame.header.reason != eva::SealReason::count)
+      continue;
+
+    // a strict grant between its last member and its own grant was an older strict head, and a weighted grant
+    // chosen after its head was shown was a guard turn
+    bool older = false;
+    bool guard_turn = false;
+    for (size_t other = first_grant; other < index; ++other) {
+      const Grant& before = watch->grants[other];
+      older = older || (before.link == 1 && before.strict && before.time > vector->last_member);
+      guard_turn = guard_turn || (before.link == 1 && before.weighted && before.cycle > grant.head_cycle + 5);
+    }
+    if (older)
+      continue;
+    bool atomic = vector->frame.header.flow_class == eva::FlowClass::atomic;
+    Time bound = strict_bound(guard_turn, atomic);
+    Time latency = latency_of(*vector);
+    worst = std::max(worst, latency);
+    ++checked;
+    with_guard += guard_turn;
+    if (latency > bound)
+      bench.report().fail(Time(vector->frame.header_ps) * kPs,
+                          format("strict vector of dest 4 left %.3f us after its last member, bound %.3f us%s",
+                                 us(latency), us(bound), guard_turn ? " with a guard turn" : ""));
+  }
+  printf("    part 1: %u strict vectors with no older strict head, %u of them behind a guard turn, longest %.3f us "
+         "(bounds %.3f and %.3f us)\n", checked, with_guard, us(worst), us(strict_bound(false, false)),
+         us(strict_bound(true, false)));
+  if (checked == 0)
+    bench.report().fail(bench.now(), "part 1 checked no strict vector");
+
+  // part 2, the guard and the weighted waits
+  unsigned at_guard = 0;
+  unsigned longest = longest_strict_run(*watch, 1, part_two_first, at_guard, classes.guard);
+  printf("    part 2: longest run of strict grants %u, %u runs of exactly N = %u\n", longest, at_guard, classes.guard);
+  if (longest > classes.guard)
+    bench.report().fail(bench.now(), format("%u strict grants in a row, guard N is %u", longest, classes.guard));
+  if (at_guard == 0)
+    bench.report().fail(bench.now(), "the guard was never reached, so part 2 did not saturate");
+  check_weighted_waits(bench, *watch, classes, 1, part_two_first, part_two_last, kLongestWords, true, loop);
+  print_rule_checks(*watch, 1);
+  check_class_counters(bench, *watch, before, 2, first_grant);
+}
+
+// An atomic vector waits behind strict traffic for weighted destination 1 while its next vector waits for link 2
+static void atomic_behind_strict(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  LinkClasses classes;
+  classes.weighted = true;
+  classes.strict[0] = true;
+  apply_classes(bench, 0, classes);
+  Time loop = Time(kLongLoopCycles) * bench.core_period();
+  Time bound = weighted_bound(classes, 1, kLongestWords, true, true, loop, true);
+
+  Feeder feeder(bench, *watch);
+  Lane strict_lane = make_lane(bench, 0, eva::FlowClass::parallel, 32, 32, 4);
+  strict_lane.backlog = 6;
+  feeder.add(strict_lane);
+  feeder.start(bench.now());
+  bench.run_until(bench.now() + 15 * kUs);
+
+  constexpr unsigned kRounds = 3;
+  std::vector<uint32_t> flows;
+  for (unsigned round = 0; round < kRounds; ++round) {
+    uint32_t flow = flow_in_bank(bench, round & 1);
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 32, 0, 3));
+    flows.push_back(flow);
+
+    // vector 1 for destination 1, then vector 2 for destination 8 once vector 1 holds the lock
+    for (unsigned member = 0; member < 32; ++member)
+      board.send_event(member % 8, flow, 1, 64);
+    bench.run_until(bench.now() + 3 * kUs);
+    for (unsigned member = 0; member < 32; ++member)
+      board.send_event(member % 8, flow, 8, 64);
+    bench.run_while_not([&]() { return board.vectors_of(flow).size() >= 2; }, bench.now() + 200 * kUs, 1 * kUs);
+    bench.run_until(bench.now() + 5 * kUs);
+  }
+  finish_run(bench, feeder, 200 * kUs);
+
+  for (uint32_t flow : flows) {
+    const Grant* first = nullptr;
+    unsigned strict_before = 0;
+    for (const Grant& grant : watch->grants) {
+      const SeenVector* vector = watch->vector_of(grant);
+      if (vector && vector->frame.header.flow == flow && grant.dest == 1)
+        first = &grant;
+    }
+    std::vector<const SeenVector*> vectors = board.vectors_of(flow);
+    if (!first || vectors.size() != 2) {
+      bench.report().fail(bench.now(), format("flow %05x: %zu vectors at the pins, vector 1 %s", flow, vectors.size(),
+                                              first ? "granted" : "not granted"));
+      continue;
+    }
+    for (const Grant& grant : watch->grants)
+      strict_before += grant.strict && grant.link == 0 && grant.cycle > first->oldest_cycle && grant.cycle < first->cycle;
+    const SeenVector* one = watch->vector_of(*first);
+    const SeenVector* two = vectors[0] == one ? vectors[1] : vectors[0];
+    Time wait = Time(one->frame.header_ps) * kPs - first->oldest_time;
+    printf("    flow %05x: vector 1 waited %.3f us behind %u strict grants (Tw %.3f us), released at %.3f us, vector 2 "
+           "for dest %u left at %.3f us\n", flow, us(wait), strict_before, us(bound), us(one->release_sent),
+           two->frame.header.dest, double(two->frame.header_ps) / 1e6);
+    if (wait > bound)
+      bench.report().fail(bench.now(), format("flow %05x vector 1 waited %.3f us, above Tw of %.3f us", flow, us(wait),
+                                              us(bound)));
+    if (two->frame.header.dest != 8 || one->release_sent < 0 || Time(two->frame.header_ps) * kPs < one->release_sent)
+      bench.report().fail(bench.now(), format("flow %05x vector 2 left before the release of vector 1", flow));
+  }
+}
+
+// Link 3 with one-member weighted frames, beside full vectors of the same slices, then between strict frames
+static void weighted_short_frames(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  LinkClasses classes = strict_first();
+  apply_classes(bench, 3, classes);
+  Time loop = Time(kLongLoopCycles) * bench.core_period();
+
+  // the one-member vectors have ingress links 6 and 7 to themselves
+  Feeder feeder(bench, *watch, {6, 7});
+  for (unsigned dest = 13; dest < 16; ++dest) {
+    Lane lane = make_lane(bench, dest, eva::FlowClass::parallel, 1, 1, 8);
+    lane.backlog = 16;
+    feeder.add(lane);
+  }
+  feeder.start(bench.now());
+  bench.run_until(bench.now() + 10 * kUs);
+  size_t alone_first = watch->grants.size();
+  bench.run_until(bench.now() + 60 * kUs);
+  size_t alone_last = watch->grants.size();
+
+  // full vectors of links 0 to 2 from the same slices
+  Feeder full(bench, *watch, {0, 1, 2, 3, 4, 5});
+  for (unsigned dest = 0; dest < 12; ++dest) {
+    Lane lane = make_lane(bench, dest, eva::FlowClass::parallel, 32, 32, 2);
+    lane.backlog = 3;
+    lane.base = int64_t(watch->delivered[dest]);
+    full.add(lane);
+  }
+  full.start(bench.now());
+  bench.run_until(bench.now() + 10 * kUs);
+  size_t beside_first = watch->grants.size();
+  bench.run_until(bench.now() + 80 * kUs);
+  size_t beside_last = watch->grants.size();
+  full.stop();
+
+  // strict frames of 32 members between the one-member weighted frames
+  Feeder strict(bench, *watch, {0, 1, 2, 3, 4, 5});
+  Lane strict_lane = make_lane(bench, 12, eva::FlowClass::parallel, 32, 32, 2);
+  strict_lane.backlog = 1;
+  strict.add(strict_lane);
+  strict.start(bench.now());
+  bench.run_until(bench.now() + 10 * kUs);
+  size_t mixed_first = watch->grants.size();
+  bench.run_until(bench.now() + 80 * kUs);
+  size_t mixed_last = watch->grants.size();
+  strict.stop();
+  finish_run(bench, feeder, 200 * kUs);
+
+  // spacing of link 3's grants behind one-member frames
+  auto spacing = [&](size_t first, size_t last, unsigned limit, const char* phase) {
+    const Grant* previous = nullptr;
+    uint64_t widest = 0;
+    unsigned pairs = 0;
+    unsigned over = 0;
+    for (size_t index = first; index < last; ++index) {
+      const Grant& grant = watch->grants[index];
+      if (grant.link != 3 || grant.flush)
+        continue;
+      if (previous && previous->members == 1 && grant.link_idle <= previous->cycle) {
+        uint64_t gap = grant.cycle - previous->cycle;
+        widest = std::max(widest, gap);
+        ++pairs;
+        if (gap > limit && over++ < 5)
+          bench.report().fail(grant.time, format("%s: grant of link 3 %llu cycles after a one-member frame, limit %u",
+                                                 phase, (unsigned long long)gap, limit));
+      }
+      previous = &grant;
+    }
+    printf("    %s: %u grants behind one-member frames with a head of link 3 eligible throughout, widest gap %llu "
+           "cycles (limit %u)\n", phase, pairs, (unsigned long long)widest, limit);
+    if (pairs == 0)
+      bench.report().fail(bench.now(), format("%s: no grant behind a one-member frame", phase));
+  };
+  spacing(alone_first, alone_last, kShortLoopCycles, "link 3 alone");
+  spacing(beside_first, beside_last, kLongLoopCycles, "beside full vectors of the same slices");
+  check_weighted_waits(bench, *watch, classes, 3, alone_first, beside_last, 5, false, loop);
+
+  // strict pops are never charged, so the weighted visits keep their lengths between strict frames
+  unsigned strict_grants = 0;
+  unsigned weighted_grants = 0;
+  for (size_t index = mixed_first; index < mixed_last; ++index) {
+    const Grant& grant = watch->grants[index];
+    strict_grants += grant.link == 3 && grant.strict;
+    weighted_grants += grant.link == 3 && grant.weighted;
+  }
+  printf("    strict frames between weighted ones: %u strict and %u weighted grants of link 3\n", strict_grants,
+         weighted_grants);
+  if (strict_grants < 10 || weighted_grants < 10)
+    bench.report().fail(bench.now(), "too few strict or weighted grants in the mixed phase");
+  print_rule_checks(*watch, 3);
+}
+
+// Link 2 fails in weighted mode with atomic vectors queued and parked behind them
+static void weighted_link_down_atomic(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  set_watchdog_register(bench, 600);
+  LinkClasses classes = strict_first();
+  apply_classes(bench, 2, classes);
+
+  // atomic flows shared by link 2 and link 0, so each lock moves between the links
+  Feeder feeder(bench, *watch);
+  std::vector<uint32_t> flows;
+  for (unsigned index = 0; index < 16; ++index) {
+    uint32_t flow = flow_in_bank(bench, index & 1);
+    board.define_flow(flow, make_context(eva::FlowClass::atomic, 8 + index % 8, 0, 3));
+    flows.push_back(flow);
+  }
+  for (unsigned dest = 8; dest < 12; ++dest) {
+    Lane lane;
+    lane.dest = dest;
+    lane.flows = flows;
+    lane.backlog = 6;
+    feeder.add(lane);
+  }
+  for (unsigned dest = 0; dest < 2; ++dest) {
+    Lane lane;
+    lane.dest = dest;
+    lane.flows = flows;
+    lane.interval = 3 * kUs;
+    feeder.add(lane);
+  }
+  board.worker().delay = 1 * kUs;
+  feeder.start(bench.now());
+  bench.run_until(bench.now() + 40 * kUs);
+
+  // fail link 2 with a weighted grant on its way
+  bench.run_while_not(
+      [&]() { return !watch->grants.empty() && watch->grants.back().link == 2 && watch->grants.back().weighted; },
+      bench.now() + 20 * kUs, 10 * kNs);
+  Round at_failure = watch->round[2];
+  size_t failure_grant = watch->grants.size();
+  bench.egress(2).set_ready(false);
+  Time failed = bench.now();
+  bench.run_until(failed + 15 * kUs);
+  bench.egress(2).set_ready(true);
+  size_t outage_last = watch->grants.size();
+  Round at_recovery = watch->round[2];
+  bench.run_until(bench.now() + 60 * kUs);
+  finish_run(bench, feeder, 300 * kUs, false);
+
+  unsigned flushes = 0;
+  unsigned changed_by_grants = 0;
+  for (size_t index = failure_grant; index < outage_last; ++index) {
+    const Grant& grant = watch->grants[index];
+    flushes += grant.link == 2 && grant.flush;
+    changed_by_grants += grant.link == 2 && (grant.weighted || grant.strict);
+  }
+  printf("    link 2 failed at %.3f us for 15 us: %u flush grants, %u grants with a record during the outage\n",
+         us(failed), flushes, changed_by_grants);
+  printf("    pointer at dest %u with deficits %d %d %d %d at the failure, dest %u with %d %d %d %d at the recovery\n",
+         8 + at_failure.pointer, at_failure.deficit[0], at_failure.deficit[1], at_failure.deficit[2],
+         at_failure.deficit[3], 8 + at_recovery.pointer, at_recovery.deficit[0], at_recovery.deficit[1],
+         at_recovery.deficit[2], at_recovery.deficit[3]);
+  if (flushes == 0)
+    bench.report().fail(bench.now(), "no flush grant during the outage");
+
+  // every event is delivered unless its vector was flushed or cut at link 2
+  board.finish();
+  std::set<uint32_t> discarded;
+  for (const eva::VectorRecord& vector : board.model().vectors())
+    if (vector.state == eva::VectorState::flushed || vector.truncated)
+      discarded.insert(vector.handles.begin(), vector.handles.end());
+  unsigned missing = 0;
+  for (const SentEvent& event : board.undelivered(bench.now()))
+    missing += !discarded.count(event.event.handle);
+  printf("    %zu events of flushed or cut vectors, %u other events not delivered\n", discarded.size(), missing);
+  if (missing)
+    bench.report().fail(bench.now(), format("%u events not delivered outside the flushed and cut vectors", missing));
+
+  // every lock was passed on exactly once
+  unsigned flows_checked = 0;
+  for (uint32_t flow : flows) {
+    uint64_t locked = 0;
+    for (const eva::VectorRecord& vector : board.model().vectors())
+      locked += vector.flow == flow &&
+                (vector.state == eva::VectorState::dispatched || vector.state == eva::VectorState::flushed);
+    uint64_t released = watch->lock_releases.count(flow) ? watch->lock_releases.at(flow) : 0;
+    ++flows_checked;
+    if (released != locked)
+      bench.report().fail(bench.now(), format("flow %05x: %llu lock releases for %llu vectors that held the lock", flow,
+                                              (unsigned long long)released, (unsigned long long)locked));
+  }
+  printf("    %u atomic flows: each lock released once per vector that held it\n", flows_checked);
+  print_rule_checks(*watch, 2);
+}
+
+// Mode, strict bits, weights and guards written at random times under weighted traffic on every link
+static void dispatch_register_churn(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  for (unsigned link = 0; link < 4; ++link) {
+    LinkClasses classes;
+    classes.weighted = true;
+    classes.strict[link % 4] = true;
+    classes.weight[(link + 1) % 4] = 3;
+    classes.weight[(link + 2) % 4] = 1;
+    classes.weight[(link + 3) % 4] = 5;
+    apply_classes(bench, link, classes);
+  }
+  Feeder feeder(bench, *watch);
+  for (unsigned dest = 0; dest < 16; ++dest) {
+    Lane lane = make_lane(bench, dest, eva::FlowClass::ordered, 1, 4);
+    lane.backlog = 4;
+    feeder.add(lane);
+  }
+  feeder.start(bench.now());
+  bench.run_until(bench.now() + 10 * kUs);
+
+  // writes at random times, each tied to the grant of its link nearest to the cycle its port changed
+  constexpr int kEarliest = -10;
+  constexpr int kLatest = 6;
+  constexpr unsigned kWrites = 160;
+  std::set<int> offsets;
+  std::uniform_int_distribution<unsigned> pick(0, 99);
+  unsigned zero_reads = 0;
+  for (unsigned write = 0; write < kWrites; ++write) {
+    unsigned link = pick(bench.random()) % 4;
+    unsigned kind = pick(bench.random());
+    size_t changes = watch->register_changes.size();
+    if (kind < 45) {
+      unsigned dest = 4 * link + pick(bench.random()) % 4;
+      unsigned weight = kind < 5 ? 0 : 1 + pick(bench.random()) % 8;
+      bool strict = pick(bench.random()) < 20;
+      write_class(bench, dest, weight, strict);
+      if (weight == 0) {
+        uint32_t value = 0;
+        host_read(bench, uint16_t(kClassRegister + 4 * dest), value);
+        ++zero_reads;
+        if ((value & 0xFF) != 1)
+          bench.report().fail(bench.now(), format("DISPATCH_CLASS[%u] written with weight 0 reads %08x", dest, value));
+      }
+    } else {
+      bool weighted = pick(bench.random()) < 85;
+      unsigned guard = kind < 55 ? 0 : 1 + pick(bench.random()) % 20;
+      write_mode(bench, link, weighted, guard);
+      if (guard == 0) {
+        uint32_t value = 0;
+        host_read(bench, uint16_t(kModeRegister + 4 * link), value);
+        ++zero_reads;
+        if ((value >> 8 & 0x3F) != 1)
+          bench.report().fail(bench.now(), format("DISPATCH_MODE[%u] written with guard 0 reads %08x", link, value));
+      }
+    }
+    bench.run_until(bench.now() + 200 * kNs + Time(pick(bench.random())) * 20 * kNs);
+
+    // the grant of the written link nearest to the port's change
+    if (watch->register_changes.size() == changes)
+      continue;
+    uint64_t change = watch->register_changes[changes];
+    for (const Grant& grant : watch->grants) {
+      int offset = int(int64_t(change) - int64_t(grant.cycle));
+      if (grant.link == link && offset >= kEarliest && offset <= kLatest)
+        offsets.insert(offset);
+    }
+  }
+  finish_run(bench, feeder, 300 * kUs);
+
+  printf("    %u writes, %zu changes at the arbiter's ports, %u writes of 0 read back, offsets from a grant reached:",
+         kWrites, watch->register_changes.size(), zero_reads);
+  for (int offset : offsets)
+    printf(" %+d", offset);
+  printf("\n");
+  for (int offset = kEarliest; offset <= kLatest; ++offset)
+    if (!offsets.count(offset))
+      bench.report().fail(bench.now(), format("no register change reached the port %+d cycles from a grant of its "
+                                              "link", offset));
+  if (zero_reads == 0)
+    bench.report().fail(bench.now(), "no register was written with 0");
+}
+
+// Destination 8 loses its credit while it holds the pointer of link 2 with a large deficit
+static void deficit_credit_loss(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  LinkClasses classes;
+  classes.weighted = true;
+  classes.weight[0] = kMaxWeight;
+  apply_classes(bench, 2, classes);
+  constexpr int kLarge = 8000;
+  const unsigned most = kQuantum * kMaxWeight + kLongestWords - 1;
+
+  Feeder feeder(bench, *watch);
+  for (unsigned dest = 8; dest < 11; ++dest) {
+    Lane lane = make_lane(bench, dest, eva::FlowClass::parallel, 32, 32, 4);
+    lane.backlog = 6;
+    feeder.add(lane);
+  }
+  feeder.start(bench.now());
+
+  // the limit goes to 0 after a few frames of the visit, while the deficit is above 8,000 words
+  const Round& state = watch->round[2];
+  bench.run_while_not([&]() { return state.pointer == 0 && state.deficit[0] > 0 &&
+                                     state.deficit[0] <= int(kQuantum * kMaxWeight) - 3 * int(kLongestWords); },
+                      bench.now() + 100 * kUs, 200 * kNs);
+  set_credit_register(bench, 8, 0);
+  int deficit = state.deficit[0];
+  size_t lost = watch->grants.size();
+  printf("    credit limit of dest 8 written 0 at %.3f us, deficit %d words\n", us(bench.now()), deficit);
+  if (deficit <= kLarge)
+    bench.report().fail(bench.now(), format("deficit of dest 8 was %d words at the credit loss, not above %d", deficit,
+                                            kLarge));
+  bench.run_until(bench.now() + 30 * kUs);
+  unsigned others = 0;
+  for (size_t index = lost; index < watch->grants.size(); ++index)
+    others += watch->grants[index].link == 2 && watch->grants[index].dest != 8;
+  printf("    %u grants to dests 9 and 10 while dest 8 had no credit\n", others);
+  if (others == 0)
+    bench.report().fail(bench.now(), "no other destination was granted while dest 8 had no credit");
+
+  // restored, it sends at most one quantum and one frame less a word before the round moves on
+  set_credit_register(bench, 8, 16);
+  size_t restored = watch->grants.size();
+  bench.run_while_not(
+      [&]() {
+        bool dest8 = false;
+        for (size_t index = restored; index < watch->grants.size(); ++index) {
+          const Grant& grant = watch->grants[index];
+          if (grant.link == 2 && grant.dest == 8)
+            dest8 = true;
+          else if (grant.link == 2 && dest8)
+            return true;
+        }
+        return false;
+      },
+      bench.now() + 600 * kUs, 5 * kUs);
+  finish_run(bench, feeder, 300 * kUs);
+
+  unsigned words = 0;
+  unsigned frames = 0;
+  bool visiting = false;
+  for (size_t index = restored; index < watch->grants.size(); ++index) {
+    const Grant& grant = watch->grants[index];
+    if (grant.link != 2)
+      continue;
+    if (grant.dest == 8) {
+      visiting = true;
+      words += grant.words();
+      ++frames;
+    } else if (visiting) {
+      break;
+    }
+  }
+  printf("    after the credit came back dest 8 sent %u frames, %u words, before the round moved on (at most %u)\n",
+         frames, words, most);
+  if (frames == 0)
+    bench.report().fail(bench.now(), "dest 8 sent nothing after its credit came back");
+  if (words > most)
+    bench.report().fail(bench.now(), format("dest 8 sent %u words in one visit, more than %u", words, most));
+  print_rule_checks(*watch, 2);
+}
+
+// In oldest-first mode every grant with a record counts on +1 and +3, none on +0 and +2
+static void class_counters(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  ClassCounters before = read_class_counters(bench, *watch, 15);
+  size_t first_grant = watch->grants.size();
+  Feeder feeder(bench, *watch);
+  for (unsigned dest = 0; dest < 16; ++dest) {
+    Lane lane = make_lane(bench, dest, dest % 4 == 3 ? eva::FlowClass::atomic : eva::FlowClass::parallel, 1, 12);
+    lane.interval = 4 * kUs;
+    feeder.add(lane);
+  }
+  feeder.start(bench.now());
+  bench.run_until(bench.now() + 40 * kUs);
+  finish_run(bench, feeder, 100 * kUs);
+  unsigned grants = 0;
+  for (size_t index = first_grant; index < watch->grants.size(); ++index)
+    grants += !watch->grants[index].flush;
+  printf("    %u grants with a record in oldest-first mode\n", grants);
+  check_class_counters(bench, *watch, before, 15, first_grant);
+}
+
+// Full-rate runs with every link weighted, destination 4j strict-priority and the others at weights 1, 2 and 4
+static void weighted_everywhere(Bench& bench) {
+  for (unsigned link = 0; link < 4; ++link) {
+    apply_classes(bench, link, strict_first());
+  }
+}
+
+static void class_latencies(Bench& bench, const DispatchWatch& watch) {
+  Histogram strict;
+  Histogram weighted;
+  for (const Grant& grant : watch.grants) {
+    const SeenVector* vector = watch.vector_of(grant);
+    if (!vector || vector->last_member <= 0 || vector->frame.header.reason != eva::SealReason::count)
+      continue;
+    (grant.strict ? strict : weighted).add(latency_of(*vector));
+  }
+  strict.print(stdout, "strict-priority count-sealed vectors, last member to header");
+  weighted.print(stdout, "weighted count-sealed vectors, last member to header");
+  if (strict.samples == 0 || weighted.samples == 0)
+    bench.report().fail(bench.now(), "no strict-priority or no weighted vector was measured");
+}
+
+static void full_rate_weighted(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  weighted_everywhere(bench);
+  full_rate(bench);
+  class_latencies(bench, *watch);
+  for (unsigned link = 0; link < 4; ++link)
+    print_rule_checks(*watch, link);
+}
+
+static void single_flow_weighted(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  if (!watch->ready())
+    return;
+  weighted_everywhere(bench);
+  single_flow(bench);
+  class_latencies(bench, *watch);
+}
+
+static Registration weighted_share_registration("weighted_share", "full", 7200, true, weighted_share);
+static Registration strict_beside_weighted_registration("strict_beside_weighted", "ci", 300, true,
+                                                        strict_beside_weighted);
+static Registration atomic_behind_strict_registration("atomic_behind_strict", "ci", 300, true, atomic_behind_strict);
+static Registration weighted_short_frames_registration("weighted_short_frames", "ci", 300, true,
+                                                       weighted_short_frames);
+static Registration weighted_link_down_atomic_registration("weighted_link_down_atomic", "ci", 300, true,
+                                                           weighted_link_down_atomic);
+static Registration dispatch_register_churn_registration("dispatch_register_churn", "ci", 300, true,
+                                                         dispatch_register_churn);
+static Registration deficit_credit_loss_registration("deficit_credit_loss", "ci", 300, true, deficit_credit_loss);
+static Registration class_counters_registration("class_counters", "ci", 300, true, class_counters);
+static Registration full_rate_weighted_registration("full_rate_weighted", "full", 7200, true, full_rate_weighted);
+static Registration single_flow_weighted_registration("single_flow_weighted", "full", 7200, true,
+                                                      single_flow_weighted);
+
+}  // namespace tb
