@@ -454,6 +454,7 @@ Check           Command run in the faulty copy
 ``pinplan``     ``python3 scripts/pinplan.py --check`` on the LPF
 ``flow-test``   ``make flow-test``, which judges a stored passing report
 ``pack``        ``make pack``, which reuses the synthesis results of the checkout
+``scenario:X``  ``make tb``, then the testbench's scenario ``X`` with seed 1
 =============== ===================================================================
 
 ``make mutation-check`` first runs each named check on an unchanged copy, where
@@ -465,6 +466,11 @@ fifth and raise a clock target by 1 MHz.
 
 New rows are drawn with ``python3 scripts/mutate.py draw --seed N --count K``,
 or ``--settings`` for the constraints and the clock table, and are only added.
+To plant faults in the lines of a change, give ``--file`` with the files,
+``--changed-since`` with the commit before the change, ``--match`` with a
+regular expression that the drawn line must contain, and ``--check`` with the
+check that must catch the fault. The script still draws the lines among those
+that qualify, and notes the restriction in the row.
 When a row's line is rewritten, edit the row so that the same fault follows it.
 A row leaves the active set only through its status column: ``equivalent`` for a
 fault shown to change nothing (with the reason in its note, and another row

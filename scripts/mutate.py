@@ -31,6 +31,16 @@ CHECKS = {
     'pack': 'make --no-print-directory pack',
 }
 
+# A check named scenario:NAME builds the testbench and runs that one scenario with seed 1.
+SCENARIO_CHECK = re.compile(r'scenario:([a-z0-9_]+)$')
+
+
+def check_command(name):
+    match = SCENARIO_CHECK.match(name)
+    if match:
+        return 'make --no-print-directory tb && build/tb/obj/Vevent_aggregator --seed 1 %s' % match.group(1)
+    return CHECKS[name]
+
 
 # fault operators, each giving the span it replaces and the replacement
 def swap_equality(code):
@@ -148,7 +158,8 @@ def read_table():
         lines = [line for line in handle if not line.startswith('#')]
     rows = list(csv.DictReader(lines))
     for row in rows:
-        if set(row) != set(COLUMNS) or row['status'] not in STATUSES or row['check'] not in CHECKS:
+        if set(row) != set(COLUMNS) or row['status'] not in STATUSES or \
+                (row['check'] not in CHECKS and not SCENARIO_CHECK.match(row['check'])):
             sys.exit('mutate: row %s of %s does not parse' % (row.get('id'), TABLE))
     return rows
 
@@ -191,12 +202,33 @@ def apply_fault(root, row):
     return None
 
 
+def changed_lines(relative, revision):
+    """Indexes of the lines of a file that were added or rewritten since a revision."""
+    diff = subprocess.run(['git', 'diff', '-U0', revision, '--', relative], cwd=ROOT, capture_output=True, text=True)
+    if diff.returncode != 0:
+        sys.exit('mutate: git diff %s -- %s failed: %s' % (revision, relative, diff.stderr.strip()))
+    indexes = set()
+    for match in re.finditer(r'^@@ -\S+ \+(\d+)(?:,(\d+))? @@', diff.stdout, re.M):
+        first = int(match.group(1))
+        count = int(match.group(2)) if match.group(2) is not None else 1
+        indexes.update(range(first - 1, first - 1 + count))
+    return indexes
+
+
 def draw(arguments):
     rows = read_table()
-    patterns = SETTINGS_FILES if arguments.settings else DESIGN_FILES
+    patterns = arguments.file or (SETTINGS_FILES if arguments.settings else DESIGN_FILES)
     files = sorted(set(path for pattern in patterns for path in glob.glob(os.path.join(ROOT, pattern))))
     if not files:
         sys.exit('mutate: no file matches %s' % ', '.join(patterns))
+    if arguments.check and not (arguments.check in CHECKS or SCENARIO_CHECK.match(arguments.check)):
+        sys.exit('mutate: no check %s' % arguments.check)
+    changed = None
+    if arguments.changed_since:
+        changed = dict((path, changed_lines(os.path.relpath(path, ROOT), arguments.changed_since)) for path in files)
+        files = [path for path in files if changed[path]]
+        if not files:
+            sys.exit('mutate: no line of %s changed since %s' % (', '.join(patterns), arguments.changed_since))
     generator = random.Random(arguments.seed)
     taken = set((row['file'], row['line'], row['occurrence']) for row in rows)
     added = 0
@@ -215,10 +247,15 @@ def draw(arguments):
         text = lines[index].strip()
         if not text or text.startswith(('//', '#', '`')) or relative.endswith('.csv') and index < 2:
             continue
+        if changed is not None and index not in changed[path]:
+            continue
+        if arguments.match and not re.search(arguments.match, code_part(relative, lines[index])):
+            continue
         occurrence = sum(1 for line in lines[:index] if line.strip() == text)
         if (relative, text, str(occurrence)) in taken:
             continue
         names, check = operators_for(relative)
+        check = arguments.check or check
         code = code_part(relative, lines[index])
         applicable = [name for name in names if OPERATORS[name](code)]
         if not applicable:
@@ -230,7 +267,9 @@ def draw(arguments):
         rows.append({'id': str(max([int(row['id']) for row in rows] + [0]) + 1), 'file': relative, 'line': text,
                      'occurrence': str(occurrence), 'operator': name, 'original': original,
                      'replacement': replacement, 'check': check, 'status': 'active',
-                     'note': 'drawn with seed %d' % arguments.seed})
+                     'note': 'drawn with seed %d%s' % (arguments.seed, ''.join(
+                         '; %s %s' % (name, value) for name, value in (('changed since', arguments.changed_since),
+                                                                       ('matching', arguments.match)) if value))})
         taken.add((relative, text, str(occurrence)))
         added += 1
         print('mutate: row %s %s:%d %s' % (rows[-1]['id'], relative, index + 1, name))
@@ -254,7 +293,7 @@ def copy_tree(destination, check):
 def run_check(root, check, log_path):
     start = time.time()
     with open(log_path, 'w') as log:
-        result = subprocess.run(['bash', '-c', CHECKS[check]], cwd=root, stdout=log, stderr=subprocess.STDOUT)
+        result = subprocess.run(['bash', '-c', check_command(check)], cwd=root, stdout=log, stderr=subprocess.STDOUT)
     return result.returncode, time.time() - start
 
 
@@ -347,6 +386,10 @@ def main():
     draw_parser.add_argument('--seed', type=int, required=True)
     draw_parser.add_argument('--count', type=int, default=1)
     draw_parser.add_argument('--settings', action='store_true', help='draw from the constraints and flow settings')
+    draw_parser.add_argument('--file', action='append', help='draw from these files only (a glob, repeatable)')
+    draw_parser.add_argument('--changed-since', help='draw only lines added or rewritten since this revision')
+    draw_parser.add_argument('--match', help='draw only lines whose code matches this regular expression')
+    draw_parser.add_argument('--check', help='the check of the drawn rows, for example scenario:NAME')
     check_parser = commands.add_parser('check', help='apply each active row in a copy and run its check')
     check_parser.add_argument('--row', action='append', help='check only this row id')
     check_parser.add_argument('--jobs', type=int, default=int(os.environ.get('MUTATION_JOBS', '1')),
