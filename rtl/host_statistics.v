@@ -1,8 +1,8 @@
 // Host statistics counters
 
 module host_statistics #(
-  parameter COUNTERS   = 110,
-  parameter COUNT_BITS = 7
+  parameter COUNTERS   = 126,
+  parameter COUNT_BITS = 8
 ) (
   input  wire                clk,
   input  wire                rst,
@@ -13,49 +13,49 @@ module host_statistics #(
 );
 
   localparam GROUPS    = (COUNTERS + 15) / 16;
-  localparam HIGH_BITS = COUNT_BITS - 3;
+  localparam LOW_BITS  = COUNT_BITS - 4;
   localparam [6:0] LAST = COUNTERS - 1;
 
   // low count steps
-  // A low count is a 3-bit and a (COUNT_BITS-3)-bit shift register with the feedback x^n + x^(n-1) + 1 and the
+  // A low count is a (COUNT_BITS-4)-bit and a 4-bit shift register with the feedback x^n + x^(n-1) + 1 and the
   // all-zero state inserted after 10..0, so each steps through all 2^n states. The upper one steps when the lower
-  // one returns to zero. This takes three LUTs per counter where an adder takes eight, and tables turn the states
-  // back into binary after the counter is selected. These taps give the full sequence for 3 and 4 bits only, so
-  // COUNT_BITS must be 6 or 7.
-  function [2:0] next_low(input [2:0] state);
-    next_low = {state[1:0], state[2] ^ state[1] ^ (state[1:0] == 2'b00)};
+  // one returns to zero. This takes three LUTs per counter at 7 bits and four at 8, where an adder takes eight,
+  // and tables turn the states back into binary after the counter is selected. These taps give the full sequence
+  // for 2, 3 and 4 bits only, so COUNT_BITS must be 6, 7 or 8.
+  function [LOW_BITS-1:0] next_low(input [LOW_BITS-1:0] state);
+    next_low = {state[LOW_BITS-2:0],
+                state[LOW_BITS-1] ^ state[LOW_BITS-2] ^ (state[LOW_BITS-2:0] == {LOW_BITS-1{1'b0}})};
   endfunction
 
-  function [HIGH_BITS-1:0] next_high(input [HIGH_BITS-1:0] state);
-    next_high = {state[HIGH_BITS-2:0],
-                 state[HIGH_BITS-1] ^ state[HIGH_BITS-2] ^ (state[HIGH_BITS-2:0] == {HIGH_BITS-1{1'b0}})};
+  function [3:0] next_high(input [3:0] state);
+    next_high = {state[2:0], state[3] ^ state[2] ^ (state[2:0] == 3'b000)};
   endfunction
 
   // position of a state in the sequence that starts at zero
-  function [2:0] low_position(input integer state);
+  function [LOW_BITS-1:0] low_position(input integer state);
     integer step;
     integer walk;
     begin
       walk         = 0;
-      low_position = 3'd0;
-      for (step = 0; step < 8; step = step + 1) begin
+      low_position = {LOW_BITS{1'b0}};
+      for (step = 0; step < (1 << LOW_BITS); step = step + 1) begin
         if (walk == state)
-          low_position = step[2:0];
-        walk = {29'd0, next_low(walk[2:0])};
+          low_position = step[LOW_BITS-1:0];
+        walk = {{32-LOW_BITS{1'b0}}, next_low(walk[LOW_BITS-1:0])};
       end
     end
   endfunction
 
-  function [HIGH_BITS-1:0] high_position(input integer state);
+  function [3:0] high_position(input integer state);
     integer step;
     integer walk;
     begin
       walk          = 0;
-      high_position = {HIGH_BITS{1'b0}};
-      for (step = 0; step < (1 << HIGH_BITS); step = step + 1) begin
+      high_position = 4'd0;
+      for (step = 0; step < 16; step = step + 1) begin
         if (walk == state)
-          high_position = step[HIGH_BITS-1:0];
-        walk = {{32-HIGH_BITS{1'b0}}, next_high(walk[HIGH_BITS-1:0])};
+          high_position = step[3:0];
+        walk = {28'd0, next_high(walk[3:0])};
       end
     end
   endfunction
@@ -78,16 +78,16 @@ module host_statistics #(
   genvar index;
   generate
     for (index = 0; index < COUNTERS; index = index + 1) begin : counter
-      reg [2:0]           low;
-      reg [HIGH_BITS-1:0] high;
+      reg [LOW_BITS-1:0] low;
+      reg [3:0]          high;
 
       always @(posedge clk or posedge rst)
         if (rst) begin
-          low  <= 3'd0;
-          high <= {HIGH_BITS{1'b0}};
+          low  <= {LOW_BITS{1'b0}};
+          high <= 4'd0;
         end else if (increment_in[index]) begin
           low <= next_low(low);
-          if (low == 3'b100)
+          if (low == {1'b1, {LOW_BITS-1{1'b0}}})
             high <= next_high(high);
         end
 
@@ -100,14 +100,14 @@ module host_statistics #(
   endgenerate
 
   // position tables
-  wire [2:0]           low_table  [0:7];
-  wire [HIGH_BITS-1:0] high_table [0:(1 << HIGH_BITS)-1];
+  wire [LOW_BITS-1:0] low_table  [0:(1 << LOW_BITS)-1];
+  wire [3:0]          high_table [0:15];
 
   generate
-    for (index = 0; index < 8; index = index + 1) begin : low_entry
+    for (index = 0; index < (1 << LOW_BITS); index = index + 1) begin : low_entry
       assign low_table[index] = low_position(index);
     end
-    for (index = 0; index < (1 << HIGH_BITS); index = index + 1) begin : high_entry
+    for (index = 0; index < 16; index = index + 1) begin : high_entry
       assign high_table[index] = high_position(index);
     end
   endgenerate
@@ -234,7 +234,7 @@ module host_statistics #(
   reg [31:0]           merge_stored;
 
   always @(posedge clk) begin
-    merge_low <= {high_table[sample_state[COUNT_BITS-1:3]], low_table[sample_state[2:0]]};
+    merge_low <= {high_table[sample_state[COUNT_BITS-1:LOW_BITS]], low_table[sample_state[LOW_BITS-1:0]]};
     if (sample_tag[TAG_CLEAR])
       merge_stored <= 32'd0;
     else if (sample_bypass)

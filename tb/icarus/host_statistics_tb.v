@@ -3,10 +3,10 @@
 
 module host_statistics_tb;
 
-  parameter COUNT_BITS = 7;
+  parameter COUNT_BITS = 8;
+  parameter COUNTERS   = 126;
   parameter SEED       = 1;
 
-  localparam COUNTERS = 110;
   localparam LATENCY  = 5;
 
   // Host counter reads come at least 12 core cycles apart, because each needs six qspi_sclk rising edges and the
@@ -164,11 +164,11 @@ module host_statistics_tb;
     read_burst(200, 0);
 
     // 32-bit wrap
-    $display("host_statistics_tb: counters 0, 57 and 109 across the 32-bit wrap");
+    $display("host_statistics_tb: counters 0, 57 and %0d across the 32-bit wrap", COUNTERS - 1);
     mode = ALL_EVERY_CYCLE;
     near_wrap(0);
     near_wrap(57);
-    near_wrap(109);
+    near_wrap(COUNTERS - 1);
     read_burst(200, 0);
     read_all;
 
