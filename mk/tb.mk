@@ -21,7 +21,8 @@ TB_VERILATOR_FLAGS := $(TB_RTL_FLAGS)
 TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
-.PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test records-test read-collision-test
+.PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test host-registers-test records-test \
+  read-collision-test
 
 tb: $(TB_BINARY)
 
@@ -104,17 +105,36 @@ coverage: $(TB_COV_BINARY)
 	  python3 tb/coverage_check.py --minimum $(TB_COVERAGE_MIN) $(TB_BUILD)/coverage.info $(TB_RTL) || status=1; \
 	  if [ $$status -ne 0 ]; then echo "coverage: FAIL, scenarios or coverage check failed"; fi; exit $$status
 
-# statistics counters at their worst increment rate, then with 6-bit low counts, which must lose increments
+# statistics counters at their worst increment rate, then with 7-bit low counts, which must lose increments at 126 counters
 statistics-test: | $(TB_BUILD)
 	iverilog -g2012 -o $(TB_BUILD)/host_statistics.vvp tb/icarus/host_statistics_tb.v rtl/host_statistics.v rtl/lib/read_collision_check.v
 	vvp -n $(TB_BUILD)/host_statistics.vvp
-	iverilog -g2012 -P host_statistics_tb.COUNT_BITS=6 -o $(TB_BUILD)/host_statistics_short.vvp \
+	iverilog -g2012 -P host_statistics_tb.COUNT_BITS=7 -o $(TB_BUILD)/host_statistics_short.vvp \
 	  tb/icarus/host_statistics_tb.v rtl/host_statistics.v rtl/lib/read_collision_check.v
-	@echo "statistics-test: 6-bit low counts, which must fail"
+	@echo "statistics-test: 7-bit low counts, which must fail"
 	vvp -n $(TB_BUILD)/host_statistics_short.vvp > $(TB_BUILD)/host_statistics_short.log 2>&1 || true
 	@grep -q "host_statistics_tb: FAIL" $(TB_BUILD)/host_statistics_short.log || \
-	  { echo "statistics-test: FAIL, the 6-bit low counts were not caught"; exit 1; }
-	@echo "statistics-test: passed, and the 6-bit low counts were caught"
+	  { echo "statistics-test: FAIL, the 7-bit low counts were not caught"; exit 1; }
+	@echo "statistics-test: passed, and the 7-bit low counts were caught"
+
+# dispatch registers from the host port to the arbiter's copy, then with page 0x03 writes planted on page 0x00's
+# strobe in the copy, which must fail
+HOST_REGISTERS_RTL := rtl/host_port.v rtl/host_statistics.v rtl/lib/read_collision_check.v
+
+host-registers-test: | $(TB_BUILD)
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/host_registers.vvp tb/icarus/host_registers_tb.v rtl/config_copy.v \
+	  $(HOST_REGISTERS_RTL)
+	vvp -n $(TB_BUILD)/host_registers.vvp
+	sed 's/dispatch_held <= dispatch_write;/dispatch_held <= write;/' rtl/config_copy.v > $(TB_BUILD)/config_copy_planted.v
+	@grep -q 'dispatch_held <= write;' $(TB_BUILD)/config_copy_planted.v || \
+	  { echo "host-registers-test: FAIL, the fault could not be planted"; exit 1; }
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/host_registers_planted.vvp tb/icarus/host_registers_tb.v \
+	  $(TB_BUILD)/config_copy_planted.v $(HOST_REGISTERS_RTL)
+	@echo "host-registers-test: planted copy, which must fail"
+	vvp -n $(TB_BUILD)/host_registers_planted.vvp > $(TB_BUILD)/host_registers_planted.log 2>&1 || true
+	@grep -q "host_registers_tb: FAIL" $(TB_BUILD)/host_registers_planted.log || \
+	  { echo "host-registers-test: FAIL, the planted copy was not caught"; exit 1; }
+	@echo "host-registers-test: passed, and the planted copy was caught"
 
 # watchdog retirement of a record popped in the cycle in which the tick wraps
 records-test: | $(TB_BUILD)

@@ -6,7 +6,8 @@ module config_copy #(
   parameter TIMEOUTS = 1,
   parameter CAPS     = 1,
   parameter CREDITS  = 0,
-  parameter WATCHDOG = 0
+  parameter WATCHDOG = 0,
+  parameter DISPATCH = 0
 ) (
   input  wire         clk,
   input  wire         rst,
@@ -16,30 +17,41 @@ module config_copy #(
   input  wire [5:0]   address,
   input  wire [29:0]  data,
 
+  // register writes of page 0x03, same address and data
+  input  wire         dispatch_write,
+
   output wire [63:0]  timeout_ticks,
   output wire [23:0]  watchdog_ticks,
   output wire [127:0] credit_limit,
   output wire [175:0] dest_slot_cap,
-  output wire [223:0] dest_handle_cap
+  output wire [223:0] dest_handle_cap,
+  output wire [3:0]   dispatch_weighted,
+  output wire [23:0]  dispatch_guard,
+  output wire [15:0]  dispatch_strict,
+  output wire [127:0] dispatch_weight
 );
 
   // capture the write port before any decode
   reg        write_held;
   reg [5:0]  address_held;
-  // The fields that a copy does not keep leave bits unused.
+  // The fields that a copy does not keep leave bits unused, and a copy without the dispatch fields leaves the
+  // page 0x03 write unused.
   /* verilator lint_off UNUSEDSIGNAL */
   reg [29:0] data_held;
+  reg        dispatch_held;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      write_held   <= 1'b0;
-      address_held <= 6'd0;
-      data_held    <= 30'd0;
+      write_held    <= 1'b0;
+      dispatch_held <= 1'b0;
+      address_held  <= 6'd0;
+      data_held     <= 30'd0;
     end else begin
-      write_held   <= write;
-      address_held <= address;
-      data_held    <= data;
+      write_held    <= write;
+      dispatch_held <= dispatch_write;
+      address_held  <= address;
+      data_held     <= data;
     end
 
   wire [3:0] entry = address_held[3:0];
@@ -102,6 +114,46 @@ module config_copy #(
       end else begin : no_caps
         assign dest_slot_cap[11*index +: 11]   = 11'd0;
         assign dest_handle_cap[14*index +: 14] = 14'd0;
+      end
+
+      // weight and strict bit of each destination, words 0x00 to 0x0F of page 0x03
+      if (DISPATCH) begin : dispatch_class
+        reg [7:0] weight;
+        reg       strict;
+        always @(posedge clk or posedge rst)
+          if (rst) begin
+            weight <= `CFG_WEIGHT_RESET;
+            strict <= `CFG_STRICT_RESET;
+          end else if (dispatch_held && address_held[5:4] == 2'b00 && entry == index) begin
+            weight <= data_held[7:0];
+            strict <= data_held[8];
+          end
+        assign dispatch_weight[8*index +: 8] = weight;
+        assign dispatch_strict[index]        = strict;
+      end else begin : no_dispatch_class
+        assign dispatch_weight[8*index +: 8] = 8'd0;
+        assign dispatch_strict[index]        = 1'b0;
+      end
+    end
+
+    // mode and guard of each link, words 0x10 to 0x13 of page 0x03
+    for (index = 0; index < 4; index = index + 1) begin : link
+      if (DISPATCH) begin : mode
+        reg       weighted;
+        reg [5:0] guard;
+        always @(posedge clk or posedge rst)
+          if (rst) begin
+            weighted <= `CFG_WEIGHTED_RESET;
+            guard    <= `CFG_GUARD_RESET;
+          end else if (dispatch_held && address_held[5:2] == 4'b0100 && address_held[1:0] == index) begin
+            weighted <= data_held[0];
+            guard    <= data_held[13:8];
+          end
+        assign dispatch_weighted[index]     = weighted;
+        assign dispatch_guard[6*index +: 6] = guard;
+      end else begin : no_mode
+        assign dispatch_weighted[index]     = 1'b0;
+        assign dispatch_guard[6*index +: 6] = 6'd0;
       end
     end
   endgenerate

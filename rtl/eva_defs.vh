@@ -9,6 +9,10 @@
 `define CFG_HANDLE_CAP_RESET 14'd2560
 `define CFG_TIMEOUT_RESET    {16'd5859, 16'd586, 16'd59, 16'd6}
 `define CFG_WATCHDOG_RESET   24'd58594
+`define CFG_WEIGHT_RESET     8'd1
+`define CFG_STRICT_RESET     1'b0
+`define CFG_WEIGHTED_RESET   1'b0
+`define CFG_GUARD_RESET      6'd16
 
 // frame sync and types
 `define EVA_SYNC            8'hD5

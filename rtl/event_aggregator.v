@@ -117,6 +117,16 @@ module event_aggregator (
   wire [191:0] outstanding;
   wire [109:0] stat_increment;
 
+  // weighted dispatch settings and per-class counts, not yet taken by the arbiter
+  wire         dispatch_write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [3:0]   dispatch_weighted;
+  wire [23:0]  dispatch_guard;
+  wire [15:0]  dispatch_strict;
+  wire [127:0] dispatch_weight;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [15:0]  class_increment = 16'd0;
+
   // ingress links
   wire [15:0]   link_event_valid;
   wire [15:0]   link_event_ready;
@@ -322,17 +332,22 @@ module event_aggregator (
     for (slice = 0; slice < 4; slice = slice + 1) begin : aggregator
       // Each slice keeps its own copy of the timeouts and caps, written over the narrow port of the host, so that
       // 464 static bits per slice do not cross the die.
-      config_copy #(.TIMEOUTS(1), .CAPS(1), .CREDITS(0), .WATCHDOG(0)) settings (
-        .clk             (core_clk),
-        .rst             (rst_core),
-        .write           (config_write),
-        .address         (config_address),
-        .data            (config_data),
-        .timeout_ticks   (timeout_ticks[64*slice +: 64]),
-        .watchdog_ticks  (),
-        .credit_limit    (),
-        .dest_slot_cap   (dest_slot_cap[176*slice +: 176]),
-        .dest_handle_cap (dest_handle_cap[224*slice +: 224])
+      config_copy #(.TIMEOUTS(1), .CAPS(1), .CREDITS(0), .WATCHDOG(0), .DISPATCH(0)) settings (
+        .clk               (core_clk),
+        .rst               (rst_core),
+        .write             (config_write),
+        .address           (config_address),
+        .data              (config_data),
+        .dispatch_write    (1'b0),
+        .timeout_ticks     (timeout_ticks[64*slice +: 64]),
+        .watchdog_ticks    (),
+        .credit_limit      (),
+        .dest_slot_cap     (dest_slot_cap[176*slice +: 176]),
+        .dest_handle_cap   (dest_handle_cap[224*slice +: 224]),
+        .dispatch_weighted (),
+        .dispatch_guard    (),
+        .dispatch_strict   (),
+        .dispatch_weight   ()
       );
 
       aggregator_slice #(.SLICE(slice)) unit (
@@ -424,18 +439,23 @@ module event_aggregator (
   wire [7:0]   link_readout_words;
   wire [255:0] link_readout_data;
 
-  // the arbiter's credit limits and watchdog, written like the slices' copies
-  config_copy #(.TIMEOUTS(0), .CAPS(0), .CREDITS(1), .WATCHDOG(1)) dispatch_settings (
-    .clk             (core_clk),
-    .rst             (rst_core),
-    .write           (config_write),
-    .address         (config_address),
-    .data            (config_data),
-    .timeout_ticks   (),
-    .watchdog_ticks  (watchdog_ticks),
-    .credit_limit    (credit_limit),
-    .dest_slot_cap   (),
-    .dest_handle_cap ()
+  // the arbiter's credit limits, watchdog and dispatch classes, written like the slices' copies
+  config_copy #(.TIMEOUTS(0), .CAPS(0), .CREDITS(1), .WATCHDOG(1), .DISPATCH(1)) dispatch_settings (
+    .clk               (core_clk),
+    .rst               (rst_core),
+    .write             (config_write),
+    .address           (config_address),
+    .data              (config_data),
+    .dispatch_write    (dispatch_write),
+    .timeout_ticks     (),
+    .watchdog_ticks    (watchdog_ticks),
+    .credit_limit      (credit_limit),
+    .dest_slot_cap     (),
+    .dest_handle_cap   (),
+    .dispatch_weighted (dispatch_weighted),
+    .dispatch_guard    (dispatch_guard),
+    .dispatch_strict   (dispatch_strict),
+    .dispatch_weight   (dispatch_weight)
   );
 
   dispatch_arbiter dispatch (
@@ -538,6 +558,7 @@ module event_aggregator (
     .config_write       (config_write),
     .config_address     (config_address),
     .config_data        (config_data),
+    .dispatch_write     (dispatch_write),
     .core_reset_request (host_core_reset_request),
     .rx_reset_request   (host_rx_reset_request),
     .tx_reset_request   (host_tx_reset_request),
@@ -556,7 +577,7 @@ module event_aggregator (
     .bank_ready_in          (bank_ready),
     .plls_locked_in         (plls_locked),
     .outstanding_in         (outstanding),
-    .stat_increment_in      (stat_increment)
+    .stat_increment_in      ({class_increment, stat_increment})
   );
 
 endmodule

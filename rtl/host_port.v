@@ -18,6 +18,7 @@ module host_port (
   output reg          config_write,
   output reg  [5:0]   config_address,
   output reg  [29:0]  config_data,
+  output reg          dispatch_write,
 
   output reg          core_reset_request,
   output reg  [7:0]   rx_reset_request,
@@ -39,7 +40,7 @@ module host_port (
   input  wire [1:0]   bank_ready_in,
   input  wire         plls_locked_in,
   input  wire [191:0] outstanding_in,
-  input  wire [109:0] stat_increment_in
+  input  wire [125:0] stat_increment_in
 );
 
   // capture the status of every unit
@@ -53,7 +54,7 @@ module host_port (
   reg [1:0]   bank_ready;
   reg         plls_locked;
   reg [191:0] outstanding;
-  reg [109:0] stat_increment;
+  reg [125:0] stat_increment;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -63,7 +64,7 @@ module host_port (
       egress_up           <= 4'd0;
       bank_ready          <= 2'd0;
       plls_locked         <= 1'b0;
-      stat_increment      <= 110'd0;
+      stat_increment      <= 126'd0;
     end else begin
       context_acknowledge <= context_acknowledge_in;
       context_done        <= context_done_in;
@@ -81,13 +82,14 @@ module host_port (
     outstanding       <= outstanding_in;
   end
 
-  localparam COUNTERS = 110;
+  localparam COUNTERS = 126;
 
   // destination register reset values
   localparam [7:0]  CREDIT_RESET     = `CFG_CREDIT_RESET;
   localparam [10:0] SLOT_CAP_RESET   = `CFG_SLOT_CAP_RESET;
   localparam [13:0] HANDLE_CAP_RESET = `CFG_HANDLE_CAP_RESET;
   localparam [63:0] TIMEOUT_RESET    = `CFG_TIMEOUT_RESET;
+  localparam [8:0]  CLASS_RESET      = {`CFG_STRICT_RESET, `CFG_WEIGHT_RESET};
 
   // register file
   reg [15:0] timeout_register [0:3];
@@ -271,6 +273,29 @@ module host_port (
   wire [7:0]  credit_read = credit_written[read_address[5:2]] ? credit_copy[read_address[5:2]] : CREDIT_RESET;
   wire [24:0] cap_read    = cap_written[read_address[5:2]] ? cap_copy[read_address[5:2]] : {HANDLE_CAP_RESET, SLOT_CAP_RESET};
 
+  // dispatch registers of page 0x03
+  // Store a written weight or guard of 0 as 1, and forward it so to the arbiter's copy, because a weight of 0
+  // would never send and a guard of 0 would let weighted heads pass strict ones. The weights and strict bits
+  // are read from a LUT RAM copy like the credit limits.
+  wire        class_address = write_address[15:6] == 10'b0000_0011_00;
+  wire        mode_address  = write_address[15:4] == 12'h034;
+  wire        class_write   = write_strobe && class_address;
+  wire        mode_write    = write_strobe && mode_address;
+  wire [29:0] stored_data   = {write_data[29:9],
+                               write_data[8] | (mode_address && write_data[13:9] == 5'd0),
+                               write_data[7:1],
+                               write_data[0] | (class_address && write_data[7:1] == 7'd0)};
+  reg  [8:0]  class_copy [0:15];
+  reg  [15:0] class_written;
+  reg  [3:0]  weighted_mode;
+  reg  [5:0]  guard [0:3];
+
+  always @(posedge clk)
+    if (class_write)
+      class_copy[copy_entry] <= stored_data[8:0];
+
+  wire [8:0] class_read = class_written[read_address[5:2]] ? class_copy[read_address[5:2]] : CLASS_RESET;
+
   // register read
   reg [31:0] register_value;
   integer    bank_index;
@@ -290,7 +315,7 @@ module host_port (
             else
               case (read_address[5:2])
                 4'h0: register_value = 32'h45564131;
-                4'h1: register_value = 32'h00010000;
+                4'h1: register_value = 32'h00020000;
                 4'h2: register_value = {24'd0, ingress_enable};
                 4'h3: register_value = {15'd0, plls_locked, 2'd0, bank_ready, egress_up, ingress_up};
                 4'h5: register_value = {27'd0, irq_status};
@@ -312,6 +337,12 @@ module host_port (
             endcase
           end
           4'h2: register_value = read_address[7:5] == 3'd0 ? ingress_status[32*read_address[4:2] +: 32] : 32'd0;
+          4'h3: begin
+            if (read_address[7:6] == 2'b00)
+              register_value = {23'd0, class_read};
+            else if (read_address[7:4] == 4'h4)
+              register_value = {18'd0, guard[read_address[3:2]], 7'd0, weighted_mode[read_address[3:2]]};
+          end
           default: register_value = 32'd0;
         endcase
       end
@@ -333,16 +364,18 @@ module host_port (
         read_word <= register_value;
     end
 
-  // forward writes of page 0x00 to the configuration copies next to each unit
+  // forward writes of pages 0x00 and 0x03 to the configuration copies next to each unit
   always @(posedge clk or posedge rst)
     if (rst) begin
       config_write   <= 1'b0;
+      dispatch_write <= 1'b0;
       config_address <= 6'd0;
       config_data    <= 30'd0;
     end else begin
       config_write   <= write_strobe && write_address[15:8] == 8'h00;
+      dispatch_write <= class_write || mode_write;
       config_address <= write_address[7:2];
-      config_data    <= write_data[29:0];
+      config_data    <= stored_data;
     end
 
   // register write
@@ -372,6 +405,10 @@ module host_port (
       context_result     <= 36'd0;
       bank_ready_last    <= 2'd0;
       up_last            <= 12'd0;
+      class_written      <= 16'd0;
+      weighted_mode      <= {4{`CFG_WEIGHTED_RESET}};
+      for (entry = 0; entry < 4; entry = entry + 1)
+        guard[entry] <= `CFG_GUARD_RESET;
     end else begin
       core_reset_request <= 1'b0;
       rx_reset_request   <= 8'd0;
@@ -449,6 +486,14 @@ module host_port (
               end
               default: ;
             endcase
+          end
+          8'h03: begin
+            if (class_write)
+              class_written[copy_entry] <= 1'b1;
+            if (mode_write) begin
+              weighted_mode[write_address[3:2]] <= write_data[0];
+              guard[write_address[3:2]]         <= stored_data[13:8];
+            end
           end
           default: ;
         endcase

@@ -20,7 +20,7 @@ static void bringup(Bench& bench) {
   uint32_t value = 0;
   if (host_read(bench, 0x0000, value) && value != 0x45564131)
     bench.report().fail(bench.now(), format("ID register %08x", value));
-  if (host_read(bench, 0x0004, value) && value != 0x00010000)
+  if (host_read(bench, 0x0004, value) && value != 0x00020000)
     bench.report().fail(bench.now(), format("VERSION register %08x", value));
   if (host_read(bench, 0x000C, value) && (value & 0x13FFF) != 0x13FFF)
     bench.report().fail(bench.now(), format("STATUS register %08x, every link up, banks ready and lock expected", value));

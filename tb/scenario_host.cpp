@@ -14,6 +14,10 @@ constexpr uint16_t kContextStatus = 0x010C;
 constexpr uint16_t kContextRead = 0x0110;
 constexpr uint16_t kContextReadCheck = 0x0114;
 constexpr uint16_t kIrqStatus = 0x0014;
+constexpr uint16_t kDispatchClass = 0x0300;
+constexpr uint16_t kDispatchMode = 0x0340;
+constexpr uint32_t kClassReset = 0x00000001;
+constexpr uint32_t kModeReset = 0x00001000;
 
 // SRAM requests to one word of one bank
 struct WordRequests {
@@ -87,12 +91,81 @@ void write_and_read(Bench& bench, uint32_t flow, const eva::FlowContext& context
   bench.sram(bank).on_request = nullptr;
 }
 
+// read a register and compare it with the value expected
+void expect_register(Bench& bench, uint16_t address, uint32_t expected, const char* what) {
+  uint32_t value = 0;
+  if (host_read(bench, address, value) && value != expected)
+    bench.report().fail(bench.now(), format("%s at %04x reads %08x, expected %08x", what, address, value, expected));
+}
+
+// Dispatch registers of page 0x03: reset values, write and read back, a weight or guard of 0 stored as 1, unused
+// bits and words. Every register is put back to its reset value at the end, before any traffic.
+void dispatch_registers(Bench& bench) {
+  for (unsigned dest = 0; dest < 16; ++dest)
+    expect_register(bench, uint16_t(kDispatchClass + 4 * dest), kClassReset, "DISPATCH_CLASS after reset");
+  for (unsigned link = 0; link < 4; ++link)
+    expect_register(bench, uint16_t(kDispatchMode + 4 * link), kModeReset, "DISPATCH_MODE after reset");
+
+  // write every register with unused bits set, destinations 3 and 4 and links 1 and 2 with a field of 0
+  uint32_t classes[16];
+  uint32_t modes[4];
+  for (unsigned dest = 0; dest < 16; ++dest) {
+    uint32_t weight = dest == 3 || dest == 4 ? 0 : (37 * dest + 11) & 0xFF;
+    uint32_t strict = dest % 3 == 0 ? 1 : 0;
+    host_write(bench, uint16_t(kDispatchClass + 4 * dest), 0xA5A5FE00 | strict << 8 | weight);
+    classes[dest] = strict << 8 | (weight ? weight : 1);
+  }
+  const uint32_t guards[4] = {63, 0, 0, 5};
+  for (unsigned link = 0; link < 4; ++link) {
+    uint32_t weighted = link & 1;
+    host_write(bench, uint16_t(kDispatchMode + 4 * link), 0x5A5AC0FE | guards[link] << 8 | weighted);
+    modes[link] = (guards[link] ? guards[link] : 1) << 8 | weighted;
+  }
+
+  // unused words of the page take no write and alias no register
+  host_write(bench, 0x0350, 0xFFFFFFFF);
+  host_write(bench, 0x03FC, 0xFFFFFFFF);
+  for (unsigned dest = 0; dest < 16; ++dest)
+    expect_register(bench, uint16_t(kDispatchClass + 4 * dest), classes[dest], "DISPATCH_CLASS written");
+  for (unsigned link = 0; link < 4; ++link)
+    expect_register(bench, uint16_t(kDispatchMode + 4 * link), modes[link], "DISPATCH_MODE written");
+  expect_register(bench, 0x0350, 0, "unused word of page 0x03");
+  expect_register(bench, 0x03FC, 0, "unused word of page 0x03");
+  printf("    DISPATCH_CLASS and DISPATCH_MODE: reset values, write and read back, weight of 0 at destinations 3 and 4 "
+         "and guard of 0 at links 1 and 2 read as 1\n");
+
+  // put back the reset values
+  for (unsigned dest = 0; dest < 16; ++dest)
+    host_write(bench, uint16_t(kDispatchClass + 4 * dest), kClassReset);
+  for (unsigned link = 0; link < 4; ++link)
+    host_write(bench, uint16_t(kDispatchMode + 4 * link), kModeReset);
+  expect_register(bench, kDispatchClass + 4 * 15, kClassReset, "DISPATCH_CLASS put back");
+  expect_register(bench, kDispatchMode + 4 * 3, kModeReset, "DISPATCH_MODE put back");
+}
+
+// Counters 110 to 125 before any grant, and the addresses above the last counter, which read as zero. Run after
+// traffic, so that an address that aliased a lower counter would read its count.
+void counters_above_last(Bench& bench, bool before_traffic) {
+  if (before_traffic) {
+    for (unsigned index = 110; index < 126; ++index)
+      expect_register(bench, uint16_t(0x1000 + 4 * index), 0, "per-class counter before any grant");
+    return;
+  }
+  const uint16_t addresses[] = {0x11F8, 0x11FC, 0x1200, 0x1218, 0x1400, 0x1800, 0x1FFC};
+  for (uint16_t address : addresses)
+    expect_register(bench, address, 0, "address above the last counter");
+  printf("    COUNTER[110] to COUNTER[125] read zero before any grant, 0x11F8 to 0x1FFC (7 addresses) read zero\n");
+}
+
 }  // namespace
 
-// Context reads and writes through the host registers, in both banks and across a PHY reset
+// Context reads and writes through the host registers, in both banks and across a PHY reset, and the dispatch
+// registers and counter addresses of the second release
 static void host_context(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   uint32_t value = 0;
+  dispatch_registers(bench);
+  counters_above_last(bench, true);
   host_write(bench, kIrqStatus, 0x1F);
 
   // write and read back a word in each bank
@@ -214,6 +287,7 @@ static void host_context(Bench& bench) {
   bench.sram(1).on_request = nullptr;
   board.define_flow(flow, held);
   board.define_flow(later_flow, later);
+  counters_above_last(bench, false);
   check_clean_links(bench);
 }
 
