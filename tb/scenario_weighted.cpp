@@ -153,8 +153,13 @@ struct Round {
 class DispatchWatch {
  public:
   explicit DispatchWatch(Bench& bench) : bench_(bench) {
-    heads_ = bench.design_all("head_valid");
-    ticks_ = bench.design_all("head_tick");
+    // the slices' outputs, which are the arbiter's head ports in the same cycle
+    for (const Probe& probe : bench.design_all("head_valid"))
+      if (probe.bits == 16)
+        heads_.push_back(probe);
+    for (const Probe& probe : bench.design_all("head_tick"))
+      if (probe.bits == 256)
+        ticks_.push_back(probe);
     grant_valid_ = bench.design("grant_valid");
     grant_dest_ = bench.design("grant_dest");
     grant_link_ = bench.design("grant_link");
@@ -1010,6 +1015,14 @@ static void atomic_behind_strict(Bench& bench) {
     if (wait > bound)
       bench.report().fail(bench.now(), format("flow %05x vector 1 waited %.3f us, above Tw of %.3f us", flow, us(wait),
                                               us(bound)));
+
+    // the guard lets vector 1 go after N strict grants, and one more may have been chosen before it was eligible
+    if (strict_before == 0)
+      bench.report().fail(bench.now(), format("flow %05x vector 1 waited behind no strict grant, so the case was not "
+                                              "reached", flow));
+    if (strict_before > classes.guard + 1)
+      bench.report().fail(bench.now(), format("flow %05x vector 1 waited behind %u strict grants, guard N is %u", flow,
+                                              strict_before, classes.guard));
     if (two->frame.header.dest != 8 || one->release_sent < 0 || Time(two->frame.header_ps) * kPs < one->release_sent)
       bench.report().fail(bench.now(), format("flow %05x vector 2 left before the release of vector 1", flow));
   }
@@ -1054,8 +1067,8 @@ static void weighted_short_frames(Bench& bench) {
 
   // strict frames of 32 members between the one-member weighted frames
   Feeder strict(bench, *watch, {0, 1, 2, 3, 4, 5});
-  Lane strict_lane = make_lane(bench, 12, eva::FlowClass::parallel, 32, 32, 2);
-  strict_lane.backlog = 1;
+  Lane strict_lane = make_lane(bench, 12, eva::FlowClass::parallel, 32, 32, 4);
+  strict_lane.backlog = 2;
   strict.add(strict_lane);
   strict.start(bench.now());
   bench.run_until(bench.now() + 10 * kUs);
@@ -1222,8 +1235,8 @@ static void dispatch_register_churn(Bench& bench) {
   }
   Feeder feeder(bench, *watch);
   for (unsigned dest = 0; dest < 16; ++dest) {
-    Lane lane = make_lane(bench, dest, eva::FlowClass::ordered, 1, 4);
-    lane.backlog = 4;
+    Lane lane = make_lane(bench, dest, eva::FlowClass::ordered, 1, 2, 2);
+    lane.backlog = 6;
     feeder.add(lane);
   }
   feeder.start(bench.now());
@@ -1232,11 +1245,16 @@ static void dispatch_register_churn(Bench& bench) {
   // writes at random times, each tied to the grant of its link nearest to the cycle its port changed
   constexpr int kEarliest = -10;
   constexpr int kLatest = 6;
-  constexpr unsigned kWrites = 160;
+  constexpr unsigned kLeastWrites = 100;
+  constexpr unsigned kMostWrites = 600;
   std::set<int> offsets;
   std::uniform_int_distribution<unsigned> pick(0, 99);
   unsigned zero_reads = 0;
-  for (unsigned write = 0; write < kWrites; ++write) {
+  unsigned writes = 0;
+  auto more = [&]() {
+    return writes < kLeastWrites || offsets.size() < unsigned(kLatest - kEarliest + 1) || zero_reads < 4;
+  };
+  for (; writes < kMostWrites && more(); ++writes) {
     unsigned link = pick(bench.random()) % 4;
     unsigned kind = pick(bench.random());
     size_t changes = watch->register_changes.size();
@@ -1264,7 +1282,7 @@ static void dispatch_register_churn(Bench& bench) {
           bench.report().fail(bench.now(), format("DISPATCH_MODE[%u] written with guard 0 reads %08x", link, value));
       }
     }
-    bench.run_until(bench.now() + 200 * kNs + Time(pick(bench.random())) * 20 * kNs);
+    bench.run_until(bench.now() + 200 * kNs + Time(pick(bench.random())) * 5 * kNs);
 
     // the grant of the written link nearest to the port's change
     if (watch->register_changes.size() == changes)
@@ -1279,7 +1297,7 @@ static void dispatch_register_churn(Bench& bench) {
   finish_run(bench, feeder, 300 * kUs);
 
   printf("    %u writes, %zu changes at the arbiter's ports, %u writes of 0 read back, offsets from a grant reached:",
-         kWrites, watch->register_changes.size(), zero_reads);
+         writes, watch->register_changes.size(), zero_reads);
   for (int offset : offsets)
     printf(" %+d", offset);
   printf("\n");
