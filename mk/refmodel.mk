@@ -51,3 +51,28 @@ refmodel-fault:
 	@grep -qE "errors by kind:.* sequence [0-9]+" $(REFMODEL_FAULT_LOG) || \
 	  { echo "refmodel-fault: FAIL, the model reported no sequence error, see $(REFMODEL_FAULT_LOG)"; exit 1; }
 	@echo "refmodel-fault: PASS, the model reported the planted fault"
+
+# planted tie fault in the grant selection, which the grant rule must report
+GRANT_FAULT          ?= tests/cases/grant_tie_fault.patch
+GRANT_FAULT_BUILD    := $(REFMODEL_BUILD)/grant_fault
+GRANT_FAULT_SCENARIO ?= smoke
+GRANT_FAULT_LOG      := $(GRANT_FAULT_BUILD)/$(GRANT_FAULT_SCENARIO).log
+
+.PHONY: refmodel-grant-fault
+
+refmodel-grant-fault:
+	rm -rf $(GRANT_FAULT_BUILD)
+	mkdir -p $(GRANT_FAULT_BUILD)
+	cp -r rtl $(GRANT_FAULT_BUILD)/rtl
+	patch -d $(GRANT_FAULT_BUILD) -p1 < $(GRANT_FAULT)
+	$(MAKE) --no-print-directory tb TB_BUILD=$(GRANT_FAULT_BUILD) \
+	  TB_RTL="$(addprefix $(GRANT_FAULT_BUILD)/,$(wildcard rtl/*.v rtl/lib/*.v))"
+	@echo "refmodel-grant-fault: running $(GRANT_FAULT_SCENARIO) with $(GRANT_FAULT), which must fail"
+	$(GRANT_FAULT_BUILD)/obj/Vevent_aggregator --seed $(TB_SEED) $(GRANT_FAULT_SCENARIO) \
+	  > $(GRANT_FAULT_LOG) 2>&1 || true
+	@grep -E "GRANTS result|^(PASS|FAIL)" $(GRANT_FAULT_LOG) || true
+	@grep -q "^FAIL $(GRANT_FAULT_SCENARIO)" $(GRANT_FAULT_LOG) || \
+	  { echo "refmodel-grant-fault: FAIL, $(GRANT_FAULT_SCENARIO) did not fail, see $(GRANT_FAULT_LOG)"; exit 1; }
+	@grep -qE "GRANTS result=FAIL errors=[1-9]" $(GRANT_FAULT_LOG) || \
+	  { echo "refmodel-grant-fault: FAIL, the grant rule reported no differing grant, see $(GRANT_FAULT_LOG)"; exit 1; }
+	@echo "refmodel-grant-fault: PASS, the grant rule reported the planted fault"

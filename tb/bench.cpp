@@ -325,6 +325,16 @@ std::vector<Probe> Bench::design_all(const std::string& variable) const {
   return probes;
 }
 
+std::vector<Probe> Bench::design_all(const std::string& variable, const std::string& beside) const {
+  std::vector<Probe> probes;
+  if (options_.netlist)
+    return probes;
+  for (const auto& scope : scopes_->with_variable(variable))
+    if (scopes_->find(scope, beside).valid())
+      probes.push_back(scopes_->find(scope, variable));
+  return probes;
+}
+
 void Bench::discover_plls() {
   std::vector<std::string> plls = scopes_->with_variable("clock_drive_op");
   if (plls.empty()) {

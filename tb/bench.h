@@ -170,6 +170,8 @@ class Bench {
   // internal signals of the design
   Probe design(const std::string& variable) const;
   std::vector<Probe> design_all(const std::string& variable) const;
+  // the variable in those scopes only that also hold another, to tell apart ports of one name in two modules
+  std::vector<Probe> design_all(const std::string& variable, const std::string& beside) const;
 
   uint64_t evaluations() const { return evaluations_; }
   void dq_resolve();

@@ -60,7 +60,7 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   retire_generation_ = bench.design("s4_generation");
   build_model();
 
-  ingress_up_ = bench.design_all("link_up");
+  ingress_up_ = bench.design_all("link_up", "is_release");
   release_taken_ = bench.design_all("is_release");
   message_drop_ = bench.design_all("message_drop");
   steer_valid_ = bench.design("steer_valid");
@@ -83,6 +83,7 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   readout_valid_ = bench.design("readout_valid");
   readout_first_ = bench.design("readout_first");
   link_grant_ = bench.design("link_grant");
+  attach_arbiter();
   next_handle_ = uint32_t(bench.random()() & 0x0FFFFFFF) | 0x10000000;
   for (unsigned link = 0; link < 8; ++link)
     bench.ingress(link).on_sent = [this, link](Time time, const IngressMessage& message) {
@@ -226,6 +227,10 @@ void Scoreboard::core_cycle(uint64_t cycle, Time time) {
     watch_dispatch(cycle, time);
   if (!in_reset)
     watch_retirements(time);
+  if (in_reset)
+    grants_.reset();
+  else
+    watch_grants(cycle, time);
   if (!in_reset && stat_increment_.valid())
     for (int word = 0; word < 4; ++word) {
       uint32_t bits = stat_increment_.read_word(word);
@@ -798,9 +803,134 @@ void Scoreboard::finish() {
     for (const eva::ModelError& error : model_->listed_errors())
       bench_.report().fail(Time(error.ps) * kPs,
                            format("reference model %s: %s", eva::to_string(error.kind), error.message.c_str()));
+  finish_grants();
   if (!bench_.options().pin_record.empty())
     write_pin_record(bench_.options().pin_record);
   fflush(stdout);
+}
+
+// DispatchRegisters
+
+void DispatchRegisters::attach(Bench& bench, const std::string& beside) {
+  auto port = [&](const char* name) {
+    std::vector<Probe> found = bench.design_all(name, beside);
+    return found.size() == 1 ? found.front() : Probe();
+  };
+  weighted_ = port("dispatch_weighted");
+  guard_ = port("dispatch_guard");
+  strict_ = port("dispatch_strict");
+  weight_ = port("dispatch_weight");
+  found_ = unsigned(weighted_.valid()) + unsigned(guard_.valid()) + unsigned(strict_.valid()) +
+           unsigned(weight_.valid());
+  from_design_ = found_ == 4;
+}
+
+void DispatchRegisters::read(eva::ArbiterPorts& ports) const {
+  if (!from_design_) {
+    ports.dispatch_weighted = weighted;
+    ports.dispatch_strict = strict;
+    std::copy(guard, guard + 4, ports.dispatch_guard);
+    std::copy(weight, weight + 16, ports.dispatch_weight);
+    return;
+  }
+  ports.dispatch_weighted = unsigned(weighted_.read()) & 0xF;
+  ports.dispatch_strict = unsigned(strict_.read()) & 0xFFFF;
+  for (unsigned link = 0; link < 4; ++link)
+    ports.dispatch_guard[link] = uint8_t(field(guard_, 6 * link, 6));
+  for (unsigned dest = 0; dest < 16; ++dest)
+    ports.dispatch_weight[dest] = uint8_t(field(weight_, 8 * dest, 8));
+}
+
+// The arbiter's ports are taken from the scope of its link_grant output, because slices and ingress
+// links have ports of the same names.
+void Scoreboard::attach_arbiter() {
+  auto port = [this](const char* name) {
+    std::vector<Probe> found = bench_.design_all(name, "link_grant");
+    if (found.size() == 1)
+      return found.front();
+    arbiter_missing_ += arbiter_missing_.empty() ? name : std::string(", ") + name;
+    return Probe();
+  };
+  arbiter_head_valid_ = port("head_valid");
+  arbiter_head_tick_ = port("head_tick");
+  arbiter_link_up_ = port("link_up");
+  arbiter_outstanding_ = port("outstanding");
+  arbiter_credit_limit_ = port("credit_limit");
+  arbiter_pop_valid_ = port("pop_valid");
+  arbiter_pop_flush_ = port("pop_flush");
+  arbiter_pop_dest_ = port("pop_dest");
+  arbiter_pop_count_ = port("pop_count");
+  arbiter_grant_valid_ = port("grant_valid");
+  arbiter_grant_dest_ = port("grant_dest");
+  arbiter_grant_link_ = port("grant_link");
+  arbiter_grant_flush_ = port("grant_flush");
+  dispatch_registers_.attach(bench_, "link_grant");
+  std::vector<Probe> increments = bench_.design_all("class_increment", "link_grant");
+  if (increments.size() == 1)
+    class_increment_ = increments.front();
+
+  // an arbiter of the second release must show its register ports
+  if (dispatch_registers_.partial() || (class_increment_.valid() && !dispatch_registers_.from_design()))
+    arbiter_missing_ += std::string(arbiter_missing_.empty() ? "" : ", ") + "dispatch register ports";
+}
+
+// the arbiter's ports of this core cycle, for the grant rule
+void Scoreboard::watch_grants(uint64_t cycle, Time time) {
+  if (!arbiter_missing_.empty())
+    return;
+  eva::ArbiterPorts ports;
+  ports.head_valid = arbiter_head_valid_.read();
+  for (unsigned word = 0; word < 32; ++word) {
+    uint32_t ticks = arbiter_head_tick_.read_word(int(word));
+    ports.head_tick[2 * word] = uint16_t(ticks);
+    ports.head_tick[2 * word + 1] = uint16_t(ticks >> 16);
+  }
+  ports.link_up = unsigned(arbiter_link_up_.read()) & 0xF;
+  for (unsigned dest = 0; dest < 16; ++dest) {
+    ports.outstanding[dest] = uint16_t(field(arbiter_outstanding_, 12 * dest, 12));
+    ports.credit_limit[dest] = uint8_t(field(arbiter_credit_limit_, 8 * dest, 8));
+  }
+  ports.pop_valid = unsigned(arbiter_pop_valid_.read()) & 0xF;
+  ports.pop_flush = unsigned(arbiter_pop_flush_.read()) & 0xF;
+  for (unsigned slice = 0; slice < 4; ++slice) {
+    ports.pop_dest[slice] = uint8_t(field(arbiter_pop_dest_, 4 * slice, 4));
+    ports.pop_count[slice] = uint8_t(field(arbiter_pop_count_, 6 * slice, 6));
+  }
+  ports.grant_valid = unsigned(arbiter_grant_valid_.read()) & 0xF;
+  ports.grant_dest = unsigned(arbiter_grant_dest_.read()) & 0xF;
+  ports.grant_link = unsigned(arbiter_grant_link_.read()) & 3;
+  ports.grant_flush = arbiter_grant_flush_.read() & 1;
+  dispatch_registers_.read(ports);
+  grants_.cycle(cycle, to_ps(time), ports);
+
+  if (class_increment_.valid()) {
+    uint64_t pulses = class_increment_.read() & 0xFFFF;
+    for (unsigned bit = 0; bit < 16; ++bit)
+      class_counts_[bit] += (pulses >> bit) & 1;
+  }
+}
+
+void Scoreboard::finish_grants() {
+  if (!arbiter_missing_.empty()) {
+    bench_.report().fail(bench_.now(), "the grant rule cannot be checked, the dispatch arbiter shows no " +
+                                           arbiter_missing_);
+    return;
+  }
+  std::ostringstream summary;
+  grants_.print_summary(summary);
+  std::istringstream lines(summary.str());
+  std::string line;
+  while (std::getline(lines, line))
+    printf("    %s\n", line.c_str());
+  printf("    grant rule: %s\n", dispatch_registers_.from_design()
+                                    ? "mode, guard, strict bits and weights from the arbiter's ports"
+                                    : "the arbiter has no dispatch register ports, so every link is oldest-first");
+  for (const eva::GrantError& error : grants_.listed_errors())
+    bench_.report().fail(Time(error.ps) * kPs, "grant rule: " + error.message);
+  if (grants_.summary().errors > grants_.listed_errors().size())
+    bench_.report().fail(bench_.now(), format("grant rule: %llu more differing grants",
+                                              (unsigned long long)(grants_.summary().errors -
+                                                                   grants_.listed_errors().size())));
 }
 
 // one vector as the egress pins showed it

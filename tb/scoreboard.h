@@ -12,6 +12,7 @@
 
 #include "bench.h"
 #include "components.h"
+#include "eva_grant.h"
 #include "eva_model.h"
 
 namespace tb {
@@ -76,6 +77,26 @@ struct Histogram {
   void print(FILE* out, const char* title) const;
 };
 
+// Mode, guard, strict bits and weights at the arbiter's ports, or constants for an arbiter without them
+class DispatchRegisters {
+ public:
+  void attach(Bench& bench, const std::string& beside);
+  bool from_design() const { return from_design_; }
+  bool partial() const { return found_ != 0 && found_ != 4; }
+  void read(eva::ArbiterPorts& ports) const;
+
+  // the reset values of the registers, all links oldest-first
+  unsigned weighted = 0;
+  uint8_t guard[4] = {16, 16, 16, 16};
+  unsigned strict = 0;
+  uint8_t weight[16] = {1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+
+ private:
+  bool from_design_ = false;
+  unsigned found_ = 0;
+  Probe weighted_, guard_, strict_, weight_;
+};
+
 class Scoreboard {
  public:
   explicit Scoreboard(Bench& bench);
@@ -90,6 +111,12 @@ class Scoreboard {
   void set_timeout(unsigned timeout_class, uint16_t ticks);
   void set_credit_limit(unsigned dest, unsigned limit);
   eva::Model& model() { return *model_; }
+  // the grant rule, fed from the dispatch arbiter's ports every core cycle
+  eva::GrantModel& grants() { return grants_; }
+  DispatchRegisters& dispatch_registers() { return dispatch_registers_; }
+  // pulses of class_increment bit n - 110, where the arbiter has that port
+  uint64_t class_increments(unsigned index) const { return index >= 110 && index < 126 ? class_counts_[index - 110] : 0; }
+  bool has_class_increments() const { return class_increment_.valid(); }
   // ends the run: reference model end checks and summaries
   void finish();
   bool ingress_up(unsigned link) const;
@@ -188,6 +215,19 @@ class Scoreboard {
   std::unordered_map<uint32_t, std::vector<std::pair<Time, Time>>> lock_decisions_;
   std::unordered_map<uint32_t, Time> commit_time_;
   void watch_dispatch(uint64_t cycle, Time time);
+
+  // ports of the dispatch arbiter for the grant rule
+  eva::GrantModel grants_;
+  DispatchRegisters dispatch_registers_;
+  Probe arbiter_head_valid_, arbiter_head_tick_, arbiter_link_up_, arbiter_outstanding_, arbiter_credit_limit_;
+  Probe arbiter_pop_valid_, arbiter_pop_flush_, arbiter_pop_dest_, arbiter_pop_count_;
+  Probe arbiter_grant_valid_, arbiter_grant_dest_, arbiter_grant_link_, arbiter_grant_flush_;
+  Probe class_increment_;
+  uint64_t class_counts_[16] = {};
+  std::string arbiter_missing_;
+  void attach_arbiter();
+  void watch_grants(uint64_t cycle, Time time);
+  void finish_grants();
 
   // events that flow steering passes to each bank, which number them in this order
   Probe steer_valid_, steer_data_;

@@ -73,3 +73,21 @@ public_flat_rd -module "aggregator_slice" -var "head_valid"
 // event handshake of each slice, to see a slice leave events waiting
 public_flat_rd -module "aggregator_slice" -var "event_valid"
 public_flat_rd -module "aggregator_slice" -var "event_ready"
+
+// ports of the dispatch arbiter, from which the grant rule names the winner of every grant
+public_flat_rd -module "dispatch_arbiter" -var "head_valid"
+public_flat_rd -module "dispatch_arbiter" -var "head_tick"
+public_flat_rd -module "dispatch_arbiter" -var "pop_dest"
+public_flat_rd -module "dispatch_arbiter" -var "pop_count"
+public_flat_rd -module "dispatch_arbiter" -var "link_up"
+public_flat_rd -module "dispatch_arbiter" -var "outstanding"
+public_flat_rd -module "dispatch_arbiter" -var "credit_limit"
+public_flat_rd -module "dispatch_arbiter" -var "grant_valid"
+public_flat_rd -module "dispatch_arbiter" -var "grant_dest"
+public_flat_rd -module "dispatch_arbiter" -var "grant_link"
+public_flat_rd -module "dispatch_arbiter" -var "grant_flush"
+public_flat_rd -module "dispatch_arbiter" -var "dispatch_weighted"
+public_flat_rd -module "dispatch_arbiter" -var "dispatch_guard"
+public_flat_rd -module "dispatch_arbiter" -var "dispatch_strict"
+public_flat_rd -module "dispatch_arbiter" -var "dispatch_weight"
+public_flat_rd -module "dispatch_arbiter" -var "class_increment"
