@@ -141,58 +141,34 @@ struct Grant {
   unsigned words() const { return members < 0 ? 0 : unsigned(members) + 4; }
 };
 
-// Pointer and deficits of one link, kept from the update table of the specification
-struct Round {
-  unsigned pointer = 3;
-  int deficit[4] = {};
-  bool pending = false;
-  int peak = 0;
-};
-
-// Watches the arbiter's ports every core cycle: heads, grants, pops, register copies and class counters
+// Watches the arbiter's ports every core cycle: heads, grants, pops and register copies
 class DispatchWatch {
  public:
   explicit DispatchWatch(Bench& bench) : bench_(bench) {
-    // the slices' outputs, which are the arbiter's head ports in the same cycle
-    for (const Probe& probe : bench.design_all("head_valid"))
-      if (probe.bits == 16)
-        heads_.push_back(probe);
-    for (const Probe& probe : bench.design_all("head_tick"))
-      if (probe.bits == 256)
-        ticks_.push_back(probe);
-    grant_valid_ = bench.design("grant_valid");
-    grant_dest_ = bench.design("grant_dest");
-    grant_link_ = bench.design("grant_link");
-    grant_flush_ = bench.design("grant_flush");
-    pop_valid_ = bench.design("pop_valid");
-    pop_dest_ = bench.design("pop_dest");
-    pop_count_ = bench.design("pop_count");
-    pop_tag_ = bench.design("pop_tag");
-    pop_flush_ = bench.design("pop_flush");
-    credit_ = bench.design("credit_ok");
-    up_ = bench.design("egress_up");
-    weighted_ = bench.design("dispatch_weighted");
-    strict_ = bench.design("dispatch_strict");
-    weight_ = bench.design("dispatch_weight");
-    guard_ = bench.design("dispatch_guard");
-    class_increment_ = bench.design("class_increment");
+    head_valid_ = port("head_valid");
+    head_tick_ = port("head_tick");
+    link_up_ = port("link_up");
+    outstanding_ = port("outstanding");
+    credit_limit_ = port("credit_limit");
+    grant_valid_ = port("grant_valid");
+    grant_dest_ = port("grant_dest");
+    grant_link_ = port("grant_link");
+    grant_flush_ = port("grant_flush");
+    pop_valid_ = port("pop_valid");
+    pop_dest_ = port("pop_dest");
+    pop_count_ = port("pop_count");
+    pop_tag_ = port("pop_tag");
+    pop_flush_ = port("pop_flush");
+    weighted_ = port("dispatch_weighted");
+    strict_ = port("dispatch_strict");
+    weight_ = port("dispatch_weight");
+    guard_ = port("dispatch_guard");
     lock_release_ = bench.design("release_valid");
     lock_release_flow_ = bench.design("release_flow");
-    std::vector<std::pair<const char*, const Probe*>> needed = {
-        {"grant_valid", &grant_valid_}, {"grant_dest", &grant_dest_}, {"grant_link", &grant_link_},
-        {"grant_flush", &grant_flush_}, {"pop_valid", &pop_valid_}, {"pop_dest", &pop_dest_},
-        {"pop_count", &pop_count_}, {"pop_tag", &pop_tag_}, {"pop_flush", &pop_flush_}, {"credit_ok", &credit_},
-        {"egress_up", &up_}, {"dispatch_weighted", &weighted_}, {"dispatch_strict", &strict_},
-        {"dispatch_weight", &weight_}, {"dispatch_guard", &guard_}, {"class_increment", &class_increment_},
-        {"release_valid", &lock_release_}, {"release_flow", &lock_release_flow_}};
-    for (const auto& entry : needed)
-      if (!entry.second->valid())
-        missing_ += std::string(missing_.empty() ? "" : ", ") + entry.first;
-    if (heads_.size() != 4 || ticks_.size() != 4)
-      missing_ += format("%shead_valid and head_tick of 4 slices (%zu and %zu found)", missing_.empty() ? "" : ", ",
-                         heads_.size(), ticks_.size());
-    for (auto& head : head_)
-      head = Head();
+    if (!lock_release_.valid() || !lock_release_flow_.valid())
+      missing_ += std::string(missing_.empty() ? "" : ", ") + "lock table release";
+    if (!bench.scoreboard().has_class_increments())
+      missing_ += std::string(missing_.empty() ? "" : ", ") + "class_increment";
   }
 
   // a check that cannot see the arbiter fails
@@ -209,14 +185,11 @@ class DispatchWatch {
 
   std::vector<Grant> grants;
   uint64_t delivered[16] = {};
-  uint64_t class_steps[16] = {};
-  Round round[4];
-  uint64_t rule_checks = 0;
   std::map<uint32_t, uint64_t> lock_releases;
-
-  // register copies at the arbiter's ports, and the cycle they last changed
-  uint64_t registers_changed = 0;
+  // cycles in which a register copy at the arbiter's ports changed
   std::vector<uint64_t> register_changes;
+
+  bool link_up(unsigned link) const { return link_up_.read() >> link & 1; }
 
   const SeenVector* vector_of(const Grant& grant) const {
     return grant.vector == SIZE_MAX ? nullptr : &bench_.scoreboard().vectors()[grant.vector];
@@ -224,7 +197,6 @@ class DispatchWatch {
 
  private:
   struct Snapshot {
-    uint64_t cycle = 0;
     uint64_t heads = 0;
     uint64_t busy = 0;
     uint16_t credit = 0;
@@ -248,28 +220,23 @@ class DispatchWatch {
     Time oldest_time = 0;
   };
 
-  static constexpr unsigned kRing = 16;
+  static constexpr unsigned kRing = 8;
+
+  // the arbiter's port of this name, told from the slices' ports of the same name
+  Probe port(const char* name) {
+    std::vector<Probe> found = bench_.design_all(name, "link_grant");
+    if (found.size() == 1)
+      return found.front();
+    missing_ += std::string(missing_.empty() ? "" : ", ") + name;
+    return Probe();
+  }
+
   const Snapshot& at(uint64_t cycle) const { return ring_[cycle % kRing]; }
 
   bool eligible(const Snapshot& snap, unsigned queue) const {
     unsigned dest = queue % 16;
     return (snap.heads >> queue & 1) && !(snap.busy >> queue & 1) &&
            (!(snap.up >> (dest / 4) & 1) || (snap.credit >> dest & 1));
-  }
-
-  // eligible in each snapshot from G - 7 to G - 4, so that a cycle's slip never makes a failure
-  bool steady(uint64_t grant_cycle, unsigned queue) const {
-    for (uint64_t cycle = grant_cycle - 7; cycle <= grant_cycle - 4; ++cycle)
-      if (!eligible(at(cycle), queue))
-        return false;
-    return true;
-  }
-
-  bool steady_dest(uint64_t grant_cycle, unsigned dest) const {
-    for (unsigned slice = 0; slice < 4; ++slice)
-      if (steady(grant_cycle, 16 * slice + dest))
-        return true;
-    return false;
   }
 
   // head a goes before head b in oldest-first order
@@ -284,26 +251,24 @@ class DispatchWatch {
   void sample(uint64_t cycle) {
     Snapshot& snap = ring_[cycle % kRing];
     Snapshot previous = at(cycle - 1);
-    snap.cycle = cycle;
-    snap.heads = 0;
-    for (unsigned slice = 0; slice < 4; ++slice) {
-      snap.heads |= (heads_[slice].read() & 0xFFFF) << (16 * slice);
-      for (unsigned dest = 0; dest < 16; ++dest)
-        snap.tick[16 * slice + dest] = uint16_t(bus_field(ticks_[slice], 16 * dest, 16));
-    }
+    snap.heads = head_valid_.read();
+    for (unsigned queue = 0; queue < 64; ++queue)
+      snap.tick[queue] = uint16_t(bus_field(head_tick_, 16 * queue, 16));
     snap.busy = busy_;
-    snap.credit = uint16_t(credit_.read());
-    snap.up = uint8_t(up_.read() & 15);
+    snap.credit = 0;
+    for (unsigned dest = 0; dest < 16; ++dest)
+      if (bus_field(outstanding_, 12 * dest, 12) < bus_field(credit_limit_, 8 * dest, 8))
+        snap.credit |= uint16_t(1u << dest);
+    snap.up = uint8_t(link_up_.read() & 15);
     snap.weighted = uint8_t(weighted_.read() & 15);
     snap.strict = uint16_t(strict_.read());
     for (unsigned dest = 0; dest < 16; ++dest)
       snap.weight[dest] = uint8_t(bus_field(weight_, 8 * dest, 8));
     for (unsigned link = 0; link < 4; ++link)
       snap.guard[link] = uint8_t(bus_field(guard_, 6 * link, 6));
-    if (cycle > 1 && !snap.same_registers(previous)) {
-      registers_changed = cycle;
+    if (sampled_ && !snap.same_registers(previous))
       register_changes.push_back(cycle);
-    }
+    sampled_ = true;
   }
 
   // heads shown, and the cycle each became the oldest eligible head of its destination
@@ -321,8 +286,9 @@ class DispatchWatch {
     }
     for (unsigned link = 0; link < 4; ++link) {
       bool any = false;
-      for (unsigned queue = 0; queue < 64; ++queue)
-        any = any || ((queue % 16) / 4 == link && eligible(snap, queue));
+      for (unsigned dest = 4 * link; dest < 4 * link + 4; ++dest)
+        for (unsigned slice = 0; slice < 4; ++slice)
+          any = any || eligible(snap, 16 * slice + dest);
       if (!any)
         idle_[link] = cycle;
     }
@@ -335,9 +301,9 @@ class DispatchWatch {
       }
       for (unsigned slice = 0; slice < 4; ++slice) {
         Head& head = head_[16 * slice + dest];
-        if (int(16 * slice + dest) != oldest)
+        if (int(16 * slice + dest) != oldest) {
           head.oldest = 0;
-        else if (head.oldest == 0) {
+        } else if (head.oldest == 0) {
           head.oldest = cycle;
           head.oldest_time = time;
         }
@@ -345,81 +311,11 @@ class DispatchWatch {
     }
   }
 
-  // oldest-first grants and flush grants never overtake an eligible head
-  void check_overtaking(const Grant& grant, unsigned queue) {
-    const Snapshot& snap = at(grant.cycle - 5);
-    for (unsigned other = 0; other < 64; ++other) {
-      if (other == queue || (other % 16) / 4 != grant.link || !steady(grant.cycle, other))
-        continue;
-      if (before(snap, other, queue)) {
-        bench_.report().fail(grant.time, format("link %u %s grant to dest %u slice %u (tick %u) overtook dest %u slice "
-                                                "%u (tick %u)", grant.link, grant.flush ? "flush" : "oldest-first",
-                                                grant.dest, grant.slice, snap.tick[queue], other % 16, other / 16,
-                                                snap.tick[other]));
-        return;
-      }
-    }
-  }
-
-  // A weighted grant against the pointer and deficits. Each rule is applied only where every eligibility that it
-  // needs held through the snapshot window and the registers did not change in it.
-  void weighted_grant(const Grant& grant) {
-    const Snapshot& snap = at(grant.cycle - 5);
-    Round& state = round[grant.link];
-    unsigned position = grant.dest % 4;
-    unsigned pointer = state.pointer;
-    bool settled = registers_changed + 8 < grant.cycle;
-    auto weighted_dest = [&](unsigned spot) {
-      unsigned dest = 4 * grant.link + spot;
-      return !(snap.strict >> dest & 1);
-    };
-    if (settled) {
-      ++rule_checks;
-      unsigned pointer_dest = 4 * grant.link + pointer;
-      if (position != pointer && state.deficit[pointer] > 0 && weighted_dest(pointer) &&
-          steady_dest(grant.cycle, pointer_dest))
-        bench_.report().fail(grant.time, format("link %u: weighted grant to dest %u while dest %u held the pointer with "
-                                                "%d words and an eligible head", grant.link, grant.dest, pointer_dest,
-                                                state.deficit[pointer]));
-      if (position == pointer && state.deficit[pointer] <= 0)
-        for (unsigned spot = 0; spot < 4; ++spot)
-          if (spot != pointer && weighted_dest(spot) && steady_dest(grant.cycle, 4 * grant.link + spot)) {
-            bench_.report().fail(grant.time, format("link %u: dest %u kept the link at %d words while dest %u had an "
-                                                    "eligible head", grant.link, grant.dest, state.deficit[pointer],
-                                                    4 * grant.link + spot));
-            break;
-          }
-      if (position != pointer)
-        for (unsigned step = 1; step < 4; ++step) {
-          unsigned spot = (pointer + step) % 4;
-          if (spot == position)
-            break;
-          if (weighted_dest(spot) && steady_dest(grant.cycle, 4 * grant.link + spot)) {
-            bench_.report().fail(grant.time, format("link %u: the round passed dest %u, which had an eligible head, "
-                                                    "for dest %u", grant.link, 4 * grant.link + spot, grant.dest));
-            break;
-          }
-        }
-    }
-
-    // updates of a weighted grant
-    int quantum = int(kQuantum * std::max<unsigned>(snap.weight[grant.dest], 1));
-    if (position != pointer) {
-      state.deficit[pointer] = std::min(state.deficit[pointer], 0);
-      state.deficit[position] += quantum;
-      state.pointer = position;
-    } else if (state.deficit[pointer] <= 0) {
-      state.deficit[pointer] += quantum;
-    }
-    state.peak = std::max(state.peak, state.deficit[position]);
-    state.pending = true;
-  }
-
   void cycle(uint64_t cycle, Time time) {
     if (!missing_.empty())
       return;
 
-    // grants
+    // grants, classed by the registers of their snapshot
     unsigned granted = unsigned(grant_valid_.read() & 15);
     if (granted) {
       Grant grant;
@@ -439,16 +335,12 @@ class DispatchWatch {
       grant.oldest_cycle = head.oldest ? head.oldest : head.since;
       grant.oldest_time = head.oldest ? head.oldest_time : time - Time(cycle - head.since) * bench_.core_period();
       grant.link_idle = idle_[grant.link];
-      if (grant.flush || !grant.weighted_mode)
-        check_overtaking(grant, queue);
-      if (grant.weighted)
-        weighted_grant(grant);
       busy_ |= uint64_t(1) << queue;
       pending_[queue] = grants.size();
       grants.push_back(grant);
     }
 
-    // pops, and the charge of a weighted grant
+    // pops
     unsigned pops = unsigned(pop_valid_.read() & 15);
     for (unsigned slice = 0; slice < 4; ++slice) {
       if (!(pops >> slice & 1))
@@ -462,11 +354,6 @@ class DispatchWatch {
       grant.tag = bus_field(pop_tag_, 32 * slice, 32);
       if (!(pop_flush_.read() >> slice & 1))
         by_tag_[grant.tag] = found->second;
-      if (grant.weighted) {
-        Round& state = round[grant.link];
-        state.deficit[grant.dest % 4] -= int(grant.words());
-        state.pending = false;
-      }
       busy_ &= ~(uint64_t(1) << queue);
       pending_.erase(found);
     }
@@ -486,22 +373,19 @@ class DispatchWatch {
         by_tag_.erase(found);
       }
     }
-
-    uint32_t steps = uint32_t(class_increment_.read());
-    for (unsigned bit = 0; bit < 16; ++bit)
-      class_steps[bit] += steps >> bit & 1;
     if (lock_release_.read() & 1)
       ++lock_releases[uint32_t(lock_release_flow_.read())];
   }
 
   Bench& bench_;
   std::string missing_;
-  std::vector<Probe> heads_, ticks_;
+  Probe head_valid_, head_tick_, link_up_, outstanding_, credit_limit_;
   Probe grant_valid_, grant_dest_, grant_link_, grant_flush_;
   Probe pop_valid_, pop_dest_, pop_count_, pop_tag_, pop_flush_;
-  Probe credit_, up_, weighted_, strict_, weight_, guard_, class_increment_;
+  Probe weighted_, strict_, weight_, guard_;
   Probe lock_release_, lock_release_flow_;
   Snapshot ring_[kRing];
+  bool sampled_ = false;
   Head head_[64];
   uint64_t busy_ = 0;
   uint64_t idle_[4] = {};
@@ -627,23 +511,27 @@ class Feeder : public Source {
 struct ClassCounters {
   uint32_t host[16] = {};
   uint64_t steps[16] = {};
+  uint64_t model[16] = {};
 };
 
-static ClassCounters read_class_counters(Bench& bench, const DispatchWatch& watch, unsigned link_mask) {
+static ClassCounters read_class_counters(Bench& bench, unsigned link_mask) {
+  Scoreboard& board = bench.scoreboard();
   ClassCounters counters;
   for (unsigned index = 0; index < 16; ++index) {
     if (link_mask >> (index / 4) & 1)
       read_counter(bench, kClassCounter + index, counters.host[index]);
-    counters.steps[index] = watch.class_steps[index];
+    counters.steps[index] = board.class_increments(kClassCounter + index);
+    counters.model[index] = board.grants().counter(kClassCounter + index);
   }
   return counters;
 }
 
-// Grants with a record and their words at the pins, by class, must match the counters and class_increment
+// Grants with a record and their words at the pins, by class, must match the counters, class_increment and the
+// reference model's count
 static void check_class_counters(Bench& bench, const DispatchWatch& watch, const ClassCounters& before,
                                  unsigned link_mask, size_t first_grant) {
   bench.run_until(bench.now() + 3 * kUs);
-  ClassCounters after = read_class_counters(bench, watch, link_mask);
+  ClassCounters after = read_class_counters(bench, link_mask);
   uint64_t expected[16] = {};
   for (size_t index = first_grant; index < watch.grants.size(); ++index) {
     const Grant& grant = watch.grants[index];
@@ -663,13 +551,16 @@ static void check_class_counters(Bench& bench, const DispatchWatch& watch, const
       continue;
     uint32_t read = after.host[index] - before.host[index];
     uint64_t stepped = after.steps[index] - before.steps[index];
-    printf("    COUNTER[%u] link %u %s: host %u, class_increment %llu, pins %llu\n", kClassCounter + index, index / 4,
-           index % 4 == 0 ? "strict grants" : index % 4 == 1 ? "other grants" : index % 4 == 2 ? "strict words"
-                                                                                               : "other words",
-           read, (unsigned long long)stepped, (unsigned long long)expected[index]);
-    if (read != uint32_t(expected[index]) || stepped != expected[index])
-      bench.report().fail(bench.now(), format("COUNTER[%u] advanced by %u and class_increment by %llu, the pins show "
-                                              "%llu", kClassCounter + index, read, (unsigned long long)stepped,
+    uint64_t modelled = after.model[index] - before.model[index];
+    printf("    COUNTER[%u] link %u %s: host %u, class_increment %llu, model %llu, pins %llu\n", kClassCounter + index,
+           index / 4, index % 4 == 0 ? "strict grants" : index % 4 == 1 ? "other grants"
+                                                     : index % 4 == 2 ? "strict words"
+                                                                      : "other words",
+           read, (unsigned long long)stepped, (unsigned long long)modelled, (unsigned long long)expected[index]);
+    if (read != uint32_t(expected[index]) || stepped != expected[index] || modelled != expected[index])
+      bench.report().fail(bench.now(), format("COUNTER[%u] advanced by %u, class_increment by %llu and the model by "
+                                              "%llu, the pins show %llu", kClassCounter + index, read,
+                                              (unsigned long long)stepped, (unsigned long long)modelled,
                                               (unsigned long long)expected[index]));
   }
 }
@@ -777,11 +668,12 @@ static void finish_run(Bench& bench, Feeder& feeder, Time limit, bool all_delive
   check_clean_links(bench);
 }
 
-static void print_rule_checks(const DispatchWatch& watch, unsigned link) {
-  const Round& state = watch.round[link];
-  printf("    %llu weighted grants checked against the pointer and deficits, link %u pointer at dest %u, deficits %d %d "
-         "%d %d words, highest %d\n", (unsigned long long)watch.rule_checks, link, 4 * link + state.pointer,
-         state.deficit[0], state.deficit[1], state.deficit[2], state.deficit[3], state.peak);
+// the reference model's pointer, deficits and guard count of a link
+static void print_link_state(Bench& bench, unsigned link, const char* when) {
+  const eva::LinkDispatchState& state = bench.scoreboard().grants().state(link);
+  printf("    link %u %s: pointer at dest %u, deficits %d %d %d %d words, guard count %u\n", link, when,
+         4 * link + state.pointer, state.deficit[0], state.deficit[1], state.deficit[2], state.deficit[3],
+         state.guard_count);
 }
 
 // Link 0 at weights 1, 2, 4 and 8, every destination saturating, first with frames of 1 to 32 members, then of 32
@@ -794,7 +686,7 @@ static void weighted_share(Bench& bench) {
   for (unsigned position = 0; position < 4; ++position)
     classes.weight[position] = 1u << position;
   apply_classes(bench, 0, classes);
-  ClassCounters before = read_class_counters(bench, *watch, 1);
+  ClassCounters before = read_class_counters(bench, 1);
   size_t first_grant = watch->grants.size();
 
   // phase 1, frames drawn per vector
@@ -865,7 +757,7 @@ static void weighted_share(Bench& bench) {
 
   check_word_shares(bench, *watch, classes, 0, phase_one_first, phase_one_last, "frames of 1 to 32 members");
   check_word_shares(bench, *watch, classes, 0, phase_two_first, phase_two_last, "frames of 32 members");
-  print_rule_checks(*watch, 0);
+  print_link_state(bench, 0, "at the end");
   check_class_counters(bench, *watch, before, 1, first_grant);
 }
 
@@ -876,7 +768,7 @@ static void strict_beside_weighted(Bench& bench) {
     return;
   LinkClasses classes = strict_first();
   apply_classes(bench, 1, classes);
-  ClassCounters before = read_class_counters(bench, *watch, 2);
+  ClassCounters before = read_class_counters(bench, 2);
   size_t first_grant = watch->grants.size();
   Time loop = Time(kLongLoopCycles) * bench.core_period();
 
@@ -948,7 +840,7 @@ static void strict_beside_weighted(Bench& bench) {
   if (at_guard == 0)
     bench.report().fail(bench.now(), "the guard was never reached, so part 2 did not saturate");
   check_weighted_waits(bench, *watch, classes, 1, part_two_first, part_two_last, kLongestWords, true, loop);
-  print_rule_checks(*watch, 1);
+  print_link_state(bench, 1, "at the end");
   check_class_counters(bench, *watch, before, 2, first_grant);
 }
 
@@ -1119,7 +1011,7 @@ static void weighted_short_frames(Bench& bench) {
          weighted_grants);
   if (strict_grants < 10 || weighted_grants < 10)
     bench.report().fail(bench.now(), "too few strict or weighted grants in the mixed phase");
-  print_rule_checks(*watch, 3);
+  print_link_state(bench, 3, "at the end");
 }
 
 // Link 2 fails in weighted mode with atomic vectors queued and parked behind them
@@ -1162,32 +1054,59 @@ static void weighted_link_down_atomic(Bench& bench) {
   bench.run_while_not(
       [&]() { return !watch->grants.empty() && watch->grants.back().link == 2 && watch->grants.back().weighted; },
       bench.now() + 20 * kUs, 10 * kNs);
-  Round at_failure = watch->round[2];
   size_t failure_grant = watch->grants.size();
   bench.egress(2).set_ready(false);
   Time failed = bench.now();
+
+  // the model's state of link 2 from the fall of the arbiter's link_up to its rise
+  bench.run_while_not([&]() { return !watch->link_up(2); }, failed + 10 * kUs, 10 * kNs);
+  eva::LinkDispatchState at_failure = board.grants().state(2);
+  size_t down_grant = watch->grants.size();
+  Time down = bench.now();
   bench.run_until(failed + 15 * kUs);
   bench.egress(2).set_ready(true);
+  bench.run_while_not([&]() { return watch->link_up(2); }, bench.now() + 100 * kUs, 10 * kNs);
+  eva::LinkDispatchState at_recovery = board.grants().state(2);
   size_t outage_last = watch->grants.size();
-  Round at_recovery = watch->round[2];
+  printf("    link_up of link 2 low at the arbiter from %.3f to %.3f us\n", us(down), us(bench.now()));
   bench.run_until(bench.now() + 60 * kUs);
   finish_run(bench, feeder, 300 * kUs, false);
 
   unsigned flushes = 0;
-  unsigned changed_by_grants = 0;
+  unsigned with_record = 0;
+  int last_charge = -1;
   for (size_t index = failure_grant; index < outage_last; ++index) {
     const Grant& grant = watch->grants[index];
     flushes += grant.link == 2 && grant.flush;
-    changed_by_grants += grant.link == 2 && (grant.weighted || grant.strict);
+    with_record += index >= down_grant && grant.link == 2 && !grant.flush;
   }
-  printf("    link 2 failed at %.3f us for 15 us: %u flush grants, %u grants with a record during the outage\n",
-         us(failed), flushes, changed_by_grants);
-  printf("    pointer at dest %u with deficits %d %d %d %d at the failure, dest %u with %d %d %d %d at the recovery\n",
-         8 + at_failure.pointer, at_failure.deficit[0], at_failure.deficit[1], at_failure.deficit[2],
-         at_failure.deficit[3], 8 + at_recovery.pointer, at_recovery.deficit[0], at_recovery.deficit[1],
-         at_recovery.deficit[2], at_recovery.deficit[3]);
+  for (size_t index = 0; index < down_grant; ++index)
+    if (watch->grants[index].link == 2 && watch->grants[index].weighted)
+      last_charge = int(watch->grants[index].words());
+  printf("    link 2 failed at %.3f us for 15 us: %u flush grants, %u grants with a record while link_up was low\n",
+         us(failed), flushes, with_record);
+  printf("    pointer at dest %u, deficits %d %d %d %d, guard count %u when link_up fell, dest %u, %d %d %d %d, %u when it "
+         "rose, last weighted frame %d words\n", 8 + at_failure.pointer, at_failure.deficit[0], at_failure.deficit[1],
+         at_failure.deficit[2], at_failure.deficit[3], at_failure.guard_count, 8 + at_recovery.pointer,
+         at_recovery.deficit[0], at_recovery.deficit[1], at_recovery.deficit[2], at_recovery.deficit[3],
+         at_recovery.guard_count, last_charge);
   if (flushes == 0)
     bench.report().fail(bench.now(), "no flush grant during the outage");
+  if (with_record)
+    bench.report().fail(bench.now(), format("%u grants with a record to link 2 while it was down", with_record));
+
+  // only the charge of the last weighted grant may land during the outage
+  unsigned changed = 0;
+  bool charge_only = true;
+  for (unsigned position = 0; position < 4; ++position)
+    if (at_failure.deficit[position] != at_recovery.deficit[position]) {
+      ++changed;
+      charge_only = charge_only && at_failure.deficit[position] - at_recovery.deficit[position] == last_charge;
+    }
+  if (at_failure.pointer != at_recovery.pointer || at_failure.guard_count != at_recovery.guard_count || changed > 1 ||
+      !charge_only)
+    bench.report().fail(bench.now(), "the pointer, guard count or deficits of link 2 changed during the outage by more "
+                                     "than the charge of its last weighted grant");
 
   // every event is delivered unless its vector was flushed or cut at link 2
   board.finish();
@@ -1216,7 +1135,7 @@ static void weighted_link_down_atomic(Bench& bench) {
                                               (unsigned long long)released, (unsigned long long)locked));
   }
   printf("    %u atomic flows: each lock released once per vector that held it\n", flows_checked);
-  print_rule_checks(*watch, 2);
+  print_link_state(bench, 2, "at the end");
 }
 
 // Mode, strict bits, weights and guards written at random times under weighted traffic on every link
@@ -1330,7 +1249,7 @@ static void deficit_credit_loss(Bench& bench) {
   feeder.start(bench.now());
 
   // the limit goes to 0 after a few frames of the visit, while the deficit is above 8,000 words
-  const Round& state = watch->round[2];
+  const eva::LinkDispatchState& state = bench.scoreboard().grants().state(2);
   bench.run_while_not([&]() { return state.pointer == 0 && state.deficit[0] > 0 &&
                                      state.deficit[0] <= int(kQuantum * kMaxWeight) - 3 * int(kLongestWords); },
                       bench.now() + 100 * kUs, 200 * kNs);
@@ -1388,7 +1307,7 @@ static void deficit_credit_loss(Bench& bench) {
     bench.report().fail(bench.now(), "dest 8 sent nothing after its credit came back");
   if (words > most)
     bench.report().fail(bench.now(), format("dest 8 sent %u words in one visit, more than %u", words, most));
-  print_rule_checks(*watch, 2);
+  print_link_state(bench, 2, "at the end");
 }
 
 // In oldest-first mode every grant with a record counts on +1 and +3, none on +0 and +2
@@ -1396,7 +1315,7 @@ static void class_counters(Bench& bench) {
   auto watch = watch_dispatch(bench);
   if (!watch->ready())
     return;
-  ClassCounters before = read_class_counters(bench, *watch, 15);
+  ClassCounters before = read_class_counters(bench, 15);
   size_t first_grant = watch->grants.size();
   Feeder feeder(bench, *watch);
   for (unsigned dest = 0; dest < 16; ++dest) {
@@ -1444,7 +1363,7 @@ static void full_rate_weighted(Bench& bench) {
   full_rate(bench);
   class_latencies(bench, *watch);
   for (unsigned link = 0; link < 4; ++link)
-    print_rule_checks(*watch, link);
+    print_link_state(bench, link, "at the end");
 }
 
 static void single_flow_weighted(Bench& bench) {

@@ -91,7 +91,3 @@ public_flat_rd -module "dispatch_arbiter" -var "dispatch_guard"
 public_flat_rd -module "dispatch_arbiter" -var "dispatch_strict"
 public_flat_rd -module "dispatch_arbiter" -var "dispatch_weight"
 public_flat_rd -module "dispatch_arbiter" -var "class_increment"
-
-// slice head ticks and the arbiter's credit comparison, for the weighted dispatch scenarios
-public_flat_rd -module "aggregator_slice" -var "head_tick"
-public_flat_rd -module "dispatch_arbiter" -var "credit_ok"
