@@ -19,14 +19,14 @@ synthesis (about 12 minutes) does not wait for the testbench:
 
 - ``synth``, then ``pack``, which is not run after ``synth`` has failed
 - ``lint``, ``flow-test``, ``interfaces``, ``refmodel-test``,
-  ``statistics-test``, ``lock-test``, ``links-test``, ``records-test``,
-  ``context-init-test`` and ``xcheck``
+  ``statistics-test``, ``host-registers-test``, ``lock-test``, ``links-test``,
+  ``records-test``, ``context-init-test`` and ``xcheck``
 - ``test``, then ``mutation-check`` once ``synth`` has ended
 
 Each step writes its output to ``build/ci/STEP.log``. The progress lines give
 each step's start, result and time, and a failing step also prints the end of
 its log. The run ends with one line per step and a line such as
-``ci: 14 passed, 0 failed``, and it exits non-zero if any step failed. A step
+``ci: 15 passed, 0 failed``, and it exits non-zero if any step failed. A step
 that leaves no result counts as failed. ``.ci/run`` installs the Debian
 packages that the checks use, checks that the FPGA tools of the machine image
 are on the path, and runs ``make ci``.
@@ -42,7 +42,8 @@ empty ``HOME``, ``TB_JOBS=4 MUTATION_JOBS=3`` and ``make full`` running
 beside it on the same 15-core machine, took 386 s and passed every step.
 ``context-init-test`` came later and is not in the table. On commit 9fbb10e
 it took 53 s alone without the compiler cache and 28 s with it, in a lane that
-is not the longest.
+is not the longest. ``host-registers-test`` came later too and takes about
+1 s.
 
 ==================== ========= ==================================================
 Step                 Time (s)  Note
@@ -64,31 +65,34 @@ Step                 Time (s)  Note
 
 Synthesis, packing and the planted faults are the longest lane.
 
-===================== ==================================================================================
-Step                  Passes when
-===================== ==================================================================================
-``lint``              ``verilator --lint-only -Wall`` of the top level gives no warning that is not waived
-                      in ``flow/lint.vlt``, and every primitive stub in ``flow/lint_stubs.v`` matches the
-                      ports and parameters of Yosys's own ECP5 cells
-``flow-test``         every script of the flow accepts a good input and rejects each bad one
-``refmodel-test``     the reference model's unit tests pass
-``statistics-test``   the statistics counters lose no occurrence with every counter incremented every core
-                      cycle, and the same test with 6-bit low counts fails
-``lock-test``         the lock table's Icarus testbench agrees with its reference on seeds 1 to 3
-``links-test``        the ingress and egress reset testbenches see the first access in the cycles of the
-                      links chapter and every frame cut by a transmit reset reported as flushed
-``records-test``      the dispatch records' Icarus testbench retires every record in its watchdog window,
-                      across the tick wrap
-``context-init-test`` the context initialization testbench passes, and fails with a fill that skips a word
-``xcheck``            the Icarus four-state run shows no unknown control output after reset
-``test``              the short testbench suite passes
-``synth``             Yosys ends without error, the netlist holds only ECP5 cells, and no resource exceeds
-                      the device
-``pack``              every port has one LOCATE and an IO_TYPE, the clock ports carry the FREQUENCY of
-                      the clock table, nextpnr packs the design, and the IO shell is placed, routed and
-                      written as a configuration
-``mutation-check``    every active planted fault is caught by its check
-===================== ==================================================================================
+======================= ==================================================================================
+Step                    Passes when
+======================= ==================================================================================
+``lint``                ``verilator --lint-only -Wall`` of the top level gives no warning that is not waived
+                        in ``flow/lint.vlt``, and every primitive stub in ``flow/lint_stubs.v`` matches the
+                        ports and parameters of Yosys's own ECP5 cells
+``flow-test``           every script of the flow accepts a good input and rejects each bad one
+``refmodel-test``       the reference model's unit tests pass
+``statistics-test``     the 126 statistics counters lose no occurrence with every counter incremented every
+                        core cycle, and the same test with 7-bit low counts fails
+``host-registers-test`` the dispatch registers reach the arbiter's copy with their reset values, written
+                        values and the cycle of a credit limit write, and a planted copy that mixes the
+                        pages fails
+``lock-test``           the lock table's Icarus testbench agrees with its reference on seeds 1 to 3
+``links-test``          the ingress and egress reset testbenches see the first access in the cycles of the
+                        links chapter and every frame cut by a transmit reset reported as flushed
+``records-test``        the dispatch records' Icarus testbench retires every record in its watchdog window,
+                        across the tick wrap
+``context-init-test``   the context initialization testbench passes, and fails with a fill that skips a word
+``xcheck``              the Icarus four-state run shows no unknown control output after reset
+``test``                the short testbench suite passes
+``synth``               Yosys ends without error, the netlist holds only ECP5 cells, and no resource exceeds
+                        the device
+``pack``                every port has one LOCATE and an IO_TYPE, the clock ports carry the FREQUENCY of
+                        the clock table, nextpnr packs the design, and the IO shell is placed, routed and
+                        written as a configuration
+``mutation-check``      every active planted fault is caught by its check
+======================= ==================================================================================
 
 The coverage check is not part of ``make ci`` yet, because its run time is not
 known. It is part of ``make full``.

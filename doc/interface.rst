@@ -83,7 +83,7 @@ ignored. Access is read-only (RO), read and write (RW), write one to clear
 Address    Register                      Access Reset            Fields
 ========== ============================= ====== ================ ==============================================================
 0x0000     ``ID``                        RO     0x45564131       design identifier
-0x0004     ``VERSION``                   RO     0x00010000       major ``[31:16]``, minor ``[15:0]``
+0x0004     ``VERSION``                   RO     0x00020000       major ``[31:16]``, minor ``[15:0]``
 0x0008     ``INGRESS_ENABLE``            RW     0x000000FF       ``[i]`` accepts messages from ingress link ``i``
 0x000C     ``STATUS``                    RO                      ``[7:0]`` ingress up, ``[11:8]`` egress up, ``[13:12]`` bank ready, ``[16]`` PLLs locked
 0x0010     ``RESET``                     W1P                     ``[7:0]`` ingress link, ``[9:8]`` transmit side, ``[11:10]`` SRAM PHY, ``[16]`` core
@@ -102,6 +102,8 @@ Address    Register                      Access Reset            Fields
 0x0114     ``CONTEXT_READ_CHECK``        RO     0                ``[3:0]`` its check bits
 0x0118     ``CONTEXT_PHY_STATUS``        RO                      ``[15:0]`` bank 0 and ``[31:16]`` bank 1, calibration and pipeline state as in the context chapter
 0x0200+4i  ``INGRESS_STATUS[i]``         RO                      link state and DELAYF taps of ingress link ``i``
+0x0300+4d  ``DISPATCH_CLASS[d]``         RW     0x00000001       weight and strict-priority bit of destination ``d``, section Weighted dispatch
+0x0340+4j  ``DISPATCH_MODE[j]``          RW     0x00001000       mode and guard of egress link ``j``, section Weighted dispatch
 0x1000+4n  ``COUNTER[n]``                RO     0                statistics counter ``n``, below
 ========== ============================= ====== ================ ==============================================================
 
@@ -113,13 +115,14 @@ meanwhile. A reset pulse of the core also resets the host port and every
 register above. The transfer that writes it completes first.
 
 The counters are 32 bits and wrap, and a core reset clears them. A read
-returns the count of every occurrence signalled on ``stat_increment`` before
-the core cycle of its read request, and of none after it. The design raises
-the request when it samples the last address clock of a read, and for each
-further word of a burst when it samples the second clock of the word before.
-Occurrences that are still pending in the fabric at that moment are included,
-so a counter never reads behind its occurrences. Addresses from 0x11B8
-(``COUNTER[110]``) to 0x1FFC read as zero.
+returns the count of every occurrence signalled on ``stat_increment`` (or
+``class_increment`` for counters 110 to 125) before the core cycle of its read
+request, and of none after it. The design raises the request when it samples
+the last address clock of a read, and for each further word of a burst when it
+samples the second clock of the word before. Occurrences that are still
+pending in the fabric at that moment are included, so a counter never reads
+behind its occurrences. Counters 110 to 125 are those of section Weighted
+dispatch. Addresses from 0x11F8 (``COUNTER[126]``) to 0x1FFC read as zero.
 
 ========== ================================================================================================
 Counter    Occurrence
@@ -159,15 +162,15 @@ Counter    Occurrence
 Counter updates
 ~~~~~~~~~~~~~~~
 
-Each counter keeps a 7-bit low count in the fabric and its 32-bit value in a
+Each counter keeps an 8-bit low count in the fabric and its 32-bit value in a
 block RAM. The low count steps once per occurrence and is never cleared. A
 sweep visits the counters in turn, one per core cycle, and adds to the stored
 value the distance that the low count has moved since the stored value was
-written, so the low 7 bits of a stored value equal the low count at its last
+written, so the low 8 bits of a stored value equal the low count at its last
 visit. A counter read takes the sweep's slot for one cycle and computes the
 value in the same way, which is why it includes the pending occurrences.
 
-An update is exact while the low count moves by fewer than 128 steps between
+An update is exact while the low count moves by fewer than 256 steps between
 the sample behind the stored value and its own sample. An occurrence is one
 core cycle with its ``stat_increment`` bit high, so no counter is incremented
 more than once per core cycle. The frame counters of the ingress links (``6i``
@@ -178,32 +181,49 @@ and every counter is sized for that rate.
 ================================================= ===================================
 Quantity                                          Value
 ================================================= ===================================
-sweep                                             110 counters, one per core cycle
+sweep                                             126 counters, one per core cycle
 counter reads, closest                            12 core cycles apart
-longest time between two visits of one counter    120 core cycles
+longest time between two visits of one counter    137 core cycles
 update pipeline, stored word read to written      4 core cycles
-occurrences between the two samples of an update  124 at most
-low count states                                  128
+occurrences between the two samples of an update  141 at most
+low count states                                  256
 ================================================= ===================================
 
 A counter read needs six ``qspi_sclk`` rising edges after the one before it,
 and the design sees at most one rising edge in two core cycles, so reads are
-at least 12 core cycles apart at any ``qspi_sclk`` frequency. At most 10 of
-them fall between two visits of one counter, which are then 110 + 10 core
+at least 12 core cycles apart at any ``qspi_sclk`` frequency. At most 11 of
+them fall between two visits of one counter, which are then 126 + 11 core
 cycles apart. An update can find the stored value of the visit before last
 when the last visit is still in the pipeline, which adds the 4 cycles. Below
 the 15.6 MHz limit of ``qspi_sclk`` reads are at least 36 core cycles apart,
-and the worst case is 118 occurrences.
+and the worst case is 133 occurrences. The 141 occurrences exceed the 128
+states of the 7-bit low count of release 1.0, whose sweep of 110 counters gave
+at most 124, and this is why the low count has 8 bits.
 
 A reset does not clear the block RAM. Until the first sweep after a reset has
 written every counter, an update takes the stored value as zero and writes the
-low count alone, which is exact because no counter can have had more than 124
+low count alone, which is exact because no counter can have had more than 141
 occurrences by then.
 
 ``make statistics-test`` increments every counter in every core cycle, reads
 counters 12 core cycles apart and checks each value against a reference count,
-also across the 32-bit wrap and from the first cycles after a reset on. It
-passes, and the same test with 6-bit low counts fails.
+also across the 32-bit wrap and from the first cycles after a reset on. It runs
+the counters once with 8-bit low counts, which must pass, and once more with
+the parameter ``COUNT_BITS`` set to 7, which must lose occurrences. The target
+fails if the second run passes. The results of commit ab34935 are below.
+
+============================== ========== ============== ==================
+Counters                       Low count  Reads (wrong)  Result
+============================== ========== ============== ==================
+126                            8 bits     1,852 (0)      pass
+126                            7 bits     1,852 (1,819)  fail, as required
+126                            6 bits     1,852 (1,840)  fail
+110 (release 1.0)              7 bits     1,820 (0)      pass
+============================== ========== ============== ==================
+
+The last two rows were run by hand with ``iverilog -P`` on the same testbench.
+Note that a wrong update is never repaired by a later one, so once a counter
+has lost occurrences every later read of it is wrong too.
 
 Requests that meet
 ------------------
@@ -251,9 +271,28 @@ Address    Register                      Access Reset        Fields
 A weight or a guard of 0 is stored as 1, so it reads back as 1 and acts as 1.
 A weight of 0 would never send, and a guard of 0 would let weighted heads go
 before strict-priority ones. The strict bit and the weight take effect only
-while the link of the destination is in weighted mode. Page 0x03 is copied
+while the link of the destination is in weighted mode. The other words of page
+0x03 (0x0350 to 0x03FC) read as zero and ignore writes. Page 0x03 is copied
 into the core like page 0x00, and the arbiter's copy changes in the fourth
-core cycle after the host port takes the write.
+core cycle after the host port takes the write, which is the cycle in which
+a write of ``CREDIT_LIMIT`` changes the arbiter's credit limit.
+
+Two checks cover the registers. ``make host-registers-test`` drives the host
+port's QSPI pins in an Icarus testbench with the arbiter's configuration copy
+behind it. It checks the copy's reset values, that a page 0x03 write reaches
+the copy in as many cycles as a ``CREDIT_LIMIT`` write (3 core cycles after
+the host port's write strobe, both measured), that a weight or guard of 0
+arrives as 1, and that words of the same number on pages 0x00 and 0x03 do not
+reach each other's fields. It then plants a copy that takes page 0x03 writes on
+the page 0x00 strobe, and fails unless that copy is caught (8 wrong values on
+commit ab34935). The testbench scenario ``host_context`` reads every
+register of the page after reset, writes each one with its unused bits set and
+with a weight of 0 at destinations 3 and 4 and a guard of 0 at links 1 and 2,
+reads them back, writes two unused words of the page, and puts the reset
+values back before its traffic. It also reads counters 110 to 125 as zero
+before any grant and, after its traffic, reads zero at seven addresses from
+0x11F8 to 0x1FFC, among them 0x1200 and 0x1218, which would alias counters 0
+and 6 if the counter address were decoded in 7 bits only.
 
 Counters
 ~~~~~~~~
@@ -284,13 +323,11 @@ link's last beat. In simulation the arbiter stops the testbench if a waiting
 count would overflow. Addresses from 0x11F8 (``COUNTER[126]``) to 0x1FFC read
 as zero.
 
-The sweep then visits 126 counters. Reads can still come 12 core cycles
-apart, so up to 11 of them fall between two visits of one counter, and an
-update can see up to 126 + 11 + 4 = 141 occurrences between its two samples.
-That is more than the 128 states of a 7-bit low count, so the low count
-becomes 8 bits (256 states). Below the 15.6 MHz limit of ``qspi_sclk`` the
-worst case is 133 occurrences. ``make statistics-test`` must then pass with 126
-counters and fail with 7-bit low counts. Neither has been run.
+The sweep of 126 counters and its 8-bit low counts are derived in section
+Counter updates. On commit ab34935 ``class_increment`` is tied low, because
+the arbiter does not drive it yet, so counters 110 to 125 read as zero in the
+testbench and their read path is covered only by ``make statistics-test``,
+which increments and reads all 126 counters.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -798,6 +798,33 @@ those levels keep their 17-bit comparison and only the last two compare 21
 bits. Each tree level keeps one comparator per cycle, and the deficit updates
 of a grant have two cycles before the link's next snapshot.
 
+The host side was then built, and the host port measured alone with
+``synth_ecp5 -nowidelut -top host_port`` grew from 2,382 logic cells on commit
+d1ac4e5 to 2,814 on commit ab34935, 13% above the requirements' estimate. The
+estimate was too low for the counters.
+
+========================================= ========= ========= =========
+Host port, logic cells                    d1ac4e5   ab34935   Change
+========================================= ========= ========= =========
+LUT4                                      2,214     2,634     +420
+CCU2C (two cells each)                    66        66        0
+``TRELLIS_DPR16X4`` (four cells each)     9         12        +3
+**host port**                             **2,382** **2,814** **+432**
+``host_statistics`` alone                 1,064     1,406     +342
+rest of the host port                     1,318     1,408     +90
+========================================= ========= ========= =========
+
+The counters take 342 cells, because every low count is selected through an
+AND-OR tree and both the bits of a low count (7 to 8) and the groups of 16
+counters (7 to 8) grew, and each 8-bit low count steps with four LUTs instead
+of three. The rest is mostly the read-back of page 0x03, which was estimated
+at 60 cells. The block RAM is unchanged. Out of context (``make
+build/ooc/host_port/report.json``, heap placer, seed 1) the host port reaches
+161.0 MHz on commit ab34935 against 155.9 MHz on commit d1ac4e5, with a target
+of 125 MHz. The register copy of page 0x03 next to the arbiter adds 20 LUT4
+and 173 flip-flops (``config_copy`` with and without ``DISPATCH``), against
+the 24 cells of the table above.
+
 Differences from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -364,8 +364,9 @@ host_port
 
 The QSPI slave, the registers and the statistics counters. Its register map is
 in the interface specification. Every counter occurrence arrives on
-``stat_increment[109:0]`` in the order of the table below, each bit at most once
-per cycle.
+``stat_increment_in[125:0]`` in the order of the table below, each bit at most
+once per cycle. The top level joins the units' ``stat_increment`` buses at bits
+0 to 109 and the arbiter's ``class_increment[15:0]`` at bits 110 to 125.
 
 ========== ================================================================
 Index      Counter
@@ -376,6 +377,7 @@ Index      Counter
 70 to 101  slice ``s`` at ``70+8s``: slot full, chunk full, lookup full, slot cap, handle cap, count seals, byte seals, timeout seals
 102, 103   atomic seal joined a lock table wait list, release for a flow without a lock
 104 to 109 releases matched, releases unmatched, watchdog retirements, queued vectors flushed, granted vectors flushed, vectors granted
+110 to 125 egress link ``j`` at ``110+4j``: strict grants, other grants, words of strict grants, words of other grants
 ========== ================================================================
 
 ================================ ===== ==========================================================
@@ -390,7 +392,8 @@ Port                             Dir   Use
 ``ingress_enable[7:0]``          out   per link
 ``config_write``                 out   from a flip-flop, one cycle for each register write of page 0x00
 ``config_address[5:0]``          out   word address of that write
-``config_data[29:0]``            out   written data
+``config_data[29:0]``            out   written data, with a weight or guard of 0 written to page 0x03 replaced by 1
+``dispatch_write``               out   from a flip-flop, one cycle for each write of ``DISPATCH_CLASS`` or ``DISPATCH_MODE``
 ``core_reset_request``           out   pulse
 ``rx_reset_request[7:0]``        out   pulse
 ``tx_reset_request[1:0]``        out   pulse
@@ -409,7 +412,7 @@ Port                             Dir   Use
 ``bank_ready_in[1:0]``           in    captured
 ``plls_locked_in``               in    captured
 ``outstanding_in[191:0]``        in    captured
-``stat_increment_in[109:0]``     in    captured
+``stat_increment_in[125:0]``     in    captured
 ================================ ===== ==========================================================
 
 Every output of the host port leaves a flip-flop, and every input is
@@ -428,12 +431,15 @@ that they read, next to them on the die, because these registers are static
 in normal operation and carried as wide buses from the host port they were
 the largest bundle of wires between units. The host port sends every register
 write of page 0x00 on ``config_write``, ``config_address`` and
-``config_data``, and each copy captures the write and decodes it like the host
-port's own register file, with the same reset values (``rtl/eva_defs.vh``). A
-copy therefore takes a written value three cycles after the host port, and the
-register read returns the host port's value. The parameters select the fields
-that a copy keeps: timeouts and caps for a slice, credit limits and the
-watchdog time for the arbiter.
+``config_data``, and every write of ``DISPATCH_CLASS`` or ``DISPATCH_MODE`` on
+``dispatch_write`` with the same address and data buses. Each copy captures the
+write and decodes it like the host port's own register file, with the same
+reset values (``rtl/eva_defs.vh``). A copy therefore takes a written value
+three cycles after the host port, on either page, and the register read
+returns the host port's value. The host port has already replaced a weight or
+guard of 0 by 1, so the copy stores the data as it comes. The parameters select
+the fields that a copy keeps: timeouts and caps for a slice, credit limits, the
+watchdog time and the dispatch classes for the arbiter.
 
 ============================== ===== ==========================================================
 Port                           Dir   Use
@@ -442,9 +448,14 @@ Port                           Dir   Use
 ``write``                      in    ``config_write`` of the host port
 ``address[5:0]``               in    ``config_address``
 ``data[29:0]``                 in    ``config_data``
+``dispatch_write``             in    ``dispatch_write`` of the host port, unused unless ``DISPATCH``
 ``timeout_ticks[63:0]``        out   from flip-flops, zero unless ``TIMEOUTS``
 ``watchdog_ticks[23:0]``       out   from flip-flops, zero unless ``WATCHDOG``
 ``credit_limit[127:0]``        out   from flip-flops, zero unless ``CREDITS``
 ``dest_slot_cap[175:0]``       out   from flip-flops, zero unless ``CAPS``
 ``dest_handle_cap[223:0]``     out   from flip-flops, zero unless ``CAPS``
+``dispatch_weighted[3:0]``     out   from flip-flops, link ``j`` in weighted mode, zero unless ``DISPATCH``
+``dispatch_guard[23:0]``       out   from flip-flops, guard ``N`` of link ``j`` at ``[6j +: 6]``, zero unless ``DISPATCH``
+``dispatch_strict[15:0]``      out   from flip-flops, destination ``d`` strict-priority, zero unless ``DISPATCH``
+``dispatch_weight[127:0]``     out   from flip-flops, weight of destination ``d`` at ``[8d +: 8]``, zero unless ``DISPATCH``
 ============================== ===== ==========================================================

@@ -34,9 +34,9 @@ is
     make ci
 
 It lints the RTL, tests the flow scripts and the reference model, runs the unit
-testbenches of the statistics counters, the lock table, the link resets, the
-dispatch records and the context initialization, runs the short testbench
-suite, synthesizes the design (and fails if it does not fit the device), packs
+testbenches of the statistics counters, the dispatch registers, the lock table,
+the link resets, the dispatch records and the context initialization, runs the
+short testbench suite, synthesizes the design (and fails if it does not fit the device), packs
 it, and checks that each planted fault in `tests/mutations/table.csv` is
 caught. Outside CI:
 
