@@ -16,19 +16,17 @@ constexpr Time kWord = 32 * kNs;
 constexpr unsigned kQuantum = 36;
 constexpr unsigned kLongestWords = 36;
 constexpr Time kLongestFrame = kLongestWords * kWord;
-constexpr Time kPathBefore = 730 * kNs;
-constexpr Time kPathBeforeAtomic = 820 * kNs;
+constexpr Time kPathBefore = 740 * kNs;
+constexpr Time kPathBeforeAtomic = 830 * kNs;
 constexpr Time kCountBound = 2 * kUs;
 constexpr unsigned kResetGuard = 16;
 constexpr unsigned kMaxWeight = 255;
 
 // Grant loop behind a frame of one or two members. The link's first turn that can grant comes 20 cycles after the
-// grant, and the two turns after it meet the pending charge. A read-out that waits for three vectors of 18 beats in
-// its slice moves every step 54 cycles later, to the link's first turn from there.
+// grant, and the charge has landed by then. A read-out that waits for three vectors of 18 beats in its slice moves
+// every step 54 cycles later, to the link's first turn from there.
 constexpr unsigned kTurnCycles = 4;
-constexpr unsigned kFirstTakeCycles = 20;
-constexpr unsigned kHeldTurns = 2;
-constexpr unsigned kShortLoopCycles = kFirstTakeCycles + kHeldTurns * kTurnCycles;
+constexpr unsigned kShortLoopCycles = 20;
 constexpr unsigned kReadoutWaitCycles = 3 * 18;
 constexpr unsigned kLongLoopCycles =
     (kShortLoopCycles + kReadoutWaitCycles + kTurnCycles - 1) / kTurnCycles * kTurnCycles;
@@ -1000,17 +998,25 @@ static void weighted_short_frames(Bench& bench) {
   check_weighted_waits(bench, *watch, classes, 3, alone_first, beside_last, 5, false, loop);
 
   // strict pops are never charged, so the weighted visits keep their lengths between strict frames
+  // the model charges each weighted pop and no strict one, and names every winner from that
   unsigned strict_grants = 0;
   unsigned weighted_grants = 0;
+  unsigned after_strict = 0;
+  const Grant* previous = nullptr;
   for (size_t index = mixed_first; index < mixed_last; ++index) {
     const Grant& grant = watch->grants[index];
-    strict_grants += grant.link == 3 && grant.strict;
-    weighted_grants += grant.link == 3 && grant.weighted;
+    if (grant.link != 3)
+      continue;
+    strict_grants += grant.strict;
+    weighted_grants += grant.weighted;
+    after_strict += grant.weighted && previous && previous->strict && previous->members == 32;
+    previous = &grant;
   }
-  printf("    strict frames between weighted ones: %u strict and %u weighted grants of link 3\n", strict_grants,
-         weighted_grants);
-  if (strict_grants < 10 || weighted_grants < 10)
-    bench.report().fail(bench.now(), "too few strict or weighted grants in the mixed phase");
+  printf("    strict frames between weighted ones: %u strict and %u weighted grants of link 3, %u weighted grants "
+         "right behind a 32-member strict grant\n", strict_grants, weighted_grants, after_strict);
+  if (strict_grants < 10 || weighted_grants < 10 || after_strict < 5)
+    bench.report().fail(bench.now(), "too few strict grants, weighted grants or weighted grants behind a strict one in "
+                                     "the mixed phase");
   print_link_state(bench, 3, "at the end");
 }
 
