@@ -75,15 +75,15 @@ every fourth cycle. A grant that leaves the arbiter in cycle ``G``
 
 * The heads are those that ``head_valid`` and ``head_tick`` showed in cycle
   ``G - 5``.
-* The age of a head is ``now_tick - head_tick`` modulo 2^16, with ``now_tick``
-  of cycle ``G - 5``.
+* Head ``a`` is older than head ``b``, or as old, when
+  ``(head_tick_b - head_tick_a)`` modulo 2^16 is below 2^15.
 * A head is eligible when its queue has no grant whose ``pop_valid`` came
   later than cycle ``G - 6`` and, if ``link_up`` of its link was high in cycle
   ``G - 5``, the ``outstanding`` count of its destination in cycle ``G - 5`` was
   below its credit limit.
 
-The winner is the eligible head with the greatest age. Between heads of equal
-age the lower destination wins, then the lower slice. It is granted in cycle
+The winner is the oldest eligible head. Between heads that joined in the same
+tick the lower destination wins, then the lower slice. It is granted in cycle
 ``G - 1`` if its link is up, ``link_take`` is high, the link has not been
 granted since ``link_take`` was last low, its destination still has credit and
 a free record is ready, or with ``grant_flush`` if its link is down. In both
@@ -95,14 +95,14 @@ granting another head, so they change no choice. A link that starts to take
 is granted from a choice already made.
 
 A vector is overtaken when a grant of its link goes to another head while the
-vector was an eligible head in that grant's snapshot with a greater age, or
-with an equal age and a lower destination, or an equal age, the same
+vector was an eligible head in that grant's snapshot that was older, or joined
+in the same tick with a lower destination, or in the same tick with the same
 destination and a lower slice. The arbiter never overtakes a vector, so every
 overtaken vector is an error. A head that becomes eligible
 after the snapshot, for example through a returned credit or a vector joining
 an empty queue, is compared in the next turn of its link. The rule holds among
-heads that joined their queues less than 2^16 ticks (11.2 ms) before the
-snapshot, because older ages wrap.
+heads that joined their queues less than 2^15 ticks (5.6 ms) apart, because
+the comparison of join ticks wraps beyond that.
 
 A queue whose grant has not yet been popped still shows the granted vector, so
 it is left out until the pop. This never hides an older vector from a grant
@@ -115,7 +115,8 @@ Weighted dispatch
 
 Weighted dispatch is the grant rule of the second release. The RTL of release
 1.0 grants oldest-first only and holds none of the registers, state or
-counters of this section.
+counters of this section. Section Weighted selection describes how the
+arbiter implements it.
 
 Each egress link has a mode, set in its ``DISPATCH_MODE`` register. In
 oldest-first mode, the reset state, the link is granted exactly by the rule of
@@ -163,7 +164,7 @@ Field           Value
 =============== =========================================================================================
 class rank      1 for a head of a strict-priority destination and 0 for a weighted one, swapped in a guard turn
 visit rank      for a weighted head at position ``k``: 4 if ``k = p`` and ``D[p] > 0``, otherwise ``3 - ((k - p - 1) mod 4)``. A strict-priority head has 0
-age             ``now_tick - head_tick`` modulo 2^16, as in Oldest-first grant
+age             the join tick, the older head greater, compared as in Oldest-first grant
 =============== =========================================================================================
 
 A guard turn is a turn whose snapshot has ``c >= N``, with ``N`` from the
@@ -217,46 +218,43 @@ the testbench if a deficit leaves the range.
 Snapshot
 ^^^^^^^^
 
-A grant that leaves the arbiter in cycle ``G`` is chosen in the snapshot of
-cycle ``G - 6``, the same cycle as in Oldest-first grant. The snapshot holds
-the heads, ages and eligibility given there, and in addition the values that
-the arbiter holds in cycle ``G - 6``:
+A grant that leaves the arbiter in cycle ``G`` is chosen from these values,
+with all cycles counted at the arbiter's ports:
 
-* the link's mode and ``N``, and each destination's strict bit and weight,
-  from the arbiter's copy of the registers,
-* the pointer, the four deficits and the guard count of the link,
-* whether any weighted destination of the link has an eligible head.
+* the heads, their eligibility, the credit and ``link_up`` of cycle ``G - 5``,
+  as in Oldest-first grant,
+* the link's mode and ``N`` and each destination's strict bit and weight, as
+  ``dispatch_weighted``, ``dispatch_guard``, ``dispatch_strict`` and
+  ``dispatch_weight`` showed them in cycle ``G - 5``,
+* the pointer, the deficits and the guard count of the link after every
+  update of every earlier grant of the link and after the charge of every
+  earlier weighted grant of the link.
 
-The arbiter's copy of a dispatch register changes in the fourth core cycle
-after the host port takes the write, so a snapshot in that cycle or later uses
-the new value and an earlier one the old value.
+A host write reaches the dispatch ports as a page 0x00 write reaches
+``credit_limit`` (the chapter Interface specification gives the cycle).
 
-The pointer, deficits and guard count of a snapshot include every change
-made by the earlier grants of the link. The changes made at a grant in cycle
-``G'`` are visible from cycle ``G' + 2`` on, and a link that was granted skips
-its next turn, so its next grant is chosen in cycle ``G' + 2`` at the earliest.
-Two holds are added in weighted mode, because the charge waits for its pop
-and because the grant stage looks at the link again:
+Two holds are added in weighted mode. Like those of release 1.0 they hold the
+winner back and never grant another head.
 
-* A turn whose snapshot is taken while the link's last weighted grant is not
-  yet charged gives no grant. The charge is made within eight cycles after the
-  arbiter captures the pop, so the hold costs at most two turns of the link.
-  Behind a long frame the charge has landed before the link takes again.
-  Behind a frame of one or two members it is met at nearly every weighted
-  grant, and it stretches the grant loop of such a frame from 20 to 28 cycles
-  (the specification, section Weighted vector).
-* A turn gives no grant when the up state of its link in cycle ``G - 1``
-  differs from that of its snapshot, so that a weighted choice never becomes a
-  flush grant and a flush choice never becomes a grant with a record.
+* A turn that finds the charge of the link's last weighted grant still
+  pending gives no grant with a record. The charge is made in the link's first
+  slot after the arbiter captures the pop, at most four cycles later (section
+  Weighted selection). With the slices' timing the charge has landed before
+  the first turn that can grant again, so the hold acts only on a pop later
+  than that.
+* A turn gives no grant when the up state of its link at the grant stage
+  (``link_up`` of cycle ``G - 2``) differs from that of cycle ``G - 5``, so
+  that a weighted choice never becomes a flush grant and a flush choice never
+  becomes a grant with a record.
 
-Both holds, like those of release 1.0, hold the winner back and never grant
-another head. A reference model that keeps the state of this section for each
-link, applies the updates in grant order and each charge before the link's
-next grant, and takes the snapshot of cycle ``G - 6`` names the winner of
-every grant. In weighted mode the arbiter never grants another head, and the
-testbench reports every grant that differs from the model. The rule of
-overtaking of Oldest-first grant still applies in oldest-first mode and to
-flush grants.
+A reference model can therefore name the winner of every grant from the ports
+alone. It takes the heads and registers of cycle ``G - 5``, keeps the state of
+this section for each link, applies the updates in grant order, and takes
+each charge from the ``pop_count`` of the first ``pop_valid`` with
+``pop_flush`` low of the granted queue after the grant. In weighted mode the
+arbiter never grants another head, and the testbench reports every grant that
+differs from the model. The rule of overtaking of Oldest-first grant still
+applies in oldest-first mode and to flush grants.
 
 Order and locks do not depend on the rule. Every vector of one flow and
 destination is in one queue, first in, first out, and an atomic vector reaches
@@ -433,13 +431,14 @@ chapter Lock table, section Interfaces).
 Grant selection
 ~~~~~~~~~~~~~~~
 
-One link is examined per cycle, in turn. In the first cycle the ages of its
-sixteen heads are computed from the captured heads and registered with their
-eligibility. The second cycle reduces the sixteen to four, one for each
-destination of the link, and the third cycle reduces the four to one. Each
-reduction of four compares all six pairs of ages side by side, and the entry
-that wins is the first of those with the greatest age, which is the result of
-a tree of pairwise comparisons in which the first of a pair wins a tie. The
+One link is examined per cycle, in turn. In the first cycle its sixteen
+captured heads are registered with their join ticks and eligibility. The
+second cycle reduces the sixteen to four, one for each destination of the
+link, and the third cycle reduces the four to one. Each reduction of four
+compares all six pairs of join ticks side by side, each by one 16-bit
+subtraction, and the entry that wins is the first of the oldest, which is the
+result of a tree of pairwise comparisons in which the first of a pair wins a
+tie. The
 winner's credit and the spacing of its slice are looked up in the third cycle
 for each of the four, beside the comparisons, and the winner's are registered
 with it. In the fourth cycle its link and the free record are checked and the
@@ -474,46 +473,84 @@ lookups at the grant.
 Weighted selection
 ~~~~~~~~~~~~~~~~~~
 
-This is the planned implementation of Weighted dispatch. The grant selection
-stays a pipeline of one link per cycle with one comparator per tree level.
-The first two levels compare heads of one destination only, so the class rank
-and the visit rank, 1 and 3 bits, join the key where the four destination
-winners meet (``level_four``). They are computed from the snapshot of cycle
-``G - 6`` and delayed two cycles beside the ages. The last two levels then
-compare 21 bits instead of 17. In oldest-first mode and on a down link both
-ranks are 0, which leaves the release 1.0 key.
+Weighted dispatch keeps the grant selection of one link per cycle. A grant
+that leaves in cycle ``G`` passes these stages:
 
-Only the destination at the pointer can have a deficit above zero, so each link
-keeps ``D[p]`` in a 15-bit register and the other deficits, -35 to 0, in a 16
-by 7 bit LUT RAM indexed by destination. The weights are in a second 16 by 8
-bit LUT RAM, read by the winner's destination. Its write from the register copy
-is delayed by seven cycles, the depth of the grant pipeline up to the quantum
-in cycle ``G + 1``, so that a grant reads the weight of its snapshot. Every
-deficit is held less one, so that its sign bit alone tells whether it is above
-zero, and a debt kept in the table is then ``min(D[p], 0) - 1``, which is
-``min(D[p] - 1, -1)`` and needs no adder. LUT RAM has no reset, so for 16
-cycles after a core reset the arbiter writes weight 1 and deficit 0 into every
-entry, long before the first head can be shown. One 15-bit adder serves both
-the quantum of a grant, ``debt + 36 w``, and the charge of a pop,
-``D[p] - (pop_count + 4)``. A grant goes first and a charge waits for a cycle without
-one. Each link keeps one charge-pending bit, set by its weighted grant and
-cleared by the charge, and one waiting charge with a loaded bit. The charge
-goes when both bits are set. The waiting charge is loaded from a pop of its
-link with ``pop_flush`` low only while the charge-pending bit is set, and every
-other pop leaves it unchanged. The pops of strict grants and of grants in
-oldest-first mode therefore never reach it. A link gets no grant with a record
-before the pop of the one before, so the pop of an earlier strict grant always
-arrives before a weighted grant sets the bit. One register per link is enough,
-because a link has at most one weighted grant whose pop has not been charged.
+========= ====================================================================================
+Cycle     Stage
+========= ====================================================================================
+``G - 4`` the link's sixteen captured heads are registered with their join ticks
+``G - 3`` sixteen to four, one per destination; the link's state is read and the ranks formed
+``G - 2`` four to one among the contenders, by join tick
+``G - 1`` grant stage: take, credit, record, spacing and the two holds; pointer, guard count and pending bit written
+``G``     grant registers; quantum of a weighted grant into the deficit table
+========= ====================================================================================
 
-The per-class counters take one step per grant and one step per word. The
-read-out switch passes up to two words per beat, and the CRC word is counted
-with the last beat, so each link and class has a 6-bit count of words waiting,
-raised by the words of each beat of its link and lowered by one per cycle
-while it is above zero, and each step of it increments the word counter. The
-class of a link's frames, strict grant or any other grant with a record, is
-the one recorded at its last grant, because one slice at a time reads out to a
-link.
+The class and visit ranks enter in the four-to-one stage, where the four
+groups are the destinations of the link. In cycle ``G - 3`` the arbiter ranks
+the destinations that have an eligible head and registers a mask of the
+contenders beside the four group winners. In weighted mode on an up link the
+contenders are every eligible strict-priority destination when the class rank
+puts them first, and otherwise the one weighted destination that the visit
+rank puts first. In oldest-first mode and on a down link all four are
+contenders. The four-to-one stage then compares join ticks among the
+contenders only, which gives the winner of the three-field key of section
+Winner, because weighted destinations never share a visit rank. The six
+comparators keep their 16 bits.
+
+Each link keeps the registers below. A turn reads them in cycle ``G - 3``,
+and the link's previous turn wrote them at the end of cycle ``G - 5`` at the
+latest, so a turn always sees the updates of every earlier grant of its link.
+A turn that reads a pending charge is held and uses none of the state.
+
+================ ===== ========================== =======================================================
+Register         Bits  Read                       Written
+================ ===== ========================== =======================================================
+pointer ``p``    2     ``G - 3``, and in the slot end of ``G - 1``, weighted grant
+sign of ``D[p]`` 1     ``G - 3``                  end of ``G - 1`` (set), end of the charge
+guard count      6     ``G - 4`` against ``N``,   end of ``G - 1``
+                       ``G - 3`` for its update
+pending          1     ``G - 3``, and in the slot set at the end of ``G - 1``, cleared at the charge
+loaded           1     in the slot                the cycle after the pop is captured
+================ ===== ========================== =======================================================
+
+The deficits are in a 16 by 15 bit LUT RAM indexed by destination, each held
+less one, so that its sign bit tells whether it is above zero. ``D[p]`` is the
+entry at the pointer, and the link's sign register copies its sign for the
+ranks. A destination that the pointer leaves keeps a positive entry, which
+stands for zero, so a quantum adds to ``min(D, 0) - 1``, found from the sign
+bit without an adder. The weights are read from four register stages behind
+the ports, which hold the values of cycle ``G - 5`` in cycle ``G - 1``. The
+grant stage selects the winner's weight and registers ``36 w``.
+
+One 15-bit adder serves the quantum and the charge. Cycle ``t`` is the slot of
+the link whose grant can leave in ``t``, one link per cycle in turn. In its
+slot a link's deficit at the pointer is read, added to and written back: the
+quantum of a grant that leaves in that cycle, or else the link's charge when
+it is pending and loaded. The grant updates of a link and the charge of the
+link before it share a cycle, so no register is written twice in one cycle,
+and no link waits for the adder of another. The charge is the frame's
+``pop_count`` plus four. The first pop of a link with ``pop_flush`` low sets
+the loaded bit while the charge is pending, and every pop of a link with
+``pop_flush`` low writes its member count into a four-entry LUT RAM of its
+slice, indexed by link, and records the slice for the link. The slot reads the
+count back. A link has no grant with a record before the pop of the one
+before, so the first pop after a weighted grant is its own, and the count of a
+link stays until the pop after its charge. LUT RAM has no reset, so for 16
+cycles after a core reset the arbiter writes a deficit of 0 into every entry
+and holds every weighted grant.
+
+The per-class counters take one step per grant, from the class of its
+snapshot. A frame's ``pop_count`` plus four words are counted from its pop,
+one per cycle, on the class of the link's last grant: each link has a 6-bit
+count of words left, loaded in the link's slot once the words of the frame
+before are counted. A word takes three cycles on the wire and one to count,
+so the counts keep up with the link, and a frame's count waits at most for the
+words of the frame before it.
+
+In simulation the arbiter stops the testbench when a deficit leaves the range
+of section Updates, and when the words of a frame are not yet counted at the
+next pop of its link.
 
 Record unit
 ~~~~~~~~~~~
@@ -882,6 +919,29 @@ What the model leaves out
   ``dispatch_strict_guard``, where it would not finish in five minutes. In
   those runs a grant lost for another reason than a pending charge would go
   unseen. The liveness check was seen to fail with the pops turned off.
+
+Differences from the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model was written for a grant pipeline that took its snapshot in cycle
+``G - 6``, and the RTL of section Weighted selection differs from it in the
+points below. The runs below were not repeated for the RTL's timing.
+
+* The RTL reads the link's state in cycle ``G - 3``, two cycles before its
+  grant stage, and writes the grant's updates at the end of ``G - 1``, so the
+  next turn of the link sees them without skipping a turn. The model reads the
+  state in the snapshot, five cycles before the grant stage, and skips the
+  turn after a grant.
+* The quantum takes the adder in cycle ``G`` instead of ``G + 1``.
+* Each link has its own slot for the adder every fourth cycle, so a charge
+  lands within four cycles of the pop's capture and never waits for another
+  link. The model lets links 2 and 3 take the adder for up to six cycles.
+* The weights are read in the grant stage from register stages behind the
+  ports, which hold the values of the snapshot, so no weight table is written
+  and the variant ``dispatch_bad_weight_delay`` has no counterpart.
+* ``D[p]`` is the table entry at the pointer with a sign register beside it,
+  and the charge's member count stays in the slices' LUT RAMs instead of a
+  waiting charge register. Both hold the same values as the model's registers.
 
 Results
 ~~~~~~~

@@ -591,34 +591,24 @@ Weighted dispatch
 
 The second release adds weighted dispatch with a strict-priority class to the
 dispatch arbiter (the chapter Dispatch protocol, section Weighted dispatch).
-The bounds and the logic estimate below are derived from that rule and from the
-release 1.0 figures that they name. None of them has been measured, because
-the RTL of the change has not been written.
-
-The rule was written against the release 1.0 grant selection, a tree of one
-comparator per level with 7 to 10 cycles from head to grant. The grant
-selection has since been changed to reduce sixteen heads to four and four to
-one with all six comparisons of a group side by side (5 to 8 cycles from head
-to grant), and the arbiter grew from 4,730 to 5,061 logic cells in synthesis
-(dispatch protocol chapter, Grant selection). That leaves 142 of the 473 logic
-cells that the second release may add, against the estimate of 415 below, and
-the snapshot cycle, the place where the class and deficit flags enter the key,
-``T0`` and the estimate must be worked out again for the new selection before
-the RTL of the change is written.
+The bounds below are derived from that rule, from the grant selection of 5 to
+8 cycles from head to grant (dispatch protocol chapter, Weighted selection)
+and from the release 1.0 figures that they name. The testbench has not yet
+measured them.
 
 The bounds use these figures:
 
 ============ ================================================================= ====================
 Symbol       Meaning                                                           Value
 ============ ================================================================= ====================
-``T0``       path before the link wait (Latency), 0.82 µs for an atomic vector 0.73 µs
+``T0``       path before the link wait (Latency), 0.83 µs for an atomic vector 0.74 µs
 ``t``        one 32-bit word on a 1 Gb/s egress link                           32 ns
 ``M``, ``m`` longest and shortest frame, 32 and 1 members                      36 and 5 words
 ``F``        wire time of the longest frame, ``36 t``                          1.152 µs
 ``Q``        quantum                                                           36 words
 ``w[j]``     weight of destination ``j``                                       1 to 255
 ``N``        guard of the link                                                 1 to 63, 16 at reset
-``L``        longest grant loop of a short frame, 84 core cycles               0.896 µs
+``L``        longest grant loop of a short frame, 76 core cycles               0.811 µs
 ============ ================================================================= ====================
 
 Both bounds are for a vector that is the oldest eligible head of its
@@ -642,27 +632,23 @@ guard turns, and none when no weighted head waits. Each frame takes at most
 ``Ts <= T0 + F x (1 + k + g)``.
 
 With no older strict-priority head (``k = 0``), ``V`` leaves within
-``0.73 + 1.15 = 1.88 µs`` as in release 1.0, unless the guard is due at its
+``0.74 + 1.15 = 1.89 µs`` as in release 1.0, unless the guard is due at its
 turn. It is due only when strict-priority vectors have taken the link for
 ``N`` grants in a row while a weighted head waited. ``V`` then waits for one
-weighted frame more and leaves within ``0.73 + 2 x 1.15 = 3.03 µs``, which
-misses the 2 µs bound. An atomic vector, with ``T0`` of 0.82 µs, leaves within
-``0.82 + 1.15 = 1.97 µs`` without the guard turn and
-``0.82 + 2 x 1.152 = 3.12 µs`` with it. This is a known limit of the guard,
+weighted frame more and leaves within ``0.74 + 2 x 1.152 = 3.04 µs``, which
+misses the 2 µs bound. An atomic vector, with ``T0`` of 0.83 µs, leaves within
+``0.83 + 1.15 = 1.98 µs`` without the guard turn and
+``0.83 + 2 x 1.152 = 3.13 µs`` with it. This is a known limit of the guard,
 kept because an unguarded strict class can hold an atomic flow's lock for as
 long as its traffic lasts (design review, row W5). A larger ``N`` makes the
 guard due less often and lengthens the weighted wait below. The known limits
-of release 1.0 (Sealing) add to these figures as they add to 1.88 µs.
+of release 1.0 (Sealing) add to these figures as they add to 1.89 µs.
 
 The hold of a turn for a pending charge (the chapter Dispatch protocol,
-section Snapshot) keeps every frame within ``F``. A read-out of ``b`` beats is
-a frame of at most ``2b`` words. Behind a frame of 17 beats or more, the link
-takes its next vector only after at least six of them have left its frame
-FIFO, 0.35 µs or more after the frame's first beat, and the charge is made
-within eight cycles (85 ns) of the pop, which comes before that beat. Behind a
-frame of 16 beats or fewer, which takes at most ``32 t = 1.024 µs`` on the
-wire, two lost turns (85 ns) keep the wait below ``F``, and so does the grant
-loop of a short frame, at most ``L`` (section Weighted vector).
+section Snapshot) keeps every frame within ``F``. The charge is made within
+four cycles of the pop's capture, and the pop comes before the frame's first
+beat, so the charge has landed before the link can take again, and the grant
+loop of a short frame is at most ``L`` (section Weighted vector).
 
 Weighted vector
 ~~~~~~~~~~~~~~~
@@ -672,17 +658,16 @@ of three read-out beats (one or two members) granted in cycle ``G``. Its last
 beat leaves the slice at ``G + 12`` or ``G + 13`` and reaches the link three
 cycles later. ``link_take`` is high again two cycles after that and is
 captured a cycle later, so the link's turn at ``G + 20`` is the first that can
-grant. The arbiter captures the pop at about ``G + 11`` and the charge can
-land as late as ``G + 19``, so the turns at ``G + 20`` and ``G + 24``, whose
-snapshots are taken at ``G + 14`` and ``G + 18``, meet the pending charge and
-give no grant. The next grant comes at ``G + 28``, 28 cycles (0.299 µs) after
-the one before, against 0.16 µs of wire time. When the read-out of the frame
-also waits for three other vectors of its slice (54 cycles, Latency), which a
-long frame ahead hides and a short one does not, every step after the grant
-comes 54 cycles later. The next grant is then at the first turn of the link
-from ``G + 82``, which is ``G + 84``. A frame of ``n`` members therefore keeps
-its link for at most ``max(t (n + 4), L)``, with ``L`` of 84 cycles
-(0.896 µs), which is its wire time from 28 words up and ``L`` below.
+grant. The arbiter captures the pop at about ``G + 11`` and makes the charge
+by ``G + 15``, before that turn reads the link's state at ``G + 17``, so the
+next grant comes at ``G + 20``, 20 cycles (0.213 µs) after the one before,
+against 0.16 µs of wire time. When the read-out of the frame also waits for
+three other vectors of its slice (54 cycles, Latency), which a long frame
+ahead hides and a short one does not, every step after the grant comes 54
+cycles later. The next grant is then at the first turn of the link from
+``G + 74``, which is ``G + 76``. A frame of ``n`` members therefore keeps its
+link for at most ``max(t (n + 4), L)``, with ``L`` of 76 cycles (0.811 µs),
+which is its wire time from 26 words up and ``L`` below.
 
 A weighted vector ``V`` of destination ``d`` waits longest when the pointer has
 just left ``d``. Before the round comes back to ``d``, every other weighted
@@ -709,7 +694,7 @@ at most ``F``. With the frame ahead,
 with the sum over the other weighted destinations of the link. Without strict
 traffic the last term is zero. A weighted vector that waits behind at most one
 frame, with no strict-priority head of its link eligible, leaves within
-1.88 µs as in release 1.0, because the round goes to the first destination
+1.89 µs as in release 1.0, because the round goes to the first destination
 with an eligible head. With frames of one known length the same steps
 give tighter figures, which the example uses.
 
@@ -722,18 +707,18 @@ destination 1, the case with the longest wait, and the other two visits have
 Traffic on link 0                        Weighted    Weighted     Strict frames  ``Tw``, no       ``Tw``
                                          frames      words                       read-out wait
 ======================================== =========== ============ ============== ================ ==========
-weighted only, frames of 5 to 36 words   15 + 29     106 + 176    0              16.7 µs          41.8 µs
+weighted only, frames of 5 to 36 words   15 + 29     106 + 176    0              13.2 µs          38.2 µs
 strict saturating, every frame 36 words  2 + 4       72 + 144     16 x 7 = 112   137.8 µs         137.8 µs
-strict of 36 words, weighted of 5 words  15 + 29     75 + 145     16 x 45 = 720  844.5 µs         870.7 µs
+strict of 36 words, weighted of 5 words  15 + 29     75 + 145     16 x 45 = 720  840.7 µs         867.0 µs
 ======================================== =========== ============ ============== ================ ==========
 
 In the first row each visit is 14 or 28 frames of 5 words and one of 36, so
-``Tw = 0.73 + 3 x 1.152 + 42 L``, which is 41.8 µs with ``L`` of 0.896 µs and
-16.7 µs with the 28-cycle loop (0.299 µs) of frames whose read-out does not
+``Tw = 0.74 + 3 x 1.152 + 42 L``, which is 38.2 µs with ``L`` of 0.811 µs and
+13.2 µs with the 20-cycle loop (0.213 µs) of frames whose read-out does not
 wait. In the second, each visit sends exactly ``w[j]`` frames of 36 words, so
-``0.73 + 1.152 x (1 + 6 + 112) = 137.8 µs``. In the third, the 44 weighted
+``0.74 + 1.152 x (1 + 6 + 112) = 137.8 µs``. In the third, the 44 weighted
 frames of 5 words (220 words) each take ``L``, so
-``Tw = 0.73 + 1.152 + 44 L + 720 x 1.152``, which is 870.7 µs, or 844.5 µs
+``Tw = 0.74 + 1.152 + 44 L + 720 x 1.152``, which is 867.0 µs, or 840.7 µs
 without read-out waits. The guard counts grants, not words, so short weighted
 frames let the most strict traffic through. An atomic flow
 whose weighted vector waits holds its lock for that time, and its next vector
@@ -744,47 +729,43 @@ Logic estimate
 
 The release run of commit c12e63d gives the dispatch arbiter 4,730 logic cells
 in its per-unit table, so the specification's limit for the second release is
-5,203, at most 473 more. Logic cells count LUT4, two per CCU2C and four per
-LUT RAM cell (``TRELLIS_DPR16X4``), as that table does. The change adds no
-block RAM and no port at the pins, and the slices do not change. The estimate
-follows the implementation of the chapter Dispatch protocol, section Weighted
-selection.
+5,203. Logic cells count LUT4, two per CCU2C and four per LUT RAM cell
+(``TRELLIS_DPR16X4``), as that table does. The change adds no block RAM and no
+port at the pins, and the slices do not change. The comparison of join ticks
+(dispatch protocol chapter, Oldest-first grant) brought the arbiter to 4,831
+logic cells, which leaves 372 for the change. The items follow the
+implementation of the chapter Dispatch protocol, section Weighted selection.
+They come from syntheses of the arbiter with one item taken out at a time
+(``synth_ecp5 -nowidelut``), rounded, and ABC moves a total by up to about 40
+cells from one such change to another.
 
 =========================================================================== ============
 Item                                                                        Logic cells
 =========================================================================== ============
-snapshot fields of the turning link, 4:1 by link, 9 bits                    18
-class and visit ranks of its four destinations                              16
-last two tree levels, 4 more key bits in 3 comparators and 2 entries        20
-eligible head per destination, weighted head eligible                       6
-grant-stage decisions and the two holds                                     16
-weight table, 16 by 8 bits in LUT RAM                                       8
-table of the deficits away from the pointer, 16 by 7 bits in LUT RAM        8
-reset sweep of both tables, 16 cycles after a core reset                    12
-quantum ``36 w``                                                            9
-shared 15-bit adder for quantum and charge, with its operand selects        37
-``D[p]`` of the charged or left link, 4:1 by link, 15 bits                  30
-deficit kept by the left destination, ``min(D[p], 0)``                      7
-per link, ``D[p]`` and pointer enables (4 x 2)                              8
-per link, waiting charge from the pops of four slices (4 x 16)              64
-waiting charge 4:1 by link, and ``pop_count + 4``                           16
-guard counts, shared increment (18) and per link comparison with ``N`` (24)  44
-grant counter steps, per link and class                                     8
-waiting word counts, per link and class, 6 bits up and down (8 x 8)         64
-**dispatch arbiter**                                                        **391**
-register copy of page 0x03 in the core, write decode for 20 registers       24
-**change against the limit**                                                **415**
+contender mask from the class and visit ranks, with the turning link's      72
+strict bits, mode, up state, pointer and sign
+guard comparisons with ``N`` per link, guard count update                   35
+weight of the winner, 16 to 1 from the ports' delayed registers             60
+quantum ``36 w``                                                            10
+deficit table, 16 by 15 bits in LUT RAM                                     16
+shared 15-bit adder with its operand selects and the reset sweep            50
+member counts, 4 by 6 bits per slice in LUT RAM                             32
+slot selects of the member count, its slice, the pointer and the charge     40
+bits, and ``pop_count + 4``
+per link pointer, sign, pending, loaded and slice updates                   40
+grant-stage holds                                                           15
+grant steps per link and class                                              8
+word counts per link, 6 bits down, with the next frame waiting              42
+**sum of the items**                                                        **420**
 =========================================================================== ============
 
-The arbiter would then take about ``4,730 + 415 = 5,145`` logic cells against
-the limit of 5,203, which leaves 58 cells, 12% of the allowance. The arbiter of
-release 1.0 came out 5% above the requirements' estimate of 4,500, so an error
-of that size on the change would still fit, and one of 14% would not. The
-waiting word counts (64 cells) are the largest item that another design could
-drop, by counting words in the egress links. The change adds about 280
-flip-flops in the arbiter and 172 in the register copy, which the limit does
-not count. The range checks of the deficits and waiting counts run in
-simulation only.
+The items add up to 420 against 372, so the estimate misses the limit by about
+50 cells. The weight selection is the largest item that the interface fixes:
+the weights reach the arbiter as 128 bits at its ports, and a LUT RAM copy
+would need the same 16 to 1 selection to be written. The change adds about
+750 flip-flops, most of them the four register stages of the weights, which
+the limit does not count. The range checks of the deficits and the word
+counts run in simulation only.
 
 Outside the limit, the host port grows by about 240 logic cells: about 60 for
 reading page 0x03 back, and about 180 for 16 more counters with 8-bit low
@@ -793,10 +774,9 @@ takes the host port from 2,327 to about 2,570 logic cells, 3% above the
 requirements' estimate of 2,500, and its block RAM holds the 126 counters as
 it holds 110.
 
-The class and visit ranks join the key after the first two tree levels, so
-those levels keep their 17-bit comparison and only the last two compare 21
-bits. Each tree level keeps one comparator per cycle, and the deficit updates
-of a grant have two cycles before the link's next snapshot.
+The class and visit ranks enter the four-to-one stage as a mask of the
+contending destinations, so every comparator keeps its 16 bits. The deficit
+updates of a grant land before the link's next turn reads them.
 
 Differences from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -828,10 +808,12 @@ class) in five places, and this specification holds.
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The arbiter reads the pointer, deficits and guard count of a link in the
-snapshot of cycle ``G - 6`` and writes them at the grant and, for the charge,
-up to about 20 cycles later. A Murphi model of this pipeline, cycle by cycle,
-must therefore pass before the RTL of the change is written. It is
+The arbiter reads the pointer, the sign of ``D[p]`` and the guard count of a
+link in cycle ``G - 3`` and writes them at the grant and, for the charge, up
+to about 20 cycles later. A Murphi model of this pipeline, cycle by cycle, was
+written before the RTL of the change, for an earlier timing that read the
+state in cycle ``G - 6``. The chapter Dispatch protocol, section Weighted
+pipeline model, lists where the RTL differs from it. It is
 ``model/dispatch_pipeline.m``, described with its results in the chapter
 Dispatch protocol, section Weighted pipeline model. It has one slice,
 weights 1 and 2, a quantum of 4 words and frames of 1 to 4 words, so that the
@@ -883,19 +865,19 @@ are open.
 * A weighted vector loses the 2 µs bound, even as the oldest head of its
   link, whenever another weighted destination holds the pointer with frames
   queued or a strict-priority head of its link is eligible. Its bound is
-  ``Tw``, which for the worked example is 41.8 µs without strict traffic
-  (16.7 µs when no read-out waits) and 870.7 µs beside strict traffic of full
-  frames, and which grows with the weights and ``N``. It keeps 1.88 µs only
+  ``Tw``, which for the worked example is 38.2 µs without strict traffic
+  (13.2 µs when no read-out waits) and 867.0 µs beside strict traffic of full
+  frames, and which grows with the weights and ``N``. It keeps 1.89 µs only
   behind at most one frame with no strict-priority head eligible. An atomic
   flow whose weighted vector waits holds its lock for that time.
 * A strict-priority vector whose turn meets a due guard turn leaves within
-  3.03 µs, and within 3.12 µs when it is atomic.
-* The logic figure of 5,145 of 5,203 logic cells is an estimate. No synthesis
-  of the change has been run.
-* Closure has no timing estimate yet. The 21-bit comparisons of the last two
-  tree levels and the grant-stage decisions with the two new holds lie on the
-  grant path of the core clock, which release 1.0 met on its committed seed
-  and missed by 0.03 ns on seed 1 of commit c12e63d.
+  3.04 µs, and within 3.13 µs when it is atomic.
+* The logic estimate of section Logic estimate misses the limit of 5,203
+  logic cells by about 50 cells.
+* Closure at full size has not been run. The contender mask and the
+  grant-stage decisions with the two new holds lie on the grant path of the
+  core clock, which release 1.0 met on its committed seed and missed by
+  0.03 ns on seed 1 of commit c12e63d.
 * The pipeline model above checks the snapshot, charge and hold rules with
   link 1 cut down, and runs Rumur's liveness check only in its two smallest
   runs, so elsewhere a grant lost for another reason than a pending charge
