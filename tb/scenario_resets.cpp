@@ -106,7 +106,7 @@ static void reset_tx(Bench& bench) {
     burst_flows.push_back(flow_in_bank(bench, index & 1));
     board.define_flow(burst_flows.back(), make_context(eva::FlowClass::parallel, 1));
   }
-  std::vector<Probe> heads = bench.design_all("head_valid", "trace_event_valid");
+  std::vector<Probe> heads = bench.design_all("head_valid");
   Probe tx_in_reset = reset_probe(bench, "tx_in_reset");
   Probe egress_up = reset_probe(bench, "egress_up");
   Probe link_grant = reset_probe(bench, "link_grant");

@@ -60,7 +60,7 @@ Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {
   retire_generation_ = bench.design("s4_generation");
   build_model();
 
-  ingress_up_ = bench.design_all("link_up", "is_release");
+  ingress_up_ = bench.design_all("link_up");
   release_taken_ = bench.design_all("is_release");
   message_drop_ = bench.design_all("message_drop");
   steer_valid_ = bench.design("steer_valid");
@@ -841,7 +841,8 @@ void DispatchRegisters::read(eva::ArbiterPorts& ports) const {
     ports.dispatch_weight[dest] = uint8_t(field(weight_, 8 * dest, 8));
 }
 
-// The arbiter's ports are taken from the scope of its link_grant output, because slices and ingress
+// The arbiter's ports are taken from the scope of its link_grant output. Its heads are the slices'
+// outputs and its link_up is egress_up, wired straight to its ports, because the slices and the ingress
 // links have ports of the same names.
 void Scoreboard::attach_arbiter() {
   auto port = [this](const char* name) {
@@ -851,9 +852,13 @@ void Scoreboard::attach_arbiter() {
     arbiter_missing_ += arbiter_missing_.empty() ? name : std::string(", ") + name;
     return Probe();
   };
-  arbiter_head_valid_ = port("head_valid");
-  arbiter_head_tick_ = port("head_tick");
-  arbiter_link_up_ = port("link_up");
+  slice_head_valid_ = bench_.design_all("head_valid", "trace_event_valid");
+  slice_head_tick_ = bench_.design_all("head_tick", "trace_event_valid");
+  if (slice_head_valid_.size() != 4 || slice_head_tick_.size() != 4)
+    arbiter_missing_ += std::string(arbiter_missing_.empty() ? "" : ", ") + "head_valid and head_tick of 4 slices";
+  arbiter_link_up_ = bench_.design("egress_up");
+  if (!arbiter_link_up_.valid())
+    arbiter_missing_ += std::string(arbiter_missing_.empty() ? "" : ", ") + "egress_up";
   arbiter_outstanding_ = port("outstanding");
   arbiter_credit_limit_ = port("credit_limit");
   arbiter_pop_valid_ = port("pop_valid");
@@ -879,11 +884,13 @@ void Scoreboard::watch_grants(uint64_t cycle, Time time) {
   if (!arbiter_missing_.empty())
     return;
   eva::ArbiterPorts ports;
-  ports.head_valid = arbiter_head_valid_.read();
-  for (unsigned word = 0; word < 32; ++word) {
-    uint32_t ticks = arbiter_head_tick_.read_word(int(word));
-    ports.head_tick[2 * word] = uint16_t(ticks);
-    ports.head_tick[2 * word + 1] = uint16_t(ticks >> 16);
+  for (unsigned slice = 0; slice < 4; ++slice) {
+    ports.head_valid |= (slice_head_valid_[slice].read() & 0xFFFF) << (16 * slice);
+    for (unsigned word = 0; word < 8; ++word) {
+      uint32_t ticks = slice_head_tick_[slice].read_word(int(word));
+      ports.head_tick[16 * slice + 2 * word] = uint16_t(ticks);
+      ports.head_tick[16 * slice + 2 * word + 1] = uint16_t(ticks >> 16);
+    }
   }
   ports.link_up = unsigned(arbiter_link_up_.read()) & 0xF;
   for (unsigned dest = 0; dest < 16; ++dest) {

@@ -219,7 +219,8 @@ class Scoreboard {
   // ports of the dispatch arbiter for the grant rule
   eva::GrantModel grants_;
   DispatchRegisters dispatch_registers_;
-  Probe arbiter_head_valid_, arbiter_head_tick_, arbiter_link_up_, arbiter_outstanding_, arbiter_credit_limit_;
+  std::vector<Probe> slice_head_valid_, slice_head_tick_;
+  Probe arbiter_link_up_, arbiter_outstanding_, arbiter_credit_limit_;
   Probe arbiter_pop_valid_, arbiter_pop_flush_, arbiter_pop_dest_, arbiter_pop_count_;
   Probe arbiter_grant_valid_, arbiter_grant_dest_, arbiter_grant_link_, arbiter_grant_flush_;
   Probe class_increment_;

@@ -75,11 +75,10 @@ public_flat_rd -module "aggregator_slice" -var "event_valid"
 public_flat_rd -module "aggregator_slice" -var "event_ready"
 
 // ports of the dispatch arbiter, from which the grant rule names the winner of every grant
-public_flat_rd -module "dispatch_arbiter" -var "head_valid"
-public_flat_rd -module "dispatch_arbiter" -var "head_tick"
+// (its heads are the slices' outputs and its link_up is egress_up)
+public_flat_rd -module "aggregator_slice" -var "head_tick"
 public_flat_rd -module "dispatch_arbiter" -var "pop_dest"
 public_flat_rd -module "dispatch_arbiter" -var "pop_count"
-public_flat_rd -module "dispatch_arbiter" -var "link_up"
 public_flat_rd -module "dispatch_arbiter" -var "outstanding"
 public_flat_rd -module "dispatch_arbiter" -var "credit_limit"
 public_flat_rd -module "dispatch_arbiter" -var "grant_valid"
