@@ -18,7 +18,10 @@ points, the membership, order and sequence numbers of every vector are exact.
 Everything that depends on cycle timing inside
 the design, such as when a vector is granted, is checked against bounds instead.
 
-The library has two parts:
+The grant rule of the dispatch arbiter is the one exception. It is checked
+exactly, grant by grant, from the arbiter's ports (see Grant rule).
+
+The library has three parts:
 
 ==========================  ========================================
 File                        Contents
@@ -26,12 +29,16 @@ File                        Contents
 ``refmodel/eva_format.h``   link frames, CRC-32, context words and steering functions (header only)
 ``refmodel/eva_model.h``    the model class, its configuration, the summary and the error kinds
 ``refmodel/eva_model.cpp``  the model
+``refmodel/eva_grant.h``    the grant rule class, the arbiter's ports of one cycle and the state of a link
+``refmodel/eva_grant.cpp``  the grant rule
 ==========================  ========================================
 
 Build the library with ``make refmodel`` and run its unit tests with ``make
 refmodel-test``. Both write to ``build/refmodel/``. ``make refmodel-fault``
 runs a scenario on a copy of the design with a planted numbering fault (see
-Planted numbering fault). It takes one testbench build and is not part of CI.
+Planted numbering fault), and ``make refmodel-grant-fault`` one with a planted
+grant fault (see Planted grant fault). Each takes one testbench build and
+neither is part of CI.
 
 Format code
 -----------
@@ -390,6 +397,118 @@ and one for the vectors behind two or more, with a line for each number of
 frames. ``write_latency_csv`` writes every dispatched vector with its reference
 time, header time, latency and category.
 
+Grant rule
+----------
+
+The grant rule (class ``GrantModel``) names the winner of every grant of the
+dispatch arbiter, in oldest-first and in weighted mode, by the rules of the
+chapter Dispatch protocol, sections Oldest-first grant and Weighted dispatch,
+and reports every grant that differs. It keeps, for each egress link, the
+pointer ``p``, the deficits ``D[0..3]`` and the guard count ``c`` of section
+Weighted dispatch, with their reset values of 3, 0 and 0.
+
+Give it the arbiter's ports with ``cycle(cycle, ps, ports)`` in every core
+cycle outside a core reset, and call ``reset`` in every cycle of a core reset.
+It needs no other input of the model.
+
+=====================================================================  ==============================================
+Ports (``ArbiterPorts``)                                               Use
+=====================================================================  ==============================================
+``head_valid``, ``head_tick``                                          heads of the snapshot and their join ticks
+``link_up``, ``outstanding``, ``credit_limit``                         eligibility at the snapshot
+``pop_valid``, ``pop_flush``, ``pop_dest``, ``pop_count``              end of a grant, and the frame length of its charge
+``grant_valid``, ``grant_dest``, ``grant_link``, ``grant_flush``       the grant to check
+``dispatch_weighted``, ``dispatch_guard``, ``dispatch_strict``,        mode, guard ``N``, strict bits and weights of
+``dispatch_weight``                                                    the snapshot
+=====================================================================  ==============================================
+
+For a grant in cycle ``G``, the model takes the heads, credit, link state and
+dispatch registers that the ports showed in cycle ``G - 5``, and the state of
+the link after every earlier grant and charge of that link. A head is eligible
+when it is valid, its queue has no grant whose pop came later than cycle
+``G - 6``, and, if its link was up, the outstanding count of its destination is
+below its credit limit. While the link is down every head of the snapshot is a
+flush candidate.
+
+Heads are compared by their join ticks. Head ``a`` is at least as old as head
+``b`` when ``(tick_b - tick_a) mod 2^16 < 2^15``, and equal ticks go to the
+lower destination, then the lower slice. In weighted mode with the link up,
+the class rank and the visit rank of section Winner are compared first, and a
+guard turn is a snapshot with ``c >= N``. Oldest-first mode and flush grants
+use the tick alone. The winner is the eligible head that beats every other. If
+no head does, because eligible heads joined exactly 2^15 ticks apart or their
+ticks span more than half the tick range, the grant is counted as undecided
+and only checked for going to an eligible head. Note that an arbiter that
+compares ages (``now_tick - head_tick``) grants the same heads as long as every
+head joined less than 2^15 ticks before the snapshot.
+
+The credit limit is taken from cycle ``G - 5`` like the outstanding count.
+The arbiter of release 1.0 compares the outstanding count of cycle ``G - 5``
+with the ``credit_limit`` of cycle ``G - 6``, because it captures the limit in
+a register before the comparison. A limit raised in cycle ``G - 5`` while an
+older head of that destination waits therefore gives a different winner, and
+the grant is reported. No scenario of the CI suite has reached this case.
+
+The updates of section Updates are applied in grant order. The charge of a
+weighted grant, ``pop_count + 4`` words, is taken from the first pop of the
+granted queue after the grant, which must have ``pop_flush`` low. Strict
+grants, flush grants and every grant in oldest-first mode leave the deficits
+alone. A weight or guard of 0 at a port acts as 1. The updates follow the
+grant that the design made, even when it differs, so that one wrong grant is
+reported once and does not change the model's later choices.
+
+=============================================================================  ==============================================
+Reported when                                                                  Message holds
+=============================================================================  ==============================================
+a grant goes to another head than the winner, or to a head that was not       the link, the granted and the named head, the
+eligible, or no head was eligible                                              mode, ``N``, ``p``, ``D`` and ``c``, and each head
+                                                                               of the snapshot with its tick and key, or busy,
+                                                                               or no credit
+a link in weighted mode gives a flush grant from a snapshot in which it was   the same, with the up state of the snapshot
+up, or a grant with a record from one in which it was down
+a link is granted before the pop that charges its last weighted grant          the queue of the pending charge
+a queue is granted again before the pop of its grant, a pop finds no grant    the slice and destination
+waiting, or ``pop_flush`` differs from the grant's ``grant_flush``
+a deficit leaves -35 to 0, or -35 to 9,180 for ``D[p]``, after a charge       the state of the link
+a weight or guard of 0 at a port, once per run                                 the destination or link
+=============================================================================  ==============================================
+
+The model also counts for each link ``j`` what counters ``110 + 4j + k`` of
+the interface specification (section Weighted dispatch) count: the strict
+grants, the other grants with a record, and the words of each, taken as
+``pop_count + 4`` at the pop. ``counter(110 + 4j + k)`` returns them. The design counts
+the words as their beats leave the read-out switch, up to 63 words behind, so
+compare the word counters after the drain.
+
+``print_summary`` prints the grants checked by kind, the guard turns, charges
+and undecided grants, and each link's counters and state, and ends with one
+line:
+
+.. code-block:: text
+
+   GRANTS result=PASS errors=0 oldest_first=147 weighted=0 strict=0 flush=0 guard_turns=0 charges=0 undecided=0
+
+In the testbench
+~~~~~~~~~~~~~~~~
+
+The scoreboard feeds the grant rule in every scenario. It reads the ports in
+the scope of the arbiter, found as the one scope that also holds
+``link_grant``. The heads are read at the outputs of the four slices and the
+link state at ``egress_up``, which are wired straight to the arbiter's
+``head_valid``, ``head_tick`` and ``link_up``, because the slices and the
+ingress links have ports of these names too. ``tb/tb.vlt`` makes these signals
+public. The dispatch registers are read through ``DispatchRegisters``
+(``Scoreboard::dispatch_registers``). When the arbiter has no
+``dispatch_*`` ports, as in release 1.0, it gives the reset values of the
+registers (every link oldest-first, guard 16, weight 1), which a test can
+change, and the summary says so. A scenario fails when a port of the arbiter
+is not visible, when the arbiter has ``class_increment`` but not its four
+register ports, and for every grant that the rule reports. The pulses of
+``class_increment`` are counted beside the model's counters
+(``Scoreboard::class_increments``), so that a scenario can compare both. A
+netlist run has no internal names, and the grant rule is replaced there by the
+match with the RTL record, as the rest of the model is.
+
 Configuration
 -------------
 
@@ -456,8 +575,8 @@ must cover:
   drops), which you declare with ``event_lost`` or count by switching off
   ``untraced_events_are_errors``
 * which context writes a core reset loses, beyond the window of Sequence numbers
-* the grant order of heads sealed within two ticks of each other, and of an
-  atomic vector that waited for its lock
+* the statistics counters 110 to 125 against the grant rule's counts, which is
+  left to the scenarios
 
 Planted numbering fault
 -----------------------
@@ -480,6 +599,33 @@ took each number from the slice trace, passed the same run
 (``REFMODEL result=PASS``), and the scenario failed only on the scoreboard's
 own sequence checks, each listed failure a traced number of a key that did not
 rise. ``back_to_back_key`` gave the same picture with the earlier model.
+
+Planted grant fault
+-------------------
+
+``tests/cases/grant_tie_fault.patch`` swaps the tie rule in
+``rtl/dispatch_select.v``, so that of two heads with equal ages the higher
+destination or slice wins. ``make refmodel-grant-fault`` copies ``rtl`` to
+``build/refmodel/grant_fault``, applies the patch there, builds the testbench
+from the copy and runs ``smoke`` (set ``GRANT_FAULT_SCENARIO`` for another
+scenario and ``GRANT_FAULT`` for another patch). The target passes only when
+the scenario fails and the grant rule's summary line reports at least one
+error, and it fails otherwise.
+
+With seed 1 on commit 74e1ec0, ``smoke`` fails with 5 differing grants, each a
+tie of equal ticks between two destinations of one link. The first reads:
+
+.. code-block:: text
+
+   link 2: granted dest 10 slice 0 with a record, the rule gives dest 9 slice 1; mode oldest-first;
+   heads of cycle 115354: d9/s1 tick 1c1c d10/s0 tick 1c1c
+
+The target was seen to fail with ``GRANT_FAULT`` set to
+``tests/cases/release_rate_fault.patch``, with which ``smoke`` passes (commit
+412eed1). On the
+unchanged design of the same commit, ``make test`` checks 31,832 oldest-first
+and 43 flush grants in its 52 scenarios with no difference and no undecided
+grant, and gives its 43 passes and 9 listed failures as before.
 
 Unit tests
 ----------
@@ -519,6 +665,19 @@ excuse a vector, vectors cut by and sent across a core reset against the same
 frames outside the reset window and a vector open at the reset, a vector
 behind two older frames, one of them on the wire at its reference, and an
 overtaking that a destination without credit allows.
+The grant rule tests drive the arbiter's ports cycle by cycle. They cover
+ties of equal ticks (and the swapped tie rule), ticks compared across the wrap
+and heads 2^15 ticks apart, a pop in cycle ``G - 5`` and ``G - 6``, credit at
+the snapshot on an up and a down link, the pointer moving from its reset
+value, a deficit above zero keeping the link ahead of an older head, a debt
+kept when the pointer leaves, the quantum added at the visit, a positive
+deficit given up, the guard turn after ``N`` strict grants with a weighted
+head waiting and a strict grant without one, flush grants that change no
+state, a weighted grant charged while its link is down, both holds of
+weighted mode, a mode change that keeps the state, the mode and strict bit of
+the snapshot, a weight or guard of 0 acting as 1, pops without a grant or with
+the wrong flush bit, and a core reset. Each wrong grant is expected with its
+heads, keys and state in the message.
 A last test drives 20,000
 random events through a simple in-order design that shares no code with the
 model, expects no error, and then expects exactly one error when that design

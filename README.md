@@ -50,6 +50,7 @@ caught. Outside CI:
 | `make test-seeds` | the CI testbench suite on seeds 1 to 8 |
 | `make read-collision-test` | plants a block RAM read during a write and expects the check to stop it |
 | `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
+| `make refmodel-grant-fault` | plants a swapped tie rule in the grant selection and expects the grant rule to fail `smoke` |
 | `make coverage` | line coverage of the RTL by the testbench |
 | `make xcheck` | four-state check of the control outputs after reset (Icarus) |
 | `make pnr-seeds` | full place and route on the committed seed and three others |
