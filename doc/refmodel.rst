@@ -411,16 +411,15 @@ Give it the arbiter's ports with ``cycle(cycle, ps, ports)`` in every core
 cycle outside a core reset, and call ``reset`` in every cycle of a core reset.
 It needs no other input of the model.
 
-=====================================================================  ==============================================
-Ports (``ArbiterPorts``)                                               Use
-=====================================================================  ==============================================
-``head_valid``, ``head_tick``                                          heads of the snapshot and their join ticks
-``link_up``, ``outstanding``, ``credit_limit``                         eligibility at the snapshot
-``pop_valid``, ``pop_flush``, ``pop_dest``, ``pop_count``              end of a grant, and the frame length of its charge
-``grant_valid``, ``grant_dest``, ``grant_link``, ``grant_flush``       the grant to check
-``dispatch_weighted``, ``dispatch_guard``, ``dispatch_strict``,        mode, guard ``N``, strict bits and weights of
-``dispatch_weight``                                                    the snapshot
-=====================================================================  ==============================================
+===========================================================================================  ==================================================
+Ports (``ArbiterPorts``)                                                                     Use
+===========================================================================================  ==================================================
+``head_valid``, ``head_tick``                                                                heads of the snapshot and their join ticks
+``link_up``, ``outstanding``, ``credit_limit``                                               eligibility at the snapshot
+``pop_valid``, ``pop_flush``, ``pop_dest``, ``pop_count``                                    end of a grant, and the frame length of its charge
+``grant_valid``, ``grant_dest``, ``grant_link``, ``grant_flush``                             the grant to check
+``dispatch_weighted``, ``dispatch_guard``, ``dispatch_strict``, ``dispatch_weight``          mode, guard ``N``, strict bits and weights of the snapshot
+===========================================================================================  ==================================================
 
 For a grant in cycle ``G``, the model takes the heads, credit, link state and
 dispatch registers that the ports showed in cycle ``G - 5``, and the state of
@@ -457,21 +456,21 @@ alone. A weight or guard of 0 at a port acts as 1. The updates follow the
 grant that the design made, even when it differs, so that one wrong grant is
 reported once and does not change the model's later choices.
 
-=============================================================================  ==============================================
-Reported when                                                                  Message holds
-=============================================================================  ==============================================
-a grant goes to another head than the winner, or to a head that was not       the link, the granted and the named head, the
-eligible, or no head was eligible                                              mode, ``N``, ``p``, ``D`` and ``c``, and each head
-                                                                               of the snapshot with its tick and key, or busy,
-                                                                               or no credit
-a link in weighted mode gives a flush grant from a snapshot in which it was   the same, with the up state of the snapshot
-up, or a grant with a record from one in which it was down
-a link is granted before the pop that charges its last weighted grant          the queue of the pending charge
-a queue is granted again before the pop of its grant, a pop finds no grant    the slice and destination
-waiting, or ``pop_flush`` differs from the grant's ``grant_flush``
-a deficit leaves -35 to 0, or -35 to 9,180 for ``D[p]``, after a charge       the state of the link
-a weight or guard of 0 at a port, once per run                                 the destination or link
-=============================================================================  ==============================================
+===============  ===========================================================================================================================
+Check            Reported when
+===============  ===========================================================================================================================
+winner           a grant goes to another head than the rule's winner or to a head that was not eligible, or no head was eligible
+up state         a link in weighted mode gives a flush grant from a snapshot in which it was up, or a grant with a record from one in which it was down
+pending charge   a link is granted with a record before the pop that charges its last weighted grant
+pops             a queue is granted again before the pop of its grant, a pop finds no grant waiting, or ``pop_flush`` differs from ``grant_flush``
+deficit range    a deficit other than ``D[p]`` leaves -35 to 0, or ``D[p]`` leaves -35 to 9,180, after a charge
+register ports   a weight or guard of 0 at a port, once per run
+===============  ===========================================================================================================================
+
+The message of a winner or up state error gives the link, the granted head
+and the rule's winner, the mode, ``N``, ``p``, ``D`` and ``c``, and each head
+of the snapshot with its tick and its class and visit rank, or busy, or no
+credit.
 
 The model also counts for each link ``j`` what counters ``110 + 4j + k`` of
 the interface specification (section Weighted dispatch) count: the strict

@@ -132,8 +132,9 @@ void GrantModel::grant(uint64_t cycle, uint64_t ps, const ArbiterPorts& ports) {
     error(cycle, ps, text);
   }
 
+  // flush grants change no deficit, so only a grant with a record waits for the charge
   LinkDispatchState& state = links_[link];
-  if (state.charge_queue >= 0) {
+  if (state.charge_queue >= 0 && !flush) {
     snprintf(text, sizeof text, "link %u: dest %u slice %u granted before the pop that charges the weighted grant "
              "of dest %u slice %u", link, dest, slice, unsigned(state.charge_queue % 16),
              unsigned(state.charge_queue / 16));

@@ -346,16 +346,21 @@ TEST(grant_flush_grants_change_nothing) {
   CHECK_EQ(arbiter.model.counter(110 + 13), 1u);
   CHECK_EQ(arbiter.model.counter(110 + 15), 6u);
 
-  // a weighted grant whose pop comes while the link is down is still charged
+  // a weighted grant whose pop comes while the link is down is still charged, and flush grants
+  // may go before that pop
   Arbiter pending;
   pending.weighted(3);
   pending.head(13, 0, 1);
+  pending.head(14, 2, 2);
   pending.step(5);
   pending.grant(13, 0);
   pending.ports.link_up = 0x7;
-  pending.step(9);
+  pending.step(5);
+  pending.grant(14, 2, true);
+  pending.step(3);
   pending.pop(13, 0, 3);
   CHECK_EQ(pending.link(3).deficit[1], 36 - 7);
+  CHECK_EQ(pending.link(3).pointer, 1u);
   CHECK_EQ(pending.errors(), 0u);
 }
 
