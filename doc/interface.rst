@@ -292,7 +292,12 @@ reads them back, writes two unused words of the page, and puts the reset
 values back before its traffic. It also reads counters 110 to 125 as zero
 before any grant and, after its traffic, reads zero at seven addresses from
 0x11F8 to 0x1FFC, among them 0x1200 and 0x1218, which would alias counters 0
-and 6 if the counter address were decoded in 7 bits only.
+and 6 if the counter address were decoded in 7 bits only. These checks were
+seen to fail once, on a copy of commit ab34935 built by hand with the
+replacement of a weight of 0 and the decode of address bits 11 to 9 removed
+from the host port: ``host_context`` then failed on the weights of
+destinations 3 and 4 and on four of the seven addresses (0x1200, 0x1218,
+0x1400 and 0x1800, each reading 1).
 
 Counters
 ~~~~~~~~
