@@ -277,27 +277,27 @@ into the core like page 0x00, and the arbiter's copy changes in the fourth
 core cycle after the host port takes the write, which is the cycle in which
 a write of ``CREDIT_LIMIT`` changes the arbiter's credit limit.
 
-Two checks cover the registers. ``make host-registers-test`` drives the host
-port's QSPI pins in an Icarus testbench with the arbiter's configuration copy
-behind it. It checks the copy's reset values, that a page 0x03 write reaches
-the copy in as many cycles as a ``CREDIT_LIMIT`` write (3 core cycles after
-the host port's write strobe, both measured), that a weight or guard of 0
-arrives as 1, and that words of the same number on pages 0x00 and 0x03 do not
-reach each other's fields. It then plants a copy that takes page 0x03 writes on
-the page 0x00 strobe, and fails unless that copy is caught (8 wrong values on
-commit ab34935). The testbench scenario ``host_context`` reads every
-register of the page after reset, writes each one with its unused bits set and
-with a weight of 0 at destinations 3 and 4 and a guard of 0 at links 1 and 2,
-reads them back, writes two unused words of the page, and puts the reset
-values back before its traffic. It also reads counters 110 to 125 as zero
-before any grant and, after its traffic, reads zero at seven addresses from
-0x11F8 to 0x1FFC, among them 0x1200 and 0x1218, which would alias counters 0
-and 6 if the counter address were decoded in 7 bits only. These checks were
-seen to fail once, on a copy of commit ab34935 built by hand with the
-replacement of a weight of 0 and the decode of address bits 11 to 9 removed
-from the host port: ``host_context`` then failed on the weights of
-destinations 3 and 4 and on four of the seven addresses (0x1200, 0x1218,
-0x1400 and 0x1800, each reading 1).
+The registers are checked by the two tests below, both of which pass on
+commit ab34935. Each was seen to fail once on a planted fault.
+
+============================ ================================================================== ================================================================
+Test                         Checks                                                             Planted fault
+============================ ================================================================== ================================================================
+``make host-registers-test`` Icarus testbench driving the host port's QSPI pins, with the       a copy that takes page 0x03 writes on the page 0x00 strobe,
+                             arbiter's copy behind it. Reset values of the copy, a page 0x03    planted by the target on every run, gives 8 wrong values
+                             write reaching the copy in as many cycles as a ``CREDIT_LIMIT``
+                             write (both measured at 3 core cycles after the write strobe), a
+                             weight or guard of 0 arriving as 1, and words of one number on
+                             pages 0x00 and 0x03 kept apart
+``host_context`` scenario    Every register of the page read after reset, written with its      a copy built by hand without the replacement of a weight of 0
+                             unused bits set and read back, a weight of 0 at destinations 3     and without the decode of address bits 11 to 9 fails on
+                             and 4 and a guard of 0 at links 1 and 2 read as 1, two unused      destinations 3 and 4 and on 0x1200, 0x1218, 0x1400 and 0x1800,
+                             words of the page written and read as zero, and the reset values   which read 1
+                             put back before any traffic. Counters 110 to 125 read as zero
+                             before any grant, and seven addresses from 0x11F8 to 0x1FFC read
+                             as zero after the traffic, among them 0x1200 and 0x1218, which
+                             would alias counters 0 and 6 with a 7-bit counter decode
+============================ ================================================================== ================================================================
 
 Counters
 ~~~~~~~~
