@@ -822,8 +822,8 @@ at 60 cells. The block RAM is unchanged. Out of context (``make
 build/ooc/host_port/report.json``, heap placer, seed 1) the host port reaches
 161.0 MHz on commit ab34935 against 155.9 MHz on commit d1ac4e5, with a target
 of 125 MHz. The register copy of page 0x03 next to the arbiter adds 20 LUT4
-and 173 flip-flops (``config_copy`` with and without ``DISPATCH``), against
-the 24 cells of the table above. ``make synth`` of the same RTL gives the host
+and 173 flip-flops (``config_copy`` with and without ``DISPATCH``, the
+arbiter's parameters). ``make synth`` of the same RTL gives the host
 port 2,813 logic cells in the per-unit table and the design 58,579 LUT4
 equivalents (70.0%) and 207 DP16KD. In that run the arbiter does not read
 the copy yet, so Yosys removes it and ``dispatch_settings`` keeps its release
