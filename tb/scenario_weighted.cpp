@@ -143,9 +143,14 @@ struct Grant {
 class DispatchWatch {
  public:
   explicit DispatchWatch(Bench& bench) : bench_(bench) {
-    head_valid_ = port("head_valid");
-    head_tick_ = port("head_tick");
-    link_up_ = port("link_up");
+    // the arbiter's heads are the slices' outputs and its link_up is egress_up, wired straight to its ports
+    slice_head_valid_ = bench.design_all("head_valid", "trace_event_valid");
+    slice_head_tick_ = bench.design_all("head_tick", "trace_event_valid");
+    if (slice_head_valid_.size() != 4 || slice_head_tick_.size() != 4)
+      missing_ += std::string(missing_.empty() ? "" : ", ") + "head_valid and head_tick of 4 slices";
+    link_up_ = bench.design("egress_up");
+    if (!link_up_.valid())
+      missing_ += std::string(missing_.empty() ? "" : ", ") + "egress_up";
     outstanding_ = port("outstanding");
     credit_limit_ = port("credit_limit");
     grant_valid_ = port("grant_valid");
@@ -249,9 +254,12 @@ class DispatchWatch {
   void sample(uint64_t cycle) {
     Snapshot& snap = ring_[cycle % kRing];
     Snapshot previous = at(cycle - 1);
-    snap.heads = head_valid_.read();
-    for (unsigned queue = 0; queue < 64; ++queue)
-      snap.tick[queue] = uint16_t(bus_field(head_tick_, 16 * queue, 16));
+    snap.heads = 0;
+    for (unsigned slice = 0; slice < 4; ++slice) {
+      snap.heads |= (slice_head_valid_[slice].read() & 0xFFFF) << (16 * slice);
+      for (unsigned dest = 0; dest < 16; ++dest)
+        snap.tick[16 * slice + dest] = uint16_t(bus_field(slice_head_tick_[slice], 16 * dest, 16));
+    }
     snap.busy = busy_;
     snap.credit = 0;
     for (unsigned dest = 0; dest < 16; ++dest)
@@ -377,7 +385,8 @@ class DispatchWatch {
 
   Bench& bench_;
   std::string missing_;
-  Probe head_valid_, head_tick_, link_up_, outstanding_, credit_limit_;
+  std::vector<Probe> slice_head_valid_, slice_head_tick_;
+  Probe link_up_, outstanding_, credit_limit_;
   Probe grant_valid_, grant_dest_, grant_link_, grant_flush_;
   Probe pop_valid_, pop_dest_, pop_count_, pop_tag_, pop_flush_;
   Probe weighted_, strict_, weight_, guard_;
