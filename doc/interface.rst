@@ -278,8 +278,8 @@ core cycle after the host port takes the write, which is the cycle in which
 a write of ``CREDIT_LIMIT`` changes the arbiter's credit limit.
 
 The registers are checked by the two tests below, both of which pass on
-commit ab34935, where ``make test`` (seed 1) gives the 43 passes and the 9
-listed failures of commit d1ac4e5. Each was seen to fail once on a planted
+commit ab34935, where ``make test`` (seed 1) gives 43 passes and the 9
+failures listed as known, unchanged. Each was seen to fail once on a planted
 fault.
 
 ============================ ================================================================== ================================================================
