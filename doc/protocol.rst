@@ -237,9 +237,9 @@ Two holds are added in weighted mode. Like those of release 1.0 they hold the
 winner back and never grant another head.
 
 * A turn that finds the charge of the link's last weighted grant still
-  pending gives no grant with a record. The charge is made in the link's first
-  slot after the arbiter captures the pop, at most four cycles later (section
-  Weighted selection). With the slices' timing the charge has landed before
+  pending gives no grant with a record. The charge is made in the link's
+  first slot from the second cycle after the arbiter captures the pop, at
+  most five cycles after the capture (section Weighted selection). With the slices' timing the charge has landed before
   the first turn that can grant again, so the hold acts only on a pop later
   than that.
 * A turn gives no grant when the up state of its link at the grant stage
@@ -510,8 +510,9 @@ pointer ``p``    2     ``G - 3``, and in the slot end of ``G - 1``, weighted gra
 sign of ``D[p]`` 1     ``G - 3``                  end of ``G - 1`` (set), end of the charge
 guard count      6     ``G - 4`` against ``N``,   end of ``G - 1``
                        ``G - 3`` for its update
-pending          1     ``G - 3``, and in the slot set at the end of ``G - 1``, cleared at the charge
-loaded           1     in the slot                the cycle after the pop is captured
+pending          1     ``G - 3``, and the cycle   set at the end of ``G - 1``, cleared at the charge
+                       before the slot
+loaded           1     the cycle before the slot  at the end of the cycle in which the pop is captured
 ================ ===== ========================== =======================================================
 
 The deficits are in a 16 by 15 bit LUT RAM indexed by destination, each held
@@ -527,9 +528,12 @@ One 15-bit adder serves the quantum and the charge. Cycle ``t`` is the slot of
 the link whose grant can leave in ``t``, one link per cycle in turn. In its
 slot a link's deficit at the pointer is read, added to and written back: the
 quantum of a grant that leaves in that cycle, or else the link's charge when
-it is pending and loaded. The grant updates of a link and the charge of the
-link before it share a cycle, so no register is written twice in one cycle,
-and no link waits for the adder of another. The charge is the frame's
+it was pending and loaded in the cycle before. The slot's address, member
+count and charge are looked up in that cycle, the grant stage of the same
+link, and registered, so that the slot holds only the LUT RAM read, the adder
+and the write. The grant updates of a link and the charge of the link before
+it share a cycle, so no register is written twice in one cycle, and no link
+waits for the adder of another. The charge is the frame's
 ``pop_count`` plus four. The first pop of a link with ``pop_flush`` low sets
 the loaded bit while the charge is pending, and every pop of a link with
 ``pop_flush`` low writes its member count into a four-entry LUT RAM of its
@@ -551,6 +555,19 @@ words of the frame before it.
 In simulation the arbiter stops the testbench when a deficit leaves the range
 of section Updates, and when the words of a frame are not yet counted at the
 next pop of its link.
+
+The unit testbench ``sim/dispatch/dispatch_weighted_tb.v`` (``make
+dispatch-test``, seeds 1 to 3) drives link 0 in weighted mode and link 1 in
+oldest-first mode with random heads, member counts, pop delays and
+``link_take`` delays, and changes the strict bits, weights, ``N`` and mode of
+link 0 and its up state at random cycles. It keeps the ports of the last 16
+cycles and checks every grant against the rule of section Weighted dispatch,
+taken from the ports of cycle ``G - 5`` and its own copy of the link's state,
+and at the end the 16 per-class counters against its own counts. It needs at
+least 4,000 grants with a tenth weighted and a twentieth strict, and at least
+one flush grant. ``make dispatch-fault`` plants a charge of one word too few
+(``pop_count + 3``) into a copy of the arbiter and must see the testbench
+fail, which it does on seed 1 with a grant that differs from the rule.
 
 Record unit
 ~~~~~~~~~~~
@@ -934,7 +951,7 @@ points below. The runs below were not repeated for the RTL's timing.
   turn after a grant.
 * The quantum takes the adder in cycle ``G`` instead of ``G + 1``.
 * Each link has its own slot for the adder every fourth cycle, so a charge
-  lands within four cycles of the pop's capture and never waits for another
+  lands within five cycles of the pop's capture and never waits for another
   link. The model lets links 2 and 3 take the adder for up to six cycles.
 * The weights are read in the grant stage from register stages behind the
   ports, which hold the values of the snapshot, so no weight table is written

@@ -646,7 +646,7 @@ of release 1.0 (Sealing) add to these figures as they add to 1.89 µs.
 
 The hold of a turn for a pending charge (the chapter Dispatch protocol,
 section Snapshot) keeps every frame within ``F``. The charge is made within
-four cycles of the pop's capture, and the pop comes before the frame's first
+five cycles of the pop's capture, and the pop comes before the frame's first
 beat, so the charge has landed before the link can take again, and the grant
 loop of a short frame is at most ``L`` (section Weighted vector).
 
@@ -659,7 +659,7 @@ beat leaves the slice at ``G + 12`` or ``G + 13`` and reaches the link three
 cycles later. ``link_take`` is high again two cycles after that and is
 captured a cycle later, so the link's turn at ``G + 20`` is the first that can
 grant. The arbiter captures the pop at about ``G + 11`` and makes the charge
-by ``G + 15``, before that turn reads the link's state at ``G + 17``, so the
+by ``G + 16``, before that turn reads the link's state at ``G + 17``, so the
 next grant comes at ``G + 20``, 20 cycles (0.213 µs) after the one before,
 against 0.16 µs of wire time. When the read-out of the frame also waits for
 three other vectors of its slice (54 cycles, Latency), which a long frame

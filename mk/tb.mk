@@ -172,3 +172,33 @@ read-collision-test: | $(TB_BUILD)
 	@grep "read a word written in the same cycle" $(COLLISION_BUILD)/run.log || \
 	  { echo "read-collision-test: FAIL, the planted collision was not caught"; exit 1; }
 	@echo "read-collision-test: passed, the check stopped the planted collision"
+
+# weighted dispatch of the arbiter against a model of the rule
+# The fault run plants a charge one word short into a copy of the arbiter and must fail.
+DISPATCH_RTL := rtl/dispatch_arbiter.v rtl/dispatch_select.v rtl/dispatch_records.v rtl/dispatch_fifo.v \
+                rtl/dispatch_queue.v rtl/dispatch_readout_switch.v rtl/lib/read_collision_check.v
+DISPATCH_SEEDS ?= 1 2 3
+
+.PHONY: dispatch-test dispatch-fault
+dispatch-test: | $(TB_BUILD)
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/dispatch_weighted.vvp sim/dispatch/dispatch_weighted_tb.v $(DISPATCH_RTL)
+	@for seed in $(DISPATCH_SEEDS); do \
+	  echo "dispatch-test: seed $$seed"; \
+	  vvp -n $(TB_BUILD)/dispatch_weighted.vvp +seed=$$seed > $(TB_BUILD)/dispatch_weighted_$$seed.log 2>&1 || true; \
+	  tail -3 $(TB_BUILD)/dispatch_weighted_$$seed.log; \
+	  grep -q "^dispatch_weighted_tb: PASS" $(TB_BUILD)/dispatch_weighted_$$seed.log || { echo "dispatch-test: FAIL on seed $$seed"; exit 1; }; \
+	done
+	@echo "dispatch-test: passed"
+
+dispatch-fault: | $(TB_BUILD)
+	mkdir -p $(TB_BUILD)/dispatch_fault
+	sed 's/+ 6.d4;/+ 6'"'"'d3;/' rtl/dispatch_arbiter.v > $(TB_BUILD)/dispatch_fault/dispatch_arbiter.v
+	@! cmp -s rtl/dispatch_arbiter.v $(TB_BUILD)/dispatch_fault/dispatch_arbiter.v || { echo "dispatch-fault: FAIL, the fault was not planted"; exit 1; }
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/dispatch_fault.vvp sim/dispatch/dispatch_weighted_tb.v \
+	  $(TB_BUILD)/dispatch_fault/dispatch_arbiter.v $(filter-out rtl/dispatch_arbiter.v,$(DISPATCH_RTL))
+	vvp -n $(TB_BUILD)/dispatch_fault.vvp +seed=1 > $(TB_BUILD)/dispatch_fault.log 2>&1 || true
+	@tail -3 $(TB_BUILD)/dispatch_fault.log
+	@if grep -q "^dispatch_weighted_tb: PASS" $(TB_BUILD)/dispatch_fault.log; then \
+	  echo "dispatch-fault: FAIL, the planted fault was not caught"; exit 1; fi
+	@grep -q "ERROR" $(TB_BUILD)/dispatch_fault.log || { echo "dispatch-fault: FAIL, the run ended without an error"; exit 1; }
+	@echo "dispatch-fault: the planted fault was caught"

@@ -19,9 +19,7 @@ module dispatch_arbiter (
   input  wire [15:0]   pop_dest,
   input  wire [79:0]   pop_flow,
   input  wire [7:0]    pop_class,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [23:0]   pop_count,
-  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [127:0]  pop_tag,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -56,7 +54,13 @@ module dispatch_arbiter (
   input  wire [127:0]  credit_limit,
   input  wire [23:0]   watchdog_ticks,
   output wire [191:0]  outstanding,
-  output wire [5:0]    stat_increment
+  output wire [5:0]    stat_increment,
+
+  input  wire [3:0]    dispatch_weighted,
+  input  wire [23:0]   dispatch_guard,
+  input  wire [15:0]   dispatch_strict,
+  input  wire [127:0]  dispatch_weight,
+  output reg  [15:0]   class_increment
 );
 
   // capture the slices' heads and pops and the lock table's credits
@@ -66,6 +70,7 @@ module dispatch_arbiter (
   reg  [15:0]   pop_dest_seen;
   reg  [79:0]   pop_flow_seen;
   reg  [7:0]    pop_class_seen;
+  reg  [23:0]   pop_count_seen;
   reg  [43:0]   pop_record_seen;
   reg  [3:0]    pop_flush_seen;
   reg           lock_credit_seen;
@@ -78,6 +83,7 @@ module dispatch_arbiter (
       pop_dest_seen     <= 16'd0;
       pop_flow_seen     <= 80'd0;
       pop_class_seen    <= 8'd0;
+      pop_count_seen    <= 24'd0;
       pop_record_seen   <= 44'd0;
       pop_flush_seen    <= 4'd0;
       lock_credit_seen  <= 1'b0;
@@ -88,6 +94,7 @@ module dispatch_arbiter (
       pop_dest_seen     <= pop_dest;
       pop_flow_seen     <= pop_flow;
       pop_class_seen    <= pop_class;
+      pop_count_seen    <= pop_count;
       pop_record_seen   <= {pop_tag[96 +: 11], pop_tag[64 +: 11], pop_tag[32 +: 11], pop_tag[0 +: 11]};
       pop_flush_seen    <= pop_flush;
       lock_credit_seen  <= lock_release_credit;
@@ -250,9 +257,102 @@ module dispatch_arbiter (
         candidate[16*s + d] = head_seen[16*s + d] && !queue_busy[16*s + d] && (!link_up_seen[d / 4] || credit_ok[d]);
   end
 
+  // capture the dispatch registers
+  // The ranks are formed a cycle after the turn, so the copies of the
+  // registers and the up state are delayed a cycle to stay with the heads,
+  // and the weights two cycles more for the winner. The core reset holds for
+  // many cycles, so the copies hold the ports' values before it ends.
+  reg  [3:0]   weighted_seen;
+  reg  [23:0]  guard_seen;
+  reg  [15:0]  strict_seen;
+  reg  [127:0] weight_seen;
+  reg  [3:0]   weighted_turn;
+  reg  [3:0]   up_turn;
+  reg  [15:0]  strict_turn;
+  reg  [127:0] weight_turn;
+  reg  [127:0] weight_four;
+  reg  [127:0] weight_winner;
+
+  always @(posedge clk) begin
+    weighted_seen <= dispatch_weighted;
+    guard_seen    <= dispatch_guard;
+    strict_seen   <= dispatch_strict;
+    weight_seen   <= dispatch_weight;
+    weighted_turn <= weighted_seen;
+    up_turn       <= link_up_seen;
+    strict_turn   <= strict_seen;
+    weight_turn   <= weight_seen;
+    weight_four   <= weight_turn;
+    weight_winner <= weight_four;
+  end
+
+  // weighted state of each link
+  reg  [1:0] pointer      [0:3];
+  reg  [5:0] guard_count  [0:3];
+  reg  [3:0] positive;
+  reg  [3:0] pending;
+  reg  [3:0] loaded;
+  reg  [3:0] frame_strict;
+  reg  [5:0] words_left  [0:3];
+  reg  [3:0] words_strict;
+  reg  [3:0] frame_due;
+  reg  [3:0] frame_class;
+  reg  [3:0] words_low;
+
+  // Compare each link's guard count with its N a cycle ahead of the ranks, so
+  // that both come from the cycle of the captured heads.
+  reg  [3:0] guard_due;
+
+  integer guard_link;
+  always @(posedge clk or posedge rst)
+    if (rst)
+      guard_due <= 4'd0;
+    else
+      for (guard_link = 0; guard_link < 4; guard_link = guard_link + 1)
+        guard_due[guard_link] <= guard_count[guard_link] >= guard_seen[6*guard_link +: 6];
+
+  // rank the four destinations of the turning link
+  wire [1:0]  rank_link;
+  wire        rank_weighted = weighted_turn[rank_link] && up_turn[rank_link];
+  wire [1:0]  rank_pointer  = pointer[rank_link];
+  wire [3:0]  rank_strict   = strict_turn[4*rank_link +: 4];
+  wire [5:0]  rank_count    = guard_count[rank_link];
+  wire        rank_guard    = guard_due[rank_link];
+
+  // carry the turn's state to the grant stage
+  reg        four_weighted, winner_weighted;
+  reg        four_up,       winner_up;
+  reg        four_pending,  winner_pending;
+  reg        four_positive, winner_positive;
+  reg  [1:0] four_pointer,  winner_pointer;
+  reg  [5:0] four_count,    winner_count;
+  reg  [3:0] four_strict,   winner_strict;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      {four_weighted, four_up, four_pending, four_positive, four_pointer, four_count, four_strict}             <= 16'd0;
+      {winner_weighted, winner_up, winner_pending, winner_positive, winner_pointer, winner_count, winner_strict} <= 16'd0;
+    end else begin
+      four_weighted   <= weighted_turn[rank_link];
+      four_up         <= up_turn[rank_link];
+      four_pending    <= pending[rank_link];
+      four_positive   <= positive[rank_link];
+      four_pointer    <= rank_pointer;
+      four_count      <= rank_count;
+      four_strict     <= rank_strict;
+      winner_weighted <= four_weighted;
+      winner_up       <= four_up;
+      winner_pending  <= four_pending;
+      winner_positive <= four_positive;
+      winner_pointer  <= four_pointer;
+      winner_count    <= four_count;
+      winner_strict   <= four_strict;
+    end
+
   // oldest eligible head of one link per cycle, with its credit and slice spacing looked up a cycle ahead
   wire       winner_credit;
   wire       winner_quiet;
+  wire [3:0] winner_groups;
   reg  [3:0] slice_busy;
 
   integer busy;
@@ -263,26 +363,40 @@ module dispatch_arbiter (
   dispatch_select select (
     .clk           (clk),
     .rst           (rst),
-    .now_tick      (now_tick_seen),
     .candidate     (candidate),
     .head_tick     (head_tick_seen),
     .credit        (credit_ok),
     .slice_busy    (slice_busy),
     .granting      (grant_take || grant_drop),
+    .rank_weighted (rank_weighted),
+    .rank_strict   (rank_strict),
+    .rank_guard    (rank_guard),
+    .rank_pointer  (rank_pointer),
+    .rank_positive (positive[rank_link]),
+    .rank_link     (rank_link),
     .winner_valid  (winner_valid),
     .winner_link   (winner_link),
     .winner_dest   (winner_dest),
     .winner_slice  (winner_slice),
     .winner_credit (winner_credit),
-    .winner_quiet  (winner_quiet)
+    .winner_quiet  (winner_quiet),
+    .winner_groups (winner_groups)
   );
 
   // Grant the winner if its link takes, its credit holds and a record is
   // ready. Its head needs no second look, because only a grant of its own
-  // link can take it.
+  // link can take it. In weighted mode a turn is held while the link's last
+  // weighted grant waits for its charge or the deficits are being cleared,
+  // and when the link's up state has changed since the snapshot.
+  reg        sweeping;
+  wire       up_changed    = winner_weighted && winner_up != link_up_seen[winner_link];
+  wire       weighted_hold = winner_weighted && (winner_pending || sweeping);
+  wire       strict_grant  = winner_weighted && winner_strict[winner_dest];
+  wire       waiting       = (winner_groups & ~winner_strict) != 4'd0;
+
   assign grant_take = winner_valid && link_up_seen[winner_link] && link_ready[winner_link] &&
-                      winner_credit && prefetch_valid && !winner_quiet;
-  assign grant_drop = winner_valid && !link_up_seen[winner_link] && !winner_quiet;
+                      winner_credit && prefetch_valid && !winner_quiet && !up_changed && !weighted_hold;
+  assign grant_drop = winner_valid && !link_up_seen[winner_link] && !winner_quiet && !up_changed;
 
   // A slice takes a grant ahead of a timeout seal, so grants to one slice are
   // kept eight cycles apart to leave its timeouts their cycles. A winner held
@@ -322,6 +436,216 @@ module dispatch_arbiter (
       // hold a link off until it has seen its grant
       link_mask <= (link_mask & link_take_seen) | (grant_take ? 4'd1 << winner_link : 4'd0);
     end
+
+  // quantum of a weighted grant, 36 words per unit of weight
+  wire [7:0] weight = weight_winner[8*winner_full_dest +: 8];
+  reg        quantum_due;
+  reg [13:0] quantum;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      quantum_due <= 1'b0;
+      quantum     <= 14'd0;
+    end else begin
+      quantum_due <= grant_take && winner_weighted && !winner_strict[winner_dest] &&
+                     !(winner_dest == winner_pointer && winner_positive);
+      quantum     <= {1'b0, weight, 5'd0} + {4'd0, weight, 2'd0};
+    end
+
+  // link of each slice's pop
+  reg  [14:0] deficit_sum;
+  reg         charging;
+  wire [1:0]  pop_link [0:3];
+
+  genvar source;
+  generate
+    for (source = 0; source < 4; source = source + 1) begin : pop_link_of
+      assign pop_link[source] = pop_dest_seen[4*source + 2 +: 2];
+    end
+  endgenerate
+
+  // Keep the member count of each link's last frame from its pop, for the
+  // charge and the word counter, in a small LUT RAM per slice indexed by link,
+  // and the slice of the pop per link. Both are read in the link's slot. A link
+  // has no grant with a record before the pop of the one before, so the first
+  // pop after a weighted grant is its own.
+  wire [5:0] slot_count [0:3];
+  reg  [1:0] frame_slice [0:3];
+  reg  [3:0] frame_load;
+  reg  [3:0] frame_source;
+
+  generate
+    for (source = 0; source < 4; source = source + 1) begin : frame_memory
+      reg [5:0] member_count [0:3];
+
+      always @(posedge clk)
+        if (pop_seen[source] && !pop_flush_seen[source])
+          member_count[pop_link[source]] <= pop_count_seen[6*source +: 6];
+
+      assign slot_count[source] = member_count[winner_link];
+    end
+  endgenerate
+
+  integer low_link;
+  always @*
+    for (low_link = 0; low_link < 4; low_link = low_link + 1)
+      words_low[low_link] = words_left[low_link] <= 6'd1;
+
+  // Look up the next slot's charge, deficit address and frame a cycle ahead.
+  // The next slot belongs to the link at the grant stage. A pop captured in
+  // this cycle waits for the link's slot after.
+  reg  [5:0] slot_words;
+  reg  [3:0] slot_address;
+  reg        slot_due;
+  reg        slot_clear;
+  reg        slot_strict;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      charging     <= 1'b0;
+      slot_words   <= 6'd0;
+      slot_address <= 4'd0;
+      slot_due     <= 1'b0;
+      slot_clear   <= 1'b0;
+      slot_strict  <= 1'b0;
+    end else begin
+      charging     <= !sweeping && pending[winner_link] && loaded[winner_link];
+      slot_words   <= slot_count[frame_slice[winner_link]] + 6'd4;
+      slot_address <= {winner_link, (grant_take && winner_weighted && !strict_grant) ? winner_dest : pointer[winner_link]};
+      slot_due     <= frame_due[winner_link] && words_low[winner_link];
+      slot_clear   <= !frame_load[winner_link];
+      slot_strict  <= frame_class[winner_link];
+    end
+
+  integer frame_link;
+  integer pop_slice;
+  always @* begin
+    for (frame_link = 0; frame_link < 4; frame_link = frame_link + 1) begin
+      frame_load[frame_link] = 1'b0;
+      for (pop_slice = 0; pop_slice < 4; pop_slice = pop_slice + 1)
+        if (pop_seen[pop_slice] && !pop_flush_seen[pop_slice] && pop_link[pop_slice] == frame_link[1:0])
+          frame_load[frame_link] = 1'b1;
+    end
+    for (pop_slice = 0; pop_slice < 4; pop_slice = pop_slice + 1)
+      frame_source[pop_slice] = pop_seen[pop_slice] && !pop_flush_seen[pop_slice];
+  end
+
+  // Update the pointer, guard count and charge bits of a link at its grant,
+  // pop and charge. A grant of link j and the charge of link j - 1 share a
+  // cycle, so the two never write the same link.
+  integer link;
+  integer popped;
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      for (link = 0; link < 4; link = link + 1) begin
+        pointer[link]      <= 2'd3;
+        guard_count[link]  <= 6'd0;
+        frame_slice[link]  <= 2'd0;
+      end
+      positive     <= 4'd0;
+      pending      <= 4'd0;
+      loaded       <= 4'd0;
+      frame_strict <= 4'd0;
+    end else begin
+      if (grant_take)
+        frame_strict[winner_link] <= strict_grant;
+
+      if (grant_take && winner_weighted) begin
+        if (strict_grant)
+          guard_count[winner_link] <= !waiting ? 6'd0 : winner_count + {5'd0, winner_count != 6'd63};
+        else begin
+          guard_count[winner_link] <= 6'd0;
+          pointer[winner_link]     <= winner_dest;
+          positive[winner_link]    <= 1'b1;
+          pending[winner_link]     <= 1'b1;
+        end
+      end
+
+      for (link = 0; link < 4; link = link + 1)
+        if (frame_load[link]) begin
+          if (pending[link])
+            loaded[link] <= 1'b1;
+          for (popped = 0; popped < 4; popped = popped + 1)
+            if (frame_source[popped] && pop_link[popped] == link[1:0])
+              frame_slice[link] <= popped[1:0];
+        end
+
+      if (charging) begin
+        positive[grant_link] <= !deficit_sum[14];
+        pending[grant_link]  <= 1'b0;
+        loaded[grant_link]   <= 1'b0;
+      end
+    end
+
+  // Deficits, in LUT RAM by destination, each held less one so that its sign
+  // bit tells whether it is above zero. A quantum adds to min(D, 0), because
+  // a destination that the pointer left keeps a deficit above zero in the
+  // table, which stands for zero.
+  reg  [14:0] deficit [0:15];
+  reg  [3:0]  sweep_address;
+  wire [3:0]  deficit_address = sweeping ? sweep_address : slot_address;
+  wire [14:0] deficit_read    = deficit[deficit_address];
+  reg  [14:0] addend;
+  reg  [14:0] augend;
+
+  always @* begin
+    augend = deficit_read;
+    if (sweeping || (quantum_due && !deficit_read[14]))
+      augend = 15'h7fff;
+    if (quantum_due)
+      addend = {1'b0, quantum};
+    else if (charging)
+      addend = ~{9'd0, slot_words};
+    else
+      addend = 15'd0;
+    deficit_sum = augend + addend + {14'd0, charging};
+  end
+
+  always @(posedge clk)
+    if (quantum_due || charging || sweeping)
+      deficit[deficit_address] <= deficit_sum;
+
+  // clear every deficit after a core reset
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      sweeping      <= 1'b1;
+      sweep_address <= 4'd0;
+    end else if (sweeping) begin
+      sweeping      <= sweep_address != 4'd15;
+      sweep_address <= sweep_address + 1'b1;
+    end
+
+  // count grants and words of each link by class
+  // A frame's words are counted one per cycle from the link's slot after its
+  // pop and after the words of the frame before.
+  integer counted;
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      class_increment <= 16'd0;
+      words_strict    <= 4'd0;
+      frame_due       <= 4'd0;
+      frame_class     <= 4'd0;
+      for (counted = 0; counted < 4; counted = counted + 1)
+        words_left[counted] <= 6'd0;
+    end else
+      for (counted = 0; counted < 4; counted = counted + 1) begin
+        class_increment[4*counted]     <= grant_take && winner_link == counted[1:0] && strict_grant;
+        class_increment[4*counted + 1] <= grant_take && winner_link == counted[1:0] && !strict_grant;
+        class_increment[4*counted + 2] <= words_left[counted] != 6'd0 && words_strict[counted];
+        class_increment[4*counted + 3] <= words_left[counted] != 6'd0 && !words_strict[counted];
+
+        if (frame_load[counted]) begin
+          frame_due[counted]   <= 1'b1;
+          frame_class[counted] <= frame_strict[counted];
+        end else if (slot_due && slot_clear && grant_link == counted[1:0])
+          frame_due[counted] <= 1'b0;
+
+        if (slot_due && grant_link == counted[1:0]) begin
+          words_left[counted]   <= slot_words;
+          words_strict[counted] <= slot_strict;
+        end else if (words_left[counted] != 6'd0)
+          words_left[counted] <= words_left[counted] - 1'b1;
+      end
 
 `ifndef SYNTHESIS
   // check each grant and the release queue from the first reset on
@@ -367,6 +691,29 @@ module dispatch_arbiter (
   always @(posedge clk)
     if (checking && grant_take && !credit_ok[winner_full_dest] && limit_older == credit_limit_seen) begin
       $display("ERROR: %t dispatch_arbiter: destination %0d granted without credit", $time, winner_full_dest);
+      $stop;
+    end
+
+  // A deficit, held less one, lies between -36 and 9,179 words.
+  always @(posedge clk)
+    if (checking && (quantum_due || charging) &&
+        ($signed(deficit_sum) < -15'sd36 || $signed(deficit_sum) > 15'sd9179)) begin
+      $display("ERROR: %t dispatch_arbiter: deficit of destination %0d leaves its range at %0d", $time,
+               deficit_address, $signed(deficit_sum) + 1);
+      $stop;
+    end
+
+  // A frame's count must reach its word counter before the next pop of its link.
+  reg [3:0] frame_lost;
+  integer   lost_link;
+  always @*
+    for (lost_link = 0; lost_link < 4; lost_link = lost_link + 1)
+      frame_lost[lost_link] = frame_load[lost_link] && frame_due[lost_link] &&
+                              !(words_low[lost_link] && winner_link == lost_link[1:0]);
+
+  always @(posedge clk)
+    if (checking && frame_lost != 4'd0) begin
+      $display("ERROR: %t dispatch_arbiter: a frame of link mask %b is not yet counted at the next pop", $time, frame_lost);
       $stop;
     end
 

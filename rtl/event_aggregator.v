@@ -438,6 +438,15 @@ module event_aggregator (
     .dest_handle_cap ()
   );
 
+  // dispatch registers at their reset values: oldest-first, guard 16, weight 1
+  wire [3:0]   dispatch_weighted = 4'b0000;
+  wire [23:0]  dispatch_guard    = {4{6'd16}};
+  wire [15:0]  dispatch_strict   = 16'd0;
+  wire [127:0] dispatch_weight   = {16{8'd1}};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [15:0]  class_increment;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   dispatch_arbiter dispatch (
     .clk                (core_clk),
     .rst                (rst_core),
@@ -481,7 +490,12 @@ module event_aggregator (
     .credit_limit       (credit_limit),
     .watchdog_ticks     (watchdog_ticks),
     .outstanding        (outstanding),
-    .stat_increment     (stat_increment[109:104])
+    .stat_increment     (stat_increment[109:104]),
+    .dispatch_weighted  (dispatch_weighted),
+    .dispatch_guard     (dispatch_guard),
+    .dispatch_strict    (dispatch_strict),
+    .dispatch_weight    (dispatch_weight),
+    .class_increment    (class_increment)
   );
 
   // egress links, two per side
