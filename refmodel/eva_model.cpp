@@ -66,7 +66,7 @@ const char* to_string(VectorState value) {
 }
 
 const char* to_string(LatencyCategory value) {
-  static const char* const names[] = {"none", "checked", "contended", "credit_wait", "lock_wait", "reset"};
+  static const char* const names[] = {"none", "checked", "contended", "credit_wait", "lock_wait", "reset", "weighted"};
   return names[unsigned(value)];
 }
 
@@ -153,6 +153,7 @@ struct Model::State {
   std::vector<std::pair<uint64_t, uint16_t>> timeout_history[4];
   std::vector<std::pair<uint64_t, unsigned>> credit_history[kDestinations];
   std::vector<Interval> down[kEgressLinks];
+  std::vector<Interval> weighted[kEgressLinks];
   std::vector<uint64_t> resets_ps;
   std::vector<Interval> reset_windows;
   std::unordered_set<uint64_t> open_at_reset;
@@ -296,6 +297,13 @@ struct Model::State {
     if (previous)
       due = std::max(due, previous + config.timeout_seal_interval_cycles);
     return due;
+  }
+
+  bool link_weighted_between(unsigned dest, uint64_t from_ps, uint64_t to_ps) const {
+    for (const Interval& interval : weighted[link_of(dest)])
+      if (interval.begin <= to_ps && interval.end >= from_ps)
+        return true;
+    return false;
   }
 
   bool link_down_between(unsigned dest, uint64_t from_ps, uint64_t to_ps) const {
@@ -1067,6 +1075,15 @@ struct Model::State {
       }
       vector.frames_ahead = frames_ahead;
 
+      // Weighted dispatch orders the heads of a link by class and deficit, so a vector that waited
+      // while its link was in weighted mode is held neither to oldest-first order nor to the bound.
+      // The grant rule checks each of its grants instead.
+      if (link_weighted_between(vector.dest, earliest_ps, vector.header_ps)) {
+        vector.latency_category = LatencyCategory::weighted;
+        ++summary.latency_weighted;
+        continue;
+      }
+
       // destination without credit at some time of the wait
       bool credit_wait = false;
       if (credit_history[vector.dest].empty()) {
@@ -1473,6 +1490,17 @@ void Model::egress_link_state(uint64_t ps, unsigned link, bool up) {
     intervals.back().end = ps;
 }
 
+void Model::set_link_weighted(uint64_t ps, unsigned link, bool weighted) {
+  State& state = *state_;
+  auto& intervals = state.weighted[link & 3];
+  bool is_weighted = !intervals.empty() && intervals.back().end == kNever;
+  state.latest_ps = std::max(state.latest_ps, ps);
+  if (weighted && !is_weighted)
+    intervals.push_back({ps, kNever});
+  else if (!weighted && is_weighted)
+    intervals.back().end = ps;
+}
+
 void Model::vector_seen(const SeenVector& seen) { state_->dispatch(seen); }
 
 void Model::vector_seen(const EgressFrame& frame, unsigned link) {
@@ -1580,7 +1608,8 @@ void Model::print_summary(std::ostream& out) const {
   out << "  lock checks " << summary.lock_checks << ", locks passed on by flush " << summary.lock_cleared_by_flush
       << ", watchdog allowances " << summary.watchdog_allowances << "\n";
   out << "  latency bound checked on " << summary.latency_checked << " vectors, max "
-      << nanoseconds(summary.latency_checked_max_ps) << "; not checked: credit wait " << summary.latency_credit_waits
+      << nanoseconds(summary.latency_checked_max_ps) << "; not checked: weighted mode " << summary.latency_weighted
+      << ", credit wait " << summary.latency_credit_waits
       << ", lock wait " << summary.latency_lock_waits << "\n";
   out << "  overtaken by younger vectors of their link " << summary.latency_overtaken << ", max latency "
       << nanoseconds(summary.latency_overtaken_max_ps) << "\n";

@@ -33,6 +33,7 @@ namespace eva {
 //   model.lock_request(cycle, slice, flow, slot);       // the lock table takes a seal
 //   model.lock_dropped(cycle, slice, slot);             // its decision drops the vector
 //   model.egress_link_state(ps, link, up);   // training seen (down) or idle seen (up)
+//   model.set_link_weighted(ps, link, on);   // a link changed to or from weighted dispatch
 //   model.vector_seen(frame, link);          // every EgressParser frame, cut ones too
 //   model.core_reset(cycle, ps);             // reset asserted, the aggregator empties
 //   model.core_reset_end(cycle, ps);         // reset released, then set_tick_origin
@@ -181,6 +182,7 @@ struct ModelSummary {
   uint64_t latency_checked_max_ps = 0;
   uint64_t latency_credit_waits = 0;
   uint64_t latency_lock_waits = 0;
+  uint64_t latency_weighted = 0;
   uint64_t latency_overtaken = 0;
   uint64_t latency_overtaken_max_ps = 0;
   LatencyHistogram uncontended;
@@ -200,7 +202,7 @@ struct ModelSummary {
 
 enum class VectorState : unsigned { open, sealed, dispatched, flushed, reset, dropped };
 
-enum class LatencyCategory : unsigned { none, checked, contended, credit_wait, lock_wait, reset };
+enum class LatencyCategory : unsigned { none, checked, contended, credit_wait, lock_wait, reset, weighted };
 
 const char* to_string(VectorState value);
 const char* to_string(LatencyCategory value);
@@ -273,6 +275,8 @@ class Model {
 
   // egress pins
   void egress_link_state(uint64_t ps, unsigned link, bool up);
+  // the link's mode at the arbiter's dispatch_weighted port changed
+  void set_link_weighted(uint64_t ps, unsigned link, bool weighted);
   void vector_seen(const SeenVector& seen);
   void vector_seen(const EgressFrame& frame, unsigned link);
 

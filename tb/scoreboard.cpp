@@ -604,7 +604,8 @@ void Scoreboard::print_stages(FILE* out, Time threshold, unsigned limit) const {
       continue;
     if (Time(vector.latency_ps) * kPs < threshold)
       continue;
-    if (vector.latency_category == eva::LatencyCategory::contended)
+    if (vector.latency_category == eva::LatencyCategory::contended ||
+        vector.latency_category == eva::LatencyCategory::weighted)
       continue;
     if (printed++ >= limit)
       break;
@@ -909,6 +910,13 @@ void Scoreboard::watch_grants(uint64_t cycle, Time time) {
   ports.grant_flush = arbiter_grant_flush_.read() & 1;
   dispatch_registers_.read(ports);
   grants_.cycle(cycle, to_ps(time), ports);
+
+  // the pin checks of oldest-first order and latency leave out the vectors of a weighted link
+  unsigned changed = (ports.dispatch_weighted ^ weighted_links_) & 0xF;
+  for (unsigned link = 0; link < 4; ++link)
+    if ((changed >> link) & 1)
+      model_->set_link_weighted(to_ps(time), link, (ports.dispatch_weighted >> link) & 1);
+  weighted_links_ = ports.dispatch_weighted & 0xF;
 
   if (class_increment_.valid()) {
     uint64_t pulses = class_increment_.read() & 0xFFFF;

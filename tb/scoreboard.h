@@ -225,6 +225,7 @@ class Scoreboard {
   Probe arbiter_grant_valid_, arbiter_grant_dest_, arbiter_grant_link_, arbiter_grant_flush_;
   Probe class_increment_;
   uint64_t class_counts_[16] = {};
+  unsigned weighted_links_ = 0;
   std::string arbiter_missing_;
   void attach_arbiter();
   void watch_grants(uint64_t cycle, Time time);

@@ -1118,6 +1118,26 @@ TEST(latency_overtaken_detected) {
   CHECK_EQ(starved.errors(ErrorKind::overtaken), 0u);
 }
 
+TEST(latency_weighted_link_not_checked) {
+  // the same overtaking, and a vector over the bound, on a link in weighted mode
+  Bench bench;
+  bench.model.set_link_weighted(0, 0, true);
+  seal_pair(bench, 0x1400, 2, 0x1401, 1, 40, 2500000, 1200000);
+  expect_clean(bench);
+  CHECK_EQ(bench.model.summary().latency_weighted, 2u);
+  CHECK_EQ(bench.model.summary().latency_overtaken, 0u);
+
+  // back in oldest-first mode before either vector was sealed, the overtaking is reported
+  Bench after;
+  after.model.set_link_weighted(0, 0, true);
+  after.run(1000);
+  after.model.set_link_weighted(after.now_ps(), 0, false);
+  after.wait_ps(2 * kMicrosecond);
+  seal_pair(after, 0x1400, 2, 0x1401, 1, 40, 1500000, 1200000);
+  expect_only(after, ErrorKind::overtaken, 1);
+  CHECK_EQ(after.model.summary().latency_weighted, 0u);
+}
+
 TEST(watchdog_window_checked) {
   ModelConfig config;
   config.watchdog_ps = 20 * kMicrosecond;
