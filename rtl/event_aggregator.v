@@ -117,15 +117,13 @@ module event_aggregator (
   wire [191:0] outstanding;
   wire [109:0] stat_increment;
 
-  // weighted dispatch settings and per-class counts, not yet taken by the arbiter
+  // weighted dispatch settings and per-class counts
   wire         dispatch_write;
-  /* verilator lint_off UNUSEDSIGNAL */
   wire [3:0]   dispatch_weighted;
   wire [23:0]  dispatch_guard;
   wire [15:0]  dispatch_strict;
   wire [127:0] dispatch_weight;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire [15:0]  class_increment = 16'd0;
+  wire [15:0]  class_increment;
 
   // ingress links
   wire [15:0]   link_event_valid;
@@ -457,15 +455,6 @@ module event_aggregator (
     .dispatch_strict   (dispatch_strict),
     .dispatch_weight   (dispatch_weight)
   );
-
-  // dispatch registers at their reset values: oldest-first, guard 16, weight 1
-  wire [3:0]   dispatch_weighted = 4'b0000;
-  wire [23:0]  dispatch_guard    = {4{6'd16}};
-  wire [15:0]  dispatch_strict   = 16'd0;
-  wire [127:0] dispatch_weight   = {16{8'd1}};
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [15:0]  class_increment;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   dispatch_arbiter dispatch (
     .clk                (core_clk),
