@@ -619,8 +619,10 @@ static void check_weighted_waits(Bench& bench, const DispatchWatch& watch, const
     ++checked;
     if (wait > bounds[position][atomic] && missed++ < 5)
       bench.report().fail(bench.now(), format("dest %u vector of %d members waited %.3f us from %.3f us, above Tw of "
-                                              "%.3f us", grant.dest, grant.members, us(wait), us(grant.oldest_time),
-                                              us(bounds[position][atomic])));
+                                              "%.3f us; its own grant came %.3f us before its header",
+                                              grant.dest, grant.members, us(wait), us(grant.oldest_time),
+                                              us(bounds[position][atomic]),
+                                              double(vector->frame.header_ps) / 1e6 - us(grant.time)));
   }
   printf("    %u weighted vectors of link %u checked against Tw, %u above it, longest waits:", checked, link, missed);
   for (unsigned position = 0; position < 4; ++position)
@@ -795,7 +797,7 @@ static void strict_beside_weighted(Bench& bench) {
 
   // part 2, destination 4 saturating too
   feeder.lane(strict_index).interval = 0;
-  feeder.lane(strict_index).backlog = 6;
+  feeder.lane(strict_index).backlog = 12;
   bench.run_until(bench.now() + 420 * kUs);
   size_t part_two_last = watch->grants.size();
   finish_run(bench, feeder, 200 * kUs);
@@ -827,10 +829,18 @@ static void strict_beside_weighted(Bench& bench) {
     worst = std::max(worst, latency);
     ++checked;
     with_guard += guard_turn;
-    if (latency > bound)
+    if (latency > bound) {
+      Time shown = grant.time - Time(grant.cycle - grant.head_cycle) * bench.core_period();
+      unsigned granted_before = 0;
+      for (size_t other = first_grant; other < index; ++other)
+        granted_before += watch->grants[other].link == 1 && watch->grants[other].time > vector->last_member &&
+                          watch->grants[other].time < shown;
       bench.report().fail(Time(vector->frame.header_ps) * kPs,
-                          format("strict vector of dest 4 left %.3f us after its last member, bound %.3f us%s",
-                                 us(latency), us(bound), guard_turn ? " with a guard turn" : ""));
+                          format("strict vector of dest 4 left %.3f us after its last member, bound %.3f us%s; its "
+                                 "head was shown %.3f us after the last member, when the link had granted %u frame "
+                                 "since", us(latency), us(bound), guard_turn ? " with a guard turn" : "",
+                                 us(shown - vector->last_member), granted_before));
+    }
   }
   printf("    part 1: %u strict vectors with no older strict head, %u of them behind a guard turn, longest %.3f us "
          "(bounds %.3f and %.3f us)\n", checked, with_guard, us(worst), us(strict_bound(false, false)),
@@ -865,8 +875,9 @@ static void atomic_behind_strict(Bench& bench) {
   Time bound = weighted_bound(classes, 1, kLongestWords, true, true, loop, true);
 
   Feeder feeder(bench, *watch);
+  // a 32-member vector takes 4.1 us to send on one ingress link, so 12 keep heads waiting
   Lane strict_lane = make_lane(bench, 0, eva::FlowClass::parallel, 32, 32, 4);
-  strict_lane.backlog = 6;
+  strict_lane.backlog = 12;
   feeder.add(strict_lane);
   feeder.start(bench.now());
   bench.run_until(bench.now() + 15 * kUs);
