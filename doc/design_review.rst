@@ -13,9 +13,10 @@ release 1.0 listed among its own known issues, and rows L8 to L13 come from
 the review of the four-way lock table with wait lists, made on its chapter
 before its RTL. Rows W1 to W5 come from the review of
 the plan of weighted dispatch for the second release, and rows W6 to W12 from
-the review of its specification, both made before its RTL. The tests that
-rows W1 to W12 name are planned and have not been run. Their model runs have
-been run (chapter Dispatch protocol, section Weighted pipeline model). A test
+the review of its specification, both made before its RTL. The scenarios that
+rows W1 to W12 name were run on commit 6f95a5b, seed 1, with the results of the
+verification chapter (section Weighted dispatch scenarios). Their model runs
+have been run (chapter Dispatch protocol, section Weighted pipeline model). A test
 named here is a scenario of the top-level testbench (see the verification
 chapter) unless it says otherwise, and its status in the current release is
 in the README.
@@ -447,8 +448,9 @@ in the README.
        record and spacing only hold the winner at the grant stage. A turn
        without a grant changes no deficit. A down link is drained by flush
        grants, oldest-first in either mode, which change no weighted state.
-     - Scenarios ``weighted_share`` (its 32-member phase) and
-       ``weighted_link_down_atomic``, planned.
+     - Scenarios ``weighted_share`` (its 32-member phase, shares within
+       0.50% of the weights) and ``weighted_link_down_atomic`` (21 flush
+       grants, one lock release per vector), both run and passing.
    * - W2
      - With a quantum below one frame, two weight-1 destinations with 36-word
        heads needed several rounds of quanta before either could send. If
@@ -462,9 +464,9 @@ in the README.
        change is made with a grant or its charge at the pop, a granted link
        skips its next turn, and a turn with its link's charge pending gives
        no grant.
-     - The reference model's check of every grant in every weighted
-       scenario, and ``weighted_share`` with frames of 1 to 32 members,
-       planned.
+     - The grant rule's check of every grant in every scenario, and
+       ``weighted_share`` with frames of 1 to 32 members (shares within
+       0.23%), run and passing.
    * - W3
      - Testing each head's deficit against its frame length needed member
        counts at the 16 leaves, a comparison each and a wider tree, about 730
@@ -496,8 +498,10 @@ in the README.
        specification bounds the weighted wait. A weight or guard of 0 is
        stored as 1, and weights reset to 1. In return a strict-priority
        vector can wait for one guard frame (3.03 µs).
-     - Scenarios ``atomic_behind_strict`` and ``strict_beside_weighted``,
-       planned.
+     - Scenarios ``atomic_behind_strict`` (passes, 16 or 17 strict grants
+       ahead of the atomic vector, at most 20.4 µs against ``Tw`` of
+       59.6 µs) and ``strict_beside_weighted`` (runs of at most 16 strict
+       grants, fails on the bounds as listed).
    * - W6
      - The weighted bound priced every frame at its wire time, but a frame of
        one or two members is limited by the grant loop. With weights 1, 2
@@ -516,9 +520,10 @@ in the README.
        (16.7 µs without read-out waits), 137.8 µs and 870.7 µs (844.5 µs).
        The strict bounds keep 1.88 and 3.03 µs because ``L`` is below
        ``F``. The hold is no longer called rare.
-     - Scenarios ``weighted_short_frames`` and ``strict_beside_weighted``,
-       planned. Model run ``dispatch_bad_pending_hold``, which fails as
-       expected.
+     - Scenarios ``weighted_short_frames`` (passes, gaps of at most 20
+       cycles alone and 28 beside full vectors) and ``strict_beside_weighted``
+       (fails, listed), both run. Model run ``dispatch_bad_pending_hold``,
+       which fails as expected.
    * - W7
      - ``strict_beside_weighted`` checked every weighted vector against
        ``Tw``, which bounds only a vector that is the oldest eligible head of
@@ -530,7 +535,11 @@ in the README.
        eligible head of its destination, as the specification now states, and
        both scenarios measure from the cycle in which the model sees this.
      - Scenarios ``strict_beside_weighted`` and ``atomic_behind_strict``,
-       planned.
+       both run. They measure from the cycle that the testbench's watch of
+       the arbiter's ports sees, not the model. On that measure
+       ``strict_beside_weighted`` finds waits up to 0.115 µs above ``Tw``,
+       because the vector becomes eligible just after its link granted the
+       frame ahead of it, which the bound does not count (listed failure).
    * - W8
      - ``weighted_link_down_atomic`` required the pointer, deficits and
        guard count to stay unchanged while link 2 was down, but the pop of a
@@ -542,7 +551,8 @@ in the README.
      - The scenario allows exactly one charge during the outage, that of the
        last weighted grant before the link went down, and the interface's
        row for a pending pop says that it is the only change.
-     - Scenario ``weighted_link_down_atomic``, planned.
+     - Scenario ``weighted_link_down_atomic``, run and passing: one deficit
+       changed during the outage, by the 14-word charge.
    * - W9
      - The waiting charge had no load condition beyond ``pop_flush`` low, so
        the pops of strict grants loaded it too. After a 32-member strict grant
@@ -554,8 +564,10 @@ in the README.
      - The waiting charge is loaded only while the charge-pending bit is set.
        This needs no clear, and the pop of an earlier strict grant always
        arrives before the weighted grant sets the bit.
-     - Scenario ``weighted_short_frames`` (its alternating phase), planned.
-       Model run ``dispatch_bad_charge_load``, which fails as expected.
+     - Scenario ``weighted_short_frames`` (its alternating phase, 25
+       weighted grants right behind a 32-member strict grant), run and
+       passing, and planted fault 15 of ``tests/mutations/table.csv``. Model
+       run ``dispatch_bad_charge_load``, which fails as expected.
    * - W10
      - ``dispatch_register_churn`` wrote registers from 8 cycles before to 8
        after a grant. A write taken in cycle ``W`` reaches the copy at
@@ -564,8 +576,10 @@ in the README.
        never reached.
      - low
      - The sweep covers -14 to +2 cycles around each grant.
-     - Scenario ``dispatch_register_churn``, planned. Model run
-       ``dispatch_register_write``, which passes with one write per run.
+     - Scenario ``dispatch_register_churn``, run and passing, which reaches
+       every offset of the ports' change from -10 to +6 cycles of a grant,
+       the host port's -14 to +2. Model run ``dispatch_register_write``,
+       which passes with one write per run.
    * - W11
      - The third row of the worked example gave 76 + 148 weighted words and
        the text 224. Quanta of 72 and 144 with 5-word frames give 15 frames
@@ -575,7 +589,8 @@ in the README.
      - The row reads 75 + 145 words. With the loop time of W6 it gives
        870.7 µs (844.5 µs without read-out waits).
      - Arithmetic of the specification, recomputed. The ``Tw`` check of
-       ``strict_beside_weighted``, planned.
+       ``strict_beside_weighted``, run, computes the second row's 137.828 µs
+       from its own settings.
    * - W12
      - The per-class counters counted by the strict bit in either mode,
        while the protocol defines weighted and strict grants in weighted mode
@@ -588,5 +603,7 @@ in the README.
        alike, so a link in oldest-first mode counts everything on +1 and +3.
        This departs from counting by the strict bit alone, which would move
        oldest-first grants to +0 whenever a strict bit is set.
-     - The ``ci`` and ``full`` suites in oldest-first mode (+0 and +2 stay
-       zero) and ``weighted_share``, planned.
+     - Scenario ``class_counters`` in oldest-first mode (+0 and +2 stay
+       zero), ``weighted_share`` and ``strict_beside_weighted``, all run, with
+       the counters equal to the pins, ``class_increment`` and the grant
+       rule.

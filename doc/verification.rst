@@ -663,6 +663,43 @@ cycle, so its lock requests do not pile up the way they do in a slice that
 takes one command per two cycles. The fault of ``slice_faults_c.patch`` also
 fails ``lock_path_storm``, because starved events overflow the ingress FIFOs.
 
+The arbiter of weighted dispatch has its planted faults in the table of the
+flow chapter (section Planted faults), drawn by ``scripts/mutate.py draw``
+among the lines that the change added or rewrote in ``rtl/dispatch_select.v``
+and ``rtl/dispatch_arbiter.v`` since commit d1ac4e5, one pattern for each part
+of the rule, and each checked by one ``ci`` scenario. ``make mutation-check``
+runs them with the other rows. The results below come from ``python3
+scripts/mutate.py check --row N`` on commit f661dcc (row 19 on commit
+d4da3fb), which skips the runs without a fault. Those runs are the passing
+scenarios of ``make test`` above.
+
+===== ============================== ====================== ============================= ==============================================
+Row   Line                           Fault                  Check                         Result
+===== ============================== ====================== ============================= ==============================================
+13    ``else if (strict_class)``,    condition inverted     ``dispatch_register_churn``   caught in 269 s: 88 events never delivered and
+      the class rank                                                                      vectors never dispatched
+14    ``if (quantum_due)``, the      condition inverted     ``deficit_credit_loss``       caught in 265 s: the arbiter's range check
+      deficit update                                                                      stops the run at a deficit of 9,181 words
+15    ``slot_words <= ... + 6'd4``,  ``pop_count + 5``      ``weighted_short_frames``     caught in 233 s: the grant rule names another
+      the charge                                                                          winner from the second weighted grant of link
+                                                                                          3 on
+16    ``reg [3:0] guard_due``        width plus one         ``atomic_behind_strict``      equivalent, an unread register bit, not run
+17    the grant condition beside     first ``&&`` to ``||`` ``weighted_link_down_atomic`` caught in 214 s: the arbiter's check of a
+      both holds                                                                          grant without a head stops the run during the
+                                                                                          bring-up
+18    the guard count's step, ``!=   ``== 6'd63``           ``atomic_behind_strict``      caught in 245 s
+      6'd63``
+19    ``up_changed``, the hold for a ``!=`` to ``==``       ``weighted_link_down_atomic`` caught in 142 s
+      changed up state
+===== ============================== ====================== ============================= ==============================================
+
+Row 17 stops every scenario during the bring-up, where the arbiter's own
+check finds a queue granted without a head, so row 19 was drawn for the hold
+itself. The hold for a pending charge has no row. By the specification
+(section Strict-priority vector) the charge lands before the link can take
+again with the slices' timing, so the scenarios are not expected to reach that
+hold, and whether they do was not measured.
+
 ``tests/cases/context_sequence_fault.patch`` plants a numbering fault in the
 context pipeline, and ``make refmodel-fault`` applies it to a copy of ``rtl``
 and expects ``smoke`` to fail with ``sequence`` errors of the reference model
@@ -767,38 +804,173 @@ events at 0.2 of every link ``single_member_spacing`` fails. On every link a hea
                                                       the mean spacing was 313 to 332 ns
 =========================== ========================= =====================================================================
 
-Planned scenarios for weighted dispatch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Weighted dispatch scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scenarios below are planned for the second release and have not been
-written or run. The runner does not know their names yet. In each of them the
-reference model keeps the pointer, deficits and guard count of every link in
-weighted mode and names the winner of every grant from its snapshot (the
-chapter Dispatch protocol, section Weighted dispatch), and it reports every
-grant that differs as an error. Its other checks are those of release 1.0.
+The scenarios of ``tb/scenario_weighted.cpp`` set the page 0x03 registers
+through the QSPI host and then drive whole vectors. A feeder sends each vector
+as a run of events of one flow whose count limit is the vector's length, so
+every frame has the length that the scenario drew, and it keeps each
+destination either at a backlog of vectors (saturating) or at one vector per
+interval (paced). The flows use timeout class 3, so every vector is sealed by
+its count.
 
-============================= ===== ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-Scenario                      Suite Stimulus and checks
-============================= ===== ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-weighted_share                full  Link 0 in weighted mode with destinations 0 to 3 at weights 1, 2, 4 and 8, every destination saturating with credit 16. First 10,000 frames of 1 to 32 members drawn per vector, then 2,000 frames of 32 members. In each phase every destination's share of the link's words is within 5% of ``w / 15`` (a relative error), the per-class grant and word counters of link 0 match the pins, and no grant differs from the model
-strict_beside_weighted        ci    Link 1 with destination 4 strict-priority and 5 to 7 weighted at weights 1, 2 and 4, the weighted ones saturating. With destination 4 at a third of the link, each of its vectors with no older strict-priority head is checked against 2 µs, or 3.03 µs when a guard turn was due at its turn (3.12 µs for an atomic vector). With destination 4 saturating too, at most ``N`` strict grants come between two weighted grants, and each weighted vector is checked against the specification's ``Tw`` for the weights, ``N`` and frame lengths of the run, with every frame counted at ``max(t (n + 4), L)``. Its wait is measured from the cycle in which the model sees it become the oldest eligible head of its destination, not from its seal
-atomic_behind_strict          ci    Destination 0 strict-priority saturates link 0. Vector 1 of an atomic flow waits for weighted destination 1 while vector 2 of the flow parks for destination 8 on idle link 2. Vector 1 leaves within ``Tw`` (with ``L`` as in ``strict_beside_weighted``) of the cycle in which it becomes the oldest eligible head of destination 1, vector 2 only after the release of vector 1, and the model checks order and exclusivity
-weighted_short_frames         ci    Link 3 with destination 12 strict-priority and 13 to 15 weighted at weights 1, 2 and 4. First the weighted destinations send 1-member frames only, with link 3 alone and then with full vectors of the same slices read out to links 0 to 2. Behind every 1-member frame the next grant of link 3 comes within 28 cycles while no read-out waits and within ``L`` (84 cycles) in all, and each weighted vector meets ``Tw`` as in ``strict_beside_weighted``. Then 32-member strict grants alternate with 1-member weighted grants. Every charge equals ``pop_count + 4`` of its own weighted grant, no strict pop is charged, and no grant differs from the model
-weighted_link_down_atomic     ci    Link 2 in weighted mode with atomic vectors queued for its destinations and parked behind them, and flows of the same locks on other links. Link 2 fails for 15 µs. The flush grants follow the oldest-first rule with no overtaken vector, the pointer, deficits and guard count of link 2 do not change during the outage except for at most one charge, that of the last weighted grant before the link went down, made at its pop, each lock is passed on exactly once, and after the link is back every grant matches the model
-dispatch_register_churn       ci    Weighted traffic on all links while the mode, strict bits, weights and guards are written at random times, among them at every offset from -14 to +2 cycles around a grant of the written link, which includes the snapshot boundary at -10 and -11. Every grant matches the model with the snapshot rule of the writes, no vector is dropped, repeated or reordered, and a written 0 reads back as 1
-deficit_credit_loss           ci    Destination 8 at weight 255 holds the pointer of link 2 with a deficit above 8,000 words when its credit limit is written 0, while destinations 9 and 10 send. It gives up the deficit at the next grant to another destination. When its limit is restored it sends at most ``255 x 36 + 35`` words before the round moves on
-``ci`` and ``full`` unchanged both  The release 1.0 suites with every link in oldest-first mode, the reset state. The same scenarios pass and fail as on release 1.0, counters 110+4j+1 and +3 of every link match the grants with a record and their words at the pins, and counters +0 and +2 stay at zero
-full_rate_weighted            full  ``full_rate`` with every link in weighted mode, destination ``4j`` strict-priority and the others at weights 1, 2 and 4. The rates of ``full_rate`` are met, no grant differs from the model, and strict-priority and weighted latencies are reported apart
-single_flow_weighted          full  ``single_flow`` with the same settings. The single flow's destination 6 is weighted
-============================= ===== ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+In every scenario of both suites the reference model's grant rule names the
+winner of every grant from the arbiter's ports and reports each grant that
+differs (the reference model chapter). The weighted scenarios rely on it for
+the choice of each winner, for the charges and for the holds. Beside it a
+watch of the arbiter's ports records each grant with its class, taken from the
+register ports of cycle ``G - 5``, with the member count and tag of its pop
+and with its frame at the pins. It times each vector from the cycle in which
+the vector became the oldest eligible head of its destination: its head shown
+at the slice outputs, its queue without a grant that awaits its pop, and its
+destination below its credit limit while the link is up.
 
-``make statistics-test`` is to run with the 126 counters of the second release
-and 8-bit low counts, and to fail with 7-bit low counts. The message protocol
-model needs no change, because it already lets any eligible head be granted,
-which includes every weighted and strict-priority choice. It does not check
-the weights or the guard, which the scenarios above do. The snapshot, charge
-and hold pipeline has its own model (chapter Dispatch protocol, section
-Weighted pipeline model).
+Each scenario computes its bounds from its own weights, guard and frame
+lengths with the figures of the specification (section Weighted dispatch),
+prints every term, and checks against the result. No bound is eased.
+
+=============================== ===================================================================================
+Bound                           As the scenarios compute it
+=============================== ===================================================================================
+strict vector, no older strict  2 µs from its last member, or ``T0 + 2F`` (3.04 µs, 3.13 µs for an atomic vector)
+head                            when a weighted grant of its link was chosen after its head was shown, which is a
+                                guard turn
+``Tw`` of a weighted vector     ``T0 + F + sum(Tv[j]) + N x (R + 1) x F`` from the cycle in which it became the
+                                oldest eligible head, to its header at the pins. ``Tv[j]`` is
+                                ``floor((36 w[j] - 1) / m) x max(t m, L) + F`` and ``R`` the sum of
+                                ``ceil(36 w[j] / m)``, both over the link's other weighted destinations, ``m`` the
+                                shortest frame of the run in words, and the last term is left out without strict
+                                traffic
+grant loop behind a 1-member    20 cycles while no read-out waits, ``L`` (76 cycles) in all
+frame
+guard                           at most ``N`` strict grants in a row while weighted heads saturate, and at most
+                                ``N + 1`` ahead of a weighted vector counted from the cycle it became eligible,
+                                because one grant may have been chosen before
+=============================== ===================================================================================
+
+The table gives each scenario with its result on seed 1. The ``ci`` results
+come from ``make test`` on commit 6f95a5b, where the ``ci`` suite has 59
+scenarios, 49 pass and 10 fail, each listed: the 9 of release 1.0 and
+``strict_beside_weighted``. The ``full`` results come from runs of the
+scenario alone on the same commit (``build/tb/obj/Vevent_aggregator --seed 1
+--known tests/cases/known_failures.txt NAME``, two at a time). No grant of any
+of these runs differed from the grant rule. The seven ``ci`` scenarios take
+25 s of wall time together, and each ``full`` scenario 120 to 141 s.
+
+========================= ===== ========================================================== ==========================================================
+Scenario                  Suite Stimulus and checks                                        Result
+========================= ===== ========================================================== ==========================================================
+weighted_share            full  Link 0 weighted at weights 1, 2, 4 and 8, every            passes in 120 s. 10,052 frames of 1 to 32 members (206,240
+                                destination kept 12 vectors deep (6 in the second phase)   words) give shares of +0.23, -0.02, -0.09 and +0.02% from
+                                with credit 16. At least 10,000 frames of 1 to 32 members  ``w / 15``, and 2,000 frames of 32 members +0.50, +0.50,
+                                drawn per vector, after the first 100, then 2,000 frames   +0.13 and -0.25%. Counters 111 and 113 rose by 12,459
+                                of 32 members once every drawn frame has left. In each     grants and 290,486 words, as the pins, ``class_increment``
+                                phase every destination's share of the link's words is     and the grant rule show, and 110 and 112 by 0
+                                within 5% of ``w / 15`` (a relative error), and counters
+                                110 to 113 match the pins
+strict_beside_weighted    ci    Link 1 with destination 4 strict and 5 to 7 at weights 1,  fails (known). Part 1: 57 strict vectors checked, 4 of
+                                2 and 4, all frames of 32 members. Part 1 (200 µs): the    them at 2.059 to 2.113 µs, none behind a guard turn. Part
+                                weighted destinations saturate and destination 4 sends one 2: the longest strict run is 16, with 22 runs of exactly
+                                vector per ``3F``. Each strict vector with no strict grant 16, and 7 of 22 weighted vectors are above ``Tw`` by at
+                                between its last member and its own grant is held to the   most 0.115 µs (137.943 against 137.828 µs for destination
+                                strict bound. Part 2 (420 µs): destination 4 saturates     5, 118.359 against 118.244 and 79.105 against 79.076).
+                                too. At most ``N`` strict grants in a row, at least one    Each of these vectors became eligible just after the link
+                                run of exactly ``N``, and every weighted vector within     granted the frame ahead of it, 0.855 µs before that
+                                ``Tw`` with ``m`` of 36 words. Counters 114 to 117 match   frame's header. Counters 114 to 117 match at 409, 155,
+                                the pins                                                   14,724 and 5,580
+atomic_behind_strict      ci    Destination 0 strict, kept 12 vectors deep, saturates link passes in 1.4 s. Vector 1 waited 20.268, 20.439 and 19.372
+                                0. In each of three rounds vector 1 of a new atomic flow   µs behind 16, 17 and 16 strict grants against ``Tw`` of
+                                (32 members) waits for weighted destination 1 while vector 59.582 µs, and vector 2 left 0.65 to 0.67 µs after the
+                                2 parks for destination 8 on idle link 2. Vector 1 within  release of vector 1
+                                ``Tw`` with the atomic ``T0``, behind at least one and at
+                                most ``N + 1`` strict grants, and vector 2 after the
+                                release of vector 1
+weighted_short_frames     ci    Link 3 with destination 12 strict and 13 to 15 at weights  passes in 3.2 s. Link 3 alone: widest gap 20 cycles over
+                                1, 2 and 4. One-member vectors from ingress links 6 and 7  281 grants. Beside full vectors: widest 28 cycles over 364
+                                for 60 µs with link 3 alone, for 80 µs beside full vectors grants. 692 weighted vectors with longest waits of 10.145,
+                                of links 0 to 2 from the same slices, then for 80 µs with  8.716 and 5.356 µs against ``Tw`` of 38.244, 32.569 and
+                                32-member strict vectors between them. Behind a one-member 21.220 µs. Alternating phase: 25 strict and 304 weighted
+                                frame the next grant of link 3 comes within 20 cycles with grants, 25 of them right behind a strict grant, and 1,123
+                                link 3 alone and within ``L`` beside full vectors,         charges in the run
+                                wherever a head of link 3 was eligible throughout.
+                                Weighted vectors within ``Tw`` with ``m`` of 5 words and
+                                no strict traffic. The alternating phase needs 10 strict
+                                grants, 10 weighted grants and 5 weighted grants right
+                                behind a 32-member strict grant
+weighted_link_down_atomic ci    Link 2 with destination 8 strict and 9 to 11 at weights 1, passes in 1.8 s. ``link_up`` low at the arbiter for 15.5
+                                2 and 4, 16 atomic flows of 8 to 15 members shared with    µs, 21 flush grants and no grant with a record. The
+                                paced destinations 0 and 1, releases after 1 µs. Link 2    deficit of destination 9 went from 13 to -1 words, the
+                                fails for 15 µs right after a weighted grant. Flush grants charge of the last weighted frame (14 words), and nothing
+                                during the outage and none with a record while ``link_up`` else changed. 268 events of flushed or cut vectors, every
+                                is low, the grant rule's pointer and guard count unchanged other event delivered, one lock release for every vector
+                                and at most one deficit changed, by the charge of the last that held a lock
+                                weighted grant. Every event delivered outside flushed or
+                                cut vectors, and one lock release per vector that held the
+                                lock
+dispatch_register_churn   ci    Every link weighted with one strict destination and        passes in 3.1 s. 100 writes, 105 changes at the ports,
+                                weights 3, 1 and 5, vectors of 1 or 2 members kept 6 deep  every offset from -10 to +6 reached, 17 writes of 0 read
+                                on all 16 destinations. Writes of mode, guard, strict bit  back as 1. The grant rule checked 471 oldest-first, 1,975
+                                and weight at random times, at least 100 and until the     weighted and 966 strict grants with 255 guard turns, and
+                                ports have changed at every offset from -10 to +6 cycles   no vector was dropped, repeated or reordered
+                                of a grant of the written link and four writes of 0 have
+                                been read back as 1
+deficit_credit_loss       ci    Link 2 with destination 8 at weight 255 and 9 and 10 at    passes in 6.6 s. The limit went to 0 at a deficit of 9,036
+                                weight 1, frames of 32 members. The credit limit of        words, 26 grants went to destinations 9 and 10, and after
+                                destination 8 is written 0 three frames into its visit,    the limit came back destination 8 sent 255 frames (9,180
+                                with its deficit above 8,000 words, and back to 16 after   words) before the round moved on
+                                30 µs. It then sends at most ``255 x 36 + 35`` words
+                                before the round moves on
+class_counters            ci    Every link oldest-first, the reset state, vectors of 1 to  passes in 1.5 s. 160 grants, 40 on each link, counters +1
+                                12 members on all 16 destinations for 40 µs. Counters      at 40 and +3 at 418, 427, 439 and 460 words, +0 and +2 at
+                                ``110 + 4j + 1`` and ``+ 3`` match the grants with a       0
+                                record and their words at the pins, ``class_increment``
+                                and the grant rule, and ``+ 0`` and ``+ 2`` stay at zero
+full_rate_weighted        full  ``full_rate`` with every link weighted, destination ``4j`` passes in 141 s. 62.503 M messages/s accepted with no FIFO
+                                strict and the others at weights 1, 2 and 4. The rates of  drop, 74,234 weighted and 24,758 strict grants. Strict
+                                ``full_rate``, and the latency of count-sealed strict and  vectors: 15,890, mean 0.885 µs, longest 1.862 µs. Weighted
+                                weighted vectors from their last member, reported apart    vectors: 47,880, mean 1.051 µs, longest 4.858 µs
+single_flow_weighted      full  ``single_flow`` with the same settings, so that the single passes in 134 s. 62.503 M messages/s accepted with no FIFO drop, 9,755 vectors of the single flow, 61,996 weighted and 17,394 strict grants. Strict vectors: 8,267, mean 0.980 µs, longest 2.047 µs. Weighted vectors: 25,037, mean 1.152 µs, longest 4.996 µs
+                                flow's destination 6 is weighted at weight 2
+========================= ===== ========================================================== ==========================================================
+
+The plan of these scenarios was changed in five places.
+
+* The register churn measures each write at the arbiter's register ports,
+  which change in the fourth core cycle after the host port takes the write
+  (chapter Interface specification), and covers the ports' change from 10
+  cycles before a grant of the written link to 6 after it. That is the plan's
+  -14 to +2 cycles of the host port, and it holds the snapshot boundary
+  between ``G - 5`` and ``G - 4``.
+* The grant loop behind a short frame is 20 cycles and ``L`` is 76 cycles, as
+  the specification now derives them for the arbiter as built, where the plan
+  had 28 and 84.
+* The charges are checked through the grant rule, which charges each weighted
+  pop and no strict one and names every winner from the deficits that follow.
+  The alternating phase of ``weighted_short_frames`` must give at least five
+  weighted grants right behind a 32-member strict grant, the case of design
+  review row W9.
+* ``weighted_link_down_atomic`` compares the grant rule's pointer, deficits and
+  guard count of link 2 when ``link_up`` falls at the arbiter and when it rises
+  again. The rule's state follows the arbiter's own grants, so the comparison
+  shows that no grant with a record reached the link while it was down and
+  that only the pending charge landed. That the arbiter's own state did not
+  change is shown by the grants after the recovery, which the rule names from
+  its state.
+* The check of the counters in oldest-first mode is a scenario of its own,
+  ``class_counters``, rather than an end check of every scenario of the
+  release 1.0 suites.
+
+Every scenario fails when a port that it watches is missing. On commit
+d40b9d3, whose arbiter had no dispatch ports yet, all seven ``ci`` scenarios
+of this section stopped with that message. The planted faults below show the
+checks catching faults in the arbiter of the change.
+
+The message protocol model needs no change, because it already lets any
+eligible head be granted, which includes every weighted and strict-priority
+choice. The snapshot, charge and hold pipeline has its own model (chapter
+Dispatch protocol, section Weighted pipeline model).
+
 
 Running
 -------
