@@ -734,38 +734,49 @@ in its per-unit table, so the specification's limit for the second release is
 port at the pins, and the slices do not change. The comparison of join ticks
 (dispatch protocol chapter, Oldest-first grant) brought the arbiter to 4,831
 logic cells, which leaves 372 for the change. The items follow the
-implementation of the chapter Dispatch protocol, section Weighted selection.
-They come from syntheses of the arbiter with one item taken out at a time
-(``synth_ecp5 -nowidelut``), rounded, and ABC moves a total by up to about 40
-cells from one such change to another.
+implementation of the chapter Dispatch protocol, section Weighted selection,
+and are counted from the cells of each part (a 4 to 1 selection takes three
+LUT4 per bit, a 16 to 1 selection 13, an adder one CCU2C per two bits).
 
 =========================================================================== ============
 Item                                                                        Logic cells
 =========================================================================== ============
-contender mask from the class and visit ranks, with the turning link's      72
-strict bits, mode, up state, pointer and sign
-guard comparisons with ``N`` per link, guard count update                   35
-weight of the winner, 16 to 1 from the ports' delayed registers             60
+contender mask: turning link's strict bits, mode, up state, pointer, sign   64
+and guard flag 4 to 1 (30), ranking (30), mask at the last level (4)
+guard comparisons with ``N`` per link (24), guard count update (26)         50
+weight of the winner, 16 to 1 of 8 bits from the ports' delayed registers   100
 quantum ``36 w``                                                            10
 deficit table, 16 by 15 bits in LUT RAM                                     16
-shared 15-bit adder with its operand selects and the reset sweep            50
+shared 15-bit adder (16) with its two operand selects (30)                  46
+reset sweep of the deficit table                                            10
 member counts, 4 by 6 bits per slice in LUT RAM                             32
-slot selects of the member count, its slice, the pointer and the charge     40
-bits, and ``pop_count + 4``
-per link pointer, sign, pending, loaded and slice updates                   40
-grant-stage holds                                                           15
+slot look-up: member count and slice 4 to 1, ``pop_count + 4``, address,    54
+charge bits and word counter hand-over of the slot's link
+per link pointer, sign, pending, loaded, slice and frame bits, pop decode   48
+grant-stage holds                                                           10
 grant steps per link and class                                              8
-word counts per link, 6 bits down, with the next frame waiting              42
-**sum of the items**                                                        **420**
+word counts per link, 6 bits down with load, and their steps                60
+**change**                                                                  **508**
+**arbiter, 4,831 + 508**                                                    **5,339**
 =========================================================================== ============
 
-The items add up to 420 against 372, so the estimate misses the limit by about
-50 cells. The weight selection is the largest item that the interface fixes:
-the weights reach the arbiter as 128 bits at its ports, and a LUT RAM copy
-would need the same 16 to 1 selection to be written. The change adds about
-750 flip-flops, most of them the four register stages of the weights, which
-the limit does not count. The range checks of the deficits and the word
-counts run in simulation only.
+Synthesis of commit 413669a (``synth_ecp5 -nowidelut -top dispatch_arbiter``)
+gives 5,344 logic cells (3,854 LUT4, 539 CCU2C, 103 ``TRELLIS_DPR16X4``), 141
+above the limit. The arbiter of release 1.0 with this grant selection and its
+ranks tied off gives 4,816. In the whole design of that commit the dispatch
+ports are tied to their reset values, and the per-unit table of ``make
+synth`` gives the arbiter 5,244 logic cells, because synthesis then removes
+the class counters, which the top does not connect yet, and part of the
+weighted logic.
+Syntheses with one item taken out move the total by 40 cells or more either
+way, so they were not used for the items. The largest item is the weight
+selection, which the estimate of the plan counted as a LUT RAM of 8 cells
+written by a register copy inside the arbiter. With the weights at the
+arbiter's ports as 128 bits, a LUT RAM copy would need the same 16 to 1
+selection for its writes, and the registers behind the ports must hold the
+values of the snapshot. The change adds 786 flip-flops (3,765 to 4,551), most
+of them the register stages of the weights, which the limit does not count. The range
+checks of the deficits and the word counts run in simulation only.
 
 Outside the limit, the host port grows by about 240 logic cells: about 60 for
 reading page 0x03 back, and about 180 for 16 more counters with 8-bit low
@@ -776,7 +787,10 @@ it holds 110.
 
 The class and visit ranks enter the four-to-one stage as a mask of the
 contending destinations, so every comparator keeps its 16 bits. The deficit
-updates of a grant land before the link's next turn reads them.
+updates of a grant land before the link's next turn reads them. Out of
+context the arbiter of commit 413669a reaches 139.2 MHz against its target of
+125 MHz (``make build/ooc/dispatch_arbiter/report.json``, heap placer, seed
+1), from 154.4 MHz before the change.
 
 Differences from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -872,8 +886,8 @@ are open.
   flow whose weighted vector waits holds its lock for that time.
 * A strict-priority vector whose turn meets a due guard turn leaves within
   3.04 µs, and within 3.13 µs when it is atomic.
-* The logic estimate of section Logic estimate misses the limit of 5,203
-  logic cells by about 50 cells.
+* The arbiter takes 5,344 logic cells in synthesis against the limit of
+  5,203 (section Logic estimate).
 * Closure at full size has not been run. The contender mask and the
   grant-stage decisions with the two new holds lie on the grant path of the
   core clock, which release 1.0 met on its committed seed and missed by
