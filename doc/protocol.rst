@@ -562,10 +562,11 @@ oldest-first mode with random heads, member counts, pop delays and
 ``link_take`` delays, and changes the strict bits, weights, ``N`` and mode of
 link 0 and its up state at random cycles. It keeps the ports of the last 16
 cycles and checks every grant against the rule of section Weighted dispatch,
-taken from the ports of cycle ``G - 5`` and its own copy of the link's state,
-and at the end the 16 per-class counters against its own counts. It needs at
-least 4,000 grants with a tenth weighted and a twentieth strict, and at least
-one flush grant. ``make dispatch-fault`` plants a charge of one word too few
+taken from the ports of cycle ``G - 5`` and its own copy of the link's state.
+After 4,000 grants it stops the arrivals, lets the queues drain and compares
+the 16 per-class counters with its own counts. It needs a tenth of the grants
+weighted, a twentieth strict and at least one flush grant. Seeds 1 to 8 with
+6,000 grants each pass on commit 413669a. ``make dispatch-fault`` plants a charge of one word too few
 (``pop_count + 3``) into a copy of the arbiter and must see the testbench
 fail, which it does on seed 1 with a grant that differs from the rule.
 

@@ -143,6 +143,9 @@ module dispatch_weighted_tb;
   integer seen_class     [0:15];
   integer i, k, s, d, q, n;
   reg [7:0] arriving = 8'hff;
+  integer   drain = 0;
+  integer   quiet = 0;
+  reg       idle;
 
   function older;
     input [15:0] tick_a;
@@ -448,7 +451,7 @@ module dispatch_weighted_tb;
       for (n = 0; n < 2; n = n + 1)
         if (($random(seed) & 7) < 3) begin
           q = ($random(seed) & 3) * 16 + ($random(seed) & 7);
-          if (queue_count[q] < DEPTH && arriving[q % 16]) begin
+          if (queue_count[q] < DEPTH && arriving[q % 16] && drain == 0) begin
             queue_tick[q][queue_count[q]]    = now_tick;
             queue_members[q][queue_count[q]] = (($random(seed) & 3) == 0) ? 32 : 1 + ($random(seed) & 31) % 32;
             queue_count[q] = queue_count[q] + 1;
@@ -476,14 +479,19 @@ module dispatch_weighted_tb;
       seen_strict[cycle % 16] = dispatch_strict;
       seen_weight[cycle % 16] = dispatch_weight;
 
-      if (grants >= grants_wanted) begin
-        // let the last words be counted, then compare the class counters
-        repeat (200) @(negedge clk) begin
-          pop_valid = 4'd0;
-          for (i = 0; i < 16; i = i + 1)
-            if (class_increment[i])
-              seen_class[i] = seen_class[i] + 1;
-        end
+      // Stop the arrivals once enough grants are checked, let the queues
+      // drain and the last words be counted, then compare the counters.
+      if (grants >= grants_wanted && drain == 0)
+        drain = cycle;
+      idle = 1;
+      for (q = 0; q < 64; q = q + 1)
+        if (queue_count[q] != 0)
+          idle = 0;
+      for (s = 0; s < 4; s = s + 1)
+        if (slice_count[s] != 0)
+          idle = 0;
+      quiet = (drain != 0 && idle) ? quiet + 1 : 0;
+      if (quiet == 100) begin
         for (i = 0; i < 8; i = i + 1)
           if (seen_class[i] != expected_class[i]) begin
             $display("dispatch_weighted_tb: counter %0d counted %0d, expected %0d", 110 + i, seen_class[i], expected_class[i]);
