@@ -565,8 +565,8 @@ cycles and checks every grant against the rule of section Weighted dispatch,
 taken from the ports of cycle ``G - 5`` and its own copy of the link's state.
 After 4,000 grants it stops the arrivals, lets the queues drain and compares
 the 16 per-class counters with its own counts. It needs a tenth of the grants
-weighted, a twentieth strict and at least one flush grant. Seeds 1 to 8 with
-6,000 grants each pass on commit 413669a. ``make dispatch-fault`` plants a charge of one word too few
+weighted, a twentieth strict and at least one flush grant. With the RTL of
+commit 413669a, seeds 1 to 8 pass with 6,000 grants each. ``make dispatch-fault`` plants a charge of one word too few
 (``pop_count + 3``) into a copy of the arbiter and must see the testbench
 fail, which it does on seed 1 with a grant that differs from the rule.
 
