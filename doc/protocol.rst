@@ -560,7 +560,9 @@ The unit testbench ``sim/dispatch/dispatch_weighted_tb.v`` (``make
 dispatch-test``, seeds 1 to 3) drives link 0 in weighted mode and link 1 in
 oldest-first mode with random heads, member counts, pop delays and
 ``link_take`` delays, and changes the strict bits, weights, ``N`` and mode of
-link 0 and its up state at random cycles. It keeps the ports of the last 16
+link 0 and its up state at random cycles. Its arrivals come in phases of 700
+cycles, to every destination, to some of them, or to the strict-priority
+destinations of link 0 alone. It keeps the ports of the last 16
 cycles and checks every grant against the rule of section Weighted dispatch,
 taken from the ports of cycle ``G - 5`` and its own copy of the link's state.
 After 4,000 grants it stops the arrivals, lets the queues drain and compares
@@ -568,7 +570,10 @@ the 16 per-class counters with its own counts. It needs a tenth of the grants
 weighted, a twentieth strict and at least one flush grant. With the RTL of
 commit 413669a, seeds 1 to 8 pass with 6,000 grants each. ``make dispatch-fault`` plants a charge of one word too few
 (``pop_count + 3``) into a copy of the arbiter and must see the testbench
-fail, which it does on seed 1 with a grant that differs from the rule.
+fail, which it does on seed 1 with a grant that differs from the rule. Three
+more faults were planted by hand once, each caught within seeds 1 to 3: no
+pending-charge hold, no up-state hold, and a guard count that a strict grant
+without a waiting weighted head does not clear.
 
 Record unit
 ~~~~~~~~~~~

@@ -446,8 +446,14 @@ module dispatch_weighted_tb;
       // new vectors on links 0 and 1, to the destinations of this phase
       if (cycle % 4 == 0)
         now_tick = now_tick + 1'b1;
-      if (cycle % 700 == 0)
-        arriving = (($random(seed) & 3) == 0) ? 8'hff : $random(seed) | 8'hf0;
+      // A phase sends to every destination, to some, or to the strict ones of link 0 alone.
+      if (cycle % 700 == 0) begin
+        case ($random(seed) & 3)
+          0:       arriving = 8'hff;
+          1:       arriving = {4'hf, dispatch_strict[3:0] != 4'd0 ? dispatch_strict[3:0] : 4'hf};
+          default: arriving = $random(seed) | 8'hf0;
+        endcase
+      end
       for (n = 0; n < 2; n = n + 1)
         if (($random(seed) & 7) < 3) begin
           q = ($random(seed) & 3) * 16 + ($random(seed) & 7);
