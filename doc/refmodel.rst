@@ -603,16 +603,19 @@ Planted grant fault
 -------------------
 
 ``tests/cases/grant_tie_fault.patch`` swaps the tie rule in
-``rtl/dispatch_select.v``, so that of two heads with equal ages the higher
-destination or slice wins. ``make refmodel-grant-fault`` copies ``rtl`` to
+``rtl/dispatch_select.v``. It makes the join-tick comparison strict, so that
+of two heads that joined in the same tick the higher destination or slice
+wins. ``make refmodel-grant-fault`` copies ``rtl`` to
 ``build/refmodel/grant_fault``, applies the patch there, builds the testbench
 from the copy and runs ``smoke`` (set ``GRANT_FAULT_SCENARIO`` for another
 scenario and ``GRANT_FAULT`` for another patch). The target passes only when
 the scenario fails and the grant rule's summary line reports at least one
 error, and it fails otherwise.
 
-With seed 1 on commit 74e1ec0, ``smoke`` fails with 5 differing grants, each a
-tie of equal ticks between two destinations of one link. The first reads:
+With seed 1 on commit 74e1ec0 (release 1.0 grant selection, with an earlier
+form of the patch that compared ages) and on commit 6233818 (the weighted
+grant selection), ``smoke`` fails with the same 5 differing grants, each a tie
+of equal ticks between two destinations of one link. The first reads:
 
 .. code-block:: text
 
@@ -621,10 +624,11 @@ tie of equal ticks between two destinations of one link. The first reads:
 
 The target was seen to fail with ``GRANT_FAULT`` set to
 ``tests/cases/release_rate_fault.patch``, with which ``smoke`` passes (commit
-412eed1). On the
-unchanged design of the same commit, ``make test`` checks 31,832 oldest-first
-and 43 flush grants in its 52 scenarios with no difference and no undecided
-grant, and gives its 43 passes and 9 listed failures as before.
+412eed1). On the unchanged design of both commits, every link oldest-first,
+``make test`` checks 31,832 oldest-first and 43 flush grants in its 52
+scenarios with no difference and no undecided grant, and gives its 43 passes
+and 9 listed failures as before. On commit 6233818 the dispatch registers
+come from the arbiter's ports.
 
 Unit tests
 ----------
