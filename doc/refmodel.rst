@@ -442,9 +442,10 @@ compares ages (``now_tick - head_tick``) grants the same heads as long as every
 head joined less than 2^15 ticks before the snapshot.
 
 The credit limit is taken from cycle ``G - 5`` like the outstanding count.
-The arbiter of release 1.0 compares the outstanding count of cycle ``G - 5``
-with the ``credit_limit`` of cycle ``G - 6``, because it captures the limit in
-a register before the comparison. A limit raised in cycle ``G - 5`` while an
+The arbiter (release 1.0, and the weighted grant selection of commit 413669a)
+compares the outstanding count of cycle ``G - 5`` with the ``credit_limit`` of
+cycle ``G - 6``, because it captures the limit in a register before the
+comparison. A limit raised in cycle ``G - 5`` while an
 older head of that destination waits therefore gives a different winner, and
 the grant is reported. No scenario of the CI suite has reached this case.
 
