@@ -629,7 +629,8 @@ The target was seen to fail with ``GRANT_FAULT`` set to
 ``make test`` checks 31,832 oldest-first and 43 flush grants in its 52
 scenarios with no difference and no undecided grant, and gives its 43 passes
 and 9 listed failures as before. On commit 6233818 the dispatch registers
-come from the arbiter's ports.
+come from the arbiter's ports. ``make test-full`` on commit eb4fbb4 checks
+395,138 oldest-first grants in its 6 scenarios with no difference.
 
 Unit tests
 ----------
