@@ -915,7 +915,8 @@ static void atomic_behind_strict(Bench& bench) {
       continue;
     }
     for (const Grant& grant : watch->grants)
-      strict_before += grant.strict && grant.link == 0 && grant.cycle > first->oldest_cycle && grant.cycle < first->cycle;
+      strict_before +=
+          grant.strict && grant.link == 0 && grant.cycle > first->oldest_cycle && grant.cycle < first->cycle;
     const SeenVector* one = watch->vector_of(*first);
     const SeenVector* two = vectors[0] == one ? vectors[1] : vectors[0];
     Time wait = Time(one->frame.header_ps) * kPs - first->oldest_time;
@@ -1017,8 +1018,7 @@ static void weighted_short_frames(Bench& bench) {
   spacing(beside_first, beside_last, kLongLoopCycles, "beside full vectors of the same slices");
   check_weighted_waits(bench, *watch, classes, 3, alone_first, beside_last, 5, false, loop);
 
-  // strict pops are never charged, so the weighted visits keep their lengths between strict frames
-  // the model charges each weighted pop and no strict one, and names every winner from that
+  // count weighted grants right behind strict ones, whose winners the grant rule names from its charges
   unsigned strict_grants = 0;
   unsigned weighted_grants = 0;
   unsigned after_strict = 0;
@@ -1187,7 +1187,7 @@ static void dispatch_register_churn(Bench& bench) {
   feeder.start(bench.now());
   bench.run_until(bench.now() + 10 * kUs);
 
-  // writes at random times, each tied to the grant of its link nearest to the cycle its port changed
+  // write at random times until the port changes have met every offset from a grant
   constexpr int kEarliest = -10;
   constexpr int kLatest = 6;
   constexpr unsigned kLeastWrites = 100;
@@ -1229,7 +1229,7 @@ static void dispatch_register_churn(Bench& bench) {
     }
     bench.run_until(bench.now() + 200 * kNs + Time(pick(bench.random())) * 5 * kNs);
 
-    // the grant of the written link nearest to the port's change
+    // record the offsets of the port's change from the grants of the written link
     if (watch->register_changes.size() == changes)
       continue;
     uint64_t change = watch->register_changes[changes];
