@@ -315,9 +315,11 @@ def judge_row(work, row):
 
 
 def judge_clean(work, name):
-    root = os.path.join(work, 'clean-' + name)
+    # make takes a colon in a path for a rule, so scenario:NAME gets a folder without one
+    folder = 'clean-' + name.replace(':', '-')
+    root = os.path.join(work, folder)
     copy_tree(root, name)
-    status, seconds = run_check(root, name, os.path.join(work, 'clean-%s.log' % name))
+    status, seconds = run_check(root, name, os.path.join(work, folder + '.log'))
     return status, 'mutate: check %s without a fault %s in %.0f s' % (name, 'passes' if status == 0 else 'FAILS',
                                                                       seconds)
 
@@ -341,7 +343,8 @@ def check(arguments):
         print(message)
         if status != 0:
             broken.add(name)
-            failures.append('check %s fails without a fault, see %s' % (name, os.path.join(work, 'clean-%s.log' % name)))
+            failures.append('check %s fails without a fault, see %s' % (
+                name, os.path.join(work, 'clean-%s.log' % name.replace(':', '-'))))
 
     # each fault must be caught by its check
     chosen = [row for row in active if not arguments.row or row['id'] in arguments.row]
