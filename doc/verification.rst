@@ -670,8 +670,10 @@ and ``rtl/dispatch_arbiter.v`` since commit d1ac4e5, one pattern for each part
 of the rule, and each checked by one ``ci`` scenario. ``make mutation-check``
 runs them with the other rows. The results below come from ``python3
 scripts/mutate.py check --row N`` on commit f661dcc (row 19 on commit
-d4da3fb), which skips the runs without a fault. Those runs are the passing
-scenarios of ``make test`` above.
+d4da3fb), which skips the runs without a fault. ``make mutation-check`` with
+``MUTATION_JOBS=2`` and ``TB_JOBS=1`` on commit f2229e6 then ran every check
+without a fault, where each passed, and all 12 active rows, each caught, in
+15 min 4 s of wall time.
 
 ===== ============================== ====================== ============================= ==============================================
 Row   Line                           Fault                  Check                         Result
@@ -857,6 +859,9 @@ scenario alone on the same commit (``build/tb/obj/Vevent_aggregator --seed 1
 --known tests/cases/known_failures.txt NAME``, two at a time). No grant of any
 of these runs differed from the grant rule. The seven ``ci`` scenarios take
 25 s of wall time together, and each ``full`` scenario 120 to 141 s.
+``make test-full TB_JOBS=1`` on commit 479294a, whose scenarios differ from
+6f95a5b in comments only, passed all 9 ``full`` scenarios in 21 min 4 s, the
+three of this section with the same figures.
 
 ========================= ===== ========================================================== ==========================================================
 Scenario                  Suite Stimulus and checks                                        Result
