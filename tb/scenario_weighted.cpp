@@ -1266,19 +1266,20 @@ static void deficit_credit_loss(Bench& bench) {
   constexpr int kLarge = 8000;
   const unsigned most = kQuantum * kMaxWeight + kLongestWords - 1;
 
+  // destination 8 takes nearly the whole link, so it is kept 16 vectors deep to hold the pointer
   Feeder feeder(bench, *watch);
   for (unsigned dest = 8; dest < 11; ++dest) {
     Lane lane = make_lane(bench, dest, eva::FlowClass::parallel, 32, 32, 4);
-    lane.backlog = 6;
+    lane.backlog = dest == 8 ? 16 : 6;
     feeder.add(lane);
   }
   feeder.start(bench.now());
 
-  // the limit goes to 0 after a few frames of the visit, while the deficit is above 8,000 words
+  // the limit goes to 0 eight frames into the visit, while the deficit is well above 8,000 words
   const eva::LinkDispatchState& state = bench.scoreboard().grants().state(2);
-  bench.run_while_not([&]() { return state.pointer == 0 && state.deficit[0] > 0 &&
-                                     state.deficit[0] <= int(kQuantum * kMaxWeight) - 3 * int(kLongestWords); },
-                      bench.now() + 100 * kUs, 200 * kNs);
+  bench.run_while_not([&]() { return state.pointer == 0 && state.deficit[0] > kLarge + 8 * int(kLongestWords) &&
+                                     state.deficit[0] <= int(kQuantum * kMaxWeight) - 8 * int(kLongestWords); },
+                      bench.now() + 300 * kUs, 200 * kNs);
   set_credit_register(bench, 8, 0);
   int deficit = state.deficit[0];
   size_t lost = watch->grants.size();
