@@ -14,8 +14,9 @@ the review of the four-way lock table with wait lists, made on its chapter
 before its RTL. Rows W1 to W5 come from the review of
 the plan of weighted dispatch for the second release, and rows W6 to W12 from
 the review of its specification, both made before its RTL. The scenarios that
-rows W1 to W12 name were run on commit 6f95a5b, seed 1, with the results of the
-verification chapter (section Weighted dispatch scenarios). Their model runs
+rows W1 to W12 name were run on seed 1, the ``ci`` ones on commit a6f0f6d and
+the ``full`` ones on commit 6f95a5b, with the results of the verification
+chapter (section Weighted dispatch scenarios). Their model runs
 have been run (chapter Dispatch protocol, section Weighted pipeline model). A test
 named here is a scenario of the top-level testbench (see the verification
 chapter) unless it says otherwise, and its status in the current release is

@@ -852,16 +852,33 @@ guard                           at most ``N`` strict grants in a row while weigh
 =============================== ===================================================================================
 
 The table gives each scenario with its result on seed 1. The ``ci`` results
-come from ``make test`` on commit 6f95a5b, where the ``ci`` suite has 59
+come from ``make test`` on commit a6f0f6d, where the ``ci`` suite has 59
 scenarios, 49 pass and 10 fail, each listed: the 9 of release 1.0 and
-``strict_beside_weighted``. The ``full`` results come from runs of the
-scenario alone on the same commit (``build/tb/obj/Vevent_aggregator --seed 1
---known tests/cases/known_failures.txt NAME``, two at a time). No grant of any
-of these runs differed from the grant rule. The seven ``ci`` scenarios take
-25 s of wall time together, and each ``full`` scenario 120 to 141 s.
+``strict_beside_weighted``. ``make test`` on commit 6f95a5b, before the last
+change of ``deficit_credit_loss``, gave the same figures for the other six.
+The seven ``ci`` scenarios take 32 s of wall time together. The ``full``
+results come from runs of each scenario alone on commit 6f95a5b
+(``build/tb/obj/Vevent_aggregator --seed 1 --known
+tests/cases/known_failures.txt NAME``, two at a time), each 120 to 141 s.
 ``make test-full TB_JOBS=1`` on commit 479294a, whose scenarios differ from
 6f95a5b in comments only, passed all 9 ``full`` scenarios in 21 min 4 s, the
-three of this section with the same figures.
+three of this section with the same figures. No grant of any of these runs
+differed from the grant rule.
+
+The seven ``ci`` scenarios were also run on seeds 2 and 3 (commit 85b9dd0),
+where the list of known failures does not apply. ``strict_beside_weighted``
+failed on both seeds for the cause listed on seed 1 (strict vectors up to
+2.128 µs, weighted waits up to 0.115 µs above ``Tw``).
+``weighted_short_frames`` failed on seed 2 on the release 1.0 bound of two
+full vectors of oldest-first links 0 to 2 (2.009 and 2.014 µs behind one older
+frame). ``weighted_link_down_atomic`` failed on seed 3, where ``tx_ready``
+fell 36 ns into a frame header and the egress receiver read the cut header
+with training words as a header with nonzero reserved bits, which the
+scoreboard reports instead of counting a cut frame. ``deficit_credit_loss``
+failed on seed 2, where destination 8 ran short of vectors in its first frames
+and left the pointer before the limit was written. Commit a6f0f6d writes the
+limit eight frames into the visit with 16 vectors waiting, and the scenario
+then passed on seeds 1 to 4. The other three passed on both seeds.
 
 ========================= ===== ========================================================== ==========================================================
 Scenario                  Suite Stimulus and checks                                        Result
@@ -874,24 +891,24 @@ weighted_share            full  Link 0 weighted at weights 1, 2, 4 and 8, every 
                                 phase every destination's share of the link's words is     and the grant rule show, and 110 and 112 by 0
                                 within 5% of ``w / 15`` (a relative error), and counters
                                 110 to 113 match the pins
-strict_beside_weighted    ci    Link 1 with destination 4 strict and 5 to 7 at weights 1,  fails (known). Part 1: 57 strict vectors checked, 4 of
-                                2 and 4, all frames of 32 members. Part 1 (200 µs): the    them at 2.059 to 2.113 µs, none behind a guard turn. Part
-                                weighted destinations saturate and destination 4 sends one 2: the longest strict run is 16, with 22 runs of exactly
-                                vector per ``3F``. Each strict vector with no strict grant 16, and 7 of 22 weighted vectors are above ``Tw`` by at
-                                between its last member and its own grant is held to the   most 0.115 µs (137.943 against 137.828 µs for destination
-                                strict bound. Part 2 (420 µs): destination 4 saturates     5, 118.359 against 118.244 and 79.105 against 79.076).
-                                too. At most ``N`` strict grants in a row, at least one    Each of these vectors became eligible just after the link
-                                run of exactly ``N``, and every weighted vector within     granted the frame ahead of it, 0.855 µs before that
-                                ``Tw`` with ``m`` of 36 words. Counters 114 to 117 match   frame's header. Counters 114 to 117 match at 409, 155,
-                                the pins                                                   14,724 and 5,580
-atomic_behind_strict      ci    Destination 0 strict, kept 12 vectors deep, saturates link passes in 1.4 s. Vector 1 waited 20.268, 20.439 and 19.372
+strict_beside_weighted    ci    Link 1 with destination 4 strict and 5 to 7 at weights 1,  fails (known) in 9.1 s. Part 1: 57 strict vectors checked,
+                                2 and 4, all frames of 32 members. Part 1 (200 µs): the    4 of them at 2.059 to 2.113 µs, none behind a guard turn.
+                                weighted destinations saturate and destination 4 sends one Part 2: the longest strict run is 16, with 22 runs of
+                                vector per ``3F``. Each strict vector with no strict grant exactly 16, and 7 of 22 weighted vectors are above ``Tw``
+                                between its last member and its own grant is held to the   by at most 0.115 µs (137.943 against 137.828 µs for
+                                strict bound. Part 2 (420 µs): destination 4 saturates     destination 5, 118.359 against 118.244 and 79.105 against
+                                too. At most ``N`` strict grants in a row, at least one    79.076). Each of these vectors became eligible just after
+                                run of exactly ``N``, and every weighted vector within     the link granted the frame ahead of it, 0.855 µs before
+                                ``Tw`` with ``m`` of 36 words. Counters 114 to 117 match   that frame's header. Counters 114 to 117 match at 409,
+                                the pins                                                   155, 14,724 and 5,580
+atomic_behind_strict      ci    Destination 0 strict, kept 12 vectors deep, saturates link passes in 1.6 s. Vector 1 waited 20.268, 20.439 and 19.372
                                 0. In each of three rounds vector 1 of a new atomic flow   µs behind 16, 17 and 16 strict grants against ``Tw`` of
                                 (32 members) waits for weighted destination 1 while vector 59.582 µs, and vector 2 left 0.65 to 0.67 µs after the
                                 2 parks for destination 8 on idle link 2. Vector 1 within  release of vector 1
                                 ``Tw`` with the atomic ``T0``, behind at least one and at
                                 most ``N + 1`` strict grants, and vector 2 after the
                                 release of vector 1
-weighted_short_frames     ci    Link 3 with destination 12 strict and 13 to 15 at weights  passes in 3.2 s. Link 3 alone: widest gap 20 cycles over
+weighted_short_frames     ci    Link 3 with destination 12 strict and 13 to 15 at weights  passes in 3.1 s. Link 3 alone: widest gap 20 cycles over
                                 1, 2 and 4. One-member vectors from ingress links 6 and 7  281 grants. Beside full vectors: widest 28 cycles over 364
                                 for 60 µs with link 3 alone, for 80 µs beside full vectors grants. 692 weighted vectors with longest waits of 10.145,
                                 of links 0 to 2 from the same slices, then for 80 µs with  8.716 and 5.356 µs against ``Tw`` of 38.244, 32.569 and
@@ -903,7 +920,7 @@ weighted_short_frames     ci    Link 3 with destination 12 strict and 13 to 15 a
                                 no strict traffic. The alternating phase needs 10 strict
                                 grants, 10 weighted grants and 5 weighted grants right
                                 behind a 32-member strict grant
-weighted_link_down_atomic ci    Link 2 with destination 8 strict and 9 to 11 at weights 1, passes in 1.8 s. ``link_up`` low at the arbiter for 15.5
+weighted_link_down_atomic ci    Link 2 with destination 8 strict and 9 to 11 at weights 1, passes in 2.6 s. ``link_up`` low at the arbiter for 15.5
                                 2 and 4, 16 atomic flows of 8 to 15 members shared with    µs, 21 flush grants and no grant with a record. The
                                 paced destinations 0 and 1, releases after 1 µs. Link 2    deficit of destination 9 went from 13 to -1 words, the
                                 fails for 15 µs right after a weighted grant. Flush grants charge of the last weighted frame (14 words), and nothing
@@ -913,20 +930,20 @@ weighted_link_down_atomic ci    Link 2 with destination 8 strict and 9 to 11 at 
                                 weighted grant. Every event delivered outside flushed or
                                 cut vectors, and one lock release per vector that held the
                                 lock
-dispatch_register_churn   ci    Every link weighted with one strict destination and        passes in 3.1 s. 100 writes, 105 changes at the ports,
+dispatch_register_churn   ci    Every link weighted with one strict destination and        passes in 5.2 s. 100 writes, 105 changes at the ports,
                                 weights 3, 1 and 5, vectors of 1 or 2 members kept 6 deep  every offset from -10 to +6 reached, 17 writes of 0 read
                                 on all 16 destinations. Writes of mode, guard, strict bit  back as 1. The grant rule checked 471 oldest-first, 1,975
                                 and weight at random times, at least 100 and until the     weighted and 966 strict grants with 255 guard turns, and
                                 ports have changed at every offset from -10 to +6 cycles   no vector was dropped, repeated or reordered
                                 of a grant of the written link and four writes of 0 have
                                 been read back as 1
-deficit_credit_loss       ci    Link 2 with destination 8 at weight 255 and 9 and 10 at    passes in 6.6 s. The limit went to 0 at a deficit of 9,036
-                                weight 1, frames of 32 members. The credit limit of        words, 26 grants went to destinations 9 and 10, and after
-                                destination 8 is written 0 three frames into its visit,    the limit came back destination 8 sent 255 frames (9,180
-                                with its deficit above 8,000 words, and back to 16 after   words) before the round moved on
-                                30 µs. It then sends at most ``255 x 36 + 35`` words
-                                before the round moves on
-class_counters            ci    Every link oldest-first, the reset state, vectors of 1 to  passes in 1.5 s. 160 grants, 40 on each link, counters +1
+deficit_credit_loss       ci    Link 2 with destination 8 at weight 255, kept 16 vectors   passes in 7.9 s. The limit went to 0 at a deficit of 8,856
+                                deep, and 9 and 10 at weight 1, frames of 32 members. The  words, 26 grants went to destinations 9 and 10, and after
+                                credit limit of destination 8 is written 0 eight frames    the limit came back destination 8 sent 255 frames (9,180
+                                into its visit, with its deficit above 8,000 words, and    words) before the round moved on
+                                back to 16 after 30 µs. It then sends at most ``255 x 36 +
+                                35`` words before the round moves on
+class_counters            ci    Every link oldest-first, the reset state, vectors of 1 to  passes in 2.0 s. 160 grants, 40 on each link, counters +1
                                 12 members on all 16 destinations for 40 µs. Counters      at 40 and +3 at 418, 427, 439 and 460 words, +0 and +2 at
                                 ``110 + 4j + 1`` and ``+ 3`` match the grants with a       0
                                 record and their words at the pins, ``class_increment``
