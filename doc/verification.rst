@@ -673,7 +673,8 @@ scripts/mutate.py check --row N`` on commit f661dcc (row 19 on commit
 d4da3fb), which skips the runs without a fault. ``make mutation-check`` with
 ``MUTATION_JOBS=2`` and ``TB_JOBS=1`` on commit f2229e6 then ran every check
 without a fault, where each passed, and all 12 active rows, each caught, in
-15 min 4 s of wall time.
+15 min 4 s of wall time. Row 14 was checked again on commit 4f8a622, after the
+last change of ``deficit_credit_loss``, and was caught in 126 s.
 
 ===== ============================== ====================== ============================= ==============================================
 Row   Line                           Fault                  Check                         Result
