@@ -39,11 +39,16 @@ bool status_banks_ready(Bench& bench) { return (bench.top().status >> 3) & 1; }
 bool status_locked(Bench& bench) { return (bench.top().status >> 4) & 1; }
 
 bool wait_ready(Bench& bench, Time limit) {
-  bool ready = bench.run_while_not(
-      [&bench]() {
-        return status_locked(bench) && status_ingress_up(bench) && status_egress_up(bench) && status_banks_ready(bench);
-      },
-      limit);
+  auto all_up = [&bench]() {
+    return status_locked(bench) && status_ingress_up(bench) && status_egress_up(bench) && status_banks_ready(bench);
+  };
+
+  // wait for the reset to clear the status pins first, because their power-up state is random in simulation
+  if (!bench.run_while_not([&]() { return !all_up(); }, limit)) {
+    bench.report().fail(bench.now(), "the status pins never left their power-up state");
+    return false;
+  }
+  bool ready = bench.run_while_not(all_up, limit);
   if (!ready)
     bench.report().fail(bench.now(), format("design not ready: locked %d, ingress up %d, egress up %d, banks ready %d",
                                             status_locked(bench), status_ingress_up(bench), status_egress_up(bench),

@@ -522,14 +522,25 @@ static void seal_release_offsets(Bench& bench) {
 static void back_to_back_key(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   std::vector<FlowSpec> keys;
+  unsigned per_slice[4] = {};
   for (unsigned index = 0; index < 4; ++index) {
     FlowSpec spec;
-    spec.flow = flow_in_bank(bench, index & 1);
     spec.dest = (index * 5 + 2) & 15;
+
+    // Keep three keys at most in one slice. Four frames of eight events then offer a slice no more than
+    // its 24 command slots, where four keys in one slice mix their events in its FIFOs and seldom commit
+    // back to back.
+    do
+      spec.flow = flow_in_bank(bench, index & 1);
+    while (per_slice[eva::slice_of(spec.flow, spec.dest)] >= 3);
+    ++per_slice[eva::slice_of(spec.flow, spec.dest)];
     board.define_flow(spec.flow, make_context(index & 2 ? eva::FlowClass::ordered : eva::FlowClass::parallel,
                                               index == 3 ? 5 : 3));
     keys.push_back(spec);
   }
+  printf("    keys in slices %u, %u, %u and %u\n", eva::slice_of(keys[0].flow, keys[0].dest),
+         eva::slice_of(keys[1].flow, keys[1].dest), eva::slice_of(keys[2].flow, keys[2].dest),
+         eva::slice_of(keys[3].flow, keys[3].dest));
   Time start = bench.now();
   for (unsigned frame = 0; frame < 100; ++frame)
     bench.at(start + Time(frame) * kFrameTime, [&board, &keys, frame]() {

@@ -640,9 +640,22 @@ void Scoreboard::print_stages(FILE* out, Time threshold, unsigned limit) const {
       if (other.link != eva::link_of(vector.dest) || header < reference - 2 * kUs ||
           header >= Time(vector.header_ps) * kPs)
         continue;
-      fprintf(out, "        link %u frame ahead: dest %u, %zu members, header +%.3f us, granted %+.3f us\n", other.link,
+      fprintf(out, "        link %u frame ahead: dest %u, %zu members, header +%.3f us, granted %+.3f us", other.link,
               other.frame.header.dest, other.frame.handles.size(), double(header - reference) / kUs,
               other.stages.grant >= 0 ? double(other.stages.grant - reference) / kUs : 0.0);
+
+      // the model's record of the frame ahead, to compare its path with the vector's own
+      for (const eva::VectorRecord& ahead : model_->vectors())
+        if (ahead.tag == other.frame.header.tag && ahead.state == eva::VectorState::dispatched &&
+            ahead.header_ps == other.frame.header_ps) {
+          fprintf(out, ", flow %05x slice %u sealed by %s at cycle %llu (%+lld cycles), its %s %+.3f us",
+                  ahead.flow, ahead.slice, eva::to_string(ahead.reason), (unsigned long long)ahead.seal_cycle,
+                  (long long)(int64_t(ahead.seal_cycle) - int64_t(vector.seal_cycle)),
+                  ahead.reason == eva::SealReason::timeout ? "deadline" : "last member",
+                  double(Time(ahead.reference_ps) * kPs - reference) / kUs);
+          break;
+        }
+      fprintf(out, "\n");
     }
   }
 }
