@@ -915,66 +915,92 @@ static void corner_count_share(Bench& bench) {
   Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
   traffic.start(start, start + 40 * kUs);
 
-  // eight keys of slice 0 a tick for 24 ticks, on destinations without credit, so the timeouts wait from the first
-  // deadline for about 7 us
-  std::set<uint32_t> keys;
+  // Rounds of eight keys of slice 0 a tick for 24 ticks, on destinations without credit, so the timeouts wait
+  // from the first deadline for about 7 us. How long events wait depends on the traffic's random bursts, so
+  // another round follows while the worst mix was not reached, three at most.
+  const unsigned round_limit = 3;
+  auto make_keys = [&](std::set<uint32_t>& keys, Time open) {
+    for (unsigned tick_index = 0; tick_index < 24; ++tick_index)
+      for (unsigned index = 0; index < 8; ++index) {
+        unsigned dest = SealStream::kDests[(tick_index + index) % 9];
+        uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+        board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 2));
+        keys.insert(flow);
+        unsigned link = index;
+        bench.at(open + Time(tick_index) * tick,
+                 [&board, flow, dest, link]() { board.send_event(link, flow, dest, 64); });
+      }
+  };
+  std::vector<std::set<uint32_t>> rounds(1);
   Time open = start + 5 * kUs;
-  for (unsigned tick_index = 0; tick_index < 24; ++tick_index)
-    for (unsigned index = 0; index < 8; ++index) {
-      unsigned dest = SealStream::kDests[(tick_index + index) % 9];
-      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
-      board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 2));
-      keys.insert(flow);
-      unsigned link = index;
-      bench.at(open + Time(tick_index) * tick, [&board, flow, dest, link]() { board.send_event(link, flow, dest, 64); });
+  make_keys(rounds[0], open);
+  std::vector<std::pair<Time, Time>> windows;
+  auto in_window = [&hot](const eva::VectorRecord& vector, Time from, Time to) {
+    return hot.count(vector.flow) && vector.reason == eva::SealReason::count &&
+           Time(vector.last_member_ps) * kPs >= from && Time(vector.last_member_ps) * kPs < to;
+  };
+  Time traffic_end = start + 40 * kUs;
+  bool reached = false;
+  for (unsigned round = 0; round < round_limit && !reached; ++round) {
+    if (round > 0) {
+      rounds.emplace_back();
+      open = bench.now() + 1 * kUs;
+      make_keys(rounds.back(), open);
     }
-  Time window_from = open + Time(timeout) * tick;
-  Time window_to = window_from + 7 * kUs;
-  bench.run_until(window_from);
-  uint64_t sent_before = board.events_sent();
-  size_t hot_before = 0;
-  for (uint32_t flow : hot)
-    hot_before += board.vectors_of(flow).size();
-  uint64_t messages_before = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8);
-  bench.run_until(window_to);
-  uint64_t messages = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8) - messages_before;
-  bench.run_until(start + 40 * kUs);
+    Time window_from = open + Time(timeout) * tick;
+    Time window_to = window_from + 7 * kUs;
+    traffic_end = std::max(traffic_end, window_to + 23 * kUs);
+    traffic.extend(traffic_end);
+    bench.run_until(window_from);
+    uint64_t window_cycle = bench.core_cycle();
+    uint64_t messages_before = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8);
+    bench.run_until(window_to);
+    uint64_t messages = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8) - messages_before;
+    uint64_t stall = watch.longest_stall(0, window_cycle, bench.core_cycle());
+
+    // every key of the round sealed, at 4.5 cycles each at most
+    bench.run_until(window_to + 2 * kUs);
+
+    // share of the messages for slice 0 in the window, from the events sent then
+    uint64_t slice0 = 0;
+    for (const eva::VectorRecord& vector : board.model().vectors())
+      if (vector.slice == 0)
+        for (uint32_t member : vector.handles) {
+          const SentEvent* event = board.sent_event(member);
+          if (event && event->sent >= window_from && event->sent < window_to)
+            ++slice0;
+        }
+    double share = messages ? double(slice0) / double(messages) : 0;
+    std::vector<Deadline> deadlines = timed_out(bench, rounds.back(), timeout);
+    uint64_t first = UINT64_MAX, last = 0;
+    for (const Deadline& deadline : deadlines) {
+      first = std::min(first, deadline.cycle);
+      last = std::max(last, deadline.vector->seal_cycle);
+    }
+    double per_seal = deadlines.empty() ? 0 : double(last - first) / double(deadlines.size());
+
+    // count-sealed vectors of slice 0 whose last member arrived in the window
+    unsigned counted = 0;
+    for (const eva::VectorRecord& vector : board.model().vectors())
+      counted += in_window(vector, window_from, window_to);
+    windows.push_back({window_from, window_to});
+
+    // Timeouts waiting in every slot give events one slot in four, the worst mix for events, and then seal at
+    // three slots in four or at one in two while sealing lock decisions wait too.
+    reached = share > 0.225 && per_seal >= 2.5 && per_seal <= 4.5 && stall >= 8 && counted > 0;
+    printf("    round %u: slice 0 took %.3f of the %llu messages of the window, %zu timeouts sealed at one per %.2f "
+           "cycles, events left waiting up to %llu cycles in the window%s\n", round, share,
+           (unsigned long long)messages, deadlines.size(), per_seal, (unsigned long long)stall,
+           reached ? ", case reached" : "");
+  }
+  bench.run_until(traffic_end);
   stream.end();
   drain(bench, 5 * kUs, bench.now() + 200 * kUs);
-  (void)sent_before;
-  (void)hot_before;
-
-  // share of the messages for slice 0 in the window, from the events sent then
-  uint64_t slice0 = 0;
-  for (const eva::VectorRecord& vector : board.model().vectors())
-    if (vector.slice == 0)
-      for (uint32_t member : vector.handles) {
-        const SentEvent* event = board.sent_event(member);
-        if (event && event->sent >= window_from && event->sent < window_to)
-          ++slice0;
-      }
-  double share = messages ? double(slice0) / double(messages) : 0;
-  std::vector<Deadline> deadlines = timed_out(bench, keys, timeout);
-  uint64_t first = UINT64_MAX, last = 0;
-  for (const Deadline& deadline : deadlines) {
-    first = std::min(first, deadline.cycle);
-    last = std::max(last, deadline.vector->seal_cycle);
-  }
-  double per_seal = deadlines.empty() ? 0 : double(last - first) / double(deadlines.size());
-  printf("    slice 0 took %.3f of the %llu messages of the window, %zu timeouts sealed at one per %.2f cycles, events "
-         "left waiting up to %llu cycles\n", share, (unsigned long long)messages, deadlines.size(), per_seal,
-         (unsigned long long)watch.longest_stall(0));
-
-  // count-sealed vectors of slice 0 whose last member arrived in the window
   std::vector<Figure> figures;
   for (const eva::VectorRecord& vector : board.model().vectors())
-    if (hot.count(vector.flow) && vector.reason == eva::SealReason::count && Time(vector.last_member_ps) * kPs >= window_from &&
-        Time(vector.last_member_ps) * kPs < window_to)
-      figures.push_back(figure_of(bench, vector));
-  // Timeouts waiting in every slot give events one slot in four, the worst mix for events, and then seal at
-  // three slots in four or at one in two while sealing lock decisions wait too.
-  bool reached = share > 0.225 && per_seal >= 2.5 && per_seal <= 4.5 && watch.longest_stall(0) >= 8 &&
-                 !figures.empty();
+    for (const auto& window : windows)
+      if (in_window(vector, window.first, window.second))
+        figures.push_back(figure_of(bench, vector));
   if (!reached)
     bench.report().fail(bench.now(), "slice 0 did not take more than 0.225 of the messages at the worst mix, so the "
                                      "case was not reached");

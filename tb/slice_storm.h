@@ -81,6 +81,23 @@ class SliceWatch {
   }
 
   uint64_t longest_stall(unsigned slice) const { return state_->longest[slice]; }
+
+  // longest run of cycles from .. to - 1 in which the slice left events waiting
+  uint64_t longest_stall(unsigned slice, uint64_t from, uint64_t to) const {
+    uint64_t longest = 0;
+    for (unsigned bank = 0; bank < 2; ++bank) {
+      std::vector<std::pair<uint64_t, uint64_t>> runs = state_->runs[slice][bank];
+      if (state_->run[slice][bank])
+        runs.push_back({state_->last_cycle, state_->run[slice][bank]});
+      for (const auto& run : runs) {
+        uint64_t first = std::max(run.first + 1 - run.second, from);
+        uint64_t last = std::min(run.first + 1, to);
+        if (last > first)
+          longest = std::max(longest, last - first);
+      }
+    }
+    return longest;
+  }
   uint64_t stalls(unsigned slice) const { return state_->stalls[slice]; }
   uint64_t total_decisions(unsigned slice) const { return state_->decisions[slice].size(); }
 
@@ -94,8 +111,12 @@ class SliceWatch {
     uint64_t run[4][2] = {};
     uint64_t longest[4] = {};
     uint64_t stalls[4] = {};
+    // runs of two cycles or more by their last cycle
+    std::vector<std::pair<uint64_t, uint64_t>> runs[4][2];
+    uint64_t last_cycle = 0;
 
     void sample(uint64_t cycle) {
+      last_cycle = cycle;
       if (done_valid.valid()) {
         uint64_t done = done_valid.read();
         for (unsigned slice = 0; slice < 4; ++slice)
@@ -106,6 +127,8 @@ class SliceWatch {
         uint64_t ready = event_ready[slice].read();
         for (unsigned bank = 0; bank < 2; ++bank) {
           if ((ready >> bank) & 1) {
+            if (run[slice][bank] >= 2)
+              runs[slice][bank].push_back({cycle - 1, run[slice][bank]});
             run[slice][bank] = 0;
             continue;
           }

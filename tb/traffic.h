@@ -23,6 +23,8 @@ class Traffic : public Source {
   Traffic(Bench& bench, std::vector<FlowSpec> flows, std::vector<unsigned> links, double load);
   void start(Time from, Time until);
   void stop() { until_ = 0; }
+  // moves the end of a running generator
+  void extend(Time until) { until_ = until; }
   // each link sends only the flows whose index modulo the link count is its own
   void set_partitioned(bool partitioned) { partitioned_ = partitioned; }
   void set_load(double load) { load_ = load; }
