@@ -162,9 +162,8 @@ static void chained_timeout_deadline(Bench& bench) {
   std::uniform_int_distribution<int> phase(0, 15);
   std::set<uint32_t> flows;
   std::vector<std::vector<uint32_t>> rounds;
-  for (unsigned round = 0; round < round_count; ++round) {
+  auto send_round = [&](unsigned round) {
     std::vector<uint32_t> keys;
-    bench.run_until(bench.now() + Time(phase(bench.random())) * bench.core_period());
     for (unsigned index = 0; index < 9; ++index) {
       unsigned dest = (round + index) % 16;
       uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
@@ -177,34 +176,56 @@ static void chained_timeout_deadline(Bench& bench) {
     }
     rounds.push_back(keys);
     bench.run_until(bench.now() + Time(timeout + 14) * tick);
+  };
+
+  // whether the eight keys of the round opened in one tick
+  auto one_tick = [&](unsigned round, bool print) {
+    uint64_t low = UINT64_MAX, high = 0, last = 0;
+    for (const eva::VectorRecord& vector : board.model().vectors())
+      for (unsigned index = 0; index < 9; ++index)
+        if (vector.flow == rounds[round][index]) {
+          if (index < 8) {
+            low = std::min(low, vector.open_tick);
+            high = std::max(high, vector.open_tick);
+          } else {
+            last = vector.open_tick;
+          }
+        }
+    if (print && bench.options().verbose && low != UINT64_MAX)
+      printf("    round %u: eight keys opened in ticks %llu to %llu, the ninth in tick %llu\n", round,
+             (unsigned long long)low, (unsigned long long)high, (unsigned long long)last);
+    return low != UINT64_MAX && high == low;
+  };
+  for (unsigned round = 0; round < round_count; ++round) {
+    bench.run_until(bench.now() + Time(phase(bench.random())) * bench.core_period());
+    send_round(round);
+  }
+
+  // Eight openings fill a tick only when the frames of the eight links start in the right order against the
+  // tick, which the random phases can miss on a seed. More rounds then sweep the send over the 48 cycles in
+  // which ticks and frames repeat, one cycle a round, until one opens its keys in one tick.
+  bool reached = false;
+  for (unsigned round = 0; round < round_count; ++round)
+    reached = one_tick(round, false) || reached;
+  const uint64_t origin = board.model().config().tick_origin_cycle;
+  for (unsigned offset = 0; offset < 48 && !reached; ++offset) {
+    uint64_t cycle = bench.core_cycle() + 48;
+    cycle -= (cycle - origin) % 48;
+    bench.run_until(bench.now() + Time(cycle + offset - bench.core_cycle()) * bench.core_period());
+    send_round(unsigned(rounds.size()));
+    reached = one_tick(unsigned(rounds.size()) - 1, false);
   }
   drain(bench, 5 * kUs, bench.now() + 40 * kUs);
 
   // opening ticks of each round
   std::vector<Deadline> deadlines = timed_out(bench, flows, timeout);
-  unsigned one_tick = 0;
-  for (unsigned round = 0; round < rounds.size(); ++round) {
-    uint64_t low = UINT64_MAX, high = 0, last = 0;
-    for (const Deadline& deadline : deadlines)
-      for (unsigned index = 0; index < 9; ++index)
-        if (deadline.vector->flow == rounds[round][index]) {
-          if (index < 8) {
-            low = std::min(low, deadline.vector->open_tick);
-            high = std::max(high, deadline.vector->open_tick);
-          } else {
-            last = deadline.vector->open_tick;
-          }
-        }
-    if (low != UINT64_MAX && high == low)
-      ++one_tick;
-    if (bench.options().verbose && low != UINT64_MAX)
-      printf("    round %u: eight keys opened in ticks %llu to %llu, the ninth in tick %llu\n", round,
-             (unsigned long long)low, (unsigned long long)high, (unsigned long long)last);
-  }
-  printf("    %u of %u rounds opened their eight keys in one tick\n", one_tick, round_count);
+  unsigned opened = 0;
+  for (unsigned round = 0; round < rounds.size(); ++round)
+    opened += one_tick(round, true);
+  printf("    %u of %zu rounds opened their eight keys in one tick\n", opened, rounds.size());
   if (deadlines.size() != flows.size())
     bench.report().fail(bench.now(), format("%zu of %zu vectors sealed by timeout", deadlines.size(), flows.size()));
-  if (one_tick == 0)
+  if (opened == 0)
     bench.report().fail(bench.now(), "no round opened its eight keys in one tick");
   check_timeout_seals(bench, deadlines);
   end_checks(bench);
