@@ -298,7 +298,16 @@ class Aim {
 
   std::vector<FullVector> fulls;
 
+  // keeps the target of a new sending pattern for the next round instead of the round before's
+  void hold(unsigned target) {
+    hold_target = true;
+    held = target;
+  }
+
  private:
+  bool hold_target = false;
+  unsigned held = 0;
+
   void learn(const TwoTickRounds::Round& round, unsigned& target) {
     Scoreboard& board = bench_.scoreboard();
     uint64_t latest = 0;
@@ -308,6 +317,10 @@ class Aim {
         latest = vector->seal_cycle;
         target = index;
       }
+    }
+    if (hold_target) {
+      target = held;
+      hold_target = false;
     }
     size_t previous = deadlines_.size() - 1;
     if (latest > deadlines_[previous])
@@ -343,16 +356,21 @@ class TargetRounds {
     bool behind_full = false;
   };
 
-  TargetRounds(Bench& bench, unsigned keys, unsigned full_link)
+  // With retry, rounds on a swept send offset follow when none of the ten reached the case.
+  TargetRounds(Bench& bench, unsigned keys, unsigned full_link, bool retry = false)
       : bench_(bench), watch_(bench), stream_(bench), rounds_(bench, watch_, 2, kTimeout, keys), aim_(bench, rounds_),
-        full_link_(full_link) {
+        full_link_(full_link), retry_(retry) {
     set_timeout_register(bench, 2, kTimeout);
     rounds_.plan_cycles = 800;
     if (keys < 16)
       rounds_.phases = {2, 3, 1, 2, 3, 4};
     target_ = keys - 1;
     rounds_.dest_of = [this](unsigned index) { return index == target_ ? 0u : SealStream::kDests[index % 9]; };
-    rounds_.calibrated = [this](unsigned index) { target_ = index; };
+    rounds_.calibrated = [this](unsigned index) {
+      target_ = index;
+      if (rounds_.swept())
+        aim_.hold(index);
+    };
   }
 
   // runs ten rounds, the scenario adding its own stimulus around the full frame's last member
@@ -364,6 +382,20 @@ class TargetRounds {
       aim_.fulls.push_back(full_vector(bench_, 1, 1, bench_.now(), last, full_link_));
     };
     bool ran = rounds_.run(10, stream_);
+
+    // The ten rounds keep the sending pattern of a calibration round, whose link frames can fall so that the
+    // keys never open eight in each tick. The held vectors then leave, probes find a send offset that opens
+    // eight in each tick, and up to ten more rounds use it.
+    if (ran && retry_ && !reached()) {
+      stream_.end();
+      drain(bench_, 5 * kUs, bench_.now() + 200 * kUs);
+      if (rounds_.sweep({2, 4, 8, 12})) {
+        stream_.resume();
+        stream_.set_limit = 4;
+        for (unsigned more = 0; more < 10 && !reached(); ++more)
+          rounds_.more(1, stream_);
+      }
+    }
     stream_.end();
     drain(bench_, 5 * kUs, bench_.now() + 200 * kUs);
     if (!ran)
@@ -381,15 +413,31 @@ class TargetRounds {
       }
       result.figure = figure_of(bench_, *result.vector);
       result.b = b_of(bench_, round, *result.vector, kTimeout);
-      result.behind_full = round.reached() && result.vector->seal_cycle == round.last_seal &&
-                           result.figure.ahead == 1 && result.figure.first_ahead &&
-                           result.figure.first_ahead->handles.size() == 32 && result.figure.first_ahead->slice == 1;
+      result.behind_full = behind_full(round, *result.vector, result.figure);
       results_.push_back(result);
     }
     return true;
   }
 
   const std::vector<Result>& results() const { return results_; }
+
+  // sealed last of its round at the worst mix, with the full frame alone ahead
+  static bool behind_full(const TwoTickRounds::Round& round, const eva::VectorRecord& vector, const Figure& figure) {
+    return round.reached() && vector.seal_cycle == round.last_seal && figure.ahead == 1 && figure.first_ahead &&
+           figure.first_ahead->handles.size() == 32 && figure.first_ahead->slice == 1;
+  }
+
+  // whether a round so far reached the case
+  bool reached() {
+    rounds_.measure();
+    for (const TwoTickRounds::Round& round : rounds_.rounds())
+      for (const FlowSpec& spec : round.order) {
+        const eva::VectorRecord* vector = spec.dest == 0 ? record_of(bench_, spec.flow, 0) : nullptr;
+        if (vector && behind_full(round, *vector, figure_of(bench_, *vector)))
+          return true;
+      }
+    return false;
+  }
 
   std::vector<Figure> figures() const {
     std::vector<Figure> figures;
@@ -405,6 +453,7 @@ class TargetRounds {
   TwoTickRounds rounds_;
   Aim aim_;
   unsigned full_link_;
+  bool retry_;
   unsigned target_ = 0;
   std::vector<Result> results_;
 };
@@ -421,7 +470,7 @@ void end_checks(Bench& bench) {
 // on destination 0 has credit and a full frame of slice 1 started ahead of it on its link, the
 // others wait without credit, so that it is the sixteenth sealed and waits behind one frame.
 static void corner_two_ticks(Bench& bench) {
-  TargetRounds rounds(bench, 16, 0);
+  TargetRounds rounds(bench, 16, 0, true);
   if (!rounds.run(nullptr))
     return;
   unsigned reached = 0;

@@ -5,6 +5,7 @@
 
 #include <algorithm>
 #include <functional>
+#include <map>
 #include <memory>
 #include <set>
 
@@ -342,7 +343,7 @@ class SealStream {
       uint32_t flow = 0;
       do
         flow = flow_for_slice(bench_, 1, dest, 0);
-      while (sets_[(flow ^ flow >> 9 ^ flow >> 18) & 0x1FF] >= 2);
+      while (sets_[(flow ^ flow >> 9 ^ flow >> 18) & 0x1FF] >= set_limit);
       ++sets_[(flow ^ flow >> 9 ^ flow >> 18) & 0x1FF];
       bench_.scoreboard().define_flow(flow, make_context(eva::FlowClass::atomic, 1));
       flows_.insert(flow);
@@ -355,6 +356,13 @@ class SealStream {
     });
   }
 
+  // takes the credit of the destinations again after an end
+  void resume() {
+    for (unsigned dest : kDests)
+      set_credit_register(bench_, dest, 0);
+    ended_ = false;
+  }
+
   // gives the destinations their credit back, so that the queued vectors leave
   void end() {
     if (ended_)
@@ -365,6 +373,10 @@ class SealStream {
   }
 
   const std::set<uint32_t>& flows() const { return flows_; }
+
+  // Flows of one lock table set at most. Slice 0 and bank 1 leave half of the sets, so two a set run out
+  // after ten rounds of 48 flows, and rounds beyond take four, which the four-way lock table holds.
+  unsigned set_limit = 2;
 
   // the destinations of links 1 to 3 other than 4, 8 and 12
   static constexpr unsigned kDests[9] = {5, 6, 7, 9, 10, 11, 13, 14, 15};
@@ -401,7 +413,11 @@ class TwoTickRounds {
   };
 
   TwoTickRounds(Bench& bench, SliceWatch& watch, unsigned timeout_class, uint16_t timeout, unsigned keys = 16)
-      : bench_(bench), watch_(watch), timeout_class_(timeout_class), timeout_(timeout), keys_(keys) {}
+      : bench_(bench), watch_(watch), timeout_class_(timeout_class), timeout_(timeout), keys_(keys),
+        edge_(std::make_shared<std::pair<uint64_t, Time>>(0, 0)) {
+    std::shared_ptr<std::pair<uint64_t, Time>> edge = edge_;
+    bench.add_core_hook([edge](uint64_t cycle, Time time) { *edge = {cycle, time}; });
+  }
 
   // destination of each key of a round, by its place in the sending order
   std::function<unsigned(unsigned index)> dest_of = [](unsigned index) { return index % 4; };
@@ -439,7 +455,7 @@ class TwoTickRounds {
       bench_.report().fail(bench_.now(), "the calibration keys did not all open within 20 us");
       return false;
     }
-    int64_t lead = int64_t(first_open - sent_cycle);
+    lead_ = int64_t(first_open - sent_cycle);
     unsigned last_index = 0;
     uint64_t last_open = 0;
     for (unsigned index = 0; index < calibration_order.size(); ++index)
@@ -449,20 +465,35 @@ class TwoTickRounds {
           last_index = index;
         }
     printf("    calibration: first opening %llu cycles after the send, key %u opened last after %llu more\n",
-           (unsigned long long)lead, last_index, (unsigned long long)(last_open - first_open));
+           (unsigned long long)lead_, last_index, (unsigned long long)(last_open - first_open));
     if (calibrated)
       calibrated(last_index);
     bench_.run_until(bench_.now() + Time(timeout_ + 4) * tick_time(bench_));
+    more(round_count, stream);
+    return true;
+  }
 
-    // each round a few microseconds after the one before
-    const eva::ModelConfig& config = board.model().config();
+  // rounds after the calibration or the sweep, each a few microseconds after the one before
+  void more(unsigned round_count, SealStream& stream) {
+    const eva::ModelConfig& config = bench_.scoreboard().model().config();
     for (unsigned index = 0; index < round_count; ++index) {
       Round round;
       uint64_t now_cycle = bench_.core_cycle();
-      round.first_tick = (now_cycle + plan_cycles - config.tick_origin_cycle) / 16 + 1;
-      round.phase = phases[index % phases.size()];
-      int64_t open_cycle = int64_t(config.tick_origin_cycle + 16 * round.first_tick) + round.phase;
-      Time send_at = bench_.now() + Time(open_cycle - lead - int64_t(now_cycle)) * bench_.core_period();
+      Time send_at = 0;
+      uint64_t send_cycle = 0;
+      if (swept_) {
+        // the send on the swept offset, whose first opening falls where the probe showed, later by the drift
+        send_cycle = now_cycle + plan_cycles;
+        send_cycle += (offset_ + 48 - (send_cycle - config.tick_origin_cycle) % 48) % 48;
+        round.first_tick =
+            (send_cycle + uint64_t(probe_lead_[offset_] + drift_) - config.tick_origin_cycle) / 16;
+        send_at = edge_time(send_cycle);
+      } else {
+        round.first_tick = (now_cycle + plan_cycles - config.tick_origin_cycle) / 16 + 1;
+        round.phase = phases[index % phases.size()];
+        int64_t open_cycle = int64_t(config.tick_origin_cycle + 16 * round.first_tick) + round.phase;
+        send_at = bench_.now() + Time(open_cycle - lead_ - int64_t(now_cycle)) * bench_.core_period();
+      }
       uint64_t deadline = config.tick_origin_cycle + 16 * (round.first_tick + timeout_);
       if (extra)
         extra(rounds_.size(), deadline, bench_.now() + Time(deadline - now_cycle) * bench_.core_period());
@@ -471,17 +502,108 @@ class TwoTickRounds {
       bench_.at(send_at, [this, order]() { send(order); });
 
       // the stream fills the slice's FIFOs before the first deadline and lasts past the last seal
-      stream.send(bench_.now() + Time(int64_t(deadline) - 60 - lead - int64_t(now_cycle)) * bench_.core_period(), 6);
+      stream.send(bench_.now() + Time(int64_t(deadline) - 60 - lead_ - int64_t(now_cycle)) * bench_.core_period(), 6);
       rounds_.push_back(round);
       bench_.run_until(bench_.now() + Time(deadline + 400 - now_cycle) * bench_.core_period() + 3 * kUs);
+      if (swept_)
+        follow(rounds_.back(), send_cycle);
     }
+  }
+
+  // Probes the opening pattern at each of the 48 send cycles in which ticks and ingress frames repeat, and
+  // takes the offset in the middle of the longest run of offsets that open eight keys in each tick. The
+  // rounds that follow send on that offset. The probe keys have a count limit of two and the longest timeout
+  // class, so that no seal, vector or release disturbs a later probe, and a second event each seals them
+  // after the sweep. False when no offset opens eight keys in each tick.
+  bool sweep(const std::vector<unsigned>& dests) {
+    Scoreboard& board = bench_.scoreboard();
+    const eva::ModelConfig& config = board.model().config();
+
+    // 97 cycles apart, one more than two periods, so that the openings of two probes never meet
+    uint64_t first = bench_.core_cycle() + 200;
+    first += (48 - (first - config.tick_origin_cycle) % 48) % 48;
+    std::vector<std::vector<FlowSpec>> probes(48);
+    for (unsigned offset = 0; offset < 48; ++offset) {
+      for (unsigned index = 0; index < keys_; ++index) {
+        unsigned dest = dests[index % dests.size()];
+        uint32_t flow = flow_for_slice(bench_, index & 1, dest, 0);
+        board.define_flow(flow, make_context(eva::FlowClass::parallel, 2, 0, 3));
+        probes[offset].push_back(FlowSpec{flow, dest, 64, 1.0});
+      }
+      std::vector<FlowSpec> order = probes[offset];
+      bench_.at(edge_time(first + 97 * offset), [this, order]() { send(order); });
+    }
+    bench_.run_until(edge_time(first + 97 * 48 + 200));
+
+    // first opening, its phase in the tick and whether the openings follow one a slot
+    probe_lead_.assign(48, 0);
+    probe_phase_.assign(48, 0);
+    probe_tight_.assign(48, false);
+    probe_last_.assign(48, 0);
+    for (unsigned offset = 0; offset < 48; ++offset) {
+      std::map<uint32_t, const eva::VectorRecord*> opened;
+      for (const eva::VectorRecord& vector : board.model().vectors())
+        for (const FlowSpec& spec : probes[offset])
+          if (vector.flow == spec.flow && !opened.count(spec.flow))
+            opened[spec.flow] = &vector;
+      if (opened.size() != keys_)
+        continue;
+      uint64_t first_open = UINT64_MAX, last_open = 0;
+      for (unsigned index = 0; index < keys_; ++index) {
+        const eva::VectorRecord& vector = *opened[probes[offset][index].flow];
+        first_open = std::min(first_open, vector.open_cycle);
+        if (vector.open_cycle >= last_open) {
+          last_open = vector.open_cycle;
+          probe_last_[offset] = index;
+        }
+      }
+      probe_lead_[offset] = int64_t(first_open - (first + 97 * offset));
+      probe_phase_[offset] = int((first_open - config.tick_origin_cycle) % 16);
+      probe_tight_[offset] = last_open - first_open == 2 * (keys_ - 1);
+    }
+
+    // middle of the longest run of good offsets, around the period
+    unsigned best_start = 0, best_length = 0;
+    for (unsigned start = 0; start < 48; ++start) {
+      unsigned length = 0;
+      while (length < 48 && probe_good((start + length) % 48))
+        ++length;
+      if (length > best_length) {
+        best_length = length;
+        best_start = start;
+      }
+    }
+    unsigned good_count = 0;
+    for (unsigned offset = 0; offset < 48; ++offset)
+      good_count += probe_good(offset);
+
+    // seal the probe vectors and let them leave
+    for (const std::vector<FlowSpec>& order : probes)
+      send(order);
+    drain(bench_, 5 * kUs, bench_.now() + 400 * kUs);
+    if (!best_length) {
+      printf("    sweep: no send offset of 48 opened %u keys in each tick\n", keys_ == 8 ? 8u : 16u);
+      return false;
+    }
+    offset_ = (best_start + best_length / 2) % 48;
+    lead_ = probe_lead_[offset_];
+    swept_ = true;
+    printf("    sweep: %u of 48 send offsets opened eight keys in each tick, offset %u taken (run of %u), first "
+           "opening %lld cycles after the send, key %u opened last\n", good_count, offset_, best_length,
+           (long long)lead_, probe_last_[offset_]);
+    if (calibrated)
+      calibrated(probe_last_[offset_]);
     return true;
   }
+
+  bool swept() const { return swept_; }
 
   // openings per tick, deadlines, seals and the decisions between them
   void measure() {
     const eva::ModelConfig& config = bench_.scoreboard().model().config();
     for (Round& round : rounds_) {
+      round.first_count = round.second_count = 0;
+      round.last_seal = 0;
       round.first_deadline = UINT64_MAX;
       for (const eva::VectorRecord& vector : bench_.scoreboard().model().vectors()) {
         if (!round.keys.count(vector.flow))
@@ -522,13 +644,59 @@ class TwoTickRounds {
       bench_.scoreboard().send_event(unsigned(index % 8), order[index].flow, order[index].dest, 64);
   }
 
+  // good at the probe's time, after the drift since then
+  bool probe_good(unsigned offset, int drift = 0) const {
+    return probe_tight_[offset] && (probe_phase_[offset] + drift + 16) % 16 <= 1;
+  }
+
+  // The link frames drift against the ticks by up to 100 ppm, about a cycle in 100 us. Each round measures
+  // how much later than its probe the keys opened, and the next round takes the nearest offset that is good
+  // after that drift.
+  void follow(const Round& round, uint64_t send_cycle) {
+    uint64_t first_open = UINT64_MAX;
+    for (const eva::VectorRecord& vector : bench_.scoreboard().model().vectors())
+      if (round.keys.count(vector.flow))
+        first_open = std::min(first_open, vector.open_cycle);
+    if (first_open == UINT64_MAX)
+      return;
+    drift_ = int64_t(first_open - send_cycle) - probe_lead_[offset_];
+    if (probe_good(offset_, int(drift_)))
+      return;
+    for (unsigned distance = 1; distance < 24; ++distance)
+      for (int sign = -1; sign <= 1; sign += 2) {
+        unsigned offset = unsigned(int(offset_) + 48 + sign * int(distance)) % 48;
+        if (!probe_good(offset, int(drift_)))
+          continue;
+        printf("    openings %lld cycles later than the probe showed, send offset %u taken\n", (long long)drift_,
+               offset);
+        offset_ = offset;
+        if (calibrated)
+          calibrated(probe_last_[offset_]);
+        return;
+      }
+  }
+
+  // time of a core clock edge from the last one seen
+  Time edge_time(uint64_t cycle) const {
+    return edge_->second + Time(int64_t(cycle) - int64_t(edge_->first)) * bench_.core_period();
+  }
+
   Bench& bench_;
   SliceWatch& watch_;
   unsigned timeout_class_;
   uint16_t timeout_;
   unsigned keys_;
+  std::shared_ptr<std::pair<uint64_t, Time>> edge_;
   std::set<uint32_t> calibration_;
   std::vector<Round> rounds_;
+  int64_t lead_ = 0;
+  bool swept_ = false;
+  unsigned offset_ = 0;
+  int64_t drift_ = 0;
+  std::vector<int64_t> probe_lead_;
+  std::vector<int> probe_phase_;
+  std::vector<bool> probe_tight_;
+  std::vector<unsigned> probe_last_;
 };
 
 }  // namespace tb
