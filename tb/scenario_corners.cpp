@@ -998,8 +998,10 @@ static void corner_count_share(Bench& bench) {
     }
     Time window_from = open + Time(timeout) * tick;
     Time window_to = window_from + 7 * kUs;
-    traffic_end = std::max(traffic_end, window_to + 23 * kUs);
-    traffic.extend(traffic_end);
+    if (round > 0) {
+      traffic_end = window_to + 23 * kUs;
+      traffic.extend(traffic_end);
+    }
     bench.run_until(window_from);
     uint64_t window_cycle = bench.core_cycle();
     uint64_t messages_before = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8);
