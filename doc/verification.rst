@@ -388,9 +388,12 @@ Scenarios
 
 All scenarios except those marked run from a shared start: the runner brings
 the design up once (board reset, PLL lock, SRAM calibration, training of all
-eight links), then forks one process per scenario from that state. A scenario
-passes when neither the scoreboard, the end checks nor the reference model
-report an error. Register reads go through the QSPI host.
+eight links), then forks one process per scenario from that state. It takes
+the design as ready when the status pins show the PLLs locked, every link up
+and both banks ready, and only after the pins have first left their power-up
+state, which is random in the simulation. A scenario passes when neither the
+scoreboard, the end checks nor the reference model report an error. Register
+reads go through the QSPI host.
 
 =============== ========================================================================================================
 Scenario        Stimulus and checks
@@ -426,7 +429,7 @@ release_late         One release is held past the watchdog (60 ticks) and sent w
 egress_down_atomic   Atomic flows on the destinations of link 2 and on healthy ones, link 2 failed right after a grant for 15 µs, then the run goes on past the watchdog (60 ticks). At least one granted vector is flushed, the watchdog retires nothing, and every flow delivers after the link is back
 egress_down_parked   Atomic vector 1 holds the lock on link 0 for 12 µs while vector 2 (link 2) and vector 3 (link 0) park. Link 2 fails before the release. Vector 2 is flushed when it gets the lock, and vector 3 leaves before link 2 comes back
 seal_release_offsets Two hot atomic flows of count limit 1 whose next event follows each release by a varied time, until seals and releases of one flow have reached the lock table at every offset from -8 to +8 cycles
-back_to_back_key     100 frame times in which all 8 links send an event of the same key, count limits 3 and 5. At least 20 commits of one key in neighbouring cycles, 5 of them right after a count seal
+back_to_back_key     100 frame times in which all 8 links send an event of the same key, count limits 3 and 5, with the four keys drawn again until no slice holds all four. At least 20 commits of one key in neighbouring cycles, 5 of them right after a count seal
 timeouts             A slow flow beside hot flows of its timeout class (120 ticks) times out, a register lowered to 30 ticks seals an older vector at once, one raised to 300 ticks keeps a vector open, and lowering it back seals that vector
 capacity             256 flows on all 16 destinations, 8 events per key, so 4,096 vectors hold 32,768 handles. No resource drop, then a timeout of 3,600 ticks seals every vector in opening order. All 4,096 timeout seals are checked against the sealing rate and bound, and all vectors are delivered
 capacity_atomic      The same with 64 atomic flows, at most two in a lock table set, and 31 events per key, 1,024 vectors holding 31,744 handles
@@ -532,9 +535,11 @@ lock_path_storm          A release storm of 10 vectors per flow in nine bursts. 
                          leave sealed by timeout, every storm flow must send all its vectors, and at least 24 locks
                          must reach slice 0 within 64 cycles
 chained_timeout_deadline 24 rounds, each opening eight keys of slice 0 in timeout class 2 (20 ticks) on the eight
-                         links at once and a ninth key 1 to 5 ticks later, with no other traffic. Every vector is
-                         sealed by timeout and held to its deadline as above. At least one round must open its eight
-                         keys in one tick
+                         links at once and a ninth key 1 to 5 ticks later, with no other traffic. When no round opens
+                         its eight keys in one tick, up to 48 more rounds follow, sent one core cycle apart over the
+                         48 cycles in which ticks and ingress frames repeat, until one does. Every vector is sealed
+                         by timeout and held to its deadline as above. At least one round must open its eight keys
+                         in one tick
 timeout_two_ticks        A seal stream of 48 events per round. Six rounds of 16 keys of slice 0 on destinations 0 to
                          3 in timeout class 2 (30 ticks), two on each link, so that eight open in one tick and eight
                          in the next, with the stream from 60 cycles before the first deadline. Every vector is held
@@ -587,7 +592,12 @@ here too.
 Scenario                   Stimulus and checks
 ========================== =========================================================================================
 corner_two_ticks           Sixteen keys, eight opened in each of two ticks. Reached when the vector of destination 0
-                           is the last sealed at the worst mix behind the full frame alone
+                           is the last sealed at the worst mix behind the full frame alone. When none of the ten
+                           rounds reaches it, the held vectors leave, 48 probes of 16 keys (count limit 2, sealed
+                           after the probes) find the send cycles of the 48-cycle period that open eight keys in each
+                           tick, and up to ten more rounds send on such a cycle. Each of those rounds measures how
+                           much later than its probe the keys opened, and the next one moves to the nearest cycle
+                           that is good after that drift
 corner_timeout_readout     Eight keys in one tick (b = 8), and three full vectors of slice 1 on links 1 to 3 sealed
                            40 ns before the frame of link 0, whose read-out then waits behind theirs. Reached when the
                            vector is the last sealed at the worst mix behind that frame, which waited 30 cycles or
@@ -611,10 +621,11 @@ corner_atomic_storm        768 atomic flows, at most two in a lock table set, wi
                            once on links 1 to 7, and five atomic vectors of slice 0 on link 0 during the storm behind
                            swept full frames. Reached as above, during the storm
 corner_count_share         Full-rate traffic with 12 of 32 flows in slice 0 (count limit 16, on links 0 and 1) and
-                           eight keys of slice 0 opened in each of 24 ticks, so that timeouts wait for about 7 µs.
-                           Reached when slice 0 takes more than 0.225 of the messages of that window, the timeouts
-                           seal at 2.5 to 4.5 cycles each and events wait 8 cycles or more. Events lost may not
-                           exceed the ingress FIFO drops
+                           rounds of eight keys of slice 0 opened in each of 24 ticks, so that timeouts wait for about
+                           7 µs. Reached when slice 0 takes more than 0.225 of the messages of that window, the
+                           timeouts seal at 2.5 to 4.5 cycles each and events wait 8 cycles or more inside the window.
+                           A round follows while none reached it, three at most, and the vectors of every window are
+                           checked. Events lost may not exceed the ingress FIFO drops
 corner_lock_set            Eight atomic flows of one lock table set hold their locks with their releases held, then
                            send a second vector each. No vector may be dropped with the lock table full
 full_rate_timeouts         (``full`` suite) 96 flows at the full rate of partners at +50 ppm, then the 4,096 keys of
@@ -827,7 +838,9 @@ the I/O, so ``sim/ecp5/TBUF.v`` models that cell for the netlist run.
 
 ``make test-seeds`` writes one log a seed to ``build/tb/seeds`` and prints the
 unlisted failures of each. A listed scenario that passes on another seed is
-printed but fails nothing, because the list holds the failures of seed 1. The
+printed but fails nothing, because the list holds the failures of seed 1.
+The list has no entry per seed, so a miss that only other seeds reach stays
+an unlisted failure of those seeds. The
 target was seen to fail on a bad input: with ``TB_KNOWN`` set to an empty list
 and ``TB_SEEDS_SUITE=timeout_two_ticks`` on seeds 1 and 2, both seeds were
 reported with one unlisted failure and the target ended with an error.
@@ -1258,6 +1271,86 @@ The failures that remain have these causes:
 
 ``slice_stall_events`` passes on seeds 2, 3 and 4, and
 ``corner_atomic_storm`` on seeds 2, 7 and 8.
+
+On commit fc8fde1, whose RTL is that of commit 0e89a9f, four scenarios and
+the bring-up were corrected so that their stimulus reaches its case on every
+seed. ``make test-seeds TB_JOBS=4`` then leaves three unlisted failures, each
+a miss of the design, and ``make test`` keeps 43 passes and the 9 listed
+failures on seed 1. None of the corrections changes the stimulus of seed 1.
+Seeds 1 to 8 pass 43, 44, 43, 44, 42, 43, 43 and 44 of the 52 scenarios.
+
+====== ============================================ ============================================
+Seed   Unlisted failures before the corrections     Unlisted failures after them
+====== ============================================ ============================================
+2      corner_two_ticks                             corner_two_ticks
+3      corner_two_ticks, chained_timeout_deadline   none
+4      corner_two_ticks, back_to_back_key           none
+5      corner_two_ticks, corner_count_share         corner_two_ticks
+6      corner_two_ticks, corner_count_share         none
+7      capacity_atomic                              capacity_atomic
+8      none                                         none
+====== ============================================ ============================================
+
+* ``back_to_back_key`` drew all four keys into slice 1 on seed 4. Four frames
+  of eight events then offer one slice 32 events against its 24 command
+  slots, so the keys' events mix in its FIFOs and only 9 commits were back to
+  back. A key is now drawn again while its slice already holds three, and
+  seed 4 gets 252. Seed 1 draws no key again, so ``make
+  read-collision-test`` keeps its stimulus.
+* ``chained_timeout_deadline``: eight openings fill one tick only when the
+  first comes in the tick's first slot and the frames of the eight links
+  keep the slice busy, and the random phases of seed 3 never gave that. The
+  swept rounds that now follow reach it in the first round on seed 3. A
+  local build that ran all 48 swept rounds reached it at 2 to 10 of the 48
+  cycles on each of seeds 1 to 8.
+* ``corner_count_share``: how long events wait depends on the random bursts
+  of the traffic, and on seeds 5 and 6 they waited at most 5 cycles in the
+  first window. Seeds 2, 5 and 6 now reach the case in their second round.
+  The wait is taken inside the window, where before it was the longest of
+  the whole run (9 cycles on seed 2, outside its window).
+* ``corner_two_ticks``: the ten rounds keep the send pattern of one
+  calibration round, and on seeds 3, 4 and 6 the link frames never let 16
+  keys open in the 32 cycles from the start of a tick. The probes find 6, 9
+  and 2 send cycles of 48 that do, and the case is reached after 6, 6 and 2
+  more rounds, at 1.985, 1.964 and 1.879 µs. On seed 4 the keys opened two
+  cycles later than their probe after the drain, and the rounds moved twice
+  to a neighbouring send cycle.
+* Bring-up waited for the status pins to show the PLLs locked, every link up
+  and both banks ready. On seed 10 their random power-up state showed all of
+  that at 0 µs, before a reset had reached them, so the scenarios started at
+  once and ``bringup`` read ``STATUS`` as ``0x00010F00`` at 9.8 µs. The
+  testbench now waits for the pins to leave their power-up state first, and
+  seed 10 comes up at 1,199.6 µs and passes ``bringup``. A device starts its
+  registers from their initial values, so this was a testbench fault. With
+  that wait made to never end (a local change, not kept), ``bringup`` on
+  seed 1 fails with ``the status pins never left their power-up state``.
+
+The failures that remain are misses of the design:
+
+* ``corner_two_ticks`` on seeds 2 and 5 reaches its case in 7 and 1 of its
+  ten rounds, and the vector leaves 2.039 µs (in 5 rounds) and 2.028 µs after
+  its deadline behind one full frame, sealed 58 cycles after it. This is the
+  two-tick case that the specification lists as a known limit (2.15 µs). The
+  known failures hold one line a scenario for all seeds, so the miss stays an
+  unlisted failure of these two seeds.
+* ``capacity_atomic`` on seed 7 has one vector above 2 µs of the two that
+  the reference model holds to it. A VCD of the run (testbench of commit
+  57abb65, same RTL) gives this sequence. The last member of vector 71b78
+  (slice 2, destination 0) reaches the pins at 1,719.567 µs, while the fill
+  keeps the ingress busy, and is committed and sealed 0.380 µs later (cycle
+  161245). Its lock decision reaches slice 2 at 1,720.032 µs, which takes it
+  at 1,720.075 µs and queues the vector for destination 0 at 1,720.149 µs in
+  tick 10065. Vector 0a48c of slice 0 on the same destination, whose last
+  member came 26 ns later, is sealed 2 cycles later, has its decision taken
+  in the same cycle and is queued in the same cycle and tick. Link 0 is idle,
+  and the arbiter gives the tie of equal ages to the lower slice (dispatch
+  protocol chapter, Oldest-first grant). It grants 0a48c at 1,720.235 µs,
+  whose full frame of 32 members (1.152 µs) starts at 1,720.460 µs, and 71b78
+  follows at 1,721.612 µs, 2.045 µs after its last member. Without that frame
+  its header would have left about 0.89 µs after its last member, as that of
+  0a48c did. The specification's 2 µs figures do not count a frame ahead that
+  started after the vector's own path. No other vector of the run misses
+  2 µs on this commit.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
