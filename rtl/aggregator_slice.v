@@ -2167,6 +2167,64 @@ module aggregator_slice #(
     .clk(clk), .rst(rst), .collision(grant_link_collision),
     .used(grant_pop && grant_tail_4 != grant_slot_4 &&
           !(applied_queue_write[1] && applied_queue_address[1] == grant_slot_4)));
+
+  // Count the void timeouts of each class since a timeout of it sealed or its
+  // list head changed. A timeout's apply reaches the expired and overdue bits
+  // of the entry four slots after its own, so three timeouts can enter behind
+  // the last one that seals and all be void. A fourth void one in a row means
+  // that a chain has lost its list head.
+  localparam VOID_RUN_LIMIT = 3;
+  reg [7:0] trace_void_longest;
+  wire [7:0] void_run_now [0:3];
+
+  genvar void_class;
+  generate
+    for (void_class = 0; void_class < 4; void_class = void_class + 1) begin : void_runs
+      reg  [7:0] run;
+      wire       head_moved = list_change && list_class == void_class && (list_head_change || !list_valid_after);
+      wire       decided = valid_4 && kind_4 == K_TIMEOUT && tclass_4 == void_class;
+      wire [7:0] run_void = (head_moved ? 8'd0 : run) + 8'd1;
+      assign void_run_now[void_class] = run;
+
+      always @(posedge clk or posedge rst) begin
+        if (rst)
+          run <= 8'd0;
+        else if (decided && timeout_done)
+          run <= 8'd0;
+        else if (decided)
+          run <= run_void;
+        else if (head_moved)
+          run <= 8'd0;
+      end
+
+      always @(posedge clk)
+        if (reset_seen && !rst && decided && !timeout_done && run_void > VOID_RUN_LIMIT) begin
+          $display("ERROR: %t aggregator_slice %0d: %0d void timeouts of class %0d in a row with its list head unchanged, more than %0d",
+                   $time, SLICE, run_void, void_class, VOID_RUN_LIMIT);
+          $stop;
+        end
+    end
+  endgenerate
+
+  // count the timeouts that a head opened by the last apply voids
+  reg [15:0] trace_head_opened_voids;
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      trace_head_opened_voids <= 16'd0;
+    else if (stage_valid[2] && stage_kind[2] == K_TIMEOUT && !chain_2 && list_valid[stage_tclass[2]] &&
+             head_opened[stage_tclass[2]])
+      trace_head_opened_voids <= trace_head_opened_voids + 16'd1;
+  end
+
+  // keep the longest run for the scenarios that report it
+  always @(posedge clk or posedge rst) begin
+    if (rst)
+      trace_void_longest <= 8'd0;
+    else
+      for (i = 0; i < 4; i = i + 1)
+        if (void_run_now[i] > trace_void_longest)
+          trace_void_longest <= void_run_now[i];
+  end
 `endif
 
 endmodule

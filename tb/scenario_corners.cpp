@@ -684,6 +684,161 @@ static void slice_case_22(Bench& bench) {
   end_checks(bench);
 }
 
+// Largest value of a slice trace counter over the four slices
+static uint64_t slice_trace_most(Bench& bench, const char* variable) {
+  uint64_t most = 0;
+  for (const Probe& probe : bench.design_all(variable))
+    most = std::max(most, probe.read());
+  return most;
+}
+
+// test case 24: a timeout of a class whose list has just emptied enters on the stale expired bit
+// while an event opens the new list head two slots ahead, with a timeout register of one tick. Each
+// round opens a key, seals it by count as the tick ends, opens a new key of the class and sends an
+// event of another key behind them.
+static void slice_case_24(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  const uint16_t timeout = 1;
+  const unsigned timeout_class = 1;
+  set_timeout_register(bench, timeout_class, timeout);
+  std::vector<Probe> voids = bench.design_all("trace_head_opened_voids");
+  if (voids.size() != 4) {
+    bench.report().fail(bench.now(), "slice trace counter trace_head_opened_voids not found");
+    return;
+  }
+  uint64_t voids_before = voids[0].read();
+
+  std::uniform_int_distribution<unsigned> pick(0, 7);
+  std::uniform_int_distribution<int> offset(0, 220);
+  std::uniform_int_distribution<int> skew(0, 30);
+  std::set<uint32_t> timing_out;
+  const unsigned round_count = 300;
+  for (unsigned round = 0; round < round_count; ++round) {
+    unsigned dest = round % 16;
+    uint32_t sealed = flow_for_slice(bench, 0, dest, 0);
+    uint32_t opened = flow_for_slice(bench, 1, (dest + 5) % 16, 0);
+    uint32_t other = flow_for_slice(bench, round & 1, (dest + 9) % 16, 0);
+    board.define_flow(sealed, make_context(eva::FlowClass::parallel, 2, 0, timeout_class));
+    board.define_flow(opened, make_context(eva::FlowClass::parallel, 32, 0, timeout_class));
+    board.define_flow(other, make_context(eva::FlowClass::parallel, 1, 0, 3));
+    timing_out.insert(opened);
+    unsigned links[3] = {pick(bench.random()), 0, 0};
+    links[1] = (links[0] + 1 + pick(bench.random()) % 7) % 8;
+    do
+      links[2] = pick(bench.random());
+    while (links[2] == links[0] || links[2] == links[1]);
+
+    // the second event of the first key, the new key and the other key arrive as the tick ends
+    Time start = bench.now() + 100 * kNs;
+    Time late = start + Time(offset(bench.random())) * kNs;
+    bench.at(start, [&board, sealed, dest, links]() { board.send_event(links[0], sealed, dest, 64); });
+    bench.at(late, [&board, sealed, dest, links]() { board.send_event(links[0], sealed, dest, 64); });
+    Time second = late + Time(skew(bench.random())) * kNs;
+    bench.at(second, [&board, opened, dest, links]() { board.send_event(links[1], opened, (dest + 5) % 16, 64); });
+    Time third = second + Time(skew(bench.random())) * kNs;
+    bench.at(third, [&board, other, dest, links]() { board.send_event(links[2], other, (dest + 9) % 16, 64); });
+    bench.run_until(start + 2 * kUs);
+  }
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+
+  uint64_t reached = voids[0].read() - voids_before;
+  printf("    %llu timeouts of slice 0 void because the last apply opened their list head\n",
+         (unsigned long long)reached);
+  if (!reached)
+    bench.report().fail(bench.now(), "no timeout met a list head opened by the last apply, so the case was not reached");
+  std::vector<Deadline> deadlines = timed_out(bench, timing_out, timeout);
+  check_timeout_seals(bench, deadlines);
+  end_checks(bench);
+}
+
+// test case 25: a chain of timeouts runs over a list of eight keys of one class, and an event
+// seals the list head by count in the slot between two timeouts of the chain. The chain must go
+// on from the new list head, so no third timeout in a row is void (the slice stops on it) and
+// every key behind is sealed within the bound.
+static void slice_case_25(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  const uint16_t timeout = 8;
+  const unsigned timeout_class = 2;
+  set_timeout_register(bench, timeout_class, timeout);
+  Time tick = tick_time(bench);
+
+  std::uniform_int_distribution<unsigned> pick(0, 7);
+  std::uniform_int_distribution<int> offset(0, 400);
+  std::set<uint32_t> all;
+  std::vector<std::vector<uint32_t>> rounds;
+  std::vector<uint32_t> targets;
+  const unsigned round_count = 96;
+  for (unsigned round = 0; round < round_count; ++round) {
+    std::vector<uint32_t> keys;
+    unsigned target = pick(bench.random());
+    for (unsigned index = 0; index < 8; ++index) {
+      unsigned dest = (round + index) % 16;
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+      board.define_flow(flow, make_context(eva::FlowClass::parallel, index == target ? 2 : 32, 0, timeout_class));
+      all.insert(flow);
+      keys.push_back(flow);
+    }
+    Time start = bench.now() + 100 * kNs;
+    for (unsigned index = 0; index < 8; ++index) {
+      uint32_t flow = keys[index];
+      unsigned dest = (round + index) % 16;
+      bench.at(start, [&board, flow, dest, index]() { board.send_event(index, flow, dest, 64); });
+    }
+
+    // the sealing event reaches the slice while the chain runs
+    uint32_t flow = keys[target];
+    unsigned dest = (round + target) % 16;
+    unsigned link = pick(bench.random());
+    bench.at(start + Time(timeout) * tick + Time(offset(bench.random())) * kNs,
+             [&board, flow, dest, link]() { board.send_event(link, flow, dest, 64); });
+    rounds.push_back(keys);
+    targets.push_back(flow);
+    bench.run_until(start + Time(2 * timeout + 8) * tick);
+  }
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+
+  // reached when the key opened just ahead of the sealed one was sealed by a timeout one slot before it
+  const eva::Model& model = board.model();
+  unsigned reached = 0, behind = 0;
+  for (size_t round = 0; round < rounds.size(); ++round) {
+    std::vector<const eva::VectorRecord*> list;
+    for (uint32_t flow : rounds[round])
+      for (const eva::VectorRecord& vector : model.vectors())
+        if (vector.flow == flow) {
+          list.push_back(&vector);
+          break;
+        }
+    std::sort(list.begin(), list.end(), [](const eva::VectorRecord* left, const eva::VectorRecord* right) {
+      return left->open_cycle < right->open_cycle;
+    });
+    for (size_t index = 1; index < list.size(); ++index) {
+      const eva::VectorRecord& vector = *list[index];
+      if (vector.flow != targets[round] || vector.reason != eva::SealReason::count || vector.state == eva::VectorState::open)
+        continue;
+      bool head = true;
+      for (size_t ahead = 0; ahead < index; ++ahead)
+        head = head && list[ahead]->state != eva::VectorState::open && list[ahead]->seal_cycle < vector.seal_cycle;
+      const eva::VectorRecord& before = *list[index - 1];
+      if (head && before.reason == eva::SealReason::timeout && before.seal_cycle + 2 == vector.seal_cycle) {
+        ++reached;
+        behind += index + 1 < list.size();
+        if (bench.options().verbose)
+          printf("    round %zu: key %zu of 8 sealed by count at cycle %llu, the key ahead by timeout at %llu\n",
+                 round, index + 1, (unsigned long long)vector.seal_cycle, (unsigned long long)before.seal_cycle);
+      }
+    }
+  }
+  printf("    %u of %u rounds sealed the list head by an event in the slot after a chained timeout, %u of them with "
+         "keys behind it; longest run of void timeouts %llu\n", reached, round_count, behind,
+         (unsigned long long)slice_trace_most(bench, "trace_void_longest"));
+  if (!behind)
+    bench.report().fail(bench.now(), "no event sealed the list head between two timeouts of a chain with keys behind "
+                                     "it, so the case was not reached");
+  std::vector<Deadline> deadlines = timed_out(bench, all, timeout);
+  check_timeout_seals(bench, deadlines);
+  end_checks(bench);
+}
+
 // Eight atomic flows of one lock table set, each holding its lock while its release is held
 static void corner_lock_set(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
@@ -1109,6 +1264,8 @@ static Registration corner_timeout_spacing_registration("corner_timeout_spacing"
 static Registration slice_case_21_registration("slice_case_21", "ci", 300, true, slice_case_21);
 static Registration slice_case_22_registration("slice_case_22", "ci", 300, true, slice_case_22);
 static Registration slice_case_23_registration("slice_case_23", "ci", 300, true, slice_case_23);
+static Registration slice_case_24_registration("slice_case_24", "ci", 300, true, slice_case_24);
+static Registration slice_case_25_registration("slice_case_25", "ci", 300, true, slice_case_25);
 static Registration corner_lock_set_registration("corner_lock_set", "ci", 300, true, corner_lock_set);
 static Registration corner_atomic_requests_registration("corner_atomic_requests", "ci", 300, true,
                                                         corner_atomic_requests);
