@@ -21,7 +21,8 @@ TB_VERILATOR_FLAGS := $(TB_RTL_FLAGS)
 TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
-.PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test records-test read-collision-test
+.PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test records-test read-collision-test \
+        chain-restart-test
 
 tb: $(TB_BINARY)
 
@@ -156,19 +157,32 @@ tb-netlist-smoke: | $(TB_BUILD)
 	$(TB_BUILD)/netlist/Vevent_aggregator --seed $(TB_SEED) --netlist --pin-reference $(TB_PIN_RECORD) \
 	  --known $(TB_KNOWN) smoke
 
+# Each of these builds the testbench on a copy of the slice with a planted fault and expects a check's message in a
+# scenario's log: $(call planted_slice_test,target,build folder,patch,scenario,message,what is planted).
+define planted_slice_test
+	rm -rf $(2) && mkdir -p $(2)/rtl
+	cp rtl/aggregator_slice.v $(2)/rtl/
+	patch -s -d $(2) -p1 < $(3)
+	$(MAKE) --no-print-directory tb TB_BUILD=$(2) \
+	  TB_RTL="$(2)/rtl/aggregator_slice.v $(filter-out rtl/aggregator_slice.v,$(TB_RTL))"
+	@echo "$(1): running $(4) with $(6)"
+	$(2)/obj/Vevent_aggregator --seed $(TB_SEED) $(4) > $(2)/run.log 2>&1 || true
+	@grep "$(5)" $(2)/run.log || { echo "$(1): FAIL, $(6) was not caught"; exit 1; }
+	@echo "$(1): passed, the check stopped $(6)"
+endef
+
 # The slice with the P link written in the cycle after the apply, where it meets stage 2 reads of its block, must
 # stop on the read during write check.
 COLLISION_BUILD    := $(TB_BUILD)/read_collision
 COLLISION_SCENARIO ?= back_to_back_key
 
 read-collision-test: | $(TB_BUILD)
-	rm -rf $(COLLISION_BUILD) && mkdir -p $(COLLISION_BUILD)/rtl
-	cp rtl/aggregator_slice.v $(COLLISION_BUILD)/rtl/
-	patch -s -d $(COLLISION_BUILD) -p1 < tests/cases/read_collision.patch
-	$(MAKE) --no-print-directory tb TB_BUILD=$(COLLISION_BUILD) \
-	  TB_RTL="$(COLLISION_BUILD)/rtl/aggregator_slice.v $(filter-out rtl/aggregator_slice.v,$(TB_RTL))"
-	@echo "read-collision-test: running $(COLLISION_SCENARIO) with the planted collision"
-	$(COLLISION_BUILD)/obj/Vevent_aggregator --seed $(TB_SEED) $(COLLISION_SCENARIO) > $(COLLISION_BUILD)/run.log 2>&1 || true
-	@grep "read a word written in the same cycle" $(COLLISION_BUILD)/run.log || \
-	  { echo "read-collision-test: FAIL, the planted collision was not caught"; exit 1; }
-	@echo "read-collision-test: passed, the check stopped the planted collision"
+	$(call planted_slice_test,read-collision-test,$(COLLISION_BUILD),tests/cases/read_collision.patch,$(COLLISION_SCENARIO),read a word written in the same cycle,the planted collision)
+
+# The slice whose timeout chain follows the links whatever the timeout ahead found must stop on the void timeout
+# check.
+CHAIN_BUILD    := $(TB_BUILD)/chain_restart
+CHAIN_SCENARIO ?= slice_case_25
+
+chain-restart-test: | $(TB_BUILD)
+	$(call planted_slice_test,chain-restart-test,$(CHAIN_BUILD),tests/cases/chain_restart_fault.patch,$(CHAIN_SCENARIO),void timeouts of class,the chain that follows its links)

@@ -769,6 +769,8 @@ module aggregator_slice #(
   reg        chain_inside_4;
   reg        chain_last_4;
   reg        select_chain_last_2;
+  reg        select_chain_2;
+  reg        timeout_found_3;
   wire       chain_1 = stage_valid[3] && stage_kind[3] == K_TIMEOUT && stage_tclass[3] == stage_tclass[1];
   wire       chain_apply_3 = applied_next_write[2] && applied_next_address[2] == timeout_slot_3;
   always @(posedge clk) begin
@@ -778,7 +780,7 @@ module aggregator_slice #(
   end
 
   always @* begin
-    chain_2 = stage_valid[4] && stage_kind[4] == K_TIMEOUT && stage_tclass[4] == stage_tclass[2];
+    chain_2 = select_chain_2;
     chain_link_2 = chain_last_4 ? applied_next_data[1] : chain_apply_4 ? chain_apply_data_4 : next_4;
     // Trust that link only while the slot ahead is the list head and was not
     // its tail, because the next link of a tail holds whatever was last written.
@@ -806,19 +808,28 @@ module aggregator_slice #(
   reg [3:0]  select_head_2;
   reg        select_lock_2;
 
+  // Follow the link of the timeout ahead only if that one found its slot as
+  // the list head. Otherwise that one is void, and this one restarts from the
+  // list head register, so that a chain whose head was sealed by an event, or
+  // whose slot ahead was the tail, never runs past the new head.
+  wire timeout_1 = stage_valid[1] && stage_kind[1] == K_TIMEOUT;
+  wire follow_1 = chain_1 && timeout_found_3;
+
   always @(posedge clk or posedge rst) begin
     if (rst) begin
       select_event_2 <= 1'b0;
+      select_chain_2 <= 1'b0;
       select_chain_apply_2 <= 1'b0;
       select_chain_link_2 <= 1'b0;
       select_head_2 <= 4'd0;
       select_lock_2 <= 1'b0;
     end else begin
       select_event_2 <= stage_valid[1] && stage_kind[1] == K_EVENT;
-      select_chain_apply_2 <= stage_valid[1] && stage_kind[1] == K_TIMEOUT && chain_1 && chain_apply_3;
-      select_chain_link_2 <= stage_valid[1] && stage_kind[1] == K_TIMEOUT && chain_1 && !chain_apply_3;
+      select_chain_2 <= timeout_1 && follow_1;
+      select_chain_apply_2 <= timeout_1 && follow_1 && chain_apply_3;
+      select_chain_link_2 <= timeout_1 && follow_1 && !chain_apply_3;
       for (i = 0; i < 4; i = i + 1)
-        select_head_2[i] <= stage_valid[1] && stage_kind[1] == K_TIMEOUT && !chain_1 && stage_tclass[1] == i[1:0];
+        select_head_2[i] <= timeout_1 && !follow_1 && stage_tclass[1] == i[1:0];
       select_lock_2 <= stage_valid[1] && stage_kind[1] == K_LOCK;
     end
   end
@@ -838,7 +849,6 @@ module aggregator_slice #(
 
   // check the age of the resolved slot itself, a cycle after its resolution
   reg [15:0] timeout_tick_3;
-  reg        timeout_found_3;
   reg        timeout_expired_4;
   wire [15:0] timeout_limit_3 = timeout_ticks[16*stage_tclass[3] +: 16];
 
@@ -1459,7 +1469,7 @@ module aggregator_slice #(
       select_chain_last_2 <= 1'b0;
     end else begin
       chain_last_4 <= unlink_middle_5 && prev_is_chain_5;
-      select_chain_last_2 <= stage_valid[1] && stage_kind[1] == K_TIMEOUT && chain_1 && unlink_middle_5 && prev_is_chain_5;
+      select_chain_last_2 <= timeout_1 && follow_1 && unlink_middle_5 && prev_is_chain_5;
     end
   end
   wire [3:0]  seal_dest_5 = (action_5 == ACT_TIMEOUT) ? record_dest_5 : dest_5;
