@@ -2208,7 +2208,7 @@ module aggregator_slice #(
       end
 
       always @(posedge clk)
-        if (reset_seen && !rst && decided && !timeout_done && run_void > VOID_RUN_LIMIT) begin
+        if (reset_seen && decided && !timeout_done && run_void > VOID_RUN_LIMIT) begin
           $display("ERROR: %t aggregator_slice %0d: %0d void timeouts of class %0d in a row with its list head unchanged, more than %0d",
                    $time, SLICE, run_void, void_class, VOID_RUN_LIMIT);
           $stop;
