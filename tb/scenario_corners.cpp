@@ -712,7 +712,7 @@ static void slice_case_24(Bench& bench) {
   std::uniform_int_distribution<int> offset(0, 220);
   std::uniform_int_distribution<int> skew(0, 30);
   std::set<uint32_t> timing_out;
-  const unsigned round_count = 300;
+  const unsigned round_count = 600;
   for (unsigned round = 0; round < round_count; ++round) {
     unsigned dest = round % 16;
     uint32_t sealed = flow_for_slice(bench, 0, dest, 0);
@@ -767,7 +767,7 @@ static void slice_case_25(Bench& bench) {
   std::set<uint32_t> all;
   std::vector<std::vector<uint32_t>> rounds;
   std::vector<uint32_t> targets;
-  const unsigned round_count = 96;
+  const unsigned round_count = 192;
   for (unsigned round = 0; round < round_count; ++round) {
     std::vector<uint32_t> keys;
     unsigned target = pick(bench.random());
