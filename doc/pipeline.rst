@@ -386,6 +386,15 @@ tick in stage 2, where the record read needs them:
   the slot of the timeout ahead is the list head and was not its tail in the
   cycle before, because the next link of a tail holds whatever was last
   written there, possibly before a reset. Otherwise the timeout is void.
+* The link is followed only when the timeout ahead found its own slot (the
+  list head, or the link of a slot that was the head), which stage 1 sees in
+  the registered found bit of that timeout. When the timeout ahead found no
+  slot it is void, and the timeout behind it restarts from the list head
+  register. A timeout finds no slot when it follows the link of a list head
+  that an event sealed in the slot before, because that head is gone when the
+  link is checked, and when it follows the link of a tail. Without the
+  restart a chain went on along the next links past the new head, and its
+  timeouts were void for as long as the chain lasted.
 * The apply of the last cycle can change that link in two ways only: by
   opening a slot behind the slot ahead while that one is the tail, which the
   tail check above voids, and by unlinking the slot after it, whose link write
@@ -416,11 +425,24 @@ two cycles before. While the list head is overdue, that is
 expired for at least one tick, a timeout of that class also enters behind one
 in flight. Timeouts in neighbouring slots then form a chain that seals one
 vector per slot, and a timeout two slots behind the one ahead finds that one
-applied in the list head register. The head register and the overdue bit lag
-the timeouts in flight, so a chain ends with at most two void timeouts. A
+applied in the list head register. The apply of a timeout reaches the expired
+and overdue bits of the entry four slots after its own, so three more
+timeouts can enter behind the last one that seals, and a chain ends with at
+most three void timeouts. A chain whose head an event seals has at most two
+void timeouts before the restart seals the new head: the one that read the
+sealed head and the one behind it, which followed that head's link. A
 timeout is never started for a head that is not yet overdue behind another one,
 because most such timeouts would be void and would take slots from the other
 sources when deadlines arrive one by one.
+
+A simulation check in the slice counts the void timeouts of each class since
+a timeout of that class last sealed or its list head last changed, and stops
+at the fourth. In ``slice_case_25`` (seed 1) the longest run is three void
+timeouts, at the ends of chains. Without the restart the same scenario ran
+123 void timeouts in a row and sealed the keys behind the head up to 282
+cycles after their deadlines, and the check stops it at the fourth. ``make
+chain-restart-test`` plants the old rule, which follows the link whatever the
+timeout ahead found, and expects the check to stop ``slice_case_25``.
 
 The output registers move no step of a timeout. The link of the timeout ahead
 reaches stage 4 from the output register in the cycle in which it came from the
@@ -844,6 +866,7 @@ registered block RAM reads         7,241     45           113.1
 ef0a0be, the same RTL as c12e63d   7,278     45           110.8
 7f0dabc, late record writes and    7,255     45           110.8
 two-cycle count update
+abc71c3, timeout chain restart     7,168     45           109.3
 ================================== ========= ============ =====================
 
 The packing of commit b29ff2a and the read-out register of 409622e were placed
@@ -909,6 +932,25 @@ registered address, the LUT RAM read, the carry cells and a LUT), so it is no
 longer among the deepest slice paths, which are now the decision stage's
 (12 cells). The full design has not been placed and routed with this RTL.
 The late record writes add 164 flip-flops (5,312 against 5,148).
+
+The restart of a timeout chain (commit abc71c3, see Timeout sealing) replaces
+the stage 2 decode of a chain by a register and adds the found bit of the
+timeout ahead to the registered read-address selects. It packs into 7,168
+logic cells against 7,215 on commit d1ac4e5, with 45 DP16KD and about 5,270
+flip-flops on both. With seed 1 it reaches 109.3 MHz against 111.9 MHz. Its
+worst path runs from the apply stage's decision register into the enable of
+a list register (9 LUT levels, 2.0 ns of logic and 7.1 ns of routing) and
+passes no changed logic, and the same path class is the worst on d1ac4e5.
+The two netlists placed and routed with seeds 1 to 5 of the same nextpnr
+command give the figures below (MHz), so the seed 1 figure moves with the
+placement rather than with the change.
+
+============== ======== ======== ======== ======== ======== ========
+Netlist        Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Mean
+============== ======== ======== ======== ======== ======== ========
+d1ac4e5        111.9    109.9    117.1    108.7    107.9    111.1
+abc71c3        109.3    114.7    115.1    115.9    110.5    113.1
+============== ======== ======== ======== ======== ======== ========
 
 The per-destination counts move to LUT RAM in two copies of 16 words of 25
 bits (slots and handles). A ``TRELLIS_DPR16X4`` has one read port beside its
@@ -1162,12 +1204,17 @@ command enters stage 0, and offsets are in slots of two cycles.
     opens its new head two slots ahead and the tick advances, timeout    timeout register of one tick
     register of one tick (RECORD_GUARD off: the timeout seals with an
     old record)
+25  chain of timeouts over a list of eight, its head sealed by count     sealing event between two timeouts of
+    by an event between two timeouts of the chain (the chain must        the chain, at most three void timeouts
+    restart from the new head, not run past it)                          in a row
 === ==================================================================== =======================================
 
-Cases 9, 10, 13 to 20 and 24 are new with the slot of two cycles, the
-registered reads or the late record writes and have no testbench scenario of
-their own yet. Cases 21 to 23 run as ``slice_case_21``, ``slice_case_22`` and
-``slice_case_23`` (chapter Verification, section Latency corners).
+Cases 9, 10 and 13 to 20 are new with the slot of two cycles, the registered
+reads or the late record writes and have no testbench scenario of their own
+yet. Cases 21 to 25 run as ``slice_case_21`` to ``slice_case_25`` (chapter
+Verification, section Latency corners). Case 25 is not a counterexample of
+the model, whose checks are of safety only, and the restart of a chain is
+not in the model.
 
 Review of the registered reads
 ------------------------------
@@ -1205,7 +1252,8 @@ Decisions
   distances, at the cost of D6 and the P link of A6.
 * A timeout takes its slot in stage 2, from the timeout ahead of it or from the
   list head register, and is validated at its decision against the list head
-  and the expired bit. A chain of timeouts seals one vector per slot.
+  and the expired bit. A chain of timeouts seals one vector per slot, and
+  restarts from the list head register behind a timeout that found no slot.
 * A grant relies on the arbiter's rule that a destination is not granted again
   before its ``pop_valid``.
 * The queue link shares the N memory, because a sealed slot has left its

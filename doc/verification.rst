@@ -580,7 +580,7 @@ credit and the others wait without it, so that it is the last sealed and has
 only the frames of link 0 ahead. A full frame of slice 1 on link 0 is aimed at
 its grant from what the round before showed (which key sealed last, when, and
 how long the frame took from its last member to its header), with a sweep of
-±80 ns around the aim. Slice test cases 21 to 23 of the pipeline chapter are
+±80 ns around the aim. Slice test cases 21 to 25 of the pipeline chapter are
 here too.
 
 ========================== =========================================================================================
@@ -603,6 +603,17 @@ slice_case_22              120 rounds of a key opened behind another key of time
                            slots after the opening must occur, the middle keys leave sealed by count and the others
                            by timeout within 48 cycles of their deadlines
 slice_case_23              The stimulus of ``corner_timeout_readout``, checked against the specification's 2.34 µs
+slice_case_24              600 rounds with timeout class 1 at one tick: a key of count limit 2 opened, its second event,
+                           the opening event of a second key of the class and an event of a count-one key sent 0 to
+                           220 ns later, so that the list empties and reopens as the tick ends. Reached when a timeout
+                           in stage 2 takes a list head that the apply of the cycle before opened (a slice trace
+                           counter). The timeout seals are checked against 48 cycles
+slice_case_25              192 rounds of eight keys of timeout class 2 (8 ticks) opened at once in slice 0, one of them
+                           of count limit 2, whose second event arrives 0 to 400 ns after the timeout, while the
+                           chain runs. Reached when that key is the list head and is sealed by its event in the slot
+                           after a timeout of the chain sealed the key ahead, with keys behind it. The slice's void
+                           timeout check stops the run on a fourth void timeout in a row, and the timeout seals are
+                           checked against 48 cycles
 corner_atomic_requests     Ten rounds of atomic vectors of slice 0 sealed in the frame time in which seven atomic
                            vectors of slices 1 to 3 seal, behind full frames of link 0 swept over 360 ns. Reached
                            when a vector waits 10 cycles or more from its seal to its decision at the lock table
@@ -651,6 +662,11 @@ Patch                    Fault                                                  
 ``slice_faults_c.patch`` The slice takes no event for 96 cycles after a lock      ``count_seal_storm`` fails, count-sealed vectors
                          decision                                                 leave up to 5.74 µs after their last members
 ======================== ======================================================== ==================================================
+
+These patches were written for an earlier slice and no longer apply to the
+present ``rtl/aggregator_slice.v`` (``patch --dry-run`` fails on every hunk
+of the three at commits d1ac4e5 and abc71c3), so the results above have not
+been repeated on it.
 
 The three faults of ``slice_faults_a.patch`` act on different scenarios. The
 lost release showed only once light loads were added to ``dest_cap_churn``,
@@ -814,6 +830,7 @@ Command                                 Action
 ``make xcheck``                         runs the four-state check in Icarus
 ``make context-init-test``              runs the context initialization testbench, then its planted fault
 ``make read-collision-test``            builds the slice with a planted block RAM read during write and expects the check to stop it
+``make chain-restart-test``             builds the slice with a timeout chain that follows its links whatever the timeout ahead found, and expects the void timeout check to stop ``slice_case_25``
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
 ======================================= =========================================================================
 
@@ -1053,6 +1070,8 @@ slice_case_23            fails (known) on the reference model's 2 µs, at the sa
 corner_timeout_spacing   fails (known). Reached in 1 round and met at 1.911 µs, but 6 of the single vectors of slice 0 that set up the spacing leave 2.052 to 2.153 µs after their last member behind one older frame
 slice_case_21            passes. Commits one, two and three slots apart: 58, 28 and 23 after an opening and 66, 34 and 14 after a seal with limit 2, and 63, 34 and 17 after an opening with limit 32
 slice_case_22            passes. The middle key's sealing event came three slots after its opening in 18 of 120 rounds, and all 240 timeout seals were within 14 cycles of their deadlines
+slice_case_24            passes (``make test``, seed 1, commit cd983b3). 12 timeouts met a list head that the last apply opened, and all 600 timeout seals were within 14 cycles of their deadlines. Seeds 2 to 8 reach the case 4 to 9 times (the two scenarios alone on each seed)
+slice_case_25            passes (``make test``, seed 1, commit cd983b3). In 10 of 192 rounds an event sealed the list head in the slot after a chained timeout, 8 of them with keys behind it, the longest run of void timeouts was 3, and the latest of 1,600 timeout seals came 36 cycles after its deadline. Seeds 2 to 8 reach the case with keys behind in 3 to 6 rounds. On commit 0b452d8, without the restart, the slice stopped on its fourth void timeout in a row at 1,232.6 µs
 corner_atomic_requests   fails (known). Not reached: the longest seal to decision at the lock table is 7 cycles (no request ahead), the worst latency behind a full frame 1.963 µs
 corner_atomic_storm      fails (known). Not reached: 0.50 requests per cycle at the lock table in the storm, the longest seal to decision 8 cycles, the worst latency behind a full frame 1.705 µs
 corner_count_share       passes with the slot order that gives events position 1 ahead of timeouts (``make test``, seed 1, commit c00f4e9). Slice 0 takes 0.357 of the messages while timeouts seal at one per 3.86 cycles, and the 7 count-sealed vectors of slice 0 behind at most one frame leave within 0.994 µs of their last member. With the slot order before, it failed at 0.380 of the messages, timeouts at one per 2.79 cycles and 2.405 to 3.148 µs
@@ -1252,9 +1271,12 @@ The failures that remain have these causes:
   timeout chain was in flight, and the timeouts behind it then followed the
   next links past the list head (slots 189, 1866, 2021) and were void for
   seven timeouts in a row, until one entered without a timeout of its class
-  in stage 4 and took the list head register. The pipeline chapter says that
-  a chain ends with at most two void timeouts (Timeout sealing), so this is a
-  fault of the slice's timeout resolution, which is not corrected.
+  in stage 4 and took the list head register. This was a fault of the
+  slice's timeout resolution. A chain now restarts from the list head
+  register behind a timeout that found no slot (pipeline chapter, Timeout
+  sealing), ``slice_case_25`` reproduces the case, and the slice stops on a
+  fourth void timeout of a class in a row. The seed 7 run has not been
+  repeated on the corrected RTL.
 
 ``slice_stall_events`` passes on seeds 2, 3 and 4, and
 ``corner_atomic_storm`` on seeds 2, 7 and 8.

@@ -49,6 +49,7 @@ caught. Outside CI:
 | `make test-full` | full-rate testbench runs, 10 ms of traffic each |
 | `make test-seeds` | the CI testbench suite on seeds 1 to 8 |
 | `make read-collision-test` | plants a block RAM read during a write and expects the check to stop it |
+| `make chain-restart-test` | plants the old timeout chain rule in the slice and expects the void timeout check to stop `slice_case_25` |
 | `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
 | `make coverage` | line coverage of the RTL by the testbench |
 | `make xcheck` | four-state check of the control outputs after reset (Icarus) |
@@ -73,7 +74,9 @@ gone and checked on every block RAM, and the reference model numbers every
 flow's events itself. The release is not closed, because several 2 µs corners
 of the specification, the lock table's out-of-context target and the suite on
 seeds 2 to 7 are still open (see Open). Commits after 0e89a9f change only
-simulation checks (inside `ifndef SYNTHESIS`), testbench files and documents. The figures come from the steps of
+simulation checks (inside `ifndef SYNTHESIS`), testbench files and documents,
+except commit abc71c3, which changes the slice's timeout chain (known issue
+12) and has had no full-size run. The figures come from the steps of
 `make full` run on a clean checkout of commit 0e89a9f, and from a clean
 `.ci/run` of commit 4265017, unless a row names another commit. The second
 release (weighted dispatch) is specified, reviewed and modelled, and has no
@@ -95,7 +98,7 @@ RTL yet.
 | Lock table room | 2,048 locks in 512 sets of four ways, and a seal whose set is full waits in the set's list instead of being dropped: `release_storm_atomic` holds 2,048 atomic vectors at once, `lock_set_eight` sends 12 seals through the wait list | `make test`, seed 1, commit 60135c7 |
 | Read during write | no block RAM read meets a write of its word while its data is used, checked in every scenario; the planted collision stops `back_to_back_key` | `make test`, `make read-collision-test`, commit 60135c7 |
 | Reference model numbering | the model numbers every flow's events in steering order; a planted numbering fault fails `smoke` | `make refmodel-fault`, commit 8b680c3 |
-| Testbench, CI suite | 43 of 52 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit d9f3ea9 |
+| Testbench, CI suite | 45 of 54 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit cd983b3 |
 | Full rate | 62.503 M messages/s for 10 ms (52.628 M events and 9.875 M releases) with 96 flows, and 62.503 M/s with one flow at a link's rate beside full-rate links, no FIFO drop; `full_rate_timeouts` keeps 62.510 M/s through the 4,096-key timeout burst of `capacity` | `make test-full`, seed 1, commit 0e89a9f |
 | Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit 0e89a9f |
 | 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit 0e89a9f |
@@ -115,7 +118,7 @@ RTL yet.
 
 | Item | Best figure | Target |
 |---|---|---|
-| Slice out of context | 111.9 MHz on commit d9f3ea9, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
+| Slice out of context | 111.9 MHz on commit d9f3ea9, 113.1 MHz at best (commit 7c460cc), 109.3 MHz on commit abc71c3, heap placer, seed 1 | 125 MHz |
 | Lock table out of context | 113.8 MHz on commit d9f3ea9 (115.4 MHz on its branch) | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
 | 2 µs, count seals while a slice takes more than 0.225 of the messages at the worst mix | 2.026 to 2.172 µs (`slice_stall_events`), 2.10 to 2.34 µs (`lock_path_storm`) | 2 µs |
@@ -127,7 +130,7 @@ RTL yet.
 | Eight lock-holding flows in one set at once | 4 at once, the other 4 wait (`corner_lock_set`) | 8 |
 | Vectors and handles | 1,024 vectors of 5 and 3,072 of 9 (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four slices | 4,096 vectors with 32,768 handles |
 | CI suite on seeds 2 to 8 | seed 8 clean; `corner_two_ticks` on seeds 2 to 6, `corner_count_share` on 5 and 6, `chained_timeout_deadline` on 3, `back_to_back_key` on 4, `capacity_atomic` on 7 (known issue 10) | no unlisted failure |
-| Failing scenarios | 9 of 52 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
+| Failing scenarios | 9 of 54 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
 
 ## Known issues
 
@@ -155,7 +158,9 @@ Each entry gives the figure, its source and what limits it.
    MHz on one tree). The worst paths are the decision stage and the timeout
    list apply logic, about nine LUT levels each. A read-out that serves four
    jobs at once met the read-out corner but reached only 102.8 MHz and was
-   not kept.
+   not kept. The timeout chain restart of commit abc71c3 gives 109.3 MHz with
+   seed 1, and seeds 1 to 5 give 109.3 to 115.9 MHz against 107.9 to 117.1
+   MHz on commit d1ac4e5.
 4. **Lock table timing out of context.** The four-way lock table reaches
    113.8 MHz (commit d9f3ea9, heap placer, seed 1) against 125 MHz, from 139.2
    MHz for the two-way table. The worst path runs from a seal's capture
@@ -209,7 +214,7 @@ Each entry gives the figure, its source and what limits it.
    `lock_path_storm` 17 timed-out atomic vectors are reported overtaken and
    9 timeout seals are late, because their lock decisions wait behind
    hand-overs in slice 0.
-9. **Failing scenarios.** At seed 1, 9 of the 52 CI scenarios fail and are
+9. **Failing scenarios.** At seed 1, 9 of the 54 CI scenarios fail and are
    listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8).
    On other seeds (`make test-seeds`, run record) more fail, see item 10.
 10. **Other seeds.** `make test-seeds` (run record) has unlisted failures on
@@ -223,34 +228,37 @@ Each entry gives the figure, its source and what limits it.
     which was not traced on this commit (item 11 gives the cause found on
     commit 2070952). On seed 7 of commit 0e89a9f and seed 8 the run stopped in
     bring-up on the lock table's new checks, fixed in commit 247ea7b, after
-    which seed 8 is clean. Seed 10, outside the target, failed bring-up on a
-    STATUS register check at 9.8 µs on commit 6b07fa0, which was not
-    investigated.
+    which seed 8 is clean. Commit abc71c3 gives the same unlisted failures
+    on seeds 2 to 7, and `drift` passes on every seed. Seed 10, outside the
+    target, failed bring-up on a STATUS register check at 9.8 µs on commit
+    6b07fa0, which was not investigated.
 11. **Equal-age grants.** A vector of a lower slice sealed in the same tick
     wins the tie and can start its frame after a vector's own path, so the
     vector left 2.045 µs after its last member (`capacity_atomic`, seed 7,
     commit 2070952).
     The specification's latency analysis does not count this case.
-12. **Slice timeout chain.** On seed 7 of `drift` (commit 2070952; it passes
-    on commit 247ea7b, whose slot order differs, so the fault is hidden, not
-    fixed), a list head was sealed by
-    an event while a timeout chain was in flight, and the chained timeouts
-    then followed the next links past the list head and were void seven
-    times in a row where the pipeline chapter allows two, so the head was
-    sealed 38 cycles after its deadline. With timeouts in every slot this is
-    unbounded, a possible livelock of one class. The fix changes the
-    registered read-address selects of the timeout slot resolution in the
-    slice and was not made. The void timeout of a list head opened by the
-    last apply (pipeline chapter, test case 24) has no scenario.
+12. **Slice timeout chain.** A list head sealed by an event while a timeout
+    chain was in flight let the chained timeouts follow the next links past
+    the new head, void for as long as the chain lasted (seven in a row on
+    seed 7 of `drift`, commit 2070952, and 123 in `slice_case_25` at seed 1
+    with the check's stop removed, with keys sealed 282 cycles after their
+    deadlines). Since commit abc71c3 a chain restarts from the list head register behind
+    a timeout that found no slot, and the slice stops on a fourth void
+    timeout of a class in a row with its list head unchanged. A chain can
+    still end with three void timeouts, one more than the pipeline chapter
+    gave before, because of the lag of the expired and overdue bits. The
+    restart is not in the Murphi model, and the slice's out-of-context
+    figure with seed 1 fell from 111.9 to 109.3 MHz while the mean of seeds
+    1 to 5 rose from 111.1 to 113.1 MHz (pipeline chapter, Logic).
 13. **Reference model.** The model numbers events itself but does not predict
     which context writes a core reset loses: after a core reset it takes each
     flow's word from the SRAM and checks it against the last 64 numbered
     arrivals of the bank. A host context write racing events of its flow is
     not checked. No CI scenario reaches a release dropped at a full ingress
     FIFO, so that path has only a unit test. `make refmodel-fault`,
-    `make read-collision-test` and the context planted faults are not CI
-    steps, and `read-collision-test` depends on the stimulus of
-    `back_to_back_key`.
+    `make read-collision-test`, `make chain-restart-test` and the context
+    planted faults are not CI steps, and `read-collision-test` depends on
+    the stimulus of `back_to_back_key`.
 14. **Read-during-write checks.** Each memory's "data used" condition is
     written by hand, so a wrong one would hide a collision. The retry path of
     the lock table's link check has not been seen to fire on a planted fault,
