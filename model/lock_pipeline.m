@@ -13,7 +13,7 @@ const
   WAIT_LINK: true;
   STALL: true;
   GUARD_READ: true;
-  CLOSED_PARK: 1;
+  CLOSED_PARK: 0;
   TOKEN_SET: true;
   TOKEN_TO_RETRY: true;
   RELEASE_DUE: true;
@@ -114,6 +114,7 @@ var
   token_vector: VecT;
   vstate: array [VecT] of VecState;
   retries: array [VecT] of RetryCount;
+  passes: array [VecT] of VecCount;
   holder: array [FlowT] of VecT;
   order: array [FlowT] of array [VecT] of VecT;
   order_count: array [FlowT] of VecCount;
@@ -235,6 +236,13 @@ var f: FlowT;
 begin
   f := flow_of(v);
   assert isundefined(holder[f]) "two vectors of one atomic flow hold the lock";
+  -- spend one pass of every other vector waiting in the set
+  for u: VecT do
+    if u != v & set_of(flow_of(u)) = set_of(f) & !isundefined(passes[u]) then
+      assert passes[u] > 0 "waiting vector passed more often than the wait bound allows";
+      passes[u] := passes[u] - 1;
+    end;
+  end;
   assert order_count[f] > 0 & order[f][0] = v "lock handed over out of seal order";
   for i: VecT do
     if i < VECTORS - 1 then
@@ -296,9 +304,26 @@ begin
   vstate[v] := V_PARKED;
 end;
 
+-- The vectors that may take a lock of the set ahead of a joining vector: those
+-- parked in the set and those in its wait list.
+function ahead_of_join(v: VecT): VecCount;
+var count: VecCount;
+begin
+  count := 0;
+  for u: VecT do
+    if u != v & set_of(flow_of(u)) = set_of(flow_of(v)) then
+      if vstate[u] = V_PARKED | vstate[u] = V_LISTED | vstate[u] = V_RETRY_SENT | vstate[u] = V_RETRYING then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 -- join the end of the set's wait list
 procedure join(v: VecT; var t: SetState; var m: Decision);
 begin
+  passes[v] := ahead_of_join(v);
   if t.word.waiting then
     m.next_we := true; m.next_addr := t.word.tail; m.next_data := v;
     if t.word.head = t.word.tail then t.linked := true; t.link := v;
@@ -317,6 +342,7 @@ procedure leave(r: Request; var t: SetState; var m: Decision);
 var after: VecT;
 begin
   undefine retries[r.vector];
+  undefine passes[r.vector];
   m.stale_we := true; m.stale_addr := r.vector;
   if t.word.head = t.word.tail then
     t.word.waiting := false; undefine t.word.head; undefine t.word.tail;
@@ -397,7 +423,7 @@ begin
         assert older_settled(r.vector) "vector took a way ahead of an older waiting vector of its flow";
         m.entry_we := true; m.entry_way := w; m.entry_valid := true;
         s.held := true; s.parked := false; s.way := w; s.linked := false;
-        t.word.marks[w] := true;
+        if CLOSED_PARK = 1 then t.word.marks[w] := true; end;
         grant_lock(r.vector);
         leave(r, t, m);
       elsif RETRY_STAYS | t.word.head = t.word.tail then
@@ -661,7 +687,7 @@ startstate "start"
 begin
   undefine pipe; undefine history; undefine entries; undefine words; undefine links;
   undefine due_queue; undefine token_set; undefine token_vector;
-  undefine holder; undefine order; undefine retries;
+  undefine holder; undefine order; undefine retries; undefine passes;
   for i: StageT do pipe[i].kind := L_NONE; end;
   for j: HistT do
     history[j].flowed := false; history[j].set_we := false; history[j].entry_we := false;
