@@ -30,8 +30,8 @@ module lock_table (
   localparam [4:0] STATE_HELD = 5'd30;
   localparam [4:0] STATE_FREE = 5'd31;
 
-  // A set word is {marks[3:0], waiting, due, head[12:0], tail[12:0]} of the
-  // set's wait list, and zeros are an open set.
+  // A set word is {waiting, due, head[12:0], tail[12:0]} of the set's wait
+  // list, and zeros are an open set.
   localparam [1:0] KIND_SEAL = 2'd0, KIND_RETRY = 2'd1, KIND_RELEASE = 2'd2, KIND_WAKE = 2'd3;
 
   function [8:0] set_of;
@@ -138,7 +138,6 @@ module lock_table (
   reg        history_due         [1:6];
   reg [12:0] history_list_head   [1:6];
   reg [12:0] history_list_tail   [1:6];
-  reg [3:0]  history_marks       [1:6];
   reg        history_list_linked [1:6];
   reg [12:0] history_list_link   [1:6];
   reg        history_next_we;
@@ -305,8 +304,7 @@ module lock_table (
                             history_head[1][12:11], history_head[1][7:0],
                             history_tail[1][12:11], history_tail[1][7:0]};
   wire [35:0] free_word  = {11'd0, STATE_FREE, 20'd0};
-  wire [31:0] write_set  = {history_marks[1], history_waiting[1], history_due[1], history_list_head[1],
-                            history_list_tail[1]};
+  wire [27:0] write_set  = {history_waiting[1], history_due[1], history_list_head[1], history_list_tail[1]};
   wire [143:0] way_read;
 
   genvar way;
@@ -331,11 +329,11 @@ module lock_table (
   endgenerate
 
   (* no_rw_check *)
-  reg [31:0] set_words [0:511];
+  reg [27:0] set_words [0:511];
   (* no_rw_check *)
   reg [12:0] links [0:5119];
 
-  reg [31:0] set_read;
+  reg [27:0] set_read;
   reg [12:0] link_read;
   reg [12:0] link_read_address;
 
@@ -346,7 +344,7 @@ module lock_table (
 
   always @(posedge clk) begin
     if (clearing)
-      set_words[clear_set] <= 32'd0;
+      set_words[clear_set] <= 28'd0;
     else if (history_valid[1])
       set_words[history_set[1]] <= write_set;
     if (history_next_we)
@@ -357,7 +355,7 @@ module lock_table (
   // The block RAM output arrives late in the cycle, so only one LUT level follows it.
   reg [23:0]  s2_pairs;
   reg [99:0]  s2_way;
-  reg [31:0]  s2_set_word;
+  reg [27:0]  s2_set_word;
   integer     w;
 
   // stage 2: states decoded, hit per way, flow and set compared with the decisions ahead
@@ -376,7 +374,7 @@ module lock_table (
 
   reg  [3:0]  s3_hit, s3_used, s3_parked;
   reg  [51:0] s3_heads, s3_tails;
-  reg  [31:0] s3_set_word;
+  reg  [27:0] s3_set_word;
   reg  [4:1]  s3_flow_match;
   reg  [4:1]  s3_set_match;
 
@@ -405,7 +403,7 @@ module lock_table (
 
   reg  [3:0]  s4_hit, s4_used, s4_parked;
   reg  [51:0] s4_heads, s4_tails;
-  reg  [31:0] s4_set_word;
+  reg  [27:0] s4_set_word;
   reg  [3:0]  s4_guard_before;
   reg  [5:1]  s4_flow_match;
   reg  [5:1]  s4_set_match;
@@ -418,7 +416,6 @@ module lock_table (
   reg  [3:0]  r_taken_found, r_taken;
   reg         r_waiting, r_due, r_list_linked;
   reg  [12:0] r_list_head, r_list_tail, r_list_link;
-  reg  [3:0]  r_marks;
   reg         r_set_read;
 
   always @* begin
@@ -459,14 +456,13 @@ module lock_table (
         r_taken[history_way[j]]       = history_held[j];
       end
 
-    {r_marks, r_waiting, r_due, r_list_head, r_list_tail} = s4_set_word;
+    {r_waiting, r_due, r_list_head, r_list_tail} = s4_set_word;
     r_list_linked = 1'b0;
     r_list_link   = 13'd0;
     r_set_read    = 1'b1;
     for (j = 5; j >= 1; j = j - 1)
       if (s4_set_match[j]) begin
         r_set_read    = 1'b0;
-        r_marks       = history_marks[j];
         r_waiting     = history_waiting[j];
         r_due         = history_due[j];
         r_list_head   = history_list_head[j];
@@ -482,7 +478,6 @@ module lock_table (
   reg [3:0]  s5_taken_found, s5_taken, s5_used;
   reg        s5_waiting, s5_due, s5_list_linked;
   reg [12:0] s5_list_head, s5_list_tail, s5_list_link;
-  reg [3:0]  s5_marks;
   reg        s5_flow_match, s5_set_match;
 
   // stage 5: decide with D1 merged
@@ -492,7 +487,6 @@ module lock_table (
   reg [3:0]  cur_taken;
   reg        cur_waiting, cur_due, cur_list_linked;
   reg [12:0] cur_list_head, cur_list_tail, cur_list_link;
-  reg [3:0]  cur_marks;
   reg        full;
   reg [1:0]  free_way;
   reg        new_held, new_parked, new_linked;
@@ -500,7 +494,6 @@ module lock_table (
   reg [12:0] new_head, new_tail, new_link;
   reg        new_waiting, new_due, new_list_linked;
   reg [12:0] new_list_head, new_list_tail, new_list_link;
-  reg [3:0]  new_marks;
   reg        entry_write, next_write, due_push;
   reg [12:0] next_address;
   reg        take_way, park, join_list, leave_list;
@@ -525,7 +518,6 @@ module lock_table (
       cur_linked = history_linked[1];
       cur_link   = history_link[1];
     end
-    cur_marks       = s5_marks;
     cur_waiting     = s5_waiting;
     cur_due         = s5_due;
     cur_list_head   = s5_list_head;
@@ -533,7 +525,6 @@ module lock_table (
     cur_list_linked = s5_list_linked;
     cur_list_link   = s5_list_link;
     if (s5_set_match) begin
-      cur_marks       = history_marks[1];
       cur_waiting     = history_waiting[1];
       cur_due         = history_due[1];
       cur_list_head   = history_list_head[1];
@@ -557,9 +548,9 @@ module lock_table (
     join_list  = 1'b0;
     leave_list = 1'b0;
     if (s5_valid && s5_kind == KIND_SEAL) begin
-      // In a closed set only a flow that took its way before the set closed
-      // may park, because no vector of such a flow is in the wait list.
-      if (cur_waiting && !(cur_held && !cur_marks[cur_way]))
+      // Every seal of a closed set joins its wait list, even one whose flow
+      // holds the lock, so the holders' parked lists only drain meanwhile.
+      if (cur_waiting)
         join_list = 1'b1;
       else if (cur_held)
         park = 1'b1;
@@ -581,7 +572,6 @@ module lock_table (
     new_way         = cur_way;
     new_linked      = cur_linked && cur_held && cur_parked;
     new_link        = cur_link;
-    new_marks       = cur_marks;
     new_waiting     = cur_waiting;
     new_due         = cur_due;
     new_list_head   = cur_list_head;
@@ -607,8 +597,6 @@ module lock_table (
       new_way     = free_way;
       new_linked  = 1'b0;
       entry_write = 1'b1;
-      if (s5_kind == KIND_RETRY)
-        new_marks[free_way] = 1'b1;
     end
 
     // park behind the flow's tail, and learn the head's link when the head is the tail
@@ -654,7 +642,6 @@ module lock_table (
       new_list_linked = 1'b0;
       if (cur_list_head == cur_list_tail) begin
         new_waiting = 1'b0;
-        new_marks   = 4'd0;
       end else begin
         new_list_head = cur_list_linked ? cur_list_link : s5_next;
         new_due       = 1'b1;
@@ -870,16 +857,16 @@ module lock_table (
       s1_flow <= 20'd0; s2_flow <= 20'd0; s3_flow <= 20'd0; s4_flow <= 20'd0; s5_flow <= 20'd0;
       s1_vector <= 13'd0; s2_vector <= 13'd0; s3_vector <= 13'd0; s4_vector <= 13'd0; s5_vector <= 13'd0;
       s1_set <= 9'd0; s2_set <= 9'd0; s3_set <= 9'd0; s4_set <= 9'd0; s5_set <= 9'd0;
-      s2_pairs <= 24'd0; s2_way <= {4{STATE_FREE, 20'd0}}; s2_set_word <= 32'd0;
+      s2_pairs <= 24'd0; s2_way <= {4{STATE_FREE, 20'd0}}; s2_set_word <= 28'd0;
       s3_hit <= 4'd0; s3_used <= 4'd0; s3_parked <= 4'd0; s3_heads <= 52'd0; s3_tails <= 52'd0;
-      s3_set_word <= 32'd0; s3_flow_match <= 4'd0; s3_set_match <= 4'd0;
+      s3_set_word <= 28'd0; s3_flow_match <= 4'd0; s3_set_match <= 4'd0;
       s4_hit <= 4'd0; s4_used <= 4'd0; s4_parked <= 4'd0; s4_heads <= 52'd0; s4_tails <= 52'd0;
-      s4_set_word <= 32'd0; s4_guard_before <= 4'd0; s4_flow_match <= 5'd0; s4_set_match <= 5'd0;
+      s4_set_word <= 28'd0; s4_guard_before <= 4'd0; s4_flow_match <= 5'd0; s4_set_match <= 5'd0;
       s5_held <= 1'b0; s5_parked <= 1'b0; s5_way <= 2'd0; s5_linked <= 1'b0;
       s5_head <= 13'd0; s5_tail <= 13'd0; s5_link <= 13'd0; s5_next <= 13'd0;
       s5_taken_found <= 4'd0; s5_taken <= 4'd0; s5_used <= 4'd0;
       s5_waiting <= 1'b0; s5_due <= 1'b0; s5_list_linked <= 1'b0;
-      s5_list_head <= 13'd0; s5_list_tail <= 13'd0; s5_list_link <= 13'd0; s5_marks <= 4'd0;
+      s5_list_head <= 13'd0; s5_list_tail <= 13'd0; s5_list_link <= 13'd0;
       s5_flow_match <= 1'b0; s5_set_match <= 1'b0;
       history_next_we       <= 1'b0;
       history_next_address  <= 13'd0;
@@ -902,7 +889,6 @@ module lock_table (
         history_due[h]         <= 1'b0;
         history_list_head[h]   <= 13'd0;
         history_list_tail[h]   <= 13'd0;
-        history_marks[h]       <= 4'd0;
         history_list_linked[h] <= 1'b0;
         history_list_link[h]   <= 13'd0;
       end
@@ -1054,7 +1040,6 @@ module lock_table (
       s5_list_tail   <= r_list_tail;
       s5_list_linked <= r_list_linked;
       s5_list_link   <= r_list_link;
-      s5_marks       <= r_marks;
       s5_flow_match  <= s5_valid && s5_kind != KIND_WAKE && s4_kind != KIND_WAKE && s5_flow == s4_flow;
       s5_set_match   <= s5_valid && s5_set == s4_set;
 
@@ -1075,7 +1060,6 @@ module lock_table (
       history_due[1]         <= new_due;
       history_list_head[1]   <= new_list_head;
       history_list_tail[1]   <= new_list_tail;
-      history_marks[1]       <= new_marks;
       history_list_linked[1] <= new_list_linked;
       history_list_link[1]   <= new_list_link;
       history_next_we        <= next_write;
@@ -1099,7 +1083,6 @@ module lock_table (
         history_due[h]         <= history_due[h - 1];
         history_list_head[h]   <= history_list_head[h - 1];
         history_list_tail[h]   <= history_list_tail[h - 1];
-        history_marks[h]       <= history_marks[h - 1];
         history_list_linked[h] <= history_list_linked[h - 1];
         history_list_link[h]   <= history_list_link[h - 1];
       end

@@ -45,8 +45,12 @@ module lock_table_tb;
   // Flows 0 to 5 share set 5 and flows 6 to 11 set 9, so both sets fill and
   // wait at once. Flows 12 to 15 have sets of their own. Flows from 16 on
   // come in groups of six per set, sets 100 to 179, for the rounds that
-  // make 80 sets due at once. The tag of every flow is its index.
-  localparam FLOWS      = 496;
+  // make 80 sets due at once. The five flows from 496 on share set 300 for
+  // the starvation phase. The tag of every flow is its index.
+  localparam FLOWS      = 501;
+  localparam STARVE     = 496;
+  localparam STARVE_SET = 300;
+  localparam STARVE_LIMIT = 20000;
   localparam RANDOM     = 16;
   localparam GROUPS     = 80;
   localparam VECTORS    = 128;
@@ -79,6 +83,8 @@ module lock_table_tb;
       flow_id[index] = flow_in_set(9'd20 + index[8:0], index[10:0]);
     for (index = RANDOM; index < FLOWS; index = index + 1)
       flow_id[index] = flow_in_set(9'd100 + (index[8:0] - RANDOM) / 6, index[10:0]);
+    for (index = STARVE; index < FLOWS; index = index + 1)
+      flow_id[index] = flow_in_set(STARVE_SET, index[10:0]);
   end
 
   // vectors: global index slice * VECTORS + k, slot 10 k + k mod 10
@@ -107,11 +113,18 @@ module lock_table_tb;
   // which requests enter stage 0
   reg        holder_valid [0:FLOWS-1];
   integer    holder       [0:FLOWS-1];
-  reg        marked       [0:FLOWS-1];
   integer    parked_head  [0:FLOWS-1];
   integer    parked_tail  [0:FLOWS-1];
   integer    parked_count [0:FLOWS-1];
   integer    next_vector  [0:4*VECTORS-1];
+  integer    passes_left  [0:4*VECTORS-1];
+
+  // With +closed_park the reference takes the earlier rule, under which a
+  // seal of a closed set parks when its flow holds a way that no retry took
+  // (one without a mark), to show that such a design starves a waiting seal.
+  reg        closed_park_rule = 1'b0;
+  reg        starve_only = 1'b0;
+  reg        marked       [0:FLOWS-1];
   integer    ways_used    [0:511];
   integer    wait_head    [0:511];
   integer    wait_tail    [0:511];
@@ -131,7 +144,7 @@ module lock_table_tb;
   integer cycle = 0;
   integer errors = 0;
   integer seals = 0, releases = 0, waits = 0, handovers = 0, retries = 0, wakes = 0, unheld = 0;
-  integer closed_parks = 0, longest_wait = 0, stays = 0;
+  integer closed_parks = 0, longest_wait = 0, stays = 0, fewest_passes_left = 1 << 30;
   integer seal_credits [0:3];
   integer release_credits;
   integer done_owed [0:3];
@@ -153,6 +166,13 @@ module lock_table_tb;
   integer    directed_vector [0:3][0:127];
   integer    directed_count  [0:3];
   integer    directed_next   [0:3];
+
+  // starvation phase: holders seal their next vector whenever they get the lock
+  reg        starving = 1'b0;
+  integer    starve_next [0:3];
+  integer    starve_waiter = -1;
+  integer    starve_joined, starve_budget;
+  integer    sv, sn;
 
   task expect_done;
     input integer vector;
@@ -191,11 +211,37 @@ module lock_table_tb;
     end
   endtask
 
+  // Every lock of the set that goes to another vector spends one pass of each
+  // waiting vector, which may pass only the vectors parked or waiting ahead
+  // of it when it joined.
+  task spend_passes;
+    input integer which;
+    input integer vector;
+    integer x, n;
+    begin
+      x = wait_head[which];
+      for (n = 0; n < wait_count[which]; n = n + 1) begin
+        if (x != vector) begin
+          passes_left[x] = passes_left[x] - 1;
+          if (passes_left[x] < fewest_passes_left)
+            fewest_passes_left = passes_left[x];
+          if (passes_left[x] == -1) begin
+            $display("ERROR: cycle %0d: waiting vector %0d passed by vector %0d beyond its wait bound", cycle, x,
+                     vector);
+            errors = errors + 1;
+          end
+        end
+        x = next_vector[x];
+      end
+    end
+  endtask
+
   task take_way;
     input integer flow;
     input integer vector;
     input         mark;
     begin
+      spend_passes(set_of(flow_id[flow]), vector);
       holder_valid[flow] = 1'b1;
       holder[flow] = vector;
       marked[flow] = mark;
@@ -210,6 +256,10 @@ module lock_table_tb;
     begin
       waits = waits + 1;
       waited[vector] = 1'b1;
+      passes_left[vector] = wait_count[which];
+      for (rm = 0; rm < FLOWS; rm = rm + 1)
+        if (set_of(flow_id[rm]) == which)
+          passes_left[vector] = passes_left[vector] + parked_count[rm];
       if (wait_count[which] == 0)
         wait_head[which] = vector;
       else
@@ -231,7 +281,7 @@ module lock_table_tb;
       end else case (dut.enter_kind)
         KIND_SEAL: begin
           seals = seals + 1;
-          if (wait_count[rset] != 0 && !(holder_valid[rf] && !marked[rf]))
+          if (wait_count[rset] != 0 && !(closed_park_rule && holder_valid[rf] && !marked[rf]))
             join_list(rset, rv);
           else if (holder_valid[rf]) begin
             if (wait_count[rset] != 0)
@@ -250,9 +300,10 @@ module lock_table_tb;
           end
           token_valid = 1'b0;
           if (holder_valid[rf] || ways_used[rset] < 4) begin
-            if (holder_valid[rf])
+            if (holder_valid[rf]) begin
+              closed_parks = closed_parks + 1;
               park(rf, rv);
-            else
+            end else
               take_way(rf, rv, 1'b1);
             wait_count[rset] = wait_count[rset] - 1;
             wait_head[rset] = next_vector[rv];
@@ -275,6 +326,7 @@ module lock_table_tb;
             if (wait_count[rset] != 0 && !due[rset] && !(token_valid && token_set == rset))
               make_due(rset);
           end else begin
+            spend_passes(rset, parked_head[rf]);
             holder[rf] = parked_head[rf];
             parked_head[rf] = next_vector[parked_head[rf]];
             parked_count[rf] = parked_count[rf] - 1;
@@ -331,7 +383,16 @@ module lock_table_tb;
               vector_state[dv] = HOLDING;
               if (waited[dv] && cycle - sealed_at[dv] > longest_wait)
                 longest_wait = cycle - sealed_at[dv];
-              if (directed)
+              if (starving && vector_flow[dv] >= STARVE && vector_flow[dv] < STARVE + 4) begin
+                // seal the flow's next vector, then release this one
+                sv = vector_flow[dv] - STARVE;
+                sn = VECTORS * sv + starve_next[sv];
+                starve_next[sv] = starve_next[sv] == 119 ? 100 : starve_next[sv] + 1;
+                vector_flow[sn] = vector_flow[dv];
+                directed_vector[sv][directed_count[sv] % 128] = sn;
+                directed_count[sv] = directed_count[sv] + 1;
+                hold_until[dv] = cycle + 40;
+              end else if (directed)
                 hold_until[dv] = 32'h7FFF_FFFF;
               else if (vector_flow[dv] == 0 || vector_flow[dv] == 6)
                 hold_until[dv] = cycle + (($random(seed) & 3) == 0 ? LONG_HOLD : 0) + ($random(seed) & 15);
@@ -408,7 +469,7 @@ module lock_table_tb;
         if (retrying)
           candidate = -1;
         else if (directed && directed_next[gs] < directed_count[gs] && seal_credits[gs] > 0) begin
-          candidate = directed_vector[gs][directed_next[gs]];
+          candidate = directed_vector[gs][directed_next[gs] % 128];
           directed_next[gs] = directed_next[gs] + 1;
           if (vector_state[candidate] != IDLE) begin
             $display("ERROR: cycle %0d: directed vector %0d is not idle", cycle, candidate);
@@ -511,9 +572,11 @@ module lock_table_tb;
 
   initial begin
     seed = 1;
+    closed_park_rule = $test$plusargs("closed_park");
+    starve_only = $test$plusargs("starve_only");
     if ($value$plusargs("seed=%d", seed))
       $display("lock_table_tb: seed %0d", seed);
-    generating = 1;
+    generating = !starve_only;
     directed = 0;
     credit_rate = 8;
     release_credits = 4;
@@ -542,6 +605,7 @@ module lock_table_tb;
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
+    if (!starve_only) begin
 
     // full rate, then slow slices, then full rate again
     repeat (6000) @(posedge clk);
@@ -610,13 +674,67 @@ module lock_table_tb;
       $display("lock_table_tb: round %0d, %0d sets due at most, %0d wakes so far", round, due_deepest, wakes);
       check_idle("a due round");
     end
+    end
+
+    // wait for the clearing sweep when the starvation phase runs alone
+    if (starve_only)
+      repeat (600) @(posedge clk);
+
+    // Four flows hold the ways of set 300, each with one vector parked, and a
+    // fifth flow's seal waits. Each holder then seals its next vector
+    // whenever it gets the lock and releases 40 cycles later, so a rule that
+    // let holders park in a closed set would keep every way held. The waiting
+    // seal must get its lock after at most the four parked vectors.
+    directed = 1;
+    for (s = 0; s < 4; s = s + 1) begin
+      directed_count[s] = 2;
+      directed_next[s] = 0;
+      starve_next[s] = 102;
+      for (k = 0; k < 2; k = k + 1) begin
+        v = VECTORS * s + 100 + k;
+        vector_flow[v] = STARVE + s;
+        directed_vector[s][k] = v;
+      end
+    end
+    repeat (300) @(posedge clk);
+    starve_waiter = 99;
+    vector_flow[starve_waiter] = STARVE + 4;
+    directed_vector[0][directed_count[0] % 128] = starve_waiter;
+    directed_count[0] = directed_count[0] + 1;
+    repeat (100) @(posedge clk);
+    starve_joined = sealed_at[starve_waiter];
+    starve_budget = passes_left[starve_waiter];
+    if (!waited[starve_waiter] || starve_budget != 4) begin
+      $display("ERROR: the starvation phase's seal did not join the wait list behind four parked vectors");
+      errors = errors + 1;
+    end
+    starving = 1;
+    for (v = 0; v < 4 * VECTORS; v = v + 1)
+      if (vector_state[v] == HOLDING)
+        hold_until[v] = cycle;
+    for (i = 0; i < STARVE_LIMIT && vector_state[starve_waiter] != HOLDING; i = i + 1)
+      @(posedge clk);
+    starving = 0;
+    if (vector_state[starve_waiter] != HOLDING) begin
+      $display("ERROR: starved, the waiting seal has no lock %0d cycles after it was sealed and was passed %0d times against a bound of %0d",
+               cycle - starve_joined, starve_budget - passes_left[starve_waiter], starve_budget);
+      errors = errors + 1;
+    end else
+      $display("lock_table_tb: starvation phase, the waiting seal got its lock after %0d cycles, passed %0d times against a bound of %0d",
+               cycle - starve_joined, starve_budget - passes_left[starve_waiter], starve_budget);
+    directed = 0;
+    for (v = 0; v < 4 * VECTORS; v = v + 1)
+      if (vector_state[v] == HOLDING)
+        hold_until[v] = cycle;
+    drain(50000);
+    check_idle("the starvation phase");
 
     if (unheld != 0) begin
       $display("ERROR: %0d releases found no lock", unheld);
       errors = errors + 1;
     end
-    if (seals < 1000 || handovers < 100 || waits < 100 || retries < 100 || stays < 100 || closed_parks < 100 ||
-        due_deepest <= 64 || due_write <= 512) begin
+    if (!starve_only && (seals < 1000 || handovers < 100 || waits < 100 || retries < 100 || stays < 100 || closed_parks < 100 ||
+        due_deepest <= 64 || due_write <= 512)) begin
       $display("ERROR: too little traffic, %0d seals, %0d handovers, %0d waits, %0d retries, %0d parks in closed sets, %0d sets due at once, %0d due pushes",
                seals, handovers, waits, retries, closed_parks, due_deepest, due_write);
       errors = errors + 1;
@@ -625,6 +743,7 @@ module lock_table_tb;
              seals, releases, waits, retries, stays, wakes, handovers, closed_parks);
     $display("lock_table_tb: longest wait %0d cycles, %0d sets due at once, %0d due pushes, deepest done queue %0d, %0d errors",
              longest_wait, due_deepest, due_write, deepest, errors);
+    $display("lock_table_tb: fewest passes left to a waiting vector %0d", fewest_passes_left);
     if (errors != 0) begin
       $display("lock_table_tb: FAIL");
       $fatal(1);
