@@ -133,6 +133,18 @@ uint32_t flow_for_slice(Bench& bench, unsigned bank, unsigned dest, unsigned sli
 
 unsigned lock_set_of(uint32_t flow) { return (flow ^ flow >> 9 ^ flow >> 18) & 0x1FF; }
 
+std::vector<FlowSpec> atomic_flows_in_one_set(Bench& bench, unsigned count) {
+  std::vector<FlowSpec> flows;
+  while (flows.size() < count) {
+    uint32_t flow = flow_in_bank(bench, 0);
+    if (!flows.empty() && lock_set_of(flow) != lock_set_of(flows[0].flow))
+      continue;
+    bench.scoreboard().define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+    flows.push_back(FlowSpec{flow, 4 + unsigned(flows.size()) % 12, 64, 1.0});
+  }
+  return flows;
+}
+
 Time latency_of(const SeenVector& vector) { return Time(vector.frame.header_ps) * kPs - vector.last_member; }
 
 uint32_t outstanding(Bench& bench, unsigned dest) {

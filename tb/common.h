@@ -39,6 +39,9 @@ eva::FlowContext make_context(eva::FlowClass flow_class, unsigned count_limit, u
 uint32_t flow_in_bank(Bench& bench, unsigned bank);
 // lock table set of a flow
 unsigned lock_set_of(uint32_t flow);
+// Atomic flows of count limit 1 in one lock table set, on destinations 4 to 15. The bank is the parity of the
+// set, so they share context bank 0.
+std::vector<FlowSpec> atomic_flows_in_one_set(Bench& bench, unsigned count);
 
 // registers, written through the host port and told to the reference model
 bool set_timeout_register(Bench& bench, unsigned timeout_class, uint16_t ticks);

@@ -689,19 +689,8 @@ static void corner_lock_set(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   Occurrences counters(bench, {102});
   const unsigned count = 8;
-  std::vector<FlowSpec> flows;
-  unsigned set = 0;
-  // The bank is the parity of the set, so the flows of one set share a bank.
-  while (flows.size() < count) {
-    unsigned dest = 4 + unsigned(flows.size()) % 12;
-    uint32_t flow = flow_in_bank(bench, 0);
-    if (flows.empty())
-      set = lock_set_of(flow);
-    else if (lock_set_of(flow) != set)
-      continue;
-    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
-    flows.push_back(FlowSpec{flow, dest, 64, 1.0});
-  }
+  std::vector<FlowSpec> flows = atomic_flows_in_one_set(bench, count);
+  unsigned set = lock_set_of(flows[0].flow);
   printf("    %u atomic flows in lock table set %u\n", count, set);
   std::set<uint32_t> members;
   for (const FlowSpec& spec : flows)
