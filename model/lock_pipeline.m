@@ -18,6 +18,7 @@ const
   TOKEN_TO_RETRY: true;
   RELEASE_DUE: true;
   RETRY_STAYS: true;
+  PASS_CHECK: true;
   DRAIN_CHECK: true;
 
 type
@@ -239,8 +240,10 @@ begin
   -- spend one pass of every other vector waiting in the set
   for u: VecT do
     if u != v & set_of(flow_of(u)) = set_of(f) & !isundefined(passes[u]) then
-      assert passes[u] > 0 "waiting vector passed more often than the wait bound allows";
-      passes[u] := passes[u] - 1;
+      if PASS_CHECK then
+        assert passes[u] > 0 "waiting vector passed more often than the wait bound allows";
+      end;
+      if passes[u] > 0 then passes[u] := passes[u] - 1; end;
     end;
   end;
   assert order_count[f] > 0 & order[f][0] = v "lock handed over out of seal order";
