@@ -391,12 +391,19 @@ in the README.
      - A busy set, once closed, never reopened: every vector of a flow holding
        a way joined the wait list and needed its own retry, one retry served
        the whole table, and a flow at one link's rate kept the set closed until
-       its slots overflowed.
+       its slots overflowed. The first fix, a mark per way under which a seal
+       whose flow held an unmarked way parked at once, let a waiting seal
+       starve while every holder kept a vector parked at each release.
      - high
-     - A mark per way in the set word. In a closed set a seal whose flow holds
-       an unmarked way parks at once. The drain rate of closed sets is stated.
-     - ``make model`` runs ``lock_wait_marks`` and ``lock_bad_closed_park``,
-       scenario ``lock_set_eight``.
+     - Fixed for the wait: every seal of a closed set joins the wait list, and
+       the marks are gone, so the holders' parked lists only drain and a
+       waiting seal is passed only by the vectors parked or waiting ahead of
+       it when it joined (lock table chapter, Wait bound). The drain rate of
+       closed sets, which again limits the holders, is stated as a limit.
+     - ``make model`` runs ``lock_wait_ways``, ``lock_bad_closed_park`` and
+       ``lock_bad_unbounded_wait`` (the marks rule, fails the pass count),
+       ``make lock-test`` with its starvation phase and the planted marks rule
+       (fails), scenarios ``lock_starve`` and ``lock_set_eight``.
    * - L9
      - The slice chapter still admitted events up to 12 of 16 lock request
        queue entries with a retry admitted on top, so a retry could overflow

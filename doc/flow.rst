@@ -74,7 +74,9 @@ Step                  Passes when
 ``refmodel-test``     the reference model's unit tests pass
 ``statistics-test``   the statistics counters lose no occurrence with every counter incremented every core
                       cycle, and the same test with 6-bit low counts fails
-``lock-test``         the lock table's Icarus testbench agrees with its reference on seeds 1 to 3
+``lock-test``         the lock table's Icarus testbench agrees with its reference on seeds 1 to 3 with no
+                      waiting vector passed beyond its wait bound, and fails its starvation case with the
+                      previous closed-set rule planted
 ``links-test``        the ingress and egress reset testbenches see the first access in the cycles of the
                       links chapter and every frame cut by a transmit reset reported as flushed
 ``records-test``      the dispatch records' Icarus testbench retires every record in its watchdog window,

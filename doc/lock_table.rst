@@ -12,8 +12,8 @@ exists exactly while its flow holds the lock.
 A seal whose flow holds no lock and whose set has no free way is never
 dropped. It waits in the set's wait list, which runs through the same link
 memory, until a way of the set frees. While a set's wait list is not empty,
-every seal of that set joins the end of the list, unless its flow took its
-way before the list began, and only the head of the list leaves it. Because
+every seal of that set joins the end of the list, whatever its flow, and only
+the head of the list leaves it. Because
 the lock table keeps no flow number for a waiting vector, it asks the
 vector's slice to send the seal again when the head can be decided. This request is a retry, and at most one retry is
 outstanding in the whole lock table.
@@ -225,33 +225,28 @@ release, nothing parked          entry freed
 release, list in use             ``done`` with handover 1 for ``head``; ``parked`` cleared if ``head`` equals ``tail``, otherwise ``head`` set to the link of ``head``
 ================================ ================================================================
 
-A set is closed while its wait list holds a vector. A seal then never takes a
-way, even when one is free, and it parks only when its flow holds a way
-without a mark. The set word keeps one mark per way. A retry that takes a way
-marks it, and the marks are cleared when the set opens. A way without a mark
-was taken while the set was open, and every seal of its flow since then has
-parked, so that flow has no vector in the wait list and its seal can park in
-seal order. Any other flow may have an earlier vector in the wait list, so its
-seal joins the list.
+A set is closed while its wait list holds a vector. Every seal of the set then
+joins the wait list, even when a way is free or its flow holds the lock. A
+seal whose flow holds the lock parks when it reaches the head and its retry
+finds the lock held. While the set is closed, the holders' parked lists
+therefore only drain, which bounds the wait (Wait bound).
 
 ================================ ================================================================
 Case, set closed                 Effect at stage 5
 ================================ ================================================================
-seal, lock held in an unmarked   as in an open set
-way
-seal, any other                  link of the wait list's ``tail`` set to the vector, ``tail`` the vector, ``stat_increment[0]``
+seal                             link of the wait list's ``tail`` set to the vector, ``tail`` the vector, ``stat_increment[0]``
 release, no entry                ``stat_increment[1]``
 release, list in use             as in an open set
 release, nothing parked          entry freed; the set is made due unless it is due already or the token is with its head
 wake                             ``done`` with retry 1 for the wait list's ``head``, ``due`` cleared, the token kept for that vector
 retry, flow holds the lock       parks behind its flow as a seal would, and leaves the wait list
-retry, no lock, free way         new entry in the lowest free way, which is marked, ``done`` with both bits 0, and leaves the wait list
+retry, no lock, free way         new entry in the lowest free way, ``done`` with both bits 0, and leaves the wait list
 retry, no lock, no free way      stays the head of the wait list
 ================================ ================================================================
 
 A retry frees the token in every case. A retry that leaves the wait list sets
 the list's ``head`` to its link, or empties the list if it was also the
-``tail``, which opens the set and clears its marks. When the list is not empty afterwards, the set
+``tail``, which opens the set. When the list is not empty afterwards, the set
 is made due, because its new head may belong to a flow that holds the lock.
 Making a set due writes its ``due`` bit and pushes the set into the due queue
 at stage 6. At most one request per cycle does so, and a set is in the due
@@ -275,10 +270,9 @@ The lock passes in seal order because three rules hold together:
 * Every vector of a flow that is sealed and does not yet hold the lock is in
   the flow's parked list or in the wait list of the flow's set, and the
   vectors in the parked list are all older than those in the wait list.
-* While the wait list of a set is not empty, no seal of that set takes a way,
-  and a seal parks only when its flow holds a way without a mark, which means
-  that the flow has no vector in the wait list. Both lists therefore keep
-  seal order.
+* While the wait list of a set is not empty, every seal of that set joins it,
+  so no seal takes a way or parks. The wait list keeps seal order, and a
+  vector enters a parked list only from the head of the wait list.
 * Only the head of a wait list leaves it. It parks at the tail of its flow's
   list, behind older vectors only, or it takes a way when its flow holds no
   lock, in which case its flow has no parked list and no older vector of the
@@ -302,21 +296,19 @@ With eight flows of one set each sealing one vector, the first four take the
 ways and the other four wait in seal order. Each release of a holder with
 nothing parked lets the head of the wait list take the freed way, the set is
 made due again, and the next head, whose flow holds no lock, stays at the
-head until the next way frees. A further vector of one of the first four
-flows, sealed while the set is closed, parks behind its flow at once. A
-further vector of a flow that took its way by a retry joins the wait list and
-parks when it reaches the head.
+head until the next way frees. A further vector of any of the eight flows,
+sealed while the set is closed, joins the wait list and parks behind its flow
+when it reaches the head.
 
 Closed sets pass waiting vectors only through retries, one per round trip
 ``R`` plus the cycle of the next wake request, shared by every closed set of
 the table. With ``R`` of 26 cycles at the core clock of 93.75 MHz, all closed
-sets together pass at most 3.5 M vectors/s. A flow that held its way before
-its set closed is not limited by this, because its seals park at once. A flow
-that has no lock, or took its way by a retry, sends every seal through the
-wait list while the set stays closed, so it gets at most that rate, and if it
-seals faster its vectors gather in the wait list and keep the set closed until
-its rate drops. They are not lost, but they hold slots of their slice, whose
-destination cap then drops new events.
+sets together pass at most 3.5 M vectors/s. Every flow of a closed set, the
+holders included, sends every seal through the wait list while the set stays
+closed, so it gets at most that rate. If its flows seal faster, their vectors
+gather in the wait list and keep the set closed until the rate drops. They
+are not lost, but they hold slots of their slice, whose destination cap then
+drops new events.
 
 A core reset restarts the lock table and the slices together. The token, the
 due queue and every buffer are emptied, and the clearing sweep writes every
@@ -349,12 +341,14 @@ The token may just have left with a wake request of another set, whose retry
 must be decided first, so the retry of the set's head is decided within
 ``513 R`` of the set becoming due.
 
-Take a seal that joins a wait list behind ``k`` waiting vectors, while the
-four flows of its set have ``p`` vectors parked in all. After it has joined,
-no vector takes a way of the set unless it was ahead of it in the wait list,
-and only the holders of unmarked ways can park more vectors. Let ``p`` count
-every vector that the holders park until the seal takes its lock or parks.
-Then at most ``4 + p + k`` vectors are ahead of it. Until the seal takes its
+Take a seal that joins a wait list behind ``k`` waiting vectors, while ``p``
+vectors are parked behind the four holders of its set. After it has joined,
+every later seal of the set joins the list behind it. A vector therefore
+enters a parked list of the set, or takes a way of it, only from the ``k``
+vectors ahead of the seal, and each of them does so once. Besides the four
+holders, at most ``p + k`` vectors get a lock of the set before the seal takes
+its lock or parks, each of them once, so at most ``4 + p + k`` vectors are
+ahead of it, whatever the holders seal meanwhile. Until the seal takes its
 lock or parks, either one of them holds a lock, or the set is due, or the
 token is with the set's head. Each vector of the wait list gets at most two
 retries, one when it becomes the head and one after a way frees, and the
@@ -365,14 +359,26 @@ the bound that the specification gives (Latency). With ``R`` of 26 cycles one
 retry takes at most 142 µs when all 512 sets are due, and 0.28 µs when its set
 is the only one. With the loaded ``R`` of 178 cycles it takes at most 0.97 ms.
 
-Because the holders of unmarked ways keep parking, ``p`` is bounded only while
-one of them releases its way with nothing parked. A flow waits for a way as
-long as every flow holding a way of its set keeps at least one vector parked
-at each of its releases. This is a limit of the design (the specification,
-Latency). It was preferred to sending every seal of a closed set through the
-wait list, which bounds ``p`` but limits the holders themselves to the drain
-rate above, so that a flow sealing at one link's rate lost its way and its
-events were dropped at the slot cap.
+The count ``p + k`` is fixed when the seal joins, because the holders' parked
+lists only drain while the set is closed. The model and the unit testbench
+check it as a count of passes: each lock of the set that goes to another
+vector while a vector waits spends one of that vector's ``p + k`` passes, and
+a run fails when a lock goes to another vector after the waiting one has none
+left.
+
+The price is the drain rate above, which now limits the holders too and is
+shared by all closed sets. Busy flows that seal into closed sets faster than
+that keep their sets closed, and their slots can fill until the destination
+cap drops their events. The previous rule let a seal park at once
+when its flow held a way taken while the set was open, which the set word
+recorded with a mark per way. That kept the holders at full rate, but a
+holder that kept a vector parked at each of its releases never freed its way,
+so a waiting seal could wait without bound, and the marks were removed with
+that rule. The lock table could park such a seal itself when it reaches the
+head, without a retry through its slice, if the waiting vector's link word
+kept the way of its flow (the link blocks have five spare bits). That would
+lift the drain rate for holders, but the link read that the wake request
+would need in stage 3 has not been worked out.
 
 Memories
 --------
@@ -487,6 +493,8 @@ five stages, ports into stage 0       110.3 MHz  2,148        895    8
 five stages, registered interfaces    111.9 MHz  2,043        1,206  8
 seven stages, credit interfaces       139.2 MHz  2,325        1,362  7
 four ways, wait lists, retry register 115.4 MHz  4,223        2,030  10
+the same, release 1.1 candidate       113.8 MHz  4,233        2,030  10
+every closed-set seal waits, no marks 125.4 MHz  4,152        1,994  10
 ===================================== ========== ============ ====== ========
 
 The first line is commit 0e22992, the second commit 8afd358 and the third
@@ -504,6 +512,16 @@ further change that kept the room of all slices in a register of its own gave
 design runs the core at 93.75 MHz. The four-way table has about 1,900 more
 logic cells than the two-way table, for the two extra ways, the set state in
 the decision history and the due queue.
+
+The fifth line is commit d1ac4e5 and the sixth commit d0cc16f. Dropping the
+marks removes the mark lookup from the closed-set seal decision and the marks
+from the decision history, 81 logic cells and 36 flip-flops. The worst path
+of neither build is in that decision, though: commit d1ac4e5 is limited by a
+done queue count through the choice of a seal into the set block address
+(2.01 ns logic, 6.78 ns routing) and commit d0cc16f by a done queue count
+through the seal buffer of slice 1 into the clock enable of its count
+(1.65 ns logic, 6.32 ns routing). Most of the gain is therefore placement.
+With seed 2 the two commits reach 116.0 and 121.7 MHz.
 
 The worst path of the two-way table ran from a done queue count through the
 room of its slice and the choice of a seal into the way block address
@@ -526,12 +544,26 @@ one set, so all 2,048 atomic vectors hold their locks at once and
 two in each slice. On commit ad7461c and seed 1, four seals of the first round
 join the wait list and get four retry decisions, and in all 12 seals wait and
 12 retries pass through the slices, so the lock table takes 36 seals for 24
-vectors.
+vectors. On commit 2311e09 the second vectors of the holders also join the
+wait list while the set is closed, so 16 seals wait, 18 retries pass and the
+lock table takes 42 seals.
 Every vector leaves in seal order with one lock release. The reference model
 leaves a vector out of the 2 µs check when four other atomic flows of its set
 held or awaited their locks during its wait (the reference model chapter), and
 it leaves out 14 of the 24 vectors here. The scenario is simpler than first
 planned: it does not release the holders in the reverse of their seal order.
+
+``lock_starve`` (the verification chapter) is the starvation case through
+the pins. Four holders of one set each have one vector parked when a fifth
+flow's seal starts the wait list, so its bound is the four holders and four
+parked vectors. The holders then seal every 2 µs while each vector holds its
+lock for more than 4 µs. On commit 2311e09 and seed 1 the waiting vector
+leaves 9.080 µs after its event, passed by 4 holder vectors, while the
+holders go on sealing until 31 µs. With the RTL of the previous rule
+(``tests/cases/lock_closed_park_fault.patch`` applied to a copy, built with
+``make tb TB_BUILD=build/tb_old TB_RTL=...``) it fails: the vector leaves
+83.928 µs after its event, passed by all 64 holder vectors, after the holders
+stopped.
 
 Unit testbench
 --------------
@@ -546,39 +578,62 @@ answers a retry like a slice, after a random delay of 10 to 40 cycles, ahead
 of any seal of that slice. It returns decision credits at full rate, then in
 bursts with long pauses, then to one sealing slice at a time, and drains.
 Then four rounds fill the four ways of 80 sets (100 to 179), seal two more
-flows in each and a second vector of a holder in 32 of them, which parks in
-the closed set, release the first holder of every set, so that 80 sets are
+flows in each and a second vector of a holder in 32 of them, which joins the
+wait list of the closed set, release the first holder of every set, so that 80 sets are
 due at once and the second waiting flow of each finds its set full again, and
 then release every holder. Over the rounds the due queue of 512 entries
-wraps.
+wraps. Last comes the starvation case. Four flows of set 300 take its ways
+and park one vector each, and a fifth flow's seal finds the set full. Each
+holder then seals its next vector whenever it gets the lock and releases 40
+cycles later, so under the previous rule every holder would have a vector
+parked at each release. The waiting seal must get its lock within 20,000
+cycles.
 
 The testbench applies each request to a reference in the order in which it
 enters stage 0 and compares every ``done`` with the reference, slice by
 slice. The reference keeps each flow's holder and parked list, each set's
-holders, marks and wait list, the due queue and the token by the decision
-tables above, and it checks that every wake request takes the set at the head
+holders and wait list, the due queue and the token by the decision tables
+above, and it checks that every wake request takes the set at the head
 of its due queue and every retry is the token's vector at the head of its
-wait list. A run fails on any mismatch, on a decision that has not arrived
+wait list. It also counts the passes of every waiting vector (Wait bound),
+starting at the vectors parked in its set and waiting ahead of it when it
+joins. A run fails on any mismatch, on a lock that goes to another vector of
+the set after a waiting vector has no pass left, on a decision that has not arrived
 2,000 cycles after its request entered, on a done queue above 16 entries, on a
 closed set with a free way that is neither due nor has the token while the
 pipeline is empty, on anything left after a drain (a vector not idle, a flow
 holding a lock, a set closed or used, the token or the due queue in use), or
 with fewer than 1,000 seals, 100 hand-overs, 100 waits, 100 retries, 100
-retries that leave the vector waiting, 100 seals parked in a closed set, 65
-sets due at once or 513 due pushes. It stops after 50 errors. The checks of the lock table itself stop
+retries that leave the vector waiting, 100 parks in a closed set (which now
+come only from retries), 65 sets due at once or 513 due pushes. It stops after 50 errors. The checks of the lock table itself stop
 the run on a second retry, a retry that is not the token's or a wake that
 finds no wait list, and on a read collision whose data is used.
 
-On commit 823888b the three seeds pass:
+On commit d0cc16f the three seeds pass:
 
-==== ======= ======= ======= =========== ============ ============= ============ ===========
-Seed Seals   Waits   Retries Hand-overs  Parks in a   Sets due at   Longest wait Deepest done
-                                         closed set   once          (cycles)     queue
-==== ======= ======= ======= =========== ============ ============= ============ ===========
-1    4,308   1,614   1,934   970         221          80            35,438       5
-2    4,035   1,660   1,980   788         135          80            32,019       2
-3    4,172   1,601   1,921   848         225          80            31,790       4
-==== ======= ======= ======= =========== ============ ============= ============ ===========
+==== ======= ======= ======= =========== ============ ============= ============ ============ =============
+Seed Seals   Waits   Retries Hand-overs  Parks in a   Sets due at   Longest wait Deepest done Starvation
+                                         closed set   once          (cycles)     queue        case (cycles)
+==== ======= ======= ======= =========== ============ ============= ============ ============ =============
+1    4,201   1,795   2,115   739         127          80            37,112       3            207
+2    4,142   1,784   2,104   756         153          80            31,504       4            197
+3    4,219   1,775   2,095   840         170          80            34,060       4            205
+==== ======= ======= ======= =========== ============ ============= ============ ============ =============
+
+In the starvation case the waiting seal is passed by the four parked vectors,
+exactly its bound, and gets its lock about 200 cycles after its seal. Some
+waiting vector of each seed reaches its last pass. On commit 823888b, under
+the previous rule, seed 1 had 4,308 seals, 1,614 waits and 221 parks in a
+closed set.
+
+``make lock-test`` ends with ``lock-starve-planted``, which applies
+``tests/cases/lock_closed_park_fault.patch`` (the RTL of the previous rule,
+with the marks) to a copy and runs only the starvation case on seed 1, with
+the reference on the previous rule (``+closed_park +starve_only``), so that
+every decision matches and only the wait checks can fail. It must fail. On
+commit d0cc16f the waiting vector is passed beyond its bound at cycle 1,059,
+and 20,099 cycles after its seal it has been passed 1,540 times and still
+has no lock.
 
 In every seed 320 retries leave their vector waiting, all in the due rounds.
 The longest waits come from the flows that hold their locks for 2,000 cycles.
@@ -633,8 +688,8 @@ request or none enters stage 0: a seal, a release, a wake request or a retry.
 In each cycle stage 5 decides on the registers as they stood at the start of
 the cycle, the reads happen before the cycle's writes, stage 6 writes, and
 the history and stages shift. The model holds every table of the design: the
-ways and the set word of each set (marks, ``waiting``, ``due``, the wait
-list's ``head`` and ``tail``), the link memory that parked lists and wait
+ways and the set word of each set (``waiting``, ``due``, the wait list's
+``head`` and ``tail``), the link memory that parked lists and wait
 lists share, the due queue and the retry token. Every decision carries the
 state of its flow and of its set, each with the link of its list's head where
 it knows it, and stages 4 and 5 take both states from D2 to D6 and from D1.
@@ -660,11 +715,12 @@ Constant           Design Meaning
 ``WAIT_LINK``      true   a retry uses the wait list link that the set state carries
 ``GUARD_READ``     true   ways written in the window are never taken from the read
 ``STALL``          true   a release waits while a release of its flow is in stages 1 to 6
-``CLOSED_PARK``    1      in a closed set a seal parks when its flow holds an unmarked way (1), never (0) or whenever its flow holds a way (2)
+``CLOSED_PARK``    0      in a closed set a seal never parks (0), parks when its flow holds a way without a mark (1, the previous rule) or whenever its flow holds a way (2)
 ``TOKEN_SET``      true   a freed way makes its closed set due unless the token is held for that set, not whenever the token is out
 ``TOKEN_TO_RETRY`` true   the token is freed at the retry's decision, not at the wake request's
 ``RELEASE_DUE``    true   a freed way makes its closed set due
 ``RETRY_STAYS``    true   a retry without a way stays the head, instead of going to the tail
+``PASS_CHECK``     true   the passes of waiting vectors are checked
 ``DRAIN_CHECK``           the liveness properties are checked
 ================== ====== ====================================================================================================================
 
@@ -676,8 +732,8 @@ the RTL must do the same:
   the set with the token's set, not the set's head with the token's vector,
   because from the wake request's entry to its decision the token names no
   vector, and a vector left over from an earlier retry could match.
-* A mark stays set when its way is freed and is cleared only when the set
-  opens. No decision reads the mark of a free way.
+* Marks exist only for the previous rule (``CLOSED_PARK`` 1). A retry that
+  takes a way marks it, and the marks are cleared when the set opens.
 * A retry enters in any cycle after its wake request was decided, and any
   request may enter in any cycle. This covers every round trip through a
   slice and every order that the priority of stage 0 allows.
@@ -694,6 +750,7 @@ every decision      at most one vector of a flow holds the lock, and the lock pa
 every decision      a vector parks or takes a way only when every older vector of its flow holds the lock or is parked, which is seal order across the wait list
 every decision      a retry is the token's vector and the head of its wait list, its set is not due, and a wake request finds a waiting vector at the head
 every decision      no waiting vector gets a third retry
+every decision      a lock of a set goes to another vector only while every vector waiting in the set has a pass left, and spends one; a vector starts with one pass for each vector parked in its set or waiting ahead of it when it joins
 every decision      a release finds a lock, and the due queue never holds a set twice or overflows
 every state         at most one holder per flow, and at most one entry per flow
 empty pipeline      no seal is dropped: every vector is idle, holding, parked, waiting or has its retry sent
@@ -706,9 +763,10 @@ liveness            from every state each waiting vector can take its lock or pa
 =================== ============================================================================
 
 Liveness here means that a state with the property can be reached from every
-state. It does not mean that every schedule reaches one, so the model cannot
-show the unbounded wait of a seal whose set's holders keep parking (Wait
-bound). A release may enter in the cycle after its vector got the lock, which
+state. It does not mean that every schedule reaches one. The wait bound is
+therefore checked as the count of passes above, which holds on every
+schedule, and ``lock_bad_unbounded_wait`` shows that the previous rule breaks
+it. A release may enter in the cycle after its vector got the lock, which
 is sooner than the arbiter can send one.
 
 The model leaves out the interface registers and buffers, the retry register,
@@ -716,9 +774,10 @@ the priority and round-robin of stage 0 (any order is possible), the done
 queues and the room rule, the slices and their lock request queues, and the
 hashing of flows into sets. A release enters only while a vector of its flow
 holds the lock. The due queue holds ``SETS`` entries, so it never wraps. The
-liveness properties are left out of ``lock_wait_marks`` and
+liveness properties are left out of ``lock_wait_ways`` and
 ``lock_wait_two_sets``, because their proof does not finish in five minutes
-(``lock_wait_two_sets`` with them was stopped at 300 s), and of the planted
+(``lock_wait_two_sets`` with them was stopped at 300 s, again on one thread
+with the model of commit 22f0ce9), and of the planted
 faults, which fail on a safety check first. The planted fault of
 ``lock_bad_due`` was also run once with the check of closed sets removed, to
 see the liveness property fail (see below). The release stall still acts in
@@ -731,53 +790,62 @@ part of the design, so the model no longer contains them, and the
 configurations ``lock_five_stage`` and ``lock_five_bad_forward`` were
 removed. The other configurations keep their names, and their seals now wait
 where they were dropped. ``lock_wait_drain`` is the smallest case in which seals
-wait. ``lock_seven_stage`` adds the flow whose three vectors wait behind
-another flow, where a seal of a flow that holds a marked way must join the
-list. ``lock_wait_two_sets`` is the smallest case with two closed sets, one of
+wait, and also the smallest in which the holder of the way could keep a
+vector parked at each release while the other flow waits.
+``lock_seven_stage`` adds the flow whose three vectors wait behind another
+flow. ``lock_wait_ways`` (formerly ``lock_wait_marks``) has two ways and
+three flows, so a flow that holds a way and one that took its way by a retry
+seal into the same closed set. ``lock_wait_two_sets`` is the smallest case with two closed sets, one of
 which frees a way while the other's head has the token.
 
 Run a configuration with ``make build/model/<name>.ok``, or all of them with
 ``make model``. The configurations are lines of ``model/configurations.txt``.
 
-====================== ============================================== ======== ========== ===== ===========================================
-Configuration          Settings                                       Expected States     Time  Result
-====================== ============================================== ======== ========== ===== ===========================================
-lock_wait_drain        1 way, 2 flows of 2 and 1 vectors, liveness    pass     101,923    5 s   pass
-lock_seven_stage       1 way, 2 flows of 3 and 1 vectors, liveness    pass     1,759,370  166 s pass
-lock_seven_stage_drain 1 way, 1 flow of 3 vectors, liveness           pass     12,556     1 s   pass
-lock_seven_stage_long  1 way, 1 flow of 4 vectors, liveness           pass     140,757    14 s  pass
-lock_seven_stage_ways  2 ways, 3 flows of 1 vector, liveness          pass     917,252    53 s  pass
-lock_wait_marks        2 ways, 3 flows of 2, 1 and 1 vectors          pass     18,188,070 195 s pass
-lock_wait_two_sets     2 sets of 1 way, 2 flows of 1 vector in each   pass     4,885,352  50 s  pass
-lock_bad_forward       forwarding off                                 fail     381        0 s   undefined entry read used
-lock_bad_history       history of 5                                   fail     353        0 s   undefined entry read used
-lock_bad_head_link     2 flows of 3 and 1 vectors, carried parked     fail     3,379      0 s   undefined parked link used
-                       link ignored
-lock_bad_read_guard    written ways taken from reads                  fail     488        0 s   undefined entry read used
-lock_bad_long_link     1 flow of 4 vectors, carried link dropped      fail     5,753      0 s   undefined parked link used
-                       behind a longer list
-lock_bad_wait_link     carried wait list link ignored                 fail     11,875     0 s   undefined wait list link used
-lock_bad_closed_park   2 flows of 3 and 1 vectors, a seal parks in a  fail     466,693    3 s   vector parked ahead of an older waiting
-                       closed set whenever its flow holds a way                                 vector of its flow
-lock_bad_retry_order   a retry without a way goes to the tail         fail     66,071     0 s   vector took a way ahead of an older waiting
-                                                                                                vector of its flow
-lock_bad_token_busy    2 sets as lock_wait_two_sets, a freed way      fail     409,115    4 s   closed set with a free way neither due nor
-                       makes its set due only while no token is out                             with its head's retry
-lock_bad_early_token   token freed at the wake request's decision     fail     59,580     0 s   retry decided while its set is due
-lock_bad_due           a freed way never makes its closed set due,    fail     1,026      0 s   closed set with a free way neither due nor
-                       liveness                                                                 with its head's retry
-====================== ============================================== ======== ========== ===== ===========================================
+======================= ============================================== ======== ========== ===== ===========================================
+Configuration           Settings                                       Expected States     Time  Result
+======================= ============================================== ======== ========== ===== ===========================================
+lock_wait_drain         1 way, 2 flows of 2 and 1 vectors, liveness    pass     87,648     3 s   pass
+lock_seven_stage        1 way, 2 flows of 3 and 1 vectors, liveness    pass     1,546,626  145 s pass
+lock_seven_stage_drain  1 way, 1 flow of 3 vectors, liveness           pass     12,556     1 s   pass
+lock_seven_stage_long   1 way, 1 flow of 4 vectors, liveness           pass     140,757    18 s  pass
+lock_seven_stage_ways   2 ways, 3 flows of 1 vector, liveness          pass     328,625    20 s  pass
+lock_wait_ways          2 ways, 3 flows of 2, 1 and 1 vectors          pass     6,746,914  85 s  pass
+lock_wait_two_sets      2 sets of 1 way, 2 flows of 1 vector in each   pass     3,783,616  44 s  pass
+lock_bad_forward        forwarding off                                 fail     167        0 s   two vectors of one atomic flow hold the lock
+lock_bad_history        history of 5                                   fail     130        0 s   undefined entry read used
+lock_bad_head_link      2 flows of 3 and 1 vectors, carried parked     fail     35,112     0 s   parked list read for another head
+                        link ignored
+lock_bad_read_guard     written ways taken from reads                  fail     1,644      0 s   undefined entry read used
+lock_bad_long_link      1 flow of 4 vectors, carried link dropped      fail     3,858      0 s   undefined parked link used
+                        behind a longer list
+lock_bad_wait_link      carried wait list link ignored                 fail     20,701     0 s   undefined wait list link used
+lock_bad_closed_park    2 flows of 3 and 1 vectors, a seal parks in a  fail     493,128    3 s   vector parked ahead of an older waiting
+                        closed set whenever its flow holds a way,                                vector of its flow
+                        passes not checked
+lock_bad_unbounded_wait a seal parks in a closed set when its flow     fail     232        0 s   waiting vector passed more often than the
+                        holds a way without a mark (previous rule)                                wait bound allows
+lock_bad_retry_order    a retry without a way goes to the tail         fail     67,290     1 s   vector took a way ahead of an older waiting
+                                                                                                 vector of its flow
+lock_bad_token_busy     2 sets as lock_wait_two_sets, a freed way      fail     12,920     0 s   closed set with a free way neither due nor
+                        makes its set due only while no token is out                             with its head's retry
+lock_bad_early_token    token freed at the wake request's decision     fail     39,132     0 s   retry decided while its set is due
+lock_bad_due            a freed way never makes its closed set due,    fail     498        0 s   closed set with a free way neither due nor
+                        liveness                                                                 with its head's retry
+======================= ============================================== ======== ========== ===== ===========================================
 
 Unless its settings say otherwise, a configuration has one set of one way
 and two flows of 2 and 1 vectors, and it checks the liveness properties only
 where the settings say so. The figures come from
 ``make build/model/<name>.ok MODEL_THREADS=3`` with the model of commit
-a5bfb58, each configuration on three threads. ``lock_wait_drain``,
-``lock_wait_marks`` and ``lock_wait_two_sets`` were run again after they got
-their names and gave the same state counts. With three threads the state count of a
-failing configuration changes from run to run, because the threads reach the
-error in a different order. ``make model`` was not run as a whole for this
-change.
+67b393e, each configuration on three threads. With three threads the state count and
+the first error of a failing configuration change from run to run, because
+the threads reach an error in a different order (``lock_bad_forward`` and
+``lock_bad_head_link`` gave the errors of the earlier table in a run of
+commit 22f0ce9). Every ``lock_*`` configuration was run, the others of
+``make model`` were not. Under the new rule the passing configurations have
+fewer states than with the marks (101,923, 1,759,370, 917,252, 18,188,070
+and 4,885,352 on commit a5bfb58), because a seal in a closed set no longer
+parks.
 
 ``lock_bad_token_busy`` fails in this order. Flow 1 takes the way of set 1
 and flow 0 that of set 0. A seal of flow 3 finds set 1 full and starts its
@@ -795,4 +863,4 @@ with ``--deadlock-detection off``: both properties are violated after 13,138
 states. With deadlock detection on, as in every configuration, the same copy
 stops at a state that no rule leaves. ``lock_seven_stage`` with ``STALL``
 false (``scripts/run_model.sh`` with ``STALL=false DRAIN_CHECK=false``, 17 s
-on three threads) passes with 1,811,186 states instead of 1,759,370.
+on three threads) passes with 1,597,980 states instead of 1,546,626.

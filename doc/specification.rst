@@ -468,24 +468,22 @@ can leave after 2.27 µs. A vector whose
 flow holds no lock but whose seal joins a lock table wait list, because four
 other flows hold the ways of its set or because an earlier seal already waits
 there, waits for a way (Capacity gives how often) and misses 2 µs, which is a
-known limit. The same holds for a vector of a flow that took its way by a
-retry, while its set is still closed. The testbench applies the 2 µs bound to
+known limit. The same holds for every vector sealed while its set is closed,
+whether its flow holds a way or not. The testbench applies the 2 µs bound to
 atomic vectors whose flow held no lock and whose set did not have four other
 flows holding or awaiting locks during the wait, and reports the others apart
 (the reference model chapter).
 
-A seal that waits for a way behind ``k`` waiting vectors of its set, while
-the four flows holding the set's ways park ``p`` vectors in all until it takes
-its lock, takes its lock or parks within ``(4 + p + k) H + 2 (k + 1) x 513 R``.
+A seal that joins the wait list of its set behind ``k`` waiting vectors,
+while ``p`` vectors are parked behind the four flows holding the set's ways,
+takes its lock or parks within ``(4 + p + k) H + 2 (k + 1) x 513 R``.
 ``H`` is the longest time that one vector holds its flow's lock, its queue
 wait and at most the watchdog time, and ``R`` is the round trip of a retry
 through the vector's slice, 20 to 26 core cycles without other traffic and at
 most 178 under load while no hand-over ahead of it in its slice is held back
-by timeouts. The holders keep parking while the set is closed, so ``p`` is
-bounded only while one of them releases with nothing parked, and a flow waits
-for a way as long as every holder of its set keeps a vector parked at each
-release. This is a known limit. The lock table chapter (Wait bound) derives
-the bound.
+by timeouts. Every later seal of the set, the holders' included, joins the
+list behind it, so ``p`` and ``k`` are fixed when it joins. The lock table
+chapter (Wait bound) derives the bound.
 
 Capacity
 --------
@@ -538,8 +536,8 @@ Active atomic flows (``n``)          Seal waits
 ==================================== ===============
 
 Once a seal waits, its set is closed, and every later seal of the set waits
-too, except those of the flows that took their ways before the set closed,
-which park behind their own vectors as before. The set stays closed until its
+too, including those of the flows that hold its ways, which park behind their
+own vectors when they reach the head of the list. The set stays closed until its
 wait list is empty. That takes at least until one of its holders releases
 with nothing parked, plus one retry round trip (``R`` of Latency) for each
 waiting vector, and it lasts longer while seals keep joining the list. Every

@@ -441,8 +441,8 @@ Some rows of the design review name a scenario by another name. The row of
 ``drift_skew`` is covered by ``drift``, whose links keep the per-pair skew and
 insertion delay drawn for the shared start.
 
-The scenarios below load every outstanding record and the lock table. All
-three are in the ``ci`` suite.
+The scenarios below load every outstanding record and the lock table. All of
+them are in the ``ci`` suite.
 
 ========================== =========================================================================================
 Scenario                   Stimulus and checks
@@ -467,6 +467,14 @@ lock_set_eight             Eight atomic flows of lock table set 77, two in each 
                            with one matched release and one lock release, ``COUNTER[102]`` and the retry decisions
                            at the lock table must each rise by at least 4 in the first round, with no unmatched
                            release, no release for a flow without a lock and no record left
+lock_starve                Five atomic flows of one lock table set, count limit 1. Four take the ways with their
+                           releases held and park one vector each, then the fifth flow's seal must be the only one
+                           to join the wait list (``COUNTER[102]``). The releases then go, the workers answer after
+                           4 µs and each holder sends an event every 2 µs for 30 µs, so a holder always has a newer
+                           vector sealed when it releases. The fifth flow's vector must leave before the holders'
+                           last event, and at most 8 holder vectors (the four holders, the four parked vectors and
+                           an empty wait list ahead, lock table chapter, Wait bound) may leave between its event
+                           and its header. Every vector must be delivered
 lock_flow_zero_after_reset A core reset through ``RESET``, then as the first traffic atomic flows ``0x00000`` and
                            ``0x00201`` (lock table set 0) and ``0x00001`` and ``0x00200`` (set 1), one in each slice
                            so that the first seal of every slice is theirs, and four other atomic flows. In two rounds
@@ -1038,7 +1046,9 @@ the 41 ``ci`` scenarios pass and the 3 that fail are those still listed.
 ``release_storm_atomic`` passes and has left the list. On commit ad7461c, which
 adds ``lock_set_eight``, 39 of 42 pass with the same 3 listed failures. The
 ``full`` scenarios have not been run on either commit, nor has line coverage
-been measured.
+been measured. On commit 2311e09, which sends every seal of a closed lock
+table set through its wait list and adds ``lock_starve``, 44 of the 53 ``ci``
+scenarios pass and the 9 that fail are those listed.
 
 ======================== ============================================================================================
 Scenario                 Outcome
@@ -1056,7 +1066,8 @@ slice_case_22            passes. The middle key's sealing event came three slots
 corner_atomic_requests   fails (known). Not reached: the longest seal to decision at the lock table is 7 cycles (no request ahead), the worst latency behind a full frame 1.963 µs
 corner_atomic_storm      fails (known). Not reached: 0.50 requests per cycle at the lock table in the storm, the longest seal to decision 8 cycles, the worst latency behind a full frame 1.705 µs
 corner_count_share       passes with the slot order that gives events position 1 ahead of timeouts (``make test``, seed 1, commit c00f4e9). Slice 0 takes 0.357 of the messages while timeouts seal at one per 3.86 cycles, and the 7 count-sealed vectors of slice 0 behind at most one frame leave within 0.994 µs of their last member. With the slot order before, it failed at 0.380 of the messages, timeouts at one per 2.79 cycles and 2.405 to 3.148 µs
-corner_lock_set          fails (known). With four ways 4 of the 8 flows of one set hold their locks at once and the other 4 seals join the set's wait list (8 joins in two rounds), every vector is delivered (commit 60135c7)
+corner_lock_set          fails (known). With four ways 4 of the 8 flows of one set hold their locks at once and the other 4 seals join the set's wait list (8 joins in two rounds), every vector is delivered (commit 60135c7). On commit 2311e09 a holder's second vector also joins while the set is closed, 9 joins in all
+lock_starve              passes on commit 2311e09. The waiting vector leaves 9.080 µs after its event, passed by 4 holder vectors against its bound of 8, while the holders seal until 31 µs. With the RTL of the previous rule it fails, passed by 64 vectors and leaving at 83.928 µs
 full_rate_timeouts       passes. 62.510 M messages/s accepted over 210.4 µs with no FIFO or slice drop, the 4,096 keys opened in 68.0 µs and timed out with their deadlines over 68.1 µs. Behind at most one older frame 110 count seals (worst 1.388 µs) and 32 timeout seals (worst 0.833 µs), all other vectors of the run behind two or more
 release_storm_atomic     passes on commit 0d6ef7c with the four-way lock table. All 2,048 atomic vectors hold their locks at once, no seal joins a wait list, and the 2,048 releases match in 33.1 µs
 capacity                 passes. All 4,096 timeout seals are within the bound

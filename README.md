@@ -95,7 +95,7 @@ RTL yet.
 | Lock table room | 2,048 locks in 512 sets of four ways, and a seal whose set is full waits in the set's list instead of being dropped: `release_storm_atomic` holds 2,048 atomic vectors at once, `lock_set_eight` sends 12 seals through the wait list | `make test`, seed 1, commit 60135c7 |
 | Read during write | no block RAM read meets a write of its word while its data is used, checked in every scenario; the planted collision stops `back_to_back_key` | `make test`, `make read-collision-test`, commit 60135c7 |
 | Reference model numbering | the model numbers every flow's events in steering order; a planted numbering fault fails `smoke` | `make refmodel-fault`, commit 8b680c3 |
-| Testbench, CI suite | 43 of 52 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit d9f3ea9 |
+| Testbench, CI suite | 44 of 53 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit 2311e09 (43 of 52 on commit d9f3ea9) |
 | Full rate | 62.503 M messages/s for 10 ms (52.628 M events and 9.875 M releases) with 96 flows, and 62.503 M/s with one flow at a link's rate beside full-rate links, no FIFO drop; `full_rate_timeouts` keeps 62.510 M/s through the 4,096-key timeout burst of `capacity` | `make test-full`, seed 1, commit 0e89a9f |
 | Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit 0e89a9f |
 | 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit 0e89a9f |
@@ -116,13 +116,13 @@ RTL yet.
 | Item | Best figure | Target |
 |---|---|---|
 | Slice out of context | 111.9 MHz on commit d9f3ea9, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
-| Lock table out of context | 113.8 MHz on commit d9f3ea9 (115.4 MHz on its branch) | 125 MHz |
+| Lock table out of context | 125.4 MHz at seed 1 but 121.7 MHz at seed 2 on commit d0cc16f; 113.8 MHz on commit d9f3ea9 | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
 | 2 µs, count seals while a slice takes more than 0.225 of the messages at the worst mix | 2.026 to 2.172 µs (`slice_stall_events`), 2.10 to 2.34 µs (`lock_path_storm`) | 2 µs |
 | 2 µs, vectors around the slice spacing | 2.022 to 2.117 µs (`corner_timeout_spacing`) | 2 µs |
 | 2 µs, two consecutive ticks of eight openings | 1.953 µs at seed 1, 2.028 and 2.039 µs at seeds 5 and 2 (`corner_two_ticks`); timeout seal 58 cycles after its deadline against 48 (`timeout_two_ticks`) | 2 µs |
 | 2 µs, atomic vector behind more than one lock request or in a release storm | not reached by `corner_atomic_requests` and `corner_atomic_storm` (1.963 and 1.705 µs); 1,986 ns plus one cycle per request and 2.27 µs by the specification | 2 µs |
-| 2 µs, atomic vector whose seal waits for a lock table way | until a holder of its set releases with nothing parked (lock table chapter, Wait bound) | 2 µs |
+| 2 µs, atomic vector whose seal waits for a lock table way | within `(4 + p + k) H + 2 (k + 1) x 513 R` (lock table chapter, Wait bound); 9.080 µs in `lock_starve`, commit 2311e09 | 2 µs |
 | 2 µs, vectors behind two or more older frames | 99.03% of all count-sealed and timed-out vectors with credit and no lock leave within 2 µs in `full_rate` (worst 3.677 µs), 97.70% in `single_flow` (4.501 µs), 99.48% in `five_members`, 97.89% in `five_members_mixed` | 2 µs |
 | Eight lock-holding flows in one set at once | 4 at once, the other 4 wait (`corner_lock_set`) | 8 |
 | Vectors and handles | 1,024 vectors of 5 and 3,072 of 9 (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four slices | 4,096 vectors with 32,768 handles |
@@ -162,7 +162,11 @@ Each entry gives the figure, its source and what limits it.
    register through the round-robin choice into the set block address, six
    LUT levels with 6.8 of 8.7 ns in routing. Offering seals only from the head
    register reached 121.3 MHz but adds a cycle to the atomic latency. At full
-   size its paths meet the core clock with 0.487 ns of slack.
+   size its paths meet the core clock with 0.487 ns of slack. Commit d0cc16f,
+   which drops the way marks, reaches 125.4 MHz at seed 1 and 121.7 MHz at
+   seed 2, against 113.8 and 116.0 MHz for commit d1ac4e5, but its worst
+   path, from a done queue count through a seal buffer, is outside the
+   changed logic, so most of the gain is placement.
 5. **Block RAM.** The design uses 207 of 208 DP16KD. A slice needs 45 against
    the 42 of its design, because the threaded free lists need the read cycle
    of the grant path and the write cycle of the unlink writes (pipeline
@@ -175,16 +179,20 @@ Each entry gives the figure, its source and what limits it.
    No seal is dropped, but such a vector misses the 2 µs bound, which the
    specification lists (Latency, Capacity gives how often: rare with 64
    flows, about 14% with 1,024 active atomic flows). `corner_lock_set` has
-   only four of its eight flows holding at once. A flow can wait without bound
-   while every holder of its set keeps a vector parked at each release, and a
-   flow that took its way by a retry sends every seal through the wait list
-   while its set stays closed, at about 3.5 M vectors/s for all closed sets,
-   above which its slots fill and the destination's slot cap drops events.
-   The wait bound of the lock table chapter assumes a loaded retry round trip
-   of 178 cycles. Neither the model nor a scenario checks the unbounded wait,
-   the unit testbench keeps the decision queues at five entries or fewer, and
-   `lock_wait_marks` and `lock_wait_two_sets` run without the liveness
-   properties, whose proof does not finish in five minutes.
+   only four of its eight flows holding at once. Every seal of a closed set
+   now joins the wait list, so a waiting seal is passed only by the vectors
+   parked or waiting ahead of it when it joined (`lock_starve`, the
+   starvation case of `make lock-test` and the model's pass count, commits
+   22f0ce9 to 2311e09). The price is that every flow of a closed set, its
+   holders included, sends every seal through the wait list while the set
+   stays closed, at about 3.5 M vectors/s for all closed sets, above which
+   their slots fill and the destination's slot cap drops events. The wait
+   bound of the lock table chapter assumes a loaded retry round trip of 178
+   cycles. The unit testbench keeps the decision queues at five entries or
+   fewer, and `lock_wait_ways` and `lock_wait_two_sets` run without the
+   liveness properties, whose proof does not finish in five minutes
+   (`lock_wait_two_sets` with them was stopped at 300 s on one thread on
+   commit 22f0ce9).
 7. **Slice command budget and seal bound.** A slice takes one command per two
    cycles. Against timeouts alone, events now get one slot in two and the
    count-seal bound holds up to a share of 0.45 of the messages, but while
