@@ -560,8 +560,9 @@ parked vectors. The holders then seal every 2 µs while each vector holds its
 lock for more than 4 µs. On commit 2311e09 and seed 1 the waiting vector
 leaves 9.080 µs after its event, passed by 4 holder vectors, while the
 holders go on sealing until 31 µs. With the RTL of the previous rule
-(``tests/cases/lock_closed_park_fault.patch`` applied to a copy, built with
-``make tb TB_BUILD=build/tb_old TB_RTL=...``) it fails: the vector leaves
+(``tests/cases/lock_closed_park_fault.patch`` applied to a copy of
+``rtl/lock_table.v``, which ``make tb TB_BUILD=build/tb_old`` builds when
+``TB_RTL`` names the copy in place of the original) it fails: the vector leaves
 83.928 µs after its event, passed by all 64 holder vectors, after the holders
 stopped.
 
