@@ -273,9 +273,14 @@ A weight of 0 would never send, and a guard of 0 would let weighted heads go
 before strict-priority ones. The strict bit and the weight take effect only
 while the link of the destination is in weighted mode. The other words of page
 0x03 (0x0350 to 0x03FC) read as zero and ignore writes. Page 0x03 is copied
-into the core like page 0x00, and the arbiter's copy changes in the fourth
-core cycle after the host port takes the write, which is the cycle in which
-a write of ``CREDIT_LIMIT`` changes the arbiter's credit limit.
+into the core like page 0x00. The copy next to the arbiter keeps the modes,
+guards and strict bits and changes them in the fourth core cycle after the
+host port takes the write, which is the cycle in which a write of
+``CREDIT_LIMIT`` changes the arbiter's credit limit. It keeps no weights. A
+weight write leaves it as a one-cycle strobe with the destination and the
+weight, in that same cycle, and the arbiter writes its weight table from it
+(chapter Dispatch protocol, section Weighted selection). The host port keeps
+its own copy of every field for the read-back.
 
 The registers are checked by the two tests below, both of which pass on
 commit ab34935, where ``make test`` (seed 1) gives 43 passes and the 9
@@ -286,11 +291,12 @@ fault.
 Test                         Checks                                                             Planted fault
 ============================ ================================================================== ================================================================
 ``make host-registers-test`` Icarus testbench driving the host port's QSPI pins, with the       a copy that takes page 0x03 writes on the page 0x00 strobe,
-                             arbiter's copy behind it. Reset values of the copy, a page 0x03    planted by the target on every run, gives 8 wrong values
-                             write reaching the copy in as many cycles as a ``CREDIT_LIMIT``
-                             write (both measured at 3 core cycles after the write strobe), a
-                             weight or guard of 0 arriving as 1, and words of one number on
-                             pages 0x00 and 0x03 kept apart
+                             arbiter's copy behind it and a model of the weight table fed by    planted by the target on every run, gives 8 wrong values
+                             the weight write strobe. Reset values of the copy, a page 0x03
+                             write reaching the copy or the strobe in as many cycles as a
+                             ``CREDIT_LIMIT`` write (both measured at 3 core cycles after the
+                             write strobe), a weight or guard of 0 arriving as 1, and words of
+                             one number on pages 0x00 and 0x03 kept apart
 ``host_context`` scenario    Every register of the page read after reset, written with its      a copy built by hand without the replacement of a weight of 0
                              unused bits set and read back, a weight of 0 at destinations 3     and without the decode of address bits 11 to 9 fails on
                              and 4 and a guard of 0 at links 1 and 2 read as 1, two unused      destinations 3 and 4 and on 0x1200, 0x1218, 0x1400 and 0x1800,
@@ -318,23 +324,33 @@ dispatch, taken with the mode and strict bit of the grant's snapshot. Counter
 +1 takes the weighted grants and every grant in oldest-first mode, whatever
 the strict bits, so a link in oldest-first mode counts every grant and word on
 +1 and +3 and none on +0 and +2. The two grant counters of a link add up to
-its share of counter 109. A vector of ``n`` members counts ``n + 4`` words, its
-header, handles and CRC word, as its beats leave the read-out switch, with the
-CRC word counted at the last beat. A vector that is later discarded at a link
-that went down is counted too. Flush grants count on neither. The read-out
-switch passes up to three words per cycle with the CRC word, while a counter
-takes one step per cycle, so the arbiter keeps the words of each link and
-class waiting in a 6-bit count. A word counter can therefore read up to 63
-words behind the read-out, and it catches up within 64 core cycles of the
-link's last beat. In simulation the arbiter stops the testbench if a waiting
-count would overflow. Addresses from 0x11F8 (``COUNTER[126]``) to 0x1FFC read
-as zero.
+its share of counter 109. Flush grants count on neither.
+
+A vector of ``n`` members counts ``n + 4`` words, its header, handles and CRC
+word, and they are counted from its pop, not from its read-out. Every pop with
+``pop_flush`` low gives the link of its destination ``pop_count + 4`` words on
+the class of the link's last grant with a record, so a vector that is later
+discarded at a link that went down is counted too. Each link has one 6-bit
+count of the words left of its frame, and its words are counted one per core
+cycle. The count is loaded in the link's slot, one cycle in four, once the
+frame before is counted down to its last word. With no frame before it, the
+first word of a vector pulses ``class_increment`` in the fifth to eighth core
+cycle after its ``pop_valid`` reaches the arbiter, and the last word ``n + 3``
+cycles later. A link has at most one frame waiting behind the one being
+counted, because the words of a frame must be loaded before the next pop of
+its link, which the arbiter checks in simulation. A word counter of a link
+therefore lacks at most 72 words of the vectors popped so far (two frames of
+36 words), and it has counted every word within 78 core cycles of the link's
+last ``pop_valid``: up to 36 cycles for the frame being counted, up to 4 to
+the link's slot, 2 to the first word of the last frame and 36 for its words.
+The host port adds the latency of section Counter updates. Addresses
+from 0x11F8 (``COUNTER[126]``) to 0x1FFC read as zero.
 
 The sweep of 126 counters and its 8-bit low counts are derived in section
-Counter updates. On commit ab34935 ``class_increment`` is tied low, because
-the arbiter does not drive it yet, so counters 110 to 125 read as zero in the
-testbench and their read path is covered only by ``make statistics-test``,
-which increments and reads all 126 counters.
+Counter updates. The arbiter's ``class_increment`` drives counters 110 to
+125. ``make statistics-test`` increments and reads all 126 counters, and
+``make dispatch-test`` checks the 16 pulse counts of ``class_increment``
+against the testbench's own counts of grants and words.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -349,5 +365,5 @@ strict bit written for the destination at the pointer   its deficit is kept, and
 guard ``N`` written at or below the present guard count the next snapshot of the link is a guard turn
 link down while the pop of a weighted grant is pending  the pop is charged as usual, the only change of the link's pointer, deficits and guard count while it is down, the frame is discarded and its record retired as in release 1.0, and the flush grants that follow change no deficit
 quantum of a grant and charge of a pop in one cycle     the quantum is added first and the charge in the next cycle without a grant. A turn of the charged link that meets the pending charge gives no grant
-per-class counter read while words are waiting          the value includes the grants and the words counted so far, and lacks at most 63 waiting words of the link and class
+per-class counter read while words are waiting          the value includes the grants and the words counted so far, and lacks at most 72 words of the link's popped vectors
 ======================================================= ======================================================================================================================================================================================================

@@ -223,15 +223,18 @@ with all cycles counted at the arbiter's ports:
 
 * the heads, their eligibility, the credit and ``link_up`` of cycle ``G - 5``,
   as in Oldest-first grant,
-* the link's mode and ``N`` and each destination's strict bit and weight, as
-  ``dispatch_weighted``, ``dispatch_guard``, ``dispatch_strict`` and
-  ``dispatch_weight`` showed them in cycle ``G - 5``,
+* the link's mode and ``N`` and each destination's strict bit, as
+  ``dispatch_weighted``, ``dispatch_guard`` and ``dispatch_strict`` showed
+  them in cycle ``G - 5``, and each destination's weight as written by the
+  last strobe on ``dispatch_weight_write`` in cycle ``G - 5`` or before, or 1
+  if none came after the core reset,
 * the pointer, the deficits and the guard count of the link after every
   update of every earlier grant of the link and after the charge of every
   earlier weighted grant of the link.
 
-A host write reaches the dispatch ports as a page 0x00 write reaches
-``credit_limit`` (the chapter Interface specification gives the cycle).
+A host write reaches the dispatch ports, the weight write strobe included, in
+the cycle in which a page 0x00 write reaches ``credit_limit`` (the chapter
+Interface specification gives the cycle).
 
 Two holds are added in weighted mode. Like those of release 1.0 they hold the
 winner back and never grant another head.
@@ -520,9 +523,11 @@ less one, so that its sign bit tells whether it is above zero. ``D[p]`` is the
 entry at the pointer, and the link's sign register copies its sign for the
 ranks. A destination that the pointer leaves keeps a positive entry, which
 stands for zero, so a quantum adds to ``min(D, 0) - 1``, found from the sign
-bit without an adder. The weights are read from four register stages behind
-the ports, which hold the values of cycle ``G - 5`` in cycle ``G - 1``. The
-grant stage selects the winner's weight and registers ``36 w``.
+bit without an adder. The weights are in a 16 by 8 bit LUT RAM indexed by
+destination. A write on ``dispatch_weight_write`` passes three register stages
+and is written at the end of its third cycle after the port, so the table
+holds the weights of cycle ``G - 5`` in cycle ``G - 1``. The grant stage reads
+the winner's weight and registers ``36 w``.
 
 One 15-bit adder serves the quantum and the charge. Cycle ``t`` is the slot of
 the link whose grant can leave in ``t``, one link per cycle in turn. In its
@@ -541,8 +546,11 @@ slice, indexed by link, and records the slice for the link. The slot reads the
 count back. A link has no grant with a record before the pop of the one
 before, so the first pop after a weighted grant is its own, and the count of a
 link stays until the pop after its charge. LUT RAM has no reset, so for 16
-cycles after a core reset the arbiter writes a deficit of 0 into every entry
-and holds every weighted grant.
+cycles after a core reset the arbiter writes a deficit of 0 and a weight of 1
+into every entry and holds every weighted grant. A host write takes far more
+than 16 cycles after the core reset, which also resets the host port, so no
+weight write meets the sweep, and the arbiter stops the testbench in
+simulation if one does.
 
 The per-class counters take one step per grant, from the class of its
 snapshot. A frame's ``pop_count`` plus four words are counted from its pop,
@@ -560,7 +568,9 @@ The unit testbench ``sim/dispatch/dispatch_weighted_tb.v`` (``make
 dispatch-test``, seeds 1 to 3) drives link 0 in weighted mode and link 1 in
 oldest-first mode with random heads, member counts, pop delays and
 ``link_take`` delays, and changes the strict bits, weights, ``N`` and mode of
-link 0 and its up state at random cycles. It keeps the ports of the last 16
+link 0 and its up state at random cycles. It writes one weight at a time on
+``dispatch_weight_write`` and keeps its own copy of the table, changed in the
+cycle of the strobe. It keeps the ports of the last 16
 cycles and checks every grant against the rule of section Weighted dispatch,
 taken from the ports of cycle ``G - 5`` and its own copy of the link's state,
 and at the end the 16 per-class counters against its own counts. It needs at

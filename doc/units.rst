@@ -317,6 +317,13 @@ Port                           Dir   Use
 ``watchdog_ticks[23:0]``       in    captured
 ``outstanding[191:0]``         out   live records per destination, 12 bits each
 ``stat_increment[5:0]``        out   release matched, release unmatched (also a flushed tag that names no live record), watchdog retired, queued vector flushed, granted vector flushed, vector granted
+``dispatch_weighted[3:0]``     in    link ``j`` in weighted mode, captured
+``dispatch_guard[23:0]``       in    guard ``N`` of link ``j`` at ``[6j +: 6]``, never 0, captured
+``dispatch_strict[15:0]``      in    destination ``d`` strict-priority, captured
+``dispatch_weight_write``      in    write of the weight table, captured and written three cycles later
+``dispatch_weight_dest[3:0]``  in    destination of the weight write, captured
+``dispatch_weight_value[7:0]`` in    weight written, never 0, captured
+``class_increment[15:0]``      out   one pulse per occurrence, bit ``4j + k`` counts counter ``110 + 4j + k``
 ============================== ===== =========================================================
 
 The arbiter grants, for each link, the oldest eligible head among its four
@@ -437,7 +444,10 @@ write and decodes it like the host port's own register file, with the same
 reset values (``rtl/eva_defs.vh``). A copy therefore takes a written value
 three cycles after the host port, on either page, and the register read
 returns the host port's value. The host port has already replaced a weight or
-guard of 0 by 1, so the copy stores the data as it comes. The parameters select
+guard of 0 by 1, so the copy stores the data as it comes. The weights are kept
+in the arbiter's own table instead, and the copy passes each weight write on
+as a strobe with its destination and value, in the cycle in which a kept
+field would change. The parameters select
 the fields that a copy keeps: timeouts and caps for a slice, credit limits, the
 watchdog time and the dispatch classes for the arbiter.
 
@@ -457,5 +467,7 @@ Port                           Dir   Use
 ``dispatch_weighted[3:0]``     out   from flip-flops, link ``j`` in weighted mode, zero unless ``DISPATCH``
 ``dispatch_guard[23:0]``       out   from flip-flops, guard ``N`` of link ``j`` at ``[6j +: 6]``, zero unless ``DISPATCH``
 ``dispatch_strict[15:0]``      out   from flip-flops, destination ``d`` strict-priority, zero unless ``DISPATCH``
-``dispatch_weight[127:0]``     out   from flip-flops, weight of destination ``d`` at ``[8d +: 8]``, zero unless ``DISPATCH``
+``dispatch_weight_write``      out   from a flip-flop, one cycle for each write of ``DISPATCH_CLASS``, low unless ``DISPATCH``
+``dispatch_weight_dest[3:0]``  out   from flip-flops, the destination of the weight write
+``dispatch_weight_value[7:0]`` out   from flip-flops, the weight written, 1 to 255
 ============================== ===== ==========================================================

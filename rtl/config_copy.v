@@ -28,7 +28,9 @@ module config_copy #(
   output wire [3:0]   dispatch_weighted,
   output wire [23:0]  dispatch_guard,
   output wire [15:0]  dispatch_strict,
-  output wire [127:0] dispatch_weight
+  output reg          dispatch_weight_write,
+  output reg  [3:0]   dispatch_weight_dest,
+  output reg  [7:0]   dispatch_weight_value
 );
 
   // capture the write port before any decode
@@ -116,23 +118,17 @@ module config_copy #(
         assign dest_handle_cap[14*index +: 14] = 14'd0;
       end
 
-      // weight and strict bit of each destination, words 0x00 to 0x0F of page 0x03
+      // strict bit of each destination, words 0x00 to 0x0F of page 0x03
       if (DISPATCH) begin : dispatch_class
-        reg [7:0] weight;
-        reg       strict;
+        reg strict;
         always @(posedge clk or posedge rst)
-          if (rst) begin
-            weight <= `CFG_WEIGHT_RESET;
+          if (rst)
             strict <= `CFG_STRICT_RESET;
-          end else if (dispatch_held && address_held[5:4] == 2'b00 && entry == index) begin
-            weight <= data_held[7:0];
+          else if (dispatch_held && address_held[5:4] == 2'b00 && entry == index)
             strict <= data_held[8];
-          end
-        assign dispatch_weight[8*index +: 8] = weight;
-        assign dispatch_strict[index]        = strict;
+        assign dispatch_strict[index] = strict;
       end else begin : no_dispatch_class
-        assign dispatch_weight[8*index +: 8] = 8'd0;
-        assign dispatch_strict[index]        = 1'b0;
+        assign dispatch_strict[index] = 1'b0;
       end
     end
 
@@ -157,5 +153,18 @@ module config_copy #(
       end
     end
   endgenerate
+
+  // Pass each weight write on to the arbiter's table instead of keeping a
+  // copy, in the cycle in which a copy would have changed.
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      dispatch_weight_write <= 1'b0;
+      dispatch_weight_dest  <= 4'd0;
+      dispatch_weight_value <= 8'd0;
+    end else begin
+      dispatch_weight_write <= DISPATCH != 0 && dispatch_held && address_held[5:4] == 2'b00;
+      dispatch_weight_dest  <= entry;
+      dispatch_weight_value <= data_held[7:0];
+    end
 
 endmodule

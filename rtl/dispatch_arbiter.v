@@ -59,7 +59,9 @@ module dispatch_arbiter (
   input  wire [3:0]    dispatch_weighted,
   input  wire [23:0]   dispatch_guard,
   input  wire [15:0]   dispatch_strict,
-  input  wire [127:0]  dispatch_weight,
+  input  wire          dispatch_weight_write,
+  input  wire [3:0]    dispatch_weight_dest,
+  input  wire [7:0]    dispatch_weight_value,
   output reg  [15:0]   class_increment
 );
 
@@ -259,32 +261,65 @@ module dispatch_arbiter (
 
   // capture the dispatch registers
   // The ranks are formed a cycle after the turn, so the copies of the
-  // registers and the up state are delayed a cycle to stay with the heads,
-  // and the weights two cycles more for the winner. The core reset holds for
-  // many cycles, so the copies hold the ports' values before it ends.
+  // registers and the up state are delayed a cycle to stay with the heads.
+  // The core reset holds for many cycles, so the copies hold the ports'
+  // values before it ends.
   reg  [3:0]   weighted_seen;
   reg  [23:0]  guard_seen;
   reg  [15:0]  strict_seen;
-  reg  [127:0] weight_seen;
   reg  [3:0]   weighted_turn;
   reg  [3:0]   up_turn;
   reg  [15:0]  strict_turn;
-  reg  [127:0] weight_turn;
-  reg  [127:0] weight_four;
-  reg  [127:0] weight_winner;
 
   always @(posedge clk) begin
     weighted_seen <= dispatch_weighted;
     guard_seen    <= dispatch_guard;
     strict_seen   <= dispatch_strict;
-    weight_seen   <= dispatch_weight;
     weighted_turn <= weighted_seen;
     up_turn       <= link_up_seen;
     strict_turn   <= strict_seen;
-    weight_turn   <= weight_seen;
-    weight_four   <= weight_turn;
-    weight_winner <= weight_four;
   end
+
+  // Delay a weight write by three cycles, so that the grant stage reads a
+  // weight in the fourth cycle after it reached the port, as the snapshot
+  // four cycles before the grant stage requires.
+  reg        weight_write_seen, weight_write_turn, weight_write_four;
+  reg  [3:0] weight_dest_seen,  weight_dest_turn,  weight_dest_four;
+  reg  [7:0] weight_value_seen, weight_value_turn, weight_value_four;
+  reg        sweeping;
+  reg  [3:0] sweep_address;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      weight_write_seen <= 1'b0;
+      weight_write_turn <= 1'b0;
+      weight_write_four <= 1'b0;
+    end else begin
+      weight_write_seen <= dispatch_weight_write;
+      weight_write_turn <= weight_write_seen;
+      weight_write_four <= weight_write_turn;
+    end
+
+  // load a weight of 1 while the deficits are cleared
+  always @(posedge clk) begin
+    weight_dest_seen  <= dispatch_weight_dest;
+    weight_value_seen <= dispatch_weight_value;
+    weight_dest_turn  <= weight_dest_seen;
+    weight_value_turn <= weight_value_seen;
+    weight_dest_four  <= weight_dest_turn;
+    if (sweeping)
+      weight_value_four <= 8'd1;
+    else
+      weight_value_four <= weight_value_turn;
+  end
+
+  // weight table, written in the sweep after a core reset and by the host
+  reg  [7:0] weight_table [0:15];
+  wire [3:0] weight_address = sweeping ? sweep_address : weight_dest_four;
+
+  always @(posedge clk)
+    if (sweeping || weight_write_four)
+      weight_table[weight_address] <= weight_value_four;
 
   // weighted state of each link
   reg  [1:0] pointer      [0:3];
@@ -388,7 +423,6 @@ module dispatch_arbiter (
   // link can take it. In weighted mode a turn is held while the link's last
   // weighted grant waits for its charge or the deficits are being cleared,
   // and when the link's up state has changed since the snapshot.
-  reg        sweeping;
   wire       up_changed    = winner_weighted && winner_up != link_up_seen[winner_link];
   wire       weighted_hold = winner_weighted && (winner_pending || sweeping);
   wire       strict_grant  = winner_weighted && winner_strict[winner_dest];
@@ -438,7 +472,7 @@ module dispatch_arbiter (
     end
 
   // quantum of a weighted grant, 36 words per unit of weight
-  wire [7:0] weight = weight_winner[8*winner_full_dest +: 8];
+  wire [7:0] weight = weight_table[winner_full_dest];
   reg        quantum_due;
   reg [13:0] quantum;
 
@@ -582,7 +616,6 @@ module dispatch_arbiter (
   // a destination that the pointer left keeps a deficit above zero in the
   // table, which stands for zero.
   reg  [14:0] deficit [0:15];
-  reg  [3:0]  sweep_address;
   wire [3:0]  deficit_address = sweeping ? sweep_address : slot_address;
   wire [14:0] deficit_read    = deficit[deficit_address];
   reg  [14:0] addend;
@@ -605,7 +638,7 @@ module dispatch_arbiter (
     if (quantum_due || charging || sweeping)
       deficit[deficit_address] <= deficit_sum;
 
-  // clear every deficit after a core reset
+  // clear every deficit and weight after a core reset
   always @(posedge clk or posedge rst)
     if (rst) begin
       sweeping      <= 1'b1;
@@ -716,6 +749,33 @@ module dispatch_arbiter (
       $display("ERROR: %t dispatch_arbiter: a frame of link mask %b is not yet counted at the next pop", $time, frame_lost);
       $stop;
     end
+
+  // A host write takes longer than the 16 cycles of the sweep after a core
+  // reset, so the sweep never meets a weight write.
+  always @(posedge clk)
+    if (checking && sweeping && weight_write_four) begin
+      $display("ERROR: %t dispatch_arbiter: weight of destination %0d written during the sweep", $time, weight_dest_four);
+      $stop;
+    end
+
+  // Show the weights as a port of the table's contents would, from the cycle
+  // in which a write reaches the arbiter, for the testbench's grant rule.
+  reg [127:0] weight_shown;
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg [127:0] dispatch_weight;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      weight_shown <= {16{8'd1}};
+    else
+      weight_shown <= dispatch_weight;
+
+  always @* begin
+    dispatch_weight = weight_shown;
+    if (dispatch_weight_write)
+      dispatch_weight[8*dispatch_weight_dest +: 8] = dispatch_weight_value;
+  end
 
   always @(posedge clk)
     if (checking && (grant_take || grant_drop) && (!head_seen[winner_queue] || queue_busy[winner_queue])) begin

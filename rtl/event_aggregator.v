@@ -122,7 +122,9 @@ module event_aggregator (
   wire [3:0]   dispatch_weighted;
   wire [23:0]  dispatch_guard;
   wire [15:0]  dispatch_strict;
-  wire [127:0] dispatch_weight;
+  wire         dispatch_weight_write;
+  wire [3:0]   dispatch_weight_dest;
+  wire [7:0]   dispatch_weight_value;
   wire [15:0]  class_increment;
 
   // ingress links
@@ -331,21 +333,23 @@ module event_aggregator (
       // Each slice keeps its own copy of the timeouts and caps, written over the narrow port of the host, so that
       // 464 static bits per slice do not cross the die.
       config_copy #(.TIMEOUTS(1), .CAPS(1), .CREDITS(0), .WATCHDOG(0), .DISPATCH(0)) settings (
-        .clk               (core_clk),
-        .rst               (rst_core),
-        .write             (config_write),
-        .address           (config_address),
-        .data              (config_data),
-        .dispatch_write    (1'b0),
-        .timeout_ticks     (timeout_ticks[64*slice +: 64]),
-        .watchdog_ticks    (),
-        .credit_limit      (),
-        .dest_slot_cap     (dest_slot_cap[176*slice +: 176]),
-        .dest_handle_cap   (dest_handle_cap[224*slice +: 224]),
-        .dispatch_weighted (),
-        .dispatch_guard    (),
-        .dispatch_strict   (),
-        .dispatch_weight   ()
+        .clk                   (core_clk),
+        .rst                   (rst_core),
+        .write                 (config_write),
+        .address               (config_address),
+        .data                  (config_data),
+        .dispatch_write        (1'b0),
+        .timeout_ticks         (timeout_ticks[64*slice +: 64]),
+        .watchdog_ticks        (),
+        .credit_limit          (),
+        .dest_slot_cap         (dest_slot_cap[176*slice +: 176]),
+        .dest_handle_cap       (dest_handle_cap[224*slice +: 224]),
+        .dispatch_weighted     (),
+        .dispatch_guard        (),
+        .dispatch_strict       (),
+        .dispatch_weight_write (),
+        .dispatch_weight_dest  (),
+        .dispatch_weight_value ()
       );
 
       aggregator_slice #(.SLICE(slice)) unit (
@@ -439,21 +443,23 @@ module event_aggregator (
 
   // the arbiter's credit limits, watchdog and dispatch classes, written like the slices' copies
   config_copy #(.TIMEOUTS(0), .CAPS(0), .CREDITS(1), .WATCHDOG(1), .DISPATCH(1)) dispatch_settings (
-    .clk               (core_clk),
-    .rst               (rst_core),
-    .write             (config_write),
-    .address           (config_address),
-    .data              (config_data),
-    .dispatch_write    (dispatch_write),
-    .timeout_ticks     (),
-    .watchdog_ticks    (watchdog_ticks),
-    .credit_limit      (credit_limit),
-    .dest_slot_cap     (),
-    .dest_handle_cap   (),
-    .dispatch_weighted (dispatch_weighted),
-    .dispatch_guard    (dispatch_guard),
-    .dispatch_strict   (dispatch_strict),
-    .dispatch_weight   (dispatch_weight)
+    .clk                   (core_clk),
+    .rst                   (rst_core),
+    .write                 (config_write),
+    .address               (config_address),
+    .data                  (config_data),
+    .dispatch_write        (dispatch_write),
+    .timeout_ticks         (),
+    .watchdog_ticks        (watchdog_ticks),
+    .credit_limit          (credit_limit),
+    .dest_slot_cap         (),
+    .dest_handle_cap       (),
+    .dispatch_weighted     (dispatch_weighted),
+    .dispatch_guard        (dispatch_guard),
+    .dispatch_strict       (dispatch_strict),
+    .dispatch_weight_write (dispatch_weight_write),
+    .dispatch_weight_dest  (dispatch_weight_dest),
+    .dispatch_weight_value (dispatch_weight_value)
   );
 
   dispatch_arbiter dispatch (
@@ -503,7 +509,9 @@ module event_aggregator (
     .dispatch_weighted  (dispatch_weighted),
     .dispatch_guard     (dispatch_guard),
     .dispatch_strict    (dispatch_strict),
-    .dispatch_weight    (dispatch_weight),
+    .dispatch_weight_write (dispatch_weight_write),
+    .dispatch_weight_dest  (dispatch_weight_dest),
+    .dispatch_weight_value (dispatch_weight_value),
     .class_increment    (class_increment)
   );
 

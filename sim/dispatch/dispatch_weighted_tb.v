@@ -43,57 +43,62 @@ module dispatch_weighted_tb;
   reg  [23:0]   dispatch_guard = {4{6'd16}};
   reg  [15:0]   dispatch_strict = 16'd0;
   reg  [127:0]  dispatch_weight = {16{8'd1}};
+  reg           weight_write = 1'b0;
+  reg  [3:0]    weight_dest = 4'd0;
+  reg  [7:0]    weight_value = 8'd0;
   wire [15:0]   class_increment;
 
   dispatch_arbiter dut (
-    .clk                 (clk),
-    .rst                 (rst),
-    .now_tick            (now_tick),
-    .head_valid          (head_valid),
-    .head_tick           (head_tick),
-    .grant_valid         (grant_valid),
-    .grant_dest          (grant_dest),
-    .grant_link          (grant_link),
-    .grant_tag           (grant_tag),
-    .grant_flush         (grant_flush),
-    .pop_valid           (pop_valid),
-    .pop_dest            (pop_dest),
-    .pop_flow            (pop_flow),
-    .pop_class           (8'd0),
-    .pop_count           (pop_count),
-    .pop_tag             (pop_tag),
-    .pop_flush           (pop_flush),
-    .readout_valid       (4'd0),
-    .readout_link        (8'd0),
-    .readout_first       (4'd0),
-    .readout_last        (4'd0),
-    .readout_words       (8'd0),
-    .readout_data        (256'd0),
-    .link_readout_valid  (link_readout_valid),
-    .link_readout_first  (link_readout_first),
-    .link_readout_last   (link_readout_last),
-    .link_readout_words  (link_readout_words),
-    .link_readout_data   (link_readout_data),
-    .link_up             (link_up),
-    .link_take           (link_take),
-    .link_grant          (link_grant),
-    .link_flush_valid    (4'd0),
-    .link_flush_tag      (128'd0),
-    .release_valid       (1'b0),
-    .release_ready       (release_ready),
-    .release_data        (56'd0),
-    .lock_release_valid  (lock_release_valid),
-    .lock_release_credit (1'b0),
-    .lock_release_flow   (lock_release_flow),
-    .credit_limit        ({16{8'd255}}),
-    .watchdog_ticks      (24'd1),
-    .outstanding         (outstanding),
-    .stat_increment      (stat_increment),
-    .dispatch_weighted   (dispatch_weighted),
-    .dispatch_guard      (dispatch_guard),
-    .dispatch_strict     (dispatch_strict),
-    .dispatch_weight     (dispatch_weight),
-    .class_increment     (class_increment)
+    .clk                   (clk),
+    .rst                   (rst),
+    .now_tick              (now_tick),
+    .head_valid            (head_valid),
+    .head_tick             (head_tick),
+    .grant_valid           (grant_valid),
+    .grant_dest            (grant_dest),
+    .grant_link            (grant_link),
+    .grant_tag             (grant_tag),
+    .grant_flush           (grant_flush),
+    .pop_valid             (pop_valid),
+    .pop_dest              (pop_dest),
+    .pop_flow              (pop_flow),
+    .pop_class             (8'd0),
+    .pop_count             (pop_count),
+    .pop_tag               (pop_tag),
+    .pop_flush             (pop_flush),
+    .readout_valid         (4'd0),
+    .readout_link          (8'd0),
+    .readout_first         (4'd0),
+    .readout_last          (4'd0),
+    .readout_words         (8'd0),
+    .readout_data          (256'd0),
+    .link_readout_valid    (link_readout_valid),
+    .link_readout_first    (link_readout_first),
+    .link_readout_last     (link_readout_last),
+    .link_readout_words    (link_readout_words),
+    .link_readout_data     (link_readout_data),
+    .link_up               (link_up),
+    .link_take             (link_take),
+    .link_grant            (link_grant),
+    .link_flush_valid      (4'd0),
+    .link_flush_tag        (128'd0),
+    .release_valid         (1'b0),
+    .release_ready         (release_ready),
+    .release_data          (56'd0),
+    .lock_release_valid    (lock_release_valid),
+    .lock_release_credit   (1'b0),
+    .lock_release_flow     (lock_release_flow),
+    .credit_limit          ({16{8'd255}}),
+    .watchdog_ticks        (24'd1),
+    .outstanding           (outstanding),
+    .stat_increment        (stat_increment),
+    .dispatch_weighted     (dispatch_weighted),
+    .dispatch_guard        (dispatch_guard),
+    .dispatch_strict       (dispatch_strict),
+    .dispatch_weight_write (weight_write),
+    .dispatch_weight_dest  (weight_dest),
+    .dispatch_weight_value (weight_value),
+    .class_increment       (class_increment)
   );
 
   // queues of links 0 and 1 (destinations 0 to 7 in four slices)
@@ -377,6 +382,9 @@ module dispatch_weighted_tb;
         default: begin
           k = $random(seed) & 3;
           dispatch_weight[8*k +: 8] = (($random(seed) & 7) == 0) ? 1 + ($random(seed) & 255) % 255 : 1 + ($random(seed) & 3);
+          weight_write = 1'b1;
+          weight_dest  = k;
+          weight_value = dispatch_weight[8*k +: 8];
         end
       endcase
     end
@@ -459,8 +467,10 @@ module dispatch_weighted_tb;
         head_tick[16*q +: 16] = queue_count[q] > 0 ? queue_tick[q][0] : 16'd0;
       end
 
-      // registers and link 0 going down now and then
-      if (($random(seed) & 127) == 0)
+      // registers and link 0 going down now and then, with no weight write
+      // in the sweep after the reset
+      weight_write = 1'b0;
+      if (($random(seed) & 127) == 0 && cycle > 20)
         change_registers;
       if (($random(seed) & 511) == 0)
         link_up[0] = !link_up[0];

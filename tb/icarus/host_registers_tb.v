@@ -56,7 +56,9 @@ module host_registers_tb;
   wire [3:0]   dispatch_weighted;
   wire [23:0]  dispatch_guard;
   wire [15:0]  dispatch_strict;
-  wire [127:0] dispatch_weight;
+  wire         weight_write;
+  wire [3:0]   weight_dest;
+  wire [7:0]   weight_value;
 
   config_copy #(.TIMEOUTS(0), .CAPS(0), .CREDITS(1), .WATCHDOG(1), .DISPATCH(1)) copy (
     .clk               (clk),
@@ -73,8 +75,27 @@ module host_registers_tb;
     .dispatch_weighted (dispatch_weighted),
     .dispatch_guard    (dispatch_guard),
     .dispatch_strict   (dispatch_strict),
-    .dispatch_weight   (dispatch_weight)
+    .dispatch_weight_write (weight_write),
+    .dispatch_weight_dest  (weight_dest),
+    .dispatch_weight_value (weight_value)
   );
+
+  // The arbiter keeps the weights in a table behind the copy's write port, so
+  // model its contents as a port would show them, from the cycle of the write.
+  reg [127:0] weight_kept;
+  reg [127:0] dispatch_weight;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      weight_kept <= {16{8'd1}};
+    else
+      weight_kept <= dispatch_weight;
+
+  always @* begin
+    dispatch_weight = weight_kept;
+    if (weight_write)
+      dispatch_weight[8*weight_dest +: 8] = weight_value;
+  end
 
   always #5 clk = !clk;
 
