@@ -227,7 +227,7 @@ module dispatch_arbiter (
           queue_busy[queue] <= 1'b0;
 
   // eligible heads
-  reg  [2:0]  slice_quiet [0:3];
+  reg  [6:0]  slice_quiet [0:3];
   reg  [3:0]  link_mask;
   wire [3:0]  link_ready = link_take_seen & ~link_mask;
   reg  [15:0] credit_ok;
@@ -393,7 +393,7 @@ module dispatch_arbiter (
   integer busy;
   always @*
     for (busy = 0; busy < 4; busy = busy + 1)
-      slice_busy[busy] = slice_quiet[busy] > 3'd1;
+      slice_busy[busy] = slice_quiet[busy][5:0] != 6'd0;
 
   dispatch_select select (
     .clk           (clk),
@@ -435,25 +435,28 @@ module dispatch_arbiter (
   // A slice takes a grant ahead of a timeout seal, so grants to one slice are
   // kept eight cycles apart to leave its timeouts their cycles. A winner held
   // back here is not replaced by another head, and its link waits a turn.
+  // Each slice shifts its grants through seven bits, bit k set k + 1 cycles
+  // after a grant.
   integer slice;
   always @(posedge clk or posedge rst)
     if (rst) begin
       for (slice = 0; slice < 4; slice = slice + 1)
-        slice_quiet[slice] <= 3'd0;
+        slice_quiet[slice] <= 7'd0;
     end else begin
       for (slice = 0; slice < 4; slice = slice + 1)
-        if ((grant_take || grant_drop) && winner_slice == slice[1:0])
-          slice_quiet[slice] <= 3'd7;
-        else if (slice_quiet[slice] != 3'd0)
-          slice_quiet[slice] <= slice_quiet[slice] - 1'b1;
+        slice_quiet[slice] <= {slice_quiet[slice][5:0], (grant_take || grant_drop) && winner_slice == slice[1:0]};
     end
+
+  // Clear the tag synchronously, which the flip-flops do without a LUT. The
+  // core reset holds for many cycles, and grant_take is low in all of them.
+  always @(posedge clk)
+    grant_tag <= grant_take ? {prefetch_generation, prefetch_record} : 32'd0;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
       grant_valid  <= 4'd0;
       grant_dest   <= 4'd0;
       grant_link   <= 2'd0;
-      grant_tag    <= 32'd0;
       grant_flush  <= 1'b0;
       link_grant   <= 4'd0;
       link_mask    <= 4'd0;
@@ -462,7 +465,6 @@ module dispatch_arbiter (
       grant_valid  <= (grant_take || grant_drop) ? 4'd1 << winner_slice : 4'd0;
       grant_dest   <= winner_full_dest;
       grant_link   <= winner_link;
-      grant_tag    <= grant_take ? {prefetch_generation, prefetch_record} : 32'd0;
       grant_flush  <= grant_drop;
       link_grant   <= grant_take ? 4'd1 << winner_link : 4'd0;
       granted_stat <= grant_take;
@@ -716,7 +718,7 @@ module dispatch_arbiter (
   end
 
   always @(posedge clk)
-    if (checking && winner_valid && winner_quiet != (slice_quiet[winner_slice] != 3'd0)) begin
+    if (checking && winner_valid && winner_quiet != (slice_quiet[winner_slice] != 7'd0)) begin
       $display("ERROR: %t dispatch_arbiter: slice %0d spacing looked up wrong", $time, winner_slice);
       $stop;
     end

@@ -18,7 +18,7 @@ module dispatch_fifo #(
   reg [DEPTH_LOG2-1:0] write_pointer;
   reg [DEPTH_LOG2-1:0] read_pointer;
 
-  wire [DEPTH_LOG2:0] count_next = count + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop};
+  wire [DEPTH_LOG2:0] count_next = count + {{DEPTH_LOG2{pop && !push}}, push != pop};
 
   assign head = memory[read_pointer];
 

@@ -116,6 +116,8 @@ module dispatch_records (
   // Credit per destination. A destination is granted only below its 8-bit
   // credit limit, so its count never passes 255.
   reg  [7:0]  live [0:15];
+  wire [15:0] live_step;
+  wire [15:0] live_down;
 
   // Pipeline registers: stage 1 reads the RAMs, stage 2 waits for them,
   // stage 3 compares and stage 4 writes.
@@ -425,12 +427,13 @@ module dispatch_records (
   wire list_left = list_one || list_many;
 
   // Follow the list count with flags, so that no adder follows the choice.
-  wire [11:0] list_count_up   = list_count + 1'b1;
-  wire [11:0] list_count_down = list_count - 1'b1;
   wire list_empty   = list_count == 12'd0;
   wire list_two     = list_count == 12'd2;
   wire list_shrinks = list_take && !s4_retire;
   wire list_grows   = s4_retire && !list_take;
+
+  // step the free list's count up or down in one adder
+  wire [11:0] list_count_next = list_count + {{11{list_shrinks}}, list_shrinks || list_grows};
 
   // pass the lock on
   assign lock_push      = (s4_retire || s4_kind == KIND_FLUSH_POP) && s4_atomic;
@@ -453,12 +456,16 @@ module dispatch_records (
   genvar counter;
   generate
     for (counter = 0; counter < 16; counter = counter + 1) begin : credit_count
+      // step a count up at its grant and down at its retirement in one adder
+      wire up   = granted && granted_dest == counter;
+      wire down = s4_retire && s4_dest == counter;
+      assign live_step[counter] = up ^ down;
+      assign live_down[counter] = down && !up;
       always @(posedge clk or posedge rst)
         if (rst)
           live[counter] <= 8'd0;
         else
-          live[counter] <= live[counter] + {7'd0, granted && granted_dest == counter}
-                                         - {7'd0, s4_retire && s4_dest == counter};
+          live[counter] <= live[counter] + {{7{live_down[counter]}}, live_step[counter]};
     end
   endgenerate
 
@@ -582,7 +589,7 @@ module dispatch_records (
       lock_release_valid <= lock_load;
       if (lock_load)
         lock_release_flow <= lock_head;
-      lock_credits <= lock_credits - {2'd0, lock_load} + {2'd0, lock_release_credit};
+      lock_credits <= lock_credits + {{2{lock_load && !lock_release_credit}}, lock_load != lock_release_credit};
 
       // move the spare up at a grant
       if (grant_take) begin
@@ -678,10 +685,7 @@ module dispatch_records (
       end
 
       // free list
-      if (list_shrinks)
-        list_count <= list_count_down;
-      else if (list_grows)
-        list_count <= list_count_up;
+      list_count <= list_count_next;
       list_one   <= (list_one && !list_shrinks && !list_grows) || (list_two && list_shrinks) ||
                     (list_empty && list_grows);
       list_many  <= (list_many && !(list_two && list_shrinks)) || (list_one && list_grows);
