@@ -285,7 +285,10 @@ its own copy of every field for the read-back.
 The registers are checked by the two tests below, both of which pass on
 commit ab34935, where ``make test`` (seed 1) gives 43 passes and the 9
 failures listed as known, unchanged. Each was seen to fail once on a planted
-fault.
+fault. With the weight write port, ``make host-registers-test`` passes on
+commit 13e0852 and measures the strobe at 3 core cycles, as the credit limit,
+and ``make test`` (seed 1) gives 49 passes and the 10 failures listed as
+known, with the same output as on commit f661dcc but for the run times.
 
 ============================ ================================================================== ================================================================
 Test                         Checks                                                             Planted fault

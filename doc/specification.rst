@@ -759,13 +759,69 @@ word counts per link, 6 bits down, with the next frame waiting              42
 **sum of the items**                                                        **420**
 =========================================================================== ============
 
-The items add up to 420 against 372, so the estimate misses the limit by about
-50 cells. The weight selection is the largest item that the interface fixes:
-the weights reach the arbiter as 128 bits at its ports, and a LUT RAM copy
-would need the same 16 to 1 selection to be written. The change adds about
-750 flip-flops, most of them the four register stages of the weights, which
-the limit does not count. The range checks of the deficits and the word
-counts run in simulation only.
+The items add up to 420 against 372, so the estimate missed the limit by
+about 50 cells. The range checks of the deficits and the word counts run in
+simulation only.
+
+Measured size
+^^^^^^^^^^^^^
+
+As first built, with the weights at 128-bit ports, the arbiter took 5,344
+logic cells, 141 above the limit. Three changes brought it to 5,046, and the
+rule and every grant stay as they were:
+
+* The weights are kept in a 16 by 8 bit LUT RAM in the arbiter, written from a
+  strobe of the page 0x03 copy (dispatch protocol chapter, Weighted
+  selection). This removes the 16 to 1 select of the winner's weight and 512
+  flip-flops of the four register stages.
+* Every counter that steps up and down in one cycle (the 16 credit counts, the
+  free list count, the lock credits and the count of the lock release queue)
+  adds one value of -1, 0 or +1 instead of adding the increment and
+  subtracting the decrement. Yosys built two adders for the old form, and the
+  credit counts alone took 146 cells more.
+* Each slice's grant spacing is a shift register of seven bits instead of a
+  3-bit down counter, and ``grant_tag`` is cleared by the flip-flops'
+  synchronous reset, which the clear in every cycle without a grant allows.
+
+These figures are from ``synth_ecp5 -nowidelut -top dispatch_arbiter`` on the
+arbiter's files alone:
+
+========= ======================================================== ======= ======= ======= ===========
+Commit    RTL                                                      LUT4    CCU2C   DPR16X4 Logic cells
+========= ======================================================== ======= ======= ======= ===========
+f661dcc   weighted dispatch as first built                         3,854   539     103     **5,344**
+9dd1ee9   weights in LUT RAM                                       3,771   539     105     **5,269**
+13e0852   one adder per up-and-down counter, spacing, grant tag    3,560   533     105     **5,046**
+========= ======================================================== ======= ======= ======= ===========
+
+``make synth`` gives the ``dispatch`` row of the per-unit table 5,344 logic
+cells on commit f661dcc and 5,056 on commit 13e0852, against the limit of
+5,203, and 4,551 and 4,090 flip-flops. The page 0x03 copy next to the arbiter
+(``dispatch_settings``) goes from 53 to 54 logic cells and from 356 to 241
+flip-flops, so no logic moved into it. ABC moves a total by up to about 40
+cells from one change to another, so the parts of the second and third
+changes do not add up exactly (the spacing and the grant tag measured 7 and 9
+cells alone). Out of context
+(``make build/ooc/dispatch_arbiter/report.json``, heap placer, seed 1) the
+arbiter reaches 139.2 MHz on commit f661dcc and 135.9 MHz on the RTL of
+commit 13e0852, against its target of 125 MHz.
+
+The largest blocks are below, by ``scripts/logic_cones.py`` on the netlist of
+commit 13e0852 (LUT4 and CCU2C counted once each):
+
+========================================================================= =====
+Block                                                                     Cells
+========================================================================= =====
+capture of the turning link's 16 heads, 17 bits each, 4 to 1 by link turn 885
+read-out switch, 272 bits each selected from four slices                  771
+record unit's command pipeline and free list                              440
+sixteen to four, 24 tick comparisons and the group winners                317
+========================================================================= =====
+
+The first two are 4 to 1 selects. Without wide multiplexers a 4 to 1 select
+takes three LUT4s per bit, so they can only shrink by a change of structure,
+such as a register stage more on the read-out path, which would add a cycle
+to every vector's latency.
 
 Outside the limit, the host port grows by about 240 logic cells: about 60 for
 reading page 0x03 back, and about 180 for 16 more counters with 8-bit low
@@ -903,8 +959,9 @@ are open.
   flow whose weighted vector waits holds its lock for that time.
 * A strict-priority vector whose turn meets a due guard turn leaves within
   3.04 µs, and within 3.13 µs when it is atomic.
-* The logic estimate of section Logic estimate misses the limit of 5,203
-  logic cells by about 50 cells.
+* The arbiter's 5,056 logic cells in the per-unit table leave 147 cells of
+  the limit of 5,203, and ABC alone moves a total by up to about 40 cells
+  from one change to another.
 * Closure at full size has not been run. The contender mask and the
   grant-stage decisions with the two new holds lie on the grant path of the
   core clock, which release 1.0 met on its committed seed and missed by
