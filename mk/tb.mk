@@ -21,8 +21,8 @@ TB_VERILATOR_FLAGS := $(TB_RTL_FLAGS)
 TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
-.PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test records-test read-collision-test \
-        chain-restart-test
+.PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test host-registers-test records-test \
+        read-collision-test chain-restart-test
 
 tb: $(TB_BINARY)
 
@@ -105,17 +105,36 @@ coverage: $(TB_COV_BINARY)
 	  python3 tb/coverage_check.py --minimum $(TB_COVERAGE_MIN) $(TB_BUILD)/coverage.info $(TB_RTL) || status=1; \
 	  if [ $$status -ne 0 ]; then echo "coverage: FAIL, scenarios or coverage check failed"; fi; exit $$status
 
-# statistics counters at their worst increment rate, then with 6-bit low counts, which must lose increments
+# statistics counters at their worst increment rate, then with 7-bit low counts, which must lose increments at 126 counters
 statistics-test: | $(TB_BUILD)
 	iverilog -g2012 -o $(TB_BUILD)/host_statistics.vvp tb/icarus/host_statistics_tb.v rtl/host_statistics.v rtl/lib/read_collision_check.v
 	vvp -n $(TB_BUILD)/host_statistics.vvp
-	iverilog -g2012 -P host_statistics_tb.COUNT_BITS=6 -o $(TB_BUILD)/host_statistics_short.vvp \
+	iverilog -g2012 -P host_statistics_tb.COUNT_BITS=7 -o $(TB_BUILD)/host_statistics_short.vvp \
 	  tb/icarus/host_statistics_tb.v rtl/host_statistics.v rtl/lib/read_collision_check.v
-	@echo "statistics-test: 6-bit low counts, which must fail"
+	@echo "statistics-test: 7-bit low counts, which must fail"
 	vvp -n $(TB_BUILD)/host_statistics_short.vvp > $(TB_BUILD)/host_statistics_short.log 2>&1 || true
 	@grep -q "host_statistics_tb: FAIL" $(TB_BUILD)/host_statistics_short.log || \
-	  { echo "statistics-test: FAIL, the 6-bit low counts were not caught"; exit 1; }
-	@echo "statistics-test: passed, and the 6-bit low counts were caught"
+	  { echo "statistics-test: FAIL, the 7-bit low counts were not caught"; exit 1; }
+	@echo "statistics-test: passed, and the 7-bit low counts were caught"
+
+# dispatch registers from the host port to the arbiter's copy, then with page 0x03 writes planted on page 0x00's
+# strobe in the copy, which must fail
+HOST_REGISTERS_RTL := rtl/host_port.v rtl/host_statistics.v rtl/lib/read_collision_check.v
+
+host-registers-test: | $(TB_BUILD)
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/host_registers.vvp tb/icarus/host_registers_tb.v rtl/config_copy.v \
+	  $(HOST_REGISTERS_RTL)
+	vvp -n $(TB_BUILD)/host_registers.vvp
+	sed 's/dispatch_held <= dispatch_write;/dispatch_held <= write;/' rtl/config_copy.v > $(TB_BUILD)/config_copy_planted.v
+	@grep -q 'dispatch_held <= write;' $(TB_BUILD)/config_copy_planted.v || \
+	  { echo "host-registers-test: FAIL, the fault could not be planted"; exit 1; }
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/host_registers_planted.vvp tb/icarus/host_registers_tb.v \
+	  $(TB_BUILD)/config_copy_planted.v $(HOST_REGISTERS_RTL)
+	@echo "host-registers-test: planted copy, which must fail"
+	vvp -n $(TB_BUILD)/host_registers_planted.vvp > $(TB_BUILD)/host_registers_planted.log 2>&1 || true
+	@grep -q "host_registers_tb: FAIL" $(TB_BUILD)/host_registers_planted.log || \
+	  { echo "host-registers-test: FAIL, the planted copy was not caught"; exit 1; }
+	@echo "host-registers-test: passed, and the planted copy was caught"
 
 # watchdog retirement of a record popped in the cycle in which the tick wraps
 records-test: | $(TB_BUILD)
@@ -186,3 +205,33 @@ CHAIN_SCENARIO ?= slice_case_25
 
 chain-restart-test: | $(TB_BUILD)
 	$(call planted_slice_test,chain-restart-test,$(CHAIN_BUILD),tests/cases/chain_restart_fault.patch,$(CHAIN_SCENARIO),void timeouts of class,the chain that follows its links)
+
+# weighted dispatch of the arbiter against a model of the rule
+# The fault run plants a charge one word short into a copy of the arbiter and must fail.
+DISPATCH_RTL := rtl/dispatch_arbiter.v rtl/dispatch_select.v rtl/dispatch_records.v rtl/dispatch_fifo.v \
+                rtl/dispatch_queue.v rtl/dispatch_readout_switch.v rtl/lib/read_collision_check.v
+DISPATCH_SEEDS ?= 1 2 3
+
+.PHONY: dispatch-test dispatch-fault
+dispatch-test: | $(TB_BUILD)
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/dispatch_weighted.vvp sim/dispatch/dispatch_weighted_tb.v $(DISPATCH_RTL)
+	@for seed in $(DISPATCH_SEEDS); do \
+	  echo "dispatch-test: seed $$seed"; \
+	  vvp -n $(TB_BUILD)/dispatch_weighted.vvp +seed=$$seed > $(TB_BUILD)/dispatch_weighted_$$seed.log 2>&1 || true; \
+	  tail -3 $(TB_BUILD)/dispatch_weighted_$$seed.log; \
+	  grep -q "^dispatch_weighted_tb: PASS" $(TB_BUILD)/dispatch_weighted_$$seed.log || { echo "dispatch-test: FAIL on seed $$seed"; exit 1; }; \
+	done
+	@echo "dispatch-test: passed"
+
+dispatch-fault: | $(TB_BUILD)
+	mkdir -p $(TB_BUILD)/dispatch_fault
+	sed 's/+ 6.d4;/+ 6'"'"'d3;/' rtl/dispatch_arbiter.v > $(TB_BUILD)/dispatch_fault/dispatch_arbiter.v
+	@! cmp -s rtl/dispatch_arbiter.v $(TB_BUILD)/dispatch_fault/dispatch_arbiter.v || { echo "dispatch-fault: FAIL, the fault was not planted"; exit 1; }
+	iverilog -g2012 -Irtl -o $(TB_BUILD)/dispatch_fault.vvp sim/dispatch/dispatch_weighted_tb.v \
+	  $(TB_BUILD)/dispatch_fault/dispatch_arbiter.v $(filter-out rtl/dispatch_arbiter.v,$(DISPATCH_RTL))
+	vvp -n $(TB_BUILD)/dispatch_fault.vvp +seed=1 > $(TB_BUILD)/dispatch_fault.log 2>&1 || true
+	@tail -3 $(TB_BUILD)/dispatch_fault.log
+	@if grep -q "^dispatch_weighted_tb: PASS" $(TB_BUILD)/dispatch_fault.log; then \
+	  echo "dispatch-fault: FAIL, the planted fault was not caught"; exit 1; fi
+	@grep -q "ERROR" $(TB_BUILD)/dispatch_fault.log || { echo "dispatch-fault: FAIL, the run ended without an error"; exit 1; }
+	@echo "dispatch-fault: the planted fault was caught"

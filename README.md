@@ -34,9 +34,9 @@ is
     make ci
 
 It lints the RTL, tests the flow scripts and the reference model, runs the unit
-testbenches of the statistics counters, the lock table, the link resets, the
-dispatch records and the context initialization, runs the short testbench
-suite, synthesizes the design (and fails if it does not fit the device), packs
+testbenches of the statistics counters, the dispatch registers, the lock table,
+the link resets, the dispatch records and the context initialization, runs the
+short testbench suite, synthesizes the design (and fails if it does not fit the device), packs
 it, and checks that each planted fault in `tests/mutations/table.csv` is
 caught. Outside CI:
 
@@ -51,6 +51,7 @@ caught. Outside CI:
 | `make read-collision-test` | plants a block RAM read during a write and expects the check to stop it |
 | `make chain-restart-test` | plants the old timeout chain rule in the slice and expects the void timeout check to stop `slice_case_25` |
 | `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
+| `make refmodel-grant-fault` | plants a swapped tie rule in the grant selection and expects the grant rule to fail `smoke` |
 | `make coverage` | line coverage of the RTL by the testbench |
 | `make xcheck` | four-state check of the control outputs after reset (Icarus) |
 | `make pnr-seeds` | full place and route on the committed seed and three others |
