@@ -80,7 +80,8 @@ every fourth cycle. A grant that leaves the arbiter in cycle ``G``
 * A head is eligible when its queue has no grant whose ``pop_valid`` came
   later than cycle ``G - 6`` and, if ``link_up`` of its link was high in cycle
   ``G - 5``, the ``outstanding`` count of its destination in cycle ``G - 5`` was
-  below its credit limit.
+  below the ``credit_limit`` of cycle ``G - 6``, which the arbiter registers
+  before the comparison.
 
 The winner is the oldest eligible head. Between heads that joined in the same
 tick the lower destination wins, then the lower slice. It is granted in cycle

@@ -441,13 +441,12 @@ and only checked for going to an eligible head. Note that an arbiter that
 compares ages (``now_tick - head_tick``) grants the same heads as long as every
 head joined less than 2^15 ticks before the snapshot.
 
-The credit limit is taken from cycle ``G - 5`` like the outstanding count.
-The arbiter (release 1.0, and the weighted grant selection of commit 413669a)
-compares the outstanding count of cycle ``G - 5`` with the ``credit_limit`` of
-cycle ``G - 6``, because it captures the limit in a register before the
-comparison. A limit raised in cycle ``G - 5`` while an
-older head of that destination waits therefore gives a different winner, and
-the grant is reported. No scenario of the CI suite has reached this case.
+The credit limit is taken from cycle ``G - 6``, one cycle before the
+outstanding count, because the arbiter registers the limit before the
+comparison (chapter Dispatch protocol, section Oldest-first grant). No
+scenario of the CI suite raises a limit while an older head of the
+destination waits, so this cycle has been read from the RTL and not seen in a
+run.
 
 The updates of section Updates are applied in grant order. The charge of a
 weighted grant, ``pop_count + 4`` words, is taken from the first pop of the

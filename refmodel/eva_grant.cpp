@@ -153,6 +153,11 @@ void GrantModel::grant(uint64_t cycle, uint64_t ps, const ArbiterPorts& ports) {
     return;
   }
   const ArbiterPorts& shot = snapshot.ports;
+
+  // take the credit limits of the cycle before the snapshot, as the arbiter registers them first
+  const Snapshot& before = history_[(cycle - kGrantSnapshotCycles - 1) % 8];
+  const uint8_t* credit_limit = before.valid && before.cycle + kGrantSnapshotCycles + 1 == cycle
+                                  ? before.ports.credit_limit : shot.credit_limit;
   bool up = (shot.link_up >> link) & 1;
   bool weighted_bit = (shot.dispatch_weighted >> link) & 1;
   bool weighted_mode = weighted_bit && up;
@@ -174,7 +179,7 @@ void GrantModel::grant(uint64_t cycle, uint64_t ps, const ArbiterPorts& ports) {
       const Pending& earlier = queues_[head.queue];
       head.busy = earlier.valid && earlier.grant_cycle < cycle &&
                   (!earlier.popped || earlier.pop_cycle + kGrantPopCycles > cycle);
-      bool credit = shot.outstanding[head.dest] < shot.credit_limit[head.dest];
+      bool credit = shot.outstanding[head.dest] < credit_limit[head.dest];
       head.eligible = !head.busy && (!up || credit);
       head.strict = (shot.dispatch_strict >> head.dest) & 1;
       if (weighted_mode) {
