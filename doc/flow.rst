@@ -20,7 +20,8 @@ synthesis (about 12 minutes) does not wait for the testbench:
 - ``synth``, then ``pack``, which is not run after ``synth`` has failed
 - ``lint``, ``flow-test``, ``interfaces``, ``refmodel-test``,
   ``statistics-test``, ``host-registers-test``, ``lock-test``, ``links-test``,
-  ``records-test``, ``context-init-test`` and ``xcheck``
+  ``records-test``, ``dispatch-test``, ``dispatch-fault``, ``context-init-test``
+  and ``xcheck``
 - ``test``, then ``mutation-check`` once ``synth`` has ended
 
 Each step writes its output to ``build/ci/STEP.log``. The progress lines give
@@ -43,7 +44,7 @@ beside it on the same 15-core machine, took 386 s and passed every step.
 ``context-init-test`` came later and is not in the table. On commit 9fbb10e
 it took 53 s alone without the compiler cache and 28 s with it, in a lane that
 is not the longest. ``host-registers-test`` came later too and takes about
-1 s.
+1 s, ``dispatch-test`` 106 s and ``dispatch-fault`` 2 s.
 
 ==================== ========= ==================================================
 Step                 Time (s)  Note
@@ -65,33 +66,6 @@ Step                 Time (s)  Note
 
 Synthesis, packing and the planted faults are the longest lane.
 
-Step                  Passes when
-===================== ==================================================================================
-``lint``              ``verilator --lint-only -Wall`` of the top level gives no warning that is not waived
-                      in ``flow/lint.vlt``, and every primitive stub in ``flow/lint_stubs.v`` matches the
-                      ports and parameters of Yosys's own ECP5 cells
-``flow-test``         every script of the flow accepts a good input and rejects each bad one
-``refmodel-test``     the reference model's unit tests pass
-``statistics-test``   the statistics counters lose no occurrence with every counter incremented every core
-                      cycle, and the same test with 6-bit low counts fails
-``lock-test``         the lock table's Icarus testbench agrees with its reference on seeds 1 to 3 with no
-                      waiting vector passed beyond its wait bound, and fails its starvation case with the
-                      previous closed-set rule planted
-``links-test``        the ingress and egress reset testbenches see the first access in the cycles of the
-                      links chapter and every frame cut by a transmit reset reported as flushed
-``records-test``      the dispatch records' Icarus testbench retires every record in its watchdog window,
-                      across the tick wrap
-``context-init-test`` the context initialization testbench passes, and fails with a fill that skips a word
-``xcheck``            the Icarus four-state run shows no unknown control output after reset
-``test``              the short testbench suite passes
-``synth``             Yosys ends without error, the netlist holds only ECP5 cells, and no resource exceeds
-                      the device
-``pack``              every port has one LOCATE and an IO_TYPE, the clock ports carry the FREQUENCY of
-                      the clock table, nextpnr packs the design, and the IO shell is placed, routed and
-                      written as a configuration
-``mutation-check``    every active planted fault is caught by its check
-===================== ==================================================================================
-=======
 ======================= ==================================================================================
 Step                    Passes when
 ======================= ==================================================================================
@@ -112,6 +86,9 @@ Step                    Passes when
                         links chapter and every frame cut by a transmit reset reported as flushed
 ``records-test``        the dispatch records' Icarus testbench retires every record in its watchdog window,
                         across the tick wrap
+``dispatch-test``       the arbiter's weighted unit testbench agrees with its model of the grant rule and the
+                        16 class counters on seeds 1 to 3
+``dispatch-fault``      the same testbench fails on a copy of the arbiter that charges one word too few
 ``context-init-test``   the context initialization testbench passes, and fails with a fill that skips a word
 ``xcheck``              the Icarus four-state run shows no unknown control output after reset
 ``test``                the short testbench suite passes

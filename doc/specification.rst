@@ -732,30 +732,29 @@ in its per-unit table, so the specification's limit for the second release is
 port at the pins, and the slices do not change. The comparison of join ticks
 (dispatch protocol chapter, Oldest-first grant) brought the arbiter to 4,831
 logic cells, which leaves 372 for the change. The items follow the
-implementation of the chapter Dispatch protocol, section Weighted selection,
-and are counted from the cells of each part (a 4 to 1 selection takes three
-LUT4 per bit, a 16 to 1 selection 13, an adder one CCU2C per two bits).
+implementation of the chapter Dispatch protocol, section Weighted selection.
+They come from syntheses of the arbiter with one item taken out at a time
+(``synth_ecp5 -nowidelut``), rounded, and ABC moves a total by up to about 40
+cells from one such change to another.
 
 =========================================================================== ============
 Item                                                                        Logic cells
 =========================================================================== ============
-contender mask: turning link's strict bits, mode, up state, pointer, sign   64
-and guard flag 4 to 1 (30), ranking (30), mask at the last level (4)
-guard comparisons with ``N`` per link (24), guard count update (26)         50
-weight of the winner, 16 to 1 of 8 bits from the ports' delayed registers   100
+contender mask from the class and visit ranks, with the turning link's      72
+strict bits, mode, up state, pointer and sign
+guard comparisons with ``N`` per link, guard count update                   35
+weight of the winner, 16 to 1 from the ports' delayed registers             60
 quantum ``36 w``                                                            10
 deficit table, 16 by 15 bits in LUT RAM                                     16
-shared 15-bit adder (16) with its two operand selects (30)                  46
-reset sweep of the deficit table                                            10
+shared 15-bit adder with its operand selects and the reset sweep            50
 member counts, 4 by 6 bits per slice in LUT RAM                             32
-slot look-up: member count and slice 4 to 1, ``pop_count + 4``, address,    54
-charge bits and word counter hand-over of the slot's link
-per link pointer, sign, pending, loaded, slice and frame bits, pop decode   48
-grant-stage holds                                                           10
+slot selects of the member count, its slice, the pointer and the charge     40
+bits, and ``pop_count + 4``
+per link pointer, sign, pending, loaded and slice updates                   40
+grant-stage holds                                                           15
 grant steps per link and class                                              8
-word counts per link, 6 bits down with load, and their steps                60
-**change**                                                                  **508**
-**arbiter, 4,831 + 508**                                                    **5,339**
+word counts per link, 6 bits down, with the next frame waiting              42
+**sum of the items**                                                        **420**
 =========================================================================== ============
 
 The items add up to 420 against 372, so the estimate missed the limit by
@@ -785,7 +784,43 @@ rule and every grant stay as they were:
 These figures are from ``synth_ecp5 -nowidelut -top dispatch_arbiter`` on the
 arbiter's files alone:
 
-========= ======================================================== ======= ======= ======= ====
+========= ======================================================== ======= ======= ======= ===========
+Commit    RTL                                                      LUT4    CCU2C   DPR16X4 Logic cells
+========= ======================================================== ======= ======= ======= ===========
+f661dcc   weighted dispatch as first built                         3,854   539     103     **5,344**
+9dd1ee9   weights in LUT RAM                                       3,771   539     105     **5,269**
+13e0852   one adder per up-and-down counter, spacing, grant tag    3,560   533     105     **5,046**
+========= ======================================================== ======= ======= ======= ===========
+
+``make synth`` gives the ``dispatch`` row of the per-unit table 5,344 logic
+cells on commit f661dcc and 5,056 on commit 13e0852, against the limit of
+5,203, and 4,551 and 4,090 flip-flops. The page 0x03 copy next to the arbiter
+(``dispatch_settings``) goes from 53 to 54 logic cells and from 356 to 241
+flip-flops, so no logic moved into it. ABC moves a total by up to about 40
+cells from one change to another, so the parts of the second and third
+changes do not add up exactly (the spacing and the grant tag measured 7 and 9
+cells alone). Out of context
+(``make build/ooc/dispatch_arbiter/report.json``, heap placer, seed 1) the
+arbiter reaches 139.2 MHz on commit f661dcc and 135.9 MHz on the RTL of
+commit 13e0852, against its target of 125 MHz.
+
+The largest blocks are below, by ``scripts/logic_cones.py`` on the netlist of
+commit 13e0852 (LUT4 and CCU2C counted once each):
+
+========================================================================= =====
+Block                                                                     Cells
+========================================================================= =====
+capture of the turning link's 16 heads, 17 bits each, 4 to 1 by link turn 885
+read-out switch, 272 bits each selected from four slices                  771
+record unit's command pipeline and free list                              440
+sixteen to four, 24 tick comparisons and the group winners                317
+========================================================================= =====
+
+The first two are 4 to 1 selects. Without wide multiplexers a 4 to 1 select
+takes three LUT4s per bit, so they can only shrink by a change of structure,
+such as a register stage more on the read-out path, which would add a cycle
+to every vector's latency.
+
 Outside the limit, the host port grows by about 240 logic cells: about 60 for
 reading page 0x03 back, and about 180 for 16 more counters with 8-bit low
 counts (chapter Interface specification, section Weighted dispatch). That
@@ -795,10 +830,7 @@ it holds 110.
 
 The class and visit ranks enter the four-to-one stage as a mask of the
 contending destinations, so every comparator keeps its 16 bits. The deficit
-updates of a grant land before the link's next turn reads them. Out of
-context the arbiter of commit 413669a reaches 139.2 MHz against its target of
-125 MHz (``make build/ooc/dispatch_arbiter/report.json``, heap placer, seed
-1), from 154.4 MHz before the change.
+updates of a grant land before the link's next turn reads them.
 
 The host side was then built, and the host port measured alone with
 ``synth_ecp5 -nowidelut -top host_port`` grew from 2,382 logic cells on commit
