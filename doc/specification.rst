@@ -468,24 +468,22 @@ can leave after 2.27 µs. A vector whose
 flow holds no lock but whose seal joins a lock table wait list, because four
 other flows hold the ways of its set or because an earlier seal already waits
 there, waits for a way (Capacity gives how often) and misses 2 µs, which is a
-known limit. The same holds for a vector of a flow that took its way by a
-retry, while its set is still closed. The testbench applies the 2 µs bound to
+known limit. The same holds for every vector sealed while its set is closed,
+whether its flow holds a way or not. The testbench applies the 2 µs bound to
 atomic vectors whose flow held no lock and whose set did not have four other
 flows holding or awaiting locks during the wait, and reports the others apart
 (the reference model chapter).
 
-A seal that waits for a way behind ``k`` waiting vectors of its set, while
-the four flows holding the set's ways park ``p`` vectors in all until it takes
-its lock, takes its lock or parks within ``(4 + p + k) H + 2 (k + 1) x 513 R``.
+A seal that joins the wait list of its set behind ``k`` waiting vectors,
+while ``p`` vectors are parked behind the four flows holding the set's ways,
+takes its lock or parks within ``(4 + p + k) H + 2 (k + 1) x 513 R``.
 ``H`` is the longest time that one vector holds its flow's lock, its queue
 wait and at most the watchdog time, and ``R`` is the round trip of a retry
 through the vector's slice, 20 to 26 core cycles without other traffic and at
 most 178 under load while no hand-over ahead of it in its slice is held back
-by timeouts. The holders keep parking while the set is closed, so ``p`` is
-bounded only while one of them releases with nothing parked, and a flow waits
-for a way as long as every holder of its set keeps a vector parked at each
-release. This is a known limit. The lock table chapter (Wait bound) derives
-the bound.
+by timeouts. Every later seal of the set, the holders' included, joins the
+list behind it, so ``p`` and ``k`` are fixed when it joins. The lock table
+chapter (Wait bound) derives the bound.
 
 Capacity
 --------
@@ -538,8 +536,8 @@ Active atomic flows (``n``)          Seal waits
 ==================================== ===============
 
 Once a seal waits, its set is closed, and every later seal of the set waits
-too, except those of the flows that took their ways before the set closed,
-which park behind their own vectors as before. The set stays closed until its
+too, including those of the flows that hold its ways, which park behind their
+own vectors when they reach the head of the list. The set stays closed until its
 wait list is empty. That takes at least until one of its holders releases
 with nothing parked, plus one retry round trip (``R`` of Latency) for each
 waiting vector, and it lasts longer while seals keep joining the list. Every
@@ -734,49 +732,94 @@ in its per-unit table, so the specification's limit for the second release is
 port at the pins, and the slices do not change. The comparison of join ticks
 (dispatch protocol chapter, Oldest-first grant) brought the arbiter to 4,831
 logic cells, which leaves 372 for the change. The items follow the
-implementation of the chapter Dispatch protocol, section Weighted selection,
-and are counted from the cells of each part (a 4 to 1 selection takes three
-LUT4 per bit, a 16 to 1 selection 13, an adder one CCU2C per two bits).
+implementation of the chapter Dispatch protocol, section Weighted selection.
+They come from syntheses of the arbiter with one item taken out at a time
+(``synth_ecp5 -nowidelut``), rounded, and ABC moves a total by up to about 40
+cells from one such change to another.
 
 =========================================================================== ============
 Item                                                                        Logic cells
 =========================================================================== ============
-contender mask: turning link's strict bits, mode, up state, pointer, sign   64
-and guard flag 4 to 1 (30), ranking (30), mask at the last level (4)
-guard comparisons with ``N`` per link (24), guard count update (26)         50
-weight of the winner, 16 to 1 of 8 bits from the ports' delayed registers   100
+contender mask from the class and visit ranks, with the turning link's      72
+strict bits, mode, up state, pointer and sign
+guard comparisons with ``N`` per link, guard count update                   35
+weight of the winner, 16 to 1 from the ports' delayed registers             60
 quantum ``36 w``                                                            10
 deficit table, 16 by 15 bits in LUT RAM                                     16
-shared 15-bit adder (16) with its two operand selects (30)                  46
-reset sweep of the deficit table                                            10
+shared 15-bit adder with its operand selects and the reset sweep            50
 member counts, 4 by 6 bits per slice in LUT RAM                             32
-slot look-up: member count and slice 4 to 1, ``pop_count + 4``, address,    54
-charge bits and word counter hand-over of the slot's link
-per link pointer, sign, pending, loaded, slice and frame bits, pop decode   48
-grant-stage holds                                                           10
+slot selects of the member count, its slice, the pointer and the charge     40
+bits, and ``pop_count + 4``
+per link pointer, sign, pending, loaded and slice updates                   40
+grant-stage holds                                                           15
 grant steps per link and class                                              8
-word counts per link, 6 bits down with load, and their steps                60
-**change**                                                                  **508**
-**arbiter, 4,831 + 508**                                                    **5,339**
+word counts per link, 6 bits down, with the next frame waiting              42
+**sum of the items**                                                        **420**
 =========================================================================== ============
 
-Synthesis of commit 413669a (``synth_ecp5 -nowidelut -top dispatch_arbiter``)
-gives 5,344 logic cells (3,854 LUT4, 539 CCU2C, 103 ``TRELLIS_DPR16X4``), 141
-above the limit. The arbiter of release 1.0 with this grant selection and its
-ranks tied off gives 4,816. In the whole design of that commit the dispatch
-ports are tied to their reset values, and the per-unit table of ``make
-synth`` gives the arbiter 5,244 logic cells, because synthesis then removes
-the class counters, which the top does not connect yet, and part of the
-weighted logic.
-Syntheses with one item taken out move the total by 40 cells or more either
-way, so they were not used for the items. The largest item is the weight
-selection, which the estimate of the plan counted as a LUT RAM of 8 cells
-written by a register copy inside the arbiter. With the weights at the
-arbiter's ports as 128 bits, a LUT RAM copy would need the same 16 to 1
-selection for its writes, and the registers behind the ports must hold the
-values of the snapshot. The change adds 786 flip-flops (3,765 to 4,551), most
-of them the register stages of the weights, which the limit does not count. The range
-checks of the deficits and the word counts run in simulation only.
+The items add up to 420 against 372, so the estimate missed the limit by
+about 50 cells. The range checks of the deficits and the word counts run in
+simulation only.
+
+Measured size
+^^^^^^^^^^^^^
+
+As first built, with the weights at 128-bit ports, the arbiter took 5,344
+logic cells, 141 above the limit. Three changes brought it to 5,046, and the
+rule and every grant stay as they were:
+
+* The weights are kept in a 16 by 8 bit LUT RAM in the arbiter, written from a
+  strobe of the page 0x03 copy (dispatch protocol chapter, Weighted
+  selection). This removes the 16 to 1 select of the winner's weight and 512
+  flip-flops of the four register stages.
+* Every counter that steps up and down in one cycle (the 16 credit counts, the
+  free list count, the lock credits and the count of the lock release queue)
+  adds one value of -1, 0 or +1 instead of adding the increment and
+  subtracting the decrement. Yosys built two adders for the old form, and the
+  credit counts alone took 146 cells more.
+* Each slice's grant spacing is a shift register of seven bits instead of a
+  3-bit down counter, and ``grant_tag`` is cleared by the flip-flops'
+  synchronous reset, which the clear in every cycle without a grant allows.
+
+These figures are from ``synth_ecp5 -nowidelut -top dispatch_arbiter`` on the
+arbiter's files alone:
+
+========= ======================================================== ======= ======= ======= ===========
+Commit    RTL                                                      LUT4    CCU2C   DPR16X4 Logic cells
+========= ======================================================== ======= ======= ======= ===========
+f661dcc   weighted dispatch as first built                         3,854   539     103     **5,344**
+9dd1ee9   weights in LUT RAM                                       3,771   539     105     **5,269**
+13e0852   one adder per up-and-down counter, spacing, grant tag    3,560   533     105     **5,046**
+========= ======================================================== ======= ======= ======= ===========
+
+``make synth`` gives the ``dispatch`` row of the per-unit table 5,344 logic
+cells on commit f661dcc and 5,056 on commit 13e0852, against the limit of
+5,203, and 4,551 and 4,090 flip-flops. The page 0x03 copy next to the arbiter
+(``dispatch_settings``) goes from 53 to 54 logic cells and from 356 to 241
+flip-flops, so no logic moved into it. ABC moves a total by up to about 40
+cells from one change to another, so the parts of the second and third
+changes do not add up exactly (the spacing and the grant tag measured 7 and 9
+cells alone). Out of context
+(``make build/ooc/dispatch_arbiter/report.json``, heap placer, seed 1) the
+arbiter reaches 139.2 MHz on commit f661dcc and 135.9 MHz on the RTL of
+commit 13e0852, against its target of 125 MHz.
+
+The largest blocks are below, by ``scripts/logic_cones.py`` on the netlist of
+commit 13e0852 (LUT4 and CCU2C counted once each):
+
+========================================================================= =====
+Block                                                                     Cells
+========================================================================= =====
+capture of the turning link's 16 heads, 17 bits each, 4 to 1 by link turn 885
+read-out switch, 272 bits each selected from four slices                  771
+record unit's command pipeline and free list                              440
+sixteen to four, 24 tick comparisons and the group winners                317
+========================================================================= =====
+
+The first two are 4 to 1 selects. Without wide multiplexers a 4 to 1 select
+takes three LUT4s per bit, so they can only shrink by a change of structure,
+such as a register stage more on the read-out path, which would add a cycle
+to every vector's latency.
 
 Outside the limit, the host port grows by about 240 logic cells: about 60 for
 reading page 0x03 back, and about 180 for 16 more counters with 8-bit low
@@ -787,10 +830,7 @@ it holds 110.
 
 The class and visit ranks enter the four-to-one stage as a mask of the
 contending destinations, so every comparator keeps its 16 bits. The deficit
-updates of a grant land before the link's next turn reads them. Out of
-context the arbiter of commit 413669a reaches 139.2 MHz against its target of
-125 MHz (``make build/ooc/dispatch_arbiter/report.json``, heap placer, seed
-1), from 154.4 MHz before the change.
+updates of a grant land before the link's next turn reads them.
 
 The host side was then built, and the host port measured alone with
 ``synth_ecp5 -nowidelut -top host_port`` grew from 2,382 logic cells on commit
@@ -917,8 +957,9 @@ are open.
   flow whose weighted vector waits holds its lock for that time.
 * A strict-priority vector whose turn meets a due guard turn leaves within
   3.04 µs, and within 3.13 µs when it is atomic.
-* The arbiter takes 5,344 logic cells in synthesis against the limit of
-  5,203 (section Logic estimate).
+* The arbiter's 5,056 logic cells in the per-unit table leave 147 cells of
+  the limit of 5,203, and ABC alone moves a total by up to about 40 cells
+  from one change to another.
 * Closure at full size has not been run. The contender mask and the
   grant-stage decisions with the two new holds lie on the grant path of the
   core clock, which release 1.0 met on its committed seed and missed by

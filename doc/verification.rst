@@ -388,9 +388,12 @@ Scenarios
 
 All scenarios except those marked run from a shared start: the runner brings
 the design up once (board reset, PLL lock, SRAM calibration, training of all
-eight links), then forks one process per scenario from that state. A scenario
-passes when neither the scoreboard, the end checks nor the reference model
-report an error. Register reads go through the QSPI host.
+eight links), then forks one process per scenario from that state. It takes
+the design as ready when the status pins show the PLLs locked, every link up
+and both banks ready, and only after the pins have first left their power-up
+state, which is random in the simulation. A scenario passes when neither the
+scoreboard, the end checks nor the reference model report an error. Register
+reads go through the QSPI host.
 
 =============== ========================================================================================================
 Scenario        Stimulus and checks
@@ -426,7 +429,7 @@ release_late         One release is held past the watchdog (60 ticks) and sent w
 egress_down_atomic   Atomic flows on the destinations of link 2 and on healthy ones, link 2 failed right after a grant for 15 µs, then the run goes on past the watchdog (60 ticks). At least one granted vector is flushed, the watchdog retires nothing, and every flow delivers after the link is back
 egress_down_parked   Atomic vector 1 holds the lock on link 0 for 12 µs while vector 2 (link 2) and vector 3 (link 0) park. Link 2 fails before the release. Vector 2 is flushed when it gets the lock, and vector 3 leaves before link 2 comes back
 seal_release_offsets Two hot atomic flows of count limit 1 whose next event follows each release by a varied time, until seals and releases of one flow have reached the lock table at every offset from -8 to +8 cycles
-back_to_back_key     100 frame times in which all 8 links send an event of the same key, count limits 3 and 5. At least 20 commits of one key in neighbouring cycles, 5 of them right after a count seal
+back_to_back_key     100 frame times in which all 8 links send an event of the same key, count limits 3 and 5, with the four keys drawn again until no slice holds all four. At least 20 commits of one key in neighbouring cycles, 5 of them right after a count seal
 timeouts             A slow flow beside hot flows of its timeout class (120 ticks) times out, a register lowered to 30 ticks seals an older vector at once, one raised to 300 ticks keeps a vector open, and lowering it back seals that vector
 capacity             256 flows on all 16 destinations, 8 events per key, so 4,096 vectors hold 32,768 handles. No resource drop, then a timeout of 3,600 ticks seals every vector in opening order. All 4,096 timeout seals are checked against the sealing rate and bound, and all vectors are delivered
 capacity_atomic      The same with 64 atomic flows, at most two in a lock table set, and 31 events per key, 1,024 vectors holding 31,744 handles
@@ -441,8 +444,8 @@ Some rows of the design review name a scenario by another name. The row of
 ``drift_skew`` is covered by ``drift``, whose links keep the per-pair skew and
 insertion delay drawn for the shared start.
 
-The scenarios below load every outstanding record and the lock table. All
-three are in the ``ci`` suite.
+The scenarios below load every outstanding record and the lock table. All of
+them are in the ``ci`` suite.
 
 ========================== =========================================================================================
 Scenario                   Stimulus and checks
@@ -467,6 +470,14 @@ lock_set_eight             Eight atomic flows of lock table set 77, two in each 
                            with one matched release and one lock release, ``COUNTER[102]`` and the retry decisions
                            at the lock table must each rise by at least 4 in the first round, with no unmatched
                            release, no release for a flow without a lock and no record left
+lock_starve                Five atomic flows of one lock table set, count limit 1. Four take the ways with their
+                           releases held and park one vector each, then the fifth flow's seal must be the only one
+                           to join the wait list (``COUNTER[102]``). The releases then go, the workers answer after
+                           4 µs and each holder sends an event every 2 µs for 30 µs, so a holder always has a newer
+                           vector sealed when it releases. The fifth flow's vector must leave before the holders'
+                           last event, and at most 8 holder vectors (the four holders, the four parked vectors and
+                           an empty wait list ahead, lock table chapter, Wait bound) may leave between its event
+                           and its header. Every vector must be delivered
 lock_flow_zero_after_reset A core reset through ``RESET``, then as the first traffic atomic flows ``0x00000`` and
                            ``0x00201`` (lock table set 0) and ``0x00001`` and ``0x00200`` (set 1), one in each slice
                            so that the first seal of every slice is theirs, and four other atomic flows. In two rounds
@@ -532,9 +543,11 @@ lock_path_storm          A release storm of 10 vectors per flow in nine bursts. 
                          leave sealed by timeout, every storm flow must send all its vectors, and at least 24 locks
                          must reach slice 0 within 64 cycles
 chained_timeout_deadline 24 rounds, each opening eight keys of slice 0 in timeout class 2 (20 ticks) on the eight
-                         links at once and a ninth key 1 to 5 ticks later, with no other traffic. Every vector is
-                         sealed by timeout and held to its deadline as above. At least one round must open its eight
-                         keys in one tick
+                         links at once and a ninth key 1 to 5 ticks later, with no other traffic. When no round opens
+                         its eight keys in one tick, up to 48 more rounds follow, sent one core cycle apart over the
+                         48 cycles in which ticks and ingress frames repeat, until one does. Every vector is sealed
+                         by timeout and held to its deadline as above. At least one round must open its eight keys
+                         in one tick
 timeout_two_ticks        A seal stream of 48 events per round. Six rounds of 16 keys of slice 0 on destinations 0 to
                          3 in timeout class 2 (30 ticks), two on each link, so that eight open in one tick and eight
                          in the next, with the stream from 60 cycles before the first deadline. Every vector is held
@@ -580,14 +593,19 @@ credit and the others wait without it, so that it is the last sealed and has
 only the frames of link 0 ahead. A full frame of slice 1 on link 0 is aimed at
 its grant from what the round before showed (which key sealed last, when, and
 how long the frame took from its last member to its header), with a sweep of
-±80 ns around the aim. Slice test cases 21 to 23 of the pipeline chapter are
+±80 ns around the aim. Slice test cases 21 to 25 of the pipeline chapter are
 here too.
 
 ========================== =========================================================================================
 Scenario                   Stimulus and checks
 ========================== =========================================================================================
 corner_two_ticks           Sixteen keys, eight opened in each of two ticks. Reached when the vector of destination 0
-                           is the last sealed at the worst mix behind the full frame alone
+                           is the last sealed at the worst mix behind the full frame alone. When none of the ten
+                           rounds reaches it, the held vectors leave, 48 probes of 16 keys (count limit 2, sealed
+                           after the probes) find the send cycles of the 48-cycle period that open eight keys in each
+                           tick, and up to ten more rounds send on such a cycle. Each of those rounds measures how
+                           much later than its probe the keys opened, and the next one moves to the nearest cycle
+                           that is good after that drift
 corner_timeout_readout     Eight keys in one tick (b = 8), and three full vectors of slice 1 on links 1 to 3 sealed
                            40 ns before the frame of link 0, whose read-out then waits behind theirs. Reached when the
                            vector is the last sealed at the worst mix behind that frame, which waited 30 cycles or
@@ -603,6 +621,17 @@ slice_case_22              120 rounds of a key opened behind another key of time
                            slots after the opening must occur, the middle keys leave sealed by count and the others
                            by timeout within 48 cycles of their deadlines
 slice_case_23              The stimulus of ``corner_timeout_readout``, checked against the specification's 2.34 µs
+slice_case_24              600 rounds with timeout class 1 at one tick: a key of count limit 2 opened, its second event,
+                           the opening event of a second key of the class and an event of a count-one key sent 0 to
+                           220 ns later, so that the list empties and reopens as the tick ends. Reached when a timeout
+                           in stage 2 takes a list head that the apply of the cycle before opened (a slice trace
+                           counter). The timeout seals are checked against 48 cycles
+slice_case_25              192 rounds of eight keys of timeout class 2 (8 ticks) opened at once in slice 0, one of them
+                           of count limit 2, whose second event arrives 0 to 400 ns after the timeout, while the
+                           chain runs. Reached when that key is the list head and is sealed by its event in the slot
+                           after a timeout of the chain sealed the key ahead, with keys behind it. The slice's void
+                           timeout check stops the run on a fourth void timeout in a row, and the timeout seals are
+                           checked against 48 cycles
 corner_atomic_requests     Ten rounds of atomic vectors of slice 0 sealed in the frame time in which seven atomic
                            vectors of slices 1 to 3 seal, behind full frames of link 0 swept over 360 ns. Reached
                            when a vector waits 10 cycles or more from its seal to its decision at the lock table
@@ -611,10 +640,11 @@ corner_atomic_storm        768 atomic flows, at most two in a lock table set, wi
                            once on links 1 to 7, and five atomic vectors of slice 0 on link 0 during the storm behind
                            swept full frames. Reached as above, during the storm
 corner_count_share         Full-rate traffic with 12 of 32 flows in slice 0 (count limit 16, on links 0 and 1) and
-                           eight keys of slice 0 opened in each of 24 ticks, so that timeouts wait for about 7 µs.
-                           Reached when slice 0 takes more than 0.225 of the messages of that window, the timeouts
-                           seal at 2.5 to 4.5 cycles each and events wait 8 cycles or more. Events lost may not
-                           exceed the ingress FIFO drops
+                           rounds of eight keys of slice 0 opened in each of 24 ticks, so that timeouts wait for about
+                           7 µs. Reached when slice 0 takes more than 0.225 of the messages of that window, the
+                           timeouts seal at 2.5 to 4.5 cycles each and events wait 8 cycles or more inside the window.
+                           A round follows while none reached it, three at most, and the vectors of every window are
+                           checked. Events lost may not exceed the ingress FIFO drops
 corner_lock_set            Eight atomic flows of one lock table set hold their locks with their releases held, then
                            send a second vector each. No vector may be dropped with the lock table full
 full_rate_timeouts         (``full`` suite) 96 flows at the full rate of partners at +50 ppm, then the 4,096 keys of
@@ -651,6 +681,11 @@ Patch                    Fault                                                  
 ``slice_faults_c.patch`` The slice takes no event for 96 cycles after a lock      ``count_seal_storm`` fails, count-sealed vectors
                          decision                                                 leave up to 5.74 µs after their last members
 ======================== ======================================================== ==================================================
+
+These patches were written for an earlier slice and no longer apply to the
+present ``rtl/aggregator_slice.v`` (``patch --dry-run`` fails on every hunk
+of the three at commits d1ac4e5 and abc71c3), so the results above have not
+been repeated on it.
 
 The three faults of ``slice_faults_a.patch`` act on different scenarios. The
 lost release showed only once light loads were added to ``dest_cap_churn``,
@@ -1009,6 +1044,7 @@ Command                                 Action
 ``make xcheck``                         runs the four-state check in Icarus
 ``make context-init-test``              runs the context initialization testbench, then its planted fault
 ``make read-collision-test``            builds the slice with a planted block RAM read during write and expects the check to stop it
+``make chain-restart-test``             builds the slice with a timeout chain that follows its links whatever the timeout ahead found, and expects the void timeout check to stop ``slice_case_25``
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
 ======================================= =========================================================================
 
@@ -1022,7 +1058,9 @@ the I/O, so ``sim/ecp5/TBUF.v`` models that cell for the netlist run.
 
 ``make test-seeds`` writes one log a seed to ``build/tb/seeds`` and prints the
 unlisted failures of each. A listed scenario that passes on another seed is
-printed but fails nothing, because the list holds the failures of seed 1. The
+printed but fails nothing, because the list holds the failures of seed 1.
+The list has no entry per seed, so a miss that only other seeds reach stays
+an unlisted failure of those seeds. The
 target was seen to fail on a bad input: with ``TB_KNOWN`` set to an empty list
 and ``TB_SEEDS_SUITE=timeout_two_ticks`` on seeds 1 and 2, both seeds were
 reported with one unlisted failure and the target ended with an error.
@@ -1233,7 +1271,9 @@ the 41 ``ci`` scenarios pass and the 3 that fail are those still listed.
 ``release_storm_atomic`` passes and has left the list. On commit ad7461c, which
 adds ``lock_set_eight``, 39 of 42 pass with the same 3 listed failures. The
 ``full`` scenarios have not been run on either commit, nor has line coverage
-been measured.
+been measured. On commit 2311e09, which sends every seal of a closed lock
+table set through its wait list and adds ``lock_starve``, 44 of the 53 ``ci``
+scenarios pass and the 9 that fail are those listed.
 
 ======================== ============================================================================================
 Scenario                 Outcome
@@ -1248,10 +1288,13 @@ slice_case_23            fails (known) on the reference model's 2 µs, at the sa
 corner_timeout_spacing   fails (known). Reached in 1 round and met at 1.911 µs, but 6 of the single vectors of slice 0 that set up the spacing leave 2.052 to 2.153 µs after their last member behind one older frame
 slice_case_21            passes. Commits one, two and three slots apart: 58, 28 and 23 after an opening and 66, 34 and 14 after a seal with limit 2, and 63, 34 and 17 after an opening with limit 32
 slice_case_22            passes. The middle key's sealing event came three slots after its opening in 18 of 120 rounds, and all 240 timeout seals were within 14 cycles of their deadlines
+slice_case_24            passes (``make test``, seed 1, commit cd983b3). 12 timeouts met a list head that the last apply opened, and all 600 timeout seals were within 14 cycles of their deadlines. Seeds 2 to 8 reach the case 4 to 9 times (the two scenarios alone on each seed)
+slice_case_25            passes (``make test``, seed 1, commit cd983b3). In 10 of 192 rounds an event sealed the list head in the slot after a chained timeout, 8 of them with keys behind it, the longest run of void timeouts was 3, and the latest of 1,600 timeout seals came 36 cycles after its deadline. Seeds 2 to 8 reach the case with keys behind in 3 to 6 rounds. On commit 0b452d8, without the restart, the slice stopped on its fourth void timeout in a row at 1,232.6 µs
 corner_atomic_requests   fails (known). Not reached: the longest seal to decision at the lock table is 7 cycles (no request ahead), the worst latency behind a full frame 1.963 µs
 corner_atomic_storm      fails (known). Not reached: 0.50 requests per cycle at the lock table in the storm, the longest seal to decision 8 cycles, the worst latency behind a full frame 1.705 µs
 corner_count_share       passes with the slot order that gives events position 1 ahead of timeouts (``make test``, seed 1, commit c00f4e9). Slice 0 takes 0.357 of the messages while timeouts seal at one per 3.86 cycles, and the 7 count-sealed vectors of slice 0 behind at most one frame leave within 0.994 µs of their last member. With the slot order before, it failed at 0.380 of the messages, timeouts at one per 2.79 cycles and 2.405 to 3.148 µs
-corner_lock_set          fails (known). With four ways 4 of the 8 flows of one set hold their locks at once and the other 4 seals join the set's wait list (8 joins in two rounds), every vector is delivered (commit 60135c7)
+corner_lock_set          fails (known). With four ways 4 of the 8 flows of one set hold their locks at once and the other 4 seals join the set's wait list (8 joins in two rounds), every vector is delivered (commit 60135c7). On commit 2311e09 a holder's second vector also joins while the set is closed, 9 joins in all
+lock_starve              passes on commit 2311e09. The waiting vector leaves 9.080 µs after its event, passed by 4 holder vectors against its bound of 8, while the holders seal until 31 µs. With the RTL of the previous rule it fails, passed by 64 vectors and leaving at 83.928 µs
 full_rate_timeouts       passes. 62.510 M messages/s accepted over 210.4 µs with no FIFO or slice drop, the 4,096 keys opened in 68.0 µs and timed out with their deadlines over 68.1 µs. Behind at most one older frame 110 count seals (worst 1.388 µs) and 32 timeout seals (worst 0.833 µs), all other vectors of the run behind two or more
 release_storm_atomic     passes on commit 0d6ef7c with the four-way lock table. All 2,048 atomic vectors hold their locks at once, no seal joins a wait list, and the 2,048 releases match in 33.1 µs
 capacity                 passes. All 4,096 timeout seals are within the bound
@@ -1447,12 +1490,95 @@ The failures that remain have these causes:
   timeout chain was in flight, and the timeouts behind it then followed the
   next links past the list head (slots 189, 1866, 2021) and were void for
   seven timeouts in a row, until one entered without a timeout of its class
-  in stage 4 and took the list head register. The pipeline chapter says that
-  a chain ends with at most two void timeouts (Timeout sealing), so this is a
-  fault of the slice's timeout resolution, which is not corrected.
+  in stage 4 and took the list head register. This was a fault of the
+  slice's timeout resolution. A chain now restarts from the list head
+  register behind a timeout that found no slot (pipeline chapter, Timeout
+  sealing), ``slice_case_25`` reproduces the case, and the slice stops on a
+  fourth void timeout of a class in a row. The seed 7 run has not been
+  repeated on the corrected RTL.
 
 ``slice_stall_events`` passes on seeds 2, 3 and 4, and
 ``corner_atomic_storm`` on seeds 2, 7 and 8.
+
+On commit fc8fde1, whose RTL is that of commit 0e89a9f, four scenarios and
+the bring-up were corrected so that their stimulus reaches its case on every
+seed. ``make test-seeds TB_JOBS=4`` then leaves three unlisted failures, each
+a miss of the design, and ``make test`` keeps 43 passes and the 9 listed
+failures on seed 1. None of the corrections changes the stimulus of seed 1.
+Seeds 1 to 8 pass 43, 44, 43, 44, 42, 43, 43 and 44 of the 52 scenarios.
+
+====== ============================================ ============================================
+Seed   Unlisted failures before the corrections     Unlisted failures after them
+====== ============================================ ============================================
+2      corner_two_ticks                             corner_two_ticks
+3      corner_two_ticks, chained_timeout_deadline   none
+4      corner_two_ticks, back_to_back_key           none
+5      corner_two_ticks, corner_count_share         corner_two_ticks
+6      corner_two_ticks, corner_count_share         none
+7      capacity_atomic                              capacity_atomic
+8      none                                         none
+====== ============================================ ============================================
+
+* ``back_to_back_key`` drew all four keys into slice 1 on seed 4. Four frames
+  of eight events then offer one slice 32 events against its 24 command
+  slots, so the keys' events mix in its FIFOs and only 9 commits were back to
+  back. A key is now drawn again while its slice already holds three, and
+  seed 4 gets 252. Seed 1 draws no key again, so ``make
+  read-collision-test`` keeps its stimulus.
+* ``chained_timeout_deadline``: eight openings fill one tick only when the
+  first comes in the tick's first slot and the frames of the eight links
+  keep the slice busy, and the random phases of seed 3 never gave that. The
+  swept rounds that now follow reach it in the first round on seed 3. A
+  local build that ran all 48 swept rounds reached it at 2 to 10 of the 48
+  cycles on each of seeds 1 to 8.
+* ``corner_count_share``: how long events wait depends on the random bursts
+  of the traffic, and on seeds 5 and 6 they waited at most 5 cycles in the
+  first window. Seeds 2, 5 and 6 now reach the case in their second round.
+  The wait is taken inside the window, where before it was the longest of
+  the whole run (9 cycles on seed 2, outside its window).
+* ``corner_two_ticks``: the ten rounds keep the send pattern of one
+  calibration round, and on seeds 3, 4 and 6 the link frames never let 16
+  keys open in the 32 cycles from the start of a tick. The probes find 6, 9
+  and 2 send cycles of 48 that do, and the case is reached after 6, 6 and 2
+  more rounds, at 1.985, 1.964 and 1.879 µs. On seed 4 the keys opened two
+  cycles later than their probe after the drain, and the rounds moved twice
+  to a neighbouring send cycle.
+* Bring-up waited for the status pins to show the PLLs locked, every link up
+  and both banks ready. On seed 10 their random power-up state showed all of
+  that at 0 µs, before a reset had reached them, so the scenarios started at
+  once and ``bringup`` read ``STATUS`` as ``0x00010F00`` at 9.8 µs. The
+  testbench now waits for the pins to leave their power-up state first, and
+  seed 10 comes up at 1,199.6 µs and passes ``bringup``. A device starts its
+  registers from their initial values, so this was a testbench fault. With
+  that wait made to never end (a local change, not kept), ``bringup`` on
+  seed 1 fails with ``the status pins never left their power-up state``.
+
+The failures that remain are misses of the design:
+
+* ``corner_two_ticks`` on seeds 2 and 5 reaches its case in 7 and 1 of its
+  ten rounds, and the vector leaves 2.039 µs (in 5 rounds) and 2.028 µs after
+  its deadline behind one full frame, sealed 58 cycles after it. This is the
+  two-tick case that the specification lists as a known limit (2.15 µs). The
+  known failures hold one line a scenario for all seeds, so the miss stays an
+  unlisted failure of these two seeds.
+* ``capacity_atomic`` on seed 7 has one vector above 2 µs of the two that
+  the reference model holds to it. A VCD of the run (testbench of commit
+  57abb65, same RTL) gives this sequence. The last member of vector 71b78
+  (slice 2, destination 0) reaches the pins at 1,719.567 µs, while the fill
+  keeps the ingress busy, and is committed and sealed 0.380 µs later (cycle
+  161245). Its lock decision reaches slice 2 at 1,720.032 µs, which takes it
+  at 1,720.075 µs and queues the vector for destination 0 at 1,720.149 µs in
+  tick 10065. Vector 0a48c of slice 0 on the same destination, whose last
+  member came 26 ns later, is sealed 2 cycles later, has its decision taken
+  in the same cycle and is queued in the same cycle and tick. Link 0 is idle,
+  and the arbiter gives the tie of equal ages to the lower slice (dispatch
+  protocol chapter, Oldest-first grant). It grants 0a48c at 1,720.235 µs,
+  whose full frame of 32 members (1.152 µs) starts at 1,720.460 µs, and 71b78
+  follows at 1,721.612 µs, 2.045 µs after its last member. Without that frame
+  its header would have left about 0.89 µs after its last member, as that of
+  0a48c did. The specification's 2 µs figures do not count a frame ahead that
+  started after the vector's own path. No other vector of the run misses
+  2 µs on this commit.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~

@@ -39,11 +39,16 @@ bool status_banks_ready(Bench& bench) { return (bench.top().status >> 3) & 1; }
 bool status_locked(Bench& bench) { return (bench.top().status >> 4) & 1; }
 
 bool wait_ready(Bench& bench, Time limit) {
-  bool ready = bench.run_while_not(
-      [&bench]() {
-        return status_locked(bench) && status_ingress_up(bench) && status_egress_up(bench) && status_banks_ready(bench);
-      },
-      limit);
+  auto all_up = [&bench]() {
+    return status_locked(bench) && status_ingress_up(bench) && status_egress_up(bench) && status_banks_ready(bench);
+  };
+
+  // wait for the reset to clear the status pins first, because their power-up state is random in simulation
+  if (!bench.run_while_not([&]() { return !all_up(); }, limit)) {
+    bench.report().fail(bench.now(), "the status pins never left their power-up state");
+    return false;
+  }
+  bool ready = bench.run_while_not(all_up, limit);
   if (!ready)
     bench.report().fail(bench.now(), format("design not ready: locked %d, ingress up %d, egress up %d, banks ready %d",
                                             status_locked(bench), status_ingress_up(bench), status_egress_up(bench),
@@ -132,6 +137,18 @@ uint32_t flow_for_slice(Bench& bench, unsigned bank, unsigned dest, unsigned sli
 }
 
 unsigned lock_set_of(uint32_t flow) { return (flow ^ flow >> 9 ^ flow >> 18) & 0x1FF; }
+
+std::vector<FlowSpec> atomic_flows_in_one_set(Bench& bench, unsigned count) {
+  std::vector<FlowSpec> flows;
+  while (flows.size() < count) {
+    uint32_t flow = flow_in_bank(bench, 0);
+    if (!flows.empty() && lock_set_of(flow) != lock_set_of(flows[0].flow))
+      continue;
+    bench.scoreboard().define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+    flows.push_back(FlowSpec{flow, 4 + unsigned(flows.size()) % 12, 64, 1.0});
+  }
+  return flows;
+}
 
 Time latency_of(const SeenVector& vector) { return Time(vector.frame.header_ps) * kPs - vector.last_member; }
 

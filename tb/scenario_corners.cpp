@@ -298,7 +298,16 @@ class Aim {
 
   std::vector<FullVector> fulls;
 
+  // keeps the target of a new sending pattern for the next round instead of the round before's
+  void hold(unsigned target) {
+    hold_target = true;
+    held = target;
+  }
+
  private:
+  bool hold_target = false;
+  unsigned held = 0;
+
   void learn(const TwoTickRounds::Round& round, unsigned& target) {
     Scoreboard& board = bench_.scoreboard();
     uint64_t latest = 0;
@@ -308,6 +317,10 @@ class Aim {
         latest = vector->seal_cycle;
         target = index;
       }
+    }
+    if (hold_target) {
+      target = held;
+      hold_target = false;
     }
     size_t previous = deadlines_.size() - 1;
     if (latest > deadlines_[previous])
@@ -343,16 +356,21 @@ class TargetRounds {
     bool behind_full = false;
   };
 
-  TargetRounds(Bench& bench, unsigned keys, unsigned full_link)
+  // With retry, rounds on a swept send offset follow when none of the ten reached the case.
+  TargetRounds(Bench& bench, unsigned keys, unsigned full_link, bool retry = false)
       : bench_(bench), watch_(bench), stream_(bench), rounds_(bench, watch_, 2, kTimeout, keys), aim_(bench, rounds_),
-        full_link_(full_link) {
+        full_link_(full_link), retry_(retry) {
     set_timeout_register(bench, 2, kTimeout);
     rounds_.plan_cycles = 800;
     if (keys < 16)
       rounds_.phases = {2, 3, 1, 2, 3, 4};
     target_ = keys - 1;
     rounds_.dest_of = [this](unsigned index) { return index == target_ ? 0u : SealStream::kDests[index % 9]; };
-    rounds_.calibrated = [this](unsigned index) { target_ = index; };
+    rounds_.calibrated = [this](unsigned index) {
+      target_ = index;
+      if (rounds_.swept())
+        aim_.hold(index);
+    };
   }
 
   // runs ten rounds, the scenario adding its own stimulus around the full frame's last member
@@ -364,6 +382,20 @@ class TargetRounds {
       aim_.fulls.push_back(full_vector(bench_, 1, 1, bench_.now(), last, full_link_));
     };
     bool ran = rounds_.run(10, stream_);
+
+    // The ten rounds keep the sending pattern of a calibration round, whose link frames can fall so that the
+    // keys never open eight in each tick. The held vectors then leave, probes find a send offset that opens
+    // eight in each tick, and up to ten more rounds use it.
+    if (ran && retry_ && !reached()) {
+      stream_.end();
+      drain(bench_, 5 * kUs, bench_.now() + 200 * kUs);
+      if (rounds_.sweep({2, 4, 8, 12})) {
+        stream_.resume();
+        stream_.set_limit = 4;
+        for (unsigned more = 0; more < 10 && !reached(); ++more)
+          rounds_.more(1, stream_);
+      }
+    }
     stream_.end();
     drain(bench_, 5 * kUs, bench_.now() + 200 * kUs);
     if (!ran)
@@ -381,15 +413,31 @@ class TargetRounds {
       }
       result.figure = figure_of(bench_, *result.vector);
       result.b = b_of(bench_, round, *result.vector, kTimeout);
-      result.behind_full = round.reached() && result.vector->seal_cycle == round.last_seal &&
-                           result.figure.ahead == 1 && result.figure.first_ahead &&
-                           result.figure.first_ahead->handles.size() == 32 && result.figure.first_ahead->slice == 1;
+      result.behind_full = behind_full(round, *result.vector, result.figure);
       results_.push_back(result);
     }
     return true;
   }
 
   const std::vector<Result>& results() const { return results_; }
+
+  // sealed last of its round at the worst mix, with the full frame alone ahead
+  static bool behind_full(const TwoTickRounds::Round& round, const eva::VectorRecord& vector, const Figure& figure) {
+    return round.reached() && vector.seal_cycle == round.last_seal && figure.ahead == 1 && figure.first_ahead &&
+           figure.first_ahead->handles.size() == 32 && figure.first_ahead->slice == 1;
+  }
+
+  // whether a round so far reached the case
+  bool reached() {
+    rounds_.measure();
+    for (const TwoTickRounds::Round& round : rounds_.rounds())
+      for (const FlowSpec& spec : round.order) {
+        const eva::VectorRecord* vector = spec.dest == 0 ? record_of(bench_, spec.flow, 0) : nullptr;
+        if (vector && behind_full(round, *vector, figure_of(bench_, *vector)))
+          return true;
+      }
+    return false;
+  }
 
   std::vector<Figure> figures() const {
     std::vector<Figure> figures;
@@ -405,6 +453,7 @@ class TargetRounds {
   TwoTickRounds rounds_;
   Aim aim_;
   unsigned full_link_;
+  bool retry_;
   unsigned target_ = 0;
   std::vector<Result> results_;
 };
@@ -421,7 +470,7 @@ void end_checks(Bench& bench) {
 // on destination 0 has credit and a full frame of slice 1 started ahead of it on its link, the
 // others wait without credit, so that it is the sixteenth sealed and waits behind one frame.
 static void corner_two_ticks(Bench& bench) {
-  TargetRounds rounds(bench, 16, 0);
+  TargetRounds rounds(bench, 16, 0, true);
   if (!rounds.run(nullptr))
     return;
   unsigned reached = 0;
@@ -684,24 +733,168 @@ static void slice_case_22(Bench& bench) {
   end_checks(bench);
 }
 
+// Largest value of a slice trace counter over the four slices
+static uint64_t slice_trace_most(Bench& bench, const char* variable) {
+  uint64_t most = 0;
+  for (const Probe& probe : bench.design_all(variable))
+    most = std::max(most, probe.read());
+  return most;
+}
+
+// test case 24: a timeout of a class whose list has just emptied enters on the stale expired bit
+// while an event opens the new list head two slots ahead, with a timeout register of one tick. Each
+// round opens a key, seals it by count as the tick ends, opens a new key of the class and sends an
+// event of another key behind them.
+static void slice_case_24(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  const uint16_t timeout = 1;
+  const unsigned timeout_class = 1;
+  set_timeout_register(bench, timeout_class, timeout);
+  std::vector<Probe> voids = bench.design_all("trace_head_opened_voids");
+  if (voids.size() != 4) {
+    bench.report().fail(bench.now(), "slice trace counter trace_head_opened_voids not found");
+    return;
+  }
+  uint64_t voids_before = voids[0].read();
+
+  std::uniform_int_distribution<unsigned> pick(0, 7);
+  std::uniform_int_distribution<int> offset(0, 220);
+  std::uniform_int_distribution<int> skew(0, 30);
+  std::set<uint32_t> timing_out;
+  const unsigned round_count = 600;
+  for (unsigned round = 0; round < round_count; ++round) {
+    unsigned dest = round % 16;
+    uint32_t sealed = flow_for_slice(bench, 0, dest, 0);
+    uint32_t opened = flow_for_slice(bench, 1, (dest + 5) % 16, 0);
+    uint32_t other = flow_for_slice(bench, round & 1, (dest + 9) % 16, 0);
+    board.define_flow(sealed, make_context(eva::FlowClass::parallel, 2, 0, timeout_class));
+    board.define_flow(opened, make_context(eva::FlowClass::parallel, 32, 0, timeout_class));
+    board.define_flow(other, make_context(eva::FlowClass::parallel, 1, 0, 3));
+    timing_out.insert(opened);
+    unsigned links[3] = {pick(bench.random()), 0, 0};
+    links[1] = (links[0] + 1 + pick(bench.random()) % 7) % 8;
+    do
+      links[2] = pick(bench.random());
+    while (links[2] == links[0] || links[2] == links[1]);
+
+    // the second event of the first key, the new key and the other key arrive as the tick ends
+    Time start = bench.now() + 100 * kNs;
+    Time late = start + Time(offset(bench.random())) * kNs;
+    bench.at(start, [&board, sealed, dest, links]() { board.send_event(links[0], sealed, dest, 64); });
+    bench.at(late, [&board, sealed, dest, links]() { board.send_event(links[0], sealed, dest, 64); });
+    Time second = late + Time(skew(bench.random())) * kNs;
+    bench.at(second, [&board, opened, dest, links]() { board.send_event(links[1], opened, (dest + 5) % 16, 64); });
+    Time third = second + Time(skew(bench.random())) * kNs;
+    bench.at(third, [&board, other, dest, links]() { board.send_event(links[2], other, (dest + 9) % 16, 64); });
+    bench.run_until(start + 2 * kUs);
+  }
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+
+  uint64_t reached = voids[0].read() - voids_before;
+  printf("    %llu timeouts of slice 0 void because the last apply opened their list head\n",
+         (unsigned long long)reached);
+  if (!reached)
+    bench.report().fail(bench.now(), "no timeout met a list head opened by the last apply, so the case was not reached");
+  std::vector<Deadline> deadlines = timed_out(bench, timing_out, timeout);
+  check_timeout_seals(bench, deadlines);
+  end_checks(bench);
+}
+
+// test case 25: a chain of timeouts runs over a list of eight keys of one class, and an event
+// seals the list head by count in the slot between two timeouts of the chain. The chain must go
+// on from the new list head, so no third timeout in a row is void (the slice stops on it) and
+// every key behind is sealed within the bound.
+static void slice_case_25(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  const uint16_t timeout = 8;
+  const unsigned timeout_class = 2;
+  set_timeout_register(bench, timeout_class, timeout);
+  Time tick = tick_time(bench);
+
+  std::uniform_int_distribution<unsigned> pick(0, 7);
+  std::uniform_int_distribution<int> offset(0, 400);
+  std::set<uint32_t> all;
+  std::vector<std::vector<uint32_t>> rounds;
+  std::vector<uint32_t> targets;
+  const unsigned round_count = 192;
+  for (unsigned round = 0; round < round_count; ++round) {
+    std::vector<uint32_t> keys;
+    unsigned target = pick(bench.random());
+    for (unsigned index = 0; index < 8; ++index) {
+      unsigned dest = (round + index) % 16;
+      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+      board.define_flow(flow, make_context(eva::FlowClass::parallel, index == target ? 2 : 32, 0, timeout_class));
+      all.insert(flow);
+      keys.push_back(flow);
+    }
+    Time start = bench.now() + 100 * kNs;
+    for (unsigned index = 0; index < 8; ++index) {
+      uint32_t flow = keys[index];
+      unsigned dest = (round + index) % 16;
+      bench.at(start, [&board, flow, dest, index]() { board.send_event(index, flow, dest, 64); });
+    }
+
+    // the sealing event reaches the slice while the chain runs
+    uint32_t flow = keys[target];
+    unsigned dest = (round + target) % 16;
+    unsigned link = pick(bench.random());
+    bench.at(start + Time(timeout) * tick + Time(offset(bench.random())) * kNs,
+             [&board, flow, dest, link]() { board.send_event(link, flow, dest, 64); });
+    rounds.push_back(keys);
+    targets.push_back(flow);
+    bench.run_until(start + Time(2 * timeout + 8) * tick);
+  }
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+
+  // reached when the key opened just ahead of the sealed one was sealed by a timeout one slot before it
+  const eva::Model& model = board.model();
+  unsigned reached = 0, behind = 0;
+  for (size_t round = 0; round < rounds.size(); ++round) {
+    std::vector<const eva::VectorRecord*> list;
+    for (uint32_t flow : rounds[round])
+      for (const eva::VectorRecord& vector : model.vectors())
+        if (vector.flow == flow) {
+          list.push_back(&vector);
+          break;
+        }
+    std::sort(list.begin(), list.end(), [](const eva::VectorRecord* left, const eva::VectorRecord* right) {
+      return left->open_cycle < right->open_cycle;
+    });
+    for (size_t index = 1; index < list.size(); ++index) {
+      const eva::VectorRecord& vector = *list[index];
+      if (vector.flow != targets[round] || vector.reason != eva::SealReason::count || vector.state == eva::VectorState::open)
+        continue;
+      bool head = true;
+      for (size_t ahead = 0; ahead < index; ++ahead)
+        head = head && list[ahead]->state != eva::VectorState::open && list[ahead]->seal_cycle < vector.seal_cycle;
+      const eva::VectorRecord& before = *list[index - 1];
+      if (head && before.reason == eva::SealReason::timeout && before.seal_cycle + 2 == vector.seal_cycle) {
+        ++reached;
+        behind += index + 1 < list.size();
+        if (bench.options().verbose)
+          printf("    round %zu: key %zu of 8 sealed by count at cycle %llu, the key ahead by timeout at %llu\n",
+                 round, index + 1, (unsigned long long)vector.seal_cycle, (unsigned long long)before.seal_cycle);
+      }
+    }
+  }
+  printf("    %u of %u rounds sealed the list head by an event in the slot after a chained timeout, %u of them with "
+         "keys behind it; longest run of void timeouts %llu\n", reached, round_count, behind,
+         (unsigned long long)slice_trace_most(bench, "trace_void_longest"));
+  if (!behind)
+    bench.report().fail(bench.now(), "no event sealed the list head between two timeouts of a chain with keys behind "
+                                     "it, so the case was not reached");
+  std::vector<Deadline> deadlines = timed_out(bench, all, timeout);
+  check_timeout_seals(bench, deadlines);
+  end_checks(bench);
+}
+
 // Eight atomic flows of one lock table set, each holding its lock while its release is held
 static void corner_lock_set(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   Occurrences counters(bench, {102});
   const unsigned count = 8;
-  std::vector<FlowSpec> flows;
-  unsigned set = 0;
-  // The bank is the parity of the set, so the flows of one set share a bank.
-  while (flows.size() < count) {
-    unsigned dest = 4 + unsigned(flows.size()) % 12;
-    uint32_t flow = flow_in_bank(bench, 0);
-    if (flows.empty())
-      set = lock_set_of(flow);
-    else if (lock_set_of(flow) != set)
-      continue;
-    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
-    flows.push_back(FlowSpec{flow, dest, 64, 1.0});
-  }
+  std::vector<FlowSpec> flows = atomic_flows_in_one_set(bench, count);
+  unsigned set = lock_set_of(flows[0].flow);
   printf("    %u atomic flows in lock table set %u\n", count, set);
   std::set<uint32_t> members;
   for (const FlowSpec& spec : flows)
@@ -915,66 +1108,94 @@ static void corner_count_share(Bench& bench) {
   Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
   traffic.start(start, start + 40 * kUs);
 
-  // eight keys of slice 0 a tick for 24 ticks, on destinations without credit, so the timeouts wait from the first
-  // deadline for about 7 us
-  std::set<uint32_t> keys;
+  // Rounds of eight keys of slice 0 a tick for 24 ticks, on destinations without credit, so the timeouts wait
+  // from the first deadline for about 7 us. How long events wait depends on the traffic's random bursts, so
+  // another round follows while the worst mix was not reached, three at most.
+  const unsigned round_limit = 3;
+  auto make_keys = [&](std::set<uint32_t>& keys, Time open) {
+    for (unsigned tick_index = 0; tick_index < 24; ++tick_index)
+      for (unsigned index = 0; index < 8; ++index) {
+        unsigned dest = SealStream::kDests[(tick_index + index) % 9];
+        uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
+        board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 2));
+        keys.insert(flow);
+        unsigned link = index;
+        bench.at(open + Time(tick_index) * tick,
+                 [&board, flow, dest, link]() { board.send_event(link, flow, dest, 64); });
+      }
+  };
+  std::vector<std::set<uint32_t>> rounds(1);
   Time open = start + 5 * kUs;
-  for (unsigned tick_index = 0; tick_index < 24; ++tick_index)
-    for (unsigned index = 0; index < 8; ++index) {
-      unsigned dest = SealStream::kDests[(tick_index + index) % 9];
-      uint32_t flow = flow_for_slice(bench, index & 1, dest, 0);
-      board.define_flow(flow, make_context(eva::FlowClass::parallel, 32, 0, 2));
-      keys.insert(flow);
-      unsigned link = index;
-      bench.at(open + Time(tick_index) * tick, [&board, flow, dest, link]() { board.send_event(link, flow, dest, 64); });
+  make_keys(rounds[0], open);
+  std::vector<std::pair<Time, Time>> windows;
+  auto in_window = [&hot](const eva::VectorRecord& vector, Time from, Time to) {
+    return hot.count(vector.flow) && vector.reason == eva::SealReason::count &&
+           Time(vector.last_member_ps) * kPs >= from && Time(vector.last_member_ps) * kPs < to;
+  };
+  Time traffic_end = start + 40 * kUs;
+  bool reached = false;
+  for (unsigned round = 0; round < round_limit && !reached; ++round) {
+    if (round > 0) {
+      rounds.emplace_back();
+      open = bench.now() + 1 * kUs;
+      make_keys(rounds.back(), open);
     }
-  Time window_from = open + Time(timeout) * tick;
-  Time window_to = window_from + 7 * kUs;
-  bench.run_until(window_from);
-  uint64_t sent_before = board.events_sent();
-  size_t hot_before = 0;
-  for (uint32_t flow : hot)
-    hot_before += board.vectors_of(flow).size();
-  uint64_t messages_before = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8);
-  bench.run_until(window_to);
-  uint64_t messages = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8) - messages_before;
-  bench.run_until(start + 40 * kUs);
+    Time window_from = open + Time(timeout) * tick;
+    Time window_to = window_from + 7 * kUs;
+    if (round > 0) {
+      traffic_end = window_to + 23 * kUs;
+      traffic.extend(traffic_end);
+    }
+    bench.run_until(window_from);
+    uint64_t window_cycle = bench.core_cycle();
+    uint64_t messages_before = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8);
+    bench.run_until(window_to);
+    uint64_t messages = occurrences(bench, 0, 6, 8) + occurrences(bench, 1, 6, 8) - messages_before;
+    uint64_t stall = watch.longest_stall(0, window_cycle, bench.core_cycle());
+
+    // every key of the round sealed, at 4.5 cycles each at most
+    bench.run_until(window_to + 2 * kUs);
+
+    // share of the messages for slice 0 in the window, from the events sent then
+    uint64_t slice0 = 0;
+    for (const eva::VectorRecord& vector : board.model().vectors())
+      if (vector.slice == 0)
+        for (uint32_t member : vector.handles) {
+          const SentEvent* event = board.sent_event(member);
+          if (event && event->sent >= window_from && event->sent < window_to)
+            ++slice0;
+        }
+    double share = messages ? double(slice0) / double(messages) : 0;
+    std::vector<Deadline> deadlines = timed_out(bench, rounds.back(), timeout);
+    uint64_t first = UINT64_MAX, last = 0;
+    for (const Deadline& deadline : deadlines) {
+      first = std::min(first, deadline.cycle);
+      last = std::max(last, deadline.vector->seal_cycle);
+    }
+    double per_seal = deadlines.empty() ? 0 : double(last - first) / double(deadlines.size());
+
+    // count-sealed vectors of slice 0 whose last member arrived in the window
+    unsigned counted = 0;
+    for (const eva::VectorRecord& vector : board.model().vectors())
+      counted += in_window(vector, window_from, window_to);
+    windows.push_back({window_from, window_to});
+
+    // Timeouts waiting in every slot give events one slot in four, the worst mix for events, and then seal at
+    // three slots in four or at one in two while sealing lock decisions wait too.
+    reached = share > 0.225 && per_seal >= 2.5 && per_seal <= 4.5 && stall >= 8 && counted > 0;
+    printf("    round %u: slice 0 took %.3f of the %llu messages of the window, %zu timeouts sealed at one per %.2f "
+           "cycles, events left waiting up to %llu cycles in the window%s\n", round, share,
+           (unsigned long long)messages, deadlines.size(), per_seal, (unsigned long long)stall,
+           reached ? ", case reached" : "");
+  }
+  bench.run_until(traffic_end);
   stream.end();
   drain(bench, 5 * kUs, bench.now() + 200 * kUs);
-  (void)sent_before;
-  (void)hot_before;
-
-  // share of the messages for slice 0 in the window, from the events sent then
-  uint64_t slice0 = 0;
-  for (const eva::VectorRecord& vector : board.model().vectors())
-    if (vector.slice == 0)
-      for (uint32_t member : vector.handles) {
-        const SentEvent* event = board.sent_event(member);
-        if (event && event->sent >= window_from && event->sent < window_to)
-          ++slice0;
-      }
-  double share = messages ? double(slice0) / double(messages) : 0;
-  std::vector<Deadline> deadlines = timed_out(bench, keys, timeout);
-  uint64_t first = UINT64_MAX, last = 0;
-  for (const Deadline& deadline : deadlines) {
-    first = std::min(first, deadline.cycle);
-    last = std::max(last, deadline.vector->seal_cycle);
-  }
-  double per_seal = deadlines.empty() ? 0 : double(last - first) / double(deadlines.size());
-  printf("    slice 0 took %.3f of the %llu messages of the window, %zu timeouts sealed at one per %.2f cycles, events "
-         "left waiting up to %llu cycles\n", share, (unsigned long long)messages, deadlines.size(), per_seal,
-         (unsigned long long)watch.longest_stall(0));
-
-  // count-sealed vectors of slice 0 whose last member arrived in the window
   std::vector<Figure> figures;
   for (const eva::VectorRecord& vector : board.model().vectors())
-    if (hot.count(vector.flow) && vector.reason == eva::SealReason::count && Time(vector.last_member_ps) * kPs >= window_from &&
-        Time(vector.last_member_ps) * kPs < window_to)
-      figures.push_back(figure_of(bench, vector));
-  // Timeouts waiting in every slot give events one slot in four, the worst mix for events, and then seal at
-  // three slots in four or at one in two while sealing lock decisions wait too.
-  bool reached = share > 0.225 && per_seal >= 2.5 && per_seal <= 4.5 && watch.longest_stall(0) >= 8 &&
-                 !figures.empty();
+    for (const auto& window : windows)
+      if (in_window(vector, window.first, window.second))
+        figures.push_back(figure_of(bench, vector));
   if (!reached)
     bench.report().fail(bench.now(), "slice 0 did not take more than 0.225 of the messages at the worst mix, so the "
                                      "case was not reached");
@@ -1109,6 +1330,8 @@ static Registration corner_timeout_spacing_registration("corner_timeout_spacing"
 static Registration slice_case_21_registration("slice_case_21", "ci", 300, true, slice_case_21);
 static Registration slice_case_22_registration("slice_case_22", "ci", 300, true, slice_case_22);
 static Registration slice_case_23_registration("slice_case_23", "ci", 300, true, slice_case_23);
+static Registration slice_case_24_registration("slice_case_24", "ci", 300, true, slice_case_24);
+static Registration slice_case_25_registration("slice_case_25", "ci", 300, true, slice_case_25);
 static Registration corner_lock_set_registration("corner_lock_set", "ci", 300, true, corner_lock_set);
 static Registration corner_atomic_requests_registration("corner_atomic_requests", "ci", 300, true,
                                                         corner_atomic_requests);
