@@ -898,8 +898,11 @@ results come from runs of each scenario alone on commit 6f95a5b
 tests/cases/known_failures.txt NAME``, two at a time), each 120 to 141 s.
 ``make test-full TB_JOBS=1`` on commit 479294a, whose scenarios differ from
 6f95a5b in comments only, passed all 9 ``full`` scenarios in 21 min 4 s, the
-three of this section with the same figures. No grant of any of these runs
-differed from the grant rule.
+three of this section with the same figures. After the merge of the main
+branch, commit 78442ff with 62 ``ci`` scenarios, ``make test`` gave 52 passes
+and the same 10 listed failures, with the same figures for the scenarios of
+this section, in 3 min 54 s. No grant of any of these runs differed from the
+grant rule.
 
 The seven ``ci`` scenarios were also run on seeds 2 and 3 (commit 85b9dd0),
 where the list of known failures does not apply. ``strict_beside_weighted``
