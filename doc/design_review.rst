@@ -509,7 +509,7 @@ in the README.
      - Scenarios ``atomic_behind_strict`` (passes, 16 or 17 strict grants
        ahead of the atomic vector, at most 20.4 µs against ``Tw`` of
        59.6 µs) and ``strict_beside_weighted`` (runs of at most 16 strict
-       grants, fails on the bounds as listed).
+       grants, passes with the bounds that count two frames ahead).
    * - W6
      - The weighted bound priced every frame at its wire time, but a frame of
        one or two members is limited by the grant loop. With weights 1, 2
@@ -530,7 +530,7 @@ in the README.
        ``F``. The hold is no longer called rare.
      - Scenarios ``weighted_short_frames`` (passes, gaps of at most 20
        cycles alone and 28 beside full vectors) and ``strict_beside_weighted``
-       (fails, listed), both run. Model run ``dispatch_bad_pending_hold``,
+       (passes), both run. Model run ``dispatch_bad_pending_hold``,
        which fails as expected.
    * - W7
      - ``strict_beside_weighted`` checked every weighted vector against
@@ -545,9 +545,11 @@ in the README.
      - Scenarios ``strict_beside_weighted`` and ``atomic_behind_strict``,
        both run. They measure from the cycle that the testbench's watch of
        the arbiter's ports sees, not the model. On that measure
-       ``strict_beside_weighted`` finds waits up to 0.115 µs above ``Tw``,
-       because the vector becomes eligible just after its link granted the
-       frame ahead of it, which the bound does not count (listed failure).
+       ``strict_beside_weighted`` found waits up to 0.115 µs above ``Tw``,
+       because the vector became eligible just after its link granted the
+       frame ahead of it. ``Tw`` and ``Ts`` now count that frame beside the
+       one on the wire (specification, section Weighted dispatch), and the
+       scenario passes.
    * - W8
      - ``weighted_link_down_atomic`` required the pointer, deficits and
        guard count to stay unchanged while link 2 was down, but the pop of a
@@ -597,8 +599,9 @@ in the README.
      - The row reads 75 + 145 words. With the loop time of W6 it gives
        870.7 µs (844.5 µs without read-out waits).
      - Arithmetic of the specification, recomputed. The ``Tw`` check of
-       ``strict_beside_weighted``, run, computes the second row's 137.828 µs
-       from its own settings.
+       ``strict_beside_weighted``, run, computes the second row from its own
+       settings, 138.980 µs since the bound counts a frame on the wire and a
+       granted frame ahead.
    * - W12
      - The per-class counters counted by the strict bit in either mode,
        while the protocol defines weighted and strict grants in weighted mode

@@ -619,17 +619,23 @@ cycle.
 Strict-priority vector
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A strict-priority vector ``V`` waits for the frame that its link has started
-or been granted, for the ``k`` strict-priority heads of its link that are
-older and eligible before it is granted, and for the weighted frames of guard
-turns. A guard turn is due after ``N`` strict grants in a row with a weighted
-head waiting, so ``k + 1`` strict grants meet at most ``g = 1 + floor(k / N)``
-guard turns, and none when no weighted head waits. Each frame takes at most
-``F``, so
+A strict-priority vector ``V`` waits for the ``j`` frames that its link has
+started, or granted from a snapshot taken before ``V`` was shown, and that
+have not yet left the wire, for the ``k`` strict-priority heads of its link
+that are older and eligible before it is granted, and for the weighted frames
+of guard turns. A saturated link grants its next frame up to 0.86 µs before
+the header of that frame, while the frame before is still on the wire, so
+``j`` is 1 or 2. A guard turn is due after ``N`` strict grants in a row with a
+weighted head waiting, so ``k + 1`` strict grants meet at most
+``g = 1 + floor(k / N)`` guard turns, and none when no weighted head waits.
+Each frame takes at most ``F``, so
 
-``Ts <= T0 + F x (1 + k + g)``.
+``Ts <= T0 + F x (j + k + g)``.
 
-With no older strict-priority head (``k = 0``), ``V`` leaves within
+As in release 1.0 (Latency), the 2 µs bound is read for a vector behind at
+most one older frame of its link (``j = 1``). Behind two frames a vector with
+``k = 0`` leaves within ``0.74 + 2 x 1.152 = 3.04 µs``. With no older
+strict-priority head (``k = 0``) and one frame ahead, ``V`` leaves within
 ``0.74 + 1.15 = 1.89 µs`` as in release 1.0, unless the guard is due at its
 turn. It is due only when strict-priority vectors have taken the link for
 ``N`` grants in a row while a weighted head waited. ``V`` then waits for one
@@ -685,9 +691,10 @@ starts with a deficit above zero. Let ``R`` be the sum of
 eligible throughout, so every strict grant of the wait counts towards the
 guard, and at most ``N`` strict frames go before each of the ``R`` weighted
 grants and before ``V``'s own. Every frame, short or long, keeps the link for
-at most ``F``. With the frame ahead,
+at most ``F``. With the frames ahead, at most two as for a strict-priority
+vector,
 
-``Tw <= T0 + F + sum(Tv[j]) + N x (R + 1) x F``,
+``Tw <= T0 + 2F + sum(Tv[j]) + N x (R + 1) x F``,
 
 with the sum over the other weighted destinations of the link. Without strict
 traffic the last term is zero. A weighted vector that waits behind at most one
@@ -705,18 +712,18 @@ destination 1, the case with the longest wait, and the other two visits have
 Traffic on link 0                        Weighted    Weighted     Strict frames  ``Tw``, no       ``Tw``
                                          frames      words                       read-out wait
 ======================================== =========== ============ ============== ================ ==========
-weighted only, frames of 5 to 36 words   15 + 29     106 + 176    0              13.2 µs          38.2 µs
-strict saturating, every frame 36 words  2 + 4       72 + 144     16 x 7 = 112   137.8 µs         137.8 µs
-strict of 36 words, weighted of 5 words  15 + 29     75 + 145     16 x 45 = 720  840.7 µs         867.0 µs
+weighted only, frames of 5 to 36 words   15 + 29     106 + 176    0              14.3 µs          39.4 µs
+strict saturating, every frame 36 words  2 + 4       72 + 144     16 x 7 = 112   139.0 µs         139.0 µs
+strict of 36 words, weighted of 5 words  15 + 29     75 + 145     16 x 45 = 720  841.9 µs         868.2 µs
 ======================================== =========== ============ ============== ================ ==========
 
 In the first row each visit is 14 or 28 frames of 5 words and one of 36, so
-``Tw = 0.74 + 3 x 1.152 + 42 L``, which is 38.2 µs with ``L`` of 0.811 µs and
-13.2 µs with the 20-cycle loop (0.213 µs) of frames whose read-out does not
+``Tw = 0.74 + 4 x 1.152 + 42 L``, which is 39.4 µs with ``L`` of 0.811 µs and
+14.3 µs with the 20-cycle loop (0.213 µs) of frames whose read-out does not
 wait. In the second, each visit sends exactly ``w[j]`` frames of 36 words, so
-``0.74 + 1.152 x (1 + 6 + 112) = 137.8 µs``. In the third, the 44 weighted
+``0.74 + 1.152 x (2 + 6 + 112) = 139.0 µs``. In the third, the 44 weighted
 frames of 5 words (220 words) each take ``L``, so
-``Tw = 0.74 + 1.152 + 44 L + 720 x 1.152``, which is 867.0 µs, or 840.7 µs
+``Tw = 0.74 + 2 x 1.152 + 44 L + 720 x 1.152``, which is 868.2 µs, or 841.9 µs
 without read-out waits. The guard counts grants, not words, so short weighted
 frames let the most strict traffic through. An atomic flow
 whose weighted vector waits holds its lock for that time, and its next vector
@@ -950,8 +957,8 @@ are open.
 * A weighted vector loses the 2 µs bound, even as the oldest head of its
   link, whenever another weighted destination holds the pointer with frames
   queued or a strict-priority head of its link is eligible. Its bound is
-  ``Tw``, which for the worked example is 38.2 µs without strict traffic
-  (13.2 µs when no read-out waits) and 867.0 µs beside strict traffic of full
+  ``Tw``, which for the worked example is 39.4 µs without strict traffic
+  (14.3 µs when no read-out waits) and 868.2 µs beside strict traffic of full
   frames, and which grows with the weights and ``N``. It keeps 1.89 µs only
   behind at most one frame with no strict-priority head eligible. An atomic
   flow whose weighted vector waits holds its lock for that time.

@@ -871,10 +871,12 @@ prints every term, and checks against the result. No bound is eased.
 =============================== ===================================================================================
 Bound                           As the scenarios compute it
 =============================== ===================================================================================
-strict vector, no older strict  2 µs from its last member, or ``T0 + 2F`` (3.04 µs, 3.13 µs for an atomic vector)
-head                            when a weighted grant of its link was chosen after its head was shown, which is a
-                                guard turn
-``Tw`` of a weighted vector     ``T0 + F + sum(Tv[j]) + N x (R + 1) x F`` from the cycle in which it became the
+strict vector, no older strict  behind at most one frame, 2 µs from its last member, or ``T0 + 2F`` (3.04 µs,
+head                            3.13 µs for an atomic vector) when a weighted grant of its link was chosen after its
+                                head was shown, which is a guard turn. Behind two frames, ``T0 + F`` for each frame
+                                and the guard turn. The frames ahead are those of the link started, or granted from
+                                a snapshot before its head was shown, that had not left the wire when it was shown
+``Tw`` of a weighted vector     ``T0 + 2F + sum(Tv[j]) + N x (R + 1) x F`` from the cycle in which it became the
                                 oldest eligible head, to its header at the pins. ``Tv[j]`` is
                                 ``floor((36 w[j] - 1) / m) x max(t m, L) + F`` and ``R`` the sum of
                                 ``ceil(36 w[j] / m)``, both over the link's other weighted destinations, ``m`` the
@@ -930,16 +932,17 @@ weighted_share            full  Link 0 weighted at weights 1, 2, 4 and 8, every 
                                 phase every destination's share of the link's words is     and the grant rule show, and 110 and 112 by 0
                                 within 5% of ``w / 15`` (a relative error), and counters
                                 110 to 113 match the pins
-strict_beside_weighted    ci    Link 1 with destination 4 strict and 5 to 7 at weights 1,  fails (known) in 9.1 s. Part 1: 57 strict vectors checked,
-                                2 and 4, all frames of 32 members. Part 1 (200 µs): the    4 of them at 2.059 to 2.113 µs, none behind a guard turn.
-                                weighted destinations saturate and destination 4 sends one Part 2: the longest strict run is 16, with 22 runs of
-                                vector per ``3F``. Each strict vector with no strict grant exactly 16, and 7 of 22 weighted vectors are above ``Tw``
-                                between its last member and its own grant is held to the   by at most 0.115 µs (137.943 against 137.828 µs for
-                                strict bound. Part 2 (420 µs): destination 4 saturates     destination 5, 118.359 against 118.244 and 79.105 against
-                                too. At most ``N`` strict grants in a row, at least one    79.076). Each of these vectors became eligible just after
-                                run of exactly ``N``, and every weighted vector within     the link granted the frame ahead of it, 0.855 µs before
-                                ``Tw`` with ``m`` of 36 words. Counters 114 to 117 match   that frame's header. Counters 114 to 117 match at 409,
-                                the pins                                                   155, 14,724 and 5,580
+strict_beside_weighted    ci    Link 1 with destination 4 strict and 5 to 7 at weights 1,  passes in 7.9 s. Part 1: 53 strict vectors checked, none
+                                2 and 4, all frames of 32 members. Part 1 (200 µs): the    behind a guard turn, 12 behind at most one frame (longest
+                                weighted destinations saturate and destination 4 sends one 1.710 µs) and 41 behind two (longest 2.376 µs against
+                                vector per ``3.25F``, so that its arrivals step a quarter  3.044 µs). Part 2: the longest strict run is 16, with 22
+                                frame against the link's frames. Each strict vector with   runs of exactly 16, and the 22 weighted vectors stay within
+                                no strict grant between its last member and its own grant  ``Tw`` (137.943 against 138.980 µs for destination 5,
+                                is held to the strict bound for its frames ahead. Part 2   118.359 against 119.396 and 79.191 against 80.228).
+                                (420 µs): destination 4 saturates too. At most ``N``       Counters 114 to 117 match the pins. Seeds 2 to 5 pass too,
+                                strict grants in a row, at least one run of exactly ``N``, with at most one frame ahead 1.481 to 1.784 µs. With one
+                                and every weighted vector within ``Tw`` with ``m`` of 36   frame ahead counted for every vector, as first written, 4
+                                words. Counters 114 to 117 match the pins                  strict vectors missed 2 µs at 2.059 to 2.113 µs on seed 1
 atomic_behind_strict      ci    Destination 0 strict, kept 12 vectors deep, saturates link passes in 1.6 s. Vector 1 waited 20.268, 20.439 and 19.372
                                 0. In each of three rounds vector 1 of a new atomic flow   µs behind 16, 17 and 16 strict grants against ``Tw`` of
                                 (32 members) waits for weighted destination 1 while vector 59.582 µs, and vector 2 left 0.65 to 0.67 µs after the

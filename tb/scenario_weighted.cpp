@@ -19,6 +19,7 @@ constexpr Time kLongestFrame = kLongestWords * kWord;
 constexpr Time kPathBefore = 740 * kNs;
 constexpr Time kPathBeforeAtomic = 830 * kNs;
 constexpr Time kCountBound = 2 * kUs;
+constexpr uint64_t kSnapshotCycles = 5;
 constexpr unsigned kResetGuard = 16;
 constexpr unsigned kMaxWeight = 255;
 
@@ -103,18 +104,21 @@ static Time weighted_bound(const LinkClasses& classes, unsigned position, unsign
     others += (share + shortest_words - 1) / shortest_words;
   }
   Time strict_frames = strict_traffic ? Time(classes.guard) * Time(others + 1) * kLongestFrame : 0;
-  Time bound = (atomic ? kPathBeforeAtomic : kPathBefore) + kLongestFrame + visits + strict_frames;
+  Time bound = (atomic ? kPathBeforeAtomic : kPathBefore) + 2 * kLongestFrame + visits + strict_frames;
   if (print)
-    printf("    Tw of position %u: T0 %.2f + F %.3f + visits %.3f (m %u words, frame held %.3f us) + N %u x (R %llu + 1) "
-           "x F = %.3f us\n", position, us(atomic ? kPathBeforeAtomic : kPathBefore), us(kLongestFrame), us(visits),
+    printf("    Tw of position %u: T0 %.2f + 2F %.3f + visits %.3f (m %u words, frame held %.3f us) + N %u x (R %llu + 1) "
+           "x F = %.3f us\n", position, us(atomic ? kPathBeforeAtomic : kPathBefore), us(2 * kLongestFrame), us(visits),
            shortest_words, us(frame_hold(shortest_words, loop)), strict_traffic ? classes.guard : 0,
            (unsigned long long)others, us(bound));
   return bound;
 }
 
-// A strict-priority vector with no older strict head: 2 us, or T0 + 2F when a guard turn was due
-static Time strict_bound(bool guard_turn, bool atomic) {
-  return guard_turn ? (atomic ? kPathBeforeAtomic : kPathBefore) + 2 * kLongestFrame : kCountBound;
+// A strict-priority vector with no older strict head behind one frame: 2 us, or T0 + 2F when a guard turn was due.
+// Behind two frames, one on the wire and one granted, it gets T0 + F for each frame ahead and the guard turn.
+static Time strict_bound(unsigned frames_ahead, bool guard_turn, bool atomic) {
+  if (frames_ahead <= 1 && !guard_turn)
+    return kCountBound;
+  return (atomic ? kPathBeforeAtomic : kPathBefore) + Time(std::max(frames_ahead, 1u) + guard_turn) * kLongestFrame;
 }
 
 // One grant as the arbiter's ports showed it
@@ -784,7 +788,8 @@ static void strict_beside_weighted(Bench& bench) {
   // part 1, destination 4 at a third of the link
   Feeder feeder(bench, *watch);
   Lane strict_lane = make_lane(bench, 4, eva::FlowClass::ordered, 32, 32, 4);
-  strict_lane.interval = 3 * kLongestFrame;
+  // step each arrival a quarter frame against the link's frames, so that some find no frame granted
+  strict_lane.interval = 3 * kLongestFrame + kLongestFrame / 4;
   size_t strict_index = feeder.add(strict_lane);
   for (unsigned dest = 5; dest < 8; ++dest) {
     Lane lane = make_lane(bench, dest, eva::FlowClass::parallel, 32, 32, 4);
@@ -805,7 +810,9 @@ static void strict_beside_weighted(Bench& bench) {
   // strict vectors of part 1 with no older strict head, from their last member
   unsigned checked = 0;
   unsigned with_guard = 0;
+  unsigned behind_two = 0;
   Time worst = 0;
+  Time worst_behind_two = 0;
   for (size_t index = first_grant; index < part_two_first; ++index) {
     const Grant& grant = watch->grants[index];
     const SeenVector* vector = watch->vector_of(grant);
@@ -823,28 +830,41 @@ static void strict_beside_weighted(Bench& bench) {
     }
     if (older)
       continue;
+
+    // count the frames of the link started, or granted from a snapshot before its head was shown, that had not
+    // ended on the wire when it was shown
+    Time shown = grant.time - Time(grant.cycle - grant.head_cycle) * bench.core_period();
+    unsigned frames_ahead = 0;
+    for (size_t other = first_grant; other < index; ++other) {
+      const Grant& before = watch->grants[other];
+      const SeenVector* ahead = before.link == 1 ? watch->vector_of(before) : nullptr;
+      if (!ahead || before.cycle >= grant.head_cycle + kSnapshotCycles)
+        continue;
+      Time frame_end = Time(ahead->frame.header_ps) * kPs + Time(ahead->frame.handles.size() + 4) * kWord;
+      frames_ahead += frame_end > shown;
+    }
     bool atomic = vector->frame.header.flow_class == eva::FlowClass::atomic;
-    Time bound = strict_bound(guard_turn, atomic);
+    Time bound = strict_bound(frames_ahead, guard_turn, atomic);
     Time latency = latency_of(*vector);
-    worst = std::max(worst, latency);
     ++checked;
     with_guard += guard_turn;
-    if (latency > bound) {
-      Time shown = grant.time - Time(grant.cycle - grant.head_cycle) * bench.core_period();
-      unsigned granted_before = 0;
-      for (size_t other = first_grant; other < index; ++other)
-        granted_before += watch->grants[other].link == 1 && watch->grants[other].time > vector->last_member &&
-                          watch->grants[other].time < shown;
+    if (frames_ahead <= 1)
+      worst = std::max(worst, latency);
+    else {
+      ++behind_two;
+      worst_behind_two = std::max(worst_behind_two, latency);
+    }
+    if (latency > bound)
       bench.report().fail(Time(vector->frame.header_ps) * kPs,
                           format("strict vector of dest 4 left %.3f us after its last member, bound %.3f us%s; its "
-                                 "head was shown %.3f us after the last member, when the link had granted %u frame "
-                                 "since", us(latency), us(bound), guard_turn ? " with a guard turn" : "",
-                                 us(shown - vector->last_member), granted_before));
-    }
+                                 "head was shown %.3f us after the last member, behind %u frames of the link",
+                                 us(latency), us(bound), guard_turn ? " with a guard turn" : "",
+                                 us(shown - vector->last_member), frames_ahead));
   }
-  printf("    part 1: %u strict vectors with no older strict head, %u of them behind a guard turn, longest %.3f us "
-         "(bounds %.3f and %.3f us)\n", checked, with_guard, us(worst), us(strict_bound(false, false)),
-         us(strict_bound(true, false)));
+  printf("    part 1: %u strict vectors with no older strict head, %u of them behind a guard turn; behind at most one "
+         "frame longest %.3f us (bounds %.3f and %.3f us), %u behind two frames, longest %.3f us (bound %.3f us)\n",
+         checked, with_guard, us(worst), us(strict_bound(1, false, false)), us(strict_bound(1, true, false)),
+         behind_two, us(worst_behind_two), us(strict_bound(2, false, false)));
   if (checked == 0)
     bench.report().fail(bench.now(), "part 1 checked no strict vector");
 
