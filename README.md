@@ -223,29 +223,34 @@ Each entry gives the figure, its source and what limits it.
    `lock_path_storm` 17 timed-out atomic vectors are reported overtaken and
    9 timeout seals are late, because their lock decisions wait behind
    hand-overs in slice 0.
-9. **Failing scenarios.** At seed 1, 9 of the 54 CI scenarios fail and are
+9. **Failing scenarios.** At seed 1, 9 of the 62 CI scenarios fail and are
    listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8).
-   On other seeds (`make test-seeds`, run record) more fail, see item 10.
-10. **Other seeds.** `make test-seeds` (run record) has unlisted failures on
-    seeds 2 to 7. `corner_two_ticks` reaches its case on seeds 2 and 5 and
-    misses 2 µs there (2.039 and 2.028 µs, the specification's two-tick case)
-    and does not reach it on seeds 3, 4 and 6; `corner_count_share` (seeds 5
-    and 6) and `chained_timeout_deadline` (seed 3) do not reach their cases;
-    `back_to_back_key` (seed 4) steers its four keys into one slice and gets
-    10 back-to-back commits where it needs 20; in `capacity_atomic` (seed 7)
-    four count-sealed vectors behind one older frame miss 2 µs, from 2.05 µs,
-    which was not traced on this commit (item 11 gives the cause found on
-    commit 2070952). On seed 7 of commit 0e89a9f and seed 8 the run stopped in
-    bring-up on the lock table's new checks, fixed in commit 247ea7b, after
-    which seed 8 is clean. Commit abc71c3 gives the same unlisted failures
-    on seeds 2 to 7, and `drift` passes on every seed. Seed 10, outside the
-    target, failed bring-up on a STATUS register check at 9.8 µs on commit
-    6b07fa0, which was not investigated.
-11. **Equal-age grants.** A vector of a lower slice sealed in the same tick
-    wins the tie and can start its frame after a vector's own path, so the
-    vector left 2.045 µs after its last member (`capacity_atomic`, seed 7,
-    commit 2070952).
-    The specification's latency analysis does not count this case.
+   On other seeds more fail, see item 10.
+10. **Other seeds.** `make test-seeds` has unlisted failures that are misses
+    of the design, not of the stimulus: `corner_two_ticks` reaches the
+    two-tick case on seeds 2 and 5 and leaves 2.039 and 2.028 µs after the
+    deadline (the specification's two-tick case, 2.15 µs), and
+    `capacity_atomic` on seed 7 has one vector at 2.045 µs, the equal-age
+    grant of item 11. The scenarios that did not reach their cases on other
+    seeds now sweep their send offsets or repeat their rounds until they do
+    (`corner_two_ticks`, `corner_count_share`, `chained_timeout_deadline`),
+    and `back_to_back_key` keeps at most three keys in one slice. The
+    weighted CI scenarios were also run alone on seeds 2 and 3:
+    `weighted_short_frames` on seed 2 has two full vectors of oldest-first
+    links at 2.009 and 2.014 µs on the release 1.0 check, and
+    `weighted_link_down_atomic` on seed 3 stops when `tx_ready` falls 36 ns
+    into a header, which the testbench's frame parser reports as a format
+    error (item 20). On seed 10, outside the target, `readout_contention`
+    fails with one vector at 2.007 µs behind no frame, whose last member was
+    committed 1.121 µs after the pins, which was not investigated. The
+    planted read collision is caught on seed 1 only, by `back_to_back_key`.
+11. **Equal-age grants.** A vector of a lower slice queued in the same tick
+    wins the tie and can start its frame ahead of a vector that arrived
+    earlier. On seed 7 of `capacity_atomic` a vector of slice 2 was queued in
+    the same tick as a 32-member vector of slice 0 that arrived 26 ns later,
+    lost the tie on an idle link and left 2.045 µs after its last member
+    (traced on the seeds change, commit 4065363). The specification's
+    latency analysis does not count this case.
 12. **Slice timeout chain.** A list head sealed by an event while a timeout
     chain was in flight let the chained timeouts follow the next links past
     the new head, void for as long as the chain lasted (seven in a row on
@@ -318,17 +323,37 @@ Each entry gives the figure, its source and what limits it.
     IDDRX1F window, PLL phase, SRAM timing, pad delays) is assumed and marked
     so, and nextpnr models no clock network delay.
 24. **Second release.** Weighted dispatch with a strict-priority class is
-    specified (dispatch protocol chapter, Weighted dispatch; specification,
-    Weighted dispatch), reviewed (design review rows W1 to W12) and modelled
-    (`dispatch_*` runs), and has no RTL. The arbiter grew to 5,061 logic
-    cells with the shorter grant path, which leaves 142 of the 473 cells the
-    change may add against an estimate of 415, so the estimate and the rule's
-    snapshot must be worked out again for the new grant selection. In
-    weighted mode, weighted vectors lose the 2 µs bound (41.8 µs without
-    strict traffic, up to 870.7 µs with it), and a strict vector with a guard
-    turn due takes 3.03 µs (3.12 µs if atomic). The scenarios of the change
-    are planned, not written.
+    built as specified. In weighted mode, weighted vectors lose the 2 µs
+    bound (39.4 µs without strict traffic in the worked example, up to
+    868.2 µs beside strict traffic), and a strict-priority vector with a
+    guard turn due or behind two frames takes up to 3.04 µs (3.13 µs if
+    atomic), as the specification lists. The arbiter's word counters count
+    a frame's words from its pop, one 6-bit count per link, and can read up
+    to 72 words behind; no test measures this figure. The cycle-level Murphi
+    model of the weighted pipeline (`dispatch_*` runs) was written for the
+    planned timing (snapshot at `G - 6`, quantum at `G + 1`) and was not
+    brought to the RTL, whose state is read at `G - 3` with a slot of the
+    shared adder per link (dispatch protocol chapter, Weighted pipeline
+    model). The testbench checks every grant against the rule but never
+    reads the arbiter's own deficit registers, the pending-charge hold has no
+    planted fault and no scenario shown to reach it, strict-priority vectors
+    behind older strict heads are not checked against a bound, and the
+    grant check does not run in the netlist smoke test. The weight table's
+    reset sweep relies on a QSPI write taking longer than 16 core cycles,
+    checked in simulation only. The arbiter's margin to the limit is 147
+    logic cells, and ABC moves the total by about 40 cells from one change
+    to another.
 25. **CI time.** A clean `.ci/run` of commit 4265017 passed its 14 steps in
     266 s alone, and one of commit dc38c19 in 427 s with the full-size run
     beside it. `lock-test` takes about two
     minutes of it.
+26. **Host port size.** The host port takes 2,814 logic cells with the page
+    0x03 registers and 126 counters with 8-bit low counts (commit ab34935,
+    `synth_ecp5 -nowidelut -top host_port`), against the requirements'
+    estimate of 2,500 and the specification's 2,570. The counters take 342
+    of the 432 cells added.
+27. **Stale planted slice faults.** `tests/cases/slice_faults_a.patch`,
+    `slice_faults_b.patch` and `slice_faults_c.patch` no longer apply to the
+    slice (every hunk fails, on commit d1ac4e5 too) and no target runs them.
+    The slice's planted faults in `tests/mutations/table.csv` are run by
+    `make mutation-check`.
