@@ -904,7 +904,9 @@ three of this section with the same figures. After the merge of the main
 branch, commit 78442ff with 62 ``ci`` scenarios, ``make test`` gave 52 passes
 and the same 10 listed failures, with the same figures for the scenarios of
 this section, in 3 min 54 s. No grant of any of these runs differed from the
-grant rule.
+grant rule. With the bounds that count a frame on the wire and a granted
+frame ahead, commit 1fc25c5, ``make test`` gives 53 passes and the 9 listed
+failures of release 1.0, and ``strict_beside_weighted`` passes.
 
 The seven ``ci`` scenarios were also run on seeds 2 and 3 (commit 85b9dd0),
 where the list of known failures does not apply. ``strict_beside_weighted``

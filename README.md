@@ -113,7 +113,7 @@ RTL yet.
 | Four-state check | no unknown control output after reset | `make xcheck`, commit d9f3ea9 |
 | Murphi models | 48 runs give their expected result: every configuration of the protocol, slice pipeline, four-way lock table, context replay and weighted dispatch models passes and every bad variant fails | `make model`, commit d9f3ea9 (three runs again alone, see the run record) |
 | Reference model | 53 unit tests pass | `make refmodel-test`, commit d9f3ea9 |
-| CI | a clean `.ci/run` passed its 14 steps in 266 s on an idle machine (427 s for commit dc38c19 beside the full-size run) | commit 4265017 |
+| CI | a clean `.ci/run` passed its 17 steps in 468 s beside the full-size run | commit f8d3a5c |
 
 **Open**
 
@@ -343,10 +343,10 @@ Each entry gives the figure, its source and what limits it.
     checked in simulation only. The arbiter's margin to the limit is 147
     logic cells, and ABC moves the total by about 40 cells from one change
     to another.
-25. **CI time.** A clean `.ci/run` of commit 4265017 passed its 14 steps in
-    266 s alone, and one of commit dc38c19 in 427 s with the full-size run
-    beside it. `lock-test` takes about two
-    minutes of it.
+25. **CI time.** A clean `.ci/run` of commit f8d3a5c passed its 17 steps in
+    468 s with the full-size run beside it; `test` took 278 s, `synth` 238 s
+    and `mutation-check`, which now builds five more faulty copies for the
+    weighted rows, 186 s.
 26. **Host port size.** The host port takes 2,814 logic cells with the page
     0x03 registers and 126 counters with 8-bit low counts (commit ab34935,
     `synth_ecp5 -nowidelut -top host_port`), against the requirements'
