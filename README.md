@@ -66,61 +66,67 @@ run again when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 candidate. The full-size run of commit 0e89a9f
-(`runs/2026-12-23-release-candidate`) meets every clock, hold too, on all four
-seeds, with core slack of 0.11 to 0.61 ns (94.70 to 99.42 MHz), and the
-committed seed's bitstream packs. The lock table now holds 2,048 locks and no
-atomic seal is dropped for lack of room, the block RAM read during a write is
-gone and checked on every block RAM, and the reference model numbers every
-flow's events itself. The release is not closed, because several 2 µs corners
-of the specification, the lock table's out-of-context target and the suite on
-seeds 2 to 7 are still open (see Open). Commits after 0e89a9f change only
-simulation checks (inside `ifndef SYNTHESIS`), testbench files and documents,
-except commit abc71c3, which changes the slice's timeout chain (known issue
-12) and has had no full-size run. The figures come from the steps of
-`make full` run on a clean checkout of commit 0e89a9f, and from a clean
-`.ci/run` of commit 4265017, unless a row names another commit. The second
-release (weighted dispatch) is specified, reviewed and modelled, and has no
-RTL yet.
+Release 2.0: weighted dispatch with a strict-priority class, together with
+the release 1.1 changes. The full-size run of commit 7eea2c5
+(`runs/2026-12-23-second-release`) meets every clock, hold too, on all four
+seeds, on the pins of release 1.0, and the committed seed's bitstream packs.
+The committed seed 2 meets the core clock with only 0.025 ns of slack (93.97
+MHz); seeds 1, 3 and 4 give 98.64 to 99.70 MHz. The dispatch arbiter takes
+5,056 logic cells against the second release's limit of 5,203, every grant of
+every scenario matches the reference model's grant rule in both modes, and
+the weighted scenarios pass. The lock table holds 2,048 locks with a bounded
+wait for a way, the block RAM read during a write is gone, the reference
+model numbers every flow's events itself, and the slice's timeout chain no
+longer runs past its list head. What stays open is in the Open table: several
+2 µs corners of the specification, the slice's and the lock table's
+out-of-context targets, eight lock-holding flows in one set at once, the
+capacity of 4,096 vectors with 32,768 handles and the CI suite's misses on
+other seeds. The RTL figures come from the steps of `make full` run on a
+clean clone of commit 7eea2c5, the testbench figures from commit a521ff0,
+which changes only testbench files, documents and the CI step list, and the
+CI figure from a clean `.ci/run` of commit f8d3a5c, unless a row names
+another commit.
 
 **Met**
 
 | Item | Result | Source |
 |---|---|---|
 | Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed; the pin and I/O lines of the constraints are unchanged since release 1.0 | `make pinout` |
-| Fit | 58,132 LUT4 equivalents (69.5%) and 207 of 208 DP16KD after synthesis | `make synth`, commit 0e89a9f |
-| Full-size timing | committed seed 2: core 97.48 MHz, `sram_clk` 183.65, slowest rx clock 420.34, slower tx side 173.46 MHz; seeds 1, 3 and 4 meet every clock too (core 99.42, 94.70 and 97.27 MHz); no hold violation on any seed; static placer and router1 | `make pnr-seeds`, commit 0e89a9f |
-| Seal-and-dispatch loop | worst routed slack on seed 2: slot read-modify-write 0.409 ns, lock checks 0.487 ns, credit arbiter 2.658 ns | `loop_paths.txt`, commit 0e89a9f |
-| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,808,312 bytes) | `make pnr-seeds`, commit 0e89a9f |
-| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs) | `make crossings`, commit 0e89a9f |
-| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 9.81 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit 0e89a9f |
-| Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit d9f3ea9 |
-| Out of context | ingress link 137.6 and 579.4 MHz, egress link 213.5 and 183.5 MHz, steering 181.5, context controller 148.2 and 220.1 MHz, arbiter 154.4, host port 155.9 MHz | `make ooc`, heap placer, seed 1, commit d9f3ea9 |
-| Lock table room | 2,048 locks in 512 sets of four ways, and a seal whose set is full waits in the set's list instead of being dropped: `release_storm_atomic` holds 2,048 atomic vectors at once, `lock_set_eight` sends 12 seals through the wait list | `make test`, seed 1, commit 60135c7 |
+| Fit | 58,707 LUT4 equivalents (70.2%) and 207 of 208 DP16KD after synthesis; the dispatch arbiter 5,056 logic cells against its limit of 5,203 and its 8 DP16KD as before | `make synth`, commit 7eea2c5 |
+| Full-size timing | committed seed 2: core 93.97 MHz, `sram_clk` 196.54, slowest rx clock 447.83, slower tx side 179.66 MHz; seeds 1, 3 and 4 meet every clock too (core 98.64, 99.70 and 99.02 MHz); no hold violation on any seed; static placer and router1 | `make pnr-seeds`, commit 7eea2c5 |
+| Seal-and-dispatch loop | worst routed slack on seed 2: slot read-modify-write 0.025 ns, lock checks 0.832 ns, credit arbiter 2.080 ns | `loop_paths.txt`, commit 7eea2c5 |
+| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,814,917 bytes) | `make pnr-seeds`, commit 7eea2c5 |
+| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs) | `make crossings`, commit 7eea2c5 |
+| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 8.88 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit 7eea2c5 |
+| Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit 7eea2c5 |
+| Out of context | ingress link 136.4 and 572.1 MHz, egress link 206.1 and 188.6 MHz, steering 181.5, context controller 137.6 and 226.7 MHz, arbiter 135.9, host port 161.0 MHz | `make ooc`, heap placer, seed 1, commit 7eea2c5 |
+| Lock table room | 2,048 locks in 512 sets of four ways; a seal whose set is full waits in the set's list instead of being dropped, and every seal of a closed set joins that list, so a waiting seal is passed only by the vectors ahead of it when it joined: `release_storm_atomic` holds 2,048 atomic vectors at once, `lock_starve` gets its waiting seal through while four holders keep sealing (passed by 4 against a bound of 8) | `make test`, `make lock-test`, seed 1, commit a521ff0 |
 | Read during write | no block RAM read meets a write of its word while its data is used, checked in every scenario; the planted collision stops `back_to_back_key` | `make test`, `make read-collision-test`, commit 60135c7 |
 | Reference model numbering | the model numbers every flow's events in steering order; a planted numbering fault fails `smoke` | `make refmodel-fault`, commit 8b680c3 |
-| Testbench, CI suite | 46 of 55 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, merge of the seeds, timeout chain and lock wait changes |
-| Full rate | 62.503 M messages/s for 10 ms (52.628 M events and 9.875 M releases) with 96 flows, and 62.503 M/s with one flow at a link's rate beside full-rate links, no FIFO drop; `full_rate_timeouts` keeps 62.510 M/s through the 4,096-key timeout burst of `capacity` | `make test-full`, seed 1, commit 0e89a9f |
-| Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit 0e89a9f |
-| 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit 0e89a9f |
-| Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm` | `make test`, `make test-full`, seed 1, commits d9f3ea9 and 0e89a9f |
-| Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles | `make test`, seed 1, commit d9f3ea9 |
-| Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit d9f3ea9 |
-| Host context access | `host_context` writes and reads context words in both banks, and a register write during a busy access is taken for the next command | `make test`, seed 1, commit d9f3ea9 |
+| Testbench, CI suite | 53 of 62 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit a521ff0 |
+| Full rate | 62.503 M messages/s for 10 ms (52.628 M events and 9.875 M releases) with 96 flows, and 62.503 M/s with one flow at a link's rate beside full-rate links, no FIFO drop, in oldest-first and in weighted mode (`full_rate_weighted`, `single_flow_weighted`); `full_rate_timeouts` keeps 62.510 M/s through the 4,096-key timeout burst of `capacity` | `make test-full`, seed 1, commit a521ff0 |
+| Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit a521ff0 |
+| 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit a521ff0 |
+| Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm`; every grant of every scenario (395,138 in the full suite) matches the reference model's grant rule | `make test`, `make test-full`, seed 1, commit a521ff0 |
+| Weighted dispatch | weights 1:2:4:8 share link 0's words within 0.23% over 10,052 frames of 1 to 32 members and within 0.50% over 2,000 full frames (`weighted_share`); strict-priority vectors behind at most one frame within 2 µs and at most 16 strict grants in a row (`strict_beside_weighted`); an atomic flow behind strict traffic, a link down with atomic vectors queued and parked, register changes at every offset around a grant, a destination losing credit with a deficit of 8,856 words (`atomic_behind_strict`, `weighted_link_down_atomic`, `dispatch_register_churn`, `deficit_credit_loss`); per-class counters equal to the pins; 7 planted faults on the changed arbiter lines caught (one equivalent) | `make test`, `make test-full`, `make mutation-check`, seed 1, commit a521ff0 |
+| Pins of release 1.0 | `git diff ef0a0be 7eea2c5 -- constraints/` is empty | run record |
+| Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles; a timeout chain whose list head an event seals restarts from the new head, with at most three void timeouts in a row (`slice_case_25`), and a planted chain that follows its links is stopped by the check (`make chain-restart-test`) | `make test`, seed 1, commit a521ff0; `make chain-restart-test`, commit abc71c3 |
+| Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
+| Host context access | `host_context` writes and reads context words in both banks, a register write during a busy access is taken for the next command, and the page 0x03 registers reset, read back and store a written 0 as 1 | `make test`, seed 1, commit a521ff0 |
 | Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught | `make context-init-test`, commit d33491c |
-| Netlist smoke test | passes in 607 s: the synthesized netlist matches the RTL run at the pins (147 vectors) | `make netlist-smoke`, commit d9f3ea9 |
-| Line coverage | 98.6% of RTL lines (4,144 of 4,204) | `make coverage`, seed 1, commit 0e89a9f |
-| Four-state check | no unknown control output after reset | `make xcheck`, commit d9f3ea9 |
-| Murphi models | 48 runs give their expected result: every configuration of the protocol, slice pipeline, four-way lock table, context replay and weighted dispatch models passes and every bad variant fails | `make model`, commit d9f3ea9 (three runs again alone, see the run record) |
-| Reference model | 53 unit tests pass | `make refmodel-test`, commit d9f3ea9 |
+| Netlist smoke test | passes in 666 s: the synthesized netlist matches the RTL run at the pins (147 vectors) | `make netlist-smoke`, commit 7eea2c5 |
+| Line coverage | 98.7% of RTL lines (4,411 of 4,470) | `make coverage`, seed 1, commit a521ff0 |
+| Four-state check | no unknown control output after reset | `make xcheck`, commit 7eea2c5 |
+| Murphi models | 49 runs give their expected result: every configuration of the protocol, slice pipeline, four-way lock table (with the wait bound as a pass count), context replay and weighted dispatch models passes and every bad variant fails | `make model`, commit 7eea2c5 |
+| Reference model | 68 unit tests pass, the grant rule among them | `make refmodel-test`, commit a521ff0 |
 | CI | a clean `.ci/run` passed its 17 steps in 468 s beside the full-size run | commit f8d3a5c |
 
 **Open**
 
 | Item | Best figure | Target |
 |---|---|---|
-| Slice out of context | 111.9 MHz on commit d9f3ea9, 113.1 MHz at best (commit 7c460cc), 109.3 MHz on commit abc71c3, heap placer, seed 1 | 125 MHz |
-| Lock table out of context | 125.4 MHz at seed 1 but 121.7 MHz at seed 2 on commit d0cc16f; 113.8 MHz on commit d9f3ea9 | 125 MHz |
+| Slice out of context | 109.3 MHz on commit 7eea2c5, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
+| Lock table out of context | 120.2 MHz on commit 7eea2c5 (125.4 MHz at seed 1 on commit d0cc16f, 121.7 MHz at seed 2) | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
 | 2 µs, count seals while a slice takes more than 0.225 of the messages at the worst mix | 2.026 to 2.172 µs (`slice_stall_events`), 2.10 to 2.34 µs (`lock_path_storm`) | 2 µs |
 | 2 µs, vectors around the slice spacing | 2.022 to 2.117 µs (`corner_timeout_spacing`) | 2 µs |
@@ -128,24 +134,25 @@ RTL yet.
 | 2 µs, atomic vector behind more than one lock request or in a release storm | not reached by `corner_atomic_requests` and `corner_atomic_storm` (1.963 and 1.705 µs); 1,986 ns plus one cycle per request and 2.27 µs by the specification | 2 µs |
 | 2 µs, atomic vector whose seal waits for a lock table way | within `(4 + p + k) H + 2 (k + 1) x 513 R` (lock table chapter, Wait bound); 9.080 µs in `lock_starve`, commit 2311e09 | 2 µs |
 | 2 µs, vectors behind two or more older frames | 99.03% of all count-sealed and timed-out vectors with credit and no lock leave within 2 µs in `full_rate` (worst 3.677 µs), 97.70% in `single_flow` (4.501 µs), 99.48% in `five_members`, 97.89% in `five_members_mixed` | 2 µs |
+| 2 µs, strict-priority vector in weighted mode with a guard turn due or two frames ahead | 3.04 µs by the specification (3.13 µs if atomic); 2.376 µs behind two frames in `strict_beside_weighted`, 2.047 µs in `single_flow_weighted` (not classified) | 2 µs |
+| 2 µs, weighted vector in weighted mode under contention | `Tw` by the specification, 39.4 µs to 868.2 µs in its worked example; 137.9 µs in `strict_beside_weighted`, 4.858 µs in `full_rate_weighted` | 2 µs |
 | Eight lock-holding flows in one set at once | 4 at once, the other 4 wait (`corner_lock_set`) | 8 |
 | Vectors and handles | 1,024 vectors of 5 and 3,072 of 9 (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four slices | 4,096 vectors with 32,768 handles |
-| CI suite on seeds 2 to 8 | seed 8 clean; `corner_two_ticks` on seeds 2 to 6, `corner_count_share` on 5 and 6, `chained_timeout_deadline` on 3, `back_to_back_key` on 4, `capacity_atomic` on 7 (known issue 10) | no unlisted failure |
-| Failing scenarios | 9 of 54 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
+| CI suite on seeds 2 to 8 | seeds 4, 6 and 8 clean; `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `capacity_atomic` on 7 (equal-age grant), `weighted_short_frames` on 2 and `weighted_link_down_atomic` on 3 and 5 (known issue 10), commit a521ff0 | no unlisted failure |
+| Failing scenarios | 9 of 62 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
 
 ## Known issues
 
 Each entry gives the figure, its source and what limits it.
 
-1. **Core clock margin.** All four seeds meet 93.75 MHz with 0.11 to 0.61 ns
-   of slack (94.70 to 99.42 MHz, `runs/2026-12-23-release-candidate`), so a
-   change of RTL or placement can still lose a seed. On the committed seed
-   the worst loop paths are the slice's apply decision into its next data and
-   the lock table's link address, ten and eleven cells with most of the delay
-   in routing.
-   Placement estimates (`scripts/placement_paths.py`) lie 15 to 20 MHz below
-   the routed figures. router2 never converged on the full design, so every
-   run uses router1.
+1. **Core clock margin.** All four seeds meet 93.75 MHz, but the committed
+   seed 2 does so with only 0.025 ns of slack (93.97 MHz,
+   `runs/2026-12-23-second-release`), in the slot read-modify-write of
+   slice 3, eleven cells from the slot increment of its history stage, so a
+   change of RTL or placement can lose it; seeds 1, 3 and 4 have 0.53 to
+   0.64 ns. Placement estimates (`scripts/placement_paths.py`) lie 15 to 20
+   MHz below the routed figures. router2 never converged on the full design,
+   so every run uses router1.
 2. **Transmit edge clock.** The 250 MHz edge clocks drive only the ODDRX2F
    cells of the egress links, which nextpnr does not time. Their timing rests
    on the I/O cell's own specification, not on a report.
@@ -161,7 +168,8 @@ Each entry gives the figure, its source and what limits it.
    jobs at once met the read-out corner but reached only 102.8 MHz and was
    not kept. The timeout chain restart of commit abc71c3 gives 109.3 MHz with
    seed 1, and seeds 1 to 5 give 109.3 to 115.9 MHz against 107.9 to 117.1
-   MHz on commit d1ac4e5.
+   MHz on commit d1ac4e5; the full-size run's `make ooc` gives 109.29 MHz
+   (commit 7eea2c5).
 4. **Lock table timing out of context.** The four-way lock table reaches
    113.8 MHz (commit d9f3ea9, heap placer, seed 1) against 125 MHz, from 139.2
    MHz for the two-way table. The worst path runs from a seal's capture
@@ -172,7 +180,8 @@ Each entry gives the figure, its source and what limits it.
    which drops the way marks, reaches 125.4 MHz at seed 1 and 121.7 MHz at
    seed 2, against 113.8 and 116.0 MHz for commit d1ac4e5, but its worst
    path, from a done queue count through a seal buffer, is outside the
-   changed logic, so most of the gain is placement.
+   changed logic, so most of the gain is placement. The full-size run's
+   `make ooc` gives 120.16 MHz (commit 7eea2c5, seed 1).
 5. **Block RAM.** The design uses 207 of 208 DP16KD. A slice needs 45 against
    the 42 of its design, because the threaded free lists need the read cycle
    of the grant path and the write cycle of the unlink writes (pipeline
@@ -238,9 +247,9 @@ Each entry gives the figure, its source and what limits it.
     weighted CI scenarios were also run alone on seeds 2 and 3:
     `weighted_short_frames` on seed 2 has two full vectors of oldest-first
     links at 2.009 and 2.014 µs on the release 1.0 check, and
-    `weighted_link_down_atomic` on seed 3 stops when `tx_ready` falls 36 ns
-    into a header, which the testbench's frame parser reports as a format
-    error (item 20). On seed 10, outside the target, `readout_contention`
+    `weighted_link_down_atomic` on seeds 3 and 5 stops when `tx_ready` falls
+    inside a header (36 ns into it on seed 3), which the testbench's frame
+    parser reports as a format error (item 20). On seed 10, outside the target, `readout_contention`
     fails with one vector at 2.007 µs behind no frame, whose last member was
     committed 1.121 µs after the pins, which was not investigated. The
     planted read collision is caught on seed 1 only, by `back_to_back_key`.
