@@ -222,7 +222,16 @@ Each entry gives the figure, its source and what limits it.
    shorter grant path are 1.998 µs behind one frame, 2.04 or 2.08 µs with the
    spacing, 2.35 µs with the read-out wait and 2.15 µs for two ticks. A flow
    set that puts more than about 56% of the messages into one slice exceeds
-   the slice's 46.9 M commands/s.
+   the slice's 46.9 M commands/s. Three attempts were made on these corners,
+   each kept only where it did not cost the core clock: a shorter fixed path
+   (head to grant 5 to 8 cycles instead of 7 to 10, read-out switch 2 cycles
+   instead of 3, no skipped turn), which brought the vector behind one frame
+   to 1.998 µs by the specification; a slot order that gives events one slot
+   in two against timeouts, which closed `corner_count_share`; and a slice
+   read-out that serves four jobs at once, which met the read-out corner in
+   simulation but reached only 102.8 MHz out of context and was not kept.
+   What limits the rest is the slice's budget of one command per two cycles
+   and its one read-out at a time.
 8. **Atomic vectors and the lock path.** An atomic vector whose flow holds no
    lock, behind a full frame just started, meets 2 µs only with at most one
    lock table request ahead of its seal (1,986 ns plus one cycle per request),
