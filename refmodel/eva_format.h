@@ -293,21 +293,43 @@ struct EgressFrame {
   bool crc_ok = false;
   std::string header_problem;
   bool truncated = false;
+  bool header_cut = false;
 };
 
 // Word stream of one egress link. A word with type 0 or 3 outside a frame is
-// idle or training, type 1 starts a frame. A training word inside a frame
-// ends the frame as truncated, because the link went down under it.
+// idle or training, type 1 starts a frame. A frame that ends in training words
+// where its CRC word or its third header word should be was cut by a link drop
+// and is returned as truncated.
 class EgressParser {
  public:
   void push(uint32_t word, uint64_t time_ps) {
     ++words_;
+
+    // settle a header that ended in a training word
+    if (cut_pending_) {
+      cut_pending_ = false;
+      if (word == kEgressTraining) {
+        ++training_words_;
+        cut_header();
+        return;
+      }
+      finish_frame(0, false);
+    }
+
     if (in_frame_) {
       if (header_count_ < 3) {
         header_words_[header_count_++] = word;
         if (header_count_ == 3) {
           frame_.header_problem = decode_header(header_words_, frame_.header);
           handles_expected_ = frame_.header_problem.empty() ? frame_.header.count : 0;
+
+          // A drop puts training words on the wire from the next word boundary, and the training word has
+          // reserved bits set, so it is never a legal third header word. The header counts as cut only if
+          // the word after it is training too, so a malformed header on a link that stays up is reported.
+          if (!frame_.header_problem.empty() && word == kEgressTraining) {
+            cut_pending_ = true;
+            return;
+          }
           if (!frame_.header_problem.empty()) {
             finish_frame(0, false);
             return;
@@ -348,11 +370,13 @@ class EgressParser {
   void link_lost() {
     if (!in_frame_)
       return;
+    if (header_count_ < 3 || cut_pending_) {
+      cut_pending_ = false;
+      cut_header();
+      return;
+    }
     frame_.truncated = true;
-    if (header_count_ == 3)
-      frames_.push_back(frame_);
-    else
-      ++unexpected_words_;
+    frames_.push_back(frame_);
     in_frame_ = false;
     up_ = false;
   }
@@ -397,8 +421,24 @@ class EgressParser {
     in_frame_ = false;
   }
 
+  // Ends a frame whose header a link drop cut, with the fields of the words before the first training word
+  // decoded and checked
+  void cut_header() {
+    std::array<uint32_t, 3> kept = {header_words_[0], 0, 0};
+    for (unsigned index = 1; index < header_count_ && header_words_[index] != kEgressTraining; ++index)
+      kept[index] = header_words_[index];
+    frame_.header_problem = decode_header(kept, frame_.header);
+    frame_.handles.clear();
+    frame_.truncated = true;
+    frame_.header_cut = true;
+    frames_.push_back(frame_);
+    in_frame_ = false;
+    up_ = false;
+  }
+
   bool up_ = false;
   bool in_frame_ = false;
+  bool cut_pending_ = false;
   unsigned header_count_ = 0;
   unsigned handles_expected_ = 0;
   std::array<uint32_t, 3> header_words_{};

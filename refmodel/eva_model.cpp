@@ -50,7 +50,9 @@ std::string nanoseconds(uint64_t ps) {
   return text;
 }
 
-uint64_t frame_end_ps(uint64_t header_ps, size_t members) { return header_ps + (4 + members) * 32 * 1000; }
+constexpr uint64_t kWordPs = 32000;
+
+uint64_t frame_end_ps(uint64_t header_ps, size_t members) { return header_ps + (4 + members) * kWordPs; }
 
 constexpr uint64_t kLongestFramePs = (4 + 32) * 32 * 1000;
 
@@ -153,6 +155,7 @@ struct Model::State {
   std::vector<std::pair<uint64_t, uint16_t>> timeout_history[4];
   std::vector<std::pair<uint64_t, unsigned>> credit_history[kDestinations];
   std::vector<Interval> down[kEgressLinks];
+  std::vector<SeenVector> headers_cut;
   std::vector<Interval> weighted[kEgressLinks];
   std::vector<uint64_t> resets_ps;
   std::vector<Interval> reset_windows;
@@ -231,7 +234,8 @@ struct Model::State {
     text << "seen vector link " << seen.link << " flow " << hex(seen.header.flow, 5) << " dest " << seen.header.dest
          << " " << to_string(seen.header.flow_class) << " seq " << seen.header.sequence << " count "
          << seen.header.count << " reason " << to_string(seen.header.reason) << " tag " << hex(seen.header.tag, 8)
-         << " header at " << seen.header_ps << " ps" << (seen.truncated ? " truncated" : "") << " members [";
+         << " header at " << seen.header_ps << " ps" << (seen.header_cut ? " cut in its header" : "")
+         << (seen.truncated ? " truncated" : "") << " members [";
     for (size_t index = 0; index < seen.handles.size(); ++index) {
       if (index == 8) {
         text << " ...";
@@ -307,8 +311,12 @@ struct Model::State {
   }
 
   bool link_down_between(unsigned dest, uint64_t from_ps, uint64_t to_ps) const {
+    return link_down_on(link_of(dest), from_ps, to_ps);
+  }
+
+  bool link_down_on(unsigned link, uint64_t from_ps, uint64_t to_ps) const {
     uint64_t margin = config.link_down_margin_ps;
-    for (const Interval& interval : down[link_of(dest)]) {
+    for (const Interval& interval : down[link & 3]) {
       uint64_t begin = interval.begin > margin ? interval.begin - margin : 0;
       uint64_t end = interval.end == kNever ? kNever : interval.end + margin;
       if (begin <= to_ps && end >= from_ps)
@@ -684,6 +692,13 @@ struct Model::State {
             "header count differs from the " + std::to_string(seen.handles.size()) + " handles: " + describe(seen));
     if (seen.link != link_of(seen.header.dest))
       error(ErrorKind::wrong_link, seen.header_ps, "destination on another link: " + describe(seen));
+
+    // leave the vector of a cut header sealed, to be flushed once its link is seen down
+    if (seen.header_cut) {
+      ++summary.headers_cut;
+      headers_cut.push_back(seen);
+      return;
+    }
 
     // find the vector among the sealed vectors of its key
     Key& key = keys[key_of(seen.header.flow, seen.header.dest)];
@@ -1511,6 +1526,7 @@ void Model::vector_seen(const EgressFrame& frame, unsigned link) {
   seen.handles = frame.handles;
   seen.crc_ok = frame.crc_ok;
   seen.truncated = frame.truncated;
+  seen.header_cut = frame.header_cut;
   seen.header_problem = frame.header_problem;
   state_->dispatch(seen);
 }
@@ -1521,6 +1537,11 @@ void Model::finish(uint64_t ps) {
     return;
   state.flush_commits();
   state.latest_ps = std::max(state.latest_ps, ps);
+
+  // a header is cut only by a link drop
+  for (const SeenVector& seen : state.headers_cut)
+    if (!state.link_down_on(seen.link, seen.header_ps, seen.header_ps + 3 * kWordPs))
+      state.error(ErrorKind::egress_format, seen.header_ps, "header cut on a link that stayed up: " + state.describe(seen));
 
   // sealed vectors that never left
   for (auto& entry : state.keys) {
@@ -1597,7 +1618,7 @@ void Model::print_summary(std::ostream& out) const {
       << summary.seals[1] << ", timeout " << summary.seals[2] << "), open at end " << summary.vectors_open_at_end
       << "\n";
   out << "  vectors dispatched " << summary.vectors_dispatched << " (truncated " << summary.vectors_truncated
-      << "), flushed " << summary.vectors_flushed << ", lost to reset " << summary.vectors_lost_to_reset
+      << "), headers cut " << summary.headers_cut << ", flushed " << summary.vectors_flushed << ", lost to reset " << summary.vectors_lost_to_reset
       << ", cut by reset " << summary.vectors_cut_by_reset << ", sent across reset "
       << summary.vectors_sent_across_reset << ", dropped with the lock table full "
       << summary.vectors_dropped_lock_full << "\n";

@@ -98,6 +98,7 @@ struct SeenVector {
   std::vector<uint32_t> handles;
   bool crc_ok = true;
   bool truncated = false;
+  bool header_cut = false;
   std::string header_problem;
 };
 
@@ -170,6 +171,7 @@ struct ModelSummary {
   uint64_t vectors_dropped_lock_full = 0;
   uint64_t sequences_reused_after_reset = 0;
   uint64_t vectors_cut_by_reset = 0;
+  uint64_t headers_cut = 0;
   uint64_t vectors_sent_across_reset = 0;
   uint64_t releases_sent = 0;
   uint64_t releases_matched = 0;

@@ -365,12 +365,13 @@ void Scoreboard::vector_arrived(unsigned link, const eva::EgressFrame& received)
   bench_.reset_monitor().egress_header(link, header);
 
   // frame format
-  if (frame.truncated) {
-    ++truncated_;
-    return;
-  }
   if (!frame.header_problem.empty()) {
     bench_.report().fail(header, format("egress %u: %s", link, frame.header_problem.c_str()));
+    return;
+  }
+  if (frame.truncated) {
+    ++truncated_;
+    headers_cut_ += frame.header_cut;
     return;
   }
   if (!frame.crc_ok) {
@@ -1174,6 +1175,9 @@ void Scoreboard::print_summary(FILE* out) const {
           (unsigned long long)events_sent_, (unsigned long long)events_delivered_, vectors_.size(),
           (unsigned long long)by_reason_[0], (unsigned long long)by_reason_[1], (unsigned long long)by_reason_[2],
           (unsigned long long)releases_sent_);
+  if (truncated_)
+    fprintf(out, "    %llu frames cut by a link drop or reset, %llu of them inside the header\n",
+            (unsigned long long)truncated_, (unsigned long long)headers_cut_);
   if (releases_taken_)
     fprintf(out, "    %llu of %llu intact releases taken into the ingress FIFOs, at most %.1f ns after they left the "
             "partner\n", (unsigned long long)releases_taken_, (unsigned long long)releases_intact_,

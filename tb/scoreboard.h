@@ -143,6 +143,7 @@ class Scoreboard {
   uint64_t events_delivered() const { return events_delivered_; }
   uint64_t releases_sent() const { return releases_sent_; }
   uint64_t truncated() const { return truncated_; }
+  uint64_t headers_cut() const { return headers_cut_; }
   uint64_t trace_events() const { return trace_events_; }
   uint64_t trace_drops() const { return trace_drops_; }
   uint64_t trace_timeouts() const { return trace_timeouts_; }
@@ -270,6 +271,7 @@ class Scoreboard {
   uint64_t events_delivered_ = 0;
   uint64_t releases_sent_ = 0;
   uint64_t truncated_ = 0;
+  uint64_t headers_cut_ = 0;
   uint64_t by_reason_[4] = {};
   uint64_t link_changes_[4] = {};
   std::vector<SeenVector> vectors_;

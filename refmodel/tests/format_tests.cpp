@@ -279,6 +279,118 @@ TEST(egress_parser_stream) {
   CHECK(!parser.pop_frame().header_problem.empty());
 }
 
+TEST(egress_parser_header_cut) {
+  VectorHeader header;
+  header.dest = 6;
+  header.count = 9;
+  header.flow_class = FlowClass::atomic;
+  header.flow = 0x3E123;
+  header.sequence = 41;
+  header.tag = 0x1234567;
+  std::array<uint32_t, 3> words = encode_header(header);
+
+  // a drop after the first header word
+  EgressParser parser;
+  parser.push(kEgressIdle, 0);
+  parser.push(words[0], 32000);
+  for (int index = 0; index < 4; ++index)
+    parser.push(kEgressTraining, 64000 + 32000 * index);
+  CHECK(parser.has_frame());
+  EgressFrame cut = parser.pop_frame();
+  CHECK(cut.header_cut);
+  CHECK(cut.truncated);
+  CHECK(cut.header_problem.empty());
+  CHECK_EQ(cut.header_ps, 32000u);
+  CHECK_EQ(cut.header.dest, 6u);
+  CHECK_EQ(cut.header.count, 9u);
+  CHECK(cut.header.flow_class == FlowClass::atomic);
+  CHECK(cut.handles.empty());
+  CHECK(!parser.link_up());
+  CHECK(!parser.has_frame());
+  CHECK_EQ(parser.unexpected_words(), 0u);
+
+  // a drop after the second keeps the fields of both words
+  parser.push(kEgressIdle, 0);
+  parser.push(words[0], 0);
+  parser.push(words[1], 0);
+  parser.push(kEgressTraining, 0);
+  CHECK(!parser.has_frame());
+  parser.push(kEgressTraining, 0);
+  CHECK(parser.has_frame());
+  cut = parser.pop_frame();
+  CHECK(cut.header_cut);
+  CHECK(cut.header_problem.empty());
+  CHECK_EQ(cut.header.sequence, 41u);
+  CHECK(!parser.link_up());
+
+  // the fields that did arrive are still checked
+  std::array<uint32_t, 3> zero_count = encode_header(header);
+  zero_count[0] &= ~(63u << 10);
+  parser.push(zero_count[0], 0);
+  parser.push(kEgressTraining, 0);
+  parser.push(kEgressTraining, 0);
+  parser.push(kEgressTraining, 0);
+  CHECK(parser.has_frame());
+  cut = parser.pop_frame();
+  CHECK(cut.header_cut);
+  CHECK(cut.header_problem == "member count out of range");
+
+  // a training word as the third header word on a link that stays up is a malformed header
+  parser.push(kEgressIdle, 0);
+  parser.push(words[0], 0);
+  parser.push(words[1], 0);
+  parser.push(kEgressTraining, 0);
+  parser.push(kEgressIdle, 0);
+  CHECK(parser.has_frame());
+  EgressFrame malformed = parser.pop_frame();
+  CHECK(!malformed.truncated);
+  CHECK(!malformed.header_cut);
+  CHECK(malformed.header_problem == "nonzero reserved bits");
+  CHECK(parser.link_up());
+
+  // so is any other reserved bit, and the next frame follows at once
+  std::array<uint32_t, 3> reserved = words;
+  reserved[2] |= 2;
+  std::vector<uint32_t> good = build_vector_frame(header, {1, 2, 3, 4, 5, 6, 7, 8, 9});
+  for (uint32_t word : reserved)
+    parser.push(word, 0);
+  for (uint32_t word : good)
+    parser.push(word, 0);
+  CHECK(parser.has_frame());
+  malformed = parser.pop_frame();
+  CHECK(!malformed.truncated);
+  CHECK(malformed.header_problem == "nonzero reserved bits");
+  CHECK(parser.has_frame());
+  CHECK(parser.pop_frame().crc_ok);
+
+  // a second header word equal to the training word is legal
+  VectorHeader lookalike = header;
+  lookalike.flow = 0x1AD53;
+  lookalike.sequence = 0x3333;
+  lookalike.tag = 0x31234567;
+  std::vector<uint32_t> frame = build_vector_frame(lookalike, {1, 2, 3, 4, 5, 6, 7, 8, 9});
+  CHECK_EQ(frame[1], kEgressTraining);
+  for (uint32_t word : frame)
+    parser.push(word, 0);
+  CHECK(parser.has_frame());
+  EgressFrame whole = parser.pop_frame();
+  CHECK(whole.crc_ok);
+  CHECK(!whole.header_cut);
+  CHECK_EQ(whole.header.sequence, 0x3333u);
+
+  // a header cut by the receiver losing the link
+  parser.push(kEgressIdle, 0);
+  parser.push(words[0], 0);
+  parser.push(words[1], 0);
+  parser.link_lost();
+  CHECK(parser.has_frame());
+  cut = parser.pop_frame();
+  CHECK(cut.header_cut);
+  CHECK(cut.header_problem.empty());
+  CHECK(!parser.link_up());
+  CHECK_EQ(parser.unexpected_words(), 0u);
+}
+
 TEST(context_check_bits) {
   // odd parity per byte, worked by hand
   CHECK_EQ(context_check(0x00000000), 0xFu);

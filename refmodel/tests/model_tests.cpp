@@ -706,6 +706,59 @@ TEST(flushed_vector_accepted_while_link_down) {
   expect_only(before, ErrorKind::missing_vector, 1);
 }
 
+TEST(header_cut_by_link_drop_counts_as_flushed) {
+  ModelConfig config;
+  config.link_down_margin_ps = 0;
+
+  // pass a cut header through the parser as the receiver does
+  auto cut_frame = [](Bench& bench, uint32_t flow, unsigned dest, bool link_drops, unsigned count = 1) {
+    VectorHeader header;
+    header.dest = dest;
+    header.count = count;
+    header.flow = flow;
+    header.tag = bench.next_tag++;
+    std::array<uint32_t, 3> words = encode_header(header);
+    EgressParser parser;
+    parser.push(kEgressIdle, bench.now_ps());
+    parser.push(words[0], bench.now_ps() + 32000);
+    for (uint64_t word = 2; word < 5; ++word)
+      parser.push(kEgressTraining, bench.now_ps() + 32000 * word);
+    while (parser.has_frame())
+      bench.model.vector_seen(parser.pop_frame(), link_of(dest));
+    if (link_drops)
+      bench.model.egress_link_state(bench.now_ps() + 64000, link_of(dest), false);
+    bench.run(100);
+  };
+
+  Bench bench(config);
+  bench.flow(0xE20, FlowClass::parallel, 1);
+  bench.event(0xE20, 13);
+  cut_frame(bench, 0xE20, 13, true);
+  bench.finish();
+  expect_clean(bench);
+  CHECK_EQ(bench.model.summary().headers_cut, 1u);
+  CHECK_EQ(bench.model.summary().vectors_flushed, 1u);
+  CHECK_EQ(bench.model.summary().vectors_dispatched, 0u);
+
+  // a cut header whose link never went down
+  Bench up(config);
+  up.flow(0xE20, FlowClass::parallel, 1);
+  up.event(0xE20, 13);
+  cut_frame(up, 0xE20, 13, false);
+  up.finish();
+  CHECK_EQ(up.errors(ErrorKind::egress_format), 1u);
+  CHECK_EQ(up.errors(ErrorKind::missing_vector), 1u);
+  CHECK_EQ(up.model.summary().errors, 2u);
+
+  // a cut header with a member count of 0
+  Bench zero(config);
+  zero.flow(0xE20, FlowClass::parallel, 1);
+  zero.event(0xE20, 13);
+  cut_frame(zero, 0xE20, 13, true, 0);
+  zero.finish();
+  expect_only(zero, ErrorKind::egress_format, 1);
+}
+
 TEST(lock_violation_detected) {
   Bench bench;
   bench.flow(0xF00, FlowClass::atomic, 1);
