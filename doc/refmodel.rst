@@ -69,11 +69,26 @@ Give ``EgressParser::push`` every 32-bit word of a link with the time of its
 first bit. Outside a frame, the idle word means the link is up and the training
 word means it is down. A word of type 1 starts a frame, and the parser then takes
 the header, the number of handles in its count and the CRC word, whatever their
-values. A training word can also be a legal handle, so a frame counts as cut by a
-link drop only when its CRC fails and it ends in training words. Such a frame is
-returned with ``truncated`` set and the handles before the training words. If
+values. After a link drop the design finishes the word on the wire and then
+sends training words (links chapter, Words and framing). A training word can also be a legal
+handle or second header word, so a frame counts as cut only where training words
+stand in place of a word that cannot be training: the CRC word of a frame whose
+CRC fails, or the third header word, in which the training word sets the
+reserved bits. A frame cut after its header is returned with ``truncated`` set
+and the handles before the training words. A frame cut inside its header is
+returned with ``truncated`` and ``header_cut`` set, no handles, and the fields of
+the header words before the first training word, which are still checked. The
+word after such a third header word must be training too, so a header with
+nonzero reserved bits on a link that stays up is returned with that problem. If
 your link partner knows that the link dropped, call ``link_lost`` to end the
-frame at once.
+frame at once, which cuts an incomplete header as well.
+
+A frame cut inside its header carries no tag, sequence or member, so the model
+cannot match it to a vector. It counts the frame (``headers cut`` in the
+summary) and leaves the vector sealed, and the vector counts as flushed once its
+link is seen down, as does any vector that never left. At ``finish`` a cut
+header whose link was not down within ``link_down_margin_ps`` of it is an
+``egress_format`` error.
 
 What the model computes
 -----------------------
@@ -198,7 +213,7 @@ Error kind                                                                      
 ``timeout_early``                                                                          a timeout seal came before the vector's age reached its timeout
 ``timeout_late``                                                                           a timeout seal came more than the seal bound after its turn in the slice
 ``timeout_overdue``                                                                        a vector stays open more than the seal bound after its turn in the slice
-``egress_format``                                                                          a vector frame has a bad CRC, a malformed header or a count that differs from its handles
+``egress_format``                                                                          a vector frame has a bad CRC, a malformed header or a count that differs from its handles, or its header was cut on a link that stayed up
 ``wrong_link``                                                                             a vector appears on a link that does not serve its destination
 ``vector_not_sealed``                                                                      a vector leaves whose key the model still holds open
 ``unexpected_vector``                                                                      a vector matches no vector of its key
@@ -645,7 +660,16 @@ from a separate long-division implementation, which the tests also carry and
 compare with the library on random frames. The other format tests cover frame
 round trips, every single-bit error, lane order, the egress parser with idle,
 training, corrupted and cut frames, context check bits and the steering
-functions, with values worked out by hand.
+functions, with values worked out by hand. ``egress_parser_header_cut`` cuts
+headers after their first and second word and by ``link_lost``, and shows that
+the checks still fire: a header whose third word is training followed by an
+idle word, and one with reserved bit 1 set, are both returned with ``nonzero
+reserved bits``, a cut header with a member count of 0 with its count problem,
+and a header whose second word equals the training word is taken whole.
+``header_cut_by_link_drop_counts_as_flushed`` passes cut headers from the parser
+to the model and expects the vector flushed while the link was down, and an
+``egress_format`` error for a cut header on a link that stayed up (with the
+vector missing) and for one with a member count of 0.
 
 The model tests cover count, byte and tie seals, sequence numbering across
 destinations and resource drops, numbering in arrival order while two slices

@@ -153,7 +153,10 @@ half, and keeps alignment while the words make sense. It hands every word to
 the reference model's ``EgressParser``, which splits frames and checks their
 CRC. A pause of ``tx_clk`` or two unexpected words drop the alignment. The
 receiver drives ``tx_ready`` high while it is aligned, unless the scenario
-holds it low.
+holds it low. A frame that a link drop cuts, inside its header or later, is
+counted as cut and passed to the reference model, which expects its vector to
+be flushed (reference model chapter, Format code). The scoreboard's summary
+gives the number of cut frames and of those cut inside the header.
 
 Workers
 ~~~~~~~
@@ -917,7 +920,15 @@ full vectors of oldest-first links 0 to 2 (2.009 and 2.014 µs behind one older
 frame). ``weighted_link_down_atomic`` failed on seed 3, where ``tx_ready``
 fell 36 ns into a frame header and the egress receiver read the cut header
 with training words as a header with nonzero reserved bits, which the
-scoreboard reports instead of counting a cut frame. ``deficit_credit_loss``
+scoreboard reported instead of counting a cut frame. Since commit 55ea78c the
+parser takes such a header as cut, and the scenario passes on seed 3 with one
+frame cut inside its header. On seed 5 no header is cut, and the scenario fails
+on another cause. An atomic vector of link 0 (flow 0x08414, destination 1) left
+2.834 µs after its last member. It was sealed 0.277 µs after the flow's vector
+for destination 9, which link 2 flushed at its drop, and its header left 0.788
+µs after ``link_up`` of link 2 fell at the arbiter. The reference model looks
+for lock holders only among the vectors that left, so it does not class this
+vector as a lock wait and holds it to the 2 µs bound. ``deficit_credit_loss``
 failed on seed 2, where destination 8 ran short of vectors in its first frames
 and left the pointer before the limit was written. Commit a6f0f6d writes the
 limit eight frames into the visit with 16 vectors waiting, and the scenario

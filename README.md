@@ -310,9 +310,16 @@ Each entry gives the figure, its source and what limits it.
     reset during the context initialization.
 20. **Registered link boundaries.** Steering serves each link queue at most
     once per 7 cycles, the egress frame FIFO can hold 30 of its 32 entries,
-    grants in the 3 cycles after `tx_in_reset` rises are discarded and
-    reported as flushed, and a frame cut inside its 3-word header by a link
-    drop is treated by the testbench's frame parser as a format error.
+    and grants in the 3 cycles after `tx_in_reset` rises are discarded and
+    reported as flushed. The testbench's frame parser takes a frame header as
+    cut by a link drop when its third word and the word after it are training
+    words, or when the receiver loses the link inside it (commit 55ea78c).
+    Such a frame carries no tag, so the reference model checks only the
+    header fields that arrived and counts its vector as flushed because the
+    link went down, without tying it to the design's flush report, and the
+    link-down evidence comes from the same word stream. A header with
+    nonzero reserved bits on a link that stays up is still a format error
+    (`egress_parser_header_cut`).
 21. **Host context access.** A host access reaches the context pipeline two
     cycles after its register write and its fields are fixed at the
     acknowledge; a register write during a busy access is taken for the next
