@@ -374,6 +374,12 @@ checked        every other vector, held to the latency bound
 reset          a vector sent across a core reset, not measured
 =============  ========================================
 
+An earlier vector of the flow that a link drop flushed before it left holds
+the lock from its seal until that drop, plus the release latency, because the
+retirement of the flushed record passes the lock on. Unit test
+``flushed_holder_is_a_lock_wait`` checks both sides, and it fails on a model
+that looks for holders only among vectors that left.
+
 The 2 µs bound of the specification holds for a vector that waits behind at
 most one frame, of any destination (the specification, section Contradictions
 between external figures). Two full vectors of one destination sealed together

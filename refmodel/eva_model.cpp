@@ -314,6 +314,15 @@ struct Model::State {
     return link_down_on(link_of(dest), from_ps, to_ps);
   }
 
+  // start of the first link drop that is in force at or after from_ps
+  uint64_t first_down_ps(unsigned link, uint64_t from_ps) const {
+    uint64_t first = kNever;
+    for (const Interval& interval : down[link & 3])
+      if (interval.end == kNever || interval.end + config.link_down_margin_ps >= from_ps)
+        first = std::min(first, std::max(interval.begin, from_ps));
+    return first;
+  }
+
   bool link_down_on(unsigned link, uint64_t from_ps, uint64_t to_ps) const {
     uint64_t margin = config.link_down_margin_ps;
     for (const Interval& interval : down[link & 3]) {
@@ -1032,6 +1041,12 @@ struct Model::State {
       std::sort(entry.second.begin(), entry.second.end(),
                 [&](uint64_t left, uint64_t right) { return vectors[left].header_ps < vectors[right].header_ps; });
 
+    // flushed atomic vectors of each flow, which held the lock until their link dropped them
+    std::map<uint32_t, std::vector<uint64_t>> atomic_flushed;
+    for (const VectorRecord& vector : vectors)
+      if (vector.flow_class == FlowClass::atomic && vector.state == VectorState::flushed)
+        atomic_flushed[vector.flow].push_back(vector.id);
+
     // atomic flows of each lock table set
     auto lock_set = [](uint32_t flow) { return (flow ^ (flow >> 9) ^ (flow >> 18)) & 0x1FF; };
     std::map<uint32_t, std::vector<uint32_t>> set_flows;
@@ -1131,6 +1146,15 @@ struct Model::State {
           if (begin < vector.header_ps && end > reference)
             lock_wait = true;
         }
+        auto flushed = atomic_flushed.find(vector.flow);
+        if (flushed != atomic_flushed.end())
+          for (uint64_t id : flushed->second) {
+            const VectorRecord& holder = vectors[id];
+            uint64_t dropped = first_down_ps(link_of(holder.dest), holder.seal_ps);
+            uint64_t end = dropped == kNever ? kNever : dropped + config.release_latency_ps;
+            if (holder.seal_ps < vector.header_ps && end > reference)
+              lock_wait = true;
+          }
 
         // A seal may wait for a way of its lock table set while four other
         // flows of the set hold or wait for their locks, so such a vector

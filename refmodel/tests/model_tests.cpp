@@ -759,6 +759,38 @@ TEST(header_cut_by_link_drop_counts_as_flushed) {
   expect_only(zero, ErrorKind::egress_format, 1);
 }
 
+TEST(flushed_holder_is_a_lock_wait) {
+  ModelConfig config;
+  config.link_down_margin_ps = 0;
+
+  // the flow's vector for link 3 holds the lock until link 3 drops it
+  Bench bench(config);
+  bench.flow(0xF10, FlowClass::atomic, 1);
+  bench.event(0xF10, 13);
+  uint32_t second = bench.event(0xF10, 0);
+  bench.wait_ps(1 * kMicrosecond);
+  bench.model.egress_link_state(bench.now_ps(), link_of(13), false);
+  bench.wait_ps(1500000);
+  bench.send(0xF10, 0, FlowClass::atomic, 1, SealReason::count, {second});
+  bench.finish();
+  expect_clean(bench);
+  CHECK_EQ(bench.model.summary().vectors_flushed, 1u);
+  CHECK_EQ(bench.model.summary().latency_lock_waits, 1u);
+
+  // a holder dropped long before the vector's last member leaves it checked
+  Bench early(config);
+  early.flow(0xF10, FlowClass::atomic, 1);
+  early.event(0xF10, 13);
+  early.wait_ps(1 * kMicrosecond);
+  early.model.egress_link_state(early.now_ps(), link_of(13), false);
+  early.wait_ps(20 * kMicrosecond);
+  second = early.event(0xF10, 0);
+  early.wait_ps(2500000);
+  early.send(0xF10, 0, FlowClass::atomic, 1, SealReason::count, {second});
+  early.finish();
+  expect_only(early, ErrorKind::latency_bound, 1);
+}
+
 TEST(lock_violation_detected) {
   Bench bench;
   bench.flow(0xF00, FlowClass::atomic, 1);
