@@ -103,14 +103,58 @@ static void readout_contention(Bench& bench) {
     board.define_flow(flows.back(), make_context(eva::FlowClass::parallel, 32, 0, 3));
   }
 
-  // each round seals four full vectors within a few cycles of each other
+  // Send the first 31 members of each vector and let slice 0 commit them before the last members go out
+  // together. The eight links offer the slice 62.5 M events/s against its 46.9 M commands/s, so with all 32
+  // members sent at once a last member found about 30 events ahead of it, where the count-seal bound allows 15.
+  Time core = bench.core_period();
+  unsigned contended = 0;
   for (unsigned round = 0; round < 5; ++round) {
-    for (unsigned member = 0; member < 32; ++member)
+    std::vector<uint32_t> early;
+    for (unsigned member = 0; member < 31; ++member)
       for (unsigned index = 0; index < 4; ++index)
-        board.send_event(2 * index + member % 2, flows[index], dests[index], 64);
-    bench.run_until(bench.now() + 10 * kUs + Time(round) * 37 * kNs);
+        early.push_back(board.send_event(2 * index + member % 2, flows[index], dests[index], 64));
+    auto committed = [&]() {
+      return std::all_of(early.begin(), early.end(), [&](uint32_t handle) { return board.traced(handle); });
+    };
+    if (!bench.run_while_not(committed, bench.now() + 10 * kUs))
+      bench.report().fail(bench.now(), format("round %u: the first 31 members were not all committed in 10 us", round));
+    bench.run_until(bench.now() + Time(round) * 37 * kNs);
+
+    // the last members seal the four vectors within a frame time
+    std::vector<uint32_t> last;
+    for (unsigned index = 0; index < 4; ++index)
+      last.push_back(board.send_event(2 * index + 1, flows[index], dests[index], 64));
+    bench.run_until(bench.now() + 10 * kUs);
+
+    // slice wait of each last member and read-out wait of each vector after its pop
+    Time first_commit = -1;
+    Time last_commit = -1;
+    Time slowest_commit = 0;
+    Time longest_readout = 0;
+    unsigned found = 0;
+    for (const SeenVector& vector : board.vectors()) {
+      if (vector.frame.handles.empty() ||
+          std::find(last.begin(), last.end(), vector.frame.handles.back()) == last.end())
+        continue;
+      ++found;
+      Time commit = board.commit_time(vector.frame.handles.back());
+      first_commit = first_commit < 0 ? commit : std::min(first_commit, commit);
+      last_commit = std::max(last_commit, commit);
+      slowest_commit = std::max(slowest_commit, commit - vector.last_member);
+      if (vector.stages.grant >= 0 && vector.stages.readout >= 0)
+        longest_readout = std::max(longest_readout, vector.stages.readout - vector.stages.grant);
+    }
+    printf("    round %u: %u vectors, last members committed within %.0f cycles of each other, at most %.3f us "
+           "after the pins, longest wait from a pop to its first read-out beat %.0f cycles\n", round, found,
+           double(last_commit - first_commit) / double(core), double(slowest_commit) / kUs,
+           double(longest_readout) / double(core));
+
+    // a pop starts its read-out 3 cycles later when the read-out is free, and a full vector holds it for 19
+    contended += found == 4 && longest_readout >= 19 * core;
   }
   drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+  if (contended < 5)
+    bench.report().fail(bench.now(), format("the read-out was shared in %u of 5 rounds", contended));
 
   unsigned seen = 0;
   for (const SeenVector& vector : board.vectors()) {

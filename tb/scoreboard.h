@@ -130,6 +130,11 @@ class Scoreboard {
   // events of an uncertain window that no slice committed were dropped by the design
   uint64_t resolve_untraced(const std::vector<uint32_t>& handles);
   bool traced(uint32_t handle) const { return traced_.count(handle) != 0; }
+  // time at which a slice committed the event, or -1
+  Time commit_time(uint32_t handle) const {
+    auto found = commit_time_.find(handle);
+    return found == commit_time_.end() ? -1 : found->second;
+  }
   const SentEvent* sent_event(uint32_t handle) const;
   // every defined flow's context word in its SRAM bank, after traffic has drained
   void check_contexts();
