@@ -422,7 +422,7 @@ The scenarios below cover the rows of the design review. They are in the
 Scenario             Stimulus and checks
 ==================== ===================================================================================================
 credit_burst         8 full vectors of destination 0 wait with a credit limit of 0, the limit is raised to 8, and a count seal of destination 1 follows 1 µs later. Every vector of link 0 leaves within one full frame (1.15 µs) of its grant, and the destination 1 vector within 0.85 µs plus one full frame for itself and one for each older destination 0 vector that left while it waited
-readout_contention   5 rounds of 4 full vectors of one slice, one per egress link, sealed within a few cycles. Each is granted from that slice and leaves within 2 µs of its last member
+readout_contention   5 rounds of 4 full vectors of one slice, one per egress link. Slice 0 commits the first 31 members of each before the four last members are sent together, so the vectors seal within a frame time with at most three events ahead of a last member. Each vector is granted from that slice and leaves within 2 µs of its last member, and in every round a pop waits 19 cycles or more for its first read-out beat
 release_lost         The release of an atomic vector is dropped with the watchdog at 120 ticks. One record stays outstanding, the retirement falls in the reference model's watchdog window, the next vector of the flow leaves no earlier than the watchdog time less 1.3 µs and no later than the specification's retirement bound (16,450 cycles) more, exactly one watchdog retirement, no unmatched release and no release for a flow without a lock
 release_duplicate    The release of atomic vector 1 comes twice and that of vector 2 after 5 µs. Vector 3 leaves after the release of vector 2, 3 releases match and 1 does not. With releases then held, a credit limit of 2 lets exactly 2 vectors out
 release_late         One release is held past the watchdog (60 ticks) and sent when its record serves a newer vector of the same flow and destination. It is counted unmatched, the newer vector keeps its record, and every other release matches
@@ -921,7 +921,8 @@ scoreboard reports instead of counting a cut frame. ``deficit_credit_loss``
 failed on seed 2, where destination 8 ran short of vectors in its first frames
 and left the pointer before the limit was written. Commit a6f0f6d writes the
 limit eight frames into the visit with 16 vectors waiting, and the scenario
-then passed on seeds 1 to 4. The other three passed on both seeds.
+then passed on seeds 1 to 4. The other three passed on both seeds. The cause of the
+``weighted_short_frames`` miss is traced under Results.
 
 ========================= ===== ========================================================== ==========================================================
 Scenario                  Suite Stimulus and checks                                        Result
@@ -1587,6 +1588,50 @@ The failures that remain are misses of the design:
   0a48c did. The specification's 2 µs figures do not count a frame ahead that
   started after the vector's own path. No other vector of the run misses
   2 µs on this commit.
+
+On commit 5381fd3, whose RTL is that of commit 7eea2c5, the two failures of
+other seeds that had not been traced were followed through the scoreboard's
+stage print and a VCD of each run. Cycles are counted at the dispatch
+arbiter's ports, where a full vector that finds its slice's read-out free has
+its first beat 13 cycles after ``grant_take``.
+
+* ``weighted_short_frames`` on seed 2 has two full vectors of link 2 (flow
+  88271 of slice 0 and flow cb296 of slice 3) that leave 2.009 and 2.014 µs
+  after their last member behind one older frame. In both cases the frame
+  ahead is a full vector of destination 8 in slice 2 that joined its queue in
+  the same tick as the vector (ticks 7700 and 7752) and wins the tie on its
+  lower destination, two cycles before the first vector and two cycles after
+  the second. That frame then meets two of the cases that the specification
+  lists (Sealing). Slice 2 granted a full vector of destination 7 on link 1
+  five cycles before link 2's turn, so the turn is held for 4 cycles, and the
+  frame's read-out waits behind that vector's, 23 cycles from its grant to its
+  first beat. Link 2 is idle meanwhile. The frame's header leaves 0.857 and
+  0.862 µs after the vector's last member, and the vector follows 1.152 µs
+  later. Without the hold and the read-out wait (14 cycles, 149 ns) the two
+  vectors would leave at about 1.86 µs. The destinations have credit, the
+  flows are parallel and the last members commit within 0.40 µs of the pins, so
+  the stimulus keeps every precondition of the bound. The miss is the
+  spacing case and the read-out case of the specification, not a fault, and
+  stays an unlisted failure of seed 2, because the known failures hold seed 1.
+* ``readout_contention`` on seed 10 had one vector at 2.007 µs behind no
+  frame. Its last member was committed 1.121 µs after the pins, the vector was
+  popped at 1.537 µs and its first read-out beat, 34 cycles after the pop and
+  behind the three other vectors of its slice, came at 1.899 µs. The read-out
+  wait is within the 0.58 µs that the specification counts (Latency). The
+  commit wait is the excess. The scenario sent the 32 members of four vectors
+  of slice 0 on all eight links at once, 62.5 M events/s into one slice
+  against its 46.9 M commands/s, so on seeds 1 to 3 and 10 the last members
+  committed 1.05 to 1.12 µs after the pins with about 30 events ahead, where
+  the count-seal bound allows 15 while no other source waits (Sealing). The
+  stimulus broke a precondition of the bound, and seeds 1 to 3 had passed at
+  1.932 to 1.963 µs. From commit 834ad22 slice 0 commits the first 31 members
+  of each vector before the four last members are sent together, and the 2 µs
+  check is unchanged. On seeds 1 to 10 the last members commit within 12
+  cycles of each other and 0.383 to 0.437 µs after the pins, a pop waits 32 to
+  34 cycles for its first beat in every round, and the worst latency is 1.216
+  to 1.299 µs. Both new checks were seen to fail on seed 1 with the commit
+  wait cut to 1 µs and the read-out wait raised to 35 cycles, a local change
+  that was not kept.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
