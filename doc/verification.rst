@@ -1633,6 +1633,13 @@ its first beat 13 cycles after ``grant_take``.
   wait cut to 1 µs and the read-out wait raised to 35 cycles, a local change
   that was not kept.
 
+``make test`` on commit 834ad22 (seed 1) gives 53 passes and the 9 listed
+failures, with ``readout_contention`` at 1.242 µs. ``make test-seeds
+TB_JOBS=4`` on the same commit leaves the unlisted failures of commit a521ff0:
+``corner_two_ticks`` on seeds 2 and 5, ``weighted_short_frames`` on seed 2 as
+above, ``weighted_link_down_atomic`` on seeds 3 and 5 and ``capacity_atomic``
+on seed 7. Seeds 1, 4, 6 and 8 have none.
+
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
