@@ -118,7 +118,7 @@ another commit.
 | Line coverage | 98.7% of RTL lines (4,411 of 4,470) | `make coverage`, seed 1, commit a521ff0 |
 | Four-state check | no unknown control output after reset | `make xcheck`, commit 7eea2c5 |
 | Murphi models | 49 runs give their expected result: every configuration of the protocol, slice pipeline, four-way lock table (with the wait bound as a pass count), context replay and weighted dispatch models passes and every bad variant fails | `make model`, commit 7eea2c5 |
-| Reference model | 68 unit tests pass, the grant rule among them | `make refmodel-test`, commit a521ff0 |
+| Reference model | 71 unit tests pass, the grant rule, cut headers and flushed lock holders among them | `make refmodel-test`, commit b0f4655 |
 | CI | a clean `.ci/run` passed its 17 steps in 468 s beside the full-size run | commit f8d3a5c |
 
 **Open**
@@ -247,27 +247,34 @@ Each entry gives the figure, its source and what limits it.
 10. **Other seeds.** `make test-seeds` has unlisted failures that are misses
     of the design, not of the stimulus: `corner_two_ticks` reaches the
     two-tick case on seeds 2 and 5 and leaves 2.039 and 2.028 µs after the
-    deadline (the specification's two-tick case, 2.15 µs), and
-    `capacity_atomic` on seed 7 has one vector at 2.045 µs, the equal-age
-    grant of item 11. The scenarios that did not reach their cases on other
-    seeds now sweep their send offsets or repeat their rounds until they do
+    deadline (the specification's two-tick case, 2.15 µs), `capacity_atomic`
+    on seed 7 has one vector at 2.045 µs, the equal-age grant of item 11,
+    and `weighted_short_frames` on seed 2 has two full vectors of
+    oldest-first links at 2.009 and 2.014 µs behind a frame that joined in
+    the same tick and won the tie, whose turn was held 4 cycles by the slice
+    spacing and whose read-out waited 10 cycles (the spacing and read-out
+    cases of the specification, Sealing; about 1.86 µs without them). The
+    known-failures list holds the failures of seed 1 only, so these stay
+    unlisted. The scenarios that did not reach their cases on other seeds
+    now sweep their send offsets or repeat their rounds until they do
     (`corner_two_ticks`, `corner_count_share`, `chained_timeout_deadline`),
-    and `back_to_back_key` keeps at most three keys in one slice. The
-    weighted CI scenarios were also run alone on seeds 2 and 3:
-    `weighted_short_frames` on seed 2 has two full vectors of oldest-first
-    links at 2.009 and 2.014 µs on the release 1.0 check, and
-    `weighted_link_down_atomic` on seeds 3 and 5 stops when `tx_ready` falls
-    inside a header (36 ns into it on seed 3), which the testbench's frame
-    parser reports as a format error (item 20). On seed 10, outside the target, `readout_contention`
-    fails with one vector at 2.007 µs behind no frame, whose last member was
-    committed 1.121 µs after the pins, which was not investigated. The
-    planted read collision is caught on seed 1 only, by `back_to_back_key`.
+    and `back_to_back_key` keeps at most three keys in one slice.
+    `weighted_link_down_atomic` failed on seeds 3 and 5 on commit a521ff0,
+    on a header cut by the link drop (item 20) and on a lock wait whose
+    holder was flushed, which the reference model now counts (commits
+    55ea78c and b0f4655); both seeds pass it alone now.
+    `readout_contention` failed on seed 10 because its stimulus offered one
+    slice more events than its command rate, fixed in commit 834ad22 (1.216
+    to 1.299 µs on seeds 1 to 10). The planted read collision is caught on
+    seed 1 only, by `back_to_back_key`.
 11. **Equal-age grants.** A vector of a lower slice queued in the same tick
     wins the tie and can start its frame ahead of a vector that arrived
     earlier. On seed 7 of `capacity_atomic` a vector of slice 2 was queued in
     the same tick as a 32-member vector of slice 0 that arrived 26 ns later,
     lost the tie on an idle link and left 2.045 µs after its last member
-    (traced on the seeds change, commit 4065363). The specification's
+    (traced on the seeds change, commit 4065363). The tie also goes to the
+    lower destination: on seed 2 of `weighted_short_frames` a frame that
+    joined 2 cycles after a vector went ahead of it. The specification's
     latency analysis does not count this case.
 12. **Slice timeout chain.** A list head sealed by an event while a timeout
     chain was in flight let the chained timeouts follow the next links past
