@@ -6,11 +6,11 @@ const
   MAX_WEIGHT: 2;
   DEPTH: 2;               -- vectors waiting on one link
   OUTSTANDING: 4;         -- grants of the slice not yet popped
-  POP_FIRST: 11;          -- earliest pop, in cycles after the grant stage
-  TAKE_AFTER_POP: 8;      -- earliest link_take after the pop
+  POP_FIRST: 9;           -- earliest pop capture, in cycles after the grant stage
+  TAKE_AFTER_POP: 1;      -- earliest link_take at the port, in cycles after the pop capture
   SPACING: 8;             -- grants to one slice
-  CHARGE_LATE: 8;         -- latest charge after the pop
-  SNAPSHOT_TO_GRANT: 5;   -- grant stage after the snapshot
+  TURN_TO_GRANT: 3;       -- grant stage after the capture of the turn's heads
+  HOLD_TURNS: 1;          -- turns that a pending charge may hold a link that can take
 
   -- registers at reset of the run
   WEIGHTED: true;
@@ -20,9 +20,9 @@ const
   GUARD: 16;
 
   -- environment
-  OTHER_LINKS: true;      -- links 2 and 3 take the adder
-  SECOND_DEPTH: 0;        -- link 1 queues vectors for its destination 1 only
-  SECOND_FRAME: 4;        -- and they are all of this length
+  SECOND_DEPTH: 0;        -- vectors waiting on link 1
+  SECOND_BOTH: false;     -- for both destinations of link 1, or for destination 1 only
+  SECOND_FRAME: 4;        -- all of this length
   LINK_CHANGES: false;
   REGISTER_WRITES: false;
   WRITES: 1;
@@ -31,7 +31,9 @@ const
   PENDING_HOLD: true;
   UP_HOLD: true;
   LOAD_WHILE_PENDING: true;
-  WEIGHT_DELAY: 7;
+  COUNT_FLUSH: false;     -- flush pops write the member count
+  STATE_AFTER_SLOT: true; -- the turn reads the link state in G - 3, after the slot
+  WEIGHT_DELAY: 3;
 
   -- liveness, where the run stays within five minutes
   DRAIN_CHECK: false;
@@ -41,7 +43,8 @@ type
   PosT: 0..3;
   DestT: 0..1;
   PhaseT: 0..3;
-  StageT: 0..SNAPSHOT_TO_GRANT-1;   -- turns taken 1 to 5 cycles ago
+  StageT: 0..TURN_TO_GRANT-1;
+  Stored: -16..16;        -- deficit less one, as the LUT RAM holds it
   Deficit: -16..16;
   Guard: 0..63;
   Weight: 1..MAX_WEIGHT;
@@ -64,24 +67,29 @@ type
     weight: array [DestT] of Weight;
   end;
 
+  -- a turn from its capture in G - 4 to its grant stage in G - 1
   Turn: record
     valid: boolean;
     link: LinkT;
     chosen: boolean;
     winner: DestT;
     up: boolean;
-    pending: boolean;
     eligible: Heads;
     regs: LinkRegs;
+    pointer: PosT;         -- link state read in G - 3
+    positive: boolean;
+    pending: boolean;
+    count: Guard;
   end;
 
-  Grant: record
+  -- the adder's slot of a link, looked up in its grant stage
+  Slot: record
     valid: boolean;
-    age: 0..1;
     link: LinkT;
-    dest: DestT;
-    weighted: boolean;
-    waiting: boolean;      -- a weighted head was eligible in the snapshot
+    quantum: boolean;
+    charge: boolean;
+    address: PosT;
+    addend: 1..QUANTUM * MAX_WEIGHT;
   end;
 
   Popping: record
@@ -102,17 +110,15 @@ type
 
   Arbiter: record
     p: PosT;
-    dreg: Deficit;
-    table: array [PosT] of Deficit;
+    positive: boolean;
+    table: array [PosT] of Stored;
     c: Guard;
     pending: boolean;
     loaded: boolean;
-    charge: Words;
-    waited: 1..CHARGE_LATE;
+    members: Words;        -- frame of the last pop, from the slice's count LUT RAM
     ready: boolean;
     since_pop: 0..TAKE_AFTER_POP;
-    last_granted: boolean;
-    held: 0..3;
+    held: 0..HOLD_TURNS;
   end;
 
   Reference: record
@@ -127,7 +133,7 @@ type
 var
   phase: PhaseT;
   pipe: array [StageT] of Turn;
-  grant: Grant;
+  slot: Slot;
   arb: array [LinkT] of Arbiter;
   weights: array [LinkT] of array [DestT] of Weight;
   writes: array [WriteT] of TableWrite;
@@ -260,58 +266,80 @@ begin
 end;
 
 ------------------------------------------------------------------------
--- snapshot: class rank, visit rank and age of each eligible head
+-- turn: heads captured in G - 4, ranks formed in G - 3
 
-procedure snapshot(l: LinkT; var t: Turn);
-var a: Arbiter; guard: boolean; key: array [DestT] of 0..9; best: CountT;
+-- The link's slot is the cycle of its capture, so the state read here, after
+-- the slot, is the state that G - 3 reads.
+procedure capture_turn(l: LinkT; var t: Turn);
+var a: Arbiter; guard: boolean; strict_class: boolean; found: boolean; position: PosT; k: PosT;
+    contender: Heads; best: CountT;
 begin
   a := arb[l];
   undefine t;
-  t.valid := true; t.link := l; t.up := up[l]; t.pending := a.pending;
-  t.regs := regs[l];
+  t.valid := true; t.link := l;
   for d: DestT do t.eligible[d] := eligible(l, d); end;
   t.chosen := exists d: DestT do t.eligible[d] end;
-  if !t.chosen then
-    undefine t.up; undefine t.pending; undefine t.eligible; undefine t.regs;
-    return;
-  end;
+  if !t.chosen then undefine t.eligible; return; end;
 
+  t.up := up[l]; t.regs := regs[l];
+  t.pointer := a.p; t.positive := a.positive; t.pending := a.pending; t.count := a.c;
+
+  -- contenders of the four-to-one stage
   if !t.regs.weighted | !t.up then
-    t.winner := oldest(l, t.eligible);
+    for d: DestT do contender[d] := true; end;
   else
     guard := a.c >= t.regs.guard;
-    for d: DestT do
-      if t.eligible[d] then
-        if t.regs.strict[d] != guard then key[d] := 5; else key[d] := 0; end;
-        if !t.regs.strict[d] then
-          if d = a.p & a.dreg > 0 then key[d] := key[d] + 4;
-          else key[d] := key[d] + 3 - ((d + 7 - a.p) % 4);
-          end;
+    if guard then
+      strict_class := !any_weighted(t.eligible, t.regs);
+    else
+      strict_class := exists d: DestT do t.eligible[d] & t.regs.strict[d] end;
+    end;
+    if strict_class then
+      for d: DestT do contender[d] := t.regs.strict[d]; end;
+    else
+      -- the pointer's own destination while above zero, then p + 1 to p + 3, then p
+      found := false;
+      position := a.p;
+      if a.p <= 1 then
+        found := a.positive & t.eligible[a.p] & !t.regs.strict[a.p];
+      end;
+      for step: 1..4 do
+        k := (a.p + step) % 4;
+        if !found & k <= 1 then
+          if t.eligible[k] & !t.regs.strict[k] then found := true; position := k; end;
         end;
       end;
+      for d: DestT do contender[d] := d = position; end;
     end;
-    best := DEPTH;
-    for d: DestT do
-      if t.eligible[d] then
-        if best = DEPTH then best := d;
-        elsif key[d] > key[best] then best := d;
-        elsif key[d] = key[best] & head_index(l, d) < head_index(l, best) then best := d;
-        end;
-      end;
-    end;
-    t.winner := best;
   end;
+
+  -- oldest contender by join tick
+  for d: DestT do contender[d] := contender[d] & t.eligible[d]; end;
+  best := oldest(l, contender);
+  assert best < DEPTH "turn with eligible heads and no contender";
+  t.winner := best;
 end;
 
 ------------------------------------------------------------------------
 -- grant stage, cycle G - 1
 
-procedure grant_stage(t: Turn);
+procedure grant_stage(t: Turn; var next: Slot);
 var l: LinkT; a: Arbiter; flush: boolean; v: DestT; w: CountT; go: boolean; held: boolean; weighted: boolean;
 begin
   l := t.link;
   a := arb[l];
-  go := t.chosen & !a.last_granted & since_slice = SPACING;
+
+  -- look up the link's slot: the charge when pending and loaded, with the member count at the pointer
+  undefine next;
+  next.link := l;
+  next.quantum := false;
+  next.charge := a.pending & a.loaded;
+  if next.charge then
+    assert !isundefined(a.members) "charge without a member count";
+    next.address := a.p; next.addend := a.members;
+  end;
+
+  go := t.chosen & since_slice = SPACING;
   if go & UP_HOLD & t.regs.weighted then go := up[l] = t.up; end;
   flush := !up[l];
   held := false;
@@ -320,93 +348,95 @@ begin
     if go & PENDING_HOLD & t.regs.weighted & t.pending then go := false; held := true; end;
   end;
 
-  -- deadlock: the pending charge holds a link that can take for two turns at most
+  -- deadlock: the pending charge holds a link that can take for one turn at most
   if held then
-    assert a.held < 2 "pending charge held a link that could take for three turns";
+    assert a.held < HOLD_TURNS "pending charge held a link that could take for more than one turn";
     arb[l].held := a.held + 1;
   else
     arb[l].held := 0;
   end;
-  arb[l].last_granted := go;
-  if !go then return; end;
 
-  -- order: the winner of the rule
-  v := t.winner;
-  w := rule_winner(l, t, flush);
-  if flush then
-    assert w = v "flush grant to another head than the oldest";
-  else
-    assert w = v "grant to another head than the rule's winner";
-  end;
-  assert head_index(l, v) < DEPTH & !busy(l, v) "grant to a queue without an eligible head";
-
-  weighted := !flush & t.regs.weighted & !t.regs.strict[v];
-  if !flush then
-    rule_grant(l, t, v);
-    arb[l].ready := false;
-    undefine arb[l].since_pop;
-    if weighted then arb[l].pending := true; end;
-    if t.regs.weighted then
-      grant.valid := true; grant.age := 0; grant.link := l; grant.dest := v;
-      grant.weighted := weighted;
-      grant.waiting := any_weighted(t.eligible, t.regs);
+  if go then
+    -- order: the winner of the rule
+    v := t.winner;
+    w := rule_winner(l, t, flush);
+    if flush then
+      assert w = v "flush grant to another head than the oldest";
+    else
+      assert w = v "grant to another head than the rule's winner";
     end;
+    assert head_index(l, v) < DEPTH & !busy(l, v) "grant to a queue without an eligible head";
+
+    weighted := !flush & t.regs.weighted & !t.regs.strict[v];
+    if !flush then
+      rule_grant(l, t, v);
+      arb[l].ready := false;
+      undefine arb[l].since_pop;
+      if weighted then
+        -- quantum unless the pointer's destination is granted again above zero
+        if !(v = t.pointer & t.positive) then
+          assert !next.charge "quantum and charge in one slot";
+          next.quantum := true; next.address := v; next.addend := QUANTUM * weights[l][v];
+        end;
+        arb[l].p := v; arb[l].positive := true; arb[l].pending := true; arb[l].c := 0;
+      elsif t.regs.weighted then
+        if !any_weighted(t.eligible, t.regs) then arb[l].c := 0;
+        elsif t.count < 63 then arb[l].c := t.count + 1;
+        end;
+      end;
+    end;
+
+    assert popping < OUTSTANDING "slice grant queue full";
+    slice[popping].link := l; slice[popping].dest := v; slice[popping].flush := flush;
+    slice[popping].weighted := weighted; slice[popping].timer := 0;
+    popping := popping + 1;
+    since_slice := 0;
   end;
 
-  assert popping < OUTSTANDING "slice grant queue full";
-  slice[popping].link := l; slice[popping].dest := v; slice[popping].flush := flush;
-  slice[popping].weighted := weighted; slice[popping].timer := 0;
-  popping := popping + 1;
-  since_slice := 0;
+  next.valid := next.quantum | next.charge;
+  if !next.valid then undefine next; next.valid := false; end;
 end;
 
 ------------------------------------------------------------------------
--- grant updates in cycle G + 1, with the adder
+-- slot: one 15-bit adder on the deficit LUT RAM
 
-procedure apply_grant();
-var l: LinkT; a: Arbiter; v: DestT;
-begin
-  l := grant.link; v := grant.dest;
-  a := arb[l];
-  if grant.weighted then
-    if v != a.p then
-      if a.dreg > 0 then arb[l].table[a.p] := 0; else arb[l].table[a.p] := a.dreg; end;
-      assert !isundefined(a.table[v]) "deficit table read at the pointer";
-      arb[l].dreg := a.table[v] + QUANTUM * weights[l][v];
-      undefine arb[l].table[v];
-      arb[l].p := v;
-    elsif a.dreg <= 0 then
-      arb[l].dreg := a.dreg + QUANTUM * weights[l][v];
-    end;
-    arb[l].c := 0;
-  elsif grant.waiting then
-    if a.c < 63 then arb[l].c := a.c + 1; end;
-  else
-    arb[l].c := 0;
-  end;
-  undefine grant;
-  grant.valid := false;
-end;
-
-procedure charge(l: LinkT);
+procedure charge_check(l: LinkT);
 begin
   -- data and ownership: the frame of the link's own weighted grant
   assert ref[l].open "charge without a weighted grant";
   if isundefined(ref[l].frame) then
     error "weighted grant charged before its pop";
   end;
-  assert ref[l].frame = arb[l].charge & ref[l].dest = arb[l].p "charge is not the frame of its weighted grant";
+  assert ref[l].frame = slot.addend & ref[l].dest = slot.address "charge is not the frame of its weighted grant";
   ref[l].open := false; undefine ref[l].dest; undefine ref[l].frame;
+end;
 
-  arb[l].dreg := arb[l].dreg - arb[l].charge;
-  arb[l].pending := false;
-  arb[l].loaded := false;
-  undefine arb[l].charge; undefine arb[l].waited;
+procedure apply_slot();
+var l: LinkT; s: Stored;
+begin
+  l := slot.link;
+  s := arb[l].table[slot.address];
+  if slot.quantum then
+    -- a positive entry off the pointer stands for zero
+    if s >= 0 then s := -1; end;
+    arb[l].table[slot.address] := s + slot.addend;
+  else
+    charge_check(l);
+    arb[l].table[slot.address] := s - slot.addend;
+    arb[l].positive := s - slot.addend >= 0;
+    arb[l].pending := false;
+    arb[l].loaded := false;
+    undefine arb[l].members;
+  end;
+  undefine slot;
+  slot.valid := false;
 end;
 
 ------------------------------------------------------------------------
 -- one core cycle
 
+-- A pop's member count is dead unless its link waits for a charge, so it is
+-- left undefined then.
 procedure pop_vector(words: Words; pending: array [LinkT] of boolean);
 var e: Popping; l: LinkT;
 begin
@@ -420,11 +450,13 @@ begin
   popping := popping - 1;
   undefine slice[popping];
   remove_head(l, e.dest);
+
+  if !e.flush | COUNT_FLUSH then
+    if pending[l] | !LOAD_WHILE_PENDING then arb[l].members := words; else undefine arb[l].members; end;
+  end;
   if e.flush then return; end;
 
-  if pending[l] | !LOAD_WHILE_PENDING then
-    arb[l].loaded := true; arb[l].charge := words; arb[l].waited := 1;
-  end;
+  if pending[l] | !LOAD_WHILE_PENDING then arb[l].loaded := true; end;
   if e.weighted then
     ref[l].frame := words;
     ref[l].d[e.dest] := ref[l].d[e.dest] - words;
@@ -450,24 +482,22 @@ begin
   end;
 end;
 
-procedure cycle(words: 0..FRAME; take: 0..2; stall: boolean; event: EventT; l: LinkT; d: DestT);
-var t: Turn; pending: array [LinkT] of boolean; adder: boolean;
+procedure cycle(words: 0..FRAME; take: 0..2; event: EventT; l: LinkT; d: DestT);
+var t: Turn; next: Slot; pending: array [LinkT] of boolean;
 begin
   for k: LinkT do pending[k] := arb[k].pending; end;
 
-  -- snapshot of the link whose turn it is
-  if phase <= 1 then snapshot(phase, t); else undefine t; t.valid := false; end;
+  -- slot of the link whose grant stage was the cycle before
+  if slot.valid & STATE_AFTER_SLOT then apply_slot(); end;
 
-  -- charge in a cycle whose adder no grant takes, lower link first
-  adder := stall | (grant.valid & grant.age = 1);
-  for k: LinkT do
-    if !adder & arb[k].pending & arb[k].loaded then charge(k); adder := true; end;
-  end;
-  if grant.valid then
-    if grant.age = 1 then apply_grant(); else grant.age := 1; end;
-  end;
+  -- capture of the link whose turn it is
+  if phase <= 1 then capture_turn(phase, t); else undefine t; t.valid := false; end;
+  if slot.valid then apply_slot(); end;
 
-  if pipe[SNAPSHOT_TO_GRANT - 1].valid then grant_stage(pipe[SNAPSHOT_TO_GRANT - 1]); end;
+  -- grant stage of the link three cycles behind
+  undefine next; next.valid := false;
+  if pipe[TURN_TO_GRANT - 1].valid then grant_stage(pipe[TURN_TO_GRANT - 1], next); end;
+  slot := next;
 
   -- inputs captured in this cycle
   if words > 0 then pop_vector(words, pending); end;
@@ -479,7 +509,7 @@ begin
   else write_register(event, l, d);
   end;
 
-  -- weight table written behind the register copy
+  -- weight table written behind the port
   for i: WriteT do
     if writes[i].valid then
       if writes[i].wait = 0 then
@@ -498,16 +528,13 @@ begin
     end;
   end;
   for k: LinkT do
-    if arb[k].loaded then
-      if arb[k].waited < CHARGE_LATE then arb[k].waited := arb[k].waited + 1; end;
-    end;
     if !isundefined(arb[k].since_pop) then
       if arb[k].since_pop < TAKE_AFTER_POP then arb[k].since_pop := arb[k].since_pop + 1; end;
     end;
   end;
   if since_slice < SPACING then since_slice := since_slice + 1; end;
   for i: StageT do
-    if i < SNAPSHOT_TO_GRANT - 1 then pipe[SNAPSHOT_TO_GRANT - 1 - i] := pipe[SNAPSHOT_TO_GRANT - 2 - i]; end;
+    if i < TURN_TO_GRANT - 1 then pipe[TURN_TO_GRANT - 1 - i] := pipe[TURN_TO_GRANT - 2 - i]; end;
   end;
   pipe[0] := t;
   phase := (phase + 1) % 4;
@@ -533,19 +560,11 @@ begin
   return slice[0].link = 0 | words = SECOND_FRAME;
 end;
 
--- The adder is taken by links 2 and 3 only while a charge of link 0 waits,
--- and never in its last two cycles, which a grant and the charge of link 1 can take.
-function stall_allowed(stall: boolean): boolean;
-begin
-  if !stall then return true; end;
-  return OTHER_LINKS & arb[0].loaded & arb[0].pending & arb[0].waited < CHARGE_LATE - 2;
-end;
-
 function event_allowed(event: EventT; l: LinkT; d: DestT): boolean;
 begin
   switch event
   case E_NONE: return l = 0 & d = 0;
-  case E_ARRIVE: return count[l] < DEPTH & (l = 0 | (count[l] < SECOND_DEPTH & d = 1));
+  case E_ARRIVE: return count[l] < DEPTH & (l = 0 | (count[l] < SECOND_DEPTH & (d = 1 | SECOND_BOTH)));
   case E_UP: return LINK_CHANGES & d = 0 & (l = 0 | SECOND_DEPTH > 0);
   case E_MODE: return REGISTER_WRITES & writes_left > 0 & l = 0 & d = 0;
   case E_STRICT, E_WEIGHT: return REGISTER_WRITES & writes_left > 0 & l = 0;
@@ -558,11 +577,11 @@ end;
 
 startstate "reset"
 begin
-  undefine pipe; undefine grant; undefine arb; undefine writes; undefine queue;
+  undefine pipe; undefine slot; undefine arb; undefine writes; undefine queue;
   undefine slice; undefine ref;
   phase := 0;
   for i: StageT do pipe[i].valid := false; end;
-  grant.valid := false;
+  slot.valid := false;
   for i: WriteT do writes[i].valid := false; end;
   writes_left := WRITES;
   popping := 0;
@@ -575,10 +594,10 @@ begin
     regs[l].strict[0] := STRICT_FIRST; regs[l].strict[1] := false;
     regs[l].weight[0] := WEIGHT_FIRST; regs[l].weight[1] := WEIGHT_SECOND;
     weights[l] := regs[l].weight;
-    arb[l].p := 3; arb[l].dreg := 0; arb[l].c := 0;
-    for k: PosT do if k != 3 then arb[l].table[k] := 0; end; end;
+    arb[l].p := 3; arb[l].positive := false; arb[l].c := 0;
+    for k: PosT do arb[l].table[k] := -1; end;
     arb[l].pending := false; arb[l].loaded := false;
-    arb[l].ready := true; arb[l].last_granted := false; arb[l].held := 0;
+    arb[l].ready := true; arb[l].held := 0;
     ref[l].p := 3; ref[l].c := 0; ref[l].open := false;
     for k: PosT do ref[l].d[k] := 0; end;
   end;
@@ -586,36 +605,39 @@ end;
 
 ruleset words: 0..FRAME do
 ruleset take: 0..2 do
-ruleset stall: boolean do
 ruleset event: EventT do
 ruleset target: 0..3 do
 rule "cycle"
-  pop_allowed(words) & take_allowed(take) & stall_allowed(stall) & event_allowed(event, target / 2, target % 2)
+  pop_allowed(words) & take_allowed(take) & event_allowed(event, target / 2, target % 2)
 ==>
 begin
-  cycle(words, take, stall, event, target / 2, target % 2);
+  cycle(words, take, event, target / 2, target % 2);
 end;
-end; end; end; end; end;
+end; end; end; end;
 
 ------------------------------------------------------------------------
 -- properties
 
 invariant "deficit in range"
   forall l: LinkT do
-    arb[l].dreg >= 1 - FRAME & arb[l].dreg <= QUANTUM * MAX_WEIGHT
-    & forall k: PosT do
-        isundefined(arb[l].table[k]) | (arb[l].table[k] >= 1 - FRAME & arb[l].table[k] <= 0)
-      end
+    forall k: PosT do
+      arb[l].table[k] >= -FRAME & arb[l].table[k] < QUANTUM * MAX_WEIGHT
+      & ref[l].d[k] > -FRAME & ref[l].d[k] <= (k = ref[l].p ? QUANTUM * MAX_WEIGHT : 0)
+    end
   end;
 
--- data: once its charge has landed, a link holds the state of the rule
+-- data: once its charge and quantum have landed, a link holds the state of the rule
 invariant "link state of the rule"
   forall l: LinkT do
-    (arb[l].pending | (grant.valid & grant.link = l))
-    | (arb[l].p = ref[l].p & arb[l].dreg = ref[l].d[ref[l].p] & arb[l].c = ref[l].c
-       & forall k: PosT do k = arb[l].p | arb[l].table[k] = ref[l].d[k] end)
+    (arb[l].pending | (slot.valid & slot.link = l))
+    | (arb[l].p = ref[l].p & arb[l].c = ref[l].c
+       & arb[l].positive = (ref[l].d[ref[l].p] > 0)
+       & arb[l].table[arb[l].p] + 1 = ref[l].d[ref[l].p]
+       & forall k: PosT do
+           k = arb[l].p | (arb[l].table[k] >= 0 ? 0 : arb[l].table[k] + 1) = ref[l].d[k]
+         end)
   end;
 
 liveness "dispatch drains"
-  !DRAIN_CHECK | (popping = 0 & !grant.valid
+  !DRAIN_CHECK | (popping = 0 & !slot.valid
     & forall l: LinkT do count[l] = 0 & !arb[l].pending & !arb[l].loaded & !ref[l].open end);
