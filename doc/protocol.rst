@@ -869,34 +869,46 @@ Weighted pipeline model
 -----------------------
 
 ``model/dispatch_pipeline.m`` models the weighted selection of the arbiter
-(section Weighted selection) cycle by cycle, before its RTL. Each rule is one
-core cycle. Link 0 takes its turns in the cycles 0 modulo 4 and link 1 in the
-cycles 1 modulo 4. A turn in cycle ``S`` takes the snapshot of section
-Snapshot and forms the class and visit ranks of the eligible heads from the
-pointer, the ``D[p]`` register and the guard count. Its grant stage in cycle
-``S + 5`` tests the previous turn, the slice spacing of eight cycles,
+(section Weighted selection) cycle by cycle, as the RTL builds it. Each rule is
+one core cycle. Link 0 captures its heads in the cycles 0 modulo 4 and link 1
+in the cycles 1 modulo 4, and the cycle of a link's capture is also its slot
+of the adder. A turn whose grant leaves in ``G`` captures the eligible heads,
+the mode, the strict bits, the up state and the guard count against ``N`` in
+``G - 4``, from the ports of ``G - 5``. It reads the pointer, the sign register
+and the pending bit as ``G - 3`` sees them, after the link's slot in ``G - 4``,
+forms the contenders as ``dispatch_select`` does and keeps the oldest of them.
+Its grant stage in ``G - 1`` tests the slice spacing of eight cycles,
 ``link_take`` and, in weighted mode, the up-state hold and the pending-charge
-hold, and the grant leaves in ``S + 6``. The pointer, the deficit table,
-``D[p]`` and the guard count change in ``S + 7``, where the quantum takes the
-adder, and the next snapshot of the link sees them. A pop loads the waiting charge in the cycle in
-which the arbiter captures it, and the charge takes the adder in the first
-later cycle that no grant update needs, link 0 before link 1.
+hold, and writes the pointer, the sign register, the pending bit and the
+guard count, so the next turn of the link grants without a skip. The same
+stage looks up the link's slot in ``G``: the quantum of a weighted grant, from
+the weight table, or else the charge when the pending and loaded bits were
+both set in ``G - 1``, from the member count of the link's last pop. The slot
+reads the deficit table, held less one, adds and writes back, and a charge
+sets the sign register and clears both bits. A pop with ``pop_flush`` low
+writes the member count and, while the link's charge is pending, sets the
+loaded bit. A weight reaches the table at the end of the third cycle after its
+strobe.
 
 The queues, slice and egress links around the arbiter act at any cycle within
 these limits:
 
 * A vector joins either queue of link 0 at any cycle while fewer than two
   vectors wait on the link, counting a granted vector until its pop.
-* The slice pops its grants in grant order, each at any cycle from the 10th
-  after its grant, with a frame of 1 to 4 words.
-* ``link_take`` rises at any cycle from the 8th after the pop of the link's
-  last grant with a record.
-* While a charge of link 0 waits, links 2 and 3 may take the adder in any
-  cycle up to the fifth after the pop, so that the charge lands within eight
-  cycles of its pop as section Snapshot states.
+* The slice pops its grants in grant order, each captured at any cycle from
+  the 9th after its grant stage (``G + 8``, from the 7 or 8 cycles from a
+  grant to ``pop_valid`` of the chapter Slice and lock table pipelines), with
+  a frame of 1 to 4 words.
+* ``link_take`` rises at any cycle after the capture of the pop of the link's
+  last grant with a record. By the figures of the specification (section
+  Weighted vector), with the pop at least two cycles ahead of the frame's
+  first read-out beat, the slice and the egress link let it rise no earlier
+  than the 8th cycle after that capture. The charge has always landed by then,
+  so the model allows earlier takes to reach the pending-charge hold.
+  ``dispatch_slice_timing`` keeps the 8 cycles.
 * In the runs that allow it, link 0 goes down or comes up at any cycle, and
-  one register write (mode, strict bit or weight of link 0) reaches the
-  register copy at any cycle.
+  one register write (mode, strict bit or weight of link 0) reaches the ports
+  at any cycle.
 
 The quantum is 4 words and the weights are 1 and 2, so the deficits range
 from -3 to 8. The model checks:
@@ -906,126 +918,118 @@ Property               Checked as
 ====================== ==============================================================================
 order                  every grant with a record goes to the winner of the rule of section Weighted dispatch, computed from a reference state that applies the updates in grant order and each charge at its pop, with the heads and registers of the snapshot, and every flush grant to the oldest head
 charge                 every charge is the frame of the link's own weighted grant, after its pop, on the destination at the pointer, and a weighted grant finds the previous one charged
-state                  once the charge has landed and no grant update is in flight, the pointer, ``D[p]``, the deficit table and the guard count equal the reference state
-range                  ``D[p]`` from -3 to 8, the table from -3 to 0
+state                  once the charge and the quantum have landed, the pointer, the sign register, the deficit table (a positive entry off the pointer standing for zero) and the guard count equal the reference state
+range                  every entry of the table from -3 to 8, and in the reference ``D[p]`` from -3 to 8 and every other deficit from -3 to 0
 ownership              every grant names a queue that has a head and no grant in flight
-deadlock               the pending-charge hold holds a link that has an eligible head and can take for at most two turns in a row, and, where ``DRAIN_CHECK`` is set, from every state the model can reach a state with no vector waiting, no grant in flight and no charge pending (liveness)
+deadlock               the pending-charge hold holds a link that has an eligible head and can take for at most one turn in a row, because the charge lands within five cycles of the pop's capture, and, where ``DRAIN_CHECK`` is set, from every state the model can reach a state with no vector waiting, no grant in flight and no charge pending (liveness)
 ====================== ==============================================================================
 
-Decisions
-~~~~~~~~~
+Each check was seen to fail: order, charge, state and the hold bound in the
+failing variants below, and the others once by hand on copies of the model
+on commit 3bb03f8. The range failed with the quantum added to a positive
+entry off the pointer, the ownership check with busy queues left eligible and
+link changes allowed, and the liveness check with the pops turned off.
 
-These points were settled while writing the model and are part of the design:
+What the runs show
+~~~~~~~~~~~~~~~~~~
 
-* The waiting charge has a loaded bit, set at its load and cleared by the
-  charge. The charge goes when both the loaded bit and the charge-pending bit
-  are set.
-* The weight table is written seven cycles after the register copy changes,
-  because the quantum reads it in cycle ``G + 1``, seven cycles after the
-  snapshot.
-* A grant update takes the adder in cycle ``G + 1`` whether or not it adds a
-  quantum. Two charges due in one cycle go lower link first.
-* Without the adder traffic of links 2 and 3, a charge lands at most two
-  cycles after its pop, before the snapshot of any turn that can grant, so the
-  pending-charge hold never acts. The variant without the hold, with link 1
-  idle and no such traffic (``PENDING_HOLD=false OTHER_LINKS=false``), passes
-  with 41,079 states. The hold is needed because other links and slices delay
-  the charge by up to eight cycles.
+* Reading the link's state in ``G - 3``, after the slot in ``G - 4``, is what
+  bounds the hold to one turn. A turn that reads it with the heads, before the
+  slot, is held a second time (``dispatch_bad_state_read``).
+* With ``link_take`` no earlier than the 8th cycle after the pop's capture,
+  the hold never acts: ``dispatch_slice_timing`` allows no held turn at all
+  and passes. The hold still matters, because it keeps the rule independent
+  of the read-out timing.
+* The member count must be written by pops with ``pop_flush`` low only. A
+  flush pop right behind a pending weighted pop otherwise replaces the count
+  before the slot reads it (``dispatch_bad_count_write``).
+* A pop's member count that no pending charge waits for is read only by the
+  word counters, so the model leaves it undefined.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Link 1 takes part only in ``dispatch_weighted``, and there with vectors for
-  one destination (weight 2), one at a time, frames of 4 words and no adder
-  traffic of links 2 and 3. The other runs leave link 1 idle. Earlier
-  versions of the model with two destinations on link 1, as the specification
-  planned, did not finish in five minutes. With two vectors on each link and
-  no adder traffic they had passed 4 million states after three minutes, and
-  with one vector on link 1 and the adder traffic 2.8 million states after
-  five minutes.
+* Link 1 takes part only in ``dispatch_weighted``, with one vector at a time
+  for either destination, and in ``dispatch_slice_timing``, with one vector at
+  a time for destination 1 (weight 2), both with frames of 4 words. The other
+  runs leave link 1 idle. With two vectors for both destinations of link 1
+  the run was stopped at 300 s on three threads with more than 20 million
+  states explored. Links 2 and 3 are left out. Their slots are cycles of their
+  own, and their grants to the slice would only hold a winner back, as a late
+  ``link_take`` does.
 * More than one slice, credit (every head whose queue has no grant in flight
   is eligible), the records (a free record is always ready), the per-class
-  counters, the reset sweep and the deficits held less one.
-* The four cycles from the host port to the register copy, writes of ``N``,
-  more than one register write per run, and writes to link 1.
+  and word counters and the reset sweep.
+* The cycles from the host port to the dispatch ports, writes of ``N``, more
+  than one register write per run, and writes to link 1.
 * Ties of age. Every head joined its queue in its own tick.
-* The liveness check in every run but ``dispatch_weighted_late`` and
-  ``dispatch_strict_guard``, where it would not finish in five minutes. In
-  those runs a grant lost for another reason than a pending charge would go
-  unseen. The liveness check was seen to fail with the pops turned off.
-
-Differences from the RTL
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The model was written for a grant pipeline that took its snapshot in cycle
-``G - 6``, and the RTL of section Weighted selection differs from it in the
-points below. The runs below were not repeated for the RTL's timing.
-
-* The RTL reads the link's state in cycle ``G - 3``, two cycles before its
-  grant stage, and writes the grant's updates at the end of ``G - 1``, so the
-  next turn of the link sees them without skipping a turn. The model reads the
-  state in the snapshot, five cycles before the grant stage, and skips the
-  turn after a grant.
-* The quantum takes the adder in cycle ``G`` instead of ``G + 1``.
-* Each link has its own slot for the adder every fourth cycle, so a charge
-  lands within five cycles of the pop's capture and never waits for another
-  link. The model lets links 2 and 3 take the adder for up to six cycles.
-* The weights are read in the grant stage from register stages behind the
-  ports, which hold the values of the snapshot, so no weight table is written
-  and the variant ``dispatch_bad_weight_delay`` has no counterpart.
-* ``D[p]`` is the table entry at the pointer with a sign register beside it,
-  and the charge's member count stays in the slices' LUT RAMs instead of a
-  waiting charge register. Both hold the same values as the model's registers.
+* The liveness check in ``dispatch_weighted``, ``dispatch_register_write``
+  and ``dispatch_slice_timing``. With it ``dispatch_register_write`` did not
+  finish in five minutes. In those runs a grant lost for another reason than
+  a pending charge would go unseen.
 
 Results
 ~~~~~~~
 
 Run a configuration with ``make build/model/<name>.ok``. The settings are
-lines of ``model/configurations.txt``. Every run but ``dispatch_weighted``
-leaves link 1 idle and lets links 2 and 3 take the adder.
+lines of ``model/configurations.txt``.
 
-========================= ============================================ ======== ========== ====== ==============================================
-Configuration             Settings                                     Expected States     Time   Result
-========================= ============================================ ======== ========== ====== ==============================================
-dispatch_weighted         link 1 active, links 2 and 3 idle            pass     2,146,910  185 s  pass
-dispatch_weighted_late    link 1 idle, adder taken by links 2 and 3    pass     94,935     62 s   pass
-dispatch_strict_guard     position 0 strict-priority, ``N`` of 1       pass     18,954     10 s   pass
-dispatch_link_down        link 0 goes down and comes up at any cycle   pass     629,151    57 s   pass
-dispatch_register_write   one write of mode, strict bit or weight      pass     2,447,479  187 s  pass
-dispatch_bad_pending_hold no hold for a pending charge                 fail     7,330      1 s    grant to another head than the rule's winner
-dispatch_bad_charge_load  waiting charge loaded from every record pop  fail     1,444      0 s    weighted grant charged before its pop
-dispatch_bad_up_hold      no hold for a changed up state               fail     461        0 s    flush grant to another head than the oldest
-dispatch_bad_weight_delay weight table written with the register copy  fail     6,425      0 s    link state of the rule
-========================= ============================================ ======== ========== ====== ==============================================
+========================= ================================================ ======== ========= ===== =================================================================
+Configuration             Settings                                         Expected States    Time  Result
+========================= ================================================ ======== ========= ===== =================================================================
+dispatch_weighted         link 1 active for both destinations              pass     4,619,384 179 s pass
+dispatch_weighted_late    link 1 idle, liveness                            pass     61,781    18 s  pass
+dispatch_strict_guard     position 0 strict-priority, ``N`` of 1, liveness pass     5,950     1 s   pass
+dispatch_link_down        link 0 goes down and comes up, liveness          pass     323,361   71 s  pass
+dispatch_register_write   one write of mode, strict bit or weight          pass     1,070,019 35 s  pass
+dispatch_slice_timing     ``link_take`` from the 8th cycle, no held turn   pass     4,291,874 153 s pass
+dispatch_bad_pending_hold no hold for a pending charge                     fail     194       0 s   weighted grant before the last one was charged
+dispatch_bad_charge_load  loaded bit set by every pop with a record        fail     277       0 s   weighted grant charged before its pop
+dispatch_bad_count_write  member count written by flush pops too           fail     12,121    0 s   charge is not the frame of its weighted grant
+dispatch_bad_state_read   link state read in ``G - 4``, before the slot    fail     300       0 s   pending charge held a link that could take for more than one turn
+dispatch_bad_up_hold      no hold for a changed up state                   fail     593       0 s   flush grant to another head than the oldest
+dispatch_bad_weight_delay weight table written a cycle early               fail     18,194    0 s   link state of the rule
+========================= ================================================ ======== ========= ===== =================================================================
 
-The figures come from ``make build/model/<name>.ok MODEL_THREADS=2`` on
-commit 111be3d, one run after another on two threads, and for
-``dispatch_weighted_late`` and ``dispatch_strict_guard``, with the liveness
-check, on commit 976db52. ``make model`` was not
-run as a whole for this change. The states that a fail run explores before
-its error vary with the order in which the two threads meet them.
+The figures come from ``make build/model/<name>.ok MODEL_THREADS=3`` on
+commit 3bb03f8, one run after another on three threads, with every run of the
+table and no other model. ``make model`` was not run as a whole. The states
+that a fail run explores before its error vary with the order in which the
+threads meet them. ``dispatch_weighted`` takes 60% of the five-minute limit.
 
-Each counterexample is a case that a planned scenario of the testbench must
-contain, with the sizes of the model (a quantum of 4 words against 36 in the
-design):
+Each counterexample is a case for a scenario of the testbench, named below
+with the sizes of the model (a quantum of 4 words against 36 in the design).
+Whether each scenario reaches its case at the RTL's timing was not checked.
+Cases 1 and 4 need ``link_take`` within three cycles of the pop's capture,
+earlier than the slice and the egress link allow, so no scenario can reach
+them with the RTL's slice, and only the model checks the hold.
 
-1. Pending hold (``weighted_short_frames``). Destination 0 (weight 1) is
-   granted a frame of 3 words and then, with its deficit at 1, a frame of 1
-   word. Links 2 and 3 hold the adder for three cycles after the second pop,
-   and a vector of destination 1 joins meanwhile. The next snapshot still sees
-   a deficit of 1 and keeps destination 0, while the rule has charged it to 0
-   and moves to destination 1.
-2. Charge load (``weighted_short_frames``, its alternating phase). Destination
-   0 is strict-priority. Its 1-word frame is popped while no charge is pending
-   and loads the waiting charge. The next weighted grant, to destination 1,
-   sets the pending bit, and the charge fires at once with 1 word, before its
-   own pop.
-3. Up hold (``weighted_link_down_atomic``). A vector of destination 1 and then
+1. Pending hold. Destination 0 (weight 1) is granted and its 1-word frame is
+   popped. ``link_take`` rises in the next cycle and a vector of destination
+   1 has joined meanwhile. The next turn read the pending bit before the
+   charge's slot and grants destination 1 while the charge of destination 0
+   still waits for that slot.
+2. Charge load (``weighted_short_frames``, its alternating phase).
+   Destination 0 is strict-priority. Its 1-word frame is popped while no
+   charge is pending and sets the loaded bit. The next weighted grant, to
+   destination 1, sets the pending bit, and the link's next slot charges 1
+   word before that grant's own pop.
+3. Count write (``weighted_link_down_atomic``). Destination 0 is granted with
+   vectors of both destinations waiting, link 0 goes down and destination 1
+   gets a flush grant. The flush pop is captured in the cycle after the 2-word
+   pop of destination 0 and replaces the member count, so the slot charges 1
+   word.
+4. State read. Destination 1 is granted and its 3-word frame is popped, with
+   ``link_take`` high a cycle later. The turn ahead of the charge is held as
+   it must be, and the next one, reading the pending bit in the same cycle as
+   the slot that clears it, is held again.
+5. Up hold (``weighted_link_down_atomic``). A vector of destination 1 and then
    one of destination 0 wait, and the weighted round from the reset pointer
    chooses destination 0. Link 0 goes down between the snapshot and the grant
    stage, and the choice leaves as a flush grant although destination 1 holds
    the oldest head.
-4. Weight delay (``dispatch_register_churn``). Destination 0 is granted from a
-   snapshot with weight 1, and its weight is written to 2 before the quantum
-   reads the table. ``D[p]`` gains 8 words instead of 4 and differs from the
-   rule once the charge lands.
+6. Weight delay (``dispatch_register_churn``). The weight of destination 0 is
+   written from 1 to 2 at the port in ``G - 4``, a cycle after the ports that
+   its grant's snapshot takes. Written after two cycles instead of three, it
+   reaches the table before the grant stage reads it, ``D[p]`` gains 8 words
+   instead of 4 and differs from the rule once the charge lands.

@@ -900,50 +900,49 @@ class) in five places, and this specification holds.
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The arbiter reads the pointer, the sign of ``D[p]`` and the guard count of a
-link in cycle ``G - 3`` and writes them at the grant and, for the charge, up
-to about 20 cycles later. A Murphi model of this pipeline, cycle by cycle, was
-written before the RTL of the change, for an earlier timing that read the
-state in cycle ``G - 6``. The chapter Dispatch protocol, section Weighted
-pipeline model, lists where the RTL differs from it. It is
-``model/dispatch_pipeline.m``, described with its results in the chapter
-Dispatch protocol, section Weighted pipeline model. It has one slice,
-weights 1 and 2, a quantum of 4 words and frames of 1 to 4 words, so that the
-deficits range from -3 to 8. It holds the deficit table and the ``D[p]``
-register, the weight table with its delayed write, the charge-pending bit and
-waiting charge of each link, the adder with grants before charges, the turns,
-the skip after a grant and both holds. The pop and ``link_take`` arrive at any cycle from the
-start of the windows of section Weighted vector, and no other stall or bypass
-is modelled. It leaves out the other slices, credit, the records and the
-per-class counters.
+The arbiter reads the pointer, the sign of ``D[p]``, the pending bit and the
+guard count of a link in cycle ``G - 3`` and writes them at the end of the
+grant stage in ``G - 1``, so every turn of the link sees the updates of the
+one before. The quantum and the charge use the link's own slot of the adder,
+the charge within five cycles of the pop's capture. A Murphi model of this
+pipeline, cycle by cycle, follows the RTL: ``model/dispatch_pipeline.m``,
+described with its results in the chapter Dispatch protocol, section Weighted
+pipeline model. It has one slice, weights 1 and 2, a quantum of 4 words and
+frames of 1 to 4 words, so that the deficits range from -3 to 8. It holds the
+deficit table held less one with the sign register, the weight table with its
+delayed write, the pending and loaded bits and the member count of each link,
+the slots, the turns and both holds. The pop arrives at any cycle from the
+earliest that the slice allows, and ``link_take`` at any cycle after the pop,
+earlier than the egress link allows, so that the pending-charge hold is
+reached. No other stall or bypass is modelled. It leaves out the other
+slices, links 2 and 3, credit, the records and the counters, and link 1 takes
+part in two runs only, with one vector at a time.
 
-The plan was two links with two destinations each. That did not finish in
-five minutes, so link 1 is cut down to one destination with one vector at a
-time, in ``dispatch_weighted`` only, and the other runs model the adder
-traffic of the other links instead, as cycles in which links 2 and 3 take the
-adder while a charge of link 0 waits. Beside the pipeline the model applies
-the rule of the chapter Dispatch protocol, section Weighted dispatch, in grant
-order. It checks that every grant goes to the winner of the rule (order), that
-every weighted grant is charged exactly once with its own frame and no other
-pop is charged (data and ownership of the waiting charge), that every deficit
-stays in its range, and that the pending-charge hold holds a link with an
-eligible head and ``link_take`` high for at most two of its turns (deadlock),
-and in two runs that every state can drain.
-Every run gave its expected result. Each counterexample of a fail run is a
-scenario of the testbench.
+Beside the pipeline the model applies the rule of the chapter Dispatch
+protocol, section Weighted dispatch, in grant order. It checks that every
+grant goes to the winner of the rule (order), that every weighted grant is
+charged exactly once with its own frame (data and ownership of the member
+count), that every deficit stays in its range, and that the pending-charge
+hold holds a link with an eligible head and ``link_take`` high for at most
+one of its turns (deadlock), and in three runs that every state can drain.
+With ``link_take`` no earlier than the slice and the egress link allow, the
+hold never acts. Every run gave its expected result on commit 3bb03f8.
 
 ============================= ====== ===============================================================
 Run                           Result Setting
 ============================= ====== ===============================================================
 dispatch_weighted             pass   both destinations of link 0 weighted, link 1 active
-dispatch_weighted_late        pass   as above with link 1 idle and the adder taken by links 2 and 3
+dispatch_weighted_late        pass   as above with link 1 idle, and every state can drain
 dispatch_strict_guard         pass   position 0 of link 0 strict-priority, ``N`` of 1
 dispatch_link_down            pass   link 0 goes down and comes back at any cycle
 dispatch_register_write       pass   mode, strict bit or weight written once at any cycle
+dispatch_slice_timing         pass   ``link_take`` no earlier than the link allows, no turn held
 dispatch_bad_pending_hold     fail   no hold for a pending charge
-dispatch_bad_charge_load      fail   waiting charge loaded from every pop with ``pop_flush`` low
+dispatch_bad_charge_load      fail   loaded bit set by every pop with ``pop_flush`` low
+dispatch_bad_count_write      fail   member count written by flush pops too
+dispatch_bad_state_read       fail   link state read in ``G - 4``, before the link's slot
 dispatch_bad_up_hold          fail   no hold for a changed up state
-dispatch_bad_weight_delay     fail   weight table written without the grant pipeline's delay
+dispatch_bad_weight_delay     fail   weight table written a cycle before the grant pipeline's delay
 ============================= ====== ===============================================================
 
 Known limits
