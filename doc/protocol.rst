@@ -938,8 +938,10 @@ What the runs show
   slot, is held a second time (``dispatch_bad_state_read``).
 * With ``link_take`` no earlier than the 8th cycle after the pop's capture,
   the hold never acts: ``dispatch_slice_timing`` allows no held turn at all
-  and passes. The hold still matters, because it keeps the rule independent
-  of the read-out timing.
+  and passes. By hand on commit 3bb03f8 with link 1 idle
+  (``HOLD_TURNS=0``), takes from the 4th cycle after the capture gave no held
+  turn in 65,779 states, and takes from the 3rd gave one. The hold still
+  matters, because it keeps the rule independent of the read-out timing.
 * The member count must be written by pops with ``pop_flush`` low only. A
   flush pop right behind a pending weighted pop otherwise replaces the count
   before the slot reads it (``dispatch_bad_count_write``).
