@@ -86,6 +86,15 @@ drop inside a frame header, which the testbench's frame parser takes for a
 format error). ``corner_atomic_storm`` passed on seeds 2, 7 and 8 and
 ``slice_stall_events`` on seeds 2 and 4, where seed 1 lists them.
 
+After the run, the reference model learned to take a header cut by a link
+drop as a cut frame and a flushed vector as a lock holder (commits 55ea78c
+and b0f4655), and ``readout_contention`` got a stimulus within the slice's
+command rate (commit 834ad22). ``make test-seeds`` on commit 4062995 then
+gives seeds 1, 3, 4, 6 and 8 with no unlisted failure, and
+``corner_two_ticks`` on seeds 2 and 5, ``weighted_short_frames`` on seed 2
+and ``capacity_atomic`` on seed 7 as the only unlisted failures. These
+commits change only the testbench, the reference model and documents.
+
 Results
 -------
 

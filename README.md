@@ -117,7 +117,7 @@ another commit.
 | Netlist smoke test | passes in 666 s: the synthesized netlist matches the RTL run at the pins (147 vectors) | `make netlist-smoke`, commit 7eea2c5 |
 | Line coverage | 98.7% of RTL lines (4,411 of 4,470) | `make coverage`, seed 1, commit a521ff0 |
 | Four-state check | no unknown control output after reset | `make xcheck`, commit 7eea2c5 |
-| Murphi models | 49 runs give their expected result: every configuration of the protocol, slice pipeline, four-way lock table (with the wait bound as a pass count), context replay and weighted dispatch models passes and every bad variant fails | `make model`, commit 7eea2c5 |
+| Murphi models | 49 runs give their expected result on the full-size run's commit: every configuration of the protocol, slice pipeline, four-way lock table (with the wait bound as a pass count), context replay and weighted dispatch models passes and every bad variant fails; the weighted pipeline model brought to the RTL's timing gives its 12 expected results (6 pass, 6 bad variants fail) | `make model`, commit 7eea2c5; `make build/model/dispatch_*.ok MODEL_THREADS=3`, commit e9cbcd5 |
 | Reference model | 71 unit tests pass, the grant rule, cut headers and flushed lock holders among them | `make refmodel-test`, commit b0f4655 |
 | CI | a clean `.ci/run` passed its 17 steps in 468 s beside the full-size run | commit f8d3a5c |
 
@@ -138,7 +138,7 @@ another commit.
 | 2 µs, weighted vector in weighted mode under contention | `Tw` by the specification, 39.4 µs to 868.2 µs in its worked example; 137.9 µs in `strict_beside_weighted`, 4.858 µs in `full_rate_weighted` | 2 µs |
 | Eight lock-holding flows in one set at once | 4 at once, the other 4 wait (`corner_lock_set`) | 8 |
 | Vectors and handles | 1,024 vectors of 5 and 3,072 of 9 (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four slices | 4,096 vectors with 32,768 handles |
-| CI suite on seeds 2 to 8 | seeds 4, 6 and 8 clean; `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `capacity_atomic` on 7 (equal-age grant), `weighted_short_frames` on 2 and `weighted_link_down_atomic` on 3 and 5 (known issue 10), commit a521ff0 | no unlisted failure |
+| CI suite on seeds 2 to 8 | seeds 3, 4, 6 and 8 clean; `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `weighted_short_frames` on 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant), known issue 10; `make test-seeds`, commit 4062995 | no unlisted failure |
 | Failing scenarios | 9 of 62 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
 
 ## Known issues
@@ -362,14 +362,22 @@ Each entry gives the figure, its source and what limits it.
     atomic), as the specification lists. The arbiter's word counters count
     a frame's words from its pop, one 6-bit count per link, and can read up
     to 72 words behind; no test measures this figure. The cycle-level Murphi
-    model of the weighted pipeline (`dispatch_*` runs) was written for the
-    planned timing (snapshot at `G - 6`, quantum at `G + 1`) and was not
-    brought to the RTL, whose state is read at `G - 3` with a slot of the
-    shared adder per link (dispatch protocol chapter, Weighted pipeline
-    model). The testbench checks every grant against the rule but never
-    reads the arbiter's own deficit registers, the pending-charge hold has no
-    planted fault and no scenario shown to reach it, strict-priority vectors
-    behind older strict heads are not checked against a bound, and the
+    model of the weighted pipeline follows the RTL's timing since commit
+    3bb03f8 (state read at `G - 3` after the link's adder slot, no skipped
+    turn, weight writes three cycles after their strobe), with one slice,
+    links 2 and 3 left out and link 1 cut down. It lets `link_take` rise
+    from the cycle after the pop's capture, earlier than the slice and link
+    allow, because only then can the pending-charge hold act; at the timing
+    worked out from the documents the hold never acts, so no scenario can
+    reach it and only the model checks it. Its liveness check does not run
+    in `dispatch_weighted`, `dispatch_register_write` and
+    `dispatch_slice_timing`, and `dispatch_weighted` takes about 180 s of
+    the run limit of 300 s with three threads. The specification's Weighted
+    vector section has the arbiter capture the pop at about `G + 11`, where
+    the pipeline chapter's figures give `G + 8` or `G + 9`. The testbench
+    checks every grant against the rule but never reads the arbiter's own
+    deficit registers, strict-priority vectors behind older strict heads are
+    not checked against a bound, and the
     grant check does not run in the netlist smoke test. The weight table's
     reset sweep relies on a QSPI write taking longer than 16 core cycles,
     checked in simulation only. The arbiter's margin to the limit is 147
