@@ -84,7 +84,7 @@ capacity of 4,096 vectors with 32,768 handles and the CI suite's misses on
 other seeds. The RTL figures come from the steps of `make full` run on a
 clean clone of commit 7eea2c5, the testbench figures from commit a521ff0,
 which changes only testbench files, documents and the CI step list, and the
-CI figure from a clean `.ci/run` of commit f8d3a5c, unless a row names
+CI figure from a clean `.ci/run` of commit 6f6a22d, unless a row names
 another commit.
 
 **Met**
@@ -119,7 +119,7 @@ another commit.
 | Four-state check | no unknown control output after reset | `make xcheck`, commit 7eea2c5 |
 | Murphi models | 49 runs give their expected result on the full-size run's commit: every configuration of the protocol, slice pipeline, four-way lock table (with the wait bound as a pass count), context replay and weighted dispatch models passes and every bad variant fails; the weighted pipeline model brought to the RTL's timing gives its 12 expected results (6 pass, 6 bad variants fail) | `make model`, commit 7eea2c5; `make build/model/dispatch_*.ok MODEL_THREADS=3`, commit e9cbcd5 |
 | Reference model | 71 unit tests pass, the grant rule, cut headers and flushed lock holders among them | `make refmodel-test`, commit b0f4655 |
-| CI | a clean `.ci/run` passed its 17 steps in 468 s beside the full-size run | commit f8d3a5c |
+| CI | a clean `.ci/run` passed its 17 steps in 472 s on an idle machine (468 s for commit f8d3a5c beside the full-size run) | commit 6f6a22d |
 
 **Open**
 
@@ -383,10 +383,10 @@ Each entry gives the figure, its source and what limits it.
     checked in simulation only. The arbiter's margin to the limit is 147
     logic cells, and ABC moves the total by about 40 cells from one change
     to another.
-25. **CI time.** A clean `.ci/run` of commit f8d3a5c passed its 17 steps in
-    468 s with the full-size run beside it; `test` took 278 s, `synth` 238 s
-    and `mutation-check`, which now builds five more faulty copies for the
-    weighted rows, 186 s.
+25. **CI time.** A clean `.ci/run` of commit 6f6a22d passed its 17 steps in
+    472 s on an idle machine; `test` takes about 280 s, `synth` 225 s and
+    `mutation-check`, which builds five more faulty copies for the weighted
+    rows, about 200 s.
 26. **Host port size.** The host port takes 2,814 logic cells with the page
     0x03 registers and 126 counters with 8-bit low counts (commit ab34935,
     `synth_ecp5 -nowidelut -top host_port`), against the requirements'
