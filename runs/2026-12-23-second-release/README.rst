@@ -93,7 +93,11 @@ command rate (commit 834ad22). ``make test-seeds`` on commit 4062995 then
 gives seeds 1, 3, 4, 6 and 8 with no unlisted failure, and
 ``corner_two_ticks`` on seeds 2 and 5, ``weighted_short_frames`` on seed 2
 and ``capacity_atomic`` on seed 7 as the only unlisted failures. These
-commits change only the testbench, the reference model and documents.
+commits change only the testbench, the reference model and documents. On
+commit 1fce9eb the planted-fault targets outside ``make full`` each caught
+their fault: ``read-collision-test`` (column B/C check of slice 3),
+``chain-restart-test`` (four void timeouts of class 2 in a row),
+``refmodel-fault`` and ``refmodel-grant-fault`` (``smoke`` fails).
 
 Results
 -------

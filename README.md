@@ -35,7 +35,8 @@ is
 
 It lints the RTL, tests the flow scripts and the reference model, runs the unit
 testbenches of the statistics counters, the dispatch registers, the lock table,
-the link resets, the dispatch records and the context initialization, runs the
+the link resets, the dispatch records, the weighted dispatch arbiter (with its
+planted fault) and the context initialization, runs the
 short testbench suite, synthesizes the design (and fails if it does not fit the device), packs
 it, and checks that each planted fault in `tests/mutations/table.csv` is
 caught. Outside CI:
@@ -59,7 +60,7 @@ caught. Outside CI:
 | `make ooc` | each unit placed and routed alone |
 | `make interfaces` | every path between core units registered at both ends (also in CI) |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist, matched at the pins against the RTL run |
-| `make full` | every result above, from committed files |
+| `make full` | the models, `test-full`, `test-seeds`, `coverage`, `xcheck`, `interfaces`, `pnr-seeds`, `crossings`, `budgets`, `ooc` and `netlist-smoke`, from committed files; the planted-fault targets above and `make pinout` are run on their own |
 
 Make `build/` a link to a folder with room for the full-size runs. A stage is
 run again when the content of its inputs changes.
@@ -295,9 +296,12 @@ Each entry gives the figure, its source and what limits it.
     arrivals of the bank. A host context write racing events of its flow is
     not checked. No CI scenario reaches a release dropped at a full ingress
     FIFO, so that path has only a unit test. `make refmodel-fault`,
-    `make read-collision-test`, `make chain-restart-test` and the context
-    planted faults are not CI steps, and `read-collision-test` depends on
-    the stimulus of `back_to_back_key`.
+    `make refmodel-grant-fault`, `make read-collision-test`,
+    `make chain-restart-test` and the context planted faults are not CI
+    steps and not part of `make full`, and `read-collision-test` depends on
+    the stimulus of `back_to_back_key`. The grant rule's check leaves a grant
+    undecided, and checks only that it went to an eligible head, when
+    eligible heads joined 2^15 ticks or more apart.
 14. **Read-during-write checks.** Each memory's "data used" condition is
     written by hand, so a wrong one would hide a collision. The retry path of
     the lock table's link check has not been seen to fire on a planted fault,
