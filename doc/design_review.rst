@@ -341,9 +341,10 @@ in the README.
        even with the table nearly empty, and ``release_storm_atomic`` dropped
        1,024 of its 2,048 atomic vectors.
      - high
-     - Four ways per set (2,048 locks), and a seal that finds its set full
-       joins the set's wait list and takes its lock by a retry through its
-       slice (chapter Lock table). No seal is dropped. A vector that waits for
+     - Four ways per set (2,048 locks, now 4,096 in two tables and 16 in a
+       stash), and a seal that finds no place joins the wait list of its set
+       (its A set) and takes its lock by a retry through its slice (chapter
+       Lock table). No seal is dropped. A vector that waits for
        a way misses the 2 µs bound, which the specification lists.
      - Scenarios ``release_storm_atomic`` (passes), ``lock_set_eight``
        (passes, 12 waits and retries) and ``corner_lock_set`` (listed: four of

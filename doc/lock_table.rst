@@ -2,26 +2,84 @@ Lock table
 ==========
 
 The lock table keeps the lock of every atomic flow. It holds one entry for
-each flow that holds a lock, in 512 sets of 4 ways with set
-``flow[8:0] ^ flow[17:9] ^ flow[19:18]``, so it holds 2,048 locks, as many
-as the dispatch arbiter has records. A vector is named by
-``{slice[1:0], slot[10:0]}``. The vectors parked behind a lock form a list
-from ``head`` to ``tail`` through a link memory indexed by vector. An entry
-exists exactly while its flow holds the lock.
+each flow that holds a lock, in one of three places: a way of the flow's set
+in table A, a way of the flow's set in table B, or an entry of the stash. Each
+table has 512 sets of 4 ways, so the two tables hold 4,096 locks, and the
+stash holds 16 more. An entry exists exactly while its flow holds the lock,
+a flow has at most one entry, and an entry never moves while it exists. A
+vector is named by ``{slice[1:0], slot[10:0]}``. The vectors parked behind a
+lock form a list from ``head`` to ``tail`` through a link memory indexed by
+vector, wherever the lock is.
 
-A seal whose flow holds no lock and whose set has no free way is never
-dropped. It waits in the set's wait list, which runs through the same link
-memory, until a way of the set frees. While a set's wait list is not empty,
-every seal of that set joins the end of the list, whatever its flow, and only
-the head of the list leaves it. Because
-the lock table keeps no flow number for a waiting vector, it asks the
-vector's slice to send the seal again when the head can be decided. This request is a retry, and at most one retry is
-outstanding in the whole lock table.
+The two tables take their sets from two hashes of the flow:
+
+.. code-block:: text
+
+   hA = flow[8:0] ^ flow[17:9] ^ {7'b0, flow[19:18]}
+   hB = rev9(flow[8:0]) ^ rotr2(flow[17:9]) ^ (flow[17:9] >> 5) ^ {7'b0, flow[19:18]}
+
+Here ``rev9`` reverses the nine bits (bit 0 and bit 8 change places) and
+``rotr2`` rotates them right by two places. Each bit of ``hB`` is the XOR of
+these flow bits:
+
+==== ===================
+hB   Flow bits
+==== ===================
+0    8, 11, 14, 18
+1    7, 12, 15, 19
+2    6, 13, 16
+3    5, 14, 17
+4    4, 15
+5    3, 16
+6    2, 17
+7    1, 9
+8    0, 10
+==== ===================
+
+A way of either table keeps the tag ``flow[19:9]``, and the set together with
+the tag gives back the whole flow. With ``y = tag[8:0]`` and
+``z = {7'b0, tag[10:9]}``, ``flow[8:0]`` is ``hA ^ y ^ z`` in table A and
+``rev9(hB ^ rotr2(y) ^ (y >> 5) ^ z)`` in table B. A tag that matches in the
+set that the flow's own hash names is therefore a match of the whole flow,
+and the way word is the same in both tables. The stash keeps the whole flow.
+Together the two hashes have rank 18 over the 20 flow bits, so for flows
+drawn uniformly the A set and the B set of a flow are uniform and independent,
+and exactly four flows share any pair of sets. The flows 0 to 2,047, the first
+2,048 multiples of 4 and the 2,048 multiples of 512 each put exactly four
+flows in every set of either table. The bit table, the rank and the three
+counts were computed from the formulas with a short Python script over the
+unit vectors and the listed flows, which is not part of the build.
+
+A seal or a retry whose flow holds no lock, and which may take a lock, gets a
+new entry in the first place that this list gives, with the free ways counted
+after the decisions in flight (Forwarding):
+
+1. the lowest free way of its A set, if that set has a free way and at least
+   as many free ways as its B set,
+2. else the lowest free way of its B set, if that set has one,
+3. else the lowest free stash entry, if there is one,
+4. else none, and the request waits in the wait list of its A set.
+
+The less full set keeps the two tables level, and ties go to table A. The
+stash takes the flows whose two sets are both full. How often a seal reaches
+the stash, and how often it still finds no place, is given in the
+specification (Capacity).
+
+A seal is never dropped. One that finds no place waits in the wait list of its
+A set, which runs through the same link memory, until a way of that set in
+table A frees. While the wait list of an A set is not empty, the set is
+closed, and every seal whose A set it is joins the end of the list, whatever
+its flow and wherever that flow's lock is. Only the head of the list leaves
+it. Because the lock table keeps no flow number for a waiting vector, it asks
+the vector's slice to send the seal again when the head can be decided. This
+request is a retry, and at most one retry is outstanding in the whole lock
+table.
 
 Seals and retries from the four slices, releases from the dispatch arbiter
 and the lock table's own wake requests pass through one seven-stage pipeline,
 and every decision goes back to the vector's slice on ``done``. The ports are
-listed in the chapter Unit interfaces.
+listed in the chapter Unit interfaces, and none of them changes with the
+second table and the stash.
 
 Interfaces
 ----------
@@ -53,7 +111,9 @@ Each source has a buffer of four requests behind a head register, so the
 buffer never overflows while the sender keeps to its credits (a simulation
 check stops on an overflow). A seal that finds its buffer and head register
 empty is offered to stage 0 straight from the capture register. A release
-always passes the head register, where its stall is prepared.
+always passes the head register, where its stall is prepared. Both hashes
+are formed from the captured flow before a request enters its buffer or the
+retry register, and they travel with it, so that stage 0 only chooses them.
 
 A release that leaves the buffer in cycle t returns its credit in cycle t + 1,
 and the arbiter, with its own capture register, can use it again from cycle
@@ -73,6 +133,9 @@ a cycle.
 1                   0                   a release handed the lock over, queue the vector
 0                   1                   send the seal of this slot again, with ``seal_retry`` set
 =================== =================== ==========================================================
+
+A decision does not say where the lock is, so a slice sees the same decisions
+whether its flow's entry is in table A, in table B or in the stash.
 
 Requests
 --------
@@ -97,7 +160,7 @@ register. Its flow is compared there with the releases in stages 0 to 5, and
 the matches move with the pipeline while the release waits. No other release
 can enter meanwhile, because the arbiter is the only source.
 
-A set is due when its wait list holds a vector that can perhaps be decided,
+An A set is due when its wait list holds a vector that can perhaps be decided,
 and due sets wait in the due queue, first in, first out. A wake request
 enters only while the retry token is free and the due queue is not empty. It
 takes the set at the head of the due queue and the token, reads the set's
@@ -117,50 +180,73 @@ registers lie outside this window, so they add nothing to it. A slice that is
 slow to take its decisions therefore holds up releases and wake requests but
 not the seals of the other slices.
 
-During the 512 cycles after reset, in which the way blocks and the set block
-are cleared, no request enters. The buffers and credits work as usual in that
+During the 512 cycles after reset, in which the way blocks of both tables and
+the set words are cleared, no request enters. The reset itself clears the
+valid bit of every stash entry. The buffers and credits work as usual in that
 time.
 
 Stages
 ------
 
-===== ============================================ ==========================================================
-Stage Reads                                        Work
-===== ============================================ ==========================================================
-0     the four way blocks and the set block        request chosen
-1     way data, set word                           tags compared in pairs of bits
-2                                                  states decoded, hit per way, flow and set compared with the decisions ahead
-3     link at the head found here                  head of the flow from D3 to D6 or the read (release), own vector (retry)
-4     link data                                    flow state, set state and free ways from D2 to D6 of its decision, else from the read
-5                                                  D1 merged, decision, ``done`` to the output or the queue
-6                                                  way, set word and link writes, due queue push
-===== ============================================ ==========================================================
+===== ================================================================ ==============================================================================
+Stage Reads                                                            Work
+===== ================================================================ ==============================================================================
+0     the four way blocks of table A at ``hA``, the four of table B at  request chosen
+      ``hB``
+1     way data of both tables, set word (LUT RAM, from the registered   tags of the eight ways compared in pairs of bits, flow compared with the 16 stash entries
+      A set), the stash
+2                                                                      states decoded, hit per way, the stash entry that hits selected, flow, A set and B set compared with the decisions ahead
+3     link at the head found here (block part)                         head of the flow from D3 to D6 or the read (release), own vector (retry)
+4     link data (block part, and the LUT RAM part from the registered   flow state with its place, set state and free ways of both sets from D2 to D6 of its decision, else from the read, free stash entries from the flip-flops with D2 merged
+      address), stash valid bits
+5                                                                      D1 merged, place chosen, decision, ``done`` to the output or the queue
+6                                                                      way, stash entry, set word and link writes, due queue push
+===== ================================================================ ==============================================================================
 
 D1 to D6 are the six decisions made before a request's own, D1 the youngest.
 D1 is in stage 6 when the request is decided, so its writes land in the same
-cycle. A request reads its set six cycles before its own writes, which is why
-D1 to D6 hold every write that its read can miss. The block RAM output arrives
-late in stage 1, so only one LUT level follows it there. The four tag
+cycle. A request reads its ways six cycles before its own writes, which is
+why D1 to D6 hold every write that its read can miss. The block RAM output
+arrives late in stage 1, so only one LUT level follows it there. The eight tag
 comparisons are independent of each other and add no level.
 
-Where both sides of a comparison are known a cycle early, it is made then.
-The flow and set of a request in stages 2 to 4 are compared with the request
-in stage 5, which is D1 of the next cycle, and with the older decisions, and
-the matches move on with the request.
+The stash is compared in stage 1, the first stage that holds the request's
+flow in a register. Both sides of the 16 comparisons come from flip-flops, so
+they have the whole cycle beside the tag comparisons, and a flow whose lock
+is in the stash has its head ready in stage 3 for the link address, as a
+flow whose lock is in a way does. In stage 1 the stash holds every write up
+to that of D6, which landed at the end of the cycle before. Its free entries
+are taken later, in stage 4, from the valid bits, which by then hold every
+write up to that of D3. Only D2 (stage 4) and D1 (stage 5) are then merged
+into them, and no free mask travels down the pipeline.
 
-The set address of stage 0 drives nine address bits into five blocks. The
-worst path of the two-way table already ran from the room of a slice through
-the choice of a seal into the way block address, so the AND-OR that forms the
-address is built twice, one copy for ways 0 and 1 and the set block and one
-for ways 2 and 3.
+The set words are in LUT RAM and are read in stage 1 from the registered A
+set, so the read follows the write of D6 and never meets a write. A wake
+request reads the set word of its set like any other request. The ways that
+it reads are not used.
+
+Where both sides of a comparison are known a cycle early, it is made then.
+The flow, A set and B set of a request in stages 2 to 4 are compared with the
+request in stage 5, which is D1 of the next cycle, and with the older
+decisions, and the matches move on with the request.
+
+The A set of stage 0 drives nine address bits into the four blocks of table A,
+and the B set nine into the four of table B. The worst path of the single
+table ran from the capture register of a seal through the choice of a seal
+into the set block address, so each table's address is formed twice, one
+copy for ways 0 and 1 and one for ways 2 and 3, and every copy drives two
+blocks, against three for the larger copy of the single table. The set words
+take no address in stage 0.
 
 Forwarding
 ----------
 
 Each decision carries the state of its flow (``held``, ``parked``, ``head``,
-``tail``, the way) and, where it is known, the link of ``head``. It also
-carries the state of its set (``waiting``, ``due``, the wait list's ``head``
-and ``tail``) and, where it is known, the link of the wait list's head.
+``tail`` and the place) and, where it is known, the link of ``head``. The
+place is table A or table B with the way, or the stash with the entry. A
+decision also carries its A set and its B set, the state of its A set
+(``waiting``, ``due``, the wait list's ``head`` and ``tail``) and, where it is
+known, the link of the wait list's head.
 
 A seal that parks behind a single parked vector knows that link, because it
 writes it. A seal that parks behind a longer list keeps the link that its own
@@ -169,9 +255,10 @@ its new head. At stage 5 the link of the head is taken from D1 if D1 is of the
 same flow and knows it, else from the state resolved in stage 4 if that knows
 it, else from the stage 3 read. Only seals and retries of the flow write its
 links, and any such write in the window is a decision of the same flow that
-knows the link, so no forwarding by link address is needed.
+knows the link, so no forwarding by link address is needed. None of this
+depends on the place of the lock.
 
-The wait list of a set follows the same rules with the set in place of the
+The wait list of an A set follows the same rules with the set in place of the
 flow. Only seals that join the wait list write its links, and a retry that
 leaves the list does not know the link of the new head. The retry reads the
 link of its own vector in stage 3, which is the link of the head because a
@@ -187,62 +274,94 @@ other release of the flow is in the window and a seal or retry changes the
 head only when it parks first, which leaves ``head`` equal to ``tail``. The address of a
 retry's read is its own vector, known from stage 0.
 
-A way of the same set that a decision from D2 to D6 has written is never taken
-from the read, because the read can coincide with that write and return
-undefined data. The flow of the request cannot be in such a way unless that
-decision is of the same flow, and then the decision supplies the state. The
-guard must compare the set as well as the way. A guard on the way alone would
-ignore the real entry of the flow after a write to the same way of another
-set, and a second entry could then take the lock. The set word follows the
-same rule, and every decision writes the set word of its set, so any
-decision of the same set in D2 to D6 supplies the set state.
+A decision that takes or frees an entry changes the free places of the
+requests behind it in three ways. A way of table A counts for the requests
+of the same A set, a way of table B for those of the same B set, and a stash
+entry for every request. The match is on the table and the set together: a
+decision that wrote way 2 of set 37 in table B changes nothing for a request
+whose A set is 37. Stage 4 takes each way of the A set and of the B set from
+the youngest decision of D2 to D6 that wrote it in that set, else from the
+read, and each stash entry from the valid bit with D2 merged. Stage 5 merges
+D1 into all three, counts the free ways of each set, and picks the place.
+Because D1 changes at most one place, stage 4 registers the two lowest free
+stash entries, and stage 5 takes the second when D1 takes the first, or the
+entry that D1 frees when it is lower.
 
-In simulation every way block, the set block and the links carry a read
-collision check (the verification chapter, Block RAM read during write). Each
-flag travels with its read data and stops the run if that data is used. A way
-word is used at stage 3 for the link address, at stage 4 for the flow state
-and at stage 5 for the free ways, each time only where no guard or flow match
-replaces it. The set word is used at stage 4 when no decision of its set is in
-D1 to D5, and a link at stage 5 when a hand-over or a retry that leaves its
-wait list needs the link of a head with more vectors behind it and no decision
-supplies it.
+A way that a decision from D2 to D6 has written is never taken from the read,
+because the read can coincide with that write and return undefined data. The
+flow of the request cannot be in such a way unless that decision is of the
+same flow, and then the decision supplies the state. The read guard compares
+the table, the set and the way. A guard on the way alone would ignore the
+real entry of the flow after a write to the same way of another set, and a
+guard on set and way without the table would ignore it after a write to the
+same way and set number of the other table. In both cases a second entry
+could then take the lock. The set state follows the same rule with the A
+set, and every decision writes the set word of its A set, so any decision of
+the same A set in D2 to D6 supplies the set state. Since the read in stage 1
+already holds the write of D6, only D2 to D5 are needed for the set word, but
+the D6 match is kept because the ways of table A need it.
+
+A stash entry that a decision from D2 to D6 has written is never taken from
+the stage 1 comparison either. That read cannot be undefined, because the
+stash is in flip-flops, and the request's flow can be in such an entry only
+if the decision is of the same flow, which then supplies the state. The guard
+is kept so that every place follows one rule, which the pipeline model
+checks, and it compares the table and the entry.
+
+Each flow has at most one place. A simulation check stops when the read of a
+request, after the guards of stage 4, finds its flow in more than one place.
+
+In simulation every way block of both tables and the block part of the links
+carry a read collision check (the verification chapter, Block RAM read during
+write). Each flag travels with its read data and stops the run if that data
+is used. A way word is used at stage 3 for the link address, at stage 4 for
+the flow state and at stage 5 for the free ways, each time only where no
+guard or flow match replaces it. A link from the block part is used at stage
+5 when a hand-over or a retry that leaves its wait list needs the link of a
+head with more vectors behind it and no decision supplies it. The set words
+and the LUT RAM part of the links are read after every write that can reach
+them has landed, or before it in the same cycle, so they have no check.
 
 Decision
 --------
 
-A set is open while its wait list is empty. In an open set the decisions are
-those of the two-way table, with the lowest of four free ways.
+An A set is open while its wait list is empty. A request in an open set takes
+a new entry by the place rule above, parks, or hands the lock on.
 
-================================ ================================================================
-Case, set open                   Effect at stage 5
-================================ ================================================================
-seal, no lock, free way          new entry in the lowest free way, ``done`` with both bits 0
-seal, no lock, no free way       wait list started with the vector as ``head`` and ``tail``, ``stat_increment[0]``
-seal, lock held, nothing parked  ``parked`` set, ``head`` and ``tail`` the vector
-seal, lock held, list in use     link of ``tail`` set to the vector, ``tail`` the vector
-release, no entry                ``stat_increment[1]``
-release, nothing parked          entry freed
-release, list in use             ``done`` with handover 1 for ``head``; ``parked`` cleared if ``head`` equals ``tail``, otherwise ``head`` set to the link of ``head``
-================================ ================================================================
+=============================================================== ================================================================
+Case, A set open                                                Effect at stage 5
+=============================================================== ================================================================
+seal, no lock, the A set has a free way and at least as many as the B set new entry in the lowest free way of the A set, ``done`` with both bits 0
+seal, no lock, more free ways in the B set than in the A set    new entry in the lowest free way of the B set, ``done`` with both bits 0
+seal, no lock, both sets full, a stash entry free               new entry in the lowest free stash entry, ``done`` with both bits 0
+seal, lock held, nothing parked                                 ``parked`` set, ``head`` and ``tail`` the vector, in the place of the lock
+seal, lock held, list in use                                    link of ``tail`` set to the vector, ``tail`` the vector
+seal, no lock, no place                                         wait list started with the vector as ``head`` and ``tail``, ``stat_increment[0]``
+release, nothing parked                                         entry freed in its place
+release, list in use                                            ``done`` with handover 1 for ``head``; ``parked`` cleared if ``head`` equals ``tail``, otherwise ``head`` set to the link of ``head``
+release, no entry                                               ``stat_increment[1]``
+=============================================================== ================================================================
 
-A set is closed while its wait list holds a vector. Every seal of the set then
-joins the wait list, even when a way is free or its flow holds the lock. A
-seal whose flow holds the lock parks when it reaches the head and its retry
-finds the lock held. While the set is closed, the holders' parked lists
-therefore only drain, which bounds the wait (Wait bound).
+An A set is closed while its wait list holds a vector. Every seal whose A set
+it is then joins the wait list, even when a place is free or its flow holds
+the lock in table A, in table B or in the stash. A seal whose flow holds the
+lock parks when it reaches the head and its retry finds the lock held. While
+the set is closed, the parked lists of its flows therefore only drain, which
+bounds the wait (Wait bound).
 
-================================ ================================================================
-Case, set closed                 Effect at stage 5
-================================ ================================================================
-seal                             link of the wait list's ``tail`` set to the vector, ``tail`` the vector, ``stat_increment[0]``
-release, no entry                ``stat_increment[1]``
-release, list in use             as in an open set
-release, nothing parked          entry freed; the set is made due unless it is due already or the token is with its head
-wake                             ``done`` with retry 1 for the wait list's ``head``, ``due`` cleared, the token kept for that vector
-retry, flow holds the lock       parks behind its flow as a seal would, and leaves the wait list
-retry, no lock, free way         new entry in the lowest free way, ``done`` with both bits 0, and leaves the wait list
-retry, no lock, no free way      stays the head of the wait list
-================================ ================================================================
+=============================================================== ================================================================
+Case, A set closed                                              Effect at stage 5
+=============================================================== ================================================================
+seal                                                            link of the wait list's ``tail`` set to the vector, ``tail`` the vector, ``stat_increment[0]``
+release, list in use                                            as in an open set
+release, nothing parked, entry in table A                       entry freed; the set is made due unless it is due already or the token is with its head
+release, nothing parked, entry in table B or the stash          entry freed, no set made due
+release, no entry                                               ``stat_increment[1]``
+wake                                                            ``done`` with retry 1 for the wait list's ``head``, ``due`` cleared, the token kept for that vector
+retry, flow holds the lock                                      parks behind its flow as a seal would, wherever the lock is, and leaves the wait list
+retry, no lock, a place free                                    new entry by the place rule of an open set, ``done`` with both bits 0, and leaves the wait list
+retry, no lock, no place                                        stays the head of the wait list
+=============================================================== ================================================================
 
 A retry frees the token in every case. A retry that leaves the wait list sets
 the list's ``head`` to its link, or empties the list if it was also the
@@ -252,6 +371,16 @@ Making a set due writes its ``due`` bit and pushes the set into the due queue
 at stage 6. At most one request per cycle does so, and a set is in the due
 queue at most once, so the queue of 512 entries never overflows.
 
+Only a freed way of table A makes its closed set due. The ways of a closed A
+set can only be taken by the retry of its head, because only flows of that A
+set map there and all their seals join the list, so a freed way waits for
+that retry. A freed way of table B or a stash entry can be taken meanwhile by
+a seal of any open set, so making a set due for it would promise nothing,
+and it makes no set due even when the release's own A set is closed. A retry
+takes such a place whenever it finds one. A retry that finds more free ways
+in its B set than in its A set takes the B way and leaves the free A way to
+the next head, for which the set is made due as the retry leaves the list.
+
 Each ``done`` goes to the vector's slice and leaves in order. In the whole
 design only the holder's release can arrive, and the next holder exists only
 once the first release is decided, so the release stall does not act on
@@ -260,7 +389,8 @@ one is held, when a retry is not the token's vector at the head of its wait
 list, or when a wake finds its wait list empty. The first of these stops seed
 1 of ``make lock-test`` at 5,885 ns when a copy of the testbench sends every
 retry again in the next cycle (``retry_vector = -1;`` replaced by
-``retry_at = cycle + 1;``), which was run on commit 3886420.
+``retry_at = cycle + 1;``), which was run on commit 3886420 with the single
+table.
 
 Order of a waiting vector
 -------------------------
@@ -268,42 +398,46 @@ Order of a waiting vector
 The lock passes in seal order because three rules hold together:
 
 * Every vector of a flow that is sealed and does not yet hold the lock is in
-  the flow's parked list or in the wait list of the flow's set, and the
-  vectors in the parked list are all older than those in the wait list.
-* While the wait list of a set is not empty, every seal of that set joins it,
-  so no seal takes a way or parks. The wait list keeps seal order, and a
+  the flow's parked list, wherever the lock is, or in the wait list of the
+  flow's A set, and the vectors in the parked list are all older than those
+  in the wait list.
+* While the wait list of an A set is not empty, every seal of that set joins
+  it, so no seal takes a place or parks. The wait list keeps seal order, and a
   vector enters a parked list only from the head of the wait list.
 * Only the head of a wait list leaves it. It parks at the tail of its flow's
-  list, behind older vectors only, or it takes a way when its flow holds no
+  list, behind older vectors only, or it takes a place when its flow holds no
   lock, in which case its flow has no parked list and no older vector of the
   flow waits anywhere.
 
-Two vectors A and B of one flow from two slices, sealed in that order while
-the set is full, both join the wait list, A first. When a way frees, the set
-becomes due, A gets the retry and takes the way, and the set is due again. B
-then gets the retry, finds its flow holding the lock and parks behind A. A
-vector C of the same flow sealed while B still waits joins the wait list
-behind B, and one sealed after B has left it finds the set open and parks
-behind B. B cannot get a retry before the retry of A is decided, because only
-the head of a wait list gets one and only one is outstanding.
+Two vectors V1 and V2 of one flow from two slices, sealed in that order while
+both sets of the flow and the stash are full, both join the wait list of the
+A set, V1 first. When a way of the A set frees, the set becomes due, V1 gets
+the retry and takes the way, and the set is due again. V2 then gets the
+retry, finds its flow holding the lock and parks behind V1. A vector V3 of the
+same flow sealed while V2 still waits joins the wait list behind V2, and one
+sealed after V2 has left it finds the set open and parks behind V2. V2 cannot
+get a retry before the retry of V1 is decided, because only the head of a
+wait list gets one and only one is outstanding.
 
-A release that frees a way while seals wait makes the set due. No seal can
-take the freed way meanwhile, because the set is closed, so the head takes it
-when its retry arrives. If the token was with the set's head already, the
-release does not make the set due, and that head finds the freed way.
+A release that frees a way of table A while seals wait makes the set due. No
+seal can take the freed way meanwhile, because the set is closed, so the head
+takes it when its retry arrives. If the token was with the set's head
+already, the release does not make the set due, and that head finds the freed
+way.
 
-With eight flows of one set each sealing one vector, the first four take the
-ways and the other four wait in seal order. Each release of a holder with
-nothing parked lets the head of the wait list take the freed way, the set is
-made due again, and the next head, whose flow holds no lock, stays at the
-head until the next way frees. A further vector of any of the eight flows,
-sealed while the set is closed, joins the wait list and parks behind its flow
-when it reaches the head.
+With eight flows of one A set each sealing one vector while their B sets and
+the stash are full, the first four take the ways of the A set and the other
+four wait in seal order. Each release of a holder with nothing parked lets the
+head of the wait list take the freed way, the set is made due again, and the
+next head, whose flow holds no lock, stays at the head until the next way
+frees, unless its retry finds a way of its B set or a stash entry free. A
+further vector of any of the eight flows, sealed while the set is closed,
+joins the wait list and parks behind its flow when it reaches the head.
 
 Closed sets pass waiting vectors only through retries, one per round trip
 ``R`` plus the cycle of the next wake request, shared by every closed set of
 the table. With ``R`` of 26 cycles at the core clock of 93.75 MHz, all closed
-sets together pass at most 3.5 M vectors/s. Every flow of a closed set, the
+sets together pass at most 3.5 M vectors/s. Every flow of a closed A set, the
 holders included, sends every seal through the wait list while the set stays
 closed, so it gets at most that rate. If its flows seal faster, their vectors
 gather in the wait list and keep the set closed until the rate drops. They
@@ -311,9 +445,10 @@ are not lost, but they hold slots of their slice, whose destination cap then
 drops new events.
 
 A core reset restarts the lock table and the slices together. The token, the
-due queue and every buffer are emptied, and the clearing sweep writes every
-way free and every set word open, so no retry from before the reset can
-arrive.
+due queue and every buffer are emptied, the clearing sweep writes every way of
+both tables free and every set word open, and the reset clears every stash
+entry, so no retry from before the reset can arrive and no lock survives in
+any place.
 
 Wait bound
 ----------
@@ -341,51 +476,76 @@ The token may just have left with a wake request of another set, whose retry
 must be decided first, so the retry of the set's head is decided within
 ``513 R`` of the set becoming due.
 
-Take a seal that joins a wait list behind ``k`` waiting vectors, while ``p``
-vectors are parked behind the four holders of its set. After it has joined,
-every later seal of the set joins the list behind it. A vector therefore
-enters a parked list of the set, or takes a way of it, only from the ``k``
-vectors ahead of the seal, and each of them does so once. Besides the four
-holders, at most ``p + k`` vectors get a lock of the set before the seal takes
-its lock or parks, each of them once, so at most ``4 + p + k`` vectors are
-ahead of it, whatever the holders seal meanwhile. Until the seal takes its
-lock or parks, either one of them holds a lock, or the set is due, or the
-token is with the set's head. Each vector of the wait list gets at most two
-retries, one when it becomes the head and one after a way frees, and the
-second always decides it, because no other request can take a way of a
-closed set. The wait is therefore that of a vector parked behind every vector
-ahead of it, plus at most ``2 (k + 1)`` retries of ``513 R`` each, which is
-the bound that the specification gives (Latency). With ``R`` of 26 cycles one
-retry takes at most 142 µs when all 512 sets are due, and 0.28 µs when its set
-is the only one. With the loaded ``R`` of 178 cycles it takes at most 0.97 ms.
+Take a seal that joins the wait list of its A set behind ``k`` waiting
+vectors, while ``p`` vectors are parked behind the four flows that hold the
+ways of that set in table A. After it has joined, every later seal of the A
+set joins the list behind it. A way of the A set in table A can then be
+taken, or parked behind, only by the retries of the ``k`` vectors ahead of the
+seal, each of them once, because only flows of that A set map there. Besides
+the four holders, at most ``p + k`` vectors therefore hold a way of the A set
+before the seal takes its lock or parks, each of them once, whatever the
+holders seal meanwhile. A vector ahead that takes a way of its B set or a
+stash entry, or parks behind a lock there, leaves the list without holding a
+way of the A set, which only shortens the wait. Until the seal takes its lock
+or parks, either one of these ``4 + p + k`` vectors holds a way of the A set,
+or the set is due, or the token is with the set's head, because a closed set
+with a free way of table A is always due or has its head's retry. Each vector
+of the wait list gets at most two retries, one when it becomes the head and
+one after a way of table A frees, and the second always decides it, because
+no other request can take that way. The wait is therefore that of a vector
+parked behind every vector ahead of it, plus at most ``2 (k + 1)`` retries of
+``513 R`` each, which is the bound that the specification gives (Latency):
+
+.. code-block:: text
+
+   (4 + p + k) H + 2 (k + 1) x 513 R
+
+With ``R`` of 26 cycles one retry takes at most 142 µs when all 512 sets are
+due, and 0.28 µs when its set is the only one. With the loaded ``R`` of 178
+cycles it takes at most 0.97 ms.
+
+The bound has the form of the single table's, with the four holders of the A
+set, and table B and the stash do not enter it. Freed ways of table B and
+stash entries make no set due, so a head that found no place keeps waiting
+for a way of its A set even while such places are free, and a seal of a
+closed A set waits even when its own B set has room. They shorten a wait
+only when a retry happens to find them. Vectors parked behind flows of the A
+set whose locks are in table B or the stash are not counted in ``p``, because
+no waiting vector needs their locks to free a way of the A set. A waiting
+vector of such a flow parks behind them when it reaches the head, which ends
+its wait in the bound's sense, and it then waits as a parked vector.
 
 The count ``p + k`` is fixed when the seal joins, because the holders' parked
 lists only drain while the set is closed. The model and the unit testbench
-check it as a count of passes: each lock of the set that goes to another
-vector while a vector waits spends one of that vector's ``p + k`` passes, and
-a run fails when a lock goes to another vector after the waiting one has none
-left.
+check it as a count of passes: each lock of a way of the A set that goes to
+another vector while a vector waits spends one of that vector's ``p + k``
+passes, and a run fails when such a lock goes to another vector after the
+waiting one has none left. The figures of the model and the testbench below
+are those of the single table, in which every lock of a set is in a way of
+it.
 
-The price is the drain rate above, which now limits the holders too and is
+The price is the drain rate above, which also limits the holders and is
 shared by all closed sets. Busy flows that seal into closed sets faster than
 that keep their sets closed, and their slots can fill until the destination
-cap drops their events. The previous rule let a seal park at once
-when its flow held a way taken while the set was open, which the set word
-recorded with a mark per way. That kept the holders at full rate, but a
-holder that kept a vector parked at each of its releases never freed its way,
-so a waiting seal could wait without bound, and the marks were removed with
-that rule. The lock table could park such a seal itself when it reaches the
-head, without a retry through its slice, if the waiting vector's link word
-kept the way of its flow (the link blocks have five spare bits). That would
-lift the drain rate for holders, but the link read that the wake request
-would need in stage 3 has not been worked out.
+cap drops their events. An earlier rule let a seal park at once when its flow
+held a way taken while the set was open, which the set word recorded with a
+mark per way. That kept the holders at full rate, but a holder that kept a
+vector parked at each of its releases never freed its way, so a waiting seal
+could wait without bound, and the marks were removed with that rule. The lock
+table could park such a seal itself when it reaches the head, without a retry
+through its slice, if the waiting vector's link word kept the place of its
+flow. The place takes six bits, against five spare bits in the link blocks
+and none in the LUT RAM part of the links, and the link read that the wake
+request would need in stage 3 has not been worked out.
 
 Memories
 --------
 
-Each way takes a DP16KD of its own, 512 words of 36 bits, so a write of one way
-touches only its own block and a read of the other ways in the same cycle is
-not disturbed. A way holds:
+Each way of each table takes a DP16KD of its own, 512 words of 36 bits, so a
+write of one way touches only its own block and a read of the other ways in
+the same cycle is not disturbed. Both tables read all eight ways in stage 0
+with the same request, and a decision writes at most one of the eight blocks
+or one stash entry. A way holds:
 
 ================= ====== =====================================================
 Field             Bits   Meaning
@@ -397,56 +557,99 @@ tail              10     ``{slice, slot[7:0]}``
 ================= ====== =====================================================
 
 The slot bits 10 to 8 take five values below 1,280 slots, so 25 codes name
-both of them. After a core reset every word of the four blocks is written with
-state 31. A word of zeros would read as a list parked behind vector 0, so a
-seal of a flow with tag 0 would park forever and other flows would find no
-free way.
+both of them. After a core reset every word of the eight blocks is written
+with state 31. A word of zeros would read as a list parked behind vector 0,
+so a seal of a flow with tag 0 would park forever and other flows would find
+no free way.
 
-The set block holds one word of 36 bits per set:
+A stash entry holds the same state, head and tail as a way, with the whole
+flow in place of the tag:
 
 ================= ====== =====================================================
 Field             Bits   Meaning
 ================= ====== =====================================================
-marks             4      one per way, set when a retry takes the way
+valid             1      the entry holds a lock
+flow              20     ``flow[19:0]``
+state             5      as in a way, 0 to 24 parked or 30 held
+head              10     ``{slice, slot[7:0]}``
+tail              10     ``{slice, slot[7:0]}``
+================= ====== =====================================================
+
+Only the valid bits have a reset. The other fields of an entry are written
+with every decision that writes the entry, and a stash entry whose valid bit
+is clear is never compared or used.
+
+The set words hold one word of 28 bits per A set:
+
+================= ====== =====================================================
+Field             Bits   Meaning
+================= ====== =====================================================
 waiting           1      the wait list holds at least one vector
 due               1      the set is in the due queue
 head              13     oldest waiting vector
 tail              13     youngest waiting vector
 ================= ====== =====================================================
 
-Four bits are unused. A word of zeros is an open set, and the clearing sweep
-writes zeros.
+A word of zeros is an open set, and the clearing sweep writes zeros. Table B
+has no set words, because its sets have no wait lists.
 
 The link of vector ``{slice, slot}`` is kept at ``{slot[10:8], slice,
 slot[7:0]}``. Because a slice has 1,280 slots, ``slot[10:8]`` never exceeds 4,
-so the links of the four slices fill addresses 0 to 5119 and the address needs
-no adder. A vector's link is the next vector of its parked list or of its
-wait list. No memory has a collision bypass, because forwarding replaces
-every read that can meet a write of its own address.
+so the links of the four slices fill addresses 0 to 5,119 and the address
+needs no adder. A vector's link is the next vector of its parked list or of
+its wait list. Addresses 0 to 4,095 (``slot[10:8]`` below 4) are in four
+DP16KD of 1,024 words, and addresses 4,096 to 5,119 (``slot[10:8]`` equal to
+4, the last 256 slots of each slice) in LUT RAM. Address bit 12 selects the
+part. The block part is read at the end of stage 3 as before. The LUT RAM part
+is read in stage 4 from the address registered at the end of stage 3, and bit
+12 chooses between the two outputs before the register of stage 5. No memory
+has a collision bypass, because forwarding replaces every read that can meet
+a write of its own address.
 
-================ ==================== ======== ==============================================
-Memory           Size                 DP16KD   Contents
-================ ==================== ======== ==============================================
-way blocks       4 x 512 x 36         4        one way each
-set block        512 x 36             1        wait list of each set
-parked links     5,120 x 13           5        next vector of each parked or waiting vector
-due queue        512 x 9              0        LUT RAM, head read ahead into a register
-done queues      4 x 16 x 13          0        LUT RAM
-request buffers  5 x 4 x 41           0        LUT RAM
-================ ==================== ======== ==============================================
+================================= ================ ======== ===============================================
+Memory                            Size             DP16KD   Contents
+================================= ================ ======== ===============================================
+way blocks, table A               4 x 512 x 36     4        one way each
+way blocks, table B               4 x 512 x 36     4        one way each
+stash                             16 x 46          0        flip-flops
+set words                         512 x 28         0        LUT RAM, wait list of each A set
+links, addresses 0 to 4,095       4,096 x 13       4        next vector of each parked or waiting vector
+links, addresses 4,096 to 5,119   1,024 x 13       0        LUT RAM, the same for slots 1,024 to 1,279
+due queue                         512 x 9          0        LUT RAM, head read ahead into a register
+done queues                       4 x 16 x 13      0        LUT RAM
+request buffers                   4 x 4 x 49,      0        LUT RAM, each request with both hashes
+                                  4 x 38
+================================= ================ ======== ===============================================
 
-The lock table uses 10 DP16KD, three more than the two-way table, which
-leaves one of the device's 208 blocks spare. Fewer blocks would need the
-links packed five to a 72-bit word, which needs a read-modify-write that has
-not been worked out (the two-way table's derivation is unchanged), or the due
-queue in the set block, whose two ports are taken by the stage 0 read and the
-stage 6 write. The due queue in LUT RAM takes 96 blocks of 16 x 4 bits and a
-32-to-1 read multiplexer, whose output is registered a cycle before a wake
-request can use it. Its read is asynchronous, which keeps synthesis from
-placing it in a block RAM. The set block could also go into LUT RAM, read in stage
-1 from the registered set, which would leave two blocks spare. It takes a
-block instead, because 512 words of 32 bits in LUT RAM need 256 blocks of
-16 x 4 bits and a 32-to-1 multiplexer per bit, about 1,100 LUTs.
+The lock table uses 12 DP16KD, two more than the single table's 10. Table B
+adds four, and the set words and the fifth link block leave block RAM. With
+the device's spare block and the host statistics counters moved to LUT RAM,
+the design then uses 208 of the 208 blocks (the specification, Capacity).
+The due queue in LUT RAM takes 96 blocks of 16 x 4 bits and a 32-to-1 read
+multiplexer, whose output is registered a cycle before a wake request can use
+it. Its read is asynchronous, which keeps synthesis from placing it in a
+block RAM, and the set words and the LUT RAM part of the links are read the
+same way for the same reason.
+
+The logic that the new organization adds is estimated below, counting four
+logic cells for each LUT RAM block of 16 x 4 bits as the per-unit table of
+the full design does. Synthesis and ``make ooc`` must measure each line.
+
+========================================================================================= =============== =============== ======
+Change                                                                                    Logic cells     Flip-flops      DP16KD
+========================================================================================= =============== =============== ======
+table B: tag comparisons, state decode, head selection, B set matches, hash, place choice about 450       about 520       +4
+stash: 16 flow comparisons, entry selection, guard, free entries, writes                  about 600       about 880       0
+set words in LUT RAM: 224 blocks and a 32-to-1 multiplexer for each of 28 bits            about 1,400     0               -1
+links 4,096 to 5,119 in LUT RAM: 256 blocks and a 64-to-1 multiplexer for each of 13 bits about 1,500     13              -1
+**lock table**                                                                            **about 8,100** **about 3,400** **12**
+========================================================================================= =============== =============== ======
+
+The totals add the estimates to the 4,152 logic cells and 1,994 flip-flops of
+commit d0cc16f out of context (Timing and size). The two LUT RAM moves are
+above the 1,100 logic cells each that were estimated for them before,
+because a read multiplexer takes about 18 LUTs per bit for 32 inputs and 36
+for 64.
 
 Latency
 -------
@@ -460,10 +663,12 @@ wired straight to the credit ports, which removes the adapters' registers, so
 the path is at most that. The five-stage pipeline
 with its registered interfaces took 8 cycles, and with ports straight into
 stage 0 it took 6. Each request that enters stage 0 ahead of a seal adds one
-cycle, and so does a wake request. The four ways do not change the path of a
-seal whose set is open and has a free way. A seal that waits is outside this
-path and within the wait bound above. The specification gives the lock path
-in its latency budget.
+cycle, and so does a wake request. The second table and the stash add no
+stage, because the stash is compared in stage 1 and the place is chosen in
+stage 5, so a seal that takes a way of either table or a stash entry has the
+same path as a seal that took a way of the single table. A seal that waits is
+outside this path and within the wait bound above. The specification gives
+the lock path in its latency budget.
 
 Slice ports
 -----------
@@ -480,10 +685,32 @@ chapter (Commands and Interfaces). A waiting seal therefore never stalls the
 slice pipeline, and releases, which reach the lock table from the arbiter
 without passing a slice, are never held up by it.
 
+Seen at the ports and counters
+------------------------------
+
+The second table and the stash change no port, register or counter, and no
+decision says where a lock is. What you can see is this:
+
+* A seal waits only when its A set is closed, or when its flow holds no lock
+  and both of its sets and the stash are full. More than four flows of one A
+  set can therefore hold their locks at once, up to the four ways of the A
+  set and as many as find room in their B sets and the stash.
+* ``stat_increment[0]`` (``COUNTER[102]``, an atomic seal joined a lock table
+  wait list) keeps its meaning and is still counted once for every seal that
+  joins a wait list, so under the same traffic it counts far fewer seals. No
+  counter is added.
+* The lock passes in seal order, a release hands the lock to the oldest parked
+  vector, and ``done`` carries the same three kinds of decision as before.
+* A waiting seal keeps the wait bound of the same form (Wait bound).
+* The lock path of a seal that finds a place and the 512 cycles of clearing
+  after a reset are unchanged.
+
 Timing and size
 ---------------
 
-Out of context, with the heap placer and seed 1
+The figures of this section are those of the single table. The second table
+and the stash are estimated under Memories, and their timing has not been
+measured. Out of context, with the heap placer and seed 1
 (``make build/ooc/lock_table/report.json``, then ``scripts/timing_summary.py``):
 
 ===================================== ========== ============ ====== ========
@@ -532,8 +759,22 @@ the state decoded right behind the block RAM reached 110.0 MHz, because the
 DP16KD output without its output register arrives 4.3 ns after the clock, so
 stage 1 only compares the tag.
 
+Two paths grow with the new organization. Stage 5 merges D1 into three free
+masks and compares the free counts of two sets before it can choose a place,
+where the single table only tested four bits, and stage 4 selects the flow
+state from nine places instead of four. The set word no longer takes a
+stage 0 address, which removes the end point of the worst path of commit
+0d6ef7c.
+
 Top-level scenarios
 -------------------
+
+The scenarios below ran on the single table. With table B and the stash a
+seal of a full A set takes a way of its B set or a stash entry, so a scenario
+that means to reach a wait list must also fill the B sets of its flows and the
+stash. ``lock_set_eight``, ``lock_starve`` and ``corner_lock_set`` must be
+brought to that before they test the wait lists again, and ``corner_lock_set``
+(eight flows of one set holding at once) is expected to pass.
 
 ``release_storm_atomic`` (the verification chapter) puts at most four flows in
 one set, so all 2,048 atomic vectors hold their locks at once and
@@ -667,6 +908,22 @@ check at 6,985 ns with ``r_linked = history_linked[j] && j != 2;``. The same
 change to ``r_list_linked`` passes seed 1, so on that seed no retry needs a
 wait list link written in the cycle of its read.
 
+The testbench, its checks and its figures above are those of the single
+table. The new organization adds these cases, which the testbench must cover
+before the RTL of the two tables and the stash is merged, each with the
+reference deciding the place by the rule of the Decision section:
+
+==================================== ==========================================================================================================================================================================================================================================================================
+Case                                 Content
+==================================== ==========================================================================================================================================================================================================================================================================
+both tables full for one flow        the A set and the B set of a flow full, so its seal takes a stash entry, with ties and more free ways in either set tried on the way
+stash full                           all 16 stash entries held, and seals whose two sets are full
+fallback                             a seal with no place joins its A set's wait list, a freed way of table B or a stash entry makes no set due, a freed way of table A does, and a head's retry takes a way of either table or a stash entry
+a release in each place              a release with nothing parked and one that hands over, for an entry in table A, in table B and in the stash, each at every cycle offset within the window against a seal of the same flow, of the same A set, of the same B set, and against a stash write of another flow
+set numbers shared by the tables     a flow whose A set number equals another flow's B set number, with writes to the same way number in the window, so that a guard or a free-way match without the table fails
+core reset with locks in every place a core reset while entries exist in both tables and the stash and wait lists are in use, after which every place is free and every set open
+==================================== ==========================================================================================================================================================================================================================================================================
+
 The figures below are of the two-way table, whose testbench dropped seals in
 the full set instead (three flows in one set, and at least 10 drops).
 
@@ -683,7 +940,8 @@ model and the derivation of the room rule cover those.
 Pipeline model
 --------------
 
-``model/lock_pipeline.m`` models the seven-stage lock table of four-way sets
+The model is brought to the two tables and the stash in the configurations
+below. ``model/lock_pipeline.m`` models the seven-stage lock table of four-way sets
 with wait lists cycle by cycle. Each rule is one core cycle in which one
 request or none enters stage 0: a seal, a release, a wake request or a retry.
 In each cycle stage 5 decides on the registers as they stood at the start of

@@ -474,15 +474,19 @@ atomic vectors whose flow held no lock and whose set did not have four other
 flows holding or awaiting locks during the wait, and reports the others apart
 (the reference model chapter).
 
-A seal that joins the wait list of its set behind ``k`` waiting vectors,
-while ``p`` vectors are parked behind the four flows holding the set's ways,
-takes its lock or parks within ``(4 + p + k) H + 2 (k + 1) x 513 R``.
+A seal that joins the wait list of its A set behind ``k`` waiting vectors,
+while ``p`` vectors are parked behind the four flows holding the ways of that
+set in table A, takes its lock or parks within
+``(4 + p + k) H + 2 (k + 1) x 513 R``.
 ``H`` is the longest time that one vector holds its flow's lock, its queue
 wait and at most the watchdog time, and ``R`` is the round trip of a retry
 through the vector's slice, 20 to 26 core cycles without other traffic and at
 most 178 under load while no hand-over ahead of it in its slice is held back
-by timeouts. Every later seal of the set, the holders' included, joins the
-list behind it, so ``p`` and ``k`` are fixed when it joins. The lock table
+by timeouts. Every later seal of the A set, the holders' included, joins the
+list behind it, and only the retry of the list's head can take a way of the A
+set in table A, so ``p`` and ``k`` are fixed when it joins. A way of table B
+or a stash entry that a retry finds free shortens the wait, but it does not
+enter the bound, because freeing one makes no set due. The lock table
 chapter (Wait bound) derives the bound.
 
 Capacity

@@ -279,9 +279,10 @@ interface is driven from flip-flops and captured into flip-flops at the other
 end. A seal takes the lock if its flow holds none and gets ``done`` at once.
 Otherwise it parks behind the flow's parked vectors in seal order. A release
 hands the lock to the oldest parked vector, which gets ``done`` with
-``done_handover`` set, or frees the entry. A seal whose set has no free way
-waits in the set's wait list, and its slice sends it again on a decision with
-``done_retry`` set when it reaches the head of the list. Seals, retries,
+``done_handover`` set, or frees the entry. A seal that finds no free way in
+its two sets and no free stash entry, or whose A set already has a wait list,
+waits in the wait list of its A set, and its slice sends it again on a
+decision with ``done_retry`` set when it reaches the head of the list. Seals, retries,
 releases and the table's own wake requests pass through one pipeline, a
 retry first, then a wake request, then a release, then the seals in turn.
 
