@@ -50,8 +50,8 @@ flows in every set of either table. The bit table, the rank and the three
 counts were computed from the formulas with a short Python script over the
 unit vectors and the listed flows, which is not part of the build.
 
-A seal or a retry whose flow holds no lock, and which may take a lock, gets a
-new entry in the first place that this list gives, with the free ways counted
+A seal or a retry whose flow holds no lock, and which may take one (a seal
+while its A set is open, or the retry of a wait list's head), gets a new entry in the first place that this list gives, with the free ways counted
 after the decisions in flight (Forwarding):
 
 1. the lowest free way of its A set, if that set has a free way and at least
@@ -67,7 +67,7 @@ specification (Capacity).
 
 A seal is never dropped. One that finds no place waits in the wait list of its
 A set, which runs through the same link memory, until a way of that set in
-table A frees. While the wait list of an A set is not empty, the set is
+table A frees or a retry finds another place. While the wait list of an A set is not empty, the set is
 closed, and every seal whose A set it is joins the end of the list, whatever
 its flow and wherever that flow's lock is. Only the head of the list leaves
 it. Because the lock table keeps no flow number for a waiting vector, it asks
