@@ -31,3 +31,55 @@ lock-starve-planted:
 	@grep -q "ERROR: starved\|beyond its wait bound" $(LOCK_BUILD)/planted/seed1.log || \
 	  { echo "lock-starve-planted: FAIL, the unbounded wait was not caught"; exit 1; }
 	@echo "lock-starve-planted: passed, the unbounded wait was caught"
+
+# Monte Carlo of the table's room, after the hash checks and their planted faults
+LOCK_ROOM_BUILD := build/lock_room
+LOCK_ROOM_SEALS ?= 10000000
+LOCK_ROOM_LONG_SEALS ?= 100000000
+LOCK_ROOM := $(LOCK_ROOM_BUILD)/lock_room
+
+.PHONY: lock-room
+
+lock-room:
+	mkdir -p $(LOCK_ROOM_BUILD)
+	g++ -O2 -Wall -Wextra -o $(LOCK_ROOM) scripts/lock_room.cpp
+	$(LOCK_ROOM) --check
+	@for planted in "--check --hash-b=unrotated" "--check --hash-b=reversed-low" "--active=0" "--stash=65" \
+	    "--flows=zigzag" "--organisation=new" "--flows=sequential --stride=512 --active=2048"; do \
+	  echo "lock-room: planted bad input $$planted"; \
+	  if $(LOCK_ROOM) $$planted --seals=1000 > $(LOCK_ROOM_BUILD)/planted.log 2>&1; then \
+	    cat $(LOCK_ROOM_BUILD)/planted.log; echo "lock-room: FAIL, $$planted was accepted"; exit 1; fi; \
+	  grep "rank\|FAIL" $(LOCK_ROOM_BUILD)/planted.log; \
+	done
+	@rm -f $(LOCK_ROOM_BUILD)/*.run
+	@for active in 512 1024 2048; do \
+	  for organization in "present" "present --waiting-leave" "new --stash=8" "new --stash=16"; do \
+	    name=uniform-$$(echo $$organization | tr -d ' -' | sed 's/stash=/stash/')-$$active; \
+	    echo "lock-room: $$name"; \
+	    $(LOCK_ROOM) --organization=$$organization --active=$$active --seals=$(LOCK_ROOM_SEALS) \
+	      > $(LOCK_ROOM_BUILD)/$$name.run || exit 1; \
+	  done; \
+	done
+	@for run in "8 2048" "16 2048" "16 1024"; do \
+	  set -- $$run; name=long-newstash$$1-$$2; \
+	  echo "lock-room: $$name"; \
+	  $(LOCK_ROOM) --organization=new --stash=$$1 --active=$$2 --seals=$(LOCK_ROOM_LONG_SEALS) \
+	    > $(LOCK_ROOM_BUILD)/$$name.run || exit 1; \
+	done
+	@for stride in 1 4 64 512 513; do \
+	  for release in random oldest; do \
+	    for active in 512 1024 2048; do \
+	      if [ $$stride = 512 ] && [ $$active = 2048 ]; then continue; fi; \
+	      for organization in "present" "new --stash=8" "new --stash=16"; do \
+	        name=stride$$stride-$$release-$$(echo $$organization | tr -d ' -' | sed 's/stash=/stash/')-$$active; \
+	        echo "lock-room: $$name"; \
+	        $(LOCK_ROOM) --organization=$$organization --active=$$active --flows=sequential --stride=$$stride \
+	          --release=$$release --seals=$(LOCK_ROOM_SEALS) > $(LOCK_ROOM_BUILD)/$$name.run || exit 1; \
+	      done; \
+	    done; \
+	  done; \
+	done
+	@grep -h "^summary:" $(LOCK_ROOM_BUILD)/*.run | sed 's/^summary: //' > $(LOCK_ROOM_BUILD)/summary.txt
+	@cat $(LOCK_ROOM_BUILD)/summary.txt
+	@test $$(wc -l < $(LOCK_ROOM_BUILD)/summary.txt) = 99 || { echo "lock-room: FAIL, a run gave no summary"; exit 1; }
+	@echo "lock-room: passed, 99 runs in $(LOCK_ROOM_BUILD)/summary.txt"
