@@ -36,6 +36,7 @@ lock-starve-planted:
 LOCK_ROOM_BUILD := build/lock_room
 LOCK_ROOM_SEALS ?= 10000000
 LOCK_ROOM_LONG_SEALS ?= 100000000
+LOCK_ROOM_STRIDES ?= 1 3 4 8 16 32 64 512 513
 LOCK_ROOM := $(LOCK_ROOM_BUILD)/lock_room
 
 .PHONY: lock-room
@@ -66,7 +67,7 @@ lock-room:
 	  $(LOCK_ROOM) --organization=new --stash=$$1 --active=$$2 --seals=$(LOCK_ROOM_LONG_SEALS) \
 	    > $(LOCK_ROOM_BUILD)/$$name.run || exit 1; \
 	done
-	@for stride in 1 4 64 512 513; do \
+	@for stride in $(LOCK_ROOM_STRIDES); do \
 	  for release in random oldest; do \
 	    for active in 512 1024 2048; do \
 	      if [ $$stride = 512 ] && [ $$active = 2048 ]; then continue; fi; \
@@ -79,7 +80,9 @@ lock-room:
 	    done; \
 	  done; \
 	done
-	@grep -h "^summary:" $(LOCK_ROOM_BUILD)/*.run | sed 's/^summary: //' > $(LOCK_ROOM_BUILD)/summary.txt
+	@cd $(LOCK_ROOM_BUILD) && grep -h "^summary:" $$(ls -tr *.run) | sed 's/^summary: //' > summary.txt
 	@cat $(LOCK_ROOM_BUILD)/summary.txt
-	@test $$(wc -l < $(LOCK_ROOM_BUILD)/summary.txt) = 99 || { echo "lock-room: FAIL, a run gave no summary"; exit 1; }
-	@echo "lock-room: passed, 99 runs in $(LOCK_ROOM_BUILD)/summary.txt"
+	@runs=$$(ls $(LOCK_ROOM_BUILD)/*.run | wc -l); \
+	  test $$runs -gt 0 && test $$(wc -l < $(LOCK_ROOM_BUILD)/summary.txt) = $$runs || \
+	  { echo "lock-room: FAIL, a run gave no summary"; exit 1; }; \
+	  echo "lock-room: passed, $$runs runs in $(LOCK_ROOM_BUILD)/summary.txt"

@@ -479,13 +479,15 @@ int main(int argc, char **argv) {
   int rank = hash_rank();
   std::printf("lock_room: rank of (hA, hB) over GF(2): %d of 18\n", rank);
   if (!options.present && rank != 18) fail("hB with hA lacks full rank%s");
+  // strides 1, 4 and 512 must give four flows per set, the others are shown
   bool spread_fault = false;
-  for (uint32_t stride : {1u, 4u, 512u}) {
+  for (uint32_t stride : {1u, 3u, 4u, 8u, 16u, 32u, 64u, 128u, 256u, 512u, 513u, 1024u}) {
     int worst_a, worst_b;
     stride_spread(stride, worst_a, worst_b);
-    std::printf("lock_room: first 2,048 multiples of %u: at most %d per A set, %d per B set\n", stride,
-                worst_a, worst_b);
-    if (worst_a != 4 || (!options.present && worst_b != 4)) spread_fault = true;
+    bool required = stride == 1 || stride == 4 || stride == 512;
+    std::printf("lock_room: first 2,048 multiples of %u: at most %d per A set, %d per B set%s\n", stride,
+                worst_a, worst_b, required ? " (must be 4)" : "");
+    if (required && (worst_a != 4 || (!options.present && worst_b != 4))) spread_fault = true;
   }
   if (spread_fault) fail("a stride of 1, 4 or 512 is not spread 4 per set%s");
   if (options.check_only) return 0;
