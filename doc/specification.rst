@@ -277,9 +277,11 @@ leave a vector parked behind a free lock. A vector of an atomic flow therefore
 leaves only after the previous vector of the flow has been released, retired or
 flushed, whatever its destination.
 
-The lock table keeps the locks in sets of four ways chosen by a hash of the
-flow (Capacity). A seal whose flow holds no lock and whose set has no free way
-waits in the set's wait list until a way frees, and it is counted. While a set
+The lock table keeps the locks in two tables of sets of four ways, each set
+chosen by a hash of the flow, and in a stash of 16 entries (Capacity). A seal
+whose flow holds no lock and that finds no free way in either of its sets and
+no free stash entry waits in the wait list of its set in table A until a way
+of that set frees, and it is counted. While a set
 has waiting vectors, every seal of that set waits behind them in seal order,
 whatever its flow, so a waiting vector never loses its place to a later
 vector of its flow. No atomic vector is dropped at the lock table, and the
@@ -465,9 +467,9 @@ ahead and a full frame just started, an atomic vector misses 2 µs, which is a
 known limit. During a release storm of 0.67 releases per cycle a seal gets
 one cycle in three, so 9 seals ahead cost 27 cycles (0.29 µs) and the vector
 can leave after 2.27 µs. A vector whose
-flow holds no lock but whose seal joins a lock table wait list, because four
-other flows hold the ways of its set or because an earlier seal already waits
-there, waits for a way (Capacity gives how often) and misses 2 µs, which is a
+flow holds no lock but whose seal joins a lock table wait list, because its
+two sets and the stash are full or because an earlier seal already waits in
+its A set, waits for a way (Capacity gives how often) and misses 2 µs, which is a
 known limit. The same holds for every vector sealed while its set is closed,
 whether its flow holds a way or not. The testbench applies the 2 µs bound to
 atomic vectors whose flow held no lock and whose set did not have four other
@@ -499,59 +501,301 @@ with a standard deviation of 13.9. A vector of 31 members takes eight rows of
 four handles, so the 2,560 rows of a slice hold 320 such vectors, which is
 ``(320 - 256) / 13.9 = 4.6`` standard deviations above the mean.
 
-The 32,768 handles of 4,096 vectors average 8 per vector. A slice then holds
-8,192 handles on average with a standard deviation of ``8 x 27.7 = 222``, so the
-pool of 10,240 is 9.2 standard deviations above the mean when vectors are of
-equal size. Member storage is allocated in chunks, and the slice pipeline
-chapter gives the chunk size and the storage it can waste.
+Member storage
+~~~~~~~~~~~~~~
 
 Member storage is allocated in rows of four handles, and a vector of ``n``
-members takes ``ceil(n / 4)`` rows. The four slices hold 10,240 rows, so not
-every mix of 4,096 vectors and 32,768 handles fits, whatever the spread. For
-example 1,024 vectors of 5 members and 3,072 of 9 members hold
-``5,120 + 27,648 = 32,768`` handles but need ``1,024 x 2 + 3,072 x 3 = 11,264``
-rows, 1,024 more than the four slices hold, so events are dropped as chunk
-full once the rows run out. This is a known limit of the design. Mixes of
-equal sizes fit, for example 4,096 vectors of 8 members in 8,192 rows.
+members takes ``ceil(n / 4)`` rows. A slice holds 2,560 rows and the four
+slices 10,240. The hash places each vector in one of the four slices with
+probability 1/4, independently of the others. A mix of ``c_r`` vectors of
+``r`` rows, ``R`` rows in all, therefore puts a mean of ``R / 4`` rows into a
+slice, with a standard deviation ``sigma = sqrt(3/16 x sum(c_r x r^2))``.
+4,096 vectors of 8 members need 2,048 rows per slice with a sigma of 55.4, so
+the 2,560 rows are 9.2 sigma above the mean, the same margin as the slots. The
+target is that every mix of up to 4,096 open vectors of 1 to 32 members
+holding up to 32,768 handles fits with that margin, and at the least with the
+4.6 sigma of the 31-member vectors.
+
+A vector of ``4r - 3`` members is the smallest that takes ``r`` rows. No mix
+therefore needs more than ``(32,768 + 3 x 4,096) / 4 = 11,264`` rows, and
+every mix of 4,096 vectors of 1, 5, 9 and up to 29 members that holds 32,768
+handles needs exactly that many, for example 1,024 vectors of 5 and 3,072 of
+9. That is 2,816 rows per slice on average, 256 more than a slice holds
+before any spread. Of these mixes, 3,072 vectors of 1 member and 1,024 of 29
+spread the most, with a sigma of 113.4 rows (77.2 for the mix of 5 and 9).
+This mix also has the largest mean plus ``k`` sigma of every mix for each
+``k`` up to 9.2, so the target needs the rows per slice below.
+
+=========================== ==================
+Margin                      Rows per slice
+=========================== ==================
+mean only                   2,816
+4.6 sigma                   3,338
+9.2 sigma                   3,860
+=========================== ==================
+
+Mixes of one size do not all fit either, because a size just above a
+multiple of four leaves up to three handles of its last row empty. Sizes of
+1 to 8 members keep at least 9.2 sigma. Above that, 32,768 handles in
+vectors of one size give these margins over 2,560 rows:
+
+============ ========= ======== =============== ======= ========
+Members      Vectors   Rows     Mean per slice  Sigma   Margin
+============ ========= ======== =============== ======= ========
+9            3,640     10,920   2,730           78.4    -2.17
+10           3,276     9,828    2,457           74.4    1.39
+13           2,520     10,080   2,520           86.9    0.46
+17           1,927     9,635    2,409           95.0    1.59
+21           1,560     9,360    2,340           102.6   2.14
+25           1,310     9,170    2,293           109.7   2.44
+29           1,129     9,032    2,258           116.4   2.59
+32           1,024     8,192    2,048           110.9   4.62
+============ ========= ======== =============== ======= ========
+
+With 2,560 rows per slice, the worst mix has its mean 2.26 sigma above the
+slice's rows. Every mix fits on average while it holds at most 28,675
+handles. With 4.6 sigma every mix of up to 21,981 handles fits, and so does
+every mix of up to 1,024 vectors with 32,768 handles. With 9.2 sigma the
+figures are 17,056 handles and 822 vectors. The remedies and their cost per
+slice are these:
+
+======================================== ======== ========= ======== =========
+Member storage                           Rows     Margin    DP16KD   Change
+======================================== ======== ========= ======== =========
+rows of four (as built)                  2,560    -2.26     26       0
+rows of four, deeper pool                3,072    2.26      30       +16
+rows of four, deeper pool                3,584    6.77      35       +36
+rows of four, deeper pool                4,096    11.29     39       +52
+rows of two, same 10,240 handles         5,120    2.38      32       +24
+rows of two, deeper pool                 5,632    4.75      35       +36
+rows of two, deeper pool                 6,656    9.50      41       +60
+rows of four, threaded free lists        2,560    -2.26     23       -12
+rows of four, threaded, deeper pool      3,072    2.26      27       +4
+rows of four, threaded, deeper pool      3,584    6.77      31       +20
+rows of four, threaded, deeper pool      4,096    11.29     35       +36
+======================================== ======== ========= ======== =========
+
+The margin is the least that any mix keeps, in sigma. The DP16KD count is
+that of the member pool, the row chain, the two free lists and, for 13-bit
+row numbers, the extra bit of the record. The change is for the four slices
+together. A deeper pool adds one block per lane for every 512 rows, four per
+slice, and the row chain and free lists grow with it. Row numbers stay 12
+bits up to 4,096 rows. The logic of each remedy is an estimate:
+
+* A deeper pool widens the pool's read multiplexer from 5 blocks per lane to
+  7 or 8, about one or two LUT4 per bit on 128 bits, 130 to 260 LUT4 per
+  slice. That multiplexer lies on the worst path of the slice (pipeline
+  chapter, Logic), which misses its out-of-context target already.
+* Rows of two handles need 13-bit row numbers, so record A, which has no
+  spare bit, takes a 37th bit in one more block or in LUT RAM (record BC has
+  one spare bit for the first row). A vector's read-out then needs a new row
+  from the row chain every cycle instead of every second cycle, which is the
+  reason given for rows of four in the pipeline chapter (Decisions). It has
+  not been worked out further.
+* Threaded free lists save three blocks and about 700 logic cells per slice
+  by the pipeline chapter's estimate (Logic). Neither the P lanes nor the row
+  chain has a cycle to spare for them (the pipeline chapter, Free lists), so
+  they need a change of the slice's schedule and a model run first. They add
+  no row by themselves, because a row of the pool takes a block in each of
+  four lanes.
+
+The lock table comes first. With table B the design uses 208 of the 208
+blocks (Block RAM), so none of these remedies fits, and the device cannot
+hold the target. The cheapest option that keeps 4.6 sigma, threaded free
+lists with 3,584 rows, needs 20 more blocks, and 9.2 sigma needs 36. The
+design keeps 2,560 rows per slice, with the figures above, and what limits
+it is the block RAM, four DP16KD per slice for every 512 rows. This is a
+known limit. ``python3 scripts/capacity_mix.py`` prints every figure of this
+section, evaluating every mix of one or two sizes and bounding mixes of more
+sizes (commit 8219f47).
 
 Locks
 ~~~~~
 
-The lock table holds 2,048 locks, one for each record, in 512 sets of four
-ways. A seal waits when its flow holds no lock and four other flows of its set
-hold or wait for one. Call a flow active while it has a sealed vector that
-holds or waits for its lock. With ``n`` active atomic flows spread by the
-hash, the active flows of one set are binomial with ``n`` trials of
-probability 1/512, and the chance that a seal of a further flow finds four or
-more of them in its set is the sum of the terms from four up:
+The lock table keeps one entry for each atomic flow that holds its lock, in
+one of three places. Table A is the table of release 2.0, 512 sets of four
+ways at set ``hA = flow[8:0] ^ flow[17:9] ^ flow[19:18]``. Table B has the
+same shape at set
 
-==================================== ===============
-Active atomic flows (``n``)          Seal waits
-==================================== ===============
-64                                   0.0008%
-256                                  0.17%
-512                                  1.9%
-1,024                                14.3%
-2,048                                56.7%
-==================================== ===============
+    ``hB = rev9(flow[8:0]) ^ rotr2(flow[17:9]) ^ (flow[17:9] >> 5) ^ flow[19:18]``
 
-Once a seal waits, its set is closed, and every later seal of the set waits
-too, including those of the flows that hold its ways, which park behind their
-own vectors when they reach the head of the list. The set stays closed until its
-wait list is empty. That takes at least until one of its holders releases
-with nothing parked, plus one retry round trip (``R`` of Latency) for each
-waiting vector, and it lasts longer while seals keep joining the list. Every
-waiting vector gets its lock within the bound of Latency, so a full set costs
-time and never a vector.
+where ``rev9`` reverses the nine bits and ``rotr2`` rotates them right by
+two. The stash holds 16 entries in flip-flops. A new lock takes the lowest
+free way of its A set when that set has a free way and at least as many free
+ways as its B set, otherwise the lowest free way of its B set, otherwise the
+lowest free stash entry. An entry stays where it was placed until its lock
+is freed. A seal that finds no room joins the wait list of its A set. While
+that list holds a vector the set is closed, and every seal of the set joins
+the list, whether or not room is free elsewhere. Only a freed way of a closed
+A set makes it due. The lock table chapter gives the rules.
+
+Together ``hA`` and ``hB`` have rank 18 over GF(2) as functions of the 20
+flow bits, so for flows drawn uniformly the two sets of a flow are uniform
+and independent. ``make lock-room`` computes the rank and stops when it is
+below 18. It does so for a planted ``hB = rev9(flow[8:0]) ^ rev9(flow[17:9])
+^ flow[19:18]``, whose rank is 11. It also checks that the first 2,048
+flows, and the first 2,048 multiples of 4 and of 512, fall exactly four to a
+set in each table. A planted ``hB = rev9(flow[8:0])`` has full rank but puts
+every multiple of 512 into set 0, and the check stops on it.
+
+Call a flow active while it has a sealed vector that holds or waits for its
+lock. The Monte Carlo program ``scripts/lock_room.cpp`` keeps ``n`` flows
+active. Each step releases the lock of a random flow that holds one and then
+seals a flow drawn uniformly from the flows that are not active, the two
+reserved flows excluded. The wait list is modelled as the table keeps it.
+When a way of a closed A set frees, the head of its list takes a place by
+the new-lock rule, and so does each next head while it finds room. A freed B
+way or stash entry serves no list. Retries take no time in the model. Each
+run seals ``n`` flows into the empty table, takes ``100 n`` steps to warm up
+and then counts 10^7 seals. The figures below come from ``make lock-room`` on
+commit 8219f47 with seed 1, which also runs 10^8 seals at 2,048 flows.
+
+The table of release 2.0 serves as a check. Its previous figures took the
+active flows of a set as binomial, which holds when a waiting flow leaves as
+often as one that holds its lock, and the model with that behaviour
+(``--waiting-leave``) matches them. When only lock holders release, as in
+the design, a set with waiting flows drains at four flows per hold time. The
+chance is then that of 512 four-server queues with ``n - 1`` other flows in
+product form, and the model matches that too. At 2,048 flows up to 667 flows
+wait at once in the closed sets, which leaves the other sets below four, so
+fewer seals wait.
+
+=============== ============ ============= ============== ================
+Active flows    Binomial     Model,        Model,         Product form
+                             waiting       holders
+                             flows leave   release
+=============== ============ ============= ============== ================
+512             1.89%        1.87%         1.96%          1.97%
+1,024           14.27%       14.20%        14.33%         14.38%
+2,048           56.67%       56.60%        45.36%         45.30%
+=============== ============ ============= ============== ================
+
+With tables A and B and the stash, a seal waits only when both of its sets
+are full and the stash is full, or when its A set is closed. Let ``a_k`` and
+``b_k`` be the shares of A and B sets that hold ``k`` or more entries. A
+seal lands in an A set of ``k - 1`` entries when its B set holds ``k - 1``
+or more, and in a B set of ``k - 1`` entries when its A set holds ``k`` or
+more. Every entry leaves at a rate of one per hold time, so in the steady
+state, for ``k`` from 1 to 4 with ``a_0 = b_0 = 1`` and ``a_5 = b_5 = 0``,
+
+    ``k (a_k - a_(k+1)) = n/512 x (a_(k-1) - a_k) x b_(k-1)``
+
+    ``k (b_k - b_(k+1)) = n/512 x (b_(k-1) - b_k) x a_k``
+
+``lock_room`` solves these equations. A seal finds both sets full with the
+chance ``a_4 b_4``. Stash entries then arrive at ``n a_4 b_4`` per hold time
+and each stays one hold time on average, so the stash holds ``n a_4 b_4``
+entries on average, close to a Poisson count. A seal finds its sets and a
+stash of ``S`` entries full with the chance ``a_4 b_4 P(X >= S)``. That wait
+closes its A set until one of the four holders releases, a quarter of a hold
+time on average, and the ``n / 2,048`` seals of the set that arrive meanwhile
+join the list as well. The waits per seal are therefore about
+``(1 + n / 2,048) a_4 b_4 P(X >= S)``.
+
+=============== ========== ========== ============= ============= =========
+Active flows    A sets     B sets     Both full     Both full     Stash
+                full       full       (equations)   (model)       mean
+=============== ========== ========== ============= ============= =========
+512             1.9e-10    8.9e-17    1.7e-26       none          9e-24
+1,024           6.7e-5     1.3e-7     8.7e-12       none in 10^8  9e-9
+2,048           0.0737     0.0160     1.18e-3       1.15e-3       2.41
+=============== ========== ========== ============= ============= =========
+
+At 2,048 flows the model finds 7.3% of the A sets and 1.6% of the B sets
+full, and a stash of 2.35 entries on average. With a stash of 8 the estimate
+is ``2 x 1.18e-3 x 3.4e-3 = 8e-6`` waits per seal, and the model gives 741
+waits in 10^8 seals (7.4e-6), 341 with both sets and the stash full and 400
+in closed sets. With a stash of 16 the estimate is ``2 x 1.18e-3 x 6.5e-9 =
+1.5e-11``. The model's stash occupancy at 2,048 flows, as seen by each of
+10^8 seals, follows the Poisson tail:
+
+=============== ============================== ===============
+Stash entries   Seals that find this many      Poisson, mean
+                or more (model)                2.41
+=============== ============================== ===============
+8               4.0e-3                         3.4e-3
+9               1.2e-3                         8.9e-4
+10              3.1e-4                         2.1e-4
+11              5.9e-5                         4.5e-5
+12              8.1e-6                         8.8e-6
+13              1.8e-6 (175 seals)             1.6e-6
+16              none                           6.5e-9
+=============== ============================== ===============
+
+From 10 entries up, each further entry divides the count by 3.9 or more. Even
+if it only halved the count beyond 13 entries, a stash of 16 would be full for
+2.2e-7 of the seals. If every such seal also found both sets full, and the
+closed sets doubled the count, 4.4e-7 of the seals would wait, still fewer
+than one in 10^6. The seals that find both sets full are 1.15e-3 of all, and
+1.4e-3 of those that find 8 entries or more, so the full stash and the full
+sets are nearly independent and the estimate of 1.5e-11 stands. At 1,024 flows
+a seal finds both sets full with a chance of 8.7e-12, about 1e-4 times in a
+run of 10^7 seals, and none did in 10^8. A wait there needs 16 such seals
+whose entries are all held at once, so no seal waits in a run of 10^7.
+
+=============== ================ ================ ================
+Active flows    Release 2.0      Stash of 8       Stash of 16
+=============== ================ ================ ================
+512             1.96%            none             none
+1,024           14.33%           none             none
+2,048           45.36%           6.5e-6 (10^7     none in 10^8,
+                                 seals), 7.4e-6   at most 13
+                                 (10^8 seals)     entries used
+=============== ================ ================ ================
+
+For flows numbered at random, the stash of 16 therefore meets the target:
+fewer than one seal in 10^6 joins a wait list at 2,048 active atomic flows,
+and none in 10^7 at 1,024. The stash of 8 misses it at 2,048. Counter
+``stat_increment[0]`` counts the seals that join a wait list, so you can
+see the rate in operation.
+
+Flow numbers given out in sequence, or with a stride, are spread by the
+hashes less evenly. The model draws them from a counter, releasing either
+a random holder or the oldest, which keeps the active flows a sliding window
+of the sequence. At 512 and 1,024 active flows no seal waits with the stash
+of 16 for any of the strides below except 513. At 2,048:
+
+=========== ================= ================= ================= ================
+Stride      Release 2.0,      Stash of 16,      Release 2.0,      Stash of 16,
+            random release    random release    oldest released   oldest released
+=========== ================= ================= ================= ================
+1           39.4%             none              50.0%             none
+3           34.3%             5.1e-3            67.8%             6.3e-3
+4           39.4%             none              50.0%             none
+8           39.3%             7.7e-4            50.0%             none
+16          39.3%             3.6e-2            50.0%             2.9e-3
+32          39.3%             3.9e-2            50.0%             4.6e-2
+64          39.4%             6.7e-3            50.0%             9.8e-4
+513         76.6%             55.8%             95.8%             66.6%
+=========== ================= ================= ================= ================
+
+Multiples of 512 are run at 512 and 1,024 flows only, because there are only
+2,048 of them, and no seal waits there. Table B mixes flow bits 2, 3 and 4
+only with bits 17, 16 and 15 (``hB[6] = flow[2] ^ flow[17]``, ``hB[5] =
+flow[3] ^ flow[16]``, ``hB[4] = flow[4] ^ flow[15]``). Multiples of 8 below
+2^17 therefore reach only half of the B sets, multiples of 16 below 2^16 a
+quarter and multiples of 32 below 2^15 an eighth, and the first 2,048
+multiples of 8, 16, 32, 64 and 1,024 put up to 8, 16, 16, 8 and 8 flows into
+one B set. A flow of such a set then has one useful choice, and table A alone
+is as full as the table of release 2.0. Multiples of 3 put up to 12 flows into
+one set of either table, because of the carries. The first 512 multiples of
+513 have ``flow[8:0] = flow[17:9]``, so all of them fall into A set 0, and the
+first 2,048 fill only 18 A sets. Table B takes them, but the first seal that
+finds its B set and the stash full closes an A set that hundreds of active
+flows share. The target is therefore met for flows numbered at random and for
+flows numbered in sequence or by strides of 4 or 512, and missed at 2,048
+active flows for the other strides above, and at every size for stride 513.
+This is a known limit.
 
 Block RAM
 ~~~~~~~~~
 
-The device has 208 DP16KD blocks. The table gives the count of each unit after
-synthesis of the whole design with ``make synth`` on commit 0d6ef7c, 207 in
-all, which leaves 1 spare. The four-way lock table takes 10 of them (the lock
-table chapter, Memories), three more than the two-way table of commit
-c12e63d. ``make synth`` fails when a resource exceeds the device.
+The device has 208 DP16KD blocks. Synthesis of the whole design with ``make
+synth`` on commit 0d6ef7c gave 207, one spare. Table B needs four more, one
+for each of its ways, and they come from the spare block and from three
+memories that move into LUT RAM. The table gives the count of each unit
+after these changes, 208 of 208. ``make synth`` fails when a resource
+exceeds the device.
 
 ============================== ======= ========== ========
 Unit                           Count   DP16KD     Total
@@ -560,11 +804,28 @@ ingress link                   8       1          8
 egress link                    4       0          0
 context controller             2       0          0
 aggregator slice               4       45         180
-lock table                     1       10         10
+lock table                     1       12         12
 dispatch arbiter               1       8          8
-host port                      1       1          1
-**design**                                        **207 of 208**
+host port                      1       0          0
+**design**                                        **208 of 208**
 ============================== ======= ========== ========
+
+================================================ ======== ================
+Move                                             DP16KD   Logic cells
+================================================ ======== ================
+host statistics counters (128 words of 32 bits)  1        about 350
+into LUT RAM
+lock table set words (512 words) into LUT RAM,   1        about 1,100
+read in stage 1 from the registered set
+lock table links of slots 1,024 to 1,279         1        about 1,100
+(addresses 4,096 to 5,119) into LUT RAM
+**total**                                        **3**    **about 2,550**
+================================================ ======== ================
+
+The logic cell figures are estimates. Synthesis of the RTL with table B will
+measure them. The lock table then holds four blocks for table A, four for
+table B and four for the links of slots 0 to 1,023 of every slice. Its stash
+of 16 entries of 46 bits is 736 flip-flops.
 
 A slice needs 20 blocks for its member pool of 10,240 handles, 6 for the
 lookup, 10 for the slot records with the previous link in the record memory,
@@ -573,16 +834,16 @@ the row chain of the member pool and 3 for its free lists. The pipeline
 chapter derives each. An ingress link keeps its event and release queues in one
 block. An egress link keeps its frame FIFO of 32 beats in LUT RAM, because in
 block RAM it would take two blocks per link, which the device does not have
-left, and it never holds more than 29 beats (the links chapter). The lock
-table needs 10 blocks (the lock table chapter). The context controller's tables
-are in LUT RAM.
+left, and it never holds more than 29 beats (the links chapter). The context
+controller's tables are in LUT RAM.
 
 The slice design of the pipeline chapter threads the free slots through the
 previous links and the free rows through the row chain, which would save the 3
 blocks of the free lists and bring the slice to 42. The slice as built does not,
 because the read and write cycles that the threaded lists need are taken by
 the grant path and the unlink writes (the pipeline chapter, Free lists). Slot
-and handle capacity are the same either way.
+and handle capacity are the same either way, and no block is left for a
+deeper member pool (Member storage).
 
 Weighted dispatch
 -----------------
