@@ -281,11 +281,10 @@ The lock table keeps the locks in two tables of sets of four ways, each set
 chosen by a hash of the flow, and in a stash of 16 entries (Capacity). A seal
 whose flow holds no lock and that finds no free way in either of its sets and
 no free stash entry waits in the wait list of its set in table A until a way
-of that set frees, and it is counted. While a set
-has waiting vectors, every seal of that set waits behind them in seal order,
-whatever its flow, so a waiting vector never loses its place to a later
-vector of its flow. No atomic vector is dropped at the lock table, and the
-wait is bounded (Latency).
+of that set frees, and it is counted. While a set has waiting vectors, every
+seal of that set waits behind them in seal order, whatever its flow, so a
+waiting vector never loses its place to a later vector of its flow. No atomic
+vector is dropped at the lock table, and the wait is bounded (Latency).
 
 Outstanding records and credit
 ------------------------------
