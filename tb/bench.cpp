@@ -48,6 +48,12 @@ uint32_t Probe::read_word(int word, int index) const {
   return word == 0 ? uint32_t(value) : word == 1 ? uint32_t(value >> 32) : 0;
 }
 
+uint32_t Probe::field(unsigned lsb, unsigned width) const {
+  uint64_t low = read_word(int(lsb / 32));
+  uint64_t high = lsb % 32 + width > 32 ? read_word(int(lsb / 32) + 1) : 0;
+  return uint32_t(((low | high << 32) >> (lsb % 32)) & ((uint64_t(1) << width) - 1));
+}
+
 void Probe::write(uint64_t value, int index) const {
   uint8_t* base = static_cast<uint8_t*>(data) + size_t(index) * entry_size;
   switch (type) {

@@ -68,6 +68,8 @@ struct Probe {
   void write(uint64_t value, int index = 0) const;
   // bits above 64 of a wide signal
   uint32_t read_word(int word, int index = 0) const;
+  // bits lsb to lsb + width - 1 of a bus, width at most 32
+  uint32_t field(unsigned lsb, unsigned width) const;
 };
 
 // Scope table lookup

@@ -23,11 +23,7 @@ constexpr Time kIngressPath = 100 * kNs;
 constexpr Time kRxGather = 24 * kNs;
 
 // a field of a flattened bus
-static uint32_t field(const Probe& probe, unsigned lsb, unsigned width) {
-  uint64_t low = probe.read_word(int(lsb / 32));
-  uint64_t high = lsb % 32 + width > 32 ? probe.read_word(int(lsb / 32) + 1) : 0;
-  return uint32_t(((low | high << 32) >> (lsb % 32)) & ((uint64_t(1) << width) - 1));
-}
+static uint32_t field(const Probe& probe, unsigned lsb, unsigned width) { return probe.field(lsb, width); }
 
 void Histogram::add(Time value) {
   size_t index = size_t(std::max<Time>(value, 0) / bin);
