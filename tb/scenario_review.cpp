@@ -669,9 +669,10 @@ static void timeouts(Bench& bench) {
 
 // Fills the slices with open vectors and checks that nothing was dropped. The vectors are
 // then sealed by one more member each, or by a timeout of the given ticks that runs out
-// after the fill, in the order in which they opened.
+// after the fill, in the order in which they opened. Key k (destination k / flow_count, flow
+// k % flow_count) gets sizes[k] members when sizes is given, else members.
 static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow_class, unsigned members,
-                          uint16_t timeout_ticks, Time limit) {
+                          uint16_t timeout_ticks, Time limit, const std::vector<unsigned>& sizes = {}) {
   Scoreboard& board = bench.scoreboard();
   set_timeout_register(bench, 3, timeout_ticks);
   std::vector<uint32_t> flows;
@@ -689,8 +690,9 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
   std::vector<FlowSpec> order;
   for (unsigned member = 0; member < members; ++member)
     for (unsigned dest = 0; dest < 16; ++dest)
-      for (uint32_t flow : flows)
-        order.push_back(FlowSpec{flow, dest, 64, 1.0});
+      for (unsigned index = 0; index < flow_count; ++index)
+        if (sizes.empty() || member < sizes[dest * flow_count + index])
+          order.push_back(FlowSpec{flows[index], dest, 64, 1.0});
   uint64_t drops_before[5];
   for (unsigned kind = 0; kind < 5; ++kind)
     drops_before[kind] = slice_drops(bench, kind);
@@ -717,6 +719,16 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
          open, (unsigned long long)handles, per_slice[0], per_slice[1], per_slice[2], per_slice[3],
          (unsigned long long)handles_per_slice[0], (unsigned long long)handles_per_slice[1],
          (unsigned long long)handles_per_slice[2], (unsigned long long)handles_per_slice[3]);
+
+  // rows of four handles that the fill asks of each slice's 2,560, from the keys' slices
+  unsigned rows[4] = {};
+  for (unsigned dest = 0; dest < 16; ++dest)
+    for (unsigned index = 0; index < flow_count; ++index) {
+      unsigned size = sizes.empty() ? members : sizes[dest * flow_count + index];
+      rows[eva::slice_of(flows[index], dest) & 3] += (size + 3) / 4;
+    }
+  printf("    rows asked per slice %u, %u, %u, %u, %u in all against 10240\n", rows[0], rows[1], rows[2], rows[3],
+         rows[0] + rows[1] + rows[2] + rows[3]);
   if (open != 16 * flow_count || handles != uint64_t(order.size()))
     bench.report().fail(bench.now(), format("%u open vectors with %llu handles, %u and %zu expected", open,
                                             (unsigned long long)handles, 16 * flow_count, order.size()));
@@ -758,6 +770,7 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
                                               (unsigned long long)summary.seals[unsigned(eva::SealReason::timeout)],
                                               (unsigned long long)summary.timeout_seals_checked, 16 * flow_count));
   }
+  check_none_lost(bench);
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -770,6 +783,22 @@ static void capacity(Bench& bench) { fill_and_seal(bench, 256, eva::FlowClass::p
 
 // 64 atomic flows on every destination, 496 handles each
 static void capacity_atomic(Bench& bench) { fill_and_seal(bench, 64, eva::FlowClass::atomic, 31, 0, 1500 * kUs); }
+
+// 1,024 vectors of 5 members and 3,072 of 9, which hold 32,768 handles in 11,264 rows
+static void capacity_mix(Bench& bench) {
+  std::vector<unsigned> sizes(4096);
+  for (unsigned key = 0; key < sizes.size(); ++key)
+    sizes[key] = key % 4 == 0 ? 5 : 9;
+  fill_and_seal(bench, 256, eva::FlowClass::parallel, 9, 3600, 1500 * kUs, sizes);
+}
+
+// 4,096 vectors, 273 of each size from 1 to 15 members and one of 8, which hold 32,768 handles in 9,830 rows
+static void capacity_mix_spread(Bench& bench) {
+  std::vector<unsigned> sizes(4096);
+  for (unsigned key = 0; key < sizes.size(); ++key)
+    sizes[key] = key < 4095 ? 1 + key % 15 : 8;
+  fill_and_seal(bench, 256, eva::FlowClass::parallel, 15, 3600, 1500 * kUs, sizes);
+}
 
 // One destination never answers, and its cap keeps the other destinations whole
 static void stalled_destination(Bench& bench) {
@@ -900,6 +929,8 @@ static Registration back_to_back_key_registration("back_to_back_key", "ci", 300,
 static Registration timeouts_registration("timeouts", "ci", 300, true, timeouts);
 static Registration capacity_registration("capacity", "ci", 900, true, capacity);
 static Registration capacity_atomic_registration("capacity_atomic", "ci", 900, true, capacity_atomic);
+static Registration capacity_mix_registration("capacity_mix", "ci", 900, true, capacity_mix);
+static Registration capacity_mix_spread_registration("capacity_mix_spread", "ci", 900, true, capacity_mix_spread);
 static Registration stalled_destination_registration("stalled_destination", "ci", 300, true, stalled_destination);
 static Registration egress_overload_registration("egress_overload", "ci", 600, true, egress_overload);
 
