@@ -2,6 +2,9 @@
 
 #include <algorithm>
 #include <cstdlib>
+#include <map>
+#include <memory>
+#include <unordered_map>
 
 #include "common.h"
 #include "scenarios.h"
@@ -242,18 +245,20 @@ static void check_backlog(Bench& bench, Time from, Time window, unsigned windows
   }
 }
 
-// Flows over the 16 destinations in turn and both banks, one in eight atomic, the others parallel and ordered
+// Flows over the 16 destinations in turn and both banks, one in eight atomic, the others parallel and ordered,
+// or with mostly_atomic one in eight parallel or ordered and the others atomic
 static std::vector<FlowSpec> spread_flows(Bench& bench, const std::vector<unsigned>& limits, unsigned timeout_class,
-                                          uint16_t bytes) {
+                                          uint16_t bytes, bool mostly_atomic = false) {
   std::vector<FlowSpec> flows;
   for (unsigned index = 0; index < limits.size(); ++index) {
     FlowSpec spec;
     spec.flow = flow_in_bank(bench, index & 1);
     spec.dest = index % 16;
     spec.bytes = bytes;
-    eva::FlowClass flow_class = index % 8 == 7 ? eva::FlowClass::atomic
-                                : index % 2   ? eva::FlowClass::ordered
-                                              : eva::FlowClass::parallel;
+    unsigned other = mostly_atomic ? index / 8 : index;
+    eva::FlowClass flow_class = (index % 8 == 7) != mostly_atomic ? eva::FlowClass::atomic
+                                : other % 2                     ? eva::FlowClass::ordered
+                                                                : eva::FlowClass::parallel;
     bench.scoreboard().define_flow(spec.flow, make_context(flow_class, limits[index], 0, timeout_class));
     flows.push_back(spec);
   }
@@ -261,13 +266,14 @@ static std::vector<FlowSpec> spread_flows(Bench& bench, const std::vector<unsign
 }
 
 // Full-rate traffic through the warm-up and the full-length window, which starts at the returned time
-static Time run_full_length(Bench& bench, const std::vector<Traffic*>& sources, const char* title) {
+static Time run_full_length(Bench& bench, const std::vector<Traffic*>& sources, const char* title,
+                            Time warm_up = kWarmUp) {
   fast_partners(bench);
   bench.scoreboard().worker().delay = 300 * kNs;
   Time start = bench.now();
   for (Traffic* source : sources)
-    source->start(start, start + kWarmUp + kFullLength + 10 * kUs);
-  bench.run_until(start + kWarmUp);
+    source->start(start, start + warm_up + kFullLength + 10 * kUs);
+  bench.run_until(start + warm_up);
   Time window_start = bench.now();
   measure(bench, kFullLength, title);
   for (Traffic* source : sources)
@@ -376,6 +382,285 @@ static void five_members_mixed(Bench& bench) {
   run_five_members(bench, limits, "full rate, 80 flows of two and eight members");
 }
 
+// Atomic flows that hold or wait for a lock, counted from the seals, decisions and lock releases at the lock
+// table's ports. A flow is active from a seal while any of its sealed vectors has not been released, and holds
+// a lock from a decision that gives one (taken or handed over) to its release.
+class LockActivity {
+ public:
+  explicit LockActivity(Bench& bench) : state_(std::make_shared<State>()) {
+    State& state = *state_;
+    auto port = [&bench](const char* name) {
+      std::vector<Probe> found = bench.design_all(name, "seal_slot");
+      return found.size() == 1 ? found.front() : Probe();
+    };
+    state.seal_valid = port("seal_valid");
+    state.seal_retry = port("seal_retry");
+    state.seal_flow = port("seal_flow");
+    state.seal_slot = port("seal_slot");
+    state.done_valid = port("done_valid");
+    state.done_retry = port("done_retry");
+    state.done_slot = port("done_slot");
+    state.release_valid = port("release_valid");
+    state.release_flow = port("release_flow");
+    std::vector<Probe> outstanding = bench.design_all("outstanding", "link_grant");
+    if (outstanding.size() == 1)
+      state.outstanding = outstanding.front();
+    if (!state.complete())
+      bench.report().fail(bench.now(), "lock table ports or the arbiter's outstanding records not found, lock "
+                                       "activity cannot be measured");
+    std::shared_ptr<State> shared = state_;
+    bench.add_core_hook([shared](uint64_t, Time time) { shared->sample(time); });
+  }
+
+  // time-weighted figures over [from, until)
+  void set_window(Time from, Time until) {
+    state_->from = from;
+    state_->until = until;
+  }
+
+  struct Figures {
+    double active_mean = 0;
+    uint64_t active_least = 0;
+    double share_at_threshold = 0;
+    double holding_mean = 0;
+    uint64_t holding_least = 0;
+    uint64_t records_peak = 0;
+  };
+
+  Figures figures(uint64_t threshold) const {
+    const State& state = *state_;
+    Figures result;
+    if (state.cycles == 0)
+      return result;
+    double cycles = double(state.cycles);
+    result.active_mean = double(state.active_sum) / cycles;
+    result.active_least = state.active_least;
+    result.holding_mean = double(state.holding_sum) / cycles;
+    result.holding_least = state.holding_least;
+    result.records_peak = state.records_peak;
+    uint64_t above = 0;
+    for (const auto& entry : state.active_cycles)
+      if (entry.first >= threshold)
+        above += entry.second;
+    result.share_at_threshold = double(above) / cycles;
+    return result;
+  }
+
+  uint64_t window_cycles() const { return state_->cycles; }
+  uint64_t seals() const { return state_->seals; }
+  uint64_t seals_finding_lock_held() const { return state_->found_held; }
+  uint64_t releases() const { return state_->releases; }
+  uint64_t releases_without_seal() const { return state_->stray_releases; }
+
+ private:
+  struct State {
+    Probe seal_valid, seal_retry, seal_flow, seal_slot;
+    Probe done_valid, done_retry, done_slot;
+    Probe release_valid, release_flow;
+    Probe outstanding;
+    std::unordered_map<uint32_t, unsigned> pending;
+    std::unordered_map<uint32_t, unsigned> holding;
+    std::vector<int64_t> flow_of_vector = std::vector<int64_t>(4 << 11, -1);
+    uint64_t active = 0;
+    uint64_t held = 0;
+    uint64_t seals = 0;
+    uint64_t found_held = 0;
+    uint64_t releases = 0;
+    uint64_t stray_releases = 0;
+    Time from = -1;
+    Time until = -1;
+    uint64_t cycles = 0;
+    uint64_t active_sum = 0;
+    uint64_t holding_sum = 0;
+    uint64_t active_least = UINT64_MAX;
+    uint64_t holding_least = UINT64_MAX;
+    uint64_t records_peak = 0;
+    std::map<uint64_t, uint64_t> active_cycles;
+
+    bool complete() const {
+      return seal_valid.valid() && seal_retry.valid() && seal_flow.valid() && seal_slot.valid() &&
+             done_valid.valid() && done_retry.valid() && done_slot.valid() && release_valid.valid() &&
+             release_flow.valid() && outstanding.valid();
+    }
+
+    void sample(Time time) {
+      if (!complete())
+        return;
+
+      // releases enter the lock table ahead of seals
+      if (release_valid.read() & 1) {
+        uint32_t flow = uint32_t(release_flow.read() & 0xFFFFF);
+        ++releases;
+        auto found = pending.find(flow);
+        if (found == pending.end() || found->second == 0) {
+          ++stray_releases;
+        } else if (--found->second == 0) {
+          --active;
+        }
+        auto hold = holding.find(flow);
+        if (hold != holding.end() && hold->second > 0 && --hold->second == 0)
+          --held;
+      }
+
+      // a decision that gives the lock, skipping the retries of waiting seals
+      unsigned done = unsigned(done_valid.read()) & ~unsigned(done_retry.read()) & 0xF;
+      for (unsigned slice = 0; slice < 4; ++slice)
+        if ((done >> slice) & 1) {
+          unsigned vector = slice << 11 | done_slot.field(11 * slice, 11);
+          if (flow_of_vector[vector] < 0)
+            continue;
+          if (holding[uint32_t(flow_of_vector[vector])]++ == 0)
+            ++held;
+          flow_of_vector[vector] = -1;
+        }
+
+      // new seals, a seal sent again after a retry belongs to a vector already counted
+      unsigned taken = unsigned(seal_valid.read()) & ~unsigned(seal_retry.read()) & 0xF;
+      for (unsigned slice = 0; slice < 4; ++slice)
+        if ((taken >> slice) & 1) {
+          uint32_t flow = seal_flow.field(20 * slice, 20);
+          ++seals;
+          unsigned& count = pending[flow];
+          if (count++ > 0)
+            ++found_held;
+          else
+            ++active;
+          flow_of_vector[slice << 11 | seal_slot.field(11 * slice, 11)] = flow;
+        }
+
+      if (time < from || time >= until)
+        return;
+      ++cycles;
+      active_sum += active;
+      holding_sum += held;
+      active_least = std::min(active_least, active);
+      holding_least = std::min(holding_least, held);
+      ++active_cycles[active];
+      uint64_t records = 0;
+      for (unsigned dest = 0; dest < 16; ++dest)
+        records += outstanding.field(12 * dest, 12);
+      records_peak = std::max(records_peak, records);
+    }
+  };
+  std::shared_ptr<State> state_;
+};
+
+// drop counters of the ingress FIFOs, the banks and the slices, by their occurrences
+static uint64_t check_no_drops(Bench& bench) {
+  std::vector<std::pair<unsigned, const char*>> counters;
+  for (unsigned link = 0; link < 8; ++link)
+    counters.push_back({6 * link + 4, "ingress FIFO full"});
+  static const char* const bank_kinds[4] = {"bank not ready", "reserved flow", "disabled flow", "context check"};
+  for (unsigned bank = 0; bank < 2; ++bank)
+    for (unsigned kind = 0; kind < 4; ++kind)
+      counters.push_back({60 + 5 * bank + kind, bank_kinds[kind]});
+  static const char* const slice_kinds[5] = {"slot full", "chunk full", "lookup full", "slot cap", "handle cap"};
+  for (unsigned slice = 0; slice < 4; ++slice)
+    for (unsigned kind = 0; kind < 5; ++kind)
+      counters.push_back({70 + 8 * slice + kind, slice_kinds[kind]});
+  uint64_t total = 0;
+  for (const auto& counter : counters) {
+    uint64_t count = occurrences(bench, counter.first);
+    total += count;
+    if (count)
+      bench.report().fail(bench.now(), format("COUNTER[%u] (%s): %llu events dropped", counter.first, counter.second,
+                                              (unsigned long long)count));
+  }
+  printf("    %zu drop counters, %llu drops in all\n", counters.size(), (unsigned long long)total);
+  return total;
+}
+
+// the specification's figure for seals that join a lock table wait list, per 10^7 seals
+constexpr uint64_t kSpecificationWaitsPer10MSeals = 10;
+constexpr uint64_t kActiveFlowTarget = 1800;
+// Atomic releases return after 205 us, so that about 9.1 M atomic vectors/s keep some 1,880 flows
+// holding locks, while the 2,048 outstanding records keep a margin over their peak.
+constexpr Time kAtomicRelease = 205 * kUs;
+constexpr Time kAtomicWarmUp = 1000 * kUs;
+
+// Full rate with 4,096 flows, seven in eight atomic, whose locks keep most of the lock table in use
+static void full_rate_atomic(Bench& bench) {
+  Scoreboard& board = bench.scoreboard();
+  LockActivity activity(bench);
+  std::vector<FlowSpec> flows = spread_flows(bench, std::vector<unsigned>(4096, 5), 3, 512, true);
+  printf("    spread: 4096 flows of count limit 5 and timeout class 3 (1 ms), 3584 atomic, 256 per destination, "
+         "1024 per egress link, 2048 per context bank\n");
+
+  // credit above what a destination holds, so that the record pool bounds the outstanding vectors
+  for (unsigned dest = 0; dest < 16; ++dest)
+    set_credit_register(bench, dest, 255);
+  board.worker().rule = [](const eva::VectorHeader& header, WorkerAnswer& answer) {
+    if (header.flow_class == eva::FlowClass::atomic)
+      answer.delay = kAtomicRelease;
+  };
+  printf("    atomic releases after %.0f us, the others after 300 ns, credit limit 255 on every destination\n",
+         double(kAtomicRelease) / kUs);
+  uint32_t waits_before = 0;
+  read_counter(bench, 102, waits_before);
+  uint64_t signalled_before = occurrences(bench, 102);
+
+  Traffic traffic(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 1.0);
+  activity.set_window(bench.now() + kAtomicWarmUp, bench.now() + kAtomicWarmUp + kFullLength);
+  run_full_length(bench, {&traffic}, "full rate, 4096 flows, 3584 of them atomic", kAtomicWarmUp);
+
+  // the vectors left open time out within 1 ms, and the last atomic ones are released after that
+  printf("    draining: open vectors time out, atomic releases follow\n");
+  drain(bench, kAtomicRelease + 50 * kUs, bench.now() + 20000 * kUs);
+
+  // lock activity over the window
+  LockActivity::Figures figures = activity.figures(kActiveFlowTarget);
+  printf("    atomic flows holding or waiting for a lock over the %.0f us window (%llu cycles): time average %.1f, "
+         "least %llu, at least %llu for %.1f%% of the time\n", double(kFullLength) / kUs,
+         (unsigned long long)activity.window_cycles(), figures.active_mean, (unsigned long long)figures.active_least,
+         (unsigned long long)kActiveFlowTarget, 100 * figures.share_at_threshold);
+  printf("    atomic flows holding a lock (a decision given): time average %.1f, least %llu\n", figures.holding_mean,
+         (unsigned long long)figures.holding_least);
+  printf("    outstanding records at most %llu of 2048 in the window\n", (unsigned long long)figures.records_peak);
+  if (activity.window_cycles() == 0 || figures.share_at_threshold <= 0.5)
+    bench.report().fail(bench.now(), format("at least %llu atomic flows held or awaited a lock for only %.1f%% of the "
+                                            "window", (unsigned long long)kActiveFlowTarget,
+                                            100 * figures.share_at_threshold));
+
+  // a grant that waits for a free record is a credit wait that the latency classes do not see
+  if (figures.records_peak >= 2048)
+    bench.report().fail(bench.now(), "every outstanding record was in use, so grants waited for a record");
+
+  uint64_t seals = activity.seals();
+  uint64_t held = activity.seals_finding_lock_held();
+  printf("    %llu seals at the lock table, %llu found their flow's lock held or awaited, %llu found it free; %llu lock "
+         "releases, %llu of them for a flow without a seal\n", (unsigned long long)seals, (unsigned long long)held,
+         (unsigned long long)(seals - held), (unsigned long long)activity.releases(),
+         (unsigned long long)activity.releases_without_seal());
+  if (activity.releases_without_seal())
+    bench.report().fail(bench.now(), format("%llu lock releases for a flow without a sealed vector",
+                                            (unsigned long long)activity.releases_without_seal()));
+
+  // seals that joined a wait list, on the host port, against the specification's figure
+  uint32_t waits_after = 0;
+  read_counter(bench, 102, waits_after);
+  uint64_t waits = uint32_t(waits_after - waits_before);
+  uint64_t signalled = occurrences(bench, 102) - signalled_before;
+  uint64_t limit = (kSpecificationWaitsPer10MSeals * seals + 9999999) / 10000000;
+  printf("    COUNTER[102] seals that joined a wait list: %llu (stat_increment %llu), at most %llu for %llu seals "
+         "(%llu per 10^7)\n", (unsigned long long)waits, (unsigned long long)signalled, (unsigned long long)limit,
+         (unsigned long long)seals, (unsigned long long)kSpecificationWaitsPer10MSeals);
+  if (waits != signalled)
+    bench.report().fail(bench.now(), format("COUNTER[102] advanced by %llu, stat_increment signalled %llu",
+                                            (unsigned long long)waits, (unsigned long long)signalled));
+  if (seals == 0 || waits > limit)
+    bench.report().fail(bench.now(), format("%llu seals joined a lock table wait list, above the %llu of the "
+                                            "specification's %llu per 10^7 seals", (unsigned long long)waits,
+                                            (unsigned long long)limit,
+                                            (unsigned long long)kSpecificationWaitsPer10MSeals));
+
+  check_no_drops(bench);
+  egress_share(bench);
+  check_all_delivered(bench, bench.now());
+  board.print_summary(stdout);
+  check_clean_links(bench);
+  bound_share(bench);
+}
+
 // Single-member vectors offered above the wire rate of every egress link, to measure their spacing
 static void single_member_spacing(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
@@ -451,6 +736,7 @@ static Registration full_rate_registration("full_rate", "full", 7200, true, full
 static Registration single_flow_registration("single_flow", "full", 7200, true, single_flow);
 static Registration five_members_registration("five_members", "full", 7200, true, five_members);
 static Registration five_members_mixed_registration("five_members_mixed", "full", 7200, true, five_members_mixed);
+static Registration full_rate_atomic_registration("full_rate_atomic", "full", 7200, true, full_rate_atomic);
 static Registration single_member_spacing_registration("single_member_spacing", "full", 1800, true,
                                                         single_member_spacing);
 
