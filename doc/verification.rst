@@ -436,6 +436,8 @@ back_to_back_key     100 frame times in which all 8 links send an event of the s
 timeouts             A slow flow beside hot flows of its timeout class (120 ticks) times out, a register lowered to 30 ticks seals an older vector at once, one raised to 300 ticks keeps a vector open, and lowering it back seals that vector
 capacity             256 flows on all 16 destinations, 8 events per key, so 4,096 vectors hold 32,768 handles. No resource drop, then a timeout of 3,600 ticks seals every vector in opening order. All 4,096 timeout seals are checked against the sealing rate and bound, and all vectors are delivered
 capacity_atomic      The same with 64 atomic flows, at most two in a lock table set, and 31 events per key, 1,024 vectors holding 31,744 handles
+capacity_mix         The same with 1,024 vectors of 5 members and 3,072 of 9, which hold 32,768 handles in 11,264 rows of four handles against the 10,240 of the four slices. No event may be dropped as chunk full (``70+8s+1``) or for another slice resource, every vector is sealed by timeout within the bound, and every vector is checked and delivered
+capacity_mix_spread  The same with 4,096 vectors of 1 to 15 members, 273 of each size and one more of 8, which hold 32,768 handles in 9,830 rows
 stalled_destination  The workers of destination 5 hold every release and its cap is 8 slots and 64 handles per slice. It sends its 16 credits, drops only at its caps, every other destination delivers everything, and it drains when the releases come
 egress_overload      Two thirds of the events at full load go to the destinations of link 0, every cap at 16 slots and 128 handles per slice. Link 0 runs at 0.9 Gb/s or more, only its destinations drop events and only at their caps
 reset_planted        One planted transfer per port during a reset of ingress link 5, the left transmit side, SRAM PHY A and the core. Each port's reset assertion reports it exactly once
@@ -750,12 +752,13 @@ and expects ``smoke`` to fail with ``sequence`` errors of the reference model
 Full-rate runs
 ~~~~~~~~~~~~~~
 
-The ``full`` suite runs outside CI. Its four full-rate scenarios send on all
+The ``full`` suite runs outside CI. Its five full-rate scenarios send on all
 eight links at 7.8125 M frames/s each with the partners at +50 ppm, so the
 offered rate is at least 62.5 M messages/s, events and releases together
 (releases go first, events fill every other frame). Each run warms up for
-20 µs and then measures a window of 10 ms, which carries at least the 625,000
-messages of a full-length run. The workers answer after 300 ns.
+20 µs (1 ms in ``full_rate_atomic``) and then measures a window of 10 ms,
+which carries at least the 625,000 messages of a full-length run. The workers
+answer after 300 ns, except for the atomic vectors of ``full_rate_atomic``.
 
 ================== ==================================================================================================
 Scenario           Flows
@@ -771,6 +774,10 @@ five_members       64 flows of count limit 5 and timeout class 2 (100 µs), clas
 five_members_mixed 16 flows of count limit 2, one per destination, and 64 of count limit 8, timeout class 2, classes
                    as in ``full_rate``. The short flows take a fifth of the events, so half of the vectors have 2
                    members and half have 8
+full_rate_atomic   4,096 flows of count limit 5 and timeout class 3 (1 ms), 2,048 per context bank, seven in eight
+                   atomic, the rest parallel and ordered, spread evenly over the 16 destinations (256 per
+                   destination, 1,024 per egress link). Atomic vectors are released after 205 µs, the others after
+                   300 ns, and every credit limit is 255
 ================== ==================================================================================================
 
 Each run reports the frame and message rates at the pins, the rates that the
@@ -793,6 +800,28 @@ or more older frames, which the reference model keeps out of its check
 left within 2 µs of its last member or deadline, the same share among the
 contended vectors and the worst latency. It is a figure, not a check, and
 fails a run only when no vector qualifies, because the figure is then missing.
+
+``full_rate_atomic`` loads the lock table. About 9.1 M atomic vectors/s with
+their releases 205 µs after the header keep some 1,880 flows active, which
+the specification (Locks) defines as holding or waiting for a lock, while the
+2,048 outstanding records keep a margin over their peak. The credit limits of
+255 leave the record pool as the only bound on what is outstanding. The
+testbench counts the active flows at the lock table's ports, from a new seal
+(a seal sent again after a retry is not new) to the lock release of the
+flow's last sealed vector, and the flows that hold a lock, from a decision
+that gives it to the release. It prints the time average and the least
+number of both over the window, and how many seals found their flow's lock
+held or awaited and how many found it free. The run fails when 1,800 or more
+flows are active for no more than half of the window, when every outstanding
+record is in use in some cycle of the window (a grant then waits for a
+record, which the latency classes do not see), when a drop counter of an
+ingress FIFO, a bank or a slice counts an event, and when more seals joined a
+lock table wait list (``COUNTER[102]``, read through the host port before the
+traffic and at the end) than 10 per 10^7 seals of the run, rounded up, the
+specification's figure. The 2 µs bound behind at most one older frame is the
+reference model's check, as everywhere. After the window the vectors left
+open time out within 1 ms, and the drain ends after 255 µs without a vector
+or at 20 ms.
 
 The two five-member scenarios run at the egress budget of the specification
 (Budgets), 10.4 M vectors/s with five members on average. They fail unless the
@@ -1318,6 +1347,9 @@ lock_starve              passes on commit 2311e09. The waiting vector leaves 9.0
 full_rate_timeouts       passes. 62.510 M messages/s accepted over 210.4 µs with no FIFO or slice drop, the 4,096 keys opened in 68.0 µs and timed out with their deadlines over 68.1 µs. Behind at most one older frame 110 count seals (worst 1.388 µs) and 32 timeout seals (worst 0.833 µs), all other vectors of the run behind two or more
 release_storm_atomic     passes on commit 0d6ef7c with the four-way lock table. All 2,048 atomic vectors hold their locks at once, no seal joins a wait list, and the 2,048 releases match in 33.1 µs
 capacity                 passes. All 4,096 timeout seals are within the bound
+capacity_mix             fails (known) on commit 2244319 (``make test``, seed 1). The fill asks each slice for 2,816 rows against its 2,560, and 1,024 events, the ninth member of 1,024 vectors, are dropped as chunk full. All 4,096 vectors are sealed by timeout within the bound (30 cycles at worst) and leave with their other members, and the reference model passes
+capacity_mix_spread      passes on commit 2244319 (``make test``, seed 1). The slices are asked 2,433 to 2,519 rows, 9,830 in all, with no drop, and the 4,096 timeout seals are within the bound. Seeds 2 to 8 pass too, with at most 2,526 rows in one slice
+full_rate_atomic         fails (known) on commit a306320 (the scenario alone, seed 1, 245 s of wall time). 62.503 M messages/s accepted with no FIFO drop. Atomic flows holding or waiting for a lock average 2,211.9 over the window (at least 1,889, so 1,800 or more for all of it), flows holding a lock average 1,260.1 (at least 1,173), and at most 1,354 records are outstanding. Of 72,071 seals at the lock table 28,204 found their flow's lock held or awaited and 43,867 found it free, and 37,201 joined a wait list against the 1 allowed. The waiting vectors fill the slots, so 204,968 events are dropped as slot full and the egress carries 6.99 M vectors/s. The 15,276 vectors held to 2 µs leave within 1.296 µs, 42,363 of the 42,592 count-sealed and timed-out vectors with credit and no lock (99.46%) leave within 2 µs, the worst at 223.152 µs, and the reference model reports 121 atomic vectors overtaken, which were not traced. The drain ends about 9.9 ms after the window, the latest vector 9.21 ms after its last member
 crc                      passes. Releases are reported to the model when their link takes them
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
 ======================== ============================================================================================
