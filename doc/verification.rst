@@ -823,6 +823,13 @@ reference model's check, as everywhere. After the window the vectors left
 open time out within 1 ms, and the drain ends after 255 µs without a vector
 or at 20 ms.
 
+The wait list and drop checks fail on the present design (Results). The
+other three were each seen to fail once, with seed 1 on a local build of
+commit a306320 whose target was 2,300 flows, whose record check fired at
+1,000 records and which took every lock release as one without a seal. It
+reported 2,300 or more active flows for only 30.7% of the window, every
+record in use and the releases without a seal. The change is not kept.
+
 The two five-member scenarios run at the egress budget of the specification
 (Budgets), 10.4 M vectors/s with five members on average. They fail unless the
 vectors whose headers fall in the window average 4.95 to 5.05 members. For
