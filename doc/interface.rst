@@ -162,8 +162,8 @@ Counter    Occurrence
 Counter updates
 ~~~~~~~~~~~~~~~
 
-Each counter keeps an 8-bit low count in the fabric and its 32-bit value in a
-block RAM. The low count steps once per occurrence and is never cleared. A
+Each counter keeps an 8-bit low count in flip-flops and its 32-bit value in
+LUT RAM. The low count steps once per occurrence and is never cleared. A
 sweep visits the counters in turn, one per core cycle, and adds to the stored
 value the distance that the low count has moved since the stored value was
 written, so the low 8 bits of a stored value equal the low count at its last
@@ -200,10 +200,10 @@ and the worst case is 133 occurrences. The 141 occurrences exceed the 128
 states of the 7-bit low count of release 1.0, whose sweep of 110 counters gave
 at most 124, and this is why the low count has 8 bits.
 
-A reset does not clear the block RAM. Until the first sweep after a reset has
-written every counter, an update takes the stored value as zero and writes the
-low count alone, which is exact because no counter can have had more than 141
-occurrences by then.
+A reset does not clear the stored values. Until the first sweep after a reset
+has written every counter, an update takes the stored value as zero and writes
+the low count alone, which is exact because no counter can have had more than
+141 occurrences by then.
 
 ``make statistics-test`` increments every counter in every core cycle, reads
 counters 12 core cycles apart and checks each value against a reference count,

@@ -107,10 +107,10 @@ coverage: $(TB_COV_BINARY)
 
 # statistics counters at their worst increment rate, then with 7-bit low counts, which must lose increments at 126 counters
 statistics-test: | $(TB_BUILD)
-	iverilog -g2012 -o $(TB_BUILD)/host_statistics.vvp tb/icarus/host_statistics_tb.v rtl/host_statistics.v rtl/lib/read_collision_check.v
+	iverilog -g2012 -o $(TB_BUILD)/host_statistics.vvp tb/icarus/host_statistics_tb.v rtl/host_statistics.v
 	vvp -n $(TB_BUILD)/host_statistics.vvp
 	iverilog -g2012 -P host_statistics_tb.COUNT_BITS=7 -o $(TB_BUILD)/host_statistics_short.vvp \
-	  tb/icarus/host_statistics_tb.v rtl/host_statistics.v rtl/lib/read_collision_check.v
+	  tb/icarus/host_statistics_tb.v rtl/host_statistics.v
 	@echo "statistics-test: 7-bit low counts, which must fail"
 	vvp -n $(TB_BUILD)/host_statistics_short.vvp > $(TB_BUILD)/host_statistics_short.log 2>&1 || true
 	@grep -q "host_statistics_tb: FAIL" $(TB_BUILD)/host_statistics_short.log || \
@@ -119,7 +119,7 @@ statistics-test: | $(TB_BUILD)
 
 # dispatch registers from the host port to the arbiter's copy, then with page 0x03 writes planted on page 0x00's
 # strobe in the copy, which must fail
-HOST_REGISTERS_RTL := rtl/host_port.v rtl/host_statistics.v rtl/lib/read_collision_check.v
+HOST_REGISTERS_RTL := rtl/host_port.v rtl/host_statistics.v
 
 host-registers-test: | $(TB_BUILD)
 	iverilog -g2012 -Irtl -o $(TB_BUILD)/host_registers.vvp tb/icarus/host_registers_tb.v rtl/config_copy.v \

@@ -70,7 +70,7 @@ module host_statistics #(
       increment_in <= increment;
 
   // low counts
-  // A low count runs free and is never cleared. The block RAM word keeps the position it last saw in its low
+  // A low count runs free and is never cleared. The stored word keeps the position it last saw in its low
   // bits, so an update adds the distance travelled since, which is exact while fewer than 2^COUNT_BITS
   // increments fall between two updates of one counter.
   wire [COUNT_BITS-1:0] low_state [0:16*GROUPS-1];
@@ -159,37 +159,15 @@ module host_statistics #(
   // read the stored word
   // A slot can read a word whose next update is still in the pipeline, as when a host read follows the sweep
   // closely. Its result is exact all the same, because it adds the distance from whichever word it read.
+  // The LUT RAM is read in the fetch cycle from the registered index, so a word written as the select cycle ends
+  // is already seen.
+  (* ram_style = "distributed" *)
   reg [31:0] memory [0:127];
-  reg [31:0] fetch_word;
   reg [31:0] sample_word;
   reg [31:0] update_word;
 
-  always @(posedge clk) begin
-    fetch_word  <= memory[select_tag[6:0]];
-    sample_word <= fetch_word;
-  end
-
-  // A read of the word written in the same cycle returns undefined data, so
-  // such a slot takes the written word instead, which is as good as any
-  // stored word.
-  reg        fetch_bypass;
-  reg        sample_bypass;
-  reg [31:0] fetch_update;
-  reg [31:0] sample_update;
-
-  always @(posedge clk) begin
-    fetch_bypass  <= update_tag[TAG_VALID] && update_tag[6:0] == select_tag[6:0];
-    fetch_update  <= update_word;
-    sample_bypass <= fetch_bypass;
-    sample_update <= fetch_update;
-  end
-
-`ifndef SYNTHESIS
-  // a clearing slot takes no stored word
-  read_collision_check #(.MEMORY("statistics memory")) memory_check (
-    .clk(clk), .rst(rst), .collision(fetch_bypass),
-    .used(fetch_tag[TAG_VALID] && !fetch_tag[TAG_CLEAR] && !fetch_bypass));
-`endif
+  always @(posedge clk)
+    sample_word <= memory[fetch_tag[6:0]];
 
   // pick the member in every group
   wire [COUNT_BITS-1:0] group_state [0:GROUPS-1];
@@ -229,7 +207,7 @@ module host_statistics #(
 
   // turn the state into its position
   // The stored word is taken as zero until the first sweep after a reset has written it, because a reset does
-  // not clear the block RAM.
+  // not clear the memory.
   reg [COUNT_BITS-1:0] merge_low;
   reg [31:0]           merge_stored;
 
@@ -237,8 +215,6 @@ module host_statistics #(
     merge_low <= {high_table[sample_state[COUNT_BITS-1:LOW_BITS]], low_table[sample_state[LOW_BITS-1:0]]};
     if (sample_tag[TAG_CLEAR])
       merge_stored <= 32'd0;
-    else if (sample_bypass)
-      merge_stored <= sample_update;
     else
       merge_stored <= sample_word;
   end
