@@ -340,14 +340,17 @@ slice row chain         the second read of a row that is not the last one of its
 slice free lists        the word arrives at the ready registers
 lock table ways         stage 3 takes the way word for the link address, stage 4 for the flow state or stage 5
                         for the free ways, each time without a guard or flow match from the history
-lock table set words    stage 4 takes the set word with no decision of its set in D1 to D5
 lock table links        a hand-over or a retry that leaves its wait list takes the link of a head with more
-                        vectors behind it, and no decision of the flow or set knows that link
+                        vectors behind it, and no decision of the flow or set knows that link, in the four
+                        blocks and in the LUT RAM of links 4096 to 5119 alike
 dispatch records        stage 3 matches a record that is not in flight (word B only with the record live),
                         or a fetch takes the generation and, with more records listed, the link
 ingress message FIFO    every fetch read
-host statistics         a counter slot that takes the stored word without the written one
 ======================= ==================================================================================
+
+The lock table's set words and the host statistics are LUT RAM, read in the
+cycle after the address is registered, so a word written as the address is
+registered is read back and no read is undefined. They carry no check.
 
 Most memories meet collisions whose data is not used. A build that counted
 every flagged read (a local change of the check module, not committed) gave
@@ -372,7 +375,8 @@ host statistics                 1                the slot took the written word
 Outside the slice the check found one collision in use, in ``smoke``: a host
 read of a counter that the sweep wrote in the same cycle. The statistics slot
 now takes the written word in that case, which is as good a base for the
-count as any stored word. The slice's own collision, the P link written
+count as any stored word, and the LUT RAM that has since replaced the block
+returns that word itself. The slice's own collision, the P link written
 through the block of the limit, class, lookup way and first row in a stage 2
 read cycle, is removed by writing columns B, C and P in the next apply cycle
 (the pipeline chapter, Reads during writes).

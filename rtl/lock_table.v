@@ -295,7 +295,7 @@ module lock_table (
     enter_vector = other_go ? {retry_slice, retry_slot} : {picked, seal_chosen[10:0]};
   end
 
-  // way blocks, set block and links, read at stages 0 and 3
+  // way blocks and links, read at stages 0 and 3
   // Every read that may meet a write of its own address is replaced by
   // forwarding, so the memories need no collision bypass.
   wire [35:0] write_word = {history_flow[1][19:9],
@@ -328,30 +328,46 @@ module lock_table (
     end
   endgenerate
 
-  (* no_rw_check *)
+  // The set words are LUT RAM, read in stage 1 from the registered set, so
+  // the write of D1 at the end of stage 0 is already seen.
+  (* ram_style = "distributed" *)
   reg [27:0] set_words [0:511];
-  (* no_rw_check *)
-  reg [12:0] links [0:5119];
 
-  reg [27:0] set_read;
-  reg [12:0] link_read;
-  reg [12:0] link_read_address;
-
-  always @(posedge clk) begin
-    set_read  <= set_words[enter_set];
-    link_read <= links[link_read_address];
-  end
-
-  always @(posedge clk) begin
+  always @(posedge clk)
     if (clearing)
       set_words[clear_set] <= 28'd0;
     else if (history_valid[1])
       set_words[history_set[1]] <= write_set;
-    if (history_next_we)
-      links[link_address(history_next_address)] <= history_next_data;
+
+  // Keep links 0 to 4095 in four block RAMs and links 4096 to 5119 (slot
+  // bits 10 to 8 at 4) in LUT RAM. The LUT RAM is read in stage 4 from the
+  // registered address, so its word comes in the cycle of the block RAM's.
+  (* no_rw_check *)
+  reg [12:0] links [0:4095];
+  (* ram_style = "distributed" *)
+  reg [12:0] upper_links [0:1023];
+
+  reg  [12:0] link_read_address;
+  reg  [12:0] lower_link_read;
+  reg  [9:0]  upper_link_address;
+  reg         upper_link_read;
+  wire [12:0] link_write_address = link_address(history_next_address);
+  wire [12:0] link_read = upper_link_read ? upper_links[upper_link_address] : lower_link_read;
+
+  always @(posedge clk) begin
+    lower_link_read    <= links[link_read_address[11:0]];
+    upper_link_address <= link_read_address[9:0];
+    upper_link_read    <= link_read_address[12];
   end
 
-  // stage 1: tags compared in pairs of bits
+  always @(posedge clk) begin
+    if (history_next_we && !link_write_address[12])
+      links[link_write_address[11:0]] <= history_next_data;
+    if (history_next_we && link_write_address[12])
+      upper_links[link_write_address[9:0]] <= history_next_data;
+  end
+
+  // stage 1: tags compared in pairs of bits, set word read
   // The block RAM output arrives late in the cycle, so only one LUT level follows it.
   reg [23:0]  s2_pairs;
   reg [99:0]  s2_way;
@@ -416,7 +432,6 @@ module lock_table (
   reg  [3:0]  r_taken_found, r_taken;
   reg         r_waiting, r_due, r_list_linked;
   reg  [12:0] r_list_head, r_list_tail, r_list_link;
-  reg         r_set_read;
 
   always @* begin
     r_held   = 1'b0;
@@ -459,10 +474,8 @@ module lock_table (
     {r_waiting, r_due, r_list_head, r_list_tail} = s4_set_word;
     r_list_linked = 1'b0;
     r_list_link   = 13'd0;
-    r_set_read    = 1'b1;
     for (j = 5; j >= 1; j = j - 1)
       if (s4_set_match[j]) begin
-        r_set_read    = 1'b0;
         r_waiting     = history_waiting[j];
         r_due         = history_due[j];
         r_list_head   = history_list_head[j];
@@ -720,10 +733,9 @@ module lock_table (
   // Carry each read that met a write of its word with its data. A way word
   // is taken at stage 3 for the link address, at stage 4 for the flow state
   // and at stage 5 for the free ways, so its use is carried on to stage 5.
-  // The set word is taken at stage 4 and a link at stage 5.
+  // A link is taken at stage 5. The set words are LUT RAM and need no check.
   reg [3:0] way_collision [1:5];
   reg [3:0] way_used_3, way_used_4;
-  reg       set_collision [1:4];
   reg       link_collision_4, link_collision_5;
   integer   stage;
 
@@ -731,12 +743,9 @@ module lock_table (
     for (w = 0; w < 4; w = w + 1)
       way_collision[1][w] <= clearing ? clear_set == enter_set :
                              history_entry_we[1] && history_way[1] == w[1:0] && history_set[1] == enter_set;
-    set_collision[1] <= clearing ? clear_set == enter_set : history_valid[1] && history_set[1] == enter_set;
     for (stage = 2; stage <= 5; stage = stage + 1)
       way_collision[stage] <= way_collision[stage - 1];
-    for (stage = 2; stage <= 4; stage = stage + 1)
-      set_collision[stage] <= set_collision[stage - 1];
-    link_collision_4 <= history_next_we && link_address(history_next_address) == link_read_address;
+    link_collision_4 <= history_next_we && link_write_address == link_read_address;
     link_collision_5 <= link_collision_4;
   end
 
@@ -763,9 +772,6 @@ module lock_table (
         .clk(clk), .rst(rst), .collision(way_collision[5][way]), .used(way_used[way]));
     end
   endgenerate
-
-  read_collision_check #(.MEMORY("set word")) set_check (
-    .clk(clk), .rst(rst), .collision(set_collision[4]), .used(s4_valid && r_set_read));
 
   // A link is taken only by a release that hands on a list of two or more
   // and by a retry that leaves one, and only where no decision knows it.
@@ -978,7 +984,7 @@ module lock_table (
         s2_pairs[6*w + 5]     <= way_read[36*w + 35] == s1_flow[19];
         s2_way[25*w +: 25]    <= way_read[36*w +: 25];
       end
-      s2_set_word <= set_read;
+      s2_set_word <= set_words[s1_set];
 
       // stage 3, with the flows and sets of D1 to D4 it will see
       s3_valid    <= s2_valid;
