@@ -45,7 +45,7 @@ lock-room:
 	mkdir -p $(LOCK_ROOM_BUILD)
 	g++ -O2 -Wall -Wextra -o $(LOCK_ROOM) scripts/lock_room.cpp
 	$(LOCK_ROOM) --check
-	@for planted in "--check --hash-b=unrotated" "--check --hash-b=reversed-low" "--active=0" "--stash=65" \
+	@for planted in "--check --hash-b=previous" "--check --hash-b=unrotated" "--check --hash-b=reversed-low" "--active=0" "--stash=65" \
 	    "--flows=zigzag" "--organisation=new" "--flows=sequential --stride=512 --active=2048"; do \
 	  echo "lock-room: planted bad input $$planted"; \
 	  if $(LOCK_ROOM) $$planted --seals=1000 > $(LOCK_ROOM_BUILD)/planted.log 2>&1; then \

@@ -44,11 +44,24 @@ uint32_t rotate_right2(uint32_t value) {
   return ((value >> 2) | (value << 7)) & 0x1FF;
 }
 
+// flow bits of each hB bit, bit 0 first
+const uint32_t HASH_B_TERMS[9] = {
+    1u << 8 | 1u << 17 | 1u << 18,
+    1u << 7 | 1u << 16 | 1u << 19,
+    1u << 6 | 1u << 14 | 1u << 17,
+    1u << 5 | 1u << 11 | 1u << 14 | 1u << 17,
+    1u << 4 | 1u << 13 | 1u << 14,
+    1u << 3 | 1u << 9 | 1u << 12 | 1u << 13,
+    1u << 2 | 1u << 11 | 1u << 15,
+    1u << 1 | 1u << 10 | 1u << 16,
+    1u << 0 | 1u << 9 | 1u << 13,
+};
+
 uint32_t hash_a(uint32_t flow) {
   return (flow & 0x1FF) ^ (flow >> 9 & 0x1FF) ^ (flow >> 18 & 3);
 }
 
-enum HashB { HASH_B_DESIGN, HASH_B_REVERSED_LOW, HASH_B_UNROTATED };
+enum HashB { HASH_B_DESIGN, HASH_B_PREVIOUS, HASH_B_REVERSED_LOW, HASH_B_UNROTATED };
 HashB hash_b_kind = HASH_B_DESIGN;
 
 uint32_t hash_b(uint32_t flow) {
@@ -58,9 +71,15 @@ uint32_t hash_b(uint32_t flow) {
     return reverse9(low);
   case HASH_B_UNROTATED:
     return reverse9(low) ^ reverse9(high) ^ top;
-  default:
+  case HASH_B_PREVIOUS:
     return reverse9(low) ^ rotate_right2(high) ^ (high >> 5) ^ top;
+  default:
+    break;
   }
+  uint32_t set = 0;
+  for (int bit = 0; bit < 9; bit++)
+    set |= (uint32_t)__builtin_parity(flow & HASH_B_TERMS[bit]) << bit;
+  return set;
 }
 
 // Rank over GF(2) of the 18 set bits of (hA, hB) as functions of the 20 flow bits
@@ -181,6 +200,7 @@ Options parse(int argc, char **argv) {
       options.release_any = true;
     } else if (name == "--hash-b") {
       if (!std::strcmp(value, "design")) hash_b_kind = HASH_B_DESIGN;
+      else if (!std::strcmp(value, "previous")) hash_b_kind = HASH_B_PREVIOUS;
       else if (!std::strcmp(value, "reversed-low")) hash_b_kind = HASH_B_REVERSED_LOW;
       else if (!std::strcmp(value, "unrotated")) hash_b_kind = HASH_B_UNROTATED;
       else fail("bad hash %s", value);
@@ -479,17 +499,17 @@ int main(int argc, char **argv) {
   int rank = hash_rank();
   std::printf("lock_room: rank of (hA, hB) over GF(2): %d of 18\n", rank);
   if (!options.present && rank != 18) fail("hB with hA lacks full rank%s");
-  // strides 1, 4 and 512 must give four flows per set, the others are shown
+  // powers of two up to 2,048 must give at most four flows per set, strides 3 and 513 are shown
   bool spread_fault = false;
-  for (uint32_t stride : {1u, 3u, 4u, 8u, 16u, 32u, 64u, 128u, 256u, 512u, 513u, 1024u}) {
+  for (uint32_t stride : {1u, 2u, 3u, 4u, 8u, 16u, 32u, 64u, 128u, 256u, 512u, 513u, 1024u, 2048u}) {
     int worst_a, worst_b;
     stride_spread(stride, worst_a, worst_b);
-    bool required = stride == 1 || stride == 4 || stride == 512;
+    bool required = (stride & (stride - 1)) == 0;
     std::printf("lock_room: first 2,048 multiples of %u: at most %d per A set, %d per B set%s\n", stride,
-                worst_a, worst_b, required ? " (must be 4)" : "");
-    if (required && (worst_a != 4 || (!options.present && worst_b != 4))) spread_fault = true;
+                worst_a, worst_b, required ? " (at most 4)" : "");
+    if (required && (worst_a > 4 || (!options.present && worst_b > 4))) spread_fault = true;
   }
-  if (spread_fault) fail("a stride of 1, 4 or 512 is not spread 4 per set%s");
+  if (spread_fault) fail("a power-of-two stride up to 2,048 puts more than 4 flows in a set%s");
   if (options.check_only) return 0;
 
   std::printf("lock_room: organization %s, stash %d, active %d, flows %s, stride %u, release %s%s, seed %llu\n",
