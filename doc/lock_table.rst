@@ -16,39 +16,46 @@ The two tables take their sets from two hashes of the flow:
 .. code-block:: text
 
    hA = flow[8:0] ^ flow[17:9] ^ {7'b0, flow[19:18]}
-   hB = rev9(flow[8:0]) ^ rotr2(flow[17:9]) ^ (flow[17:9] >> 5) ^ {7'b0, flow[19:18]}
+   hB = rev9(flow[8:0]) ^ M(flow[17:9]) ^ {7'b0, flow[19:18]}
 
 Here ``rev9`` reverses the nine bits (bit 0 and bit 8 change places) and
-``rotr2`` rotates them right by two places. Each bit of ``hB`` is the XOR of
-these flow bits:
+``M`` is a fixed XOR matrix over the nine bits of ``y = flow[17:9]``. Each
+bit of ``hB`` is the XOR of these flow bits, and the last column gives the
+bits of ``y`` that ``M`` takes into it:
 
-==== ===================
-hB   Flow bits
-==== ===================
-0    8, 11, 14, 18
-1    7, 12, 15, 19
-2    6, 13, 16
-3    5, 14, 17
-4    4, 15
-5    3, 16
-6    2, 17
-7    1, 9
-8    0, 10
-==== ===================
+==== ================== ==============
+hB   Flow bits          Bits of ``y``
+==== ================== ==============
+0    8, 17, 18          8
+1    7, 16, 19          7
+2    6, 14, 17          5, 8
+3    5, 11, 14, 17      2, 5, 8
+4    4, 13, 14          4, 5
+5    3, 9, 12, 13       0, 3, 4
+6    2, 11, 15          2, 6
+7    1, 10, 16          1, 7
+8    0, 9, 13           0, 4
+==== ================== ==============
 
 A way of either table keeps the tag ``flow[19:9]``, and the set together with
 the tag gives back the whole flow. With ``y = tag[8:0]`` and
 ``z = {7'b0, tag[10:9]}``, ``flow[8:0]`` is ``hA ^ y ^ z`` in table A and
-``rev9(hB ^ rotr2(y) ^ (y >> 5) ^ z)`` in table B. A tag that matches in the
-set that the flow's own hash names is therefore a match of the whole flow,
-and the way word is the same in both tables. The stash keeps the whole flow.
-Together the two hashes have rank 18 over the 20 flow bits, so for flows
-drawn uniformly the A set and the B set of a flow are uniform and independent,
-and exactly four flows share any pair of sets. The flows 0 to 2,047, the first
-2,048 multiples of 4 and the 2,048 multiples of 512 each put exactly four
-flows in every set of either table. The bit table, the rank and the three
-counts were computed from the formulas with a short Python script over the
-unit vectors and the listed flows, which is not part of the build.
+``rev9(hB ^ M(y) ^ z)`` in table B. A tag that matches in the set that the
+flow's own hash names is therefore a match of the whole flow, and the way word
+is the same in both tables. The stash keeps the whole flow. Together the two
+hashes have rank 18 over the 20 flow bits, so for flows drawn uniformly the A
+set and the B set of a flow are uniform and independent, and exactly four
+flows share any pair of sets. The first 2,048 multiples of every power of two
+up to 2,048 put at most four flows in any set of either table. The lock room
+program (``make lock-room``) computes the rank and these counts from the bit
+table and stops when the rank is below 18 or a count is above four.
+
+Each hash maps exactly 2^11 flows onto every set, so some groups of flows
+crowd into a few sets. The first 2,048 multiples of 513 put 1,152 flows into A
+set 0, among them the first 512, whose ``flow[8:0]`` equals ``flow[17:9]``.
+Multiples of 3 put up to 12 flows into one A set through the carries. Table B
+and the stash take part of these flows, and the rest wait in the wait lists
+below. The specification (Capacity) gives the wait rates.
 
 A seal or a retry whose flow holds no lock, and which may take one (a seal
 while its A set is open, or the retry of a wait list's head), gets a new entry in the first place that this list gives, with the free ways counted

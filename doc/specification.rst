@@ -620,26 +620,31 @@ one of three places. Table A is the table of release 2.0, 512 sets of four
 ways at set ``hA = flow[8:0] ^ flow[17:9] ^ flow[19:18]``. Table B has the
 same shape at set
 
-    ``hB = rev9(flow[8:0]) ^ rotr2(flow[17:9]) ^ (flow[17:9] >> 5) ^ flow[19:18]``
+    ``hB = rev9(flow[8:0]) ^ M(flow[17:9]) ^ flow[19:18]``
 
-where ``rev9`` reverses the nine bits and ``rotr2`` rotates them right by
-two. The stash holds 16 entries in flip-flops. A new lock takes the lowest
-free way of its A set when that set has a free way and at least as many free
-ways as its B set, otherwise the lowest free way of its B set, otherwise the
-lowest free stash entry. An entry stays where it was placed until its lock
-is freed. A seal that finds no room joins the wait list of its A set. While
-that list holds a vector the set is closed, and every seal of the set joins
-the list, whether or not room is free elsewhere. Only a freed way of a closed
-A set makes it due. The lock table chapter gives the rules.
+where ``rev9`` reverses the nine bits and ``M`` is the fixed XOR matrix that
+the lock table chapter gives bit by bit (Lock table). The stash holds 16
+entries in flip-flops. A new lock takes the lowest free way of its A set when
+that set has a free way and at least as many free ways as its B set, otherwise
+the lowest free way of its B set, otherwise the lowest free stash entry. An
+entry stays where it was placed until its lock is freed. A seal that finds no
+room joins the wait list of its A set. While that list holds a vector the set
+is closed, and every seal of the set joins the list, whether or not room is
+free elsewhere. Only a freed way of a closed A set makes it due. The lock
+table chapter gives the rules.
 
 Together ``hA`` and ``hB`` have rank 18 over GF(2) as functions of the 20
 flow bits, so for flows drawn uniformly the two sets of a flow are uniform
 and independent. ``make lock-room`` computes the rank and stops when it is
 below 18. It does so for a planted ``hB = rev9(flow[8:0]) ^ rev9(flow[17:9])
 ^ flow[19:18]``, whose rank is 11. It also checks that the first 2,048
-flows, and the first 2,048 multiples of 4 and of 512, fall exactly four to a
-set in each table. A planted ``hB = rev9(flow[8:0])`` has full rank but puts
-every multiple of 512 into set 0, and the check stops on it.
+multiples of every power of two from 1 to 2,048 put at most four flows into
+any set of either table, and stops otherwise. The multiples of 1,024 and
+2,048 wrap round the 20-bit flow number, so these two counts take 1,024 and
+512 distinct flows twice and four times. Two planted hashes of full rank
+fail this check: ``hB = rev9(flow[8:0])`` puts every multiple of 512 into
+set 0, and ``--hash-b=previous``, which mixes flow bits 2, 3 and 4 only
+with bits 17, 16 and 15, puts up to 16 multiples of 16 or 32 into one B set.
 
 Call a flow active while it has a sealed vector that holds or waits for its
 lock. The Monte Carlo program ``scripts/lock_room.cpp`` keeps ``n`` flows
@@ -651,7 +656,7 @@ the new-lock rule, and so does each next head while it finds room. A freed B
 way or stash entry serves no list. Retries take no time in the model. Each
 run seals ``n`` flows into the empty table, takes ``100 n`` steps to warm up
 and then counts 10^7 seals. The figures below come from ``make lock-room`` on
-commit 8219f47 with seed 1, which also runs 10^8 seals at 2,048 flows.
+commit 59161fb with seed 1, which also runs 10^8 seals at 2,048 flows.
 
 The table of release 2.0 serves as a check. Its previous figures took the
 active flows of a set as binomial, which holds when a waiting flow leaves as
@@ -701,48 +706,53 @@ Active flows    A sets     B sets     Both full     Both full     Stash
 =============== ========== ========== ============= ============= =========
 512             1.9e-10    8.9e-17    1.7e-26       none          9e-24
 1,024           6.7e-5     1.3e-7     8.7e-12       none in 10^8  9e-9
-2,048           0.0737     0.0160     1.18e-3       1.15e-3       2.41
+2,048           0.0737     0.0160     1.18e-3       1.16e-3       2.41
 =============== ========== ========== ============= ============= =========
 
 At 2,048 flows the model finds 7.3% of the A sets and 1.6% of the B sets
-full, and a stash of 2.35 entries on average. With a stash of 8 the estimate
-is ``2 x 1.18e-3 x 3.4e-3 = 8e-6`` waits per seal, and the model gives 741
-waits in 10^8 seals (7.4e-6), 341 with both sets and the stash full and 400
+full, and a stash of 2.37 entries on average. With a stash of 8 the estimate
+is ``2 x 1.18e-3 x 3.4e-3 = 8e-6`` waits per seal, and the model gives 863
+waits in 10^8 seals (8.6e-6), 410 with both sets and the stash full and 453
 in closed sets. With a stash of 16 the estimate is ``2 x 1.18e-3 x 6.5e-9 =
 1.5e-11``. The model's stash occupancy at 2,048 flows, as seen by each of
-10^8 seals, follows the Poisson tail:
+10^8 seals, follows the Poisson tail up to 11 entries and lies above it
+beyond:
 
 =============== ============================== ===============
 Stash entries   Seals that find this many      Poisson, mean
                 or more (model)                2.41
 =============== ============================== ===============
-8               4.0e-3                         3.4e-3
-9               1.2e-3                         8.9e-4
-10              3.1e-4                         2.1e-4
-11              5.9e-5                         4.5e-5
-12              8.1e-6                         8.8e-6
-13              1.8e-6 (175 seals)             1.6e-6
+8               4.2e-3                         3.4e-3
+9               1.1e-3                         8.9e-4
+10              2.6e-4                         2.1e-4
+11              7.1e-5                         4.5e-5
+12              2.8e-5                         8.8e-6
+13              1.3e-5                         1.6e-6
+14              5.4e-7 (54 seals)              2.7e-7
 16              none                           6.5e-9
 =============== ============================== ===============
 
-From 10 entries up, each further entry divides the count by 3.9 or more. Even
-if it only halved the count beyond 13 entries, a stash of 16 would be full for
-2.2e-7 of the seals. If every such seal also found both sets full, and the
-closed sets doubled the count, 4.4e-7 of the seals would wait, still fewer
-than one in 10^6. The seals that find both sets full are 1.15e-3 of all, and
-1.4e-3 of those that find 8 entries or more, so the full stash and the full
-sets are nearly independent and the estimate of 1.5e-11 stands. At 1,024 flows
-a seal finds both sets full with a chance of 8.7e-12, about 1e-4 times in a
-run of 10^7 seals, and none did in 10^8. A wait there needs 16 such seals
-whose entries are all held at once, so no seal waits in a run of 10^7.
+The counts at exactly 12 and 13 entries are nearly equal (1,528 and 1,263
+seals), which points to a few long stays at that level rather than frequent
+visits. From 13 to 14 entries the count falls by a factor of 24. If it only
+halved for each entry beyond 14, a stash of 16 would be full for 1.4e-7 of the
+seals. If every such seal also found both sets full, and the closed sets
+doubled the count, 2.7e-7 of the seals would wait, still fewer than one in
+10^6. This bound rests on that assumed fall beyond 14 entries, which the run
+does not reach. The seals that find both sets full are 1.16e-3 of all, and
+1.22e-3 of those that find 8 entries or more, so the full stash and the full
+sets are nearly independent. At 1,024 flows a seal finds both sets full with a
+chance of 8.7e-12, about 1e-4 times in a run of 10^7 seals, and none did in
+10^8. A wait there needs 16 such seals whose entries are all held at once, so
+no seal waits in a run of 10^7.
 
 =============== ================ ================ ================
 Active flows    Release 2.0      Stash of 8       Stash of 16
 =============== ================ ================ ================
 512             1.96%            none             none
 1,024           14.33%           none             none
-2,048           45.36%           6.5e-6 (10^7     none in 10^8,
-                                 seals), 7.4e-6   at most 13
+2,048           45.36%           1.2e-5 (10^7     none in 10^8,
+                                 seals), 8.6e-6   at most 14
                                  (10^8 seals)     entries used
 =============== ================ ================ ================
 
@@ -763,32 +773,43 @@ Stride      Release 2.0,      Stash of 16,      Release 2.0,      Stash of 16,
             random release    random release    oldest released   oldest released
 =========== ================= ================= ================= ================
 1           39.4%             none              50.0%             none
-3           34.3%             5.1e-3            67.8%             6.3e-3
+3           34.3%             1.7e-4            67.8%             4.0e-6
 4           39.4%             none              50.0%             none
-8           39.3%             7.7e-4            50.0%             none
-16          39.3%             3.6e-2            50.0%             2.9e-3
-32          39.3%             3.9e-2            50.0%             4.6e-2
-64          39.4%             6.7e-3            50.0%             9.8e-4
-513         76.6%             55.8%             95.8%             66.6%
+8           39.3%             none              50.0%             none
+16          39.3%             none              50.0%             none
+32          39.3%             none              50.0%             none
+64          39.4%             none              50.0%             none
+513         76.6%             53.0%             95.8%             71.9%
 =========== ================= ================= ================= ================
 
 Multiples of 512 are run at 512 and 1,024 flows only, because there are only
-2,048 of them, and no seal waits there. Table B mixes flow bits 2, 3 and 4
-only with bits 17, 16 and 15 (``hB[6] = flow[2] ^ flow[17]``, ``hB[5] =
-flow[3] ^ flow[16]``, ``hB[4] = flow[4] ^ flow[15]``). Multiples of 8 below
-2^17 therefore reach only half of the B sets, multiples of 16 below 2^16 a
-quarter and multiples of 32 below 2^15 an eighth, and the first 2,048
-multiples of 8, 16, 32, 64 and 1,024 put up to 8, 16, 16, 8 and 8 flows into
-one B set. A flow of such a set then has one useful choice, and table A alone
-is as full as the table of release 2.0. Multiples of 3 put up to 12 flows into
-one set of either table, because of the carries. The first 512 multiples of
-513 have ``flow[8:0] = flow[17:9]``, so all of them fall into A set 0, and the
-first 2,048 fill only 18 A sets. Table B takes them, but the first seal that
-finds its B set and the stash full closes an A set that hundreds of active
-flows share. The target is therefore met for flows numbered at random and for
-flows numbered in sequence or by strides of 4 or 512, and missed at 2,048
-active flows for the other strides above, and at every size for stride 513.
-This is a known limit.
+2,048 of them, and no seal waits there. With the stash of 8, strides 1, 4, 8,
+16, 32 and 64 give no wait at 2,048 flows either, and stride 3 gives 2.9e-3
+(random release) and 4.9e-4 (oldest released) waits per seal.
+
+Two of these flow sets defeat the hashes. Both hashes are linear over GF(2),
+so each of them maps exactly 2^11 flows onto every set value, and a flow set
+that falls mostly onto one such class of flows crowds into one set. The
+multiples of 513 do this for ``hA``: the first 512 have ``flow[8:0] =
+flow[17:9]`` and so ``hA = 0``, and of the first 2,048 multiples, 1,152 fall
+into A set 0 and the rest into 17 other A sets. Table B spreads them (at most
+7 per B set), but the four ways of A set 0 and the stash soon fill, and the
+first seal that finds no place closes A set 0. Every later seal of that set
+then joins its wait list, even when its B set has room, and the longest list
+reaches 1,149 vectors at 2,048 flows. Multiples of 3 are not linear in the
+flow bits because of the carries, and their first 2,048 put up to 12 flows
+into one A set and up to 10 into one B set. The stash of 16 catches most of
+the flows whose two sets are both full, and it was full in these runs.
+
+Seals of these flow sets fall back to the wait lists of their A sets. None is
+dropped, and the wait keeps the bound of the lock table chapter (Wait bound),
+which grows with the seal's place in the list. The target is met for flows
+numbered at random and for flows numbered in sequence or by the strides 4, 8,
+16, 32, 64 and 512. It is missed at 2,048 active flows for stride 3 (1.7e-4
+waits per seal with random release, 4.0e-6 with the oldest released), and at
+every size for stride 513 (4.3%, 32.6% and 53.0% with random release at 512,
+1,024 and 2,048 flows, 6.2%, 34.5% and 71.9% with the oldest released). This
+is a known limit. Counter ``stat_increment[0]`` shows it in operation.
 
 Block RAM
 ~~~~~~~~~
