@@ -816,7 +816,7 @@ flow's last sealed vector, and the flows that hold a lock, from a decision
 that gives it to the release. It prints the time average and the least
 number of both over the window, and how many seals found their flow's lock
 held or awaited and how many found it free. The run fails when 1,800 or more
-flows are active for no more than half of the window, when every outstanding
+flows hold a lock for no more than half of the window, when every outstanding
 record is in use in some cycle of the window (a grant then waits for a
 record, which the latency classes do not see), when a drop counter of an
 ingress FIFO, a bank or a slice counts an event, and when more seals joined a

@@ -424,6 +424,7 @@ class LockActivity {
     double share_at_threshold = 0;
     double holding_mean = 0;
     uint64_t holding_least = 0;
+    double holding_share_at_threshold = 0;
     uint64_t records_peak = 0;
   };
 
@@ -443,6 +444,11 @@ class LockActivity {
       if (entry.first >= threshold)
         above += entry.second;
     result.share_at_threshold = double(above) / cycles;
+    uint64_t holding_above = 0;
+    for (const auto& entry : state.holding_cycles)
+      if (entry.first >= threshold)
+        holding_above += entry.second;
+    result.holding_share_at_threshold = double(holding_above) / cycles;
     return result;
   }
 
@@ -476,6 +482,7 @@ class LockActivity {
     uint64_t holding_least = UINT64_MAX;
     uint64_t records_peak = 0;
     std::map<uint64_t, uint64_t> active_cycles;
+    std::map<uint64_t, uint64_t> holding_cycles;
 
     bool complete() const {
       return seal_valid.valid() && seal_retry.valid() && seal_flow.valid() && seal_slot.valid() &&
@@ -536,6 +543,7 @@ class LockActivity {
       active_least = std::min(active_least, active);
       holding_least = std::min(holding_least, held);
       ++active_cycles[active];
+      ++holding_cycles[held];
       uint64_t records = 0;
       for (unsigned dest = 0; dest < 16; ++dest)
         records += outstanding.field(12 * dest, 12);
@@ -613,13 +621,14 @@ static void full_rate_atomic(Bench& bench) {
          "least %llu, at least %llu for %.1f%% of the time\n", double(kFullLength) / kUs,
          (unsigned long long)activity.window_cycles(), figures.active_mean, (unsigned long long)figures.active_least,
          (unsigned long long)kActiveFlowTarget, 100 * figures.share_at_threshold);
-  printf("    atomic flows holding a lock (a decision given): time average %.1f, least %llu\n", figures.holding_mean,
-         (unsigned long long)figures.holding_least);
+  printf("    atomic flows holding a lock (a decision given): time average %.1f, least %llu, at least %llu for %.1f%% "
+         "of the time\n", figures.holding_mean, (unsigned long long)figures.holding_least,
+         (unsigned long long)kActiveFlowTarget, 100 * figures.holding_share_at_threshold);
   printf("    outstanding records at most %llu of 2048 in the window\n", (unsigned long long)figures.records_peak);
-  if (activity.window_cycles() == 0 || figures.share_at_threshold <= 0.5)
-    bench.report().fail(bench.now(), format("at least %llu atomic flows held or awaited a lock for only %.1f%% of the "
-                                            "window", (unsigned long long)kActiveFlowTarget,
-                                            100 * figures.share_at_threshold));
+  if (activity.window_cycles() == 0 || figures.holding_share_at_threshold <= 0.5)
+    bench.report().fail(bench.now(), format("at least %llu atomic flows held a lock for only %.1f%% of the window",
+                                            (unsigned long long)kActiveFlowTarget,
+                                            100 * figures.holding_share_at_threshold));
 
   // a grant that waits for a free record is a credit wait that the latency classes do not see
   if (figures.records_peak >= 2048)
