@@ -4,6 +4,10 @@ LOCK_BUILD := build/lock
 LOCK_RTL   ?= rtl/lock_table.v rtl/lock_buffer.v rtl/dispatch_fifo.v rtl/lib/read_collision_check.v
 LOCK_SEEDS ?= 1 2 3
 
+# The testbench checks tables A and B and the stash unless told +one_table,
+# the organization of rtl/lock_table.v and of the planted copy below.
+LOCK_ORGANIZATION ?= +one_table
+
 .PHONY: lock-test lock-starve-planted
 
 # random seals and releases against a reference, on each seed
@@ -12,7 +16,7 @@ lock-test:
 	iverilog -g2012 -o $(LOCK_BUILD)/lock_table.vvp sim/lock/lock_table_tb.v $(LOCK_RTL)
 	@for seed in $(LOCK_SEEDS); do \
 	  echo "lock-test: seed $$seed"; \
-	  vvp -n $(LOCK_BUILD)/lock_table.vvp +seed=$$seed | tee $(LOCK_BUILD)/seed$$seed.log; \
+	  vvp -n $(LOCK_BUILD)/lock_table.vvp +seed=$$seed $(LOCK_ORGANIZATION) | tee $(LOCK_BUILD)/seed$$seed.log; \
 	  grep -q "lock_table_tb: PASS" $(LOCK_BUILD)/seed$$seed.log || { echo "lock-test: FAIL on seed $$seed"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory lock-starve-planted
@@ -26,7 +30,7 @@ lock-starve-planted:
 	iverilog -g2012 -o $(LOCK_BUILD)/planted/lock_table.vvp sim/lock/lock_table_tb.v \
 	  $(LOCK_BUILD)/planted/lock_table.v $(filter-out rtl/lock_table.v,$(LOCK_RTL))
 	@echo "lock-starve-planted: seed 1 with holders parking in closed sets"
-	vvp -n $(LOCK_BUILD)/planted/lock_table.vvp +seed=1 +closed_park +starve_only > $(LOCK_BUILD)/planted/seed1.log 2>&1 || true
+	vvp -n $(LOCK_BUILD)/planted/lock_table.vvp +seed=1 $(LOCK_ORGANIZATION) +closed_park +starve_only > $(LOCK_BUILD)/planted/seed1.log 2>&1 || true
 	@grep -m 3 "starv\|beyond its wait bound\|FAIL" $(LOCK_BUILD)/planted/seed1.log || true
 	@grep -q "ERROR: starved\|beyond its wait bound" $(LOCK_BUILD)/planted/seed1.log || \
 	  { echo "lock-starve-planted: FAIL, the unbounded wait was not caught"; exit 1; }

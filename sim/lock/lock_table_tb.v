@@ -42,57 +42,146 @@ module lock_table_tb;
     .stat_increment (stat_increment)
   );
 
-  // Flows 0 to 5 share set 5 and flows 6 to 11 set 9, so both sets fill and
-  // wait at once. Flows 12 to 15 have sets of their own. Flows from 16 on
-  // come in groups of six per set, sets 100 to 179, for the rounds that
-  // make 80 sets due at once. The five flows from 496 on share set 300 for
-  // the starvation phase. The tag of every flow is its index.
-  localparam FLOWS      = 501;
-  localparam STARVE     = 496;
-  localparam STARVE_SET = 300;
+  // A flow is found by search from its set in table A and its set in table
+  // B, and each such pair of sets holds exactly four flows. A background of
+  // held locks fills A sets 400 and 402 to 404 and B sets 400, 402 and 403
+  // where a phase needs them full. In the random phases it also holds B sets
+  // 20 and 21, two ways of B sets 22 and 23 and ten stash entries. Flows 0
+  // to 7 share A set 5 and B sets 20 and 21, so they take A ways or the
+  // stash. Flows 8 to 15 share A set 9 and B sets 22 and 23. Flows 16 to 19
+  // share A set 402 and B set 402, so they take only the stash. Flows from
+  // 20 on come in groups of six per A set, sets 100 to 179, for the rounds
+  // that make 80 sets due at once. Four of each group have the full B set
+  // 400 and take the A ways, and the other two, of B sets 402 and 403, take
+  // the stash or wait. The five flows from 500 on share A set 300 for the
+  // starvation phase. The directed phases add further flows.
+  localparam FLOWS        = 2048;
+  localparam STARVE       = 500;
+  localparam STARVE_SET   = 300;
   localparam STARVE_LIMIT = 20000;
-  localparam RANDOM     = 16;
-  localparam GROUPS     = 80;
-  localparam VECTORS    = 128;
-  localparam LONG_HOLD  = 2000;
+  localparam POOL         = 16;
+  localparam RANDOM       = 20;
+  localparam GROUPS       = 80;
+  localparam VECTORS      = 160;
+  localparam LISTED       = 256;
+  localparam LONG_HOLD    = 2000;
+  localparam STASH        = 16;
+  localparam SETTLE       = 16;
+  localparam [8:0] FULL_A = 9'd400, HELPER_A = 9'd401;
+  localparam [8:0] FULL_B = 9'd400, HELPER_B = 9'd401;
+
   reg [19:0] flow_id [0:FLOWS-1];
+  reg [11:0] flow_lookup [0:1048575];
+  integer    flow_count = 0;
   integer    index;
+
+  // With +one_table the reference has table A alone, without table B and
+  // the stash.
+  reg        two_tables = 1'b1;
 
   function [8:0] set_of;
     input [19:0] flow;
     set_of = flow[8:0] ^ flow[17:9] ^ {7'd0, flow[19:18]};
   endfunction
 
-  function [19:0] flow_in_set;
-    input [8:0]  set;
-    input [10:0] tag;
-    flow_in_set = {tag, set ^ tag[8:0] ^ {7'd0, tag[10:9]}};
+  function [8:0] set_b_of;
+    input [19:0] flow;
+    reg   [8:0]  low, high, reversed;
+    integer      bit_index;
+    begin
+      low  = flow[8:0];
+      high = flow[17:9];
+      for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1)
+        reversed[bit_index] = low[8 - bit_index];
+      set_b_of = reversed ^ {high[1:0], high[8:2]} ^ (high >> 5) ^ {7'd0, flow[19:18]};
+    end
+  endfunction
+
+  // the n-th of the four flows with A set a and B set b, by search over the tags
+  function [19:0] flow_of_pair;
+    input [8:0]  a;
+    input [8:0]  b;
+    input integer n;
+    integer       tag, found;
+    reg   [19:0]  candidate;
+    begin
+      found = 0;
+      flow_of_pair = 20'd0;
+      for (tag = 0; tag < 2048; tag = tag + 1) begin
+        candidate = {tag[10:0], a ^ tag[8:0] ^ {7'd0, tag[10:9]}};
+        if (set_b_of(candidate) == b) begin
+          if (found == n)
+            flow_of_pair = candidate;
+          found = found + 1;
+        end
+      end
+      if (found != 4)
+        $display("ERROR: A set %0d and B set %0d hold %0d flows, not 4", a, b, found);
+    end
+  endfunction
+
+  function known_flow;
+    input [19:0] flow;
+    known_flow = ^flow_lookup[flow] !== 1'bx && flow_id[flow_lookup[flow]] == flow;
+  endfunction
+
+  // index of a flow of a pair of sets, added to the table when new
+  function integer pair_flow;
+    input [8:0]  a;
+    input [8:0]  b;
+    input integer n;
+    reg   [19:0] flow;
+    begin
+      flow = flow_of_pair(a, b, n);
+      if (known_flow(flow))
+        pair_flow = flow_lookup[flow];
+      else begin
+        pair_flow = flow_count;
+        flow_id[flow_count] = flow;
+        flow_lookup[flow] = flow_count;
+        flow_count = flow_count + 1;
+      end
+    end
   endfunction
 
   function [10:0] slot_of;
     input integer k;
-    slot_of = 11'd10 * k[10:0] + k[10:0] % 11'd10;
+    slot_of = 11'd8 * k[10:0] + k[10:0] % 11'd8;
   endfunction
 
+  integer added, member;
+
   initial begin
-    for (index = 0; index < 6; index = index + 1)
-      flow_id[index] = flow_in_set(9'd5, index[10:0]);
-    for (index = 6; index < 12; index = index + 1)
-      flow_id[index] = flow_in_set(9'd9, index[10:0]);
-    for (index = 12; index < RANDOM; index = index + 1)
-      flow_id[index] = flow_in_set(9'd20 + index[8:0], index[10:0]);
-    for (index = RANDOM; index < FLOWS; index = index + 1)
-      flow_id[index] = flow_in_set(9'd100 + (index[8:0] - RANDOM) / 6, index[10:0]);
-    for (index = STARVE; index < FLOWS; index = index + 1)
-      flow_id[index] = flow_in_set(STARVE_SET, index[10:0]);
+    for (index = 0; index < 4; index = index + 1) begin
+      added = pair_flow(9'd5, 9'd20, index);
+      added = pair_flow(9'd5, 9'd21, index);
+    end
+    for (index = 0; index < 4; index = index + 1) begin
+      added = pair_flow(9'd9, 9'd22, index);
+      added = pair_flow(9'd9, 9'd23, index);
+    end
+    for (index = 0; index < 4; index = index + 1)
+      added = pair_flow(FULL_A + 9'd2, FULL_B + 9'd2, index);
+    for (index = 0; index < GROUPS; index = index + 1) begin
+      for (member = 0; member < 4; member = member + 1)
+        added = pair_flow(9'd100 + index[8:0], FULL_B, member);
+      added = pair_flow(9'd100 + index[8:0], FULL_B + 9'd2, 0);
+      added = pair_flow(9'd100 + index[8:0], FULL_B + 9'd3, 0);
+    end
+    for (index = 0; index < 4; index = index + 1)
+      added = pair_flow(STARVE_SET, FULL_B, index);
+    added = pair_flow(STARVE_SET, FULL_B + 9'd2, 0);
   end
 
-  // vectors: global index slice * VECTORS + k, slot 10 k + k mod 10
+  // vectors: global index slice * VECTORS + k, slot 8 k + k mod 8
   localparam IDLE = 2'd0, SEALED = 2'd1, HOLDING = 2'd2;
   localparam [1:0] KIND_SEAL = 2'd0, KIND_RETRY = 2'd1, KIND_RELEASE = 2'd2, KIND_WAKE = 2'd3;
+  localparam NOWHERE = 0, IN_A = 1, IN_B = 2, IN_STASH = 3;
   reg [1:0]  vector_state [0:4*VECTORS-1];
   integer    vector_flow  [0:4*VECTORS-1];
   integer    hold_until   [0:4*VECTORS-1];
+  reg        pinned       [0:4*VECTORS-1];
+  reg        claimed      [0:4*VECTORS-1];
   integer    retry_vector = -1;
   integer    retry_at;
   reg        waited       [0:4*VECTORS-1];
@@ -100,19 +189,24 @@ module lock_table_tb;
 
   function integer vector_index;
     input [12:0] vector;
-    vector_index = VECTORS * vector[12:11] + vector[10:0] / 10;
+    vector_index = VECTORS * vector[12:11] + vector[10:0] / 8;
   endfunction
 
   function [12:0] vector_name;
     input integer v;
-    vector_name = {v[8:7], slot_of(v % VECTORS)};
+    reg   [1:0]   slice;
+    begin
+      slice = v / VECTORS;
+      vector_name = {slice, slot_of(v % VECTORS)};
+    end
   endfunction
 
-  // reference: holder and parked list of each flow, ways and wait list of
-  // each set, the due queue and the token, all applied in the order in
-  // which requests enter stage 0
+  // reference: holder, place and parked list of each flow, ways and wait
+  // list of each A set, ways of each B set, the stash, the due queue and the
+  // token, all applied in the order in which requests enter stage 0
   reg        holder_valid [0:FLOWS-1];
   integer    holder       [0:FLOWS-1];
+  integer    holder_place [0:FLOWS-1];
   integer    parked_head  [0:FLOWS-1];
   integer    parked_tail  [0:FLOWS-1];
   integer    parked_count [0:FLOWS-1];
@@ -126,6 +220,8 @@ module lock_table_tb;
   reg        starve_only = 1'b0;
   reg        marked       [0:FLOWS-1];
   integer    ways_used    [0:511];
+  integer    ways_b_used  [0:511];
+  integer    stash_used = 0, stash_most = 0;
   integer    wait_head    [0:511];
   integer    wait_tail    [0:511];
   integer    wait_count   [0:511];
@@ -145,6 +241,8 @@ module lock_table_tb;
   integer errors = 0;
   integer seals = 0, releases = 0, waits = 0, handovers = 0, retries = 0, wakes = 0, unheld = 0;
   integer closed_parks = 0, longest_wait = 0, stays = 0, fewest_passes_left = 1 << 30;
+  integer takes [0:3];
+  integer stat_waits = 0, stat_unheld = 0;
   integer seal_credits [0:3];
   integer release_credits;
   integer done_owed [0:3];
@@ -162,8 +260,8 @@ module lock_table_tb;
   reg [19:0] release_queue [0:1023];
   integer    release_write = 0, release_read = 0;
 
-  // directed seals of the due rounds, one list per slice
-  integer    directed_vector [0:3][0:127];
+  // directed seals, one list per slice
+  integer    directed_vector [0:3][0:LISTED-1];
   integer    directed_count  [0:3];
   integer    directed_next   [0:3];
 
@@ -236,17 +334,57 @@ module lock_table_tb;
     end
   endtask
 
-  task take_way;
+  // place of a new lock: the A set unless the B set has more free ways, then
+  // the lowest free stash entry, else nowhere
+  function integer place_for;
+    input integer flow;
+    integer free_a, free_b;
+    begin
+      free_a = 4 - ways_used[set_of(flow_id[flow])];
+      free_b = two_tables ? 4 - ways_b_used[set_b_of(flow_id[flow])] : 0;
+      if (free_a > 0 && free_a >= free_b)
+        place_for = IN_A;
+      else if (free_b > 0)
+        place_for = IN_B;
+      else if (two_tables && stash_used < STASH)
+        place_for = IN_STASH;
+      else
+        place_for = NOWHERE;
+    end
+  endfunction
+
+  task take_lock;
     input integer flow;
     input integer vector;
     input         mark;
+    input integer place;
     begin
       spend_passes(set_of(flow_id[flow]), vector);
       holder_valid[flow] = 1'b1;
       holder[flow] = vector;
+      holder_place[flow] = place;
       marked[flow] = mark;
-      ways_used[set_of(flow_id[flow])] = ways_used[set_of(flow_id[flow])] + 1;
+      takes[place] = takes[place] + 1;
+      case (place)
+        IN_A:    ways_used[set_of(flow_id[flow])] = ways_used[set_of(flow_id[flow])] + 1;
+        IN_B:    ways_b_used[set_b_of(flow_id[flow])] = ways_b_used[set_b_of(flow_id[flow])] + 1;
+        default: stash_used = stash_used + 1;
+      endcase
+      if (stash_used > stash_most)
+        stash_most = stash_used;
       expect_done(vector, 1'b0, 1'b0);
+    end
+  endtask
+
+  task free_lock;
+    input integer flow;
+    begin
+      holder_valid[flow] = 1'b0;
+      case (holder_place[flow])
+        IN_A:    ways_used[set_of(flow_id[flow])] = ways_used[set_of(flow_id[flow])] - 1;
+        IN_B:    ways_b_used[set_b_of(flow_id[flow])] = ways_b_used[set_b_of(flow_id[flow])] - 1;
+        default: stash_used = stash_used - 1;
+      endcase
     end
   endtask
 
@@ -257,7 +395,7 @@ module lock_table_tb;
       waits = waits + 1;
       waited[vector] = 1'b1;
       passes_left[vector] = wait_count[which];
-      for (rm = 0; rm < FLOWS; rm = rm + 1)
+      for (rm = 0; rm < flow_count; rm = rm + 1)
         if (set_of(flow_id[rm]) == which)
           passes_left[vector] = passes_left[vector] + parked_count[rm];
       if (wait_count[which] == 0)
@@ -270,13 +408,17 @@ module lock_table_tb;
   endtask
 
   // apply each request to the reference as it enters stage 0
+  integer place;
+
   always @(posedge clk)
     if (!rst && dut.enter_valid) begin
       rset = dut.enter_set;
-      rf = dut.enter_flow[19:9];
       rv = vector_index(dut.enter_vector);
-      if (dut.enter_kind != KIND_WAKE && (rf >= FLOWS || flow_id[rf] != dut.enter_flow)) begin
-        $display("ERROR: cycle %0d: unknown flow %05h entered", cycle, dut.enter_flow);
+      rf = -1;
+      if (known_flow(dut.enter_flow))
+        rf = flow_lookup[dut.enter_flow];
+      if (dut.enter_kind != KIND_WAKE && (rf < 0 || rset != set_of(dut.enter_flow))) begin
+        $display("ERROR: cycle %0d: unknown flow %05h or set %0d entered", cycle, dut.enter_flow, rset);
         errors = errors + 1;
       end else case (dut.enter_kind)
         KIND_SEAL: begin
@@ -287,10 +429,13 @@ module lock_table_tb;
             if (wait_count[rset] != 0)
               closed_parks = closed_parks + 1;
             park(rf, rv);
-          end else if (ways_used[rset] == 4)
-            join_list(rset, rv);
-          else
-            take_way(rf, rv, 1'b0);
+          end else begin
+            place = place_for(rf);
+            if (place == NOWHERE)
+              join_list(rset, rv);
+            else
+              take_lock(rf, rv, 1'b0, place);
+          end
         end
         KIND_RETRY: begin
           retries = retries + 1;
@@ -299,16 +444,17 @@ module lock_table_tb;
             errors = errors + 1;
           end
           token_valid = 1'b0;
-          if (holder_valid[rf] || ways_used[rset] < 4) begin
+          place = holder_valid[rf] ? NOWHERE : place_for(rf);
+          if (holder_valid[rf] || place != NOWHERE) begin
             if (holder_valid[rf]) begin
               closed_parks = closed_parks + 1;
               park(rf, rv);
             end else
-              take_way(rf, rv, 1'b1);
+              take_lock(rf, rv, 1'b1, place);
             wait_count[rset] = wait_count[rset] - 1;
             wait_head[rset] = next_vector[rv];
             if (wait_count[rset] == 0) begin
-              for (rm = 0; rm < FLOWS; rm = rm + 1)
+              for (rm = 0; rm < flow_count; rm = rm + 1)
                 if (set_of(flow_id[rm]) == rset)
                   marked[rm] = 1'b0;
             end else if (!due[rset])
@@ -321,10 +467,11 @@ module lock_table_tb;
           if (!holder_valid[rf])
             unheld = unheld + 1;
           else if (parked_count[rf] == 0) begin
-            holder_valid[rf] = 1'b0;
-            ways_used[rset] = ways_used[rset] - 1;
-            if (wait_count[rset] != 0 && !due[rset] && !(token_valid && token_set == rset))
+            // only a freed A way makes its closed set due
+            if (holder_place[rf] == IN_A && wait_count[rset] != 0 && !due[rset] &&
+                !(token_valid && token_set == rset))
               make_due(rset);
+            free_lock(rf);
           end else begin
             spend_passes(rset, parked_head[rf]);
             holder[rf] = parked_head[rf];
@@ -350,6 +497,13 @@ module lock_table_tb;
           end
         end
       endcase
+    end
+
+  // count the statistics pulses
+  always @(posedge clk)
+    if (!rst) begin
+      stat_waits  = stat_waits + stat_increment[0];
+      stat_unheld = stat_unheld + stat_increment[1];
     end
 
   // compare each decision with the reference, and act on it as a slice would
@@ -389,12 +543,14 @@ module lock_table_tb;
                 sn = VECTORS * sv + starve_next[sv];
                 starve_next[sv] = starve_next[sv] == 119 ? 100 : starve_next[sv] + 1;
                 vector_flow[sn] = vector_flow[dv];
-                directed_vector[sv][directed_count[sv] % 128] = sn;
+                pinned[sn] = 1'b1;
+                claimed[sn] = 1'b1;
+                directed_vector[sv][directed_count[sv] % LISTED] = sn;
                 directed_count[sv] = directed_count[sv] + 1;
                 hold_until[dv] = cycle + 40;
-              end else if (directed)
+              end else if (directed && pinned[dv])
                 hold_until[dv] = 32'h7FFF_FFFF;
-              else if (vector_flow[dv] == 0 || vector_flow[dv] == 6)
+              else if (vector_flow[dv] == 0 || vector_flow[dv] == POOL / 2)
                 hold_until[dv] = cycle + (($random(seed) & 3) == 0 ? LONG_HOLD : 0) + ($random(seed) & 15);
               else
                 hold_until[dv] = cycle + ($random(seed) & 15);
@@ -443,6 +599,7 @@ module lock_table_tb;
           release_queue[release_write % 1024] = flow_id[vector_flow[gv]];
           release_write = release_write + 1;
           vector_state[gv] = IDLE;
+          pinned[gv] = 1'b0;
         end
       release_valid <= 1'b0;
       if (release_read != release_write && release_credits > 0) begin
@@ -469,7 +626,7 @@ module lock_table_tb;
         if (retrying)
           candidate = -1;
         else if (directed && directed_next[gs] < directed_count[gs] && seal_credits[gs] > 0) begin
-          candidate = directed_vector[gs][directed_next[gs] % 128];
+          candidate = directed_vector[gs][directed_next[gs] % LISTED];
           directed_next[gs] = directed_next[gs] + 1;
           if (vector_state[candidate] != IDLE) begin
             $display("ERROR: cycle %0d: directed vector %0d is not idle", cycle, candidate);
@@ -478,15 +635,16 @@ module lock_table_tb;
           end
         end else if (generating && sealing[gs] && seal_credits[gs] > 0 && (sealing != 4'hF || ($random(seed) & 1))) begin
           gk = ($random(seed) & 32'h7FFF_FFFF) % VECTORS;
-          if (vector_state[VECTORS * gs + gk] == IDLE) begin
+          if (vector_state[VECTORS * gs + gk] == IDLE && !claimed[VECTORS * gs + gk]) begin
             candidate = VECTORS * gs + gk;
-            vector_flow[candidate] = ($random(seed) & 1) ? 12 + ($random(seed) & 3) :
-                                     ($random(seed) & 32'h7FFF_FFFF) % 12;
+            vector_flow[candidate] = ($random(seed) & 1) ? POOL + ($random(seed) & 3) :
+                                     ($random(seed) & 32'h7FFF_FFFF) % POOL;
           end
         end
         if (candidate >= 0) begin
           gv = candidate;
           vector_state[gv] = SEALED;
+          claimed[gv] = 1'b0;
           waited[gv] = 1'b0;
           sealed_at[gv] = cycle;
           seal_credits[gs] = seal_credits[gs] - 1;
@@ -553,59 +711,374 @@ module lock_table_tb;
                    phase);
           errors = errors + 1;
         end
-      for (f = 0; f < FLOWS; f = f + 1)
+      for (f = 0; f < flow_count; f = f + 1)
         if (holder_valid[f] || parked_count[f] != 0) begin
           $display("ERROR: flow %0d still holds the lock in the reference after %0s", f, phase);
           errors = errors + 1;
         end
       for (set = 0; set < 512; set = set + 1)
-        if (wait_count[set] != 0 || ways_used[set] != 0) begin
+        if (wait_count[set] != 0 || ways_used[set] != 0 || ways_b_used[set] != 0) begin
           $display("ERROR: set %0d still closed or used after %0s", set, phase);
           errors = errors + 1;
         end
+      if (stash_used != 0) begin
+        $display("ERROR: %0d stash entries still used after %0s", stash_used, phase);
+        errors = errors + 1;
+      end
       if (token_valid || due_read != due_write || dut.token_valid || dut.due_head_valid) begin
         $display("ERROR: token or due queue not empty after %0s", phase);
+        errors = errors + 1;
+      end
+      if (stat_waits != waits || stat_unheld != unheld) begin
+        $display("ERROR: %0d wait and %0d unheld release counts after %0s, the reference has %0d and %0d", stat_waits,
+                 stat_unheld, phase, waits, unheld);
         errors = errors + 1;
       end
     end
   endtask
 
+  // clear the reference and the slices, as after a core reset
+  task clear_reference;
+    begin
+      retry_vector = -1;
+      release_credits = 4;
+      release_read = release_write;
+      for (s = 0; s < 4; s = s + 1) begin
+        seal_credits[s] = 4;
+        done_owed[s] = 0;
+        expected_read[s] = expected_write[s];
+        directed_next[s] = directed_count[s];
+      end
+      for (v = 0; v < 4 * VECTORS; v = v + 1) begin
+        vector_state[v] = IDLE;
+        waited[v] = 1'b0;
+        pinned[v] = 1'b0;
+        claimed[v] = 1'b0;
+      end
+      for (f = 0; f < FLOWS; f = f + 1) begin
+        holder_valid[f] = 1'b0;
+        marked[f] = 1'b0;
+        parked_count[f] = 0;
+      end
+      for (set = 0; set < 512; set = set + 1) begin
+        ways_used[set] = 0;
+        ways_b_used[set] = 0;
+        wait_count[set] = 0;
+        due[set] = 1'b0;
+      end
+      stash_used = 0;
+      due_read = due_write;
+      token_valid = 1'b0;
+      stat_waits = waits;
+      stat_unheld = unheld;
+    end
+  endtask
+
+  // Queue a seal of a flow on the next slice and let it be decided before
+  // the next one, so that seals enter stage 0 in the order given. The
+  // vector holds its lock until it is released here.
+  integer seal_next_slice = 0;
+  integer settle_cycles = SETTLE;
+  integer last_vector;
+
+  task seal_in_order;
+    input integer flow;
+    integer slice, position;
+    begin
+      slice = seal_next_slice;
+      seal_next_slice = (seal_next_slice + 1) % 4;
+      last_vector = -1;
+      for (position = VECTORS - 1; position >= 0; position = position - 1)
+        if (last_vector < 0 && vector_state[VECTORS * slice + position] == IDLE &&
+            !claimed[VECTORS * slice + position])
+          last_vector = VECTORS * slice + position;
+      if (last_vector < 0) begin
+        $display("ERROR: cycle %0d: slice %0d has no idle vector", cycle, slice);
+        errors = errors + 1;
+      end else begin
+        vector_flow[last_vector] = flow;
+        pinned[last_vector] = 1'b1;
+        claimed[last_vector] = 1'b1;
+        directed_vector[slice][directed_count[slice] % LISTED] = last_vector;
+        directed_count[slice] = directed_count[slice] + 1;
+      end
+      repeat (settle_cycles) @(posedge clk);
+      settle_cycles = SETTLE;
+    end
+  endtask
+
+  function integer holding_vector;
+    input integer flow;
+    integer x;
+    begin
+      holding_vector = -1;
+      for (x = 0; x < 4 * VECTORS; x = x + 1)
+        if (vector_state[x] == HOLDING && vector_flow[x] == flow)
+          holding_vector = x;
+    end
+  endfunction
+
+  // release the lock of a flow and let the release be decided
+  task release_lock;
+    input integer flow;
+    integer x;
+    begin
+      x = holding_vector(flow);
+      if (x < 0) begin
+        if (two_tables) begin
+          $display("ERROR: cycle %0d: flow %05h holds no lock to release", cycle, flow_id[flow]);
+          errors = errors + 1;
+        end
+      end else
+        hold_until[x] = cycle;
+      repeat (SETTLE + 16) @(posedge clk);
+    end
+  endtask
+
+  function [8*7-1:0] place_name;
+    input integer where;
+    place_name = where == IN_A ? "table A" : where == IN_B ? "table B" : where == IN_STASH ? "stash" : "nowhere";
+  endfunction
+
+  // check that a vector holds its lock, and where the reference put it
+  task expect_held;
+    input integer     vector;
+    input integer     where;
+    input             at_once;
+    input [8*64-1:0]  what;
+    begin
+      if (two_tables && vector >= 0 && (vector_state[vector] != HOLDING || at_once && waited[vector] ||
+                                        !holder_valid[vector_flow[vector]] ||
+                                        holder_place[vector_flow[vector]] != where)) begin
+        $display("ERROR: cycle %0d: %0s, flow %05h, does not hold its lock in the %0s (state %0d, waited %0d, place %0s)",
+                 cycle, what, flow_id[vector_flow[vector]], place_name(where), vector_state[vector], waited[vector],
+                 place_name(holder_valid[vector_flow[vector]] ? holder_place[vector_flow[vector]] : NOWHERE));
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task expect_lock;
+    input integer     vector;
+    input integer     where;
+    input [8*64-1:0]  what;
+    expect_held(vector, where, 1'b1, what);
+  endtask
+
+  task expect_wait;
+    input integer     vector;
+    input [8*64-1:0]  what;
+    begin
+      if (two_tables && vector >= 0 && (vector_state[vector] != SEALED || !waited[vector])) begin
+        $display("ERROR: cycle %0d: %0s, flow %05h, does not wait (state %0d)", cycle, what,
+                 flow_id[vector_flow[vector]], vector_state[vector]);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  task expect_count;
+    input integer     found;
+    input integer     wanted;
+    input [8*64-1:0]  what;
+    begin
+      if (two_tables && found != wanted) begin
+        $display("ERROR: cycle %0d: %0s is %0d, expected %0d", cycle, what, found, wanted);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // Fill A set 400 and B set 400, leaving A set 401 and B set 401 half full.
+  // A new lock goes to its B set only while its A set is fuller, so the last
+  // way of a B set needs a full A set and the last way of an A set a B set
+  // with three ways used. These twelve seals are the shortest such order.
+  integer fill_member;
+
+  task fill_tables;
+    begin
+      for (fill_member = 0; fill_member < 3; fill_member = fill_member + 1)
+        seal_in_order(pair_flow(FULL_A, HELPER_B, fill_member));
+      for (fill_member = 0; fill_member < 4; fill_member = fill_member + 1)
+        seal_in_order(pair_flow(HELPER_A, FULL_B, fill_member));
+      seal_in_order(pair_flow(HELPER_A, HELPER_B, 0));
+      seal_in_order(pair_flow(FULL_A, HELPER_B, 3));
+      for (fill_member = 0; fill_member < 3; fill_member = fill_member + 1)
+        seal_in_order(pair_flow(FULL_A, FULL_B, fill_member));
+      expect_count(ways_used[FULL_A], 4, "ways used in A set 400");
+      expect_count(ways_b_used[FULL_B], 4, "ways used in B set 400");
+      expect_count(ways_used[HELPER_A], 2, "ways used in A set 401");
+      expect_count(ways_b_used[HELPER_B], 2, "ways used in B set 401");
+    end
+  endtask
+
+  // Then fill A sets 402 to 404 from B set 400, which is full, and B sets
+  // 402 and 403 from A set 400, which is full.
+  integer fill_set;
+
+  task fill_rest;
+    begin
+      for (fill_set = 2; fill_set <= 4; fill_set = fill_set + 1)
+        for (fill_member = 0; fill_member < 4; fill_member = fill_member + 1)
+          seal_in_order(pair_flow(FULL_A + fill_set, FULL_B, fill_member));
+      for (fill_set = 2; fill_set <= 3; fill_set = fill_set + 1)
+        for (fill_member = 0; fill_member < 4; fill_member = fill_member + 1)
+          seal_in_order(pair_flow(FULL_A, FULL_B + fill_set, fill_member));
+      for (fill_set = 2; fill_set <= 4; fill_set = fill_set + 1)
+        expect_count(ways_used[FULL_A + fill_set], 4, "ways used in A sets 402 to 404");
+      for (fill_set = 2; fill_set <= 3; fill_set = fill_set + 1)
+        expect_count(ways_b_used[FULL_B + fill_set], 4, "ways used in B sets 402 and 403");
+    end
+  endtask
+
+  // Flows whose A and B sets are both full take the stash. Entry 0 is the
+  // fourth flow of A set 400 and B set 400, the others come from A sets 402
+  // to 404 and B sets 402 and 403. Left over for the cases below are all
+  // four flows of A set 402 and B set 402, two of 402 and 403 and one each
+  // of 403 and 402, 404 and 402, 404 and 403.
+  function integer stash_flow;
+    input integer entry;
+    stash_flow = entry == 0 ? pair_flow(FULL_A, FULL_B, 3) :
+                 entry < 3  ? pair_flow(FULL_A + 9'd2, FULL_B + 9'd3, entry - 1) :
+                 entry < 6  ? pair_flow(FULL_A + 9'd3, FULL_B + 9'd2, entry - 3) :
+                 entry < 10 ? pair_flow(FULL_A + 9'd3, FULL_B + 9'd3, entry - 6) :
+                 entry < 13 ? pair_flow(FULL_A + 9'd4, FULL_B + 9'd2, entry - 10) :
+                              pair_flow(FULL_A + 9'd4, FULL_B + 9'd3, entry - 13);
+  endfunction
+
+  integer stash_entry;
+
+  task fill_stash;
+    input integer first;
+    input integer count;
+    begin
+      for (stash_entry = first; stash_entry < count; stash_entry = stash_entry + 1) begin
+        seal_in_order(stash_flow(stash_entry));
+        expect_lock(last_vector, IN_STASH, "a flow of full A and B sets");
+      end
+      expect_count(stash_used, count, "stash entries used");
+    end
+  endtask
+
+  // fill both tables and the stash, then a new flow waits
+  task fill_and_wait;
+    begin
+      fill_tables;
+      fill_rest;
+      fill_stash(0, STASH);
+      seal_in_order(pair_flow(FULL_A + 9'd2, FULL_B + 9'd2, 1));
+      expect_wait(last_vector, "a new flow with the stash full");
+    end
+  endtask
+
+  // release every lock, pinned or not, and wait for the table to drain
+  task release_all;
+    input [8*24-1:0] phase;
+    begin
+      directed = 0;
+      generating = 0;
+      for (v = 0; v < 4 * VECTORS; v = v + 1)
+        if (vector_state[v] == HOLDING)
+          hold_until[v] = cycle;
+      drain(50000);
+      check_idle(phase);
+    end
+  endtask
+
+  // background of the random phases, from A set 400, which is full
+  task random_background;
+    begin
+      directed = 1;
+      fill_tables;
+      fill_rest;
+      for (fill_member = 0; fill_member < 4; fill_member = fill_member + 1) begin
+        seal_in_order(pair_flow(FULL_A, 9'd20, fill_member));
+        expect_lock(last_vector, IN_B, "a background flow of B set 20");
+        seal_in_order(pair_flow(FULL_A, 9'd21, fill_member));
+        expect_lock(last_vector, IN_B, "a background flow of B set 21");
+        if (fill_member < 2) begin
+          seal_in_order(pair_flow(FULL_A, 9'd22, fill_member));
+          expect_lock(last_vector, IN_B, "a background flow of B set 22");
+          seal_in_order(pair_flow(FULL_A, 9'd23, fill_member));
+          expect_lock(last_vector, IN_B, "a background flow of B set 23");
+        end
+      end
+      fill_stash(0, 10);
+      directed = 0;
+    end
+  endtask
+
+  // With +only=random, rounds, placement, reset or starvation that phase
+  // runs alone.
+  reg [8*16-1:0] only_case = "";
+  reg            run_all = 1'b1;
+
+  function run_case;
+    input [8*16-1:0] name;
+    run_case = run_all || only_case == name;
+  endfunction
+
+  integer wait_before, stat_before;
+  integer waiter, waiter_vector, open_flow, late_vector [0:3];
+  integer chain_flow [0:2], chain_place [0:2], chain_vector [0:3], chain, link;
+  integer random_takes [0:3];
+  integer random_waits, case_waits;
+
   initial begin
     seed = 1;
     closed_park_rule = $test$plusargs("closed_park");
     starve_only = $test$plusargs("starve_only");
+    if (starve_only)
+      only_case = "starvation";
+    else if ($value$plusargs("only=%s", only_case))
+      $display("lock_table_tb: %0s alone", only_case);
+    run_all = only_case == "";
+    two_tables = !$test$plusargs("one_table");
     if ($value$plusargs("seed=%d", seed))
       $display("lock_table_tb: seed %0d", seed);
-    generating = !starve_only;
+    $display("lock_table_tb: reference with %0s", two_tables ? "tables A and B and a stash of 16 entries" :
+                                                                "table A alone");
+    generating = 0;
     directed = 0;
     credit_rate = 8;
-    release_credits = 4;
     for (s = 0; s < 4; s = s + 1) begin
-      seal_credits[s] = 4;
-      done_owed[s] = 0;
       expected_write[s] = 0;
-      expected_read[s] = 0;
       directed_count[s] = 0;
-      directed_next[s] = 0;
     end
-    for (v = 0; v < 4 * VECTORS; v = v + 1) begin
-      vector_state[v] = IDLE;
-      waited[v] = 1'b0;
+    for (place = 0; place < 4; place = place + 1)
+      takes[place] = 0;
+    clear_reference;
+    if (flow_count != STARVE + 5) begin
+      $display("ERROR: %0d fixed flows, expected %0d", flow_count, STARVE + 5);
+      errors = errors + 1;
     end
-    for (f = 0; f < FLOWS; f = f + 1) begin
-      holder_valid[f] = 1'b0;
-      marked[f] = 1'b0;
-      parked_count[f] = 0;
-    end
-    for (set = 0; set < 512; set = set + 1) begin
-      ways_used[set] = 0;
-      wait_count[set] = 0;
-      due[set] = 1'b0;
-    end
+
+    chain_flow[0] = pair_flow(FULL_A + 9'd4, FULL_B, 1);
+    chain_place[0] = IN_A;
+    chain_flow[1] = pair_flow(FULL_A, FULL_B + 9'd3, 0);
+    chain_place[1] = IN_B;
+    chain_flow[2] = stash_flow(3);
+    chain_place[2] = IN_STASH;
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
-    if (!starve_only) begin
+
+    // wait for the clearing sweep unless the random phases come first
+    if (!run_case("random"))
+      repeat (600) @(posedge clk);
+
+    if (run_case("random")) begin
+
+    // Seal during the clearing sweep with table A alone. The background of
+    // tables A and B needs its seals in order, so it waits for the sweep.
+    if (two_tables) begin
+      repeat (600) @(posedge clk);
+      random_background;
+    end
+    for (place = 1; place < 4; place = place + 1)
+      random_takes[place] = takes[place];
+    random_waits = waits;
+    generating = 1;
 
     // full rate, then slow slices, then full rate again
     repeat (6000) @(posedge clk);
@@ -634,19 +1107,35 @@ module lock_table_tb;
 
     // drain
     generating = 0;
+    for (v = 0; v < 4 * VECTORS; v = v + 1)
+      if (vector_state[v] == HOLDING && pinned[v])
+        hold_until[v] = cycle;
     drain(200000);
     check_idle("the random phases");
     $display("lock_table_tb: %0d seals, %0d waits, %0d retries, %0d wakes, %0d parks in closed sets, longest wait %0d cycles",
              seals, waits, retries, wakes, closed_parks, longest_wait);
+    for (place = 1; place < 4; place = place + 1)
+      random_takes[place] = takes[place] - random_takes[place];
+    random_waits = waits - random_waits;
+    $display("lock_table_tb: random phases, %0d new locks in table A, %0d in table B, %0d in the stash, %0d waits",
+             random_takes[IN_A], random_takes[IN_B], random_takes[IN_STASH], random_waits);
+    end
 
     // Fill four ways of 80 sets and seal two more flows in each, and in 32 of
     // the sets a second vector of a holder, which parks in the closed set.
     // Release the first holder of every set, so that 80 sets are due at
     // once, the first waiting flow takes the way and the second finds the set
     // full again. Then release every holder. Four rounds wrap the due queue
-    // of 512 entries.
+    // of 512 entries. With table B the background fills B sets 400, 402 and
+    // 403 first, so the holders take the A ways, and the other two flows of
+    // each set find both sets full. The first 16 of them take the stash.
+    if (run_case("rounds"))
     for (round = 0; round < 4; round = round + 1) begin
       directed = 1;
+      if (two_tables) begin
+        fill_tables;
+        fill_rest;
+      end
       for (s = 0; s < 4; s = s + 1) begin
         directed_count[s] = 0;
         directed_next[s] = 0;
@@ -657,12 +1146,16 @@ module lock_table_tb;
           s = (i + round) % 4;
           v = VECTORS * s + directed_count[s];
           vector_flow[v] = RANDOM + 6 * m + (k < 6 ? k : 1);
+          pinned[v] = 1'b1;
+          claimed[v] = 1'b1;
           directed_vector[s][directed_count[s]] = v;
           directed_count[s] = directed_count[s] + 1;
         end
       repeat (1000) @(posedge clk);
+      expect_count(stash_used, STASH, "stash entries used in a due round");
       for (v = 0; v < 4 * VECTORS; v = v + 1)
-        if (vector_state[v] == HOLDING && (vector_flow[v] - RANDOM) % 6 == 0)
+        if (vector_state[v] == HOLDING && vector_flow[v] >= RANDOM && vector_flow[v] < STARVE &&
+            (vector_flow[v] - RANDOM) % 6 == 0)
           hold_until[v] = cycle;
       for (i = 0; i < 500 && (i < 10 || due_read != due_write || token_valid); i = i + 1)
         repeat (100) @(posedge clk);
@@ -674,18 +1167,163 @@ module lock_table_tb;
       $display("lock_table_tb: round %0d, %0d sets due at most, %0d wakes so far", round, due_deepest, wakes);
       check_idle("a due round");
     end
+
+    // Eight flows of A set 400 or B set 400 fill both sets, and a ninth flow
+    // of both sets takes a stash entry instead of waiting.
+    if (run_case("placement")) begin
+    $display("lock_table_tb: placement cases");
+    case_waits = waits;
+    directed = 1;
+    fill_tables;
+    wait_before = waits;
+    stat_before = stat_waits;
+    seal_in_order(stash_flow(0));
+    expect_lock(last_vector, IN_STASH, "the ninth flow of A set 400 and B set 400");
+    expect_count(waits - wait_before + stat_waits - stat_before, 0, "seals that waited for the ninth flow");
+
+    // Fill the stash, then a new flow of full sets waits in its A set's list,
+    // and the counter of waits pulses once. A flow of A set 402 takes a way
+    // of the empty B set 411 before.
+    fill_rest;
+    seal_in_order(pair_flow(FULL_A + 9'd2, 9'd411, 0));
+    expect_lock(last_vector, IN_B, "a flow of a full A set and an empty B set");
+    fill_stash(1, STASH);
+    waiter = pair_flow(FULL_A + 9'd2, FULL_B + 9'd2, 0);
+    wait_before = waits;
+    stat_before = stat_waits;
+    seal_in_order(waiter);
+    waiter_vector = last_vector;
+    repeat (20) @(posedge clk);
+    expect_wait(waiter_vector, "a new flow with the stash full");
+    expect_count(waits - wait_before, 1, "reference waits for the seal with the stash full");
+    expect_count(stat_waits - stat_before, 1, "stat_increment[0] pulses for the seal with the stash full");
+
+    // Later seals of A set 402 join the list wherever their flows hold: the
+    // waiting flow again, a holder of an A way, a flow with a free B set and
+    // a holder of a stash entry.
+    seal_in_order(waiter);
+    late_vector[0] = last_vector;
+    seal_in_order(pair_flow(FULL_A + 9'd2, FULL_B, 1));
+    late_vector[1] = last_vector;
+    open_flow = pair_flow(FULL_A + 9'd2, 9'd410, 0);
+    seal_in_order(open_flow);
+    late_vector[2] = last_vector;
+    seal_in_order(stash_flow(1));
+    late_vector[3] = last_vector;
+    for (k = 0; k < 4; k = k + 1)
+      expect_wait(late_vector[k], "a later seal of a closed A set");
+    expect_count(wait_count[FULL_A + 2], 5, "vectors waiting in A set 402");
+
+    // Free a B way and a stash entry of flows of A set 402 with nothing
+    // parked. Neither makes the set due, so the waiting flow stays although
+    // the stash has room, and a new flow of another A set takes the entry.
+    release_lock(pair_flow(FULL_A + 9'd2, 9'd411, 0));
+    release_lock(stash_flow(2));
+    repeat (100) @(posedge clk);
+    expect_wait(waiter_vector, "the waiting flow after frees in B and the stash");
+    expect_count(due[FULL_A + 2] || token_valid && token_set == FULL_A + 2, 0, "A set 402 due or with the token");
+    seal_in_order(pair_flow(FULL_A + 9'd4, FULL_B + 9'd3, 3));
+    expect_lock(last_vector, IN_STASH, "a new flow after a stash entry was freed");
+
+    // Free an A way and a B way of open A sets with nothing parked, and a new
+    // flow takes each while the stash is full.
+    release_lock(pair_flow(FULL_A + 9'd4, FULL_B, 0));
+    expect_count(stash_used, STASH, "stash entries used before a freed A way is taken");
+    seal_in_order(pair_flow(FULL_A + 9'd4, FULL_B + 9'd2, 3));
+    expect_lock(last_vector, IN_A, "a new flow after an A way was freed");
+    release_lock(pair_flow(FULL_A, FULL_B + 9'd2, 0));
+    seal_in_order(pair_flow(FULL_A + 9'd3, FULL_B + 9'd2, 3));
+    expect_lock(last_vector, IN_B, "a new flow after a B way was freed");
+    expect_wait(waiter_vector, "the waiting flow after frees of open A sets");
+
+    // Free an A way of A set 402. The waiting flow takes it by a retry, its
+    // second vector and the holder's vector park, the flow with a free B set
+    // takes a B way and the stash holder's vector parks, in seal order.
+    release_lock(pair_flow(FULL_A + 9'd2, FULL_B, 0));
+    for (i = 0; i < 40 && wait_count[FULL_A + 2] != 0; i = i + 1)
+      repeat (50) @(posedge clk);
+    repeat (50) @(posedge clk);
+    expect_held(waiter_vector, IN_A, 1'b0, "the waiting flow after an A way was freed");
+    expect_held(late_vector[2], IN_B, 1'b0, "the flow with a free B set by its retry");
+    expect_count(wait_count[FULL_A + 2], 0, "vectors waiting in A set 402 after the retries");
+    expect_count(parked_count[waiter] + parked_count[pair_flow(FULL_A + 9'd2, FULL_B, 1)] +
+                 parked_count[stash_flow(1)], 3, "vectors parked by the retries");
+
+    // Park three vectors behind a lock in each place, hand them over in
+    // order, and after the last release seal the flow again into the same
+    // place.
+    for (chain = 0; chain < 3; chain = chain + 1) begin
+      chain_vector[0] = holding_vector(chain_flow[chain]);
+      for (link = 1; link < 4; link = link + 1) begin
+        seal_in_order(chain_flow[chain]);
+        chain_vector[link] = last_vector;
+      end
+      expect_count(parked_count[chain_flow[chain]], 3, "vectors parked behind a lock");
+      for (link = 0; link < 4; link = link + 1) begin
+        release_lock(chain_flow[chain]);
+        if (link < 3)
+          expect_lock(chain_vector[link + 1], chain_place[chain], "a parked vector after a hand-over");
+      end
+      expect_count(holder_valid[chain_flow[chain]], 0, "locks held after the last release of a list");
+      seal_in_order(chain_flow[chain]);
+      expect_lock(last_vector, chain_place[chain], "a flow sealed again after its list ended");
+    end
+    $display("lock_table_tb: placement cases, %0d waits, %0d stash entries at most", waits - case_waits, stash_most);
+    release_all("the placement cases");
     end
 
-    // wait for the clearing sweep when the starvation phase runs alone
-    if (starve_only)
-      repeat (600) @(posedge clk);
-
-    // Four flows hold the ways of set 300, each with one vector parked, and a
-    // fifth flow's seal waits. Each holder then seals its next vector
-    // whenever it gets the lock and releases 40 cycles later, so a rule that
-    // let holders park in a closed set would keep every way held. The waiting
-    // seal must get its lock after at most the four parked vectors.
+    // Hold locks in both tables and the stash with vectors parked and
+    // waiting, add random traffic, and reset the core in its midst. After the
+    // reset the same flows take the same places again, which they cannot if
+    // an entry, a wait list or the stash survived.
+    if (run_case("reset")) begin
+    $display("lock_table_tb: core reset case");
     directed = 1;
+    fill_and_wait;
+    seal_in_order(pair_flow(FULL_A + 9'd2, FULL_B, 0));
+    expect_wait(last_vector, "a holder's seal in a closed A set");
+    for (chain = 0; chain < 3; chain = chain + 1)
+      for (link = 0; link < 2; link = link + 1)
+        seal_in_order(chain_flow[chain]);
+    for (chain = 0; chain < 3; chain = chain + 1)
+      expect_count(holder_valid[chain_flow[chain]] && holder_place[chain_flow[chain]] == chain_place[chain] ?
+                   parked_count[chain_flow[chain]] : -1, 2, "vectors parked in each place before the reset");
+    generating = 1;
+    repeat (300 + ($random(seed) & 63)) @(posedge clk);
+    $display("lock_table_tb: core reset at cycle %0d with %0d stash entries used and %0d vectors waiting in A set 402",
+             cycle, stash_used, wait_count[FULL_A + 2]);
+    rst <= 1'b1;
+    @(posedge clk);
+    seal_valid    <= 4'd0;
+    seal_retry    <= 4'd0;
+    release_valid <= 1'b0;
+    done_credit   <= 4'd0;
+    generating = 0;
+    clear_reference;
+    repeat (3) @(posedge clk);
+    rst <= 1'b0;
+
+    // The first seal leaves at the first clock edge after the reset and waits
+    // for the clearing sweep, the others follow it in order.
+    settle_cycles = 600;
+    fill_and_wait;
+    release_all("the core reset case");
+    end
+
+    // Four flows hold the ways of A set 300, each with one vector parked, and
+    // a fifth flow's seal waits. With table B the background fills B sets 400
+    // and 402, where the five flows are, and the stash. Each holder then seals
+    // its next vector whenever it gets the lock and releases 40 cycles later,
+    // so a rule that let holders park in a closed set would keep every way
+    // held. The waiting seal must get its lock after at most the four parked
+    // vectors.
+    if (run_case("starvation")) begin
+    directed = 1;
+    if (two_tables) begin
+      fill_tables;
+      fill_rest;
+      fill_stash(0, STASH);
+    end
     for (s = 0; s < 4; s = s + 1) begin
       directed_count[s] = 2;
       directed_next[s] = 0;
@@ -693,13 +1331,17 @@ module lock_table_tb;
       for (k = 0; k < 2; k = k + 1) begin
         v = VECTORS * s + 100 + k;
         vector_flow[v] = STARVE + s;
+        pinned[v] = 1'b1;
+        claimed[v] = 1'b1;
         directed_vector[s][k] = v;
       end
     end
     repeat (300) @(posedge clk);
     starve_waiter = 99;
     vector_flow[starve_waiter] = STARVE + 4;
-    directed_vector[0][directed_count[0] % 128] = starve_waiter;
+    pinned[starve_waiter] = 1'b1;
+    claimed[starve_waiter] = 1'b1;
+    directed_vector[0][directed_count[0] % LISTED] = starve_waiter;
     directed_count[0] = directed_count[0] + 1;
     repeat (100) @(posedge clk);
     starve_joined = sealed_at[starve_waiter];
@@ -710,7 +1352,7 @@ module lock_table_tb;
     end
     starving = 1;
     for (v = 0; v < 4 * VECTORS; v = v + 1)
-      if (vector_state[v] == HOLDING)
+      if (vector_state[v] == HOLDING && vector_flow[v] >= STARVE && vector_flow[v] < STARVE + 4)
         hold_until[v] = cycle;
     for (i = 0; i < STARVE_LIMIT && vector_state[starve_waiter] != HOLDING; i = i + 1)
       @(posedge clk);
@@ -728,12 +1370,13 @@ module lock_table_tb;
         hold_until[v] = cycle;
     drain(50000);
     check_idle("the starvation phase");
+    end
 
     if (unheld != 0) begin
       $display("ERROR: %0d releases found no lock", unheld);
       errors = errors + 1;
     end
-    if (!starve_only && (seals < 1000 || handovers < 100 || waits < 100 || retries < 100 || stays < 100 || closed_parks < 100 ||
+    if (run_all && (seals < 1000 || handovers < 100 || waits < 100 || retries < 100 || stays < 100 || closed_parks < 100 ||
         due_deepest <= 64 || due_write <= 512)) begin
       $display("ERROR: too little traffic, %0d seals, %0d handovers, %0d waits, %0d retries, %0d parks in closed sets, %0d sets due at once, %0d due pushes",
                seals, handovers, waits, retries, closed_parks, due_deepest, due_write);
@@ -744,6 +1387,11 @@ module lock_table_tb;
     $display("lock_table_tb: longest wait %0d cycles, %0d sets due at once, %0d due pushes, deepest done queue %0d, %0d errors",
              longest_wait, due_deepest, due_write, deepest, errors);
     $display("lock_table_tb: fewest passes left to a waiting vector %0d", fewest_passes_left);
+    if (two_tables && run_all && (random_takes[IN_B] < 100 || random_takes[IN_STASH] < 100 || random_waits < 100)) begin
+      $display("ERROR: too little traffic in the random phases, %0d new locks in table B, %0d in the stash, %0d waits",
+               random_takes[IN_B], random_takes[IN_STASH], random_waits);
+      errors = errors + 1;
+    end
     if (errors != 0) begin
       $display("lock_table_tb: FAIL");
       $fatal(1);
