@@ -22,7 +22,8 @@ TB_BINARY    := $(TB_BUILD)/obj/Vevent_aggregator
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
 .PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test host-registers-test records-test \
-        read-collision-test chain-restart-test
+        read-collision-test chain-restart-test chain-tick-test event-loss-test release-loss-test lock-wait-test \
+        event-quiet-test slice-faults-test
 
 tb: $(TB_BINARY)
 
@@ -205,6 +206,39 @@ CHAIN_SCENARIO ?= slice_case_25
 
 chain-restart-test: | $(TB_BUILD)
 	$(call planted_slice_test,chain-restart-test,$(CHAIN_BUILD),tests/cases/chain_restart_fault.patch,$(CHAIN_SCENARIO),void timeouts of class,the chain that follows its links)
+
+# A chained timeout whose age is taken from the tick of the timeout ahead seals its slot before the deadline.
+CHAIN_TICK_BUILD := $(TB_BUILD)/slice_chain_tick
+
+chain-tick-test: | $(TB_BUILD)
+	$(call planted_slice_test,chain-tick-test,$(CHAIN_TICK_BUILD),tests/cases/slice_chain_tick_fault.patch,chained_timeout_deadline,cycles before its deadline,the chained timeout aged from the tick ahead)
+
+# An event popped from the slice's FIFO by a lock decision after 8 cycles of waiting is lost uncounted.
+EVENT_LOSS_BUILD := $(TB_BUILD)/slice_event_loss
+
+event-loss-test: | $(TB_BUILD)
+	$(call planted_slice_test,event-loss-test,$(EVENT_LOSS_BUILD),tests/cases/slice_event_loss_fault.patch,lock_path_storm,events not delivered,the event lost beside a lock decision)
+
+# A release that meets an opening of its destination frees no slot, so the destination ends below its cap.
+RELEASE_LOSS_BUILD := $(TB_BUILD)/slice_release_loss
+
+release-loss-test: | $(TB_BUILD)
+	$(call planted_slice_test,release-loss-test,$(RELEASE_LOSS_BUILD),tests/cases/slice_release_loss_fault.patch,dest_cap_churn,stayed at its cap with fewer slots,the slot release lost beside an opening)
+
+# A slice that takes no command while a lock request waits, lock decisions included, stops taking events and
+# granting for good under the lock hand-overs of lock_path_storm.
+LOCK_WAIT_BUILD := $(TB_BUILD)/slice_lock_wait
+
+lock-wait-test: | $(TB_BUILD)
+	$(call planted_slice_test,lock-wait-test,$(LOCK_WAIT_BUILD),tests/cases/slice_lock_wait_fault.patch,lock_path_storm,no vector granted or no event accepted,no command while a lock request waits)
+
+# A slice that takes no event for 96 cycles after a lock decision delays count seals past 2 us.
+EVENT_QUIET_BUILD := $(TB_BUILD)/slice_event_quiet
+
+event-quiet-test: | $(TB_BUILD)
+	$(call planted_slice_test,event-quiet-test,$(EVENT_QUIET_BUILD),tests/cases/slice_event_quiet_fault.patch,count_seal_storm,count-sealed vector left,no event for 96 cycles after a lock decision)
+
+slice-faults-test: chain-tick-test event-loss-test release-loss-test lock-wait-test event-quiet-test
 
 # weighted dispatch of the arbiter against a model of the rule
 # The fault run plants a charge one word short into a copy of the arbiter and must fail.
