@@ -140,6 +140,9 @@ struct Grant {
   Time oldest_time = 0;
   // last cycle before the grant in which its link had no eligible head
   uint64_t link_idle = 0;
+  // cycle of its pop at the arbiter, 0 before it
+  uint64_t pop_cycle = 0;
+  bool pop_flush = false;
   unsigned words() const { return members < 0 ? 0 : unsigned(members) + 4; }
 };
 
@@ -362,6 +365,8 @@ class DispatchWatch {
       Grant& grant = grants[found->second];
       grant.members = int(bus_field(pop_count_, 6 * slice, 6));
       grant.tag = bus_field(pop_tag_, 32 * slice, 32);
+      grant.pop_cycle = cycle;
+      grant.pop_flush = pop_flush_.read() >> slice & 1;
       if (!(pop_flush_.read() >> slice & 1))
         by_tag_[grant.tag] = found->second;
       busy_ &= ~(uint64_t(1) << queue);
@@ -1422,6 +1427,256 @@ static void single_flow_weighted(Bench& bench) {
   class_latencies(bench, *watch);
 }
 
+// Host port counter read requests and the arbiter's word pulses of every core cycle
+class WordWatch {
+ public:
+  explicit WordWatch(Bench& bench) : bench_(bench) {
+    std::vector<Probe> requests = bench.design_all("read_request");
+    std::vector<Probe> addresses = bench.design_all("read_address", "read_request");
+    std::vector<Probe> increments = bench.design_all("class_increment", "link_grant");
+    if (requests.size() == 1 && addresses.size() == 1) {
+      request_ = requests.front();
+      address_ = addresses.front();
+    } else {
+      missing_ += "host port read request";
+    }
+    if (increments.size() == 1)
+      increment_ = increments.front();
+    else
+      missing_ += std::string(missing_.empty() ? "" : ", ") + "class_increment";
+  }
+
+  bool ready() {
+    if (missing_.empty())
+      return true;
+    bench_.report().fail(bench_.now(), "word counter checks cannot run, not visible: " + missing_);
+    return false;
+  }
+
+  void attach(std::shared_ptr<WordWatch> self) {
+    bench_.add_core_hook([self](uint64_t cycle, Time time) { self->cycle(cycle, time); });
+  }
+
+  struct Request {
+    uint64_t cycle;
+    uint16_t address;
+  };
+  std::vector<Request> requests;
+  // cycles of the word pulses of each counter 110 + n
+  std::vector<uint64_t> pulses[16];
+
+ private:
+  void cycle(uint64_t cycle, Time time) {
+    (void)time;
+    if (!missing_.empty())
+      return;
+    if (request_.read() & 1)
+      requests.push_back({cycle, uint16_t(address_.read())});
+    uint64_t bits = increment_.read() & 0xFFFF;
+    for (unsigned bit = 0; bit < 16; ++bit)
+      if (bits >> bit & 1)
+        pulses[bit].push_back(cycle);
+  }
+
+  Bench& bench_;
+  std::string missing_;
+  Probe request_, address_, increment_;
+};
+
+// A word counter read in mid-traffic lacks at most 72 words of the vectors popped up to the last cycle whose
+// occurrences it includes, and every word of a link is counted within 78 cycles of the link's last pop
+// (interface chapter, section Weighted dispatch, Counters).
+constexpr int64_t kWordLagBound = 72;
+constexpr uint64_t kWordsCountedCycles = 78;
+constexpr uint64_t kReadCut = 2;
+constexpr Time kWordLagTraffic = 400 * kUs;
+
+struct WordRead {
+  unsigned index = 0;
+  uint64_t queued = 0;
+  uint32_t value = 0;
+  uint64_t request = 0;
+  int64_t lag = 0;
+};
+
+// running sum of a counter's words by cycle
+struct WordSteps {
+  std::vector<std::pair<uint64_t, uint64_t>> sums;
+  void add(uint64_t cycle, uint64_t words) { sums.push_back({cycle, (sums.empty() ? 0 : sums.back().second) + words}); }
+  uint64_t through(uint64_t cycle) const {
+    auto found = std::upper_bound(sums.begin(), sums.end(), std::make_pair(cycle, UINT64_MAX));
+    return found == sums.begin() ? 0 : std::prev(found)->second;
+  }
+};
+
+static void word_counter_lag(Bench& bench) {
+  auto watch = watch_dispatch(bench);
+  auto pulses = std::make_shared<WordWatch>(bench);
+  if (!watch->ready() || !pulses->ready())
+    return;
+  pulses->attach(pulses);
+
+  // every link weighted with a strict-priority destination, so both word counters of each link move
+  for (unsigned link = 0; link < 4; ++link)
+    apply_classes(bench, link, strict_first());
+  const std::vector<unsigned> indices = {2, 3, 6, 7, 10, 11, 14, 15};
+
+  // frames of 20 to 32 members on even destinations and of 1 to 32 on odd ones, three vectors queued each
+  Feeder feeder(bench, *watch);
+  for (unsigned dest = 0; dest < 16; ++dest) {
+    Lane lane = make_lane(bench, dest, eva::FlowClass::parallel, dest % 2 ? 1 : 20, 32);
+    lane.backlog = 3;
+    feeder.add(lane);
+  }
+
+  std::vector<WordRead> reads;
+  auto read_one = [&](unsigned index) {
+    WordRead read;
+    read.index = index;
+    read.queued = bench.core_cycle();
+    if (read_counter(bench, kClassCounter + index, read.value))
+      reads.push_back(read);
+  };
+
+  // read each counter at rest, then in turn during the traffic, then at rest again
+  bench.run_until(bench.now() + 2 * kUs);
+  uint64_t rest_cycle = bench.core_cycle();
+  for (unsigned index : indices)
+    read_one(index);
+  size_t first_busy = reads.size();
+  printf("    %zu word counters read at rest, now in turn during %.0f us of traffic\n", first_busy,
+         us(kWordLagTraffic));
+  feeder.start(bench.now());
+  Time end = bench.now() + kWordLagTraffic;
+  std::uniform_int_distribution<Time> gap(0, 400 * kNs);
+  for (size_t turn = 0; bench.now() < end; ++turn) {
+    bench.run_until(bench.now() + gap(bench.random()));
+    read_one(indices[turn % indices.size()]);
+  }
+  size_t last_busy = reads.size();
+  printf("    %zu reads in traffic, draining\n", last_busy - first_busy);
+  finish_run(bench, feeder, 200 * kUs);
+  for (unsigned index : indices)
+    read_one(index);
+
+  // words of every pop by counter, on the class of its own grant
+  WordSteps popped[16];
+  WordSteps counted[16];
+  std::vector<std::pair<uint64_t, int64_t>> steps[4];
+  std::vector<const Grant*> popped_grants;
+  for (const Grant& grant : watch->grants)
+    if (!grant.flush && grant.pop_cycle > rest_cycle && !grant.pop_flush)
+      popped_grants.push_back(&grant);
+  std::sort(popped_grants.begin(), popped_grants.end(),
+            [](const Grant* a, const Grant* b) { return a->pop_cycle < b->pop_cycle; });
+  for (const Grant* grant : popped_grants) {
+    unsigned index = 4 * grant->link + (grant->strict ? 2 : 3);
+    popped[index].add(grant->pop_cycle, grant->words());
+    steps[grant->link].push_back({grant->pop_cycle, int64_t(grant->words())});
+  }
+  for (unsigned index = 0; index < 16; ++index) {
+    if (index % 4 < 2)
+      continue;
+    for (uint64_t cycle : pulses->pulses[index])
+      if (cycle > rest_cycle) {
+        counted[index].add(cycle, 1);
+        steps[index / 4].push_back({cycle, -1});
+      }
+  }
+
+  // each read against the pulses and the pops up to its cut
+  uint32_t rest_value[16] = {};
+  unsigned failures = 0;
+  int64_t worst[16] = {};
+  unsigned above_frame = 0;
+  for (size_t number = 0; number < reads.size(); ++number) {
+    WordRead& read = reads[number];
+    uint16_t address = uint16_t(0x1000 + 4 * (kClassCounter + read.index));
+    auto found = std::find_if(pulses->requests.begin(), pulses->requests.end(),
+                              [&](const WordWatch::Request& request) {
+                                return request.cycle >= read.queued && request.address == address;
+                              });
+    if (found == pulses->requests.end()) {
+      bench.report().fail(bench.now(), format("no read request of COUNTER[%u] seen", kClassCounter + read.index));
+      return;
+    }
+    read.request = found->cycle;
+    if (number < first_busy) {
+      rest_value[read.index] = read.value;
+      continue;
+    }
+    uint64_t cut = read.request - kReadCut;
+    uint64_t value = uint32_t(read.value - rest_value[read.index]);
+    uint64_t pulsed = counted[read.index].through(cut);
+    read.lag = int64_t(popped[read.index].through(cut)) - int64_t(value);
+    worst[read.index] = std::max(worst[read.index], read.lag);
+    above_frame += read.lag > int64_t(kLongestWords);
+    bool at_rest = number >= last_busy;
+    if ((value != pulsed || read.lag < 0 || read.lag > kWordLagBound || (at_rest && read.lag != 0)) &&
+        failures++ < 5)
+      bench.report().fail(bench.now(), format("COUNTER[%u] read %u at cycle %llu: %llu words popped up to cycle %llu, "
+                                              "%llu pulsed, the read lacks %lld (bound %lld%s)",
+                                              kClassCounter + read.index, read.value, (unsigned long long)read.request,
+                                              (unsigned long long)popped[read.index].through(cut),
+                                              (unsigned long long)pulsed, (long long)read.lag,
+                                              (long long)(at_rest ? 0 : kWordLagBound), at_rest ? ", at rest" : ""));
+  }
+
+  // words of each link not yet pulsed, and the cycles from the link's last pop until all were
+  int64_t most_waiting[4] = {};
+  uint64_t longest_count[4] = {};
+  for (unsigned link = 0; link < 4; ++link) {
+    std::stable_sort(steps[link].begin(), steps[link].end(),
+                     [](const std::pair<uint64_t, int64_t>& a, const std::pair<uint64_t, int64_t>& b) {
+                       return a.first < b.first;
+                     });
+    int64_t waiting = 0;
+    uint64_t last_pop = 0;
+    for (size_t step = 0; step < steps[link].size(); ++step) {
+      uint64_t cycle = steps[link][step].first;
+      if (steps[link][step].second > 0)
+        last_pop = cycle;
+      waiting += steps[link][step].second;
+      if (step + 1 < steps[link].size() && steps[link][step + 1].first == cycle)
+        continue;
+      most_waiting[link] = std::max(most_waiting[link], waiting);
+      if (waiting == 0 && last_pop)
+        longest_count[link] = std::max(longest_count[link], cycle - last_pop);
+      if (waiting < 0 && failures++ < 5)
+        bench.report().fail(bench.now(), format("link %u at cycle %llu: %lld words more pulsed than popped", link,
+                                                (unsigned long long)cycle, (long long)-waiting));
+      if (waiting == 0 && last_pop && cycle - last_pop > kWordsCountedCycles && failures++ < 5)
+        bench.report().fail(bench.now(), format("link %u: last word pulsed at cycle %llu, %llu cycles after the last "
+                                                "pop (bound %llu)", link, (unsigned long long)cycle,
+                                                (unsigned long long)(cycle - last_pop),
+                                                (unsigned long long)kWordsCountedCycles));
+    }
+    if (most_waiting[link] > kWordLagBound)
+      bench.report().fail(bench.now(), format("link %u had %lld words popped and not pulsed, more than %lld", link,
+                                              (long long)most_waiting[link], (long long)kWordLagBound));
+    if (waiting != 0)
+      bench.report().fail(bench.now(), format("link %u ends with %lld words popped and not pulsed", link,
+                                              (long long)waiting));
+  }
+
+  int64_t largest = 0;
+  printf("    largest lag by counter:");
+  for (unsigned index : indices) {
+    printf(" %u: %lld", kClassCounter + index, (long long)worst[index]);
+    largest = std::max(largest, worst[index]);
+  }
+  printf("\n    largest lag %lld words against %lld, %u reads lacked more than one frame (%u words)\n",
+         (long long)largest, (long long)kWordLagBound, above_frame, kLongestWords);
+  for (unsigned index : indices)
+    if (worst[index] == 0)
+      bench.report().fail(bench.now(), format("no read of COUNTER[%u] in traffic lacked a word",
+                                              kClassCounter + index));
+  for (unsigned link = 0; link < 4; ++link)
+    printf("    link %u: at most %lld words popped and not pulsed, all pulsed at most %llu cycles after the last pop "
+           "(bound %llu)\n", link, (long long)most_waiting[link], (unsigned long long)longest_count[link],
+           (unsigned long long)kWordsCountedCycles);
+}
+
 static Registration weighted_share_registration("weighted_share", "full", 7200, true, weighted_share);
 static Registration strict_beside_weighted_registration("strict_beside_weighted", "ci", 300, true,
                                                         strict_beside_weighted);
@@ -1434,6 +1689,7 @@ static Registration dispatch_register_churn_registration("dispatch_register_chur
                                                          dispatch_register_churn);
 static Registration deficit_credit_loss_registration("deficit_credit_loss", "ci", 300, true, deficit_credit_loss);
 static Registration class_counters_registration("class_counters", "ci", 300, true, class_counters);
+static Registration word_counter_lag_registration("word_counter_lag", "ci", 300, true, word_counter_lag);
 static Registration full_rate_weighted_registration("full_rate_weighted", "full", 7200, true, full_rate_weighted);
 static Registration single_flow_weighted_registration("single_flow_weighted", "full", 7200, true,
                                                       single_flow_weighted);

@@ -90,3 +90,7 @@ public_flat_rd -module "dispatch_arbiter" -var "dispatch_guard"
 public_flat_rd -module "dispatch_arbiter" -var "dispatch_strict"
 public_flat_rd -module "dispatch_arbiter" -var "dispatch_weight"
 public_flat_rd -module "dispatch_arbiter" -var "class_increment"
+
+// counter read requests of the host port, to place each read against the word pulses
+public_flat_rd -module "host_port" -var "read_request"
+public_flat_rd -module "host_port" -var "read_address"
