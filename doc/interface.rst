@@ -114,15 +114,17 @@ the calibration words, which takes about 3.5 ms, and both banks drop events
 meanwhile. A reset pulse of the core also resets the host port and every
 register above. The transfer that writes it completes first.
 
-The counters are 32 bits and wrap, and a core reset clears them. A read
-returns the count of every occurrence signalled on ``stat_increment`` (or
-``class_increment`` for counters 110 to 125) before the core cycle of its read
-request, and of none after it. The design raises the request when it samples
-the last address clock of a read, and for each further word of a burst when it
-samples the second clock of the word before. Occurrences that are still
-pending in the fabric at that moment are included, so a counter never reads
-behind its occurrences. Counters 110 to 125 are those of section Weighted
-dispatch. Addresses from 0x11F8 (``COUNTER[126]``) to 0x1FFC read as zero.
+The counters are 32 bits and wrap, and a core reset clears them. The design
+raises a read request in the core cycle after the one in which it samples the
+last address clock of a read, and for each further word of a burst in the
+cycle after it samples the second clock of the word before. A read returns the
+count of every occurrence signalled on ``stat_increment`` (or
+``class_increment`` for counters 110 to 125) at least two core cycles before
+the cycle of its read request, and of none signalled later. Occurrences that
+are still pending in the fabric at that moment are included, so a counter
+never reads behind its occurrences. Counters 110 to 125 are those of section
+Weighted dispatch. Addresses from 0x11F8 (``COUNTER[126]``) to 0x1FFC read as
+zero.
 
 ========== ================================================================================================
 Counter    Occurrence
@@ -342,12 +344,16 @@ cycle after its ``pop_valid`` reaches the arbiter, and the last word ``n + 3``
 cycles later. A link has at most one frame waiting behind the one being
 counted, because the words of a frame must be loaded before the next pop of
 its link, which the arbiter checks in simulation. A word counter of a link
-therefore lacks at most 72 words of the vectors popped so far (two frames of
-36 words), and it has counted every word within 78 core cycles of the link's
-last ``pop_valid``: up to 36 cycles for the frame being counted, up to 4 to
-the link's slot, 2 to the first word of the last frame and 36 for its words.
-The host port adds the latency of section Counter updates. Addresses
-from 0x11F8 (``COUNTER[126]``) to 0x1FFC read as zero.
+therefore lacks at most 72 words (two frames of 36 words) of the vectors of
+its link and class whose ``pop_valid`` reached the arbiter up to the last
+cycle whose occurrences a read includes, which is two cycles before the read
+request as for every counter (section Registers, ahead of the counter table).
+The words of a link, of both classes together, lag their pops by as much at
+most. Every word of a link has pulsed ``class_increment`` within 78 core
+cycles of the link's last ``pop_valid``: up to 36 cycles for the frame being
+counted, up to 4 to the link's slot, 2 to the first word of the last frame and
+36 for its words. Addresses from 0x11F8 (``COUNTER[126]``) to 0x1FFC read as
+zero.
 
 The sweep of 126 counters and its 8-bit low counts are derived in section
 Counter updates. The arbiter's ``class_increment`` drives counters 110 to
@@ -368,5 +374,5 @@ strict bit written for the destination at the pointer   its deficit is kept, and
 guard ``N`` written at or below the present guard count the next snapshot of the link is a guard turn
 link down while the pop of a weighted grant is pending  the pop is charged as usual, the only change of the link's pointer, deficits and guard count while it is down, the frame is discarded and its record retired as in release 1.0, and the flush grants that follow change no deficit
 quantum of a grant and charge of a pop in one cycle     the quantum is added first and the charge in the next cycle without a grant. A turn of the charged link that meets the pending charge gives no grant
-per-class counter read while words are waiting          the value includes the grants and the words counted so far, and lacks at most 72 words of the link's popped vectors
+per-class counter read while words are waiting          the value includes the grants and the words counted so far, and lacks at most 72 words of the vectors of its link and class popped up to the last cycle that the read includes
 ======================================================= ======================================================================================================================================================================================================

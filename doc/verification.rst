@@ -660,46 +660,62 @@ full_rate_timeouts         (``full`` suite) 96 flows at the full rate of partner
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each check of the slice scenarios was seen to fail on RTL with a fault planted
-in the slice. The faults are kept as patches of ``rtl/aggregator_slice.v`` in
-``tests/cases``. To repeat a run, copy ``rtl`` to a folder under ``build``,
-apply a patch there with ``patch -p1``, build with ``make tb
-TB_BUILD=build/plant TB_RTL="<the copied rtl/*.v and rtl/lib/*.v>"`` and run
-the scenario with ``build/plant/obj/Vevent_aggregator --seed 1``. The results
-below are from seed 1.
+Each check of the slice scenarios below was seen to fail on RTL with a fault
+planted in the slice. The faults are kept in ``tests/cases`` as patches of
+``rtl/aggregator_slice.v``, one fault a patch, and each has a make target that
+copies the slice to a folder under ``build/tb``, applies the patch there,
+builds the testbench on the copy and runs one scenario with seed 1
+(``TB_SEED``). The target fails when the patch does not apply, when the build
+fails or when the scenario's log lacks the message of the check.
+``make slice-faults-test`` runs the five targets. The results below come from
+it on commit 5a1094a, where it passed in 4 min 15 s.
 
-======================== ======================================================== ==================================================
-Patch                    Fault                                                    Result
-======================== ======================================================== ==================================================
-``slice_faults_a.patch`` In the cycle after a timeout is applied, the new head of ``chained_timeout_deadline`` fails, 13 of 216
-                         its class is compared with the tick of the head just     vectors sealed before their deadlines
-                         sealed
-``slice_faults_a.patch`` After 8 cycles of waiting, an event is acknowledged in   ``slice_stall_events`` fails, 5,687 events
-                         a cycle that takes a lock decision, and lost             accepted and 5,684 traced, 3 lost uncounted
-``slice_faults_a.patch`` A read-out release of a destination is lost when an      ``dest_cap_churn`` fails, after the drain 5 of
-                         opening of the same destination is counted in the same   16 openings dropped at the slot cap
-                         cycle
-``slice_faults_b.patch`` The slice admits no command while a lock request waits   ``lock_path_storm`` fails, 11 messages dropped at
-                         (up to 9 may wait in the RTL)                            full ingress FIFOs
-``slice_faults_c.patch`` The slice takes no event for 96 cycles after a lock      ``count_seal_storm`` fails, count-sealed vectors
-                         decision                                                 leave up to 5.74 µs after their last members
-======================== ======================================================== ==================================================
+===================== ================================== ========================================================= ===================================================
+Target                Patch                              Fault                                                     Result
+===================== ================================== ========================================================= ===================================================
+``chain-tick-test``   ``slice_chain_tick_fault.patch``   A timeout chained behind one of its class is aged from    ``chained_timeout_deadline`` fails, 14 vectors
+                                                         the tick of the slot ahead, the head being sealed,        sealed by timeout 8 to 56 cycles before their
+                                                         instead of its own tick from the link                     deadlines
+``event-loss-test``   ``slice_event_loss_fault.patch``   After 8 cycles of waiting, an event is popped from the    ``lock_path_storm`` fails, 2 events not delivered
+                                                         slice's event FIFO in a cycle that takes a lock decision, and their flow's committed sequence numbers not
+                                                         and lost                                                  one run
+``release-loss-test`` ``slice_release_loss_fault.patch`` A read-out release of a destination frees no slot when    ``dest_cap_churn`` fails, after the drain 1 of 16
+                                                         an opening of the same destination is counted in the      openings dropped at the slot cap
+                                                         same cycle (its handles are freed)
+``lock-wait-test``    ``slice_lock_wait_fault.patch``    The slice takes no command, lock decisions included,      ``lock_path_storm`` fails, slice 0 takes no event
+                                                         while a lock request waits (in the RTL up to 12 may wait  and nothing is granted from burst 4 on (an event
+                                                         for events and timeouts, and none for lock decisions)     waits 28,929 cycles), 945 events not delivered
+``event-quiet-test``  ``slice_event_quiet_fault.patch``  The slice takes no event for 96 cycles after a lock       ``count_seal_storm`` fails, count-sealed vectors
+                                                         decision arrives                                          leave up to 3.146 µs after their last members
+===================== ================================== ========================================================= ===================================================
 
-These patches were written for an earlier slice and no longer apply to the
-present ``rtl/aggregator_slice.v`` (``patch --dry-run`` fails on every hunk
-of the three at commits d1ac4e5 and abc71c3), so the results above have not
-been repeated on it.
+The five faults were first planted in an earlier slice, which took one
+command per cycle, as three patches (``slice_faults_a.patch`` held the first
+three faults, ``slice_faults_b.patch`` the lock wait and
+``slice_faults_c.patch`` the quiet time), and none of their hunks applied to
+the slice that takes one command per two-cycle slot. Each fault is now
+planted on the line that does its job in this slice: the chained timeout's
+tick, the pop of the event FIFO, the slot count of the release that waits a
+cycle behind an increment, the room for commands and the event slot choice.
+The three patches are gone, and ``tests/mutations/table.csv`` has no row for
+any of these faults.
 
-The three faults of ``slice_faults_a.patch`` act on different scenarios. The
-lost release showed only once light loads were added to ``dest_cap_churn``,
-because at its caps a destination opens a vector only after a read-out, never
-beside one. Note that no planted fault brought the lock path of this RTL to a
-lasting deadlock. With at most 3 lock requests waiting ``lock_path_storm``
-passed its own checks, and with none it backed the ingress up for a while.
-The RTL's slice takes a lock decision ahead of every other command in every
-cycle, so its lock requests do not pile up the way they do in a slice that
-takes one command per two cycles. The fault of ``slice_faults_c.patch`` also
-fails ``lock_path_storm``, because starved events overflow the ingress FIFOs.
+On the earlier slice the lost event failed ``slice_stall_events`` and the lock
+wait backed the ingress up in ``lock_path_storm`` (11 messages dropped at full
+ingress FIFOs). This slice gives events at least one slot in four (pipeline
+chapter, section Commands), so an event waits 8 cycles only while the room for
+events is closed, and the lost event was not seen in ``slice_stall_events``.
+The whole ``ci`` suite on the patched slice (seed 1) failed only the listed
+scenarios, ``lock_path_storm`` among them with the lost events above. Holding
+lock decisions too, as the patch does, stops slice 0 for good in
+``lock_path_storm``. The same limit on events and timeouts alone (``room_new``
+compared with zero), which leaves lock decisions free, was run by hand on the
+whole ``ci`` suite at seed 1. No unlisted scenario failed, and
+``lock_path_storm`` only sealed its timed-out vectors later (170 cycles after
+the deadline against 132), so no check of the suite catches that fault at seed
+1. On the earlier slice the lost release showed only once light loads were
+added to ``dest_cap_churn``, because at its caps a destination opens a vector
+only after a read-out, never beside one.
 
 The arbiter of weighted dispatch has its planted faults in the table of the
 flow chapter (section Planted faults), drawn by ``scripts/mutate.py draw``
@@ -910,6 +926,9 @@ this section, in 3 min 54 s. No grant of any of these runs differed from the
 grant rule. With the bounds that count a frame on the wire and a granted
 frame ahead, commit 1fc25c5, ``make test`` gives 53 passes and the 9 listed
 failures of release 1.0, and ``strict_beside_weighted`` passes.
+``word_counter_lag`` came later, and its figures are from ``make test`` on
+commit 5a1094a, where the ``ci`` suite has 63 scenarios, 54 pass and the 9
+listed ones fail, in 3 min 25 s.
 
 The seven ``ci`` scenarios were also run on seeds 2 and 3 (commit 85b9dd0),
 where the list of known failures does not apply. ``strict_beside_weighted``
@@ -1004,6 +1023,19 @@ class_counters            ci    Every link oldest-first, the reset state, vector
                                 ``110 + 4j + 1`` and ``+ 3`` match the grants with a       0
                                 record and their words at the pins, ``class_increment``
                                 and the grant rule, and ``+ 0`` and ``+ 2`` stay at zero
+word_counter_lag          ci    Every link weighted, destination ``4j`` strict and the     passes in 5.0 s. 222 reads in traffic, largest lag 36
+                                others at weights 1, 2 and 4, three vectors queued on each words (counters 112 and 117), none above one frame. In the
+                                destination, of 20 to 32 members on even and 1 to 32 on    arbiter at most 41 words of a link waited, all pulsed at
+                                odd ones, for 400 µs. The eight word counters are read at  most 45 cycles after the last pop. Planted by hand on
+                                rest, in turn with gaps of 0 to 400 ns during the traffic, commit 5a1094a, a copy of the arbiter with the word pulses
+                                and at rest again. Each read, placed at the host port's    delayed by 36 cycles failed on the 78-cycle rule (81
+                                read request, must equal the ``class_increment`` pulses up cycles) with reads lacking up to 45 words, and with a
+                                to two cycles before the request and lack at most 72 words delay of 72 cycles on that rule and on 73 and 74 words
+                                of the vectors of its link and class popped up to then     waiting in links 1 and 3, with reads lacking up to 63
+                                (none at rest), and every counter must lack a word at some words
+                                read. The words of each link popped and not yet pulsed
+                                stay at or below 72, and the last one is pulsed within 78
+                                cycles of the link's last pop
 full_rate_weighted        full  ``full_rate`` with every link weighted, destination ``4j`` passes in 141 s. 62.503 M messages/s accepted with no FIFO
                                 strict and the others at weights 1, 2 and 4. The rates of  drop, 74,234 weighted and 24,758 strict grants. Strict
                                 ``full_rate``, and the latency of count-sealed strict and  vectors: 15,890, mean 0.885 µs, longest 1.862 µs. Weighted
@@ -1039,6 +1071,13 @@ The plan of these scenarios was changed in five places.
   ``class_counters``, rather than an end check of every scenario of the
   release 1.0 suites.
 
+The reads of ``word_counter_lag`` never lacked more than one frame, and the
+arbiter never held more than 41 words of a link. The interface chapter's bound
+of 72 words is far above what the design reaches. The reads stayed within it
+even with the word pulses delayed by 72 cycles (63 words at most), and only
+the rule of 78 cycles and the words waiting in the arbiter caught the planted
+delays, the one of 36 cycles by 3 cycles (81 against 78).
+
 Every scenario fails when a port that it watches is missing. On commit
 d40b9d3, whose arbiter had no dispatch ports yet, all seven ``ci`` scenarios
 of this section stopped with that message. The planted faults below show the
@@ -1065,6 +1104,12 @@ Command                                 Action
 ``make context-init-test``              runs the context initialization testbench, then its planted fault
 ``make read-collision-test``            builds the slice with a planted block RAM read during write and expects the check to stop it
 ``make chain-restart-test``             builds the slice with a timeout chain that follows its links whatever the timeout ahead found, and expects the void timeout check to stop ``slice_case_25``
+``make chain-tick-test``                builds the slice with a chained timeout aged from the tick ahead, and expects ``chained_timeout_deadline`` to find seals before their deadlines
+``make event-loss-test``                builds the slice with an event lost beside a lock decision, and expects ``lock_path_storm`` to find events not delivered
+``make release-loss-test``              builds the slice with a slot release lost beside an opening, and expects ``dest_cap_churn`` to find the destination at its cap
+``make lock-wait-test``                 builds the slice with no command while a lock request waits, and expects ``lock_path_storm`` to find a period without grants or events
+``make event-quiet-test``               builds the slice with no event for 96 cycles after a lock decision, and expects ``count_seal_storm`` to find a count seal past 2 µs
+``make slice-faults-test``              runs the five targets above
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
 ======================================= =========================================================================
 

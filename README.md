@@ -51,6 +51,12 @@ caught. Outside CI:
 | `make test-seeds` | the CI testbench suite on seeds 1 to 8 |
 | `make read-collision-test` | plants a block RAM read during a write and expects the check to stop it |
 | `make chain-restart-test` | plants the old timeout chain rule in the slice and expects the void timeout check to stop `slice_case_25` |
+| `make chain-tick-test` | plants a chained timeout aged from the tick of the slot ahead and expects `chained_timeout_deadline` to find seals before their deadlines |
+| `make event-loss-test` | plants an event lost beside a lock decision after 8 cycles of waiting and expects `lock_path_storm` to find events not delivered |
+| `make release-loss-test` | plants a slot release lost beside an opening of its destination and expects `dest_cap_churn` to find the destination at its cap |
+| `make lock-wait-test` | plants a slice that takes no command while a lock request waits and expects `lock_path_storm` to find 20 µs without a grant or an accepted event |
+| `make event-quiet-test` | plants a slice that takes no event for 96 cycles after a lock decision and expects `count_seal_storm` to find a count seal past 2 µs |
+| `make slice-faults-test` | the five planted slice faults above, which replace the stale `slice_faults_a`, `_b` and `_c` patches |
 | `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
 | `make refmodel-grant-fault` | plants a swapped tie rule in the grant selection and expects the grant rule to fail `smoke` |
 | `make coverage` | line coverage of the RTL by the testbench |
@@ -104,13 +110,15 @@ another commit.
 | Lock table room | 2,048 locks in 512 sets of four ways; a seal whose set is full waits in the set's list instead of being dropped, and every seal of a closed set joins that list, so a waiting seal is passed only by the vectors ahead of it when it joined: `release_storm_atomic` holds 2,048 atomic vectors at once, `lock_starve` gets its waiting seal through while four holders keep sealing (passed by 4 against a bound of 8) | `make test`, `make lock-test`, seed 1, commit a521ff0 |
 | Read during write | no block RAM read meets a write of its word while its data is used, checked in every scenario; the planted collision stops `back_to_back_key` | `make test`, `make read-collision-test`, commit 60135c7 |
 | Reference model numbering | the model numbers every flow's events in steering order; a planted numbering fault fails `smoke` | `make refmodel-fault`, commit 8b680c3 |
-| Testbench, CI suite | 53 of 62 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit a521ff0 |
+| Testbench, CI suite | 54 of 63 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit 5a1094a (53 of 62 on commit a521ff0) |
 | Full rate | 62.503 M messages/s for 10 ms (52.628 M events and 9.875 M releases) with 96 flows, and 62.503 M/s with one flow at a link's rate beside full-rate links, no FIFO drop, in oldest-first and in weighted mode (`full_rate_weighted`, `single_flow_weighted`); `full_rate_timeouts` keeps 62.510 M/s through the 4,096-key timeout burst of `capacity` | `make test-full`, seed 1, commit a521ff0 |
 | Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit a521ff0 |
 | 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit a521ff0 |
 | Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm`; every grant of every scenario (395,138 in the full suite) matches the reference model's grant rule | `make test`, `make test-full`, seed 1, commit a521ff0 |
 | Weighted dispatch | weights 1:2:4:8 share link 0's words within 0.23% over 10,052 frames of 1 to 32 members and within 0.50% over 2,000 full frames (`weighted_share`); strict-priority vectors behind at most one frame within 2 µs and at most 16 strict grants in a row (`strict_beside_weighted`); an atomic flow behind strict traffic, a link down with atomic vectors queued and parked, register changes at every offset around a grant, a destination losing credit with a deficit of 8,856 words (`atomic_behind_strict`, `weighted_link_down_atomic`, `dispatch_register_churn`, `deficit_credit_loss`); per-class counters equal to the pins; 7 planted faults on the changed arbiter lines caught (one equivalent) | `make test`, `make test-full`, `make mutation-check`, seed 1, commit a521ff0 |
 | Pins of release 1.0 | `git diff ef0a0be 7eea2c5 -- constraints/` is empty | run record |
+| Word counters | 222 reads of the eight word counters of four weighted links during traffic lack at most 36 words of the vectors popped up to the cycle that each read includes (bound 72), every read equals the `class_increment` pulses up to that cycle, and every link's words are pulsed within 45 cycles of its last pop (bound 78); `word_counter_lag` | `make test`, seed 1, commit 5a1094a |
+| Planted slice faults | five faults of the earlier `slice_faults` patches planted again on the present slice, each stopped by its scenario's check | `make slice-faults-test`, seed 1, commit 5a1094a |
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles; a timeout chain whose list head an event seals restarts from the new head, with at most three void timeouts in a row (`slice_case_25`), and a planted chain that follows its links is stopped by the check (`make chain-restart-test`) | `make test`, seed 1, commit a521ff0; `make chain-restart-test`, commit abc71c3 |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
 | Host context access | `host_context` writes and reads context words in both banks, a register write during a busy access is taken for the next command, and the page 0x03 registers reset, read back and store a written 0 as 1 | `make test`, seed 1, commit a521ff0 |
@@ -140,7 +148,7 @@ another commit.
 | Eight lock-holding flows in one set at once | 4 at once, the other 4 wait (`corner_lock_set`) | 8 |
 | Vectors and handles | 1,024 vectors of 5 and 3,072 of 9 (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four slices | 4,096 vectors with 32,768 handles |
 | CI suite on seeds 2 to 8 | seeds 3, 4, 6 and 8 clean; `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `weighted_short_frames` on 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant), known issue 10; `make test-seeds`, commit 4062995 | no unlisted failure |
-| Failing scenarios | 9 of 62 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
+| Failing scenarios | 9 of 63 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
 
 ## Known issues
 
@@ -242,7 +250,7 @@ Each entry gives the figure, its source and what limits it.
    `lock_path_storm` 17 timed-out atomic vectors are reported overtaken and
    9 timeout seals are late, because their lock decisions wait behind
    hand-overs in slice 0.
-9. **Failing scenarios.** At seed 1, 9 of the 62 CI scenarios fail and are
+9. **Failing scenarios.** At seed 1, 9 of the 63 CI scenarios fail and are
    listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8).
    On other seeds more fail, see item 10.
 10. **Other seeds.** `make test-seeds` has unlisted failures that are misses
@@ -297,9 +305,9 @@ Each entry gives the figure, its source and what limits it.
     not checked. No CI scenario reaches a release dropped at a full ingress
     FIFO, so that path has only a unit test. `make refmodel-fault`,
     `make refmodel-grant-fault`, `make read-collision-test`,
-    `make chain-restart-test` and the context planted faults are not CI
-    steps and not part of `make full`, and `read-collision-test` depends on
-    the stimulus of `back_to_back_key`. The grant rule's check leaves a grant
+    `make chain-restart-test`, `make slice-faults-test` and the context
+    planted faults are not CI steps and not part of `make full`, and
+    `read-collision-test` depends on the stimulus of `back_to_back_key`. The grant rule's check leaves a grant
     undecided, and checks only that it went to an eligible head, when
     eligible heads joined 2^15 ticks or more apart.
 14. **Read-during-write checks.** Each memory's "data used" condition is
@@ -365,7 +373,12 @@ Each entry gives the figure, its source and what limits it.
     guard turn due or behind two frames takes up to 3.04 µs (3.13 µs if
     atomic), as the specification lists. The arbiter's word counters count
     a frame's words from its pop, one 6-bit count per link, and can read up
-    to 72 words behind; no test measures this figure. The cycle-level Murphi
+    to 72 words behind by the interface chapter. `word_counter_lag` measured
+    at most 36 words at 222 reads and 41 words inside the arbiter (seed 1,
+    commit 5a1094a), so the bound of 72 is loose: a copy whose word pulses
+    were delayed by 72 cycles still read within it (63 words) and was caught
+    only by the 78-cycle rule and the arbiter's words waiting, and one
+    delayed by 36 cycles only by the 78-cycle rule, by 3 cycles. The cycle-level Murphi
     model of the weighted pipeline follows the RTL's timing since commit
     3bb03f8 (state read at `G - 3` after the link's adder slot, no skipped
     turn, weight writes three cycles after their strobe), with one slice,
@@ -396,8 +409,13 @@ Each entry gives the figure, its source and what limits it.
     `synth_ecp5 -nowidelut -top host_port`), against the requirements'
     estimate of 2,500 and the specification's 2,570. The counters take 342
     of the 432 cells added.
-27. **Stale planted slice faults.** `tests/cases/slice_faults_a.patch`,
-    `slice_faults_b.patch` and `slice_faults_c.patch` no longer apply to the
-    slice (every hunk fails, on commit d1ac4e5 too) and no target runs them.
-    The slice's planted faults in `tests/mutations/table.csv` are run by
-    `make mutation-check`.
+27. **Planted slice faults.** The five faults of the stale
+    `slice_faults_a`, `_b` and `_c` patches are planted again on the present
+    slice, one patch each, and `make slice-faults-test` sees each caught
+    (verification chapter, Planted faults). Two are caught by another
+    scenario than before: the lost event only by `lock_path_storm`, a listed
+    failure, through its undelivered events, and the slice that holds every
+    command while a lock request waits stops slice 0 for good there. The same
+    hold on events and timeouts alone, with lock decisions free, is caught by
+    no scenario of the CI suite at seed 1. `tests/mutations/table.csv` has
+    no row in the slice, so no slice fault runs in CI.
