@@ -56,7 +56,7 @@ caught. Outside CI:
 | `make release-loss-test` | plants a slot release lost beside an opening of its destination and expects `dest_cap_churn` to find the destination at its cap |
 | `make lock-wait-test` | plants a slice that takes no command while a lock request waits and expects `lock_path_storm` to find 20 µs without a grant or an accepted event |
 | `make event-quiet-test` | plants a slice that takes no event for 96 cycles after a lock decision and expects `count_seal_storm` to find a count seal past 2 µs |
-| `make slice-faults-test` | the five planted slice faults above, which replace the stale `slice_faults_a`, `_b` and `_c` patches |
+| `make slice-faults-test` | the five planted slice faults above, which replace the stale patches `slice_faults_a` (chain tick, event loss, release loss), `slice_faults_b` (lock wait) and `slice_faults_c` (event quiet) |
 | `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
 | `make refmodel-grant-fault` | plants a swapped tie rule in the grant selection and expects the grant rule to fail `smoke` |
 | `make coverage` | line coverage of the RTL by the testbench |
