@@ -5,9 +5,16 @@ const
   VECTORS: 3;
   WAYS: 1;
   SETS: 1;
+  B_WAYS: 1;
+  B_SETS: 1;
+  STASH: 1;
   DEPTH: 7;
   HISTORY: 6;
   FORWARD: true;
+  FORWARD_B: true;
+  FORWARD_STASH: true;
+  GUARD_TABLE: true;
+  PLACE_FULLER: false;
   HEAD_LINK: true;
   KEEP_LINK: true;
   WAIT_LINK: true;
@@ -28,6 +35,12 @@ type
   WayT: 0..WAYS-1;
   SetT: 0..SETS-1;
   SetCount: 0..SETS;
+  BSetT: 0..B_SETS-1;
+  PlaceT: 0..WAYS+B_WAYS+STASH-1;
+  PlaceCount: 0..WAYS+B_WAYS+STASH;
+  CellT: 0..SETS*WAYS+B_SETS*B_WAYS+STASH-1;
+  CellCount: 0..SETS*WAYS+B_SETS*B_WAYS+STASH;
+  Table: enum { T_A, T_B, T_STASH };
   StageT: 0..DEPTH-1;
   HistT: 1..HISTORY;
   HistSel: 0..HISTORY;
@@ -56,7 +69,7 @@ type
     parked: boolean;
     head: VecT;
     tail: VecT;
-    way: WayT;
+    cell: CellT;
     linked: boolean;
     link: VecT;
   end;
@@ -75,7 +88,7 @@ type
     set: SetT;
     sstate: SetState;
     entry_we: boolean;
-    entry_way: WayT;
+    entry_cell: CellT;
     entry_valid: boolean;
     next_we: boolean;
     next_addr: VecT;
@@ -90,22 +103,25 @@ type
     flow: FlowT;
     set: SetT;
     vector: VecT;
-    ways: array [WayT] of Entry;
-    word: SetWord;
+    fresh: array [PlaceT] of boolean;
+    word_fresh: boolean;
     read: boolean;
     rhead: VecT;
     rnext: VecT;
-    resolved: State;
-    sresolved: SetState;
-    taken_found: array [WayT] of boolean;
-    taken: array [WayT] of boolean;
-    made: Decision;
   end;
 
 var
+  -- pipeline, with the results of stage 4 for stage 5
   pipe: array [StageT] of Request;
   history: array [HistT] of Decision;
-  entries: array [SetT] of array [WayT] of Entry;
+  pending: Decision;
+  resolved_state: State;
+  resolved_set: SetState;
+  taken_found: array [PlaceT] of boolean;
+  taken: array [PlaceT] of boolean;
+
+  -- tables
+  entries: array [CellT] of Entry;
   words: array [SetT] of SetWord;
   links: array [VecT] of VecT;
   due_queue: array [SetT] of SetT;
@@ -113,6 +129,8 @@ var
   token_busy: boolean;
   token_set: SetT;
   token_vector: VecT;
+
+  -- ghost
   vstate: array [VecT] of VecState;
   retries: array [VecT] of RetryCount;
   passes: array [VecT] of VecCount;
@@ -129,6 +147,69 @@ end;
 function set_of(f: FlowT): SetT;
 begin
   return f % SETS;
+end;
+
+-- Flows f and f + SETS share a B set, so with one B set every A set
+-- shares it, and with two of each the two hashes are independent.
+function b_set_of(f: FlowT): BSetT;
+begin
+  return (f / SETS) % B_SETS;
+end;
+
+------------------------------------------------------------------------
+-- cells: the ways of table A, then those of table B, then the stash
+
+function table_of(c: CellT): Table;
+begin
+  if c < SETS * WAYS then return T_A;
+  elsif c < SETS * WAYS + B_SETS * B_WAYS then return T_B;
+  else return T_STASH;
+  end;
+end;
+
+function way_of(c: CellT): CellCount;
+begin
+  if c < SETS * WAYS then return c % WAYS;
+  elsif c < SETS * WAYS + B_SETS * B_WAYS then return (c - SETS * WAYS) % B_WAYS;
+  else return c - SETS * WAYS - B_SETS * B_WAYS;
+  end;
+end;
+
+function set_index_of(c: CellT): CellCount;
+begin
+  if c < SETS * WAYS then return c / WAYS;
+  elsif c < SETS * WAYS + B_SETS * B_WAYS then return (c - SETS * WAYS) / B_WAYS;
+  else return 0;
+  end;
+end;
+
+-- the places of a flow: the ways of its A set, of its B set, the stash
+function cell_of(f: FlowT; p: PlaceT): CellT;
+begin
+  if p < WAYS then return set_of(f) * WAYS + p;
+  elsif p < WAYS + B_WAYS then return SETS * WAYS + b_set_of(f) * B_WAYS + p - WAYS;
+  else return SETS * WAYS + B_SETS * B_WAYS + p - WAYS - B_WAYS;
+  end;
+end;
+
+function place_table(p: PlaceT): Table;
+begin
+  if p < WAYS then return T_A; elsif p < WAYS + B_WAYS then return T_B; else return T_STASH; end;
+end;
+
+function cell_forwarded(c: CellT): boolean;
+begin
+  if table_of(c) = T_B then return FORWARD_B; end;
+  if table_of(c) = T_STASH then return FORWARD_STASH; end;
+  return true;
+end;
+
+-- The read guard compares table, set and way. Without the table a write
+-- to a way of table B hides the same way of the same set number in table A.
+function guard_hit(written: CellT; c: CellT): boolean;
+begin
+  if GUARD_TABLE | table_of(c) = T_STASH | table_of(written) = T_STASH then return written = c; end;
+  return set_index_of(written) = set_index_of(c) & way_of(written) = way_of(c);
 end;
 
 ------------------------------------------------------------------------
@@ -160,35 +241,51 @@ begin
   return 0;
 end;
 
-function forward_way(s: SetT; w: WayT; first: HistT; last: HistT): HistSel;
+-- free places: decisions that wrote the cell
+function forward_cell(c: CellT; first: HistT; last: HistT): HistSel;
 begin
-  if !FORWARD then return 0; end;
+  if !FORWARD | !cell_forwarded(c) then return 0; end;
   for j: HistT do
     if j >= first & j <= last then
       if history[j].entry_we then
-        if history[j].set = s & history[j].entry_way = w then return j; end;
+        if history[j].entry_cell = c then return j; end;
       end;
     end;
   end;
   return 0;
 end;
 
--- The flow's state from the entry read. Every way that a decision of the
--- window has written is ignored, because the read may have met that write
--- and returned undefined data.
-procedure state_from_read(r: Request; last: HistSel; var s: State);
-var j: HistSel;
+function guard_cell(c: CellT; first: HistT; last: HistT): HistSel;
+begin
+  if !FORWARD | !GUARD_READ | (table_of(c) = T_STASH & !FORWARD_STASH) then return 0; end;
+  for j: HistT do
+    if j >= first & j <= last then
+      if history[j].entry_we then
+        if guard_hit(history[j].entry_cell, c) then return j; end;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
+-- The flow's state from the read. Every place that a decision of the
+-- window has written is ignored, because the read may be older than that
+-- write. A read is kept as a flag that a write to its place clears, and
+-- while the flag is set the read equals the table.
+procedure state_from_read(var r: Request; last: HistSel; var s: State);
+var j: HistSel; e: Entry;
 begin
   s.held := false; s.linked := false;
-  for w: WayT do
+  for p: PlaceT do
     j := 0;
-    if last > 0 & GUARD_READ then j := forward_way(r.set, w, 1, last); end;
+    if last > 0 then j := guard_cell(cell_of(r.flow, p), 1, last); end;
     if j = 0 then
-      assert !isundefined(r.ways[w].valid) "undefined entry read used";
-      if r.ways[w].valid then
-        if r.ways[w].flow = r.flow then
-          s.held := true; s.way := w; s.parked := r.ways[w].parked;
-          if s.parked then s.head := r.ways[w].head; s.tail := r.ways[w].tail; end;
+      assert r.fresh[p] "undefined way or stash entry read used";
+      e := entries[cell_of(r.flow, p)];
+      if e.valid then
+        if e.flow = r.flow then
+          s.held := true; s.cell := cell_of(r.flow, p); s.parked := e.parked;
+          if s.parked then s.head := e.head; s.tail := e.tail; end;
         end;
       end;
     end;
@@ -196,41 +293,95 @@ begin
 end;
 
 -- the state from the youngest of the first decisions of the history, else the read
-procedure state_from(r: Request; last: HistSel; var s: State);
+procedure state_from(var r: Request; last: HistSel; var s: State);
 var j: HistSel;
 begin
   j := forward_flow(r.flow, 1, last);
   if j > 0 then s := history[j].state; else state_from_read(r, last, s); end;
 end;
 
-procedure set_from(r: Request; last: HistSel; var t: SetState);
+procedure set_from(var r: Request; last: HistSel; var t: SetState);
 var j: HistSel;
 begin
   j := forward_set(r.set, 1, last);
   if j > 0 then
     t := history[j].sstate;
   else
-    assert !isundefined(r.word.waiting) "undefined set word read used";
-    t.word := r.word; t.linked := false; undefine t.link;
+    assert r.word_fresh "undefined set word read used";
+    t.word := words[r.set]; t.linked := false; undefine t.link;
   end;
 end;
 
--- stage 4: flow state, set state and free ways from the decisions that will
--- be D2 and older at the decision, else from the read
+-- stage 4: flow state, set state and free places from the decisions that
+-- will be D2 and older at the decision, else from the read
 procedure resolve(var r: Request);
 var j: HistSel;
 begin
-  if r.kind != L_WAKE then state_from(r, HISTORY - 1, r.resolved); end;
-  set_from(r, HISTORY - 1, r.sresolved);
-  for w: WayT do
-    j := forward_way(r.set, w, 1, HISTORY - 1);
-    r.taken_found[w] := j > 0;
-    if j > 0 then r.taken[w] := history[j].entry_valid; end;
+  if r.kind != L_WAKE then state_from(r, HISTORY - 1, resolved_state); end;
+  set_from(r, HISTORY - 1, resolved_set);
+  if r.kind = L_SEAL | r.kind = L_RETRY then
+    for p: PlaceT do
+      j := forward_cell(cell_of(r.flow, p), 1, HISTORY - 1);
+      taken_found[p] := j > 0;
+      if j > 0 then taken[p] := history[j].entry_valid; end;
+    end;
   end;
 end;
 
 ------------------------------------------------------------------------
 -- ghost checks
+
+-- the entry that a decision writes
+function written_entry(var m: Decision): Entry;
+var e: Entry;
+begin
+  undefine e;
+  e.valid := m.entry_valid;
+  if m.entry_valid then
+    e.flow := m.flow; e.parked := m.state.parked;
+    if m.state.parked then e.head := m.state.head; e.tail := m.state.tail; end;
+  end;
+  return e;
+end;
+
+-- a cell as it will be once D1 has written, which is what a decision sees
+function true_entry(c: CellT): Entry;
+begin
+  if history[1].entry_we then
+    if history[1].entry_cell = c then return written_entry(history[1]); end;
+  end;
+  return entries[c];
+end;
+
+function entry_count(f: FlowT): CellCount;
+var count: CellCount; e: Entry;
+begin
+  count := 0;
+  for c: CellT do
+    e := true_entry(c);
+    if e.valid then
+      if e.flow = f then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+-- the decision's flow state matches the tables
+procedure check_state(f: FlowT; var s: State);
+var e: Entry;
+begin
+  for c: CellT do
+    e := true_entry(c);
+    if e.valid then
+      if e.flow = f then
+        assert s.held & s.cell = c "flow state differs from the tables";
+        assert s.parked = e.parked "parked state differs from the tables";
+        if e.parked then assert s.head = e.head & s.tail = e.tail "parked list differs from the tables"; end;
+      end;
+    end;
+  end;
+  assert s.held -> entry_count(f) = 1 "flow state holds a lock that the tables do not";
+end;
 
 procedure grant_lock(v: VecT);
 var f: FlowT;
@@ -275,26 +426,60 @@ end;
 ------------------------------------------------------------------------
 -- decision
 
--- the lowest free way, each way from D1, else from D2 to D6, else the read
-procedure free_way(r: Request; var found: boolean; var w: WayT);
-var j: HistSel; taken: boolean;
+-- Choose the place of a new lock: the less full of the flow's A and B
+-- sets, ties to A, else the lowest free stash entry. Each place is taken
+-- from D1, else from D2 to D6, else from the read.
+procedure place_new(var r: Request; var found: boolean; var c: CellT);
+var j: HistSel; is_taken: boolean; e: Entry; free: array [Table] of PlaceCount; first: array [Table] of CellT;
+    true_free: array [Table] of PlaceCount; true_first: array [Table] of CellT; found_true: boolean; c_true: CellT;
+    pick: Table;
 begin
-  found := false;
-  for v: WayT do
-    j := forward_way(r.set, v, 1, 1);
-    if j > 0 then taken := history[1].entry_valid;
-    elsif r.taken_found[v] then taken := r.taken[v];
-    else assert !isundefined(r.ways[v].valid) "undefined way read used"; taken := r.ways[v].valid;
+  undefine first; undefine true_first;
+  for k: Table do free[k] := 0; true_free[k] := 0; end;
+  for p: PlaceT do
+    j := forward_cell(cell_of(r.flow, p), 1, 1);
+    if j > 0 then is_taken := history[1].entry_valid;
+    elsif taken_found[p] then is_taken := taken[p];
+    else
+      assert r.fresh[p] "undefined way or stash entry read used";
+      is_taken := entries[cell_of(r.flow, p)].valid;
     end;
-    if !found & !taken then found := true; w := v; end;
+    if !is_taken then
+      if free[place_table(p)] = 0 then first[place_table(p)] := cell_of(r.flow, p); end;
+      free[place_table(p)] := free[place_table(p)] + 1;
+    end;
+    e := true_entry(cell_of(r.flow, p));
+    if !e.valid then
+      if true_free[place_table(p)] = 0 then true_first[place_table(p)] := cell_of(r.flow, p); end;
+      true_free[place_table(p)] := true_free[place_table(p)] + 1;
+    end;
   end;
+
+  found := true;
+  if PLACE_FULLER & free[T_A] > 0 & free[T_B] > 0 then
+    if free[T_A] <= free[T_B] then c := first[T_A]; else c := first[T_B]; end;
+  elsif free[T_A] > 0 & free[T_A] >= free[T_B] then c := first[T_A];
+  elsif free[T_B] > 0 then c := first[T_B];
+  elsif free[T_STASH] > 0 then c := first[T_STASH];
+  else found := false;
+  end;
+
+  -- the same rule on the tables
+  found_true := true;
+  if true_free[T_A] > 0 & true_free[T_A] >= true_free[T_B] then c_true := true_first[T_A];
+  elsif true_free[T_B] > 0 then c_true := true_first[T_B];
+  elsif true_free[T_STASH] > 0 then c_true := true_first[T_STASH];
+  else found_true := false;
+  end;
+  assert found = found_true "new lock placed where the tables have no free place, or not placed where they have one";
+  if found then assert c = c_true "new lock placed against the placement rule"; end;
 end;
 
 -- park behind the flow's lock
 procedure park(v: VecT; var s: State; var m: Decision);
 begin
   assert older_settled(v) "vector parked ahead of an older waiting vector of its flow";
-  m.entry_we := true; m.entry_way := s.way; m.entry_valid := true;
+  m.entry_we := true; m.entry_cell := s.cell; m.entry_valid := true;
   if s.parked then
     m.next_we := true; m.next_addr := s.tail; m.next_data := v;
     if s.head = s.tail then s.linked := true; s.link := v;
@@ -305,6 +490,14 @@ begin
     s.parked := true; s.head := v; s.tail := v; s.linked := false;
   end;
   vstate[v] := V_PARKED;
+end;
+
+-- take a new lock in cell c
+procedure take(v: VecT; c: CellT; var s: State; var m: Decision);
+begin
+  m.entry_we := true; m.entry_cell := c; m.entry_valid := true;
+  s.held := true; s.parked := false; s.cell := c; s.linked := false;
+  grant_lock(v);
 end;
 
 -- The vectors that may take a lock of the set ahead of a joining vector: those
@@ -341,7 +534,7 @@ end;
 
 -- the head leaves the wait list: the link of the head is carried by the set
 -- state, else from the stage 3 read of the retry's own link
-procedure leave(r: Request; var t: SetState; var m: Decision);
+procedure leave(var r: Request; var t: SetState; var m: Decision);
 var after: VecT;
 begin
   undefine retries[r.vector];
@@ -365,8 +558,8 @@ begin
   t.linked := false; undefine t.link;
 end;
 
-procedure decide(var r: Request);
-var j: HistSel; s: State; t: SetState; found: boolean; w: WayT; after: VecT; m: Decision; closed_park: boolean;
+procedure decide(var r: Request; var made: Decision);
+var j: HistSel; s: State; t: SetState; found: boolean; c: CellT; after: VecT; m: Decision; closed_park: boolean;
 begin
   undefine m;
   m.flowed := r.kind != L_WAKE;
@@ -376,14 +569,15 @@ begin
 
   -- set state: D1 of the same set, else the state resolved in stage 4
   j := forward_set(r.set, 1, 1);
-  if j > 0 then t := history[1].sstate; else t := r.sresolved; end;
+  if j > 0 then t := history[1].sstate; else t := resolved_set; end;
 
   -- flow state: D1 of the same flow, else the state resolved in stage 4
   if r.kind != L_WAKE then
     j := forward_flow(r.flow, 1, 1);
-    if j > 0 then s := history[1].state; else s := r.resolved; end;
+    if j > 0 then s := history[1].state; else s := resolved_state; end;
     if !s.held then undefine s.parked; end;
     if s.held & !s.parked then undefine s.head; undefine s.tail; s.linked := false; end;
+    check_state(r.flow, s);
   else
     undefine s; s.held := false; s.linked := false;
   end;
@@ -393,21 +587,19 @@ begin
     order_count[r.flow] := order_count[r.flow] + 1;
     closed_park := false;
     if t.word.waiting & s.held then
-      closed_park := CLOSED_PARK = 2 | (CLOSED_PARK = 1 & !t.word.marks[s.way]);
+      if CLOSED_PARK = 2 then closed_park := true;
+      elsif CLOSED_PARK = 1 then
+        closed_park := table_of(s.cell) != T_A;
+        if !closed_park then closed_park := !t.word.marks[way_of(s.cell)]; end;
+      end;
     end;
     if t.word.waiting & !closed_park then
       join(r.vector, t, m);
     elsif s.held then
       park(r.vector, s, m);
     else
-      free_way(r, found, w);
-      if found then
-        m.entry_we := true; m.entry_way := w; m.entry_valid := true;
-        s.held := true; s.parked := false; s.way := w; s.linked := false;
-        grant_lock(r.vector);
-      else
-        join(r.vector, t, m);
-      end;
+      place_new(r, found, c);
+      if found then take(r.vector, c, s, m); else join(r.vector, t, m); end;
     end;
 
   elsif r.kind = L_RETRY then
@@ -421,13 +613,11 @@ begin
       park(r.vector, s, m);
       leave(r, t, m);
     else
-      free_way(r, found, w);
+      place_new(r, found, c);
       if found then
         assert older_settled(r.vector) "vector took a way ahead of an older waiting vector of its flow";
-        m.entry_we := true; m.entry_way := w; m.entry_valid := true;
-        s.held := true; s.parked := false; s.way := w; s.linked := false;
-        if CLOSED_PARK = 1 then t.word.marks[w] := true; end;
-        grant_lock(r.vector);
+        take(r.vector, c, s, m);
+        if CLOSED_PARK = 1 & table_of(c) = T_A then t.word.marks[way_of(c)] := true; end;
         leave(r, t, m);
       elsif RETRY_STAYS | t.word.head = t.word.tail then
         vstate[r.vector] := V_LISTED;
@@ -454,16 +644,16 @@ begin
     assert vstate[holder[r.flow]] = V_RELEASING "release by a vector that does not hold the lock";
     vstate[holder[r.flow]] := V_IDLE;
     undefine holder[r.flow];
-    m.entry_we := true; m.entry_way := s.way;
+    m.entry_we := true; m.entry_cell := s.cell;
     if !s.parked then
       m.entry_valid := false;
-      s.held := false;
-      -- a way freed in a closed set makes it due
-      if t.word.waiting & !t.word.due & RELEASE_DUE then
+      -- only a way of table A freed in a closed set makes it due
+      if table_of(s.cell) = T_A & t.word.waiting & !t.word.due & RELEASE_DUE then
         if !(token_busy & (!TOKEN_SET | token_set = r.set)) then
           t.word.due := true; m.push := true;
         end;
       end;
+      s.held := false;
     else
       m.entry_valid := true;
       m.stale_we := true; m.stale_addr := s.head;
@@ -485,17 +675,17 @@ begin
     end;
   end;
 
-  if !s.held then undefine s.parked; undefine s.way; end;
+  if !s.held then undefine s.parked; undefine s.cell; end;
   if !s.linked then undefine s.link; end;
   if m.flowed then m.state := s; end;
   if !t.word.waiting then undefine t.word.head; undefine t.word.tail; end;
   if !t.linked then undefine t.link; end;
   m.sstate := t;
-  r.made := m;
+  made := m;
 
   -- drop the reads, which no later stage uses
-  undefine r.ways; undefine r.word; undefine r.read; undefine r.rhead; undefine r.rnext;
-  undefine r.resolved; undefine r.sresolved; undefine r.taken_found; undefine r.taken;
+  undefine r.fresh; undefine r.word_fresh; undefine r.read; undefine r.rhead; undefine r.rnext;
+  undefine resolved_state; undefine resolved_set; undefine taken_found; undefine taken;
   undefine r.vector; undefine r.set;
   if r.kind != L_RELEASE then undefine r.flow; end;
 end;
@@ -503,19 +693,44 @@ end;
 ------------------------------------------------------------------------
 -- one core cycle
 
-procedure apply(m: Decision);
+-- Write the decision of stage 6. The read flag of every request in stages
+-- 0 to 4 that has read the written place or set word is cleared, so a read
+-- older than a write is never used unnoticed.
+procedure apply(var m: Decision);
 var e: Entry;
 begin
   if m.entry_we then
-    undefine e;
-    e.valid := m.entry_valid;
-    if m.entry_valid then
-      e.flow := m.flow; e.parked := m.state.parked;
-      if m.state.parked then e.head := m.state.head; e.tail := m.state.tail; end;
+    e := entries[m.entry_cell];
+    if m.entry_valid & !e.valid then
+      for c: CellT do
+        if entries[c].valid then assert entries[c].flow != m.flow "second entry written for a flow"; end;
+      end;
+    else
+      assert e.valid & e.flow = m.flow "entry written over the entry of another flow";
     end;
-    entries[m.set][m.entry_way] := e;
+    entries[m.entry_cell] := written_entry(m);
+    for i: StageT do
+      if i < DEPTH - 2 then
+        if pipe[i].kind = L_SEAL | pipe[i].kind = L_RETRY | pipe[i].kind = L_RELEASE then
+          for p: PlaceT do
+            if cell_of(pipe[i].flow, p) = m.entry_cell & (i > 0 | place_table(p) != T_STASH) then
+              pipe[i].fresh[p] := false;
+            end;
+          end;
+        end;
+      end;
+    end;
   end;
-  if m.set_we then words[m.set] := m.sstate.word; end;
+  if m.set_we then
+    words[m.set] := m.sstate.word;
+    for i: StageT do
+      if i >= 1 & i < DEPTH - 2 then
+        if pipe[i].kind != L_NONE then
+          if pipe[i].set = m.set then pipe[i].word_fresh := false; end;
+        end;
+      end;
+    end;
+  end;
   if m.stale_we then undefine links[m.stale_addr]; end;
   if m.next_we then links[m.next_addr] := m.next_data; end;
   if m.push then
@@ -528,80 +743,97 @@ begin
   end;
 end;
 
-procedure link_read(var r: Request; h: VecT; writes: boolean; m: Decision);
+-- a link written in the same cycle reads as undefined
+procedure link_read(var r: Request; h: VecT; var m: Decision);
 begin
   r.read := true; r.rhead := h;
   if isundefined(links[h]) then undefine r.rnext; else r.rnext := links[h]; end;
-  if writes then
-    if m.next_we & m.next_addr = h then undefine r.rnext; end;
-    if m.stale_we & m.stale_addr = h then undefine r.rnext; end;
-  end;
+  if m.next_we & m.next_addr = h then undefine r.rnext; end;
+  if m.stale_we & m.stale_addr = h then undefine r.rnext; end;
 end;
 
-procedure cycle(n: Request);
-var writes: boolean; m: Decision; none: Decision; head: State;
+procedure no_decision(var m: Decision);
+begin
+  undefine m;
+  m.flowed := false; m.set_we := false; m.entry_we := false; m.next_we := false;
+  m.stale_we := false; m.push := false;
+end;
+
+procedure cycle(k: Kind; f: FlowT; s: SetT; v: VecT);
+var m: Decision; made: Decision; head: State; keep: boolean;
 begin
   for i: StageT do
     if i < DEPTH - 1 then pipe[DEPTH - 1 - i] := pipe[DEPTH - 2 - i]; end;
   end;
-  pipe[0] := n;
 
-  -- the decision of stage 5, and the writes of the decision made a cycle ago
-  if pipe[DEPTH - 2].kind != L_NONE then decide(pipe[DEPTH - 2]); end;
-  writes := pipe[DEPTH - 1].kind != L_NONE;
-  if writes then m := pipe[DEPTH - 1].made; end;
+  -- enter stage 0
+  undefine pipe[0];
+  pipe[0].kind := k; pipe[0].read := false;
+  if k != L_NONE then pipe[0].set := s; end;
+  if k = L_SEAL | k = L_RELEASE | k = L_RETRY then pipe[0].flow := f; end;
+  if k = L_SEAL | k = L_RETRY then pipe[0].vector := v; end;
 
-  -- stage 0 reads, undefined where the same cycle writes
-  if pipe[0].kind != L_NONE then
-    pipe[0].ways := entries[pipe[0].set];
-    pipe[0].word := words[pipe[0].set];
-    if writes then
-      if m.set = pipe[0].set then
-        undefine pipe[0].word;
-        if m.entry_we then undefine pipe[0].ways[m.entry_way]; end;
-      end;
+  -- decide in stage 5, write the decision of stage 6 at the end of the cycle
+  m := pending;
+  no_decision(made);
+  if pipe[DEPTH - 2].kind != L_NONE then decide(pipe[DEPTH - 2], made); end;
+
+  -- read the ways of both tables in stage 0
+  if pipe[0].kind = L_SEAL | pipe[0].kind = L_RETRY | pipe[0].kind = L_RELEASE then
+    for p: PlaceT do
+      if place_table(p) != T_STASH then pipe[0].fresh[p] := true; end;
     end;
   end;
 
-  -- Link read in stage 3: a release at the head that D3 and older decisions
-  -- or the read give, a retry at its own vector. A link written in the same
-  -- cycle reads as undefined.
+  -- Stage 1 compares the stash with the registered flow and reads the set
+  -- word from LUT RAM, both after the writes of the cycle before.
+  if pipe[1].kind = L_SEAL | pipe[1].kind = L_RETRY | pipe[1].kind = L_RELEASE then
+    for p: PlaceT do
+      if place_table(p) = T_STASH then pipe[1].fresh[p] := true; end;
+    end;
+  end;
+  if pipe[1].kind != L_NONE then pipe[1].word_fresh := true; end;
+
+  -- Read the link in stage 3: a release at the head that D3 and older
+  -- decisions or the read give, a retry at its own vector.
   if pipe[3].kind = L_RELEASE then
     state_from(pipe[3], HISTORY - 2, head);
     if head.held then
-      if head.parked then link_read(pipe[3], head.head, writes, m); end;
+      if head.parked then link_read(pipe[3], head.head, m); end;
     end;
   elsif pipe[3].kind = L_RETRY then
-    link_read(pipe[3], pipe[3].vector, writes, m);
+    link_read(pipe[3], pipe[3].vector, m);
   end;
   if pipe[4].kind != L_NONE then resolve(pipe[4]); end;
 
-  if writes then apply(m); end;
+  -- Stage 6 holds nothing once it has written, so it is emptied to merge states.
+  apply(m);
+  pending := made;
+  undefine pipe[DEPTH - 1];
+  pipe[DEPTH - 1].kind := L_NONE;
 
-  -- history: the decision of this cycle becomes D1
+  -- History: the decision of this cycle becomes D1. Forwarding needs no
+  -- link write or due push of a decision, so those are dropped to merge states.
   for j: HistT do
     if j < HISTORY then history[HISTORY + 1 - j] := history[HISTORY - j]; end;
   end;
-  undefine none;
-  none.flowed := false; none.set_we := false; none.entry_we := false; none.next_we := false;
-  none.stale_we := false; none.push := false;
-  if pipe[DEPTH - 2].kind != L_NONE then history[1] := pipe[DEPTH - 2].made; else history[1] := none; end;
+  history[1] := made;
+  history[1].next_we := false; history[1].stale_we := false; history[1].push := false;
+  undefine history[1].next_addr; undefine history[1].next_data; undefine history[1].stale_addr;
 
-  -- Stage 4 reads no further back than D5, which is D6 at the decision, so
-  -- the oldest entry is cleared to merge states.
-  history[HISTORY] := none;
-  if writes then undefine pipe[DEPTH - 1].made; end;
-end;
-
-function request(k: Kind; f: FlowT; s: SetT; v: VecT): Request;
-var n: Request;
-begin
-  undefine n;
-  n.kind := k; n.read := false;
-  if k != L_NONE then n.set := s; end;
-  if k = L_SEAL | k = L_RELEASE | k = L_RETRY then n.flow := f; end;
-  if k = L_SEAL | k = L_RETRY then n.vector := v; end;
-  return n;
+  -- Clear the decisions that no request can look at any more, to merge
+  -- states. A request in stage i looks back to history[i + 2] in later
+  -- cycles, a request that enters next only to history[1], and one in stage
+  -- 4 has taken D2 to D6 already.
+  for h: HistT do
+    if h >= 2 then
+      keep := false;
+      for i: StageT do
+        if i <= 3 & i + 2 >= h & pipe[i].kind != L_NONE then keep := true; end;
+      end;
+      if !keep then no_decision(history[h]); end;
+    end;
+  end;
 end;
 
 -- a release waits while a release of its flow is in stages 1 to DEPTH - 1
@@ -638,9 +870,9 @@ begin
     if flow_of(v) = f & vstate[v] = V_PARKED then count := count + 1; end;
   end;
   found := false;
-  for w: WayT do
-    if entries[set_of(f)][w].valid then
-      if entries[set_of(f)][w].flow = f then found := true; e := entries[set_of(f)][w]; end;
+  for c: CellT do
+    if entries[c].valid then
+      if entries[c].flow = f then found := true; e := entries[c]; end;
     end;
   end;
   if !found | !e.parked then return count = 0; end;
@@ -675,7 +907,7 @@ end;
 
 function way_free(s: SetT): boolean;
 begin
-  return exists w: WayT do !entries[s][w].valid end;
+  return exists w: WayT do !entries[s * WAYS + w].valid end;
 end;
 
 function in_due_queue(s: SetT): boolean;
@@ -683,21 +915,46 @@ begin
   return exists i: SetT do i < due_count & due_queue[i] = s end;
 end;
 
+-- every flow has exactly one entry while it holds, else none
+function entries_match_holders(): boolean;
+var count: array [FlowT] of CellCount; e: Entry;
+begin
+  for f: FlowT do count[f] := 0; end;
+  for c: CellT do
+    e := true_entry(c);
+    if e.valid then count[e.flow] := count[e.flow] + 1; end;
+  end;
+  for f: FlowT do
+    if isundefined(holder[f]) then
+      if count[f] != 0 then return false; end;
+    elsif count[f] != 1 then return false;
+    end;
+  end;
+  return true;
+end;
+
+-- a valid cell lies in the A set or the B set of its flow, or in the stash
+function cell_of_its_flow(c: CellT): boolean;
+begin
+  if !entries[c].valid then return true; end;
+  return exists p: PlaceT do cell_of(entries[c].flow, p) = c end;
+end;
+
 ------------------------------------------------------------------------
 -- start state and rules, one core cycle each
 
 startstate "start"
 begin
-  undefine pipe; undefine history; undefine entries; undefine words; undefine links;
+  undefine pipe; undefine history; undefine pending; undefine entries; undefine words; undefine links;
   undefine due_queue; undefine token_set; undefine token_vector;
   undefine holder; undefine order; undefine retries; undefine passes;
+  undefine resolved_state; undefine resolved_set; undefine taken_found; undefine taken;
   for i: StageT do pipe[i].kind := L_NONE; end;
-  for j: HistT do
-    history[j].flowed := false; history[j].set_we := false; history[j].entry_we := false;
-    history[j].next_we := false; history[j].stale_we := false; history[j].push := false;
-  end;
+  for j: HistT do no_decision(history[j]); end;
+  no_decision(pending);
+  for c: CellT do entries[c].valid := false; end;
   for s: SetT do
-    for w: WayT do entries[s][w].valid := false; words[s].marks[w] := false; end;
+    for w: WayT do words[s].marks[w] := false; end;
     words[s].waiting := false; words[s].due := false;
   end;
   due_count := 0; token_busy := false;
@@ -709,7 +966,7 @@ rule "idle cycle"
   true
 ==>
 begin
-  cycle(request(L_NONE, 0, 0, 0));
+  cycle(L_NONE, 0, 0, 0);
 end;
 
 ruleset v: VecT do
@@ -718,7 +975,7 @@ rule "seal enters"
 ==>
 begin
   vstate[v] := V_SEALING;
-  cycle(request(L_SEAL, flow_of(v), set_of(flow_of(v)), v));
+  cycle(L_SEAL, flow_of(v), set_of(flow_of(v)), v);
 end;
 
 -- A retry may enter in any cycle after its wake was decided, which covers
@@ -728,7 +985,7 @@ rule "retry enters"
 ==>
 begin
   vstate[v] := V_RETRYING;
-  cycle(request(L_RETRY, flow_of(v), set_of(flow_of(v)), v));
+  cycle(L_RETRY, flow_of(v), set_of(flow_of(v)), v);
 end;
 end;
 
@@ -739,9 +996,9 @@ rule "release enters"
 begin
   if vstate[holder[f]] = V_HOLDING then
     vstate[holder[f]] := V_RELEASING;
-    cycle(request(L_RELEASE, f, set_of(f), 0));
+    cycle(L_RELEASE, f, set_of(f), 0);
   else
-    cycle(request(L_NONE, 0, 0, 0));
+    cycle(L_NONE, 0, 0, 0);
   end;
 end;
 end;
@@ -760,29 +1017,29 @@ begin
   undefine due_queue[SETS - 1];
   due_count := due_count - 1;
   token_busy := true; token_set := s;
-  cycle(request(L_WAKE, 0, s, 0));
+  cycle(L_WAKE, 0, s, 0);
 end;
 
 ------------------------------------------------------------------------
 -- properties
 
 invariant "at most one holder per flow"
-  forall v: VecT do forall u: VecT do
-    (v != u & vstate[v] = V_HOLDING & vstate[u] = V_HOLDING) -> flow_of(v) != flow_of(u)
-  end end;
+  forall v: VecT do vstate[v] = V_HOLDING -> holder[flow_of(v)] = v end;
 
 invariant "no vector parked behind a free lock"
   pipeline_empty() -> forall v: VecT do (vstate[v] = V_PARKED -> !isundefined(holder[flow_of(v)])) end;
 
-invariant "lock entry matches the holder"
-  pipeline_empty() -> forall f: FlowT do
-    (!isundefined(holder[f]) = exists w: WayT do entries[set_of(f)][w].valid & entries[set_of(f)][w].flow = f end)
-  end;
+-- D1 is written in the next cycle, so the entries are taken as they will be then
+invariant "entry in exactly one place while its flow holds"
+  entries_match_holders();
 
 invariant "one entry per flow"
-  forall s: SetT do forall w: WayT do forall u: WayT do
-    (w != u & entries[s][w].valid & entries[s][u].valid) -> entries[s][w].flow != entries[s][u].flow
-  end end end;
+  forall c: CellT do forall d: CellT do
+    (c != d & entries[c].valid & entries[d].valid) -> entries[c].flow != entries[d].flow
+  end end;
+
+invariant "entry in a place of its flow"
+  forall c: CellT do cell_of_its_flow(c) end;
 
 invariant "no seal dropped"
   pipeline_empty() -> forall v: VecT do
