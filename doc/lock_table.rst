@@ -683,22 +683,51 @@ model and the derivation of the room rule cover those.
 Pipeline model
 --------------
 
-``model/lock_pipeline.m`` models the seven-stage lock table of four-way sets
-with wait lists cycle by cycle. Each rule is one core cycle in which one
-request or none enters stage 0: a seal, a release, a wake request or a retry.
-In each cycle stage 5 decides on the registers as they stood at the start of
-the cycle, the reads happen before the cycle's writes, stage 6 writes, and
-the history and stages shift. The model holds every table of the design: the
-ways and the set word of each set (``waiting``, ``due``, the wait list's
-``head`` and ``tail``), the link memory that parked lists and wait
-lists share, the due queue and the retry token. Every decision carries the
-state of its flow and of its set, each with the link of its list's head where
-it knows it, and stages 4 and 5 take both states from D2 to D6 and from D1.
-A read of a way, a set word or a link that the same cycle writes is
-undefined, and so is the link of a vector once it has left its list, which
-the model undefines at that decision's write. Using any undefined value is
-an error. Stage 4 reads no further back than D6, so the model clears the
-oldest history entry each cycle to merge states that differ only there.
+``model/lock_pipeline.m`` models the seven-stage lock table of release 2.1
+cycle by cycle: table A, table B, the stash and the wait lists of the A sets.
+Each rule is one core cycle in which one request or none enters stage 0: a
+seal, a release, a wake request or a retry. In each cycle stage 5 decides on
+the registers as they stood at the start of the cycle, the reads happen
+before the cycle's writes, stage 6 writes, and the history and stages shift.
+The model holds every table of the design: the ways of both tables, the
+stash, the set word of each A set (``waiting``, ``due``, the wait list's
+``head`` and ``tail``), the link memory that parked lists and wait lists
+share, the due queue and the retry token. Every decision carries the state of
+its flow with the place of its entry (a way of table A, a way of table B or a
+stash entry) and the state of its A set, each with the link of its list's
+head where it knows it. Stages 4 and 5 take both states, and the free places,
+from D2 to D6 and from D1.
+
+Stage 0 reads the ways of the flow's A set and B set. Stage 1 compares the
+stash with the flow registered by stage 0 and reads the set word from LUT
+RAM, so both see the writes of D6 and older. The model keeps each read as a
+flag that a later write of the same way, stash entry or set word clears, and
+while the flag is set the read equals the table. A read that a write of the
+same cycle meets, or that a later decision has made stale, is therefore
+undefined. A link read that the same cycle writes is undefined, and so is
+the link of a vector once it has left its list. Using any undefined value
+is an error.
+
+The stash follows the rule below, which the RTL must follow too. It is
+compared in stage 1 against the registered flow, with the same D1 to D6
+forwarding and guard as the ways, so that a stash entry written by a
+decision in the window is never taken from the stale compare:
+
+* A stash entry that a decision from D2 to D6 has written is ignored in the
+  result of the stage 1 compare, in the same way as a way that such a
+  decision has written is ignored in the stage 0 read. The guard compares
+  table, set and way, or the stash index. The flow state then comes from
+  that decision if it is of the same flow, and the free entries come from
+  the decisions (D2 to D6 in stage 4, D1 in stage 5).
+* The lowest free stash entry is chosen per entry from D1, else from D2 to
+  D6, else from the stage 1 valid bits.
+* D6 has written before the stage 1 compare, so its forwarding is not
+  needed for the stash. It is kept, so that one guard serves every place.
+
+In the model flow ``f`` is in A set ``f mod SETS`` and B set
+``(f div SETS) mod B_SETS``. With one set in each table every flow shares
+both sets, with two A sets and one B set both A sets share the B set, and
+with two sets in each table the four combinations are all taken.
 
 The constants set the size and plant the faults:
 
@@ -707,20 +736,27 @@ Constant           Design Meaning
 ================== ====== ====================================================================================================================
 ``FLOWS``                 flows, the first holding ``VECTORS - FLOWS + 1`` vectors and every other one
 ``VECTORS``               vectors
-``WAYS``                  ways per set
-``SETS``                  sets, flow ``f`` in set ``f mod SETS``
+``WAYS``           4      ways per set of table A
+``SETS``           512    sets of table A, each with its wait list
+``B_WAYS``         4      ways per set of table B (0 leaves table B out)
+``B_SETS``         512    sets of table B
+``STASH``          16     stash entries (0 leaves the stash out)
 ``HISTORY``        6      decisions kept for forwarding
 ``FORWARD``        true   forwarding from the history
+``FORWARD_B``      true   the free ways of the B set are forwarded from the history
+``FORWARD_STASH``  true   the stash is forwarded and guarded like the ways
+``GUARD_TABLE``    true   the read guard compares the table as well as set and way
+``PLACE_FULLER``   false  a new lock goes to the fuller of two sets that both have a free way
 ``HEAD_LINK``      true   a release uses the parked list link that the flow state carries
 ``KEEP_LINK``      true   a seal behind a longer parked list keeps the carried link
 ``WAIT_LINK``      true   a retry uses the wait list link that the set state carries
-``GUARD_READ``     true   ways written in the window are never taken from the read
+``GUARD_READ``     true   places written in the window are never taken from the read
 ``STALL``          true   a release waits while a release of its flow is in stages 1 to 6
-``CLOSED_PARK``    0      in a closed set a seal never parks (0), parks when its flow holds a way without a mark (1, the previous rule) or whenever its flow holds a way (2)
+``CLOSED_PARK``    0      in a closed set a seal never parks (0), parks when its flow holds no marked way of table A (1, the previous rule) or whenever its flow holds a lock (2)
 ``TOKEN_SET``      true   a freed way makes its closed set due unless the token is held for that set, not whenever the token is out
 ``TOKEN_TO_RETRY`` true   the token is freed at the retry's decision, not at the wake request's
-``RELEASE_DUE``    true   a freed way makes its closed set due
-``RETRY_STAYS``    true   a retry without a way stays the head, instead of going to the tail
+``RELEASE_DUE``    true   a freed way of table A makes its closed set due
+``RETRY_STAYS``    true   a retry without a place stays the head, instead of going to the tail
 ``PASS_CHECK``     true   the passes of waiting vectors are checked
 ``DRAIN_CHECK``           the liveness properties are checked
 ================== ====== ====================================================================================================================
@@ -733,8 +769,13 @@ the RTL must do the same:
   the set with the token's set, not the set's head with the token's vector,
   because from the wake request's entry to its decision the token names no
   vector, and a vector left over from an earlier retry could match.
+* Only a way of table A that frees makes its closed set due. A freed way of
+  table B or stash entry makes no set due, and the model shows that no
+  waiting vector is lost by that (the liveness properties of
+  ``lock_wait_drain`` and ``lock_wait_stash``).
 * Marks exist only for the previous rule (``CLOSED_PARK`` 1). A retry that
-  takes a way marks it, and the marks are cleared when the set opens.
+  takes a way of table A marks it, and the marks are cleared when the set
+  opens. A flow whose lock is in table B or the stash has no mark.
 * A retry enters in any cycle after its wake request was decided, and any
   request may enter in any cycle. This covers every round trip through a
   slice and every order that the priority of stage 0 allows.
@@ -742,23 +783,29 @@ the RTL must do the same:
 A ghost records for every vector whether it is idle, sealing, parked, holding
 or releasing, waiting in its set's list, or has its retry sent or in the
 pipeline, and it records the holder and the seal order of each flow and the
-retries of each waiting vector. The checks are:
+retries of each waiting vector. The tables "as D1 leaves them" below are the
+tables with the write of D1, which lands in the cycle of the decision, taken
+as done. The checks are:
 
 =================== ============================================================================
 Checked             Property
 =================== ============================================================================
 every decision      at most one vector of a flow holds the lock, and the lock passes in seal order
-every decision      a vector parks or takes a way only when every older vector of its flow holds the lock or is parked, which is seal order across the wait list
+every decision      a vector parks or takes a place only when every older vector of its flow holds the lock or is parked, which is seal order across the wait list
 every decision      a retry is the token's vector and the head of its wait list, its set is not due, and a wake request finds a waiting vector at the head
 every decision      no waiting vector gets a third retry
-every decision      a lock of a set goes to another vector only while every vector waiting in the set has a pass left, and spends one; a vector starts with one pass for each vector parked in its set or waiting ahead of it when it joins
+every decision      a lock of an A set goes to another vector only while every vector waiting in the set has a pass left, and spends one; a vector starts with one pass for each vector of its A set parked or waiting ahead of it when it joins
 every decision      a release finds a lock, and the due queue never holds a set twice or overflows
+every decision      the flow state that the decision uses (lock held, place, parked list) equals the tables as D1 leaves them
+every decision      a new lock goes where the placement rule puts it on the tables as D1 leaves them, and a seal waits only when its A set, its B set and the stash are full there, so a freed place is taken again
+every write         a new entry is written only into a free place and only for a flow without an entry, and every other write of an entry is to its own flow's entry, so an entry never moves
 every state         at most one holder per flow, and at most one entry per flow
+every state         an entry exists in exactly one place while its flow holds the lock and in none otherwise (with D1's write taken as done), and it lies in its flow's A set, its flow's B set or the stash
 empty pipeline      no seal is dropped: every vector is idle, holding, parked, waiting or has its retry sent
 empty pipeline      each parked list and each wait list links exactly its vectors from head to tail
-empty pipeline      no vector is parked behind a free lock, and an entry exists exactly when its flow has a holder
+empty pipeline      no vector is parked behind a free lock
 empty pipeline      a set is due exactly when it is in the due queue, and a held token belongs to the head of its set's wait list
-empty pipeline      a closed set with a free way is due or its head has its retry
+empty pipeline      a closed A set with a free way of table A is due or its head has its retry
 liveness            from every state the table can drain with every vector idle
 liveness            from every state each waiting vector can take its lock or park
 =================== ============================================================================
@@ -770,98 +817,145 @@ schedule, and ``lock_bad_unbounded_wait`` shows that the previous rule breaks
 it. A release may enter in the cycle after its vector got the lock, which
 is sooner than the arbiter can send one.
 
-The model leaves out the interface registers and buffers, the retry register,
-the priority and round-robin of stage 0 (any order is possible), the done
-queues and the room rule, the slices and their lock request queues, and the
-hashing of flows into sets. A release enters only while a vector of its flow
-holds the lock. The due queue holds ``SETS`` entries, so it never wraps. The
-liveness properties are left out of ``lock_wait_ways`` and
-``lock_wait_two_sets``, because their proof does not finish in five minutes
-(``lock_wait_two_sets`` with them was stopped at 300 s, again on one thread
-with the model of commit 22f0ce9), and of the planted
-faults, which fail on a safety check first. The planted fault of
-``lock_bad_due`` was also run once with the check of closed sets removed, to
-see the liveness property fail (see below). The release stall still acts in
-the model, because the next holder can release while the release that handed
-it the lock is in stage 6. It does not act on any
-decision, as ``lock_seven_stage`` without it shows (below).
-
-The five-stage pipeline and the drop of a seal in a full set are no longer
-part of the design, so the model no longer contains them, and the
-configurations ``lock_five_stage`` and ``lock_five_bad_forward`` were
-removed. The other configurations keep their names, and their seals now wait
-where they were dropped. ``lock_wait_drain`` is the smallest case in which seals
-wait, and also the smallest in which the holder of the way could keep a
-vector parked at each release while the other flow waits.
-``lock_seven_stage`` adds the flow whose three vectors wait behind another
-flow. ``lock_wait_ways`` (formerly ``lock_wait_marks``) has two ways and
-three flows, so a flow that holds a way and one that took its way by a retry
-seal into the same closed set. ``lock_wait_two_sets`` is the smallest case with two closed sets, one of
-which frees a way while the other's head has the token.
+To keep states few, the model drops the link writes and the due push from a
+decision once it has written, clears every decision of the history that no
+request in the pipeline can still look at, and empties stage 6 once it has
+written. None of these is read again, so they only merge states.
 
 Run a configuration with ``make build/model/<name>.ok``, or all of them with
 ``make model``. The configurations are lines of ``model/configurations.txt``.
+A configuration has one set in each table with one way each, one stash
+entry and two flows of 2 and 1 vectors, unless its settings say otherwise.
+Where the settings give the places, A, B and S are the ways of the A set
+and the B set and the stash entries, and a place not named is left out. The
+flows are listed with their vectors, and only the configurations marked
+liveness check the liveness properties.
 
-======================= ============================================== ======== ========== ===== ===========================================
-Configuration           Settings                                       Expected States     Time  Result
-======================= ============================================== ======== ========== ===== ===========================================
-lock_wait_drain         1 way, 2 flows of 2 and 1 vectors, liveness    pass     87,648     3 s   pass
-lock_seven_stage        1 way, 2 flows of 3 and 1 vectors, liveness    pass     1,546,626  145 s pass
-lock_seven_stage_drain  1 way, 1 flow of 3 vectors, liveness           pass     12,556     1 s   pass
-lock_seven_stage_long   1 way, 1 flow of 4 vectors, liveness           pass     140,757    18 s  pass
-lock_seven_stage_ways   2 ways, 3 flows of 1 vector, liveness          pass     328,625    20 s  pass
-lock_wait_ways          2 ways, 3 flows of 2, 1 and 1 vectors          pass     6,746,914  85 s  pass
-lock_wait_two_sets      2 sets of 1 way, 2 flows of 1 vector in each   pass     3,783,616  44 s  pass
-lock_bad_forward        forwarding off                                 fail     167        0 s   two vectors of one atomic flow hold the lock
-lock_bad_history        history of 5                                   fail     130        0 s   undefined entry read used
-lock_bad_head_link      2 flows of 3 and 1 vectors, carried parked     fail     35,112     0 s   parked list read for another head
-                        link ignored
-lock_bad_read_guard     written ways taken from reads                  fail     1,644      0 s   undefined entry read used
-lock_bad_long_link      1 flow of 4 vectors, carried link dropped      fail     3,858      0 s   undefined parked link used
-                        behind a longer list
-lock_bad_wait_link      carried wait list link ignored                 fail     20,701     0 s   undefined wait list link used
-lock_bad_closed_park    2 flows of 3 and 1 vectors, a seal parks in a  fail     493,128    3 s   vector parked ahead of an older waiting
-                        closed set whenever its flow holds a way,                                vector of its flow
+======================= ================================================ ======== ========== ===== ===========================================
+Configuration           Settings                                         Expected States     Time  Result
+======================= ================================================ ======== ========== ===== ===========================================
+lock_wait_drain         A 1, B 1, 3 flows of 1, liveness                 pass     140,020    7 s   pass
+lock_wait_stash         A 1, S 1, 3 flows of 1, liveness                 pass     139,462    7 s   pass
+lock_seven_stage        A 1, B 1, S 1, 2 flows of 3 and 1, liveness      pass     295,806    22 s  pass
+lock_seven_stage_drain  A 1, B 1, S 1, 1 flow of 3, liveness             pass     5,708      0 s   pass
+lock_seven_stage_long   A 1, B 1, S 1, 1 flow of 4, liveness             pass     60,376     5 s   pass
+lock_seven_stage_ways   A 2, B 2, S 1, 3 flows of 1, liveness            pass     106,291    6 s   pass
+lock_stash_two          A 1, S 2, 3 flows of 1, liveness                 pass     101,110    5 s   pass
+lock_wait_parked        A 1, B 1, 3 flows of 2, 1 and 1                  pass     3,011,773  38 s  pass
+lock_wait_ways          A 2, B 1, 4 flows of 1                           pass     12,614,603 210 s pass
+lock_wait_two_sets      2 A sets of 1 way sharing B 1, 4 flows of 1      pass     5,097,255  85 s  pass
+lock_three_hold         A 1, B 1, S 1, 4 flows of 1                      pass     11,405,895 190 s pass
+lock_bad_forward        forwarding off                                   fail     67         0 s   flow state differs from the tables
+lock_bad_history        history of 5                                     fail     404        0 s   undefined way or stash entry read used
+lock_bad_head_link      2 flows of 3 and 1, carried parked link ignored  fail     2,079      0 s   undefined parked link used
+lock_bad_read_guard     written places taken from reads                  fail     461        0 s   undefined way or stash entry read used
+lock_bad_long_link      1 flow of 4, carried link dropped behind a       fail     3,653      0 s   undefined parked link used
+                        longer list
+lock_bad_wait_link      as lock_wait_parked, carried wait list link      fail     159,267    1 s   undefined wait list link used
+                        ignored
+lock_bad_closed_park    A 1, 2 flows of 3 and 1, a seal parks in a       fail     251,450    2 s   vector parked ahead of an older waiting
+                        closed set whenever its flow holds a lock,                                 vector of its flow
                         passes not checked
-lock_bad_unbounded_wait a seal parks in a closed set when its flow     fail     232        0 s   waiting vector passed more often than the
-                        holds a way without a mark (previous rule)                                wait bound allows
-lock_bad_retry_order    a retry without a way goes to the tail         fail     67,290     1 s   vector took a way ahead of an older waiting
-                                                                                                 vector of its flow
-lock_bad_token_busy     2 sets as lock_wait_two_sets, a freed way      fail     12,920     0 s   closed set with a free way neither due nor
-                        makes its set due only while no token is out                             with its head's retry
-lock_bad_early_token    token freed at the wake request's decision     fail     39,132     0 s   retry decided while its set is due
-lock_bad_due            a freed way never makes its closed set due,    fail     498        0 s   closed set with a free way neither due nor
-                        liveness                                                                 with its head's retry
-======================= ============================================== ======== ========== ===== ===========================================
+lock_bad_unbounded_wait as lock_wait_parked, the previous rule with      fail     45,587     0 s   waiting vector passed more often than the
+                        marks                                                                      wait bound allows
+lock_bad_retry_order    as lock_wait_parked, a retry without a place     fail     2,646,414  30 s  vector took a way ahead of an older waiting
+                        goes to the tail                                                           vector of its flow
+lock_bad_token_busy     2 A sets of 1 way, 4 flows of 1, a freed way     fail     69,939     1 s   closed set with a free way neither due nor
+                        makes its set due only while no token is out                               with its head's retry
+lock_bad_early_token    as lock_wait_parked, token freed at the wake     fail     926,846    10 s  retry decided while its set is due
+                        request's decision
+lock_bad_due            as lock_wait_parked, a freed way never makes its fail     65,433     0 s   closed set with a free way neither due nor
+                        closed set due, liveness                                                   with its head's retry
+lock_bad_b_forward      A 1, B 1, S 1, 3 flows of 1, free ways of the B  fail     204        0 s   new lock placed against the placement rule
+                        set not forwarded
+lock_bad_stash_forward  A 1, S 2, 3 flows of 1, stash not forwarded or   fail     121        0 s   undefined way or stash entry read used
+                        guarded
+lock_bad_table_guard    2 flows of 2 and 1, read guard without the table fail     482        0 s   flow state differs from the tables
+lock_bad_fuller_set     A 2, B 2, S 1, 2 flows of 1, new lock in the     fail     108        0 s   new lock placed against the placement rule
+                        fuller set
+======================= ================================================ ======== ========== ===== ===========================================
 
-Unless its settings say otherwise, a configuration has one set of one way
-and two flows of 2 and 1 vectors, and it checks the liveness properties only
-where the settings say so. The figures come from
-``make build/model/<name>.ok MODEL_THREADS=3`` with the model of commit
-67b393e, each configuration on three threads. With three threads the state count and
-the first error of a failing configuration change from run to run, because
-the threads reach an error in a different order (``lock_bad_forward`` and
-``lock_bad_head_link`` gave the errors of the earlier table in a run of
-commit 22f0ce9). Every ``lock_*`` configuration was run, the others of
-``make model`` were not. Under the new rule the passing configurations have
-fewer states than with the marks (101,923, 1,759,370, 917,252, 18,188,070
-and 4,885,352 on commit a5bfb58), because a seal in a closed set no longer
-parks.
+The figures come from ``make build/model/<name>.ok MODEL_THREADS=3`` on commit 87989da,
+whose model is that of commit 1a09bae, each configuration on three threads.
+With three threads the state count
+and the first error of a failing configuration can change from run to run,
+because the threads reach an error in a different order. Every ``lock_*``
+configuration was run, the others of ``make model`` were not. The times
+include neither Rumur nor the C compiler, which take 20 s to 90 s for each
+configuration.
 
-``lock_bad_token_busy`` fails in this order. Flow 1 takes the way of set 1
-and flow 0 that of set 0. A seal of flow 3 finds set 1 full and starts its
-wait list. The release of flow 1 frees the way and makes set 1 due. A seal of
-flow 2 finds set 0 full and starts its wait list. The wake request of set 1
-takes the token. The release of flow 0 frees the way of set 0 but, with the
-token out, leaves set 0 not due. The check fails as soon as the pipeline is
-empty. Once the retry of flow 3 is decided, the token is free and the due
-queue empty, and the head of set 0 waits beside a
-free way until a release of set 0, which no flow of set 0 can send.
+Four flows of one vector are the smallest case in which table A, table B and
+the stash are all taken and a fourth seal waits (``lock_three_hold``). With
+11.4 million states it takes about three minutes, so it checks no liveness
+and no flow with a second vector. The liveness pass of Rumur is far slower
+than its search: ``lock_wait_parked`` with the liveness properties still had
+6.0 million of its 7.3 million liveness constraints open after about 200 s and
+was stopped. The configurations with liveness therefore stay below about
+300,000 states, and each leaves out a part of the organization:
 
-The liveness properties were seen to fail on ``lock_bad_due`` in a copy of
-the model without the check of closed sets, run by ``scripts/run_model.sh``
-with ``--deadlock-detection off``: both properties are violated after 13,138
-states. With deadlock detection on, as in every configuration, the same copy
-stops at a state that no rule leaves. ``lock_seven_stage`` with ``STALL``
-false (``scripts/run_model.sh`` with ``STALL=false DRAIN_CHECK=false``, 17 s
-on three threads) passes with 1,597,980 states instead of 1,546,626.
+* ``lock_wait_drain`` and ``lock_wait_stash`` are the smallest cases in which a
+  seal waits, with table B or with the stash, but not both. A waiting flow
+  has one vector, so no flow waits behind its own lock.
+* ``lock_seven_stage`` has every place and a flow of three vectors that parks
+  and hands over in any of them, but no seal waits.
+* ``lock_seven_stage_ways`` has two ways in each table, so a new lock meets
+  sets with different numbers of free ways, and ``lock_stash_two`` has two
+  stash entries, so it chooses the lowest free one. No seal waits in either.
+* ``lock_seven_stage_drain`` and ``lock_seven_stage_long`` have one flow,
+  which always takes way 0 of table A.
+
+The configurations without liveness put the wait list behind the new places:
+``lock_wait_parked`` a flow whose second vector waits behind its own lock and
+parks at its retry, ``lock_wait_ways`` a closed A set of two ways in which one
+way is held by a flow that took it with a retry, and ``lock_wait_two_sets``
+two A sets that share one B set. Each of them leaves out the stash, because
+with a stash entry a seal waits only with one more flow, which takes them
+past five minutes. No configuration has more than two sets in a table,
+two ways in a set or two stash entries, two B sets, or flows spread over the
+sets by the hashes of the design.
+
+Two more runs of the model of commit 1a09bae were made by hand. A copy
+without the check of closed sets, with ``RELEASE_DUE`` false and the
+liveness properties, run by ``scripts/run_model.sh`` with
+``--deadlock-detection off`` and the settings of ``lock_wait_drain``, violates
+both liveness properties after 34,525 states. ``lock_seven_stage`` with
+``STALL`` false and without liveness (``scripts/run_model.sh``, 7 s on three
+threads) passes with 308,217 states instead of 295,806, so the release stall
+still acts in the model but decides nothing.
+
+The planted faults are run where their whole state space is small, because
+with three threads Rumur does not search strictly by depth, and a failing
+configuration can explore most of its states before it meets the error.
+``lock_bad_token_busy`` with table B needs five flows for two closed sets at
+once, and with them it failed after 66,736 states in one run and did not
+finish in 300 s (12.5 million states) in the next. It now has table A alone,
+as have ``lock_bad_closed_park``, whose flow of three vectors needs four
+flows with table B (10.2 and 6.1 million states in two runs), and the stash
+fault, which has table A and two stash entries. These faults lie in the wait
+lists, which table B does not change, or in the stash alone.
+
+None of the passing configurations has given a counterexample on the model
+of release 2.1, so the rules of this chapter were not changed by it. The new
+bad variants give the cases below, which the unit testbench must cover. Each
+is written for the design's four ways and 16 stash entries, with flows whose
+A set and B set are the same, and each fails in the model as listed above.
+
+================== ==============================================================================================================
+Case               Sequence and expected result
+================== ==============================================================================================================
+B set forwarding   With the A set full and one free way left in the B set, seal two new flows of these sets two cycles apart. The first takes the last B way, the second the lowest free stash entry. Without forwarding from the B set the second takes the same B way (``lock_bad_b_forward``: seals of flows 1, 0 and 2 in cycles 1, 2 and 3 take A, B and the stash).
+Stash forwarding   With both sets full and two stash entries free, seal two new flows of these sets up to five cycles apart. They take the two entries, the lower first. With one entry free the second joins the wait list of its A set (``lock_bad_stash_forward``, without table B: seals of flows 1, 2 and 0 in cycles 1, 2 and 5 take A, stash entry 0 and stash entry 1).
+Guard with table   Flow X takes way 0 of A set s and flow Y way 0 of B set s (Y's A set is s too, and its B set s has more free ways). A decision of X that writes its entry, a park or a hand-over, is made within six cycles ahead of Y's release. The release must free Y's B way and must not count a release without an entry (``lock_bad_table_guard``: seals of X, Y and a second vector of X in cycles 1, 2 and 6, releases of X and Y in cycles 9 and 10, and the park of the second vector writes X's way of table A within the window of Y's release).
+Less full set      Seal new flows of one empty A set and one empty B set one after another. They take A way 0, B way 0, A way 1, B way 1 and so on, the B set whenever it has more free ways, and the stash after eight (``lock_bad_fuller_set``: with two ways, seals in cycles 3 and 5, the second flow must take B way 0).
+================== ==============================================================================================================
+
+The model leaves out the interface registers and buffers, the retry
+register, the priority and round-robin of stage 0 (any order is possible),
+the done queues and the room rule, the slices and their lock request queues,
+and the hashing of flows into sets, so neither hash, the tag of a way nor the
+flow that table B rebuilds from set and tag is checked. A stash entry holds
+the flow as a way does. The link memory is modelled as block RAM, in which a
+link written in the cycle of its read reads as undefined, while the links
+that release 2.1 keeps in LUT RAM return the old data, so the model is
+stricter there. A release enters only while a vector of its flow holds the
+lock. The due queue holds ``SETS`` entries, so it never wraps.
