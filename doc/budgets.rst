@@ -14,8 +14,9 @@ Producing the figures
 ---------------------
 
 ``make budgets`` reads the routed full design of the committed seed
-(``build/pnr/seed2``, written by ``make pnr`` or ``make pnr-seeds``) and fails
-when its SDF file or routed netlist is missing. ``scripts/lvds_budget.py``
+(``build/pnr/seed2``). It routes the seeds first as ``make pnr-seeds`` does
+when their inputs have changed (give ``OTHER_SEEDS=`` to route the committed
+seed alone), and fails when the SDF file or routed netlist is missing. ``scripts/lvds_budget.py``
 reads the routed delay of every net of each interface from the SDF file,
 checks the cells and clock routing in the routed netlist, and prints every
 table of this chapter. It fails when an expected cell, net or arc is missing,

@@ -304,8 +304,10 @@ Checking the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make crossings`` runs ``scripts/crossing_check.py`` on the routed full-size
-run (``build/pnr/seed<seed>/routed.json`` and the SDF file that ``make pnr``
-writes beside it). The script traces the clock pin of every flip-flop, block
+run of the committed seed (``build/pnr/seed<seed>/routed.json`` and the SDF
+file beside it). It routes the seeds first as ``make pnr-seeds`` does when
+their inputs have changed (give ``OTHER_SEEDS=`` to route the committed seed
+alone). The script traces the clock pin of every flip-flop, block
 RAM and IOLOGIC back through the clock buffers to its PLL output, divider or
 pad, and then follows every sampled input backward through the logic to its
 sources. Every path whose source lies in another domain, or is a pad, a PLL

@@ -72,7 +72,8 @@ Step                    Passes when
 ``lint``                ``verilator --lint-only -Wall`` of the top level gives no warning that is not waived
                         in ``flow/lint.vlt``, and every primitive stub in ``flow/lint_stubs.v`` matches the
                         ports and parameters of Yosys's own ECP5 cells
-``flow-test``           every script of the flow accepts a good input and rejects each bad one
+``flow-test``           every script of the flow accepts a good input and rejects each bad one, and every
+                        step of ``make full`` waits for the steps whose files it reads
 ``refmodel-test``       the reference model's unit tests pass
 ``statistics-test``     the 126 statistics counters lose no occurrence with every counter incremented every
                         core cycle, and the same test with 7-bit low counts fails
@@ -217,6 +218,19 @@ committed files: the Murphi models, the full testbench suite, coverage, the
 four place-and-route seeds, the out-of-context runs, the netlist smoke test and
 a run record.
 
+Each step of ``make full`` has the steps whose files it reads as its
+prerequisites, so you can run it in parallel (``make -j5 full``) and get the
+result of a serial run. ``crossings`` and ``budgets`` wait for the routing of
+the seeds (``pnr-seeds-route``), the seeds and ``netlist-smoke`` wait for the
+synthesized netlist, and ``netlist-smoke`` waits for the testbench that
+``test-full`` and ``test-seeds`` run, because its RTL reference run uses it.
+Every file is built by one make only. ``make flow-test`` checks this from
+``make -p -n full``. ``scripts/full_order_check.py`` holds the files that each
+step reads, records the goals of every sub-make without running it, and fails
+when a step does not wait for the target that writes a file it reads, or when
+a file is built by ``make full`` and by a sub-make at the same time. It fails
+on copies of the Makefile with one of these prerequisites taken out.
+
 Place and route
 ~~~~~~~~~~~~~~~
 
@@ -282,9 +296,11 @@ by default (``PNR_JOBS=2``), because each run takes several cores and hours on
 a shared machine. Give ``PNR_JOBS=4`` to run all four side by side on a
 machine of your own. It passes when the committed seed and at least one other
 seed meet every clock, and it reports every clock and the hold result of all
-four in ``build/pnr/summary.txt``. The bitstream is packed from the committed
-seed whatever the timing result, so that a timing failure still shows whether
-the design packs.
+four in ``build/pnr/summary.txt``. The routing, the bitstream, the placement
+pictures and the path lists are made by one make (``make pnr-seeds-route``),
+which goes on past a failed seed and writes the summary before it fails. The
+bitstream is packed from the committed seed whatever the timing result, so
+that a timing failure still shows whether the design packs.
 
 ``scripts/timing_summary.py`` judges each run. It fails when nextpnr's status is
 not zero, a clock misses its target, a clock is constrained at another

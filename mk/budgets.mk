@@ -18,13 +18,13 @@ budgets-pinout: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py scripts/sram
 	$(PYTHON) scripts/lvds_budget.py --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --routed $< --run "$(BUDGETS_RUN)"
 	$(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --routed $< --run "$(BUDGETS_RUN)"
 
-# the routed full design of the committed seed, from make pnr or make pnr-seeds
+# the routed full design of the committed seed
 BUDGETS_FULL     ?= build/pnr/seed$(strip $(file < flow/seed))
 BUDGETS_FULL_RUN  = full design $(BUDGETS_FULL), $(shell nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9][0-9.]*')
 
-budgets: scripts/lvds_budget.py scripts/sram_budget.py
-	@test -s $(BUDGETS_FULL)/event_aggregator.sdf || { echo "budgets: $(BUDGETS_FULL)/event_aggregator.sdf is missing, run make pnr first"; exit 1; }
-	@test -s $(BUDGETS_FULL)/routed.json || { echo "budgets: $(BUDGETS_FULL)/routed.json is missing, run make pnr first"; exit 1; }
+budgets: pnr-seeds-route scripts/lvds_budget.py scripts/sram_budget.py
+	@test -s $(BUDGETS_FULL)/event_aggregator.sdf || { echo "budgets: $(BUDGETS_FULL)/event_aggregator.sdf is missing"; exit 1; }
+	@test -s $(BUDGETS_FULL)/routed.json || { echo "budgets: $(BUDGETS_FULL)/routed.json is missing"; exit 1; }
 	$(PYTHON) scripts/lvds_budget.py --sdf $(BUDGETS_FULL)/event_aggregator.sdf --routed $(BUDGETS_FULL)/routed.json --run "$(BUDGETS_FULL_RUN)"
 	$(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_FULL)/event_aggregator.sdf --routed $(BUDGETS_FULL)/routed.json --run "$(BUDGETS_FULL_RUN)"
 

@@ -11,10 +11,11 @@ CROSSING_CHECK  := $(PYTHON) scripts/crossing_check.py
 
 .PHONY: crossings crossings-inputs crossings-selftest
 
-# the routed full-size run comes from make pnr, which writes the SDF file beside the routed netlist
-crossings-inputs:
-	@test -s $(CROSSINGS_SDF) || { echo "crossings: $(CROSSINGS_SDF) is missing, run make pnr first"; exit 1; }
-	@test -s $(CROSSINGS_JSON) || { echo "crossings: $(CROSSINGS_JSON) is missing, run make pnr first"; exit 1; }
+# the routed full-size run of the committed seed, with the SDF file beside the routed netlist
+# OTHER_SEEDS= routes the committed seed alone.
+crossings-inputs: pnr-seeds-route
+	@test -s $(CROSSINGS_SDF) || { echo "crossings: $(CROSSINGS_SDF) is missing"; exit 1; }
+	@test -s $(CROSSINGS_JSON) || { echo "crossings: $(CROSSINGS_JSON) is missing"; exit 1; }
 
 crossings: crossings-inputs scripts/crossing_check.py
 	$(CROSSING_CHECK) --sdf $(CROSSINGS_SDF) --routed $(CROSSINGS_JSON)

@@ -34,7 +34,7 @@ FLOORPLAN_FILES := flow/floorplan.csv flow/floorplan.py scripts/floorplan_region
 # stamps come from pattern rules, and must survive as the record of the last run
 .SECONDARY:
 
-.PHONY: FORCE lint flow-test synth pack pnr pnr-summary pnr-seeds pnr-seeds-summary ooc netlist-smoke model \
+.PHONY: FORCE lint flow-test synth pack pnr pnr-summary pnr-seeds pnr-seeds-route pnr-seeds-summary ooc netlist-smoke model \
         run-record mutation-check floorplan floorplan-picture interfaces
 FORCE:
 
@@ -141,10 +141,18 @@ pnr-summary:
 	  $(PNR_DIR)/seed$(SEED)
 
 # Two runs at a time by default, because each is a long single job on a shared machine (PNR_JOBS=4 runs all four).
-pnr-seeds:
-	$(MAKE) --no-print-directory -k -j$(PNR_JOBS) $(foreach seed,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(seed)/report.json) || true
-	$(MAKE) --no-print-directory -k pnr-seeds-summary build/$(TOP).bit $(PNR_DIR)/seed$(SEED)/placement.png \
-	  $(foreach seed,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(seed)/placement_paths.txt) $(PNR_DIR)/seed$(SEED)/loop_paths.txt
+# When a seed fails, the summary is still written for the others. The netlist is made first, because the make of
+# the seeds would otherwise build it beside netlist-smoke.
+PNR_SEED_FILES := $(foreach seed,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(seed)/report.json \
+                    $(PNR_DIR)/seed$(seed)/placement_paths.txt) \
+                  build/$(TOP).bit $(PNR_DIR)/seed$(SEED)/placement.png $(PNR_DIR)/seed$(SEED)/loop_paths.txt
+
+pnr-seeds-route: $(SYNTH_JSON)
+	$(MAKE) --no-print-directory -k -j$(PNR_JOBS) $(PNR_SEED_FILES) || \
+	  { $(MAKE) --no-print-directory pnr-seeds-summary || true; exit 1; }
+
+pnr-seeds: pnr-seeds-route
+	$(MAKE) --no-print-directory pnr-seeds-summary
 
 pnr-seeds-summary:
 	$(PYTHON) scripts/timing_summary.py --clocks flow/clocks.csv --output $(PNR_DIR)/summary.txt \

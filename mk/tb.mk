@@ -159,6 +159,9 @@ TB_NETLIST_MODELS := $(filter-out %/BB.v %/IB.v %/OB.v,$(TB_MODELS))
 
 TB_PIN_RECORD    := $(TB_BUILD)/smoke_rtl_pins.txt
 
+# The RTL run of tb-netlist-smoke uses the testbench that test-full and test-seeds run, so it is built here first.
+netlist-smoke: $(TB_BINARY)
+
 tb-netlist-smoke: | $(TB_BUILD)
 	@test -s "$(TB_NETLIST)" || { echo "tb-netlist-smoke: netlist $(TB_NETLIST) is missing"; exit 1; }
 	@test -s "$(TB_CELL_DIR)/common_sim.vh" || { echo "tb-netlist-smoke: no cell models in $(TB_CELL_DIR)"; exit 1; }

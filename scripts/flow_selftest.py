@@ -480,6 +480,37 @@ def placement_cases():
     expect('placement paths fail on a clock that is not in the netlist', command + ['--clock', 'sram_clk'], False)
 
 
+# step order of make full, on the Makefile and on copies with a prerequisite taken out
+def full_order_cases():
+    plants = [
+        ('full order check passes the Makefile', None, None, True),
+        ('full order check fails when crossings does not wait for routing', 'crossings.mk',
+         ('crossings-inputs: pnr-seeds-route', 'crossings-inputs:'), False),
+        ('full order check fails when netlist-smoke builds the testbench', 'tb.mk',
+         ('netlist-smoke: $(TB_BINARY)', ''), False),
+        ('full order check fails when the seeds build the netlist', 'flow.mk',
+         ('pnr-seeds-route: $(SYNTH_JSON)', 'pnr-seeds-route:'), False),
+    ]
+    for index, (label, name, change, passes) in enumerate(plants):
+        folder = os.path.join(WORK, 'full_order', str(index))
+        with open(os.path.join(ROOT, 'Makefile')) as handle:
+            makefile = handle.read().replace('include mk/', 'include %s/mk/' % folder)
+        write(os.path.join(folder, 'Makefile'), makefile)
+        planted = name is None
+        for fragment in os.listdir(os.path.join(ROOT, 'mk')):
+            with open(os.path.join(ROOT, 'mk', fragment)) as handle:
+                text = handle.read()
+            if fragment == name and change[0] in text:
+                text = text.replace(change[0], change[1])
+                planted = True
+            write(os.path.join(folder, 'mk', fragment), text)
+        if not planted:
+            results.append(False)
+            print('flow-test: %-58s %s' % (label, 'WRONG, the fault could not be planted'))
+            continue
+        expect(label, script('full_order_check.py') + ['--makefile', os.path.join(folder, 'Makefile')], passes)
+
+
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     os.makedirs(WORK)
@@ -491,6 +522,7 @@ def main():
     loop_cases()
     unit_cases()
     placement_cases()
+    full_order_cases()
     failed = results.count(False)
     print('flow-test: %d passed, %d failed' % (results.count(True), failed))
     if failed:

@@ -44,7 +44,7 @@ caught. Outside CI:
 | Command | Result |
 |---|---|
 | `make pinout` | places, routes and packs a top with every port on the frozen pinout |
-| `make budgets` | LVDS, SRAM and host port budgets from the routed full design, after `make pnr-seeds` |
+| `make budgets` | LVDS, SRAM and host port budgets from the routed full design, routing the seeds first when their inputs changed |
 | `make budgets-pinout` | the same budgets on the routed pinout check design |
 | `make model` | runs the Murphi models (needs `rumur`) |
 | `make test-full` | full-rate testbench runs, 10 ms of traffic each |
@@ -56,14 +56,16 @@ caught. Outside CI:
 | `make coverage` | line coverage of the RTL by the testbench |
 | `make xcheck` | four-state check of the control outputs after reset (Icarus) |
 | `make pnr-seeds` | full place and route on the committed seed and three others |
-| `make crossings` | routed bound of every clock crossing, after `make pnr-seeds` |
+| `make crossings` | routed bound of every clock crossing, routing the seeds first when their inputs changed |
 | `make ooc` | each unit placed and routed alone |
 | `make interfaces` | every path between core units registered at both ends (also in CI) |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist, matched at the pins against the RTL run |
 | `make full` | the models, `test-full`, `test-seeds`, `coverage`, `xcheck`, `interfaces`, `pnr-seeds`, `crossings`, `budgets`, `ooc` and `netlist-smoke`, from committed files; the planted-fault targets above and `make pinout` are run on their own |
 
 Make `build/` a link to a folder with room for the full-size runs. A stage is
-run again when the content of its inputs changes.
+run again when the content of its inputs changes. Every step of `make full`
+waits for the steps whose files it reads, which `make flow-test` checks, so
+`make -j5 full` runs them side by side in the order of a serial run.
 
 ## Status
 
