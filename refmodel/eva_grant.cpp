@@ -220,6 +220,17 @@ void GrantModel::grant(uint64_t cycle, uint64_t ps, const ArbiterPorts& ports) {
   } else if (any_eligible) {
     ++summary_.undecided;
     rule = "the granted head was not eligible";
+    if (undecided_.size() < listed_error_limit) {
+      std::ostringstream message;
+      message << "link " << link << ": granted dest " << dest << " slice " << slice
+              << ", no eligible head beats every other; eligible heads of cycle " << snapshot.cycle << ":";
+      for (const Candidate& head : heads)
+        if (head.eligible) {
+          snprintf(text, sizeof text, " d%u/s%u tick %04x", head.dest, head.slice, head.tick);
+          message << text;
+        }
+      undecided_.push_back({cycle, ps, message.str()});
+    }
   } else {
     rule = "the rule gives no head";
   }
@@ -311,6 +322,10 @@ void GrantModel::pops(uint64_t cycle, uint64_t ps, const ArbiterPorts& ports) {
     }
     pending.popped = true;
     pending.pop_cycle = cycle;
+    uint64_t delay = cycle - pending.grant_cycle;
+    summary_.pop_delay_min = summary_.pops ? std::min(summary_.pop_delay_min, delay) : delay;
+    summary_.pop_delay_max = std::max(summary_.pop_delay_max, delay);
+    ++summary_.pops;
     if (flush != pending.flush) {
       snprintf(text, sizeof text, "slice %u popped dest %u with pop_flush %u after a grant with grant_flush %u",
                slice, dest, unsigned(flush), unsigned(pending.flush));
@@ -359,6 +374,17 @@ void GrantModel::print_summary(std::ostream& out) const {
     out << "  link " << link << ": strict grants " << summary_.counters[4 * link] << ", other grants "
         << summary_.counters[4 * link + 1] << ", strict words " << summary_.counters[4 * link + 2]
         << ", other words " << summary_.counters[4 * link + 3] << "; " << state_text(state) << "\n";
+  }
+  if (summary_.pops)
+    out << "  pops: " << summary_.pops << ", pop_valid from G + " << summary_.pop_delay_min << " to G + "
+        << summary_.pop_delay_max << " after the grant in cycle G\n";
+  if (summary_.undecided) {
+    if (undecided_reason_.empty())
+      out << "  undecided grants: " << summary_.undecided << ", which the scenario does not expect\n";
+    else
+      out << "  undecided grants: " << summary_.undecided << ", expected by the scenario: " << undecided_reason_ << "\n";
+    for (const GrantError& undecided : undecided_)
+      out << "    [cycle " << undecided.cycle << "] " << undecided.message << "\n";
   }
   if (summary_.errors) {
     out << "  first " << errors_.size() << " of " << summary_.errors << " grant errors:\n";

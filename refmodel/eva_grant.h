@@ -67,6 +67,10 @@ struct GrantSummary {
   // grants whose eligible heads joined 2^15 ticks apart, for which the rule names no winner
   uint64_t undecided = 0;
   uint64_t errors = 0;
+  // cycles from a grant to the pop_valid of its queue, over every pop
+  uint64_t pops = 0;
+  uint64_t pop_delay_min = 0;
+  uint64_t pop_delay_max = 0;
   // per link, strict grants, other grants with a record, and their words (counters 110 + 4j + k)
   uint64_t counters[16] = {};
 };
@@ -85,7 +89,12 @@ class GrantModel {
   uint64_t counter(unsigned index) const {
     return index >= 110 && index < 126 ? summary_.counters[index - 110] : 0;
   }
-  bool passed() const { return summary_.errors == 0; }
+  // An undecided grant fails the run unless the scenario expects it, with the reason why its heads joined so far apart.
+  void expect_undecided(const std::string& reason) { undecided_reason_ = reason; }
+  const std::string& undecided_reason() const { return undecided_reason_; }
+  bool undecided_failed() const { return summary_.undecided != 0 && undecided_reason_.empty(); }
+  const std::vector<GrantError>& listed_undecided() const { return undecided_; }
+  bool passed() const { return summary_.errors == 0 && !undecided_failed(); }
   void print_summary(std::ostream& out) const;
   std::string summary_line() const;
 
@@ -118,6 +127,8 @@ class GrantModel {
   Snapshot history_[8];
   GrantSummary summary_;
   std::vector<GrantError> errors_;
+  std::vector<GrantError> undecided_;
+  std::string undecided_reason_;
   bool zero_weight_reported_ = false;
   bool zero_guard_reported_ = false;
 };

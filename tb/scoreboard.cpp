@@ -21,6 +21,8 @@ constexpr Time kIngressPath = 100 * kNs;
 // An event whose last bit leaves within the six rx cycles before the forwarded clock stops never
 // reaches the crossing FIFO, because the IDDR and the word gather need those clock edges.
 constexpr Time kRxGather = 24 * kNs;
+// cycles from grant_valid to the earliest pop_valid at the arbiter's ports
+constexpr uint64_t kEarliestPop = 7;
 
 // a field of a flattened bus
 static uint32_t field(const Probe& probe, unsigned lsb, unsigned width) {
@@ -956,6 +958,21 @@ void Scoreboard::finish_grants() {
                                     : "the arbiter has no dispatch register ports, so every link is oldest-first");
   for (const eva::GrantError& error : grants_.listed_errors())
     bench_.report().fail(Time(error.ps) * kPs, "grant rule: " + error.message);
+
+  // Only heads that joined 2^15 ticks or more apart leave a grant undecided, so a scenario must say why it has them.
+  const eva::GrantSummary& grants = grants_.summary();
+  if (grants_.undecided_failed())
+    bench_.report().fail(bench_.now(), format("grant rule: %llu undecided grants, whose eligible heads joined 2^15 "
+                                              "ticks or more apart, and the scenario does not expect them",
+                                              (unsigned long long)grants.undecided));
+
+  // The slice's grant path gives pop_valid 7 or more cycles after the grant, which the weighted pipeline model
+  // takes as the earliest pop.
+  if (grants.pops && grants.pop_delay_min < kEarliestPop)
+    bench_.report().fail(bench_.now(), format("grant rule: a pop_valid came %llu cycles after its grant, before the "
+                                              "%llu cycles of the slice's grant path",
+                                              (unsigned long long)grants.pop_delay_min,
+                                              (unsigned long long)kEarliestPop));
   if (grants_.summary().errors > grants_.listed_errors().size())
     bench_.report().fail(bench_.now(), format("grant rule: %llu more differing grants",
                                               (unsigned long long)(grants_.summary().errors -

@@ -126,6 +126,33 @@ TEST(grant_ticks_compared_across_the_wrap) {
   apart.send(5, 0, 1);
   CHECK_EQ(apart.errors(), 0u);
   CHECK_EQ(apart.model.summary().undecided, 1u);
+  CHECK(apart.model.undecided_failed());
+  CHECK(!apart.model.passed());
+  CHECK(apart.model.summary_line().find("GRANTS result=FAIL errors=0") == 0);
+  CHECK(apart.model.summary_line().find("undecided=1") != std::string::npos);
+  CHECK_EQ(apart.model.listed_undecided().size(), size_t(1));
+  CHECK(apart.model.listed_undecided().front().message.find("d4/s0 tick 0000 d5/s0 tick 8000") != std::string::npos);
+
+  // a scenario that expects them passes, and keeps the count
+  apart.model.expect_undecided("heads joined 2^15 ticks apart on purpose");
+  CHECK(apart.model.passed());
+  CHECK(apart.model.summary_line().find("undecided=1") != std::string::npos);
+}
+
+TEST(grant_pop_delay) {
+  // a grant in cycle G whose pop_valid comes in G + 10
+  Arbiter arbiter;
+  arbiter.head(0, 0, 1);
+  arbiter.send(0, 0, 4);
+  arbiter.head(1, 1, 2);
+  arbiter.step(5);
+  arbiter.grant(1, 1);
+  arbiter.step(11);
+  arbiter.pop(1, 1, 4);
+  CHECK_EQ(arbiter.errors(), 0u);
+  CHECK_EQ(arbiter.model.summary().pops, 2u);
+  CHECK_EQ(arbiter.model.summary().pop_delay_min, 10u);
+  CHECK_EQ(arbiter.model.summary().pop_delay_max, 12u);
 }
 
 TEST(grant_eligibility_at_the_snapshot) {
