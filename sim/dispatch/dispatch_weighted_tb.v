@@ -137,6 +137,13 @@ module dispatch_weighted_tb;
   integer charge_queue;
   integer charge_open;
 
+  // cycles from the capture of a charged pop of link 0 to its charge
+  integer capture_cycle;
+  integer charges_timed;
+  integer charge_delay_min;
+  integer charge_delay_max;
+  integer captured;
+
   // egress link model
   integer take_wait  [0:3];
   integer take_queue [0:3];
@@ -402,6 +409,7 @@ module dispatch_weighted_tb;
     cycle = 0;
     grants = 0; weighted_grants = 0; strict_grants = 0; flush_grants = 0; oldest_grants = 0; errors = 0;
     pointer = 3; guard_count = 0; charge_open = 0; charge_queue = -1;
+    capture_cycle = -1; charges_timed = 0; charge_delay_min = 1000; charge_delay_max = 0;
     for (i = 0; i < 4; i = i + 1) begin
       deficit[i] = 0;
       slice_count[i] = 0;
@@ -433,6 +441,26 @@ module dispatch_weighted_tb;
       for (i = 0; i < 16; i = i + 1)
         if (class_increment[i])
           seen_class[i] = seen_class[i] + 1;
+
+      // The charge of link 0 must come in its first slot from the second cycle after the pop's capture.
+      if (dut.charging && dut.grant_link == 2'd0) begin
+        if (capture_cycle < 0)
+          fail("charge of link 0 with no captured pop");
+        else begin
+          charges_timed = charges_timed + 1;
+          if (cycle - capture_cycle < charge_delay_min)
+            charge_delay_min = cycle - capture_cycle;
+          if (cycle - capture_cycle > charge_delay_max)
+            charge_delay_max = cycle - capture_cycle;
+          if (cycle - capture_cycle < 2 || cycle - capture_cycle > 5)
+            fail("charge of link 0 outside 2 to 5 cycles after the pop's capture");
+        end
+        capture_cycle = -1;
+      end
+      for (captured = 0; captured < 4; captured = captured + 1)
+        if (dut.pop_seen[captured] && !dut.pop_flush_seen[captured] && dut.pop_dest_seen[4 * captured + 2 +: 2] == 2'd0 &&
+            dut.pending[0] && !dut.loaded[0])
+          capture_cycle = cycle;
 
       // egress links: take drops at a grant and rises again after the pop
       for (i = 0; i < 2; i = i + 1) begin
@@ -515,7 +543,10 @@ module dispatch_weighted_tb;
           end
         $display("dispatch_weighted_tb: %0d grants (%0d weighted, %0d strict, %0d oldest-first, %0d flush), words %0d strict and %0d other on link 0",
                  grants, weighted_grants, strict_grants, oldest_grants, flush_grants, seen_class[2], seen_class[3]);
-        if (errors == 0 && weighted_grants > grants_wanted / 10 && strict_grants > grants_wanted / 20 && flush_grants > 0)
+        $display("dispatch_weighted_tb: %0d charges of link 0, %0d to %0d cycles after the pop's capture",
+                 charges_timed, charge_delay_min, charge_delay_max);
+        if (errors == 0 && weighted_grants > grants_wanted / 10 && strict_grants > grants_wanted / 20 && flush_grants > 0 &&
+            charges_timed > 0)
           $display("dispatch_weighted_tb: PASS");
         else
           $display("dispatch_weighted_tb: FAIL");
