@@ -121,6 +121,12 @@ static Time strict_bound(unsigned frames_ahead, bool guard_turn, bool atomic) {
   return (atomic ? kPathBeforeAtomic : kPathBefore) + Time(std::max(frames_ahead, 1u) + guard_turn) * kLongestFrame;
 }
 
+// Behind k older strict-priority heads: T0 + F for each of them, the frame on the wire, one granted and the
+// 1 + floor(k / N) guard turns.
+static Time strict_bound_behind(unsigned older, unsigned guard, bool atomic) {
+  return (atomic ? kPathBeforeAtomic : kPathBefore) + Time(older + 3 + older / guard) * kLongestFrame;
+}
+
 // One grant as the arbiter's ports showed it
 struct Grant {
   uint64_t cycle = 0;
@@ -807,29 +813,49 @@ static void strict_beside_weighted(Bench& bench) {
   size_t part_two_last = watch->grants.size();
   finish_run(bench, feeder, 200 * kUs);
 
-  // strict vectors of part 1 with no older strict head, from their last member
+  // every strict vector from its last member, with no older strict head or behind older ones
   unsigned checked = 0;
   unsigned with_guard = 0;
   unsigned behind_two = 0;
   Time worst = 0;
   Time worst_behind_two = 0;
-  for (size_t index = first_grant; index < part_two_first; ++index) {
+  std::map<unsigned, std::pair<unsigned, Time>> behind_older;
+  unsigned behind_checked = 0;
+  unsigned missed = 0;
+  for (size_t index = first_grant; index < watch->grants.size(); ++index) {
     const Grant& grant = watch->grants[index];
     const SeenVector* vector = watch->vector_of(grant);
     if (grant.link != 1 || !grant.strict || !vector || vector->frame.header.reason != eva::SealReason::count)
       continue;
+    bool atomic = vector->frame.header.flow_class == eva::FlowClass::atomic;
+    Time latency = latency_of(*vector);
 
-    // a strict grant between its last member and its own grant was an older strict head, and a weighted grant
-    // chosen after its head was shown was a guard turn
-    bool older = false;
+    // A strict grant of the link between its last member and its own grant went to an older strict head, and a
+    // weighted grant chosen after its head was shown was a guard turn.
+    unsigned older = 0;
+    unsigned weighted_after = 0;
     bool guard_turn = false;
     for (size_t other = first_grant; other < index; ++other) {
       const Grant& before = watch->grants[other];
-      older = older || (before.link == 1 && before.strict && before.time > vector->last_member);
-      guard_turn = guard_turn || (before.link == 1 && before.weighted && before.cycle > grant.head_cycle + 5);
+      if (before.link != 1 || before.flush)
+        continue;
+      older += before.strict && before.time > vector->last_member;
+      weighted_after += before.weighted && before.time > vector->last_member;
+      guard_turn = guard_turn || (before.weighted && before.cycle >= grant.head_cycle + kSnapshotCycles);
     }
-    if (older)
+    if (older) {
+      Time bound = strict_bound_behind(older, classes.guard, atomic);
+      auto& entry = behind_older[older];
+      ++entry.first;
+      entry.second = std::max(entry.second, latency);
+      ++behind_checked;
+      if (latency > bound && missed++ < 10)
+        bench.report().fail(Time(vector->frame.header_ps) * kPs,
+                            format("strict vector of dest 4 left %.3f us after its last member behind %u older "
+                                   "strict heads and %u weighted frames granted after it, bound %.3f us",
+                                   us(latency), older, weighted_after, us(bound)));
       continue;
+    }
 
     // count the frames of the link started, or granted from a snapshot before its head was shown, that had not
     // ended on the wire when it was shown
@@ -843,9 +869,7 @@ static void strict_beside_weighted(Bench& bench) {
       Time frame_end = Time(ahead->frame.header_ps) * kPs + Time(ahead->frame.handles.size() + 4) * kWord;
       frames_ahead += frame_end > shown;
     }
-    bool atomic = vector->frame.header.flow_class == eva::FlowClass::atomic;
     Time bound = strict_bound(frames_ahead, guard_turn, atomic);
-    Time latency = latency_of(*vector);
     ++checked;
     with_guard += guard_turn;
     if (frames_ahead <= 1)
@@ -854,19 +878,26 @@ static void strict_beside_weighted(Bench& bench) {
       ++behind_two;
       worst_behind_two = std::max(worst_behind_two, latency);
     }
-    if (latency > bound)
+    if (latency > bound && missed++ < 10)
       bench.report().fail(Time(vector->frame.header_ps) * kPs,
                           format("strict vector of dest 4 left %.3f us after its last member, bound %.3f us%s; its "
                                  "head was shown %.3f us after the last member, behind %u frames of the link",
                                  us(latency), us(bound), guard_turn ? " with a guard turn" : "",
                                  us(shown - vector->last_member), frames_ahead));
   }
-  printf("    part 1: %u strict vectors with no older strict head, %u of them behind a guard turn; behind at most one "
+  printf("    %u strict vectors with no older strict head, %u of them behind a guard turn; behind at most one "
          "frame longest %.3f us (bounds %.3f and %.3f us), %u behind two frames, longest %.3f us (bound %.3f us)\n",
          checked, with_guard, us(worst), us(strict_bound(1, false, false)), us(strict_bound(1, true, false)),
          behind_two, us(worst_behind_two), us(strict_bound(2, false, false)));
+  printf("    %u strict vectors behind older strict heads, %u strict vectors above their bound:\n", behind_checked,
+         missed);
+  for (const auto& entry : behind_older)
+    printf("      behind %2u older: %4u vectors, longest %.3f us, bound %.3f us\n", entry.first, entry.second.first,
+           us(entry.second.second), us(strict_bound_behind(entry.first, classes.guard, false)));
   if (checked == 0)
-    bench.report().fail(bench.now(), "part 1 checked no strict vector");
+    bench.report().fail(bench.now(), "no strict vector without an older strict head was checked");
+  if (behind_checked == 0)
+    bench.report().fail(bench.now(), "no strict vector behind older strict heads was checked");
 
   // part 2, the guard and the weighted waits
   unsigned at_guard = 0;
