@@ -219,17 +219,19 @@ four place-and-route seeds, the out-of-context runs, the netlist smoke test and
 a run record.
 
 Each step of ``make full`` has the steps whose files it reads as its
-prerequisites, so you can run it in parallel (``make -j5 full``) and get the
-result of a serial run. ``crossings`` and ``budgets`` wait for the routing of
+prerequisites, so you can run it in parallel (``make -j5 full``) in the order
+of a serial run. ``crossings`` and ``budgets`` wait for the routing of
 the seeds (``pnr-seeds-route``), the seeds and ``netlist-smoke`` wait for the
 synthesized netlist, and ``netlist-smoke`` waits for the testbench that
 ``test-full`` and ``test-seeds`` run, because its RTL reference run uses it.
-Every file is built by one make only. ``make flow-test`` checks this from
+No file is built by two makes at once. ``make flow-test`` checks this from
 ``make -p -n full``. ``scripts/full_order_check.py`` holds the files that each
 step reads, records the goals of every sub-make without running it, and fails
 when a step does not wait for the target that writes a file it reads, or when
 a file is built by ``make full`` and by a sub-make at the same time. It fails
-on copies of the Makefile with one of these prerequisites taken out.
+on copies of the Makefile with one of these prerequisites taken out, and it
+failed on the Makefile before they were given (11 failures, commit 16ff3a4).
+No full-size run has been made in parallel with this order.
 
 Place and route
 ~~~~~~~~~~~~~~~

@@ -458,7 +458,13 @@ guard turn is a snapshot with ``c >= N``. Oldest-first mode and flush grants
 use the tick alone. The winner is the eligible head that beats every other. If
 no head does, because eligible heads joined exactly 2^15 ticks apart or their
 ticks span more than half the tick range, the grant is counted as undecided
-and only checked for going to an eligible head. Note that an arbiter that
+and checked only for going to an eligible head. An undecided grant fails the
+run unless the scenario expects it with ``expect_undecided(reason)``, whose
+reason must say why heads of one link waited 2^15 ticks (5.6 ms) or more
+apart, the only case that the rule leaves open (dispatch protocol chapter,
+Oldest-first grant). ``passed()`` and the ``GRANTS`` line then count them as
+a failure, and the summary lists the first 20 with the eligible heads of their
+snapshot. Note that an arbiter that
 compares ages (``now_tick - head_tick``) grants the same heads as long as every
 head joined less than 2^15 ticks before the snapshot.
 
@@ -501,8 +507,11 @@ the words as their beats leave the read-out switch, up to 63 words behind, so
 compare the word counters after the drain.
 
 ``print_summary`` prints the grants checked by kind, the guard turns, charges
-and undecided grants, and each link's counters and state, and ends with one
-line:
+and undecided grants, and each link's counters and state. It gives the
+cycles from ``grant_valid`` to the ``pop_valid`` of its queue over all pops,
+and the undecided grants with the reason that the scenario gave or the note
+that it gave none. It ends with one line, which keeps the count of undecided
+grants whether they are expected or not:
 
 .. code-block:: text
 
@@ -523,7 +532,11 @@ public. The dispatch registers are read through ``DispatchRegisters``
 registers (every link oldest-first, guard 16, weight 1), which a test can
 change, and the summary says so. A scenario fails when a port of the arbiter
 is not visible, when the arbiter has ``class_increment`` but not its four
-register ports, and for every grant that the rule reports. The pulses of
+register ports, for every grant that the rule reports, for undecided grants
+that the scenario does not expect, and for a ``pop_valid`` that comes fewer
+than 7 cycles after its grant. Seven cycles is the shortest grant path of the
+slice (chapter Slice and lock table pipelines), and the weighted pipeline
+model of the dispatch protocol chapter takes no earlier pop. The pulses of
 ``class_increment`` are counted beside the model's counters
 (``Scoreboard::class_increments``), so that a scenario can compare both. A
 netlist run has no internal names, and the grant rule is replaced there by the
@@ -701,7 +714,9 @@ behind two older frames, one of them on the wire at its reference, and an
 overtaking that a destination without credit allows.
 The grant rule tests drive the arbiter's ports cycle by cycle. They cover
 ties of equal ticks (and the swapped tie rule), ticks compared across the wrap
-and heads 2^15 ticks apart, a pop in cycle ``G - 5`` and ``G - 6``, credit at
+and heads 2^15 ticks apart (an undecided grant that fails the run until the
+scenario expects it), the cycles from a grant to its pop, a pop in cycle
+``G - 5`` and ``G - 6``, credit at
 the snapshot on an up and a down link, the pointer moving from its reset
 value, a deficit above zero keeping the link ahead of an older head, a debt
 kept when the pointer leaves, the quantum added at the visit, a positive

@@ -591,8 +591,8 @@ The second release adds weighted dispatch with a strict-priority class to the
 dispatch arbiter (the chapter Dispatch protocol, section Weighted dispatch).
 The bounds below are derived from that rule, from the grant selection of 5 to
 8 cycles from head to grant (dispatch protocol chapter, Weighted selection)
-and from the release 1.0 figures that they name. The testbench has not yet
-measured them.
+and from the release 1.0 figures that they name. The verification chapter
+gives the scenarios that check them.
 
 The bounds use these figures:
 
@@ -648,6 +648,22 @@ long as its traffic lasts (design review, row W5). A larger ``N`` makes the
 guard due less often and lengthens the weighted wait below. The known limits
 of release 1.0 (Sealing) add to these figures as they add to 1.89 µs.
 
+Behind ``k`` older strict-priority heads of its link, ``V`` waits for each of
+their frames, for the frame on the wire and the one granted (``j = 2``) and for
+``g = 1 + floor(k / N)`` guard turns. Counted from its last member, it leaves
+within
+
+``Ts <= T0 + F x (3 + k + floor(k / N))``,
+
+for example ``0.74 + 7 x 1.152 = 8.80 µs`` behind four older heads with ``N``
+of 16. Unlike the bounds above, this one starts at the last member even when
+``V`` waits behind vectors of its own destination, because every vector ahead
+of it in its queue is one of the ``k``. The ``k`` older heads are the
+strict-priority vectors of the link granted between the last member of ``V``
+and its own grant. Each of them goes before ``V`` by join tick (Oldest-first
+grant), because ``V`` is a head again before its link can take after the frame
+ahead of it in its queue, and its destination keeps its credit.
+
 The hold of a turn for a pending charge (the chapter Dispatch protocol,
 section Snapshot) keeps every frame within ``F``. The charge is made within
 five cycles of the pop's capture, and the pop comes before the frame's first
@@ -658,20 +674,25 @@ Weighted vector
 ~~~~~~~~~~~~~~~
 
 Short frames are limited by the grant loop and not by the wire. Take a frame
-of three read-out beats (one or two members) granted in cycle ``G``. Its last
-beat leaves the slice at ``G + 12`` or ``G + 13`` and reaches the link three
-cycles later. ``link_take`` is high again two cycles after that and is
-captured a cycle later, so the link's turn at ``G + 20`` is the first that can
-grant. The arbiter captures the pop at about ``G + 11`` and makes the charge
-by ``G + 16``, before that turn reads the link's state at ``G + 17``, so the
-next grant comes at ``G + 20``, 20 cycles (0.213 µs) after the one before,
-against 0.16 µs of wire time. When the read-out of the frame also waits for
-three other vectors of its slice (54 cycles, Latency), which a long frame
-ahead hides and a short one does not, every step after the grant comes 54
-cycles later. The next grant is then at the first turn of the link from
+of three read-out beats (one or two members) granted in cycle ``G``. The slice
+shows its pop at ``G + 7`` or ``G + 8``, the arbiter captures it a cycle later
+(``G + 8`` or ``G + 9``, as the weighted pipeline model of the dispatch
+protocol chapter takes it) and makes the charge in the link's slot at
+``G + 12``. The last beat leaves the slice at ``G + 12`` or ``G + 13`` and
+reaches the link's capture register three cycles later. ``link_take`` is high
+in the next cycle and is captured a cycle after that, so the link's turn at
+``G + 20`` is the first that can grant. That turn reads the link's state at
+``G + 17``, after the charge, so the next grant comes at ``G + 20``, 20 cycles
+(0.213 µs) after the one before, against 0.16 µs of wire time. When the
+read-out of the frame also waits for three other vectors of its slice (54
+cycles, Latency), which a long frame ahead hides and a short one does not, its
+beats and the link's take come 54 cycles later, while the pop and the charge
+do not wait. The next grant is then at the first turn of the link from
 ``G + 74``, which is ``G + 76``. A frame of ``n`` members therefore keeps its
 link for at most ``max(t (n + 4), L)``, with ``L`` of 76 cycles (0.811 µs),
-which is its wire time from 26 words up and ``L`` below.
+which is its wire time from 26 words up and ``L`` below. The testbench checks
+the cycles of the pop and of the charge (verification chapter, Weighted
+dispatch scenarios).
 
 A weighted vector ``V`` of destination ``d`` waits longest when the pointer has
 just left ``d``. Before the round comes back to ``d``, every other weighted

@@ -858,14 +858,32 @@ its count.
 
 In every scenario of both suites the reference model's grant rule names the
 winner of every grant from the arbiter's ports and reports each grant that
-differs (the reference model chapter). The weighted scenarios rely on it for
-the choice of each winner, for the charges and for the holds. Beside it a
-watch of the arbiter's ports records each grant with its class, taken from the
-register ports of cycle ``G - 5``, with the member count and tag of its pop
-and with its frame at the pins. It times each vector from the cycle in which
-the vector became the oldest eligible head of its destination: its head shown
-at the slice outputs, its queue without a grant that awaits its pop, and its
+differs (the reference model chapter). A grant that the rule leaves undecided,
+because eligible heads of its link joined 2^15 ticks or more apart, fails the
+scenario unless the scenario expects it and gives the reason. No scenario of
+``make test`` on commit 9165eae has an undecided grant on seed 1 or, in
+``make test-seeds``, on seeds 2 to 8, so none expects one. ``make test-full``
+has not been run with this rule. The weighted scenarios rely on it for the choice of
+each winner, for the charges and for the holds. Beside it a watch of the
+arbiter's ports records each grant with its class, taken from the register
+ports of cycle ``G - 5``, with the member count and tag of its pop and with
+its frame at the pins. It times each vector from the cycle in which the vector
+became the oldest eligible head of its destination: its head shown at the
+slice outputs, its queue without a grant that awaits its pop, and its
 destination below its credit limit while the link is up.
+
+The scoreboard also times every pop. In every scenario of ``make test`` and
+``make test-seeds`` on commit 9165eae, seeds 1 to 8, ``pop_valid`` came 7 or 8
+cycles after its grant, so the arbiter captured it at ``G + 8`` or ``G + 9``
+as the specification (section Weighted vector) gives, and a pop sooner than 7
+cycles fails the scenario. ``make dispatch-test`` checks that each charge of
+link 0 lands 2 to 5 cycles after the capture of its pop (2 to 5 on seeds 1 to
+3), which puts it in the link's slot at ``G + 12``. A trace of
+``weighted_short_frames`` (seed 1, testbench built with ``TB_TRACE=1``, 1,250
+to 1,252 µs) shows one grant loop of link 3 behind a one-member frame:
+``pop_valid`` at ``G + 8``, the charge at ``G + 12``, the last beat at the
+slice's output at ``G + 13``, ``link_take`` at ``G + 17`` and the next grant
+at ``G + 20``.
 
 Each scenario computes its bounds from its own weights, guard and frame
 lengths with the figures of the specification (section Weighted dispatch),
@@ -879,6 +897,8 @@ head                            3.13 µs for an atomic vector) when a weighted g
                                 head was shown, which is a guard turn. Behind two frames, ``T0 + F`` for each frame
                                 and the guard turn. The frames ahead are those of the link started, or granted from
                                 a snapshot before its head was shown, that had not left the wire when it was shown
+strict vector behind ``k``      ``T0 + F x (3 + k + floor(k / N))`` from its last member, with ``k`` the strict
+older strict heads              grants of its link between its last member and its own grant
 ``Tw`` of a weighted vector     ``T0 + 2F + sum(Tv[j]) + N x (R + 1) x F`` from the cycle in which it became the
                                 oldest eligible head, to its header at the pins. ``Tv[j]`` is
                                 ``floor((36 w[j] - 1) / m) x max(t m, L) + F`` and ``R`` the sum of
@@ -946,17 +966,23 @@ weighted_share            full  Link 0 weighted at weights 1, 2, 4 and 8, every 
                                 phase every destination's share of the link's words is     and the grant rule show, and 110 and 112 by 0
                                 within 5% of ``w / 15`` (a relative error), and counters
                                 110 to 113 match the pins
-strict_beside_weighted    ci    Link 1 with destination 4 strict and 5 to 7 at weights 1,  passes in 7.9 s. Part 1: 53 strict vectors checked, none
-                                2 and 4, all frames of 32 members. Part 1 (200 µs): the    behind a guard turn, 12 behind at most one frame (longest
-                                weighted destinations saturate and destination 4 sends one 1.710 µs) and 41 behind two (longest 2.376 µs against
-                                vector per ``3.25F``, so that its arrivals step a quarter  3.044 µs). Part 2: the longest strict run is 16, with 22
-                                frame against the link's frames. Each strict vector with   runs of exactly 16, and the 22 weighted vectors stay within
-                                no strict grant between its last member and its own grant  ``Tw`` (137.943 against 138.980 µs for destination 5,
-                                is held to the strict bound for its frames ahead. Part 2   118.359 against 119.396 and 79.191 against 80.228).
-                                (420 µs): destination 4 saturates too. At most ``N``       Counters 114 to 117 match the pins. Seeds 2 to 5 pass too,
-                                strict grants in a row, at least one run of exactly ``N``, with at most one frame ahead 1.481 to 1.784 µs. With one
-                                and every weighted vector within ``Tw`` with ``m`` of 36   frame ahead counted for every vector, as first written, 4
-                                words. Counters 114 to 117 match the pins                  strict vectors missed 2 µs at 2.059 to 2.113 µs on seed 1
+strict_beside_weighted    ci    Link 1 with destination 4 strict and 5 to 7 at weights 1,  passes in 7.3 s on commit 9165eae. 54 strict vectors with
+                                2 and 4, all frames of 32 members. Part 1 (200 µs): the    no older strict head, none behind a guard turn, 12 behind
+                                weighted destinations saturate and destination 4 sends one at most one frame (longest 1.710 µs) and 42 behind two
+                                vector per ``3.25F``, so that its arrivals step a quarter  (longest 2.376 µs against 3.044 µs). 351 behind 1 to 8
+                                frame against the link's frames. Part 2 (420 µs):          older strict heads, longest 11.048 µs behind 8 against
+                                destination 4 saturates too. Every strict vector is held   13.412 µs, nearest its bound 9.991 against 11.108 µs behind
+                                from its last member to the strict bound for its frames    6. Part 2: the longest strict run is 16, with 22 runs of
+                                ahead, or, behind ``k`` older strict heads, to             exactly 16, and the 22 weighted vectors stay within ``Tw``
+                                ``T0 + F x (3 + k + floor(k / N))``. At most ``N`` strict  (137.943 against 138.980 µs for destination 5, 118.359
+                                grants in a row, at least one run of exactly ``N``, and    against 119.396 and 79.191 against 80.228). Counters 114 to
+                                every weighted vector within ``Tw`` with ``m`` of 36       117 match the pins. Seeds 2 to 8 pass too
+                                words. Counters 114 to 117 match the pins                  (``make test-seeds``), with at most one frame ahead
+                                                                                           1.521 to 1.813 µs and behind older heads up to 11.098
+                                                                                           µs. A copy of the arbiter without the strict class rank
+                                                                                           fails 37 of its 419 strict vectors. With one frame ahead
+                                                                                           counted for every vector, as first written, 4 strict
+                                                                                           vectors missed 2 µs at 2.059 to 2.113 µs on seed 1
 atomic_behind_strict      ci    Destination 0 strict, kept 12 vectors deep, saturates link passes in 1.6 s. Vector 1 waited 20.268, 20.439 and 19.372
                                 0. In each of three rounds vector 1 of a new atomic flow   µs behind 16, 17 and 16 strict grants against ``Tw`` of
                                 (32 members) waits for weighted destination 1 while vector 59.582 µs, and vector 2 left 0.65 to 0.67 µs after the

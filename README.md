@@ -64,8 +64,9 @@ caught. Outside CI:
 
 Make `build/` a link to a folder with room for the full-size runs. A stage is
 run again when the content of its inputs changes. Every step of `make full`
-waits for the steps whose files it reads, which `make flow-test` checks, so
-`make -j5 full` runs them side by side in the order of a serial run.
+waits for the steps whose files it reads, which `make flow-test` checks from
+`make -p -n full`, so a parallel run (`make -j5 full`) keeps the order of a
+serial one. No full-size run has been made since this order was given.
 
 ## Status
 
@@ -111,7 +112,7 @@ another commit.
 | Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit a521ff0 |
 | 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit a521ff0 |
 | Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm`; every grant of every scenario (395,138 in the full suite) matches the reference model's grant rule | `make test`, `make test-full`, seed 1, commit a521ff0 |
-| Weighted dispatch | weights 1:2:4:8 share link 0's words within 0.23% over 10,052 frames of 1 to 32 members and within 0.50% over 2,000 full frames (`weighted_share`); strict-priority vectors behind at most one frame within 2 µs and at most 16 strict grants in a row (`strict_beside_weighted`); an atomic flow behind strict traffic, a link down with atomic vectors queued and parked, register changes at every offset around a grant, a destination losing credit with a deficit of 8,856 words (`atomic_behind_strict`, `weighted_link_down_atomic`, `dispatch_register_churn`, `deficit_credit_loss`); per-class counters equal to the pins; 7 planted faults on the changed arbiter lines caught (one equivalent) | `make test`, `make test-full`, `make mutation-check`, seed 1, commit a521ff0 |
+| Weighted dispatch | weights 1:2:4:8 share link 0's words within 0.23% over 10,052 frames of 1 to 32 members and within 0.50% over 2,000 full frames (`weighted_share`); strict-priority vectors behind at most one frame within 2 µs, behind 1 to 8 older strict heads within `T0 + F (3 + k + floor(k / N))` (11.048 µs behind 8 against 13.412 µs, commit 9165eae) and at most 16 strict grants in a row (`strict_beside_weighted`); an atomic flow behind strict traffic, a link down with atomic vectors queued and parked, register changes at every offset around a grant, a destination losing credit with a deficit of 8,856 words (`atomic_behind_strict`, `weighted_link_down_atomic`, `dispatch_register_churn`, `deficit_credit_loss`); per-class counters equal to the pins; 7 planted faults on the changed arbiter lines caught (one equivalent) | `make test`, `make test-full`, `make mutation-check`, seed 1, commit a521ff0 |
 | Pins of release 1.0 | `git diff ef0a0be 7eea2c5 -- constraints/` is empty | run record |
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles; a timeout chain whose list head an event seals restarts from the new head, with at most three void timeouts in a row (`slice_case_25`), and a planted chain that follows its links is stopped by the check (`make chain-restart-test`) | `make test`, seed 1, commit a521ff0; `make chain-restart-test`, commit abc71c3 |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
@@ -121,7 +122,7 @@ another commit.
 | Line coverage | 98.7% of RTL lines (4,411 of 4,470) | `make coverage`, seed 1, commit a521ff0 |
 | Four-state check | no unknown control output after reset | `make xcheck`, commit 7eea2c5 |
 | Murphi models | 49 runs give their expected result on the full-size run's commit: every configuration of the protocol, slice pipeline, four-way lock table (with the wait bound as a pass count), context replay and weighted dispatch models passes and every bad variant fails; the weighted pipeline model brought to the RTL's timing gives its 12 expected results (6 pass, 6 bad variants fail) | `make model`, commit 7eea2c5; `make build/model/dispatch_*.ok MODEL_THREADS=3`, commit e9cbcd5 |
-| Reference model | 71 unit tests pass, the grant rule, cut headers and flushed lock holders among them | `make refmodel-test`, commit b0f4655 |
+| Reference model | 72 unit tests pass, the grant rule, cut headers and flushed lock holders among them | `make refmodel-test`, commit ff404d3 |
 | CI | a clean `.ci/run` passed its 17 steps in 472 s on an idle machine (468 s for commit f8d3a5c beside the full-size run) | commit 6f6a22d |
 
 **Open**
@@ -137,7 +138,7 @@ another commit.
 | 2 µs, atomic vector behind more than one lock request or in a release storm | not reached by `corner_atomic_requests` and `corner_atomic_storm` (1.963 and 1.705 µs); 1,986 ns plus one cycle per request and 2.27 µs by the specification | 2 µs |
 | 2 µs, atomic vector whose seal waits for a lock table way | within `(4 + p + k) H + 2 (k + 1) x 513 R` (lock table chapter, Wait bound); 9.080 µs in `lock_starve`, commit 2311e09 | 2 µs |
 | 2 µs, vectors behind two or more older frames | 99.03% of all count-sealed and timed-out vectors with credit and no lock leave within 2 µs in `full_rate` (worst 3.677 µs), 97.70% in `single_flow` (4.501 µs), 99.48% in `five_members`, 97.89% in `five_members_mixed` | 2 µs |
-| 2 µs, strict-priority vector in weighted mode with a guard turn due or two frames ahead | 3.04 µs by the specification (3.13 µs if atomic); 2.376 µs behind two frames in `strict_beside_weighted`, 2.047 µs in `single_flow_weighted` (not classified) | 2 µs |
+| 2 µs, strict-priority vector in weighted mode with a guard turn due, two frames ahead or older strict heads | 3.04 µs by the specification (3.13 µs if atomic), `T0 + F (3 + k + floor(k / N))` behind `k` older strict heads; 2.376 µs behind two frames and 11.048 µs behind 8 older strict heads in `strict_beside_weighted` (commit 9165eae), 2.047 µs in `single_flow_weighted` (not classified) | 2 µs |
 | 2 µs, weighted vector in weighted mode under contention | `Tw` by the specification, 39.4 µs to 868.2 µs in its worked example; 137.9 µs in `strict_beside_weighted`, 4.858 µs in `full_rate_weighted` | 2 µs |
 | Eight lock-holding flows in one set at once | 4 at once, the other 4 wait (`corner_lock_set`) | 8 |
 | Vectors and handles | 1,024 vectors of 5 and 3,072 of 9 (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four slices | 4,096 vectors with 32,768 handles |
@@ -301,9 +302,12 @@ Each entry gives the figure, its source and what limits it.
     `make refmodel-grant-fault`, `make read-collision-test`,
     `make chain-restart-test` and the context planted faults are not CI
     steps and not part of `make full`, and `read-collision-test` depends on
-    the stimulus of `back_to_back_key`. The grant rule's check leaves a grant
-    undecided, and checks only that it went to an eligible head, when
-    eligible heads joined 2^15 ticks or more apart.
+    the stimulus of `back_to_back_key`. A grant that the rule leaves
+    undecided, because eligible heads joined 2^15 ticks or more apart, is
+    checked only for going to an eligible head, and it fails its run unless
+    the scenario expects it with a reason. No scenario of the CI suite has
+    one on seeds 1 to 8 (`make test`, `make test-seeds`, commit 9165eae);
+    `make test-full` has not been run with this check.
 14. **Read-during-write checks.** Each memory's "data used" condition is
     written by hand, so a wrong one would hide a collision. The retry path of
     the lock table's link check has not been seen to fire on a planted fault,
@@ -378,13 +382,12 @@ Each entry gives the figure, its source and what limits it.
     reach it and only the model checks it. Its liveness check does not run
     in `dispatch_weighted`, `dispatch_register_write` and
     `dispatch_slice_timing`, and `dispatch_weighted` takes about 180 s of
-    the run limit of 300 s with three threads. The specification's Weighted
-    vector section has the arbiter capture the pop at about `G + 11`, where
-    the pipeline chapter's figures give `G + 8` or `G + 9`. The testbench
-    checks every grant against the rule but never reads the arbiter's own
-    deficit registers, strict-priority vectors behind older strict heads are
-    not checked against a bound, and the
-    grant check does not run in the netlist smoke test. The weight table's
+    the run limit of 300 s with three threads. The testbench checks every
+    grant against the rule but never reads the arbiter's own deficit
+    registers. Strict-priority vectors behind older strict heads are held to
+    their bound in `strict_beside_weighted` alone, whose strict traffic is
+    one destination, and the grant check does not run in the netlist smoke
+    test. The weight table's
     reset sweep relies on a QSPI write taking longer than 16 core cycles,
     checked in simulation only. The arbiter's margin to the limit is 147
     logic cells, and ABC moves the total by about 40 cells from one change
