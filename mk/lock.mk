@@ -4,9 +4,9 @@ LOCK_BUILD := build/lock
 LOCK_RTL   ?= rtl/lock_table.v rtl/lock_buffer.v rtl/dispatch_fifo.v rtl/lib/read_collision_check.v
 LOCK_SEEDS ?= 1 2 3
 
-# The testbench checks tables A and B and the stash unless told +one_table,
-# the organization of rtl/lock_table.v and of the planted copy below.
-LOCK_ORGANIZATION ?= +one_table
+# The testbench checks tables A and B and the stash, as rtl/lock_table.v has
+# them, and takes the single table of earlier RTL when told +one_table.
+LOCK_ORGANIZATION ?=
 
 .PHONY: lock-test lock-starve-planted
 

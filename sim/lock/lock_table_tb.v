@@ -84,16 +84,19 @@ module lock_table_tb;
     set_of = flow[8:0] ^ flow[17:9] ^ {7'd0, flow[19:18]};
   endfunction
 
+  // rev9(flow[8:0]) ^ M(flow[17:9]) ^ {7'b0, flow[19:18]}, M by the bits of y that each output takes
   function [8:0] set_b_of;
     input [19:0] flow;
-    reg   [8:0]  low, high, reversed;
+    reg   [8:0]  low, y, reversed, mixed;
     integer      bit_index;
     begin
-      low  = flow[8:0];
-      high = flow[17:9];
+      low = flow[8:0];
+      y   = flow[17:9];
       for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1)
         reversed[bit_index] = low[8 - bit_index];
-      set_b_of = reversed ^ {high[1:0], high[8:2]} ^ (high >> 5) ^ {7'd0, flow[19:18]};
+      mixed = {y[0] ^ y[4], y[1] ^ y[7], y[2] ^ y[6], y[0] ^ y[3] ^ y[4], y[4] ^ y[5],
+               y[2] ^ y[5] ^ y[8], y[5] ^ y[8], y[7], y[8]};
+      set_b_of = reversed ^ mixed ^ {7'd0, flow[19:18]};
     end
   endfunction
 
