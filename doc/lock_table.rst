@@ -176,16 +176,34 @@ with that vector until its retry is decided, so at most one wake request or
 retry exists at a time, and wake requests take few cycles from the seals.
 
 A seal or retry enters only when the done queue of its slice has at least
-seven of its 16 entries free, and a release or wake request, which may send
-its decision to any slice, only when every done queue has. No request makes
-more than one decision. The room is registered, so it reflects the queue
-counts of the cycle before. A request that enters stage 0 in cycle t writes
-its decision at the end of cycle t + 5. The count of cycle t - 1 can miss the
-decisions of the six requests in stages 0 to 5 in that cycle, and with the
-request's own decision seven entries are needed. The capture and output
-registers lie outside this window, so they add nothing to it. A slice that is
-slow to take its decisions therefore holds up releases and wake requests but
-not the seals of the other slices.
+seven of its 16 entries free. So does a wake request, whose decision goes to
+the head of its set's wait list. The due queue keeps the slice of that head
+with the set, because the head of a due set cannot change before its retry
+is decided. A release, which may hand the lock to a vector of any slice,
+enters only when every done queue has that room. No request makes more than
+one decision. The room is registered, so it reflects the queue counts of the
+cycle before. A request that enters stage 0 in cycle t writes its decision
+at the end of cycle t + 5. The count of cycle t - 1 can miss the decisions of
+the six requests in stages 0 to 5 in that cycle, and with the request's own
+decision seven entries are needed. The capture and output registers lie
+outside this window, so they add nothing to it. A slice that is slow to take
+its decisions therefore holds up releases, but neither the seals of the other
+slices nor the wake requests whose heads are in them.
+
+A release that has waited more than 64 cycles at the head register holds
+the seals out of stage 0 until it enters. Without this, the seals of the
+four slices could keep the done queues above the limit in turn, so that no
+cycle had room in all four and the release never entered. Retries and wake
+requests still go first. While the seals are held, they alone add decisions,
+at most two in a round trip of at least 20 cycles, and a slice takes a
+decision at least every 8 cycles (Wait bound), so each done queue loses at
+least one entry in 40 cycles. A release therefore enters at most
+``64 + 6 + 9 x 40 = 430`` cycles (4.6 µs) after it reached the head
+register, when every queue has come down from 16 entries to 7, while no
+hand-over at the head of a slice's buffer is held back by a run of timeouts.
+A release that waits only for a slow slice enters within ``7 x 8 = 56``
+cycles, once that slice has taken the seven decisions of the room rule, so
+the limit of 64 holds the seals only when they keep refilling the queues.
 
 During the 512 cycles after reset, in which the way blocks of both tables and
 the set words are cleared, no request enters. The reset itself clears the
@@ -202,8 +220,8 @@ Stage Reads                                                            Work
       ``hB``
 1     way data of both tables, set word (LUT RAM, from the registered   tags of the eight ways compared in pairs of bits, flow compared with the 16 stash entries
       A set), the stash
-2                                                                      states decoded, hit per way, the stash entry that hits selected, flow, A set and B set compared with the decisions ahead
-3     link at the head found here (block part)                         head of the flow from D3 to D6 or the read (release), own vector (retry)
+2                                                                      states decoded, hit per way, the stash entry that hits selected, places written by D4 to D6 guarded, head from the read, flow, A set and B set compared with the decisions ahead
+3     link at the head found here (block part)                         head of the flow from D3 to D6 or the read (release), own vector (retry), flow state from the read with D3 guarded
 4     link data (block part, and the LUT RAM part from the registered   flow state with its place, set state and free ways of both sets from D2 to D6 of its decision, else from the read, free stash entries from the flip-flops with D2 merged
       address), stash valid bits
 5                                                                      D1 merged, place chosen, decision, ``done`` to the output or the queue
@@ -238,19 +256,21 @@ request in stage 5, which is D1 of the next cycle, and with the older
 decisions, and the matches move on with the request.
 
 The A set of stage 0 drives nine address bits into the four blocks of table A,
-and the B set nine into the four of table B. The worst path of the single
-table ran from the capture register of a seal through the choice of a seal
-into the set block address, so each table's address is formed twice, one
-copy for ways 0 and 1 and one for ways 2 and 3, and every copy drives two
-blocks, against three for the larger copy of the single table. The set words
-take no address in stage 0.
+and the B set nine into the four of table B. Both sets come out of the same
+choice of a request, from their own bits of the request buffers and the retry
+register, so table B adds no load to the address of table A. The set words
+take no address in stage 0. The wake request's room is kept in a register of
+its own, taken from the queue count of the slice of the due queue's next head,
+so that no multiplexer by that slice lies on the choice of a seal.
 
 Forwarding
 ----------
 
 Each decision carries the state of its flow (``held``, ``parked``, ``head``,
 ``tail`` and the place) and, where it is known, the link of ``head``. The
-place is table A or table B with the way, or the stash with the entry. A
+place is table A or table B with the way, or the stash with the entry, coded
+in six bits ``{table, index}`` with table 0 for A, 1 for B and 2 for the
+stash. A
 decision also carries its A set and its B set, the state of its A set
 (``waiting``, ``due``, the wait list's ``head`` and ``tail``) and, where it is
 known, the link of the wait list's head.
@@ -288,11 +308,17 @@ entry for every request. The match is on the table and the set together: a
 decision that wrote way 2 of set 37 in table B changes nothing for a request
 whose A set is 37. Stage 4 takes each way of the A set and of the B set from
 the youngest decision of D2 to D6 that wrote it in that set, else from the
-read, and each stash entry from the valid bit with D2 merged. Stage 5 merges
-D1 into all three, counts the free ways of each set, and picks the place.
-Because D1 changes at most one place, stage 4 registers the two lowest free
-stash entries, and stage 5 takes the second when D1 takes the first, or the
-entry that D1 frees when it is lower.
+read, and each stash entry from the valid bit with D2 merged. Because D1
+changes at most one place, stage 5 only has to select. Stage 4 counts the free
+ways of both sets and prepares the table of a new lock for each of the five
+ways in which D1 can change them: not at all, a way of the A set taken or
+freed, or a way of the B set taken or freed. It also registers the lowest and
+second lowest free way of each set and the two lowest free stash entries. A
+decision that takes a new place takes the lowest free way of its table's set,
+because it sees the same ways, so stage 5 takes the second way or entry when
+D1 takes the first, or the one that D1 frees when it is lower. A simulation
+check places every new lock again by counting the merged ways in stage 5 and
+stops where the two choices differ.
 
 A way that a decision from D2 to D6 has written is never taken from the read,
 because the read can coincide with that write and return undefined data. The
@@ -313,10 +339,24 @@ the stage 1 comparison either. That read cannot be undefined, because the
 stash is in flip-flops, and the request's flow can be in such an entry only
 if the decision is of the same flow, which then supplies the state. The guard
 is kept so that every place follows one rule, which the pipeline model
-checks, and it compares the table and the entry.
+checks, and it compares the table and the entry. Stage 2 takes the fields of
+the entry that hits from the stash itself, a cycle after the comparison, so
+they include the write of D5. They can differ from the compared entry only
+where D5 wrote it, and the guard then replaces them.
+
+The guards of D4 to D6 are formed in stage 2, where those decisions are
+known, and stage 2 also takes the head of the flow from the read. Stage 3
+adds D3 to the guards for stage 4, but not on the way to the link address.
+D3 can write a place that the read shows holding the flow only when D3 is
+of the same flow, or when a release of the flow in D4 to D6 freed the place
+first, and in both cases the head comes from the decision of the flow. The
+flow match of D3 to D6 and the retry's own vector are then the only choices
+between the stage 3 registers and the link address.
 
 Each flow has at most one place. A simulation check stops when the read of a
-request, after the guards of stage 4, finds its flow in more than one place.
+request, after the guards of stage 4, finds its flow in more than one place,
+or in a place other than the one that a decision of its flow in D2 to D6
+names.
 
 In simulation every way block of both tables and the block part of the links
 carry a read collision check (the verification chapter, Block RAM read during
@@ -466,8 +506,9 @@ the retry. This round trip ``R`` is 20 to 26 cycles without other traffic
 lock decision, the slice pipeline, the lock port, the lock table's capture
 and stages). In the lock table neither the wake request nor the retry waits
 for other requests, because they go first at stage 0, and the retry bypasses
-the slice's lock request queue. They wait only for room in the done queues.
-The load therefore acts on ``R`` only through the decisions ahead of the wake
+the slice's lock request queue. They wait only for room in the done queue of
+the head's slice, so the other slices' queues do not delay them. The load
+therefore acts on ``R`` only through the decisions ahead of the wake
 request's decision in its slice's done queue and buffer. A wake request enters
 while that done queue holds at most 9 decisions, and at most 6 more can be in
 flight, so at most 15 are ahead in the queue and 4 in the slice's buffer. A
@@ -510,6 +551,12 @@ parked behind every vector ahead of it, plus at most ``2 (k + 1)`` retries of
 With ``R`` of 26 cycles one retry takes at most 142 µs when all 512 sets are
 due, and 0.28 µs when its set is the only one. With the loaded ``R`` of 178
 cycles it takes at most 0.97 ms.
+
+Each ``H`` ends with the holder's release passing the lock table, and a
+release waits at the head register at most 430 cycles (4.6 µs) for room in
+the done queues (Requests), however many seals the slices offer, so a stream
+of seals cannot stretch ``H`` without bound. A wake request and a retry wait
+only for the queue of their own slice.
 
 The bound has the form of the single table's, with the four holders of the A
 set, and table B and the stash do not enter it. Freed ways of table B and
@@ -622,7 +669,7 @@ stash                             16 x 46          0        flip-flops
 set words                         512 x 28         0        LUT RAM, wait list of each A set
 links, addresses 0 to 4,095       4,096 x 13       4        next vector of each parked or waiting vector
 links, addresses 4,096 to 5,119   1,024 x 13       0        LUT RAM, the same for slots 1,024 to 1,279
-due queue                         512 x 9          0        LUT RAM, head read ahead into a register
+due queue                         512 x 11         0        LUT RAM, A set and the slice of its head, read ahead into a register
 done queues                       4 x 16 x 13      0        LUT RAM
 request buffers                   4 x 4 x 49,      0        LUT RAM, each request with both hashes
                                   4 x 38
@@ -632,7 +679,8 @@ The lock table uses 12 DP16KD, two more than the single table's 10. Table B
 adds four, and the set words and the fifth link block leave block RAM. With
 the device's spare block and the host statistics counters moved to LUT RAM,
 the design then uses 208 of the 208 blocks (the specification, Capacity).
-The due queue in LUT RAM takes 96 blocks of 16 x 4 bits and a 32-to-1 read
+The due queue in LUT RAM takes 96 blocks of 16 x 4 bits, as many as without
+the slice, whose two bits fill the last column, and a 32-to-1 read
 multiplexer, whose output is registered a cycle before a wake request can use
 it. Its read is asynchronous, which keeps synthesis from placing it in a
 block RAM, and the set words and the LUT RAM part of the links are read the
