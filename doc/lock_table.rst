@@ -763,9 +763,7 @@ decision says where a lock is. What you can see is this:
 Timing and size
 ---------------
 
-The figures of this section are those of the single table. The second table
-and the stash are estimated under Memories, and their timing has not been
-measured. Out of context, with the heap placer and seed 1
+Out of context, with the heap placer and seed 1
 (``make build/ooc/lock_table/report.json``, then ``scripts/timing_summary.py``):
 
 ===================================== ========== ============ ====== ========
@@ -777,7 +775,31 @@ seven stages, credit interfaces       139.2 MHz  2,325        1,362  7
 four ways, wait lists, retry register 115.4 MHz  4,223        2,030  10
 the same, release 1.1 candidate       113.8 MHz  4,233        2,030  10
 every closed-set seal waits, no marks 125.4 MHz  4,152        1,994  10
+tables A and B, stash of 16           106.2 MHz  10,519       3,035  12
 ===================================== ========== ============ ====== ========
+
+The last line is commit 7e57018. With seeds 2, 3 and 4 the same netlist
+reaches 101.9, 104.4 and 107.9 MHz, 105.1 MHz on average, against 110 MHz on
+average and 114.8 MHz with seed 1 for the single table with its set words and
+links in LUT RAM. It misses the unit target of 125 MHz, and the full design's
+93.75 MHz core clock keeps little margin over it. Synthesis of the whole
+design (``make synth``) gives the lock table 9,097 LUT4 equivalents, 3,035
+flip-flops, 654 LUT RAM blocks and 12 DP16KD, and the design 64,443 LUT4
+equivalents and 208 of 208 DP16KD. The estimate under Memories was about
+8,100 logic cells.
+
+The first builds of the two tables put the guards of D2 and D3 in front of
+the choice of the flow's head and state (92.6 MHz, then 94.7 MHz). The guards
+of D4 to D6 are now formed in stage 2 and the head is taken there, the set
+matches of stage 2 come from stage 1, the wake request's room has its own
+register, and the place of a new lock is prepared in stage 4 for every way
+in which D1 can change it. The worst paths of commit 7e57018 all end in that
+stage 4 preparation: the ways of the two sets forwarded from D2 to D6, counted
+and compared (seeds 2 to 4), and the two lowest free stash entries with D2
+merged (seed 1).
+Forwarding the ways of D3 to D6 in stage 3 instead, so that stage 4 merges
+only D2, gave 100.5 MHz with seed 1 and was not kept, so the figure moves by
+several MHz with the placement here as well.
 
 The first line is commit 0e22992, the second commit 8afd358 and the third
 commit 88b6d16, all of the two-way table. The fourth is the four-way table of
@@ -963,8 +985,36 @@ check at 6,985 ns with ``r_linked = history_linked[j] && j != 2;``. The same
 change to ``r_list_linked`` passes seed 1, so on that seed no retry needs a
 wait list link written in the cycle of its read.
 
-The testbench, its checks and its figures above are those of the single
-table. The new organization adds these cases, which the testbench must cover
+With tables A and B and the stash (commit 7e57018, ``make lock-test``), the
+reference places each new lock by the rule of the Decision section, and
+background locks fill chosen B sets and the stash so that seals still wait.
+The three seeds pass:
+
+==== ======= ======= ======= =========== ============ ============= ============= ============ =============
+Seed Seals   Waits   Retries Hand-overs  New locks in Sets due at   Longest wait  Deepest done Starvation
+                                         A, B, stash  once          (cycles)      queue        case (cycles)
+==== ======= ======= ======= =========== ============ ============= ============= ============ =============
+1    7,419   1,686   1,819   2,493       1,246, 554,  80            38,837        8            211
+                                         540
+2    6,948   1,754   1,903   2,276       1,456, 134,  80            58,171        8            199
+                                         526
+3    6,756   1,741   1,891   2,014       1,061, 506,  80            41,988        6            191
+                                         608
+==== ======= ======= ======= =========== ============ ============= ============= ============ =============
+
+The new-lock counts are those of the random phases. The placement cases fill
+all 16 stash entries, and the core reset case resets with 16 stash entries in
+use and over 100 vectors waiting in A set 402. In the starvation case the
+waiting seal is passed 4 times against its bound of 4. The checks of the lock
+table itself (a flow in two places, a placement that differs from counting
+the ways, a wake request whose head is in another slice than its room) did
+not stop any seed. ``lock-starve-planted`` with the closed-park rule rebased
+onto this RTL fails as it must: the waiting vector is passed beyond its bound
+at cycle 1,827, and 20,099 cycles after its seal it has been passed 1,540
+times and has no lock. The faults planted by hand above were not run again.
+
+The figures before the last table and the planted faults are those of the
+single table. The new organization adds these cases, which the testbench must cover
 before the RTL of the two tables and the stash is merged, each with the
 reference deciding the place by the rule of the Decision section:
 
