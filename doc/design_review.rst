@@ -13,7 +13,9 @@ release 1.0 listed among its own known issues, and rows L8 to L13 come from
 the review of the four-way lock table with wait lists, made on its chapter
 before its RTL. Rows W1 to W5 come from the review of
 the plan of weighted dispatch for the second release, and rows W6 to W12 from
-the review of its specification, both made before its RTL. The scenarios that
+the review of its specification, both made before its RTL. Rows L14 to L17
+come from the review of the lock table of release 2.1, with two tables and a
+stash, made on its chapter before its RTL. The scenarios that
 rows W1 to W12 name were run on seed 1, the ``ci`` ones on commit a6f0f6d and
 the ``full`` ones on commit 6f95a5b, with the results of the verification
 chapter (section Weighted dispatch scenarios). Their model runs
@@ -619,3 +621,59 @@ in the README.
        zero), ``weighted_share`` and ``strict_beside_weighted``, all run, with
        the counters equal to the pins, ``class_increment`` and the grant
        rule.
+   * - L14
+     - Two slices that take one decision per 8 cycles and keep sealing new
+       flows that find places keep their done queues above the room that a
+       wake request and a release need in every queue. In a cycle-by-cycle
+       trace no wake request or release entered for 3,000 cycles, and with
+       the 4,112 places of two tables and the stash the block could reach
+       about 16,400 cycles, beyond the ``513 R`` of one retry.
+     - medium
+     - Each due set keeps the slice of its wait list's head, so a wake
+       request needs room only in that slice's done queue. A release that
+       has waited 64 cycles for room holds seals out of stage 0 until it
+       enters, so it waits at most 430 cycles while no hand-over ahead of it
+       is held back by timeouts (lock table chapter, Requests and Wait
+       bound). Each turn of the due queue is counted as ``R + 1``.
+     - Simulation check in every run of the lock table that a wake request's
+       decision goes to the slice whose room it took; ``make lock-test``
+       room case with two slow slices.
+   * - L15
+     - The specification still described the single table: 2,048 locks, the
+       binomial chance table of one table, no figure for the stash or for a
+       seal that finds no place, and a 2 µs exclusion that would skip the
+       vectors taking a B way or a stash entry.
+     - medium
+     - The specification's Capacity (Locks) derives the chance of a wait for
+       two tables and the stash from the occupancy equations and gives the
+       Monte Carlo figures with the real hashes, the flow sets that defeat
+       them, and the block RAM plan of 208 of 208. Latency and Order and
+       locks name the three places.
+     - ``make lock-room`` (10^7 and 10^8 seals, strides, rank and spread
+       checks, each planted bad hash rejected); scenario ``full_rate_atomic``.
+   * - L16
+     - The pipeline model put flow ``f`` in one set only, so the guards and
+       forwarding of table B and the stash and the rule that only a freed A
+       way makes a set due were not model-checked. With a read guard that
+       ignores the table, a write to the same set number and way of the
+       other table hides a real entry and two vectors of one flow hold the
+       lock.
+     - medium
+     - The model holds tables A and B and the stash, with an A set and a B
+       set for each flow, and checks one place per holding flow and the
+       placement rule.
+     - ``make model``: ``lock_three_hold``, ``lock_wait_ways``,
+       ``lock_wait_two_sets``, ``lock_wait_parked``, ``lock_wait_stash`` and
+       ``lock_stash_two`` pass, and ``lock_bad_b_forward``,
+       ``lock_bad_stash_forward``, ``lock_bad_table_guard`` and
+       ``lock_bad_fuller_set`` fail as expected; ``make lock-test`` case with
+       the same set number in both tables.
+   * - L17
+     - A waiting head's retry may take a B way or a stash entry and leave a
+       freed A way to the next head, which the chapter's order section did
+       not say, and the host statistics move was costed at 350 logic cells.
+     - low
+     - The lock table chapter says where a retry may take its lock. The
+       measured cost of the statistics move is 376 LUT4 equivalents.
+     - ``make lock-test`` placement case in which a later seal of a closed
+       A set takes a B way by its retry; ``make synth`` of the host port.
