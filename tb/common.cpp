@@ -2,6 +2,8 @@
 
 #include "common.h"
 
+#include <algorithm>
+
 namespace tb {
 
 void randomize_links(Bench& bench, double ppm_range, double drift_ppm) {
@@ -137,6 +139,124 @@ uint32_t flow_for_slice(Bench& bench, unsigned bank, unsigned dest, unsigned sli
 }
 
 unsigned lock_set_of(uint32_t flow) { return (flow ^ flow >> 9 ^ flow >> 18) & 0x1FF; }
+
+unsigned lock_b_set_of(uint32_t flow) {
+  const unsigned taps[9][4] = {{8, 17, 18, 99}, {7, 16, 19, 99}, {6, 14, 17, 99}, {5, 11, 14, 17}, {4, 13, 14, 99},
+                               {3, 9, 12, 13},  {2, 11, 15, 99}, {1, 10, 16, 99}, {0, 9, 13, 99}};
+  unsigned set = 0;
+  for (unsigned bit = 0; bit < 9; ++bit)
+    for (unsigned tap : taps[bit])
+      if (tap < 20)
+        set ^= ((flow >> tap) & 1) << bit;
+  return set;
+}
+
+std::vector<uint32_t> flows_of_lock_sets(Bench& bench, unsigned a, unsigned b) {
+  std::vector<uint32_t> flows;
+  for (uint32_t tag = 0; tag < 2048; ++tag) {
+    uint32_t flow = tag << 9 | ((a ^ tag ^ tag >> 9) & 0x1FF);
+    if (lock_set_of(flow) != a || lock_b_set_of(flow) != b)
+      continue;
+    if (flow < 16 || eva::reserved_flow(flow) || bench.scoreboard().flow(flow))
+      continue;
+    flows.push_back(flow);
+  }
+  return flows;
+}
+
+LockOccupancy::Place LockOccupancy::place_of(uint32_t flow) const {
+  unsigned free_a = kWays - used_a_[lock_set_of(flow)];
+  unsigned free_b = kWays - used_b_[lock_b_set_of(flow)];
+  if (free_a > 0 && free_a >= free_b)
+    return Place::table_a;
+  if (free_b > 0)
+    return Place::table_b;
+  return stash_ < kStash ? Place::stash : Place::wait;
+}
+
+LockOccupancy::Place LockOccupancy::take(uint32_t flow) {
+  Place place = place_of(flow);
+  if (place == Place::table_a)
+    ++used_a_[lock_set_of(flow)];
+  else if (place == Place::table_b)
+    ++used_b_[lock_b_set_of(flow)];
+  else if (place == Place::stash)
+    ++stash_;
+  return place;
+}
+
+std::vector<unsigned> random_lock_sets(Bench& bench, unsigned count, int avoid) {
+  std::vector<unsigned> sets;
+  while (sets.size() < count) {
+    unsigned set = unsigned(bench.random()() % 512);
+    if (int(set) != avoid && std::find(sets.begin(), sets.end(), set) == sets.end())
+      sets.push_back(set);
+  }
+  return sets;
+}
+
+std::vector<uint32_t> lock_fill_flows(Bench& bench, const std::vector<unsigned>& a_sets,
+                                      const std::vector<unsigned>& b_sets) {
+  LockOccupancy occupancy;
+  std::vector<uint32_t> pool;
+  for (unsigned a : a_sets)
+    for (unsigned b : b_sets)
+      for (uint32_t flow : flows_of_lock_sets(bench, a, b))
+        pool.push_back(flow);
+  std::shuffle(pool.begin(), pool.end(), bench.random());
+  auto filled = [&]() {
+    for (unsigned a : a_sets)
+      if (occupancy.used_a(a) < LockOccupancy::kWays)
+        return false;
+    for (unsigned b : b_sets)
+      if (occupancy.used_b(b) < LockOccupancy::kWays)
+        return false;
+    return occupancy.stash_used() == LockOccupancy::kStash;
+  };
+
+  // take flows that find a place until every set and the stash are full
+  std::vector<uint32_t> order;
+  std::vector<bool> taken(pool.size(), false);
+  bool progress = true;
+  while (!filled() && progress) {
+    progress = false;
+    for (size_t index = 0; index < pool.size() && !filled(); ++index) {
+      if (taken[index] || occupancy.place_of(pool[index]) == LockOccupancy::Place::wait)
+        continue;
+      occupancy.take(pool[index]);
+      taken[index] = true;
+      order.push_back(pool[index]);
+      progress = true;
+    }
+  }
+  if (!filled()) {
+    bench.report().fail(bench.now(), "the flows of the chosen sets cannot fill them and the stash");
+    order.clear();
+  }
+  return order;
+}
+
+std::vector<FlowSpec> seal_lock_fill(Bench& bench, const std::vector<uint32_t>& flows, Time spacing) {
+  Scoreboard& board = bench.scoreboard();
+  std::vector<FlowSpec> specs;
+  Time start = bench.now();
+  for (size_t index = 0; index < flows.size(); ++index) {
+    FlowSpec spec{flows[index], 4 + unsigned(index % 12), 64, 1.0};
+    board.define_flow(spec.flow, make_context(eva::FlowClass::atomic, 1));
+    unsigned link = unsigned(index % 8);
+    bench.at(start + Time(index) * spacing, [&board, spec, link]() { board.send_event(link, spec.flow, spec.dest, 64); });
+    specs.push_back(spec);
+  }
+  bench.run_until(start + Time(flows.size()) * spacing + 5 * kUs);
+  return specs;
+}
+
+int stash_entries(Bench& bench) {
+  Probe valid = bench.design("stash_valid");
+  if (!valid.valid())
+    return -1;
+  return __builtin_popcountll(valid.read() & 0xFFFF);
+}
 
 std::vector<FlowSpec> atomic_flows_in_one_set(Bench& bench, unsigned count) {
   std::vector<FlowSpec> flows;

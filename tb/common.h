@@ -39,6 +39,43 @@ eva::FlowContext make_context(eva::FlowClass flow_class, unsigned count_limit, u
 uint32_t flow_in_bank(Bench& bench, unsigned bank);
 // lock table set of a flow
 unsigned lock_set_of(uint32_t flow);
+// B set of a flow (lock table chapter, Organization)
+unsigned lock_b_set_of(uint32_t flow);
+// every flow of A set a and B set b that a scenario may still define
+std::vector<uint32_t> flows_of_lock_sets(Bench& bench, unsigned a, unsigned b);
+
+// Places of new locks decided one at a time: the less full of the flow's A and B sets, ties to A, then the
+// stash, else the A set's wait list
+class LockOccupancy {
+ public:
+  enum class Place { table_a, table_b, stash, wait };
+  static constexpr unsigned kWays = 4;
+  static constexpr unsigned kStash = 16;
+  Place place_of(uint32_t flow) const;
+  Place take(uint32_t flow);
+  unsigned used_a(unsigned set) const { return used_a_[set]; }
+  unsigned used_b(unsigned set) const { return used_b_[set]; }
+  unsigned stash_used() const { return stash_; }
+
+ private:
+  std::vector<unsigned> used_a_ = std::vector<unsigned>(512, 0);
+  std::vector<unsigned> used_b_ = std::vector<unsigned>(512, 0);
+  unsigned stash_ = 0;
+};
+
+// distinct lock table sets drawn at random, none of them equal to avoid
+std::vector<unsigned> random_lock_sets(Bench& bench, unsigned count, int avoid = -1);
+// Flows of the A sets a_sets and the B sets b_sets, in the order in which their new locks fill every way of
+// those A sets in table A, of those B sets in table B and the whole stash, without a wait. Empty, with a
+// failure reported, when the flows of those sets cannot do it.
+std::vector<uint32_t> lock_fill_flows(Bench& bench, const std::vector<unsigned>& a_sets,
+                                      const std::vector<unsigned>& b_sets);
+// Defines the flows as atomic with count limit 1 on destinations 4 to 15 and seals each by one event, one
+// flow every spacing, then runs 5 us
+std::vector<FlowSpec> seal_lock_fill(Bench& bench, const std::vector<uint32_t>& flows, Time spacing);
+// valid stash entries of the lock table, -1 where the design shows none
+int stash_entries(Bench& bench);
+
 // Atomic flows of count limit 1 in one lock table set, on destinations 4 to 15. The bank is the parity of the
 // set, so they share context bank 0.
 std::vector<FlowSpec> atomic_flows_in_one_set(Bench& bench, unsigned count);

@@ -18,32 +18,61 @@ constexpr Time kWorkerDelay = 4 * kUs;
 
 }  // namespace
 
-// Four atomic flows hold the four ways of one lock table set, each with one
-// vector parked behind it, when a fifth flow's seal finds the set full. The
-// holders then seal a vector every 2 us while each vector keeps its lock for
-// more than the 4 us of the worker's answer, so a holder always has a newer
-// vector sealed when it releases. The waiting vector may be passed only by
-// the vectors that held or were parked when it joined the wait list.
+// Four atomic flows hold the four ways of one A set in table A, each with one
+// vector parked behind it, when a fifth flow's seal of that A set finds its B
+// set and the stash full too. Fill flows of four A sets and four B sets, whose
+// releases the workers keep until the end, hold every other way of those sets
+// and the 16 stash entries. The holders then seal a vector every 2 us while
+// each vector keeps its lock for more than the 4 us of the worker's answer, so
+// a holder always has a newer vector sealed when it releases. The waiting
+// vector may be passed only by the vectors that held or were parked when it
+// joined the wait list.
 static void lock_starve(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   Occurrences counters(bench, {102});
 
-  std::vector<FlowSpec> flows = atomic_flows_in_one_set(bench, kHolders + 1);
-  unsigned set = lock_set_of(flows[0].flow);
-  const FlowSpec waiter = flows.back();
-  std::set<uint32_t> holders;
-  for (unsigned index = 0; index < kHolders; ++index)
-    holders.insert(flows[index].flow);
-  printf("    holders and waiter in lock table set %u, waiter flow %05x\n", set, waiter.flow);
+  // four A sets, the first the waiter's, and four B sets
+  std::vector<unsigned> a_sets = random_lock_sets(bench, 4);
+  std::vector<unsigned> b_sets = random_lock_sets(bench, 4);
+  unsigned set = a_sets[0];
+  std::vector<uint32_t> fill = lock_fill_flows(bench, a_sets, b_sets);
+  if (fill.empty())
+    return;
 
-  // fill the set and park one vector behind each holder
-  board.worker().rule = [&holders](const eva::VectorHeader& header, WorkerAnswer& answer) {
-    answer.hold = holders.count(header.flow) != 0;
+  // the holders are the fill flows whose locks take table A ways of the waiter's A set
+  std::set<uint32_t> fillers(fill.begin(), fill.end());
+  std::set<uint32_t> holders;
+  LockOccupancy replay;
+  for (uint32_t flow : fill)
+    if (replay.take(flow) == LockOccupancy::Place::table_a && lock_set_of(flow) == set)
+      holders.insert(flow);
+  uint32_t waiter_flow = 0;
+  for (unsigned b : b_sets)
+    for (uint32_t flow : flows_of_lock_sets(bench, set, b))
+      if (!waiter_flow && !fillers.count(flow))
+        waiter_flow = flow;
+  if (holders.size() != kHolders || !waiter_flow) {
+    bench.report().fail(bench.now(), format("%zu holders and %s waiter in A set %u", holders.size(),
+                                            waiter_flow ? "a" : "no", set));
+    return;
+  }
+  board.define_flow(waiter_flow, make_context(eva::FlowClass::atomic, 1));
+  const FlowSpec waiter{waiter_flow, 4 + unsigned(fill.size() % 12), 64, 1.0};
+  printf("    holders and waiter in A set %u, waiter flow %05x in B set %u, %zu fill flows\n", set, waiter.flow,
+         lock_b_set_of(waiter.flow), fill.size());
+
+  // fill the sets and the stash, then park one vector behind each holder
+  bool holders_held = true;
+  board.worker().rule = [&fillers, &holders, &holders_held](const eva::VectorHeader& header, WorkerAnswer& answer) {
+    answer.hold = fillers.count(header.flow) != 0 && (holders_held || holders.count(header.flow) == 0);
   };
-  for (unsigned index = 0; index < kHolders; ++index)
-    board.send_event(index, flows[index].flow, flows[index].dest, 64);
-  bench.run_until(bench.now() + 5 * kUs);
+  std::vector<FlowSpec> fill_specs = seal_lock_fill(bench, fill, 400 * kNs);
+  std::vector<FlowSpec> flows;
+  for (const FlowSpec& spec : fill_specs)
+    if (holders.count(spec.flow))
+      flows.push_back(spec);
   size_t holding = board.held_releases();
+  int stash_before = stash_entries(bench);
   for (unsigned index = 0; index < kHolders; ++index)
     board.send_event(index, flows[index].flow, flows[index].dest, 64);
   bench.run_until(bench.now() + 3 * kUs);
@@ -54,15 +83,17 @@ static void lock_starve(Bench& bench) {
   board.send_event(kHolders, waiter.flow, waiter.dest, 64);
   bench.run_until(bench.now() + 3 * kUs);
   uint64_t waiter_joins = counters.since(102) - joins_before;
-  printf("    %zu of %u holders hold their locks, %llu seals joined the wait list before the waiter and %llu with it\n",
-         holding, kHolders, (unsigned long long)joins_before, (unsigned long long)waiter_joins);
-  if (holding != kHolders || joins_before != 0 || waiter_joins != 1)
-    bench.report().fail(bench.now(), "the waiter did not find the set full with one vector parked behind each holder");
+  printf("    %zu of %zu fill flows hold their locks, %d of 16 stash entries in use, %llu seals joined the wait list "
+         "before the waiter and %llu with it\n",
+         holding, fill.size(), stash_before, (unsigned long long)joins_before, (unsigned long long)waiter_joins);
+  if (holding != fill.size() || stash_before != int(LockOccupancy::kStash) || joins_before != 0 || waiter_joins != 1)
+    bench.report().fail(bench.now(), "the waiter did not find its A set full with one vector parked behind each "
+                                     "holder, its B set full and the stash full");
 
   // release the holders and keep every holder sealing
-  board.worker().rule = nullptr;
+  holders_held = false;
   board.worker().delay = kWorkerDelay;
-  board.release_held();
+  board.release_held([&holders](uint32_t flow) { return holders.count(flow) != 0; });
   Time holders_start = bench.now();
   for (unsigned round = 0; round < kHolderEvents; ++round)
     for (unsigned index = 0; index < kHolders; ++index) {
@@ -72,10 +103,15 @@ static void lock_starve(Bench& bench) {
     }
   Time holders_end = holders_start + Time(kHolderEvents - 1) * kHolderSpacing;
   bench.run_until(holders_end + kUs);
+
+  // release the fill flows once the holders have stopped
+  board.worker().rule = nullptr;
+  board.release_held();
   drain(bench, 10 * kUs, bench.now() + 200 * kUs);
 
-  // The bound counts the four holders, the four parked vectors and the empty
-  // wait list ahead of the waiter (lock table chapter, Wait bound).
+  // The bound counts the four holders of table A ways of the A set, the four
+  // parked vectors and the empty wait list ahead of the waiter (lock table
+  // chapter, Wait bound). Table B and the stash do not enter it.
   const unsigned bound = kHolders + kHolders + 0;
   std::vector<const SeenVector*> waited = board.vectors_of(waiter.flow);
   if (waited.size() != 1) {

@@ -678,7 +678,7 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
   std::vector<uint32_t> flows;
   unsigned per_set[512] = {};
   for (unsigned index = 0; index < flow_count; ++index) {
-    // keep atomic flows at most two to a lock table set, which holds two locks
+    // keep atomic flows at most two to an A set, so that no seal waits for its lock
     uint32_t flow = 0;
     do
       flow = flow_in_bank(bench, index & 1);

@@ -455,8 +455,11 @@ static void lock_flow_zero_after_reset(Bench& bench) {
   check_clean_links(bench);
 }
 
-// Eight atomic flows of one lock table set, so that four seals wait for a way
-// and are sent again by their slices on retry decisions
+// Eight atomic flows of one A set, so that four seals wait for a way and are
+// sent again by their slices on retry decisions. Fill flows of four other A
+// sets and of the B sets of the eight flows, whose releases the workers keep
+// until the end, first hold every way of those sets and the 16 stash entries,
+// so that only the four ways of the A set in table A are left to the eight.
 static void lock_set_eight(Bench& bench) {
   Scoreboard& board = bench.scoreboard();
   LockWatch locks(bench);
@@ -474,26 +477,60 @@ static void lock_set_eight(Bench& bench) {
   });
   const uint64_t& retries = *retry_count;
 
-  // Two flows of set 77 in each slice. The parity of a flow's lock table set
-  // is that of the flow, so every flow of one set is in one context bank.
+  // four A sets other than 77 and four B sets
   const unsigned target = 77;
+  std::vector<unsigned> a_sets = random_lock_sets(bench, 4, target);
+  std::vector<unsigned> b_sets = random_lock_sets(bench, 4);
+  std::vector<uint32_t> fill = lock_fill_flows(bench, a_sets, b_sets);
+  if (fill.empty())
+    return;
+  std::set<uint32_t> fillers(fill.begin(), fill.end());
+
+  // Two flows of A set 77 in each slice, their B sets among the filled ones.
+  // The parity of a flow's A set is that of the flow, so every flow of one A
+  // set is in one context bank.
+  std::vector<uint32_t> candidates;
+  for (unsigned b : b_sets)
+    for (uint32_t flow : flows_of_lock_sets(bench, target, b))
+      if (!fillers.count(flow))
+        candidates.push_back(flow);
+  std::shuffle(candidates.begin(), candidates.end(), bench.random());
   std::vector<FlowSpec> flows;
   std::set<unsigned> used;
-  while (flows.size() < 8) {
-    uint32_t flow = flow_in_bank(bench, eva::parity(target));
-    if (lock_set(flow) != target)
-      continue;
-    unsigned slice = unsigned(flows.size() / 2);
-    unsigned dest = 0;
-    while (dest < 16 && (used.count(dest) || eva::slice_of(flow, dest) != slice))
-      ++dest;
-    if (dest == 16)
-      continue;
-    used.insert(dest);
-    board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
-    flows.push_back(FlowSpec{flow, dest, 64, 1.0});
-    printf("    flow %05x dest %u, lock set %u, slice %u\n", flow, dest, lock_set(flow), slice);
+  for (unsigned slice = 0; slice < 4; ++slice)
+    for (uint32_t flow : candidates) {
+      if (flows.size() == 2 * slice + 2 || board.flow(flow))
+        continue;
+      unsigned dest = 0;
+      while (dest < 16 && (used.count(dest) || eva::slice_of(flow, dest) != slice))
+        ++dest;
+      if (dest == 16)
+        continue;
+      used.insert(dest);
+      board.define_flow(flow, make_context(eva::FlowClass::atomic, 1));
+      flows.push_back(FlowSpec{flow, dest, 64, 1.0});
+      printf("    flow %05x dest %u, A set %u, B set %u, slice %u\n", flow, dest, lock_set(flow), lock_b_set_of(flow),
+             slice);
+    }
+  if (flows.size() != 8) {
+    bench.report().fail(bench.now(), format("%zu of 8 flows of A set %u found", flows.size(), target));
+    return;
   }
+
+  // fill the other sets and the stash, their releases held
+  board.worker().rule = [&fillers](const eva::VectorHeader& header, WorkerAnswer& answer) {
+    answer.hold = fillers.count(header.flow) != 0;
+  };
+  seal_lock_fill(bench, fill, 400 * kNs);
+  size_t holding = board.held_releases();
+  int stash = stash_entries(bench);
+  uint64_t fill_waits = counters.since(102);
+  printf("    %zu fill flows of A sets %u, %u, %u, %u and B sets %u, %u, %u, %u: %zu hold their locks, %d of 16 stash "
+         "entries in use, %llu seals joined a wait list\n",
+         fill.size(), a_sets[0], a_sets[1], a_sets[2], a_sets[3], b_sets[0], b_sets[1], b_sets[2], b_sets[3], holding,
+         stash, (unsigned long long)fill_waits);
+  if (holding != fill.size() || stash != int(LockOccupancy::kStash) || fill_waits != 0)
+    bench.report().fail(bench.now(), "the fill flows did not hold every way of their sets and the whole stash");
   board.worker().delay = 2 * kUs;
 
   // round 1: one vector of each flow, so four wait
@@ -512,6 +549,12 @@ static void lock_set_eight(Bench& bench) {
   printf("    round 2: %llu seals joined a wait list in all, %llu retry decisions, %llu seals at the lock table\n",
          (unsigned long long)counters.since(102), (unsigned long long)retries, (unsigned long long)locks.seals());
 
+  // release the fill flows, one matched release and one lock release each
+  board.worker().rule = nullptr;
+  board.release_held();
+  drain(bench, 5 * kUs, bench.now() + 40 * kUs);
+  const size_t releases = 3 * flows.size() + fill.size();
+
   for (const FlowSpec& spec : flows)
     if (board.vectors_of(spec.flow).size() != 3)
       bench.report().fail(bench.now(), format("flow %05x sent %zu of 3 vectors", spec.flow,
@@ -519,11 +562,11 @@ static void lock_set_eight(Bench& bench) {
   if (first_waits < 4 || retries < 4)
     bench.report().fail(bench.now(), format("%llu seals waited and %llu retries, at least 4 each expected",
                                             (unsigned long long)first_waits, (unsigned long long)retries));
-  if (counters.since(104) != 3 * flows.size() || counters.since(105) || counters.since(103) || counters.since(106))
+  if (counters.since(104) != releases || counters.since(105) || counters.since(103) || counters.since(106))
     bench.report().fail(bench.now(), "release or lock counters differ from one matched release per vector");
-  if (locks.releases() != 3 * flows.size())
+  if (locks.releases() != releases)
     bench.report().fail(bench.now(), format("%llu lock releases for %zu vectors", (unsigned long long)locks.releases(),
-                                            3 * flows.size()));
+                                            releases));
   if (outstanding_sum(bench) != 0)
     bench.report().fail(bench.now(), "records left after every release");
   check_all_delivered(bench, bench.now());

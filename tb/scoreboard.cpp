@@ -503,6 +503,16 @@ void Scoreboard::release_held() {
   held_.clear();
 }
 
+void Scoreboard::release_held(const std::function<bool(uint32_t flow)>& chosen) {
+  std::vector<std::pair<unsigned, eva::ReleaseFields>> kept;
+  for (const auto& entry : held_)
+    if (chosen(entry.second.flow))
+      send_release(entry.first, entry.second);
+    else
+      kept.push_back(entry);
+  held_.swap(kept);
+}
+
 std::vector<const SeenVector*> Scoreboard::vectors_of(uint32_t flow) const {
   std::vector<const SeenVector*> found;
   for (const SeenVector& vector : vectors_)

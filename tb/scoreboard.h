@@ -159,6 +159,8 @@ class Scoreboard {
   void print_summary(FILE* out) const;
   // sends every release kept back by a worker rule
   void release_held();
+  // sends the kept releases of the chosen flows only
+  void release_held(const std::function<bool(uint32_t flow)>& chosen);
   size_t held_releases() const { return held_.size(); }
   // vectors of a flow at the pins
   std::vector<const SeenVector*> vectors_of(uint32_t flow) const;

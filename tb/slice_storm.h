@@ -321,7 +321,7 @@ inline Time frames_between(Bench& bench, unsigned link, int64_t from_ps, uint64_
 // one waits as an event and comes back from the lock table as a sealing lock decision, which
 // with waiting timeouts is the worst mix of the slice. Their destinations get no credit while
 // the stream runs, so their vectors take no grant of the slice and keep their locks, at most
-// two in a lock table set, which holds two, so that 512 flows at most can be sent. The flows are all of bank 1, because a slice that
+// two in an A set of the lock table, so that none waits for its lock and 512 flows at most can be sent. The flows are all of bank 1, because a slice that
 // leaves events waiting holds back its bank's later events of every slice.
 class SealStream {
  public:

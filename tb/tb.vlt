@@ -35,6 +35,9 @@ public_flat_rd -module "lock_table" -var "seal_flow"
 public_flat_rd -module "lock_table" -var "release_valid"
 public_flat_rd -module "lock_table" -var "release_flow"
 
+// stash entries in use, to show that a seal found the stash full
+public_flat_rd -module "lock_table" -var "stash_valid"
+
 // grants, read-out starts and lock decisions, to time the stages of a vector
 public_flat_rd -module "dispatch_arbiter" -var "pop_valid"
 public_flat_rd -module "dispatch_arbiter" -var "pop_tag"
