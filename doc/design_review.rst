@@ -347,9 +347,10 @@ in the README.
        Lock table). No seal is dropped. A vector that waits for
        a way misses the 2 µs bound, which the specification lists.
      - Scenarios ``release_storm_atomic`` (passes), ``lock_set_eight``
-       (passes, 12 waits and retries) and ``corner_lock_set`` (listed: four of
-       eight flows of one set hold at once), ``make lock-test`` with two full
-       sets, ``make model`` runs ``lock_wait_*``.
+       (passes with the B sets and the stash filled first, 16 waits and 18
+       retries) and ``corner_lock_set`` (passes, eight flows of one A set
+       hold at once), ``make lock-test`` with two full sets, ``make model``
+       runs ``lock_wait_*``.
    * - F2
      - The slice wrote the prev link through the port of the block that holds
        record fields 4 to 6 in the cycle in which stage 2 could read the same

@@ -824,29 +824,38 @@ stage 0 address, which removes the end point of the worst path of commit
 Top-level scenarios
 -------------------
 
-The scenarios below ran on the single table. With table B and the stash a
-seal of a full A set takes a way of its B set or a stash entry, so a scenario
-that means to reach a wait list must also fill the B sets of its flows and the
-stash. ``lock_set_eight``, ``lock_starve`` and ``corner_lock_set`` must be
-brought to that before they test the wait lists again, and ``corner_lock_set``
-(eight flows of one set holding at once) is expected to pass.
+With table B and the stash a seal of a full A set takes a way of its B set or
+a stash entry, so a scenario that means to reach a wait list must also fill
+the B sets of its flows and the stash. ``lock_set_eight`` and ``lock_starve``
+first seal 48 fill flows of four A sets and four B sets, one every 400 ns, and
+hold their releases to the end. The testbench chooses them by ``hA`` and
+``hB`` with a model of the place rule, so that their locks take every way of
+those sets and the 16 stash entries without a wait, and it checks the stash
+through ``stash_valid``. With the last four fill flows left out, both
+scenarios fail on seed 1 with 12 stash entries in use, because the waiter of
+``lock_starve`` takes a stash entry and no seal of ``lock_set_eight`` waits. ``corner_lock_set`` (eight flows of one A set holding at once)
+needs no fill and passes. The figures below name the commit and table that
+gave them.
 
 ``release_storm_atomic`` (the verification chapter) puts at most four flows in
-one set, so all 2,048 atomic vectors hold their locks at once and
-``COUNTER[102]`` stays at 0. It passes on commit 0d6ef7c (``make test``, seed
-1) and has left the list of known failures.
+one A set, so all 2,048 atomic vectors hold their locks at once and
+``COUNTER[102]`` stays at 0. It passes on commit 0d6ef7c with the single table
+and on commit 45d38b7 with both tables and the stash (``make test``, seed 1).
 
-``lock_set_eight`` (the verification chapter) fills one set with eight flows,
+``lock_set_eight`` (the verification chapter) fills one A set with eight flows,
 two in each slice. On commit ad7461c and seed 1, four seals of the first round
 join the wait list and get four retry decisions, and in all 12 seals wait and
 12 retries pass through the slices, so the lock table takes 36 seals for 24
 vectors. On commit 2311e09 the second vectors of the holders also join the
 wait list while the set is closed, so 16 seals wait, 18 retries pass and the
-lock table takes 42 seals.
+lock table takes 42 seals. On commit 45d38b7, with the B sets of the eight
+flows and the stash filled, the first round has 4 waits and 4 retries, and in
+all 16 seals wait and 18 retries pass.
 Every vector leaves in seal order with one lock release. The reference model
 leaves a vector out of the 2 µs check when four other atomic flows of its set
 held or awaited their locks during its wait (the reference model chapter), and
-it leaves out 14 of the 24 vectors here. The scenario is simpler than first
+it leaves out 14 of the 24 vectors here. On commit 45d38b7 it checks 8 of the
+72 vectors and leaves 27 out as lock waits. The scenario is simpler than first
 planned: it does not release the holders in the reverse of their seal order.
 
 ``lock_starve`` (the verification chapter) is the starvation case through
@@ -860,7 +869,12 @@ holders go on sealing until 31 µs. With the RTL of the previous rule
 ``rtl/lock_table.v``, which ``make tb TB_BUILD=build/tb_old`` builds when
 ``TB_RTL`` names the copy in place of the original) it fails: the vector leaves
 83.928 µs after its event, passed by all 64 holder vectors, after the holders
-stopped.
+stopped. On commit 45d38b7, with the holders taken from the fill flows that
+the place rule puts in table A ways of the A set, the waiter's B set full and
+all 16 stash entries in use, the waiting vector leaves 9.016 µs after its
+event, passed by 4 holder vectors, and with the fault it leaves at 84.920 µs,
+passed by all 64. The bound of 8 is unchanged, because table B and the stash
+do not enter it (Wait bound).
 
 Unit testbench
 --------------

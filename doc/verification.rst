@@ -439,7 +439,7 @@ seal_release_offsets Two hot atomic flows of count limit 1 whose next event foll
 back_to_back_key     100 frame times in which all 8 links send an event of the same key, count limits 3 and 5, with the four keys drawn again until no slice holds all four. At least 20 commits of one key in neighbouring cycles, 5 of them right after a count seal
 timeouts             A slow flow beside hot flows of its timeout class (120 ticks) times out, a register lowered to 30 ticks seals an older vector at once, one raised to 300 ticks keeps a vector open, and lowering it back seals that vector
 capacity             256 flows on all 16 destinations, 8 events per key, so 4,096 vectors hold 32,768 handles. No resource drop, then a timeout of 3,600 ticks seals every vector in opening order. All 4,096 timeout seals are checked against the sealing rate and bound, and all vectors are delivered
-capacity_atomic      The same with 64 atomic flows, at most two in a lock table set, and 31 events per key, 1,024 vectors holding 31,744 handles
+capacity_atomic      The same with 64 atomic flows, at most two in an A set, and 31 events per key, 1,024 vectors holding 31,744 handles
 capacity_mix         The same with 1,024 vectors of 5 members and 3,072 of 9, which hold 32,768 handles in 11,264 rows of four handles against the 10,240 of the four slices. No event may be dropped as chunk full (``70+8s+1``) or for another slice resource, every vector is sealed by timeout within the bound, and every vector is checked and delivered
 capacity_mix_spread  The same with 4,096 vectors of 1 to 15 members, 273 of each size and one more of 8, which hold 32,768 handles in 9,830 rows
 stalled_destination  The workers of destination 5 hold every release and its cap is 8 slots and 64 handles per slice. It sends its 16 credits, drops only at its caps, every other destination delivers everything, and it drains when the releases come
@@ -470,23 +470,33 @@ release_storm              Credit limit 128 on all 16 destinations, watchdog off
                            released. With ``tests/cases/release_rate_fault.patch``, where the arbiter takes a release
                            at most every other cycle, it fails (seed 1): 1,836 of the 2,048 releases match within
                            100 µs and 212 are dropped at full ingress FIFOs
-release_storm_atomic       The same with atomic flows, at most four in one lock table set. Every atomic vector that
+release_storm_atomic       The same with atomic flows, at most four in one A set. Every atomic vector that
                            left must have exactly one lock release taken by the lock table, so that no lock is held
                            at the end, and no release may find its flow without a lock
-lock_set_eight             Eight atomic flows of lock table set 77, two in each slice, count limit 1, with the
-                           workers answering after 2 µs. One vector of each flow, so that four seals wait for a
-                           way, then two vectors of each flow back to back. Every vector must leave in seal order
-                           with one matched release and one lock release, ``COUNTER[102]`` and the retry decisions
-                           at the lock table must each rise by at least 4 in the first round, with no unmatched
-                           release, no release for a flow without a lock and no record left
-lock_starve                Five atomic flows of one lock table set, count limit 1. Four take the ways with their
-                           releases held and park one vector each, then the fifth flow's seal must be the only one
-                           to join the wait list (``COUNTER[102]``). The releases then go, the workers answer after
-                           4 µs and each holder sends an event every 2 µs for 30 µs, so a holder always has a newer
-                           vector sealed when it releases. The fifth flow's vector must leave before the holders'
-                           last event, and at most 8 holder vectors (the four holders, the four parked vectors and
-                           an empty wait list ahead, lock table chapter, Wait bound) may leave between its event
-                           and its header. Every vector must be delivered
+lock_set_eight             Eight atomic flows of A set 77, two in each slice, count limit 1, with the workers
+                           answering after 2 µs, whose B sets are among four filled B sets. First 48 fill flows of
+                           four other A sets and those B sets, chosen by ``hA`` and ``hB`` with a model of the place
+                           rule and sealed 400 ns apart with their releases held to the end, must take every way of
+                           their sets and the 16 stash entries (``stash_valid``) with no seal in a wait list. Then
+                           one vector of each of the eight flows, so that four seals wait for a way of A set 77, then
+                           two vectors of each flow back to back. Every vector must leave in seal order with one
+                           matched release and one lock release, ``COUNTER[102]`` and the retry decisions at the lock
+                           table must each rise by at least 4 in the first round, with no unmatched release, no
+                           release for a flow without a lock and no record left
+lock_starve                Five atomic flows of one A set, count limit 1. 48 fill flows of that A set, three other
+                           A sets and four B sets, chosen as in ``lock_set_eight`` and with their releases held,
+                           take every way of those sets and the 16 stash entries. The four fill flows whose locks
+                           the place rule puts in table A ways of the A set are the holders, and each parks one
+                           vector. The fifth flow's seal, whose B set is one of the full ones, must then be the only
+                           one to join the wait list (``COUNTER[102]``) while all 16 stash entries are in use. The
+                           holders' releases then go, the workers answer after 4 µs and each holder sends an event
+                           every 2 µs for 30 µs, so a holder always has a newer vector sealed when it releases. The
+                           fifth flow's vector must leave before the holders' last event, and at most 8 holder
+                           vectors may leave between its event and its header. The 8 is ``4 + p + k`` of the lock
+                           table chapter (Wait bound) with the four holders of table A ways, ``p = 4`` parked
+                           vectors and ``k = 0``, unchanged from the single table because table B and the stash do
+                           not enter the bound. The fill flows are released after the holders' last event, and
+                           every vector must be delivered
 lock_flow_zero_after_reset A core reset through ``RESET``, then as the first traffic atomic flows ``0x00000`` and
                            ``0x00201`` (lock table set 0) and ``0x00001`` and ``0x00200`` (set 1), one in each slice
                            so that the first seal of every slice is theirs, and four other atomic flows. In two rounds
@@ -654,8 +664,8 @@ corner_count_share         Full-rate traffic with 12 of 32 flows in slice 0 (cou
                            timeouts seal at 2.5 to 4.5 cycles each and events wait 8 cycles or more inside the window.
                            A round follows while none reached it, three at most, and the vectors of every window are
                            checked. Events lost may not exceed the ingress FIFO drops
-corner_lock_set            Eight atomic flows of one lock table set hold their locks with their releases held, then
-                           send a second vector each. No vector may be dropped with the lock table full
+corner_lock_set            Eight atomic flows of one A set hold their locks with their releases held, then send a
+                           second vector each. No vector may be dropped with the lock table full
 full_rate_timeouts         (``full`` suite) 96 flows at the full rate of partners at +50 ppm, then the 4,096 keys of
                            256 flows on all 16 destinations queued at the partners at once, as the first pass of
                            ``capacity``, timing out after 600 ticks. Every frame must carry a message and every
@@ -1333,12 +1343,17 @@ adds ``lock_set_eight``, 39 of 42 pass with the same 3 listed failures. The
 ``full`` scenarios have not been run on either commit, nor has line coverage
 been measured. On commit 2311e09, which sends every seal of a closed lock
 table set through its wait list and adds ``lock_starve``, 44 of the 53 ``ci``
-scenarios pass and the 9 that fail are those listed.
+scenarios pass and the 9 that fail are those listed. On commit 45d38b7, whose
+RTL is that of commit 7e57018 (tables A and B and the stash) and whose
+testbench fills the B sets and the stash in ``lock_set_eight`` and
+``lock_starve``, 55 of the 64 ``ci`` scenarios pass and the 9 that fail are
+those listed (``make test``, seed 1). The lock table rows below that name
+commit 45d38b7 come from that run.
 
 ======================== ============================================================================================
 Scenario                 Outcome
 ======================== ============================================================================================
-capacity_atomic          passes. The second vector of the fill leaves 1,981 ns after its last member behind one older frame (2,038 ns on 012f2fb), because an ingress message that finds its queue idle now skips the block RAM
+capacity_atomic          passes. The second vector of the fill leaves 1,981 ns after its last member behind one older frame (2,038 ns on 012f2fb), because an ingress message that finds its queue idle now skips the block RAM. On commit 45d38b7 with tables A and B and the stash it passes, and the worst of the 2 vectors that the reference model checks leaves 1,949 ns after its last member behind one older frame
 lock_path_storm          fails (known). No deadlock: events are accepted and vectors granted between the bursts. On commit 60135c7, 17 timed-out atomic vectors are overtaken and 9 timeout seals are overdue because their lock decisions wait behind hand-overs in slice 0, and 4 parallel count-one vectors leave 2.10 to 2.34 µs after their last member, two behind no older frame (the worst mix of the slice's command budget)
 timeout_two_ticks        fails (known). The worst mix is reached in 4 of 6 rounds. The sixteenth seal of a round comes 58 cycles after its deadline against the 48 that the check applies (the two-tick case of the specification), and every vector leaves within 1.047 µs of its deadline less the frames ahead
 slice_stall_events       fails (known). Slice 0 leaves events waiting for up to 31 cycles (402 runs of 8 or more), and 6 count-sealed vectors leave 2.058 to 2.204 µs after their last member behind at most one older frame
@@ -1353,10 +1368,11 @@ slice_case_25            passes (``make test``, seed 1, commit cd983b3). In 10 o
 corner_atomic_requests   fails (known). Not reached: the longest seal to decision at the lock table is 7 cycles (no request ahead), the worst latency behind a full frame 1.963 µs
 corner_atomic_storm      fails (known). Not reached: 0.50 requests per cycle at the lock table in the storm, the longest seal to decision 8 cycles, the worst latency behind a full frame 1.705 µs
 corner_count_share       passes with the slot order that gives events position 1 ahead of timeouts (``make test``, seed 1, commit c00f4e9). Slice 0 takes 0.357 of the messages while timeouts seal at one per 3.86 cycles, and the 7 count-sealed vectors of slice 0 behind at most one frame leave within 0.994 µs of their last member. With the slot order before, it failed at 0.380 of the messages, timeouts at one per 2.79 cycles and 2.405 to 3.148 µs
-corner_lock_set          fails (known). With four ways 4 of the 8 flows of one set hold their locks at once and the other 4 seals join the set's wait list (8 joins in two rounds), every vector is delivered (commit 60135c7). On commit 2311e09 a holder's second vector also joins while the set is closed, 9 joins in all
-lock_starve              passes on commit 2311e09. The waiting vector leaves 9.080 µs after its event, passed by 4 holder vectors against its bound of 8, while the holders seal until 31 µs. With the RTL of the previous rule it fails, passed by 64 vectors and leaving at 83.928 µs
+corner_lock_set          passes on commit 45d38b7 with tables A and B and the stash (``make test``, seed 1). All 8 flows of one A set hold their locks at once and no seal joins a wait list in either round. With the single table of four ways 4 of the 8 held at once and the other 4 seals joined the set's wait list (8 joins in two rounds on commit 60135c7, 9 on commit 2311e09)
+lock_starve              passes on commit 45d38b7 (``make test``, seed 1). 48 fill flows hold every way of A sets 488, 167, 38 and 278 and of B sets 458, 338, 202 and 419 and all 16 stash entries, and the seal of flow 58328 (A set 488, B set 458) is the only one to join the wait list. The waiting vector leaves 9.016 µs after its event, passed by 4 holder vectors against its bound of 8, while the holders seal until 31 µs. With ``tests/cases/lock_closed_park_fault.patch`` applied to a copy of the RTL it fails, passed by 64 vectors and leaving at 84.920 µs. On commit 2311e09 with the single table it passed at 9.080 µs, passed by 4 vectors
+lock_set_eight           passes on commit 45d38b7 (``make test``, seed 1). The 48 fill flows hold every way of their sets and the whole stash with no wait. In the first round 4 seals of A set 77 wait and 4 retries follow, and in all 16 seals wait, 18 retries pass and the lock table takes 90 seals for 72 vectors, 24 of them of the eight flows. With the closed-park fault applied it passes with 12 waits and 12 retries (84 seals), the figures of the previous rule on the single table
 full_rate_timeouts       passes. 62.510 M messages/s accepted over 210.4 µs with no FIFO or slice drop, the 4,096 keys opened in 68.0 µs and timed out with their deadlines over 68.1 µs. Behind at most one older frame 110 count seals (worst 1.388 µs) and 32 timeout seals (worst 0.833 µs), all other vectors of the run behind two or more
-release_storm_atomic     passes on commit 0d6ef7c with the four-way lock table. All 2,048 atomic vectors hold their locks at once, no seal joins a wait list, and the 2,048 releases match in 33.1 µs
+release_storm_atomic     passes on commit 45d38b7 with tables A and B and the stash (``make test``, seed 1), as on commit 0d6ef7c with the four-way table. All 2,048 atomic vectors hold their locks at once, no seal joins a wait list, and the 2,048 releases match in 33.2 µs (33.1 µs on 0d6ef7c)
 capacity                 passes. All 4,096 timeout seals are within the bound
 capacity_mix             fails (known) on commit 2244319 (``make test``, seed 1). The fill asks each slice for 2,816 rows against its 2,560, and 1,024 events, the ninth member of 1,024 vectors, are dropped as chunk full. All 4,096 vectors are sealed by timeout within the bound (30 cycles at worst) and leave with their other members, and the reference model passes
 capacity_mix_spread      passes on commit 2244319 (``make test``, seed 1). The slices are asked 2,433 to 2,519 rows, 9,830 in all, with no drop, and the 4,096 timeout seals are within the bound. Seeds 2 to 8 pass too, with at most 2,526 rows in one slice
