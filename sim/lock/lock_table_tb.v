@@ -189,6 +189,12 @@ module lock_table_tb;
   integer    retry_at;
   reg        waited       [0:4*VECTORS-1];
   integer    sealed_at    [0:4*VECTORS-1];
+  integer    seal_at      [0:4*VECTORS-1];
+  integer    entered_at   [0:4*VECTORS-1];
+  reg  [5:0] expected_place [0:4*VECTORS-1];
+  reg  [5:0] decided_place  [0:4*VECTORS-1];
+  integer    release_entered [0:FLOWS-1];
+  reg        flow_busy       [0:FLOWS-1];
 
   function integer vector_index;
     input [12:0] vector;
@@ -225,6 +231,10 @@ module lock_table_tb;
   integer    ways_used    [0:511];
   integer    ways_b_used  [0:511];
   integer    stash_used = 0, stash_most = 0;
+  reg  [3:0] ways_a_taken [0:511];
+  reg  [3:0] ways_b_taken [0:511];
+  reg [15:0] stash_taken = 16'd0;
+  integer    holder_index [0:FLOWS-1];
   integer    wait_head    [0:511];
   integer    wait_tail    [0:511];
   integer    wait_count   [0:511];
@@ -262,6 +272,29 @@ module lock_table_tb;
 
   reg [19:0] release_queue [0:1023];
   integer    release_write = 0, release_read = 0;
+
+  // releases at a given cycle, seals held back, slices that take their
+  // decisions slowly
+  localparam SLOW_PERIOD = 8;
+  integer    timed_vector [0:3];
+  integer    timed_at     [0:3];
+  integer    gt;
+  reg        hold_retries = 1'b0;
+  reg  [3:0] slow_slices  = 4'd0;
+  reg  [3:0] room_sealing = 4'd0;
+
+  // flows that always find a place, for the room case
+  localparam ROOM_FLOWS = 256;
+  integer    room_flow [0:ROOM_FLOWS-1];
+  integer    room_next = 0;
+  integer    room_set = -1, room_wakes = 0;
+
+  // waits at the release head and retry round trips
+  localparam RELEASE_BOUND = 430;
+  integer    release_waited = 0, longest_release_wait = 0, long_release_waits = 0, seal_holds = 0;
+  integer    wake_entered = 0, longest_round_trip = 0, pv;
+  integer    room_release_wait = 0, room_long_waits = 0, room_holds = 0, room_round_trip = 0;
+  reg        round_trip_held = 1'b0, seals_were_held = 1'b0;
 
   // directed seals, one list per slice
   integer    directed_vector [0:3][0:LISTED-1];
@@ -339,6 +372,9 @@ module lock_table_tb;
 
   // place of a new lock: the A set unless the B set has more free ways, then
   // the lowest free stash entry, else nowhere
+  localparam [1:0] TABLE_A = 2'd0, TABLE_B = 2'd1, TABLE_STASH = 2'd2;
+  localparam [5:0] PLACE_NONE = 6'h3F;
+
   function integer place_for;
     input integer flow;
     integer free_a, free_b;
@@ -356,6 +392,24 @@ module lock_table_tb;
     end
   endfunction
 
+  // {table, index} of the lowest free way of the chosen set or stash entry,
+  // coded as the lock table codes a place
+  function [5:0] place_code;
+    input integer flow;
+    input integer where;
+    integer       n;
+    begin
+      place_code = PLACE_NONE;
+      for (n = 15; n >= 0; n = n - 1)
+        if (where == IN_A && n < 4 && !ways_a_taken[set_of(flow_id[flow])][n])
+          place_code = {TABLE_A, 2'd0, n[1:0]};
+        else if (where == IN_B && n < 4 && !ways_b_taken[set_b_of(flow_id[flow])][n])
+          place_code = {TABLE_B, 2'd0, n[1:0]};
+        else if (where == IN_STASH && !stash_taken[n])
+          place_code = {TABLE_STASH, n[3:0]};
+    end
+  endfunction
+
   task take_lock;
     input integer flow;
     input integer vector;
@@ -368,10 +422,21 @@ module lock_table_tb;
       holder_place[flow] = place;
       marked[flow] = mark;
       takes[place] = takes[place] + 1;
+      expected_place[vector] = place_code(flow, place);
+      holder_index[flow] = expected_place[vector][3:0];
       case (place)
-        IN_A:    ways_used[set_of(flow_id[flow])] = ways_used[set_of(flow_id[flow])] + 1;
-        IN_B:    ways_b_used[set_b_of(flow_id[flow])] = ways_b_used[set_b_of(flow_id[flow])] + 1;
-        default: stash_used = stash_used + 1;
+        IN_A: begin
+          ways_used[set_of(flow_id[flow])] = ways_used[set_of(flow_id[flow])] + 1;
+          ways_a_taken[set_of(flow_id[flow])][holder_index[flow]] = 1'b1;
+        end
+        IN_B: begin
+          ways_b_used[set_b_of(flow_id[flow])] = ways_b_used[set_b_of(flow_id[flow])] + 1;
+          ways_b_taken[set_b_of(flow_id[flow])][holder_index[flow]] = 1'b1;
+        end
+        default: begin
+          stash_used = stash_used + 1;
+          stash_taken[holder_index[flow]] = 1'b1;
+        end
       endcase
       if (stash_used > stash_most)
         stash_most = stash_used;
@@ -384,9 +449,18 @@ module lock_table_tb;
     begin
       holder_valid[flow] = 1'b0;
       case (holder_place[flow])
-        IN_A:    ways_used[set_of(flow_id[flow])] = ways_used[set_of(flow_id[flow])] - 1;
-        IN_B:    ways_b_used[set_b_of(flow_id[flow])] = ways_b_used[set_b_of(flow_id[flow])] - 1;
-        default: stash_used = stash_used - 1;
+        IN_A: begin
+          ways_used[set_of(flow_id[flow])] = ways_used[set_of(flow_id[flow])] - 1;
+          ways_a_taken[set_of(flow_id[flow])][holder_index[flow]] = 1'b0;
+        end
+        IN_B: begin
+          ways_b_used[set_b_of(flow_id[flow])] = ways_b_used[set_b_of(flow_id[flow])] - 1;
+          ways_b_taken[set_b_of(flow_id[flow])][holder_index[flow]] = 1'b0;
+        end
+        default: begin
+          stash_used = stash_used - 1;
+          stash_taken[holder_index[flow]] = 1'b0;
+        end
       endcase
     end
   endtask
@@ -426,6 +500,7 @@ module lock_table_tb;
       end else case (dut.enter_kind)
         KIND_SEAL: begin
           seals = seals + 1;
+          entered_at[rv] = cycle;
           if (wait_count[rset] != 0 && !(closed_park_rule && holder_valid[rf] && !marked[rf]))
             join_list(rset, rv);
           else if (holder_valid[rf]) begin
@@ -442,6 +517,7 @@ module lock_table_tb;
         end
         KIND_RETRY: begin
           retries = retries + 1;
+          entered_at[rv] = cycle;
           if (!token_valid || token_vector != rv || wait_count[rset] == 0 || wait_head[rset] != rv) begin
             $display("ERROR: cycle %0d: retry of vector %0d without the token", cycle, rv);
             errors = errors + 1;
@@ -467,6 +543,8 @@ module lock_table_tb;
         end
         KIND_RELEASE: begin
           releases = releases + 1;
+          release_entered[rf] = cycle;
+          flow_busy[rf] = 1'b0;
           if (!holder_valid[rf])
             unheld = unheld + 1;
           else if (parked_count[rf] == 0) begin
@@ -486,6 +564,19 @@ module lock_table_tb;
         end
         default: begin
           wakes = wakes + 1;
+          wake_entered = cycle;
+          round_trip_held = 1'b0;
+          if (rset == room_set) begin
+            room_wakes = room_wakes + 1;
+            $display("lock_table_tb: cycle %0d: wake request for A set %0d enters with done queues of %0d, %0d, %0d and %0d entries, room %b",
+                     cycle, rset, dut.done_count[4:0], dut.done_count[9:5], dut.done_count[14:10],
+                     dut.done_count[19:15], dut.done_room);
+            if (dut.done_room[1:0] != 2'b00) begin
+              $display("ERROR: cycle %0d: the wake request for A set %0d entered only once slices 0 and 1 had room",
+                       cycle, rset);
+              errors = errors + 1;
+            end
+          end
           if (due_read == due_write || due_queue[due_read % 1024] != rset || wait_count[rset] == 0) begin
             $display("ERROR: cycle %0d: wake request for set %0d, which is not at the head of the due queue",
                      cycle, rset);
@@ -500,6 +591,55 @@ module lock_table_tb;
           end
         end
       endcase
+    end
+
+  // compare the place of every new lock with the reference
+  integer place_checks = 0;
+
+  always @(posedge clk)
+    if (!rst && two_tables && dut.s5_valid && dut.take_place) begin
+      pv = vector_index(dut.s5_vector);
+      decided_place[pv] = dut.free_place;
+      place_checks = place_checks + 1;
+      if (dut.free_place != expected_place[pv]) begin
+        $display("ERROR: cycle %0d: new lock of flow %05h placed at table %0d index %0d, the reference has table %0d index %0d",
+                 cycle, dut.s5_flow, dut.free_place[5:4], dut.free_place[3:0], expected_place[pv][5:4],
+                 expected_place[pv][3:0]);
+        errors = errors + 1;
+      end
+    end
+
+  // time each release at the head register and each retry's round trip
+  always @(posedge clk)
+    if (!rst) begin
+      if (dut.release_head_valid && !dut.release_take)
+        release_waited = release_waited + 1;
+      else begin
+        if (dut.release_take && release_waited > longest_release_wait)
+          longest_release_wait = release_waited;
+        if (dut.release_take && release_waited > 64)
+          long_release_waits = long_release_waits + 1;
+        if (dut.release_take && room_set >= 0 && release_waited > room_release_wait)
+          room_release_wait = release_waited;
+        if (dut.release_take && room_set >= 0 && release_waited > 64)
+          room_long_waits = room_long_waits + 1;
+        if (dut.release_take && release_waited > RELEASE_BOUND) begin
+          $display("ERROR: cycle %0d: a release entered %0d cycles after it reached the head register", cycle,
+                   release_waited);
+          errors = errors + 1;
+        end
+        release_waited = 0;
+      end
+      if (dut.seals_held && !seals_were_held)
+        seal_holds = seal_holds + 1;
+      if (dut.seals_held && !seals_were_held && room_set >= 0)
+        room_holds = room_holds + 1;
+      if (dut.s5_valid && dut.s5_kind == KIND_RETRY && !round_trip_held && room_set >= 0 &&
+          cycle - wake_entered > room_round_trip)
+        room_round_trip = cycle - wake_entered;
+      seals_were_held = dut.seals_held;
+      if (dut.s5_valid && dut.s5_kind == KIND_RETRY && !round_trip_held && cycle - wake_entered > longest_round_trip)
+        longest_round_trip = cycle - wake_entered;
     end
 
   // count the statistics pulses
@@ -596,6 +736,16 @@ module lock_table_tb;
         seal_credits[gs] = seal_credits[gs] + seal_credit[gs];
       release_credits = release_credits + release_credit;
 
+      // release the vectors timed to the cycle
+      for (gt = 0; gt < 4; gt = gt + 1)
+        if (timed_vector[gt] >= 0 && cycle == timed_at[gt]) begin
+          release_queue[release_write % 1024] = flow_id[vector_flow[timed_vector[gt]]];
+          release_write = release_write + 1;
+          vector_state[timed_vector[gt]] = IDLE;
+          pinned[timed_vector[gt]] = 1'b0;
+          timed_vector[gt] = -1;
+        end
+
       // release holders after a while, looking every fourth cycle
       for (gv = 0; gv < 4 * VECTORS && cycle % 4 == 0; gv = gv + 1)
         if (vector_state[gv] == HOLDING && cycle >= hold_until[gv]) begin
@@ -617,7 +767,9 @@ module lock_table_tb;
       seal_retry <= 4'd0;
       for (gs = 0; gs < 4; gs = gs + 1) begin
         retrying = 1'b0;
-        if (retry_vector >= 0 && retry_vector / VECTORS == gs && cycle >= retry_at) begin
+        if (retry_vector >= 0 && retry_vector / VECTORS == gs && cycle >= retry_at && hold_retries)
+          round_trip_held = 1'b1;
+        if (retry_vector >= 0 && retry_vector / VECTORS == gs && cycle >= retry_at && !hold_retries) begin
           retrying = 1'b1;
           seal_valid[gs] <= 1'b1;
           seal_retry[gs] <= 1'b1;
@@ -628,13 +780,23 @@ module lock_table_tb;
         candidate = -1;
         if (retrying)
           candidate = -1;
-        else if (directed && directed_next[gs] < directed_count[gs] && seal_credits[gs] > 0) begin
+        else if (directed && directed_next[gs] < directed_count[gs] && seal_credits[gs] > 0 &&
+                 cycle >= seal_at[directed_vector[gs][directed_next[gs] % LISTED]]) begin
           candidate = directed_vector[gs][directed_next[gs] % LISTED];
           directed_next[gs] = directed_next[gs] + 1;
           if (vector_state[candidate] != IDLE) begin
             $display("ERROR: cycle %0d: directed vector %0d is not idle", cycle, candidate);
             errors = errors + 1;
             candidate = -1;
+          end
+        end else if (room_sealing[gs] && seal_credits[gs] > 0) begin
+          gk = ($random(seed) & 32'h7FFF_FFFF) % VECTORS;
+          if (vector_state[VECTORS * gs + gk] == IDLE && !claimed[VECTORS * gs + gk] &&
+              !flow_busy[room_flow[room_next % ROOM_FLOWS]]) begin
+            candidate = VECTORS * gs + gk;
+            vector_flow[candidate] = room_flow[room_next % ROOM_FLOWS];
+            flow_busy[vector_flow[candidate]] = 1'b1;
+            room_next = room_next + 1;
           end
         end else if (generating && sealing[gs] && seal_credits[gs] > 0 && (sealing != 4'hF || ($random(seed) & 1))) begin
           gk = ($random(seed) & 32'h7FFF_FFFF) % VECTORS;
@@ -650,6 +812,8 @@ module lock_table_tb;
           claimed[gv] = 1'b0;
           waited[gv] = 1'b0;
           sealed_at[gv] = cycle;
+          seal_at[gv] = 0;
+          decided_place[gv] = PLACE_NONE;
           seal_credits[gs] = seal_credits[gs] - 1;
           seal_valid[gs] <= 1'b1;
           seal_flow[20*gs +: 20] <= flow_id[vector_flow[gv]];
@@ -660,7 +824,12 @@ module lock_table_tb;
       // return decision credits at a varying rate
       for (gs = 0; gs < 4; gs = gs + 1) begin
         done_credit[gs] <= 1'b0;
-        if (done_owed[gs] > 0 && ($random(seed) & 7) < credit_rate) begin
+        if (slow_slices[gs]) begin
+          if (done_owed[gs] > 0 && cycle % SLOW_PERIOD == 0) begin
+            done_credit[gs] <= 1'b1;
+            done_owed[gs] = done_owed[gs] - 1;
+          end
+        end else if (done_owed[gs] > 0 && ($random(seed) & 7) < credit_rate) begin
           done_credit[gs] <= 1'b1;
           done_owed[gs] = done_owed[gs] - 1;
         end
@@ -757,19 +926,27 @@ module lock_table_tb;
         waited[v] = 1'b0;
         pinned[v] = 1'b0;
         claimed[v] = 1'b0;
+        seal_at[v] = 0;
+        decided_place[v] = PLACE_NONE;
       end
+      for (gt = 0; gt < 4; gt = gt + 1)
+        timed_vector[gt] = -1;
       for (f = 0; f < FLOWS; f = f + 1) begin
         holder_valid[f] = 1'b0;
         marked[f] = 1'b0;
         parked_count[f] = 0;
+        flow_busy[f] = 1'b0;
       end
       for (set = 0; set < 512; set = set + 1) begin
         ways_used[set] = 0;
         ways_b_used[set] = 0;
+        ways_a_taken[set] = 4'd0;
+        ways_b_taken[set] = 4'd0;
         wait_count[set] = 0;
         due[set] = 1'b0;
       end
       stash_used = 0;
+      stash_taken = 16'd0;
       due_read = due_write;
       token_valid = 1'b0;
       stat_waits = waits;
@@ -784,12 +961,13 @@ module lock_table_tb;
   integer settle_cycles = SETTLE;
   integer last_vector;
 
-  task seal_in_order;
+  // Queue a seal of a flow on a slice, to leave no earlier than a cycle.
+  task seal_on;
+    input integer slice;
     input integer flow;
-    integer slice, position;
+    input integer at;
+    integer position;
     begin
-      slice = seal_next_slice;
-      seal_next_slice = (seal_next_slice + 1) % 4;
       last_vector = -1;
       for (position = VECTORS - 1; position >= 0; position = position - 1)
         if (last_vector < 0 && vector_state[VECTORS * slice + position] == IDLE &&
@@ -802,9 +980,18 @@ module lock_table_tb;
         vector_flow[last_vector] = flow;
         pinned[last_vector] = 1'b1;
         claimed[last_vector] = 1'b1;
+        seal_at[last_vector] = at;
         directed_vector[slice][directed_count[slice] % LISTED] = last_vector;
         directed_count[slice] = directed_count[slice] + 1;
       end
+    end
+  endtask
+
+  task seal_in_order;
+    input integer flow;
+    begin
+      seal_on(seal_next_slice, flow, 0);
+      seal_next_slice = (seal_next_slice + 1) % 4;
       repeat (settle_cycles) @(posedge clk);
       settle_cycles = SETTLE;
     end
@@ -887,6 +1074,74 @@ module lock_table_tb;
     begin
       if (two_tables && found != wanted) begin
         $display("ERROR: cycle %0d: %0s is %0d, expected %0d", cycle, what, found, wanted);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // check the place that the lock table chose for a vector's new lock
+  task expect_place;
+    input integer     vector;
+    input [5:0]       where;
+    input [8*64-1:0]  what;
+    begin
+      if (two_tables && vector >= 0 && decided_place[vector] != where) begin
+        $display("ERROR: cycle %0d: %0s, flow %05h, placed at table %0d index %0d, expected table %0d index %0d",
+                 cycle, what, flow_id[vector_flow[vector]], decided_place[vector][5:4], decided_place[vector][3:0],
+                 where[5:4], where[3:0]);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // Seal two flows on slices 0 and 1 so that they enter stage 0 a given
+  // number of cycles apart. A seal offered from an empty buffer enters in
+  // the cycle after its pulse.
+  integer pair_vector [0:1];
+
+  task seal_pair;
+    input integer first;
+    input integer second;
+    input integer spacing;
+    integer       start;
+    begin
+      start = cycle + 4;
+      seal_on(0, first, start);
+      pair_vector[0] = last_vector;
+      seal_on(1, second, start + spacing);
+      pair_vector[1] = last_vector;
+      repeat (spacing + 40) @(posedge clk);
+      if (entered_at[pair_vector[1]] - entered_at[pair_vector[0]] != spacing) begin
+        $display("ERROR: cycle %0d: the two seals entered %0d cycles apart, not %0d", cycle,
+                 entered_at[pair_vector[1]] - entered_at[pair_vector[0]], spacing);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // say which spacing of a directed case failed
+  integer errors_before;
+
+  task report_case;
+    input [8*48-1:0] name;
+    input [8*8-1:0]  what;
+    input integer    apart;
+    if (errors != errors_before)
+      $display("lock_table_tb: %0s fails with the %0s %0d cycles apart", name, what, apart);
+    else
+      $display("lock_table_tb: %0s passes with the %0s %0d cycles apart", name, what, apart);
+  endtask
+
+  // release the lock of a flow at a given cycle
+  task release_at;
+    input integer flow;
+    input integer at;
+    input integer which;
+    begin
+      timed_at[which] = at;
+      timed_vector[which] = holding_vector(flow);
+      if (timed_vector[which] < 0) begin
+        $display("ERROR: cycle %0d: flow %05h holds no lock to release", cycle, flow_id[flow]);
         errors = errors + 1;
       end
     end
@@ -1026,6 +1281,12 @@ module lock_table_tb;
   integer chain_flow [0:2], chain_place [0:2], chain_vector [0:3], chain, link;
   integer random_takes [0:3];
   integer random_waits, case_waits;
+  localparam [8:0] SPARE_B = 9'd452, GUARD_SET = 9'd450, ORDER_A = 9'd460, ORDER_B = 9'd461;
+  localparam [8:0] ROOM_A = 9'd470, TOKEN_A = 9'd480;
+  integer first_flow, second_flow, spacing, start, variant;
+  integer guard_x, guard_y, guard_vector, guard_entry;
+  integer order_flow [0:8], order_vector [0:8];
+  integer room_waiter, token_waiter;
 
   initial begin
     seed = 1;
@@ -1313,6 +1574,217 @@ module lock_table_tb;
     release_all("the core reset case");
     end
 
+    // B-set forwarding. A set 400 is full, and B set 452 has three ways taken
+    // by flows of the full A sets 402 to 404. Two new flows of A set 400 and
+    // B set 452 are sealed 1 to 6 cycles apart. The first takes way 3 of the
+    // B set, and the second, which must see that way taken by a decision in
+    // its window, takes stash entry 0.
+    if (run_case("forwarding")) begin
+    $display("lock_table_tb: forwarding cases");
+    directed = 1;
+    fill_tables;
+    fill_rest;
+    for (k = 0; k < 3; k = k + 1) begin
+      seal_in_order(pair_flow(FULL_A + 9'd2 + k[8:0], SPARE_B, 0));
+      expect_place(last_vector, {TABLE_B, 2'd0, k[1:0]}, "a flow filling B set 452");
+    end
+    first_flow = pair_flow(FULL_A, SPARE_B, 0);
+    second_flow = pair_flow(FULL_A, SPARE_B, 1);
+    for (spacing = 1; spacing <= 6; spacing = spacing + 1) begin
+      errors_before = errors;
+      seal_pair(first_flow, second_flow, spacing);
+      expect_place(pair_vector[0], {TABLE_B, 4'd3}, "the first new flow of a full A set and one free B way");
+      expect_place(pair_vector[1], {TABLE_STASH, 4'd0}, "the second new flow of a full A set and one free B way");
+      report_case("B-set forwarding", "seals", spacing);
+      release_lock(first_flow);
+      release_lock(second_flow);
+    end
+
+    // Stash forwarding. Both sets of the two new flows are full and stash
+    // entries 3 and 9 are free. Sealed 1 to 6 cycles apart, the first takes
+    // entry 3 and the second entry 9.
+    fill_stash(0, STASH);
+    release_lock(stash_flow(3));
+    release_lock(stash_flow(9));
+    first_flow = pair_flow(FULL_A + 9'd2, FULL_B + 9'd2, 0);
+    second_flow = pair_flow(FULL_A + 9'd2, FULL_B + 9'd2, 1);
+    for (spacing = 1; spacing <= 6; spacing = spacing + 1) begin
+      errors_before = errors;
+      seal_pair(first_flow, second_flow, spacing);
+      expect_place(pair_vector[0], {TABLE_STASH, 4'd3}, "the first new flow with two stash entries free");
+      expect_place(pair_vector[1], {TABLE_STASH, 4'd9}, "the second new flow with two stash entries free");
+      report_case("stash forwarding, two entries free,", "seals", spacing);
+      release_lock(first_flow);
+      release_lock(second_flow);
+    end
+
+    // With entry 9 alone free, the first takes it and the second waits in
+    // the list of A set 402. A freed A way of that set then lets its retry
+    // take the way, and the holder of the way takes it back afterwards.
+    seal_in_order(stash_flow(3));
+    expect_place(last_vector, {TABLE_STASH, 4'd3}, "a flow of full A and B sets");
+    for (spacing = 1; spacing <= 6; spacing = spacing + 1) begin
+      wait_before = waits;
+      errors_before = errors;
+      seal_pair(first_flow, second_flow, spacing);
+      expect_place(pair_vector[0], {TABLE_STASH, 4'd9}, "the first new flow with one stash entry free");
+      expect_wait(pair_vector[1], "the second new flow with one stash entry free");
+      expect_count(waits - wait_before, 1, "waits of the second new flow");
+      report_case("stash forwarding, one entry free,", "seals", spacing);
+      release_lock(first_flow);
+      release_lock(pair_flow(FULL_A + 9'd2, FULL_B, 0));
+      for (i = 0; i < 2000 && vector_state[pair_vector[1]] != HOLDING; i = i + 1)
+        @(posedge clk);
+      expect_held(pair_vector[1], IN_A, 1'b0, "the waiting flow after an A way was freed");
+      release_lock(second_flow);
+      seal_in_order(pair_flow(FULL_A + 9'd2, FULL_B, 0));
+      expect_place(last_vector, {TABLE_A, 4'd0}, "the holder of A way 0 of A set 402 sealed again");
+    end
+    release_all("the forwarding cases");
+    end
+
+    // Guard with the table. Flow X holds way 0 of A set 450 and flow Y way 0
+    // of B set 450. A decision of X, a park or a hand-over, writes its way
+    // 1 to 6 decisions before the release of Y, which must still find and
+    // free its own way and must not count a release without an entry.
+    if (run_case("guard")) begin
+    $display("lock_table_tb: guard cases");
+    directed = 1;
+    fill_tables;
+    guard_x = pair_flow(GUARD_SET, GUARD_SET + 9'd1, 0);
+    guard_y = pair_flow(FULL_A, GUARD_SET, 0);
+    for (variant = 0; variant < 2; variant = variant + 1)
+      for (spacing = 1; spacing <= 6; spacing = spacing + 1) begin
+        seal_in_order(guard_x);
+        expect_place(last_vector, {TABLE_A, 4'd0}, "flow X");
+        if (variant == 1)
+          seal_in_order(guard_x);
+        seal_in_order(guard_y);
+        expect_place(last_vector, {TABLE_B, 4'd0}, "flow Y");
+        stat_before = stat_unheld;
+        errors_before = errors;
+        start = cycle + 8;
+        if (variant == 0) begin
+          seal_on(0, guard_x, start);
+          guard_vector = last_vector;
+        end else
+          release_at(guard_x, start - 1, 0);
+        release_at(guard_y, start + spacing - 1, 1);
+        repeat (spacing + 60) @(posedge clk);
+        guard_entry = variant == 0 ? entered_at[guard_vector] : release_entered[guard_x];
+        if (release_entered[guard_y] - guard_entry != spacing) begin
+          $display("ERROR: cycle %0d: the release of Y entered %0d cycles after the %0s of X, not %0d", cycle,
+                   release_entered[guard_y] - guard_entry, variant == 0 ? "park" : "hand-over", spacing);
+          errors = errors + 1;
+        end
+        expect_count(stat_unheld - stat_before, 0, "stat_increment[1] pulses for the release of Y");
+        expect_count(dut.way_block[4].entries[GUARD_SET][24:20], 31, "state of way 0 of B set 450 after the release of Y");
+        expect_count(ways_b_used[GUARD_SET], 0, "ways used in B set 450");
+        report_case(variant == 0 ? "guard, park of X before the release of Y," :
+                                   "guard, hand-over of X before the release of Y,", "requests", spacing);
+        release_lock(guard_x);
+        if (variant == 0)
+          release_lock(guard_x);
+        expect_count(holder_valid[guard_x], 0, "locks of X held after its releases");
+      end
+    release_all("the guard cases");
+    end
+
+    // Placement order. The four flows of A set 460 and B set 460 take A0,
+    // B0, A1 and B1. Only four flows share a pair of sets, so flows of A set
+    // 460 with the full B set 400 and flows of B set 461 with the full A set
+    // 400 take A2, B2, A3 and B3 in turn, and a ninth flow takes the stash.
+    // The nine seals enter 16, then 1 to 3 cycles apart.
+    if (run_case("order")) begin
+    $display("lock_table_tb: placement order case");
+    directed = 1;
+    fill_tables;
+    for (k = 0; k < 4; k = k + 1)
+      order_flow[k] = pair_flow(ORDER_A, ORDER_B, k);
+    order_flow[4] = pair_flow(ORDER_A, FULL_B, 0);
+    order_flow[5] = pair_flow(FULL_A, ORDER_B, 0);
+    order_flow[6] = pair_flow(ORDER_A, FULL_B, 1);
+    order_flow[7] = pair_flow(FULL_A, ORDER_B, 1);
+    order_flow[8] = pair_flow(ORDER_A, FULL_B, 2);
+    for (round = 0; round < 4; round = round + 1) begin
+      spacing = round == 0 ? SETTLE : round;
+      start = cycle + 4;
+      errors_before = errors;
+      for (k = 0; k < 9; k = k + 1) begin
+        seal_on(k % 4, order_flow[k], start + k * spacing);
+        order_vector[k] = last_vector;
+      end
+      repeat (9 * spacing + 40) @(posedge clk);
+      for (k = 0; k < 9; k = k + 1) begin
+        expect_place(order_vector[k], k == 8 ? {TABLE_STASH, 4'd0} : {k[0] ? TABLE_B : TABLE_A, 2'd0, k[2:1]},
+                     "a flow in the placement order");
+        if (k > 0 && entered_at[order_vector[k]] - entered_at[order_vector[k - 1]] != spacing) begin
+          $display("ERROR: cycle %0d: seals %0d and %0d of the placement order entered %0d cycles apart, not %0d",
+                   cycle, k - 1, k, entered_at[order_vector[k]] - entered_at[order_vector[k - 1]], spacing);
+          errors = errors + 1;
+        end
+      end
+      report_case("placement order", "seals", spacing);
+      for (k = 0; k < 9; k = k + 1)
+        release_lock(order_flow[k]);
+    end
+    release_all("the placement order case");
+    end
+
+    // Room for wake requests and releases. A set 470 is closed with its
+    // waiting head in slice 2, and it is due while the token is out with the
+    // retry of A set 480, which is held back. Slices 0 and 1 then take one
+    // decision per 8 cycles and keep sealing flows that find places, so
+    // their done queues stay above the room limit and the releases of those
+    // flows wait at the head register. Once both queues hold 13 decisions,
+    // the held retry goes, and the wake request of A set 470 must enter
+    // before slices 0 and 1 have room.
+    if (run_case("room")) begin
+    $display("lock_table_tb: room case");
+    directed = 1;
+    for (k = 0; k < ROOM_FLOWS; k = k + 1)
+      room_flow[k] = pair_flow(9'd200 + k[8:0] / 9'd4, 9'd200 + k[8:0] / 9'd4, k % 4);
+    fill_tables;
+    fill_rest;
+    fill_stash(0, STASH);
+    for (k = 0; k < 4; k = k + 1) begin
+      seal_in_order(pair_flow(ROOM_A, FULL_B, k));
+      seal_in_order(pair_flow(TOKEN_A, FULL_B, k));
+    end
+    seal_on(2, pair_flow(ROOM_A, FULL_B + 9'd2, 0), 0);
+    room_waiter = last_vector;
+    seal_on(3, pair_flow(TOKEN_A, FULL_B + 9'd2, 0), 0);
+    token_waiter = last_vector;
+    repeat (SETTLE) @(posedge clk);
+    expect_wait(room_waiter, "the head of A set 470");
+    expect_wait(token_waiter, "the head of A set 480");
+    hold_retries = 1'b1;
+    release_lock(pair_flow(TOKEN_A, FULL_B, 0));
+    for (i = 0; i < 100 && retry_vector != token_waiter; i = i + 1)
+      @(posedge clk);
+    release_lock(pair_flow(ROOM_A, FULL_B, 0));
+    expect_count(due[ROOM_A] && retry_vector == token_waiter, 1, "A set 470 due while the retry of A set 480 is held");
+    room_set = ROOM_A;
+    directed = 0;
+    slow_slices = 4'b0011;
+    room_sealing = 4'b0011;
+    for (i = 0; i < 2000 && (dut.done_count[4:0] < 5'd13 || dut.done_count[9:5] < 5'd13); i = i + 1)
+      @(posedge clk);
+    $display("lock_table_tb: cycle %0d: done queues of slices 0 and 1 hold %0d and %0d decisions, the held retry goes",
+             cycle, dut.done_count[4:0], dut.done_count[9:5]);
+    hold_retries = 1'b0;
+    repeat (4000) @(posedge clk);
+    room_sealing = 4'd0;
+    repeat (500) @(posedge clk);
+    slow_slices = 4'd0;
+    expect_count(room_wakes, 1, "wake requests of A set 470");
+    expect_place(room_waiter, {TABLE_A, 4'd0}, "the head of A set 470 after its retry");
+    $display("lock_table_tb: room case, %0d seals of slices 0 and 1, longest release wait %0d cycles, %0d releases waited more than 64, seals held %0d times, longest retry round trip %0d cycles",
+             room_next, room_release_wait, room_long_waits, room_holds, room_round_trip);
+    room_set = -1;
+    release_all("the room case");
+    end
+
     // Four flows hold the ways of A set 300, each with one vector parked, and
     // a fifth flow's seal waits. With table B the background fills B sets 400
     // and 402, where the five flows are, and the stash. Each holder then seals
@@ -1390,6 +1862,8 @@ module lock_table_tb;
     $display("lock_table_tb: longest wait %0d cycles, %0d sets due at once, %0d due pushes, deepest done queue %0d, %0d errors",
              longest_wait, due_deepest, due_write, deepest, errors);
     $display("lock_table_tb: fewest passes left to a waiting vector %0d", fewest_passes_left);
+    $display("lock_table_tb: %0d places checked, longest release wait at the head %0d cycles, longest retry round trip %0d cycles",
+             place_checks, longest_release_wait, longest_round_trip);
     if (two_tables && run_all && (random_takes[IN_B] < 100 || random_takes[IN_STASH] < 100 || random_waits < 100)) begin
       $display("ERROR: too little traffic in the random phases, %0d new locks in table B, %0d in the stash, %0d waits",
                random_takes[IN_B], random_takes[IN_STASH], random_waits);
