@@ -979,6 +979,113 @@ set numbers shared by the tables     a flow whose A set number equals another fl
 core reset with locks in every place a core reset while entries exist in both tables and the stash and wait lists are in use, after which every place is free and every set open
 ==================================== ==========================================================================================================================================================================================================================================================================
 
+The reference also keeps the ways of every A set and B set and the stash
+entries one by one, so that it names the place of each new lock, lowest free
+way or entry included. The testbench compares that place with the one that
+stage 5 chooses (``free_place`` in a cycle with ``take_place``), because a
+decision does not say where the lock is and a lock in the wrong place may
+only show much later. Five directed cases run after the core reset case
+and before the starvation case. ``+only=forwarding`` runs the first two
+alone, and ``+only=guard``, ``+only=order`` and ``+only=room`` each of the
+others. Each case checks that its requests entered stage 0 at the
+spacing that it meant, and prints for each spacing whether it passed.
+
+==================== ==========================================================================================
+Case                 Content
+==================== ==========================================================================================
+B-set forwarding     A set 400 is full and ways 0 to 2 of B set 452 are held by flows of the full A sets 402 to
+                     404. Two new flows of A set 400 and B set 452 enter 1 to 6 cycles apart. The first must
+                     take way 3 of the B set and the second stash entry 0.
+stash forwarding     Both sets of two new flows (A set 402, B set 402) are full and stash entries 3 and 9 are
+                     free. Sealed 1 to 6 cycles apart, the first must take entry 3 and the second entry 9. With
+                     entry 9 alone free, the first takes it and the second must join the wait list of A set
+                     402, from which a freed A way lets it leave by its retry.
+guard with the table Flow X holds way 0 of A set 450 and flow Y way 0 of B set 450. X parks a vector, or a
+                     release of X hands its lock over, 1 to 6 requests before the release of Y enters. The
+                     release of Y must free its way (state 31 in the way block) without a pulse of
+                     ``stat_increment[1]``.
+placement order      The four flows of A set 460 and B set 461 must take A0, B0, A1 and B1. Only four flows
+                     share a pair of sets, so flows of A set 460 with the full B set 400 and flows of B set 461
+                     with the full A set 400 then take A2, B2, A3 and B3 in turn, and a ninth flow stash entry
+                     0. The nine seals enter 16, 1, 2 and 3 cycles apart.
+room                 A set 470 is closed with its head in slice 2, and it is due while the token is out with a
+                     retry of A set 480 that the testbench holds back. Slices 0 and 1 take one decision per 8
+                     cycles and, for 4,000 cycles, keep sealing flows of A and B sets 200 to 263, which always
+                     find a place. When both of their done queues hold 13 decisions, the held retry goes. The
+                     wake request of A set 470 must then enter while neither slice 0 nor slice 1 has room.
+==================== ==========================================================================================
+
+In every phase a release must enter stage 0 within 430 cycles of reaching the
+head register (Requests), and the testbench reports the longest wait there and
+the longest retry round trip ``R``, from the entry of a wake request to the
+decision of its retry, leaving out the retry that the room case holds back.
+Its slices answer a retry 10 to 40 cycles after the decision arrives, so its
+``R`` is longer than the 20 to 26 cycles of Wait bound.
+
+On commit 204d9fb (``make lock-test``) the three seeds pass, and
+``lock-starve-planted`` still catches the previous rule. The room figures are
+those of the room case, the last two columns those of the whole run:
+
+==== ======= ======= ============ =========== ========= ====== ============ =========== ============
+Seed Places  Room    Done queues  Longest     Releases  Seals  Longest      Longest     Longest
+     checked seals   of slices 0  release     over 64   held   ``R`` in the release     ``R``
+                     and 1 at the wait        cycles           room case    wait        (cycles)
+                     wake request (cycles)                     (cycles)     (cycles)
+==== ======= ======= ============ =========== ========= ====== ============ =========== ============
+1    6,078   1,052   12 and 14    114         23        23     28           114         188
+2    5,882   1,094   14 and 13    114         24        24     27           114         154
+3    5,928   1,067   14 and 12    114         24        24     25           114         142
+==== ======= ======= ============ =========== ========= ====== ============ =========== ============
+
+Each release that waits more than 64 cycles holds the seals once and then
+enters about 50 cycles later, far inside the bound of 430 cycles, because
+only two slices are slow. The longest ``R`` of the run comes from the random
+phases, in which decision credits are held back for 100 cycles at a time.
+With these cases a seed takes about two minutes.
+
+Each directed case was seen to fail on seed 1 of commit 204d9fb with a fault
+planted in a copy of ``rtl/lock_table.v`` and the case run alone, for example
+the room case with:
+
+.. code-block:: sh
+
+   mkdir -p build/lock/fault
+   sed -e 's/!token_valid && wake_room && !clearing/!token_valid \&\& \&done_room \&\& !clearing/' \
+       -e 's/(due_head_valid && !token_valid && wake_room)/(due_head_valid \&\& !token_valid \&\& \&done_room)/' \
+       rtl/lock_table.v > build/lock/fault/lock_table.v
+   make lock-test LOCK_BUILD=build/lock/fault LOCK_SEEDS=1 LOCK_ORGANIZATION=+only=room \
+     LOCK_RTL="build/lock/fault/lock_table.v rtl/lock_buffer.v rtl/dispatch_fifo.v rtl/lib/read_collision_check.v"
+
+=========================== ========================================================== ==========================================================
+Fault                       Change in the copy                                         Failure
+=========================== ========================================================== ==========================================================
+B free-way forwarding off   stage 4 takes no way of the B set from D2 to D6            B-set forwarding, 2 cycles apart (cycle 1,281): the second
+                            (``w < 4 &&`` added to the condition of                    flow takes way 3 of B set 452 again instead of stash entry
+                            ``r_taken_found``)                                         0. 3 to 5 cycles apart fail too, and then the read
+                                                                                       collision check of way 3 of table B stops the run.
+stash forwarding off        stage 4 merges no D2 into the free stash entries and       stash forwarding, 1 and 2 cycles apart (cycle 2,140): the
+                            stage 5 no D1                                              second flow takes entry 3 again instead of entry 9.
+guard without the table     stage 2 guards a way when D4 to D6 wrote the same way      guard with the table, X parking 4 to 6 requests ahead
+                            number at the same set number in either table              (cycle 1,365): the release of Y pulses ``stat_increment[1]``
+                                                                                       and leaves way 0 of B set 450 in state 30.
+placement in the fuller set stage 4 and the lock table's own placement check take      the background fill (cycle 627), then the placement order
+                            the A set when it has no more free ways than the B set,    16 cycles apart (cycle 979), where the second flow takes A1
+                            or the B set none                                          instead of B0.
+wake room in every queue    ``wake_go`` and the choice of stage 0 take ``&done_room``  room (cycle 1,957): the wake request enters only once
+                            in place of ``wake_room``                                  slices 0 and 1 have room (9 and 4 entries). The unchanged
+                                                                                       RTL lets it in at cycle 1,881 with 12 and 14.
+seals never held            ``seals_held`` stays 0                                     room (cycle 2,621): a release enters 938 cycles after it
+                                                                                       reached the head register, and three more exceed 430.
+=========================== ========================================================== ==========================================================
+
+In every case the first failure is the one given, and the later spacings
+of the same run can fail as its consequence (with the guard fault, the
+hand-overs 1 to 4 requests ahead fail after the parks). The guard fault
+leaves D2 and D3 guarded, so the parks 1 to 3 requests ahead pass. The
+placement fault keeps the rule of the lock table for a D1 of the same set,
+so the lock table's own check stops the round 1 cycle apart. The
+forwarding faults were not planted for D1 of the B set.
+
 The figures below are of the two-way table, whose testbench dropped seals in
 the full set instead (three flows in one set, and at least 10 drops).
 
