@@ -20,6 +20,9 @@ const
   WAIT_LINK: true;
   STALL: true;
   GUARD_READ: true;
+  STATE_GUARD: 3;
+  LINK_GUARD: 4;
+  STASH_FREE_READ: 4;
   CLOSED_PARK: 0;
   TOKEN_SET: true;
   TOKEN_TO_RETRY: true;
@@ -104,6 +107,7 @@ type
     set: SetT;
     vector: VecT;
     fresh: array [PlaceT] of boolean;
+    seen: array [PlaceT] of Entry;
     word_fresh: boolean;
     read: boolean;
     rhead: VecT;
@@ -212,6 +216,26 @@ begin
   return set_index_of(written) = set_index_of(c) & way_of(written) = way_of(c);
 end;
 
+-- D2 writes after the stage 4 resolve and D3 after the stage 3 link read,
+-- so a guard that leaves out only these still finds every read fresh. The
+-- stale reads are kept only for narrower guards, so the others keep their states.
+function keeps_stale_reads(): boolean;
+begin
+  return STATE_GUARD > 3 | LINK_GUARD > 4;
+end;
+
+-- a read as its flow sees it: its own entry, else none
+function seen_entry(f: FlowT; e: Entry): Entry;
+var seen: Entry;
+begin
+  undefine seen;
+  seen.valid := false;
+  if e.valid then
+    if e.flow = f then seen := e; end;
+  end;
+  return seen;
+end;
+
 ------------------------------------------------------------------------
 -- forwarding, youngest first
 
@@ -268,20 +292,25 @@ begin
   return 0;
 end;
 
--- The flow's state from the read. Every place that a decision of the
--- window has written is ignored, because the read may be older than that
+-- The flow's state from the read. Every place that a decision from first
+-- to last has written is ignored, because the read is older than that
 -- write. A read is kept as a flag that a write to its place clears, and
--- while the flag is set the read equals the table.
-procedure state_from_read(var r: Request; last: HistSel; var s: State);
+-- while the flag is set the read equals the table. Where a guard leaves out
+-- younger decisions, the first write also keeps the stale read.
+procedure state_from_read(var r: Request; first: HistT; last: HistSel; var s: State);
 var j: HistSel; e: Entry;
 begin
   s.held := false; s.linked := false;
   for p: PlaceT do
     j := 0;
-    if last > 0 then j := guard_cell(cell_of(r.flow, p), 1, last); end;
+    if last > 0 & first <= last then j := guard_cell(cell_of(r.flow, p), first, last); end;
     if j = 0 then
-      assert r.fresh[p] "undefined way or stash entry read used";
-      e := entries[cell_of(r.flow, p)];
+      if r.fresh[p] then
+        e := entries[cell_of(r.flow, p)];
+      else
+        assert keeps_stale_reads() & !isundefined(r.seen[p].valid) "undefined way or stash entry read used";
+        e := r.seen[p];
+      end;
       if e.valid then
         if e.flow = r.flow then
           s.held := true; s.cell := cell_of(r.flow, p); s.parked := e.parked;
@@ -292,12 +321,13 @@ begin
   end;
 end;
 
--- the state from the youngest of the first decisions of the history, else the read
-procedure state_from(var r: Request; last: HistSel; var s: State);
+-- the state from the youngest of the first decisions of the history, else
+-- the read with the places written from guard to last ignored
+procedure state_from(var r: Request; last: HistSel; guard: HistT; var s: State);
 var j: HistSel;
 begin
   j := forward_flow(r.flow, 1, last);
-  if j > 0 then s := history[j].state; else state_from_read(r, last, s); end;
+  if j > 0 then s := history[j].state; else state_from_read(r, guard, last, s); end;
 end;
 
 procedure set_from(var r: Request; last: HistSel; var t: SetState);
@@ -317,15 +347,23 @@ end;
 procedure resolve(var r: Request);
 var j: HistSel;
 begin
-  if r.kind != L_WAKE then state_from(r, HISTORY - 1, resolved_state); end;
+  if r.kind != L_WAKE then state_from(r, HISTORY - 1, STATE_GUARD - 1, resolved_state); end;
   set_from(r, HISTORY - 1, resolved_set);
   if r.kind = L_SEAL | r.kind = L_RETRY then
     for p: PlaceT do
-      j := forward_cell(cell_of(r.flow, p), 1, HISTORY - 1);
-      taken_found[p] := j > 0;
-      if j > 0 then taken[p] := history[j].entry_valid; end;
+      if place_table(p) = T_STASH & STASH_FREE_READ = 4 then
+        -- read the stash valid bits now, with D2 merged
+        j := forward_cell(cell_of(r.flow, p), 1, 1);
+        taken_found[p] := true;
+        if j > 0 then taken[p] := history[j].entry_valid; else taken[p] := entries[cell_of(r.flow, p)].valid; end;
+      else
+        j := forward_cell(cell_of(r.flow, p), 1, HISTORY - 1);
+        taken_found[p] := j > 0;
+        if j > 0 then taken[p] := history[j].entry_valid; end;
+      end;
     end;
   end;
+  undefine r.seen;
 end;
 
 ------------------------------------------------------------------------
@@ -684,7 +722,7 @@ begin
   made := m;
 
   -- drop the reads, which no later stage uses
-  undefine r.fresh; undefine r.word_fresh; undefine r.read; undefine r.rhead; undefine r.rnext;
+  undefine r.fresh; undefine r.seen; undefine r.word_fresh; undefine r.read; undefine r.rhead; undefine r.rnext;
   undefine resolved_state; undefine resolved_set; undefine taken_found; undefine taken;
   undefine r.vector; undefine r.set;
   if r.kind != L_RELEASE then undefine r.flow; end;
@@ -695,7 +733,10 @@ end;
 
 -- Write the decision of stage 6. The read flag of every request in stages
 -- 0 to 4 that has read the written place or set word is cleared, so a read
--- older than a write is never used unnoticed.
+-- older than a write is never used unnoticed. Requests in stages 0 to 3
+-- keep the stale read for the narrower guards. A way written in the cycle of
+-- its read in stage 0, and a stash entry written in the cycle of its compare
+-- in stage 1, whose fields are taken a cycle later, are kept undefined.
 procedure apply(var m: Decision);
 var e: Entry;
 begin
@@ -714,6 +755,13 @@ begin
         if pipe[i].kind = L_SEAL | pipe[i].kind = L_RETRY | pipe[i].kind = L_RELEASE then
           for p: PlaceT do
             if cell_of(pipe[i].flow, p) = m.entry_cell & (i > 0 | place_table(p) != T_STASH) then
+              if keeps_stale_reads() & i < 4 & pipe[i].fresh[p] then
+                if i = 0 | (i = 1 & place_table(p) = T_STASH) then
+                  undefine pipe[i].seen[p];
+                else
+                  pipe[i].seen[p] := seen_entry(pipe[i].flow, e);
+                end;
+              end;
               pipe[i].fresh[p] := false;
             end;
           end;
@@ -797,7 +845,7 @@ begin
   -- Read the link in stage 3: a release at the head that D3 and older
   -- decisions or the read give, a retry at its own vector.
   if pipe[3].kind = L_RELEASE then
-    state_from(pipe[3], HISTORY - 2, head);
+    state_from(pipe[3], HISTORY - 2, LINK_GUARD - 2, head);
     if head.held then
       if head.parked then link_read(pipe[3], head.head, m); end;
     end;
