@@ -1070,21 +1070,46 @@ undefined. A link read that the same cycle writes is undefined, and so is
 the link of a vector once it has left its list. Using any undefined value
 is an error.
 
-The stash follows the rule below, which the RTL must follow too. It is
-compared in stage 1 against the registered flow, with the same D1 to D6
+The stash is compared in stage 1 against the registered flow, with the same
 forwarding and guard as the ways, so that a stash entry written by a
-decision in the window is never taken from the stale compare:
+decision in the window is never taken from the stale compare. A way or
+stash entry that a guarded decision has written is ignored in the read, and
+the guard compares table, set and way, or the stash index. The flow state
+then comes from that decision if it is of the same flow. D6 has written
+before the stage 1 compare, so the stash needs no guard of D6. It is kept,
+so that one guard serves every place.
 
-* A stash entry that a decision from D2 to D6 has written is ignored in the
-  result of the stage 1 compare, in the same way as a way that such a
-  decision has written is ignored in the stage 0 read. The guard compares
-  table, set and way, or the stash index. The flow state then comes from
-  that decision if it is of the same flow, and the free entries come from
-  the decisions (D2 to D6 in stage 4, D1 in stage 5).
-* The lowest free stash entry is chosen per entry from D1, else from D2 to
-  D6, else from the stage 1 valid bits.
-* D6 has written before the stage 1 compare, so its forwarding is not
-  needed for the stash. It is kept, so that one guard serves every place.
+The model uses the read guards of the RTL by default. They leave out the
+youngest decision of each window (D2 for the flow state, D3 for the link
+address), because a decision of another flow can only write a place that
+the read shows holding the flow after a release of the flow in the window,
+and that release, like every decision of the same flow, is forwarded by the
+flow match. In the model D2 writes after stage 4 has resolved and D3 after
+stage 3 has read the link, so a read that these guards leave open is still
+fresh there. The former windows of the model stay as a setting
+(``lock_former_guards``):
+
+================================ ================================== ====================== ======================
+Read                             Forwarded from                     Guarded (RTL, default) Guarded (former model)
+================================ ================================== ====================== ======================
+flow state, ways and stash       D2 to D6 in stage 4, D1 in stage 5 D3 to D6               D2 to D6
+head that addresses the link     D3 to D6 in stage 3                D4 to D6               D3 to D6
+free ways of the A set and B set D2 to D6 in stage 4, D1 in stage 5 none needed            none needed
+free stash entries               D2 in stage 4, D1 in stage 5       none needed            none needed
+================================ ================================== ====================== ======================
+
+The free ways come from the stage 0 read wherever no decision of the window
+wrote them, in both windows. The RTL reads the stash valid bits in stage 4,
+where they hold the writes of D3 and older, and merges D2 there and D1 in
+stage 5. The former model took them from the stage 1 compare with D2 to D6
+forwarded instead (``STASH_FREE_READ`` 1). Both give the free entries as D1
+leaves them.
+
+A guard narrower than the RTL's makes the model keep every read that a later
+write meets, as it was, so a stale read can be used and checked. A way
+written in the cycle of its stage 0 read is undefined, and so is a stash
+entry written in the cycle of its stage 1 compare, because the RTL takes its
+fields a cycle after the compare.
 
 In the model flow ``f`` is in A set ``f mod SETS`` and B set
 ``(f div SETS) mod B_SETS``. With one set in each table every flow shares
@@ -1093,35 +1118,38 @@ with two sets in each table the four combinations are all taken.
 
 The constants set the size and plant the faults:
 
-================== ====== ====================================================================================================================
-Constant           Design Meaning
-================== ====== ====================================================================================================================
-``FLOWS``                 flows, the first holding ``VECTORS - FLOWS + 1`` vectors and every other one
-``VECTORS``               vectors
-``WAYS``           4      ways per set of table A
-``SETS``           512    sets of table A, each with its wait list
-``B_WAYS``         4      ways per set of table B (0 leaves table B out)
-``B_SETS``         512    sets of table B
-``STASH``          16     stash entries (0 leaves the stash out)
-``HISTORY``        6      decisions kept for forwarding
-``FORWARD``        true   forwarding from the history
-``FORWARD_B``      true   the free ways of the B set are forwarded from the history
-``FORWARD_STASH``  true   the stash is forwarded and guarded like the ways
-``GUARD_TABLE``    true   the read guard compares the table as well as set and way
-``PLACE_FULLER``   false  a new lock goes to the fuller of two sets that both have a free way
-``HEAD_LINK``      true   a release uses the parked list link that the flow state carries
-``KEEP_LINK``      true   a seal behind a longer parked list keeps the carried link
-``WAIT_LINK``      true   a retry uses the wait list link that the set state carries
-``GUARD_READ``     true   places written in the window are never taken from the read
-``STALL``          true   a release waits while a release of its flow is in stages 1 to 6
-``CLOSED_PARK``    0      in a closed set a seal never parks (0), parks when its flow holds no marked way of table A (1, the previous rule) or whenever its flow holds a lock (2)
-``TOKEN_SET``      true   a freed way makes its closed set due unless the token is held for that set, not whenever the token is out
-``TOKEN_TO_RETRY`` true   the token is freed at the retry's decision, not at the wake request's
-``RELEASE_DUE``    true   a freed way of table A makes its closed set due
-``RETRY_STAYS``    true   a retry without a place stays the head, instead of going to the tail
-``PASS_CHECK``     true   the passes of waiting vectors are checked
-``DRAIN_CHECK``           the liveness properties are checked
-================== ====== ====================================================================================================================
+=================== ====== ====================================================================================================================
+Constant            Design Meaning
+=================== ====== ====================================================================================================================
+``FLOWS``                  flows, the first holding ``VECTORS - FLOWS + 1`` vectors and every other one
+``VECTORS``                vectors
+``WAYS``            4      ways per set of table A
+``SETS``            512    sets of table A, each with its wait list
+``B_WAYS``          4      ways per set of table B (0 leaves table B out)
+``B_SETS``          512    sets of table B
+``STASH``           16     stash entries (0 leaves the stash out)
+``HISTORY``         6      decisions kept for forwarding
+``FORWARD``         true   forwarding from the history
+``FORWARD_B``       true   the free ways of the B set are forwarded from the history
+``FORWARD_STASH``   true   the stash is forwarded and guarded like the ways
+``GUARD_TABLE``     true   the read guard compares the table as well as set and way
+``PLACE_FULLER``    false  a new lock goes to the fuller of two sets that both have a free way
+``HEAD_LINK``       true   a release uses the parked list link that the flow state carries
+``KEEP_LINK``       true   a seal behind a longer parked list keeps the carried link
+``WAIT_LINK``       true   a retry uses the wait list link that the set state carries
+``GUARD_READ``      true   places written in the window are never taken from the read
+``STATE_GUARD``     3      the flow state read ignores places written by this decision and older, up to D6 (2 for the former model, 7 for none)
+``LINK_GUARD``      4      the same for the head read that addresses the link in stage 3 (3 for the former model, 7 for none)
+``STASH_FREE_READ`` 4      the stage whose stash valid bits give the free entries, 4 with D2 merged or 1 with D2 to D6 forwarded
+``STALL``           true   a release waits while a release of its flow is in stages 1 to 6
+``CLOSED_PARK``     0      in a closed set a seal never parks (0), parks when its flow holds no marked way of table A (1, the previous rule) or whenever its flow holds a lock (2)
+``TOKEN_SET``       true   a freed way makes its closed set due unless the token is held for that set, not whenever the token is out
+``TOKEN_TO_RETRY``  true   the token is freed at the retry's decision, not at the wake request's
+``RELEASE_DUE``     true   a freed way of table A makes its closed set due
+``RETRY_STAYS``     true   a retry without a place stays the head, instead of going to the tail
+``PASS_CHECK``      true   the passes of waiting vectors are checked
+``DRAIN_CHECK``            the liveness properties are checked
+=================== ====== ====================================================================================================================
 
 Where the chapter leaves a choice open, the model takes the one below, and
 the RTL must do the same:
@@ -1197,58 +1225,83 @@ liveness check the liveness properties.
 Configuration           Settings                                         Expected States     Time  Result
 ======================= ================================================ ======== ========== ===== ===========================================
 lock_wait_drain         A 1, B 1, 3 flows of 1, liveness                 pass     140,020    7 s   pass
-lock_wait_stash         A 1, S 1, 3 flows of 1, liveness                 pass     139,462    7 s   pass
-lock_seven_stage        A 1, B 1, S 1, 2 flows of 3 and 1, liveness      pass     295,806    22 s  pass
+lock_wait_stash         A 1, S 1, 3 flows of 1, liveness                 pass     132,691    6 s   pass
+lock_seven_stage        A 1, B 1, S 1, 2 flows of 3 and 1, liveness      pass     295,806    24 s  pass
 lock_seven_stage_drain  A 1, B 1, S 1, 1 flow of 3, liveness             pass     5,708      0 s   pass
-lock_seven_stage_long   A 1, B 1, S 1, 1 flow of 4, liveness             pass     60,376     5 s   pass
-lock_seven_stage_ways   A 2, B 2, S 1, 3 flows of 1, liveness            pass     106,291    6 s   pass
-lock_stash_two          A 1, S 2, 3 flows of 1, liveness                 pass     101,110    5 s   pass
-lock_wait_parked        A 1, B 1, 3 flows of 2, 1 and 1                  pass     3,011,773  38 s  pass
-lock_wait_ways          A 2, B 1, 4 flows of 1                           pass     12,614,603 210 s pass
-lock_wait_two_sets      2 A sets of 1 way sharing B 1, 4 flows of 1      pass     5,097,255  85 s  pass
-lock_three_hold         A 1, B 1, S 1, 4 flows of 1                      pass     11,405,895 190 s pass
-lock_bad_forward        forwarding off                                   fail     67         0 s   flow state differs from the tables
-lock_bad_history        history of 5                                     fail     404        0 s   undefined way or stash entry read used
-lock_bad_head_link      2 flows of 3 and 1, carried parked link ignored  fail     2,079      0 s   undefined parked link used
-lock_bad_read_guard     written places taken from reads                  fail     461        0 s   undefined way or stash entry read used
-lock_bad_long_link      1 flow of 4, carried link dropped behind a       fail     3,653      0 s   undefined parked link used
+lock_seven_stage_long   A 1, B 1, S 1, 1 flow of 4, liveness             pass     60,376     6 s   pass
+lock_seven_stage_ways   A 2, B 2, S 1, 3 flows of 1, liveness            pass     106,291    9 s   pass
+lock_stash_two          A 1, S 2, 3 flows of 1, liveness                 pass     92,566     6 s   pass
+lock_wait_parked        A 1, B 1, 3 flows of 2, 1 and 1                  pass     3,011,773  54 s  pass
+lock_wait_ways          A 2, B 1, 4 flows of 1                           pass     12,614,603 248 s pass
+lock_wait_two_sets      2 A sets of 1 way sharing B 1, 4 flows of 1      pass     5,097,255  96 s  pass
+lock_three_hold         A 1, B 1, S 1, 4 flows of 1                      pass     10,851,251 204 s pass
+lock_former_guards      as lock_seven_stage, former guard windows        pass     295,806    25 s  pass
+lock_bad_forward        forwarding off                                   fail     271        0 s   new lock placed against the placement rule
+lock_bad_history        history of 5                                     fail     283        0 s   undefined way or stash entry read used
+lock_bad_head_link      2 flows of 3 and 1, carried parked link ignored  fail     2,928      0 s   undefined parked link used
+lock_bad_read_guard     written places taken from reads                  fail     249        0 s   undefined way or stash entry read used
+lock_bad_long_link      1 flow of 4, carried link dropped behind a       fail     4,006      0 s   undefined parked link used
                         longer list
-lock_bad_wait_link      as lock_wait_parked, carried wait list link      fail     159,267    1 s   undefined wait list link used
+lock_bad_wait_link      as lock_wait_parked, carried wait list link      fail     153,542    2 s   undefined wait list link used
                         ignored
-lock_bad_closed_park    A 1, 2 flows of 3 and 1, a seal parks in a       fail     251,450    2 s   vector parked ahead of an older waiting
+lock_bad_closed_park    A 1, 2 flows of 3 and 1, a seal parks in a       fail     213,513    2 s   vector parked ahead of an older waiting
                         closed set whenever its flow holds a lock,                                 vector of its flow
                         passes not checked
-lock_bad_unbounded_wait as lock_wait_parked, the previous rule with      fail     45,587     0 s   waiting vector passed more often than the
+lock_bad_unbounded_wait as lock_wait_parked, the previous rule with      fail     43,739     1 s   waiting vector passed more often than the
                         marks                                                                      wait bound allows
-lock_bad_retry_order    as lock_wait_parked, a retry without a place     fail     2,646,414  30 s  vector took a way ahead of an older waiting
+lock_bad_retry_order    as lock_wait_parked, a retry without a place     fail     2,640,068  35 s  vector took a way ahead of an older waiting
                         goes to the tail                                                           vector of its flow
-lock_bad_token_busy     2 A sets of 1 way, 4 flows of 1, a freed way     fail     69,939     1 s   closed set with a free way neither due nor
+lock_bad_token_busy     2 A sets of 1 way, 4 flows of 1, a freed way     fail     130,437    2 s   closed set with a free way neither due nor
                         makes its set due only while no token is out                               with its head's retry
-lock_bad_early_token    as lock_wait_parked, token freed at the wake     fail     926,846    10 s  retry decided while its set is due
+lock_bad_early_token    as lock_wait_parked, token freed at the wake     fail     1,744,425  28 s  retry decided while its set is due
                         request's decision
-lock_bad_due            as lock_wait_parked, a freed way never makes its fail     65,433     0 s   closed set with a free way neither due nor
+lock_bad_due            as lock_wait_parked, a freed way never makes its fail     19,693     0 s   closed set with a free way neither due nor
                         closed set due, liveness                                                   with its head's retry
-lock_bad_b_forward      A 1, B 1, S 1, 3 flows of 1, free ways of the B  fail     204        0 s   new lock placed against the placement rule
+lock_bad_b_forward      A 1, B 1, S 1, 3 flows of 1, free ways of the B  fail     193        0 s   new lock placed against the placement rule
                         set not forwarded
-lock_bad_stash_forward  A 1, S 2, 3 flows of 1, stash not forwarded or   fail     121        0 s   undefined way or stash entry read used
+lock_bad_stash_forward  A 1, S 2, 3 flows of 1, stash not forwarded or   fail     167        0 s   undefined way or stash entry read used
                         guarded
-lock_bad_table_guard    2 flows of 2 and 1, read guard without the table fail     482        0 s   flow state differs from the tables
-lock_bad_fuller_set     A 2, B 2, S 1, 2 flows of 1, new lock in the     fail     108        0 s   new lock placed against the placement rule
+lock_bad_table_guard    2 flows of 2 and 1, read guard without the table fail     512        0 s   flow state differs from the tables
+lock_bad_fuller_set     A 2, B 2, S 1, 2 flows of 1, new lock in the     fail     68         0 s   new lock placed against the placement rule
                         fuller set
+lock_bad_state_guard    flow state read without any guard                fail     533        0 s   undefined way or stash entry read used
+lock_bad_link_guard     2 flows of 3 and 1, head read for the link       fail     1,538      0 s   undefined way or stash entry read used
+                        without any guard
 ======================= ================================================ ======== ========== ===== ===========================================
 
-The figures come from ``make build/model/<name>.ok MODEL_THREADS=3`` on commit 87989da,
-whose model is that of commit 1a09bae, each configuration on three threads.
-With three threads the state count
+The figures come from ``make build/model/<name>.ok MODEL_THREADS=3`` on commit bbf75b9,
+whose model uses the read guards of the RTL, each configuration on three
+threads and three configurations at a time. With three threads the state count
 and the first error of a failing configuration can change from run to run,
 because the threads reach an error in a different order. Every ``lock_*``
 configuration was run, the others of ``make model`` were not. The times
 include neither Rumur nor the C compiler, which take 20 s to 90 s for each
 configuration.
 
+Every configuration gives the result that it gave with the former windows
+(commit 87989da). The passing ones keep their state counts, except
+``lock_wait_stash``, ``lock_stash_two`` and ``lock_three_hold``, which have 5 %
+to 9 % fewer states because their free stash entries are now read in stage 4
+(``lock_stash_two`` with ``STASH_FREE_READ`` 1 has the former 101,110 states
+again). The
+longest run, ``lock_wait_ways``, took 248 s of its 300 s, on a machine that
+other jobs shared.
+
+The guards were also narrowed beyond the RTL's on the settings of
+``lock_seven_stage``, with ``scripts/run_model.sh`` on commit bbf75b9 and three
+threads. ``STATE_GUARD`` 4, 5 and 6 and ``LINK_GUARD`` 5 and 6 each pass with
+300,714 states, so only the guard of D6 is needed, for the read that the
+write of D6 meets in its own cycle. A copy of the model that stops on
+every stale read used failed after 1,971 states with both guards at 6,
+while a copy that stops on a stale read showing the flow's own entry passed.
+This bears out the argument above, but it also means that these settings
+cannot tell the RTL's windows from narrower ones. A fault in the guards of
+D3 to D5 would pass them, and only the loss of the D6 guard is caught
+(``lock_bad_state_guard``, ``lock_bad_link_guard``).
+
 Four flows of one vector are the smallest case in which table A, table B and
 the stash are all taken and a fourth seal waits (``lock_three_hold``). With
-11.4 million states it takes about three minutes, so it checks no liveness
+10.9 million states it takes three to four minutes, so it checks no liveness
 and no flow with a second vector. The liveness pass of Rumur is far slower
 than its search: ``lock_wait_parked`` with the liveness properties still had
 6.0 million of its 7.3 million liveness constraints open after about 200 s and
