@@ -320,10 +320,15 @@ D1 takes the first, or the one that D1 frees when it is lower. A simulation
 check places every new lock again by counting the merged ways in stage 5 and
 stops where the two choices differ.
 
-A way that a decision from D2 to D6 has written is never taken from the read,
-because the read can coincide with that write and return undefined data. The
-flow of the request cannot be in such a way unless that decision is of the
-same flow, and then the decision supplies the state. The read guard compares
+A way that a decision from D3 to D6 has written is never taken from the read
+for the flow state, because the read can coincide with that write and return
+undefined data. The flow of the request cannot be in such a way unless that
+decision is of the same flow, and then the decision supplies the state. A way
+written by D2 needs no guard for the flow state, because D2 writes it after
+stage 4 has resolved, and a write by D2 that could hold the flow's entry is of
+the same flow or follows a release of it, both forwarded by flow match. The
+link address in stage 3 is guarded against D4 to D6 only, for the same
+reason with D3. The pipeline model checks these windows (Pipeline model). The read guard compares
 the table, the set and the way. A guard on the way alone would ignore the
 real entry of the flow after a write to the same way of another set, and a
 guard on set and way without the table would ignore it after a write to the
