@@ -180,6 +180,7 @@ Call                                         When
 ``trace_event(cycle, slice, handle, drop)``  each cycle in which a slice's ``trace_event_valid`` is high
 ``trace_timeout(cycle, slice, flow, dest)``  each cycle in which a slice's ``trace_timeout_valid`` is high
 ``lock_request(cycle, slice, flow, slot)``   each seal that the lock table takes (``seal_valid``, ``seal_flow``, ``seal_slot``)
+``lock_retry(cycle, slice, slot)``           each lock decision with ``done_retry`` set (``done_valid``, ``done_slot``)
 ``lock_dropped(cycle, slice, slot)``         each lock decision with ``done_drop`` set
 ``egress_link_state(ps, link, up)``          the egress stream changed between training (down) and idle (up)
 ``vector_seen(frame, link)``                 each vector frame at the egress pins, including cut frames
@@ -223,7 +224,7 @@ Error kind                                                                      
 ``missing_vector``                                                                         a sealed vector never left and cannot have been flushed or lost to a core reset
 ``tag_reused``                                                                             a vector tag appears twice in one run
 ``lock``                                                                                   an atomic vector leaves while an earlier vector of its flow still holds the lock
-``lock_request``                                                                           the lock table takes a seal that no sealed atomic vector of the flow and slice matches, or drops a slot it took no seal for or a vector that already left
+``lock_request``                                                                           the lock table takes a seal that no sealed atomic vector of the flow and slice matches, drops a slot it took no seal for or a vector that already left, or sends a retry to such a slot or vector
 ``atomic_order``                                                                           atomic vectors of one flow leave out of seal order
 ``latency_bound``                                                                          a checked vector exceeds the latency bound
 ``overtaken``                                                                              a younger vector of the same egress link left while the vector waited with credit
@@ -369,7 +370,7 @@ Category       Meaning
 =============  ========================================
 contended      it waited behind two or more older frames, reported apart with their number
 credit_wait    behind at most one frame, but the destination had no credit at some time during the wait
-lock_wait      behind at most one frame, but an earlier vector of its atomic flow held the lock during the wait, or four other atomic flows of its lock table set held or awaited their locks
+lock_wait      behind at most one frame, but an earlier vector of its atomic flow held the lock during the wait, or its seal joined a lock table wait list
 checked        every other vector, held to the latency bound
 reset          a vector sent across a core reset, not measured
 =============  ========================================
@@ -392,11 +393,19 @@ header less the grant lead until its clearing (release, link drop, watchdog or
 reset) plus the release latency. A destination has no credit when the records
 of its other vectors reach its credit limit. The margins make the model exclude
 a vector from the bound rather than report a false violation, and the summary
-shows how many vectors each exclusion took. A seal may wait for a way of its
-lock table set (the lock table chapter, Decision), which the pins do not show
-either, so an atomic vector is also left out when four or more other atomic
-flows of its set had a vector sealed before its header and not yet cleared
-after its reference.
+shows how many vectors each exclusion took.
+
+A seal whose flow holds no lock still waits for a way when it joins the wait
+list of its A set, because its A set, its B set and the stash are full or
+because the A set is closed (the lock table chapter). Only the head of a wait
+list leaves it, through a retry, so every such vector gets at least one
+decision with ``done_retry`` set for its slot before its lock is decided, and
+no other vector gets one. The testbench reports every retry decision with
+``lock_retry``, and the model marks the vector that the lock table took for
+that slot. A marked vector is a ``lock_wait`` even when its flow held no lock,
+and the summary gives these vectors apart as "wait list alone". Every other
+atomic vector whose flow held no lock is held to the latency bound, whatever
+the other flows of its sets did.
 
 Overtaking
 ~~~~~~~~~~
@@ -410,7 +419,7 @@ The vector is then reported as ``overtaken``, an error, unless its destination
 had no credit at some time of its wait. A parallel or ordered vector is queued
 at its seal. An atomic vector is taken as queued ``lock_queue_cycles`` after
 its seal when no earlier vector of its flow held the lock during its wait and
-no way wait as above applies, and is not checked otherwise, because its
+its seal joined no wait list, and is not checked otherwise, because its
 hand-over or retry time is not seen at the pins.
 
 The summary prints one histogram for the vectors behind at most one older frame

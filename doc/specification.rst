@@ -471,8 +471,8 @@ two sets and the stash are full or because an earlier seal already waits in
 its A set, waits for a way (Capacity gives how often) and misses 2 µs, which is a
 known limit. The same holds for every vector sealed while its set is closed,
 whether its flow holds a way or not. The testbench applies the 2 µs bound to
-atomic vectors whose flow held no lock and whose set did not have four other
-flows holding or awaiting locks during the wait, and reports the others apart
+every atomic vector whose flow held no lock and whose seal joined no wait list
+(no decision with ``done_retry`` went to its slot), and reports the others apart
 (the reference model chapter).
 
 A seal that joins the wait list of its A set behind ``k`` waiting vectors,

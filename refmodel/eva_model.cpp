@@ -613,6 +613,24 @@ struct Model::State {
     waiting.pop_front();
   }
 
+  void lock_retry(uint64_t cycle, unsigned slice, unsigned slot) {
+    uint64_t ps = ps_of(cycle);
+    auto found = lock_slots.find((slice & 3) << 11 | slot);
+    if (found == lock_slots.end()) {
+      error(ErrorKind::lock_request, ps,
+            "the lock table sent a retry to slot " + std::to_string(slot) + " of slice " + std::to_string(slice) +
+                " at cycle " + std::to_string(cycle) + ", for which it took no seal");
+      return;
+    }
+    VectorRecord& vector = vectors[found->second];
+    if (vector.state != VectorState::sealed) {
+      error(ErrorKind::lock_request, ps, "the lock table sent a retry to " + describe(vector) + " at cycle " +
+                                             std::to_string(cycle) + ", which was no longer waiting");
+      return;
+    }
+    vector.wait_list = true;
+  }
+
   void lock_dropped(uint64_t cycle, unsigned slice, unsigned slot) {
     uint64_t ps = ps_of(cycle);
     auto found = lock_slots.find((slice & 3) << 11 | slot);
@@ -1047,12 +1065,6 @@ struct Model::State {
       if (vector.flow_class == FlowClass::atomic && vector.state == VectorState::flushed)
         atomic_flushed[vector.flow].push_back(vector.id);
 
-    // atomic flows of each lock table set
-    auto lock_set = [](uint32_t flow) { return (flow ^ (flow >> 9) ^ (flow >> 18)) & 0x1FF; };
-    std::map<uint32_t, std::vector<uint32_t>> set_flows;
-    for (const auto& entry : atomic)
-      set_flows[lock_set(entry.first)].push_back(entry.first);
-
     std::unordered_set<unsigned> limits_missing;
     for (VectorRecord& vector : vectors) {
       if (vector.state != VectorState::dispatched || vector.truncated)
@@ -1155,27 +1167,13 @@ struct Model::State {
             if (holder.seal_ps < vector.header_ps && end > reference)
               lock_wait = true;
           }
-
-        // A seal may wait for a way of its lock table set while four other
-        // flows of the set hold or wait for their locks, so such a vector
-        // is not checked either.
-        unsigned busy_flows = 0;
-        for (uint32_t other_flow : set_flows[lock_set(vector.flow)]) {
-          if (other_flow == vector.flow || lock_wait)
-            continue;
-          for (uint64_t other_id : atomic[other_flow]) {
-            const VectorRecord& other = vectors[other_id];
-            uint64_t cleared = cleared_ps(other);
-            uint64_t end = cleared == kNever ? kNever : cleared + config.release_latency_ps;
-            if (other.seal_ps < vector.header_ps && end > reference) {
-              ++busy_flows;
-              break;
-            }
-          }
-        }
-        if (busy_flows >= 4)
-          lock_wait = true;
       }
+
+      // A seal that joined a lock table wait list waited for a way, however
+      // free its flow was, and its retry decision shows it.
+      bool wait_list = !lock_wait && vector.wait_list;
+      if (wait_list)
+        lock_wait = true;
 
       // An atomic vector that waited for its lock was queued at an unknown time,
       // so only one that took the lock at its seal is checked for overtaking.
@@ -1206,6 +1204,8 @@ struct Model::State {
       } else if (lock_wait) {
         vector.latency_category = LatencyCategory::lock_wait;
         ++summary.latency_lock_waits;
+        if (wait_list)
+          ++summary.latency_wait_lists;
       } else {
         vector.latency_category = LatencyCategory::checked;
         ++summary.latency_checked;
@@ -1436,6 +1436,13 @@ void Model::lock_request(uint64_t cycle, unsigned slice, uint32_t flow, unsigned
   state.lock_request(cycle, slice, flow & kFlowMask, slot);
 }
 
+void Model::lock_retry(uint64_t cycle, unsigned slice, unsigned slot) {
+  State& state = *state_;
+  if (state.have_pending && cycle > state.pending_cycle)
+    state.flush_commits();
+  state.lock_retry(cycle, slice, slot);
+}
+
 void Model::lock_dropped(uint64_t cycle, unsigned slice, unsigned slot) {
   State& state = *state_;
   if (state.have_pending && cycle > state.pending_cycle)
@@ -1655,7 +1662,8 @@ void Model::print_summary(std::ostream& out) const {
   out << "  latency bound checked on " << summary.latency_checked << " vectors, max "
       << nanoseconds(summary.latency_checked_max_ps) << "; not checked: weighted mode " << summary.latency_weighted
       << ", credit wait " << summary.latency_credit_waits
-      << ", lock wait " << summary.latency_lock_waits << "\n";
+      << ", lock wait " << summary.latency_lock_waits << " (wait list alone " << summary.latency_wait_lists
+      << ")\n";
   out << "  overtaken by younger vectors of their link " << summary.latency_overtaken << ", max latency "
       << nanoseconds(summary.latency_overtaken_max_ps) << "\n";
   out << "  timeout seals checked " << summary.timeout_seals_checked << ", worst "

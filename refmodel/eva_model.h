@@ -31,6 +31,7 @@ namespace eva {
 //   model.trace_event(cycle, slice, handle, drop);      // trace_event_* of each slice
 //   model.trace_timeout(cycle, slice, flow, dest);      // trace_timeout_* of each slice
 //   model.lock_request(cycle, slice, flow, slot);       // the lock table takes a seal
+//   model.lock_retry(cycle, slice, slot);               // a retry decision, the seal joined a wait list
 //   model.lock_dropped(cycle, slice, slot);             // its decision drops the vector
 //   model.egress_link_state(ps, link, up);   // training seen (down) or idle seen (up)
 //   model.set_link_weighted(ps, link, on);   // a link changed to or from weighted dispatch
@@ -184,6 +185,8 @@ struct ModelSummary {
   uint64_t latency_checked_max_ps = 0;
   uint64_t latency_credit_waits = 0;
   uint64_t latency_lock_waits = 0;
+  // lock waits whose flow held no lock but whose seal joined a lock table wait list
+  uint64_t latency_wait_lists = 0;
   uint64_t latency_weighted = 0;
   uint64_t latency_overtaken = 0;
   uint64_t latency_overtaken_max_ps = 0;
@@ -241,6 +244,8 @@ struct VectorRecord {
   // kept for contended vectors too, whose category hides them
   bool credit_wait = false;
   bool lock_wait = false;
+  // a retry decision went to its slot
+  bool wait_list = false;
   LatencyCategory latency_category = LatencyCategory::none;
   uint64_t watchdog_retired_ps = UINT64_MAX;
 };
@@ -271,6 +276,7 @@ class Model {
   void trace_event(uint64_t cycle, unsigned slice, uint32_t handle, unsigned drop, int sequence = -1);
   void trace_timeout(uint64_t cycle, unsigned slice, uint32_t flow, unsigned dest);
   void lock_request(uint64_t cycle, unsigned slice, uint32_t flow, unsigned slot);
+  void lock_retry(uint64_t cycle, unsigned slice, unsigned slot);
   void lock_dropped(uint64_t cycle, unsigned slice, unsigned slot);
   void core_reset(uint64_t cycle, uint64_t ps);
   void core_reset_end(uint64_t cycle, uint64_t ps);

@@ -564,9 +564,11 @@ void Scoreboard::watch_dispatch(uint64_t cycle, Time time) {
     unsigned done = unsigned(lock_done_valid_.read());
     unsigned retried = lock_done_retry_.valid() ? unsigned(lock_done_retry_.read()) : 0;
     for (unsigned slice = 0; slice < 4; ++slice) {
-      // skip a retry, which sends the seal again and leaves the vector waiting
+      // A retry goes only to the head of a wait list, so it marks the vector
+      // of its slot as having joined one. The vector keeps waiting.
       if ((done >> slice) & 1 && (retried >> slice) & 1) {
         ++lock_retries_;
+        model_->lock_retry(cycle, slice, field(lock_done_slot_, 11 * slice, 11));
       } else if ((done >> slice) & 1) {
         uint32_t slot = field(lock_done_slot_, 11 * slice, 11);
         auto request = lock_requests_.find(slice << 11 | slot);

@@ -1694,6 +1694,52 @@ TEST(lock_table_drop_errors_detected) {
   expect_only(late, ErrorKind::lock_request, 1);
 }
 
+TEST(wait_list_seal_is_a_lock_wait) {
+  const uint32_t flow = 0x290;
+
+  // a retry to the vector's slot leaves it out of the bound
+  auto late_vector = [&](Bench& bench, bool retried) {
+    bench.flow(flow, FlowClass::atomic, 1);
+    uint32_t handle = bench.event(flow, 4);
+    bench.lock_request(flow, 4, 9);
+    if (retried)
+      bench.model.lock_retry(bench.cycle, slice_of(flow, 4), 9);
+    bench.wait_ps(2500000);
+    SeenVector seen = bench.send(flow, 4, FlowClass::atomic, 0, SealReason::count, {handle});
+    bench.wait_ps(1 * kMicrosecond);
+    bench.release(seen);
+    bench.finish();
+  };
+  Bench retried;
+  late_vector(retried, true);
+  expect_clean(retried);
+  CHECK_EQ(retried.model.summary().latency_lock_waits, 1u);
+  CHECK_EQ(retried.model.summary().latency_wait_lists, 1u);
+  CHECK(retried.model.vectors().front().wait_list);
+
+  // the same vector without the retry misses the bound
+  Bench direct;
+  late_vector(direct, false);
+  expect_only(direct, ErrorKind::latency_bound, 1);
+  CHECK_EQ(direct.model.summary().latency_wait_lists, 0u);
+
+  // a retry to a slot without a seal, and one after the vector left
+  Bench unknown;
+  unknown.model.lock_retry(unknown.cycle, 1, 3);
+  unknown.finish();
+  expect_only(unknown, ErrorKind::lock_request, 1);
+  Bench left;
+  left.flow(flow, FlowClass::atomic, 1);
+  uint32_t handle = left.event(flow, 4);
+  left.lock_request(flow, 4, 9);
+  left.run(100);
+  SeenVector seen = left.send(flow, 4, FlowClass::atomic, 0, SealReason::count, {handle});
+  left.model.lock_retry(left.cycle, slice_of(flow, 4), 9);
+  left.release(seen);
+  left.finish();
+  expect_only(left, ErrorKind::lock_request, 1);
+}
+
 TEST(release_dropped_keeps_lock) {
   // a release lost at a full ingress FIFO frees nothing until the watchdog retires the record
   auto holder_then_next = [](Bench& bench, uint64_t wait_ps) {
