@@ -874,10 +874,12 @@ lock table takes 42 seals. On commit 45d38b7, with the B sets of the eight
 flows and the stash filled, the first round has 4 waits and 4 retries, and in
 all 16 seals wait and 18 retries pass.
 Every vector leaves in seal order with one lock release. The reference model
-leaves a vector out of the 2 µs check when four other atomic flows of its set
-held or awaited their locks during its wait (the reference model chapter), and
-it leaves out 14 of the 24 vectors here. On commit 45d38b7 it checks 8 of the
-72 vectors and leaves 27 out as lock waits. The scenario is simpler than first
+leaves an atomic vector whose flow held no lock out of the 2 µs check only
+when a retry decision went to its slot (the reference model chapter). Under
+the rule before, which left a vector out when four other atomic flows of its
+set held or awaited their locks, it checked 8 of the 72 vectors on commit
+45d38b7. On commit 6996164 (``make test``, seed 1) it checks 32 and leaves 3
+out as lock waits, 2 of them for their wait list alone. The scenario is simpler than first
 planned: it does not release the holders in the reverse of their seal order.
 
 ``lock_starve`` (the verification chapter) is the starvation case through
@@ -896,7 +898,11 @@ the place rule puts in table A ways of the A set, the waiter's B set full and
 all 16 stash entries in use, the waiting vector leaves 9.016 µs after its
 event, passed by 4 holder vectors, and with the fault it leaves at 84.920 µs,
 passed by all 64. The bound of 8 is unchanged, because table B and the stash
-do not enter it (Wait bound).
+do not enter it (Wait bound). On commit 6996164 the reference model holds 24
+of its vectors to 2 µs (8 before) and leaves the waiting vector out through
+its retry decision. With the retries not reported to the model, that vector
+fails the check at 8.835 µs, and ``lock_set_eight`` fails with two vectors of
+one flow at 4.23 µs.
 
 Unit testbench
 --------------

@@ -1439,15 +1439,15 @@ slice_case_25            passes (``make test``, seed 1, commit cd983b3). In 10 o
 corner_atomic_requests   fails (known). Not reached: the longest seal to decision at the lock table is 7 cycles (no request ahead), the worst latency behind a full frame 1.963 µs
 corner_atomic_storm      fails (known). Not reached: 0.50 requests per cycle at the lock table in the storm, the longest seal to decision 8 cycles, the worst latency behind a full frame 1.705 µs
 corner_count_share       passes with the slot order that gives events position 1 ahead of timeouts (``make test``, seed 1, commit c00f4e9). Slice 0 takes 0.357 of the messages while timeouts seal at one per 3.86 cycles, and the 7 count-sealed vectors of slice 0 behind at most one frame leave within 0.994 µs of their last member. With the slot order before, it failed at 0.380 of the messages, timeouts at one per 2.79 cycles and 2.405 to 3.148 µs
-corner_lock_set          passes on commit 45d38b7 with tables A and B and the stash (``make test``, seed 1). All 8 flows of one A set hold their locks at once and no seal joins a wait list in either round. With the single table of four ways 4 of the 8 held at once and the other 4 seals joined the set's wait list (8 joins in two rounds on commit 60135c7, 9 on commit 2311e09)
-lock_starve              passes on commit 45d38b7 (``make test``, seed 1). 48 fill flows hold every way of A sets 488, 167, 38 and 278 and of B sets 458, 338, 202 and 419 and all 16 stash entries, and the seal of flow 58328 (A set 488, B set 458) is the only one to join the wait list. The waiting vector leaves 9.016 µs after its event, passed by 4 holder vectors against its bound of 8, while the holders seal until 31 µs. With ``tests/cases/lock_closed_park_fault.patch`` applied to a copy of the RTL it fails, passed by 64 vectors and leaving at 84.920 µs. On commit 2311e09 with the single table it passed at 9.080 µs, passed by 4 vectors
-lock_set_eight           passes on commit 45d38b7 (``make test``, seed 1). The 48 fill flows hold every way of their sets and the whole stash with no wait. In the first round 4 seals of A set 77 wait and 4 retries follow, and in all 16 seals wait, 18 retries pass and the lock table takes 90 seals for 72 vectors, 24 of them of the eight flows. With the closed-park fault applied it passes with 12 waits and 12 retries (84 seals), the figures of the previous rule on the single table
+corner_lock_set          passes on commit 45d38b7 with tables A and B and the stash (``make test``, seed 1). All 8 flows of one A set hold their locks at once and no seal joins a wait list in either round. With the single table of four ways 4 of the 8 held at once and the other 4 seals joined the set's wait list (8 joins in two rounds on commit 60135c7, 9 on commit 2311e09). On commit 6996164 (``make test``, seed 1) the reference model holds 8 of its vectors to 2 µs, 1.139 µs at worst, where the rule of four busy flows per set held none
+lock_starve              passes on commit 45d38b7 (``make test``, seed 1). 48 fill flows hold every way of A sets 488, 167, 38 and 278 and of B sets 458, 338, 202 and 419 and all 16 stash entries, and the seal of flow 58328 (A set 488, B set 458) is the only one to join the wait list. The waiting vector leaves 9.016 µs after its event, passed by 4 holder vectors against its bound of 8, while the holders seal until 31 µs. With ``tests/cases/lock_closed_park_fault.patch`` applied to a copy of the RTL it fails, passed by 64 vectors and leaving at 84.920 µs. On commit 2311e09 with the single table it passed at 9.080 µs, passed by 4 vectors. On commit 6996164 the reference model holds 24 vectors to 2 µs (8 before) and leaves the waiting vector out through its retry decision
+lock_set_eight           passes on commit 45d38b7 (``make test``, seed 1). The 48 fill flows hold every way of their sets and the whole stash with no wait. In the first round 4 seals of A set 77 wait and 4 retries follow, and in all 16 seals wait, 18 retries pass and the lock table takes 90 seals for 72 vectors, 24 of them of the eight flows. With the closed-park fault applied it passes with 12 waits and 12 retries (84 seals), the figures of the previous rule on the single table. On commit 6996164 the reference model holds 32 of the 72 vectors to 2 µs (8 before), 1.005 µs at worst
 full_rate_timeouts       passes. 62.510 M messages/s accepted over 210.4 µs with no FIFO or slice drop, the 4,096 keys opened in 68.0 µs and timed out with their deadlines over 68.1 µs. Behind at most one older frame 110 count seals (worst 1.388 µs) and 32 timeout seals (worst 0.833 µs), all other vectors of the run behind two or more
 release_storm_atomic     passes on commit 45d38b7 with tables A and B and the stash (``make test``, seed 1), as on commit 0d6ef7c with the four-way table. All 2,048 atomic vectors hold their locks at once, no seal joins a wait list, and the 2,048 releases match in 33.2 µs (33.1 µs on 0d6ef7c)
 capacity                 passes. All 4,096 timeout seals are within the bound
 capacity_mix             fails (known) on commit 2244319 (``make test``, seed 1). The fill asks each slice for 2,816 rows against its 2,560, and 1,024 events, the ninth member of 1,024 vectors, are dropped as chunk full. All 4,096 vectors are sealed by timeout within the bound (30 cycles at worst) and leave with their other members, and the reference model passes
 capacity_mix_spread      passes on commit 2244319 (``make test``, seed 1). The slices are asked 2,433 to 2,519 rows, 9,830 in all, with no drop, and the 4,096 timeout seals are within the bound. Seeds 2 to 8 pass too, with at most 2,526 rows in one slice
-full_rate_atomic         fails (known) on commit a306320 (the scenario alone, seed 1, 245 s of wall time). 62.503 M messages/s accepted with no FIFO drop. Atomic flows holding or waiting for a lock average 2,211.9 over the window (at least 1,889, so 1,800 or more for all of it), flows holding a lock average 1,260.1 (at least 1,173), and at most 1,354 records are outstanding. Of 72,071 seals at the lock table 28,204 found their flow's lock held or awaited and 43,867 found it free, and 37,201 joined a wait list against the 1 allowed. The waiting vectors fill the slots, so 204,968 events are dropped as slot full and the egress carries 6.99 M vectors/s. The 15,276 vectors held to 2 µs leave within 1.296 µs, 42,363 of the 42,592 count-sealed and timed-out vectors with credit and no lock (99.46%) leave within 2 µs, the worst at 223.152 µs, and the reference model reports 121 atomic vectors overtaken, which were not traced. The drain ends about 9.9 ms after the window, the latest vector 9.21 ms after its last member
+full_rate_atomic         fails (known) on commit 6996164 (the scenario alone, seed 1, 188 s in the scenario). 62.503 M messages/s accepted (52.529 M events/s and 9.975 M releases/s) with no FIFO drop. Atomic flows holding or waiting for a lock average 1,885.7 over the window (at least 1,633, 1,800 or more for 84.5% of it), and at most 2,031 of the 2,048 records are outstanding. Of 99,620 seals at the lock table 15,458 found their flow's lock held or awaited and 84,162 found it free, and none joined a wait list (counter 102 at 0). 90 atomic flows stop between cycles 145,699 and 217,155, each after its first vector (84 flows) or its second (6) left and its release matched, so 2,457 of the 113,788 sealed vectors never leave (all 2,457 listed in a run with the model's error list raised to 5,000). Their slots fill, so 18,260 events are dropped as slot full and 30,413 events are not delivered. The 15,373 vectors held to 2 µs leave within 1.529 µs (9,976 under the rule of four busy flows per set, same run), 87 are lock waits, none for its wait list alone, and no vector is overtaken. 92,087 of the 98,118 count-sealed and timed-out vectors with credit and no lock (93.85%) leave within 2 µs, the worst at 5.555 µs. On commit a306320 with the single table, 37,201 of 72,071 seals joined a wait list
 crc                      passes. Releases are reported to the model when their link takes them
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
 ======================== ============================================================================================
