@@ -404,8 +404,8 @@ no other vector gets one. The testbench reports every retry decision with
 ``lock_retry``, and the model marks the vector that the lock table took for
 that slot. A marked vector is a ``lock_wait`` even when its flow held no lock,
 and the summary gives these vectors apart as "wait list alone". Every other
-atomic vector whose flow held no lock is held to the latency bound, whatever
-the other flows of its sets did.
+atomic vector whose flow held no lock is classified like a parallel vector,
+whatever the other flows of its sets did.
 
 Overtaking
 ~~~~~~~~~~
