@@ -17,7 +17,7 @@ port.
 | `doc/clocks.rst` | PLLs, edge clocks, resets and every clock crossing |
 | `doc/units.rst` | unit interfaces |
 | `doc/links.rst`, `doc/context.rst`, `doc/pipeline.rst`, `doc/protocol.rst` | unit chapters, with the Murphi models |
-| `doc/lock_table.rst` | lock table: credit ports, requests, seven stages, memories and its Murphi model |
+| `doc/lock_table.rst` | lock table: two tables and a stash, credit ports, requests, seven stages, memories and its Murphi model |
 | `doc/budgets.rst` | LVDS, rate and host port timing budgets |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/verification.rst`, `doc/refmodel.rst` | testbench, scenarios and reference model |
@@ -59,6 +59,7 @@ caught. Outside CI:
 | `make slice-faults-test` | the five planted slice faults above, which replace the stale patches `slice_faults_a` (chain tick, event loss, release loss), `slice_faults_b` (lock wait) and `slice_faults_c` (event quiet) |
 | `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
 | `make refmodel-grant-fault` | plants a swapped tie rule in the grant selection and expects the grant rule to fail `smoke` |
+| `make lock-room` | Monte Carlo of the lock table's room with its own hashes and placement rule, at 512, 1,024 and 2,048 active atomic flows, with the rank and spread checks of the hashes |
 | `make coverage` | line coverage of the RTL by the testbench |
 | `make xcheck` | four-state check of the control outputs after reset (Icarus) |
 | `make pnr-seeds` | full place and route on the committed seed and three others |
@@ -76,95 +77,105 @@ serial one. No full-size run has been made since this order was given.
 
 ## Status
 
-Release 2.0: weighted dispatch with a strict-priority class, together with
-the release 1.1 changes. The full-size run of commit 7eea2c5
-(`runs/2026-12-23-second-release`) meets every clock, hold too, on all four
-seeds, on the pins of release 1.0, and the committed seed's bitstream packs.
-The committed seed 2 meets the core clock with only 0.025 ns of slack (93.97
-MHz); seeds 1, 3 and 4 give 98.64 to 99.70 MHz. The dispatch arbiter takes
-5,056 logic cells against the second release's limit of 5,203, every grant of
-every scenario matches the reference model's grant rule in both modes, and
-the weighted scenarios pass. The lock table holds 2,048 locks with a bounded
-wait for a way, the block RAM read during a write is gone, the reference
-model numbers every flow's events itself, and the slice's timeout chain no
-longer runs past its list head. What stays open is in the Open table: several
-2 µs corners of the specification, the slice's and the lock table's
-out-of-context targets, eight lock-holding flows in one set at once, the
-capacity of 4,096 vectors with 32,768 handles and the CI suite's misses on
-other seeds. The RTL figures come from the steps of `make full` run on a
-clean clone of commit 7eea2c5, the testbench figures from commit a521ff0,
-which changes only testbench files, documents and the CI step list, and the
-CI figure from a clean `.ci/run` of commit 6f6a22d, unless a row names
-another commit.
+Release 2.1 is built but not closed. The lock table now has two tables of
+512 sets of four ways with hashes `hA` and `hB` and a stash of 16 entries,
+so a seal whose flow holds no lock waits only when both of its sets and the
+stash are full: `make lock-room` finds no wait in 10^8 seals at 2,048 active
+atomic flows numbered at random, and `full_rate_atomic` holds about 1,885
+atomic flows with locks for 10 ms with no seal in a wait list. Its block RAM
+comes from the spare block and three moves to LUT RAM, so the design uses
+208 of 208 DP16KD. The lock table chapter, its Murphi model (with the RTL's
+guard windows) and its review (rows L14 to L17 of the design review) came
+before the RTL. Three things keep the release open. `full_rate_atomic`
+loses 2,457 atomic vectors of 90 flows that stop after their first or second
+vector, a fault of the new lock table that is not yet found, so the CI suite
+passes while the full-rate run with thousands of atomic flows does not. The
+full-size run of commit 22366e2 did not route: its lock table takes 9,097
+LUT4 equivalents against 3,776 and reaches 106.2 MHz out of context, the
+design 64,443 (77.0%), and after placement the core clock was estimated at
+81.6 and 85.0 MHz on seeds 3 and 2 while seeds 1 and 4 were still being
+legalised after 35 minutes (`runs/2026-12-23-lock-room`). Member storage for
+every mix of 4,096 vectors and 32,768 handles needs 20 to 36 more DP16KD
+than the device has, so it is a known limit (specification, Capacity).
+
+The full-size figures of release 2.0 (commit 7eea2c5,
+`runs/2026-12-23-second-release`) remain the last closed design: every clock
+and hold met on all four seeds on the pins of release 1.0, the committed
+seed 2 at 93.97 MHz. They no longer describe the RTL of this commit, and the
+rows below say which commit each figure comes from. The pin and I/O lines of
+the constraints are unchanged since release 1.0 (`git diff ef0a0be 22366e2 --
+constraints/` is empty).
 
 **Met**
 
 | Item | Result | Source |
 |---|---|---|
+| Lock table room | two tables of 512 x 4 ways and a stash of 16: no wait in 10^8 seals at 2,048 active atomic flows numbered at random (at most 14 stash entries used) and none at 512 and 1,024; flows numbered in sequence or by strides 4 to 64 and 512 wait for none either; `full_rate_atomic` holds 1,885.0 atomic flows with locks on average (1,800 or more for 84.4% of the window) and no seal joins a wait list in 99,620; `corner_lock_set` holds all eight flows of one A set at once | `make lock-room`, commit 59161fb; `make test-full`, seed 1, commit 157b27b |
+| Lock table unit testbench | seeds 1 to 3 pass with both tables full for one flow, the stash full, the fallback wait list, a release in each place with and without parked vectors, a core reset with locks in every place, the forwarding of B free ways and stash entries, the table guard, the placement order, and a wake request entering while other slices' done queues are full (releases wait at most 114 cycles); each new case fails once on its planted fault; the closed-park rule is caught (`lock-starve-planted`) | `make lock-test`, commit d0b7036 |
+| Block RAM | 208 of 208 DP16KD: table B's four blocks come from the spare block and from the host statistics counters, the lock table's set words and its upper links moved to LUT RAM (376, about 1,700 and about 1,700 LUT4 equivalents) | `make synth`, commit 22366e2 |
+| Registered interfaces and four-state check | every path between core units registered at both ends (0 exceptions); no unknown control output after reset | `make interfaces`, `make xcheck`, commit 22366e2 |
+| Netlist smoke test | passes: the synthesized netlist matches the RTL run at the pins | `make netlist-smoke`, commit 22366e2 |
+| Out of context | ingress link 136.4 and 572.1 MHz, egress link 206.1 and 188.6 MHz, steering 181.5, context controller 148.1 and 217.9 MHz, arbiter 135.9, host port 153.2 MHz | `make ooc`, heap placer, seed 1, commit 22366e2 |
+| Testbench, CI suite | 56 of 65 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit 6996164 |
+| Line coverage | 98.7% of RTL lines (4,591 of 4,650) | `make coverage`, seed 1, commit 157b27b |
+| Make full order | every step of `make full` waits for the steps whose files it reads, checked from `make -p -n full`; the check fails on the Makefile before the change (11 failures) | `make flow-test`, commit 6b9650b |
+| Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; every other model as in release 2.0 | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commit 22366e2 |
+| Reference model | 73 unit tests pass; an atomic vector is held to 2 µs unless its seal got a retry from a wait list, and an undecided grant fails its run unless the scenario expects it | `make refmodel-test`, commit 6996164 |
 | Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed; the pin and I/O lines of the constraints are unchanged since release 1.0 | `make pinout` |
-| Fit | 58,707 LUT4 equivalents (70.2%) and 207 of 208 DP16KD after synthesis; the dispatch arbiter 5,056 logic cells against its limit of 5,203 and its 8 DP16KD as before | `make synth`, commit 7eea2c5 |
-| Full-size timing | committed seed 2: core 93.97 MHz, `sram_clk` 196.54, slowest rx clock 447.83, slower tx side 179.66 MHz; seeds 1, 3 and 4 meet every clock too (core 98.64, 99.70 and 99.02 MHz); no hold violation on any seed; static placer and router1 | `make pnr-seeds`, commit 7eea2c5 |
-| Seal-and-dispatch loop | worst routed slack on seed 2: slot read-modify-write 0.025 ns, lock checks 0.832 ns, credit arbiter 2.080 ns | `loop_paths.txt`, commit 7eea2c5 |
-| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,814,917 bytes) | `make pnr-seeds`, commit 7eea2c5 |
-| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs) | `make crossings`, commit 7eea2c5 |
-| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 8.88 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit 7eea2c5 |
 | Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit 7eea2c5 |
-| Out of context | ingress link 136.4 and 572.1 MHz, egress link 206.1 and 188.6 MHz, steering 181.5, context controller 137.6 and 226.7 MHz, arbiter 135.9, host port 161.0 MHz | `make ooc`, heap placer, seed 1, commit 7eea2c5 |
-| Lock table room | 2,048 locks in 512 sets of four ways; a seal whose set is full waits in the set's list instead of being dropped, and every seal of a closed set joins that list, so a waiting seal is passed only by the vectors ahead of it when it joined: `release_storm_atomic` holds 2,048 atomic vectors at once, `lock_starve` gets its waiting seal through while four holders keep sealing (passed by 4 against a bound of 8) | `make test`, `make lock-test`, seed 1, commit a521ff0 |
 | Read during write | no block RAM read meets a write of its word while its data is used, checked in every scenario; the planted collision stops `back_to_back_key` | `make test`, `make read-collision-test`, commit 60135c7 |
 | Reference model numbering | the model numbers every flow's events in steering order; a planted numbering fault fails `smoke` | `make refmodel-fault`, commit 8b680c3 |
-| Testbench, CI suite | 54 of 63 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit 5a1094a (53 of 62 on commit a521ff0) |
 | Full rate | 62.503 M messages/s for 10 ms (52.628 M events and 9.875 M releases) with 96 flows, and 62.503 M/s with one flow at a link's rate beside full-rate links, no FIFO drop, in oldest-first and in weighted mode (`full_rate_weighted`, `single_flow_weighted`); `full_rate_timeouts` keeps 62.510 M/s through the 4,096-key timeout burst of `capacity` | `make test-full`, seed 1, commit a521ff0 |
 | Five members per vector | `five_members` and `five_members_mixed` carry 62.503 M messages/s at 5.0 members per vector for 10 ms with no growing egress backlog (fitted rise -0.090 to +0.066 vectors over the run) | `make test-full`, seed 1, commit a521ff0 |
 | 2 µs bound, one frame ahead | every count-sealed or timed-out vector behind at most one older frame of its link meets it: 1.299 µs worst in `full_rate` (23,036 vectors), 1.174 µs in `single_flow` (26,256 vectors), 1.283 µs in `full_rate_timeouts` | `make test-full`, seed 1, commit a521ff0 |
 | Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm`; every grant of every scenario (395,138 in the full suite) matches the reference model's grant rule | `make test`, `make test-full`, seed 1, commit a521ff0 |
 | Weighted dispatch | weights 1:2:4:8 share link 0's words within 0.23% over 10,052 frames of 1 to 32 members and within 0.50% over 2,000 full frames (`weighted_share`); strict-priority vectors behind at most one frame within 2 µs, behind 1 to 8 older strict heads within `T0 + F (3 + k + floor(k / N))` (11.048 µs behind 8 against 13.412 µs, commit 9165eae) and at most 16 strict grants in a row (`strict_beside_weighted`); an atomic flow behind strict traffic, a link down with atomic vectors queued and parked, register changes at every offset around a grant, a destination losing credit with a deficit of 8,856 words (`atomic_behind_strict`, `weighted_link_down_atomic`, `dispatch_register_churn`, `deficit_credit_loss`); per-class counters equal to the pins; 7 planted faults on the changed arbiter lines caught (one equivalent) | `make test`, `make test-full`, `make mutation-check`, seed 1, commit a521ff0 |
-| Pins of release 1.0 | `git diff ef0a0be 7eea2c5 -- constraints/` is empty | run record |
 | Word counters | 222 reads of the eight word counters of four weighted links during traffic lack at most 36 words of the vectors popped up to the cycle that each read includes (bound 72), every read equals the `class_increment` pulses up to that cycle, and every link's words are pulsed within 45 cycles of its last pop (bound 78); `word_counter_lag` | `make test`, seed 1, commit 5a1094a |
 | Planted slice faults | five faults of the earlier `slice_faults` patches planted again on the present slice, each stopped by its scenario's check | `make slice-faults-test`, seed 1, commit 5a1094a |
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles; a timeout chain whose list head an event seals restarts from the new head, with at most three void timeouts in a row (`slice_case_25`), and a planted chain that follows its links is stopped by the check (`make chain-restart-test`) | `make test`, seed 1, commit a521ff0; `make chain-restart-test`, commit abc71c3 |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
 | Host context access | `host_context` writes and reads context words in both banks, a register write during a busy access is taken for the next command, and the page 0x03 registers reset, read back and store a written 0 as 1 | `make test`, seed 1, commit a521ff0 |
 | Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught | `make context-init-test`, commit d33491c |
-| Netlist smoke test | passes in 666 s: the synthesized netlist matches the RTL run at the pins (147 vectors) | `make netlist-smoke`, commit 7eea2c5 |
-| Line coverage | 98.7% of RTL lines (4,411 of 4,470) | `make coverage`, seed 1, commit a521ff0 |
-| Four-state check | no unknown control output after reset | `make xcheck`, commit 7eea2c5 |
-| Murphi models | 49 runs give their expected result on the full-size run's commit: every configuration of the protocol, slice pipeline, four-way lock table (with the wait bound as a pass count), context replay and weighted dispatch models passes and every bad variant fails; the weighted pipeline model brought to the RTL's timing gives its 12 expected results (6 pass, 6 bad variants fail) | `make model`, commit 7eea2c5; `make build/model/dispatch_*.ok MODEL_THREADS=3`, commit e9cbcd5 |
-| Reference model | 72 unit tests pass, the grant rule, cut headers and flushed lock holders among them | `make refmodel-test`, commit ff404d3 |
-| CI | a clean `.ci/run` passed its 17 steps in 472 s on an idle machine (468 s for commit f8d3a5c beside the full-size run) | commit 6f6a22d |
 
 **Open**
 
 | Item | Best figure | Target |
 |---|---|---|
+| Atomic vectors under thousands of locks | `full_rate_atomic`: 2,457 of 113,788 vectors of 90 atomic flows never leave, each flow stopping after its first or second vector, with 18,260 events dropped as slot full | every vector delivered |
+| Full-size timing | not routed on commit 22366e2: core estimated at 81.6 and 85.0 MHz after placement on seeds 3 and 2, router1 above 60,000 overused arcs after 30 minutes, seeds 1 and 4 not legalised after 35 minutes; release 2.0 met every clock (commit 7eea2c5) | every clock, hold too, on seed 2 and one other |
+| Bitstream, crossings, budgets, seal-and-dispatch loop | not produced for commit 22366e2, because no seed routed; release 2.0 passed each (commit 7eea2c5) | pass |
+| Lock table out of context | 106.2 MHz on commit 22366e2 (seed 1), 101.9 to 107.9 MHz on seeds 1 to 4 of commit 7e57018 | 125 MHz |
+| Member storage for every mix | the worst mix, 3,072 vectors of 1 member and 1,024 of 29, needs 11,264 rows, 2,816 per slice with a standard deviation of 113.4, against 2,560; 3,338 rows per slice for 4.6 standard deviations and 3,860 for 9.2 need 20 to 36 more DP16KD; `capacity_mix` drops 1,024 events as chunk full, `capacity_mix_spread` passes | 4,096 vectors of 1 to 32 members with 32,768 handles |
+| Flow sets that defeat the hashes | multiples of 513 wait for 4.3%, 32.6% and 53.0% of their seals at 512, 1,024 and 2,048 active flows, multiples of 3 for 1.7e-4 at 2,048 | fewer than 1 in 10^6 |
+| 2 µs, atomic vector whose seal joins a wait list | within `(4 + p + k) H + 2 (k + 1) x 513 (R + 1)` (lock table chapter, Wait bound); 9.016 µs in `lock_starve`, commit 45d38b7 | 2 µs |
+| CI suite on seeds 2 to 8 | seeds 3 and 4 clean; `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `weighted_short_frames` on 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant), `word_counter_lag` on 5, 6 and 8 (one counter never read while it lagged, a stimulus miss); `make test-seeds`, commit 157b27b | no unlisted failure |
+| Failing scenarios | 9 of 65 in the CI suite, listed with their causes in `tests/cases/known_failures.txt`; `full_rate_atomic` and `capacity_mix` among those listed for the full and CI suites | all pass |
 | Slice out of context | 109.3 MHz on commit 7eea2c5, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
-| Lock table out of context | 120.2 MHz on commit 7eea2c5 (125.4 MHz at seed 1 on commit d0cc16f, 121.7 MHz at seed 2) | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
 | 2 µs, count seals while a slice takes more than 0.225 of the messages at the worst mix | 2.026 to 2.172 µs (`slice_stall_events`), 2.10 to 2.34 µs (`lock_path_storm`) | 2 µs |
 | 2 µs, vectors around the slice spacing | 2.022 to 2.117 µs (`corner_timeout_spacing`) | 2 µs |
 | 2 µs, two consecutive ticks of eight openings | 1.953 µs at seed 1, 2.028 and 2.039 µs at seeds 5 and 2 (`corner_two_ticks`); timeout seal 58 cycles after its deadline against 48 (`timeout_two_ticks`) | 2 µs |
 | 2 µs, atomic vector behind more than one lock request or in a release storm | not reached by `corner_atomic_requests` and `corner_atomic_storm` (1.963 and 1.705 µs); 1,986 ns plus one cycle per request and 2.27 µs by the specification | 2 µs |
-| 2 µs, atomic vector whose seal waits for a lock table way | within `(4 + p + k) H + 2 (k + 1) x 513 R` (lock table chapter, Wait bound); 9.080 µs in `lock_starve`, commit 2311e09 | 2 µs |
 | 2 µs, vectors behind two or more older frames | 99.03% of all count-sealed and timed-out vectors with credit and no lock leave within 2 µs in `full_rate` (worst 3.677 µs), 97.70% in `single_flow` (4.501 µs), 99.48% in `five_members`, 97.89% in `five_members_mixed` | 2 µs |
 | 2 µs, strict-priority vector in weighted mode with a guard turn due, two frames ahead or older strict heads | 3.04 µs by the specification (3.13 µs if atomic), `T0 + F (3 + k + floor(k / N))` behind `k` older strict heads; 2.376 µs behind two frames and 11.048 µs behind 8 older strict heads in `strict_beside_weighted` (commit 9165eae), 2.047 µs in `single_flow_weighted` (not classified) | 2 µs |
 | 2 µs, weighted vector in weighted mode under contention | `Tw` by the specification, 39.4 µs to 868.2 µs in its worked example; 137.9 µs in `strict_beside_weighted`, 4.858 µs in `full_rate_weighted` | 2 µs |
-| Eight lock-holding flows in one set at once | 4 at once, the other 4 wait (`corner_lock_set`) | 8 |
-| Vectors and handles | 1,024 vectors of 5 and 3,072 of 9 (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of the four slices | 4,096 vectors with 32,768 handles |
-| CI suite on seeds 2 to 8 | seeds 3, 4, 6 and 8 clean; `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `weighted_short_frames` on 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant), known issue 10; `make test-seeds`, commit 4062995 | no unlisted failure |
-| Failing scenarios | 9 of 63 in the CI suite, listed with their causes in `tests/cases/known_failures.txt` | all pass |
 
 ## Known issues
 
 Each entry gives the figure, its source and what limits it.
 
-1. **Core clock margin.** All four seeds meet 93.75 MHz, but the committed
-   seed 2 does so with only 0.025 ns of slack (93.97 MHz,
-   `runs/2026-12-23-second-release`), in the slot read-modify-write of
-   slice 3, eleven cells from the slot increment of its history stage, so a
-   change of RTL or placement can lose it; seeds 1, 3 and 4 have 0.53 to
-   0.64 ns. Placement estimates (`scripts/placement_paths.py`) lie 15 to 20
-   MHz below the routed figures. router2 never converged on the full design,
-   so every run uses router1.
+1. **Core clock.** The RTL of this commit has not been routed. The
+   full-size run of commit 22366e2 (`runs/2026-12-23-lock-room`) estimated
+   the core clock at 81.6 and 85.0 MHz after placement on seeds 3 and 2,
+   router1 stayed above 56,000 overused arcs after 2,050 s, and seeds 1 and
+   4 did not leave the placer's strict legaliser within 35 minutes. The lock
+   table grew from 3,776 to 9,097 LUT4 equivalents inside a floorplan region
+   sized for the single table, and its stage 4 place preparation is its
+   slowest logic (item 4). Release 2.0 met 93.75 MHz on all four seeds, the
+   committed seed 2 with only 0.025 ns of slack (commit 7eea2c5). Placement
+   estimates (`scripts/placement_paths.py`) lie 15 to 20 MHz below the
+   routed figures. router2 never converged on the full design, so every run
+   uses router1.
 2. **Transmit edge clock.** The 250 MHz edge clocks drive only the ODDRX2F
    cells of the egress links, which nextpnr does not time. Their timing rests
    on the I/O cell's own specification, not on a report.
@@ -182,44 +193,51 @@ Each entry gives the figure, its source and what limits it.
    seed 1, and seeds 1 to 5 give 109.3 to 115.9 MHz against 107.9 to 117.1
    MHz on commit d1ac4e5; the full-size run's `make ooc` gives 109.29 MHz
    (commit 7eea2c5).
-4. **Lock table timing out of context.** The four-way lock table reaches
-   113.8 MHz (commit d9f3ea9, heap placer, seed 1) against 125 MHz, from 139.2
-   MHz for the two-way table. The worst path runs from a seal's capture
-   register through the round-robin choice into the set block address, six
-   LUT levels with 6.8 of 8.7 ns in routing. Offering seals only from the head
-   register reached 121.3 MHz but adds a cycle to the atomic latency. At full
-   size its paths meet the core clock with 0.487 ns of slack. Commit d0cc16f,
-   which drops the way marks, reaches 125.4 MHz at seed 1 and 121.7 MHz at
-   seed 2, against 113.8 and 116.0 MHz for commit d1ac4e5, but its worst
-   path, from a done queue count through a seal buffer, is outside the
-   changed logic, so most of the gain is placement. The full-size run's
-   `make ooc` gives 120.16 MHz (commit 7eea2c5, seed 1).
-5. **Block RAM.** The design uses 207 of 208 DP16KD. A slice needs 45 against
-   the 42 of its design, because the threaded free lists need the read cycle
-   of the grant path and the write cycle of the unlink writes (pipeline
-   chapter, Free lists), and the lock table takes 10 against a budget of 6
-   (four way blocks, a set block and five link blocks). The egress frame FIFOs
-   stay in 32 entries of LUT RAM.
-6. **Waiting for a lock table way.** A set holds four locks, so a seal whose
-   set already has four holding flows, or whose set has a waiting seal,
-   joins the set's wait list and takes its lock by a retry through its slice.
-   No seal is dropped, but such a vector misses the 2 µs bound, which the
-   specification lists (Latency, Capacity gives how often: rare with 64
-   flows, about 14% with 1,024 active atomic flows). `corner_lock_set` has
-   only four of its eight flows holding at once. Every seal of a closed set
-   now joins the wait list, so a waiting seal is passed only by the vectors
-   parked or waiting ahead of it when it joined (`lock_starve`, the
-   starvation case of `make lock-test` and the model's pass count, commits
-   22f0ce9 to 2311e09). The price is that every flow of a closed set, its
-   holders included, sends every seal through the wait list while the set
-   stays closed, at about 3.5 M vectors/s for all closed sets, above which
-   their slots fill and the destination's slot cap drops events. The wait
-   bound of the lock table chapter assumes a loaded retry round trip of 178
-   cycles. The unit testbench keeps the decision queues at five entries or
-   fewer, and `lock_wait_ways` and `lock_wait_two_sets` run without the
-   liveness properties, whose proof does not finish in five minutes
-   (`lock_wait_two_sets` with them was stopped at 300 s on one thread on
-   commit 22f0ce9).
+4. **Lock table timing out of context.** The lock table of release 2.1 reaches
+   106.2 MHz (commit 22366e2, heap placer, seed 1; seeds 1 to 4 of commit
+   7e57018 give 106.2, 101.9, 104.4 and 107.9 MHz) against 125 MHz, from
+   120.2 MHz for the single table of release 2.0. Three changes on the way
+   each cost speed: the set words and the upper links in LUT RAM (110.2 MHz
+   mean over four seeds, from 121.5), and table B with the stash. Moving the
+   older guards and the head choice into stage 2 and preparing the new lock's
+   place in stage 4 for each way that D1 can change brought it back to 105.1
+   MHz mean; moving the D3 to D6 way forwarding into stage 3 gave 100.5 MHz
+   and was not kept. The worst paths end in the stage 4 place preparation.
+   The lock table takes 9,097 LUT4 equivalents, 3,035 flip-flops and 12
+   DP16KD (`make synth`, commit 7e57018), against 3,776 and 10 in release 2.0.
+5. **Block RAM.** The design uses 208 of 208 DP16KD, none spare. Table B's
+   four blocks came from the spare block, the host statistics counters moved
+   to LUT RAM (376 LUT4 equivalents), the lock table's set words moved to
+   LUT RAM (about 1,700) and its links of slots 1,024 to 1,279 moved to LUT
+   RAM (about 1,700), measured with `synth_ecp5 -nowidelut` on each unit
+   alone (commit 24775d3). A slice needs 45 against the 42 of its design,
+   because the threaded free lists need the read cycle of the grant path and
+   the write cycle of the unlink writes (pipeline chapter, Free lists). The
+   egress frame FIFOs stay in 32 entries of LUT RAM.
+6. **Lock table wait lists.** A seal whose flow holds no lock now waits only
+   when its A set, its B set and the 16-entry stash are all full, or when its
+   A set is closed. For flows numbered at random `make lock-room` finds no
+   wait in 10^8 seals at 2,048 active atomic flows and at most 14 stash
+   entries in use (commit 59161fb), and `full_rate_atomic` runs with
+   about 1,900 atomic flows holding locks (see the Met table). Flow sets that
+   fall into one class of a linear hash defeat the tables: the multiples of
+   513 put 1,152 of their first 2,048 flows into A set 0 and wait for 4.3%,
+   32.6% and 53.0% of their seals at 512, 1,024 and 2,048 active flows, and
+   the multiples of 3 wait for 1.7e-4 of their seals at 2,048. Their seals
+   fall back to the A set's wait list, which keeps its release 2.0 rules: a
+   closed A set sends every seal of the set through the list, holders
+   included, at about 3.5 M vectors/s for all closed sets, and a freed B way
+   or stash entry makes no set due, so a waiting head can wait beside a free
+   stash entry until a way of its A set frees. The stash serves the whole
+   table, so 16 long-held locks (up to the watchdog time) fill it for every
+   set. The bound of 8 in `lock_starve` counts only the holders of the A
+   set's table A ways. A release that waits 64 cycles for room holds seals
+   out of the pipeline, bounding its wait at 430 cycles while no hand-over
+   ahead of it is held back by timeouts; `make lock-test` sees releases wait
+   at most 114 cycles, so the four-slice worst case of that bound is derived
+   and not reached. The stash rule's 2.7e-7 bound at 2,048 flows rests on an
+   assumed fall of the stash tail beyond 14 entries, which the Monte Carlo
+   run does not reach (specification, Locks).
 7. **Slice command budget and seal bound.** A slice takes one command per two
    cycles. Against timeouts alone, events now get one slot in two and the
    count-seal bound holds up to a share of 0.45 of the messages, but while
@@ -253,9 +271,10 @@ Each entry gives the figure, its source and what limits it.
    `lock_path_storm` 17 timed-out atomic vectors are reported overtaken and
    9 timeout seals are late, because their lock decisions wait behind
    hand-overs in slice 0.
-9. **Failing scenarios.** At seed 1, 9 of the 63 CI scenarios fail and are
-   listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8).
-   On other seeds more fail, see item 10.
+9. **Failing scenarios.** At seed 1, 9 of the 65 CI scenarios fail and are
+   listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8
+   and 15), and `full_rate_atomic` of the full suite fails (item 28). On other
+   seeds more fail, see item 10.
 10. **Other seeds.** `make test-seeds` has unlisted failures that are misses
     of the design, not of the stimulus: `corner_two_ticks` reaches the
     two-tick case on seeds 2 and 5 and leaves 2.039 and 2.028 µs after the
@@ -267,7 +286,11 @@ Each entry gives the figure, its source and what limits it.
     spacing and whose read-out waited 10 cycles (the spacing and read-out
     cases of the specification, Sealing; about 1.86 µs without them). The
     known-failures list holds the failures of seed 1 only, so these stay
-    unlisted. The scenarios that did not reach their cases on other seeds
+    unlisted. On commit 157b27b the same failures remain, and
+    `word_counter_lag` fails on seeds 5, 6 and 8 because one of its eight
+    counters was never read while it lagged, which the scenario requires, a
+    miss of its stimulus (largest lags 29 to 36 words, within the bound).
+    The scenarios that did not reach their cases on other seeds
     now sweep their send offsets or repeat their rounds until they do
     (`corner_two_ticks`, `corner_count_share`, `chained_timeout_deadline`),
     and `back_to_back_key` keeps at most three keys in one slice.
@@ -321,9 +344,20 @@ Each entry gives the figure, its source and what limits it.
     the lock table's link check has not been seen to fire on a planted fault,
     and the counts of flagged but unused reads in the verification chapter
     are of the two-way lock table.
-15. **Vectors and handles.** 1,024 vectors of 5 members and 3,072 of 9
-    (32,768 handles in 4,096 vectors) need 11,264 rows against the 10,240 of
-    the four slices (specification, Capacity).
+15. **Vectors and handles.** Member storage is allocated in rows of four
+    handles, so not every mix of 4,096 vectors and 32,768 handles fits. The
+    worst mix, 3,072 vectors of 1 member and 1,024 of 29, needs 11,264 rows,
+    2,816 per slice with a standard deviation of 113.4 under the hash,
+    against the 2,560 of a slice; 3,338 rows per slice would give the 4.6
+    standard deviations and 3,860 the 9.2 that the specification gives for
+    vectors of equal size (`scripts/capacity_mix.py`, specification,
+    Capacity). The cheapest remedy, threaded free lists with a pool of 3,584
+    rows, costs 20 more DP16KD, and the device has none left after the lock
+    table took the last. `capacity_mix` (1,024 vectors of 5 and 3,072 of 9)
+    drops 1,024 events as chunk full; `capacity_mix_spread` (4,096 vectors
+    of 1 to 15 members) passes with 34 rows to spare at worst on seeds 1 to
+    8 (commit 2244319). Even 3,640 vectors of 9 members need 10,920 rows,
+    -2.17 standard deviations, so mixes of equal size do not all fit either.
 16. **Small vectors.** Vectors of one member leave at 242.3 ns per vector per
     link against 160 ns of wire time (`single_member_spacing`, commit
     0e89a9f), because a link takes its next vector only after the last beat
@@ -409,11 +443,11 @@ Each entry gives the figure, its source and what limits it.
     472 s on an idle machine; `test` takes about 280 s, `synth` 225 s and
     `mutation-check`, which builds five more faulty copies for the weighted
     rows, about 200 s.
-26. **Host port size.** The host port takes 2,814 logic cells with the page
-    0x03 registers and 126 counters with 8-bit low counts (commit ab34935,
-    `synth_ecp5 -nowidelut -top host_port`), against the requirements'
-    estimate of 2,500 and the specification's 2,570. The counters take 342
-    of the 432 cells added.
+26. **Host port size.** The host port takes 3,201 LUT4 equivalents with its
+    126 counters in LUT RAM (`make synth`, commit 22366e2), against the
+    requirements' estimate of 2,500. The counters' move from their DP16KD
+    to LUT RAM cost 376, and the page 0x03 registers and counters 432 before
+    that.
 27. **Planted slice faults.** The five faults of the stale
     `slice_faults_a`, `_b` and `_c` patches are planted again on the present
     slice, one patch each, and `make slice-faults-test` sees each caught
@@ -424,3 +458,23 @@ Each entry gives the figure, its source and what limits it.
     hold on events and timeouts alone, with lock decisions free, is caught by
     no scenario of the CI suite at seed 1. `tests/mutations/table.csv` has
     no row in the slice, so no slice fault runs in CI.
+28. **Lost atomic vectors.** In `full_rate_atomic` (seed 1, commit 157b27b)
+    2,457 of 113,788 sealed vectors never leave: 90 atomic flows stop after
+    their first or second vector has left and its release matched, between
+    cycles 145,699 and 217,155, and their stuck vectors fill slots, so
+    18,260 events are dropped as slot full. The release 2.0 lock table lost
+    no vector on the same stimulus. The fault lies in the new lock table (a
+    hand-over or a parked list of a lock in table B or the stash is the
+    likely place) and was not found in this session; neither `make
+    lock-test` nor any CI scenario reaches it.
+29. **Lock table checks.** The pipeline model holds at most two sets per
+    table, two ways per set and two stash entries, without the real hashes,
+    and it would also pass guards narrower than the RTL's between D3 and D5,
+    because on its sizes only the D6 guard is needed; `lock_wait_ways` took
+    248 s and `lock_three_hold` 204 s of the 300 s limit. The unit
+    testbench's reference shares its reading of the placement rule with the
+    RTL, it now reads internal signals of the two-table RTL so `+one_table`
+    no longer builds, and `make lock-test` takes about 6.5 minutes for three
+    seeds. The release wait bound of 430 cycles is derived, and the unit
+    testbench sees at most 114. `lock_starve` and `lock_set_eight` need the
+    stash's valid bits as a probe, so they cannot run on the netlist.
