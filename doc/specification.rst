@@ -818,8 +818,8 @@ The device has 208 DP16KD blocks. Synthesis of the whole design with ``make
 synth`` on commit 0d6ef7c gave 207, one spare. Table B needs four more, one
 for each of its ways, and they come from the spare block and from three
 memories that move into LUT RAM. The table gives the count of each unit
-after these changes, 208 of 208. ``make synth`` fails when a resource
-exceeds the device.
+from ``make synth`` on commit 22366e2, 208 of 208. ``make synth`` fails when
+a resource exceeds the device.
 
 ============================== ======= ========== ========
 Unit                           Count   DP16KD     Total
@@ -834,22 +834,29 @@ host port                      1       0          0
 **design**                                        **208 of 208**
 ============================== ======= ========== ========
 
-================================================ ======== ================
-Move                                             DP16KD   Logic cells
-================================================ ======== ================
-host statistics counters (128 words of 32 bits)  1        about 350
-into LUT RAM
-lock table set words (512 words) into LUT RAM,   1        about 1,100
-read in stage 1 from the registered set
-lock table links of slots 1,024 to 1,279         1        about 1,100
-(addresses 4,096 to 5,119) into LUT RAM
-**total**                                        **3**    **about 2,550**
-================================================ ======== ================
+The plan estimated each move at 350 to 1,100 logic cells. Synthesis of each
+unit alone (``synth_ecp5 -nowidelut``, commit 24775d3) measured them, and
+the read multiplexers of the two lock table memories cost more than the
+estimate:
 
-The logic cell figures are estimates. Synthesis of the RTL with table B will
-measure them. The lock table then holds four blocks for table A, four for
-table B and four for the links of slots 0 to 1,023 of every slice. Its stash
-of 16 entries of 46 bits is 736 flip-flops.
+================================================ ======== ====================
+Move                                             DP16KD   LUT4 equivalents
+================================================ ======== ====================
+host statistics counters (128 words of 32 bits)  1        376
+into LUT RAM
+lock table set words (512 words) into LUT RAM,   1        1,705
+read in stage 1 from the registered set
+lock table links of slots 1,024 to 1,279         1        1,736
+(addresses 4,096 to 5,119) into LUT RAM
+**total**                                        **3**    **3,847** (3,471
+                                                          in the lock table
+                                                          with both moves)
+================================================ ======== ====================
+
+The lock table holds four blocks for table A, four for table B and four for
+the links of slots 0 to 1,023 of every slice. With table B and its stash of
+16 entries it takes 9,097 LUT4 equivalents and 3,035 flip-flops (commit
+22366e2), against 3,776 and 1,994 for the single table.
 
 A slice needs 20 blocks for its member pool of 10,240 handles, 6 for the
 lookup, 10 for the slot records with the previous link in the record memory,
