@@ -77,39 +77,41 @@ serial one. No full-size run has been made since this order was given.
 
 ## Status
 
-Release 2.1 is built but not closed. The lock table now has two tables of
-512 sets of four ways with hashes `hA` and `hB` and a stash of 16 entries,
-so a seal whose flow holds no lock waits only when both of its sets and the
-stash are full: `make lock-room` finds no wait in 10^8 seals at 2,048 active
-atomic flows numbered at random, and `full_rate_atomic` holds about 1,885
-atomic flows with locks for 10 ms with no seal in a wait list. Its block RAM
-comes from the spare block and three moves to LUT RAM, so the design uses
+Release 2.1 is built and routed but not closed. The lock table now has two
+tables of 512 sets of four ways with hashes `hA` and `hB` and a stash of 16
+entries, so a seal whose flow holds no lock waits only when both of its sets
+and the stash are full: `make lock-room` finds no wait in 10^8 seals at 2,048
+active atomic flows numbered at random, and `full_rate_atomic` holds about
+1,885 atomic flows with locks for 10 ms with no seal in a wait list. Its block
+RAM comes from the spare block and three moves to LUT RAM, so the design uses
 208 of 208 DP16KD. The lock table chapter, its Murphi model (with the RTL's
 guard windows) and its review (rows L14 to L17 of the design review) came
-before the RTL. Three things keep the release open. `full_rate_atomic`
-loses 2,457 atomic vectors of 90 flows that stop after their first or second
-vector, a fault of the new lock table that is not yet found, so the CI suite
-passes while the full-rate run with thousands of atomic flows does not. The
-full-size run of commit 22366e2 did not route: its lock table takes 9,097
-LUT4 equivalents against 3,776 and reaches 106.2 MHz out of context, the
-design 64,443 (77.0%), and after placement the core clock was estimated at
-81.6 and 85.0 MHz on seeds 3 and 2 while seeds 1 and 4 were still being
-legalised after 35 minutes (`runs/2026-12-23-lock-room`). Member storage for
-every mix of 4,096 vectors and 32,768 handles needs 20 to 36 more DP16KD
-than the device has, so it is a known limit (specification, Capacity).
-
-The full-size figures of release 2.0 (commit 7eea2c5,
-`runs/2026-12-23-second-release`) remain the last closed design: every clock
-and hold met on all four seeds on the pins of release 1.0, the committed
-seed 2 at 93.97 MHz. They no longer describe the RTL of this commit, and the
-rows below say which commit each figure comes from. The pin and I/O lines of
-the constraints are unchanged since release 1.0 (`git diff ef0a0be 22366e2 --
-constraints/` is empty).
+before the RTL. The full-size run of commit 22366e2
+(`runs/2026-12-23-lock-room`) meets every clock, hold too, on the committed
+seed 2 (core 96.66 MHz) and on seed 3 (98.52 MHz), on the pins of release
+1.0, and the bitstream, crossings and budgets pass; seeds 1 and 4 were
+stopped in the placer's legaliser after 72 minutes. What keeps the release
+open: `full_rate_atomic` loses 2,457 atomic vectors of 90 flows that stop
+after their first or second vector, a fault of the new lock table that is
+not yet found, so the CI suite passes while the full-rate run with thousands
+of atomic flows does not; the lock table reaches 106.2 MHz out of context
+against 125; and member storage for every mix of 4,096 vectors and 32,768
+handles needs 20 to 36 more DP16KD than the device has, a known limit
+(specification, Capacity). The RTL figures come from the steps of `make
+full` run on a clean clone of commit 22366e2, the testbench figures from
+commit 157b27b, which adds only testbench files and documents, unless a row
+names another commit.
 
 **Met**
 
 | Item | Result | Source |
 |---|---|---|
+| Full-size timing | committed seed 2: core 96.66 MHz, `sram_clk` 204.29, slowest rx clock 423.55, slower tx side 175.69 MHz; seed 3 meets every clock too (core 98.52 MHz); no hold violation; seeds 1 and 4 stopped in the strict legaliser after 72 minutes, no result; static placer and router1 | `make pnr-seeds`, commit 22366e2 |
+| Seal-and-dispatch loop | worst routed slack on seed 2: slot read-modify-write 1.328 ns, lock checks 0.321 ns, credit arbiter 2.923 ns | `loop_paths.txt`, commit 22366e2 |
+| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,901,817 bytes) | `make pnr-seeds`, commit 22366e2 |
+| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs) | `make crossings`, commit 22366e2 |
+| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 8.55 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit 22366e2 |
+| Pins of release 1.0 | `git diff ef0a0be 22366e2 -- constraints/` is empty | run record |
 | Lock table room | two tables of 512 x 4 ways and a stash of 16: no wait in 10^8 seals at 2,048 active atomic flows numbered at random (at most 14 stash entries used) and none at 512 and 1,024; flows numbered in sequence or by strides 4 to 64 and 512 wait for none either; `full_rate_atomic` holds 1,885.0 atomic flows with locks on average (1,800 or more for 84.4% of the window) and no seal joins a wait list in 99,620; `corner_lock_set` holds all eight flows of one A set at once | `make lock-room`, commit 59161fb; `make test-full`, seed 1, commit 157b27b |
 | Lock table unit testbench | seeds 1 to 3 pass with both tables full for one flow, the stash full, the fallback wait list, a release in each place with and without parked vectors, a core reset with locks in every place, the forwarding of B free ways and stash entries, the table guard, the placement order, and a wake request entering while other slices' done queues are full (releases wait at most 114 cycles); each new case fails once on its planted fault; the closed-park rule is caught (`lock-starve-planted`) | `make lock-test`, commit d0b7036 |
 | Block RAM | 208 of 208 DP16KD: table B's four blocks come from the spare block and from the host statistics counters, the lock table's set words and its upper links moved to LUT RAM (376, about 1,700 and about 1,700 LUT4 equivalents) | `make synth`, commit 22366e2 |
@@ -119,7 +121,7 @@ constraints/` is empty).
 | Testbench, CI suite | 56 of 65 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit 6996164 |
 | Line coverage | 98.7% of RTL lines (4,591 of 4,650) | `make coverage`, seed 1, commit 157b27b |
 | Make full order | every step of `make full` waits for the steps whose files it reads, checked from `make -p -n full`; the check fails on the Makefile before the change (11 failures) | `make flow-test`, commit 6b9650b |
-| Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; every other model as in release 2.0 | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commit 22366e2 |
+| Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; `make model` gave 58 of 60 runs as expected beside the place and route jobs, `lock_wait_ways` and `lock_three_hold` ran past 300 s and were cut down | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commit 22366e2 |
 | Reference model | 73 unit tests pass; an atomic vector is held to 2 µs unless its seal got a retry from a wait list, and an undecided grant fails its run unless the scenario expects it | `make refmodel-test`, commit 6996164 |
 | Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed; the pin and I/O lines of the constraints are unchanged since release 1.0 | `make pinout` |
 | Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit 7eea2c5 |
@@ -142,8 +144,6 @@ constraints/` is empty).
 | Item | Best figure | Target |
 |---|---|---|
 | Atomic vectors under thousands of locks | `full_rate_atomic`: 2,457 of 113,788 vectors of 90 atomic flows never leave, each flow stopping after its first or second vector, with 18,260 events dropped as slot full | every vector delivered |
-| Full-size timing | not routed on commit 22366e2: core estimated at 81.6 and 85.0 MHz after placement on seeds 3 and 2, router1 above 60,000 overused arcs after 30 minutes, seeds 1 and 4 not legalised after 35 minutes; release 2.0 met every clock (commit 7eea2c5) | every clock, hold too, on seed 2 and one other |
-| Bitstream, crossings, budgets, seal-and-dispatch loop | not produced for commit 22366e2, because no seed routed; release 2.0 passed each (commit 7eea2c5) | pass |
 | Lock table out of context | 106.2 MHz on commit 22366e2 (seed 1), 101.9 to 107.9 MHz on seeds 1 to 4 of commit 7e57018 | 125 MHz |
 | Member storage for every mix | the worst mix, 3,072 vectors of 1 member and 1,024 of 29, needs 11,264 rows, 2,816 per slice with a standard deviation of 113.4, against 2,560; 3,338 rows per slice for 4.6 standard deviations and 3,860 for 9.2 need 20 to 36 more DP16KD; `capacity_mix` drops 1,024 events as chunk full, `capacity_mix_spread` passes | 4,096 vectors of 1 to 32 members with 32,768 handles |
 | Flow sets that defeat the hashes | multiples of 513 wait for 4.3%, 32.6% and 53.0% of their seals at 512, 1,024 and 2,048 active flows, multiples of 3 for 1.7e-4 at 2,048 | fewer than 1 in 10^6 |
@@ -164,18 +164,18 @@ constraints/` is empty).
 
 Each entry gives the figure, its source and what limits it.
 
-1. **Core clock.** The RTL of this commit has not been routed. The
-   full-size run of commit 22366e2 (`runs/2026-12-23-lock-room`) estimated
-   the core clock at 81.6 and 85.0 MHz after placement on seeds 3 and 2,
-   router1 stayed above 56,000 overused arcs after 2,050 s, and seeds 1 and
-   4 did not leave the placer's strict legaliser within 35 minutes. The lock
-   table grew from 3,776 to 9,097 LUT4 equivalents inside a floorplan region
-   sized for the single table, and its stage 4 place preparation is its
-   slowest logic (item 4). Release 2.0 met 93.75 MHz on all four seeds, the
-   committed seed 2 with only 0.025 ns of slack (commit 7eea2c5). Placement
-   estimates (`scripts/placement_paths.py`) lie 15 to 20 MHz below the
-   routed figures. router2 never converged on the full design, so every run
-   uses router1.
+1. **Core clock.** The committed seed 2 meets 93.75 MHz with 0.321 ns of
+   slack in the lock checks (96.66 MHz, commit 22366e2,
+   `runs/2026-12-23-lock-room`), from the lock table's history write enable
+   into a done queue count, and seed 3 gives 98.52 MHz. Seeds 1 and 4 did not
+   leave the placer's strict legaliser within 72 minutes and have no result,
+   where every seed of release 2.0 was placed in 10 to 15 minutes; routing
+   took about 50 minutes against 20. The lock table grew from 3,776 to 9,097
+   LUT4 equivalents inside a floorplan region sized for the single table,
+   and the design from 70.2% to 77.0% of the LUTs. Placement estimates
+   (`scripts/placement_paths.py`, and nextpnr's own after placement: 85.03
+   and 81.59 MHz) lie 12 to 17 MHz below the routed figures. router2 never
+   converged on the full design, so every run uses router1.
 2. **Transmit edge clock.** The 250 MHz edge clocks drive only the ODDRX2F
    cells of the egress links, which nextpnr does not time. Their timing rests
    on the I/O cell's own specification, not on a report.
