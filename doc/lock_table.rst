@@ -1364,9 +1364,9 @@ lock_seven_stage_long   A 1, B 1, S 1, 1 flow of 4, liveness             pass   
 lock_seven_stage_ways   A 2, B 2, S 1, 3 flows of 1, liveness            pass     106,291    9 s   pass
 lock_stash_two          A 1, S 2, 3 flows of 1, liveness                 pass     92,566     6 s   pass
 lock_wait_parked        A 1, B 1, 3 flows of 2, 1 and 1                  pass     3,011,773  54 s  pass
-lock_wait_ways          A 2, B 1, 4 flows of 1                           pass     12,614,603 248 s pass
+lock_wait_ways          A 2, B 1, 4 flows of 1, 30 cycles                pass     5,583,380  95 s  pass
 lock_wait_two_sets      2 A sets of 1 way sharing B 1, 4 flows of 1      pass     5,097,255  96 s  pass
-lock_three_hold         A 1, B 1, S 1, 4 flows of 1                      pass     10,851,251 204 s pass
+lock_three_hold         A 1, B 1, S 1, 4 flows of 1, 30 cycles           pass     4,580,842  76 s  pass
 lock_former_guards      as lock_seven_stage, former guard windows        pass     295,806    25 s  pass
 lock_bad_forward        forwarding off                                   fail     271        0 s   new lock placed against the placement rule
 lock_bad_history        history of 5                                     fail     283        0 s   undefined way or stash entry read used
@@ -1403,7 +1403,9 @@ lock_bad_link_guard     2 flows of 3 and 1, head read for the link       fail   
 
 The figures come from ``make build/model/<name>.ok MODEL_THREADS=3`` on commit bbf75b9,
 whose model uses the read guards of the RTL, each configuration on three
-threads and three configurations at a time. With three threads the state count
+threads and three configurations at a time. The rows of ``lock_wait_ways``
+and ``lock_three_hold`` come from the same command on commit f9f61b2, which
+bounds their search. With three threads the state count
 and the first error of a failing configuration can change from run to run,
 because the threads reach an error in a different order. Every ``lock_*``
 configuration was run, the others of ``make model`` were not. The times
@@ -1415,9 +1417,7 @@ Every configuration gives the result that it gave with the former windows
 ``lock_wait_stash``, ``lock_stash_two`` and ``lock_three_hold``, which have 5 %
 to 9 % fewer states because their free stash entries are now read in stage 4
 (``lock_stash_two`` with ``STASH_FREE_READ`` 1 has the former 101,110 states
-again). The
-longest run, ``lock_wait_ways``, took 248 s of its 300 s, on a machine that
-other jobs shared.
+again).
 
 The guards were also narrowed beyond the RTL's on the settings of
 ``lock_seven_stage``, with ``scripts/run_model.sh`` on commit bbf75b9 and three
@@ -1432,9 +1432,33 @@ D3 to D5 would pass them, and only the loss of the D6 guard is caught
 (``lock_bad_state_guard``, ``lock_bad_link_guard``).
 
 Four flows of one vector are the smallest case in which table A, table B and
-the stash are all taken and a fourth seal waits (``lock_three_hold``). With
-10.9 million states it takes three to four minutes, so it checks no liveness
-and no flow with a second vector. The liveness pass of Rumur is far slower
+the stash are all taken and a fourth seal waits (``lock_three_hold``). Its
+full search has 10.9 million states and took 204 s on commit bbf75b9, and
+that of ``lock_wait_ways`` has 12.6 million states and took 248 s. On a more
+heavily loaded machine both ran past the 300 s limit of ``make model``
+(commit 22366e2), so each is now bounded to 30 cycles from reset with the
+``--bound`` option of Rumur. Every rule of the model is one cycle at stage 0,
+so the bound leaves out every state that is reached only after more than 30
+cycles. The bounded runs have 44 % and 42 % of the states. With three threads
+the search is not strictly by depth, so a state can be recorded on a longer
+path than its shortest one, and the states within the bound and their count
+change from run to run (6,151,335 for ``lock_wait_ways`` in a run by hand on
+the same settings). Neither configuration checks liveness or a flow with a
+second vector.
+
+Both cases lie inside the bound. Copies of the model with an invariant that
+is false in the case were run by hand on commit f9f61b2, with the bound and
+three threads. For ``lock_three_hold`` the invariant fails when every place
+is taken while a seal waits, which it did after a trace of 12 cycles. For
+``lock_wait_ways`` it also needs a flow that holds an A way taken with a
+retry, and it failed after 27 cycles: four seals, a release, the wake, the
+retry of the waiting vector and a new seal of the released flow, which then
+waits in the closed set. What follows these cases is checked only up to the
+30th cycle, so the later wake and retry of that waiting seal, and every
+longer sequence of releases and seals after it, are left out. The bound was
+tried on these two configurations only.
+
+The liveness pass of Rumur is far slower
 than its search: ``lock_wait_parked`` with the liveness properties still had
 6.0 million of its 7.3 million liveness constraints open after about 200 s and
 was stopped. The configurations with liveness therefore stay below about
