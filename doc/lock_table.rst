@@ -1453,7 +1453,8 @@ is taken while a seal waits, which it did after a trace of 12 cycles. For
 ``lock_wait_ways`` it also needs a flow that holds an A way taken with a
 retry, and it failed after 27 cycles: four seals, a release, the wake, the
 retry of the waiting vector and a new seal of the released flow, which then
-waits in the closed set. What follows these cases is checked only up to the
+waits in the closed set. The same copy without the bound, searched strictly
+by depth on one thread, gives 26 cycles as the shortest such trace. What follows these cases is checked only up to the
 30th cycle, so the later wake and retry of that waiting seal, and every
 longer sequence of releases and seals after it, are left out. The bound was
 tried on these two configurations only.
