@@ -470,8 +470,11 @@ Each entry gives the figure, its source and what limits it.
 29. **Lock table checks.** The pipeline model holds at most two sets per
     table, two ways per set and two stash entries, without the real hashes,
     and it would also pass guards narrower than the RTL's between D3 and D5,
-    because on its sizes only the D6 guard is needed; `lock_wait_ways` took
-    248 s and `lock_three_hold` 204 s of the 300 s limit. The unit
+    because on its sizes only the D6 guard is needed. `lock_wait_ways` and
+    `lock_three_hold` ran past the 300 s limit in `make model` beside the
+    place and route jobs, so their search is now bounded to 30 cycles after
+    reset (95 and 76 s, commit f9f61b2): each still reaches its case, in 26
+    and 12 cycles, but longer sequences after it are not checked. The unit
     testbench's reference shares its reading of the placement rule with the
     RTL, it now reads internal signals of the two-table RTL so `+one_table`
     no longer builds, and `make lock-test` takes about 6.5 minutes for three
