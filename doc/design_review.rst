@@ -663,9 +663,10 @@ in the README.
      - The model holds tables A and B and the stash, with an A set and a B
        set for each flow, and checks one place per holding flow and the
        placement rule.
-     - ``make model``: ``lock_three_hold``, ``lock_wait_ways``,
-       ``lock_wait_two_sets``, ``lock_wait_parked``, ``lock_wait_stash`` and
-       ``lock_stash_two`` pass, and ``lock_bad_b_forward``,
+     - ``make model``: ``lock_three_hold`` and ``lock_wait_ways`` (both
+       bounded to 30 cycles after reset), ``lock_wait_two_sets``,
+       ``lock_wait_parked``, ``lock_wait_stash`` and ``lock_stash_two``
+       pass, and ``lock_bad_b_forward``,
        ``lock_bad_stash_forward``, ``lock_bad_table_guard`` and
        ``lock_bad_fuller_set`` fail as expected; ``make lock-test`` case with
        the same set number in both tables.
