@@ -349,7 +349,9 @@ module dispatch_records (
       issue_kind       = KIND_FETCH;
       issue_from_fresh = !fresh_count[11];
       issue_record     = fetch_record;
-      issue_more       = list_many;
+      // Only a list fetch reads a link. A fresh record holds no link, and
+      // taking its word as one would move the list head off the list.
+      issue_more       = fresh_count[11] && list_many;
     end else if (choose_sweep) begin
       issue_kind = KIND_SWEEP;
     end
