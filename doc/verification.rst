@@ -1447,7 +1447,7 @@ release_storm_atomic     passes on commit 45d38b7 with tables A and B and the st
 capacity                 passes. All 4,096 timeout seals are within the bound
 capacity_mix             fails (known) on commit 2244319 (``make test``, seed 1). The fill asks each slice for 2,816 rows against its 2,560, and 1,024 events, the ninth member of 1,024 vectors, are dropped as chunk full. All 4,096 vectors are sealed by timeout within the bound (30 cycles at worst) and leave with their other members, and the reference model passes
 capacity_mix_spread      passes on commit 2244319 (``make test``, seed 1). The slices are asked 2,433 to 2,519 rows, 9,830 in all, with no drop, and the 4,096 timeout seals are within the bound. Seeds 2 to 8 pass too, with at most 2,526 rows in one slice
-full_rate_atomic         fails (known) on commit 6996164 (the scenario alone, seed 1, 188 s in the scenario). 62.503 M messages/s accepted (52.529 M events/s and 9.975 M releases/s) with no FIFO drop. Atomic flows holding or waiting for a lock average 1,885.7 over the window (at least 1,633, 1,800 or more for 84.5% of it), and at most 2,031 of the 2,048 records are outstanding. Of 99,620 seals at the lock table 15,458 found their flow's lock held or awaited and 84,162 found it free, and none joined a wait list (counter 102 at 0). 90 atomic flows stop between cycles 145,699 and 217,155, each after its first vector (84 flows) or its second (6) left and its release matched, so 2,457 of the 113,788 sealed vectors never leave (all 2,457 listed in a run with the model's error list raised to 5,000). Their slots fill, so 18,260 events are dropped as slot full and 30,413 events are not delivered. The 15,373 vectors held to 2 µs leave within 1.529 µs (9,976 under the rule of four busy flows per set, same run), 87 are lock waits, none for its wait list alone, and no vector is overtaken. 92,087 of the 98,118 count-sealed and timed-out vectors with credit and no lock (93.85%) leave within 2 µs, the worst at 5.555 µs. On commit a306320 with the single table, 37,201 of 72,071 seals joined a wait list
+full_rate_atomic         passes on commit c84e02f (the scenario alone, seeds 1 and 2, 187 and 170 s). No seal of 102,322 joined a wait list at seed 1 and no event was dropped. On commit 6996164, before the free list fix of the dispatch records, it failed: 62.503 M messages/s accepted with no FIFO drop, atomic flows holding a lock averaged 1,885.0 over the window (1,800 or more for 84.4% of it), at most 2,031 of the 2,048 records were outstanding, none of 99,620 seals joined a wait list, but 90 atomic flows stopped after their first or second vector because the free list handed out live records, so their releases matched no record, 2,457 vectors never left and 18,260 events were dropped as slot full.
 crc                      passes. Releases are reported to the model when their link takes them
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
 ======================== ============================================================================================

@@ -47,8 +47,12 @@ same stimulus the release 2.0 design sent 37,201 of 72,071 seals through
 wait lists (commit a306320). The run still fails, because 2,457 of 113,788
 sealed vectors never leave: 90 atomic flows stop after their first or second
 vector, and their stuck vectors fill slots, so 18,260 events are dropped as
-slot full. The cause is a fault of the new lock table that the CI suite and
-``make lock-test`` do not reach.
+slot full. The cause, found after the run, is not in the lock table: the
+dispatch records' free list took a fresh record's word as a list link, so
+once the fresh records ran out it handed out live records, and the releases
+of their atomic vectors matched no record. Commit c84e02f fixes that line,
+and ``full_rate_atomic`` then passes on seeds 1 and 2 with no wait-list join
+and no drop. The routed design of this run does not contain the fix.
 
 ================= ======================================================= ==========
 Step              Result                                                  Commit
@@ -218,4 +222,4 @@ Failed or unchecked
 - ooc_summary.txt: FAIL: clock clk reaches 106.21 MHz against 125.00 MHz
 - make test-seeds ran in another clone (above).
 - seeds 1 and 4 were stopped by hand in the placer's strict legaliser after 72 minutes.
-- ``full_rate_atomic`` fails: 2,457 vectors never leave (above).
+- ``full_rate_atomic`` failed on commit 157b27b (above); the fix of commit c84e02f is not in this run's routed design.

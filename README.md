@@ -90,17 +90,22 @@ before the RTL. The full-size run of commit 22366e2
 (`runs/2026-12-23-lock-room`) meets every clock, hold too, on the committed
 seed 2 (core 96.66 MHz) and on seed 3 (98.52 MHz), on the pins of release
 1.0, and the bitstream, crossings and budgets pass; seeds 1 and 4 were
-stopped in the placer's legaliser after 72 minutes. What keeps the release
-open: `full_rate_atomic` loses 2,457 atomic vectors of 90 flows that stop
-after their first or second vector, a fault of the new lock table that is
-not yet found, so the CI suite passes while the full-rate run with thousands
-of atomic flows does not; the lock table reaches 106.2 MHz out of context
-against 125; and member storage for every mix of 4,096 vectors and 32,768
+stopped in the placer's legaliser after 72 minutes. `full_rate_atomic` found
+a fault of the dispatch records' free list, present since release 1.0, which
+handed out live records once the fresh ones ran out, so releases of atomic
+vectors matched no record and their flows stopped; the one-line fix of commit
+c84e02f lets the scenario pass on seeds 1 and 2. What keeps the release open:
+that fix is not in the routed design of commit 22366e2, so the release commit
+has no full-size run of its own; the lock table reaches 106.2 MHz out of
+context against 125; seeds 1 and 4 no longer place in the time that release
+2.0 took; and member storage for every mix of 4,096 vectors and 32,768
 handles needs 20 to 36 more DP16KD than the device has, a known limit
 (specification, Capacity). The RTL figures come from the steps of `make
 full` run on a clean clone of commit 22366e2, the testbench figures from
 commit 157b27b, which adds only testbench files and documents, unless a row
-names another commit.
+names another commit. Commit c84e02f changes one line of the RTL
+(`rtl/dispatch_records.v`), and only `make test`, `make lock-test`, `make
+records-test` and `full_rate_atomic` have been run on it.
 
 **Met**
 
@@ -113,6 +118,7 @@ names another commit.
 | LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 8.55 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit 22366e2 |
 | Pins of release 1.0 | `git diff ef0a0be 22366e2 -- constraints/` is empty | run record |
 | Lock table room | two tables of 512 x 4 ways and a stash of 16: no wait in 10^8 seals at 2,048 active atomic flows numbered at random (at most 14 stash entries used) and none at 512 and 1,024; flows numbered in sequence or by strides 4 to 64 and 512 wait for none either; `full_rate_atomic` holds 1,885.0 atomic flows with locks on average (1,800 or more for 84.4% of the window) and no seal joins a wait list in 99,620; `corner_lock_set` holds all eight flows of one A set at once | `make lock-room`, commit 59161fb; `make test-full`, seed 1, commit 157b27b |
+| Thousands of atomic flows | `full_rate_atomic` passes: 62.5 M messages/s for 10 ms with about 1,885 atomic flows holding locks, no seal of 102,322 in a wait list and no event dropped; a planted free list fault fails `make records-test` | `make test-full` scenario alone, seeds 1 and 2, commit c84e02f |
 | Lock table unit testbench | seeds 1 to 3 pass with both tables full for one flow, the stash full, the fallback wait list, a release in each place with and without parked vectors, a core reset with locks in every place, the forwarding of B free ways and stash entries, the table guard, the placement order, and a wake request entering while other slices' done queues are full (releases wait at most 114 cycles); each new case fails once on its planted fault; the closed-park rule is caught (`lock-starve-planted`) | `make lock-test`, commit d0b7036 |
 | Block RAM | 208 of 208 DP16KD: table B's four blocks come from the spare block and from the host statistics counters, the lock table's set words and its upper links moved to LUT RAM (376, about 1,700 and about 1,700 LUT4 equivalents) | `make synth`, commit 22366e2 |
 | Registered interfaces and four-state check | every path between core units registered at both ends (0 exceptions); no unknown control output after reset | `make interfaces`, `make xcheck`, commit 22366e2 |
@@ -143,13 +149,12 @@ names another commit.
 
 | Item | Best figure | Target |
 |---|---|---|
-| Atomic vectors under thousands of locks | `full_rate_atomic`: 2,457 of 113,788 vectors of 90 atomic flows never leave, each flow stopping after its first or second vector, with 18,260 events dropped as slot full | every vector delivered |
 | Lock table out of context | 106.2 MHz on commit 22366e2 (seed 1), 101.9 to 107.9 MHz on seeds 1 to 4 of commit 7e57018 | 125 MHz |
 | Member storage for every mix | the worst mix, 3,072 vectors of 1 member and 1,024 of 29, needs 11,264 rows, 2,816 per slice with a standard deviation of 113.4, against 2,560; 3,338 rows per slice for 4.6 standard deviations and 3,860 for 9.2 need 20 to 36 more DP16KD; `capacity_mix` drops 1,024 events as chunk full, `capacity_mix_spread` passes | 4,096 vectors of 1 to 32 members with 32,768 handles |
 | Flow sets that defeat the hashes | multiples of 513 wait for 4.3%, 32.6% and 53.0% of their seals at 512, 1,024 and 2,048 active flows, multiples of 3 for 1.7e-4 at 2,048 | fewer than 1 in 10^6 |
 | 2 µs, atomic vector whose seal joins a wait list | within `(4 + p + k) H + 2 (k + 1) x 513 (R + 1)` (lock table chapter, Wait bound); 9.016 µs in `lock_starve`, commit 45d38b7 | 2 µs |
 | CI suite on seeds 2 to 8 | seeds 3 and 4 clean; `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `weighted_short_frames` on 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant), `word_counter_lag` on 5, 6 and 8 (one counter never read while it lagged, a stimulus miss); `make test-seeds`, commit 157b27b | no unlisted failure |
-| Failing scenarios | 9 of 65 in the CI suite, listed with their causes in `tests/cases/known_failures.txt`; `full_rate_atomic` and `capacity_mix` among those listed for the full and CI suites | all pass |
+| Failing scenarios | 9 of 65 in the CI suite, listed with their causes in `tests/cases/known_failures.txt`; `capacity_mix` among them | all pass |
 | Slice out of context | 109.3 MHz on commit 7eea2c5, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
 | 2 µs, count seals while a slice takes more than 0.225 of the messages at the worst mix | 2.026 to 2.172 µs (`slice_stall_events`), 2.10 to 2.34 µs (`lock_path_storm`) | 2 µs |
@@ -273,8 +278,7 @@ Each entry gives the figure, its source and what limits it.
    hand-overs in slice 0.
 9. **Failing scenarios.** At seed 1, 9 of the 65 CI scenarios fail and are
    listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8
-   and 15), and `full_rate_atomic` of the full suite fails (item 28). On other
-   seeds more fail, see item 10.
+   and 15). On other seeds more fail, see item 10.
 10. **Other seeds.** `make test-seeds` has unlisted failures that are misses
     of the design, not of the stimulus: `corner_two_ticks` reaches the
     two-tick case on seeds 2 and 5 and leaves 2.039 and 2.028 µs after the
@@ -458,15 +462,20 @@ Each entry gives the figure, its source and what limits it.
     hold on events and timeouts alone, with lock decisions free, is caught by
     no scenario of the CI suite at seed 1. `tests/mutations/table.csv` has
     no row in the slice, so no slice fault runs in CI.
-28. **Lost atomic vectors.** In `full_rate_atomic` (seed 1, commit 157b27b)
-    2,457 of 113,788 sealed vectors never leave: 90 atomic flows stop after
-    their first or second vector has left and its release matched, between
-    cycles 145,699 and 217,155, and their stuck vectors fill slots, so
-    18,260 events are dropped as slot full. The release 2.0 lock table lost
-    no vector on the same stimulus. The fault lies in the new lock table (a
-    hand-over or a parked list of a lock in table B or the stash is the
-    likely place) and was not found in this session; neither `make
-    lock-test` nor any CI scenario reaches it.
+28. **Dispatch records free list.** Since release 1.0 a fetch of a fresh
+    record took the fresh record's word as a list link whenever two or more
+    retired records were on the free list, which moved the list head off the
+    list once the fresh records ran out; later fetches then handed out live
+    records, whose releases matched no record, so their atomic flows kept
+    their locks and stopped. `full_rate_atomic` lost 2,457 vectors of 90
+    flows this way on commit 157b27b. Commit c84e02f fixes it (one line), and
+    `make records-test` has a case that fails without the fix. Release 2.0's
+    figures were made with the fault, which needed more than 2,048 grants and
+    a release order that left the head on a live record; no scenario of
+    release 2.0 reported a lost release, but its results were not rerun with
+    the fix beyond `make test` and `full_rate_atomic`. The records checker
+    sees only a read and a write of one record in one cycle, not a wrong
+    list head.
 29. **Lock table checks.** The pipeline model holds at most two sets per
     table, two ways per set and two stash entries, without the real hashes,
     and it would also pass guards narrower than the RTL's between D3 and D5,
