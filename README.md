@@ -443,10 +443,9 @@ Each entry gives the figure, its source and what limits it.
     checked in simulation only. The arbiter's margin to the limit is 147
     logic cells, and ABC moves the total by about 40 cells from one change
     to another.
-25. **CI time.** A clean `.ci/run` of commit 6f6a22d passed its 17 steps in
-    472 s on an idle machine; `test` takes about 280 s, `synth` 225 s and
-    `mutation-check`, which builds five more faulty copies for the weighted
-    rows, about 200 s.
+25. **CI time.** A clean `.ci/run` of commit 4d4d7a4 passed its 17 steps in
+    620 s on a machine running other jobs; `test` takes about 320 s, `lock-test`
+    about 420 s beside it, `synth` 270 s and `mutation-check` about 190 s.
 26. **Host port size.** The host port takes 3,201 LUT4 equivalents with its
     126 counters in LUT RAM (`make synth`, commit 22366e2), against the
     requirements' estimate of 2,500. The counters' move from their DP16KD
