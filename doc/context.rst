@@ -233,12 +233,19 @@ fill. The PHY then writes addresses ``0x00000`` to ``0x7FFFE`` at one word per
 ``sram_clk`` cycle (3.50 ms). From acceptance until ``host_done``,
 ``bank_ready`` is low and the accept register takes no event and no host
 access, so no request can meet the fill. Events already sent by steering wait in
-the input receiver. The controller never initializes on its own. After power-up the SRAM
-holds arbitrary data, and events fail the check and are dropped and counted
-until you initialize the bank or write their contexts. ``make
-context-init-test`` runs a whole initialization of both banks through the
-host port and checks every word (verification chapter, Context
+the input receiver. The controller never initializes on its own. After
+power-up the SRAM holds arbitrary data, of which about one word in 16 passes
+the check, so initialize the banks or write the contexts before traffic
+starts. ``make context-init-test`` runs a whole initialization of both banks
+through the host port and checks every word (verification chapter, Context
 initialization).
+
+A PHY reset restarts its bank's fill at address 0 once the bank has
+calibrated, because the fill is a write not yet confirmed and is replayed. The
+other bank's fill goes on, and the command ends when both banks are done. A
+core reset ends an initialization where it is. Words not yet written keep
+their contents, no done interrupt follows, and you must write the command
+again.
 
 Responses and confirmation
 --------------------------
@@ -310,7 +317,7 @@ c+4          write: ``dq`` released, the write is confirmed. Read: ``oe_n`` high
 ============ ========================================================================
 
 ``dq`` is driven only in write data cycles, and ``oe_n`` is low only in read
-data cycles. Reads and writes follow each other with no idle cycle.
+data cycles. A change between reads and writes takes one idle cycle.
 
 Read capture and calibration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,8 +393,9 @@ calibration and replays.
 Reset        Effect
 ============ =======================================================================
 ``rst``      Clears the slot table and resets the PHY's command side through the
-             handshake. Calibration is kept. Writes not yet confirmed are lost, and a
-             write on the bus at that moment may leave a corrupt word.
+             handshake. A core reset request also resets the PHY, which calibrates
+             again. Writes not yet confirmed are lost, and a write on the bus at that
+             moment may leave a corrupt word.
 ``rst_sram`` Resets the PHY and its calibration, deselects the SRAM and loses the
              commands in flight. The core keeps its slots and replays them.
              A request in the update stage stays there.

@@ -250,8 +250,8 @@ Bits            ``status``
 =============== =========================================================
 Bit             ``stat_increment``
 =============== =========================================================
-0               event received while enabled, FIFO drops included
-1               release received while enabled, FIFO drops included
+0               event accepted into the FIFO, FIFO drops excluded
+1               release accepted into the FIFO, FIFO drops excluded
 2               CRC error
 3               format error
 4               FIFO drop

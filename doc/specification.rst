@@ -142,9 +142,10 @@ A flow lives in bank ``^flow`` (the XOR of its 20 bits) at word address
 Word ``0x7FFFF`` of each bank is the calibration word of the SRAM PHY, so
 flows ``0xFFFFE`` and ``0xFFFFF`` are reserved. An event of a reserved flow, of
 a flow whose check bits fail, or of a disabled flow is dropped and counted, and
-its context is not written. Odd parity makes an all-zero or all-one word fail,
-so an SRAM that has never been initialized drops every event until the host
-writes or initializes the contexts.
+its context is not written. Odd parity makes an all-zero word fail, and an
+all-one word reads as a disabled flow. An arbitrary word passes the check with
+a chance of 1 in 16, so initialize the banks or write the contexts before
+traffic starts.
 
 Sealing
 -------
@@ -381,7 +382,7 @@ Domain reset        Effect
 one ``rx_clk``      that ingress link goes down, its counted losses are the frames it misses, and it retrains alone once the reset ends
 one transmit side   its two egress links go down as above, and come up again through training
 one SRAM PHY        the bank stops accepting events (those arriving are dropped at the ingress FIFO heads and counted), events already accepted keep their context, and their writes are replayed after calibration
-core                every unit in the core domain restarts, except the record generations, the SRAM contents and the link partners' state
+core                every domain restarts, as after a board reset, except the record generations, the SRAM contents and the link partners' state, so every link retrains and both PHYs calibrate again
 board reset         every domain, as at power-up
 =================== ====================================================================================
 
