@@ -247,6 +247,10 @@ Bits            ``status``
 ``[3:0]``       bad frames in the current 64-frame window
 =============== =========================================================
 
+Bit 7 falls once 64 core cycles pass without a change of the clock toggle and
+rises at the next change, whatever the state. The toggle stops while the
+receive side is in reset, so a link whose clock has gone reads 0 in state 1.
+
 =============== =========================================================
 Bit             ``stat_increment``
 =============== =========================================================
@@ -326,10 +330,13 @@ Flush at link down
 A frame is either sent or flushed, and it is counted once as one or the other.
 Let E0 be the ``tx_clk`` edge that loads the last byte of a frame's CRC word
 into the lane registers, and E1 the next ``tx_clk`` edge, at which the
-``ODDRX2F`` outputs take that byte. A frame is sent when the link is up at E0
-and E1 occurs. Every other frame is flushed, including a frame that was partly
-on the wire when the link went down, and the frames whose beats arrive while
-the link is down. For each flushed frame the core reports its tag (header bits
+``ODDRX2F`` outputs take that byte. A frame is sent when E1 occurs. The
+serializer changes words only at a word boundary, so once the CRC word is in
+its shift register the word leaves whole even if the link goes down meanwhile,
+and the frame is reported sent. Every other frame is flushed: a frame whose CRC
+word had not started when the link went down, which is cut at the next word
+boundary and followed by training words, a frame cut by a transmit reset before
+E1, and the frames whose beats arrive while the link is down. For each flushed frame the core reports its tag (header bits
 ``H[35:4]``) once on ``flush_valid`` and ``flush_tag``, and the arbiter retires
 its record at once. The tags are not always reported in grant order.
 

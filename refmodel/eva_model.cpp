@@ -848,11 +848,11 @@ struct Model::State {
   // end of run checks
 
   // End of a dispatched vector's record, as late as it can have been
-  // A link drop within the margin of the frame retires the record only if the frame had not left, and a
-  // released vector was received whole, so its record lived until the release.
+  // A link drop within the margin of the frame retires the record only if the frame was cut, and a released
+  // vector was received whole, so its record lived until the release.
   uint64_t cleared_ps(const VectorRecord& vector) const {
     uint64_t cleared = vector.release_ps;
-    if (vector.release_ps == kNever &&
+    if (vector.release_ps == kNever && vector.truncated &&
         link_down_between(vector.dest, vector.header_ps, frame_end_ps(vector.header_ps, vector.handles.size())))
       cleared = std::min(cleared, frame_end_ps(vector.header_ps, vector.handles.size()));
     cleared = std::min(cleared, watchdog_retire_ps(vector.header_ps));
@@ -887,8 +887,8 @@ struct Model::State {
           if (holder.release_ps < vector.header_ps || reset_between(holder.header_ps, vector.header_ps))
             continue;
 
-          // A link drop under the holder's frame retires its record at once.
-          if (link_down_between(holder.dest, holder.header_ps, std::min(frame_end, vector.header_ps))) {
+          // A link drop under the holder's frame retires its record at once, unless the frame left whole.
+          if (holder.truncated && link_down_between(holder.dest, holder.header_ps, std::min(frame_end, vector.header_ps))) {
             ++summary.lock_cleared_by_flush;
             continue;
           }
@@ -996,7 +996,8 @@ struct Model::State {
         continue;
       if (vector.release_ps != kNever && vector.release_ps <= window_end)
         continue;
-      if (link_down_between(vector.dest, vector.header_ps, frame_end_ps(vector.header_ps, vector.handles.size())))
+      if (vector.truncated &&
+          link_down_between(vector.dest, vector.header_ps, frame_end_ps(vector.header_ps, vector.handles.size())))
         continue;
       if (reset_between(vector.header_ps, window_end))
         continue;

@@ -99,8 +99,9 @@ module egress_transmit (
 
   wire [31:0] crc_step  = crc32_byte(crc, shift[31:24]);
   wire        word_end  = phase == 2'd3;
-  wire        abort     = frame_open && (!up || (word_end && frame_state == FRAME_DATA &&
-                                                 !crc_next && !lower_next && !beat_valid));
+  // A frame whose CRC word is already in the shift register leaves whole, so only data words are cut.
+  wire        abort     = frame_open && frame_state == FRAME_DATA &&
+                          (!up || (word_end && !crc_next && !lower_next && !beat_valid));
   wire        dropping  = (!up || discarding) && !frame_open && quiet == 2'd0;
   wire        start     = word_end && up && !discarding && frame_state != FRAME_DATA &&
                           beat_valid && beat_first;
@@ -157,7 +158,7 @@ module egress_transmit (
         frame_open  <= 1'b0;
         lower_next  <= 1'b0;
         crc_next    <= 1'b0;
-        if (crc_next || frame_state == FRAME_CRC)
+        if (crc_next)
           quiet <= 2'd3;
         else
           discarding <= 1'b1;
@@ -196,7 +197,7 @@ module egress_transmit (
   reg sent_pending;
 
   wire frame_sent    = !abort && word_end && frame_state == FRAME_CRC;
-  wire frame_flushed = (abort && (crc_next || frame_state == FRAME_CRC)) || (dropping && beat_valid && beat_last);
+  wire frame_flushed = (abort && crc_next) || (dropping && beat_valid && beat_last);
 
   always @(posedge tx_clk or posedge rst_tx)
     if (rst_tx)

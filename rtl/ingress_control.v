@@ -68,24 +68,33 @@ module ingress_control (
   reg  [5:0] window_frames;
   reg  [3:0] bad_frames;
   reg  [6:0] silent_cycles;
+  reg  [6:0] quiet_cycles;
   reg        alive_seen;
 
   assign hunting = state == STATE_HUNT;
   assign link_up = state == STATE_UP;
 
   // watch the rx clock toggle
+  // The lost-clock count is held during a reset of the link, so that it does not ask for the reset again. The
+  // status bit has a count of its own, which only a change of the toggle clears.
   wire clock_lost = silent_cycles == LOST_CYCLES;
+  wire clock_seen = quiet_cycles != LOST_CYCLES;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
       alive_seen    <= 1'b0;
       silent_cycles <= 7'd0;
+      quiet_cycles  <= 7'd0;
     end else begin
       alive_seen <= alive;
       if (alive != alive_seen || rx_in_reset || state == STATE_REQUEST || state == STATE_RELEASE)
         silent_cycles <= 7'd0;
       else if (!clock_lost)
         silent_cycles <= silent_cycles + 1'b1;
+      if (alive != alive_seen)
+        quiet_cycles <= 7'd0;
+      else if (clock_seen)
+        quiet_cycles <= quiet_cycles + 1'b1;
     end
 
   // score the current tap setting
@@ -376,6 +385,6 @@ module ingress_control (
     end
 
   assign status = {state, tap1, tap0, word_offset, bit_offset,
-                   !clock_lost, rx_in_reset, 2'b00, bad_frames};
+                   clock_seen, rx_in_reset, 2'b00, bad_frames};
 
 endmodule

@@ -893,6 +893,25 @@ TEST(lock_passed_on_by_link_drop) {
   CHECK_EQ(bench.model.summary().vectors_truncated, 1u);
 }
 
+TEST(whole_frame_keeps_lock_across_link_drop) {
+  ModelConfig config;
+  config.link_down_margin_ps = 0;
+  Bench bench(config);
+  bench.flow(0xF28, FlowClass::atomic, 1);
+  uint32_t first = bench.event(0xF28, 0);
+  uint32_t second = bench.event(0xF28, 4);
+  SeenVector whole = bench.send(0xF28, 0, FlowClass::atomic, 0, SealReason::count, {first});
+  bench.run(10);
+  bench.model.egress_link_state(bench.now_ps(), 0, false);
+  bench.wait_ps(700000);
+  bench.send(0xF28, 4, FlowClass::atomic, 1, SealReason::count, {second});
+  bench.wait_ps(2 * kMicrosecond);
+  bench.release(whole);
+  bench.finish();
+  expect_only(bench, ErrorKind::lock, 1);
+  CHECK_EQ(bench.model.summary().lock_cleared_by_flush, 0u);
+}
+
 TEST(watchdog_change_takes_effect) {
   ModelConfig config;
   config.watchdog_ps = 50 * kMicrosecond;

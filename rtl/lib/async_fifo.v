@@ -88,9 +88,9 @@ module async_fifo #(
     end
 
   // read side, first word registered ahead
-  // The empty compare is registered from the next pointers, so load starts at a flip-flop and only selects
-  // between two compares. The flag is exact, because wr_gray_sync takes wr_gray_meta and rd_gray takes
-  // rd_gray_next at the same edge.
+  // The empty compare is registered from the next read pointer, so load starts at a flip-flop and only selects
+  // between two compares. It reads the second synchronizer stage, because the first may still be settling, so a
+  // word is seen one cycle after it reaches wr_gray_sync.
   wire [DEPTH_LOG2:0] wr_pointer_rd = from_gray(wr_gray_sync);
   reg                 not_empty;
   reg                 out_valid;
@@ -120,7 +120,7 @@ module async_fifo #(
     end else begin
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
-      not_empty    <= load ? wr_gray_meta != rd_gray_plus : wr_gray_meta != rd_gray;
+      not_empty    <= load ? wr_gray_sync != rd_gray_plus : wr_gray_sync != rd_gray;
       rd_gray      <= rd_gray_next;
       if (load) begin
         rd_pointer   <= rd_pointer_next;
