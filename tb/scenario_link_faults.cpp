@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cmath>
 #include <set>
+#include <string>
 
 #include "common.h"
 #include "scenarios.h"
@@ -210,11 +211,9 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
       return vector && vector->release_sent >= 0;
     }, bench.now() + 30 * kUs, 100 * kNs);
     bench.run_until(bench.now() + 1 * kUs);
-    if (!finished) {
+    if (!finished)
       report.fail(bench.now(), format("V1 or its release missing 30 us after the %s at %+.1f ns", cause,
                                       double(offset) / kNs));
-      break;
-    }
 
     // sent or discarded, once
     bool whole = delivered(board, first);
@@ -234,10 +233,11 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
       cut_handles.push_back(first);
     const SeenVector* first_vector = vector_with(board, first);
     const SeenVector* second_vector = vector_with(board, second);
-    Time second_header = Time(second_vector->frame.header_ps) * kPs;
-    printf("    %s %+6.1f ns from V0's frame end: V0 %s at the far end, COUNTER[48] +%u, COUNTER[49] +%u, "
-           "V1 header %+.3f us after V0's\n", cause, double(offset) / kNs, whole ? "whole" : "cut", sent, discarded,
-           double(second_header - first_header) / kUs);
+    Time second_header = second_vector ? Time(second_vector->frame.header_ps) * kPs : -1;
+    std::string second_text = second_vector ? format("V1 header %+.3f us after V0's",
+                                                     double(second_header - first_header) / kUs) : "V1 not seen";
+    printf("    %s %+6.1f ns from V0's frame end: V0 %s at the far end, COUNTER[48] +%u, COUNTER[49] +%u, %s\n", cause,
+           double(offset) / kNs, whole ? "whole" : "cut", sent, discarded, second_text.c_str());
     if (sent != expected_sent || discarded != expected_discarded)
       report.fail(bench.now(), format("%s %+.1f ns from the frame end: V0 %s at the far end, COUNTER[48] advanced by "
                                       "%u and COUNTER[49] by %u, expected %u and %u", cause, double(offset) / kNs,
@@ -253,7 +253,7 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
                                       (unsigned long long)round.since(50)));
 
     // the lock stays with a whole V0 until its release
-    if (whole && first_vector && (first_vector->release_sent < 0 || second_header < first_vector->release_sent))
+    if (whole && first_vector && second_vector && (first_vector->release_sent < 0 || second_header < first_vector->release_sent))
       report.fail(second_header, format("%s %+.1f ns from the frame end: V0 arrived whole, and V1 started leaving "
                                         "%.3f us after V0's header, before V0's release was sent (%.3f us)", cause,
                                         double(offset) / kNs, double(second_header - first_header) / kUs,
@@ -268,6 +268,8 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
     if (round.since(106) != 0)
       report.fail(bench.now(), format("%s %+.1f ns from the frame end: %llu watchdog retirements", cause,
                                       double(offset) / kNs, (unsigned long long)round.since(106)));
+    if (!finished)
+      break;
   }
   bench.egress(0).on_word = nullptr;
   bench.qspi().set_half_period(40 * kNs);
