@@ -453,6 +453,30 @@ Some rows of the design review name a scenario by another name. The row of
 ``drift_skew`` is covered by ``drift``, whose links keep the per-pair skew and
 insertion delay drawn for the shared start.
 
+The scenarios below check the outcome of an egress link fault at the end of a
+frame (links chapter, Flush at link down and Transmit reset) and bit 7 of
+``INGRESS_STATUS`` (links chapter, Status and counters). They are in the
+``ci`` suite too. In the first two, atomic flow F has a count limit of 1, every
+timeout register is 0 and the workers answer each vector 2.5 µs after it
+arrives. Each of 39 rounds sends V0 of F to destination 0, which leaves link 0
+as a one-member frame of five words (160 ns), and V1 of F to a destination of
+another link, which parks behind V0's lock.
+
+==================== ===================================================================================================
+Scenario             Stimulus and checks
+==================== ===================================================================================================
+frame_end_ready      V1 goes to destination 4. ``tx_ready[0]`` falls for 1.5 µs at a point from 124 ns before to 28 ns after the end of V0's CRC word at the pins, 4 ns later in each round. A V0 that the far end receives whole with a good CRC must advance ``COUNTER[48]`` (sent) by one and a cut V0 ``COUNTER[49]`` (discarded) by one, never both, with one granted vector flushed (``COUNTER[108]``) for a cut V0 and one drop of link 0 per round. V1 must not start to leave before the release of a whole V0 has been sent, ``COUNTER[105]`` (release unmatched) must not advance, no watchdog retirement may occur, and no event other than a cut V0 may be lost. The sweep must both cut V0 and leave it whole
+frame_end_reset      The same rounds and checks with a reset of the left transmit side through ``RESET`` in place of the fall. Link 1 goes down with the reset, so V1 goes to destination 8. The host write takes about 1 µs, longer than V0 takes to leave, so a 32-member frame of a parallel flow on destination 1 goes first and V0 follows it back to back. The write is placed from that frame's header, and the offset is measured from the rise of ``rst_tx``. The resets must reach from 96 ns before the frame end to 16 ns after it, which covers the last word and the two ``tx_clk`` cycles of the output hold after E1
+clock_seen_power_up  Board reset with ``rx_clk[3]`` held low from power-up, without the shared start. Three reads of ``INGRESS_STATUS[3]`` 20 µs after the reset must have bit 7 clear, and two reads of each other link bit 7 set
+clock_seen_stop      Link 3 carries traffic, then ``rx_clk[3]`` stops for 16 µs, with no event sent on link 3 in the last 2 µs before the stop. Every link reads bit 7 set while up. A read of link 3 whose request comes 56 core cycles or less after the stop must read it set, and every read whose request comes 72 core cycles or more after the stop must read it clear, with at least three such reads. The running links read between them, and link 3 from 64 core cycles after the clock returns and again after it has retrained, must read it set. Every event is delivered
+==================== ===================================================================================================
+
+A read request follows the sixth rising edge of ``qspi_sclk`` of the read,
+which samples the last address nibble, by a few core cycles. The testbench
+takes that edge as the earliest time of the request and allows 5 core cycles
+more for the latest, so the 8 cycles of margin on each side of the 64-cycle
+window cover the status path and the toggle synchronizer.
+
 The scenarios below load every outstanding record and the lock table. All of
 them are in the ``ci`` suite.
 
@@ -1450,6 +1474,10 @@ capacity_mix_spread      passes on commit 2244319 (``make test``, seed 1). The s
 full_rate_atomic         passes on commit c84e02f (the scenario alone, seeds 1 and 2, 187 and 170 s). No seal of 102,322 joined a wait list at seed 1 and no event was dropped. On commit 6996164, before the free list fix of the dispatch records, it failed: 62.503 M messages/s accepted with no FIFO drop, atomic flows holding a lock averaged 1,885.0 over the window (1,800 or more for 84.4% of it), at most 2,031 of the 2,048 records were outstanding, none of 99,620 seals joined a wait list, but 90 atomic flows stopped after their first or second vector because the free list handed out live records, so their releases matched no record, 2,457 vectors never left and 18,260 events were dropped as slot full.
 crc                      passes. Releases are reported to the model when their link takes them
 release_storm            passes. 2,048 releases at the full ingress rate, all matched, no FIFO drop
+frame_end_ready          fails (known) on commit 21a898b (seed 1). A fall from 124 to 84 ns before the frame end cuts V0 (11 rounds), but a fall 80 to 52 ns before it leaves V0 whole at the far end and counts it discarded (8 rounds), so its record is retired, V1 starts 0.704 to 0.768 µs after V0's header, before V0's release, and the 8 releases are counted unmatched. The reference model of that commit lets a link drop under a frame pass the lock on and reports none of this. With the RTL and reference model of commit c91105b it passes (the scenario alone, seed 1), with 11 rounds cut and 28 whole and counted sent
+frame_end_reset          passes on commits 21a898b and c91105b (seed 1). The resets land from 126 ns before to 26 ns after the frame end. One up to 13 ns before it cuts V0 (29 rounds, 15 of them inside the header) and a later one leaves it whole and counted sent (10 rounds). With the output hold removed by hand in a copy of the RTL of commit 21a898b, so that ``rst_tx`` resets the outputs at once, the reset 12 ns before the frame end cuts V0 but it is counted sent, ``COUNTER[48]`` advances by 2 and ``COUNTER[49]`` by 0, and V1 waits for the watchdog
+clock_seen_power_up      fails (known) on commit 21a898b (seed 1). ``INGRESS_STATUS[3]`` reads 0x100000C0 (state 1, bits 6 and 7 set). It passes on commit c91105b, where it reads 0x10000040
+clock_seen_stop          fails (known) on commit 21a898b (seed 1). All 5 reads from 1.84 to 14.64 µs into the stop read 0x178CE8C0, bit 7 set, while the read 0.24 µs into it reads it set as required. It passes on commit c91105b, where those reads give 0x178CE840, link 3 reads bit 7 set from 1.16 µs after the clock returns and retrains in 597 µs
 ======================== ============================================================================================
 
 The ``full`` figures come from ``make test-full TB_JOBS=4`` (seed 1) on the
