@@ -22,8 +22,19 @@ for bel in ctx.getBels():
 # A flip-flop follows the LUT that drives it, because nextpnr may pack the two as one cluster, and a cluster whose
 # cells lie in different regions cannot be legalised. Carry chains are left free for the same reason, since the
 # packer adds cells named $nextpnr_CCU2C_N to them. Either conflict keeps HeAP in its first iteration for good.
-def own_region(name, kind):
-    if '$CCU2_COMB' in name:
+# LUT RAM is left free as well. The static placer's strict legaliser never rips up one cluster for another, so a
+# LUT RAM block held in a region that other units' LUT RAM and carry chains have filled is never placed.
+def lut_ram(cell):
+    if cell.type == 'TRELLIS_RAMW':
+        return True
+    try:
+        return cell.type == 'TRELLIS_COMB' and str(cell.params['MODE']) in ('DPRAM', 'RAMW_BLOCK')
+    except KeyError:
+        return False
+
+
+def own_region(name, kind, cell):
+    if '$CCU2_COMB' in name or lut_ram(cell):
         return None
     for region_kind, types in floorplan.KINDS.items():
         if kind in types:
@@ -54,7 +65,7 @@ for name, cell in ctx.cells:
     if kind not in floorplan.KINDS['logic'] and kind not in floorplan.KINDS['memory']:
         continue
     driver = feeding_comb(cell) if kind == 'TRELLIS_FF' else None
-    region = own_region(driver.name, driver.type) if driver is not None else own_region(name, kind)
+    region = own_region(driver.name, driver.type, driver) if driver is not None else own_region(name, kind, cell)
     key = region['name'] if region else None
     cells[key][kind] += 1
     if region:
