@@ -1172,9 +1172,9 @@ Running
 Command                                 Action
 ======================================= =========================================================================
 ``make tb``                             builds ``build/tb/obj/Vevent_aggregator`` with Verilator
-``make test``                           runs the ``ci`` suite with the known failures
+``make test``                           runs the ``ci`` suite with the known failures, and fails on any failure that they do not excuse
 ``make test-full``                      runs the ``full`` suite with the known failures, ``TB_JOBS`` scenarios at a time
-``make test-seeds``                     runs the ``ci`` suite on seeds 1 to 8 (``TB_SEEDS``), ``TB_JOBS`` at a time, and fails on any seed with an unlisted failure or without its summary line
+``make test-seeds``                     runs the ``ci`` suite on seeds 1 to 8 (``TB_SEEDS``), ``TB_JOBS`` at a time, and fails on any seed with a failure that the known failures do not excuse or without its summary line
 ``make coverage``                       builds with ``--coverage-line``, runs the ``ci`` suite and checks the RTL line coverage
 ``make xcheck``                         runs the four-state check in Icarus
 ``make context-init-test``              runs the context initialization testbench, then its planted fault
@@ -1293,18 +1293,82 @@ Known failures
 
 A scenario that fails against the RTL stays in its suite. If the fault cannot
 be fixed in the testbench, the scenario is listed in
-``tests/cases/known_failures.txt`` with a one-sentence reason, one scenario a
-line, its name first. Lines starting with ``#`` and blank lines are ignored.
-``make test``, ``make test-full`` and ``make coverage`` pass the list to the
-runner with ``--known``.
+``tests/cases/known_failures.txt``, one scenario a line: its name, the kinds
+of failure that it shows separated by commas, and a one-sentence reason.
+Lines starting with ``#`` and blank lines are ignored. ``make test``,
+``make test-full``, ``make test-seeds`` and ``make coverage`` pass the list to
+the runner with ``--known``.
 
-A listed scenario that fails is reported as ``FAIL (known)``. The run ends
-with the lines ``N passed, M failed``, where ``M`` counts every failure, and
-``known failures: K listed, J unlisted``. The exit code is not zero when an
-unlisted scenario fails or a listed scenario passes, so that the list stays
-true. A list that cannot be read, a line without a reason, a second line for
-one scenario or a name that is not a scenario stops the run with exit code 2
-before any scenario runs. Remove a line as soon as its scenario passes.
+Every failure carries a kind, which is printed in brackets after its time, and
+each scenario ends with its count of failures of each kind. A failure of the
+reference model takes ``model.`` and the name of the model's check (for
+example ``model.latency_bound``, ``model.overtaken`` or
+``model.timeout_overdue``). The testbench's own checks have these kinds:
+
+==================== ===========================================================================
+Kind                 Failure
+==================== ===========================================================================
+``cannot_run``       a check could not run, for example for a signal that the design does not show
+``case_not_reached`` the scenario did not reach the case that it was written for
+``bring_up``         the design did not come up, or a host access did not complete
+``bus``              an SRAM or QSPI bus left undriven or driven from both sides
+``register``         a host register or context access gave a wrong value
+``link``             a link or bank was up, down or ready against the scenario, or did not retrain
+``reset``            a reset did not take effect or did not end as the specification states
+``reset_assertion``  a port took a transfer during its reset, or its assertion did not check
+``frame``            an egress frame with a bad header, CRC or destination
+``handle``           a handle unknown, delivered twice, from a corrupted frame or in another vector
+``link_order``       handles of one flow out of link order
+``sequence``         a sequence number of a header, a slice commit or a flow context
+``vector_limit``     a vector's class, size or count seal against its flow
+``atomic_order``     an atomic vector ahead of the release of the one before
+``release_source``   a release that no partner sent
+``not_delivered``    events that never left, or left neither delivered nor dropped
+``vector_missing``   a vector that the scenario expects did not leave
+``seal_reason``      a vector sealed for another reason than the scenario expects
+``seal_early``       a timeout seal before its deadline
+``seal_overdue``     a timeout seal later after its deadline than the slice allows
+``latency``          a vector later than the scenario's own bound
+``progress``         no grant, no event taken or no commit for longer than the scenario allows
+``drop``             messages or events dropped, or counted as dropped, against the scenario
+``chunk_full_drop``  events dropped as chunk full
+``capacity``         open vectors or held handles against what the fill sent
+``counter``          a counter against the pins, ``stat_increment`` or the scenario
+``records``          dispatch records or locks left outstanding
+``credit``           a destination beyond its credit, cap or deficit
+``lock``             a lock held, passed or freed against the scenario
+``rate``             a rate, share or spacing below its figure
+``dispatch``         grants, flushes and word counts of the dispatch arbiter
+``grant_rule``       the arbiter's grants against the model of the grant rule
+``pin_record``       a netlist run whose vectors differ from those of the RTL run
+==================== ===========================================================================
+
+A listed scenario is reported as ``FAIL (known)`` only when its checks ran and
+every failure is of a kind that its line names. A failure of any other kind,
+a failure without a kind, and a scenario that timed out, ended on a signal or
+could not run fail the run as unlisted, so a new fault is caught in a listed
+scenario too. A line may not name ``cannot_run``. The run ends with the lines
+``N passed, M failed``, where ``M`` counts every failure, and ``known
+failures: K listed, J unlisted``. The exit code is not zero when ``J`` is not
+zero or a listed scenario passes, so that the list stays true. A list that
+cannot be read, a line without kinds or reason, a kind that does not exist, a
+second line for one scenario or a name that is not a scenario stops the run
+with exit code 2 before any scenario runs. Remove a line as soon as its
+scenario passes.
+
+Each of the nine listed scenarios was run alone with seed 1 and failed with
+only the kinds of its line. With the slice faults of ``make event-loss-test``
+and ``make lock-wait-test`` planted, ``lock_path_storm`` fails with kinds that
+its line does not name, so ``make test`` fails:
+
+.. code-block:: text
+
+   FAIL lock_path_storm: checks failed (model.latency_bound 4, model.overtaken 5, model.timeout_overdue 9,
+   model.untraced_event 2, not_delivered 1, sequence 2), which its known failure line does not name:
+   model.untraced_event 2, not_delivered 1, sequence 2
+   FAIL lock_path_storm: checks failed (model.missing_vector 6, model.timeout_overdue 14, not_delivered 1,
+   progress 6, sequence 5, vector_missing 2), which its known failure line does not name:
+   model.missing_vector 6, not_delivered 1, progress 6, sequence 5, vector_missing 2
 
 Coverage
 ~~~~~~~~

@@ -67,8 +67,9 @@ test-full: $(TB_BINARY)
 	  [ $$failed = 0 ]
 
 # the CI suite on several seeds side by side, outside CI
-# A seed fails on an unlisted failure or when its run ends without its summary line. A listed
-# scenario that passes on some seed is reported but fails nothing, because the list holds seed 1.
+# A seed fails on a failure that the known failures do not excuse, which includes a listed scenario
+# failing with a kind that its line does not name, and when its run ends without its summary line. A
+# listed scenario that passes on some seed is reported but fails nothing, because the list holds seed 1.
 TB_SEEDS       ?= 1 2 3 4 5 6 7 8
 TB_SEEDS_SUITE ?= ci
 TB_SEEDS_DIR   := $(TB_BUILD)/seeds

@@ -111,11 +111,27 @@ Probe Scopes::require(const std::string& scope, const std::string& variable) con
 
 // Report
 
-void Report::fail(Time time, const std::string& message) {
+const char* to_string(Check check) {
+  static const char* const names[] = {
+      "cannot_run", "case_not_reached", "bring_up",     "bus",          "register",     "link",
+      "reset",      "reset_assertion",  "frame",        "handle",       "link_order",   "sequence",
+      "vector_limit", "atomic_order",   "release_source", "not_delivered", "vector_missing", "seal_reason",
+      "seal_early", "seal_overdue",     "latency",      "progress",     "drop",         "chunk_full_drop",
+      "capacity",   "counter",          "records",      "credit",       "lock",         "rate",
+      "dispatch",   "grant_rule",       "pin_record",
+  };
+  static_assert(sizeof(names) / sizeof(names[0]) == unsigned(Check::count), "check names");
+  return unsigned(check) < unsigned(Check::count) ? names[unsigned(check)] : "invalid";
+}
+
+void Report::fail(Time time, Check check, const std::string& message) { fail(time, to_string(check), message); }
+
+void Report::fail(Time time, const std::string& kind, const std::string& message) {
   ++failures_;
+  ++kinds_[kind];
   if (listed_.size() < 20) {
-    listed_.push_back({time, message});
-    printf("    FAIL at %.3f us: %s\n", double(time) / kUs, message.c_str());
+    listed_.push_back({time, kind, message});
+    printf("    FAIL at %.3f us [%s]: %s\n", double(time) / kUs, kind.c_str(), message.c_str());
     fflush(stdout);
   }
 }
@@ -136,6 +152,8 @@ uint64_t Report::withdraw(const std::string& marker) {
     }
     ++taken;
     --failures_;
+    if (--kinds_[failure.kind] == 0)
+      kinds_.erase(failure.kind);
     notes_.push_back("expected: " + failure.message);
     printf("    expected, not a failure: %s\n", failure.message.c_str());
   }
@@ -145,9 +163,12 @@ uint64_t Report::withdraw(const std::string& marker) {
 
 void Report::print(FILE* out) const {
   for (const auto& failure : listed_)
-    fprintf(out, "    at %.3f us: %s\n", double(failure.time) / kUs, failure.message.c_str());
+    fprintf(out, "    at %.3f us [%s]: %s\n", double(failure.time) / kUs, failure.kind.c_str(),
+            failure.message.c_str());
   if (failures_ > listed_.size())
     fprintf(out, "    and %llu more failures\n", (unsigned long long)(failures_ - listed_.size()));
+  for (const auto& kind : kinds_)
+    fprintf(out, "    %s: %llu failures\n", kind.first.c_str(), (unsigned long long)kind.second);
 }
 
 // Actions at a given time

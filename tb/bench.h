@@ -6,6 +6,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <functional>
+#include <map>
 #include <memory>
 #include <queue>
 #include <random>
@@ -85,26 +86,72 @@ class Scopes {
   VerilatedContext* context_;
 };
 
+// Kinds of failure, one for each group of checks. The known failures list names them, and a failure of the
+// reference model takes the kind "model." and the name of the model's check instead.
+enum class Check : unsigned {
+  cannot_run,
+  case_not_reached,
+  bring_up,
+  bus,
+  register_value,
+  link,
+  reset,
+  reset_assertion,
+  frame,
+  handle,
+  link_order,
+  sequence,
+  vector_limit,
+  atomic_order,
+  release_source,
+  not_delivered,
+  vector_missing,
+  seal_reason,
+  seal_early,
+  seal_overdue,
+  latency,
+  progress,
+  drop,
+  chunk_full_drop,
+  capacity,
+  counter,
+  records,
+  credit,
+  lock,
+  rate,
+  dispatch,
+  grant_rule,
+  pin_record,
+  count
+};
+
+const char* to_string(Check check);
+
 struct Failure {
   Time time = 0;
+  std::string kind;
   std::string message;
 };
 
 // Results of checks, printed at the end of a scenario
 class Report {
  public:
-  void fail(Time time, const std::string& message);
+  void fail(Time time, Check check, const std::string& message);
+  void fail(Time time, const std::string& kind, const std::string& message);
   void note(const std::string& message);
   // takes back the failures whose message contains the marker, as a case that expects them
   uint64_t withdraw(const std::string& marker);
   bool passed() const { return failures_ == 0; }
   uint64_t failures() const { return failures_; }
   const std::vector<Failure>& listed() const { return listed_; }
+  // failures of each kind, the unlisted ones included
+  const std::map<std::string, uint64_t>& kinds() const { return kinds_; }
   void print(FILE* out) const;
 
  private:
   uint64_t failures_ = 0;
   std::vector<Failure> listed_;
+  std::map<std::string, uint64_t> kinds_;
   std::vector<std::string> notes_;
 };
 

@@ -47,14 +47,15 @@ bool wait_ready(Bench& bench, Time limit) {
 
   // wait for the reset to clear the status pins first, because their power-up state is random in simulation
   if (!bench.run_while_not([&]() { return !all_up(); }, limit)) {
-    bench.report().fail(bench.now(), "the status pins never left their power-up state");
+    bench.report().fail(bench.now(), Check::bring_up, "the status pins never left their power-up state");
     return false;
   }
   bool ready = bench.run_while_not(all_up, limit);
   if (!ready)
-    bench.report().fail(bench.now(), format("design not ready: locked %d, ingress up %d, egress up %d, banks ready %d",
-                                            status_locked(bench), status_ingress_up(bench), status_egress_up(bench),
-                                            status_banks_ready(bench)));
+    bench.report().fail(bench.now(), Check::bring_up,
+                        format("design not ready: locked %d, ingress up %d, egress up %d, banks ready %d",
+                               status_locked(bench), status_ingress_up(bench), status_egress_up(bench),
+                               status_banks_ready(bench)));
   else
     printf("    ready at %.2f us\n", double(bench.now()) / kUs);
   return ready;
@@ -64,7 +65,7 @@ bool host_write(Bench& bench, uint16_t address, uint32_t value, Time limit) {
   bool done = false;
   bench.qspi().write(address, value, [&done]() { done = true; });
   if (!bench.run_while_not([&done]() { return done; }, bench.now() + limit, 200 * kNs)) {
-    bench.report().fail(bench.now(), format("host write of %04x did not complete", address));
+    bench.report().fail(bench.now(), Check::bring_up, format("host write of %04x did not complete", address));
     return false;
   }
   return true;
@@ -77,7 +78,7 @@ bool host_read(Bench& bench, uint16_t address, uint32_t& value, Time limit) {
     done = true;
   });
   if (!bench.run_while_not([&done]() { return done; }, bench.now() + limit, 200 * kNs)) {
-    bench.report().fail(bench.now(), format("host read of %04x did not complete", address));
+    bench.report().fail(bench.now(), Check::bring_up, format("host read of %04x did not complete", address));
     return false;
   }
   return true;
@@ -108,24 +109,28 @@ void check_clean_links(Bench& bench) {
     if (sram.undriven_writes())
       printf("    SRAM %c: %llu writes with data not driven\n", 'A' + bank, (unsigned long long)sram.undriven_writes());
     if (sram.corrupted_words())
-      bench.report().fail(bench.now(), format("SRAM %c: %zu words left as written with undriven data, first %s",
-                                              'A' + bank, sram.corrupted_words(), sram.first_corrupted().c_str()));
+      bench.report().fail(bench.now(), Check::bus,
+                          format("SRAM %c: %zu words left as written with undriven data, first %s",
+                                 'A' + bank, sram.corrupted_words(), sram.first_corrupted().c_str()));
     if (sram.contentions())
-      bench.report().fail(bench.now(), format("SRAM %c: %llu edges with both sides driving", 'A' + bank,
-                                              (unsigned long long)sram.contentions()));
+      bench.report().fail(bench.now(), Check::bus,
+                          format("SRAM %c: %llu edges with both sides driving", 'A' + bank,
+                                 (unsigned long long)sram.contentions()));
   }
   if (bench.qspi().undriven_reads())
-    bench.report().fail(bench.now(), format("QSPI: %llu read nibbles not driven",
-                                            (unsigned long long)bench.qspi().undriven_reads()));
+    bench.report().fail(bench.now(), Check::bus,
+                        format("QSPI: %llu read nibbles not driven",
+                               (unsigned long long)bench.qspi().undriven_reads()));
 }
 
 void check_all_delivered(Bench& bench, Time sent_before) {
   std::vector<SentEvent> missing = bench.scoreboard().undelivered(sent_before);
   if (!missing.empty()) {
     const SentEvent& first = missing.front();
-    bench.report().fail(bench.now(), format("%zu events not delivered, first handle %08x flow %05x dest %u link %u",
-                                            missing.size(), first.event.handle, first.event.flow, first.event.dest,
-                                            first.link));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%zu events not delivered, first handle %08x flow %05x dest %u link %u",
+                               missing.size(), first.event.handle, first.event.flow, first.event.dest,
+                               first.link));
   }
 }
 
@@ -230,7 +235,8 @@ std::vector<uint32_t> lock_fill_flows(Bench& bench, const std::vector<unsigned>&
     }
   }
   if (!filled()) {
-    bench.report().fail(bench.now(), "the flows of the chosen sets cannot fill them and the stash");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "the flows of the chosen sets cannot fill them and the stash");
     order.clear();
   }
   return order;
@@ -307,9 +313,10 @@ std::vector<SentEvent> lost_events(Bench& bench) {
 void check_none_lost(Bench& bench) {
   std::vector<SentEvent> lost = lost_events(bench);
   if (!lost.empty())
-    bench.report().fail(bench.now(), format("%zu events neither delivered nor dropped by a slice, first handle %08x "
-                                            "flow %05x dest %u", lost.size(), lost.front().event.handle,
-                                            lost.front().event.flow, lost.front().event.dest));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%zu events neither delivered nor dropped by a slice, first handle %08x "
+                               "flow %05x dest %u", lost.size(), lost.front().event.handle,
+                               lost.front().event.flow, lost.front().event.dest));
 }
 
 bool Sequence::fire(Time time, int argument) {
@@ -385,7 +392,7 @@ bool read_counter(Bench& bench, unsigned index, uint32_t& value) {
 
 uint64_t occurrences(Bench& bench, unsigned index) {
   if (!bench.scoreboard().has_stats())
-    bench.report().fail(bench.now(), "stat_increment is not visible, occurrences cannot be counted");
+    bench.report().fail(bench.now(), Check::cannot_run, "stat_increment is not visible, occurrences cannot be counted");
   return bench.scoreboard().stat(index);
 }
 
@@ -465,20 +472,23 @@ void CounterCheck::check() {
       pin_count(bench_, counter, count);
       uint64_t shown = count - pins_[index];
       if (read != uint32_t(shown))
-        bench_.report().fail(bench_.now(), format("COUNTER[%u] advanced by %u, the pins show %llu", counter, read,
-                                                  (unsigned long long)shown));
+        bench_.report().fail(bench_.now(), Check::counter,
+                             format("COUNTER[%u] advanced by %u, the pins show %llu", counter, read,
+                                    (unsigned long long)shown));
       ++checked;
     } else if (bench_.options().netlist) {
-      bench_.report().fail(bench_.now(), format("COUNTER[%u] cannot be checked, no pin shows it and the netlist has "
-                                                "no stat_increment", counter));
+      bench_.report().fail(bench_.now(), Check::cannot_run,
+                           format("COUNTER[%u] cannot be checked, no pin shows it and the netlist has "
+                                  "no stat_increment", counter));
     }
 
     // against stat_increment
     if (!bench_.options().netlist) {
       uint64_t signalled = occurrences(bench_, counter) - signalled_[index];
       if (read != uint32_t(signalled))
-        bench_.report().fail(bench_.now(), format("COUNTER[%u] advanced by %u, stat_increment signalled %llu",
-                                                  counter, read, (unsigned long long)signalled));
+        bench_.report().fail(bench_.now(), Check::counter,
+                             format("COUNTER[%u] advanced by %u, stat_increment signalled %llu",
+                                    counter, read, (unsigned long long)signalled));
     }
   }
   printf("    %zu host counters read, %u of them checked against the pins%s\n", counters_.size(), checked,

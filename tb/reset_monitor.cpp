@@ -43,8 +43,9 @@ void ResetMonitor::check(ResetPort port, Time time, bool in_reset, bool transfer
   if (!(in_reset && transfer))
     return;
   ++violations_[index];
-  bench_.report().fail(time, format("reset assertion, %s port: %s%s", to_string(port), what.c_str(),
-                                    planted ? " (planted)" : ""));
+  bench_.report().fail(time, Check::reset_assertion,
+                       format("reset assertion, %s port: %s%s", to_string(port), what.c_str(),
+                              planted ? " (planted)" : ""));
 }
 
 // Registers hold random values until the board reset first reaches them, so the

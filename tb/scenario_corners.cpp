@@ -71,8 +71,9 @@ Time check_bound(Bench& bench, const std::vector<Figure>& figures, Time bound, c
   unsigned checked = 0, over = 0;
   for (const Figure& figure : figures) {
     if (figure.latency < 0) {
-      bench.report().fail(bench.now(), format("%s: flow %05x dest %u never left", what, figure.vector->flow,
-                                              figure.vector->dest));
+      bench.report().fail(bench.now(), Check::vector_missing,
+                          format("%s: flow %05x dest %u never left", what, figure.vector->flow,
+                                 figure.vector->dest));
       continue;
     }
     if (figure.ahead > 1)
@@ -81,7 +82,7 @@ Time check_bound(Bench& bench, const std::vector<Figure>& figures, Time bound, c
     worst = std::max(worst, figure.latency);
     if (figure.latency > bound) {
       ++over;
-      bench.report().fail(Time(figure.vector->header_ps) * kPs,
+      bench.report().fail(Time(figure.vector->header_ps) * kPs, Check::latency,
                           format("%s: flow %05x dest %u left %.3f us after its %s behind %u older frame, bound %.3f us",
                                  what, figure.vector->flow, figure.vector->dest, double(figure.latency) / kUs,
                                  figure.vector->reason == eva::SealReason::timeout ? "deadline" : "last member",
@@ -132,7 +133,7 @@ class LockPorts {
     std::shared_ptr<State> state = state_;
     bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
     if (!state_->complete())
-      bench.report().fail(bench.now(), "lock table seal, decision or release signals not found");
+      bench.report().fail(bench.now(), Check::cannot_run, "lock table seal, decision or release signals not found");
   }
 
   struct Seal {
@@ -206,7 +207,7 @@ class KeyCommits {
     std::shared_ptr<State> state = state_;
     bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
     if (!complete())
-      bench.report().fail(bench.now(), "slice trace signals not found");
+      bench.report().fail(bench.now(), Check::cannot_run, "slice trace signals not found");
   }
 
   bool complete() const { return state_->valid.size() == 4 && state_->handle.size() == 4; }
@@ -251,7 +252,7 @@ struct AtomicFigure {
 bool atomic_figure(Bench& bench, const LockPorts& ports, uint32_t flow, unsigned dest, AtomicFigure& result) {
   const eva::VectorRecord* vector = record_of(bench, flow, dest);
   if (!vector) {
-    bench.report().fail(bench.now(), format("the atomic vector of flow %05x is missing", flow));
+    bench.report().fail(bench.now(), Check::vector_missing, format("the atomic vector of flow %05x is missing", flow));
     return false;
   }
   result.figure = figure_of(bench, *vector);
@@ -408,7 +409,7 @@ class TargetRounds {
         if (spec.dest == 0)
           result.vector = record_of(bench_, spec.flow, 0);
       if (!result.vector) {
-        bench_.report().fail(bench_.now(), "a round's vector of destination 0 is missing");
+        bench_.report().fail(bench_.now(), Check::vector_missing, "a round's vector of destination 0 is missing");
         continue;
       }
       result.figure = figure_of(bench_, *result.vector);
@@ -487,8 +488,9 @@ static void corner_two_ticks(Bench& bench) {
     print_figure("      destination 0", result.figure);
   }
   if (!reached)
-    bench.report().fail(bench.now(), "no round sealed the vector of destination 0 sixteenth at the worst mix behind "
-                                     "one full frame, so the case was not reached");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no round sealed the vector of destination 0 sixteenth at the worst mix behind "
+                        "one full frame, so the case was not reached");
   check_bound(bench, rounds.figures(), 2 * kUs, "two-tick timeout");
   end_checks(bench);
 }
@@ -564,12 +566,13 @@ static void timeout_behind_frame(Bench& bench, Ahead ahead, Time bound, const ch
     print_figure("      destination 0", result.figure);
   }
   if (!reached)
-    bench.report().fail(bench.now(), ahead == Ahead::readout
-                                         ? "no round put the eighth timed-out vector at the worst mix behind a full "
-                                           "frame that waited in its slice's read-out, so the case was not reached"
-                                         : "no round put the eighth timed-out vector at the worst mix behind a full "
-                                           "frame with its grant held by the slice spacing, so the case was not "
-                                           "reached");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        ahead == Ahead::readout
+                            ? "no round put the eighth timed-out vector at the worst mix behind a full "
+                              "frame that waited in its slice's read-out, so the case was not reached"
+                            : "no round put the eighth timed-out vector at the worst mix behind a full "
+                              "frame with its grant held by the slice spacing, so the case was not "
+                              "reached");
   check_bound(bench, rounds.figures(), bound, what);
   end_checks(bench);
 }
@@ -654,8 +657,9 @@ static void slice_case_21(Bench& bench) {
          seen[0][1][2], seen[0][1][3], seen[1][0][1], seen[1][0][2], seen[1][0][3]);
   for (unsigned slots = 1; slots <= 3; ++slots)
     if (!seen[0][0][slots] || !seen[0][1][slots] || !seen[1][0][slots])
-      bench.report().fail(bench.now(), format("no event of a key entered %u slots after the opening or seal of each "
-                                              "kind, so the case was not reached", slots));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("no event of a key entered %u slots after the opening or seal of each "
+                                 "kind, so the case was not reached", slots));
 
   // every key of limit 2 left as one vector of two and one of one, every key of limit 32 as one vector
   unsigned wrong = 0;
@@ -666,7 +670,8 @@ static void slice_case_21(Bench& bench) {
       ++wrong;
   }
   if (wrong)
-    bench.report().fail(bench.now(), format("%u keys left in another number of vectors than their limit gives", wrong));
+    bench.report().fail(bench.now(), Check::seal_reason,
+                        format("%u keys left in another number of vectors than their limit gives", wrong));
   end_checks(bench);
 }
 
@@ -718,17 +723,20 @@ static void slice_case_22(Bench& bench) {
   printf("    sealing event of the middle key 1 to 6 slots after its opening: %u, %u, %u, %u, %u, %u\n", seen[1], seen[2],
          seen[3], seen[4], seen[5], seen[6]);
   if (!seen[3])
-    bench.report().fail(bench.now(), "no middle key was sealed by an event three slots after its opening, so the case "
-                                     "was not reached");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no middle key was sealed by an event three slots after its opening, so the case "
+                        "was not reached");
   for (uint32_t flow : sealed)
     for (const SeenVector* vector : board.vectors_of(flow))
       if (vector->frame.header.reason != eva::SealReason::count)
-        bench.report().fail(bench.now(), format("middle key %05x left sealed by %s", flow,
-                                                eva::to_string(vector->frame.header.reason)));
+        bench.report().fail(bench.now(), Check::seal_reason,
+                            format("middle key %05x left sealed by %s", flow,
+                                   eva::to_string(vector->frame.header.reason)));
   std::vector<Deadline> deadlines = timed_out(bench, timing_out, timeout);
   if (deadlines.size() != timing_out.size())
-    bench.report().fail(bench.now(), format("%zu of %zu keys around the middle one sealed by timeout", deadlines.size(),
-                                            timing_out.size()));
+    bench.report().fail(bench.now(), Check::seal_reason,
+                        format("%zu of %zu keys around the middle one sealed by timeout", deadlines.size(),
+                               timing_out.size()));
   check_timeout_seals(bench, deadlines);
   end_checks(bench);
 }
@@ -752,7 +760,7 @@ static void slice_case_24(Bench& bench) {
   set_timeout_register(bench, timeout_class, timeout);
   std::vector<Probe> voids = bench.design_all("trace_head_opened_voids");
   if (voids.size() != 4) {
-    bench.report().fail(bench.now(), "slice trace counter trace_head_opened_voids not found");
+    bench.report().fail(bench.now(), Check::cannot_run, "slice trace counter trace_head_opened_voids not found");
     return;
   }
   uint64_t voids_before = voids[0].read();
@@ -794,7 +802,8 @@ static void slice_case_24(Bench& bench) {
   printf("    %llu timeouts of slice 0 void because the last apply opened their list head\n",
          (unsigned long long)reached);
   if (!reached)
-    bench.report().fail(bench.now(), "no timeout met a list head opened by the last apply, so the case was not reached");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no timeout met a list head opened by the last apply, so the case was not reached");
   std::vector<Deadline> deadlines = timed_out(bench, timing_out, timeout);
   check_timeout_seals(bench, deadlines);
   end_checks(bench);
@@ -881,8 +890,9 @@ static void slice_case_25(Bench& bench) {
          "keys behind it; longest run of void timeouts %llu\n", reached, round_count, behind,
          (unsigned long long)slice_trace_most(bench, "trace_void_longest"));
   if (!behind)
-    bench.report().fail(bench.now(), "no event sealed the list head between two timeouts of a chain with keys behind "
-                                     "it, so the case was not reached");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no event sealed the list head between two timeouts of a chain with keys behind "
+                        "it, so the case was not reached");
   std::vector<Deadline> deadlines = timed_out(bench, all, timeout);
   check_timeout_seals(bench, deadlines);
   end_checks(bench);
@@ -920,8 +930,9 @@ static void corner_lock_set(Bench& bench) {
   joins = counters.since(102);
   printf("    %llu seals joined the set's wait list in all\n", (unsigned long long)joins);
   if (holding != count)
-    bench.report().fail(bench.now(), format("%zu of %u atomic flows of one lock table set held their locks", holding,
-                                            count));
+    bench.report().fail(bench.now(), Check::lock,
+                        format("%zu of %u atomic flows of one lock table set held their locks", holding,
+                               count));
   // a vector lost for lack of room fails end_checks as a missing vector
   end_checks(bench);
 }
@@ -978,10 +989,11 @@ static void corner_atomic_requests(Bench& bench) {
   }
   printf("    longest lock path %llu cycles\n", (unsigned long long)longest);
   if (!reached)
-    bench.report().fail(bench.now(), format("no atomic vector waited for more than two lock requests ahead of its seal "
-                                            "(a lock path of %llu cycles or more) behind a full frame, the longest "
-                                            "path was %llu cycles, so the case was not reached",
-                                            (unsigned long long)(kLockPath + 3), (unsigned long long)longest));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("no atomic vector waited for more than two lock requests ahead of its seal "
+                               "(a lock path of %llu cycles or more) behind a full frame, the longest "
+                               "path was %llu cycles, so the case was not reached",
+                               (unsigned long long)(kLockPath + 3), (unsigned long long)longest));
   check_bound(bench, figures, 2 * kUs, "atomic behind lock requests");
   end_checks(bench);
 }
@@ -1020,8 +1032,9 @@ static void corner_atomic_storm(Bench& bench) {
                                     1 * kUs);
   printf("    %zu storm releases held at %.3f us\n", board.held_releases(), double(bench.now()) / kUs);
   if (!filled)
-    bench.report().fail(bench.now(), format("%zu of %zu storm releases held after the fill", board.held_releases(),
-                                            order.size()));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("%zu of %zu storm releases held after the fill", board.held_releases(),
+                               order.size()));
 
   // targets on link 0, which carries no release, every 2.5 us from 1 us into the storm, with the full
   // frames ahead of them swept
@@ -1069,10 +1082,11 @@ static void corner_atomic_storm(Bench& bench) {
   }
   printf("    longest lock path %llu cycles\n", (unsigned long long)longest);
   if (!reached)
-    bench.report().fail(bench.now(), format("no atomic vector sealed in the storm waited for more than two lock "
-                                            "requests (a lock path of %llu cycles or more) behind a full frame, the "
-                                            "longest path was %llu cycles, so the case was not reached",
-                                            (unsigned long long)(kLockPath + 3), (unsigned long long)longest));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("no atomic vector sealed in the storm waited for more than two lock "
+                               "requests (a lock path of %llu cycles or more) behind a full frame, the "
+                               "longest path was %llu cycles, so the case was not reached",
+                               (unsigned long long)(kLockPath + 3), (unsigned long long)longest));
   check_bound(bench, figures, 2 * kUs, "atomic in a release storm");
   for (unsigned dest = 4; dest < 16; ++dest)
     set_credit_register(bench, dest, 16);
@@ -1197,8 +1211,9 @@ static void corner_count_share(Bench& bench) {
       if (in_window(vector, window.first, window.second))
         figures.push_back(figure_of(bench, vector));
   if (!reached)
-    bench.report().fail(bench.now(), "slice 0 did not take more than 0.225 of the messages at the worst mix, so the "
-                                     "case was not reached");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "slice 0 did not take more than 0.225 of the messages at the worst mix, so the "
+                        "case was not reached");
   check_bound(bench, figures, 2 * kUs, "count seal at a slice share above 0.225");
 
   // The backlog of slice 0 can fill ingress FIFOs, which count what they drop.
@@ -1207,8 +1222,9 @@ static void corner_count_share(Bench& bench) {
   printf("    %llu messages dropped at full ingress FIFOs, %zu events not delivered\n", (unsigned long long)fifo,
          lost.size());
   if (lost.size() > fifo)
-    bench.report().fail(bench.now(), format("%zu events lost against %llu messages counted at full ingress FIFOs",
-                                            lost.size(), (unsigned long long)fifo));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%zu events lost against %llu messages counted at full ingress FIFOs",
+                               lost.size(), (unsigned long long)fifo));
   board.print_summary(stdout);
   check_clean_links(bench);
 }
@@ -1300,15 +1316,19 @@ static void full_rate_timeouts(Bench& bench) {
 
   // every frame a message, every message accepted, as in scenario full_rate
   if (messages + 8 < frames)
-    bench.report().fail(bench.now(), format("%llu of %llu frames carried a message", (unsigned long long)messages,
-                                            (unsigned long long)frames));
+    bench.report().fail(bench.now(), Check::rate,
+                        format("%llu of %llu frames carried a message", (unsigned long long)messages,
+                               (unsigned long long)frames));
   if (accepted + 64 < messages)
-    bench.report().fail(bench.now(), format("%llu messages accepted of %llu sent", (unsigned long long)accepted,
-                                            (unsigned long long)messages));
+    bench.report().fail(bench.now(), Check::rate,
+                        format("%llu messages accepted of %llu sent", (unsigned long long)accepted,
+                               (unsigned long long)messages));
   if (fifo)
-    bench.report().fail(bench.now(), format("%llu messages dropped at full ingress FIFOs", (unsigned long long)fifo));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu messages dropped at full ingress FIFOs", (unsigned long long)fifo));
   if (deadlines.size() != burst.size())
-    bench.report().fail(bench.now(), format("%zu of %zu burst vectors sealed by timeout", deadlines.size(), burst.size()));
+    bench.report().fail(bench.now(), Check::seal_reason,
+                        format("%zu of %zu burst vectors sealed by timeout", deadlines.size(), burst.size()));
 
   // both bounds on every vector of the run
   std::vector<Figure> counted, timed;

@@ -43,8 +43,9 @@ static void crc(Bench& bench) {
   uint64_t crc_count = occurrences(bench, 6 * link + 2) - crc_before;
   uint64_t drop_count = occurrences(bench, 6 * link + 5) - drops_before;
   if (crc_count != 3 || drop_count != 0)
-    bench.report().fail(bench.now(), format("3 bad frames gave %llu CRC errors and %llu link drops",
-                                            (unsigned long long)crc_count, (unsigned long long)drop_count));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("3 bad frames gave %llu CRC errors and %llu link drops",
+                               (unsigned long long)crc_count, (unsigned long long)drop_count));
 
   // fifteen bad frames in a row drop the link, which then retrains
   // The bad frames are counted in fixed windows of 64 frames, so a run of fewer than 15 can be split
@@ -52,14 +53,15 @@ static void crc(Bench& bench) {
   for (unsigned index = 0; index < 15; ++index)
     board.send_event(link, flows[index % 8].flow, flows[index % 8].dest, 64, true);
   if (!wait_ingress(bench, link, false, 20 * kUs))
-    bench.report().fail(bench.now(), "link 3 stayed up after fifteen bad frames");
+    bench.report().fail(bench.now(), Check::link, "link 3 stayed up after fifteen bad frames");
   Time down = bench.now();
   if (!wait_ingress(bench, link, true, 1400 * kUs))
-    bench.report().fail(bench.now(), "link 3 did not retrain");
+    bench.report().fail(bench.now(), Check::link, "link 3 did not retrain");
   printf("    link 3 retrained in %.1f us\n", double(bench.now() - down) / kUs);
   drop_count = occurrences(bench, 6 * link + 5) - drops_before;
   if (drop_count != 1)
-    bench.report().fail(bench.now(), format("%llu link drops signalled, 1 expected", (unsigned long long)drop_count));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu link drops signalled, 1 expected", (unsigned long long)drop_count));
 
   // the link carries traffic again
   Traffic again(bench, flows, {link}, 0.5);
@@ -86,9 +88,9 @@ static void lost_clock(Bench& bench) {
   bench.ingress(link).stop_clock(loss, loss + 10 * kUs);
   bench.run_until(loss + 5 * kUs);
   if (board.ingress_up(link))
-    bench.report().fail(bench.now(), "link 6 still up 5 us after its clock stopped");
+    bench.report().fail(bench.now(), Check::link, "link 6 still up 5 us after its clock stopped");
   if (!wait_ingress(bench, link, true, 1400 * kUs))
-    bench.report().fail(bench.now(), "link 6 did not retrain after its clock returned");
+    bench.report().fail(bench.now(), Check::link, "link 6 did not retrain after its clock returned");
   printf("    link 6 up again %.1f us after the clock returned\n", double(bench.now() - loss - 10 * kUs) / kUs);
   Traffic again(bench, flows, {0, 1, 2, 3, 4, 5, 6, 7}, 0.5);
   again.start(bench.now(), bench.now() + 10 * kUs);
@@ -96,11 +98,13 @@ static void lost_clock(Bench& bench) {
   drain(bench, 3 * kUs, bench.now() + 40 * kUs);
   uint64_t drops = occurrences(bench, 6 * link + 5) - drops_before;
   if (drops != 1)
-    bench.report().fail(bench.now(), format("%llu link drops signalled for the lost clock", (unsigned long long)drops));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu link drops signalled for the lost clock", (unsigned long long)drops));
   for (unsigned other = 0; other < 8; ++other)
     if (board.ingress_drops(other) != (other == link ? 1u : 0u))
-      bench.report().fail(bench.now(), format("link %u dropped %llu times", other,
-                                              (unsigned long long)board.ingress_drops(other)));
+      bench.report().fail(bench.now(), Check::drop,
+                          format("link %u dropped %llu times", other,
+                                 (unsigned long long)board.ingress_drops(other)));
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -137,18 +141,18 @@ static void egress_down(Bench& bench) {
   Time failed = bench.now();
   bench.run_until(failed + 20 * kUs);
   if (bench.egress(2).link_up())
-    bench.report().fail(bench.now(), "egress 2 still sends idle words 20 us after tx_ready fell");
+    bench.report().fail(bench.now(), Check::link, "egress 2 still sends idle words 20 us after tx_ready fell");
   bench.egress(2).set_ready(true);
   bench.run_until(start + 50 * kUs);
   if (!bench.egress(2).link_up())
-    bench.report().fail(bench.now(), "egress 2 did not come back up");
+    bench.report().fail(bench.now(), Check::link, "egress 2 did not come back up");
   drain(bench, 5 * kUs, bench.now() + 60 * kUs);
 
   uint64_t queued = occurrences(bench, 107) - queued_before;
   uint64_t granted = occurrences(bench, 108) - granted_before;
   printf("    flushed: %llu queued, %llu granted\n", (unsigned long long)queued, (unsigned long long)granted);
   if (queued + granted == 0)
-    bench.report().fail(bench.now(), "no vector was flushed at the failed link");
+    bench.report().fail(bench.now(), Check::link, "no vector was flushed at the failed link");
 
   // every event for a healthy link is delivered
   std::vector<SentEvent> missing = board.undelivered(bench.now());
@@ -156,7 +160,8 @@ static void egress_down(Bench& bench) {
   for (const SentEvent& event : missing)
     healthy_missing += eva::link_of(event.event.dest) != 2;
   if (healthy_missing)
-    bench.report().fail(bench.now(), format("%u events for healthy links not delivered", healthy_missing));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%u events for healthy links not delivered", healthy_missing));
   board.print_summary(stdout);
   check_clean_links(bench);
 }

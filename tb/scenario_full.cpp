@@ -67,20 +67,24 @@ static void measure(Bench& bench, Time duration, const char* title) {
 
   // every frame a message, from partners at or above the nominal rate
   if (double(messages) + 8 < kFullRate * seconds)
-    bench.report().fail(bench.now(), format("%s: %llu messages, below the full rate", title,
-                                            (unsigned long long)messages));
+    bench.report().fail(bench.now(), Check::rate,
+                        format("%s: %llu messages, below the full rate", title,
+                               (unsigned long long)messages));
   if (messages + 8 < frames)
-    bench.report().fail(bench.now(), format("%s: %llu of %llu frames carried a message", title,
-                                            (unsigned long long)messages, (unsigned long long)frames));
+    bench.report().fail(bench.now(), Check::rate,
+                        format("%s: %llu of %llu frames carried a message", title,
+                               (unsigned long long)messages, (unsigned long long)frames));
   for (unsigned link = 0; link < 8; ++link)
     if (bench.ingress(link).config().ppm < 0 || bench.ingress(link).config().drift_ppm != 0)
-      bench.report().fail(bench.now(), format("%s: partner %u below the nominal rate", title, link));
+      bench.report().fail(bench.now(), Check::rate, format("%s: partner %u below the nominal rate", title, link));
   if (std::llabs(int64_t(events + releases) - int64_t(messages)) > 64)
-    bench.report().fail(bench.now(), format("%s: %llu messages accepted of %llu sent", title,
-                                            (unsigned long long)(events + releases), (unsigned long long)messages));
+    bench.report().fail(bench.now(), Check::rate,
+                        format("%s: %llu messages accepted of %llu sent", title,
+                               (unsigned long long)(events + releases), (unsigned long long)messages));
   if (fifo_drops)
-    bench.report().fail(bench.now(), format("%s: %llu messages dropped at full ingress FIFOs", title,
-                                            (unsigned long long)fifo_drops));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%s: %llu messages dropped at full ingress FIFOs", title,
+                               (unsigned long long)fifo_drops));
 }
 
 // partners at +50 ppm, so the offered rate is at least the nominal 62.5 M/s
@@ -106,7 +110,8 @@ static void egress_share(Bench& bench) {
     double share = total ? double(bits[link]) / double(total) : 0;
     printf("      egress link %u carried %.1f%% of the egress bits\n", link, 100 * share);
     if (share > 1.0 / 3.0)
-      bench.report().fail(bench.now(), format("egress link %u carried %.1f%%, above a third", link, 100 * share));
+      bench.report().fail(bench.now(), Check::rate,
+                          format("egress link %u carried %.1f%%, above a third", link, 100 * share));
   }
 }
 
@@ -135,7 +140,8 @@ static void bound_share(Bench& bench) {
     }
   }
   if (vectors == 0) {
-    bench.report().fail(bench.now(), "2 us share: no count-sealed or timed-out vector with credit and no lock");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "2 us share: no count-sealed or timed-out vector with credit and no lock");
     return;
   }
   printf("    2 us bound: %llu of %llu count-sealed and timed-out vectors with credit and no lock left within 2 us "
@@ -202,7 +208,7 @@ class LinkBacklog {
 static void check_backlog(Bench& bench, Time from, Time window, unsigned windows) {
   Scoreboard& board = bench.scoreboard();
   if (windows < 2) {
-    bench.report().fail(bench.now(), "backlog: a trend needs two windows or more");
+    bench.report().fail(bench.now(), Check::case_not_reached, "backlog: a trend needs two windows or more");
     return;
   }
   printf("    sealed vectors waiting for the pins per %.0f us window, mean / peak / at its end, egress links 0 "
@@ -241,7 +247,8 @@ static void check_backlog(Bench& bench, Time from, Time window, unsigned windows
     printf("      egress link %u: backlog mean %.2f vectors, fitted rise over the run %+.3f vectors\n", link,
            sum_y / count, rise);
     if (rise >= 1.0)
-      bench.report().fail(bench.now(), format("egress link %u: backlog rose by %.2f vectors over the run", link, rise));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("egress link %u: backlog rose by %.2f vectors over the run", link, rise));
   }
 }
 
@@ -359,7 +366,8 @@ static void run_five_members(Bench& bench, const std::vector<unsigned>& limits, 
   printf("      %llu vectors of %llu members in the window, %.3f members per vector\n", (unsigned long long)vectors,
          (unsigned long long)members, average);
   if (average < 4.95 || average > 5.05)
-    bench.report().fail(bench.now(), format("%.3f members per vector, not the five of the egress budget", average));
+    bench.report().fail(bench.now(), Check::rate,
+                        format("%.3f members per vector, not the five of the egress budget", average));
   egress_share(bench);
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
@@ -406,8 +414,9 @@ class LockActivity {
     if (outstanding.size() == 1)
       state.outstanding = outstanding.front();
     if (!state.complete())
-      bench.report().fail(bench.now(), "lock table ports or the arbiter's outstanding records not found, lock "
-                                       "activity cannot be measured");
+      bench.report().fail(bench.now(), Check::cannot_run,
+                          "lock table ports or the arbiter's outstanding records not found, lock "
+                          "activity cannot be measured");
     std::shared_ptr<State> shared = state_;
     bench.add_core_hook([shared](uint64_t, Time time) { shared->sample(time); });
   }
@@ -571,8 +580,9 @@ static uint64_t check_no_drops(Bench& bench) {
     uint64_t count = occurrences(bench, counter.first);
     total += count;
     if (count)
-      bench.report().fail(bench.now(), format("COUNTER[%u] (%s): %llu events dropped", counter.first, counter.second,
-                                              (unsigned long long)count));
+      bench.report().fail(bench.now(), Check::drop,
+                          format("COUNTER[%u] (%s): %llu events dropped", counter.first, counter.second,
+                                 (unsigned long long)count));
   }
   printf("    %zu drop counters, %llu drops in all\n", counters.size(), (unsigned long long)total);
   return total;
@@ -626,13 +636,15 @@ static void full_rate_atomic(Bench& bench) {
          (unsigned long long)kActiveFlowTarget, 100 * figures.holding_share_at_threshold);
   printf("    outstanding records at most %llu of 2048 in the window\n", (unsigned long long)figures.records_peak);
   if (activity.window_cycles() == 0 || figures.holding_share_at_threshold <= 0.5)
-    bench.report().fail(bench.now(), format("at least %llu atomic flows held a lock for only %.1f%% of the window",
-                                            (unsigned long long)kActiveFlowTarget,
-                                            100 * figures.holding_share_at_threshold));
+    bench.report().fail(bench.now(), Check::lock,
+                        format("at least %llu atomic flows held a lock for only %.1f%% of the window",
+                               (unsigned long long)kActiveFlowTarget,
+                               100 * figures.holding_share_at_threshold));
 
   // a grant that waits for a free record is a credit wait that the latency classes do not see
   if (figures.records_peak >= 2048)
-    bench.report().fail(bench.now(), "every outstanding record was in use, so grants waited for a record");
+    bench.report().fail(bench.now(), Check::dispatch,
+                        "every outstanding record was in use, so grants waited for a record");
 
   uint64_t seals = activity.seals();
   uint64_t held = activity.seals_finding_lock_held();
@@ -641,8 +653,9 @@ static void full_rate_atomic(Bench& bench) {
          (unsigned long long)(seals - held), (unsigned long long)activity.releases(),
          (unsigned long long)activity.releases_without_seal());
   if (activity.releases_without_seal())
-    bench.report().fail(bench.now(), format("%llu lock releases for a flow without a sealed vector",
-                                            (unsigned long long)activity.releases_without_seal()));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu lock releases for a flow without a sealed vector",
+                               (unsigned long long)activity.releases_without_seal()));
 
   // seals that joined a wait list, on the host port, against the specification's figure
   uint32_t waits_after = 0;
@@ -654,13 +667,15 @@ static void full_rate_atomic(Bench& bench) {
          "(%llu per 10^7)\n", (unsigned long long)waits, (unsigned long long)signalled, (unsigned long long)limit,
          (unsigned long long)seals, (unsigned long long)kSpecificationWaitsPer10MSeals);
   if (waits != signalled)
-    bench.report().fail(bench.now(), format("COUNTER[102] advanced by %llu, stat_increment signalled %llu",
-                                            (unsigned long long)waits, (unsigned long long)signalled));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("COUNTER[102] advanced by %llu, stat_increment signalled %llu",
+                               (unsigned long long)waits, (unsigned long long)signalled));
   if (seals == 0 || waits > limit)
-    bench.report().fail(bench.now(), format("%llu seals joined a lock table wait list, above the %llu of the "
-                                            "specification's %llu per 10^7 seals", (unsigned long long)waits,
-                                            (unsigned long long)limit,
-                                            (unsigned long long)kSpecificationWaitsPer10MSeals));
+    bench.report().fail(bench.now(), Check::lock,
+                        format("%llu seals joined a lock table wait list, above the %llu of the "
+                               "specification's %llu per 10^7 seals", (unsigned long long)waits,
+                               (unsigned long long)limit,
+                               (unsigned long long)kSpecificationWaitsPer10MSeals));
 
   check_no_drops(bench);
   egress_share(bench);
@@ -711,13 +726,15 @@ static void single_member_spacing(Bench& bench) {
       if (vector.link != link || header < from || header >= until)
         continue;
       if (vector.frame.handles.size() != 1)
-        bench.report().fail(bench.now(), format("egress link %u: a vector of %zu members", link,
-                                                vector.frame.handles.size()));
+        bench.report().fail(bench.now(), Check::rate,
+                            format("egress link %u: a vector of %zu members", link,
+                                   vector.frame.handles.size()));
       headers.push_back(vector.frame.header_ps);
       least_waiting = std::min(least_waiting, backlog.at(vector.frame.header_ps));
     }
     if (headers.size() < 2) {
-      bench.report().fail(bench.now(), format("egress link %u: %zu headers in the window", link, headers.size()));
+      bench.report().fail(bench.now(), Check::rate,
+                          format("egress link %u: %zu headers in the window", link, headers.size()));
       continue;
     }
     std::sort(headers.begin(), headers.end());
@@ -734,8 +751,9 @@ static void single_member_spacing(Bench& bench) {
            link, headers.size(), mean, mean * 93.75e-3, double(closest) / 1e3, double(widest) / 1e3,
            (long long)least_waiting);
     if (least_waiting < 1)
-      bench.report().fail(bench.now(), format("egress link %u ran short of sealed vectors, so its spacing is not the "
-                                              "design's", link));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("egress link %u ran short of sealed vectors, so its spacing is not the "
+                                 "design's", link));
   }
   printf("    single-member spacing: %.1f ns per vector per link on average, against 160 ns of wire time\n",
          spacing_sum / 4);

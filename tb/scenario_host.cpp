@@ -42,7 +42,8 @@ bool wait_not_busy(Bench& bench, uint32_t& status, Time limit) {
     if (!(status & 1))
       return true;
   }
-  bench.report().fail(bench.now(), format("context access still busy after %.1f us", double(limit) / kUs));
+  bench.report().fail(bench.now(), Check::register_value,
+                      format("context access still busy after %.1f us", double(limit) / kUs));
   return false;
 }
 
@@ -62,17 +63,20 @@ void write_and_read(Bench& bench, uint32_t flow, const eva::FlowContext& context
 
   uint32_t status = 0;
   if (context_command(bench, flow, uint32_t(word), 2, status) && (status & 2))
-    bench.report().fail(bench.now(), format("write of flow %05x refused, CONTEXT_STATUS %x", flow, status));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("write of flow %05x refused, CONTEXT_STATUS %x", flow, status));
   bench.run_until(bench.now() + 1 * kUs);
   uint64_t stored = bench.sram(bank).read_word(address);
   printf("    flow %05x in bank %c: %u SRAM write, word %09llx\n", flow, 'A' + bank, requests.writes,
          (unsigned long long)stored);
   if (requests.writes != 1 || requests.reads != 0)
-    bench.report().fail(bench.now(), format("host write of flow %05x made %u SRAM writes and %u reads, expected one write",
-                                            flow, requests.writes, requests.reads));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("host write of flow %05x made %u SRAM writes and %u reads, expected one write",
+                               flow, requests.writes, requests.reads));
   if (stored != word)
-    bench.report().fail(bench.now(), format("flow %05x holds %09llx after the host wrote %09llx", flow,
-                                            (unsigned long long)stored, (unsigned long long)word));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("flow %05x holds %09llx after the host wrote %09llx", flow,
+                               (unsigned long long)stored, (unsigned long long)word));
 
   requests = WordRequests();
   uint32_t read = 0;
@@ -81,13 +85,15 @@ void write_and_read(Bench& bench, uint32_t flow, const eva::FlowContext& context
       host_read(bench, kContextReadCheck, check)) {
     uint64_t seen = uint64_t(check & 15) << 32 | read;
     if (seen != word)
-      bench.report().fail(bench.now(), format("host read of flow %05x returned %09llx, expected %09llx", flow,
-                                              (unsigned long long)seen, (unsigned long long)word));
+      bench.report().fail(bench.now(), Check::register_value,
+                          format("host read of flow %05x returned %09llx, expected %09llx", flow,
+                                 (unsigned long long)seen, (unsigned long long)word));
   }
   bench.run_until(bench.now() + 1 * kUs);
   if (requests.reads != 1 || requests.writes != 0)
-    bench.report().fail(bench.now(), format("host read of flow %05x made %u SRAM reads and %u writes, expected one read",
-                                            flow, requests.reads, requests.writes));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("host read of flow %05x made %u SRAM reads and %u writes, expected one read",
+                               flow, requests.reads, requests.writes));
   bench.sram(bank).on_request = nullptr;
 }
 
@@ -95,7 +101,8 @@ void write_and_read(Bench& bench, uint32_t flow, const eva::FlowContext& context
 void expect_register(Bench& bench, uint16_t address, uint32_t expected, const char* what) {
   uint32_t value = 0;
   if (host_read(bench, address, value) && value != expected)
-    bench.report().fail(bench.now(), format("%s at %04x reads %08x, expected %08x", what, address, value, expected));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("%s at %04x reads %08x, expected %08x", what, address, value, expected));
 }
 
 // Dispatch registers of page 0x03: reset values, write and read back, a weight or guard of 0 stored as 1, unused
@@ -175,7 +182,8 @@ static void host_context(Bench& bench) {
   for (uint32_t flow : flows)
     write_and_read(bench, flow, context);
   if (host_read(bench, kIrqStatus, value) && !(value & 16))
-    bench.report().fail(bench.now(), format("IRQ_STATUS %x, context access done not set", value));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("IRQ_STATUS %x, context access done not set", value));
 
   // a reserved flow completes at once with no SRAM access and reads zero
   uint32_t reserved = eva::kCalibrationAddress << 1;
@@ -183,16 +191,18 @@ static void host_context(Bench& bench) {
   watch_word(bench, eva::bank_of(reserved), eva::kCalibrationAddress, requests);
   uint32_t status = 0;
   if (context_command(bench, reserved, 0, 1, status) && host_read(bench, kContextRead, value) && value != 0)
-    bench.report().fail(bench.now(), format("read of the reserved flow returned %08x", value));
+    bench.report().fail(bench.now(), Check::register_value, format("read of the reserved flow returned %08x", value));
   bench.sram(eva::bank_of(reserved)).on_request = nullptr;
   if (requests.reads || requests.writes)
-    bench.report().fail(bench.now(), format("reserved flow access made %u reads and %u writes", requests.reads,
-                                            requests.writes));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("reserved flow access made %u reads and %u writes", requests.reads,
+                               requests.writes));
 
   // command 0 is refused, and the next command clears the refusal
   host_write(bench, kContextCommand, 0);
   if (host_read(bench, kContextStatus, status) && status != 2)
-    bench.report().fail(bench.now(), format("CONTEXT_STATUS %x after command 0, expected 2", status));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("CONTEXT_STATUS %x after command 0, expected 2", status));
 
   // the written contexts drive the slices
   for (uint32_t flow : flows)
@@ -206,7 +216,7 @@ static void host_context(Bench& bench) {
   // a write requested during calibration is held and executed once when the bank is back
   Probe bank_ready = bench.design("bank_ready");
   if (!bank_ready.valid()) {
-    bench.report().fail(bench.now(), "no bank_ready signal in the design");
+    bench.report().fail(bench.now(), Check::cannot_run, "no bank_ready signal in the design");
     return;
   }
   uint32_t flow = flow_in_bank(bench, 0);
@@ -220,9 +230,10 @@ static void host_context(Bench& bench) {
   host_write(bench, kContextData, uint32_t(word));
   host_write(bench, kContextCommand, 2);
   if (bank_ready.read() & 1)
-    bench.report().fail(bench.now(), "bank A was ready again before the held write was issued");
+    bench.report().fail(bench.now(), Check::register_value, "bank A was ready again before the held write was issued");
   if (host_read(bench, kContextStatus, status) && !(status & 1))
-    bench.report().fail(bench.now(), format("CONTEXT_STATUS %x during calibration, expected busy", status));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("CONTEXT_STATUS %x during calibration, expected busy", status));
 
   // registers written while the write is held are taken for the next command, and a command is refused
   uint32_t later_flow = flow_in_bank(bench, 1);
@@ -238,13 +249,17 @@ static void host_context(Bench& bench) {
   uint32_t flow_seen = 0;
   uint32_t data_seen = 0;
   if (host_read(bench, kContextStatus, status) && status != 3)
-    bench.report().fail(bench.now(), format("CONTEXT_STATUS %x after a command during the held write, expected 3", status));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("CONTEXT_STATUS %x after a command during the held write, expected 3", status));
   if (host_read(bench, kContextFlow, flow_seen) && host_read(bench, kContextData, data_seen) &&
       (flow_seen != later_flow || data_seen != uint32_t(later_word)))
-    bench.report().fail(bench.now(), format("CONTEXT_FLOW %05x and CONTEXT_DATA %08x during the held write, written %05x and %08x",
-                                            flow_seen, data_seen, later_flow, uint32_t(later_word)));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("CONTEXT_FLOW %05x and CONTEXT_DATA %08x during the held write, written %05x and %08x",
+                               flow_seen, data_seen, later_flow, uint32_t(later_word)));
   if (host_read(bench, kContextStatus, status) && !(status & 1))
-    bench.report().fail(bench.now(), "the held write ended before the registers were read back, so the scenario no longer writes them during a busy access");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "the held write ended before the registers were read back, so the scenario no longer writes "
+                        "them during a busy access");
   printf("    held write of flow %05x: CONTEXT_FLOW %05x and CONTEXT_DATA %08x written while busy, CONTEXT_STATUS %x\n",
          flow, later_flow, uint32_t(later_word), status);
 
@@ -254,15 +269,19 @@ static void host_context(Bench& bench) {
     printf("    held write of flow %05x: %u SRAM write after the PHY reset, flow %05x %u reads and %u writes, CONTEXT_STATUS %x\n",
            flow, requests.writes, later_flow, later_requests.reads, later_requests.writes, status);
     if (status != 2)
-      bench.report().fail(bench.now(), format("CONTEXT_STATUS %x after the held write, expected 2 (refusal kept)", status));
+      bench.report().fail(bench.now(), Check::register_value,
+                          format("CONTEXT_STATUS %x after the held write, expected 2 (refusal kept)", status));
     if (requests.writes != 1 || requests.reads != 0)
-      bench.report().fail(bench.now(), format("held write made %u SRAM writes and %u reads, expected one write",
-                                              requests.writes, requests.reads));
+      bench.report().fail(bench.now(), Check::register_value,
+                          format("held write made %u SRAM writes and %u reads, expected one write",
+                                 requests.writes, requests.reads));
     if (bench.sram(0).read_word(eva::context_address(flow)) != word)
-      bench.report().fail(bench.now(), format("flow %05x does not hold the word written during calibration", flow));
+      bench.report().fail(bench.now(), Check::register_value,
+                          format("flow %05x does not hold the word written during calibration", flow));
     if (later_requests.reads || later_requests.writes ||
         bench.sram(1).read_word(eva::context_address(later_flow)) != later_before)
-      bench.report().fail(bench.now(), format("flow %05x was accessed by the held write", later_flow));
+      bench.report().fail(bench.now(), Check::register_value,
+                          format("flow %05x was accessed by the held write", later_flow));
   }
 
   // the next command takes the registers as written during the held write
@@ -278,10 +297,11 @@ static void host_context(Bench& bench) {
     printf("    next commands on flow %05x: %u SRAM write and %u read, word %09llx, read back %09llx\n", later_flow,
            later_requests.writes, later_requests.reads, (unsigned long long)stored, (unsigned long long)seen);
     if (status != 0 || later_requests.writes != 1 || later_requests.reads != 1 || stored != later_word || seen != later_word)
-      bench.report().fail(bench.now(), format("next commands on flow %05x: CONTEXT_STATUS %x, %u writes, %u reads, "
-                                              "word %09llx, read %09llx, expected %09llx", later_flow, status,
-                                              later_requests.writes, later_requests.reads, (unsigned long long)stored,
-                                              (unsigned long long)seen, (unsigned long long)later_word));
+      bench.report().fail(bench.now(), Check::register_value,
+                          format("next commands on flow %05x: CONTEXT_STATUS %x, %u writes, %u reads, "
+                                 "word %09llx, read %09llx, expected %09llx", later_flow, status,
+                                 later_requests.writes, later_requests.reads, (unsigned long long)stored,
+                                 (unsigned long long)seen, (unsigned long long)later_word));
   }
   bench.sram(0).on_request = nullptr;
   bench.sram(1).on_request = nullptr;

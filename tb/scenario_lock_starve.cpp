@@ -52,8 +52,9 @@ static void lock_starve(Bench& bench) {
       if (!waiter_flow && !fillers.count(flow))
         waiter_flow = flow;
   if (holders.size() != kHolders || !waiter_flow) {
-    bench.report().fail(bench.now(), format("%zu holders and %s waiter in A set %u", holders.size(),
-                                            waiter_flow ? "a" : "no", set));
+    bench.report().fail(bench.now(), Check::lock,
+                        format("%zu holders and %s waiter in A set %u", holders.size(),
+                               waiter_flow ? "a" : "no", set));
     return;
   }
   board.define_flow(waiter_flow, make_context(eva::FlowClass::atomic, 1));
@@ -87,8 +88,9 @@ static void lock_starve(Bench& bench) {
          "before the waiter and %llu with it\n",
          holding, fill.size(), stash_before, (unsigned long long)joins_before, (unsigned long long)waiter_joins);
   if (holding != fill.size() || stash_before != int(LockOccupancy::kStash) || joins_before != 0 || waiter_joins != 1)
-    bench.report().fail(bench.now(), "the waiter did not find its A set full with one vector parked behind each "
-                                     "holder, its B set full and the stash full");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "the waiter did not find its A set full with one vector parked behind each "
+                        "holder, its B set full and the stash full");
 
   // release the holders and keep every holder sealing
   holders_held = false;
@@ -115,7 +117,7 @@ static void lock_starve(Bench& bench) {
   const unsigned bound = kHolders + kHolders + 0;
   std::vector<const SeenVector*> waited = board.vectors_of(waiter.flow);
   if (waited.size() != 1) {
-    bench.report().fail(bench.now(), format("the waiter sent %zu of 1 vector", waited.size()));
+    bench.report().fail(bench.now(), Check::vector_missing, format("the waiter sent %zu of 1 vector", waited.size()));
   } else {
     Time left = Time(waited[0]->frame.header_ps) * kPs;
     unsigned passed = 0;
@@ -129,10 +131,11 @@ static void lock_starve(Bench& bench) {
            "holders sealed until %.3f us\n",
            double(left - waiter_sent) / double(kUs), passed, bound, double(holders_end - waiter_sent) / double(kUs));
     if (passed > bound)
-      bench.report().fail(bench.now(), format("the waiting vector was passed by %u holder vectors, more than the "
-                                              "bound of %u", passed, bound));
+      bench.report().fail(bench.now(), Check::lock,
+                          format("the waiting vector was passed by %u holder vectors, more than the "
+                                 "bound of %u", passed, bound));
     if (left > holders_end)
-      bench.report().fail(bench.now(), "the waiting vector left only after the holders stopped sealing");
+      bench.report().fail(bench.now(), Check::lock, "the waiting vector left only after the holders stopped sealing");
   }
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);

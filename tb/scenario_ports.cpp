@@ -18,7 +18,8 @@ constexpr Time kWordTime = 32 * kNs;
 static void reset_planted(Bench& bench) {
   ResetMonitor& monitor = bench.reset_monitor();
   if (!monitor.complete()) {
-    bench.report().fail(bench.now(), "reset assertions cannot run, the design has no " + monitor.missing());
+    bench.report().fail(bench.now(), Check::cannot_run,
+                        "reset assertions cannot run, the design has no " + monitor.missing());
     return;
   }
   struct Step {
@@ -36,22 +37,25 @@ static void reset_planted(Bench& bench) {
     monitor.plant(step.port);
     host_write(bench, kResetRegister, step.bits);
     if (!bench.run_while_not([&]() { return !monitor.plant_pending(step.port); }, bench.now() + 10 * kUs, 10 * kNs))
-      bench.report().fail(bench.now(), format("the %s port saw no check during the %s reset", to_string(step.port),
-                                              step.domain));
+      bench.report().fail(bench.now(), Check::reset_assertion,
+                          format("the %s port saw no check during the %s reset", to_string(step.port),
+                                 step.domain));
     bench.run_until(bench.now() + 1 * kUs);
     uint64_t caught = monitor.violations(step.port) - before;
     printf("    %s reset: %llu %s port checks in reset, planted transfer reported %llu time%s\n", step.domain,
            (unsigned long long)(monitor.checks(step.port) - checks_before), to_string(step.port),
            (unsigned long long)caught, caught == 1 ? "" : "s");
     if (caught != 1)
-      bench.report().fail(bench.now(), format("the %s port assertion reported %llu violations for one planted transfer",
-                                              to_string(step.port), (unsigned long long)caught));
+      bench.report().fail(bench.now(), Check::reset_assertion,
+                          format("the %s port assertion reported %llu violations for one planted transfer",
+                                 to_string(step.port), (unsigned long long)caught));
   }
 
   // take back the planted violations
   uint64_t expected = bench.report().withdraw("(planted)");
   if (expected != 4)
-    bench.report().fail(bench.now(), format("%llu planted violations reported, 4 expected", (unsigned long long)expected));
+    bench.report().fail(bench.now(), Check::reset_assertion,
+                        format("%llu planted violations reported, 4 expected", (unsigned long long)expected));
 }
 
 // A transmit reset placed at each core cycle around the end of a frame's last
@@ -64,7 +68,7 @@ static void reset_tx_last_word(Bench& bench) {
   Probe rst_tx = bench.design("rst_tx");
   Probe egress_up = bench.design("egress_up");
   if (!rst_tx.valid() || !egress_up.valid()) {
-    bench.report().fail(bench.now(), "no rst_tx or egress_up signal in the design");
+    bench.report().fail(bench.now(), Check::cannot_run, "no rst_tx or egress_up signal in the design");
     return;
   }
   uint32_t flow = flow_in_bank(bench, 0);
@@ -86,13 +90,13 @@ static void reset_tx_last_word(Bench& bench) {
   Time start = bench.now() + 100 * kNs;
   bench.at(start, request_reset);
   if (!bench.run_while_not([&]() { return rst_tx.read() & 1; }, start + 5 * kUs, 1 * kNs)) {
-    bench.report().fail(bench.now(), "rst_tx of the left side never asserted");
+    bench.report().fail(bench.now(), Check::reset, "rst_tx of the left side never asserted");
     return;
   }
   Time latency = bench.now() - start;
   printf("    rst_tx rises %.1f ns after the start of the RESET write\n", double(latency) / kNs);
   if (!link_back()) {
-    bench.report().fail(bench.now(), "egress link 0 did not come back after the measuring reset");
+    bench.report().fail(bench.now(), Check::link, "egress link 0 did not come back after the measuring reset");
     return;
   }
   bench.run_until(bench.now() + 2 * kUs);
@@ -125,7 +129,7 @@ static void reset_tx_last_word(Bench& bench) {
     for (unsigned member = 0; member < members; ++member)
       board.send_event(1 + member % 7, flow, dest, 64);
     if (!bench.run_while_not([&]() { return header >= 0; }, bench.now() + 20 * kUs, 4 * kNs)) {
-      bench.report().fail(bench.now(), "the vector's header never appeared on egress link 0");
+      bench.report().fail(bench.now(), Check::reset, "the vector's header never appeared on egress link 0");
       break;
     }
     armed = false;
@@ -134,18 +138,19 @@ static void reset_tx_last_word(Bench& bench) {
     Time frame_end = header + Time(4 + members) * kWordTime;
     Time write_at = frame_end + offset - latency;
     if (write_at <= bench.now()) {
-      bench.report().fail(bench.now(), format("the reset for offset %+.0f ns cannot be placed in time",
-                                              double(offset) / kNs));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("the reset for offset %+.0f ns cannot be placed in time",
+                                 double(offset) / kNs));
       break;
     }
     bench.at(write_at, request_reset);
     if (!bench.run_while_not([&]() { return rst_tx.read() & 1; }, write_at + 3 * kUs, 1 * kNs)) {
-      bench.report().fail(bench.now(), "rst_tx of the left side never asserted");
+      bench.report().fail(bench.now(), Check::reset, "rst_tx of the left side never asserted");
       break;
     }
     Time actual = bench.now() - frame_end;
     if (!link_back()) {
-      bench.report().fail(bench.now(), "egress link 0 did not come back after a reset");
+      bench.report().fail(bench.now(), Check::link, "egress link 0 did not come back after a reset");
       break;
     }
     bench.run_until(bench.now() + 3 * kUs);
@@ -167,17 +172,20 @@ static void reset_tx_last_word(Bench& bench) {
     whole_frames += whole;
     cut_frames += cut;
     if (whole && flushed)
-      bench.report().fail(bench.now(), format("a frame that arrived whole was reported flushed, reset %+.1f ns from "
-                                              "its end", double(actual) / kNs));
+      bench.report().fail(bench.now(), Check::reset,
+                          format("a frame that arrived whole was reported flushed, reset %+.1f ns from "
+                                 "its end", double(actual) / kNs));
     if (cut && flushed != 1)
-      bench.report().fail(bench.now(), format("a frame cut at the pins by a reset %+.1f ns from its end was reported "
-                                              "sent, so its record waits for the watchdog", double(actual) / kNs));
+      bench.report().fail(bench.now(), Check::reset,
+                          format("a frame cut at the pins by a reset %+.1f ns from its end was reported "
+                                 "sent, so its record waits for the watchdog", double(actual) / kNs));
     if (!whole && !cut)
-      bench.report().fail(bench.now(), "the vector's frame never ended at the far end");
+      bench.report().fail(bench.now(), Check::reset, "the vector's frame never ended at the far end");
     if (live > live_before || retired != 0)
-      bench.report().fail(bench.now(), format("destination %u has %u outstanding records after %u and %llu watchdog "
-                                              "retirements after a reset %+.1f ns from the frame end", dest, live,
-                                              live_before, (unsigned long long)retired, double(actual) / kNs));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("destination %u has %u outstanding records after %u and %llu watchdog "
+                                 "retirements after a reset %+.1f ns from the frame end", dest, live,
+                                 live_before, (unsigned long long)retired, double(actual) / kNs));
   }
   bench.egress(0).on_word = nullptr;
   bench.qspi().set_half_period(40 * kNs);
@@ -186,9 +194,11 @@ static void reset_tx_last_word(Bench& bench) {
   printf("    resets from %+.1f to %+.1f ns around the frame end over %zu core cycles, %u frames cut, %u whole\n",
          double(earliest) / kNs, double(latest) / kNs, cycles.size(), cut_frames, whole_frames);
   if (earliest > -2 * kWordTime || latest < kWordTime / 2 || cycles.size() < 6)
-    bench.report().fail(bench.now(), "the resets did not cover the cycles around the frame's last word");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "the resets did not cover the cycles around the frame's last word");
   if (cut_frames == 0 || whole_frames == 0)
-    bench.report().fail(bench.now(), "the resets did not both cut a frame and leave one whole");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "the resets did not both cut a frame and leave one whole");
   drain(bench, 3 * kUs, bench.now() + 20 * kUs);
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -223,7 +233,7 @@ static void lookup_set_full(Bench& bench) {
     }
   }
   if (keys.size() < ways + 1) {
-    bench.report().fail(bench.now(), "no nine keys share both lookup sets in one slice");
+    bench.report().fail(bench.now(), Check::case_not_reached, "no nine keys share both lookup sets in one slice");
     return;
   }
   printf("    slice %u, set %u of table 0 and set %u of table 1:", slice, target_0, target_1);
@@ -247,13 +257,15 @@ static void lookup_set_full(Bench& bench) {
   unsigned code = dropped == board.dropped().end() ? 0 : dropped->second;
   printf("    ninth key: drop code %u, lookup full counted %llu\n", code, (unsigned long long)lookup_full);
   if (code != 3 || lookup_full != 1)
-    bench.report().fail(bench.now(), format("the ninth key of a full set pair was %s (drop code %u), lookup full "
-                                            "counted %llu times", code ? "dropped" : "not dropped", code,
-                                            (unsigned long long)lookup_full));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("the ninth key of a full set pair was %s (drop code %u), lookup full "
+                               "counted %llu times", code ? "dropped" : "not dropped", code,
+                               (unsigned long long)lookup_full));
   for (size_t index = 0; index + 1 < handles.size(); ++index)
     if (board.dropped().count(handles[index]))
-      bench.report().fail(bench.now(), format("key %zu was dropped with code %u while its sets had a free way", index,
-                                              board.dropped().at(handles[index])));
+      bench.report().fail(bench.now(), Check::drop,
+                          format("key %zu was dropped with code %u while its sets had a free way", index,
+                                 board.dropped().at(handles[index])));
 
   // free the ways and retry
   for (size_t index = 0; index + 1 < keys.size(); ++index) {
@@ -266,14 +278,15 @@ static void lookup_set_full(Bench& bench) {
   board.send_event(0, keys.back().first, keys.back().second, 64);
   drain(bench, 3 * kUs, bench.now() + 30 * kUs);
   if (occurrences(bench, 70 + 8 * slice + 2) - lookup_full_before != 1)
-    bench.report().fail(bench.now(), "the ninth key was dropped again after the ways were freed");
+    bench.report().fail(bench.now(), Check::drop, "the ninth key was dropped again after the ways were freed");
   if (occurrences(bench, 70 + 2, 8, 4) - occurrences(bench, 70 + 8 * slice + 2) != other_full_before)
-    bench.report().fail(bench.now(), "another slice counted a lookup full drop");
+    bench.report().fail(bench.now(), Check::counter, "another slice counted a lookup full drop");
   unsigned undelivered = 0;
   for (const SentEvent& event : board.undelivered(bench.now()))
     undelivered += event.event.handle != handles.back();
   if (undelivered)
-    bench.report().fail(bench.now(), format("%u events other than the dropped one not delivered", undelivered));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%u events other than the dropped one not delivered", undelivered));
   board.print_summary(stdout);
   check_clean_links(bench);
 }

@@ -29,7 +29,7 @@ static std::vector<FlowSpec> reset_flows(Bench& bench, unsigned count) {
 static Probe reset_probe(Bench& bench, const char* name) {
   Probe probe = bench.design(name);
   if (!probe.valid())
-    bench.report().fail(bench.now(), format("no %s signal in the design", name));
+    bench.report().fail(bench.now(), Check::cannot_run, format("no %s signal in the design", name));
   return probe;
 }
 
@@ -53,35 +53,37 @@ static void reset_rx(Bench& bench) {
 
   // the partner keeps sending events, so an event frame is on the pins in the first rx cycle after the reset
   if (!bench.run_while_not([&]() { return (rst_rx.read() >> link) & 1; }, bench.now() + 5 * kUs, 1 * kNs))
-    bench.report().fail(bench.now(), "rst_rx of link 5 never asserted");
+    bench.report().fail(bench.now(), Check::reset, "rst_rx of link 5 never asserted");
   for (unsigned index = 0; index < 16; ++index)
     board.send_event(link, flows[index % flows.size()].flow, flows[index % flows.size()].dest, 64);
   bench.run_while_not([&]() { return !((rst_rx.read() >> link) & 1); }, bench.now() + 5 * kUs, 1 * kNs);
   IngressMessage first = bench.ingress(link).current();
   uint32_t first_handle = first.event.handle;
   if (first.type != eva::FrameType::event)
-    bench.report().fail(bench.now(), "no event frame on link 5 in the first rx cycle after its reset");
+    bench.report().fail(bench.now(), Check::reset, "no event frame on link 5 in the first rx cycle after its reset");
   else
     printf("    event %08x on link 5 in the first rx cycle after the reset at %.3f us\n", first_handle,
            double(bench.now()) / kUs);
   for (unsigned other = 0; other < 8; ++other)
     if (other != link && !board.ingress_up(other))
-      bench.report().fail(bench.now(), format("link %u went down with the reset of link 5", other));
+      bench.report().fail(bench.now(), Check::link, format("link %u went down with the reset of link 5", other));
   if (!bench.run_while_not([&]() { return board.ingress_up(link); }, bench.now() + 1400 * kUs, 1 * kUs))
-    bench.report().fail(bench.now(), "link 5 did not retrain after its reset");
+    bench.report().fail(bench.now(), Check::link, "link 5 did not retrain after its reset");
   Traffic again(bench, flows, {link}, 0.5);
   again.start(bench.now(), bench.now() + 10 * kUs);
   bench.run_until(bench.now() + 10 * kUs);
   drain(bench, 3 * kUs, bench.now() + 40 * kUs);
   uint64_t drops = occurrences(bench, 6 * link + 5) - drops_before;
   if (drops != 1)
-    bench.report().fail(bench.now(), format("%llu link drops signalled for the reset link", (unsigned long long)drops));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu link drops signalled for the reset link", (unsigned long long)drops));
 
   // that frame is lost with the link
   if (first.type == eva::FrameType::event && (board.traced(first_handle) || !board.sent_event(first_handle) ||
                                               board.sent_event(first_handle)->delivered))
-    bench.report().fail(bench.now(), format("event %08x sent in the first rx cycle after the reset was taken",
-                                            first_handle));
+    bench.report().fail(bench.now(), Check::reset,
+                        format("event %08x sent in the first rx cycle after the reset was taken",
+                               first_handle));
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -111,7 +113,7 @@ static void reset_tx(Bench& bench) {
   Probe egress_up = reset_probe(bench, "egress_up");
   Probe link_grant = reset_probe(bench, "link_grant");
   if (heads.size() != 4)
-    bench.report().fail(bench.now(), format("%zu slices show head_valid, 4 expected", heads.size()));
+    bench.report().fail(bench.now(), Check::reset, format("%zu slices show head_valid, 4 expected", heads.size()));
   struct FirstCycle {
     bool was_in_reset = false;
     Time time = -1;
@@ -142,16 +144,16 @@ static void reset_tx(Bench& bench) {
   });
   pulse_reset(bench, 1u << 8);
   if (!bench.run_while_not([&]() { return rst_tx.read() & 1; }, bench.now() + 5 * kUs, 10 * kNs))
-    bench.report().fail(bench.now(), "rst_tx of the left side never asserted");
+    bench.report().fail(bench.now(), Check::reset, "rst_tx of the left side never asserted");
   if (!bench.egress(2).link_up() || !bench.egress(3).link_up())
-    bench.report().fail(bench.now(), "the right side went down with the left side's reset");
+    bench.report().fail(bench.now(), Check::link, "the right side went down with the left side's reset");
   bench.run_while_not([&]() { return !(rst_tx.read() & 1); }, bench.now() + 5 * kUs, 10 * kNs);
 
   // the receivers notice a stopped clock only when it runs again, so the design's link state comes first
   if (!bench.run_while_not([&]() {
         return (egress_up.read() & 3) == 3 && bench.egress(0).link_up() && bench.egress(1).link_up();
       }, bench.now() + 20 * kUs, 100 * kNs))
-    bench.report().fail(bench.now(), "egress links 0 and 1 did not come back after the reset");
+    bench.report().fail(bench.now(), Check::link, "egress links 0 and 1 did not come back after the reset");
   Time link_back = bench.now();
   bench.run_until(start + 40 * kUs);
   drain(bench, 5 * kUs, bench.now() + 40 * kUs);
@@ -162,19 +164,23 @@ static void reset_tx(Bench& bench) {
          "flushed, link 0 back at %.3f us\n", double(first->time) / kUs, first->heads, first->link_up ? "up" : "down",
          (unsigned long long)queued_flushed, double(link_back) / kUs);
   if (first->time < 0 || first->heads == 0)
-    bench.report().fail(bench.now(), "no head of link 0 waited in the first core cycle after the transmit reset");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no head of link 0 waited in the first core cycle after the transmit reset");
   if (first->link_up)
-    bench.report().fail(bench.now(), "egress link 0 was up in the first core cycle after its transmit reset");
+    bench.report().fail(bench.now(), Check::link,
+                        "egress link 0 was up in the first core cycle after its transmit reset");
   if (first->early_grant >= 0)
-    bench.report().fail(first->early_grant, "link 0 got a grant with a record before it came up again");
+    bench.report().fail(first->early_grant, Check::reset, "link 0 got a grant with a record before it came up again");
   if (first->heads && queued_flushed == 0)
-    bench.report().fail(bench.now(), "no queued vector was dropped and counted while link 0 was down");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no queued vector was dropped and counted while link 0 was down");
   for (unsigned dest = 0; dest < 4; ++dest) {
     uint32_t live = 0;
     host_read(bench, uint16_t(0x00C0 + 4 * dest), live);
     if ((live & 0xFFF) != 0)
-      bench.report().fail(bench.now(), format("destination %u keeps %u outstanding records after the drain", dest,
-                                              live & 0xFFF));
+      bench.report().fail(bench.now(), Check::records,
+                          format("destination %u keeps %u outstanding records after the drain", dest,
+                                 live & 0xFFF));
   }
 
   // events for the right side are all delivered, the left side loses at most its flushed vectors
@@ -182,7 +188,8 @@ static void reset_tx(Bench& bench) {
   for (const SentEvent& event : board.undelivered(bench.now()))
     right_missing += eva::link_of(event.event.dest) >= 2;
   if (right_missing)
-    bench.report().fail(bench.now(), format("%u events for the right side not delivered", right_missing));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%u events for the right side not delivered", right_missing));
   board.print_summary(stdout);
   check_clean_links(bench);
 }
@@ -212,11 +219,11 @@ static void reset_sram(Bench& bench) {
 
   // calibration comes first after the reset
   if (!bench.run_while_not([&]() { return rst_sram.read() & 1; }, bench.now() + 5 * kUs, 1 * kNs))
-    bench.report().fail(bench.now(), "rst_sram of bank A never asserted");
+    bench.report().fail(bench.now(), Check::reset, "rst_sram of bank A never asserted");
   bench.run_while_not([&]() { return !(rst_sram.read() & 1); }, bench.now() + 5 * kUs, 1 * kNs);
   Time released = bench.now();
   if (bank_ready.read() & 1)
-    bench.report().fail(bench.now(), "bank A stayed ready through its PHY reset");
+    bench.report().fail(bench.now(), Check::link, "bank A stayed ready through its PHY reset");
   int64_t first_address = -1;
   Time first_request = -1;
   bench.sram(0).on_request = [&](Time time, bool write, uint32_t address) {
@@ -231,19 +238,20 @@ static void reset_sram(Bench& bench) {
   bench.run_while_not([&]() { return first_address >= 0; }, bench.now() + 20 * kUs, 10 * kNs);
   bench.sram(0).on_request = nullptr;
   if (first_address < 0)
-    bench.report().fail(bench.now(), "bank A issued no SRAM request within 20 us of its PHY reset");
+    bench.report().fail(bench.now(), Check::reset, "bank A issued no SRAM request within 20 us of its PHY reset");
   else
     printf("    first SRAM A request %.1f ns after the PHY reset, at word %05llx\n",
            double(first_request - released) / kNs, (unsigned long long)first_address);
   if (first_address >= 0 && uint32_t(first_address) != eva::kCalibrationAddress)
-    bench.report().fail(bench.now(), format("the first SRAM A request after the PHY reset is at word %05llx, not the "
-                                            "calibration word", (unsigned long long)first_address));
+    bench.report().fail(bench.now(), Check::reset,
+                        format("the first SRAM A request after the PHY reset is at word %05llx, not the "
+                               "calibration word", (unsigned long long)first_address));
   if (!(bank_ready.read() & 2))
-    bench.report().fail(bench.now(), "bank B lost readiness with the reset of bank A");
+    bench.report().fail(bench.now(), Check::link, "bank B lost readiness with the reset of bank A");
 
   // the bank comes back after calibration, and its first events are taken at once
   if (!bench.run_while_not([&]() { return bank_ready.read() & 1; }, bench.now() + 200 * kUs, 20 * kNs))
-    bench.report().fail(bench.now(), "bank A did not calibrate again");
+    bench.report().fail(bench.now(), Check::link, "bank A did not calibrate again");
   Time ready_time = bench.now();
   printf("    bank A ready again %.1f us after the reset\n", double(ready_time - reset_time) / kUs);
   bench.run_until(start + 80 * kUs);
@@ -261,10 +269,11 @@ static void reset_sram(Bench& bench) {
   printf("    %llu events dropped while bank A was not ready, %llu signalled, %llu writes replayed\n",
          (unsigned long long)dropped, (unsigned long long)not_ready, (unsigned long long)replayed);
   if (not_ready != dropped)
-    bench.report().fail(bench.now(), format("bank A not-ready drops signalled %llu, events dropped %llu",
-                                            (unsigned long long)not_ready, (unsigned long long)dropped));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("bank A not-ready drops signalled %llu, events dropped %llu",
+                               (unsigned long long)not_ready, (unsigned long long)dropped));
   if (dropped == 0)
-    bench.report().fail(bench.now(), "no event met the bank in reset");
+    bench.report().fail(bench.now(), Check::case_not_reached, "no event met the bank in reset");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -289,7 +298,7 @@ static void reset_core(Bench& bench) {
   // traffic goes on while the reset lands, so SRAM writes are in flight
   pulse_reset(bench, 1u << 16);
   if (!bench.run_while_not([&]() { return rst_core.read() & 1; }, bench.now() + 5 * kUs, 1 * kNs))
-    bench.report().fail(bench.now(), "rst_core never asserted");
+    bench.report().fail(bench.now(), Check::reset, "rst_core never asserted");
   bench.run_while_not([&]() { return !(rst_core.read() & 1); }, bench.now() + 5 * kUs, 1 * kNs);
 
   // a write whose select and first clock come in the first core cycles after the reset
@@ -298,18 +307,20 @@ static void reset_core(Bench& bench) {
   host_write(bench, 0x0024, 77);
   host_read(bench, 0x0024, value);
   if (value != 77)
-    bench.report().fail(bench.now(), format("TIMEOUT[1] written right after the core reset reads %u", value));
+    bench.report().fail(bench.now(), Check::register_value,
+                        format("TIMEOUT[1] written right after the core reset reads %u", value));
   set_timeout_register(bench, 1, 59);
   if (host_read(bench, 0x0030, value) && value != 58594)
-    bench.report().fail(bench.now(), format("WATCHDOG %u after the core reset", value));
+    bench.report().fail(bench.now(), Check::register_value, format("WATCHDOG %u after the core reset", value));
   set_watchdog_register(bench, 120);
   if (host_read(bench, 0x0040, value) && value != 16)
-    bench.report().fail(bench.now(), format("CREDIT_LIMIT[0] %u after the core reset", value));
+    bench.report().fail(bench.now(), Check::register_value, format("CREDIT_LIMIT[0] %u after the core reset", value));
 
   // counters read zero after the reset, as the register table gives
   for (unsigned counter : {0u, 6u, 109u}) {
     if (read_counter(bench, counter, value) && value != 0)
-      bench.report().fail(bench.now(), format("COUNTER[%u] reads %u after the core reset", counter, value));
+      bench.report().fail(bench.now(), Check::register_value,
+                          format("COUNTER[%u] reads %u after the core reset", counter, value));
   }
 
   // everything retrains and carries traffic again
@@ -333,14 +344,16 @@ static void reset_core(Bench& bench) {
   printf("    %zu releases held across the reset, %llu unmatched, %llu matched for %zu vectors after it\n", held,
          (unsigned long long)unmatched, (unsigned long long)matched, board.vectors().size() - vectors_before);
   if (held == 0 || unmatched != held)
-    bench.report().fail(bench.now(), format("%zu releases held across the reset, %llu counted unmatched", held,
-                                            (unsigned long long)unmatched));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%zu releases held across the reset, %llu counted unmatched", held,
+                               (unsigned long long)unmatched));
   Time after = bench.now() - 60 * kUs;
   unsigned missing = 0;
   for (const SentEvent& event : board.undelivered(bench.now()))
     missing += event.sent > after;
   if (missing)
-    bench.report().fail(bench.now(), format("%u events sent after the core reset not delivered", missing));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%u events sent after the core reset not delivered", missing));
   board.print_summary(stdout);
   check_clean_links(bench);
 }

@@ -38,7 +38,7 @@ static void credit_burst(Bench& bench) {
   bench.run_until(bench.now() + 8 * kUs);
   for (const SeenVector& vector : board.vectors())
     if (vector.frame.header.dest == 0)
-      bench.report().fail(bench.now(), "destination 0 sent a vector without credit");
+      bench.report().fail(bench.now(), Check::credit, "destination 0 sent a vector without credit");
 
   // the burst, then a count seal of destination 1 while it goes out
   set_credit_register(bench, 0, 8);
@@ -59,19 +59,19 @@ static void credit_burst(Bench& bench) {
     if (vector.frame.header.flow == other)
       single = &vector;
     if (vector.stages.grant < 0) {
-      bench.report().fail(bench.now(), format("no grant seen for tag %08x", vector.frame.header.tag));
+      bench.report().fail(bench.now(), Check::dispatch, format("no grant seen for tag %08x", vector.frame.header.tag));
       continue;
     }
     Time lead = Time(vector.frame.header_ps) * kPs - vector.stages.grant;
     if (lead > kFullFrame)
-      bench.report().fail(Time(vector.frame.header_ps) * kPs,
+      bench.report().fail(Time(vector.frame.header_ps) * kPs, Check::latency,
                           format("dest %u vector left %.3f us after its grant, more than one full frame",
                                  vector.frame.header.dest, double(lead) / kUs));
   }
   if (dest0 != 8)
-    bench.report().fail(bench.now(), format("destination 0 sent %u of 8 vectors", dest0));
+    bench.report().fail(bench.now(), Check::vector_missing, format("destination 0 sent %u of 8 vectors", dest0));
   if (!single) {
-    bench.report().fail(bench.now(), "the vector of destination 1 did not leave");
+    bench.report().fail(bench.now(), Check::vector_missing, "the vector of destination 1 did not leave");
   } else {
     // older eligible vectors of destination 0 may go first, one full frame each
     unsigned older = 0;
@@ -85,8 +85,9 @@ static void credit_burst(Bench& bench) {
     printf("    destination 1 vector: latency %.3f us behind %u older vectors of destination 0, bound %.3f us\n",
            double(latency) / kUs, older, double(bound) / kUs);
     if (latency > bound)
-      bench.report().fail(bench.now(), format("destination 1 vector latency %.3f us above %.3f us",
-                                              double(latency) / kUs, double(bound) / kUs));
+      bench.report().fail(bench.now(), Check::latency,
+                          format("destination 1 vector latency %.3f us above %.3f us",
+                                 double(latency) / kUs, double(bound) / kUs));
   }
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
@@ -117,7 +118,8 @@ static void readout_contention(Bench& bench) {
       return std::all_of(early.begin(), early.end(), [&](uint32_t handle) { return board.traced(handle); });
     };
     if (!bench.run_while_not(committed, bench.now() + 10 * kUs))
-      bench.report().fail(bench.now(), format("round %u: the first 31 members were not all committed in 10 us", round));
+      bench.report().fail(bench.now(), Check::progress,
+                          format("round %u: the first 31 members were not all committed in 10 us", round));
     bench.run_until(bench.now() + Time(round) * 37 * kNs);
 
     // the last members seal the four vectors within a frame time
@@ -154,22 +156,24 @@ static void readout_contention(Bench& bench) {
   }
   drain(bench, 5 * kUs, bench.now() + 40 * kUs);
   if (contended < 5)
-    bench.report().fail(bench.now(), format("the read-out was shared in %u of 5 rounds", contended));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("the read-out was shared in %u of 5 rounds", contended));
 
   unsigned seen = 0;
   for (const SeenVector& vector : board.vectors()) {
     ++seen;
     Time latency = latency_of(vector);
     if (vector.stages.slice != 0)
-      bench.report().fail(bench.now(), format("vector of dest %u granted from slice %u", vector.frame.header.dest,
-                                              vector.stages.slice));
+      bench.report().fail(bench.now(), Check::dispatch,
+                          format("vector of dest %u granted from slice %u", vector.frame.header.dest,
+                                 vector.stages.slice));
     if (latency > kBound)
-      bench.report().fail(Time(vector.frame.header_ps) * kPs,
+      bench.report().fail(Time(vector.frame.header_ps) * kPs, Check::latency,
                           format("dest %u full vector latency %.3f us with the read-out shared",
                                  vector.frame.header.dest, double(latency) / kUs));
   }
   if (seen != 20)
-    bench.report().fail(bench.now(), format("%u of 20 vectors seen", seen));
+    bench.report().fail(bench.now(), Check::vector_missing, format("%u of 20 vectors seen", seen));
   board.latency().print(stdout, "latency from last member to header");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
@@ -207,37 +211,42 @@ static void release_lost(Bench& bench) {
   bench.run_until(bench.now() + 4 * kUs);
   uint32_t live = outstanding(bench, 3);
   if (live != 1)
-    bench.report().fail(bench.now(), format("destination 3 has %u outstanding records with one release lost", live));
+    bench.report().fail(bench.now(), Check::records,
+                        format("destination 3 has %u outstanding records with one release lost", live));
   // wait up to one sweep
   Time sweep = watchdog_sweep(bench);
   Time retire_limit = bench.now() + watchdog + sweep + 2 * kUs;
   if (!bench.run_while_not([&]() { return board.watchdog_retirements() > 0; }, retire_limit, 1 * kUs))
-    bench.report().fail(bench.now(), format("no watchdog retirement within %.1f us of the watchdog time",
-                                            double(sweep) / kUs));
+    bench.report().fail(bench.now(), Check::lock,
+                        format("no watchdog retirement within %.1f us of the watchdog time",
+                               double(sweep) / kUs));
   drain(bench, 5 * kUs, bench.now() + 60 * kUs);
 
   // the second atomic vector left only after the watchdog time
   std::vector<const SeenVector*> atomic_vectors = board.vectors_of(atomic);
   if (atomic_vectors.size() != 2) {
-    bench.report().fail(bench.now(), format("%zu of 2 atomic vectors left", atomic_vectors.size()));
+    bench.report().fail(bench.now(), Check::vector_missing,
+                        format("%zu of 2 atomic vectors left", atomic_vectors.size()));
   } else {
     Time gap = Time(atomic_vectors[1]->frame.header_ps - atomic_vectors[0]->frame.header_ps) * kPs;
     printf("    second atomic vector left %.3f us after the first, watchdog %.3f us, lost tag %08x\n",
            double(gap) / kUs, double(watchdog) / kUs, lost_tag);
     if (gap < watchdog - 1300 * kNs)
-      bench.report().fail(bench.now(), "the second atomic vector left before the watchdog time");
+      bench.report().fail(bench.now(), Check::lock, "the second atomic vector left before the watchdog time");
     if (gap > watchdog + sweep + 1300 * kNs)
-      bench.report().fail(bench.now(), "the second atomic vector left more than one sweep after the watchdog time");
+      bench.report().fail(bench.now(), Check::lock,
+                          "the second atomic vector left more than one sweep after the watchdog time");
   }
   live = outstanding(bench, 3);
   if (live != 0)
-    bench.report().fail(bench.now(), format("destination 3 keeps %u outstanding records", live));
+    bench.report().fail(bench.now(), Check::records, format("destination 3 keeps %u outstanding records", live));
   if (counters.since(106) != 1 || counters.since(105) != 0 || counters.since(103) != 0)
-    bench.report().fail(bench.now(), format("watchdog retirements %llu (1 expected), unmatched releases %llu, "
-                                            "releases without a lock %llu",
-                                            (unsigned long long)counters.since(106),
-                                            (unsigned long long)counters.since(105),
-                                            (unsigned long long)counters.since(103)));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("watchdog retirements %llu (1 expected), unmatched releases %llu, "
+                               "releases without a lock %llu",
+                               (unsigned long long)counters.since(106),
+                               (unsigned long long)counters.since(105),
+                               (unsigned long long)counters.since(103)));
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -272,19 +281,21 @@ static void release_duplicate(Bench& bench) {
 
   std::vector<const SeenVector*> vectors = board.vectors_of(atomic);
   if (vectors.size() != 3) {
-    bench.report().fail(bench.now(), format("%zu of 3 atomic vectors left", vectors.size()));
+    bench.report().fail(bench.now(), Check::vector_missing, format("%zu of 3 atomic vectors left", vectors.size()));
   } else if (vectors[1]->release_sent < 0 || Time(vectors[2]->frame.header_ps) * kPs < vectors[1]->release_sent) {
-    bench.report().fail(bench.now(), "the third atomic vector left before the release of the second");
+    bench.report().fail(bench.now(), Check::atomic_order,
+                        "the third atomic vector left before the release of the second");
   }
   if (counters.since(105) != 1 || counters.since(104) != 3 || counters.since(103) != 0)
-    bench.report().fail(bench.now(), format("releases matched %llu (3 expected), unmatched %llu (1 expected), "
-                                            "without a lock %llu", (unsigned long long)counters.since(104),
-                                            (unsigned long long)counters.since(105),
-                                            (unsigned long long)counters.since(103)));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("releases matched %llu (3 expected), unmatched %llu (1 expected), "
+                               "without a lock %llu", (unsigned long long)counters.since(104),
+                               (unsigned long long)counters.since(105),
+                               (unsigned long long)counters.since(103)));
 
   // the credit is still exactly the limit of 2
   if (outstanding(bench, dest) != 0)
-    bench.report().fail(bench.now(), "records left after every release");
+    bench.report().fail(bench.now(), Check::records, "records left after every release");
   board.worker().rule = [&](const eva::VectorHeader& header, WorkerAnswer& answer) {
     if (header.dest == dest)
       answer.hold = true;
@@ -297,12 +308,13 @@ static void release_duplicate(Bench& bench) {
   uint32_t live = outstanding(bench, dest);
   printf("    with releases held, %zu vectors left against a credit limit of 2, %u outstanding\n", sent, live);
   if (sent != 2 || live != 2)
-    bench.report().fail(bench.now(), format("%zu vectors left and %u outstanding with a credit limit of 2", sent, live));
+    bench.report().fail(bench.now(), Check::credit,
+                        format("%zu vectors left and %u outstanding with a credit limit of 2", sent, live));
   board.worker().rule = nullptr;
   board.release_held();
   drain(bench, 3 * kUs, bench.now() + 40 * kUs);
   if (outstanding(bench, dest) != 0)
-    bench.report().fail(bench.now(), "records left after the held releases");
+    bench.report().fail(bench.now(), Check::records, "records left after the held releases");
   set_credit_register(bench, dest, 16);
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
@@ -341,8 +353,9 @@ static void release_late(Bench& bench) {
   bench.run_while_not([&]() { return reused; }, start + 1500 * kUs, 2 * kUs);
   traffic.stop();
   if (!reused) {
-    bench.report().fail(bench.now(), format("record %u was not reused within %zu vectors", first_tag & 0x7FF,
-                                            board.vectors().size()));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("record %u was not reused within %zu vectors", first_tag & 0x7FF,
+                               board.vectors().size()));
     return;
   }
   printf("    record %u reused after %zu vectors, tag %08x then %08x\n", first_tag & 0x7FF, board.vectors().size(),
@@ -352,21 +365,24 @@ static void release_late(Bench& bench) {
   bench.run_until(bench.now() + 5 * kUs);
   uint32_t live = outstanding(bench, dest);
   if (live != 1)
-    bench.report().fail(bench.now(), format("destination %u has %u outstanding records after the stale release, "
-                                            "1 expected", dest, live));
+    bench.report().fail(bench.now(), Check::records,
+                        format("destination %u has %u outstanding records after the stale release, "
+                               "1 expected", dest, live));
   if (counters.since(105) != 1)
-    bench.report().fail(bench.now(), format("%llu unmatched releases, 1 expected",
-                                            (unsigned long long)counters.since(105)));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu unmatched releases, 1 expected",
+                               (unsigned long long)counters.since(105)));
   bench.run_until(bench.now() + 5 * kUs);
   drain(bench, 5 * kUs, bench.now() + 60 * kUs);
   if (outstanding(bench, dest) != 0)
-    bench.report().fail(bench.now(), "records left after every release");
+    bench.report().fail(bench.now(), Check::records, "records left after every release");
   uint64_t vectors = board.vectors().size();
   if (counters.since(104) != vectors - 1 || counters.since(106) != 1)
-    bench.report().fail(bench.now(), format("releases matched %llu of %llu, watchdog retirements %llu (1 expected)",
-                                            (unsigned long long)counters.since(104),
-                                            (unsigned long long)(vectors - 1),
-                                            (unsigned long long)counters.since(106)));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("releases matched %llu of %llu, watchdog retirements %llu (1 expected)",
+                               (unsigned long long)counters.since(104),
+                               (unsigned long long)(vectors - 1),
+                               (unsigned long long)counters.since(106)));
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -398,7 +414,7 @@ static void egress_down_atomic(Bench& bench) {
   // fail the link while a granted vector is on its way to the pins
   if (!bench.run_while_not([&]() { return board.last_grant(2) >= bench.now() - 20 * kNs; }, bench.now() + 20 * kUs,
                            10 * kNs))
-    bench.report().fail(bench.now(), "no grant to egress link 2 seen");
+    bench.report().fail(bench.now(), Check::dispatch, "no grant to egress link 2 seen");
   bench.egress(2).set_ready(false);
   Time failed = bench.now();
   bench.run_until(failed + 15 * kUs);
@@ -410,12 +426,13 @@ static void egress_down_atomic(Bench& bench) {
          (unsigned long long)counters.since(107), (unsigned long long)counters.since(108),
          double(bench.now() - failed) / kUs, double(watchdog) / kUs);
   if (counters.since(108) == 0)
-    bench.report().fail(bench.now(), "no granted atomic vector was flushed");
+    bench.report().fail(bench.now(), Check::dispatch, "no granted atomic vector was flushed");
 
   // a flushed granted vector's record was retired at the flush, so the watchdog never finds it
   if (counters.since(106) != 0)
-    bench.report().fail(bench.now(), format("%llu watchdog retirements after the flush",
-                                            (unsigned long long)counters.since(106)));
+    bench.report().fail(bench.now(), Check::dispatch,
+                        format("%llu watchdog retirements after the flush",
+                               (unsigned long long)counters.since(106)));
 
   // every flow delivers again after the link came back
   for (const FlowSpec& spec : flows) {
@@ -423,8 +440,9 @@ static void egress_down_atomic(Bench& bench) {
     for (const SeenVector* vector : board.vectors_of(spec.flow))
       late = late || (vector->frame.header.dest == spec.dest && vector->last_member > failed + 20 * kUs);
     if (!late)
-      bench.report().fail(bench.now(), format("flow %05x dest %u sent nothing after the link came back", spec.flow,
-                                              spec.dest));
+      bench.report().fail(bench.now(), Check::vector_missing,
+                          format("flow %05x dest %u sent nothing after the link came back", spec.flow,
+                                 spec.dest));
   }
   unsigned healthy_missing = 0;
   const SentEvent* first_missing = nullptr;
@@ -435,8 +453,9 @@ static void egress_down_atomic(Bench& bench) {
         first_missing = board.sent_event(event.event.handle);
     }
   if (healthy_missing) {
-    bench.report().fail(bench.now(), format("%u events for healthy links or after the recovery not delivered",
-                                            healthy_missing));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%u events for healthy links or after the recovery not delivered",
+                               healthy_missing));
 
     // the vectors of the first flow that lost events, to show where its lock went
     uint32_t flow = first_missing->event.flow;
@@ -490,18 +509,21 @@ static void egress_down_parked(Bench& bench) {
       third = vector;
   }
   if (vectors.size() != 2 || to_failed)
-    bench.report().fail(bench.now(), format("%zu vectors left, %u of them for the failed link", vectors.size(),
-                                            to_failed));
+    bench.report().fail(bench.now(), Check::vector_missing,
+                        format("%zu vectors left, %u of them for the failed link", vectors.size(),
+                               to_failed));
   if (!third || Time(third->frame.header_ps) * kPs > recovered)
-    bench.report().fail(bench.now(), "the vector parked behind the failed link's vector did not leave before the "
-                                     "link came back");
+    bench.report().fail(bench.now(), Check::vector_missing,
+                        "the vector parked behind the failed link's vector did not leave before the "
+                        "link came back");
   else
     printf("    third vector left %.3f us after the failure, the link came back at %.3f us\n",
            double(Time(third->frame.header_ps) * kPs - failed) / kUs, double(recovered - failed) / kUs);
   if (counters.since(107) + counters.since(108) != 1)
-    bench.report().fail(bench.now(), format("%llu queued and %llu granted vectors flushed, 1 expected",
-                                            (unsigned long long)counters.since(107),
-                                            (unsigned long long)counters.since(108)));
+    bench.report().fail(bench.now(), Check::dispatch,
+                        format("%llu queued and %llu granted vectors flushed, 1 expected",
+                               (unsigned long long)counters.since(107),
+                               (unsigned long long)counters.since(108)));
   board.print_summary(stdout);
   check_clean_links(bench);
 }
@@ -554,9 +576,10 @@ static void seal_release_offsets(Bench& bench) {
          (unsigned long long)board.lock_seal_waiting(), handled[0], handled[1]);
   for (int offset = -8; offset <= 8; ++offset)
     if (offset != 0 && !board.lock_offsets().count(offset))
-      bench.report().fail(bench.now(), format("no seal and release of one flow at offset %+d cycles", offset));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("no seal and release of one flow at offset %+d cycles", offset));
   if (!board.lock_offsets().count(1) || board.lock_seal_waiting() == 0)
-    bench.report().fail(bench.now(), "no seal waited beside a release of its flow");
+    bench.report().fail(bench.now(), Check::case_not_reached, "no seal waited beside a release of its flow");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -597,7 +620,7 @@ static void back_to_back_key(Bench& bench) {
   printf("    %llu commits of one key in neighbouring slots, %llu of them right after a count seal\n",
          (unsigned long long)board.back_to_back_commits(), (unsigned long long)board.back_to_back_across_seal());
   if (board.back_to_back_commits() < 20 || board.back_to_back_across_seal() < 5)
-    bench.report().fail(bench.now(), "too few back-to-back commits of one key");
+    bench.report().fail(bench.now(), Check::case_not_reached, "too few back-to-back commits of one key");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -634,7 +657,7 @@ static void timeouts(Bench& bench) {
     return count;
   };
   if (timed_out(slow[0]) != 1)
-    bench.report().fail(bench.now(), "the slow flow did not time out beside the hot flows");
+    bench.report().fail(bench.now(), Check::seal_reason, "the slow flow did not time out beside the hot flows");
 
   // a lowered register seals an older vector at once
   board.send_event(1, slow[1], 6, 64);
@@ -642,7 +665,7 @@ static void timeouts(Bench& bench) {
   set_timeout_register(bench, 2, 30);
   bench.run_until(bench.now() + 2 * kUs);
   if (timed_out(slow[1]) != 1)
-    bench.report().fail(bench.now(), "the lowered timeout did not seal the open vector at once");
+    bench.report().fail(bench.now(), Check::seal_reason, "the lowered timeout did not seal the open vector at once");
 
   // a raised register holds a vector open longer
   board.send_event(2, slow[2], 7, 64);
@@ -650,11 +673,12 @@ static void timeouts(Bench& bench) {
   set_timeout_register(bench, 2, 300);
   bench.run_until(start + 75 * kUs);
   if (timed_out(slow[2]) != 0)
-    bench.report().fail(bench.now(), "the raised timeout sealed the vector early");
+    bench.report().fail(bench.now(), Check::seal_reason, "the raised timeout sealed the vector early");
   set_timeout_register(bench, 2, 120);
   bench.run_until(bench.now() + 3 * kUs);
   if (timed_out(slow[2]) != 1)
-    bench.report().fail(bench.now(), "the vector did not seal when the timeout came back to 120 ticks");
+    bench.report().fail(bench.now(), Check::seal_reason,
+                        "the vector did not seal when the timeout came back to 120 ticks");
   bench.run_until(start + 115 * kUs);
   drain(bench, 5 * kUs, bench.now() + 60 * kUs);
   uint64_t hot_timeouts = 0;
@@ -730,14 +754,16 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
   printf("    rows asked per slice %u, %u, %u, %u, %u in all against 10240\n", rows[0], rows[1], rows[2], rows[3],
          rows[0] + rows[1] + rows[2] + rows[3]);
   if (open != 16 * flow_count || handles != uint64_t(order.size()))
-    bench.report().fail(bench.now(), format("%u open vectors with %llu handles, %u and %zu expected", open,
-                                            (unsigned long long)handles, 16 * flow_count, order.size()));
+    bench.report().fail(bench.now(), Check::capacity,
+                        format("%u open vectors with %llu handles, %u and %zu expected", open,
+                               (unsigned long long)handles, 16 * flow_count, order.size()));
   static const char* const kinds[5] = {"slot full", "chunk full", "lookup full", "slot cap", "handle cap"};
   for (unsigned kind = 0; kind < 5; ++kind)
     if (slice_drops(bench, kind) != drops_before[kind])
-      bench.report().fail(bench.now(), format("%llu events dropped as %s", 
-                                              (unsigned long long)(slice_drops(bench, kind) - drops_before[kind]),
-                                              kinds[kind]));
+      bench.report().fail(bench.now(), kind == 1 ? Check::chunk_full_drop : Check::drop,
+                          format("%llu events dropped as %s",
+                                 (unsigned long long)(slice_drops(bench, kind) - drops_before[kind]),
+                                 kinds[kind]));
 
   // one more member seals every vector by count, or the timeout does
   std::vector<FlowSpec> last;
@@ -753,7 +779,8 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
   drain(bench, 10 * kUs, bench.now() + limit);
   set_timeout_register(bench, 3, 5859);
   if (board.vectors().size() != 16 * flow_count)
-    bench.report().fail(bench.now(), format("%zu of %u vectors left", board.vectors().size(), 16 * flow_count));
+    bench.report().fail(bench.now(), Check::vector_missing,
+                        format("%zu of %u vectors left", board.vectors().size(), 16 * flow_count));
 
   // every timeout seal checked
   if (timeout_ticks) {
@@ -766,9 +793,10 @@ static void fill_and_seal(Bench& bench, unsigned flow_count, eva::FlowClass flow
            (unsigned long long)summary.timeout_backlog_worst_cycles);
     if (summary.seals[unsigned(eva::SealReason::timeout)] != 16 * flow_count ||
         summary.timeout_seals_checked != 16 * flow_count)
-      bench.report().fail(bench.now(), format("%llu vectors sealed by timeout and %llu checked, %u expected",
-                                              (unsigned long long)summary.seals[unsigned(eva::SealReason::timeout)],
-                                              (unsigned long long)summary.timeout_seals_checked, 16 * flow_count));
+      bench.report().fail(bench.now(), Check::seal_reason,
+                          format("%llu vectors sealed by timeout and %llu checked, %u expected",
+                                 (unsigned long long)summary.seals[unsigned(eva::SealReason::timeout)],
+                                 (unsigned long long)summary.timeout_seals_checked, 16 * flow_count));
   }
   check_none_lost(bench);
   check_all_delivered(bench, bench.now());
@@ -838,17 +866,20 @@ static void stalled_destination(Bench& bench) {
   printf("    destination %u sent %u vectors with %u outstanding, dropped %llu at the slot cap and %llu at the "
          "handle cap\n", stalled, sent, live, (unsigned long long)drops[4], (unsigned long long)drops[5]);
   if (sent != 16 || live != 16)
-    bench.report().fail(bench.now(), format("stalled destination sent %u vectors with %u outstanding", sent, live));
+    bench.report().fail(bench.now(), Check::credit,
+                        format("stalled destination sent %u vectors with %u outstanding", sent, live));
   if (drops[4] + drops[5] == 0)
-    bench.report().fail(bench.now(), "the stalled destination never reached its cap");
+    bench.report().fail(bench.now(), Check::case_not_reached, "the stalled destination never reached its cap");
   if (drops[1] + drops[2] + drops[3] || other_drops)
-    bench.report().fail(bench.now(), format("%llu slot, chunk or lookup full drops and %u drops of other "
-                                            "destinations", (unsigned long long)(drops[1] + drops[2] + drops[3]),
-                                            other_drops));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu slot, chunk or lookup full drops and %u drops of other "
+                               "destinations", (unsigned long long)(drops[1] + drops[2] + drops[3]),
+                               other_drops));
   for (const SentEvent& event : lost_events(bench))
     if (event.event.dest != stalled) {
-      bench.report().fail(bench.now(), format("event %08x of destination %u not delivered", event.event.handle,
-                                              event.event.dest));
+      bench.report().fail(bench.now(), Check::not_delivered,
+                          format("event %08x of destination %u not delivered", event.event.handle,
+                                 event.event.dest));
       break;
     }
 
@@ -904,12 +935,13 @@ static void egress_overload(Bench& bench) {
   }
   printf("    %llu events of the overloaded link dropped at their caps\n", (unsigned long long)overloaded_drops);
   if (overloaded_drops == 0)
-    bench.report().fail(bench.now(), "egress link 0 was never overloaded to its caps");
+    bench.report().fail(bench.now(), Check::case_not_reached, "egress link 0 was never overloaded to its caps");
   if (other_drops || wrong_kind)
-    bench.report().fail(bench.now(), format("%u drops of other links, %u drops other than caps", other_drops,
-                                            wrong_kind));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%u drops of other links, %u drops other than caps", other_drops,
+                               wrong_kind));
   if (bits[0] < uint64_t(0.9 * 130e3))
-    bench.report().fail(bench.now(), "egress link 0 ran below 0.9 Gb/s while overloaded");
+    bench.report().fail(bench.now(), Check::rate, "egress link 0 ran below 0.9 Gb/s while overloaded");
   for (unsigned dest = 0; dest < 16; ++dest)
     set_dest_cap(bench, dest, 320, 2560);
   check_none_lost(bench);

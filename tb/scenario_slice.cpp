@@ -105,10 +105,11 @@ static void lock_path_storm(Bench& bench) {
       uint64_t now_granted = counters.since(109);
       uint64_t now_accepted = occurrences(bench, 0, 6, 8);
       if (now_granted == granted || now_accepted == accepted)
-        bench.report().fail(bench.now(), format("no vector granted or no event accepted in the %.1f us before burst %u "
-                                                "(%llu grants, %llu events)", double(kPeriod) / kUs, index,
-                                                (unsigned long long)(now_granted - granted),
-                                                (unsigned long long)(now_accepted - accepted)));
+        bench.report().fail(bench.now(), Check::progress,
+                            format("no vector granted or no event accepted in the %.1f us before burst %u "
+                                   "(%llu grants, %llu events)", double(kPeriod) / kUs, index,
+                                   (unsigned long long)(now_granted - granted),
+                                   (unsigned long long)(now_accepted - accepted)));
       granted = now_granted;
       accepted = now_accepted;
     }
@@ -137,16 +138,18 @@ static void lock_path_storm(Bench& bench) {
          (unsigned long long)(occurrences(bench, 0, 6, 8) - accepted_before),
          (unsigned long long)(fifo_drops(bench) - fifo_before));
   if (fifo_drops(bench) != fifo_before)
-    bench.report().fail(bench.now(), "ingress FIFOs dropped messages, so the ingress backed up");
+    bench.report().fail(bench.now(), Check::drop, "ingress FIFOs dropped messages, so the ingress backed up");
   unsigned expired = 0;
   for (uint32_t flow : expiring)
     for (const SeenVector* vector : board.vectors_of(flow))
       expired += vector->frame.header.reason == eva::SealReason::timeout;
   printf("    %u of %zu expiring atomic vectors left sealed by timeout\n", expired, expiring.size());
   if (expired != expiring.size())
-    bench.report().fail(bench.now(), format("%u of %zu expiring atomic vectors left", expired, expiring.size()));
+    bench.report().fail(bench.now(), Check::vector_missing,
+                        format("%u of %zu expiring atomic vectors left", expired, expiring.size()));
   if (watch.densest(0, 64) < 24)
-    bench.report().fail(bench.now(), "the releases never handed 24 locks to slice 0 within 64 cycles");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "the releases never handed 24 locks to slice 0 within 64 cycles");
   storm.check_delivered();
   end_checks(bench);
 }
@@ -224,9 +227,10 @@ static void chained_timeout_deadline(Bench& bench) {
     opened += one_tick(round, true);
   printf("    %u of %zu rounds opened their eight keys in one tick\n", opened, rounds.size());
   if (deadlines.size() != flows.size())
-    bench.report().fail(bench.now(), format("%zu of %zu vectors sealed by timeout", deadlines.size(), flows.size()));
+    bench.report().fail(bench.now(), Check::seal_reason,
+                        format("%zu of %zu vectors sealed by timeout", deadlines.size(), flows.size()));
   if (opened == 0)
-    bench.report().fail(bench.now(), "no round opened its eight keys in one tick");
+    bench.report().fail(bench.now(), Check::case_not_reached, "no round opened its eight keys in one tick");
   check_timeout_seals(bench, deadlines);
   end_checks(bench);
 }
@@ -255,8 +259,9 @@ static void timeout_two_ticks(Bench& bench) {
     const TwoTickRounds::Round& round = rounds.rounds()[index];
     std::vector<Deadline> deadlines = timed_out(bench, round.keys, timeout);
     if (deadlines.size() != 16)
-      bench.report().fail(bench.now(), format("round %zu: %zu of 16 vectors sealed by timeout", index,
-                                              deadlines.size()));
+      bench.report().fail(bench.now(), Check::seal_reason,
+                          format("round %zu: %zu of 16 vectors sealed by timeout", index,
+                                 deadlines.size()));
     double share = round.slots ? double(round.decisions) / round.slots : 0;
     best_share = std::max(best_share, share);
     reached += round.reached();
@@ -268,10 +273,11 @@ static void timeout_two_ticks(Bench& bench) {
     all.insert(all.end(), deadlines.begin(), deadlines.end());
   }
   if (best_share < 0.25)
-    bench.report().fail(bench.now(), "no round had a lock decision in a quarter of its slots");
+    bench.report().fail(bench.now(), Check::case_not_reached, "no round had a lock decision in a quarter of its slots");
   if (!reached)
-    bench.report().fail(bench.now(), "no round opened eight keys in each of two ticks and sealed them at one per four "
-                                     "cycles, so the worst mix was not reached");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no round opened eight keys in each of two ticks and sealed them at one per four "
+                        "cycles, so the worst mix was not reached");
   check_timeout_seals(bench, all);
 
   // each leaves within 1.94 us of its deadline, plus the frames that went ahead of it on its link
@@ -288,7 +294,7 @@ static void timeout_two_ticks(Bench& bench) {
              "ahead\n", vector.flow, vector.dest, (unsigned long long)deadline.cycle,
              (unsigned long long)vector.seal_cycle, double(latency) / kUs, double(ahead) / kUs);
     if (latency > kDeadlineToPins + ahead)
-      bench.report().fail(Time(vector.header_ps) * kPs,
+      bench.report().fail(Time(vector.header_ps) * kPs, Check::latency,
                           format("flow %05x dest %u left %.3f us after its deadline, bound %.3f us with %.3f us of "
                                  "frames ahead", vector.flow, vector.dest, double(latency) / kUs,
                                  double(kDeadlineToPins + ahead) / kUs, double(ahead) / kUs));
@@ -331,7 +337,8 @@ static void count_seal_storm(Bench& bench) {
   // each vector's latency and the decisions of the 40 cycles before its seal
   std::vector<const SeenVector*> vectors = board.vectors_of(flow);
   if (vectors.size() != rounds)
-    bench.report().fail(bench.now(), format("%zu of %u vectors of the link-rate flow left", vectors.size(), rounds));
+    bench.report().fail(bench.now(), Check::vector_missing,
+                        format("%zu of %u vectors of the link-rate flow left", vectors.size(), rounds));
   unsigned most = 0;
   unsigned index = 0;
   for (const eva::VectorRecord& record : board.model().vectors()) {
@@ -343,13 +350,15 @@ static void count_seal_storm(Bench& bench) {
     printf("    vector %u: %zu members, %u lock decisions to slice 0 in the 40 cycles before its seal, latency %.3f us\n",
            index++, record.handles.size(), before, double(latency) / kUs);
     if (record.reason != eva::SealReason::count)
-      bench.report().fail(bench.now(), "a vector of the link-rate flow was not sealed by count");
+      bench.report().fail(bench.now(), Check::seal_reason, "a vector of the link-rate flow was not sealed by count");
     if (latency < 0 || latency > kBound)
-      bench.report().fail(bench.now(), format("count-sealed vector left %.3f us after its last member, bound 2 us",
-                                              double(latency) / kUs));
+      bench.report().fail(bench.now(), Check::latency,
+                          format("count-sealed vector left %.3f us after its last member, bound 2 us",
+                                 double(latency) / kUs));
   }
   if (most < 16)
-    bench.report().fail(bench.now(), format("at most %u lock decisions in the 40 cycles before a seal, 16 needed", most));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("at most %u lock decisions in the 40 cycles before a seal, 16 needed", most));
   storm.check_delivered();
   end_checks(bench);
 }
@@ -426,17 +435,21 @@ static void slice_stall_events(Bench& bench) {
          (unsigned long long)traced, (unsigned long long)bank, (unsigned long long)slice, (unsigned long long)fifo,
          lost.size());
   if (watch.longest_stall(0) < 8)
-    bench.report().fail(bench.now(), "slice 0 never left events waiting for 8 cycles, the stall was not reached");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "slice 0 never left events waiting for 8 cycles, the stall was not reached");
   if (traced + bank != accepted)
-    bench.report().fail(bench.now(), format("%llu events accepted into the ingress FIFOs, but %llu traced by the slices "
-                                            "and %llu dropped by the banks", (unsigned long long)accepted,
-                                            (unsigned long long)traced, (unsigned long long)bank));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu events accepted into the ingress FIFOs, but %llu traced by the slices "
+                               "and %llu dropped by the banks", (unsigned long long)accepted,
+                               (unsigned long long)traced, (unsigned long long)bank));
   if (slice != board.dropped().size())
-    bench.report().fail(bench.now(), format("%llu slice drops counted against %zu traced", (unsigned long long)slice,
-                                            board.dropped().size()));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu slice drops counted against %zu traced", (unsigned long long)slice,
+                               board.dropped().size()));
   if (lost.size() > fifo)
-    bench.report().fail(bench.now(), format("%zu events lost against %llu messages counted at full ingress FIFOs",
-                                            lost.size(), (unsigned long long)fifo));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%zu events lost against %llu messages counted at full ingress FIFOs",
+                               lost.size(), (unsigned long long)fifo));
   storm.check_delivered();
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -521,7 +534,7 @@ static void dest_cap_churn(Bench& bench) {
     bench.run_until(start + phase.length + 2 * kUs);
     sent += traffic.sent();
     if (!complete_open(bench, churned, 40 * kUs))
-      bench.report().fail(bench.now(), "open vectors of the churn still lack members after 40 us");
+      bench.report().fail(bench.now(), Check::progress, "open vectors of the churn still lack members after 40 us");
     drain(bench, 5 * kUs, bench.now() + 60 * kUs);
     uint64_t slots = counters.since(slot_counter) - slot_drops, handles = counters.since(handle_counter) - handle_drops;
     slot_drops += slots;
@@ -536,14 +549,16 @@ static void dest_cap_churn(Bench& bench) {
   for (const auto& entry : board.dropped())
     ++traced[std::min(entry.second, 5u)];
   if (slot_drops == 0 || handle_drops == 0)
-    bench.report().fail(bench.now(), "the destination never reached one of its caps");
+    bench.report().fail(bench.now(), Check::case_not_reached, "the destination never reached one of its caps");
   if (traced[4] != slot_drops || traced[5] != handle_drops)
-    bench.report().fail(bench.now(), format("cap drops traced %llu and %llu, counted %llu and %llu",
-                                            (unsigned long long)traced[4], (unsigned long long)traced[5],
-                                            (unsigned long long)slot_drops, (unsigned long long)handle_drops));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("cap drops traced %llu and %llu, counted %llu and %llu",
+                               (unsigned long long)traced[4], (unsigned long long)traced[5],
+                               (unsigned long long)slot_drops, (unsigned long long)handle_drops));
   uint32_t live = outstanding(bench, dest);
   if (live != 0)
-    bench.report().fail(bench.now(), format("destination %u keeps %u records after the drain", dest, live));
+    bench.report().fail(bench.now(), Check::records,
+                        format("destination %u keeps %u records after the drain", dest, live));
 
   // after the drain the destination takes exactly its caps again
   std::vector<uint32_t> probes;
@@ -570,13 +585,15 @@ static void dest_cap_churn(Bench& bench) {
          "drops one past each cap\n", (unsigned long long)opened_drops, slot_cap, (unsigned long long)filled_drops,
          handle_cap, (unsigned long long)extra_drops, (unsigned long long)over_drops);
   if (opened_drops || filled_drops)
-    bench.report().fail(bench.now(), "the destination stayed at its cap with fewer slots or handles held");
+    bench.report().fail(bench.now(), Check::credit,
+                        "the destination stayed at its cap with fewer slots or handles held");
   if (extra_drops != 1 || over_drops != 1)
-    bench.report().fail(bench.now(), format("one past each cap dropped %llu and %llu events, 1 each expected",
-                                            (unsigned long long)extra_drops, (unsigned long long)over_drops));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("one past each cap dropped %llu and %llu events, 1 each expected",
+                               (unsigned long long)extra_drops, (unsigned long long)over_drops));
   set_dest_cap(bench, dest, 320, 2560);
   if (!complete_open(bench, probed, 40 * kUs))
-    bench.report().fail(bench.now(), "the probe vectors still lack members after 40 us");
+    bench.report().fail(bench.now(), Check::progress, "the probe vectors still lack members after 40 us");
   drain(bench, 5 * kUs, bench.now() + 40 * kUs);
   check_none_lost(bench);
   board.print_summary(stdout);

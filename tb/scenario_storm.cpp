@@ -42,7 +42,7 @@ class LockWatch {
     std::shared_ptr<State> state = state_;
     bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
     if (!state_->complete())
-      bench.report().fail(bench.now(), "lock table seal, decision or release signals not found");
+      bench.report().fail(bench.now(), Check::cannot_run, "lock table seal, decision or release signals not found");
   }
 
   uint64_t seals() const { return state_->seals; }
@@ -197,12 +197,13 @@ static void release_storm(Bench& bench, eva::FlowClass flow_class) {
     printf(" %u", per_dest[dest]);
   printf("\n");
   if (live != kRecords)
-    bench.report().fail(bench.now(), format("%u of %u records outstanding after the fill, %llu atomic vectors "
-                                            "waited for a lock table way, %llu events dropped in the slices",
-                                            live, kRecords, (unsigned long long)counters.since(102),
-                                            (unsigned long long)(slice_drops(bench, 0) + slice_drops(bench, 1) +
-                                                                 slice_drops(bench, 2) + slice_drops(bench, 3) +
-                                                                 slice_drops(bench, 4))));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%u of %u records outstanding after the fill, %llu atomic vectors "
+                               "waited for a lock table way, %llu events dropped in the slices",
+                               live, kRecords, (unsigned long long)counters.since(102),
+                               (unsigned long long)(slice_drops(bench, 0) + slice_drops(bench, 1) +
+                                                    slice_drops(bench, 2) + slice_drops(bench, 3) +
+                                                    slice_drops(bench, 4))));
 
   // queue every release at once, each on ingress link dest mod 8
   holding = false;
@@ -235,11 +236,13 @@ static void release_storm(Bench& bench, eva::FlowClass flow_class) {
          "%.3f per core cycle\n", partners_done < 0 ? -1.0 : double(partners_done - storm) / kUs,
          (unsigned long long)storm_counters.since(104), double(took) / kUs, double(released) / cycles);
   if (!matched)
-    bench.report().fail(bench.now(), format("%llu of %zu releases matched within 100 us of the storm",
-                                            (unsigned long long)storm_counters.since(104), released));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu of %zu releases matched within 100 us of the storm",
+                               (unsigned long long)storm_counters.since(104), released));
   else if (took > kStormBound)
-    bench.report().fail(bench.now(), format("the storm of %zu releases took %.3f us to match, bound %.1f us",
-                                            released, double(took) / kUs, double(kStormBound) / kUs));
+    bench.report().fail(bench.now(), Check::latency,
+                        format("the storm of %zu releases took %.3f us to match, bound %.1f us",
+                               released, double(took) / kUs, double(kStormBound) / kUs));
 
   // every outstanding count back at zero
   bench.run_until(bench.now() + 2 * kUs);
@@ -249,7 +252,7 @@ static void release_storm(Bench& bench, eva::FlowClass flow_class) {
     for (unsigned dest = 0; dest < 16; ++dest)
       if (per_dest[dest])
         left += format(" %u of destination %u", per_dest[dest], dest);
-    bench.report().fail(bench.now(), "records left after the storm:" + left);
+    bench.report().fail(bench.now(), Check::records, "records left after the storm:" + left);
   }
 
   // the host counters saw exactly the storm's matches
@@ -264,21 +267,26 @@ static void release_storm(Bench& bench, eva::FlowClass flow_class) {
          host_unmatched_rise, (unsigned long long)fifo, (unsigned long long)counters.since(106),
          (unsigned long long)counters.since(102), (unsigned long long)counters.since(103));
   if (host_matched_rise != kRecords || counters.since(104) != kRecords)
-    bench.report().fail(bench.now(), format("release matched rose by %u on the host port and %llu on "
-                                            "stat_increment, %u expected", host_matched_rise,
-                                            (unsigned long long)counters.since(104), kRecords));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("release matched rose by %u on the host port and %llu on "
+                               "stat_increment, %u expected", host_matched_rise,
+                               (unsigned long long)counters.since(104), kRecords));
   if (host_unmatched_rise != 0 || counters.since(105) != 0)
-    bench.report().fail(bench.now(), format("release unmatched rose by %u on the host port and %llu on "
-                                            "stat_increment", host_unmatched_rise,
-                                            (unsigned long long)counters.since(105)));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("release unmatched rose by %u on the host port and %llu on "
+                               "stat_increment", host_unmatched_rise,
+                               (unsigned long long)counters.since(105)));
   if (fifo)
-    bench.report().fail(bench.now(), format("%llu messages dropped at full ingress FIFOs", (unsigned long long)fifo));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu messages dropped at full ingress FIFOs", (unsigned long long)fifo));
   if (counters.since(106) || board.watchdog_retirements())
-    bench.report().fail(bench.now(), format("%llu watchdog retirements with the watchdog off",
-                                            (unsigned long long)counters.since(106)));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu watchdog retirements with the watchdog off",
+                               (unsigned long long)counters.since(106)));
   if (counters.since(103))
-    bench.report().fail(bench.now(), format("%llu releases for a flow without a lock",
-                                            (unsigned long long)counters.since(103)));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu releases for a flow without a lock",
+                               (unsigned long long)counters.since(103)));
 
   // every lock taken was released once
   unsigned left_out = 0;
@@ -297,12 +305,14 @@ static void release_storm(Bench& bench, eva::FlowClass flow_class) {
     printf("    lock table took %llu seals and %llu lock releases for %u atomic vectors that left\n",
            (unsigned long long)locks.seals(), (unsigned long long)locks.releases(), left_out);
     if (unreleased || twice || locks.releases() != left_out)
-      bench.report().fail(bench.now(), format("%u locks still held and %u released twice, %llu lock releases for "
-                                              "%u vectors", unreleased, twice,
-                                              (unsigned long long)locks.releases(), left_out));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("%u locks still held and %u released twice, %llu lock releases for "
+                                 "%u vectors", unreleased, twice,
+                                 (unsigned long long)locks.releases(), left_out));
   } else if (locks.seals() || locks.releases()) {
-    bench.report().fail(bench.now(), format("%llu seals and %llu lock releases at the lock table for ordered flows",
-                                            (unsigned long long)locks.seals(), (unsigned long long)locks.releases()));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu seals and %llu lock releases at the lock table for ordered flows",
+                               (unsigned long long)locks.seals(), (unsigned long long)locks.releases()));
   }
 
   // one more vector of every flow leaves and is released
@@ -313,7 +323,7 @@ static void release_storm(Bench& bench, eva::FlowClass flow_class) {
   drain(bench, 5 * kUs, bench.now() + 60 * kUs);
   printf("    %zu vectors of the second round left\n", board.vectors().size() - before);
   if (outstanding_sum(bench) != 0)
-    bench.report().fail(bench.now(), "records left after the second round");
+    bench.report().fail(bench.now(), Check::records, "records left after the second round");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -356,12 +366,12 @@ static void lock_flow_zero_after_reset(Bench& bench) {
   // core reset through the host port
   Probe rst_core = bench.design("rst_core");
   if (!rst_core.valid()) {
-    bench.report().fail(bench.now(), "no rst_core signal in the design");
+    bench.report().fail(bench.now(), Check::cannot_run, "no rst_core signal in the design");
     return;
   }
   host_write(bench, 0x0010, 1u << 16);
   if (!bench.run_while_not([&]() { return rst_core.read() & 1; }, bench.now() + 5 * kUs, 1 * kNs)) {
-    bench.report().fail(bench.now(), "rst_core never asserted");
+    bench.report().fail(bench.now(), Check::reset, "rst_core never asserted");
     return;
   }
   bench.run_while_not([&]() { return !(rst_core.read() & 1); }, bench.now() + 5 * kUs, 1 * kNs);
@@ -390,8 +400,9 @@ static void lock_flow_zero_after_reset(Bench& bench) {
     for (const FlowSpec& spec : flows) {
       std::vector<const SeenVector*> vectors = board.vectors_of(spec.flow);
       if (vectors.size() != expected) {
-        bench.report().fail(bench.now(), format("%s: flow %05x sent %zu of %zu vectors", name, spec.flow,
-                                                vectors.size(), expected));
+        bench.report().fail(bench.now(), Check::vector_missing,
+                            format("%s: flow %05x sent %zu of %zu vectors", name, spec.flow,
+                                   vectors.size(), expected));
         continue;
       }
       Time latency = latency_of(*vectors.back());
@@ -401,11 +412,13 @@ static void lock_flow_zero_after_reset(Bench& bench) {
     printf("    %s: lock decisions at most %llu cycles after the seal, latency at most %.3f us\n", name,
            (unsigned long long)worst, double(latest) / kUs);
     if (worst > kLockDecisionCycles)
-      bench.report().fail(bench.now(), format("%s: a seal waited %llu cycles for its lock decision, bound %llu",
-                                              name, (unsigned long long)worst,
-                                              (unsigned long long)kLockDecisionCycles));
+      bench.report().fail(bench.now(), Check::latency,
+                          format("%s: a seal waited %llu cycles for its lock decision, bound %llu",
+                                 name, (unsigned long long)worst,
+                                 (unsigned long long)kLockDecisionCycles));
     if (late)
-      bench.report().fail(bench.now(), format("%s: %u vectors left more than 2 us after their member", name, late));
+      bench.report().fail(bench.now(), Check::latency,
+                          format("%s: %u vectors left more than 2 us after their member", name, late));
   };
   check_round("first vectors", 1, round_start);
   printf("    first seals after the reset took slots %d, %d, %d and %d of slices 0 to 3\n", locks.first_slot(0),
@@ -428,7 +441,8 @@ static void lock_flow_zero_after_reset(Bench& bench) {
   for (const FlowSpec& spec : flows) {
     std::vector<const SeenVector*> vectors = board.vectors_of(spec.flow);
     if (vectors.size() != 4)
-      bench.report().fail(bench.now(), format("flow %05x sent %zu of 4 vectors", spec.flow, vectors.size()));
+      bench.report().fail(bench.now(), Check::vector_missing,
+                          format("flow %05x sent %zu of 4 vectors", spec.flow, vectors.size()));
   }
 
   // counters and locks
@@ -441,15 +455,17 @@ static void lock_flow_zero_after_reset(Bench& bench) {
          (unsigned long long)locks.releases());
   if (counters.since(104) != 4 * flows.size() || counters.since(105) || counters.since(103) ||
       counters.since(102) || counters.since(106))
-    bench.report().fail(bench.now(), "release or lock counters differ from one matched release per vector");
+    bench.report().fail(bench.now(), Check::counter,
+                        "release or lock counters differ from one matched release per vector");
   if (locks.seals() != 4 * flows.size() || locks.releases() != 4 * flows.size() ||
       locks.decisions().size() != 4 * flows.size())
-    bench.report().fail(bench.now(), format("%llu seals, %zu decisions and %llu lock releases at the lock table, "
-                                            "%zu each expected", (unsigned long long)locks.seals(),
-                                            locks.decisions().size(), (unsigned long long)locks.releases(),
-                                            4 * flows.size()));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu seals, %zu decisions and %llu lock releases at the lock table, "
+                               "%zu each expected", (unsigned long long)locks.seals(),
+                               locks.decisions().size(), (unsigned long long)locks.releases(),
+                               4 * flows.size()));
   if (outstanding_sum(bench) != 0)
-    bench.report().fail(bench.now(), "records left after every release");
+    bench.report().fail(bench.now(), Check::records, "records left after every release");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -467,7 +483,7 @@ static void lock_set_eight(Bench& bench) {
   Probe done_valid = bench.design("done_valid");
   Probe done_retry = bench.design("done_retry");
   if (!done_valid.valid() || !done_retry.valid()) {
-    bench.report().fail(bench.now(), "lock table retry signals not found");
+    bench.report().fail(bench.now(), Check::cannot_run, "lock table retry signals not found");
     return;
   }
   // count the retry decisions at the lock table's outputs
@@ -513,7 +529,8 @@ static void lock_set_eight(Bench& bench) {
              slice);
     }
   if (flows.size() != 8) {
-    bench.report().fail(bench.now(), format("%zu of 8 flows of A set %u found", flows.size(), target));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("%zu of 8 flows of A set %u found", flows.size(), target));
     return;
   }
 
@@ -530,7 +547,8 @@ static void lock_set_eight(Bench& bench) {
          fill.size(), a_sets[0], a_sets[1], a_sets[2], a_sets[3], b_sets[0], b_sets[1], b_sets[2], b_sets[3], holding,
          stash, (unsigned long long)fill_waits);
   if (holding != fill.size() || stash != int(LockOccupancy::kStash) || fill_waits != 0)
-    bench.report().fail(bench.now(), "the fill flows did not hold every way of their sets and the whole stash");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "the fill flows did not hold every way of their sets and the whole stash");
   board.worker().delay = 2 * kUs;
 
   // round 1: one vector of each flow, so four wait
@@ -557,18 +575,22 @@ static void lock_set_eight(Bench& bench) {
 
   for (const FlowSpec& spec : flows)
     if (board.vectors_of(spec.flow).size() != 3)
-      bench.report().fail(bench.now(), format("flow %05x sent %zu of 3 vectors", spec.flow,
-                                              board.vectors_of(spec.flow).size()));
+      bench.report().fail(bench.now(), Check::vector_missing,
+                          format("flow %05x sent %zu of 3 vectors", spec.flow,
+                                 board.vectors_of(spec.flow).size()));
   if (first_waits < 4 || retries < 4)
-    bench.report().fail(bench.now(), format("%llu seals waited and %llu retries, at least 4 each expected",
-                                            (unsigned long long)first_waits, (unsigned long long)retries));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu seals waited and %llu retries, at least 4 each expected",
+                               (unsigned long long)first_waits, (unsigned long long)retries));
   if (counters.since(104) != releases || counters.since(105) || counters.since(103) || counters.since(106))
-    bench.report().fail(bench.now(), "release or lock counters differ from one matched release per vector");
+    bench.report().fail(bench.now(), Check::counter,
+                        "release or lock counters differ from one matched release per vector");
   if (locks.releases() != releases)
-    bench.report().fail(bench.now(), format("%llu lock releases for %zu vectors", (unsigned long long)locks.releases(),
-                                            releases));
+    bench.report().fail(bench.now(), Check::counter,
+                        format("%llu lock releases for %zu vectors", (unsigned long long)locks.releases(),
+                               releases));
   if (outstanding_sum(bench) != 0)
-    bench.report().fail(bench.now(), "records left after every release");
+    bench.report().fail(bench.now(), Check::records, "records left after every release");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);

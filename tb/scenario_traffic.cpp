@@ -48,30 +48,35 @@ static void smoke(Bench& bench) {
   check_all_delivered(bench, bench.now());
   uint64_t count_seals = board.vectors_by_reason(eva::SealReason::count);
   if (count_seals < 20)
-    bench.report().fail(bench.now(), format("only %llu count seals", (unsigned long long)count_seals));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("only %llu count seals", (unsigned long long)count_seals));
   if (internal) {
     uint64_t events = occurrences(bench, 0, 6, 8) - events_before;
     uint64_t granted = occurrences(bench, 109) - granted_before;
     uint64_t count_counter = occurrences(bench, 75, 8, 4) - count_before;
     if (events != board.events_sent())
-      bench.report().fail(bench.now(), format("ingress events signalled %llu, sent %llu", (unsigned long long)events,
-                                              (unsigned long long)board.events_sent()));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("ingress events signalled %llu, sent %llu", (unsigned long long)events,
+                                 (unsigned long long)board.events_sent()));
     if (granted != board.vectors().size())
-      bench.report().fail(bench.now(), format("vectors granted signalled %llu, seen %zu", (unsigned long long)granted,
-                                              board.vectors().size()));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("vectors granted signalled %llu, seen %zu", (unsigned long long)granted,
+                                 board.vectors().size()));
     if (count_counter != count_seals)
-      bench.report().fail(bench.now(), format("count seals signalled %llu, seen %llu",
-                                              (unsigned long long)count_counter, (unsigned long long)count_seals));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("count seals signalled %llu, seen %llu",
+                                 (unsigned long long)count_counter, (unsigned long long)count_seals));
   } else {
     printf("    occurrence checks on stat_increment left to the host counters, the netlist keeps no stat_increment\n");
   }
 
   // The pin counts of releases and grants assume one release per vector and no flush.
   if (board.releases_sent() != board.vectors().size() || board.truncated())
-    bench.report().fail(bench.now(), format("%llu releases for %zu vectors and %llu truncated frames, the counter "
-                                            "check assumes one release per vector and none truncated",
-                                            (unsigned long long)board.releases_sent(), board.vectors().size(),
-                                            (unsigned long long)board.truncated()));
+    bench.report().fail(bench.now(), Check::dispatch,
+                        format("%llu releases for %zu vectors and %llu truncated frames, the counter "
+                               "check assumes one release per vector and none truncated",
+                               (unsigned long long)board.releases_sent(), board.vectors().size(),
+                               (unsigned long long)board.truncated()));
 
   // the host port counters agree with the pins and the occurrences
   counters.check();
@@ -110,13 +115,16 @@ static void seals(Bench& bench) {
 
   unsigned bytes_seals = vectors_of(bench, bytes_flow, eva::SealReason::bytes);
   if (bytes_seals != 4)
-    bench.report().fail(bench.now(), format("flow %05x: %u byte seals, 4 expected", bytes_flow, bytes_seals));
+    bench.report().fail(bench.now(), Check::seal_reason,
+                        format("flow %05x: %u byte seals, 4 expected", bytes_flow, bytes_seals));
   if (vectors_of(bench, timeout_flow, eva::SealReason::timeout) != 1)
-    bench.report().fail(bench.now(), format("flow %05x: no single timeout seal", timeout_flow));
+    bench.report().fail(bench.now(), Check::seal_reason, format("flow %05x: no single timeout seal", timeout_flow));
   if (vectors_of(bench, single_flow, eva::SealReason::count) != 6)
-    bench.report().fail(bench.now(), format("flow %05x: count limit 1 did not give 6 vectors", single_flow));
+    bench.report().fail(bench.now(), Check::seal_reason,
+                        format("flow %05x: count limit 1 did not give 6 vectors", single_flow));
   if (vectors_of(bench, changed_flow, eva::SealReason::timeout) != 1)
-    bench.report().fail(bench.now(), format("flow %05x: lowered timeout did not seal", changed_flow));
+    bench.report().fail(bench.now(), Check::seal_reason,
+                        format("flow %05x: lowered timeout did not seal", changed_flow));
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -178,11 +186,12 @@ static void atomic(Bench& bench) {
   for (const SeenVector& vector : board.vectors())
     atomic_vectors += vector.frame.header.flow_class == eva::FlowClass::atomic;
   if (atomic_vectors < 50)
-    bench.report().fail(bench.now(), format("only %u atomic vectors", atomic_vectors));
+    bench.report().fail(bench.now(), Check::case_not_reached, format("only %u atomic vectors", atomic_vectors));
   printf("    %llu seals and releases of one flow reached the lock table within 8 cycles of each other\n",
          (unsigned long long)board.close_lock_pairs());
   if (board.close_lock_pairs() < 5)
-    bench.report().fail(bench.now(), "fewer than 5 seals met a release of their flow within 8 cycles");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "fewer than 5 seals met a release of their flow within 8 cycles");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -227,16 +236,19 @@ static void stall(Bench& bench) {
   uint32_t outstanding = 0;
   host_read(bench, 0x00C0 + 4 * 5, outstanding);
   if (dest5 != 16 || outstanding != 16)
-    bench.report().fail(bench.now(), format("destination 5 sent %u vectors with %u outstanding, credit limit 16",
-                                            dest5, outstanding));
+    bench.report().fail(bench.now(), Check::credit,
+                        format("destination 5 sent %u vectors with %u outstanding, credit limit 16",
+                               dest5, outstanding));
   if (dest12 != 10)
-    bench.report().fail(bench.now(), format("destination 12 sent %u of 10 vectors while 5 stalled", dest12));
+    bench.report().fail(bench.now(), Check::vector_missing,
+                        format("destination 12 sent %u of 10 vectors while 5 stalled", dest12));
   bench.run_until(board.worker().hold_until + 1 * kUs);
   drain(bench, 5 * kUs, bench.now() + 60 * kUs);
   check_all_delivered(bench, bench.now());
   host_read(bench, 0x00C0 + 4 * 5, outstanding);
   if (outstanding != 0)
-    bench.report().fail(bench.now(), format("destination 5 has %u outstanding after every release", outstanding));
+    bench.report().fail(bench.now(), Check::records,
+                        format("destination 5 has %u outstanding after every release", outstanding));
   board.print_summary(stdout);
   check_clean_links(bench);
 }
@@ -277,11 +289,13 @@ static void drift(Bench& bench) {
     seen += board.ingress_drops(link);
   seen -= seen_before;
   if (seen)
-    bench.report().fail(bench.now(), format("%llu ingress link drops seen on link_up with drifting clocks",
-                                            (unsigned long long)seen));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu ingress link drops seen on link_up with drifting clocks",
+                               (unsigned long long)seen));
   if (drops || crc)
-    bench.report().fail(bench.now(), format("%llu link drops and %llu CRC errors signalled with drifting clocks",
-                                            (unsigned long long)drops, (unsigned long long)crc));
+    bench.report().fail(bench.now(), Check::drop,
+                        format("%llu link drops and %llu CRC errors signalled with drifting clocks",
+                               (unsigned long long)drops, (unsigned long long)crc));
   board.print_summary(stdout);
   check_clean_links(bench);
 }
@@ -331,8 +345,9 @@ static void releases(Bench& bench) {
   for (unsigned dest = 0; dest < 16; ++dest) {
     uint32_t outstanding = 0;
     if (host_read(bench, uint16_t(0x00C0 + 4 * dest), outstanding) && outstanding != 0)
-      bench.report().fail(bench.now(), format("destination %u has %u outstanding records after the watchdog time",
-                                              dest, outstanding));
+      bench.report().fail(bench.now(), Check::lock,
+                          format("destination %u has %u outstanding records after the watchdog time",
+                                 dest, outstanding));
   }
   uint64_t after[3] = {};
   for (unsigned index = 0; index < 3; ++index)
@@ -341,7 +356,7 @@ static void releases(Bench& bench) {
          (unsigned long long)(after[0] - before[0]), (unsigned long long)(after[1] - before[1]),
          (unsigned long long)(after[2] - before[2]));
   if (after[2] == before[2] || after[1] == before[1])
-    bench.report().fail(bench.now(), "no watchdog retirement or no unmatched release counted");
+    bench.report().fail(bench.now(), Check::counter, "no watchdog retirement or no unmatched release counted");
   check_all_delivered(bench, bench.now());
   board.print_summary(stdout);
   check_clean_links(bench);

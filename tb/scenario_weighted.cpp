@@ -191,7 +191,8 @@ class DispatchWatch {
   bool ready() {
     if (missing_.empty())
       return true;
-    bench_.report().fail(bench_.now(), "weighted dispatch checks cannot run, not visible: " + missing_);
+    bench_.report().fail(bench_.now(), Check::cannot_run,
+                         "weighted dispatch checks cannot run, not visible: " + missing_);
     return false;
   }
 
@@ -562,8 +563,9 @@ static void check_class_counters(Bench& bench, const DispatchWatch& watch, const
     const SeenVector* vector = watch.vector_of(grant);
     unsigned words = vector ? unsigned(vector->frame.handles.size()) + 4 : 0;
     if (!vector)
-      bench.report().fail(bench.now(), format("link %u grant to dest %u at %.3f us reached no pin", grant.link,
-                                              grant.dest, us(grant.time)));
+      bench.report().fail(bench.now(), Check::dispatch,
+                          format("link %u grant to dest %u at %.3f us reached no pin", grant.link,
+                                 grant.dest, us(grant.time)));
     unsigned base = 4 * grant.link + (grant.strict ? 0 : 1);
     ++expected[base];
     expected[base + 2] += words;
@@ -580,10 +582,11 @@ static void check_class_counters(Bench& bench, const DispatchWatch& watch, const
                                                                       : "other words",
            read, (unsigned long long)stepped, (unsigned long long)modelled, (unsigned long long)expected[index]);
     if (read != uint32_t(expected[index]) || stepped != expected[index] || modelled != expected[index])
-      bench.report().fail(bench.now(), format("COUNTER[%u] advanced by %u, class_increment by %llu and the model by "
-                                              "%llu, the pins show %llu", kClassCounter + index, read,
-                                              (unsigned long long)stepped, (unsigned long long)modelled,
-                                              (unsigned long long)expected[index]));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("COUNTER[%u] advanced by %u, class_increment by %llu and the model by "
+                                 "%llu, the pins show %llu", kClassCounter + index, read,
+                                 (unsigned long long)stepped, (unsigned long long)modelled,
+                                 (unsigned long long)expected[index]));
   }
 }
 
@@ -633,11 +636,12 @@ static void check_weighted_waits(Bench& bench, const DispatchWatch& watch, const
     worst[position] = std::max(worst[position], wait);
     ++checked;
     if (wait > bounds[position][atomic] && missed++ < 5)
-      bench.report().fail(bench.now(), format("dest %u vector of %d members waited %.3f us from %.3f us, above Tw of "
-                                              "%.3f us; its own grant came %.3f us before its header",
-                                              grant.dest, grant.members, us(wait), us(grant.oldest_time),
-                                              us(bounds[position][atomic]),
-                                              double(vector->frame.header_ps) / 1e6 - us(grant.time)));
+      bench.report().fail(bench.now(), Check::latency,
+                          format("dest %u vector of %d members waited %.3f us from %.3f us, above Tw of "
+                                 "%.3f us; its own grant came %.3f us before its header",
+                                 grant.dest, grant.members, us(wait), us(grant.oldest_time),
+                                 us(bounds[position][atomic]),
+                                 double(vector->frame.header_ps) / 1e6 - us(grant.time)));
   }
   printf("    %u weighted vectors of link %u checked against Tw, %u above it, longest waits:", checked, link, missed);
   for (unsigned position = 0; position < 4; ++position)
@@ -645,7 +649,8 @@ static void check_weighted_waits(Bench& bench, const DispatchWatch& watch, const
       printf(" dest %u %.3f us (Tw %.3f)", 4 * link + position, us(worst[position]), us(bounds[position][0]));
   printf("\n");
   if (checked == 0)
-    bench.report().fail(bench.now(), format("no weighted vector of link %u reached the pins", link));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("no weighted vector of link %u reached the pins", link));
 }
 
 // words of each destination of a link among the frames of a window at the pins
@@ -677,8 +682,9 @@ static void check_word_shares(Bench& bench, const DispatchWatch& watch, const Li
     printf("      dest %u weight %u: %llu words, share %.4f against %.4f, %+.2f%%\n", 4 * link + position,
            classes.weight[position], (unsigned long long)words[position], share, target, 100 * error);
     if (std::abs(error) > 0.05)
-      bench.report().fail(bench.now(), format("%s: dest %u share %.4f is %.2f%% from %.4f", phase, 4 * link + position,
-                                              share, 100 * error, target));
+      bench.report().fail(bench.now(), Check::rate,
+                          format("%s: dest %u share %.4f is %.2f%% from %.4f", phase, 4 * link + position,
+                                 share, 100 * error, target));
   }
 }
 
@@ -776,8 +782,9 @@ static void weighted_share(Bench& bench) {
   for (; phase_two_last < watch->grants.size() && long_frames < kLongFrames; ++phase_two_last)
     long_frames += watch->grants[phase_two_last].link == 0 && !watch->grants[phase_two_last].flush;
   if (long_frames < kLongFrames)
-    bench.report().fail(bench.now(), format("only %llu frames of 32 members followed the drawn ones",
-                                            (unsigned long long)long_frames));
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        format("only %llu frames of 32 members followed the drawn ones",
+                               (unsigned long long)long_frames));
 
   check_word_shares(bench, *watch, classes, 0, phase_one_first, phase_one_last, "frames of 1 to 32 members");
   check_word_shares(bench, *watch, classes, 0, phase_two_first, phase_two_last, "frames of 32 members");
@@ -855,7 +862,7 @@ static void strict_beside_weighted(Bench& bench) {
       entry.second = std::max(entry.second, latency);
       ++behind_checked;
       if (latency > bound && missed++ < 10)
-        bench.report().fail(Time(vector->frame.header_ps) * kPs,
+        bench.report().fail(Time(vector->frame.header_ps) * kPs, Check::latency,
                             format("strict vector of dest 4 left %.3f us after its last member behind %u older "
                                    "strict heads and %u weighted frames granted after it, bound %.3f us",
                                    us(latency), older, weighted_after, us(bound)));
@@ -884,7 +891,7 @@ static void strict_beside_weighted(Bench& bench) {
       worst_behind_two = std::max(worst_behind_two, latency);
     }
     if (latency > bound && missed++ < 10)
-      bench.report().fail(Time(vector->frame.header_ps) * kPs,
+      bench.report().fail(Time(vector->frame.header_ps) * kPs, Check::latency,
                           format("strict vector of dest 4 left %.3f us after its last member, bound %.3f us%s; its "
                                  "head was shown %.3f us after the last member, behind %u frames of the link",
                                  us(latency), us(bound), guard_turn ? " with a guard turn" : "",
@@ -900,18 +907,21 @@ static void strict_beside_weighted(Bench& bench) {
     printf("      behind %2u older: %4u vectors, longest %.3f us, bound %.3f us\n", entry.first, entry.second.first,
            us(entry.second.second), us(strict_bound_behind(entry.first, classes.guard, false)));
   if (checked == 0)
-    bench.report().fail(bench.now(), "no strict vector without an older strict head was checked");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no strict vector without an older strict head was checked");
   if (behind_checked == 0)
-    bench.report().fail(bench.now(), "no strict vector behind older strict heads was checked");
+    bench.report().fail(bench.now(), Check::case_not_reached, "no strict vector behind older strict heads was checked");
 
   // part 2, the guard and the weighted waits
   unsigned at_guard = 0;
   unsigned longest = longest_strict_run(*watch, 1, part_two_first, at_guard, classes.guard);
   printf("    part 2: longest run of strict grants %u, %u runs of exactly N = %u\n", longest, at_guard, classes.guard);
   if (longest > classes.guard)
-    bench.report().fail(bench.now(), format("%u strict grants in a row, guard N is %u", longest, classes.guard));
+    bench.report().fail(bench.now(), Check::dispatch,
+                        format("%u strict grants in a row, guard N is %u", longest, classes.guard));
   if (at_guard == 0)
-    bench.report().fail(bench.now(), "the guard was never reached, so part 2 did not saturate");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "the guard was never reached, so part 2 did not saturate");
   check_weighted_waits(bench, *watch, classes, 1, part_two_first, part_two_last, kLongestWords, true, loop);
   print_link_state(bench, 1, "at the end");
   check_class_counters(bench, *watch, before, 2, first_grant);
@@ -966,8 +976,9 @@ static void atomic_behind_strict(Bench& bench) {
     }
     std::vector<const SeenVector*> vectors = board.vectors_of(flow);
     if (!first || vectors.size() != 2) {
-      bench.report().fail(bench.now(), format("flow %05x: %zu vectors at the pins, vector 1 %s", flow, vectors.size(),
-                                              first ? "granted" : "not granted"));
+      bench.report().fail(bench.now(), Check::dispatch,
+                          format("flow %05x: %zu vectors at the pins, vector 1 %s", flow, vectors.size(),
+                                 first ? "granted" : "not granted"));
       continue;
     }
     for (const Grant& grant : watch->grants)
@@ -980,18 +991,22 @@ static void atomic_behind_strict(Bench& bench) {
            "for dest %u left at %.3f us\n", flow, us(wait), strict_before, us(bound), us(one->release_sent),
            two->frame.header.dest, double(two->frame.header_ps) / 1e6);
     if (wait > bound)
-      bench.report().fail(bench.now(), format("flow %05x vector 1 waited %.3f us, above Tw of %.3f us", flow, us(wait),
-                                              us(bound)));
+      bench.report().fail(bench.now(), Check::latency,
+                          format("flow %05x vector 1 waited %.3f us, above Tw of %.3f us", flow, us(wait),
+                                 us(bound)));
 
     // the guard lets vector 1 go after N strict grants, and one more may have been chosen before it was eligible
     if (strict_before == 0)
-      bench.report().fail(bench.now(), format("flow %05x vector 1 waited behind no strict grant, so the case was not "
-                                              "reached", flow));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("flow %05x vector 1 waited behind no strict grant, so the case was not "
+                                 "reached", flow));
     if (strict_before > classes.guard + 1)
-      bench.report().fail(bench.now(), format("flow %05x vector 1 waited behind %u strict grants, guard N is %u", flow,
-                                              strict_before, classes.guard));
+      bench.report().fail(bench.now(), Check::dispatch,
+                          format("flow %05x vector 1 waited behind %u strict grants, guard N is %u", flow,
+                                 strict_before, classes.guard));
     if (two->frame.header.dest != 8 || one->release_sent < 0 || Time(two->frame.header_ps) * kPs < one->release_sent)
-      bench.report().fail(bench.now(), format("flow %05x vector 2 left before the release of vector 1", flow));
+      bench.report().fail(bench.now(), Check::atomic_order,
+                          format("flow %05x vector 2 left before the release of vector 1", flow));
   }
 }
 
@@ -1060,15 +1075,17 @@ static void weighted_short_frames(Bench& bench) {
         widest = std::max(widest, gap);
         ++pairs;
         if (gap > limit && over++ < 5)
-          bench.report().fail(grant.time, format("%s: grant of link 3 %llu cycles after a one-member frame, limit %u",
-                                                 phase, (unsigned long long)gap, limit));
+          bench.report().fail(grant.time, Check::latency,
+                              format("%s: grant of link 3 %llu cycles after a one-member frame, limit %u",
+                                     phase, (unsigned long long)gap, limit));
       }
       previous = &grant;
     }
     printf("    %s: %u grants behind one-member frames with a head of link 3 eligible throughout, widest gap %llu "
            "cycles (limit %u)\n", phase, pairs, (unsigned long long)widest, limit);
     if (pairs == 0)
-      bench.report().fail(bench.now(), format("%s: no grant behind a one-member frame", phase));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("%s: no grant behind a one-member frame", phase));
   };
   spacing(alone_first, alone_last, kShortLoopCycles, "link 3 alone");
   spacing(beside_first, beside_last, kLongLoopCycles, "beside full vectors of the same slices");
@@ -1091,8 +1108,9 @@ static void weighted_short_frames(Bench& bench) {
   printf("    strict frames between weighted ones: %u strict and %u weighted grants of link 3, %u weighted grants "
          "right behind a 32-member strict grant\n", strict_grants, weighted_grants, after_strict);
   if (strict_grants < 10 || weighted_grants < 10 || after_strict < 5)
-    bench.report().fail(bench.now(), "too few strict grants, weighted grants or weighted grants behind a strict one in "
-                                     "the mixed phase");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "too few strict grants, weighted grants or weighted grants behind a strict one in "
+                        "the mixed phase");
   print_link_state(bench, 3, "at the end");
 }
 
@@ -1173,9 +1191,10 @@ static void weighted_link_down_atomic(Bench& bench) {
          at_recovery.deficit[0], at_recovery.deficit[1], at_recovery.deficit[2], at_recovery.deficit[3],
          at_recovery.guard_count, last_charge);
   if (flushes == 0)
-    bench.report().fail(bench.now(), "no flush grant during the outage");
+    bench.report().fail(bench.now(), Check::dispatch, "no flush grant during the outage");
   if (with_record)
-    bench.report().fail(bench.now(), format("%u grants with a record to link 2 while it was down", with_record));
+    bench.report().fail(bench.now(), Check::dispatch,
+                        format("%u grants with a record to link 2 while it was down", with_record));
 
   // only the charge of the last weighted grant may land during the outage
   unsigned changed = 0;
@@ -1187,8 +1206,9 @@ static void weighted_link_down_atomic(Bench& bench) {
     }
   if (at_failure.pointer != at_recovery.pointer || at_failure.guard_count != at_recovery.guard_count || changed > 1 ||
       !charge_only)
-    bench.report().fail(bench.now(), "the pointer, guard count or deficits of link 2 changed during the outage by more "
-                                     "than the charge of its last weighted grant");
+    bench.report().fail(bench.now(), Check::dispatch,
+                        "the pointer, guard count or deficits of link 2 changed during the outage by more "
+                        "than the charge of its last weighted grant");
 
   // every event is delivered unless its vector was flushed or cut at link 2
   board.finish();
@@ -1201,7 +1221,8 @@ static void weighted_link_down_atomic(Bench& bench) {
     missing += !discarded.count(event.event.handle);
   printf("    %zu events of flushed or cut vectors, %u other events not delivered\n", discarded.size(), missing);
   if (missing)
-    bench.report().fail(bench.now(), format("%u events not delivered outside the flushed and cut vectors", missing));
+    bench.report().fail(bench.now(), Check::not_delivered,
+                        format("%u events not delivered outside the flushed and cut vectors", missing));
 
   // every lock was passed on exactly once
   unsigned flows_checked = 0;
@@ -1213,8 +1234,9 @@ static void weighted_link_down_atomic(Bench& bench) {
     uint64_t released = watch->lock_releases.count(flow) ? watch->lock_releases.at(flow) : 0;
     ++flows_checked;
     if (released != locked)
-      bench.report().fail(bench.now(), format("flow %05x: %llu lock releases for %llu vectors that held the lock", flow,
-                                              (unsigned long long)released, (unsigned long long)locked));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("flow %05x: %llu lock releases for %llu vectors that held the lock", flow,
+                                 (unsigned long long)released, (unsigned long long)locked));
   }
   printf("    %u atomic flows: each lock released once per vector that held it\n", flows_checked);
   print_link_state(bench, 2, "at the end");
@@ -1269,7 +1291,8 @@ static void dispatch_register_churn(Bench& bench) {
         host_read(bench, uint16_t(kClassRegister + 4 * dest), value);
         ++zero_reads;
         if ((value & 0xFF) != 1)
-          bench.report().fail(bench.now(), format("DISPATCH_CLASS[%u] written with weight 0 reads %08x", dest, value));
+          bench.report().fail(bench.now(), Check::register_value,
+                              format("DISPATCH_CLASS[%u] written with weight 0 reads %08x", dest, value));
       }
     } else {
       bool weighted = pick(bench.random()) < 85;
@@ -1280,7 +1303,8 @@ static void dispatch_register_churn(Bench& bench) {
         host_read(bench, uint16_t(kModeRegister + 4 * link), value);
         ++zero_reads;
         if ((value >> 8 & 0x3F) != 1)
-          bench.report().fail(bench.now(), format("DISPATCH_MODE[%u] written with guard 0 reads %08x", link, value));
+          bench.report().fail(bench.now(), Check::register_value,
+                              format("DISPATCH_MODE[%u] written with guard 0 reads %08x", link, value));
       }
     }
     bench.run_until(bench.now() + 200 * kNs + Time(pick(bench.random())) * 5 * kNs);
@@ -1304,10 +1328,11 @@ static void dispatch_register_churn(Bench& bench) {
   printf("\n");
   for (int offset = kEarliest; offset <= kLatest; ++offset)
     if (!offsets.count(offset))
-      bench.report().fail(bench.now(), format("no register change reached the port %+d cycles from a grant of its "
-                                              "link", offset));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("no register change reached the port %+d cycles from a grant of its "
+                                 "link", offset));
   if (zero_reads == 0)
-    bench.report().fail(bench.now(), "no register was written with 0");
+    bench.report().fail(bench.now(), Check::case_not_reached, "no register was written with 0");
 }
 
 // Destination 8 loses its credit while it holds the pointer of link 2 with a large deficit
@@ -1341,15 +1366,17 @@ static void deficit_credit_loss(Bench& bench) {
   size_t lost = watch->grants.size();
   printf("    credit limit of dest 8 written 0 at %.3f us, deficit %d words\n", us(bench.now()), deficit);
   if (deficit <= kLarge)
-    bench.report().fail(bench.now(), format("deficit of dest 8 was %d words at the credit loss, not above %d", deficit,
-                                            kLarge));
+    bench.report().fail(bench.now(), Check::credit,
+                        format("deficit of dest 8 was %d words at the credit loss, not above %d", deficit,
+                               kLarge));
   bench.run_until(bench.now() + 30 * kUs);
   unsigned others = 0;
   for (size_t index = lost; index < watch->grants.size(); ++index)
     others += watch->grants[index].link == 2 && watch->grants[index].dest != 8;
   printf("    %u grants to dests 9 and 10 while dest 8 had no credit\n", others);
   if (others == 0)
-    bench.report().fail(bench.now(), "no other destination was granted while dest 8 had no credit");
+    bench.report().fail(bench.now(), Check::case_not_reached,
+                        "no other destination was granted while dest 8 had no credit");
 
   // restored, it sends at most one quantum and one frame less a word before the round moves on
   set_credit_register(bench, 8, 16);
@@ -1387,9 +1414,10 @@ static void deficit_credit_loss(Bench& bench) {
   printf("    after the credit came back dest 8 sent %u frames, %u words, before the round moved on (at most %u)\n",
          frames, words, most);
   if (frames == 0)
-    bench.report().fail(bench.now(), "dest 8 sent nothing after its credit came back");
+    bench.report().fail(bench.now(), Check::vector_missing, "dest 8 sent nothing after its credit came back");
   if (words > most)
-    bench.report().fail(bench.now(), format("dest 8 sent %u words in one visit, more than %u", words, most));
+    bench.report().fail(bench.now(), Check::credit,
+                        format("dest 8 sent %u words in one visit, more than %u", words, most));
   print_link_state(bench, 2, "at the end");
 }
 
@@ -1435,7 +1463,7 @@ static void class_latencies(Bench& bench, const DispatchWatch& watch) {
   strict.print(stdout, "strict-priority count-sealed vectors, last member to header");
   weighted.print(stdout, "weighted count-sealed vectors, last member to header");
   if (strict.samples == 0 || weighted.samples == 0)
-    bench.report().fail(bench.now(), "no strict-priority or no weighted vector was measured");
+    bench.report().fail(bench.now(), Check::case_not_reached, "no strict-priority or no weighted vector was measured");
 }
 
 static void full_rate_weighted(Bench& bench) {
@@ -1480,7 +1508,7 @@ class WordWatch {
   bool ready() {
     if (missing_.empty())
       return true;
-    bench_.report().fail(bench_.now(), "word counter checks cannot run, not visible: " + missing_);
+    bench_.report().fail(bench_.now(), Check::cannot_run, "word counter checks cannot run, not visible: " + missing_);
     return false;
   }
 
@@ -1628,7 +1656,8 @@ static void word_counter_lag(Bench& bench) {
                                 return request.cycle >= read.queued && request.address == address;
                               });
     if (found == pulses->requests.end()) {
-      bench.report().fail(bench.now(), format("no read request of COUNTER[%u] seen", kClassCounter + read.index));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("no read request of COUNTER[%u] seen", kClassCounter + read.index));
       return;
     }
     read.request = found->cycle;
@@ -1645,12 +1674,13 @@ static void word_counter_lag(Bench& bench) {
     bool at_rest = number >= last_busy;
     if ((value != pulsed || read.lag < 0 || read.lag > kWordLagBound || (at_rest && read.lag != 0)) &&
         failures++ < 5)
-      bench.report().fail(bench.now(), format("COUNTER[%u] read %u at cycle %llu: %llu words popped up to cycle %llu, "
-                                              "%llu pulsed, the read lacks %lld (bound %lld%s)",
-                                              kClassCounter + read.index, read.value, (unsigned long long)read.request,
-                                              (unsigned long long)popped[read.index].through(cut),
-                                              (unsigned long long)pulsed, (long long)read.lag,
-                                              (long long)(at_rest ? 0 : kWordLagBound), at_rest ? ", at rest" : ""));
+      bench.report().fail(bench.now(), Check::counter,
+                          format("COUNTER[%u] read %u at cycle %llu: %llu words popped up to cycle %llu, "
+                                 "%llu pulsed, the read lacks %lld (bound %lld%s)",
+                                 kClassCounter + read.index, read.value, (unsigned long long)read.request,
+                                 (unsigned long long)popped[read.index].through(cut),
+                                 (unsigned long long)pulsed, (long long)read.lag,
+                                 (long long)(at_rest ? 0 : kWordLagBound), at_rest ? ", at rest" : ""));
   }
 
   // words of each link not yet pulsed, and the cycles from the link's last pop until all were
@@ -1674,20 +1704,24 @@ static void word_counter_lag(Bench& bench) {
       if (waiting == 0 && last_pop)
         longest_count[link] = std::max(longest_count[link], cycle - last_pop);
       if (waiting < 0 && failures++ < 5)
-        bench.report().fail(bench.now(), format("link %u at cycle %llu: %lld words more pulsed than popped", link,
-                                                (unsigned long long)cycle, (long long)-waiting));
+        bench.report().fail(bench.now(), Check::dispatch,
+                            format("link %u at cycle %llu: %lld words more pulsed than popped", link,
+                                   (unsigned long long)cycle, (long long)-waiting));
       if (waiting == 0 && last_pop && cycle - last_pop > kWordsCountedCycles && failures++ < 5)
-        bench.report().fail(bench.now(), format("link %u: last word pulsed at cycle %llu, %llu cycles after the last "
-                                                "pop (bound %llu)", link, (unsigned long long)cycle,
-                                                (unsigned long long)(cycle - last_pop),
-                                                (unsigned long long)kWordsCountedCycles));
+        bench.report().fail(bench.now(), Check::dispatch,
+                            format("link %u: last word pulsed at cycle %llu, %llu cycles after the last "
+                                   "pop (bound %llu)", link, (unsigned long long)cycle,
+                                   (unsigned long long)(cycle - last_pop),
+                                   (unsigned long long)kWordsCountedCycles));
     }
     if (most_waiting[link] > kWordLagBound)
-      bench.report().fail(bench.now(), format("link %u had %lld words popped and not pulsed, more than %lld", link,
-                                              (long long)most_waiting[link], (long long)kWordLagBound));
+      bench.report().fail(bench.now(), Check::dispatch,
+                          format("link %u had %lld words popped and not pulsed, more than %lld", link,
+                                 (long long)most_waiting[link], (long long)kWordLagBound));
     if (waiting != 0)
-      bench.report().fail(bench.now(), format("link %u ends with %lld words popped and not pulsed", link,
-                                              (long long)waiting));
+      bench.report().fail(bench.now(), Check::dispatch,
+                          format("link %u ends with %lld words popped and not pulsed", link,
+                                 (long long)waiting));
   }
 
   int64_t largest = 0;
@@ -1700,8 +1734,9 @@ static void word_counter_lag(Bench& bench) {
          (long long)largest, (long long)kWordLagBound, above_frame, kLongestWords);
   for (unsigned index : indices)
     if (worst[index] == 0)
-      bench.report().fail(bench.now(), format("no read of COUNTER[%u] in traffic lacked a word",
-                                              kClassCounter + index));
+      bench.report().fail(bench.now(), Check::case_not_reached,
+                          format("no read of COUNTER[%u] in traffic lacked a word",
+                                 kClassCounter + index));
   for (unsigned link = 0; link < 4; ++link)
     printf("    link %u: at most %lld words popped and not pulsed, all pulsed at most %llu cycles after the last pop "
            "(bound %llu)\n", link, (long long)most_waiting[link], (unsigned long long)longest_count[link],

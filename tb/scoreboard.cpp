@@ -321,8 +321,9 @@ void Scoreboard::watch_releases(Time time) {
       in_flight.pop_front();
 
     if (in_flight.empty()) {
-      bench_.report().fail(time, format("ingress link %u took a release that no partner sent in the last %.0f ns",
-                                        link, double(kIngressPath) / kNs));
+      bench_.report().fail(time, Check::release_source,
+                           format("ingress link %u took a release that no partner sent in the last %.0f ns",
+                                  link, double(kIngressPath) / kNs));
       continue;
     }
     longest_release_path_ = std::max(longest_release_path_, time - in_flight.front().first);
@@ -364,7 +365,7 @@ void Scoreboard::vector_arrived(unsigned link, const eva::EgressFrame& received)
 
   // frame format
   if (!frame.header_problem.empty()) {
-    bench_.report().fail(header, format("egress %u: %s", link, frame.header_problem.c_str()));
+    bench_.report().fail(header, Check::frame, format("egress %u: %s", link, frame.header_problem.c_str()));
     return;
   }
   if (frame.truncated) {
@@ -373,12 +374,13 @@ void Scoreboard::vector_arrived(unsigned link, const eva::EgressFrame& received)
     return;
   }
   if (!frame.crc_ok) {
-    bench_.report().fail(header, format("egress %u: vector CRC %08x, expected %08x", link, frame.crc_received,
-                                        frame.crc_computed));
+    bench_.report().fail(header, Check::frame,
+                         format("egress %u: vector CRC %08x, expected %08x", link, frame.crc_received,
+                                frame.crc_computed));
     return;
   }
   if (eva::link_of(head.dest) != link)
-    bench_.report().fail(header, format("egress %u: vector for destination %u", link, head.dest));
+    bench_.report().fail(header, Check::frame, format("egress %u: vector for destination %u", link, head.dest));
   ++by_reason_[unsigned(head.reason) & 3];
 
   // members against the events sent
@@ -393,25 +395,28 @@ void Scoreboard::vector_arrived(unsigned link, const eva::EgressFrame& received)
   for (uint32_t handle : frame.handles) {
     auto found = events_.find(handle);
     if (found == events_.end()) {
-      bench_.report().fail(header, format("egress %u: unknown handle %08x", link, handle));
+      bench_.report().fail(header, Check::handle, format("egress %u: unknown handle %08x", link, handle));
       continue;
     }
     SentEvent& sent = found->second;
     if (sent.delivered)
-      bench_.report().fail(header, format("egress %u: handle %08x delivered twice", link, handle));
+      bench_.report().fail(header, Check::handle, format("egress %u: handle %08x delivered twice", link, handle));
     if (sent.corrupt)
-      bench_.report().fail(header, format("egress %u: handle %08x of a corrupted frame delivered", link, handle));
+      bench_.report().fail(header, Check::handle,
+                           format("egress %u: handle %08x of a corrupted frame delivered", link, handle));
     sent.delivered = true;
     ++events_delivered_;
     if (sent.event.flow != head.flow || sent.event.dest != head.dest)
-      bench_.report().fail(header, format("egress %u: handle %08x of flow %05x dest %u in vector of flow %05x dest %u",
-                                          link, handle, sent.event.flow, sent.event.dest, head.flow, head.dest));
+      bench_.report().fail(header, Check::handle,
+                           format("egress %u: handle %08x of flow %05x dest %u in vector of flow %05x dest %u",
+                                  link, handle, sent.event.flow, sent.event.dest, head.flow, head.dest));
     seen.last_member = std::max(seen.last_member, sent.sent);
 
     // members of one key from one link keep their order, the reference model checks the rest
     if (order.seen[sent.link] && sent.link_order < order.link_order[sent.link])
-      bench_.report().fail(header, format("egress %u: flow %05x dest %u handle %08x out of link order", link,
-                                          head.flow, head.dest, handle));
+      bench_.report().fail(header, Check::link_order,
+                           format("egress %u: flow %05x dest %u handle %08x out of link order", link,
+                                  head.flow, head.dest, handle));
     order.seen[sent.link] = true;
     order.link_order[sent.link] = sent.link_order;
   }
@@ -420,30 +425,35 @@ void Scoreboard::vector_arrived(unsigned link, const eva::EgressFrame& received)
   if (!frame.handles.empty()) {
     auto first = sequence_of_handle_.find(frame.handles.front());
     if (first != sequence_of_handle_.end() && first->second != head.sequence)
-      bench_.report().fail(header, format("egress %u: flow %05x header sequence %u, first member traced with %u", link,
-                                          head.flow, head.sequence, first->second));
+      bench_.report().fail(header, Check::sequence,
+                           format("egress %u: flow %05x header sequence %u, first member traced with %u", link,
+                                  head.flow, head.sequence, first->second));
   }
 
   // class and limits from the flow context
   const eva::FlowContext* context = flow(head.flow);
   if (context) {
     if (context->flow_class != head.flow_class)
-      bench_.report().fail(header, format("egress %u: flow %05x class %s, defined %s", link, head.flow,
-                                          eva::to_string(head.flow_class), eva::to_string(context->flow_class)));
+      bench_.report().fail(header, Check::vector_limit,
+                           format("egress %u: flow %05x class %s, defined %s", link, head.flow,
+                                  eva::to_string(head.flow_class), eva::to_string(context->flow_class)));
     if (head.count > context->count_limit)
-      bench_.report().fail(header, format("egress %u: flow %05x vector of %u over limit %u", link, head.flow,
-                                          head.count, context->count_limit));
+      bench_.report().fail(header, Check::vector_limit,
+                           format("egress %u: flow %05x vector of %u over limit %u", link, head.flow,
+                                  head.count, context->count_limit));
     if (head.reason == eva::SealReason::count && head.count != context->count_limit)
-      bench_.report().fail(header, format("egress %u: flow %05x count seal at %u, limit %u", link, head.flow,
-                                          head.count, context->count_limit));
+      bench_.report().fail(header, Check::vector_limit,
+                           format("egress %u: flow %05x count seal at %u, limit %u", link, head.flow,
+                                  head.count, context->count_limit));
   }
 
   // one vector of an atomic flow at a time
   if (head.flow_class == eva::FlowClass::atomic) {
     LockState& lock = locks_[head.flow];
     if (lock.held && lock.released < 0 && !(watchdog_ > 0 && header - lock.header > watchdog_))
-      bench_.report().fail(header, format("egress %u: atomic flow %05x vector %08x before release of %08x", link,
-                                          head.flow, head.tag, lock.tag));
+      bench_.report().fail(header, Check::atomic_order,
+                           format("egress %u: atomic flow %05x vector %08x before release of %08x", link,
+                                  head.flow, head.tag, lock.tag));
     lock.held = true;
     lock.tag = head.tag;
     lock.header = header;
@@ -765,8 +775,9 @@ void Scoreboard::trace(uint64_t cycle, Time time) {
         }
         auto last = last_sequence_of_key_.find(key);
         if (last != last_sequence_of_key_.end() && int16_t(sequence - last->second) <= 0)
-          bench_.report().fail(time, format("slice %zu: flow %05x dest %u sequence %u after %u", slice, event.flow,
-                                            event.dest, sequence, last->second));
+          bench_.report().fail(time, Check::sequence,
+                               format("slice %zu: flow %05x dest %u sequence %u after %u", slice, event.flow,
+                                      event.dest, sequence, last->second));
         last_sequence_of_key_[key] = sequence;
       }
     }
@@ -791,31 +802,38 @@ void Scoreboard::finish() {
     if (!bench_.options().pin_reference.empty())
       match_pin_record(bench_.options().pin_reference);
     else
-      bench_.report().fail(bench_.now(), "reference model and port reset assertions cannot run, the design has no "
-                                         "slice trace outputs");
+      bench_.report().fail(bench_.now(), Check::cannot_run,
+                           "reference model and port reset assertions cannot run, the design has no "
+                           "slice trace outputs");
     return;
   }
   // the port reset assertions need their signals
   if (!bench_.reset_monitor().complete())
-    bench_.report().fail(bench_.now(), "reset assertions cannot run, the design has no " +
-                                           bench_.reset_monitor().missing());
+    bench_.report().fail(bench_.now(), Check::cannot_run,
+                         "reset assertions cannot run, the design has no " +
+                             bench_.reset_monitor().missing());
 
   // the model's numbering and drops need the steering output, the lock decisions and the FIFO drops
   if (!steer_valid_.valid() || !steer_data_.valid())
-    bench_.report().fail(bench_.now(), "sequence numbers cannot be checked, flow steering's output is not visible");
+    bench_.report().fail(bench_.now(), Check::cannot_run,
+                         "sequence numbers cannot be checked, flow steering's output is not visible");
   if (!lock_seal_valid_.valid() || !lock_seal_slot_.valid() || !lock_done_valid_.valid() || !lock_done_slot_.valid() ||
       !lock_done_retry_.valid() || !lock_seal_retry_.valid())
-    bench_.report().fail(bench_.now(), "lock table decisions cannot be modelled, its seal and decision ports are not visible");
+    bench_.report().fail(bench_.now(), Check::cannot_run,
+                         "lock table decisions cannot be modelled, its seal and decision ports are not visible");
   if (message_drop_.size() != release_taken_.size() || release_taken_.size() != 8)
-    bench_.report().fail(bench_.now(), "release drops cannot be modelled, the ingress FIFO drops are not visible");
+    bench_.report().fail(bench_.now(), Check::cannot_run,
+                         "release drops cannot be modelled, the ingress FIFO drops are not visible");
   // a retry goes only to a vector that joined a wait list, at most two to each
   if (core_reset_count_ <= 1 && has_stats() && lock_retries_ > 2 * stat(102))
-    bench_.report().fail(bench_.now(), format("%llu seals counted as joining a wait list, but %llu retries seen",
-                                              (unsigned long long)stat(102), (unsigned long long)lock_retries_));
+    bench_.report().fail(bench_.now(), Check::counter,
+                         format("%llu seals counted as joining a wait list, but %llu retries seen",
+                                (unsigned long long)stat(102), (unsigned long long)lock_retries_));
 
   // a watchdog retirement that cannot be tied to its record leaves the window unchecked
   if (!model_->config().watchdog_observed && stat(106))
-    bench_.report().fail(bench_.now(), "watchdog retirements happened, but the record unit's stage 4 is not visible");
+    bench_.report().fail(bench_.now(), Check::cannot_run,
+                         "watchdog retirements happened, but the record unit's stage 4 is not visible");
   model_->finish(to_ps(bench_.now()));
   std::ostringstream summary;
   model_->print_summary(summary);
@@ -826,7 +844,7 @@ void Scoreboard::finish() {
   print_stages(stdout, 1800 * kNs, 5);
   if (!model_->passed())
     for (const eva::ModelError& error : model_->listed_errors())
-      bench_.report().fail(Time(error.ps) * kPs,
+      bench_.report().fail(Time(error.ps) * kPs, "model." + std::string(eva::to_string(error.kind)),
                            format("reference model %s: %s", eva::to_string(error.kind), error.message.c_str()));
   finish_grants();
   if (!bench_.options().pin_record.empty())
@@ -951,8 +969,9 @@ void Scoreboard::watch_grants(uint64_t cycle, Time time) {
 
 void Scoreboard::finish_grants() {
   if (!arbiter_missing_.empty()) {
-    bench_.report().fail(bench_.now(), "the grant rule cannot be checked, the dispatch arbiter shows no " +
-                                           arbiter_missing_);
+    bench_.report().fail(bench_.now(), Check::cannot_run,
+                         "the grant rule cannot be checked, the dispatch arbiter shows no " +
+                             arbiter_missing_);
     return;
   }
   std::ostringstream summary;
@@ -965,26 +984,29 @@ void Scoreboard::finish_grants() {
                                     ? "mode, guard, strict bits and weights from the arbiter's ports"
                                     : "the arbiter has no dispatch register ports, so every link is oldest-first");
   for (const eva::GrantError& error : grants_.listed_errors())
-    bench_.report().fail(Time(error.ps) * kPs, "grant rule: " + error.message);
+    bench_.report().fail(Time(error.ps) * kPs, Check::grant_rule, "grant rule: " + error.message);
 
   // Only heads that joined 2^15 ticks or more apart leave a grant undecided, so a scenario must say why it has them.
   const eva::GrantSummary& grants = grants_.summary();
   if (grants_.undecided_failed())
-    bench_.report().fail(bench_.now(), format("grant rule: %llu undecided grants, whose eligible heads joined 2^15 "
-                                              "ticks or more apart, and the scenario does not expect them",
-                                              (unsigned long long)grants.undecided));
+    bench_.report().fail(bench_.now(), Check::grant_rule,
+                         format("grant rule: %llu undecided grants, whose eligible heads joined 2^15 "
+                                "ticks or more apart, and the scenario does not expect them",
+                                (unsigned long long)grants.undecided));
 
   // The slice's grant path gives pop_valid 7 or more cycles after the grant, which the weighted pipeline model
   // takes as the earliest pop.
   if (grants.pops && grants.pop_delay_min < kEarliestPop)
-    bench_.report().fail(bench_.now(), format("grant rule: a pop_valid came %llu cycles after its grant, before the "
-                                              "%llu cycles of the slice's grant path",
-                                              (unsigned long long)grants.pop_delay_min,
-                                              (unsigned long long)kEarliestPop));
+    bench_.report().fail(bench_.now(), Check::grant_rule,
+                         format("grant rule: a pop_valid came %llu cycles after its grant, before the "
+                                "%llu cycles of the slice's grant path",
+                                (unsigned long long)grants.pop_delay_min,
+                                (unsigned long long)kEarliestPop));
   if (grants_.summary().errors > grants_.listed_errors().size())
-    bench_.report().fail(bench_.now(), format("grant rule: %llu more differing grants",
-                                              (unsigned long long)(grants_.summary().errors -
-                                                                   grants_.listed_errors().size())));
+    bench_.report().fail(bench_.now(), Check::grant_rule,
+                         format("grant rule: %llu more differing grants",
+                                (unsigned long long)(grants_.summary().errors -
+                                                     grants_.listed_errors().size())));
 }
 
 // one vector as the egress pins showed it
@@ -1001,7 +1023,7 @@ std::string Scoreboard::pin_line(const SeenVector& vector) const {
 void Scoreboard::write_pin_record(const std::string& path) {
   FILE* file = fopen(path.c_str(), "w");
   if (!file) {
-    bench_.report().fail(bench_.now(), "cannot write the pin record " + path);
+    bench_.report().fail(bench_.now(), Check::cannot_run, "cannot write the pin record " + path);
     return;
   }
   fprintf(file, "seed %llu events %llu\n", (unsigned long long)bench_.options().seed,
@@ -1009,7 +1031,9 @@ void Scoreboard::write_pin_record(const std::string& path) {
   for (const SeenVector& vector : vectors_)
     fprintf(file, "%s\n", pin_line(vector).c_str());
   for (const Failure& failure : bench_.report().listed())
-    fprintf(file, "failure %lld %s\n", (long long)failure.time, failure.message.c_str());
+    fprintf(file, "failure %lld %s %s\n", (long long)failure.time, failure.kind.c_str(), failure.message.c_str());
+  for (const auto& kind : bench_.report().kinds())
+    fprintf(file, "kind %s %llu\n", kind.first.c_str(), (unsigned long long)kind.second);
   fprintf(file, "failures %llu\n", (unsigned long long)bench_.report().failures());
   fclose(file);
   printf("    pin record of %zu vectors and %llu failures written to %s\n", vectors_.size(),
@@ -1020,11 +1044,12 @@ void Scoreboard::write_pin_record(const std::string& path) {
 void Scoreboard::match_pin_record(const std::string& path) {
   std::ifstream file(path);
   if (!file) {
-    bench_.report().fail(bench_.now(), "cannot read the pin record " + path);
+    bench_.report().fail(bench_.now(), Check::cannot_run, "cannot read the pin record " + path);
     return;
   }
   std::vector<std::string> vectors;
-  std::vector<std::pair<Time, std::string>> failures;
+  std::vector<Failure> failures;
+  std::map<std::string, uint64_t> kinds;
   std::string header;
   uint64_t failure_count = 0;
   bool complete = false;
@@ -1033,24 +1058,36 @@ void Scoreboard::match_pin_record(const std::string& path) {
     if (line.compare(0, 7, "vector ") == 0) {
       vectors.push_back(line);
     } else if (line.compare(0, 8, "failure ") == 0) {
-      size_t space = line.find(' ', 8);
-      failures.push_back({Time(strtoll(line.c_str() + 8, nullptr, 10)),
-                          space == std::string::npos ? "" : line.substr(space + 1)});
+      std::istringstream fields(line.substr(8));
+      Failure failure;
+      long long time = 0;
+      fields >> time >> failure.kind;
+      std::getline(fields, failure.message);
+      failure.time = Time(time);
+      failure.message = failure.message.empty() ? "" : failure.message.substr(1);
+      failures.push_back(failure);
+    } else if (line.compare(0, 5, "kind ") == 0) {
+      std::istringstream fields(line.substr(5));
+      std::string kind;
+      uint64_t count = 0;
+      fields >> kind >> count;
+      kinds[kind] = count;
     } else if (line.compare(0, 9, "failures ") == 0) {
       failure_count = strtoull(line.c_str() + 9, nullptr, 10);
       complete = true;
     } else if (line.compare(0, 5, "seed ") == 0) {
       header = line;
     } else {
-      bench_.report().fail(bench_.now(), "pin record " + path + ": line not understood: " + line);
+      bench_.report().fail(bench_.now(), Check::cannot_run, "pin record " + path + ": line not understood: " + line);
       return;
     }
   }
   std::string expected_header = format("seed %llu events %llu", (unsigned long long)bench_.options().seed,
                                        (unsigned long long)events_sent_);
   if (!complete || header != expected_header) {
-    bench_.report().fail(bench_.now(), format("pin record %s is incomplete or from other stimulus (%s, this run %s)",
-                                              path.c_str(), header.c_str(), expected_header.c_str()));
+    bench_.report().fail(bench_.now(), Check::cannot_run,
+                         format("pin record %s is incomplete or from other stimulus (%s, this run %s)",
+                                path.c_str(), header.c_str(), expected_header.c_str()));
     return;
   }
 
@@ -1058,22 +1095,28 @@ void Scoreboard::match_pin_record(const std::string& path) {
   size_t common = std::min(vectors.size(), vectors_.size());
   for (size_t index = 0; index < common; ++index)
     if (pin_line(vectors_[index]) != vectors[index]) {
-      bench_.report().fail(bench_.now(), format("vector %zu differs from the RTL run: %s, RTL %s", index,
-                                                pin_line(vectors_[index]).c_str(), vectors[index].c_str()));
+      bench_.report().fail(bench_.now(), Check::pin_record,
+                           format("vector %zu differs from the RTL run: %s, RTL %s", index,
+                                  pin_line(vectors_[index]).c_str(), vectors[index].c_str()));
       return;
     }
   if (vectors.size() != vectors_.size()) {
-    bench_.report().fail(bench_.now(), format("%zu vectors at the pins, the RTL run had %zu", vectors_.size(),
-                                              vectors.size()));
+    bench_.report().fail(bench_.now(), Check::pin_record,
+                         format("%zu vectors at the pins, the RTL run had %zu", vectors_.size(),
+                                vectors.size()));
     return;
   }
   printf("    all %zu vectors match the RTL run to the picosecond, which had %llu failures\n", vectors_.size(),
          (unsigned long long)failure_count);
-  for (const auto& failure : failures)
-    bench_.report().fail(failure.first, "RTL run: " + failure.second);
-  if (failure_count > failures.size())
-    bench_.report().fail(bench_.now(), format("RTL run: %llu failures more",
-                                              (unsigned long long)(failure_count - failures.size())));
+  for (const Failure& failure : failures) {
+    bench_.report().fail(failure.time, failure.kind, "RTL run: " + failure.message);
+    if (kinds[failure.kind])
+      --kinds[failure.kind];
+  }
+  for (const auto& kind : kinds)
+    if (kind.second)
+      bench_.report().fail(bench_.now(), kind.first,
+                           format("RTL run: %llu failures more", (unsigned long long)kind.second));
 }
 
 // The check bits hold, the limits are unchanged and the sequence has advanced once
@@ -1115,8 +1158,9 @@ void Scoreboard::check_sequences() {
       size_t expected = index < rest * (laps + 1) ? index / (laps + 1) : rest + (index - rest * (laps + 1)) / laps;
       if (offsets[index] != expected) {
         if (reported++ < 5)
-          bench_.report().fail(bench_.now(), format("flow %05x: committed sequence numbers are not one run, "
-                                                    "offset %u at position %zu", entry.first, offsets[index], index));
+          bench_.report().fail(bench_.now(), Check::sequence,
+                               format("flow %05x: committed sequence numbers are not one run, "
+                                      "offset %u at position %zu", entry.first, offsets[index], index));
         break;
       }
     }
@@ -1134,7 +1178,8 @@ void Scoreboard::check_contexts() {
         ++advance[entry.second.event.flow];
   } else {
     if (trace_sequence_.size() != trace_valid_.size())
-      bench_.report().fail(bench_.now(), "slices have no trace_event_sequence output, the sequence checks cannot run");
+      bench_.report().fail(bench_.now(), Check::cannot_run,
+                           "slices have no trace_event_sequence output, the sequence checks cannot run");
     else
       check_sequences();
     advance = committed_;
@@ -1151,10 +1196,11 @@ void Scoreboard::check_contexts() {
                      stored.byte_limit_kib == entry.second.byte_limit_kib &&
                      stored.timeout_class == entry.second.timeout_class;
     if ((!check_ok || !limits_ok || stored.sequence != expected) && reported++ < 5)
-      bench_.report().fail(bench_.now(), format("flow %05x context %09llx in SRAM %c: check %s, limits %s, sequence %u, "
-                                                "expected %u", flow, (unsigned long long)word, 'A' + eva::bank_of(flow),
-                                                check_ok ? "good" : "bad", limits_ok ? "kept" : "changed",
-                                                stored.sequence, expected));
+      bench_.report().fail(bench_.now(), Check::sequence,
+                           format("flow %05x context %09llx in SRAM %c: check %s, limits %s, sequence %u, "
+                                  "expected %u", flow, (unsigned long long)word, 'A' + eva::bank_of(flow),
+                                  check_ok ? "good" : "bad", limits_ok ? "kept" : "changed",
+                                  stored.sequence, expected));
   }
 }
 
@@ -1176,9 +1222,10 @@ void Scoreboard::check_runs_at_pins() {
   for (auto& entry : runs) {
     if (dests[entry.first].size() != 1) {
       if (reported++ < 5)
-        bench_.report().fail(bench_.now(), format("flow %05x has vectors for %zu destinations, so its sequence run "
-                                                  "cannot be checked at the pins", entry.first,
-                                                  dests[entry.first].size()));
+        bench_.report().fail(bench_.now(), Check::cannot_run,
+                             format("flow %05x has vectors for %zu destinations, so its sequence run "
+                                    "cannot be checked at the pins", entry.first,
+                                    dests[entry.first].size()));
       continue;
     }
     std::sort(entry.second.begin(), entry.second.end());
@@ -1186,8 +1233,9 @@ void Scoreboard::check_runs_at_pins() {
     for (const auto& run : entry.second) {
       if (run.first != next) {
         if (reported++ < 5)
-          bench_.report().fail(bench_.now(), format("flow %05x: a vector starts at sequence offset %u, the one before "
-                                                    "ends at %u", entry.first, run.first, next));
+          bench_.report().fail(bench_.now(), Check::sequence,
+                               format("flow %05x: a vector starts at sequence offset %u, the one before "
+                                      "ends at %u", entry.first, run.first, next));
         break;
       }
       next += run.second;

@@ -40,7 +40,7 @@ class SliceWatch {
     std::shared_ptr<State> state = state_;
     bench.add_core_hook([state](uint64_t cycle, Time) { state->sample(cycle); });
     if (!complete())
-      bench.report().fail(bench.now(), "lock decision or slice event handshake signals not found");
+      bench.report().fail(bench.now(), Check::cannot_run, "lock decision or slice event handshake signals not found");
   }
 
   // the design lacks a signal that the watch needs
@@ -182,8 +182,9 @@ class LockStorm {
     printf("    %zu atomic flows with %u vectors each, %zu releases held at %.3f us\n", flows_.size(), depth_,
            bench_.scoreboard().held_releases(), double(bench_.now()) / kUs);
     if (!filled)
-      bench_.report().fail(bench_.now(), format("%zu of %zu storm releases held after the fill",
-                                                bench_.scoreboard().held_releases(), flows_.size()));
+      bench_.report().fail(bench_.now(), Check::case_not_reached,
+                           format("%zu of %zu storm releases held after the fill",
+                                  bench_.scoreboard().held_releases(), flows_.size()));
     return filled;
   }
 
@@ -219,8 +220,9 @@ class LockStorm {
     for (const FlowSpec& spec : flows_) {
       size_t out = bench_.scoreboard().vectors_of(spec.flow).size();
       if (out != depth_) {
-        bench_.report().fail(bench_.now(), format("atomic flow %05x sent %zu of %u vectors",
-                                                  spec.flow, out, depth_));
+        bench_.report().fail(bench_.now(), Check::vector_missing,
+                             format("atomic flow %05x sent %zu of %u vectors",
+                                    spec.flow, out, depth_));
         return;
       }
     }
@@ -281,7 +283,7 @@ inline void check_timeout_seals(Bench& bench, const std::vector<Deadline>& deadl
     int64_t margin = int64_t(vector.seal_cycle) - int64_t(deadline.cycle);
     if (margin < 0) {
       ++early;
-      bench.report().fail(Time(vector.seal_ps) * kPs,
+      bench.report().fail(Time(vector.seal_ps) * kPs, Check::seal_early,
                           format("flow %05x dest %u sealed by timeout at cycle %llu, %lld cycles before its deadline",
                                  vector.flow, vector.dest, (unsigned long long)vector.seal_cycle,
                                  (long long)-margin));
@@ -289,7 +291,7 @@ inline void check_timeout_seals(Bench& bench, const std::vector<Deadline>& deadl
       latest = std::max(latest, uint64_t(margin));
       if (uint64_t(margin) > kTimeoutBoundCycles) {
         ++late;
-        bench.report().fail(Time(vector.seal_ps) * kPs,
+        bench.report().fail(Time(vector.seal_ps) * kPs, Check::seal_overdue,
                             format("flow %05x dest %u sealed by timeout %lld cycles after its deadline, bound %llu",
                                    vector.flow, vector.dest, (long long)margin,
                                    (unsigned long long)kTimeoutBoundCycles));
@@ -297,7 +299,7 @@ inline void check_timeout_seals(Bench& bench, const std::vector<Deadline>& deadl
     }
     if (vector.header_ps && int64_t(vector.header_ps) < deadline.ps) {
       ++left_early;
-      bench.report().fail(Time(vector.header_ps) * kPs,
+      bench.report().fail(Time(vector.header_ps) * kPs, Check::seal_early,
                           format("flow %05x dest %u timed out and left %.3f us before its deadline", vector.flow,
                                  vector.dest, double(deadline.ps - int64_t(vector.header_ps)) / 1e6));
     }
@@ -452,7 +454,7 @@ class TwoTickRounds {
       return count == calibration_.size();
     };
     if (!bench_.run_while_not(opened, bench_.now() + 20 * kUs, 200 * kNs)) {
-      bench_.report().fail(bench_.now(), "the calibration keys did not all open within 20 us");
+      bench_.report().fail(bench_.now(), Check::case_not_reached, "the calibration keys did not all open within 20 us");
       return false;
     }
     lead_ = int64_t(first_open - sent_cycle);
