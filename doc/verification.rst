@@ -1356,10 +1356,13 @@ second line for one scenario or a name that is not a scenario stops the run
 with exit code 2 before any scenario runs. Remove a line as soon as its
 scenario passes.
 
-Each of the nine listed scenarios was run alone with seed 1 and failed with
-only the kinds of its line. With the slice faults of ``make event-loss-test``
-and ``make lock-wait-test`` planted, ``lock_path_storm`` fails with kinds that
-its line does not name, so ``make test`` fails:
+In the ``ci`` suite with seed 1 (commit af7226e) every one of the nine listed
+scenarios fails with only the kinds of its line and is reported as
+``FAIL (known)``. The suite was also run as ``make test`` runs it on the
+testbench built with the slice of ``make event-loss-test`` and then of ``make
+lock-wait-test``. In both ``lock_path_storm`` failed with kinds that its line
+does not name, and the run ended with ``known failures: 8 listed, 1 unlisted``
+and exit code 1:
 
 .. code-block:: text
 
