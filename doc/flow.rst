@@ -72,8 +72,9 @@ Step                    Passes when
 ``lint``                ``verilator --lint-only -Wall`` of the top level gives no warning that is not waived
                         in ``flow/lint.vlt``, and every primitive stub in ``flow/lint_stubs.v`` matches the
                         ports and parameters of Yosys's own ECP5 cells
-``flow-test``           every script of the flow accepts a good input and rejects each bad one, and every
-                        step of ``make full`` waits for the steps whose files it reads
+``flow-test``           every script of the flow accepts a good input and rejects each bad one, every
+                        step of ``make full`` waits for the steps whose files it reads, and the planted-fault
+                        check tells a caught fault from a copy that does not build on its fixture
 ``refmodel-test``       the reference model's unit tests pass
 ``statistics-test``     the 126 statistics counters lose no occurrence with every counter incremented every
                         core cycle, and the same test with 7-bit low counts fails
@@ -92,13 +93,14 @@ Step                    Passes when
 ``dispatch-fault``      the same testbench fails on a copy of the arbiter that charges one word too few
 ``context-init-test``   the context initialization testbench passes, and fails with a fill that skips a word
 ``xcheck``              the Icarus four-state run shows no unknown control output after reset
-``test``                the short testbench suite passes
+``test``                the short testbench suite passes, and each listed known failure fails only with the
+                        kinds of failure that its line names
 ``synth``               Yosys ends without error, the netlist holds only ECP5 cells, and no resource exceeds
                         the device
 ``pack``                every port has one LOCATE and an IO_TYPE, the clock ports carry the FREQUENCY of
                         the clock table, nextpnr packs the design, and the IO shell is placed, routed and
                         written as a configuration
-``mutation-check``      every active planted fault is caught by its check
+``mutation-check``      every active planted fault builds and is caught by its check's own failure report
 ======================= ==================================================================================
 
 The coverage check is not part of ``make ci`` yet, because its run time is not
@@ -472,25 +474,42 @@ Planted faults
 row names its line by the file, the line's text without surrounding blanks and
 the occurrence of that text in the file, so the fault follows the line when it
 moves. The row also gives the operator, the text replaced and its replacement,
-and the check that must catch it:
+and the check that must catch it. A check builds the faulty copy and then
+runs. A fault is caught only when the run reports the check's own failure, and
+a copy that fails to build is reported as ``does not build``, never as caught:
 
-=============== ===================================================================
-Check           Command run in the faulty copy
-=============== ===================================================================
-``lint``        ``make lint``
-``smoke``       ``make tb``, then the testbench's ``smoke`` scenario with seed 1
-``pinplan``     ``python3 scripts/pinplan.py --check`` on the LPF
-``flow-test``   ``make flow-test``, which judges a stored passing report
-``pack``        ``make pack``, which reuses the synthesis results of the checkout
-``scenario:X``  ``make tb``, then the testbench's scenario ``X`` with seed 1
-=============== ===================================================================
+=============== ======================================= ============================================
+Check           Build, then run in the faulty copy      Caught when the run prints
+=============== ======================================= ============================================
+``lint``        ``verilator --lint-only`` without the   a ``%Warning-`` line
+                lint warnings, then ``make lint``
+``smoke``       ``make tb``, then the testbench's       ``FAIL smoke: checks failed``
+                ``smoke`` scenario with seed 1
+``pinplan``     ``python3 scripts/pinplan.py --check``  ``pinplan: FAIL, N violations``
+                on the LPF
+``flow-test``   ``make flow-test``, which judges a      ``flow-test: N passed, M failed`` with ``M``
+                stored passing report                   above 0
+``pack``        ``make pack``, which reuses the         a ``port_check`` error count or a nextpnr
+                synthesis results of the checkout       ``ERROR``
+``scenario:X``  ``make tb``, then the testbench's       ``FAIL X: checks failed``
+                scenario ``X`` with seed 1
+``icarus:X``    Icarus on ``tb/icarus/X.v`` and the     ``X: FAIL``
+                RTL, then ``vvp``
+=============== ======================================= ============================================
 
-``make mutation-check`` first runs each named check on an unchanged copy, where
-it must pass, and then applies each active row and runs its check, which must
-fail. The operators are: swap ``==`` and ``!=``, invert an ``if`` condition,
-drop a term of an OR, swap ``&&`` and ``||``, invert a one-bit constant, add one
-to a constant, change an IO_TYPE, move a LOCATE site, lower a FREQUENCY by a
-fifth and raise a clock target by 1 MHz.
+A time-out, a crash or an exit status without the report is not a catch. A
+check that prints a pass report (every one except ``lint`` and ``pack``) must
+print it on the unchanged copy. ``make mutation-check`` first runs each named
+check on an unchanged copy, where it must pass, and then applies each active
+row and runs its check, which must catch it. It fails when a row is not
+caught, and when a row's copy does not build, which then needs its status set
+to ``does not build`` and another row drawn. The operators are: swap ``==`` and
+``!=``, invert an ``if`` condition, drop a term of an OR, swap ``&&`` and
+``||``, invert a one-bit constant, add one to a constant, change an IO_TYPE,
+move a LOCATE site, lower a FREQUENCY by a fifth and raise a clock target by 1
+MHz. ``make flow-test`` runs the check on a fixture of three rows in
+``tests/cases/mutate_fixture``, where one row is caught, one copy does not
+build and one fault passes its check, and expects exactly that.
 
 New rows are drawn with ``python3 scripts/mutate.py draw --seed N --count K``,
 or ``--settings`` for the constraints and the clock table, and are only added.

@@ -511,6 +511,27 @@ def full_order_cases():
         expect(label, script('full_order_check.py') + ['--makefile', os.path.join(folder, 'Makefile')], passes)
 
 
+def mutate_cases():
+    """The fixture's three rows: one caught, one whose copy does not build and one that its check cannot see."""
+    folder = os.path.join(WORK, 'mutate')
+    shutil.copytree(os.path.join(ROOT, 'tests', 'cases', 'mutate_fixture'), folder)
+    result = subprocess.run(script('mutate.py') + ['--root', folder, 'check'], cwd=ROOT, capture_output=True,
+                            text=True)
+    copies = re.search(r'copies in (\S+)$', result.stdout, re.M)
+    if copies:
+        shutil.rmtree(copies.group(1), ignore_errors=True)
+    wanted = [('planted faults: a caught row is reported caught', r'row 1 .*: caught by icarus:shifter_tb'),
+              ('planted faults: a copy that does not build is not caught', r'row 2 .*: does not build by '),
+              ('planted faults: a row that passes its check is not caught', r'row 3 .*: NOT CAUGHT, it passes'),
+              ('planted faults: the check fails with two rows not caught', r'^mutate: 1 passed, 2 failed$')]
+    for label, pattern in wanted:
+        passed = re.search(pattern, result.stdout, re.M) is not None and result.returncode == 1
+        results.append(passed)
+        print('flow-test: %-58s %s' % (label, 'ok' if passed else 'WRONG'))
+        if not passed:
+            print(result.stdout[-2000:] + result.stderr[-2000:])
+
+
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     os.makedirs(WORK)
@@ -523,6 +544,7 @@ def main():
     unit_cases()
     placement_cases()
     full_order_cases()
+    mutate_cases()
     failed = results.count(False)
     print('flow-test: %d passed, %d failed' % (results.count(True), failed))
     if failed:

@@ -22,23 +22,44 @@ STATUSES = ('active', 'equivalent', 'deleted', 'does not build')
 DESIGN_FILES = ['rtl/*.v', 'rtl/lib/*.v', 'rtl/*.vh']
 SETTINGS_FILES = ['constraints/*.lpf', 'flow/clocks.csv']
 
-# Each check runs in the faulty copy of the tree and must fail there.
+# Each check is a build, a run, the run's own report of a failure and, where it prints one, of a pass. In the
+# faulty copy a build that fails means that the copy does not build, and the fault counts as caught only when
+# the run reports its own failure.
+LINT_BUILD = ('verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module event_aggregator '
+              'flow/lint.vlt flow/lint_stubs.v rtl/*.v rtl/lib/*.v')
+TESTBENCH = 'build/tb/obj/Vevent_aggregator --seed 1 %s'
 CHECKS = {
-    'lint': 'make --no-print-directory lint',
-    'smoke': 'make --no-print-directory tb && build/tb/obj/Vevent_aggregator --seed 1 smoke',
-    'pinplan': 'python3 scripts/pinplan.py --check constraints/event_aggregator.lpf',
-    'flow-test': 'make --no-print-directory flow-test',
-    'pack': 'make --no-print-directory pack',
+    'lint': (LINT_BUILD, 'make --no-print-directory lint', r'^%Warning-', None),
+    'smoke': ('make --no-print-directory tb', TESTBENCH % 'smoke', r'^FAIL smoke: checks failed', r'^PASS smoke '),
+    'pinplan': (None, 'python3 scripts/pinplan.py --check constraints/event_aggregator.lpf',
+                r'^pinplan: FAIL, \d+ violations', r'^pinplan: PASS$'),
+    'flow-test': (None, 'make --no-print-directory flow-test', r'^flow-test: \d+ passed, [1-9]\d* failed',
+                  r'^flow-test: \d+ passed, 0 failed$'),
+    'pack': (None, 'make --no-print-directory pack', r'^(port_check: \d+ errors|ERROR: )', None),
 }
 
-# A check named scenario:NAME builds the testbench and runs that one scenario with seed 1.
+# A check named scenario:NAME builds the testbench and runs that one scenario with seed 1, and icarus:NAME runs
+# the Icarus testbench tb/icarus/NAME.v on the design, which reports "NAME: PASS" or "NAME: FAIL".
 SCENARIO_CHECK = re.compile(r'scenario:([a-z0-9_]+)$')
+ICARUS_CHECK = re.compile(r'icarus:([a-z0-9_]+)$')
+ICARUS_IMAGE = 'build/icarus_check.vvp'
 
 
-def check_command(name):
+def known_check(name):
+    return name in CHECKS or SCENARIO_CHECK.match(name) or ICARUS_CHECK.match(name)
+
+
+def check_steps(name):
+    """Build command (or None), run command, and the patterns of the run's failure and pass reports."""
     match = SCENARIO_CHECK.match(name)
     if match:
-        return 'make --no-print-directory tb && build/tb/obj/Vevent_aggregator --seed 1 %s' % match.group(1)
+        return ('make --no-print-directory tb', TESTBENCH % match.group(1),
+                r'^FAIL %s: checks failed' % match.group(1), r'^PASS %s ' % match.group(1))
+    match = ICARUS_CHECK.match(name)
+    if match:
+        return ('mkdir -p build && iverilog -g2012 -Irtl -s %s -o %s tb/icarus/%s.v $(ls rtl/*.v rtl/lib/*.v '
+                '2>/dev/null)' % (match.group(1), ICARUS_IMAGE, match.group(1)),
+                'vvp -n %s' % ICARUS_IMAGE, r'^%s: FAIL' % match.group(1), r'^%s: PASS' % match.group(1))
     return CHECKS[name]
 
 
@@ -159,7 +180,7 @@ def read_table():
     rows = list(csv.DictReader(lines))
     for row in rows:
         if set(row) != set(COLUMNS) or row['status'] not in STATUSES or \
-                (row['check'] not in CHECKS and not SCENARIO_CHECK.match(row['check'])):
+                not known_check(row['check']):
             sys.exit('mutate: row %s of %s does not parse' % (row.get('id'), TABLE))
     return rows
 
@@ -221,7 +242,7 @@ def draw(arguments):
     files = sorted(set(path for pattern in patterns for path in glob.glob(os.path.join(ROOT, pattern))))
     if not files:
         sys.exit('mutate: no file matches %s' % ', '.join(patterns))
-    if arguments.check and not (arguments.check in CHECKS or SCENARIO_CHECK.match(arguments.check)):
+    if arguments.check and not known_check(arguments.check):
         sys.exit('mutate: no check %s' % arguments.check)
     changed = None
     if arguments.changed_since:
@@ -291,27 +312,48 @@ def copy_tree(destination, check):
 
 
 def run_check(root, check, log_path):
+    """Run a check in a copy, returning its outcome: built, failed with its own report, or why it did not run."""
+    build, run, failure, success = check_steps(check)
     start = time.time()
     with open(log_path, 'w') as log:
-        result = subprocess.run(['bash', '-c', check_command(check)], cwd=root, stdout=log, stderr=subprocess.STDOUT)
-    return result.returncode, time.time() - start
+        if build:
+            log.write('mutate: build: %s\n' % build)
+            log.flush()
+            result = subprocess.run(['bash', '-c', build], cwd=root, stdout=log, stderr=subprocess.STDOUT)
+            if result.returncode != 0:
+                return 'does not build', time.time() - start
+        log.write('mutate: run: %s\n' % run)
+        log.flush()
+        result = subprocess.run(['bash', '-c', run], cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True)
+        log.write(result.stdout)
+    if re.search(failure, result.stdout, re.M):
+        outcome = 'fails'
+    elif result.returncode != 0:
+        outcome = 'ends with status %d without its own failure report' % result.returncode
+    elif success and not re.search(success, result.stdout, re.M):
+        outcome = 'ends without its own pass report'
+    else:
+        outcome = 'passes'
+    return outcome, time.time() - start
 
 
 def judge_row(work, row):
-    """Apply one row in its own copy and run its check, returning (caught, problem, message)."""
+    """Apply one row in its own copy and run its check, returning (outcome, problem, message)."""
     root = os.path.join(work, 'row-' + row['id'])
     copy_tree(root, row['check'])
     problem = apply_fault(root, row)
     if problem:
         return None, problem, 'mutate: row %s cannot be applied' % row['id']
     log_path = os.path.join(work, 'row-%s.log' % row['id'])
-    status, seconds = run_check(root, row['check'], log_path)
-    caught = status != 0
+    outcome, seconds = run_check(root, row['check'], log_path)
+    caught = outcome == 'fails'
     if caught:
         shutil.rmtree(root, ignore_errors=True)
-    return caught, log_path, 'mutate: row %s %s %s %r -> %r: %s by %s in %.0f s' % (
-        row['id'], row['file'], row['operator'], row['original'], row['replacement'],
-        'caught' if caught else 'NOT CAUGHT', row['check'], seconds)
+    verdict = 'caught' if caught else 'does not build' if outcome == 'does not build' else 'NOT CAUGHT, it ' + outcome
+    return outcome, log_path, 'mutate: row %s %s %s %r -> %r: %s by %s in %.0f s' % (
+        row['id'], row['file'], row['operator'], row['original'], row['replacement'], verdict, row['check'],
+        seconds)
 
 
 def judge_clean(work, name):
@@ -319,9 +361,9 @@ def judge_clean(work, name):
     folder = 'clean-' + name.replace(':', '-')
     root = os.path.join(work, folder)
     copy_tree(root, name)
-    status, seconds = run_check(root, name, os.path.join(work, folder + '.log'))
-    return status, 'mutate: check %s without a fault %s in %.0f s' % (name, 'passes' if status == 0 else 'FAILS',
-                                                                      seconds)
+    outcome, seconds = run_check(root, name, os.path.join(work, folder + '.log'))
+    return outcome, 'mutate: check %s without a fault %s in %.0f s' % (
+        name, 'passes' if outcome == 'passes' else 'FAILS (%s)' % outcome, seconds)
 
 
 def check(arguments):
@@ -339,9 +381,9 @@ def check(arguments):
     # every check must pass on the tree without a fault
     broken = set()
     names = [] if arguments.row else sorted(set(row['check'] for row in active))
-    for name, (status, message) in zip(names, pool.map(lambda name: judge_clean(work, name), names)):
+    for name, (outcome, message) in zip(names, pool.map(lambda name: judge_clean(work, name), names)):
         print(message)
-        if status != 0:
+        if outcome != 'passes':
             broken.add(name)
             failures.append('check %s fails without a fault, see %s' % (
                 name, os.path.join(work, 'clean-%s.log' % name.replace(':', '-'))))
@@ -356,11 +398,14 @@ def check(arguments):
     futures = dict((pool.submit(judge_row, work, row), row) for row in judged)
     for future in concurrent.futures.as_completed(futures):
         row = futures[future]
-        caught, detail, message = future.result()
+        outcome, detail, message = future.result()
         print(message)
-        if caught is None:
+        if outcome is None:
             failures.append('row %s: %s, update the row to follow its line or give its status' % (row['id'], detail))
-        elif not caught:
+        elif outcome == 'does not build':
+            failures.append('row %s does not build, see %s; give it that status and draw another row'
+                            % (row['id'], detail))
+        elif outcome != 'fails':
             failures.append('row %s is not caught by %s, see %s' % (row['id'], row['check'], detail))
     pool.shutdown()
 
@@ -382,8 +427,10 @@ def show(arguments):
 
 
 def main():
+    global ROOT, TABLE
     parser = argparse.ArgumentParser(description='Draw planted faults into the mutation table, or check that each '
                                      'active fault is caught by its check in a copy of the tree.')
+    parser.add_argument('--root', default=ROOT, help='the tree whose table and files are used')
     commands = parser.add_subparsers(dest='command', required=True)
     draw_parser = commands.add_parser('draw', help='add rows drawn with a fixed seed')
     draw_parser.add_argument('--seed', type=int, required=True)
@@ -399,6 +446,8 @@ def main():
                               help='checks run side by side, each in its own copy')
     commands.add_parser('list', help='show the rows and where their lines are now')
     arguments = parser.parse_args()
+    ROOT = os.path.abspath(arguments.root)
+    TABLE = os.path.join(ROOT, 'tests', 'mutations', 'table.csv')
     {'draw': draw, 'check': check, 'list': show}[arguments.command](arguments)
 
 

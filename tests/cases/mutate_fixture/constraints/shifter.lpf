@@ -1,0 +1,1 @@
+IOBUF PORT "value[0]" IO_TYPE=LVCMOS33;
