@@ -160,10 +160,13 @@ Periods are those of the clock domain table, so one period is 10.67 ns for
 ==================== ============================================================== ===========================================
 Synchronizer         Rule                                                           Bound checked in the routed design
 ==================== ============================================================== ===========================================
-Gray pointer FIFO    The pointer changes one bit per entry. Its bits must reach the per pointer, the spread of the net delays
-                     first stage within one destination period of each other, so    (max minus min) is within one destination
-                     that a sample is the old or the new value. Two flip-flops      period and every delay within two
-                     follow.
+Gray pointer FIFO    The pointer changes one bit per entry, at most once a source   per pointer, the spread of the net delays
+                     period. A sample is the old or the new value only if the bits  (max minus min) is within the shorter of
+                     of one change all reach the first stage before any bit of the  the source and destination periods, and
+                     next, so their delays must lie within one source period of     every delay within two destination periods
+                     each other. Within one destination period as well, a new
+                     value is whole at most one reader edge after its first bit.
+                     Two flip-flops follow.
 LUT-RAM data         An entry is written at the source edge that advances the       RAM output to read register within two
                      pointer. The reader reads it no earlier than two destination   destination periods
                      edges after the pointer reaches the first stage, so the RAM
@@ -180,6 +183,12 @@ stretched reset      Asserted asynchronously. A late release is covered by the  
 quasi-static         Changes only while nothing samples it, or is held for several  every delay within one source period
                      cycles of its source around the edge that uses it.
 ==================== ============================================================== ===========================================
+
+The first flip-flop of every synchronizer (a Gray pointer's ``*_meta``
+register, the first stage of a two-flop bit and of a reset synchronizer, and
+``io_meta`` of the host port) can go metastable. It must drive nothing but the
+data input of its second stage, on the same clock, so no flag, compare or
+output may read it.
 
 Note that nextpnr models no delay on the primary and edge clock networks, so
 the bounds compare net delays from a source flip-flop output to a destination
@@ -330,14 +339,34 @@ bound. It fails when a crossing or one of its patterns matches no cell, when
 an arc found in the routed design belongs to no crossing of the table, when a
 flip-flop named as a synchronizer (``*_meta``, ``*.stage``, ``*_stages``,
 ``*_sync``) is neither the first stage of a listed crossing nor behind one,
+when a first stage drives anything but the data pin of its second stage,
 when a line of the SDF file does not parse, and when a bound is exceeded.
-``make crossings-selftest`` shows that it fails on an SDF file with one
-pointer net delay raised to 40 ns, on a netlist in which one synchronizer has
-been renamed, and on an SDF line that does not parse.
+A stage whose data comes from a stage on another clock is the first stage of
+a crossing of its own. ``make crossings-selftest`` shows that it fails on an
+SDF file with one pointer net delay raised to 40 ns, on one with a pointer net
+delay of 6 ns (a spread above the 4 ns of ``rx_clk``), on a netlist in which
+one synchronizer has been renamed, and on an SDF line that does not parse.
+
+``make sync-stages`` applies the first-stage rule to the synthesized netlist
+(``build/synth/event_aggregator.json``) in a few seconds, with the same
+synchronizer names, and CI runs it after synthesis. It prints every
+first-stage register with its bit count, or the bits that drive more than
+their second stage with some of their loads. ``make flow-test`` shows that it
+fails on a small netlist whose first stage also feeds a LUT, on one whose
+second stage runs on another clock and on one without synchronizers, and that
+the Gray pointer bound fails on a 5 ns spread from ``rx_clk`` and a 7 ns spread
+into ``sram_clk``.
 
 Known issues
 ~~~~~~~~~~~~
 
+* The read side of ``async_fifo`` registers ``not_empty`` from
+  ``wr_gray_meta``, its first synchronizer stage, so ``make sync-stages``
+  fails on the ten instances (the egress frame FIFOs and the command and
+  response FIFOs of both context controllers): 10 of 109 first-stage
+  registers, 54 of 224 bits, drive more than their second stage. The flag
+  must be taken from ``wr_gray_sync``. ``make crossings`` applies the same
+  rule, and no routed run of this RTL has been checked with it.
 * The routed full design has not been checked yet. The script and its
   patterns were developed on a scratch build, placed and routed with the real
   pins and clocks, that held every unit with a crossing (links, context
@@ -348,7 +377,7 @@ Known issues
   0.98 ns in bank B. The capture has since moved into the I/O cells, and the
   routed pinout check gives every data pin the same pad to I/O cell delay
   (``make budgets``). Every other bound held, the widest Gray pointer spread
-  being 0.64 ns against 10.67 ns.
+  being 0.64 ns, within the 4 ns of the tightest Gray bound.
 
 Primitives
 ----------

@@ -22,7 +22,8 @@ synthesis (about 12 minutes) does not wait for the testbench:
   ``statistics-test``, ``host-registers-test``, ``lock-test``, ``links-test``,
   ``records-test``, ``dispatch-test``, ``dispatch-fault``, ``context-init-test``
   and ``xcheck``
-- ``test``, then ``mutation-check`` once ``synth`` has ended
+- ``test``, then ``sync-stages`` and ``mutation-check`` once ``synth`` has
+  ended, where ``sync-stages`` is not run after ``synth`` has failed
 
 Each step writes its output to ``build/ci/STEP.log``. The progress lines give
 each step's start, result and time, and a failing step also prints the end of
@@ -44,7 +45,8 @@ beside it on the same 15-core machine, took 386 s and passed every step.
 ``context-init-test`` came later and is not in the table. On commit 9fbb10e
 it took 53 s alone without the compiler cache and 28 s with it, in a lane that
 is not the longest. ``host-registers-test`` came later too and takes about
-1 s, ``dispatch-test`` 106 s and ``dispatch-fault`` 2 s.
+1 s, ``dispatch-test`` 106 s and ``dispatch-fault`` 2 s. ``sync-stages`` takes
+8 s after synthesis.
 
 ==================== ========= ==================================================
 Step                 Time (s)  Note
@@ -100,6 +102,8 @@ Step                    Passes when
 ``pack``                every port has one LOCATE and an IO_TYPE, the clock ports carry the FREQUENCY of
                         the clock table, nextpnr packs the design, and the IO shell is placed, routed and
                         written as a configuration
+``sync-stages``         every synchronizer first stage of the synthesized netlist drives only the data pin
+                        of its second stage
 ``mutation-check``      every active planted fault builds and is caught by its check's own failure report
 ======================= ==================================================================================
 

@@ -9,7 +9,7 @@ CROSSINGS_JSON   = $(CROSSINGS_RUN)/routed.json
 CROSSINGS_TEST  := build/crossings/selftest
 CROSSING_CHECK  := $(PYTHON) scripts/crossing_check.py
 
-.PHONY: crossings crossings-inputs crossings-selftest
+.PHONY: crossings crossings-inputs crossings-selftest sync-stages
 
 # the routed full-size run of the committed seed, with the SDF file beside the routed netlist
 # OTHER_SEEDS= routes the committed seed alone.
@@ -20,7 +20,12 @@ crossings-inputs: pnr-seeds-route
 crossings: crossings-inputs scripts/crossing_check.py
 	$(CROSSING_CHECK) --sdf $(CROSSINGS_SDF) --routed $(CROSSINGS_JSON)
 
-# The script must reject a slow pointer bit, a renamed synchronizer and an SDF line that it cannot parse.
+# synchronizer first stages of the synthesized netlist, the rule of make crossings that needs no routing
+sync-stages: $(SYNTH_JSON) scripts/sync_stages.py scripts/crossing_check.py
+	$(PYTHON) scripts/sync_stages.py --netlist $(SYNTH_JSON)
+
+# The script must reject a slow pointer bit, a pointer bit whose spread exceeds the source period, a renamed
+# synchronizer and an SDF line that it cannot parse.
 RENAME      := s/\.alive_sync\.stage_TRELLIS_FF_Q/.alive_renamed_TRELLIS_FF_Q/g
 POINTER_ARC := ingress\\\[3\\\]\.unit\.crossing\.write_gray_meta_TRELLIS_FF_Q_2\/\(M\|DI\) (
 
@@ -28,15 +33,21 @@ crossings-selftest: crossings-inputs scripts/crossing_check.py
 	mkdir -p $(CROSSINGS_TEST)
 	sed '/$(POINTER_ARC)/s/ ([0-9:]*) ([0-9:]*))$$/ (40000:40000:40000) (40000:40000:40000))/' \
 	  $(CROSSINGS_SDF) > $(CROSSINGS_TEST)/slow_pointer.sdf
+	sed '/$(POINTER_ARC)/s/ ([0-9:]*) ([0-9:]*))$$/ (6000:6000:6000) (6000:6000:6000))/' \
+	  $(CROSSINGS_SDF) > $(CROSSINGS_TEST)/wide_pointer.sdf
 	sed '/$(POINTER_ARC)/s/ ([0-9:]*))$$/)/' $(CROSSINGS_SDF) > $(CROSSINGS_TEST)/bad_line.sdf
 	sed '$(RENAME)' $(CROSSINGS_SDF) > $(CROSSINGS_TEST)/renamed.sdf
 	sed '$(RENAME)' $(CROSSINGS_JSON) > $(CROSSINGS_TEST)/renamed.json
 	! cmp -s $(CROSSINGS_TEST)/slow_pointer.sdf $(CROSSINGS_SDF)
+	! cmp -s $(CROSSINGS_TEST)/wide_pointer.sdf $(CROSSINGS_SDF)
 	! cmp -s $(CROSSINGS_TEST)/bad_line.sdf $(CROSSINGS_SDF)
 	! cmp -s $(CROSSINGS_TEST)/renamed.json $(CROSSINGS_JSON)
 	status=0; $(CROSSING_CHECK) --sdf $(CROSSINGS_TEST)/slow_pointer.sdf --routed $(CROSSINGS_JSON) \
 	  > $(CROSSINGS_TEST)/slow_pointer.out || status=$$?; test $$status -eq 1
 	grep 'FAIL ingress\[3\]\.unit\.crossing\.write_gray_meta .* to 40\.000 ns' $(CROSSINGS_TEST)/slow_pointer.out
+	status=0; $(CROSSING_CHECK) --sdf $(CROSSINGS_TEST)/wide_pointer.sdf --routed $(CROSSINGS_JSON) \
+	  > $(CROSSINGS_TEST)/wide_pointer.out || status=$$?; test $$status -eq 1
+	grep 'FAIL ingress\[3\]\.unit\.crossing\.write_gray_meta .* to 6\.000 ns.*(skew <= 4\.00, ' $(CROSSINGS_TEST)/wide_pointer.out
 	status=0; $(CROSSING_CHECK) --sdf $(CROSSINGS_TEST)/bad_line.sdf --routed $(CROSSINGS_JSON) \
 	  > $(CROSSINGS_TEST)/bad_line.out || status=$$?; test $$status -eq 1
 	grep 'FAIL: .*bad_line.sdf:[0-9]* does not parse' $(CROSSINGS_TEST)/bad_line.out

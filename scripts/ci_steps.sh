@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 LOGS=build/ci
-STEPS="lint flow-test interfaces refmodel-test statistics-test host-registers-test lock-test links-test records-test dispatch-test dispatch-fault context-init-test xcheck test synth pack mutation-check"
+STEPS="lint flow-test interfaces refmodel-test statistics-test host-registers-test lock-test links-test records-test dispatch-test dispatch-fault context-init-test xcheck test synth pack sync-stages mutation-check"
 mkdir -p "$LOGS"
 for step in $STEPS; do
   rm -f "$LOGS/$step.status" "$LOGS/$step.log"
@@ -57,6 +57,13 @@ sources=$!
 # and after the suite, whose testbench build fills the compiler cache that their builds reuse.
 run_step test
 wait_for synth
+read -r synth_status _ < "$LOGS/synth.status"
+if [ "$synth_status" -eq 0 ]; then
+  run_step sync-stages
+else
+  echo "=== sync-stages not run, because synth failed"
+  echo "1 0" > "$LOGS/sync-stages.status"
+fi
 run_step mutation-check
 wait "$fabric" "$sources"
 

@@ -25,7 +25,8 @@ CAPTURE_SKEW = 0.1
 # their source line), the domains at both ends, the sink pins (data, reset or control) and its kind, which sets
 # the bound:
 #   bit       every arc within one destination period
-#   gray      per pointer, skew within one destination period and every arc within two
+#   gray      per pointer, skew within the shorter of the two periods and every arc within two destination
+#             periods
 #   lutram    RAM output to read register within two destination periods
 #   reset     per synchronizer, skew between the stages within one destination period, every arc within one
 #             source period
@@ -117,6 +118,12 @@ CROSSINGS = [
 # names that mark a synchronizer flip-flop, each of which must be the first stage of a listed crossing or a later
 # stage behind one
 SYNCHRONIZER_NAMES = ['*_meta_TRELLIS_FF_Q*', '*.stage_TRELLIS_FF_Q*', '*_stages_TRELLIS_FF_Q*', '*_sync_TRELLIS_FF_Q*']
+
+# crossing kinds whose sinks are synchronizer stages
+SYNCHRONIZER_KINDS = ('bit', 'gray', 'reset')
+
+# flip-flop data pins, DI in Yosys and DI or M after packing in nextpnr
+DATA_PINS = ('DI', 'M')
 
 INTERCONNECT = re.compile(r'^\s*\(INTERCONNECT (\S+) (\S+) \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)\s*$')
 IOPATH = re.compile(r'^\s*\(IOPATH (\S+) (\S+) \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)\s*$')
@@ -445,6 +452,7 @@ def check_ram(design, name, source_patterns, source_domain, sink_domain):
 def check(design, found):
     failures = 0
     claimed = set()
+    stages = set()
     for name, sources, sinks, source_domain, sink_domain, pins, kind in CROSSINGS:
         print('crossing_check: %s (%s, %s to %s)' % (name, kind, source_domain, sink_domain))
         if kind == 'ram':
@@ -477,6 +485,8 @@ def check(design, found):
                          if candidate['sink'] in stages and candidate['source'] == arc['source']
                          and candidate['pin'] == 'LSR' and other not in arcs]
         claimed.update(arcs)
+        if kind in SYNCHRONIZER_KINDS:
+            stages.update(found[index]['sink'] for index in arcs if found[index]['pin'] in DATA_PINS)
 
         # group the arcs per synchronizer, or per bank for the SRAM read path
         groups = {}
@@ -492,30 +502,12 @@ def check(design, found):
         for key, members in sorted(groups.items()):
             low = min(arc['high'] for arc in members)
             high = max(arc['high'] for arc in members)
-            skew = high - low
             source_period = period_of(members[0]['from']) if members[0]['from'] not in ('pad', 'async') else None
             sink_period = period_of(members[0]['to']) if members[0]['to'] != 'control' else None
-            if kind == 'bit':
-                bound, good = 'max <= %.2f' % sink_period, high <= sink_period
-            elif kind == 'gray':
-                bound = 'skew <= %.2f, max <= %.2f' % (sink_period, 2 * sink_period)
-                good = skew <= sink_period and high <= 2 * sink_period
-            elif kind == 'lutram':
-                bound, good = 'max <= %.2f' % (2 * sink_period), high <= 2 * sink_period
-            elif kind == 'reset' and source_period is None:
-                bound, good = 'skew <= %.2f' % sink_period, skew <= sink_period
-            elif kind == 'reset':
-                bound = 'skew <= %.2f, max <= %.2f' % (sink_period, source_period)
-                good = skew <= sink_period and high <= source_period
-            elif kind == 'stretch':
-                bound, good = 'max <= %.2f' % (16 * sink_period), high <= 16 * sink_period
-            elif kind == 'control':
-                bound, good = 'max <= %.2f' % source_period, high <= source_period
-            else:
-                raise CheckError('%s: unknown kind %s' % (name, kind))
+            text, good = bound(kind, source_period, sink_period, low, high)
             print('crossing_check:   %-4s %-60s %3d arcs %s to %s, %.3f to %.3f ns, skew %.3f ns (%s)'
                   % ('ok' if good else 'FAIL', key, len(members), members[0]['from'], members[0]['to'],
-                     low, high, skew, bound))
+                     low, high, high - low, text))
             failures += not good
 
     print('crossing_check: synchronizers outside the table')
@@ -534,6 +526,8 @@ def check(design, found):
         print('crossing_check:   none')
     failures += strays
 
+    failures += check_first_stages(design, stages)
+
     unlisted = [arc for index, arc in enumerate(found) if index not in claimed]
     print('crossing_check: unlisted crossings')
     for arc in unlisted:
@@ -542,6 +536,104 @@ def check(design, found):
     if not unlisted:
         print('crossing_check:   none')
     return failures + len(unlisted)
+
+
+def bound(kind, source_period, sink_period, low, high):
+    """The bound of one synchronizer or group, as text, and whether the delays from low to high meet it."""
+    skew = high - low
+    if kind == 'bit':
+        return 'max <= %.2f' % sink_period, high <= sink_period
+    if kind == 'gray':
+        # Successive pointer values are one source period apart, and a sample is the old or the new value only
+        # if the bits of one change all arrive before any bit of the next, so the spread must stay within the
+        # source period as well as the destination period.
+        limit = min(source_period, sink_period)
+        return 'skew <= %.2f, max <= %.2f' % (limit, 2 * sink_period), skew <= limit and high <= 2 * sink_period
+    if kind == 'lutram':
+        return 'max <= %.2f' % (2 * sink_period), high <= 2 * sink_period
+    if kind == 'reset' and source_period is None:
+        return 'skew <= %.2f' % sink_period, skew <= sink_period
+    if kind == 'reset':
+        return 'skew <= %.2f, max <= %.2f' % (sink_period, source_period), skew <= sink_period and high <= source_period
+    if kind == 'stretch':
+        return 'max <= %.2f' % (16 * sink_period), high <= 16 * sink_period
+    if kind == 'control':
+        return 'max <= %.2f' % source_period, high <= source_period
+    raise CheckError('unknown kind %s' % kind)
+
+
+def synchronizer_patterns():
+    """Names of the synchronizer stages: the sinks of the bit, Gray and reset crossings and the marked names."""
+    patterns = list(SYNCHRONIZER_NAMES)
+    for _, _, sinks, _, _, _, kind in CROSSINGS:
+        if kind in SYNCHRONIZER_KINDS:
+            patterns += [pattern for pattern in sinks if not pattern.startswith('src:')]
+    return patterns
+
+
+def first_stage_problems(cells, extra_stages=()):
+    """Each synchronizer's first stage must drive nothing but the data pin of its second stage.
+
+    cells is the cell table of a flattened Yosys or nextpnr netlist. A stage is a flip-flop named as a synchronizer
+    stage (or given in extra_stages), and a first stage is one whose data does not come from a stage on its clock. Its
+    output may go to one data pin only, of a flip-flop on the same clock, because anything else can see the
+    metastable value. Returns the first stages and, for each one that breaks the rule, the pins it drives."""
+    driver = {}
+    sinks = {}
+    for name, cell in cells.items():
+        for pin, bits in cell['connections'].items():
+            direction = cell.get('port_directions', {}).get(pin)
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if direction == 'output':
+                    driver[bit] = (name, pin)
+                elif direction in ('input', 'inout'):
+                    sinks.setdefault(bit, []).append((name, pin))
+    patterns = synchronizer_patterns()
+    stages = set(name for name, cell in cells.items()
+                 if cell['type'] == 'TRELLIS_FF' and (name in extra_stages or matches(name, patterns)))
+
+    # a stage fed by a stage of another clock is the first stage of a crossing of its own
+    def fed_by_stage(name):
+        clock = cells[name]['connections'].get('CLK')
+        for pin in DATA_PINS:
+            for bit in cells[name]['connections'].get(pin, []):
+                source = driver.get(bit) if isinstance(bit, int) else None
+                if source and source[0] in stages and source[1] == 'Q' \
+                        and cells[source[0]]['connections'].get('CLK') == clock:
+                    return True
+        return False
+
+    first = sorted(name for name in stages if not fed_by_stage(name))
+    problems = {}
+    for name in first:
+        loads = sorted(load for bit in cells[name]['connections'].get('Q', []) if isinstance(bit, int)
+                       for load in sinks.get(bit, []))
+        clock = cells[name]['connections'].get('CLK')
+        if len(loads) == 1 and loads[0][1] in DATA_PINS and cells[loads[0][0]]['type'] == 'TRELLIS_FF' \
+                and cells[loads[0][0]]['connections'].get('CLK') == clock:
+            continue
+        problems[name] = loads
+    return first, problems
+
+
+def describe_loads(loads):
+    text = ', '.join('%s/%s' % load for load in loads[:3]) or 'nothing'
+    return text + (' and %d more' % (len(loads) - 3) if len(loads) > 3 else '')
+
+
+def check_first_stages(design, stages):
+    print('crossing_check: synchronizer first stages')
+    first, problems = first_stage_problems(design.cells, stages)
+    for name, loads in sorted(problems.items()):
+        print('crossing_check:   FAIL first stage %s drives %s, not only its second stage'
+              % (name, describe_loads(loads)))
+    print('crossing_check:   %d first stages, %d drive more than their second stage' % (len(first), len(problems)))
+    if not first:
+        print('crossing_check:   FAIL no synchronizer first stage found')
+        return 1
+    return len(problems)
 
 
 def sram_capture_cells(design):

@@ -511,6 +511,51 @@ def full_order_cases():
         expect(label, script('full_order_check.py') + ['--makefile', os.path.join(folder, 'Makefile')], passes)
 
 
+def synchronizer_netlist(extra_load=False, other_clock=False):
+    """One Gray pointer bit of an ingress crossing: its first stage, second stage and, if asked, a compare LUT."""
+    def flip_flop(clock, data, output):
+        return {'type': 'TRELLIS_FF', 'port_directions': {'CLK': 'input', 'DI': 'input', 'Q': 'output'},
+                'connections': {'CLK': [clock], 'DI': [data], 'Q': [output]}}
+    prefix = 'ingress[0].unit.crossing.'
+    cells = {prefix + 'write_gray_TRELLIS_FF_Q': flip_flop(2, 9, 10),
+             prefix + 'write_gray_meta_TRELLIS_FF_Q': flip_flop(3, 10, 11),
+             prefix + 'write_gray_sync_TRELLIS_FF_Q': flip_flop(4 if other_clock else 3, 11, 12),
+             prefix + 'waiting_TRELLIS_FF_Q': flip_flop(3, 13, 14)}
+    if extra_load:
+        cells[prefix + 'waiting_LUT4_Z'] = {'type': 'LUT4', 'port_directions': {'A': 'input', 'Z': 'output'},
+                                            'connections': {'A': [11], 'Z': [13]}}
+    return {'modules': {'event_aggregator': {'attributes': {'top': '1'}, 'ports': {}, 'cells': cells,
+                                             'netnames': {}}}}
+
+
+def crossing_cases():
+    sys.path.insert(0, os.path.join(ROOT, 'scripts'))
+    import crossing_check
+
+    # Gray pointer spread against the shorter period, rx_clk at 4 ns into core_clk and core_clk into sram_clk
+    core = crossing_check.CORE
+    sram = crossing_check.SRAM
+    cases = [('Gray pointer spread of 3 ns from rx_clk passes', 4.0, core, 0.5, 3.5, True),
+             ('Gray pointer spread of 5 ns from rx_clk fails', 4.0, core, 0.5, 5.5, False),
+             ('Gray pointer spread of 7 ns into sram_clk fails', core, sram, 0.5, 7.5, False),
+             ('Gray pointer arc above two destination periods fails', 4.0, core, 21.0, 21.5, False)]
+    for label, source, sink, low, high, passes in cases:
+        passed = crossing_check.bound('gray', source, sink, low, high)[1] == passes
+        results.append(passed)
+        print('flow-test: %-58s %s' % (label, 'ok' if passed else 'WRONG'))
+
+    # first stages that drive more than their second stage, on the netlist check
+    for label, netlist, passes in [
+            ('sync stages pass a first stage with one load', synchronizer_netlist(), True),
+            ('sync stages fail a first stage that feeds a LUT', synchronizer_netlist(extra_load=True), False),
+            ('sync stages fail a second stage on another clock', synchronizer_netlist(other_clock=True), False),
+            ('sync stages fail a netlist without synchronizers', {'modules': {'top': {
+                'attributes': {'top': '1'}, 'ports': {}, 'cells': {}, 'netnames': {}}}}, False)]:
+        path = os.path.join(WORK, 'sync_stages', label.replace(' ', '_') + '.json')
+        write(path, json.dumps(netlist))
+        expect(label, script('sync_stages.py') + ['--netlist', path], passes)
+
+
 def mutate_cases():
     """The fixture's three rows: one caught, one whose copy does not build and one that its check cannot see."""
     folder = os.path.join(WORK, 'mutate')
@@ -544,6 +589,7 @@ def main():
     unit_cases()
     placement_cases()
     full_order_cases()
+    crossing_cases()
     mutate_cases()
     failed = results.count(False)
     print('flow-test: %d passed, %d failed' % (results.count(True), failed))

@@ -154,7 +154,7 @@ records-test` and `full_rate_atomic` have been run on it.
 | Member storage for every mix | the worst mix, 3,072 vectors of 1 member and 1,024 of 29, needs 11,264 rows, 2,816 per slice with a standard deviation of 113.4, against 2,560; 3,338 rows per slice for 4.6 standard deviations and 3,860 for 9.2 need 20 to 36 more DP16KD; `capacity_mix` drops 1,024 events as chunk full, `capacity_mix_spread` passes | 4,096 vectors of 1 to 32 members with 32,768 handles |
 | Flow sets that defeat the hashes | multiples of 513 wait for 4.3%, 32.6% and 53.0% of their seals at 512, 1,024 and 2,048 active flows, multiples of 3 for 1.7e-4 at 2,048 | fewer than 1 in 10^6 |
 | 2 µs, atomic vector whose seal joins a wait list | within `(4 + p + k) H + 2 (k + 1) x 513 (R + 1)` (lock table chapter, Wait bound); 9.016 µs in `lock_starve`, commit 45d38b7 | 2 µs |
-| CI suite on seeds 2 to 8 | seeds 3 and 4 clean; `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `weighted_short_frames` on 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant), `word_counter_lag` on 5, 6 and 8 (one counter never read while it lagged, a stimulus miss); `make test-seeds`, commit 157b27b | no unlisted failure |
+| CI suite on seeds 2 to 8 | no seed clean, listed scenarios that miss their case or lose events at full ingress FIFOs (Known issues, item 10, commit af7226e); `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `weighted_short_frames` on 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant), `word_counter_lag` on 5, 6 and 8 (one counter never read while it lagged, a stimulus miss); `make test-seeds`, commit 157b27b | no unlisted failure |
 | Failing scenarios | 9 of 65 in the CI suite, listed with their causes in `tests/cases/known_failures.txt`; `capacity_mix` among them | all pass |
 | Slice out of context | 109.3 MHz on commit 7eea2c5, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
@@ -291,7 +291,14 @@ Each entry gives the figure, its source and what limits it.
     spacing and whose read-out waited 10 cycles (the spacing and read-out
     cases of the specification, Sealing; about 1.86 µs without them). The
     known-failures list holds the failures of seed 1 only, so these stay
-    unlisted. On commit 157b27b the same failures remain, and
+    unlisted. Since a listed scenario is excused only for the kinds of
+    failure on its line, listed scenarios that miss their case on other
+    seeds fail too (`make test-seeds`, commit af7226e): `corner_timeout_readout`
+    and `slice_case_23` on seeds 2, 3, 4, 6, 7 and 8,
+    `corner_timeout_spacing` on seeds 2 to 7 and `timeout_two_ticks` on
+    seeds 3 and 5 do not reach their cases, and `slice_stall_events` on
+    seed 5 loses 31 events at full ingress FIFOs, which the reference model
+    reports as never committed. No seed from 2 to 8 is clean. On commit 157b27b the same failures remain, and
     `word_counter_lag` fails on seeds 5, 6 and 8 because one of its eight
     counters was never read while it lagged, which the scenario requires, a
     miss of its stimulus (largest lags 29 to 36 words, within the bound).
@@ -458,7 +465,9 @@ Each entry gives the figure, its source and what limits it.
     (verification chapter, Planted faults). Two are caught by another
     scenario than before: the lost event only by `lock_path_storm`, a listed
     failure, through its undelivered events, and the slice that holds every
-    command while a lock request waits stops slice 0 for good there. The same
+    command while a lock request waits stops slice 0 for good there. With
+    either fault `make test` fails, because those failures are of kinds that
+    the scenario's line in the known failures does not name. The same
     hold on events and timeouts alone, with lock decisions free, is caught by
     no scenario of the CI suite at seed 1. `tests/mutations/table.csv` has
     no row in the slice, so no slice fault runs in CI.
@@ -490,3 +499,11 @@ Each entry gives the figure, its source and what limits it.
     seeds. The release wait bound of 430 cycles is derived, and the unit
     testbench sees at most 114. `lock_starve` and `lock_set_eight` need the
     stash's valid bits as a probe, so they cannot run on the netlist.
+30. **Synchronizer first stages.** The read side of `async_fifo` registers
+    its `not_empty` flag from `wr_gray_meta`, the first synchronizer stage,
+    which can be metastable. `make sync-stages`, a CI step, fails on the ten
+    instances (the four egress frame FIFOs and the command and response FIFOs
+    of both context controllers): 10 of 109 first-stage registers, 54 of 224
+    bits, drive more than their second stage (commit 21a898b's RTL). The flag
+    must come from `wr_gray_sync`. `make crossings` checks the same rule in
+    the routed design but has not been run on this RTL since.
