@@ -452,7 +452,7 @@ def check_ram(design, name, source_patterns, source_domain, sink_domain):
 def check(design, found):
     failures = 0
     claimed = set()
-    stages = set()
+    synchronizer_sinks = set()
     for name, sources, sinks, source_domain, sink_domain, pins, kind in CROSSINGS:
         print('crossing_check: %s (%s, %s to %s)' % (name, kind, source_domain, sink_domain))
         if kind == 'ram':
@@ -486,7 +486,7 @@ def check(design, found):
                          and candidate['pin'] == 'LSR' and other not in arcs]
         claimed.update(arcs)
         if kind in SYNCHRONIZER_KINDS:
-            stages.update(found[index]['sink'] for index in arcs if found[index]['pin'] in DATA_PINS)
+            synchronizer_sinks.update(found[index]['sink'] for index in arcs if found[index]['pin'] in DATA_PINS)
 
         # group the arcs per synchronizer, or per bank for the SRAM read path
         groups = {}
@@ -526,7 +526,7 @@ def check(design, found):
         print('crossing_check:   none')
     failures += strays
 
-    failures += check_first_stages(design, stages)
+    failures += check_first_stages(design, synchronizer_sinks)
 
     unlisted = [arc for index, arc in enumerate(found) if index not in claimed]
     print('crossing_check: unlisted crossings')
@@ -554,7 +554,8 @@ def bound(kind, source_period, sink_period, low, high):
     if kind == 'reset' and source_period is None:
         return 'skew <= %.2f' % sink_period, skew <= sink_period
     if kind == 'reset':
-        return 'skew <= %.2f, max <= %.2f' % (sink_period, source_period), skew <= sink_period and high <= source_period
+        return ('skew <= %.2f, max <= %.2f' % (sink_period, source_period),
+                skew <= sink_period and high <= source_period)
     if kind == 'stretch':
         return 'max <= %.2f' % (16 * sink_period), high <= 16 * sink_period
     if kind == 'control':
@@ -575,9 +576,9 @@ def first_stage_problems(cells, extra_stages=()):
     """Each synchronizer's first stage must drive nothing but the data pin of its second stage.
 
     cells is the cell table of a flattened Yosys or nextpnr netlist. A stage is a flip-flop named as a synchronizer
-    stage (or given in extra_stages), and a first stage is one whose data does not come from a stage on its clock. Its
-    output may go to one data pin only, of a flip-flop on the same clock, because anything else can see the
-    metastable value. Returns the first stages and, for each one that breaks the rule, the pins it drives."""
+    stage (or given in extra_stages), and a first stage is one whose data does not come from a stage on its own
+    clock. Its output may go to one data pin only, of a flip-flop on the same clock, because anything else can see
+    the metastable value. Returns the first stages and, for each one that breaks the rule, the pins it drives."""
     driver = {}
     sinks = {}
     for name, cell in cells.items():
