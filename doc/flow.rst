@@ -487,16 +487,16 @@ Check           Build, then run in the faulty copy      Caught when the run prin
 =============== ======================================= ============================================
 ``lint``        ``verilator --lint-only`` without the   a ``%Warning-`` line
                 lint warnings, then ``make lint``
-``smoke``       ``make tb``, then the testbench's       ``FAIL smoke: checks failed``
-                ``smoke`` scenario with seed 1
+``smoke``       ``make tb``, then the testbench's       ``FAIL smoke: checks failed``, or the
+                ``smoke`` scenario with seed 1          ``$stop`` of an assertion in the Verilog
 ``pinplan``     ``python3 scripts/pinplan.py --check``  ``pinplan: FAIL, N violations``
                 on the LPF
 ``flow-test``   ``make flow-test``, which judges a      ``flow-test: N passed, M failed`` with ``M``
                 stored passing report                   above 0
 ``pack``        ``make pack``, which reuses the         a ``port_check`` error count or a nextpnr
                 synthesis results of the checkout       ``ERROR``
-``scenario:X``  ``make tb``, then the testbench's       ``FAIL X: checks failed``
-                scenario ``X`` with seed 1
+``scenario:X``  ``make tb``, then the testbench's       ``FAIL X: checks failed``, or the ``$stop``
+                scenario ``X`` with seed 1              of an assertion in the Verilog
 ``icarus:X``    Icarus on ``tb/icarus/X.v`` and the     ``X: FAIL``
                 RTL, then ``vvp``
 =============== ======================================= ============================================

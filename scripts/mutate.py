@@ -28,9 +28,13 @@ SETTINGS_FILES = ['constraints/*.lpf', 'flow/clocks.csv']
 LINT_BUILD = ('verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module event_aggregator '
               'flow/lint.vlt flow/lint_stubs.v rtl/*.v rtl/lib/*.v')
 TESTBENCH = 'build/tb/obj/Vevent_aggregator --seed 1 %s'
+
+# An assertion in the Verilog that stops the simulation is the check's own report too.
+ASSERTION = r'^%Error: \S+\.v:\d+: Verilog \$stop'
 CHECKS = {
     'lint': (LINT_BUILD, 'make --no-print-directory lint', r'^%Warning-', None),
-    'smoke': ('make --no-print-directory tb', TESTBENCH % 'smoke', r'^FAIL smoke: checks failed', r'^PASS smoke '),
+    'smoke': ('make --no-print-directory tb', TESTBENCH % 'smoke', r'^FAIL smoke: checks failed|' + ASSERTION,
+              r'^PASS smoke '),
     'pinplan': (None, 'python3 scripts/pinplan.py --check constraints/event_aggregator.lpf',
                 r'^pinplan: FAIL, \d+ violations', r'^pinplan: PASS$'),
     'flow-test': (None, 'make --no-print-directory flow-test', r'^flow-test: \d+ passed, [1-9]\d* failed',
@@ -54,7 +58,7 @@ def check_steps(name):
     match = SCENARIO_CHECK.match(name)
     if match:
         return ('make --no-print-directory tb', TESTBENCH % match.group(1),
-                r'^FAIL %s: checks failed' % match.group(1), r'^PASS %s ' % match.group(1))
+                r'^FAIL %s: checks failed|' % match.group(1) + ASSERTION, r'^PASS %s ' % match.group(1))
     match = ICARUS_CHECK.match(name)
     if match:
         return ('mkdir -p build && iverilog -g2012 -Irtl -s %s -o %s tb/icarus/%s.v $(ls rtl/*.v rtl/lib/*.v '
