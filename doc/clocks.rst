@@ -343,9 +343,10 @@ when a first stage drives anything but the data pin of its second stage,
 when a line of the SDF file does not parse, and when a bound is exceeded.
 A stage whose data comes from a stage on another clock is the first stage of
 a crossing of its own. ``make crossings-selftest`` shows that it fails on an
-SDF file with one pointer net delay raised to 40 ns, on one with a pointer net
-delay of 6 ns (a spread above the 4 ns of ``rx_clk``), on a netlist in which
-one synchronizer has been renamed, and on an SDF line that does not parse.
+SDF file with one pointer net delay raised to 40 ns, on a netlist in which one
+synchronizer has been renamed, and on an SDF line that does not parse. Its
+case of one pointer net delay at 6 ns, a spread above the 4 ns of ``rx_clk``,
+and the first-stage rule have not been run on a routed design yet.
 
 ``make sync-stages`` applies the first-stage rule to the synthesized netlist
 (``build/synth/event_aggregator.json``) in a few seconds, with the same
@@ -365,8 +366,10 @@ Known issues
   fails on the ten instances (the egress frame FIFOs and the command and
   response FIFOs of both context controllers): 10 of 109 first-stage
   registers, 54 of 224 bits, drive more than their second stage. The flag
-  must be taken from ``wr_gray_sync``. ``make crossings`` applies the same
-  rule, and no routed run of this RTL has been checked with it.
+  must be taken from ``wr_gray_sync``. With that change merged onto commit
+  3e4a3e9, ``make sync-stages`` passes on all 109 registers. ``make
+  crossings`` applies the same rule, and no routed run of this RTL has been
+  checked with it.
 * The routed full design has not been checked yet. The script and its
   patterns were developed on a scratch build, placed and routed with the real
   pins and clocks, that held every unit with a crossing (links, context

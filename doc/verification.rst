@@ -741,10 +741,12 @@ of the rule, and each checked by one ``ci`` scenario. ``make mutation-check``
 runs them with the other rows. The results below come from ``python3
 scripts/mutate.py check --row N`` on commit f661dcc (row 19 on commit
 d4da3fb), which skips the runs without a fault. ``make mutation-check`` with
-``MUTATION_JOBS=2`` and ``TB_JOBS=1`` on commit f2229e6 then ran every check
-without a fault, where each passed, and all 12 active rows, each caught, in
-15 min 4 s of wall time. Row 14 was checked again on commit 4f8a622, after the
-last change of ``deficit_credit_loss``, and was caught in 126 s.
+``MUTATION_JOBS=6`` and ``TB_JOBS=2`` on commit 3e4a3e9, which counts a row
+as caught only on its check's own failure report, ran every check without a
+fault, where each passed, and caught 11 of the 12 active rows in 8 min 18 s of
+wall time. Row 17 ended at the arbiter's assertion in the bring-up, which the
+script did not yet take as a report. With the assertion's stop taken as one
+(commit 1e4528e), ``--row 17`` was caught in 111 s.
 
 ===== ============================== ====================== ============================= ==============================================
 Row   Line                           Fault                  Check                         Result

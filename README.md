@@ -505,5 +505,7 @@ Each entry gives the figure, its source and what limits it.
     instances (the four egress frame FIFOs and the command and response FIFOs
     of both context controllers): 10 of 109 first-stage registers, 54 of 224
     bits, drive more than their second stage (commit 21a898b's RTL). The flag
-    must come from `wr_gray_sync`. `make crossings` checks the same rule in
-    the routed design but has not been run on this RTL since.
+    must come from `wr_gray_sync`; with that change merged onto commit
+    3e4a3e9, `make sync-stages` passes on all 109 registers. `make crossings`
+    checks the same rule in the routed design but has not been run on this
+    RTL since.
