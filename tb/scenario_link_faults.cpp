@@ -59,7 +59,7 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
   Probe egress_up = bench.design("egress_up");
   Probe rst_tx = bench.design("rst_tx");
   if (!egress_up.valid() || !rst_tx.valid()) {
-    report.fail(bench.now(), "no egress_up or rst_tx signal in the design");
+    report.fail(bench.now(), Check::cannot_run, "no egress_up or rst_tx signal in the design");
     return;
   }
 
@@ -90,13 +90,13 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
     Time start = bench.now() + 100 * kNs;
     bench.at(start, request_reset);
     if (!bench.run_while_not([&]() { return rst_tx.read() & 1; }, start + 5 * kUs, 1 * kNs)) {
-      report.fail(bench.now(), "rst_tx of the left side never asserted");
+      report.fail(bench.now(), Check::reset, "rst_tx of the left side never asserted");
       return;
     }
     reset_latency = bench.now() - start;
     printf("    rst_tx rises %.1f ns after the start of the RESET write\n", double(reset_latency) / kNs);
     if (!link_back()) {
-      report.fail(bench.now(), "egress link 0 did not come back after the measuring reset");
+      report.fail(bench.now(), Check::link, "egress link 0 did not come back after the measuring reset");
       return;
     }
     bench.run_until(bench.now() + 2 * kUs);
@@ -173,12 +173,12 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
     uint32_t first = board.send_event(event_link, flow, 0, 64);
     uint32_t second = board.send_event(event_link, flow, second_dest, 64);
     if (!bench.run_while_not([&]() { return first_header >= 0 || late; }, bench.now() + 20 * kUs, 4 * kNs)) {
-      report.fail(bench.now(), format("V0 never appeared on egress link 0 in the round aimed at %+.0f ns",
+      report.fail(bench.now(), Check::vector_missing, format("V0 never appeared on egress link 0 in the round aimed at %+.0f ns",
                                       double(aim) / kNs));
       break;
     }
     if (late) {
-      report.fail(bench.now(), format("the reset aimed at %+.0f ns from the frame end cannot be placed in time",
+      report.fail(bench.now(), Check::case_not_reached, format("the reset aimed at %+.0f ns from the frame end cannot be placed in time",
                                       double(aim) / kNs));
       break;
     }
@@ -188,7 +188,7 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
     Time fault_time = ready_fall;
     if (reset_rounds) {
       if (!bench.run_while_not([&]() { return rst_tx.read() & 1; }, bench.now() + 3 * kUs, 1 * kNs)) {
-        report.fail(bench.now(), "rst_tx of the left side never asserted");
+        report.fail(bench.now(), Check::reset, "rst_tx of the left side never asserted");
         break;
       }
       fault_time = bench.now();
@@ -200,7 +200,7 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
     earliest = std::min(earliest, offset);
     latest = std::max(latest, offset);
     if (!link_back()) {
-      report.fail(bench.now(), format("egress link 0 did not come back after the %s at %+.1f ns", cause,
+      report.fail(bench.now(), Check::link, format("egress link 0 did not come back after the %s at %+.1f ns", cause,
                                       double(offset) / kNs));
       break;
     }
@@ -212,7 +212,7 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
     }, bench.now() + 30 * kUs, 100 * kNs);
     bench.run_until(bench.now() + 1 * kUs);
     if (!finished)
-      report.fail(bench.now(), format("V1 or its release missing 30 us after the %s at %+.1f ns", cause,
+      report.fail(bench.now(), Check::vector_missing, format("V1 or its release missing 30 us after the %s at %+.1f ns", cause,
                                       double(offset) / kNs));
 
     // sent or discarded, once
@@ -239,22 +239,22 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
     printf("    %s %+6.1f ns from V0's frame end: V0 %s at the far end, COUNTER[48] +%u, COUNTER[49] +%u, %s\n", cause,
            double(offset) / kNs, whole ? "whole" : "cut", sent, discarded, second_text.c_str());
     if (sent != expected_sent || discarded != expected_discarded)
-      report.fail(bench.now(), format("%s %+.1f ns from the frame end: V0 %s at the far end, COUNTER[48] advanced by "
+      report.fail(bench.now(), Check::counter, format("%s %+.1f ns from the frame end: V0 %s at the far end, COUNTER[48] advanced by "
                                       "%u and COUNTER[49] by %u, expected %u and %u", cause, double(offset) / kNs,
                                       whole ? "whole" : "cut", sent, discarded, expected_sent, expected_discarded));
     if (round.since(48) != expected_sent || round.since(49) != expected_discarded)
-      report.fail(bench.now(), format("%s %+.1f ns from the frame end: V0 %s, %llu sent and %llu discarded signalled",
+      report.fail(bench.now(), Check::counter, format("%s %+.1f ns from the frame end: V0 %s, %llu sent and %llu discarded signalled",
                                       cause, double(offset) / kNs, whole ? "whole" : "cut",
                                       (unsigned long long)round.since(48), (unsigned long long)round.since(49)));
     if (round.since(108) != expected_discarded || round.since(107) != 0 || round.since(50) != 1)
-      report.fail(bench.now(), format("%s %+.1f ns from the frame end: %llu granted and %llu queued vectors flushed, "
+      report.fail(bench.now(), Check::counter, format("%s %+.1f ns from the frame end: %llu granted and %llu queued vectors flushed, "
                                       "%llu drops of link 0", cause, double(offset) / kNs,
                                       (unsigned long long)round.since(108), (unsigned long long)round.since(107),
                                       (unsigned long long)round.since(50)));
 
     // the lock stays with a whole V0 until its release
     if (whole && first_vector && second_vector && (first_vector->release_sent < 0 || second_header < first_vector->release_sent))
-      report.fail(second_header, format("%s %+.1f ns from the frame end: V0 arrived whole, and V1 started leaving "
+      report.fail(second_header, Check::lock, format("%s %+.1f ns from the frame end: V0 arrived whole, and V1 started leaving "
                                         "%.3f us after V0's header, before V0's release was sent (%.3f us)", cause,
                                         double(offset) / kNs, double(second_header - first_header) / kUs,
                                         first_vector->release_sent < 0
@@ -262,11 +262,11 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
 
     // every release matches
     if (unmatched != 0 || round.since(105) != 0)
-      report.fail(bench.now(), format("%s %+.1f ns from the frame end: COUNTER[105] advanced by %u, %llu unmatched "
+      report.fail(bench.now(), Check::counter, format("%s %+.1f ns from the frame end: COUNTER[105] advanced by %u, %llu unmatched "
                                       "releases signalled", cause, double(offset) / kNs, unmatched,
                                       (unsigned long long)round.since(105)));
     if (round.since(106) != 0)
-      report.fail(bench.now(), format("%s %+.1f ns from the frame end: %llu watchdog retirements", cause,
+      report.fail(bench.now(), Check::counter, format("%s %+.1f ns from the frame end: %llu watchdog retirements", cause,
                                       double(offset) / kNs, (unsigned long long)round.since(106)));
     if (!finished)
       break;
@@ -278,9 +278,9 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
   printf("    %ss from %+.1f to %+.1f ns around V0's frame end, %u frames whole, %u cut\n", cause,
          double(earliest) / kNs, double(latest) / kNs, whole_rounds, cut_rounds);
   if (earliest > -96 * kNs || latest < 16 * kNs)
-    report.fail(bench.now(), format("the %ss did not cover 96 ns before to 16 ns after the frame end", cause));
+    report.fail(bench.now(), Check::case_not_reached, format("the %ss did not cover 96 ns before to 16 ns after the frame end", cause));
   if (whole_rounds == 0 || cut_rounds == 0)
-    report.fail(bench.now(), format("the %ss did not both cut V0 and leave it whole", cause));
+    report.fail(bench.now(), Check::case_not_reached, format("the %ss did not both cut V0 and leave it whole", cause));
   printf("    over the rounds: %llu sent, %llu discarded, %llu unmatched releases, %llu watchdog retirements\n",
          (unsigned long long)total.since(48), (unsigned long long)total.since(49),
          (unsigned long long)total.since(105), (unsigned long long)total.since(106));
@@ -291,7 +291,7 @@ static void frame_end_rounds(Bench& bench, FrameEndFault fault) {
   unsigned other = 0;
   for (const SentEvent& event : board.undelivered(bench.now()))
     if (!allowed.count(event.event.handle) && other++ < 5)
-      report.fail(bench.now(), format("event %08x of flow %05x dest %u lost, which is no cut V0", event.event.handle,
+      report.fail(bench.now(), Check::not_delivered, format("event %08x of flow %05x dest %u lost, which is no cut V0", event.event.handle,
                                       event.event.flow, event.event.dest));
   board.print_summary(stdout);
   check_clean_links(bench);
@@ -324,7 +324,7 @@ static void check_running_links(Bench& bench, unsigned stopped, Time half_period
       continue;
     StatusRead read = read_status(bench, link, half_period);
     if (!clock_seen(read.value))
-      bench.report().fail(bench.now(), format("INGRESS_STATUS[%u] %08x %s: bit 7 clear on a link whose clock runs",
+      bench.report().fail(bench.now(), Check::register_value, format("INGRESS_STATUS[%u] %08x %s: bit 7 clear on a link whose clock runs",
                                               link, read.value, when));
   }
 }
@@ -349,7 +349,7 @@ static void clock_seen_power_up(Bench& bench) {
     StatusRead read = read_status(bench, link, half_period);
     printf("    INGRESS_STATUS[%u] %08x, request at %.3f us\n", link, read.value, double(read.request) / kUs);
     if (clock_seen(read.value))
-      bench.report().fail(bench.now(), format("INGRESS_STATUS[%u] %08x: bit 7 set with rx_clk[%u] low since "
+      bench.report().fail(bench.now(), Check::register_value, format("INGRESS_STATUS[%u] %08x: bit 7 set with rx_clk[%u] low since "
                                               "power-up", link, read.value, link));
   }
   for (unsigned pass = 0; pass < 2; ++pass)
@@ -386,7 +386,7 @@ static void clock_seen_stop(Bench& bench) {
   for (unsigned pass = 0; pass < 2; ++pass) {
     StatusRead read = read_status(bench, link, half_period);
     if (!clock_seen(read.value))
-      bench.report().fail(bench.now(), format("INGRESS_STATUS[%u] %08x: bit 7 clear while the link is up", link,
+      bench.report().fail(bench.now(), Check::register_value, format("INGRESS_STATUS[%u] %08x: bit 7 clear while the link is up", link,
                                               read.value));
   }
 
@@ -409,13 +409,13 @@ static void clock_seen_stop(Bench& bench) {
     printf("    INGRESS_STATUS[%u] %08x, request %+.3f us into the stop\n", link, read.value,
            double(read.request - stop) / kUs);
     if (read.request + 5 * bench.core_period() + margin < stop + window && !clock_seen(read.value))
-      bench.report().fail(bench.now(), format("INGRESS_STATUS[%u] %08x: bit 7 clear %.3f us into the stop, within "
+      bench.report().fail(bench.now(), Check::register_value, format("INGRESS_STATUS[%u] %08x: bit 7 clear %.3f us into the stop, within "
                                               "64 core cycles of the last clock", link, read.value,
                                               double(read.request - stop) / kUs));
     if (read.request >= stop + window + margin) {
       ++stopped_reads;
       if (clock_seen(read.value))
-        bench.report().fail(bench.now(), format("INGRESS_STATUS[%u] %08x: bit 7 set %.3f us into the stop of rx_clk",
+        bench.report().fail(bench.now(), Check::register_value, format("INGRESS_STATUS[%u] %08x: bit 7 set %.3f us into the stop of rx_clk",
                                                 link, read.value, double(read.request - stop) / kUs));
     }
     if (stopped_reads == 0)
@@ -425,13 +425,13 @@ static void clock_seen_stop(Bench& bench) {
     unsigned other = running[running_reads++ % 7];
     StatusRead other_read = read_status(bench, other, half_period);
     if (!clock_seen(other_read.value))
-      bench.report().fail(bench.now(), format("INGRESS_STATUS[%u] %08x: bit 7 clear on a running link while rx_clk[%u] "
+      bench.report().fail(bench.now(), Check::register_value, format("INGRESS_STATUS[%u] %08x: bit 7 clear on a running link while rx_clk[%u] "
                                               "is stopped", other, other_read.value, link));
   }
   printf("    %u reads of link 3 after the first 64 core cycles of the stop, %u of running links\n", stopped_reads,
          running_reads);
   if (stopped_reads < 3)
-    bench.report().fail(bench.now(), format("only %u reads fell into the stop after 64 core cycles", stopped_reads));
+    bench.report().fail(bench.now(), Check::case_not_reached, format("only %u reads fell into the stop after 64 core cycles", stopped_reads));
 
   // the clock returns
   bench.run_until(resume + window);
@@ -440,18 +440,18 @@ static void clock_seen_stop(Bench& bench) {
     printf("    INGRESS_STATUS[%u] %08x, request %+.3f us after the clock returned\n", link, read.value,
            double(read.request - resume) / kUs);
     if (!clock_seen(read.value))
-      bench.report().fail(bench.now(), format("INGRESS_STATUS[%u] %08x: bit 7 clear %.3f us after rx_clk returned",
+      bench.report().fail(bench.now(), Check::register_value, format("INGRESS_STATUS[%u] %08x: bit 7 clear %.3f us after rx_clk returned",
                                               link, read.value, double(read.request - resume) / kUs));
   }
   check_running_links(bench, link, half_period, "after rx_clk[3] returned");
 
   // the link retrains and still reads the bit set
   if (!bench.run_while_not([&]() { return board.ingress_up(link); }, bench.now() + 1400 * kUs, 1 * kUs))
-    bench.report().fail(bench.now(), "link 3 did not retrain after its clock returned");
+    bench.report().fail(bench.now(), Check::link, "link 3 did not retrain after its clock returned");
   printf("    link 3 up again %.1f us after the clock returned\n", double(bench.now() - resume) / kUs);
   StatusRead read = read_status(bench, link, half_period);
   if (!clock_seen(read.value))
-    bench.report().fail(bench.now(), format("INGRESS_STATUS[%u] %08x: bit 7 clear after the link retrained", link,
+    bench.report().fail(bench.now(), Check::register_value, format("INGRESS_STATUS[%u] %08x: bit 7 clear after the link retrained", link,
                                             read.value));
   drain(bench, 3 * kUs, bench.now() + 40 * kUs);
   check_all_delivered(bench, bench.now());
