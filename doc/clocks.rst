@@ -222,11 +222,10 @@ calibration status (failed, tap, edge, latency) ``sram_clk``                ``co
 ``qspi_io`` (4 bits)                            pad                         ``core_clk``                three flip-flops, quasi-static bus
 =============================================== =========================== =========================== ===================================
 
-The egress frame FIFO keeps its data in two DP16KD block RAMs, written on port A
-in ``core_clk`` and read on port B in ``tx_clk``. No fabric net crosses, and the
-write-to-read time is set by the pointer synchronizer, at least two
-``tx_clk`` cycles (16 ns). The check confirms only that the two ports of each
-RAM run on those two clocks.
+The read side of every Gray pointer FIFO takes its empty flag from the second
+synchronizer stage and registers it, so a word is read no earlier than three
+destination edges after its pointer reaches the first stage, one more than the
+LUT-RAM data rule asks.
 
 The sent and flush toggles change at least four ``tx_clk`` cycles (32 ns)
 apart, as the links chapter derives, so every level lasts three core periods.
@@ -361,15 +360,6 @@ into ``sram_clk``.
 Known issues
 ~~~~~~~~~~~~
 
-* The read side of ``async_fifo`` registers ``not_empty`` from
-  ``wr_gray_meta``, its first synchronizer stage, so ``make sync-stages``
-  fails on the ten instances (the egress frame FIFOs and the command and
-  response FIFOs of both context controllers): 10 of 109 first-stage
-  registers, 54 of 224 bits, drive more than their second stage. The flag
-  must be taken from ``wr_gray_sync``. With that change merged onto commit
-  3e4a3e9, ``make sync-stages`` passes on all 109 registers. ``make
-  crossings`` applies the same rule, and no routed run of this RTL has been
-  checked with it.
 * The routed full design has not been checked yet. The script and its
   patterns were developed on a scratch build, placed and routed with the real
   pins and clocks, that held every unit with a crossing (links, context
