@@ -181,6 +181,17 @@ module ODDRX2F #(
 );
 endmodule
 
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  wire SCLK,
+  input  wire PD,
+  input  wire SP,
+  input  wire D,
+  output wire Q
+);
+endmodule
+
 module BB (
   input  wire I,
   input  wire T,

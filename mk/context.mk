@@ -3,7 +3,7 @@
 CONTEXT_BUILD  := build/context
 CONTEXT_RTL    ?= rtl/host_port.v rtl/host_statistics.v rtl/context_controller.v rtl/context_pipeline.v \
   rtl/context_event_receiver.v rtl/context_calibration.v rtl/sram_phy.v rtl/lib/async_fifo.v rtl/lib/sync_bit.v
-CONTEXT_MODELS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v
+CONTEXT_MODELS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/BB.v
 CONTEXT_TB     := sim/context/context_init_tb.v sim/context/sram_model.v
 CONTEXT_FAULT  := tests/cases/context_fill_skip_fault.patch
 CONTEXT_FLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -DDELAYF_TIMED --top-module context_init_tb \

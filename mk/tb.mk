@@ -153,10 +153,10 @@ xcheck: | $(TB_BUILD)
 # smoke scenario on the synthesized netlist, with the cell models of Yosys and sim/ecp5
 # The netlist keeps no slice traces for the reference model, so its vectors must match those of an RTL run of the
 # same seed to the picosecond, and the RTL run's failures then count for the netlist.
-# BB, IB and OB come from the Yosys cell library here, so the sim/ecp5 ones are left out.
+# BB, IB, OB and OFS1P3BX come from the Yosys cell library here, so the sim/ecp5 ones are left out.
 TB_NETLIST       ?= $(SYNTH_NETLIST)
 TB_CELL_DIR      ?= $(ECP5_SIM_DIR)
-TB_NETLIST_MODELS := $(filter-out %/BB.v %/IB.v %/OB.v,$(TB_MODELS))
+TB_NETLIST_MODELS := $(filter-out %/BB.v %/IB.v %/OB.v %/OFS1P3BX.v,$(TB_MODELS))
 
 TB_PIN_RECORD    := $(TB_BUILD)/smoke_rtl_pins.txt
 

@@ -235,9 +235,7 @@ module sram_phy #(
   wire [35:0] pin_data      = calibrated ? operation_data : calibration_data;
 
   // address and control pins
-  // nextpnr cannot pack the output enable into the I/O register, so it stays in the fabric
-  reg [35:0] dq_drive;
-  reg        drive_1, drive_2, read_1, read_2;
+  reg        drive_1, release_2, read_1, read_2;
   reg [35:0] data_1, data_2;
 
   always @(posedge clk or posedge rst)
@@ -266,9 +264,8 @@ module sram_phy #(
   // A reset between a write's address and its data would leave the SRAM to store a floating bus, so the
   // drive pipeline ignores the reset for writes already issued and only stops new ones.
   always @(posedge clk) begin
-    drive_1  <= !rst && pin_operation == OP_WRITE;
-    drive_2  <= drive_1;
-    dq_drive <= {36{drive_2}};
+    drive_1   <= !rst && pin_operation == OP_WRITE;
+    release_2 <= !drive_1;
   end
 
   // write data two cycles behind the address
@@ -278,10 +275,13 @@ module sram_phy #(
   end
 
   // data pins
-  // Each pin has its output register, input delay and input DDR register in its own I/O cell, all on clk. The
-  // output register is an ODDRX1F with equal halves, because an I/O cell in DDR input mode takes no plain output
-  // flip-flop.
+  // Each pin has its output register, tristate register, input delay and input DDR register in its own I/O cell,
+  // all on clk. The output register is an ODDRX1F with equal halves, because an I/O cell in DDR input mode takes
+  // no plain output flip-flop. nextpnr packs the tristate register only when it alone drives T of its pad, so
+  // each pin has its own OFS1P3BX and an instantiated BB. An inferred tristate buffer would put a LUT in between.
   wire [35:0] dq_out;
+  wire [35:0] dq_release;
+  wire [35:0] dq_in;
   wire [35:0] dq_delayed;
   wire [35:0] rise_sample;
   wire [35:0] fall_sample;
@@ -316,13 +316,26 @@ module sram_phy #(
         .Q    (dq_out[lane])
       );
 
-      assign sram_dq[lane] = dq_drive[lane] ? dq_out[lane] : 1'bz;
+      OFS1P3BX tristate (
+        .SCLK (clk),
+        .PD   (1'b0),
+        .SP   (1'b1),
+        .D    (release_2),
+        .Q    (dq_release[lane])
+      );
+
+      BB pad (
+        .I (dq_out[lane]),
+        .T (dq_release[lane]),
+        .O (dq_in[lane]),
+        .B (sram_dq[lane])
+      );
 
       DELAYF #(
         .DEL_MODE  ("USER_DEFINED"),
         .DEL_VALUE (0)
       ) delay (
-        .A         (sram_dq[lane]),
+        .A         (dq_in[lane]),
         .LOADN     (load_n_chain[lane / 6]),
         .MOVE      (move_chain[lane / 6]),
         .DIRECTION (1'b0),

@@ -204,7 +204,7 @@ module context_init_tb;
 
       // both sides driving the bus, sampled away from the edges that change the enables
       always @(negedge sram_clk)
-        if (!sram_oe_n && |controller.phy.dq_drive)
+        if (!sram_oe_n && !(&controller.phy.dq_release))
           contentions = contentions + 1;
 
       always @(sram.written)
