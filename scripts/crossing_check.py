@@ -85,8 +85,8 @@ CROSSINGS = [
      'sram_clk', 'core_clk', 'data', 'bit'),
     ('context calibration status', ['context_*'], ['context_*.status_sync[*].calibration_bit.stage_TRELLIS_FF_Q*'],
      'sram_clk', 'core_clk', 'data', 'bit'),
-    ('SRAM delay controls', ['context_*.phy.*'], ['sram_*_dq[*]$tr_io$IOL'], 'sram_clk', 'control', 'control',
-     'control'),
+    ('SRAM delay controls', ['context_*.phy.*'], ['context_*.phy.dq_cell[*].pad$IOL'], 'sram_clk', 'control',
+     'control', 'control'),
 
     # host port
     ('QSPI clock and select', ['qspi_sclk$tr_io', 'qspi_cs_n$tr_io'],
@@ -193,6 +193,7 @@ class Design:
         if len(modules) != 1:
             raise CheckError('%s should hold one module, not %d' % (path, len(modules)))
         self.cells = list(modules.values())[0]['cells']
+        self.ports = list(modules.values())[0].get('ports', {})
         self.arcs = arcs
         self.paths = paths
         self.slowest = {}
@@ -208,6 +209,21 @@ class Design:
         self.clock_memo = {}
         self.domain_memo = {}
         self.arrival_memo = {}
+
+    def pads(self):
+        """I/O buffer of every top-level port bit, by port name and bit. An instantiated buffer keeps its own name."""
+        by_bit = {}
+        for name, cell in self.cells.items():
+            if cell['type'] == 'TRELLIS_IO':
+                for bit in cell['connections'].get('B', []):
+                    by_bit[bit] = name
+        found = {}
+        for port, description in self.ports.items():
+            bits = description['bits']
+            for index, bit in enumerate(bits):
+                if bit in by_bit:
+                    found[port if len(bits) == 1 else '%s[%d]' % (port, index)] = by_bit[bit]
+        return found
 
     def net_driver(self, cell, pin):
         bits = self.cells[cell]['connections'].get(pin, [])
@@ -549,13 +565,14 @@ def sram_capture_cells(design):
     problems = []
     pad_arcs = {}
     for ((source, _), (sink, _)), delay in design.arcs.items():
-        if source.startswith('sram_') and sink == source + '$IOL':
+        if sink == source + '$IOL':
             pad_arcs[source] = max(delay, pad_arcs.get(source, 0.0))
     delays = {}
+    pads = design.pads()
     for bank in 'ab':
         delays[bank] = []
         for lane in range(36):
-            pad = 'sram_%s_dq[%d]$tr_io' % (bank, lane)
+            pad = pads.get('sram_%s_dq[%d]' % (bank, lane), 'sram_%s_dq[%d]$tr_io' % (bank, lane))
             cell = pad + '$IOL'
             if cell not in design.cells:
                 problems.append('cell %s is missing' % cell)

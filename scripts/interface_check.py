@@ -52,8 +52,8 @@ def buffered_flop(cells, driver, name, port):
 
 # Output ports of the ECP5 cells, for a netlist written without port directions
 OUTPUTS = {'LUT4': {'Z'}, 'TRELLIS_FF': {'Q'}, 'CCU2C': {'S0', 'S1', 'COUT'}, 'L6MUX21': {'Z'}, 'PFUMX': {'Z'},
-           'TRELLIS_DPR16X4': {'DO'}, 'DP16KD': set('DOA%d' % bit for bit in range(18)) |
-           set('DOB%d' % bit for bit in range(18))}
+           'TRELLIS_DPR16X4': {'DO'}, 'BB': {'O'}, 'OFS1P3BX': {'Q'},
+           'DP16KD': set('DOA%d' % bit for bit in range(18)) | set('DOB%d' % bit for bit in range(18))}
 
 
 def is_output(cell, port):
