@@ -20,9 +20,9 @@ def script(name):
     return [sys.executable, os.path.join(ROOT, 'scripts', name)]
 
 
-def expect(label, command, should_pass):
+def expect(label, command, should_pass, output=None):
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    passed = (result.returncode == 0) == should_pass
+    passed = (result.returncode == 0) == should_pass and (output is None or bool(re.search(output, result.stdout)))
     results.append(passed)
     print('flow-test: %-58s %s' % (label, 'ok' if passed else 'WRONG'))
     if not passed:
@@ -392,6 +392,94 @@ def loop_cases():
     expect('loop paths fail when the arbiter has no path', command + [missing], False)
 
 
+# SRAM budget cases
+def sram_design(enable_route=None):
+    """Routed netlist and SDF of both SRAM banks with every output in its I/O cell, or with the data enables of
+    bank A from one fabric flip-flop, enable_route ns of routing after its 0.5 ns clock to output."""
+    cells = {'clocks.sram_pll': {'type': 'EHXPLLL', 'port_directions': {'CLKOP': 'output'},
+                                 'connections': {'CLKOP': [2]}}}
+    ports = {}
+    arcs = []
+    paths = []
+    bits = iter(range(10, 100000))
+
+    def pad(name, port, bit, pins):
+        connections = {'B': [bit], 'I': [], 'T': [], 'O': [], 'IOLDO': [], 'IOLTO': []}
+        logic = {'CLK': [2], 'IOLDO': [], 'IOLTO': [], 'PADDI': [], 'MOVE': [], 'LOADN': []}
+        for pin in pins:
+            net = next(bits)
+            connections[pin] = logic[pin] = [net]
+            arcs.append(('%s$IOL/%s' % (name, pin), '%s/%s' % (name, pin), 50 if pin == 'IOLTO' else 100))
+        cells[name] = {'type': 'TRELLIS_IO', 'connections': connections,
+                       'port_directions': {'B': 'inout', 'I': 'input', 'T': 'input', 'O': 'output',
+                                           'IOLDO': 'input', 'IOLTO': 'input'}}
+        cells[name + '$IOL'] = {'type': 'IOLOGIC', 'parameters': {'MODE': 'IDDRX1_ODDRX1'}, 'connections': logic,
+                                'port_directions': {'CLK': 'input', 'IOLDO': 'output', 'IOLTO': 'output',
+                                                    'PADDI': 'input', 'MOVE': 'input', 'LOADN': 'input'}}
+
+    for bank in 'ab':
+        for name, width in (('clk', 1), ('addr', 19), ('ce_n', 1), ('we_n', 1), ('oe_n', 1), ('adv_n', 1),
+                            ('cen_n', 1)):
+            port = 'sram_%s_%s' % (bank, name)
+            ports[port] = {'direction': 'output', 'bits': [next(bits) for _ in range(width)]}
+            for index, bit in enumerate(ports[port]['bits']):
+                pad('%s%s$tr_io' % (port, '[%d]' % index if width > 1 else ''), port, bit, ['IOLDO'])
+        port = 'sram_%s_dq' % bank
+        ports[port] = {'direction': 'inout', 'bits': [next(bits) for _ in range(36)]}
+        fabric = enable_route is not None and bank == 'a'
+        for lane, bit in enumerate(ports[port]['bits']):
+            name = 'context_%s.phy.dq_cell[%d].pad' % (bank, lane)
+            pad(name, port, bit, ['IOLDO'] if fabric else ['IOLDO', 'IOLTO'])
+            arcs.append(('%s/O' % name, '%s$IOL/PADDI' % name, 50))
+            arcs.append(('context_%s.phy.move_chain/Q' % bank, '%s$IOL/MOVE' % name, 1200))
+            if fabric:
+                cells[name]['connections']['T'] = [5]
+                arcs.append(('context_a.phy.dq_drive/Q', '%s/T' % name, int(enable_route * 1000)))
+        if fabric:
+            cells['context_a.phy.dq_drive'] = {'type': 'TRELLIS_FF', 'connections': {'CLK': [2], 'Q': [5]},
+                                               'port_directions': {'CLK': 'input', 'Q': 'output'}}
+            paths.append(('context_a.phy.dq_drive', 'CLK', 'Q', 500))
+    netlist = {'modules': {'top': {'ports': ports, 'cells': cells}}}
+
+    def escape(text):
+        return re.sub(r'([\[\]$])', r'\\\1', text)
+
+    lines = ['(DELAYFILE', '  (SDFVERSION "3.0")', '  (DIVIDER /)', '  (TIMESCALE 1ps)', '  (CELL',
+             '    (CELLTYPE "top")', '    (INSTANCE )', '    (DELAY', '      (ABSOLUTE']
+    lines += ['        (INTERCONNECT %s %s (%d:%d:%d) (%d:%d:%d))' % ((escape(source), escape(sink)) + (delay,) * 6)
+              for source, sink, delay in arcs]
+    lines += ['      )', '    )', '  )']
+    for instance, start, end, delay in paths:
+        lines += ['  (CELL', '    (CELLTYPE "TRELLIS_FF")', '    (INSTANCE %s)' % escape(instance), '    (DELAY',
+                  '      (ABSOLUTE', '        (IOPATH %s %s (%d:%d:%d) (%d:%d:%d))' % ((start, end) + (delay,) * 6),
+                  '      )', '    )', '  )']
+    return json.dumps(netlist), '\n'.join(lines + [')']) + '\n'
+
+
+def sram_cases():
+    command = script('sram_budget.py') + ['--run', 'selftest']
+    for label, route, passes, output in [
+            ('SRAM budget passes every output in its I/O cell', None, True, 'enable +36 +0 I/O cell'),
+            ('SRAM budget fails an enable 5.4 ns from its clock', 4.9, False, 'bank A enable setup -3.867 ns'),
+            ('SRAM budget passes an enable 1.5 ns from its clock', 1.0, True, 'enable +36 +0 fabric'),
+            ('SRAM budget fails an enable 1.6 ns from its clock', 1.1, False, 'bank A enable setup -0.067 ns')]:
+        netlist, sdf = sram_design(route)
+        tag = 'fabric' if route else 'cells'
+        write(os.path.join(WORK, 'sram_%s.json' % tag), netlist)
+        write(os.path.join(WORK, 'sram_%s.sdf' % tag), sdf)
+        expect(label, command + ['--routed', os.path.join(WORK, 'sram_%s.json' % tag),
+                                 '--sdf', os.path.join(WORK, 'sram_%s.sdf' % tag)], passes, output)
+    netlist, sdf = sram_design()
+    netlist = json.loads(netlist)
+    netlist['modules']['top']['cells']['sram_b_we_n$tr_io']['connections']['B'] = []
+    netlist = json.dumps(netlist)
+    write(os.path.join(WORK, 'sram_no_pad.json'), netlist)
+    write(os.path.join(WORK, 'sram_no_pad.sdf'), sdf)
+    expect('SRAM budget fails on a control pin without its pad', command + [
+        '--routed', os.path.join(WORK, 'sram_no_pad.json'), '--sdf', os.path.join(WORK, 'sram_no_pad.sdf')], False,
+        'FAIL: sram_b_we_n has no pad')
+
+
 # unit table and floorplan cases
 def unit_cases():
     netlist = interface_netlist('none')
@@ -520,6 +608,7 @@ def main():
     synth_cases()
     interface_cases()
     loop_cases()
+    sram_cases()
     unit_cases()
     placement_cases()
     full_order_cases()
