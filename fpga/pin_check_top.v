@@ -214,12 +214,16 @@ module pin_check_top (
     for (bank = 0; bank < 2; bank = bank + 1) begin : sram
       reg  [18:0] address;
       reg  [35:0] write_data;
-      reg         write_enable;
+      reg         write_release;
+      reg  [5:0]  release_chain;
       reg  [4:0]  control;
+      (* syn_useioff *) reg [18:0] pin_address;
+      (* syn_useioff *) reg [4:0]  pin_control;
       reg         parity;
       reg  [1:0]  parity_sync;
       wire        clock_pad;
       wire [35:0] dq_out;
+      wire [35:0] dq_release;
       wire [35:0] dq_in;
       wire [35:0] dq_delayed;
       wire [35:0] rise_sample;
@@ -230,14 +234,24 @@ module pin_check_top (
         if (rst_sram[bank]) begin
           address <= 19'd0;
           write_data <= 36'd0;
-          write_enable <= 1'b0;
+          write_release <= 1'b1;
           control <= 5'b11111;
         end else begin
           address <= address + 19'd1;
           write_data <= {write_data[34:0], ~write_data[35] ^ address[bank]};
-          write_enable <= address[2];
+          write_release <= !address[2];
           control <= {address[7:4], ~address[3]};
         end
+
+      // register the address and control pins in their I/O cells, as the PHY does
+      always @(posedge sram_clk) begin
+        pin_address <= address;
+        pin_control <= control;
+      end
+
+      // carry the release along the pins, one register per group of six
+      always @(posedge sram_clk)
+        release_chain <= {release_chain[4:0], write_release};
 
       // carry the delay controls along the pins, as the PHY does
       reg [5:0] load_n_chain;
@@ -257,6 +271,31 @@ module pin_check_top (
           .RST(1'b0),
           .Q(dq_out[lane])
         );
+
+        // release each pin from the tristate register of its I/O cell, as the PHY does
+        OFS1P3BX tristate (
+          .SCLK(sram_clk),
+          .PD(1'b0),
+          .SP(1'b1),
+          .D(release_chain[lane / 6]),
+          .Q(dq_release[lane])
+        );
+
+        if (bank == 0) begin : pad_a
+          BB pad (
+            .I(dq_out[lane]),
+            .T(dq_release[lane]),
+            .O(dq_in[lane]),
+            .B(sram_a_dq[lane])
+          );
+        end else begin : pad_b
+          BB pad (
+            .I(dq_out[lane]),
+            .T(dq_release[lane]),
+            .O(dq_in[lane]),
+            .B(sram_b_dq[lane])
+          );
+        end
 
         DELAYF #(
           .DEL_MODE("USER_DEFINED"),
@@ -309,16 +348,12 @@ module pin_check_top (
 
       if (bank == 0) begin : pins_a
         assign sram_a_clk = clock_pad;
-        assign sram_a_addr = address;
-        assign sram_a_dq = write_enable ? dq_out : 36'bz;
-        assign dq_in = sram_a_dq;
-        assign {sram_a_cen_n, sram_a_adv_n, sram_a_oe_n, sram_a_we_n, sram_a_ce_n} = control;
+        assign sram_a_addr = pin_address;
+        assign {sram_a_cen_n, sram_a_adv_n, sram_a_oe_n, sram_a_we_n, sram_a_ce_n} = pin_control;
       end else begin : pins_b
         assign sram_b_clk = clock_pad;
-        assign sram_b_addr = address;
-        assign sram_b_dq = write_enable ? dq_out : 36'bz;
-        assign dq_in = sram_b_dq;
-        assign {sram_b_cen_n, sram_b_adv_n, sram_b_oe_n, sram_b_we_n, sram_b_ce_n} = control;
+        assign sram_b_addr = pin_address;
+        assign {sram_b_cen_n, sram_b_adv_n, sram_b_oe_n, sram_b_we_n, sram_b_ce_n} = pin_control;
       end
     end
   endgenerate

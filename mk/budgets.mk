@@ -29,7 +29,7 @@ budgets: pnr-seeds-route scripts/lvds_budget.py scripts/sram_budget.py
 	$(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_FULL)/event_aggregator.sdf --routed $(BUDGETS_FULL)/routed.json --run "$(BUDGETS_FULL_RUN)"
 
 # The scripts must reject a netlist without one capture cell, an SDF without one clock net and a line they cannot
-# parse.
+# parse, and the SRAM script one data enable 5.4 ns from its pad.
 budgets-selftest: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py scripts/sram_budget.py
 	mkdir -p $(BUDGETS_BUILD)/selftest
 	sed 's/"rx_d1\[5\]\$$tr_io\$$IOL":/"renamed_capture":/' $< > $(BUDGETS_BUILD)/selftest/no_cell.json
@@ -44,10 +44,14 @@ budgets-selftest: $(BUDGETS_BUILD)/routed.json scripts/lvds_budget.py scripts/sr
 	grep -q 'FAIL: expected one routed arc from rx_clk\[6\]\$$tr_io/O, found 0' $(BUDGETS_BUILD)/selftest/no_clock.out
 	status=0; $(PYTHON) scripts/lvds_budget.py --sdf $(BUDGETS_BUILD)/selftest/bad_line.sdf --routed $< --run selftest > $(BUDGETS_BUILD)/selftest/bad_line.out || status=$$?; test $$status -eq 1
 	grep -q 'FAIL: .*bad_line.sdf:[0-9]* does not parse' $(BUDGETS_BUILD)/selftest/bad_line.out
-	sed 's/"sram_b_dq\[7\]\$$tr_io\$$IOL":/"renamed_capture":/' $< > $(BUDGETS_BUILD)/selftest/no_sram_cell.json
+	sed 's/"sram\[1\]\.dq_cell\[7\]\.pad_b\.pad\$$IOL":/"renamed_capture":/' $< > $(BUDGETS_BUILD)/selftest/no_sram_cell.json
 	! cmp -s $(BUDGETS_BUILD)/selftest/no_sram_cell.json $<
 	status=0; $(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_BUILD)/pin_check_top.sdf --routed $(BUDGETS_BUILD)/selftest/no_sram_cell.json --run selftest > $(BUDGETS_BUILD)/selftest/no_sram_cell.out || status=$$?; test $$status -eq 1
-	grep -q 'FAIL: cell sram_b_dq\[7\]\$$tr_io\$$IOL is missing' $(BUDGETS_BUILD)/selftest/no_sram_cell.out
+	grep -q 'FAIL: cell sram\[1\]\.dq_cell\[7\]\.pad_b\.pad\$$IOL is missing' $(BUDGETS_BUILD)/selftest/no_sram_cell.out
+	sed '/INTERCONNECT sram\\\[1\\\]\.dq_cell\\\[7\\\]\.pad_b\.pad\\\$$IOL\/IOLTO/s/(50:50:50) (50:50:50)/(5400:5400:5400) (5400:5400:5400)/' $(BUDGETS_BUILD)/pin_check_top.sdf > $(BUDGETS_BUILD)/selftest/late_enable.sdf
+	! cmp -s $(BUDGETS_BUILD)/selftest/late_enable.sdf $(BUDGETS_BUILD)/pin_check_top.sdf
+	status=0; $(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_BUILD)/selftest/late_enable.sdf --routed $< --run selftest > $(BUDGETS_BUILD)/selftest/late_enable.out || status=$$?; test $$status -eq 1
+	grep -q 'FAIL: negative output margin, bank B enable setup' $(BUDGETS_BUILD)/selftest/late_enable.out
 	status=0; $(PYTHON) scripts/sram_budget.py --sdf $(BUDGETS_BUILD)/selftest/bad_line.sdf --routed $< --run selftest > $(BUDGETS_BUILD)/selftest/sram_bad_line.out || status=$$?; test $$status -eq 1
 	grep -q 'FAIL: .*bad_line.sdf:[0-9]* does not parse' $(BUDGETS_BUILD)/selftest/sram_bad_line.out
 	@echo "budgets-selftest: PASS"

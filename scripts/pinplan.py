@@ -588,12 +588,18 @@ def check_log(path, device):
         lines = handle.read().splitlines()
     table = dict(table_assignment())
     placed = {}
+    # an instantiated buffer keeps its own name, which the log ties to its port first
+    ports = {}
     for number, line in enumerate(lines, 1):
         if "unconstrained" in line.lower():
             violations.append("line %d reports an unconstrained IO: %s" % (number, line.strip()))
-        match = re.search(r"pin '(.+)\$tr_io' constrained to Bel '([^']+)'", line)
+        match = re.search(r"Info: (\S+) feeds TRELLIS_IO (\S+), removing \$nextpnr_[io]+buf \1\.$", line)
         if match:
-            signal, bel = match.group(1), match.group(2)
+            ports[match.group(2)] = match.group(1)
+        match = re.search(r"pin '(.+)' constrained to Bel '([^']+)'", line)
+        if match:
+            cell, bel = match.group(1), match.group(2)
+            signal = cell[:-len("$tr_io")] if cell.endswith("$tr_io") else ports.get(cell, cell)
             if signal in placed:
                 violations.append("%s: placed twice in the log" % signal)
             placed[signal] = bel
