@@ -22,20 +22,23 @@ checks the cells and clock routing in the routed netlist, and prints every
 table of this chapter. It fails when an expected cell, net or arc is missing,
 when a line of the SDF file does not parse, or when a margin is negative. The
 same target then runs ``scripts/sram_budget.py`` on the same routed design for
-the SRAM read capture, whose arithmetic is in the context controller chapter.
+the SRAM read capture and for every SRAM output path (write setup, write hold
+and the bus handover), whose arithmetic is in the context controller chapter.
 ``make budgets-pinout`` runs both scripts on the pinout check design instead,
 which it synthesizes and routes exactly as ``make pinout`` does and writes to
 ``build/budgets``, so that the I/O timing can be checked in a few minutes. ``make
 budgets-selftest`` shows that the LVDS script fails on a netlist without one
 capture cell, an SDF file without one clock net, and an SDF line that does not
-parse, and that the SRAM script fails on a netlist without one SRAM I/O cell
-and on the same SDF line.
+parse, and that the SRAM script fails on a netlist without one SRAM I/O cell,
+on the same SDF line and on an SDF file in which one ``dq`` enable reaches its
+pad 5.4 ns after its launch. ``make flow-test`` shows the SRAM script failing
+on a small routed fixture too, without a place and route run.
 
 The run for every table is the pinout check design, routed by nextpnr-0.11.1
 with its default seed. The pinout check has the real pins, I/O standards,
 DELAYF, IDDRX1F, ODDRX1F, ODDRX2F and clocking of the design, with the SRAM
-data pins in the I/O cell arrangement of the PHY, but not its logic, so the
-host port figures must be taken again from the routed full design.
+pins in the I/O cell arrangement of the PHY, but not its logic, so the host
+port figures must be taken again from the routed full design.
 
 Note that nextpnr's ECP5 model has no delay for the primary and edge clock
 networks (0 ns from the clock buffer to every sink), a fixed 0.05 ns and

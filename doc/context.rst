@@ -281,19 +281,28 @@ registers.
 Pin timing
 ~~~~~~~~~~
 
-Every SRAM output comes from a flip-flop. The address and control flip-flops
-carry ``syn_useioff``, so nextpnr places them in the output register of their
-I/O cell. Each ``dq`` pin holds three parts in its own I/O cell, all on
-``sram_clk``: an ODDRX1F with equal halves as its output register, a DELAYF and
-an IDDRX1F for the read capture. An I/O cell in DDR input mode takes no plain
-output flip-flop, which is why the output uses an ODDRX1F. The ``dq`` enable
-flip-flops stay in the fabric, because nextpnr cannot pack them into the
-tristate register. ``sram_clk_pad`` is ``sram_clk`` inverted, through an ODDRX1F
-with D0 = 0 and D1 = 1. Its rising edge at the SRAM therefore comes half a cycle after the
+Every SRAM output comes from a register in the I/O cell of its pin. The
+address and control flip-flops carry ``syn_useioff``, so nextpnr places them in
+the output register of their I/O cell. Each ``dq`` pin holds four parts in its
+own I/O cell, all on ``sram_clk``: an ODDRX1F with equal halves as its output
+register, an OFS1P3BX as its tristate register, a DELAYF and an IDDRX1F for the
+read capture. An I/O cell in DDR input mode takes no plain output flip-flop,
+which is why the output uses an ODDRX1F.
+
+nextpnr packs a flip-flop into the tristate register only when its output
+drives the T input of the pad and nothing else. Each pin therefore has its own
+OFS1P3BX and an instantiated BB, and the register holds the inverted enable
+(high releases the pin). Two other forms leave the enable in the fabric. With
+an inferred tristate buffer, nextpnr inverts the enable in a LUT in front of T,
+and a register marked ``syn_useioff`` then fails to pack. Synthesis also merges
+36 identical enable registers into one, which then drives the whole bank.
+
+``sram_clk_pad`` is ``sram_clk`` inverted, through an ODDRX1F with D0 = 0 and
+D1 = 1. Its rising edge at the SRAM therefore comes half a cycle after the
 outputs change, which gives the SRAM its setup and hold time (see the budget
-below). The clock and the data leave through the same kind of output path.
-``adv_n`` and ``cen_n`` are held low. A cycle without a command has ``ce_n``
-high.
+below). The clock, the address, the control, the data and the enables all
+leave through I/O cell registers on the same clock. ``adv_n`` and ``cen_n`` are
+held low. A cycle without a command has ``ce_n`` high.
 
 For a command in the operation register in ``sram_clk`` cycle c, the pins
 behave as follows. Edges are those of ``sram_clk``. The SRAM clock rises
@@ -457,17 +466,24 @@ SRAM timing budget
 ------------------
 
 Figures marked (assumed) are datasheet or board values that are not yet
-confirmed by a chosen part, a routed design or a board. ``make budgets``
-routes the pinout check design, whose SRAM pins have the I/O cells of the PHY,
-and ``scripts/sram_budget.py`` checks that every data pin of both banks enters
-an I/O cell in DDR input mode on ``sram_clk``, takes the routed pad to I/O cell
-delays and prints the read capture arithmetic below. It fails when a cell or
-arc is missing, when a line of the SDF file does not parse, or when a margin is
-negative.
+confirmed by a chosen part, a routed design or a board. ``make budgets`` reads
+the routed full design, and ``make budgets-pinout`` the routed pinout check
+design, whose SRAM pins have the I/O cells of the PHY. On either,
+``scripts/sram_budget.py`` checks that every data pin of both banks enters an
+I/O cell in DDR input mode on ``sram_clk``, takes the routed pad to I/O cell
+delays and prints the read capture arithmetic below. It then traces every SRAM
+output pin (clock, address, control, data and ``dq`` enable) back through the
+routed netlist to its ``sram_clk`` register, adds the routed delays and the
+clock to output delay of a fabric register, and checks write setup, write hold
+and both bus handovers against the forwarded clock of the bank. A pin held
+constant is listed as held. The script fails when a pad, cell or arc is
+missing, when a ``dq`` pin lacks its data or enable path, when an output is
+driven from another clock, when a line of the SDF file does not parse, or when
+a margin is negative.
 
-================================================= ========== =====================
+================================================= ========== =================================
 Figure                                            Value      Source
-================================================= ========== =====================
+================================================= ========== =================================
 clock period                                      6.67 ns    150 MHz
 SRAM clock to data valid, tCO                     3.4 ns     (assumed)
 SRAM output hold, tDOH                            1.3 ns     (assumed)
@@ -482,16 +498,23 @@ clock skew over the I/O cells of one bank         0.15 ns    (assumed)
 clock path change over voltage and temperature    0.10 ns    (assumed)
 DELAYF tap                                        25 ps      (assumed)
 DELAYF change over voltage and temperature        5%         (assumed)
-pad to I/O cell skew within a bank                0.000 ns   routed, ``make budgets``
-================================================= ========== =====================
+pad to I/O cell skew within a bank                0.000 ns   routed, ``make budgets-pinout``
+I/O cell to pad, clock, address, control and data 0.10 ns    routed, ``make budgets-pinout``
+I/O cell to pad, ``dq`` enable                    0.05 ns    routed, ``make budgets-pinout``
+================================================= ========== =================================
 
 Command and write data at the SRAM
   The forwarded clock is inverted, so its rising edge at the SRAM comes half a
-  period (3.33 ns) after the edge that launches the outputs. An output changes
-  within ±0.4 ns of its launch, counted against the clock at the SRAM. The
-  setup margin is 3.33 − 0.4 − 1.5 = 1.43 ns and the hold margin is
-  3.33 − 0.4 − 0.5 = 2.43 ns. The write data now leaves through an ODDRX1F, the
-  same output path as the clock.
+  period (3.33 ns) after the edge that launches the outputs. Every output
+  leaves from an I/O cell register, as the clock does, and changes within
+  ±0.4 ns of its launch (output skew and board mismatch), counted against the
+  clock at the SRAM. The script adds the routed difference between each output
+  path and the clock path to that window. The setup margin is
+  3.33 − 0.4 − 1.5 = 1.43 ns and the hold margin is 3.33 − 0.4 − 0.5 = 2.43 ns.
+  A ``dq`` enable must meet the same setup time, because the first write of a
+  batch is registered from the bus that the enable has just turned on. Its
+  path is 0.05 ns shorter than the clock path, which gives it 1.48 ns of setup
+  margin and 2.38 ns of hold margin.
 
 Read data at the FPGA
   The data eye at the FPGA pins is 6.67 − 3.4 + 1.3 − 0.2 = 4.37 ns. The
@@ -522,7 +545,15 @@ Bus handover
   3.33 + 0.4 − 1.3 = 2.43 ns. The PHY therefore never places a read and a write
   in neighbouring cycles, and calibration keeps an idle cycle between its write
   and its reads. With the idle cycle the margins become 6.67 − 0.47 = 6.2 ns
-  and 6.67 − 2.43 = 4.24 ns.
+  and 3.33 + 1.3 − 0.4 = 4.23 ns. With its shorter path the enable turns on
+  6.15 ns after the SRAM has released the bus and turns off 4.28 ns before the
+  SRAM drives again.
+
+An enable register in the fabric routed 5.4 ns from its pad would miss write
+setup by 3.87 ns, so the first write of a batch would be registered from an
+undriven bus, and it would overlap the first read data after the idle cycle by
+1.07 ns. The check reports both, and ``make flow-test`` and ``make
+budgets-selftest`` show it failing on such a path.
 
 Clocking the outputs from the falling edge, or a delayed clock pin, gives the
 same margins. A clock in phase with the outputs fails hold by 0.9 ns with the
@@ -530,17 +561,42 @@ figures above. The scratch testbench checks setup and hold at the SRAM model
 with the skew of the budget added (1.9 ns and 0.9 ns), and reports a hold
 violation at every command with the clock in phase.
 
-``make budgets`` (pinout check design, nextpnr-0.11.1, default seed) printed:
+``make budgets-pinout`` (pinout check design, nextpnr-0.11.1, default seed)
+printed:
 
 .. code-block:: text
 
    sram_budget: eye at the pins 4.367 ns, delay reach 3.150 ns per edge, 0.183 ns unreachable per half period
    sram_budget: A      0.050 to 0.050            0.000        3.917        1.584
    sram_budget: B      0.050 to 0.050            0.000        3.917        1.584
-   sram_budget: PASS, worst read capture margin 1.58 ns each side
+   sram_budget: Bank   Group     Pins  Held  Source              Routed (ns)          Setup    Hold     Off      On
+   sram_budget: A      address      19     0 I/O cell            0.100 to 0.100       1.433   2.433
+   sram_budget: A      control       5     0 I/O cell            0.100 to 0.100       1.433   2.433
+   sram_budget: A      data         36     0 I/O cell            0.100 to 0.100       1.433   2.433
+   sram_budget: A      enable       36     0 I/O cell            0.050 to 0.050       1.483   2.383   4.283   6.150
+   sram_budget: A      clock         1     0 I/O cell            0.100 to 0.100
+   sram_budget: PASS, worst read capture margin 1.58 ns each side, outputs within their budget
+
+Bank B gives the same figures. The full design has not been routed with the
+enables in the I/O cells yet, so ``make budgets`` on it has not been run.
 
 nextpnr gives every pad to I/O cell path the same fixed 0.05 ns and models no
 clock network delay, so the routed skew is 0 and the clock skew is assumed.
+Neither does it model the clock to output delay of an I/O cell register, so an
+output from an I/O cell shows only its 0.05 or 0.10 ns to the pad. That delay
+is common to the clock and to every other output, and its spread is part of
+the assumed output skew. A fabric register shows its clock to output delay and
+its routing, which the check adds in full. The net from ``release_2`` to the 36
+tristate registers of a bank is a register path on ``sram_clk`` and is covered
+by the clock check of the flow.
+
+The tristate register is configured through ``TSREG.OUTREGMODE``,
+``TSREG.REGSET`` and ``TRIMUX_TSREG``, which nextpnr writes (72 of each in the
+pinout check). The Project Trellis IOLOGIC fuzzer also names an
+``IDDRX1_ODDRX1.TRISTATE`` setting, which the installed Trellis database lacks
+and nextpnr-0.11.1 does not write. The same holds for ``IDDRX1_ODDRX1.OUTPUT``
+of the ODDRX1F. No device has been configured, so it is not known whether the
+tristate register and the ODDRX1F work in this mode without those bits.
 
 Protocol model
 --------------

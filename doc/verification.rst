@@ -105,6 +105,7 @@ DELAYF       tap 0 to 127 of 25 ps. ``LOADN`` low loads ``DEL_VALUE``, a falling
 IDDRX1F      ``Q0`` the bit of a rising edge, ``Q1`` the bit of the following falling edge, both at the next rising edge
 ODDRX1F      ``D0`` while ``SCLK`` is high, ``D1`` while it is low
 ODDRX2F      a word taken at ``SCLK`` leaves as ``D0``, ``D1``, ``D2``, ``D3`` on four ``ECLK`` edges from a rising edge
+OFS1P3BX     starts set, ``PD`` sets it at once, ``D`` taken at a rising ``SCLK`` while ``SP`` is high
 BB, IB, OB   buffers, ``BB`` drives its pad while ``T`` is low
 ``$_TBUF_``  Yosys tristate buffer, drives ``Y`` with ``A`` while ``E`` is high, for the netlist run
 DP16KD       1,024 words of 18 bits, port widths 1 to 36 as Yosys maps them, with byte enables on the low address bits
