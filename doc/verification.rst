@@ -108,6 +108,7 @@ ODDRX2F      a word taken at ``SCLK`` leaves as ``D0``, ``D1``, ``D2``, ``D3`` o
 OFS1P3BX     starts set, ``PD`` sets it at once, ``D`` taken at a rising ``SCLK`` while ``SP`` is high
 BB, IB, OB   buffers, ``BB`` drives its pad while ``T`` is low
 ``$_TBUF_``  Yosys tristate buffer, drives ``Y`` with ``A`` while ``E`` is high, for the netlist run
+TRELLIS_IO   Yosys I/O buffer, drives ``B`` while ``T`` is low unless ``DIR`` is "INPUT", for the netlist run
 DP16KD       1,024 words of 18 bits, port widths 1 to 36 as Yosys maps them, with byte enables on the low address bits
 ============ =====================================================================================
 
@@ -1193,10 +1194,14 @@ Command                                 Action
 The targets are in ``mk/tb.mk``, which the top-level ``Makefile`` includes.
 Building the testbench takes about five minutes, and the ``ci`` suite about
 2 min 5 s after that. The netlist run uses the Yosys cell models (``LUT4``,
-``TRELLIS_FF``, ``TRELLIS_IO`` and the others of ``common_sim.vh``) with the
-models of ``sim/ecp5`` except ``BB``, ``IB`` and ``OB``. Synthesis leaves the
-buffers of the ``inout`` ports as ``$_TBUF_`` cells, which nextpnr folds into
-the I/O, so ``sim/ecp5/TBUF.v`` models that cell for the netlist run.
+``TRELLIS_FF`` and the others of ``common_sim.vh``) with the models of
+``sim/ecp5`` except ``BB``, ``IB``, ``OB`` and ``OFS1P3BX``. Synthesis leaves
+the buffers of the ``inout`` ports as ``$_TBUF_`` cells, which nextpnr folds
+into the I/O, so ``sim/ecp5/TBUF.v`` models that cell for the netlist run. The
+SRAM data pads are instantiated BB cells, which synthesis turns into
+``TRELLIS_IO``. The Yosys model of that cell compares ``T`` with z, which
+Verilator rejects on a pad, so the run takes a copy of ``common_sim.vh``
+without it and ``sim/ecp5/TRELLIS_IO.v`` instead.
 
 ``make test-seeds`` writes one log a seed to ``build/tb/seeds`` and prints the
 unlisted failures of each. A listed scenario that passes on another seed is

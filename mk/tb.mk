@@ -153,10 +153,13 @@ xcheck: | $(TB_BUILD)
 # smoke scenario on the synthesized netlist, with the cell models of Yosys and sim/ecp5
 # The netlist keeps no slice traces for the reference model, so its vectors must match those of an RTL run of the
 # same seed to the picosecond, and the RTL run's failures then count for the netlist.
-# BB, IB, OB and OFS1P3BX come from the Yosys cell library here, so the sim/ecp5 ones are left out.
+# BB, IB, OB and OFS1P3BX come from the Yosys cell library here, so the sim/ecp5 ones are left out. The library's
+# TRELLIS_IO compares T with z, which Verilator rejects on a pad, so the netlist run takes a copy of the library
+# without it and the model of sim/ecp5 instead.
 TB_NETLIST       ?= $(SYNTH_NETLIST)
 TB_CELL_DIR      ?= $(ECP5_SIM_DIR)
 TB_NETLIST_MODELS := $(filter-out %/BB.v %/IB.v %/OB.v %/OFS1P3BX.v,$(TB_MODELS))
+TB_NETLIST_CELLS := $(TB_BUILD)/common_sim_netlist.vh
 
 TB_PIN_RECORD    := $(TB_BUILD)/smoke_rtl_pins.txt
 
@@ -174,8 +177,11 @@ tb-netlist-smoke: | $(TB_BUILD)
 	@test -s $(TB_PIN_RECORD) || { tail -20 $(TB_BUILD)/smoke_rtl.log; echo "tb-netlist-smoke: the RTL run left no pin record"; exit 1; }
 	@echo "tb: RTL pins recorded in $(TB_PIN_RECORD), $$(grep -c '^vector' $(TB_PIN_RECORD)) vectors"
 	@echo "tb: verilating the netlist $(TB_NETLIST)"
+	sed '/^module TRELLIS_IO(/,/^endmodule/d' $(TB_CELL_DIR)/common_sim.vh > $(TB_NETLIST_CELLS)
+	! grep -q 'module TRELLIS_IO' $(TB_NETLIST_CELLS)
+	grep -q 'module TRELLIS_FF' $(TB_NETLIST_CELLS)
 	verilator $(TB_VERILATOR_FLAGS) -I$(TB_CELL_DIR) -Mdir $(TB_BUILD)/netlist tb/tb.vlt $(TB_NETLIST) \
-	  $(TB_NETLIST_MODELS) $(TB_CELL_DIR)/common_sim.vh $(TB_CELL_DIR)/ccu2c_sim.vh \
+	  $(TB_NETLIST_MODELS) $(TB_NETLIST_CELLS) $(TB_CELL_DIR)/ccu2c_sim.vh \
 	  $(abspath $(TB_SOURCES)) > $(TB_BUILD)/verilate_netlist.log 2>&1 || (tail -40 $(TB_BUILD)/verilate_netlist.log; exit 1)
 	$(TB_BUILD)/netlist/Vevent_aggregator --seed $(TB_SEED) --netlist --pin-reference $(TB_PIN_RECORD) \
 	  --known $(TB_KNOWN) smoke
