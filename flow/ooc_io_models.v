@@ -88,3 +88,29 @@ module ODDRX2F #(
     else
       Q <= ^word;
 endmodule
+
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  wire SCLK,
+  input  wire PD,
+  input  wire SP,
+  input  wire D,
+  output reg  Q
+);
+  always @(posedge SCLK or posedge PD)
+    if (PD)
+      Q <= 1'b1;
+    else if (SP)
+      Q <= D;
+endmodule
+
+module BB (
+  input  wire I,
+  input  wire T,
+  output wire O,
+  inout  wire B
+);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
