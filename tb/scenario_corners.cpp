@@ -101,23 +101,39 @@ const eva::VectorRecord* record_of(Bench& bench, uint32_t flow, unsigned dest) {
   return nullptr;
 }
 
+// grant of a vector that left, or -1
+Time grant_of(Bench& bench, const eva::VectorRecord* vector) {
+  if (!vector || !vector->header_ps)
+    return -1;
+  for (const SeenVector& seen : bench.scoreboard().vectors())
+    if (seen.frame.header_ps == vector->header_ps && seen.frame.header.tag == vector->tag)
+      return seen.stages.grant;
+  return -1;
+}
+
 // A count-sealed vector of 32 members: 31 sent early, the last one at its time
 struct FullVector {
   uint32_t flow = 0;
   unsigned dest = 0;
 };
 
-FullVector full_vector(Bench& bench, unsigned dest, unsigned slice, Time prefix, Time last, unsigned last_link) {
+FullVector full_vector(Bench& bench, unsigned dest, unsigned slice, Time prefix, Time last, unsigned last_link,
+                       unsigned held = 0) {
   FullVector full;
   full.dest = dest;
   full.flow = flow_for_slice(bench, 0, dest, slice);
   bench.scoreboard().define_flow(full.flow, make_context(eva::FlowClass::parallel, 32, 0, 3));
   Scoreboard& board = bench.scoreboard();
-  bench.at(prefix, [&board, full]() {
-    for (unsigned member = 0; member < 31; ++member)
+  bench.at(prefix, [&board, full, held]() {
+    for (unsigned member = 0; member < 31 - held; ++member)
       board.send_event(member % 8, full.flow, full.dest, 64);
   });
-  bench.at(last, [&board, full, last_link]() { board.send_event(last_link, full.flow, full.dest, 64); });
+
+  // send the held members ahead of the last one on its link, each delaying it by one ingress frame
+  bench.at(last, [&board, full, last_link, held]() {
+    for (unsigned member = 0; member <= held; ++member)
+      board.send_event(last_link, full.flow, full.dest, 64);
+  });
   return full;
 }
 
@@ -278,10 +294,10 @@ unsigned b_of(Bench& bench, const TwoTickRounds::Round& round, const eva::Vector
   return count;
 }
 
-// Aims the last member of a full frame of link 0 so that its header leaves just before the grant
-// of the round's last timed-out vector, from what the round before showed: which key was sealed
-// last and how long after the first deadline, and how long the frame took from its last member
-// to its header. A small sweep around the aim covers the rest.
+// Aims the last member of a full frame of link 0 so that the frame is granted just before the
+// round's last timed-out vector, from what the rounds before showed: which key was sealed last and
+// how long after the first deadline, and how long the frame took from its last member to its
+// grant. Unless the scenario holds it steady, a sweep of the aim over four rounds covers the rest.
 class Aim {
  public:
   Aim(Bench& bench, TwoTickRounds& rounds) : bench_(bench), rounds_(rounds) {}
@@ -290,14 +306,18 @@ class Aim {
   Time plan(size_t round, uint64_t deadline_cycle, Time deadline, unsigned& target) {
     if (round > 0)
       learn(rounds_.rounds()[round - 1], target);
-    static const int sweep[4] = {0, -1, 1, -2};
-    Time last = deadline + seal_after_ + 300 * kNs - path_ + Time(sweep[round % 4]) * 40 * kNs;
+
+    // Aim the grant 80 ns before the seal, or from 40 to 160 ns with the sweep. A frame granted after the
+    // seal lets the vector go first, while one granted early only shortens the vector's wait.
+    static const int steps[4] = {-2, -1, -3, -4};
+    Time last = deadline + seal_after_ - path_ + Time(sweep ? steps[round % 4] : -2) * 40 * kNs;
     deadlines_.push_back(deadline_cycle);
     sent_.push_back(last);
     return last;
   }
 
   std::vector<FullVector> fulls;
+  bool sweep = true;
 
   // keeps the target of a new sending pattern for the next round instead of the round before's
   void hold(unsigned target) {
@@ -310,7 +330,6 @@ class Aim {
   unsigned held = 0;
 
   void learn(const TwoTickRounds::Round& round, unsigned& target) {
-    Scoreboard& board = bench_.scoreboard();
     uint64_t latest = 0;
     for (unsigned index = 0; index < round.order.size(); ++index) {
       const eva::VectorRecord* vector = record_of(bench_, round.order[index].flow, round.order[index].dest);
@@ -323,20 +342,31 @@ class Aim {
       target = held;
       hold_target = false;
     }
+
+    // Keep the shortest path seen, and for a steady aim the earliest last seal. Only a round that opens
+    // its keys in as few ticks as it can reaches the case, and it seals earliest. A last member sent while
+    // its ingress link still carries the seal stream waits behind it, and learning that wait would move
+    // the aim further into the stream.
     size_t previous = deadlines_.size() - 1;
-    if (latest > deadlines_[previous])
-      seal_after_ = Time(latest - deadlines_[previous]) * bench_.core_period();
+    if (latest > deadlines_[previous]) {
+      Time seal_after = Time(latest - deadlines_[previous]) * bench_.core_period();
+      seal_after_ = previous && !sweep ? std::min(seal_after_, seal_after) : seal_after;
+    }
     const eva::VectorRecord* full =
         fulls.size() > previous ? record_of(bench_, fulls[previous].flow, fulls[previous].dest) : nullptr;
-    if (full && full->header_ps)
-      path_ = Time(full->header_ps) * kPs - sent_[previous];
-    (void)board;
+    Time grant = grant_of(bench_, full);
+    if (grant >= 0) {
+      Time path = grant - sent_[previous];
+      path_ = learned_ ? std::min(path_, path) : path;
+      learned_ = true;
+    }
   }
 
   Bench& bench_;
   TwoTickRounds& rounds_;
   Time seal_after_ = 490 * kNs;
-  Time path_ = 900 * kNs;
+  Time path_ = 560 * kNs;
+  bool learned_ = false;
   std::vector<uint64_t> deadlines_;
   std::vector<Time> sent_;
 };
@@ -357,10 +387,12 @@ class TargetRounds {
     bool behind_full = false;
   };
 
-  // With retry, rounds on a swept send offset follow when none of the ten reached the case.
-  TargetRounds(Bench& bench, unsigned keys, unsigned full_link, bool retry = false)
-      : bench_(bench), watch_(bench), stream_(bench), rounds_(bench, watch_, 2, kTimeout, keys), aim_(bench, rounds_),
-        full_link_(full_link), retry_(retry) {
+  // With retry, up to that many rounds on a swept send offset follow when none of the ten reached the case.
+  TargetRounds(Bench& bench, unsigned keys, unsigned full_link, unsigned retry = 0)
+      : bench_(bench), watch_(bench), stream_(std::make_unique<SealStream>(bench)),
+        rounds_(bench, watch_, 2, kTimeout, keys), aim_(bench, rounds_),
+        retry_(retry) {
+    this->full_link = full_link;
     set_timeout_register(bench, 2, kTimeout);
     rounds_.plan_cycles = 800;
     if (keys < 16)
@@ -380,47 +412,84 @@ class TargetRounds {
       Time last = aim_.plan(round, deadline_cycle, deadline, target_);
       if (more)
         more(round, last);
-      aim_.fulls.push_back(full_vector(bench_, 1, 1, bench_.now(), last, full_link_));
+      aim_.fulls.push_back(full_vector(bench_, 1, 1, bench_.now(), last, full_link, held));
     };
-    bool ran = rounds_.run(10, stream_);
+    bool ran = rounds_.run(10, *stream_);
 
     // The ten rounds keep the sending pattern of a calibration round, whose link frames can fall so that the
     // keys never open eight in each tick. The held vectors then leave, probes find a send offset that opens
-    // eight in each tick, and up to ten more rounds use it.
+    // eight in each tick, and more rounds use it.
     if (ran && retry_ && !reached()) {
-      stream_.end();
+      stream_->end();
       drain(bench_, 5 * kUs, bench_.now() + 200 * kUs);
       if (rounds_.sweep({2, 4, 8, 12})) {
-        stream_.resume();
-        stream_.set_limit = 4;
-        for (unsigned more = 0; more < 10 && !reached(); ++more)
-          rounds_.more(1, stream_);
+        stream_->resume();
+        stream_->set_limit = 4;
+        for (unsigned more = 0; more < retry_ && !reached(); ++more) {
+          // Replace the stream every ten rounds once its held vectors have left, because a stream runs out
+          // of lock table sets for its flows after twenty.
+          if (more && more % 10 == 0) {
+            stream_->end();
+            drain(bench_, 5 * kUs, bench_.now() + 200 * kUs);
+            stream_ = std::make_unique<SealStream>(bench_);
+          }
+          rounds_.more(1, *stream_);
+        }
       }
     }
-    stream_.end();
+    stream_->end();
     drain(bench_, 5 * kUs, bench_.now() + 200 * kUs);
     if (!ran)
       return false;
     rounds_.measure();
     for (const TwoTickRounds::Round& round : rounds_.rounds()) {
-      Result result;
-      result.round = &round;
-      for (const FlowSpec& spec : round.order)
-        if (spec.dest == 0)
-          result.vector = record_of(bench_, spec.flow, 0);
+      Result result = result_of(round);
       if (!result.vector) {
         bench_.report().fail(bench_.now(), Check::vector_missing, "a round's vector of destination 0 is missing");
         continue;
       }
-      result.figure = figure_of(bench_, *result.vector);
-      result.b = b_of(bench_, round, *result.vector, kTimeout);
-      result.behind_full = behind_full(round, *result.vector, result.figure);
       results_.push_back(result);
     }
     return true;
   }
 
+  // the figures of a round that has ended, with rounds measured
+  Result result_of(const TwoTickRounds::Round& round) {
+    Result result;
+    result.round = &round;
+    for (const FlowSpec& spec : round.order)
+      if (spec.dest == 0)
+        result.vector = record_of(bench_, spec.flow, 0);
+    if (!result.vector)
+      return result;
+    result.figure = figure_of(bench_, *result.vector);
+    result.b = b_of(bench_, round, *result.vector, kTimeout);
+    result.behind_full = behind_full(round, *result.vector, result.figure);
+    return result;
+  }
+
+  // the round planned last before the current one, measured
+  const Result* previous(size_t round) {
+    if (!round)
+      return nullptr;
+    rounds_.measure();
+    previous_ = result_of(rounds_.rounds()[round - 1]);
+    return previous_.vector ? &previous_ : nullptr;
+  }
+
   const std::vector<Result>& results() const { return results_; }
+  const FullVector& full(size_t round) const { return aim_.fulls[round]; }
+
+  // aims every round at the same point, for a scenario that sweeps the full frame's last member itself
+  void steady_aim() { aim_.sweep = false; }
+
+  // ingress link of the full frame's last member and the members sent just ahead of it there, which the
+  // scenario may change from round to round
+  unsigned full_link;
+  unsigned held = 0;
+
+  // whether the frame ahead of a round's vector was placed as the scenario's case needs
+  std::function<bool(const Result&)> placed = [](const Result&) { return true; };
 
   // sealed last of its round at the worst mix, with the full frame alone ahead
   static bool behind_full(const TwoTickRounds::Round& round, const eva::VectorRecord& vector, const Figure& figure) {
@@ -431,12 +500,11 @@ class TargetRounds {
   // whether a round so far reached the case
   bool reached() {
     rounds_.measure();
-    for (const TwoTickRounds::Round& round : rounds_.rounds())
-      for (const FlowSpec& spec : round.order) {
-        const eva::VectorRecord* vector = spec.dest == 0 ? record_of(bench_, spec.flow, 0) : nullptr;
-        if (vector && behind_full(round, *vector, figure_of(bench_, *vector)))
-          return true;
-      }
+    for (const TwoTickRounds::Round& round : rounds_.rounds()) {
+      Result result = result_of(round);
+      if (result.vector && result.behind_full && placed(result))
+        return true;
+    }
     return false;
   }
 
@@ -450,13 +518,13 @@ class TargetRounds {
  private:
   Bench& bench_;
   SliceWatch watch_;
-  SealStream stream_;
+  std::unique_ptr<SealStream> stream_;
   TwoTickRounds rounds_;
   Aim aim_;
-  unsigned full_link_;
-  bool retry_;
+  unsigned retry_;
   unsigned target_ = 0;
   std::vector<Result> results_;
+  Result previous_;
 };
 
 void end_checks(Bench& bench) {
@@ -471,7 +539,7 @@ void end_checks(Bench& bench) {
 // on destination 0 has credit and a full frame of slice 1 started ahead of it on its link, the
 // others wait without credit, so that it is the sixteenth sealed and waits behind one frame.
 static void corner_two_ticks(Bench& bench) {
-  TargetRounds rounds(bench, 16, 0, true);
+  TargetRounds rounds(bench, 16, 0, 10);
   if (!rounds.run(nullptr))
     return;
   unsigned reached = 0;
@@ -501,19 +569,89 @@ static void corner_two_ticks(Bench& bench) {
 // single vectors of slice 0 on the other links holds link 0's turn by the slice spacing.
 enum class Ahead { readout, spacing };
 
+// The frame ahead's wait from its grant to its first beat, or for the spacing the vector's grant
+// after the last grant of slice 0 before it, and whether that places the round at the case
+struct Placement {
+  Time wait = -1;
+  bool placed = false;
+};
+
+Placement placement_of(Bench& bench, Ahead ahead, const TargetRounds::Result& result) {
+  Placement placement;
+  const SeenVector* seen = nullptr;
+  const SeenVector* frame = nullptr;
+  for (const SeenVector& candidate : bench.scoreboard().vectors()) {
+    if (candidate.link != 0)
+      continue;
+    if (candidate.frame.header_ps == result.vector->header_ps)
+      seen = &candidate;
+    if (result.figure.first_ahead && candidate.frame.header_ps == result.figure.first_ahead->header_ps)
+      frame = &candidate;
+  }
+  bool full_ahead = result.figure.first_ahead && result.figure.first_ahead->handles.size() == 32 &&
+                    result.figure.first_ahead->slice == 1;
+  if (ahead == Ahead::readout) {
+    if (frame && frame->stages.grant >= 0 && frame->stages.readout >= 0)
+      placement.wait = frame->stages.readout - frame->stages.grant;
+    placement.placed = full_ahead && placement.wait >= 30 * bench.core_period();
+    return placement;
+  }
+  Time previous = -1;
+  for (const SeenVector& other : bench.scoreboard().vectors())
+    if (seen && other.stages.slice == 0 && other.stages.grant >= 0 && other.stages.grant < seen->stages.grant)
+      previous = std::max(previous, other.stages.grant);
+  placement.wait = seen && previous >= 0 ? seen->stages.grant - previous : -1;
+  placement.placed = full_ahead && placement.wait >= 0 && placement.wait <= 8 * bench.core_period() + 1 * kNs;
+  return placement;
+}
+
 static void timeout_behind_frame(Bench& bench, Ahead ahead, Time bound, const char* what) {
   Scoreboard& board = bench.scoreboard();
-  TargetRounds rounds(bench, 8, 1);
-  bool ran = rounds.run([&](size_t, Time last) {
-    static const unsigned others[3] = {4, 8, 12};
-    for (unsigned index = 0; index < 3; ++index) {
-      if (ahead == Ahead::readout) {
-        full_vector(bench, others[index], 1, bench.now(), last - 40 * kNs, 2 * index + 2);
-        continue;
-      }
+  TargetRounds rounds(bench, 8, 1, 30);
+  if (ahead == Ahead::readout)
+    rounds.steady_aim();
+  rounds.placed = [&bench, ahead](const TargetRounds::Result& result) {
+    return placement_of(bench, ahead, result).placed;
+  };
 
-      // full frames of slice 2 on links 1 to 3 beside the one of link 0, and behind each a single vector of
-      // slice 0, so that all four links take a vector of slice 0 at about the same time
+  // The ingress links' frame phases, not the send time, decide within an ingress frame when the last
+  // member of link 0's frame arrives, and a seal stream still on its link holds it to the stream's end.
+  // A round that misses the placement therefore makes the next one send that member on the next ingress
+  // link, from the ninth on behind one more member of its vector. Behind a read-out wait the rounds are
+  // aimed alike, and a link that placed the frame once is kept until it misses three rounds in a row,
+  // because the openings vary from round to round. Behind the spacing the grants of three links decide,
+  // so the aim is swept as well and every miss moves on.
+  bool keep = ahead == Ahead::readout;
+  unsigned first_link = ahead == Ahead::readout ? 2 : 1;
+  unsigned choice = 0;
+  unsigned misses = 0;
+  bool kept = false;
+  std::vector<std::pair<unsigned, unsigned>> sent;
+  bool ran = rounds.run([&](size_t round, Time last) {
+    const TargetRounds::Result* previous = rounds.previous(round);
+    if (previous && placement_of(bench, ahead, *previous).placed) {
+      kept = keep;
+      misses = 0;
+    } else if (previous && (!kept || ++misses == 3)) {
+      ++choice;
+      kept = false;
+      misses = 0;
+    }
+    rounds.full_link = (first_link + choice) % 8;
+    rounds.held = choice / 8 % 2;
+    sent.emplace_back(rounds.full_link, rounds.held);
+
+    // three full vectors of slice 1 whose last members are sent just before the one of link 0's frame
+    static const unsigned others[3] = {4, 8, 12};
+    if (ahead == Ahead::readout) {
+      for (unsigned index = 0; index < 3; ++index)
+        full_vector(bench, others[index], 1, bench.now(), last - 40 * kNs, 2 * index + 2);
+      return;
+    }
+
+    // full frames of slice 2 on links 1 to 3 beside the one of link 0, and behind each a single vector of
+    // slice 0, so that all four links take a vector of slice 0 at about the same time
+    for (unsigned index = 0; index < 3; ++index) {
       full_vector(bench, others[index], 2, bench.now(), last, 2 * index + 2);
       unsigned dest = others[index];
       uint32_t flow = flow_for_slice(bench, 0, dest, 0);
@@ -526,42 +664,20 @@ static void timeout_behind_frame(Bench& bench, Ahead ahead, Time bound, const ch
     return;
 
   unsigned reached = 0;
-  Time spacing = 8 * bench.core_period() + 1 * kNs;
-  for (const TargetRounds::Result& result : rounds.results()) {
+  for (size_t index = 0; index < rounds.results().size(); ++index) {
+    const TargetRounds::Result& result = rounds.results()[index];
     const TwoTickRounds::Round& round = *result.round;
-
-    // stages at the pins of the vector and of the frame ahead
-    const SeenVector* seen = nullptr;
-    const SeenVector* frame = nullptr;
-    for (const SeenVector& candidate : board.vectors()) {
-      if (candidate.frame.header_ps == result.vector->header_ps && candidate.link == 0)
-        seen = &candidate;
-      if (result.figure.first_ahead && candidate.frame.header_ps == result.figure.first_ahead->header_ps &&
-          candidate.link == 0)
-        frame = &candidate;
-    }
-    bool here = false;
-    Time wait = -1;
-    if (ahead == Ahead::readout) {
-      if (frame && frame->stages.grant >= 0 && frame->stages.readout >= 0)
-        wait = frame->stages.readout - frame->stages.grant;
-      here = result.behind_full && wait >= 30 * bench.core_period();
-      printf("    round: %u opened in one tick, seals for %llu cycles after the deadline, b = %u, the frame ahead "
-             "waited %.3f us from its grant to its first beat%s\n", round.first_count,
-             (unsigned long long)(round.last_seal - round.first_deadline), result.b, double(wait) / kUs,
-             here ? ", case reached" : "");
-    } else {
-      Time previous = -1;
-      for (const SeenVector& other : board.vectors())
-        if (seen && other.stages.slice == 0 && other.stages.grant >= 0 && other.stages.grant < seen->stages.grant)
-          previous = std::max(previous, other.stages.grant);
-      wait = seen && previous >= 0 ? seen->stages.grant - previous : -1;
-      here = result.behind_full && wait >= 0 && wait <= spacing;
-      printf("    round: %u opened in one tick, seals for %llu cycles after the deadline, b = %u, granted %.1f ns "
-             "after the last grant of slice 0%s\n", round.first_count,
-             (unsigned long long)(round.last_seal - round.first_deadline), result.b, double(wait) / kNs,
-             here ? ", case reached" : "");
-    }
+    Placement placement = placement_of(bench, ahead, result);
+    bool here = result.behind_full && placement.placed;
+    printf("    round: %u opened in one tick, seals for %llu cycles after the deadline, b = %u, destination 0 sealed "
+           "%lld cycles before the last, frame's last member on ingress link %u behind %u, ", round.first_count,
+           (unsigned long long)(round.last_seal - round.first_deadline), result.b,
+           (long long)(round.last_seal - result.vector->seal_cycle), sent[index].first, sent[index].second);
+    if (ahead == Ahead::readout)
+      printf("the frame ahead waited %.3f us from its grant to its first beat", double(placement.wait) / kUs);
+    else
+      printf("granted %.1f ns after the last grant of slice 0", double(placement.wait) / kNs);
+    printf("%s\n", here ? ", case reached" : "");
     reached += here;
     print_figure("      destination 0", result.figure);
   }
