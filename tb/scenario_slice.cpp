@@ -373,6 +373,9 @@ static void slice_stall_events(Bench& bench) {
     set_timeout_register(bench, timeout_class, timeout);
   uint64_t accepted_before = occurrences(bench, 0, 6, 8);
   uint64_t fifo_before = fifo_drops(bench);
+  uint64_t full_before[8];
+  for (unsigned link = 0; link < 8; ++link)
+    full_before[link] = occurrences(bench, 6 * link + 4);
   uint64_t bank_before = occurrences(bench, 60, 1, 4) + occurrences(bench, 65, 1, 4);
   uint64_t slice_before = 0;
   for (unsigned kind = 0; kind < 5; ++kind)
@@ -450,6 +453,39 @@ static void slice_stall_events(Bench& bench) {
     bench.report().fail(bench.now(), Check::not_delivered,
                         format("%zu events lost against %llu messages counted at full ingress FIFOs",
                                lost.size(), (unsigned long long)fifo));
+
+  // An event lost at a full ingress FIFO must be counted once by its link in COUNTER 6i+4, whose register
+  // the host reads. Only when every link's count matches its lost events is the reference model told of
+  // them, so that any other loss stays an untraced event there.
+  std::vector<uint32_t> lost_on[8];
+  for (const SentEvent& event : lost)
+    if (event.link < 8)
+      lost_on[event.link].push_back(event.event.handle);
+  bool counted_once = true;
+  for (unsigned link = 0; link < 8; ++link) {
+    unsigned index = 6 * link + 4;
+    uint64_t counted = occurrences(bench, index) - full_before[link];
+    uint32_t value = 0;
+    if (!host_read(bench, uint16_t(0x1000 + 4 * index), value) || value != uint32_t(occurrences(bench, index))) {
+      counted_once = false;
+      bench.report().fail(bench.now(), Check::drop,
+                          format("COUNTER %u reads %u against %llu increments", index, value,
+                                 (unsigned long long)occurrences(bench, index)));
+    }
+    if (counted || !lost_on[link].empty())
+      printf("    link %u: COUNTER %u counted %llu messages dropped at a full FIFO, %zu of its events lost\n", link,
+             index, (unsigned long long)counted, lost_on[link].size());
+    if (counted != lost_on[link].size()) {
+      counted_once = false;
+      bench.report().fail(bench.now(), Check::drop,
+                          format("link %u: COUNTER %u counted %llu messages dropped at a full FIFO against %zu "
+                                 "of its events lost", link, index, (unsigned long long)counted,
+                                 lost_on[link].size()));
+    }
+  }
+  if (counted_once)
+    for (unsigned link = 0; link < 8; ++link)
+      board.resolve_untraced(lost_on[link]);
   storm.check_delivered();
   board.print_summary(stdout);
   check_clean_links(bench);
