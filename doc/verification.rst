@@ -612,7 +612,10 @@ slice_stall_events       A release storm of 6 vectors per flow, events at 0.9 of
                          the banks launch an event only on a ready that they captured and ``event_valid`` never
                          shows one waiting. Every event accepted into an ingress FIFO is traced by
                          a slice or dropped by a bank, the slice drop counters equal the traced drops, no more
-                         events are lost than the ingress FIFOs counted, and the scoreboard sees no handle twice
+                         events are lost than the ingress FIFOs counted, and the scoreboard sees no handle twice.
+                         Each link's ``COUNTER`` 6i+4 must have counted exactly its own lost events, both in its
+                         increments and in the register that the host reads. The reference model is then told of
+                         those events as lost, and otherwise reports them as untraced
 dest_cap_churn           Destination 5 in slice 1 with caps of 8 slots and 28 handles and 24 flows of count limit
                          4, then 16 slots and 40 handles and 24 flows of count limit 3, each for 60 µs at 0.8 of
                          every link, so that read-outs free slots and handles while new vectors of the destination
@@ -630,14 +633,19 @@ one older frame of its link. The scenarios below reach one case each and check
 the bound on its vectors, reading it as the specification does (count-sealed
 vector from the last member's arrival, timed-out vector from its deadline). Each
 asserts that its case was reached, so a scenario whose stimulus misses the case
-fails, and prints the figures of every round. The timeout corners run ten
-rounds of keys of slice 0 under a seal stream. The key on destination 0 has
-credit and the others wait without it, so that it is the last sealed and has
-only the frames of link 0 ahead. A full frame of slice 1 on link 0 is aimed at
-its grant from what the round before showed (which key sealed last, when, and
-how long the frame took from its last member to its header), with a sweep of
-±80 ns around the aim. Slice test cases 21 to 25 of the pipeline chapter are
-here too.
+fails, and prints the figures of every round. The timeout corners run ten rounds
+of keys of slice 0 under a seal stream. The key on destination 0 has credit and
+the others wait without it, so that it is the last sealed and has only the
+frames of link 0 ahead. A full frame of slice 1 on link 0 is aimed so that it is
+granted just before that seal, from what the rounds before showed (which key
+sealed last, when, and the shortest time from the frame's last member to its
+grant). ``corner_two_ticks`` and ``corner_timeout_spacing`` sweep that aim from
+40 to 160 ns before the seal over four rounds, and the read-out corner aims 80
+ns before it. The aim follows the grant and not the header, because the header
+also carries the read-out wait that the case adds. A last member that is sent
+while the seal stream still fills its ingress link leaves after the stream, so
+the link's frame phase decides when it arrives. Slice test cases 21 to 25 of the
+pipeline chapter are here too.
 
 ========================== =========================================================================================
 Scenario                   Stimulus and checks
@@ -649,13 +657,21 @@ corner_two_ticks           Sixteen keys, eight opened in each of two ticks. Reac
                            tick, and up to ten more rounds send on such a cycle. Each of those rounds measures how
                            much later than its probe the keys opened, and the next one moves to the nearest cycle
                            that is good after that drift
-corner_timeout_readout     Eight keys in one tick (b = 8), and three full vectors of slice 1 on links 1 to 3 sealed
-                           40 ns before the frame of link 0, whose read-out then waits behind theirs. Reached when the
-                           vector is the last sealed at the worst mix behind that frame, which waited 30 cycles or
-                           more from its grant to its first beat
+corner_timeout_readout     Eight keys in one tick (b = 8), and three full vectors of slice 1 on links 1 to 3 whose last
+                           members are sent 40 ns before that of the frame of link 0, whose read-out then waits behind
+                           theirs. The frame's last member is sent on ingress link 2 (behind the last member of
+                           destination 4). A round in which the frame did not wait 30 cycles or more moves it to the
+                           next ingress link, and after all eight behind one more member of its vector, and a link
+                           that placed the frame is kept until it misses three rounds in a row. The aim is the same in
+                           every round. When none of the first ten rounds reaches the case, up to 30 more follow on a
+                           swept send offset as in ``corner_two_ticks``, with a new seal stream every ten. Reached
+                           when the vector is the last sealed at the worst mix behind that frame, which waited 30
+                           cycles or more from its grant to its first beat
 corner_timeout_spacing     Eight keys in one tick, full frames of slice 2 on links 1 to 3 beside the one of link 0,
                            and behind each a single vector of slice 0, so that the four links take a vector of slice 0
-                           together. Reached when the vector is granted 8 cycles after a grant of its slice
+                           together. The aim is swept, and every round that misses the placement moves the last
+                           member of link 0's frame to the next ingress link as above. Up to 30 more rounds follow as
+                           above. Reached when the vector is granted 8 cycles after a grant of its slice
 slice_case_21              240 keys of slice 0, count limits 2 and 32, three events each on three links at once with up
                            to 40 ns between the links. Commits one, two and three slots after the opening event and
                            after the sealing one must all occur, and every key leaves as its limit gives
@@ -1877,6 +1893,56 @@ TB_JOBS=4`` on the same commit leaves the unlisted failures of commit a521ff0:
 ``corner_two_ticks`` on seeds 2 and 5, ``weighted_short_frames`` on seed 2 as
 above, ``weighted_link_down_atomic`` on seeds 3 and 5 and ``capacity_atomic``
 on seed 7. Seeds 1, 4, 6 and 8 have none.
+
+On commit c91105b the dual-clock FIFOs take their empty flags from the second
+synchronizer stage, so the read sides of the egress frame FIFOs and the
+context FIFOs see a new word one cycle of their clock later. After it
+``corner_timeout_readout``, ``corner_timeout_spacing`` and ``slice_case_23``
+no longer reached their case on seed 1. The aim then took the frame's path
+to its header, which carries the read-out wait, so from the second round it
+sent the frame's last member 0.5 to 0.9 µs before the deadline, while the seal
+stream still filled every ingress link. The member left after the stream, and
+the frame phases of the links alone set the order of the four seals of slice 1.
+The frame of link 0 was granted second of the four in every later round and
+waited 0.149 µs in the read-out. From commit 2fdef3c the aim follows the
+grant, and a round that misses the placement moves the last member to another
+ingress link, as the table of latency corners gives. Each scenario was run
+alone (``build/tb/obj/Vevent_aggregator --seed N NAME``), and the table gives
+the rounds that reached the case and the rounds run.
+
+========================== ========= ========= ========= ========= ===================
+Scenario                   Seed 1    Seed 2    Seed 3    Seed 4    Seeds 5 to 8
+========================== ========= ========= ========= ========= ===================
+corner_timeout_readout     2 of 10   1 of 22   1 of 31   1 of 18   1, 1, 0 and 0
+slice_case_23              2 of 10   1 of 22   1 of 31   1 of 18   not run
+corner_timeout_spacing     1 of 10   1 of 25   1 of 13   1 of 23   0, 1, 1 and 0
+corner_two_ticks           1 of 12   4 of 10   2 of 10   2 of 10   not run
+========================== ========= ========= ========= ========= ===================
+
+On seed 1 the read-out corner reaches its case when the frame's last member
+goes on ingress link 6, behind the last member of destination 12, and the
+vector leaves 2.199 µs after its deadline behind a frame that waited 0.341 µs.
+Seeds 7 and 8 of the read-out corner and seeds 5 and 8 of the spacing corner
+run all 40 rounds without the case. On those seeds the swept send offset
+opens eight keys in one tick in few rounds, and in several of them the vector
+of destination 0 is not the last sealed. ``corner_two_ticks`` shares the aim
+and passes on seeds 1 to 4, but on seed 1 it reaches its case only in the
+second round on the swept offset. The spacing corner counts a round only when
+the vector is granted 8 cycles after a grant of its slice. Most rounds give 10
+cycles, which by the arbiter's turn order can also be a turn held by the
+spacing, so the criterion may be narrower than the case that the specification
+lists.
+
+``slice_stall_events`` on seed 1 loses 6 events at the full ingress FIFO of
+link 5. The specification lets the design drop a message at a full elastic
+FIFO and count it (Overload), and slice 0 takes more than the 0.225 share of
+the messages at which the events in front of it grow. ``COUNTER`` 34 counted
+exactly those 6, so the scenario gives them to the reference model as lost,
+and only the listed ``model.latency_bound`` remains. On the same RTL the
+scenario fails on seed 2 with one timed-out vector 3.894 µs after its
+deadline behind one older frame, and on seed 3 with two count-sealed
+vectors at 2.039 and 2.391 µs (11 events lost on links 1 and 7, all counted),
+and passes on seed 4. Those two seeds were not traced further.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
