@@ -82,7 +82,8 @@ def output_paths(design):
                     continue
                 driven = True
                 domains = design.domains_of(*source)
-                if domains == {'constant'}:
+                # a LUT without inputs, such as the packer's ground, is a constant too
+                if domains <= {'constant'}:
                     found.append((bank, output_group(port, pin), port, 'constant', None, None))
                     continue
                 if domains - {'sram_clk', 'constant'}:
@@ -98,6 +99,9 @@ def output_paths(design):
                     launch = design.paths.get((origin, 'CLK', origin_pin), 0.0)
                     low = early + launch if low is None else min(low, early + launch)
                     high = late + launch if high is None else max(high, late + launch)
+                # a flip-flop that drives the pad itself has no path before it
+                if low is None:
+                    low = high = design.paths.get((source[0], 'CLK', source[1]), 0.0)
                 found.append((bank, output_group(port, pin), port, 'fabric', low + wire, high + wire))
             groups = set(path[1] for path in found if path[2] == port)
             if not driven:
