@@ -277,7 +277,7 @@ Each entry gives the figure, its source and what limits it.
    `lock_path_storm` 17 timed-out atomic vectors are reported overtaken and
    9 timeout seals are late, because their lock decisions wait behind
    hand-overs in slice 0.
-9. **Failing scenarios.** At seed 1, 9 of the 65 CI scenarios fail and are
+9. **Failing scenarios.** At seed 1, 9 of the 69 CI scenarios fail and are
    listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8
    and 15). On other seeds more fail, see item 10.
 10. **Other seeds.** `make test-seeds` has unlisted failures that are misses
@@ -499,13 +499,43 @@ Each entry gives the figure, its source and what limits it.
     seeds. The release wait bound of 430 cycles is derived, and the unit
     testbench sees at most 114. `lock_starve` and `lock_set_eight` need the
     stash's valid bits as a probe, so they cannot run on the netlist.
-30. **Synchronizer first stages.** The read side of `async_fifo` registers
-    its `not_empty` flag from `wr_gray_meta`, the first synchronizer stage,
-    which can be metastable. `make sync-stages`, a CI step, fails on the ten
-    instances (the four egress frame FIFOs and the command and response FIFOs
-    of both context controllers): 10 of 109 first-stage registers, 54 of 224
-    bits, drive more than their second stage (commit 21a898b's RTL). The flag
-    must come from `wr_gray_sync`; with that change merged onto commit
-    3e4a3e9, `make sync-stages` passes on all 109 registers. `make crossings`
-    checks the same rule in the routed design but has not been run on this
-    RTL since.
+30. **SRAM output enables.** Each `dq` pin of both banks has its own
+    tristate register (OFS1P3BX) on the `T` input of its pad, which nextpnr
+    packs into the pin's I/O cell beside the ODDRX1F, DELAYF and IDDRX1F. The
+    bitstream sets the pad's tristate source to the I/O cell's register, but
+    the Trellis database has no `IDDRX1_ODDRX1.TRISTATE` setting, which
+    nextpnr writes for such a cell, so the register in that mode is not
+    confirmed on a device. nextpnr models no I/O cell clock-to-output and no
+    clock network delay, so the 0.05 ns from the register to the pad is only
+    the hop, and the budget's assumed 0.4 ns output skew covers the rest. The
+    pinout check design meets `sram_clk` by 0.01 ns and uses one release
+    register per six pins, where the PHY has one per bank. Whether the
+    tristate registers leave configuration released depends on the global
+    set and was not checked.
+31. **Egress link out of context.** With seed 1 the egress link's `tx_clk`
+    reaches 161.8 MHz against the 166 MHz that leaves a third for the full
+    device (commit 836294c); seeds 2 to 4 give 178.1, 184.6 and 183.3 MHz.
+    The worst path runs from the transmit side's beat decision through the
+    frame FIFO's `load` into the enables of its output register, five LUT
+    levels, and its logic is unchanged by this release.
+32. **Testbench checks.** Each listed kind excuses every failure of that kind
+    in its scenario, and some kinds are broad (`model.latency_bound` in five
+    scenarios, `not_delivered` in `capacity_mix`). `make sync-stages` finds
+    first stages by their names (`*_meta`, `*.stage`), so a synchronizer
+    named otherwise is not checked. `scripts/mutate.py` takes any stop of a
+    Verilog assertion as the check's own report. The three latency corners
+    reach their case on seeds 1 to 4, but `corner_timeout_readout` not on
+    seeds 7 and 8 and `corner_timeout_spacing` not on seeds 5 and 8 within
+    40 rounds, and their spacing check accepts a wait of exactly 8 cycles.
+    The corners' seal stream can loop without end once every lock table set
+    is at its limit, which the scenarios avoid by starting a fresh stream
+    every ten rounds. `slice_stall_events` fails on seeds 2 and 3 (a
+    timed-out vector 3.894 µs after its deadline, count-sealed vectors at
+    2.039 and 2.391 µs), which has not been traced.
+33. **Link fault scenarios.** `frame_end_ready` finds the boundary between a
+    cut and a whole frame to 4 ns (between 84 and 80 ns before the frame's
+    end), and `tx_ready` has no metastability model. `frame_end_reset`
+    depends on V0 following a long frame back to back and covers resets from
+    96 ns before to 16 ns after the frame's end. The clock-seen bit is tested
+    on link 3 only. These scenarios read `stat_increment`, `egress_up` and
+    `rst_tx` and cannot run on the netlist.
