@@ -222,10 +222,10 @@ calibration status (failed, tap, edge, latency) ``sram_clk``                ``co
 ``qspi_io`` (4 bits)                            pad                         ``core_clk``                three flip-flops, quasi-static bus
 =============================================== =========================== =========================== ===================================
 
-The read side of every Gray pointer FIFO takes its empty flag from the second
-synchronizer stage and registers it, so a word is read no earlier than three
-destination edges after its pointer reaches the first stage, one more than the
-LUT-RAM data rule asks.
+The read side of every Gray pointer FIFO compares the second synchronizer
+stage with its read pointer, so a word is read no earlier than two destination
+edges after its pointer reaches the first stage, as the LUT-RAM data rule
+asks.
 
 The sent and flush toggles change at least four ``tx_clk`` cycles (32 ns)
 apart, as the links chapter derives, so every level lasts three core periods.

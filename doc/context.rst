@@ -466,11 +466,9 @@ way, on the clock as well, and a 3 ns SRAM clock-to-output. The cycles are the
 accept register, the lookup stage, the slot allocation, the read FIFO, about
 six ``sram_clk`` cycles in the PHY, the response FIFO, the response register,
 and the resolve and update stages. Those runs predate the capture in the I/O
-cells, which adds one ``sram_clk`` cycle, the registered event interfaces,
-which add five core cycles from the steering output to the slice input, and
-the empty flags taken from the second synchronizer stage, which add one cycle
-of the reading clock at each of the three FIFOs. The latency grows with
-queueing when the bank is loaded.
+cells, which adds one ``sram_clk`` cycle, and the registered event interfaces,
+which add five core cycles from the steering output to the slice input. The
+latency grows with queueing when the bank is loaded.
 
 SRAM timing budget
 ------------------

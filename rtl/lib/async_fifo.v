@@ -88,11 +88,10 @@ module async_fifo #(
     end
 
   // read side, first word registered ahead
-  // The empty compare is registered from the next read pointer, so load starts at a flip-flop and only selects
-  // between two compares. It reads the second synchronizer stage, because the first may still be settling, so a
-  // word is seen one cycle after it reaches wr_gray_sync.
+  // The empty compare reads the second synchronizer stage, because the first may still be settling. It is not
+  // registered, which would add a cycle to every context access and egress frame.
   wire [DEPTH_LOG2:0] wr_pointer_rd = from_gray(wr_gray_sync);
-  reg                 not_empty;
+  wire                not_empty     = wr_gray_sync != rd_gray;
   reg                 out_valid;
   reg  [WIDTH-1:0]    out_data;
   reg  [DEPTH_LOG2:0] rd_gray_plus;
@@ -115,12 +114,10 @@ module async_fifo #(
       rd_gray_plus <= to_gray(1);
       wr_gray_meta <= 0;
       wr_gray_sync <= 0;
-      not_empty    <= 1'b0;
       out_valid    <= 1'b0;
     end else begin
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
-      not_empty    <= load ? wr_gray_sync != rd_gray_plus : wr_gray_sync != rd_gray;
       rd_gray      <= rd_gray_next;
       if (load) begin
         rd_pointer   <= rd_pointer_next;
