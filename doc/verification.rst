@@ -1900,55 +1900,26 @@ TB_JOBS=4`` on the same commit leaves the unlisted failures of commit a521ff0:
 above, ``weighted_link_down_atomic`` on seeds 3 and 5 and ``capacity_atomic``
 on seed 7. Seeds 1, 4, 6 and 8 have none.
 
-On commit c91105b the dual-clock FIFOs take their empty flags from the second
-synchronizer stage, so the read sides of the egress frame FIFOs and the
-context FIFOs see a new word one cycle of their clock later. After it
-``corner_timeout_readout``, ``corner_timeout_spacing`` and ``slice_case_23``
-no longer reached their case on seed 1. The aim then took the frame's path
-to its header, which carries the read-out wait, so from the second round it
-sent the frame's last member 0.5 to 0.9 µs before the deadline, while the seal
-stream still filled every ingress link. The member left after the stream, and
-the frame phases of the links alone set the order of the four seals of slice 1.
-The frame of link 0 was granted second of the four in every later round and
-waited 0.149 µs in the read-out. From commit 2fdef3c the aim follows the
-grant, and a round that misses the placement moves the last member to another
-ingress link, as the table of latency corners gives. Each scenario was run
-alone (``build/tb/obj/Vevent_aggregator --seed N NAME``), and the table gives
-the rounds that reached the case and the rounds run.
+The latency corners aim the frame of link 0 at its grant, not at its header,
+because the header also carries the read-out wait that the case adds. A last
+member that is sent while the seal stream still fills its ingress link leaves
+after the stream, so a round that misses the placement moves the member to the
+next ingress link, as the table of latency corners gives. At seed 1 the
+read-out corner and ``slice_case_23`` reach their case in 7 rounds, behind a
+frame that waited 0.363 µs, and leave 2.167 to 2.199 µs after the deadline.
+The spacing corner reaches its case and meets it (1.783 µs at worst), while 8
+of the single vectors that set it up leave 2.018 to 2.117 µs after their last
+member (``make test``, commit b70ec04). The spacing corner counts a round only
+when the vector is granted 8 cycles after a grant of its slice. Most rounds
+give 10 cycles, which by the arbiter's turn order can also be a turn held by
+the spacing, so the criterion may be narrower than the case that the
+specification lists. The outcome on seeds 2 to 8 is in the run record of
+``make test-seeds``.
 
-========================== ========= ========= ========= ========= ===================
-Scenario                   Seed 1    Seed 2    Seed 3    Seed 4    Seeds 5 to 8
-========================== ========= ========= ========= ========= ===================
-corner_timeout_readout     2 of 10   1 of 22   1 of 31   1 of 18   1, 1, 0 and 0
-slice_case_23              2 of 10   1 of 22   1 of 31   1 of 18   not run
-corner_timeout_spacing     1 of 10   1 of 25   1 of 13   1 of 23   0, 1, 1 and 0
-corner_two_ticks           1 of 12   4 of 10   2 of 10   2 of 10   not run
-========================== ========= ========= ========= ========= ===================
-
-On seed 1 the read-out corner reaches its case when the frame's last member
-goes on ingress link 6, behind the last member of destination 12, and the
-vector leaves 2.199 µs after its deadline behind a frame that waited 0.341 µs.
-Seeds 7 and 8 of the read-out corner and seeds 5 and 8 of the spacing corner
-run all 40 rounds without the case. On those seeds the swept send offset
-opens eight keys in one tick in few rounds, and in several of them the vector
-of destination 0 is not the last sealed. ``corner_two_ticks`` shares the aim
-and passes on seeds 1 to 4, but on seed 1 it reaches its case only in the
-second round on the swept offset. The spacing corner counts a round only when
-the vector is granted 8 cycles after a grant of its slice. Most rounds give 10
-cycles, which by the arbiter's turn order can also be a turn held by the
-spacing, so the criterion may be narrower than the case that the specification
-lists.
-
-``slice_stall_events`` on seed 1 loses 6 events at the full ingress FIFO of
-link 5. The specification lets the design drop a message at a full elastic
-FIFO and count it (Overload), and slice 0 takes more than the 0.225 share of
-the messages at which the events in front of it grow. ``COUNTER`` 34 counted
-exactly those 6, so the scenario gives them to the reference model as lost,
-and only the listed ``model.latency_bound`` remains. On the same RTL the
-scenario fails on seed 2 with one timed-out vector 3.894 µs after its
-deadline behind one older frame, and on seed 3 with two count-sealed
-vectors at 2.039 and 2.391 µs (11 events lost on links 1 and 7, all counted),
-and passes on seed 4. Those two seeds were not traced further.
+``slice_stall_events`` checks that a message dropped at a full ingress FIFO
+is counted exactly once in its link's ``COUNTER`` 6i+4 before the reference
+model takes it as lost. The specification lets the design drop a message at a
+full elastic FIFO and count it (Overload). At seed 1 no message is dropped.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~

@@ -512,27 +512,18 @@ Each entry gives the figure, its source and what limits it.
     register per six pins, where the PHY has one per bank. Whether the
     tristate registers leave configuration released depends on the global
     set and was not checked.
-31. **Egress link out of context.** With seed 1 the egress link's `tx_clk`
-    reaches 161.8 MHz against the 166 MHz that leaves a third for the full
-    device (commit 836294c); seeds 2 to 4 give 178.1, 184.6 and 183.3 MHz.
-    The worst path runs from the transmit side's beat decision through the
-    frame FIFO's `load` into the enables of its output register, five LUT
-    levels, and its logic is unchanged by this release.
-32. **Testbench checks.** Each listed kind excuses every failure of that kind
+31. **Testbench checks.** Each listed kind excuses every failure of that kind
     in its scenario, and some kinds are broad (`model.latency_bound` in five
     scenarios, `not_delivered` in `capacity_mix`). `make sync-stages` finds
     first stages by their names (`*_meta`, `*.stage`), so a synchronizer
     named otherwise is not checked. `scripts/mutate.py` takes any stop of a
     Verilog assertion as the check's own report. The three latency corners
-    reach their case on seeds 1 to 4, but `corner_timeout_readout` not on
-    seeds 7 and 8 and `corner_timeout_spacing` not on seeds 5 and 8 within
-    40 rounds, and their spacing check accepts a wait of exactly 8 cycles.
+    do not reach their case on every seed (Open table, CI suite on seeds 2
+    to 8), and the spacing check accepts a wait of exactly 8 cycles.
     The corners' seal stream can loop without end once every lock table set
     is at its limit, which the scenarios avoid by starting a fresh stream
-    every ten rounds. `slice_stall_events` fails on seeds 2 and 3 (a
-    timed-out vector 3.894 µs after its deadline, count-sealed vectors at
-    2.039 and 2.391 µs), which has not been traced.
-33. **Link fault scenarios.** `frame_end_ready` finds the boundary between a
+    every ten rounds.
+32. **Link fault scenarios.** `frame_end_ready` finds the boundary between a
     cut and a whole frame to 4 ns (between 84 and 80 ns before the frame's
     end), and `tx_ready` has no metastability model. `frame_end_reset`
     depends on V0 following a long frame back to back and covers resets from
