@@ -77,57 +77,46 @@ serial one. No full-size run has been made since this order was given.
 
 ## Status
 
-Release 2.1 is built and routed but not closed. The lock table now has two
-tables of 512 sets of four ways with hashes `hA` and `hB` and a stash of 16
-entries, so a seal whose flow holds no lock waits only when both of its sets
-and the stash are full: `make lock-room` finds no wait in 10^8 seals at 2,048
-active atomic flows numbered at random, and `full_rate_atomic` holds about
-1,885 atomic flows with locks for 10 ms with no seal in a wait list. Its block
-RAM comes from the spare block and three moves to LUT RAM, so the design uses
-208 of 208 DP16KD. The lock table chapter, its Murphi model (with the RTL's
-guard windows) and its review (rows L14 to L17 of the design review) came
-before the RTL. The full-size run of commit 22366e2
-(`runs/2026-12-23-lock-room`) meets every clock, hold too, on the committed
-seed 2 (core 96.66 MHz) and on seed 3 (98.52 MHz), on the pins of release
-1.0, and the bitstream, crossings and budgets pass; seeds 1 and 4 were
-stopped in the placer's legaliser after 72 minutes. `full_rate_atomic` found
-a fault of the dispatch records' free list, present since release 1.0, which
-handed out live records once the fresh ones ran out, so releases of atomic
-vectors matched no record and their flows stopped; the one-line fix of commit
-c84e02f lets the scenario pass on seeds 1 and 2. What keeps the release open:
-that fix is not in the routed design of commit 22366e2, so the release commit
-has no full-size run of its own; the lock table reaches 106.2 MHz out of
-context against 125; seeds 1 and 4 no longer place in the time that release
-2.0 took; and member storage for every mix of 4,096 vectors and 32,768
-handles needs 20 to 36 more DP16KD than the device has, a known limit
-(specification, Capacity). The RTL figures come from the steps of `make
-full` run on a clean clone of commit 22366e2, the testbench figures from
-commit 157b27b, which adds only testbench files and documents, unless a row
-names another commit. Commit c84e02f changes one line of the RTL
-(`rtl/dispatch_records.v`), and only `make test`, `make lock-test`, `make
-records-test` and `full_rate_atomic` have been run on it.
+Release 2.1 with four mends is built and routed but not signed off. A frame
+whose CRC word has started is counted sent when its link goes down, so a
+flushed frame never reaches the far end whole and an atomic flow keeps its
+lock; the SRAM `dq` output enables come from a tristate register in each
+pin's I/O cell; every dual-clock FIFO reads only the second stage of its
+pointer synchronizer; and `INGRESS_STATUS` bit 7 shows a stopped forwarded
+clock. The release also carries the dispatch records fix of commit c84e02f.
+The full-size run of commit b70ec04 (`runs/2026-12-24-link-mends`) places
+every seed now that LUT RAM is left out of the logic regions, and seeds 3 and
+4 meet every clock with no hold violation, but the committed seed 2 misses
+the core clock at 89.42 MHz (seed 1 at 90.91 MHz) on a slice's slot
+read-modify-write. Crossings, budgets (with the new check of every SRAM
+output path), the bitstream, the netlist smoke test, coverage and the
+full-rate runs pass on that commit, on the pins of release 1.0. Also open:
+the lock table (106.2 MHz) and the slice (109.3 MHz) out of context against
+125, and member storage for every mix of 4,096 vectors and 32,768 handles
+(specification, Capacity). The figures come from the steps of `make full`
+run on a clean clone of commit b70ec04, unless a row names another commit.
 
 **Met**
 
 | Item | Result | Source |
 |---|---|---|
-| Full-size timing | committed seed 2: core 96.66 MHz, `sram_clk` 204.29, slowest rx clock 423.55, slower tx side 175.69 MHz; seed 3 meets every clock too (core 98.52 MHz); no hold violation; seeds 1 and 4 stopped in the strict legaliser after 72 minutes, no result; static placer and router1 | `make pnr-seeds`, commit 22366e2 |
-| Seal-and-dispatch loop | worst routed slack on seed 2: slot read-modify-write 1.328 ns, lock checks 0.321 ns, credit arbiter 2.923 ns | `loop_paths.txt`, commit 22366e2 |
-| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,901,817 bytes) | `make pnr-seeds`, commit 22366e2 |
-| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs) | `make crossings`, commit 22366e2 |
-| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 8.55 ns, SRAM read capture 1.58 ns each side, every datasheet figure assumed and marked | `make budgets`, commit 22366e2 |
-| Pins of release 1.0 | `git diff ef0a0be 22366e2 -- constraints/` is empty | run record |
+| Full-size timing | seeds 3 and 4 meet every clock (core 95.69 and 99.11 MHz), no hold violation; static placer and router1; the committed seed misses (Open table) | `make pnr-seeds`, commit b70ec04 |
+| Seal-and-dispatch loop | worst routed slack on seed 2: lock checks 0.992 ns, credit arbiter 2.486 ns; the slot read-modify-write misses (-0.516 ns, Open table) | `loop_paths.txt`, commit b70ec04 |
+| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,904,075 bytes) | `make pnr-seeds`, commit b70ec04 |
+| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs), Gray pointer spreads within the shorter period, every first stage feeding only its second stage; `make sync-stages` passes on 109 first-stage registers | `make crossings`, `make sync-stages`, commit b70ec04 |
+| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 9.27 ns, SRAM read capture 1.58 ns each side; every SRAM output path checked, `dq` enables 0.050 ns to the pad (write setup 1.483, turn-off 4.283 ns); the check fails on the routed design of commit 21a898b (enable setup -3.26 ns); every datasheet figure assumed and marked | `make budgets`, commit b70ec04 |
+| Pins of release 1.0 | `git diff ef0a0be b70ec04 -- constraints/` is empty | run record |
 | Lock table room | two tables of 512 x 4 ways and a stash of 16: no wait in 10^8 seals at 2,048 active atomic flows numbered at random (at most 14 stash entries used) and none at 512 and 1,024; flows numbered in sequence or by strides 4 to 64 and 512 wait for none either; `full_rate_atomic` holds 1,885.0 atomic flows with locks on average (1,800 or more for 84.4% of the window) and no seal joins a wait list in 99,620; `corner_lock_set` holds all eight flows of one A set at once | `make lock-room`, commit 59161fb; `make test-full`, seed 1, commit 157b27b |
 | Thousands of atomic flows | `full_rate_atomic` passes: 62.5 M messages/s for 10 ms with about 1,885 atomic flows holding locks, no seal of 102,322 in a wait list and no event dropped; a planted free list fault fails `make records-test` | `make test-full` scenario alone, seeds 1 and 2, commit c84e02f |
 | Lock table unit testbench | seeds 1 to 3 pass with both tables full for one flow, the stash full, the fallback wait list, a release in each place with and without parked vectors, a core reset with locks in every place, the forwarding of B free ways and stash entries, the table guard, the placement order, and a wake request entering while other slices' done queues are full (releases wait at most 114 cycles); each new case fails once on its planted fault; the closed-park rule is caught (`lock-starve-planted`) | `make lock-test`, commit d0b7036 |
 | Block RAM | 208 of 208 DP16KD: table B's four blocks come from the spare block and from the host statistics counters, the lock table's set words and its upper links moved to LUT RAM (376, about 1,700 and about 1,700 LUT4 equivalents) | `make synth`, commit 22366e2 |
-| Registered interfaces and four-state check | every path between core units registered at both ends (0 exceptions); no unknown control output after reset | `make interfaces`, `make xcheck`, commit 22366e2 |
-| Netlist smoke test | passes: the synthesized netlist matches the RTL run at the pins | `make netlist-smoke`, commit 22366e2 |
-| Out of context | ingress link 136.4 and 572.1 MHz, egress link 206.1 and 188.6 MHz, steering 181.5, context controller 148.1 and 217.9 MHz, arbiter 135.9, host port 153.2 MHz | `make ooc`, heap placer, seed 1, commit 22366e2 |
-| Testbench, CI suite | 56 of 65 scenarios pass, the 9 others fail and are listed with their causes in `tests/cases/known_failures.txt` | `make test`, seed 1, commit 6996164 |
-| Line coverage | 98.7% of RTL lines (4,591 of 4,650) | `make coverage`, seed 1, commit 157b27b |
+| Registered interfaces and four-state check | every path between core units registered at both ends (0 exceptions); no unknown control output after reset | `make interfaces`, `make xcheck`, commit b70ec04 |
+| Netlist smoke test | passes: 147 vectors of the synthesized netlist match the RTL run at the pins | `make netlist-smoke`, commit b70ec04 |
+| Out of context | ingress link 134.2 and 541.4 MHz, egress link 211.8 and 186.5 MHz, steering 181.5, context controller 148.7 and 230.5 MHz, arbiter 143.9, host port 153.2 MHz | `make ooc`, heap placer, seed 1, commit b70ec04 |
+| Testbench, CI suite | 60 of 69 scenarios pass, the 9 others fail only with the kinds of failure that their lines in `tests/cases/known_failures.txt` name; a time-out, crash or other kind fails the run; the link fault scenarios `frame_end_ready`, `frame_end_reset`, `clock_seen_power_up` and `clock_seen_stop` pass and fail on the RTL of commit 21a898b | `make test`, seed 1, commit b70ec04 |
+| Line coverage | 98.8% of RTL lines (4,592 of 4,650) | `make coverage`, seed 1, commit b70ec04 |
 | Make full order | every step of `make full` waits for the steps whose files it reads, checked from `make -p -n full`; the check fails on the Makefile before the change (11 failures) | `make flow-test`, commit 6b9650b |
-| Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; `make model` gave 58 of 60 runs as expected beside the place and route jobs, `lock_wait_ways` and `lock_three_hold` ran past 300 s and were cut down | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commit 22366e2 |
+| Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; `make model` gave 63 of 63 runs as expected on commit 88a42a9 (same model files) and 62 of 63 beside the place and route jobs of commit b70ec04, where `protocol_two_atomic` ran past 300 s | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commits 88a42a9 and b70ec04 |
 | Reference model | 73 unit tests pass; an atomic vector is held to 2 µs unless its seal got a retry from a wait list, and an undecided grant fails its run unless the scenario expects it | `make refmodel-test`, commit 6996164 |
 | Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed; the pin and I/O lines of the constraints are unchanged since release 1.0 | `make pinout` |
 | Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit 7eea2c5 |
@@ -150,12 +139,13 @@ records-test` and `full_rate_atomic` have been run on it.
 
 | Item | Best figure | Target |
 |---|---|---|
+| Core clock on the committed seed | seed 2 reaches 89.42 MHz (slice 3's slot read-modify-write, slack -0.516 ns) and seed 1 90.91 MHz, while seeds 3 and 4 reach 95.69 and 99.11 MHz (commit b70ec04) | 93.75 MHz on the committed seed and one other |
 | Lock table out of context | 106.2 MHz on commit 22366e2 (seed 1), 101.9 to 107.9 MHz on seeds 1 to 4 of commit 7e57018 | 125 MHz |
 | Member storage for every mix | the worst mix, 3,072 vectors of 1 member and 1,024 of 29, needs 11,264 rows, 2,816 per slice with a standard deviation of 113.4, against 2,560; 3,338 rows per slice for 4.6 standard deviations and 3,860 for 9.2 need 20 to 36 more DP16KD; `capacity_mix` drops 1,024 events as chunk full, `capacity_mix_spread` passes | 4,096 vectors of 1 to 32 members with 32,768 handles |
 | Flow sets that defeat the hashes | multiples of 513 wait for 4.3%, 32.6% and 53.0% of their seals at 512, 1,024 and 2,048 active flows, multiples of 3 for 1.7e-4 at 2,048 | fewer than 1 in 10^6 |
 | 2 µs, atomic vector whose seal joins a wait list | within `(4 + p + k) H + 2 (k + 1) x 513 (R + 1)` (lock table chapter, Wait bound); 9.016 µs in `lock_starve`, commit 45d38b7 | 2 µs |
-| CI suite on seeds 2 to 8 | no seed clean, listed scenarios that miss their case or lose events at full ingress FIFOs (Known issues, item 10, commit af7226e); `corner_two_ticks` on seeds 2 and 5 (2 µs, two ticks), `weighted_short_frames` on 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant), `word_counter_lag` on 5, 6 and 8 (one counter never read while it lagged, a stimulus miss); `make test-seeds`, commit 157b27b | no unlisted failure |
-| Failing scenarios | 9 of 65 in the CI suite, listed with their causes in `tests/cases/known_failures.txt`; `capacity_mix` among them | all pass |
+| CI suite on seeds 2 to 8 | seed 1 clean; `weighted_short_frames` on seed 2 (spacing and read-out cases behind a same-tick frame), `timeout_two_ticks` not reaching its case on 3 and 5, `word_counter_lag` not reaching its case on 5, 6 and 8 (a stimulus miss), `capacity_atomic` on 7 (equal-age grant); listed scenarios that pass on some seeds (`corner_atomic_storm` on 2, 7 and 8, `slice_stall_events` on 2 and 4) fail those seeds; `make test-seeds`, commit b70ec04 | no unlisted failure |
+| Failing scenarios | 9 of 69 in the CI suite, listed with their causes in `tests/cases/known_failures.txt`; `capacity_mix` among them | all pass |
 | Slice out of context | 109.3 MHz on commit 7eea2c5, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
 | 2 µs, count seals while a slice takes more than 0.225 of the messages at the worst mix | 2.026 to 2.172 µs (`slice_stall_events`), 2.10 to 2.34 µs (`lock_path_storm`) | 2 µs |
@@ -170,18 +160,20 @@ records-test` and `full_rate_atomic` have been run on it.
 
 Each entry gives the figure, its source and what limits it.
 
-1. **Core clock.** The committed seed 2 meets 93.75 MHz with 0.321 ns of
-   slack in the lock checks (96.66 MHz, commit 22366e2,
-   `runs/2026-12-23-lock-room`), from the lock table's history write enable
-   into a done queue count, and seed 3 gives 98.52 MHz. Seeds 1 and 4 did not
-   leave the placer's strict legaliser within 72 minutes and have no result,
-   where every seed of release 2.0 was placed in 10 to 15 minutes; routing
-   took about 50 minutes against 20. The lock table grew from 3,776 to 9,097
-   LUT4 equivalents inside a floorplan region sized for the single table,
-   and the design from 70.2% to 77.0% of the LUTs. Placement estimates
-   (`scripts/placement_paths.py`, and nextpnr's own after placement: 85.03
-   and 81.59 MHz) lie 12 to 17 MHz below the routed figures. router2 never
-   converged on the full design, so every run uses router1.
+1. **Core clock.** On commit b70ec04 seeds 3 and 4 meet 93.75 MHz (95.69
+   and 99.11 MHz), but the committed seed 2 reaches 89.42 MHz and seed 1
+   90.91 MHz (`runs/2026-12-24-link-mends`). Seed 2's worst paths are the
+   slot read-modify-write of slice 3, from `grant_take` to the enables of the
+   stage set registers (slack -0.516 ns), which is also where the slice
+   misses its target out of context (item 3); the lock checks keep 0.992 ns.
+   The committed seed was not changed after the run. On commit 88a42a9,
+   which differed only in a registered empty compare of the FIFOs, seeds 1,
+   2 and 4 met the core clock (98.42, 95.56 and 95.42 MHz) and seed 3 missed
+   at 89.48 MHz, so about one seed in two misses by up to 4.3 MHz. Every seed
+   now leaves the placer's strict legaliser in about 15 minutes, because LUT
+   RAM is no longer held in the logic regions (floorplan chapter); routing
+   takes 50 to 90 minutes with four seeds and the testbench side by side.
+   router2 never converged on the full design, so every run uses router1.
 2. **Transmit edge clock.** The 250 MHz edge clocks drive only the ODDRX2F
    cells of the egress links, which nextpnr does not time. Their timing rests
    on the I/O cell's own specification, not on a report.
@@ -280,40 +272,18 @@ Each entry gives the figure, its source and what limits it.
 9. **Failing scenarios.** At seed 1, 9 of the 69 CI scenarios fail and are
    listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8
    and 15). On other seeds more fail, see item 10.
-10. **Other seeds.** `make test-seeds` has unlisted failures that are misses
-    of the design, not of the stimulus: `corner_two_ticks` reaches the
-    two-tick case on seeds 2 and 5 and leaves 2.039 and 2.028 µs after the
-    deadline (the specification's two-tick case, 2.15 µs), `capacity_atomic`
-    on seed 7 has one vector at 2.045 µs, the equal-age grant of item 11,
-    and `weighted_short_frames` on seed 2 has two full vectors of
-    oldest-first links at 2.009 and 2.014 µs behind a frame that joined in
-    the same tick and won the tie, whose turn was held 4 cycles by the slice
-    spacing and whose read-out waited 10 cycles (the spacing and read-out
-    cases of the specification, Sealing; about 1.86 µs without them). The
-    known-failures list holds the failures of seed 1 only, so these stay
-    unlisted. Since a listed scenario is excused only for the kinds of
-    failure on its line, listed scenarios that miss their case on other
-    seeds fail too (`make test-seeds`, commit af7226e): `corner_timeout_readout`
-    and `slice_case_23` on seeds 2, 3, 4, 6, 7 and 8,
-    `corner_timeout_spacing` on seeds 2 to 7 and `timeout_two_ticks` on
-    seeds 3 and 5 do not reach their cases, and `slice_stall_events` on
-    seed 5 loses 31 events at full ingress FIFOs, which the reference model
-    reports as never committed. No seed from 2 to 8 is clean. On commit 157b27b the same failures remain, and
-    `word_counter_lag` fails on seeds 5, 6 and 8 because one of its eight
-    counters was never read while it lagged, which the scenario requires, a
-    miss of its stimulus (largest lags 29 to 36 words, within the bound).
-    The scenarios that did not reach their cases on other seeds
-    now sweep their send offsets or repeat their rounds until they do
-    (`corner_two_ticks`, `corner_count_share`, `chained_timeout_deadline`),
-    and `back_to_back_key` keeps at most three keys in one slice.
-    `weighted_link_down_atomic` failed on seeds 3 and 5 on commit a521ff0,
-    on a header cut by the link drop (item 20) and on a lock wait whose
-    holder was flushed, which the reference model now counts (commits
-    55ea78c and b0f4655); both seeds pass it alone now.
-    `readout_contention` failed on seed 10 because its stimulus offered one
-    slice more events than its command rate, fixed in commit 834ad22 (1.216
-    to 1.299 µs on seeds 1 to 10). The planted read collision is caught on
-    seed 1 only, by `back_to_back_key`.
+10. **Other seeds.** On commit b70ec04 `make test-seeds` leaves these
+    unlisted failures: `weighted_short_frames` on seed 2 (vectors behind a
+    frame that joined in the same tick and won the tie, with the spacing and
+    read-out cases of the specification, Sealing), `capacity_atomic` on seed
+    7 (the equal-age grant of item 11), and `timeout_two_ticks` on seeds 3
+    and 5 and `word_counter_lag` on seeds 5, 6 and 8, which do not reach
+    their cases, misses of their stimulus. The known-failures list holds the
+    failures of seed 1 only, and a listed scenario that passes on another
+    seed (`corner_atomic_storm` on seeds 2, 7 and 8, `slice_stall_events` on
+    2 and 4) fails that seed too, so only seed 1 is clean. The three latency
+    corners reach their case on every seed from 1 to 8. The planted read
+    collision is caught on seed 1 only, by `back_to_back_key`.
 11. **Equal-age grants.** A vector of a lower slice queued in the same tick
     wins the tie and can start its frame ahead of a vector that arrived
     earlier. On seed 7 of `capacity_atomic` a vector of slice 2 was queued in
