@@ -65,6 +65,7 @@ caught. Outside CI:
 | `make pnr-seeds` | full place and route on the committed seed and three others |
 | `make crossings` | routed bound of every clock crossing, routing the seeds first when their inputs changed |
 | `make ooc` | each unit placed and routed alone |
+| `make sync-stages` | every synchronizer first stage of the synthesized netlist feeds only its second stage (also in CI) |
 | `make interfaces` | every path between core units registered at both ends (also in CI) |
 | `make netlist-smoke` | smoke scenario on the synthesized netlist, matched at the pins against the RTL run |
 | `make full` | the models, `test-full`, `test-seeds`, `coverage`, `xcheck`, `interfaces`, `pnr-seeds`, `crossings`, `budgets`, `ooc` and `netlist-smoke`, from committed files; the planted-fault targets above and `make pinout` are run on their own |
