@@ -134,7 +134,7 @@ run on a clean clone of commit b70ec04, unless a row names another commit.
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
 | Host context access | `host_context` writes and reads context words in both banks, a register write during a busy access is taken for the next command, and the page 0x03 registers reset, read back and store a written 0 as 1 | `make test`, seed 1, commit a521ff0 |
 | Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught | `make context-init-test`, commit d33491c |
-| CI | a clean `.ci/run` passed its 17 steps in 620 s | commit 4d4d7a4 |
+| CI | a clean `.ci/run` passed its 18 steps in 673 s (later commits change only documents and run records) | commit 58851bd |
 
 **Open**
 
