@@ -240,6 +240,13 @@ module aggregator_slice #(
   wire       lock_send_direct = (lock_count == 5'd0) && (lock_credits != 3'd0) && lock_push;
   wire       lock_queue = lock_push && !lock_send_direct;
 
+  // lock_room is lock_count <= 12 after this cycle. The push comes late from
+  // the apply stage, so both outcomes are formed without it and it only
+  // selects one.
+  reg        lock_room;
+  wire       lock_room_queued = lock_send_queued ? (lock_count <= 5'd12) : (lock_count <= 5'd11);
+  wire       lock_room_idle   = lock_send_queued ? (lock_count <= 5'd13) : (lock_count <= 5'd12);
+
   always @(posedge clk) begin
     if (lock_queue)
       lock_requests[lock_tail] <= lock_push_data;
@@ -256,6 +263,7 @@ module aggregator_slice #(
       lock_head <= 4'd0;
       lock_tail <= 4'd0;
       lock_count <= 5'd0;
+      lock_room <= 1'b1;
       lock_valid <= 1'b0;
       lock_retry <= 1'b0;
       lock_credit_seen <= 1'b0;
@@ -266,6 +274,7 @@ module aggregator_slice #(
       if (lock_send_queued)
         lock_head <= lock_head + 1'b1;
       lock_count <= lock_count + {4'd0, lock_queue} - {4'd0, lock_send_queued};
+      lock_room <= lock_queue ? lock_room_queued : lock_room_idle;
       lock_valid <= lock_send_queued || lock_send_direct || retry_send;
       lock_retry <= retry_send;
       lock_credit_seen <= lock_credit;
@@ -443,8 +452,21 @@ module aggregator_slice #(
   // Lock decisions push no lock request, so only the job queue limits them,
   // and events and timeouts also need room in the lock request queue. Two
   // grants can push a job that the count does not show.
-  wire room_any = slot_phase && !clearing && (job_count <= 5'd10);
-  wire room_new = room_any && (lock_count <= 5'd12);
+  // job_room and lock_room are registered forms of job_count <= 10 and
+  // lock_count <= 12, so that no count compare lies on the select path.
+  wire job_room;
+  wire room_any = slot_phase && !clearing && job_room;
+  wire room_new = room_any && lock_room;
+
+`ifndef SYNTHESIS
+  // the room flags are the count compares that they stand for, in every cycle
+  always @(posedge clk)
+    if (reset_seen && (job_room != (job_count <= 5'd10) || lock_room != (lock_count <= 5'd12))) begin
+      $display("ERROR: %t aggregator_slice: room flags job %b lock %b differ from the counts job %0d lock %0d",
+               $time, job_room, lock_room, job_count, lock_count);
+      $stop;
+    end
+`endif
 
   // a head overdue by a tick lets a timeout enter behind one in flight
   wire [3:0] timeout_ready = expired & (~timeout_busy | overdue);
@@ -2041,7 +2063,7 @@ module aggregator_slice #(
   // grant path
 
   // take a grant in a pipeline read cycle, so that it reads in the free one
-  assign grant_take = !slot_phase && !clearing && (grant_count != 5'd0) && (job_count <= 5'd10);
+  assign grant_take = !slot_phase && !clearing && (grant_count != 5'd0) && job_room;
 
   // The queue link of the head misses the enqueues of the slot before the
   // read, of the read cycle and of the hold cycle. Take the first two in the
@@ -2114,7 +2136,7 @@ module aggregator_slice #(
 
   slice_readout readout (
     .clk(clk), .rst(rst),
-    .job_valid(job_push), .job_data(job_data), .job_count(job_count),
+    .job_valid(job_push), .job_data(job_data), .job_count(job_count), .job_room(job_room),
     .pool_address(pool_read_address), .pool_data(pool_read_data),
     .chain_address(chain_read_address), .chain_data(chain_read_data),
     .pool_collision(pool_collision), .chain_collision(chain_collision),

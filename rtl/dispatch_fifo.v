@@ -18,7 +18,11 @@ module dispatch_fifo #(
   reg [DEPTH_LOG2-1:0] write_pointer;
   reg [DEPTH_LOG2-1:0] read_pointer;
 
-  wire [DEPTH_LOG2:0] count_next = count + {{DEPTH_LOG2{pop && !push}}, push != pop};
+  // Both outcomes of the count are formed from the pop alone, and the push,
+  // which comes late in the lock table, only selects one.
+  wire [DEPTH_LOG2:0] count_pushed = pop ? count : count + 1'b1;
+  wire [DEPTH_LOG2:0] count_held   = pop ? count - 1'b1 : count;
+  wire [DEPTH_LOG2:0] count_next   = push ? count_pushed : count_held;
 
   assign head = memory[read_pointer];
 

@@ -7,6 +7,7 @@ module slice_readout (
   input             job_valid,
   input  [107:0]    job_data,
   output reg [4:0]  job_count,
+  output reg        job_room,
 
   output [11:0]     pool_address,
   input  [127:0]    pool_data,
@@ -62,6 +63,10 @@ module slice_readout (
   wire        row_end = in_pairs && (pair[0] || final_pair);
   wire        discard = job[J_DISCARD];
 
+  // The job count after this cycle, and from it the room flag that the slice
+  // reads in place of job_count <= 10, one register from its command select.
+  wire [4:0]  job_count_next = job_count + {4'd0, job_valid} - {4'd0, !active && job_count != 5'd0};
+
   // header words
   wire [31:0] header_0 = {`EVA_SYNC, `EVA_TYPE_VECTOR, job[J_DEST +: 4], count, job[J_CLASS +: 2],
                           job[J_FLOW + 12 +: 8]};
@@ -84,6 +89,7 @@ module slice_readout (
       job_head <= 4'd0;
       job_tail <= 4'd0;
       job_count <= 5'd0;
+      job_room <= 1'b1;
       active <= 1'b0;
       job <= 108'd0;
       phase <= 2'd0;
@@ -100,7 +106,8 @@ module slice_readout (
       release_valid <= 1'b0;
       if (job_valid)
         job_tail <= job_tail + 1'b1;
-      job_count <= job_count + {4'd0, job_valid} - {4'd0, !active && job_count != 5'd0};
+      job_count <= job_count_next;
+      job_room <= job_count_next <= 5'd10;
 
       // start the oldest job
       if (!active && job_count != 5'd0) begin
