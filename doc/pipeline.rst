@@ -134,6 +134,13 @@ or wake request every slice's done queue, has seven free entries, and the
 done queue drains only by lock decisions. During the 512 cycles after reset,
 in which the lookup table is cleared, nothing enters.
 
+The command select and the grant take read both limits from registers, each
+written with the compare (at most 10 jobs, at most 12 lock requests) for the
+count that the queue holds after the cycle, so no count compare lies on the
+select path. For the lock request queue both outcomes are formed without the
+push of the apply stage, which only selects one. A simulation check stops
+whenever either register differs from the compare that it stands for.
+
 A lock decision names its own slot.
 
 Grant path

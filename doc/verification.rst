@@ -775,6 +775,15 @@ the deadline against 132), so no check of the suite catches that fault at seed
 added to ``dest_cap_churn``, because at its caps a destination opens a vector
 only after a read-out, never beside one.
 
+The slice reads its two room limits from registers (pipeline chapter, section
+Commands), and a simulation check stops whenever either register differs from
+the count compare that it stands for. ``make room-flag-test`` plants the lock
+room flag written from the count of its own cycle instead of the count after
+it (``tests/cases/slice_room_flag_fault.patch``); the check stopped
+``lock_path_storm`` at 1,254.709 µs, where the lock request queue held 13
+entries and the flag still read room (seed 1, commit b4a1058). Without the
+fault the whole ``ci`` suite runs with the check.
+
 The arbiter of weighted dispatch has its planted faults in the table of the
 flow chapter (section Planted faults), drawn by ``scripts/mutate.py draw``
 among the lines that the change added or rewrote in ``rtl/dispatch_select.v``
@@ -1230,6 +1239,7 @@ Command                                 Action
 ``make lock-wait-test``                 builds the slice with no command while a lock request waits, and expects ``lock_path_storm`` to find a period without grants or events
 ``make event-quiet-test``               builds the slice with no event for 96 cycles after a lock decision, and expects ``count_seal_storm`` to find a count seal past 2 µs
 ``make slice-faults-test``              runs the five targets above
+``make room-flag-test``                 builds the slice with the lock room flag written from the count of its own cycle, and expects the room flag check to stop ``lock_path_storm``
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
 ======================================= =========================================================================
 

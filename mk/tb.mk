@@ -23,7 +23,7 @@ TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
 .PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test host-registers-test records-test \
         read-collision-test chain-restart-test chain-tick-test event-loss-test release-loss-test lock-wait-test \
-        event-quiet-test slice-faults-test
+        event-quiet-test slice-faults-test room-flag-test
 
 tb: $(TB_BINARY)
 
@@ -247,6 +247,13 @@ EVENT_QUIET_BUILD := $(TB_BUILD)/slice_event_quiet
 
 event-quiet-test: | $(TB_BUILD)
 	$(call planted_slice_test,event-quiet-test,$(EVENT_QUIET_BUILD),tests/cases/slice_event_quiet_fault.patch,count_seal_storm,count-sealed vector left,no event for 96 cycles after a lock decision)
+
+# A lock room flag written from the count of its own cycle, not from the count after it, differs from the compare
+# that it stands for once the lock request queue passes 12 entries.
+ROOM_FLAG_BUILD := $(TB_BUILD)/slice_room_flag
+
+room-flag-test: | $(TB_BUILD)
+	$(call planted_slice_test,room-flag-test,$(ROOM_FLAG_BUILD),tests/cases/slice_room_flag_fault.patch,lock_path_storm,room flags job,the lock room flag written from the count of its own cycle)
 
 slice-faults-test: chain-tick-test event-loss-test release-loss-test lock-wait-test event-quiet-test
 

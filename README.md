@@ -57,6 +57,7 @@ caught. Outside CI:
 | `make lock-wait-test` | plants a slice that takes no command while a lock request waits and expects `lock_path_storm` to find 20 µs without a grant or an accepted event |
 | `make event-quiet-test` | plants a slice that takes no event for 96 cycles after a lock decision and expects `count_seal_storm` to find a count seal past 2 µs |
 | `make slice-faults-test` | the five planted slice faults above, which replace the stale patches `slice_faults_a` (chain tick, event loss, release loss), `slice_faults_b` (lock wait) and `slice_faults_c` (event quiet) |
+| `make room-flag-test` | plants a lock room flag written from the count of its own cycle and expects the room flag check to stop `lock_path_storm` |
 | `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
 | `make refmodel-grant-fault` | plants a swapped tie rule in the grant selection and expects the grant rule to fail `smoke` |
 | `make lock-room` | Monte Carlo of the lock table's room with its own hashes and placement rule, at 512, 1,024 and 2,048 active atomic flows, with the rank and spread checks of the hashes |
