@@ -75,50 +75,53 @@ Make `build/` a link to a folder with room for the full-size runs. A stage is
 run again when the content of its inputs changes. Every step of `make full`
 waits for the steps whose files it reads, which `make flow-test` checks from
 `make -p -n full`, so a parallel run (`make -j5 full`) keeps the order of a
-serial one. No full-size run has been made since this order was given.
+serial one. The full-size runs since this order was given ran the steps of
+`make full` as separate make calls side by side, not as one `make full`.
 
 ## Status
 
-Release 2.1 with four mends is built and routed but not signed off. A frame
-whose CRC word has started is counted sent when its link goes down, so a
-flushed frame never reaches the far end whole and an atomic flow keeps its
-lock; the SRAM `dq` output enables come from a tristate register in each
-pin's I/O cell; every dual-clock FIFO reads only the second stage of its
-pointer synchronizer; and `INGRESS_STATUS` bit 7 shows a stopped forwarded
-clock. The release also carries the dispatch records fix of commit c84e02f.
-The full-size run of commit b70ec04 (`runs/2026-12-24-link-mends`) places
-every seed now that LUT RAM is left out of the logic regions, and seeds 3 and
-4 meet every clock with no hold violation, but the committed seed 2 misses
-the core clock at 89.42 MHz (seed 1 at 90.91 MHz) on a slice's slot
-read-modify-write. Crossings, budgets (with the new check of every SRAM
-output path), the bitstream, the netlist smoke test, coverage and the
-full-rate runs pass on that commit, on the pins of release 1.0. Also open:
-the lock table (106.2 MHz) and the slice (109.3 MHz) out of context against
-125, and member storage for every mix of 4,096 vectors and 32,768 handles
-(specification, Capacity). The figures come from the steps of `make full`
-run on a clean clone of commit b70ec04, unless a row names another commit.
+Release 2.1 with four mends is signed off at full size. A frame whose CRC
+word has started is counted sent when its link goes down, so a flushed frame
+never reaches the far end whole and an atomic flow keeps its lock; the SRAM
+`dq` output enables come from a tristate register in each pin's I/O cell;
+every dual-clock FIFO reads only the second stage of its pointer
+synchronizer; and `INGRESS_STATUS` bit 7 shows a stopped forwarded clock. The
+release also carries the dispatch records fix of commit c84e02f, and the
+slice reads its two room limits from registers, which took the count compares
+off the path that had missed the core clock. The full-size run of commit
+b4a1058 (`runs/2026-12-24-room-flags`) meets every clock with no hold
+violation on all four seeds (core 98.94 MHz on the committed seed 2, 94.17,
+98.43 and 97.36 MHz on seeds 1, 3 and 4), on the pins of release 1.0;
+crossings, budgets (with the check of every SRAM output path), the
+bitstream, the netlist smoke test, coverage, the Murphi models and the
+full-rate runs pass on that commit. Open: the lock table (107.0 MHz) and the
+slice (112.9 MHz) out of context against 125, member storage for every mix
+of 4,096 vectors and 32,768 handles (specification, Capacity), the 2 µs
+corners and the other rows of the Open table. The figures come from the
+steps of `make full` run on a clean clone of commit b4a1058, unless a row
+names another commit.
 
 **Met**
 
 | Item | Result | Source |
 |---|---|---|
-| Full-size timing | seeds 3 and 4 meet every clock (core 95.69 and 99.11 MHz), no hold violation; static placer and router1; the committed seed misses (Open table) | `make pnr-seeds`, commit b70ec04 |
-| Seal-and-dispatch loop | worst routed slack on seed 2: lock checks 0.992 ns, credit arbiter 2.486 ns; the slot read-modify-write misses (-0.516 ns, Open table) | `loop_paths.txt`, commit b70ec04 |
-| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,904,075 bytes) | `make pnr-seeds`, commit b70ec04 |
-| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs), Gray pointer spreads within the shorter period, every first stage feeding only its second stage; `make sync-stages` passes on 109 first-stage registers | `make crossings`, `make sync-stages`, commit b70ec04 |
-| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 9.27 ns, SRAM read capture 1.58 ns each side; every SRAM output path checked, `dq` enables 0.050 ns to the pad (write setup 1.483, turn-off 4.283 ns); the check fails on the routed design of commit 21a898b (enable setup -3.26 ns); every datasheet figure assumed and marked | `make budgets`, commit b70ec04 |
-| Pins of release 1.0 | `git diff ef0a0be b70ec04 -- constraints/` is empty | run record |
+| Full-size timing | all four seeds meet every clock with no hold violation: core 98.94 MHz on the committed seed 2, 94.17, 98.43 and 97.36 MHz on seeds 1, 3 and 4; static placer and router1 | `make pnr-seeds`, commit b4a1058 |
+| Seal-and-dispatch loop | worst routed slack on seed 2: slot read-modify-write 0.712 ns, lock checks 0.560 ns, credit arbiter 2.826 ns | `loop_paths.txt`, commit b4a1058 |
+| Bitstream | the committed seed's routed design packs (`ecppack --compress`, 1,905,282 bytes) | `make pnr-seeds`, commit b4a1058 |
+| Clock crossings | 34 crossings listed, synchronized and bounded in the routed delays of the committed seed (1,728 arcs), Gray pointer spreads within the shorter period, every first stage feeding only its second stage; `make sync-stages` passes on 109 first-stage registers | `make crossings`, `make sync-stages`, commit b4a1058 |
+| LVDS, SRAM and host budgets | on the routed committed seed: worst ingress margin 0.17 ns after drift, host port 8.89 ns, SRAM read capture 1.58 ns each side; every SRAM output path checked, `dq` enables 0.050 ns to the pad (write setup 1.483, turn-off 4.283 ns); the check fails on the routed design of commit 21a898b (enable setup -3.26 ns); every datasheet figure assumed and marked | `make budgets`, commit b4a1058 |
+| Pins of release 1.0 | `git diff ef0a0be b4a1058 -- constraints/` is empty | run record |
 | Lock table room | two tables of 512 x 4 ways and a stash of 16: no wait in 10^8 seals at 2,048 active atomic flows numbered at random (at most 14 stash entries used) and none at 512 and 1,024; flows numbered in sequence or by strides 4 to 64 and 512 wait for none either; `full_rate_atomic` holds 1,885.0 atomic flows with locks on average (1,800 or more for 84.4% of the window) and no seal joins a wait list in 99,620; `corner_lock_set` holds all eight flows of one A set at once | `make lock-room`, commit 59161fb; `make test-full`, seed 1, commit 157b27b |
 | Thousands of atomic flows | `full_rate_atomic` passes: 62.5 M messages/s for 10 ms with about 1,885 atomic flows holding locks, no seal of 102,322 in a wait list and no event dropped; a planted free list fault fails `make records-test` | `make test-full` scenario alone, seeds 1 and 2, commit c84e02f |
 | Lock table unit testbench | seeds 1 to 3 pass with both tables full for one flow, the stash full, the fallback wait list, a release in each place with and without parked vectors, a core reset with locks in every place, the forwarding of B free ways and stash entries, the table guard, the placement order, and a wake request entering while other slices' done queues are full (releases wait at most 114 cycles); each new case fails once on its planted fault; the closed-park rule is caught (`lock-starve-planted`) | `make lock-test`, commit d0b7036 |
 | Block RAM | 208 of 208 DP16KD: table B's four blocks come from the spare block and from the host statistics counters, the lock table's set words and its upper links moved to LUT RAM (376, about 1,700 and about 1,700 LUT4 equivalents) | `make synth`, commit 22366e2 |
-| Registered interfaces and four-state check | every path between core units registered at both ends (0 exceptions); no unknown control output after reset | `make interfaces`, `make xcheck`, commit b70ec04 |
-| Netlist smoke test | passes: 147 vectors of the synthesized netlist match the RTL run at the pins | `make netlist-smoke`, commit b70ec04 |
-| Out of context | ingress link 134.2 and 541.4 MHz, egress link 211.8 and 186.5 MHz, steering 181.5, context controller 148.7 and 230.5 MHz, arbiter 143.9, host port 153.2 MHz | `make ooc`, heap placer, seed 1, commit b70ec04 |
-| Testbench, CI suite | 60 of 69 scenarios pass, the 9 others fail only with the kinds of failure that their lines in `tests/cases/known_failures.txt` name; a time-out, crash or other kind fails the run; the link fault scenarios `frame_end_ready`, `frame_end_reset`, `clock_seen_power_up` and `clock_seen_stop` pass and fail on the RTL of commit 21a898b | `make test`, seed 1, commit b70ec04 |
-| Line coverage | 98.8% of RTL lines (4,592 of 4,650) | `make coverage`, seed 1, commit b70ec04 |
+| Registered interfaces and four-state check | every path between core units registered at both ends (0 exceptions); no unknown control output after reset | `make interfaces`, `make xcheck`, commit b4a1058 |
+| Netlist smoke test | passes: 147 vectors of the synthesized netlist match the RTL run at the pins | `make netlist-smoke`, commit b4a1058 |
+| Out of context | ingress link 134.2 and 541.4 MHz, egress link 211.8 and 186.5 MHz, steering 181.5, context controller 151.7 and 200.9 MHz, arbiter 140.2, host port 153.2 MHz | `make ooc`, heap placer, seed 1, commit b4a1058 |
+| Testbench, CI suite | 60 of 69 scenarios pass, the 9 others fail only with the kinds of failure that their lines in `tests/cases/known_failures.txt` name; a time-out, crash or other kind fails the run; the link fault scenarios `frame_end_ready`, `frame_end_reset`, `clock_seen_power_up` and `clock_seen_stop` pass and fail on the RTL of commit 21a898b; the room flag check runs in every scenario | `make test`, seed 1, commits b70ec04 and b4a1058 |
+| Line coverage | 98.8% of RTL lines (4,603 of 4,661) | `make coverage`, seed 1, commit b4a1058 |
 | Make full order | every step of `make full` waits for the steps whose files it reads, checked from `make -p -n full`; the check fails on the Makefile before the change (11 failures) | `make flow-test`, commit 6b9650b |
-| Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; `make model` gave 63 of 63 runs as expected on commit 88a42a9 (same model files) and 62 of 63 beside the place and route jobs of commit b70ec04, where `protocol_two_atomic` ran past 300 s | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commits 88a42a9 and b70ec04 |
+| Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; `make model` gave 63 of 63 runs as expected beside the place and route jobs | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commit b4a1058 |
 | Reference model | 73 unit tests pass; an atomic vector is held to 2 µs unless its seal got a retry from a wait list, and an undecided grant fails its run unless the scenario expects it | `make refmodel-test`, commit 6996164 |
 | Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed; the pin and I/O lines of the constraints are unchanged since release 1.0 | `make pinout` |
 | Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit 7eea2c5 |
@@ -130,25 +133,24 @@ run on a clean clone of commit b70ec04, unless a row names another commit.
 | Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm`; every grant of every scenario (395,138 in the full suite) matches the reference model's grant rule | `make test`, `make test-full`, seed 1, commit a521ff0 |
 | Weighted dispatch | weights 1:2:4:8 share link 0's words within 0.23% over 10,052 frames of 1 to 32 members and within 0.50% over 2,000 full frames (`weighted_share`); strict-priority vectors behind at most one frame within 2 µs, behind 1 to 8 older strict heads within `T0 + F (3 + k + floor(k / N))` (11.048 µs behind 8 against 13.412 µs, commit 9165eae) and at most 16 strict grants in a row (`strict_beside_weighted`); an atomic flow behind strict traffic, a link down with atomic vectors queued and parked, register changes at every offset around a grant, a destination losing credit with a deficit of 8,856 words (`atomic_behind_strict`, `weighted_link_down_atomic`, `dispatch_register_churn`, `deficit_credit_loss`); per-class counters equal to the pins; 7 planted faults on the changed arbiter lines caught (one equivalent) | `make test`, `make test-full`, `make mutation-check`, seed 1, commit a521ff0 |
 | Word counters | 222 reads of the eight word counters of four weighted links during traffic lack at most 36 words of the vectors popped up to the cycle that each read includes (bound 72), every read equals the `class_increment` pulses up to that cycle, and every link's words are pulsed within 45 cycles of its last pop (bound 78); `word_counter_lag` | `make test`, seed 1, commit 5a1094a |
-| Planted slice faults | five faults of the earlier `slice_faults` patches planted again on the present slice, each stopped by its scenario's check | `make slice-faults-test`, seed 1, commit 5a1094a |
+| Planted slice faults | five faults of the earlier `slice_faults` patches planted again on the present slice, each stopped by its scenario's check; a lock room flag written from the count of its own cycle stops `lock_path_storm` on the room flag check | `make slice-faults-test`, seed 1, commit 5a1094a; `make room-flag-test`, seed 1, commit b4a1058 |
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles; a timeout chain whose list head an event seals restarts from the new head, with at most three void timeouts in a row (`slice_case_25`), and a planted chain that follows its links is stopped by the check (`make chain-restart-test`) | `make test`, seed 1, commit a521ff0; `make chain-restart-test`, commit abc71c3 |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
 | Host context access | `host_context` writes and reads context words in both banks, a register write during a busy access is taken for the next command, and the page 0x03 registers reset, read back and store a written 0 as 1 | `make test`, seed 1, commit a521ff0 |
 | Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught | `make context-init-test`, commit d33491c |
-| CI | a clean `.ci/run` passed its 18 steps in 673 s (later commits change only documents and run records) | commit 58851bd |
+| CI | a clean `.ci/run` passed its 18 steps in 777 s (later commits change only documents and run records) | commit 32cbb08 |
 
 **Open**
 
 | Item | Best figure | Target |
 |---|---|---|
-| Core clock on the committed seed | seed 2 reaches 89.42 MHz (slice 3's slot read-modify-write, slack -0.516 ns) and seed 1 90.91 MHz, while seeds 3 and 4 reach 95.69 and 99.11 MHz (commit b70ec04) | 93.75 MHz on the committed seed and one other |
-| Lock table out of context | 106.2 MHz on commit 22366e2 (seed 1), 101.9 to 107.9 MHz on seeds 1 to 4 of commit 7e57018 | 125 MHz |
+| Lock table out of context | 107.0 MHz on commit b4a1058 (seed 1), 101.9 to 107.9 MHz on seeds 1 to 4 of commit 7e57018 | 125 MHz |
 | Member storage for every mix | the worst mix, 3,072 vectors of 1 member and 1,024 of 29, needs 11,264 rows, 2,816 per slice with a standard deviation of 113.4, against 2,560; 3,338 rows per slice for 4.6 standard deviations and 3,860 for 9.2 need 20 to 36 more DP16KD; `capacity_mix` drops 1,024 events as chunk full, `capacity_mix_spread` passes | 4,096 vectors of 1 to 32 members with 32,768 handles |
 | Flow sets that defeat the hashes | multiples of 513 wait for 4.3%, 32.6% and 53.0% of their seals at 512, 1,024 and 2,048 active flows, multiples of 3 for 1.7e-4 at 2,048 | fewer than 1 in 10^6 |
 | 2 µs, atomic vector whose seal joins a wait list | within `(4 + p + k) H + 2 (k + 1) x 513 (R + 1)` (lock table chapter, Wait bound); 9.016 µs in `lock_starve`, commit 45d38b7 | 2 µs |
-| CI suite on seeds 2 to 8 | seed 1 clean; `weighted_short_frames` on seed 2 (spacing and read-out cases behind a same-tick frame), `timeout_two_ticks` not reaching its case on 3 and 5, `word_counter_lag` not reaching its case on 5, 6 and 8 (a stimulus miss), `capacity_atomic` on 7 (equal-age grant); listed scenarios that pass on some seeds (`corner_atomic_storm` on 2, 7 and 8, `slice_stall_events` on 2 and 4) fail those seeds; `make test-seeds`, commit b70ec04 | no unlisted failure |
+| CI suite on seeds 2 to 8 | seed 1 clean; `weighted_short_frames` on seed 2 (spacing and read-out cases behind a same-tick frame), `timeout_two_ticks` not reaching its case on 3 and 5, `word_counter_lag` not reaching its case on 5, 6 and 8 (a stimulus miss), `capacity_atomic` on 7 (equal-age grant); listed scenarios that pass on some seeds (`corner_atomic_storm` on 2, 7 and 8, `slice_stall_events` on 2 and 4) fail those seeds; `make test-seeds`, commits b70ec04 and b4a1058 | no unlisted failure |
 | Failing scenarios | 9 of 69 in the CI suite, listed with their causes in `tests/cases/known_failures.txt`; `capacity_mix` among them | all pass |
-| Slice out of context | 109.3 MHz on commit 7eea2c5, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
+| Slice out of context | 112.9 MHz on commit b4a1058, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
 | 2 µs, count seals while a slice takes more than 0.225 of the messages at the worst mix | 2.026 to 2.172 µs (`slice_stall_events`), 2.10 to 2.34 µs (`lock_path_storm`) | 2 µs |
 | 2 µs, vectors around the slice spacing | 2.022 to 2.117 µs (`corner_timeout_spacing`) | 2 µs |
@@ -162,20 +164,19 @@ run on a clean clone of commit b70ec04, unless a row names another commit.
 
 Each entry gives the figure, its source and what limits it.
 
-1. **Core clock.** On commit b70ec04 seeds 3 and 4 meet 93.75 MHz (95.69
-   and 99.11 MHz), but the committed seed 2 reaches 89.42 MHz and seed 1
-   90.91 MHz (`runs/2026-12-24-link-mends`). Seed 2's worst paths are the
-   slot read-modify-write of slice 3, from `grant_take` to the enables of the
-   stage set registers (slack -0.516 ns), which is also where the slice
-   misses its target out of context (item 3); the lock checks keep 0.992 ns.
-   The committed seed was not changed after the run. On commit 88a42a9,
-   which differed only in a registered empty compare of the FIFOs, seeds 1,
-   2 and 4 met the core clock (98.42, 95.56 and 95.42 MHz) and seed 3 missed
-   at 89.48 MHz, so about one seed in two misses by up to 4.3 MHz. Every seed
-   now leaves the placer's strict legaliser in about 15 minutes, because LUT
-   RAM is no longer held in the logic regions (floorplan chapter); routing
-   takes 50 to 90 minutes with four seeds and the testbench side by side.
-   router2 never converged on the full design, so every run uses router1.
+1. **Core clock margin.** On commit b4a1058 all four seeds meet 93.75 MHz
+   (`runs/2026-12-24-room-flags`), but seed 1 keeps only 0.05 ns (94.17
+   MHz) on the slot count update of slice 3 (`history_slot_increment` to
+   `history_slot`, 10.62 ns), and the committed seed 2 keeps 0.560 ns on the
+   lock checks and 0.712 ns on the slot read-modify-write. On commit b70ec04,
+   before the room registers, the committed seed 2 missed at 89.42 MHz on the
+   slot read-modify-write and seed 1 at 90.91 MHz on a lock table done queue
+   count, so a small change elsewhere in the design can still move a seed
+   below the clock. Every seed leaves the placer's strict legaliser in about
+   15 minutes, because LUT RAM is not held in the logic regions (floorplan
+   chapter); routing takes 60 to 95 minutes with four seeds and the
+   testbench side by side. router2 never converged on the full design, so
+   every run uses router1.
 2. **Transmit edge clock.** The 250 MHz edge clocks drive only the ODDRX2F
    cells of the egress links, which nextpnr does not time. Their timing rests
    on the I/O cell's own specification, not on a report.
@@ -192,7 +193,8 @@ Each entry gives the figure, its source and what limits it.
    not kept. The timeout chain restart of commit abc71c3 gives 109.3 MHz with
    seed 1, and seeds 1 to 5 give 109.3 to 115.9 MHz against 107.9 to 117.1
    MHz on commit d1ac4e5; the full-size run's `make ooc` gives 109.29 MHz
-   (commit 7eea2c5).
+   (commit 7eea2c5) and, with the room limits in registers, 112.87 MHz
+   (commit b4a1058), the worst path being the timeout list apply logic.
 4. **Lock table timing out of context.** The lock table of release 2.1 reaches
    106.2 MHz (commit 22366e2, heap placer, seed 1; seeds 1 to 4 of commit
    7e57018 give 106.2, 101.9, 104.4 and 107.9 MHz) against 125 MHz, from
@@ -202,7 +204,8 @@ Each entry gives the figure, its source and what limits it.
    older guards and the head choice into stage 2 and preparing the new lock's
    place in stage 4 for each way that D1 can change brought it back to 105.1
    MHz mean; moving the D3 to D6 way forwarding into stage 3 gave 100.5 MHz
-   and was not kept. The worst paths end in the stage 4 place preparation.
+   and was not kept. With the done queue count behind one selecting LUT it
+   reaches 107.02 MHz (commit b4a1058, seed 1). The worst paths end in the stage 4 place preparation.
    The lock table takes 9,097 LUT4 equivalents, 3,035 flip-flops and 12
    DP16KD (`make synth`, commit 7e57018), against 3,776 and 10 in release 2.0.
 5. **Block RAM.** The design uses 208 of 208 DP16KD, none spare. Table B's
@@ -274,7 +277,7 @@ Each entry gives the figure, its source and what limits it.
 9. **Failing scenarios.** At seed 1, 9 of the 69 CI scenarios fail and are
    listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8
    and 15). On other seeds more fail, see item 10.
-10. **Other seeds.** On commit b70ec04 `make test-seeds` leaves these
+10. **Other seeds.** On commits b70ec04 and b4a1058 `make test-seeds` leaves these
     unlisted failures: `weighted_short_frames` on seed 2 (vectors behind a
     frame that joined in the same tick and won the tie, with the spacing and
     read-out cases of the specification, Sealing), `capacity_atomic` on seed
