@@ -342,10 +342,13 @@ when a first stage drives anything but the data pin of its second stage,
 when a line of the SDF file does not parse, and when a bound is exceeded.
 A stage whose data comes from a stage on another clock is the first stage of
 a crossing of its own. ``make crossings-selftest`` shows that it fails on an
-SDF file with one pointer net delay raised to 40 ns, on a netlist in which one
-synchronizer has been renamed, and on an SDF line that does not parse. Its
-case of one pointer net delay at 6 ns, a spread above the 4 ns of ``rx_clk``,
-and the first-stage rule have not been run on a routed design yet.
+SDF file with one pointer net delay raised to 40 ns or to 6 ns (a spread
+above the 4 ns of ``rx_clk``), on a netlist in which one synchronizer has been
+renamed, and on an SDF line that does not parse. On the routed committed seed
+of commit b4a1058 (``runs/2026-12-24-room-flags``) ``make crossings`` applied
+the first-stage rule to 224 first stages and passed, and ``make
+crossings-selftest`` failed each planted case, the 6 ns one with a spread of
+5.478 ns.
 
 ``make sync-stages`` applies the first-stage rule to the synthesized netlist
 (``build/synth/event_aggregator.json``) in a few seconds, with the same
@@ -360,11 +363,11 @@ into ``sram_clk``.
 Known issues
 ~~~~~~~~~~~~
 
-* The routed full design has not been checked yet. The script and its
-  patterns were developed on a scratch build, placed and routed with the real
-  pins and clocks, that held every unit with a crossing (links, context
-  controllers, host port and ``clock_reset``) and stand-ins for the core-only
-  units.
+* The script and its patterns were developed on a scratch build, placed and
+  routed with the real pins and clocks, that held every unit with a crossing
+  (links, context controllers, host port and ``clock_reset``) and stand-ins
+  for the core-only units. The first-stage rule has been seen to fail only on
+  the small netlists of ``make flow-test``, not on a routed design.
 * In that build the SRAM read data, then captured in the fabric on a capture
   clock, reached its capture registers with a spread of 1.25 ns in bank A and
   0.98 ns in bank B. The capture has since moved into the I/O cells, and the

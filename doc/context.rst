@@ -585,8 +585,9 @@ printed:
    sram_budget: A      clock         1     0 I/O cell            0.100 to 0.100
    sram_budget: PASS, worst read capture margin 1.58 ns each side, outputs within their budget
 
-Bank B gives the same figures. The full design has not been routed with the
-enables in the I/O cells yet, so ``make budgets`` on it has not been run.
+Bank B gives the same figures, and so does ``make budgets`` on the routed
+committed seed of commit b4a1058 (``runs/2026-12-24-room-flags``) for both
+banks, except that two control pins of each bank are held constant there.
 
 nextpnr gives every pad to I/O cell path the same fixed 0.05 ns and models no
 clock network delay, so the routed skew is 0 and the clock skew is assumed.

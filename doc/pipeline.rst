@@ -937,7 +937,10 @@ slice alone. In the synthesized slice its deepest input went from 13 cells
 LUT RAM read, seven carry cells and a LUT into the LUT RAM data) to 9 (the
 registered address, the LUT RAM read, the carry cells and a LUT), so it is no
 longer among the deepest slice paths, which are now the decision stage's
-(12 cells). The full design has not been placed and routed with this RTL.
+(12 cells). In the full-size run of commit b4a1058
+(``runs/2026-12-24-room-flags``) the count update of slice 3
+(``history_slot_increment`` to ``history_slot``, 10.62 ns) is the worst core
+path of seed 1, with 0.05 ns of margin.
 The late record writes add 164 flip-flops (5,312 against 5,148).
 
 The restart of a timeout chain (commit abc71c3, see Timeout sealing) replaces

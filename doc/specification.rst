@@ -1264,7 +1264,7 @@ Known limits
 
 In oldest-first mode, the reset state, the bounds and known limits of release
 1.0 hold unchanged. In weighted mode the specification misses the
-requirements' 2 µs bound in the first two cases below, and the last three
+requirements' 2 µs bound in the first two cases below, and the last two
 are open.
 
 * A weighted vector loses the 2 µs bound, even as the oldest head of its
@@ -1277,13 +1277,10 @@ are open.
   flow whose weighted vector waits holds its lock for that time.
 * A strict-priority vector whose turn meets a due guard turn leaves within
   3.04 µs, and within 3.13 µs when it is atomic.
-* The arbiter's 5,056 logic cells in the per-unit table leave 147 cells of
-  the limit of 5,203, and ABC alone moves a total by up to about 40 cells
-  from one change to another.
-* Closure at full size has not been run. The contender mask and the
-  grant-stage decisions with the two new holds lie on the grant path of the
-  core clock, which release 1.0 met on its committed seed and missed by
-  0.03 ns on seed 1 of commit c12e63d.
+* The arbiter's 5,043 logic cells in the per-unit table of commit b4a1058
+  (``runs/2026-12-24-room-flags``) leave 160 cells of the limit of 5,203,
+  and ABC alone moves a total by up to about 40 cells from one change to
+  another.
 * The pipeline model above checks the snapshot, charge and hold rules with
   link 1 cut down, and runs Rumur's liveness check only in its two smallest
   runs, so elsewhere a grant lost for another reason than a pending charge

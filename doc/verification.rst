@@ -981,11 +981,11 @@ differs (the reference model chapter). A grant that the rule leaves undecided,
 because eligible heads of its link joined 2^15 ticks or more apart, fails the
 scenario unless the scenario expects it and gives the reason. No scenario of
 ``make test`` on commit 9165eae has an undecided grant on seed 1 or, in
-``make test-seeds``, on seeds 2 to 8, so none expects one. ``make test-full``
-has not been run with this rule. The weighted scenarios rely on it for the choice of
-each winner, for the charges and for the holds. Beside it a watch of the
-arbiter's ports records each grant with its class, taken from the register
-ports of cycle ``G - 5``, with the member count and tag of its pop and with
+``make test-seeds``, on seeds 2 to 8, and none of ``make test-full`` on commit
+b4a1058 has one (``runs/2026-12-24-room-flags``), so none expects one. The
+weighted scenarios rely on it for the choice of each winner, for the charges
+and for the holds. Beside it a watch of the arbiter's ports records each
+grant with its class, taken from the register ports of cycle ``G - 5``, with the member count and tag of its pop and with
 its frame at the pins. It times each vector from the cycle in which the vector
 became the oldest eligible head of its destination: its head shown at the
 slice outputs, its queue without a grant that awaits its pop, and its
@@ -1773,8 +1773,8 @@ The failures that remain have these causes:
   slice's timeout resolution. A chain now restarts from the list head
   register behind a timeout that found no slot (pipeline chapter, Timeout
   sealing), ``slice_case_25`` reproduces the case, and the slice stops on a
-  fourth void timeout of a class in a row. The seed 7 run has not been
-  repeated on the corrected RTL.
+  fourth void timeout of a class in a row. ``drift`` passes on seed 7 in
+  ``make test-seeds`` of commit b4a1058 (``runs/2026-12-24-room-flags``).
 
 ``slice_stall_events`` passes on seeds 2, 3 and 4, and
 ``corner_atomic_storm`` on seeds 2, 7 and 8.

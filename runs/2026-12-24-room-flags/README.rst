@@ -70,8 +70,12 @@ seeds (``corner_atomic_storm`` on 2, 7 and 8, ``slice_stall_events`` on 2 and
 
 Run apart from ``make full``: the CI suite (``.ci/run`` on a clean clone of
 commit 32cbb08, which differs from b4a1058 in documents, a patch and a make
-target only: 18 steps passed in 777 s) and ``make room-flag-test``. Not run
-here: ``make pinout`` and the other planted-fault targets.
+target only: 18 steps passed in 777 s), ``make room-flag-test``, and later
+``make crossings-selftest`` on the routed seed 2 of this run, which passed:
+the check failed on each planted case (a pointer arc of 40 ns, one of 6 ns
+with a spread of 5.478 ns against 4.00 ns, a line that does not parse, a
+renamed synchronizer). ``make crossings`` found 224 first stages, none
+driving more than its second stage. Not run here: ``make pinout`` and the other planted-fault targets.
 
 Results
 -------
