@@ -18,7 +18,7 @@ Checks in CI
 synthesis (about 12 minutes) does not wait for the testbench:
 
 - ``synth``, then ``pack``, which is not run after ``synth`` has failed
-- ``lint``, ``flow-test``, ``interfaces``, ``refmodel-test``,
+- ``lint``, ``flow-test``, ``patches``, ``interfaces``, ``refmodel-test``,
   ``statistics-test``, ``host-registers-test``, ``lock-test``, ``links-test``,
   ``records-test``, ``dispatch-test``, ``dispatch-fault``, ``context-init-test``
   and ``xcheck``
@@ -46,7 +46,7 @@ beside it on the same 15-core machine, took 386 s and passed every step.
 it took 53 s alone without the compiler cache and 28 s with it, in a lane that
 is not the longest. ``host-registers-test`` came later too and takes about
 1 s, ``dispatch-test`` 106 s and ``dispatch-fault`` 2 s. ``sync-stages`` takes
-8 s after synthesis.
+8 s after synthesis. ``patches`` came later and takes under a second.
 
 ==================== ========= ==================================================
 Step                 Time (s)  Note
@@ -77,6 +77,10 @@ Step                    Passes when
 ``flow-test``           every script of the flow accepts a good input and rejects each bad one, every
                         step of ``make full`` waits for the steps whose files it reads, and the planted-fault
                         check tells a caught fault from a copy that does not build on its fixture
+``patches``             every planted-fault patch of ``tests/cases`` applies whole to the present sources
+                        (``patch --dry-run --forward``), so that no planted-fault target fails on its patch
+                        instead of showing its check; ``make flow-test`` shows it failing on a patch whose
+                        context is gone, on one already applied and on a folder without patches
 ``refmodel-test``       the reference model's unit tests pass
 ``statistics-test``     the 126 statistics counters lose no occurrence with every counter incremented every
                         core cycle, and the same test with 7-bit low counts fails

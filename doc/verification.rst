@@ -531,12 +531,14 @@ lock_flow_zero_after_reset A core reset through ``RESET``, then as the first tra
                            In a third round two vectors of each flow are sent back to back, so the second parks and
                            takes the lock from the release of the first. Every vector must leave, with one matched
                            release, one seal, one decision and one lock release per vector, and no unmatched release,
-                           release for a flow without a lock or lock table wait. With
-                           ``tests/cases/lock_table_clear_fault.patch``, which clears every way to state 0, a list
-                           of tag 0 parked behind vector 0, ``make lock-test`` fails on seed 1: every way reads as
-                           used, so the first seals wait, and at cycle 2,516 a slice has waited 2,000 cycles for
-                           a decision. The patch was redrawn for the four-way lock table (commit 823888b), and
-                           this scenario has not yet been run with it
+                           release for a flow without a lock or lock table wait.
+                           ``tests/cases/lock_table_clear_fault.patch`` clears every way to state 0, a way in use by
+                           flow 0 with a list of tag 0 parked behind vector 0. On the RTL of commit b4a1058 the lock
+                           table's unit testbench with the patch, run by hand, fails on seed 1 (at cycle 611 a new
+                           lock goes to the stash where the reference has table A), and ``make lock-clear-test`` runs
+                           this scenario on it: the lock table's own check stops it at the first seal after the reset,
+                           with flow 0 found in all eight ways of tables A and B, before any check of the scenario is
+                           reached
 ========================== =========================================================================================
 
 Slice scenarios
@@ -1240,6 +1242,7 @@ Command                                 Action
 ``make event-quiet-test``               builds the slice with no event for 96 cycles after a lock decision, and expects ``count_seal_storm`` to find a count seal past 2 µs
 ``make slice-faults-test``              runs the five targets above
 ``make room-flag-test``                 builds the slice with the lock room flag written from the count of its own cycle, and expects the room flag check to stop ``lock_path_storm``
+``make lock-clear-test``                builds the lock table with every cleared way in use by flow 0, and expects the table's check to stop ``lock_flow_zero_after_reset``
 ``make tb-netlist-smoke``               runs the smoke scenario on the RTL, then on the synthesized netlist, and matches their pins
 ======================================= =========================================================================
 

@@ -35,7 +35,7 @@ FLOORPLAN_FILES := flow/floorplan.csv flow/floorplan.py scripts/floorplan_region
 .SECONDARY:
 
 .PHONY: FORCE lint flow-test synth pack pnr pnr-summary pnr-seeds pnr-seeds-route pnr-seeds-summary ooc netlist-smoke model \
-        run-record mutation-check floorplan floorplan-picture interfaces
+        run-record mutation-check floorplan floorplan-picture interfaces patches
 FORCE:
 
 # stamps hold the content hashes of each stage's inputs and change only when those do
@@ -72,6 +72,10 @@ build/lint/lint.ok: build/lint/inputs.sha256
 # checks of the flow's own scripts
 flow-test:
 	$(PYTHON) scripts/flow_selftest.py
+
+# every planted-fault patch of tests/cases still applies to the present sources
+patches:
+	$(PYTHON) scripts/patch_check.py --root . --patches tests/cases
 
 # synthesis
 synth: $(SYNTH_JSON)

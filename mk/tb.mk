@@ -23,7 +23,7 @@ TB_COV_BINARY := $(TB_BUILD)/coverage/Vevent_aggregator
 
 .PHONY: tb test test-full test-seeds coverage xcheck tb-netlist-smoke statistics-test host-registers-test records-test \
         read-collision-test chain-restart-test chain-tick-test event-loss-test release-loss-test lock-wait-test \
-        event-quiet-test slice-faults-test room-flag-test
+        event-quiet-test slice-faults-test room-flag-test lock-clear-test
 
 tb: $(TB_BINARY)
 
@@ -187,19 +187,21 @@ tb-netlist-smoke: | $(TB_BUILD)
 	$(TB_BUILD)/netlist/Vevent_aggregator --seed $(TB_SEED) --netlist --pin-reference $(TB_PIN_RECORD) \
 	  --known $(TB_KNOWN) smoke
 
-# Each of these builds the testbench on a copy of the slice with a planted fault and expects a check's message in a
-# scenario's log: $(call planted_slice_test,target,build folder,patch,scenario,message,what is planted).
-define planted_slice_test
+# Each of these builds the testbench on a copy of one RTL file with a planted fault and expects a check's message in
+# a scenario's log: $(call planted_rtl_test,target,build folder,patch,scenario,message,what is planted,RTL file).
+# planted_slice_test is the same on rtl/aggregator_slice.v.
+define planted_rtl_test
 	rm -rf $(2) && mkdir -p $(2)/rtl
-	cp rtl/aggregator_slice.v $(2)/rtl/
+	cp $(7) $(2)/rtl/
 	patch -s -d $(2) -p1 < $(3)
 	$(MAKE) --no-print-directory tb TB_BUILD=$(2) \
-	  TB_RTL="$(2)/rtl/aggregator_slice.v $(filter-out rtl/aggregator_slice.v,$(TB_RTL))"
+	  TB_RTL="$(2)/rtl/$(notdir $(7)) $(filter-out $(7),$(TB_RTL))"
 	@echo "$(1): running $(4) with $(6)"
 	$(2)/obj/Vevent_aggregator --seed $(TB_SEED) $(4) > $(2)/run.log 2>&1 || true
 	@grep "$(5)" $(2)/run.log || { echo "$(1): FAIL, $(6) was not caught"; exit 1; }
 	@echo "$(1): passed, the check stopped $(6)"
 endef
+planted_slice_test = $(call planted_rtl_test,$(1),$(2),$(3),$(4),$(5),$(6),rtl/aggregator_slice.v)
 
 # The slice with the P link written in the cycle after the apply, where it meets stage 2 reads of its block, must
 # stop on the read during write check.
@@ -254,6 +256,13 @@ ROOM_FLAG_BUILD := $(TB_BUILD)/slice_room_flag
 
 room-flag-test: | $(TB_BUILD)
 	$(call planted_slice_test,room-flag-test,$(ROOM_FLAG_BUILD),tests/cases/slice_room_flag_fault.patch,lock_path_storm,room flags job,the lock room flag written from the count of its own cycle)
+
+# A lock table whose cleared ways read state 0, a way in use with a list of tag 0 parked behind vector 0, takes no
+# flow after a core reset: the table's own check finds the first flow in all eight ways.
+LOCK_CLEAR_BUILD := $(TB_BUILD)/lock_table_clear
+
+lock-clear-test: | $(TB_BUILD)
+	$(call planted_rtl_test,lock-clear-test,$(LOCK_CLEAR_BUILD),tests/cases/lock_table_clear_fault.patch,lock_flow_zero_after_reset,flow 00000 found in 8 places,every lock table way cleared to state 0,rtl/lock_table.v)
 
 slice-faults-test: chain-tick-test event-loss-test release-loss-test lock-wait-test event-quiet-test
 

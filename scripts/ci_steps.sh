@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 LOGS=build/ci
-STEPS="lint flow-test interfaces refmodel-test statistics-test host-registers-test lock-test links-test records-test dispatch-test dispatch-fault context-init-test xcheck test synth pack sync-stages mutation-check"
+STEPS="lint flow-test patches interfaces refmodel-test statistics-test host-registers-test lock-test links-test records-test dispatch-test dispatch-fault context-init-test xcheck test synth pack sync-stages mutation-check"
 mkdir -p "$LOGS"
 for step in $STEPS; do
   rm -f "$LOGS/$step.status" "$LOGS/$step.log"
@@ -47,7 +47,7 @@ fabric=$!
 
 # checks of the sources and the flow
 (
-  for step in lint flow-test interfaces refmodel-test statistics-test host-registers-test lock-test links-test records-test dispatch-test dispatch-fault context-init-test xcheck; do
+  for step in lint flow-test patches interfaces refmodel-test statistics-test host-registers-test lock-test links-test records-test dispatch-test dispatch-fault context-init-test xcheck; do
     run_step "$step"
   done
 ) &

@@ -665,6 +665,27 @@ def mutate_cases():
             print(result.stdout[-2000:] + result.stderr[-2000:])
 
 
+def patch_cases():
+    """A patch that applies passes; one whose context line is gone, one already applied and an empty folder fail."""
+    folder = os.path.join(WORK, 'patches')
+    write(os.path.join(folder, 'root', 'rtl', 'unit.v'), 'module unit;\n  wire a = 0;\n  wire b = a;\nendmodule\n')
+    good = ('--- a/rtl/unit.v\n+++ b/rtl/unit.v\n@@ -1,4 +1,4 @@\n module unit;\n-  wire a = 0;\n'
+            '+  wire a = 1;\n   wire b = a;\n endmodule\n')
+    stale = good.replace("-  wire a = 0;", "-  wire a = 2;")
+    applied = good.replace("-  wire a = 0;\n+  wire a = 1;", "-  wire a = 1;\n+  wire a = 0;")
+    cases = [('patch check passes a patch that applies', {'good.patch': good}, True),
+             ('patch check fails a patch whose context is gone', {'good.patch': good, 'stale.patch': stale}, False),
+             ('patch check fails a patch that is already applied', {'applied.patch': applied}, False),
+             ('patch check fails a folder without patches', {}, False)]
+    for number, (label, files, passes) in enumerate(cases):
+        patches = os.path.join(folder, 'case%d' % number)
+        os.makedirs(patches)
+        for name, text in files.items():
+            write(os.path.join(patches, name), text)
+        expect(label, script('patch_check.py') + ['--root', os.path.join(folder, 'root'), '--patches', patches],
+               passes)
+
+
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     os.makedirs(WORK)
@@ -680,6 +701,7 @@ def main():
     full_order_cases()
     crossing_cases()
     mutate_cases()
+    patch_cases()
     failed = results.count(False)
     print('flow-test: %d passed, %d failed' % (results.count(True), failed))
     if failed:

@@ -33,7 +33,8 @@ is
 
     make ci
 
-It lints the RTL, tests the flow scripts and the reference model, runs the unit
+It lints the RTL, tests the flow scripts and the reference model, checks that
+every planted-fault patch in `tests/cases` still applies, runs the unit
 testbenches of the statistics counters, the dispatch registers, the lock table,
 the link resets, the dispatch records, the weighted dispatch arbiter (with its
 planted fault) and the context initialization, runs the
@@ -58,6 +59,7 @@ caught. Outside CI:
 | `make event-quiet-test` | plants a slice that takes no event for 96 cycles after a lock decision and expects `count_seal_storm` to find a count seal past 2 µs |
 | `make slice-faults-test` | the five planted slice faults above, which replace the stale patches `slice_faults_a` (chain tick, event loss, release loss), `slice_faults_b` (lock wait) and `slice_faults_c` (event quiet) |
 | `make room-flag-test` | plants a lock room flag written from the count of its own cycle and expects the room flag check to stop `lock_path_storm` |
+| `make lock-clear-test` | plants a lock table whose cleared ways read as used by flow 0 and expects the table's own check to stop `lock_flow_zero_after_reset` |
 | `make refmodel-fault` | plants a numbering fault in the context path and expects `smoke` to fail |
 | `make refmodel-grant-fault` | plants a swapped tie rule in the grant selection and expects the grant rule to fail `smoke` |
 | `make lock-room` | Monte Carlo of the lock table's room with its own hashes and placement rule, at 512, 1,024 and 2,048 active atomic flows, with the rank and spread checks of the hashes |
