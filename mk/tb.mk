@@ -257,8 +257,8 @@ ROOM_FLAG_BUILD := $(TB_BUILD)/slice_room_flag
 room-flag-test: | $(TB_BUILD)
 	$(call planted_slice_test,room-flag-test,$(ROOM_FLAG_BUILD),tests/cases/slice_room_flag_fault.patch,lock_path_storm,room flags job,the lock room flag written from the count of its own cycle)
 
-# A lock table whose cleared ways read state 0, a way in use with a list of tag 0 parked behind vector 0, takes no
-# flow after a core reset: the table's own check finds the first flow in all eight ways.
+# A lock table whose cleared ways read state 0, a way in use by flow 0 with a list of tag 0 parked behind vector 0,
+# holds flow 0 in every way after a core reset, which the table's own check finds at the first seal.
 LOCK_CLEAR_BUILD := $(TB_BUILD)/lock_table_clear
 
 lock-clear-test: | $(TB_BUILD)

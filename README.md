@@ -125,7 +125,7 @@ names another commit.
 | Make full order | every step of `make full` waits for the steps whose files it reads, checked from `make -p -n full`; the check fails on the Makefile before the change (11 failures) | `make flow-test`, commit 6b9650b |
 | Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; `make model` gave 63 of 63 runs as expected beside the place and route jobs | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commit b4a1058 |
 | Reference model | 73 unit tests pass; an atomic vector is held to 2 µs unless its seal got a retry from a wait list, and an undecided grant fails its run unless the scenario expects it | `make refmodel-test`, commit 6996164 |
-| Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed; the pin and I/O lines of the constraints are unchanged since release 1.0 | `make pinout` |
+| Pinout | 214 of 259 I/O, every port located with its I/O standard, checked against `iodb.json` and placed, routed and packed; the pin and I/O lines of the constraints are unchanged since release 1.0 | `make pinout`, commit 67e3954 |
 | Registered interfaces | every path between core units leaves a flip-flop and enters flip-flops only (0 exceptions) | `make interfaces`, commit 7eea2c5 |
 | Read during write | no block RAM read meets a write of its word while its data is used, checked in every scenario; the planted collision stops `back_to_back_key` | `make test`, `make read-collision-test`, commit 60135c7 |
 | Reference model numbering | the model numbers every flow's events in steering order; a planted numbering fault fails `smoke` | `make refmodel-fault`, commit 8b680c3 |
@@ -135,12 +135,12 @@ names another commit.
 | Oldest-first grant | no vector overtaken in the full suite and in every CI scenario but `lock_path_storm`; every grant of every scenario (395,138 in the full suite) matches the reference model's grant rule | `make test`, `make test-full`, seed 1, commit a521ff0 |
 | Weighted dispatch | weights 1:2:4:8 share link 0's words within 0.23% over 10,052 frames of 1 to 32 members and within 0.50% over 2,000 full frames (`weighted_share`); strict-priority vectors behind at most one frame within 2 µs, behind 1 to 8 older strict heads within `T0 + F (3 + k + floor(k / N))` (11.048 µs behind 8 against 13.412 µs, commit 9165eae) and at most 16 strict grants in a row (`strict_beside_weighted`); an atomic flow behind strict traffic, a link down with atomic vectors queued and parked, register changes at every offset around a grant, a destination losing credit with a deficit of 8,856 words (`atomic_behind_strict`, `weighted_link_down_atomic`, `dispatch_register_churn`, `deficit_credit_loss`); per-class counters equal to the pins; 7 planted faults on the changed arbiter lines caught (one equivalent) | `make test`, `make test-full`, `make mutation-check`, seed 1, commit a521ff0 |
 | Word counters | 222 reads of the eight word counters of four weighted links during traffic lack at most 36 words of the vectors popped up to the cycle that each read includes (bound 72), every read equals the `class_increment` pulses up to that cycle, and every link's words are pulsed within 45 cycles of its last pop (bound 78); `word_counter_lag` | `make test`, seed 1, commit 5a1094a |
-| Planted slice faults | five faults of the earlier `slice_faults` patches planted again on the present slice, each stopped by its scenario's check; a lock room flag written from the count of its own cycle stops `lock_path_storm` on the room flag check | `make slice-faults-test`, seed 1, commit 5a1094a; `make room-flag-test`, seed 1, commit b4a1058 |
+| Planted faults outside CI | on the RTL of release 2.1 every planted-fault target outside CI is caught: the five slice faults of the earlier `slice_faults` patches, the lock room flag, the block RAM read during a write, the old timeout chain rule, a lock table with every cleared way in use (`lock_flow_zero_after_reset`, stopped by the table's own check), the closed-park rule, a skipped fill word, and the reference model's numbering and grant tie faults; two patches that had stopped applying were redrawn, and `make patches` (CI) checks that every patch applies | `make slice-faults-test`, `room-flag-test`, `read-collision-test`, `chain-restart-test`, `lock-clear-test`, `lock-starve-planted`, `context-init-planted`, `refmodel-fault`, `refmodel-grant-fault`, `pinout-selftest`, seed 1, commit 67e3954 |
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles; a timeout chain whose list head an event seals restarts from the new head, with at most three void timeouts in a row (`slice_case_25`), and a planted chain that follows its links is stopped by the check (`make chain-restart-test`) | `make test`, seed 1, commit a521ff0; `make chain-restart-test`, commit abc71c3 |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
 | Host context access | `host_context` writes and reads context words in both banks, a register write during a busy access is taken for the next command, and the page 0x03 registers reset, read back and store a written 0 as 1 | `make test`, seed 1, commit a521ff0 |
 | Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught | `make context-init-test`, commit d33491c |
-| CI | a clean `.ci/run` passed its 18 steps in 777 s (later commits change only documents and run records) | commit 32cbb08 |
+| CI | a clean `.ci/run` passed its 19 steps in 853 s | commit 67e3954 |
 
 **Open**
 
@@ -320,8 +320,10 @@ Each entry gives the figure, its source and what limits it.
     not checked. No CI scenario reaches a release dropped at a full ingress
     FIFO, so that path has only a unit test. `make refmodel-fault`,
     `make refmodel-grant-fault`, `make read-collision-test`,
-    `make chain-restart-test`, `make slice-faults-test` and the context
-    planted faults are not CI steps and not part of `make full`, and
+    `make chain-restart-test`, `make slice-faults-test`,
+    `make lock-clear-test` and the context planted faults are not CI steps
+    and not part of `make full` (`make patches` in CI only checks that their
+    patches apply), and
     `read-collision-test` depends on the stimulus of `back_to_back_key`. A
     grant that the rule leaves undecided, because eligible heads joined 2^15
     ticks or more apart, is checked only for going to an eligible head, and
