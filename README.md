@@ -427,12 +427,12 @@ Each entry gives the figure, its source and what limits it.
     one destination, and the grant check does not run in the netlist smoke
     test. The weight table's
     reset sweep relies on a QSPI write taking longer than 16 core cycles,
-    checked in simulation only. The arbiter's margin to the limit is 147
-    logic cells, and ABC moves the total by about 40 cells from one change
+    checked in simulation only. The arbiter's margin to the limit is 160
+    logic cells (`make synth`, commit b4a1058), and ABC moves the total by about 40 cells from one change
     to another.
-25. **CI time.** A clean `.ci/run` of commit 4d4d7a4 passed its 17 steps in
-    620 s on a machine running other jobs; `test` takes about 320 s, `lock-test`
-    about 420 s beside it, `synth` 270 s and `mutation-check` about 190 s.
+25. **CI time.** A clean `.ci/run` of commit 67e3954 passed its 19 steps in
+    853 s on a machine running other jobs; `test` took 507 s, `lock-test`
+    511 s beside it, `synth` 388 s and `mutation-check` 271 s.
 26. **Host port size.** The host port takes 3,201 LUT4 equivalents with its
     126 counters in LUT RAM (`make synth`, commit 22366e2), against the
     requirements' estimate of 2,500. The counters' move from their DP16KD
