@@ -925,8 +925,8 @@ module context_init_tb;
         fail("no core reset seen");
       if (bank_ready != 2'b11)
         fail("banks not ready 200 us after the core reset");
-      $display("context_init_tb: %0.3f us, core reset %0.1f ns after the acknowledge, banks ready %0.1f us after it",
-               core_reset_time / 1.0e6, (core_reset_time - acknowledge_time) / 1.0e3,
+      $display("context_init_tb: %0.3f us, core reset %0.3f us after the acknowledge, banks ready %0.1f us after it",
+               core_reset_time / 1.0e6, (core_reset_time - acknowledge_time) / 1.0e6,
                ($realtime - core_reset_time) / 1.0e6);
 
       // registers show no initialization and no access done
@@ -1029,7 +1029,7 @@ module context_init_tb;
       for (number = 0; number < 2; number = number + 1) begin
         last = pass_count[number] - 1;
         if (last >= 0)
-          $display("context_init_tb: bank %0d: %0d passes, the last from %0.3f to %0.3f us, reset %0.3f us, calibrated %0.3f us, done %0.3f us",
+          $display("context_init_tb: bank %0d: fill passes %0d, the last from %0.3f to %0.3f us, reset %0.3f us, calibrated %0.3f us, done %0.3f us",
                    number, pass_count[number], pass_begin[number][last] / 1.0e6, pass_finish[number][last] / 1.0e6,
                    reset_time[number] / 1.0e6, calibrated_time[number] / 1.0e6, bank_done_time[number] / 1.0e6);
         if (!complete(number)) begin
