@@ -97,7 +97,8 @@ Step                    Passes when
 ``dispatch-test``       the arbiter's weighted unit testbench agrees with its model of the grant rule and the
                         16 class counters on seeds 1 to 3
 ``dispatch-fault``      the same testbench fails on a copy of the arbiter that charges one word too few
-``context-init-test``   the context initialization testbench passes, and fails with a fill that skips a word
+``context-init-test``   the context initialization testbench passes, with core and PHY resets during the fill,
+                        and fails with a fill that skips a word and with a replay that drops the fill
 ``xcheck``              the Icarus four-state run shows no unknown control output after reset
 ``test``                the short testbench suite passes, and each listed known failure fails only with the
                         kinds of failure that its line names

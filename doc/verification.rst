@@ -1464,8 +1464,11 @@ top-level suite, so ``make context-init-test`` runs it in a unit testbench,
 ``sim/context/context_init_tb.v``, built with Verilator ``--binary --timing``.
 The testbench holds the host port and both context controllers, wired as in
 the top level, with a QSPI host at 12.5 MHz, the core clock at 93.75 MHz,
-``sram_clk`` at 150 MHz and the resets released as the clock and reset unit
-releases them. The testbench acts as flow steering and as every slice.
+``sram_clk`` at 150 MHz and a model of the clock and reset unit, which holds
+every request for 16 core cycles, holds every domain on a core request and
+gives each bank its own PHY reset. Requests come from ``RESET`` or from the
+testbench where a reset must fall within a few cycles of an event. The
+testbench acts as flow steering and as every slice.
 ``sim/context/sram_model.v`` models each bank as a pipelined SRAM of 512K
 words with random power-up contents. It takes its pins 100 ps after each
 rising edge of the forwarded clock, because the ``ODDRX1F`` models change
@@ -1509,6 +1512,62 @@ context-init-test`` also runs, builds the testbench with the patched
 ``rtl/sram_phy.v`` and passes only when the testbench fails. It reported that
 the fill is not one word per cycle and that address 0x2AAAB was written 0
 times and still holds its power-up word, in both banks.
+
+Resets during an initialization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the fill above the same run writes the command three more times, each
+with its own fill word and with the done interrupt enabled alone, and resets
+the design during each fill (the context chapter, Initialization).
+
+=========================================== ==========================================================================
+Case                                        Checks
+=========================================== ==========================================================================
+core reset 4 core cycles after the          no fill write, both banks calibrate again, ``CONTEXT_STATUS`` 0,
+acknowledge                                 ``CONTEXT_PHY_STATUS`` without an initialization, no done, and every word
+                                            keeps its contents
+core reset through ``RESET`` 1.749 ms       the fill writes stop, words written hold the new fill word once and every
+after the acknowledge                       other word keeps its contents, status and interrupt as after no command
+command again, PHY reset of bank B 4 core   bank B fills once from 0x00000 to 0x7FFFE
+cycles after the acknowledge
+PHY reset of bank A 1.749 ms after the      bank A calibrates again and starts a new fill at 0x00000, bank B's fill
+acknowledge                                 goes on with no gap or restart, ``CONTEXT_STATUS`` busy,
+                                            ``CONTEXT_PHY_STATUS`` and ``STATUS`` show bank A alone initializing,
+                                            the done interrupt within 5 µs of the last fill write of both banks, and
+                                            every word but the calibration word holds the fill word with its check
+                                            bits
+=========================================== ==========================================================================
+
+On commit ffdf859 it passes. Both banks calibrate again within 39.1 µs of
+the first core reset. The second core reset finds both fills at 0x4010A, and
+the last write (0x4010C) reaches the pins 12.4 ns after the reset, so
+262,413 words of each bank hold the new fill word and 261,874 keep their
+earlier contents. The PHY reset cuts bank A's fill at 0x400D5, and bank A
+starts again at 0x00000 39.2 µs after its reset, 104 ns after it has
+calibrated. Bank B ends 1.75 ms before bank A, and the done interrupt
+follows 0.122 µs after bank A's last fill write. Words 0x00000 to 0x400D5 of
+bank A are written twice, every other word once. The whole run simulates
+11 ms in 46 to 54 s, and ``make context-init-test`` builds and runs the two
+planted faults beside it.
+
+``tests/cases/context_replay_init_fault.patch`` makes the replay after a PHY
+reset send the fill as a plain write. ``make context-reset-planted`` runs the
+PHY reset cases on it and passes only when the testbench reports that bank A
+did not start its fill again at address 0. The run also reports the fill word
+in the calibration word of both banks and the done interrupt late, because
+the early PHY reset of bank B replays its first fill write too. A copy whose
+pipeline left the initialization flag out of the core reset, run once by
+hand, failed the core reset case (``CONTEXT_PHY_STATUS`` shows an
+initialization after the core reset).
+
+The reset cases leave some gaps. A reset near the end of a fill is not run,
+because each would take another 3.5 ms, so the window in which a fill word
+has reached the pins but not yet been confirmed is not probed at the end.
+The command written again after the core resets is the PHY reset case, so
+its completion is checked only with a PHY reset inside it. The absence of a
+done after the core resets is checked over 20 µs and then by the next case.
+The 5 µs from the last fill write to the done interrupt is a limit of the
+testbench.
 
 The scenario ``host_context`` was likewise seen to fail on
 ``tests/cases/context_request_capture_fault.patch``, in which the request

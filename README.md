@@ -139,7 +139,7 @@ names another commit.
 | Timeout sealing | `capacity` passes: 4,096 vectors opened at the full ingress rate are sealed within the specification's bound of 14 + 4b cycles; a timeout chain whose list head an event seals restarts from the new head, with at most three void timeouts in a row (`slice_case_25`), and a planted chain that follows its links is stopped by the check (`make chain-restart-test`) | `make test`, seed 1, commit a521ff0; `make chain-restart-test`, commit abc71c3 |
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
 | Host context access | `host_context` writes and reads context words in both banks, a register write during a busy access is taken for the next command, and the page 0x03 registers reset, read back and store a written 0 as 1 | `make test`, seed 1, commit a521ff0 |
-| Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught | `make context-init-test`, commit d33491c |
+| Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught (commit d33491c); a core reset during the fill ends it with no done and every unwritten word kept, a PHY reset restarts its bank's fill at 0x00000 after calibration while the other bank goes on, and the done waits for both; a replay that sends the fill as a plain write is caught | `make context-init-test`, commit ffdf859 |
 | CI | a clean `.ci/run` passed its 19 steps in 853 s | commit 67e3954 |
 
 **Open**
@@ -321,8 +321,8 @@ Each entry gives the figure, its source and what limits it.
     FIFO, so that path has only a unit test. `make refmodel-fault`,
     `make refmodel-grant-fault`, `make read-collision-test`,
     `make chain-restart-test`, `make slice-faults-test`,
-    `make lock-clear-test` and the context planted faults are not CI steps
-    and not part of `make full` (`make patches` in CI only checks that their
+    `make lock-clear-test` and the planted `host_context` fault are not CI
+    steps and not part of `make full` (`make patches` in CI only checks that their
     patches apply), and
     `read-collision-test` depends on the stimulus of `back_to_back_key`. A
     grant that the rule leaves undecided, because eligible heads joined 2^15
@@ -365,8 +365,11 @@ Each entry gives the figure, its source and what limits it.
     so the sequence of such a flow repeats. The slices' timeouts are aligned
     to the tick's phase after reset; the time base starts its divider at 1 to
     keep the bound of 14 + 4b cycles, and nothing documents or checks this
-    dependency beyond the timeout scenarios. No test covers a PHY or core
-    reset during the context initialization.
+    dependency beyond the timeout scenarios. `make context-init-test` runs a
+    core reset and a PHY reset right after the initialization command and in
+    the middle of the fill, but none near its end, and checks the command
+    written again after the core resets only with a PHY reset inside it
+    (verification chapter, Resets during an initialization).
 20. **Registered link boundaries.** Steering serves each link queue at most
     once per 7 cycles, the egress frame FIFO can hold 30 of its 32 entries,
     and grants in the 3 cycles after `tx_in_reset` rises are discarded and
