@@ -243,6 +243,29 @@ static void timeout_two_ticks(Bench& bench) {
   SealStream stream(bench);
   TwoTickRounds rounds(bench, watch, 2, timeout);
   bool ran = rounds.run(6, stream);
+
+  // whether a round so far reached the worst mix
+  auto reached_any = [&rounds]() {
+    rounds.measure();
+    for (const TwoTickRounds::Round& round : rounds.rounds())
+      if (round.reached())
+        return true;
+    return false;
+  };
+
+  // The six rounds are timed from the calibration round with phases of -1 to 2 cycles, and on some seeds the
+  // link frames fall so that none of them opens eight keys in each tick. The held vectors then leave, probes
+  // find a send offset that does, and up to ten more rounds use it until one reaches the worst mix.
+  if (ran && !reached_any()) {
+    stream.end();
+    drain(bench, 5 * kUs, bench.now() + 200 * kUs);
+    if (rounds.sweep({0, 1, 2, 3})) {
+      stream.resume();
+      stream.set_limit = 4;
+      for (unsigned more = 0; more < 10 && !reached_any(); ++more)
+        rounds.more(1, stream);
+    }
+  }
   stream.end();
   drain(bench, 5 * kUs, bench.now() + 200 * kUs);
   if (!ran)

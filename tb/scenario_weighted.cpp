@@ -1549,6 +1549,8 @@ constexpr int64_t kWordLagBound = 72;
 constexpr uint64_t kWordsCountedCycles = 78;
 constexpr uint64_t kReadCut = 2;
 constexpr Time kWordLagTraffic = 400 * kUs;
+constexpr Time kWordLagRound = 100 * kUs;
+constexpr unsigned kWordLagRounds = 8;
 
 struct WordRead {
   unsigned index = 0;
@@ -1605,12 +1607,55 @@ static void word_counter_lag(Bench& bench) {
   size_t first_busy = reads.size();
   printf("    %zu word counters read at rest, now in turn during %.0f us of traffic\n", first_busy,
          us(kWordLagTraffic));
+  uint32_t rest_read[16] = {};
+  for (const WordRead& read : reads)
+    rest_read[read.index] = read.value;
   feeder.start(bench.now());
-  Time end = bench.now() + kWordLagTraffic;
   std::uniform_int_distribution<Time> gap(0, 400 * kNs);
-  for (size_t turn = 0; bench.now() < end; ++turn) {
-    bench.run_until(bench.now() + gap(bench.random()));
-    read_one(indices[turn % indices.size()]);
+  auto read_in_turn = [&](const std::vector<unsigned>& counters, Time length) {
+    Time end = bench.now() + length;
+    for (size_t turn = 0; bench.now() < end; ++turn) {
+      bench.run_until(bench.now() + gap(bench.random()));
+      read_one(counters[turn % counters.size()]);
+    }
+  };
+  read_in_turn(indices, kWordLagTraffic);
+
+  // whether a read in traffic lacked words of its counter popped up to its cut
+  auto lacked = [&](const WordRead& read) {
+    uint16_t address = uint16_t(0x1000 + 4 * (kClassCounter + read.index));
+    for (const WordWatch::Request& request : pulses->requests) {
+      if (request.cycle < read.queued || request.address != address)
+        continue;
+      uint64_t words = 0;
+      for (const Grant& grant : watch->grants)
+        if (!grant.flush && !grant.pop_flush && grant.pop_cycle > rest_cycle &&
+            grant.pop_cycle <= request.cycle - kReadCut && 4 * grant.link + (grant.strict ? 2 : 3) == read.index)
+          words += grant.words();
+      return words > uint32_t(read.value - rest_read[read.index]);
+    }
+    return false;
+  };
+
+  // A strict destination has one vector in four of its link, so its counter has words pending in about one
+  // cycle in fifteen, and its 28 reads can all miss them on a seed. More traffic then follows in rounds of
+  // 100 us that read only the counters that no read has yet found lacking a word.
+  for (unsigned round = 0; round < kWordLagRounds; ++round) {
+    std::vector<unsigned> missing;
+    for (unsigned index : indices) {
+      bool found = false;
+      for (size_t number = first_busy; number < reads.size() && !found; ++number)
+        found = reads[number].index == index && lacked(reads[number]);
+      if (!found)
+        missing.push_back(index);
+    }
+    if (missing.empty())
+      break;
+    printf("    round %u of %.0f us more traffic, reading only", round + 1, us(kWordLagRound));
+    for (unsigned index : missing)
+      printf(" COUNTER[%u]", kClassCounter + index);
+    printf("\n");
+    read_in_turn(missing, kWordLagRound);
   }
   size_t last_busy = reads.size();
   printf("    %zu reads in traffic, draining\n", last_busy - first_busy);
