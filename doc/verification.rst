@@ -602,7 +602,10 @@ timeout_two_ticks        A seal stream of 48 events per round. Six rounds of 16 
                          it on its link. One round must reach the worst mix: eight openings in each tick and the
                          sixteen seals at one per four cycles, with a lock decision to slice 0 in at least a quarter
                          of the two-cycle slots from the first deadline to the last seal, the most that the slot
-                         positions give sealing lock decisions while timeouts wait
+                         positions give sealing lock decisions while timeouts wait. When none of the six rounds
+                         reaches it, the stream is drained, all 48 send offsets of the 48-cycle pattern of ticks
+                         and frames are probed, and up to ten more rounds run on the middle of the longest run of
+                         good offsets
 count_seal_storm         A release storm of 7 vectors per flow, and one parallel flow of count limit 32 in slice 0
                          that sends 32 events back to back on ingress link 0, which the workers keep free of
                          releases. In each of six rounds the 32nd member reaches the slice at another point of a
@@ -1166,7 +1169,9 @@ word_counter_lag          ci    Every link weighted, destination ``4j`` strict a
                                 (none at rest), and every counter must lack a word at some words
                                 read. The words of each link popped and not yet pulsed
                                 stay at or below 72, and the last one is pulsed within 78
-                                cycles of the link's last pop
+                                cycles of the link's last pop. While some counter has not
+                                been read lacking a word, up to eight rounds of 100 µs
+                                more traffic follow, reading only those counters
 full_rate_weighted        full  ``full_rate`` with every link weighted, destination ``4j`` passes in 141 s. 62.503 M messages/s accepted with no FIFO
                                 strict and the others at weights 1, 2 and 4. The rates of  drop, 74,234 weighted and 24,758 strict grants. Strict
                                 ``full_rate``, and the latency of count-sealed strict and  vectors: 15,890, mean 0.885 µs, longest 1.862 µs. Weighted
@@ -1971,6 +1976,42 @@ TB_JOBS=4`` on the same commit leaves the unlisted failures of commit a521ff0:
 ``corner_two_ticks`` on seeds 2 and 5, ``weighted_short_frames`` on seed 2 as
 above, ``weighted_link_down_atomic`` on seeds 3 and 5 and ``capacity_atomic``
 on seed 7. Seeds 1, 4, 6 and 8 have none.
+
+Two more scenarios were then corrected so that they reach their case on every
+seed, without a change to any check or to the stimulus of a seed that already
+reached it:
+
+* ``timeout_two_ticks`` missed the worst mix on seeds 3 and 5, whose rounds
+  opened 5 to 8 keys in the first tick. Whether sixteen keys open eight in
+  one tick and eight in the next depends on where the frames of the eight
+  ingress links fall against the tick, a pattern that repeats every 48 core
+  cycles, and the six phases of the rounds missed every good offset on those
+  seeds. The probes of the 48 offsets that now follow found 9 good offsets on
+  seed 3 and 1 on seed 5, and both seeds reach the worst mix in their seventh
+  round. On seeds 1 to 8 the scenario fails only with the listed
+  ``seal_overdue`` (10 to 14 seals, the latest 58 cycles after the deadline
+  against 48), and every vector leaves within 0.993 to 1.015 µs of its
+  deadline less the frames ahead. With one good offset on seed 5, a little
+  more drift could leave the probes without one.
+* ``word_counter_lag`` missed a lacking read of a strict destination's counter
+  on seeds 5 (``COUNTER[124]``), 6 (112, 116 and 120) and 8 (116). A strict
+  destination gets one vector in four on its link, so its counter has words
+  pending in only about one core cycle in fifteen, and its 27 or 28 reads in
+  400 µs can all miss them. The extra rounds of traffic took one round on
+  seeds 5 and 8 and two on seed 6 (278, 334 and 280 reads in traffic). On
+  seeds 1 to 8 the largest lag was 29 to 36 words against 72, no read lacked
+  more than one frame, at most 41 words of a link waited in the arbiter, and
+  every link's words were pulsed within 45 cycles of its last pop against 78.
+  A run takes 7 to 16 s, and about 21 s if all eight rounds run.
+
+Each new loop was seen to fail once with its condition forced, in builds that
+were not kept: ``timeout_two_ticks`` on seed 3 then failed ``case_not_reached``
+again, and ``word_counter_lag`` on seed 5 failed it for ``COUNTER[124]``.
+``make test-seeds TB_JOBS=8`` on commit b5d0033 leaves seeds 1, 3, 5 and 6
+clean. The unlisted failures left are ``weighted_short_frames`` on seed 2 and
+``capacity_atomic`` on seed 7, as above, and listed scenarios that pass fail
+seeds 2, 4, 7 and 8 (``corner_atomic_storm`` on 2, 7 and 8,
+``slice_stall_events`` on 2 and 4).
 
 The latency corners aim the frame of link 0 at its grant, not at its header,
 because the header also carries the read-out wait that the case adds. A last

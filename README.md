@@ -120,7 +120,7 @@ names another commit.
 | Registered interfaces and four-state check | every path between core units registered at both ends (0 exceptions); no unknown control output after reset | `make interfaces`, `make xcheck`, commit b4a1058 |
 | Netlist smoke test | passes: 147 vectors of the synthesized netlist match the RTL run at the pins | `make netlist-smoke`, commit b4a1058 |
 | Out of context | ingress link 134.2 and 541.4 MHz, egress link 211.8 and 186.5 MHz, steering 181.5, context controller 151.7 and 200.9 MHz, arbiter 140.2, host port 153.2 MHz | `make ooc`, heap placer, seed 1, commit b4a1058 |
-| Testbench, CI suite | 60 of 69 scenarios pass, the 9 others fail only with the kinds of failure that their lines in `tests/cases/known_failures.txt` name; a time-out, crash or other kind fails the run; the link fault scenarios `frame_end_ready`, `frame_end_reset`, `clock_seen_power_up` and `clock_seen_stop` pass and fail on the RTL of commit 21a898b; the room flag check runs in every scenario | `make test`, seed 1, commits b70ec04 and b4a1058 |
+| Testbench, CI suite | 60 of 69 scenarios pass, the 9 others fail only with the kinds of failure that their lines in `tests/cases/known_failures.txt` name; a time-out, crash or other kind fails the run; the link fault scenarios `frame_end_ready`, `frame_end_reset`, `clock_seen_power_up` and `clock_seen_stop` pass and fail on the RTL of commit 21a898b; the room flag check runs in every scenario | `make test`, seed 1, commits b70ec04, b4a1058 and b5d0033 |
 | Line coverage | 98.8% of RTL lines (4,603 of 4,661) | `make coverage`, seed 1, commit b4a1058 |
 | Make full order | every step of `make full` waits for the steps whose files it reads, checked from `make -p -n full`; the check fails on the Makefile before the change (11 failures) | `make flow-test`, commit 6b9650b |
 | Murphi models | the lock table model of two tables, the stash and the wait lists, with the RTL's guard windows: 12 configurations pass and 18 bad variants fail as expected; `make model` gave 63 of 63 runs as expected beside the place and route jobs | `make build/model/lock_*.ok MODEL_THREADS=3`, commit bbf75b9; `make model`, commit b4a1058 |
@@ -150,7 +150,7 @@ names another commit.
 | Member storage for every mix | the worst mix, 3,072 vectors of 1 member and 1,024 of 29, needs 11,264 rows, 2,816 per slice with a standard deviation of 113.4, against 2,560; 3,338 rows per slice for 4.6 standard deviations and 3,860 for 9.2 need 20 to 36 more DP16KD; `capacity_mix` drops 1,024 events as chunk full, `capacity_mix_spread` passes | 4,096 vectors of 1 to 32 members with 32,768 handles |
 | Flow sets that defeat the hashes | multiples of 513 wait for 4.3%, 32.6% and 53.0% of their seals at 512, 1,024 and 2,048 active flows, multiples of 3 for 1.7e-4 at 2,048 | fewer than 1 in 10^6 |
 | 2 µs, atomic vector whose seal joins a wait list | within `(4 + p + k) H + 2 (k + 1) x 513 (R + 1)` (lock table chapter, Wait bound); 9.016 µs in `lock_starve`, commit 45d38b7 | 2 µs |
-| CI suite on seeds 2 to 8 | seed 1 clean; `weighted_short_frames` on seed 2 (spacing and read-out cases behind a same-tick frame), `timeout_two_ticks` not reaching its case on 3 and 5, `word_counter_lag` not reaching its case on 5, 6 and 8 (a stimulus miss), `capacity_atomic` on 7 (equal-age grant); listed scenarios that pass on some seeds (`corner_atomic_storm` on 2, 7 and 8, `slice_stall_events` on 2 and 4) fail those seeds; `make test-seeds`, commits b70ec04 and b4a1058 | no unlisted failure |
+| CI suite on seeds 2 to 8 | seeds 1, 3, 5 and 6 clean; `weighted_short_frames` on seed 2 (spacing and read-out cases behind a same-tick frame), `capacity_atomic` on 7 (equal-age grant); listed scenarios that pass on some seeds (`corner_atomic_storm` on 2, 7 and 8, `slice_stall_events` on 2 and 4) fail those seeds; `make test-seeds`, commit b5d0033 | no unlisted failure |
 | Failing scenarios | 9 of 69 in the CI suite, listed with their causes in `tests/cases/known_failures.txt`; `capacity_mix` among them | all pass |
 | Slice out of context | 112.9 MHz on commit b4a1058, 113.1 MHz at best (commit 7c460cc), heap placer, seed 1 | 125 MHz |
 | 2 µs, timed-out vector behind a frame waiting in its slice's read-out | 2.167 to 2.199 µs (`corner_timeout_readout`, `slice_case_23`) | 2 µs |
@@ -279,16 +279,18 @@ Each entry gives the figure, its source and what limits it.
 9. **Failing scenarios.** At seed 1, 9 of the 69 CI scenarios fail and are
    listed in `tests/cases/known_failures.txt` with their causes (items 6 to 8
    and 15). On other seeds more fail, see item 10.
-10. **Other seeds.** On commits b70ec04 and b4a1058 `make test-seeds` leaves these
+10. **Other seeds.** On commit b5d0033 `make test-seeds` leaves these
     unlisted failures: `weighted_short_frames` on seed 2 (vectors behind a
     frame that joined in the same tick and won the tie, with the spacing and
-    read-out cases of the specification, Sealing), `capacity_atomic` on seed
-    7 (the equal-age grant of item 11), and `timeout_two_ticks` on seeds 3
-    and 5 and `word_counter_lag` on seeds 5, 6 and 8, which do not reach
-    their cases, misses of their stimulus. The known-failures list holds the
-    failures of seed 1 only, and a listed scenario that passes on another
-    seed (`corner_atomic_storm` on seeds 2, 7 and 8, `slice_stall_events` on
-    2 and 4) fails that seed too, so only seed 1 is clean. The three latency
+    read-out cases of the specification, Sealing) and `capacity_atomic` on
+    seed 7 (the equal-age grant of item 11). `timeout_two_ticks` and
+    `word_counter_lag` now repeat their stimulus until they reach their case
+    on every seed; `timeout_two_ticks` finds one good send offset of 48 on
+    seed 5, so a little more drift could make it miss again. The
+    known-failures list holds the failures of seed 1 only, and a listed
+    scenario that passes on another seed (`corner_atomic_storm` on seeds 2,
+    7 and 8, `slice_stall_events` on 2 and 4) fails that seed too, so seeds
+    1, 3, 5 and 6 are clean. The three latency
     corners reach their case on every seed from 1 to 8. The planted read
     collision is caught on seed 1 only, by `back_to_back_key`.
 11. **Equal-age grants.** A vector of a lower slice queued in the same tick
