@@ -140,7 +140,7 @@ names another commit.
 | Resets | each domain's reset alone, in mid-traffic and with an access in the first cycle after it; each port assertion fails once on its planted transfer (`reset_planted`) | `make test`, seed 1, commit a521ff0 |
 | Host context access | `host_context` writes and reads context words in both banks, a register write during a busy access is taken for the next command, and the page 0x03 registers reset, read back and store a written 0 as 1 | `make test`, seed 1, commit a521ff0 |
 | Context initialization | every word of both banks written once with the fill word in 3.495 ms, a planted skipped word caught (commit d33491c); a core reset during the fill ends it with no done and every unwritten word kept, a PHY reset restarts its bank's fill at 0x00000 after calibration while the other bank goes on, and the done waits for both; a replay that sends the fill as a plain write is caught | `make context-init-test`, commit ffdf859 |
-| CI | a clean `.ci/run` passed its 19 steps in 853 s | commit 67e3954 |
+| CI | a clean `.ci/run` passed its 19 steps in 899 s (the next commit changes only the README) | commit ef6291f |
 
 **Open**
 
@@ -435,9 +435,10 @@ Each entry gives the figure, its source and what limits it.
     checked in simulation only. The arbiter's margin to the limit is 160
     logic cells (`make synth`, commit b4a1058), and ABC moves the total by about 40 cells from one change
     to another.
-25. **CI time.** A clean `.ci/run` of commit 67e3954 passed its 19 steps in
-    853 s on a machine running other jobs; `test` took 507 s, `lock-test`
-    511 s beside it, `synth` 388 s and `mutation-check` 271 s.
+25. **CI time.** A clean `.ci/run` of commit ef6291f passed its 19 steps in
+    899 s; `test` took 460 s, `lock-test` 517 s beside it, `synth` 429 s,
+    `mutation-check` 321 s and `context-init-test`, with its reset cases,
+    97 s.
 26. **Host port size.** The host port takes 3,201 LUT4 equivalents with its
     126 counters in LUT RAM (`make synth`, commit 22366e2), against the
     requirements' estimate of 2,500. The counters' move from their DP16KD
